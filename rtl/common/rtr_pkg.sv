@@ -1,0 +1,93 @@
+// Router-wide constants and the crossbar word
+package rtr_pkg;
+
+  // ports
+  localparam int NUM_PORTS     = 13;
+  localparam int NUM_ETH       = 4;
+  localparam int NUM_LINKS     = 6;
+  localparam int PORT_ETH0     = 0;
+  localparam int PORT_LINK0    = 4;
+  localparam int PORT_SC0      = 10;
+  localparam int PORT_SC1      = 11;
+  localparam int PORT_CTRL     = 12;
+  localparam int PORT_BITS     = 4;
+
+  // crossbar word
+  localparam int WORD_BITS     = 36;
+  localparam int DATA_BITS     = 32;
+  localparam int BIT_SOP       = 32;
+  localparam int BIT_EOP       = 33;
+
+  typedef struct packed {
+    logic [1:0]  count;  // valid bytes in the last word, 0 means four
+    logic        eop;
+    logic        sop;
+    logic [31:0] data;
+  } xword_t;
+
+  function automatic logic is_abort(input xword_t w);
+    return w.sop && w.eop;
+  endfunction
+
+  function automatic xword_t abort_word();
+    xword_t w;
+    w = '0;
+    w.sop = 1'b1;
+    w.eop = 1'b1;
+    return w;
+  endfunction
+
+  // header word 0
+  localparam int RID_BITS      = 11;
+  localparam int LEN_BITS      = 14;
+  localparam int HEADER_WORDS  = 3;
+  localparam int HEADER_BYTES  = 12;
+
+  typedef struct packed {
+    logic [10:0] rid;
+    logic [3:0]  src;
+    logic [2:0]  zero;
+    logic [13:0] length;
+  } hdr0_t;
+
+  // packet limits in bytes, header included
+  localparam int MAX_PKT_ETH   = 9210;
+  localparam int MAX_PKT_LINK  = 9216;
+  localparam int MAX_PKT_SC    = 1024;
+  localparam int MAX_FRAME_ETH = 9216;
+
+  // buffers
+  localparam int BLOCK_WORDS       = 512;
+  localparam int IB_BLOCKS_ETH     = 23;
+  localparam int IB_BLOCKS_LINK    = 9;
+  localparam int IB_BLOCKS_SC      = 1;
+  localparam int EB_BLOCKS_ETH     = 5;
+  localparam int EB_BLOCKS_LINK    = 2;
+  localparam int EB_BLOCKS_SC      = 1;
+  localparam int IB_READ_LATENCY   = 3;
+  localparam int XBAR_SKID         = 8;
+
+  // route table entry
+  localparam int ROUTE_BITS    = 18;
+
+  typedef struct packed {
+    logic [4:0]  mac_index;
+    logic [12:0] mask;
+  } route_t;
+
+  localparam int LK_LATENCY    = 2;
+
+  // link credits
+  localparam int CREDIT_UNIT_WORDS = 64;
+  localparam int LINK_RX_UNITS     = IB_BLOCKS_LINK * BLOCK_WORDS / CREDIT_UNIT_WORDS;
+
+  // mission time
+  localparam int TICKS_PER_SECOND = 50_000_000;
+
+  function automatic int max_packet_bytes(input int port);
+    if (port < PORT_LINK0) return MAX_PKT_ETH;
+    if (port < PORT_SC0)   return MAX_PKT_LINK;
+    return MAX_PKT_SC;
+  endfunction
+
+endpackage

@@ -1,0 +1,3 @@
+# rimini-rtr
+
+Payload packet router for an LFE5U-85F (CABGA554, speed grade 8).
