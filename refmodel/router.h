@@ -1,0 +1,127 @@
+// Transaction-level model of the router
+#pragma once
+#include <array>
+#include <cstdint>
+#include <string>
+#include <vector>
+
+#include "framing.h"
+#include "packet.h"
+#include "spec.h"
+
+namespace rimini {
+
+constexpr int kTableEntries = 2048;
+constexpr int kMacEntries = 32;
+constexpr int kCamEntries = 32;
+
+struct RouteEntry {
+  uint16_t mask = 0;
+  uint8_t mac_index = 0;
+  uint32_t pack() const { return (uint32_t(mac_index & 0x1F) << 13) | (mask & 0x1FFF); }
+  static RouteEntry unpack(uint32_t bits) { return {uint16_t(bits & 0x1FFF), uint8_t((bits >> 13) & 0x1F)}; }
+};
+
+struct ApidEntry {
+  uint16_t rid = 0;
+  bool valid = false;
+  uint32_t pack() const { return (uint32_t(valid) << 11) | (rid & 0x7FF); }
+  static ApidEntry unpack(uint32_t bits) { return {uint16_t(bits & 0x7FF), bool((bits >> 11) & 1)}; }
+};
+
+struct CamEntry {
+  Mac mac = 0;
+  uint16_t rid = 0;
+  bool valid = false;
+};
+
+struct PortSettings {
+  bool enable = true;
+  Mac mac = 0;
+  uint16_t ethertype = 0x88B5;
+  uint32_t baud_divider = kDefaultBaudDivider;
+};
+
+// What one egress port is expected to show for one routed packet. The image is the packet as seen at the pins:
+// an Ethernet frame with its FCS, a UART frame with its sync marker and CRC, or a link packet with the time zeroed.
+// A zero byte in mask marks a byte that is not compared (mission time, read data that depends on timing).
+struct Delivery {
+  uint64_t id = 0;
+  int source = 0;
+  int destination = 0;
+  Packet packet;
+  Bytes image;
+  Bytes mask;
+  bool optional = false;
+};
+
+struct IngressResult {
+  bool accepted = false;
+  int drop_cause = -1;
+  Packet packet;
+  std::vector<Delivery> deliveries;
+  std::string note;
+};
+
+class Counters {
+ public:
+  void add(int port, int cause_index, uint32_t amount = 1);
+  uint32_t get(int port, int cause_index) const { return values_[port * cause::kCount + cause_index]; }
+  uint32_t at(int index) const { return values_[index]; }
+  void clear(int index) { values_[index] = 0; }
+  void clear_all() { values_.fill(0); }
+
+ private:
+  std::array<uint32_t, kNumCounters> values_{};
+};
+
+class Router {
+ public:
+  Router();
+
+  // tables and settings
+  std::array<RouteEntry, kTableEntries> route{};
+  std::array<ApidEntry, kTableEntries> apid{};
+  std::array<Mac, kMacEntries> destination_mac{};
+  std::array<std::array<CamEntry, kCamEntries>, kNumEth> source_cam{};
+  std::array<PortSettings, kNumPorts> port{};
+  std::array<uint16_t, kNumPorts> reply_rid{};
+  uint16_t port_up = 0x1FFF;
+
+  // bytes of a telecommand packet's payload before the first command word, by source port
+  std::array<int, kNumPorts> telecommand_offset{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8, 8, 0};
+  uint32_t discrete_out = 0;
+  Counters counters;
+
+  // register bus
+  bool reg_read(uint16_t address, uint32_t& data) const;
+  bool reg_write(uint16_t address, uint32_t data);
+  bool reg_known_timing(uint16_t address) const;
+
+  // ingress at the pins
+  IngressResult eth_in(int eth, const Bytes& frame, bool receive_error = false);
+  IngressResult link_in(int link, const Packet& sent, bool crc_ok = true, bool aborted = false);
+  IngressResult sc_in(int sc, const Bytes& uart_bytes);
+
+  // after ingress: route a committed packet
+  IngressResult route_packet(int source, const Packet& packet);
+
+  // source-MAC lookup, -1 on a miss
+  int cam_lookup(int eth, Mac source) const;
+
+  // expected image at an egress
+  Delivery make_delivery(int source, int destination, const Packet& packet);
+
+  // telecommand executed at the control port, returns the reply payload
+  Bytes execute_telecommand(const Bytes& commands, Bytes* reply_mask = nullptr, size_t offset = 0);
+
+  uint64_t next_id = 1;
+
+ private:
+  void deliver(IngressResult& result, int source, const Packet& packet, uint16_t mask);
+  int depth_ = 0;
+};
+
+uint32_t telecommand_word(int opcode, int count, uint16_t address);
+
+}  // namespace rimini
