@@ -1,0 +1,118 @@
+#include "link_phy.h"
+
+namespace tb {
+
+namespace {
+constexpr double kBitClockPs = 4000.0;
+const Symbol kComma = rimini::K(28, 5);
+}  // namespace
+
+LinkPhy::LinkPhy(Scheduler& scheduler, LinkPins pins, double ppm, double phase_ps)
+    : scheduler_(scheduler), pins_(pins), clock_(kBitClockPs, ppm, phase_ps) {}
+
+void LinkPhy::set_ppm(double ppm) { clock_.set(kBitClockPs, ppm, clock_.peek()); }
+
+void LinkPhy::start() {
+  *pins_.rx_clk = 0;
+  *pins_.rx_d0 = 0;
+  *pins_.rx_d1 = 0;
+  last_tx_clk_ = *pins_.tx_clk & 1;
+  scheduler_.at(clock_.next_edge(), [this] { half_edge(); });
+}
+
+// One bit per lane on every edge of the board's 250 MHz clock. Data changes on the board's edge and the
+// forwarded clock follows a quarter period later, so each clock edge sits in the middle of its bit.
+void LinkPhy::half_edge() {
+  const Time now = scheduler_.now();
+  if (bit_index_ == 0) {
+    SymbolPair pair = next_pair ? next_pair() : SymbolPair{{kComma, kComma}};
+    for (int lane = 0; lane < 2; ++lane) {
+      int code = encoders_[lane].encode(pair.lane[lane]);
+      if (code < 0) code = encoders_[lane].encode(kComma);
+      if (flip_[lane] >= 0) {
+        code ^= 1 << flip_[lane];
+        flip_[lane] = -1;
+      }
+      code_[lane] = static_cast<uint16_t>(code);
+    }
+    ++pairs_sent;
+  }
+  uint8_t bits[2];
+  for (int lane = 0; lane < 2; ++lane) {
+    delay_[lane].push_back((code_[lane] >> bit_index_) & 1);
+    bits[lane] = delay_[lane].front();
+    if (static_cast<int>(delay_[lane].size()) > skew_[lane]) delay_[lane].pop_front();
+  }
+  *pins_.rx_d0 = bits[0];
+  *pins_.rx_d1 = bits[1];
+  bit_index_ = (bit_index_ + 1) % 10;
+
+  clock_level_ ^= 1;
+  const uint8_t level = clock_level_;
+  if (!stopped_) scheduler_.at(now + static_cast<Time>(clock_.half_period() / 2), [this, level] { *pins_.rx_clk = level; });
+  scheduler_.at(clock_.next_edge(), [this] { half_edge(); });
+}
+
+void LinkPhy::watch() {
+  const uint8_t level = *pins_.tx_clk & 1;
+  if (level == last_tx_clk_) return;
+  last_tx_clk_ = level;
+  scheduler_.after(sample_delay, [this] { sample(); });
+}
+
+void LinkPhy::sample() {
+  lane_bit(0, *pins_.tx_d0 & 1);
+  lane_bit(1, *pins_.tx_d1 & 1);
+
+  // pair the lanes once both have found the same comma
+  while (!lanes_[0].empty() && !lanes_[1].empty()) {
+    if (!deskewed_) {
+      const bool comma0 = lanes_[0].front().first == kComma;
+      const bool comma1 = lanes_[1].front().first == kComma;
+      if (!(comma0 && comma1)) {
+        if (!comma0) lanes_[0].pop_front();
+        if (!comma1) lanes_[1].pop_front();
+        continue;
+      }
+      deskewed_ = true;
+    }
+    SymbolPair pair{{lanes_[0].front().first, lanes_[1].front().first}};
+    const bool error = lanes_[0].front().second || lanes_[1].front().second;
+    lanes_[0].pop_front();
+    lanes_[1].pop_front();
+    ++pairs_received;
+    if (on_pair) on_pair(pair, error);
+  }
+}
+
+// Bit a is the first on the wire and lands in bit 0 of the code.
+void LinkPhy::lane_bit(int lane, int bit) {
+  window_[lane] = static_cast<uint16_t>((window_[lane] >> 1) | (bit << 9));
+  ++count_[lane];
+  const uint16_t code = window_[lane];
+  if (rimini::is_comma(code)) {
+    rimini::Decoder8b10b probe;
+    probe.set_positive(code & 1);
+    const auto result = probe.decode(code);
+    if (!result.code_error && result.symbol.control) {
+      if (!aligned_[lane] || phase_[lane] != count_[lane] % 10) {
+        if (aligned_[lane]) {
+          ++realignments;
+          deskewed_ = false;
+          lanes_[0].clear();
+          lanes_[1].clear();
+        }
+        aligned_[lane] = true;
+        phase_[lane] = count_[lane] % 10;
+        decoders_[lane].set_positive(code & 1);
+      }
+    }
+  }
+  if (!aligned_[lane] || count_[lane] % 10 != phase_[lane]) return;
+  const auto result = decoders_[lane].decode(code);
+  code_errors += result.code_error;
+  disparity_errors += result.disparity_error;
+  lanes_[lane].emplace_back(result.symbol, result.code_error || result.disparity_error);
+}
+
+}  // namespace tb

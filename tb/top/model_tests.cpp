@@ -1,0 +1,156 @@
+// Pin models against each other, without the router
+#include "../../refmodel/crc.h"
+#include "../../refmodel/tests/check.h"
+#include "link_phy.h"
+#include "rgmii_phy.h"
+#include "uart_model.h"
+
+using namespace tb;
+
+namespace {
+
+template <typename Watch>
+void run_until(Scheduler& scheduler, Time end, Watch watch) {
+  while (scheduler.next() <= end) {
+    scheduler.run(scheduler.next());
+    watch();
+  }
+}
+
+Bytes pattern(size_t size, uint8_t seed) {
+  Bytes out(size);
+  for (size_t i = 0; i < size; ++i) out[i] = static_cast<uint8_t>(seed * 31 + i * 13);
+  return out;
+}
+
+struct LinkLoop {
+  Scheduler scheduler;
+  uint8_t clock = 0, d0 = 0, d1 = 0;
+  uint8_t back_clock = 0, back_d0 = 0, back_d1 = 0;
+  LinkPhy sender{scheduler, LinkPins{&clock, &d0, &d1, &back_clock, &back_d0, &back_d1}, 0, 0};
+  LinkPhy receiver{scheduler, LinkPins{&back_clock, &back_d0, &back_d1, &clock, &d0, &d1}, 0, 1234};
+  std::vector<SymbolPair> got;
+  uint64_t errors = 0;
+  int sent = 0;
+
+  explicit LinkLoop(double ppm) {
+    sender.set_ppm(ppm);
+    receiver.sample_delay = 0;
+    sender.next_pair = [this] {
+      const int n = sent++;
+      if (n < 8 || n % 100 == 0) return SymbolPair{{rimini::K(28, 5), rimini::K(28, 5)}};
+      return SymbolPair{{rimini::D(uint8_t(n)), rimini::D(uint8_t(n * 3))}};
+    };
+    receiver.on_pair = [this](const SymbolPair& pair, bool error) {
+      got.push_back(pair);
+      errors += error;
+    };
+    sender.start();
+    receiver.start();
+  }
+
+  int check_sequence() const {
+    // the received stream must be a contiguous piece of what was sent
+    int bad = 0;
+    size_t first = 0;
+    while (first < got.size() && got[first].lane[0].control) ++first;
+    if (first >= got.size()) return 1;
+    int n = got[first].lane[0].value;
+    for (size_t i = first; i < got.size(); ++i) {
+      while (n % 100 == 0) ++n;
+      if (got[i].lane[0].control) continue;
+      if (got[i].lane[0].value != uint8_t(n) || got[i].lane[1].value != uint8_t(n * 3)) ++bad;
+      ++n;
+    }
+    return bad;
+  }
+};
+
+}  // namespace
+
+TEST(link_phy_loopback) {
+  LinkLoop loop(0);
+  run_until(loop.scheduler, 20 * kUs, [&] {
+    loop.sender.watch();
+    loop.receiver.watch();
+  });
+  CHECK(loop.receiver.aligned());
+  CHECK(loop.got.size() > 900);
+  CHECK_EQ(loop.errors, 0u);
+  CHECK_EQ(loop.check_sequence(), 0);
+}
+
+TEST(link_phy_loopback_300ppm_and_skew) {
+  LinkLoop loop(300);
+  loop.sender.set_skew_bits(1, 3);
+  run_until(loop.scheduler, 20 * kUs, [&] {
+    loop.sender.watch();
+    loop.receiver.watch();
+  });
+  CHECK(loop.receiver.aligned());
+  CHECK_EQ(loop.errors, 0u);
+  CHECK_EQ(loop.check_sequence(), 0);
+}
+
+TEST(link_phy_flipped_bit_is_seen) {
+  LinkLoop loop(0);
+  loop.scheduler.at(10 * kUs, [&] { loop.sender.flip_next_bit(0, 4); });
+  run_until(loop.scheduler, 20 * kUs, [&] {
+    loop.sender.watch();
+    loop.receiver.watch();
+  });
+  CHECK(loop.errors + loop.check_sequence() > 0);
+}
+
+TEST(rgmii_phy_loopback) {
+  Scheduler scheduler;
+  uint8_t rxc = 0, rx_ctl = 0, rxd = 0, txc = 0, tx_ctl = 0, txd = 0;
+  RgmiiPhy sender(scheduler, RgmiiPins{&rxc, &rx_ctl, &rxd, &txc, &tx_ctl, &txd}, 100, 0);
+  RgmiiPhy receiver(scheduler, RgmiiPins{&txc, &tx_ctl, &txd, &rxc, &rx_ctl, &rxd}, -100, 3000);
+  receiver.sample_delay = 0;
+  std::vector<RgmiiReceived> got;
+  receiver.on_frame = [&](const RgmiiReceived& frame) { got.push_back(frame); };
+  sender.start();
+  receiver.start();
+  rimini::EthFields fields;
+  fields.source = 0x0200000000AAull;
+  fields.payload = pattern(100, 1);
+  const Bytes first = rimini::eth_frame(fields);
+  fields.payload = pattern(46, 2);
+  const Bytes second = rimini::eth_frame(fields);
+  sender.send(first);
+  RgmiiSend bad;
+  bad.error_at = 20;
+  sender.send(second, bad);
+  sender.send(second);
+  run_until(scheduler, 10 * kUs, [&] {
+    sender.watch();
+    receiver.watch();
+  });
+  CHECK_EQ(got.size(), 3u);
+  if (got.size() != 3) return;
+  CHECK(got[0].frame == first && !got[0].error);
+  CHECK(got[1].frame == second && got[1].error);
+  CHECK(got[2].frame == second && !got[2].error);
+  CHECK(rimini::eth_fcs_ok(got[2].frame));
+  CHECK(receiver.minimum_gap >= 12);
+}
+
+TEST(uart_loopback) {
+  Scheduler scheduler;
+  uint8_t line = 1, back = 1;
+  const double bit = 1e12 / 115200;
+  UartModel sender(scheduler, &line, &back, bit);
+  UartModel receiver(scheduler, &back, &line, bit * 1.02);
+  sender.start();
+  receiver.start();
+  rimini::SpaceHeader header;
+  header.apid = 0x123;
+  const Bytes space = rimini::space_packet(header, pattern(18, 3));
+  sender.send(rimini::uart_frame(space));
+  run_until(scheduler, 4000 * kUs, [&] { receiver.watch(); });
+  auto frame = receiver.deframer.pop();
+  CHECK(frame.has_value());
+  CHECK(frame && frame->crc_ok && frame->space == space);
+  CHECK_EQ(receiver.framing_errors, 0u);
+}
