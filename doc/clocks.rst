@@ -1,0 +1,195 @@
+Clock and reset plan
+====================
+
+The router runs from one 25 MHz oscillator. PLL A multiplies it to the 250 MHz
+link bit clock, the 125 MHz Ethernet clock and the 50 MHz control clock. PLL B
+takes the 50 MHz control clock as its reference and makes the 90 MHz core
+clock. The link bit clock reaches each side of the die as an edge clock, and a
+CLKDIVF on each side divides it to that side's 125 MHz link word clock. Ten
+more clocks arrive from outside, one from each RGMII PHY and one forwarded
+clock from each board link. Every clock crossing goes through a synchronizer
+from rtl/common or the unit that owns it, and no two of our clocks are treated
+as related, even where one PLL makes both.
+
+Clocks
+------
+
+============  =========  ============================================  ==============  ==========================================
+Clock         Frequency  Source                                        Network         Drives
+============  =========  ============================================  ==============  ==========================================
+clk_osc_25    25 MHz     oscillator on A24 (URC_GPLL1T_IN)             PLL input only  PLL A
+clk_lb_l/r    250 MHz    PLL A CLKOP                                   edge clock      ODDRX2F and CLKDIVF of the side
+clk_lw_l/r    125 MHz    CLKDIVF of the side                           global 0 to 7   link logic, link buffers, ODDRX2F SCLK
+clk_eth       125 MHz    PLL A CLKOS                                   global 0 to 7   Ethernet MACs, Ethernet buffers, ODDRX1F
+clk_ctrl      50 MHz     PLL A CLKOS2                                  global 0 to 7   UARTs, control, register bus, PLL B
+clk_core      90 MHz     PLL B CLKOP                                   global 0 to 7   source engines, scheduler, crossbar, tables
+eth_rxc[e]    125 MHz    PHY, PCLKT pin of its bank                    global          IDDRX1F, byte FIFO write side
+link_rxc[l]   250 MHz    board, PCLKT pin of its side                  global          IDDRX1F, symbol aligner, FIFO write side
+============  =========  ============================================  ==============  ==========================================
+
+The design uses 15 of the 16 primary clock networks. In nextpnr only networks
+0 to 7 reach general routing, and any clock that drives a block RAM, a PLL
+input or logic as data must use one of them. Five clocks do: clk_core,
+clk_eth, clk_ctrl and the two link word clocks, because all five clock block
+RAMs and clk_ctrl is also the reference of PLL B. The ten receive clocks drive
+only IOLOGIC, flip-flops and LUT RAM write ports, so they can take networks 8
+to 15. nextpnr numbers the networks in its own order, so the first full place
+and route must show all fifteen clocks on global networks and these five on
+networks 0 to 7.
+
+Each global clock enters its network through a DCCA that we instantiate, so
+the clock names above survive synthesis and the LPF frequencies find their
+nets. Every DCCA has its enable tied high. Gating a clock off during reset
+would also stop the reset synchronizers that must see it run.
+
+PLL settings
+------------
+
+Both PLLs use CLKOP as feedback. The ECP5 EHXPLLL limits are 8 to 400 MHz at
+CLKI, 3.125 to 400 MHz at the phase detector, 400 to 800 MHz for the VCO and
+3.125 to 400 MHz at an output.
+
+=========================  ===============  ===============
+Setting                    PLL A            PLL B
+=========================  ===============  ===============
+Site                       EHXPLL_UR        placed by nextpnr
+CLKI                       25 MHz (A24)     50 MHz (clk_ctrl)
+CLKI_DIV                   1                5
+Phase detector             25 MHz           10 MHz
+CLKFB_DIV                  10               9
+VCO                        500 MHz          720 MHz
+CLKOP_DIV                  2 (250 MHz)      8 (90 MHz)
+CLKOS_DIV                  4 (125 MHz)      off
+CLKOS2_DIV                 10 (50 MHz)      off
+CLKOP_CPHASE               0                3
+=========================  ===============  ===============
+
+PLL A is exactly what ``ecppll -i 25 -o 250 --clkout1 125 --clkout2 50``
+gives (Trellis 1.4). For PLL B, ``ecppll -i 50 -o 90`` chooses a 630 MHz VCO
+(CLKOP_DIV 7). We keep CLKOP_DIV 8 and a 720 MHz VCO, which the limits above
+allow with the same CLKI_DIV and CLKFB_DIV, and take its CLKOP_CPHASE by the
+rule ecppll uses for the primary output, (CLKOP_DIV - 1) / 2. Both PLLs carry
+ecppll's loop filter attributes (ICP_CURRENT 12, LPF_RESISTOR 8).
+
+The 90 MHz core clock cannot come from PLL A, because 90 MHz does not divide
+the 500 MHz VCO that the 250 MHz link bit clock needs. The oscillator on A24
+reaches the upper-right PLL over its dedicated input, and nextpnr places PLL A
+there because it is the PLL nearest the pin.
+
+Edge clocks and gearing
+-----------------------
+
+All nine transmit pairs of a side are in one bank (bank 6 on the left, bank 3
+on the right), so each side needs one edge clock and one CLKDIVF.
+
+======================  =========================================  ======================================
+Block                   Left side (links 0 to 2)                   Right side (links 3 to 5)
+======================  =========================================  ======================================
+Edge clock source       PLL A CLKOP through ECLKBRIDGECS           PLL A CLKOP, dedicated corner path
+ECLKSYNCB               ECLKI from the bridge, drives bank 6 ECLK  ECLKI from PLL A, drives bank 3 ECLK
+CLKDIVF                 DIV 2.0, clk_lw_l                          DIV 2.0, clk_lw_r
+Transmit cells          ODDRX2F, ECLK clk_lb_l, SCLK clk_lw_l      ODDRX2F, ECLK clk_lb_r, SCLK clk_lw_r
+======================  =========================================  ======================================
+
+PLL A sits in the upper-right corner, so its CLKOP has a dedicated path to the
+right-side edge clocks but not to the left. The left side crosses the die
+through the edge clock bridge. A trial place and route of this clock
+structure alone (PLL A, the bridge, both ECLKSYNCB and CLKDIVF, and ODDRX2F in
+banks 6 and 3) routed both edge clocks on dedicated paths, without the
+``no route found, general routing will be used`` message that nextpnr prints
+when it falls back to fabric routing. Only one bridge is used, which leaves
+the second bridge spare.
+
+The x2 gearing needs the CLKDIVF output in phase with the edge clock at every
+ODDRX2F of the side. The start sequence below releases the CLKDIVF and
+ODDRX2F resets while the edge clock is stopped, so every divider and gearbox
+starts on the same edge. Our simulation models keep this relation too: the
+CLKDIVF model toggles on the edge clock's rising edge, so the divided clock
+rises on the same simulation time step as every second edge clock rise, and a
+testbench sees the divided clock with the edge clock's phase.
+
+The receivers run at x1. Each link captures its lanes with IDDRX1F on its own
+forwarded clock, and the data pins use DELAYG in the SCLK_ALIGNED mode because
+the board sends the clock edge-aligned with the data. RGMII receive uses
+IDDRX1F with DELAYG in the SCLK_CENTERED mode, because the PHYs add the 2 ns
+clock delay. RGMII transmit uses ODDRX1F on clk_eth, with TXC made by an
+ODDRX1F that sends 1 then 0, and the PHY again adds the delay.
+
+Start and reset sequence
+------------------------
+
+Every domain has its own active-high reset, asserted asynchronously and
+released on its own clock. A released reset stays asserted for at least 16
+cycles of the domain's clock after its request goes away, counted in the
+domain, so a one-cycle request still gives a full reset.
+
+========  ========================  ===========================================================
+Step      Domain                    Action
+========  ========================  ===========================================================
+1         none                      Power-on and PLL A lock gate rst_ctrl.
+2         clk_ctrl                  rst_ctrl is released 16 cycles after PLL A locks.
+3         clk_ctrl                  Each side's ECLKSYNCB is stopped, its CLKDIVF and ODDRX2F
+                                    resets are released, and the edge clock is started again.
+4         clk_ctrl                  The sequencer waits for PLL B lock.
+5         all                       rst_core, rst_eth, rst_lw_l and rst_lw_r are released, each
+                                    on its own clock.
+========  ========================  ===========================================================
+
+Each step in clk_ctrl waits 16 control cycles. A loss of PLL A lock asserts
+every reset at once and stops the edge clocks through the CLKDIVF resets, and
+the sequence restarts from step 2 when lock returns. A loss of PLL B lock
+asserts rst_core alone.
+
+The control unit can reset the core, Ethernet and link word domains through
+its domain reset register (soft_reset_req, in clk_ctrl). A request of any
+length holds the domain's request for at least 16 control cycles. The control
+domain itself is reset only by power-on and PLL A lock.
+
+A receive domain is held in reset while its clock is lost. A divide-by-16
+counter runs on the receive clock, and its top bit is sampled on the local word
+clock (clk_lw of the side, or clk_eth). It toggles every eight receive cycles,
+so it never looks still at any sampling phase, even with zero frequency
+offset. The domain counts as lost after 32 local cycles without a toggle and
+comes back after a run of toggles. The loss holds the receive domain's reset,
+which is released on the receive clock once the clock returns.
+
+Clock crossings
+---------------
+
+The bound is the routed delay that each crossing may have from the source
+register to the first synchronizer stage. A Gray code needs less than one
+period of the source clock between changes, and a held value needs less than
+the two destination cycles that its request spends in the synchronizer. nextpnr
+does not time these paths, so the routed design must be read for them.
+
+==================================  ========================  ========================  ===================================================  =================================
+Crossing                            From                      To                        Synchronizer                                         Bound on routed delay
+==================================  ========================  ========================  ===================================================  =================================
+Ingress committed pointer (13)      port clock                clk_core                  Gray code, two stages (cdc_gray)                      one source period
+Ingress release pointer (13)        clk_core                  port clock                Gray code, two stages (cdc_gray)                      one source period
+Egress write pointer (13)           clk_core                  port clock                Gray code, two stages (cdc_gray)                      one source period
+Egress read pointer (13)            port clock                clk_core                  Gray code, two stages (cdc_gray)                      one source period
+Buffer reset handshake (26)         either side               other side                request and acknowledge levels (reset_bridge)        one source period
+Receive FIFO pointers (10)          eth_rxc, link_rxc         clk_eth, clk_lw           Gray code both ways (lutram_fifo)                     one source period
+Receive FIFO data (10)              eth_rxc, link_rxc         clk_eth, clk_lw           LUT RAM read after the pointer crossing              two destination periods
+Receive clock sampling (10)         eth_rxc, link_rxc         clk_eth, clk_lw           top bit of a divide-by-16 counter, two stages         one source period
+Receive domain reset (10)           clk_eth, clk_lw           eth_rxc, link_rxc         asynchronous assert, released in the receive domain  none (asynchronous)
+Register bridge (4)                 clk_ctrl                  core, eth, lw_l, lw_r     request and acknowledge toggles, held data (reg_cdc)  two destination periods
+Mission time                        clk_ctrl                  clk_core                  held value with request and acknowledge (cdc_word)   two destination periods
+Counter events (12 ports)           port clock                clk_core                  toggle per cause, two stages (cdc_pulse)             one source period
+Port up and link state              clk_lw, clk_eth           clk_core                  level, two stages (cdc_sync)                          one source period
+MAC lookup for Ethernet egress (4)  clk_eth                   clk_core                  request and acknowledge, held address and result     two destination periods
+Domain reset requests (4)           clk_ctrl                  core, eth, lw_l, lw_r     asynchronous assert, released in the domain          none (asynchronous)
+PLL lock                            PLL A, PLL B              clk_ctrl                  two stages                                           none (asynchronous)
+Edge clock start                    clk_ctrl                  ECLKSYNCB, CLKDIVF        STOP and RST of the hard blocks                      none (released while stopped)
+Pins                                UART, PPS, discretes,     clk_ctrl, clk_eth         two stages                                           none (asynchronous)
+                                    MDIO, PHY interrupt
+==================================  ========================  ========================  ===================================================  =================================
+
+A count in brackets is the number of instances. The ports whose clock is not
+clk_core are the Ethernet ports (clk_eth), the links (clk_lw of their side)
+and the UART and control ports (clk_ctrl). Pulses through cdc_pulse must be at
+least three destination cycles apart, which the slowest source (clk_ctrl,
+20 ns) meets against clk_core (11.1 ns). A faster port raises each cause at
+most once per packet, and a minimum packet takes longer than 33 ns on every
+port.
