@@ -20,3 +20,36 @@ $(VERIF_DIR)/model_tests: $(TB_MODELS) tb/top/model_tests.cpp refmodel/tests/mai
 
 tb-models-test: $(VERIF_DIR)/model_tests
 	$(VERIF_DIR)/model_tests
+
+# top-level testbench
+TB_DIR      := $(VERIF_DIR)/top
+TB_BIN      := $(TB_DIR)/Vrimini_top
+TB_SOURCES  := $(filter-out tb/top/model_tests.cpp,$(wildcard tb/top/*.cpp))
+TB_MISSES   := tb/top/expected_misses.txt
+TB_JOBS     ?= 8
+TB_VFLAGS   := --cc --exe --build -j $(TB_JOBS) --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+               --top-module $(TOP) -Mdir $(TB_DIR) -o Vrimini_top \
+               -CFLAGS "-std=c++17 -O2 -DTB_TIMING -I$(abspath tb/top)" -LDFLAGS "$(abspath $(REFMODEL))" -MAKEFLAGS "OPT_FAST=-O2"
+
+$(TB_BIN): $(RTL_FILES) $(SIM_FILES) $(TB_SOURCES) $(wildcard tb/top/*.h) $(REFMODEL)
+	mkdir -p $(TB_DIR)
+	verilator $(TB_VFLAGS) $(SIM_FILES) $(RTL_FILES) $(abspath $(TB_SOURCES)) > $(TB_DIR)/build.log 2>&1 \
+	  || { tail -40 $(TB_DIR)/build.log; exit 1; }
+
+tb-build: $(TB_BIN)
+
+tb-list: $(TB_BIN)
+	$(TB_BIN) --list
+
+tb-ci: $(TB_BIN)
+	$(TB_BIN) --ci --misses $(TB_MISSES)
+
+tb-all: $(TB_BIN)
+	$(TB_BIN) --all --misses $(TB_MISSES)
+
+# one or more tests by name: make tb-one TESTS="tb_smoke tb_short_frames"
+tb-one: $(TB_BIN)
+	$(TB_BIN) --misses $(TB_MISSES) $(TESTS)
+
+tb-rate: $(TB_BIN)
+	$(TB_BIN) --misses $(TB_MISSES) tb_rate_jumbo tb_rate_minimum

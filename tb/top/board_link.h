@@ -1,0 +1,112 @@
+// Board end of the link protocol: frames, credit words and link state
+#pragma once
+#include <deque>
+#include <functional>
+
+#include "../../refmodel/packet.h"
+#include "link_phy.h"
+
+namespace tb {
+
+using rimini::Bytes;
+
+struct LinkSendOptions {
+  bool bad_crc = false;        // flip a CRC bit
+  bool lose_start = false;     // start symbol replaced by a fill symbol
+  bool lose_end = false;       // end symbol replaced by a fill symbol
+  bool end_bad = false;        // frame closed with the end-bad symbol
+  int cut_after_words = -1;    // frame stops after this many words, with no end symbol
+  int fill_every = 0;          // a fill symbol after every N data symbol times
+};
+
+struct LinkReceived {
+  Bytes packet;
+  Time start = 0;   // start symbol at the pins
+  Time end = 0;
+  bool crc_ok = false;
+  bool ended_bad = false;
+};
+
+class BoardLink {
+ public:
+  BoardLink(Scheduler& scheduler, LinkPhy& phy, int index);
+
+  void send(const rimini::Packet& packet, const LinkSendOptions& options, int tag);
+  bool idle() const { return frames_.empty() && stream_.empty(); }
+  size_t queued_frames() const { return frames_.size(); }
+
+  // the board stops freeing buffer units, so the router's credits run out
+  void hold_credits(bool hold) { hold_ = hold; }
+  // the board keeps sending but reports itself down
+  void force_down(bool down) { force_down_ = down; }
+
+  bool router_up() const { return router_state_ == kStateUp; }
+  bool up() const { return state_ == kStateUp; }
+  int router_state() const { return router_state_; }
+
+  std::function<void(int tag, Time end)> on_sent;
+  std::function<void(const LinkReceived&)> on_packet;
+
+  uint64_t frames_sent = 0;
+  uint64_t frames_received = 0;
+  uint64_t crc_errors = 0;
+  uint64_t credit_word_errors = 0;
+  uint64_t protocol_errors = 0;
+  uint64_t longest_credit_gap = 0;
+  uint64_t stalled_symbols = 0;
+
+  static constexpr int kStateDown = 0;
+  static constexpr int kStateAlign = 1;
+  static constexpr int kStateUp = 2;
+  static constexpr int kUnitBytes = 256;
+  static constexpr int kReceiveUnits = 72;
+  static constexpr int kCreditGap = 248;
+
+ private:
+  struct Frame {
+    rimini::Packet packet;
+    LinkSendOptions options;
+    int tag;
+  };
+
+  SymbolPair next_pair();
+  void on_pair(const SymbolPair& pair, bool error);
+  void start_frame();
+  void push_credit_word();
+  void take_credit_word(uint32_t word);
+  uint32_t credit_word() const;
+  void receive_end(bool bad);
+
+  Scheduler& scheduler_;
+  LinkPhy& phy_;
+  int index_;
+
+  // transmit
+  std::deque<Frame> frames_;
+  std::deque<std::pair<SymbolPair, int>> stream_;
+  int since_credit_ = 0;
+  uint8_t charged_ = 0;
+  uint8_t router_limit_ = 0;
+  bool limit_known_ = false;
+  int state_ = kStateDown;
+  bool force_down_ = false;
+
+  // receive
+  enum class Rx { Idle, CreditWord, Frame };
+  Rx rx_ = Rx::Idle;
+  Rx after_credit_ = Rx::Idle;
+  Bytes credit_bytes_;
+  Bytes frame_bytes_;
+  Time frame_start_ = 0;
+  uint64_t since_router_credit_ = 0;
+  uint8_t router_charged_ = 0;
+  uint8_t freed_ = 0;
+  int held_units_ = 0;
+  bool hold_ = false;
+  int router_state_ = kStateDown;
+  int good_credit_words_ = 0;
+};
+
+uint8_t crc8(uint32_t value24);
+
+}  // namespace tb

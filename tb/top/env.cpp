@@ -1,0 +1,299 @@
+#include "env.h"
+
+#include <cmath>
+#include <cstdio>
+
+#include "Vrimini_top.h"
+#include "verilated.h"
+
+namespace tb {
+
+using rimini::Delivery;
+using rimini::IngressResult;
+
+#define ETH_PINS(e)                                                                                  \
+  RgmiiPins {                                                                                        \
+    &top->eth##e##_rxc, &top->eth##e##_rx_ctl, &top->eth##e##_rxd, &top->eth##e##_txc,               \
+        &top->eth##e##_tx_ctl, &top->eth##e##_txd                                                    \
+  }
+#define LINK_PINS(l)                                                                                     \
+  LinkPins {                                                                                             \
+    &top->link##l##_rx_clk, &top->link##l##_rx_d0, &top->link##l##_rx_d1, &top->link##l##_tx_clk,        \
+        &top->link##l##_tx_d0, &top->link##l##_tx_d1                                                     \
+  }
+
+Env::Env(const EnvOptions& options) {
+  context = std::make_unique<VerilatedContext>();
+  top = std::make_unique<Vrimini_top>(context.get(), "top");
+  ticks_per_ps_ = std::pow(10.0, -12 - context->timeprecision());
+  bind(options);
+  start_models(options);
+}
+
+Env::~Env() { top->final(); }
+
+// models and their pins, each PHY and board on its own clock phase
+void Env::bind(const EnvOptions& options) {
+  const RgmiiPins eth_pins[4] = {ETH_PINS(0), ETH_PINS(1), ETH_PINS(2), ETH_PINS(3)};
+  const LinkPins link_pins[6] = {LINK_PINS(0), LINK_PINS(1), LINK_PINS(2), LINK_PINS(3), LINK_PINS(4), LINK_PINS(5)};
+  for (int e = 0; e < 4; ++e)
+    phy.push_back(std::make_unique<RgmiiPhy>(scheduler, eth_pins[e], options.eth_ppm[e], 1000.0 + 1777.0 * e));
+  for (int l = 0; l < 6; ++l) {
+    link_phy.push_back(std::make_unique<LinkPhy>(scheduler, link_pins[l], options.link_ppm[l], 500.0 + 613.0 * l));
+    board.push_back(std::make_unique<BoardLink>(scheduler, *link_phy[l], l));
+  }
+  const double bit = 20000.0 * rimini::kDefaultBaudDivider;
+  uart.push_back(std::make_unique<UartModel>(scheduler, &top->sc0_rxd, &top->sc0_txd, bit));
+  uart.push_back(std::make_unique<UartModel>(scheduler, &top->sc1_rxd, &top->sc1_txd, bit));
+}
+
+void Env::start_models(const EnvOptions& options) {
+  top->clk_osc_25 = 0;
+  top->pps_in = 0;
+  top->disc_in = 0;
+  top->eth0_int_n = top->eth1_int_n = top->eth2_int_n = top->eth3_int_n = 1;
+
+  osc_ = std::make_unique<DriftClock>(40000.0, options.osc_ppm, 10000.0);
+  scheduler.at(osc_->next_edge(), [this] { osc_edge(); });
+
+  for (int e = 0; e < 4; ++e) {
+    phy[e]->on_frame = [this, e](const RgmiiReceived& received) {
+      if (received.error) {
+        fail("Ethernet " + std::to_string(e) + ": frame with TX_ER or a bad preamble");
+        return;
+      }
+      on_observed(e, received.frame, received.start, received.end);
+    };
+    phy[e]->on_frame_sent = [this, e](int tag, Time end) {
+      auto it = eth_tags_[e].find(tag);
+      if (it == eth_tags_[e].end()) return;
+      const Pending pending = it->second;
+      eth_tags_[e].erase(it);
+      accept(e, model.eth_in(e, pending.bytes, pending.receive_error), pending.optional, end);
+    };
+    phy[e]->start();
+  }
+  for (int l = 0; l < 6; ++l) {
+    board[l]->on_packet = [this, l](const LinkReceived& received) {
+      if (received.ended_bad) {
+        ++link_aborts[l];
+        return;
+      }
+      if (!received.crc_ok) {
+        fail("link " + std::to_string(l) + ": frame with a bad CRC from the router");
+        return;
+      }
+      on_observed(rimini::kPortLink0 + l, received.packet, received.start, received.end);
+    };
+    board[l]->on_sent = [this, l](int tag, Time end) {
+      auto it = link_tags_[l].find(tag);
+      if (it == link_tags_[l].end()) return;
+      const PendingLink pending = it->second;
+      link_tags_[l].erase(it);
+      const LinkSendOptions& o = pending.options;
+      const bool aborted = o.end_bad || o.lose_end || o.lose_start || o.cut_after_words >= 0;
+      accept(rimini::kPortLink0 + l, model.link_in(l, pending.packet, !o.bad_crc, aborted), pending.optional, end);
+    };
+    link_phy[l]->start();
+  }
+  for (int s = 0; s < 2; ++s) {
+    uart[s]->on_byte = [this, s](uint8_t) {
+      while (auto frame = uart[s]->deframer.pop()) {
+        const Bytes image = rimini::uart_frame(frame->space);
+        Bytes seen = image;
+        if (!frame->crc_ok) seen.back() ^= 0xFF;
+        on_observed(rimini::kPortSc0 + s, seen, now(), now());
+      }
+    };
+    uart[s]->on_sent = [this, s](int tag, Time end) {
+      auto it = sc_tags_[s].find(tag);
+      if (it == sc_tags_[s].end()) return;
+      const Pending pending = it->second;
+      sc_tags_[s].erase(it);
+      accept(rimini::kPortSc0 + s, model.sc_in(s, pending.bytes), pending.optional, end);
+    };
+    uart[s]->start();
+  }
+  top->eval();
+}
+
+void Env::osc_edge() {
+  top->clk_osc_25 ^= 1;
+  scheduler.at(osc_->next_edge(), [this] { osc_edge(); });
+}
+
+// time
+Time Env::model_next() const {
+#ifdef TB_TIMING
+  if (top->eventsPending()) return static_cast<Time>(std::ceil(top->nextTimeSlot() / ticks_per_ps_));
+#endif
+  return kNever;
+}
+
+void Env::run(Time duration) {
+  const Time end = now() + duration;
+  while (true) {
+    const Time next = std::min(scheduler.next(), model_next());
+    if (next > end) {
+      scheduler.run(end);
+      context->time(static_cast<uint64_t>(std::llround(end * ticks_per_ps_)));
+      return;
+    }
+    context->time(static_cast<uint64_t>(std::llround(next * ticks_per_ps_)));
+    scheduler.run(next);
+    top->eval();
+    for (auto& model : phy) model->watch();
+    for (auto& model : link_phy) model->watch();
+    for (auto& model : uart) model->watch();
+    if (context->gotFinish()) {
+      fail("the design called $finish");
+      return;
+    }
+  }
+}
+
+bool Env::drain(Time timeout) {
+  return run_until([this] { return scoreboard.outstanding() == 0 && inputs_idle(); }, timeout);
+}
+
+bool Env::inputs_idle() const {
+  for (const auto& model : phy)
+    if (!model->idle()) return false;
+  for (const auto& model : board)
+    if (!model->idle()) return false;
+  for (const auto& model : uart)
+    if (!model->idle()) return false;
+  return true;
+}
+
+// traffic
+int Env::eth_send(int eth, const Bytes& frame, const RgmiiSend& options, bool optional) {
+  const int tag = next_tag_++;
+  Pending pending;
+  pending.bytes = frame;
+  pending.optional = optional;
+  pending.receive_error = options.error_at >= 0;
+  if (options.cut_after >= 0 && options.cut_after < static_cast<int>(frame.size())) {
+    pending.bytes.resize(options.cut_after);
+    pending.receive_error = true;
+  }
+  eth_tags_[eth][tag] = pending;
+  phy[eth]->tag = tag;
+  phy[eth]->send(frame, options);
+  return tag;
+}
+
+int Env::sc_send(int sc, const Bytes& uart_bytes, bool optional) {
+  const int tag = next_tag_++;
+  sc_tags_[sc][tag] = Pending{uart_bytes, optional, false};
+  uart[sc]->send(uart_bytes, tag);
+  return tag;
+}
+
+int Env::link_send(int link, const rimini::Packet& packet, const LinkSendOptions& options, bool optional) {
+  const int tag = next_tag_++;
+  link_tags_[link][tag] = PendingLink{packet, options, optional};
+  board[link]->send(packet, options, tag);
+  return tag;
+}
+
+void Env::accept(int source, const IngressResult& result, bool optional, Time end) {
+  for (Delivery delivery : result.deliveries) {
+    delivery.optional = optional;
+    Timing& timing = timings[delivery.id];
+    timing.ingress_end = end;
+    timing.source = source;
+    timing.destination = delivery.destination;
+    timing.bytes = delivery.image.size();
+    scoreboard.expect(delivery);
+  }
+}
+
+void Env::on_observed(int port, const Bytes& image, Time start, Time end) {
+  ++observed[port];
+  const rimini::Observation seen = scoreboard.observe(port, image);
+  if (seen.verdict != rimini::Verdict::Match) {
+    fail(seen.detail);
+    return;
+  }
+  Timing& timing = timings[seen.id];
+  timing.egress_start = start;
+  timing.egress_end = end;
+  if (seen.source == rimini::kPortCtrl && port == rimini::kPortSc0 + telecommand_sc) replies_.push_back(image);
+}
+
+// register access through telecommands
+Bytes Env::build_telecommand(const std::vector<uint32_t>& words) {
+  Bytes data(model.telecommand_offset[rimini::kPortSc0 + telecommand_sc] - rimini::kSpaceHeaderBytes, 0);
+  for (uint32_t word : words) rimini::put32(data, word);
+  rimini::SpaceHeader header;
+  header.apid = telecommand_apid;
+  header.sequence_count = sequence_++ & 0x3FFF;
+  return rimini::uart_frame(rimini::space_packet(header, data));
+}
+
+void Env::reg_write(uint16_t address, const std::vector<uint32_t>& data) {
+  for (size_t first = 0; first < data.size(); first += 255) {
+    const size_t count = std::min<size_t>(255, data.size() - first);
+    if (write_batch_.size() + count + 1 > kBatchWords) flush_writes();
+    write_batch_.push_back(rimini::telecommand_word(rimini::tc::kOpWrite, static_cast<int>(count),
+                                                    static_cast<uint16_t>(address + first)));
+    write_batch_.insert(write_batch_.end(), data.begin() + first, data.begin() + first + count);
+  }
+}
+
+bool Env::flush_writes(Time timeout) {
+  if (write_batch_.empty()) return true;
+  const size_t before = replies_.size();
+  sc_send(telecommand_sc, build_telecommand(write_batch_));
+  write_batch_.clear();
+  const bool ok = run_until([&] { return replies_.size() > before; }, timeout);
+  if (!ok) fail("no reply to a write telecommand");
+  return ok;
+}
+
+bool Env::reg_read(uint16_t address, int count, std::vector<uint32_t>& data, Time timeout) {
+  flush_writes(timeout);
+  const size_t before = replies_.size();
+  sc_send(telecommand_sc, build_telecommand({rimini::telecommand_word(rimini::tc::kOpRead, count, address)}));
+  if (!run_until([&] { return replies_.size() > before; }, timeout)) {
+    fail("no reply to a read telecommand");
+    return false;
+  }
+  // sync marker, space packet header and pad, then the status word and the data
+  const Bytes& reply = replies_.back();
+  const size_t first = 4 + model.telecommand_offset[rimini::kPortSc0 + telecommand_sc] + 4;
+  data.clear();
+  for (int i = 0; i < count && first + 4 * i + 4 <= reply.size() - 2; ++i) data.push_back(rimini::get32(reply, first + 4 * i));
+  return static_cast<int>(data.size()) == count;
+}
+
+// pins
+void Env::pulse_pps() {
+  top->pps_in = 1;
+  scheduler.after(1 * kUs, [this] { top->pps_in = 0; });
+}
+
+void Env::set_discretes(uint8_t value) { top->disc_in = value & 0x1F; }
+uint8_t Env::discretes_out() const { return top->disc_out; }
+
+// results
+void Env::fail(const std::string& message) {
+  char stamp[32];
+  std::snprintf(stamp, sizeof stamp, "%.3f us: ", now() / 1e6);
+  failures_.push_back(stamp + message);
+  if (failures_.size() <= 20) std::printf("  FAIL %s\n", failures_.back().c_str());
+}
+
+void Env::note(const std::string& message) {
+  std::printf("  %.3f us: %s\n", now() / 1e6, message.c_str());
+}
+
+bool Env::check_scoreboard_empty(const std::string& when) {
+  if (scoreboard.outstanding() == 0) return true;
+  fail(when + ": " + std::to_string(scoreboard.outstanding()) + " packets never came out");
+  for (const std::string& line : scoreboard.missing_report(5)) fail("  " + line);
+  return false;
+}
+
+}  // namespace tb

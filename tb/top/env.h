@@ -1,0 +1,134 @@
+// Test environment: rimini_top, its pin models and the reference model as scoreboard
+#pragma once
+#include <map>
+#include <memory>
+#include <string>
+#include <vector>
+
+#include "../../refmodel/router.h"
+#include "../../refmodel/scoreboard.h"
+#include "board_link.h"
+#include "link_phy.h"
+#include "rgmii_phy.h"
+#include "sim.h"
+#include "uart_model.h"
+
+class VerilatedContext;
+class Vrimini_top;
+
+namespace tb {
+
+struct EnvOptions {
+  double osc_ppm = 0;
+  double eth_ppm[4] = {0, 0, 0, 0};
+  double link_ppm[6] = {0, 0, 0, 0, 0, 0};
+  uint32_t seed = 1;
+  bool trace = false;
+};
+
+// arrival and departure of one delivery at the pins, for the latency figures
+struct Timing {
+  Time ingress_end = 0;
+  Time egress_start = 0;
+  Time egress_end = 0;
+  int source = 0;
+  int destination = 0;
+  size_t bytes = 0;
+};
+
+class Env {
+ public:
+  explicit Env(const EnvOptions& options = EnvOptions());
+  ~Env();
+
+  Scheduler scheduler;
+  std::unique_ptr<VerilatedContext> context;
+  std::unique_ptr<Vrimini_top> top;
+  std::vector<std::unique_ptr<RgmiiPhy>> phy;
+  std::vector<std::unique_ptr<LinkPhy>> link_phy;
+  std::vector<std::unique_ptr<BoardLink>> board;
+  std::vector<std::unique_ptr<UartModel>> uart;
+  rimini::Router model;
+  rimini::Scoreboard scoreboard;
+
+  // time
+  Time now() const { return scheduler.now(); }
+  void run(Time duration);
+  template <typename Predicate>
+  bool run_until(Predicate done, Time timeout, Time step = 200 * kNs) {
+    const Time end = now() + timeout;
+    while (now() < end) {
+      if (done()) return true;
+      run(std::min(step, end - now()));
+    }
+    return done();
+  }
+  bool drain(Time timeout);
+  bool inputs_idle() const;
+
+  // traffic at the pins; the model and scoreboard take each packet when its last byte has arrived
+  int eth_send(int eth, const Bytes& frame, const RgmiiSend& options = RgmiiSend(), bool optional = false);
+  int sc_send(int sc, const Bytes& uart_bytes, bool optional = false);
+  int link_send(int link, const rimini::Packet& packet, const LinkSendOptions& options = LinkSendOptions(),
+                bool optional = false);
+
+  // register bus through telecommands from spacecraft computer 0
+  void reg_write(uint16_t address, const std::vector<uint32_t>& data);
+  bool reg_read(uint16_t address, int count, std::vector<uint32_t>& data, Time timeout = 400 * kUs);
+  bool flush_writes(Time timeout = 400 * kUs);
+  void set_baud_divider(int sc, uint32_t divider);
+
+  // domain reset through the global register, or port control
+  void pulse_pps();
+  void set_discretes(uint8_t value);
+  uint8_t discretes_out() const;
+
+  // results
+  void fail(const std::string& message);
+  void note(const std::string& message);
+  int failures() const { return static_cast<int>(failures_.size()); }
+  const std::vector<std::string>& failure_list() const { return failures_; }
+  bool check_scoreboard_empty(const std::string& when);
+  std::map<uint64_t, Timing> timings;
+  uint64_t observed[rimini::kNumPorts] = {};
+  uint64_t link_aborts[6] = {};
+
+  // config telecommands
+  uint16_t telecommand_apid = 0;
+  int telecommand_sc = 0;
+  Bytes build_telecommand(const std::vector<uint32_t>& words);
+
+ private:
+  struct Pending {
+    Bytes bytes;
+    bool optional = false;
+    bool receive_error = false;
+  };
+  struct PendingLink {
+    rimini::Packet packet;
+    LinkSendOptions options;
+    bool optional = false;
+  };
+  static constexpr size_t kBatchWords = 240;
+
+  void bind(const EnvOptions& options);
+  void start_models(const EnvOptions& options);
+  void osc_edge();
+  Time model_next() const;
+  void on_observed(int port, const Bytes& image, Time start, Time end);
+  void accept(int source, const rimini::IngressResult& result, bool optional, Time end);
+
+  double ticks_per_ps_ = 1.0;
+  Time osc_half_ = 20000;
+  std::unique_ptr<DriftClock> osc_;
+  std::vector<uint32_t> write_batch_;
+  std::vector<std::string> failures_;
+  std::vector<Bytes> replies_;
+  int next_tag_ = 1;
+  std::map<int, Pending> eth_tags_[4];
+  std::map<int, Pending> sc_tags_[2];
+  std::map<int, PendingLink> link_tags_[6];
+  uint16_t sequence_ = 0;
+};
+
+}  // namespace tb

@@ -1,0 +1,153 @@
+#include "setup.h"
+
+#include <cstdio>
+
+namespace tb {
+
+using rimini::kNumPorts;
+
+Mac host_mac(int eth, int flow) { return 0x020000000000ull | (Mac(0xE0 + eth) << 8) | Mac(flow & 0xFF); }
+Mac router_mac(int eth) { return 0x02524D490000ull | Mac(eth); }
+Mac destination_mac(int index) { return 0x0A0000000000ull | Mac(index); }
+
+Flow& Traffic::add(int source, uint16_t mask, int mac_index) {
+  Flow flow;
+  flow.source = source;
+  flow.rid = next_rid_++;
+  flow.mask = mask;
+  flow.mac_index = mac_index;
+  flow.flow = next_flow_[source]++;
+  flow.apid = static_cast<uint16_t>(0x300 + flow.rid % 0x100 + 0x100 * (source - rimini::kPortSc0));
+  flows.push_back(flow);
+  return flows.back();
+}
+
+void Traffic::program() {
+  for (const Flow& flow : flows) {
+    if (rimini::is_eth(flow.source)) {
+      const Mac mac = host_mac(flow.source, flow.flow);
+      const uint16_t entry = static_cast<uint16_t>(rimini::reg::kSourceCam + flow.source * rimini::reg::kCamStride + 2 * flow.flow);
+      env_.reg_write(entry, {static_cast<uint32_t>(mac >> 16),
+                             (1u << 31) | (uint32_t(flow.rid) << 16) | static_cast<uint32_t>(mac & 0xFFFF)});
+    }
+    if (rimini::is_sc(flow.source))
+      env_.reg_write(static_cast<uint16_t>(rimini::reg::kApid + flow.apid), {(1u << 11) | flow.rid});
+    env_.reg_write(static_cast<uint16_t>(rimini::reg::kRoute + flow.rid),
+                   {(uint32_t(flow.mac_index) << 13) | flow.mask});
+  }
+  env_.flush_writes();
+}
+
+// the first eight bytes name the flow and the packet, so every packet is unique
+Bytes Traffic::payload(Flow& flow, size_t bytes) {
+  Bytes out(bytes);
+  const uint32_t sequence = flow.sequence++;
+  for (size_t i = 0; i < bytes; ++i) {
+    if (i < 4) out[i] = static_cast<uint8_t>(flow.rid >> (8 * (3 - i)));
+    else if (i < 8) out[i] = static_cast<uint8_t>(sequence >> (8 * (7 - i)));
+    else out[i] = static_cast<uint8_t>(i * 29 + sequence * 7 + flow.rid);
+  }
+  return out;
+}
+
+int Traffic::send(Flow& flow, size_t size, const RgmiiSend& eth_options, const LinkSendOptions& link_options,
+                  bool optional) {
+  if (rimini::is_eth(flow.source)) {
+    rimini::EthFields fields;
+    fields.destination = router_mac(flow.source);
+    fields.source = host_mac(flow.source, flow.flow);
+    fields.ethertype = 0x88B5;
+    fields.payload = payload(flow, size - rimini::kEthHeaderBytes - rimini::kEthFcsBytes);
+    return env_.eth_send(flow.source, rimini::eth_frame(fields, false), eth_options, optional);
+  }
+  if (rimini::is_link(flow.source)) {
+    Packet packet = rimini::make_packet(flow.rid, static_cast<uint8_t>(flow.source), payload(flow, size - rimini::kHeaderBytes));
+    return env_.link_send(flow.source - rimini::kPortLink0, packet, link_options, optional);
+  }
+  rimini::SpaceHeader header;
+  header.apid = flow.apid;
+  const Bytes space = rimini::space_packet(header, payload(flow, size - rimini::kSpaceHeaderBytes));
+  return env_.sc_send(flow.source - rimini::kPortSc0, rimini::uart_frame(space), optional);
+}
+
+bool wait_links_up(Env& env, Time timeout) {
+  const bool ok = env.run_until(
+      [&] {
+        for (const auto& board : env.board)
+          if (!board->router_up() || !board->up()) return false;
+        return true;
+      },
+      timeout);
+  if (!ok) {
+    std::string states;
+    for (const auto& board : env.board) states += " " + std::to_string(board->router_state());
+    env.fail("links not up, router states" + states);
+  }
+  return ok;
+}
+
+// The control port's reply routing ID for spacecraft computer 0 goes back to it, and the router MACs
+// and destination MAC table are filled so that Ethernet egress frames can be predicted.
+bool bring_up(Env& env, bool wait_links) {
+  env.run(30 * kUs);
+  std::vector<uint32_t> id;
+  if (!env.reg_read(rimini::reg::kId, 1, id)) return false;
+  if (id[0] != rimini::reg::kIdValue) {
+    env.fail("ID register reads " + std::to_string(id[0]));
+    return false;
+  }
+  for (int e = 0; e < rimini::kNumEth; ++e) {
+    const uint16_t base = static_cast<uint16_t>(rimini::reg::kPortSettings + e * rimini::reg::kPortStride);
+    env.reg_write(base + rimini::reg::kPortMacHigh, {static_cast<uint32_t>(router_mac(e) >> 16)});
+    env.reg_write(base + rimini::reg::kPortMacLow, {static_cast<uint32_t>(router_mac(e) & 0xFFFF)});
+  }
+  std::vector<uint32_t> macs;
+  for (int n = 0; n < rimini::kMacEntries; ++n) {
+    macs.push_back(static_cast<uint32_t>(destination_mac(n) >> 16));
+    macs.push_back(static_cast<uint32_t>(destination_mac(n) & 0xFFFF));
+  }
+  env.reg_write(rimini::reg::kDestinationMac, macs);
+  if (!env.flush_writes()) return false;
+  return !wait_links || wait_links_up(env, 200 * kUs);
+}
+
+uint32_t read_counter(Env& env, int port, int cause_index) {
+  std::vector<uint32_t> value;
+  if (!env.reg_read(static_cast<uint16_t>(rimini::reg::kCounters + port * rimini::cause::kCount + cause_index), 1, value))
+    return ~0u;
+  return value[0];
+}
+
+bool check_counter(Env& env, int port, int cause_index, uint32_t expected, const std::string& what) {
+  const uint32_t value = read_counter(env, port, cause_index);
+  if (value == expected) return true;
+  env.fail(what + ": counter " + std::to_string(port * rimini::cause::kCount + cause_index) + " reads " +
+           std::to_string(value) + ", expected " + std::to_string(expected));
+  return false;
+}
+
+bool read_counters(Env& env, std::vector<uint32_t>& values) {
+  return env.reg_read(rimini::reg::kCounters, rimini::kNumCounters, values);
+}
+
+// every counter against the model, after the traffic has drained
+bool check_all_counters(Env& env) {
+  std::vector<uint32_t> values;
+  if (!read_counters(env, values)) return false;
+  bool ok = true;
+  for (int index = 0; index < rimini::kNumCounters; ++index) {
+    // the read itself is still in flight in the model's control-port counters
+    if (index / rimini::cause::kCount == rimini::kPortCtrl || index / rimini::cause::kCount == rimini::kPortSc0 + env.telecommand_sc)
+      continue;
+    const uint32_t expected = env.model.counters.at(index);
+    if (values[index] != expected) {
+      env.fail("counter " + std::to_string(index) + " (port " + std::to_string(index / 16) + ", cause " +
+               std::to_string(index % 16) + ") reads " + std::to_string(values[index]) + ", model " +
+               std::to_string(expected));
+      ok = false;
+    }
+  }
+  return ok;
+}
+
+}  // namespace tb
