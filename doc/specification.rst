@@ -1,0 +1,943 @@
+rimini-rtr specification
+========================
+
+The router is a store-and-forward packet switch for a small-satellite payload.
+Thirteen ports surround a 36-bit crossbar in a 90 MHz core. Every port turns
+its traffic into packets of 32-bit words that carry a routing ID, a length and
+the mission time, and holds each packet in its own ingress buffer until the
+packet is known to be good. A scheduler in the core then grants the packet
+when every destination in its multicast set is free, and the crossbar copies
+it to all of them at once. The device is an LFE5U-85F, speed grade 8, in the
+CABGA554 package. The pins are described in doc/pins.rst, the clocks and the
+reset sequence in doc/clocks.rst, and the board link protocol in doc/link.rst.
+
+Ingress means from a port into the core, and egress from the core out of a
+port. For the control port, telecommands arrive at its egress and its replies
+leave through its ingress.
+
+Ports
+-----
+
+====  ==============================  ====================  ==============  =============
+Port  Unit                            Local clock           Ingress buffer  Egress buffer
+====  ==============================  ====================  ==============  =============
+0-3   Ethernet 0 to 3 (RGMII)         clk_eth, 125 MHz      23 blocks       5 blocks
+4-9   Board links 0 to 5              clk_lw_l or clk_lw_r  9 blocks        2 blocks
+10    Spacecraft computer, prime      clk_ctrl, 50 MHz      1 block         1 block
+11    Spacecraft computer, redundant  clk_ctrl, 50 MHz      1 block         1 block
+12    Control port                    clk_ctrl, 50 MHz      1 block         1 block
+====  ==============================  ====================  ==============  =============
+
+Links 0 to 2 sit on the left side of the die and use clk_lw_l. Links 3 to 5
+sit on the right and use clk_lw_r. A block is one 512 x 36 block RAM.
+
+Packets
+-------
+
+Crossbar word
+~~~~~~~~~~~~~
+
+Every packet moves through the router as 36-bit words, and the block RAMs
+store the same word.
+
+=====  ===========  ===========================================================
+Bits   Field        Meaning
+=====  ===========  ===========================================================
+31:0   data         Four packet bytes, the first of them in bits 31:24.
+32     sop          First word of a packet.
+33     eop          Last word of a packet.
+35:34  count        Valid bytes in the last word, 0 meaning four. Bytes fill
+                    from bits 31:24 down. Only meaningful with eop.
+=====  ===========  ===========================================================
+
+Header
+~~~~~~
+
+A packet starts with three header words, followed by its payload. The payload
+starts in bits 31:24 of word 3.
+
+======  =======  ==============================================================
+Word    Bits     Field
+======  =======  ==============================================================
+0       31:21    Routing ID (11 bits, the width of an APID).
+0       20:17    Source port, 0 to 12, written by the ingress at commit.
+0       16:14    Zero.
+0       13:0     Packet length in bytes, header included.
+1       31:0     Mission time, seconds.
+2       31:0     Mission time, 20 ns ticks within the second (0 to 49,999,999).
+======  =======  ==============================================================
+
+The ingress writes words 1 and 2 as zero. The core stamps the mission time
+into them when it first reads the header, so every port is stamped in one
+clock domain. A board link ingress keeps the routing ID that the board sent
+and overwrites its source port field and time.
+
+A packet of L bytes takes ceil(L / 4) words, and its last word has count
+L mod 4. For example, a 58-byte packet is 15 words, and its last word holds
+two bytes (count 2).
+
+Abort marker
+~~~~~~~~~~~~
+
+A word with both sop and eop set is the abort marker. It never occurs in a
+real packet, because the header alone is three words. The marker ends a packet
+that was cut short by a reset, and it may follow any number of words of that
+packet. Every egress discards a packet that ends in an abort, except the board
+link egress, which passes the abort on to the board (see doc/link.rst). Data
+and count bits of an abort word are zero.
+
+Size limits
+~~~~~~~~~~~
+
+Every packet carries at least one payload byte, so the shortest packet
+anywhere is 13 bytes (four words). The longest is 9,216 bytes, which is
+2,304 words, so a 14-bit length field covers every packet. The limits below
+count the whole packet, header included.
+
+================  ============  ============  ============  ===================
+Port type         Ingress min   Ingress max   Egress max    Reason
+================  ============  ============  ============  ===================
+Ethernet          58            9,210         9,210         Ethernet frame
+                                                            of 64 to 9,216
+                                                            bytes
+Board link        13            9,216         9,216         2,304 words
+Spacecraft comp.  20            1,024         1,024         1,024-byte port
+                                                            limit
+Control           20            1,024         1,024         1,024-byte port
+                                                            limit
+================  ============  ============  ============  ===================
+
+The Ethernet figures follow from the frame layout. A frame carries a 14-byte
+MAC header and a 4-byte FCS around its payload, and the packet replaces those
+18 bytes with the 12-byte header, so a packet is 6 bytes shorter than its
+frame. The shortest frame (64 bytes) gives 64 - 6 = 58 bytes, and the longest
+(9,216 bytes) gives 9,210 bytes. Going out, a packet of L bytes makes a frame
+of L + 6 bytes, padded to 64, so 9,210 bytes is the most an Ethernet egress
+can send.
+
+A spacecraft-computer packet is a space packet of at least 6 + 1 header and
+data bytes, rounded up to a whole number of words, plus the 12-byte header:
+12 + 8 = 20 bytes. A control port packet is at least the 12-byte header, the
+8-byte space packet prefix described below and nothing else, so 20 bytes as
+well.
+
+The route lookup clears every destination whose egress maximum the packet
+exceeds and counts the packet as oversize at its source. For example, a
+9,216-byte board packet routed to a link and an Ethernet port reaches only
+the link, because as a frame it would be 9,222 bytes.
+
+Routing tables
+--------------
+
+The tables live in the core and keep their contents through every reset
+except a new configuration of the device.
+
+============================  =============  ==================================
+Table                         Entries        Entry
+============================  =============  ==================================
+Route table                   2,048 x 18     [12:0] destination mask, bit p
+                              (by routing    for port p; [17:13] destination
+                              ID)            MAC index
+APID table                    2,048 x 12     [10:0] routing ID, [11] valid
+                              (by APID)
+Destination MAC table         32 x 48        MAC address for Ethernet egress
+Source-MAC CAM, per Ethernet  32 x 60        valid, MAC address, routing ID
+port
+============================  =============  ==================================
+
+A route entry with an all-zero mask means no route. The packet is then
+dropped and counted at its source.
+
+After configuration every entry is zero, except a small default set that lets
+a spacecraft computer command the router and hear its replies and
+housekeeping without any setup.
+
+===================================  ==========================================
+Default entry                        Meaning
+===================================  ==========================================
+APID 0x7F0 -> routing ID 0x7F0       telecommands from either spacecraft
+                                     computer
+Route 0x7F0 -> ports {12}            to the control port
+Route 0x7F1 -> ports {10}            replies to the prime computer
+Route 0x7F2 -> ports {11}            replies to the redundant computer
+Route 0x7F3 -> ports {10, 11}        housekeeping to both computers
+Reply routing ID of port 10 = 0x7F1  register reset value
+Reply routing ID of port 11 = 0x7F2  register reset value
+Housekeeping routing ID = 0x7F3      register reset value
+===================================  ==========================================
+
+Ethernet ports
+--------------
+
+Each Ethernet port connects an RGMII PHY at 1000 Mb/s, full duplex. The PHY
+is set up by the spacecraft through the port's MDIO registers, and the router
+never negotiates speeds itself.
+
+Receive
+~~~~~~~
+
+The receiver takes the frame from the destination address to the FCS. It
+discards the preamble and the start-of-frame delimiter (0xD5), which must
+follow at least one preamble byte (0x55), and it accepts frames separated by
+eight or more idle bytes. The port then strips the destination and source
+addresses, the EtherType and the FCS. Only the payload is carried, padding
+included, because the router cannot tell padding from data. The destination
+address is not checked, and tagged frames are not understood (their
+EtherType 0x8100 is simply a mismatch).
+
+A frame is committed as a packet only when all of these hold:
+
+* its FCS (CRC-32 of IEEE 802.3) is correct,
+* it is 64 to 9,216 bytes long and RX_ER was never asserted during it,
+* its EtherType equals the port's EtherType register (reset 0x88B5, the IEEE
+  local experimental EtherType 1), and
+* its source address matches a valid entry of the port's source-MAC CAM.
+
+The CAM has 32 entries, each with a valid bit, a MAC address and the routing
+ID that the packet gets. Entries are compared in parallel, and when more
+than one valid entry matches, the lowest-numbered one wins. A frame from an
+unknown source is dropped and counted. We chose dropping over a default
+routing ID, because an unknown instrument on a spacecraft is more likely a
+fault than a guest, and it must not be able to fill a board's queue.
+
+A frame that fails several checks is counted once, under the first failure
+in this order: receive error (RX_ER, or the frame was cut by a reset or a
+lost receive clock), length, FCS, EtherType, unknown source, no room. The
+drop is decided at the end of the frame, and a frame that runs out of buffer
+space is written no further but still checked to its end.
+
+Transmit
+~~~~~~~~
+
+The egress buffer holds a whole packet before its frame starts, because a
+frame cannot pause on the wire. The transmitter sends seven preamble bytes,
+the delimiter, and then:
+
+=======================  ======================================================
+Field                    Content
+=======================  ======================================================
+Destination address      Destination MAC table entry named by the route
+                         entry's MAC index for the packet's routing ID
+Source address           The port's station MAC register
+EtherType                The port's EtherType register
+Payload                  The packet bytes after the header, padded with zero
+                         bytes to at least 46
+FCS                      CRC-32 over the frame
+=======================  ======================================================
+
+Frames waiting in the buffer leave back to back with 12 idle bytes between
+them. The header, including the mission time, is not sent. TX_ER is asserted
+only to cut a frame when the port's buffer is reset mid-frame, so that the
+far end discards it.
+
+Board links
+-----------
+
+Each board link carries two lanes each way at 500 Mb/s with 8b/10b coding,
+which gives 800 Mb/s of payload, or one 32-bit word every 40 ns. Bytes are
+striped across the lanes, lane 0 first, so a word takes two symbol times. A
+frame is a start symbol, the packet words as they are on the crossbar,
+header included, a CRC-32 over the packet bytes and an end symbol. Between
+frames the link sends idle frames that carry commas for symbol alignment and
+a credit word. The symbol codes, the word formats, the lane deskew and the
+link state machine are specified in doc/link.rst.
+
+Flow control uses credits in units of 64 words. The receiver's 9-block
+ingress buffer is 4,608 words, which is 72 units. Both ends send cumulative
+counts, the sender its count of units charged and the receiver its credit
+limit, so a lost credit word, and even a frame whose start symbol was lost,
+leaks no credit. Credit words are also inserted inside frames, at least once
+every 256 symbol times, so a long outbound burst never starves the return
+direction of credit. A frame is charged for the buffer words its packet
+takes, in whole units, so a maximum packet (2,304 words) takes 36 units and
+two of them fill the buffer exactly.
+
+The link egress is a cut-through FIFO of 2 blocks (1,024 words). The link
+can insert fill symbols inside a frame, so a transfer that stalls in the core
+never breaks the frame. A transfer that ends in an abort is sent as an
+aborted frame, which the far end discards.
+
+A link comes up when its receive clock runs, both lanes are aligned and
+deskewed and a fresh credit exchange has happened, and only then is its port
+up in the core. It goes down for any of the faults under Port recovery, and
+it then rejoins by itself, with no router reset. While a link is down its
+egress discards every word that the crossbar sends it, and packets already
+committed in its ingress buffer are still delivered.
+
+The packet checks at a link ingress are the CRC-32, the length field, which
+must equal the bytes received and lie between 13 and 9,216, and the credit
+(a frame beyond the credit given is dropped as no room).
+
+Spacecraft-computer ports
+-------------------------
+
+The two spacecraft-computer ports carry CCSDS space packets over UARTs, as in
+the UART handler of "LACE Network Firmware: A PolarFire FPGA Network for Data
+Routing and Command Interfacing in Space Applications" (Howes, Utah State
+University, 2025), Section 6.2.
+
+UART
+~~~~
+
+The UART sends and receives 8 data bits, least significant bit first, no
+parity and one stop bit. The bit time is set by the port's baud divider
+register in control clock cycles, with a reset value of 434, which gives
+50 MHz / 434 = 115,207 baud (0.006% above 115,200). Divider values below 16
+are taken as 16. The receiver samples each bit in its middle and accepts a
+far end within 2% of the set rate. A byte whose stop bit is 0 is a framing
+error.
+
+Framing
+~~~~~~~
+
+Each space packet on the wire is preceded by the attached sync marker
+0x1ACFFC1D and followed by a CRC-16 over the space packet (primary header and
+data field). The CRC uses the polynomial 0x1021, initial value 0xFFFF, no
+reflection and no final inversion, and is sent high byte first. Its check
+value over the ASCII string "123456789" is 0x29B1.
+
+The receiver hunts for the sync marker byte by byte, and bytes outside a
+packet are discarded without being counted. After the marker it reads the
+6-byte primary header (Section 3.1 of the same reference), whose fields are
+the version (3 bits), type, secondary header flag, APID (11 bits), sequence
+flags, sequence count and the data length field, which is the number of data
+bytes minus one. A space packet is therefore 7 + data length field bytes
+long.
+
+The port drops a space packet, counts it and returns to the hunt when:
+
+=======================================================  =================
+Check                                                    Counted as
+=======================================================  =================
+a stop bit is 0, or more than 1,024 bit times pass       receive error
+between two bytes of one packet
+the version is not 000, or the space packet is not a     header error
+whole number of words (a multiple of 4 bytes), or it
+exceeds 1,012 bytes
+the CRC-16 does not match                                CRC error
+the APID table entry for its APID is not valid           unknown APID
+the ingress buffer has no room or is not ready           no room
+=======================================================  =================
+
+Header errors are found after the sixth header byte, so the rest of such a
+packet is hunted through for the next marker. The 1,012-byte limit is the
+port's 1,024-byte packet limit less the 12-byte header, and 1,024 bit times
+are 8.9 ms at 115,200 baud. The multiple of 4 keeps the router's words
+aligned with the space packet, as in the reference's UART handler. Packet
+type, secondary header flag, sequence flags and sequence count are carried but
+not checked.
+
+A good space packet becomes the payload of a router packet, primary header
+included, with the routing ID from the APID table.
+
+Egress
+~~~~~~
+
+The egress sends the payload after the router header as one space packet,
+framed with the sync marker and CRC-16. The egress buffer (1 block) takes a
+packet only if all of it fits when its first word arrives, and otherwise
+discards and counts it, so a slow UART never holds the crossbar. The egress
+also discards a payload that is not a space packet of its own length, that
+is, shorter than 7 bytes or with a data length field other than the payload
+length minus 7, so the computer never receives a frame that it would parse
+with the wrong length. Sources that send to a spacecraft computer build the
+space packet themselves, by convention with the APID equal to the packet's
+routing ID. The control port does exactly this.
+
+At 115,200 baud a byte takes 86.8 us, so the longest frame (4 + 1,012 + 2
+bytes) takes 88.4 ms.
+
+Control port
+------------
+
+The control port executes telecommands on the register bus, sends a reply
+for each one, and sends housekeeping telemetry. It is an ordinary port of
+the crossbar, so a telecommand can come from any port whose routing ID is
+routed to port 12, and its replies and housekeeping are routed like any
+other packet.
+
+Space packet prefix
+~~~~~~~~~~~~~~~~~~~
+
+Every packet that the control port takes or makes has an 8-byte prefix at the
+start of its payload: a 6-byte space packet primary header and two spare
+bytes. Command words and result words therefore start at payload byte 8,
+which is word 5 of the packet and word-aligned. A telecommand from a
+spacecraft computer arrives with its primary header in the prefix, and a
+telecommand from another port must carry 8 bytes there as well. The control
+port ignores the prefix of a telecommand.
+
+The prefix of a reply or housekeeping packet is a valid primary header, so
+the packet reaches a spacecraft computer as a space packet unchanged:
+
+==================  ===========================================================
+Field               Value
+==================  ===========================================================
+Version             000
+Type                0 (telemetry)
+Secondary header    0
+APID                the packet's routing ID
+Sequence flags      11 (unsegmented)
+Sequence count      one count for every packet the control port makes,
+                    modulo 16,384, starting at 0 after reset
+Data length         payload length - 7
+Spare bytes         0x0000
+==================  ===========================================================
+
+Telecommands
+~~~~~~~~~~~~
+
+After the prefix, a telecommand is a sequence of commands, each a command
+word followed by its data.
+
+=======  ==============================================================
+Bits     Command word field
+=======  ==============================================================
+31:28    Opcode: 1 = write, 2 = read.
+27:16    Word count N, 1 to 255.
+15:0     Start word address.
+=======  ==============================================================
+
+A write is followed by N data words, written to N consecutive addresses. A
+read has no data, and its reply carries N words read from N consecutive
+addresses. Trailing bytes after the last whole word are ignored.
+
+The commands run in order, each one completely before the next, and each is
+checked as a whole before any of it runs. The result of every command is its
+command word with bits 31:28 replaced by a status:
+
+======  ===============  ======================================================
+Status  Name             Meaning and what follows
+======  ===============  ======================================================
+0       ok               The command ran. A read's N words follow its result.
+1       bad address      An address of the range is not mapped, or a write
+                         meets a read-only register, or the range passes
+                         0xFFFF. Nothing is written or read, a write's data
+                         words are skipped, and decoding goes on.
+2       bad command      The opcode is not 1 or 2, or N is 0 or above 255.
+                         Decoding stops.
+3       truncated        A write's data runs past the end of the telecommand.
+                         Nothing is written, and decoding stops.
+4       reply full       The reply has no room for this command's result.
+                         Nothing runs, and decoding stops.
+======  ===============  ======================================================
+
+The reply is one packet per telecommand. Its payload is the prefix followed
+by the results in order, and it is committed after the last command has run.
+A reply may hold at most (1,024 - 12 - 8) / 4 = 251 result words. A command
+needs one word for its result, and a read N more. When a command does not
+fit, its result is written with status 4 if one word is still free, and
+otherwise the reply ends without it. A telecommand holds at most 251 command
+words, so only reads can fill a reply.
+
+The reply's routing ID is the reply routing ID register of the telecommand's
+source port (header word 0, bits 20:17), read when the reply is committed. A
+telecommand whose source port is 12 is discarded and counted, so a reply
+routed back to the control port never runs as a telecommand.
+
+A telecommand is executed only after it has arrived whole, because the
+control egress buffer shows a packet to the port only when its last word is
+in. A telecommand that ends in an abort is never executed.
+
+Housekeeping
+~~~~~~~~~~~~
+
+The control port sends a housekeeping packet every period, set in
+milliseconds by the housekeeping period register (reset 1,000, and 0 stops
+it). The first packet leaves one period after the control domain's reset
+ends or the period register is written. The routing ID is the housekeeping
+routing ID register (reset 0x7F3). The payload is the prefix and then:
+
+======  =======================================================================
+Word    Content
+======  =======================================================================
+0       [31:16] 0x484B, [15:0] housekeeping packet count, modulo 65,536
+1       Mission time seconds when the packet is built
+2       Mission time ticks when the packet is built
+3       [12:0] port-up mask, [20:16] discrete inputs, [24] PPS present
+4-211   Counters 0 to 207 in index order
+======  =======================================================================
+
+That is 12 + 8 + 212 x 4 = 868 bytes, within the 1,024-byte limit. On a
+spacecraft computer it becomes a UART frame of 4 + 856 + 2 = 862 bytes, or
+74.8 ms, which is 7.5% of the UART at the default period. The counters are
+read one after another while the packet is built, so they are not a snapshot
+of one cycle, and reading them does not clear them. A housekeeping packet
+that falls due while a telecommand runs waits until that reply is committed.
+One that finds no room in the control ingress buffer is skipped and counted.
+
+Scheduler and crossbar
+----------------------
+
+Order and candidates
+~~~~~~~~~~~~~~~~~~~~
+
+Packets from one source reach each destination in the order in which the
+source committed them. Packets from one source to different destinations
+are not ordered, so a short packet never waits behind a jumbo of its own port
+that is going somewhere else.
+
+Each source keeps a header queue per destination. A packet sits in the queue
+of every destination in its set, and it is a candidate when it is at the head
+of all of them, that is, when every earlier packet of the same source that
+shares a destination with it has been granted. The first packet of a source
+for a destination is therefore always a candidate as soon as its header is
+read, however many packets of that source wait for other destinations. The
+core reads the header of a committed packet, looks up its route and queues it
+within 20 core cycles (222 ns), as long as it is the first packet of its
+source for at least one of its destinations. The structure behind the queues,
+and its bound when a queue overflows and the buffer is scanned again, are
+documented with the core RTL.
+
+A source can run one transfer per destination at a time, and several
+transfers at once to disjoint sets. Its buffer read port serves its running
+transfers in turn, one word each, and a transfer moves only while all its
+destinations have room. Each crossbar word carries a 4-bit transfer tag, and
+each destination takes only the words of the source and tag that it was
+granted.
+
+Eligibility and round robin
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A candidate is eligible when every destination in its set is up, free (no
+transfer is running to it), and not reserved by another packet, or when a
+reserved destination admits it under the rule below.
+
+Each destination has its own round-robin pointer over the sources. In a cycle,
+every free destination picks, among the eligible candidates that want it, the
+first source at or after its pointer. A candidate that is picked by all its
+destinations wins. A final round-robin pointer picks one winner per cycle,
+which is granted. If eligible candidates exist but none wins all its
+destinations, as when two multicasts each hold one vote of the other, the
+final pointer grants the first eligible candidate at or after it anyway, so
+the scheduler never livelocks. A grant moves the pointer of each destination
+it takes to the source after the granted one, and the final pointer likewise.
+A destination's pointer moves only on grants to that destination, so a
+source that wants a busy common destination gets it within 12 grants there,
+however often other sources are granted elsewhere.
+
+The scheduler grants at most one packet per cycle. A destination is busy from
+its grant until the end-of-packet word leaves the crossbar, and a grant is
+bypassed into the next cycle's check, so two grants never overlap.
+
+Multicast ageing and reservation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A multicast is a candidate whose set has two or more destinations. Its age
+counts from the cycle in which it became a candidate. When the age reaches
+the age limit of 9,000 core cycles (100 us), the multicast is aged, and the
+oldest aged multicast (on a tie, the lowest source port) reserves every
+destination of its set. Only one reservation is held at a time, and it ends
+when the multicast is granted or dropped.
+
+A reserved destination that is free admits another packet only when both
+hold:
+
+* the packet fits, meaning its words plus the 8-word crossbar skid are no
+  more than the destination's free egress space, and
+* its words are fewer than the remaining words of the longest transfer
+  running on any destination of the reserved set.
+
+Otherwise the packet waits until the multicast has been granted. When nothing
+runs on the reserved set, nothing is admitted, the multicast is eligible and
+it wins all its destinations.
+
+The age limit is chosen above the longest time that one destination stays
+busy in ordinary traffic, which is a maximum packet paced by a link: 2,303
+words x 40 ns = 92.1 us. A multicast that only waits for one transfer per
+destination therefore never reserves, and the reservation holds back other
+traffic only when the multicast would otherwise starve.
+
+Port-up mask and drops
+~~~~~~~~~~~~~~~~~~~~~~
+
+At every grant the candidate's set is ANDed with the port-up mask. A port is
+up when its unit reports it up, its egress buffer is ready (both sides out of
+reset), and its enable bit is set. A destination removed this way is counted
+at the source as destination down. A candidate whose set is then empty is
+read out and dropped at its source. A port that goes down after the grant
+stays in the transfer, and its egress discards the words, so a multicast in
+progress finishes at its other destinations without a stall.
+
+The route lookup clears destinations whose size limit the packet exceeds
+(counted as oversize), and a route entry with no destination drops the packet
+(counted as no route). A packet whose length field disagrees with the words
+committed for it is dropped and counted as a bad length; every ingress writes
+the length itself, so this only guards the core.
+
+Buffer release
+~~~~~~~~~~~~~~
+
+The core returns ingress space to the writer through the release pointer.
+The pointer moves word by word as the oldest unfinished packet of the source
+is read, and when that packet finishes it jumps to the read position of the
+next unfinished packet. A packet dropped at its source finishes at once.
+
+The reason is the case where all four Ethernet ports line up on one link with
+jumbo frames, and the last one in line waits for three transfers. Its packet
+finishes 4 x 92.1 - 41.0 = 327.5 us after commit, because four packets take
+4 x 92.1 us on the link and the last 1,024 words (41.0 us) are still in the
+link egress FIFO when its transfer ends. Meanwhile the port keeps receiving.
+If space were freed only when a packet finishes, its 11,776-word buffer would
+hold five jumbo packets (11,515 words) when the sixth frame starts, 4 x
+73.9 = 295.6 us after the first, and that frame would find only 261 words
+free and be lost at 295.6 + 261 / 31.25 = 304.0 us, before 327.5 us. With
+word-by-word release the waiting packet frees 25 words per microsecond from
+the start of its transfer at 235.4 us, and the occupancy peaks at
+11,515 - 2,303 + (327.5 - 295.6) x 31.25 = 10,209 words just before it
+finishes, leaving 1,567 words free.
+
+Multicast wait bound
+~~~~~~~~~~~~~~~~~~~~
+
+Take a multicast M with set D that becomes a candidate at time 0. By the age
+limit, it either has been granted by 100 us or it is aged. Suppose it holds
+the reservation from then on. Let m be the largest number of words left in
+any transfer running on D. An admitted packet has fewer words than m, so m
+never grows, and it falls by at least one word each time every running
+transfer has moved a word. A running transfer moves at least one word every
+13 core cycles, because its source serves at most 13 transfers in turn and
+every healthy destination drains faster than that (a link takes a word every
+3.6 core cycles and an Ethernet port every 2.9, and a spacecraft-computer or
+control egress has room for the whole packet). So D is free after at most
+2,304 x 13 cycles = 332.8 us, nothing more is admitted, and M is granted
+within the next 13 cycles.
+
+The wait of the oldest aged multicast is therefore at most 100 + 332.8 + 0.2
+= 433 us while its destinations stay up. When each source runs one transfer
+at a time, as in ordinary traffic and the rate tests, the pace is set by the
+destination, and the bound is 100 + 2,304 x 40 ns = 192 us. A multicast that
+ages while k older ones wait is granted within 100 + (k + 1) x 333 us. A
+destination that goes down during the wait leaves the set, and a stalled link
+adds at most its stall limit (40 us) before it goes down.
+
+Mission time
+------------
+
+Mission time is 64 bits, 32 bits of seconds and 32 bits of ticks within the
+second. It is counted in the control domain, so its resolution is one tick of
+20 ns, and the ticks run from 0 to 49,999,999.
+
+The PPS input is synchronized in two stages and acts on its rising edge. At
+an edge the ticks return to 0, and the seconds advance by one if the ticks
+were at 25,000,000 or above. An edge that comes less than half a second after
+the ticks wrapped by themselves therefore belongs to the second that has just
+started, and the seconds stay. Without PPS the ticks wrap at 50,000,000 and
+the seconds advance. The time follows the PPS edge at the pin within three
+control cycles (60 ns).
+
+Writing the seconds load register arms a load. At the next start of a second,
+by PPS edge or by wrap, the seconds take the written value instead of
+advancing. Reading the seconds register latches the ticks, and the ticks
+register returns the latched value, so the pair is read consistently.
+
+The core receives the time through a held-value crossing and stamps it into
+words 1 and 2 of each packet when it first reads the header. The stamp lies
+between the time the packet's last byte reached the router and the time its
+first word left at any egress, and stamps of one source never go backwards.
+
+Port recovery
+-------------
+
+The spacecraft power-cycles the processing boards one at a time, so a link
+must fail alone and come back alone. A link port goes down for any of these
+faults:
+
+=============  ================================================================
+Fault          Detection
+=============  ================================================================
+Clock loss     The receive domain runs a divide-by-16 counter, and its top bit
+               toggles every eight receive cycles (32 ns). The side's word
+               clock samples it, and the clock is lost after 32 word cycles
+               (256 ns) without a toggle.
+Framing loss   Lane alignment or deskew is lost, as defined in doc/link.rst.
+Credit stall   The link has a frame to send and no credit, and its credit
+               limit does not move for the stall limit of 40 us
+               (5,000 word cycles).
+=============  ================================================================
+
+The stall limit comes from the Ethernet ingress headroom. When a board stops
+giving credit, the packets for its link stay in the Ethernet ingress buffers,
+and because release is in order they hold back all space behind them. In the
+worst alignment above an Ethernet buffer peaks at 10,209 of 11,776 words, so
+1,567 words are left. A port fills them at line rate in 1,567 / 31.25 =
+50.1 us, after which frames for healthy links would be lost. A stall limit
+of 40 us leaves 10 us for the port to go down and the core to start dropping.
+A limit near the 1 ms allowance would lose traffic on healthy links long
+before the stalled port went down. The boards must therefore return credit
+within 40 us whenever the router is waiting for it.
+
+Going down clears the port's bit in the port-up mask, so the port leaves
+every multicast set at the next grant. Its egress discards whatever the
+crossbar sends it, packets queued for it at the sources are dropped at their
+next grant, and every loss is counted (see Counters). Packets already
+committed in its own ingress buffer are still delivered.
+
+================================================  =============================
+Step                                              Bound
+================================================  =============================
+Detection, worst fault (credit stall)             40 us
+Port-up bit into the core                         0.1 us
+Dropping every packet queued for the port         462 us
+Total, fault to port down and flushed             502 us, within 1 ms
+================================================  =============================
+
+The flush bound assumes that the core drops a queued packet at least every
+four cycles. Queues hold at most 10,384 packets: 4 x 11,776 / 15 = 3,140 in
+the Ethernet buffers, 6 x 4,608 / 4 = 6,912 in the link buffers, 2 x 512 / 5
+= 204 in the spacecraft-computer buffers and 512 / 4 = 128 in the control
+buffer. 10,384 x 4 cycles is 462 us.
+
+The link rejoins by itself once its clock runs, its lanes are aligned and a
+fresh credit exchange has happened (see doc/link.rst). Its bit in the port-up
+mask is set again, and the next packets routed to it are granted normally.
+
+An Ethernet port is down only while it is disabled or in reset. A
+spacecraft-computer port is down only while it is disabled or in reset.
+
+Resets
+------
+
+Each clock domain has its own reset, asserted asynchronously and released
+synchronously (see doc/clocks.rst). The rule that ties them together is that
+every dual-clock buffer is one reset unit. A reset on either side is requested
+across, both sides report not ready, a packet in flight is cut with an abort
+marker, and both sides clear together before either is released. No port
+accepts a transfer while the logic behind it is in reset, because an egress
+buffer that is not ready takes its port out of the port-up mask, and an
+ingress buffer that is not ready makes its port refuse to start a packet.
+
+Settings registers live in the control domain, and the tables, the CAM and
+the counters keep their contents through every reset but configuration, so a
+domain reset clears only traffic state.
+
+================  =============================================================
+Domain            What a reset of this domain alone does
+================  =============================================================
+Core (rst_core)   Clears the scheduler, the crossbar, the header queues and the
+                  core side of every buffer, so every buffer in the router
+                  empties. Running transfers end, and every link goes down
+                  and rejoins with a fresh credit exchange. Frames arriving
+                  during the reset are dropped and counted as no room by
+                  their ports.
+Ethernet          Clears the four MACs, frame handlers and receive FIFOs and
+(rst_eth)         their ingress and egress buffers. A transfer reading from an
+                  Ethernet ingress buffer is cut with an abort at every
+                  destination, and a frame on the wire is cut with TX_ER. The
+                  ports are down until their buffers are ready again.
+Link word, left   Clears links 0 to 2 (or 3 to 5) and their buffers. The links
+or right          go down, the boards see them go down, and they rejoin after
+(rst_lw_l/r)      the reset. The other side is untouched.
+Control           Happens only at power-on or loss of PLL A lock, which resets
+(rst_ctrl)        every domain. Settings return to their reset values, and
+                  mission time restarts at 0.
+Receive domain    Held while its clock is lost. The receive FIFO empties, and
+                  a frame in progress is dropped as a receive error.
+================  =============================================================
+
+Packets lost inside a buffer that is reset are not counted one by one. A
+transfer cut by a reset is counted at its source, and the abort that ends it
+makes each egress discard it.
+
+A register access in the first cycle after a domain's reset ends behaves
+normally and sees the kept contents or the reset values. The domain reset
+register and the access rules are in doc/interface.rst.
+
+Counters
+--------
+
+Every port has 16 counters, so there are 208. Counter index = port x 16 +
+cause. Causes 0 to 7 come from the port's own unit and their meaning depends
+on the port type. Causes 8 to 15 come from the core, mean the same on every
+port and are counted at the source port of the packet. Each counter is 32
+bits and wraps. A packet that fails several checks is counted once, under its
+first failure.
+
+.. list-table:: Port causes 0 to 7
+   :header-rows: 1
+   :widths: 6 22 24 24 24
+
+   * - Cause
+     - Ethernet 0-3
+     - Board link 4-9
+     - Spacecraft computer 10-11
+     - Control 12
+   * - 0
+     - frame committed
+     - frame committed
+     - space packet committed
+     - reply or housekeeping packet committed
+   * - 1
+     - frame sent
+     - frame sent
+     - space packet sent
+     - telecommand executed
+   * - 2
+     - FCS error
+     - CRC-32 error
+     - CRC-16 error
+     - telecommand with a nonzero status
+   * - 3
+     - length error: below 64 or above 9,216 bytes
+     - length error: length field wrong, below 13 or above 9,216 bytes
+     - header error: version not 000, not whole words, above 1,012 bytes
+     - housekeeping packet sent
+   * - 4
+     - receive error: RX_ER, or cut by a reset or a lost receive clock
+     - frame error: abort received, code error or framing lost inside a frame
+     - receive error: stop bit 0 or a byte gap inside a packet
+     - telecommand from port 12 discarded
+   * - 5
+     - no room, not ready or disabled
+     - no room: frame beyond its credit, or not ready
+     - no room, not ready or disabled
+     - no room: reply or housekeeping lost
+   * - 6
+     - EtherType mismatch
+     - egress discard: flushed when the link went down
+     - egress discard: no room, or not a space packet
+     - egress discard: telecommand without room
+   * - 7
+     - unknown source MAC
+     - link down events
+     - unknown APID
+     - always 0
+
+The core causes in detail:
+
+=====  ===================  ======================================================
+Cause  Name                 Counts one per packet of this source that
+=====  ===================  ======================================================
+8      granted              was granted to at least one destination
+9      no route             had a route entry with an empty mask and was dropped
+10     oversize             lost at least one destination to its size limit
+                            (dropped if none was left)
+11     destination down     lost at least one destination because it was down,
+                            disabled or not ready at the grant (dropped if none
+                            was left)
+12     transfer cut         was cut with an abort because its ingress buffer
+                            was reset during the transfer
+13     header rescan        overflowed its header queue, so the core read the
+                            buffer again for it (not a drop)
+14     multicast aged       reached the age limit as a multicast (not a drop)
+15     bad length           had a length field that disagreed with its words
+                            and was dropped
+=====  ===================  ======================================================
+
+Every packet that a port commits ends in exactly one of granted, no route,
+bad length, oversize with no destination left, or destination down with no
+destination left. A packet for a port that goes down is counted at its source
+as destination down, or, if it was already in the port's egress when the port
+went down, at the port as an egress discard.
+
+Budgets
+-------
+
+Buffers
+~~~~~~~
+
+====================  ======  ========  ======================================
+Buffer                Blocks  Words     Sized for
+====================  ======  ========  ======================================
+Ethernet ingress      23      11,776    five maximum packets (5 x 2,303 =
+                                        11,515) and the alignment below
+Ethernet egress       5       2,560     one maximum packet (2,303) plus the
+                                        start of the next
+Link ingress          9       4,608     72 credit units, two maximum packets
+Link egress           2       1,024     41 us of link time, cut-through
+Spacecraft ingress    1       512       two maximum packets (2 x 256)
+Spacecraft egress     1       512       two maximum packets
+Control ingress       1       512       two maximum replies
+Control egress        1       512       two maximum telecommands
+====================  ======  ========  ======================================
+
+With the route and APID tables (two blocks each), the counters (two) and the
+control buffers the router uses 190 of the 208 block RAMs, which is 91%:
+4 x 28 + 6 x 11 + 2 x 2 + 4 + 2 + 2 = 190.
+
+In the worst alignment of the rate tests, all four Ethernet ports send a
+jumbo to the same link at the same time. The link carries them one after
+another. The first transfer fills the 1,024-word link FIFO at the crossbar
+rate less the link rate (90 - 25 = 65 Mwords/s) for 15.8 us, moving 1,418
+words, and sends the other 885 at link pace in 35.4 us, so it holds the link
+51.2 us. The others each take 2,303 x 40 ns = 92.1 us. The last in line
+starts after 51.2 + 2 x 92.1 = 235.4 us and finishes at 327.5 us, and its
+buffer peaks at 10,209 words as derived under Buffer release. The four
+ports meet again on the next link of the rotation only after the first link
+has finished (4 x 92.1 = 368.5 us of link time in every 6 x 73.9 = 443.3 us).
+
+Rates
+~~~~~
+
+A jumbo frame of 9,216 bytes takes 9,236 byte times on the wire with its
+preamble and gap, which is 73.9 us. Its packet is 9,210 bytes, so an Ethernet
+port at line rate delivers 9,210 x 8 / 73.9 us = 997 Mb/s of packets, or
+31.2 Mwords/s. A minimum frame of 64 bytes takes 84 byte times (672 ns),
+which is 1.488 million frames per second, each a 15-word packet.
+
+=====================================  ============================  ============
+Figure                                 Arithmetic                    Result
+=====================================  ============================  ============
+Link load, jumbo frames                4 x 997 / 6 Mb/s              665 Mb/s,
+                                                                     83% of 800
+Link time, jumbo frames (with CRC,     2 / 3 x 92.9 us per 73.9 us   84%
+start, end and credit words)
+Link load, minimum frames              4 x 1.488 M x 58 x 8 / 6      460 Mb/s
+Link time, minimum frames (17 word     4 / 6 x 1.488 M x 680 ns      67%
+times each)
+Crossbar port rate                     32 bits x 90 MHz              2.88 Gb/s
+Speedup over Ethernet and a link       2.88 / 0.997 and 2.88 / 0.8   2.9 and 3.6
+Grants, minimum frames in              4 x 1.488 M                   5.95 M/s,
+                                                                     7% of 90 M
+Return traffic per Ethernet egress     6 x 480 / 4 Mb/s              720 Mb/s
+Shortest return packet that fits       720 x (L + 26) / L <= 1,000   L >= 67 bytes
+Return at 256-byte packets             720 x 282 / 256               793 Mb/s
+=====================================  ============================  ============
+
+A return packet of L bytes leaves as a frame of L + 6 bytes and adds 20 bytes
+of preamble and gap, which is where the 26 comes from. The rate tests
+therefore return packets of 256 bytes and more. Each link then carries 83%
+outbound while its board returns 480 Mb/s (60%), with credit words inside the
+outbound frames (see doc/link.rst).
+
+Latency
+~~~~~~~
+
+A unicast packet from an Ethernet port to an idle link must start onto the
+link within 3 us of its last byte, measured from the last FCS byte at the
+RGMII pins to the first start symbol at the LVDS pins. The link egress is
+cut-through, so the frame starts as soon as the first word reaches it.
+
+=========================================  ==========  ======  ==============
+Step                                       Clock       Cycles  Budget (ns)
+=========================================  ==========  ======  ==============
+Input registers and receive FIFO           125 MHz     6       48
+FCS check, last write and commit           125 MHz     6       48
+Committed pointer into the core            90 MHz      4       44
+Header read, route lookup, queue           90 MHz      20      222
+Eligibility, round robin, grant            90 MHz      3       33
+Buffer read and three crossbar stages      90 MHz      7       78
+Egress FIFO write and pointer crossing     125 MHz     5       40
+End of the current idle frame              125 MHz     15      120
+Encoding, gearing and output               125 MHz     8       64
+Total                                                          697
+=========================================  ==========  ======  ==============
+
+The budget is an allocation for the RTL, to be measured pin to pin by the
+latency tests. It leaves 2.3 us of margin. The margin covers the packet
+sharing its source's read port with another transfer (a 15-word packet
+beside one other transfer takes 30 cycles instead of 15, adding 167 ns).
+
+The latency holds while the same port sends other packets to other
+destinations, because of the per-destination header queues. It also holds
+while an aged multicast reserves the idle link, as long as the packet is
+admitted under the reservation rule. Two cases are not admitted, and the
+packet then waits for the multicast's transfer, up to 92 us:
+
+* a packet longer than the link's free egress space less the skid, which for
+  an idle link is more than 1,016 words (a packet above 4,064 bytes), and
+* a packet that arrives when the longest transfer on the reserved set has no
+  more words left than the packet has.
+
+These are open against the 3 us requirement and are listed in
+doc/design_review.rst.
