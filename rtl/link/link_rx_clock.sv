@@ -1,0 +1,73 @@
+// Receive clock monitor and receive-domain reset. A divide-by-16 counter runs
+// on rx_clk and its top bit is sampled on the word clock. Its period is eight
+// word-clock cycles, so every sampling offset sees it toggle and a healthy
+// clock never looks stopped. A stopped clock holds the receive domain in reset.
+module link_rx_clock #(
+  parameter int LOSS_CYCLES = 32,
+  parameter int GOOD_EDGES  = 64
+) (
+  input  logic rx_clk,
+  input  logic clk_lw,
+  input  logic rst_lw,
+  input  logic hold,
+  output logic clock_ok,
+  output logic rx_rst,
+  output logic lw_rx_rst
+);
+
+  // divider, reset only with the word domain so that it runs whenever rx_clk does
+  logic       divider_rst;
+  logic [3:0] divider;
+
+  reset_sync divider_reset (.clk(rx_clk), .rst_in(rst_lw), .rst_out(divider_rst));
+
+  always_ff @(posedge rx_clk or posedge divider_rst) begin
+    if (divider_rst) divider <= '0;
+    else             divider <= divider + 4'd1;
+  end
+
+  // sampled on the word clock
+  logic top_sync;
+  logic top_seen;
+  logic edge_seen;
+
+  cdc_sync #(.STAGES(2)) top_sampler (.clk(clk_lw), .rst(rst_lw), .d(divider[3]), .q(top_sync));
+
+  assign edge_seen = top_sync ^ top_seen;
+
+  localparam int SILENT_BITS = $clog2(LOSS_CYCLES + 1);
+  localparam int EDGE_BITS   = $clog2(GOOD_EDGES + 1);
+
+  logic [SILENT_BITS-1:0] silent;
+  logic [EDGE_BITS-1:0]   edges;
+
+  always_ff @(posedge clk_lw or posedge rst_lw) begin
+    if (rst_lw) begin
+      top_seen <= 1'b0;
+      silent   <= '0;
+      edges    <= '0;
+      clock_ok <= 1'b0;
+    end else begin
+      top_seen <= top_sync;
+      if (edge_seen) begin
+        silent <= '0;
+        if (edges != EDGE_BITS'(GOOD_EDGES)) edges <= edges + 1'b1;
+        else                                 clock_ok <= 1'b1;
+      end else if (silent == SILENT_BITS'(LOSS_CYCLES)) begin
+        edges    <= '0;
+        clock_ok <= 1'b0;
+      end else begin
+        silent <= silent + 1'b1;
+      end
+    end
+  end
+
+  // receive-domain reset
+  always_ff @(posedge clk_lw or posedge rst_lw) begin
+    if (rst_lw) lw_rx_rst <= 1'b1;
+    else        lw_rx_rst <= !clock_ok || hold;
+  end
+
+  reset_sync receive_reset (.clk(rx_clk), .rst_in(lw_rx_rst), .rst_out(rx_rst));
+
+endmodule

@@ -1,0 +1,64 @@
+// 8b/10b encoding and 10:4 gearing of both transmit lanes. Two symbols per
+// lane leave in every five word-clock cycles. The framer is asked for the next
+// symbol pair two cycles before its first bits go out.
+module link_tx_gear
+  import link_pkg::*;
+(
+  input  logic      clk_lw,
+  input  logic      rst_lw,
+  output logic      request,
+  input  sym_pair_t pair,
+  output logic [3:0] tx_bits0,
+  output logic [3:0] tx_bits1
+);
+
+  logic [2:0] phase;
+
+  always_ff @(posedge clk_lw or posedge rst_lw) begin
+    if (rst_lw) phase <= '0;
+    else        phase <= (phase == 3'd4) ? 3'd0 : phase + 3'd1;
+  end
+
+  // framer registers at phases 3 and 0, encoder at 4 and 1, gearbox loads at 0 and 2
+  assign request = phase == 3'd3 || phase == 3'd0;
+
+  logic       encode;
+  logic [1:0] rd;
+  logic [9:0] code [2];
+  logic [7:0] rest [2];
+  logic [3:0] bits [2];
+
+  assign encode = phase == 3'd4 || phase == 3'd1;
+
+  for (genvar l = 0; l < 2; l++) begin : g_lane
+    logic [9:0] coded;
+    assign coded = (l == 0) ? encode_8b10b(pair.d0, pair.k0, rd[l])
+                            : encode_8b10b(pair.d1, pair.k1, rd[l]);
+
+    always_ff @(posedge clk_lw or posedge rst_lw) begin
+      if (rst_lw) begin
+        rd[l]   <= 1'b0;
+        code[l] <= '0;
+        rest[l] <= '0;
+        bits[l] <= '0;
+      end else begin
+        if (encode) begin
+          rd[l]   <= rd[l] ^ (ones(coded) != 5);
+          code[l] <= coded;
+        end
+
+        // bits left over: 6, 2, 8, 4, 0 after phases 0 to 4
+        case (phase)
+          3'd0: begin bits[l] <= code[l][3:0]; rest[l] <= {2'b00, code[l][9:4]}; end
+          3'd1: begin bits[l] <= rest[l][3:0]; rest[l] <= {6'b0, rest[l][5:4]}; end
+          3'd2: begin bits[l] <= {code[l][1:0], rest[l][1:0]}; rest[l] <= code[l][9:2]; end
+          default: begin bits[l] <= rest[l][3:0]; rest[l] <= {4'b0, rest[l][7:4]}; end
+        endcase
+      end
+    end
+  end
+
+  assign tx_bits0 = bits[0];
+  assign tx_bits1 = bits[1];
+
+endmodule
