@@ -1,0 +1,336 @@
+rimini-rtr interface
+====================
+
+This is what the router shows at its pins and in its registers. The behaviour
+behind it is in doc/specification.rst, the pin and bank plan in doc/pins.rst,
+the clocks in doc/clocks.rst and the board link protocol in doc/link.rst.
+
+Pins
+----
+
+All 152 pins, their balls and I/O standards are listed in doc/pins.rst. The
+names below are the ports of rimini_top, with e = 0 to 3 and l = 0 to 5, and
+a name that starts with an underscore continues the one before it (eth0_rxc,
+eth0_rx_ctl, eth0_rxd).
+
+==================================  =========  ==============================================
+Pins                                Direction  Behaviour
+==================================  =========  ==============================================
+clk_osc_25                          in         25 MHz oscillator, the only clock we make
+                                               others from
+eth{e}_rxc, _rx_ctl, _rxd[3:0]      in         RGMII receive at 1000 Mb/s. rxd[3:0] carries
+                                               the low nibble on the rising edge of rxc and
+                                               the high nibble on the falling edge. rx_ctl
+                                               is RX_DV on the rising edge and RX_DV xor
+                                               RX_ER on the falling edge.
+eth{e}_txc, _tx_ctl, _txd[3:0]      out        RGMII transmit, the same layout, with TX_EN
+                                               and TX_ER in place of RX_DV and RX_ER. txc is
+                                               sent edge-aligned, and the PHY adds the 2 ns
+                                               delay in both directions.
+eth{e}_mdc, eth{e}_mdio             out, io    MDIO master (IEEE 802.3 clause 22), MDC at
+                                               2.5 MHz, driven from the MDIO registers.
+eth{e}_rst_n                        out        PHY reset, low while the PHY control register
+                                               asks for it or the router is in power-on reset.
+eth{e}_int_n                        in         PHY interrupt, low active, readable in the PHY
+                                               control register.
+link{l}_rx_clk, _rx_d0, _rx_d1      in         Board link receive, LVDS, 250 MHz forwarded
+                                               clock and two lanes at 500 Mb/s (doc/link.rst).
+link{l}_tx_clk, _tx_d0, _tx_d1      out        Board link transmit, the same.
+sc0_rxd, sc0_txd, sc1_rxd, sc1_txd  in, out    UARTs to the prime (0) and redundant (1)
+                                               spacecraft computers, 8N1, idle high.
+pps_in                              in         Pulse per second, rising edge active, high for
+                                               at least 100 ns.
+disc_in[4:0]                        in         Discrete inputs, synchronized in two stages and
+                                               read through a register.
+disc_out[4:0]                       out        Discrete outputs, driven from a register, low
+                                               after reset.
+==================================  =========  ==============================================
+
+Register access
+---------------
+
+The register space has 65,536 word addresses of 32 bits. The spacecraft
+reaches it only through telecommands to the control port (see the
+specification). Inside the router, the telecommand decoder and the
+housekeeping generator are its only masters, and they never run at the same
+time. Units in other clock domains are reached through a request and
+acknowledge bridge, so an access takes a few cycles of both domains.
+
+An address that is not listed below is not mapped. A telecommand that touches
+an unmapped address, or writes a read-only one, gets status 1 (bad address)
+and nothing of that command is done. Bits that a register does not list read
+as 0, and writing them has no effect.
+
+Access types:
+
+====  ==========================================================================
+RW    read and write
+RO    read only
+RC    read only, and any write clears it to 0
+WS    write staged: the value is held and lands with the matching commit write
+====  ==========================================================================
+
+Register map
+------------
+
+============  ====================================================  ============
+Range         Block                                                 Words
+============  ====================================================  ============
+0x0000-00FF   global registers                                      256 (sparse)
+0x0200-02CF   counters, index = port x 16 + cause                   208
+0x0400-073F   per-port settings, port p at 0x0400 + p x 0x40        13 x 64
+                                                                    (sparse)
+0x0800-0FFF   route table, entry i at 0x0800 + i                    2,048
+0x1000-17FF   APID table, entry a at 0x1000 + a                     2,048
+0x1800-183F   destination MAC table, entry n at 0x1800 + 2n         64
+0x1900-19FF   source-MAC CAM, Ethernet port e at 0x1900 + e x 0x40  4 x 64
+============  ====================================================  ============
+
+Global registers
+~~~~~~~~~~~~~~~~
+
+=============  ===================  ======  ============  =====================================
+Address        Name                 Access  Reset         Bits
+=============  ===================  ======  ============  =====================================
+0x0000         ID                   RO      0x52494D49    ASCII "RIMI"
+0x0001         version              RO      0x00000001    [31:16] major, [15:0] minor
+0x0002         domain reset         RW      0x0           [0] core, [1] Ethernet, [2] link word
+                                                          left, [3] link word right. Writing 1
+                                                          starts a reset of that domain and
+                                                          writing 0 does nothing. A bit reads 1
+                                                          from the write until the domain and
+                                                          all its buffers are out of reset.
+0x0003         port up              RO      0x0           [12:0] the port-up mask that the
+                                                          scheduler uses, bit p for port p
+0x0004         discrete inputs      RO      n/a           [4:0] disc_in, [8] pps_in level
+0x0005         discrete outputs     RW      0x0           [4:0] disc_out
+0x0006         time seconds         RO      0x0           [31:0] mission time seconds. A read
+                                                          latches the ticks into 0x0007.
+0x0007         time ticks           RO      0x0           [25:0] ticks latched by the last read
+                                                          of 0x0006
+0x0008         seconds load         RW      0x0           [31:0] seconds for the next start of
+                                                          a second. A write arms the load.
+0x0009         time status          RO      0x0           [0] PPS present (a rising edge in the
+                                                          last 1.5 s), [1] load armed
+0x000A         scratch              RW      0x0           [31:0] no effect, for access tests
+0x0010-0x001C  reply routing ID     RW      see below     [10:0] routing ID of replies to
+                                                          telecommands from port
+                                                          address - 0x0010
+=============  ===================  ======  ============  =====================================
+
+The reply routing IDs reset to 0, except port 10 to 0x7F1 and port 11 to
+0x7F2. The domain reset bits act on the reset controller in doc/clocks.rst,
+which holds the domain in reset for at least 16 of its cycles. The control
+domain has no reset bit.
+
+Per-port settings
+~~~~~~~~~~~~~~~~~
+
+Each port has a block of 64 words at 0x0400 + p x 0x40. Only the offsets of
+its own port type are mapped.
+
+Ethernet ports 0 to 3:
+
+======  ==================  ======  ==============  ===========================================
+Offset  Name                Access  Reset           Bits
+======  ==================  ======  ==============  ===========================================
+0x00    control             RW      0x1             [0] enable. A disabled port drops arriving
+                                                    frames (no room) and is down as a
+                                                    destination.
+0x01    station MAC high    WS      0x02000000      [31:0] MAC[47:16], staged
+0x02    station MAC low     RW      0x520p          [15:0] MAC[15:0]. A write commits it with
+                                                    the staged high word.
+0x03    EtherType           RW      0x88B5          [15:0] EtherType accepted on receive and
+                                                    sent on transmit
+0x05    MDIO command        RW      0x0             [27:26] operation (01 write, 10 read),
+                                                    [25:21] PHY address, [20:16] register,
+                                                    [15:0] write data. A write starts the
+                                                    operation, and one written while busy is
+                                                    ignored.
+0x06    MDIO status         RO      0x0             [31] busy, [15:0] data of the last read
+0x07    PHY control         RW      0x0             [0] PHY reset (eth{e}_rst_n low while 1),
+                                                    [8] read only, 1 while eth{e}_int_n is low
+======  ==================  ======  ==============  ===========================================
+
+The station MAC resets to 02:00:00:00:52:0p for port p. An MDIO operation
+takes 64 MDC cycles, 25.6 us.
+
+Board links, ports 4 to 9:
+
+======  ==================  ======  ==============  ===========================================
+Offset  Name                Access  Reset           Bits
+======  ==================  ======  ==============  ===========================================
+0x00    control             RW      0x1             [0] enable. A disabled link is held down.
+0x08    link status         RO      0x0             [1:0] link state as in doc/link.rst,
+                                                    [4] receive clock present, [5] lanes
+                                                    aligned and deskewed, [6] up
+0x09    credit status       RO      0x0             [7:0] credit units the sender may still
+                                                    charge, [15:8] units charged (low 8 bits),
+                                                    [23:16] units freed by the receiver (low
+                                                    8 bits)
+======  ==================  ======  ==============  ===========================================
+
+Spacecraft-computer ports 10 and 11:
+
+======  ==================  ======  ==============  ===========================================
+Offset  Name                Access  Reset           Bits
+======  ==================  ======  ==============  ===========================================
+0x00    control             RW      0x1             [0] enable. A disabled port ignores its
+                                                    receive line and is down as a destination.
+0x04    baud divider        RW      434             [15:0] control clock cycles per bit,
+                                                    values below 16 taken as 16
+======  ==================  ======  ==============  ===========================================
+
+Control port 12:
+
+======  ======================  ======  ==============  =======================================
+Offset  Name                    Access  Reset           Bits
+======  ======================  ======  ==============  =======================================
+0x00    housekeeping control    RW      0x1             [0] housekeeping on
+0x01    housekeeping period     RW      1000            [15:0] period in ms, 0 stops it
+0x02    housekeeping route ID   RW      0x7F3           [10:0] routing ID of housekeeping
+======  ======================  ======  ==============  =======================================
+
+Counters
+~~~~~~~~
+
+Counter index n = port x 16 + cause is at address 0x0200 + n. Every counter
+is RC, 32 bits wide, wraps and reads 0 after configuration. No reset of any
+domain clears it. The causes per port type are tabled in the specification,
+and the address of a counter follows from them. For example, FCS errors on
+Ethernet 2 are counter 2 x 16 + 2 = 34 at 0x0222, and packets of link 3
+(port 7) dropped because every destination was down are counter 7 x 16 + 11 =
+123 at 0x027B.
+
+Tables
+~~~~~~
+
+The tables keep their contents through every reset and are zero after
+configuration, apart from the default entries in the specification.
+
+==========================  ======  ===============================================================
+Table word                  Access  Bits
+==========================  ======  ===============================================================
+Route entry 0x0800 + i      RW      [12:0] destination mask, bit p for port p, [17:13] destination
+                                    MAC index
+APID entry 0x1000 + a       RW      [10:0] routing ID, [11] valid
+Destination MAC 0x1800+2n   WS      [31:0] MAC[47:16] of entry n, staged
+Destination MAC 0x1801+2n   RW      [15:0] MAC[15:0] of entry n. A write commits the entry with
+                                    the staged high word.
+CAM 0x1900+0x40e+2n         WS      [31:0] MAC[47:16] of entry n of port e, staged
+CAM 0x1901+0x40e+2n         RW      [31] valid, [26:16] routing ID, [15:0] MAC[15:0]. A write
+                                    commits the entry with the staged high word.
+==========================  ======  ===============================================================
+
+A two-word entry changes in one step, so a lookup never sees half of an old
+address and half of a new one. A staged word is held in the control domain,
+one per table instance (the destination MAC table, each CAM, each station
+MAC), and the next commit write to that instance uses it whatever entry it
+was written for. Software writes the high word and then the low word, which
+a write command with N = 2 at the high address does. Reads of either word
+return the committed entry.
+
+Where requests meet
+-------------------
+
+A lookup, a counter update or a register access can meet another request on
+the same entry or resource. The table gives the outcome, or states that the
+order is free and which outcomes are allowed. The time of a request at the
+pins is the time of its first or last byte, and the time of a register
+access is the time its telecommand's last byte reaches the router plus its
+place in the telecommand, so a test can keep a distance from the window
+where the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Case
+     - Outcome
+   * - Route table write while packets with that routing ID are routed
+     - A packet is routed once, with the entry as it is when the core reads
+       its header. A packet whose last byte reaches the router after the
+       write has completed uses the new entry. A packet whose first word has
+       left any egress before the write started used the old one. In
+       between the order is free, and each packet uses exactly one of the two
+       entries, never a mix.
+   * - APID table write while a space packet with that APID arrives
+     - The entry is read once per packet, between its sync marker and its
+       commit. Before the packet's sync marker the new entry is used, after
+       its last CRC byte the order is free, and a write completed before its
+       first byte is always seen.
+   * - Destination MAC table write while an Ethernet egress builds a frame
+     - The entry is read once per frame, before its first preamble byte
+       leaves. A write committed before the packet's last byte reaches the
+       router is used, one that starts after the frame's first byte has left
+       is not, and in between the order is free. The address is never a mix.
+   * - CAM write while a frame from that source arrives
+     - The frame is looked up once, after its source address has been
+       received. A write committed before the frame's first preamble byte
+       is used, a write started after its last FCS byte is not, and in
+       between the order is free. The entry changes in one step.
+   * - EtherType or station MAC write during a frame
+     - The value is sampled once per frame, at its start. A frame in
+       progress keeps the old value.
+   * - Enable bit cleared during a frame
+     - Sampled at the start of each frame. A frame in progress completes in
+       both directions, and the next one is dropped or not sent. The port
+       leaves the port-up mask within 1 us of the write, and packets for it
+       are then dropped at their sources.
+   * - Counter read while its event happens
+     - The read returns the value before or after that event, never a torn
+       value. No event is lost.
+   * - Counter clear (write) while its event happens
+     - The order is free. The event is counted either in the value that the
+       clear discards or in the new count, exactly once.
+   * - Housekeeping and telecommand reading the same counters
+     - They never run at the same time. A housekeeping packet due during a
+       telecommand waits for its reply to be committed.
+   * - Telecommands from both spacecraft computers at once
+     - Both are routed to port 12, and the round robin of port 12 grants
+       them one after the other, in either order. Each telecommand runs
+       whole before the next starts, and their replies leave in the order
+       they ran. Writes to the same register by both leave the value of the
+       one that ran last, and each reply shows what its own reads saw. The
+       control egress holds two maximum telecommands, so both fit even when
+       they arrive in the same microsecond. A third that arrives before the
+       first has run is discarded and counted (cause 6 of port 12).
+   * - Port goes down during a grant
+     - Port-up is sampled at the grant. A port that is down in that cycle is
+       left out of the set and counted at the source (cause 11), and a port
+       that goes down later is in the transfer and its egress discards it
+       (for a link, cause 6 of the link). Either way every other destination
+       gets the packet exactly once, and the lost copy is counted exactly
+       once.
+   * - Two sources want the same destination in the same cycle
+     - The destination's round-robin pointer decides. The source that did
+       not win is granted within the next 12 grants to that destination.
+   * - Domain reset during a register access to that domain
+     - The access is done exactly once, either before the reset takes hold
+       or after the reset ends, and its telecommand waits meanwhile. A
+       register whose domain resets then shows its reset value, and a table,
+       CAM or counter keeps what was written. A read never returns a value
+       from inside the reset.
+   * - Access in the first cycle after a domain's reset ends
+     - It completes normally, with the reset values or kept contents.
+   * - Telecommand that resets the core
+     - The core reset clears the control port's buffers, so the telecommand
+       ends with that write. Later commands in it do not run, and no reply is
+       sent. Resets of the other domains do not touch the control port, and
+       the telecommand goes on.
+   * - Reply routing ID written by the telecommand it answers
+     - The reply uses the new value, because the register is read when the
+       reply is committed.
+   * - Seconds load written close to a PPS edge
+     - A write completed more than three control cycles before the edge
+       takes effect at that edge. Otherwise it takes effect at the next start
+       of a second.
+   * - Baud divider written while a byte is on the line
+     - The new divider applies from the next start bit. The byte in progress
+       keeps the old one.
+   * - MDIO command written while an operation runs
+     - Ignored. The status register shows busy until the first operation
+       ends.
+   * - Route entry changed while its packets wait in a header queue
+     - A queued packet keeps the destinations of its own lookup. Only
+       packets read after the change use the new entry.
