@@ -1,0 +1,304 @@
+// Control unit: spacecraft-computer ports, control port, register bus,
+// tables, counters and mission time.
+//
+// The telecommand decoder in the control port is the only register bus
+// master. Its accesses go to the global registers in the control clock, or
+// through one bridge per clock domain to the core (tables and counters), the
+// Ethernet ports and each side's board links. The spacecraft-computer ports
+// look up their APIDs through bridges of their own, so a lookup never waits
+// behind a telecommand.
+module ctrl_unit (
+  input  logic                  clk_ctrl,
+  input  logic                  rst_ctrl,
+  input  logic                  clk_core,
+  input  logic                  rst_core,
+  input  logic                  clk_eth,
+  input  logic                  rst_eth,
+  input  logic                  clk_lw_l,
+  input  logic                  rst_lw_l,
+  input  logic                  clk_lw_r,
+  input  logic                  rst_lw_r,
+
+  // pins
+  input  logic                  sc0_rxd,
+  output logic                  sc0_txd,
+  input  logic                  sc1_rxd,
+  output logic                  sc1_txd,
+  input  logic                  pps_in,
+  input  logic [4:0]            disc_in,
+  output logic [4:0]            disc_out,
+
+  // reset controller (clk_ctrl): core, Ethernet, link word left, link word right
+  output logic [3:0]            soft_reset_req,
+
+  // core (clk_core)
+  input  logic                  lk_req,
+  input  logic [10:0]           lk_rid,
+  output logic                  lk_ack,
+  output logic [17:0]           lk_entry,
+  input  logic [3:0]            mac_req,
+  input  logic [3:0][10:0]      mac_rid,
+  output logic [3:0]            mac_ack,
+  output logic [3:0][47:0]      mac_addr,
+  output logic [63:0]           mission_time_core,
+  input  logic [12:0]           port_up_all,
+  input  logic [9:0][7:0]       cnt_event_port,
+  input  logic [12:0][7:0]      cnt_event_core,
+
+  // ports 10, 11 and 12 towards the core (clk_core), index 0 is port 10
+  input  logic [2:0]            ib_rd_en,
+  input  logic [2:0][8:0]       ib_rd_addr,
+  output logic [2:0][35:0]      ib_rd_word,
+  output logic [2:0][9:0]       ib_commit_ptr,
+  input  logic [2:0][9:0]       ib_release_ptr,
+  output logic [2:0]            ib_core_ready,
+  input  logic [2:0]            eb_xb_valid,
+  input  logic [2:0][35:0]      eb_xb_word,
+  output logic [2:0]            eb_room,
+  output logic [2:0][9:0]       eb_free_words,
+  output logic [2:0]            eb_ready,
+  output logic [2:0]            port_up,
+
+  // register bus to the Ethernet ports (clk_eth)
+  output logic [15:0]           eth_reg_addr,
+  output logic [31:0]           eth_reg_wdata,
+  output logic                  eth_reg_write,
+  output logic                  eth_reg_read,
+  input  logic [31:0]           eth_reg_rdata,
+  input  logic                  eth_reg_done,
+
+  // register bus to the left board links (clk_lw_l)
+  output logic [15:0]           lwl_reg_addr,
+  output logic [31:0]           lwl_reg_wdata,
+  output logic                  lwl_reg_write,
+  output logic                  lwl_reg_read,
+  input  logic [31:0]           lwl_reg_rdata,
+  input  logic                  lwl_reg_done,
+
+  // register bus to the right board links (clk_lw_r)
+  output logic [15:0]           lwr_reg_addr,
+  output logic [31:0]           lwr_reg_wdata,
+  output logic                  lwr_reg_write,
+  output logic                  lwr_reg_read,
+  input  logic [31:0]           lwr_reg_rdata,
+  input  logic                  lwr_reg_done
+);
+
+  import ctrl_pkg::*;
+
+  // register bus
+  logic [15:0] rb_addr;
+  logic [31:0] rb_wdata;
+  logic        rb_write;
+  logic        rb_read;
+  logic [31:0] rb_rdata;
+  logic        rb_done;
+  logic        rb_error;
+  logic [5:0]  target_ready;
+  target_t     rb_target;
+
+  logic [31:0] local_rdata, core_rdata, eth_rdata, lwl_rdata, lwr_rdata;
+  logic        local_done, core_done, eth_done, lwl_done, lwr_done;
+  logic        core_error, eth_error, lwl_error, lwr_error;
+  logic        core_ready, eth_ready, lwl_ready, lwr_ready;
+  logic        none_done;
+
+  assign rb_target = target_of(rb_addr);
+
+  always_ff @(posedge clk_ctrl or posedge rst_ctrl) begin
+    if (rst_ctrl) none_done <= 1'b0;
+    else          none_done <= (rb_write || rb_read) && rb_target == TARGET_NONE;
+  end
+
+  assign rb_done  = local_done || core_done || eth_done || lwl_done || lwr_done || none_done;
+  assign rb_error = core_error || eth_error || lwl_error || lwr_error || none_done;
+  assign rb_rdata = local_rdata | core_rdata | eth_rdata | lwl_rdata | lwr_rdata;
+
+  always_comb begin
+    target_ready                    = '0;
+    target_ready[TARGET_LOCAL]      = 1'b1;
+    target_ready[TARGET_CORE]       = core_ready;
+    target_ready[TARGET_ETH]        = eth_ready;
+    target_ready[TARGET_LINK_LEFT]  = lwl_ready;
+    target_ready[TARGET_LINK_RIGHT] = lwr_ready;
+  end
+
+  // bridges
+  logic [15:0] core_addr;
+  logic [31:0] core_wdata;
+  logic        core_write, core_read;
+  logic [31:0] tables_rdata, counters_rdata;
+  logic        tables_done, counters_done;
+
+  reg_cdc core_bridge (
+    .clk_src(clk_ctrl), .rst_src(rst_ctrl),
+    .s_addr(rb_addr), .s_wdata(rb_wdata),
+    .s_write(rb_write && rb_target == TARGET_CORE), .s_read(rb_read && rb_target == TARGET_CORE),
+    .s_rdata(core_rdata), .s_done(core_done), .s_error(core_error), .s_target_ready(core_ready),
+    .clk_tgt(clk_core), .rst_tgt(rst_core),
+    .t_addr(core_addr), .t_wdata(core_wdata), .t_write(core_write), .t_read(core_read),
+    .t_rdata(tables_rdata | counters_rdata), .t_done(tables_done || counters_done)
+  );
+
+  reg_cdc eth_bridge (
+    .clk_src(clk_ctrl), .rst_src(rst_ctrl),
+    .s_addr(rb_addr), .s_wdata(rb_wdata),
+    .s_write(rb_write && rb_target == TARGET_ETH), .s_read(rb_read && rb_target == TARGET_ETH),
+    .s_rdata(eth_rdata), .s_done(eth_done), .s_error(eth_error), .s_target_ready(eth_ready),
+    .clk_tgt(clk_eth), .rst_tgt(rst_eth),
+    .t_addr(eth_reg_addr), .t_wdata(eth_reg_wdata), .t_write(eth_reg_write), .t_read(eth_reg_read),
+    .t_rdata(eth_reg_rdata), .t_done(eth_reg_done)
+  );
+
+  reg_cdc link_left_bridge (
+    .clk_src(clk_ctrl), .rst_src(rst_ctrl),
+    .s_addr(rb_addr), .s_wdata(rb_wdata),
+    .s_write(rb_write && rb_target == TARGET_LINK_LEFT), .s_read(rb_read && rb_target == TARGET_LINK_LEFT),
+    .s_rdata(lwl_rdata), .s_done(lwl_done), .s_error(lwl_error), .s_target_ready(lwl_ready),
+    .clk_tgt(clk_lw_l), .rst_tgt(rst_lw_l),
+    .t_addr(lwl_reg_addr), .t_wdata(lwl_reg_wdata), .t_write(lwl_reg_write), .t_read(lwl_reg_read),
+    .t_rdata(lwl_reg_rdata), .t_done(lwl_reg_done)
+  );
+
+  reg_cdc link_right_bridge (
+    .clk_src(clk_ctrl), .rst_src(rst_ctrl),
+    .s_addr(rb_addr), .s_wdata(rb_wdata),
+    .s_write(rb_write && rb_target == TARGET_LINK_RIGHT), .s_read(rb_read && rb_target == TARGET_LINK_RIGHT),
+    .s_rdata(lwr_rdata), .s_done(lwr_done), .s_error(lwr_error), .s_target_ready(lwr_ready),
+    .clk_tgt(clk_lw_r), .rst_tgt(rst_lw_r),
+    .t_addr(lwr_reg_addr), .t_wdata(lwr_reg_wdata), .t_write(lwr_reg_write), .t_read(lwr_reg_read),
+    .t_rdata(lwr_reg_rdata), .t_done(lwr_reg_done)
+  );
+
+  // global registers
+  logic [12:0]       port_up_ctrl;
+  logic [4:0]        disc_in_ctrl;
+  logic              time_set_now, time_set_next;
+  logic [31:0]       time_set_seconds;
+  logic [31:0]       time_seconds, time_ticks, time_next_seconds;
+  logic              time_next_armed, pps_present;
+  logic [15:0]       pps_count;
+  logic [12:0][10:0] reply_rid;
+  logic [15:0]       hk_period_ms;
+  logic [10:0]       hk_rid;
+  logic [31:0]       scratch;
+  logic [2:0]        port_enable;
+  logic [1:0][15:0]  baud_divider;
+  logic [1:0][15:0]  rx_gap;
+
+  cdc_sync #(.WIDTH(13)) port_up_synchronizer (.clk(clk_ctrl), .rst(rst_ctrl), .d(port_up_all), .q(port_up_ctrl));
+  cdc_sync #(.WIDTH(5))  disc_synchronizer (.clk(clk_ctrl), .rst(rst_ctrl), .d(disc_in), .q(disc_in_ctrl));
+
+  global_regs globals (
+    .clk(clk_ctrl), .rst(rst_ctrl),
+    .reg_addr(rb_addr), .reg_wdata(rb_wdata),
+    .reg_write(rb_write && rb_target == TARGET_LOCAL), .reg_read(rb_read && rb_target == TARGET_LOCAL),
+    .reg_rdata(local_rdata), .reg_done(local_done),
+    .soft_reset_req, .port_up(port_up_ctrl), .disc_in(disc_in_ctrl), .disc_out,
+    .time_set_now, .time_set_next, .time_set_seconds,
+    .time_seconds, .time_ticks, .time_next_seconds, .time_next_armed, .pps_count, .pps_present,
+    .reply_rid, .hk_period_ms, .hk_rid, .scratch,
+    .port_enable, .baud_divider, .rx_gap
+  );
+
+  // mission time
+  mission_time clock (
+    .clk_ctrl, .rst_ctrl, .pps_in,
+    .set_now(time_set_now), .set_next(time_set_next), .set_seconds(time_set_seconds),
+    .seconds(time_seconds), .ticks(time_ticks), .next_seconds(time_next_seconds),
+    .next_armed(time_next_armed), .pps_count, .pps_present,
+    .clk_core, .mission_time_core
+  );
+
+  // tables and counters
+  logic [1:0]       apid_req, apid_ack;
+  logic [1:0][10:0] apid_value;
+  logic [1:0][11:0] apid_entry;
+  logic [2:0][7:0]  own_event;
+
+  route_tables tables (
+    .clk(clk_core), .rst(rst_core),
+    .lk_req, .lk_rid, .lk_ack, .lk_entry,
+    .mac_req, .mac_rid, .mac_ack, .mac_addr,
+    .apid_req, .apid(apid_value), .apid_ack, .apid_entry,
+    .reg_addr(core_addr), .reg_wdata(core_wdata), .reg_write(core_write), .reg_read(core_read),
+    .reg_rdata(tables_rdata), .reg_done(tables_done)
+  );
+
+  event_counters counters (
+    .clk(clk_core), .rst(rst_core),
+    .port_event({own_event, cnt_event_port}), .core_event(cnt_event_core),
+    .reg_addr(core_addr), .reg_write(core_write), .reg_read(core_read),
+    .reg_rdata(counters_rdata), .reg_done(counters_done)
+  );
+
+  // spacecraft-computer ports
+  logic [1:0]       sc_rxd, sc_txd;
+  logic [1:0]       lookup_read, lookup_done, lookup_error;
+  logic [1:0][15:0] lookup_addr;
+  logic [1:0][15:0] lookup_target_addr;
+  logic [1:0][31:0] lookup_rdata;
+
+  assign sc_rxd  = {sc1_rxd, sc0_rxd};
+  assign sc0_txd = sc_txd[0];
+  assign sc1_txd = sc_txd[1];
+
+  for (genvar s = 0; s < 2; s++) begin : g_sc
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [31:0] unused_wdata;
+    logic        unused_write;
+    logic        unused_ready;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    sc_port #(.PORT(4'(10 + s))) port (
+      .clk_ctrl, .rst_ctrl, .rxd(sc_rxd[s]), .txd(sc_txd[s]),
+      .enable(port_enable[s]), .baud_divider(baud_divider[s]), .rx_gap(rx_gap[s]),
+      .apid_read(lookup_read[s]), .apid_addr(lookup_addr[s]), .apid_done(lookup_done[s]),
+      .apid_error(lookup_error[s]), .apid_entry(lookup_rdata[s][11:0]),
+      .clk_core, .rst_core,
+      .ib_rd_en(ib_rd_en[s]), .ib_rd_addr(ib_rd_addr[s]), .ib_rd_word(ib_rd_word[s]),
+      .ib_commit_ptr(ib_commit_ptr[s]), .ib_release_ptr(ib_release_ptr[s]), .ib_core_ready(ib_core_ready[s]),
+      .eb_xb_valid(eb_xb_valid[s]), .eb_xb_word(eb_xb_word[s]), .eb_room(eb_room[s]),
+      .eb_free_words(eb_free_words[s]), .eb_ready(eb_ready[s]),
+      .port_up(port_up[s]), .cnt_event(own_event[s])
+    );
+
+    reg_cdc lookup_bridge (
+      .clk_src(clk_ctrl), .rst_src(rst_ctrl),
+      .s_addr(lookup_addr[s]), .s_wdata('0), .s_write(1'b0), .s_read(lookup_read[s]),
+      .s_rdata(lookup_rdata[s]), .s_done(lookup_done[s]), .s_error(lookup_error[s]), .s_target_ready(unused_ready),
+      .clk_tgt(clk_core), .rst_tgt(rst_core),
+      .t_addr(lookup_target_addr[s]), .t_wdata(unused_wdata), .t_write(unused_write), .t_read(apid_req[s]),
+      .t_rdata({20'd0, apid_entry[s]}), .t_done(apid_ack[s])
+    );
+
+    assign apid_value[s] = lookup_target_addr[s][10:0];
+  end
+
+  // control port
+  logic [7:0][31:0] hk_word;
+
+  assign hk_word = {
+    scratch,
+    {29'd0, port_enable},
+    VERSION_VALUE,
+    {14'd0, pps_present, time_next_armed, pps_count},
+    {11'd0, disc_out, 11'd0, disc_in_ctrl},
+    {19'd0, port_up_ctrl},
+    time_ticks,
+    time_seconds
+  };
+
+  ctrl_port control (
+    .clk_ctrl, .rst_ctrl, .enable(port_enable[2]),
+    .rb_addr, .rb_wdata, .rb_write, .rb_read, .rb_rdata, .rb_done, .rb_error, .target_ready,
+    .reply_rid, .hk_period_ms, .hk_rid, .hk_word,
+    .clk_core, .rst_core,
+    .ib_rd_en(ib_rd_en[2]), .ib_rd_addr(ib_rd_addr[2]), .ib_rd_word(ib_rd_word[2]),
+    .ib_commit_ptr(ib_commit_ptr[2]), .ib_release_ptr(ib_release_ptr[2]), .ib_core_ready(ib_core_ready[2]),
+    .eb_xb_valid(eb_xb_valid[2]), .eb_xb_word(eb_xb_word[2]), .eb_room(eb_room[2]),
+    .eb_free_words(eb_free_words[2]), .eb_ready(eb_ready[2]),
+    .port_up(port_up[2]), .cnt_event(own_event[2])
+  );
+
+endmodule

@@ -1,0 +1,102 @@
+// Mission time in the control clock, with its copy into the core clock.
+//
+// Ticks of 20 ns count within the second and wrap at 50,000,000. A PPS rising
+// edge zeroes the ticks, and it also steps the seconds unless the ticks
+// wrapped less than half a second before, so a fast or slow oscillator never
+// counts a second twice or drops one. Seconds written for the next PPS are
+// loaded at that edge. The core copy crosses whole through a handshake, so
+// it is never torn, and it trails the control clock by a few ticks.
+module mission_time (
+  input  logic        clk_ctrl,
+  input  logic        rst_ctrl,
+  input  logic        pps_in,
+
+  input  logic        set_now,
+  input  logic        set_next,
+  input  logic [31:0] set_seconds,
+  output logic [31:0] seconds,
+  output logic [31:0] ticks,
+  output logic [31:0] next_seconds,
+  output logic        next_armed,
+  output logic [15:0] pps_count,
+  output logic        pps_present,
+
+  input  logic        clk_core,
+  output logic [63:0] mission_time_core
+);
+
+  localparam logic [31:0] LAST_TICK   = 32'd49_999_999;
+  localparam logic [31:0] HALF_SECOND = 32'd25_000_000;
+  localparam logic [26:0] PPS_LOST    = 27'd75_000_000;
+
+  // PPS edge
+  logic pps_sync;
+  logic pps_last;
+  logic pps_edge;
+
+  cdc_sync pps_synchronizer (.clk(clk_ctrl), .rst(rst_ctrl), .d(pps_in), .q(pps_sync));
+
+  assign pps_edge = pps_sync && !pps_last;
+
+  // time
+  logic [26:0] since_pps;
+
+  always_ff @(posedge clk_ctrl or posedge rst_ctrl) begin
+    if (rst_ctrl) begin
+      pps_last     <= 1'b0;
+      seconds      <= '0;
+      ticks        <= '0;
+      next_seconds <= '0;
+      next_armed   <= 1'b0;
+      pps_count    <= '0;
+      pps_present  <= 1'b0;
+      since_pps    <= '0;
+    end else begin
+      pps_last <= pps_sync;
+
+      if (set_now) begin
+        seconds <= set_seconds;
+        ticks   <= '0;
+      end else if (pps_edge) begin
+        ticks <= '0;
+        if (next_armed)                seconds <= next_seconds;
+        else if (ticks >= HALF_SECOND) seconds <= seconds + 1'b1;
+      end else if (ticks == LAST_TICK) begin
+        ticks   <= '0;
+        seconds <= seconds + 1'b1;
+      end else begin
+        ticks <= ticks + 1'b1;
+      end
+
+      if (set_next) begin
+        next_seconds <= set_seconds;
+        next_armed   <= 1'b1;
+      end else if (pps_edge) begin
+        next_armed <= 1'b0;
+      end
+
+      if (pps_edge) begin
+        pps_count   <= pps_count + 1'b1;
+        pps_present <= 1'b1;
+        since_pps   <= '0;
+      end else if (since_pps == PPS_LOST) begin
+        pps_present <= 1'b0;
+      end else begin
+        since_pps <= since_pps + 1'b1;
+      end
+    end
+  end
+
+  // The core copy is refreshed continuously, so neither side needs a flush
+  // on reset.
+  cdc_word #(.WIDTH(64)) core_crossing (
+    .src_clk  (clk_ctrl),
+    .src_hold (1'b0),
+    .src_flush(1'b0),
+    .src_value({seconds, ticks}),
+    .dst_clk  (clk_core),
+    .dst_flush(1'b0),
+    .dst_value(mission_time_core)
+  );
+
+endmodule

@@ -1,0 +1,176 @@
+// Register access bridge from the control clock into another clock domain.
+//
+// One access at a time crosses with a four-phase req/ack handshake. The
+// address, data and direction are held in the source domain while req is
+// high, so the target side samples them only after its synchronized req has
+// risen, and the read data is held on the target side while ack is high.
+// The target starts an access only on a req that it has seen low first, so
+// an access cut by a target reset is never replayed when the reset ends. The
+// source ends such an access with an error, as it does on a timeout.
+module reg_cdc #(
+  parameter int TIMEOUT = 4095
+) (
+  input  logic        clk_src,
+  input  logic        rst_src,
+  input  logic [15:0] s_addr,
+  input  logic [31:0] s_wdata,
+  input  logic        s_write,
+  input  logic        s_read,
+  output logic [31:0] s_rdata,
+  output logic        s_done,
+  output logic        s_error,
+  output logic        s_target_ready,
+
+  input  logic        clk_tgt,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic        rst_tgt,
+  /* verilator lint_on SYNCASYNCNET */
+  output logic [15:0] t_addr,
+  output logic [31:0] t_wdata,
+  output logic        t_write,
+  output logic        t_read,
+  input  logic [31:0] t_rdata,
+  input  logic        t_done
+);
+
+  localparam int TIMER_BITS = $clog2(TIMEOUT + 1);
+  localparam int DRAIN_CYCLES = 4;
+
+  // source side
+  typedef enum logic [1:0] {S_IDLE, S_WAIT, S_DRAIN} src_state_t;
+
+  src_state_t            src_state;
+  logic                  req;
+  logic                  ack_sync;
+  logic                  target_reset_sync;
+  logic [TIMER_BITS-1:0] timer;
+  logic [15:0]           hold_addr;
+  logic [31:0]           hold_wdata;
+  logic                  hold_write;
+  logic [31:0]           hold_rdata;
+  logic                  ack;
+
+  cdc_sync ack_synchronizer (.clk(clk_src), .rst(rst_src), .d(ack), .q(ack_sync));
+
+  // The target reset is sampled here as data. Its shortest assertion is 16
+  // target cycles, which is several source cycles.
+  cdc_sync #(.RESET_VALUE(1'b1)) reset_synchronizer (
+    .clk(clk_src), .rst(rst_src), .d(rst_tgt), .q(target_reset_sync)
+  );
+
+  assign s_target_ready = !target_reset_sync;
+
+  always_ff @(posedge clk_src or posedge rst_src) begin
+    if (rst_src) begin
+      src_state  <= S_IDLE;
+      req        <= 1'b0;
+      timer      <= '0;
+      hold_addr  <= '0;
+      hold_wdata <= '0;
+      hold_write <= 1'b0;
+      s_done     <= 1'b0;
+      s_error    <= 1'b0;
+      s_rdata    <= '0;
+    end else begin
+      s_done  <= 1'b0;
+      s_error <= 1'b0;
+      s_rdata <= '0;
+
+      case (src_state)
+        S_IDLE: begin
+          if (s_write || s_read) begin
+            if (target_reset_sync) begin
+              s_done  <= 1'b1;
+              s_error <= 1'b1;
+            end else begin
+              hold_addr  <= s_addr;
+              hold_wdata <= s_wdata;
+              hold_write <= s_write;
+              req        <= 1'b1;
+              timer      <= '0;
+              src_state  <= S_WAIT;
+            end
+          end
+        end
+
+        S_WAIT: begin
+          timer <= timer + 1'b1;
+          if (ack_sync) begin
+            s_done    <= 1'b1;
+            s_rdata   <= hold_write ? '0 : hold_rdata;
+            req       <= 1'b0;
+            timer     <= '0;
+            src_state <= S_DRAIN;
+          end else if (target_reset_sync || timer == TIMER_BITS'(TIMEOUT)) begin
+            s_done    <= 1'b1;
+            s_error   <= 1'b1;
+            req       <= 1'b0;
+            timer     <= '0;
+            src_state <= S_DRAIN;
+          end
+        end
+
+        // req stays low long enough for the slowest target to see it
+        default: begin
+          if (timer < TIMER_BITS'(DRAIN_CYCLES)) timer <= timer + 1'b1;
+          if (!ack_sync && timer >= TIMER_BITS'(DRAIN_CYCLES)) src_state <= S_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // target side
+  typedef enum logic [1:0] {T_IDLE, T_WAIT, T_ACK} tgt_state_t;
+
+  tgt_state_t tgt_state;
+  logic       req_sync;
+  logic       armed;
+
+  cdc_sync req_synchronizer (.clk(clk_tgt), .rst(rst_tgt), .d(req), .q(req_sync));
+
+  // hold registers are stable while the synchronized req is high
+  assign t_addr  = hold_addr;
+  assign t_wdata = hold_wdata;
+
+  always_ff @(posedge clk_tgt or posedge rst_tgt) begin
+    if (rst_tgt) begin
+      tgt_state  <= T_IDLE;
+      armed      <= 1'b0;
+      ack        <= 1'b0;
+      t_write    <= 1'b0;
+      t_read     <= 1'b0;
+      hold_rdata <= '0;
+    end else begin
+      t_write <= 1'b0;
+      t_read  <= 1'b0;
+      if (!req_sync) armed <= 1'b1;
+
+      case (tgt_state)
+        T_IDLE: begin
+          if (req_sync && armed) begin
+            t_write   <= hold_write;
+            t_read    <= !hold_write;
+            armed     <= 1'b0;
+            tgt_state <= T_WAIT;
+          end
+        end
+
+        T_WAIT: begin
+          if (t_done) begin
+            hold_rdata <= t_rdata;
+            ack        <= 1'b1;
+            tgt_state  <= T_ACK;
+          end
+        end
+
+        default: begin
+          if (!req_sync) begin
+            ack       <= 1'b0;
+            tgt_state <= T_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,314 @@
+// Route, APID and destination MAC tables in the core clock.
+//
+// The route and APID tables are 2,048 x 18 block RAMs. Port A of the route
+// table serves the header lookup with a fixed latency of two cycles, and its
+// port B is shared by the register bus and the four Ethernet MAC lookups, with
+// the register bus first. Port A of the APID table serves the two
+// spacecraft-computer ports and port B the register bus. A lookup that reads
+// an entry in the same cycle as a register write to it gets the new entry
+// from a bypass, so a lookup returns the whole entry as it stood after every
+// write issued up to and including its own read cycle, and never a mix. The
+// MAC table is written whole when the register with MAC[15:0] is written.
+module route_tables (
+  input  logic             clk,
+  input  logic             rst,
+
+  input  logic             lk_req,
+  input  logic [10:0]      lk_rid,
+  output logic             lk_ack,
+  output logic [17:0]      lk_entry,
+
+  input  logic [3:0]       mac_req,
+  input  logic [3:0][10:0] mac_rid,
+  output logic [3:0]       mac_ack,
+  output logic [3:0][47:0] mac_addr,
+
+  input  logic [1:0]       apid_req,
+  input  logic [1:0][10:0] apid,
+  output logic [1:0]       apid_ack,
+  output logic [1:0][11:0] apid_entry,
+
+  input  logic [15:0]      reg_addr,
+  input  logic [31:0]      reg_wdata,
+  input  logic             reg_write,
+  input  logic             reg_read,
+  output logic [31:0]      reg_rdata,
+  output logic             reg_done
+);
+
+  import ctrl_pkg::*;
+
+  // memories
+  (* no_rw_check *) logic [17:0] route_mem [2048];
+  (* no_rw_check *) logic [11:0] apid_mem  [2048];
+  logic [47:0] mac_mem [32];
+
+  initial begin
+    for (int i = 0; i < 2048; i++) begin
+      route_mem[i] = '0;
+      apid_mem[i]  = '0;
+    end
+    for (int i = 0; i < 32; i++) mac_mem[i] = '0;
+  end
+
+  // register access decode
+  logic        reg_strobe;
+  logic        in_route;
+  logic        in_apid;
+  logic        in_mac;
+
+  assign reg_strobe = reg_write || reg_read;
+  assign in_route   = reg_addr >= REG_ROUTE && reg_addr < REG_APID;
+  assign in_apid    = reg_addr >= REG_APID && reg_addr < REG_DEST_MAC;
+  assign in_mac     = reg_addr >= REG_DEST_MAC && reg_addr < REG_DEST_MAC + 16'h0040;
+
+  // route table port B requests
+  logic        route_reg_pending;
+  logic        route_reg_write;
+  logic [10:0] route_reg_index;
+  logic [17:0] route_reg_data;
+  logic [3:0]  mac_busy;
+  logic [1:0]  mac_pointer;
+
+  logic        b_issue;
+  logic        b_is_reg;
+  logic [1:0]  b_client;
+  logic        b_write;
+  logic [10:0] b_index;
+  logic [17:0] b_wdata;
+
+  always_comb begin
+    b_issue  = 1'b0;
+    b_is_reg = 1'b0;
+    b_client = '0;
+    b_write  = 1'b0;
+    b_index  = route_reg_index;
+    b_wdata  = route_reg_data;
+    if (route_reg_pending) begin
+      b_issue  = 1'b1;
+      b_is_reg = 1'b1;
+      b_write  = route_reg_write;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        automatic logic [1:0] e = mac_pointer + 2'(k);
+        if (!b_issue && mac_req[e] && !mac_busy[e]) begin
+          b_issue  = 1'b1;
+          b_client = e;
+          b_index  = mac_rid[e];
+        end
+      end
+    end
+  end
+
+  // route table, header lookup on port A
+  logic [17:0] route_a_q;
+  logic [17:0] route_b_q;
+  logic        lk_pending;
+  logic        lk_collide;
+  logic [17:0] lk_bypass;
+
+  always_ff @(posedge clk) route_a_q <= route_mem[lk_rid];
+
+  always_ff @(posedge clk) begin
+    if (b_issue && b_write) route_mem[b_index] <= b_wdata;
+    else                    route_b_q <= route_mem[b_index];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      lk_pending <= 1'b0;
+      lk_collide <= 1'b0;
+      lk_bypass  <= '0;
+      lk_ack     <= 1'b0;
+      lk_entry   <= '0;
+    end else begin
+      lk_pending <= lk_req;
+      lk_collide <= b_issue && b_write && b_index == lk_rid;
+      lk_bypass  <= b_wdata;
+      lk_ack     <= lk_pending;
+      if (lk_pending) lk_entry <= lk_collide ? lk_bypass : route_a_q;
+    end
+  end
+
+  // route port B pipeline: read, index, MAC
+  logic       p1_valid;
+  logic       p1_is_reg;
+  logic [1:0] p1_client;
+  logic       p2_valid;
+  logic       p2_is_reg;
+  logic [1:0] p2_client;
+  logic [4:0] p2_mac_index;
+  logic       route_reg_read_done;
+  logic [17:0] route_reg_read_data;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      p1_valid            <= 1'b0;
+      p1_is_reg           <= 1'b0;
+      p1_client           <= '0;
+      p2_valid            <= 1'b0;
+      p2_is_reg           <= 1'b0;
+      p2_client           <= '0;
+      p2_mac_index        <= '0;
+      mac_busy            <= '0;
+      mac_pointer         <= '0;
+      mac_ack             <= '0;
+      mac_addr            <= '0;
+      route_reg_read_done <= 1'b0;
+      route_reg_read_data <= '0;
+    end else begin
+      p1_valid  <= b_issue && !b_write;
+      p1_is_reg <= b_is_reg;
+      p1_client <= b_client;
+
+      p2_valid     <= p1_valid;
+      p2_is_reg    <= p1_is_reg;
+      p2_client    <= p1_client;
+      p2_mac_index <= route_b_q[17:13];
+
+      route_reg_read_done <= p1_valid && p1_is_reg;
+      route_reg_read_data <= route_b_q;
+
+      mac_ack <= '0;
+      if (b_issue && !b_is_reg) begin
+        mac_busy[b_client] <= 1'b1;
+        mac_pointer        <= b_client + 1'b1;
+      end
+      if (p2_valid && !p2_is_reg) begin
+        mac_ack[p2_client]  <= 1'b1;
+        mac_addr[p2_client] <= mac_mem[p2_mac_index];
+        mac_busy[p2_client] <= 1'b0;
+      end
+    end
+  end
+
+  // APID table, spacecraft-computer lookups on port A
+  logic [1:0]  apid_pending;
+  logic        apid_pick;
+  logic        apid_issue;
+  logic [10:0] apid_index;
+  logic        apid_a_valid;
+  logic        apid_a_client;
+  logic        apid_collide;
+  logic [11:0] apid_bypass;
+  logic [11:0] apid_a_q;
+  logic        apid_last;
+
+  logic        apid_b_write;
+  logic [10:0] apid_b_index;
+  logic [11:0] apid_b_wdata;
+  logic [11:0] apid_b_q;
+
+  always_comb begin
+    apid_pick = apid_pending[1] && (!apid_pending[0] || !apid_last);
+    apid_issue = |apid_pending && !apid_a_valid;
+    apid_index = apid[apid_pick];
+  end
+
+  always_ff @(posedge clk) apid_a_q <= apid_mem[apid_index];
+
+  always_ff @(posedge clk) begin
+    if (apid_b_write) apid_mem[apid_b_index] <= apid_b_wdata;
+    else              apid_b_q <= apid_mem[apid_b_index];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      apid_pending  <= '0;
+      apid_a_valid  <= 1'b0;
+      apid_a_client <= 1'b0;
+      apid_collide  <= 1'b0;
+      apid_bypass   <= '0;
+      apid_last     <= 1'b0;
+      apid_ack      <= '0;
+      apid_entry    <= '0;
+    end else begin
+      apid_ack <= '0;
+      apid_pending <= apid_pending | apid_req;
+
+      apid_a_valid  <= apid_issue;
+      apid_a_client <= apid_pick;
+      apid_collide  <= apid_b_write && apid_b_index == apid_index;
+      apid_bypass   <= apid_b_wdata;
+      if (apid_issue) begin
+        apid_pending[apid_pick] <= 1'b0;
+        apid_last               <= apid_pick;
+      end
+
+      if (apid_a_valid) begin
+        apid_ack[apid_a_client]   <= 1'b1;
+        apid_entry[apid_a_client] <= apid_collide ? apid_bypass : apid_a_q;
+      end
+    end
+  end
+
+  // register access
+  logic [31:0] mac_high_staged;
+
+  always_ff @(posedge clk) begin
+    if (reg_write && in_mac && reg_addr[0]) mac_mem[reg_addr[5:1]] <= {mac_high_staged, reg_wdata[15:0]};
+  end
+  logic        apid_read_pipe;
+  logic        apid_read_done;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      route_reg_pending <= 1'b0;
+      route_reg_write   <= 1'b0;
+      route_reg_index   <= '0;
+      route_reg_data    <= '0;
+      apid_b_write      <= 1'b0;
+      apid_b_index      <= '0;
+      apid_b_wdata      <= '0;
+      apid_read_pipe    <= 1'b0;
+      apid_read_done    <= 1'b0;
+      mac_high_staged   <= '0;
+      reg_done          <= 1'b0;
+      reg_rdata         <= '0;
+    end else begin
+      reg_done       <= 1'b0;
+      reg_rdata      <= '0;
+      apid_b_write   <= 1'b0;
+      apid_read_pipe <= 1'b0;
+      apid_read_done <= apid_read_pipe;
+
+      if (route_reg_pending) begin
+        route_reg_pending <= 1'b0;
+        if (route_reg_write) reg_done <= 1'b1;
+      end
+
+      if (reg_strobe && in_route) begin
+        route_reg_pending <= 1'b1;
+        route_reg_write   <= reg_write;
+        route_reg_index   <= reg_addr[10:0];
+        route_reg_data    <= reg_wdata[17:0];
+      end
+
+      if (reg_strobe && in_apid) begin
+        apid_b_index   <= reg_addr[10:0];
+        apid_b_wdata   <= reg_wdata[11:0];
+        apid_b_write   <= reg_write;
+        apid_read_pipe <= reg_read;
+        if (reg_write) reg_done <= 1'b1;
+      end
+
+      if (reg_strobe && in_mac) begin
+        reg_done <= 1'b1;
+        if (reg_write && !reg_addr[0]) mac_high_staged <= reg_wdata;
+        if (reg_read) reg_rdata <= reg_addr[0] ? {16'h0000, mac_mem[reg_addr[5:1]][15:0]}
+                                               : mac_mem[reg_addr[5:1]][47:16];
+      end
+
+      if (route_reg_read_done) begin
+        reg_done  <= 1'b1;
+        reg_rdata <= {14'h0000, route_reg_read_data};
+      end
+
+      if (apid_read_done) begin
+        reg_done  <= 1'b1;
+        reg_rdata <= {20'h00000, apid_b_q};
+      end
+    end
+  end
+
+endmodule

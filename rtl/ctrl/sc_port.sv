@@ -1,0 +1,426 @@
+// Spacecraft-computer port: CCSDS space packets over a UART.
+//
+// The receiver hunts for the sync marker, checks the primary header as soon as
+// its six bytes are in, and then writes the space packet into the ingress
+// buffer a word at a time while the CRC runs. The APID is looked up in the
+// core's APID table during the body, and the packet is committed with the
+// routing ID from that entry once the CRC is good, or rolled back. The
+// transmitter sends each whole packet from the egress buffer, the payload
+// after the router header, framed by the sync marker and the CRC.
+module sc_port #(
+  parameter logic [3:0] PORT = 4'd10
+) (
+  input  logic        clk_ctrl,
+  input  logic        rst_ctrl,
+  input  logic        rxd,
+  output logic        txd,
+  input  logic        enable,
+  input  logic [15:0] baud_divider,
+  input  logic [15:0] rx_gap,
+
+  output logic        apid_read,
+  output logic [15:0] apid_addr,
+  input  logic        apid_done,
+  input  logic        apid_error,
+  input  logic [11:0] apid_entry,
+
+  input  logic        clk_core,
+  input  logic        rst_core,
+  input  logic        ib_rd_en,
+  input  logic [8:0]  ib_rd_addr,
+  output logic [35:0] ib_rd_word,
+  output logic [9:0]  ib_commit_ptr,
+  input  logic [9:0]  ib_release_ptr,
+  output logic        ib_core_ready,
+  input  logic        eb_xb_valid,
+  input  logic [35:0] eb_xb_word,
+  output logic        eb_room,
+  output logic [9:0]  eb_free_words,
+  output logic        eb_ready,
+  output logic        port_up,
+  output logic [7:0]  cnt_event
+);
+
+  import ctrl_pkg::*;
+
+  // buffers
+  logic        wr_valid;
+  logic [35:0] wr_word;
+  logic        wr_commit;
+  logic [31:0] wr_header;
+  logic        wr_rollback;
+  logic [9:0]  wr_free_words;
+  logic        wr_ready;
+
+  ingress_buffer #(.DEPTH_BLOCKS(1)) ingress (
+    .wr_clk(clk_ctrl), .wr_rst(rst_ctrl),
+    .wr_valid, .wr_word, .wr_commit, .wr_header, .wr_rollback, .wr_free_words, .wr_ready,
+    .clk_core, .rst_core,
+    .rd_en(ib_rd_en), .rd_addr(ib_rd_addr), .rd_word(ib_rd_word),
+    .commit_ptr(ib_commit_ptr), .release_ptr(ib_release_ptr), .core_ready(ib_core_ready)
+  );
+
+  logic        rd_valid;
+  logic [35:0] rd_word;
+  logic        rd_ready;
+  logic        drop_abort;
+  logic        drop_full;
+
+  egress_buffer #(.DEPTH_BLOCKS(1), .MODE(buffer_pkg::ACCEPT_WHOLE)) egress (
+    .clk_core, .rst_core,
+    .xb_valid(eb_xb_valid), .xb_word(eb_xb_word), .room(eb_room), .free_words(eb_free_words),
+    .ready(eb_ready), .drop_abort, .drop_full,
+    .rd_clk(clk_ctrl), .rd_rst(rst_ctrl), .rd_valid, .rd_word, .rd_ready
+  );
+
+  // UART
+  logic       rx_valid;
+  logic [7:0] rx_byte;
+  logic       rx_frame_error;
+  logic       tx_valid;
+  logic [7:0] tx_byte;
+  logic       tx_ready;
+
+  sc_uart_rx uart_rx (
+    .clk(clk_ctrl), .rst(rst_ctrl), .rxd, .divider(baud_divider),
+    .byte_valid(rx_valid), .byte_data(rx_byte), .frame_error(rx_frame_error)
+  );
+
+  sc_uart_tx uart_tx (
+    .clk(clk_ctrl), .rst(rst_ctrl), .divider(baud_divider),
+    .byte_valid(tx_valid), .byte_data(tx_byte), .byte_ready(tx_ready), .txd
+  );
+
+  // bit-time ticks for the receive gap limit
+  logic [15:0] tick_timer;
+  logic        bit_tick;
+
+  always_ff @(posedge clk_ctrl or posedge rst_ctrl) begin
+    if (rst_ctrl) tick_timer <= '0;
+    else          tick_timer <= bit_tick ? '0 : tick_timer + 1'b1;
+  end
+
+  assign bit_tick = tick_timer >= baud_divider - 1'b1;
+
+  // receive
+  typedef enum logic [2:0] {R_HUNT, R_HEADER, R_BODY, R_CRC, R_DECIDE, R_SKIP} rx_state_t;
+
+  rx_state_t   rx_state;
+  logic [23:0] sync_shift;
+  logic [39:0] header_shift;
+  logic [47:0] header_now;
+  logic [16:0] total;
+  logic [16:0] header_total;
+  logic [10:0] index;
+  logic [23:0] word_shift;
+  logic [15:0] crc;
+  logic [15:0] crc_next;
+  logic [16:0] skip_left;
+  logic [15:0] gap;
+  logic        written;
+  logic [6:0]  rx_event;
+
+  logic        lookup_start;
+  logic        lookup_busy;
+  logic        lookup_ok;
+  logic [10:0] lookup_rid;
+  logic [10:0] lookup_apid;
+
+  assign header_now   = {header_shift, rx_byte};
+  assign header_total = {1'b0, header_now[15:0]} + 17'd7;
+  assign crc_next     = crc16_byte(crc, rx_byte);
+
+  always_ff @(posedge clk_ctrl or posedge rst_ctrl) begin
+    if (rst_ctrl) begin
+      rx_state     <= R_HUNT;
+      sync_shift   <= '0;
+      header_shift <= '0;
+      total        <= '0;
+      index        <= '0;
+      word_shift   <= '0;
+      crc          <= '1;
+      skip_left    <= '0;
+      gap          <= '0;
+      written      <= 1'b0;
+      rx_event     <= '0;
+      wr_valid     <= 1'b0;
+      wr_word      <= '0;
+      wr_commit    <= 1'b0;
+      wr_header    <= '0;
+      wr_rollback  <= 1'b0;
+      lookup_start <= 1'b0;
+      lookup_apid  <= '0;
+    end else begin
+      rx_event     <= '0;
+      wr_valid     <= 1'b0;
+      wr_commit    <= 1'b0;
+      wr_rollback  <= 1'b0;
+      lookup_start <= 1'b0;
+
+      if (rx_valid || rx_state == R_HUNT) gap <= '0;
+      else if (bit_tick && gap != 16'hFFFF) gap <= gap + 1'b1;
+
+      case (rx_state)
+        R_HUNT: begin
+          if (rx_valid && enable) begin
+            sync_shift <= {sync_shift[15:0], rx_byte};
+            if ({sync_shift, rx_byte} == SYNC_MARKER) begin
+              rx_state <= R_HEADER;
+              index    <= '0;
+              crc      <= 16'hFFFF;
+              written  <= 1'b0;
+            end
+          end
+        end
+
+        R_HEADER: begin
+          if (rx_valid) begin
+            header_shift <= header_now[39:0];
+            crc          <= crc_next;
+            index        <= index + 1'b1;
+            if (index == 11'd5) begin
+              sync_shift <= '0;
+              if (header_now[47:45] != 3'b000) begin
+                rx_event[CAUSE_BAD_FORMAT] <= 1'b1;
+                rx_state <= R_HUNT;
+              end else if (header_total > 17'(MAX_SPACE_PACKET)) begin
+                rx_event[CAUSE_TOO_LONG] <= 1'b1;
+                rx_state <= R_HUNT;
+              end else if (header_total[1:0] != 2'b00) begin
+                rx_event[CAUSE_BAD_FORMAT] <= 1'b1;
+                rx_state <= R_HUNT;
+              end else if (!wr_ready || {7'd0, wr_free_words} < (header_total >> 2)) begin
+                rx_event[CAUSE_NO_ROOM] <= 1'b1;
+                skip_left <= header_total - 17'd4;
+                rx_state  <= R_SKIP;
+              end else begin
+                total        <= header_total;
+                wr_valid     <= 1'b1;
+                wr_word      <= {4'b0000, header_now[47:16]};
+                word_shift   <= {8'h00, header_now[15:0]};
+                written      <= 1'b1;
+                lookup_start <= 1'b1;
+                lookup_apid  <= header_now[42:32];
+                rx_state     <= R_BODY;
+              end
+            end
+          end
+        end
+
+        R_BODY: begin
+          if (rx_valid) begin
+            crc        <= crc_next;
+            index      <= index + 1'b1;
+            word_shift <= {word_shift[15:0], rx_byte};
+            if (index[1:0] == 2'b11) begin
+              wr_valid <= 1'b1;
+              wr_word  <= {2'b00, 17'(index) + 17'd1 == total, 1'b0, word_shift, rx_byte};
+            end
+            if (17'(index) + 17'd1 == total) begin
+              index    <= '0;
+              rx_state <= R_CRC;
+            end
+          end
+        end
+
+        R_CRC: begin
+          if (rx_valid) begin
+            crc   <= crc_next;
+            index <= index + 1'b1;
+            if (index[0]) rx_state <= R_DECIDE;
+          end
+        end
+
+        R_DECIDE: begin
+          if (!lookup_busy && !lookup_start) begin
+            rx_state <= R_HUNT;
+            if (crc != 16'h0000) begin
+              wr_rollback <= 1'b1;
+              rx_event[CAUSE_BAD_CHECK] <= 1'b1;
+            end else if (!lookup_ok) begin
+              wr_rollback <= 1'b1;
+              rx_event[CAUSE_UNKNOWN_SOURCE] <= 1'b1;
+            end else begin
+              wr_commit <= 1'b1;
+              wr_header <= {lookup_rid, PORT, 3'b000, 14'(total + 17'd12)};
+              rx_event[CAUSE_PACKET_IN] <= 1'b1;
+            end
+          end
+        end
+
+        default: begin
+          if (rx_valid) begin
+            skip_left <= skip_left - 1'b1;
+            if (skip_left == 17'd1) rx_state <= R_HUNT;
+          end
+        end
+      endcase
+
+      // a stalled or broken byte ends the packet
+      if (rx_state inside {R_HEADER, R_BODY, R_CRC, R_SKIP} &&
+          (rx_frame_error || gap >= rx_gap)) begin
+        rx_state   <= R_HUNT;
+        sync_shift <= '0;
+        if (rx_state != R_SKIP) begin
+          rx_event                 <= '0;
+          rx_event[CAUSE_TRUNCATED] <= 1'b1;
+          wr_valid                 <= 1'b0;
+          lookup_start             <= 1'b0;
+          wr_rollback              <= written;
+        end
+      end
+    end
+  end
+
+  // APID lookup through the core's register bridge
+  always_ff @(posedge clk_ctrl or posedge rst_ctrl) begin
+    if (rst_ctrl) begin
+      apid_read   <= 1'b0;
+      apid_addr   <= REG_APID;
+      lookup_busy <= 1'b0;
+      lookup_ok   <= 1'b0;
+      lookup_rid  <= '0;
+    end else begin
+      apid_read <= 1'b0;
+      if (lookup_start) begin
+        apid_read   <= 1'b1;
+        apid_addr   <= REG_APID + {5'd0, lookup_apid};
+        lookup_busy <= 1'b1;
+        lookup_ok   <= 1'b0;
+      end else if (apid_done) begin
+        lookup_busy <= 1'b0;
+        lookup_ok   <= !apid_error && apid_entry[11];
+        lookup_rid  <= apid_entry[10:0];
+      end
+    end
+  end
+
+  // transmit
+  typedef enum logic [2:0] {T_IDLE, T_TIME, T_SYNC, T_DATA, T_CRC, T_DISCARD} tx_state_t;
+
+  tx_state_t  tx_state;
+  logic [1:0] byte_index;
+  logic [1:0] last_byte;
+  logic [1:0] time_left;
+  logic       payload_empty;
+  logic [15:0] tx_crc;
+  logic       tx_take;
+
+  assign last_byte = (rd_word[33] && rd_word[35:34] != 2'd0) ? rd_word[35:34] - 1'b1 : 2'd3;
+  assign tx_take   = tx_valid && tx_ready;
+
+  always_comb begin
+    tx_valid = 1'b0;
+    tx_byte  = '0;
+    case (tx_state)
+      T_SYNC: begin
+        tx_valid = 1'b1;
+        tx_byte  = SYNC_MARKER[{~byte_index, 3'b000} +: 8];
+      end
+      T_DATA: begin
+        tx_valid = rd_valid && !rd_ready;
+        tx_byte  = rd_word[{1'b0, ~byte_index, 3'b000} +: 8];
+      end
+      T_CRC: begin
+        tx_valid = 1'b1;
+        tx_byte  = byte_index[0] ? tx_crc[7:0] : tx_crc[15:8];
+      end
+      default: ;
+    endcase
+  end
+
+  always_ff @(posedge clk_ctrl or posedge rst_ctrl) begin
+    if (rst_ctrl) begin
+      tx_state      <= T_IDLE;
+      byte_index    <= '0;
+      time_left     <= '0;
+      payload_empty <= 1'b0;
+      tx_crc        <= '1;
+      rd_ready      <= 1'b0;
+    end else begin
+      rd_ready <= 1'b0;
+
+      case (tx_state)
+        T_IDLE: begin
+          if (rd_valid && !rd_ready) begin
+            rd_ready <= 1'b1;
+            if (!rd_word[32] || rd_word[33]) begin
+              tx_state <= T_IDLE;
+            end else if (!enable) begin
+              tx_state <= T_DISCARD;
+            end else begin
+              time_left <= 2'd2;
+              tx_state  <= T_TIME;
+            end
+          end
+        end
+
+        T_TIME: begin
+          if (rd_valid && !rd_ready) begin
+            rd_ready  <= 1'b1;
+            time_left <= time_left - 1'b1;
+            if (rd_word[33] || time_left == 2'd1) begin
+              payload_empty <= rd_word[33];
+              byte_index    <= '0;
+              tx_crc        <= 16'hFFFF;
+              tx_state      <= T_SYNC;
+            end
+          end
+        end
+
+        T_SYNC: begin
+          if (tx_take) begin
+            byte_index <= byte_index + 1'b1;
+            if (byte_index == 2'd3) tx_state <= payload_empty ? T_CRC : T_DATA;
+          end
+        end
+
+        T_DATA: begin
+          if (tx_take && !rd_ready) begin
+            tx_crc     <= crc16_byte(tx_crc, tx_byte);
+            byte_index <= byte_index + 1'b1;
+            if (byte_index == last_byte) begin
+              byte_index <= '0;
+              rd_ready   <= 1'b1;
+              if (rd_word[33]) tx_state <= T_CRC;
+            end
+          end
+        end
+
+        T_CRC: begin
+          if (tx_take) begin
+            byte_index <= byte_index + 1'b1;
+            if (byte_index[0]) tx_state <= T_IDLE;
+          end
+        end
+
+        default: begin
+          if (rd_valid && !rd_ready) begin
+            rd_ready <= 1'b1;
+            if (rd_word[33]) tx_state <= T_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // port state and counters in the core clock
+  logic enable_core;
+
+  cdc_sync enable_synchronizer (.clk(clk_core), .rst(rst_core), .d(enable), .q(enable_core));
+
+  assign port_up = enable_core && ib_core_ready && eb_ready;
+
+  for (genvar c = 0; c < 7; c++) begin : g_event
+    cdc_pulse crossing (
+      .src_clk(clk_ctrl), .src_rst(rst_ctrl), .src_pulse(rx_event[c]),
+      .dst_clk(clk_core), .dst_rst(rst_core), .dst_pulse(cnt_event[c])
+    );
+  end
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) cnt_event[CAUSE_EGRESS_DISCARD] <= 1'b0;
+    else          cnt_event[CAUSE_EGRESS_DISCARD] <= drop_abort || drop_full;
+  end
+
+endmodule
