@@ -1,0 +1,292 @@
+Design review
+=============
+
+Before any design work, the plan was read against the requirements alone, by
+readers who had no part in it, to break it with concrete cases: rates, buffer
+depths, clock crossings, resources and pins. Each finding below has the case
+that failed, its severity, the fix now in doc/specification.rst or the reason
+for none, and the test or run that covers it. A finding stays open until that
+test or run exists in the project and passes, or fails as a listed miss.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Four Ethernet ports send back-to-back jumbo frames that all meet on one
+       link, and the last in line waits 235 us for its turn, while a
+       two-packet ingress buffer covers only the 73.9 us of the next frame.
+     - serious
+     - Ethernet ingress of 23 blocks (five maximum packets), with
+       per-destination header queues and word-by-word release. The buffer
+       peaks at 10,209 of 11,776 words.
+     - tb_r1_rate, jumbo and minimum frames at the worst alignment with
+       drifting stream phases, reporting the peak occupancy
+     - open
+   * - R2
+     - (A) A 64-byte frame for idle link 4 waits behind a 1,518-byte frame of
+       its own port for link 5 (4.2 us), or behind a jumbo paced by link 5
+       (51 us). (B) A multicast for {Ethernet 1, link 4} waits for Ethernet 1
+       and reserves idle link 4, and a unicast to link 4 waits about 131 us.
+     - serious
+     - Order per source and destination, per-destination header queues, one
+       transfer slot per destination with a 4-bit tag, reservation only after
+       the 100 us age limit, and admission to a reserved destination of a
+       packet that fits and ends before the set's longest transfer. Case B
+       holds only for admitted packets (S1).
+     - tb_r2_latency_a, tb_r2_latency_b, tb_r2_latency_idle, each pin to pin
+       under 3 us
+     - open
+   * - R3
+     - With credit words only in idle frames, a link busy 368.6 us of every
+       443.3 us lets its board return 18,432 + 7,470 bytes per 443.3 us, which
+       is 467 Mb/s, below the 480 Mb/s required.
+     - serious
+     - Credit words are also sent inside frames, at least every 256 symbol
+       times.
+     - tb_r1_rate with every link returning 480 Mb/s, and model_link
+     - open
+   * - R4
+     - A bit error on the start symbol of a 2,303-word frame loses the 36
+       units it was charged, and two such errors close the window of a
+       healthy link for good.
+     - serious
+     - Cumulative counts both ways, and the receiver's limit follows the
+       sender's charged count.
+     - model_link with symbol loss inside frames, and
+       tb_r4_start_end_symbols
+     - open
+   * - R5
+     - The core resets alone while a link ingress holds committed packets.
+       The read pointer returns to 0, so stale packets are sent again and
+       credits are off, and an Ethernet egress joins half a packet to the
+       next one with a good FCS.
+     - serious
+     - Each dual-clock buffer is one reset unit with a handshake across, not
+       ready during reset, the abort marker for cut packets, egress discard
+       of aborted packets, and every link down on a core reset.
+     - tb_r5_reset_core, tb_r5_reset_eth, tb_r5_reset_lw_l,
+       tb_r5_reset_lw_r and tb_r5_reset_ctrl, each in mid-traffic with an
+       access in the first cycle after the reset
+     - open
+   * - R6
+     - Nine clocks drove block RAMs or PLL inputs, but nextpnr gives general
+       routing only to networks 0 to 7, and it numbers lightly loaded receive
+       clocks first, so the core clock can miss a global.
+     - serious
+     - No receive clock drives a block RAM, PLL or data input. Every receive
+       domain ends in a LUT RAM FIFO, and five clocks need networks 0 to 7.
+     - first full place and route, whose log must show all fifteen clocks on
+       global networks and the five RAM clocks on networks 0 to 7
+     - open
+   * - R7
+     - A head packet waits 92 us for a link while minimum frames keep
+       arriving, which is 137 packets (2,055 words) that fit the buffer but
+       not a 32-entry descriptor FIFO.
+     - minor
+     - The header lives in the buffer's first three words and only the
+       committed pointer crosses. The per-destination queues replace the
+       four-header window that this fix first had (C4).
+     - tb_r7_min_burst, filling the ingress buffer with minimum frames while
+       its head waits, with no drop until the data space is full
+     - open
+   * - R8
+     - A 1,024-byte telecommand arrives while a reply is still being built,
+       and the control port has no RAM for either.
+     - minor
+     - One block each for control ingress and egress, which hold two maximum
+       packets each.
+     - tb_r8_max_telecommands, back-to-back maximum telecommands from both
+       spacecraft computers
+     - open
+   * - R9
+     - A 9,216-byte board packet would leave on Ethernet as a 9,222-byte
+       frame, and a 1,500-byte packet fits the 2,048-byte UART egress block
+       although that port's limit is 1,024 bytes.
+     - minor
+     - The route lookup clears every destination whose limit the packet
+       exceeds and counts it as oversize.
+     - tb_r9_oversize, directed cases for every port type
+     - open
+   * - R10
+     - A toggle per cycle of a 250 MHz receive clock, sampled at 125 MHz,
+       beats at 37.5 kHz with a 300 ppm offset and stands still for 13 us,
+       and with zero offset it can stand still for ever.
+     - minor
+     - The word clock samples the top bit of a divide-by-16 counter, which
+       toggles every 32 ns, four word-clock periods.
+     - tb_r10_link_ppm, links at 0 and 300 ppm that stay up and a stopped
+       clock detected within the limit
+     - open
+
+For R1 our figures differ from the finding's but not its conclusion. The
+first transfer fills the 1,024-word link FIFO and then runs at link pace, so
+it holds the link 51.2 us, and each later one takes 2,303 x 40 ns = 92.1 us.
+The third port in line therefore waits 51.2 + 92.1 = 143.3 us and the fourth
+235.4 us, against 162 and 254 us in the finding.
+
+Second review
+-------------
+
+The fixes above were reviewed again in the same way, and five more cases
+broke them. Each changes a scheduler rule in doc/specification.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C1
+     - An aged multicast for {Ethernet 1, link 4} reserves both, but short
+       packets for either keep arriving at line rate and each fits its
+       destination's free egress space, so each is admitted. Whenever one
+       destination frees, a short packet takes it while the other is busy,
+       and the multicast, which needs both at once, waits without bound.
+     - serious
+     - A reserved destination admits only packets that fit and end before
+       the longest transfer running on the reserved set. The set then
+       drains, and the multicast is granted within the bound of 433 us.
+     - tb_case_reservation_starvation, model_sched
+     - open
+   * - C2
+     - Sources 0 and 1 wait for link 4 while source 2 is granted short
+       packets to link 5 all the time. One shared round-robin pointer always
+       sits just after source 2 when link 4 frees, so source 0 wins link 4
+       every time and source 1 starves.
+     - serious
+     - One round-robin pointer per destination, moved only by grants to it,
+       and a final pointer that picks one winner per cycle.
+     - tb_case_rr_per_destination, model_sched
+     - open
+   * - C3
+     - A board stops giving credit. Packets for its link stay in the Ethernet
+       ingress buffers and hold all space behind them, so with a stall limit
+       near 1 ms the Ethernet ports lose traffic for healthy links before the
+       stalled link goes down.
+     - serious
+     - The stall limit is 40 us, derived from the Ethernet ingress headroom.
+     - tb_case_credit_stall
+     - open
+   * - C4
+     - Four minimum frames for busy link 5 fill a port's four-header window
+       in 2.7 us, and a frame for idle link 4 behind them waits up to 92 us
+       for link 5 to take the first of them.
+     - serious
+     - Per-destination header queues, so the first packet of a source for
+       each destination is always a candidate, and one transfer slot per
+       destination.
+     - tb_case_window_latency, model_sched
+     - open
+   * - C5
+     - In R1's alignment the last port's packet finishes 4 x 92 - 41 = 327 us
+       after commit. If its space is freed only then, the buffer holds five
+       jumbos when the sixth frame starts and loses it at 304 us.
+     - serious
+     - The release pointer moves word by word as the oldest unfinished
+       packet is read and then jumps to the next unfinished one.
+     - tb_case_release_word_by_word
+     - open
+
+We checked the arithmetic of each case and found it sound.
+
+* C1 has no figure to check. The starvation needs a timing in which the two
+  destinations never free together, which line-rate short packets from
+  several sources can keep up, and a bounded wait cannot be shown under the
+  old rule.
+* C2 follows from the pointer rule: a pointer moved to the source after each
+  grant anywhere lands after source 2 whenever source 2 is granted last, and
+  link 4's turn then always goes to the first waiting source after it.
+* C3: in the worst alignment an Ethernet ingress buffer peaks at 10,209 of
+  11,776 words, so a stalled link can hold its release for only
+  1,567 / 31.25 = 50.1 us before frames for healthy links are lost. Even a
+  buffer holding one jumbo fills its other 9,473 words in 303 us, well within
+  1 ms. 40 us leaves 10 us for the port to go down and the core to start
+  dropping.
+* C4: four minimum frames take 4 x 0.672 = 2.7 us, and a jumbo holds link 5
+  up to 2,303 x 40 ns = 92.1 us, so the frame for link 4 waits far beyond
+  3 us.
+* C5: four jumbos take 4 x 92.1 = 368.5 us on the link, and the last
+  1,024 words (41.0 us) are still in the link FIFO when the fourth transfer
+  ends, which gives 327.5 us. Five jumbos are 11,515 of 11,776 words, and
+  the sixth frame starts 4 x 73.9 = 295.6 us after the first one and fills
+  the remaining 261 words in 8.4 us, at 304.0 us. With word-by-word release
+  the occupancy peaks at 10,209 words instead and nothing is lost.
+
+Found while writing the specification
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - S1
+     - An aged multicast reserves idle link 4. A unicast of more than 1,016
+       words never fits the link's 1,024-word egress FIFO with its 8-word
+       skid, and a short unicast that arrives when the set's longest
+       transfer has no more words left than it has is not admitted. Either
+       waits for the multicast's transfer, up to 92 us, against 3 us.
+     - serious
+     - None yet. A proposed fix lets each reserved destination admit one
+       packet per reservation outside the rule, which keeps the 3 us for the
+       first packet to an idle link and raises the multicast bound to
+       100 + (n + 1) x 333 us for a set of n destinations. The 3 us is the
+       external figure and stays.
+     - tb_r2_latency_b at both boundaries
+     - open
+   * - S2
+     - A reserved destination was said to take a fitting packet because that
+       transfer runs at full speed and ends within its own length, but a
+       source's read port serves up to 13 transfers in turn, so it can run at
+       a thirteenth of full speed.
+     - minor
+     - The wait bound is derived from one word per 13 cycles per transfer,
+       433 us, and 192 us when each source runs one transfer.
+     - model_sched, tb_case_reservation_starvation
+     - open
+   * - S3
+     - After configuration every table entry is zero, so no telecommand can
+       reach the control port and the router can never be commanded.
+     - serious
+     - Default entries after configuration route APID 0x7F0 to the control
+       port, replies to each spacecraft computer and housekeeping to both.
+     - tb_r8_max_telecommands, starting from the default tables
+     - open
+   * - S4
+     - A space packet's 6-byte primary header leaves the command words of a
+       telecommand off word boundaries, and a reply sent to a spacecraft
+       computer is not a space packet, because the control port cannot know
+       where the reply goes.
+     - minor
+     - An 8-byte prefix (primary header and two spare bytes) on every
+       telecommand, reply and housekeeping packet. Replies carry a valid
+       primary header with the APID equal to their routing ID.
+     - tb_r8_max_telecommands
+     - open
+   * - S5
+     - A telecommand of 251 reads of 255 words asks for a reply far above
+       the control port's 1,024-byte limit.
+     - minor
+     - A reply holds at most 251 result words, and a command whose result
+       does not fit gets status 4 and ends the telecommand.
+     - tb_r8_max_telecommands
+     - open
