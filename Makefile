@@ -39,6 +39,7 @@ synth: $(BUILD)/synth/$(TOP).json
 pack: $(BUILD)/synth/$(TOP).json
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only --log $(BUILD)/synth/pack.log
 	grep -q "Info: Packing" $(BUILD)/synth/pack.log
+	! grep -E "does not exist in design|is unconstrained" $(BUILD)/synth/pack.log
 
 -include flow/*.mk
 
