@@ -31,9 +31,9 @@ TB_VFLAGS   := --cc --exe --build -j $(TB_JOBS) --timing --timescale 1ns/1ps -Wn
                --top-module $(TOP) -Mdir $(TB_DIR) -o Vrimini_top \
                -CFLAGS "-std=c++17 -O2 -DTB_TIMING -I$(abspath tb/top)" -LDFLAGS "$(abspath $(REFMODEL))" -MAKEFLAGS "OPT_FAST=-O2"
 
-$(TB_BIN): $(RTL_FILES) $(SIM_FILES) $(TB_SOURCES) $(wildcard tb/top/*.h) $(REFMODEL)
+$(TB_BIN): tb/top/public.vlt $(RTL_FILES) $(SIM_FILES) $(TB_SOURCES) $(wildcard tb/top/*.h) $(REFMODEL)
 	mkdir -p $(TB_DIR)
-	verilator $(TB_VFLAGS) $(SIM_FILES) $(RTL_FILES) $(abspath $(TB_SOURCES)) > $(TB_DIR)/build.log 2>&1 \
+	verilator $(TB_VFLAGS) tb/top/public.vlt $(SIM_FILES) $(RTL_FILES) $(abspath $(TB_SOURCES)) > $(TB_DIR)/build.log 2>&1 \
 	  || { tail -40 $(TB_DIR)/build.log; exit 1; }
 
 tb-build: $(TB_BIN)

@@ -14,98 +14,172 @@ uint32_t telecommand_word(int opcode, int count, uint16_t address) {
   return (uint32_t(opcode & 0xF) << 28) | (uint32_t(count & 0xFFF) << 16) | address;
 }
 
+// the default entries let a spacecraft computer command the router with no setup
 Router::Router() {
-  for (int p = 0; p < kNumPorts; ++p) port[p].mac = 0x020000000000ull | (uint64_t(0x52) << 8) | uint64_t(p);
+  apid[kTelecommandApid] = ApidEntry{kTelecommandRid, true};
+  route[kTelecommandRid] = RouteEntry{uint16_t(1u << kPortCtrl), 0};
+  route[kReplyRidPrime] = RouteEntry{uint16_t(1u << kPortSc0), 0};
+  route[kReplyRidRedundant] = RouteEntry{uint16_t(1u << kPortSc1), 0};
+  route[kHousekeepingRidDefault] = RouteEntry{uint16_t((1u << kPortSc0) | (1u << kPortSc1)), 0};
+  reply_rid[kPortSc0] = kReplyRidPrime;
+  reply_rid[kPortSc1] = kReplyRidRedundant;
+}
+
+uint16_t Router::up_mask() const {
+  uint16_t mask = 0;
+  for (int p = 0; p < kNumPorts; ++p)
+    if ((port_up >> p & 1) && port[p].enable) mask |= uint16_t(1u << p);
+  return mask;
 }
 
 // register bus
+namespace {
+
+bool in_range(uint16_t address, uint16_t base, int size) { return address >= base && address < base + size; }
+
+bool port_offset_mapped(int port, int offset) {
+  if (offset == reg::kPortControl) return true;
+  switch (port_type(port)) {
+    case PortType::Ethernet:
+      return offset == reg::kPortMacHigh || offset == reg::kPortMacLow || offset == reg::kPortEthertype;
+    case PortType::SpacecraftComputer:
+      return offset == reg::kPortBaudDivider || offset == reg::kPortRxGap;
+    default:
+      return false;
+  }
+}
+
+}  // namespace
+
 bool Router::reg_known_timing(uint16_t address) const {
   if (address == reg::kTimeSeconds || address == reg::kTimeTicks || address == reg::kPortUp) return false;
-  if (address == reg::kDiscreteIn) return false;
-  if (address >= reg::kCounters && address < reg::kCounters + kNumCounters) return false;
+  if (address == reg::kDiscreteIn || address == reg::kTimeStatus || address == reg::kTimeNextPps) return false;
+  if (in_range(address, reg::kCounters, kNumCounters)) return false;
   return true;
+}
+
+bool Router::reg_writable(uint16_t address) const {
+  if (address == reg::kId || address == reg::kVersion || address == reg::kPortUp || address == reg::kDiscreteIn ||
+      address == reg::kTimeTicks || address == reg::kTimeStatus)
+    return false;
+  uint32_t probe;
+  return reg_read(address, probe);
 }
 
 bool Router::reg_read(uint16_t address, uint32_t& data) const {
   data = 0;
-  if (address == reg::kId) data = reg::kIdValue;
-  else if (address == reg::kVersion) data = 1;
-  else if (address == reg::kDomainReset) data = 0;
-  else if (address == reg::kPortUp) data = port_up;
-  else if (address == reg::kDiscreteIn) data = 0;
-  else if (address == reg::kDiscreteOut) data = discrete_out;
-  else if (address == reg::kTimeSeconds || address == reg::kTimeTicks) data = 0;
-  else if (address >= reg::kReplyRid && address < reg::kReplyRid + kNumPorts) data = reply_rid[address - reg::kReplyRid];
-  else if (address >= reg::kCounters && address < reg::kCounters + kNumCounters) data = counters.at(address - reg::kCounters);
-  else if (address >= reg::kPortSettings && address < reg::kPortSettings + kNumPorts * reg::kPortStride) {
-    const PortSettings& settings = port[(address - reg::kPortSettings) / reg::kPortStride];
-    switch ((address - reg::kPortSettings) % reg::kPortStride) {
+  switch (address) {
+    case reg::kId: data = reg::kIdValue; return true;
+    case reg::kVersion: data = reg::kVersionValue; return true;
+    case reg::kDomainReset: return true;
+    case reg::kPortUp: data = up_mask(); return true;
+    case reg::kDiscreteIn: return true;
+    case reg::kDiscreteOut: data = discrete_out; return true;
+    case reg::kTimeSeconds:
+    case reg::kTimeTicks:
+    case reg::kTimeNextPps:
+    case reg::kTimeStatus: return true;
+    case reg::kHousekeepingPeriod: data = housekeeping_period; return true;
+    case reg::kHousekeepingRid: data = housekeeping_rid; return true;
+    case reg::kScratch: data = scratch; return true;
+    default: break;
+  }
+  if (in_range(address, reg::kReplyRid, kNumPorts)) {
+    data = reply_rid[address - reg::kReplyRid];
+    return true;
+  }
+  if (in_range(address, reg::kCounters, kNumCounters)) {
+    data = counters.at(address - reg::kCounters);
+    return true;
+  }
+  if (in_range(address, reg::kPortSettings, kNumPorts * reg::kPortStride)) {
+    const int p = (address - reg::kPortSettings) / reg::kPortStride;
+    const int offset = (address - reg::kPortSettings) % reg::kPortStride;
+    if (!port_offset_mapped(p, offset)) return false;
+    const PortSettings& settings = port[p];
+    switch (offset) {
       case reg::kPortControl: data = settings.enable; break;
       case reg::kPortMacHigh: data = static_cast<uint32_t>(settings.mac >> 16); break;
       case reg::kPortMacLow: data = static_cast<uint32_t>(settings.mac & 0xFFFF); break;
       case reg::kPortEthertype: data = settings.ethertype; break;
       case reg::kPortBaudDivider: data = settings.baud_divider; break;
-      default: return false;
+      case reg::kPortRxGap: data = settings.rx_gap; break;
     }
-  } else if (address >= reg::kRoute && address < reg::kRoute + kTableEntries) data = route[address - reg::kRoute].pack();
-  else if (address >= reg::kApid && address < reg::kApid + kTableEntries) data = apid[address - reg::kApid].pack();
-  else if (address >= reg::kDestinationMac && address < reg::kDestinationMac + 2 * kMacEntries) {
+    return true;
+  }
+  if (in_range(address, reg::kRoute, kTableEntries)) {
+    data = route[address - reg::kRoute].pack();
+    return true;
+  }
+  if (in_range(address, reg::kApid, kTableEntries)) {
+    data = apid[address - reg::kApid].pack();
+    return true;
+  }
+  if (in_range(address, reg::kDestinationMac, 2 * kMacEntries)) {
     const int offset = address - reg::kDestinationMac;
     const Mac mac = destination_mac[offset / 2];
     data = (offset & 1) ? static_cast<uint32_t>(mac & 0xFFFF) : static_cast<uint32_t>(mac >> 16);
-  } else if (address >= reg::kSourceCam && address < reg::kSourceCam + kNumEth * reg::kCamStride) {
+    return true;
+  }
+  if (in_range(address, reg::kSourceCam, kNumEth * reg::kCamStride)) {
     const int offset = address - reg::kSourceCam;
     const CamEntry& entry = source_cam[offset / reg::kCamStride][(offset % reg::kCamStride) / 2];
     if (offset & 1)
       data = (uint32_t(entry.valid) << 31) | (uint32_t(entry.rid & 0x7FF) << 16) | static_cast<uint32_t>(entry.mac & 0xFFFF);
     else
       data = static_cast<uint32_t>(entry.mac >> 16);
-  } else {
-    return false;
+    return true;
   }
-  return true;
+  return false;
 }
 
 bool Router::reg_write(uint16_t address, uint32_t data) {
-  if (address == reg::kDomainReset) return true;
-  if (address == reg::kDiscreteOut) {
-    discrete_out = data & 0x1F;
-    return true;
+  if (!reg_writable(address)) return false;
+  switch (address) {
+    case reg::kDomainReset:
+    case reg::kTimeSeconds:
+    case reg::kTimeNextPps: return true;
+    case reg::kDiscreteOut: discrete_out = data & 0x1F; return true;
+    case reg::kHousekeepingPeriod: housekeeping_period = data; return true;
+    case reg::kHousekeepingRid: housekeeping_rid = data & 0x7FF; return true;
+    case reg::kScratch: scratch = data; return true;
+    default: break;
   }
-  if (address >= reg::kReplyRid && address < reg::kReplyRid + kNumPorts) {
+  if (in_range(address, reg::kReplyRid, kNumPorts)) {
     reply_rid[address - reg::kReplyRid] = data & 0x7FF;
     return true;
   }
-  if (address >= reg::kCounters && address < reg::kCounters + kNumCounters) {
+  if (in_range(address, reg::kCounters, kNumCounters)) {
     counters.clear(address - reg::kCounters);
     return true;
   }
-  if (address >= reg::kPortSettings && address < reg::kPortSettings + kNumPorts * reg::kPortStride) {
+  if (in_range(address, reg::kPortSettings, kNumPorts * reg::kPortStride)) {
     PortSettings& settings = port[(address - reg::kPortSettings) / reg::kPortStride];
     switch ((address - reg::kPortSettings) % reg::kPortStride) {
-      case reg::kPortControl: settings.enable = data & 1; return true;
-      case reg::kPortMacHigh: settings.mac = (Mac(data) << 16) | (settings.mac & 0xFFFF); return true;
-      case reg::kPortMacLow: settings.mac = (settings.mac & ~Mac(0xFFFF)) | (data & 0xFFFF); return true;
-      case reg::kPortEthertype: settings.ethertype = data & 0xFFFF; return true;
-      case reg::kPortBaudDivider: settings.baud_divider = data & 0xFFFF; return true;
-      default: return false;
+      case reg::kPortControl: settings.enable = data & 1; break;
+      case reg::kPortMacHigh: settings.mac = (Mac(data) << 16) | (settings.mac & 0xFFFF); break;
+      case reg::kPortMacLow: settings.mac = (settings.mac & ~Mac(0xFFFF)) | (data & 0xFFFF); break;
+      case reg::kPortEthertype: settings.ethertype = data & 0xFFFF; break;
+      case reg::kPortBaudDivider: settings.baud_divider = data & 0xFFFF; break;
+      case reg::kPortRxGap: settings.rx_gap = data & 0xFFFF; break;
     }
+    return true;
   }
-  if (address >= reg::kRoute && address < reg::kRoute + kTableEntries) {
+  if (in_range(address, reg::kRoute, kTableEntries)) {
     route[address - reg::kRoute] = RouteEntry::unpack(data);
     return true;
   }
-  if (address >= reg::kApid && address < reg::kApid + kTableEntries) {
+  if (in_range(address, reg::kApid, kTableEntries)) {
     apid[address - reg::kApid] = ApidEntry::unpack(data);
     return true;
   }
-  if (address >= reg::kDestinationMac && address < reg::kDestinationMac + 2 * kMacEntries) {
+  if (in_range(address, reg::kDestinationMac, 2 * kMacEntries)) {
     const int offset = address - reg::kDestinationMac;
     Mac& mac = destination_mac[offset / 2];
-    mac = (offset & 1) ? (mac & ~Mac(0xFFFF)) | (data & 0xFFFF) : (Mac(data) << 16) | (mac & 0xFFFF);
+    mac = (offset & 1) ? (mac & ~Mac(0xFFFF)) | (data & 0xFFFF) : (Mac(data & 0xFFFFFFFF) << 16) | (mac & 0xFFFF);
     return true;
   }
-  if (address >= reg::kSourceCam && address < reg::kSourceCam + kNumEth * reg::kCamStride) {
+  if (in_range(address, reg::kSourceCam, kNumEth * reg::kCamStride)) {
     const int offset = address - reg::kSourceCam;
     CamEntry& entry = source_cam[offset / reg::kCamStride][(offset % reg::kCamStride) / 2];
     if (offset & 1) {
@@ -135,16 +209,20 @@ static IngressResult dropped(Counters& counters, int port, int cause_index, cons
   return result;
 }
 
+// checks in the order in which the specification counts them
 IngressResult Router::eth_in(int eth, const Bytes& frame, bool receive_error) {
   const int source = kPortEth0 + eth;
-  if (receive_error) return dropped(counters, source, cause::kTruncated, "receive error");
-  if (frame.size() < kEthMinFrame) return dropped(counters, source, cause::kTruncated, "runt frame");
-  if (frame.size() > kMaxFrameEth) return dropped(counters, source, cause::kTooLong, "frame too long");
+  if (receive_error) return dropped(counters, source, cause::kReceiveError, "receive error");
+  if (frame.size() < kEthMinFrame || frame.size() > kMaxFrameEth)
+    return dropped(counters, source, cause::kLength, "frame length");
   if (!eth_fcs_ok(frame)) return dropped(counters, source, cause::kBadCheck, "FCS error");
+  if (uint16_t(frame[12] << 8 | frame[13]) != port[source].ethertype)
+    return dropped(counters, source, cause::kEtherType, "EtherType");
   const int rid = cam_lookup(eth, mac_at(frame, 6));
   if (rid < 0) return dropped(counters, source, cause::kUnknownSource, "source MAC not in CAM");
+  if (!port[source].enable) return dropped(counters, source, cause::kNoRoom, "port disabled");
 
-  counters.add(source, cause::kPacketIn);
+  counters.add(source, cause::kCommitted);
   Packet packet = make_packet(static_cast<uint16_t>(rid), static_cast<uint8_t>(source),
                               Bytes(frame.begin() + kEthHeaderBytes, frame.end() - kEthFcsBytes));
   return route_packet(source, packet);
@@ -152,12 +230,12 @@ IngressResult Router::eth_in(int eth, const Bytes& frame, bool receive_error) {
 
 IngressResult Router::link_in(int link, const Packet& sent, bool crc_ok, bool aborted) {
   const int source = kPortLink0 + link;
-  if (aborted) return dropped(counters, source, cause::kTruncated, "aborted frame");
+  if (aborted) return dropped(counters, source, cause::kReceiveError, "aborted frame");
   if (!crc_ok) return dropped(counters, source, cause::kBadCheck, "link CRC error");
-  if (sent.length() > kMaxPacketLink) return dropped(counters, source, cause::kTooLong, "link packet too long");
-  if (sent.header.length != sent.length()) return dropped(counters, source, cause::kBadFormat, "length field");
+  if (sent.header.length != sent.length() || sent.length() < kMinPacketLink || sent.length() > kMaxPacketLink)
+    return dropped(counters, source, cause::kLength, "length field");
 
-  counters.add(source, cause::kPacketIn);
+  counters.add(source, cause::kCommitted);
   Packet packet = make_packet(sent.header.rid, static_cast<uint8_t>(source), sent.payload);
   return route_packet(source, packet);
 }
@@ -165,30 +243,30 @@ IngressResult Router::link_in(int link, const Packet& sent, bool crc_ok, bool ab
 IngressResult Router::sc_in(int sc, const Bytes& uart_bytes) {
   const int source = kPortSc0 + sc;
   if (uart_bytes.size() < 4 + kSpaceHeaderBytes + 1 + 2 || get32(uart_bytes, 0) != kSyncMarker)
-    return dropped(counters, source, cause::kTruncated, "no complete frame");
+    return dropped(counters, source, cause::kReceiveError, "no complete frame");
   const Bytes space(uart_bytes.begin() + 4, uart_bytes.end() - 2);
   const SpaceHeader header = space_header(space);
   const size_t declared = kSpaceHeaderBytes + size_t(header.data_length) + 1;
-  if (header.version != 0) return dropped(counters, source, cause::kBadFormat, "version");
-  if (declared != space.size()) return dropped(counters, source, cause::kBadFormat, "data length field");
-  if (kHeaderBytes + space.size() > size_t(kMaxPacketSc)) return dropped(counters, source, cause::kTooLong, "too long");
-  if (space.size() % 4 != 0) return dropped(counters, source, cause::kBadFormat, "not a whole number of words");
+  if (header.version != 0 || declared % 4 != 0 || declared > size_t(kMaxSpacePacket))
+    return dropped(counters, source, cause::kLength, "header error");
+  if (declared != space.size()) return dropped(counters, source, cause::kReceiveError, "frame length");
   const uint16_t crc = static_cast<uint16_t>(uart_bytes[uart_bytes.size() - 2] << 8 | uart_bytes.back());
   if (crc != crc16_ccitt(space)) return dropped(counters, source, cause::kBadCheck, "CRC error");
   if (!apid[header.apid].valid) return dropped(counters, source, cause::kUnknownSource, "APID not valid");
+  if (!port[source].enable) return dropped(counters, source, cause::kNoRoom, "port disabled");
 
-  counters.add(source, cause::kPacketIn);
+  counters.add(source, cause::kCommitted);
   Packet packet = make_packet(apid[header.apid].rid, static_cast<uint8_t>(source), space);
   return route_packet(source, packet);
 }
 
-// routing
+// routing at the grant
 IngressResult Router::route_packet(int source, const Packet& packet) {
   IngressResult result;
   result.accepted = true;
   result.packet = packet;
 
-  uint16_t mask = route[packet.header.rid].mask;
+  const uint16_t mask = route[packet.header.rid].mask;
   if (mask == 0) {
     counters.add(source, cause::kNoRoute);
     result.note = "no route";
@@ -204,9 +282,9 @@ IngressResult Router::route_packet(int source, const Packet& packet) {
     return result;
   }
 
-  const uint16_t live = fitting & port_up;
+  const uint16_t live = fitting & up_mask();
+  if (live != fitting) counters.add(source, cause::kDestinationDown);
   if (live == 0) {
-    counters.add(source, cause::kDestinationDown);
     result.note = "every destination down";
     return result;
   }
@@ -216,42 +294,73 @@ IngressResult Router::route_packet(int source, const Packet& packet) {
   return result;
 }
 
+static bool is_space_packet_of_own_length(const Bytes& payload) {
+  if (payload.size() < size_t(kMinSpacePacket)) return false;
+  return size_t(payload[4] << 8 | payload[5]) == payload.size() - kMinSpacePacket;
+}
+
 void Router::deliver(IngressResult& result, int source, const Packet& packet, uint16_t mask) {
   for (int p = 0; p < kNumPorts; ++p) {
     if (!(mask >> p & 1)) continue;
-    counters.add(p, cause::kPacketOut);
-    if (p != kPortCtrl) {
-      result.deliveries.push_back(make_delivery(source, p, packet));
+    if (p == kPortCtrl) {
+      run_telecommand(result, source, packet);
       continue;
     }
-
-    // the reply leaves the control port as a packet of its own and is routed again
-    Bytes reply_mask;
-    const Bytes reply = execute_telecommand(packet.payload, &reply_mask, telecommand_offset[source]);
-    if (depth_ > 4) continue;
-    Packet answer = make_packet(reply_rid[source], kPortCtrl, reply);
-    ++depth_;
-    counters.add(kPortCtrl, cause::kPacketIn);
-    IngressResult routed = route_packet(kPortCtrl, answer);
-    --depth_;
-    for (Delivery& delivery : routed.deliveries) {
-      if (!reply_mask.empty()) {
-        Bytes packet_mask(kHeaderBytes, 0xFF);
-        packet_mask.insert(packet_mask.end(), reply_mask.begin(), reply_mask.end());
-        const size_t offset = is_eth(delivery.destination) ? kEthHeaderBytes - kHeaderBytes
-                              : is_sc(delivery.destination) ? 4 - kHeaderBytes
-                                                            : 0;
-        for (size_t i = kHeaderBytes; i < packet_mask.size(); ++i)
-          if (!packet_mask[i]) delivery.mask[i + offset] = 0;
-        // a frame check over a byte we cannot predict is checked by the receiver instead
-        if (is_eth(delivery.destination))
-          for (size_t i = delivery.mask.size() - 4; i < delivery.mask.size(); ++i) delivery.mask[i] = 0;
-        if (is_sc(delivery.destination))
-          for (size_t i = delivery.mask.size() - 2; i < delivery.mask.size(); ++i) delivery.mask[i] = 0;
-      }
-      result.deliveries.push_back(delivery);
+    if (is_sc(p) && !is_space_packet_of_own_length(packet.payload)) {
+      counters.add(p, cause::kEgressDiscard);
+      continue;
     }
+    counters.add(p, cause::kSent);
+    result.deliveries.push_back(make_delivery(source, p, packet));
   }
+}
+
+// A reply leaves the control port as a packet of its own and is routed again. Result words whose value
+// depends on timing (counters, time, port state) are masked in the expected image.
+void Router::run_telecommand(IngressResult& result, int source, const Packet& packet) {
+  if (source == kPortCtrl) {
+    counters.add(kPortCtrl, cause::kTelecommandLoop);
+    return;
+  }
+  Bytes result_mask;
+  bool failed = false;
+  const Bytes results = execute_telecommand(packet.payload, &result_mask, failed);
+  counters.add(kPortCtrl, cause::kTelecommandExecuted);
+  if (failed) counters.add(kPortCtrl, cause::kTelecommandStatus);
+  if (depth_ > 4) return;
+
+  const Packet reply = make_reply(reply_rid[source], results);
+  counters.add(kPortCtrl, cause::kReplyCommitted);
+  ++depth_;
+  IngressResult routed = route_packet(kPortCtrl, reply);
+  --depth_;
+  for (Delivery& delivery : routed.deliveries) {
+    const size_t offset = is_eth(delivery.destination) ? kEthHeaderBytes
+                          : is_sc(delivery.destination) ? 4
+                                                        : kHeaderBytes;
+    bool masked = false;
+    for (size_t i = 0; i < result_mask.size(); ++i)
+      if (!result_mask[i]) {
+        delivery.mask[offset + tc::kPrefixBytes + i] = 0;
+        masked = true;
+      }
+    // a frame check over a byte we cannot predict is checked by the receiver instead
+    if (masked && is_eth(delivery.destination))
+      std::fill(delivery.mask.end() - 4, delivery.mask.end(), 0);
+    if (masked && is_sc(delivery.destination)) std::fill(delivery.mask.end() - 2, delivery.mask.end(), 0);
+    result.deliveries.push_back(delivery);
+  }
+}
+
+Packet Router::make_reply(uint16_t rid, const Bytes& results) {
+  SpaceHeader header;
+  header.type = 0;
+  header.apid = rid;
+  header.sequence_flags = 3;
+  header.sequence_count = control_sequence++ & 0x3FFF;
+  Bytes data{0, 0};
+  data.insert(data.end(), results.begin(), results.end());
+  return make_packet(rid, kPortCtrl, space_packet(header, data));
 }
 
 Delivery Router::make_delivery(int source, int destination, const Packet& packet) {
@@ -267,78 +376,79 @@ Delivery Router::make_delivery(int source, int destination, const Packet& packet
     fields.ethertype = port[destination].ethertype;
     fields.payload = packet.payload;
     delivery.image = eth_frame(fields);
-    delivery.mask.assign(delivery.image.size(), 0xFF);
   } else if (is_sc(destination)) {
     delivery.image = uart_frame(packet.payload);
-    delivery.mask.assign(delivery.image.size(), 0xFF);
   } else {
     delivery.image = packet.bytes();
-    delivery.mask.assign(delivery.image.size(), 0xFF);
-    for (int i = 4; i < kHeaderBytes; ++i) {
-      delivery.image[i] = 0;
-      delivery.mask[i] = 0;
-    }
+    for (int i = 4; i < kHeaderBytes; ++i) delivery.image[i] = 0;
   }
+  delivery.mask.assign(delivery.image.size(), 0xFF);
+  if (is_link(destination))
+    for (int i = 4; i < kHeaderBytes; ++i) delivery.mask[i] = 0;
   return delivery;
 }
 
 // telecommand
-Bytes Router::execute_telecommand(const Bytes& payload, Bytes* reply_mask, size_t offset) {
-  const Bytes commands(payload.begin() + std::min(offset, payload.size()), payload.end());
-  Bytes reply;
+Bytes Router::execute_telecommand(const Bytes& payload, Bytes* result_mask, bool& failed) {
+  Bytes results;
   Bytes mask;
+  failed = false;
+  int room = tc::kMaxResultWords;
   auto emit = [&](uint32_t word, bool known) {
-    put32(reply, word);
+    put32(results, word);
     mask.insert(mask.end(), 4, known ? 0xFF : 0x00);
+    --room;
   };
+  auto status_word = [](int status, uint32_t command) { return uint32_t(status) << 28 | (command & 0x0FFFFFFF); };
 
-  const size_t words = commands.size() / 4;
+  const size_t words = payload.size() >= size_t(tc::kPrefixBytes) ? (payload.size() - tc::kPrefixBytes) / 4 : 0;
+  auto word_at = [&](size_t index) { return get32(payload, tc::kPrefixBytes + 4 * index); };
   size_t index = 0;
   while (index < words) {
-    const uint32_t command = get32(commands, 4 * index++);
+    const uint32_t command = word_at(index++);
     const int opcode = command >> 28;
     const int count = (command >> 16) & 0xFFF;
     const uint16_t address = command & 0xFFFF;
-    const uint32_t body = command & 0x0FFFFFFF;
+    if (room < 1) break;
 
-    if (opcode == tc::kOpWrite) {
-      if (count < 1 || count > 255) {
-        emit(uint32_t(tc::kStatusBadOpcode) << 28 | body, true);
-        break;
-      }
-      if (index + count > words) {
-        emit(uint32_t(tc::kStatusTruncated) << 28 | body, true);
-        break;
-      }
-      bool ok = true;
-      for (int n = 0; n < count; ++n) {
-        uint32_t probe;
-        if (!reg_read(static_cast<uint16_t>(address + n), probe) && address + n != reg::kDomainReset) ok = false;
-      }
-      if (ok)
-        for (int n = 0; n < count; ++n) reg_write(static_cast<uint16_t>(address + n), get32(commands, 4 * (index + n)));
-      index += count;
-      emit(uint32_t(ok ? tc::kStatusOk : tc::kStatusBadAddress) << 28 | body, true);
-    } else if (opcode == tc::kOpRead) {
-      if (count < 1 || count > 255) {
-        emit(uint32_t(tc::kStatusBadOpcode) << 28 | body, true);
-        break;
-      }
-      std::vector<uint32_t> data(count);
-      bool ok = true;
-      for (int n = 0; n < count; ++n)
-        if (!reg_read(static_cast<uint16_t>(address + n), data[n])) ok = false;
-      emit(uint32_t(ok ? tc::kStatusOk : tc::kStatusBadAddress) << 28 | body, true);
-      if (ok)
-        for (int n = 0; n < count; ++n) emit(data[n], reg_known_timing(static_cast<uint16_t>(address + n)));
-    } else {
-      emit(uint32_t(tc::kStatusBadOpcode) << 28 | body, true);
+    if ((opcode != tc::kOpWrite && opcode != tc::kOpRead) || count < 1 || count > 255) {
+      emit(status_word(tc::kStatusBadCommand, command), true);
+      failed = true;
       break;
     }
+    const bool wraps = uint32_t(address) + uint32_t(count) - 1 > 0xFFFF;
+    if (opcode == tc::kOpWrite) {
+      if (index + count > words) {
+        emit(status_word(tc::kStatusTruncated, command), true);
+        failed = true;
+        break;
+      }
+      bool ok = !wraps;
+      for (int n = 0; ok && n < count; ++n) ok = reg_writable(static_cast<uint16_t>(address + n));
+      if (ok)
+        for (int n = 0; n < count; ++n) reg_write(static_cast<uint16_t>(address + n), word_at(index + n));
+      index += count;
+      emit(status_word(ok ? tc::kStatusOk : tc::kStatusBadAddress, command), true);
+      failed |= !ok;
+      continue;
+    }
+
+    std::vector<uint32_t> data(count);
+    bool ok = !wraps;
+    for (int n = 0; ok && n < count; ++n) ok = reg_read(static_cast<uint16_t>(address + n), data[n]);
+    if (ok && room < 1 + count) {
+      emit(status_word(tc::kStatusReplyFull, command), true);
+      failed = true;
+      break;
+    }
+    emit(status_word(ok ? tc::kStatusOk : tc::kStatusBadAddress, command), true);
+    failed |= !ok;
+    if (ok)
+      for (int n = 0; n < count; ++n) emit(data[n], reg_known_timing(static_cast<uint16_t>(address + n)));
   }
 
-  if (reply_mask) *reply_mask = mask;
-  return reply;
+  if (result_mask) *result_mask = mask;
+  return results;
 }
 
 }  // namespace rimini

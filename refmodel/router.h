@@ -38,8 +38,9 @@ struct CamEntry {
 struct PortSettings {
   bool enable = true;
   Mac mac = 0;
-  uint16_t ethertype = 0x88B5;
+  uint16_t ethertype = kDefaultEthertype;
   uint32_t baud_divider = kDefaultBaudDivider;
+  uint32_t rx_gap = 200;
 };
 
 // What one egress port is expected to show for one routed packet. The image is the packet as seen at the pins:
@@ -86,17 +87,20 @@ class Router {
   std::array<std::array<CamEntry, kCamEntries>, kNumEth> source_cam{};
   std::array<PortSettings, kNumPorts> port{};
   std::array<uint16_t, kNumPorts> reply_rid{};
+  uint16_t housekeeping_rid = kHousekeepingRidDefault;
+  uint32_t housekeeping_period = 1000;
+  uint32_t scratch = 0;
   uint16_t port_up = 0x1FFF;
-
-  // bytes of a telecommand packet's payload before the first command word, by source port
-  std::array<int, kNumPorts> telecommand_offset{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 8, 8, 0};
   uint32_t discrete_out = 0;
+  uint16_t control_sequence = 0;
   Counters counters;
 
-  // register bus
+  // register bus; a write to an unmapped or read-only address returns false
   bool reg_read(uint16_t address, uint32_t& data) const;
   bool reg_write(uint16_t address, uint32_t data);
+  bool reg_writable(uint16_t address) const;
   bool reg_known_timing(uint16_t address) const;
+  uint16_t up_mask() const;
 
   // ingress at the pins
   IngressResult eth_in(int eth, const Bytes& frame, bool receive_error = false);
@@ -112,13 +116,16 @@ class Router {
   // expected image at an egress
   Delivery make_delivery(int source, int destination, const Packet& packet);
 
-  // telecommand executed at the control port, returns the reply payload
-  Bytes execute_telecommand(const Bytes& commands, Bytes* reply_mask = nullptr, size_t offset = 0);
+  // telecommand executed at the control port; returns the results after the prefix, and sets failed
+  // when any command ended with a nonzero status
+  Bytes execute_telecommand(const Bytes& payload, Bytes* result_mask, bool& failed);
+  Packet make_reply(uint16_t rid, const Bytes& results);
 
   uint64_t next_id = 1;
 
  private:
   void deliver(IngressResult& result, int source, const Packet& packet, uint16_t mask);
+  void run_telecommand(IngressResult& result, int source, const Packet& packet);
   int depth_ = 0;
 };
 

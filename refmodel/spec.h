@@ -4,21 +4,38 @@
 
 namespace rimini {
 
-// counter causes, index = port * 16 + cause
+// counter causes, index = port * 16 + cause; 0 to 7 depend on the port type
 namespace cause {
-constexpr int kPacketIn = 0;
-constexpr int kBadCheck = 1;
-constexpr int kTruncated = 2;
-constexpr int kTooLong = 3;
-constexpr int kNoRoom = 4;
-constexpr int kUnknownSource = 5;
-constexpr int kBadFormat = 6;
-constexpr int kEgressDiscard = 7;
+constexpr int kCommitted = 0;
+constexpr int kSent = 1;
+constexpr int kBadCheck = 2;          // FCS, link CRC-32 or CRC-16
+constexpr int kLength = 3;            // Ethernet and link length; spacecraft-computer header error
+constexpr int kReceiveError = 4;      // Ethernet RX_ER, link frame error, UART stop bit or gap
+constexpr int kNoRoom = 5;
+constexpr int kEtherType = 6;         // Ethernet
+constexpr int kEgressDiscard = 6;     // links and spacecraft computers
+constexpr int kUnknownSource = 7;     // Ethernet source MAC, spacecraft-computer APID
+constexpr int kLinkDown = 7;          // links
+
+// control port
+constexpr int kReplyCommitted = 0;
+constexpr int kTelecommandExecuted = 1;
+constexpr int kTelecommandStatus = 2;
+constexpr int kHousekeepingSent = 3;
+constexpr int kTelecommandLoop = 4;
+constexpr int kReplyLost = 5;
+constexpr int kTelecommandDiscard = 6;
+
+// core, counted at the source port
 constexpr int kGranted = 8;
-constexpr int kOversize = 9;
-constexpr int kNoRoute = 10;
+constexpr int kNoRoute = 9;
+constexpr int kOversize = 10;
 constexpr int kDestinationDown = 11;
-constexpr int kPacketOut = 12;
+constexpr int kTransferCut = 12;
+constexpr int kHeaderRescan = 13;
+constexpr int kMulticastAged = 14;
+constexpr int kBadLength = 15;
+
 constexpr int kCount = 16;
 }  // namespace cause
 
@@ -34,6 +51,11 @@ constexpr uint16_t kDiscreteIn = 0x0004;
 constexpr uint16_t kDiscreteOut = 0x0005;
 constexpr uint16_t kTimeSeconds = 0x0006;
 constexpr uint16_t kTimeTicks = 0x0007;
+constexpr uint16_t kTimeNextPps = 0x0008;
+constexpr uint16_t kTimeStatus = 0x0009;
+constexpr uint16_t kHousekeepingPeriod = 0x000A;
+constexpr uint16_t kHousekeepingRid = 0x000B;
+constexpr uint16_t kScratch = 0x000C;
 constexpr uint16_t kReplyRid = 0x0010;  // one per port, 13 words
 constexpr uint16_t kCounters = 0x0200;
 constexpr uint16_t kPortSettings = 0x0400;
@@ -50,22 +72,40 @@ constexpr uint16_t kPortMacHigh = 0x01;
 constexpr uint16_t kPortMacLow = 0x02;
 constexpr uint16_t kPortEthertype = 0x03;
 constexpr uint16_t kPortBaudDivider = 0x04;
+constexpr uint16_t kPortRxGap = 0x05;
 
 constexpr uint32_t kIdValue = 0x52494D49;
+constexpr uint32_t kVersionValue = 1;
 }  // namespace reg
 
-// telecommand
+// telecommands
 namespace tc {
 constexpr int kOpWrite = 1;
 constexpr int kOpRead = 2;
 constexpr int kStatusOk = 0;
 constexpr int kStatusBadAddress = 1;
-constexpr int kStatusBadOpcode = 2;
+constexpr int kStatusBadCommand = 2;
 constexpr int kStatusTruncated = 3;
+constexpr int kStatusReplyFull = 4;
+constexpr int kPrefixBytes = 8;
+constexpr int kMaxResultWords = 251;
 }  // namespace tc
 
-// sizes of the spacecraft-computer ports
-constexpr int kMinPacketSc = 12 + 8;
+// default table entries and register reset values
+constexpr uint16_t kTelecommandApid = 0x7F0;
+constexpr uint16_t kTelecommandRid = 0x7F0;
+constexpr uint16_t kReplyRidPrime = 0x7F1;
+constexpr uint16_t kReplyRidRedundant = 0x7F2;
+constexpr uint16_t kHousekeepingRidDefault = 0x7F3;
+constexpr uint16_t kDefaultEthertype = 0x88B5;
 constexpr int kDefaultBaudDivider = 434;
+constexpr int kMinBaudDivider = 16;
+
+// sizes
+constexpr int kMinPacketEth = 58;
+constexpr int kMinPacketLink = 13;
+constexpr int kMinPacketSc = 20;
+constexpr int kMaxSpacePacket = 1012;
+constexpr int kMinSpacePacket = 7;
 
 }  // namespace rimini

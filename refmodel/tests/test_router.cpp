@@ -90,7 +90,7 @@ TEST(minimum_frame_makes_58_byte_packet) {
   CHECK(back.payload == result.packet.payload);
   CHECK_EQ(result.deliveries.size(), 1u);
   CHECK_EQ(result.deliveries[0].destination, 4);
-  CHECK_EQ(router.counters.get(0, cause::kPacketIn), 1u);
+  CHECK_EQ(router.counters.get(0, cause::kCommitted), 1u);
   CHECK_EQ(router.counters.get(0, cause::kGranted), 1u);
 }
 
@@ -114,8 +114,8 @@ TEST(jumbo_sizes_at_the_limits) {
   CHECK_EQ(longest.packet.length(), kMaxPacketEth);
   const IngressResult too_long = router.eth_in(0, frame_from(kInstrument, kMaxFrameEth - 17));
   CHECK(!too_long.accepted);
-  CHECK_EQ(too_long.drop_cause, cause::kTooLong);
-  CHECK_EQ(router.counters.get(0, cause::kTooLong), 1u);
+  CHECK_EQ(too_long.drop_cause, cause::kLength);
+  CHECK_EQ(router.counters.get(0, cause::kLength), 1u);
 }
 
 TEST(ethernet_drop_causes) {
@@ -123,23 +123,45 @@ TEST(ethernet_drop_causes) {
   Bytes bad = frame_from(kInstrument, 100);
   bad[30] ^= 0x80;
   CHECK_EQ(router.eth_in(0, bad).drop_cause, cause::kBadCheck);
-  CHECK_EQ(router.eth_in(0, frame_from(kInstrument, 40)).drop_cause, cause::kTruncated);
-  CHECK_EQ(router.eth_in(0, frame_from(kInstrument, 100), true).drop_cause, cause::kTruncated);
+  CHECK_EQ(router.eth_in(0, frame_from(kInstrument, 40)).drop_cause, cause::kLength);
+  CHECK_EQ(router.eth_in(0, frame_from(kInstrument, 100), true).drop_cause, cause::kReceiveError);
   CHECK_EQ(router.eth_in(0, frame_from(kGround, 100)).drop_cause, cause::kUnknownSource);
   CHECK_EQ(router.eth_in(1, frame_from(kInstrument, 100)).drop_cause, cause::kUnknownSource);
+  EthFields tagged;
+  tagged.source = kInstrument;
+  tagged.ethertype = 0x8100;
+  tagged.payload = counting(60);
+  CHECK_EQ(router.eth_in(0, eth_frame(tagged)).drop_cause, cause::kEtherType);
+  // a runt with a bad FCS counts as a length error, the first failure in order
+  Bytes runt = frame_from(kInstrument, 30);
+  runt[20] ^= 1;
+  CHECK_EQ(router.eth_in(0, runt).drop_cause, cause::kLength);
   CHECK_EQ(router.counters.get(0, cause::kBadCheck), 1u);
-  CHECK_EQ(router.counters.get(0, cause::kTruncated), 2u);
+  CHECK_EQ(router.counters.get(0, cause::kLength), 2u);
+  CHECK_EQ(router.counters.get(0, cause::kReceiveError), 1u);
   CHECK_EQ(router.counters.get(0, cause::kUnknownSource), 1u);
+  CHECK_EQ(router.counters.get(0, cause::kEtherType), 1u);
   CHECK_EQ(router.counters.get(1, cause::kUnknownSource), 1u);
-  CHECK_EQ(router.counters.get(0, cause::kPacketIn), 0u);
+  CHECK_EQ(router.counters.get(0, cause::kCommitted), 0u);
+}
+
+TEST(disabled_port_is_down_and_refuses) {
+  Router router = configured();
+  router.port[4].enable = false;
+  IngressResult result = router.eth_in(0, frame_from(kInstrument, 100));
+  CHECK(result.deliveries.empty());
+  CHECK_EQ(router.counters.get(0, cause::kDestinationDown), 1u);
+  router.port[0].enable = false;
+  CHECK_EQ(router.eth_in(0, frame_from(kInstrument, 100)).drop_cause, cause::kNoRoom);
 }
 
 TEST(multicast_with_ethernet_and_uart_egress) {
   Router router = configured();
   SpaceHeader header;
   header.apid = 0x33;
-  const Bytes space = space_packet(header, counting(26));
+  const Bytes space = space_packet(header, counting(40));
   EthFields fields;
+  fields.ethertype = kDefaultEthertype;
   fields.source = kGround;
   fields.payload = space;
   const IngressResult result = router.eth_in(1, eth_frame(fields));
@@ -187,7 +209,8 @@ TEST(oversize_cleared_per_port_type) {
   CHECK_EQ(result.deliveries.size(), 2u);
   CHECK_EQ(router.counters.get(4, cause::kOversize), 2u);
 
-  sent = make_packet(0x300, 0, counting(kMaxPacketSc - kHeaderBytes));
+  SpaceHeader header;
+  sent = make_packet(0x300, 0, space_packet(header, counting(kMaxPacketSc - kHeaderBytes - kSpaceHeaderBytes)));
   result = router.link_in(0, sent);
   CHECK_EQ(result.deliveries.size(), 3u);
   CHECK_EQ(router.counters.get(4, cause::kOversize), 2u);
@@ -210,9 +233,12 @@ TEST(link_ingress_checks_and_source_overwrite) {
   CHECK_EQ(result.packet.header.source, 6);
   CHECK_EQ(result.packet.header.time.seconds, 0u);
   CHECK_EQ(router.link_in(2, sent, false).drop_cause, cause::kBadCheck);
-  CHECK_EQ(router.link_in(2, sent, true, true).drop_cause, cause::kTruncated);
+  CHECK_EQ(router.link_in(2, sent, true, true).drop_cause, cause::kReceiveError);
   sent.header.length = 10;
-  CHECK_EQ(router.link_in(2, sent).drop_cause, cause::kBadFormat);
+  CHECK_EQ(router.link_in(2, sent).drop_cause, cause::kLength);
+  Packet shortest = make_packet(0x55, 3, counting(1));
+  CHECK(router.link_in(2, shortest).accepted);
+  CHECK_EQ(shortest.length(), kMinPacketLink);
 }
 
 TEST(spacecraft_computer_checks) {
@@ -225,27 +251,56 @@ TEST(spacecraft_computer_checks) {
   CHECK_EQ(good.deliveries.size(), 2u);
 
   CHECK_EQ(router.sc_in(1, sc_frame(0x43, 10)).drop_cause, cause::kUnknownSource);
-  CHECK_EQ(router.sc_in(1, sc_frame(0x42, 11)).drop_cause, cause::kBadFormat);
+  CHECK_EQ(router.sc_in(1, sc_frame(0x42, 11)).drop_cause, cause::kLength);
   Bytes crc_bad = sc_frame(0x42, 10);
   crc_bad.back() ^= 4;
   CHECK_EQ(router.sc_in(1, crc_bad).drop_cause, cause::kBadCheck);
   Bytes version_bad = sc_frame(0x42, 10);
   version_bad[4] |= 0x20;
-  CHECK_EQ(router.sc_in(1, version_bad).drop_cause, cause::kBadFormat);
-  CHECK_EQ(router.sc_in(1, sc_frame(0x42, kMaxPacketSc - 12 - 6 + 4)).drop_cause, cause::kTooLong);
-  CHECK(router.sc_in(1, sc_frame(0x42, kMaxPacketSc - 12 - 6)).accepted);
-  CHECK_EQ(router.counters.get(11, cause::kBadFormat), 2u);
+  CHECK_EQ(router.sc_in(1, version_bad).drop_cause, cause::kLength);
+  CHECK_EQ(router.sc_in(1, sc_frame(0x42, kMaxSpacePacket - 6 + 4)).drop_cause, cause::kLength);
+  CHECK(router.sc_in(1, sc_frame(0x42, kMaxSpacePacket - 6)).accepted);
+  CHECK_EQ(router.counters.get(11, cause::kLength), 3u);
+  const IngressResult shortest = router.sc_in(1, sc_frame(0x42, 2));
+  CHECK(shortest.accepted);
+  CHECK_EQ(shortest.packet.length(), kMinPacketSc);
+}
+
+TEST(spacecraft_egress_discards_non_space_packets) {
+  Router router = configured();
+  router.route[0x101] = RouteEntry{uint16_t(1u << 11), 0};
+  IngressResult result = router.eth_in(0, frame_from(kInstrument, 60));
+  CHECK(result.deliveries.empty());
+  CHECK_EQ(router.counters.get(11, cause::kEgressDiscard), 1u);
+  CHECK_EQ(router.counters.get(0, cause::kGranted), 1u);
+  SpaceHeader header;
+  header.apid = 0x101;
+  EthFields fields;
+  fields.ethertype = kDefaultEthertype;
+  fields.source = kInstrument;
+  fields.payload = space_packet(header, counting(50));
+  result = router.eth_in(0, eth_frame(fields));
+  CHECK_EQ(result.deliveries.size(), 1u);
+  CHECK_EQ(router.counters.get(11, cause::kSent), 1u);
 }
 
 TEST(port_down_leaves_the_set) {
   Router router = configured();
   router.port_up &= static_cast<uint16_t>(~(1u << 5));
-  IngressResult result = router.eth_in(1, frame_from(kGround, 60));
+  SpaceHeader header;
+  EthFields fields;
+  fields.ethertype = kDefaultEthertype;
+  fields.source = kGround;
+  fields.payload = space_packet(header, counting(50));
+  IngressResult result = router.eth_in(1, eth_frame(fields));
   CHECK_EQ(result.deliveries.size(), 2u);
-  router.port_up = 0;
-  result = router.eth_in(1, frame_from(kGround, 60));
-  CHECK(result.deliveries.empty());
   CHECK_EQ(router.counters.get(1, cause::kDestinationDown), 1u);
+  CHECK_EQ(router.counters.get(1, cause::kGranted), 1u);
+  router.port_up = 0;
+  result = router.eth_in(1, eth_frame(fields));
+  CHECK(result.deliveries.empty());
+  CHECK_EQ(router.counters.get(1, cause::kDestinationDown), 2u);
+  CHECK_EQ(router.counters.get(1, cause::kGranted), 1u);
   router.route[0x102] = RouteEntry{};
   router.eth_in(1, frame_from(kGround, 60));
   CHECK_EQ(router.counters.get(1, cause::kNoRoute), 1u);
@@ -271,6 +326,12 @@ TEST(register_map_tables) {
   CHECK_EQ(router.apid[5].rid, 0x7FF);
   CHECK(!router.reg_read(0x0300, data));
   CHECK(!router.reg_write(0x2000, 1));
+  CHECK(!router.reg_write(reg::kId, 1));
+  CHECK(router.reg_read(reg::kPortSettings + 10 * 0x40 + reg::kPortBaudDivider, data));
+  CHECK_EQ(data, 434u);
+  CHECK(router.reg_read(reg::kPortSettings + 2 * 0x40 + reg::kPortEthertype, data));
+  CHECK_EQ(data, 0x88B5u);
+  CHECK(!router.reg_read(reg::kPortSettings + 2 * 0x40 + reg::kPortBaudDivider, data));
 }
 
 TEST(counter_index_and_clear_on_write) {
@@ -284,22 +345,32 @@ TEST(counter_index_and_clear_on_write) {
   CHECK_EQ(data, 0u);
 }
 
+TEST(default_entries_reach_the_control_port) {
+  Router router;
+  CHECK(router.apid[0x7F0].valid);
+  CHECK_EQ(router.apid[0x7F0].rid, 0x7F0);
+  CHECK_EQ(router.route[0x7F0].mask, 1u << 12);
+  CHECK_EQ(router.route[0x7F1].mask, 1u << 10);
+  CHECK_EQ(router.route[0x7F2].mask, 1u << 11);
+  CHECK_EQ(router.route[0x7F3].mask, (1u << 10) | (1u << 11));
+  CHECK_EQ(router.reply_rid[10], 0x7F1);
+  CHECK_EQ(router.reply_rid[11], 0x7F2);
+}
+
+static Bytes telecommand(const std::vector<uint32_t>& words) {
+  Bytes data{0, 0};
+  for (uint32_t word : words) put32(data, word);
+  SpaceHeader header;
+  header.apid = 0x7F0;
+  return uart_frame(space_packet(header, data));
+}
+
 TEST(telecommand_write_read_and_reply) {
   Router router = configured();
-  router.route[0x7F0] = RouteEntry{1u << 12, 0};
-  router.apid[0x10] = ApidEntry{0x7F0, true};
-  router.reply_rid[10] = 0x7F1;
-  router.route[0x7F1] = RouteEntry{1u << 10, 0};
-
-  Bytes commands{0, 0};
-  put32(commands, telecommand_word(tc::kOpWrite, 2, reg::kRoute + 0x400));
-  put32(commands, 0x0001F);
-  put32(commands, 0x00020);
-  put32(commands, telecommand_word(tc::kOpRead, 2, reg::kRoute + 0x400));
-  put32(commands, telecommand_word(tc::kOpRead, 1, 0x0300));
-  SpaceHeader header;
-  header.apid = 0x10;
-  const IngressResult result = router.sc_in(0, uart_frame(space_packet(header, commands)));
+  const IngressResult result = router.sc_in(0, telecommand({telecommand_word(tc::kOpWrite, 2, reg::kRoute + 0x400),
+                                                            0x0001F, 0x00020,
+                                                            telecommand_word(tc::kOpRead, 2, reg::kRoute + 0x400),
+                                                            telecommand_word(tc::kOpRead, 1, 0x0300)}));
   CHECK(result.accepted);
   CHECK_EQ(router.route[0x400].mask, 0x1F);
   CHECK_EQ(router.route[0x401].mask, 0x20);
@@ -309,41 +380,101 @@ TEST(telecommand_write_read_and_reply) {
   CHECK_EQ(reply.destination, 10);
   CHECK_EQ(reply.source, 12);
   CHECK_EQ(reply.packet.header.rid, 0x7F1);
-  const Bytes& words = reply.packet.payload;
-  CHECK_EQ(words.size(), 5u * 4);
-  CHECK_EQ(get32(words, 0), telecommand_word(tc::kStatusOk, 2, reg::kRoute + 0x400));
-  CHECK_EQ(get32(words, 4), telecommand_word(tc::kStatusOk, 2, reg::kRoute + 0x400));
-  CHECK_EQ(get32(words, 8), 0x1Fu);
-  CHECK_EQ(get32(words, 12), 0x20u);
-  CHECK_EQ(get32(words, 16), telecommand_word(tc::kStatusBadAddress, 1, 0x0300));
-  CHECK_EQ(router.counters.get(12, cause::kPacketIn), 1u);
+  const Bytes& payload = reply.packet.payload;
+  CHECK_EQ(payload.size(), 8u + 5 * 4);
+  const SpaceHeader prefix = space_header(payload);
+  CHECK_EQ(prefix.apid, 0x7F1);
+  CHECK_EQ(prefix.type, 0);
+  CHECK_EQ(prefix.sequence_flags, 3);
+  CHECK_EQ(prefix.sequence_count, 0);
+  CHECK_EQ(prefix.data_length, payload.size() - 7);
+  CHECK_EQ(get32(payload, 8), telecommand_word(tc::kStatusOk, 2, reg::kRoute + 0x400));
+  CHECK_EQ(get32(payload, 12), telecommand_word(tc::kStatusOk, 2, reg::kRoute + 0x400));
+  CHECK_EQ(get32(payload, 16), 0x1Fu);
+  CHECK_EQ(get32(payload, 20), 0x20u);
+  CHECK_EQ(get32(payload, 24), telecommand_word(tc::kStatusBadAddress, 1, 0x0300));
+  CHECK(reply.image == uart_frame(payload));
+  CHECK_EQ(router.counters.get(12, cause::kTelecommandExecuted), 1u);
+  CHECK_EQ(router.counters.get(12, cause::kTelecommandStatus), 1u);
+  CHECK_EQ(router.counters.get(12, cause::kReplyCommitted), 1u);
+  CHECK_EQ(router.counters.get(10, cause::kSent), 1u);
+  const IngressResult second = router.sc_in(1, telecommand({telecommand_word(tc::kOpRead, 1, reg::kId)}));
+  CHECK_EQ(second.deliveries.size(), 1u);
+  if (second.deliveries.empty()) return;
+  CHECK_EQ(second.deliveries[0].destination, 11);
+  CHECK_EQ(space_header(second.deliveries[0].packet.payload).sequence_count, 1);
+  CHECK_EQ(get32(second.deliveries[0].packet.payload, 12), reg::kIdValue);
 }
 
-TEST(telecommand_bad_opcode_and_truncated) {
+static Bytes run(Router& router, const std::vector<uint32_t>& words, bool& failed) {
+  Bytes payload(8, 0);
+  for (uint32_t word : words) put32(payload, word);
+  Bytes mask;
+  return router.execute_telecommand(payload, &mask, failed);
+}
+
+TEST(telecommand_status_rules) {
   Router router;
-  Bytes commands;
-  put32(commands, telecommand_word(tc::kOpWrite, 3, reg::kRoute));
-  put32(commands, 1);
-  Bytes reply = router.execute_telecommand(commands);
-  CHECK_EQ(reply.size(), 4u);
-  CHECK_EQ(get32(reply, 0) >> 28, uint32_t(tc::kStatusTruncated));
+  bool failed = false;
+  Bytes results = run(router, {telecommand_word(tc::kOpWrite, 3, reg::kRoute), 1}, failed);
+  CHECK_EQ(results.size(), 4u);
+  CHECK_EQ(get32(results, 0) >> 28, uint32_t(tc::kStatusTruncated));
+  CHECK(failed);
   CHECK_EQ(router.route[0].mask, 0);
 
-  commands.clear();
-  put32(commands, telecommand_word(7, 1, 0));
-  put32(commands, telecommand_word(tc::kOpRead, 1, reg::kId));
-  reply = router.execute_telecommand(commands);
-  CHECK_EQ(reply.size(), 4u);
-  CHECK_EQ(get32(reply, 0) >> 28, uint32_t(tc::kStatusBadOpcode));
+  results = run(router, {telecommand_word(7, 1, 0), telecommand_word(tc::kOpRead, 1, reg::kId)}, failed);
+  CHECK_EQ(results.size(), 4u);
+  CHECK_EQ(get32(results, 0) >> 28, uint32_t(tc::kStatusBadCommand));
+  results = run(router, {telecommand_word(tc::kOpRead, 0, 0)}, failed);
+  CHECK_EQ(get32(results, 0) >> 28, uint32_t(tc::kStatusBadCommand));
+
+  // a bad address skips the write's data and decoding goes on
+  results = run(router, {telecommand_word(tc::kOpWrite, 2, reg::kVersion), 5, 6,
+                         telecommand_word(tc::kOpWrite, 1, reg::kScratch), 7}, failed);
+  CHECK_EQ(results.size(), 8u);
+  CHECK_EQ(get32(results, 0) >> 28, uint32_t(tc::kStatusBadAddress));
+  CHECK_EQ(get32(results, 4) >> 28, uint32_t(tc::kStatusOk));
+  CHECK_EQ(router.scratch, 7u);
+  results = run(router, {telecommand_word(tc::kOpRead, 2, 0xFFFF)}, failed);
+  CHECK_EQ(get32(results, 0) >> 28, uint32_t(tc::kStatusBadAddress));
+  failed = false;
+  run(router, {telecommand_word(tc::kOpRead, 1, reg::kScratch)}, failed);
+  CHECK(!failed);
+}
+
+TEST(telecommand_reply_full) {
+  Router router;
+  bool failed = false;
+  // 251 result words: 1 + 200, then 1 + 49 fits exactly, then nothing more
+  Bytes results = run(router, {telecommand_word(tc::kOpRead, 200, reg::kRoute), telecommand_word(tc::kOpRead, 49, reg::kRoute),
+                               telecommand_word(tc::kOpRead, 1, reg::kRoute)}, failed);
+  CHECK_EQ(results.size(), 251u * 4);
+  CHECK(!failed);
+  results = run(router, {telecommand_word(tc::kOpRead, 200, reg::kRoute), telecommand_word(tc::kOpRead, 60, reg::kRoute),
+                         telecommand_word(tc::kOpRead, 1, reg::kRoute)}, failed);
+  CHECK_EQ(results.size(), 202u * 4);
+  CHECK_EQ(get32(results, 201 * 4) >> 28, uint32_t(tc::kStatusReplyFull));
+  CHECK(failed);
+}
+
+TEST(telecommand_from_control_port_discarded) {
+  Router router;
+  router.route[0x20] = RouteEntry{uint16_t(1u << 12), 0};
+  Packet looped = router.make_reply(0x20, Bytes(4, 0));
+  const IngressResult result = router.route_packet(12, looped);
+  CHECK(result.deliveries.empty());
+  CHECK_EQ(router.counters.get(12, cause::kTelecommandLoop), 1u);
+  CHECK_EQ(router.counters.get(12, cause::kTelecommandExecuted), 0u);
 }
 
 TEST(telecommand_counter_read_is_masked) {
   Router router;
-  Bytes commands;
-  put32(commands, telecommand_word(tc::kOpRead, 2, reg::kCounters));
+  bool failed = false;
+  Bytes payload(8, 0);
+  put32(payload, telecommand_word(tc::kOpRead, 2, reg::kCounters));
   Bytes mask;
-  const Bytes reply = router.execute_telecommand(commands, &mask);
-  CHECK_EQ(reply.size(), 12u);
+  const Bytes results = router.execute_telecommand(payload, &mask, failed);
+  CHECK_EQ(results.size(), 12u);
   CHECK_EQ(mask[0], 0xFF);
   CHECK_EQ(mask[4], 0x00);
   CHECK_EQ(mask[11], 0x00);

@@ -130,9 +130,13 @@ void BoardLink::take_credit_word(uint32_t word) {
   since_router_credit_ = 0;
   router_charged_ = static_cast<uint8_t>(upper >> 16);
   const uint8_t router_freed = static_cast<uint8_t>(upper >> 8);
+  if (log_freed && (!limit_known_ || static_cast<uint8_t>(router_limit_ - kReceiveUnits) != router_freed))
+    router_freed_log.push_back(Change{scheduler_.now(), router_freed});
   router_limit_ = static_cast<uint8_t>(router_freed + kReceiveUnits);
   limit_known_ = true;
-  router_state_ = (upper >> 6) & 3;
+  const int state = (upper >> 6) & 3;
+  if (state != router_state_) router_state_log.push_back(Change{scheduler_.now(), state});
+  router_state_ = state;
   if (++good_credit_words_ >= 2 && state_ == kStateDown) state_ = kStateAlign;
   if (state_ == kStateAlign && router_state_ != kStateDown) state_ = kStateUp;
   if (router_state_ == kStateDown && state_ == kStateUp) state_ = kStateAlign;

@@ -47,6 +47,14 @@ class BoardLink {
   std::function<void(int tag, Time end)> on_sent;
   std::function<void(const LinkReceived&)> on_packet;
 
+  struct Change {
+    Time when;
+    int value;
+  };
+  std::vector<Change> router_freed_log;
+  std::vector<Change> router_state_log;
+  bool log_freed = false;
+
   uint64_t frames_sent = 0;
   uint64_t frames_received = 0;
   uint64_t crc_errors = 0;

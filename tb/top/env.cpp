@@ -2,9 +2,11 @@
 
 #include <cmath>
 #include <cstdio>
+#include <cstring>
 
 #include "Vrimini_top.h"
 #include "verilated.h"
+#include "verilated_syms.h"
 
 namespace tb {
 
@@ -69,7 +71,7 @@ void Env::start_models(const EnvOptions& options) {
       if (it == eth_tags_[e].end()) return;
       const Pending pending = it->second;
       eth_tags_[e].erase(it);
-      accept(e, model.eth_in(e, pending.bytes, pending.receive_error), pending.optional, end);
+      accept(e, model.eth_in(e, pending.bytes, pending.receive_error), pending.optional, end, tag);
     };
     phy[e]->start();
   }
@@ -92,7 +94,7 @@ void Env::start_models(const EnvOptions& options) {
       link_tags_[l].erase(it);
       const LinkSendOptions& o = pending.options;
       const bool aborted = o.end_bad || o.lose_end || o.lose_start || o.cut_after_words >= 0;
-      accept(rimini::kPortLink0 + l, model.link_in(l, pending.packet, !o.bad_crc, aborted), pending.optional, end);
+      accept(rimini::kPortLink0 + l, model.link_in(l, pending.packet, !o.bad_crc, aborted), pending.optional, end, tag);
     };
     link_phy[l]->start();
   }
@@ -110,7 +112,7 @@ void Env::start_models(const EnvOptions& options) {
       if (it == sc_tags_[s].end()) return;
       const Pending pending = it->second;
       sc_tags_[s].erase(it);
-      accept(rimini::kPortSc0 + s, model.sc_in(s, pending.bytes), pending.optional, end);
+      accept(rimini::kPortSc0 + s, model.sc_in(s, pending.bytes), pending.optional, end, tag);
     };
     uart[s]->start();
   }
@@ -197,8 +199,10 @@ int Env::link_send(int link, const rimini::Packet& packet, const LinkSendOptions
   return tag;
 }
 
-void Env::accept(int source, const IngressResult& result, bool optional, Time end) {
+void Env::accept(int source, const IngressResult& result, bool optional, Time end, int tag) {
+  std::vector<uint64_t>& ids = deliveries_of[tag];
   for (Delivery delivery : result.deliveries) {
+    ids.push_back(delivery.id);
     delivery.optional = optional;
     Timing& timing = timings[delivery.id];
     timing.ingress_end = end;
@@ -219,17 +223,62 @@ void Env::on_observed(int port, const Bytes& image, Time start, Time end) {
   Timing& timing = timings[seen.id];
   timing.egress_start = start;
   timing.egress_end = end;
-  if (seen.source == rimini::kPortCtrl && port == rimini::kPortSc0 + telecommand_sc) replies_.push_back(image);
+  if (seen.source == rimini::kPortCtrl && port == config_port) replies_.push_back(image);
+}
+
+double Env::latency_us(int tag, int destination) const {
+  auto it = deliveries_of.find(tag);
+  if (it == deliveries_of.end()) return -1;
+  for (uint64_t id : it->second) {
+    auto timing = timings.find(id);
+    if (timing == timings.end() || timing->second.destination != destination) continue;
+    if (timing->second.egress_start == 0) return -1;
+    return (double(timing->second.egress_start) - double(timing->second.ingress_end)) / 1e6;
+  }
+  return -1;
+}
+
+// path below rimini_top, the last part naming the signal
+bool Env::signal(const std::string& path, uint64_t& value) {
+  const size_t dot = path.rfind('.');
+  const std::string scope_name = "TOP.rimini_top" + (dot == std::string::npos ? "" : "." + path.substr(0, dot));
+  const std::string name = dot == std::string::npos ? path : path.substr(dot + 1);
+  const VerilatedScope* scope = context->scopeFind(scope_name.c_str());
+  const VerilatedVar* var = scope ? scope->varFind(name.c_str()) : nullptr;
+  if (!var) {
+    fail("signal rimini_top." + path + " is not public or does not exist");
+    return false;
+  }
+  value = 0;
+  std::memcpy(&value, var->datap(), std::min<size_t>(var->entSize(), 8));
+  return true;
+}
+
+bool Env::domain_reset(int bit_index) {
+  reg_write(rimini::reg::kDomainReset, {1u << bit_index});
+  return flush_writes();
 }
 
 // register access through telecommands
-Bytes Env::build_telecommand(const std::vector<uint32_t>& words) {
-  Bytes data(model.telecommand_offset[rimini::kPortSc0 + telecommand_sc] - rimini::kSpaceHeaderBytes, 0);
-  for (uint32_t word : words) rimini::put32(data, word);
+int Env::send_telecommand(const std::vector<uint32_t>& words) {
+  Bytes prefix_and_commands;
   rimini::SpaceHeader header;
   header.apid = telecommand_apid;
   header.sequence_count = sequence_++ & 0x3FFF;
-  return rimini::uart_frame(rimini::space_packet(header, data));
+  Bytes data{0, 0};
+  for (uint32_t word : words) rimini::put32(data, word);
+  const Bytes space = rimini::space_packet(header, data);
+  if (rimini::is_sc(config_port)) return sc_send(config_port - rimini::kPortSc0, rimini::uart_frame(space));
+  rimini::EthFields fields;
+  fields.destination = 0x02524D490000ull;
+  fields.source = ground_mac;
+  fields.ethertype = model.port[config_port].ethertype;
+  fields.payload = space;
+  return eth_send(config_port, rimini::eth_frame(fields));
+}
+
+size_t Env::result_offset() const {
+  return (rimini::is_eth(config_port) ? rimini::kEthHeaderBytes : 4) + rimini::tc::kPrefixBytes;
 }
 
 void Env::reg_write(uint16_t address, const std::vector<uint32_t>& data) {
@@ -242,29 +291,45 @@ void Env::reg_write(uint16_t address, const std::vector<uint32_t>& data) {
   }
 }
 
+// The reply's results must all read ok, because the model ran the same commands.
 bool Env::flush_writes(Time timeout) {
   if (write_batch_.empty()) return true;
   const size_t before = replies_.size();
-  sc_send(telecommand_sc, build_telecommand(write_batch_));
+  size_t commands = 0;
+  for (size_t i = 0; i < write_batch_.size(); i += 1 + ((write_batch_[i] >> 16) & 0xFFF)) ++commands;
+  send_telecommand(write_batch_);
   write_batch_.clear();
-  const bool ok = run_until([&] { return replies_.size() > before; }, timeout);
-  if (!ok) fail("no reply to a write telecommand");
-  return ok;
+  if (!run_until([&] { return replies_.size() > before; }, timeout)) {
+    fail("no reply to a write telecommand");
+    return false;
+  }
+  const Bytes& reply = replies_.back();
+  for (size_t n = 0; n < commands; ++n) {
+    const size_t at = result_offset() + 4 * n;
+    if (at + 4 > reply.size() || (rimini::get32(reply, at) >> 28) != rimini::tc::kStatusOk) {
+      fail("write telecommand result " + std::to_string(n) + " is missing or not ok");
+      return false;
+    }
+  }
+  return true;
 }
 
 bool Env::reg_read(uint16_t address, int count, std::vector<uint32_t>& data, Time timeout) {
   flush_writes(timeout);
   const size_t before = replies_.size();
-  sc_send(telecommand_sc, build_telecommand({rimini::telecommand_word(rimini::tc::kOpRead, count, address)}));
+  send_telecommand({rimini::telecommand_word(rimini::tc::kOpRead, count, address)});
   if (!run_until([&] { return replies_.size() > before; }, timeout)) {
     fail("no reply to a read telecommand");
     return false;
   }
-  // sync marker, space packet header and pad, then the status word and the data
   const Bytes& reply = replies_.back();
-  const size_t first = 4 + model.telecommand_offset[rimini::kPortSc0 + telecommand_sc] + 4;
+  const size_t first = result_offset() + 4;
+  if ((rimini::get32(reply, first - 4) >> 28) != rimini::tc::kStatusOk) {
+    fail("read telecommand at " + std::to_string(address) + " answered with a nonzero status");
+    return false;
+  }
   data.clear();
-  for (int i = 0; i < count && first + 4 * i + 4 <= reply.size() - 2; ++i) data.push_back(rimini::get32(reply, first + 4 * i));
+  for (int i = 0; i < count && first + 4 * i + 4 <= reply.size(); ++i) data.push_back(rimini::get32(reply, first + 4 * i));
   return static_cast<int>(data.size()) == count;
 }
 

@@ -72,6 +72,16 @@ class Env {
   int link_send(int link, const rimini::Packet& packet, const LinkSendOptions& options = LinkSendOptions(),
                 bool optional = false);
 
+  // deliveries made from one packet sent at the pins, by the tag its send call returned
+  std::map<int, std::vector<uint64_t>> deliveries_of;
+  // pin-to-pin latency of a sent packet at one destination, or -1 when it has not come out
+  double latency_us(int tag, int destination) const;
+
+  // top-level signals made public in public.vlt; a missing signal is a failure
+  bool signal(const std::string& name, uint64_t& value);
+  // domain reset through the global register, bit per domain as the specification gives
+  bool domain_reset(int bit_index);
+
   // register bus through telecommands from spacecraft computer 0
   void reg_write(uint16_t address, const std::vector<uint32_t>& data);
   bool reg_read(uint16_t address, int count, std::vector<uint32_t>& data, Time timeout = 400 * kUs);
@@ -93,10 +103,16 @@ class Env {
   uint64_t observed[rimini::kNumPorts] = {};
   uint64_t link_aborts[6] = {};
 
-  // config telecommands
-  uint16_t telecommand_apid = 0;
-  int telecommand_sc = 0;
-  Bytes build_telecommand(const std::vector<uint32_t>& words);
+  // Telecommands go in at the config port: a spacecraft computer with the default APID, or Ethernet 0 from
+  // the ground MAC once bring-up has programmed that path. Replies come back to the same port.
+  int config_port = rimini::kPortSc0;
+  uint16_t telecommand_apid = rimini::kTelecommandApid;
+  rimini::Mac ground_mac = 0x02474E440000ull;
+  int send_telecommand(const std::vector<uint32_t>& words);
+  size_t replies_seen() const { return replies_.size(); }
+  const Bytes& last_reply() const { return replies_.back(); }
+  // offset of the first result word in an observed reply image at the config port
+  size_t result_offset() const;
 
  private:
   struct Pending {
@@ -116,7 +132,7 @@ class Env {
   void osc_edge();
   Time model_next() const;
   void on_observed(int port, const Bytes& image, Time start, Time end);
-  void accept(int source, const rimini::IngressResult& result, bool optional, Time end);
+  void accept(int source, const rimini::IngressResult& result, bool optional, Time end, int tag);
 
   double ticks_per_ps_ = 1.0;
   Time osc_half_ = 20000;

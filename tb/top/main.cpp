@@ -3,7 +3,9 @@
 #include <sys/wait.h>
 #include <unistd.h>
 
+#include <algorithm>
 #include <chrono>
+#include <memory>
 #include <cstdio>
 #include <cstring>
 #include <fstream>
@@ -12,6 +14,7 @@
 #include <sstream>
 
 #include "registry.h"
+#include "setup.h"
 #include "verilated.h"
 
 namespace tb {
@@ -49,17 +52,24 @@ std::map<std::string, std::string> read_misses(const char* path, bool& ok) {
 }
 
 // 0 pass, 1 fail, 2 crash or time-out
-int run_child(const TopTest& test) {
+int run_child(const TopTest& test, Env* shared) {
   std::fflush(stdout);
   const pid_t child = fork();
   if (child == 0) {
     alarm(static_cast<unsigned>(test.timeout_seconds));
-    Env env(test.options());
-    test.body(env);
-    for (const std::string& line : env.failure_list()) (void)line;
-    std::printf("  %d failure(s), %.1f us simulated\n", env.failures(), env.now() / 1e6);
+    std::unique_ptr<Env> own;
+    Env* env = shared;
+    if (!env) {
+      own = std::make_unique<Env>(test.options());
+      env = own.get();
+    }
+    const int before = env->failures();
+    const Time start = env->now();
+    test.body(*env);
+    const int failures = env->failures() - before;
+    std::printf("  %d failure(s), %.1f us simulated\n", failures, (env->now() - start) / 1e6);
     std::fflush(stdout);
-    _exit(env.failures() == 0 ? 0 : 1);
+    _exit(failures == 0 ? 0 : 1);
   }
   int status = 0;
   waitpid(child, &status, 0);
@@ -117,11 +127,25 @@ int main(int argc, char** argv) {
     return 2;
   }
 
+  // the shared start runs once, and a failure there fails every test that needs it
+  std::unique_ptr<Env> shared;
+  bool shared_ok = false;
+  for (const TopTest* test : selected)
+    if (!test->options) {
+      std::printf("START shared bring-up\n");
+      const auto start = std::chrono::steady_clock::now();
+      shared = std::make_unique<Env>();
+      shared_ok = bring_up(*shared) && shared->failures() == 0;
+      const double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+      std::printf("START %s (%.1f s, %.1f us simulated)\n", shared_ok ? "done" : "FAILED", seconds, shared->now() / 1e6);
+      break;
+    }
+
   int passed = 0, failed = 0, known_misses = 0;
   for (const TopTest* test : selected) {
     std::printf("RUN  %s\n", test->name.c_str());
     const auto start = std::chrono::steady_clock::now();
-    const int result = run_child(*test);
+    const int result = test->options || shared_ok ? run_child(*test, test->options ? nullptr : shared.get()) : 1;
     const double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
     const bool listed = misses.count(test->name) > 0;
     const char* verdict = result == 0 ? "PASS" : result == 1 ? "FAIL" : "ERROR";

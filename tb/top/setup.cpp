@@ -86,27 +86,59 @@ bool wait_links_up(Env& env, Time timeout) {
   return ok;
 }
 
-// The control port's reply routing ID for spacecraft computer 0 goes back to it, and the router MACs
-// and destination MAC table are filled so that Ethernet egress frames can be predicted.
+// Bring-up runs at the default baud rate only for one telecommand that raises both UARTs to the fastest
+// divider. A second one opens the telecommand path from the ground MAC on Ethernet 0, and everything after
+// goes that way, which takes microseconds instead of milliseconds.
 bool bring_up(Env& env, bool wait_links) {
+  using namespace rimini;
   env.run(30 * kUs);
-  std::vector<uint32_t> id;
-  if (!env.reg_read(rimini::reg::kId, 1, id)) return false;
-  if (id[0] != rimini::reg::kIdValue) {
-    env.fail("ID register reads " + std::to_string(id[0]));
+
+  const uint16_t divider_prime = reg::kPortSettings + kPortSc0 * reg::kPortStride + reg::kPortBaudDivider;
+  const uint16_t divider_redundant = reg::kPortSettings + kPortSc1 * reg::kPortStride + reg::kPortBaudDivider;
+  env.config_port = kPortSc0;
+  const size_t before = env.replies_seen();
+  const int tag = env.send_telecommand({telecommand_word(tc::kOpWrite, 1, divider_prime), kMinBaudDivider,
+                                        telecommand_word(tc::kOpWrite, 1, divider_redundant), kMinBaudDivider,
+                                        telecommand_word(tc::kOpRead, 2, reg::kId)});
+  (void)tag;
+  env.run_until([&] { return env.uart[0]->idle(); }, 5000 * kUs);
+  for (auto& uart : env.uart) uart->set_bit_time(20000.0 * kMinBaudDivider);
+  if (!env.run_until([&] { return env.replies_seen() > before; }, 500 * kUs)) {
+    env.fail("no reply to the first telecommand at the default baud rate");
     return false;
   }
-  for (int e = 0; e < rimini::kNumEth; ++e) {
-    const uint16_t base = static_cast<uint16_t>(rimini::reg::kPortSettings + e * rimini::reg::kPortStride);
-    env.reg_write(base + rimini::reg::kPortMacHigh, {static_cast<uint32_t>(router_mac(e) >> 16)});
-    env.reg_write(base + rimini::reg::kPortMacLow, {static_cast<uint32_t>(router_mac(e) & 0xFFFF)});
+  const Bytes& reply = env.last_reply();
+  const size_t first = env.result_offset();
+  if (reply.size() < first + 20 || get32(reply, first + 12) != reg::kIdValue || get32(reply, first + 16) != reg::kVersionValue) {
+    env.fail("ID and version registers do not read back");
+    return false;
+  }
+
+  const uint16_t ground_rid = 0x7E0;
+  const uint16_t ground_reply_rid = 0x7E1;
+  const int ground_entry = 31;
+  env.reg_write(reg::kSourceCam + 2 * ground_entry,
+                {static_cast<uint32_t>(env.ground_mac >> 16), (1u << 31) | (uint32_t(ground_rid) << 16) |
+                                                                  static_cast<uint32_t>(env.ground_mac & 0xFFFF)});
+  env.reg_write(reg::kRoute + ground_rid, {1u << kPortCtrl});
+  env.reg_write(reg::kRoute + ground_reply_rid, {(uint32_t(ground_entry) << 13) | 1u});
+  env.reg_write(reg::kReplyRid + kPortEth0, {ground_reply_rid});
+  env.reg_write(reg::kDestinationMac + 2 * ground_entry,
+                {static_cast<uint32_t>(env.ground_mac >> 16), static_cast<uint32_t>(env.ground_mac & 0xFFFF)});
+  if (!env.flush_writes()) return false;
+  env.config_port = kPortEth0;
+
+  for (int e = 0; e < kNumEth; ++e) {
+    const uint16_t base = static_cast<uint16_t>(reg::kPortSettings + e * reg::kPortStride);
+    env.reg_write(base + reg::kPortMacHigh, {static_cast<uint32_t>(router_mac(e) >> 16)});
+    env.reg_write(base + reg::kPortMacLow, {static_cast<uint32_t>(router_mac(e) & 0xFFFF)});
   }
   std::vector<uint32_t> macs;
-  for (int n = 0; n < rimini::kMacEntries; ++n) {
+  for (int n = 0; n < ground_entry; ++n) {
     macs.push_back(static_cast<uint32_t>(destination_mac(n) >> 16));
     macs.push_back(static_cast<uint32_t>(destination_mac(n) & 0xFFFF));
   }
-  env.reg_write(rimini::reg::kDestinationMac, macs);
+  env.reg_write(reg::kDestinationMac, macs);
   if (!env.flush_writes()) return false;
   return !wait_links || wait_links_up(env, 200 * kUs);
 }
@@ -137,8 +169,7 @@ bool check_all_counters(Env& env) {
   bool ok = true;
   for (int index = 0; index < rimini::kNumCounters; ++index) {
     // the read itself is still in flight in the model's control-port counters
-    if (index / rimini::cause::kCount == rimini::kPortCtrl || index / rimini::cause::kCount == rimini::kPortSc0 + env.telecommand_sc)
-      continue;
+    if (index / rimini::cause::kCount == rimini::kPortCtrl || index / rimini::cause::kCount == env.config_port) continue;
     const uint32_t expected = env.model.counters.at(index);
     if (values[index] != expected) {
       env.fail("counter " + std::to_string(index) + " (port " + std::to_string(index / 16) + ", cause " +

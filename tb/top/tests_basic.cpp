@@ -6,13 +6,11 @@ namespace tb {
 namespace {
 
 using rimini::cause::kBadCheck;
-using rimini::cause::kTruncated;
 
 constexpr uint16_t bit(int port) { return static_cast<uint16_t>(1u << port); }
 constexpr int kLink0 = rimini::kPortLink0;
 
 void smoke(Env& env) {
-  if (!bring_up(env)) return;
   Traffic traffic(env);
   Flow& eth_to_link = traffic.add(0, bit(kLink0), 0);
   Flow& link_to_eth = traffic.add(kLink0 + 1, bit(1), 3);
