@@ -1,11 +1,10 @@
-# Pin plan, top-level lint, synthesis and packing (included by the Makefile)
+# Pin plan, top-level unit benches, synthesis and packing of rimini_top (included by the Makefile)
 
 TRELLIS_DB ?= $(abspath $(dir $(shell command -v ecppack))../share/trellis/database)
 export ECP5_IODB ?= $(TRELLIS_DB)/ECP5/LFE5U-85F/iodb.json
 TOP_BUILD  := $(BUILD)/top
-ECP5_CELLS := +/ecp5/cells_sim.v +/ecp5/cells_bb.v
 
-.PHONY: pins-check pins-doc top-lint top-synth top-pack
+.PHONY: pins-check pins-doc top-unit top-synth top-pack
 
 pins-check:
 	python3 scripts/check_pins.py $(LPF)
@@ -15,18 +14,24 @@ pins-check:
 pins-doc:
 	python3 scripts/pins_doc.py
 
-top-lint:
-	verilator --lint-only -Wall --top-module $(TOP) $(SIM_FILES) $(RTL_FILES)
+# clocks, resets and pad wrappers on our primitive models, in both simulators
+TOP_UNIT_FILES := $(SIM_FILES) rtl/common/cdc_sync.sv \
+  $(addprefix rtl/top/,clock_gen.sv domain_reset.sv reset_ctrl.sv link_io.sv rgmii_io.sv)
 
-# The ECP5 cell library is read first so that read_slang sees the primitives as cells.
-$(TOP_BUILD)/$(TOP).json: $(RTL_FILES)
+top-unit: $(TOP_UNIT_FILES) tb/unit/top/tb_clocks_resets.sv
+	mkdir -p $(TOP_BUILD)/unit
+	iverilog -g2012 -s tb_clocks_resets -o $(TOP_BUILD)/unit/clocks.vvp tb/unit/top/tb_clocks_resets.sv $(TOP_UNIT_FILES)
+	vvp -n $(TOP_BUILD)/unit/clocks.vvp | tee $(TOP_BUILD)/unit/icarus.log
+	grep -q "^PASS tb_clocks_resets" $(TOP_BUILD)/unit/icarus.log
+	verilator --binary --timing --top-module tb_clocks_resets --Mdir $(TOP_BUILD)/unit/verilator \
+	  -o tb_clocks_resets tb/unit/top/tb_clocks_resets.sv $(TOP_UNIT_FILES) > $(TOP_BUILD)/unit/verilator-build.log
+	$(TOP_BUILD)/unit/verilator/tb_clocks_resets | tee $(TOP_BUILD)/unit/verilator.log
+	grep -q "^PASS tb_clocks_resets" $(TOP_BUILD)/unit/verilator.log
+
+# synthesis and packing in this folder, with the whole-design synthesis script
+$(TOP_BUILD)/$(TOP).json: $(RTL_FILES) flow/synth.tcl
 	mkdir -p $(TOP_BUILD)
-	yosys -q -l $(TOP_BUILD)/yosys.log \
-	  -p "read_verilog -lib -specify $(ECP5_CELLS)" \
-	  -p "read_slang --top $(TOP) -D SYNTHESIS $(RTL_FILES)" \
-	  -p "hierarchy -check -top $(TOP)" \
-	  -p "synth_ecp5 -nowidelut -top $(TOP) -json $@" \
-	  -p "tee -o $(TOP_BUILD)/stat.txt stat"
+	RTL_FILES="$(RTL_FILES)" TOP=$(TOP) OUT=$@ yosys -q -l $(TOP_BUILD)/yosys.log -c flow/synth.tcl
 
 top-synth: $(TOP_BUILD)/$(TOP).json
 

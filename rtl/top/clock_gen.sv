@@ -1,0 +1,151 @@
+// PLLs, link edge clocks and global clock buffers. PLL A turns the 25 MHz
+// oscillator into the 250 MHz link bit clock, the Ethernet clock and the
+// control clock, and PLL B makes the core clock from the control clock. The
+// bit clock reaches the right side directly and the left side through the
+// edge clock bridge, and each side's CLKDIVF makes its link word clock.
+module clock_gen (
+  input  logic clk_osc_25,
+
+  // edge clock start, from the reset controller
+  input  logic eclk_stop,
+  input  logic eclk_div_rst,
+
+  output logic clk_lb_l,
+  output logic clk_lb_r,
+  output logic clk_lw_l,
+  output logic clk_lw_r,
+  output logic clk_eth,
+  output logic clk_ctrl,
+  output logic clk_core,
+  output logic pll_a_lock,
+  output logic pll_b_lock
+);
+
+  // unused PLL and bridge pins are left open
+  /* verilator lint_off PINCONNECTEMPTY */
+
+  logic pll_a_bit;
+  logic pll_a_eth;
+  logic pll_a_ctrl;
+  logic pll_b_core;
+  logic bridge_out;
+  logic divided_l;
+  logic divided_r;
+
+  // PLL A, 25 MHz in, VCO 500 MHz
+  (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .PLLRST_ENA      ("DISABLED"),
+    .INTFB_WAKE      ("DISABLED"),
+    .STDBY_ENABLE    ("DISABLED"),
+    .DPHASE_SOURCE   ("DISABLED"),
+    .OUTDIVIDER_MUXA ("DIVA"),
+    .OUTDIVIDER_MUXB ("DIVB"),
+    .OUTDIVIDER_MUXC ("DIVC"),
+    .OUTDIVIDER_MUXD ("DIVD"),
+    .CLKI_DIV        (1),
+    .CLKFB_DIV       (10),
+    .FEEDBK_PATH     ("CLKOP"),
+    .CLKOP_ENABLE    ("ENABLED"),
+    .CLKOP_DIV       (2),
+    .CLKOP_CPHASE    (0),
+    .CLKOP_FPHASE    (0),
+    .CLKOS_ENABLE    ("ENABLED"),
+    .CLKOS_DIV       (4),
+    .CLKOS_CPHASE    (0),
+    .CLKOS_FPHASE    (0),
+    .CLKOS2_ENABLE   ("ENABLED"),
+    .CLKOS2_DIV      (10),
+    .CLKOS2_CPHASE   (0),
+    .CLKOS2_FPHASE   (0)
+  ) pll_a (
+    .CLKI         (clk_osc_25),
+    .CLKFB        (pll_a_bit),
+    .PHASESEL1    (1'b0),
+    .PHASESEL0    (1'b0),
+    .PHASEDIR     (1'b0),
+    .PHASESTEP    (1'b0),
+    .PHASELOADREG (1'b0),
+    .STDBY        (1'b0),
+    .PLLWAKESYNC  (1'b0),
+    .RST          (1'b0),
+    .ENCLKOP      (1'b0),
+    .ENCLKOS      (1'b0),
+    .ENCLKOS2     (1'b0),
+    .ENCLKOS3     (1'b0),
+    .CLKOP        (pll_a_bit),
+    .CLKOS        (pll_a_eth),
+    .CLKOS2       (pll_a_ctrl),
+    .CLKOS3       (),
+    .LOCK         (pll_a_lock),
+    .INTLOCK      (),
+    .REFCLK       (),
+    .CLKINTFB     ()
+  );
+
+  DCCA eth_buffer  (.CLKI(pll_a_eth),  .CE(1'b1), .CLKO(clk_eth));
+  DCCA ctrl_buffer (.CLKI(pll_a_ctrl), .CE(1'b1), .CLKO(clk_ctrl));
+
+  // PLL B, 50 MHz from the control clock network, VCO 720 MHz
+  (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
+  EHXPLLL #(
+    .PLLRST_ENA      ("DISABLED"),
+    .INTFB_WAKE      ("DISABLED"),
+    .STDBY_ENABLE    ("DISABLED"),
+    .DPHASE_SOURCE   ("DISABLED"),
+    .OUTDIVIDER_MUXA ("DIVA"),
+    .OUTDIVIDER_MUXB ("DIVB"),
+    .OUTDIVIDER_MUXC ("DIVC"),
+    .OUTDIVIDER_MUXD ("DIVD"),
+    .CLKI_DIV        (5),
+    .CLKFB_DIV       (9),
+    .FEEDBK_PATH     ("CLKOP"),
+    .CLKOP_ENABLE    ("ENABLED"),
+    .CLKOP_DIV       (8),
+    .CLKOP_CPHASE    (3),
+    .CLKOP_FPHASE    (0)
+  ) pll_b (
+    .CLKI         (clk_ctrl),
+    .CLKFB        (pll_b_core),
+    .PHASESEL1    (1'b0),
+    .PHASESEL0    (1'b0),
+    .PHASEDIR     (1'b0),
+    .PHASESTEP    (1'b0),
+    .PHASELOADREG (1'b0),
+    .STDBY        (1'b0),
+    .PLLWAKESYNC  (1'b0),
+    .RST          (1'b0),
+    .ENCLKOP      (1'b0),
+    .ENCLKOS      (1'b0),
+    .ENCLKOS2     (1'b0),
+    .ENCLKOS3     (1'b0),
+    .CLKOP        (pll_b_core),
+    .CLKOS        (),
+    .CLKOS2       (),
+    .CLKOS3       (),
+    .LOCK         (pll_b_lock),
+    .INTLOCK      (),
+    .REFCLK       (),
+    .CLKINTFB     ()
+  );
+
+  DCCA core_buffer (.CLKI(pll_b_core), .CE(1'b1), .CLKO(clk_core));
+
+  // left side, across the die through the bridge
+  ECLKBRIDGECS bridge (.CLK0(pll_a_bit), .CLK1(), .SEL(1'b0), .ECSOUT(bridge_out));
+  ECLKSYNCB eclk_left (.ECLKI(bridge_out), .STOP(eclk_stop), .ECLKO(clk_lb_l));
+  CLKDIVF #(.DIV("2.0"), .GSR("DISABLED")) divider_left (
+    .CLKI(clk_lb_l), .RST(eclk_div_rst), .ALIGNWD(1'b0), .CDIVX(divided_l)
+  );
+  DCCA word_left_buffer (.CLKI(divided_l), .CE(1'b1), .CLKO(clk_lw_l));
+
+  // right side, on the corner PLL's own edge clock path
+  ECLKSYNCB eclk_right (.ECLKI(pll_a_bit), .STOP(eclk_stop), .ECLKO(clk_lb_r));
+  CLKDIVF #(.DIV("2.0"), .GSR("DISABLED")) divider_right (
+    .CLKI(clk_lb_r), .RST(eclk_div_rst), .ALIGNWD(1'b0), .CDIVX(divided_r)
+  );
+  DCCA word_right_buffer (.CLKI(divided_r), .CE(1'b1), .CLKO(clk_lw_r));
+
+  /* verilator lint_on PINCONNECTEMPTY */
+
+endmodule
