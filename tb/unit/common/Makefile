@@ -1,0 +1,49 @@
+# Unit benches for the clock-crossing blocks and the dual-clock buffers
+ROOT      := $(abspath ../../..)
+BUILD     ?= $(ROOT)/build/eth/unit_common
+VERILATOR ?= verilator
+VFLAGS    := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
+RTL       := $(ROOT)/rtl/common
+SEED      ?= 1
+
+BASE    := $(RTL)/buffer_pkg.sv $(RTL)/cdc_sync.sv $(RTL)/cdc_word.sv $(RTL)/bram_512x36.sv \
+	         $(RTL)/reset_bridge.sv $(RTL)/reset_bridge_side.sv
+IB_SRC  := $(BASE) $(RTL)/ingress_buffer.sv tb_ingress_buffer.sv
+EB_SRC  := $(BASE) $(RTL)/egress_buffer.sv tb_egress_buffer.sv
+LF_SRC  := $(RTL)/cdc_sync.sv $(RTL)/cdc_gray.sv $(RTL)/cdc_pulse.sv $(RTL)/lutram_fifo.sv tb_lutram_fifo.sv
+
+# ingress sizes: one block, two blocks, the link size and the Ethernet size
+IB_SIZES := 1 2 9 23
+# egress size and mode pairs (0 cut-through, 1 store-and-forward, 2 accept-whole)
+EB_CASES := 2-0 5-1 1-1 1-2
+
+.PHONY: test lint clean
+test: $(IB_SIZES:%=ib-%) $(EB_CASES:%=eb-%) lf
+
+ib-%:
+	mkdir -p $(BUILD)
+	$(VERILATOR) $(VFLAGS) --top-module tb_ingress_buffer -Mdir $(BUILD)/$@ -GDEPTH_BLOCKS=$* -GSEED=$(SEED) $(IB_SRC) > $(BUILD)/$@.build.log 2>&1
+	$(BUILD)/$@/Vtb_ingress_buffer | tee $(BUILD)/$@.log | grep -v '^-'
+	grep -q '^PASS' $(BUILD)/$@.log
+
+eb-%:
+	mkdir -p $(BUILD)
+	$(VERILATOR) $(VFLAGS) --top-module tb_egress_buffer -Mdir $(BUILD)/$@ \
+	  -GDEPTH_BLOCKS=$(word 1,$(subst -, ,$*)) -GMODE=$(word 2,$(subst -, ,$*)) -GSEED=$(SEED) $(EB_SRC) > $(BUILD)/$@.build.log 2>&1
+	$(BUILD)/$@/Vtb_egress_buffer | tee $(BUILD)/$@.log | grep -v '^-'
+	grep -q '^PASS' $(BUILD)/$@.log
+
+lf:
+	mkdir -p $(BUILD)
+	$(VERILATOR) $(VFLAGS) --top-module tb_lutram_fifo -Mdir $(BUILD)/$@ -GSEED=$(SEED) $(LF_SRC) > $(BUILD)/$@.build.log 2>&1
+	$(BUILD)/$@/Vtb_lutram_fifo | tee $(BUILD)/$@.log | grep -v '^-'
+	grep -q '^PASS' $(BUILD)/$@.log
+
+lint:
+	for top in ingress_buffer egress_buffer lutram_fifo cdc_pulse reset_sync; do \
+	  $(VERILATOR) --lint-only -Wall -Wno-UNUSEDPARAM --top-module $$top $(RTL)/buffer_pkg.sv \
+	    $(filter-out $(RTL)/buffer_pkg.sv $(RTL)/rtr_pkg.sv,$(wildcard $(RTL)/*.sv)) || exit 1; \
+	done
+
+clean:
+	rm -rf $(BUILD)
