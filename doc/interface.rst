@@ -278,11 +278,16 @@ where the order is free.
        leaves the port-up mask within 1 us of the write, and packets for it
        are then dropped at their sources.
    * - Counter read while its event happens
-     - The read returns the value before or after that event, never a torn
-       value. No event is lost.
+     - The counter unit visits each counter once every 208 core cycles
+       (2.3 us) and acts on a read or clear at the counter's next visit. A
+       read returns every event that arrived before that visit, so an event
+       within 2.3 us of the read is in it or not. The value is never torn,
+       and no event is lost.
    * - Counter clear (write) while its event happens
-     - The order is free. The event is counted either in the value that the
-       clear discards or in the new count, exactly once.
+     - The clear acts at the counter's next visit. Events before the visit
+       go with the old value, and events after it count from zero, so each
+       event is counted exactly once, in the discarded value or in the new
+       count.
    * - Housekeeping and telecommand reading the same counters
      - They never run at the same time. A housekeeping packet due during a
        telecommand waits for its reply to be committed.
@@ -306,13 +311,17 @@ where the order is free.
      - The destination's round-robin pointer decides. The source that did
        not win is granted within the next 12 grants to that destination.
    * - Domain reset during a register access to that domain
-     - The access is done exactly once, either before the reset takes hold
-       or after the reset ends, and its telecommand waits meanwhile. A
-       register whose domain resets then shows its reset value, and a table,
-       CAM or counter keeps what was written. A read never returns a value
-       from inside the reset.
+     - An access that reaches a domain in reset is not done, and its command
+       gets status 5 (no response). An access already under way when the
+       reset starts is done at most once and never replayed after the reset,
+       so a write may or may not have landed. A register of that domain then
+       shows its reset value, and a table, CAM or counter keeps a write that
+       landed. A read never returns a value from inside the reset.
    * - Access in the first cycle after a domain's reset ends
-     - It completes normally, with the reset values or kept contents.
+     - It completes normally, with the reset values or kept contents. The
+       domain counts as out of reset for register access once its reset
+       has been released and seen in the control domain, two control
+       cycles later.
    * - Telecommand that resets the core
      - The core reset clears the control port's buffers, so the telecommand
        ends with that write. Later commands in it do not run, and no reply is

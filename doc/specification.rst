@@ -420,7 +420,16 @@ Status  Name             Meaning and what follows
                          Nothing is written, and decoding stops.
 4       reply full       The reply has no room for this command's result.
                          Nothing runs, and decoding stops.
+5       no response      The range reaches a clock domain that is in reset,
+                         or an access there got no answer within 4,095
+                         control cycles (82 us). Nothing more of the command
+                         is done, a write's remaining data words are skipped,
+                         and decoding goes on.
 ======  ===============  ======================================================
+
+An access that meets a reset is done at most once, and never again after the
+reset ends. A read that loses its answer after its result has gone out with
+status 0 returns 0 for that word.
 
 The reply is one packet per telecommand. Its payload is the prefix followed
 by the results in order, and it is committed after the last command has run.
@@ -719,7 +728,9 @@ Core (rst_core)   Clears the scheduler, the crossbar, the header queues and the
                   empties. Running transfers end, and every link goes down
                   and rejoins with a fresh credit exchange. Frames arriving
                   during the reset are dropped and counted as no room by
-                  their ports.
+                  their ports. Counter events of the last 208 core cycles
+                  (2.3 us), which still wait in the counter scan, are lost.
+                  A loss of PLL B lock resets the core alone.
 Ethernet          Clears the four MACs, frame handlers and receive FIFOs and
 (rst_eth)         their ingress and egress buffers. A transfer reading from an
                   Ethernet ingress buffer is cut with an abort at every
@@ -737,7 +748,8 @@ Receive domain    Held while its clock is lost. The receive FIFO empties, and
 
 Packets lost inside a buffer that is reset are not counted one by one. A
 transfer cut by a reset is counted at its source, and the abort that ends it
-makes each egress discard it.
+makes each egress discard it. A register access that reaches a domain in
+reset is not done and gets status 5 (no response).
 
 A register access in the first cycle after a domain's reset ends behaves
 normally and sees the kept contents or the reset values. The domain reset
@@ -751,7 +763,8 @@ cause. Causes 0 to 7 come from the port's own unit and their meaning depends
 on the port type. Causes 8 to 15 come from the core, mean the same on every
 port and are counted at the source port of the packet. Each counter is 32
 bits and wraps. A packet that fails several checks is counted once, under its
-first failure.
+first failure. Every port raises at most one event per cause per cycle, and
+the counter unit loses none of them, however many arrive at once.
 
 .. list-table:: Port causes 0 to 7
    :header-rows: 1
