@@ -16,6 +16,7 @@ uint32_t telecommand_word(int opcode, int count, uint16_t address) {
 
 // the default entries let a spacecraft computer command the router with no setup
 Router::Router() {
+  for (int e = 0; e < kNumEth; ++e) port[e].mac = 0x020000005200ull | Mac(e);
   apid[kTelecommandApid] = ApidEntry{kTelecommandRid, true};
   route[kTelecommandRid] = RouteEntry{uint16_t(1u << kPortCtrl), 0};
   route[kReplyRidPrime] = RouteEntry{uint16_t(1u << kPortSc0), 0};
@@ -37,161 +38,206 @@ namespace {
 
 bool in_range(uint16_t address, uint16_t base, int size) { return address >= base && address < base + size; }
 
-bool port_offset_mapped(int port, int offset) {
-  if (offset == reg::kPortControl) return true;
-  switch (port_type(port)) {
-    case PortType::Ethernet:
-      return offset == reg::kPortMacHigh || offset == reg::kPortMacLow || offset == reg::kPortEthertype;
-    case PortType::SpacecraftComputer:
-      return offset == reg::kPortBaudDivider || offset == reg::kPortRxGap;
-    default:
-      return false;
-  }
-}
+enum class Access { None, ReadWrite, ReadOnly, ReadClear, Staged };
 
 }  // namespace
 
+static Access port_access(int port, int offset) {
+  switch (port_type(port)) {
+    case PortType::Ethernet:
+      switch (offset) {
+        case reg::kPortControl:
+        case reg::kPortMacLow:
+        case reg::kPortEthertype:
+        case reg::kPortMdioCommand:
+        case reg::kPortPhyControl: return Access::ReadWrite;
+        case reg::kPortMacHigh: return Access::Staged;
+        case reg::kPortMdioStatus: return Access::ReadOnly;
+        default: return Access::None;
+      }
+    case PortType::Link:
+      if (offset == reg::kPortControl) return Access::ReadWrite;
+      if (offset == reg::kPortLinkStatus || offset == reg::kPortCreditStatus) return Access::ReadOnly;
+      return Access::None;
+    case PortType::SpacecraftComputer:
+      return offset == reg::kPortControl || offset == reg::kPortBaudDivider ? Access::ReadWrite : Access::None;
+    case PortType::Control:
+      return offset <= reg::kPortHousekeepingRid ? Access::ReadWrite : Access::None;
+  }
+  return Access::None;
+}
+
+static Access access_of(uint16_t address) {
+  switch (address) {
+    case reg::kId:
+    case reg::kVersion:
+    case reg::kPortUp:
+    case reg::kDiscreteIn:
+    case reg::kTimeSeconds:
+    case reg::kTimeTicks:
+    case reg::kTimeStatus: return Access::ReadOnly;
+    case reg::kDomainReset:
+    case reg::kDiscreteOut:
+    case reg::kSecondsLoad:
+    case reg::kScratch: return Access::ReadWrite;
+    default: break;
+  }
+  if (in_range(address, reg::kReplyRid, kNumPorts)) return Access::ReadWrite;
+  if (in_range(address, reg::kCounters, kNumCounters)) return Access::ReadClear;
+  if (in_range(address, reg::kPortSettings, kNumPorts * reg::kPortStride))
+    return port_access((address - reg::kPortSettings) / reg::kPortStride, (address - reg::kPortSettings) % reg::kPortStride);
+  if (in_range(address, reg::kRoute, kTableEntries) || in_range(address, reg::kApid, kTableEntries)) return Access::ReadWrite;
+  if (in_range(address, reg::kDestinationMac, 2 * kMacEntries))
+    return (address - reg::kDestinationMac) & 1 ? Access::ReadWrite : Access::Staged;
+  if (in_range(address, reg::kSourceCam, kNumEth * reg::kCamStride))
+    return (address - reg::kSourceCam) & 1 ? Access::ReadWrite : Access::Staged;
+  return Access::None;
+}
+
+// registers whose value the model cannot know at the moment of a read
 bool Router::reg_known_timing(uint16_t address) const {
-  if (address == reg::kTimeSeconds || address == reg::kTimeTicks || address == reg::kPortUp) return false;
-  if (address == reg::kDiscreteIn || address == reg::kTimeStatus || address == reg::kTimeNextPps) return false;
+  switch (address) {
+    case reg::kDomainReset:
+    case reg::kPortUp:
+    case reg::kDiscreteIn:
+    case reg::kTimeSeconds:
+    case reg::kTimeTicks:
+    case reg::kTimeStatus: return false;
+    default: break;
+  }
   if (in_range(address, reg::kCounters, kNumCounters)) return false;
+  if (in_range(address, reg::kPortSettings, kNumPorts * reg::kPortStride)) {
+    const int p = (address - reg::kPortSettings) / reg::kPortStride;
+    const int offset = (address - reg::kPortSettings) % reg::kPortStride;
+    if (is_eth(p) && offset == reg::kPortMdioStatus) return false;
+    if (is_link(p) && offset != reg::kPortControl) return false;
+  }
   return true;
 }
 
 bool Router::reg_writable(uint16_t address) const {
-  if (address == reg::kId || address == reg::kVersion || address == reg::kPortUp || address == reg::kDiscreteIn ||
-      address == reg::kTimeTicks || address == reg::kTimeStatus)
-    return false;
-  uint32_t probe;
-  return reg_read(address, probe);
+  const Access access = access_of(address);
+  return access == Access::ReadWrite || access == Access::ReadClear || access == Access::Staged;
 }
 
 bool Router::reg_read(uint16_t address, uint32_t& data) const {
   data = 0;
+  if (access_of(address) == Access::None) return false;
   switch (address) {
     case reg::kId: data = reg::kIdValue; return true;
     case reg::kVersion: data = reg::kVersionValue; return true;
-    case reg::kDomainReset: return true;
     case reg::kPortUp: data = up_mask(); return true;
-    case reg::kDiscreteIn: return true;
     case reg::kDiscreteOut: data = discrete_out; return true;
-    case reg::kTimeSeconds:
-    case reg::kTimeTicks:
-    case reg::kTimeNextPps:
-    case reg::kTimeStatus: return true;
-    case reg::kHousekeepingPeriod: data = housekeeping_period; return true;
-    case reg::kHousekeepingRid: data = housekeeping_rid; return true;
+    case reg::kSecondsLoad: data = seconds_load; return true;
     case reg::kScratch: data = scratch; return true;
     default: break;
   }
   if (in_range(address, reg::kReplyRid, kNumPorts)) {
     data = reply_rid[address - reg::kReplyRid];
-    return true;
-  }
-  if (in_range(address, reg::kCounters, kNumCounters)) {
+  } else if (in_range(address, reg::kCounters, kNumCounters)) {
     data = counters.at(address - reg::kCounters);
-    return true;
-  }
-  if (in_range(address, reg::kPortSettings, kNumPorts * reg::kPortStride)) {
+  } else if (in_range(address, reg::kPortSettings, kNumPorts * reg::kPortStride)) {
     const int p = (address - reg::kPortSettings) / reg::kPortStride;
     const int offset = (address - reg::kPortSettings) % reg::kPortStride;
-    if (!port_offset_mapped(p, offset)) return false;
     const PortSettings& settings = port[p];
-    switch (offset) {
-      case reg::kPortControl: data = settings.enable; break;
-      case reg::kPortMacHigh: data = static_cast<uint32_t>(settings.mac >> 16); break;
-      case reg::kPortMacLow: data = static_cast<uint32_t>(settings.mac & 0xFFFF); break;
-      case reg::kPortEthertype: data = settings.ethertype; break;
-      case reg::kPortBaudDivider: data = settings.baud_divider; break;
-      case reg::kPortRxGap: data = settings.rx_gap; break;
+    if (p == kPortCtrl) {
+      data = offset == reg::kPortControl ? housekeeping_on
+             : offset == reg::kPortHousekeepingPeriod ? housekeeping_period
+                                                       : housekeeping_rid;
+    } else if (offset == reg::kPortControl) {
+      data = settings.enable;
+    } else if (is_eth(p)) {
+      switch (offset) {
+        case reg::kPortMacHigh: data = static_cast<uint32_t>(settings.mac >> 16); break;
+        case reg::kPortMacLow: data = static_cast<uint32_t>(settings.mac & 0xFFFF); break;
+        case reg::kPortEthertype: data = settings.ethertype; break;
+        case reg::kPortMdioCommand: data = settings.mdio_command; break;
+        case reg::kPortPhyControl: data = settings.phy_control; break;
+        default: break;
+      }
+    } else if (is_sc(p) && offset == reg::kPortBaudDivider) {
+      data = settings.baud_divider;
     }
-    return true;
-  }
-  if (in_range(address, reg::kRoute, kTableEntries)) {
+  } else if (in_range(address, reg::kRoute, kTableEntries)) {
     data = route[address - reg::kRoute].pack();
-    return true;
-  }
-  if (in_range(address, reg::kApid, kTableEntries)) {
+  } else if (in_range(address, reg::kApid, kTableEntries)) {
     data = apid[address - reg::kApid].pack();
-    return true;
-  }
-  if (in_range(address, reg::kDestinationMac, 2 * kMacEntries)) {
+  } else if (in_range(address, reg::kDestinationMac, 2 * kMacEntries)) {
     const int offset = address - reg::kDestinationMac;
     const Mac mac = destination_mac[offset / 2];
     data = (offset & 1) ? static_cast<uint32_t>(mac & 0xFFFF) : static_cast<uint32_t>(mac >> 16);
-    return true;
-  }
-  if (in_range(address, reg::kSourceCam, kNumEth * reg::kCamStride)) {
+  } else if (in_range(address, reg::kSourceCam, kNumEth * reg::kCamStride)) {
     const int offset = address - reg::kSourceCam;
     const CamEntry& entry = source_cam[offset / reg::kCamStride][(offset % reg::kCamStride) / 2];
     if (offset & 1)
       data = (uint32_t(entry.valid) << 31) | (uint32_t(entry.rid & 0x7FF) << 16) | static_cast<uint32_t>(entry.mac & 0xFFFF);
     else
       data = static_cast<uint32_t>(entry.mac >> 16);
-    return true;
   }
-  return false;
+  return true;
 }
 
 bool Router::reg_write(uint16_t address, uint32_t data) {
   if (!reg_writable(address)) return false;
   switch (address) {
     case reg::kDomainReset:
-    case reg::kTimeSeconds:
-    case reg::kTimeNextPps: return true;
+      domain_resets_requested |= data & 0xF;
+      if (data & (1u << reg::kResetCore)) core_reset_requested = true;
+      return true;
     case reg::kDiscreteOut: discrete_out = data & 0x1F; return true;
-    case reg::kHousekeepingPeriod: housekeeping_period = data; return true;
-    case reg::kHousekeepingRid: housekeeping_rid = data & 0x7FF; return true;
+    case reg::kSecondsLoad: seconds_load = data; return true;
     case reg::kScratch: scratch = data; return true;
     default: break;
   }
   if (in_range(address, reg::kReplyRid, kNumPorts)) {
     reply_rid[address - reg::kReplyRid] = data & 0x7FF;
-    return true;
-  }
-  if (in_range(address, reg::kCounters, kNumCounters)) {
+  } else if (in_range(address, reg::kCounters, kNumCounters)) {
     counters.clear(address - reg::kCounters);
-    return true;
-  }
-  if (in_range(address, reg::kPortSettings, kNumPorts * reg::kPortStride)) {
-    PortSettings& settings = port[(address - reg::kPortSettings) / reg::kPortStride];
-    switch ((address - reg::kPortSettings) % reg::kPortStride) {
-      case reg::kPortControl: settings.enable = data & 1; break;
-      case reg::kPortMacHigh: settings.mac = (Mac(data) << 16) | (settings.mac & 0xFFFF); break;
-      case reg::kPortMacLow: settings.mac = (settings.mac & ~Mac(0xFFFF)) | (data & 0xFFFF); break;
-      case reg::kPortEthertype: settings.ethertype = data & 0xFFFF; break;
-      case reg::kPortBaudDivider: settings.baud_divider = data & 0xFFFF; break;
-      case reg::kPortRxGap: settings.rx_gap = data & 0xFFFF; break;
+  } else if (in_range(address, reg::kPortSettings, kNumPorts * reg::kPortStride)) {
+    const int p = (address - reg::kPortSettings) / reg::kPortStride;
+    const int offset = (address - reg::kPortSettings) % reg::kPortStride;
+    PortSettings& settings = port[p];
+    if (p == kPortCtrl) {
+      if (offset == reg::kPortControl) housekeeping_on = data & 1;
+      if (offset == reg::kPortHousekeepingPeriod) housekeeping_period = data & 0xFFFF;
+      if (offset == reg::kPortHousekeepingRid) housekeeping_rid = data & 0x7FF;
+    } else if (offset == reg::kPortControl) {
+      settings.enable = data & 1;
+    } else if (is_eth(p)) {
+      switch (offset) {
+        case reg::kPortMacHigh: staged_station[p] = data; break;
+        case reg::kPortMacLow: settings.mac = (Mac(staged_station[p]) << 16) | (data & 0xFFFF); break;
+        case reg::kPortEthertype: settings.ethertype = data & 0xFFFF; break;
+        case reg::kPortMdioCommand: settings.mdio_command = data & 0x0FFFFFFF; break;
+        case reg::kPortPhyControl: settings.phy_control = data & 1; break;
+        default: break;
+      }
+    } else if (is_sc(p)) {
+      settings.baud_divider = data & 0xFFFF;
     }
-    return true;
-  }
-  if (in_range(address, reg::kRoute, kTableEntries)) {
+  } else if (in_range(address, reg::kRoute, kTableEntries)) {
     route[address - reg::kRoute] = RouteEntry::unpack(data);
-    return true;
-  }
-  if (in_range(address, reg::kApid, kTableEntries)) {
+  } else if (in_range(address, reg::kApid, kTableEntries)) {
     apid[address - reg::kApid] = ApidEntry::unpack(data);
-    return true;
-  }
-  if (in_range(address, reg::kDestinationMac, 2 * kMacEntries)) {
+  } else if (in_range(address, reg::kDestinationMac, 2 * kMacEntries)) {
     const int offset = address - reg::kDestinationMac;
-    Mac& mac = destination_mac[offset / 2];
-    mac = (offset & 1) ? (mac & ~Mac(0xFFFF)) | (data & 0xFFFF) : (Mac(data & 0xFFFFFFFF) << 16) | (mac & 0xFFFF);
-    return true;
-  }
-  if (in_range(address, reg::kSourceCam, kNumEth * reg::kCamStride)) {
+    if (offset & 1)
+      destination_mac[offset / 2] = (Mac(staged_destination) << 16) | (data & 0xFFFF);
+    else
+      staged_destination = data;
+  } else if (in_range(address, reg::kSourceCam, kNumEth * reg::kCamStride)) {
     const int offset = address - reg::kSourceCam;
-    CamEntry& entry = source_cam[offset / reg::kCamStride][(offset % reg::kCamStride) / 2];
+    const int eth = offset / reg::kCamStride;
+    CamEntry& entry = source_cam[eth][(offset % reg::kCamStride) / 2];
     if (offset & 1) {
       entry.valid = data >> 31;
       entry.rid = (data >> 16) & 0x7FF;
-      entry.mac = (entry.mac & ~Mac(0xFFFF)) | (data & 0xFFFF);
+      entry.mac = (Mac(staged_cam[eth]) << 16) | (data & 0xFFFF);
     } else {
-      entry.mac = (Mac(data) << 16) | (entry.mac & 0xFFFF);
+      staged_cam[eth] = data;
     }
-    return true;
   }
-  return false;
+  return true;
 }
 
 // ingress
@@ -324,10 +370,12 @@ void Router::run_telecommand(IngressResult& result, int source, const Packet& pa
   }
   Bytes result_mask;
   bool failed = false;
+  core_reset_requested = false;
   const Bytes results = execute_telecommand(packet.payload, &result_mask, failed);
   counters.add(kPortCtrl, cause::kTelecommandExecuted);
   if (failed) counters.add(kPortCtrl, cause::kTelecommandStatus);
-  if (depth_ > 4) return;
+  // the core reset clears the control port's buffers, so no reply is sent
+  if (core_reset_requested || depth_ > 4) return;
 
   const Packet reply = make_reply(reply_rid[source], results);
   counters.add(kPortCtrl, cause::kReplyCommitted);
@@ -430,6 +478,7 @@ Bytes Router::execute_telecommand(const Bytes& payload, Bytes* result_mask, bool
       index += count;
       emit(status_word(ok ? tc::kStatusOk : tc::kStatusBadAddress, command), true);
       failed |= !ok;
+      if (core_reset_requested) break;
       continue;
     }
 

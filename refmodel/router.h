@@ -39,8 +39,9 @@ struct PortSettings {
   bool enable = true;
   Mac mac = 0;
   uint16_t ethertype = kDefaultEthertype;
+  uint32_t mdio_command = 0;
+  uint32_t phy_control = 0;
   uint32_t baud_divider = kDefaultBaudDivider;
-  uint32_t rx_gap = 200;
 };
 
 // What one egress port is expected to show for one routed packet. The image is the packet as seen at the pins:
@@ -89,7 +90,16 @@ class Router {
   std::array<uint16_t, kNumPorts> reply_rid{};
   uint16_t housekeeping_rid = kHousekeepingRidDefault;
   uint32_t housekeeping_period = 1000;
+  bool housekeeping_on = true;
   uint32_t scratch = 0;
+  uint32_t seconds_load = 0;
+  // staged high words: destination MAC table, each CAM, each station MAC
+  uint32_t staged_destination = 0;
+  std::array<uint32_t, kNumEth> staged_cam{};
+  std::array<uint32_t, kNumEth> staged_station{};
+  // set when a telecommand wrote the core reset bit; the telecommand ends there without a reply
+  bool core_reset_requested = false;
+  uint32_t domain_resets_requested = 0;
   uint16_t port_up = 0x1FFF;
   uint32_t discrete_out = 0;
   uint16_t control_sequence = 0;

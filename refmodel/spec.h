@@ -51,11 +51,9 @@ constexpr uint16_t kDiscreteIn = 0x0004;
 constexpr uint16_t kDiscreteOut = 0x0005;
 constexpr uint16_t kTimeSeconds = 0x0006;
 constexpr uint16_t kTimeTicks = 0x0007;
-constexpr uint16_t kTimeNextPps = 0x0008;
+constexpr uint16_t kSecondsLoad = 0x0008;
 constexpr uint16_t kTimeStatus = 0x0009;
-constexpr uint16_t kHousekeepingPeriod = 0x000A;
-constexpr uint16_t kHousekeepingRid = 0x000B;
-constexpr uint16_t kScratch = 0x000C;
+constexpr uint16_t kScratch = 0x000A;
 constexpr uint16_t kReplyRid = 0x0010;  // one per port, 13 words
 constexpr uint16_t kCounters = 0x0200;
 constexpr uint16_t kPortSettings = 0x0400;
@@ -66,13 +64,25 @@ constexpr uint16_t kDestinationMac = 0x1800;
 constexpr uint16_t kSourceCam = 0x1900;
 constexpr uint16_t kCamStride = 0x40;
 
+// domain reset bits
+constexpr int kResetCore = 0;
+constexpr int kResetEth = 1;
+constexpr int kResetLinkLeft = 2;
+constexpr int kResetLinkRight = 3;
+
 // per-port settings, offsets in the port's block
-constexpr uint16_t kPortControl = 0x00;  // bit 0 enable
-constexpr uint16_t kPortMacHigh = 0x01;
+constexpr uint16_t kPortControl = 0x00;  // bit 0 enable, or housekeeping on at port 12
+constexpr uint16_t kPortMacHigh = 0x01;  // Ethernet
 constexpr uint16_t kPortMacLow = 0x02;
 constexpr uint16_t kPortEthertype = 0x03;
-constexpr uint16_t kPortBaudDivider = 0x04;
-constexpr uint16_t kPortRxGap = 0x05;
+constexpr uint16_t kPortMdioCommand = 0x05;
+constexpr uint16_t kPortMdioStatus = 0x06;
+constexpr uint16_t kPortPhyControl = 0x07;
+constexpr uint16_t kPortLinkStatus = 0x08;  // links
+constexpr uint16_t kPortCreditStatus = 0x09;
+constexpr uint16_t kPortBaudDivider = 0x04;  // spacecraft computers
+constexpr uint16_t kPortHousekeepingPeriod = 0x01;  // control port
+constexpr uint16_t kPortHousekeepingRid = 0x02;
 
 constexpr uint32_t kIdValue = 0x52494D49;
 constexpr uint32_t kVersionValue = 1;

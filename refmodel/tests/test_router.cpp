@@ -309,6 +309,7 @@ TEST(port_down_leaves_the_set) {
 TEST(register_map_tables) {
   Router router;
   CHECK(router.reg_write(reg::kSourceCam + 0x40 * 2 + 2 * 5, 0x0242AC11));
+  CHECK_EQ(router.cam_lookup(2, 0x0242AC110007ull), -1);
   CHECK(router.reg_write(reg::kSourceCam + 0x40 * 2 + 2 * 5 + 1, (1u << 31) | (0x123u << 16) | 0x0007));
   CHECK_EQ(router.cam_lookup(2, 0x0242AC110007ull), 0x123);
   CHECK_EQ(router.cam_lookup(1, 0x0242AC110007ull), -1);
@@ -332,6 +333,16 @@ TEST(register_map_tables) {
   CHECK(router.reg_read(reg::kPortSettings + 2 * 0x40 + reg::kPortEthertype, data));
   CHECK_EQ(data, 0x88B5u);
   CHECK(!router.reg_read(reg::kPortSettings + 2 * 0x40 + reg::kPortBaudDivider, data));
+  CHECK(router.reg_read(reg::kPortSettings + 2 * 0x40 + reg::kPortMacLow, data));
+  CHECK_EQ(data, 0x5202u);
+  CHECK(router.reg_read(reg::kPortSettings + 2 * 0x40 + reg::kPortMacHigh, data));
+  CHECK_EQ(data, 0x02000000u);
+  CHECK(router.reg_read(reg::kPortSettings + 12 * 0x40 + reg::kPortHousekeepingPeriod, data));
+  CHECK_EQ(data, 1000u);
+  CHECK(!router.reg_write(reg::kPortSettings + 5 * 0x40 + reg::kPortLinkStatus, 1));
+  CHECK(!router.reg_read(reg::kPortSettings + 5 * 0x40 + 0x01, data));
+  CHECK(router.reg_write(reg::kScratch, 0x1234));
+  CHECK(router.reg_read(0x000B, data) == false);
 }
 
 TEST(counter_index_and_clear_on_write) {
@@ -539,4 +550,18 @@ TEST(scoreboard_link_time_not_compared) {
   seen.header.time.seconds = 12;
   seen.header.time.ticks = 345;
   CHECK(board.observe(4, seen.bytes()).verdict == Verdict::Match);
+}
+
+TEST(core_reset_telecommand_sends_no_reply) {
+  Router router;
+  const IngressResult result = router.sc_in(0, telecommand({telecommand_word(tc::kOpWrite, 1, reg::kScratch), 5,
+                                                            telecommand_word(tc::kOpWrite, 1, reg::kDomainReset), 1,
+                                                            telecommand_word(tc::kOpWrite, 1, reg::kScratch), 6}));
+  CHECK(result.deliveries.empty());
+  CHECK_EQ(router.scratch, 5u);
+  CHECK_EQ(router.counters.get(12, cause::kTelecommandExecuted), 1u);
+  const IngressResult other = router.sc_in(0, telecommand({telecommand_word(tc::kOpWrite, 1, reg::kDomainReset), 2,
+                                                           telecommand_word(tc::kOpWrite, 1, reg::kScratch), 6}));
+  CHECK_EQ(other.deliveries.size(), 1u);
+  CHECK_EQ(router.scratch, 6u);
 }
