@@ -94,18 +94,14 @@ anywhere is 13 bytes (four words). The longest is 9,216 bytes, which is
 2,304 words, so a 14-bit length field covers every packet. The limits below
 count the whole packet, header included.
 
-================  ============  ============  ============  ===================
-Port type         Ingress min   Ingress max   Egress max    Reason
-================  ============  ============  ============  ===================
-Ethernet          58            9,210         9,210         Ethernet frame
-                                                            of 64 to 9,216
-                                                            bytes
-Board link        13            9,216         9,216         2,304 words
-Spacecraft comp.  20            1,024         1,024         1,024-byte port
-                                                            limit
-Control           20            1,024         1,024         1,024-byte port
-                                                            limit
-================  ============  ============  ============  ===================
+===================  ===========  ===========  ==========  ==========
+Port type            Ingress min  Ingress max  Egress min  Egress max
+===================  ===========  ===========  ==========  ==========
+Ethernet             58           9,210        13          9,210
+Board link           13           9,216        13          9,216
+Spacecraft computer  20           1,024        19          1,024
+Control              20           1,024        20          1,024
+===================  ===========  ===========  ==========  ==========
 
 The Ethernet figures follow from the frame layout. A frame carries a 14-byte
 MAC header and a 4-byte FCS around its payload, and the packet replaces those
@@ -117,9 +113,15 @@ can send.
 
 A spacecraft-computer packet is a space packet of at least 6 + 1 header and
 data bytes, rounded up to a whole number of words, plus the 12-byte header:
-12 + 8 = 20 bytes. A control port packet is at least the 12-byte header, the
-8-byte space packet prefix described below and nothing else, so 20 bytes as
-well.
+12 + 8 = 20 bytes. A control port packet is at least the 12-byte header and
+the 8-byte space packet prefix described below, so 20 bytes as well.
+
+The egress minimums are what a port sends or acts on. An Ethernet egress pads
+even a 13-byte packet to a 64-byte frame, and a link sends it as it is. A
+spacecraft-computer egress needs a space packet of at least 7 bytes after the
+header, 19 bytes in all, and discards anything shorter. A telecommand shorter
+than 20 bytes holds no command word, so it runs nothing and gets a reply
+without results.
 
 The route lookup clears every destination whose egress maximum the packet
 exceeds and counts the packet as oversize at its source. For example, a
@@ -129,8 +131,9 @@ the link, because as a frame it would be 9,222 bytes.
 Routing tables
 --------------
 
-The tables live in the core and keep their contents through every reset
-except a new configuration of the device.
+The route, APID and destination MAC tables live in the core, and each
+source-MAC CAM in its Ethernet port. All of them keep their contents through
+every reset except a new configuration of the device.
 
 ============================  =============  ==================================
 Table                         Entries        Entry
@@ -226,7 +229,8 @@ FCS                      CRC-32 over the frame
 =======================  ======================================================
 
 Frames waiting in the buffer leave back to back with 12 idle bytes between
-them. The header, including the mission time, is not sent. TX_ER is asserted
+them, because the destination MAC lookup for the next frame runs while the
+current one is sent. The header, including the mission time, is not sent. TX_ER is asserted
 only to cut a frame when the port's buffer is reset mid-frame, so that the
 far end discards it.
 
