@@ -21,7 +21,7 @@ package link_pkg;
 
   typedef struct packed {
     logic [7:0] charged;  // sender's units charged, frames ended before this word
-    logic [7:0] freed;    // receiver's units freed
+    logic [7:0] limit;    // receiver's credit limit, its last seen charged count plus free units
     logic [1:0] state;
     logic [5:0] zero;
     logic [7:0] check;    // CRC-8 over the three bytes above

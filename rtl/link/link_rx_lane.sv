@@ -6,7 +6,6 @@ module link_rx_lane (
   input  logic       rx_clk,
   input  logic       rx_rst,
   input  logic [1:0] rx_bits,
-  output logic       aligned,
 
   input  logic       clk_lw,
   input  logic       rst_lw,
@@ -42,6 +41,7 @@ module link_rx_lane (
 
   // boundary tracking
   logic [2:0] phase;
+  logic       aligned;
   logic       offset;
   logic [2:0] align_phase;
   logic       candidate;

@@ -86,10 +86,10 @@ module tb_phy;
   link_rx_clock monitor (.rx_clk(clk_bit), .clk_lw(clk_rx_word), .rst_lw(rst), .hold(1'b0),
                          .clock_ok(clock_ok), .rx_rst(rx_rst), .lw_rx_rst(lw_rx_rst));
 
-  link_rx_lane lane0 (.rx_clk(clk_bit), .rx_rst(rx_rst), .rx_bits(rx_bits0), .aligned(aligned[0]),
+  link_rx_lane lane0 (.rx_clk(clk_bit), .rx_rst(rx_rst), .rx_bits(rx_bits0),
                       .clk_lw(clk_rx_word), .rst_lw(lw_rx_rst), .pop(lane_pop[0]),
                       .head_valid(lane_valid[0]), .head_code(lane_code[0]));
-  link_rx_lane lane1 (.rx_clk(clk_bit), .rx_rst(rx_rst), .rx_bits(rx_bits1), .aligned(aligned[1]),
+  link_rx_lane lane1 (.rx_clk(clk_bit), .rx_rst(rx_rst), .rx_bits(rx_bits1),
                       .clk_lw(clk_rx_word), .rst_lw(lw_rx_rst), .pop(lane_pop[1]),
                       .head_valid(lane_valid[1]), .head_code(lane_code[1]));
 

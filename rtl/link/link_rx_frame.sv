@@ -1,0 +1,277 @@
+// Receive framing on the word clock. Symbol pairs become 32-bit words, and
+// the last two words of a frame are held back, because only the end symbol
+// tells which word is the CRC and which is the packet's last word. Payload
+// words go into the ingress buffer as they leave that delay, and the end
+// symbol commits or rolls back the packet. Credit words are taken anywhere.
+module link_rx_frame
+  import link_pkg::*;
+#(
+  parameter int PORT = 4,
+  parameter int AW   = 13
+) (
+  input  logic        clk_lw,
+  input  logic        rst_lw,
+
+  input  logic        pair_valid,
+  input  sym_pair_t   pair,
+  input  logic [1:0]  pair_error,
+  input  logic        accept,
+
+  output logic        ib_wr_valid,
+  output logic [35:0] ib_wr_word,
+  output logic        ib_wr_commit,
+  output logic [31:0] ib_wr_header,
+  output logic        ib_wr_rollback,
+  input  logic [AW:0] ib_wr_free_words,
+  input  logic        ib_wr_ready,
+
+  output logic        cw_valid,
+  output logic [7:0]  cw_charged,
+  output logic [7:0]  cw_limit,
+  output logic [1:0]  cw_state,
+
+  output logic        ev_committed,
+  output logic        ev_crc_error,
+  output logic        ev_length_error,
+  output logic        ev_frame_error,
+  output logic        ev_no_room
+);
+
+  localparam int MAX_PACKET_BYTES = 9216;
+  localparam int MAX_WORDS        = MAX_PACKET_BYTES / 4;
+
+  // symbol classes
+  logic is_data, is_sof, is_eof, is_ebd, is_crd, is_fil;
+
+  function automatic logic control(input sym_pair_t p, input logic [1:0] err, input logic [7:0] code);
+    return p.k0 && p.k1 && p.d0 == code && p.d1 == code && err == 2'b00;
+  endfunction
+
+  assign is_data = !pair.k0 && !pair.k1 && pair_error == 2'b00;
+  assign is_sof  = control(pair, pair_error, SYM_SOF);
+  assign is_eof  = control(pair, pair_error, SYM_EOF);
+  assign is_ebd  = control(pair, pair_error, SYM_EBD);
+  assign is_crd  = control(pair, pair_error, SYM_CRD);
+  assign is_fil  = control(pair, pair_error, SYM_FIL);
+
+  // credit word collection
+  logic [1:0]  cw_count;
+  logic [15:0] cw_high;
+  logic        cw_take;
+  logic [31:0] cw_word;
+
+  assign cw_take = pair_valid && cw_count != 2'd0;
+  assign cw_word = {cw_high, pair.d0, pair.d1};
+
+  always_ff @(posedge clk_lw or posedge rst_lw) begin
+    if (rst_lw) begin
+      cw_count <= '0;
+      cw_high  <= '0;
+      cw_valid   <= 1'b0;
+      cw_charged <= '0;
+      cw_limit   <= '0;
+      cw_state   <= '0;
+    end else begin
+      cw_valid <= 1'b0;
+      if (cw_take) begin
+        if (!is_data) begin
+          cw_count <= '0;
+        end else if (cw_count == 2'd1) begin
+          cw_count <= 2'd2;
+          cw_high  <= {pair.d0, pair.d1};
+        end else begin
+          cw_count   <= '0;
+          cw_charged <= cw_word[31:24];
+          cw_limit   <= cw_word[23:16];
+          cw_state   <= cw_word[15:14];
+          if (cw_word[7:0] == crc8_bytes(cw_word[31:8]) && cw_word[13:8] == 6'd0 &&
+              (cw_word[15:14] == ST_ALIGN || cw_word[15:14] == ST_UP))
+            cw_valid <= 1'b1;
+        end
+      end else if (pair_valid && is_crd) begin
+        cw_count <= 2'd1;
+      end
+    end
+  end
+
+  // a pair that is not part of a credit word
+  logic symbol;
+  assign symbol = pair_valid && !(cw_take && is_data);
+
+  // word assembly and the two-word delay
+  logic        half;
+  logic [15:0] upper;
+  logic        word_done;
+  logic [31:0] word;
+  logic [31:0] newest, older;
+  logic [1:0]  held;
+  logic [11:0] retired;
+  logic [31:0] crc;
+  logic [31:0] crc_next;
+  logic [10:0] rid;
+  logic [13:0] length;
+  logic [11:0] payload_words;
+  logic        length_bad;
+  logic        discard;
+  logic        wrote;
+  logic        retire;
+  logic        in_frame;
+
+  assign word_done = in_frame && symbol && is_data && half;
+  assign word      = {upper, pair.d0, pair.d1};
+  assign retire    = word_done && held == 2'd2;
+  assign crc_next  = crc32_word(crc, older);
+
+  // the older word is the packet's last when the payload count matches
+  logic last_ok;
+  assign last_ok = held == 2'd2 && !length_bad && !half && retired >= 12'd3 &&
+                   retired - 12'd2 == payload_words;
+
+  // end of frame
+  logic finish;
+  logic finish_crc_ok;
+  logic finish_length_ok;
+  logic finish_no_room;
+  logic finish_wrote;
+
+  logic end_now, abort_now, lost_now;
+
+  assign end_now   = in_frame && symbol && is_eof;
+  assign abort_now = in_frame && symbol && (is_ebd || is_sof || !(is_data || is_fil || is_crd || is_eof));
+  assign lost_now  = in_frame && !accept;
+
+  always_ff @(posedge clk_lw or posedge rst_lw) begin
+    if (rst_lw) begin
+      in_frame        <= 1'b0;
+      half            <= 1'b0;
+      upper           <= '0;
+      newest          <= '0;
+      older           <= '0;
+      held            <= '0;
+      retired         <= '0;
+      crc             <= '1;
+      rid             <= '0;
+      length          <= '0;
+      payload_words   <= '0;
+      length_bad      <= 1'b0;
+      discard         <= 1'b0;
+      wrote           <= 1'b0;
+      ib_wr_valid     <= 1'b0;
+      ib_wr_word      <= '0;
+      finish          <= 1'b0;
+      finish_crc_ok   <= 1'b0;
+      finish_length_ok <= 1'b0;
+      finish_no_room  <= 1'b0;
+      finish_wrote    <= 1'b0;
+      ib_wr_commit    <= 1'b0;
+      ib_wr_rollback  <= 1'b0;
+      ev_committed    <= 1'b0;
+      ev_crc_error    <= 1'b0;
+      ev_length_error <= 1'b0;
+      ev_frame_error  <= 1'b0;
+      ev_no_room      <= 1'b0;
+    end else begin
+      ib_wr_valid     <= 1'b0;
+      ib_wr_commit    <= 1'b0;
+      ib_wr_rollback  <= 1'b0;
+      finish          <= 1'b0;
+      ev_committed    <= 1'b0;
+      ev_crc_error    <= 1'b0;
+      ev_length_error <= 1'b0;
+      ev_frame_error  <= 1'b0;
+      ev_no_room      <= 1'b0;
+
+      // data pairs
+      if (in_frame && symbol && is_data) begin
+        half <= !half;
+        if (!half) upper <= {pair.d0, pair.d1};
+      end
+
+      if (word_done) begin
+        newest <= word;
+        older  <= newest;
+        if (held != 2'd2) held <= held + 2'd1;
+      end
+
+      // retire the older word into the CRC and the buffer
+      if (retire) begin
+        crc     <= crc_next;
+        retired <= retired + 12'd1;
+        if (retired == 12'd0) begin
+          rid           <= older[31:21];
+          length        <= older[13:0];
+          payload_words <= 12'((older[13:0] + 14'd3) >> 2) - 12'd3;
+          if (older[13:0] < 14'd13 || older[13:0] > 14'(MAX_PACKET_BYTES)) length_bad <= 1'b1;
+          if ((AW + 1)'(((older[13:0] + 14'd3) >> 2) - 14'd3) > ib_wr_free_words) discard <= 1'b1;
+        end
+        if (retired >= 12'd3) begin
+          // two newer words exist, so this cannot be the packet's last
+          if (retired >= payload_words + 12'd2 || retired >= 12'(MAX_WORDS)) begin
+            length_bad <= 1'b1;
+          end else if (!discard && !length_bad) begin
+            if (!wrote && !ib_wr_ready) begin
+              discard <= 1'b1;
+            end else begin
+              ib_wr_valid <= 1'b1;
+              ib_wr_word  <= {4'b0000, older};
+              wrote       <= 1'b1;
+            end
+          end
+        end
+      end
+
+      // end symbol: the newest word is the CRC, the older one ends the packet
+      if (end_now) begin
+        in_frame         <= 1'b0;
+        finish           <= 1'b1;
+        finish_crc_ok    <= held == 2'd2 && ~crc_next == newest;
+        finish_length_ok <= last_ok;
+        finish_no_room   <= discard || (last_ok && !wrote && !ib_wr_ready);
+        finish_wrote     <= wrote;
+        if (last_ok && !discard && (wrote || ib_wr_ready)) begin
+          ib_wr_valid  <= 1'b1;
+          ib_wr_word   <= {length[1:0], 2'b10, older};
+          finish_wrote <= 1'b1;
+        end
+      end
+
+      // commit or roll back one cycle after the last write
+      if (finish) begin
+        if (finish_crc_ok && finish_length_ok && !finish_no_room) begin
+          ib_wr_commit <= 1'b1;
+          ev_committed <= 1'b1;
+        end else begin
+          ib_wr_rollback  <= finish_wrote;
+          ev_crc_error    <= !finish_crc_ok;
+          ev_length_error <= finish_crc_ok && !finish_length_ok;
+          ev_no_room      <= finish_crc_ok && finish_length_ok && finish_no_room;
+        end
+      end
+
+      // cut frames
+      if (abort_now || lost_now) begin
+        in_frame       <= 1'b0;
+        ib_wr_rollback <= wrote;
+        ev_frame_error <= 1'b1;
+      end
+
+      // a start symbol opens a frame, also right after a cut one
+      if (accept && pair_valid && !(cw_take && is_data) && is_sof) begin
+        in_frame   <= 1'b1;
+        half       <= 1'b0;
+        held       <= '0;
+        retired    <= '0;
+        crc        <= '1;
+        rid        <= '0;
+        length     <= '0;
+        payload_words <= '0;
+        length_bad <= 1'b0;
+        discard    <= 1'b0;
+        wrote      <= 1'b0;
+      end
+    end
+  end
+
+  assign ib_wr_header = {rid, 4'(PORT), 3'b000, length};
+
+endmodule

@@ -1,0 +1,163 @@
+// Link state machine and credit bookkeeping on the word clock. A link that
+// goes down stops its forwarded clock, which is how the far end learns of
+// it, and stays down until it has seen the far clock stop too and its own
+// hold time has run out. It then restarts its clock in ALIGN with zeroed
+// counts, and the first good credit word from the far end brings it up.
+module link_state
+  import link_pkg::*;
+#(
+  parameter int AW            = 13,
+  parameter int BUFFER_WORDS  = 4608,
+  parameter int DOWN_HOLD     = 1000,
+  parameter int ALIGN_LIMIT   = 4000,
+  parameter int SILENCE_LIMIT = 2000,
+  parameter int STALL_LIMIT   = 5000
+) (
+  input  logic        clk_lw,
+  input  logic        rst_lw,
+
+  input  logic        enable,
+  input  logic        clock_ok,
+  input  logic        deskewed,
+  input  logic        slip,
+  input  logic        buffers_ready,
+
+  input  logic        cw_valid,
+  input  logic [7:0]  cw_charged,
+  input  logic [7:0]  cw_limit,
+
+  input  logic [AW:0] ib_wr_free_words,
+  input  logic        ib_wr_commit,
+
+  input  logic        waiting_credit,
+
+  output link_state_t state,
+  output logic        tx_clock_on,
+  output logic [7:0]  limit,
+  output logic [7:0]  rx_limit,
+  output logic [2:0]  down_cause,
+  output logic        ev_down
+);
+
+  localparam int RX_UNITS = BUFFER_WORDS / 64;
+
+  typedef enum logic [2:0] {
+    CAUSE_NONE, CAUSE_CLOCK, CAUSE_FRAMING, CAUSE_STALL, CAUSE_DISABLED, CAUSE_BUFFER, CAUSE_ALIGN
+  } cause_t;
+
+  // receiver's credit limit: the far sender's last charged count plus our free units
+  logic [7:0]  seen;
+  logic [2:0]  settle;
+  logic [AW+1:0] occupied;
+  logic [7:0]  occupied_units;
+
+  // The buffer counts three reserved header slots for the next packet, and
+  // shows a commit a few cycles late, so we add those words back meanwhile.
+  always_comb begin
+    occupied = (AW + 2)'(BUFFER_WORDS) - (AW + 2)'(ib_wr_free_words);
+    if (settle == 3'd0) occupied = (occupied >= (AW + 2)'(3)) ? occupied - (AW + 2)'(3) : '0;
+    occupied_units = 8'((occupied + (AW + 2)'(63)) >> 6);
+  end
+
+  always_ff @(posedge clk_lw or posedge rst_lw) begin
+    if (rst_lw) begin
+      settle   <= '0;
+      rx_limit <= '0;
+    end else begin
+      if (ib_wr_commit)        settle <= 3'd6;
+      else if (settle != 3'd0) settle <= settle - 3'd1;
+      rx_limit <= seen + 8'(RX_UNITS) - occupied_units;
+    end
+  end
+
+  // faults
+  localparam int TIMER_BITS = 16;
+
+  logic [TIMER_BITS-1:0] timer;
+  logic [TIMER_BITS-1:0] silence;
+  logic [TIMER_BITS-1:0] stall;
+  logic                  heard;
+  logic                  clock_seen;
+  logic [2:0]            not_ready;
+  cause_t                fault;
+
+  always_comb begin
+    fault = CAUSE_NONE;
+    if (!enable)                                         fault = CAUSE_DISABLED;
+    else if (not_ready == 3'd7)                          fault = CAUSE_BUFFER;
+    else if (state == ST_ALIGN && clock_seen && !clock_ok) fault = CAUSE_CLOCK;
+    else if (state == ST_ALIGN && timer == TIMER_BITS'(ALIGN_LIMIT)) fault = CAUSE_ALIGN;
+    else if (state == ST_UP && !clock_ok)                fault = CAUSE_CLOCK;
+    else if (state == ST_UP && (slip || !deskewed || silence == TIMER_BITS'(SILENCE_LIMIT)))
+                                                         fault = CAUSE_FRAMING;
+    else if (state == ST_UP && stall == TIMER_BITS'(STALL_LIMIT)) fault = CAUSE_STALL;
+  end
+
+  always_ff @(posedge clk_lw or posedge rst_lw) begin
+    if (rst_lw) begin
+      state       <= ST_DOWN;
+      tx_clock_on <= 1'b0;
+      timer       <= '0;
+      silence     <= '0;
+      stall       <= '0;
+      heard       <= 1'b0;
+      clock_seen  <= 1'b0;
+      not_ready   <= '0;
+      seen        <= '0;
+      limit       <= '0;
+      down_cause  <= CAUSE_NONE;
+      ev_down     <= 1'b0;
+    end else begin
+      ev_down <= 1'b0;
+
+      if (buffers_ready)           not_ready <= '0;
+      else if (not_ready != 3'd7)  not_ready <= not_ready + 3'd1;
+
+      if (timer != '1) timer <= timer + 1'b1;
+
+      case (state)
+        ST_DOWN: begin
+          if (!clock_ok) heard <= 1'b1;
+          if (heard && enable && buffers_ready && timer >= TIMER_BITS'(DOWN_HOLD)) begin
+            state       <= ST_ALIGN;
+            tx_clock_on <= 1'b1;
+            timer       <= '0;
+            clock_seen  <= 1'b0;
+          end
+        end
+
+        default: begin
+          if (clock_ok) clock_seen <= 1'b1;
+
+          // credit words
+          if (cw_valid) begin
+            seen  <= cw_charged;
+            limit <= cw_limit;
+            if (state == ST_ALIGN) state <= ST_UP;
+          end
+
+          if (cw_valid || state != ST_UP)          silence <= '0;
+          else if (silence != '1)                  silence <= silence + 1'b1;
+
+          // a stall ends when a frame starts or the far end gives more credit
+          if (!waiting_credit || (cw_valid && cw_limit != limit)) stall <= '0;
+          else if (stall != '1)                                   stall <= stall + 1'b1;
+
+          if (fault != CAUSE_NONE) begin
+            state       <= ST_DOWN;
+            tx_clock_on <= 1'b0;
+            timer       <= '0;
+            heard       <= !clock_ok;
+            seen        <= '0;
+            limit       <= '0;
+            silence     <= '0;
+            stall       <= '0;
+            down_cause  <= fault;
+            ev_down     <= state == ST_UP;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,209 @@
+// Transmit framing on the word clock, one symbol pair per request from the
+// gearbox. Between frames it sends idle frames (comma, credit symbol and the
+// credit word). A frame starts only when the credit covers the whole packet,
+// then words come from the cut-through egress FIFO with fill symbols when it
+// runs dry, and a credit word is inserted between words every 248 symbol times.
+module link_tx_frame
+  import link_pkg::*;
+(
+  input  logic        clk_lw,
+  input  logic        rst_lw,
+  input  logic        request,
+  output sym_pair_t   pair,
+
+  input  logic        eb_rd_valid,
+  input  logic [33:0] eb_rd_word,
+  output logic        eb_rd_ready,
+
+  input  logic        clear,
+  input  logic        send_frames,
+  input  logic        discard,
+  input  logic [1:0]  state,
+  input  logic [7:0]  limit,
+  input  logic [7:0]  rx_limit,
+  output logic [7:0]  charged,
+  output logic        waiting_credit,
+
+  output logic        ev_sent,
+  output logic        ev_discard
+);
+
+  typedef enum logic [3:0] {
+    S_IDLE, S_CRD, S_CW_HIGH, S_CW_LOW, S_DATA_HIGH, S_DATA_LOW, S_CRC_HIGH, S_CRC_LOW, S_END
+  } tx_state_t;
+
+  function automatic sym_pair_t control(input logic [7:0] code);
+    return '{k1: 1'b1, d1: code, k0: 1'b1, d0: code};
+  endfunction
+
+  function automatic sym_pair_t data(input logic [15:0] bytes);
+    return '{k1: 1'b0, d1: bytes[7:0], k0: 1'b0, d0: bytes[15:8]};
+  endfunction
+
+  tx_state_t   st;
+  logic [7:0]  ended;
+  logic        in_frame;
+  tx_state_t   resume;
+  logic [15:0] low_half;
+  logic        last_word;
+  logic [31:0] crc;
+  credit_word_t cw_word;
+  logic [7:0]  units;
+  logic [7:0]  since;
+  logic        gap_due;
+
+  // head of the egress FIFO
+  logic       head_sop, head_eop, head_abort, head_start;
+  logic [7:0] head_units;
+  logic       credit_ok;
+  logic [7:0] credit_left;
+
+  assign head_sop    = eb_rd_word[32];
+  assign head_eop    = eb_rd_word[33];
+  assign head_abort  = head_sop && head_eop;
+  assign head_start  = eb_rd_valid && head_sop && !head_eop;
+  assign head_units  = packet_units(eb_rd_word[13:0]);
+  assign credit_left = limit - charged;
+  assign credit_ok   = !credit_left[7] && credit_left >= head_units;
+  assign gap_due     = since >= 8'(CREDIT_GAP);
+
+  assign waiting_credit = send_frames && !in_frame && head_start && !credit_ok;
+
+  // credit word for this symbol time
+  credit_word_t cw_next;
+  assign cw_next = '{charged: ended, limit: rx_limit, state: state, zero: 6'b0,
+                     check: crc8_bytes({ended, rx_limit, state, 6'b0})};
+
+  // egress reads: frame words, stray words between frames, everything while discarding
+  logic take_word;
+  logic drop_stray;
+
+  assign take_word  = request && st == S_DATA_HIGH && !gap_due && eb_rd_valid && !head_sop;
+  assign drop_stray = !in_frame && eb_rd_valid && (discard || !head_sop || head_abort);
+  assign eb_rd_ready = take_word || drop_stray ||
+                       (request && st == S_DATA_HIGH && !gap_due && eb_rd_valid && head_abort);
+
+  always_ff @(posedge clk_lw or posedge rst_lw) begin
+    if (rst_lw) begin
+      st         <= S_IDLE;
+      resume     <= S_IDLE;
+      pair       <= control(SYM_COM);
+      low_half   <= '0;
+      last_word  <= 1'b0;
+      crc        <= '1;
+      cw_word    <= '0;
+      units      <= '0;
+      since      <= '0;
+      charged    <= '0;
+      ended      <= '0;
+      in_frame   <= 1'b0;
+      ev_sent    <= 1'b0;
+      ev_discard <= 1'b0;
+    end else begin
+      ev_sent    <= 1'b0;
+      ev_discard <= drop_stray && discard && head_start;
+
+      if (clear) begin
+        st       <= S_IDLE;
+        charged  <= '0;
+        ended    <= '0;
+        in_frame <= 1'b0;
+        if (in_frame) ev_discard <= 1'b1;
+      end else if (request) begin
+        since <= (since == 8'hFF) ? since : since + 8'd1;
+
+        case (st)
+          // comma opening an idle frame, or the start of a frame
+          S_IDLE: begin
+            if (send_frames && head_start && credit_ok) begin
+              pair     <= control(SYM_SOF);
+              charged  <= charged + head_units;
+              units    <= head_units;
+              crc      <= '1;
+              in_frame <= 1'b1;
+              st       <= S_DATA_HIGH;
+            end else begin
+              pair   <= control(SYM_COM);
+              st     <= S_CRD;
+              resume <= S_IDLE;
+            end
+          end
+
+          S_CRD: begin
+            pair    <= control(SYM_CRD);
+            cw_word <= cw_next;
+            since   <= '0;
+            st      <= S_CW_HIGH;
+          end
+
+          S_CW_HIGH: begin
+            pair <= data(cw_word[31:16]);
+            st   <= S_CW_LOW;
+          end
+
+          S_CW_LOW: begin
+            pair <= data(cw_word[15:0]);
+            st   <= resume;
+          end
+
+          // a word boundary inside a frame
+          S_DATA_HIGH: begin
+            if (gap_due) begin
+              pair    <= control(SYM_CRD);
+              cw_word <= cw_next;
+              since   <= '0;
+              st      <= S_CW_HIGH;
+              resume  <= S_DATA_HIGH;
+            end else if (eb_rd_valid && head_sop) begin
+              // an abort, or a new packet before this one ended, cuts the frame
+              pair     <= control(SYM_EBD);
+              ended    <= ended + units;
+              in_frame <= 1'b0;
+              st       <= S_IDLE;
+            end else if (eb_rd_valid) begin
+              pair      <= data(eb_rd_word[31:16]);
+              low_half  <= eb_rd_word[15:0];
+              last_word <= head_eop;
+              crc       <= crc32_word(crc, eb_rd_word[31:0]);
+              st        <= S_DATA_LOW;
+            end else begin
+              pair <= control(SYM_FIL);
+            end
+          end
+
+          S_DATA_LOW: begin
+            pair <= data(low_half);
+            st   <= last_word ? S_CRC_HIGH : S_DATA_HIGH;
+          end
+
+          S_CRC_HIGH: begin
+            if (gap_due) begin
+              pair    <= control(SYM_CRD);
+              cw_word <= cw_next;
+              since   <= '0;
+              st      <= S_CW_HIGH;
+              resume  <= S_CRC_HIGH;
+            end else begin
+              pair <= data(~crc[31:16]);
+              st   <= S_CRC_LOW;
+            end
+          end
+
+          S_CRC_LOW: begin
+            pair <= data(~crc[15:0]);
+            st   <= S_END;
+          end
+
+          default: begin
+            pair     <= control(SYM_EOF);
+            ended    <= ended + units;
+            in_frame <= 1'b0;
+            ev_sent  <= 1'b1;
+            st       <= S_IDLE;
+          end
+        endcase
+      end
+    end
+  end
+
+endmodule
