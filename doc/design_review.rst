@@ -240,11 +240,11 @@ Found while writing the specification
      - Covered by
      - Status
    * - S1
-     - An aged multicast reserves idle link 4. A unicast of more than 1,016
-       words never fits the link's 1,024-word egress FIFO with its 8-word
-       skid, and a short unicast that arrives when the set's longest
-       transfer has no more words left than it has is not admitted. Either
-       waits for the multicast's transfer, up to 92 us, against 3 us.
+     - An aged multicast reserves idle link 4. A unicast of more than 1,024
+       words never fits the link's egress FIFO, and a short unicast that
+       arrives when the set's longest transfer has no more words left than
+       it has is not admitted. Either waits for the multicast's transfer, up
+       to 92 us, against 3 us.
      - serious
      - None yet. A proposed fix lets each reserved destination admit one
        packet per reservation outside the rule, which keeps the 3 us for the

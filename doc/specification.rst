@@ -546,8 +546,8 @@ when the multicast is granted or dropped.
 A reserved destination that is free admits another packet only when both
 hold:
 
-* the packet fits, meaning its words plus the 8-word crossbar skid are no
-  more than the destination's free egress space, and
+* the packet fits, meaning its words are no more than the free egress space
+  of each reserved destination in its set, and
 * its words are fewer than the remaining words of the longest transfer
   running on any destination of the reserved set.
 
@@ -951,8 +951,8 @@ while an aged multicast reserves the idle link, as long as the packet is
 admitted under the reservation rule. Two cases are not admitted, and the
 packet then waits for the multicast's transfer, up to 92 us:
 
-* a packet longer than the link's free egress space less the skid, which for
-  an idle link is more than 1,016 words (a packet above 4,064 bytes), and
+* a packet longer than the link's free egress space, which for an idle link
+  is more than 1,024 words (a packet above 4,096 bytes), and
 * a packet that arrives when the longest transfer on the reserved set has no
   more words left than the packet has.
 
