@@ -67,7 +67,8 @@ Access types:
 RW    read and write
 RO    read only
 RC    read only, and any write clears it to 0
-WS    write staged: the value is held and lands with the matching commit write
+WS    staged: a write is held and lands with the next commit write, and a read
+      returns the committed value
 ====  ==========================================================================
 
 Register map
