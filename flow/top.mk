@@ -28,10 +28,17 @@ top-unit: $(TOP_UNIT_FILES) tb/unit/top/tb_clocks_resets.sv
 	$(TOP_BUILD)/unit/verilator/tb_clocks_resets | tee $(TOP_BUILD)/unit/verilator.log
 	grep -q "^PASS tb_clocks_resets" $(TOP_BUILD)/unit/verilator.log
 
-# synthesis and packing in this folder, with the whole-design synthesis script
-$(TOP_BUILD)/$(TOP).json: $(RTL_FILES) flow/synth.tcl
+# Synthesis in this folder. read_slang takes the ECP5 cell declarations as a
+# library, because blackboxes read by read_verilog -lib lose their parameters.
+ECP5_CELLS_BB = $(shell yosys-config --datdir)/ecp5/cells_bb.v
+
+$(TOP_BUILD)/$(TOP).json: $(RTL_FILES)
 	mkdir -p $(TOP_BUILD)
-	RTL_FILES="$(RTL_FILES)" TOP=$(TOP) OUT=$@ yosys -q -l $(TOP_BUILD)/yosys.log -c flow/synth.tcl
+	yosys -q -l $(TOP_BUILD)/yosys.log \
+	  -p "read_slang -v $(ECP5_CELLS_BB) --top $(TOP) -D SYNTHESIS $(RTL_FILES)" \
+	  -p "hierarchy -check -top $(TOP)" \
+	  -p "synth_ecp5 -nowidelut -top $(TOP) -json $@" \
+	  -p "tee -q -o $(TOP_BUILD)/stat.txt stat"
 
 top-synth: $(TOP_BUILD)/$(TOP).json
 

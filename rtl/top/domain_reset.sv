@@ -13,7 +13,10 @@ module domain_reset #(
 
   (* async_reg = "true" *) logic [1:0] stage;
   logic [COUNT_BITS-1:0] count;
+  // Register bridges also sample the reset as status, in their own clock.
+  /* verilator lint_off SYNCASYNCNET */
   logic                  held;
+  /* verilator lint_on SYNCASYNCNET */
 
   // Configuration loads the reset state, so the domain is held from power-on
   // even before its request has had an edge.

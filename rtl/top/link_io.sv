@@ -5,6 +5,7 @@ module link_io (
   input  logic       clk_lb,
   input  logic       clk_lw,
   input  logic       gear_rst,
+  input  logic       tx_clock_on,
 
   // transmit, clk_lw, bit 0 leaves first
   input  logic [3:0] tx_bits0,
@@ -35,10 +36,11 @@ module link_io (
     .D0(tx_bits1[0]), .D1(tx_bits1[1]), .D2(tx_bits1[2]), .D3(tx_bits1[3]), .Q(pad_tx_d1)
   );
 
-  // The forwarded clock rises with every bit cell that starts on an ECLK rising edge.
+  // The forwarded clock rises with every bit cell that starts on an ECLK
+  // rising edge, and stays low while the link has it switched off.
   ODDRX2F #(.GSR("DISABLED")) tx_clock (
     .SCLK(clk_lw), .ECLK(clk_lb), .RST(gear_rst),
-    .D0(1'b1), .D1(1'b0), .D2(1'b1), .D3(1'b0), .Q(pad_tx_clk)
+    .D0(tx_clock_on), .D1(1'b0), .D2(tx_clock_on), .D3(1'b0), .Q(pad_tx_clk)
   );
 
   // receive capture

@@ -51,7 +51,7 @@ module tb_clocks_resets;
   assign pad_rx_d1 = pad_tx_d1;
 
   link_io link (
-    .clk_lb(clk_lb_l), .clk_lw(clk_lw_l), .gear_rst(eclk_div_rst),
+    .clk_lb(clk_lb_l), .clk_lw(clk_lw_l), .gear_rst(eclk_div_rst), .tx_clock_on(1'b1),
     .tx_bits0, .tx_bits1, .rx_clk(link_rx_clk), .rx_bits0, .rx_bits1,
     .pad_tx_clk, .pad_tx_d0, .pad_tx_d1, .pad_rx_clk, .pad_rx_d0, .pad_rx_d1
   );
