@@ -150,46 +150,69 @@ counter runs on the receive clock, and its top bit is sampled on the local word
 clock (clk_lw of the side, or clk_eth). It toggles every eight receive cycles,
 so it never looks still at any sampling phase, even with zero frequency
 offset. The domain counts as lost after 32 local cycles without a toggle and
-comes back after a run of toggles. The loss holds the receive domain's reset,
-which is released on the receive clock once the clock returns.
+comes back after 64 toggles in a row. The loss holds the receive domain's
+reset, which is released on the receive clock once the clock returns. Each
+link port does this for its own receive domain (link_rx_clock), and the
+Ethernet ports must do the same for theirs.
 
 Clock crossings
 ---------------
 
 The bound is the routed delay that each crossing may have from the source
 register to the first synchronizer stage. A Gray code needs less than one
-period of the source clock between changes, and a held value needs less than
-the two destination cycles that its request spends in the synchronizer. nextpnr
-does not time these paths, so the routed design must be read for them.
+period of the source clock between changes. A held value (cdc_word, reg_cdc)
+needs less than the two destination cycles that its request spends in the
+synchronizer, because the value is stable from before the request toggles
+until the acknowledge returns. nextpnr does not time these paths, so the
+routed design must be read for them.
 
-==================================  ========================  ========================  ===================================================  =================================
-Crossing                            From                      To                        Synchronizer                                         Bound on routed delay
-==================================  ========================  ========================  ===================================================  =================================
-Ingress committed pointer (13)      port clock                clk_core                  Gray code, two stages (cdc_gray)                      one source period
-Ingress release pointer (13)        clk_core                  port clock                Gray code, two stages (cdc_gray)                      one source period
-Egress write pointer (13)           clk_core                  port clock                Gray code, two stages (cdc_gray)                      one source period
-Egress read pointer (13)            port clock                clk_core                  Gray code, two stages (cdc_gray)                      one source period
-Buffer reset handshake (26)         either side               other side                request and acknowledge levels (reset_bridge)        one source period
-Receive FIFO pointers (10)          eth_rxc, link_rxc         clk_eth, clk_lw           Gray code both ways (lutram_fifo)                     one source period
-Receive FIFO data (10)              eth_rxc, link_rxc         clk_eth, clk_lw           LUT RAM read after the pointer crossing              two destination periods
-Receive clock sampling (10)         eth_rxc, link_rxc         clk_eth, clk_lw           top bit of a divide-by-16 counter, two stages         one source period
-Receive domain reset (10)           clk_eth, clk_lw           eth_rxc, link_rxc         asynchronous assert, released in the receive domain  none (asynchronous)
-Register bridge (4)                 clk_ctrl                  core, eth, lw_l, lw_r     request and acknowledge toggles, held data (reg_cdc)  two destination periods
-Mission time                        clk_ctrl                  clk_core                  held value with request and acknowledge (cdc_word)   two destination periods
-Counter events (12 ports)           port clock                clk_core                  toggle per cause, two stages (cdc_pulse)             one source period
-Port up and link state              clk_lw, clk_eth           clk_core                  level, two stages (cdc_sync)                          one source period
-MAC lookup for Ethernet egress (4)  clk_eth                   clk_core                  request and acknowledge, held address and result     two destination periods
-Domain reset requests (4)           clk_ctrl                  core, eth, lw_l, lw_r     asynchronous assert, released in the domain          none (asynchronous)
-PLL lock                            PLL A, PLL B              clk_ctrl                  two stages                                           none (asynchronous)
-Edge clock start                    clk_ctrl                  ECLKSYNCB, CLKDIVF        STOP and RST of the hard blocks                      none (released while stopped)
-Pins                                UART, PPS, discretes,     clk_ctrl, clk_eth         two stages                                           none (asynchronous)
-                                    MDIO, PHY interrupt
-==================================  ========================  ========================  ===================================================  =================================
+==================================  =====================  =======================  ===================================================  ========================
+Crossing                            From                   To                       Synchronizer                                         Bound on routed delay
+==================================  =====================  =======================  ===================================================  ========================
+Ingress committed pointer (13)      port clock             clk_core                 held value, request and acknowledge (cdc_word)      two destination periods
+Ingress release pointer (13)        clk_core               port clock               held value, request and acknowledge (cdc_word)      two destination periods
+Egress write pointer (13)           clk_core               port clock               held value, request and acknowledge (cdc_word)      two destination periods
+Egress release pointer (13)         port clock             clk_core                 held value, request and acknowledge (cdc_word)      two destination periods
+Buffer reset handshake (26)         either side            other side               request and acknowledge levels (reset_bridge)        one source period
+Receive FIFO pointers (10)          eth_rxc, link_rxc      clk_eth, clk_lw          Gray code both ways (lutram_fifo, cdc_gray)          one source period
+Receive FIFO data (10)              eth_rxc, link_rxc      clk_eth, clk_lw          LUT RAM read after the pointer crossing              two destination periods
+Receive clock sampling (10)         eth_rxc, link_rxc      clk_eth, clk_lw          top bit of a divide-by-16 counter, two stages        one source period
+Receive domain reset (10)           clk_eth, clk_lw        eth_rxc, link_rxc        asynchronous assert, released in the receive domain  none (asynchronous)
+Register bridge (4)                 clk_ctrl               core, eth, lw_l, lw_r    held request, toggle handshake (reg_cdc)             two destination periods
+APID lookup bridge (2)              clk_ctrl               clk_core                 held request, toggle handshake (reg_cdc)             two destination periods
+Mission time                        clk_ctrl               clk_core                 held value, request and acknowledge (cdc_word)      two destination periods
+Link counter events (6 x 8)         clk_lw                 clk_core                 3-bit count per cause in Gray code (cdc_gray)        one source period
+Control counter events (3 x 8)      clk_ctrl               clk_core                 toggle per cause (cdc_pulse)                         one source period
+Port up (13)                        clk_core               clk_ctrl                 level, two stages (cdc_sync)                         one source period
+Link state, port enable             clk_lw, clk_ctrl       clk_core                 level, two stages (cdc_sync)                         one source period
+Domain reset requests (4)           clk_ctrl               core, eth, lw_l, lw_r    asynchronous assert, released in the domain          none (asynchronous)
+PLL lock                            PLL A, PLL B           clk_ctrl                 two stages                                           none (asynchronous)
+Edge clock start                    clk_ctrl               ECLKSYNCB, CLKDIVF       STOP and RST of the hard blocks                      none (released while stopped)
+Pins                                UART, PPS, discretes   clk_ctrl                 two stages                                           none (asynchronous)
+==================================  =====================  =======================  ===================================================  ========================
 
 A count in brackets is the number of instances. The ports whose clock is not
 clk_core are the Ethernet ports (clk_eth), the links (clk_lw of their side)
-and the UART and control ports (clk_ctrl). Pulses through cdc_pulse must be at
-least three destination cycles apart, which the slowest source (clk_ctrl,
-20 ns) meets against clk_core (11.1 ns). A faster port raises each cause at
-most once per packet, and a minimum packet takes longer than 33 ns on every
-port.
+and the UART and control ports (clk_ctrl). The Ethernet port unit is not
+integrated yet, so its own crossings (MAC lookup for egress, PHY interrupt and
+MDIO inputs, counter events) are not in the table. Pulses through cdc_pulse
+must be at least three destination cycles apart, which every cause meets
+because it fires at most once per packet and a packet on a UART or the control
+port takes far longer than three core cycles (33 ns).
+
+Verification
+------------
+
+``make top-unit`` runs tb/unit/top/tb_clocks_resets.sv in Icarus and in
+Verilator on our primitive models. It checks the five generated clock periods
+(4, 8, 8, 20 and 11.11 ns), that every rising edge of each link word clock
+falls on a rising edge of its edge clock, a link loopback through ODDRX2F and
+IDDRX1F with no bit errors on either lane, an RGMII loopback through ODDRX1F
+and IDDRX1F with the PHY's 2 ns clock delay, the start order of the domains,
+a one-cycle soft reset of the Ethernet domain alone, a 1 ns request to a
+domain reset that still holds the domain for 16 cycles, PLL B loss resetting
+the core alone, and oscillator loss resetting everything followed by a clean
+restart. Both simulators pass. The bench fails when the divider model is
+clocked on the wrong edge and when the domain reset stretch is cut to four
+cycles. The routed delay bounds above and the numbering of the global
+networks are not checked yet, because they need the full place and route.
