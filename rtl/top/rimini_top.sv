@@ -408,30 +408,80 @@ module rimini_top
     assign port_up[P]             = ctrl_port_up[s];
   end
 
-  // Board links, ports 4 to 9. The link port unit has not landed, so these
-  // ports stay down: no buffer is ready, the transmit pairs and forwarded
-  // clocks stay low, and register accesses to them time out in the control
-  // unit's bridges.
-  assign link_tx_clock_on = '0;
-  assign link_tx_bits0    = '0;
-  assign link_tx_bits1    = '0;
-  assign lwl_reg_rdata    = '0;
-  assign lwl_reg_done     = 1'b0;
-  assign lwr_reg_rdata    = '0;
-  assign lwr_reg_done     = 1'b0;
+  // board links, ports 4 to 9
+  localparam int LINK_IB_AW = $clog2(IB_BLOCKS_LINK * BLOCK_WORDS);
+  localparam int LINK_EB_AW = $clog2(EB_BLOCKS_LINK * BLOCK_WORDS);
 
-  for (genvar l = 0; l < NUM_LINKS; l++) begin : g_link_absent
+  logic [NUM_LINKS-1:0][5:0]  link_rb_addr;
+  logic [NUM_LINKS-1:0][31:0] link_rb_wdata;
+  logic [NUM_LINKS-1:0]       link_rb_write;
+  logic [NUM_LINKS-1:0]       link_rb_read;
+  logic [NUM_LINKS-1:0][31:0] link_rb_rdata;
+  logic [NUM_LINKS-1:0]       link_rb_done;
+
+  for (genvar l = 0; l < NUM_LINKS; l++) begin : g_link
     localparam int P = PORT_LINK0 + l;
 
-    assign ib_rd_word[P]     = '0;
-    assign ib_commit_ptr[P]  = '0;
-    assign ib_core_ready[P]  = 1'b0;
-    assign eb_room[P]        = 1'b0;
-    assign eb_free_words[P]  = '0;
-    assign eb_ready[P]       = 1'b0;
-    assign port_up[P]        = 1'b0;
-    assign cnt_event_port[P] = '0;
+    logic [LINK_IB_AW:0] commit_ptr;
+    logic [LINK_EB_AW:0] free_words;
+
+    // The egress drop strobes have no counter cause yet, so they stay open.
+    /* verilator lint_off PINCONNECTEMPTY */
+    link_port #(.PORT(P)) port (
+      .clk_lw         (clk_lw[l]),
+      .rst_lw         (rst_lw[l]),
+      .tx_bits0       (link_tx_bits0[l]),
+      .tx_bits1       (link_tx_bits1[l]),
+      .tx_clock_on    (link_tx_clock_on[l]),
+      .rx_clk         (link_rx_clk[l]),
+      .rx_bits0       (link_rx_bits0[l]),
+      .rx_bits1       (link_rx_bits1[l]),
+      .clk_core       (clk_core),
+      .rst_core       (rst_core),
+      .ib_rd_en       (ib_rd_en[P]),
+      .ib_rd_addr     (ib_rd_addr[P][LINK_IB_AW-1:0]),
+      .ib_rd_word     (ib_rd_word[P]),
+      .ib_commit_ptr  (commit_ptr),
+      .ib_release_ptr (ib_release_ptr[P][LINK_IB_AW:0]),
+      .ib_core_ready  (ib_core_ready[P]),
+      .eb_xb_valid    (eb_xb_valid[P]),
+      .eb_xb_word     (eb_xb_word[P]),
+      .eb_room        (eb_room[P]),
+      .eb_free_words  (free_words),
+      .eb_ready       (eb_ready[P]),
+      .eb_drop_abort  (),
+      .eb_drop_full   (),
+      .port_up        (port_up[P]),
+      .cnt_event      (cnt_event_port[P]),
+      .rb_addr        (link_rb_addr[l]),
+      .rb_wdata       (link_rb_wdata[l]),
+      .rb_write       (link_rb_write[l]),
+      .rb_read        (link_rb_read[l]),
+      .rb_rdata       (link_rb_rdata[l]),
+      .rb_done        (link_rb_done[l])
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    assign ib_commit_ptr[P] = IB_PTR_BITS'(commit_ptr);
+    assign eb_free_words[P] = EB_FREE_BITS'(free_words);
   end
+
+  // Link register blocks, three per side at 0x40 words each (left from 0x0500, right from 0x05C0)
+  link_reg_split #(.BASE(16'h0500)) left_registers (
+    .clk(clk_lw_l), .rst(rst_lw_l),
+    .reg_addr(lwl_reg_addr), .reg_wdata(lwl_reg_wdata), .reg_write(lwl_reg_write), .reg_read(lwl_reg_read),
+    .reg_rdata(lwl_reg_rdata), .reg_done(lwl_reg_done),
+    .rb_addr(link_rb_addr[2:0]), .rb_wdata(link_rb_wdata[2:0]), .rb_write(link_rb_write[2:0]),
+    .rb_read(link_rb_read[2:0]), .rb_rdata(link_rb_rdata[2:0]), .rb_done(link_rb_done[2:0])
+  );
+
+  link_reg_split #(.BASE(16'h05C0)) right_registers (
+    .clk(clk_lw_r), .rst(rst_lw_r),
+    .reg_addr(lwr_reg_addr), .reg_wdata(lwr_reg_wdata), .reg_write(lwr_reg_write), .reg_read(lwr_reg_read),
+    .reg_rdata(lwr_reg_rdata), .reg_done(lwr_reg_done),
+    .rb_addr(link_rb_addr[5:3]), .rb_wdata(link_rb_wdata[5:3]), .rb_write(link_rb_write[5:3]),
+    .rb_read(link_rb_read[5:3]), .rb_rdata(link_rb_rdata[5:3]), .rb_done(link_rb_done[5:3])
+  );
 
   // Ethernet ports 0 to 3. The Ethernet port unit has not landed, so these
   // ports stay down: no buffer is ready, the PHYs are held in reset with
@@ -455,10 +505,7 @@ module rimini_top
   assign unused_absent_units = ^{eth0_int_n, eth1_int_n, eth2_int_n, eth3_int_n, eth_mdio_in,
                                  eth_rx_clk, eth_rxd_rise, eth_rxd_fall, eth_rxctl_rise, eth_rxctl_fall,
                                  mac_ack, mac_addr, eth_reg_addr, eth_reg_wdata, eth_reg_write, eth_reg_read,
-                                 rst_lw, link_rx_clk, link_rx_bits0, link_rx_bits1,
-                                 lwl_reg_addr, lwl_reg_wdata, lwl_reg_write, lwl_reg_read,
-                                 lwr_reg_addr, lwr_reg_wdata, lwr_reg_write, lwr_reg_read,
-                                 eb_xb_valid[PORT_SC0-1:0], eb_xb_word[PORT_SC0-1:0]};
+                                 eb_xb_valid[PORT_LINK0-1:0], eb_xb_word[PORT_LINK0-1:0]};
 
   for (genvar e = 0; e < NUM_ETH; e++) begin : g_eth_absent
     assign ib_rd_word[e]     = '0;
