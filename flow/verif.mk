@@ -33,6 +33,7 @@ TB_VFLAGS   := --cc --exe --build -j $(TB_JOBS) --timing --timescale 1ns/1ps -Wn
 
 $(TB_BIN): tb/top/public.vlt $(RTL_FILES) $(SIM_FILES) $(TB_SOURCES) $(wildcard tb/top/*.h) $(REFMODEL)
 	mkdir -p $(TB_DIR)
+	rm -f $(TB_BIN)
 	verilator $(TB_VFLAGS) tb/top/public.vlt $(SIM_FILES) $(RTL_FILES) $(abspath $(TB_SOURCES)) > $(TB_DIR)/build.log 2>&1 \
 	  || { tail -40 $(TB_DIR)/build.log; exit 1; }
 
@@ -52,4 +53,4 @@ tb-one: $(TB_BIN)
 	$(TB_BIN) --misses $(TB_MISSES) $(TESTS)
 
 tb-rate: $(TB_BIN)
-	$(TB_BIN) --misses $(TB_MISSES) tb_rate_jumbo tb_rate_minimum
+	$(TB_BIN) --misses $(TB_MISSES) tb_r1_rate

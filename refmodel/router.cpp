@@ -26,6 +26,24 @@ Router::Router() {
   reply_rid[kPortSc1] = kReplyRidRedundant;
 }
 
+void Router::reset_control_domain() {
+  port = {};
+  for (int e = 0; e < kNumEth; ++e) port[e].mac = 0x020000005200ull | Mac(e);
+  reply_rid = {};
+  reply_rid[kPortSc0] = kReplyRidPrime;
+  reply_rid[kPortSc1] = kReplyRidRedundant;
+  housekeeping_rid = kHousekeepingRidDefault;
+  housekeeping_period = 1000;
+  housekeeping_on = true;
+  scratch = 0;
+  seconds_load = 0;
+  discrete_out = 0;
+  staged_destination = 0;
+  staged_cam = {};
+  staged_station = {};
+  control_sequence = 0;
+}
+
 uint16_t Router::up_mask() const {
   uint16_t mask = 0;
   for (int p = 0; p < kNumPorts; ++p)

@@ -112,6 +112,9 @@ class Router {
   bool reg_known_timing(uint16_t address) const;
   uint16_t up_mask() const;
 
+  // a control-domain reset returns the settings to their reset values; tables, CAMs and counters stay
+  void reset_control_domain();
+
   // ingress at the pins
   IngressResult eth_in(int eth, const Bytes& frame, bool receive_error = false);
   IngressResult link_in(int link, const Packet& sent, bool crc_ok = true, bool aborted = false);

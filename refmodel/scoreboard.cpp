@@ -154,3 +154,11 @@ void Scoreboard::mark_optional(int source, int destination) {
 }
 
 }  // namespace rimini
+
+namespace rimini {
+
+void Scoreboard::mark_mandatory(int source, int destination) {
+  for (Delivery& delivery : queues_[source][destination]) delivery.optional = false;
+}
+
+}  // namespace rimini

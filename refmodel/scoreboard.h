@@ -33,6 +33,7 @@ class Scoreboard {
   std::vector<std::string> missing_report(size_t limit = 10) const;
   void drop_optional();
   void mark_optional(int source, int destination = -1);
+  void mark_mandatory(int source, int destination);
 
   size_t matched = 0;
   size_t lost_optional = 0;

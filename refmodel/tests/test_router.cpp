@@ -565,3 +565,17 @@ TEST(core_reset_telecommand_sends_no_reply) {
   CHECK_EQ(other.deliveries.size(), 1u);
   CHECK_EQ(router.scratch, 6u);
 }
+
+TEST(control_reset_keeps_tables) {
+  Router router = configured();
+  router.reg_write(reg::kScratch, 9);
+  router.reg_write(reg::kReplyRid + 3, 0x55);
+  router.reg_write(reg::kPortSettings + 10 * 0x40 + reg::kPortBaudDivider, 16);
+  router.reset_control_domain();
+  CHECK_EQ(router.scratch, 0u);
+  CHECK_EQ(router.reply_rid[3], 0);
+  CHECK_EQ(router.reply_rid[10], 0x7F1);
+  CHECK_EQ(router.port[10].baud_divider, 434u);
+  CHECK_EQ(router.route[0x101].mask, 1u << 4);
+  CHECK(router.source_cam[0][3].valid);
+}

@@ -49,9 +49,9 @@ uint32_t BoardLink::credit_word() const {
 
 void BoardLink::push_credit_word() {
   const uint32_t word = credit_word();
-  stream_.emplace_back(both(kCredit), -1);
-  stream_.emplace_back(data(uint8_t(word >> 24), uint8_t(word >> 16)), -1);
-  stream_.emplace_back(data(uint8_t(word >> 8), uint8_t(word)), -1);
+  stream_.push_back(Slot{both(kCredit), -1, false});
+  stream_.push_back(Slot{data(uint8_t(word >> 24), uint8_t(word >> 16)), -1, false});
+  stream_.push_back(Slot{data(uint8_t(word >> 8), uint8_t(word)), -1, false});
 }
 
 void BoardLink::start_frame() {
@@ -65,21 +65,22 @@ void BoardLink::start_frame() {
   for (int shift = 24; shift >= 0; shift -= 8) padded.push_back(static_cast<uint8_t>(crc >> shift));
 
   charged_ = static_cast<uint8_t>(charged_ + units_of(static_cast<int>(bytes.size())));
-  stream_.emplace_back(both(frame.options.lose_start ? kFill : kStart), -1);
+  stream_.push_back(Slot{both(frame.options.lose_start ? kFill : kStart), -1, false});
   const size_t words = padded.size() / 4;
   const size_t limit = frame.options.cut_after_words >= 0 ? std::min(words, size_t(frame.options.cut_after_words)) : words;
   int run = 0;
   for (size_t w = 0; w < limit; ++w) {
     for (int half = 0; half < 2; ++half) {
-      stream_.emplace_back(data(padded[4 * w + 2 * half], padded[4 * w + 2 * half + 1]), -1);
-      if (frame.options.fill_every && ++run % frame.options.fill_every == 0) stream_.emplace_back(both(kFill), -1);
+      const bool flip = half == 0 && static_cast<int>(w) == frame.options.flip_at_word;
+      stream_.push_back(Slot{data(padded[4 * w + 2 * half], padded[4 * w + 2 * half + 1]), -1, flip});
+      if (frame.options.fill_every && ++run % frame.options.fill_every == 0) stream_.push_back(Slot{both(kFill), -1, false});
     }
   }
   if (frame.options.cut_after_words < 0) {
     const Symbol end = frame.options.end_bad ? kEndBad : frame.options.lose_end ? kFill : kEnd;
-    stream_.emplace_back(both(end), frame.tag);
+    stream_.push_back(Slot{both(end), frame.tag, false});
   } else {
-    stream_.emplace_back(both(kComma), frame.tag);
+    stream_.push_back(Slot{both(kComma), frame.tag, false});
   }
 }
 
@@ -94,7 +95,7 @@ SymbolPair BoardLink::next_pair() {
       start_frame();
     } else {
       if (!frames_.empty() && state_ == kStateUp) ++stalled_symbols;
-      stream_.emplace_back(both(kComma), -1);
+      stream_.push_back(Slot{both(kComma), -1, false});
       push_credit_word();
       since_credit_ = 0;
     }
@@ -102,12 +103,15 @@ SymbolPair BoardLink::next_pair() {
   if (since_credit_ >= kCreditGap - 4) {
     since_credit_ = 0;
     const uint32_t word = credit_word();
-    stream_.emplace_front(data(uint8_t(word >> 8), uint8_t(word)), -1);
-    stream_.emplace_front(data(uint8_t(word >> 24), uint8_t(word >> 16)), -1);
-    stream_.emplace_front(both(kCredit), -1);
+    stream_.push_front(Slot{data(uint8_t(word >> 8), uint8_t(word)), -1, false});
+    stream_.push_front(Slot{data(uint8_t(word >> 24), uint8_t(word >> 16)), -1, false});
+    stream_.push_front(Slot{both(kCredit), -1, false});
   }
-  auto [pair, tag] = stream_.front();
+  const Slot slot = stream_.front();
   stream_.pop_front();
+  const SymbolPair pair = slot.pair;
+  const int tag = slot.tag;
+  if (slot.flip) phy_.flip_next_bit(0, 4);
   ++since_credit_;
   if (pair.lane[0] == kCredit) since_credit_ = 0;
   if (tag >= 0) {
@@ -159,7 +163,11 @@ void BoardLink::receive_end(bool bad) {
   }
   if (!received.crc_ok) ++crc_errors;
   ++frames_received;
-  if (hold_) held_units_ += units_of(static_cast<int>(received.packet.size()));
+  if (hold_) {
+    held_units_ += units_of(static_cast<int>(received.packet.size()));
+    credit_exhausted_at_ = scheduler_.now();
+  }
+  if (on_order && received.packet.size() >= 4) on_order((rimini::get32(received.packet, 0) >> 17) & 0xF);
   if (on_packet) on_packet(received);
 }
 

@@ -17,6 +17,7 @@ struct LinkSendOptions {
   bool end_bad = false;        // frame closed with the end-bad symbol
   int cut_after_words = -1;    // frame stops after this many words, with no end symbol
   int fill_every = 0;          // a fill symbol after every N data symbol times
+  int flip_at_word = -1;       // one bit of lane 0 flipped in this word of the frame
 };
 
 struct LinkReceived {
@@ -46,6 +47,10 @@ class BoardLink {
 
   std::function<void(int tag, Time end)> on_sent;
   std::function<void(const LinkReceived&)> on_packet;
+  // source port of each packet received, from its header, in arrival order
+  std::function<void(int source)> on_order;
+  // when the board last found the router's credit too small for its next frame
+  Time credit_exhausted_at() const { return credit_exhausted_at_; }
 
   struct Change {
     Time when;
@@ -91,7 +96,12 @@ class BoardLink {
 
   // transmit
   std::deque<Frame> frames_;
-  std::deque<std::pair<SymbolPair, int>> stream_;
+  struct Slot {
+    SymbolPair pair;
+    int tag;
+    bool flip;
+  };
+  std::deque<Slot> stream_;
   int since_credit_ = 0;
   uint8_t charged_ = 0;
   uint8_t router_limit_ = 0;
@@ -113,6 +123,7 @@ class BoardLink {
   bool hold_ = false;
   int router_state_ = kStateDown;
   int good_credit_words_ = 0;
+  Time credit_exhausted_at_ = 0;
 };
 
 uint8_t crc8(uint32_t value24);

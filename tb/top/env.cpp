@@ -10,6 +10,7 @@
 
 namespace tb {
 
+constexpr int kLink0Port = rimini::kPortLink0;
 using rimini::Delivery;
 using rimini::IngressResult;
 
@@ -93,7 +94,10 @@ void Env::start_models(const EnvOptions& options) {
       const PendingLink pending = it->second;
       link_tags_[l].erase(it);
       const LinkSendOptions& o = pending.options;
-      const bool aborted = o.end_bad || o.lose_end || o.lose_start || o.cut_after_words >= 0;
+      // a frame whose start symbol was lost never opens, so the router neither commits nor counts it
+      if (o.lose_start) return;
+      const bool aborted = o.end_bad || o.lose_end || o.cut_after_words >= 0 || o.flip_at_word >= 0;
+      if (o.flip_at_word >= 0) counter_sums.emplace_back((kLink0Port + l) * 16 + 2, (kLink0Port + l) * 16 + 4);
       accept(rimini::kPortLink0 + l, model.link_in(l, pending.packet, !o.bad_crc, aborted), pending.optional, end, tag);
     };
     link_phy[l]->start();
@@ -120,7 +124,7 @@ void Env::start_models(const EnvOptions& options) {
 }
 
 void Env::osc_edge() {
-  top->clk_osc_25 ^= 1;
+  if (!osc_stopped_) top->clk_osc_25 ^= 1;
   scheduler.at(osc_->next_edge(), [this] { osc_edge(); });
 }
 
@@ -147,6 +151,7 @@ void Env::run(Time duration) {
     for (auto& model : phy) model->watch();
     for (auto& model : link_phy) model->watch();
     for (auto& model : uart) model->watch();
+    for (size_t i = 0; i < watchers.size(); ++i) watchers[i]();
     if (context->gotFinish()) {
       fail("the design called $finish");
       return;
@@ -252,6 +257,37 @@ bool Env::signal(const std::string& path, uint64_t& value) {
   value = 0;
   std::memcpy(&value, var->datap(), std::min<size_t>(var->entSize(), 8));
   return true;
+}
+
+void Env::start_level_sampling() {
+  levels_.clear();
+  const VerilatedScopeNameMap* scopes = context->scopeNameMap();
+  if (scopes)
+    for (const auto& [name, scope] : *scopes) {
+      if (!scope->varsp()) continue;
+      for (const char* var_name : {"wr_free_words", "free_words"}) {
+        auto it = scope->varsp()->find(var_name);
+        if (it == scope->varsp()->end()) continue;
+        levels_.push_back(Level{std::string(name) + "." + var_name, it->second.datap(),
+                                std::min<size_t>(it->second.entSize(), 8), ~uint64_t(0)});
+      }
+    }
+  if (!levels_.empty()) scheduler.after(40 * kNs, [this] { sample_levels(); });
+}
+
+void Env::sample_levels() {
+  for (Level& level : levels_) {
+    uint64_t value = 0;
+    std::memcpy(&value, level.data, level.bytes);
+    level.lowest = std::min(level.lowest, value);
+  }
+  scheduler.after(40 * kNs, [this] { sample_levels(); });
+}
+
+std::vector<std::pair<std::string, uint64_t>> Env::lowest_free() const {
+  std::vector<std::pair<std::string, uint64_t>> out;
+  for (const Level& level : levels_) out.emplace_back(level.scope, level.lowest);
+  return out;
 }
 
 bool Env::domain_reset(int bit_index) {

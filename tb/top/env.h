@@ -1,6 +1,8 @@
 // Test environment: rimini_top, its pin models and the reference model as scoreboard
 #pragma once
+#include <functional>
 #include <map>
+#include <set>
 #include <memory>
 #include <string>
 #include <vector>
@@ -51,6 +53,9 @@ class Env {
   rimini::Router model;
   rimini::Scoreboard scoreboard;
 
+  // called after every evaluation of the design, for edge watchers of the tests
+  std::vector<std::function<void()>> watchers;
+
   // time
   Time now() const { return scheduler.now(); }
   void run(Time duration);
@@ -82,6 +87,11 @@ class Env {
   // domain reset through the global register, bit per domain as the specification gives
   bool domain_reset(int bit_index);
 
+  // Every buffer instance with a public free-word count is sampled every 40 ns, and the lowest count
+  // seen is kept, which gives the peak occupancy of that buffer.
+  void start_level_sampling();
+  std::vector<std::pair<std::string, uint64_t>> lowest_free() const;
+
   // register bus through telecommands from spacecraft computer 0
   void reg_write(uint16_t address, const std::vector<uint32_t>& data);
   bool reg_read(uint16_t address, int count, std::vector<uint32_t>& data, Time timeout = 400 * kUs);
@@ -90,6 +100,7 @@ class Env {
 
   // domain reset through the global register, or port control
   void pulse_pps();
+  void stop_oscillator(bool stopped) { osc_stopped_ = stopped; }
   void set_discretes(uint8_t value);
   uint8_t discretes_out() const;
 
@@ -100,6 +111,10 @@ class Env {
   const std::vector<std::string>& failure_list() const { return failures_; }
   bool check_scoreboard_empty(const std::string& when);
   std::map<uint64_t, Timing> timings;
+  // counter pairs whose sum is compared, where the specification leaves the cause of one drop open
+  std::vector<std::pair<int, int>> counter_sums;
+  // counters whose value depends on timing in a test, checked by that test on its own
+  std::set<int> counters_skipped;
   uint64_t observed[rimini::kNumPorts] = {};
   uint64_t link_aborts[6] = {};
 
@@ -136,7 +151,16 @@ class Env {
 
   double ticks_per_ps_ = 1.0;
   Time osc_half_ = 20000;
+  struct Level {
+    std::string scope;
+    const void* data;
+    size_t bytes;
+    uint64_t lowest;
+  };
+  std::vector<Level> levels_;
+  void sample_levels();
   std::unique_ptr<DriftClock> osc_;
+  bool osc_stopped_ = false;
   std::vector<uint32_t> write_batch_;
   std::vector<std::string> failures_;
   std::vector<Bytes> replies_;

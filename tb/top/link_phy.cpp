@@ -8,9 +8,12 @@ const Symbol kComma = rimini::K(28, 5);
 }  // namespace
 
 LinkPhy::LinkPhy(Scheduler& scheduler, LinkPins pins, double ppm, double phase_ps)
-    : scheduler_(scheduler), pins_(pins), clock_(kBitClockPs, ppm, phase_ps) {}
+    : scheduler_(scheduler), pins_(pins), clock_(kBitClockPs, ppm, phase_ps), ppm_(ppm) {}
 
-void LinkPhy::set_ppm(double ppm) { clock_.set(kBitClockPs, ppm, clock_.peek()); }
+void LinkPhy::set_ppm(double ppm) {
+  ppm_ = ppm;
+  clock_.set(kBitClockPs, ppm, clock_.peek());
+}
 
 void LinkPhy::start() {
   *pins_.rx_clk = 0;

@@ -35,6 +35,7 @@ class LinkPhy {
   void stop_clock(bool stopped) { stopped_ = stopped; }
   bool clock_stopped() const { return stopped_; }
   void set_ppm(double ppm);
+  double ppm() const { return ppm_; }
 
   // the protocol layer supplies one symbol per lane per symbol time and takes what arrives
   std::function<SymbolPair()> next_pair;
@@ -62,6 +63,7 @@ class LinkPhy {
   Scheduler& scheduler_;
   LinkPins pins_;
   DriftClock clock_;
+  double ppm_ = 0;
   bool stopped_ = false;
   uint8_t clock_level_ = 0;
 

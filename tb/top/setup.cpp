@@ -70,6 +70,41 @@ int Traffic::send(Flow& flow, size_t size, const RgmiiSend& eth_options, const L
   return env_.sc_send(flow.source - rimini::kPortSc0, rimini::uart_frame(space), optional);
 }
 
+int Traffic::send_space(Flow& flow, size_t payload_bytes) {
+  rimini::SpaceHeader header;
+  header.apid = flow.rid;
+  const Bytes space = rimini::space_packet(header, payload(flow, payload_bytes - rimini::kSpaceHeaderBytes));
+  if (rimini::is_eth(flow.source)) {
+    rimini::EthFields fields;
+    fields.destination = router_mac(flow.source);
+    fields.source = host_mac(flow.source, flow.flow);
+    fields.ethertype = rimini::kDefaultEthertype;
+    fields.payload = space;
+    return env_.eth_send(flow.source, rimini::eth_frame(fields, false));
+  }
+  Packet packet = rimini::make_packet(flow.rid, static_cast<uint8_t>(flow.source), space);
+  return env_.link_send(flow.source - rimini::kPortLink0, packet);
+}
+
+int Traffic::send_corrupt(Flow& flow, size_t size, Corruption corruption) {
+  rimini::EthFields fields;
+  fields.destination = router_mac(flow.source);
+  fields.source = corruption == Corruption::Source ? 0x02DEAD000000ull : host_mac(flow.source, flow.flow);
+  fields.ethertype = corruption == Corruption::EtherType ? 0x0800 : rimini::kDefaultEthertype;
+  fields.payload = payload(flow, size - rimini::kEthHeaderBytes - rimini::kEthFcsBytes);
+  Bytes frame = rimini::eth_frame(fields, false);
+  if (corruption == Corruption::Fcs) frame[frame.size() / 2] ^= 0x04;
+  return env_.eth_send(flow.source, frame);
+}
+
+int Traffic::send_cut_space(Flow& flow, size_t size, size_t cut_after) {
+  rimini::SpaceHeader header;
+  header.apid = flow.apid;
+  Bytes frame = rimini::uart_frame(rimini::space_packet(header, payload(flow, size - rimini::kSpaceHeaderBytes)));
+  frame.resize(std::min(frame.size(), cut_after));
+  return env_.sc_send(flow.source - rimini::kPortSc0, frame);
+}
+
 bool wait_links_up(Env& env, Time timeout) {
   const bool ok = env.run_until(
       [&] {
@@ -162,15 +197,28 @@ bool read_counters(Env& env, std::vector<uint32_t>& values) {
   return env.reg_read(rimini::reg::kCounters, rimini::kNumCounters, values);
 }
 
-// every counter against the model, after the traffic has drained
+// Every counter against the model, after the traffic has drained. The read telecommand itself is committed
+// and granted at the config port when the counters are read, and the control port's own counters are
+// mid-update, so port 12 is left out.
 bool check_all_counters(Env& env) {
+  const rimini::Counters before = env.model.counters;
   std::vector<uint32_t> values;
   if (!read_counters(env, values)) return false;
   bool ok = true;
   for (int index = 0; index < rimini::kNumCounters; ++index) {
-    // the read itself is still in flight in the model's control-port counters
-    if (index / rimini::cause::kCount == rimini::kPortCtrl || index / rimini::cause::kCount == env.config_port) continue;
-    const uint32_t expected = env.model.counters.at(index);
+    if (index / rimini::cause::kCount == rimini::kPortCtrl) continue;
+    // header rescans and aged multicasts depend on the scheduler's timing, which the model does not have
+    if (index % rimini::cause::kCount == rimini::cause::kHeaderRescan ||
+        index % rimini::cause::kCount == rimini::cause::kMulticastAged)
+      continue;
+    if (env.counters_skipped.count(index)) continue;
+    uint32_t expected = before.at(index);
+    if (index == env.config_port * rimini::cause::kCount + rimini::cause::kCommitted ||
+        index == env.config_port * rimini::cause::kCount + rimini::cause::kGranted)
+      ++expected;
+    bool summed = false;
+    for (const auto& [a, b] : env.counter_sums) summed |= index == a || index == b;
+    if (summed) continue;
     if (values[index] != expected) {
       env.fail("counter " + std::to_string(index) + " (port " + std::to_string(index / 16) + ", cause " +
                std::to_string(index % 16) + ") reads " + std::to_string(values[index]) + ", model " +
@@ -178,6 +226,62 @@ bool check_all_counters(Env& env) {
       ok = false;
     }
   }
+  for (const auto& [a, b] : env.counter_sums)
+    if (values[a] + values[b] != before.at(a) + before.at(b)) {
+      env.fail("counters " + std::to_string(a) + " and " + std::to_string(b) + " sum to " +
+               std::to_string(values[a] + values[b]) + ", model " + std::to_string(before.at(a) + before.at(b)));
+      ok = false;
+    }
+  return ok;
+}
+
+}  // namespace tb
+
+namespace tb {
+
+void mark_optional(Env& env, uint16_t ports) {
+  for (int p = 0; p < rimini::kNumPorts; ++p)
+    if (ports >> p & 1) {
+      env.scoreboard.mark_optional(p);
+      for (int source = 0; source < rimini::kNumPorts; ++source) env.scoreboard.mark_optional(source, p);
+    }
+}
+
+bool finish(Env& env, Time timeout, bool counters) {
+  bool ok = env.drain(timeout);
+  if (!ok) ok = env.check_scoreboard_empty("after the traffic");
+  env.scoreboard.drop_optional();
+  if (counters && ok) ok = check_all_counters(env);
+  return ok && env.failures() == 0;
+}
+
+// The telecommand goes in at spacecraft computer 0, because a reset can take the Ethernet path down.
+// A core reset ends the telecommand without a reply.
+bool reset_domain(Env& env, int bit_index, const char* signal_name, Time* start, Time* end) {
+  const int saved = env.config_port;
+  env.config_port = rimini::kPortSc0;
+  uint64_t level = 0;
+  bool ok = true;
+  const size_t replies = env.replies_seen();
+  env.send_telecommand({rimini::telecommand_word(rimini::tc::kOpWrite, 1, rimini::reg::kDomainReset), 1u << bit_index});
+  if (!env.run_until([&] { return env.signal(signal_name, level) && level == 1; }, 2000 * kUs, 20 * kNs)) {
+    env.fail(std::string(signal_name) + " never asserted");
+    env.config_port = saved;
+    return false;
+  }
+  if (start) *start = env.now();
+  if (!env.run_until([&] { return env.signal(signal_name, level) && level == 0; }, 200 * kUs, 10 * kNs)) {
+    env.fail(std::string(signal_name) + " never released");
+    env.config_port = saved;
+    return false;
+  }
+  if (end) *end = env.now();
+  if (bit_index != rimini::reg::kResetCore &&
+      !env.run_until([&] { return env.replies_seen() > replies; }, 2000 * kUs)) {
+    env.fail("no reply to the domain reset telecommand");
+    ok = false;
+  }
+  env.config_port = saved;
   return ok;
 }
 

@@ -41,6 +41,13 @@ class Traffic {
            const LinkSendOptions& link_options = LinkSendOptions(), bool optional = false);
   Bytes payload(Flow& flow, size_t bytes);
 
+  // a payload that is a space packet of its own length, which a spacecraft-computer egress accepts
+  int send_space(Flow& flow, size_t payload_bytes);
+  enum class Corruption { Fcs, EtherType, Source };
+  int send_corrupt(Flow& flow, size_t size, Corruption corruption);
+  // a UART frame whose bytes stop after cut_after bytes
+  int send_cut_space(Flow& flow, size_t size, size_t cut_after);
+
   std::vector<Flow> flows;
 
  private:
@@ -48,6 +55,16 @@ class Traffic {
   int next_flow_[rimini::kNumPorts] = {};
   uint16_t next_rid_ = 0x100;
 };
+
+constexpr uint16_t port_bit(int port) { return static_cast<uint16_t>(1u << port); }
+constexpr int kLink0 = rimini::kPortLink0;
+
+// every delivery still owed that touches one of the ports becomes optional
+void mark_optional(Env& env, uint16_t ports);
+// drain, then every packet out and every counter as the model has it
+bool finish(Env& env, Time timeout, bool counters = true);
+// resets a domain through a telecommand from spacecraft computer 0 and returns when its reset has ended
+bool reset_domain(Env& env, int bit_index, const char* signal_name, Time* start = nullptr, Time* end = nullptr);
 
 // start, bootstrap of the telecommand path, router MACs and link bring-up
 bool bring_up(Env& env, bool wait_links = true);

@@ -5,23 +5,183 @@
 namespace tb {
 namespace {
 
-using rimini::cause::kBadCheck;
+using rimini::Packet;
 
-constexpr uint16_t bit(int port) { return static_cast<uint16_t>(1u << port); }
-constexpr int kLink0 = rimini::kPortLink0;
-
+// one packet of each kind through each port type
 void smoke(Env& env) {
   Traffic traffic(env);
-  Flow& eth_to_link = traffic.add(0, bit(kLink0), 0);
-  Flow& link_to_eth = traffic.add(kLink0 + 1, bit(1), 3);
-  Flow& sc_to_link = traffic.add(rimini::kPortSc1, bit(kLink0 + 2));
+  Flow& eth_to_link = traffic.add(0, port_bit(kLink0), 0);
+  Flow& link_to_eth = traffic.add(kLink0 + 1, port_bit(1), 3);
+  Flow& sc_to_link = traffic.add(rimini::kPortSc1, port_bit(kLink0 + 2));
+  Flow& link_to_sc = traffic.add(kLink0 + 3, port_bit(rimini::kPortSc0));
+  Flow& eth_to_eth = traffic.add(2, port_bit(3), 5);
   traffic.program();
   traffic.send(eth_to_link, 64);
   traffic.send(link_to_eth, 100);
   traffic.send(sc_to_link, 32);
-  if (!env.drain(200 * kUs)) env.check_scoreboard_empty("smoke");
+  traffic.send_space(link_to_sc, 40);
+  traffic.send(eth_to_eth, 1518);
+  finish(env, 500 * kUs);
 }
-TopTestRegistrar smoke_test("tb_smoke", true, 600, smoke);
+TopTestRegistrar smoke_test("tb_smoke", true, 900, smoke);
+
+// Minimum frames back to back on every Ethernet port, odd lengths for every last-word count, and the
+// shortest link packets, which leave Ethernet padded.
+void short_frames(Env& env) {
+  Traffic traffic(env);
+  std::vector<Flow*> eth_flows;
+  for (int e = 0; e < 4; ++e) {
+    eth_flows.push_back(&traffic.add(e, port_bit(kLink0 + e)));
+    eth_flows.push_back(&traffic.add(e, port_bit((e + 1) % 4), e));
+    eth_flows.push_back(&traffic.add(e, port_bit(kLink0 + 4 + e % 2) | port_bit(kLink0 + (e + 1) % 4), 0));
+  }
+  std::vector<Flow*> link_flows;
+  for (int l = 0; l < 6; ++l) {
+    link_flows.push_back(&traffic.add(kLink0 + l, port_bit(l % 4), l));
+    link_flows.push_back(&traffic.add(kLink0 + l, port_bit(kLink0 + (l + 1) % 6)));
+  }
+  traffic.program();
+  for (int round = 0; round < 30; ++round) {
+    for (int e = 0; e < 4; ++e) traffic.send(*eth_flows[3 * e + round % 3], 64 + (round % 7 == 6 ? round % 4 : 0));
+    for (int l = 0; l < 6; ++l) traffic.send(*link_flows[2 * l + round % 2], rimini::kMinPacketLink + round % 9);
+  }
+  finish(env, 1000 * kUs);
+}
+TopTestRegistrar short_frames_test("tb_short_frames", true, 1800, short_frames);
+
+// The board of link 4 stops giving credit for 20 us, below the 40 us stall limit, so the router waits and
+// loses nothing; boards also stall inside their own frames with fill symbols.
+void stalls(Env& env) {
+  Traffic traffic(env);
+  Flow& to_link4 = traffic.add(0, port_bit(kLink0 + 4));
+  Flow& multicast = traffic.add(1, port_bit(kLink0 + 4) | port_bit(kLink0 + 5));
+  Flow& from_link2 = traffic.add(kLink0 + 2, port_bit(2), 2);
+  Flow& from_link3 = traffic.add(kLink0 + 3, port_bit(kLink0 + 0));
+  traffic.program();
+
+  env.board[4]->hold_credits(true);
+  for (int i = 0; i < 12; ++i) traffic.send(to_link4, 1518);
+  for (int i = 0; i < 4; ++i) traffic.send(multicast, 700);
+  LinkSendOptions filled;
+  filled.fill_every = 3;
+  for (int i = 0; i < 6; ++i) {
+    traffic.send(from_link2, 400, RgmiiSend(), filled);
+    traffic.send(from_link3, 1000, RgmiiSend(), filled);
+  }
+  env.run(20 * kUs);
+  env.board[4]->hold_credits(false);
+  finish(env, 1000 * kUs);
+  if (!env.board[4]->router_up()) env.fail("link 4 went down during a stall below the limit");
+}
+TopTestRegistrar stalls_test("tb_stalls", true, 1800, stalls);
+
+// every third frame has a bad FCS, and some carry a foreign EtherType or an unknown source
+void fcs_errors(Env& env) {
+  Traffic traffic(env);
+  std::vector<Flow*> flows;
+  for (int e = 0; e < 4; ++e) flows.push_back(&traffic.add(e, port_bit(kLink0 + e) | port_bit((e + 2) % 4), e));
+  traffic.program();
+  for (int round = 0; round < 12; ++round)
+    for (int e = 0; e < 4; ++e) {
+      RgmiiSend options;
+      const size_t size = 64 + 97 * round;
+      if (round % 3 == 1) {
+        traffic.send_corrupt(*flows[e], size, Traffic::Corruption::Fcs);
+      } else if (round == 5) {
+        traffic.send_corrupt(*flows[e], size, Traffic::Corruption::EtherType);
+      } else if (round == 8) {
+        traffic.send_corrupt(*flows[e], size, Traffic::Corruption::Source);
+      } else {
+        traffic.send(*flows[e], size, options);
+      }
+    }
+  finish(env, 1000 * kUs);
+}
+TopTestRegistrar fcs_errors_test("tb_fcs_errors", true, 1800, fcs_errors);
+
+// every third board frame has a bad CRC-32, and one per link has a flipped bit inside
+void link_crc_errors(Env& env) {
+  Traffic traffic(env);
+  std::vector<Flow*> flows;
+  for (int l = 0; l < 6; ++l) flows.push_back(&traffic.add(kLink0 + l, port_bit(l % 4) | port_bit(kLink0 + (l + 3) % 6), l));
+  traffic.program();
+  for (int round = 0; round < 9; ++round)
+    for (int l = 0; l < 6; ++l) {
+      LinkSendOptions options;
+      options.bad_crc = round % 3 == 2;
+      if (round == 4) options.flip_at_word = 7;
+      traffic.send(*flows[l], 100 + 211 * round, RgmiiSend(), options);
+    }
+  finish(env, 1000 * kUs);
+  for (int l = 0; l < 6; ++l)
+    if (!env.board[l]->router_up()) env.fail("link " + std::to_string(l) + " went down on CRC errors");
+}
+TopTestRegistrar link_crc_errors_test("tb_link_crc_errors", true, 1800, link_crc_errors);
+
+// frames cut by a carrier drop, RX_ER inside a frame, runts, link frames cut or ended bad, and a space
+// packet whose bytes stop
+void truncated_frames(Env& env) {
+  Traffic traffic(env);
+  Flow& eth = traffic.add(1, port_bit(kLink0 + 1));
+  Flow& link = traffic.add(kLink0 + 2, port_bit(2), 1);
+  Flow& sc = traffic.add(rimini::kPortSc1, port_bit(kLink0 + 3));
+  traffic.program();
+  for (int round = 0; round < 4; ++round) {
+    RgmiiSend cut;
+    cut.cut_after = 30 + 200 * round;
+    traffic.send(eth, 1000, cut);
+    RgmiiSend error;
+    error.error_at = 20 + 100 * round;
+    traffic.send(eth, 800, error);
+    traffic.send(eth, 64);
+    RgmiiSend runt;
+    runt.cut_after = 40;
+    traffic.send(eth, 64, runt);
+    traffic.send(eth, 300);
+
+    LinkSendOptions cut_link;
+    cut_link.cut_after_words = 5 + 40 * round;
+    traffic.send(link, 700, RgmiiSend(), cut_link);
+    LinkSendOptions bad_end;
+    bad_end.end_bad = true;
+    traffic.send(link, 500, RgmiiSend(), bad_end);
+    traffic.send(link, 200);
+  }
+  // the port gives up on a packet after 1,024 bit times without a byte
+  traffic.send_cut_space(sc, 64, 30);
+  env.run_until([&] { return env.uart[1]->idle(); }, 1000 * kUs);
+  env.run(static_cast<Time>(1100 * env.uart[1]->bit_time()));
+  traffic.send(sc, 64);
+  finish(env, 2000 * kUs);
+}
+TopTestRegistrar truncated_frames_test("tb_truncated_frames", true, 1800, truncated_frames);
+
+// every PHY and board on its own clock, up to 300 ppm from ours, with traffic both ways
+EnvOptions drifting_options() {
+  EnvOptions options;
+  options.osc_ppm = 20;
+  const double eth[4] = {100, -100, 50, -35};
+  const double link[6] = {300, -300, 150, -150, 0, 275};
+  for (int e = 0; e < 4; ++e) options.eth_ppm[e] = eth[e];
+  for (int l = 0; l < 6; ++l) options.link_ppm[l] = link[l];
+  return options;
+}
+
+void drifting_clocks(Env& env) {
+  if (!bring_up(env)) return;
+  Traffic traffic(env);
+  std::vector<Flow*> eth_flows;
+  std::vector<Flow*> link_flows;
+  for (int e = 0; e < 4; ++e) eth_flows.push_back(&traffic.add(e, port_bit(kLink0 + e) | port_bit(kLink0 + e + 2)));
+  for (int l = 0; l < 6; ++l) link_flows.push_back(&traffic.add(kLink0 + l, port_bit(l % 4), l));
+  traffic.program();
+  for (int round = 0; round < 20; ++round) {
+    for (int e = 0; e < 4; ++e) traffic.send(*eth_flows[e], 64 + 601 * (round % 5));
+    for (int l = 0; l < 6; ++l) traffic.send(*link_flows[l], 256 + 333 * (round % 4));
+  }
+  finish(env, 2000 * kUs);
+}
+TopTestRegistrar drifting_clocks_test("tb_drifting_clocks", true, 2400, drifting_clocks, drifting_options);
 
 }  // namespace
 }  // namespace tb

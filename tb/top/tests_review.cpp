@@ -1,0 +1,465 @@
+// Cases from the design review: latency, symbols, resets, bursts, telecommands, sizes and link clocks
+#include <cmath>
+#include <cstdio>
+
+#include "registry.h"
+#include "setup.h"
+
+namespace tb {
+namespace {
+
+using rimini::Packet;
+namespace cause = rimini::cause;
+namespace reg = rimini::reg;
+
+void report_latency(Env& env, const char* what, double us) {
+  char line[160];
+  std::snprintf(line, sizeof line, "%s: %.3f us pin to pin", what, us);
+  env.note(line);
+  if (us < 0) env.fail(std::string(what) + ": the packet never started on the link");
+  else if (us >= 3.0) env.fail(std::string(what) + ": latency above 3 us");
+}
+
+// R2, idle router: Ethernet 0 to idle link 0, several sizes
+void latency_idle(Env& env) {
+  Traffic traffic(env);
+  Flow& flow = traffic.add(0, port_bit(kLink0));
+  traffic.program();
+  double worst = 0;
+  for (size_t size : {64, 64, 128, 512, 1518, 9216, 64}) {
+    const int tag = traffic.send(flow, size);
+    env.run_until([&] { return env.latency_us(tag, kLink0) >= 0; }, 200 * kUs);
+    const double us = env.latency_us(tag, kLink0);
+    char what[64];
+    std::snprintf(what, sizeof what, "%zu-byte frame to idle link 0", size);
+    report_latency(env, what, us);
+    worst = std::max(worst, us);
+    env.run(120 * kUs);
+  }
+  char line[80];
+  std::snprintf(line, sizeof line, "worst idle latency %.3f us", worst);
+  env.note(line);
+  finish(env, 500 * kUs);
+}
+TopTestRegistrar latency_idle_test("tb_r2_latency_idle", true, 1800, latency_idle);
+
+// R2 case A: a frame for idle link 4 right behind a long frame of the same port for link 5
+void latency_a(Env& env) {
+  Traffic traffic(env);
+  Flow& long_flow = traffic.add(0, port_bit(kLink0 + 5));
+  Flow& short_flow = traffic.add(0, port_bit(kLink0 + 4));
+  traffic.program();
+  for (size_t first : {9216, 1518}) {
+    traffic.send(long_flow, first);
+    const int tag = traffic.send(short_flow, 64);
+    env.run_until([&] { return env.latency_us(tag, kLink0 + 4) >= 0; }, 300 * kUs);
+    char what[80];
+    std::snprintf(what, sizeof what, "64-byte frame behind a %zu-byte frame of its port", first);
+    report_latency(env, what, env.latency_us(tag, kLink0 + 4));
+    env.run(150 * kUs);
+  }
+  finish(env, 500 * kUs);
+}
+TopTestRegistrar latency_a_test("tb_r2_latency_a", true, 1800, latency_a);
+
+// R2 case B: a multicast for {Ethernet 1, link 4} waits for Ethernet 1, which takes jumbos from two other
+// sources in turn, so it ages and reserves idle link 4. A unicast to link 4 from Ethernet 0 is then sent.
+struct ReservedSetup {
+  Flow* feed_eth;
+  Flow* feed_link;
+  Flow* multicast;
+  Flow* unicast;
+  int multicast_tag = 0;
+};
+
+ReservedSetup reserve_link4(Env& env, Traffic& traffic) {
+  ReservedSetup setup;
+  setup.feed_eth = &traffic.add(3, port_bit(1), 1);
+  setup.feed_link = &traffic.add(kLink0 + 0, port_bit(1), 1);
+  setup.multicast = &traffic.add(2, port_bit(1) | port_bit(kLink0 + 4), 1);
+  setup.unicast = &traffic.add(0, port_bit(kLink0 + 4));
+  traffic.program();
+  for (int i = 0; i < 4; ++i) {
+    traffic.send(*setup.feed_eth, 9216);
+    traffic.send(*setup.feed_link, 9200);
+  }
+  env.run(80 * kUs);
+  setup.multicast_tag = traffic.send(*setup.multicast, 200);
+  // past the 100 us age limit while Ethernet 1 is still busy
+  env.run(115 * kUs);
+  return setup;
+}
+
+void latency_b(Env& env) {
+  Traffic traffic(env);
+  ReservedSetup setup = reserve_link4(env, traffic);
+  const int tag = traffic.send(*setup.unicast, 64);
+  env.run_until([&] { return env.latency_us(tag, kLink0 + 4) >= 0; }, 600 * kUs);
+  report_latency(env, "64-byte unicast to link 4 reserved by an aged multicast", env.latency_us(tag, kLink0 + 4));
+  env.run_until([&] { return env.latency_us(setup.multicast_tag, 1) >= 0; }, 1000 * kUs);
+  const double wait = env.latency_us(setup.multicast_tag, kLink0 + 4);
+  char line[120];
+  std::snprintf(line, sizeof line, "multicast waited %.1f us at link 4 (bound 433 us)", wait);
+  env.note(line);
+  if (wait < 0 || wait > 433) env.fail("multicast not granted within the wait bound");
+  const uint32_t aged = read_counter(env, 2, cause::kMulticastAged);
+  if (aged != 1) env.fail("Ethernet 2 multicast-aged counter reads " + std::to_string(aged) + ", expected 1");
+  finish(env, 2000 * kUs);
+}
+TopTestRegistrar latency_b_test("tb_r2_latency_b", false, 3600, latency_b);
+
+// S1 boundaries: a unicast above 4,096 bytes does not fit the reserved link's egress, and a short one that
+// arrives as the reserved set's transfer ends is not admitted; both exceed 3 us while S1 is open
+void reserved_long(Env& env) {
+  Traffic traffic(env);
+  ReservedSetup setup = reserve_link4(env, traffic);
+  const int tag = traffic.send(*setup.unicast, 4200);
+  env.run_until([&] { return env.latency_us(tag, kLink0 + 4) >= 0; }, 600 * kUs);
+  report_latency(env, "4,200-byte unicast to reserved link 4", env.latency_us(tag, kLink0 + 4));
+  finish(env, 2000 * kUs);
+}
+TopTestRegistrar reserved_long_test("tb_s1_reserved_long", false, 3600, reserved_long);
+
+void reserved_late(Env& env) {
+  Traffic traffic(env);
+  ReservedSetup setup = reserve_link4(env, traffic);
+  std::vector<int> tags;
+  for (int i = 0; i < 16; ++i) {
+    tags.push_back(traffic.send(*setup.unicast, 1000));
+    env.run(12 * kUs);
+  }
+  env.run_until([&] { return env.latency_us(tags.back(), kLink0 + 4) >= 0; }, 800 * kUs);
+  double worst = 0;
+  for (int tag : tags) worst = std::max(worst, env.latency_us(tag, kLink0 + 4));
+  report_latency(env, "worst 1,000-byte unicast to reserved link 4 across the reservation", worst);
+  finish(env, 2000 * kUs);
+}
+TopTestRegistrar reserved_late_test("tb_s1_reserved_late", false, 3600, reserved_late);
+
+// R4: start and end symbols lost on board frames; the credit window must recover, so twelve jumbos
+// (432 units against a 72-unit window) still pass
+void start_end_symbols(Env& env) {
+  Traffic traffic(env);
+  Flow& flow = traffic.add(kLink0 + 0, port_bit(0), 0);
+  Flow& other = traffic.add(kLink0 + 0, port_bit(kLink0 + 1));
+  traffic.program();
+  LinkSendOptions lose_start;
+  lose_start.lose_start = true;
+  LinkSendOptions lose_end;
+  lose_end.lose_end = true;
+  traffic.send(flow, 9200, RgmiiSend(), lose_start);
+  traffic.send(other, 9216, RgmiiSend(), lose_start);
+  traffic.send(flow, 300);
+  traffic.send(other, 9216, RgmiiSend(), lose_end);
+  for (int i = 0; i < 12; ++i) traffic.send(i % 2 ? flow : other, i % 2 ? 9200 : 9216);
+  env.counter_sums.emplace_back(kLink0 * 16 + cause::kBadCheck, kLink0 * 16 + cause::kReceiveError);
+  finish(env, 3000 * kUs);
+  if (!env.board[0]->router_up()) env.fail("link 0 went down after lost symbols");
+}
+TopTestRegistrar start_end_symbols_test("tb_r4_start_end_symbols", true, 3600, start_end_symbols);
+
+// R5: a domain resets alone in mid-traffic. Everything in flight through the domain may be lost, nothing
+// may come out stale, merged or twice, and traffic sent from the first cycle after the reset must arrive.
+struct ResetCase {
+  int bit;
+  const char* signal;
+  uint16_t ports;  // ports behind the domain
+};
+
+struct Background {
+  std::vector<Flow*> flows;
+  std::vector<size_t> sizes;
+  bool running = true;
+  bool optional = false;
+};
+
+void start_background(Env& env, Traffic& traffic, Background& background) {
+  for (int e = 0; e < 4; ++e) {
+    background.flows.push_back(&traffic.add(e, port_bit(kLink0 + e), 0));
+    background.sizes.push_back(200 + 300 * e);
+    background.flows.push_back(&traffic.add(e, port_bit(kLink0 + 5 - e), 0));
+    background.sizes.push_back(1518);
+  }
+  for (int l = 0; l < 6; ++l) {
+    background.flows.push_back(&traffic.add(kLink0 + l, port_bit(l % 4), l));
+    background.sizes.push_back(700);
+    background.flows.push_back(&traffic.add(kLink0 + l, port_bit(kLink0 + (l + 3) % 6)));
+    background.sizes.push_back(2000);
+  }
+  traffic.program();
+}
+
+// keeps every source at most two packets ahead of its wire
+void feed_background(Env& env, Traffic& traffic, Background& background) {
+  for (size_t i = 0; i < background.flows.size(); ++i) {
+    Flow& flow = *background.flows[i];
+    const bool eth = rimini::is_eth(flow.source);
+    const bool busy = eth ? env.phy[flow.source]->queued_bytes() > 3000
+                          : env.board[flow.source - kLink0]->queued_frames() > 1;
+    if (!busy) traffic.send(flow, background.sizes[i], RgmiiSend(), LinkSendOptions(), background.optional);
+  }
+}
+
+void run_with_background(Env& env, Traffic& traffic, Background& background, Time duration) {
+  const Time end = env.now() + duration;
+  while (env.now() < end) {
+    feed_background(env, traffic, background);
+    env.run(2 * kUs);
+  }
+}
+
+void reset_case(Env& env, const ResetCase& reset) {
+  Traffic traffic(env);
+  Background background;
+  start_background(env, traffic, background);
+  Flow& probe_eth = traffic.add(1, port_bit(kLink0 + 1), 0);
+  Flow& probe_link = traffic.add(kLink0 + 4, port_bit(2), 2);
+  traffic.program();
+  run_with_background(env, traffic, background, 60 * kUs);
+
+  // From the reset request on, anything touching the domain may be lost. At the release edge, frames start
+  // at the pins of every Ethernet port and a board frame is queued on every link.
+  uint64_t level = 0;
+  bool released = false;
+  Time release_time = 0;
+  uint64_t last = 0;
+  env.watchers.push_back([&] {
+    if (!env.signal(reset.signal, level)) return;
+    if (last == 1 && level == 0 && !released) {
+      released = true;
+      release_time = env.now();
+      for (int e = 1; e < 4; ++e) traffic.send(probe_eth, 64, RgmiiSend(), LinkSendOptions(), true);
+      traffic.send(probe_link, 64, RgmiiSend(), LinkSendOptions(), true);
+    }
+    last = level;
+  });
+  background.optional = true;
+  mark_optional(env, reset.ports);
+  const size_t replies = env.replies_seen();
+  const int saved = env.config_port;
+  env.config_port = rimini::kPortSc0;
+  std::vector<uint32_t> words = {rimini::telecommand_word(rimini::tc::kOpWrite, 1, reg::kDomainReset), 1u << reset.bit};
+  // a register access of the domain right behind the reset write waits for the reset and runs in its first cycles
+  if (reset.bit == reg::kResetEth) words.push_back(rimini::telecommand_word(rimini::tc::kOpRead, 2, reg::kSourceCam + 0x40));
+  if (reset.bit == reg::kResetLinkLeft) words.push_back(rimini::telecommand_word(rimini::tc::kOpRead, 2, reg::kPortSettings + 4 * 0x40 + 8));
+  if (reset.bit == reg::kResetLinkRight) words.push_back(rimini::telecommand_word(rimini::tc::kOpRead, 2, reg::kPortSettings + 7 * 0x40 + 8));
+  env.send_telecommand(words);
+  const Time deadline = env.now() + 4000 * kUs;
+  while (!released && env.now() < deadline) {
+    feed_background(env, traffic, background);
+    mark_optional(env, reset.ports);
+    env.run(2 * kUs);
+  }
+  if (!released) {
+    env.fail(std::string(reset.signal) + " was never released after the reset request");
+    return;
+  }
+  if (reset.bit != reg::kResetCore && !env.run_until([&] { return env.replies_seen() > replies; }, 3000 * kUs))
+    env.fail("no reply to the reset telecommand");
+  env.config_port = saved;
+  char line[120];
+  std::snprintf(line, sizeof line, "%s released at %.3f us", reset.signal, release_time / 1e6);
+  env.note(line);
+
+  // links behind the domain come back, then traffic must be whole again
+  if (!wait_links_up(env, 400 * kUs)) return;
+  mark_optional(env, reset.ports);
+  background.optional = false;
+  env.run(20 * kUs);
+  run_with_background(env, traffic, background, 60 * kUs);
+  for (int e = 1; e < 4; ++e) traffic.send(probe_eth, 64);
+  traffic.send(probe_link, 64);
+  // drops during the reset are counted, but not one by one, so counters are not compared
+  finish(env, 3000 * kUs, false);
+  char lost[80];
+  std::snprintf(lost, sizeof lost, "%zu packets lost in the reset window", env.scoreboard.lost_optional);
+  env.note(lost);
+}
+
+constexpr uint16_t kEthPorts = 0x000F;
+constexpr uint16_t kLeftLinks = 0x0070;
+constexpr uint16_t kRightLinks = 0x0380;
+
+void reset_core(Env& env) { reset_case(env, ResetCase{reg::kResetCore, "rst_core", 0x1FFF}); }
+void reset_eth(Env& env) { reset_case(env, ResetCase{reg::kResetEth, "rst_eth", kEthPorts}); }
+void reset_left(Env& env) { reset_case(env, ResetCase{reg::kResetLinkLeft, "rst_lw_l", kLeftLinks}); }
+void reset_right(Env& env) { reset_case(env, ResetCase{reg::kResetLinkRight, "rst_lw_r", kRightLinks}); }
+TopTestRegistrar reset_core_test("tb_r5_reset_core", true, 3600, reset_core);
+TopTestRegistrar reset_eth_test("tb_r5_reset_eth", true, 3600, reset_eth);
+TopTestRegistrar reset_left_test("tb_r5_reset_link_left", true, 3600, reset_left);
+TopTestRegistrar reset_right_test("tb_r5_reset_link_right", true, 3600, reset_right);
+
+// The control domain resets only with PLL A, so the oscillator stops long enough for the PLL to lose lock
+// and every domain resets. Settings return to their reset values and the tables stay.
+void reset_ctrl(Env& env) {
+  Traffic traffic(env);
+  Background background;
+  start_background(env, traffic, background);
+  run_with_background(env, traffic, background, 40 * kUs);
+  background.optional = true;
+  mark_optional(env, 0x1FFF);
+  env.stop_oscillator(true);
+  env.run(2 * kUs);
+  env.stop_oscillator(false);
+
+  uint64_t level = 1;
+  bool released = false;
+  uint64_t last = 1;
+  Time release_time = 0;
+  env.watchers.push_back([&] {
+    if (!env.signal("rst_ctrl", level)) return;
+    if (last == 1 && level == 0 && !released) {
+      released = true;
+      release_time = env.now();
+      // a UART start bit lands in the first control cycle after the reset
+      env.uart[1]->send(Bytes{0x55});
+    }
+    last = level;
+  });
+  if (!env.run_until([&] { return released; }, 200 * kUs, 20 * kNs)) {
+    env.fail("rst_ctrl was not released after the oscillator came back");
+    return;
+  }
+  env.model.reset_control_domain();
+  for (auto& uart : env.uart) uart->set_bit_time(20000.0 * rimini::kDefaultBaudDivider);
+  mark_optional(env, 0x1FFF);
+  background.optional = false;
+  char line[80];
+  std::snprintf(line, sizeof line, "rst_ctrl released at %.3f us", release_time / 1e6);
+  env.note(line);
+
+  // the default telecommand path works again at the default rate, and the settings read their reset values
+  env.config_port = rimini::kPortSc0;
+  std::vector<uint32_t> values;
+  if (env.reg_read(reg::kScratch, 1, values) && values[0] != 0) env.fail("scratch kept its value through the reset");
+  if (!bring_up(env)) return;
+  run_with_background(env, traffic, background, 60 * kUs);
+  finish(env, 3000 * kUs, false);
+}
+TopTestRegistrar reset_ctrl_test("tb_r5_reset_ctrl", false, 3600, reset_ctrl);
+
+// R7: minimum frames fill Ethernet 0's buffer while its head waits for busy link 5, with no drop
+void min_burst(Env& env) {
+  Traffic traffic(env);
+  Flow& busy1 = traffic.add(1, port_bit(kLink0 + 5));
+  Flow& busy2 = traffic.add(2, port_bit(kLink0 + 5));
+  Flow& burst = traffic.add(0, port_bit(kLink0 + 5));
+  traffic.program();
+  for (int i = 0; i < 2; ++i) {
+    traffic.send(busy1, 9216);
+    traffic.send(busy2, 9216);
+  }
+  env.run(75 * kUs);
+  // 440 frames in 296 us is 6,600 words, within the 11,776-word buffer
+  for (int i = 0; i < 440; ++i) traffic.send(burst, 64);
+  env.run_until([&] { return env.phy[0]->idle(); }, 1000 * kUs);
+  finish(env, 3000 * kUs);
+}
+TopTestRegistrar min_burst_test("tb_r7_min_burst", false, 3600, min_burst);
+
+// R8: back-to-back maximum telecommands from both spacecraft computers, each writing 250 route entries,
+// then reads that check them; everything from the default tables at the fastest UART rate
+void max_telecommands(Env& env) {
+  auto telecommand = [&](int sc, uint16_t first, uint32_t seed) {
+    std::vector<uint32_t> words = {rimini::telecommand_word(rimini::tc::kOpWrite, 250, reg::kRoute + first)};
+    for (uint32_t n = 0; n < 250; ++n) words.push_back(((seed + n) * 2654435761u) & 0x3FFFF);
+    rimini::SpaceHeader header;
+    header.apid = rimini::kTelecommandApid;
+    Bytes data{0, 0};
+    for (uint32_t word : words) rimini::put32(data, word);
+    const Bytes space = rimini::space_packet(header, data);
+    if (space.size() != rimini::kMaxSpacePacket) env.fail("telecommand is not of maximum size");
+    env.sc_send(sc, rimini::uart_frame(space));
+  };
+  for (int round = 0; round < 2; ++round) {
+    telecommand(0, static_cast<uint16_t>(0x400 + 250 * round), 17 + round);
+    telecommand(1, static_cast<uint16_t>(0x600 + 250 * round), 91 + round);
+  }
+  env.run_until([&] { return env.uart[0]->idle() && env.uart[1]->idle(); }, 20000 * kUs);
+  if (!env.drain(2000 * kUs)) env.check_scoreboard_empty("telecommand replies");
+  const int saved = env.config_port;
+  std::vector<uint32_t> values;
+  for (int sc = 0; sc < 2; ++sc) {
+    env.config_port = rimini::kPortSc0 + sc;
+    env.reg_read(static_cast<uint16_t>(reg::kRoute + (sc ? 0x600 : 0x400)), 250, values);
+    env.reg_read(static_cast<uint16_t>(reg::kRoute + (sc ? 0x6FA : 0x4FA)), 250, values);
+  }
+  env.config_port = saved;
+  finish(env, 3000 * kUs);
+}
+TopTestRegistrar max_telecommands_test("tb_r8_max_telecommands", false, 7200, max_telecommands);
+
+// R9: directed sizes at every limit and every port type
+void oversize(Env& env) {
+  Traffic traffic(env);
+  Flow& board_to_mixed = traffic.add(kLink0 + 0, port_bit(0) | port_bit(kLink0 + 1));
+  Flow& board_to_eth = traffic.add(kLink0 + 0, port_bit(1), 1);
+  Flow& board_to_sc = traffic.add(kLink0 + 2, port_bit(rimini::kPortSc0) | port_bit(kLink0 + 3));
+  Flow& board_to_ctrl = traffic.add(kLink0 + 2, port_bit(rimini::kPortCtrl));
+  Flow& eth_to_link = traffic.add(2, port_bit(kLink0 + 4));
+  Flow& sc_to_link = traffic.add(rimini::kPortSc1, port_bit(kLink0 + 5));
+  traffic.program();
+
+  traffic.send(board_to_mixed, 9216);              // Ethernet cleared, link gets it
+  traffic.send(board_to_mixed, 9210);              // both
+  traffic.send(board_to_eth, 9210);                // the longest Ethernet egress frame, 9,216 bytes
+  traffic.send(board_to_eth, 9211);                // oversize, dropped
+  traffic.send(board_to_mixed, 9220);              // above the link limit, length error at ingress
+  traffic.send_space(board_to_sc, 1024 - 12);      // the longest spacecraft-computer packet
+  traffic.send_space(board_to_sc, 1024 - 12 + 4);  // spacecraft computer cleared, link 3 gets it
+  traffic.send_space(board_to_ctrl, 1100);         // above the control port limit, dropped
+  traffic.send(eth_to_link, 9216);                 // the longest frame
+  traffic.send(eth_to_link, 9217);                 // length error at ingress
+  traffic.send(eth_to_link, 63);                   // length error at ingress
+  traffic.send(sc_to_link, rimini::kMaxSpacePacket);      // the longest space packet
+  traffic.send(sc_to_link, rimini::kMaxSpacePacket + 4);  // header error
+  finish(env, 8000 * kUs);
+}
+TopTestRegistrar oversize_test("tb_r9_oversize", true, 3600, oversize);
+
+// R10: links at 0 and 300 ppm stay up under traffic; a stopped board clock takes its link down within
+// the limit, and the link rejoins when the clock returns
+EnvOptions ppm_options() {
+  EnvOptions options;
+  const double link[6] = {0, 300, -300, 0, 300, -300};
+  for (int l = 0; l < 6; ++l) options.link_ppm[l] = link[l];
+  return options;
+}
+
+void link_ppm(Env& env) {
+  if (!bring_up(env)) return;
+  Traffic traffic(env);
+  std::vector<Flow*> flows;
+  for (int l = 0; l < 6; ++l) {
+    flows.push_back(&traffic.add(kLink0 + l, port_bit(kLink0 + (l + 1) % 6)));
+    flows.push_back(&traffic.add(l % 4, port_bit(kLink0 + l)));
+  }
+  traffic.program();
+  for (auto& board : env.board) board->router_state_log.clear();
+  for (int round = 0; round < 6; ++round)
+    for (Flow* flow : flows) traffic.send(*flow, 1500 + 97 * round);
+  if (!finish(env, 2000 * kUs)) return;
+  for (int l = 0; l < 6; ++l)
+    if (!env.board[l]->router_state_log.empty())
+      env.fail("link " + std::to_string(l) + " changed state under traffic at " +
+               std::to_string(env.link_phy[l]->ppm()) + " ppm");
+
+  const Time stop = env.now();
+  env.link_phy[2]->stop_clock(true);
+  if (!env.run_until([&] { return env.board[2]->router_state() == BoardLink::kStateDown; }, 1000 * kUs, 100 * kNs)) {
+    env.fail("link 2 was not seen down within 1 ms of its clock stopping");
+    return;
+  }
+  char line[80];
+  std::snprintf(line, sizeof line, "stopped clock seen as link down after %.2f us", (env.now() - stop) / 1e6);
+  env.note(line);
+  env.link_phy[2]->stop_clock(false);
+  if (!wait_links_up(env, 1000 * kUs)) return;
+  traffic.send(*flows[4], 600);
+  traffic.send(*flows[5], 600);
+  finish(env, 1000 * kUs, false);
+}
+TopTestRegistrar link_ppm_test("tb_r10_link_ppm", true, 3600, link_ppm, ppm_options);
+
+}  // namespace
+}  // namespace tb
