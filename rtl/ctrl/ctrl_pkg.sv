@@ -10,11 +10,9 @@ package ctrl_pkg;
   localparam logic [15:0] REG_DISCRETE_OUT  = 16'h0005;
   localparam logic [15:0] REG_TIME_SECONDS  = 16'h0006;
   localparam logic [15:0] REG_TIME_TICKS    = 16'h0007;
-  localparam logic [15:0] REG_TIME_NEXT_PPS = 16'h0008;
+  localparam logic [15:0] REG_SECONDS_LOAD  = 16'h0008;
   localparam logic [15:0] REG_TIME_STATUS   = 16'h0009;
-  localparam logic [15:0] REG_HK_PERIOD     = 16'h000A;
-  localparam logic [15:0] REG_HK_RID        = 16'h000B;
-  localparam logic [15:0] REG_SCRATCH       = 16'h000C;
+  localparam logic [15:0] REG_SCRATCH       = 16'h000A;
   localparam logic [15:0] REG_REPLY_RID     = 16'h0010;
 
   localparam logic [31:0] ID_VALUE      = 32'h5249_4D49;
@@ -29,14 +27,24 @@ package ctrl_pkg;
   localparam logic [15:0] REG_SOURCE_CAM    = 16'h1900;
 
   // settings of ports 10 to 12, offsets in the port's 0x40-word block
-  localparam logic [5:0] PORT_CONTROL      = 6'h00;
-  localparam logic [5:0] PORT_BAUD_DIVIDER = 6'h04;
-  localparam logic [5:0] PORT_RX_GAP       = 6'h05;
+  localparam logic [15:0] REG_SC0_SETTINGS  = 16'h0680;
+  localparam logic [15:0] REG_SC1_SETTINGS  = 16'h06C0;
+  localparam logic [15:0] REG_CTRL_SETTINGS = 16'h0700;
+  localparam logic [5:0]  SC_CONTROL        = 6'h00;
+  localparam logic [5:0]  SC_BAUD_DIVIDER   = 6'h04;
+  localparam logic [5:0]  HK_CONTROL        = 6'h00;
+  localparam logic [5:0]  HK_PERIOD         = 6'h01;
+  localparam logic [5:0]  HK_RID            = 6'h02;
 
+  // reset values
   localparam logic [15:0] DEFAULT_BAUD_DIVIDER = 16'd434;
-  localparam logic [15:0] DEFAULT_RX_GAP       = 16'd200;
+  localparam logic [15:0] DEFAULT_HK_PERIOD    = 16'd1000;
+  localparam logic [10:0] DEFAULT_HK_RID       = 11'h7F3;
+  localparam logic [10:0] DEFAULT_REPLY_SC0    = 11'h7F1;
+  localparam logic [10:0] DEFAULT_REPLY_SC1    = 11'h7F2;
+  localparam logic [10:0] DEFAULT_TC_RID       = 11'h7F0;
 
-  // register targets
+  // register targets, by clock domain
   typedef enum logic [2:0] {
     TARGET_NONE,
     TARGET_LOCAL,
@@ -46,38 +54,70 @@ package ctrl_pkg;
     TARGET_LINK_RIGHT
   } target_t;
 
-  // Every address that decodes to a target is accepted by the telecommand
-  // decoder. Local addresses are decoded exactly, remote blocks as a whole.
-  function automatic target_t target_of(input logic [15:0] address);
-    if (address < 16'h0100) begin
-      if (address <= REG_SCRATCH) return TARGET_LOCAL;
-      if (address >= REG_REPLY_RID && address < REG_REPLY_RID + 16'd13) return TARGET_LOCAL;
-      return TARGET_NONE;
+  // Where an address lives, or TARGET_NONE when the access is not allowed:
+  // an unmapped address, or a write to a read-only register.
+  function automatic target_t target_of(input logic [15:0] address, input logic write);
+    logic [5:0] offset;
+    logic [3:0] port;
+    offset = address[5:0];
+    port   = 4'((address - REG_PORT_SETTINGS) >> 6);
+
+    // global
+    if (address <= REG_SCRATCH) begin
+      if (write && !(address == REG_DOMAIN_RESET || address == REG_DISCRETE_OUT ||
+                     address == REG_SECONDS_LOAD || address == REG_SCRATCH))
+        return TARGET_NONE;
+      return TARGET_LOCAL;
     end
+    if (address >= REG_REPLY_RID && address < REG_REPLY_RID + 16'd13) return TARGET_LOCAL;
+
+    // counters
     if (address >= REG_COUNTERS && address < REG_COUNTERS + 16'd208) return TARGET_CORE;
-    if (address >= 16'h0400 && address < 16'h0500) return TARGET_ETH;
-    if (address >= 16'h0500 && address < 16'h05C0) return TARGET_LINK_LEFT;
-    if (address >= 16'h05C0 && address < 16'h0680) return TARGET_LINK_RIGHT;
-    if (address >= 16'h0680 && address < 16'h0740) begin
-      if (address[5:0] == PORT_CONTROL) return TARGET_LOCAL;
-      if (address < 16'h0700 && (address[5:0] == PORT_BAUD_DIVIDER || address[5:0] == PORT_RX_GAP))
-        return TARGET_LOCAL;
+
+    // per-port settings
+    if (address >= REG_PORT_SETTINGS && address < REG_ROUTE) begin
+      if (port <= 4'd3) begin
+        if (offset <= 6'h03 || offset == 6'h05 || offset == 6'h07) return TARGET_ETH;
+        if (offset == 6'h06 && !write) return TARGET_ETH;
+        return TARGET_NONE;
+      end
+      if (port <= 4'd9) begin
+        if (offset == 6'h00 || ((offset == 6'h08 || offset == 6'h09) && !write))
+          return (port <= 4'd6) ? TARGET_LINK_LEFT : TARGET_LINK_RIGHT;
+        return TARGET_NONE;
+      end
+      if (port <= 4'd11) begin
+        if (offset == SC_CONTROL || offset == SC_BAUD_DIVIDER) return TARGET_LOCAL;
+        return TARGET_NONE;
+      end
+      if (port == 4'd12 && offset <= HK_RID) return TARGET_LOCAL;
       return TARGET_NONE;
     end
-    if (address >= REG_ROUTE && address < REG_DEST_MAC + 16'h0040) return TARGET_CORE;
+
+    // tables
+    if (address < REG_DEST_MAC + 16'h0040) return TARGET_CORE;
     if (address >= REG_SOURCE_CAM && address < REG_SOURCE_CAM + 16'h0100) return TARGET_ETH;
     return TARGET_NONE;
   endfunction
 
-  // counter causes 0 to 7, raised by the port
-  localparam int CAUSE_PACKET_IN      = 0;
-  localparam int CAUSE_BAD_CHECK      = 1;
-  localparam int CAUSE_TRUNCATED      = 2;
-  localparam int CAUSE_TOO_LONG       = 3;
-  localparam int CAUSE_NO_ROOM        = 4;
-  localparam int CAUSE_UNKNOWN_SOURCE = 5;
-  localparam int CAUSE_BAD_FORMAT     = 6;
-  localparam int CAUSE_EGRESS_DISCARD = 7;
+  // causes 0 to 7 of a spacecraft-computer port
+  localparam int SC_COMMITTED      = 0;
+  localparam int SC_SENT           = 1;
+  localparam int SC_CRC_ERROR      = 2;
+  localparam int SC_HEADER_ERROR   = 3;
+  localparam int SC_RECEIVE_ERROR  = 4;
+  localparam int SC_NO_ROOM        = 5;
+  localparam int SC_EGRESS_DISCARD = 6;
+  localparam int SC_UNKNOWN_APID   = 7;
+
+  // causes 0 to 7 of the control port
+  localparam int CP_COMMITTED      = 0;
+  localparam int CP_EXECUTED       = 1;
+  localparam int CP_NONZERO_STATUS = 2;
+  localparam int CP_HK_SENT        = 3;
+  localparam int CP_FROM_ITSELF    = 4;
+  localparam int CP_NO_ROOM        = 5;
+  localparam int CP_EGRESS_DISCARD = 6;
 
   localparam int NUM_COUNTERS = 13 * 16;
 
@@ -87,10 +127,10 @@ package ctrl_pkg;
 
   localparam logic [3:0] STATUS_OK          = 4'd0;
   localparam logic [3:0] STATUS_BAD_ADDRESS = 4'd1;
-  localparam logic [3:0] STATUS_BAD_OPCODE  = 4'd2;
+  localparam logic [3:0] STATUS_BAD_COMMAND = 4'd2;
   localparam logic [3:0] STATUS_TRUNCATED   = 4'd3;
-  localparam logic [3:0] STATUS_NO_RESPONSE = 4'd4;
-  localparam logic [3:0] STATUS_REPLY_FULL  = 4'd5;
+  localparam logic [3:0] STATUS_REPLY_FULL  = 4'd4;
+  localparam logic [3:0] STATUS_NO_RESPONSE = 4'd5;
 
   // space packets on the spacecraft-computer UARTs
   localparam logic [31:0] SYNC_MARKER = 32'h1ACF_FC1D;

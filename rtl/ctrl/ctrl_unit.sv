@@ -94,8 +94,8 @@ module ctrl_unit (
   logic [31:0] rb_rdata;
   logic        rb_done;
   logic        rb_error;
-  logic [5:0]  target_ready;
   target_t     rb_target;
+  logic [5:0]  target_ready;
 
   logic [31:0] local_rdata, core_rdata, eth_rdata, lwl_rdata, lwr_rdata;
   logic        local_done, core_done, eth_done, lwl_done, lwr_done;
@@ -103,16 +103,7 @@ module ctrl_unit (
   logic        core_ready, eth_ready, lwl_ready, lwr_ready;
   logic        none_done;
 
-  assign rb_target = target_of(rb_addr);
-
-  always_ff @(posedge clk_ctrl or posedge rst_ctrl) begin
-    if (rst_ctrl) none_done <= 1'b0;
-    else          none_done <= (rb_write || rb_read) && rb_target == TARGET_NONE;
-  end
-
-  assign rb_done  = local_done || core_done || eth_done || lwl_done || lwr_done || none_done;
-  assign rb_error = core_error || eth_error || lwl_error || lwr_error || none_done;
-  assign rb_rdata = local_rdata | core_rdata | eth_rdata | lwl_rdata | lwr_rdata;
+  assign rb_target = target_of(rb_addr, rb_write);
 
   always_comb begin
     target_ready                    = '0;
@@ -122,6 +113,15 @@ module ctrl_unit (
     target_ready[TARGET_LINK_LEFT]  = lwl_ready;
     target_ready[TARGET_LINK_RIGHT] = lwr_ready;
   end
+
+  always_ff @(posedge clk_ctrl or posedge rst_ctrl) begin
+    if (rst_ctrl) none_done <= 1'b0;
+    else          none_done <= (rb_write || rb_read) && rb_target == TARGET_NONE;
+  end
+
+  assign rb_done  = local_done || core_done || eth_done || lwl_done || lwr_done || none_done;
+  assign rb_error = core_error || eth_error || lwl_error || lwr_error || none_done;
+  assign rb_rdata = local_rdata | core_rdata | eth_rdata | lwl_rdata | lwr_rdata;
 
   // bridges
   logic [15:0] core_addr;
@@ -173,18 +173,16 @@ module ctrl_unit (
   // global registers
   logic [12:0]       port_up_ctrl;
   logic [4:0]        disc_in_ctrl;
-  logic              time_set_now, time_set_next;
-  logic [31:0]       time_set_seconds;
-  logic [31:0]       time_seconds, time_ticks, time_next_seconds;
-  logic              time_next_armed, pps_present;
-  logic [15:0]       pps_count;
+  logic              time_load;
+  logic [31:0]       time_load_value;
+  logic [31:0]       time_seconds, time_ticks, time_load_seconds;
+  logic              time_load_armed, pps_level, pps_present;
   logic [12:0][10:0] reply_rid;
+  logic [1:0]        sc_enable;
+  logic [1:0][15:0]  baud_divider;
+  logic              hk_enable, hk_restart;
   logic [15:0]       hk_period_ms;
   logic [10:0]       hk_rid;
-  logic [31:0]       scratch;
-  logic [2:0]        port_enable;
-  logic [1:0][15:0]  baud_divider;
-  logic [1:0][15:0]  rx_gap;
 
   cdc_sync #(.WIDTH(13)) port_up_synchronizer (.clk(clk_ctrl), .rst(rst_ctrl), .d(port_up_all), .q(port_up_ctrl));
   cdc_sync #(.WIDTH(5))  disc_synchronizer (.clk(clk_ctrl), .rst(rst_ctrl), .d(disc_in), .q(disc_in_ctrl));
@@ -194,19 +192,19 @@ module ctrl_unit (
     .reg_addr(rb_addr), .reg_wdata(rb_wdata),
     .reg_write(rb_write && rb_target == TARGET_LOCAL), .reg_read(rb_read && rb_target == TARGET_LOCAL),
     .reg_rdata(local_rdata), .reg_done(local_done),
-    .soft_reset_req, .port_up(port_up_ctrl), .disc_in(disc_in_ctrl), .disc_out,
-    .time_set_now, .time_set_next, .time_set_seconds,
-    .time_seconds, .time_ticks, .time_next_seconds, .time_next_armed, .pps_count, .pps_present,
-    .reply_rid, .hk_period_ms, .hk_rid, .scratch,
-    .port_enable, .baud_divider, .rx_gap
+    .soft_reset_req, .domain_ready({lwr_ready, lwl_ready, eth_ready, core_ready}),
+    .port_up(port_up_ctrl), .disc_in(disc_in_ctrl), .disc_out,
+    .time_load, .time_load_value, .time_seconds, .time_ticks, .time_load_seconds, .time_load_armed,
+    .pps_level, .pps_present,
+    .reply_rid, .sc_enable, .baud_divider, .hk_enable, .hk_period_ms, .hk_restart, .hk_rid
   );
 
   // mission time
   mission_time clock (
     .clk_ctrl, .rst_ctrl, .pps_in,
-    .set_now(time_set_now), .set_next(time_set_next), .set_seconds(time_set_seconds),
-    .seconds(time_seconds), .ticks(time_ticks), .next_seconds(time_next_seconds),
-    .next_armed(time_next_armed), .pps_count, .pps_present,
+    .load(time_load), .load_value(time_load_value),
+    .seconds(time_seconds), .ticks(time_ticks), .load_seconds(time_load_seconds),
+    .load_armed(time_load_armed), .pps_level, .pps_present,
     .clk_core, .mission_time_core
   );
 
@@ -252,7 +250,7 @@ module ctrl_unit (
 
     sc_port #(.PORT(4'(10 + s))) port (
       .clk_ctrl, .rst_ctrl, .rxd(sc_rxd[s]), .txd(sc_txd[s]),
-      .enable(port_enable[s]), .baud_divider(baud_divider[s]), .rx_gap(rx_gap[s]),
+      .enable(sc_enable[s]), .baud_divider(baud_divider[s]),
       .apid_read(lookup_read[s]), .apid_addr(lookup_addr[s]), .apid_done(lookup_done[s]),
       .apid_error(lookup_error[s]), .apid_entry(lookup_rdata[s][11:0]),
       .clk_core, .rst_core,
@@ -276,23 +274,12 @@ module ctrl_unit (
   end
 
   // control port
-  logic [7:0][31:0] hk_word;
-
-  assign hk_word = {
-    scratch,
-    {29'd0, port_enable},
-    VERSION_VALUE,
-    {14'd0, pps_present, time_next_armed, pps_count},
-    {11'd0, disc_out, 11'd0, disc_in_ctrl},
-    {19'd0, port_up_ctrl},
-    time_ticks,
-    time_seconds
-  };
-
   ctrl_port control (
-    .clk_ctrl, .rst_ctrl, .enable(port_enable[2]),
-    .rb_addr, .rb_wdata, .rb_write, .rb_read, .rb_rdata, .rb_done, .rb_error, .target_ready,
-    .reply_rid, .hk_period_ms, .hk_rid, .hk_word,
+    .clk_ctrl, .rst_ctrl,
+    .rb_addr, .rb_wdata, .rb_write, .rb_read, .rb_rdata, .rb_done, .rb_error, .target_ready, .core_ready,
+    .reply_rid, .hk_enable, .hk_period_ms, .hk_restart, .hk_rid,
+    .hk_seconds(time_seconds), .hk_ticks(time_ticks),
+    .hk_status({7'd0, pps_present, 3'd0, disc_in_ctrl, 3'd0, port_up_ctrl}),
     .clk_core, .rst_core,
     .ib_rd_en(ib_rd_en[2]), .ib_rd_addr(ib_rd_addr[2]), .ib_rd_word(ib_rd_word[2]),
     .ib_commit_ptr(ib_commit_ptr[2]), .ib_release_ptr(ib_release_ptr[2]), .ib_core_ready(ib_core_ready[2]),

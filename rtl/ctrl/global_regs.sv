@@ -11,123 +11,136 @@ module global_regs (
   output logic              reg_done,
 
   output logic [3:0]        soft_reset_req,
+  input  logic [3:0]        domain_ready,
   input  logic [12:0]       port_up,
   input  logic [4:0]        disc_in,
   output logic [4:0]        disc_out,
 
-  output logic              time_set_now,
-  output logic              time_set_next,
-  output logic [31:0]       time_set_seconds,
+  output logic              time_load,
+  output logic [31:0]       time_load_value,
   input  logic [31:0]       time_seconds,
   input  logic [31:0]       time_ticks,
-  input  logic [31:0]       time_next_seconds,
-  input  logic              time_next_armed,
-  input  logic [15:0]       pps_count,
+  input  logic [31:0]       time_load_seconds,
+  input  logic              time_load_armed,
+  input  logic              pps_level,
   input  logic              pps_present,
 
   output logic [12:0][10:0] reply_rid,
-  output logic [15:0]       hk_period_ms,
-  output logic [10:0]       hk_rid,
-  output logic [31:0]       scratch,
-
-  output logic [2:0]        port_enable,
+  output logic [1:0]        sc_enable,
   output logic [1:0][15:0]  baud_divider,
-  output logic [1:0][15:0]  rx_gap
+  output logic              hk_enable,
+  output logic [15:0]       hk_period_ms,
+  output logic              hk_restart,
+  output logic [10:0]       hk_rid
 );
 
   import ctrl_pkg::*;
 
-  logic [31:0] ticks_snapshot;
-  logic [31:0] time_status;
-  logic        in_ports;
-  logic [1:0]  port_index;
-  logic [5:0]  offset;
-
-  assign time_status = {14'd0, pps_present, time_next_armed, pps_count};
-  assign in_ports    = reg_addr >= 16'h0680 && reg_addr < 16'h0740;
-  assign port_index  = 2'((reg_addr - 16'h0680) >> 6);
-  assign offset      = reg_addr[5:0];
+  // domain reset: a bit stays set until its domain has gone into reset and
+  // come out again
+  logic [3:0] reset_pending;
+  logic [3:0] reset_seen;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      reg_rdata        <= '0;
-      reg_done         <= 1'b0;
-      soft_reset_req   <= '0;
-      disc_out         <= '0;
-      time_set_now     <= 1'b0;
-      time_set_next    <= 1'b0;
-      time_set_seconds <= '0;
-      ticks_snapshot   <= '0;
-      reply_rid        <= '0;
-      hk_period_ms     <= '0;
-      hk_rid           <= '0;
-      scratch          <= '0;
-      port_enable      <= '1;
-      baud_divider     <= {2{DEFAULT_BAUD_DIVIDER}};
-      rx_gap           <= {2{DEFAULT_RX_GAP}};
+      reset_pending <= '0;
+      reset_seen    <= '0;
+    end else begin
+      for (int d = 0; d < 4; d++) begin
+        if (reg_write && reg_addr == REG_DOMAIN_RESET && reg_wdata[d]) begin
+          reset_pending[d] <= 1'b1;
+          reset_seen[d]    <= 1'b0;
+        end else if (reset_pending[d]) begin
+          if (!domain_ready[d])   reset_seen[d] <= 1'b1;
+          else if (reset_seen[d]) reset_pending[d] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // accesses
+  logic [31:0] ticks_latched;
+  logic        sc_index;
+  logic        in_sc;
+  logic        in_ctrl;
+  logic        in_reply;
+  logic [3:0]  reply_index;
+
+  assign in_sc       = reg_addr >= REG_SC0_SETTINGS && reg_addr < REG_CTRL_SETTINGS;
+  assign in_ctrl     = reg_addr >= REG_CTRL_SETTINGS && reg_addr < REG_CTRL_SETTINGS + 16'h0040;
+  assign sc_index    = reg_addr[6];
+  assign in_reply    = reg_addr >= REG_REPLY_RID && reg_addr < REG_REPLY_RID + 16'd13;
+  assign reply_index = reg_addr[3:0];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      reg_rdata       <= '0;
+      reg_done        <= 1'b0;
+      soft_reset_req  <= '0;
+      disc_out        <= '0;
+      time_load       <= 1'b0;
+      time_load_value <= '0;
+      ticks_latched   <= '0;
+      reply_rid       <= '0;
+      reply_rid[10]   <= DEFAULT_REPLY_SC0;
+      reply_rid[11]   <= DEFAULT_REPLY_SC1;
+      sc_enable       <= '1;
+      baud_divider    <= {2{DEFAULT_BAUD_DIVIDER}};
+      hk_enable       <= 1'b1;
+      hk_period_ms    <= DEFAULT_HK_PERIOD;
+      hk_restart      <= 1'b0;
+      hk_rid          <= DEFAULT_HK_RID;
     end else begin
       reg_rdata      <= '0;
       reg_done       <= reg_write || reg_read;
       soft_reset_req <= '0;
-      time_set_now   <= 1'b0;
-      time_set_next  <= 1'b0;
+      time_load      <= 1'b0;
+      hk_restart     <= 1'b0;
 
-      // writes
       if (reg_write) begin
         case (reg_addr)
-          REG_DOMAIN_RESET:  soft_reset_req <= reg_wdata[3:0];
-          REG_DISCRETE_OUT:  disc_out <= reg_wdata[4:0];
-          REG_TIME_SECONDS: begin
-            time_set_now     <= 1'b1;
-            time_set_seconds <= reg_wdata;
+          REG_DOMAIN_RESET: soft_reset_req <= reg_wdata[3:0];
+          REG_DISCRETE_OUT: disc_out <= reg_wdata[4:0];
+          REG_SECONDS_LOAD: begin
+            time_load       <= 1'b1;
+            time_load_value <= reg_wdata;
           end
-          REG_TIME_NEXT_PPS: begin
-            time_set_next    <= 1'b1;
-            time_set_seconds <= reg_wdata;
-          end
-          REG_HK_PERIOD:     hk_period_ms <= reg_wdata[15:0];
-          REG_HK_RID:        hk_rid <= reg_wdata[10:0];
-          REG_SCRATCH:       scratch <= reg_wdata;
-          default: begin
-            if (reg_addr >= REG_REPLY_RID && reg_addr < REG_REPLY_RID + 16'd13)
-              reply_rid[4'(reg_addr - REG_REPLY_RID)] <= reg_wdata[10:0];
-            if (in_ports) begin
-              if (offset == PORT_CONTROL) port_enable[port_index] <= reg_wdata[0];
-              if (port_index != 2'd2 && offset == PORT_BAUD_DIVIDER) baud_divider[port_index[0]] <= reg_wdata[15:0];
-              if (port_index != 2'd2 && offset == PORT_RX_GAP)       rx_gap[port_index[0]] <= reg_wdata[15:0];
-            end
-          end
+          default: ;
         endcase
+        if (in_reply) reply_rid[reply_index] <= reg_wdata[10:0];
+        if (in_sc && reg_addr[5:0] == SC_CONTROL)      sc_enable[sc_index] <= reg_wdata[0];
+        if (in_sc && reg_addr[5:0] == SC_BAUD_DIVIDER) baud_divider[sc_index] <= reg_wdata[15:0];
+        if (in_ctrl && reg_addr[5:0] == HK_CONTROL)    hk_enable <= reg_wdata[0];
+        if (in_ctrl && reg_addr[5:0] == HK_PERIOD) begin
+          hk_period_ms <= reg_wdata[15:0];
+          hk_restart   <= 1'b1;
+        end
+        if (in_ctrl && reg_addr[5:0] == HK_RID)        hk_rid <= reg_wdata[10:0];
       end
 
-      // reads
       if (reg_read) begin
         case (reg_addr)
           REG_ID:            reg_rdata <= ID_VALUE;
           REG_VERSION:       reg_rdata <= VERSION_VALUE;
+          REG_DOMAIN_RESET:  reg_rdata <= {28'd0, reset_pending};
           REG_PORT_UP:       reg_rdata <= {19'd0, port_up};
-          REG_DISCRETE_IN:   reg_rdata <= {27'd0, disc_in};
+          REG_DISCRETE_IN:   reg_rdata <= {23'd0, pps_level, 3'd0, disc_in};
           REG_DISCRETE_OUT:  reg_rdata <= {27'd0, disc_out};
           REG_TIME_SECONDS: begin
-            reg_rdata      <= time_seconds;
-            ticks_snapshot <= time_ticks;
+            reg_rdata     <= time_seconds;
+            ticks_latched <= time_ticks;
           end
-          REG_TIME_TICKS:    reg_rdata <= ticks_snapshot;
-          REG_TIME_NEXT_PPS: reg_rdata <= time_next_seconds;
-          REG_TIME_STATUS:   reg_rdata <= time_status;
-          REG_HK_PERIOD:     reg_rdata <= {16'd0, hk_period_ms};
-          REG_HK_RID:        reg_rdata <= {21'd0, hk_rid};
-          REG_SCRATCH:       reg_rdata <= scratch;
-          default: begin
-            if (reg_addr >= REG_REPLY_RID && reg_addr < REG_REPLY_RID + 16'd13)
-              reg_rdata <= {21'd0, reply_rid[4'(reg_addr - REG_REPLY_RID)]};
-            if (in_ports) begin
-              if (offset == PORT_CONTROL) reg_rdata <= {31'd0, port_enable[port_index]};
-              if (port_index != 2'd2 && offset == PORT_BAUD_DIVIDER) reg_rdata <= {16'd0, baud_divider[port_index[0]]};
-              if (port_index != 2'd2 && offset == PORT_RX_GAP)       reg_rdata <= {16'd0, rx_gap[port_index[0]]};
-            end
-          end
+          REG_TIME_TICKS:    reg_rdata <= ticks_latched;
+          REG_SECONDS_LOAD:  reg_rdata <= time_load_seconds;
+          REG_TIME_STATUS:   reg_rdata <= {30'd0, time_load_armed, pps_present};
+          default: ;
         endcase
+        if (in_reply) reg_rdata <= {21'd0, reply_rid[reply_index]};
+        if (in_sc && reg_addr[5:0] == SC_CONTROL)      reg_rdata <= {31'd0, sc_enable[sc_index]};
+        if (in_sc && reg_addr[5:0] == SC_BAUD_DIVIDER) reg_rdata <= {16'd0, baud_divider[sc_index]};
+        if (in_ctrl && reg_addr[5:0] == HK_CONTROL)    reg_rdata <= {31'd0, hk_enable};
+        if (in_ctrl && reg_addr[5:0] == HK_PERIOD)     reg_rdata <= {16'd0, hk_period_ms};
+        if (in_ctrl && reg_addr[5:0] == HK_RID)        reg_rdata <= {21'd0, hk_rid};
       end
     end
   end

@@ -3,22 +3,22 @@
 // Ticks of 20 ns count within the second and wrap at 50,000,000. A PPS rising
 // edge zeroes the ticks, and it also steps the seconds unless the ticks
 // wrapped less than half a second before, so a fast or slow oscillator never
-// counts a second twice or drops one. Seconds written for the next PPS are
-// loaded at that edge. The core copy crosses whole through a handshake, so
-// it is never torn, and it trails the control clock by a few ticks.
+// counts a second twice or drops one. A loaded seconds value replaces the
+// step at the next start of a second. The core copy crosses whole through a
+// handshake, so it is never torn, and it trails the control clock by a few
+// ticks.
 module mission_time (
   input  logic        clk_ctrl,
   input  logic        rst_ctrl,
   input  logic        pps_in,
 
-  input  logic        set_now,
-  input  logic        set_next,
-  input  logic [31:0] set_seconds,
+  input  logic        load,
+  input  logic [31:0] load_value,
   output logic [31:0] seconds,
   output logic [31:0] ticks,
-  output logic [31:0] next_seconds,
-  output logic        next_armed,
-  output logic [15:0] pps_count,
+  output logic [31:0] load_seconds,
+  output logic        load_armed,
+  output logic        pps_level,
   output logic        pps_present,
 
   input  logic        clk_core,
@@ -40,43 +40,45 @@ module mission_time (
 
   // time
   logic [26:0] since_pps;
+  logic        second_starts;
+  logic [31:0] seconds_next;
+
+  assign pps_level     = pps_sync;
+  assign second_starts = pps_edge || ticks == LAST_TICK;
+
+  always_comb begin
+    seconds_next = seconds;
+    if (load_armed)                                     seconds_next = load_seconds;
+    else if (!pps_edge || ticks >= HALF_SECOND)         seconds_next = seconds + 1'b1;
+  end
 
   always_ff @(posedge clk_ctrl or posedge rst_ctrl) begin
     if (rst_ctrl) begin
       pps_last     <= 1'b0;
       seconds      <= '0;
       ticks        <= '0;
-      next_seconds <= '0;
-      next_armed   <= 1'b0;
-      pps_count    <= '0;
+      load_seconds <= '0;
+      load_armed   <= 1'b0;
       pps_present  <= 1'b0;
       since_pps    <= '0;
     end else begin
       pps_last <= pps_sync;
 
-      if (set_now) begin
-        seconds <= set_seconds;
+      if (second_starts) begin
         ticks   <= '0;
-      end else if (pps_edge) begin
-        ticks <= '0;
-        if (next_armed)                seconds <= next_seconds;
-        else if (ticks >= HALF_SECOND) seconds <= seconds + 1'b1;
-      end else if (ticks == LAST_TICK) begin
-        ticks   <= '0;
-        seconds <= seconds + 1'b1;
+        seconds <= seconds_next;
       end else begin
         ticks <= ticks + 1'b1;
       end
 
-      if (set_next) begin
-        next_seconds <= set_seconds;
-        next_armed   <= 1'b1;
-      end else if (pps_edge) begin
-        next_armed <= 1'b0;
+      if (load) begin
+        load_seconds <= load_value;
+        load_armed   <= 1'b1;
+      end else if (second_starts) begin
+        load_armed <= 1'b0;
       end
 
       if (pps_edge) begin
-        pps_count   <= pps_count + 1'b1;
         pps_present <= 1'b1;
         since_pps   <= '0;
       end else if (since_pps == PPS_LOST) begin

@@ -43,12 +43,19 @@ module route_tables (
   (* no_rw_check *) logic [11:0] apid_mem  [2048];
   logic [47:0] mac_mem [32];
 
+  // configuration contents, with the default entries for telecommand,
+  // reply and housekeeping traffic of the spacecraft computers
   initial begin
     for (int i = 0; i < 2048; i++) begin
       route_mem[i] = '0;
       apid_mem[i]  = '0;
     end
     for (int i = 0; i < 32; i++) mac_mem[i] = '0;
+    route_mem[DEFAULT_TC_RID]    = 18'(1 << 12);
+    route_mem[DEFAULT_REPLY_SC0] = 18'(1 << 10);
+    route_mem[DEFAULT_REPLY_SC1] = 18'(1 << 11);
+    route_mem[DEFAULT_HK_RID]    = 18'((1 << 10) | (1 << 11));
+    apid_mem[DEFAULT_TC_RID]     = {1'b1, DEFAULT_TC_RID};
   end
 
   // register access decode
@@ -245,8 +252,13 @@ module route_tables (
   // register access
   logic [31:0] mac_high_staged;
 
+  initial mac_high_staged = '0;
+
+  // The staged high word has no reset, because tables keep their contents
+  // through a core reset.
   always_ff @(posedge clk) begin
-    if (reg_write && in_mac && reg_addr[0]) mac_mem[reg_addr[5:1]] <= {mac_high_staged, reg_wdata[15:0]};
+    if (reg_write && in_mac && !reg_addr[0]) mac_high_staged <= reg_wdata;
+    if (reg_write && in_mac && reg_addr[0])  mac_mem[reg_addr[5:1]] <= {mac_high_staged, reg_wdata[15:0]};
   end
   logic        apid_read_pipe;
   logic        apid_read_done;
@@ -262,7 +274,6 @@ module route_tables (
       apid_b_wdata      <= '0;
       apid_read_pipe    <= 1'b0;
       apid_read_done    <= 1'b0;
-      mac_high_staged   <= '0;
       reg_done          <= 1'b0;
       reg_rdata         <= '0;
     end else begin
@@ -294,7 +305,6 @@ module route_tables (
 
       if (reg_strobe && in_mac) begin
         reg_done <= 1'b1;
-        if (reg_write && !reg_addr[0]) mac_high_staged <= reg_wdata;
         if (reg_read) reg_rdata <= reg_addr[0] ? {16'h0000, mac_mem[reg_addr[5:1]][15:0]}
                                                : mac_mem[reg_addr[5:1]][47:16];
       end

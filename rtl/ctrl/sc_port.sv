@@ -6,7 +6,9 @@
 // core's APID table during the body, and the packet is committed with the
 // routing ID from that entry once the CRC is good, or rolled back. The
 // transmitter sends each whole packet from the egress buffer, the payload
-// after the router header, framed by the sync marker and the CRC.
+// after the router header, framed by the sync marker and the CRC. It first
+// holds the payload's first word and peeks at the second, so a payload that is
+// not a space packet of its own length is discarded before a byte is sent.
 module sc_port #(
   parameter logic [3:0] PORT = 4'd10
 ) (
@@ -16,7 +18,6 @@ module sc_port #(
   output logic        txd,
   input  logic        enable,
   input  logic [15:0] baud_divider,
-  input  logic [15:0] rx_gap,
 
   output logic        apid_read,
   output logic [15:0] apid_addr,
@@ -73,21 +74,26 @@ module sc_port #(
     .rd_clk(clk_ctrl), .rd_rst(rst_ctrl), .rd_valid, .rd_word, .rd_ready
   );
 
-  // UART
-  logic       rx_valid;
+  // UART, with dividers below 16 taken as 16
+  localparam logic [15:0] GAP_LIMIT = 16'd1024;
+
+  logic [15:0] divider;
+  logic        rx_valid;
   logic [7:0] rx_byte;
   logic       rx_frame_error;
   logic       tx_valid;
   logic [7:0] tx_byte;
   logic       tx_ready;
 
+  assign divider = (baud_divider < 16'd16) ? 16'd16 : baud_divider;
+
   sc_uart_rx uart_rx (
-    .clk(clk_ctrl), .rst(rst_ctrl), .rxd, .divider(baud_divider),
+    .clk(clk_ctrl), .rst(rst_ctrl), .rxd, .divider,
     .byte_valid(rx_valid), .byte_data(rx_byte), .frame_error(rx_frame_error)
   );
 
   sc_uart_tx uart_tx (
-    .clk(clk_ctrl), .rst(rst_ctrl), .divider(baud_divider),
+    .clk(clk_ctrl), .rst(rst_ctrl), .divider,
     .byte_valid(tx_valid), .byte_data(tx_byte), .byte_ready(tx_ready), .txd
   );
 
@@ -100,7 +106,7 @@ module sc_port #(
     else          tick_timer <= bit_tick ? '0 : tick_timer + 1'b1;
   end
 
-  assign bit_tick = tick_timer >= baud_divider - 1'b1;
+  assign bit_tick = tick_timer >= divider - 1'b1;
 
   // receive
   typedef enum logic [2:0] {R_HUNT, R_HEADER, R_BODY, R_CRC, R_DECIDE, R_SKIP} rx_state_t;
@@ -118,7 +124,7 @@ module sc_port #(
   logic [16:0] skip_left;
   logic [15:0] gap;
   logic        written;
-  logic [6:0]  rx_event;
+  logic [7:0]  port_event;
 
   logic        lookup_start;
   logic        lookup_busy;
@@ -142,7 +148,7 @@ module sc_port #(
       skip_left    <= '0;
       gap          <= '0;
       written      <= 1'b0;
-      rx_event     <= '0;
+      port_event   <= '0;
       wr_valid     <= 1'b0;
       wr_word      <= '0;
       wr_commit    <= 1'b0;
@@ -151,7 +157,7 @@ module sc_port #(
       lookup_start <= 1'b0;
       lookup_apid  <= '0;
     end else begin
-      rx_event     <= '0;
+      port_event   <= '0;
       wr_valid     <= 1'b0;
       wr_commit    <= 1'b0;
       wr_rollback  <= 1'b0;
@@ -181,16 +187,16 @@ module sc_port #(
             if (index == 11'd5) begin
               sync_shift <= '0;
               if (header_now[47:45] != 3'b000) begin
-                rx_event[CAUSE_BAD_FORMAT] <= 1'b1;
+                port_event[SC_HEADER_ERROR] <= 1'b1;
                 rx_state <= R_HUNT;
               end else if (header_total > 17'(MAX_SPACE_PACKET)) begin
-                rx_event[CAUSE_TOO_LONG] <= 1'b1;
+                port_event[SC_HEADER_ERROR] <= 1'b1;
                 rx_state <= R_HUNT;
               end else if (header_total[1:0] != 2'b00) begin
-                rx_event[CAUSE_BAD_FORMAT] <= 1'b1;
+                port_event[SC_HEADER_ERROR] <= 1'b1;
                 rx_state <= R_HUNT;
               end else if (!wr_ready || {7'd0, wr_free_words} < (header_total >> 2)) begin
-                rx_event[CAUSE_NO_ROOM] <= 1'b1;
+                port_event[SC_NO_ROOM] <= 1'b1;
                 skip_left <= header_total - 17'd4;
                 rx_state  <= R_SKIP;
               end else begin
@@ -236,14 +242,14 @@ module sc_port #(
             rx_state <= R_HUNT;
             if (crc != 16'h0000) begin
               wr_rollback <= 1'b1;
-              rx_event[CAUSE_BAD_CHECK] <= 1'b1;
+              port_event[SC_CRC_ERROR] <= 1'b1;
             end else if (!lookup_ok) begin
               wr_rollback <= 1'b1;
-              rx_event[CAUSE_UNKNOWN_SOURCE] <= 1'b1;
+              port_event[SC_UNKNOWN_APID] <= 1'b1;
             end else begin
               wr_commit <= 1'b1;
               wr_header <= {lookup_rid, PORT, 3'b000, 14'(total + 17'd12)};
-              rx_event[CAUSE_PACKET_IN] <= 1'b1;
+              port_event[SC_COMMITTED] <= 1'b1;
             end
           end
         end
@@ -258,15 +264,15 @@ module sc_port #(
 
       // a stalled or broken byte ends the packet
       if (rx_state inside {R_HEADER, R_BODY, R_CRC, R_SKIP} &&
-          (rx_frame_error || gap >= rx_gap)) begin
+          (rx_frame_error || gap > GAP_LIMIT)) begin
         rx_state   <= R_HUNT;
         sync_shift <= '0;
         if (rx_state != R_SKIP) begin
-          rx_event                 <= '0;
-          rx_event[CAUSE_TRUNCATED] <= 1'b1;
-          wr_valid                 <= 1'b0;
-          lookup_start             <= 1'b0;
-          wr_rollback              <= written;
+          port_event                   <= '0;
+          port_event[SC_RECEIVE_ERROR] <= 1'b1;
+          wr_valid                     <= 1'b0;
+          lookup_start                 <= 1'b0;
+          wr_rollback                  <= written;
         end
       end
     end
@@ -296,15 +302,20 @@ module sc_port #(
   end
 
   // transmit
-  typedef enum logic [2:0] {T_IDLE, T_TIME, T_SYNC, T_DATA, T_CRC, T_DISCARD} tx_state_t;
+  typedef enum logic [3:0] {
+    T_IDLE, T_TIME, T_FIRST, T_CHECK, T_SYNC, T_HELD, T_DATA, T_CRC, T_DISCARD
+  } tx_state_t;
 
-  tx_state_t  tx_state;
-  logic [1:0] byte_index;
-  logic [1:0] last_byte;
-  logic [1:0] time_left;
-  logic       payload_empty;
+  tx_state_t   tx_state;
+  logic [1:0]  byte_index;
+  logic [1:0]  last_byte;
+  logic        time_left;
+  logic [13:0] payload_bytes;
+  logic [31:0] held_word;
   logic [15:0] tx_crc;
-  logic       tx_take;
+  logic        tx_take;
+  logic        tx_sent;
+  logic        tx_discard;
 
   assign last_byte = (rd_word[33] && rd_word[35:34] != 2'd0) ? rd_word[35:34] - 1'b1 : 2'd3;
   assign tx_take   = tx_valid && tx_ready;
@@ -316,6 +327,10 @@ module sc_port #(
       T_SYNC: begin
         tx_valid = 1'b1;
         tx_byte  = SYNC_MARKER[{~byte_index, 3'b000} +: 8];
+      end
+      T_HELD: begin
+        tx_valid = 1'b1;
+        tx_byte  = held_word[{~byte_index, 3'b000} +: 8];
       end
       T_DATA: begin
         tx_valid = rd_valid && !rd_ready;
@@ -333,37 +348,67 @@ module sc_port #(
     if (rst_ctrl) begin
       tx_state      <= T_IDLE;
       byte_index    <= '0;
-      time_left     <= '0;
-      payload_empty <= 1'b0;
+      time_left     <= 1'b0;
+      payload_bytes <= '0;
+      held_word     <= '0;
       tx_crc        <= '1;
       rd_ready      <= 1'b0;
+      tx_sent       <= 1'b0;
+      tx_discard    <= 1'b0;
     end else begin
-      rd_ready <= 1'b0;
+      rd_ready   <= 1'b0;
+      tx_sent    <= 1'b0;
+      tx_discard <= 1'b0;
 
       case (tx_state)
         T_IDLE: begin
           if (rd_valid && !rd_ready) begin
             rd_ready <= 1'b1;
-            if (!rd_word[32] || rd_word[33]) begin
-              tx_state <= T_IDLE;
-            end else if (!enable) begin
-              tx_state <= T_DISCARD;
-            end else begin
-              time_left <= 2'd2;
-              tx_state  <= T_TIME;
+            if (rd_word[32] && !rd_word[33]) begin
+              payload_bytes <= rd_word[13:0] - 14'd12;
+              time_left     <= 1'b1;
+              tx_state      <= T_TIME;
             end
           end
         end
 
+        // mission time words
         T_TIME: begin
           if (rd_valid && !rd_ready) begin
             rd_ready  <= 1'b1;
-            time_left <= time_left - 1'b1;
-            if (rd_word[33] || time_left == 2'd1) begin
-              payload_empty <= rd_word[33];
-              byte_index    <= '0;
-              tx_crc        <= 16'hFFFF;
-              tx_state      <= T_SYNC;
+            time_left <= 1'b0;
+            if (rd_word[33]) begin
+              tx_discard <= 1'b1;
+              tx_state   <= T_IDLE;
+            end else if (!time_left) begin
+              tx_state <= T_FIRST;
+            end
+          end
+        end
+
+        T_FIRST: begin
+          if (rd_valid && !rd_ready) begin
+            rd_ready  <= 1'b1;
+            held_word <= rd_word[31:0];
+            if (rd_word[33]) begin
+              tx_discard <= 1'b1;
+              tx_state   <= T_IDLE;
+            end else begin
+              tx_state <= T_CHECK;
+            end
+          end
+        end
+
+        // the data length field is in the second word, which is only peeked at
+        T_CHECK: begin
+          if (rd_valid && !rd_ready) begin
+            byte_index <= '0;
+            tx_crc     <= 16'hFFFF;
+            if (enable && payload_bytes >= 14'd7 && {2'b00, payload_bytes} - 16'd7 == rd_word[31:16]) begin
+              tx_state <= T_SYNC;
+            end else begin
+              tx_discard <= 1'b1;
+              tx_state   <= T_DISCARD;
             end
           end
         end
@@ -371,12 +416,20 @@ module sc_port #(
         T_SYNC: begin
           if (tx_take) begin
             byte_index <= byte_index + 1'b1;
-            if (byte_index == 2'd3) tx_state <= payload_empty ? T_CRC : T_DATA;
+            if (byte_index == 2'd3) tx_state <= T_HELD;
+          end
+        end
+
+        T_HELD: begin
+          if (tx_take) begin
+            tx_crc     <= crc16_byte(tx_crc, tx_byte);
+            byte_index <= byte_index + 1'b1;
+            if (byte_index == 2'd3) tx_state <= T_DATA;
           end
         end
 
         T_DATA: begin
-          if (tx_take && !rd_ready) begin
+          if (tx_take) begin
             tx_crc     <= crc16_byte(tx_crc, tx_byte);
             byte_index <= byte_index + 1'b1;
             if (byte_index == last_byte) begin
@@ -390,7 +443,10 @@ module sc_port #(
         T_CRC: begin
           if (tx_take) begin
             byte_index <= byte_index + 1'b1;
-            if (byte_index[0]) tx_state <= T_IDLE;
+            if (byte_index[0]) begin
+              tx_sent  <= 1'b1;
+              tx_state <= T_IDLE;
+            end
           end
         end
 
@@ -411,16 +467,44 @@ module sc_port #(
 
   assign port_up = enable_core && ib_core_ready && eb_ready;
 
-  for (genvar c = 0; c < 7; c++) begin : g_event
+  logic [7:0] ctrl_event;
+  logic [7:0] crossed;
+  logic       core_discard;
+  logic [1:0] discard_owed;
+  logic [1:0] discard_sum;
+
+  always_comb begin
+    ctrl_event                    = port_event;
+    ctrl_event[SC_SENT]           = tx_sent;
+    ctrl_event[SC_EGRESS_DISCARD] = tx_discard;
+  end
+
+  // Each cause pulses at most once per byte time, far slower than the
+  // crossing needs.
+  for (genvar c = 0; c < 8; c++) begin : g_event
     cdc_pulse crossing (
-      .src_clk(clk_ctrl), .src_rst(rst_ctrl), .src_pulse(rx_event[c]),
-      .dst_clk(clk_core), .dst_rst(rst_core), .dst_pulse(cnt_event[c])
+      .src_clk(clk_ctrl), .src_rst(rst_ctrl), .src_pulse(ctrl_event[c]),
+      .dst_clk(clk_core), .dst_rst(rst_core), .dst_pulse(crossed[c])
     );
   end
 
+  // Buffer drops and port discards share cause 6. When both come in one
+  // cycle the second is counted in the next.
+  assign discard_sum = discard_owed + 2'(crossed[SC_EGRESS_DISCARD]) + 2'(core_discard);
+
   always_ff @(posedge clk_core or posedge rst_core) begin
-    if (rst_core) cnt_event[CAUSE_EGRESS_DISCARD] <= 1'b0;
-    else          cnt_event[CAUSE_EGRESS_DISCARD] <= drop_abort || drop_full;
+    if (rst_core) begin
+      core_discard <= 1'b0;
+      discard_owed <= '0;
+    end else begin
+      core_discard <= drop_abort || drop_full;
+      discard_owed <= (discard_sum == 0) ? 2'd0 : discard_sum - 1'b1;
+    end
+  end
+
+  always_comb begin
+    cnt_event                    = crossed;
+    cnt_event[SC_EGRESS_DISCARD] = discard_sum != 0;
   end
 
 endmodule

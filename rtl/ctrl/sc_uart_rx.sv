@@ -17,6 +17,7 @@ module sc_uart_rx (
   typedef enum logic [1:0] {IDLE, START, DATA, STOP} state_t;
 
   state_t      state;
+  logic [15:0] bit_time;
   logic [15:0] timer;
   logic [2:0]  bit_index;
   logic [7:0]  shift;
@@ -25,6 +26,7 @@ module sc_uart_rx (
     if (rst) begin
       state       <= IDLE;
       line_last   <= 1'b1;
+      bit_time    <= '0;
       timer       <= '0;
       bit_index   <= '0;
       shift       <= '0;
@@ -39,8 +41,9 @@ module sc_uart_rx (
       case (state)
         IDLE: begin
           if (line_last && !line) begin
-            timer <= {1'b0, divider[15:1]};
-            state <= START;
+            bit_time <= divider;
+            timer    <= {1'b0, divider[15:1]};
+            state    <= START;
           end
         end
 
@@ -51,7 +54,7 @@ module sc_uart_rx (
           end else if (line) begin
             state <= IDLE;
           end else begin
-            timer     <= divider - 1'b1;
+            timer     <= bit_time - 1'b1;
             bit_index <= '0;
             state     <= DATA;
           end
@@ -62,7 +65,7 @@ module sc_uart_rx (
             timer <= timer - 1'b1;
           end else begin
             shift     <= {line, shift[7:1]};
-            timer     <= divider - 1'b1;
+            timer     <= bit_time - 1'b1;
             bit_index <= bit_index + 1'b1;
             if (bit_index == 3'd7) state <= STOP;
           end
