@@ -41,7 +41,7 @@ lf:
 
 lint:
 	for top in ingress_buffer egress_buffer lutram_fifo cdc_pulse reset_sync; do \
-	  $(VERILATOR) --lint-only -Wall -Wno-UNUSEDPARAM --top-module $$top $(RTL)/buffer_pkg.sv \
+	  $(VERILATOR) --lint-only -Wall -Wno-UNUSEDPARAM --top-module $$top lint.vlt $(RTL)/buffer_pkg.sv \
 	    $(filter-out $(RTL)/buffer_pkg.sv $(RTL)/rtr_pkg.sv,$(wildcard $(RTL)/*.sv)) || exit 1; \
 	done
 

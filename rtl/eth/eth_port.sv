@@ -1,0 +1,248 @@
+// One Ethernet port: RGMII receive domain, receive MAC and frame handler with
+// the source-MAC CAM, a 23-block ingress buffer, a 5-block store-and-forward
+// egress buffer, the transmit MAC with its destination lookup, MDIO, PHY reset
+// and the port's registers. Counter events cross into clk_core here.
+module eth_port
+  import rtr_pkg::*;
+#(
+  parameter  int PORT     = 0,
+  localparam int IB_WORDS = IB_BLOCKS_ETH * BLOCK_WORDS,
+  localparam int IB_AW    = $clog2(IB_WORDS),
+  localparam int EB_WORDS = EB_BLOCKS_ETH * BLOCK_WORDS,
+  localparam int EB_AW    = $clog2(EB_WORDS)
+) (
+  input  logic              clk_core,
+  input  logic              rst_core,
+  input  logic              clk_eth,
+  input  logic              rst_eth,
+  input  logic              rst_ctrl,
+
+  // RGMII through the pad wrapper
+  input  logic              rx_clk,
+  input  logic [3:0]        rxd_rise,
+  input  logic [3:0]        rxd_fall,
+  input  logic              rxctl_rise,
+  input  logic              rxctl_fall,
+  output logic [3:0]        txd_rise,
+  output logic [3:0]        txd_fall,
+  output logic              txctl_rise,
+  output logic              txctl_fall,
+
+  // PHY management
+  output logic              mdc,
+  output logic              mdio_out,
+  output logic              mdio_oe,
+  input  logic              mdio_in,
+  output logic              phy_rst_n,
+  input  logic              phy_int_n,
+
+  // register bus, clk_eth side of the bridge
+  input  logic [15:0]       reg_addr,
+  input  logic [31:0]       reg_wdata,
+  input  logic              reg_write,
+  input  logic              reg_read,
+  output logic [31:0]       reg_rdata,
+  output logic              reg_done,
+
+  // ingress buffer, core side
+  input  logic              ib_rd_en,
+  input  logic [IB_AW-1:0]  ib_rd_addr,
+  output logic [35:0]       ib_rd_word,
+  output logic [IB_AW:0]    ib_commit_ptr,
+  input  logic [IB_AW:0]    ib_release_ptr,
+  output logic              ib_core_ready,
+
+  // egress buffer, core side
+  input  logic              eb_xb_valid,
+  input  logic [35:0]       eb_xb_word,
+  output logic              eb_room,
+  output logic [EB_AW:0]    eb_free_words,
+  output logic              eb_ready,
+
+  // destination MAC lookup, clk_core
+  output logic              mac_req,
+  output logic [10:0]       mac_rid,
+  input  logic              mac_ack,
+  input  logic [47:0]       mac_addr,
+
+  output logic              port_up,
+  output logic [7:0]        cnt_event
+);
+
+  import eth_pkg::*;
+
+  // settings keep their values through an Ethernet reset
+  logic rst_settings;
+
+  reset_sync settings_reset (.clk(clk_eth), .rst_in(rst_ctrl), .rst_out(rst_settings));
+
+  logic        enable;
+  logic [47:0] station_mac;
+  logic [15:0] ethertype;
+  logic        phy_reset;
+  logic        phy_interrupt;
+
+  logic        cam_write;
+  logic [4:0]  cam_write_index;
+  logic [59:0] cam_write_entry;
+  logic        cam_read_req;
+  logic [4:0]  cam_read_index;
+  logic        cam_read_done;
+  logic [59:0] cam_read_entry;
+
+  logic        mdio_start;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] mdio_start_command;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        mdio_busy;
+  logic [15:0] mdio_read_data;
+
+  cdc_sync interrupt_synchronizer (.clk(clk_eth), .rst(rst_settings), .d(!phy_int_n), .q(phy_interrupt));
+
+  eth_regs #(.PORT(PORT)) regs (
+    .clk(clk_eth), .rst(rst_eth), .rst_settings,
+    .reg_addr, .reg_wdata, .reg_write, .reg_read, .reg_rdata, .reg_done,
+    .enable, .station_mac, .ethertype, .phy_reset, .phy_interrupt,
+    .cam_write, .cam_write_index, .cam_write_entry,
+    .cam_read_req, .cam_read_index, .cam_read_done, .cam_read_entry,
+    .mdio_start, .mdio_start_command, .mdio_busy, .mdio_read_data
+  );
+
+  assign phy_rst_n = !(phy_reset || rst_settings);
+
+  eth_mdio mdio (
+    .clk(clk_eth), .rst(rst_eth),
+    .start(mdio_start), .operation(mdio_start_command[27:26]), .phy(mdio_start_command[25:21]),
+    .register(mdio_start_command[20:16]), .write_data(mdio_start_command[15:0]),
+    .busy(mdio_busy), .read_data(mdio_read_data),
+    .mdc, .mdio_out, .mdio_oe, .mdio_in
+  );
+
+  // receive
+  logic       rx_lost;
+  logic       byte_valid;
+  logic [7:0] byte_data;
+  logic       byte_error;
+  logic       byte_last;
+
+  eth_rx_capture capture (
+    .rx_clk, .rxd_rise, .rxd_fall, .rxctl_rise, .rxctl_fall,
+    .clk_eth, .rst_eth, .rx_lost,
+    .byte_valid, .byte_data, .byte_error, .byte_last
+  );
+
+  logic        cam_start;
+  logic [47:0] cam_mac;
+  logic        cam_busy;
+  logic        cam_hit;
+  logic [10:0] cam_rid;
+
+  eth_cam cam (
+    .clk(clk_eth), .rst(rst_eth),
+    .search_start(cam_start), .search_mac(cam_mac),
+    .search_busy(cam_busy), .search_hit(cam_hit), .search_rid(cam_rid),
+    .write_en(cam_write), .write_index(cam_write_index), .write_entry(cam_write_entry),
+    .read_req(cam_read_req), .read_index(cam_read_index),
+    .read_done(cam_read_done), .read_entry(cam_read_entry)
+  );
+
+  logic          wr_valid;
+  logic [35:0]   wr_word;
+  logic          wr_commit;
+  logic [31:0]   wr_header;
+  logic          wr_rollback;
+  logic [IB_AW:0] wr_free_words;
+  logic          wr_ready;
+  logic [6:0]    rx_events;
+
+  eth_rx #(.PORT(PORT)) rx (
+    .clk(clk_eth), .rst(rst_eth),
+    .byte_valid, .byte_data, .byte_error, .byte_last, .rx_lost,
+    .enable, .ethertype,
+    .cam_start, .cam_mac, .cam_busy, .cam_hit, .cam_rid,
+    .wr_valid, .wr_word, .wr_commit, .wr_header, .wr_rollback,
+    .wr_free_words, .wr_ready,
+    .events(rx_events)
+  );
+
+  ingress_buffer #(.DEPTH_BLOCKS(IB_BLOCKS_ETH)) ingress (
+    .wr_clk(clk_eth), .wr_rst(rst_eth),
+    .wr_valid, .wr_word, .wr_commit, .wr_header, .wr_rollback, .wr_free_words, .wr_ready,
+    .clk_core, .rst_core,
+    .rd_en(ib_rd_en), .rd_addr(ib_rd_addr), .rd_word(ib_rd_word),
+    .commit_ptr(ib_commit_ptr), .release_ptr(ib_release_ptr), .core_ready(ib_core_ready)
+  );
+
+  // transmit
+  logic        eb_rd_valid;
+  logic [35:0] eb_rd_word;
+  logic        eb_rd_ready;
+  logic        drop_abort;
+  logic        drop_full;
+
+  egress_buffer #(.DEPTH_BLOCKS(EB_BLOCKS_ETH), .MODE(buffer_pkg::STORE_FORWARD), .SKID(XBAR_SKID)) egress (
+    .clk_core, .rst_core,
+    .xb_valid(eb_xb_valid), .xb_word(eb_xb_word),
+    .room(eb_room), .free_words(eb_free_words), .ready(eb_ready),
+    .drop_abort, .drop_full,
+    .rd_clk(clk_eth), .rd_rst(rst_eth),
+    .rd_valid(eb_rd_valid), .rd_word(eb_rd_word), .rd_ready(eb_rd_ready)
+  );
+
+  logic        lookup_start;
+  logic [10:0] lookup_rid;
+  logic        lookup_idle;
+  logic        lookup_done;
+  logic [47:0] lookup_mac;
+  logic        tx_discard;
+
+  eth_mac_lookup lookup (
+    .clk_eth, .rst_eth,
+    .start(lookup_start), .rid(lookup_rid), .idle(lookup_idle), .done(lookup_done), .mac(lookup_mac),
+    .clk_core, .mac_req, .mac_rid, .mac_ack, .mac_addr
+  );
+
+  eth_tx tx (
+    .clk(clk_eth), .rst(rst_eth),
+    .rd_valid(eb_rd_valid), .rd_word(eb_rd_word), .rd_ready(eb_rd_ready),
+    .enable, .station_mac, .ethertype,
+    .lookup_start, .lookup_rid, .lookup_idle, .lookup_done, .lookup_mac,
+    .discard(tx_discard),
+    .txd_rise, .txd_fall, .txctl_rise, .txctl_fall
+  );
+
+  // counter events into clk_core
+  logic [7:0] eth_events;
+  logic [7:0] crossed;
+
+  assign eth_events = {tx_discard, rx_events};
+
+  for (genvar c = 0; c < 8; c++) begin : g_event
+    cdc_pulse crossing (
+      .src_clk(clk_eth), .src_rst(rst_eth), .src_pulse(eth_events[c]),
+      .dst_clk(clk_core), .dst_rst(rst_core), .dst_pulse(crossed[c])
+    );
+  end
+
+  logic egress_discard_late;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      cnt_event           <= '0;
+      egress_discard_late <= 1'b0;
+    end else begin
+      // two discards in one cycle are counted in consecutive cycles
+      cnt_event <= {crossed[CAUSE_EGRESS_DISCARD] || drop_abort || drop_full || egress_discard_late,
+                    crossed[6:0]};
+      egress_discard_late <= crossed[CAUSE_EGRESS_DISCARD] && (drop_abort || drop_full);
+    end
+  end
+
+  // a port is up while it is enabled and its egress buffer is ready
+  logic enable_core;
+
+  cdc_sync enable_synchronizer (.clk(clk_core), .rst(rst_core), .d(enable), .q(enable_core));
+
+  assign port_up = enable_core && eb_ready;
+
+endmodule

@@ -1,0 +1,138 @@
+// Register slave of one Ethernet port on the clk_eth side of the register
+// bridge: settings, station MAC, MDIO, PHY control and the CAM entries.
+// Settings are cleared only by the control reset, so an Ethernet reset keeps
+// them. Two-word entries are staged and then written in one step.
+module eth_regs #(
+  parameter int PORT = 0
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        rst_settings,
+
+  input  logic [15:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  input  logic        reg_write,
+  input  logic        reg_read,
+  output logic [31:0] reg_rdata,
+  output logic        reg_done,
+
+  output logic        enable,
+  output logic [47:0] station_mac,
+  output logic [15:0] ethertype,
+  output logic        phy_reset,
+  input  logic        phy_interrupt,
+
+  output logic        cam_write,
+  output logic [4:0]  cam_write_index,
+  output logic [59:0] cam_write_entry,
+  output logic        cam_read_req,
+  output logic [4:0]  cam_read_index,
+  input  logic        cam_read_done,
+  input  logic [59:0] cam_read_entry,
+
+  output logic        mdio_start,
+  output logic [31:0] mdio_start_command,
+  input  logic        mdio_busy,
+  input  logic [15:0] mdio_read_data
+);
+
+  localparam logic [15:0] SETTINGS_BASE = 16'h0400 + 16'(PORT) * 16'h0040;
+  localparam logic [15:0] CAM_BASE      = 16'h1900 + 16'(PORT) * 16'h0040;
+
+  localparam logic [5:0] CONTROL      = 6'h00;
+  localparam logic [5:0] MAC_HIGH     = 6'h01;
+  localparam logic [5:0] MAC_LOW      = 6'h02;
+  localparam logic [5:0] ETHERTYPE    = 6'h03;
+  localparam logic [5:0] MDIO_COMMAND = 6'h05;
+  localparam logic [5:0] MDIO_STATUS  = 6'h06;
+  localparam logic [5:0] PHY_CONTROL  = 6'h07;
+
+  logic       settings_hit;
+  logic       cam_hit;
+  logic [5:0] offset;
+
+  assign settings_hit = reg_addr[15:6] == SETTINGS_BASE[15:6];
+  assign cam_hit      = reg_addr[15:6] == CAM_BASE[15:6];
+  assign offset       = reg_addr[5:0];
+
+  // settings
+  logic [31:0] mac_staged;
+  logic [31:0] cam_staged;
+  logic [31:0] mdio_command;
+
+  always_ff @(posedge clk or posedge rst_settings) begin
+    if (rst_settings) begin
+      enable       <= 1'b1;
+      station_mac  <= {32'h0200_0000, 16'h5200 + 16'(PORT)};
+      ethertype    <= 16'h88B5;
+      phy_reset    <= 1'b0;
+      mac_staged   <= '0;
+      cam_staged   <= '0;
+      mdio_command <= '0;
+    end else if (reg_write && settings_hit) begin
+      case (offset)
+        CONTROL:      enable      <= reg_wdata[0];
+        MAC_HIGH:     mac_staged  <= reg_wdata;
+        MAC_LOW:      station_mac <= {mac_staged, reg_wdata[15:0]};
+        ETHERTYPE:    ethertype   <= reg_wdata[15:0];
+        MDIO_COMMAND: if (!mdio_busy) mdio_command <= reg_wdata;
+        PHY_CONTROL:  phy_reset   <= reg_wdata[0];
+        default: ;
+      endcase
+    end else if (reg_write && cam_hit && !offset[0]) begin
+      cam_staged <= reg_wdata;
+    end
+  end
+
+  assign mdio_start         = reg_write && settings_hit && offset == MDIO_COMMAND && !mdio_busy;
+  assign mdio_start_command = reg_wdata;
+  assign cam_write       = reg_write && cam_hit && offset[0];
+  assign cam_write_index = offset[5:1];
+  assign cam_write_entry = {reg_wdata[31], reg_wdata[26:16], cam_staged, reg_wdata[15:0]};
+  assign cam_read_req    = reg_read && cam_hit;
+  assign cam_read_index  = offset[5:1];
+
+  // access handshake
+  logic        cam_reading;
+  logic        cam_read_high;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      reg_done      <= 1'b0;
+      reg_rdata     <= '0;
+      cam_reading   <= 1'b0;
+      cam_read_high <= 1'b0;
+    end else begin
+      reg_done  <= 1'b0;
+      reg_rdata <= '0;
+
+      if (reg_write && (settings_hit || cam_hit)) reg_done <= 1'b1;
+
+      if (reg_read && settings_hit) begin
+        reg_done <= 1'b1;
+        case (offset)
+          CONTROL:      reg_rdata <= {31'h0, enable};
+          MAC_HIGH:     reg_rdata <= station_mac[47:16];
+          MAC_LOW:      reg_rdata <= {16'h0, station_mac[15:0]};
+          ETHERTYPE:    reg_rdata <= {16'h0, ethertype};
+          MDIO_COMMAND: reg_rdata <= mdio_command;
+          MDIO_STATUS:  reg_rdata <= {mdio_busy, 15'h0, mdio_read_data};
+          PHY_CONTROL:  reg_rdata <= {23'h0, phy_interrupt, 7'h0, phy_reset};
+          default:      reg_rdata <= '0;
+        endcase
+      end
+
+      if (cam_read_req) begin
+        cam_reading   <= 1'b1;
+        cam_read_high <= !offset[0];
+      end
+      if (cam_reading && cam_read_done) begin
+        cam_reading <= 1'b0;
+        reg_done    <= 1'b1;
+        reg_rdata   <= cam_read_high ? cam_read_entry[47:16]
+                                     : {cam_read_entry[59], 4'h0, cam_read_entry[58:48], cam_read_entry[15:0]};
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,257 @@
+// Ethernet receive MAC and frame handler. Bytes from the receive FIFO are
+// checked for preamble and delimiter, run through the CRC, and split into the
+// MAC header, which is checked, and the payload, which goes into the ingress
+// buffer packed into words. The last four bytes are held back, since only
+// the end of the frame shows that they were the FCS. At the end of the frame
+// the packet is committed with its header, or rolled back and counted under
+// its first failure.
+module eth_rx #(
+  parameter int PORT = 0
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  input  logic        byte_valid,
+  input  logic [7:0]  byte_data,
+  input  logic        byte_error,
+  input  logic        byte_last,
+  input  logic        rx_lost,
+
+  input  logic        enable,
+  input  logic [15:0] ethertype,
+
+  output logic        cam_start,
+  output logic [47:0] cam_mac,
+  input  logic        cam_busy,
+  input  logic        cam_hit,
+  input  logic [10:0] cam_rid,
+
+  output logic        wr_valid,
+  output logic [35:0] wr_word,
+  output logic        wr_commit,
+  output logic [31:0] wr_header,
+  output logic        wr_rollback,
+  input  logic [14:0] wr_free_words,
+  input  logic        wr_ready,
+
+  output logic [6:0]  events
+);
+
+  import eth_pkg::*;
+
+  typedef enum logic [1:0] {HUNT, PREAMBLE_SEEN, FRAME, SKIP} state_t;
+
+  state_t      state;
+  logic [13:0] count;
+  logic [31:0] crc;
+  logic [39:0] source;
+  logic [7:0]  type_high;
+  logic [15:0] type_expected;
+  logic        type_bad;
+  logic        truncated;
+  logic        too_long;
+  logic        no_room;
+  logic        storing;
+  logic [31:0] delay;
+  logic [31:0] word;
+  logic [1:0]  word_bytes;
+  logic        pending;
+
+  // payload byte leaving the delay line
+  logic        payload_valid;
+  logic [7:0]  payload_byte;
+  logic        room_for_word;
+
+  assign payload_valid = state == FRAME && byte_valid && count >= 14'd18 && !too_long;
+  assign payload_byte  = delay[31:24];
+  assign room_for_word = wr_free_words > 15'(wr_valid);
+
+  // end of frame: final word, then the verdict
+  logic        finish;
+  logic        decide;
+  logic        finish_truncated;
+  logic [13:0] frame_length;
+  logic        fcs_bad;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      state         <= HUNT;
+      count         <= '0;
+      crc           <= CRC_INIT;
+      source        <= '0;
+      type_high     <= '0;
+      type_expected <= '0;
+      type_bad      <= 1'b0;
+      truncated     <= 1'b0;
+      too_long      <= 1'b0;
+      no_room       <= 1'b0;
+      storing       <= 1'b0;
+      delay         <= '0;
+      word          <= '0;
+      word_bytes    <= '0;
+      pending       <= 1'b0;
+      wr_valid      <= 1'b0;
+      wr_word       <= '0;
+      cam_start     <= 1'b0;
+      cam_mac       <= '0;
+      finish        <= 1'b0;
+      finish_truncated <= 1'b0;
+      frame_length  <= '0;
+      fcs_bad       <= 1'b0;
+    end else begin
+      wr_valid  <= 1'b0;
+      cam_start <= 1'b0;
+      finish    <= 1'b0;
+
+      // a lost receive clock ends the frame as truncated
+      if (rx_lost) begin
+        if (state == FRAME) begin
+          finish           <= 1'b1;
+          finish_truncated <= 1'b1;
+        end
+        state <= HUNT;
+      end else if (byte_valid) begin
+        case (state)
+          HUNT: begin
+            if (byte_data == PREAMBLE && !byte_last) state <= PREAMBLE_SEEN;
+            else if (!byte_last)                     state <= SKIP;
+          end
+
+          PREAMBLE_SEEN: begin
+            if (byte_last) begin
+              state <= HUNT;
+            end else if (byte_data == SFD) begin
+              state         <= FRAME;
+              count         <= '0;
+              crc           <= CRC_INIT;
+              type_expected <= ethertype;
+              type_bad      <= 1'b0;
+              truncated     <= 1'b0;
+              too_long      <= 1'b0;
+              no_room       <= !enable || !wr_ready;
+              storing       <= enable && wr_ready;
+              word_bytes    <= '0;
+              pending       <= 1'b0;
+            end else if (byte_data != PREAMBLE) begin
+              state <= SKIP;
+            end
+          end
+
+          FRAME: begin
+            crc <= crc32_byte(crc, byte_data);
+            if (count != 14'h3FFF) count <= count + 1'b1;
+            if (byte_error) truncated <= 1'b1;
+            if (!wr_ready) begin
+              no_room <= 1'b1;
+              storing <= 1'b0;
+            end
+            if (count >= 14'(MAX_FRAME)) begin
+              too_long <= 1'b1;
+              storing  <= 1'b0;
+            end
+
+            // MAC header
+            if (count >= 14'd6 && count <= 14'd10) source <= {source[31:0], byte_data};
+            if (count == 14'd11) begin
+              cam_start <= 1'b1;
+              cam_mac   <= {source, byte_data};
+            end
+            if (count == 14'd12) type_high <= byte_data;
+            if (count == 14'd13) type_bad  <= {type_high, byte_data} != type_expected;
+
+            // payload, four bytes behind
+            if (count >= 14'd14) delay <= {delay[23:0], byte_data};
+
+            if (payload_valid) begin
+              if (pending && storing) begin
+                if (room_for_word) begin
+                  wr_valid <= 1'b1;
+                  wr_word  <= {4'b0000, word};
+                end else begin
+                  no_room <= 1'b1;
+                  storing <= 1'b0;
+                end
+              end
+              pending    <= word_bytes == 2'd3;
+              word_bytes <= word_bytes + 1'b1;
+              case (word_bytes)
+                2'd0: word <= {payload_byte, 24'h0};
+                2'd1: word[23:16] <= payload_byte;
+                2'd2: word[15:8]  <= payload_byte;
+                default: word[7:0] <= payload_byte;
+              endcase
+            end
+
+            if (byte_last) begin
+              state            <= HUNT;
+              finish           <= 1'b1;
+              finish_truncated <= truncated || byte_error || count < 14'(MIN_FRAME - 1);
+              frame_length     <= count + 1'b1;
+              fcs_bad          <= crc32_byte(crc, byte_data) != CRC_RESIDUE;
+            end
+          end
+
+          default: begin
+            if (byte_last) state <= HUNT;
+          end
+        endcase
+      end
+
+      // final word, with its byte count
+      if (finish && storing && !finish_truncated && (pending || word_bytes != 2'd0)) begin
+        if (room_for_word) begin
+          wr_valid <= 1'b1;
+          wr_word  <= {pending ? 2'd0 : word_bytes, 2'b10, word};
+        end else begin
+          no_room <= 1'b1;
+        end
+      end
+      if (finish) begin
+        storing <= 1'b0;
+        pending <= 1'b0;
+      end
+    end
+  end
+
+  // verdict, one cycle after the final word
+  logic [6:0] verdict;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      decide      <= 1'b0;
+      wr_commit   <= 1'b0;
+      wr_rollback <= 1'b0;
+      wr_header   <= '0;
+      events      <= '0;
+    end else begin
+      decide      <= finish;
+      wr_commit   <= 1'b0;
+      wr_rollback <= 1'b0;
+      events      <= '0;
+      if (decide) begin
+        if (verdict[CAUSE_COMMITTED]) wr_commit <= 1'b1;
+        else                          wr_rollback <= 1'b1;
+        wr_header <= {cam_rid, 4'(PORT), 3'b000, frame_length - 14'd6};
+        events    <= verdict;
+      end
+    end
+  end
+
+  always_comb begin
+    verdict = '0;
+    if (finish_truncated)   verdict[CAUSE_TRUNCATED]      = 1'b1;
+    else if (too_long)      verdict[CAUSE_TOO_LONG]       = 1'b1;
+    else if (fcs_bad)       verdict[CAUSE_BAD_FCS]        = 1'b1;
+    else if (type_bad)      verdict[CAUSE_BAD_ETHERTYPE]  = 1'b1;
+    else if (!cam_hit)      verdict[CAUSE_UNKNOWN_SOURCE] = 1'b1;
+    else if (no_room)       verdict[CAUSE_NO_ROOM]        = 1'b1;
+    else                    verdict[CAUSE_COMMITTED]      = 1'b1;
+  end
+
+  // cam_busy is low again long before a frame of legal length ends
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused;
+  assign unused = cam_busy;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+endmodule

@@ -1,0 +1,296 @@
+// Ethernet transmit. A header stage takes the next packet's header from the
+// egress buffer and looks up its destination MAC while the frame before it is
+// still going out. The frame stage then sends preamble, delimiter, addresses,
+// EtherType, the payload padded to 46 bytes and the FCS, one byte per cycle,
+// and keeps 12 idle bytes between frames. An abort from the buffer, which
+// means its other side was reset, cuts the frame with TX_ER.
+module eth_tx (
+  input  logic        clk,
+  /* verilator lint_off SYNCASYNCNET */
+  input  logic        rst,
+  /* verilator lint_on SYNCASYNCNET */
+
+  input  logic        rd_valid,
+  input  logic [35:0] rd_word,
+  output logic        rd_ready,
+
+  input  logic        enable,
+  input  logic [47:0] station_mac,
+  input  logic [15:0] ethertype,
+
+  output logic        lookup_start,
+  output logic [10:0] lookup_rid,
+  input  logic        lookup_idle,
+  input  logic        lookup_done,
+  input  logic [47:0] lookup_mac,
+
+  output logic        discard,
+
+  output logic [3:0]  txd_rise,
+  output logic [3:0]  txd_fall,
+  output logic        txctl_rise,
+  output logic        txctl_fall
+);
+
+  import eth_pkg::*;
+
+  logic head_abort, head_sop, head_eop;
+  assign head_sop   = rd_word[32] && !rd_word[33];
+  assign head_eop   = rd_word[33] && !rd_word[32];
+  assign head_abort = rd_word[32] && rd_word[33];
+
+  // header stage
+  typedef enum logic [2:0] {H_IDLE, H_WORD1, H_WORD2, H_LOOKUP, H_WAIT, H_READY, H_DROP} header_state_t;
+
+  header_state_t header_state;
+  logic [47:0]   dest_mac;
+  logic          frame_owns;
+  logic          header_pop;
+  logic          frame_start;
+
+  always_comb begin
+    header_pop = 1'b0;
+    if (!frame_owns && rd_valid) begin
+      case (header_state)
+        H_IDLE, H_WORD1, H_WORD2, H_DROP: header_pop = 1'b1;
+        H_READY:                          header_pop = head_abort;
+        default:                          header_pop = 1'b0;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      header_state <= H_IDLE;
+      lookup_start <= 1'b0;
+      lookup_rid   <= '0;
+      dest_mac     <= '0;
+      discard      <= 1'b0;
+    end else begin
+      lookup_start <= 1'b0;
+      discard      <= 1'b0;
+      case (header_state)
+        H_IDLE: if (header_pop && head_sop) begin
+          lookup_rid   <= rd_word[31:21];
+          header_state <= (rd_word[13:0] > 14'(rtr_pkg::MAX_PKT_ETH)) ? H_DROP : H_WORD1;
+          if (rd_word[13:0] > 14'(rtr_pkg::MAX_PKT_ETH)) discard <= 1'b1;
+        end
+        H_WORD1: if (header_pop) header_state <= (head_abort || head_eop) ? H_IDLE : H_WORD2;
+        H_WORD2: if (header_pop) header_state <= (head_abort || head_eop) ? H_IDLE : H_LOOKUP;
+        H_LOOKUP: if (lookup_idle) begin
+          lookup_start <= 1'b1;
+          header_state <= H_WAIT;
+        end
+        H_WAIT: if (lookup_done) begin
+          dest_mac     <= lookup_mac;
+          header_state <= H_READY;
+        end
+        H_READY: begin
+          if (header_pop) header_state <= H_IDLE;
+          else if (frame_start) header_state <= H_IDLE;
+          else if (!enable) header_state <= H_DROP;
+        end
+        H_DROP: if (header_pop && (head_eop || head_abort)) header_state <= H_IDLE;
+        default: header_state <= H_IDLE;
+      endcase
+    end
+  end
+
+  // frame stage, one byte per cycle
+  typedef enum logic [2:0] {F_IDLE, F_PREAMBLE, F_ADDRESS, F_PAYLOAD, F_PAD, F_FCS, F_GAP} frame_state_t;
+
+  frame_state_t frame_state;
+  logic [4:0]   step;
+  logic [95:0]  addresses;
+  logic [15:0]  frame_type;
+  logic [31:0]  word;
+  logic [2:0]   word_left;
+  logic         word_last;
+  logic [5:0]   payload_count;
+  logic         frame_pop;
+
+  // stage A, the byte to send
+  logic       a_en, a_er, a_crc, a_first, a_fcs;
+  logic [7:0] a_data;
+  logic [1:0] a_fcs_index;
+
+  logic need_word;
+  assign need_word = frame_state == F_PAYLOAD && word_left == 3'd1 && !word_last;
+  assign frame_pop = frame_owns && rd_valid &&
+                     ((frame_state == F_ADDRESS && step == 5'd13) || need_word);
+  assign rd_ready  = header_pop || frame_pop;
+
+  assign frame_start = frame_state == F_IDLE && header_state == H_READY && enable &&
+                       !(rd_valid && head_abort);
+
+  function automatic logic [2:0] bytes_of(input logic [2:0] count_eop);
+    if (!count_eop[0] || count_eop[2:1] == 2'd0) return 3'd4;
+    return {1'b0, count_eop[2:1]};
+  endfunction
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      frame_state   <= F_IDLE;
+      step          <= '0;
+      addresses     <= '0;
+      frame_type    <= '0;
+      word          <= '0;
+      word_left     <= '0;
+      word_last     <= 1'b0;
+      payload_count <= '0;
+      frame_owns    <= 1'b0;
+      a_en          <= 1'b0;
+      a_er          <= 1'b0;
+      a_crc         <= 1'b0;
+      a_first       <= 1'b0;
+      a_fcs         <= 1'b0;
+      a_fcs_index   <= '0;
+      a_data        <= '0;
+    end else begin
+      a_en    <= 1'b0;
+      a_er    <= 1'b0;
+      a_crc   <= 1'b0;
+      a_first <= 1'b0;
+      a_fcs   <= 1'b0;
+      a_data  <= 8'h00;
+
+      case (frame_state)
+        F_IDLE: begin
+          step <= '0;
+          if (frame_start) begin
+            frame_state <= F_PREAMBLE;
+            frame_owns  <= 1'b1;
+            addresses   <= {dest_mac, station_mac};
+            frame_type  <= ethertype;
+          end
+        end
+
+        F_PREAMBLE: begin
+          a_en   <= 1'b1;
+          a_data <= (step == 5'd7) ? SFD : PREAMBLE;
+          step   <= step + 1'b1;
+          if (step == 5'd7) begin
+            a_first     <= 1'b1;
+            step        <= '0;
+            frame_state <= F_ADDRESS;
+          end
+        end
+
+        // destination, source and EtherType, 14 bytes
+        F_ADDRESS: begin
+          a_en  <= 1'b1;
+          a_crc <= 1'b1;
+          step  <= step + 1'b1;
+          if (step < 5'd12) begin
+            a_data    <= addresses[95:88];
+            addresses <= {addresses[87:0], 8'h00};
+          end else if (step == 5'd12) begin
+            a_data <= frame_type[15:8];
+          end else begin
+            a_data        <= frame_type[7:0];
+            payload_count <= '0;
+            if (frame_pop && !head_abort) begin
+              word        <= rd_word[31:0];
+              word_left   <= bytes_of(rd_word[35:33]);
+              word_last   <= head_eop;
+              frame_state <= F_PAYLOAD;
+            end else begin
+              frame_state <= F_PAYLOAD;
+              word_left   <= '0;
+            end
+          end
+        end
+
+        F_PAYLOAD: begin
+          if (word_left == 3'd0) begin
+            // cut: the buffer was reset or ran dry
+            a_en        <= 1'b1;
+            a_er        <= 1'b1;
+            frame_owns  <= 1'b0;
+            step        <= '0;
+            frame_state <= F_GAP;
+          end else begin
+            a_en   <= 1'b1;
+            a_crc  <= 1'b1;
+            a_data <= word[31:24];
+            word   <= {word[23:0], 8'h00};
+            if (payload_count != 6'd63) payload_count <= payload_count + 1'b1;
+            word_left <= word_left - 1'b1;
+            if (word_left == 3'd1) begin
+              if (word_last) begin
+                frame_owns  <= 1'b0;
+                step        <= '0;
+                frame_state <= (payload_count >= 6'(MIN_PAYLOAD - 1)) ? F_FCS : F_PAD;
+              end else if (frame_pop && !head_abort) begin
+                word      <= rd_word[31:0];
+                word_left <= bytes_of(rd_word[35:33]);
+                word_last <= head_eop;
+              end else begin
+                word_left <= '0;
+              end
+            end
+          end
+        end
+
+        F_PAD: begin
+          a_en   <= 1'b1;
+          a_crc  <= 1'b1;
+          payload_count <= payload_count + 1'b1;
+          if (payload_count == 6'(MIN_PAYLOAD - 1)) frame_state <= F_FCS;
+        end
+
+        F_FCS: begin
+          a_en        <= 1'b1;
+          a_fcs       <= 1'b1;
+          a_fcs_index <= step[1:0];
+          step        <= step + 1'b1;
+          if (step == 5'd3) begin
+            step        <= '0;
+            frame_state <= F_GAP;
+          end
+        end
+
+        default: begin
+          step <= step + 1'b1;
+          if (step == 5'(GAP_BYTES - 2)) frame_state <= F_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // stage B: CRC and the FCS bytes
+  logic [31:0] crc;
+  logic [31:0] fcs;
+
+  assign fcs = ~crc;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)          crc <= CRC_INIT;
+    else if (a_first) crc <= CRC_INIT;
+    else if (a_crc)   crc <= crc32_byte(crc, a_data);
+  end
+
+  // The output stage has no reset of its own. When rst_eth arrives during a
+  // frame it sends one byte with TX_ER, so the far end drops the cut frame.
+  /* verilator lint_off PROCASSINIT */
+  logic       out_en = 1'b0;
+  logic       out_er = 1'b0;
+  logic [7:0] out_data = 8'h00;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    out_en   <= a_en;
+    out_er   <= a_er;
+    out_data <= a_fcs ? fcs[8 * a_fcs_index +: 8] : a_data;
+    if (rst) begin
+      out_en <= out_en && !out_er;
+      out_er <= out_en && !out_er;
+    end
+  end
+
+  assign txd_rise   = out_data[3:0];
+  assign txd_fall   = out_data[7:4];
+  assign txctl_rise = out_en;
+  assign txctl_fall = out_en ^ out_er;
+
+endmodule

@@ -1,0 +1,652 @@
+// Unit testbench for eth_port: RGMII frames in, packets out of the ingress
+// buffer, packets into the egress buffer, frames out on RGMII, with the
+// register bus, the MAC lookup, MDIO and the counter events.
+module tb_eth_port;
+
+  import rtr_pkg::*;
+
+  localparam int PORT  = 2;
+  localparam int IB_AW = 14;
+  localparam int EB_AW = 12;
+  localparam int IB_WORDS = 23 * 512;
+
+  logic clk_core = 0, clk_eth = 0, rx_clk = 0;
+  logic rst_core = 1, rst_eth = 1, rst_ctrl = 1;
+  bit   rx_clock_on = 1;
+  always #5.55  clk_core = ~clk_core;
+  always #4.0   clk_eth  = ~clk_eth;
+  always #4.002 if (rx_clock_on) rx_clk = ~rx_clk;
+
+  logic [3:0]  rxd_rise = '0, rxd_fall = '0;
+  logic        rxctl_rise = 0, rxctl_fall = 0;
+  logic [3:0]  txd_rise, txd_fall;
+  logic        txctl_rise, txctl_fall;
+  logic        mdc, mdio_out, mdio_oe;
+  logic        mdio_in = 1;
+  logic        phy_rst_n;
+  logic        phy_int_n = 1;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic        reg_write = 0, reg_read = 0;
+  logic [31:0] reg_rdata;
+  logic        reg_done;
+  logic        ib_rd_en;
+  logic [IB_AW-1:0] ib_rd_addr;
+  logic [35:0] ib_rd_word;
+  logic [IB_AW:0] ib_commit_ptr;
+  logic [IB_AW:0] ib_release_ptr;
+  logic        ib_core_ready;
+  logic        eb_xb_valid = 0;
+  logic [35:0] eb_xb_word = '0;
+  logic        eb_room;
+  logic [EB_AW:0] eb_free_words;
+  logic        eb_ready;
+  logic        mac_req;
+  logic [10:0] mac_rid;
+  logic        mac_ack = 0;
+  logic [47:0] mac_addr = '0;
+  logic        port_up;
+  logic [7:0]  cnt_event;
+
+  eth_port #(.PORT(PORT)) dut (.*);
+
+  int errors = 0;
+
+  task automatic fail(input string message);
+    $display("%t ERROR %s", $time, message);
+    errors++;
+  endtask
+
+  // CRC-32, bit by bit, checked against the standard check value at start
+  function automatic logic [31:0] crc32(input byte unsigned data [$]);
+    logic [31:0] c = 32'hFFFF_FFFF;
+    foreach (data[i]) begin
+      c ^= {24'h0, data[i]};
+      for (int b = 0; b < 8; b++) c = c[0] ? (c >> 1) ^ 32'hEDB8_8320 : c >> 1;
+    end
+    return ~c;
+  endfunction
+
+  // counters
+  int counts [8];
+  always @(posedge clk_core) for (int c = 0; c < 8; c++) if (cnt_event[c]) counts[c]++;
+
+  task automatic expect_counts(input int expected [8], input string what);
+    for (int c = 0; c < 8; c++)
+      if (counts[c] != expected[c]) fail($sformatf("%s: cause %0d counted %0d, expected %0d", what, c, counts[c], expected[c]));
+  endtask
+
+  // register bus, as the bridge drives it
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] result);
+    int waited = 0;
+    @(posedge clk_eth);
+    reg_addr <= address; reg_wdata <= data; reg_write <= write; reg_read <= !write;
+    @(posedge clk_eth);
+    reg_write <= 0; reg_read <= 0;
+    while (!reg_done) begin
+      @(posedge clk_eth);
+      if (++waited > 100) begin fail($sformatf("no done for %h", address)); break; end
+    end
+    result = reg_rdata;
+  endtask
+
+  task automatic reg_set(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1, address, data, unused);
+  endtask
+
+  function automatic logic [15:0] settings(input int offset);
+    return 16'h0400 + 16'(PORT * 64 + offset);
+  endfunction
+
+  function automatic logic [15:0] cam_word(input int entry, input int low);
+    return 16'h1900 + 16'(PORT * 64 + entry * 2 + low);
+  endfunction
+
+  task automatic cam_set(input int entry, input logic [47:0] mac, input logic [10:0] rid, input bit valid);
+    reg_set(cam_word(entry, 0), mac[47:16]);
+    reg_set(cam_word(entry, 1), {valid, 4'h0, rid, mac[15:0]});
+  endtask
+
+  // destination MAC table: a fixed function of the routing ID
+  function automatic logic [47:0] dest_of(input logic [10:0] rid);
+    return {16'h0A00, 21'h0, rid};
+  endfunction
+
+  always @(posedge clk_core) begin
+    mac_ack <= 0;
+    if (mac_req && !mac_ack) begin
+      repeat ($urandom_range(2, 6)) @(posedge clk_core);
+      mac_addr <= dest_of(mac_rid);
+      mac_ack  <= 1;
+    end
+  end
+
+  // RGMII receive driver
+  task automatic rx_idle(input int cycles);
+    repeat (cycles) begin
+      @(negedge rx_clk);
+      rxctl_rise <= 0; rxctl_fall <= 0; rxd_rise <= 4'h0; rxd_fall <= 4'h0;
+    end
+  endtask
+
+  task automatic rx_frame(input byte unsigned frame [$], input int error_at = -1, input int preamble = 7);
+    byte unsigned line_bytes [$];
+    for (int i = 0; i < preamble; i++) line_bytes.push_back(8'h55);
+    line_bytes.push_back(8'hD5);
+    foreach (frame[i]) line_bytes.push_back(frame[i]);
+    foreach (line_bytes[i]) begin
+      @(negedge rx_clk);
+      rxd_rise   <= line_bytes[i][3:0];
+      rxd_fall   <= line_bytes[i][7:4];
+      rxctl_rise <= 1;
+      rxctl_fall <= (i == error_at + preamble + 1) ? 0 : 1;
+    end
+    rx_idle(12);
+  endtask
+
+  // a frame with a good FCS
+  function automatic void make_frame(output byte unsigned frame [$], input logic [47:0] source,
+                                     input logic [15:0] kind, input byte unsigned payload [$]);
+    logic [31:0] fcs;
+    frame = {};
+    for (int i = 0; i < 6; i++) frame.push_back(8'(48'h0102_0304_0506 >> (40 - 8 * i)));
+    for (int i = 0; i < 6; i++) frame.push_back(source[47 - 8 * i -: 8]);
+    frame.push_back(kind[15:8]);
+    frame.push_back(kind[7:0]);
+    foreach (payload[i]) frame.push_back(payload[i]);
+    fcs = crc32(frame);
+    for (int i = 0; i < 4; i++) frame.push_back(fcs[8 * i +: 8]);
+  endfunction
+
+  function automatic void random_payload(output byte unsigned payload [$], input int length);
+    payload = {};
+    for (int i = 0; i < length; i++) payload.push_back(8'($urandom));
+  endfunction
+
+  // expected ingress packets
+  typedef struct { logic [10:0] rid; byte unsigned payload [$]; } packet_t;
+  packet_t ingress_expected [$];
+  int ingress_received = 0;
+
+  // core side: stream every committed word and rebuild packets
+  typedef logic [IB_AW:0] pointer_t;
+
+  function automatic pointer_t advance(input pointer_t p);
+    if (p[IB_AW-1:0] == IB_AW'(IB_WORDS - 1)) return {~p[IB_AW], {IB_AW{1'b0}}};
+    return {p[IB_AW], p[IB_AW-1:0] + 1'b1};
+  endfunction
+
+  pointer_t issue_ptr, recv_ptr;
+  logic [2:0] tag;
+  logic [35:0] header;
+  int words_left;
+  byte unsigned got [$];
+  bit in_packet = 0;
+
+  assign ib_rd_addr     = issue_ptr[IB_AW-1:0];
+  assign ib_rd_en       = ib_core_ready && issue_ptr != ib_commit_ptr;
+  assign ib_release_ptr = recv_ptr;
+
+  always @(posedge clk_core or posedge rst_core) begin
+    if (rst_core || !ib_core_ready) begin
+      issue_ptr <= '0; recv_ptr <= '0; tag <= '0; in_packet = 0;
+    end else begin
+      tag <= {tag[1:0], ib_rd_en};
+      if (ib_rd_en) issue_ptr <= advance(issue_ptr);
+      if (tag[2]) begin
+        recv_ptr <= advance(recv_ptr);
+        ingress_word(ib_rd_word);
+      end
+    end
+  end
+
+  task automatic ingress_word(input logic [35:0] w);
+    if (!in_packet) begin
+      if (w[35:32] != 4'b0001) begin fail($sformatf("ingress header expected, got %h", w)); return; end
+      header = w; in_packet = 1; got = {};
+      words_left = (int'(w[13:0]) + 3) / 4 - 1;
+      return;
+    end
+    words_left--;
+    if (words_left >= (int'(header[13:0]) + 3) / 4 - 3) begin
+      if (w != '0) fail($sformatf("header word not zero: %h", w));
+    end else begin
+      int n = (w[33] && w[35:34] != 0) ? int'(w[35:34]) : 4;
+      for (int i = 0; i < n; i++) got.push_back(w[31 - 8 * i -: 8]);
+      if (w[33] != (words_left == 0)) fail($sformatf("end of packet flag wrong in %h", w));
+    end
+    if (words_left == 0) begin
+      packet_t e;
+      in_packet = 0;
+      ingress_received++;
+      if (ingress_expected.size() == 0) begin fail($sformatf("unexpected ingress packet %h of %0d bytes", header, got.size())); return; end
+      e = ingress_expected.pop_front();
+      if (header[31:21] != e.rid) fail($sformatf("routing ID %h, expected %h", header[31:21], e.rid));
+      if (header[20:17] != 4'(PORT)) fail("source port wrong");
+      if (int'(header[13:0]) != e.payload.size() + 12) fail($sformatf("length %0d, expected %0d", header[13:0], e.payload.size() + 12));
+      if (got != e.payload) fail($sformatf("payload differs, %0d bytes", got.size()));
+    end
+  endtask
+
+  task automatic wait_ingress(input int count);
+    int waited = 0;
+    while (ingress_received < count && waited < 200000) begin @(posedge clk_core); waited++; end
+    if (ingress_received < count) fail($sformatf("only %0d of %0d packets arrived", ingress_received, count));
+    repeat (50) @(posedge clk_core);
+  endtask
+
+  // egress feeder
+  task automatic send_packet(input logic [10:0] rid, input byte unsigned payload [$], input bit abort = 0);
+    logic [35:0] words [$];
+    int length = payload.size() + 12;
+    words.push_back({4'b0001, rid, 4'd0, 3'd0, 14'(length)});
+    words.push_back({4'b0000, 32'h1234_5678});
+    words.push_back({4'b0000, 32'h9ABC_DEF0});
+    for (int i = 0; i < payload.size(); i += 4) begin
+      logic [31:0] d = '0;
+      int n = (payload.size() - i < 4) ? payload.size() - i : 4;
+      for (int k = 0; k < n; k++) d[31 - 8 * k -: 8] = payload[i + k];
+      words.push_back({i + 4 >= payload.size() ? {2'(n), 2'b10} : 4'b0000, d});
+    end
+    if (abort) begin
+      words = words[0 : words.size() / 2];
+      words.push_back({4'b0011, 32'h0});
+    end
+    foreach (words[i]) begin
+      @(posedge clk_core);
+      while (!eb_room) @(posedge clk_core);
+      eb_xb_valid <= 1; eb_xb_word <= words[i];
+      @(posedge clk_core);
+      eb_xb_valid <= 0;
+    end
+  endtask
+
+  // transmit monitor
+  typedef struct { logic [10:0] rid; byte unsigned payload [$]; } tx_expect_t;
+  tx_expect_t tx_expected [$];
+  int tx_frames = 0, tx_cut = 0, tx_gap = 100, tx_min_gap = 100;
+  byte unsigned tx_bytes [$];
+  bit tx_active = 0, tx_error = 0;
+  logic [47:0] station = {32'h0200_0000, 16'h5200 + 16'(PORT)};
+  logic [15:0] ethertype = 16'h88B5;
+
+  always @(posedge clk_eth) begin
+    if (txctl_rise) begin
+      if (!tx_active) begin
+        tx_bytes = {}; tx_error = 0;
+        if (tx_frames > 0 && tx_gap < tx_min_gap) tx_min_gap = tx_gap;
+      end
+      tx_active = 1;
+      tx_bytes.push_back({txd_fall, txd_rise});
+      if (!txctl_fall) tx_error = 1;
+    end else begin
+      if (tx_active) tx_check();
+      tx_active = 0;
+      tx_gap++;
+    end
+    if (txctl_rise) tx_gap = 0;
+  end
+
+  task automatic tx_check();
+    byte unsigned body [$];
+    tx_expect_t e;
+    int n = tx_bytes.size();
+    tx_frames++;
+    if (tx_error) begin tx_cut++; void'(tx_expected.pop_front()); return; end
+    for (int i = 0; i < 7; i++) if (tx_bytes[i] != 8'h55) begin fail("preamble"); return; end
+    if (tx_bytes[7] != 8'hD5) begin fail("SFD"); return; end
+    body = tx_bytes[8 : n - 1];
+    if (body.size() < 64) fail($sformatf("frame of %0d bytes", body.size()));
+    if (crc32(body[0 : body.size() - 5]) != {body[body.size() - 1], body[body.size() - 2], body[body.size() - 3], body[body.size() - 4]})
+      fail("transmit FCS");
+    if (tx_expected.size() == 0) begin fail("unexpected transmit frame"); return; end
+    e = tx_expected.pop_front();
+    for (int i = 0; i < 6; i++) begin
+      if (body[i] != dest_of(e.rid)[47 - 8 * i -: 8]) fail("destination address");
+      if (body[6 + i] != station[47 - 8 * i -: 8]) fail("source address");
+    end
+    if ({body[12], body[13]} != ethertype) fail("EtherType");
+    for (int i = 0; i < body.size() - 18; i++) begin
+      byte unsigned want = (i < e.payload.size()) ? e.payload[i] : 8'h00;
+      if (body[14 + i] != want) begin fail($sformatf("payload byte %0d", i)); break; end
+    end
+    if (body.size() - 18 != ((e.payload.size() < 46) ? 46 : e.payload.size()))
+      fail($sformatf("payload of %0d bytes for a packet of %0d", body.size() - 18, e.payload.size()));
+  endtask
+
+  task automatic wait_tx(input int count);
+    int waited = 0;
+    while (tx_frames < count && waited < 400000) begin @(posedge clk_eth); waited++; end
+    if (tx_frames < count) fail($sformatf("only %0d of %0d frames sent", tx_frames, count));
+    repeat (50) @(posedge clk_eth);
+  endtask
+
+  // MDIO PHY: register 3 of PHY 1 reads 0xBEEF, writes are recorded
+  logic [63:0] mdio_bits;
+  int          mdio_count = 0;
+  logic [15:0] mdio_written;
+  logic [15:0] mdio_reply = 16'hBEEF;
+
+  always @(posedge mdc) begin
+    if (mdio_oe) mdio_bits = {mdio_bits[62:0], mdio_out};
+    mdio_count++;
+    if (mdio_count == 47 && mdio_bits[11:10] == 2'b10) begin
+      #20 mdio_in = 0;
+    end else if (mdio_count >= 48 && mdio_count < 64 && mdio_bits[11:10] == 2'b10) begin
+      #20 mdio_in = mdio_reply[15 - (mdio_count - 48)];
+    end else if (mdio_count == 64) begin
+      #20 mdio_in = 1;
+    end
+    if (mdio_count == 64) begin
+      if (mdio_bits[29:28] == 2'b01) mdio_written = mdio_bits[15:0];
+      mdio_count = 0;
+    end
+  end
+
+  // tests
+  localparam logic [47:0] MAC_A = 48'h0050_C2AA_0001;
+  localparam logic [47:0] MAC_B = 48'h0050_C2AA_0002;
+  localparam logic [47:0] MAC_X = 48'h0050_C2AA_00FF;
+
+  task automatic good_frame(input logic [47:0] source, input logic [10:0] rid, input int length);
+    byte unsigned payload [$], frame [$];
+    packet_t e;
+    random_payload(payload, length);
+    make_frame(frame, source, ethertype, payload);
+    e.rid = rid; e.payload = payload;
+    ingress_expected.push_back(e);
+    rx_frame(frame);
+  endtask
+
+  int expected_counts [8] = '{default: 0};
+
+  initial begin
+    byte unsigned payload [$], frame [$];
+    logic [31:0] value;
+    static byte unsigned check [$] = '{8'h31, 8'h32, 8'h33, 8'h34, 8'h35, 8'h36, 8'h37, 8'h38, 8'h39};
+
+    void'($urandom(7));
+    if (crc32(check) != 32'hCBF4_3926) fail("testbench CRC");
+
+    repeat (5) @(posedge clk_eth);
+    rst_ctrl = 0;
+    repeat (5) @(posedge clk_eth);
+    rst_eth = 0; rst_core = 0;
+    rx_idle(50);
+    wait (ib_core_ready && eb_ready);
+    repeat (20) @(posedge clk_core);
+
+    // registers
+    reg_access(0, settings(3), 0, value);
+    if (value != 32'h88B5) fail("EtherType reset value");
+    reg_access(0, settings(1), 0, value);
+    if (value != 32'h0200_0000) fail("station MAC reset value");
+    cam_set(3, MAC_A, 11'h123, 1);
+    cam_set(7, MAC_B, 11'h456, 1);
+    cam_set(9, MAC_B, 11'h7FF, 1);
+    cam_set(12, MAC_X, 11'h001, 0);
+    reg_access(0, cam_word(7, 1), 0, value);
+    if (value != {1'b1, 4'h0, 11'h456, MAC_B[15:0]}) fail($sformatf("CAM readback %h", value));
+    reg_access(0, cam_word(7, 0), 0, value);
+    if (value != MAC_B[47:16]) fail($sformatf("CAM readback high %h", value));
+    if (!port_up) fail("port not up after reset");
+
+    // good frames, shortest to jumbo
+    $display("%t good frames", $time);
+    good_frame(MAC_A, 11'h123, 46);
+    good_frame(MAC_B, 11'h456, 47);
+    good_frame(MAC_A, 11'h123, 48);
+    good_frame(MAC_A, 11'h123, 49);
+    good_frame(MAC_B, 11'h456, 1500);
+    good_frame(MAC_A, 11'h123, 9198);
+    wait_ingress(6);
+    expected_counts[0] = 6;
+    expect_counts(expected_counts, "good frames");
+
+    // FCS error
+    $display("%t bad frames", $time);
+    random_payload(payload, 100);
+    make_frame(frame, MAC_A, 16'h88B5, payload);
+    frame[40] ^= 8'h10;
+    rx_frame(frame);
+    // short: 60 bytes with a good FCS
+    random_payload(payload, 42);
+    make_frame(frame, MAC_A, 16'h88B5, payload);
+    rx_frame(frame);
+    // too long: 9,217 bytes
+    random_payload(payload, 9199);
+    make_frame(frame, MAC_A, 16'h88B5, payload);
+    rx_frame(frame);
+    // RX_ER inside the frame
+    random_payload(payload, 200);
+    make_frame(frame, MAC_A, 16'h88B5, payload);
+    rx_frame(frame, 100);
+    // unknown source, and an entry that is not valid
+    random_payload(payload, 100);
+    make_frame(frame, 48'h0050_C2BB_0001, 16'h88B5, payload);
+    rx_frame(frame);
+    make_frame(frame, MAC_X, 16'h88B5, payload);
+    rx_frame(frame);
+    // EtherType mismatch, and a tagged frame
+    make_frame(frame, MAC_A, 16'h0800, payload);
+    rx_frame(frame);
+    make_frame(frame, MAC_A, 16'h8100, payload);
+    rx_frame(frame);
+    // no preamble before the delimiter is not a frame
+    make_frame(frame, MAC_A, 16'h88B5, payload);
+    rx_frame(frame, -1, 0);
+    // a good one after all of them
+    good_frame(MAC_B, 11'h456, 64);
+    wait_ingress(7);
+    expected_counts[0] = 7; expected_counts[1] = 1; expected_counts[2] = 2; expected_counts[3] = 1;
+    expected_counts[5] = 2; expected_counts[6] = 2;
+    expect_counts(expected_counts, "bad frames");
+
+    // back-to-back minimum frames with the shortest gap the receiver takes
+    $display("%t back-to-back minimum frames", $time);
+    for (int i = 0; i < 40; i++) begin
+      packet_t e;
+      random_payload(payload, 46);
+      make_frame(frame, i % 2 ? MAC_A : MAC_B, 16'h88B5, payload);
+      e.rid = i % 2 ? 11'h123 : 11'h456; e.payload = payload;
+      ingress_expected.push_back(e);
+      rx_frame(frame);
+    end
+    wait_ingress(47);
+    expected_counts[0] = 47;
+    expect_counts(expected_counts, "back-to-back");
+
+    // disabled port drops and counts no room
+    $display("%t disabled port", $time);
+    reg_set(settings(0), 0);
+    repeat (10) @(posedge clk_core);
+    if (port_up) fail("port up while disabled");
+    random_payload(payload, 80);
+    make_frame(frame, MAC_A, 16'h88B5, payload);
+    rx_frame(frame);
+    reg_set(settings(0), 1);
+    good_frame(MAC_A, 11'h123, 80);
+    wait_ingress(48);
+    expected_counts[0] = 48; expected_counts[4] = 1;
+    expect_counts(expected_counts, "disabled");
+
+    // egress: padding, lengths, back to back
+    $display("%t egress", $time);
+    for (int n = 1; n <= 50; n += 7) begin
+      tx_expect_t e;
+      random_payload(payload, n);
+      e.rid = 11'(n * 3); e.payload = payload;
+      tx_expected.push_back(e);
+      send_packet(e.rid, payload);
+    end
+    begin
+      tx_expect_t e;
+      random_payload(payload, 1000);
+      e.rid = 11'h321; e.payload = payload;
+      tx_expected.push_back(e);
+      send_packet(e.rid, payload);
+      random_payload(payload, 9198);
+      e.rid = 11'h322; e.payload = payload;
+      tx_expected.push_back(e);
+      send_packet(e.rid, payload);
+    end
+    wait_tx(10);
+    if (tx_min_gap < 12) fail($sformatf("gap of %0d bytes between frames", tx_min_gap));
+    $display("%t smallest transmit gap %0d bytes", $time, tx_min_gap);
+
+    // an aborted packet is discarded and counted
+    random_payload(payload, 300);
+    send_packet(11'h010, payload, 1);
+    begin
+      tx_expect_t e;
+      random_payload(payload, 60);
+      e.rid = 11'h011; e.payload = payload;
+      tx_expected.push_back(e);
+      send_packet(e.rid, payload);
+    end
+    wait_tx(11);
+    expected_counts[7] = 1;
+    expect_counts(expected_counts, "egress abort");
+
+    // new station MAC and EtherType apply to both directions
+    station = 48'h0250_C200_1234; ethertype = 16'h88B6;
+    reg_set(settings(1), station[47:16]);
+    reg_set(settings(2), {16'h0, station[15:0]});
+    reg_set(settings(3), ethertype);
+    begin
+      tx_expect_t e;
+      random_payload(payload, 100);
+      e.rid = 11'h055; e.payload = payload;
+      tx_expected.push_back(e);
+      send_packet(e.rid, payload);
+    end
+    wait_tx(12);
+    begin
+      packet_t e;
+      random_payload(payload, 70);
+      make_frame(frame, MAC_A, 16'h88B6, payload);
+      e.rid = 11'h123; e.payload = payload;
+      ingress_expected.push_back(e);
+      rx_frame(frame);
+    end
+    wait_ingress(49);
+    expected_counts[0] = 49;
+    expect_counts(expected_counts, "new settings");
+
+    // MDIO
+    $display("%t MDIO", $time);
+    reg_set(settings(5), {4'h0, 2'b01, 5'd1, 5'd3, 16'h1357});
+    reg_access(0, settings(6), 0, value);
+    if (!value[31]) fail("MDIO not busy");
+    repeat (3300) @(posedge clk_eth);
+    if (mdio_written != 16'h1357) fail($sformatf("MDIO wrote %h", mdio_written));
+    reg_set(settings(5), {4'h0, 2'b10, 5'd1, 5'd3, 16'h0});
+    repeat (3300) @(posedge clk_eth);
+    reg_access(0, settings(6), 0, value);
+    if (value != 32'h0000_BEEF) fail($sformatf("MDIO read %h", value));
+    reg_set(settings(7), 1);
+    @(posedge clk_eth);
+    if (phy_rst_n) fail("PHY reset not driven");
+    phy_int_n = 0;
+    repeat (4) @(posedge clk_eth);
+    reg_access(0, settings(7), 0, value);
+    if (value != 32'h101) fail($sformatf("PHY control %h", value));
+    reg_set(settings(7), 0);
+    phy_int_n = 1;
+
+    // lost receive clock in mid-frame
+    $display("%t lost receive clock", $time);
+    fork
+      begin
+        random_payload(payload, 600);
+        make_frame(frame, MAC_A, 16'h88B6, payload);
+        rx_frame(frame);
+      end
+      begin
+        repeat (300) @(posedge clk_eth);
+        rx_clock_on = 0;
+        repeat (200) @(posedge clk_eth);
+        rx_clock_on = 1;
+      end
+    join
+    rx_idle(50);
+    good_frame(MAC_A, 11'h123, 200);
+    wait_ingress(50);
+    expected_counts[0] = 50; expected_counts[2] = 3;
+    expect_counts(expected_counts, "lost clock");
+
+    // core reset with a frame arriving: dropped as no room, the next is fine
+    $display("%t core reset", $time);
+    fork
+      begin
+        random_payload(payload, 800);
+        make_frame(frame, MAC_A, 16'h88B6, payload);
+        rx_frame(frame);
+      end
+      begin
+        repeat (200) @(posedge clk_core);
+        rst_core = 1;
+        repeat (16) @(posedge clk_core);
+        rst_core = 0;
+      end
+    join
+    wait (ib_core_ready);
+    good_frame(MAC_B, 11'h456, 100);
+    wait_ingress(51);
+    expected_counts[0] = 51; expected_counts[4] = 2;
+    expect_counts(expected_counts, "core reset");
+
+    // Ethernet reset in mid-frame, both directions
+    $display("%t Ethernet reset", $time);
+    begin
+      tx_expect_t e;
+      random_payload(payload, 2000);
+      e.rid = 11'h066; e.payload = payload;
+      tx_expected.push_back(e);
+    end
+    fork
+      send_packet(11'h066, payload);
+      begin
+        wait (tx_active && tx_bytes.size() > 100);
+        random_payload(payload, 900);
+        make_frame(frame, MAC_A, ethertype, payload);
+        rx_frame(frame);
+      end
+      begin
+        wait (tx_active && tx_bytes.size() > 500);
+        @(posedge clk_eth);
+        rst_eth = 1;
+        repeat (16) @(posedge clk_eth);
+        rst_eth = 0;
+      end
+    join
+    wait (ib_core_ready && eb_ready);
+    if (tx_cut != 1) fail($sformatf("%0d frames cut with TX_ER", tx_cut));
+    good_frame(MAC_A, 11'h123, 64);
+    wait_ingress(52);
+    begin
+      tx_expect_t e;
+      random_payload(payload, 64);
+      e.rid = 11'h067; e.payload = payload;
+      tx_expected.push_back(e);
+      send_packet(e.rid, payload);
+    end
+    wait_tx(tx_frames + 1);
+    expected_counts[0] = 52;
+    expect_counts(expected_counts, "Ethernet reset");
+
+    $display("counts %p, ingress %0d, transmit %0d (cut %0d), errors %0d", counts, ingress_received, tx_frames, tx_cut, errors);
+    if (errors == 0 && ingress_expected.size() == 0 && tx_expected.size() == 0) $display("PASS");
+    else $display("FAIL");
+    $finish;
+  end
+
+  initial begin
+    #50ms;
+    $display("FAIL time-out");
+    $finish;
+  end
+
+endmodule
