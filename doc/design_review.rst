@@ -7,6 +7,9 @@ depths, clock crossings, resources and pins. Each finding below has the case
 that failed, its severity, the fix now in doc/specification.rst or the reason
 for none, and the test or run that covers it. A finding stays open until that
 test or run exists in the project and passes, or fails as a listed miss.
+The top-level tests named below are written and the link model exists, but
+the scheduler model does not yet, and no test has been run on the whole
+design, so every finding is still open.
 
 First review
 ------------
@@ -74,9 +77,9 @@ First review
      - Each dual-clock buffer is one reset unit with a handshake across, not
        ready during reset, the abort marker for cut packets, egress discard
        of aborted packets, and every link down on a core reset.
-     - tb_r5_reset_core, tb_r5_reset_eth, tb_r5_reset_lw_l,
-       tb_r5_reset_lw_r and tb_r5_reset_ctrl, each in mid-traffic with an
-       access in the first cycle after the reset
+     - tb_r5_reset_core, tb_r5_reset_eth, tb_r5_reset_link_left,
+       tb_r5_reset_link_right and tb_r5_reset_ctrl, each in mid-traffic with
+       an access in the first cycle after the reset
      - open
    * - R6
      - Nine clocks drove block RAMs or PLL inputs, but nextpnr gives general
@@ -251,7 +254,7 @@ Found while writing the specification
        first packet to an idle link and raises the multicast bound to
        100 + (n + 1) x 333 us for a set of n destinations. The 3 us is the
        external figure and stays.
-     - tb_r2_latency_b at both boundaries
+     - tb_s1_reserved_long and tb_s1_reserved_late, listed as known misses
      - open
    * - S2
      - A reserved destination was said to take a fitting packet because that
@@ -288,5 +291,6 @@ Found while writing the specification
      - minor
      - A reply holds at most 251 result words, and a command whose result
        does not fit gets status 4 and ends the telecommand.
-     - tb_r8_max_telecommands
+     - the reference model's telecommand tests only, and no top-level case
+       yet (tb_r8_max_telecommands reads 250 words, which fit)
      - open

@@ -197,8 +197,10 @@ A frame is committed as a packet only when all of these hold:
 * its source address matches a valid entry of the port's source-MAC CAM.
 
 The CAM has 32 entries, each with a valid bit, a MAC address and the routing
-ID that the packet gets. Entries are compared in parallel, and when more
-than one valid entry matches, the lowest-numbered one wins. A frame from an
+ID that the packet gets. A search starts when the source address is in (byte
+12 of the frame) and walks the entries in order, one per Ethernet cycle, so
+the lowest-numbered valid match wins. It takes 34 cycles and ends by byte 46,
+before the end of the shortest frame. A frame from an
 unknown source is dropped and counted. We chose dropping over a default
 routing ID, because an unknown instrument on a spacecraft is more likely a
 fault than a guest, and it must not be able to fill a board's queue.
