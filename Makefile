@@ -16,7 +16,7 @@ RTL_PKG   := rtl/common/rtr_pkg.sv
 RTL_FILES := $(RTL_PKG) $(sort $(filter-out $(RTL_PKG),$(wildcard rtl/common/*.sv rtl/core/*.sv rtl/eth/*.sv rtl/link/*.sv rtl/ctrl/*.sv rtl/top/*.sv)))
 SIM_FILES := $(sort $(wildcard rtl/sim/*.sv))
 
-.PHONY: ci lint synth pack pnr release model mutants tools
+.PHONY: ci lint tools
 
 tools:
 	@for t in yosys nextpnr-ecp5 ecppack verilator iverilog python3 g++; do \
@@ -27,20 +27,6 @@ lint: tools
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDPARAM --top-module $(TOP) \
 	  $(SIM_FILES) $(RTL_FILES)
 
-# synthesis and packing
-$(BUILD)/synth/$(TOP).json: $(RTL_FILES) flow/synth.tcl
-	mkdir -p $(BUILD)/synth
-	RTL_FILES="$(RTL_FILES)" TOP=$(TOP) OUT=$@ yosys -q -l $(BUILD)/synth/yosys.log -c flow/synth.tcl
-	python3 scripts/synth_report.py $(BUILD)/synth/yosys.log > $(BUILD)/synth/utilization.txt
-	cat $(BUILD)/synth/utilization.txt
-
-synth: $(BUILD)/synth/$(TOP).json
-
-pack: $(BUILD)/synth/$(TOP).json
-	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only --log $(BUILD)/synth/pack.log
-	grep -q "Info: Packing" $(BUILD)/synth/pack.log
-	! grep -E "does not exist in design|is unconstrained" $(BUILD)/synth/pack.log
-
 -include flow/*.mk
 
-ci: lint pins-check refmodel-test tb-ci pack mutants
+ci: lint pins-check refmodel-test tb-ci top-pack mutants

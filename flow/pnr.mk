@@ -7,7 +7,7 @@ PNR_FLAGS := $(DEVICE) --lpf $(LPF) --placer static --threads 4
 
 .PHONY: pnr pnr-seeds bitstream
 
-pnr: $(BUILD)/synth/$(TOP).json
+pnr: $(TOP_BUILD)/$(TOP).json
 	mkdir -p $(PNR_DIR)
 	nextpnr-ecp5 $(PNR_FLAGS) --seed $(SEED) --json $< \
 	  --write $(PNR_DIR)/routed.json --textcfg $(PNR_DIR)/$(TOP).config \
@@ -15,7 +15,7 @@ pnr: $(BUILD)/synth/$(TOP).json
 	python3 scripts/pnr_report.py $(PNR_DIR)/nextpnr.log $(PNR_DIR)/report.json | tee $(PNR_DIR)/summary.txt
 	python3 scripts/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png > $(PNR_DIR)/legend.txt
 
-pnr-seeds: $(BUILD)/synth/$(TOP).json
+pnr-seeds: $(TOP_BUILD)/$(TOP).json
 	$(MAKE) -j4 $(addprefix pnr-seed-,$(SEEDS)); status=$$?; \
 	for s in $(SEEDS); do echo "== seed $$s"; cat $(BUILD)/pnr/seed$$s/summary.txt 2>/dev/null || echo "no result"; done; \
 	exit $$status
