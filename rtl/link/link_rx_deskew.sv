@@ -129,10 +129,13 @@ module link_rx_deskew
       else if ((both && one_comma) || give_up) deskewed <= 1'b0;
       slip <= deskewed && ((both && one_comma) || give_up);
 
+      // A code that is legal only for the other disparity is taken as sent,
+      // because one bit error would otherwise also cost the symbol after it.
       pair_valid <= emit;
       if (emit) begin
-        pair       <= '{k1: head[1].k, d1: head[1].d, k0: head[0].k, d0: head[0].d};
-        pair_error <= ~legal;
+        pair <= '{k1: head[1].k, d1: head[1].d, k0: head[0].k, d0: head[0].d};
+        for (int l = 0; l < 2; l++)
+          pair_error[l] <= !(head[l].legal_minus || head[l].legal_plus);
       end
     end
   end

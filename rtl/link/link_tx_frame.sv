@@ -45,6 +45,7 @@ module link_tx_frame
   logic        in_frame;
   tx_state_t   resume;
   logic [15:0] low_half;
+  logic        first;
   logic        last_word;
   logic [31:0] crc;
   credit_word_t cw_word;
@@ -78,10 +79,16 @@ module link_tx_frame
   logic take_word;
   logic drop_stray;
 
-  assign take_word  = request && st == S_DATA_HIGH && !gap_due && eb_rd_valid && !head_sop;
+  // inside a frame only its own first word may carry a start of packet
+  logic word_ok;
+  logic cut;
+
+  assign word_ok    = eb_rd_valid && (first ? head_start : !head_sop);
+  assign cut        = eb_rd_valid && (head_abort || (!first && head_sop));
+  assign take_word  = request && st == S_DATA_HIGH && !gap_due && word_ok;
   assign drop_stray = !in_frame && eb_rd_valid && (discard || !head_sop || head_abort);
   assign eb_rd_ready = take_word || drop_stray ||
-                       (request && st == S_DATA_HIGH && !gap_due && eb_rd_valid && head_abort);
+                       (request && st == S_DATA_HIGH && !gap_due && cut && head_abort);
 
   always_ff @(posedge clk_lw or posedge rst_lw) begin
     if (rst_lw) begin
@@ -89,6 +96,7 @@ module link_tx_frame
       resume     <= S_IDLE;
       pair       <= control(SYM_COM);
       low_half   <= '0;
+      first      <= 1'b0;
       last_word  <= 1'b0;
       crc        <= '1;
       cw_word    <= '0;
@@ -119,6 +127,7 @@ module link_tx_frame
               pair     <= control(SYM_SOF);
               charged  <= charged + head_units;
               units    <= head_units;
+              first    <= 1'b1;
               crc      <= '1;
               in_frame <= 1'b1;
               st       <= S_DATA_HIGH;
@@ -154,13 +163,14 @@ module link_tx_frame
               since   <= '0;
               st      <= S_CW_HIGH;
               resume  <= S_DATA_HIGH;
-            end else if (eb_rd_valid && head_sop) begin
+            end else if (cut) begin
               // an abort, or a new packet before this one ended, cuts the frame
               pair     <= control(SYM_EBD);
               ended    <= ended + units;
               in_frame <= 1'b0;
               st       <= S_IDLE;
-            end else if (eb_rd_valid) begin
+            end else if (word_ok) begin
+              first     <= 1'b0;
               pair      <= data(eb_rd_word[31:16]);
               low_half  <= eb_rd_word[15:0];
               last_word <= head_eop;

@@ -1,0 +1,544 @@
+// Two link ports back to back through behavioural wiring, each with its own
+// oscillator, and behavioural core sides on both ends
+module tb_link;
+  import link_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1fs;
+
+  localparam int IB_AW = 13;
+  localparam int EB_AW = 10;
+  localparam int PORT_A = 4;
+  localparam int PORT_B = 5;
+
+  typedef logic [35:0] word_q [$];
+
+  // clocks: each end's 250 MHz bit clock and its 125 MHz word clock, one core clock
+  realtime half_a = 2.0;
+  realtime half_b = 2.0;
+  bit      osc_a = 1;
+  bit      osc_b = 1;
+  logic    bit_a = 0, bit_b = 0, lw_a = 0, lw_b = 0, clk_core = 0;
+
+  initial forever begin #(half_a); if (osc_a) bit_a = ~bit_a; end
+  initial begin #0.7; forever begin #(half_b); if (osc_b) bit_b = ~bit_b; end end
+  always @(posedge bit_a) lw_a <= ~lw_a;
+  always @(posedge bit_b) lw_b <= ~lw_b;
+  initial forever #5.5556 clk_core = ~clk_core;
+
+  logic rst_a = 1, rst_b = 1, rst_core_a = 1, rst_core_b = 1;
+
+  // the two ports
+  logic [3:0]       a_tx0, a_tx1, b_tx0, b_tx1;
+  logic             a_clock_on, b_clock_on;
+  logic             a_rx_clk, b_rx_clk;
+  logic [1:0]       a_rx0, a_rx1, b_rx0, b_rx1;
+  logic             a_up, b_up;
+  logic [7:0]       a_events, b_events;
+  logic [5:0]       a_rb_addr = '0, b_rb_addr = '0;
+  logic             a_rb_read = 0, b_rb_read = 0, a_rb_write = 0, b_rb_write = 0;
+  logic [31:0]      a_rb_wdata = '0, b_rb_wdata = '0;
+  logic [31:0]      a_rb_rdata, b_rb_rdata;
+  logic             a_rb_done, b_rb_done;
+
+  logic             a_ib_rd_en, b_ib_rd_en;
+  logic [IB_AW-1:0] a_ib_rd_addr, b_ib_rd_addr;
+  logic [35:0]      a_ib_rd_word, b_ib_rd_word;
+  logic [IB_AW:0]   a_ib_commit, b_ib_commit, a_ib_release, b_ib_release;
+  logic             a_ib_ready, b_ib_ready;
+  logic             a_xb_valid, b_xb_valid;
+  logic [35:0]      a_xb_word, b_xb_word;
+  logic             a_room, b_room, a_eb_ready, b_eb_ready;
+  logic [EB_AW:0]   a_free, b_free;
+
+  link_port #(.PORT(PORT_A)) a (
+    .clk_lw(lw_a), .rst_lw(rst_a),
+    .tx_bits0(a_tx0), .tx_bits1(a_tx1), .tx_clock_on(a_clock_on),
+    .rx_clk(a_rx_clk), .rx_bits0(a_rx0), .rx_bits1(a_rx1),
+    .clk_core(clk_core), .rst_core(rst_core_a),
+    .ib_rd_en(a_ib_rd_en), .ib_rd_addr(a_ib_rd_addr), .ib_rd_word(a_ib_rd_word),
+    .ib_commit_ptr(a_ib_commit), .ib_release_ptr(a_ib_release), .ib_core_ready(a_ib_ready),
+    .eb_xb_valid(a_xb_valid), .eb_xb_word(a_xb_word), .eb_room(a_room), .eb_free_words(a_free),
+    .eb_ready(a_eb_ready), .eb_drop_abort(), .eb_drop_full(),
+    .port_up(a_up), .cnt_event(a_events),
+    .rb_addr(a_rb_addr), .rb_wdata(a_rb_wdata), .rb_write(a_rb_write), .rb_read(a_rb_read),
+    .rb_rdata(a_rb_rdata), .rb_done(a_rb_done)
+  );
+
+  link_port #(.PORT(PORT_B)) b (
+    .clk_lw(lw_b), .rst_lw(rst_b),
+    .tx_bits0(b_tx0), .tx_bits1(b_tx1), .tx_clock_on(b_clock_on),
+    .rx_clk(b_rx_clk), .rx_bits0(b_rx0), .rx_bits1(b_rx1),
+    .clk_core(clk_core), .rst_core(rst_core_b),
+    .ib_rd_en(b_ib_rd_en), .ib_rd_addr(b_ib_rd_addr), .ib_rd_word(b_ib_rd_word),
+    .ib_commit_ptr(b_ib_commit), .ib_release_ptr(b_ib_release), .ib_core_ready(b_ib_ready),
+    .eb_xb_valid(b_xb_valid), .eb_xb_word(b_xb_word), .eb_room(b_room), .eb_free_words(b_free),
+    .eb_ready(b_eb_ready), .eb_drop_abort(), .eb_drop_full(),
+    .port_up(b_up), .cnt_event(b_events),
+    .rb_addr(b_rb_addr), .rb_wdata(b_rb_wdata), .rb_write(b_rb_write), .rb_read(b_rb_read),
+    .rb_rdata(b_rb_rdata), .rb_done(b_rb_done)
+  );
+
+  // wiring both ways
+  link_wire ab (
+    .tx_word_clk(lw_a), .tx_bit_clk(bit_a), .tx_clock_on(a_clock_on),
+    .tx_bits0(a_tx0), .tx_bits1(a_tx1), .gear_phase(a.gear.phase), .gear_code0(a.gear.code[0]),
+    .rx_clk(b_rx_clk), .rx_bits0(b_rx0), .rx_bits1(b_rx1)
+  );
+
+  link_wire ba (
+    .tx_word_clk(lw_b), .tx_bit_clk(bit_b), .tx_clock_on(b_clock_on),
+    .tx_bits0(b_tx0), .tx_bits1(b_tx1), .gear_phase(b.gear.phase), .gear_code0(b.gear.code[0]),
+    .rx_clk(a_rx_clk), .rx_bits0(a_rx0), .rx_bits1(a_rx1)
+  );
+
+  // core sides
+  link_core_end ca (
+    .clk_core(clk_core), .rst_core(rst_core_a),
+    .ib_rd_en(a_ib_rd_en), .ib_rd_addr(a_ib_rd_addr), .ib_rd_word(a_ib_rd_word),
+    .ib_commit_ptr(a_ib_commit), .ib_release_ptr(a_ib_release), .ib_core_ready(a_ib_ready),
+    .eb_xb_valid(a_xb_valid), .eb_xb_word(a_xb_word), .eb_room(a_room), .eb_ready(a_eb_ready),
+    .port_up(a_up)
+  );
+
+  link_core_end cb (
+    .clk_core(clk_core), .rst_core(rst_core_b),
+    .ib_rd_en(b_ib_rd_en), .ib_rd_addr(b_ib_rd_addr), .ib_rd_word(b_ib_rd_word),
+    .ib_commit_ptr(b_ib_commit), .ib_release_ptr(b_ib_release), .ib_core_ready(b_ib_ready),
+    .eb_xb_valid(b_xb_valid), .eb_xb_word(b_xb_word), .eb_room(b_room), .eb_ready(b_eb_ready),
+    .port_up(b_up)
+  );
+
+  // counter events, one array per end
+  int ev_a [8], ev_b [8];
+  initial begin
+    for (int c = 0; c < 8; c++) begin ev_a[c] = 0; ev_b[c] = 0; end
+  end
+  always @(posedge clk_core)
+    for (int c = 0; c < 8; c++) begin
+      if (a_events[c]) ev_a[c]++;
+      if (b_events[c]) ev_b[c]++;
+    end
+
+  // fault kinds of link_wire
+  localparam int FAULT_START = 1, FAULT_END = 2, FAULT_DATA = 3, FAULT_GARBAGE = 4;
+
+  localparam int EV_COMMITTED = 0, EV_SENT = 1, EV_CRC = 2, EV_LENGTH = 3, EV_FRAME = 4,
+                 EV_NO_ROOM = 5, EV_DISCARD = 6, EV_DOWN = 7;
+
+  // scoreboard per direction: what each end should receive, in order
+  typedef struct {
+    word_q words;
+    bit    may_lose;
+  } expected_t;
+
+  expected_t to_b [$];
+  expected_t to_a [$];
+  bit        lossy = 0;
+  int        packet_id = 0;
+  int        errors = 0;
+  int        delivered_ab = 0, delivered_ba = 0, lost_ab = 0, lost_ba = 0;
+
+  task automatic fail(input string msg);
+    errors++;
+    if (errors < 30) $display("%t ERROR %s", $realtime, msg);
+  endtask
+
+  function automatic word_q make_packet(input int id, input int length, input int src);
+    word_q w;
+    int    words;
+    words = (length + 3) / 4;
+    w.push_back({4'b0001, 11'(id), 4'(src), 3'b000, 14'(length)});
+    w.push_back({4'b0000, 32'(id)});
+    w.push_back({4'b0000, ~32'(id)});
+    for (int i = 3; i < words; i++)
+      w.push_back({(i == words - 1) ? {2'(length % 4), 2'b10} : 4'b0000, 16'(id), 16'(i * 7 + 1)});
+    return w;
+  endfunction
+
+  // what the far ingress buffer holds for it
+  function automatic word_q as_received(input word_q w, input int port);
+    word_q r;
+    r = w;
+    r[0] = {4'b0001, w[0][31:21], 4'(port), 3'b000, w[0][13:0]};
+    r[1] = '0;
+    r[2] = '0;
+    return r;
+  endfunction
+
+  task automatic send_ab(input int length);
+    expected_t e;
+    word_q     w;
+    w = make_packet(packet_id++, length, PORT_A);
+    ca.send(w);
+    e.words = as_received(w, PORT_B);
+    e.may_lose = lossy;
+    to_b.push_back(e);
+  endtask
+
+  task automatic send_ba(input int length);
+    expected_t e;
+    word_q     w;
+    w = make_packet(packet_id++, length, PORT_B);
+    cb.send(w);
+    e.words = as_received(w, PORT_A);
+    e.may_lose = lossy;
+    to_a.push_back(e);
+  endtask
+
+  function automatic bit same(input word_q x, input word_q y);
+    if (x.size() != y.size()) return 0;
+    for (int i = 0; i < x.size(); i++) if (x[i] !== y[i]) return 0;
+    return 1;
+  endfunction
+
+  // match arrivals against the expected order, allowing only may-lose gaps
+  always @(posedge clk_core) begin
+    while (cb.received.size() != 0) begin
+      word_q got;
+      got = cb.received.pop_front();
+      while (to_b.size() != 0 && !same(to_b[0].words, got) && to_b[0].may_lose) begin
+        $display("%t A to B: frame %h lost", $realtime, to_b[0].words[0]);
+        void'(to_b.pop_front());
+        lost_ab++;
+      end
+      if (to_b.size() == 0 || !same(to_b[0].words, got))
+        fail($sformatf("A to B: unexpected packet, header %h, %0d words", got[0], got.size()));
+      else begin
+        void'(to_b.pop_front());
+        delivered_ab++;
+      end
+    end
+    while (ca.received.size() != 0) begin
+      word_q got;
+      got = ca.received.pop_front();
+      while (to_a.size() != 0 && !same(to_a[0].words, got) && to_a[0].may_lose) begin
+        $display("%t B to A: frame %h lost", $realtime, to_a[0].words[0]);
+        void'(to_a.pop_front());
+        lost_ba++;
+      end
+      if (to_a.size() == 0 || !same(to_a[0].words, got))
+        fail($sformatf("B to A: unexpected packet, header %h %h, %0d words, expected %h, %0d queued", got[0], got[3], got.size(),
+                       to_a.size() ? to_a[0].words[0] : '0, to_a.size()));
+      else begin
+        void'(to_a.pop_front());
+        delivered_ba++;
+      end
+    end
+  end
+
+  // register reads on each end's word clock
+  task automatic read_a(input logic [5:0] addr, output logic [31:0] data);
+    @(negedge lw_a) begin a_rb_addr = addr; a_rb_read = 1; end
+    @(negedge lw_a) a_rb_read = 0;
+    while (!a_rb_done) @(negedge lw_a);
+    data = a_rb_rdata;
+  endtask
+
+  task automatic read_b(input logic [5:0] addr, output logic [31:0] data);
+    @(negedge lw_b) begin b_rb_addr = addr; b_rb_read = 1; end
+    @(negedge lw_b) b_rb_read = 0;
+    while (!b_rb_done) @(negedge lw_b);
+    data = b_rb_rdata;
+  endtask
+
+  task automatic write_a(input logic [5:0] addr, input logic [31:0] data);
+    @(negedge lw_a) begin a_rb_addr = addr; a_rb_wdata = data; a_rb_write = 1; end
+    @(negedge lw_a) a_rb_write = 0;
+  endtask
+
+  // waits
+  task automatic wait_up(input realtime limit, output realtime took);
+    realtime t0;
+    t0 = $realtime;
+    while (!(a_up && b_up) && $realtime - t0 < limit) #100;
+    took = $realtime - t0;
+  endtask
+
+  task automatic wait_drained(input realtime limit);
+    realtime t0;
+    t0 = $realtime;
+    while ((to_b.size() != 0 || to_a.size() != 0 || ca.to_send.size() != 0 || cb.to_send.size() != 0)
+           && $realtime - t0 < limit) #200;
+    #2000;
+  endtask
+
+  // both credit windows are whole again: credit left at each sender is 72 units
+  task automatic check_credit(input string name);
+    logic [31:0] ra, rb;
+    #3000;
+    read_a(6'h09, ra);
+    read_b(6'h09, rb);
+    if (ra[7:0] != 8'd72 || rb[7:0] != 8'd72)
+      fail($sformatf("%s: credit left A %0d, B %0d, not 72", name, ra[7:0], rb[7:0]));
+    else
+      $display("%t %s: both credit windows back to 72 units", $realtime, name);
+  endtask
+
+  int cases = 0, case_failures = 0;
+
+  task automatic close_case(input string name, input int errors_before);
+    cases++;
+    if (errors != errors_before) begin
+      case_failures++;
+      $display("CASE FAIL %s", name);
+    end else begin
+      $display("CASE PASS %s", name);
+    end
+  endtask
+
+  task automatic traffic(input int count, input bit with_jumbo);
+    for (int i = 0; i < count; i++) begin
+      send_ab(13 + ($urandom % 1500));
+      send_ba(13 + ($urandom % 1500));
+    end
+    if (with_jumbo) begin
+      send_ab(9216);
+      send_ba(9216);
+      send_ab(9216);
+      send_ba(77);
+    end
+  endtask
+
+  // down and back up after a fault on one end; returns the detection time
+  task automatic wait_down_a(input realtime limit, output realtime took);
+    realtime t0;
+    t0 = $realtime;
+    while (a.state != ST_DOWN && $realtime - t0 < limit) #10;
+    took = $realtime - t0;
+  endtask
+
+  task automatic wait_down_b(input realtime limit, output realtime took);
+    realtime t0;
+    t0 = $realtime;
+    while (b.state != ST_DOWN && $realtime - t0 < limit) #10;
+    took = $realtime - t0;
+  endtask
+
+  initial begin
+    realtime took, took2;
+    int      e0, lost0, base_a [8], base_b [8];
+    logic [31:0] r;
+
+    $display("link bench: two link_ports back to back");
+    #100;
+    @(negedge lw_a) rst_a = 0;
+    @(negedge lw_b) rst_b = 0;
+    @(negedge clk_core) begin rst_core_a = 0; rst_core_b = 0; end
+
+    // bring-up
+    e0 = errors;
+    wait_up(200us, took);
+    $display("%t both ends up after %0.1f us", $realtime, took / 1000.0);
+    if (!(a_up && b_up)) fail("link did not come up");
+    close_case("bring-up", e0);
+
+    // ordinary traffic at 0 ppm, with jumbo frames both ways
+    e0 = errors;
+    traffic(40, 1);
+    wait_drained(2ms);
+    $display("%t delivered A to B %0d, B to A %0d, waiting %0d %0d, unsent %0d %0d", $realtime, delivered_ab, delivered_ba,
+             to_b.size(), to_a.size(), ca.to_send.size(), cb.to_send.size());
+    $display("events A: %p", ev_a);
+    $display("events B: %p", ev_b);
+    if (to_b.size() != 0 || to_a.size() != 0) fail("traffic did not drain");
+    if (ev_a[EV_DOWN] + ev_b[EV_DOWN] != 0) fail("link went down in ordinary traffic");
+    check_credit("0 ppm traffic");
+    close_case("traffic at 0 ppm", e0);
+
+    // B's oscillator 300 ppm fast, then 300 ppm slow
+    e0 = errors;
+    half_b = 2.0 * (1.0 - 300e-6);
+    traffic(30, 1);
+    wait_drained(2ms);
+    half_b = 2.0 * (1.0 + 300e-6);
+    traffic(30, 0);
+    wait_drained(2ms);
+    if (to_b.size() != 0 || to_a.size() != 0) fail("300 ppm traffic did not drain");
+    if (ev_a[EV_DOWN] + ev_b[EV_DOWN] != 0) fail("link went down at 300 ppm");
+    check_credit("300 ppm traffic");
+    close_case("traffic at +300 and -300 ppm", e0);
+
+    // corrupted start symbol: the frame is lost and its credit comes back
+    e0 = errors;
+    base_a = ev_b;
+    lossy = 1;
+    ab.arm(FAULT_START);
+    send_ab(2000);
+    send_ab(600);
+    wait_drained(1ms);
+    lossy = 0;
+    traffic(10, 0);
+    wait_drained(1ms);
+    $display("%t start symbol hit %0d, B committed %0d more, lost %0d", $realtime, ab.faults_done,
+             ev_b[EV_COMMITTED] - base_a[EV_COMMITTED], lost_ab);
+    if (ab.faults_done != 1) fail("start symbol was not corrupted");
+    if (lost_ab != 1) fail("expected exactly one lost frame");
+    check_credit("lost start symbol");
+    close_case("corrupted start symbol", e0);
+
+    // corrupted end symbol: frame error, credit comes back
+    e0 = errors;
+    base_a = ev_b;
+    lost0 = lost_ab;
+    lossy = 1;
+    ab.arm(FAULT_END);
+    send_ab(3000);
+    send_ab(100);
+    wait_drained(1ms);
+    lossy = 0;
+    traffic(10, 0);
+    wait_drained(1ms);
+    $display("%t end symbol hit %0d, frame errors %0d", $realtime, ab.faults_done,
+             ev_b[EV_FRAME] - base_a[EV_FRAME]);
+    if (ev_b[EV_FRAME] - base_a[EV_FRAME] != 1) fail("end symbol loss not counted as a frame error");
+    if (lost_ab - lost0 != 1) fail($sformatf("%0d frames lost, expected one", lost_ab - lost0));
+    check_credit("lost end symbol");
+    close_case("corrupted end symbol", e0);
+
+    // CRC error from a data symbol replaced by another legal one
+    e0 = errors;
+    base_a = ev_b;
+    lost0 = lost_ab;
+    lossy = 1;
+    ab.arm(FAULT_DATA);
+    send_ab(1000);
+    wait_drained(1ms);
+    lossy = 0;
+    traffic(5, 0);
+    wait_drained(1ms);
+    $display("%t data symbol hit %0d, CRC errors %0d", $realtime, ab.faults_done,
+             ev_b[EV_CRC] - base_a[EV_CRC]);
+    if (ev_b[EV_CRC] - base_a[EV_CRC] != 1) fail("CRC error not counted");
+    if (lost_ab - lost0 != 1) fail($sformatf("%0d frames lost, expected one", lost_ab - lost0));
+    check_credit("CRC error");
+    close_case("CRC error", e0);
+
+    // stopped forwarded clock from A: B goes down within a microsecond, both rejoin
+    e0 = errors;
+    base_a = ev_a;
+    base_b = ev_b;
+    lossy = 1;
+    traffic(20, 0);
+    #5us;
+    ab.cut = 1;
+    wait_down_b(10us, took);
+    $display("%t B saw the stopped clock and went down after %0.3f us", $realtime, took / 1000.0);
+    if (took > 1000.0) fail("stopped clock not detected within 1 us");
+    wait_down_a(10us, took2);
+    $display("%t A went down %0.3f us later, when B stopped its own clock", $realtime, took2 / 1000.0);
+    #20us;
+    ab.cut = 0;
+    wait_up(200us, took);
+    $display("%t rejoined %0.1f us after the clock returned", $realtime, took / 1000.0);
+    if (!(a_up && b_up)) fail("no rejoin after the clock returned");
+    wait_drained(2ms);
+    lossy = 0;
+    traffic(10, 0);
+    wait_drained(1ms);
+    if (to_b.size() != 0 || to_a.size() != 0) fail("traffic after rejoin did not drain");
+    $display("%t down events A %0d B %0d, egress discards A %0d B %0d", $realtime,
+             ev_a[EV_DOWN] - base_a[EV_DOWN], ev_b[EV_DOWN] - base_b[EV_DOWN],
+             ev_a[EV_DISCARD] - base_a[EV_DISCARD], ev_b[EV_DISCARD] - base_b[EV_DISCARD]);
+    if (ev_b[EV_DOWN] - base_b[EV_DOWN] != 1) fail("B down event not counted once");
+    check_credit("stopped clock");
+    close_case("stopped clock, detection and rejoin", e0);
+
+    // credit stall: B's core stops reading, A goes down after the stall limit
+    e0 = errors;
+    base_a = ev_a;
+    lossy = 1;
+    cb.hold = 1;
+    for (int i = 0; i < 12; i++) send_ab(9216);
+    wait_down_a(2ms, took);
+    $display("%t A went down for a credit stall %0.1f us after the start of the burst, cause %0d", $realtime,
+             took / 1000.0, a.link.down_cause);
+    if (a.link.down_cause != 3'd3) fail("down cause is not the credit stall");
+    cb.hold = 0;
+    wait_up(300us, took);
+    if (!(a_up && b_up)) fail("no rejoin after the stall");
+    wait_drained(3ms);
+    lossy = 0;
+    traffic(10, 0);
+    wait_drained(1ms);
+    if (to_b.size() != 0 || to_a.size() != 0) fail("traffic after the stall did not drain");
+    check_credit("credit stall");
+    close_case("credit stall", e0);
+
+    // far-end power cycle: B and its core held in reset for 50 us
+    e0 = errors;
+    base_a = ev_a;
+    lossy = 1;
+    traffic(10, 0);
+    #10us;
+    rst_b = 1;
+    rst_core_b = 1;
+    wait_down_a(10us, took);
+    $display("%t A went down %0.3f us after B lost power", $realtime, took / 1000.0);
+    if (took > 1000.0) fail("A did not see the power loss within 1 us");
+    #50us;
+    @(negedge lw_b) rst_b = 0;
+    @(negedge clk_core) rst_core_b = 0;
+    cb.to_send.delete();
+    cb.received.delete();
+    wait_up(300us, took);
+    $display("%t rejoined %0.1f us after power returned", $realtime, took / 1000.0);
+    if (!(a_up && b_up)) fail("no rejoin after the power cycle");
+    wait_drained(2ms);
+    to_a.delete();
+    to_b.delete();
+    lossy = 0;
+    traffic(10, 1);
+    wait_drained(2ms);
+    if (to_b.size() != 0 || to_a.size() != 0) fail("traffic after the power cycle did not drain");
+    check_credit("power cycle");
+    close_case("far-end power cycle and rejoin", e0);
+
+    // framing loss: lane 1 inverted for 32 us
+    e0 = errors;
+    lossy = 1;
+    ab.arm(FAULT_GARBAGE);
+    wait_down_b(40us, took);
+    $display("%t B went down %0.1f us into the garbage, cause %0d", $realtime, took / 1000.0, b.link.down_cause);
+    if (b.link.down_cause != 3'd2) fail("down cause is not framing");
+    while (ab.garbage_cycles > 0) #100;
+    #20us;
+    wait_up(300us, took);
+    if (!(a_up && b_up)) fail("no rejoin after framing loss");
+    lossy = 0;
+    traffic(5, 0);
+    wait_drained(1ms);
+    check_credit("framing loss");
+    close_case("framing loss and rejoin", e0);
+
+    // disable through the register: held down, then back
+    e0 = errors;
+    write_a(6'h00, 32'h0);
+    wait_down_a(10us, took);
+    read_a(6'h08, r);
+    if (r[1:0] != 2'd0 || r[10:8] != 3'd4) fail($sformatf("disabled status %h", r));
+    #30us;
+    if (a.state != ST_DOWN) fail("disabled link left down");
+    write_a(6'h00, 32'h1);
+    wait_up(300us, took);
+    if (!(a_up && b_up)) fail("no rejoin after enable");
+    read_a(6'h08, r);
+    if (r[1:0] != 2'd2 || !r[6] || !r[5] || !r[4]) fail($sformatf("up status %h", r));
+    close_case("disable and enable", e0);
+
+    $display("delivered A to B %0d, B to A %0d, lost in fault cases %0d and %0d",
+             delivered_ab, delivered_ba, lost_ab, lost_ba);
+    $display("events A: %p", ev_a);
+    $display("events B: %p", ev_b);
+    $display("%0d passed, %0d failed", cases - case_failures, case_failures);
+    $finish;
+  end
+
+  initial begin
+    #40ms;
+    $display("bench timeout");
+    $display("%0d passed, %0d failed", cases - case_failures, case_failures + 1);
+    $finish;
+  end
+
+endmodule
