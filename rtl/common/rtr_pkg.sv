@@ -25,9 +25,11 @@ package rtr_pkg;
     logic [31:0] data;
   } xword_t;
 
+  /* verilator lint_off UNUSEDSIGNAL */
   function automatic logic is_abort(input xword_t w);
     return w.sop && w.eop;
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   function automatic xword_t abort_word();
     xword_t w;
