@@ -275,6 +275,21 @@ module tb_link;
       $display("%t %s: both credit windows back to 72 units", $realtime, name);
   endtask
 
+  // longest run of symbol times between credit symbols that A sends
+  int  crd_gap = 0, crd_gap_max = 0;
+  bit  request_seen = 0;
+  always @(posedge lw_a) begin
+    if (request_seen && a_clock_on) begin
+      crd_gap++;
+      if (a.tx_pair.k0 && a.tx_pair.d0 == SYM_CRD) begin
+        if (crd_gap > crd_gap_max) crd_gap_max = crd_gap;
+        crd_gap = 0;
+      end
+    end
+    if (!a_clock_on) crd_gap = 0;
+    request_seen <= a.request;
+  end
+
   int cases = 0, case_failures = 0;
 
   task automatic close_case(input string name, input int errors_before);
@@ -511,6 +526,29 @@ module tb_link;
     check_credit("framing loss");
     close_case("framing loss and rejoin", e0);
 
+    // a packet cut short in the core ends its frame with the end-bad symbol
+    e0 = errors;
+    base_a = ev_b;
+    lost0 = lost_ab;
+    begin
+      word_q w;
+      expected_t x;
+      w = make_packet(packet_id++, 4000, PORT_A);
+      w = w[0:400];
+      w.push_back({4'b0011, 32'h0});
+      ca.send(w);
+      x.words = as_received(w, PORT_B);
+      x.may_lose = 1;
+      to_b.push_back(x);
+    end
+    traffic(5, 0);
+    wait_drained(1ms);
+    $display("%t aborted packet: B frame errors %0d, lost %0d", $realtime, ev_b[EV_FRAME] - base_a[EV_FRAME],
+             lost_ab - lost0);
+    if (ev_b[EV_FRAME] - base_a[EV_FRAME] != 1 || lost_ab - lost0 != 1) fail("aborted frame not discarded once");
+    check_credit("aborted packet");
+    close_case("egress abort sent as end-bad", e0);
+
     // disable through the register: held down, then back
     e0 = errors;
     write_a(6'h00, 32'h0);
@@ -528,6 +566,12 @@ module tb_link;
 
     $display("delivered A to B %0d, B to A %0d, lost in fault cases %0d and %0d",
              delivered_ab, delivered_ba, lost_ab, lost_ba);
+    $display("longest gap between credit symbols from A: %0d symbol times", crd_gap_max);
+    cases++;
+    if (crd_gap_max > 256 || crd_gap_max < 200) begin
+      case_failures++;
+      $display("CASE FAIL credit word gap");
+    end else $display("CASE PASS credit word gap");
     $display("events A: %p", ev_a);
     $display("events B: %p", ev_b);
     $display("%0d passed, %0d failed", cases - case_failures, case_failures);
