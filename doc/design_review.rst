@@ -31,7 +31,7 @@ First review
      - serious
      - Ethernet ingress of 23 blocks (five maximum packets), with
        per-destination header queues and word-by-word release. The buffer
-       peaks at 10,209 of 11,776 words.
+       peaks at 10,340 of 11,776 words.
      - tb_r1_rate, jumbo and minimum frames at the worst alignment with
        drifting stream phases, reporting the peak occupancy
      - open
@@ -133,9 +133,9 @@ First review
 
 For R1 our figures differ from the finding's but not its conclusion. The
 first transfer fills the 1,024-word link FIFO and then runs at link pace, so
-it holds the link 51.2 us, and each later one takes 2,303 x 40 ns = 92.1 us.
-The third port in line therefore waits 51.2 + 92.1 = 143.3 us and the fourth
-235.4 us, against 162 and 254 us in the finding.
+it holds the link 51.8 us, and each later one takes 93.3 us with the link's
+framing. The third port in line therefore waits 51.8 + 93.3 = 145.1 us and
+the fourth 238.4 us, against 162 and 254 us in the finding.
 
 Second review
 -------------
@@ -213,21 +213,22 @@ We checked the arithmetic of each case and found it sound.
 * C2 follows from the pointer rule: a pointer moved to the source after each
   grant anywhere lands after source 2 whenever source 2 is granted last, and
   link 4's turn then always goes to the first waiting source after it.
-* C3: in the worst alignment an Ethernet ingress buffer peaks at 10,209 of
+* C3: in the worst alignment an Ethernet ingress buffer peaks at 10,340 of
   11,776 words, so a stalled link can hold its release for only
-  1,567 / 31.25 = 50.1 us before frames for healthy links are lost. Even a
+  1,436 / 31.25 = 46.0 us before frames for healthy links are lost. Even a
   buffer holding one jumbo fills its other 9,473 words in 303 us, well within
-  1 ms. 40 us leaves 10 us for the port to go down and the core to start
+  1 ms. 40 us leaves 6 us for the port to go down and the core to start
   dropping.
 * C4: four minimum frames take 4 x 0.672 = 2.7 us, and a jumbo holds link 5
-  up to 2,303 x 40 ns = 92.1 us, so the frame for link 4 waits far beyond
-  3 us.
-* C5: four jumbos take 4 x 92.1 = 368.5 us on the link, and the last
-  1,024 words (41.0 us) are still in the link FIFO when the fourth transfer
-  ends, which gives 327.5 us. Five jumbos are 11,515 of 11,776 words, and
-  the sixth frame starts 4 x 73.9 = 295.6 us after the first one and fills
-  the remaining 261 words in 8.4 us, at 304.0 us. With word-by-word release
-  the occupancy peaks at 10,209 words instead and nothing is lost.
+  up to 93.3 us, so the frame for link 4 waits far beyond 3 us.
+* C5: four jumbos take 4 x 92.1 = 368.5 us on the link at 40 ns per word,
+  and the last 1,024 words (41.0 us) are still in the link FIFO when the
+  fourth transfer ends, which gives 327.5 us. With the link's start, end, CRC
+  and credit symbols a jumbo takes 93.3 us and the figure is 4 x 93.3 - 41.5
+  = 331.7 us, later still. Five jumbos are 11,515 of 11,776 words, and the
+  sixth frame starts 4 x 73.9 = 295.6 us after the first one and fills the
+  remaining 261 words in 8.4 us, at 304.0 us. With word-by-word release the
+  occupancy peaks at 10,340 words instead and nothing is lost.
 
 Found while writing the specification
 -------------------------------------
@@ -263,7 +264,7 @@ Found while writing the specification
        a thirteenth of full speed.
      - minor
      - The wait bound is derived from one word per 13 cycles per transfer,
-       433 us, and 192 us when each source runs one transfer.
+       433 us, and 193 us when each source runs one transfer.
      - model_sched, tb_case_reservation_starvation
      - open
    * - S3

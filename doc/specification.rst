@@ -139,7 +139,7 @@ every reset except a new configuration of the device.
 Table                         Entries        Entry
 ============================  =============  ==================================
 Route table                   2,048 x 18     [12:0] destination mask, bit p
-                              (by routing    for port p; [17:13] destination
+                              (by routing    for port p, [17:13] destination
                               ID)            MAC index
 APID table                    2,048 x 12     [10:0] routing ID, [11] valid
                               (by APID)
@@ -262,6 +262,15 @@ The link egress is a cut-through FIFO of 2 blocks (1,024 words). The link
 can insert fill symbols inside a frame, so a transfer that stalls in the core
 never breaks the frame. A transfer that ends in an abort is sent as an
 aborted frame, which the far end discards.
+
+Several budgets below need the time a packet takes on the link. A frame of w
+words takes one symbol time for its start, two per word, two for the CRC and
+one for its end, and a credit word of three symbol times is inserted about
+every 249 symbol times. A maximum Ethernet packet (2,303 words) therefore
+takes 4,610 + 18 x 3 = 4,664 symbol times, which is 93.3 us, and a long frame
+moves 2,303 / 93.3 us = 24.7 Mwords/s. A minimum Ethernet packet (15 words)
+takes 34 symbol times, 680 ns. The 1,024 words of a full egress FIFO take
+1,024 / 24.7 = 41.5 us to leave.
 
 A link comes up when its receive clock runs, both lanes are aligned and
 deskewed and a fresh credit exchange has happened, and only then is its port
@@ -558,8 +567,7 @@ runs on the reserved set, nothing is admitted, the multicast is eligible and
 it wins all its destinations.
 
 The age limit is chosen above the longest time that one destination stays
-busy in ordinary traffic, which is a maximum packet paced by a link: 2,303
-words x 40 ns = 92.1 us. A multicast that only waits for one transfer per
+busy in ordinary traffic, which is a maximum packet paced by a link, 93.3 us. A multicast that only waits for one transfer per
 destination therefore never reserves, and the reservation holds back other
 traffic only when the multicast would otherwise starve.
 
@@ -577,7 +585,7 @@ progress finishes at its other destinations without a stall.
 The route lookup clears destinations whose size limit the packet exceeds
 (counted as oversize), and a route entry with no destination drops the packet
 (counted as no route). A packet whose length field disagrees with the words
-committed for it is dropped and counted as a bad length; every ingress writes
+committed for it is dropped and counted as a bad length. Every ingress writes
 the length itself, so this only guards the core.
 
 Buffer release
@@ -590,17 +598,17 @@ next unfinished packet. A packet dropped at its source finishes at once.
 
 The reason is the case where all four Ethernet ports line up on one link with
 jumbo frames, and the last one in line waits for three transfers. Its packet
-finishes 4 x 92.1 - 41.0 = 327.5 us after commit, because four packets take
-4 x 92.1 us on the link and the last 1,024 words (41.0 us) are still in the
+finishes 4 x 93.3 - 41.5 = 331.7 us after commit, because four packets take
+4 x 93.3 us on the link and the last 1,024 words (41.5 us) are still in the
 link egress FIFO when its transfer ends. Meanwhile the port keeps receiving.
 If space were freed only when a packet finishes, its 11,776-word buffer would
 hold five jumbo packets (11,515 words) when the sixth frame starts, 4 x
 73.9 = 295.6 us after the first, and that frame would find only 261 words
-free and be lost at 295.6 + 261 / 31.25 = 304.0 us, before 327.5 us. With
-word-by-word release the waiting packet frees 25 words per microsecond from
-the start of its transfer at 235.4 us, and the occupancy peaks at
-11,515 - 2,303 + (327.5 - 295.6) x 31.25 = 10,209 words just before it
-finishes, leaving 1,567 words free.
+free and be lost at 295.6 + 261 / 31.25 = 304.0 us, before 331.7 us. With
+word-by-word release the waiting packet frees 24.7 words per microsecond
+from the start of its transfer at 238.4 us, and the occupancy peaks at
+11,515 - 2,303 + (331.7 - 295.6) x 31.25 = 10,340 words just before it
+finishes, leaving 1,436 words free.
 
 Multicast wait bound
 ~~~~~~~~~~~~~~~~~~~~
@@ -621,7 +629,7 @@ within the next 13 cycles.
 The wait of the oldest aged multicast is therefore at most 100 + 332.8 + 0.2
 = 433 us while its destinations stay up. When each source runs one transfer
 at a time, as in ordinary traffic and the rate tests, the pace is set by the
-destination, and the bound is 100 + 2,304 x 40 ns = 192 us. A multicast that
+destination, and the bound is 100 + 93.3 = 193 us. A multicast that
 ages while k older ones wait is granted within 100 + (k + 1) x 333 us. A
 destination that goes down during the wait leaves the set, and a stalled link
 adds at most its stall limit (40 us) before it goes down.
@@ -674,10 +682,11 @@ Credit stall   The link has a frame to send and no credit, and its credit
 The stall limit comes from the Ethernet ingress headroom. When a board stops
 giving credit, the packets for its link stay in the Ethernet ingress buffers,
 and because release is in order they hold back all space behind them. In the
-worst alignment above an Ethernet buffer peaks at 10,209 of 11,776 words, so
-1,567 words are left. A port fills them at line rate in 1,567 / 31.25 =
-50.1 us, after which frames for healthy links would be lost. A stall limit
-of 40 us leaves 10 us for the port to go down and the core to start dropping.
+worst alignment above an Ethernet buffer peaks at 10,340 of 11,776 words, so
+1,436 words are left. A port fills them at line rate in 1,436 / 31.25 =
+46.0 us, after which frames for healthy links would be lost. A stall limit
+of 40 us leaves 6 us for the port to go down and the core to start dropping,
+which takes about 0.1 us.
 A limit near the 1 ms allowance would lose traffic on healthy links long
 before the stalled port went down. The boards must therefore return credit
 within 40 us whenever the router is waiting for it.
@@ -877,13 +886,13 @@ control buffers the router uses 190 of the 208 block RAMs, which is 91%:
 In the worst alignment of the rate tests, all four Ethernet ports send a
 jumbo to the same link at the same time. The link carries them one after
 another. The first transfer fills the 1,024-word link FIFO at the crossbar
-rate less the link rate (90 - 25 = 65 Mwords/s) for 15.8 us, moving 1,418
-words, and sends the other 885 at link pace in 35.4 us, so it holds the link
-51.2 us. The others each take 2,303 x 40 ns = 92.1 us. The last in line
-starts after 51.2 + 2 x 92.1 = 235.4 us and finishes at 327.5 us, and its
-buffer peaks at 10,209 words as derived under Buffer release. The four
-ports meet again on the next link of the rotation only after the first link
-has finished (4 x 92.1 = 368.5 us of link time in every 6 x 73.9 = 443.3 us).
+rate less the link rate (90 - 24.7 = 65.3 Mwords/s) for 15.7 us, moving
+1,411 words, and sends the other 892 at link pace in 36.1 us, so it holds the
+link 51.8 us. The others each take 93.3 us. The last in line starts after
+51.8 + 2 x 93.3 = 238.4 us and finishes at 331.7 us, and its buffer peaks at
+10,340 words as derived under Buffer release. The four ports meet again on
+the next link of the rotation only after the first link has finished
+(4 x 93.3 = 373.1 us of link time in every 6 x 73.9 = 443.3 us).
 
 Rates
 ~~~~~
@@ -899,7 +908,7 @@ Figure                                 Arithmetic                    Result
 =====================================  ============================  ============
 Link load, jumbo frames                4 x 997 / 6 Mb/s              665 Mb/s,
                                                                      83% of 800
-Link time, jumbo frames (with CRC,     2 / 3 x 92.9 us per 73.9 us   84%
+Link time, jumbo frames (with CRC,     2 / 3 x 93.3 us per 73.9 us   84%
 start, end and credit words)
 Link load, minimum frames              4 x 1.488 M x 58 x 8 / 6      460 Mb/s
 Link time, minimum frames (17 word     4 / 6 x 1.488 M x 680 ns      67%
