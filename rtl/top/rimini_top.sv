@@ -483,39 +483,79 @@ module rimini_top
     .rb_read(link_rb_read[5:3]), .rb_rdata(link_rb_rdata[5:3]), .rb_done(link_rb_done[5:3])
   );
 
-  // Ethernet ports 0 to 3. The Ethernet port unit has not landed, so these
-  // ports stay down: no buffer is ready, the PHYs are held in reset with
-  // their transmit pins idle, and register accesses to them time out in the
-  // control unit's bridge.
-  assign mac_req        = '0;
-  assign mac_rid        = '0;
-  assign eth_reg_rdata  = '0;
-  assign eth_reg_done   = 1'b0;
-  assign eth_txd_rise   = '0;
-  assign eth_txd_fall   = '0;
-  assign eth_txctl_rise = '0;
-  assign eth_txctl_fall = '0;
-  assign eth_mdio_out   = '0;
-  assign eth_mdio_oe    = '0;
-  assign {eth3_mdc, eth2_mdc, eth1_mdc, eth0_mdc}         = '0;
-  assign {eth3_rst_n, eth2_rst_n, eth1_rst_n, eth0_rst_n} = '0;
+  // Ethernet ports 0 to 3. Every port decodes its own register blocks, and
+  // together they cover the whole Ethernet target range of the bridge.
+  localparam int ETH_IB_AW = $clog2(IB_BLOCKS_ETH * BLOCK_WORDS);
+  localparam int ETH_EB_AW = $clog2(EB_BLOCKS_ETH * BLOCK_WORDS);
 
-  // pins and buses that only the absent units would read
-  logic unused_absent_units;
-  assign unused_absent_units = ^{eth0_int_n, eth1_int_n, eth2_int_n, eth3_int_n, eth_mdio_in,
-                                 eth_rx_clk, eth_rxd_rise, eth_rxd_fall, eth_rxctl_rise, eth_rxctl_fall,
-                                 mac_ack, mac_addr, eth_reg_addr, eth_reg_wdata, eth_reg_write, eth_reg_read,
-                                 eb_xb_valid[PORT_LINK0-1:0], eb_xb_word[PORT_LINK0-1:0]};
+  logic [NUM_ETH-1:0]       eth_mdc;
+  logic [NUM_ETH-1:0]       eth_phy_rst_n;
+  logic [NUM_ETH-1:0]       eth_phy_int_n;
+  logic [NUM_ETH-1:0][31:0] eth_port_rdata;
+  logic [NUM_ETH-1:0]       eth_port_done;
 
-  for (genvar e = 0; e < NUM_ETH; e++) begin : g_eth_absent
-    assign ib_rd_word[e]     = '0;
-    assign ib_commit_ptr[e]  = '0;
-    assign ib_core_ready[e]  = 1'b0;
-    assign eb_room[e]        = 1'b0;
-    assign eb_free_words[e]  = '0;
-    assign eb_ready[e]       = 1'b0;
-    assign port_up[e]        = 1'b0;
-    assign cnt_event_port[e] = '0;
+  assign {eth3_mdc, eth2_mdc, eth1_mdc, eth0_mdc}         = eth_mdc;
+  assign {eth3_rst_n, eth2_rst_n, eth1_rst_n, eth0_rst_n} = eth_phy_rst_n;
+  assign eth_phy_int_n = {eth3_int_n, eth2_int_n, eth1_int_n, eth0_int_n};
+
+  for (genvar e = 0; e < NUM_ETH; e++) begin : g_eth
+    localparam int P = PORT_ETH0 + e;
+
+    logic [ETH_IB_AW:0] commit_ptr;
+    logic [ETH_EB_AW:0] free_words;
+
+    eth_port #(.PORT(P)) port (
+      .clk_core       (clk_core),
+      .rst_core       (rst_core),
+      .clk_eth        (clk_eth),
+      .rst_eth        (rst_eth),
+      .rst_ctrl       (rst_ctrl),
+      .rx_clk         (eth_rx_clk[e]),
+      .rxd_rise       (eth_rxd_rise[e]),
+      .rxd_fall       (eth_rxd_fall[e]),
+      .rxctl_rise     (eth_rxctl_rise[e]),
+      .rxctl_fall     (eth_rxctl_fall[e]),
+      .txd_rise       (eth_txd_rise[e]),
+      .txd_fall       (eth_txd_fall[e]),
+      .txctl_rise     (eth_txctl_rise[e]),
+      .txctl_fall     (eth_txctl_fall[e]),
+      .mdc            (eth_mdc[e]),
+      .mdio_out       (eth_mdio_out[e]),
+      .mdio_oe        (eth_mdio_oe[e]),
+      .mdio_in        (eth_mdio_in[e]),
+      .phy_rst_n      (eth_phy_rst_n[e]),
+      .phy_int_n      (eth_phy_int_n[e]),
+      .reg_addr       (eth_reg_addr),
+      .reg_wdata      (eth_reg_wdata),
+      .reg_write      (eth_reg_write),
+      .reg_read       (eth_reg_read),
+      .reg_rdata      (eth_port_rdata[e]),
+      .reg_done       (eth_port_done[e]),
+      .ib_rd_en       (ib_rd_en[P]),
+      .ib_rd_addr     (ib_rd_addr[P][ETH_IB_AW-1:0]),
+      .ib_rd_word     (ib_rd_word[P]),
+      .ib_commit_ptr  (commit_ptr),
+      .ib_release_ptr (ib_release_ptr[P][ETH_IB_AW:0]),
+      .ib_core_ready  (ib_core_ready[P]),
+      .eb_xb_valid    (eb_xb_valid[P]),
+      .eb_xb_word     (eb_xb_word[P]),
+      .eb_room        (eb_room[P]),
+      .eb_free_words  (free_words),
+      .eb_ready       (eb_ready[P]),
+      .mac_req        (mac_req[e]),
+      .mac_rid        (mac_rid[e]),
+      .mac_ack        (mac_ack[e]),
+      .mac_addr       (mac_addr[e]),
+      .port_up        (port_up[P]),
+      .cnt_event      (cnt_event_port[P])
+    );
+
+    assign ib_commit_ptr[P] = IB_PTR_BITS'(commit_ptr);
+    assign eb_free_words[P] = EB_FREE_BITS'(free_words);
   end
+
+  // a port leaves its read data at zero outside its own access
+  assign eth_reg_rdata = eth_port_rdata[0] | eth_port_rdata[1] | eth_port_rdata[2] | eth_port_rdata[3];
+  assign eth_reg_done  = |eth_port_done;
 
 endmodule
