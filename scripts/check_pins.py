@@ -89,7 +89,7 @@ def parse_top(path, module=TOP_MODULE):
     if not start:
         raise PlanError(f"module {module} not found in {path}")
     rest = text[start.end():]
-    rest = re.sub(r"^\s*import\s+[\w:*,\s]+;", "", rest)
+    rest = re.sub(r"^(\s*import\s+[\w:*,\s]+;)+", "", rest)
     if rest.lstrip().startswith("#"):
         depth = 0
         for index, char in enumerate(rest):
@@ -321,7 +321,7 @@ def report(lpf, faults, summary, out=sys.stdout):
         for code, message in faults:
             print(f"  [{code}] {message}", file=out)
     else:
-        banks = ", ".join(f"bank {b} {v:.1f} V {n} pins" for b, (v, n, _) in sorted(summary["banks"].items()))
+        banks = ", ".join(f"bank {b} {v:.1f} V {n} pin{'s' if n != 1 else ''}" for b, (v, n, _) in sorted(summary["banks"].items()))
         print(f"PASS {lpf}: {summary['ports']} ports, {summary['pins']} pins ({banks})", file=out)
 
 

@@ -1,4 +1,8 @@
-// Router top level: pads, clocks, resets and the port units
+// Router top level. The clock generator and reset controller feed every
+// domain, the pad wrappers turn the DDR pins into words on the port clocks,
+// and the thirteen ports meet the switching core on clk_core. Ports are
+// numbered as on the crossbar: Ethernet 0 to 3, board links 4 to 9, the
+// spacecraft computers 10 and 11, and the control port 12.
 module rimini_top
   import rtr_pkg::*;
   import core_pkg::*;
