@@ -1,0 +1,387 @@
+Board link protocol
+===================
+
+A board link joins the router to one processing board. Each direction has
+two LVDS data lanes and a forwarded 250 MHz clock, and each lane carries
+8b/10b symbols at 500 Mb/s, so one symbol time is 20 ns and a 32-bit word
+takes two symbol times. We own both ends, so the same rules apply to the
+board and to the router. The protocol follows the role of the LiteFast layer
+in "LACE Network Firmware: A PolarFire FPGA Network for Data Routing and
+Command Interfacing in Space Applications" (section 4.1), which codes 8b/10b,
+aligns words, frames and checks the data, and keeps the link alive with idle
+traffic, but it runs on plain LVDS pins without transceivers.
+
+Between packets the sender sends idle frames. Each idle frame opens with a
+comma, which the receiver uses to find the symbol boundary and to line up
+its two lanes, and carries a credit word. A packet travels as one frame: a
+start symbol, the packet's words, a CRC-32 word and an end symbol. The
+receiver stores a frame only when its CRC and length are right. Flow control
+uses credits for the receiver's ingress buffer, and both ends keep
+cumulative counts, so a lost symbol never loses credit for good.
+
+The credit and link-state rules follow the Murphi model of the link
+(model/link.m), whose header says what it checks and what it leaves out. The
+8b/10b layer, alignment, deskew and the timings are not in the model, and
+the unit benches in tb/unit/link cover them.
+
+Physical layer
+--------------
+
+Each end sends on its own 125 MHz link word clock. The framer hands the
+gearbox one symbol per lane, and the gearbox sends four bits per lane per
+word-clock cycle through an ODDRX2F on the 250 MHz edge clock, so two
+symbols per lane leave in every five cycles. Bit a of a code goes on the
+wire first, and bit 0 of each 4-bit group is the first of the group. The
+forwarded clock is an ODDRX2F output driven 1, 0, 1, 0, and it stops while
+the sending end is down (see Link states).
+
+The receiver samples each lane with an IDDRX1F on the forwarded clock, which
+gives two bits per receive-clock cycle. A per-lane aligner watches for the
+first seven bits of K28.5 (0011111 or 1100000) at either bit offset. The
+first comma sets the symbol boundary, and once a lane is aligned a comma at
+another boundary must be seen twice in the same place before the lane moves,
+so one bit error cannot break a good alignment. Every fifth receive cycle the
+aligner writes one 10-bit code into a 16-entry LUT RAM FIFO. The receive
+clock drives only these flip-flops, the LUT RAM write port and the input
+registers.
+
+Everything after the FIFO runs on the receiving end's word clock. Codes
+leave the FIFO with a valid flag, so a board clock that differs from ours by
+a few hundred ppm needs no clock compensation. The reader takes one symbol
+per lane per cycle at most, which is 2.5 times the arrival rate.
+
+Decoding
+~~~~~~~~
+
+Each lane is decoded with its own running disparity. A code that is legal
+for neither disparity is a code error. A code that is legal only for the
+other disparity is taken as the symbol it encodes and the running disparity
+is set from it. We accept it because a single bit error would otherwise also
+spoil the symbol after it, often the start of the next frame, while the
+CRC-32 and the rule that a control symbol must appear on both lanes already
+catch the damage.
+
+Deskew
+~~~~~~
+
+Both lanes carry a comma in the same symbol time of every idle frame. When
+the head of one lane is a comma and the head of the other is not, the other
+lane is behind and its head symbol is dropped. Symbols leave in pairs, one
+from each lane, once the commas line up. A pair of commas that arrive out of
+line later, or one lane with data while the other has none for eight cycles,
+is a slip and clears the deskewed state. Idle frames repeat every four
+symbol times, so the lanes may differ by up to three symbol times (60 ns).
+
+Symbols and striping
+--------------------
+
+Data bytes are striped over the lanes, lane 0 first. A word goes out as two
+symbol times.
+
+============  =============  =============
+Symbol time   Lane 0         Lane 1
+============  =============  =============
+first         bits 31:24     bits 23:16
+second        bits 15:8      bits 7:0
+============  =============  =============
+
+A control symbol is always sent on both lanes in the same symbol time. A
+pair whose lanes hold different control symbols, or a control symbol and a
+data byte, is treated like a code error.
+
+======  =====  =============================================================
+Symbol  Code   Meaning
+======  =====  =============================================================
+COM     K28.5  Comma, opens every idle frame
+CRD     K28.0  The next two symbol times hold a credit word
+FIL     K28.2  Fill inside a frame while the egress FIFO has no word ready
+SOF     K27.7  Start of frame
+EOF     K29.7  End of a good frame
+EBD     K30.7  End of a bad frame, which the receiver discards
+======  =====  =============================================================
+
+Idle frames
+~~~~~~~~~~~
+
+An idle frame takes four symbol times (80 ns): COM, CRD and the two symbol
+times of the credit word. Idle frames follow each other until a packet can
+start. A frame may start straight after an idle frame or straight after the
+end symbol of the previous frame.
+
+Data frames
+~~~~~~~~~~~
+
+A frame is SOF, the packet's words exactly as they are on the crossbar
+(header word 0, the two mission-time words and the payload), one CRC word
+and EOF. The last word is sent whole, and its unused bytes are sent as they
+came. The receiver knows where the packet ends from the length field, so the
+byte count of the last word is not sent.
+
+Inside a frame the sender may put FIL in any symbol time when its FIFO is
+empty. A credit block (CRD and a credit word) is inserted at a word boundary
+as soon as 248 symbol times have passed since the last CRD, so credit words
+are never more than 256 symbol times apart, in frames too. A receiver takes
+a credit block in any symbol time, also in the middle of a word, and carries
+on with the frame after it. The longest gap that the unit bench measured was
+251 symbol times.
+
+A packet that the core cuts short with an abort word ends its frame with EBD
+instead of the CRC word and EOF. So does a frame whose next word from the
+FIFO is a start of packet before the end of packet has come.
+
+For example, a 16-byte packet with routing ID 5 from port 4 and the payload
+word 0xDEADBEEF goes out as these 12 symbol times.
+
+===========  ======  ======
+Symbol time  Lane 0  Lane 1
+===========  ======  ======
+1            SOF     SOF
+2            00      A8
+3            00      10
+4 to 7       00      00
+8            DE      AD
+9            BE      EF
+10           0C      AF
+11           93      6B
+12           EOF     EOF
+===========  ======  ======
+
+CRC
+~~~
+
+The CRC is CRC-32 with the Ethernet polynomial, reflected, started at all
+ones and complemented at the end, which is the value that zlib's crc32
+gives. It covers every word of the frame from header word 0 to the last
+word, each word taken as four bytes from bits 31:24 down, and it includes
+the unused bytes of the last word. The CRC word carries that value, with
+bits 31:24 in the first symbol time. Credit blocks and fill symbols are not
+covered. In the example above the CRC of the 16 bytes is 0x0CAF936B.
+
+Credit word
+~~~~~~~~~~~
+
+=======  ======================================================================
+Bits     Field
+=======  ======================================================================
+31:24    Charged: the sender's count of units charged for frames whose end
+         symbol (EOF or EBD) went out before this word
+23:16    Limit: the receiver's credit limit, in units, modulo 256
+15:14    State of the sending end: 1 for ALIGN, 2 for UP
+13:8     Zero
+7:0      CRC-8 of bits 31:8, polynomial 0x07, started at zero, bit 31 first
+=======  ======================================================================
+
+A credit word with a wrong check byte, nonzero bits 13:8 or a state other
+than ALIGN or UP is ignored. For example, charged 0x12, limit 0x5A and state
+UP give the word 0x125A8073.
+
+Credits
+-------
+
+The credit unit is 64 words, and the receiver's ingress buffer of nine
+blocks (4,608 words) holds 72 units. A packet of L bytes, header included,
+charges ceil(L / 256) units, which is its buffer words rounded up to units,
+so a maximum packet of 9,216 bytes charges 36 units and two of them fill the
+buffer. Every count is 8 bits wide and wraps.
+
+The sender keeps two counts. It adds a frame's units to its charged count
+when it sends SOF, and to its ended count when it sends EOF or EBD. Its
+credit words carry the ended count. It starts a frame only when the far
+end's last limit, less its charged count, taken as a signed 8-bit number,
+is at least the frame's units.
+
+The receiver sets its seen count to the charged field of every good credit
+word. Its limit is
+
+  limit = seen + 72 - occupied
+
+where occupied is the words in its ingress buffer, rounded up to units. They
+are the words of committed packets that the core has not released, and the
+words of the frame being received. The buffer also counts three reserved
+header slots for the next packet, and we leave them out, except for a few
+cycles after a commit while the buffer still shows the old position.
+
+This is why a lost symbol leaks nothing. When the start symbol of a
+2,303-word frame is lost, the receiver never stores it, but the sender
+charges 36 units for it. The sender's next credit word after the frame's EOF
+carries a charged count that includes those 36 units, the receiver copies it
+into seen, and the limit moves up by 36 units at once. A lost end symbol, a
+CRC error and an aborted frame work the same way. A lost credit word only
+delays the next limit. The charged count in a credit word must not include
+the frame that is still being sent, because the receiver would then give
+back space that the rest of that frame is about to fill. The model has this
+as a variant, and it overflows the buffer.
+
+While the receiver is receiving a frame, the words already stored are in
+occupied and the whole frame is in the sender's charged count beyond seen,
+so they count twice. The limit is then a little low until the next credit
+word, never high.
+
+Receive checks
+--------------
+
+A frame is dropped at its end for the first of these faults, and counted
+under that cause (the counter causes are tabled in the specification, in
+its section on counters).
+
+=========  =======================================================================
+Cause      Fault
+=========  =======================================================================
+4 frame    EBD received, a code error, a control symbol other than FIL, CRD or
+           EOF inside the frame (SOF or COM included), or the link leaving UP
+2 CRC      The CRC word differs from the CRC of the frame's words
+3 length   The length field is below 13 or above 9,216, or the frame does not
+           hold exactly ceil(length / 4) words before its CRC word
+5 no room  The packet does not fit the buffer's free space, or the buffer is
+           not ready
+=========  =======================================================================
+
+The receiver holds the two newest words of a frame back, because only the
+end symbol tells which word is the CRC. Words leave that delay into the
+ingress buffer, header word 0 is kept aside, and at EOF the older held word
+is written as the packet's last word, with its byte count from the length
+field. The packet is committed one cycle later with header word 0, in which
+the source port is replaced by the receiving port. Mission-time words 1 and
+2 are written as zero, because the core stamps the time. Frames are taken
+only while the link is UP.
+
+Link states
+-----------
+
+============  ================================================================
+State         Behaviour
+============  ================================================================
+DOWN          The forwarded clock and data are stopped. Counts are zero, the
+              egress FIFO is emptied and counted, and received symbols are
+              ignored.
+ALIGN         The clock runs and idle frames carry state ALIGN and charged 0.
+              No frame is sent or taken. The egress FIFO is still emptied.
+UP            Frames flow both ways. The port's bit in the port-up mask is set.
+============  ================================================================
+
+A link that goes down stops its forwarded clock, which is how the far end
+learns of it. The far end's clock monitor sees the stop within 0.3 us and
+goes down too, and stops its own clock. Going down clears the charged,
+ended, seen and limit counts, cuts any open frame on both sides and empties
+the egress FIFO, counting each packet start it discards. Packets already
+committed in the ingress buffer stay there and are still delivered, so a
+rejoined receiver starts with a limit of 72 less what they occupy.
+
+==========  ===============================================  ===============
+From        Condition                                        To
+==========  ===============================================  ===============
+DOWN        The far clock has been seen stopped since we     ALIGN
+            went down, the hold time has run out, the port
+            is enabled and the ingress buffer is ready
+ALIGN       A good credit word in state ALIGN or UP          UP
+ALIGN       The far clock stops after it was seen running,   DOWN
+            or no good credit word within the align limit
+UP          The receive clock stops (clock loss)             DOWN
+UP          A deskew slip, the lanes not deskewed, or no     DOWN
+            good credit word for the silence limit
+            (framing loss)
+UP          A frame has waited for credit and the limit has  DOWN
+            not moved for the stall limit (credit stall)
+any         The port is disabled, or the ingress buffer      DOWN
+            reports not ready for seven cycles (a reset of
+            the core or of its write side)
+==========  ===============================================  ===============
+
+A DOWN end needs to see the far clock stopped before it leaves, so that both
+ends pass through DOWN and clear their counts together. An end that is
+powered off has no clock, so a powered-off board lets the router leave DOWN,
+and the router then waits in ALIGN and goes back down at the align limit. A
+board that powers up starts in DOWN with its clock stopped, and the router's
+clock monitor sees that at once. The align limit must be longer than the far
+end's hold time and clock qualification, so the end that reaches ALIGN
+first waits for the other instead of going down again.
+
+Timings
+~~~~~~~
+
+All counts are in cycles of the 125 MHz link word clock.
+
+=====================  ==========  ========  =======================================
+Timing                 Cycles      Time      Reason
+=====================  ==========  ========  =======================================
+Clock loss             32          256 ns    The sampled divider bit toggles every
+                                             4 cycles (32 ns), with 8 times margin
+Clock good             64 toggles  2.0 us    Qualifies a returning clock
+Down hold              1,000       8 us      Far more than the far end's 256 ns
+                                             clock-loss detection
+Align limit            4,000       32 us     Hold time plus clock qualification
+                                             and alignment of the far end
+Silence limit          2,000       16 us     Three credit-word periods of 256
+                                             symbol times (5.12 us)
+Stall limit            5,000       40 us     The specification's stall limit, from
+                                             the Ethernet ingress headroom
+=====================  ==========  ========  =======================================
+
+The clock monitor samples the top bit of a divide-by-16 counter on the
+receive clock. At 250 MHz that bit has a period of 64 ns, eight word-clock
+cycles, so at any offset between the clocks, including zero, the word clock
+sees it change at least every five cycles. A toggle per receive cycle would
+have aliased to a slow beat at a few hundred ppm, and to nothing at all at
+zero offset.
+
+Down and flush
+~~~~~~~~~~~~~~
+
+From a fault to the port being down in the core takes the detection time
+and the two-stage synchronizer of the port-up bit into the core (about
+30 ns). The worst detection is the credit stall at 40 us plus the time the
+head packet waited before its credit ran out. The link's own part of the
+flush is the egress FIFO, which the port empties at one word per cycle
+(1,024 words in 8.2 us at most), while the core drops the packets still
+queued for the port. The unit bench does not measure the flush. The whole
+bound is in the specification, in its section on port recovery.
+
+Figures from the unit bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These come from make -C tb/unit/link link, which runs two link ports back to
+back through behavioural wiring.
+
+====================================================  ===================
+Case                                                  Result
+====================================================  ===================
+Both ends up after reset                              10.4 us
+Stopped forwarded clock seen by the receiver          0.29 us
+The sender down after the receiver stopped its clock  0.27 us later
+Rejoin after the clock returned                       30.4 us
+Down after a far-end power loss                       0.29 us
+Rejoin after the far end's power returned             10.4 us
+Framing loss (one lane inverted) seen                 0.2 us
+Credit stall                                          down with cause 3
+Longest gap between credit symbols                    251 symbol times
+====================================================  ===================
+
+The rejoin after the cut clock took 30 us because one end came up first on
+the other's credit words while its own clock still could not reach the other
+end, and went down once more when the other end hit its align limit.
+
+Registers
+---------
+
+The link's registers are in the port's settings block, at the offsets that
+the interface document gives. The link status register has the state in
+bits 1:0, the far end's state from its last good credit word in bits 3:2,
+receive clock present in bit 4, lanes aligned and deskewed in bit 5, up in
+bit 6 and the cause of the last down in bits 10:8 (0 none, 1 clock loss,
+2 framing loss, 3 credit stall, 4 disabled, 5 buffer not ready, 6 align
+limit). The credit status register has the units the sender may still
+charge in bits 7:0 (0 when the difference is negative), the charged count
+in bits 15:8 and the receiver's limit less 72, its count of units freed, in
+bits 23:16.
+
+Decisions and limits
+--------------------
+
+* The link goes UP on the first good credit word from a far end in ALIGN or
+  UP, as in the model. That word proves that we hear the far end, not that
+  it hears us, so when only one direction works one end can be UP for up to
+  the far end's align limit. Frames sent in that time are lost and their
+  credit comes back at the next rejoin.
+* The receiver does not check the far end's charged count for a jump larger
+  than the window. A board that sends a wrong count can make the router
+  overfill its own credit, which the ingress buffer then refuses as no room.
