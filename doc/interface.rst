@@ -162,14 +162,22 @@ Board links, ports 4 to 9:
 Offset  Name                Access  Reset           Bits
 ======  ==================  ======  ==============  ===========================================
 0x00    control             RW      0x1             [0] enable. A disabled link is held down.
-0x08    link status         RO      0x0             [1:0] link state as in doc/link.rst,
-                                                    [4] receive clock present, [5] lanes
-                                                    aligned and deskewed, [6] up
-0x09    credit status       RO      0x0             [7:0] credit units the sender may still
-                                                    charge, [15:8] units charged (low 8 bits),
-                                                    [23:16] units freed by the receiver (low
-                                                    8 bits)
+0x08    link status         RO      0x0             [1:0] state (0 DOWN, 1 ALIGN, 2 UP),
+                                                    [3:2] far end's state from its last good
+                                                    credit word, [4] receive clock present,
+                                                    [5] lanes aligned and deskewed, [6] up,
+                                                    [10:8] cause of the last down (0 none,
+                                                    1 clock loss, 2 framing loss, 3 credit
+                                                    stall, 4 disabled, 5 buffer not ready,
+                                                    6 align limit)
+0x09    credit status       RO      0x0             [7:0] units the sender may still charge
+                                                    (0 when the count is negative),
+                                                    [15:8] units charged, [23:16] units
+                                                    freed by the receiver (its limit less 72)
 ======  ==================  ======  ==============  ===========================================
+
+The counts in the credit status are the 8-bit wrapping counts of
+doc/link.rst.
 
 Spacecraft-computer ports 10 and 11:
 

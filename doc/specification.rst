@@ -243,25 +243,41 @@ Each board link carries two lanes each way at 500 Mb/s with 8b/10b coding,
 which gives 800 Mb/s of payload, or one 32-bit word every 40 ns. Bytes are
 striped across the lanes, lane 0 first, so a word takes two symbol times. A
 frame is a start symbol, the packet words as they are on the crossbar,
-header included, a CRC-32 over the packet bytes and an end symbol. Between
-frames the link sends idle frames that carry commas for symbol alignment and
-a credit word. The symbol codes, the word formats, the lane deskew and the
-link state machine are specified in doc/link.rst.
+header included, a CRC-32 over the packet words and an end symbol. Between
+frames the link sends idle frames of four symbol times, a comma for symbol
+alignment and lane deskew and a credit word. The symbol codes, the word
+formats, the checks and the link state machine are specified in
+doc/link.rst.
 
 Flow control uses credits in units of 64 words. The receiver's 9-block
-ingress buffer is 4,608 words, which is 72 units. Both ends send cumulative
-counts, the sender its count of units charged and the receiver its credit
-limit, so a lost credit word, and even a frame whose start symbol was lost,
-leaks no credit. Credit words are also inserted inside frames, at least once
-every 256 symbol times, so a long outbound burst never starves the return
-direction of credit. A frame is charged for the buffer words its packet
-takes, in whole units, so a maximum packet (2,304 words) takes 36 units and
-two of them fill the buffer exactly.
+ingress buffer is 4,608 words, which is 72 units. A packet of L bytes
+charges ceil(L / 256) units, so a maximum packet (9,216 bytes) charges 36
+units and two of them fill the buffer exactly. Both ends send cumulative
+counts, the sender its count of units charged for frames that have ended and
+the receiver its credit limit, so a lost credit word, and even a frame whose
+start symbol was lost, leaks no credit. A frame starts only when the credit
+covers the whole packet. Credit words are also inserted inside frames, at
+least once every 256 symbol times, so a long outbound burst never starves the
+return direction of credit.
 
 The link egress is a cut-through FIFO of 2 blocks (1,024 words). The link
 can insert fill symbols inside a frame, so a transfer that stalls in the core
-never breaks the frame. A transfer that ends in an abort is sent as an
-aborted frame, which the far end discards.
+never breaks the frame. A transfer that ends in an abort is sent as a frame
+with a bad-end symbol, which the far end discards.
+
+A link is DOWN, ALIGN or UP, and only an UP link is up in the core. A link
+that goes down for any of the faults under Port recovery stops its forwarded
+clock, which is how the far end learns of it, and clears its credit counts.
+It rejoins by itself, with no router reset, once it has seen the far clock
+stop, its hold time of 8 us has passed and the first good credit word comes
+back. While a link is not UP its egress discards every word that the
+crossbar sends it, and packets already committed in its ingress buffer are
+still delivered.
+
+A link ingress drops a frame that ends with a bad-end symbol or a code
+error, whose CRC-32 is wrong, whose length field is below 13 or above 9,216
+or disagrees with the words received, or that does not fit the buffer (see
+doc/link.rst for the order).
 
 Several budgets below need the time a packet takes on the link. A frame of w
 words takes one symbol time for its start, two per word, two for the CRC and
@@ -673,10 +689,10 @@ Clock loss     The receive domain runs a divide-by-16 counter, and its top bit
                toggles every eight receive cycles (32 ns). The side's word
                clock samples it, and the clock is lost after 32 word cycles
                (256 ns) without a toggle.
-Framing loss   Lane alignment or deskew is lost, as defined in doc/link.rst.
-Credit stall   The link has a frame to send and no credit, and its credit
-               limit does not move for the stall limit of 40 us
-               (5,000 word cycles).
+Framing loss   A deskew slip or lost deskew at once, or no good credit word
+               for the silence limit of 16 us (three credit-word periods).
+Credit stall   A frame has waited for credit and the credit limit has not
+               moved for the stall limit of 40 us (5,000 word cycles).
 =============  ================================================================
 
 The stall limit comes from the Ethernet ingress headroom. When a board stops
@@ -702,6 +718,7 @@ Step                                              Bound
 ================================================  =============================
 Detection, worst fault (credit stall)             40 us
 Port-up bit into the core                         0.1 us
+Emptying the link egress FIFO (1,024 words)       8.2 us, at the same time
 Dropping every packet queued for the port         462 us
 Total, fault to port down and flushed             502 us, within 1 ms
 ================================================  =============================
@@ -712,9 +729,13 @@ the Ethernet buffers, 6 x 4,608 / 4 = 6,912 in the link buffers, 2 x 512 / 5
 = 204 in the spacecraft-computer buffers and 512 / 4 = 128 in the control
 buffer. 10,384 x 4 cycles is 462 us.
 
-The link rejoins by itself once its clock runs, its lanes are aligned and a
-fresh credit exchange has happened (see doc/link.rst). Its bit in the port-up
-mask is set again, and the next packets routed to it are granted normally.
+The link rejoins by itself as described under Board links, which took
+10.4 us after a far-end power cycle in the link's unit bench (doc/link.rst).
+Its bit in the port-up mask is set again, and the next packets routed to it
+are granted normally. A credit stall is timed from the first cycle in which
+a frame waits for credit, so a board that stops freeing space is not stalled
+while the router still has credit from it, and its link keeps moving
+traffic until then.
 
 An Ethernet port is down only while it is disabled or in reset. A
 spacecraft-computer port is down only while it is disabled or in reset.
