@@ -652,6 +652,52 @@ ages while k older ones wait is granted within 100 + (k + 1) x 333 us. A
 destination that goes down during the wait leaves the set, and a stalled link
 adds at most its stall limit (40 us) before it goes down.
 
+Model checking
+--------------
+
+The board link protocol and the scheduler's grant pipeline are checked in
+Murphi with rumur, at the smallest sizes at which requests collide, by make
+model outside CI. A model that runs past five minutes is cut down, and what
+it leaves out is said here.
+
+The link model (model/link.m) has two ends, each with a sender and a
+receiver, a receive buffer of 3 credit units, frames of 1 or 2 units, 3
+symbols in flight per direction, one credit word in flight, 3-bit counts and
+one fault (a power cycle or a framing loss). It checks that the receive
+buffer never overflows, that every credit word fits the count window, that a
+frame is delivered only if every one of its symbols arrived, that nothing
+from before a rejoin is delivered after it, that no end meets a symbol its
+state does not expect, and that from every state the link can come back up
+with both windows full and nothing in flight, which rules out both credit
+leaks and deadlock. It leaves out the 8b/10b layer, alignment, deskew, fill
+symbols, time (each timer may expire whenever its condition holds), frame
+contents (the CRC-32 is taken to catch every damaged frame) and more than one
+credit word in flight.
+
+The model decided three rules of doc/link.rst. Each rejected rule is kept
+as a variant that must still fail:
+
+==========================================  ======================================
+Rule kept                                   Rejected rule and what it breaks
+==========================================  ======================================
+A credit word's charged count covers only   Counting the open frame as well lets
+frames whose end symbol has gone            the receive buffer overflow
+The receiver's limit is its last seen       A limit from the units freed alone
+charged count plus its free space           loses a lost frame's units for ever
+An idle frame cuts a frame left open by a   Waiting for the next start symbol can
+lost end symbol                             leave the link unable to recover
+==========================================  ======================================
+
+The counterexamples are covered by the link's unit bench (lost start and end
+symbols, and a credit word that counts the open frame as a planted bug) and
+by tb_r4_start_end_symbols at the top level. With data frames in one
+direction and credit words in both, the model passes with 163,898 states in
+6 s. With data frames both ways and 2 symbols in flight it did not finish in
+five minutes, so that case is left out.
+
+The scheduler model (model/sched.m), for the grant pipeline with its queues,
+round robin and reservation, is not yet in the project.
+
 Mission time
 ------------
 
