@@ -234,9 +234,9 @@ Frames waiting in the buffer leave back to back with 12 idle bytes between
 them, because the destination MAC lookup for the next frame runs while the
 current one is sent. That lookup reads the route entry again for its MAC
 index, so a route entry written between a packet's routing and its frame
-gives the frame the new entry's MAC index. The header, including the mission time, is not sent. TX_ER is asserted
-only to cut a frame when the port's buffer is reset mid-frame, so that the
-far end discards it.
+gives the frame the new entry's MAC index. The header, including the mission
+time, is not sent. TX_ER is asserted only to cut a frame when the port's
+buffer is reset mid-frame, so that the far end discards it.
 
 Board links
 -----------
@@ -585,9 +585,10 @@ runs on the reserved set, nothing is admitted, the multicast is eligible and
 it wins all its destinations.
 
 The age limit is chosen above the longest time that one destination stays
-busy in ordinary traffic, which is a maximum packet paced by a link, 93.3 us. A multicast that only waits for one transfer per
-destination therefore never reserves, and the reservation holds back other
-traffic only when the multicast would otherwise starve.
+busy in ordinary traffic, which is a maximum packet paced by a link, 93.3 us.
+A multicast that only waits for one transfer per destination therefore never
+reserves, and the reservation holds back other traffic only when the
+multicast would otherwise starve.
 
 Port-up mask and drops
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -647,8 +648,8 @@ within the next 13 cycles.
 The wait of the oldest aged multicast is therefore at most 100 + 332.8 + 0.2
 = 433 us while its destinations stay up. When each source runs one transfer
 at a time, as in ordinary traffic and the rate tests, the pace is set by the
-destination, and the bound is 100 + 93.3 = 193 us. A multicast that
-ages while k older ones wait is granted within 100 + (k + 1) x 333 us. A
+destination, and the bound is 100 + 93.3 = 193 us. A multicast that ages
+while k older ones wait is granted within 100 + (k + 1) x 333 us. A
 destination that goes down during the wait leaves the set, and a stalled link
 adds at most its stall limit (40 us) before it goes down.
 
