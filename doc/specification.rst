@@ -1024,9 +1024,10 @@ Total                                                          657
 The budget is an allocation for the RTL, to be measured pin to pin by the
 latency tests. A frame starts only at the end of an idle frame, which is four
 symbol times (comma, credit symbol and the two halves of the credit word), so
-the wait for it is at most 80 ns. The total leaves 2.3 us of margin. The margin covers the packet
-sharing its source's read port with another transfer (a 15-word packet
-beside one other transfer takes 30 cycles instead of 15, adding 167 ns).
+the wait for it is at most 80 ns. The total leaves 2.3 us of margin. The
+margin covers the packet sharing its source's read port with another transfer
+(a 15-word packet beside one other transfer takes 30 cycles instead of 15,
+adding 167 ns).
 
 The latency holds while the same port sends other packets to other
 destinations, because of the per-destination header queues. It also holds
