@@ -33,14 +33,23 @@ input or logic as data must use one of them. Five clocks do: clk_core,
 clk_eth, clk_ctrl and the two link word clocks, because all five clock block
 RAMs and clk_ctrl is also the reference of PLL B. The ten receive clocks drive
 only IOLOGIC, flip-flops and LUT RAM write ports, so they can take networks 8
-to 15. nextpnr numbers the networks in its own order, so the first full place
-and route must show all fifteen clocks on global networks and these five on
-networks 0 to 7.
+to 15.
 
-Each global clock enters its network through a DCCA that we instantiate, so
-the clock names above survive synthesis and the LPF frequencies find their
-nets. Every DCCA has its enable tied high. Gating a clock off during reset
-would also stop the reset synchronizers that must see it run.
+nextpnr does not steer them there by itself. It hands out networks while it
+walks its DCCAs, newest first, and gives a clock with only clock-pin loads the
+lowest free network, while a clock with other loads waits for one of 0 to 7
+and falls back to general routing when none is left. We therefore instantiate
+a DCCA for each receive clock (in link_io and rgmii_io) and none for the five
+fabric clocks. nextpnr buffers those five itself, last, so it walks them first
+and they take networks 0 to 4. With a DCCA of ours on all fifteen clocks, the
+receive clocks took networks 0 to 9 and four of the five fabric clocks were
+left on general routing (see the run record on global clock networks).
+``make top-globals`` reads a routed log and fails unless fifteen clocks are on
+global networks, the five fabric clocks are on 0 to 7, and no edge clock fell
+back to general routing.
+
+Every DCCA has its enable tied high. Gating a clock off during reset would
+also stop the reset synchronizers that must see it run.
 
 PLL settings
 ------------
@@ -214,5 +223,12 @@ domain reset that still holds the domain for 16 cycles, PLL B loss resetting
 the core alone, and oscillator loss resetting everything followed by a clean
 restart. Both simulators pass. The bench fails when the divider model is
 clocked on the wrong edge and when the domain reset stretch is cut to four
-cycles. The routed delay bounds above and the numbering of the global
-networks are not checked yet, because they need the full place and route.
+cycles.
+
+A place and route of the whole design with the core still a port list (heap
+placer, seed 1) put PLL A in EHXPLL_UR, routed both edge clocks on dedicated
+paths, and gave the five fabric clocks networks 0 to 4 and the receive clocks
+5 to 14, which ``make top-globals`` accepts. The same run did not meet timing
+inside the units (link word clocks 58 MHz, clk_eth 98 MHz, link receive clocks
+182 to 201 MHz), and the routed delay bounds above have not been read from any
+routed design yet.

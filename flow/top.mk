@@ -4,7 +4,7 @@ TRELLIS_DB ?= $(abspath $(dir $(shell command -v ecppack))../share/trellis/datab
 export ECP5_IODB ?= $(TRELLIS_DB)/ECP5/LFE5U-85F/iodb.json
 TOP_BUILD  := $(BUILD)/top
 
-.PHONY: pins-check pins-doc top-unit top-synth top-pack
+.PHONY: pins-check pins-doc top-unit top-synth top-pack top-globals
 
 pins-check:
 	python3 scripts/check_pins.py $(LPF)
@@ -47,3 +47,15 @@ top-pack: $(TOP_BUILD)/$(TOP).json
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only --log $(TOP_BUILD)/pack.log > /dev/null
 	grep -q "Info: Packing" $(TOP_BUILD)/pack.log
 	! grep -E "does not exist in design|is unconstrained" $(TOP_BUILD)/pack.log
+
+# Global networks in a routed nextpnr log: fifteen clocks on globals, the five
+# block RAM clocks on networks 0 to 7, and no edge clock on fabric routing.
+PNR_LOG ?= $(BUILD)/pnr/seed$(SEED)/nextpnr.log
+
+top-globals:
+	test -f $(PNR_LOG)
+	! grep "general routing will be used" $(PNR_LOG)
+	awk '/routing clock net .* using global/ { n++; g = $$NF; \
+	       if ($$5 ~ /clk_(core|eth|ctrl|lw)/) { f++; if (g > 7) bad = bad " " $$5 "=" g } } \
+	     END { print n " clocks on global networks, " f " of them block RAM clocks" (bad ? ", above 7:" bad : ""); \
+	           exit !(n == 15 && f == 5 && bad == "") }' $(PNR_LOG)

@@ -3,6 +3,12 @@
 // control clock, and PLL B makes the core clock from the control clock. The
 // bit clock reaches the right side directly and the left side through the
 // edge clock bridge, and each side's CLKDIVF makes its link word clock.
+//
+// The five clocks that drive block RAM or a PLL input get no DCCA here on
+// purpose. nextpnr gives out global networks while it walks its DCCAs, newest
+// first, and a clock with only clock-pin loads takes the lowest free network.
+// Left to its own promotion, these five are buffered last, walked first, and
+// take networks 0 to 4, which are among the eight that reach general routing.
 module clock_gen (
   input  logic clk_osc_25,
 
@@ -25,12 +31,7 @@ module clock_gen (
   /* verilator lint_off PINCONNECTEMPTY */
 
   logic pll_a_bit;
-  logic pll_a_eth;
-  logic pll_a_ctrl;
-  logic pll_b_core;
   logic bridge_out;
-  logic divided_l;
-  logic divided_r;
 
   // PLL A, 25 MHz in, VCO 500 MHz
   (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
@@ -74,8 +75,8 @@ module clock_gen (
     .ENCLKOS2     (1'b0),
     .ENCLKOS3     (1'b0),
     .CLKOP        (pll_a_bit),
-    .CLKOS        (pll_a_eth),
-    .CLKOS2       (pll_a_ctrl),
+    .CLKOS        (clk_eth),
+    .CLKOS2       (clk_ctrl),
     .CLKOS3       (),
     .LOCK         (pll_a_lock),
     .INTLOCK      (),
@@ -83,10 +84,7 @@ module clock_gen (
     .CLKINTFB     ()
   );
 
-  DCCA eth_buffer  (.CLKI(pll_a_eth),  .CE(1'b1), .CLKO(clk_eth));
-  DCCA ctrl_buffer (.CLKI(pll_a_ctrl), .CE(1'b1), .CLKO(clk_ctrl));
-
-  // PLL B, 50 MHz from the control clock network, VCO 720 MHz
+  // PLL B, 50 MHz from the control clock's global network, VCO 720 MHz
   (* ICP_CURRENT = "12", LPF_RESISTOR = "8", MFG_ENABLE_FILTEROPAMP = "1", MFG_GMCREF_SEL = "2" *)
   EHXPLLL #(
     .PLLRST_ENA      ("DISABLED"),
@@ -106,7 +104,7 @@ module clock_gen (
     .CLKOP_FPHASE    (0)
   ) pll_b (
     .CLKI         (clk_ctrl),
-    .CLKFB        (pll_b_core),
+    .CLKFB        (clk_core),
     .PHASESEL1    (1'b0),
     .PHASESEL0    (1'b0),
     .PHASEDIR     (1'b0),
@@ -119,7 +117,7 @@ module clock_gen (
     .ENCLKOS      (1'b0),
     .ENCLKOS2     (1'b0),
     .ENCLKOS3     (1'b0),
-    .CLKOP        (pll_b_core),
+    .CLKOP        (clk_core),
     .CLKOS        (),
     .CLKOS2       (),
     .CLKOS3       (),
@@ -129,22 +127,18 @@ module clock_gen (
     .CLKINTFB     ()
   );
 
-  DCCA core_buffer (.CLKI(pll_b_core), .CE(1'b1), .CLKO(clk_core));
-
   // left side, across the die through the bridge
   ECLKBRIDGECS bridge (.CLK0(pll_a_bit), .CLK1(), .SEL(1'b0), .ECSOUT(bridge_out));
   ECLKSYNCB eclk_left (.ECLKI(bridge_out), .STOP(eclk_stop), .ECLKO(clk_lb_l));
   CLKDIVF #(.DIV("2.0"), .GSR("DISABLED")) divider_left (
-    .CLKI(clk_lb_l), .RST(eclk_div_rst), .ALIGNWD(1'b0), .CDIVX(divided_l)
+    .CLKI(clk_lb_l), .RST(eclk_div_rst), .ALIGNWD(1'b0), .CDIVX(clk_lw_l)
   );
-  DCCA word_left_buffer (.CLKI(divided_l), .CE(1'b1), .CLKO(clk_lw_l));
 
   // right side, on the corner PLL's own edge clock path
   ECLKSYNCB eclk_right (.ECLKI(pll_a_bit), .STOP(eclk_stop), .ECLKO(clk_lb_r));
   CLKDIVF #(.DIV("2.0"), .GSR("DISABLED")) divider_right (
-    .CLKI(clk_lb_r), .RST(eclk_div_rst), .ALIGNWD(1'b0), .CDIVX(divided_r)
+    .CLKI(clk_lb_r), .RST(eclk_div_rst), .ALIGNWD(1'b0), .CDIVX(clk_lw_r)
   );
-  DCCA word_right_buffer (.CLKI(divided_r), .CE(1'b1), .CLKO(clk_lw_r));
 
   /* verilator lint_on PINCONNECTEMPTY */
 
