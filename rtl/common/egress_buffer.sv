@@ -28,7 +28,6 @@ module egress_buffer #(
   input  logic          rd_ready
 );
 
-  localparam int  BW         = (DEPTH_BLOCKS > 1) ? $clog2(DEPTH_BLOCKS) : 1;
   localparam bit  CUT        = MODE == buffer_pkg::CUT_THROUGH;
   localparam bit  WHOLE      = MODE == buffer_pkg::ACCEPT_WHOLE;
   localparam logic [35:0] ABORT_WORD = {4'b0011, 32'h0};
@@ -73,7 +72,6 @@ module egress_buffer #(
   logic     owe_abort;
 
   logic          is_sop, is_eop, is_abort;
-  logic [AW+1:0] used_now;
   logic          space;
   logic [11:0]   packet_words;
   logic          fits;
@@ -83,10 +81,18 @@ module egress_buffer #(
   assign is_sop       = xb_word[32] & ~xb_word[33];
   assign is_eop       = xb_word[33] & ~xb_word[32];
   assign is_abort     = xb_word[32] & xb_word[33];
-  assign used_now     = distance(wr_ptr, released_at_core);
-  assign space        = used_now < (AW + 2)'(WORDS);
+  // Free space is a running count, which is faster than comparing pointers.
+  logic [AW:0]   free;
+  logic [AW:0]   packet_count;
+  pointer_t      release_seen;
+  logic [AW:0]   release_delta;
+  logic          rollback;
+
+  assign space        = free != '0;
   assign packet_words = 12'((xb_word[13:0] + 14'd3) >> 2);
-  assign fits         = (AW + 2)'(packet_words) <= (AW + 2)'(WORDS) - used_now;
+  assign fits         = (AW + 1)'(packet_words) <= free;
+  assign rollback     = !CUT && core_ready && xb_valid && accepting && (is_sop || is_abort || !space);
+  assign free_words   = free;
 
   always_comb begin
     write_now  = 1'b0;
@@ -113,7 +119,6 @@ module egress_buffer #(
       drop_abort <= 1'b0;
       drop_full  <= 1'b0;
       room       <= 1'b0;
-      free_words <= '0;
     end else begin
       drop_abort <= 1'b0;
       drop_full  <= 1'b0;
@@ -158,9 +163,30 @@ module egress_buffer #(
         end
       end
 
-      free_words <= (AW + 1)'((AW + 2)'(WORDS) - used_now - (AW + 2)'(write_now));
-      room       <= !core_ready || WHOLE ||
-                    ((AW + 2)'(WORDS) - used_now - (AW + 2)'(write_now) >= (AW + 2)'(SKID));
+      // free may fall by one word in this cycle and one more before room is seen
+      room <= !core_ready || WHOLE || free >= (AW + 1)'(SKID + 2);
+    end
+  end
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      free          <= (AW + 1)'(WORDS);
+      packet_count  <= '0;
+      release_seen  <= '0;
+      release_delta <= '0;
+    end else if (core_clear) begin
+      free          <= (AW + 1)'(WORDS);
+      packet_count  <= '0;
+      release_seen  <= '0;
+      release_delta <= '0;
+    end else begin
+      release_seen  <= released_at_core;
+      release_delta <= (AW + 1)'(distance(released_at_core, release_seen));
+      free          <= free + release_delta - (AW + 1)'(write_now)
+                            + (rollback ? packet_count : '0);
+      if (rollback || (write_now && is_eop))  packet_count <= '0;
+      else if (write_now && is_sop)           packet_count <= (AW + 1)'(1);
+      else if (write_now)                     packet_count <= packet_count + 1'b1;
     end
   end
 
@@ -197,63 +223,107 @@ module egress_buffer #(
   for (genvar b = 0; b < DEPTH_BLOCKS; b++) begin : g_block
     bram_512x36 ram (
       .wr_clk(clk_core), .wr_en(ram_write_block[b]), .wr_addr(ram_write_addr), .wr_data(ram_write_data),
-      .rd_clk(rd_clk), .rd_en(issue), .rd_addr(rd_ptr[8:0]), .rd_data(block_data[b])
+      .rd_clk(rd_clk), .rd_en(issue), .rd_zero(issue && (rd_ptr[AW-1:0] >> 9) != AW'(b)),
+      .rd_addr(rd_ptr[8:0]), .rd_data(block_data[b])
     );
   end
 
-  // read side with a four-word output queue
-  logic [BW-1:0] fetch_block;
-  logic          fetched;
-  logic [35:0]   queue [4];
-  logic [1:0]    queue_head;
-  logic [1:0]    queue_tail;
-  logic [2:0]    queue_count;
-  logic          pop;
-  logic          cutting;
+  // Read side: a four-word queue behind a registered output word. Each
+  // block's output is registered as it is, because the block RAM's
+  // clock-to-output time leaves no room for logic. Blocks that were not read
+  // have cleared outputs, so the word is the OR of those registers.
+  logic [35:0] block_held [DEPTH_BLOCKS];
+  logic        fetched;
+  logic        grouped;
+  logic [35:0] queue [4];
+  logic [1:0]  queue_head;
+  logic [1:0]  queue_tail;
+  logic [2:0]  queue_count;
+  logic [35:0] merged;
+  logic        out_valid;
+  logic [35:0] out_word;
+  logic        take;
+  logic        load;
+  logic        in_packet_next;
 
-  assign issue   = rd_side_ready && rd_ptr != committed_at_rd && queue_count + 3'(fetched) < 3'd3;
-  assign cutting = rd_stop && reader_in_packet;
+  // whether words wait is registered, and it may lag the committed pointer
+  logic more;
 
-  assign rd_valid = cutting || (rd_side_ready && queue_count != 3'd0);
-  assign rd_word  = cutting ? ABORT_WORD : queue[queue_head];
-  assign pop      = rd_side_ready && queue_count != 3'd0 && rd_ready;
+  // words queued or on their way from the block RAMs
+  logic [2:0] reserved;
+
+  assign issue    = rd_side_ready && more && !reserved[2];
+  assign take     = out_valid && rd_ready;
+  assign load     = rd_side_ready && queue_count != 3'd0 && (!out_valid || take);
+  assign rd_valid = out_valid;
+  assign rd_word  = out_word;
+
+  always_comb begin
+    in_packet_next = reader_in_packet;
+    if (take && out_word[33])      in_packet_next = 1'b0;
+    else if (take && out_word[32]) in_packet_next = 1'b1;
+  end
+
+  always_ff @(posedge rd_clk) block_held <= block_data;
+
+  always_comb begin
+    merged = '0;
+    for (int b = 0; b < DEPTH_BLOCKS; b++) merged |= block_held[b];
+  end
 
   always_ff @(posedge rd_clk or posedge rd_rst) begin
     if (rd_rst) begin
       rd_ptr           <= '0;
+      more             <= 1'b0;
       fetched          <= 1'b0;
-      fetch_block      <= '0;
+      grouped          <= 1'b0;
       queue_head       <= '0;
       queue_tail       <= '0;
       queue_count      <= '0;
+      reserved         <= '0;
+      out_valid        <= 1'b0;
+      out_word         <= '0;
       reader_in_packet <= 1'b0;
     end else if (rd_clear) begin
       rd_ptr           <= '0;
+      more             <= 1'b0;
       fetched          <= 1'b0;
+      grouped          <= 1'b0;
       queue_head       <= '0;
       queue_tail       <= '0;
       queue_count      <= '0;
+      reserved         <= '0;
+      out_valid        <= 1'b0;
       reader_in_packet <= 1'b0;
     end else begin
-      fetched     <= issue;
-      fetch_block <= BW'(rd_ptr[AW-1:0] >> 9);
+      fetched <= issue;
+      grouped <= fetched;
       if (issue) rd_ptr <= advance(rd_ptr);
+      more <= issue ? advance(rd_ptr) != committed_at_rd : rd_ptr != committed_at_rd;
 
-      if (fetched) queue_tail <= queue_tail + 1'b1;
-      if (pop)     queue_head <= queue_head + 1'b1;
-      queue_count <= queue_count + 3'(fetched) - 3'(pop);
+      if (grouped) queue_tail <= queue_tail + 1'b1;
+      if (load)    queue_head <= queue_head + 1'b1;
+      queue_count <= queue_count + 3'(grouped) - 3'(load);
+      reserved    <= reserved + 3'(issue) - 3'(load);
 
-      if (cutting && rd_ready) begin
-        reader_in_packet <= 1'b0;
-      end else if (pop) begin
-        if (rd_word[33])      reader_in_packet <= 1'b0;
-        else if (rd_word[32]) reader_in_packet <= 1'b1;
+      reader_in_packet <= in_packet_next;
+
+      // The other side asked for a reset. A packet the reader is inside is
+      // cut with an abort, and the reset waits until the reader has it.
+      if (rd_stop) begin
+        out_valid <= in_packet_next;
+        out_word  <= ABORT_WORD;
+      end else if (load) begin
+        out_valid <= 1'b1;
+        out_word  <= queue[queue_head];
+      end else if (take) begin
+        out_valid <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge rd_clk) begin
-    if (fetched) queue[queue_tail] <= block_data[fetch_block];
+    if (grouped) queue[queue_tail] <= merged;
   end
 
 endmodule

@@ -30,17 +30,13 @@ module ingress_buffer #(
   output logic          core_ready
 );
 
-  localparam int BW     = (DEPTH_BLOCKS > 1) ? $clog2(DEPTH_BLOCKS) : 1;
   localparam int GROUPS = (DEPTH_BLOCKS + 3) / 4;
-  localparam int GW     = (GROUPS > 1) ? $clog2(GROUPS) : 1;
 
   typedef logic [AW:0] pointer_t;
 
-  function automatic pointer_t advance(input pointer_t p, input logic [1:0] step);
-    logic [AW+1:0] sum;
-    sum = {2'b00, p[AW-1:0]} + (AW + 2)'(step);
-    if (sum >= (AW + 2)'(WORDS)) return {~p[AW], AW'(sum - (AW + 2)'(WORDS))};
-    return {p[AW], sum[AW-1:0]};
+  function automatic pointer_t advance(input pointer_t p);
+    if (p[AW-1:0] == AW'(WORDS - 1)) return {~p[AW], {AW{1'b0}}};
+    return {p[AW], p[AW-1:0] + 1'b1};
   endfunction
 
   function automatic logic [AW+1:0] distance(input pointer_t to, input pointer_t from);
@@ -66,6 +62,9 @@ module ingress_buffer #(
 
   // write side
   pointer_t    start_ptr;
+  pointer_t    restart_ptr;
+  pointer_t    end_ptr;
+  pointer_t    slot_ptr;
   pointer_t    wr_ptr;
   pointer_t    release_at_wr;
   logic [1:0]  phase;
@@ -73,13 +72,19 @@ module ingress_buffer #(
   logic        writer_in_packet;
   logic        accepting;
   logic        overflow;
-  logic [AW+1:0] used_now;
   logic        room_now;
   logic        first_word;
   logic        take_word;
 
-  assign used_now   = distance(wr_ptr, release_at_wr);
-  assign room_now   = used_now < (AW + 2)'(WORDS);
+  // Free space is kept as a running count, because recomputing it from the
+  // pointers every cycle is too slow for clk_eth. It goes below zero when the
+  // next packet's three header slots do not fit.
+  logic signed [AW+1:0] free;
+  logic        [AW:0]   packet_words;
+  pointer_t             release_seen;
+  logic        [AW+1:0] release_delta;
+
+  assign room_now   = free > 0;
   assign first_word = wr_valid && !writer_in_packet;
   assign take_word  = wr_valid && !overflow && room_now &&
                       (accepting || (first_word && wr_ready));
@@ -92,6 +97,9 @@ module ingress_buffer #(
   always_ff @(posedge wr_clk or posedge wr_rst) begin
     if (wr_rst) begin
       start_ptr        <= '0;
+      restart_ptr      <= pointer_t'(3);
+      end_ptr          <= '0;
+      slot_ptr         <= '0;
       phase            <= 2'd0;
       header           <= '0;
       writer_in_packet <= 1'b0;
@@ -103,8 +111,9 @@ module ingress_buffer #(
       else if (wr_valid)            writer_in_packet <= 1'b1;
 
       if (wr_clear) begin
-        start_ptr <= '0;
-        phase     <= 2'd0;
+        start_ptr   <= '0;
+        restart_ptr <= pointer_t'(3);
+        phase       <= 2'd0;
         accepting <= 1'b0;
         overflow  <= 1'b0;
       end else begin
@@ -115,18 +124,24 @@ module ingress_buffer #(
         end
 
         // header slots after commit
+        // The three header slots are written while the write pointer steps
+        // past the next packet's slots, one word per cycle.
+        if (phase != 2'd0) slot_ptr <= advance(slot_ptr);
+        if (phase == 2'd1) end_ptr  <= wr_ptr;
         case (phase)
           2'd1: phase <= 2'd2;
           2'd2: phase <= 2'd3;
           2'd3: begin
-            phase     <= 2'd0;
-            start_ptr <= wr_ptr;
+            phase       <= 2'd0;
+            start_ptr   <= end_ptr;
+            restart_ptr <= advance(wr_ptr);
           end
           default: ;
         endcase
 
         if (wr_commit && accepting && !overflow) begin
           phase     <= 2'd1;
+          slot_ptr  <= start_ptr;
           header    <= wr_header;
           accepting <= 1'b0;
         end else if ((wr_commit || wr_rollback) && phase == 2'd0) begin
@@ -137,33 +152,63 @@ module ingress_buffer #(
     end
   end
 
-  // write pointer and the free space that the writer sees next cycle
-  pointer_t      wr_ptr_next;
-  logic [AW+1:0] used_next;
+  // write pointer and free space
+  pointer_t wr_ptr_next;
+  logic     drop_packet;
+
+  assign drop_packet = (wr_commit || wr_rollback) && phase == 2'd0 && !(wr_commit && accepting && !overflow);
 
   always_comb begin
     wr_ptr_next = wr_ptr;
     if (wr_clear) begin
       wr_ptr_next = pointer_t'(3);
     end else begin
-      if (take_word)     wr_ptr_next = advance(wr_ptr, 2'd1);
-      if (phase == 2'd3) wr_ptr_next = advance(wr_ptr, 2'd3);
-      if ((wr_commit || wr_rollback) && phase == 2'd0 && !(wr_commit && accepting && !overflow))
-        wr_ptr_next = advance(start_ptr, 2'd3);
+      if (take_word || phase != 2'd0) wr_ptr_next = advance(wr_ptr);
+      if (drop_packet)   wr_ptr_next = restart_ptr;
     end
   end
 
-  assign used_next = distance(wr_ptr_next, release_at_wr);
+  // Words given back by a release or a dropped packet are added a cycle or
+  // two late, which only understates the free space. A word taken now picks
+  // one of two sums formed ahead, so it is not in an adder path.
+  logic        [AW:0]   give_back;
+  logic        [AW+1:0] credit;
+  logic signed [AW+1:0] free_kept;
+  logic signed [AW+1:0] free_taken;
+
+  assign free_kept  = free + $signed(credit) - $signed((AW + 2)'(phase == 2'd3 ? 3 : 0));
+  assign free_taken = free + $signed(credit) - $signed((AW + 2)'(phase == 2'd3 ? 4 : 1));
 
   always_ff @(posedge wr_clk or posedge wr_rst) begin
     if (wr_rst) begin
       wr_ptr        <= pointer_t'(3);
-      wr_free_words <= '0;
+      free          <= (AW + 2)'(WORDS - 3);
+      packet_words  <= '0;
+      release_seen  <= '0;
+      release_delta <= '0;
+      give_back     <= '0;
+      credit        <= '0;
+    end else if (wr_clear) begin
+      wr_ptr        <= pointer_t'(3);
+      free          <= (AW + 2)'(WORDS - 3);
+      packet_words  <= '0;
+      release_seen  <= '0;
+      release_delta <= '0;
+      give_back     <= '0;
+      credit        <= '0;
     end else begin
       wr_ptr        <= wr_ptr_next;
-      wr_free_words <= (used_next < (AW + 2)'(WORDS)) ? (AW + 1)'((AW + 2)'(WORDS) - used_next) : '0;
+      release_seen  <= release_at_wr;
+      release_delta <= distance(release_at_wr, release_seen);
+      give_back     <= drop_packet ? packet_words : '0;
+      credit        <= release_delta + (AW + 2)'(give_back);
+      free          <= (take_word && !drop_packet) ? free_taken : free_kept;
+      if (drop_packet || phase == 2'd3) packet_words <= '0;
+      else if (take_word)                packet_words <= packet_words + 1'b1;
     end
   end
+
+  assign wr_free_words = free > 0 ? (AW + 1)'(free) : '0;
 
   // write port register
   /* verilator lint_off UNUSEDSIGNAL */
@@ -178,9 +223,9 @@ module ingress_buffer #(
     write_ptr_next  = wr_ptr;
     write_data_next = wr_word;
     case (phase)
-      2'd1: begin write_next = 1'b1; write_ptr_next = start_ptr;              write_data_next = {4'b0001, header}; end
-      2'd2: begin write_next = 1'b1; write_ptr_next = advance(start_ptr, 2'd1);  write_data_next = '0; end
-      2'd3: begin write_next = 1'b1; write_ptr_next = advance(start_ptr, 2'd2);  write_data_next = '0; end
+      2'd1: begin write_next = 1'b1; write_ptr_next = slot_ptr; write_data_next = {4'b0001, header}; end
+      2'd2: begin write_next = 1'b1; write_ptr_next = slot_ptr; write_data_next = '0; end
+      2'd3: begin write_next = 1'b1; write_ptr_next = slot_ptr; write_data_next = '0; end
       default: write_next = take_word;
     endcase
     if (wr_clear) write_next = 1'b0;
@@ -188,11 +233,25 @@ module ingress_buffer #(
 
   assign write_addr_next = write_ptr_next[AW-1:0];
 
+  // Two register stages before the block RAMs, the second with the block
+  // decoded. A committed word is written well before its pointer can reach
+  // the core through the crossing.
+  logic          write_staged;
+  logic [AW-1:0] write_addr_staged;
+  logic [35:0]   write_data_staged;
+
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
+    if (wr_rst) write_staged <= 1'b0;
+    else        write_staged <= write_next;
+  end
+
   always_ff @(posedge wr_clk) begin
-    write_addr <= write_addr_next[8:0];
-    write_data <= write_data_next;
+    write_addr_staged <= write_addr_next;
+    write_data_staged <= write_data_next;
+    write_addr        <= write_addr_staged[8:0];
+    write_data        <= write_data_staged;
     for (int i = 0; i < DEPTH_BLOCKS; i++)
-      write_block[i] <= write_next && (write_addr_next >> 9) == AW'(i);
+      write_block[i] <= write_staged && (write_addr_staged >> 9) == AW'(i);
   end
 
   // committed pointer to the core
@@ -214,33 +273,36 @@ module ingress_buffer #(
 
   // block RAMs
   logic [35:0] block_data [DEPTH_BLOCKS];
+  logic [35:0] rd_word_next;
 
   for (genvar b = 0; b < DEPTH_BLOCKS; b++) begin : g_block
     bram_512x36 ram (
       .wr_clk(wr_clk), .wr_en(write_block[b]), .wr_addr(write_addr), .wr_data(write_data),
-      .rd_clk(clk_core), .rd_en(rd_en), .rd_addr(rd_addr[8:0]), .rd_data(block_data[b])
+      .rd_clk(clk_core), .rd_en(rd_en), .rd_zero(rd_en && (rd_addr >> 9) != AW'(b)),
+      .rd_addr(rd_addr[8:0]), .rd_data(block_data[b])
     );
   end
 
-  // read multiplexer, one stage per level
-  logic [BW+1:0] read_block;
-  logic [BW+1:0] read_block_late;
-  logic [35:0]   group_data [GROUPS];
+  // Every block but the one read clears its output, so the read data is an
+  // OR of all blocks, taken in two registered levels.
+  logic [35:0] group_data [GROUPS];
 
-  always_ff @(posedge clk_core) begin
-    read_block      <= (BW + 2)'(rd_addr >> 9);
-    read_block_late <= read_block;
-    rd_word         <= group_data[GW'(read_block_late >> 2)];
+  always_comb begin
+    rd_word_next = '0;
+    for (int g = 0; g < GROUPS; g++) rd_word_next |= group_data[g];
   end
+
+  always_ff @(posedge clk_core) rd_word <= rd_word_next;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     localparam int FIRST = g * 4;
     localparam int COUNT = (DEPTH_BLOCKS - FIRST < 4) ? DEPTH_BLOCKS - FIRST : 4;
 
     always_ff @(posedge clk_core) begin
-      group_data[g] <= block_data[FIRST];
-      for (int i = 1; i < COUNT; i++)
-        if (read_block[1:0] == 2'(i)) group_data[g] <= block_data[FIRST + i];
+      logic [35:0] merged;
+      merged = '0;
+      for (int i = 0; i < COUNT; i++) merged |= block_data[FIRST + i];
+      group_data[g] <= merged;
     end
   end
 

@@ -124,11 +124,13 @@ module eth_port
   logic [7:0] byte_data;
   logic       byte_error;
   logic       byte_last;
+  logic       byte_preamble;
+  logic       byte_sfd;
 
   eth_rx_capture capture (
     .rx_clk, .rxd_rise, .rxd_fall, .rxctl_rise, .rxctl_fall,
     .clk_eth, .rst_eth, .rx_lost,
-    .byte_valid, .byte_data, .byte_error, .byte_last
+    .byte_valid, .byte_data, .byte_error, .byte_last, .byte_preamble, .byte_sfd
   );
 
   logic        cam_start;
@@ -157,7 +159,7 @@ module eth_port
 
   eth_rx #(.PORT(PORT)) rx (
     .clk(clk_eth), .rst(rst_eth),
-    .byte_valid, .byte_data, .byte_error, .byte_last, .rx_lost,
+    .byte_valid, .byte_data, .byte_error, .byte_last, .byte_preamble, .byte_sfd, .rx_lost,
     .enable, .ethertype,
     .cam_start, .cam_mac, .cam_busy, .cam_hit, .cam_rid,
     .wr_valid, .wr_word, .wr_commit, .wr_header, .wr_rollback,

@@ -15,6 +15,8 @@ module eth_rx #(
   input  logic [7:0]  byte_data,
   input  logic        byte_error,
   input  logic        byte_last,
+  input  logic        byte_preamble,
+  input  logic        byte_sfd,
   input  logic        rx_lost,
 
   input  logic        enable,
@@ -62,9 +64,27 @@ module eth_rx #(
   logic [7:0]  payload_byte;
   logic        room_for_word;
 
-  assign payload_valid = state == FRAME && byte_valid && count >= 14'd18 && !too_long;
+  // position flags, set one byte ahead so no byte waits for a comparison
+  logic past_type;
+  logic past_fcs_delay;
+  logic long_enough;
+  logic at_limit;
+
+  assign payload_valid = state == FRAME && byte_valid && past_fcs_delay && !too_long;
   assign payload_byte  = delay[31:24];
-  assign room_for_word = wr_free_words > 15'(wr_valid);
+  // Room and readiness are registered. Words are at least four cycles apart
+  // apart from the final one, so two words of margin cover the lag.
+  logic ready_seen;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      room_for_word <= 1'b0;
+      ready_seen    <= 1'b0;
+    end else begin
+      room_for_word <= wr_free_words > 15'd2;
+      ready_seen    <= wr_ready;
+    end
+  end
 
   // end of frame: final word, then the verdict
   logic        finish;
@@ -77,6 +97,10 @@ module eth_rx #(
     if (rst) begin
       state         <= HUNT;
       count         <= '0;
+      past_type      <= 1'b0;
+      past_fcs_delay <= 1'b0;
+      long_enough    <= 1'b0;
+      at_limit       <= 1'b0;
       crc           <= CRC_INIT;
       source        <= '0;
       type_high     <= '0;
@@ -113,26 +137,30 @@ module eth_rx #(
       end else if (byte_valid) begin
         case (state)
           HUNT: begin
-            if (byte_data == PREAMBLE && !byte_last) state <= PREAMBLE_SEEN;
+            if (byte_preamble && !byte_last) state <= PREAMBLE_SEEN;
             else if (!byte_last)                     state <= SKIP;
           end
 
           PREAMBLE_SEEN: begin
             if (byte_last) begin
               state <= HUNT;
-            end else if (byte_data == SFD) begin
+            end else if (byte_sfd) begin
               state         <= FRAME;
               count         <= '0;
+              past_type      <= 1'b0;
+              past_fcs_delay <= 1'b0;
+              long_enough    <= 1'b0;
+              at_limit       <= 1'b0;
               crc           <= CRC_INIT;
               type_expected <= ethertype;
               type_bad      <= 1'b0;
               truncated     <= 1'b0;
               too_long      <= 1'b0;
-              no_room       <= !enable || !wr_ready;
-              storing       <= enable && wr_ready;
+              no_room       <= !enable || !ready_seen;
+              storing       <= enable && ready_seen;
               word_bytes    <= '0;
               pending       <= 1'b0;
-            end else if (byte_data != PREAMBLE) begin
+            end else if (!byte_preamble) begin
               state <= SKIP;
             end
           end
@@ -140,18 +168,23 @@ module eth_rx #(
           FRAME: begin
             crc <= crc32_byte(crc, byte_data);
             if (count != 14'h3FFF) count <= count + 1'b1;
+            if (count == 14'd13) past_type      <= 1'b1;
+            if (count == 14'd17) past_fcs_delay <= 1'b1;
+            if (count == 14'(MIN_FRAME - 2)) long_enough <= 1'b1;
+            if (count == 14'(MAX_FRAME - 1)) at_limit    <= 1'b1;
             if (byte_error) truncated <= 1'b1;
-            if (!wr_ready) begin
+            if (!ready_seen) begin
               no_room <= 1'b1;
               storing <= 1'b0;
             end
-            if (count >= 14'(MAX_FRAME)) begin
+            if (at_limit) begin
               too_long <= 1'b1;
               storing  <= 1'b0;
             end
 
             // MAC header
-            if (count >= 14'd6 && count <= 14'd10) source <= {source[31:0], byte_data};
+            // the last five bytes, which are source bytes 0 to 4 when byte 11 arrives
+            source <= {source[31:0], byte_data};
             if (count == 14'd11) begin
               cam_start <= 1'b1;
               cam_mac   <= {source, byte_data};
@@ -160,7 +193,7 @@ module eth_rx #(
             if (count == 14'd13) type_bad  <= {type_high, byte_data} != type_expected;
 
             // payload, four bytes behind
-            if (count >= 14'd14) delay <= {delay[23:0], byte_data};
+            if (past_type) delay <= {delay[23:0], byte_data};
 
             if (payload_valid) begin
               if (pending && storing) begin
@@ -185,7 +218,7 @@ module eth_rx #(
             if (byte_last) begin
               state            <= HUNT;
               finish           <= 1'b1;
-              finish_truncated <= truncated || byte_error || count < 14'(MIN_FRAME - 1);
+              finish_truncated <= truncated || byte_error || !long_enough;
               frame_length     <= count + 1'b1;
               fcs_bad          <= crc32_byte(crc, byte_data) != CRC_RESIDUE;
             end

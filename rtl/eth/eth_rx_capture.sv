@@ -19,7 +19,9 @@ module eth_rx_capture #(
   output logic       byte_valid,
   output logic [7:0] byte_data,
   output logic       byte_error,
-  output logic       byte_last
+  output logic       byte_last,
+  output logic       byte_preamble,
+  output logic       byte_sfd
 );
 
   // receive clock monitor
@@ -96,17 +98,22 @@ module eth_rx_capture #(
 
   assign write = valid_held;
 
-  logic       read_valid;
-  logic [9:0] read_data;
+  // The preamble and delimiter are recognised here, where there is time, and
+  // travel with the byte.
+  logic        read_valid;
+  logic [11:0] read_data;
 
-  lutram_fifo #(.WIDTH(10), .DEPTH_BITS(4)) fifo (
+  lutram_fifo #(.WIDTH(12), .DEPTH_BITS(4)) fifo (
     .wr_clk(rx_clk), .wr_rst(rst_rx), .wr_en(write),
-    .wr_data({!valid_now, error_held || overflow, data_held}), .wr_full(fifo_full),
+    .wr_data({data_held == 8'hD5, data_held == 8'h55, !valid_now, error_held || overflow, data_held}),
+    .wr_full(fifo_full),
     .rd_clk(clk_eth), .rd_rst(rst_read), .rd_en(1'b1),
     .rd_valid(read_valid), .rd_data(read_data)
   );
 
-  assign byte_valid = read_valid;
+  assign byte_valid    = read_valid;
+  assign byte_sfd      = read_data[11];
+  assign byte_preamble = read_data[10];
   assign byte_last  = read_data[9];
   assign byte_error = read_data[8];
   assign byte_data  = read_data[7:0];

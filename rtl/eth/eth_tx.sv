@@ -43,6 +43,7 @@ module eth_tx (
   typedef enum logic [2:0] {H_IDLE, H_WORD1, H_WORD2, H_LOOKUP, H_WAIT, H_READY, H_DROP} header_state_t;
 
   header_state_t header_state;
+  logic [13:0]   packet_length;
   logic [47:0]   dest_mac;
   logic          frame_owns;
   logic          header_pop;
@@ -64,6 +65,7 @@ module eth_tx (
       header_state <= H_IDLE;
       lookup_start <= 1'b0;
       lookup_rid   <= '0;
+      packet_length <= '0;
       dest_mac     <= '0;
       discard      <= 1'b0;
     end else begin
@@ -71,11 +73,21 @@ module eth_tx (
       discard      <= 1'b0;
       case (header_state)
         H_IDLE: if (header_pop && head_sop) begin
-          lookup_rid   <= rd_word[31:21];
-          header_state <= (rd_word[13:0] > 14'(rtr_pkg::MAX_PKT_ETH)) ? H_DROP : H_WORD1;
-          if (rd_word[13:0] > 14'(rtr_pkg::MAX_PKT_ETH)) discard <= 1'b1;
+          lookup_rid    <= rd_word[31:21];
+          packet_length <= rd_word[13:0];
+          header_state  <= H_WORD1;
         end
-        H_WORD1: if (header_pop) header_state <= (head_abort || head_eop) ? H_IDLE : H_WORD2;
+        // a packet too long for a frame is dropped whole
+        H_WORD1: if (header_pop) begin
+          if (head_abort || head_eop) begin
+            header_state <= H_IDLE;
+          end else if (packet_length > 14'(rtr_pkg::MAX_PKT_ETH)) begin
+            header_state <= H_DROP;
+            discard      <= 1'b1;
+          end else begin
+            header_state <= H_WORD2;
+          end
+        end
         H_WORD2: if (header_pop) header_state <= (head_abort || head_eop) ? H_IDLE : H_LOOKUP;
         H_LOOKUP: if (lookup_idle) begin
           lookup_start <= 1'b1;

@@ -178,6 +178,9 @@ module tb_egress_buffer;
     slow_reader = 0;
     repeat (30000) @(posedge clk_core);
     if (expected.size() != 0) begin $display("ERROR %0d packets never read", expected.size()); errors++; end
+    if (free_words != (AW + 1)'(WORDS)) begin
+      $display("ERROR free words %0d when empty, expected %0d", free_words, WORDS); errors++;
+    end
     if (MODE != 0 && drop_pulses < clean_aborts) begin
       $display("ERROR %0d drop pulses for %0d aborted packets", drop_pulses, aborted); errors++;
     end

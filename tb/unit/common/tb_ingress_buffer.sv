@@ -197,6 +197,10 @@ module tb_ingress_buffer;
     slow_reader = 0;
     repeat (20000) @(posedge clk_core);
     if (expected.size() != 0) begin $display("ERROR %0d packets never read", expected.size()); errors++; end
+    // the running free count must come back to an empty buffer
+    if (wr_free_words != (AW + 1)'(WORDS - 3)) begin
+      $display("ERROR free words %0d when empty, expected %0d", wr_free_words, WORDS - 3); errors++;
+    end
     $display("ingress_buffer DEPTH_BLOCKS=%0d: committed %0d received %0d cut %0d rolled back %0d overflowed %0d lost to resets %0d epochs %0d errors %0d",
              DEPTH_BLOCKS, committed, received, cut, rolled_back, overflowed, lost, epoch, errors);
     if (errors == 0 && received + cut + lost == committed && received > PACKETS / 4) $display("PASS");
