@@ -39,13 +39,121 @@ module core
   input  logic [63:0]                            mission_time_core
 );
 
-  assign ib_rd_en       = '0;
-  assign ib_rd_addr     = '0;
-  assign ib_release_ptr = ib_commit_ptr;
-  assign eb_xb_valid    = '0;
-  assign eb_xb_word     = '0;
-  assign cnt_event_core = '0;
-  assign lk_req         = 1'b0;
-  assign lk_rid         = '0;
+  localparam int NP = NUM_PORTS;
+
+  // the MAC index is for the Ethernet egress, and ticks stay below 2^26
+  logic unused_inputs;
+  assign unused_inputs = &{1'b0, lk_entry[ROUTE_BITS-1:NP], mission_time_core[31:26]};
+
+  // destination state, registered once at the core
+  logic [NP-1:0]                   dest_up;
+  logic [NP-1:0]                   dest_room;
+  logic [NP-1:0][EB_FREE_BITS-1:0] dest_free;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      dest_up   <= '0;
+      dest_room <= '0;
+      dest_free <= '0;
+    end else begin
+      dest_up   <= port_up & eb_ready;
+      // a port that is down discards, so it never holds a transfer back
+      dest_room <= eb_room | ~(port_up & eb_ready);
+      dest_free <= eb_free_words;
+    end
+  end
+
+  // header lookup, one request per cycle in turn
+  logic [NP-1:0]                 lk_want;
+  logic [NP-1:0][RID_BITS-1:0]   lk_want_rid;
+  logic [NP-1:0]                 lk_take;
+  logic [3:0]                    lk_last;
+  logic [NP-1:0]                 lk_owner [LK_LATENCY+1];
+
+  assign lk_take = round_robin(lk_want, lk_last);
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      lk_req  <= 1'b0;
+      lk_rid  <= '0;
+      lk_last <= '0;
+      for (int i = 0; i <= LK_LATENCY; i++) lk_owner[i] <= '0;
+    end else begin
+      lk_req      <= |lk_want;
+      lk_rid      <= lk_want_rid[index_of(lk_take)];
+      lk_owner[0] <= lk_take;
+      for (int i = 1; i <= LK_LATENCY; i++) lk_owner[i] <= lk_owner[i-1];
+      if (|lk_want) lk_last <= index_of(lk_take);
+    end
+  end
+
+  // source engines
+  logic [NP-1:0]                   req_valid;
+  logic [NP-1:0][NP-1:0]           req_mask;
+  logic [NP-1:0][WORDS_BITS-1:0]   req_words;
+  logic [NP-1:0]                   req_aged;
+  logic [NP-1:0][3:0]              req_queue;
+  logic [NP-1:0][ENTRY_BITS-1:0]   req_entry;
+  logic [NP-1:0]                   grant;
+  logic [NP-1:0][3:0]              grant_queue;
+  logic [NP-1:0][ENTRY_BITS-1:0]   grant_entry;
+  logic [NP-1:0][NP-1:0]           grant_mask;
+  logic [NP-1:0]                   src_valid;
+  logic [NP-1:0][WORD_BITS-1:0]    src_word;
+  logic [NP-1:0][TAG_BITS-1:0]     src_tag;
+  logic [NP-1:0]                   busy;
+
+  for (genvar p = 0; p < NP; p++) begin : g_source
+    localparam int AW = ib_addr_bits(p);
+
+    logic [AW-1:0] rd_addr;
+    logic [AW:0]   release_ptr;
+
+    source_engine #(
+      .PORT(p), .WORDS(ib_words(p)), .AGE_LIMIT(AGE_LIMIT)
+    ) engine (
+      .clk(clk_core), .rst(rst_core),
+      .rd_en(ib_rd_en[p]), .rd_addr(rd_addr), .rd_word(ib_rd_word[p]),
+      .commit_ptr(ib_commit_ptr[p][AW:0]), .release_ptr(release_ptr),
+      .core_ready(ib_core_ready[p]),
+      .lk_want(lk_want[p]), .lk_want_rid(lk_want_rid[p]), .lk_take(lk_take[p]),
+      .lk_done(lk_owner[LK_LATENCY][p] && lk_ack), .lk_mask(lk_entry[NP-1:0]),
+      .time_seconds(mission_time_core[63:32]), .time_ticks(mission_time_core[25:0]),
+      .dest_up(dest_up), .dest_room(dest_room), .dest_busy(busy),
+      .req_valid(req_valid[p]), .req_mask(req_mask[p]), .req_words(req_words[p]),
+      .req_aged(req_aged[p]), .req_queue(req_queue[p]), .req_entry(req_entry[p]),
+      .grant(grant[p]), .grant_queue(grant_queue[p]), .grant_entry(grant_entry[p]),
+      .grant_mask(grant_mask[p]),
+      .xb_valid(src_valid[p]), .xb_word(src_word[p]), .xb_tag(src_tag[p]),
+      .cnt_event(cnt_event_core[p])
+    );
+
+    assign ib_rd_addr[p]     = IB_ADDR_BITS'(rd_addr);
+    assign ib_release_ptr[p] = IB_PTR_BITS'(release_ptr);
+  end
+
+  // scheduler
+  logic [NP-1:0]         xb_load;
+  logic [3:0]            xb_source;
+  logic [TAG_BITS-1:0]   xb_tag;
+  logic [NP-1:0]         dst_end;
+
+  scheduler sched (
+    .clk(clk_core), .rst(rst_core),
+    .req_valid(req_valid), .req_mask(req_mask), .req_words(req_words),
+    .req_aged(req_aged), .req_queue(req_queue), .req_entry(req_entry),
+    .dest_up(dest_up), .dest_free(dest_free), .dest_release(dst_end), .dest_word(eb_xb_valid),
+    .grant(grant), .grant_queue(grant_queue), .grant_entry(grant_entry), .grant_mask(grant_mask),
+    .xb_load(xb_load), .xb_source(xb_source), .xb_tag(xb_tag),
+    .busy(busy)
+  );
+
+  // crossbar
+  crossbar xbar (
+    .clk(clk_core), .rst(rst_core),
+    .src_valid(src_valid), .src_word(src_word), .src_tag(src_tag),
+    .load(xb_load), .load_source(xb_source), .load_tag(xb_tag),
+    .dst_valid(eb_xb_valid), .dst_word(eb_xb_word), .dst_end(dst_end)
+  );
 
 endmodule

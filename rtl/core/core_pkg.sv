@@ -9,6 +9,7 @@ package core_pkg;
   localparam int EB_FREE_BITS = 13;
   localparam int TAG_BITS     = 4;
   localparam int WORDS_BITS   = 12;
+  localparam int ENTRY_BITS   = 5;
 
   // source counter causes 8..15, as bits of cnt_event_core
   localparam int EV_GRANT     = 0;
@@ -32,6 +33,44 @@ package core_pkg;
 
   function automatic int ib_addr_bits(input int port);
     return $clog2(ib_words(port));
+  endfunction
+
+  typedef logic [NUM_PORTS-1:0] port_vec_t;
+
+  function automatic int wrap_port(input int n);
+    return (n >= NUM_PORTS) ? n - NUM_PORTS : n;
+  endfunction
+
+  // first set bit after position last, wrapping, as a one-hot vector
+  function automatic port_vec_t round_robin(input port_vec_t req, input logic [3:0] last);
+    port_vec_t  pick;
+    logic       found;
+    logic [3:0] k;
+    pick  = '0;
+    found = 1'b0;
+    for (int i = 1; i <= NUM_PORTS; i++) begin
+      // a compare and subtract instead of a modulo, which Yosys's share pass stalls on
+      k = 4'(wrap_port(wrap_port(int'(last) + i)));
+      if (!found && req[k]) begin
+        pick[k] = 1'b1;
+        found   = 1'b1;
+      end
+    end
+    return pick;
+  endfunction
+
+  function automatic logic [3:0] index_of(input port_vec_t onehot);
+    logic [3:0] idx;
+    idx = '0;
+    for (int i = 0; i < NUM_PORTS; i++)
+      if (onehot[i]) idx = idx | 4'(i);
+    return idx;
+  endfunction
+
+  function automatic logic [3:0] lowest(input port_vec_t m);
+    for (int i = 0; i < NUM_PORTS; i++)
+      if (m[i]) return 4'(i);
+    return 4'd0;
   endfunction
 
 endpackage

@@ -1,0 +1,54 @@
+# Core unit bench, and out-of-context timing of the scheduler and the crossbar on four seeds side by side
+
+CORE_UNIT_DIR   = $(BUILD)/core/unit
+CORE_UNIT_RTL   := rtl/common/rtr_pkg.sv rtl/core/core_pkg.sv rtl/core/source_engine.sv \
+                   rtl/core/scheduler.sv rtl/core/crossbar.sv rtl/core/core.sv
+CORE_UNIT_TESTS := random unicast window aged aged-noage pointer overflow oversize dest_down src_reset cycle
+
+.PHONY: core-unit
+
+$(CORE_UNIT_DIR)/core_tb: $(CORE_UNIT_RTL) tb/unit/core/core_tb.sv
+	mkdir -p $(CORE_UNIT_DIR)
+	verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1 --top-module core_tb \
+	  -Mdir $(CORE_UNIT_DIR)/obj -o ../core_tb $(CORE_UNIT_RTL) tb/unit/core/core_tb.sv > $(CORE_UNIT_DIR)/build.log 2>&1 \
+	  || { tail -20 $(CORE_UNIT_DIR)/build.log; exit 1; }
+
+# aged-noage runs the aged case with ageing forced off and passes only if the multicast starves
+core-unit: $(CORE_UNIT_DIR)/core_tb
+	@status=0; for t in $(CORE_UNIT_TESTS); do \
+	  args="+test=$$t"; test $$t = aged-noage && args="+test=aged +noage"; \
+	  $(CORE_UNIT_DIR)/core_tb $$args > $(CORE_UNIT_DIR)/$$t.log 2>&1; \
+	  grep -v "^-" $(CORE_UNIT_DIR)/$$t.log | grep -E "^(window|aged|pointer|overflow|cycle):" ; \
+	  if grep -q "^PASS" $(CORE_UNIT_DIR)/$$t.log; then echo "PASS $$t"; else echo "FAIL $$t"; status=1; fi; \
+	done; exit $$status
+
+
+OOC_CORE_DIR   = $(BUILD)/core/ooc
+OOC_CORE_UNITS := scheduler crossbar
+OOC_CORE_SEEDS := 1 2 3 4
+OOC_CORE_FREQ  ?= 120
+
+.PHONY: ooc-core
+
+$(OOC_CORE_DIR)/%.json: flow/ooc_core.tcl flow/ooc_core.sv rtl/core/core_pkg.sv rtl/core/scheduler.sv rtl/core/crossbar.sv
+	mkdir -p $(OOC_CORE_DIR)
+	TOP=ooc_$* OUT=$@ yosys -q -l $(OOC_CORE_DIR)/$*.yosys.log -c flow/ooc_core.tcl
+
+OOC_CORE_PNR = nextpnr-ecp5 $(DEVICE) --out-of-context --freq $(OOC_CORE_FREQ) --json $< \
+	  --seed $* --report $(basename $(basename $@)).report.json --log $@ > /dev/null
+
+$(OOC_CORE_DIR)/scheduler-%.pnr.log: $(OOC_CORE_DIR)/scheduler.json
+	$(OOC_CORE_PNR)
+
+$(OOC_CORE_DIR)/crossbar-%.pnr.log: $(OOC_CORE_DIR)/crossbar.json
+	$(OOC_CORE_PNR)
+
+ooc-core: $(foreach u,$(OOC_CORE_UNITS),$(foreach s,$(OOC_CORE_SEEDS),$(OOC_CORE_DIR)/$(u)-$(s).pnr.log))
+	@for u in $(OOC_CORE_UNITS); do \
+	  grep -E "LUT4 +[0-9]|TRELLIS_FF +[0-9]" $(OOC_CORE_DIR)/$$u.stat.txt | sed "s/^/$$u: /"; \
+	  for s in $(OOC_CORE_SEEDS); do \
+	    f=$$(grep "Max frequency for clock" $(OOC_CORE_DIR)/$$u-$$s.pnr.log | tail -1); \
+	    test -n "$$f" || { echo "$$u seed $$s: no timing result"; exit 1; }; \
+	    echo "$$u seed $$s: $$f"; \
+	  done; \
+	done
