@@ -172,8 +172,11 @@ register to the first synchronizer stage. A Gray code needs less than one
 period of the source clock between changes. A held value (cdc_word, reg_cdc)
 needs less than the two destination cycles that its request spends in the
 synchronizer, because the value is stable from before the request toggles
-until the acknowledge returns. nextpnr does not time these paths, so the
-routed design must be read for them.
+until the acknowledge returns. nextpnr does not constrain these paths but
+prints the worst one of every clock pair. ``make top-crossings`` reads those
+lines from a routed log and fails when one is not shorter than both one source
+period and two destination periods, which is the tightest bound of any
+crossing below, so the worst path of a pair covers every crossing in it.
 
 ==================================  =====================  =======================  ===================================================  ========================
 Crossing                            From                   To                       Synchronizer                                         Bound on routed delay
@@ -230,5 +233,7 @@ placer, seed 1) put PLL A in EHXPLL_UR, routed both edge clocks on dedicated
 paths, and gave the five fabric clocks networks 0 to 4 and the receive clocks
 5 to 14, which ``make top-globals`` accepts. The same run did not meet timing
 inside the units (link word clocks 58 MHz, clk_eth 98 MHz, link receive clocks
-182 to 201 MHz), and the routed delay bounds above have not been read from any
-routed design yet.
+182 to 201 MHz). In that run all 34 clock pairs met their crossing bound
+(``make top-crossings``); the tightest was clk_ctrl to clk_eth at 9.33 ns
+against 16 ns. The crossings of the core have not been routed yet, because the
+core is still a port list.

@@ -4,7 +4,7 @@ TRELLIS_DB ?= $(abspath $(dir $(shell command -v ecppack))../share/trellis/datab
 export ECP5_IODB ?= $(TRELLIS_DB)/ECP5/LFE5U-85F/iodb.json
 TOP_BUILD  := $(BUILD)/top
 
-.PHONY: pins-check pins-doc top-unit top-synth top-pack top-globals
+.PHONY: pins-check pins-doc top-unit top-synth top-pack top-globals top-crossings
 
 pins-check:
 	python3 scripts/check_pins.py $(LPF)
@@ -59,3 +59,24 @@ top-globals:
 	       if ($$5 ~ /clk_(core|eth|ctrl|lw)/) { f++; if (g > 7) bad = bad " " $$5 "=" g } } \
 	     END { print n " clocks on global networks, " f " of them block RAM clocks" (bad ? ", above 7:" bad : ""); \
 	           exit !(n == 15 && f == 5 && bad == "") }' $(PNR_LOG)
+
+# Clock crossings in a routed nextpnr log. The worst path of every clock pair
+# must be shorter than one source period and than two destination periods,
+# which covers the Gray codes, levels and held values of doc/clocks.rst.
+# Paths into asynchronous resets have no bound.
+top-crossings:
+	test -f $(PNR_LOG)
+	awk 'function period(name) { \
+	       if (name ~ /link_rx_clk/) return 4.0; if (name ~ /eth_rx_clk/) return 8.0; \
+	       if (name ~ /clk_core/) return 1000.0 / 90; if (name ~ /clk_ctrl/) return 20.0; \
+	       if (name ~ /clk_eth|clk_lw/) return 8.0; return -1 } \
+	     /Max delay .* -> / { line = $$0; sub(/.*Max delay (pos|neg)edge /, "", line); \
+	       split(line, part, / *-> */); src = part[1]; gsub(/ /, "", src); \
+	       if (part[2] ~ /<async>/) next; \
+	       dst = part[2]; sub(/^(pos|neg)edge /, "", dst); sub(/ *:.*/, "", dst); \
+	       delay[src " -> " dst] = $$(NF - 1) + 0 } \
+	     END { for (pair in delay) { split(pair, c, / -> /); ts = period(c[1]); td = period(c[2]); \
+	             if (ts < 0 || td < 0) { print "unknown clock in " pair; bad++; continue } \
+	             bound = (ts < 2 * td) ? ts : 2 * td; n++; \
+	             if (delay[pair] >= bound) { printf "%s: %.2f ns, bound %.2f ns\n", pair, delay[pair], bound; bad++ } } \
+	           print n " clock pairs checked, " bad + 0 " over their bound"; exit !(n > 0 && bad == 0) }' $(PNR_LOG)

@@ -31,4 +31,6 @@ Info:     routing clock net eth_rx_clk[0] using global 14
 
 In both runs PLL A was placed in EHXPLL_UR next to A24, both edge clocks were routed on dedicated paths (no `general routing will be used` line), and every LPF clock constraint found its net.
 
+After the fix, `make top-crossings` found all 34 clock pairs under their crossing bound (the smaller of one source period and two destination periods); the tightest pair was clk_ctrl to clk_eth at 9.33 ns against 16 ns.
+
 Not met or not checked: timing inside the units failed in both runs (after the fix: link word clocks 56 and 58 MHz against 125, clk_eth 98 MHz against 125, link receive clocks 182 to 201 MHz against 250). The worst link word path runs from the ingress buffer's release crossing through its free-space arithmetic into the receive framer. The order in which nextpnr walks its DCCAs is a property of the tool, so `make top-globals` must run on every routed design.
