@@ -39,6 +39,17 @@ $(TB_BIN): tb/top/public.vlt $(RTL_FILES) $(SIM_FILES) $(TB_SOURCES) $(wildcard 
 
 tb-build: $(TB_BIN)
 
+# the same testbench with VCD tracing, for debugging: TRACE=file.vcd in the environment of a run
+TB_TRACE_DIR := $(VERIF_DIR)/top_trace
+$(TB_TRACE_DIR)/Vrimini_top: tb/top/public.vlt $(RTL_FILES) $(SIM_FILES) $(TB_SOURCES) $(wildcard tb/top/*.h) $(REFMODEL)
+	mkdir -p $(TB_TRACE_DIR)
+	rm -f $@
+	verilator $(subst $(TB_DIR),$(TB_TRACE_DIR),$(TB_VFLAGS)) --trace -CFLAGS -DTB_TRACE \
+	  tb/top/public.vlt $(SIM_FILES) $(RTL_FILES) $(abspath $(TB_SOURCES)) > $(TB_TRACE_DIR)/build.log 2>&1 \
+	  || { tail -40 $(TB_TRACE_DIR)/build.log; exit 1; }
+
+tb-trace-build: $(TB_TRACE_DIR)/Vrimini_top
+
 tb-list: $(TB_BIN)
 	$(TB_BIN) --list
 

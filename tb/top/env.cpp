@@ -2,11 +2,15 @@
 
 #include <cmath>
 #include <cstdio>
+#include <cstdlib>
 #include <cstring>
 
 #include "Vrimini_top.h"
 #include "verilated.h"
 #include "verilated_syms.h"
+#ifdef TB_TRACE
+#include "verilated_vcd_c.h"
+#endif
 
 namespace tb {
 
@@ -29,11 +33,26 @@ Env::Env(const EnvOptions& options) {
   context = std::make_unique<VerilatedContext>();
   top = std::make_unique<Vrimini_top>(context.get(), "top");
   ticks_per_ps_ = std::pow(10.0, -12 - context->timeprecision());
+  if (const VerilatedScope* scope = context->scopeFind("TOP.rimini_top"))
+    if (const VerilatedVar* var = scope->varFind("rst_ctrl")) rst_ctrl_ = static_cast<const uint8_t*>(var->datap());
   bind(options);
   start_models(options);
+#ifdef TB_TRACE
+  if (const char* path = std::getenv("TRACE")) {
+    context->traceEverOn(true);
+    trace_ = new VerilatedVcdC;
+    top->trace(trace_, 99);
+    trace_->open(path);
+  }
+#endif
 }
 
-Env::~Env() { top->final(); }
+Env::~Env() {
+#ifdef TB_TRACE
+  if (trace_) trace_->close();
+#endif
+  top->final();
+}
 
 // models and their pins, each PHY and board on its own clock phase
 void Env::bind(const EnvOptions& options) {
@@ -56,6 +75,7 @@ void Env::start_models(const EnvOptions& options) {
   top->disc_in = 0;
   top->eth0_int_n = top->eth1_int_n = top->eth2_int_n = top->eth3_int_n = 1;
 
+  osc_ppm_ = options.osc_ppm;
   osc_ = std::make_unique<DriftClock>(40000.0, options.osc_ppm, 10000.0);
   scheduler.at(osc_->next_edge(), [this] { osc_edge(); });
 
@@ -148,10 +168,20 @@ void Env::run(Time duration) {
     context->time(static_cast<uint64_t>(std::llround(next * ticks_per_ps_)));
     scheduler.run(next);
     top->eval();
+#ifdef TB_TRACE
+    if (trace_ && next >= trace_from_ && next <= trace_to_) trace_->dump(context->time());
+#endif
     for (auto& model : phy) model->watch();
     for (auto& model : link_phy) model->watch();
     for (auto& model : uart) model->watch();
     for (size_t i = 0; i < watchers.size(); ++i) watchers[i]();
+    if (rst_ctrl_) {
+      if (last_rst_ctrl_ && !*rst_ctrl_) {
+        time_origin_ = next;
+        for (uint64_t& stamp : last_stamp_) stamp = 0;
+      }
+      last_rst_ctrl_ = *rst_ctrl_;
+    }
     if (context->gotFinish()) {
       fail("the design called $finish");
       return;
@@ -228,6 +258,7 @@ void Env::on_observed(int port, const Bytes& image, Time start, Time end) {
   Timing& timing = timings[seen.id];
   timing.egress_start = start;
   timing.egress_end = end;
+  if (rimini::is_link(port) && check_time) check_stamp(timing, image);
   if (seen.source == rimini::kPortCtrl && port == config_port) replies_.push_back(image);
 }
 
@@ -293,6 +324,28 @@ std::vector<std::pair<std::string, uint64_t>> Env::lowest_free() const {
 bool Env::domain_reset(int bit_index) {
   reg_write(rimini::reg::kDomainReset, {1u << bit_index});
   return flush_writes();
+}
+
+void Env::check_stamp(const Timing& timing, const Bytes& image) {
+  if (!rst_ctrl_) {
+    fail("rst_ctrl is not public, so mission time stamps cannot be checked");
+    check_time = false;
+    return;
+  }
+  const uint64_t stamp = uint64_t(rimini::get32(image, 4)) * rimini::kTicksPerSecond + rimini::get32(image, 8);
+  const double scale = (1.0 + osc_ppm_ * 1e-6) / 20000.0;
+  const double earliest = (double(timing.ingress_end) - double(time_origin_)) * scale - 4;
+  const double latest = (double(timing.egress_start) - double(time_origin_)) * scale + 4;
+  if (double(stamp) < earliest || double(stamp) > latest) {
+    char line[200];
+    std::snprintf(line, sizeof line, "port %d: mission time stamp %llu ticks outside %.0f to %.0f", timing.destination,
+                  static_cast<unsigned long long>(stamp), earliest, latest);
+    fail(line);
+  }
+  // packets of one source reach one destination in order, so their stamps must not go back there
+  uint64_t& last = last_stamp_[timing.source * rimini::kNumPorts + timing.destination];
+  if (stamp < last) fail("mission time stamps of port " + std::to_string(timing.source) + " went back");
+  last = stamp;
 }
 
 // register access through telecommands

@@ -1,6 +1,7 @@
 // Test environment: rimini_top, its pin models and the reference model as scoreboard
 #pragma once
 #include <functional>
+#include <cstdlib>
 #include <map>
 #include <set>
 #include <memory>
@@ -16,6 +17,7 @@
 #include "uart_model.h"
 
 class VerilatedContext;
+class VerilatedVcdC;
 class Vrimini_top;
 
 namespace tb {
@@ -84,6 +86,11 @@ class Env {
 
   // top-level signals made public in public.vlt; a missing signal is a failure
   bool signal(const std::string& name, uint64_t& value);
+
+  // Mission time starts at 0 when rst_ctrl is released and counts 20 ns ticks of the control clock.
+  // A stamp must lie between the packet's arrival and its first word out, and never go back per source.
+  bool check_time = true;
+  Time time_origin() const { return time_origin_; }
   // domain reset through the global register, bit per domain as the specification gives
   bool domain_reset(int bit_index);
 
@@ -151,6 +158,12 @@ class Env {
 
   double ticks_per_ps_ = 1.0;
   Time osc_half_ = 20000;
+  void check_stamp(const Timing& timing, const Bytes& image);
+  Time time_origin_ = 0;
+  const uint8_t* rst_ctrl_ = nullptr;
+  uint8_t last_rst_ctrl_ = 1;
+  double osc_ppm_ = 0;
+  uint64_t last_stamp_[rimini::kNumPorts * rimini::kNumPorts] = {};
   struct Level {
     std::string scope;
     const void* data;
@@ -160,6 +173,9 @@ class Env {
   std::vector<Level> levels_;
   void sample_levels();
   std::unique_ptr<DriftClock> osc_;
+  ::VerilatedVcdC* trace_ = nullptr;
+  Time trace_from_ = std::getenv("TRACE_FROM_US") ? Time(std::atof(std::getenv("TRACE_FROM_US")) * 1e6) : 0;
+  Time trace_to_ = std::getenv("TRACE_TO_US") ? Time(std::atof(std::getenv("TRACE_TO_US")) * 1e6) : kNever;
   bool osc_stopped_ = false;
   std::vector<uint32_t> write_batch_;
   std::vector<std::string> failures_;

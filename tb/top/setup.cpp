@@ -1,6 +1,7 @@
 #include "setup.h"
 
 #include <cstdio>
+#include <cstdlib>
 
 namespace tb {
 
@@ -136,7 +137,8 @@ bool bring_up(Env& env, bool wait_links) {
                                         telecommand_word(tc::kOpWrite, 1, divider_redundant), kMinBaudDivider,
                                         telecommand_word(tc::kOpRead, 2, reg::kId)});
   (void)tag;
-  env.run_until([&] { return env.uart[0]->idle(); }, 5000 * kUs);
+  // the reply comes back at the new rate a few microseconds after the last byte
+  env.run_until([&] { return env.uart[0]->last_character_started(); }, 5000 * kUs, 1 * kUs);
   for (auto& uart : env.uart) uart->set_bit_time(20000.0 * kMinBaudDivider);
   if (!env.run_until([&] { return env.replies_seen() > before; }, 500 * kUs)) {
     env.fail("no reply to the first telecommand at the default baud rate");
@@ -147,6 +149,18 @@ bool bring_up(Env& env, bool wait_links) {
   if (reply.size() < first + 20 || get32(reply, first + 12) != reg::kIdValue || get32(reply, first + 16) != reg::kVersionValue) {
     env.fail("ID and version registers do not read back");
     return false;
+  }
+
+  // TB_CONFIG_UART keeps every telecommand on the UART, for runs without the Ethernet ports
+  if (std::getenv("TB_CONFIG_UART")) {
+    std::vector<uint32_t> macs;
+    for (int n = 0; n < kMacEntries; ++n) {
+      macs.push_back(static_cast<uint32_t>(destination_mac(n) >> 16));
+      macs.push_back(static_cast<uint32_t>(destination_mac(n) & 0xFFFF));
+    }
+    env.reg_write(reg::kDestinationMac, macs);
+    if (!env.flush_writes(2000 * kUs)) return false;
+    return !wait_links || wait_links_up(env, 200 * kUs);
   }
 
   const uint16_t ground_rid = 0x7E0;

@@ -238,12 +238,7 @@ void reset_case(Env& env, const ResetCase& reset) {
   const size_t replies = env.replies_seen();
   const int saved = env.config_port;
   env.config_port = rimini::kPortSc0;
-  std::vector<uint32_t> words = {rimini::telecommand_word(rimini::tc::kOpWrite, 1, reg::kDomainReset), 1u << reset.bit};
-  // a register access of the domain right behind the reset write waits for the reset and runs in its first cycles
-  if (reset.bit == reg::kResetEth) words.push_back(rimini::telecommand_word(rimini::tc::kOpRead, 2, reg::kSourceCam + 0x40));
-  if (reset.bit == reg::kResetLinkLeft) words.push_back(rimini::telecommand_word(rimini::tc::kOpRead, 2, reg::kPortSettings + 4 * 0x40 + 8));
-  if (reset.bit == reg::kResetLinkRight) words.push_back(rimini::telecommand_word(rimini::tc::kOpRead, 2, reg::kPortSettings + 7 * 0x40 + 8));
-  env.send_telecommand(words);
+  env.send_telecommand({rimini::telecommand_word(rimini::tc::kOpWrite, 1, reg::kDomainReset), 1u << reset.bit});
   const Time deadline = env.now() + 4000 * kUs;
   while (!released && env.now() < deadline) {
     feed_background(env, traffic, background);

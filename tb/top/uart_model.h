@@ -19,6 +19,8 @@ class UartModel {
   double bit_time() const { return bit_ps_; }
   void send(const Bytes& bytes, int tag = 0);
   bool idle() const { return queue_.empty() && !busy_; }
+  // the last queued character is on the line, so a new bit time applies only to what comes after
+  bool last_character_started() const { return queue_.empty(); }
   void watch();
 
   std::function<void(int tag, Time end)> on_sent;
