@@ -213,12 +213,13 @@ We checked the arithmetic of each case and found it sound.
 * C2 follows from the pointer rule: a pointer moved to the source after each
   grant anywhere lands after source 2 whenever source 2 is granted last, and
   link 4's turn then always goes to the first waiting source after it.
-* C3: in the worst alignment an Ethernet ingress buffer peaks at 10,340 of
-  11,776 words, so a stalled link can hold its release for only
-  1,436 / 31.25 = 46.0 us before frames for healthy links are lost. Even a
-  buffer holding one jumbo fills its other 9,473 words in 303 us, well within
-  1 ms. 40 us leaves 6 us for the port to go down and the core to start
-  dropping.
+* C3: in the worst alignment an Ethernet ingress buffer peaks at 10,403 of
+  11,776 words (10,340 and the 63 words that 64-word release steps can hold
+  back), so a stalled link can hold its release for only 1,373 / 31.25 =
+  43.9 us before frames for healthy links are lost. Even a buffer holding one
+  jumbo fills its other 9,473 words in 303 us, well within 1 ms. 40 us leaves
+  3.9 us for the port to go down and the core to start dropping, which takes
+  about 0.1 us.
 * C4: four minimum frames take 4 x 0.672 = 2.7 us, and a jumbo holds link 5
   up to 93.3 us, so the frame for link 4 waits far beyond 3 us.
 * C5: four jumbos take 4 x 92.1 = 368.5 us on the link at 40 ns per word,

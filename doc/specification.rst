@@ -290,17 +290,6 @@ moves 2,303 / 93.3 us = 24.7 Mwords/s. A minimum Ethernet packet (15 words)
 takes 34 symbol times, 680 ns. The 1,024 words of a full egress FIFO take
 1,024 / 24.7 = 41.5 us to leave.
 
-A link comes up when its receive clock runs, both lanes are aligned and
-deskewed and a fresh credit exchange has happened, and only then is its port
-up in the core. It goes down for any of the faults under Port recovery, and
-it then rejoins by itself, with no router reset. While a link is down its
-egress discards every word that the crossbar sends it, and packets already
-committed in its ingress buffer are still delivered.
-
-The packet checks at a link ingress are the CRC-32, the length field, which
-must equal the bytes received and lie between 13 and 9,216, and the credit
-(a frame beyond the credit given is dropped as no room).
-
 Spacecraft-computer ports
 -------------------------
 
@@ -519,17 +508,28 @@ source committed them. Packets from one source to different destinations
 are not ordered, so a short packet never waits behind a jumbo of its own port
 that is going somewhere else.
 
-Each source keeps a header queue per destination. A packet sits in the queue
-of every destination in its set, and it is a candidate when it is at the head
-of all of them, that is, when every earlier packet of the same source that
-shares a destination with it has been granted. The first packet of a source
-for a destination is therefore always a candidate as soon as its header is
-read, however many packets of that source wait for other destinations. The
-core reads the header of a committed packet, looks up its route and queues it
-within 20 core cycles (222 ns), as long as it is the first packet of its
-source for at least one of its destinations. The structure behind the queues,
-and its bound when a queue overflows and the buffer is scanned again, are
-documented with the core RTL.
+Each source keeps a header queue per destination, two packets deep. A header
+walker follows the source's committed packets in order, looks up each route
+and files the packet in the queue of every destination in its set. A packet
+is a candidate when it is at the head of all those queues, that is, when
+every earlier packet of the same source that shares a destination with it
+has been granted. A packet that finds one of its queues full is skipped, its
+destinations are marked blocked, and every later packet for a blocked
+destination is skipped too, so order is kept. When a queue frees, the walker
+scans the buffer again from the oldest skipped packet and files what it
+skipped, in order, before it goes on with new packets. Every such overflow is
+counted as a header rescan. The first packet of a source for a destination
+that is not blocked is therefore a candidate as soon as the walker reaches
+it, however many packets of that source wait for other destinations, and the
+walker reaches a newly committed packet within 20 core cycles (222 ns) when
+no rescan is running.
+
+A source offers the scheduler one candidate at a time. It keeps offering the
+same one while it stays a candidate with free destinations, moves round its
+queues to the next candidate when that one is granted or blocked by a busy
+destination, and every fourth cycle offers the next queue whatever its
+state, so that a multicast waiting for busy destinations is seen and starts
+to age.
 
 A source can run one transfer per destination at a time, and several
 transfers at once to disjoint sets. Its buffer read port serves its running
@@ -550,9 +550,9 @@ every free destination picks, among the eligible candidates that want it, the
 first source at or after its pointer. A candidate that is picked by all its
 destinations wins. A final round-robin pointer picks one winner per cycle,
 which is granted. If eligible candidates exist but none wins all its
-destinations, as when two multicasts each hold one vote of the other, the
-final pointer grants the first eligible candidate at or after it anyway, so
-the scheduler never livelocks. A grant moves the pointer of each destination
+destinations for four cycles, as when two multicasts each hold one vote of
+the other, the final pointer grants the first eligible candidate at or after
+it anyway, so the scheduler never livelocks. A grant moves the pointer of each destination
 it takes to the source after the granted one, and the final pointer likewise.
 A destination's pointer moves only on grants to that destination, so a
 source that wants a busy common destination gets it within 12 grants there,
@@ -565,12 +565,17 @@ bypassed into the next cycle's check, so two grants never overlap.
 Multicast ageing and reservation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A multicast is a candidate whose set has two or more destinations. Its age
-counts from the cycle in which it became a candidate. When the age reaches
-the age limit of 9,000 core cycles (100 us), the multicast is aged, and the
-oldest aged multicast (on a tie, the lowest source port) reserves every
-destination of its set. Only one reservation is held at a time, and it ends
-when the multicast is granted or dropped.
+A multicast is a candidate whose set has two or more destinations. Each
+source ages one multicast at a time, the first one it offers, and its age
+counts from that offer. When the age reaches the age limit of 9,000 core
+cycles (100 us), the multicast is aged, and the oldest aged multicast (on a
+tie, the lowest source port) reserves every destination of its set that is
+up. Only one reservation is held at a time, and it ends when the multicast is
+granted or dropped. The source of an aged multicast goes on offering its
+other candidates in turn, and the reservation stays while it does, so an
+aged multicast never holds back its own source's traffic to destinations
+outside its set. A second multicast of the same source starts its age when
+the first has been granted.
 
 A reserved destination that is free admits another packet only when both
 hold:
@@ -597,13 +602,13 @@ At every grant the candidate's set is ANDed with the port-up mask. A port is
 up when its unit reports it up, its egress buffer is ready (both sides out of
 reset), and its enable bit is set. A destination removed this way is counted
 at the source as destination down. A candidate whose set is then empty is
-read out and dropped at its source. A port that goes down after the grant
+dropped at its source and counted as no destination as well. A port that goes down after the grant
 stays in the transfer, and its egress discards the words, so a multicast in
 progress finishes at its other destinations without a stall.
 
 The route lookup clears destinations whose size limit the packet exceeds
-(counted as oversize), and a route entry with no destination drops the packet
-(counted as no route). A packet whose length field disagrees with the words
+(counted as oversize), and a packet left with no destination, by an empty
+route entry or by its size, is dropped (counted as no destination). A packet whose length field disagrees with the words
 committed for it is dropped and counted as a bad length. Every ingress writes
 the length itself, so this only guards the core.
 
@@ -611,9 +616,12 @@ Buffer release
 ~~~~~~~~~~~~~~
 
 The core returns ingress space to the writer through the release pointer.
-The pointer moves word by word as the oldest unfinished packet of the source
-is read, and when that packet finishes it jumps to the read position of the
-next unfinished packet. A packet dropped at its source finishes at once.
+The pointer follows the read position of the oldest unfinished packet of the
+source as it is read, and when that packet finishes it moves on to the read
+position of the next unfinished packet. It moves in steps of 64-word blocks,
+so it can trail the read position by up to 63 words. A packet dropped at its
+source finishes at once. We call this word-by-word release, as against
+freeing a packet's space only when it has finished.
 
 The reason is the case where all four Ethernet ports line up on one link with
 jumbo frames, and the last one in line waits for three transfers. Its packet
@@ -627,7 +635,8 @@ free and be lost at 295.6 + 261 / 31.25 = 304.0 us, before 331.7 us. With
 word-by-word release the waiting packet frees 24.7 words per microsecond
 from the start of its transfer at 238.4 us, and the occupancy peaks at
 11,515 - 2,303 + (331.7 - 295.6) x 31.25 = 10,340 words just before it
-finishes, leaving 1,436 words free.
+finishes, leaving 1,436 words free, or 1,373 with the 63 words that the
+block steps can hold back.
 
 Multicast wait bound
 ~~~~~~~~~~~~~~~~~~~~
@@ -747,11 +756,13 @@ Credit stall   A frame has waited for credit and the credit limit has not
 The stall limit comes from the Ethernet ingress headroom. When a board stops
 giving credit, the packets for its link stay in the Ethernet ingress buffers,
 and because release is in order they hold back all space behind them. In the
-worst alignment above an Ethernet buffer peaks at 10,340 of 11,776 words, so
-1,436 words are left. A port fills them at line rate in 1,436 / 31.25 =
-46.0 us, after which frames for healthy links would be lost. A stall limit
-of 40 us leaves 6 us for the port to go down and the core to start dropping,
-which takes about 0.1 us.
+worst alignment above an Ethernet buffer peaks at 10,403 of 11,776 words,
+counting the 63 words that the release steps can hold back, so 1,373 words
+are left. A port fills them at line rate in 1,373 / 31.25 = 43.9 us, after
+which frames for healthy links would be lost. A stall limit of 40 us leaves
+3.9 us for the port to go down and the core to start dropping, which takes
+about 0.1 us. The release stops no earlier than the stall timer starts,
+because the core keeps filling the link's egress FIFO until it is full.
 A limit near the 1 ms allowance would lose traffic on healthy links long
 before the stalled port went down. The boards must therefore return credit
 within 40 us whenever the router is waiting for it.
@@ -907,12 +918,12 @@ The core causes in detail:
 Cause  Name                 Counts one per packet of this source that
 =====  ===================  ======================================================
 8      granted              was granted to at least one destination
-9      no route             had a route entry with an empty mask and was dropped
+9      no destination       was dropped because no destination was left, for an
+                            empty route entry, for size limits, or for ports
+                            down at the grant
 10     oversize             lost at least one destination to its size limit
-                            (dropped if none was left)
 11     destination down     lost at least one destination because it was down,
-                            disabled or not ready at the grant (dropped if none
-                            was left)
+                            disabled or not ready at the grant
 12     transfer cut         was cut with an abort because its ingress buffer
                             was reset during the transfer
 13     header rescan        overflowed its header queue, so the core read the
@@ -922,11 +933,13 @@ Cause  Name                 Counts one per packet of this source that
                             and was dropped
 =====  ===================  ======================================================
 
-Every packet that a port commits ends in exactly one of granted, no route,
-bad length, oversize with no destination left, or destination down with no
-destination left. A packet for a port that goes down is counted at its source
-as destination down, or, if it was already in the port's egress when the port
-went down, at the port as an egress discard.
+Every packet that a port commits ends in exactly one of granted, no
+destination and bad length, so at the source cause 0 equals the sum of causes
+8, 9 and 15 once the buffer is empty. Oversize and destination down count
+packets that lost a destination, whether or not others were left. A packet
+for a port that goes down is counted at its source as destination down, or,
+if it was already in the port's egress when the port went down, at the port
+as an egress discard.
 
 Budgets
 -------
