@@ -296,3 +296,16 @@ Found while writing the specification
      - the reference model's telecommand tests only, and no top-level case
        yet (tb_r8_max_telecommands reads 250 words, which fit)
      - open
+   * - S6
+     - A source offers the scheduler one candidate at a time, and the
+       reservation lapses in any cycle in which the aged multicast is not
+       offered. A source that keeps offering its aged multicast to hold the
+       reservation cannot offer a unicast for idle link 4 meanwhile, which
+       then waits up to the multicast bound of 433 us, against 3 us.
+     - serious
+     - The reservation stays until its multicast is granted or dropped,
+       whatever its source offers, and the source goes on offering its other
+       candidates in turn.
+     - no test yet (a unicast to an idle link from the source of an aged
+       multicast)
+     - open
