@@ -208,8 +208,8 @@ is RC, 32 bits wide, wraps and reads 0 after configuration. No reset of any
 domain clears it. The causes per port type are tabled in the specification,
 and the address of a counter follows from them. For example, FCS errors on
 Ethernet 2 are counter 2 x 16 + 2 = 34 at 0x0222, and packets of link 3
-(port 7) dropped because every destination was down are counter 7 x 16 + 11 =
-123 at 0x027B.
+(port 7) that lost a destination because it was down are counter 7 x 16 +
+11 = 123 at 0x027B.
 
 Tables
 ~~~~~~
