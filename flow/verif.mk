@@ -2,7 +2,7 @@
 
 VERIF_DIR   := $(BUILD)/verif
 REFMODEL    := $(VERIF_DIR)/refmodel/librefmodel.a
-TB_MODELS   := tb/top/rgmii_phy.cpp tb/top/uart_model.cpp tb/top/link_phy.cpp
+TB_MODELS   := tb/top/rgmii_phy.cpp tb/top/uart_model.cpp tb/top/link_phy.cpp tb/top/board_link.cpp
 VERIF_CXX   := g++ -std=c++17 -O2 -g -Wall -Wextra -Werror
 
 .PHONY: refmodel-test tb-models-test tb-build tb-list tb-ci tb-rate tb-all tb-one

@@ -19,6 +19,16 @@ const Symbol kEndBad = K(30, 7);
 SymbolPair both(Symbol symbol) { return SymbolPair{{symbol, symbol}}; }
 SymbolPair data(uint8_t first, uint8_t second) { return SymbolPair{{D(first), D(second)}}; }
 int units_of(int length) { return (length + BoardLink::kUnitBytes - 1) / BoardLink::kUnitBytes; }
+
+// the packet's words, the last one whole, then the CRC word over all of them
+Bytes frame_words(const rimini::Packet& packet, bool bad_crc) {
+  Bytes words = packet.bytes();
+  while (words.size() % 4) words.push_back(0);
+  uint32_t crc = rimini::crc32(words);
+  if (bad_crc) crc ^= 0x00010000;
+  rimini::put32(words, crc);
+  return words;
+}
 }  // namespace
 
 uint8_t crc8(uint32_t value24) {
@@ -30,120 +40,202 @@ uint8_t crc8(uint32_t value24) {
   return crc;
 }
 
+std::vector<SymbolPair> frame_symbols(const rimini::Packet& packet) {
+  std::vector<SymbolPair> out{both(kStart)};
+  const Bytes words = frame_words(packet, false);
+  for (size_t i = 0; i < words.size(); i += 2) out.push_back(data(words[i], words[i + 1]));
+  out.push_back(both(kEnd));
+  return out;
+}
+
 BoardLink::BoardLink(Scheduler& scheduler, LinkPhy& phy, int index) : scheduler_(scheduler), phy_(phy), index_(index) {
   phy_.next_pair = [this] { return next_pair(); };
   phy_.on_pair = [this](const SymbolPair& pair, bool error) { on_pair(pair, error); };
+  phy_.stop_clock(true);
 }
 
 void BoardLink::send(const rimini::Packet& packet, const LinkSendOptions& options, int tag) {
   frames_.push_back(Frame{packet, options, tag});
 }
 
-// credit and state word, sender's charged count first
+void BoardLink::power(bool on) {
+  powered_ = on;
+  if (!on) go_down();
+}
+
+bool BoardLink::router_clock_running() const {
+  return phy_.last_far_edge() + kClockLoss > scheduler_.now() && phy_.last_far_edge() > 0;
+}
+
+// link state
+void BoardLink::set_state(int state) {
+  if (state == state_) return;
+  state_ = state;
+  state_since_ = scheduler_.now();
+  state_log.push_back(Change{scheduler_.now(), state});
+}
+
+// Going down stops our clock, clears every count and cuts any open frame on both sides.
+void BoardLink::go_down() {
+  if (state_ != kStateDown) ++downs;
+  set_state(kStateDown);
+  phy_.stop_clock(true);
+  far_stopped_seen_ = !router_clock_running();
+  far_running_seen_ = false;
+  charged_ = ended_ = seen_ = router_limit_ = 0;
+  limit_known_ = false;
+  held_units_ = 0;
+  rx_ = Rx::Idle;
+  router_state_ = kStateDown;
+  while (!stream_.empty()) {
+    if (stream_.front().tag >= 0 && on_lost) on_lost(stream_.front().tag);
+    stream_.pop_front();
+  }
+  if (open_tag_ >= 0 && on_lost) on_lost(open_tag_);
+  open_tag_ = -1;
+}
+
+void BoardLink::step_state() {
+  const Time now = scheduler_.now();
+  const bool far_running = router_clock_running();
+  if (!far_running) {
+    far_stopped_seen_ = true;
+    far_running_seen_ = false;
+  } else if (phy_.last_far_edge() > 0 && !far_running_seen_) {
+    far_running_seen_ = true;
+  }
+
+  switch (state_) {
+    case kStateDown:
+      if (powered_ && far_stopped_seen_ && now >= state_since_ + kDownHold) {
+        set_state(kStateAlign);
+        last_good_credit_ = now;
+        phy_.reset_receiver();
+        phy_.stop_clock(false);
+      }
+      break;
+    case kStateAlign:
+      if ((far_running_seen_ && !far_running && now > state_since_ + kClockLoss) || now > last_good_credit_ + kAlignLimit)
+        go_down();
+      break;
+    case kStateUp:
+      if (!far_running || now > last_good_credit_ + kSilenceLimit) go_down();
+      else if (stall_since_ && now > stall_since_ + kStallLimit) go_down();
+      break;
+  }
+}
+
+// credit word: ended count, limit, state, check byte
 uint32_t BoardLink::credit_word() const {
-  const int state = force_down_ ? kStateDown : state_;
-  const uint8_t freed = static_cast<uint8_t>(router_charged_ - held_units_);
-  const uint32_t upper = (uint32_t(charged_) << 16) | (uint32_t(freed) << 8) | (uint32_t(state & 3) << 6);
+  const uint8_t charged = state_ == kStateUp ? ended_ : 0;
+  const uint8_t limit = static_cast<uint8_t>(seen_ + kReceiveUnits - held_units_);
+  const uint32_t state = state_ == kStateUp ? 2 : 1;
+  const uint32_t upper = (uint32_t(charged) << 16) | (uint32_t(limit) << 8) | (state << 6);
   return (upper << 8) | crc8(upper);
 }
 
-void BoardLink::push_credit_word() {
+void BoardLink::push_credit_block(bool front) {
   const uint32_t word = credit_word();
-  stream_.push_back(Slot{both(kCredit), -1, false});
-  stream_.push_back(Slot{data(uint8_t(word >> 24), uint8_t(word >> 16)), -1, false});
-  stream_.push_back(Slot{data(uint8_t(word >> 8), uint8_t(word)), -1, false});
+  const Slot block[3] = {{both(kCredit), -1, false, true, 0},
+                         {data(uint8_t(word >> 24), uint8_t(word >> 16)), -1, false, false, 0},
+                         {data(uint8_t(word >> 8), uint8_t(word)), -1, false, false, 0}};
+  if (front)
+    for (int i = 2; i >= 0; --i) stream_.push_front(block[i]);
+  else
+    for (const Slot& slot : block) stream_.push_back(slot);
 }
 
 void BoardLink::start_frame() {
   Frame frame = frames_.front();
   frames_.pop_front();
-  const Bytes bytes = frame.packet.bytes();
-  Bytes padded = bytes;
-  while (padded.size() % 4) padded.push_back(0);
-  uint32_t crc = rimini::crc32(padded);
-  if (frame.options.bad_crc) crc ^= 0x00010000;
-  for (int shift = 24; shift >= 0; shift -= 8) padded.push_back(static_cast<uint8_t>(crc >> shift));
+  const Bytes words = frame_words(frame.packet, frame.options.bad_crc);
+  const int units = units_of(frame.packet.length());
 
-  charged_ = static_cast<uint8_t>(charged_ + units_of(static_cast<int>(bytes.size())));
-  stream_.push_back(Slot{both(frame.options.lose_start ? kFill : kStart), -1, false});
-  const size_t words = padded.size() / 4;
-  const size_t limit = frame.options.cut_after_words >= 0 ? std::min(words, size_t(frame.options.cut_after_words)) : words;
+  stream_.push_back(Slot{both(frame.options.lose_start ? kFill : kStart), -1, false, true, units});
+  const size_t count = words.size() / 4;
+  const size_t limit = frame.options.cut_after_words >= 0 ? std::min(count, size_t(frame.options.cut_after_words)) : count;
   int run = 0;
-  for (size_t w = 0; w < limit; ++w) {
+  for (size_t w = 0; w < limit; ++w)
     for (int half = 0; half < 2; ++half) {
       const bool flip = half == 0 && static_cast<int>(w) == frame.options.flip_at_word;
-      stream_.push_back(Slot{data(padded[4 * w + 2 * half], padded[4 * w + 2 * half + 1]), -1, flip});
-      if (frame.options.fill_every && ++run % frame.options.fill_every == 0) stream_.push_back(Slot{both(kFill), -1, false});
+      stream_.push_back(Slot{data(words[4 * w + 2 * half], words[4 * w + 2 * half + 1]), -1, flip, half == 0, 0});
+      if (frame.options.fill_every && ++run % frame.options.fill_every == 0)
+        stream_.push_back(Slot{both(kFill), -1, false, half == 1, 0});
     }
-  }
   if (frame.options.cut_after_words < 0) {
     const Symbol end = frame.options.end_bad ? kEndBad : frame.options.lose_end ? kFill : kEnd;
-    stream_.push_back(Slot{both(end), frame.tag, false});
+    stream_.push_back(Slot{both(end), frame.tag, false, true, units});
   } else {
-    stream_.push_back(Slot{both(kComma), frame.tag, false});
+    stream_.push_back(Slot{both(kComma), frame.tag, false, true, units});
   }
+  open_tag_ = frame.tag;
 }
 
-// Called once per symbol time. A credit word goes out at least every kCreditGap symbol times, inside frames too.
+// Called once per symbol time. Frames start only when the router's limit covers them, and a credit block
+// goes out at the first word boundary after 248 symbol times without one, inside frames too.
 SymbolPair BoardLink::next_pair() {
+  step_state();
+  if (state_ == kStateDown) return both(kComma);
+
   if (stream_.empty()) {
-    const bool credit_ok = limit_known_ && !frames_.empty() &&
-                           static_cast<uint8_t>(router_limit_ - charged_) >=
-                               units_of(frames_.front().packet.length()) &&
-                           static_cast<uint8_t>(router_limit_ - charged_) <= kReceiveUnits;
-    if (!frames_.empty() && state_ == kStateUp && router_state_ == kStateUp && !force_down_ && credit_ok) {
+    const int room = static_cast<int8_t>(router_limit_ - charged_);
+    const bool can_send = state_ == kStateUp && router_state_ == kStateUp && !frames_.empty() && limit_known_;
+    if (can_send && room >= units_of(frames_.front().packet.length())) {
+      stall_since_ = 0;
       start_frame();
     } else {
-      if (!frames_.empty() && state_ == kStateUp) ++stalled_symbols;
-      stream_.push_back(Slot{both(kComma), -1, false});
-      push_credit_word();
-      since_credit_ = 0;
+      if (can_send) {
+        ++stalled_symbols;
+        if (!stall_since_) stall_since_ = scheduler_.now();
+      } else {
+        stall_since_ = 0;
+      }
+      stream_.push_back(Slot{both(kComma), -1, false, true, 0});
+      push_credit_block(false);
+      since_credit_ = -1;
     }
   }
-  if (since_credit_ >= kCreditGap - 4) {
-    since_credit_ = 0;
-    const uint32_t word = credit_word();
-    stream_.push_front(Slot{data(uint8_t(word >> 8), uint8_t(word)), -1, false});
-    stream_.push_front(Slot{data(uint8_t(word >> 24), uint8_t(word >> 16)), -1, false});
-    stream_.push_front(Slot{both(kCredit), -1, false});
-  }
+  if (since_credit_ >= kCreditGap && stream_.front().word_start && !(stream_.front().pair.lane[0] == kCredit))
+    push_credit_block(true);
+
   const Slot slot = stream_.front();
   stream_.pop_front();
-  const SymbolPair pair = slot.pair;
-  const int tag = slot.tag;
-  if (slot.flip) phy_.flip_next_bit(0, 4);
   ++since_credit_;
-  if (pair.lane[0] == kCredit) since_credit_ = 0;
-  if (tag >= 0) {
+  if (slot.pair.lane[0] == kCredit) since_credit_ = 0;
+  if (slot.flip) phy_.flip_next_bit(0, 4);
+  if (slot.pair.lane[0] == kStart || (slot.units && slot.tag < 0)) charged_ = static_cast<uint8_t>(charged_ + slot.units);
+  if (slot.tag >= 0) {
+    ended_ = static_cast<uint8_t>(ended_ + slot.units);
+    open_tag_ = -1;
     ++frames_sent;
     if (on_sent) {
+      const int tag = slot.tag;
       const Time end = scheduler_.now() + 20 * kNs;
       scheduler_.at(end, [this, tag, end] { on_sent(tag, end); });
     }
   }
-  return pair;
+  return slot.pair;
 }
 
 void BoardLink::take_credit_word(uint32_t word) {
   const uint32_t upper = word >> 8;
-  if (crc8(upper) != (word & 0xFF)) {
+  const int state = (upper >> 6) & 3;
+  if (crc8(upper) != (word & 0xFF) || (upper & 0x3F) != 0 || (state != kStateAlign && state != kStateUp)) {
     ++credit_word_errors;
     return;
   }
   longest_credit_gap = std::max(longest_credit_gap, since_router_credit_);
   since_router_credit_ = 0;
-  router_charged_ = static_cast<uint8_t>(upper >> 16);
-  const uint8_t router_freed = static_cast<uint8_t>(upper >> 8);
-  if (log_freed && (!limit_known_ || static_cast<uint8_t>(router_limit_ - kReceiveUnits) != router_freed))
-    router_freed_log.push_back(Change{scheduler_.now(), router_freed});
-  router_limit_ = static_cast<uint8_t>(router_freed + kReceiveUnits);
+  last_good_credit_ = scheduler_.now();
+  const uint8_t limit = static_cast<uint8_t>(upper >> 8);
+  if (log_freed && (!limit_known_ || router_limit_ != limit))
+    router_freed_log.push_back(Change{scheduler_.now(), static_cast<uint8_t>(limit - kReceiveUnits)});
+  router_limit_ = limit;
   limit_known_ = true;
-  const int state = (upper >> 6) & 3;
+  seen_ = static_cast<uint8_t>(upper >> 16);
   if (state != router_state_) router_state_log.push_back(Change{scheduler_.now(), state});
   router_state_ = state;
-  if (++good_credit_words_ >= 2 && state_ == kStateDown) state_ = kStateAlign;
-  if (state_ == kStateAlign && router_state_ != kStateDown) state_ = kStateUp;
-  if (router_state_ == kStateDown && state_ == kStateUp) state_ = kStateAlign;
+  if (state_ == kStateAlign) set_state(kStateUp);
 }
 
 void BoardLink::receive_end(bool bad) {
@@ -151,17 +243,16 @@ void BoardLink::receive_end(bool bad) {
   received.start = frame_start_;
   received.end = scheduler_.now();
   received.ended_bad = bad;
-  if (frame_bytes_.size() >= 4) {
+  if (!bad && frame_bytes_.size() >= 8) {
     const size_t body = frame_bytes_.size() - 4;
     const uint32_t crc = rimini::get32(frame_bytes_, body);
     received.crc_ok = crc == rimini::crc32(frame_bytes_.data(), body);
     received.packet.assign(frame_bytes_.begin(), frame_bytes_.begin() + body);
-    if (body >= 4) {
-      const size_t length = rimini::get32(frame_bytes_, 0) & 0x3FFF;
-      if (length <= body) received.packet.resize(length);
-    }
+    const size_t length = rimini::get32(frame_bytes_, 0) & 0x3FFF;
+    if (length <= body && (length + 3) / 4 * 4 == body) received.packet.resize(length);
+    else received.crc_ok = false;
   }
-  if (!received.crc_ok) ++crc_errors;
+  if (!bad && !received.crc_ok) ++crc_errors;
   ++frames_received;
   if (hold_) {
     held_units_ += units_of(static_cast<int>(received.packet.size()));
@@ -172,10 +263,12 @@ void BoardLink::receive_end(bool bad) {
 }
 
 void BoardLink::on_pair(const SymbolPair& pair, bool error) {
+  if (state_ == kStateDown) return;
   ++since_router_credit_;
   if (!hold_) held_units_ = 0;
-  if (error) ++protocol_errors;
   const Symbol symbol = pair.lane[0];
+  const bool mismatch = (pair.lane[0].control || pair.lane[1].control) && !(pair.lane[0] == pair.lane[1]);
+  if (error || mismatch) ++protocol_errors;
 
   if (rx_ == Rx::CreditWord) {
     credit_bytes_.push_back(pair.lane[0].value);
@@ -196,21 +289,20 @@ void BoardLink::on_pair(const SymbolPair& pair, bool error) {
     if (rx_ == Rx::Frame) ++protocol_errors;
     rx_ = Rx::Frame;
     frame_bytes_.clear();
-    frame_start_ = scheduler_.now() - 20 * kNs;
+    frame_start_ = scheduler_.now() - 21 * kNs;
     return;
   }
-  if (rx_ == Rx::Frame) {
-    if (symbol == kEnd || symbol == kEndBad) {
-      receive_end(symbol == kEndBad);
-      rx_ = Rx::Idle;
-    } else if (symbol == kFill) {
-    } else if (symbol.control) {
-      ++protocol_errors;
-      rx_ = Rx::Idle;
-    } else {
-      frame_bytes_.push_back(pair.lane[0].value);
-      frame_bytes_.push_back(pair.lane[1].value);
-    }
+  if (rx_ != Rx::Frame) return;
+  if (symbol == kEnd || symbol == kEndBad) {
+    receive_end(symbol == kEndBad);
+    rx_ = Rx::Idle;
+  } else if (symbol == kFill) {
+  } else if (symbol.control) {
+    ++protocol_errors;
+    rx_ = Rx::Idle;
+  } else {
+    frame_bytes_.push_back(pair.lane[0].value);
+    frame_bytes_.push_back(pair.lane[1].value);
   }
 }
 

@@ -2,6 +2,7 @@
 #pragma once
 #include <deque>
 #include <functional>
+#include <vector>
 
 #include "../../refmodel/packet.h"
 #include "link_phy.h"
@@ -36,20 +37,24 @@ class BoardLink {
   bool idle() const { return frames_.empty() && stream_.empty(); }
   size_t queued_frames() const { return frames_.size(); }
 
-  // the board stops freeing buffer units, so the router's credits run out
+  // the board stops freeing buffer units, so the router's credit runs out
   void hold_credits(bool hold) { hold_ = hold; }
-  // the board keeps sending but reports itself down
-  void force_down(bool down) { force_down_ = down; }
+  // the board goes down as if powered off, and comes back when released
+  void power(bool on);
 
-  bool router_up() const { return router_state_ == kStateUp; }
+  // what the board sees of the router: its clock, and its state from the last good credit word
+  bool router_clock_running() const;
+  int router_state() const { return router_clock_running() ? router_state_ : kStateDown; }
+  bool router_up() const { return router_state() == kStateUp; }
   bool up() const { return state_ == kStateUp; }
-  int router_state() const { return router_state_; }
+  int state() const { return state_; }
 
   std::function<void(int tag, Time end)> on_sent;
+  std::function<void(int tag)> on_lost;
   std::function<void(const LinkReceived&)> on_packet;
   // source port of each packet received, from its header, in arrival order
   std::function<void(int source)> on_order;
-  // when the board last found the router's credit too small for its next frame
+  // when the board last took a frame while holding its credit
   Time credit_exhausted_at() const { return credit_exhausted_at_; }
 
   struct Change {
@@ -58,6 +63,7 @@ class BoardLink {
   };
   std::vector<Change> router_freed_log;
   std::vector<Change> router_state_log;
+  std::vector<Change> state_log;
   bool log_freed = false;
 
   uint64_t frames_sent = 0;
@@ -67,6 +73,7 @@ class BoardLink {
   uint64_t protocol_errors = 0;
   uint64_t longest_credit_gap = 0;
   uint64_t stalled_symbols = 0;
+  uint64_t downs = 0;
 
   static constexpr int kStateDown = 0;
   static constexpr int kStateAlign = 1;
@@ -74,6 +81,12 @@ class BoardLink {
   static constexpr int kUnitBytes = 256;
   static constexpr int kReceiveUnits = 72;
   static constexpr int kCreditGap = 248;
+  static constexpr Time kClockLoss = 256 * kNs;
+  static constexpr Time kClockGood = 2 * kUs;
+  static constexpr Time kDownHold = 8 * kUs;
+  static constexpr Time kAlignLimit = 32 * kUs;
+  static constexpr Time kSilenceLimit = 16 * kUs;
+  static constexpr Time kStallLimit = 40 * kUs;
 
  private:
   struct Frame {
@@ -81,33 +94,47 @@ class BoardLink {
     LinkSendOptions options;
     int tag;
   };
+  struct Slot {
+    SymbolPair pair;
+    int tag;
+    bool flip;
+    bool word_start;
+    int units;
+  };
 
   SymbolPair next_pair();
   void on_pair(const SymbolPair& pair, bool error);
   void start_frame();
-  void push_credit_word();
+  void push_credit_block(bool front);
   void take_credit_word(uint32_t word);
   uint32_t credit_word() const;
   void receive_end(bool bad);
+  void step_state();
+  void go_down();
+  void set_state(int state);
 
   Scheduler& scheduler_;
   LinkPhy& phy_;
   int index_;
 
+  // link state
+  int state_ = kStateDown;
+  Time state_since_ = 0;
+  bool powered_ = true;
+  bool far_stopped_seen_ = false;
+  bool far_running_seen_ = false;
+  Time last_good_credit_ = 0;
+  Time stall_since_ = 0;
+
   // transmit
   std::deque<Frame> frames_;
-  struct Slot {
-    SymbolPair pair;
-    int tag;
-    bool flip;
-  };
   std::deque<Slot> stream_;
   int since_credit_ = 0;
   uint8_t charged_ = 0;
+  uint8_t ended_ = 0;
   uint8_t router_limit_ = 0;
   bool limit_known_ = false;
-  int state_ = kStateDown;
-  bool force_down_ = false;
+  int open_tag_ = -1;
 
   // receive
   enum class Rx { Idle, CreditWord, Frame };
@@ -117,15 +144,15 @@ class BoardLink {
   Bytes frame_bytes_;
   Time frame_start_ = 0;
   uint64_t since_router_credit_ = 0;
-  uint8_t router_charged_ = 0;
-  uint8_t freed_ = 0;
+  uint8_t seen_ = 0;
   int held_units_ = 0;
   bool hold_ = false;
   int router_state_ = kStateDown;
-  int good_credit_words_ = 0;
   Time credit_exhausted_at_ = 0;
 };
 
 uint8_t crc8(uint32_t value24);
+// the symbol pairs of one data frame as the link document lays them out, without fill or credit blocks
+std::vector<SymbolPair> frame_symbols(const rimini::Packet& packet);
 
 }  // namespace tb

@@ -46,8 +46,9 @@ void LinkPhy::half_edge() {
     bits[lane] = delay_[lane].front();
     if (static_cast<int>(delay_[lane].size()) > skew_[lane]) delay_[lane].pop_front();
   }
-  *pins_.rx_d0 = bits[0];
-  *pins_.rx_d1 = bits[1];
+  // a stopped end drives neither its clock nor its data
+  *pins_.rx_d0 = stopped_ ? 0 : bits[0];
+  *pins_.rx_d1 = stopped_ ? 0 : bits[1];
   bit_index_ = (bit_index_ + 1) % 10;
 
   clock_level_ ^= 1;
@@ -56,10 +57,18 @@ void LinkPhy::half_edge() {
   scheduler_.at(clock_.next_edge(), [this] { half_edge(); });
 }
 
+void LinkPhy::reset_receiver() {
+  aligned_ = {false, false};
+  deskewed_ = false;
+  lanes_[0].clear();
+  lanes_[1].clear();
+}
+
 void LinkPhy::watch() {
   const uint8_t level = *pins_.tx_clk & 1;
   if (level == last_tx_clk_) return;
   last_tx_clk_ = level;
+  last_far_edge_ = scheduler_.now();
   scheduler_.after(sample_delay, [this] { sample(); });
 }
 

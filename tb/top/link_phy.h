@@ -47,6 +47,9 @@ class LinkPhy {
   void set_skew_bits(int lane, int bits) { skew_[lane] = bits; }
 
   void watch();
+  Time last_far_edge() const { return last_far_edge_; }
+  // forget the alignment, as after the far clock was lost
+  void reset_receiver();
 
   bool aligned() const { return aligned_[0] && aligned_[1] && deskewed_; }
   uint64_t code_errors = 0;
@@ -77,6 +80,7 @@ class LinkPhy {
 
   // receive
   uint8_t last_tx_clk_ = 0;
+  Time last_far_edge_ = 0;
   std::array<uint16_t, 2> window_{};
   std::array<int, 2> phase_{};
   std::array<int, 2> count_{};

@@ -1,6 +1,7 @@
 // Pin models against each other, without the router
 #include "../../refmodel/crc.h"
 #include "../../refmodel/tests/check.h"
+#include "board_link.h"
 #include "link_phy.h"
 #include "rgmii_phy.h"
 #include "uart_model.h"
@@ -153,4 +154,83 @@ TEST(uart_loopback) {
   CHECK(frame.has_value());
   CHECK(frame && frame->crc_ok && frame->space == space);
   CHECK_EQ(receiver.framing_errors, 0u);
+}
+
+TEST(link_frame_example_from_the_protocol) {
+  // 16-byte packet, routing ID 5, source port 4, payload 0xDEADBEEF
+  rimini::Packet packet = rimini::make_packet(5, 4, Bytes{0xDE, 0xAD, 0xBE, 0xEF});
+  const std::vector<SymbolPair> symbols = frame_symbols(packet);
+  CHECK_EQ(symbols.size(), 12u);
+  CHECK(symbols[0].lane[0] == rimini::K(27, 7));
+  CHECK_EQ(symbols[1].lane[0].value, 0x00);
+  CHECK_EQ(symbols[1].lane[1].value, 0xA8);
+  CHECK_EQ(symbols[2].lane[1].value, 0x10);
+  CHECK_EQ(symbols[9].lane[0].value, 0x0C);
+  CHECK_EQ(symbols[9].lane[1].value, 0xAF);
+  CHECK_EQ(symbols[10].lane[0].value, 0x93);
+  CHECK_EQ(symbols[10].lane[1].value, 0x6B);
+  CHECK(symbols[11].lane[1] == rimini::K(29, 7));
+}
+
+TEST(link_credit_word_example) {
+  // charged 0x12, limit 0x5A and state UP give 0x125A8073
+  CHECK_EQ(crc8(0x125A80), 0x73);
+}
+
+namespace {
+
+// two board ends wired back to back, each with its own clock
+struct BoardPair {
+  Scheduler scheduler;
+  uint8_t a_clock = 0, a_d0 = 0, a_d1 = 0, b_clock = 0, b_d0 = 0, b_d1 = 0;
+  LinkPhy phy_a{scheduler, LinkPins{&a_clock, &a_d0, &a_d1, &b_clock, &b_d0, &b_d1}, 0, 0};
+  LinkPhy phy_b{scheduler, LinkPins{&b_clock, &b_d0, &b_d1, &a_clock, &a_d0, &a_d1}, 250, 777};
+  BoardLink a{scheduler, phy_a, 0};
+  BoardLink b{scheduler, phy_b, 1};
+  std::vector<LinkReceived> at_b;
+
+  BoardPair() {
+    phy_a.sample_delay = 0;
+    phy_b.sample_delay = 0;
+    b.on_packet = [this](const LinkReceived& received) { at_b.push_back(received); };
+    phy_a.start();
+    phy_b.start();
+  }
+  void run(Time until) {
+    run_until(scheduler, until, [&] {
+      phy_a.watch();
+      phy_b.watch();
+    });
+  }
+};
+
+}  // namespace
+
+TEST(board_link_back_to_back) {
+  BoardPair pair;
+  pair.run(60 * kUs);
+  CHECK(pair.a.up() && pair.b.up());
+  CHECK(pair.a.router_up() && pair.b.router_up());
+  LinkSendOptions lost;
+  lost.lose_start = true;
+  pair.a.send(rimini::make_packet(9, 4, pattern(9204, 1)), lost, 1);
+  pair.a.send(rimini::make_packet(9, 4, pattern(9204, 2)), lost, 2);
+  for (int i = 0; i < 6; ++i) pair.a.send(rimini::make_packet(9, 4, pattern(9204, uint8_t(3 + i))), LinkSendOptions(), 3 + i);
+  pair.run(1200 * kUs);
+  CHECK_EQ(pair.at_b.size(), 6u);
+  for (const auto& received : pair.at_b) CHECK(received.crc_ok && received.packet.size() == 9216);
+  CHECK_EQ(pair.a.downs + pair.b.downs, 0u);
+  CHECK(pair.b.longest_credit_gap <= 256);
+}
+
+TEST(board_link_stall_and_rejoin) {
+  BoardPair pair;
+  pair.run(60 * kUs);
+  pair.b.hold_credits(true);
+  for (int i = 0; i < 4; ++i) pair.a.send(rimini::make_packet(9, 4, pattern(9204, uint8_t(i))), LinkSendOptions(), 1 + i);
+  pair.run(300 * kUs);
+  CHECK(pair.a.downs >= 1);
+  pair.b.hold_credits(false);
+  pair.run(400 * kUs);
+  CHECK(pair.a.up() && pair.b.up());
 }

@@ -1,4 +1,6 @@
 // Traffic, errors and clocks
+#include <cstdio>
+
 #include "registry.h"
 #include "setup.h"
 
@@ -182,6 +184,30 @@ void drifting_clocks(Env& env) {
   finish(env, 2000 * kUs);
 }
 TopTestRegistrar drifting_clocks_test("tb_drifting_clocks", true, 2400, drifting_clocks, drifting_options);
+
+}  // namespace
+}  // namespace tb
+
+namespace tb {
+namespace {
+
+// the six links come up after reset with no configuration at all, and stay up
+void link_bring_up(Env& env) {
+  if (!wait_links_up(env, 300 * kUs)) return;
+  char line[80];
+  std::snprintf(line, sizeof line, "all six links up at %.1f us", env.now() / 1e6);
+  env.note(line);
+  for (auto& board : env.board) board->state_log.clear();
+  env.run(100 * kUs);
+  for (int l = 0; l < 6; ++l) {
+    if (!env.board[l]->state_log.empty() || !env.board[l]->router_up())
+      env.fail("link " + std::to_string(l) + " did not stay up");
+    if (env.board[l]->longest_credit_gap > 256)
+      env.fail("link " + std::to_string(l) + " credit words " + std::to_string(env.board[l]->longest_credit_gap) +
+               " symbol times apart");
+  }
+}
+TopTestRegistrar link_bring_up_test("tb_link_bring_up", true, 900, link_bring_up, [] { return EnvOptions(); });
 
 }  // namespace
 }  // namespace tb

@@ -90,7 +90,6 @@ void credit_stall(Env& env) {
   Flow& multicast = traffic.add(1, port_bit(kLink0 + 4) | port_bit(kLink0 + 5));
   Flow& healthy = traffic.add(0, port_bit(kLink0 + 0));
   traffic.program();
-  env.board[4]->router_state_log.clear();
 
   env.board[4]->hold_credits(true);
   const Time hold = env.now();

@@ -430,17 +430,17 @@ void link_ppm(Env& env) {
     flows.push_back(&traffic.add(l % 4, port_bit(kLink0 + l)));
   }
   traffic.program();
-  for (auto& board : env.board) board->router_state_log.clear();
+  for (auto& board : env.board) board->state_log.clear();
   for (int round = 0; round < 6; ++round)
     for (Flow* flow : flows) traffic.send(*flow, 1500 + 97 * round);
   if (!finish(env, 2000 * kUs)) return;
   for (int l = 0; l < 6; ++l)
-    if (!env.board[l]->router_state_log.empty())
+    if (!env.board[l]->state_log.empty())
       env.fail("link " + std::to_string(l) + " changed state under traffic at " +
                std::to_string(env.link_phy[l]->ppm()) + " ppm");
 
   const Time stop = env.now();
-  env.link_phy[2]->stop_clock(true);
+  env.board[2]->power(false);
   if (!env.run_until([&] { return env.board[2]->router_state() == BoardLink::kStateDown; }, 1000 * kUs, 100 * kNs)) {
     env.fail("link 2 was not seen down within 1 ms of its clock stopping");
     return;
@@ -448,7 +448,7 @@ void link_ppm(Env& env) {
   char line[80];
   std::snprintf(line, sizeof line, "stopped clock seen as link down after %.2f us", (env.now() - stop) / 1e6);
   env.note(line);
-  env.link_phy[2]->stop_clock(false);
+  env.board[2]->power(true);
   if (!wait_links_up(env, 1000 * kUs)) return;
   traffic.send(*flows[4], 600);
   traffic.send(*flows[5], 600);
