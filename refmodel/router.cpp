@@ -330,9 +330,10 @@ IngressResult Router::route_packet(int source, const Packet& packet) {
   result.accepted = true;
   result.packet = packet;
 
+  // a packet that ends with no destination, for whatever reason, is counted as no destination as well
   const uint16_t mask = route[packet.header.rid].mask;
   if (mask == 0) {
-    counters.add(source, cause::kNoRoute);
+    counters.add(source, cause::kNoDestination);
     result.note = "no route";
     return result;
   }
@@ -342,6 +343,7 @@ IngressResult Router::route_packet(int source, const Packet& packet) {
     if ((mask >> p & 1) && packet.length() <= max_packet_bytes(p)) fitting |= uint16_t(1u << p);
   if (fitting != mask) counters.add(source, cause::kOversize);
   if (fitting == 0) {
+    counters.add(source, cause::kNoDestination);
     result.note = "oversize for every destination";
     return result;
   }
@@ -349,6 +351,7 @@ IngressResult Router::route_packet(int source, const Packet& packet) {
   const uint16_t live = fitting & up_mask();
   if (live != fitting) counters.add(source, cause::kDestinationDown);
   if (live == 0) {
+    counters.add(source, cause::kNoDestination);
     result.note = "every destination down";
     return result;
   }

@@ -28,7 +28,7 @@ constexpr int kTelecommandDiscard = 6;
 
 // core, counted at the source port
 constexpr int kGranted = 8;
-constexpr int kNoRoute = 9;
+constexpr int kNoDestination = 9;
 constexpr int kOversize = 10;
 constexpr int kDestinationDown = 11;
 constexpr int kTransferCut = 12;

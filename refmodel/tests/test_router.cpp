@@ -221,6 +221,9 @@ TEST(oversize_cleared_per_port_type) {
   CHECK(result.deliveries.empty());
   CHECK_EQ(router.counters.get(4, cause::kOversize), 3u);
   CHECK_EQ(router.counters.get(4, cause::kGranted), 3u);
+  CHECK_EQ(router.counters.get(4, cause::kNoDestination), 1u);
+  CHECK_EQ(router.counters.get(4, cause::kCommitted),
+           router.counters.get(4, cause::kGranted) + router.counters.get(4, cause::kNoDestination));
 }
 
 TEST(link_ingress_checks_and_source_overwrite) {
@@ -301,9 +304,10 @@ TEST(port_down_leaves_the_set) {
   CHECK(result.deliveries.empty());
   CHECK_EQ(router.counters.get(1, cause::kDestinationDown), 2u);
   CHECK_EQ(router.counters.get(1, cause::kGranted), 1u);
+  CHECK_EQ(router.counters.get(1, cause::kNoDestination), 1u);
   router.route[0x102] = RouteEntry{};
   router.eth_in(1, frame_from(kGround, 60));
-  CHECK_EQ(router.counters.get(1, cause::kNoRoute), 1u);
+  CHECK_EQ(router.counters.get(1, cause::kNoDestination), 2u);
 }
 
 TEST(register_map_tables) {

@@ -69,6 +69,7 @@ struct ReservedSetup {
   Flow* feed_link;
   Flow* multicast;
   Flow* unicast;
+  Flow* own_unicast;
   int multicast_tag = 0;
 };
 
@@ -78,6 +79,7 @@ ReservedSetup reserve_link4(Env& env, Traffic& traffic) {
   setup.feed_link = &traffic.add(kLink0 + 0, port_bit(1), 1);
   setup.multicast = &traffic.add(2, port_bit(1) | port_bit(kLink0 + 4), 1);
   setup.unicast = &traffic.add(0, port_bit(kLink0 + 4));
+  setup.own_unicast = &traffic.add(2, port_bit(kLink0 + 5));
   traffic.program();
   for (int i = 0; i < 4; ++i) {
     traffic.send(*setup.feed_eth, 9216);
@@ -135,6 +137,17 @@ void reserved_late(Env& env) {
   finish(env, 2000 * kUs);
 }
 TopTestRegistrar reserved_late_test("tb_s1_reserved_late", false, 3600, reserved_late);
+
+// S6: the source of the aged multicast sends a unicast to idle link 5, outside the multicast's set
+void aged_own_source(Env& env) {
+  Traffic traffic(env);
+  ReservedSetup setup = reserve_link4(env, traffic);
+  const int tag = traffic.send(*setup.own_unicast, 64);
+  env.run_until([&] { return env.latency_us(tag, kLink0 + 5) >= 0; }, 600 * kUs);
+  report_latency(env, "64-byte unicast to idle link 5 from the source of an aged multicast", env.latency_us(tag, kLink0 + 5));
+  finish(env, 2000 * kUs);
+}
+TopTestRegistrar aged_own_source_test("tb_s6_aged_own_source", false, 3600, aged_own_source);
 
 // R4: start and end symbols lost on board frames; the credit window must recover, so twelve jumbos
 // (432 units against a 72-unit window) still pass
