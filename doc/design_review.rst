@@ -306,6 +306,5 @@ Found while writing the specification
      - The reservation stays until its multicast is granted or dropped,
        whatever its source offers, and the source goes on offering its other
        candidates in turn.
-     - no test yet (a unicast to an idle link from the source of an aged
-       multicast)
+     - tb_s6_aged_own_source
      - open
