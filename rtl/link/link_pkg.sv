@@ -175,6 +175,52 @@ package link_pkg;
     return {k, y, x};
   endfunction
 
+  // Coding tables, built at elaboration from the functions above, so that
+  // the encoder and decoder are flat lookups in hardware.
+  function automatic logic [1023:0] legal_codes(input logic rd);
+    logic [1023:0] mask;
+    logic [8:0]    kd;
+    for (int c = 0; c < 1024; c++) begin
+      kd      = decode_8b10b(10'(c));
+      mask[c] = encode_8b10b(kd[7:0], kd[8], rd) == 10'(c);
+    end
+    return mask;
+  endfunction
+
+  function automatic logic [1023:0] balanced_codes();
+    logic [1023:0] mask;
+    for (int c = 0; c < 1024; c++) mask[c] = ones(10'(c)) == 5;
+    return mask;
+  endfunction
+
+  function automatic logic [9215:0] decode_codes();
+    logic [9215:0] table_bits;
+    for (int c = 0; c < 1024; c++) table_bits[9 * c +: 9] = decode_8b10b(10'(c));
+    return table_bits;
+  endfunction
+
+  // encoding tables, indexed by {K, byte}
+  function automatic logic [5119:0] encode_codes(input logic rd);
+    logic [5119:0] table_bits;
+    for (int v = 0; v < 512; v++) table_bits[10 * v +: 10] = encode_8b10b(8'(v), v >= 256, rd);
+    return table_bits;
+  endfunction
+
+  // symbols whose codes move the running disparity, the same for either one
+  function automatic logic [511:0] flipping_symbols();
+    logic [511:0] mask;
+    for (int v = 0; v < 512; v++) mask[v] = ones(encode_8b10b(8'(v), v >= 256, 1'b0)) != 5;
+    return mask;
+  endfunction
+
+  localparam logic [5119:0] ENCODE_MINUS = encode_codes(1'b0);
+  localparam logic [5119:0] ENCODE_PLUS  = encode_codes(1'b1);
+  localparam logic [511:0]  FLIPS        = flipping_symbols();
+  localparam logic [1023:0] LEGAL_MINUS  = legal_codes(1'b0);
+  localparam logic [1023:0] LEGAL_PLUS   = legal_codes(1'b1);
+  localparam logic [1023:0] BALANCED     = balanced_codes();
+  localparam logic [9215:0] DECODE_TABLE = decode_codes();
+
   // CRC-32 with the Ethernet polynomial, reflected, bytes taken from bit 31 down
   function automatic logic [31:0] crc32_word(input logic [31:0] crc, input logic [31:0] w);
     logic [31:0] c;
@@ -186,6 +232,34 @@ package link_pkg;
         c  = {1'b0, c[31:1]} ^ (fb ? 32'hEDB88320 : 32'h0);
       end
     return c;
+  endfunction
+
+  // The same CRC as two 32 x 32 matrices over GF(2), one for the running
+  // value and one for the word. Written as one XOR reduction per output bit,
+  // it maps to balanced trees instead of the bit-serial chain above.
+  function automatic logic [1023:0] crc_matrix(input bit of_word);
+    logic [1023:0] matrix;
+    logic [31:0]   column;
+    for (int j = 0; j < 32; j++) begin
+      column = of_word ? crc32_word(32'h0, 32'h1 << j) : crc32_word(32'h1 << j, 32'h0);
+      for (int i = 0; i < 32; i++) matrix[32 * i + j] = column[i];
+    end
+    return matrix;
+  endfunction
+
+  localparam logic [1023:0] CRC_STATE_MATRIX = crc_matrix(1'b0);
+  localparam logic [1023:0] CRC_WORD_MATRIX  = crc_matrix(1'b1);
+
+  function automatic logic [31:0] crc_advance(input logic [31:0] crc);
+    logic [31:0] next;
+    for (int i = 0; i < 32; i++) next[i] = ^(crc & CRC_STATE_MATRIX[32 * i +: 32]);
+    return next;
+  endfunction
+
+  function automatic logic [31:0] crc_term(input logic [31:0] w);
+    logic [31:0] term;
+    for (int i = 0; i < 32; i++) term[i] = ^(w & CRC_WORD_MATRIX[32 * i +: 32]);
+    return term;
   endfunction
 
   // CRC-8 with polynomial 0x07, zero start, MSB first

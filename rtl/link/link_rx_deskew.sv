@@ -31,18 +31,14 @@ module link_rx_deskew
   } head_t;
 
   function automatic head_t decode(input logic [9:0] code);
-    head_t       h;
-    logic [8:0]  kd;
-    logic [9:0]  minus;
-    logic [9:0]  plus;
-    kd    = decode_8b10b(code);
-    minus = encode_8b10b(kd[7:0], kd[8], 1'b0);
-    plus  = encode_8b10b(kd[7:0], kd[8], 1'b1);
+    head_t      h;
+    logic [8:0] kd;
+    kd            = DECODE_TABLE[9 * code +: 9];
     h.k           = kd[8];
     h.d           = kd[7:0];
-    h.legal_minus = minus == code;
-    h.legal_plus  = plus == code;
-    h.balanced    = ones(code) == 5;
+    h.legal_minus = LEGAL_MINUS[code];
+    h.legal_plus  = LEGAL_PLUS[code];
+    h.balanced    = BALANCED[code];
     h.comma       = kd == {1'b1, SYM_COM} && (h.legal_minus || h.legal_plus);
     return h;
   endfunction

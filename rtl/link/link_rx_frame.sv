@@ -38,21 +38,37 @@ module link_rx_frame
 );
 
   localparam int MAX_PACKET_BYTES = 9216;
-  localparam int MAX_WORDS        = MAX_PACKET_BYTES / 4;
 
-  // symbol classes
-  logic is_data, is_sof, is_eof, is_ebd, is_crd, is_fil;
-
+  // symbol classes, registered with the pair
   function automatic logic control(input sym_pair_t p, input logic [1:0] err, input logic [7:0] code);
     return p.k0 && p.k1 && p.d0 == code && p.d1 == code && err == 2'b00;
   endfunction
 
-  assign is_data = !pair.k0 && !pair.k1 && pair_error == 2'b00;
-  assign is_sof  = control(pair, pair_error, SYM_SOF);
-  assign is_eof  = control(pair, pair_error, SYM_EOF);
-  assign is_ebd  = control(pair, pair_error, SYM_EBD);
-  assign is_crd  = control(pair, pair_error, SYM_CRD);
-  assign is_fil  = control(pair, pair_error, SYM_FIL);
+  logic      pair_in;
+  logic [15:0] pair_at;
+  logic      is_data, is_sof, is_eof, is_ebd, is_crd, is_fil;
+
+  always_ff @(posedge clk_lw or posedge rst_lw) begin
+    if (rst_lw) begin
+      pair_in <= 1'b0;
+      pair_at <= '0;
+      is_data <= 1'b0;
+      is_sof  <= 1'b0;
+      is_eof  <= 1'b0;
+      is_ebd  <= 1'b0;
+      is_crd  <= 1'b0;
+      is_fil  <= 1'b0;
+    end else begin
+      pair_in <= pair_valid;
+      pair_at <= {pair.d0, pair.d1};
+      is_data <= !pair.k0 && !pair.k1 && pair_error == 2'b00;
+      is_sof  <= control(pair, pair_error, SYM_SOF);
+      is_eof  <= control(pair, pair_error, SYM_EOF);
+      is_ebd  <= control(pair, pair_error, SYM_EBD);
+      is_crd  <= control(pair, pair_error, SYM_CRD);
+      is_fil  <= control(pair, pair_error, SYM_FIL);
+    end
+  end
 
   // credit word collection
   logic [1:0]  cw_count;
@@ -60,8 +76,8 @@ module link_rx_frame
   logic        cw_take;
   logic [31:0] cw_word;
 
-  assign cw_take = pair_valid && cw_count != 2'd0;
-  assign cw_word = {cw_high, pair.d0, pair.d1};
+  assign cw_take = pair_in && cw_count != 2'd0;
+  assign cw_word = {cw_high, pair_at};
 
   always_ff @(posedge clk_lw or posedge rst_lw) begin
     if (rst_lw) begin
@@ -78,7 +94,7 @@ module link_rx_frame
           cw_count <= '0;
         end else if (cw_count == 2'd1) begin
           cw_count <= 2'd2;
-          cw_high  <= {pair.d0, pair.d1};
+          cw_high  <= pair_at;
         end else begin
           cw_count   <= '0;
           cw_charged <= cw_word[31:24];
@@ -88,7 +104,7 @@ module link_rx_frame
               (cw_word[15:14] == ST_ALIGN || cw_word[15:14] == ST_UP))
             cw_valid <= 1'b1;
         end
-      end else if (pair_valid && is_crd) begin
+      end else if (pair_in && is_crd) begin
         cw_count <= 2'd1;
       end
     end
@@ -96,7 +112,7 @@ module link_rx_frame
 
   // a pair that is not part of a credit word
   logic symbol;
-  assign symbol = pair_valid && !(cw_take && is_data);
+  assign symbol = pair_in && !(cw_take && is_data);
 
   // word assembly and the two-word delay
   logic        half;
@@ -105,12 +121,15 @@ module link_rx_frame
   logic [31:0] word;
   logic [31:0] newest, older;
   logic [1:0]  held;
-  logic [11:0] retired;
+  logic [1:0]  index;
   logic [31:0] crc;
   logic [31:0] crc_next;
+  logic [31:0] older_term;
   logic [10:0] rid;
   logic [13:0] length;
-  logic [11:0] payload_words;
+  logic [11:0] payload_left;
+  logic        one_left;
+  logic        check_room;
   logic        length_bad;
   logic        discard;
   logic        wrote;
@@ -118,63 +137,75 @@ module link_rx_frame
   logic        in_frame;
 
   assign word_done = in_frame && symbol && is_data && half;
-  assign word      = {upper, pair.d0, pair.d1};
+  assign word      = {upper, pair_at};
   assign retire    = word_done && held == 2'd2;
-  assign crc_next  = crc32_word(crc, older);
 
-  // the older word is the packet's last when the payload count matches
+  // The CRC is linear, so the older word's share is worked out when that word
+  // moves into place, and the update itself is one XOR of two terms.
+  assign crc_next  = crc_advance(crc) ^ older_term;
+
+  // the older word is the packet's last when exactly one payload word is left
   logic last_ok;
-  assign last_ok = held == 2'd2 && !length_bad && !half && retired >= 12'd3 &&
-                   retired - 12'd2 == payload_words;
+  assign last_ok = held == 2'd2 && !length_bad && !half && index == 2'd3 && one_left;
 
   // end of frame
-  logic finish;
-  logic finish_crc_ok;
-  logic finish_length_ok;
-  logic finish_no_room;
-  logic finish_wrote;
+  logic        finish;
+  logic [31:0] finish_crc;
+  logic [31:0] finish_crc_word;
+  logic        finish_held;
+  logic        finish_crc_ok;
+  logic        finish_length_ok;
+  logic        finish_no_room;
+  logic        finish_wrote;
 
   logic end_now, abort_now, lost_now;
 
-  assign end_now   = in_frame && symbol && is_eof;
-  assign abort_now = in_frame && symbol && (is_ebd || is_sof || !(is_data || is_fil || is_crd || is_eof));
-  assign lost_now  = in_frame && !accept;
+  assign end_now       = in_frame && symbol && is_eof;
+  assign abort_now     = in_frame && symbol && (is_ebd || is_sof || !(is_data || is_fil || is_crd || is_eof));
+  assign lost_now      = in_frame && !accept;
+  assign finish_crc_ok = finish_held && ~finish_crc == finish_crc_word;
 
   always_ff @(posedge clk_lw or posedge rst_lw) begin
     if (rst_lw) begin
-      in_frame        <= 1'b0;
-      half            <= 1'b0;
-      upper           <= '0;
-      newest          <= '0;
-      older           <= '0;
-      held            <= '0;
-      retired         <= '0;
-      crc             <= '1;
-      rid             <= '0;
-      length          <= '0;
-      payload_words   <= '0;
-      length_bad      <= 1'b0;
-      discard         <= 1'b0;
-      wrote           <= 1'b0;
-      ib_wr_valid     <= 1'b0;
-      ib_wr_word      <= '0;
-      finish          <= 1'b0;
-      finish_crc_ok   <= 1'b0;
+      in_frame         <= 1'b0;
+      half             <= 1'b0;
+      upper            <= '0;
+      newest           <= '0;
+      older            <= '0;
+      older_term       <= '0;
+      held             <= '0;
+      index            <= '0;
+      crc              <= '1;
+      rid              <= '0;
+      length           <= '0;
+      payload_left     <= '0;
+      one_left         <= 1'b0;
+      check_room       <= 1'b0;
+      length_bad       <= 1'b0;
+      discard          <= 1'b0;
+      wrote            <= 1'b0;
+      ib_wr_valid      <= 1'b0;
+      ib_wr_word       <= '0;
+      finish           <= 1'b0;
+      finish_crc       <= '0;
+      finish_crc_word  <= '0;
+      finish_held      <= 1'b0;
       finish_length_ok <= 1'b0;
-      finish_no_room  <= 1'b0;
-      finish_wrote    <= 1'b0;
-      ib_wr_commit    <= 1'b0;
-      ib_wr_rollback  <= 1'b0;
-      ev_committed    <= 1'b0;
-      ev_crc_error    <= 1'b0;
-      ev_length_error <= 1'b0;
-      ev_frame_error  <= 1'b0;
-      ev_no_room      <= 1'b0;
+      finish_no_room   <= 1'b0;
+      finish_wrote     <= 1'b0;
+      ib_wr_commit     <= 1'b0;
+      ib_wr_rollback   <= 1'b0;
+      ev_committed     <= 1'b0;
+      ev_crc_error     <= 1'b0;
+      ev_length_error  <= 1'b0;
+      ev_frame_error   <= 1'b0;
+      ev_no_room       <= 1'b0;
     end else begin
       ib_wr_valid     <= 1'b0;
       ib_wr_commit    <= 1'b0;
       ib_wr_rollback  <= 1'b0;
       finish          <= 1'b0;
+      check_room      <= 1'b0;
       ev_committed    <= 1'b0;
       ev_crc_error    <= 1'b0;
       ev_length_error <= 1'b0;
@@ -184,37 +215,46 @@ module link_rx_frame
       // data pairs
       if (in_frame && symbol && is_data) begin
         half <= !half;
-        if (!half) upper <= {pair.d0, pair.d1};
+        if (!half) upper <= pair_at;
       end
 
       if (word_done) begin
-        newest <= word;
-        older  <= newest;
+        newest     <= word;
+        older      <= newest;
+        older_term <= crc_term(newest);
         if (held != 2'd2) held <= held + 2'd1;
       end
 
+      // the payload must fit the buffer, checked the cycle after the header word
+      if (check_room && {2'b00, payload_left} > 14'(ib_wr_free_words)) discard <= 1'b1;
+
       // retire the older word into the CRC and the buffer
       if (retire) begin
-        crc     <= crc_next;
-        retired <= retired + 12'd1;
-        if (retired == 12'd0) begin
-          rid           <= older[31:21];
-          length        <= older[13:0];
-          payload_words <= 12'((older[13:0] + 14'd3) >> 2) - 12'd3;
+        crc <= crc_next;
+        if (index != 2'd3) index <= index + 2'd1;
+        if (index == 2'd0) begin
+          rid          <= older[31:21];
+          length       <= older[13:0];
+          payload_left <= 12'((older[13:0] + 14'd3) >> 2) - 12'd3;
+          one_left     <= older[13:0] >= 14'd13 && older[13:0] <= 14'd16;
+          check_room   <= 1'b1;
           if (older[13:0] < 14'd13 || older[13:0] > 14'(MAX_PACKET_BYTES)) length_bad <= 1'b1;
-          if ((AW + 1)'(((older[13:0] + 14'd3) >> 2) - 14'd3) > ib_wr_free_words) discard <= 1'b1;
         end
-        if (retired >= 12'd3) begin
+        if (index == 2'd3) begin
           // two newer words exist, so this cannot be the packet's last
-          if (retired >= payload_words + 12'd2 || retired >= 12'(MAX_WORDS)) begin
+          if (payload_left <= 12'd1) begin
             length_bad <= 1'b1;
-          end else if (!discard && !length_bad) begin
-            if (!wrote && !ib_wr_ready) begin
-              discard <= 1'b1;
-            end else begin
-              ib_wr_valid <= 1'b1;
-              ib_wr_word  <= {4'b0000, older};
-              wrote       <= 1'b1;
+          end else begin
+            payload_left <= payload_left - 12'd1;
+            one_left     <= payload_left == 12'd2;
+            if (!discard && !length_bad) begin
+              if (!wrote && !ib_wr_ready) begin
+                discard <= 1'b1;
+              end else begin
+                ib_wr_valid <= 1'b1;
+                ib_wr_word  <= {4'b0000, older};
+                wrote       <= 1'b1;
+              end
             end
           end
         end
@@ -224,7 +264,9 @@ module link_rx_frame
       if (end_now) begin
         in_frame         <= 1'b0;
         finish           <= 1'b1;
-        finish_crc_ok    <= held == 2'd2 && ~crc_next == newest;
+        finish_crc       <= crc_next;
+        finish_crc_word  <= newest;
+        finish_held      <= held == 2'd2;
         finish_length_ok <= last_ok;
         finish_no_room   <= discard || (last_ok && !wrote && !ib_wr_ready);
         finish_wrote     <= wrote;
@@ -256,18 +298,19 @@ module link_rx_frame
       end
 
       // a start symbol opens a frame, also right after a cut one
-      if (accept && pair_valid && !(cw_take && is_data) && is_sof) begin
-        in_frame   <= 1'b1;
-        half       <= 1'b0;
-        held       <= '0;
-        retired    <= '0;
-        crc        <= '1;
-        rid        <= '0;
-        length     <= '0;
-        payload_words <= '0;
-        length_bad <= 1'b0;
-        discard    <= 1'b0;
-        wrote      <= 1'b0;
+      if (accept && pair_in && !(cw_take && is_data) && is_sof) begin
+        in_frame     <= 1'b1;
+        half         <= 1'b0;
+        held         <= '0;
+        index        <= '0;
+        crc          <= '1;
+        rid          <= '0;
+        length       <= '0;
+        payload_left <= '0;
+        one_left     <= 1'b0;
+        length_bad   <= 1'b0;
+        discard      <= 1'b0;
+        wrote        <= 1'b0;
       end
     end
   end

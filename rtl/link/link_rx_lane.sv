@@ -39,62 +39,93 @@ module link_rx_lane (
     end
   end
 
-  // boundary tracking
-  logic [2:0] phase;
+  // Boundary tracking. Countdowns run modulo five symbol cycles, for the
+  // boundary in use and for a candidate, and each registers when it is due.
   logic       aligned;
   logic       offset;
-  logic [2:0] align_phase;
+  logic [2:0] countdown;
+  logic       due;
   logic       candidate;
   logic       candidate_offset;
-  logic [2:0] candidate_phase;
+  logic [2:0] candidate_countdown;
+  logic       candidate_due;
   logic       hit;
   logic       hit_offset;
   logic       expected;
   logic       realign;
   logic       emit;
+  logic       select;
 
   assign hit        = hit_a | hit_b;
   assign hit_offset = !hit_a;
-  assign expected   = aligned && hit_offset == offset && phase == align_phase;
+  assign expected   = aligned && due && hit_offset == offset;
 
   // Once aligned, a comma at a new boundary must be seen twice before we move,
   // so a single bit error cannot break a good alignment.
   assign realign = hit && !expected &&
-                   (!aligned || (candidate && candidate_offset == hit_offset && candidate_phase == phase));
-  assign emit    = realign || (aligned && phase == align_phase);
+                   (!aligned || (candidate && candidate_due && candidate_offset == hit_offset));
+  assign emit    = realign || (aligned && due);
 
+  function automatic logic [2:0] step(input logic [2:0] c);
+    return (c == 3'd0) ? 3'd4 : c - 3'd1;
+  endfunction
+
+  always_ff @(posedge rx_clk or posedge rx_rst) begin
+    if (rx_rst) begin
+      aligned             <= 1'b0;
+      offset              <= 1'b0;
+      countdown           <= '0;
+      due                 <= 1'b0;
+      candidate           <= 1'b0;
+      candidate_offset    <= 1'b0;
+      candidate_countdown <= '0;
+      candidate_due       <= 1'b0;
+      select              <= 1'b0;
+    end else begin
+      countdown           <= step(countdown);
+      due                 <= countdown == 3'd1;
+      candidate_countdown <= step(candidate_countdown);
+      candidate_due       <= candidate_countdown == 3'd1;
+
+      if (realign) begin
+        aligned   <= 1'b1;
+        offset    <= hit_offset;
+        countdown <= 3'd4;
+        due       <= 1'b0;
+        candidate <= 1'b0;
+      end else if (hit && !expected) begin
+        candidate           <= 1'b1;
+        candidate_offset    <= hit_offset;
+        candidate_countdown <= 3'd4;
+        candidate_due       <= 1'b0;
+      end else if (expected) begin
+        candidate <= 1'b0;
+      end
+
+      select <= realign ? hit_offset : offset;
+    end
+  end
+
+  // both windows are kept for one more cycle, and the chosen one is written
+  logic       emit_q;
+  logic [9:0] window_a;
+  logic [9:0] window_b;
   logic       sym_valid;
   logic [9:0] sym;
 
   always_ff @(posedge rx_clk or posedge rx_rst) begin
     if (rx_rst) begin
-      phase            <= '0;
-      aligned          <= 1'b0;
-      offset           <= 1'b0;
-      align_phase      <= '0;
-      candidate        <= 1'b0;
-      candidate_offset <= 1'b0;
-      candidate_phase  <= '0;
-      sym_valid        <= 1'b0;
-      sym              <= '0;
+      emit_q    <= 1'b0;
+      window_a  <= '0;
+      window_b  <= '0;
+      sym_valid <= 1'b0;
+      sym       <= '0;
     end else begin
-      phase <= (phase == 3'd4) ? 3'd0 : phase + 3'd1;
-
-      if (realign) begin
-        aligned     <= 1'b1;
-        offset      <= hit_offset;
-        align_phase <= phase;
-        candidate   <= 1'b0;
-      end else if (hit && !expected) begin
-        candidate        <= 1'b1;
-        candidate_offset <= hit_offset;
-        candidate_phase  <= phase;
-      end else if (expected && hit) begin
-        candidate <= 1'b0;
-      end
-
-      sym_valid <= emit;
-      if (emit) sym <= (realign ? hit_offset : offset) ? shift_q[10:1] : shift_q[11:2];
+      emit_q    <= emit;
+      window_a  <= shift_q[11:2];
+      window_b  <= shift_q[10:1];
+      sym_valid <= emit_q;
+      sym       <= select ? window_b : window_a;
     end
   end
 

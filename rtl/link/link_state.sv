@@ -45,28 +45,30 @@ module link_state
     CAUSE_NONE, CAUSE_CLOCK, CAUSE_FRAMING, CAUSE_STALL, CAUSE_DISABLED, CAUSE_BUFFER, CAUSE_ALIGN
   } cause_t;
 
-  // receiver's credit limit: the far sender's last charged count plus our free units
-  logic [7:0]  seen;
-  logic [2:0]  settle;
-  logic [AW+1:0] occupied;
-  logic [7:0]  occupied_units;
+  // Receiver's credit limit: the far sender's last charged count plus our
+  // free units. The buffer counts three reserved header slots for the next
+  // packet, and shows a commit a few cycles late, so we add those words back
+  // meanwhile. The sum is pipelined over three cycles, one carry chain each.
+  logic [7:0]    seen;
+  logic [2:0]    settle;
+  logic [AW+1:0] occupied_words;
+  logic [7:0]    occupied_units;
+  logic [AW+1:0] counted;
 
-  // The buffer counts three reserved header slots for the next packet, and
-  // shows a commit a few cycles late, so we add those words back meanwhile.
-  always_comb begin
-    occupied = (AW + 2)'(BUFFER_WORDS) - (AW + 2)'(ib_wr_free_words);
-    if (settle == 3'd0) occupied = (occupied >= (AW + 2)'(3)) ? occupied - (AW + 2)'(3) : '0;
-    occupied_units = 8'((occupied + (AW + 2)'(63)) >> 6);
-  end
+  assign counted = (settle != 3'd0) ? (AW + 2)'(BUFFER_WORDS) : (AW + 2)'(BUFFER_WORDS - 3);
 
   always_ff @(posedge clk_lw or posedge rst_lw) begin
     if (rst_lw) begin
-      settle   <= '0;
-      rx_limit <= '0;
+      settle         <= '0;
+      occupied_words <= '0;
+      occupied_units <= '0;
+      rx_limit       <= '0;
     end else begin
       if (ib_wr_commit)        settle <= 3'd6;
       else if (settle != 3'd0) settle <= settle - 3'd1;
-      rx_limit <= seen + 8'(RX_UNITS) - occupied_units;
+      occupied_words <= ((AW + 2)'(ib_wr_free_words) >= counted) ? '0 : counted - (AW + 2)'(ib_wr_free_words);
+      occupied_units <= 8'((occupied_words + (AW + 2)'(63)) >> 6);
+      rx_limit       <= seen + 8'(RX_UNITS) - occupied_units;
     end
   end
 

@@ -53,21 +53,51 @@ module link_tx_frame
   logic [7:0]  since;
   logic        gap_due;
 
-  // head of the egress FIFO
-  logic       head_sop, head_eop, head_abort, head_start;
-  logic [7:0] head_units;
-  logic       credit_ok;
+  // Head register in front of the egress FIFO, so that every decision below
+  // starts from flip-flops and the FIFO's pop does not wait on its own data.
+  // The word's share of the CRC is worked out as it is loaded.
+  logic        head_valid;
+  logic [33:0] head;
+  logic [31:0] head_term;
+  logic [7:0]  head_units;
+  logic        consume;
+
+  assign eb_rd_ready = !head_valid || consume;
+
+  always_ff @(posedge clk_lw or posedge rst_lw) begin
+    if (rst_lw) begin
+      head_valid <= 1'b0;
+      head       <= '0;
+      head_term  <= '0;
+      head_units <= '0;
+    end else if (eb_rd_valid && eb_rd_ready) begin
+      head_valid <= 1'b1;
+      head       <= eb_rd_word;
+      head_term  <= crc_term(eb_rd_word[31:0]);
+      head_units <= packet_units(eb_rd_word[13:0]);
+    end else if (consume) begin
+      head_valid <= 1'b0;
+    end
+  end
+
+  logic head_sop, head_eop, head_abort, head_start;
+
+  assign head_sop   = head[32];
+  assign head_eop   = head[33];
+  assign head_abort = head_sop && head_eop;
+  assign head_start = head_valid && head_sop && !head_eop;
+  assign gap_due    = since >= 8'(CREDIT_GAP);
+
+  // credit left, one cycle behind the counts
   logic [7:0] credit_left;
+  logic       credit_ok;
 
-  assign head_sop    = eb_rd_word[32];
-  assign head_eop    = eb_rd_word[33];
-  assign head_abort  = head_sop && head_eop;
-  assign head_start  = eb_rd_valid && head_sop && !head_eop;
-  assign head_units  = packet_units(eb_rd_word[13:0]);
-  assign credit_left = limit - charged;
-  assign credit_ok   = !credit_left[7] && credit_left >= head_units;
-  assign gap_due     = since >= 8'(CREDIT_GAP);
+  always_ff @(posedge clk_lw or posedge rst_lw) begin
+    if (rst_lw) credit_left <= '0;
+    else        credit_left <= limit - charged;
+  end
 
+  assign credit_ok      = !credit_left[7] && credit_left >= head_units;
   assign waiting_credit = send_frames && !in_frame && head_start && !credit_ok;
 
   // credit word for this symbol time
@@ -75,20 +105,19 @@ module link_tx_frame
   assign cw_next = '{charged: ended, limit: rx_limit, state: state, zero: 6'b0,
                      check: crc8_bytes({ended, rx_limit, state, 6'b0})};
 
-  // egress reads: frame words, stray words between frames, everything while discarding
+  // head words: frame words, stray words between frames, everything while discarding
+  logic word_ok;
+  logic cut;
   logic take_word;
   logic drop_stray;
 
   // inside a frame only its own first word may carry a start of packet
-  logic word_ok;
-  logic cut;
-
-  assign word_ok    = eb_rd_valid && (first ? head_start : !head_sop);
-  assign cut        = eb_rd_valid && (head_abort || (!first && head_sop));
+  assign word_ok    = head_valid && (first ? head_start : !head_sop);
+  assign cut        = head_valid && (head_abort || (!first && head_sop));
   assign take_word  = request && st == S_DATA_HIGH && !gap_due && word_ok;
-  assign drop_stray = !in_frame && eb_rd_valid && (discard || !head_sop || head_abort);
-  assign eb_rd_ready = take_word || drop_stray ||
-                       (request && st == S_DATA_HIGH && !gap_due && cut && head_abort);
+  assign drop_stray = !in_frame && head_valid && (discard || !head_sop || head_abort);
+  assign consume    = take_word || drop_stray ||
+                      (request && st == S_DATA_HIGH && !gap_due && cut && head_abort);
 
   always_ff @(posedge clk_lw or posedge rst_lw) begin
     if (rst_lw) begin
@@ -171,10 +200,10 @@ module link_tx_frame
               st       <= S_IDLE;
             end else if (word_ok) begin
               first     <= 1'b0;
-              pair      <= data(eb_rd_word[31:16]);
-              low_half  <= eb_rd_word[15:0];
+              pair      <= data(head[31:16]);
+              low_half  <= head[15:0];
               last_word <= head_eop;
-              crc       <= crc32_word(crc, eb_rd_word[31:0]);
+              crc       <= crc_advance(crc) ^ head_term;
               st        <= S_DATA_LOW;
             end else begin
               pair <= control(SYM_FIL);

@@ -31,9 +31,10 @@ module link_tx_gear
   assign encode = phase == 3'd4 || phase == 3'd1;
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
+    logic [8:0] symbol;
     logic [9:0] coded;
-    assign coded = (l == 0) ? encode_8b10b(pair.d0, pair.k0, rd[l])
-                            : encode_8b10b(pair.d1, pair.k1, rd[l]);
+    assign symbol = (l == 0) ? {pair.k0, pair.d0} : {pair.k1, pair.d1};
+    assign coded  = rd[l] ? ENCODE_PLUS[10 * symbol +: 10] : ENCODE_MINUS[10 * symbol +: 10];
 
     always_ff @(posedge clk_lw or posedge rst_lw) begin
       if (rst_lw) begin
@@ -43,7 +44,7 @@ module link_tx_gear
         bits[l] <= '0;
       end else begin
         if (encode) begin
-          rd[l]   <= rd[l] ^ (ones(coded) != 5);
+          rd[l]   <= rd[l] ^ FLIPS[symbol];
           code[l] <= coded;
         end
 

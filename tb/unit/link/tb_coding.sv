@@ -94,6 +94,15 @@ module tb_coding;
     checks++;
     if (crc8_bytes(24'h123456) != 8'h7C) fail($sformatf("crc8 %h", crc8_bytes(24'h123456)));
 
+    // matrix form of the CRC against the bit-serial one
+    for (int i = 0; i < 2000; i++) begin
+      logic [31:0] c, w;
+      c = $urandom;
+      w = $urandom;
+      checks++;
+      if ((crc_advance(c) ^ crc_term(w)) != crc32_word(c, w)) fail($sformatf("crc matrix at %h %h", c, w));
+    end
+
     // units per packet
     checks++;
     if (packet_units(14'd12) != 1 || packet_units(14'd256) != 1 || packet_units(14'd257) != 2 ||
