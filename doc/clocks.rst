@@ -128,9 +128,9 @@ Start and reset sequence
 ------------------------
 
 Every domain has its own active-high reset, asserted asynchronously and
-released on its own clock. A released reset stays asserted for at least 16
-cycles of the domain's clock after its request goes away, counted in the
-domain, so a one-cycle request still gives a full reset.
+released on its own clock. A reset stays asserted for at least 16 cycles of
+the domain's clock after its request goes away, counted in the domain, so a
+one-cycle request still gives a full reset.
 
 ========  ========================  ===========================================================
 Step      Domain                    Action
@@ -158,11 +158,12 @@ A receive domain is held in reset while its clock is lost. A divide-by-16
 counter runs on the receive clock, and its top bit is sampled on the local word
 clock (clk_lw of the side, or clk_eth). It toggles every eight receive cycles,
 so it never looks still at any sampling phase, even with zero frequency
-offset. The domain counts as lost after 32 local cycles without a toggle and
-comes back after 64 toggles in a row. The loss holds the receive domain's
-reset, which is released on the receive clock once the clock returns. Each
-link port does this for its own receive domain (link_rx_clock), and the
-Ethernet ports must do the same for theirs.
+offset. The domain counts as lost after 32 local cycles without a toggle. The
+loss holds the receive domain's reset, which is released on the receive clock
+once the clock returns. Each port does this for its own receive domain: a link
+port in link_rx_clock, which also waits for 64 toggles in a row before the
+clock counts as back, and an Ethernet port in eth_rx_capture, which takes the
+first toggle.
 
 Clock crossings
 ---------------
@@ -205,9 +206,9 @@ Pins                                UART, PPS, discretes   clk_ctrl             
 
 A count in brackets is the number of instances. The ports whose clock is not
 clk_core are the Ethernet ports (clk_eth), the links (clk_lw of their side)
-and the UART and control ports (clk_ctrl). The Ethernet port unit is not
-integrated yet, so its own crossings (MAC lookup for egress, PHY interrupt and
-MDIO inputs, counter events) are not in the table. Pulses through cdc_pulse
+and the UART and control ports (clk_ctrl). The Ethernet port's own crossings
+(MAC lookup for egress, PHY interrupt and MDIO inputs, counter events) are
+not in the table yet. Pulses through cdc_pulse
 must be at least three destination cycles apart, which every cause meets
 because it fires at most once per packet and a packet on a UART or the control
 port takes far longer than three core cycles (33 ns).
