@@ -196,22 +196,24 @@ APID lookup bridge (2)              clk_ctrl               clk_core             
 Mission time                        clk_ctrl               clk_core                 held value, request and acknowledge (cdc_word)      two destination periods
 Link counter events (6 x 8)         clk_lw                 clk_core                 3-bit count per cause in Gray code (cdc_gray)        one source period
 Control counter events (3 x 8)      clk_ctrl               clk_core                 toggle per cause (cdc_pulse)                         one source period
+Ethernet counter events (4 x 8)     clk_eth                clk_core                 toggle per cause (cdc_pulse)                         one source period
+MAC lookup for egress (4)           clk_eth                clk_core                 held request, toggle handshake (eth_mac_lookup)      two destination periods
+Ethernet settings reset (4)         clk_ctrl               clk_eth                  asynchronous assert, released in clk_eth             none (asynchronous)
 Port up (13)                        clk_core               clk_ctrl                 level, two stages (cdc_sync)                         one source period
-Link state, port enable             clk_lw, clk_ctrl       clk_core                 level, two stages (cdc_sync)                         one source period
+Link state, port enable             clk_lw, eth, ctrl      clk_core                 level, two stages (cdc_sync)                         one source period
 Domain reset requests (4)           clk_ctrl               core, eth, lw_l, lw_r    asynchronous assert, released in the domain          none (asynchronous)
 PLL lock                            PLL A, PLL B           clk_ctrl                 two stages                                           none (asynchronous)
 Edge clock start                    clk_ctrl               ECLKSYNCB, CLKDIVF       STOP and RST of the hard blocks                      none (released while stopped)
 Pins                                UART, PPS, discretes   clk_ctrl                 two stages                                           none (asynchronous)
+Pins                                MDIO, PHY interrupt    clk_eth                  two stages                                           none (asynchronous)
 ==================================  =====================  =======================  ===================================================  ========================
 
 A count in brackets is the number of instances. The ports whose clock is not
 clk_core are the Ethernet ports (clk_eth), the links (clk_lw of their side)
-and the UART and control ports (clk_ctrl). The Ethernet port's own crossings
-(MAC lookup for egress, PHY interrupt and MDIO inputs, counter events) are
-not in the table yet. Pulses through cdc_pulse
+and the UART and control ports (clk_ctrl). Pulses through cdc_pulse
 must be at least three destination cycles apart, which every cause meets
-because it fires at most once per packet and a packet on a UART or the control
-port takes far longer than three core cycles (33 ns).
+because it fires at most once per packet and a packet takes longer than three
+core cycles (33 ns) on every port, 672 ns for a minimum Ethernet frame.
 
 Verification
 ------------
