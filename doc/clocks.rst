@@ -179,34 +179,34 @@ lines from a routed log and fails when one is not shorter than both one source
 period and two destination periods, which is the tightest bound of any
 crossing below, so the worst path of a pair covers every crossing in it.
 
-==================================  =====================  =======================  ===================================================  ========================
-Crossing                            From                   To                       Synchronizer                                         Bound on routed delay
-==================================  =====================  =======================  ===================================================  ========================
-Ingress committed pointer (13)      port clock             clk_core                 held value, request and acknowledge (cdc_word)      two destination periods
-Ingress release pointer (13)        clk_core               port clock               held value, request and acknowledge (cdc_word)      two destination periods
-Egress write pointer (13)           clk_core               port clock               held value, request and acknowledge (cdc_word)      two destination periods
-Egress release pointer (13)         port clock             clk_core                 held value, request and acknowledge (cdc_word)      two destination periods
-Buffer reset handshake (26)         either side            other side               request and acknowledge levels (reset_bridge)        one source period
-Receive FIFO pointers (10)          eth_rxc, link_rxc      clk_eth, clk_lw          Gray code both ways (lutram_fifo, cdc_gray)          one source period
-Receive FIFO data (10)              eth_rxc, link_rxc      clk_eth, clk_lw          LUT RAM read after the pointer crossing              two destination periods
-Receive clock sampling (10)         eth_rxc, link_rxc      clk_eth, clk_lw          top bit of a divide-by-16 counter, two stages        one source period
-Receive domain reset (10)           clk_eth, clk_lw        eth_rxc, link_rxc        asynchronous assert, released in the receive domain  none (asynchronous)
-Register bridge (4)                 clk_ctrl               core, eth, lw_l, lw_r    held request, toggle handshake (reg_cdc)             two destination periods
-APID lookup bridge (2)              clk_ctrl               clk_core                 held request, toggle handshake (reg_cdc)             two destination periods
-Mission time                        clk_ctrl               clk_core                 held value, request and acknowledge (cdc_word)      two destination periods
-Link counter events (6 x 8)         clk_lw                 clk_core                 3-bit count per cause in Gray code (cdc_gray)        one source period
-Control counter events (3 x 8)      clk_ctrl               clk_core                 toggle per cause (cdc_pulse)                         one source period
-Ethernet counter events (4 x 8)     clk_eth                clk_core                 toggle per cause (cdc_pulse)                         one source period
-MAC lookup for egress (4)           clk_eth                clk_core                 held request, toggle handshake (eth_mac_lookup)      two destination periods
-Ethernet settings reset (4)         clk_ctrl               clk_eth                  asynchronous assert, released in clk_eth             none (asynchronous)
-Port up (13)                        clk_core               clk_ctrl                 level, two stages (cdc_sync)                         one source period
-Link state, port enable             clk_lw, eth, ctrl      clk_core                 level, two stages (cdc_sync)                         one source period
-Domain reset requests (4)           clk_ctrl               core, eth, lw_l, lw_r    asynchronous assert, released in the domain          none (asynchronous)
-PLL lock                            PLL A, PLL B           clk_ctrl                 two stages                                           none (asynchronous)
-Edge clock start                    clk_ctrl               ECLKSYNCB, CLKDIVF       STOP and RST of the hard blocks                      none (released while stopped)
-Pins                                UART, PPS, discretes   clk_ctrl                 two stages                                           none (asynchronous)
-Pins                                MDIO, PHY interrupt    clk_eth                  two stages                                           none (asynchronous)
-==================================  =====================  =======================  ===================================================  ========================
+===============================  ====================  =====================  ===================================================  =============================
+Crossing                         From                  To                     Synchronizer                                         Bound on routed delay
+===============================  ====================  =====================  ===================================================  =============================
+Ingress committed pointer (13)   port clock            clk_core               held value, request and acknowledge (cdc_word)       two destination periods
+Ingress release pointer (13)     clk_core              port clock             held value, request and acknowledge (cdc_word)       two destination periods
+Egress write pointer (13)        clk_core              port clock             held value, request and acknowledge (cdc_word)       two destination periods
+Egress release pointer (13)      port clock            clk_core               held value, request and acknowledge (cdc_word)       two destination periods
+Buffer reset handshake (26)      either side           other side             request and acknowledge levels (reset_bridge)        one source period
+Receive FIFO pointers (10)       eth_rxc, link_rxc     clk_eth, clk_lw        Gray code both ways (lutram_fifo, cdc_gray)          one source period
+Receive FIFO data (10)           eth_rxc, link_rxc     clk_eth, clk_lw        LUT RAM read after the pointer crossing              two destination periods
+Receive clock sampling (10)      eth_rxc, link_rxc     clk_eth, clk_lw        top bit of a divide-by-16 counter, two stages        one source period
+Receive domain reset (10)        clk_eth, clk_lw       eth_rxc, link_rxc      asynchronous assert, released in the receive domain  none (asynchronous)
+Register bridge (4)              clk_ctrl              core, eth, lw_l, lw_r  held request, toggle handshake (reg_cdc)             two destination periods
+APID lookup bridge (2)           clk_ctrl              clk_core               held request, toggle handshake (reg_cdc)             two destination periods
+Mission time                     clk_ctrl              clk_core               held value, request and acknowledge (cdc_word)       two destination periods
+Link counter events (6 x 8)      clk_lw                clk_core               3-bit count per cause in Gray code (cdc_gray)        one source period
+Control counter events (3 x 8)   clk_ctrl              clk_core               toggle per cause (cdc_pulse)                         one source period
+Ethernet counter events (4 x 8)  clk_eth               clk_core               toggle per cause (cdc_pulse)                         one source period
+MAC lookup for egress (4)        clk_eth               clk_core               held request, toggle handshake (eth_mac_lookup)      two destination periods
+Ethernet settings reset (4)      clk_ctrl              clk_eth                asynchronous assert, released in clk_eth             none (asynchronous)
+Port up (13)                     clk_core              clk_ctrl               level, two stages (cdc_sync)                         one source period
+Link state, port enable          clk_lw, eth, ctrl     clk_core               level, two stages (cdc_sync)                         one source period
+Domain reset requests (4)        clk_ctrl              core, eth, lw_l, lw_r  asynchronous assert, released in the domain          none (asynchronous)
+PLL lock                         PLL A, PLL B          clk_ctrl               two stages                                           none (asynchronous)
+Edge clock start                 clk_ctrl              ECLKSYNCB, CLKDIVF     STOP and RST of the hard blocks                      none (released while stopped)
+Pins                             UART, PPS, discretes  clk_ctrl               two stages                                           none (asynchronous)
+Pins                             MDIO, PHY interrupt   clk_eth                two stages                                           none (asynchronous)
+===============================  ====================  =====================  ===================================================  =============================
 
 A count in brackets is the number of instances. The ports whose clock is not
 clk_core are the Ethernet ports (clk_eth), the links (clk_lw of their side)
