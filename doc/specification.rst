@@ -149,7 +149,7 @@ port
 ============================  =============  ==================================
 
 A route entry with an all-zero mask means no route. The packet is then
-dropped and counted at its source.
+dropped and counted at its source as no destination.
 
 After configuration every entry is zero, except a small default set that lets
 a spacecraft computer command the router and hear its replies and
@@ -326,28 +326,31 @@ flags, sequence count and the data length field, which is the number of data
 bytes minus one. A space packet is therefore 7 + data length field bytes
 long.
 
-The port drops a space packet, counts it and returns to the hunt when:
+The port checks the header when its sixth byte is in, then writes the space
+packet into the ingress buffer while the CRC runs, and looks up the APID in
+the APID table during the data. It drops a packet and counts it under the
+first failing check, in this order:
 
-=======================================================  =================
-Check                                                    Counted as
-=======================================================  =================
-a stop bit is 0, or more than 1,024 bit times pass       receive error
-between two bytes of one packet
-the version is not 000, or the space packet is not a     header error
-whole number of words (a multiple of 4 bytes), or it
-exceeds 1,012 bytes
-the CRC-16 does not match                                CRC error
-the APID table entry for its APID is not valid           unknown APID
-the ingress buffer has no room or is not ready           no room
-=======================================================  =================
+=======================================================  ==================
+Check, in the order applied                              Counted as
+=======================================================  ==================
+the version is not 000, the space packet exceeds 1,012   3 header error
+bytes, or it is not a whole number of words (a multiple
+of 4 bytes)
+the ingress buffer has no room for it or is not ready    5 no room
+a stop bit is 0, or more than 1,024 bit times pass       4 receive error
+between two bytes of the packet
+the CRC-16 does not match                                2 CRC error
+the APID table entry for its APID is not valid           7 unknown APID
+=======================================================  ==================
 
-Header errors are found after the sixth header byte, so the rest of such a
-packet is hunted through for the next marker. The 1,012-byte limit is the
+After a header error the port hunts again from the next byte, and after a
+no-room failure it skips the packet's bytes. The 1,012-byte limit is the
 port's 1,024-byte packet limit less the 12-byte header, and 1,024 bit times
 are 8.9 ms at 115,200 baud. The multiple of 4 keeps the router's words
 aligned with the space packet, as in the reference's UART handler. Packet
-type, secondary header flag, sequence flags and sequence count are carried but
-not checked.
+type, secondary header flag, sequence flags and sequence count are carried
+but not checked.
 
 A good space packet becomes the payload of a router packet, primary header
 included, with the routing ID from the APID table.
