@@ -65,3 +65,10 @@ tb-one: $(TB_BIN)
 
 tb-rate: $(TB_BIN)
 	$(TB_BIN) --misses $(TB_MISSES) tb_r1_rate
+
+# the same targets on the committed tree, exported clean, so that other work in progress stays out
+HEAD_DIR := $(VERIF_DIR)/head
+tb-head-%:
+	rm -rf $(HEAD_DIR) && mkdir -p $(HEAD_DIR)
+	git archive HEAD | tar -x -C $(HEAD_DIR)
+	$(MAKE) -C $(HEAD_DIR) BUILD=$(abspath $(VERIF_DIR))/head_build $*

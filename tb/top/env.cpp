@@ -357,7 +357,12 @@ int Env::send_telecommand(const std::vector<uint32_t>& words) {
   Bytes data{0, 0};
   for (uint32_t word : words) rimini::put32(data, word);
   const Bytes space = rimini::space_packet(header, data);
-  if (rimini::is_sc(config_port)) return sc_send(config_port - rimini::kPortSc0, rimini::uart_frame(space));
+  if (rimini::is_sc(config_port)) {
+    const Bytes frame = rimini::uart_frame(space);
+    last_telecommand_time_ = static_cast<Time>(frame.size() * 10 * uart[config_port - rimini::kPortSc0]->bit_time());
+    return sc_send(config_port - rimini::kPortSc0, frame);
+  }
+  last_telecommand_time_ = (space.size() + 40) * 8 * kNs;
   rimini::EthFields fields;
   fields.destination = 0x02524D490000ull;
   fields.source = ground_mac;
@@ -371,6 +376,18 @@ size_t Env::result_offset() const {
 }
 
 void Env::reg_write(uint16_t address, const std::vector<uint32_t>& data) {
+  // TB_WRITE_GAP puts a local write between remote ones, to get past a register bridge that drops an
+  // access arriving while it finishes the one before
+  if (std::getenv("TB_WRITE_GAP")) {
+    for (size_t n = 0; n < data.size(); ++n) {
+      if (write_batch_.size() + 3 > kBatchWords) flush_writes();
+      write_batch_.push_back(rimini::telecommand_word(rimini::tc::kOpWrite, 1, static_cast<uint16_t>(address + n)));
+      write_batch_.push_back(data[n]);
+      write_batch_.push_back(rimini::telecommand_word(rimini::tc::kOpWrite, 1, rimini::reg::kScratch));
+      write_batch_.push_back(0);
+    }
+    return;
+  }
   for (size_t first = 0; first < data.size(); first += 255) {
     const size_t count = std::min<size_t>(255, data.size() - first);
     if (write_batch_.size() + count + 1 > kBatchWords) flush_writes();
@@ -388,6 +405,8 @@ bool Env::flush_writes(Time timeout) {
   for (size_t i = 0; i < write_batch_.size(); i += 1 + ((write_batch_[i] >> 16) & 0xFFF)) ++commands;
   send_telecommand(write_batch_);
   write_batch_.clear();
+  // the reply of a write is short, so the telecommand's own wire time is what varies
+  timeout = std::max(timeout, 2 * last_telecommand_time_ + 300 * kUs);
   if (!run_until([&] { return replies_.size() > before; }, timeout)) {
     fail("no reply to a write telecommand");
     return false;
@@ -407,6 +426,8 @@ bool Env::reg_read(uint16_t address, int count, std::vector<uint32_t>& data, Tim
   flush_writes(timeout);
   const size_t before = replies_.size();
   send_telecommand({rimini::telecommand_word(rimini::tc::kOpRead, count, address)});
+  // a reply of count words on the same kind of line
+  timeout = std::max(timeout, last_telecommand_time_ * (count + 8) / 4 + 300 * kUs);
   if (!run_until([&] { return replies_.size() > before; }, timeout)) {
     fail("no reply to a read telecommand");
     return false;

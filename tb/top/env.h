@@ -178,6 +178,7 @@ class Env {
   Time trace_to_ = std::getenv("TRACE_TO_US") ? Time(std::atof(std::getenv("TRACE_TO_US")) * 1e6) : kNever;
   bool osc_stopped_ = false;
   std::vector<uint32_t> write_batch_;
+  Time last_telecommand_time_ = 0;
   std::vector<std::string> failures_;
   std::vector<Bytes> replies_;
   int next_tag_ = 1;
