@@ -42,11 +42,17 @@ $(TOP_BUILD)/$(TOP).json: $(RTL_FILES)
 
 top-synth: $(TOP_BUILD)/$(TOP).json
 
-# nextpnr only warns about a clock constraint on a net it cannot find, so the log is checked.
+# nextpnr only warns about a clock constraint on a net it cannot find, and packs
+# a design larger than the device, so the log is checked for both.
 top-pack: $(TOP_BUILD)/$(TOP).json
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only --log $(TOP_BUILD)/pack.log > /dev/null
 	grep -q "Info: Packing" $(TOP_BUILD)/pack.log
 	! grep -E "does not exist in design|is unconstrained" $(TOP_BUILD)/pack.log
+	awk '/Device utilisation/ { table = 1 } \
+	     table && /^Info:[ \t]+[A-Z0-9_]+:[ \t]+[0-9]+\/[ \t]*[0-9]+/ { split($$3, n, "/"); used = n[1] + 0; \
+	       total = (n[2] == "" ? $$4 : n[2]) + 0; rows++; \
+	       if (used > total) { print $$2 " " used " of " total; over++ } } \
+	     END { print rows " resource types, " over + 0 " over the device"; exit !(rows > 0 && over == 0) }' $(TOP_BUILD)/pack.log
 
 # Global networks in a routed nextpnr log: fifteen clocks on globals, the five
 # block RAM clocks on networks 0 to 7, and no edge clock on fabric routing.
