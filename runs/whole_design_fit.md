@@ -16,10 +16,10 @@ The design does not fit. Counted by top-level instance (cells that ABC renamed a
 
 | Instance | LUT4 | CCU2C | FF | DP16KD | Estimate (LUTs) |
 |---|---|---|---|---|---|
-| switching (core) | 61,916 | 3,042 | 23,523 | 0 | 9,700 (crossbar, scheduler, tables) |
+| switching (core) | 61,916 | 3,042 | 23,523 | 0 | 7,500 (crossbar and scheduler) |
 | g_link (6 links) | 14,524 | 1,739 | 10,607 | 66 | 15,600 |
 | g_eth (4 ports) | 9,482 | 920 | 9,428 | 112 | 12,800 |
 | control | 10,130 | 1,362 | 7,686 | 11 | 9,900 with the tables and counters |
 | resets and clocks | 51 | 18 | 57 | 0 | none |
 
-The core is more than six times its estimate and alone takes 74% of the device's LUTs. Until it shrinks, `make top-pack` fails on its new utilisation check (added because `--pack-only` packs an oversized design without an error), and a full place and route cannot run. The synthesis time is also past the twenty minutes that a CI landing aims at. Block RAM use (189 of 208) matches the plan's 190 within one block.
+The core is more than eight times its estimate and alone takes 74% of the device's LUTs. Until it shrinks, `make top-pack` fails on its new utilisation check (added because `--pack-only` packs an oversized design without an error), and a full place and route cannot run. The synthesis time is also past the twenty minutes that a CI landing aims at. Block RAM use (189 of 208) matches the plan's 190 within one block.
