@@ -252,7 +252,11 @@ module egress_buffer #(
   // words queued or on their way from the block RAMs
   logic [2:0] reserved;
 
-  assign issue    = rd_side_ready && more && !reserved[2];
+  // readiness is taken a cycle late here, which at most starts one read
+  // that the coming clear throws away
+  logic issue_ready;
+
+  assign issue    = issue_ready && more && !reserved[2];
   assign take     = out_valid && rd_ready;
   assign load     = rd_side_ready && queue_count != 3'd0 && (!out_valid || take);
   assign rd_valid = out_valid;
@@ -281,6 +285,7 @@ module egress_buffer #(
       queue_tail       <= '0;
       queue_count      <= '0;
       reserved         <= '0;
+      issue_ready      <= 1'b0;
       out_valid        <= 1'b0;
       out_word         <= '0;
       reader_in_packet <= 1'b0;
@@ -293,9 +298,11 @@ module egress_buffer #(
       queue_tail       <= '0;
       queue_count      <= '0;
       reserved         <= '0;
+      issue_ready      <= 1'b0;
       out_valid        <= 1'b0;
       reader_in_packet <= 1'b0;
     end else begin
+      issue_ready <= rd_side_ready;
       fetched <= issue;
       grouped <= fetched;
       if (issue) rd_ptr <= advance(rd_ptr);

@@ -39,13 +39,6 @@ module ingress_buffer #(
     return {p[AW], p[AW-1:0] + 1'b1};
   endfunction
 
-  function automatic logic [AW+1:0] distance(input pointer_t to, input pointer_t from);
-    logic [AW+1:0] a, b;
-    a = to[AW]   ? {2'b00, to[AW-1:0]}   + (AW + 2)'(WORDS) : {2'b00, to[AW-1:0]};
-    b = from[AW] ? {2'b00, from[AW-1:0]} + (AW + 2)'(WORDS) : {2'b00, from[AW-1:0]};
-    return (a >= b) ? a - b : a + (AW + 2)'(2 * WORDS) - b;
-  endfunction
-
   // reset unit
   logic wr_clear, wr_flush, wr_side_ready;
   logic core_clear, core_flush, core_side_ready;
@@ -81,10 +74,13 @@ module ingress_buffer #(
   // next packet's three header slots do not fit.
   logic signed [AW+1:0] free;
   logic        [AW:0]   packet_words;
-  pointer_t             release_seen;
+  logic        [AW+1:0] release_linear;
+  logic        [AW+1:0] release_linear_seen;
   logic        [AW+1:0] release_delta;
 
-  assign room_now   = free > 0;
+  logic room_flag;
+
+  assign room_now   = room_flag;
   assign first_word = wr_valid && !writer_in_packet;
   assign take_word  = wr_valid && !overflow && room_now &&
                       (accepting || (first_word && wr_ready));
@@ -171,44 +167,80 @@ module ingress_buffer #(
   // Words given back by a release or a dropped packet are added a cycle or
   // two late, which only understates the free space. A word taken now picks
   // one of two sums formed ahead, so it is not in an adder path.
+  // The next packet's three header slots are taken off in the first commit
+  // cycle and reach the count just as the writer may start again.
   logic        [AW:0]   give_back;
-  logic        [AW+1:0] credit;
+  logic signed [AW+1:0] credit;
+  logic signed [AW+1:0] credit_less_one;
+  logic signed [AW+1:0] credit_less_two;
+  logic        [AW+1:0] credit_sum;
+  logic        [1:0]    reserve;
   logic signed [AW+1:0] free_kept;
   logic signed [AW+1:0] free_taken;
+  logic signed [AW+1:0] free_taken_less_one;
+  logic                 taken;
 
-  assign free_kept  = free + $signed(credit) - $signed((AW + 2)'(phase == 2'd3 ? 3 : 0));
-  assign free_taken = free + $signed(credit) - $signed((AW + 2)'(phase == 2'd3 ? 4 : 1));
+  assign free_kept           = free + credit;
+  assign free_taken          = free + credit_less_one;
+  assign free_taken_less_one = free + credit_less_two;
+  assign taken               = take_word && !drop_packet;
 
   always_ff @(posedge wr_clk or posedge wr_rst) begin
     if (wr_rst) begin
       wr_ptr        <= pointer_t'(3);
       free          <= (AW + 2)'(WORDS - 3);
       packet_words  <= '0;
-      release_seen  <= '0;
-      release_delta <= '0;
-      give_back     <= '0;
-      credit        <= '0;
+      release_linear      <= '0;
+      release_linear_seen <= '0;
+      release_delta       <= '0;
+      give_back           <= '0;
+      credit_sum          <= '0;
+      reserve             <= '0;
+      credit              <= '0;
+      credit_less_one     <= -1;
+      credit_less_two     <= -2;
+      room_flag           <= 1'b1;
+      wr_free_words       <= (AW + 1)'(WORDS - 3);
     end else if (wr_clear) begin
       wr_ptr        <= pointer_t'(3);
       free          <= (AW + 2)'(WORDS - 3);
       packet_words  <= '0;
-      release_seen  <= '0;
-      release_delta <= '0;
-      give_back     <= '0;
-      credit        <= '0;
+      release_linear      <= '0;
+      release_linear_seen <= '0;
+      release_delta       <= '0;
+      give_back           <= '0;
+      credit_sum          <= '0;
+      reserve             <= '0;
+      credit              <= '0;
+      credit_less_one     <= -1;
+      credit_less_two     <= -2;
+      room_flag           <= 1'b1;
+      wr_free_words       <= (AW + 1)'(WORDS - 3);
     end else begin
       wr_ptr        <= wr_ptr_next;
-      release_seen  <= release_at_wr;
-      release_delta <= distance(release_at_wr, release_seen);
-      give_back     <= drop_packet ? packet_words : '0;
-      credit        <= release_delta + (AW + 2)'(give_back);
-      free          <= (take_word && !drop_packet) ? free_taken : free_kept;
+      // released words, in two stages
+      release_linear      <= release_at_wr[AW] ? (AW + 2)'(release_at_wr[AW-1:0]) + (AW + 2)'(WORDS)
+                                               : (AW + 2)'(release_at_wr[AW-1:0]);
+      release_linear_seen <= release_linear;
+      release_delta       <= (release_linear >= release_linear_seen)
+                             ? release_linear - release_linear_seen
+                             : release_linear + (AW + 2)'(2 * WORDS) - release_linear_seen;
+      give_back           <= drop_packet ? packet_words : '0;
+      credit_sum          <= release_delta + (AW + 2)'(give_back);
+      reserve             <= (phase == 2'd1) ? 2'd3 : 2'd0;
+      credit              <= $signed(credit_sum) - $signed((AW + 2)'(reserve));
+      credit_less_one     <= $signed(credit_sum) - $signed((AW + 2)'(reserve) + (AW + 2)'(1));
+      credit_less_two     <= $signed(credit_sum) - $signed((AW + 2)'(reserve) + (AW + 2)'(2));
+
+      // the sums' sign bits give the flags without another comparison
+      free          <= taken ? free_taken : free_kept;
+      room_flag     <= taken ? !free_taken_less_one[AW+1] : !free_taken[AW+1];
+      wr_free_words <= taken ? (free_taken[AW+1] ? '0 : (AW + 1)'(free_taken))
+                             : (free_kept[AW+1]  ? '0 : (AW + 1)'(free_kept));
       if (drop_packet || phase == 2'd3) packet_words <= '0;
       else if (take_word)                packet_words <= packet_words + 1'b1;
     end
   end
-
-  assign wr_free_words = free > 0 ? (AW + 1)'(free) : '0;
 
   // write port register
   /* verilator lint_off UNUSEDSIGNAL */

@@ -23,6 +23,7 @@ module eth_mdio #(
   localparam int TIMER_BITS = $clog2(HALF_PERIOD);
 
   logic [TIMER_BITS-1:0] timer;
+  logic                  edge_next;
   logic [5:0]            bit_index;
   logic [63:0]           frame;
   logic                  reading;
@@ -33,6 +34,7 @@ module eth_mdio #(
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       timer     <= '0;
+      edge_next <= 1'b0;
       bit_index <= '0;
       frame     <= '0;
       reading   <= 1'b0;
@@ -52,8 +54,10 @@ module eth_mdio #(
         timer     <= '0;
       end
     end else begin
-      timer <= timer + 1'b1;
-      if (timer == TIMER_BITS'(HALF_PERIOD - 1)) begin
+      // MDC edges, flagged a cycle ahead
+      timer     <= timer + 1'b1;
+      edge_next <= timer == TIMER_BITS'(HALF_PERIOD - 2);
+      if (edge_next) begin
         timer <= '0;
         mdc   <= ~mdc;
         if (mdc) begin

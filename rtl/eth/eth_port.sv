@@ -159,7 +159,8 @@ module eth_port
 
   eth_rx #(.PORT(PORT)) rx (
     .clk(clk_eth), .rst(rst_eth),
-    .byte_valid, .byte_data, .byte_error, .byte_last, .byte_preamble, .byte_sfd, .rx_lost,
+    .fifo_valid(byte_valid), .fifo_data(byte_data), .fifo_error(byte_error), .fifo_last(byte_last),
+    .fifo_preamble(byte_preamble), .fifo_sfd(byte_sfd), .fifo_lost(rx_lost),
     .enable, .ethertype,
     .cam_start, .cam_mac, .cam_busy, .cam_hit, .cam_rid,
     .wr_valid, .wr_word, .wr_commit, .wr_header, .wr_rollback,

@@ -11,13 +11,13 @@ module eth_rx #(
   input  logic        clk,
   input  logic        rst,
 
-  input  logic        byte_valid,
-  input  logic [7:0]  byte_data,
-  input  logic        byte_error,
-  input  logic        byte_last,
-  input  logic        byte_preamble,
-  input  logic        byte_sfd,
-  input  logic        rx_lost,
+  input  logic        fifo_valid,
+  input  logic [7:0]  fifo_data,
+  input  logic        fifo_error,
+  input  logic        fifo_last,
+  input  logic        fifo_preamble,
+  input  logic        fifo_sfd,
+  input  logic        fifo_lost,
 
   input  logic        enable,
   input  logic [15:0] ethertype,
@@ -42,6 +42,35 @@ module eth_rx #(
   import eth_pkg::*;
 
   typedef enum logic [1:0] {HUNT, PREAMBLE_SEEN, FRAME, SKIP} state_t;
+
+  // input register, placed near the logic it feeds
+  logic       byte_valid;
+  logic [7:0] byte_data;
+  logic       byte_error;
+  logic       byte_last;
+  logic       byte_preamble;
+  logic       byte_sfd;
+  logic       rx_lost;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      byte_valid    <= 1'b0;
+      byte_data     <= '0;
+      byte_error    <= 1'b0;
+      byte_last     <= 1'b0;
+      byte_preamble <= 1'b0;
+      byte_sfd      <= 1'b0;
+      rx_lost       <= 1'b0;
+    end else begin
+      byte_valid    <= fifo_valid;
+      byte_data     <= fifo_data;
+      byte_error    <= fifo_error;
+      byte_last     <= fifo_last;
+      byte_preamble <= fifo_preamble;
+      byte_sfd      <= fifo_sfd;
+      rx_lost       <= fifo_lost;
+    end
+  end
 
   state_t      state;
   logic [13:0] count;
@@ -220,7 +249,6 @@ module eth_rx #(
               finish           <= 1'b1;
               finish_truncated <= truncated || byte_error || !long_enough;
               frame_length     <= count + 1'b1;
-              fcs_bad          <= crc32_byte(crc, byte_data) != CRC_RESIDUE;
             end
           end
 
@@ -239,9 +267,11 @@ module eth_rx #(
           no_room <= 1'b1;
         end
       end
+      // the CRC register holds the whole frame, FCS included, by now
       if (finish) begin
         storing <= 1'b0;
         pending <= 1'b0;
+        fcs_bad <= crc != CRC_RESIDUE;
       end
     end
   end
