@@ -187,12 +187,6 @@ package link_pkg;
     return mask;
   endfunction
 
-  function automatic logic [1023:0] balanced_codes();
-    logic [1023:0] mask;
-    for (int c = 0; c < 1024; c++) mask[c] = ones(10'(c)) == 5;
-    return mask;
-  endfunction
-
   function automatic logic [9215:0] decode_codes();
     logic [9215:0] table_bits;
     for (int c = 0; c < 1024; c++) table_bits[9 * c +: 9] = decode_8b10b(10'(c));
@@ -218,7 +212,6 @@ package link_pkg;
   localparam logic [511:0]  FLIPS        = flipping_symbols();
   localparam logic [1023:0] LEGAL_MINUS  = legal_codes(1'b0);
   localparam logic [1023:0] LEGAL_PLUS   = legal_codes(1'b1);
-  localparam logic [1023:0] BALANCED     = balanced_codes();
   localparam logic [9215:0] DECODE_TABLE = decode_codes();
 
   // CRC-32 with the Ethernet polynomial, reflected, bytes taken from bit 31 down

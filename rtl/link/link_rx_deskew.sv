@@ -1,7 +1,8 @@
-// Decoding and deskew of the two receive lanes on the word clock. Both lanes
+// Deskew and decoding of the two receive lanes on the word clock. Both lanes
 // carry a comma in the same symbol time of every idle frame, so when one lane
 // shows a comma and the other does not, the other lane is behind and its head
-// symbol is dropped. Once the commas line up, symbol pairs go out together.
+// symbol is dropped. Once the commas line up, code pairs go out together and
+// are decoded in a stage of their own.
 module link_rx_deskew
   import link_pkg::*;
 #(
@@ -21,30 +22,14 @@ module link_rx_deskew
   output logic       slip
 );
 
-  typedef struct packed {
-    logic       k;
-    logic [7:0] d;
-    logic       legal_minus;
-    logic       legal_plus;
-    logic       balanced;
-    logic       comma;
-  } head_t;
-
-  function automatic head_t decode(input logic [9:0] code);
-    head_t      h;
-    logic [8:0] kd;
-    kd            = DECODE_TABLE[9 * code +: 9];
-    h.k           = kd[8];
-    h.d           = kd[7:0];
-    h.legal_minus = LEGAL_MINUS[code];
-    h.legal_plus  = LEGAL_PLUS[code];
-    h.balanced    = BALANCED[code];
-    h.comma       = kd == {1'b1, SYM_COM} && (h.legal_minus || h.legal_plus);
-    return h;
+  // K28.5, either disparity
+  function automatic logic is_comma(input logic [9:0] code);
+    return code == 10'h17C || code == 10'h283;
   endfunction
 
-  // decode stage
-  head_t      head [2];
+  // head of each lane, with its comma flag
+  logic [9:0] head [2];
+  logic [1:0] head_comma;
   logic [1:0] head_valid;
   logic [1:0] take;
 
@@ -55,9 +40,11 @@ module link_rx_deskew
       if (rst_lw) begin
         head_valid[l] <= 1'b0;
         head[l]       <= '0;
+        head_comma[l] <= 1'b0;
       end else if (lane_pop[l]) begin
         head_valid[l] <= 1'b1;
-        head[l]       <= decode(lane_code[l]);
+        head[l]       <= lane_code[l];
+        head_comma[l] <= is_comma(lane_code[l]);
       end else if (take[l]) begin
         head_valid[l] <= 1'b0;
       end
@@ -68,70 +55,79 @@ module link_rx_deskew
   localparam int WAIT_BITS = $clog2(WAIT_CYCLES + 1);
 
   logic [WAIT_BITS-1:0] waited;
+  logic                 give_up;
+  logic                 abandon;
   logic                 both;
   logic                 commas_match;
   logic                 one_comma;
-  logic                 give_up;
   logic                 emit;
 
   assign both         = &head_valid;
-  assign commas_match = head[0].comma && head[1].comma;
-  assign one_comma    = head[0].comma != head[1].comma;
-  assign give_up      = (head_valid != 2'b00) && !both && waited == WAIT_BITS'(WAIT_CYCLES);
+  assign commas_match = &head_comma;
+  assign one_comma    = head_comma[0] != head_comma[1];
   assign emit         = both && !one_comma && (deskewed || commas_match);
+  assign abandon      = give_up && !both;
 
   always_comb begin
     take = 2'b00;
     if (both) begin
-      if (one_comma) take = head[0].comma ? 2'b10 : 2'b01;
+      if (one_comma) take = head_comma[0] ? 2'b10 : 2'b01;
       else           take = 2'b11;
-    end else if (give_up) begin
+    end else if (abandon) begin
       take = head_valid;
     end
   end
 
-  // running disparity, resynchronized on a symbol that is legal only for the other one
-  logic [1:0] rd;
-  logic [1:0] legal;
-
-  always_comb begin
-    for (int l = 0; l < 2; l++)
-      legal[l] = rd[l] ? head[l].legal_plus : head[l].legal_minus;
-  end
+  // codes leaving in pairs
+  logic       codes_valid;
+  logic [9:0] codes [2];
 
   always_ff @(posedge clk_lw or posedge rst_lw) begin
     if (rst_lw) begin
-      rd         <= '0;
-      waited     <= '0;
-      deskewed   <= 1'b0;
-      slip       <= 1'b0;
+      waited      <= '0;
+      give_up     <= 1'b0;
+      deskewed    <= 1'b0;
+      slip        <= 1'b0;
+      codes_valid <= 1'b0;
+      codes       <= '{default: '0};
+    end else begin
+      // one lane alone for too long is given up, registered one cycle ahead
+      if (both || head_valid == 2'b00 || give_up) waited <= '0;
+      else                                        waited <= waited + 1'b1;
+      give_up <= !both && head_valid != 2'b00 && !give_up && waited == WAIT_BITS'(WAIT_CYCLES - 1);
+
+      if (both && commas_match)                deskewed <= 1'b1;
+      else if ((both && one_comma) || abandon) deskewed <= 1'b0;
+      slip <= deskewed && ((both && one_comma) || abandon);
+
+      codes_valid <= emit;
+      if (emit) codes <= head;
+    end
+  end
+
+  // An illegal code decodes as zero. The masking also keeps the decode table
+  // in logic, since synthesis would otherwise fold it with the register into
+  // a block RAM ROM.
+  //
+  // Decoding takes the code as sent even when it is legal only for the other
+  // running disparity, because one bit error would otherwise also cost the
+  // symbol after it. The CRC and the rule that control symbols come on both
+  // lanes catch what that lets through.
+  logic [1:0] legal;
+  assign legal[0] = LEGAL_MINUS[codes[0]] || LEGAL_PLUS[codes[0]];
+  assign legal[1] = LEGAL_MINUS[codes[1]] || LEGAL_PLUS[codes[1]];
+
+  always_ff @(posedge clk_lw or posedge rst_lw) begin
+    if (rst_lw) begin
       pair_valid <= 1'b0;
       pair       <= '0;
       pair_error <= '0;
     end else begin
-      for (int l = 0; l < 2; l++)
-        if (take[l]) begin
-          if (legal[l] || !(rd[l] ? head[l].legal_minus : head[l].legal_plus))
-            rd[l] <= rd[l] ^ !head[l].balanced;
-          else
-            rd[l] <= !rd[l] ^ !head[l].balanced;
-        end
-
-      if (both || head_valid == 2'b00) waited <= '0;
-      else if (!give_up)               waited <= waited + 1'b1;
-      else                             waited <= '0;
-
-      if (both && commas_match)             deskewed <= 1'b1;
-      else if ((both && one_comma) || give_up) deskewed <= 1'b0;
-      slip <= deskewed && ((both && one_comma) || give_up);
-
-      // A code that is legal only for the other disparity is taken as sent,
-      // because one bit error would otherwise also cost the symbol after it.
-      pair_valid <= emit;
-      if (emit) begin
-        pair <= '{k1: head[1].k, d1: head[1].d, k0: head[0].k, d0: head[0].d};
-        for (int l = 0; l < 2; l++)
-          pair_error[l] <= !(head[l].legal_minus || head[l].legal_plus);
+      pair_valid <= codes_valid;
+      if (codes_valid) begin
+        pair       <= {DECODE_TABLE[9 * codes[1] +: 9] & {9{legal[1]}},
+                       DECODE_TABLE[9 * codes[0] +: 9] & {9{legal[0]}}};
+        pair_error <= ~legal;
       end
     end
   end

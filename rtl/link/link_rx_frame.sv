@@ -114,6 +114,15 @@ module link_rx_frame
   logic symbol;
   assign symbol = pair_in && !(cw_take && is_data);
 
+  // The buffer's ready is used a cycle late. It only drops for its own reset
+  // handshake, which takes the link down and cuts the frame anyway, and for
+  // the three cycles after a commit, when no frame can write its first word.
+  logic ready;
+  always_ff @(posedge clk_lw or posedge rst_lw) begin
+    if (rst_lw) ready <= 1'b0;
+    else        ready <= ib_wr_ready;
+  end
+
   // word assembly and the two-word delay
   logic        half;
   logic [15:0] upper;
@@ -248,7 +257,7 @@ module link_rx_frame
             payload_left <= payload_left - 12'd1;
             one_left     <= payload_left == 12'd2;
             if (!discard && !length_bad) begin
-              if (!wrote && !ib_wr_ready) begin
+              if (!wrote && !ready) begin
                 discard <= 1'b1;
               end else begin
                 ib_wr_valid <= 1'b1;
@@ -268,9 +277,9 @@ module link_rx_frame
         finish_crc_word  <= newest;
         finish_held      <= held == 2'd2;
         finish_length_ok <= last_ok;
-        finish_no_room   <= discard || (last_ok && !wrote && !ib_wr_ready);
+        finish_no_room   <= discard || (last_ok && !wrote && !ready);
         finish_wrote     <= wrote;
-        if (last_ok && !discard && (wrote || ib_wr_ready)) begin
+        if (last_ok && !discard && (wrote || ready)) begin
           ib_wr_valid  <= 1'b1;
           ib_wr_word   <= {length[1:0], 2'b10, older};
           finish_wrote <= 1'b1;

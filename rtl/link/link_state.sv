@@ -82,7 +82,9 @@ module link_state
   logic                  clock_seen;
   logic [2:0]            not_ready;
   cause_t                fault;
+  cause_t                fault_seen;
 
+  // Faults are registered and act one cycle later, which costs nothing.
   always_comb begin
     fault = CAUSE_NONE;
     if (!enable)                                         fault = CAUSE_DISABLED;
@@ -109,8 +111,10 @@ module link_state
       limit       <= '0;
       down_cause  <= CAUSE_NONE;
       ev_down     <= 1'b0;
+      fault_seen  <= CAUSE_NONE;
     end else begin
-      ev_down <= 1'b0;
+      ev_down    <= 1'b0;
+      fault_seen <= (state == ST_DOWN) ? CAUSE_NONE : fault;
 
       if (buffers_ready)           not_ready <= '0;
       else if (not_ready != 3'd7)  not_ready <= not_ready + 3'd1;
@@ -145,7 +149,7 @@ module link_state
           if (!waiting_credit || (cw_valid && cw_limit != limit)) stall <= '0;
           else if (stall != '1)                                   stall <= stall + 1'b1;
 
-          if (fault != CAUSE_NONE) begin
+          if (fault_seen != CAUSE_NONE) begin
             state       <= ST_DOWN;
             tx_clock_on <= 1'b0;
             timer       <= '0;
@@ -154,7 +158,7 @@ module link_state
             limit       <= '0;
             silence     <= '0;
             stall       <= '0;
-            down_cause  <= fault;
+            down_cause  <= fault_seen;
             ev_down     <= state == ST_UP;
           end
         end

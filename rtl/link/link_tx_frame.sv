@@ -88,17 +88,28 @@ module link_tx_frame
   assign head_start = head_valid && head_sop && !head_eop;
   assign gap_due    = since >= 8'(CREDIT_GAP);
 
-  // credit left, one cycle behind the counts
+  // Credit check, registered. It runs two cycles behind the counts, and a
+  // head word loaded in the last cycle has not been checked yet.
   logic [7:0] credit_left;
+  logic       enough;
+  logic       fresh;
   logic       credit_ok;
 
   always_ff @(posedge clk_lw or posedge rst_lw) begin
-    if (rst_lw) credit_left <= '0;
-    else        credit_left <= limit - charged;
+    if (rst_lw) begin
+      credit_left    <= '0;
+      enough         <= 1'b0;
+      fresh          <= 1'b0;
+      waiting_credit <= 1'b0;
+    end else begin
+      credit_left    <= limit - charged;
+      enough         <= !credit_left[7] && credit_left >= head_units;
+      fresh          <= eb_rd_valid && eb_rd_ready;
+      waiting_credit <= send_frames && !in_frame && head_start && !fresh && !enough;
+    end
   end
 
-  assign credit_ok      = !credit_left[7] && credit_left >= head_units;
-  assign waiting_credit = send_frames && !in_frame && head_start && !credit_ok;
+  assign credit_ok = enough && !fresh;
 
   // credit word for this symbol time
   credit_word_t cw_next;
