@@ -26,10 +26,13 @@ TB_DIR      := $(VERIF_DIR)/top
 TB_BIN      := $(TB_DIR)/Vrimini_top
 TB_SOURCES  := $(filter-out tb/top/model_tests.cpp,$(wildcard tb/top/*.cpp))
 TB_MISSES   := tb/top/expected_misses.txt
-TB_JOBS     ?= 8
+TB_JOBS     ?= $(shell nproc)
+# Small output files compile in parallel, and only the per-cycle code gets -O2, which cuts the build of the
+# whole design from about ten minutes to under two.
 TB_VFLAGS   := --cc --exe --build -j $(TB_JOBS) --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+               --output-split 5000 --output-split-cfuncs 5000 \
                --top-module $(TOP) -Mdir $(TB_DIR) -o Vrimini_top \
-               -CFLAGS "-std=c++17 -O2 -DTB_TIMING -I$(abspath tb/top)" -LDFLAGS "$(abspath $(REFMODEL))" -MAKEFLAGS "OPT_FAST=-O2"
+               -CFLAGS "-std=c++17 -DTB_TIMING -I$(abspath tb/top)" -LDFLAGS "$(abspath $(REFMODEL))" -MAKEFLAGS "OPT_FAST=-O2"
 
 $(TB_BIN): tb/top/public.vlt $(RTL_FILES) $(SIM_FILES) $(TB_SOURCES) $(wildcard tb/top/*.h) $(REFMODEL)
 	mkdir -p $(TB_DIR)
