@@ -17,7 +17,7 @@ IB_SIZES := 1 2 9 23
 # egress size and mode pairs (0 cut-through, 1 store-and-forward, 2 accept-whole)
 EB_CASES := 2-0 5-1 1-1 1-2
 
-.PHONY: test lint clean
+.PHONY: test lint clean mutants
 test: $(IB_SIZES:%=ib-%) $(EB_CASES:%=eb-%) lf
 
 ib-%:
@@ -47,3 +47,21 @@ lint:
 
 clean:
 	rm -rf $(BUILD)
+
+# Each mutant must make its bench fail: a header slot written non-zero, a
+# store-and-forward egress that shows words before the end of the packet,
+# and a reset bridge that acknowledges before an abort has been delivered.
+MUTANT = $(BUILD)/mutant
+mutants:
+	rm -rf $(MUTANT) && mkdir -p $(MUTANT)
+	for m in header early cut; do mkdir -p $(MUTANT)/$$m/rtl/common && cp $(RTL)/*.sv $(MUTANT)/$$m/rtl/common/; done
+	sed -i "s/2'd2: begin write_next = 1'b1; write_ptr_next = slot_ptr; write_data_next = '0; end/2'd2: begin write_next = 1'b1; write_ptr_next = slot_ptr; write_data_next = 36'd1; end/" $(MUTANT)/header/rtl/common/ingress_buffer.sv
+	! cmp -s $(MUTANT)/header/rtl/common/ingress_buffer.sv $(RTL)/ingress_buffer.sv
+	sed -i "s/            if (!CUT) commit_ptr <= advance(wr_ptr);/            commit_ptr <= advance(wr_ptr);/; s/        if (CUT \&\& write_now) commit_ptr <= advance(wr_ptr);/        if (write_now) commit_ptr <= advance(wr_ptr);/" $(MUTANT)/early/rtl/common/egress_buffer.sv
+	! cmp -s $(MUTANT)/early/rtl/common/egress_buffer.sv $(RTL)/egress_buffer.sv
+	sed -i "s/else if (!ack \&\& peer_request_sync \&\& !busy) ack <= 1'b1;/else if (!ack \&\& peer_request_sync) ack <= 1'b1;/" $(MUTANT)/cut/rtl/common/reset_bridge_side.sv
+	! cmp -s $(MUTANT)/cut/rtl/common/reset_bridge_side.sv $(RTL)/reset_bridge_side.sv
+	! $(MAKE) ib-2 RTL=$(MUTANT)/header/rtl/common BUILD=$(MUTANT)/header/obj
+	! $(MAKE) eb-1-1 RTL=$(MUTANT)/early/rtl/common BUILD=$(MUTANT)/early/obj
+	! $(MAKE) eb-2-0 RTL=$(MUTANT)/cut/rtl/common BUILD=$(MUTANT)/cut/obj
+	@echo "all three mutants caught"

@@ -7,7 +7,7 @@ VFLAGS    := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-sty
 PACKAGES  := $(ROOT)/rtl/common/rtr_pkg.sv $(ROOT)/rtl/common/buffer_pkg.sv $(ROOT)/rtl/eth/eth_pkg.sv
 SOURCES   := $(PACKAGES) $(filter-out $(PACKAGES),$(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ROOT)/rtl/eth/*.sv))
 
-.PHONY: test lint clean
+.PHONY: test lint clean mutants
 test:
 	mkdir -p $(BUILD)
 	$(VERILATOR) $(VFLAGS) --top-module tb_eth_port -Mdir $(BUILD)/obj $(SOURCES) tb_eth_port.sv > $(BUILD)/build.log 2>&1
@@ -19,3 +19,21 @@ lint:
 
 clean:
 	rm -rf $(BUILD)
+
+# Each mutant must make the bench fail: a wrong FCS residue, padding one
+# byte short, and a CAM search where the last match wins.
+MUTANT = $(BUILD)/mutant
+mutants:
+	rm -rf $(MUTANT) && mkdir -p $(MUTANT)
+	for m in residue pad cam; do mkdir -p $(MUTANT)/$$m/rtl && cp -r $(ROOT)/rtl/common $(ROOT)/rtl/eth $(MUTANT)/$$m/rtl/; done
+	sed -i "s/CRC_RESIDUE = 32'hDEBB_20E3;/CRC_RESIDUE = 32'hDEBB_20E2;/" $(MUTANT)/residue/rtl/eth/eth_pkg.sv
+	! cmp -s $(MUTANT)/residue/rtl/eth/eth_pkg.sv $(ROOT)/rtl/eth/eth_pkg.sv
+	sed -i "s/6'(MIN_PAYLOAD - 1)/6'(MIN_PAYLOAD - 2)/g" $(MUTANT)/pad/rtl/eth/eth_tx.sv
+	! cmp -s $(MUTANT)/pad/rtl/eth/eth_tx.sv $(ROOT)/rtl/eth/eth_tx.sv
+	sed -i "s/if (comparing \&\& !search_hit \&\& entry/if (comparing \&\& entry/" $(MUTANT)/cam/rtl/eth/eth_cam.sv
+	! cmp -s $(MUTANT)/cam/rtl/eth/eth_cam.sv $(ROOT)/rtl/eth/eth_cam.sv
+	for m in residue pad cam; do \
+	  if $(MAKE) test ROOT=$(MUTANT)/$$m BUILD=$(MUTANT)/$$m/obj > $(MUTANT)/$$m.log 2>&1; then \
+	    echo "mutant $$m not caught"; exit 1; fi; \
+	done
+	@echo "all three mutants caught"
