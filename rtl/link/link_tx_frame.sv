@@ -86,10 +86,11 @@ module link_tx_frame
   assign head_eop   = head[33];
   assign head_abort = head_sop && head_eop;
   assign head_start = head_valid && head_sop && !head_eop;
-  assign gap_due    = since >= 8'(CREDIT_GAP);
 
-  // Credit check, registered. It runs two cycles behind the counts, and a
-  // head word loaded in the last cycle has not been checked yet.
+  // Credit check and credit word gap, registered. Requests come at least two
+  // cycles apart, so the gap is up to date at each request. The credit check
+  // runs two cycles behind the counts, and a head word loaded in the last
+  // cycle has not been checked yet.
   logic [7:0] credit_left;
   logic       enough;
   logic       fresh;
@@ -97,11 +98,13 @@ module link_tx_frame
 
   always_ff @(posedge clk_lw or posedge rst_lw) begin
     if (rst_lw) begin
+      gap_due        <= 1'b0;
       credit_left    <= '0;
       enough         <= 1'b0;
       fresh          <= 1'b0;
       waiting_credit <= 1'b0;
     end else begin
+      gap_due        <= since >= 8'(CREDIT_GAP);
       credit_left    <= limit - charged;
       enough         <= !credit_left[7] && credit_left >= head_units;
       fresh          <= eb_rd_valid && eb_rd_ready;
