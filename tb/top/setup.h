@@ -1,5 +1,6 @@
 // Addresses, flows and traffic builders shared by the top-level tests
 #pragma once
+#include <deque>
 #include <string>
 #include <vector>
 
@@ -48,7 +49,7 @@ class Traffic {
   // a UART frame whose bytes stop after cut_after bytes
   int send_cut_space(Flow& flow, size_t size, size_t cut_after);
 
-  std::vector<Flow> flows;
+  std::deque<Flow> flows;  // a deque, so the references that add returns stay valid
 
  private:
   Env& env_;
