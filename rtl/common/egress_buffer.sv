@@ -90,7 +90,7 @@ module egress_buffer #(
 
   assign space        = free != '0;
   assign packet_words = 12'((xb_word[13:0] + 14'd3) >> 2);
-  assign fits         = (AW + 1)'(packet_words) <= free;
+  assign fits         = 14'(packet_words) <= 14'(free);
   assign rollback     = !CUT && core_ready && xb_valid && accepting && (is_sop || is_abort || !space);
   assign free_words   = free;
 
@@ -268,7 +268,9 @@ module egress_buffer #(
     else if (take && out_word[32]) in_packet_next = 1'b1;
   end
 
-  always_ff @(posedge rd_clk) block_held <= block_data;
+  always_ff @(posedge rd_clk) begin
+    for (int b = 0; b < DEPTH_BLOCKS; b++) block_held[b] <= block_data[b];
+  end
 
   always_comb begin
     merged = '0;

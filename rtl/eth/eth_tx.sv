@@ -88,7 +88,10 @@ module eth_tx (
             header_state <= H_WORD2;
           end
         end
-        H_WORD2: if (header_pop) header_state <= (head_abort || head_eop) ? H_IDLE : H_LOOKUP;
+        H_WORD2: if (header_pop) begin
+          if (head_abort || head_eop) header_state <= H_IDLE;
+          else                        header_state <= H_LOOKUP;
+        end
         H_LOOKUP: if (lookup_idle) begin
           lookup_start <= 1'b1;
           header_state <= H_WAIT;
@@ -232,7 +235,8 @@ module eth_tx (
               if (word_last) begin
                 frame_owns  <= 1'b0;
                 step        <= '0;
-                frame_state <= (payload_count >= 6'(MIN_PAYLOAD - 1)) ? F_FCS : F_PAD;
+                if (payload_count >= 6'(MIN_PAYLOAD - 1)) frame_state <= F_FCS;
+                else                                       frame_state <= F_PAD;
               end else if (frame_pop && !head_abort) begin
                 word      <= rd_word[31:0];
                 word_left <= bytes_of(rd_word[35:33]);

@@ -7,12 +7,19 @@ VFLAGS    := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-sty
 PACKAGES  := $(ROOT)/rtl/common/rtr_pkg.sv $(ROOT)/rtl/common/buffer_pkg.sv $(ROOT)/rtl/eth/eth_pkg.sv
 SOURCES   := $(PACKAGES) $(filter-out $(PACKAGES),$(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ROOT)/rtl/eth/*.sv))
 
-.PHONY: test lint clean mutants
-test:
+.PHONY: test lint clean mutants xcheck
+test: xcheck
 	mkdir -p $(BUILD)
 	$(VERILATOR) $(VFLAGS) --top-module tb_eth_port -Mdir $(BUILD)/obj $(SOURCES) tb_eth_port.sv > $(BUILD)/build.log 2>&1
 	$(BUILD)/obj/Vtb_eth_port | tee $(BUILD)/run.log | grep -v '^-'
 	grep -q '^PASS' $(BUILD)/run.log
+
+# four-state run in Icarus: no unknown control output after reset
+xcheck:
+	mkdir -p $(BUILD)
+	iverilog -g2012 -o $(BUILD)/xcheck.vvp -s tb_eth_port_x $(SOURCES) tb_eth_port_x.sv 2> $(BUILD)/xcheck.build.log
+	vvp -n $(BUILD)/xcheck.vvp | tee $(BUILD)/xcheck.log
+	grep -q '^PASS' $(BUILD)/xcheck.log
 
 lint:
 	$(VERILATOR) --lint-only -Wall -Wno-UNUSEDPARAM --top-module eth_port lint.vlt $(SOURCES)
