@@ -95,7 +95,7 @@ package ctrl_pkg;
     end
 
     // tables
-    if (address < REG_DEST_MAC + 16'h0040) return TARGET_CORE;
+    if (address >= REG_ROUTE && address < REG_DEST_MAC + 16'h0040) return TARGET_CORE;
     if (address >= REG_SOURCE_CAM && address < REG_SOURCE_CAM + 16'h0100) return TARGET_ETH;
     return TARGET_NONE;
   endfunction

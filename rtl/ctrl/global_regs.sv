@@ -60,6 +60,7 @@ module global_regs (
 
   // accesses
   logic [31:0] ticks_latched;
+  logic [31:0] scratch;
   logic        sc_index;
   logic        in_sc;
   logic        in_ctrl;
@@ -81,6 +82,7 @@ module global_regs (
       time_load       <= 1'b0;
       time_load_value <= '0;
       ticks_latched   <= '0;
+      scratch         <= '0;
       reply_rid       <= '0;
       reply_rid[10]   <= DEFAULT_REPLY_SC0;
       reply_rid[11]   <= DEFAULT_REPLY_SC1;
@@ -105,6 +107,7 @@ module global_regs (
             time_load       <= 1'b1;
             time_load_value <= reg_wdata;
           end
+          REG_SCRATCH:      scratch <= reg_wdata;
           default: ;
         endcase
         if (in_reply) reply_rid[reply_index] <= reg_wdata[10:0];
@@ -133,6 +136,7 @@ module global_regs (
           REG_TIME_TICKS:    reg_rdata <= ticks_latched;
           REG_SECONDS_LOAD:  reg_rdata <= time_load_seconds;
           REG_TIME_STATUS:   reg_rdata <= {30'd0, time_load_armed, pps_present};
+          REG_SCRATCH:       reg_rdata <= scratch;
           default: ;
         endcase
         if (in_reply) reg_rdata <= {21'd0, reply_rid[reply_index]};

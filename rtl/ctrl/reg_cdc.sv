@@ -49,6 +49,10 @@ module reg_cdc #(
   logic                  hold_write;
   logic [31:0]           hold_rdata;
   logic                  ack;
+  logic                  queued;
+  logic                  queued_write;
+  logic [15:0]           queued_addr;
+  logic [31:0]           queued_wdata;
 
   cdc_sync ack_synchronizer (.clk(clk_src), .rst(rst_src), .d(ack), .q(ack_sync));
 
@@ -71,21 +75,34 @@ module reg_cdc #(
       s_done     <= 1'b0;
       s_error    <= 1'b0;
       s_rdata    <= '0;
+      queued       <= 1'b0;
+      queued_write <= 1'b0;
+      queued_addr  <= '0;
+      queued_wdata <= '0;
     end else begin
       s_done  <= 1'b0;
       s_error <= 1'b0;
       s_rdata <= '0;
 
+      // a strobe that comes while the last access drains waits here
+      if ((s_write || s_read) && src_state != S_IDLE) begin
+        queued       <= 1'b1;
+        queued_write <= s_write;
+        queued_addr  <= s_addr;
+        queued_wdata <= s_wdata;
+      end
+
       case (src_state)
         S_IDLE: begin
-          if (s_write || s_read) begin
+          if (s_write || s_read || queued) begin
+            queued <= 1'b0;
             if (target_reset_sync) begin
               s_done  <= 1'b1;
               s_error <= 1'b1;
             end else begin
-              hold_addr  <= s_addr;
-              hold_wdata <= s_wdata;
-              hold_write <= s_write;
+              hold_addr  <= queued ? queued_addr : s_addr;
+              hold_wdata <= queued ? queued_wdata : s_wdata;
+              hold_write <= queued ? queued_write : s_write;
               req        <= 1'b1;
               timer      <= '0;
               src_state  <= S_WAIT;
