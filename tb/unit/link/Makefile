@@ -15,7 +15,9 @@ coding:
 	mkdir -p $(BUILD)
 	verilator $(VFLAGS) --top-module tb_coding -Mdir $(BUILD)/coding -o tb_coding \
 	  $(ROOT)/rtl/link/link_pkg.sv tb_coding.sv
-	$(BUILD)/coding/tb_coding | tee $(BUILD)/coding.log
+	g++ -O2 -std=c++17 -o $(BUILD)/coding_ref coding_ref.cpp $(ROOT)/refmodel/code8b10b.cpp
+	$(BUILD)/coding_ref > $(BUILD)/coding_ref.txt
+	$(BUILD)/coding/tb_coding +reference=$(BUILD)/coding_ref.txt | tee $(BUILD)/coding.log
 	grep -q '^1 passed, 0 failed' $(BUILD)/coding.log
 
 phy:
@@ -38,14 +40,14 @@ clean:
 # Each mutant must make its bench fail: a wrong code table entry, a credit
 # word gap over the limit, and a credit word that counts the open frame.
 MUTANT = $(BUILD)/mutant
-mutants:
+mutants: coding
 	rm -rf $(MUTANT) && mkdir -p $(MUTANT)/code $(MUTANT)/gap $(MUTANT)/open
 	cp $(ROOT)/rtl/link/*.sv $(MUTANT)/code/
 	sed -i "s/5'd13: return 6'b101100;/5'd13: return 6'b101010;/" $(MUTANT)/code/link_pkg.sv
 	! cmp -s $(MUTANT)/code/link_pkg.sv $(ROOT)/rtl/link/link_pkg.sv
 	verilator $(VFLAGS) --top-module tb_coding -Mdir $(MUTANT)/code/obj -o tb_coding \
 	  $(MUTANT)/code/link_pkg.sv tb_coding.sv > $(MUTANT)/code.build.log
-	$(MUTANT)/code/obj/tb_coding > $(MUTANT)/code.log || true
+	$(MUTANT)/code/obj/tb_coding +reference=$(BUILD)/coding_ref.txt > $(MUTANT)/code.log || true
 	grep -q '^0 passed, 1 failed' $(MUTANT)/code.log
 	cp $(ROOT)/rtl/link/*.sv $(MUTANT)/gap/
 	sed -i "s/CREDIT_GAP = 248;/CREDIT_GAP = 300;/" $(MUTANT)/gap/link_pkg.sv

@@ -103,6 +103,28 @@ module tb_coding;
       if ((crc_advance(c) ^ crc_term(w)) != crc32_word(c, w)) fail($sformatf("crc matrix at %h %h", c, w));
     end
 
+    // every code against the C++ reference model's encoder
+    begin
+      string path;
+      int    fd, rd, k, value, code, compared;
+      compared = 0;
+      if ($value$plusargs("reference=%s", path)) begin
+        fd = $fopen(path, "r");
+        if (fd == 0) fail("cannot open the reference code list");
+        else begin
+          while ($fscanf(fd, "%d %d %d %d", rd, k, value, code) == 4) begin
+            compared++;
+            e = encode_8b10b(8'(value), k != 0, rd != 0);
+            if (int'(e) != code) fail($sformatf("reference differs for k %0d byte %h rd %0d: %b, reference %b",
+                                               k, value, rd, e, 10'(code)));
+          end
+          $fclose(fd);
+        end
+      end
+      checks++;
+      if (compared != 536) fail($sformatf("%0d reference codes compared, expected 536", compared));
+    end
+
     // units per packet
     checks++;
     if (packet_units(14'd12) != 1 || packet_units(14'd256) != 1 || packet_units(14'd257) != 2 ||
