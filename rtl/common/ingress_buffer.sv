@@ -286,11 +286,28 @@ module ingress_buffer #(
       write_block[i] <= write_staged && (write_addr_staged >> 9) == AW'(i);
   end
 
-  // committed pointer to the core
+  // The committed pointer is published two cycles late, once the header
+  // writes have passed the write stages, so the core never reads ahead of
+  // the RAM whatever the ratio of the clocks.
   pointer_t committed_at_core;
+  pointer_t commit_staged;
+  pointer_t commit_published;
+
+  always_ff @(posedge wr_clk or posedge wr_rst) begin
+    if (wr_rst) begin
+      commit_staged    <= '0;
+      commit_published <= '0;
+    end else if (wr_clear) begin
+      commit_staged    <= '0;
+      commit_published <= '0;
+    end else begin
+      commit_staged    <= start_ptr;
+      commit_published <= commit_staged;
+    end
+  end
 
   cdc_word #(.WIDTH(AW + 1)) commit_crossing (
-    .src_clk(wr_clk), .src_hold(wr_clear), .src_flush(wr_flush), .src_value(start_ptr),
+    .src_clk(wr_clk), .src_hold(wr_clear), .src_flush(wr_flush), .src_value(commit_published),
     .dst_clk(clk_core), .dst_flush(core_flush), .dst_value(committed_at_core)
   );
 
