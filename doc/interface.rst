@@ -16,8 +16,8 @@ eth0_rx_ctl, eth0_rxd).
 ==================================  =========  ==============================================
 Pins                                Direction  Behaviour
 ==================================  =========  ==============================================
-clk_osc_25                          in         25 MHz oscillator, the only clock we make
-                                               others from
+clk_osc_25                          in         25 MHz oscillator, the reference of every
+                                               internal clock
 eth{e}_rxc, _rx_ctl, _rxd[3:0]      in         RGMII receive at 1000 Mb/s. rxd[3:0] carries
                                                the low nibble on the rising edge of rxc and
                                                the high nibble on the falling edge. rx_ctl
@@ -30,7 +30,8 @@ eth{e}_txc, _tx_ctl, _txd[3:0]      out        RGMII transmit, the same layout, 
 eth{e}_mdc, eth{e}_mdio             out, io    MDIO master (IEEE 802.3 clause 22), MDC at
                                                2.5 MHz, driven from the MDIO registers.
 eth{e}_rst_n                        out        PHY reset, low while the PHY control register
-                                               asks for it or the router is in power-on reset.
+                                               asks for it or the control domain is in reset
+                                               (power-on or loss of PLL A lock).
 eth{e}_int_n                        in         PHY interrupt, low active, readable in the PHY
                                                control register.
 link{l}_rx_clk, _rx_d0, _rx_d1      in         Board link receive, LVDS, 250 MHz forwarded
