@@ -2,7 +2,7 @@
 
 One eth_port (23-block ingress buffer, 5-block egress buffer, MACs, CAM, MDIO and registers) was synthesized alone with `flow/ooc_eth.tcl` (Yosys 0.69, `read_slang`, `synth_ecp5 -nowidelut`) and placed and routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context` on seeds 1 to 4 (`make ooc-eth`). The clocks are constrained a third above their running frequencies: clk_eth and the receive clock at 166.7 MHz, clk_core at 120 MHz.
 
-Synthesis gives exactly the 28 block RAMs intended (23 + 5 DP16KD), 2,278 LUT4, 42 LUT RAMs (the CAM, the receive FIFO and the egress output queue), 200 carry cells and 2,604 flip-flops. After packing that is 3,070 logic cells, against the 3,200 LUTs estimated for the unit.
+Synthesis gives exactly the 28 block RAMs intended (23 + 5 DP16KD), 2,284 LUT4, 42 LUT RAMs (the CAM, the receive FIFO and the egress output queue), 200 carry cells and 2,634 flip-flops, which is about 3,070 logic cells after packing, against the 3,200 LUTs estimated for the unit.
 
 ## First run and what limited it
 
@@ -27,19 +27,20 @@ The receive domain marks preamble and delimiter bytes before its FIFO, the frame
 | 1b3b880, first complete port | 1 | 61.0 | 93.3 | 307.5 |
 | 1d8105b, running free count, OR-combined blocks | 1 to 4 | 158.2, 174.4, 162.4, 161.2 | 139.9, 139.2, 127.3, 127.3 | not recorded |
 | 53eddfb, staged credit and registered inputs | 1 to 4 | 156.1, 161.5, 174.3, 166.4 | 127.6, 132.5, 136.2, 139.1 | 277 to 303 |
+| 59d027c, commit published after the RAM writes, transmit states without conditional enum assignments | 1 to 4 | 174.3, 169.3, 172.6, 164.6 | 132.8, 130.1, 133.0, 134.5 | 283 to 301 |
 
 ```
-seed 3: Info: Max frequency for clock  'clk_eth': 174.25 MHz (PASS at 166.72 MHz)
-seed 4: ERROR: Max frequency for clock  'clk_eth': 166.44 MHz (FAIL at 166.72 MHz)
-seed 1: ERROR: Max frequency for clock  'clk_eth': 156.08 MHz (FAIL at 166.72 MHz)
-Info: Max delay posedge clk_eth  -> posedge clk_core: 3.81 ns
+seed 1: Info: Max frequency for clock  'clk_eth': 174.34 MHz (PASS at 166.72 MHz)
+seed 4: ERROR: Max frequency for clock  'clk_eth': 164.58 MHz (FAIL at 166.72 MHz)
+seed 4: Info: Max frequency for clock 'clk_core': 134.46 MHz (PASS at 120.00 MHz)
+Info: Max delay posedge clk_eth  -> posedge clk_core: 6.04 ns
 ```
 
-clk_core meets its 120 MHz aim on every seed, with 6% to 16% to spare. clk_eth is 25% to 39% above its 125 MHz clock, but it meets the 166.7 MHz aim on one seed of four, and `make ooc-eth` fails for that reason. The worst remaining clk_eth paths differ from seed to seed: the ingress write-side acceptance logic into its pointer enables (seeds 1 and 4, eight LUT levels), and the transmit frame stage through the egress buffer's output handshake into its reset bridge (seed 2). Each is six to eight LUT levels between registers, with no arithmetic left in it.
+clk_core meets its 120 MHz aim on every seed, with 8% to 12% to spare. clk_eth is 32% to 39% above its 125 MHz clock and meets the 166.7 MHz aim on seeds 1 to 3. Seed 4 misses it by 0.33 ns, so `make ooc-eth` still fails. The worst remaining clk_eth paths move from seed to seed between the frame handler's write decisions (from its registered ready and room flags into its word and flag enables), the receive FIFO's output logic and the transmit frame stage through the egress output handshake. Each is six to eight LUT levels between registers, with no arithmetic left in it.
 
 ## Not met or not checked
 
-- The clk_eth aim of 166.7 MHz is missed on seeds 1, 2 and 4 (best 174.3 MHz, worst 156.1 MHz). The clock itself, 125 MHz, has at least 25% margin on every seed.
+- The clk_eth aim of 166.7 MHz is missed on seed 4 (164.6 MHz). The clock itself, 125 MHz, has at least 32% margin on every seed.
 - Hold time is not reported by nextpnr-ecp5 out of context and was not checked.
-- The crossings between clk_eth, clk_core and the receive clock are not constrained here. The largest routed crossing delay was 3.81 ns (clk_eth to clk_core). By construction every multi-bit crossing in the unit holds its data stable from before its request toggle until the acknowledge returns, and the receive FIFO pointers cross in Gray code, so the bound to check in the whole design is one destination period.
+- The crossings between clk_eth, clk_core and the receive clock are not constrained here. The largest routed crossing delay was 6.04 ns (clk_eth to clk_core, seed 1). By construction every multi-bit crossing in the unit holds its data stable from before its request toggle until the acknowledge returns, and the receive FIFO pointers cross in Gray code, so the bound to check in the whole design is one destination period.
 - Out of context the pins are not placed, so the RGMII input and output register timing belongs to the whole-design run.
