@@ -598,6 +598,24 @@ module tb_eth_port;
     expected_counts[0] = 51; expected_counts[4] = 2;
     expect_counts(expected_counts, "core reset");
 
+    // a core reset while a frame leaves cuts it with TX_ER
+    $display("%t core reset in mid-frame", $time);
+    begin
+      tx_expect_t e;
+      random_payload(payload, 3000);
+      e.rid = 11'h065; e.payload = payload;
+      tx_expected.push_back(e);
+      send_packet(e.rid, payload);
+      wait (tx_active && tx_bytes.size() > 1000);
+      @(posedge clk_core);
+      rst_core = 1;
+      repeat (16) @(posedge clk_core);
+      rst_core = 0;
+      wait (ib_core_ready && eb_ready);
+      repeat (100) @(posedge clk_eth);
+      if (tx_cut != 1) fail($sformatf("%0d frames cut with TX_ER after the core reset", tx_cut));
+    end
+
     // Ethernet reset in mid-frame, both directions
     $display("%t Ethernet reset", $time);
     begin
@@ -623,7 +641,7 @@ module tb_eth_port;
       end
     join
     wait (ib_core_ready && eb_ready);
-    if (tx_cut != 1) fail($sformatf("%0d frames cut with TX_ER", tx_cut));
+    if (tx_cut != 2) fail($sformatf("%0d frames cut with TX_ER", tx_cut));
     good_frame(MAC_A, 11'h123, 64);
     wait_ingress(52);
     begin
