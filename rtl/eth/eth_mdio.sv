@@ -27,6 +27,7 @@ module eth_mdio #(
   logic [5:0]            bit_index;
   logic [63:0]           frame;
   logic                  reading;
+  logic [15:0]           shift_in;
   logic                  mdio_sync;
 
   cdc_sync mdio_synchronizer (.clk(clk), .rst(rst), .d(mdio_in), .q(mdio_sync));
@@ -38,6 +39,7 @@ module eth_mdio #(
       bit_index <= '0;
       frame     <= '0;
       reading   <= 1'b0;
+      shift_in  <= '0;
       busy      <= 1'b0;
       read_data <= '0;
       mdc       <= 1'b0;
@@ -65,6 +67,7 @@ module eth_mdio #(
           if (bit_index == 6'd63) begin
             busy    <= 1'b0;
             mdio_oe <= 1'b0;
+            if (reading) read_data <= shift_in;
           end else begin
             bit_index <= bit_index + 1'b1;
             frame     <= {frame[62:0], 1'b1};
@@ -73,7 +76,7 @@ module eth_mdio #(
           end
         end else begin
           // rising edge: the PHY's read bits
-          if (reading && bit_index >= 6'd48) read_data <= {read_data[14:0], mdio_sync};
+          if (reading && bit_index >= 6'd48) shift_in <= {shift_in[14:0], mdio_sync};
         end
       end
       if (bit_index == 6'd0 && timer == '0 && !mdc) begin

@@ -131,7 +131,8 @@ module tb_eth_port;
     end
   endtask
 
-  task automatic rx_frame(input byte unsigned frame [$], input int error_at = -1, input int preamble = 7);
+  task automatic rx_frame(input byte unsigned frame [$], input int error_at = -1, input int preamble = 7,
+                          input int gap = 12);
     byte unsigned line_bytes [$];
     for (int i = 0; i < preamble; i++) line_bytes.push_back(8'h55);
     line_bytes.push_back(8'hD5);
@@ -143,7 +144,7 @@ module tb_eth_port;
       rxctl_rise <= 1;
       rxctl_fall <= (i == error_at + preamble + 1) ? 0 : 1;
     end
-    rx_idle(12);
+    rx_idle(gap);
   endtask
 
   // a frame with a good FCS
@@ -444,7 +445,7 @@ module tb_eth_port;
     expected_counts[5] = 2; expected_counts[6] = 2;
     expect_counts(expected_counts, "bad frames");
 
-    // back-to-back minimum frames with the shortest gap the receiver takes
+    // back-to-back minimum frames with the shortest gap the receiver must take
     $display("%t back-to-back minimum frames", $time);
     for (int i = 0; i < 40; i++) begin
       packet_t e;
@@ -452,7 +453,7 @@ module tb_eth_port;
       make_frame(frame, i % 2 ? MAC_A : MAC_B, 16'h88B5, payload);
       e.rid = i % 2 ? 11'h123 : 11'h456; e.payload = payload;
       ingress_expected.push_back(e);
-      rx_frame(frame);
+      rx_frame(frame, -1, 7, 8);
     end
     wait_ingress(47);
     expected_counts[0] = 47;
