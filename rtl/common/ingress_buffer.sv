@@ -3,8 +3,8 @@
 // the header into the first slot, or rolls it back, which drops it unseen.
 // Only the committed pointer crosses to the core, which reads any committed
 // word by address and hands back a release pointer as it finishes packets.
-// The read path is pipelined through the block multiplexer for a fixed
-// latency of three core cycles.
+// Reads take a fixed three core cycles. Addresses wrap at the buffer's size,
+// which need not be a power of two, and toggle the pointer's top bit.
 module ingress_buffer #(
   parameter  int DEPTH_BLOCKS = 9,
   localparam int WORDS        = DEPTH_BLOCKS * 512,
