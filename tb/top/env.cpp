@@ -33,7 +33,14 @@ Env::Env(const EnvOptions& options) {
   context = std::make_unique<VerilatedContext>();
   top = std::make_unique<Vrimini_top>(context.get(), "top");
   ticks_per_ps_ = std::pow(10.0, -12 - context->timeprecision());
-  if (const VerilatedScope* scope = context->scopeFind("TOP.rimini_top"))
+  if (std::getenv("TB_LIST_SCOPES") && context->scopeNameMap())
+    for (const auto& [name, scope] : *context->scopeNameMap()) {
+      std::printf("scope %s:", name);
+      if (scope->varsp())
+        for (const auto& [var, props] : *scope->varsp()) std::printf(" %s", var);
+      std::printf("\n");
+    }
+  if (const VerilatedScope* scope = context->scopeFind("top.rimini_top"))
     if (const VerilatedVar* var = scope->varFind("rst_ctrl")) rst_ctrl_ = static_cast<const uint8_t*>(var->datap());
   bind(options);
   start_models(options);
@@ -277,7 +284,7 @@ double Env::latency_us(int tag, int destination) const {
 // path below rimini_top, the last part naming the signal
 bool Env::signal(const std::string& path, uint64_t& value) {
   const size_t dot = path.rfind('.');
-  const std::string scope_name = "TOP.rimini_top" + (dot == std::string::npos ? "" : "." + path.substr(0, dot));
+  const std::string scope_name = "top.rimini_top" + (dot == std::string::npos ? "" : "." + path.substr(0, dot));
   const std::string name = dot == std::string::npos ? path : path.substr(dot + 1);
   const VerilatedScope* scope = context->scopeFind(scope_name.c_str());
   const VerilatedVar* var = scope ? scope->varFind(name.c_str()) : nullptr;
@@ -425,6 +432,27 @@ bool Env::flush_writes(Time timeout) {
 bool Env::reg_read(uint16_t address, int count, std::vector<uint32_t>& data, Time timeout) {
   flush_writes(timeout);
   const size_t before = replies_.size();
+  if (std::getenv("TB_WRITE_GAP")) {
+    // one read per command, each behind a local write, and the results gathered from the reply
+    std::vector<uint32_t> words;
+    for (int n = 0; n < count; ++n) {
+      words.push_back(rimini::telecommand_word(rimini::tc::kOpWrite, 1, rimini::reg::kScratch));
+      words.push_back(0);
+      words.push_back(rimini::telecommand_word(rimini::tc::kOpRead, 1, static_cast<uint16_t>(address + n)));
+    }
+    data.clear();
+    for (size_t first = 0; first < words.size(); first += 126) {
+      const size_t mark = replies_.size();
+      send_telecommand(std::vector<uint32_t>(words.begin() + first, words.begin() + std::min(words.size(), first + 126)));
+      if (!run_until([&] { return replies_.size() > mark; }, std::max(timeout, 2 * last_telecommand_time_ + 300 * kUs))) {
+        fail("no reply to a read telecommand");
+        return false;
+      }
+      const Bytes& reply = replies_.back();
+      for (size_t at = result_offset(); at + 12 <= reply.size(); at += 12) data.push_back(rimini::get32(reply, at + 8));
+    }
+    return static_cast<int>(data.size()) == count;
+  }
   send_telecommand({rimini::telecommand_word(rimini::tc::kOpRead, count, address)});
   // a reply of count words on the same kind of line
   timeout = std::max(timeout, last_telecommand_time_ * (count + 8) / 4 + 300 * kUs);
