@@ -16,7 +16,7 @@ RTL_PKG   := rtl/common/rtr_pkg.sv
 RTL_FILES := $(RTL_PKG) $(sort $(filter-out $(RTL_PKG),$(wildcard rtl/common/*.sv rtl/core/*.sv rtl/eth/*.sv rtl/link/*.sv rtl/ctrl/*.sv rtl/top/*.sv)))
 SIM_FILES := $(sort $(wildcard rtl/sim/*.sv))
 
-.PHONY: ci lint tools
+.PHONY: ci lint tools unit-tests mutants
 
 tools:
 	@for t in yosys nextpnr-ecp5 ecppack verilator iverilog python3 g++; do \
@@ -29,4 +29,11 @@ lint: tools
 
 -include flow/*.mk
 
-ci: lint pins-check refmodel-test tb-ci top-pack mutants
+# unit benches of every block
+unit-tests: top-unit core-unit eth-unit link-unit ctrl-unit
+
+ci: lint pins-check unit-tests refmodel-test tb-ci top-pack mutants
+
+# planted bugs: every active row of tests/cases/planted_bugs.tsv must be caught
+mutants:
+	python3 scripts/planted_bugs.py run --jobs 4
