@@ -20,9 +20,10 @@ uses credits for the receiver's ingress buffer, and both ends keep
 cumulative counts, so a lost symbol never loses credit for good.
 
 The credit and link-state rules follow the Murphi model of the link
-(model/link.m), whose header says what it checks and what it leaves out. The
-8b/10b layer, alignment, deskew and the timings are not in the model, and
-the unit benches in tb/unit/link cover them.
+(model/link.m), whose header says what it checks and what it leaves out. With
+data one way it passes, and its three rejected rules fail as they should
+(make model). The 8b/10b layer, alignment, deskew and the timings are not in
+the model, and the unit benches in tb/unit/link cover them.
 
 Physical layer
 --------------
@@ -53,13 +54,13 @@ per lane per cycle at most, which is 2.5 times the arrival rate.
 Decoding
 ~~~~~~~~
 
-Each lane is decoded with its own running disparity. A code that is legal
-for neither disparity is a code error. A code that is legal only for the
-other disparity is taken as the symbol it encodes and the running disparity
-is set from it. We accept it because a single bit error would otherwise also
-spoil the symbol after it, often the start of the next frame, while the
-CRC-32 and the rule that a control symbol must appear on both lanes already
-catch the damage.
+The receiver does not track running disparity. It takes a code that is
+legal for either disparity as the symbol it encodes, and only a code that is
+legal for neither is a code error. A disparity check would catch some bit
+errors one or more symbols late, often in the start symbol of the next frame,
+and so cost a second frame for one error. The CRC-32 and the rule that a
+control symbol must appear on both lanes already catch what the check would.
+Decoding runs in its own pipeline stage after deskew.
 
 Deskew
 ~~~~~~
@@ -236,6 +237,11 @@ Cause      Fault
            not ready
 =========  =======================================================================
 
+A comma inside a frame cuts it, so a frame whose end symbol was lost is
+dropped at the next idle frame instead of waiting for the next start symbol.
+Without that rule the model finds a state in which the open frame keeps its
+units for good and the window never returns to full.
+
 The receiver holds the two newest words of a frame back, because only the
 end symbol tells which word is the CRC. Words leave that delay into the
 ingress buffer, header word 0 is kept aside, and at EOF the older held word
@@ -342,19 +348,19 @@ Figures from the unit bench
 These come from make -C tb/unit/link link, which runs two link ports back to
 back through behavioural wiring.
 
-====================================================  ===================
+====================================================  =========================
 Case                                                  Result
-====================================================  ===================
+====================================================  =========================
 Both ends up after reset                              10.4 us
-Stopped forwarded clock seen by the receiver          0.29 us
-The sender down after the receiver stopped its clock  0.27 us later
+Stopped forwarded clock seen by the receiver          0.30 us
+The sender down after the receiver stopped its clock  0.30 us later
 Rejoin after the clock returned                       30.4 us
-Down after a far-end power loss                       0.29 us
+Down after a far-end power loss                       0.28 us
 Rejoin after the far end's power returned             10.4 us
 Framing loss (one lane inverted) seen                 0.2 us
-Credit stall                                          down with cause 3
+Credit stall, from the last change of the limit       40.0 us, cause 3
 Longest gap between credit symbols                    251 symbol times
-====================================================  ===================
+====================================================  =========================
 
 The rejoin after the cut clock took 30 us because one end came up first on
 the other's credit words while its own clock still could not reach the other
@@ -374,6 +380,30 @@ charge in bits 7:0 (0 when the difference is negative), the charged count
 in bits 15:8 and the receiver's limit less 72, its count of units freed, in
 bits 23:16.
 
+Model and RTL
+-------------
+
+The RTL follows the model's rules. It refines them in four places, each of
+which the model allows or leaves out.
+
+* The model may take an end from ALIGN to DOWN at any time (its align limit)
+  and whenever the far end is not clocking. The RTL leaves ALIGN early only
+  when the far clock stops after it was seen running, and otherwise waits
+  for the align limit, so the end that reaches ALIGN first waits for the
+  other.
+* The model allows a credit stall only while the far end is not up, because
+  it has no time. The RTL goes down after 40 us without a new limit whatever
+  the far end's state, which is the specification's rule. A far end that is
+  up but stops freeing its buffer is then one more fault, like a framing
+  loss in the model.
+* The model counts the receiver's occupancy in whole units per frame. The
+  RTL counts buffer words and rounds the total up, which is never more than
+  the model's count, and is exact for two maximum packets.
+* The model has no time between one end going down and the other noticing.
+  In the RTL the far end keeps its old seen count for about 0.3 us, until
+  its clock monitor takes it down too. No frame or credit word crosses in
+  that time, because the clock that carries them has stopped.
+
 Decisions and limits
 --------------------
 
@@ -381,7 +411,9 @@ Decisions and limits
   UP, as in the model. That word proves that we hear the far end, not that
   it hears us, so when only one direction works one end can be UP for up to
   the far end's align limit. Frames sent in that time are lost and their
-  credit comes back at the next rejoin.
+  credit comes back at the next rejoin. The unit bench shows it when one
+  forwarded clock is cut, where the rejoin then takes 30 us instead of 10.
 * The receiver does not check the far end's charged count for a jump larger
-  than the window. A board that sends a wrong count can make the router
-  overfill its own credit, which the ingress buffer then refuses as no room.
+  than the window, which the model asserts. A board that sends a wrong count
+  can make the router overfill its own credit, which the ingress buffer then
+  refuses as no room.

@@ -290,6 +290,14 @@ module tb_link;
     request_seen <= a.request;
   end
 
+  // when A's view of B's credit limit last changed
+  realtime    limit_moved = 0;
+  logic [7:0] limit_seen = '0;
+  always @(posedge lw_a) begin
+    if (a.limit != limit_seen) limit_moved = $realtime;
+    limit_seen <= a.limit;
+  end
+
   int cases = 0, case_failures = 0;
 
   task automatic close_case(input string name, input int errors_before);
@@ -466,8 +474,9 @@ module tb_link;
     cb.hold = 1;
     for (int i = 0; i < 12; i++) send_ab(9216);
     wait_down_a(2ms, took);
-    $display("%t A went down for a credit stall %0.1f us after the start of the burst, cause %0d", $realtime,
-             took / 1000.0, a.link.down_cause);
+    $display("%t A went down for a credit stall %0.2f us after its credit limit last moved, cause %0d",
+             $realtime, ($realtime - limit_moved) / 1000.0, a.link.down_cause);
+    if ($realtime - limit_moved < 39000.0 || $realtime - limit_moved > 41000.0) fail("stall not detected at 40 us");
     if (a.link.down_cause != 3'd3) fail("down cause is not the credit stall");
     cb.hold = 0;
     wait_up(300us, took);
