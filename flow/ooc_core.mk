@@ -35,7 +35,7 @@ $(OOC_CORE_DIR)/%.json: flow/ooc_core.tcl flow/ooc_core.sv rtl/core/core_pkg.sv 
 	TOP=ooc_$* OUT=$@ yosys -q -l $(OOC_CORE_DIR)/$*.yosys.log -c flow/ooc_core.tcl
 
 OOC_CORE_PNR = nextpnr-ecp5 $(DEVICE) --out-of-context --freq $(OOC_CORE_FREQ) --json $< \
-	  --seed $* --report $(basename $(basename $@)).report.json --log $@ > /dev/null
+	  --seed $* --report $(basename $(basename $@)).report.json --log $@ > /dev/null 2>&1
 
 $(OOC_CORE_DIR)/scheduler-%.pnr.log: $(OOC_CORE_DIR)/scheduler.json
 	$(OOC_CORE_PNR)
@@ -45,7 +45,7 @@ $(OOC_CORE_DIR)/crossbar-%.pnr.log: $(OOC_CORE_DIR)/crossbar.json
 
 ooc-core: $(foreach u,$(OOC_CORE_UNITS),$(foreach s,$(OOC_CORE_SEEDS),$(OOC_CORE_DIR)/$(u)-$(s).pnr.log))
 	@for u in $(OOC_CORE_UNITS); do \
-	  grep -E "LUT4 +[0-9]|TRELLIS_FF +[0-9]" $(OOC_CORE_DIR)/$$u.stat.txt | sed "s/^/$$u: /"; \
+	  grep -E "[0-9]+ +(LUT4|TRELLIS_FF)$$" $(OOC_CORE_DIR)/$$u.stat.txt | sed "s/^/$$u: /"; \
 	  for s in $(OOC_CORE_SEEDS); do \
 	    f=$$(grep "Max frequency for clock" $(OOC_CORE_DIR)/$$u-$$s.pnr.log | tail -1); \
 	    test -n "$$f" || { echo "$$u seed $$s: no timing result"; exit 1; }; \

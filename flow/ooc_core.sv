@@ -11,14 +11,12 @@ module ooc_scheduler
   input  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]  req_mask,
   input  logic [NUM_PORTS-1:0][WORDS_BITS-1:0] req_words,
   input  logic [NUM_PORTS-1:0]                 req_aged,
-  input  logic [NUM_PORTS-1:0][3:0]            req_queue,
   input  logic [NUM_PORTS-1:0][ENTRY_BITS-1:0] req_entry,
   input  logic [NUM_PORTS-1:0]                 dest_up,
   input  logic [NUM_PORTS-1:0][EB_FREE_BITS-1:0] dest_free,
   input  logic [NUM_PORTS-1:0]                 dest_release,
   input  logic [NUM_PORTS-1:0]                 dest_word,
   output logic [NUM_PORTS-1:0]                 grant,
-  output logic [NUM_PORTS-1:0][3:0]            grant_queue,
   output logic [NUM_PORTS-1:0][ENTRY_BITS-1:0] grant_entry,
   output logic [NUM_PORTS-1:0][NUM_PORTS-1:0]  grant_mask,
   output logic [NUM_PORTS-1:0]                 xb_load,
@@ -30,11 +28,9 @@ module ooc_scheduler
   logic [NUM_PORTS-1:0]                 r_req_valid, r_req_aged, r_dest_up, r_dest_release, r_dest_word;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]  r_req_mask;
   logic [NUM_PORTS-1:0][WORDS_BITS-1:0] r_req_words;
-  logic [NUM_PORTS-1:0][3:0]            r_req_queue;
   logic [NUM_PORTS-1:0][ENTRY_BITS-1:0] r_req_entry;
   logic [NUM_PORTS-1:0][EB_FREE_BITS-1:0] r_dest_free;
   logic [NUM_PORTS-1:0]                 s_grant, s_xb_load, s_busy;
-  logic [NUM_PORTS-1:0][3:0]            s_grant_queue;
   logic [NUM_PORTS-1:0][ENTRY_BITS-1:0] s_grant_entry;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]  s_grant_mask;
   logic [3:0]                           s_xb_source;
@@ -45,14 +41,12 @@ module ooc_scheduler
     r_req_mask     <= req_mask;
     r_req_words    <= req_words;
     r_req_aged     <= req_aged;
-    r_req_queue    <= req_queue;
     r_req_entry    <= req_entry;
     r_dest_up      <= dest_up;
     r_dest_free    <= dest_free;
     r_dest_release <= dest_release;
     r_dest_word    <= dest_word;
     grant          <= s_grant;
-    grant_queue    <= s_grant_queue;
     grant_entry    <= s_grant_entry;
     grant_mask     <= s_grant_mask;
     xb_load        <= s_xb_load;
@@ -64,9 +58,9 @@ module ooc_scheduler
   scheduler unit (
     .clk(clk), .rst(rst),
     .req_valid(r_req_valid), .req_mask(r_req_mask), .req_words(r_req_words),
-    .req_aged(r_req_aged), .req_queue(r_req_queue), .req_entry(r_req_entry),
+    .req_aged(r_req_aged), .req_entry(r_req_entry),
     .dest_up(r_dest_up), .dest_free(r_dest_free), .dest_release(r_dest_release), .dest_word(r_dest_word),
-    .grant(s_grant), .grant_queue(s_grant_queue), .grant_entry(s_grant_entry), .grant_mask(s_grant_mask),
+    .grant(s_grant), .grant_entry(s_grant_entry), .grant_mask(s_grant_mask),
     .xb_load(s_xb_load), .xb_source(s_xb_source), .xb_tag(s_xb_tag), .busy(s_busy)
   );
 

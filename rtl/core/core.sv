@@ -92,10 +92,8 @@ module core
   logic [NP-1:0][NP-1:0]           req_mask;
   logic [NP-1:0][WORDS_BITS-1:0]   req_words;
   logic [NP-1:0]                   req_aged;
-  logic [NP-1:0][3:0]              req_queue;
   logic [NP-1:0][ENTRY_BITS-1:0]   req_entry;
   logic [NP-1:0]                   grant;
-  logic [NP-1:0][3:0]              grant_queue;
   logic [NP-1:0][ENTRY_BITS-1:0]   grant_entry;
   logic [NP-1:0][NP-1:0]           grant_mask;
   logic [NP-1:0]                   src_valid;
@@ -121,8 +119,8 @@ module core
       .time_seconds(mission_time_core[63:32]), .time_ticks(mission_time_core[25:0]),
       .dest_up(dest_up), .dest_room(dest_room), .dest_busy(busy),
       .req_valid(req_valid[p]), .req_mask(req_mask[p]), .req_words(req_words[p]),
-      .req_aged(req_aged[p]), .req_queue(req_queue[p]), .req_entry(req_entry[p]),
-      .grant(grant[p]), .grant_queue(grant_queue[p]), .grant_entry(grant_entry[p]),
+      .req_aged(req_aged[p]), .req_entry(req_entry[p]),
+      .grant(grant[p]), .grant_entry(grant_entry[p]),
       .grant_mask(grant_mask[p]),
       .xb_valid(src_valid[p]), .xb_word(src_word[p]), .xb_tag(src_tag[p]),
       .cnt_event(cnt_event_core[p])
@@ -141,9 +139,9 @@ module core
   scheduler sched (
     .clk(clk_core), .rst(rst_core),
     .req_valid(req_valid), .req_mask(req_mask), .req_words(req_words),
-    .req_aged(req_aged), .req_queue(req_queue), .req_entry(req_entry),
+    .req_aged(req_aged), .req_entry(req_entry),
     .dest_up(dest_up), .dest_free(dest_free), .dest_release(dst_end), .dest_word(eb_xb_valid),
-    .grant(grant), .grant_queue(grant_queue), .grant_entry(grant_entry), .grant_mask(grant_mask),
+    .grant(grant), .grant_entry(grant_entry), .grant_mask(grant_mask),
     .xb_load(xb_load), .xb_source(xb_source), .xb_tag(xb_tag),
     .busy(busy)
   );

@@ -41,22 +41,30 @@ package core_pkg;
     return (n >= NUM_PORTS) ? n - NUM_PORTS : n;
   endfunction
 
-  // first set bit after position last, wrapping, as a one-hot vector
-  function automatic port_vec_t round_robin(input port_vec_t req, input logic [3:0] last);
-    port_vec_t  pick;
-    logic       found;
-    logic [3:0] k;
+  function automatic port_vec_t first_set(input port_vec_t req);
+    port_vec_t pick;
+    logic      found;
     pick  = '0;
     found = 1'b0;
-    for (int i = 1; i <= NUM_PORTS; i++) begin
-      // a compare and subtract instead of a modulo, which Yosys's share pass stalls on
-      k = 4'(wrap_port(wrap_port(int'(last) + i)));
-      if (!found && req[k]) begin
-        pick[k] = 1'b1;
-        found   = 1'b1;
-      end
+    for (int i = 0; i < NUM_PORTS; i++) begin
+      pick[i] = req[i] && !found;
+      found   = found || req[i];
     end
     return pick;
+  endfunction
+
+  // first set bit after position last, wrapping, as a one-hot vector
+  function automatic port_vec_t round_robin(input port_vec_t req, input logic [3:0] last);
+    port_vec_t higher;
+    for (int i = 0; i < NUM_PORTS; i++) higher[i] = 4'(i) > last;
+    if (|(req & higher)) return first_set(req & higher);
+    return first_set(req);
+  endfunction
+
+  function automatic port_vec_t one_hot(input logic [3:0] idx);
+    port_vec_t v;
+    for (int i = 0; i < NUM_PORTS; i++) v[i] = idx == 4'(i);
+    return v;
   endfunction
 
   function automatic logic [3:0] index_of(input port_vec_t onehot);

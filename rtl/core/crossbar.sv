@@ -79,7 +79,7 @@ module crossbar
         dst_end[d]      <= 1'b0;
       end else begin
         if (load[d]) begin
-          select[d]       <= vec_t'(1) << load_source;
+          select[d]       <= one_hot(load_source);
           select_index[d] <= load_source;
           want_tag[d]     <= load_tag;
           active[d]       <= 1'b1;

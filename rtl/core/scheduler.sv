@@ -1,9 +1,10 @@
-// Multicast scheduler. Each source offers one request at a time. The first
-// register stage checks it against the busy vector and the reservation, the
-// second works out the per-destination round-robin picks and the overlap of
-// every request with the previous stage, so the grant loop keeps only the
-// all-free check against the last grant and the final round-robin pick, and
-// still grants once per cycle.
+// Multicast scheduler. Each source offers one request at a time. Stage B
+// checks it against the busy vector and the reservation, stages P, C and D
+// work out the per-destination round-robin picks. Every cycle the winners in D
+// that are still all-free and overlap nothing that may be granted in the
+// current cycle form the safe set of the next cycle, and the final pick
+// grants one member of the safe set per cycle, so the loop holds only the
+// final pick.
 module scheduler
   import rtr_pkg::*;
   import core_pkg::*;
@@ -18,7 +19,6 @@ module scheduler
   input  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]      req_mask,
   input  logic [NUM_PORTS-1:0][WORDS_BITS-1:0]     req_words,
   input  logic [NUM_PORTS-1:0]                     req_aged,
-  input  logic [NUM_PORTS-1:0][3:0]                req_queue,
   input  logic [NUM_PORTS-1:0][ENTRY_BITS-1:0]     req_entry,
 
   // destination state, registered
@@ -29,7 +29,6 @@ module scheduler
 
   // one grant per cycle, each source with its own copy of the request
   output logic [NUM_PORTS-1:0]                     grant,
-  output logic [NUM_PORTS-1:0][3:0]                grant_queue,
   output logic [NUM_PORTS-1:0][ENTRY_BITS-1:0]     grant_entry,
   output logic [NUM_PORTS-1:0][NUM_PORTS-1:0]      grant_mask,
 
@@ -46,6 +45,7 @@ module scheduler
   typedef logic [NP-1:0]           vec_t;
   typedef logic [WORDS_BITS-1:0]   words_t;
   typedef logic [EB_FREE_BITS-1:0] free_t;
+  typedef logic [ENTRY_BITS-1:0]   entry_t;
 
   // sources after the one last granted, as a thermometer
   function automatic vec_t after(input vec_t onehot);
@@ -59,33 +59,55 @@ module scheduler
     return t;
   endfunction
 
-  // last grant, registered, and the copy of its request
-  vec_t                  gq;
-  vec_t                  cp_mask [NP];
-  words_t                cp_words [NP];
-  logic [3:0]            cp_queue [NP];
-  logic [ENTRY_BITS-1:0] cp_entry [NP];
-  logic [3:0]            cp_tag [NP];
-  vec_t                  gm_now;
-  words_t                gw_now;
-  logic [3:0]            gt_now;
+  // request stages
+  vec_t   b_base,  p_base,  c_base,  d_base;
+  vec_t   d_winpre;
+  vec_t   b_mask  [NP];
+  vec_t   p_mask  [NP];
+  vec_t   p_want  [NP];
+  vec_t   p_after [NP];
+  vec_t   c_mask  [NP];
+  vec_t   d_mask  [NP];
+  words_t b_words [NP];
+  words_t p_words [NP];
+  words_t c_words [NP];
+  words_t d_words [NP];
+  entry_t b_entry [NP];
+  entry_t p_entry [NP];
+  entry_t c_entry [NP];
+  entry_t d_entry [NP];
+  vec_t   c_loses [NP];
+  vec_t   overlap [NP];
+  vec_t   dest_after [NP];
 
-  always_comb begin
-    gm_now = '0;
-    gw_now = '0;
-    gt_now = '0;
-    for (int s = 0; s < NP; s++) begin
-      gm_now = gm_now | (gq[s] ? cp_mask[s] : '0);
-      gw_now = gw_now | (gq[s] ? cp_words[s] : '0);
-      gt_now = gt_now | (gq[s] ? cp_tag[s] : '0);
-    end
-  end
+  // safe set, grant and the copies of the granted request
+  vec_t   safe;
+  vec_t   gsel;
+  vec_t   gq;
+  vec_t   cp_mask   [NP];
+  words_t cp_words  [NP];
+  entry_t cp_entry  [NP];
+  vec_t   out_mask  [NP];
+  words_t out_words [NP];
+  entry_t out_entry [NP];
+  vec_t   gm_next;
+  vec_t   gm_now;
+  words_t gw_now;
+  logic [3:0] gt_now;
 
   assign grant = gq;
   for (genvar s = 0; s < NP; s++) begin : g_grant_out
-    assign grant_queue[s] = cp_queue[s];
-    assign grant_entry[s] = cp_entry[s];
-    assign grant_mask[s]  = cp_mask[s];
+    assign grant_entry[s] = out_entry[s];
+    assign grant_mask[s]  = out_mask[s];
+  end
+
+  always_comb begin
+    gw_now = '0;
+    gt_now = '0;
+    for (int s = 0; s < NP; s++) begin
+      gw_now = gw_now | (gq[s] ? out_words[s] : '0);
+      gt_now = gt_now | (gq[s] ? lowest(out_mask[s]) : '0);
+    end
   end
 
   assign xb_load   = gm_now;
@@ -93,51 +115,79 @@ module scheduler
   assign xb_tag    = gt_now;
 
   //--------------------------------------------------------------------------
-  // busy vector and words left per destination
+  // busy vector, set in the cycle after a grant, and words left per
+  // destination for the reservation
   words_t rem [NP];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      busy <= '0;
+      busy   <= '0;
+      gm_now <= '0;
       for (int d = 0; d < NP; d++) rem[d] <= '0;
     end else begin
-      busy <= (busy & ~dest_release) | gm_now;
+      busy   <= (busy & ~dest_release) | gm_next;
+      gm_now <= gm_next;
       for (int d = 0; d < NP; d++) begin
-        if (gm_now[d])                     rem[d] <= gw_now;
+        if (gm_now[d])                         rem[d] <= gw_now;
         else if (dest_word[d] && rem[d] != '0) rem[d] <= rem[d] - 1'b1;
       end
     end
   end
 
   //--------------------------------------------------------------------------
-  // reservation by the oldest aged multicast, one at a time
-  vec_t   res_src;
-  vec_t   res_mask;
-  logic   res_valid;
-  vec_t   aged_now;
-  free_t  res_free;
-  words_t res_longest;
+  // reservation by one aged multicast at a time, taken in turn by the
+  // sources that have one; it ends when the holder is granted, offers
+  // something else, or offers nothing for eight cycles (its buffer reset)
+  vec_t       res_src;
+  vec_t       res_mask;
+  logic       res_valid;
+  logic [3:0] res_last;
+  logic [2:0] res_idle;
+  vec_t       aged_now;
+  vec_t       res_pick;
+  vec_t       holder_mask;
+  vec_t       pick_mask;
+  free_t      res_free;
+  words_t     res_longest;
 
-  assign aged_now  = req_valid & req_aged;
+  assign aged_now = req_valid & req_aged;
 
+  always_comb begin
+    holder_mask = '0;
+    pick_mask   = '0;
+    for (int s = 0; s < NP; s++) begin
+      holder_mask = holder_mask | (res_src[s] ? req_mask[s] : '0);
+      pick_mask   = pick_mask | (res_pick[s] ? req_mask[s] : '0);
+    end
+  end
+
+  // the next holder is chosen one cycle ahead and must still be aged
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       res_valid <= 1'b0;
       res_src   <= '0;
       res_mask  <= '0;
-    end else if (res_valid) begin
-      if (|(gq & res_src) || !(|(res_src & req_valid & req_aged))) begin
-        res_valid <= 1'b0;
-        res_src   <= '0;
-        res_mask  <= '0;
-      end else begin
-        for (int s = 0; s < NP; s++)
-          if (res_src[s]) res_mask <= req_mask[s] & dest_up;
+      res_pick  <= '0;
+      res_last  <= 4'(NP - 1);
+      res_idle  <= '0;
+    end else begin
+      res_pick <= res_valid ? '0 : round_robin(aged_now, res_last);
+      if (res_valid) begin
+        res_idle <= (|(res_src & req_valid)) ? 3'd0 : res_idle + 3'd1;
+        if (|(gq & res_src) || |(res_src & req_valid & ~req_aged) || res_idle == 3'd7) begin
+          res_valid <= 1'b0;
+          res_src   <= '0;
+          res_mask  <= '0;
+        end else if (|(res_src & req_valid)) begin
+          res_mask <= holder_mask & dest_up;
+        end
+      end else if (|(res_pick & aged_now)) begin
+        res_valid <= 1'b1;
+        res_src   <= res_pick;
+        res_last  <= index_of(res_pick);
+        res_idle  <= '0;
+        res_mask  <= pick_mask & dest_up;
       end
-    end else if (|aged_now) begin
-      res_valid <= 1'b1;
-      res_src   <= vec_t'(1) << lowest(aged_now);
-      res_mask  <= req_mask[lowest(aged_now)] & dest_up;
     end
   end
 
@@ -181,15 +231,10 @@ module scheduler
   assign res_longest = long_tree[4][0];
 
   //--------------------------------------------------------------------------
-  // stage B: busy and reservation check
-  vec_t   b_base;
-  vec_t   b_mask [NP];
-  words_t b_words [NP];
-  logic [3:0]            b_queue [NP];
-  logic [ENTRY_BITS-1:0] b_entry [NP];
-
-  vec_t   a_mask [NP];
-  vec_t   a_base;
+  // stage B: busy and reservation check. A source granted in the last cycle
+  // may still offer the same packet, so it sits out every stage once.
+  vec_t a_mask [NP];
+  vec_t a_base;
 
   for (genvar s = 0; s < NP; s++) begin : g_stage_a
     logic res_hit;
@@ -200,108 +245,32 @@ module scheduler
     // a reserved destination takes only a packet that fits its free space
     // and ends before the longest transfer on the reserved set
     assign excepted  = 13'(req_words[s]) <= 13'(res_free) && req_words[s] < res_longest;
-    assign a_base[s] = req_valid[s] && !gq[s] && !(|(a_mask[s] & (busy | gm_now))) &&
-                       !(res_hit && !excepted);
-  end
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      b_base <= '0;
-      for (int s = 0; s < NP; s++) begin
-        b_mask[s]  <= '0;
-        b_words[s] <= '0;
-        b_queue[s] <= '0;
-        b_entry[s] <= '0;
-      end
-    end else begin
-      b_base <= a_base;
-      for (int s = 0; s < NP; s++) begin
-        b_mask[s]  <= a_mask[s];
-        b_words[s] <= req_words[s];
-        b_queue[s] <= req_queue[s];
-        b_entry[s] <= req_entry[s];
-      end
-    end
+    assign a_base[s] = req_valid[s] && !gq[s] && !(|(a_mask[s] & busy)) && !(res_hit && !excepted);
   end
 
   //--------------------------------------------------------------------------
-  // stage C: per-destination picks and overlap with the request in C
-  vec_t dest_after [NP];
+  // per-destination picks: stage P holds, for every destination, the
+  // requests that want it and those of them after its pointer, and stage C
+  // the destinations each request loses to a requester ahead of it
   vec_t loses [NP];
 
   for (genvar d = 0; d < NP; d++) begin : g_pick
-    vec_t want;
-    vec_t want_after;
     vec_t ahead_of;
 
-    for (genvar s = 0; s < NP; s++) begin : g_want
-      assign want[s]       = b_base[s] && b_mask[s][d];
-      assign want_after[s] = want[s] && dest_after[d][s];
-    end
-
-    // a source loses destination d to any requester ahead of it in d's order
     always_comb begin
       logic any_plain;
       logic any_after;
       any_plain = 1'b0;
       any_after = 1'b0;
       for (int s = 0; s < NP; s++) begin
-        ahead_of[s] = dest_after[d][s] ? any_after : (|want_after || any_plain);
-        any_plain = any_plain | want[s];
-        any_after = any_after | want_after[s];
+        ahead_of[s] = p_after[d][s] ? any_after : (|p_after[d] || any_plain);
+        any_plain = any_plain | p_want[d][s];
+        any_after = any_after | p_after[d][s];
       end
     end
 
     for (genvar s = 0; s < NP; s++) begin : g_lose
-      assign loses[s][d] = b_mask[s][d] && ahead_of[s];
-    end
-  end
-
-  vec_t c_base;
-  vec_t c_winpre;
-  vec_t c_mask [NP];
-  vec_t overlap [NP];
-  words_t                c_words [NP];
-  logic [3:0]            c_queue [NP];
-  logic [ENTRY_BITS-1:0] c_entry [NP];
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      c_base   <= '0;
-      c_winpre <= '0;
-      for (int s = 0; s < NP; s++) begin
-        c_mask[s]   <= '0;
-        overlap[s]  <= '0;
-        cp_mask[s]  <= '0;
-        cp_words[s] <= '0;
-        cp_queue[s] <= '0;
-        cp_entry[s] <= '0;
-        cp_tag[s]   <= '0;
-      end
-    end else begin
-      for (int s = 0; s < NP; s++) begin
-        c_base[s]   <= b_base[s] && !gq[s] && !(|(b_mask[s] & gm_now));
-        c_winpre[s] <= b_base[s] && !(|loses[s]);
-        c_mask[s]   <= b_mask[s];
-        for (int t = 0; t < NP; t++)
-          overlap[s][t] <= (s == t) || |(b_mask[s] & c_mask[t]);
-      end
-      // copy of the request in C, for whichever source the loop grants
-      for (int s = 0; s < NP; s++) begin
-        cp_mask[s]  <= c_mask[s];
-        cp_words[s] <= c_words[s];
-        cp_queue[s] <= c_queue[s];
-        cp_entry[s] <= c_entry[s];
-        cp_tag[s]   <= lowest(c_mask[s]);
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < NP; s++) begin
-      c_words[s] <= b_words[s];
-      c_queue[s] <= b_queue[s];
-      c_entry[s] <= b_entry[s];
+      assign loses[s][d] = p_want[d][s] && ahead_of[s];
     end
   end
 
@@ -316,42 +285,117 @@ module scheduler
   end
 
   //--------------------------------------------------------------------------
-  // grant loop: all-free check against the last grant, then the final pick.
-  // The final pointer and its priority matrix are registered from the last
-  // grant, so they lag it by one cycle. That grant's source is never eligible
-  // in the cycle that follows it, so the lag only shifts where the rotation
-  // starts after back-to-back grants.
+  // stages B, P, C and D
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      b_base   <= '0;
+      p_base   <= '0;
+      c_base   <= '0;
+      d_base   <= '0;
+      d_winpre <= '0;
+      for (int s = 0; s < NP; s++) begin
+        b_mask[s]  <= '0;
+        p_mask[s]  <= '0;
+        p_want[s]  <= '0;
+        p_after[s] <= '0;
+        c_mask[s]  <= '0;
+        d_mask[s]  <= '0;
+        c_loses[s] <= '0;
+        overlap[s] <= '0;
+      end
+    end else begin
+      b_base <= a_base;
+      for (int s = 0; s < NP; s++) begin
+        b_mask[s]   <= a_mask[s];
+        p_base[s]   <= b_base[s] && !gq[s] && !(|(b_mask[s] & busy));
+        p_mask[s]   <= b_mask[s];
+        c_base[s]   <= p_base[s] && !gq[s] && !(|(p_mask[s] & busy));
+        c_loses[s]  <= loses[s];
+        c_mask[s]   <= p_mask[s];
+        d_base[s]   <= c_base[s] && !gq[s] && !(|(c_mask[s] & busy));
+        d_winpre[s] <= c_base[s] && !(|c_loses[s]);
+        d_mask[s]   <= c_mask[s];
+        // overlap of the request entering D with each request now in D
+        for (int t = 0; t < NP; t++)
+          overlap[s][t] <= s != t && |(c_mask[s] & d_mask[t]);
+      end
+      for (int d = 0; d < NP; d++)
+        for (int s = 0; s < NP; s++) begin
+          p_want[d][s]  <= b_base[s] && b_mask[s][d];
+          p_after[d][s] <= b_base[s] && b_mask[s][d] && dest_after[d][s];
+        end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < NP; s++) begin
+      b_words[s]   <= req_words[s];
+      b_entry[s]   <= req_entry[s];
+      p_words[s]   <= b_words[s];
+      p_entry[s]   <= b_entry[s];
+      c_words[s]   <= p_words[s];
+      c_entry[s]   <= p_entry[s];
+      d_words[s]   <= c_words[s];
+      d_entry[s]   <= c_entry[s];
+      cp_mask[s]   <= d_mask[s];
+      cp_words[s]  <= d_words[s];
+      cp_entry[s]  <= d_entry[s];
+      out_mask[s]  <= cp_mask[s];
+      out_words[s] <= cp_words[s];
+      out_entry[s] <= cp_entry[s];
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // safe set and final pick. A member of the safe set is a request that was
+  // in D in the last cycle (its copy is in cp). A winner in D joins the next
+  // safe set only if it is all-free against the busy vector, which already
+  // holds the last grant, and overlaps no other member of the current safe
+  // set, one of which is being granted now. A member that is not granted
+  // stays if it is still a winner.
   vec_t eligible;
-  vec_t allowed;
-  vec_t cand;
+  vec_t joins;
+  vec_t clash;
+  vec_t ahead;
   vec_t ahead_in [NP];
-  vec_t gsel;
   vec_t gq_after;
   logic fallback;
   logic any_eligible;
   logic [$clog2(FALLBACK_WAIT+1)-1:0] stuck;
 
-  for (genvar s = 0; s < NP; s++) begin : g_loop
-    assign allowed[s]  = c_base[s] && (c_winpre[s] || fallback);
-    assign eligible[s] = c_base[s] && !(|(gq & overlap[s]));
-    assign cand[s]     = allowed[s] && !(|(gq & overlap[s]));
-    assign gsel[s]     = cand[s] && !(|(cand & ahead_in[s]));
+  for (genvar s = 0; s < NP; s++) begin : g_safe
+    assign eligible[s] = d_base[s] && !(|(d_mask[s] & busy));
+    assign clash[s]    = |(safe & overlap[s]);
+    assign joins[s]    = eligible[s] && (d_winpre[s] || fallback) && !clash[s] && !gsel[s] && !gq[s];
+    assign ahead[s]    = |(safe & ahead_in[s]);
+    assign gsel[s]     = safe[s] && !ahead[s];
+  end
+
+  always_comb begin
+    for (int d = 0; d < NP; d++) begin
+      gm_next[d] = 1'b0;
+      for (int s = 0; s < NP; s++) gm_next[d] = gm_next[d] | (safe[s] && !ahead[s] && cp_mask[s][d]);
+    end
   end
 
   assign gq_after = after(gq);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      safe         <= '0;
       gq           <= '0;
       stuck        <= '0;
       fallback     <= 1'b0;
       any_eligible <= 1'b0;
       for (int s = 0; s < NP; s++) ahead_in[s] <= vec_t'((1 << s) - 1);
     end else begin
+      safe         <= joins;
       gq           <= gsel;
       any_eligible <= |eligible;
 
-      // source t is ahead of source s when it comes first after the last grant
+      // source t is ahead of source s when it comes first after the last
+      // grant; taken from the registered grant, so it lags by a cycle
       if (|gq) begin
         for (int s = 0; s < NP; s++)
           for (int t = 0; t < NP; t++)
@@ -359,14 +403,14 @@ module scheduler
                                       : (t > s && gq_after[t] && !gq_after[s]);
       end
 
-      // grant an eligible request anyway once the picks have agreed on no
+      // let every eligible request in once the picks have agreed on no
       // winner for a few cycles, so a multicast cycle cannot livelock
-      if (any_eligible && !(|gq)) begin
+      if (any_eligible && !(|gq) && !(|safe)) begin
         if (stuck != $bits(stuck)'(FALLBACK_WAIT)) stuck <= stuck + 1'b1;
       end else begin
         stuck <= '0;
       end
-      fallback <= any_eligible && !(|gq) && stuck == $bits(stuck)'(FALLBACK_WAIT - 1);
+      fallback <= any_eligible && !(|gq) && !(|safe) && stuck == $bits(stuck)'(FALLBACK_WAIT - 1);
     end
   end
 

@@ -47,12 +47,10 @@ module source_engine
   output logic [NUM_PORTS-1:0]  req_mask,
   output logic [WORDS_BITS-1:0] req_words,
   output logic                  req_aged,
-  output logic [3:0]            req_queue,
   output logic [ENTRY_BITS-1:0] req_entry,
 
   // grant, with the mask left after the port-up mask
   input  logic                  grant,
-  input  logic [3:0]            grant_queue,
   input  logic [ENTRY_BITS-1:0] grant_entry,
   input  logic [NUM_PORTS-1:0]  grant_mask,
 
@@ -106,7 +104,6 @@ module source_engine
   // per-destination queues, entry 0 is the head
   logic [1:0]  q_count [NQ];
   entry_t      q_entry [NQ][2];
-  mask_t       q_mask  [NQ][2];
   blk_t        q_blk   [NQ][2];
   mask_t       q_nonempty;
   mask_t       q_full;
@@ -121,6 +118,7 @@ module source_engine
     ptr_t                  start;
     logic [WORDS_BITS-1:0] words;
     logic [1:0]            count;
+    mask_t                 mask;
   } desc_t;
 
   logic [NE-1:0]        entry_used;
@@ -131,10 +129,18 @@ module source_engine
 
   assign table_full = &entry_used;
 
+  // lowest free entry: one-hot first, then encoded
   always_comb begin
+    logic [NE-1:0] first;
+    logic          found;
+    found      = 1'b0;
     free_entry = '0;
-    for (int i = NE - 1; i >= 0; i--)
-      if (!entry_used[i]) free_entry = ENTRY_BITS'(i);
+    for (int i = 0; i < NE; i++) begin
+      first[i] = !entry_used[i] && !found;
+      found    = found || !entry_used[i];
+    end
+    for (int i = 0; i < NE; i++)
+      if (first[i]) free_entry = free_entry | ENTRY_BITS'(i);
   end
 
   // transfer slots, one per destination, tagged by the slot number
@@ -197,18 +203,19 @@ module source_engine
   // grant and entry events
   logic   grant_cycle;
   mask_t  grant_orig;
+  mask_t  grant_start;
   logic [3:0] grant_tag;
   logic   walker_read;
   logic   insert;
   mask_t  insert_mask;
   entry_t insert_entry;
-  logic   free_now;
-  entry_t free_id;
+  logic   free_stamped;
+  logic   free_dropped;
 
   assign live        = core_ready && !flushing;
   assign grant_cycle = grant;
-  assign grant_orig  = q_mask[grant_queue][0];
   assign grant_tag   = lowest(grant_mask);
+  assign grant_start = grant_cycle ? first_set(grant_mask) : '0;
   assign walker_read = w_state == W_READ;
 
   // descriptor read port, shared by the grant and the request stage
@@ -216,8 +223,9 @@ module source_engine
   desc_t  desc_q;
   entry_t sel_entry;
 
-  assign desc_addr = grant_cycle ? grant_entry : sel_entry;
-  assign desc_q    = desc_ram[desc_addr];
+  assign desc_addr  = grant_cycle ? grant_entry : sel_entry;
+  assign desc_q     = desc_ram[desc_addr];
+  assign grant_orig = desc_q.mask;
 
   //--------------------------------------------------------------------------
   // word issue
@@ -227,6 +235,7 @@ module source_engine
   logic [3:0] slot_idx;
   logic       issue;
   slot_t      slot_q;
+  blk_t       issue_blk;
 
   logic any_active;
 
@@ -240,6 +249,7 @@ module source_engine
   end
 
   assign slot_pick  = round_robin(slot_ready, slot_last_pick);
+  assign issue_blk  = block_of(advance(slot_q.ptr, 13'd1));
   assign slot_idx   = index_of(slot_pick);
   assign issue      = |slot_ready && !walker_read && !grant_cycle && !flushing;
   assign slot_q     = slot_ram[slot_idx];
@@ -247,7 +257,7 @@ module source_engine
   // abort one running slot per cycle while the buffer is in reset
   mask_t abort_pick;
   logic  abort_now;
-  assign abort_pick = round_robin(slot_ready, 4'(NQ - 1));
+  assign abort_pick = first_set(slot_ready);
   assign abort_now  = flushing && |slot_ready && !grant_cycle;
 
   always_comb begin
@@ -315,16 +325,17 @@ module source_engine
   end
 
   // an entry is free once word 2 has taken its time stamp
-  assign free_now = (out.valid && !out.header && !out.cut && out.kind == 2'd2) ||
-                    (grant_cycle && grant_mask == '0);
-  assign free_id  = (grant_cycle && grant_mask == '0) ? grant_entry : out.entry;
+  assign free_stamped = out.valid && !out.header && !out.cut && out.kind == 2'd2;
+  assign free_dropped = grant_cycle && grant_mask == '0;
 
   //--------------------------------------------------------------------------
   // request selection: pick a queue, then check that its head is at the head
   // of every queue it waits in
   mask_t      popping;
   mask_t      not_ready;
-  mask_t      free_ish;
+  mask_t      not_free;
+  mask_t      busy_seen;
+  mask_t      up_seen;
   mask_t      head_ok;
   mask_t      cand;
   logic       sel_valid;
@@ -342,35 +353,43 @@ module source_engine
   assign popping = grant_cycle ? grant_orig : '0;
 
   for (genvar d = 0; d < NQ; d++) begin : g_cand
-    assign free_ish[d] = ~|(q_mask[d][0] & dest_up & dest_busy);
     assign head_ok[d]  = q_nonempty[d] && !not_ready[d] && !popping[d];
   end
-  assign cand = head_ok & free_ish;
+  assign cand = head_ok & ~not_free;
+
+  // every PROBE cycles look at the next queue whatever its state, so a
+  // multicast waiting on busy destinations is seen and starts to age
+  logic       probe;
+  mask_t      rr_req;
+  logic [3:0] rr_pick;
+
+  assign probe   = probe_count == 2'(PROBE - 1) && |(q_nonempty & ~popping);
+  assign rr_req  = probe ? q_nonempty & ~popping : cand;
+  assign rr_pick = index_of(round_robin(rr_req, probe ? probe_ptr : sel_q));
 
   always_comb begin
     sel_next       = sel_q;
     sel_next_valid = 1'b0;
     if (aged) begin
       sel_next       = aging_q;
-      sel_next_valid = !popping[aging_q];
-    end else if (probe_count == 2'(PROBE - 1) && |(q_nonempty & ~popping)) begin
-      sel_next       = index_of(round_robin(q_nonempty & ~popping, probe_ptr));
-      sel_next_valid = 1'b1;
-    end else if (sel_valid && cand[sel_q]) begin
-      sel_next_valid = 1'b1;
-    end else if (|cand) begin
-      sel_next       = index_of(round_robin(cand, sel_q));
+      sel_next_valid = q_nonempty[aging_q] && !popping[aging_q];
+    end else if (probe || !(sel_valid && cand[sel_q])) begin
+      sel_next       = rr_pick;
+      sel_next_valid = |rr_req;
+    end else begin
       sel_next_valid = 1'b1;
     end
   end
 
   mask_t      sel_mask;
+  logic       sel_free;
   logic       sel_ready;
   logic       sel_multi;
   mask_t      same_head;
 
   assign sel_entry = q_entry[sel_q][0];
-  assign sel_mask  = q_mask[sel_q][0];
+  assign sel_mask  = desc_q.mask;
+  assign sel_free  = ~|(sel_mask & dest_up & dest_busy);
   assign sel_multi = |(sel_mask & (sel_mask - 1'b1));
 
   for (genvar d = 0; d < NQ; d++) begin : g_same
@@ -440,8 +459,6 @@ module source_engine
         q_count[d]     <= '0;
         q_entry[d][0]  <= '0;
         q_entry[d][1]  <= '0;
-        q_mask[d][0]   <= '0;
-        q_mask[d][1]   <= '0;
         q_blk[d][0]    <= '0;
         q_blk[d][1]    <= '0;
         slot_active[d] <= 1'b0;
@@ -475,6 +492,9 @@ module source_engine
       w_looked       <= 1'b0;
       release_q      <= '0;
       not_ready      <= '0;
+      not_free       <= '0;
+      busy_seen      <= '0;
+      up_seen        <= '0;
       sel_valid      <= 1'b0;
       sel_q          <= '0;
       probe_count    <= '0;
@@ -488,7 +508,6 @@ module source_engine
       req_mask       <= '0;
       req_words      <= '0;
       req_aged       <= 1'b0;
-      req_queue      <= '0;
       req_entry      <= '0;
       cnt_event      <= '0;
     end else begin
@@ -496,24 +515,9 @@ module source_engine
 
       // grant: pop the packet from all its queues and start its slot
       if (grant_cycle) begin
-        for (int d = 0; d < NQ; d++) begin
-          if (grant_orig[d]) begin
-            q_entry[d][0] <= q_entry[d][1];
-            q_mask[d][0]  <= q_mask[d][1];
-            q_blk[d][0]   <= q_blk[d][1];
-            q_count[d]    <= q_count[d] - 2'd1;
-          end
-        end
         not_ready <= '0;
         if (|blocked) rescan_wanted <= 1'b1;
-        if (aging && grant_entry == aging_entry) begin
-          aging <= 1'b0;
-          aged  <= 1'b0;
-        end
         if (grant_mask != '0) begin
-          slot_active[grant_tag] <= 1'b1;
-          slot_mask[grant_tag]   <= grant_mask;
-          slot_blk[grant_tag]    <= block_of(desc_q.start);
           cnt_event[EV_GRANT]    <= 1'b1;
         end else begin
           cnt_event[EV_NO_DEST]  <= 1'b1;
@@ -521,39 +525,49 @@ module source_engine
         if (|(grant_orig & ~grant_mask)) cnt_event[EV_DEST_DOWN] <= 1'b1;
       end
 
-      // word issue
-      if (issue) begin
-        slot_last_pick <= slot_idx;
-        slot_blk[slot_idx] <= block_of(advance(slot_q.ptr, 13'd1));
-        if (slot_q.rem == WORDS_BITS'(1)) slot_active[slot_idx] <= 1'b0;
-      end
-      if (abort_now) begin
-        slot_active[index_of(abort_pick)] <= 1'b0;
-        cnt_event[EV_ABORT]               <= 1'b1;
+      // slots: started by a grant, moved by a word, ended by the last word
+      // or an abort
+      if (issue) slot_last_pick <= slot_idx;
+      if (abort_now) cnt_event[EV_ABORT] <= 1'b1;
+      for (int d = 0; d < NQ; d++) begin
+        if (grant_start[d]) begin
+          slot_active[d] <= 1'b1;
+          slot_mask[d]   <= grant_mask;
+          slot_blk[d]    <= block_of(desc_q.start);
+        end else if (issue && slot_pick[d]) begin
+          slot_blk[d] <= issue_blk;
+          if (slot_q.rem == WORDS_BITS'(1)) slot_active[d] <= 1'b0;
+        end else if (abort_now && abort_pick[d]) begin
+          slot_active[d] <= 1'b0;
+        end
       end
 
       // entries
-      if (free_now) entry_used[free_id] <= 1'b0;
-      if (insert)   entry_used[insert_entry] <= 1'b1;
-      if (free_now && |blocked) rescan_wanted <= 1'b1;
+      for (int i = 0; i < NE; i++) begin
+        if ((free_stamped && out.entry == entry_t'(i)) || (free_dropped && grant_entry == entry_t'(i)))
+          entry_used[i] <= 1'b0;
+        if (insert && insert_entry == entry_t'(i))
+          entry_used[i] <= 1'b1;
+      end
+      if ((free_stamped || free_dropped) && |blocked) rescan_wanted <= 1'b1;
 
-      // queue pushes; a push and a pop on one queue in the same cycle are merged
-      if (insert) begin
-        for (int d = 0; d < NQ; d++) begin
-          if (insert_mask[d]) begin
-            if (q_count[d] == 2'd0 || (q_count[d] == 2'd1 && popping[d])) begin
-              q_entry[d][0] <= insert_entry;
-              q_mask[d][0]  <= insert_mask;
-              q_blk[d][0]   <= block_of(w_x);
-              not_ready[d]  <= 1'b0;
-            end else begin
-              q_entry[d][1] <= insert_entry;
-              q_mask[d][1]  <= insert_mask;
-              q_blk[d][1]   <= block_of(w_x);
-            end
-            q_count[d] <= q_count[d] + 2'd1 - 2'(popping[d]);
-          end
+      // queues; a push and a pop on one queue in the same cycle are merged
+      for (int d = 0; d < NQ; d++) begin
+        logic push;
+        push = insert && insert_mask[d];
+        if (popping[d] && q_count[d] == 2'd2) begin
+          q_entry[d][0] <= q_entry[d][1];
+          q_blk[d][0]   <= q_blk[d][1];
+        end else if (push && (q_count[d] == 2'd0 || popping[d])) begin
+          q_entry[d][0] <= insert_entry;
+          q_blk[d][0]   <= block_of(w_x);
         end
+        if (push && (q_count[d] == 2'd2 || (q_count[d] == 2'd1 && !popping[d]))) begin
+          q_entry[d][1] <= insert_entry;
+          q_blk[d][1]   <= block_of(w_x);
+        end
+        q_count[d] <= q_count[d] + 2'(push) - 2'(popping[d]);
+        if (push && (q_count[d] == 2'd0 || (q_count[d] == 2'd1 && popping[d]))) not_ready[d] <= 1'b0;
       end
 
       // request stage
@@ -562,16 +576,25 @@ module source_engine
       sel_q     <= sel_next;
       sel_valid <= sel_next_valid && live && !grant_cycle;
 
-      req_valid <= sel_valid && sel_ready && live && !grant_cycle;
+      req_valid <= sel_valid && sel_ready && (sel_free || aged) && live && !grant_cycle;
       req_mask  <= sel_mask;
       req_words <= desc_q.words;
-      req_queue <= sel_q;
       req_entry <= sel_entry;
       req_aged  <= aged && sel_q == aging_q;
       if (sel_valid && !grant_cycle && !sel_ready) not_ready[sel_q] <= 1'b1;
 
-      // ageing of one ready multicast at a time
-      if (!aging && sel_valid && !grant_cycle && sel_ready && sel_multi && live) begin
+      // heads found waiting on a busy destination are passed over until a
+      // destination frees or a port changes state
+      busy_seen <= dest_busy;
+      up_seen   <= dest_up;
+      if (|(busy_seen & ~dest_busy) || up_seen != dest_up) not_free <= '0;
+      else if (sel_valid && !grant_cycle && sel_ready && !sel_free) not_free[sel_q] <= 1'b1;
+
+      // ageing of one ready multicast at a time, until it is granted
+      if (grant_cycle && aging && grant_entry == aging_entry) begin
+        aging <= 1'b0;
+        aged  <= 1'b0;
+      end else if (!aging && sel_valid && !grant_cycle && sel_ready && sel_multi && live) begin
         aging       <= 1'b1;
         aging_q     <= sel_q;
         aging_entry <= sel_entry;
@@ -728,7 +751,7 @@ module source_engine
   // memories
   always_ff @(posedge clk) begin
     if (insert) begin
-      desc_ram[insert_entry] <= '{start: w_x, words: w_words, count: w_len[1:0]};
+      desc_ram[insert_entry] <= '{start: w_x, words: w_words, count: w_len[1:0], mask: d_mask};
       time_ram[insert_entry] <= {time_seconds[5:0], time_ticks};
     end
     if (grant_cycle && grant_mask != '0)

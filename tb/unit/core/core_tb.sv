@@ -232,10 +232,17 @@ module core_tb;
   end
 
   logic [NP-1:0] src_flushing;
+  logic [NP-1:0] src_entries;
+
+  function automatic int dut_entries(input int p);
+    return int'(src_entries[p]);
+  endfunction
 
   for (genvar p = 0; p < NP; p++) begin : g_rd
     assign ib_rd_word[p]   = rd_pipe[p][2];
     assign src_flushing[p] = dut.g_source[p].engine.flushing;
+    assign src_entries[p]  = |dut.g_source[p].engine.entry_used || |dut.g_source[p].engine.blocked ||
+                             dut.g_source[p].engine.any_active;
   end
 
   // reset one ingress buffer as a unit: not ready, then empty on both sides
@@ -401,7 +408,7 @@ module core_tb;
 
   always @(posedge clk) begin
     if (!rst) begin
-      if ((dut.sched.gm_now & dut.sched.busy) != '0)
+      if ((dut.sched.gm_next & dut.sched.busy) != '0)
         fail("a busy destination was granted again");
       if ((dut.sched.xb_load & dut.xbar.active) != '0)
         fail("a destination was set up while a transfer still runs through it");
@@ -412,7 +419,7 @@ module core_tb;
         if (trace) $display("@%0d grant source %0d mask %h", cycle, index_of(dut.sched.gq), dut.sched.gm_now);
       end
       if (trace) for (int p = 0; p < NP; p++) if (cnt_event_core[p] != 0) $display("@%0d events %0d: %b", cycle, p, cnt_event_core[p]);
-      if (dut.sched.fallback && |dut.sched.gsel) fallbacks++;
+      if (dut.sched.fallback) fallbacks++;
       if (dut.sched.res_valid) reserved_cyc++;
     end
   end
@@ -431,18 +438,18 @@ module core_tb;
                  dut.g_source[p].engine.d_insert, dut.g_source[p].engine.d_skip);
     always @(posedge clk) begin
       if (!rst && dut.grant[p]) begin
-        automatic int gqi = int'(dut.grant_queue[p]);
-        if (dut.g_source[p].engine.q_count[gqi] == 0 ||
-            dut.g_source[p].engine.q_entry[gqi][0] != dut.grant_entry[p])
-          fail($sformatf("source %0d granted a packet that is not its queue head", p));
         if (dut.grant_mask[p] != '0 &&
             dut.g_source[p].engine.slot_active[lowest(dut.grant_mask[p])])
           fail($sformatf("source %0d granted into a running slot", p));
+        if (dut.g_source[p].engine.grant_orig == '0)
+          fail($sformatf("source %0d granted an entry without destinations", p));
         for (int d = 0; d < NP; d++)
-          if (dut.g_source[p].engine.q_mask[gqi][0][d] &&
+          if (dut.g_source[p].engine.grant_orig[d] &&
               (dut.g_source[p].engine.q_count[d] == 0 ||
                dut.g_source[p].engine.q_entry[d][0] != dut.grant_entry[p]))
-            fail($sformatf("source %0d granted a multicast that is not at the head of queue %0d", p, d));
+            fail($sformatf("source %0d granted a packet that is not at the head of queue %0d", p, d));
+        if ((dut.grant_mask[p] & ~dut.g_source[p].engine.grant_orig) != '0)
+          fail($sformatf("source %0d granted destinations outside its route", p));
       end
     end
   end
@@ -495,6 +502,10 @@ module core_tb;
   endtask
 
   task automatic check_all_delivered();
+    for (int s = 0; s < NP; s++) begin
+      if (used(s) != 0) fail($sformatf("source %0d still holds %0d words", s, used(s)));
+      if (dut_entries(s) != 0) fail($sformatf("source %0d left header entries in use", s));
+    end
     for (int s = 0; s < NP; s++)
       for (int d = 0; d < NP; d++)
         if (!lossy[s] && exp_wr[s][d] > exp_rd[s][d])
@@ -557,29 +568,34 @@ module core_tb;
     check_all_delivered();
   endtask
 
-  // a multicast for two links against a stream of long packets on one and
-  // short packets from three sources on the other; with +noage the ageing
-  // is forced off to show the starvation that the reservation ends
+  // a multicast for two links, each kept busy by its own stream of long
+  // packets half a period out of phase, plus short packets slipped in on
+  // one of them; with +noage the ageing is forced off and the multicast
+  // must starve until the streams end, which shows the case is real
   task automatic test_aged();
     int q, w;
-    rate[1] = 0;
-    for (int s = 3; s <= 7; s++) rate[s] = 0;
-    drain[5] = 1;
-    for (int k = 0; k < 60; k++) void'(send(1, rid_for(13'h0010), 1500));
-    for (int k = 0; k < 1500; k++)
-      for (int s = 6; s <= 8; s++) void'(send(s, rid_for(13'h0020), $urandom_range(16, 64)));
-    repeat (3000) @(posedge clk);
+    drain[4] = 4;
+    drain[5] = 4;
+    rate[1]  = 0;
+    rate[2]  = 0;
+    rate[3]  = 0;
+    for (int k = 0; k < 60; k++) void'(send(1, rid_for(13'h0010), 800));
+    repeat (400) @(posedge clk);
+    for (int k = 0; k < 60; k++) void'(send(2, rid_for(13'h0020), 800));
+    for (int k = 0; k < 400; k++) void'(send(3, rid_for(13'h0020), $urandom_range(16, 64)));
+    repeat (4000) @(posedge clk);
     q = send(0, rid_for(13'h0030), 256);
-    while (pk_first[0][q] < 0 && cycle < 300_000) @(posedge clk);
+    while (pk_first[0][q] < 0 && cycle < 200_000) @(posedge clk);
     w = int'(pk_first[0][q] - pk_commit[0][q]);
     if (pk_first[0][q] < 0) w = int'(cycle - pk_commit[0][q]);
-    $display("aged: multicast %s %0d cycles after its commit (age limit %0d), reservation held %0d cycles",
+    $display("aged: multicast %s after %0d cycles (age limit %0d), reservation held %0d cycles",
              (pk_first[0][q] < 0) ? "still waiting" : "started", w, AGE, reserved_cyc);
     if (noage) begin
-      if (pk_first[0][q] >= 0 && w < 4 * AGE)
+      if (pk_first[0][q] >= 0 && w < 10 * AGE)
         fail("without ageing the multicast was not starved, so this case proves nothing");
     end else begin
       if (pk_first[0][q] < 0 || w > AGE + 2500) fail($sformatf("multicast waited %0d cycles", w));
+      if (reserved_cyc == 0) fail("the multicast never reserved its destinations");
     end
     run_until_drained(4_000_000);
     check_all_delivered();

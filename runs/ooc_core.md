@@ -1,0 +1,49 @@
+# Scheduler and crossbar, out of context
+
+The scheduler and the crossbar were each synthesized alone (`read_slang`, `synth_ecp5 -nowidelut`) and placed and routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 120`, four seeds side by side (`make ooc-core`). Each unit sits in a harness that registers every input and output, as the core does around it, so its own paths run from flip-flop to flip-flop. The target is 120 MHz, a third above the 90 MHz core clock, because the full device takes about that much back.
+
+## Result
+
+| Unit | LUT4 | TRELLIS_FF | CCU2C | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|
+| Scheduler | 5,697 | 5,242 | 378 | 124.69 MHz | 125.87 MHz | 121.77 MHz | 128.32 MHz |
+| Crossbar | 5,079 | 2,439 | 0 | 218.34 MHz | 221.58 MHz | 225.02 MHz | 217.77 MHz |
+
+Both units meet 120 MHz on every seed. The flip-flop counts include the harness registers, about 900 for the scheduler and 550 for the crossbar. The harness adds no LUTs.
+
+The worst scheduler paths on the four seeds end at the busy vector or at the stage registers:
+
+```
+Info: Critical path report for clock 'clk' (posedge -> posedge):
+Info:   clk-to-q  0.40  0.40 Source ... safe set register
+Info:      logic  0.18  4.16 Source unit.gsel_LUT4_Z_4.F
+Info:      logic  0.18  7.19 Source unit.gm_next_LUT4_Z_3.F
+Info:      setup  0.00  8.02 Source unit.busy_TRELLIS_FF_Q_1.DI
+Info: 1.84 ns logic, 6.18 ns routing
+Info: Max frequency for clock 'clk': 124.69 MHz (PASS at 120.00 MHz)
+```
+
+Seed 1 runs from the safe set through the final pick and the granted mask into the busy vector (8 LUTs). Seed 2 runs from the last grant through the rotation thermometer into the final-pick priority matrix (9 LUTs). Seeds 3 and 4 are the same two paths. Routing is three quarters of every path, at 0.6 to 0.8 ns per LUT, so the depth that fits 8.3 ns is about eight LUTs.
+
+## How the loop got there
+
+The first scheduler kept the all-free check, the per-destination picks and the final pick in one cycle. Yosys maps through ABC with a unit delay per LUT and no routing, so it chains wide ORs freely, and every path that was ten LUTs on paper came out longer. Each row below is one run on seeds 1 and 2 (more where noted).
+
+| Step | Change | Seed 1 | Seed 2 | LUT4 |
+|---|---|---|---|---|
+| 1 | Picks registered ahead, reservation minimum and maximum found by a loop over the set | 48.72 MHz | 46.92 MHz | 4,532 |
+| 2 | Minimum and maximum as a five-stage tree | 104.21 MHz | 99.69 MHz | 5,112 |
+| 3 | Final pointer registered from the last grant | 105.93 MHz | 104.67 MHz | 5,322 |
+| 4 | Picks split over two stages | 98.90 MHz | 100.68 MHz | 5,421 |
+| 5 | Busy vector set straight from the loop (granted mask after the pick) | 94.68 MHz | 89.41 MHz | 5,488 |
+| 6 | Granted mask built per destination beside the pick, three seeds | 97.30 MHz | 103.71 MHz | 5,618 |
+| 7 | Safe set: the loop keeps only the final pick, three seeds | 112.70 MHz | 118.95 MHz | 5,573 |
+| 8 | Picks over stages P and C, four seeds (the result above) | 124.69 MHz | 125.87 MHz | 5,697 |
+
+Step 1 failed on the reservation's smallest-free-space search, which compared the thirteen destinations one after another in a single cycle. In steps 2 to 6 the path was always the grant loop or the exclusion of the last grant from requests already in the pipeline: a multiplexer picking the granted mask by the one-hot grant, and then a 13-bit AND-OR against each request, ten to twelve LUTs once mapped. Moving the multiplexer around (steps 5 and 6) only moved the path.
+
+Step 7 changed the loop. Every cycle the winners in stage D that are all-free against the busy vector, which already holds last cycle's grant, and that overlap no member of the current safe set, form the next safe set. The final pick grants one member per cycle. The overlap test against the grant being made now is thus done against every member that could be granted, one cycle ahead, and the loop holds only the pick. A new winner that overlaps a member which is not granted waits one cycle. Step 8 registered the per-destination request vectors before the picks, so no stage holds more than about eight LUTs.
+
+## Unchecked
+
+The source engines were not timed out of context. The whole core (thirteen source engines, scheduler and crossbar) was synthesized once at an earlier revision, at 54,367 LUT4, 506 TRELLIS_DPR16X4 and 25,532 TRELLIS_FF, and no place and route of the core or the full device was run. The scheduler's 5,697 LUTs are nearly twice the 3,000 of the unit estimate.
