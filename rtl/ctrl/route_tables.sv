@@ -77,6 +77,32 @@ module route_tables (
   logic [3:0]  mac_busy;
   logic [1:0]  mac_pointer;
 
+  logic        pick_issue;
+  logic        pick_is_reg;
+  logic [1:0]  pick_client;
+  logic [10:0] pick_index;
+
+  always_comb begin
+    pick_issue  = 1'b0;
+    pick_is_reg = 1'b0;
+    pick_client = '0;
+    pick_index  = route_reg_index;
+    if (route_reg_pending) begin
+      pick_issue  = 1'b1;
+      pick_is_reg = 1'b1;
+    end else begin
+      for (int k = 0; k < 4; k++) begin
+        automatic logic [1:0] e = mac_pointer + 2'(k);
+        if (!pick_issue && mac_req[e] && !mac_busy[e]) begin
+          pick_issue  = 1'b1;
+          pick_client = e;
+          pick_index  = mac_rid[e];
+        end
+      end
+    end
+  end
+
+  // the port B operation of this cycle, registered after the pick
   logic        b_issue;
   logic        b_is_reg;
   logic [1:0]  b_client;
@@ -84,26 +110,21 @@ module route_tables (
   logic [10:0] b_index;
   logic [17:0] b_wdata;
 
-  always_comb begin
-    b_issue  = 1'b0;
-    b_is_reg = 1'b0;
-    b_client = '0;
-    b_write  = 1'b0;
-    b_index  = route_reg_index;
-    b_wdata  = route_reg_data;
-    if (route_reg_pending) begin
-      b_issue  = 1'b1;
-      b_is_reg = 1'b1;
-      b_write  = route_reg_write;
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      b_issue  <= 1'b0;
+      b_is_reg <= 1'b0;
+      b_client <= '0;
+      b_write  <= 1'b0;
+      b_index  <= '0;
+      b_wdata  <= '0;
     end else begin
-      for (int k = 0; k < 4; k++) begin
-        automatic logic [1:0] e = mac_pointer + 2'(k);
-        if (!b_issue && mac_req[e] && !mac_busy[e]) begin
-          b_issue  = 1'b1;
-          b_client = e;
-          b_index  = mac_rid[e];
-        end
-      end
+      b_issue  <= pick_issue;
+      b_is_reg <= pick_is_reg;
+      b_client <= pick_client;
+      b_write  <= pick_is_reg && route_reg_write;
+      b_index  <= pick_index;
+      b_wdata  <= route_reg_data;
     end
   end
 
@@ -177,9 +198,9 @@ module route_tables (
       route_reg_read_data <= route_b_q;
 
       mac_ack <= '0;
-      if (b_issue && !b_is_reg) begin
-        mac_busy[b_client] <= 1'b1;
-        mac_pointer        <= b_client + 1'b1;
+      if (pick_issue && !pick_is_reg) begin
+        mac_busy[pick_client] <= 1'b1;
+        mac_pointer           <= pick_client + 1'b1;
       end
       if (p2_valid && !p2_is_reg) begin
         mac_ack[p2_client]  <= 1'b1;
@@ -283,10 +304,8 @@ module route_tables (
       apid_read_pipe <= 1'b0;
       apid_read_done <= apid_read_pipe;
 
-      if (route_reg_pending) begin
-        route_reg_pending <= 1'b0;
-        if (route_reg_write) reg_done <= 1'b1;
-      end
+      if (route_reg_pending) route_reg_pending <= 1'b0;
+      if (b_issue && b_is_reg && b_write) reg_done <= 1'b1;
 
       if (reg_strobe && in_route) begin
         route_reg_pending <= 1'b1;
