@@ -23,3 +23,10 @@ The design does not fit. Counted by top-level instance (cells that ABC renamed a
 | resets and clocks | 51 | 18 | 57 | 0 | none |
 
 The core is more than eight times its estimate and alone takes 74% of the device's LUTs. Until it shrinks, `make top-pack` fails on its new utilisation check (added because `--pack-only` packs an oversized design without an error), and a full place and route cannot run. The synthesis time is also past the twenty minutes that a CI landing aims at. Block RAM use (189 of 208) matches the plan's 190 within one block.
+
+A second run on commit aaecf0f, after the link and Ethernet timing fixes, took 1,446 s to synthesize and still fails `make top-pack`:
+
+| Commit | Total LUT4s | TRELLIS_COMB | DFFs | DP16KD | Core LUT4 + CCU2C | Links | Ethernet | Control |
+|---|---|---|---|---|---|---|---|---|
+| 6206c63 | 116,936 (139%) | 124,268 (148%) | 52,187 | 189 | 61,916 + 3,042 | 14,524 + 1,739 | 9,482 + 920 | 10,130 + 1,362 |
+| aaecf0f | 118,932 (142%) | 126,152 (150%) | 54,677 | 189 | 64,661 + 3,201 | 16,616 + 1,726 | 8,948 + 952 | 8,396 + 1,252 |
