@@ -75,3 +75,18 @@ tb-head-%:
 	rm -rf $(HEAD_DIR) && mkdir -p $(HEAD_DIR)
 	git archive HEAD | tar -x -C $(HEAD_DIR)
 	$(MAKE) -C $(HEAD_DIR) BUILD=$(abspath $(VERIF_DIR))/head_build $*
+
+# line coverage of the RTL by the CI set: an instrumented build, one data file per test, merged
+TB_COV_DIR := $(VERIF_DIR)/top_cov
+$(TB_COV_DIR)/Vrimini_top: tb/top/public.vlt $(RTL_FILES) $(SIM_FILES) $(TB_SOURCES) $(wildcard tb/top/*.h) $(REFMODEL)
+	mkdir -p $(TB_COV_DIR)
+	rm -f $@
+	verilator $(subst $(TB_DIR),$(TB_COV_DIR),$(TB_VFLAGS)) --coverage-line \
+	  tb/top/public.vlt $(SIM_FILES) $(RTL_FILES) $(abspath $(TB_SOURCES)) > $(TB_COV_DIR)/build.log 2>&1 \
+	  || { tail -40 $(TB_COV_DIR)/build.log; exit 1; }
+
+tb-coverage: $(TB_COV_DIR)/Vrimini_top
+	rm -rf $(VERIF_DIR)/coverage && mkdir -p $(VERIF_DIR)/coverage
+	COVERAGE_DIR=$(abspath $(VERIF_DIR))/coverage $(TB_COV_DIR)/Vrimini_top --ci --misses $(TB_MISSES) || true
+	verilator_coverage --write-info $(VERIF_DIR)/coverage/merged.info $(VERIF_DIR)/coverage/*.dat
+	python3 tb/top/coverage_summary.py $(VERIF_DIR)/coverage/merged.info rtl

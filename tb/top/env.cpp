@@ -257,6 +257,15 @@ void Env::accept(int source, const IngressResult& result, bool optional, Time en
 
 void Env::on_observed(int port, const Bytes& image, Time start, Time end) {
   ++observed[port];
+  if (port == probe_port) {
+    // the routing ID sits in the router header on a link and in the space packet header on a UART
+    const uint16_t rid = rimini::is_link(port) ? static_cast<uint16_t>(rimini::get32(image, 0) >> 21)
+                                               : static_cast<uint16_t>((image[4] << 8 | image[5]) & 0x7FF);
+    if (rid == probe_reply_rid) {
+      probe_replies.push_back(ProbeReply{end, image});
+      return;
+    }
+  }
   const rimini::Observation seen = scoreboard.observe(port, image);
   if (seen.verdict != rimini::Verdict::Match) {
     fail(seen.detail);

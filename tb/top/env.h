@@ -99,6 +99,18 @@ class Env {
   void start_level_sampling();
   std::vector<std::pair<std::string, uint64_t>> lowest_free() const;
 
+  // Probe telecommands bypass the model: their replies, told apart by routing ID at one port, are kept
+  // here with their arrival time instead of going to the scoreboard.
+  struct ProbeReply {
+    Time when;
+    Bytes image;
+  };
+  int probe_port = -1;
+  uint16_t probe_reply_rid = 0;
+  std::vector<ProbeReply> probe_replies;
+  void send_untracked_link(int link, const rimini::Packet& packet) { board[link]->send(packet, LinkSendOptions(), 0); }
+  void send_untracked_sc(int sc, const Bytes& bytes) { uart[sc]->send(bytes, 0); }
+
   // register bus through telecommands from spacecraft computer 0
   void reg_write(uint16_t address, const std::vector<uint32_t>& data);
   bool reg_read(uint16_t address, int count, std::vector<uint32_t>& data, Time timeout = 400 * kUs);

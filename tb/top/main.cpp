@@ -7,6 +7,7 @@
 #include <chrono>
 #include <memory>
 #include <cstdio>
+#include <cstdlib>
 #include <cstring>
 #include <fstream>
 #include <map>
@@ -16,6 +17,9 @@
 #include "registry.h"
 #include "setup.h"
 #include "verilated.h"
+#if VM_COVERAGE
+#include "verilated_cov.h"
+#endif
 
 namespace tb {
 std::vector<TopTest>& top_tests() {
@@ -68,6 +72,10 @@ int run_child(const TopTest& test, Env* shared) {
     test.body(*env);
     const int failures = env->failures() - before;
     std::printf("  %d failure(s), %.1f us simulated\n", failures, (env->now() - start) / 1e6);
+#if VM_COVERAGE
+    if (const char* directory = std::getenv("COVERAGE_DIR"))
+      env->context->coveragep()->write((std::string(directory) + "/" + test.name + ".dat").c_str());
+#endif
     std::fflush(stdout);
     _exit(failures == 0 ? 0 : 1);
   }

@@ -221,13 +221,91 @@ void run_with_background(Env& env, Traffic& traffic, Background& background, Tim
   }
 }
 
-void reset_case(Env& env, const ResetCase& reset) {
+// Register probes: small read telecommands, back to back, that reach the domain under reset from a port
+// outside it. The model does not see them. Each gets status 0 with the register's kept or reset value, or
+// status 5 while the domain is in reset, and the first normal one after the reset ends is timed.
+struct ProbePlan {
+  int port;              // where probes enter and replies leave
+  uint16_t address;      // register read in the domain
+  bool value_known;      // a kept table entry whose value the model has
+};
+
+Bytes probe_space(uint16_t address, uint16_t sequence) {
+  rimini::SpaceHeader header;
+  header.apid = rimini::kTelecommandApid;
+  header.sequence_count = sequence;
+  Bytes data{0, 0};
+  rimini::put32(data, rimini::telecommand_word(rimini::tc::kOpRead, 1, address));
+  return rimini::space_packet(header, data);
+}
+
+void setup_probes(Env& env, const ProbePlan& plan) {
+  env.probe_port = plan.port;
+  if (rimini::is_link(plan.port)) {
+    env.probe_reply_rid = 0x7E4;
+    env.reg_write(static_cast<uint16_t>(reg::kRoute + 0x7E4), {1u << plan.port});
+    env.reg_write(static_cast<uint16_t>(reg::kReplyRid + plan.port), {0x7E4});
+    env.flush_writes();
+  } else {
+    env.probe_reply_rid = rimini::kReplyRidRedundant;
+  }
+}
+
+void send_probe(Env& env, const ProbePlan& plan, uint16_t sequence) {
+  const Bytes space = probe_space(plan.address, sequence);
+  if (rimini::is_link(plan.port))
+    env.send_untracked_link(plan.port - kLink0, rimini::make_packet(rimini::kTelecommandRid, 0, space));
+  else
+    env.send_untracked_sc(plan.port - rimini::kPortSc0, rimini::uart_frame(space));
+}
+
+bool probe_idle(Env& env, const ProbePlan& plan) {
+  return rimini::is_link(plan.port) ? env.board[plan.port - kLink0]->queued_frames() < 3
+                                    : env.uart[plan.port - rimini::kPortSc0]->idle();
+}
+
+void check_probes(Env& env, const ProbePlan& plan, Time release_time) {
+  const size_t first = (rimini::is_link(plan.port) ? rimini::kHeaderBytes : 4) + rimini::tc::kPrefixBytes;
+  uint32_t expected = 0;
+  if (plan.value_known) env.model.reg_read(plan.address, expected);
+  int normal = 0, no_response = 0;
+  Time first_after = 0;
+  for (const auto& reply : env.probe_replies) {
+    if (reply.image.size() < first + 4) {
+      env.fail("probe reply without a result");
+      continue;
+    }
+    const uint32_t result = rimini::get32(reply.image, first);
+    const int status = result >> 28;
+    if (status == rimini::tc::kStatusOk) {
+      ++normal;
+      if (reply.image.size() < first + 8) env.fail("probe read with status 0 but no data");
+      else if (plan.value_known && rimini::get32(reply.image, first + 4) != expected)
+        env.fail("probe read returned a value that was never written");
+      if (reply.when > release_time && !first_after) first_after = reply.when;
+    } else if (status == 5) {
+      ++no_response;
+      if (reply.image.size() != first + 4 + (rimini::is_sc(plan.port) ? 2 : 0) && rimini::is_link(plan.port))
+        env.fail("probe with status 5 carried data");
+    } else {
+      env.fail("probe read ended with status " + std::to_string(status));
+    }
+  }
+  char line[160];
+  std::snprintf(line, sizeof line, "probes: %d normal, %d no response; first normal reply %.2f us after the release",
+                normal, no_response, first_after ? (first_after - release_time) / 1e6 : -1.0);
+  env.note(line);
+  if (!first_after) env.fail("no probe completed normally after the reset");
+}
+
+void reset_case(Env& env, const ResetCase& reset, const ProbePlan& plan) {
   Traffic traffic(env);
   Background background;
   start_background(env, traffic, background);
   Flow& probe_eth = traffic.add(1, port_bit(kLink0 + 1), 0);
   Flow& probe_link = traffic.add(kLink0 + 4, port_bit(2), 2);
   traffic.program();
+  setup_probes(env, plan);
   run_with_background(env, traffic, background, 60 * kUs);
 
   // From the reset request on, anything touching the domain may be lost. At the release edge, frames start
@@ -253,14 +331,22 @@ void reset_case(Env& env, const ResetCase& reset) {
   env.config_port = rimini::kPortSc0;
   env.send_telecommand({rimini::telecommand_word(rimini::tc::kOpWrite, 1, reg::kDomainReset), 1u << reset.bit});
   const Time deadline = env.now() + 4000 * kUs;
+  uint16_t sequence = 0;
   while (!released && env.now() < deadline) {
     feed_background(env, traffic, background);
     mark_optional(env, reset.ports);
-    env.run(2 * kUs);
+    if (probe_idle(env, plan)) send_probe(env, plan, sequence++);
+    env.run(200 * kNs);
   }
   if (!released) {
     env.fail(std::string(reset.signal) + " was never released after the reset request");
     return;
+  }
+  // probes go on for a while after the release
+  const Time probe_end = env.now() + (rimini::is_sc(plan.port) ? 300 * kUs : 10 * kUs);
+  while (env.now() < probe_end) {
+    if (probe_idle(env, plan)) send_probe(env, plan, sequence++);
+    env.run(200 * kNs);
   }
   if (reset.bit != reg::kResetCore && !env.run_until([&] { return env.replies_seen() > replies; }, 3000 * kUs))
     env.fail("no reply to the reset telecommand");
@@ -271,9 +357,13 @@ void reset_case(Env& env, const ResetCase& reset) {
 
   // links behind the domain come back, then traffic must be whole again
   if (!wait_links_up(env, 400 * kUs)) return;
+  env.run_until([&] {
+    return rimini::is_link(plan.port) ? env.board[plan.port - kLink0]->queued_frames() == 0 : probe_idle(env, plan);
+  }, 2000 * kUs);
+  env.run(rimini::is_sc(plan.port) ? 500 * kUs : 20 * kUs);
+  check_probes(env, plan, release_time);
   mark_optional(env, reset.ports);
   background.optional = false;
-  env.run(20 * kUs);
   run_with_background(env, traffic, background, 60 * kUs);
   for (int e = 1; e < 4; ++e) traffic.send(probe_eth, 64);
   traffic.send(probe_link, 64);
@@ -288,10 +378,22 @@ constexpr uint16_t kEthPorts = 0x000F;
 constexpr uint16_t kLeftLinks = 0x0070;
 constexpr uint16_t kRightLinks = 0x0380;
 
-void reset_core(Env& env) { reset_case(env, ResetCase{reg::kResetCore, "rst_core", 0x1FFF}); }
-void reset_eth(Env& env) { reset_case(env, ResetCase{reg::kResetEth, "rst_eth", kEthPorts}); }
-void reset_left(Env& env) { reset_case(env, ResetCase{reg::kResetLinkLeft, "rst_lw_l", kLeftLinks}); }
-void reset_right(Env& env) { reset_case(env, ResetCase{reg::kResetLinkRight, "rst_lw_r", kRightLinks}); }
+// The core probe reads a route entry from spacecraft computer 1, because a core reset takes every link down.
+// The Ethernet probe reads a CAM entry, which lives in the Ethernet port, and the link probes read a link
+// status register; both come in on a board link of the other side.
+constexpr uint16_t kCamProbe = reg::kSourceCam + 0x40 + 1;
+void reset_core(Env& env) {
+  reset_case(env, ResetCase{reg::kResetCore, "rst_core", 0x1FFF}, ProbePlan{rimini::kPortSc1, reg::kRoute + 0x7F0, true});
+}
+void reset_eth(Env& env) { reset_case(env, ResetCase{reg::kResetEth, "rst_eth", kEthPorts}, ProbePlan{kLink0 + 5, kCamProbe, true}); }
+void reset_left(Env& env) {
+  reset_case(env, ResetCase{reg::kResetLinkLeft, "rst_lw_l", kLeftLinks},
+             ProbePlan{kLink0 + 5, reg::kPortSettings + kLink0 * 0x40 + reg::kPortLinkStatus, false});
+}
+void reset_right(Env& env) {
+  reset_case(env, ResetCase{reg::kResetLinkRight, "rst_lw_r", kRightLinks},
+             ProbePlan{kLink0 + 0, reg::kPortSettings + (kLink0 + 3) * 0x40 + reg::kPortLinkStatus, false});
+}
 TopTestRegistrar reset_core_test("tb_r5_reset_core", true, 3600, reset_core);
 TopTestRegistrar reset_eth_test("tb_r5_reset_eth", true, 3600, reset_eth);
 TopTestRegistrar reset_left_test("tb_r5_reset_link_left", true, 3600, reset_left);
