@@ -63,6 +63,11 @@ module link_port
 
   logic        enable;
   link_state_t state;
+  logic        link_up;
+  logic        link_down;
+
+  assign link_up   = state == ST_UP;
+  assign link_down = state == ST_DOWN;
 
   // receive clock and capture
   logic       clock_ok;
@@ -119,7 +124,7 @@ module link_port
 
   link_rx_frame #(.PORT(PORT), .AW(IB_AW)) rx_frame (
     .clk_lw(clk_lw), .rst_lw(rst_lw),
-    .pair_valid(pair_valid), .pair(pair), .pair_error(pair_error), .accept(state == ST_UP),
+    .pair_valid(pair_valid), .pair(pair), .pair_error(pair_error), .accept(link_up),
     .ib_wr_valid(ib_wr_valid), .ib_wr_word(ib_wr_word), .ib_wr_commit(ib_wr_commit),
     .ib_wr_header(ib_wr_header), .ib_wr_rollback(ib_wr_rollback),
     .ib_wr_free_words(ib_wr_free_words), .ib_wr_ready(ib_wr_ready),
@@ -186,7 +191,7 @@ module link_port
   link_tx_frame tx_frame (
     .clk_lw(clk_lw), .rst_lw(rst_lw), .request(request), .pair(tx_pair),
     .eb_rd_valid(eb_rd_valid), .eb_rd_word(eb_rd_word[33:0]), .eb_rd_ready(eb_rd_ready),
-    .clear(state == ST_DOWN), .send_frames(state == ST_UP), .discard(state != ST_UP),
+    .clear(link_down), .send_frames(link_up), .discard(!link_up),
     .state(state), .limit(limit), .rx_limit(rx_limit), .charged(charged),
     .waiting_credit(waiting_credit),
     .ev_sent(ev_sent), .ev_discard(ev_discard)
@@ -198,7 +203,7 @@ module link_port
   );
 
   // port up and counter events into the core
-  cdc_sync up_sync (.clk(clk_core), .rst(rst_core), .d(state == ST_UP), .q(port_up));
+  cdc_sync up_sync (.clk(clk_core), .rst(rst_core), .d(link_up), .q(port_up));
 
   logic [7:0] events;
   assign events = {ev_down, ev_discard, ev_no_room, ev_frame_error, ev_length_error,
@@ -246,7 +251,7 @@ module link_port
       if (rb_read) begin
         case (rb_addr)
           6'h00: rb_rdata <= {31'b0, enable};
-          6'h08: rb_rdata <= {21'b0, down_cause, 1'b0, state == ST_UP, deskewed, clock_ok, cw_state, state};
+          6'h08: rb_rdata <= {21'b0, down_cause, 1'b0, link_up, deskewed, clock_ok, cw_state, state};
           6'h09: rb_rdata <= {8'b0, rx_limit - 8'(IB_WORDS / 64), charged, credit_left};
           default: rb_rdata <= '0;
         endcase

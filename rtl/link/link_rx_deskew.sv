@@ -89,7 +89,8 @@ module link_rx_deskew
       deskewed    <= 1'b0;
       slip        <= 1'b0;
       codes_valid <= 1'b0;
-      codes       <= '{default: '0};
+      codes[0]    <= '0;
+      codes[1]    <= '0;
     end else begin
       // one lane alone for too long is given up, registered one cycle ahead
       if (both || head_valid == 2'b00 || give_up) waited <= '0;
@@ -101,7 +102,10 @@ module link_rx_deskew
       slip <= deskewed && ((both && one_comma) || abandon);
 
       codes_valid <= emit;
-      if (emit) codes <= head;
+      if (emit) begin
+        codes[0] <= head[0];
+        codes[1] <= head[1];
+      end
     end
   end
 

@@ -114,7 +114,8 @@ module link_state
       fault_seen  <= CAUSE_NONE;
     end else begin
       ev_down    <= 1'b0;
-      fault_seen <= (state == ST_DOWN) ? CAUSE_NONE : fault;
+      if (state == ST_DOWN) fault_seen <= CAUSE_NONE;
+      else                  fault_seen <= fault;
 
       if (buffers_ready)           not_ready <= '0;
       else if (not_ready != 3'd7)  not_ready <= not_ready + 3'd1;

@@ -33,11 +33,11 @@ module link_tx_frame
   } tx_state_t;
 
   function automatic sym_pair_t control(input logic [7:0] code);
-    return '{k1: 1'b1, d1: code, k0: 1'b1, d0: code};
+    return {1'b1, code, 1'b1, code};
   endfunction
 
   function automatic sym_pair_t data(input logic [15:0] bytes);
-    return '{k1: 1'b0, d1: bytes[7:0], k0: 1'b0, d0: bytes[15:8]};
+    return {1'b0, bytes[7:0], 1'b0, bytes[15:8]};
   endfunction
 
   tx_state_t   st;
@@ -116,8 +116,7 @@ module link_tx_frame
 
   // credit word for this symbol time
   credit_word_t cw_next;
-  assign cw_next = '{charged: ended, limit: rx_limit, state: state, zero: 6'b0,
-                     check: crc8_bytes({ended, rx_limit, state, 6'b0})};
+  assign cw_next = {ended, rx_limit, state, 6'b0, crc8_bytes({ended, rx_limit, state, 6'b0})};
 
   // head words: frame words, stray words between frames, everything while discarding
   logic word_ok;
@@ -226,7 +225,8 @@ module link_tx_frame
 
           S_DATA_LOW: begin
             pair <= data(low_half);
-            st   <= last_word ? S_CRC_HIGH : S_DATA_HIGH;
+            if (last_word) st <= S_CRC_HIGH;
+            else           st <= S_DATA_HIGH;
           end
 
           S_CRC_HIGH: begin
