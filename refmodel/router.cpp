@@ -421,6 +421,29 @@ void Router::run_telecommand(IngressResult& result, int source, const Packet& pa
   }
 }
 
+IngressResult Router::housekeeping() {
+  Bytes words;
+  Bytes mask;
+  put32(words, 0x484B0000u | housekeeping_count++);
+  mask.insert(mask.end(), 4, 0xFF);
+  for (int n = 0; n < 3 + kNumCounters; ++n) {
+    put32(words, 0);
+    mask.insert(mask.end(), 4, 0x00);
+  }
+  const Packet packet = make_reply(housekeeping_rid, words);
+  counters.add(kPortCtrl, cause::kReplyCommitted);
+  counters.add(kPortCtrl, cause::kHousekeepingSent);
+  IngressResult result = route_packet(kPortCtrl, packet);
+  for (Delivery& delivery : result.deliveries) {
+    const size_t offset = is_eth(delivery.destination) ? kEthHeaderBytes : is_sc(delivery.destination) ? 4 : kHeaderBytes;
+    for (size_t i = 0; i < mask.size(); ++i)
+      if (!mask[i]) delivery.mask[offset + tc::kPrefixBytes + i] = 0;
+    if (is_eth(delivery.destination)) std::fill(delivery.mask.end() - 4, delivery.mask.end(), 0);
+    if (is_sc(delivery.destination)) std::fill(delivery.mask.end() - 2, delivery.mask.end(), 0);
+  }
+  return result;
+}
+
 Packet Router::make_reply(uint16_t rid, const Bytes& results) {
   SpaceHeader header;
   header.type = 0;

@@ -129,6 +129,11 @@ class Router {
   // expected image at an egress
   Delivery make_delivery(int source, int destination, const Packet& packet);
 
+  // one housekeeping packet from the control port, routed like any packet; the time, status and counter
+  // words are masked because they depend on the moment the packet is built
+  IngressResult housekeeping();
+  uint16_t housekeeping_count = 0;
+
   // telecommand executed at the control port; returns the results after the prefix, and sets failed
   // when any command ended with a nonzero status
   Bytes execute_telecommand(const Bytes& payload, Bytes* result_mask, bool& failed);

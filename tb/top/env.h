@@ -111,6 +111,9 @@ class Env {
   void send_untracked_link(int link, const rimini::Packet& packet) { board[link]->send(packet, LinkSendOptions(), 0); }
   void send_untracked_sc(int sc, const Bytes& bytes) { uart[sc]->send(bytes, 0); }
 
+  // the model builds the next housekeeping packet, and the scoreboard expects it
+  void expect_housekeeping() { accept(rimini::kPortCtrl, model.housekeeping(), false, now(), -1); }
+
   // register bus through telecommands from spacecraft computer 0
   void reg_write(uint16_t address, const std::vector<uint32_t>& data);
   bool reg_read(uint16_t address, int count, std::vector<uint32_t>& data, Time timeout = 400 * kUs);

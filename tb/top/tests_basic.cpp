@@ -211,3 +211,38 @@ TopTestRegistrar link_bring_up_test("tb_link_bring_up", true, 900, link_bring_up
 
 }  // namespace
 }  // namespace tb
+
+namespace tb {
+namespace {
+
+namespace reg = rimini::reg;
+
+// Housekeeping every millisecond, routed to Ethernet 1 so that it leaves at once. The first packet leaves
+// one period after the period is written, and three come before the period is set back to 0.
+void housekeeping(Env& env) {
+  const uint16_t rid = 0x7E8;
+  const uint16_t ctrl_block = static_cast<uint16_t>(reg::kPortSettings + rimini::kPortCtrl * reg::kPortStride);
+  env.reg_write(static_cast<uint16_t>(reg::kRoute + rid), {(7u << 13) | port_bit(1)});
+  env.reg_write(ctrl_block + reg::kPortHousekeepingRid, {rid});
+  if (!env.flush_writes()) return;
+  env.reg_write(ctrl_block + reg::kPortHousekeepingPeriod, {1});
+  if (!env.flush_writes()) return;
+  const Time written = env.now();
+  for (int n = 0; n < 3; ++n) env.expect_housekeeping();
+  const uint64_t before = env.observed[1];
+  env.run_until([&] { return env.observed[1] > before; }, 1500 * kUs, 1 * kUs);
+  const double first = (env.now() - written) / 1e9;
+  char line[100];
+  std::snprintf(line, sizeof line, "first housekeeping packet %.3f ms after the period was written", first);
+  env.note(line);
+  if (first < 0.99 || first > 1.05) env.fail("first housekeeping packet not one period after the write");
+  env.run_until([&] { return env.observed[1] >= before + 3; }, 2500 * kUs, 1 * kUs);
+  env.run(200 * kUs);
+  env.reg_write(ctrl_block + reg::kPortHousekeepingPeriod, {0});
+  env.flush_writes();
+  finish(env, 500 * kUs);
+}
+TopTestRegistrar housekeeping_test("tb_housekeeping", false, 3600, housekeeping);
+
+}  // namespace
+}  // namespace tb
