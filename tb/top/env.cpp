@@ -217,10 +217,8 @@ int Env::eth_send(int eth, const Bytes& frame, const RgmiiSend& options, bool op
   pending.bytes = frame;
   pending.optional = optional;
   pending.receive_error = options.error_at >= 0;
-  if (options.cut_after >= 0 && options.cut_after < static_cast<int>(frame.size())) {
-    pending.bytes.resize(options.cut_after);
-    pending.receive_error = true;
-  }
+  // a frame whose carrier drops early is just a shorter frame, caught by its length or its FCS
+  if (options.cut_after >= 0 && options.cut_after < static_cast<int>(frame.size())) pending.bytes.resize(options.cut_after);
   eth_tags_[eth][tag] = pending;
   phy[eth]->tag = tag;
   phy[eth]->send(frame, options);
