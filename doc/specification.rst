@@ -1029,21 +1029,23 @@ Input registers and receive FIFO           125 MHz     6       48
 FCS check, last write and commit           125 MHz     6       48
 Committed pointer into the core            90 MHz      4       44
 Header read, route lookup, queue           90 MHz      20      222
-Eligibility, round robin, grant            90 MHz      3       33
+Request, checks, round-robin picks, grant  90 MHz      8       89
 Buffer read and three crossbar stages      90 MHz      7       78
 Egress FIFO write and pointer crossing     125 MHz     5       40
 End of the current idle frame              125 MHz     10      80
 Encoding, gearing and output               125 MHz     8       64
-Total                                                          657
+Total                                                          713
 =========================================  ==========  ======  ==============
 
 The budget is an allocation for the RTL, to be measured pin to pin by the
 latency tests. A frame starts only at the end of an idle frame, which is four
 symbol times (comma, credit symbol and the two halves of the credit word), so
-the wait for it is at most 80 ns. The total leaves 2.3 us of margin. The
-margin covers the packet sharing its source's read port with another transfer
-(a 15-word packet beside one other transfer takes 30 cycles instead of 15,
-adding 167 ns).
+the wait for it is at most 80 ns. The scheduler takes a request through a
+check stage, two stages of round-robin picks and a safe-set stage before its
+final pick grants it. The total leaves 2.3 us of margin. The margin covers
+the packet sharing its source's read port with another transfer (a 15-word
+packet beside one other transfer takes 30 cycles instead of 15, adding 167
+ns).
 
 The latency holds while the same port sends other packets to other
 destinations, because of the per-destination header queues. It also holds
