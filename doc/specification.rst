@@ -571,14 +571,17 @@ Multicast ageing and reservation
 A multicast is a candidate whose set has two or more destinations. Each
 source ages one multicast at a time, the first one it offers, and its age
 counts from that offer. When the age reaches the age limit of 9,000 core
-cycles (100 us), the multicast is aged, and the oldest aged multicast (on a
-tie, the lowest source port) reserves every destination of its set that is
-up. Only one reservation is held at a time, and it ends when the multicast is
-granted or dropped. The source of an aged multicast goes on offering its
-other candidates in turn, and the reservation stays while it does, so an
-aged multicast never holds back its own source's traffic to destinations
-outside its set. A second multicast of the same source starts its age when
-the first has been granted.
+cycles (100 us), the multicast is aged. The sources with an aged multicast
+take the reservation in round-robin order, and the holder reserves every
+destination of its multicast's set that is up. Each source has at most one
+aged multicast, so an aged multicast waits for at most 12 other reservations
+before it holds its own, as it would if the oldest went first. Only one
+reservation is held at a time, and it ends when the multicast is granted or
+dropped. The source of an aged multicast goes on offering its other
+candidates in turn, and the reservation stays while it does, so an aged
+multicast never holds back its own source's traffic to destinations outside
+its set. A second multicast of the same source starts its age when the first
+has been granted.
 
 A reserved destination that is free admits another packet only when both
 hold:
@@ -657,13 +660,16 @@ control egress has room for the whole packet). So D is free after at most
 2,304 x 13 cycles = 332.8 us, nothing more is admitted, and M is granted
 within the next 13 cycles.
 
-The wait of the oldest aged multicast is therefore at most 100 + 332.8 + 0.2
-= 433 us while its destinations stay up. When each source runs one transfer
-at a time, as in ordinary traffic and the rate tests, the pace is set by the
-destination, and the bound is 100 + 93.3 = 193 us. A multicast that ages
-while k older ones wait is granted within 100 + (k + 1) x 333 us. A
-destination that goes down during the wait leaves the set, and a stalled link
-adds at most its stall limit (40 us) before it goes down.
+The wait of a multicast that holds the reservation is therefore at most 100 +
+332.8 + 0.2 = 433 us while its destinations stay up. When each source runs
+one transfer at a time, as in ordinary traffic and the rate tests, the pace
+is set by the destination, and the bound is 100 + 93.3 = 193 us. A multicast
+that ages while k others hold or wait for the reservation, with k at most 12,
+is granted within 100 + (k + 1) x 333 us, which is 4.4 ms when all twelve are
+ahead of it, or 100 + 13 x 93.3 us = 1.3 ms when each source runs one
+transfer at a time. A destination that goes down during the wait leaves the
+set, and a stalled link adds at most its stall limit (40 us) before it goes
+down.
 
 Model checking
 --------------
