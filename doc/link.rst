@@ -339,8 +339,10 @@ and the two-stage synchronizer of the port-up bit into the core (about
 head packet waited before its credit ran out. The link's own part of the
 flush is the egress FIFO, which the port empties at one word per cycle
 (1,024 words in 8.2 us at most), while the core drops the packets still
-queued for the port. The unit bench does not measure the flush. The whole
-bound is in the specification, in its section on port recovery.
+queued for the port. In the unit bench the egress was empty 3.96 us after
+the port went down, once the packet that the core was still sending had
+arrived and been discarded. The whole bound is in the specification, in its
+section on port recovery.
 
 Figures from the unit bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -354,12 +356,16 @@ Case                                                  Result
 Both ends up after reset                              10.4 us
 Stopped forwarded clock seen by the receiver          0.30 us
 The sender down after the receiver stopped its clock  0.30 us later
+Port-up bit low in the core after going down          0.01 us
+Egress flushed, the packet in flight included         3.96 us
 Rejoin after the clock returned                       30.4 us
 Down after a far-end power loss                       0.28 us
 Rejoin after the far end's power returned             10.4 us
 Framing loss (one lane inverted) seen                 0.2 us
 Credit stall, from the last change of the limit       40.0 us, cause 3
 Longest gap between credit symbols                    251 symbol times
+Core reset of one end in mid-traffic                  down with cause 5, rejoin
+Link word reset of one end in mid-traffic             far end down in 0.14 us
 ====================================================  =========================
 
 The rejoin after the cut clock took 30 us because one end came up first on
