@@ -456,7 +456,9 @@ bool Env::reg_read(uint16_t address, int count, std::vector<uint32_t>& data, Tim
         return false;
       }
       const Bytes& reply = replies_.back();
-      for (size_t at = result_offset(); at + 12 <= reply.size(); at += 12) data.push_back(rimini::get32(reply, at + 8));
+      const size_t groups = std::min<size_t>(126, words.size() - first) / 3;
+      for (size_t g = 0; g < groups && result_offset() + 12 * g + 12 <= reply.size(); ++g)
+        data.push_back(rimini::get32(reply, result_offset() + 12 * g + 8));
     }
     return static_cast<int>(data.size()) == count;
   }

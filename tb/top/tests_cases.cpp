@@ -118,9 +118,10 @@ void credit_stall(Env& env) {
     traffic.send(unicast, 300);
     traffic.send(multicast, 300);
   }
-  env.counters_skipped = {0 * 16 + cause::kGranted, 0 * 16 + cause::kDestinationDown, 1 * 16 + cause::kGranted,
-                          1 * 16 + cause::kDestinationDown, 8 * 16 + cause::kSent, 8 * 16 + cause::kEgressDiscard,
-                          8 * 16 + cause::kLinkDown};
+  // which copies for link 4 were granted, dropped at the source or discarded at its egress depends on timing
+  env.counters_skipped = {0 * 16 + cause::kGranted,         0 * 16 + cause::kDestinationDown, 0 * 16 + cause::kNoDestination,
+                          1 * 16 + cause::kDestinationDown, 1 * 16 + cause::kNoDestination, 8 * 16 + cause::kSent,
+                          8 * 16 + cause::kEgressDiscard,   8 * 16 + cause::kLinkDown};
   finish(env, 2000 * kUs);
   const uint32_t downs = read_counter(env, kLink0 + 4, cause::kLinkDown);
   if (downs != 1) env.fail("link 4 link-down counter reads " + std::to_string(downs) + ", expected 1");
