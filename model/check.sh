@@ -1,7 +1,7 @@
 #!/bin/sh
 # Generate, build and run one Murphi model with rumur.
 #
-#   check.sh MODEL OUTDIR NAME [SETTING=VALUE ...] [--expect "MESSAGE"]
+#   check.sh MODEL OUTDIR NAME [SETTING=VALUE ...] [--expect "MESSAGE"] [--flags "RUMUR OPTIONS"]
 #
 # SETTING=VALUE replaces a constant of the model before generation. With
 # --expect the run passes only if the verifier stops on an error whose text
@@ -11,6 +11,7 @@ set -u
 model=$1 outdir=$2 name=$3
 shift 3
 expect=
+flags=
 limit=${MODEL_TIME_LIMIT:-300}
 threads=${MODEL_THREADS:-0}
 
@@ -20,6 +21,7 @@ cp "$model" "$src" || exit 1
 while [ $# -gt 0 ]; do
   case $1 in
     --expect) expect=$2; shift 2 ;;
+    --flags) flags=$2; shift 2 ;;
     *=*)
       key=${1%%=*} value=${1#*=}
       grep -q "^ *$key: " "$src" || { echo "$name: no constant $key in $model"; exit 1; }
@@ -30,7 +32,7 @@ while [ $# -gt 0 ]; do
 done
 
 # Generate and compile
-rumur --threads "$threads" --set-capacity 2000000000 --output "$outdir/$name.c" "$src" \
+rumur --threads "$threads" --set-capacity 2000000000 $flags --output "$outdir/$name.c" "$src" \
   > "$outdir/$name.gen.log" 2>&1 || { echo "$name: rumur failed"; cat "$outdir/$name.gen.log"; exit 1; }
 cc -std=c11 -O2 -mcx16 -o "$outdir/$name" "$outdir/$name.c" -lpthread \
   > "$outdir/$name.cc.log" 2>&1 || { echo "$name: compile failed"; cat "$outdir/$name.cc.log"; exit 1; }

@@ -1,0 +1,525 @@
+-- Scheduler grant pipeline, cycle by cycle
+--
+-- Each source holds its queued packets in arrival order, which stands for its
+-- per-destination header queues: a packet is a candidate when no older packet
+-- of its source shares a destination with it. Every destination has one
+-- transfer slot. In each cycle the candidates are checked against the busy
+-- vector, with last cycle's grant bypassed into the check because the busy
+-- vector takes it only in the following cycle. Each free destination picks an
+-- eligible source with its own round-robin pointer, a candidate picked by all
+-- its destinations wins, and the final pointer grants one winner. When
+-- candidates are eligible but none wins, the final pointer grants an eligible
+-- one anyway. A multicast that has been a candidate for AGE cycles is aged,
+-- and the oldest aged multicast reserves its destinations. A reserved free
+-- destination admits another packet only when the packet is shorter than the
+-- longest transfer still running on the reserved set. After each cycle at
+-- most one new packet arrives, at any source with room.
+--
+-- Checked: no destination is granted while it still has a transfer, packets
+-- of one source reach each destination in arrival order, and a watched packet
+-- (any one, chosen when it arrives) waits no more than BOUND - 1 cycles as a
+-- candidate. Since any packet may be the watched one, the bound also rules
+-- out deadlock and livelock. BOUND is the smallest value that passes, and
+-- AGE must exceed the longest transfer plus the two cycles from a grant to
+-- the start of its transfer, or a stream of multicasts from one source
+-- starves another source at a shared destination.
+--
+-- Left out: egress room (every transfer runs at full speed, one word per
+-- cycle, so the rule that an admitted packet fits the free egress space is
+-- always met), the request and pick register stages of the implementation
+-- (the grant loop here sees the queues of the same cycle), header reading and
+-- queue overflow with its rescan (a source takes a new packet only while it
+-- holds fewer than SLOTS), drops other than an empty set at the grant, and
+-- the crossbar and buffer release beyond freeing a destination when its
+-- transfer ends. The wait check runs with two sources and two destinations;
+-- three of each did not finish in five minutes even without it.
+
+const
+  NS: 2;                  -- sources
+  ND: 2;                  -- destinations
+  SLOTS: 2;               -- queued packets per source
+  MAXLEN: 3;              -- packet length in cycles
+  AGE: 5;                 -- age limit in cycles
+  BOUND: 19;              -- smallest wait bound that holds
+  DOWNS: 0;               -- port-down events
+  WATCH: true;            -- follow one packet's wait
+  REJOIN: false;          -- a port that went down may come back
+
+  -- Rules that the design rejected
+  SHARED_POINTER: false;  -- one round-robin pointer for every destination
+  ADMIT_IF_FITS: false;   -- reserved destination admits any packet that fits
+  NO_BYPASS: false;       -- last grant not bypassed into the check
+
+type
+  Src: 0..NS-1;
+  Dst: scalarset(ND);
+  Len: 1..MAXLEN;
+  Rem: 0..MAXLEN;
+  Slot: 0..SLOTS-1;
+  Wide: -64..64;
+  Mask: array [Dst] of boolean;
+
+  Packet: record
+    mask: Mask;
+    len: Len;
+    age: 0..AGE;           -- multicast candidates only
+    watched: boolean;      -- ghost
+  end;
+
+  Queue: record
+    count: 0..SLOTS;
+    pkt: array [Slot] of Packet;
+  end;
+
+  Grant: record
+    valid: boolean;
+    mask: Mask;
+    len: Len;
+  end;
+
+  Ref: record
+    valid: boolean;
+    s: Src;
+    k: Slot;
+  end;
+
+var
+  queue: array [Src] of Queue;
+  rem: array [Dst] of Rem;          -- cycles left of the running transfer
+  up: array [Dst] of boolean;
+  ptr: array [Dst] of Src;
+  fptr: Src;
+  last: Grant;                      -- granted last cycle, not yet in rem
+  agedq: array [Src] of Src;        -- aged multicasts in ageing order
+  agedn: 0..NS;
+  watching: boolean;                -- ghost
+  wait: 0..BOUND;                   -- ghost
+  downs: 0..DOWNS;
+  between: boolean;                 -- cycle done, arrivals next
+
+-- Packet helpers
+function count_of(m: Mask): Wide;
+var n: Wide;
+begin
+  n := 0;
+  for d: Dst do if m[d] then n := n + 1; end; end;
+  return n;
+end;
+
+function overlaps(a: Mask; b: Mask): boolean;
+begin
+  return exists d: Dst do a[d] & b[d] end;
+end;
+
+-- Candidate: at the head of every queue it waits in
+function candidate(s: Src; k: Slot): boolean;
+begin
+  if k >= queue[s].count then return false; end;
+  for j := 0 to SLOTS-1 do
+    if j < k then
+      if overlaps(queue[s].pkt[j].mask, queue[s].pkt[k].mask) then return false; end;
+    end;
+  end;
+  return true;
+end;
+
+function effective(s: Src; k: Slot): Mask;
+var m: Mask;
+begin
+  for d: Dst do m[d] := queue[s].pkt[k].mask[d] & up[d]; end;
+  return m;
+end;
+
+function multicast(s: Src; k: Slot): boolean;
+begin
+  return count_of(queue[s].pkt[k].mask) >= 2;
+end;
+
+-- Each source has at most one multicast candidate, because two candidates of
+-- one source have disjoint sets and there are at most three destinations.
+function aged_slot(s: Src): Wide;
+begin
+  for k: Slot do
+    if candidate(s, k) then
+      if multicast(s, k) & queue[s].pkt[k].age = AGE then return k; end;
+    end;
+  end;
+  return -1;
+end;
+
+function busy(d: Dst): boolean;
+begin
+  return rem[d] > 0 | (!NO_BYPASS & last.valid & last.mask[d]);
+end;
+
+-- Reservation of the oldest aged multicast
+function holder(): Ref;
+var r: Ref; k: Wide;
+begin
+  undefine r;
+  r.valid := false;
+  if agedn > 0 then
+    k := aged_slot(agedq[0]);
+    assert k >= 0 "reservation without an aged multicast";
+    r.valid := true;
+    r.s := agedq[0];
+    r.k := k;
+  end;
+  return r;
+end;
+
+function reserved(d: Dst; h: Ref): boolean;
+begin
+  return h.valid & queue[h.s].pkt[h.k].mask[d] & up[d];
+end;
+
+-- Longest transfer still running on the reserved set, in cycles
+function longest(h: Ref): Wide;
+var n: Wide;
+begin
+  n := 0;
+  for d: Dst do
+    if reserved(d, h) then
+      if rem[d] > n then n := rem[d]; end;
+      if last.valid & last.mask[d] & last.len > n then n := last.len; end;
+    end;
+  end;
+  return n;
+end;
+
+function eligible(s: Src; k: Slot; h: Ref): boolean;
+var m: Mask; mine: boolean; admit: boolean;
+begin
+  if !candidate(s, k) then return false; end;
+  m := effective(s, k);
+  if count_of(m) = 0 then return false; end;
+  mine := h.valid & h.s = s & h.k = k;
+  if ADMIT_IF_FITS then
+    admit := true;
+  else
+    admit := h.valid & queue[s].pkt[k].len < longest(h);
+  end;
+  for d: Dst do
+    if m[d] then
+      if busy(d) then return false; end;
+      if reserved(d, h) & !mine & !admit then return false; end;
+    end;
+  end;
+  return true;
+end;
+
+function counting(): boolean;
+begin
+  for s: Src do
+    for k: Slot do
+      if k < queue[s].count then
+        if queue[s].pkt[k].watched then return candidate(s, k); end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- Cyclic order from a pointer
+function order(p: Src; i: Wide): Src;
+begin
+  return (p + i) % NS;
+end;
+
+procedure remove(s: Src; k: Slot);
+begin
+  for j := 0 to SLOTS-2 do
+    if j >= k & j + 1 < queue[s].count then
+      queue[s].pkt[j] := queue[s].pkt[j+1];
+    end;
+  end;
+  queue[s].count := queue[s].count - 1;
+  undefine queue[s].pkt[queue[s].count];
+end;
+
+-- Leaving the queue, by grant or drop
+procedure retire(s: Src; k: Slot);
+var n: Wide;
+begin
+  if queue[s].pkt[k].watched then
+    watching := false;
+    undefine wait;
+  end;
+  if multicast(s, k) & queue[s].pkt[k].age = AGE then
+    n := 0;
+    for i := 0 to NS-1 do
+      if i < agedn then
+        if agedq[i] != s then
+          agedq[n] := agedq[i];
+          n := n + 1;
+        end;
+      end;
+    end;
+    agedn := n;
+    for i := 0 to NS-1 do
+      if i >= agedn then undefine agedq[i]; end;
+    end;
+  end;
+  remove(s, k);
+end;
+
+procedure grant(s: Src; k: Slot);
+var m: Mask;
+begin
+  m := effective(s, k);
+  for j := 0 to SLOTS-1 do
+    if j < k then
+      assert !overlaps(queue[s].pkt[j].mask, queue[s].pkt[k].mask)
+        "packets of one source out of order at a destination";
+    end;
+  end;
+  for d: Dst do
+    if m[d] & !SHARED_POINTER then ptr[d] := (s + 1) % NS; end;
+  end;
+  fptr := (s + 1) % NS;
+  last.valid := true;
+  last.mask := m;
+  last.len := queue[s].pkt[k].len;
+  retire(s, k);
+end;
+
+-- Start
+startstate "empty"
+  for s: Src do
+    queue[s].count := 0;
+    undefine queue[s].pkt;
+    agedq[s] := 0;
+  end;
+  undefine agedq;
+  for d: Dst do
+    rem[d] := 0;
+    up[d] := true;
+    ptr[d] := 0;
+  end;
+  fptr := 0;
+  undefine last;
+  last.valid := false;
+  agedn := 0;
+  watching := false;
+  undefine wait;
+  downs := DOWNS;
+  between := false;
+end;
+
+-- A new header reaches the queues at the end of a cycle
+procedure arrive(s: Src; m: Mask; l: Len; w: boolean);
+var k: Slot;
+begin
+  k := queue[s].count;
+  queue[s].count := k + 1;
+  queue[s].pkt[k].mask := m;
+  queue[s].pkt[k].len := l;
+  queue[s].pkt[k].age := 0;
+  queue[s].pkt[k].watched := w;
+  if w then
+    watching := true;
+    wait := 0;
+  end;
+end;
+
+ruleset d: Dst do
+  rule "port goes down"
+    between & downs > 0 & up[d]
+  ==>
+  begin
+    downs := downs - 1;
+    up[d] := false;
+  end;
+
+  rule "port comes up"
+    between & REJOIN & !up[d]
+  ==>
+  begin
+    up[d] := true;
+  end;
+end;
+
+procedure cycle();
+var
+  h: Ref;
+  ok: array [Src] of array [Slot] of boolean;
+  eff: array [Src] of array [Slot] of Mask;
+  pick: array [Dst] of Ref;
+  any_eligible: boolean;
+  chosen: Ref;
+  p: Src;
+  won: boolean;
+  dropped: boolean;
+  listed: boolean;
+begin
+  h := holder();
+
+  -- eligibility against the busy vector and the reservation
+  any_eligible := false;
+  for s: Src do
+    for j: Slot do
+      ok[s][j] := eligible(s, j, h);
+      if ok[s][j] then
+        eff[s][j] := effective(s, j);
+        any_eligible := true;
+      else
+        undefine eff[s][j];
+      end;
+    end;
+  end;
+
+  -- per-destination picks
+  for d: Dst do
+    undefine pick[d];
+    pick[d].valid := false;
+    for i := 0 to NS-1 do
+      if SHARED_POINTER then p := order(fptr, i); else p := order(ptr[d], i); end;
+      for j: Slot do
+        if !pick[d].valid & ok[p][j] then
+          if eff[p][j][d] then
+            pick[d].valid := true;
+            pick[d].s := p;
+            pick[d].k := j;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  -- final pick among the winners, or any eligible candidate
+  undefine chosen;
+  chosen.valid := false;
+  for i := 0 to NS-1 do
+    p := order(fptr, i);
+    for j: Slot do
+      if !chosen.valid & ok[p][j] then
+        won := true;
+        for d: Dst do
+          if eff[p][j][d] then
+            if !(pick[d].valid & pick[d].s = p & pick[d].k = j) then won := false; end;
+          end;
+        end;
+        if won then
+          chosen.valid := true;
+          chosen.s := p;
+          chosen.k := j;
+        end;
+      end;
+    end;
+  end;
+  if !chosen.valid & any_eligible then
+    for i := 0 to NS-1 do
+      p := order(fptr, i);
+      for j: Slot do
+        if !chosen.valid & ok[p][j] then
+          chosen.valid := true;
+          chosen.s := p;
+          chosen.k := j;
+        end;
+      end;
+    end;
+  end;
+
+  -- last cycle's grant takes its destinations, running transfers move on
+  for d: Dst do
+    if last.valid & last.mask[d] then
+      assert rem[d] = 0 "destination granted to two transfers";
+      rem[d] := last.len;
+    elsif rem[d] > 0 then
+      rem[d] := rem[d] - 1;
+    end;
+  end;
+  undefine last;
+  last.valid := false;
+
+  -- ageing of multicast candidates
+  for s: Src do
+    for j: Slot do
+      if candidate(s, j) then
+        if multicast(s, j) & queue[s].pkt[j].age < AGE then
+          queue[s].pkt[j].age := queue[s].pkt[j].age + 1;
+        end;
+      end;
+    end;
+  end;
+
+  -- grant and drops
+  if chosen.valid then
+    grant(chosen.s, chosen.k);
+  end;
+  for s: Src do
+    dropped := false;
+    for j: Slot do
+      if !dropped & candidate(s, j) then
+        if count_of(effective(s, j)) = 0 then
+          retire(s, j);
+          dropped := true;
+        end;
+      end;
+    end;
+  end;
+
+  -- newly aged multicasts join the reservation order
+  for s: Src do
+    if aged_slot(s) >= 0 then
+      listed := false;
+      for i := 0 to NS-1 do
+        if i < agedn then
+          if agedq[i] = s then listed := true; end;
+        end;
+      end;
+      if !listed then
+        agedq[agedn] := s;
+        agedn := agedn + 1;
+      end;
+    end;
+  end;
+
+  -- watched packet, counted from the cycle in which it is a candidate
+  if watching & counting() then
+    assert wait < BOUND "watched packet waited past the bound";
+    wait := wait + 1;
+  end;
+end;
+
+-- A cycle, then at most one new packet from any source
+rule "cycle"
+  !between
+==>
+begin
+  cycle();
+  between := true;
+end;
+
+rule "no packet arrives"
+  between
+==>
+begin
+  between := false;
+end;
+
+ruleset s: Src; l: Len; w: boolean do
+
+  ruleset a: Dst; b: Dst do
+    rule "packet arrives"
+      between & queue[s].count < SLOTS & (!w | (WATCH & !watching))
+    ==>
+    var m: Mask;
+    begin
+      for d: Dst do m[d] := (d = a) | (d = b); end;
+      arrive(s, m, l, w);
+      between := false;
+    end;
+  end;
+
+  rule "broadcast arrives"
+    ND > 2 & between & queue[s].count < SLOTS & (!w | (WATCH & !watching))
+  ==>
+  var m: Mask;
+  begin
+    for d: Dst do m[d] := true; end;
+    arrive(s, m, l, w);
+    between := false;
+  end;
+
+end;
