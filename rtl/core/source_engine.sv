@@ -294,7 +294,9 @@ module source_engine
   end
 
   //--------------------------------------------------------------------------
-  // words to the crossbar with the header stamped
+  // words to the crossbar with the header stamped. An entry keeps only six
+  // bits of the seconds, and word 1 is rebuilt from the current seconds,
+  // which is exact while a packet waits less than 64 s in the core.
   ret_t        out;
   logic [31:0] stamp;
   logic [31:0] now_seconds;

@@ -269,6 +269,7 @@ module core_tb;
   int  cur_src[NP];
   int  cur_len[NP];
   int  cur_seq[NP];
+  longint cur_start[NP];
   string cur_bad[NP];
   longint cur_time [NP];
   int  aborts [NP];
@@ -328,8 +329,9 @@ module core_tb;
       got[d]     = 1;
       cur_src[d] = int'(w[20:17]);
       cur_len[d] = int'(w[13:0]);
-      cur_seq[d] = -1;
-      cur_bad[d] = "";
+      cur_seq[d]   = -1;
+      cur_start[d] = cycle;
+      cur_bad[d]   = "";
       return;
     end
     if (!in_pkt[d]) begin
@@ -369,9 +371,10 @@ module core_tb;
       fail("packet without payload");
       return;
     end
+    // waits run from the commit to the first word at the egress
     if (pk_first[s][q] < 0) begin
-      pk_first[s][q] = cycle;
-      if (cycle - pk_commit[s][q] > max_wait[s]) max_wait[s] = cycle - pk_commit[s][q];
+      pk_first[s][q] = cur_start[d];
+      if (cur_start[d] - pk_commit[s][q] > max_wait[s]) max_wait[s] = cur_start[d] - pk_commit[s][q];
     end
     if (cur_time[d] < pk_tcommit[s][q] || cur_time[d] > now_time())
       fail($sformatf("egress %0d: time stamp %0d outside %0d..%0d", d, cur_time[d], pk_tcommit[s][q], now_time()));
@@ -555,7 +558,7 @@ module core_tb;
     while (pk_first[0][q] < 0) @(posedge clk);
     w = int'(pk_first[0][q] - pk_commit[0][q]);
     $display("window: behind four packets for a busy link, first word out %0d cycles after the commit", w);
-    if (w > 48) fail($sformatf("idle link waited %0d cycles", w));
+    if (w > 40) fail($sformatf("idle link waited %0d cycles", w));
     // the same with the four packets committed back to back just before it
     rate[0] = 0;
     for (int k = 0; k < 4; k++) void'(send(0, rid_for(13'h0010), 1518));

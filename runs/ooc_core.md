@@ -44,6 +44,19 @@ Step 1 failed on the reservation's smallest-free-space search, which compared th
 
 Step 7 changed the loop. Every cycle the winners in stage D that are all-free against the busy vector, which already holds last cycle's grant, and that overlap no member of the current safe set, form the next safe set. The final pick grants one member per cycle. The overlap test against the grant being made now is thus done against every member that could be granted, one cycle ahead, and the loop holds only the pick. A new winner that overlaps a member which is not granted waits one cycle. Step 8 registered the per-destination request vectors before the picks, so no stage holds more than about eight LUTs.
 
+## Whole core
+
+The whole core (thirteen source engines, scheduler and crossbar) was synthesized alone at this revision (`read_slang`, `synth_ecp5 -nowidelut`, 640 s): 43,925 LUT4, 1,431 CCU2C, 602 TRELLIS_DPR16X4 and 22,206 TRELLIS_FF. A single source engine comes to 2,703 LUT4 with an Ethernet buffer, 2,613 with a link buffer and 2,248 with a 512-word buffer, plus 44 to 47 TRELLIS_DPR16X4 each. An earlier revision, with the header masks in flip-flops, came to 54,367 LUT4.
+
+The source engines are in no unit estimate, and the scheduler's 5,697 LUTs are nearly twice its 3,000. Removing one function at a time from an Ethernet source engine and synthesizing again gives its main costs:
+
+| Function left out | LUT4 saved | FF saved |
+|---|---|---|
+| Rescan rounds of the buffer | 658 | 273 |
+| Release pointer by 64-word blocks | 531 | 351 |
+| Word issue from the transfer slots | 411 | 42 |
+| 16 header entries instead of 32 | 262 | 47 |
+
 ## Unchecked
 
-The source engines were not timed out of context. The whole core (thirteen source engines, scheduler and crossbar) was synthesized once at an earlier revision, at 54,367 LUT4, 506 TRELLIS_DPR16X4 and 25,532 TRELLIS_FF, and no place and route of the core or the full device was run. The scheduler's 5,697 LUTs are nearly twice the 3,000 of the unit estimate.
+The source engines were not timed out of context, and no place and route of the core or of the full device was run at this revision.

@@ -1,0 +1,56 @@
+# Core unit bench
+
+The bench in `tb/unit/core/core_tb.sv` drives the whole core (`make core-unit`, Verilator) with a model of each ingress buffer behind the core read port, a model of each egress buffer's core side with the egress room and free-space timing, and a two-cycle route table. Every packet carries its source, sequence number and word index in its payload, so each egress can check the header stamp, the length, the payload and the order per source and destination against a scoreboard. The bench also asserts on the scheduler and source engines directly:
+
+| Check | Fails when |
+|---|---|
+| Double grant | a grant's mask meets the busy vector, or the crossbar sets up a destination whose transfer still runs |
+| One grant per cycle | more than one source is granted in a cycle |
+| Queue heads | a granted packet is not at the head of every queue of its route, or its slot is already running |
+| Order | a packet reaches a destination out of order, twice, or not at all |
+| Release | the release pointer passes a word still to be read (released words are overwritten, and reads outside the committed, unreleased region are flagged) |
+| Room | an egress receives a word with no space left |
+| Leaks | a source ends a case with words, header entries, blocked destinations or running slots |
+| Lookup | an answer is taken without `lk_ack` |
+
+## Cases
+
+| Case | What it does | Result |
+|---|---|---|
+| random | 150 packets per source, 16 to 9,216 bytes, one destination or two (20%) | pass |
+| unicast | the same with one destination each | pass |
+| window | a packet for an idle link behind four 1,518-byte packets for a link held by a jumbo | pass, see below |
+| aged | a multicast for two links that are never free together, plus short packets on one of them | pass, see below |
+| aged-noage | the same with ageing forced off; passes only if the multicast starves | pass (starved) |
+| pointer | three sources on one link while six others keep other links busy | pass, at most 2 others between two packets of a source |
+| overflow | 60 packets for a slow link interleaved with 60 for three fast ones | pass, 58 packets skipped and filed later by rescans |
+| oversize | 1,500 bytes for a link and a UART, 9,216 bytes for Ethernet and a link, packets left with no destination | pass, counts checked |
+| dest_down | a link goes down in the middle of a 9,210-byte multicast | pass, the multicast ends at the other two links |
+| src_reset | a source buffer resets in the middle of a 9,000-byte multicast, then takes a packet in the first cycle after | pass, one abort at each destination |
+| cycle | four sources with two overlapping multicast sets | pass, 1 fallback grant |
+
+Figures from the last run (cycles of the 90 MHz core, waits from the commit to the first word at the egress):
+
+```
+window: idle router, first word out 27 cycles after the commit
+window: behind four packets for a busy link, first word out 27 cycles after the commit
+window: four packets committed just before it, first word out 67 cycles after the commit
+aged: multicast started after 2807 cycles (age limit 2048), reservation held 718 cycles
+aged: multicast started after 39897 cycles (age limit 2048), reservation held 0 cycles    (+noage)
+overflow: 58 packets skipped for rescan, longest wait of a packet for an idle link 2357 cycles
+```
+
+An idle router takes 27 cycles (300 ns) from the commit to the first word at the egress: 11 for the header read and lookup, 8 through the request stages to the grant, and 8 for the slot, the buffer read and the crossbar. In the aged case the two long streams are half a period apart, so without the reservation the multicast only starts when one stream runs out. The longest wait in the overflow case is queueing at the fast links themselves, which each take 20 packets at once.
+
+## Planted faults
+
+Each check was seen to fail on a copy of the RTL with one fault planted (build/core/mut, not committed):
+
+| Fault | Case | First errors |
+|---|---|---|
+| Safe set ignores the member being granted | random | a busy destination was granted again; a destination was set up while a transfer still runs through it |
+| Transfers ignore egress room | aged | egress 4 overflows |
+| Release ignores running transfers | random | source 1 reads address 1 outside its packets |
+## Unchecked
+
+The egress models all behave as FIFOs with room, so the accept-whole mode of the spacecraft-computer egress is not exercised. Mission time advances one tick per core cycle instead of one per 20 ns. A reset of the whole core in mid-traffic, a destination whose egress reports not ready (rather than its port going down), and a route table write during a rescan are not covered.
