@@ -7,9 +7,9 @@ depths, clock crossings, resources and pins. Each finding below has the case
 that failed, its severity, the fix now in doc/specification.rst or the reason
 for none, and the test or run that covers it. A finding stays open until that
 test or run exists in the project and passes, or fails as a listed miss.
-The top-level tests named below are written and the link model exists, but
-the scheduler model does not yet, and no test has been run on the whole
-design, so every finding is still open.
+The top-level tests named below are written, and both Murphi models pass
+(runs/model_link.md and runs/model_sched.md), but no top-level test has yet
+passed on the whole design, so every finding is still open.
 
 First review
 ------------

@@ -711,11 +711,53 @@ The counterexamples are covered by the link's unit bench (lost start and end
 symbols, and a credit word that counts the open frame as a planted bug) and
 by tb_r4_start_end_symbols at the top level. With data frames in one
 direction and credit words in both, the model passes with 163,898 states in
-6 s. With data frames both ways and 2 symbols in flight it did not finish in
-five minutes, so that case is left out.
+4 s (runs/model_link.md). With data frames both ways it did not finish in
+five minutes at any size tried, so that case is left out.
 
-The scheduler model (model/sched.m), for the grant pipeline with its queues,
-round robin and reservation, is not yet in the project.
+The scheduler model (model/sched.m) runs the grant pipeline cycle by cycle
+with 2 sources, 2 destinations, 2 queued packets per source, packets of 1 to
+3 cycles, an age limit of 5 cycles and at most one new packet per cycle. It
+has the per-destination queues, the busy vector with the last grant
+bypassed into the check, the per-destination and final round-robin
+pointers, the fallback grant, ageing, the reservation and a port going down.
+It checks that no destination is granted while it still has a transfer, that
+each source's packets reach each destination in order, and that a watched
+packet, which may be any packet, is granted or dropped within a bound, which
+also rules out deadlock and livelock. The smallest bound that holds is 19
+cycles, and 18 fails. The model leaves out egress room (every transfer runs
+at one word per cycle), the request and pick stages of the core, header
+reading with queue overflow and rescan, drops other than an empty set at the
+grant, and the crossbar and release. Larger sizes did not finish in five
+minutes.
+
+The model decided four rules, and each rejected one is kept as a variant
+that must still fail (runs/model_sched.md):
+
+==========================================  ======================================
+Rule kept                                   Rejected rule and what it breaks
+==========================================  ======================================
+One round-robin pointer per destination     One shared pointer lets a source that
+                                            is granted elsewhere keep another
+                                            source off a common destination
+A reserved destination admits only          Admitting whatever fits lets short
+packets that end before the longest         unicasts keep one destination of the
+transfer on the reserved set                set busy at all times
+The last grant is bypassed into the         Without it a destination is granted to
+next cycle's check                          two transfers
+The age limit exceeds the longest           A shorter limit lets back-to-back
+transfer plus the two cycles from a grant   multicasts of one source reserve their
+to the start of its transfer                set before it frees, for ever
+==========================================  ======================================
+
+The last rule is met by 9,000 cycles against the longest ordinary transfer
+of 93.3 us. A transfer can take longer when its source shares its read port
+with four or more link transfers (4 x 24.7 Mwords/s is more than the port's
+90), and a source draining a backlog that way can then keep another
+source's unicast off one of its multicast destinations for as long as the
+backlog lasts, at most the five jumbo packets of an Ethernet ingress buffer,
+about 0.5 ms. The counterexamples are covered by tb_case_rr_per_destination,
+tb_case_reservation_starvation and the core's unit bench, which checks every
+grant against the busy vector.
 
 Mission time
 ------------
