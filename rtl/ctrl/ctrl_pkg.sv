@@ -83,7 +83,8 @@ package ctrl_pkg;
       end
       if (port <= 4'd9) begin
         if (offset == 6'h00 || ((offset == 6'h08 || offset == 6'h09) && !write))
-          return (port <= 4'd6) ? TARGET_LINK_LEFT : TARGET_LINK_RIGHT;
+          if (port <= 4'd6) return TARGET_LINK_LEFT;
+          else              return TARGET_LINK_RIGHT;
         return TARGET_NONE;
       end
       if (port <= 4'd11) begin

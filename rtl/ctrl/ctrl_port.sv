@@ -333,10 +333,12 @@ module ctrl_port (
             state        <= S_COMMAND;
           end else if (bad_address || in_reset) begin
             used  <= used + 1'b1;
-            state <= (command[31:28] == OP_WRITE) ? S_SKIP_DATA : S_RESULT;
+            if (command[31:28] == OP_WRITE) state <= S_SKIP_DATA;
+            else                            state <= S_RESULT;
           end else begin
             used  <= used + 1'b1;
-            state <= (command[31:28] == OP_WRITE) ? S_WRITE : S_READ;
+            if (command[31:28] == OP_WRITE) state <= S_WRITE;
+            else                            state <= S_READ;
           end
         end
 
@@ -372,7 +374,8 @@ module ctrl_port (
           if (rb_done) begin
             if (rb_error) no_response <= 1'b1;
             access_index <= access_index + 1'b1;
-            state        <= rb_error ? S_SKIP_DATA : S_WRITE;
+            if (rb_error) state <= S_SKIP_DATA;
+            else          state <= S_WRITE;
             if (reset_write) begin
               port_event[CP_EXECUTED] <= 1'b1;
               if (nonzero) port_event[CP_NONZERO_STATUS] <= 1'b1;
@@ -397,7 +400,8 @@ module ctrl_port (
             result_word  <= rb_error ? '0 : rb_rdata;
             used         <= used + 1'b1;
             access_index <= access_index + 1'b1;
-            state        <= (access_index == count - 1'b1) ? S_RESULT : S_READ;
+            if (access_index == count - 1'b1) state <= S_RESULT;
+            else                              state <= S_READ;
           end
         end
 
@@ -414,7 +418,8 @@ module ctrl_port (
         // the rest of the packet
         S_DRAIN: begin
           if (seen_eop) begin
-            state <= executing ? S_END : S_IDLE;
+            if (executing) state <= S_END;
+            else           state <= S_IDLE;
           end else if (rd_valid && !pop) begin
             pop <= 1'b1;
           end
@@ -467,7 +472,8 @@ module ctrl_port (
             result_word  <= rb_error ? '0 : rb_rdata;
             used         <= used + 1'b1;
             access_index <= access_index + 1'b1;
-            state        <= (access_index == 8'(NUM_COUNTERS - 1)) ? S_COPY_START : S_HK_READ;
+            if (access_index == 8'(NUM_COUNTERS - 1)) state <= S_COPY_START;
+            else                                      state <= S_HK_READ;
             if (access_index == 8'(NUM_COUNTERS - 1)) hk_count <= hk_count + 1'b1;
           end
         end

@@ -38,31 +38,47 @@ module event_counters (
     end
   end
 
-  // scan
-  logic [7:0] scan_index;
-  logic [7:0] pending [COUNT];
-  logic [7:0] snapshot;
-  logic       snapshot_event;
+  // scan, with a one-hot copy of the index that clears the visited count
+  localparam int GROUPS = COUNT / 16;
 
+  logic [7:0]       scan_index;
+  logic [7:0]       s1_index;
+  logic [COUNT-1:0] visit;
+  logic [7:0]       pending [COUNT];
+  logic [7:0]       group_pending [GROUPS];
+  logic [GROUPS-1:0] group_event;
+  logic [7:0]       snapshot;
+  logic             snapshot_event;
+
+  // The snapshot is taken through a registered 16-way pick per port and
+  // then a 13-way pick, so the visited count is read as it was at its visit.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       scan_index     <= '0;
+      group_event    <= '0;
       snapshot       <= '0;
       snapshot_event <= 1'b0;
+      for (int g = 0; g < GROUPS; g++) group_pending[g] <= '0;
     end else begin
-      scan_index     <= (scan_index == 8'(COUNT - 1)) ? '0 : scan_index + 1'b1;
-      snapshot       <= pending[scan_index];
-      snapshot_event <= event_in[scan_index];
+      scan_index <= (scan_index == 8'(COUNT - 1)) ? '0 : scan_index + 1'b1;
+      for (int g = 0; g < GROUPS; g++) begin
+        group_pending[g] <= pending[g * 16 + int'(scan_index[3:0])];
+        group_event[g]   <= event_in[g * 16 + int'(scan_index[3:0])];
+      end
+      snapshot       <= group_pending[s1_index[7:4]];
+      snapshot_event <= group_event[s1_index[7:4]];
     end
   end
 
-  // The pending counts clear synchronously, on reset too, so each maps onto
-  // flip-flops with a synchronous clear and a carry chain. The event of the
-  // visit cycle goes with the snapshot.
+  // The pending counts and the one-hot ring clear synchronously, on reset
+  // too, so each count maps onto flip-flops with a synchronous clear and a
+  // carry chain. The event of the visit cycle goes with the snapshot.
   always_ff @(posedge clk) begin
+    if (rst) visit <= COUNT'(1);
+    else     visit <= {visit[COUNT-2:0], visit[COUNT-1]};
     for (int i = 0; i < COUNT; i++) begin
-      if (rst || scan_index == 8'(i)) pending[i] <= '0;
-      else                            pending[i] <= pending[i] + {7'd0, event_in[i]};
+      if (rst || visit[i]) pending[i] <= '0;
+      else                 pending[i] <= pending[i] + {7'd0, event_in[i]};
     end
   end
 
@@ -83,14 +99,11 @@ module event_counters (
 
   // pipeline
   logic        s1_valid;
-  logic [7:0]  s1_index;
   logic        s1_tagged;
   logic        s2_valid;
   logic [7:0]  s2_index;
   logic        s2_tagged;
   logic [31:0] s2_count;
-  logic [7:0]  s2_snapshot;
-  logic        s2_event;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [32:0] s2_sum;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -103,7 +116,7 @@ module event_counters (
   logic        reg_in_range;
 
   assign reg_in_range = reg_addr[15:8] == REG_COUNTERS[15:8] && reg_addr[7:0] < 8'(COUNT);
-  assign s2_sum       = {s2_count, 1'b1} + {24'd0, s2_snapshot, s2_event};
+  assign s2_sum       = {s2_count, 1'b1} + {24'd0, snapshot, snapshot_event};
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -114,8 +127,6 @@ module event_counters (
       s2_index    <= '0;
       s2_tagged   <= 1'b0;
       s2_count    <= '0;
-      s2_snapshot <= '0;
-      s2_event    <= 1'b0;
       op_pending  <= 1'b0;
       op_clear    <= 1'b0;
       op_visiting <= 1'b0;
@@ -135,8 +146,6 @@ module event_counters (
       s2_index    <= s1_index;
       s2_tagged   <= s1_tagged;
       s2_count    <= count_q;
-      s2_snapshot <= snapshot;
-      s2_event    <= snapshot_event;
 
       if (s2_valid && s2_tagged) begin
         op_pending  <= 1'b0;

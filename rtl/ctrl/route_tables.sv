@@ -81,22 +81,24 @@ module route_tables (
   logic        pick_is_reg;
   logic [1:0]  pick_client;
   logic [10:0] pick_index;
+  logic [1:0]  candidate;
 
   always_comb begin
     pick_issue  = 1'b0;
     pick_is_reg = 1'b0;
     pick_client = '0;
     pick_index  = route_reg_index;
+    candidate   = '0;
     if (route_reg_pending) begin
       pick_issue  = 1'b1;
       pick_is_reg = 1'b1;
     end else begin
       for (int k = 0; k < 4; k++) begin
-        automatic logic [1:0] e = mac_pointer + 2'(k);
-        if (!pick_issue && mac_req[e] && !mac_busy[e]) begin
+        candidate = mac_pointer + 2'(k);
+        if (!pick_issue && mac_req[candidate] && !mac_busy[candidate]) begin
           pick_issue  = 1'b1;
-          pick_client = e;
-          pick_index  = mac_rid[e];
+          pick_client = candidate;
+          pick_index  = mac_rid[candidate];
         end
       end
     end

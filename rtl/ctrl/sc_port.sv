@@ -263,7 +263,7 @@ module sc_port #(
       endcase
 
       // a stalled or broken byte ends the packet
-      if (rx_state inside {R_HEADER, R_BODY, R_CRC, R_SKIP} &&
+      if ((rx_state == R_HEADER || rx_state == R_BODY || rx_state == R_CRC || rx_state == R_SKIP) &&
           (rx_frame_error || gap > GAP_LIMIT)) begin
         rx_state   <= R_HUNT;
         sync_shift <= '0;
