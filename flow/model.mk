@@ -8,8 +8,10 @@ SCHED_FLAGS := --flags "--deadlock-detection off --pack-state off"
 
 model: model-link model-sched model-variants
 
+# frames one way with the drain check, then both ways without it
 model-link:
 	$(MODEL_CHECK) model/link.m $(MODEL_DIR) link
+	$(MODEL_CHECK) model/link.m $(MODEL_DIR) link_duplex DUPLEX=true CAP=2 CHAN=2 CHECK_DRAIN=false
 
 # the wait bound, then the port-up mask with a port going down and coming back
 model-sched:

@@ -7,6 +7,7 @@ The Murphi model of the board link (`model/link.m`) was checked with Rumur v2025
 | Run | Setting | States | Rules fired | Time | Result |
 |---|---|---|---|---|---|
 | link | as committed | 163,898 | 1,313,068 | 4 s | no error, liveness holds |
+| link_duplex | frames both ways, buffer of 2 units, 2 symbols in flight, no liveness check | 8,622,631 | 74,554,468 | 25 s | no error |
 | link_charge_open | credit word counts the open frame | 76,904 | 470,105 | 0 s | receiver buffer overflow |
 | link_freed_only | limit from freed units only | 288,957 | 2,288,532 | 13 s | liveness violated (leak) |
 | link_no_idle_cut | an idle frame leaves an open frame open | 175,429 | 1,405,190 | 4 s | liveness violated (deadlock) |
@@ -24,7 +25,7 @@ The first complete model let a receiver keep a frame open until the next start s
 
 ## Runs that did not finish
 
-Data frames in both directions did not finish in five minutes at any size we tried, so the committed run sends frames from one end only, while both ends send credit words and both can go down, power-cycle and rejoin. This is recorded in the model's header.
+With data frames in both directions, no size we tried finished in five minutes with the liveness check. Rumur proves liveness in a second pass after the search, and that pass ran past the limit even where the search itself ended (7.3 million states in 74 s with a buffer of 2 units and frames of 1 unit). So the committed `link` run sends frames from one end only, while both ends send credit words and both can go down, power-cycle and rejoin. The `link_duplex` run adds frames both ways with a buffer of 2 units and checks everything except the liveness property. A buffer of 3 units both ways did not finish even without it (61.5 million states in 289 s). With the credit word counting the open frame, the `link_duplex` setting stops on a buffer overflow after 800,715 states, so it is not vacuous, but the two liveness failures cannot show in it. This is recorded in the model's header.
 
 | Setting | States reached | Time |
 |---|---|---|
