@@ -27,12 +27,15 @@
 -- Left out: egress room (every transfer runs at full speed, one word per
 -- cycle, so the rule that an admitted packet fits the free egress space is
 -- always met), the request and pick register stages of the implementation
--- (the grant loop here sees the queues of the same cycle), header reading and
--- queue overflow with its rescan (a source takes a new packet only while it
--- holds fewer than SLOTS), drops other than an empty set at the grant, and
--- the crossbar and buffer release beyond freeing a destination when its
--- transfer ends. The wait check runs with two sources and two destinations;
--- three of each did not finish in five minutes even without it.
+-- (the grant loop here sees every candidate of the same cycle, the longest
+-- transfer on the reserved set without delay, and falls back at once),
+-- header reading and queue overflow with its rescan (a source takes a new
+-- packet only while it holds fewer than SLOTS), drops other than an empty set
+-- at the grant, and the crossbar and buffer release beyond freeing a
+-- destination when its transfer ends. The wait check runs with two sources
+-- and two destinations, and without port-down events, which are checked in a
+-- run of their own without the wait count. Three sources and three
+-- destinations did not finish in five minutes even without the wait count.
 
 const
   NS: 2;                  -- sources
