@@ -89,7 +89,8 @@ void Env::start_models(const EnvOptions& options) {
   for (int e = 0; e < 4; ++e) {
     phy[e]->on_frame = [this, e](const RgmiiReceived& received) {
       if (received.error) {
-        fail("Ethernet " + std::to_string(e) + ": frame with TX_ER or a bad preamble");
+        ++tx_errors[e];
+        if (!tx_error_allowed) fail("Ethernet " + std::to_string(e) + ": frame with TX_ER or a bad preamble");
         return;
       }
       on_observed(e, received.frame, received.start, received.end);

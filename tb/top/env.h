@@ -55,6 +55,11 @@ class Env {
   rimini::Router model;
   rimini::Scoreboard scoreboard;
 
+  // An Ethernet egress cuts a frame with TX_ER only when its buffer is reset mid-frame, so a test allows it
+  // only around a reset. The PHY discards such frames either way.
+  bool tx_error_allowed = false;
+  uint64_t tx_errors[4] = {};
+
   // called after every evaluation of the design, for edge watchers of the tests
   std::vector<std::function<void()>> watchers;
 

@@ -325,6 +325,7 @@ void reset_case(Env& env, const ResetCase& reset, const ProbePlan& plan) {
     last = level;
   });
   background.optional = true;
+  env.tx_error_allowed = true;
   mark_optional(env, reset.ports);
   const size_t replies = env.replies_seen();
   const int saved = env.config_port;
@@ -357,6 +358,8 @@ void reset_case(Env& env, const ResetCase& reset, const ProbePlan& plan) {
 
   // links behind the domain come back, then traffic must be whole again
   if (!wait_links_up(env, 400 * kUs)) return;
+  env.run(20 * kUs);
+  env.tx_error_allowed = false;
   env.run_until([&] {
     return rimini::is_link(plan.port) ? env.board[plan.port - kLink0]->queued_frames() == 0 : probe_idle(env, plan);
   }, 2000 * kUs);
@@ -407,6 +410,7 @@ void reset_ctrl(Env& env) {
   start_background(env, traffic, background);
   run_with_background(env, traffic, background, 40 * kUs);
   background.optional = true;
+  env.tx_error_allowed = true;
   mark_optional(env, 0x1FFF);
   env.stop_oscillator(true);
   env.run(2 * kUs);
