@@ -34,5 +34,7 @@ model-variants:
 	  --expect "waited past the bound"
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_short_age AGE=4 $(SCHED_FLAGS) \
 	  --expect "waited past the bound"
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_admit_late ADMIT_LAG=1 $(SCHED_FLAGS) \
+	  --expect "waited past the bound"
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_bound_short BOUND=18 $(SCHED_FLAGS) \
 	  --expect "waited past the bound"

@@ -22,7 +22,8 @@
 -- out deadlock and livelock. BOUND is the smallest value that passes, and
 -- AGE must exceed the longest transfer plus the two cycles from a grant to
 -- the start of its transfer, or a stream of multicasts from one source
--- starves another source at a shared destination.
+-- starves another source at a shared destination. ADMIT_LAG shows that the
+-- reservation rule must see the longest transfer as it is at the grant.
 --
 -- Left out: egress room (every transfer runs at full speed, one word per
 -- cycle, so the rule that an admitted packet fits the free egress space is
@@ -52,6 +53,7 @@ const
   SHARED_POINTER: false;  -- one round-robin pointer for every destination
   ADMIT_IF_FITS: false;   -- reserved destination admits any packet that fits
   NO_BYPASS: false;       -- last grant not bypassed into the check
+  ADMIT_LAG: 0;           -- longest transfer seen this many cycles late
 
 type
   Src: 0..NS-1;
@@ -200,7 +202,8 @@ begin
   if ADMIT_IF_FITS then
     admit := true;
   else
-    admit := h.valid & queue[s].pkt[k].len < longest(h);
+    -- a late view of a falling count is at most ADMIT_LAG higher
+    admit := h.valid & queue[s].pkt[k].len < longest(h) + ADMIT_LAG;
   end;
   for d: Dst do
     if m[d] then

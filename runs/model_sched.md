@@ -13,6 +13,7 @@ The Murphi model of the grant pipeline (`model/sched.m`) was checked with Rumur 
 | sched_shared_pointer | one round-robin pointer for all destinations | 4,452,846 | 8,401,288 | 11 s | wait bound exceeded |
 | sched_admit_if_fits | reserved destination admits whatever fits | 23,114,484 | 52,168,201 | 88 s | wait bound exceeded |
 | sched_short_age | age limit 4 cycles | 7,303,583 | 14,084,964 | 30 s | wait bound exceeded |
+| sched_admit_late | reservation rule sees the longest transfer one cycle late | 13,566,892 | 26,748,065 | 67 s | wait bound exceeded |
 
 The whole of `make model`, with the link runs, took 7 minutes. A failing run stops at its first error, and with several threads its state count differs from run to run.
 
@@ -36,6 +37,10 @@ With one shared round-robin pointer, source A waits with a 1-cycle packet for X 
 With the old reservation rule, a 3-cycle multicast of source B to {X, Y} ages and reserves both. Source A sends 1-cycle unicasts to X and Y in turn, each one admitted because it fits the free egress space, so one of the two is always busy and the multicast waits for ever. Under the committed rule a packet is admitted only if it is shorter than the longest transfer running on the reserved set, so once both are free nothing is admitted and the multicast is granted.
 
 Without the bypass, a multicast to {X, Y} is granted in one cycle and a unicast to X in the next, before the busy vector has taken the first grant.
+
+## A late view of the longest transfer
+
+The admission rule is safe because an admitted packet is shorter than the longest transfer left on the reserved set, so the lengths admitted one after another fall and the set is free after a bounded time. That argument needs the remaining length of the longest transfer as it is at the grant. The `sched_admit_late` run lets the rule see it one cycle late, modelled as a count up to one higher than the true one, and the aged multicast of source A to {X, Y} then waits for ever: source B sends 1-cycle unicasts to X and Y in turn, and each is admitted because 1 is less than the 1 cycle still running on the other destination plus the lag. The core computes the smallest free space and the longest transfer of the reserved set through a five-stage tree, and its requests are checked two stages before the grant, so it sees these values several cycles late. Comparing the packet's words plus that lag with the lagged longest transfer restores the argument. This was found after the lag was read in the core RTL and is not yet in the specification.
 
 ## Sizes that did not finish
 
