@@ -129,13 +129,10 @@ module link_rx_lane (
     end
   end
 
-  // Crossing to the word clock. The reader takes symbols faster than they
-  // arrive, so the FIFO never fills while the word domain runs.
-  /* verilator lint_off PINCONNECTEMPTY */
-  lutram_fifo #(.WIDTH(10), .DEPTH_BITS(4)) fifo (
-    .wr_clk(rx_clk), .wr_rst(rx_rst), .wr_en(sym_valid), .wr_data(sym), .wr_full(),
+  // crossing to the word clock
+  link_rx_fifo #(.WIDTH(10), .DEPTH_BITS(4)) fifo (
+    .wr_clk(rx_clk), .wr_rst(rx_rst), .wr_en(sym_valid), .wr_data(sym),
     .rd_clk(clk_lw), .rd_rst(rst_lw), .rd_en(pop), .rd_valid(head_valid), .rd_data(head_code)
   );
-  /* verilator lint_on PINCONNECTEMPTY */
 
 endmodule

@@ -13,22 +13,26 @@ module link_tx_gear
 );
 
   logic [2:0] phase;
+  logic       encode;
 
+  // framer registers at phases 3 and 0, encoder at 4 and 1, gearbox loads at
+  // 0 and 2, and the strobes are registered a phase ahead
   always_ff @(posedge clk_lw or posedge rst_lw) begin
-    if (rst_lw) phase <= '0;
-    else        phase <= (phase == 3'd4) ? 3'd0 : phase + 3'd1;
+    if (rst_lw) begin
+      phase   <= '0;
+      request <= 1'b0;
+      encode  <= 1'b0;
+    end else begin
+      phase   <= (phase == 3'd4) ? 3'd0 : phase + 3'd1;
+      request <= phase == 3'd2 || phase == 3'd4;
+      encode  <= phase == 3'd3 || phase == 3'd0;
+    end
   end
 
-  // framer registers at phases 3 and 0, encoder at 4 and 1, gearbox loads at 0 and 2
-  assign request = phase == 3'd3 || phase == 3'd0;
-
-  logic       encode;
   logic [1:0] rd;
   logic [9:0] code [2];
   logic [7:0] rest [2];
   logic [3:0] bits [2];
-
-  assign encode = phase == 3'd4 || phase == 3'd1;
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
     logic [8:0] symbol;
