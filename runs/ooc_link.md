@@ -2,7 +2,7 @@
 
 One link_port (receive capture and deskew, 8b/10b, framing with CRC-32, credits and link state, the 9-block ingress buffer and the 2-block cut-through egress FIFO) was synthesized alone with `flow/ooc_link.tcl` (Yosys 0.69, `read_slang`, `synth_ecp5 -nowidelut`) and placed and routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context` on seeds 1 to 4 (`make ooc-link`). The clocks are constrained a third above their running frequencies: rx_clk at 333.3 MHz, clk_lw at 166.7 MHz and clk_core at 120 MHz (`flow/ooc_link_clocks.py`).
 
-The last run gives the 11 block RAMs intended (9 + 2 DP16KD), 2,765 LUT4, 15 LUT RAMs (the two 16-symbol receive FIFOs and the egress output queue), 254 carry cells and 2,125 flip-flops. After packing that is 3,364 LUT4 positions (2,766 logic, 508 carry, 60 RAM, 30 RAM write), against the 2,600 LUTs estimated for the unit.
+The last run (commit b71a4f0) gives the 11 block RAMs intended (9 + 2 DP16KD), 2,818 LUT4, 15 LUT RAMs (the two 16-symbol receive FIFOs and the egress output queue), 259 carry cells and 2,161 flip-flops. After packing that is 3,426 LUT4 positions (2,818 logic, 518 carry, 60 RAM, 30 RAM write), against the 2,600 LUTs estimated for the unit.
 
 ## First run and what limited it
 
@@ -20,7 +20,9 @@ The 8b/10b tables are built at elaboration from the coding functions, so encodin
 
 The CRC is written as two 32 x 32 matrices over GF(2), one XOR reduction per output bit, and the word's share is computed as the word is loaded. Yosys then maps the update to 5 levels where the bit-serial form gave 8 (148 LUT4 instead of 175 in a standalone check).
 
-The framer keeps a head register in front of the egress FIFO, registers its credit check and credit-word gap check, and the receiver registers the symbol classes, the ingress buffer's ready and the link faults. The credit limit is pipelined over three cycles, one carry chain each. The aligner keeps both symbol windows for a cycle and selects after the decision, with countdowns instead of phase comparisons. The unit benches passed after every step (`make -C tb/unit/link all`).
+The framer keeps a head register in front of the egress FIFO, registers its credit check and credit-word gap check, and the receiver registers the symbol classes, the ingress buffer's ready and the link faults. The credit limit is pipelined over three cycles, one carry chain each. The gearbox strobes are registered a phase ahead. The aligner keeps both symbol windows for a cycle and selects after the decision, with countdowns instead of phase comparisons. The unit benches passed after every step (`make -C tb/unit/link all`).
+
+The common LUT RAM FIFO compares its write pointer with the synchronized read pointer and gates the LUT RAM write enable with the result in the same cycle. In the receive domain that path ran at 240 MHz on seed 4 of the run after 03189ca, below the 250 MHz clock. The lanes now use their own FIFO (link_rx_fifo), which is the same design with the full flag registered in two stages. The flag is two cycles late, which is safe because the reader drains the FIFO 2.5 times faster than the aligner fills it.
 
 ## Results
 
@@ -29,21 +31,24 @@ The framer keeps a head register in front of the egress FIFO, registers its cred
 | 4d94d28, first complete port (64f5b36) | 1 to 4 | 193.5, 188.3, 206.9, 185.1 | 78.0, 75.8, 73.2, 74.2 | 154.8, 162.6, 169.1, 161.5 |
 | b87ab85, tables, CRC matrices, head register, staged limit (1d8105b) | 1 to 4 | 285.1, 257.1, 271.1, 282.4 | 151.3, 160.4, 153.8, 148.2 | 170.6, 168.6, 164.1, 169.9 |
 | 03189ca, registered faults, ready and gap (9fba358) | 1 to 4 | 309.3, 292.1, 285.2, 294.7 | 151.5, 160.4, 163.2, 163.3 | 166.8, 168.9, 165.6, 167.9 |
+| 9b45cde and registered gearbox strobes (59d027c) | 1 to 4 | 295.2, 268.0, 268.9, 240.7 | 158.2, 154.3, 159.6, 163.3 | 171.2, 169.9, 164.9, 171.2 |
+| b71a4f0, own receive FIFO with a registered full flag (59d027c) | 1 to 4 | 313.0, 313.5, 309.9, 298.9 | 156.0, 162.7, 165.8, 159.2 | 171.3, 170.6, 167.9, 170.2 |
 
 The common buffers were pipelined between the first two rows, so part of the clk_core gain and none of the clk_lw paths named above come from them.
 
 ```
-seed 4: ERROR: Max frequency for clock   'rx_clk': 294.72 MHz (FAIL at 333.33 MHz)
-seed 4: ERROR: Max frequency for clock   'clk_lw': 163.32 MHz (FAIL at 166.72 MHz)
-seed 4: Info: Max frequency for clock 'clk_core': 167.87 MHz (PASS at 120.00 MHz)
+seed 3: ERROR: Max frequency for clock   'rx_clk': 309.89 MHz (FAIL at 333.33 MHz)
+seed 3: ERROR: Max frequency for clock   'clk_lw': 165.78 MHz (FAIL at 166.72 MHz)
+seed 3: Info: Max frequency for clock 'clk_core': 167.87 MHz (PASS at 120.00 MHz)
 ```
 
-clk_core meets its aim on every seed. clk_lw is 21% to 31% above its 125 MHz clock and misses the 166.7 MHz aim by 2% to 9%. Its worst paths are now spread over the receive framer, the gearbox's encoder stage and the deskew's decode stage, each four to six LUT levels in which routing is three quarters of the delay. rx_clk is 14% to 24% above its 250 MHz clock. On three seeds of four its worst path is inside the common LUT RAM FIFO, from the write pointer through the full comparison with the synchronized read pointer to the LUT RAM write enable. The link's writer never fills that FIFO, because the reader takes symbols 2.5 times faster than they arrive, so a registered full flag in the FIFO would remove the path. On seed 4 the worst path is the aligner's realignment decision, at 3.3 ns.
+clk_core meets its aim on every seed. clk_lw is 25% to 33% above its 125 MHz clock and misses the 166.7 MHz aim by 0.5% to 6%. Its worst paths are spread over the receive framer's end-of-frame checks, the ingress buffer's ready into the framer and the deskew's decode stage, each four to six LUT levels in which routing is three quarters of the delay. rx_clk is 20% to 25% above its 250 MHz clock. Its worst paths are the aligner's realignment decision and the FIFO's full flag, four LUT levels each at 3.2 to 3.4 ns.
 
 ## Not met or not checked
 
-- The aims of 333.3 MHz on rx_clk and 166.7 MHz on clk_lw are missed on every seed, and `make ooc-link` fails for that reason. Both clocks meet their running frequencies on every seed.
-- The unit is 29% over its LUT estimate (3,364 LUT4 positions after packing against 2,600). The decode and legality tables for two lanes, the two CRC-32 trees and the three-stage credit limit are the main costs, and no area work was done.
+- The aims of 333.3 MHz on rx_clk and 166.7 MHz on clk_lw are missed on every seed, and `make ooc-link` fails for that reason. Both clocks meet their running frequencies on every seed of the last run, with at least 20% to spare.
+- The common LUT RAM FIFO's write path (pointer compare into the write enable) stays at about 240 MHz in the worst placement. The Ethernet receive domain runs at 125 MHz and is not affected, but any other user at 250 MHz would be.
+- The unit is 32% over its LUT estimate (3,426 LUT4 positions after packing against 2,600). The decode and legality tables for two lanes, the two CRC-32 trees and the three-stage credit limit are the main costs, and no area work was done.
 - Hold time is not reported by nextpnr-ecp5 out of context and was not checked.
 - The crossings between rx_clk, clk_lw and clk_core are not constrained here. The receive FIFOs cross in Gray code, the counter events cross as 3-bit Gray counts, and the port-up bit and the divider bit cross through two-stage synchronizers. The bound to check in the whole design is one destination period.
 - Out of context the pins are not placed, so the IDDRX1F and ODDRX2F timing belongs to the whole-design run.
