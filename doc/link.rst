@@ -199,8 +199,9 @@ word. Its limit is
 where occupied is the words in its ingress buffer, rounded up to units. They
 are the words of committed packets that the core has not released, and the
 words of the frame being received. The buffer also counts three reserved
-header slots for the next packet, and we leave them out, except for a few
-cycles after a commit while the buffer still shows the old position.
+header slots for the next packet, and we leave them out, except for six
+cycles after each commit, while the buffer's count catches up with the
+commit, when we count them to stay on the safe side.
 
 This is why a lost symbol leaks nothing. When the start symbol of a
 2,303-word frame is lost, the receiver never stores it, but the sender
@@ -337,9 +338,8 @@ From a fault to the port being down in the core takes the detection time
 and the two-stage synchronizer of the port-up bit into the core (about
 30 ns). The worst detection is the credit stall at 40 us plus the time the
 head packet waited before its credit ran out. The link's own part of the
-flush is the egress FIFO, which the port empties at one word per cycle
-(1,024 words in 8.2 us at most), while the core drops the packets still
-queued for the port. In the unit bench the egress was empty 3.96 us after
+flush is the egress FIFO, which the port empties by discarding every word it
+presents, while the core drops the packets still queued for the port. In the unit bench the egress was empty 3.96 us after
 the port went down, once the packet that the core was still sending had
 arrived and been discarded. The whole bound is in the specification, in its
 section on port recovery.
