@@ -595,6 +595,15 @@ Otherwise the packet waits until the multicast has been granted. When nothing
 runs on the reserved set, nothing is admitted, the multicast is eligible and
 it wins all its destinations.
 
+The second test must use the remaining words as they are at the grant. The
+core finds the longest transfer on the reserved set through a pipeline, so
+it sees that count k cycles late, and a transfer's remaining words fall by
+at most one per cycle, so the count it sees is at most k too high. It
+therefore admits a packet only when the packet's words plus k are fewer than
+the count it sees. Without the k, a late view lets short packets on two
+destinations of the set keep one of them busy for ever, which the scheduler
+model shows (see Model checking).
+
 The age limit is chosen above the longest time that one destination stays
 busy in ordinary traffic, which is a maximum packet paced by a link, 93.3 us.
 A multicast that only waits for one transfer per destination therefore never
@@ -710,9 +719,12 @@ lost end symbol                             leave the link unable to recover
 The counterexamples are covered by the link's unit bench (lost start and end
 symbols, and a credit word that counts the open frame as a planted bug) and
 by tb_r4_start_end_symbols at the top level. With data frames in one
-direction and credit words in both, the model passes with 163,898 states in
-4 s (runs/model_link.md). With data frames both ways it did not finish in
-five minutes at any size tried, so that case is left out.
+direction and credit words in both, the model passes every check with
+163,898 states in 4 s (runs/model_link.md). With data frames both ways, a
+2-unit buffer and 2 symbols in flight it passes every check but liveness,
+with 8.6 million states in 25 s. Liveness with data both ways did not finish
+in five minutes at any size tried, because rumur checks it in a second pass
+after the search, so that case is left out.
 
 The scheduler model (model/sched.m) runs the grant pipeline cycle by cycle
 with 2 sources, 2 destinations, 2 queued packets per source, packets of 1 to
@@ -730,7 +742,7 @@ reading with queue overflow and rescan, drops other than an empty set at the
 grant, and the crossbar and release. Larger sizes did not finish in five
 minutes.
 
-The model decided four rules, and each rejected one is kept as a variant
+The model decided five rules, and each rejected one is kept as a variant
 that must still fail (runs/model_sched.md):
 
 ==========================================  ======================================
@@ -747,6 +759,9 @@ next cycle's check                          two transfers
 The age limit exceeds the longest           A shorter limit lets back-to-back
 transfer plus the two cycles from a grant   multicasts of one source reserve their
 to the start of its transfer                set before it frees, for ever
+The reservation rule uses the longest       Seeing it one cycle late lets short
+transfer's remaining words as they are at   unicasts on two destinations keep the
+the grant, or allows for its lag            aged multicast waiting for ever
 ==========================================  ======================================
 
 The last rule is met by 9,000 cycles against the longest ordinary transfer
