@@ -308,3 +308,15 @@ Found while writing the specification
        candidates in turn.
      - tb_s6_aged_own_source
      - open
+   * - S7
+     - The core sees the reserved set's longest remaining transfer several
+       cycles late, through its pipeline. With a view even one cycle late,
+       1-cycle unicasts to the two destinations of an aged multicast's set
+       are each admitted against the other's last cycle, and the multicast
+       waits for ever (the scheduler model's sched_admit_late run).
+     - serious
+     - A packet is admitted only when its words plus the lag are fewer than
+       the count seen, since the count falls by at most one word per cycle.
+     - model_sched (sched_admit_late must fail), and the core unit bench's
+       aged case once the core allows for its lag
+     - open
