@@ -56,15 +56,18 @@ tb-trace-build: $(TB_TRACE_DIR)/Vrimini_top
 tb-list: $(TB_BIN)
 	$(TB_BIN) --list
 
+# tests run side by side after one shared bring-up
+TB_TEST_JOBS ?= $(shell nproc)
+
 tb-ci: $(TB_BIN)
-	$(TB_BIN) --ci --misses $(TB_MISSES)
+	$(TB_BIN) --ci --jobs $(TB_TEST_JOBS) --misses $(TB_MISSES)
 
 tb-all: $(TB_BIN)
-	$(TB_BIN) --all --misses $(TB_MISSES)
+	$(TB_BIN) --all --jobs $(TB_TEST_JOBS) --misses $(TB_MISSES)
 
 # one or more tests by name: make tb-one TESTS="tb_smoke tb_short_frames"
 tb-one: $(TB_BIN)
-	$(TB_BIN) --misses $(TB_MISSES) $(TESTS)
+	$(TB_BIN) --jobs $(TB_TEST_JOBS) --misses $(TB_MISSES) $(TESTS)
 
 tb-rate: $(TB_BIN)
 	$(TB_BIN) --misses $(TB_MISSES) tb_r1_rate
@@ -87,6 +90,6 @@ $(TB_COV_DIR)/Vrimini_top: tb/top/public.vlt $(RTL_FILES) $(SIM_FILES) $(TB_SOUR
 
 tb-coverage: $(TB_COV_DIR)/Vrimini_top
 	rm -rf $(VERIF_DIR)/coverage && mkdir -p $(VERIF_DIR)/coverage
-	COVERAGE_DIR=$(abspath $(VERIF_DIR))/coverage $(TB_COV_DIR)/Vrimini_top --ci --misses $(TB_MISSES) || true
+	COVERAGE_DIR=$(abspath $(VERIF_DIR))/coverage $(TB_COV_DIR)/Vrimini_top --ci --jobs $(TB_TEST_JOBS) --misses $(TB_MISSES) || true
 	verilator_coverage --write-info $(VERIF_DIR)/coverage/merged.info $(VERIF_DIR)/coverage/*.dat
 	python3 tb/top/coverage_summary.py $(VERIF_DIR)/coverage/merged.info rtl

@@ -9,7 +9,9 @@
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
+#include <cstdio>
 #include <fstream>
+#include <iterator>
 #include <map>
 #include <set>
 #include <sstream>
@@ -55,11 +57,22 @@ std::map<std::string, std::string> read_misses(const char* path, bool& ok) {
   return misses;
 }
 
-// 0 pass, 1 fail, 2 crash or time-out
-int run_child(const TopTest& test, Env* shared) {
+// A running test: its child process and the file that holds the child's output.
+struct Running {
+  const TopTest* test;
+  pid_t pid;
+  std::string log;
+  std::chrono::steady_clock::time_point start;
+};
+
+Running start_child(const TopTest& test, Env* shared) {
+  char path[] = "/tmp/rimini-tb-XXXXXX";
+  const int fd = mkstemp(path);
   std::fflush(stdout);
   const pid_t child = fork();
   if (child == 0) {
+    dup2(fd, 1);
+    dup2(fd, 2);
     alarm(static_cast<unsigned>(test.timeout_seconds));
     std::unique_ptr<Env> own;
     Env* env = shared;
@@ -79,8 +92,15 @@ int run_child(const TopTest& test, Env* shared) {
     std::fflush(stdout);
     _exit(failures == 0 ? 0 : 1);
   }
-  int status = 0;
-  waitpid(child, &status, 0);
+  close(fd);
+  return Running{&test, child, path, std::chrono::steady_clock::now()};
+}
+
+// 0 pass, 1 fail, 2 crash or time-out
+int finish_child(const Running& running, int status) {
+  std::ifstream log(running.log);
+  std::printf("RUN  %s\n%s", running.test->name.c_str(), std::string(std::istreambuf_iterator<char>(log), {}).c_str());
+  std::remove(running.log.c_str());
   if (WIFEXITED(status)) return WEXITSTATUS(status) == 0 ? 0 : WEXITSTATUS(status) == 1 ? 1 : 2;
   if (WIFSIGNALED(status))
     std::printf("  ended by signal %d%s\n", WTERMSIG(status), WTERMSIG(status) == SIGALRM ? " (time-out)" : "");
@@ -95,12 +115,14 @@ int main(int argc, char** argv) {
   bool list = false;
   bool ci = false;
   bool all = false;
+  int jobs = std::getenv("TB_JOBS") ? std::atoi(std::getenv("TB_JOBS")) : 1;
   std::vector<std::string> names;
   for (int i = 1; i < argc; ++i) {
     if (!std::strcmp(argv[i], "--list")) list = true;
     else if (!std::strcmp(argv[i], "--ci")) ci = true;
     else if (!std::strcmp(argv[i], "--all")) all = true;
     else if (!std::strcmp(argv[i], "--misses") && i + 1 < argc) misses_path = argv[++i];
+    else if (!std::strcmp(argv[i], "--jobs") && i + 1 < argc) jobs = std::max(1, std::atoi(argv[++i]));
     else if (argv[i][0] != '+' && argv[i][0] != '-') names.push_back(argv[i]);
   }
 
@@ -149,12 +171,32 @@ int main(int argc, char** argv) {
       break;
     }
 
+  // tests run side by side, each in its own child, and report in the order they end
   int passed = 0, failed = 0, known_misses = 0;
-  for (const TopTest* test : selected) {
-    std::printf("RUN  %s\n", test->name.c_str());
-    const auto start = std::chrono::steady_clock::now();
-    const int result = test->options || shared_ok ? run_child(*test, test->options ? nullptr : shared.get()) : 1;
-    const double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+  std::vector<Running> running;
+  size_t next = 0;
+  while (next < selected.size() || !running.empty()) {
+    while (next < selected.size() && static_cast<int>(running.size()) < jobs) {
+      const TopTest* test = selected[next++];
+      if (!test->options && !shared_ok) {
+        std::printf("RUN  %s\n  not run: the shared bring-up failed\nFAIL %s\n", test->name.c_str(), test->name.c_str());
+        ++failed;
+        if (misses.count(test->name)) ++known_misses;
+        else ++unexpected;
+        continue;
+      }
+      running.push_back(start_child(*test, test->options ? nullptr : shared.get()));
+    }
+    if (running.empty()) break;
+    int status = 0;
+    const pid_t done = wait(&status);
+    auto it = std::find_if(running.begin(), running.end(), [&](const Running& r) { return r.pid == done; });
+    if (it == running.end()) continue;
+    const Running finished = *it;
+    running.erase(it);
+    const TopTest* test = finished.test;
+    const int result = finish_child(finished, status);
+    const double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - finished.start).count();
     const bool listed = misses.count(test->name) > 0;
     const char* verdict = result == 0 ? "PASS" : result == 1 ? "FAIL" : "ERROR";
     if (result == 0) {
@@ -170,6 +212,7 @@ int main(int argc, char** argv) {
     }
     std::printf("%s %s (%.1f s)%s%s\n", verdict, test->name.c_str(), seconds, listed && result ? " known miss:" : "",
                 listed && result ? misses.at(test->name).c_str() : "");
+    std::fflush(stdout);
   }
   std::printf("%d passed, %d failed\n", passed, failed);
   std::printf("%d known misses, %d unexpected results\n", known_misses, unexpected);

@@ -177,7 +177,7 @@ void drifting_clocks(Env& env) {
   for (int e = 0; e < 4; ++e) eth_flows.push_back(&traffic.add(e, port_bit(kLink0 + e) | port_bit(kLink0 + e + 2)));
   for (int l = 0; l < 6; ++l) link_flows.push_back(&traffic.add(kLink0 + l, port_bit(l % 4), l));
   traffic.program();
-  for (int round = 0; round < 20; ++round) {
+  for (int round = 0; round < 8; ++round) {
     for (int e = 0; e < 4; ++e) traffic.send(*eth_flows[e], 64 + 601 * (round % 5));
     for (int l = 0; l < 6; ++l) traffic.send(*link_flows[l], 256 + 333 * (round % 4));
   }

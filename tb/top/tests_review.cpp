@@ -503,15 +503,13 @@ void max_telecommands(Env& env) {
 }
 TopTestRegistrar max_telecommands_test("tb_r8_max_telecommands", false, 7200, max_telecommands);
 
-// R9: directed sizes at every limit and every port type
+// R9: directed sizes at every limit of the Ethernet, link and control ports
 void oversize(Env& env) {
   Traffic traffic(env);
   Flow& board_to_mixed = traffic.add(kLink0 + 0, port_bit(0) | port_bit(kLink0 + 1));
   Flow& board_to_eth = traffic.add(kLink0 + 0, port_bit(1), 1);
-  Flow& board_to_sc = traffic.add(kLink0 + 2, port_bit(rimini::kPortSc0) | port_bit(kLink0 + 3));
   Flow& board_to_ctrl = traffic.add(kLink0 + 2, port_bit(rimini::kPortCtrl));
   Flow& eth_to_link = traffic.add(2, port_bit(kLink0 + 4));
-  Flow& sc_to_link = traffic.add(rimini::kPortSc1, port_bit(kLink0 + 5));
   traffic.program();
 
   traffic.send(board_to_mixed, 9216);              // Ethernet cleared, link gets it
@@ -519,17 +517,27 @@ void oversize(Env& env) {
   traffic.send(board_to_eth, 9210);                // the longest Ethernet egress frame, 9,216 bytes
   traffic.send(board_to_eth, 9211);                // oversize, dropped
   traffic.send(board_to_mixed, 9220);              // above the link limit, length error at ingress
-  traffic.send_space(board_to_sc, 1024 - 12);      // the longest spacecraft-computer packet
-  traffic.send_space(board_to_sc, 1024 - 12 + 4);  // spacecraft computer cleared, link 3 gets it
   traffic.send_space(board_to_ctrl, 1100);         // above the control port limit, dropped
   traffic.send(eth_to_link, 9216);                 // the longest frame
   traffic.send(eth_to_link, 9217);                 // length error at ingress
   traffic.send(eth_to_link, 63);                   // length error at ingress
+  finish(env, 2000 * kUs);
+}
+TopTestRegistrar oversize_test("tb_r9_oversize", true, 3600, oversize);
+
+// R9 at the spacecraft-computer ports, which take milliseconds of UART time per packet
+void oversize_uart(Env& env) {
+  Traffic traffic(env);
+  Flow& board_to_sc = traffic.add(kLink0 + 2, port_bit(rimini::kPortSc0) | port_bit(kLink0 + 3));
+  Flow& sc_to_link = traffic.add(rimini::kPortSc1, port_bit(kLink0 + 5));
+  traffic.program();
+  traffic.send_space(board_to_sc, 1024 - 12);      // the longest spacecraft-computer packet
+  traffic.send_space(board_to_sc, 1024 - 12 + 4);  // spacecraft computer cleared, link 3 gets it
   traffic.send(sc_to_link, rimini::kMaxSpacePacket);      // the longest space packet
   traffic.send(sc_to_link, rimini::kMaxSpacePacket + 4);  // header error
   finish(env, 8000 * kUs);
 }
-TopTestRegistrar oversize_test("tb_r9_oversize", true, 3600, oversize);
+TopTestRegistrar oversize_uart_test("tb_r9_oversize_uart", false, 3600, oversize_uart);
 
 // R10: links at 0 and 300 ppm stay up under traffic; a stopped board clock takes its link down within
 // the limit, and the link rejoins when the clock returns
