@@ -29,7 +29,7 @@ The counter snapshot is now taken in two registered steps, a 16-way pick inside 
 ```
 seed 1: Info: Max frequency for clock 'clk_core': 124.24 MHz (PASS at 120.00 MHz)
 seed 1: Info: Max frequency for clock 'clk_ctrl': 109.78 MHz (PASS at 66.70 MHz)
-Info: Max delay posedge clk_ctrl -> posedge clk_core: 6.75 ns
+seed 2: Info: Max delay posedge clk_ctrl -> posedge clk_core: 6.28 ns
 Info:     Total LUT4s:     12439/83640    14%
 ```
 
@@ -39,5 +39,5 @@ On 0238ee5 every clock meets its aim on all four seeds. clk_core has 3.5% to 9% 
 
 - The unit packs into 12,439 LUT4s against 9,900 estimated for its parts (two spacecraft-computer ports at 1,600, tables 2,200, counters and housekeeping 2,500, mission time, register bus and control 2,000). Synthesized alone, the counters take 1,908 LUT4 and 853 carry cells (about 3,600 LUT4s) for 208 pending counts of 8 bits and their snapshot multiplexer, and the six bridges about 150 each.
 - Hold time is not reported by nextpnr-ecp5 out of context and was not checked.
-- The crossings are not constrained here. The largest routed crossing delay was 6.75 ns (clk_ctrl to clk_core), which is the bridges' held address and data into the core-side table and counter decode. That data is held from before the request toggle until the acknowledge returns, and the target samples it two synchronizer stages after the request, so the bound to check in the whole design is two core periods (22.2 ns). The mission time crosses through the held-value handshake in rtl/common.
+- The crossings are not constrained here. The largest routed crossing delay was 6.28 ns (clk_ctrl to clk_core, seed 2), which is the bridges' held address and data into the core-side table and counter decode. That data is held from before the request toggle until the acknowledge returns, and the target samples it two synchronizer stages after the request, so the bound to check in the whole design is two core periods (22.2 ns). The mission time crosses through the held-value handshake in rtl/common.
 - Out of context the UART, PPS and discrete pins are not placed, so their input timing belongs to the whole-design run.
