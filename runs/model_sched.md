@@ -15,7 +15,7 @@ The Murphi model of the grant pipeline (`model/sched.m`) was checked with Rumur 
 | sched_short_age | age limit 4 cycles | 7,303,583 | 14,084,964 | 30 s | wait bound exceeded |
 | sched_admit_late | reservation rule sees the longest transfer one cycle late | 13,566,892 | 26,748,065 | 67 s | wait bound exceeded |
 
-The whole of `make model`, with the link runs, took 7 minutes. A failing run stops at its first error, and with several threads its state count differs from run to run.
+The whole of `make model`, with the link runs, took 7 minutes, and 8 minutes 40 seconds after the duplex link run and the late-view variant were added (exit status 0 both times). A failing run stops at its first error, and with several threads its state count differs from run to run.
 
 ```
 sched: pass, 22461042 states, 50908170 rules fired in 82s., 82 s
