@@ -33,3 +33,35 @@ unit:
 	  $(UNIT) tb_ctrl_unit.sv > $(BUILD)/$@.build.log 2>&1
 	$(BUILD)/$@/Vtb_ctrl_unit | tee $(BUILD)/$@.log | grep -v '^-'
 	grep -q '^PASS' $(BUILD)/$@.log
+
+# Each bench must fail on its planted fault: pending counts one bit short,
+# the table write bypass removed, and a bridge that drops a strobe arriving
+# while the last access drains.
+MUTANT_DIR := $(BUILD)/mutants
+
+.PHONY: mutants
+mutants:
+	mkdir -p $(MUTANT_DIR)
+	sed -e 's/logic \[7:0\]       pending \[COUNT\];/logic [6:0]       pending [COUNT];/' \
+	    -e "s/pending\[i\] + {7'd0, event_in\[i\]}/pending[i] + {6'd0, event_in[i]}/" \
+	    $(CTRL)/event_counters.sv > $(MUTANT_DIR)/event_counters.sv
+	! cmp -s $(CTRL)/event_counters.sv $(MUTANT_DIR)/event_counters.sv
+	$(VERILATOR) $(VFLAGS) --top-module tb_event_counters -Mdir $(MUTANT_DIR)/counters \
+	  $(CTRL)/ctrl_pkg.sv $(MUTANT_DIR)/event_counters.sv tb_event_counters.sv > $(MUTANT_DIR)/counters.build.log 2>&1
+	$(MUTANT_DIR)/counters/Vtb_event_counters > $(MUTANT_DIR)/counters.log
+	grep -q '^FAIL tb_event_counters' $(MUTANT_DIR)/counters.log
+	sed -e 's/lk_entry <= lk_collide ? lk_bypass : route_a_q;/lk_entry <= route_a_q;/' \
+	    $(CTRL)/route_tables.sv > $(MUTANT_DIR)/route_tables.sv
+	! cmp -s $(CTRL)/route_tables.sv $(MUTANT_DIR)/route_tables.sv
+	$(VERILATOR) $(VFLAGS) --top-module tb_route_tables -Mdir $(MUTANT_DIR)/tables \
+	  $(CTRL)/ctrl_pkg.sv $(MUTANT_DIR)/route_tables.sv tb_route_tables.sv > $(MUTANT_DIR)/tables.build.log 2>&1
+	$(MUTANT_DIR)/tables/Vtb_route_tables > $(MUTANT_DIR)/tables.log
+	grep -q '^FAIL tb_route_tables' $(MUTANT_DIR)/tables.log
+	sed -e 's/if ((s_write || s_read) \&\& src_state != S_IDLE) begin/if (1'"'"'b0) begin/' \
+	    $(CTRL)/reg_cdc.sv > $(MUTANT_DIR)/reg_cdc.sv
+	! cmp -s $(CTRL)/reg_cdc.sv $(MUTANT_DIR)/reg_cdc.sv
+	$(VERILATOR) $(VFLAGS) --top-module tb_ctrl_unit -Mdir $(MUTANT_DIR)/unit -GSEED=$(SEED) \
+	  $(filter-out $(CTRL)/reg_cdc.sv,$(UNIT)) $(MUTANT_DIR)/reg_cdc.sv tb_ctrl_unit.sv > $(MUTANT_DIR)/unit.build.log 2>&1
+	$(MUTANT_DIR)/unit/Vtb_ctrl_unit +tests=2 > $(MUTANT_DIR)/unit.log
+	grep -q '^FAIL tb_ctrl_unit' $(MUTANT_DIR)/unit.log
+	@echo "PASS every planted fault was caught"
