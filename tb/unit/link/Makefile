@@ -64,7 +64,7 @@ mutants: coding
 	$(MAKE) link UNIT_BUILD=$(MUTANT)/gap/obj LINK_RTL="$(MUTANT)/gap/link_pkg.sv $$(ls $(MUTANT)/gap/link_*.sv | grep -v link_pkg | tr '\n' ' ')" || true
 	grep -q ' passed, [1-9][0-9]* failed' $(MUTANT)/gap/obj/link.log
 	cp $(LINK_ROOT)/rtl/link/*.sv $(MUTANT)/open/
-	sed -i "s/assign cw_next = '{charged: ended,/assign cw_next = '{charged: charged,/" $(MUTANT)/open/link_tx_frame.sv
+	sed -i "s/{ended, rx_limit/{charged, rx_limit/g" $(MUTANT)/open/link_tx_frame.sv
 	! cmp -s $(MUTANT)/open/link_tx_frame.sv $(LINK_ROOT)/rtl/link/link_tx_frame.sv
 	$(MAKE) link UNIT_BUILD=$(MUTANT)/open/obj LINK_RTL="$(MUTANT)/open/link_pkg.sv $$(ls $(MUTANT)/open/link_*.sv | grep -v link_pkg | tr '\n' ' ')" || true
 	grep -q ' passed, [1-9][0-9]* failed' $(MUTANT)/open/obj/link.log
