@@ -10,8 +10,8 @@ CTRL   := $(ROOT)/rtl/ctrl
 PKG    := $(COMMON)/rtr_pkg.sv $(COMMON)/buffer_pkg.sv $(CTRL)/ctrl_pkg.sv
 UNIT   := $(PKG) $(filter-out %_pkg.sv,$(wildcard $(COMMON)/*.sv) $(wildcard $(CTRL)/*.sv))
 
-.PHONY: test counters tables unit
-test: counters tables unit
+.PHONY: test counters tables unit xcheck
+test: counters tables unit xcheck
 
 counters:
 	mkdir -p $(BUILD)
@@ -34,9 +34,16 @@ unit:
 	$(BUILD)/$@/Vtb_ctrl_unit | tee $(BUILD)/$@.log | grep -v '^-'
 	grep -q '^PASS' $(BUILD)/$@.log
 
+# four-state run in Icarus: no control output unknown after reset
+xcheck:
+	mkdir -p $(BUILD)
+	iverilog -g2012 -s tb_ctrl_unit_x -o $(BUILD)/xcheck.vvp $(UNIT) tb_ctrl_unit_x.sv 2> $(BUILD)/xcheck.build.log
+	vvp -n $(BUILD)/xcheck.vvp | tee $(BUILD)/xcheck.log
+	grep -q '^PASS' $(BUILD)/xcheck.log
+
 # Each bench must fail on its planted fault: pending counts one bit short,
-# the table write bypass removed, and a bridge that drops a strobe arriving
-# while the last access drains.
+# the table write bypass removed, a bridge that drops a strobe arriving
+# while the last access drains, and a UART line without its reset value.
 MUTANT_DIR := $(BUILD)/mutants
 
 .PHONY: mutants
@@ -64,4 +71,10 @@ mutants:
 	  $(filter-out $(CTRL)/reg_cdc.sv,$(UNIT)) $(MUTANT_DIR)/reg_cdc.sv tb_ctrl_unit.sv > $(MUTANT_DIR)/unit.build.log 2>&1
 	$(MUTANT_DIR)/unit/Vtb_ctrl_unit +tests=2 > $(MUTANT_DIR)/unit.log
 	grep -q '^FAIL tb_ctrl_unit' $(MUTANT_DIR)/unit.log
+	sed -e "s/      txd       <= 1'b1;/      txd       <= txd;/" $(CTRL)/sc_uart_tx.sv > $(MUTANT_DIR)/sc_uart_tx.sv
+	! cmp -s $(CTRL)/sc_uart_tx.sv $(MUTANT_DIR)/sc_uart_tx.sv
+	iverilog -g2012 -s tb_ctrl_unit_x -o $(MUTANT_DIR)/xcheck.vvp $(filter-out $(CTRL)/sc_uart_tx.sv,$(UNIT)) \
+	  $(MUTANT_DIR)/sc_uart_tx.sv tb_ctrl_unit_x.sv 2> $(MUTANT_DIR)/xcheck.build.log
+	vvp -n $(MUTANT_DIR)/xcheck.vvp > $(MUTANT_DIR)/xcheck.log
+	grep -q '^FAIL tb_ctrl_unit_x' $(MUTANT_DIR)/xcheck.log
 	@echo "PASS every planted fault was caught"
