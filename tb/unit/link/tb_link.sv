@@ -298,6 +298,17 @@ module tb_link;
     limit_seen <= a.limit;
   end
 
+  // The receive FIFOs' full flag is two cycles late, which relies on them
+  // never coming near full. Track the deepest fill seen on the write side.
+  int fifo_peak = 0;
+  always @(posedge b_rx_clk) begin
+    int fill;
+    fill = int'(5'(b.lane0.fifo.wr_ptr - b.lane0.fifo.rd_ptr_at_wr));
+    if (fill > fifo_peak) fifo_peak = fill;
+    fill = int'(5'(b.lane1.fifo.wr_ptr - b.lane1.fifo.rd_ptr_at_wr));
+    if (fill > fifo_peak) fifo_peak = fill;
+  end
+
   int cases = 0, case_failures = 0;
 
   task automatic close_case(input string name, input int errors_before);
@@ -642,6 +653,12 @@ module tb_link;
     $display("delivered A to B %0d, B to A %0d, lost in fault cases %0d and %0d",
              delivered_ab, delivered_ba, lost_ab, lost_ba);
     $display("longest gap between credit symbols from A: %0d symbol times", crd_gap_max);
+    $display("deepest receive FIFO fill at B: %0d of 16", fifo_peak);
+    cases++;
+    if (fifo_peak > 8) begin
+      case_failures++;
+      $display("CASE FAIL receive FIFO fill");
+    end else $display("CASE PASS receive FIFO fill");
     cases++;
     if (crd_gap_max > 256 || crd_gap_max < 200) begin
       case_failures++;

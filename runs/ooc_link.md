@@ -22,7 +22,7 @@ The CRC is written as two 32 x 32 matrices over GF(2), one XOR reduction per out
 
 The framer keeps a head register in front of the egress FIFO, registers its credit check and credit-word gap check, and the receiver registers the symbol classes, the ingress buffer's ready and the link faults. The credit limit is pipelined over three cycles, one carry chain each. The gearbox strobes are registered a phase ahead. The aligner keeps both symbol windows for a cycle and selects after the decision, with countdowns instead of phase comparisons. The unit benches passed after every step (`make -C tb/unit/link all`).
 
-The common LUT RAM FIFO compares its write pointer with the synchronized read pointer and gates the LUT RAM write enable with the result in the same cycle. In the receive domain that path ran at 240 MHz on seed 4 of the run after 03189ca, below the 250 MHz clock. The lanes now use their own FIFO (link_rx_fifo), which is the same design with the full flag registered in two stages. The flag is two cycles late, which is safe because the reader drains the FIFO 2.5 times faster than the aligner fills it.
+The common LUT RAM FIFO compares its write pointer with the synchronized read pointer and gates the LUT RAM write enable with the result in the same cycle. In the receive domain that path ran at 240 MHz on seed 4 of the run after 03189ca, below the 250 MHz clock. The lanes now use their own FIFO (link_rx_fifo), which is the same design with the full flag registered in two stages. The flag is two cycles late, which is safe because the reader drains the FIFO 2.5 times faster than the aligner fills it. The link bench checks that, and the deepest fill it saw, counted on the write side with the read pointer's synchronization delay, was 3 of 16.
 
 ## Results
 
