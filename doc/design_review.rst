@@ -26,7 +26,7 @@ First review
      - Status
    * - R1
      - Four Ethernet ports send back-to-back jumbo frames that all meet on one
-       link, and the last in line waits 235 us for its turn, while a
+       link, and the last in line waits 238 us for its turn, while a
        two-packet ingress buffer covers only the 73.9 us of the next frame.
      - serious
      - Ethernet ingress of 23 blocks (five maximum packets), with
@@ -186,7 +186,7 @@ broke them. Each changes a scheduler rule in doc/specification.rst.
      - open
    * - C4
      - Four minimum frames for busy link 5 fill a port's four-header window
-       in 2.7 us, and a frame for idle link 4 behind them waits up to 92 us
+       in 2.7 us, and a frame for idle link 4 behind them waits up to 93 us
        for link 5 to take the first of them.
      - serious
      - Per-destination header queues, so the first packet of a source for
@@ -249,7 +249,7 @@ Found while writing the specification
        words never fits the link's egress FIFO, and a short unicast that
        arrives when the set's longest transfer has no more words left than
        it has is not admitted. Either waits for the multicast's transfer, up
-       to 92 us, against 3 us.
+       to 93 us, against 3 us.
      - serious
      - None yet. A proposed fix lets each reserved destination admit one
        packet per reservation outside the rule, which keeps the 3 us for the

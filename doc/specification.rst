@@ -1116,7 +1116,7 @@ The latency holds while the same port sends other packets to other
 destinations, because of the per-destination header queues. It also holds
 while an aged multicast reserves the idle link, as long as the packet is
 admitted under the reservation rule. Two cases are not admitted, and the
-packet then waits for the multicast's transfer, up to 92 us:
+packet then waits for the multicast's transfer, up to 93 us:
 
 * a packet longer than the link's free egress space, which for an idle link
   is more than 1,024 words (a packet above 4,096 bytes), and
