@@ -764,15 +764,16 @@ transfer's remaining words as they are at   unicasts on two destinations keep th
 the grant, or allows for its lag            aged multicast waiting for ever
 ==========================================  ======================================
 
-The last rule is met by 9,000 cycles against the longest ordinary transfer
-of 93.3 us. A transfer can take longer when its source shares its read port
-with four or more link transfers (4 x 24.7 Mwords/s is more than the port's
-90), and a source draining a backlog that way can then keep another
-source's unicast off one of its multicast destinations for as long as the
-backlog lasts, at most the five jumbo packets of an Ethernet ingress buffer,
-about 0.5 ms. The counterexamples are covered by tb_case_rr_per_destination,
+The age rule is met by 9,000 cycles against the longest ordinary transfer of
+93.3 us. A transfer can take longer when its source shares its read port with
+four or more link transfers (4 x 24.7 Mwords/s is more than the port's 90),
+and a source draining a backlog that way can then keep another source's
+unicast off one of its multicast destinations for as long as the backlog
+lasts, at most the five jumbo packets of an Ethernet ingress buffer, about
+0.5 ms. The counterexamples are covered by tb_case_rr_per_destination,
 tb_case_reservation_starvation and the core's unit bench, which checks every
-grant against the busy vector.
+grant against the busy vector. The lag rule has no test in the design yet,
+and it is listed as S7 in doc/design_review.rst.
 
 Mission time
 ------------
