@@ -829,10 +829,10 @@ are left. A port fills them at line rate in 1,373 / 31.25 = 43.9 us, after
 which frames for healthy links would be lost. A stall limit of 40 us leaves
 3.9 us for the port to go down and the core to start dropping, which takes
 about 0.1 us. The release stops no earlier than the stall timer starts,
-because the core keeps filling the link's egress FIFO until it is full.
-A limit near the 1 ms allowance would lose traffic on healthy links long
-before the stalled port went down. The boards must therefore return credit
-within 40 us whenever the router is waiting for it.
+because the core keeps filling the link's egress FIFO until it is full. A
+limit near the 1 ms allowance would lose traffic on healthy links long before
+the stalled port went down. The boards must therefore return credit within 40
+us whenever the router is waiting for it.
 
 Going down clears the port's bit in the port-up mask, so the port leaves
 every multicast set at the next grant. Its egress discards whatever the
@@ -850,13 +850,13 @@ Dropping every packet queued for the port         462 us
 Total, fault to port down and flushed             502 us, within 1 ms
 ================================================  =============================
 
-The link's unit bench measured 0.01 us from going down to the port-up bit
-low in the core, and 3.96 us until the egress FIFO was empty with the packet
-in flight discarded (doc/link.rst). The flush bound assumes that the core
-drops a queued packet at least every four cycles. Queues hold at most 10,384 packets: 4 x 11,776 / 15 = 3,140 in
-the Ethernet buffers, 6 x 4,608 / 4 = 6,912 in the link buffers, 2 x 512 / 5
-= 204 in the spacecraft-computer buffers and 512 / 4 = 128 in the control
-buffer. 10,384 x 4 cycles is 462 us.
+The link's unit bench measured 0.01 us from going down to the port-up bit low
+in the core, and 3.96 us until the egress FIFO was empty with the packet in
+flight discarded (doc/link.rst). The flush bound assumes that the core drops
+a queued packet at least every four cycles. Queues hold at most 10,384
+packets: 4 x 11,776 / 15 = 3,140 in the Ethernet buffers, 6 x 4,608 / 4 =
+6,912 in the link buffers, 2 x 512 / 5 = 204 in the spacecraft-computer
+buffers and 512 / 4 = 128 in the control buffer. 10,384 x 4 cycles is 462 us.
 
 The link rejoins by itself as described under Board links, which took
 10.4 us after a far-end power cycle in the link's unit bench (doc/link.rst).
@@ -881,9 +881,10 @@ accepts a transfer while the logic behind it is in reset, because an egress
 buffer that is not ready takes its port out of the port-up mask, and an
 ingress buffer that is not ready makes its port refuse to start a packet.
 
-Settings registers live in the control domain, and the tables, the CAM and
-the counters keep their contents through every reset but configuration, so a
-domain reset clears only traffic state.
+Settings registers return to their reset values only with the control
+domain, whichever domain they sit in, and the tables, the CAM and the
+counters keep their contents through every reset but configuration, so a
+reset of any other domain clears only traffic state.
 
 ================  =============================================================
 Domain            What a reset of this domain alone does
