@@ -548,18 +548,18 @@ A candidate is eligible when every destination in its set is up, free (no
 transfer is running to it), and not reserved by another packet, or when a
 reserved destination admits it under the rule below.
 
-Each destination has its own round-robin pointer over the sources. In a cycle,
-every free destination picks, among the eligible candidates that want it, the
-first source at or after its pointer. A candidate that is picked by all its
-destinations wins. A final round-robin pointer picks one winner per cycle,
-which is granted. If eligible candidates exist but none wins all its
+Each destination has its own round-robin pointer over the sources. In a
+cycle, every free destination picks, among the eligible candidates that want
+it, the first source at or after its pointer. A candidate that is picked by
+all its destinations wins. A final round-robin pointer picks one winner per
+cycle, which is granted. If eligible candidates exist but none wins all its
 destinations for four cycles, as when two multicasts each hold one vote of
 the other, the final pointer grants the first eligible candidate at or after
-it anyway, so the scheduler never livelocks. A grant moves the pointer of each destination
-it takes to the source after the granted one, and the final pointer likewise.
-A destination's pointer moves only on grants to that destination, so a
-source that wants a busy common destination gets it within 12 grants there,
-however often other sources are granted elsewhere.
+it anyway, so the scheduler never livelocks. A grant moves the pointer of
+each destination it takes to the source after the granted one, and the final
+pointer likewise. A destination's pointer moves only on grants to that
+destination, so a source that wants a busy common destination gets it within
+12 grants there, however often other sources are granted elsewhere.
 
 The scheduler grants at most one packet per cycle. A destination is busy from
 its grant until the end-of-packet word leaves the crossbar, and a grant is
@@ -617,15 +617,17 @@ At every grant the candidate's set is ANDed with the port-up mask. A port is
 up when its unit reports it up, its egress buffer is ready (both sides out of
 reset), and its enable bit is set. A destination removed this way is counted
 at the source as destination down. A candidate whose set is then empty is
-dropped at its source and counted as no destination as well. A port that goes down after the grant
-stays in the transfer, and its egress discards the words, so a multicast in
-progress finishes at its other destinations without a stall.
+dropped at its source and counted as no destination as well. A port that goes
+down after the grant stays in the transfer, and its egress discards the
+words, so a multicast in progress finishes at its other destinations without
+a stall.
 
 The route lookup clears destinations whose size limit the packet exceeds
 (counted as oversize), and a packet left with no destination, by an empty
-route entry or by its size, is dropped (counted as no destination). A packet whose length field disagrees with the words
-committed for it is dropped and counted as a bad length. Every ingress writes
-the length itself, so this only guards the core.
+route entry or by its size, is dropped (counted as no destination). A packet
+whose length field disagrees with the words committed for it is dropped and
+counted as a bad length. Every ingress writes the length itself, so this only
+guards the core.
 
 Buffer release
 ~~~~~~~~~~~~~~
