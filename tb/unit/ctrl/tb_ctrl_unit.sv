@@ -137,6 +137,8 @@ module tb_ctrl_unit;
   assign lwr_reg_rdata = lwr_pipe[1] ? lwr_q : '0;
 
   // core side of the ingress buffers: every committed packet is read out
+  bit hold_reader [3] = '{0, 0, 0};
+
   // one queue per port, because arrays of queues are not reliable in every
   // simulator
   typedef logic [35:0] word_t;
@@ -193,7 +195,7 @@ module tb_ctrl_unit;
         if (rst_core || !ib_core_ready[p]) begin
           read_ptr = '0;
           ib_release_ptr[p] = '0;
-        end else if (ib_commit_ptr[p] != read_ptr) begin
+        end else if (ib_commit_ptr[p] != read_ptr && !hold_reader[p]) begin
           words = 0;
           forever begin
             ib_rd_en[p]   = 1;
@@ -338,7 +340,8 @@ module tb_ctrl_unit;
   endtask
 
   // UART pins
-  int divider [2] = '{434, 434};
+  int  divider [2] = '{434, 434};
+  real far_rate = 1.0;
   logic [7:0] uart_out_0 [$], uart_out_1 [$];
 
   task automatic uart_send(input int sc, input logic [7:0] data, input bit bad_stop = 0);
@@ -347,7 +350,7 @@ module tb_ctrl_unit;
     for (int b = 0; b < 10; b++) begin
       if (sc == 0) sc0_rxd = frame[b];
       else         sc1_rxd = frame[b];
-      #(divider[sc] * 20);
+      #(divider[sc] * 20 / far_rate);
     end
     if (sc == 0) sc0_rxd = 1;
     else         sc1_rxd = 1;
@@ -752,7 +755,7 @@ module tb_ctrl_unit;
     uart_frame(0, space);
     space_packet(11'h123, 31, 4, space);
     uart_frame(0, space);
-    space_packet(11'h123, 1006, 5, space);
+    space_packet(11'h123, 1010, 5, space);
     uart_frame(0, space);
 
     // a packet that stops in the middle, then a good one later the gap
@@ -765,15 +768,43 @@ module tb_ctrl_unit;
     for (int i = 0; i < 10; i++) uart_send(0, space[i], i == 9);
     #(20 * 16 * 20);
     // the largest packet that fits
-    space_packet(11'h123, 1006 - 2, 7, space);
+    space_packet(11'h123, 1006, 7, space);
     uart_frame(0, space);
     take_packet(0, packet, 5000);
     check(packet.size() == 3 + 253 && packet[0][13:0] == 14'd1024, $sformatf("largest space packet, %0d words", packet.size()));
     take_packet(0, packet, 1);
     check(packet.size() == 0, "no bad packet reaches the core");
 
+    // a far end 2% fast and 2% slow
+    for (int n = 0; n < 2; n++) begin
+      far_rate = (n == 0) ? 1.02 : 0.98;
+      space_packet(11'h123, 30, 9 + n, space);
+      uart_frame(0, space);
+      take_packet(0, packet, 500);
+      check(packet.size() == 12 && packet[3][31:0] == {space[0], space[1], space[2], space[3]},
+            $sformatf("far end at %0.2f of the set rate", far_rate));
+    end
+    far_rate = 1.0;
+
+    // no room: with the core not reading, two largest packets fill the
+    // one-block buffer and the third is dropped
+    hold_reader[0] = 1;
+    for (int n = 0; n < 3; n++) begin
+      space_packet(11'h123, 1006, 20 + n, space);
+      uart_frame(0, space);
+    end
+    #100000;
+    hold_reader[0] = 0;
+    for (int n = 0; n < 2; n++) begin
+      take_packet(0, packet, 500);
+      check(packet.size() == 256, $sformatf("a packet that fits is kept while the core waits (%0d words)", packet.size()));
+    end
+    take_packet(0, packet, 100);
+    check(packet.size() == 0, "the packet without room is dropped");
+
     for (int c = 0; c < 8; c++) read_counter(10, c, later[c]);
-    check(later[SC_COMMITTED] - earlier[SC_COMMITTED] == 2, "space packets committed");
+    check(later[SC_NO_ROOM] - earlier[SC_NO_ROOM] == 1, "no room counted");
+    check(later[SC_COMMITTED] - earlier[SC_COMMITTED] == 6, "space packets committed");
     check(later[SC_CRC_ERROR] - earlier[SC_CRC_ERROR] == 1, "CRC errors");
     check(later[SC_UNKNOWN_APID] - earlier[SC_UNKNOWN_APID] == 1, "unknown APID");
     check(later[SC_HEADER_ERROR] - earlier[SC_HEADER_ERROR] == 3, "header errors");
@@ -851,16 +882,20 @@ module tb_ctrl_unit;
   // mission time, PPS and the seconds load
   task automatic test_time();
     logic [63:0] last;
+    longint unsigned largest_step = 0;
     logic [31:0] seconds, ticks;
 
-    // the core copy never goes back and never tears
+    // the core copy never goes back and never tears, and its steps are small
     last = mission_time_core;
     for (int n = 0; n < 3000; n++) begin
       @(negedge clk_core);
       check(mission_time_core >= last, "core time never goes back");
       check(mission_time_core[31:0] < 50_000_000, "core ticks below a second");
+      if (mission_time_core - last > largest_step) largest_step = mission_time_core - last;
       last = mission_time_core;
     end
+    $display("largest step of the core time: %0d ticks", largest_step);
+    check(largest_step <= 8, "core time steps by at most 8 ticks");
 
     // load 1000 at the next PPS
     reg_write(REG_SECONDS_LOAD, 32'd1000);
