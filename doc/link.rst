@@ -294,6 +294,10 @@ any         The port is disabled, or the ingress buffer      DOWN
             the core or of its write side)
 ==========  ===============================================  ===============
 
+The link-down counter (cause 7) counts each time the link leaves UP. An
+ALIGN that ends at the align limit, as with a board that is powered off, is
+not counted again and again.
+
 A DOWN end needs to see the far clock stopped before it leaves, so that both
 ends pass through DOWN and clear their counts together. An end that is
 powered off has no clock, so a powered-off board lets the router leave DOWN,
