@@ -3,7 +3,7 @@
 CORE_UNIT_DIR   = $(BUILD)/core/unit
 CORE_UNIT_RTL   := rtl/common/rtr_pkg.sv rtl/core/core_pkg.sv rtl/core/source_engine.sv \
                    rtl/core/scheduler.sv rtl/core/crossbar.sv rtl/core/core.sv
-CORE_UNIT_TESTS := random unicast window aged aged-noage pointer overflow oversize dest_down src_reset cycle
+CORE_UNIT_TESTS := random unicast window aged aged-noage aged_fast pointer overflow oversize dest_down src_reset cycle
 
 .PHONY: core-unit
 
@@ -18,7 +18,7 @@ core-unit: $(CORE_UNIT_DIR)/core_tb
 	@status=0; for t in $(CORE_UNIT_TESTS); do \
 	  args="+test=$$t"; test $$t = aged-noage && args="+test=aged +noage"; \
 	  $(CORE_UNIT_DIR)/core_tb $$args > $(CORE_UNIT_DIR)/$$t.log 2>&1; \
-	  grep -v "^-" $(CORE_UNIT_DIR)/$$t.log | grep -E "^(window|aged|pointer|overflow|cycle):" ; \
+	  grep -v "^-" $(CORE_UNIT_DIR)/$$t.log | grep -E "^(window|aged|aged_fast|pointer|overflow|cycle):" ; \
 	  if grep -q "^PASS" $(CORE_UNIT_DIR)/$$t.log; then echo "PASS $$t"; else echo "FAIL $$t"; status=1; fi; \
 	done; exit $$status
 

@@ -10,7 +10,8 @@ module ooc_scheduler
   input  logic [NUM_PORTS-1:0]                 req_valid,
   input  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]  req_mask,
   input  logic [NUM_PORTS-1:0][WORDS_BITS-1:0] req_words,
-  input  logic [NUM_PORTS-1:0]                 req_aged,
+  input  logic [NUM_PORTS-1:0]                 aged_valid,
+  input  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]  aged_mask,
   input  logic [NUM_PORTS-1:0][ENTRY_BITS-1:0] req_entry,
   input  logic [NUM_PORTS-1:0]                 dest_up,
   input  logic [NUM_PORTS-1:0][EB_FREE_BITS-1:0] dest_free,
@@ -25,7 +26,8 @@ module ooc_scheduler
   output logic [NUM_PORTS-1:0]                 busy
 );
 
-  logic [NUM_PORTS-1:0]                 r_req_valid, r_req_aged, r_dest_up, r_dest_release, r_dest_word;
+  logic [NUM_PORTS-1:0]                 r_req_valid, r_aged_valid, r_dest_up, r_dest_release, r_dest_word;
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]  r_aged_mask;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]  r_req_mask;
   logic [NUM_PORTS-1:0][WORDS_BITS-1:0] r_req_words;
   logic [NUM_PORTS-1:0][ENTRY_BITS-1:0] r_req_entry;
@@ -40,7 +42,8 @@ module ooc_scheduler
     r_req_valid    <= req_valid;
     r_req_mask     <= req_mask;
     r_req_words    <= req_words;
-    r_req_aged     <= req_aged;
+    r_aged_valid   <= aged_valid;
+    r_aged_mask    <= aged_mask;
     r_req_entry    <= req_entry;
     r_dest_up      <= dest_up;
     r_dest_free    <= dest_free;
@@ -58,7 +61,8 @@ module ooc_scheduler
   scheduler unit (
     .clk(clk), .rst(rst),
     .req_valid(r_req_valid), .req_mask(r_req_mask), .req_words(r_req_words),
-    .req_aged(r_req_aged), .req_entry(r_req_entry),
+    .req_entry(r_req_entry),
+    .aged_valid(r_aged_valid), .aged_mask(r_aged_mask),
     .dest_up(r_dest_up), .dest_free(r_dest_free), .dest_release(r_dest_release), .dest_word(r_dest_word),
     .grant(s_grant), .grant_entry(s_grant_entry), .grant_mask(s_grant_mask),
     .xb_load(s_xb_load), .xb_source(s_xb_source), .xb_tag(s_xb_tag), .busy(s_busy)

@@ -6,7 +6,7 @@ module core
   import rtr_pkg::*;
   import core_pkg::*;
 #(
-  parameter int AGE_LIMIT = 2048
+  parameter int AGE_LIMIT = 9000
 ) (
   input  logic                                   clk_core,
   input  logic                                   rst_core,
@@ -91,7 +91,8 @@ module core
   logic [NP-1:0]                   req_valid;
   logic [NP-1:0][NP-1:0]           req_mask;
   logic [NP-1:0][WORDS_BITS-1:0]   req_words;
-  logic [NP-1:0]                   req_aged;
+  logic [NP-1:0]                   aged_valid;
+  logic [NP-1:0][NP-1:0]           aged_mask;
   logic [NP-1:0][ENTRY_BITS-1:0]   req_entry;
   logic [NP-1:0]                   grant;
   logic [NP-1:0][ENTRY_BITS-1:0]   grant_entry;
@@ -119,7 +120,8 @@ module core
       .time_seconds(mission_time_core[63:32]), .time_ticks(mission_time_core[25:0]),
       .dest_up(dest_up), .dest_room(dest_room), .dest_busy(busy),
       .req_valid(req_valid[p]), .req_mask(req_mask[p]), .req_words(req_words[p]),
-      .req_aged(req_aged[p]), .req_entry(req_entry[p]),
+      .req_entry(req_entry[p]),
+      .aged_valid(aged_valid[p]), .aged_mask(aged_mask[p]),
       .grant(grant[p]), .grant_entry(grant_entry[p]),
       .grant_mask(grant_mask[p]),
       .xb_valid(src_valid[p]), .xb_word(src_word[p]), .xb_tag(src_tag[p]),
@@ -139,7 +141,8 @@ module core
   scheduler sched (
     .clk(clk_core), .rst(rst_core),
     .req_valid(req_valid), .req_mask(req_mask), .req_words(req_words),
-    .req_aged(req_aged), .req_entry(req_entry),
+    .req_entry(req_entry),
+    .aged_valid(aged_valid), .aged_mask(aged_mask),
     .dest_up(dest_up), .dest_free(dest_free), .dest_release(dst_end), .dest_word(eb_xb_valid),
     .grant(grant), .grant_entry(grant_entry), .grant_mask(grant_mask),
     .xb_load(xb_load), .xb_source(xb_source), .xb_tag(xb_tag),

@@ -18,8 +18,11 @@ module scheduler
   input  logic [NUM_PORTS-1:0]                     req_valid,
   input  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]      req_mask,
   input  logic [NUM_PORTS-1:0][WORDS_BITS-1:0]     req_words,
-  input  logic [NUM_PORTS-1:0]                     req_aged,
   input  logic [NUM_PORTS-1:0][ENTRY_BITS-1:0]     req_entry,
+
+  // each source's aged multicast
+  input  logic [NUM_PORTS-1:0]                     aged_valid,
+  input  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]      aged_mask,
 
   // destination state, registered
   input  logic [NUM_PORTS-1:0]                     dest_up,
@@ -47,15 +50,13 @@ module scheduler
   typedef logic [EB_FREE_BITS-1:0] free_t;
   typedef logic [ENTRY_BITS-1:0]   entry_t;
 
-  // sources after the one last granted, as a thermometer
+  // sources after the one last granted, as a thermometer; built from the
+  // encoded index rather than a running OR, which maps into a long chain
   function automatic vec_t after(input vec_t onehot);
-    vec_t t;
-    logic seen;
-    seen = 1'b0;
-    for (int i = 0; i < NP; i++) begin
-      t[i] = seen;
-      seen = seen | onehot[i];
-    end
+    vec_t       t;
+    logic [3:0] idx;
+    idx = index_of(onehot);
+    for (int i = 0; i < NP; i++) t[i] = |onehot && idx < 4'(i);
     return t;
   endfunction
 
@@ -136,29 +137,21 @@ module scheduler
 
   //--------------------------------------------------------------------------
   // reservation by one aged multicast at a time, taken in turn by the
-  // sources that have one; it ends when the holder is granted, offers
-  // something else, or offers nothing for eight cycles (its buffer reset)
+  // sources that have one, and held until that multicast is granted or
+  // dropped whatever else its source offers
   vec_t       res_src;
   vec_t       res_mask;
   logic       res_valid;
   logic [3:0] res_last;
-  logic [2:0] res_idle;
-  vec_t       aged_now;
   vec_t       res_pick;
   vec_t       holder_mask;
-  vec_t       pick_mask;
   free_t      res_free;
   words_t     res_longest;
 
-  assign aged_now = req_valid & req_aged;
-
   always_comb begin
     holder_mask = '0;
-    pick_mask   = '0;
-    for (int s = 0; s < NP; s++) begin
-      holder_mask = holder_mask | (res_src[s] ? req_mask[s] : '0);
-      pick_mask   = pick_mask | (res_pick[s] ? req_mask[s] : '0);
-    end
+    for (int s = 0; s < NP; s++)
+      holder_mask = holder_mask | ((res_valid ? res_src[s] : res_pick[s]) ? aged_mask[s] : '0);
   end
 
   // the next holder is chosen one cycle ahead and must still be aged
@@ -169,24 +162,21 @@ module scheduler
       res_mask  <= '0;
       res_pick  <= '0;
       res_last  <= 4'(NP - 1);
-      res_idle  <= '0;
     end else begin
-      res_pick <= res_valid ? '0 : round_robin(aged_now, res_last);
+      res_pick <= res_valid ? '0 : round_robin(aged_valid, res_last);
       if (res_valid) begin
-        res_idle <= (|(res_src & req_valid)) ? 3'd0 : res_idle + 3'd1;
-        if (|(gq & res_src) || |(res_src & req_valid & ~req_aged) || res_idle == 3'd7) begin
+        if (!(|(res_src & aged_valid))) begin
           res_valid <= 1'b0;
           res_src   <= '0;
           res_mask  <= '0;
-        end else if (|(res_src & req_valid)) begin
+        end else begin
           res_mask <= holder_mask & dest_up;
         end
-      end else if (|(res_pick & aged_now)) begin
+      end else if (|(res_pick & aged_valid)) begin
         res_valid <= 1'b1;
         res_src   <= res_pick;
         res_last  <= index_of(res_pick);
-        res_idle  <= '0;
-        res_mask  <= pick_mask & dest_up;
+        res_mask  <= holder_mask & dest_up;
       end
     end
   end
@@ -372,10 +362,14 @@ module scheduler
     assign gsel[s]     = safe[s] && !ahead[s];
   end
 
+  // the safe members that take each destination are registered with the
+  // safe set, so the granted mask needs only the final pick
+  vec_t owner [NP];
+
   always_comb begin
     for (int d = 0; d < NP; d++) begin
       gm_next[d] = 1'b0;
-      for (int s = 0; s < NP; s++) gm_next[d] = gm_next[d] | (safe[s] && !ahead[s] && cp_mask[s][d]);
+      for (int s = 0; s < NP; s++) gm_next[d] = gm_next[d] | (owner[d][s] && !ahead[s]);
     end
   end
 
@@ -385,6 +379,7 @@ module scheduler
     if (rst) begin
       safe         <= '0;
       gq           <= '0;
+      for (int d = 0; d < NP; d++) owner[d] <= '0;
       stuck        <= '0;
       fallback     <= 1'b0;
       any_eligible <= 1'b0;
@@ -392,6 +387,8 @@ module scheduler
     end else begin
       safe         <= joins;
       gq           <= gsel;
+      for (int d = 0; d < NP; d++)
+        for (int s = 0; s < NP; s++) owner[d][s] <= joins[s] && d_mask[s][d];
       any_eligible <= |eligible;
 
       // source t is ahead of source s when it comes first after the last

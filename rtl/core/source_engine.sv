@@ -12,7 +12,7 @@ module source_engine
 #(
   parameter  int PORT      = 0,
   parameter  int WORDS     = 4608,
-  parameter  int AGE_LIMIT = 2048,
+  parameter  int AGE_LIMIT = 9000,
   localparam int AW        = $clog2(WORDS)
 ) (
   input  logic                  clk,
@@ -46,8 +46,11 @@ module source_engine
   output logic                  req_valid,
   output logic [NUM_PORTS-1:0]  req_mask,
   output logic [WORDS_BITS-1:0] req_words,
-  output logic                  req_aged,
   output logic [ENTRY_BITS-1:0] req_entry,
+
+  // the aged multicast, held until it is granted or dropped
+  output logic                  aged_valid,
+  output logic [NUM_PORTS-1:0]  aged_mask,
 
   // grant, with the mask left after the port-up mask
   input  logic                  grant,
@@ -208,6 +211,7 @@ module source_engine
   logic   walker_read;
   logic   insert;
   mask_t  insert_mask;
+  mask_t  pushing;
   entry_t insert_entry;
   logic   free_stamped;
   logic   free_dropped;
@@ -350,6 +354,8 @@ module source_engine
   logic       aged;
   logic [3:0] aging_q;
   entry_t     aging_entry;
+  mask_t      aging_mask;
+  logic       aged_free;
   logic [$clog2(AGE_LIMIT+1)-1:0] age;
 
   assign popping = grant_cycle ? grant_orig : '0;
@@ -372,9 +378,9 @@ module source_engine
   always_comb begin
     sel_next       = sel_q;
     sel_next_valid = 1'b0;
-    if (aged) begin
+    if (aged && aged_free && q_nonempty[aging_q] && !popping[aging_q]) begin
       sel_next       = aging_q;
-      sel_next_valid = q_nonempty[aging_q] && !popping[aging_q];
+      sel_next_valid = 1'b1;
     end else if (probe || !(sel_valid && cand[sel_q])) begin
       sel_next       = rr_pick;
       sel_next_valid = |rr_req;
@@ -382,6 +388,12 @@ module source_engine
       sel_next_valid = 1'b1;
     end
   end
+
+  // an aged multicast goes first whenever its destinations are free, and the
+  // source offers its other candidates meanwhile
+  assign aged_free  = ~|(aging_mask & dest_up & dest_busy);
+  assign aged_valid = aged;
+  assign aged_mask  = aging_mask;
 
   mask_t      sel_mask;
   logic       sel_free;
@@ -445,6 +457,7 @@ module source_engine
   end
 
   assign insert       = w_state == W_DECIDE && d_insert;
+  assign pushing      = insert ? insert_mask : '0;
   assign insert_mask  = d_mask;
   assign insert_entry = free_entry;
 
@@ -505,11 +518,11 @@ module source_engine
       aged           <= 1'b0;
       aging_q        <= '0;
       aging_entry    <= '0;
+      aging_mask     <= '0;
       age            <= '0;
       req_valid      <= 1'b0;
       req_mask       <= '0;
       req_words      <= '0;
-      req_aged       <= 1'b0;
       req_entry      <= '0;
       cnt_event      <= '0;
     end else begin
@@ -555,34 +568,31 @@ module source_engine
 
       // queues; a push and a pop on one queue in the same cycle are merged
       for (int d = 0; d < NQ; d++) begin
-        logic push;
-        push = insert && insert_mask[d];
         if (popping[d] && q_count[d] == 2'd2) begin
           q_entry[d][0] <= q_entry[d][1];
           q_blk[d][0]   <= q_blk[d][1];
-        end else if (push && (q_count[d] == 2'd0 || popping[d])) begin
+        end else if (pushing[d] && (q_count[d] == 2'd0 || popping[d])) begin
           q_entry[d][0] <= insert_entry;
           q_blk[d][0]   <= block_of(w_x);
         end
-        if (push && (q_count[d] == 2'd2 || (q_count[d] == 2'd1 && !popping[d]))) begin
+        if (pushing[d] && (q_count[d] == 2'd2 || (q_count[d] == 2'd1 && !popping[d]))) begin
           q_entry[d][1] <= insert_entry;
           q_blk[d][1]   <= block_of(w_x);
         end
-        q_count[d] <= q_count[d] + 2'(push) - 2'(popping[d]);
-        if (push && (q_count[d] == 2'd0 || (q_count[d] == 2'd1 && popping[d]))) not_ready[d] <= 1'b0;
+        q_count[d] <= q_count[d] + 2'(pushing[d]) - 2'(popping[d]);
+        if (pushing[d] && (q_count[d] == 2'd0 || (q_count[d] == 2'd1 && popping[d]))) not_ready[d] <= 1'b0;
       end
 
       // request stage
       probe_count <= probe_count + 2'd1;
-      if (probe_count == 2'(PROBE - 1) && !aged) probe_ptr <= sel_next;
+      if (probe) probe_ptr <= sel_next;
       sel_q     <= sel_next;
       sel_valid <= sel_next_valid && live && !grant_cycle;
 
-      req_valid <= sel_valid && sel_ready && (sel_free || aged) && live && !grant_cycle;
+      req_valid <= sel_valid && sel_ready && sel_free && live && !grant_cycle;
       req_mask  <= sel_mask;
       req_words <= desc_q.words;
       req_entry <= sel_entry;
-      req_aged  <= aged && sel_q == aging_q;
       if (sel_valid && !grant_cycle && !sel_ready) not_ready[sel_q] <= 1'b1;
 
       // heads found waiting on a busy destination are passed over until a
@@ -600,6 +610,7 @@ module source_engine
         aging       <= 1'b1;
         aging_q     <= sel_q;
         aging_entry <= sel_entry;
+        aging_mask  <= sel_mask;
         age         <= '0;
       end else if (aging && !aged) begin
         age <= age + 1'b1;

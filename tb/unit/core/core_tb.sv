@@ -7,7 +7,7 @@ module core_tb;
   localparam int NP        = NUM_PORTS;
   localparam int MAXW      = 11776;
   localparam int MAXSEQ    = 4096;
-  localparam int AGE       = 2048;
+  localparam int AGE       = 2048;   // above the longest transfer of the cases
   localparam longint TPS   = 50_000_000;
 
   logic clk = 1'b0;
@@ -588,6 +588,17 @@ module core_tb;
     for (int k = 0; k < 400; k++) void'(send(3, rid_for(13'h0020), $urandom_range(16, 64)));
     repeat (4000) @(posedge clk);
     q = send(0, rid_for(13'h0030), 256);
+    // once the multicast holds the reservation, its own source still sends
+    // a unicast to an idle link at once
+    if (!noage) begin
+      int u, uw;
+      while (!dut.sched.res_valid && cycle < 200_000) @(posedge clk);
+      u = send(0, rid_for(13'h0040), 64);
+      while (pk_first[0][u] < 0 && cycle < 200_000) @(posedge clk);
+      uw = int'(pk_first[0][u] - pk_commit[0][u]);
+      $display("aged: unicast from the holder's source to an idle link started after %0d cycles", uw);
+      if (pk_first[0][u] < 0 || uw > 60) fail($sformatf("the holder's unicast waited %0d cycles", uw));
+    end
     while (pk_first[0][q] < 0 && cycle < 200_000) @(posedge clk);
     w = int'(pk_first[0][q] - pk_commit[0][q]);
     if (pk_first[0][q] < 0) w = int'(cycle - pk_commit[0][q]);
@@ -600,6 +611,31 @@ module core_tb;
       if (pk_first[0][q] < 0 || w > AGE + 2500) fail($sformatf("multicast waited %0d cycles", w));
       if (reserved_cyc == 0) fail("the multicast never reserved its destinations");
     end
+    run_until_drained(4_000_000);
+    check_all_delivered();
+  endtask
+
+  // the aged case with links that drain at once, so the egress always has
+  // room: a long packet that fits the free space would be admitted to a
+  // reserved link, and only the rule that it must end before the longest
+  // transfer on the reserved set lets the multicast in
+  task automatic test_aged_fast();
+    int q, w;
+    drain[4] = 1;
+    drain[5] = 1;
+    rate[1]  = 0;
+    rate[2]  = 0;
+    for (int k = 0; k < 150; k++) void'(send(1, rid_for(13'h0010), 800));
+    repeat (100) @(posedge clk);
+    for (int k = 0; k < 150; k++) void'(send(2, rid_for(13'h0020), 800));
+    repeat (2000) @(posedge clk);
+    q = send(0, rid_for(13'h0030), 256);
+    while (pk_first[0][q] < 0 && cycle < 200_000) @(posedge clk);
+    w = int'(pk_first[0][q] - pk_commit[0][q]);
+    if (pk_first[0][q] < 0) w = int'(cycle - pk_commit[0][q]);
+    $display("aged_fast: multicast %s after %0d cycles (age limit %0d), reservation held %0d cycles",
+             (pk_first[0][q] < 0) ? "still waiting" : "started", w, AGE, reserved_cyc);
+    if (pk_first[0][q] < 0 || w > AGE + 1000) fail($sformatf("multicast waited %0d cycles", w));
     run_until_drained(4_000_000);
     check_all_delivered();
   endtask
@@ -743,6 +779,7 @@ module core_tb;
       "unicast":   test_random(150, 0);
       "window":    test_window();
       "aged":      test_aged();
+      "aged_fast": test_aged_fast();
       "pointer":   test_pointer();
       "overflow":  test_overflow();
       "oversize":  test_oversize();

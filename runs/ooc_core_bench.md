@@ -20,8 +20,9 @@ The bench in `tb/unit/core/core_tb.sv` drives the whole core (`make core-unit`, 
 | random | 150 packets per source, 16 to 9,216 bytes, one destination or two (20%) | pass |
 | unicast | the same with one destination each | pass |
 | window | a packet for an idle link behind four 1,518-byte packets for a link held by a jumbo | pass, see below |
-| aged | a multicast for two links that are never free together, plus short packets on one of them | pass, see below |
+| aged | a multicast for two links that are never free together, plus short packets on one of them; once it holds the reservation its source sends a unicast to an idle link | pass, see below |
 | aged-noage | the same with ageing forced off; passes only if the multicast starves | pass (starved) |
+| aged_fast | the aged case with links that always have room, so long packets fit the free space | pass |
 | pointer | three sources on one link while six others keep other links busy | pass, at most 2 others between two packets of a source |
 | overflow | 60 packets for a slow link interleaved with 60 for three fast ones | pass, 58 packets skipped and filed later by rescans |
 | oversize | 1,500 bytes for a link and a UART, 9,216 bytes for Ethernet and a link, packets left with no destination | pass, counts checked |
@@ -35,10 +36,14 @@ Figures from the last run (cycles of the 90 MHz core, waits from the commit to t
 window: idle router, first word out 27 cycles after the commit
 window: behind four packets for a busy link, first word out 27 cycles after the commit
 window: four packets committed just before it, first word out 67 cycles after the commit
-aged: multicast started after 2807 cycles (age limit 2048), reservation held 718 cycles
+aged: unicast from the holder's source to an idle link started after 27 cycles
+aged: multicast started after 2807 cycles (age limit 2048), reservation held 723 cycles
 aged: multicast started after 39897 cycles (age limit 2048), reservation held 0 cycles    (+noage)
+aged_fast: multicast started after 2252 cycles (age limit 2048), reservation held 183 cycles
 overflow: 58 packets skipped for rescan, longest wait of a packet for an idle link 2357 cycles
 ```
+
+The bench sets the age limit to 2,048 cycles to keep the runs short. That is above the longest transfer of its cases (800 cycles), which the scheduler model shows is needed for the wait bound; the core's default is the specification's 9,000 cycles.
 
 An idle router takes 27 cycles (300 ns) from the commit to the first word at the egress: 11 for the header read and lookup, 8 through the request stages to the grant, and 8 for the slot, the buffer read and the crossbar. In the aged case the two long streams are half a period apart, so without the reservation the multicast only starts when one stream runs out. The longest wait in the overflow case is queueing at the fast links themselves, which each take 20 packets at once.
 
@@ -51,6 +56,11 @@ Each check was seen to fail on a copy of the RTL with one fault planted (build/c
 | Safe set ignores the member being granted | random | a busy destination was granted again; a destination was set up while a transfer still runs through it |
 | Transfers ignore egress room | aged | egress 4 overflows |
 | Release ignores running transfers | random | source 1 reads address 1 outside its packets |
+| A grant pops only one queue of a multicast | random | egress 12: packet 7 from 2 out of order, expected 8 |
+| A reserved link admits whatever fits its free space | aged_fast | multicast waited 30952 cycles (reservation held 28,883) |
+| One round-robin pointer for every destination | pointer | source 1 waited behind 135 packets |
+
+The admit-if-fits fault passed the aged case, whose links fill their egress so long packets do not fit; aged_fast was added for it, and it also passed a first version of aged_fast with short packets from six sources, which left both links free together often enough.
 ## Unchecked
 
 The egress models all behave as FIFOs with room, so the accept-whole mode of the spacecraft-computer egress is not exercised. Mission time advances one tick per core cycle instead of one per 20 ns. A reset of the whole core in mid-traffic, a destination whose egress reports not ready (rather than its port going down), and a route table write during a rescan are not covered.
