@@ -305,7 +305,8 @@ Found while writing the specification
      - serious
      - The reservation stays until its multicast is granted or dropped,
        whatever its source offers, and the source goes on offering its other
-       candidates in turn.
+       candidates in turn. The core now does this, and its unit bench starts
+       such a unicast 27 cycles after its commit.
      - tb_s6_aged_own_source
      - open
    * - S7
