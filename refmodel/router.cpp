@@ -408,6 +408,11 @@ void Router::run_telecommand(IngressResult& result, int source, const Packet& pa
                           : is_sc(delivery.destination) ? 4
                                                         : kHeaderBytes;
     bool masked = false;
+    if (sequence_unknown) {
+      delivery.mask[offset + 2] = 0xC0;
+      delivery.mask[offset + 3] = 0x00;
+      masked = true;
+    }
     for (size_t i = 0; i < result_mask.size(); ++i)
       if (!result_mask[i]) {
         delivery.mask[offset + tc::kPrefixBytes + i] = 0;
@@ -438,6 +443,10 @@ IngressResult Router::housekeeping() {
     const size_t offset = is_eth(delivery.destination) ? kEthHeaderBytes : is_sc(delivery.destination) ? 4 : kHeaderBytes;
     for (size_t i = 0; i < mask.size(); ++i)
       if (!mask[i]) delivery.mask[offset + tc::kPrefixBytes + i] = 0;
+    if (sequence_unknown) {
+      delivery.mask[offset + 2] = 0xC0;
+      delivery.mask[offset + 3] = 0x00;
+    }
     if (is_eth(delivery.destination)) std::fill(delivery.mask.end() - 4, delivery.mask.end(), 0);
     if (is_sc(delivery.destination)) std::fill(delivery.mask.end() - 2, delivery.mask.end(), 0);
   }

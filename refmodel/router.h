@@ -103,6 +103,8 @@ class Router {
   uint16_t port_up = 0x1FFF;
   uint32_t discrete_out = 0;
   uint16_t control_sequence = 0;
+  // set when telecommands outside the model also make replies, so the sequence count is not compared
+  bool sequence_unknown = false;
   Counters counters;
 
   // register bus; a write to an unmapped or read-only address returns false

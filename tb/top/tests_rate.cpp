@@ -65,11 +65,20 @@ void run_phase(Env& env, Traffic& traffic, std::vector<std::vector<Flow*>>& outb
   }
 }
 
-// The buffer's size less the lowest free count seen is its peak occupancy.
+// The buffer's size less the lowest free count seen is its peak occupancy. Sizes are the specification's.
+size_t buffer_words(const std::string& scope) {
+  const bool ingress = scope.find(".ingress.") != std::string::npos;
+  if (scope.find("g_eth") != std::string::npos) return ingress ? 11776 : 2560;
+  if (scope.find("g_link") != std::string::npos) return ingress ? 4608 : 1024;
+  return 512;
+}
+
 void report_occupancy(Env& env) {
   for (const auto& [name, lowest] : env.lowest_free()) {
+    const size_t size = buffer_words(name);
     char line[200];
-    std::snprintf(line, sizeof line, "  lowest free %6llu words in %s", static_cast<unsigned long long>(lowest), name.c_str());
+    std::snprintf(line, sizeof line, "  peak %6llu of %5zu words  %s",
+                  static_cast<unsigned long long>(size - std::min<uint64_t>(lowest, size)), size, name.c_str());
     env.note(line);
   }
   if (env.lowest_free().empty()) env.fail("no buffer level could be read, so the peak occupancy is not reported");

@@ -241,6 +241,7 @@ Bytes probe_space(uint16_t address, uint16_t sequence) {
 
 void setup_probes(Env& env, const ProbePlan& plan) {
   env.probe_port = plan.port;
+  env.model.sequence_unknown = true;
   if (rimini::is_link(plan.port)) {
     env.probe_reply_rid = 0x7E4;
     env.reg_write(static_cast<uint16_t>(reg::kRoute + 0x7E4), {1u << plan.port});
@@ -272,7 +273,7 @@ void check_probes(Env& env, const ProbePlan& plan, Time release_time) {
   Time first_after = 0;
   for (const auto& reply : env.probe_replies) {
     if (reply.image.size() < first + 4) {
-      env.fail("probe reply without a result");
+      env.fail("probe reply without a result, " + std::to_string(reply.image.size()) + " bytes " + rimini::hex(reply.image));
       continue;
     }
     const uint32_t result = rimini::get32(reply.image, first);
