@@ -28,4 +28,4 @@ ooc-ctrl: $(foreach s,$(OOC_CTRL_SEEDS),$(OOC_CTRL_DIR)/seed$(s).log)
 	done; exit $$status
 
 ctrl-unit:
-	$(MAKE) -C tb/unit/ctrl test
+	$(MAKE) -C tb/unit/ctrl test mutants
