@@ -93,6 +93,9 @@ void Env::start_models(const EnvOptions& options) {
         if (!tx_error_allowed) fail("Ethernet " + std::to_string(e) + ": frame with TX_ER or a bad preamble");
         return;
       }
+      // the specification sends waiting frames with 12 idle bytes between them
+      if (phy[e]->frames_received > 1 && received.gap_before < 12)
+        fail("Ethernet " + std::to_string(e) + ": " + std::to_string(received.gap_before) + " idle bytes before a frame");
       on_observed(e, received.frame, received.start, received.end);
     };
     phy[e]->on_frame_sent = [this, e](int tag, Time end) {
