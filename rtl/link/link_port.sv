@@ -209,6 +209,10 @@ module link_port
   assign events = {ev_down, ev_discard, ev_no_room, ev_frame_error, ev_length_error,
                    ev_crc_error, ev_sent, ev_committed};
 
+  // both ends of the event counts clear with the link word reset, released on each side's clock
+  logic event_rst;
+  reset_sync event_reset (.clk(clk_core), .rst_in(rst_lw), .rst_out(event_rst));
+
   for (genvar c = 0; c < 8; c++) begin : g_event
     logic [2:0] count_lw;
     logic [2:0] count_at_core;
@@ -221,11 +225,11 @@ module link_port
 
     cdc_gray #(.WIDTH(3)) crossing (
       .src_clk(clk_lw), .src_rst(rst_lw), .src_count(count_lw),
-      .dst_clk(clk_core), .dst_rst(rst_lw), .dst_count(count_at_core)
+      .dst_clk(clk_core), .dst_rst(event_rst), .dst_count(count_at_core)
     );
 
-    always_ff @(posedge clk_core or posedge rst_lw) begin
-      if (rst_lw) begin
+    always_ff @(posedge clk_core or posedge event_rst) begin
+      if (event_rst) begin
         count_done   <= '0;
         cnt_event[c] <= 1'b0;
       end else begin
