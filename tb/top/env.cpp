@@ -467,8 +467,8 @@ bool Env::reg_read(uint16_t address, int count, std::vector<uint32_t>& data, Tim
     return static_cast<int>(data.size()) == count;
   }
   send_telecommand({rimini::telecommand_word(rimini::tc::kOpRead, count, address)});
-  // a reply of count words on the same kind of line
-  timeout = std::max(timeout, last_telecommand_time_ * (count + 8) / 4 + 300 * kUs);
+  // a reply of count words on the same kind of line, and up to one counter scan (2.3 us) per counter read
+  timeout = std::max(timeout, last_telecommand_time_ * (count + 8) / 4 + Time(count) * 3 * kUs + 300 * kUs);
   if (!run_until([&] { return replies_.size() > before; }, timeout)) {
     fail("no reply to a read telecommand");
     return false;
