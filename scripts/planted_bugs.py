@@ -26,13 +26,19 @@ FIELDS = ["id", "file", "operator", "original", "faulty", "status", "note"]
 RTL_DIRS = ["rtl/common", "rtl/core", "rtl/eth", "rtl/link", "rtl/ctrl", "rtl/top"]
 CONSTRAINT_FILES = ["constraints/router.lpf"]
 
-# checks run on every mutant copy, cheapest first; the first failing one catches the fault
-CHECKS = [
-    ("lint", ["make", "-s", "lint"]),
-    ("pins-check", ["make", "-s", "pins-check"]),
-    ("unit-tests", ["make", "-s", "unit-tests"]),
-    ("tb-ci", ["make", "-s", "tb-ci"]),
-]
+# checks run on every mutant copy, cheapest first; the first failing one catches the fault.
+# The unit bench of the faulty file's block runs before the top-level set.
+UNIT_BENCH = {"rtl/common": "eth-unit", "rtl/core": "core-unit", "rtl/eth": "eth-unit",
+              "rtl/link": "link-unit", "rtl/ctrl": "ctrl-unit", "rtl/top": "top-unit"}
+
+
+def checks_for(path):
+    steps = [("lint", ["make", "-s", "lint"]), ("pins-check", ["make", "-s", "pins-check"])]
+    unit = UNIT_BENCH.get(os.path.dirname(path))
+    if unit:
+        steps.append((unit, ["make", "-s", unit]))
+    steps.append(("tb-ci", ["make", "-s", "tb-ci"]))
+    return steps
 
 
 # fault operators
@@ -208,7 +214,7 @@ def run_one(row, base):
     dest = os.path.join(base, "m%s" % row["id"])
     make_copy(row, dest)
     env = dict(os.environ, BUILD="build")
-    for name, cmd in CHECKS:
+    for name, cmd in checks_for(row["file"]):
         start = time.time()
         with open(os.path.join(dest, "build", name + ".log"), "w") as log:
             rc = subprocess.run(cmd, cwd=dest, env=env, stdout=log, stderr=subprocess.STDOUT).returncode
