@@ -359,7 +359,6 @@ module tb_ctrl_unit;
   task automatic uart_frame(input int sc, input logic [7:0] space [$], input bit bad_crc = 0);
     logic [15:0] crc;
     crc = crc16(space) ^ (bad_crc ? 16'h0100 : 16'h0000);
-    foreach (SYNC_MARKER[b]) ;
     for (int b = 3; b >= 0; b--) uart_send(sc, SYNC_MARKER[8 * b +: 8]);
     foreach (space[i]) uart_send(sc, space[i]);
     uart_send(sc, crc[15:8]);
@@ -540,7 +539,9 @@ module tb_ctrl_unit;
         commands.delete();
         commands.push_back(command(OP_WRITE, n, base + 16'(start)));
         for (int i = 0; i < n; i++)
-          commands.push_back((table_index == 0 ? route_values[start + i] : apid_values[start + i]) | 32'hFFFC_0000 & 32'h0);
+          // unused high bits are set, and must read back as zero
+          commands.push_back(table_index == 0 ? route_values[start + i] | 32'hFFFC_0000
+                                              : apid_values[start + i] | 32'hFFFF_F000);
         run_tc(4'd0, commands, results, replied);
         check(replied && results.size() == 1 && results[0][31:28] == STATUS_OK, "table write block");
       end
