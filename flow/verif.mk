@@ -25,7 +25,7 @@ tb-models-test: $(VERIF_DIR)/model_tests
 TB_DIR      := $(VERIF_DIR)/top
 TB_BIN      := $(TB_DIR)/Vrimini_top
 TB_SOURCES  := $(filter-out tb/top/model_tests.cpp,$(wildcard tb/top/*.cpp))
-TB_MISSES   := tb/top/expected_misses.txt
+TB_MISSES   := tb/top/expected_misses.txt --waivers tb/top/waived_counters.txt
 TB_JOBS     ?= $(shell nproc)
 # Small output files compile in parallel, and only the per-cycle code gets -O2, which cuts the build of the
 # whole design from about ten minutes to under two.

@@ -142,6 +142,9 @@ class Env {
   std::vector<std::pair<int, int>> counter_sums;
   // counters whose value depends on timing in a test, checked by that test on its own
   std::set<int> counters_skipped;
+  // counters waived for a known fault (tb/top/waived_counters.txt), and whether a test honours the waiver
+  std::map<int, std::string> counters_waived;
+  bool use_waivers = true;
   uint64_t observed[rimini::kNumPorts] = {};
   uint64_t link_aborts[6] = {};
 

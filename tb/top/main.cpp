@@ -57,6 +57,27 @@ std::map<std::string, std::string> read_misses(const char* path, bool& ok) {
   return misses;
 }
 
+// Each line: first and last port, first and last cause, then the reason. The counters in the range are left
+// out of the model comparison, except by tests that check them on purpose.
+std::string waiver_path;
+std::map<int, std::string> waived_counters() {
+  std::map<int, std::string> out;
+  if (waiver_path.empty()) return out;
+  std::ifstream file(waiver_path);
+  std::string line;
+  while (std::getline(file, line)) {
+    if (line.empty() || line[0] == '#') continue;
+    std::istringstream fields(line);
+    int port_first, port_last, cause_first, cause_last;
+    if (!(fields >> port_first >> port_last >> cause_first >> cause_last)) continue;
+    std::string reason;
+    std::getline(fields, reason);
+    for (int p = port_first; p <= port_last; ++p)
+      for (int c = cause_first; c <= cause_last; ++c) out[p * 16 + c] = reason;
+  }
+  return out;
+}
+
 // A running test: its child process and the file that holds the child's output.
 struct Running {
   const TopTest* test;
@@ -82,6 +103,9 @@ Running start_child(const TopTest& test, Env* shared) {
     }
     const int before = env->failures();
     const Time start = env->now();
+    env->counters_waived = waived_counters();
+    if (!env->counters_waived.empty() && env->use_waivers)
+      std::printf("  %zu counters waived: %s\n", env->counters_waived.size(), env->counters_waived.begin()->second.c_str());
     test.body(*env);
     const int failures = env->failures() - before;
     std::printf("  %d failure(s), %.1f us simulated\n", failures, (env->now() - start) / 1e6);
@@ -122,6 +146,7 @@ int main(int argc, char** argv) {
     else if (!std::strcmp(argv[i], "--ci")) ci = true;
     else if (!std::strcmp(argv[i], "--all")) all = true;
     else if (!std::strcmp(argv[i], "--misses") && i + 1 < argc) misses_path = argv[++i];
+    else if (!std::strcmp(argv[i], "--waivers") && i + 1 < argc) waiver_path = argv[++i];
     else if (!std::strcmp(argv[i], "--jobs") && i + 1 < argc) jobs = std::max(1, std::atoi(argv[++i]));
     else if (argv[i][0] != '+' && argv[i][0] != '-') names.push_back(argv[i]);
   }

@@ -226,6 +226,7 @@ bool check_all_counters(Env& env) {
         index % rimini::cause::kCount == rimini::cause::kMulticastAged)
       continue;
     if (env.counters_skipped.count(index)) continue;
+    if (env.use_waivers && env.counters_waived.count(index)) continue;
     uint32_t expected = before.at(index);
     if (index == env.config_port * rimini::cause::kCount + rimini::cause::kCommitted ||
         index == env.config_port * rimini::cause::kCount + rimini::cause::kGranted)

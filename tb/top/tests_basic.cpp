@@ -246,3 +246,35 @@ TopTestRegistrar housekeeping_test("tb_housekeeping", false, 3600, housekeeping)
 
 }  // namespace
 }  // namespace tb
+
+namespace tb {
+namespace {
+
+// Every Ethernet port cause, checked against the model whatever the waivers say: frames committed and
+// sent, FCS, length, receive error, EtherType and unknown source.
+void eth_counters(Env& env) {
+  env.use_waivers = false;
+  Traffic traffic(env);
+  std::vector<Flow*> flows;
+  for (int e = 0; e < 4; ++e) flows.push_back(&traffic.add(e, port_bit((e + 1) % 4) | port_bit(kLink0 + e), e));
+  traffic.program();
+  for (int e = 0; e < 4; ++e) {
+    traffic.send(*flows[e], 200);
+    traffic.send_corrupt(*flows[e], 300, Traffic::Corruption::Fcs);
+    RgmiiSend runt;
+    runt.cut_after = 50;
+    traffic.send(*flows[e], 100, runt);
+    traffic.send(*flows[e], 9217);
+    RgmiiSend error;
+    error.error_at = 40;
+    traffic.send(*flows[e], 400, error);
+    traffic.send_corrupt(*flows[e], 120, Traffic::Corruption::EtherType);
+    traffic.send_corrupt(*flows[e], 130, Traffic::Corruption::Source);
+    traffic.send(*flows[e], 64);
+  }
+  finish(env, 1000 * kUs);
+}
+TopTestRegistrar eth_counters_test("tb_eth_counters", true, 1800, eth_counters);
+
+}  // namespace
+}  // namespace tb
