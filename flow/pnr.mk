@@ -1,22 +1,46 @@
 # Full-size place and route (outside CI)
 
-SEED      ?= 1
-SEEDS     := 1 2 3 4
-PNR_DIR    = $(BUILD)/pnr/seed$(SEED)
-PNR_FLAGS := $(DEVICE) --lpf $(LPF) --placer static --threads 4
+# top.mk sets TOP_BUILD too, but it is read after this file
+TOP_BUILD   ?= $(BUILD)/top
+SEED        ?= 1
+SEEDS       := 1 2 3 4
+PNR_THREADS ?= 2
+PNR_DIR      = $(BUILD)/pnr/seed$(SEED)
+FLOORPLAN   ?= flow/floorplan.py
+FLOORPLAN_REGIONS ?= 0
+export FLOORPLAN_REGIONS
+PNR_FLAGS    = $(DEVICE) --lpf $(LPF) --placer static --threads $(PNR_THREADS) \
+               $(if $(FLOORPLAN),--pre-place $(FLOORPLAN))
 
 .PHONY: pnr pnr-seeds bitstream
 
+# nextpnr ends with an error on a missed clock or a hold violation, and may stop
+# earlier when the design does not fit. Its log and report are kept either way,
+# every check below runs on what exists, and the target fails if any check does.
 pnr: $(TOP_BUILD)/$(TOP).json
+	rm -rf $(PNR_DIR)
 	mkdir -p $(PNR_DIR)
+	start=$$(date +%s); \
 	nextpnr-ecp5 $(PNR_FLAGS) --seed $(SEED) --json $< \
 	  --write $(PNR_DIR)/routed.json --textcfg $(PNR_DIR)/$(TOP).config \
-	  --report $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log > /dev/null
-	python3 scripts/pnr_report.py $(PNR_DIR)/nextpnr.log $(PNR_DIR)/report.json | tee $(PNR_DIR)/summary.txt
-	python3 scripts/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png > $(PNR_DIR)/legend.txt
+	  --report $(PNR_DIR)/report.json --log $(PNR_DIR)/nextpnr.log > $(PNR_DIR)/console.txt 2>&1; \
+	echo $$? > $(PNR_DIR)/status; \
+	echo $$(( $$(date +%s) - start )) > $(PNR_DIR)/seconds
+	status=0; \
+	python3 scripts/pnr_report.py --status $$(cat $(PNR_DIR)/status) --seconds $$(cat $(PNR_DIR)/seconds) \
+	  --console $(PNR_DIR)/console.txt $(PNR_DIR)/nextpnr.log $(PNR_DIR)/report.json > $(PNR_DIR)/summary.txt 2>&1 || status=1; \
+	echo "Global network check" >> $(PNR_DIR)/summary.txt; \
+	$(MAKE) --no-print-directory -s top-globals PNR_LOG=$(PNR_DIR)/nextpnr.log >> $(PNR_DIR)/summary.txt 2>&1 || status=1; \
+	echo "Clock crossings" >> $(PNR_DIR)/summary.txt; \
+	$(MAKE) --no-print-directory -s top-crossings PNR_LOG=$(PNR_DIR)/nextpnr.log >> $(PNR_DIR)/summary.txt 2>&1 || status=1; \
+	echo "Placement" >> $(PNR_DIR)/summary.txt; \
+	python3 scripts/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png >> $(PNR_DIR)/summary.txt 2>&1 || status=1; \
+	echo "pnr seed $(SEED): $$( [ $$status = 0 ] && echo PASS || echo FAIL)" >> $(PNR_DIR)/summary.txt; \
+	cat $(PNR_DIR)/summary.txt; exit $$status
 
+# seeds side by side, each nextpnr on PNR_THREADS threads
 pnr-seeds: $(TOP_BUILD)/$(TOP).json
-	$(MAKE) -j4 $(addprefix pnr-seed-,$(SEEDS)); status=$$?; \
+	$(MAKE) -k -j$(words $(SEEDS)) $(addprefix pnr-seed-,$(SEEDS)) > /dev/null 2>&1; status=$$?; \
 	for s in $(SEEDS); do echo "== seed $$s"; cat $(BUILD)/pnr/seed$$s/summary.txt 2>/dev/null || echo "no result"; done; \
 	exit $$status
 

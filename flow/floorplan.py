@@ -1,0 +1,76 @@
+# rimini_top fit check and floorplan, run by nextpnr-ecp5 --pre-place after packing
+import collections
+import os
+import re
+
+
+def each(iterable):
+    # the bindings' iterators lack __iter__, so they are walked by hand
+    it = iterable.__iter__()
+    while True:
+        try:
+            yield it.__next__()
+        except StopIteration:
+            return
+
+
+# The static placer does not stop on a design larger than the device but keeps
+# spreading it for a long time, so the fit is checked before placement.
+need = collections.Counter()
+for pair in each(ctx.cells):
+    need[str(pair.second.type)] += 1
+have = collections.Counter(str(ctx.getBelType(bel)) for bel in each(ctx.getBels()))
+over = ["%s %d of %d" % (kind, need[kind], have[kind]) for kind in sorted(need) if need[kind] > have[kind]]
+for kind in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "TRELLIS_IO"):
+    print("floorplan: %-13s %6d of %6d" % (kind, need[kind], have[kind]))
+if over:
+    raise RuntimeError("floorplan: design does not fit the device: " + ", ".join(over))
+
+# Regions on the tile grid (logic at X 2 to 124, Y 2 to 93; Y grows downwards).
+# Block RAM rows are at Y 22, 46, 70 and 82. Link pins are on X 0 and X 126
+# between Y 38 and 86, the PHYs on Y 0, the UARTs and PPS on Y 95 near X 110.
+REGIONS = [
+    ("links_left", r"^g_link\[[012]\]\.", (2, 24, 40, 93)),
+    ("links_right", r"^g_link\[[345]\]\.", (86, 24, 124, 93)),
+    ("ethernet_left", r"^g_eth\[[01]\]\.", (2, 2, 70, 52)),
+    ("ethernet_right", r"^g_eth\[[23]\]\.", (56, 2, 124, 52)),
+    ("control", r"^control\.", (40, 60, 124, 93)),
+    ("switch_centre", r"^switching\.(sched|xbar)\.", (34, 24, 92, 76)),
+]
+# Regions are set only with FLOORPLAN_REGIONS=1, and they hold logic cells alone,
+# because with 91% of the block RAMs in use a hard RAM region can leave no legal site.
+LOGIC = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
+
+if os.environ.get("FLOORPLAN_REGIONS", "0") == "1":
+    # logic sites per region
+    sites = collections.Counter()
+    for bel in each(ctx.getBels()):
+        if str(ctx.getBelType(bel)) != "TRELLIS_COMB":
+            continue
+        loc = ctx.getBelLocation(bel)
+        for name, _, (x0, y0, x1, y1) in REGIONS:
+            if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
+                sites[name] += 1
+
+    for name, _, (x0, y0, x1, y1) in REGIONS:
+        ctx.createRectangularRegion(name, x0, y0, x1, y1)
+    placed = collections.Counter()
+    for pair in each(ctx.cells):
+        cell = pair.second
+        if str(cell.type) not in LOGIC or cell.bel is not None and str(cell.bel) != "":
+            continue
+        cell_name = str(pair.first).lstrip("\\")
+        for name, pattern, _ in REGIONS:
+            if re.search(pattern, cell_name):
+                ctx.constrainCellToRegion(pair.first, name)
+                if str(cell.type) == "TRELLIS_COMB":
+                    placed[name] += 1
+                break
+
+    # a region above 85% of its LUT sites would starve the placer
+    for name, _, box in REGIONS:
+        fill = placed[name] / max(sites[name], 1)
+        print("floorplan: region %-15s %-20s %6d LUT cells in %6d sites (%3.0f%%)"
+              % (name, box, placed[name], sites[name], 100 * fill))
+        if fill > 0.85:
+            raise RuntimeError("floorplan: region %s too full" % name)
