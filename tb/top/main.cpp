@@ -87,8 +87,11 @@ struct Running {
 };
 
 Running start_child(const TopTest& test, Env* shared) {
-  char path[] = "/tmp/rimini-tb-XXXXXX";
-  const int fd = mkstemp(path);
+  const char* directory = std::getenv("TMPDIR");
+  std::string pattern = std::string(directory && *directory ? directory : "/tmp") + "/rimini-tb-XXXXXX";
+  std::vector<char> path(pattern.begin(), pattern.end());
+  path.push_back('\0');
+  const int fd = mkstemp(path.data());
   std::fflush(stdout);
   const pid_t child = fork();
   if (child == 0) {
@@ -117,7 +120,7 @@ Running start_child(const TopTest& test, Env* shared) {
     _exit(failures == 0 ? 0 : 1);
   }
   close(fd);
-  return Running{&test, child, path, std::chrono::steady_clock::now()};
+  return Running{&test, child, path.data(), std::chrono::steady_clock::now()};
 }
 
 // 0 pass, 1 fail, 2 crash or time-out
