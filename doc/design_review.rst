@@ -11,6 +11,32 @@ The top-level tests named below are written, and both Murphi models pass
 (runs/model_link.md and runs/model_sched.md), but no top-level test has yet
 passed on the whole design, so every finding is still open.
 
+A run of ten of the tests on the committed tree at 110fb58 (make
+tb-head-tb-one, Verilator) closed none of them. Every test failed its last
+register read, a read telecommand that got no reply, so the figures below
+are measurements, not passes.
+
+======================  ==========================================================
+Test                    Measured
+======================  ==========================================================
+tb_r2_latency_idle      0.611 to 0.679 us pin to pin, 64 to 9,216-byte frames
+tb_r2_latency_a         0.655 us behind a 9,216-byte frame of its port, 0.679 us
+                        behind a 1,518-byte frame
+tb_case_window_latency  0.743 us at worst for idle link 4 behind 40 queued frames
+tb_r2_latency_b         0.623 us, but the multicast waited only 84.3 us, under the
+                        100 us age limit, so it never reserved the link
+tb_s1_reserved_long     0.655 us for a 4,200-byte unicast
+tb_s1_reserved_late     0.655 us at worst for a 1,000-byte unicast
+tb_s6_aged_own_source   0.659 us
+tb_smoke, tb_r9_over-   no figure, only the failed read
+size, tb_r8_max_tele-
+commands
+======================  ==========================================================
+
+The reservation cases (tb_r2_latency_b and both S1 tests) were written for a
+shorter age limit and do not reach an aged multicast at 9,000 cycles, so
+their figures do not yet test the rules they are named for.
+
 First review
 ------------
 
