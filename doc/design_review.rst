@@ -28,10 +28,10 @@ tb_r2_latency_b         0.623 us, but the multicast waited only 84.3 us, under t
 tb_s1_reserved_long     0.655 us for a 4,200-byte unicast
 tb_s1_reserved_late     0.655 us at worst for a 1,000-byte unicast
 tb_s6_aged_own_source   0.659 us
-tb_smoke, tb_r9_over-   no figure, only the failed read
-size, tb_r8_max_tele-
-commands
 ======================  ==========================================================
+
+tb_smoke, tb_r9_oversize and tb_r8_max_telecommands gave no figure besides
+the failed read.
 
 The reservation cases (tb_r2_latency_b and both S1 tests) were written for a
 shorter age limit and do not reach an aged multicast at 9,000 cycles, so
