@@ -1111,10 +1111,13 @@ latency tests. A frame starts only at the end of an idle frame, which is four
 symbol times (comma, credit symbol and the two halves of the credit word), so
 the wait for it is at most 80 ns. The scheduler takes a request through a
 check stage, two stages of round-robin picks and a safe-set stage before its
-final pick grants it. The total leaves 2.3 us of margin. The margin covers
-the packet sharing its source's read port with another transfer (a 15-word
-packet beside one other transfer takes 30 cycles instead of 15, adding 167
-ns).
+final pick grants it. The total leaves 2.3 us of margin. The latency tests
+measured 0.61 to 0.74 us pin to pin on the committed tree at 110fb58, to an
+idle link, behind the port's own jumbo and behind 40 queued frames
+(doc/design_review.rst), though each of those runs failed a later register
+read. The margin covers the packet sharing its source's read port with
+another transfer (a 15-word packet beside one other transfer takes 30 cycles
+instead of 15, adding 167 ns).
 
 The latency holds while the same port sends other packets to other
 destinations, because of the per-destination header queues. It also holds
