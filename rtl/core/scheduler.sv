@@ -78,7 +78,6 @@ module scheduler
   entry_t c_entry [NP];
   entry_t d_entry [NP];
   vec_t   c_loses [NP];
-  vec_t   overlap [NP];
   vec_t   dest_after [NP];
 
   // safe set, grant and the copies of the granted request
@@ -102,13 +101,11 @@ module scheduler
     assign grant_mask[s]  = out_mask[s];
   end
 
+  // the granted mask is the granted source's copy, so the tag comes from it
   always_comb begin
     gw_now = '0;
-    gt_now = '0;
-    for (int s = 0; s < NP; s++) begin
-      gw_now = gw_now | (gq[s] ? out_words[s] : '0);
-      gt_now = gt_now | (gq[s] ? lowest(out_mask[s]) : '0);
-    end
+    for (int s = 0; s < NP; s++) gw_now = gw_now | (gq[s] ? out_words[s] : '0);
+    gt_now = lowest(gm_now);
   end
 
   assign xb_load   = gm_now;
@@ -142,7 +139,9 @@ module scheduler
   vec_t       res_src;
   vec_t       res_mask;
   logic       res_valid;
-  logic [3:0] res_last;
+  // kept as a plain register, since Yosys would recode the round-robin
+  // pointer as a thirteen-state machine, which takes minutes and saves nothing
+  (* fsm_encoding = "none" *) logic [3:0] res_last;
   vec_t       res_pick;
   vec_t       holder_mask;
   free_t      res_free;
@@ -182,27 +181,37 @@ module scheduler
   end
 
   // smallest free space and longest transfer on the reserved set, one
-  // comparison per stage; the answer lags the set by five cycles
+  // comparison per stage; the answer lags the set by five cycles. A node
+  // carries a flag for whether it holds any reserved destination, in place of
+  // masking every leaf to a neutral value.
   free_t  free_tree [5][NP];
   words_t long_tree [5][NP];
+  vec_t   in_tree   [5];
   free_t  free_next [5][NP];
   words_t long_next [5][NP];
+  vec_t   in_next   [5];
 
   always_comb begin
     for (int d = 0; d < NP; d++) begin
-      free_next[0][d] = res_mask[d] ? dest_free[d] : '1;
-      long_next[0][d] = res_mask[d] ? rem[d] : '0;
+      free_next[0][d] = dest_free[d];
+      long_next[0][d] = rem[d];
     end
+    in_next[0] = res_mask;
     for (int level = 1; level < 5; level++) begin
+      in_next[level] = '0;
       for (int i = 0; i < NP; i++) begin
         free_t  fa, fb;
         words_t la, lb;
+        logic   ia, ib;
         fa = (2*i < NP)     ? free_tree[level-1][2*i]   : '1;
         la = (2*i < NP)     ? long_tree[level-1][2*i]   : '0;
+        ia = (2*i < NP)     ? in_tree[level-1][2*i]     : 1'b0;
         fb = (2*i + 1 < NP) ? free_tree[level-1][2*i+1] : '1;
         lb = (2*i + 1 < NP) ? long_tree[level-1][2*i+1] : '0;
-        free_next[level][i] = (fa < fb) ? fa : fb;
-        long_next[level][i] = (la > lb) ? la : lb;
+        ib = (2*i + 1 < NP) ? in_tree[level-1][2*i+1]   : 1'b0;
+        in_next[level][i]   = ia || ib;
+        free_next[level][i] = (!ib || (ia && fa < fb)) ? fa : fb;
+        long_next[level][i] = (!ib || (ia && la > lb)) ? la : lb;
       end
     end
   end
@@ -211,14 +220,16 @@ module scheduler
     if (rst) begin
       free_tree <= '{default: '{default: '0}};
       long_tree <= '{default: '{default: '0}};
+      in_tree   <= '{default: '0};
     end else begin
       free_tree <= free_next;
       long_tree <= long_next;
+      in_tree   <= in_next;
     end
   end
 
-  assign res_free    = free_tree[4][0];
-  assign res_longest = long_tree[4][0];
+  assign res_free    = in_tree[4][0] ? free_tree[4][0] : '1;
+  assign res_longest = in_tree[4][0] ? long_tree[4][0] : '0;
 
   //--------------------------------------------------------------------------
   // stage B: busy and reservation check. A source granted in the last cycle
@@ -292,7 +303,6 @@ module scheduler
         c_mask[s]  <= '0;
         d_mask[s]  <= '0;
         c_loses[s] <= '0;
-        overlap[s] <= '0;
       end
     end else begin
       b_base <= a_base;
@@ -306,9 +316,6 @@ module scheduler
         d_base[s]   <= c_base[s] && !gq[s] && !(|(c_mask[s] & busy));
         d_winpre[s] <= c_base[s] && !(|c_loses[s]);
         d_mask[s]   <= c_mask[s];
-        // overlap of the request entering D with each request now in D
-        for (int t = 0; t < NP; t++)
-          overlap[s][t] <= s != t && |(c_mask[s] & d_mask[t]);
       end
       for (int d = 0; d < NP; d++)
         for (int s = 0; s < NP; s++) begin
@@ -354,9 +361,45 @@ module scheduler
   logic any_eligible;
   logic [$clog2(FALLBACK_WAIT+1)-1:0] stuck;
 
+  // Destinations taken by some other safe member, that is any owner that is
+  // not s, or two owners. Winners never overlap, so two members can share a
+  // destination only after a fallback cycle; two owners are then assumed
+  // wherever two requests in D overlapped, which may hold a member back a
+  // cycle but never lets an overlap through. The busy check is left out of
+  // that test to keep it off the grant path.
+  vec_t owner [NP];
+  vec_t owned_any;
+  vec_t owned_two;
+
+  always_comb begin
+    for (int d = 0; d < NP; d++) owned_any[d] = |owner[d];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      owned_two <= '0;
+    end else begin
+      for (int d = 0; d < NP; d++) begin
+        logic one;
+        logic two;
+        one = 1'b0;
+        two = 1'b0;
+        for (int s = 0; s < NP; s++) begin
+          two = two || (one && d_base[s] && d_mask[s][d]);
+          one = one || (d_base[s] && d_mask[s][d]);
+        end
+        owned_two[d] <= fallback && two;
+      end
+    end
+  end
+
   for (genvar s = 0; s < NP; s++) begin : g_safe
+    vec_t taken;
+    for (genvar d = 0; d < NP; d++) begin : g_taken
+      assign taken[d] = owned_any[d] && (!owner[d][s] || owned_two[d]);
+    end
     assign eligible[s] = d_base[s] && !(|(d_mask[s] & busy));
-    assign clash[s]    = |(safe & overlap[s]);
+    assign clash[s]    = |(d_mask[s] & taken);
     assign joins[s]    = eligible[s] && (d_winpre[s] || fallback) && !clash[s] && !gsel[s] && !gq[s];
     assign ahead[s]    = |(safe & ahead_in[s]);
     assign gsel[s]     = safe[s] && !ahead[s];
@@ -364,7 +407,6 @@ module scheduler
 
   // the safe members that take each destination are registered with the
   // safe set, so the granted mask needs only the final pick
-  vec_t owner [NP];
 
   always_comb begin
     for (int d = 0; d < NP; d++) begin
