@@ -67,7 +67,10 @@ module source_engine
 
   localparam int NQ      = NUM_PORTS;
   localparam int NE      = 1 << ENTRY_BITS;
-  localparam int BW      = AW + 1 - 6;
+  // Ethernet buffers release in 512-word blocks, which narrows the block
+  // compares against the queue heads and slots; the others in 64-word blocks
+  localparam int BB      = (PORT < PORT_LINK0) ? 9 : 6;
+  localparam int BW      = AW + 1 - BB;
   localparam int PROBE   = 4;
 
   typedef logic [AW:0]         ptr_t;
@@ -83,12 +86,12 @@ module source_engine
   endfunction
 
   function automatic blk_t block_of(input ptr_t p);
-    return {p[AW], p[AW-1:6]};
+    return {p[AW], p[AW-1:BB]};
   endfunction
 
   function automatic ptr_t next_block(input ptr_t p);
     logic [15:0] start;
-    start = 16'({p[AW-1:6], 6'd0}) + 16'd64;
+    start = 16'({p[AW-1:BB], BB'(0)}) + 16'(1 << BB);
     if (start >= 16'(WORDS)) return {~p[AW], {AW{1'b0}}};
     return {p[AW], AW'(start)};
   endfunction
@@ -235,7 +238,9 @@ module source_engine
   // word issue
   mask_t slot_ready;
   mask_t slot_pick;
-  logic [3:0] slot_last_pick;
+  // kept as a plain register, since Yosys would recode the round-robin
+  // pointer as a thirteen-state machine, which takes minutes and saves nothing
+  (* fsm_encoding = "none" *) logic [3:0] slot_last_pick;
   logic [3:0] slot_idx;
   logic       issue;
   slot_t      slot_q;
@@ -412,8 +417,8 @@ module source_engine
   assign sel_ready = &(same_head | ~sel_mask);
 
   //--------------------------------------------------------------------------
-  // release pointer: move to the next 64-word block once nothing unfinished
-  // is left in the current one, or straight to the walker when it is the last
+  // release pointer: move to the next block once nothing unfinished is left
+  // in the current one, or straight to the walker when it is the last
   ptr_t  release_q;
   logic  held;
   blk_t  rel_blk;
