@@ -1,0 +1,70 @@
+# In-order source engine, out of context and in the core bench
+
+The whole design needs far more LUTs than the device has (see the whole-design fit record), and thirteen source engines make up most of the core. Only the Ethernet sources need the per-destination header queues, the rescan and one transfer slot per destination, because the specification's 3 us latency rule is about a packet from an Ethernet port to an idle link. `source_engine_lite` is a source engine with the same ports and parameters for the other nine sources (board links, spacecraft computers and the control port), which serve their packets strictly in order.
+
+## How it works
+
+The header walker reads the header of the oldest committed packet, asks the route lookup, clears the destinations whose limit the length exceeds and counts as the full engine does. A packet with a bad length or no destination is skipped at once and counted. Otherwise the walker stamps the mission time into the packet's registers and offers it to the scheduler as soon as the running transfer has issued its last word, so the next header is read and looked up while a transfer runs. One transfer runs at a time, with the tag that the scheduler gives it (the lowest destination of the granted mask), and it reads a word only while all its destinations have room. Words 0 to 2 are stamped with the source port and the mission time as in the full engine, except that the engine keeps the whole 32-bit seconds field instead of rebuilding it from six bits. The release pointer is the running transfer's read position, or the start of the next packet when no transfer runs, so space is freed word by word (one cycle behind the read) rather than in 64-word blocks. A grant whose mask is empty after the port-up mask drops the packet and counts it as no destination. The offered packet ages as a multicast and drives `aged_valid` and `aged_mask` as the full engine does, and a buffer reset cuts a running transfer with an abort word and clears the engine after the same eight-cycle wait for a late grant.
+
+It leaves out the per-destination queues, the rescan, the header table and the per-destination transfer slots. A packet therefore waits for every older packet of its source, whatever their destinations, and an aged multicast holds back its own source's later packets, which the full engine avoids. The `EV_OVERFLOW` cause is never raised.
+
+## Area and timing
+
+`make ooc-core-lite` synthesizes the engine alone for the cell counts (`read_slang`, `synth_ecp5 -nowidelut`) and in a harness that registers every input and output for timing, placed and routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 120` on four seeds. The full engine was synthesized alone in the same way from the working tree at the same time, for comparison.
+
+| Engine | Buffer | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF |
+|---|---|---|---|---|---|
+| source_engine | link, 4,608 words | 2,640 | 83 | 47 | 1,276 |
+| source_engine_lite | link, 4,608 words | 328 | 57 | 0 | 317 |
+| source_engine | spacecraft computer, 512 words | 2,242 | 73 | 44 | 1,040 |
+| source_engine_lite | spacecraft computer, 512 words | 296 | 51 | 0 | 301 |
+
+In the harness, nextpnr counts 429 LUT4s for the link configuration (315 logic and 114 carry) and 382 for the 512-word one.
+
+| Configuration | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|
+| Link (port 4) | 188.08 MHz | 188.54 MHz | 182.48 MHz | 177.09 MHz |
+| Spacecraft computer (port 10) | 201.05 MHz | 187.41 MHz | 195.24 MHz | 186.99 MHz |
+
+Every seed passes 120 MHz. The worst path (link, seed 4) runs from the registered grant mask through the transfer start into the read address, six LUTs:
+
+```
+Info:   clk-to-q  0.40  0.40 Source r_grant_mask_TRELLIS_FF_Q_2.Q
+Info:      setup  0.00  5.65 Source s_rd_addr_LUT4_Z_2_C_TRELLIS_FF_Q_3.DI
+Info: 1.48 ns logic, 4.17 ns routing
+```
+
+With six link engines and three 512-word engines in place of full ones, the core loses about 19,700 LUT4, 220 CCU2C and 410 TRELLIS_DPR16X4 by these counts, which would bring the 43,925 LUT4 of the last whole-core synthesis to about 24,200. That is arithmetic on the unit counts, not a synthesis of the core.
+
+## Bench
+
+`make core-lite-unit` runs `tb/unit/core/lite_tb.sv`, the core bench with its model of the ingress and egress buffers, on a copy of the core's wiring with `source_engine` on ports 0 to 3 and `source_engine_lite` on ports 4 to 12 (defining `LITE_TB_CORE` runs it on `core` itself, once the core has the same two branches). It keeps the core bench's checks: order per source and destination, no destination granted twice, no set-up over a running transfer, payload words, lengths and last-word counts, time stamps between the commit and the delivery, reads only inside committed and unreleased words (released words are overwritten with a marker), the event counts and aborts on a reset. For the in-order engines it adds that a grant finds the packet at the release pointer on offer and no transfer running, that the granted mask lies within the route, that packets of one source start in commit order, and that the release pointer reaches a + 1 two cycles after a transfer reads address a.
+
+All 18 cases pass: the core bench's twelve, with the Ethernet engines unchanged, and six on in-order sources.
+
+| Case | Result |
+|---|---|
+| aged_lite | multicast from link 5 started after 2,806 cycles (age limit 2,048), reservation held 720 cycles |
+| aged_lite with ageing forced off | still starved after 39,898 cycles, as it must be |
+| dest_down_lite | multicast finishes at the ports still up, 2 destination-down and 1 no-destination counts |
+| src_reset_lite | one abort at each destination, one abort count, next packet delivered |
+| cycle_lite | two multicast sets over links 2 to 5, no fallback grant |
+| rate_lite | 13-byte packets back to back from one link, 19.0 cycles each |
+
+A link frame of a 13-byte packet takes 12 symbol times (240 ns, 21.6 core cycles), so the engine keeps up with a link sending its shortest packets, with 2.6 cycles to spare.
+
+Planted faults in copies of the engine, each caught by the case named:
+
+| Fault | Caught by |
+|---|---|
+| release pointer one word ahead of the read | random (read outside the unreleased words) |
+| release pointer held for the whole transfer | random (release pointer trails its transfer) |
+| seconds stamped one less | random (time stamp out of range) |
+| no abort on a buffer reset | src_reset_lite (words left in the buffer) |
+| destination room ignored | random and aged_lite (egress overflow) |
+| empty-mask grant not counted | dest_down_lite (no-destination count 0) |
+| ageing never completes | aged_lite (multicast waited 39,898 cycles) |
+
+## Unchecked
+
+The core with the in-order engines was not synthesized as a whole, and no place and route of the core or the full design was run with them. The top-level testbench has not run with them.
