@@ -13,12 +13,16 @@ model-link:
 	$(MODEL_CHECK) model/link.m $(MODEL_DIR) link
 	$(MODEL_CHECK) model/link.m $(MODEL_DIR) link_duplex DUPLEX=true CAP=2 CHAN=2 CHECK_DRAIN=false
 
-# the wait bound, then the port-up mask with a port going down and coming back
+# the wait bound with queues of two, with three sources, with three
+# destinations, then ports going down
 model-sched:
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched $(SCHED_FLAGS)
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_three NS=3 SLOTS=1 BOUND=13 $(SCHED_FLAGS)
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_wide ND=3 SLOTS=1 BOUND=8 $(SCHED_FLAGS)
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_down DOWNS=1 REJOIN=true WATCH=false $(SCHED_FLAGS)
 
-# rules that the design rejected must still break their models
+# a bound one short must fail, and so must the rules that the design rejected,
+# with a bound of 40 cycles, far above the 8 to 15 that the design meets
 model-variants:
 	$(MODEL_CHECK) model/link.m $(MODEL_DIR) link_charge_open CHARGE_OPEN_FRAME=true \
 	  --expect "receiver buffer overflow"
@@ -26,15 +30,21 @@ model-variants:
 	  --expect "liveness property"
 	$(MODEL_CHECK) model/link.m $(MODEL_DIR) link_no_idle_cut IDLE_CUTS_FRAME=false \
 	  --expect "liveness property"
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_bound_short BOUND=14 $(SCHED_FLAGS) \
+	  --expect "waited past the bound"
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_three_bound_short NS=3 SLOTS=1 BOUND=12 $(SCHED_FLAGS) \
+	  --expect "waited past the bound"
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_wide_bound_short ND=3 SLOTS=1 BOUND=7 $(SCHED_FLAGS) \
+	  --expect "waited past the bound"
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_multicast_age_only NS=3 SLOTS=1 AGE_ALL=false BOUND=40 $(SCHED_FLAGS) \
+	  --expect "waited past the bound"
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_short_age AGE=3 AGE_ALL=false BOUND=40 $(SCHED_FLAGS) \
+	  --expect "waited past the bound"
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_no_bypass NO_BYPASS=true $(SCHED_FLAGS) \
 	  --expect "destination granted to two transfers"
-	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_shared_pointer SHARED_POINTER=true $(SCHED_FLAGS) \
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_shared_pointer SHARED_POINTER=true AGE_ALL=false BOUND=40 $(SCHED_FLAGS) \
 	  --expect "waited past the bound"
-	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_admit_if_fits ADMIT_IF_FITS=true $(SCHED_FLAGS) \
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_admit_if_fits ADMIT_IF_FITS=true AGE_ALL=false BOUND=40 $(SCHED_FLAGS) \
 	  --expect "waited past the bound"
-	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_short_age AGE=4 $(SCHED_FLAGS) \
-	  --expect "waited past the bound"
-	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_admit_late ADMIT_LAG=1 $(SCHED_FLAGS) \
-	  --expect "waited past the bound"
-	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_bound_short BOUND=18 $(SCHED_FLAGS) \
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_admit_late ADMIT_LAG=1 BOUND=40 $(SCHED_FLAGS) \
 	  --expect "waited past the bound"

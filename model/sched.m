@@ -9,21 +9,27 @@
 -- eligible source with its own round-robin pointer, a candidate picked by all
 -- its destinations wins, and the final pointer grants one winner. When
 -- candidates are eligible but none wins, the final pointer grants an eligible
--- one anyway. A multicast that has been a candidate for AGE cycles is aged,
--- and the oldest aged multicast reserves its destinations. A reserved free
--- destination admits another packet only when the packet is shorter than the
--- longest transfer still running on the reserved set. After each cycle at
--- most one new packet arrives, at any source with room.
+-- one anyway. The oldest candidate of each source ages, and after AGE cycles
+-- as a candidate it joins the aged list. The oldest aged candidate reserves
+-- its destinations, and a reserved free destination admits another packet
+-- only when the packet is shorter than the longest transfer still running on
+-- the reserved set. After each cycle at most one new packet arrives, at any
+-- source with room.
 --
 -- Checked: no destination is granted while it still has a transfer, packets
 -- of one source reach each destination in arrival order, and a watched packet
 -- (any one, chosen when it arrives) waits no more than BOUND - 1 cycles as a
 -- candidate. Since any packet may be the watched one, the bound also rules
--- out deadlock and livelock. BOUND is the smallest value that passes, and
--- AGE must exceed the longest transfer plus the two cycles from a grant to
--- the start of its transfer, or a stream of multicasts from one source
--- starves another source at a shared destination. ADMIT_LAG shows that the
--- reservation rule must see the longest transfer as it is at the grant.
+-- out deadlock and livelock. BOUND is the smallest value that passes.
+--
+-- With AGE_ALL false only multicasts age, as first specified. Two sources
+-- then need AGE of at least the longest transfer plus the two cycles from a
+-- grant to the start of its transfer, and with three sources no age limit
+-- helps: two sources that take turns with multicasts to the same set keep it
+-- reserved, since each multicast ages while the other one's runs, and a
+-- unicast of the third source to that set is never admitted. ADMIT_LAG shows
+-- that the reservation rule must see the longest transfer as it is at the
+-- grant.
 --
 -- Left out: egress room (every transfer runs at full speed, one word per
 -- cycle, so the rule that an admitted packet fits the free egress space is
@@ -33,18 +39,20 @@
 -- header reading and queue overflow with its rescan (a source takes a new
 -- packet only while it holds fewer than SLOTS), drops other than an empty set
 -- at the grant, and the crossbar and buffer release beyond freeing a
--- destination when its transfer ends. The wait check runs with two sources
--- and two destinations, and without port-down events, which are checked in a
--- run of their own without the wait count. Three sources and three
--- destinations did not finish in five minutes even without the wait count.
+-- destination when its transfer ends. Packets are 1 or 2 cycles long in the
+-- committed runs, which have two sources with two queued packets each, three
+-- sources with one each, and two sources with one each and three
+-- destinations. Port-down events are checked in a run of their own without
+-- the wait count. Lengths of 3 cycles with every candidate ageing, and three
+-- sources with three destinations, did not finish in five minutes.
 
 const
   NS: 2;                  -- sources
   ND: 2;                  -- destinations
   SLOTS: 2;               -- queued packets per source
-  MAXLEN: 3;              -- packet length in cycles
-  AGE: 5;                 -- age limit in cycles
-  BOUND: 19;              -- smallest wait bound that holds
+  MAXLEN: 2;              -- packet length in cycles
+  AGE: 4;                 -- age limit in cycles
+  BOUND: 15;              -- smallest wait bound that holds
   DOWNS: 0;               -- port-down events
   WATCH: true;            -- follow one packet's wait
   REJOIN: false;          -- a port that went down may come back
@@ -54,6 +62,7 @@ const
   ADMIT_IF_FITS: false;   -- reserved destination admits any packet that fits
   NO_BYPASS: false;       -- last grant not bypassed into the check
   ADMIT_LAG: 0;           -- longest transfer seen this many cycles late
+  AGE_ALL: true;          -- false: only multicasts age and reserve
 
 type
   Src: 0..NS-1;
@@ -140,13 +149,26 @@ begin
   return count_of(queue[s].pkt[k].mask) >= 2;
 end;
 
+-- Candidates that age: multicasts, or with AGE_ALL the oldest candidate of
+-- each source whatever its set
+function ages(s: Src; k: Slot): boolean;
+begin
+  if !AGE_ALL then return multicast(s, k); end;
+  for j: Slot do
+    if j < k then
+      if candidate(s, j) then return false; end;
+    end;
+  end;
+  return true;
+end;
+
 -- Each source has at most one multicast candidate, because two candidates of
 -- one source have disjoint sets and there are at most three destinations.
 function aged_slot(s: Src): Wide;
 begin
   for k: Slot do
     if candidate(s, k) then
-      if multicast(s, k) & queue[s].pkt[k].age = AGE then return k; end;
+      if ages(s, k) & queue[s].pkt[k].age = AGE then return k; end;
     end;
   end;
   return -1;
@@ -234,7 +256,7 @@ end;
 
 procedure remove(s: Src; k: Slot);
 begin
-  for j := 0 to SLOTS-2 do
+  for j := 0 to SLOTS-1 do
     if j >= k & j + 1 < queue[s].count then
       queue[s].pkt[j] := queue[s].pkt[j+1];
     end;
@@ -251,7 +273,7 @@ begin
     watching := false;
     undefine wait;
   end;
-  if multicast(s, k) & queue[s].pkt[k].age = AGE then
+  if ages(s, k) & queue[s].pkt[k].age = AGE then
     n := 0;
     for i := 0 to NS-1 do
       if i < agedn then
@@ -442,7 +464,7 @@ begin
   for s: Src do
     for j: Slot do
       if candidate(s, j) then
-        if multicast(s, j) & queue[s].pkt[j].age < AGE then
+        if ages(s, j) & queue[s].pkt[j].age < AGE then
           queue[s].pkt[j].age := queue[s].pkt[j].age + 1;
         end;
       end;

@@ -1,47 +1,73 @@
 # Scheduler grant pipeline model
 
-The Murphi model of the grant pipeline (`model/sched.m`) was checked with Rumur v2025.02.02-1, its C compiled with `cc -std=c11 -O2 -mcx16` and run by `make model` on the shared 15-core build machine, with `--deadlock-detection off` (the cycle rule is always enabled, and the wait bound is the progress check) and `--pack-state off`. The committed size is 2 sources, 2 destinations, 2 queued packets per source, packets of 1 to 3 cycles, an age limit of 5 cycles and at most one new packet per cycle. Any packet may be picked as the watched one when it arrives, and its cycles as a candidate are counted.
+The Murphi model of the grant pipeline (`model/sched.m`) was checked with Rumur v2025.02.02-1, its C compiled with `cc -std=c11 -O2 -mcx16` and run by `make model` on the shared 15-core build machine, with `--deadlock-detection off` (the cycle rule is always enabled, and the wait bound is the progress check) and `--pack-state off`. Any packet may be picked as the watched one when it arrives, and its cycles as a candidate are counted. The committed runs use two destinations, packets of 1 or 2 cycles, an age limit of 4 cycles and at most one new packet per cycle, with either two sources holding two queued packets each (`sched`) or three sources holding one each (`sched_three`).
+
+The model found that ageing only multicasts, as first specified, lets a unicast starve when two other sources take turns with multicasts to its destination. The committed model therefore lets the oldest candidate of every source age and reserve, whatever its set, and the rule that only multicasts age is kept as a failing variant.
 
 ## Result
 
 | Run | Setting | States | Rules fired | Time | Result |
 |---|---|---|---|---|---|
-| sched | wait bound 19, as committed | 22,461,042 | 50,908,170 | 82 s | no error |
-| sched_down | one port down and back up, no wait count | 10,113,656 | 26,470,782 | 31 s | no error |
-| sched_bound_short | wait bound 18 | 14,288,817 | 28,976,198 | 90 s | wait bound exceeded |
-| sched_no_bypass | last grant not bypassed into the check | 1,776 | 2,632 | 0 s | destination granted to two transfers |
-| sched_shared_pointer | one round-robin pointer for all destinations | 4,452,846 | 8,401,288 | 11 s | wait bound exceeded |
-| sched_admit_if_fits | reserved destination admits whatever fits | 23,114,484 | 52,168,201 | 88 s | wait bound exceeded |
-| sched_short_age | age limit 4 cycles | 7,303,583 | 14,084,964 | 30 s | wait bound exceeded |
-| sched_admit_late | reservation rule sees the longest transfer one cycle late | 13,566,892 | 26,748,065 | 67 s | wait bound exceeded |
-
-The whole of `make model`, with the link runs, took 7 minutes, and 8 minutes 40 seconds after the duplex link run and the late-view variant were added (exit status 0 both times). A failing run stops at its first error, and with several threads its state count differs from run to run.
+| sched | 2 sources, 2 queued packets each, bound 15 | 4,688,180 | 10,423,188 | 15 s | no error |
+| sched_three | 3 sources, 1 queued packet each, bound 13 | 3,878,340 | 6,592,644 | 20 s | no error |
+| sched_wide | 2 sources, 1 queued packet each, 3 destinations, bound 8 | 413,900 | 800,300 | 2 s | no error |
+| sched_down | one port down and back up, no wait count | 2,809,468 | 7,046,474 | 8 s | no error |
 
 ```
-sched: pass, 22461042 states, 50908170 rules fired in 82s., 82 s
-sched_down: pass, 10113656 states, 26470782 rules fired in 31s., 31 s
-sched_shared_pointer: fails as expected (waited past the bound), 4452846 states, 8401288 rules fired in 11s., 11 s
-sched_short_age: fails as expected (waited past the bound), 7303583 states, 14084964 rules fired in 30s., 30 s
+sched: pass, 4688180 states, 10423188 rules fired in 15s., 15 s
+sched_three: pass, 3878340 states, 6592644 rules fired in 20s., 20 s
+sched_wide: pass, 413900 states, 800300 rules fired in 2s., 2 s
+sched_down: pass, 2809468 states, 7046474 rules fired in 8s., 8 s
 ```
 
-The smallest bound that holds is 19, so a candidate is granted or dropped after at most 18 cycles of waiting as a candidate. Bounds of 20 and 24 also pass with the same state count, and 18 fails. The worst case is a unicast for Y behind the multicasts of another source: a 3-cycle multicast to {X, Y} runs, a second one ages during it and reserves both, the waiting source is granted X only, and the unicast for Y is granted after the second multicast ends.
+The smallest bounds that hold are 15, 13 and 8, so a candidate waits at most 14, 12 and 7 cycles in the three settings, and a bound one lower fails in each. With two sources the worst case is a unicast for Y behind the multicasts of the other source: it loses one cycle to an older packet of its own source that wins the final pick, a multicast ages meanwhile and reserves X and Y, and the unicast waits for that transfer too.
 
-## The age limit
+The whole of `make model`, with the link runs, took 4 minutes (exit status 0).
 
-An age limit of 2 and then 4 cycles failed every bound we tried, up to 24. The trace is periodic. Source B sends back-to-back multicasts to {X, Y} of 3 cycles each, and source A waits with a 1-cycle unicast for Y. Each multicast becomes a candidate as the one before it is granted, ages during that transfer and reserves X and Y before they are free. When they free, nothing runs on the reserved set, so the unicast is not admitted and the multicast is granted again. The age limit must therefore exceed the longest transfer plus the two cycles from a grant to the start of its transfer, and with 5 cycles the waiting source wins Y on the round-robin pointer before the next multicast ages. The specification's 9,000 cycles (100 us) are above the longest busy time (93.3 us), but the core's `AGE_LIMIT` default is 2,048 cycles (22.8 us), which is below it.
+## Failing variants
 
-## Starvation under the rejected rules
+| Run | Setting | States | Time | Result |
+|---|---|---|---|---|
+| sched_bound_short | bound 14 | 2,994,905 | 10 s | wait bound exceeded |
+| sched_three_bound_short | three sources, bound 12 | 3,149,281 | 13 s | wait bound exceeded |
+| sched_wide_bound_short | three destinations, bound 7 | 361,039 | 1 s | wait bound exceeded |
+| sched_multicast_age_only | three sources, only multicasts age, bound 40 | 1,362,482 | 3 s | wait bound exceeded |
+| sched_short_age | only multicasts age, age limit 3, bound 40 | 168,833 | 0 s | wait bound exceeded |
+| sched_no_bypass | last grant not bypassed into the check | 1,113 | 0 s | destination granted to two transfers |
+| sched_shared_pointer | one round-robin pointer, only multicasts age, bound 40 | 2,224,850 | 7 s | wait bound exceeded |
+| sched_admit_if_fits | reserved destination admits whatever fits, only multicasts age, bound 40 | 1,537,802 | 4 s | wait bound exceeded |
+| sched_admit_late | longest transfer seen one cycle late, bound 40 | 1,546,254 | 4 s | wait bound exceeded |
 
-With one shared round-robin pointer, source A waits with a 1-cycle packet for X while it also sends 1-cycle packets to Y, and source B sends 1-cycle packets to X. Each grant to A on Y moves the shared pointer to B just before X frees, so B takes X every time. With a pointer per destination, X's pointer moves only on grants to X and points at A after B's grant.
+```
+sched_multicast_age_only: fails as expected (waited past the bound), 1362482 states, 2451660 rules fired in 3s., 3 s
+sched_shared_pointer: fails as expected (waited past the bound), 2224850 states, 4898471 rules fired in 7s., 7 s
+sched_admit_if_fits: fails as expected (waited past the bound), 1537802 states, 3226062 rules fired in 4s., 4 s
+```
 
-With the old reservation rule, a 3-cycle multicast of source B to {X, Y} ages and reserves both. Source A sends 1-cycle unicasts to X and Y in turn, each one admitted because it fits the free egress space, so one of the two is always busy and the multicast waits for ever. Under the committed rule a packet is admitted only if it is shorter than the longest transfer running on the reserved set, so once both are free nothing is admitted and the multicast is granted.
+The rejected rules run with a bound of 40 cycles, several times what the design meets, and each of their traces repeats a short pattern, so we read them as starvation.
 
-Without the bypass, a multicast to {X, Y} is granted in one cycle and a unicast to X in the next, before the busy vector has taken the first grant.
+A failing run stops at its first error, and with several threads its state count differs from run to run.
+
+## Multicast-only ageing
+
+With two sources, ageing only multicasts holds a bound as long as the age limit is at least the longest transfer plus the two cycles from a grant to the start of its transfer (4 cycles for packets of 2 cycles, while 3 fails in `sched_short_age`). In an earlier version of the model with packets of 1 to 3 cycles, ages of 2 and 4 cycles failed every bound we tried up to 24, and 5 cycles held a bound of 19 (22,461,042 states, 82 s). The trace is periodic: source B sends back-to-back 3-cycle multicasts to {X, Y}, each becomes a candidate as the one before it is granted, ages during that transfer and reserves X and Y before they are free, and a 1-cycle unicast of source A for Y is never admitted because nothing runs on the reserved set when it frees.
+
+With three sources no age limit helps. Sources A and B take turns with multicasts to {X, Y}, and each multicast waits for the other's transfer, so it ages during it and reserves X and Y before they free. A 2-cycle unicast of source C for X is admitted only while a longer transfer runs, and in the trace none does, so it waits for ever (`sched_multicast_age_only`). When every candidate ages, the unicast itself joins the aged list and holds the reservation in its turn. In the real router this is two Ethernet ports multicasting jumbo packets to the same two links while a third port has a jumbo unicast for one of them. The specification's age limit of 9,000 cycles (100 us) is above one link-paced jumbo (93.3 us), but a multicast that waits for another multicast's transfer after the tail of an earlier one waits longer than that.
+
+The core's `AGE_LIMIT` default is 2,048 cycles (22.8 us), below both figures.
 
 ## A late view of the longest transfer
 
-The admission rule is safe because an admitted packet is shorter than the longest transfer left on the reserved set, so the lengths admitted one after another fall and the set is free after a bounded time. That argument needs the remaining length of the longest transfer as it is at the grant. The `sched_admit_late` run lets the rule see it one cycle late, modelled as a count up to one higher than the true one, and the aged multicast of source A to {X, Y} then waits for ever: source B sends 1-cycle unicasts to X and Y in turn, and each is admitted because 1 is less than the 1 cycle still running on the other destination plus the lag. The core computes the smallest free space and the longest transfer of the reserved set through a five-stage tree, and its requests are checked two stages before the grant, so it sees these values several cycles late. Comparing the packet's words plus that lag with the lagged longest transfer restores the argument. This was found after the lag was read in the core RTL and is not yet in the specification.
+The admission rule is safe because an admitted packet is shorter than the longest transfer left on the reserved set, so the lengths admitted one after another fall and the set is free after a bounded time. That argument needs the remaining length as it is at the grant. The `sched_admit_late` run lets the rule see it one cycle late, modelled as a count up to one higher than the true one, and an aged multicast to {X, Y} then waits for ever while another source sends 1-cycle unicasts to X and Y in turn, each admitted because 1 is less than the 1 cycle still running on the other destination plus the lag. The core computes the smallest free space and the longest transfer of the reserved set through a five-stage tree, and its requests are checked two stages before the grant, so it sees these values several cycles late. Comparing the packet's words plus that lag with the lagged longest transfer restores the argument.
+
+## Starvation under the rejected rules
+
+With one shared round-robin pointer, source A waits with a packet for X while it also sends 1-cycle packets to Y, and source B sends short packets to X. Each grant to A on Y moves the shared pointer to B just before X frees, so B takes X every time. With a pointer per destination, X's pointer moves only on grants to X and points at A after B's grant.
+
+With the old reservation rule, a multicast of source B to {X, Y} ages and reserves both. Source A sends 1-cycle unicasts to X and Y in turn, each one admitted because it fits the free egress space, so one of the two is always busy and the multicast waits for ever. Under the committed rule a packet is admitted only if it is shorter than the longest transfer running on the reserved set, so once both are free nothing is admitted and the multicast is granted.
+
+Without the bypass, a multicast to {X, Y} is granted in one cycle and a unicast to X in the next, before the busy vector has taken the first grant.
 
 ## Sizes that did not finish
 
-Three sources and three destinations did not finish in five minutes, even without the wait count (48.6 million states in 278 s), nor did three sources with two destinations (76.8 million states in 278 s) or two sources with three destinations (62 million states in 267 s). The first version of the model, with arrivals as separate steps and the wait counted from arrival, reached 27 million states without finishing at two sources and two destinations, and its liveness check alone ran for minutes over 6 million states, so arrivals now follow each cycle, the wait counts from candidacy and the drain check was replaced by the wait bound.
+With every candidate ageing, packets of 1 to 3 cycles did not finish in five minutes even with two sources (no result in 290 s), nor did three sources with them (63 million states in 289 s). Three destinations did not finish without the wait count either: three sources (48.6 million states in 278 s, or 62 million in 283 s with one queued packet each) and two sources with two queued packets (62 million in 267 s). The first version of the model, with arrivals as separate steps and the wait counted from arrival, reached 27 million states without finishing at two sources and two destinations, and its liveness check alone ran for minutes over 6 million states, so arrivals now follow each cycle, the wait counts from candidacy, and the wait bound replaced the drain check.
