@@ -20,7 +20,7 @@ sched_wide: pass, 413900 states, 800300 rules fired in 2s., 2 s
 sched_down: pass, 2809468 states, 7046474 rules fired in 8s., 8 s
 ```
 
-The smallest bounds that hold are 15, 13 and 8, so a candidate waits at most 14, 12 and 7 cycles in the three settings, and a bound one lower fails in each. With two sources the worst case is a unicast for Y behind the multicasts of the other source: it loses one cycle to an older packet of its own source that wins the final pick, a multicast ages meanwhile and reserves X and Y, and the unicast waits for that transfer too.
+The smallest bounds that hold are 15, 13 and 8, so a candidate waits at most 14, 12 and 7 cycles in the three settings, and a bound one lower fails in each. With two sources the worst case is a unicast of source A for Y while source B keeps multicasting to {X, Y}. It waits for a multicast, then for an older packet of its own source to X, then for a second multicast that aged before it did, and it is granted under its own reservation.
 
 The whole of `make model`, with the link runs, took 4 minutes (exit status 0).
 
@@ -52,7 +52,7 @@ A failing run stops at its first error, and with several threads its state count
 
 With two sources, ageing only multicasts holds a bound as long as the age limit is at least the longest transfer plus the two cycles from a grant to the start of its transfer (4 cycles for packets of 2 cycles, while 3 fails in `sched_short_age`). In an earlier version of the model with packets of 1 to 3 cycles, ages of 2 and 4 cycles failed every bound we tried up to 24, and 5 cycles held a bound of 19 (22,461,042 states, 82 s). The trace is periodic: source B sends back-to-back 3-cycle multicasts to {X, Y}, each becomes a candidate as the one before it is granted, ages during that transfer and reserves X and Y before they are free, and a 1-cycle unicast of source A for Y is never admitted because nothing runs on the reserved set when it frees.
 
-With three sources no age limit helps. Sources A and B take turns with multicasts to {X, Y}, and each multicast waits for the other's transfer, so it ages during it and reserves X and Y before they free. A 2-cycle unicast of source C for X is admitted only while a longer transfer runs, and in the trace none does, so it waits for ever (`sched_multicast_age_only`). When every candidate ages, the unicast itself joins the aged list and holds the reservation in its turn. In the real router this is two Ethernet ports multicasting jumbo packets to the same two links while a third port has a jumbo unicast for one of them. The specification's age limit of 9,000 cycles (100 us) is above one link-paced jumbo (93.3 us), but a multicast that waits for another multicast's transfer after the tail of an earlier one waits longer than that.
+With three sources a longer age limit did not help in the values we tried (4 cycles with packets of up to 2, and 5 and 6 with packets of up to 3). Sources A and B take turns with multicasts to {X, Y}, and each multicast waits for the other's transfer, so it ages during it and reserves X and Y before they free. A 2-cycle unicast of source C for X is admitted only while a longer transfer runs, and in the trace none does, so it waits for ever (`sched_multicast_age_only`). When every candidate ages, the unicast itself joins the aged list and holds the reservation in its turn. In the real router this is two Ethernet ports multicasting jumbo packets to the same two links while a third port has a jumbo unicast for one of them. The specification's age limit of 9,000 cycles (100 us) is above one link-paced jumbo (93.3 us), but a multicast that waits for another multicast's transfer after the tail of an earlier one waits longer than that.
 
 The core's `AGE_LIMIT` default is 2,048 cycles (22.8 us), below both figures.
 
