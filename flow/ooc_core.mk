@@ -1,7 +1,7 @@
-# Core unit bench, and out-of-context timing of the scheduler and the crossbar on four seeds side by side
+# Core unit bench, out-of-context timing of the scheduler and the crossbar on four seeds side by side, and the area of an Ethernet source engine
 
 CORE_UNIT_DIR   = $(BUILD)/core/unit
-CORE_UNIT_RTL   := rtl/common/rtr_pkg.sv rtl/core/core_pkg.sv rtl/core/source_engine.sv \
+CORE_UNIT_RTL   := rtl/common/rtr_pkg.sv rtl/core/core_pkg.sv rtl/core/source_engine.sv rtl/core/source_engine_lite.sv \
                    rtl/core/scheduler.sv rtl/core/crossbar.sv rtl/core/core.sv
 CORE_UNIT_TESTS := random unicast window aged aged-noage aged_fast pointer overflow oversize dest_down src_reset cycle
 
@@ -34,6 +34,10 @@ $(OOC_CORE_DIR)/%.json: flow/ooc_core.tcl flow/ooc_core.sv rtl/core/core_pkg.sv 
 	mkdir -p $(OOC_CORE_DIR)
 	TOP=ooc_$* OUT=$@ yosys -q -l $(OOC_CORE_DIR)/$*.yosys.log -c flow/ooc_core.tcl
 
+$(OOC_CORE_DIR)/engine.json: flow/ooc_core.tcl rtl/core/core_pkg.sv rtl/core/source_engine.sv
+	mkdir -p $(OOC_CORE_DIR)
+	TMPDIR=/tmp TOP=source_engine OUT=$@ yosys -q -l $(OOC_CORE_DIR)/engine.yosys.log -c flow/ooc_core.tcl
+
 OOC_CORE_PNR = nextpnr-ecp5 $(DEVICE) --out-of-context --freq $(OOC_CORE_FREQ) --json $< \
 	  --seed $* --report $(basename $(basename $@)).report.json --log $@ > /dev/null 2>&1
 
@@ -43,7 +47,11 @@ $(OOC_CORE_DIR)/scheduler-%.pnr.log: $(OOC_CORE_DIR)/scheduler.json
 $(OOC_CORE_DIR)/crossbar-%.pnr.log: $(OOC_CORE_DIR)/crossbar.json
 	$(OOC_CORE_PNR)
 
-ooc-core: $(foreach u,$(OOC_CORE_UNITS),$(foreach s,$(OOC_CORE_SEEDS),$(OOC_CORE_DIR)/$(u)-$(s).pnr.log))
+ooc-core: $(foreach u,$(OOC_CORE_UNITS),$(foreach s,$(OOC_CORE_SEEDS),$(OOC_CORE_DIR)/$(u)-$(s).pnr.log)) \
+	  $(OOC_CORE_DIR)/engine.json
+	@n=$$(grep -cE "[0-9]+ +(LUT4|TRELLIS_FF|TRELLIS_DPR16X4)$$" $(OOC_CORE_DIR)/engine.stat.txt); \
+	  test "$$n" = 3 || { echo "source engine: cell counts missing"; exit 1; }; \
+	  grep -E "[0-9]+ +(LUT4|TRELLIS_FF|TRELLIS_DPR16X4)$$" $(OOC_CORE_DIR)/engine.stat.txt | sed "s/^/source engine: /"
 	@for u in $(OOC_CORE_UNITS); do \
 	  grep -E "[0-9]+ +(LUT4|TRELLIS_FF)$$" $(OOC_CORE_DIR)/$$u.stat.txt | sed "s/^/$$u: /"; \
 	  for s in $(OOC_CORE_SEEDS); do \
