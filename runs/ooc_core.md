@@ -64,3 +64,81 @@ The source engines are in no unit estimate, and the scheduler's 5,746 LUTs are n
 ## Unchecked
 
 The source engines were not timed out of context, and no place and route of the core or of the full device was run. The whole-core figures predate steps 9 to 11, which changed the scheduler by a few dozen LUTs and the source engine's request stage only.
+
+## Area cut of the scheduler and the Ethernet source engine
+
+The core did not fit the device with the other units (about 95,000 LUT4 against 83,640), so the scheduler and the Ethernet source engine (ports 0 to 3) were cut down, keeping every rule of the scheduler and source engine sections of the specification. Each piece was synthesized alone with `read_slang` and `synth_ecp5 -nowidelut`, the engine as port 0 with its 11,776-word buffer. The scheduler figures include the harness registers (about 900 FF). The before column is commit 959af88, the after column is commit 65eacab.
+
+| Piece | LUT4 before | LUT4 after | FF before | FF after | CCU2C before | CCU2C after | DPR16X4 |
+|---|---|---|---|---|---|---|---|
+| Scheduler | 5,746 | 4,275 | 5,577 | 5,452 | 378 | 378 | 0 |
+| Ethernet source engine | 2,711 | 2,529 | 1,343 | 1,218 | 89 | 85 | 47 |
+
+The scheduler closes at 127.63, 131.84, 133.96 and 127.42 MHz on seeds 1 to 4 (120 MHz target), against 127.21 to 133.01 MHz before. These are the figures of `make ooc-core` at commit 4d06e28, which now also prints the engine's cell counts. The crossbar is unchanged (218.34 to 225.02 MHz). The worst path (seed 4, 7.85 ns, 1.84 ns of it logic) runs from the safe-set registers through the clash test into the joins register:
+
+```
+Info: Max frequency for clock 'clk': 127.42 MHz (PASS at 120.00 MHz)
+Info: 1.84 ns logic, 6.01 ns routing
+```
+
+Both targets are missed: the scheduler by 775 LUT4 against 3,500, and the engine by 1,029 against 1,500. The four engines now save 728 LUT4 together and the scheduler 1,471, so the core is about 2,200 LUT4 smaller.
+
+### Scheduler
+
+Most of the gain is the overlap test of the safe set. A registered matrix held, for every pair of requests, whether the request entering stage D overlapped a request in D, which took 169 pairs of 13-bit AND-OR trees. The clash test now reads the owner vectors that the scheduler already registers with the safe set (which safe members take each destination): a destination is taken by some other member when it has an owner that is not the request itself, or two owners. Winners of the per-destination picks never overlap each other, so two safe members share a destination only after a fallback cycle, and the two-owner flag is therefore registered from the requests in D in the fallback cycle, without the busy check. That flag can name more destinations than the members really share, which holds a member back for one cycle after a fallback but never lets two overlapping grants through. Everything else is exact.
+
+| Step | Change | LUT4 | FF | Seeds 1 to 4 |
+|---|---|---|---|---|
+| 0 | Commit 959af88 | 5,746 | 5,577 | 133.01, 132.45, 127.21, 131.23 MHz |
+| 1 | Clash test from the owner vectors, two owners found in the loop | 4,534 | 5,421 | 116.56, 120.48, 114.69, 115.42 MHz |
+| 2 | Step 1, tag from the granted mask, final pointer as a thermometer | 4,283 | 5,278 | not placed |
+| 3 | Step 2, reservation trees with a reserved flag per node | 4,079 | 5,296 | not placed |
+| 4 | Step 3, two-owner flag registered from the fallback cycle | 4,166 | 5,309 | 114.16, 119.43, 120.21, 123.75 MHz |
+| 5 | Step 4, loss vectors worked out from stage B | 4,215 | 4,828 | not placed |
+| 6 | Step 4 with the 169-bit ahead matrix back, two-owner flag without the busy check | 4,275 | 5,452 | 127.63, 131.84, 133.96, 127.42 MHz |
+
+Step 1 failed through a chain that found the two-owner case from the owner registers, nine LUTs into the joins register. Step 4 failed on seed 1 through the final pick, because the thermometer of step 2 puts the order test of the final pointer into the grant path, and on seed 2 through the busy vector into the new two-owner flag. Step 6 removed both. Step 5 saved 481 FF but no LUT4 and was dropped.
+
+The transfer tag now comes from the granted mask, which is the granted source's copy of its request, instead of a lowest-bit search in each of the thirteen copies. The trees that find the smallest free space and the longest transfer on the reserved set carried a neutral value in every leaf that was not reserved, one LUT4 per bit. Each node now carries a flag for whether it holds a reserved destination, and the comparison takes the other side when one is empty.
+
+### Ethernet source engine
+
+The engine releases its ingress buffer in 512-word blocks instead of 64, which narrows the block number of the two queue entries per destination and of each transfer slot from 9 to 6 bits, along with the 26 compares against the release block. The release pointer can then trail the read position of the oldest unfinished packet by up to 511 words. In the four-jumbo case of the specification, the occupancy peaks at 10,340 words before the waiting packet finishes, so 1,436 - 511 = 925 words stay free of the 11,776, and no frame is lost. The other engines keep 64-word blocks.
+
+Three more changes were synthesized and dropped because they cost LUTs:
+
+| Change | LUT4 | FF |
+|---|---|---|
+| 512-word blocks (kept) | 2,531 | 1,226 |
+| Round-robin pointer kept out of FSM recoding (kept) | 2,529 | 1,218 |
+| Release test against a block number per header entry instead of per queue entry | 2,589 | 1,254 |
+| Resume point always written with the walker position, with a flag for the packet after | 2,584 | 1,257 |
+| Slot pointer step without the general wrap adder | 2,546 | 1,218 |
+
+Leaving one function out at a time (with 512-word blocks) shows where the rest goes: the resume compares of the rescan 338 LUT4, the release test 341, the room check of the transfer slots 123, the head test of the offered packet 97, the round robin of the slots 81, and the round robin of the offered queue 31. A cut to 1,500 LUT4 needs a different structure for the rescan and the release, not a narrower one.
+
+The round-robin pointers of the engine's slots and of the scheduler's reservation are marked `fsm_encoding = "none"`. Yosys otherwise recoded each as a thirteen-state machine, which made no difference to the area (2,726 against 2,711 LUT4 for the engine before the other changes) but took minutes in `fsm_extract`.
+
+### Bench
+
+`make core-unit` passes all thirteen runs on the final RTL, with the same figures as before except the fast-ageing case:
+
+```
+window: idle router, first word out 27 cycles after the commit
+window: four packets committed just before it, first word out 67 cycles after the commit
+aged: unicast from the holder's source to an idle link started after 27 cycles
+aged_fast: multicast       started after 2239 cycles (age limit 2048), reservation held 170 cycles
+overflow: 58 packets skipped for rescan, longest wait of a packet for an idle link 2357 cycles
+cycle: 1 fallback grants
+```
+
+The fast-ageing multicast started after 2,252 cycles with the reservation held 183 cycles before the change. A copy of the scheduler whose clash test ignored single owners (taken only with two owners) fails the random case at cycle 66:
+
+```
+ERROR 1 @66: a busy destination was granted again
+ERROR 2 @67: a destination was set up while a transfer still runs through it
+```
+
+### Unchecked
+
+The engine was not placed or timed out of context, and the whole core was not synthesized again. The bench does not check how far the release pointer trails the read position, so the 511-word bound is argued, not tested. The reservation test still compares a packet's words with the longest transfer as the tree sees it, without the lag allowance that the specification asks for.
