@@ -6,7 +6,9 @@ module core
   import rtr_pkg::*;
   import core_pkg::*;
 #(
-  parameter int AGE_LIMIT = 9000
+  parameter int AGE_LIMIT = 9000,
+  // sources from this port on serve their packets in order
+  parameter int LITE_FROM = PORT_LINK0
 ) (
   input  logic                                   clk_core,
   input  logic                                   rst_core,
@@ -108,25 +110,48 @@ module core
     logic [AW-1:0] rd_addr;
     logic [AW:0]   release_ptr;
 
-    source_engine #(
-      .PORT(p), .WORDS(ib_words(p)), .AGE_LIMIT(AGE_LIMIT)
-    ) engine (
-      .clk(clk_core), .rst(rst_core),
-      .rd_en(ib_rd_en[p]), .rd_addr(rd_addr), .rd_word(ib_rd_word[p]),
-      .commit_ptr(ib_commit_ptr[p][AW:0]), .release_ptr(release_ptr),
-      .core_ready(ib_core_ready[p]),
-      .lk_want(lk_want[p]), .lk_want_rid(lk_want_rid[p]), .lk_take(lk_take[p]),
-      .lk_done(lk_owner[LK_LATENCY][p] && lk_ack), .lk_mask(lk_entry[NP-1:0]),
-      .time_seconds(mission_time_core[63:32]), .time_ticks(mission_time_core[25:0]),
-      .dest_up(dest_up), .dest_room(dest_room), .dest_busy(busy),
-      .req_valid(req_valid[p]), .req_mask(req_mask[p]), .req_words(req_words[p]),
-      .req_entry(req_entry[p]),
-      .aged_valid(aged_valid[p]), .aged_mask(aged_mask[p]),
-      .grant(grant[p]), .grant_entry(grant_entry[p]),
-      .grant_mask(grant_mask[p]),
-      .xb_valid(src_valid[p]), .xb_word(src_word[p]), .xb_tag(src_tag[p]),
-      .cnt_event(cnt_event_core[p])
-    );
+    // per-destination queues only where the idle-link latency rule applies
+    if (p < LITE_FROM) begin : g_full
+      source_engine #(
+        .PORT(p), .WORDS(ib_words(p)), .AGE_LIMIT(AGE_LIMIT)
+      ) engine (
+        .clk(clk_core), .rst(rst_core),
+        .rd_en(ib_rd_en[p]), .rd_addr(rd_addr), .rd_word(ib_rd_word[p]),
+        .commit_ptr(ib_commit_ptr[p][AW:0]), .release_ptr(release_ptr),
+        .core_ready(ib_core_ready[p]),
+        .lk_want(lk_want[p]), .lk_want_rid(lk_want_rid[p]), .lk_take(lk_take[p]),
+        .lk_done(lk_owner[LK_LATENCY][p] && lk_ack), .lk_mask(lk_entry[NP-1:0]),
+        .time_seconds(mission_time_core[63:32]), .time_ticks(mission_time_core[25:0]),
+        .dest_up(dest_up), .dest_room(dest_room), .dest_busy(busy),
+        .req_valid(req_valid[p]), .req_mask(req_mask[p]), .req_words(req_words[p]),
+        .req_entry(req_entry[p]),
+        .aged_valid(aged_valid[p]), .aged_mask(aged_mask[p]),
+        .grant(grant[p]), .grant_entry(grant_entry[p]),
+        .grant_mask(grant_mask[p]),
+        .xb_valid(src_valid[p]), .xb_word(src_word[p]), .xb_tag(src_tag[p]),
+        .cnt_event(cnt_event_core[p])
+      );
+    end else begin : g_lite
+      source_engine_lite #(
+        .PORT(p), .WORDS(ib_words(p)), .AGE_LIMIT(AGE_LIMIT)
+      ) engine (
+        .clk(clk_core), .rst(rst_core),
+        .rd_en(ib_rd_en[p]), .rd_addr(rd_addr), .rd_word(ib_rd_word[p]),
+        .commit_ptr(ib_commit_ptr[p][AW:0]), .release_ptr(release_ptr),
+        .core_ready(ib_core_ready[p]),
+        .lk_want(lk_want[p]), .lk_want_rid(lk_want_rid[p]), .lk_take(lk_take[p]),
+        .lk_done(lk_owner[LK_LATENCY][p] && lk_ack), .lk_mask(lk_entry[NP-1:0]),
+        .time_seconds(mission_time_core[63:32]), .time_ticks(mission_time_core[25:0]),
+        .dest_up(dest_up), .dest_room(dest_room), .dest_busy(busy),
+        .req_valid(req_valid[p]), .req_mask(req_mask[p]), .req_words(req_words[p]),
+        .req_entry(req_entry[p]),
+        .aged_valid(aged_valid[p]), .aged_mask(aged_mask[p]),
+        .grant(grant[p]), .grant_entry(grant_entry[p]),
+        .grant_mask(grant_mask[p]),
+        .xb_valid(src_valid[p]), .xb_word(src_word[p]), .xb_tag(src_tag[p]),
+        .cnt_event(cnt_event_core[p])
+      );
+    end
 
     assign ib_rd_addr[p]     = IB_ADDR_BITS'(rd_addr);
     assign ib_release_ptr[p] = IB_PTR_BITS'(release_ptr);

@@ -38,7 +38,7 @@ module core_tb;
   logic [ROUTE_BITS-1:0]           lk_entry;
   logic [63:0]                     mission_time_core;
 
-  core #(.AGE_LIMIT(AGE)) dut (.clk_core(clk), .rst_core(rst), .*);
+  core #(.AGE_LIMIT(AGE), .LITE_FROM(NUM_PORTS)) dut (.clk_core(clk), .rst_core(rst), .*);
 
   //--------------------------------------------------------------------------
   // errors and test settings
@@ -240,9 +240,9 @@ module core_tb;
 
   for (genvar p = 0; p < NP; p++) begin : g_rd
     assign ib_rd_word[p]   = rd_pipe[p][2];
-    assign src_flushing[p] = dut.g_source[p].engine.flushing;
-    assign src_entries[p]  = |dut.g_source[p].engine.entry_used || |dut.g_source[p].engine.blocked ||
-                             dut.g_source[p].engine.any_active;
+    assign src_flushing[p] = dut.g_source[p].g_full.engine.flushing;
+    assign src_entries[p]  = |dut.g_source[p].g_full.engine.entry_used || |dut.g_source[p].g_full.engine.blocked ||
+                             dut.g_source[p].g_full.engine.any_active;
   end
 
   // reset one ingress buffer as a unit: not ready, then empty on both sides
@@ -428,30 +428,30 @@ module core_tb;
   end
 
   for (genvar p = 0; p < NP; p++) begin : g_noage
-    always @(posedge clk) if (noage) force dut.g_source[p].engine.aged = 1'b0;
+    always @(posedge clk) if (noage) force dut.g_source[p].g_full.engine.aged = 1'b0;
   end
 
   for (genvar p = 0; p < NP; p++) begin : g_src_check
     always @(posedge clk)
-      if (trace && dut.g_source[p].engine.w_state == 3'd6)
+      if (trace && dut.g_source[p].g_full.engine.w_state == 3'd6)
         $display("@%0d source %0d decide x=%h rescan=%0d len=%0d route=%h looked=%0d mask=%h insert=%0d skip=%0d",
-                 cycle, p, dut.g_source[p].engine.w_x, dut.g_source[p].engine.w_rescan,
-                 dut.g_source[p].engine.w_len, dut.g_source[p].engine.w_route,
-                 dut.g_source[p].engine.w_looked, dut.g_source[p].engine.d_mask,
-                 dut.g_source[p].engine.d_insert, dut.g_source[p].engine.d_skip);
+                 cycle, p, dut.g_source[p].g_full.engine.w_x, dut.g_source[p].g_full.engine.w_rescan,
+                 dut.g_source[p].g_full.engine.w_len, dut.g_source[p].g_full.engine.w_route,
+                 dut.g_source[p].g_full.engine.w_looked, dut.g_source[p].g_full.engine.d_mask,
+                 dut.g_source[p].g_full.engine.d_insert, dut.g_source[p].g_full.engine.d_skip);
     always @(posedge clk) begin
       if (!rst && dut.grant[p]) begin
         if (dut.grant_mask[p] != '0 &&
-            dut.g_source[p].engine.slot_active[lowest(dut.grant_mask[p])])
+            dut.g_source[p].g_full.engine.slot_active[lowest(dut.grant_mask[p])])
           fail($sformatf("source %0d granted into a running slot", p));
-        if (dut.g_source[p].engine.grant_orig == '0)
+        if (dut.g_source[p].g_full.engine.grant_orig == '0)
           fail($sformatf("source %0d granted an entry without destinations", p));
         for (int d = 0; d < NP; d++)
-          if (dut.g_source[p].engine.grant_orig[d] &&
-              (dut.g_source[p].engine.q_count[d] == 0 ||
-               dut.g_source[p].engine.q_entry[d][0] != dut.grant_entry[p]))
+          if (dut.g_source[p].g_full.engine.grant_orig[d] &&
+              (dut.g_source[p].g_full.engine.q_count[d] == 0 ||
+               dut.g_source[p].g_full.engine.q_entry[d][0] != dut.grant_entry[p]))
             fail($sformatf("source %0d granted a packet that is not at the head of queue %0d", p, d));
-        if ((dut.grant_mask[p] & ~dut.g_source[p].engine.grant_orig) != '0)
+        if ((dut.grant_mask[p] & ~dut.g_source[p].g_full.engine.grant_orig) != '0)
           fail($sformatf("source %0d granted destinations outside its route", p));
       end
     end
