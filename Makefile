@@ -37,3 +37,7 @@ ci: lint pins-check unit-tests refmodel-test tb-ci top-pack mutants
 # planted bugs: every active row of tests/cases/planted_bugs.tsv must be caught
 mutants:
 	python3 scripts/planted_bugs.py run --jobs 4
+
+# the planted-bug runner's own check: a fault that no check can catch must fail the run (outside CI)
+mutants-selftest:
+	! python3 scripts/planted_bugs.py --table tests/cases/planted_bugs_selftest.tsv run --jobs 1

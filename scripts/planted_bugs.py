@@ -99,7 +99,9 @@ RTL_OPERATORS = {"invert-condition": op_invert_condition,
                  "off-by-one": op_off_by_one}
 CONSTRAINT_OPERATORS = {"lpf-iotype": op_lpf_iotype,
                         "lpf-drop-locate": op_lpf_drop_locate}
-OPERATORS = dict(RTL_OPERATORS, **CONSTRAINT_OPERATORS)
+# never drawn: the runner's own check uses it for a fault that no check can catch
+SELFTEST_OPERATORS = {"comment-edit": lambda line: line.replace("//", "// edited:", 1) if "//" in line else None}
+OPERATORS = dict(RTL_OPERATORS, **CONSTRAINT_OPERATORS, **SELFTEST_OPERATORS)
 
 
 def read_table():
@@ -254,7 +256,11 @@ def main():
     r.add_argument("--jobs", type=int, default=4)
     r.add_argument("ids", nargs="*")
     sub.add_parser("show")
+    parser.add_argument("--table", help="table to use instead of tests/cases/planted_bugs.tsv")
     args = parser.parse_args()
+    if args.table:
+        global TABLE
+        TABLE = os.path.abspath(args.table)
     {"draw": draw, "run": run, "show": show}[args.cmd](args)
 
 
