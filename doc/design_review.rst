@@ -347,3 +347,25 @@ Found while writing the specification
      - model_sched (sched_admit_late must fail), and the core unit bench's
        aged case once the core allows for its lag
      - open
+   * - S8
+     - The core releases Ethernet ingress space in 512-word blocks, so the
+       release can trail the oldest unfinished packet by 511 words. In the
+       worst alignment the buffer then peaks at 10,851 of 11,776 words, and
+       the 925 words left last 29.6 us at line rate, less than the 40 us
+       stall limit, so a stalled board can cost traffic on healthy links.
+     - serious
+     - Release steps of at most 64 words (128 would still leave 41.9 us).
+     - tb_case_credit_stall at the worst alignment
+     - open
+   * - S9
+     - With only multicasts ageing, sources A and B take turns with
+       multicasts to {X, Y}. Each ages while it waits for the other's
+       transfer and reserves X and Y before they free, and a unicast of
+       source C for X is never admitted (the scheduler model's
+       sched_multicast_age_only run). The core still ages only multicasts.
+     - serious
+     - Every source's oldest candidate ages, unicast or multicast, and takes
+       the reservation in its turn.
+     - model_sched (sched_multicast_age_only must fail), and no top-level
+       test yet
+     - open

@@ -565,23 +565,33 @@ The scheduler grants at most one packet per cycle. A destination is busy from
 its grant until the end-of-packet word leaves the crossbar, and a grant is
 bypassed into the next cycle's check, so two grants never overlap.
 
-Multicast ageing and reservation
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Ageing and reservation
+~~~~~~~~~~~~~~~~~~~~~~
 
-A multicast is a candidate whose set has two or more destinations. Each
-source ages one multicast at a time, the first one it offers, and its age
-counts from that offer. When the age reaches the age limit of 9,000 core
-cycles (100 us), the multicast is aged. The sources with an aged multicast
-take the reservation in round-robin order, and the holder reserves every
-destination of its multicast's set that is up. Each source has at most one
-aged multicast, so an aged multicast waits for at most 12 other reservations
-before it holds its own, as it would if the oldest went first. Only one
-reservation is held at a time, and it ends when the multicast is granted or
-dropped. The source of an aged multicast goes on offering its other
-candidates in turn, and the reservation stays while it does, so an aged
-multicast never holds back its own source's traffic to destinations outside
-its set. A second multicast of the same source starts its age when the first
-has been granted.
+Each source ages one candidate at a time, its oldest, whatever its set, and
+the age counts from the cycle in which the source first offers it. When the
+age reaches the age limit of 9,000 core cycles (100 us), the candidate is
+aged. The sources with an aged candidate take the reservation in round-robin
+order, and the holder reserves every destination of its candidate's set that
+is up. Each source has at most one aged candidate, so an aged candidate waits
+for at most 12 other reservations before it holds its own, as it would if
+the oldest went first. Only one reservation is held at a time, and it ends
+when its candidate is granted or dropped. The source of an aged candidate
+goes on offering its other candidates in turn, and the reservation stays
+while it does, so an aged candidate never holds back its own source's traffic
+to destinations outside its set. The next candidate of the same source
+starts its age when the first has been granted.
+
+Unicasts age as well as multicasts, because the scheduler model found a
+unicast that starves otherwise. Two sources take turns with multicasts to
+{X, Y}, each multicast ages while it waits for the other's transfer and
+reserves X and Y before they free, and a third source's unicast for X is
+never admitted. In the router that is two Ethernet ports multicasting jumbo
+packets to the same two links while a third port has a jumbo for one of
+them. When every oldest candidate ages, the unicast joins the round robin of
+the reservation and holds it in its turn. A unicast that holds the
+reservation of a busy destination simply takes it next, so the rule costs an
+idle link nothing.
 
 A reserved destination that is free admits another packet only when both
 hold:
@@ -606,9 +616,9 @@ model shows (see Model checking).
 
 The age limit is chosen above the longest time that one destination stays
 busy in ordinary traffic, which is a maximum packet paced by a link, 93.3 us.
-A multicast that only waits for one transfer per destination therefore never
+A candidate that only waits for one transfer per destination therefore never
 reserves, and the reservation holds back other traffic only when the
-multicast would otherwise starve.
+candidate would otherwise starve.
 
 Port-up mask and drops
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -632,13 +642,17 @@ guards the core.
 Buffer release
 ~~~~~~~~~~~~~~
 
-The core returns ingress space to the writer through the release pointer.
-The pointer follows the read position of the oldest unfinished packet of the
+The core returns ingress space to the writer through the release pointer. The
+pointer follows the read position of the oldest unfinished packet of the
 source as it is read, and when that packet finishes it moves on to the read
-position of the next unfinished packet. It moves in steps of 64-word blocks,
-so it can trail the read position by up to 63 words. A packet dropped at its
-source finishes at once. We call this word-by-word release, as against
-freeing a packet's space only when it has finished.
+position of the next unfinished packet. It moves in steps of blocks of at
+most 64 words, so it trails the read position by at most 63 words. The step
+is a limit, not a choice of the core, because the stall limit below needs the
+headroom: a 128-word step leaves 41.9 us of line rate in the worst alignment,
+a 256-word step 37.8 us and a 512-word step 29.6 us, against the 40 us stall
+limit. A packet dropped at its source finishes at once. We call this
+word-by-word release, as against freeing a packet's space only when it has
+finished.
 
 The reason is the case where all four Ethernet ports line up on one link with
 jumbo frames, and the last one in line waits for three transfers. Its packet
@@ -655,26 +669,26 @@ from the start of its transfer at 238.4 us, and the occupancy peaks at
 finishes, leaving 1,436 words free, or 1,373 with the 63 words that the
 block steps can hold back.
 
-Multicast wait bound
-~~~~~~~~~~~~~~~~~~~~
+Wait bound
+~~~~~~~~~~
 
-Take a multicast M with set D that becomes a candidate at time 0. By the age
-limit, it either has been granted by 100 us or it is aged. Suppose it holds
-the reservation from then on. Let m be the largest number of words left in
-any transfer running on D. An admitted packet has fewer words than m, so m
-never grows, and it falls by at least one word each time every running
-transfer has moved a word. A running transfer moves at least one word every
-13 core cycles, because its source serves at most 13 transfers in turn and
-every healthy destination drains faster than that (a link takes a word every
-3.6 core cycles and an Ethernet port every 2.9, and a spacecraft-computer or
-control egress has room for the whole packet). So D is free after at most
-2,304 x 13 cycles = 332.8 us, nothing more is admitted, and M is granted
-within the next 13 cycles.
+Take a candidate M with set D, a multicast or not, that its source first
+offers at time 0. By the age limit, it either has been granted by 100 us or
+it is aged. Suppose it holds the reservation from then on. Let m be the
+largest number of words left in any transfer running on D. An admitted packet
+has fewer words than m, so m never grows, and it falls by at least one word
+each time every running transfer has moved a word. A running transfer moves
+at least one word every 13 core cycles, because its source serves at most 13
+transfers in turn and every healthy destination drains faster than that (a
+link takes a word every 3.6 core cycles and an Ethernet port every 2.9, and a
+spacecraft-computer or control egress has room for the whole packet). So D is
+free after at most 2,304 x 13 cycles = 332.8 us, nothing more is admitted,
+and M is granted within the next 13 cycles.
 
-The wait of a multicast that holds the reservation is therefore at most 100 +
-332.8 + 0.2 = 433 us while its destinations stay up. When each source runs
+The wait of a candidate that holds the reservation is therefore at most 100
++ 332.8 + 0.2 = 433 us while its destinations stay up. When each source runs
 one transfer at a time, as in ordinary traffic and the rate tests, the pace
-is set by the destination, and the bound is 100 + 93.3 = 193 us. A multicast
+is set by the destination, and the bound is 100 + 93.3 = 193 us. A candidate
 that ages while k others hold or wait for the reservation, with k at most 12,
 is granted within 100 + (k + 1) x 333 us, which is 4.4 ms when all twelve are
 ahead of it, or 100 + 13 x 93.3 us = 1.3 ms when each source runs one
@@ -729,27 +743,33 @@ in five minutes at any size tried, because rumur checks it in a second pass
 after the search, so that case is left out.
 
 The scheduler model (model/sched.m) runs the grant pipeline cycle by cycle
-with 2 sources, 2 destinations, 2 queued packets per source, packets of 1 to
-3 cycles, an age limit of 5 cycles and at most one new packet per cycle. It
-has the per-destination queues, the busy vector with the last grant
-bypassed into the check, the per-destination and final round-robin
-pointers, the fallback grant, ageing, the reservation and a port going down.
-It checks that no destination is granted while it still has a transfer, that
-each source's packets reach each destination in order, and that a watched
-packet, which may be any packet, is granted or dropped within a bound, which
-also rules out deadlock and livelock. The smallest bound that holds is 19
-cycles, and 18 fails. The model leaves out egress room (every transfer runs
-at one word per cycle), the request and pick stages of the core, header
-reading with queue overflow and rescan, drops other than an empty set at the
-grant, and the crossbar and release. Larger sizes did not finish in five
-minutes.
+with two destinations, packets of 1 or 2 cycles, an age limit of 4 cycles and
+at most one new packet per cycle, either with two sources holding two queued
+packets each or with three sources holding one each, and once more with three
+destinations. It has the per-destination queues, the busy vector with the
+last grant bypassed into the check, the per-destination and final
+round-robin pointers, the fallback grant, ageing, the reservation and a port
+going down. It checks that no destination is granted while it still has a
+transfer, that each source's packets reach each destination in order, and
+that a watched packet, which may be any packet, is granted or dropped within
+a bound, which also rules out deadlock and livelock. The smallest bounds
+that hold are 15, 13 and 8 cycles in the three settings, and one less fails
+in each (runs/model_sched.md). The model leaves out egress room (every
+transfer runs at one word per cycle), the request and pick stages of the
+core, header reading with queue overflow and rescan, drops other than an
+empty set at the grant, and the crossbar and release. Larger sizes did not
+finish in five minutes.
 
-The model decided five rules, and each rejected one is kept as a variant
-that must still fail (runs/model_sched.md):
+The model decided six rules, and each rejected one is kept as a variant
+that must still fail:
 
 ==========================================  ======================================
 Rule kept                                   Rejected rule and what it breaks
 ==========================================  ======================================
+Every source's oldest candidate ages,       Ageing only multicasts lets two
+unicasts too                                sources that take turns with
+                                            multicasts starve a third source's
+                                            unicast
 One round-robin pointer per destination     One shared pointer lets a source that
                                             is granted elsewhere keep another
                                             source off a common destination
@@ -758,24 +778,26 @@ packets that end before the longest         unicasts keep one destination of the
 transfer on the reserved set                set busy at all times
 The last grant is bypassed into the         Without it a destination is granted to
 next cycle's check                          two transfers
-The age limit exceeds the longest           A shorter limit lets back-to-back
-transfer plus the two cycles from a grant   multicasts of one source reserve their
-to the start of its transfer                set before it frees, for ever
+The age limit exceeds the longest           With multicast-only ageing, a shorter
+transfer plus the two cycles from a grant   limit lets back-to-back multicasts of
+to the start of its transfer                one source reserve their set before it
+                                            frees, for ever
 The reservation rule uses the longest       Seeing it one cycle late lets short
 transfer's remaining words as they are at   unicasts on two destinations keep the
-the grant, or allows for its lag            aged multicast waiting for ever
+the grant, or allows for its lag            aged candidate waiting for ever
 ==========================================  ======================================
 
 The age rule is met by 9,000 cycles against the longest ordinary transfer of
-93.3 us. A transfer can take longer when its source shares its read port with
-four or more link transfers (4 x 24.7 Mwords/s is more than the port's 90),
-and a source draining a backlog that way can then keep another source's
-unicast off one of its multicast destinations for as long as the backlog
-lasts, at most the five jumbo packets of an Ethernet ingress buffer, about
-0.5 ms. The counterexamples are covered by tb_case_rr_per_destination,
+93.3 us. A transfer can take longer when its source shares its read port
+with four or more link transfers (4 x 24.7 Mwords/s is more than the port's
+90), and a multicast that waits for another multicast's transfer after the
+tail of an earlier one also waits longer than that. In both cases a
+unicast kept off one of those destinations ages too and holds the
+reservation in its turn, so its wait stays within the bound above. The counterexamples are covered by tb_case_rr_per_destination,
 tb_case_reservation_starvation and the core's unit bench, which checks every
-grant against the busy vector. The lag rule has no test in the design yet,
-and it is listed as S7 in doc/design_review.rst.
+grant against the busy vector. The rules that every oldest candidate ages
+and that the reservation allows for its lag have no test in the design yet,
+and they are listed as S7 and S9 in doc/design_review.rst.
 
 Mission time
 ------------
