@@ -1022,7 +1022,8 @@ Cause  Name                 Counts one per packet of this source that
                             was reset during the transfer
 13     header rescan        overflowed its header queue, so the core read the
                             buffer again for it (not a drop)
-14     multicast aged       reached the age limit as a multicast (not a drop)
+14     aged                 reached the age limit as its source's oldest
+                            candidate (not a drop)
 15     bad length           had a length field that disagreed with its words
                             and was dropped
 =====  ===================  ======================================================
