@@ -507,17 +507,27 @@ Order and candidates
 ~~~~~~~~~~~~~~~~~~~~
 
 Packets from one source reach each destination in the order in which the
-source committed them. Packets from one source to different destinations
-are not ordered, so a short packet never waits behind a jumbo of its own port
-that is going somewhere else.
+source committed them. An Ethernet port's packets to different destinations
+are not ordered, so a short packet there never waits behind a jumbo of its
+own port that is going somewhere else.
 
-Each source keeps a header queue per destination, two packets deep. A header
-walker follows the source's committed packets in order, looks up each route
-and files the packet in the queue of every destination in its set. A packet
-is a candidate when it is at the head of all those queues, that is, when
-every earlier packet of the same source that shares a destination with it
-has been granted. A packet that finds one of its queues full is skipped, its
-destinations are marked blocked, and every later packet for a blocked
+The Ethernet ports, whose packets have the 3 us latency rule, get the full
+source engine described below. The board links, the spacecraft-computer
+ports and the control port get an in-order engine, which offers one packet
+at a time in commit order, runs one transfer at a time and releases its
+buffer at the transfer's read position. Order per source and destination
+holds for it trivially, and a packet of such a port for an idle destination
+can wait behind the port's older packet for a busy one. The return traffic
+of a link (480 Mb/s) is a sixth of its crossbar port's 2.88 Gb/s, and its
+72-unit ingress buffer absorbs such waits.
+
+An Ethernet source keeps a header queue per destination, two packets deep. A
+header walker follows the source's committed packets in order, looks up each
+route and files the packet in the queue of every destination in its set. A
+packet is a candidate when it is at the head of all those queues, that is,
+when every earlier packet of the same source that shares a destination with
+it has been granted. A packet that finds one of its queues full is skipped,
+its destinations are marked blocked, and every later packet for a blocked
 destination is skipped too, so order is kept. When a queue frees, the walker
 scans the buffer again from the oldest skipped packet and files what it
 skipped, in order, before it goes on with new packets. Every such overflow is
@@ -527,18 +537,18 @@ it, however many packets of that source wait for other destinations, and the
 walker reaches a newly committed packet within 20 core cycles (222 ns) when
 no rescan is running.
 
-A source offers the scheduler one candidate at a time. It keeps offering the
-same one while it stays a candidate with free destinations, moves round its
-queues to the next candidate when that one is granted or blocked by a busy
-destination, and every fourth cycle offers the next queue whatever its
-state, so that a multicast waiting for busy destinations is seen and starts
-to age.
+An Ethernet source offers the scheduler one candidate at a time. It keeps
+offering the same one while it stays a candidate with free destinations,
+moves round its queues to the next candidate when that one is granted or
+blocked by a busy destination, and every fourth cycle offers the next queue
+whatever its state, so that a candidate waiting for busy destinations is
+seen and starts to age.
 
-A source can run one transfer per destination at a time, and several
-transfers at once to disjoint sets. Its buffer read port serves its running
-transfers in turn, one word each, and a transfer moves only while all its
-destinations have room. Each crossbar word carries a 4-bit transfer tag, and
-each destination takes only the words of the source and tag that it was
+An Ethernet source can run one transfer per destination at a time, and
+several transfers at once to disjoint sets. Its buffer read port serves its
+running transfers in turn, one word each, and a transfer moves only while all
+its destinations have room. Each crossbar word carries a 4-bit transfer tag,
+and each destination takes only the words of the source and tag that it was
 granted.
 
 Eligibility and round robin
