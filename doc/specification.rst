@@ -887,10 +887,14 @@ Total, fault to port down and flushed             502 us, within 1 ms
 The link's unit bench measured 0.01 us from going down to the port-up bit low
 in the core, and 3.96 us until the egress FIFO was empty with the packet in
 flight discarded (doc/link.rst). The flush bound assumes that the core drops
-a queued packet at least every four cycles. Queues hold at most 10,384
-packets: 4 x 11,776 / 15 = 3,140 in the Ethernet buffers, 6 x 4,608 / 4 =
-6,912 in the link buffers, 2 x 512 / 5 = 204 in the spacecraft-computer
-buffers and 512 / 4 = 128 in the control buffer. 10,384 x 4 cycles is 462 us.
+the packets queued for the port at a rate of at least one every four cycles,
+counted over all sources together. Queues hold at most 10,384 packets: 4 x
+11,776 / 15 = 3,140 in the Ethernet buffers, 6 x 4,608 / 4 = 6,912 in the
+link buffers, 2 x 512 / 5 = 204 in the spacecraft-computer buffers and 512 /
+4 = 128 in the control buffer. 10,384 x 4 cycles is 462 us. An in-order
+engine reads one header at a time and needs about 11 cycles per dropped
+packet, so a single link source takes up to 1,152 x 11 cycles = 141 us alone,
+but the sources drop in parallel, and the bound holds with room to spare.
 
 The link rejoins by itself as described under Board links, which took
 10.4 us after a far-end power cycle in the link's unit bench (doc/link.rst).
