@@ -98,7 +98,7 @@ void credit_stall(Env& env) {
     traffic.send(healthy, 512);
     traffic.send(multicast, 900, RgmiiSend(), LinkSendOptions(), true);
   }
-  if (!env.run_until([&] { return env.board[4]->router_state() == BoardLink::kStateDown; }, 1000 * kUs, 100 * kNs)) {
+  if (!env.run_until([&] { return !env.board[4]->router_clock_running(); }, 1000 * kUs, 100 * kNs)) {
     env.fail("link 4 did not go down within 1 ms of its credit stopping");
     return;
   }

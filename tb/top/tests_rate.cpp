@@ -56,7 +56,8 @@ void run_phase(Env& env, Traffic& traffic, std::vector<std::vector<Flow*>>& outb
   }
   const double seconds = (env.now() - start) / 1e12;
   char line[200];
-  std::snprintf(line, sizeof line, "%s: %d frames per port sent in %.1f us", phase.name, phase.frames_per_port, seconds * 1e6);
+  std::snprintf(line, sizeof line, "%s: %d frames per port queued at the PHYs in %.1f us", phase.name, phase.frames_per_port,
+                seconds * 1e6);
   env.note(line);
   for (int l = 0; l < 6; ++l) {
     std::snprintf(line, sizeof line, "  link %d returned %.0f Mb/s, board waited for credit %llu symbol times", l,

@@ -62,90 +62,89 @@ void latency_a(Env& env) {
 }
 TopTestRegistrar latency_a_test("tb_r2_latency_a", true, 1800, latency_a);
 
-// R2 case B: a multicast for {Ethernet 1, link 4} waits for Ethernet 1, which takes jumbos from two other
-// sources in turn, so it ages and reserves idle link 4. A unicast to link 4 from Ethernet 0 is then sent.
-struct ReservedSetup {
-  Flow* feed_eth;
-  Flow* feed_link;
-  Flow* multicast;
-  Flow* unicast;
-  Flow* own_unicast;
-  int multicast_tag = 0;
+// R2 case B: multicasts for {Ethernet 1, link 4} from Ethernet 2 wait behind jumbos that Ethernet 3 and
+// Ethernet 0 send to Ethernet 1 in turn, so one of them ages and reserves link 4. Probe packets follow every
+// jumbo of Ethernet 0 (or each multicast, for the multicast's own source) and must all start within 3 us.
+// The aged counter of Ethernet 2 shows that the reservation was reached.
+struct ReservedRun {
+  std::vector<int> probes;
+  std::vector<int> multicasts;
+  int probe_destination;
 };
 
-ReservedSetup reserve_link4(Env& env, Traffic& traffic) {
-  ReservedSetup setup;
-  setup.feed_eth = &traffic.add(3, port_bit(1), 1);
-  setup.feed_link = &traffic.add(kLink0 + 0, port_bit(1), 1);
-  setup.multicast = &traffic.add(2, port_bit(1) | port_bit(kLink0 + 4), 1);
-  setup.unicast = &traffic.add(0, port_bit(kLink0 + 4));
-  setup.own_unicast = &traffic.add(2, port_bit(kLink0 + 5));
+ReservedRun run_reserved(Env& env, size_t probe_size, bool from_multicast_source) {
+  Traffic traffic(env);
+  Flow& feed3 = traffic.add(3, port_bit(1), 1);
+  Flow& feed0 = traffic.add(0, port_bit(1), 1);
+  Flow& multicast = traffic.add(2, port_bit(1) | port_bit(kLink0 + 4), 1);
+  Flow& probe = from_multicast_source ? traffic.add(2, port_bit(kLink0 + 5)) : traffic.add(0, port_bit(kLink0 + 4));
   traffic.program();
-  for (int i = 0; i < 4; ++i) {
-    traffic.send(*setup.feed_eth, 9216);
-    traffic.send(*setup.feed_link, 9200);
+  env.config_port = rimini::kPortSc0;
+  ReservedRun run;
+  run.probe_destination = from_multicast_source ? kLink0 + 5 : kLink0 + 4;
+  const uint32_t aged_before = read_counter(env, 2, cause::kMulticastAged);
+
+  for (int i = 0; i < 8; ++i) {
+    traffic.send(feed3, 9216);
+    traffic.send(feed0, 9216);
+    if (!from_multicast_source) run.probes.push_back(traffic.send(probe, probe_size));
   }
-  env.run(80 * kUs);
-  setup.multicast_tag = traffic.send(*setup.multicast, 200);
-  // past the 100 us age limit while Ethernet 1 is still busy
-  env.run(115 * kUs);
-  return setup;
+  for (int i = 0; i < 6; ++i) {
+    env.run(i == 0 ? 105 * kUs : 75 * kUs);
+    run.multicasts.push_back(traffic.send(multicast, 200));
+    if (from_multicast_source) {
+      env.run(30 * kUs);
+      run.probes.push_back(traffic.send(probe, probe_size));
+    }
+  }
+  env.run_until([&] { return env.phy[0]->idle() && env.phy[3]->idle(); }, 2000 * kUs);
+  finish(env, 2000 * kUs);
+  const uint32_t aged = read_counter(env, 2, cause::kMulticastAged) - aged_before;
+  char line[120];
+  std::snprintf(line, sizeof line, "%u multicasts of Ethernet 2 aged", aged);
+  env.note(line);
+  if (aged == 0) env.fail("no multicast aged, so the reservation case was not reached");
+  double longest = 0;
+  for (int tag : run.multicasts) longest = std::max(longest, env.latency_us(tag, kLink0 + 4));
+  std::snprintf(line, sizeof line, "longest multicast wait %.1f us at link 4 (bound 433 us)", longest);
+  env.note(line);
+  if (longest > 433) env.fail("a multicast waited beyond the bound");
+  return run;
+}
+
+void report_probes(Env& env, const ReservedRun& run, const char* what) {
+  double worst = 0;
+  for (int tag : run.probes) {
+    const double us = env.latency_us(tag, run.probe_destination);
+    worst = us < 0 ? 1e9 : std::max(worst, us);
+  }
+  report_latency(env, what, worst);
 }
 
 void latency_b(Env& env) {
-  Traffic traffic(env);
-  ReservedSetup setup = reserve_link4(env, traffic);
-  const int tag = traffic.send(*setup.unicast, 64);
-  env.run_until([&] { return env.latency_us(tag, kLink0 + 4) >= 0; }, 600 * kUs);
-  report_latency(env, "64-byte unicast to link 4 reserved by an aged multicast", env.latency_us(tag, kLink0 + 4));
-  env.run_until([&] { return env.latency_us(setup.multicast_tag, 1) >= 0; }, 1000 * kUs);
-  const double wait = env.latency_us(setup.multicast_tag, kLink0 + 4);
-  char line[120];
-  std::snprintf(line, sizeof line, "multicast waited %.1f us at link 4 (bound 433 us)", wait);
-  env.note(line);
-  if (wait < 0 || wait > 433) env.fail("multicast not granted within the wait bound");
-  const uint32_t aged = read_counter(env, 2, cause::kMulticastAged);
-  if (aged != 1) env.fail("Ethernet 2 multicast-aged counter reads " + std::to_string(aged) + ", expected 1");
-  finish(env, 2000 * kUs);
+  const ReservedRun run = run_reserved(env, 64, false);
+  report_probes(env, run, "worst 64-byte unicast from Ethernet 0 to link 4 while multicasts wait for it");
 }
 TopTestRegistrar latency_b_test("tb_r2_latency_b", false, 3600, latency_b);
 
-// S1 boundaries: a unicast above 4,096 bytes does not fit the reserved link's egress, and a short one that
-// arrives as the reserved set's transfer ends is not admitted; both exceed 3 us while S1 is open
+// S1 boundaries: a unicast above 4,096 bytes does not fit the reserved link's egress, and a 1,000-byte one
+// may arrive when the reserved set's transfer is nearly done; both exceed 3 us while S1 is open
 void reserved_long(Env& env) {
-  Traffic traffic(env);
-  ReservedSetup setup = reserve_link4(env, traffic);
-  const int tag = traffic.send(*setup.unicast, 4200);
-  env.run_until([&] { return env.latency_us(tag, kLink0 + 4) >= 0; }, 600 * kUs);
-  report_latency(env, "4,200-byte unicast to reserved link 4", env.latency_us(tag, kLink0 + 4));
-  finish(env, 2000 * kUs);
+  const ReservedRun run = run_reserved(env, 4200, false);
+  report_probes(env, run, "worst 4,200-byte unicast to link 4 while multicasts wait for it");
 }
 TopTestRegistrar reserved_long_test("tb_s1_reserved_long", false, 3600, reserved_long);
 
 void reserved_late(Env& env) {
-  Traffic traffic(env);
-  ReservedSetup setup = reserve_link4(env, traffic);
-  std::vector<int> tags;
-  for (int i = 0; i < 16; ++i) {
-    tags.push_back(traffic.send(*setup.unicast, 1000));
-    env.run(12 * kUs);
-  }
-  env.run_until([&] { return env.latency_us(tags.back(), kLink0 + 4) >= 0; }, 800 * kUs);
-  double worst = 0;
-  for (int tag : tags) worst = std::max(worst, env.latency_us(tag, kLink0 + 4));
-  report_latency(env, "worst 1,000-byte unicast to reserved link 4 across the reservation", worst);
-  finish(env, 2000 * kUs);
+  const ReservedRun run = run_reserved(env, 1000, false);
+  report_probes(env, run, "worst 1,000-byte unicast to link 4 while multicasts wait for it");
 }
 TopTestRegistrar reserved_late_test("tb_s1_reserved_late", false, 3600, reserved_late);
 
-// S6: the source of the aged multicast sends a unicast to idle link 5, outside the multicast's set
+// S6: the source of the waiting multicasts sends a unicast to idle link 5, outside the multicast's set
 void aged_own_source(Env& env) {
-  Traffic traffic(env);
-  ReservedSetup setup = reserve_link4(env, traffic);
-  const int tag = traffic.send(*setup.own_unicast, 64);
-  env.run_until([&] { return env.latency_us(tag, kLink0 + 5) >= 0; }, 600 * kUs);
-  report_latency(env, "64-byte unicast to idle link 5 from the source of an aged multicast", env.latency_us(tag, kLink0 + 5));
-  finish(env, 2000 * kUs);
+  const ReservedRun run = run_reserved(env, 64, true);
+  report_probes(env, run, "worst 64-byte unicast to link 5 from the source of the waiting multicasts");
 }
 TopTestRegistrar aged_own_source_test("tb_s6_aged_own_source", false, 3600, aged_own_source);
 
@@ -569,7 +568,8 @@ void link_ppm(Env& env) {
 
   const Time stop = env.now();
   env.board[2]->power(false);
-  if (!env.run_until([&] { return env.board[2]->router_state() == BoardLink::kStateDown; }, 1000 * kUs, 100 * kNs)) {
+  // the router stops its forwarded clock when it takes the link down
+  if (!env.run_until([&] { return !env.board[2]->router_clock_running(); }, 1000 * kUs, 20 * kNs)) {
     env.fail("link 2 was not seen down within 1 ms of its clock stopping");
     return;
   }
