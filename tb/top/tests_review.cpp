@@ -436,17 +436,19 @@ void reset_ctrl(Env& env) {
   }
   env.model.reset_control_domain();
   for (auto& uart : env.uart) uart->set_bit_time(20000.0 * rimini::kDefaultBaudDivider);
-  mark_optional(env, 0x1FFF);
-  background.optional = false;
   char line[80];
   std::snprintf(line, sizeof line, "rst_ctrl released at %.3f us", release_time / 1e6);
   env.note(line);
 
-  // the default telecommand path works again at the default rate, and the settings read their reset values
+  // The other domains come out of reset after the control domain, so anything sent before the links are
+  // back may be lost. The default telecommand path works again at the default rate.
   env.config_port = rimini::kPortSc0;
   std::vector<uint32_t> values;
   if (env.reg_read(reg::kScratch, 1, values) && values[0] != 0) env.fail("scratch kept its value through the reset");
   if (!bring_up(env)) return;
+  mark_optional(env, 0x1FFF);
+  env.tx_error_allowed = false;
+  background.optional = false;
   run_with_background(env, traffic, background, 60 * kUs);
   finish(env, 3000 * kUs, false);
 }
