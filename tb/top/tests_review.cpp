@@ -425,7 +425,8 @@ void reset_ctrl(Env& env) {
     if (last == 1 && level == 0 && !released) {
       released = true;
       release_time = env.now();
-      // a UART start bit lands in the first control cycle after the reset
+      // a UART start bit, at the rate the reset brings back, lands in the first control cycle after the reset
+      for (auto& uart : env.uart) uart->set_bit_time(20000.0 * rimini::kDefaultBaudDivider);
       env.uart[1]->send(Bytes{0x55});
     }
     last = level;
