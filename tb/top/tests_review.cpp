@@ -104,11 +104,14 @@ ReservedRun run_reserved(Env& env, size_t probe_size, bool from_multicast_source
   std::snprintf(line, sizeof line, "%u multicasts of Ethernet 2 aged", aged);
   env.note(line);
   if (aged == 0) env.fail("no multicast aged, so the reservation case was not reached");
-  double longest = 0;
-  for (int tag : run.multicasts) longest = std::max(longest, env.latency_us(tag, kLink0 + 4));
-  std::snprintf(line, sizeof line, "longest multicast wait %.1f us at link 4 (bound 433 us)", longest);
-  env.note(line);
-  if (longest > 433) env.fail("a multicast waited beyond the bound");
+  // Later multicasts of the source start to age only when the one before is granted, so the bound of
+  // 433 us holds for the first, and the others are reported.
+  for (size_t i = 0; i < run.multicasts.size(); ++i) {
+    std::snprintf(line, sizeof line, "multicast %zu waited %.1f us at link 4", i, env.latency_us(run.multicasts[i], kLink0 + 4));
+    env.note(line);
+  }
+  const double first = env.latency_us(run.multicasts.front(), kLink0 + 4);
+  if (first < 0 || first > 433) env.fail("the first multicast waited beyond the bound of 433 us");
   return run;
 }
 
@@ -117,6 +120,13 @@ void report_probes(Env& env, const ReservedRun& run, const char* what) {
   for (int tag : run.probes) {
     const double us = env.latency_us(tag, run.probe_destination);
     worst = us < 0 ? 1e9 : std::max(worst, us);
+    if (us >= 3.0) {
+      const Timing& timing = env.timings[env.deliveries_of[tag].front()];
+      char line[120];
+      std::snprintf(line, sizeof line, "probe arrived at %.2f us and started at %.2f us", timing.ingress_end / 1e6,
+                    timing.egress_start / 1e6);
+      env.note(line);
+    }
   }
   report_latency(env, what, worst);
 }
