@@ -38,7 +38,7 @@ With six link engines and three 512-word engines in place of full ones, the core
 
 ## Bench
 
-`make core-lite-unit` runs `tb/unit/core/lite_tb.sv`, the core bench with its model of the ingress and egress buffers, on a copy of the core's wiring with `source_engine` on ports 0 to 3 and `source_engine_lite` on ports 4 to 12 (defining `LITE_TB_CORE` runs it on `core` itself, once the core has the same two branches). It keeps the core bench's checks: order per source and destination, no destination granted twice, no set-up over a running transfer, payload words, lengths and last-word counts, time stamps between the commit and the delivery, reads only inside committed and unreleased words (released words are overwritten with a marker), the event counts and aborts on a reset. For the in-order engines it adds that a grant finds the packet at the release pointer on offer and no transfer running, that the granted mask lies within the route, that packets of one source start in commit order, and that the release pointer reaches a + 1 two cycles after a transfer reads address a.
+`make core-lite-unit` runs `tb/unit/core/lite_tb.sv`, the core bench with its model of the ingress and egress buffers, on `core` with `source_engine` on ports 0 to 3 and `source_engine_lite` on ports 4 to 12 (`LITE_FROM` = 4, as built). The first runs used a copy of the core's wiring with the same two branches, before the core took them. It keeps the core bench's checks: order per source and destination, no destination granted twice, no set-up over a running transfer, payload words, lengths and last-word counts, time stamps between the commit and the delivery, reads only inside committed and unreleased words (released words are overwritten with a marker), the event counts and aborts on a reset. For the in-order engines it adds that a grant finds the packet at the release pointer on offer and no transfer running, that the granted mask lies within the route, that packets of one source start in commit order, and that the release pointer reaches a + 1 two cycles after a transfer reads address a.
 
 All 18 cases pass: the core bench's twelve, with the Ethernet engines unchanged, and six on in-order sources.
 
