@@ -33,9 +33,11 @@ tb_s6_aged_own_source   0.659 us
 tb_smoke, tb_r9_oversize and tb_r8_max_telecommands gave no figure besides
 the failed read.
 
-The reservation cases (tb_r2_latency_b and both S1 tests) were written for a
-shorter age limit and do not reach an aged multicast at 9,000 cycles, so
-their figures do not yet test the rules they are named for.
+In that run the reservation cases (tb_r2_latency_b and both S1 tests) did
+not reach an aged multicast at the age limit of 9,000 cycles, so their
+figures did not test the rules they are named for. The tests have since been
+changed to drive a series of multicasts until one ages, and they have not
+been run again for this document.
 
 First review
 ------------
