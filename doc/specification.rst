@@ -706,6 +706,12 @@ transfer at a time. A destination that goes down during the wait leaves the
 set, and a stalled link adds at most its stall limit (40 us) before it goes
 down.
 
+A waiting packet holds its source's release pointer, and an Ethernet ingress
+buffer holds 11,776 / 31.2 = 377 us of line rate behind it. The bound of
+193 us fits in that, but the worst case of 433 us, and a wait behind other
+reservations, can cost the waiting packet's own port frames, which it counts
+as no room.
+
 Model checking
 --------------
 
