@@ -67,9 +67,9 @@ module source_engine
 
   localparam int NQ      = NUM_PORTS;
   localparam int NE      = 1 << ENTRY_BITS;
-  // Ethernet buffers release in 512-word blocks, which narrows the block
-  // compares against the queue heads and slots; the others in 64-word blocks
-  localparam int BB      = (PORT < PORT_LINK0) ? 9 : 6;
+  // release in 64-word blocks; 512-word blocks on the Ethernet buffers saved
+  // 182 LUT4 but left less headroom than the credit-stall limit needs
+  localparam int BB      = 6;
   localparam int BW      = AW + 1 - BB;
   localparam int PROBE   = 4;
 
