@@ -10,7 +10,7 @@ It leaves out the per-destination queues, the rescan, the header table and the p
 
 ## Area and timing
 
-`make ooc-core-lite` synthesizes the engine alone for the cell counts (`read_slang`, `synth_ecp5 -nowidelut`) and in a harness that registers every input and output for timing, placed and routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 120` on four seeds. The full engine was synthesized alone in the same way from the working tree at the same time, for comparison.
+`make ooc-core-lite` synthesizes the engine alone for the cell counts (`read_slang`, `synth_ecp5 -nowidelut`) and in a harness that registers every input and output for timing, placed and routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context --freq 120` on four seeds. For comparison, the full engine was synthesized alone in the same way from its source as it stood just before commit 65eacab, which later narrowed its block compares.
 
 | Engine | Buffer | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF |
 |---|---|---|---|---|---|
@@ -34,7 +34,16 @@ Info:      setup  0.00  5.65 Source s_rd_addr_LUT4_Z_2_C_TRELLIS_FF_Q_3.DI
 Info: 1.48 ns logic, 4.17 ns routing
 ```
 
-With six link engines and three 512-word engines in place of full ones, the core loses about 19,700 LUT4, 220 CCU2C and 410 TRELLIS_DPR16X4 by these counts, which would bring the 43,925 LUT4 of the last whole-core synthesis to about 24,200. That is arithmetic on the unit counts, not a synthesis of the core.
+## Whole core
+
+The core at commit a143f7b, which builds ports 4 to 12 with the in-order engine (`LITE_FROM` = 4), was synthesized alone (`read_slang`, `synth_ecp5 -nowidelut`) as built and with `LITE_FROM` = 13, which puts the full engine on every port.
+
+| Core | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF | Synthesis time |
+|---|---|---|---|---|---|
+| Full engines on every port | 42,045 | 1,434 | 602 | 21,857 | 311 s |
+| In-order engines on ports 4 to 12 | 22,552 | 1,210 | 188 | 13,850 | 167 s |
+
+The in-order engines save 19,493 LUT4, 224 CCU2C, 414 TRELLIS_DPR16X4 and 8,007 flip-flops, close to the sum of the unit figures above.
 
 ## Bench
 
@@ -67,4 +76,4 @@ Planted faults in copies of the engine, each caught by the case named:
 
 ## Unchecked
 
-The core with the in-order engines was not synthesized as a whole, and no place and route of the core or the full design was run with them. The top-level testbench has not run with them.
+No place and route of the core or of the full design was run with the in-order engines, and the full design was not synthesized with them. The top-level testbench has not run with them.
