@@ -498,9 +498,10 @@ void max_telecommands(Env& env) {
     if (space.size() != rimini::kMaxSpacePacket) env.fail("telecommand is not of maximum size");
     env.sc_send(sc, rimini::uart_frame(space));
   };
+  // the entries written stay clear of the telecommand routes at 0x7E0 and above
   for (int round = 0; round < 2; ++round) {
-    telecommand(0, static_cast<uint16_t>(0x400 + 250 * round), 17 + round);
-    telecommand(1, static_cast<uint16_t>(0x600 + 250 * round), 91 + round);
+    telecommand(0, static_cast<uint16_t>(0x200 + 250 * round), 17 + round);
+    telecommand(1, static_cast<uint16_t>(0x500 + 250 * round), 91 + round);
   }
   env.run_until([&] { return env.uart[0]->idle() && env.uart[1]->idle(); }, 20000 * kUs);
   if (!env.drain(2000 * kUs)) env.check_scoreboard_empty("telecommand replies");
@@ -508,8 +509,8 @@ void max_telecommands(Env& env) {
   std::vector<uint32_t> values;
   for (int sc = 0; sc < 2; ++sc) {
     env.config_port = rimini::kPortSc0 + sc;
-    env.reg_read(static_cast<uint16_t>(reg::kRoute + (sc ? 0x600 : 0x400)), 250, values);
-    env.reg_read(static_cast<uint16_t>(reg::kRoute + (sc ? 0x6FA : 0x4FA)), 250, values);
+    env.reg_read(static_cast<uint16_t>(reg::kRoute + (sc ? 0x500 : 0x200)), 250, values);
+    env.reg_read(static_cast<uint16_t>(reg::kRoute + (sc ? 0x5FA : 0x2FA)), 250, values);
   }
   env.config_port = saved;
   finish(env, 3000 * kUs);
