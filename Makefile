@@ -30,7 +30,7 @@ lint: tools
 -include flow/*.mk
 
 # unit benches of every block
-unit-tests: top-unit core-unit eth-unit link-unit ctrl-unit
+unit-tests: top-unit core-unit core-lite-unit eth-unit link-unit ctrl-unit
 
 ci: lint pins-check unit-tests refmodel-test tb-ci top-pack mutants
 
