@@ -394,18 +394,6 @@ size_t Env::result_offset() const {
 }
 
 void Env::reg_write(uint16_t address, const std::vector<uint32_t>& data) {
-  // TB_WRITE_GAP puts a local write between remote ones, to get past a register bridge that drops an
-  // access arriving while it finishes the one before
-  if (std::getenv("TB_WRITE_GAP")) {
-    for (size_t n = 0; n < data.size(); ++n) {
-      if (write_batch_.size() + 3 > kBatchWords) flush_writes();
-      write_batch_.push_back(rimini::telecommand_word(rimini::tc::kOpWrite, 1, static_cast<uint16_t>(address + n)));
-      write_batch_.push_back(data[n]);
-      write_batch_.push_back(rimini::telecommand_word(rimini::tc::kOpWrite, 1, rimini::reg::kScratch));
-      write_batch_.push_back(0);
-    }
-    return;
-  }
   for (size_t first = 0; first < data.size(); first += 255) {
     const size_t count = std::min<size_t>(255, data.size() - first);
     if (write_batch_.size() + count + 1 > kBatchWords) flush_writes();
@@ -443,29 +431,6 @@ bool Env::flush_writes(Time timeout) {
 bool Env::reg_read(uint16_t address, int count, std::vector<uint32_t>& data, Time timeout) {
   flush_writes(timeout);
   const size_t before = replies_.size();
-  if (std::getenv("TB_WRITE_GAP")) {
-    // one read per command, each behind a local write, and the results gathered from the reply
-    std::vector<uint32_t> words;
-    for (int n = 0; n < count; ++n) {
-      words.push_back(rimini::telecommand_word(rimini::tc::kOpWrite, 1, rimini::reg::kScratch));
-      words.push_back(0);
-      words.push_back(rimini::telecommand_word(rimini::tc::kOpRead, 1, static_cast<uint16_t>(address + n)));
-    }
-    data.clear();
-    for (size_t first = 0; first < words.size(); first += 126) {
-      const size_t mark = replies_.size();
-      send_telecommand(std::vector<uint32_t>(words.begin() + first, words.begin() + std::min(words.size(), first + 126)));
-      if (!run_until([&] { return replies_.size() > mark; }, std::max(timeout, 2 * last_telecommand_time_ + 300 * kUs))) {
-        fail("no reply to a read telecommand");
-        return false;
-      }
-      const Bytes& reply = replies_.back();
-      const size_t groups = std::min<size_t>(126, words.size() - first) / 3;
-      for (size_t g = 0; g < groups && result_offset() + 12 * g + 12 <= reply.size(); ++g)
-        data.push_back(rimini::get32(reply, result_offset() + 12 * g + 8));
-    }
-    return static_cast<int>(data.size()) == count;
-  }
   send_telecommand({rimini::telecommand_word(rimini::tc::kOpRead, count, address)});
   // a reply of count words on the same kind of line, and up to one counter scan (2.3 us) per counter read
   timeout = std::max(timeout, last_telecommand_time_ * (count + 8) / 4 + Time(count) * 3 * kUs + 300 * kUs);
