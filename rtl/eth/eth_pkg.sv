@@ -22,12 +22,12 @@ package eth_pkg;
 
   // counter causes 0 to 7 of an Ethernet port
   localparam int CAUSE_COMMITTED      = 0;
-  localparam int CAUSE_BAD_FCS        = 1;
-  localparam int CAUSE_TRUNCATED      = 2;
-  localparam int CAUSE_TOO_LONG       = 3;
-  localparam int CAUSE_NO_ROOM        = 4;
-  localparam int CAUSE_UNKNOWN_SOURCE = 5;
+  localparam int CAUSE_SENT           = 1;
+  localparam int CAUSE_BAD_FCS        = 2;
+  localparam int CAUSE_LENGTH         = 3;
+  localparam int CAUSE_RECEIVE_ERROR  = 4;
+  localparam int CAUSE_NO_ROOM        = 5;
   localparam int CAUSE_BAD_ETHERTYPE  = 6;
-  localparam int CAUSE_EGRESS_DISCARD = 7;
+  localparam int CAUSE_UNKNOWN_SOURCE = 7;
 
 endpackage

@@ -155,7 +155,7 @@ module eth_port
   logic          wr_rollback;
   logic [IB_AW:0] wr_free_words;
   logic          wr_ready;
-  logic [6:0]    rx_events;
+  logic [7:0]    rx_events;
 
   eth_rx #(.PORT(PORT)) rx (
     .clk(clk_eth), .rst(rst_eth),
@@ -198,6 +198,7 @@ module eth_port
   logic        lookup_done;
   logic [47:0] lookup_mac;
   logic        tx_discard;
+  logic        tx_sent;
 
   eth_mac_lookup lookup (
     .clk_eth, .rst_eth,
@@ -210,7 +211,7 @@ module eth_port
     .rd_valid(eb_rd_valid), .rd_word(eb_rd_word), .rd_ready(eb_rd_ready),
     .enable, .station_mac, .ethertype,
     .lookup_start, .lookup_rid, .lookup_idle, .lookup_done, .lookup_mac,
-    .discard(tx_discard),
+    .discard(tx_discard), .sent(tx_sent),
     .txd_rise, .txd_fall, .txctl_rise, .txctl_fall
   );
 
@@ -218,7 +219,10 @@ module eth_port
   logic [7:0] eth_events;
   logic [7:0] crossed;
 
-  assign eth_events = {tx_discard, rx_events};
+  always_comb begin
+    eth_events = rx_events;
+    eth_events[CAUSE_SENT] = tx_sent;
+  end
 
   for (genvar c = 0; c < 8; c++) begin : g_event
     cdc_pulse crossing (
@@ -227,19 +231,17 @@ module eth_port
     );
   end
 
-  logic egress_discard_late;
-
   always_ff @(posedge clk_core or posedge rst_core) begin
-    if (rst_core) begin
-      cnt_event           <= '0;
-      egress_discard_late <= 1'b0;
-    end else begin
-      // two discards in one cycle are counted in consecutive cycles
-      cnt_event <= {crossed[CAUSE_EGRESS_DISCARD] || drop_abort || drop_full || egress_discard_late,
-                    crossed[6:0]};
-      egress_discard_late <= crossed[CAUSE_EGRESS_DISCARD] && (drop_abort || drop_full);
-    end
+    if (rst_core) cnt_event <= '0;
+    else          cnt_event <= crossed;
   end
+
+  // The Ethernet causes have no egress discard, so a packet dropped in the
+  // egress buffer or by the transmitter is counted only by the core.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_discards;
+  assign unused_discards = tx_discard || drop_abort || drop_full;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // a port is up while it is enabled and its egress buffer is ready
   logic enable_core;

@@ -36,7 +36,7 @@ module eth_rx #(
   input  logic [14:0] wr_free_words,
   input  logic        wr_ready,
 
-  output logic [6:0]  events
+  output logic [7:0]  events
 );
 
   import eth_pkg::*;
@@ -118,7 +118,8 @@ module eth_rx #(
   // end of frame: final word, then the verdict
   logic        finish;
   logic        decide;
-  logic        finish_truncated;
+  logic        finish_error;
+  logic        finish_short;
   logic [13:0] frame_length;
   logic        fcs_bad;
 
@@ -148,7 +149,8 @@ module eth_rx #(
       cam_start     <= 1'b0;
       cam_mac       <= '0;
       finish        <= 1'b0;
-      finish_truncated <= 1'b0;
+      finish_error  <= 1'b0;
+      finish_short  <= 1'b0;
       frame_length  <= '0;
       fcs_bad       <= 1'b0;
     end else begin
@@ -156,11 +158,12 @@ module eth_rx #(
       cam_start <= 1'b0;
       finish    <= 1'b0;
 
-      // a lost receive clock ends the frame as truncated
+      // a lost receive clock ends the frame as a receive error
       if (rx_lost) begin
         if (state == FRAME) begin
-          finish           <= 1'b1;
-          finish_truncated <= 1'b1;
+          finish       <= 1'b1;
+          finish_error <= 1'b1;
+          finish_short <= 1'b0;
         end
         state <= HUNT;
       end else if (byte_valid) begin
@@ -247,7 +250,8 @@ module eth_rx #(
             if (byte_last) begin
               state            <= HUNT;
               finish           <= 1'b1;
-              finish_truncated <= truncated || byte_error || !long_enough;
+              finish_error     <= truncated || byte_error;
+              finish_short     <= !long_enough;
               frame_length     <= count + 1'b1;
             end
           end
@@ -259,7 +263,7 @@ module eth_rx #(
       end
 
       // final word, with its byte count
-      if (finish && storing && !finish_truncated && (pending || word_bytes != 2'd0)) begin
+      if (finish && storing && !finish_error && !finish_short && (pending || word_bytes != 2'd0)) begin
         if (room_for_word) begin
           wr_valid <= 1'b1;
           wr_word  <= {pending ? 2'd0 : word_bytes, 2'b10, word};
@@ -277,7 +281,7 @@ module eth_rx #(
   end
 
   // verdict, one cycle after the final word
-  logic [6:0] verdict;
+  logic [7:0] verdict;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -302,8 +306,8 @@ module eth_rx #(
 
   always_comb begin
     verdict = '0;
-    if (finish_truncated)   verdict[CAUSE_TRUNCATED]      = 1'b1;
-    else if (too_long)      verdict[CAUSE_TOO_LONG]       = 1'b1;
+    if (finish_error)       verdict[CAUSE_RECEIVE_ERROR]  = 1'b1;
+    else if (finish_short || too_long) verdict[CAUSE_LENGTH] = 1'b1;
     else if (fcs_bad)       verdict[CAUSE_BAD_FCS]        = 1'b1;
     else if (type_bad)      verdict[CAUSE_BAD_ETHERTYPE]  = 1'b1;
     else if (!cam_hit)      verdict[CAUSE_UNKNOWN_SOURCE] = 1'b1;

@@ -25,6 +25,7 @@ module eth_tx (
   input  logic [47:0] lookup_mac,
 
   output logic        discard,
+  output logic        sent,
 
   output logic [3:0]  txd_rise,
   output logic [3:0]  txd_fall,
@@ -161,7 +162,9 @@ module eth_tx (
       a_fcs         <= 1'b0;
       a_fcs_index   <= '0;
       a_data        <= '0;
+      sent          <= 1'b0;
     end else begin
+      sent    <= 1'b0;
       a_en    <= 1'b0;
       a_er    <= 1'b0;
       a_crc   <= 1'b0;
@@ -262,6 +265,7 @@ module eth_tx (
           step        <= step + 1'b1;
           if (step == 5'd3) begin
             step        <= '0;
+            sent        <= 1'b1;
             frame_state <= F_GAP;
           end
         end

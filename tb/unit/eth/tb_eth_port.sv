@@ -441,8 +441,8 @@ module tb_eth_port;
     // a good one after all of them
     good_frame(MAC_B, 11'h456, 64);
     wait_ingress(7);
-    expected_counts[0] = 7; expected_counts[1] = 1; expected_counts[2] = 2; expected_counts[3] = 1;
-    expected_counts[5] = 2; expected_counts[6] = 2;
+    expected_counts[0] = 7; expected_counts[2] = 1; expected_counts[3] = 2; expected_counts[4] = 1;
+    expected_counts[6] = 2; expected_counts[7] = 2;
     expect_counts(expected_counts, "bad frames");
 
     // back-to-back minimum frames with the shortest gap the receiver must take
@@ -470,7 +470,7 @@ module tb_eth_port;
     reg_set(settings(0), 1);
     good_frame(MAC_A, 11'h123, 80);
     wait_ingress(48);
-    expected_counts[0] = 48; expected_counts[4] = 1;
+    expected_counts[0] = 48; expected_counts[5] = 1;
     expect_counts(expected_counts, "disabled");
 
     // egress: padding, lengths, back to back
@@ -497,7 +497,7 @@ module tb_eth_port;
     if (tx_min_gap < 12) fail($sformatf("gap of %0d bytes between frames", tx_min_gap));
     $display("%t smallest transmit gap %0d bytes", $time, tx_min_gap);
 
-    // an aborted packet is discarded and counted
+    // an aborted packet is discarded, and only the core counts it
     random_payload(payload, 300);
     send_packet(11'h010, payload, 1);
     begin
@@ -508,7 +508,7 @@ module tb_eth_port;
       send_packet(e.rid, payload);
     end
     wait_tx(11);
-    expected_counts[7] = 1;
+    expected_counts[1] = 11;
     expect_counts(expected_counts, "egress abort");
 
     // new station MAC and EtherType apply to both directions
@@ -533,7 +533,7 @@ module tb_eth_port;
       rx_frame(frame);
     end
     wait_ingress(49);
-    expected_counts[0] = 49;
+    expected_counts[0] = 49; expected_counts[1] = 12;
     expect_counts(expected_counts, "new settings");
 
     // MDIO
@@ -575,7 +575,7 @@ module tb_eth_port;
     rx_idle(50);
     good_frame(MAC_A, 11'h123, 200);
     wait_ingress(50);
-    expected_counts[0] = 50; expected_counts[2] = 3;
+    expected_counts[0] = 50; expected_counts[4] = 2;
     expect_counts(expected_counts, "lost clock");
 
     // core reset with a frame arriving: dropped as no room, the next is fine
@@ -596,7 +596,7 @@ module tb_eth_port;
     wait (ib_core_ready);
     good_frame(MAC_B, 11'h456, 100);
     wait_ingress(51);
-    expected_counts[0] = 51; expected_counts[4] = 2;
+    expected_counts[0] = 51; expected_counts[5] = 2;
     expect_counts(expected_counts, "core reset");
 
     // a core reset while a frame leaves cuts it with TX_ER
@@ -653,7 +653,7 @@ module tb_eth_port;
       send_packet(e.rid, payload);
     end
     wait_tx(tx_frames + 1);
-    expected_counts[0] = 52;
+    expected_counts[0] = 52; expected_counts[1] = 13;
     expect_counts(expected_counts, "Ethernet reset");
 
     $display("counts %p, ingress %0d, transmit %0d (cut %0d), errors %0d", counts, ingress_received, tx_frames, tx_cut, errors);
