@@ -16,7 +16,7 @@ RTL_PKG   := rtl/common/rtr_pkg.sv
 RTL_FILES := $(RTL_PKG) $(sort $(filter-out $(RTL_PKG),$(wildcard rtl/common/*.sv rtl/core/*.sv rtl/eth/*.sv rtl/link/*.sv rtl/ctrl/*.sv rtl/top/*.sv)))
 SIM_FILES := $(sort $(wildcard rtl/sim/*.sv))
 
-.PHONY: ci lint tools unit-tests mutants
+.PHONY: ci ci-count lint tools unit-tests mutants
 
 tools:
 	@for t in yosys nextpnr-ecp5 ecppack verilator iverilog python3 g++; do \
@@ -32,7 +32,12 @@ lint: tools
 # unit benches of every block
 unit-tests: top-unit core-unit core-lite-unit eth-unit link-unit ctrl-unit
 
-ci: lint pins-check unit-tests refmodel-test tb-ci top-pack mutants
+CI_CHECKS := lint pins-check unit-tests refmodel-test tb-ci top-pack mutants
+
+ci: $(CI_CHECKS)
+
+ci-count:
+	@echo $(words $(CI_CHECKS))
 
 # planted bugs: every active row of tests/cases/planted_bugs.tsv must be caught
 mutants:
