@@ -247,7 +247,7 @@ void Env::accept(int source, const IngressResult& result, bool optional, Time en
   std::vector<uint64_t>& ids = deliveries_of[tag];
   for (Delivery delivery : result.deliveries) {
     ids.push_back(delivery.id);
-    delivery.optional = optional;
+    delivery.optional = optional || accept_optional;
     Timing& timing = timings[delivery.id];
     timing.ingress_end = end;
     timing.source = source;

@@ -55,6 +55,9 @@ class Env {
   rimini::Router model;
   rimini::Scoreboard scoreboard;
 
+  // while set, every packet accepted is one that may be lost, as around a reset of the whole router
+  bool accept_optional = false;
+
   // An Ethernet egress cuts a frame with TX_ER only when its buffer is reset mid-frame, so a test allows it
   // only around a reset. The PHY discards such frames either way.
   bool tx_error_allowed = false;

@@ -421,6 +421,7 @@ void reset_ctrl(Env& env) {
   run_with_background(env, traffic, background, 40 * kUs);
   background.optional = true;
   env.tx_error_allowed = true;
+  env.accept_optional = true;
   mark_optional(env, 0x1FFF);
   env.stop_oscillator(true);
   env.run(2 * kUs);
@@ -458,6 +459,7 @@ void reset_ctrl(Env& env) {
   if (env.reg_read(reg::kScratch, 1, values) && values[0] != 0) env.fail("scratch kept its value through the reset");
   if (!bring_up(env)) return;
   mark_optional(env, 0x1FFF);
+  env.accept_optional = false;
   env.tx_error_allowed = false;
   background.optional = false;
   run_with_background(env, traffic, background, 60 * kUs);
