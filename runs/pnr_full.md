@@ -1,0 +1,81 @@
+# Full place and route of rimini_top
+
+The whole router is placed and routed with `make pnr` (one seed, seed 1 is the committed seed) or `make pnr-seeds` (seeds 1 to 4 side by side, two threads each). Both run nextpnr-ecp5 0.11.1 with `--85k --package CABGA554 --speed 8 --placer static --lpf constraints/router.lpf`, the default router (router1), and neither `--timing-allow-fail` nor `--lpf-allow-unconstrained`. The netlist comes from `make top-synth` (Yosys `read_slang` and `synth_ecp5 -nowidelut`). Every run below was made from a clean export of the named commit, so files that were not committed are not in it.
+
+flow/floorplan.py runs before placement. It stops the run when the packed design needs more cells of any type than the device has, because the static placer does not stop on an oversized design. Given the 160% design of an earlier tree, it was still spreading cells after four minutes with nothing to show that it would stop. The regions of the architecture's floorplan are in the same script but stay off (`FLOORPLAN_REGIONS=0`) until a run shows that they are needed.
+
+Each run leaves `summary.txt` beside its log, with the utilization, the global network of each clock, the Fmax of every clock against its target, the hold result, the worst path of each clock, `make top-globals`, `make top-crossings` and a placement picture. nextpnr ends with an error when a clock misses its target or a path fails hold, but it still writes its log, report and routed netlist, so the summary is made from whatever exists and the target fails when any part fails.
+
+We kept router1. On the crossbar netlist out of context (static placer, seed 1, 120 MHz), router2 took about as long (31.9 s against 33.8 s) and reached 142.9 MHz against 212.6 MHz.
+
+## Runs
+
+| Run | Commit | Synthesis | Total LUT4s | TRELLIS_COMB | DP16KD | Outcome |
+|---|---|---|---|---|---|---|
+| 1 | 110fb58 | 1,173 s | 95,434 (114%) | 99,482 (119%) | 189 (91%) | does not fit, stopped by the fit check 22 s into nextpnr |
+| 2 | c5d6b67 | 704 s | 70,467 (84%) | 74,319 (89%) | 189 (91%) | fits and places on seeds 1 to 4, every seed misses clk_core, clk_eth and both link word clocks after placement, routing unfinished |
+
+Run 1 is the tree before the in-order source engine. The nine source engines of ports 4 to 12 alone held 21,945 LUT4s, 742 CCU2Cs and 414 LUT RAMs, about 24,000 LUT sites, which is more than the 15,842 sites by which the design overran the device.
+
+Run 2 is the first tree with the in-order engine on ports 4 to 12 (commit a143f7b) and the smaller scheduler and Ethernet source engine. It was run as `make top-synth` and then `make pnr-seeds PNR_THREADS=2`, with the four seeds side by side. Packing and placement took about 23 minutes per seed (1,431 s for the placement-only rerun of seed 1, of which 699 s to 855 s was the annealing refinement). The design uses 70,467 LUT4s (55,887 logic, 10,686 carry, 2,596 RAM and 1,298 RAM write), 44,650 flip-flops, 189 of 208 block RAMs, 116 of 365 I/O pins, 30 IOLOGIC and 44 SIOLOGIC, 15 DCCAs, both PLLs and two CLKDIVFs. PLL A was placed in EHXPLL_UR next to A24 on every seed.
+
+## Global networks
+
+Every seed of run 2 gave the same assignment, and `make top-globals` passes on all four logs (15 clocks on global networks, the five block RAM clocks on networks 0 to 4, no edge clock on general routing):
+
+| Network | Clock | Network | Clock |
+|---|---|---|---|
+| 0 | clk_ctrl | 8 | eth_rx_clk[0] |
+| 1 | clk_lw[3] (right link word) | 9 | link_rx_clk[5] |
+| 2 | clk_lw[0] (left link word) | 10 | link_rx_clk[4] |
+| 3 | clk_eth | 11 | link_rx_clk[3] |
+| 4 | clk_core | 12 | link_rx_clk[2] |
+| 5 | eth_rx_clk[3] | 13 | link_rx_clk[1] |
+| 6 | eth_rx_clk[2] | 14 | link_rx_clk[0] |
+| 7 | eth_rx_clk[1] | | |
+
+## Timing after placement
+
+Routing had not finished on any seed when this record was written, so these figures are nextpnr's estimates after placement (MHz), not routed results:
+
+| Clock | Target | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 90 | 51.73 | 40.13 | 45.20 | 41.90 |
+| clk_eth | 125 | 88.10 | 81.18 | 70.47 | 79.07 |
+| clk_lw[0] (left) | 125 | 94.22 | 90.61 | 89.52 | 81.87 |
+| clk_lw[3] (right) | 125 | 121.08 | 129.75 | 113.58 | 101.97 |
+| clk_ctrl | 50 | 84.80 | 94.65 | 86.57 | 85.65 |
+| eth_rx_clk[0] | 125 | 304.32 | 179.05 | 212.00 | 303.95 |
+| eth_rx_clk[1] | 125 | 340.48 | 302.21 | 313.97 | 278.16 |
+| eth_rx_clk[2] | 125 | 322.68 | 303.86 | 227.17 | 315.76 |
+| eth_rx_clk[3] | 125 | 214.27 | 322.68 | 313.97 | 255.75 |
+| link_rx_clk[0] | 250 | 227.17 | 303.95 | 282.57 | 343.17 |
+| link_rx_clk[1] | 250 | 199.12 | 303.86 | 310.27 | 214.82 |
+| link_rx_clk[2] | 250 | 336.13 | 273.37 | 310.17 | 303.95 |
+| link_rx_clk[3] | 250 | 336.13 | 260.21 | 384.02 | 244.38 |
+| link_rx_clk[4] | 250 | 233.75 | 293.26 | 247.89 | 179.21 |
+| link_rx_clk[5] | 250 | 277.78 | 247.89 | 315.76 | 315.76 |
+
+The edge clocks clk_lb_l and clk_lb_r and the oscillator have no paths between their own registers. Every seed misses the core, Ethernet and left link word clocks by 25% to 55%, and some receive clocks by up to 28%, while each unit out of context met its clock with 25% to 40% to spare. nextpnr 0.11.1 writes no path report after placement (the report's path list is empty until routing ends), so the paths behind these figures were not seen.
+
+The picture of seed 1 (runs/pnr_full_seed1.png, made by scripts/placement_png.py from a placement-only rerun of seed 1 with `--no-route`, which repeated the same placement: the placer costs at the iterations compared and every Fmax estimate came out the same) suggests the cause. The links and the Ethernet ports sit on their own edges, but the core is spread across the die. The scheduler (yellow) lies against the left edge among links 0 to 2, the crossbar (magenta) in the lower centre, the Ethernet source engines (cyan) across the upper left, and the control unit (green) on the right half, partly along the top, instead of at the bottom. A core path from the scheduler to a destination or source on the right then crosses most of the die. This is the floorplan problem that the architecture's Floorplan section foresees, and it is our working explanation until routed paths confirm or refute it.
+
+| Colour | Unit | Colour | Unit |
+|---|---|---|---|
+| yellow | scheduler | red | links 0 to 2 |
+| magenta | crossbar | orange | links 3 to 5 |
+| cyan | Ethernet source engines | blue | Ethernet ports |
+| teal | other source engines | green | control unit |
+
+## Fixes tried
+
+The floorplan regions were tried on seed 1 (`FLOORPLAN_REGIONS=1`, logic only: links 0 to 2 in X 2 to 40 and Y 24 to 93, links 3 to 5 mirrored, Ethernet ports 0 and 1 and 2 and 3 over the upper half, control at the bottom, scheduler and crossbar in X 34 to 92 and Y 24 to 76, each region 23% to 54% full). The static placer spread the cells, but its strict legalisation of all 77,787 cells had not finished more than 15 minutes after it began. That run was still going when this record was written and was not read, so the regions are not in use.
+
+Routing the seed 1 placement with router2 from a placement-only netlist was also tried. nextpnr packed the loaded netlist again and moved both PLLs (PLL A to EHXPLL_LL), so the run was stopped and is not a result.
+
+## Not met or not checked
+
+- Timing: every seed misses clk_core, clk_eth and clk_lw[0] after placement, and the routed figures are not known. Router1 was still routing on all four seeds after about 32 minutes, with 250,000 to 302,000 of the 326,198 arcs still queued. At 89% of the LUT sites a full run therefore takes well over an hour, most of it in routing.
+- Hold: not checked, because no run finished routing. nextpnr 0.11 checks hold after routing. It compares the shortest data arrival at each register input (clock to output, logic and routing, from the one delay model of the speed grade) with that register's hold time, with ideal clocks, and ends the run with an error for every violation. It checks no fast corner and no I/O path (the LPF sets no input or output delays), and paths between our unrelated clocks are bounded by `make top-crossings` instead.
+- Clock crossings: `make top-crossings` needs a routed log and has not run on this design.
+- The Fmax figures above are estimates after placement, and the worst paths are not known.
