@@ -7,37 +7,31 @@ depths, clock crossings, resources and pins. Each finding below has the case
 that failed, its severity, the fix now in doc/specification.rst or the reason
 for none, and the test or run that covers it. A finding stays open until that
 test or run exists in the project and passes, or fails as a listed miss.
-The top-level tests named below are written, and both Murphi models pass
-(runs/model_link.md and runs/model_sched.md), but no top-level test has yet
-passed on the whole design, so every finding is still open.
+The tests named below were run on the committed tree at 8b42294 (make
+tb-head-tb-all, Verilator): 28 passed and 5 failed, each failure a listed
+miss (tb_r2_latency_b, tb_r5_reset_core, tb_s1_reserved_long,
+tb_s1_reserved_late, tb_housekeeping). Both Murphi models pass
+(runs/model_link.md and runs/model_sched.md). The first full place and route
+is recorded in runs/pnr_full.md. A finding is closed below where every test
+that covers it passed in that run.
 
-A run of ten of the tests on the committed tree at 110fb58 (make
-tb-head-tb-one, Verilator) closed none of them. Every test failed its last
-register read, a read telecommand that got no reply, so the figures below
-are measurements, not passes.
-
-======================  ==========================================================
-Test                    Measured
-======================  ==========================================================
-tb_r2_latency_idle      0.611 to 0.679 us pin to pin, 64 to 9,216-byte frames
-tb_r2_latency_a         0.655 us behind a 9,216-byte frame of its port, 0.679 us
-                        behind a 1,518-byte frame
-tb_case_window_latency  0.743 us at worst for idle link 4 behind 40 queued frames
-tb_r2_latency_b         0.623 us, but the multicast waited only 84.3 us, under the
-                        100 us age limit, so it never reserved the link
-tb_s1_reserved_long     0.655 us for a 4,200-byte unicast
-tb_s1_reserved_late     0.655 us at worst for a 1,000-byte unicast
-tb_s6_aged_own_source   0.659 us
-======================  ==========================================================
-
-tb_smoke, tb_r9_oversize and tb_r8_max_telecommands gave no figure besides
-the failed read.
-
-In that run the reservation cases (tb_r2_latency_b and both S1 tests) did
-not reach an aged multicast at the age limit of 9,000 cycles, so their
-figures did not test the rules they are named for. The tests have since been
-changed to drive a series of multicasts until one ages, and they have not
-been run again for this document.
+===============================  ==================================================
+Test                             Measured at 8b42294
+===============================  ==================================================
+tb_r2_latency_idle               0.663 us at worst, pin to pin
+tb_r2_latency_a                  0.615 us behind a jumbo of its port, 0.679 us
+                                 behind a 1,518-byte frame
+tb_case_window_latency           0.743 us for idle link 4 behind queued frames
+tb_s6_aged_own_source            0.619 us
+tb_r2_latency_b                  3 of 8 unicasts about 19 us after their last byte
+tb_s1_reserved_long              36.8 us
+tb_s1_reserved_late              51.9 us
+tb_r1_rate                       6,725 packets, none lost, Ethernet ingress peak
+                                 10,421 of 11,776 words, links returned 486-492
+                                 Mb/s
+tb_case_credit_stall             link down 40.6 us after its credit ran out
+tb_case_reservation_starvation   multicast granted after 2.5 us
+===============================  ==================================================
 
 First review
 ------------
@@ -62,7 +56,7 @@ First review
        peaks at 10,340 of 11,776 words.
      - tb_r1_rate, jumbo and minimum frames at the worst alignment with
        drifting stream phases, reporting the peak occupancy
-     - open
+     - closed, tb_r1_rate passes
    * - R2
      - (A) A 64-byte frame for idle link 4 waits behind a 1,518-byte frame of
        its own port for link 5 (4.2 us), or behind a jumbo paced by link 5
@@ -76,7 +70,7 @@ First review
        holds only for admitted packets (S1).
      - tb_r2_latency_a, tb_r2_latency_b, tb_r2_latency_idle, each pin to pin
        under 3 us
-     - open
+     - open, tb_r2_latency_b is a listed miss (A and idle pass)
    * - R3
      - With credit words only in idle frames, a link busy 368.6 us of every
        443.3 us lets its board return 18,432 + 7,470 bytes per 443.3 us, which
@@ -85,7 +79,7 @@ First review
      - Credit words are also sent inside frames, at least every 256 symbol
        times.
      - tb_r1_rate with every link returning 480 Mb/s, and model_link
-     - open
+     - closed, tb_r1_rate and model_link pass
    * - R4
      - A bit error on the start symbol of a 2,303-word frame loses the 36
        units it was charged, and two such errors close the window of a
@@ -95,7 +89,7 @@ First review
        sender's charged count.
      - model_link with symbol loss inside frames, and
        tb_r4_start_end_symbols
-     - open
+     - closed, tb_r4_start_end_symbols and model_link pass
    * - R5
      - The core resets alone while a link ingress holds committed packets.
        The read pointer returns to 0, so stale packets are sent again and
@@ -108,7 +102,7 @@ First review
      - tb_r5_reset_core, tb_r5_reset_eth, tb_r5_reset_link_left,
        tb_r5_reset_link_right and tb_r5_reset_ctrl, each in mid-traffic with
        an access in the first cycle after the reset
-     - open
+     - open, tb_r5_reset_core is a listed miss (the other four pass)
    * - R6
      - Nine clocks drove block RAMs or PLL inputs, but nextpnr gives general
        routing only to networks 0 to 7, and it numbers lightly loaded receive
@@ -118,7 +112,7 @@ First review
        domain ends in a LUT RAM FIFO, and five clocks need networks 0 to 7.
      - first full place and route, whose log must show all fifteen clocks on
        global networks and the five RAM clocks on networks 0 to 7
-     - open
+     - closed, make top-globals passes on the first full place and route
    * - R7
      - A head packet waits 92 us for a link while minimum frames keep
        arriving, which is 137 packets (2,055 words) that fit the buffer but
@@ -129,7 +123,7 @@ First review
        four-header window that this fix first had (C4).
      - tb_r7_min_burst, filling the ingress buffer with minimum frames while
        its head waits, with no drop until the data space is full
-     - open
+     - closed, tb_r7_min_burst passes
    * - R8
      - A 1,024-byte telecommand arrives while a reply is still being built,
        and the control port has no RAM for either.
@@ -138,7 +132,7 @@ First review
        packets each.
      - tb_r8_max_telecommands, back-to-back maximum telecommands from both
        spacecraft computers
-     - open
+     - closed, tb_r8_max_telecommands passes
    * - R9
      - A 9,216-byte board packet would leave on Ethernet as a 9,222-byte
        frame, and a 1,500-byte packet fits the 2,048-byte UART egress block
@@ -147,7 +141,7 @@ First review
      - The route lookup clears every destination whose limit the packet
        exceeds and counts it as oversize.
      - tb_r9_oversize, directed cases for every port type
-     - open
+     - closed, tb_r9_oversize and tb_r9_oversize_uart pass
    * - R10
      - A toggle per cycle of a 250 MHz receive clock, sampled at 125 MHz,
        beats at 37.5 kHz with a 300 ppm offset and stands still for 13 us,
@@ -157,7 +151,7 @@ First review
        toggles every 32 ns, four word-clock periods.
      - tb_r10_link_ppm, links at 0 and 300 ppm that stay up and a stopped
        clock detected within the limit
-     - open
+     - closed, tb_r10_link_ppm passes
 
 For R1 our figures differ from the finding's but not its conclusion. The
 first transfer fills the 1,024-word link FIFO and then runs at link pace, so
@@ -192,7 +186,7 @@ broke them. Each changes a scheduler rule in doc/specification.rst.
        the longest transfer running on the reserved set. The set then
        drains, and the multicast is granted within the bound of 433 us.
      - tb_case_reservation_starvation, model_sched
-     - open
+     - closed, tb_case_reservation_starvation and model_sched pass
    * - C2
      - Sources 0 and 1 wait for link 4 while source 2 is granted short
        packets to link 5 all the time. One shared round-robin pointer always
@@ -202,7 +196,7 @@ broke them. Each changes a scheduler rule in doc/specification.rst.
      - One round-robin pointer per destination, moved only by grants to it,
        and a final pointer that picks one winner per cycle.
      - tb_case_rr_per_destination, model_sched
-     - open
+     - closed, tb_case_rr_per_destination and model_sched pass
    * - C3
      - A board stops giving credit. Packets for its link stay in the Ethernet
        ingress buffers and hold all space behind them, so with a stall limit
@@ -211,7 +205,7 @@ broke them. Each changes a scheduler rule in doc/specification.rst.
      - serious
      - The stall limit is 40 us, derived from the Ethernet ingress headroom.
      - tb_case_credit_stall
-     - open
+     - closed, tb_case_credit_stall passes
    * - C4
      - Four minimum frames for busy link 5 fill a port's four-header window
        in 2.7 us, and a frame for idle link 4 behind them waits up to 93 us
@@ -221,7 +215,7 @@ broke them. Each changes a scheduler rule in doc/specification.rst.
        each destination is always a candidate, and one transfer slot per
        destination.
      - tb_case_window_latency, model_sched
-     - open
+     - closed, tb_case_window_latency and model_sched pass
    * - C5
      - In R1's alignment the last port's packet finishes 4 x 92 - 41 = 327 us
        after commit. If its space is freed only then, the buffer holds five
@@ -230,7 +224,7 @@ broke them. Each changes a scheduler rule in doc/specification.rst.
      - The release pointer moves word by word as the oldest unfinished
        packet is read and then jumps to the next unfinished one.
      - tb_case_release_word_by_word
-     - open
+     - closed, tb_case_release_word_by_word passes
 
 We checked the arithmetic of each case and found it sound.
 
@@ -285,7 +279,7 @@ Found while writing the specification
        100 + (n + 1) x 333 us for a set of n destinations. The 3 us is the
        external figure and stays.
      - tb_s1_reserved_long and tb_s1_reserved_late, listed as known misses
-     - open
+     - open, both tests are listed misses
    * - S2
      - A reserved destination was said to take a fitting packet because that
        transfer runs at full speed and ends within its own length, but a
@@ -336,7 +330,7 @@ Found while writing the specification
        candidates in turn. The core now does this, and its unit bench starts
        such a unicast 27 cycles after its commit.
      - tb_s6_aged_own_source
-     - open
+     - closed, tb_s6_aged_own_source passes
    * - S7
      - The core sees the reserved set's longest remaining transfer several
        cycles late, through its pipeline. With a view even one cycle late,
