@@ -74,3 +74,27 @@ if os.environ.get("FLOORPLAN_REGIONS", "0") == "1":
               % (name, box, placed[name], sites[name], 100 * fill))
         if fill > 0.85:
             raise RuntimeError("floorplan: region %s too full" % name)
+
+# Each domain reset is released by one flip-flop that drives every LSR pin of
+# its domain, so with FLOORPLAN_RESETS=1 that flip-flop is kept near the middle
+# of the domain's own area instead of wherever the placer leaves it.
+RESET_SITES = [
+    ("resets.core_reset.held", (58, 42, 68, 52)),
+    ("resets.eth_reset.held", (58, 8, 68, 16)),
+    ("resets.ctrl_reset.held", (70, 44, 80, 54)),
+    ("resets.lw_l_reset.held", (16, 56, 26, 66)),
+    ("resets.lw_r_reset.held", (100, 56, 110, 66)),
+]
+
+if os.environ.get("FLOORPLAN_RESETS", "0") == "1":
+    for prefix, (x0, y0, x1, y1) in RESET_SITES:
+        region = "reset_" + prefix.split(".")[1]
+        ctx.createRectangularRegion(region, x0, y0, x1, y1)
+        found = 0
+        for pair in each(ctx.cells):
+            if str(pair.first).startswith(prefix) and str(pair.second.type) == "TRELLIS_FF":
+                ctx.constrainCellToRegion(pair.first, region)
+                found += 1
+        print("floorplan: %s flip-flops of %s kept in %s" % (found, prefix, (x0, y0, x1, y1)))
+        if found == 0:
+            raise RuntimeError("floorplan: no reset flip-flop named " + prefix)
