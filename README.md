@@ -69,7 +69,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 
 | Item | Figure | Source |
 |---|---|---|
-| CI (`.ci/run` in a clean clone, empty HOME) | passed in 16.5 minutes on a loaded machine | clean clone of 58d7cef |
+| CI (`.ci/run` in a clean clone, empty HOME) | passed in 16.8 minutes (`ci: 7 passed, 0 failed`), with other jobs on the machine | clean clone of 863d040 |
 | Top-level testbench, every test | 28 passed, 5 failed, each failure a listed miss | `make tb-head-tb-all` at 8b42294 |
 | Top-level testbench, CI set | 20 passed, 1 listed miss (tb_r5_reset_core) | `make tb-ci` after a86a48d |
 | Line coverage of the RTL by the CI set | 91.5% (3,159 of 3,452 lines, `rtl/sim` included) | `make tb-coverage` after a86a48d |
@@ -111,7 +111,7 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 12. The board link goes UP on the first good credit word, which proves that we hear the far end, not that it hears us; a one-way fault gives a 30 us rejoin. The link RTL does not check the far end's charged count against the window. The link RTL was written alongside its Murphi model, not after it; `doc/link.rst` compares the two.
 13. The link model's liveness check runs with data one way only; with data both ways only safety was checked, at a 2-unit buffer.
 14. Hold and the routed clock-crossing bounds are unchecked, since no full run finished routing. nextpnr 0.11 checks hold at one delay model with ideal clocks; `make top-crossings` checks one uniform bound per clock pair.
-15. Whole-design synthesis takes about 25 minutes, and the CI run is above the 20-minute aim.
+15. Whole-design synthesis takes about 12 minutes of the CI run, and the CI set of the top-level testbench about 7; CI stays under its 20-minute aim with little margin.
 16. A reply already leaving on a spacecraft computer when the core resets is cut in its egress buffer, but the UART transmitter is not told and closes the frame with a good CRC (tb_r5_reset_core). The first housekeeping packet comes 1.5 ms after the period is written with 1 ms (tb_housekeeping).
 17. No RGMII or board-link interface timing budget has been written, because the device's data-sheet I/O figures are not at hand.
 
