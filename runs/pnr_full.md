@@ -58,7 +58,7 @@ Routing had not finished on any seed when this record was written, so these figu
 
 The edge clocks clk_lb_l and clk_lb_r and the oscillator have no paths between their own registers. Every seed misses the core, Ethernet and left link word clocks by 24% to 56%, and some receive clocks by up to 28%, while each unit out of context met its clock with 25% to 40% to spare. nextpnr 0.11.1 writes no path report after placement (the report's path list is empty until routing ends), so the paths behind these figures were not seen.
 
-We first suspected the domain resets. It was read from a placement-only rerun of seed 1 with `--no-route`, which repeated the same placement (the placer costs at the iterations compared and every Fmax estimate came out the same). Each domain reset leaves one flip-flop in the reset controller and drives the LSR pins of its whole domain over general routing, because all global networks that reach fabric are taken by clocks. nextpnr neither buffers nor copies such a net, so it spans wherever the domain is placed. The farther its farthest load, the lower the estimated Fmax of that clock, at about 0.08 ns to 0.09 ns per tile:
+We first suspected the domain resets, reading the seed 1 placement from a placement-only rerun with `--no-route`, which repeated the same placement (the placer costs at the iterations compared and every Fmax estimate came out the same). Each domain reset leaves one flip-flop in the reset controller and drives the LSR pins of its whole domain over general routing, because all global networks that reach fabric are taken by clocks. nextpnr neither buffers nor copies such a net, so it spans wherever the domain is placed. The farther its farthest load, the lower the estimated Fmax of that clock, at about 0.08 ns to 0.09 ns per tile:
 
 | Reset | Driver tile | Loads | Farthest load (tiles) | Clock | Seed 1 after placement | Period |
 |---|---|---|---|---|---|---|
@@ -81,13 +81,13 @@ The picture of seed 1 (runs/pnr_full_seed1.png, drawn by scripts/placement_png.p
 
 ## Fixes tried
 
-The floorplan regions were tried on seed 1 (`FLOORPLAN_REGIONS=1`, logic only: links 0 to 2 in X 2 to 40 and Y 24 to 93, links 3 to 5 mirrored, Ethernet ports 0 and 1 and 2 and 3 over the upper half, control at the bottom, scheduler and crossbar in X 34 to 92 and Y 24 to 76, each region 23% to 54% full). The static placer spread the cells, but its strict legalisation of all 77,787 cells had not finished more than 15 minutes after it began. That run was still going when this record was written and was not read, so the regions are not in use. 
+The floorplan regions were tried on seed 1 (`FLOORPLAN_REGIONS=1`, logic only: links 0 to 2 in X 2 to 40 and Y 24 to 93, links 3 to 5 mirrored, Ethernet ports 0 and 1 and 2 and 3 over the upper half, control at the bottom, scheduler and crossbar in X 34 to 92 and Y 24 to 76, each region 23% to 54% full). The static placer spread the cells, but its strict legalisation of all 77,787 cells had not finished more than 15 minutes after it began, and the run was stopped. The regions are therefore not in use.
 
 Routing the seed 1 placement with router2 from a placement-only netlist was also tried. nextpnr packed the loaded netlist again and moved both PLLs (PLL A to EHXPLL_LL), so the run was stopped and is not a result.
 
 ## Not met or not checked
 
-- Timing: every seed misses clk_core, clk_eth and clk_lw[0] after placement, and the routed figures are not known. The cause is not known, because no path report exists yet. Router1 was still routing on all four seeds after about 32 minutes, with 250,000 to 302,000 of the 326,198 arcs still queued. At 89% of the LUT sites a full run therefore takes well over an hour, most of it in routing.
+- Timing: every seed misses clk_core, clk_eth and clk_lw[0] after placement, and the routed figures are not known. The cause is not known, because no path report exists yet. Router1 was still routing on all four seeds after about an hour, with 221,000 to 302,000 of the 326,198 arcs still queued, and those runs were still going when this record was written. At 89% of the LUT sites a full run therefore takes well over an hour, most of it in routing.
 - Hold: not checked, because no run finished routing. nextpnr 0.11 checks hold after routing. It compares the shortest data arrival at each register input (clock to output, logic and routing, from the one delay model of the speed grade) with that register's hold time, with ideal clocks, and ends the run with an error for every violation. It checks no fast corner and no I/O path (the LPF sets no input or output delays), and paths between our unrelated clocks are bounded by `make top-crossings` instead.
 - Clock crossings: `make top-crossings` needs a routed log and has not run on this design.
 - The Fmax figures above are estimates after placement, and the worst paths are not known.
