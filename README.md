@@ -87,7 +87,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 
 | Item | Figure | Source |
 |---|---|---|
-| Full place and route | routing unfinished after 32 minutes on four seeds; after placement clk_core reaches 40 to 52 MHz (target 90), clk_eth 70 to 88 (125), left link word clock 82 to 94 (125); probable cause: each domain reset is one flip-flop driving its whole domain across the die | `runs/pnr_full.md` (c5d6b67) |
+| Full place and route | routing unfinished after about an hour on four seeds; after placement clk_core reaches 40 to 52 MHz (target 90), clk_eth 70 to 88 (125), left link word clock 82 to 94 (125); cause not found, because nextpnr writes no path report before routing ends | `runs/pnr_full.md` (c5d6b67) |
 | Hold and routed clock-crossing bounds | not checked, since no run finished routing | `runs/pnr_full.md` |
 | Whole-design size | 70,467 LUT4s against the 45,800 estimate | `runs/pnr_full.md` |
 | Out-of-context aims | link word clock 156 to 166 MHz against 167, Ethernet clk_eth 164.6 MHz on one seed of four | `runs/ooc_link.md`, `runs/ooc_eth.md` |
@@ -97,7 +97,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 
 Each item gives its reason. The review tables in `doc/design_review.rst` carry the same findings with their tests.
 
-1. The full place and route misses clk_core, clk_eth and the left link word clock after placement, and routing has not finished (`runs/pnr_full.md`). The fix proposed there, a release register stage per unit so that no reset net spans the die, is not made.
+1. The full place and route misses clk_core, clk_eth and the left link word clock after placement, and routing has not finished after about an hour (`runs/pnr_full.md`). The cause is not found. Each domain reset is one flip-flop driving its whole domain across the die, and each clock's estimate tracked its reset net's span, but holding the reset flip-flops inside their domains left the estimates unchanged. A release register per unit would still ease routing and is not made. The architecture's floorplan regions did not legalise within 15 minutes.
 2. The design is far above the customer's LUT estimate: the core takes about 22,500 LUT4 with the in-order engines on ports 4 to 12 (42,000 with full engines everywhere), the board links 32% and the control unit 26% above their estimates (`runs/whole_design_fit.md`, `runs/ooc_core_lite.md`, `runs/ooc_ctrl.md`).
 3. An idle link reserved by an aged multicast can make a unicast wait for the multicast (S1): a unicast above 4,096 bytes never fits, and a short one that arrives late is not admitted. tb_s1_reserved_long, tb_s1_reserved_late and tb_r2_latency_b (about 19 us for three of eight unicasts) are listed misses. The external 3 us figure stands.
 4. The scheduler model found that ageing only multicasts lets a unicast starve when two other sources take turns with multicasts. The specification now ages every source's oldest candidate; both source engines still age only multicasts (S9).
