@@ -118,3 +118,7 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 18. The reset tests approximate "an access in the first cycle after the reset": register probes bracket the release within 0.3 to 1.3 us, and after a core reset the only probe path is the UART, 116 us later. The control domain cannot be reset alone, so tb_r5_reset_ctrl stops the oscillator and resets every domain.
 19. The board model applies the 40 us credit-stall rule at the board too, which `doc/link.rst` leaves open for boards.
 20. The in-order engine's bench (`tb/unit/core/lite_tb.sv`) repeats most of the core bench's checking code instead of sharing it.
+21. Packets dropped in an Ethernet egress buffer (abort or no room) or too long for the transmitter are counted only by the core, because the specification's eight Ethernet causes are all taken; its Counters section still calls such a packet an egress discard at the port.
+22. The link enable register resets with the link word domain, while the specification keeps settings through every reset but the control domain's.
+23. The multicast wait bound (433 us at worst) exceeds the 377 us of line rate that an Ethernet ingress buffer holds behind a waiting packet, so that port can lose frames in the worst case; the specification states this.
+24. The in-order engine sends a 13-byte packet every 19 cycles at best, against 21.6 cycles for such a frame on a link; with all thirteen sources sharing the one-per-cycle route lookup, a link sending back-to-back shortest packets could fall behind (credits would hold it back without loss). Not measured.
