@@ -98,3 +98,63 @@ if os.environ.get("FLOORPLAN_RESETS", "0") == "1":
         print("floorplan: %s flip-flops of %s kept in %s" % (found, prefix, (x0, y0, x1, y1)))
         if found == 0:
             raise RuntimeError("floorplan: no reset flip-flop named " + prefix)
+
+# Block RAM sites. With 189 of 208 blocks in use the placer scatters each
+# buffer over whatever sites are left, and the logic of the buffer follows
+# it across the die. With FLOORPLAN_RAMS=1 every buffer gets a run of
+# neighbouring sites: each Ethernet port a band of columns over rows 22 and
+# 46 (and two blocks of row 70), the links and the control unit rows 70 and 82
+# at the side of their pins.
+
+
+def ram_plan():
+    plan = []
+
+    def put(row, first, prefix, blocks):
+        for i, b in enumerate(blocks):
+            plan.append((row, first + i, prefix % b))
+
+    for port in range(4):
+        band = 13 * port
+        ingress = "g_eth[%d].port.ingress.g_block[%%d].ram.memory.0.0" % port
+        egress = "g_eth[%d].port.egress.g_block[%%d].ram.memory.0.0" % port
+        put(22, band, ingress, range(13))
+        put(46, band, ingress, range(13, 21))
+        put(46, band + 8, egress, range(5))
+        put(70, band + (11 if port < 2 else 0), ingress, range(21, 23))
+    for link, (row, first) in enumerate([(70, 0), (82, 0), (82, 11), (70, 41), (82, 41), (82, 30)]):
+        put(row, first, "g_link[%d].port.ingress.g_block[%%d].ram.memory.0.0" % link, range(9))
+        put(row, first + 9, "g_link[%d].port.egress.g_block[%%d].ram.memory.0.0" % link, range(2))
+    control = ["control.control.ingress", "control.control.egress", "control.g_sc[0].port.ingress",
+               "control.g_sc[0].port.egress", "control.g_sc[1].port.ingress", "control.g_sc[1].port.egress"]
+    names = [c + ".g_block[0].ram.memory.0.0" for c in control] + [
+        "control.counters.count_mem.0.0", "control.tables.apid_mem.0.0", "control.tables.apid_mem.0.1",
+        "control.tables.route_mem.0.0", "control.tables.route_mem.0.1"]
+    for i, name in enumerate(names):
+        plan.append((82, 22 + i, name) if i < 8 else (70, 30 + i - 8, name))
+    return plan
+
+
+if os.environ.get("FLOORPLAN_RAMS", "0") == "1":
+    sites = collections.defaultdict(list)
+    for bel in each(ctx.getBels()):
+        if str(ctx.getBelType(bel)) == "DP16KD":
+            loc = ctx.getBelLocation(bel)
+            sites[loc.y].append((loc.x, bel))
+    for row in sites:
+        sites[row].sort()
+    rams = {str(pair.first).lstrip("\\"): pair.first for pair in each(ctx.cells)
+            if str(pair.second.type) == "DP16KD"}
+    plan = ram_plan()
+    taken = set()
+    for row, index, name in plan:
+        if name not in rams:
+            raise RuntimeError("floorplan: no block RAM named " + name)
+        if (row, index) in taken:
+            raise RuntimeError("floorplan: site %d of row %d given twice" % (index, row))
+        taken.add((row, index))
+        ctx.bindBel(sites[row][index][1], ctx.cells[rams[name]], STRENGTH_USER)
+    if len(plan) != len(rams):
+        missing = sorted(set(rams) - {name for _, _, name in plan})
+        raise RuntimeError("floorplan: block RAMs without a site: " + ", ".join(missing[:5]))
+    print("floorplan: %d block RAMs bound to their sites" % len(plan))

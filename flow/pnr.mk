@@ -9,6 +9,9 @@ PNR_DIR      = $(BUILD)/pnr/seed$(SEED)
 FLOORPLAN   ?= flow/floorplan.py
 FLOORPLAN_REGIONS ?= 0
 export FLOORPLAN_REGIONS
+# every buffer's block RAMs on neighbouring sites (flow/floorplan.py)
+FLOORPLAN_RAMS ?= 1
+export FLOORPLAN_RAMS
 PNR_BASE     = $(DEVICE) --lpf $(LPF) --placer static --threads $(PNR_THREADS)
 # PNR_RELOCATE=1 moves the reset copies after placement (flow/reset_relocate.py);
 # off, because a moved copy's constant input cannot be routed (see runs/pnr_full.md)

@@ -339,16 +339,18 @@ def analyse(d, args):
 
     print(f"cells placed: {len(d.loc)}, unplaced: {d.unplaced}, timing nodes in loops: {loops}")
     print(f"{'clock':28s} {'target':>8s} {'nextpnr':>8s} {'here':>8s}  failing endpoints")
+    for clk in per_clock:
+        per_clock[clk].sort(reverse=True)
     for clk in sorted(per_clock):
         lst = per_clock[clk]
-        worst = max(a for a, _ in lst)
+        worst = lst[0][0]
         tgt = targets.get(clk)
         fails = sum(1 for a, _ in lst if tgt and a > 1e6 / tgt)
         print(f"{clk:28s} {tgt or 0:8.2f} {estimates.get(clk, 0):8.2f} {1e6 / worst:8.2f}  {fails if tgt else '-'}")
     for clk in sorted(per_clock):
         if args.clock and clk != args.clock:
             continue
-        lst = sorted(per_clock[clk], reverse=True)
+        lst = per_clock[clk]
         worst = lst[0][0]
         print(f"\n== clock {clk}: {len(lst)} endpoints, worst {worst / 1000:.2f} ns, "
               f"estimated Fmax {1e6 / worst:.1f} MHz")
