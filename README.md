@@ -87,8 +87,8 @@ Figures below name the commit or run that made them. Records of the runs are in 
 | Planted bugs | 4 of 4 caught; the runner's self-check fails on a fault no check can catch | `runs/planted_bugs.md` |
 | Fit and global networks (R6) | 70,467 LUT4s (84%), 189 of 208 block RAMs; all 15 clocks on global networks, the five block-RAM clocks on networks 0 to 4 | `runs/pnr_full.md`, run 2 at c5d6b67 |
 | Units out of context (aim a third above the clock) | Ethernet source engine 132.8 to 134.3 MHz, scheduler 125.1 to 131.1 MHz, crossbar 218 to 225 MHz, in-order engine 187.8 to 206.8 MHz (aim 120); control unit clk_core 124 to 131 MHz | `runs/ooc_engine.md` (625444e), `runs/ooc_core.md`, `runs/ooc_core_lite.md`, `runs/ooc_ctrl.md` |
-| Netlist smoke test | tb_smoke and tb_link_bring_up pass on the synthesized netlist, and a planted wiring fault fails it | `make netlist-smoke` on the RTL of c408a35 (`tb/netlist/README.md`), not rerun on the present tree |
-| Four-state run (Icarus) | no unknown value on 66 signal groups for 40 us after reset, one frame counted per Ethernet port; a forced X fails it; the board links do not come up in it (known issue 29) | `make top-four-state` at 793c167 |
+| Netlist smoke test | tb_smoke and tb_link_bring_up pass on the synthesized netlist, and a planted wiring fault fails it | `make netlist-smoke` on the RTL of c408a35 (`runs/netlist_checks.md`), not rerun on the present tree |
+| Four-state run (Icarus) | no unknown value on 66 signal groups for 40 us after reset, one frame counted per Ethernet port; a forced X fails it; the board links do not come up in it (known issue 29) | `make top-four-state` at 793c167 (`runs/netlist_checks.md`) |
 | Interface timing budgets | every external interface has a budget, each data-sheet and board figure marked as assumed | `doc/interface_timing.rst` |
 
 ### Open
