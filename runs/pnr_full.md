@@ -132,6 +132,33 @@ Run 6 placed the present tree (the RTL of 793c167, synthesized for the CI run's 
 
 The failing core endpoints fell from 13,947 to 1,146. What is left in clk_core is inside the in-order engines of ports 5 to 12 (11.5 to 16.5 ns), the scheduler's remaining-words register to an Ethernet egress buffer (13.4 ns), an engine's destination copy into the Ethernet engine (12.3 ns) and a crossbar output into the control port's egress (11.8 ns). clk_eth got worse: the read side of the Ethernet egress buffers (15.0 ns, the egress work was withdrawn), the Ethernet reset copies to their ingress buffers (9.2 ns) and the control unit's Ethernet bridge into the CAMs (12.2 ns). clk_lw[0] is set by the link reset copies, which again sit away from their links (9.6 to 11.9 ns to their loads). Three link receive clocks are below 250 MHz.
 
+## Block RAM floorplan, and routing the placements of runs 6 and 7
+
+In run 6 a buffer's blocks were spread over whatever RAM sites were left, and its logic followed them: the read side of Ethernet egress buffer 3 ran from X3 to X92. `flow/floorplan.py` now binds every block RAM to a site before placement (`FLOORPLAN_RAMS=1`, on by default in `make pnr` and `make pnr-place`). The four RAM rows (Y 22, 46, 70 and 82) hold 52 sites each. Each Ethernet port takes a band of 13 columns over rows 22 and 46 (ingress blocks 0 to 20 and the egress buffer) and two sites of row 70 (ingress blocks 21 and 22). Links 0 to 2 take rows 70 and 82 at the left edge, links 3 to 5 the same at the right, and the control unit's eleven blocks row 82 and row 70 between them. The script stops the run when a RAM of the plan is missing from the netlist; on a link port netlist it stopped with `floorplan: no block RAM named g_eth[0].port.ingress.g_block[0].ram.memory.0.0`.
+
+Run 7 placed the netlist of run 6 with this plan on seed 1 (`make pnr-place`). The placer's wirelength fell from 716,386 to 596,307 and its timing cost from 8,462 to 4,133 at the same iteration of the refinement:
+
+| Clock | Target | Run 6 | Run 7 | Failing endpoints (run 6, run 7) |
+|---|---|---|---|---|
+| clk_core | 90 | 63.08 | 67.65 | 1,146, 949 |
+| clk_eth | 125 | 65.02 | 86.25 | 2,551, 1,610 |
+| clk_lw[0] (left) | 125 | 94.22 | 149.63 | 2,760, 0 |
+| clk_lw[3] (right) | 125 | 132.33 | 121.55 | 5, 5 |
+| clk_ctrl | 50 | 74.84 | 76.30 | 0, 0 |
+| eth_rx_clk[0] to [3] | 125 | 239.75 to 342.58 | 302.21 to 340.48 | 0, 0 |
+| link_rx_clk[0] to [5] | 250 | 198.69 to 335.57 | 200.68 to 322.68 | 23, 2 |
+
+With the RAMs in place, clk_eth is limited by the Ethernet reset copies to their ingress buffers and transmitters (up to 12.0 ns), the interrupt synchronizer's reset into the port registers (12.3 ns) and the register bridge into the ports (12.2 ns). clk_core is still limited inside the engines (13.4 to 16.6 ns), clk_lw[3] by the transmit framer of link 4 (9.1 ns) and link_rx_clk[4] by one lane path (5.8 ns).
+
+Both placements were routed with router2 as a diagnostic, from the placed netlist (`--no-pack --no-place`, with `--timing-allow-fail`, six to eight threads), with nextpnr's congestion maps written each iteration:
+
+| Placement | Overused wires by iteration | Stopped |
+|---|---|---|
+| run 6 | 127,896, 94,109, 77,828, 70,943, 69,810, 70,953, 73,862 | after iteration 7, rising |
+| run 7 | 119,651, 79,840, 58,344, 47,383, 41,650, 39,572, 38,955, 39,427, 40,516, 42,238, 44,778 | after iteration 11, rising since iteration 7 |
+
+Neither converges. The maps put the overuse in the short general wires (H00 to H06, V00 to V06) and the slice inputs, and on the die in the middle, X 42 to 84 and Y 42 to 78, where the scheduler, the crossbar and the source engines sit; the edges, with the links, Ethernet ports and control unit, are far less congested. The most congested nets are the core's unit resets (`switching.rst_xbar`, `switching.rst_sched`), nextpnr's constant-zero net (2,095 sinks, mostly carry-chain inputs), the control unit's counter scan and the crossbar's source selects. The cause is the density: with 91% of the LUT cells in use, the placer fills the middle as full as the edges, and the core's connections there exceed the local routing. A routed run needs the design smaller (the core's data registers without reset would also take most loads off the two reset nets). Synthesis without `-nowidelut`, tried for size, gave 57,425 LUT4 and 4,440 PFUMX against 57,947 LUT4 for the same RTL, and the crossbar alone 5,142 LUT4 against 5,069, so the wide multiplexers do not make it smaller.
+
 ## Not met or not checked
 
 - Timing: no run has been routed, so no routed figure exists for any tree. Every placed tree missed clk_core, clk_eth and clk_lw[0] after placement; the present tree (run 6) reaches 63.08, 65.02 and 94.22 MHz against 90, 125 and 125. Router1 was still routing all four seeds of run 2 after about an hour (221,000 to 302,000 of 326,198 arcs queued), and router2 stalled on run 3 with 47,000 wires overused, so a routed run will take well over an hour.
