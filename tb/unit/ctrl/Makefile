@@ -41,7 +41,7 @@ xcheck:
 	vvp -n $(BUILD)/xcheck.vvp | tee $(BUILD)/xcheck.log
 	grep -q '^PASS' $(BUILD)/xcheck.log
 
-# Each bench must fail on its planted fault: pending counts one bit short,
+# Each bench must fail on its planted fault: pending counts that wrap after 127 events,
 # the table write bypass removed, a bridge that drops a strobe arriving
 # while the last access drains, and a UART line without its reset value.
 MUTANT_DIR := $(BUILD)/mutants
@@ -49,8 +49,7 @@ MUTANT_DIR := $(BUILD)/mutants
 .PHONY: mutants
 mutants:
 	mkdir -p $(MUTANT_DIR)
-	sed -e 's/logic \[7:0\]       pending \[COUNT\];/logic [6:0]       pending [COUNT];/' \
-	    -e "s/pending\[i\] + {7'd0, event_in\[i\]}/pending[i] + {6'd0, event_in[i]}/" \
+	sed -e 's/~(state\[7\] ^ state\[5\] ^ state\[4\] ^ state\[3\])/~(state[6] ^ state[5])/' \
 	    $(CTRL)/event_counters.sv > $(MUTANT_DIR)/event_counters.sv
 	! cmp -s $(CTRL)/event_counters.sv $(MUTANT_DIR)/event_counters.sv
 	$(VERILATOR) $(VFLAGS) --top-module tb_event_counters -Mdir $(MUTANT_DIR)/counters \
