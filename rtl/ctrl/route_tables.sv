@@ -116,18 +116,19 @@ module route_tables (
     if (rst) begin
       b_issue  <= 1'b0;
       b_is_reg <= 1'b0;
-      b_client <= '0;
       b_write  <= 1'b0;
-      b_index  <= '0;
-      b_wdata  <= '0;
     end else begin
       b_issue  <= pick_issue;
       b_is_reg <= pick_is_reg;
-      b_client <= pick_client;
       b_write  <= pick_is_reg && route_reg_write;
-      b_index  <= pick_index;
-      b_wdata  <= route_reg_data;
     end
+  end
+
+  // operands, used only with b_issue
+  always_ff @(posedge clk) begin
+    b_client <= pick_client;
+    b_index  <= pick_index;
+    b_wdata  <= route_reg_data;
   end
 
   // route table, header lookup on port A
@@ -139,6 +140,8 @@ module route_tables (
 
   always_ff @(posedge clk) route_a_q <= route_mem[lk_rid];
 
+  always_ff @(posedge clk) lk_bypass <= b_wdata;
+
   always_ff @(posedge clk) begin
     if (b_issue && b_write) route_mem[b_index] <= b_wdata;
     else                    route_b_q <= route_mem[b_index];
@@ -148,13 +151,11 @@ module route_tables (
     if (rst) begin
       lk_pending <= 1'b0;
       lk_collide <= 1'b0;
-      lk_bypass  <= '0;
       lk_ack     <= 1'b0;
       lk_entry   <= '0;
     end else begin
       lk_pending <= lk_req;
       lk_collide <= b_issue && b_write && b_index == lk_rid;
-      lk_bypass  <= b_wdata;
       lk_ack     <= lk_pending;
       if (lk_pending) lk_entry <= lk_collide ? lk_bypass : route_a_q;
     end
@@ -171,45 +172,58 @@ module route_tables (
   logic       route_reg_read_done;
   logic [17:0] route_reg_read_data;
 
+  // A register read of the MAC table shares the lookup's read port of the
+  // LUT RAM. It waits for a cycle without a lookup, which saves a second copy.
+  logic        mac_lookup;
+  logic        mac_read_pending;
+  logic        mac_read_now;
+  logic        mac_read_low;
+  logic [4:0]  mac_read_index;
+  logic [47:0] mac_entry;
+
+  assign mac_lookup   = p2_valid && !p2_is_reg;
+  assign mac_read_now = mac_read_pending && !mac_lookup;
+  assign mac_entry    = mac_mem[mac_lookup ? p2_mac_index : mac_read_index];
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       p1_valid            <= 1'b0;
       p1_is_reg           <= 1'b0;
-      p1_client           <= '0;
       p2_valid            <= 1'b0;
       p2_is_reg           <= 1'b0;
-      p2_client           <= '0;
-      p2_mac_index        <= '0;
       mac_busy            <= '0;
       mac_pointer         <= '0;
       mac_ack             <= '0;
       mac_addr            <= '0;
       route_reg_read_done <= 1'b0;
-      route_reg_read_data <= '0;
     end else begin
       p1_valid  <= b_issue && !b_write;
       p1_is_reg <= b_is_reg;
-      p1_client <= b_client;
 
-      p2_valid     <= p1_valid;
-      p2_is_reg    <= p1_is_reg;
-      p2_client    <= p1_client;
-      p2_mac_index <= route_b_q[17:13];
+      p2_valid  <= p1_valid;
+      p2_is_reg <= p1_is_reg;
 
       route_reg_read_done <= p1_valid && p1_is_reg;
-      route_reg_read_data <= route_b_q;
 
       mac_ack <= '0;
       if (pick_issue && !pick_is_reg) begin
         mac_busy[pick_client] <= 1'b1;
         mac_pointer           <= pick_client + 1'b1;
       end
-      if (p2_valid && !p2_is_reg) begin
+      if (mac_lookup) begin
         mac_ack[p2_client]  <= 1'b1;
-        mac_addr[p2_client] <= mac_mem[p2_mac_index];
+        mac_addr[p2_client] <= mac_entry;
         mac_busy[p2_client] <= 1'b0;
       end
     end
+  end
+
+  // operands, used only with their valid bits
+  always_ff @(posedge clk) begin
+    p1_client           <= b_client;
+    p2_client           <= p1_client;
+    p2_mac_index        <= route_b_q[17:13];
+    route_reg_read_data <= route_b_q;
   end
 
   // APID table, spacecraft-computer lookups on port A
@@ -237,6 +251,8 @@ module route_tables (
 
   always_ff @(posedge clk) apid_a_q <= apid_mem[apid_index];
 
+  always_ff @(posedge clk) apid_bypass <= apid_b_wdata;
+
   always_ff @(posedge clk) begin
     if (apid_b_write) apid_mem[apid_b_index] <= apid_b_wdata;
     else              apid_b_q <= apid_mem[apid_b_index];
@@ -248,7 +264,6 @@ module route_tables (
       apid_a_valid  <= 1'b0;
       apid_a_client <= 1'b0;
       apid_collide  <= 1'b0;
-      apid_bypass   <= '0;
       apid_last     <= 1'b0;
       apid_ack      <= '0;
       apid_entry    <= '0;
@@ -259,7 +274,6 @@ module route_tables (
       apid_a_valid  <= apid_issue;
       apid_a_client <= apid_pick;
       apid_collide  <= apid_b_write && apid_b_index == apid_index;
-      apid_bypass   <= apid_b_wdata;
       if (apid_issue) begin
         apid_pending[apid_pick] <= 1'b0;
         apid_last               <= apid_pick;
@@ -286,22 +300,41 @@ module route_tables (
   logic        apid_read_pipe;
   logic        apid_read_done;
 
+  // Read data is zero outside its done cycle, as a synchronous clear.
+  always_ff @(posedge clk) begin
+    if (apid_read_done)                   reg_rdata <= {20'h00000, apid_b_q};
+    else if (route_reg_read_done)         reg_rdata <= {14'h0000, route_reg_read_data};
+    else if (mac_read_now)                reg_rdata <= mac_read_low ? {16'h0000, mac_entry[15:0]} : mac_entry[47:16];
+    else                                  reg_rdata <= '0;
+  end
+
+  // request operands, used only with their pending or write bits
+  always_ff @(posedge clk) begin
+    if (reg_strobe && in_route) begin
+      route_reg_index <= reg_addr[10:0];
+      route_reg_data  <= reg_wdata[17:0];
+    end
+    if (reg_strobe && in_apid) begin
+      apid_b_index <= reg_addr[10:0];
+      apid_b_wdata <= reg_wdata[11:0];
+    end
+    if (reg_strobe && in_mac) begin
+      mac_read_index <= reg_addr[5:1];
+      mac_read_low   <= reg_addr[0];
+    end
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       route_reg_pending <= 1'b0;
       route_reg_write   <= 1'b0;
-      route_reg_index   <= '0;
-      route_reg_data    <= '0;
       apid_b_write      <= 1'b0;
-      apid_b_index      <= '0;
-      apid_b_wdata      <= '0;
       apid_read_pipe    <= 1'b0;
       apid_read_done    <= 1'b0;
+      mac_read_pending  <= 1'b0;
       reg_done          <= 1'b0;
-      reg_rdata         <= '0;
     end else begin
       reg_done       <= 1'b0;
-      reg_rdata      <= '0;
       apid_b_write   <= 1'b0;
       apid_read_pipe <= 1'b0;
       apid_read_done <= apid_read_pipe;
@@ -312,33 +345,22 @@ module route_tables (
       if (reg_strobe && in_route) begin
         route_reg_pending <= 1'b1;
         route_reg_write   <= reg_write;
-        route_reg_index   <= reg_addr[10:0];
-        route_reg_data    <= reg_wdata[17:0];
       end
 
       if (reg_strobe && in_apid) begin
-        apid_b_index   <= reg_addr[10:0];
-        apid_b_wdata   <= reg_wdata[11:0];
         apid_b_write   <= reg_write;
         apid_read_pipe <= reg_read;
         if (reg_write) reg_done <= 1'b1;
       end
 
-      if (reg_strobe && in_mac) begin
-        reg_done <= 1'b1;
-        if (reg_read) reg_rdata <= reg_addr[0] ? {16'h0000, mac_mem[reg_addr[5:1]][15:0]}
-                                               : mac_mem[reg_addr[5:1]][47:16];
+      if (reg_strobe && in_mac && reg_write) reg_done <= 1'b1;
+      if (reg_strobe && in_mac && reg_read)  mac_read_pending <= 1'b1;
+      if (mac_read_now) begin
+        mac_read_pending <= 1'b0;
+        reg_done         <= 1'b1;
       end
-
-      if (route_reg_read_done) begin
-        reg_done  <= 1'b1;
-        reg_rdata <= {14'h0000, route_reg_read_data};
-      end
-
-      if (apid_read_done) begin
-        reg_done  <= 1'b1;
-        reg_rdata <= {20'h00000, apid_b_q};
-      end
+      if (route_reg_read_done)  reg_done <= 1'b1;
+      if (apid_read_done)       reg_done <= 1'b1;
     end
   end
 

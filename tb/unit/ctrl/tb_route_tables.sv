@@ -64,6 +64,7 @@ module tb_route_tables;
   typedef struct { logic [10:0] rid; logic [17:0] earlier; logic [17:0] later; logic [17:0] exact; bit collide; } lookup_t;
   lookup_t in_flight [$];
   int      collisions = 0;
+  int      mac_waits = 0;
 
   // RAM contents as written, so each lookup has one exact answer: the entry
   // after every write up to and including its own read cycle
@@ -95,6 +96,7 @@ module tb_route_tables;
       in_flight.push_back(l);
     end
     if (dut.b_issue && dut.b_write) written[dut.b_index] = dut.b_wdata;
+    if (dut.mac_read_pending && dut.mac_lookup) mac_waits++;
   end
 
   logic [31:0] data;
@@ -209,6 +211,18 @@ module tb_route_tables;
       apid_req <= 2'b11;
       @(negedge clk);
       apid_req <= 2'b00;
+      fork
+        // a register read of the MAC table while the lookups run
+        begin
+          int          entry;
+          logic [31:0] value;
+          entry = int'($urandom(seed + 7 * round) % 32);
+          repeat (round % 8) @(negedge clk);
+          reg_access(16'h1800 + 16'(2 * entry + round % 2), 32'd0, 0, value);
+          if (value !== ((round % 2) ? {16'd0, mac_model[entry][15:0]} : mac_model[entry][47:16]))
+            fail($sformatf("MAC %0d register read during lookups gave %08x", entry, value));
+        end
+      join_none
       begin
         logic [1:0] apid_pending;
         apid_pending = 2'b11;
@@ -231,9 +245,12 @@ module tb_route_tables;
         end
         if (pending != 0 || apid_pending != 0) fail("a MAC or APID lookup never finished");
       end
+      wait fork;
     end
+    if (mac_waits == 0) fail("no MAC register read met a lookup");
 
-    $display("lookups %0d: %0d old, %0d new during rewrites, %0d in the write's own cycle", lookups, saw_old, saw_new, collisions);
+    $display("lookups %0d: %0d old, %0d new during rewrites, %0d in the write's own cycle, %0d MAC reads held by a lookup",
+             lookups, saw_old, saw_new, collisions, mac_waits);
     if (errors == 0) $display("PASS tb_route_tables");
     else             $display("FAIL tb_route_tables (%0d errors)", errors);
     $finish;
