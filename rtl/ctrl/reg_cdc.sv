@@ -4,9 +4,11 @@
 // address, data and direction are held in the source domain while req is
 // high, so the target side samples them only after its synchronized req has
 // risen, and the read data is held on the target side while ack is high.
-// The target starts an access only on a req that it has seen low first, so
-// an access cut by a target reset is never replayed when the reset ends. The
-// source ends such an access with an error, as it does on a timeout.
+// Every output on the target side comes from a target flip-flop, loaded with
+// the write or read strobe. The target starts an access only on a req that it
+// has seen low first, so an access cut by a target reset is never replayed
+// when the reset ends. The source ends such an access with an error, as it
+// does on a timeout.
 module reg_cdc #(
   parameter int TIMEOUT = 4095
 ) (
@@ -50,9 +52,6 @@ module reg_cdc #(
   logic [31:0]           hold_rdata;
   logic                  ack;
   logic                  queued;
-  logic                  queued_write;
-  logic [15:0]           queued_addr;
-  logic [31:0]           queued_wdata;
 
   cdc_sync ack_synchronizer (.clk(clk_src), .rst(rst_src), .d(ack), .q(ack_sync));
 
@@ -64,32 +63,38 @@ module reg_cdc #(
 
   assign s_target_ready = !target_reset_sync;
 
+  // The read data is zero outside its done cycle, because the sources are
+  // ORed. Without a reset the zero is a synchronous clear and needs no LUT.
+  always_ff @(posedge clk_src) begin
+    s_rdata <= (src_state == S_WAIT && ack_sync && !hold_write) ? hold_rdata : '0;
+  end
+
+  // held access
+  always_ff @(posedge clk_src) begin
+    if (s_write || s_read) begin
+      hold_addr  <= s_addr;
+      hold_wdata <= s_wdata;
+      hold_write <= s_write;
+    end
+  end
+
   always_ff @(posedge clk_src or posedge rst_src) begin
     if (rst_src) begin
       src_state  <= S_IDLE;
       req        <= 1'b0;
       timer      <= '0;
-      hold_addr  <= '0;
-      hold_wdata <= '0;
-      hold_write <= 1'b0;
       s_done     <= 1'b0;
       s_error    <= 1'b0;
-      s_rdata    <= '0;
-      queued       <= 1'b0;
-      queued_write <= 1'b0;
-      queued_addr  <= '0;
-      queued_wdata <= '0;
+      queued     <= 1'b0;
     end else begin
       s_done  <= 1'b0;
       s_error <= 1'b0;
-      s_rdata <= '0;
 
-      // a strobe that comes while the last access drains waits here
+      // A strobe that comes while the last access drains waits here. Its
+      // address and data go straight into the hold registers, because the
+      // target has already answered and reads them only after the next req.
       if ((s_write || s_read) && src_state != S_IDLE) begin
-        queued       <= 1'b1;
-        queued_write <= s_write;
-        queued_addr  <= s_addr;
-        queued_wdata <= s_wdata;
+        queued <= 1'b1;
       end
 
       case (src_state)
@@ -100,9 +105,6 @@ module reg_cdc #(
               s_done  <= 1'b1;
               s_error <= 1'b1;
             end else begin
-              hold_addr  <= queued ? queued_addr : s_addr;
-              hold_wdata <= queued ? queued_wdata : s_wdata;
-              hold_write <= queued ? queued_write : s_write;
               req        <= 1'b1;
               timer      <= '0;
               src_state  <= S_WAIT;
@@ -114,7 +116,6 @@ module reg_cdc #(
           timer <= timer + 1'b1;
           if (ack_sync) begin
             s_done    <= 1'b1;
-            s_rdata   <= hold_write ? '0 : hold_rdata;
             req       <= 1'b0;
             timer     <= '0;
             src_state <= S_DRAIN;
@@ -142,12 +143,28 @@ module reg_cdc #(
   tgt_state_t tgt_state;
   logic       req_sync;
   logic       armed;
+  logic       start;
 
   cdc_sync req_synchronizer (.clk(clk_tgt), .rst(rst_tgt), .d(req), .q(req_sync));
 
-  // hold registers are stable while the synchronized req is high
-  assign t_addr  = hold_addr;
-  assign t_wdata = hold_wdata;
+  assign start = tgt_state == T_IDLE && req_sync && armed;
+
+  // The hold registers are stable while the synchronized req is high. The
+  // address and data copies keep their reset value, because units outside
+  // this one decode them.
+  always_ff @(posedge clk_tgt or posedge rst_tgt) begin
+    if (rst_tgt) begin
+      t_addr  <= '0;
+      t_wdata <= '0;
+    end else if (start) begin
+      t_addr  <= hold_addr;
+      t_wdata <= hold_wdata;
+    end
+  end
+
+  always_ff @(posedge clk_tgt) begin
+    if (tgt_state == T_WAIT && t_done) hold_rdata <= t_rdata;
+  end
 
   always_ff @(posedge clk_tgt or posedge rst_tgt) begin
     if (rst_tgt) begin
@@ -156,7 +173,6 @@ module reg_cdc #(
       ack        <= 1'b0;
       t_write    <= 1'b0;
       t_read     <= 1'b0;
-      hold_rdata <= '0;
     end else begin
       t_write <= 1'b0;
       t_read  <= 1'b0;
@@ -164,7 +180,7 @@ module reg_cdc #(
 
       case (tgt_state)
         T_IDLE: begin
-          if (req_sync && armed) begin
+          if (start) begin
             t_write   <= hold_write;
             t_read    <= !hold_write;
             armed     <= 1'b0;
@@ -174,7 +190,6 @@ module reg_cdc #(
 
         T_WAIT: begin
           if (t_done) begin
-            hold_rdata <= t_rdata;
             ack        <= 1'b1;
             tgt_state  <= T_ACK;
           end
