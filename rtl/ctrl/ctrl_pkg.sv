@@ -55,27 +55,28 @@ package ctrl_pkg;
   } target_t;
 
   // Where an address lives, or TARGET_NONE when the access is not allowed:
-  // an unmapped address, or a write to a read-only register.
+  // an unmapped address, or a write to a read-only register. Every range is
+  // decoded from bit fields, so no compare needs a carry chain.
   function automatic target_t target_of(input logic [15:0] address, input logic write);
     logic [5:0] offset;
     logic [3:0] port;
     offset = address[5:0];
-    port   = 4'((address - REG_PORT_SETTINGS) >> 6);
+    port   = address[9:6];
 
     // global
-    if (address <= REG_SCRATCH) begin
+    if (address[15:4] == 12'h000 && address[3:0] <= 4'hA) begin
       if (write && !(address == REG_DOMAIN_RESET || address == REG_DISCRETE_OUT ||
                      address == REG_SECONDS_LOAD || address == REG_SCRATCH))
         return TARGET_NONE;
       return TARGET_LOCAL;
     end
-    if (address >= REG_REPLY_RID && address < REG_REPLY_RID + 16'd13) return TARGET_LOCAL;
+    if (address[15:4] == 12'h001 && address[3:0] <= 4'hC) return TARGET_LOCAL;
 
     // counters
-    if (address >= REG_COUNTERS && address < REG_COUNTERS + 16'd208) return TARGET_CORE;
+    if (address[15:8] == 8'h02 && address[7:4] <= 4'hC) return TARGET_CORE;
 
-    // per-port settings
-    if (address >= REG_PORT_SETTINGS && address < REG_ROUTE) begin
+    // per-port settings, 0x0400 to 0x07FF
+    if (address[15:10] == 6'b000001) begin
       if (port <= 4'd3) begin
         if (offset <= 6'h03 || offset == 6'h05 || offset == 6'h07) return TARGET_ETH;
         if (offset == 6'h06 && !write) return TARGET_ETH;
@@ -95,9 +96,10 @@ package ctrl_pkg;
       return TARGET_NONE;
     end
 
-    // tables
-    if (address >= REG_ROUTE && address < REG_DEST_MAC + 16'h0040) return TARGET_CORE;
-    if (address >= REG_SOURCE_CAM && address < REG_SOURCE_CAM + 16'h0100) return TARGET_ETH;
+    // tables: route and APID 0x0800 to 0x17FF, destination MAC 0x1800 to 0x183F
+    if (address[15:11] == 5'b00001 || address[15:11] == 5'b00010) return TARGET_CORE;
+    if (address[15:6] == 10'b0001100000) return TARGET_CORE;
+    if (address[15:8] == 8'h19) return TARGET_ETH;
     return TARGET_NONE;
   endfunction
 
