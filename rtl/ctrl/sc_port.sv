@@ -75,7 +75,7 @@ module sc_port #(
   );
 
   // UART, with dividers below 16 taken as 16
-  localparam logic [15:0] GAP_LIMIT = 16'd1024;
+  localparam logic [10:0] GAP_LIMIT = 11'd1024;
 
   logic [15:0] divider;
   logic        rx_valid;
@@ -97,32 +97,36 @@ module sc_port #(
     .byte_valid(tx_valid), .byte_data(tx_byte), .byte_ready(tx_ready), .txd
   );
 
-  // bit-time ticks for the receive gap limit
+  // bit-time ticks for the receive gap limit, counted down so that no
+  // compare against the divider is needed
   logic [15:0] tick_timer;
   logic        bit_tick;
 
   always_ff @(posedge clk_ctrl or posedge rst_ctrl) begin
     if (rst_ctrl) tick_timer <= '0;
-    else          tick_timer <= bit_tick ? '0 : tick_timer + 1'b1;
+    else          tick_timer <= bit_tick ? divider : tick_timer - 1'b1;
   end
 
-  assign bit_tick = tick_timer >= divider - 1'b1;
+  assign bit_tick = tick_timer <= 16'd1;
 
   // receive
   typedef enum logic [2:0] {R_HUNT, R_HEADER, R_BODY, R_CRC, R_DECIDE, R_SKIP} rx_state_t;
 
+  // A packet that gets past the header check is at most 1,012 bytes, so its
+  // length, byte index and skip count fit 10 bits. The gap count stops at
+  // 2,047 bit times, above the 1,024 limit.
   rx_state_t   rx_state;
   logic [23:0] sync_shift;
   logic [39:0] header_shift;
   logic [47:0] header_now;
-  logic [16:0] total;
+  logic [9:0]  total;
   logic [16:0] header_total;
-  logic [10:0] index;
+  logic [9:0]  index;
   logic [23:0] word_shift;
   logic [15:0] crc;
   logic [15:0] crc_next;
-  logic [16:0] skip_left;
-  logic [15:0] gap;
+  logic [9:0]  skip_left;
+  logic [10:0] gap;
   logic        written;
   logic [7:0]  port_event;
 
@@ -140,22 +144,17 @@ module sc_port #(
     if (rst_ctrl) begin
       rx_state     <= R_HUNT;
       sync_shift   <= '0;
-      header_shift <= '0;
       total        <= '0;
       index        <= '0;
-      word_shift   <= '0;
       crc          <= '1;
       skip_left    <= '0;
       gap          <= '0;
       written      <= 1'b0;
       port_event   <= '0;
       wr_valid     <= 1'b0;
-      wr_word      <= '0;
       wr_commit    <= 1'b0;
-      wr_header    <= '0;
       wr_rollback  <= 1'b0;
       lookup_start <= 1'b0;
-      lookup_apid  <= '0;
     end else begin
       port_event   <= '0;
       wr_valid     <= 1'b0;
@@ -164,7 +163,7 @@ module sc_port #(
       lookup_start <= 1'b0;
 
       if (rx_valid || rx_state == R_HUNT) gap <= '0;
-      else if (bit_tick && gap != 16'hFFFF) gap <= gap + 1'b1;
+      else if (bit_tick && gap != 11'h7FF) gap <= gap + 1'b1;
 
       case (rx_state)
         R_HUNT: begin
@@ -181,10 +180,9 @@ module sc_port #(
 
         R_HEADER: begin
           if (rx_valid) begin
-            header_shift <= header_now[39:0];
             crc          <= crc_next;
             index        <= index + 1'b1;
-            if (index == 11'd5) begin
+            if (index == 10'd5) begin
               sync_shift <= '0;
               if (header_now[47:45] != 3'b000) begin
                 port_event[SC_HEADER_ERROR] <= 1'b1;
@@ -197,16 +195,13 @@ module sc_port #(
                 rx_state <= R_HUNT;
               end else if (!wr_ready || {7'd0, wr_free_words} < (header_total >> 2)) begin
                 port_event[SC_NO_ROOM] <= 1'b1;
-                skip_left <= header_total - 17'd4;
+                skip_left <= 10'(header_total - 17'd4);
                 rx_state  <= R_SKIP;
               end else begin
-                total        <= header_total;
+                total        <= 10'(header_total);
                 wr_valid     <= 1'b1;
-                wr_word      <= {4'b0000, header_now[47:16]};
-                word_shift   <= {8'h00, header_now[15:0]};
                 written      <= 1'b1;
                 lookup_start <= 1'b1;
-                lookup_apid  <= header_now[42:32];
                 rx_state     <= R_BODY;
               end
             end
@@ -215,14 +210,10 @@ module sc_port #(
 
         R_BODY: begin
           if (rx_valid) begin
-            crc        <= crc_next;
-            index      <= index + 1'b1;
-            word_shift <= {word_shift[15:0], rx_byte};
-            if (index[1:0] == 2'b11) begin
-              wr_valid <= 1'b1;
-              wr_word  <= {2'b00, 17'(index) + 17'd1 == total, 1'b0, word_shift, rx_byte};
-            end
-            if (17'(index) + 17'd1 == total) begin
+            crc   <= crc_next;
+            index <= index + 1'b1;
+            if (index[1:0] == 2'b11) wr_valid <= 1'b1;
+            if (index + 10'd1 == total) begin
               index    <= '0;
               rx_state <= R_CRC;
             end
@@ -248,7 +239,6 @@ module sc_port #(
               port_event[SC_UNKNOWN_APID] <= 1'b1;
             end else begin
               wr_commit <= 1'b1;
-              wr_header <= {lookup_rid, PORT, 3'b000, 14'(total + 17'd12)};
               port_event[SC_COMMITTED] <= 1'b1;
             end
           end
@@ -257,7 +247,7 @@ module sc_port #(
         default: begin
           if (rx_valid) begin
             skip_left <= skip_left - 1'b1;
-            if (skip_left == 17'd1) rx_state <= R_HUNT;
+            if (skip_left == 10'd1) rx_state <= R_HUNT;
           end
         end
       endcase
@@ -278,27 +268,49 @@ module sc_port #(
     end
   end
 
+  // Data registers without reset, loaded in the states that lead to the
+  // strobe or compare that reads them
+  always_ff @(posedge clk_ctrl) begin
+    if (rx_valid) header_shift <= header_now[39:0];
+
+    if (rx_state == R_HEADER && rx_valid && index == 10'd5) begin
+      wr_word     <= {4'b0000, header_now[47:16]};
+      word_shift  <= {8'h00, header_now[15:0]};
+      lookup_apid <= header_now[42:32];
+    end
+
+    if (rx_state == R_BODY && rx_valid) begin
+      word_shift <= {word_shift[15:0], rx_byte};
+      if (index[1:0] == 2'b11) wr_word <= {2'b00, index + 10'd1 == total, 1'b0, word_shift, rx_byte};
+    end
+
+    if (rx_state == R_DECIDE) wr_header <= {lookup_rid, PORT, 3'b000, 14'(total) + 14'd12};
+  end
+
   // APID lookup through the core's register bridge
   always_ff @(posedge clk_ctrl or posedge rst_ctrl) begin
     if (rst_ctrl) begin
       apid_read   <= 1'b0;
-      apid_addr   <= REG_APID;
       lookup_busy <= 1'b0;
       lookup_ok   <= 1'b0;
-      lookup_rid  <= '0;
     end else begin
       apid_read <= 1'b0;
       if (lookup_start) begin
         apid_read   <= 1'b1;
-        apid_addr   <= REG_APID + {5'd0, lookup_apid};
         lookup_busy <= 1'b1;
         lookup_ok   <= 1'b0;
       end else if (apid_done) begin
         lookup_busy <= 1'b0;
         lookup_ok   <= !apid_error && apid_entry[11];
-        lookup_rid  <= apid_entry[10:0];
       end
     end
+  end
+
+  // lookup_apid holds still from the strobe until the next header
+  assign apid_addr = REG_APID | {5'd0, lookup_apid};
+
+  always_ff @(posedge clk_ctrl) begin
+    if (apid_done) lookup_rid <= apid_entry[10:0];
   end
 
   // transmit
@@ -350,7 +362,6 @@ module sc_port #(
       byte_index    <= '0;
       time_left     <= 1'b0;
       payload_bytes <= '0;
-      held_word     <= '0;
       tx_crc        <= '1;
       rd_ready      <= 1'b0;
       tx_sent       <= 1'b0;
@@ -389,7 +400,6 @@ module sc_port #(
         T_FIRST: begin
           if (rd_valid && !rd_ready) begin
             rd_ready  <= 1'b1;
-            held_word <= rd_word[31:0];
             if (rd_word[33]) begin
               tx_discard <= 1'b1;
               tx_state   <= T_IDLE;
@@ -458,6 +468,10 @@ module sc_port #(
         end
       endcase
     end
+  end
+
+  always_ff @(posedge clk_ctrl) begin
+    if (tx_state == T_FIRST && rd_valid && !rd_ready) held_word <= rd_word[31:0];
   end
 
   // port state and counters in the core clock
