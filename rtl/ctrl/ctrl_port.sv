@@ -16,13 +16,15 @@ module ctrl_port (
   output logic [31:0]       rb_wdata,
   output logic              rb_write,
   output logic              rb_read,
+  output ctrl_pkg::target_t rb_target,
   input  logic [31:0]       rb_rdata,
   input  logic              rb_done,
   input  logic              rb_error,
   input  logic [5:0]        target_ready,
   input  logic              core_ready,
 
-  input  logic [12:0][10:0] reply_rid,
+  output logic [3:0]        reply_port,
+  input  logic [10:0]       reply_rid,
   input  logic              hk_enable,
   input  logic [15:0]       hk_period_ms,
   input  logic              hk_restart,
@@ -87,6 +89,8 @@ module ctrl_port (
   );
 
   // housekeeping period
+  // The period changes only together with hk_restart, which restarts the
+  // count, so an equal compare is enough.
   logic [15:0] ms_timer;
   logic [15:0] ms_count;
   logic        hk_due;
@@ -95,18 +99,18 @@ module ctrl_port (
   always_ff @(posedge clk_ctrl or posedge rst_ctrl) begin
     if (rst_ctrl) begin
       ms_timer <= '0;
-      ms_count <= '0;
+      ms_count <= 16'd1;
       hk_due   <= 1'b0;
     end else begin
       if (hk_taken) hk_due <= 1'b0;
       if (!hk_enable || hk_period_ms == 0 || hk_restart) begin
         ms_timer <= '0;
-        ms_count <= '0;
+        ms_count <= 16'd1;
         hk_due   <= 1'b0;
       end else if (ms_timer == 16'(CYCLES_PER_MS - 1)) begin
         ms_timer <= '0;
-        if (ms_count >= hk_period_ms - 1'b1) begin
-          ms_count <= '0;
+        if (ms_count == hk_period_ms) begin
+          ms_count <= 16'd1;
           hk_due   <= 1'b1;
         end else begin
           ms_count <= ms_count + 1'b1;
@@ -117,8 +121,10 @@ module ctrl_port (
     end
   end
 
-  // result memory, in LUT RAM to spare a block
-  (* ram_style = "distributed" *) logic [31:0] result_mem [256];
+  // result memory
+  // A block RAM, because as LUT RAM its read multiplexer alone took about 460
+  // LUTs. Copying reads one word ahead, and writes never meet a copy.
+  (* ram_style = "block", no_rw_check *) logic [31:0] result_mem [256];
   logic        result_write;
   logic [7:0]  result_index;
   logic [31:0] result_word;
@@ -127,9 +133,8 @@ module ctrl_port (
 
   always_ff @(posedge clk_ctrl) begin
     if (result_write) result_mem[result_index] <= result_word;
+    copy_word <= result_mem[copy_index];
   end
-
-  assign copy_word = result_mem[copy_index];
 
   // decoder
   typedef enum logic [4:0] {
@@ -141,7 +146,7 @@ module ctrl_port (
   state_t      state;
   logic        housekeeping;
   logic [3:0]  source;
-  logic [11:0] words_left;
+  logic [7:0]  words_left;
   logic [2:0]  skip_left;
   logic        seen_eop;
   logic [8:0]  used;
@@ -182,19 +187,17 @@ module ctrl_port (
   assign from_self     = rd_word[20:17] == PORT;
   assign payload_words = (rd_word[13:0] < 14'd12) ? '0 : 12'((rd_word[13:0] - 14'd12) >> 2);
   assign rd_ready      = pop;
+  assign reply_port    = (source <= PORT) ? source : 4'd0;
 
   always_ff @(posedge clk_ctrl or posedge rst_ctrl) begin
     if (rst_ctrl) begin
       state          <= S_IDLE;
       housekeeping   <= 1'b0;
-      source         <= '0;
       words_left     <= '0;
       skip_left      <= '0;
       seen_eop       <= 1'b0;
       used           <= '0;
       slot           <= '0;
-      command        <= '0;
-      count          <= '0;
       access_index   <= '0;
       bad_address    <= 1'b0;
       in_reset       <= 1'b0;
@@ -208,21 +211,16 @@ module ctrl_port (
       reset_write    <= 1'b0;
       sequence_count <= '0;
       hk_count       <= '0;
-      packet_rid     <= '0;
       port_event     <= '0;
       hk_taken       <= 1'b0;
       result_write   <= 1'b0;
       result_index   <= '0;
       result_word    <= '0;
       copy_index     <= '0;
-      rb_addr        <= '0;
-      rb_wdata       <= '0;
       rb_write       <= 1'b0;
       rb_read        <= 1'b0;
       wr_valid       <= 1'b0;
-      wr_word        <= '0;
       wr_commit      <= 1'b0;
-      wr_header      <= '0;
     end else begin
       pop          <= 1'b0;
       port_event   <= '0;
@@ -258,9 +256,9 @@ module ctrl_port (
               state <= S_DRAIN;
             end else begin
               executing  <= 1'b1;
-              source     <= rd_word[20:17];
               skip_left  <= 3'd4;
-              words_left <= (payload_words < 12'd2) ? '0 : payload_words - 12'd2;
+              // a telecommand is at most 1,024 bytes, so at most 251 words follow the prefix
+              words_left <= (payload_words < 12'd2) ? '0 : 8'(payload_words - 12'd2);
               state      <= S_SKIP;
             end
           end
@@ -283,8 +281,6 @@ module ctrl_port (
           end else if (rd_valid && !pop) begin
             pop          <= 1'b1;
             words_left   <= words_left - 1'b1;
-            command      <= rd_word[31:0];
-            count        <= command_count[7:0];
             access_index <= '0;
             bad_address  <= 1'b0;
             in_reset     <= 1'b0;
@@ -298,7 +294,7 @@ module ctrl_port (
               result_index <= used[7:0];
               result_word  <= {STATUS_BAD_COMMAND, rd_word[27:0]};
               used         <= (used < RESULT_WORDS) ? used + 1'b1 : used;
-            end else if (opcode == OP_WRITE && words_left - 12'd1 < command_count) begin
+            end else if (opcode == OP_WRITE && 12'(words_left) - 12'd1 < command_count) begin
               stop         <= 1'b1;
               nonzero      <= 1'b1;
               result_write <= used < RESULT_WORDS;
@@ -361,8 +357,6 @@ module ctrl_port (
           end else if (rd_valid && !pop) begin
             pop         <= 1'b1;
             words_left  <= words_left - 1'b1;
-            rb_addr     <= check_sum[15:0];
-            rb_wdata    <= rd_word[31:0];
             rb_write    <= 1'b1;
             reset_write <= check_sum[15:0] == REG_DOMAIN_RESET && rd_word[0];
             state       <= S_WRITE_WAIT;
@@ -387,7 +381,6 @@ module ctrl_port (
         end
 
         S_READ: begin
-          rb_addr <= check_sum[15:0];
           rb_read <= 1'b1;
           state   <= S_READ_WAIT;
         end
@@ -460,7 +453,6 @@ module ctrl_port (
         end
 
         S_HK_READ: begin
-          rb_addr <= REG_COUNTERS + {8'd0, access_index};
           rb_read <= 1'b1;
           state   <= S_HK_WAIT;
         end
@@ -480,14 +472,10 @@ module ctrl_port (
 
         // prefix and results into the ingress buffer
         S_COPY_START: begin
-          packet_rid  <= housekeeping ? hk_rid : reply_rid[(source <= PORT) ? source : 4'd0];
           copy_index  <= '0;
           prefix_done <= 1'b0;
           if (wr_ready && {1'b0, wr_free_words} >= {2'b00, used} + 11'd2) begin
             wr_valid <= 1'b1;
-            wr_word  <= {4'b0000, 5'b00000,
-                         housekeeping ? hk_rid : reply_rid[(source <= PORT) ? source : 4'd0],
-                         2'b11, sequence_count};
             state    <= S_COPY;
           end else begin
             port_event[CP_NO_ROOM] <= 1'b1;
@@ -495,24 +483,20 @@ module ctrl_port (
           end
         end
 
-        // The data length field of the prefix is the payload length less 7,
-        // that is 8 + 4 x results - 7.
+        // copy_index runs one word ahead of the word written
         S_COPY: begin
-          wr_valid <= 1'b1;
+          wr_valid   <= 1'b1;
+          copy_index <= copy_index + 1'b1;
           if (!prefix_done) begin
             prefix_done <= 1'b1;
-            wr_word     <= {2'b00, used == 0, 1'b0, 16'({used, 2'b00} + 11'd1), 16'h0000};
             if (used == 0) state <= S_COMMIT;
           end else begin
-            copy_index <= copy_index + 1'b1;
-            wr_word    <= {2'b00, {1'b0, copy_index} == used - 1'b1, 1'b0, copy_word};
-            if ({1'b0, copy_index} == used - 1'b1) state <= S_COMMIT;
+            if ({1'b0, copy_index} == used) state <= S_COMMIT;
           end
         end
 
         S_COMMIT: begin
           wr_commit      <= 1'b1;
-          wr_header      <= {packet_rid, PORT, 3'b000, 14'({used, 2'b00} + 11'd20)};
           sequence_count <= sequence_count + 1'b1;
           port_event[CP_COMMITTED] <= 1'b1;
           if (housekeeping) port_event[CP_HK_SENT] <= 1'b1;
@@ -532,6 +516,51 @@ module ctrl_port (
         port_event   <= '0;
       end
     end
+  end
+
+  // Data registers without reset. Each is loaded in the states that lead to
+  // the strobe that reads it, so a value is never used before it is written.
+  always_ff @(posedge clk_ctrl) begin
+    case (state)
+      S_IDLE: source <= rd_word[20:17];
+
+      S_COMMAND: begin
+        command <= rd_word[31:0];
+        count   <= command_count[7:0];
+      end
+
+      S_WRITE: begin
+        rb_addr   <= check_sum[15:0];
+        rb_target <= check_target;
+        rb_wdata  <= rd_word[31:0];
+      end
+
+      S_READ: begin
+        rb_addr   <= check_sum[15:0];
+        rb_target <= check_target;
+      end
+
+      S_HK_READ: begin
+        rb_addr   <= REG_COUNTERS + {8'd0, access_index};
+        rb_target <= TARGET_CORE;
+      end
+
+      S_COPY_START: begin
+        packet_rid <= housekeeping ? hk_rid : reply_rid;
+        wr_word    <= {4'b0000, 5'b00000, housekeeping ? hk_rid : reply_rid, 2'b11, sequence_count};
+      end
+
+      // The data length field of the prefix is the payload length less 7,
+      // that is 8 + 4 x results - 7.
+      S_COPY: begin
+        if (!prefix_done) wr_word <= {2'b00, used == 0, 1'b0, 16'({used, 2'b00} + 11'd1), 16'h0000};
+        else              wr_word <= {2'b00, {1'b0, copy_index} == used, 1'b0, copy_word};
+      end
+
+      S_COMMIT: wr_header <= {packet_rid, PORT, 3'b000, 14'({used, 2'b00} + 11'd20)};
+
+      default: ;
+    endcase
   end
 
   // port state and counters in the core clock

@@ -125,8 +125,6 @@ module ctrl_unit (
   reset_copy lwl_reset (.clk(clk_lw_l), .rst_in(rst_lw_l), .rst(lwl_rst));
   reset_copy lwr_reset (.clk(clk_lw_r), .rst_in(rst_lw_r), .rst(lwr_rst));
 
-  assign rb_target = target_of(rb_addr, rb_write);
-
   always_comb begin
     target_ready                    = '0;
     target_ready[TARGET_LOCAL]      = 1'b1;
@@ -197,9 +195,11 @@ module ctrl_unit (
   logic [4:0]        disc_in_ctrl;
   logic              time_load;
   logic [31:0]       time_load_value;
-  logic [31:0]       time_seconds, time_ticks, time_load_seconds;
+  logic [31:0]       time_seconds, time_load_seconds;
+  logic [25:0]       time_ticks;
   logic              time_load_armed, pps_level, pps_present;
-  logic [12:0][10:0] reply_rid;
+  logic [3:0]        reply_port;
+  logic [10:0]       reply_rid;
   logic [1:0]        sc_enable;
   logic [1:0][15:0]  baud_divider;
   logic              hk_enable, hk_restart;
@@ -218,7 +218,7 @@ module ctrl_unit (
     .port_up(port_up_ctrl), .disc_in(disc_in_ctrl), .disc_out,
     .time_load, .time_load_value, .time_seconds, .time_ticks, .time_load_seconds, .time_load_armed,
     .pps_level, .pps_present,
-    .reply_rid, .sc_enable, .baud_divider, .hk_enable, .hk_period_ms, .hk_restart, .hk_rid
+    .reply_port, .reply_rid, .sc_enable, .baud_divider, .hk_enable, .hk_period_ms, .hk_restart, .hk_rid
   );
 
   // mission time
@@ -298,9 +298,9 @@ module ctrl_unit (
   // control port
   ctrl_port control (
     .clk_ctrl, .rst_ctrl(ctrl_rst[CTRL_PORT]),
-    .rb_addr, .rb_wdata, .rb_write, .rb_read, .rb_rdata, .rb_done, .rb_error, .target_ready, .core_ready,
-    .reply_rid, .hk_enable, .hk_period_ms, .hk_restart, .hk_rid,
-    .hk_seconds(time_seconds), .hk_ticks(time_ticks),
+    .rb_addr, .rb_wdata, .rb_write, .rb_read, .rb_target, .rb_rdata, .rb_done, .rb_error, .target_ready,
+    .core_ready, .reply_port, .reply_rid, .hk_enable, .hk_period_ms, .hk_restart, .hk_rid,
+    .hk_seconds(time_seconds), .hk_ticks({6'd0, time_ticks}),
     .hk_status({7'd0, pps_present, 3'd0, disc_in_ctrl, 3'd0, port_up_ctrl}),
     .clk_core, .rst_core(core_rst[CORE_PORT]),
     .ib_rd_en(ib_rd_en[2]), .ib_rd_addr(ib_rd_addr[2]), .ib_rd_word(ib_rd_word[2]),

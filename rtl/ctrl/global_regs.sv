@@ -19,13 +19,14 @@ module global_regs (
   output logic              time_load,
   output logic [31:0]       time_load_value,
   input  logic [31:0]       time_seconds,
-  input  logic [31:0]       time_ticks,
+  input  logic [25:0]       time_ticks,
   input  logic [31:0]       time_load_seconds,
   input  logic              time_load_armed,
   input  logic              pps_level,
   input  logic              pps_present,
 
-  output logic [12:0][10:0] reply_rid,
+  input  logic [3:0]        reply_port,
+  output logic [10:0]       reply_rid,
   output logic [1:0]        sc_enable,
   output logic [1:0][15:0]  baud_divider,
   output logic              hk_enable,
@@ -59,13 +60,14 @@ module global_regs (
   end
 
   // accesses
-  logic [31:0] ticks_latched;
+  logic [25:0] ticks_latched;
   logic [31:0] scratch;
   logic        sc_index;
   logic        in_sc;
   logic        in_ctrl;
   logic        in_reply;
   logic [3:0]  reply_index;
+  logic [10:0] reply_read;
 
   assign in_sc       = reg_addr >= REG_SC0_SETTINGS && reg_addr < REG_CTRL_SETTINGS;
   assign in_ctrl     = reg_addr >= REG_CTRL_SETTINGS && reg_addr < REG_CTRL_SETTINGS + 16'h0040;
@@ -73,19 +75,40 @@ module global_regs (
   assign in_reply    = reg_addr >= REG_REPLY_RID && reg_addr < REG_REPLY_RID + 16'd13;
   assign reply_index = reg_addr[3:0];
 
+  // reply routing IDs
+  // They sit in LUT RAM with a written flag each, and an entry not written
+  // since reset reads as its reset value, because LUT RAM has no reset.
+  logic [10:0] reply_mem [16];
+  logic [15:0] reply_written;
+
+  function automatic logic [10:0] reply_default(input logic [3:0] port);
+    case (port)
+      4'd10:   return DEFAULT_REPLY_SC0;
+      4'd11:   return DEFAULT_REPLY_SC1;
+      default: return '0;
+    endcase
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (reg_write && in_reply) reply_mem[reply_index] <= reg_wdata[10:0];
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)                        reply_written <= '0;
+    else if (reg_write && in_reply) reply_written[reply_index] <= 1'b1;
+  end
+
+  assign reply_read = reply_written[reply_index] ? reply_mem[reply_index] : reply_default(reply_index);
+  assign reply_rid  = reply_written[reply_port] ? reply_mem[reply_port] : reply_default(reply_port);
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      reg_rdata       <= '0;
       reg_done        <= 1'b0;
       soft_reset_req  <= '0;
       disc_out        <= '0;
       time_load       <= 1'b0;
-      time_load_value <= '0;
       ticks_latched   <= '0;
       scratch         <= '0;
-      reply_rid       <= '0;
-      reply_rid[10]   <= DEFAULT_REPLY_SC0;
-      reply_rid[11]   <= DEFAULT_REPLY_SC1;
       sc_enable       <= '1;
       baud_divider    <= {2{DEFAULT_BAUD_DIVIDER}};
       hk_enable       <= 1'b1;
@@ -93,7 +116,6 @@ module global_regs (
       hk_restart      <= 1'b0;
       hk_rid          <= DEFAULT_HK_RID;
     end else begin
-      reg_rdata      <= '0;
       reg_done       <= reg_write || reg_read;
       soft_reset_req <= '0;
       time_load      <= 1'b0;
@@ -103,14 +125,10 @@ module global_regs (
         case (reg_addr)
           REG_DOMAIN_RESET: soft_reset_req <= reg_wdata[3:0];
           REG_DISCRETE_OUT: disc_out <= reg_wdata[4:0];
-          REG_SECONDS_LOAD: begin
-            time_load       <= 1'b1;
-            time_load_value <= reg_wdata;
-          end
+          REG_SECONDS_LOAD: time_load <= 1'b1;
           REG_SCRATCH:      scratch <= reg_wdata;
           default: ;
         endcase
-        if (in_reply) reply_rid[reply_index] <= reg_wdata[10:0];
         if (in_sc && reg_addr[5:0] == SC_CONTROL)      sc_enable[sc_index] <= reg_wdata[0];
         if (in_sc && reg_addr[5:0] == SC_BAUD_DIVIDER) baud_divider[sc_index] <= reg_wdata[15:0];
         if (in_ctrl && reg_addr[5:0] == HK_CONTROL)    hk_enable <= reg_wdata[0];
@@ -121,31 +139,39 @@ module global_regs (
         if (in_ctrl && reg_addr[5:0] == HK_RID)        hk_rid <= reg_wdata[10:0];
       end
 
-      if (reg_read) begin
-        case (reg_addr)
-          REG_ID:            reg_rdata <= ID_VALUE;
-          REG_VERSION:       reg_rdata <= VERSION_VALUE;
-          REG_DOMAIN_RESET:  reg_rdata <= {28'd0, reset_pending};
-          REG_PORT_UP:       reg_rdata <= {19'd0, port_up};
-          REG_DISCRETE_IN:   reg_rdata <= {23'd0, pps_level, 3'd0, disc_in};
-          REG_DISCRETE_OUT:  reg_rdata <= {27'd0, disc_out};
-          REG_TIME_SECONDS: begin
-            reg_rdata     <= time_seconds;
-            ticks_latched <= time_ticks;
-          end
-          REG_TIME_TICKS:    reg_rdata <= ticks_latched;
-          REG_SECONDS_LOAD:  reg_rdata <= time_load_seconds;
-          REG_TIME_STATUS:   reg_rdata <= {30'd0, time_load_armed, pps_present};
-          REG_SCRATCH:       reg_rdata <= scratch;
-          default: ;
-        endcase
-        if (in_reply) reg_rdata <= {21'd0, reply_rid[reply_index]};
-        if (in_sc && reg_addr[5:0] == SC_CONTROL)      reg_rdata <= {31'd0, sc_enable[sc_index]};
-        if (in_sc && reg_addr[5:0] == SC_BAUD_DIVIDER) reg_rdata <= {16'd0, baud_divider[sc_index]};
-        if (in_ctrl && reg_addr[5:0] == HK_CONTROL)    reg_rdata <= {31'd0, hk_enable};
-        if (in_ctrl && reg_addr[5:0] == HK_PERIOD)     reg_rdata <= {16'd0, hk_period_ms};
-        if (in_ctrl && reg_addr[5:0] == HK_RID)        reg_rdata <= {21'd0, hk_rid};
-      end
+      if (reg_read && reg_addr == REG_TIME_SECONDS) ticks_latched <= time_ticks;
+    end
+  end
+
+  // the load value goes with the time_load pulse
+  always_ff @(posedge clk) begin
+    if (reg_write && reg_addr == REG_SECONDS_LOAD) time_load_value <= reg_wdata;
+  end
+
+  // Read data is zero outside its done cycle, as a synchronous clear.
+  always_ff @(posedge clk) begin
+    reg_rdata <= '0;
+    if (reg_read) begin
+      case (reg_addr)
+        REG_ID:            reg_rdata <= ID_VALUE;
+        REG_VERSION:       reg_rdata <= VERSION_VALUE;
+        REG_DOMAIN_RESET:  reg_rdata <= {28'd0, reset_pending};
+        REG_PORT_UP:       reg_rdata <= {19'd0, port_up};
+        REG_DISCRETE_IN:   reg_rdata <= {23'd0, pps_level, 3'd0, disc_in};
+        REG_DISCRETE_OUT:  reg_rdata <= {27'd0, disc_out};
+        REG_TIME_SECONDS:  reg_rdata <= time_seconds;
+        REG_TIME_TICKS:    reg_rdata <= {6'd0, ticks_latched};
+        REG_SECONDS_LOAD:  reg_rdata <= time_load_seconds;
+        REG_TIME_STATUS:   reg_rdata <= {30'd0, time_load_armed, pps_present};
+        REG_SCRATCH:       reg_rdata <= scratch;
+        default: ;
+      endcase
+      if (in_reply) reg_rdata <= {21'd0, reply_read};
+      if (in_sc && reg_addr[5:0] == SC_CONTROL)      reg_rdata <= {31'd0, sc_enable[sc_index]};
+      if (in_sc && reg_addr[5:0] == SC_BAUD_DIVIDER) reg_rdata <= {16'd0, baud_divider[sc_index]};
+      if (in_ctrl && reg_addr[5:0] == HK_CONTROL)    reg_rdata <= {31'd0, hk_enable};
+      if (in_ctrl && reg_addr[5:0] == HK_PERIOD)     reg_rdata <= {16'd0, hk_period_ms};
+      if (in_ctrl && reg_addr[5:0] == HK_RID)        reg_rdata <= {21'd0, hk_rid};
     end
   end
 

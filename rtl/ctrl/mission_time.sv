@@ -15,7 +15,7 @@ module mission_time (
   input  logic        load,
   input  logic [31:0] load_value,
   output logic [31:0] seconds,
-  output logic [31:0] ticks,
+  output logic [25:0] ticks,
   output logic [31:0] load_seconds,
   output logic        load_armed,
   output logic        pps_level,
@@ -25,9 +25,8 @@ module mission_time (
   output logic [63:0] mission_time_core
 );
 
-  localparam logic [31:0] LAST_TICK   = 32'd49_999_999;
-  localparam logic [31:0] HALF_SECOND = 32'd25_000_000;
-  localparam logic [26:0] PPS_LOST    = 27'd75_000_000;
+  localparam logic [25:0] LAST_TICK = 26'd49_999_999;
+  localparam logic [25:0] HALF_TICK = 26'd24_999_999;
 
   // PPS edge
   logic pps_sync;
@@ -39,7 +38,12 @@ module mission_time (
   assign pps_edge = pps_sync && !pps_last;
 
   // time
-  logic [26:0] since_pps;
+  // The ticks never pass 49,999,999, so 26 bits hold them. second_half is
+  // set exactly while the ticks are 25,000,000 or above. PPS is lost 1.5 s
+  // after its last edge, which is when the ticks reach the half second after
+  // wrapping once by themselves.
+  logic        second_half;
+  logic        wrapped;
   logic        second_starts;
   logic [31:0] seconds_next;
 
@@ -48,8 +52,8 @@ module mission_time (
 
   always_comb begin
     seconds_next = seconds;
-    if (load_armed)                                     seconds_next = load_seconds;
-    else if (!pps_edge || ticks >= HALF_SECOND)         seconds_next = seconds + 1'b1;
+    if (load_armed)                    seconds_next = load_seconds;
+    else if (!pps_edge || second_half) seconds_next = seconds + 1'b1;
   end
 
   always_ff @(posedge clk_ctrl or posedge rst_ctrl) begin
@@ -57,18 +61,21 @@ module mission_time (
       pps_last     <= 1'b0;
       seconds      <= '0;
       ticks        <= '0;
+      second_half  <= 1'b0;
       load_seconds <= '0;
       load_armed   <= 1'b0;
       pps_present  <= 1'b0;
-      since_pps    <= '0;
+      wrapped      <= 1'b0;
     end else begin
       pps_last <= pps_sync;
 
       if (second_starts) begin
-        ticks   <= '0;
-        seconds <= seconds_next;
+        ticks       <= '0;
+        second_half <= 1'b0;
+        seconds     <= seconds_next;
       end else begin
         ticks <= ticks + 1'b1;
+        if (ticks == HALF_TICK) second_half <= 1'b1;
       end
 
       if (load) begin
@@ -80,11 +87,10 @@ module mission_time (
 
       if (pps_edge) begin
         pps_present <= 1'b1;
-        since_pps   <= '0;
-      end else if (since_pps == PPS_LOST) begin
-        pps_present <= 1'b0;
+        wrapped     <= 1'b0;
       end else begin
-        since_pps <= since_pps + 1'b1;
+        if (ticks == LAST_TICK) wrapped <= 1'b1;
+        if (wrapped && second_half) pps_present <= 1'b0;
       end
     end
   end
@@ -95,7 +101,7 @@ module mission_time (
     .src_clk  (clk_ctrl),
     .src_hold (1'b0),
     .src_flush(1'b0),
-    .src_value({seconds, ticks}),
+    .src_value({seconds, 6'd0, ticks}),
     .dst_clk  (clk_core),
     .dst_flush(1'b0),
     .dst_value(mission_time_core)

@@ -924,11 +924,14 @@ module tb_ctrl_unit;
     check(seconds == 1000, "an early PPS keeps the seconds");
 
     // without PPS the ticks wrap at 50,000,000
-    force dut.clock.ticks = 32'd49_999_990;
+    force dut.clock.ticks       = 26'd49_999_990;
+    force dut.clock.second_half = 1'b1;
     @(negedge clk_ctrl);
     release dut.clock.ticks;
+    release dut.clock.second_half;
     repeat (20) @(negedge clk_ctrl);
-    check(dut.clock.seconds == 1001 && dut.clock.ticks < 20, "ticks wrap into the next second");
+    check(dut.clock.seconds == 1001 && dut.clock.ticks < 20,
+          $sformatf("ticks wrap into the next second (%0d s, %0d ticks)", dut.clock.seconds, dut.clock.ticks));
   endtask
 
   // housekeeping packets
