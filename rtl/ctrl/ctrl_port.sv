@@ -176,7 +176,9 @@ module ctrl_port (
   logic        check_bad;
   logic [9:0]  need;
   logic        from_self;
-  logic [11:0] payload_words;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [14:0] command_bytes;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   assign opcode        = rd_word[31:28];
   assign command_count = rd_word[27:16];
@@ -185,7 +187,7 @@ module ctrl_port (
   assign check_bad     = check_sum[16] || check_target == TARGET_NONE;
   assign need          = (!bad_address && !in_reset && command[31:28] == OP_READ) ? 10'd1 + {2'b00, count} : 10'd1;
   assign from_self     = rd_word[20:17] == PORT;
-  assign payload_words = (rd_word[13:0] < 14'd12) ? '0 : 12'((rd_word[13:0] - 14'd12) >> 2);
+  assign command_bytes = {1'b0, rd_word[13:0]} - 15'd20;
   assign rd_ready      = pop;
   assign reply_port    = (source <= PORT) ? source : 4'd0;
 
@@ -257,8 +259,9 @@ module ctrl_port (
             end else begin
               executing  <= 1'b1;
               skip_left  <= 3'd4;
-              // a telecommand is at most 1,024 bytes, so at most 251 words follow the prefix
-              words_left <= (payload_words < 12'd2) ? '0 : 8'(payload_words - 12'd2);
+              // Commands start after the 12-byte header and the 8-byte prefix. A
+              // telecommand is at most 1,024 bytes, so at most 251 words follow.
+              words_left <= command_bytes[14] ? '0 : command_bytes[9:2];
               state      <= S_SKIP;
             end
           end
@@ -294,7 +297,7 @@ module ctrl_port (
               result_index <= used[7:0];
               result_word  <= {STATUS_BAD_COMMAND, rd_word[27:0]};
               used         <= (used < RESULT_WORDS) ? used + 1'b1 : used;
-            end else if (opcode == OP_WRITE && 12'(words_left) - 12'd1 < command_count) begin
+            end else if (opcode == OP_WRITE && 12'(words_left) <= command_count) begin
               stop         <= 1'b1;
               nonzero      <= 1'b1;
               result_write <= used < RESULT_WORDS;
@@ -312,7 +315,7 @@ module ctrl_port (
           if (check_bad) bad_address <= 1'b1;
           else if (!target_ready[check_target]) in_reset <= 1'b1;
           access_index <= access_index + 1'b1;
-          if (check_bad || access_index == count - 1'b1) begin
+          if (check_bad || access_index + 1'b1 == count) begin
             access_index <= '0;
             state        <= S_DECIDE;
           end
@@ -345,7 +348,7 @@ module ctrl_port (
             pop          <= 1'b1;
             words_left   <= words_left - 1'b1;
             access_index <= access_index + 1'b1;
-            if (access_index == count - 1'b1) state <= S_RESULT;
+            if (access_index + 1'b1 == count) state <= S_RESULT;
           end
         end
 
@@ -374,7 +377,7 @@ module ctrl_port (
               port_event[CP_EXECUTED] <= 1'b1;
               if (nonzero) port_event[CP_NONZERO_STATUS] <= 1'b1;
               state <= S_ABORT;
-            end else if (access_index == count - 1'b1) begin
+            end else if (access_index + 1'b1 == count) begin
               state <= S_RESULT;
             end
           end
@@ -393,7 +396,7 @@ module ctrl_port (
             result_word  <= rb_error ? '0 : rb_rdata;
             used         <= used + 1'b1;
             access_index <= access_index + 1'b1;
-            if (access_index == count - 1'b1) state <= S_RESULT;
+            if (access_index + 1'b1 == count) state <= S_RESULT;
             else                              state <= S_READ;
           end
         end

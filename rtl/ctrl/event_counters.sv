@@ -154,7 +154,7 @@ module event_counters (
 
   logic        reg_in_range;
 
-  assign reg_in_range = reg_addr[15:8] == REG_COUNTERS[15:8] && reg_addr[7:0] < 8'(COUNT);
+  assign reg_in_range = reg_addr[15:8] == REG_COUNTERS[15:8] && reg_addr[7:4] < 4'(COUNT / 16);
   assign s3_sum       = {s3_count, 1'b1} + {24'd0, taken_count, taken_event};
 
   // data stages, without reset

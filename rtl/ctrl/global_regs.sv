@@ -69,10 +69,12 @@ module global_regs (
   logic [3:0]  reply_index;
   logic [10:0] reply_read;
 
-  assign in_sc       = reg_addr >= REG_SC0_SETTINGS && reg_addr < REG_CTRL_SETTINGS;
-  assign in_ctrl     = reg_addr >= REG_CTRL_SETTINGS && reg_addr < REG_CTRL_SETTINGS + 16'h0040;
+  // ranges decoded from bit fields: 0x0680 to 0x06FF, 0x0700 to 0x073F and
+  // 0x0010 to 0x001C
+  assign in_sc       = reg_addr[15:7] == REG_SC0_SETTINGS[15:7];
+  assign in_ctrl     = reg_addr[15:6] == REG_CTRL_SETTINGS[15:6];
   assign sc_index    = reg_addr[6];
-  assign in_reply    = reg_addr >= REG_REPLY_RID && reg_addr < REG_REPLY_RID + 16'd13;
+  assign in_reply    = reg_addr[15:4] == REG_REPLY_RID[15:4] && reg_addr[3:0] <= 4'd12;
   assign reply_index = reg_addr[3:0];
 
   // reply routing IDs

@@ -65,9 +65,9 @@ module route_tables (
   logic        in_mac;
 
   assign reg_strobe = reg_write || reg_read;
-  assign in_route   = reg_addr >= REG_ROUTE && reg_addr < REG_APID;
-  assign in_apid    = reg_addr >= REG_APID && reg_addr < REG_DEST_MAC;
-  assign in_mac     = reg_addr >= REG_DEST_MAC && reg_addr < REG_DEST_MAC + 16'h0040;
+  assign in_route   = reg_addr[15:11] == REG_ROUTE[15:11];
+  assign in_apid    = reg_addr[15:11] == REG_APID[15:11];
+  assign in_mac     = reg_addr[15:6] == REG_DEST_MAC[15:6];
 
   // route table port B requests
   logic        route_reg_pending;

@@ -193,7 +193,7 @@ module sc_port #(
               end else if (header_total[1:0] != 2'b00) begin
                 port_event[SC_HEADER_ERROR] <= 1'b1;
                 rx_state <= R_HUNT;
-              end else if (!wr_ready || {7'd0, wr_free_words} < (header_total >> 2)) begin
+              end else if (!wr_ready || wr_free_words < 10'(header_total >> 2)) begin
                 port_event[SC_NO_ROOM] <= 1'b1;
                 skip_left <= 10'(header_total - 17'd4);
                 rx_state  <= R_SKIP;
@@ -322,7 +322,7 @@ module sc_port #(
   logic [1:0]  byte_index;
   logic [1:0]  last_byte;
   logic        time_left;
-  logic [13:0] payload_bytes;
+  logic [14:0] data_length;
   logic [31:0] held_word;
   logic [15:0] tx_crc;
   logic        tx_take;
@@ -361,7 +361,7 @@ module sc_port #(
       tx_state      <= T_IDLE;
       byte_index    <= '0;
       time_left     <= 1'b0;
-      payload_bytes <= '0;
+      data_length   <= '0;
       tx_crc        <= '1;
       rd_ready      <= 1'b0;
       tx_sent       <= 1'b0;
@@ -376,7 +376,7 @@ module sc_port #(
           if (rd_valid && !rd_ready) begin
             rd_ready <= 1'b1;
             if (rd_word[32] && !rd_word[33]) begin
-              payload_bytes <= rd_word[13:0] - 14'd12;
+              data_length   <= {1'b0, rd_word[13:0]} - 15'd19;
               time_left     <= 1'b1;
               tx_state      <= T_TIME;
             end
@@ -414,7 +414,7 @@ module sc_port #(
           if (rd_valid && !rd_ready) begin
             byte_index <= '0;
             tx_crc     <= 16'hFFFF;
-            if (enable && payload_bytes >= 14'd7 && {2'b00, payload_bytes} - 16'd7 == rd_word[31:16]) begin
+            if (enable && !data_length[14] && {2'b00, data_length[13:0]} == rd_word[31:16]) begin
               tx_state <= T_SYNC;
             end else begin
               tx_discard <= 1'b1;
