@@ -42,8 +42,9 @@ xcheck:
 	grep -q '^PASS' $(BUILD)/xcheck.log
 
 # Each bench must fail on its planted fault: pending counts that wrap after 127 events,
-# the table write bypass removed, a bridge that drops a strobe arriving
-# while the last access drains, and a UART line without its reset value.
+# the table write bypass removed, a MAC register read that does not wait for a
+# lookup, a bridge that drops a strobe arriving while the last access drains,
+# and a UART line without its reset value.
 MUTANT_DIR := $(BUILD)/mutants
 
 .PHONY: mutants
@@ -63,6 +64,13 @@ mutants:
 	  $(CTRL)/ctrl_pkg.sv $(MUTANT_DIR)/route_tables.sv tb_route_tables.sv > $(MUTANT_DIR)/tables.build.log 2>&1
 	$(MUTANT_DIR)/tables/Vtb_route_tables > $(MUTANT_DIR)/tables.log
 	grep -q '^FAIL tb_route_tables' $(MUTANT_DIR)/tables.log
+	sed -e 's/  assign mac_read_now = mac_read_pending \&\& !mac_lookup;/  assign mac_read_now = mac_read_pending;/' \
+	    $(CTRL)/route_tables.sv > $(MUTANT_DIR)/route_tables_mac.sv
+	! cmp -s $(CTRL)/route_tables.sv $(MUTANT_DIR)/route_tables_mac.sv
+	$(VERILATOR) $(VFLAGS) --top-module tb_route_tables -Mdir $(MUTANT_DIR)/tables_mac \
+	  $(CTRL)/ctrl_pkg.sv $(MUTANT_DIR)/route_tables_mac.sv tb_route_tables.sv > $(MUTANT_DIR)/tables_mac.build.log 2>&1
+	$(MUTANT_DIR)/tables_mac/Vtb_route_tables > $(MUTANT_DIR)/tables_mac.log
+	grep -q '^FAIL tb_route_tables' $(MUTANT_DIR)/tables_mac.log
 	sed -e 's/if ((s_write || s_read) \&\& src_state != S_IDLE) begin/if (1'"'"'b0) begin/' \
 	    $(CTRL)/reg_cdc.sv > $(MUTANT_DIR)/reg_cdc.sv
 	! cmp -s $(CTRL)/reg_cdc.sv $(MUTANT_DIR)/reg_cdc.sv
