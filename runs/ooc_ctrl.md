@@ -44,30 +44,30 @@ On 0238ee5 every clock meets its aim on all four seeds. clk_core has 3.5% to 9% 
 
 ## Size cut of the unit
 
-The whole design filled 91% of the LUT cells, so the unit was gone through for logic that the specification does not need. The figures below are the synthesis of `make ooc-ctrl` alone (Yosys 0.69, `synth_ecp5 -nowidelut`) and nextpnr's count after packing, before on 8b77278 and after on fb3d607.
+The whole design filled 91% of the LUT cells, so the unit was gone through for logic that the specification does not need. The figures below are the synthesis of `make ooc-ctrl` alone (Yosys 0.69, `synth_ecp5 -nowidelut`) and nextpnr's count after packing, before on 8b77278 and after on 858eeb6.
 
 | Tree | LUT4 | CCU2C | LUT RAM | Flip-flops | DP16KD | LUT4 after packing (seed 1) |
 |---|---|---|---|---|---|---|
 | 8b77278 | 7,679 | 1,772 | 203 | 7,730 | 11 | 12,441 |
-| fb3d607 | 6,841 | 770 | 57 | 7,516 | 12 | 8,723 |
+| 858eeb6 | 6,831 | 720 | 57 | 7,518 | 12 | 8,613 |
 
-Each CCU2C takes two LUT positions, so the unit needs about 2,840 LUT positions and 146 LUT RAMs fewer, for one more block RAM. Per block, from a synthesis that keeps the hierarchy (LUT4 + CCU2C, before and after):
+Each CCU2C takes two LUT positions, so the unit needs about 2,950 LUT positions and 146 LUT RAMs fewer, for one more block RAM. Per block, from a synthesis that keeps the hierarchy (LUT4 + CCU2C, before and after):
 
 | Block | Before | After | Change |
 |---|---|---|---|
-| Counters | 1,908 + 853 | 2,314 + 21 | 208 pending counts as 8-bit LFSRs, snapshot picked by the visit ring |
-| Control port | 1,180 + 166, 128 LUT RAMs | 566 + 116, 1 DP16KD | result memory in a block RAM, address decode from bit fields |
+| Counters | 1,908 + 853 | 2,322 + 21 | 208 pending counts as 8-bit LFSRs, snapshot picked by the visit ring |
+| Control port | 1,180 + 166, 128 LUT RAMs | 552 + 106, 1 DP16KD | result memory in a block RAM, address decode from bit fields, length and count compares without subtracts |
 | Register bridges (six) | 125 + 11 each | 44 + 11 each | no second set of queue registers, read data cleared without a LUT |
-| Global registers | 410 + 21 | 355 + 21, 6 LUT RAMs | reply routing IDs in LUT RAM with a written flag each |
-| Tables | 407 + 7, 48 LUT RAMs | 383 + 7, 24 LUT RAMs | one read port on the destination MAC table |
+| Global registers | 410 + 21 | 338 + 0, 6 LUT RAMs | reply routing IDs in LUT RAM with a written flag each, ranges from bit fields |
+| Tables | 407 + 7, 48 LUT RAMs | 389 + 0, 24 LUT RAMs | one read port on the destination MAC table, ranges from bit fields |
 | Mission time | 117 + 59 | 81 + 29 | 26-bit ticks, half-second flag instead of a compare and the 27-bit PPS timer |
-| Spacecraft-computer port (each) | 436 + 107 | 434 + 76 | 10-bit lengths, 11-bit gap count, bit timer counted down |
+| Spacecraft-computer port (each) | 436 + 107 | 429 + 68 | 10-bit lengths, 11-bit gap count, bit timer counted down, length check from one subtract |
 
 The counters were the largest part. Each pending count was a binary 8-bit counter of four carry cells, and the snapshot was a 16-way multiplexer per port. A pending count is now an LFSR (XNOR of taps 8, 6, 5 and 4, 255 states from zero), which costs three LUTs (feedback, enable and clear) and no carry cell. The count of the visited counter is taken through an AND-OR with the one-hot visit ring, so only the visited port's group is nonzero and the second step is an OR. A 256-entry table in LUTs (about 320 LUT4) turns the one count per cycle back into binary, in a pipeline stage of its own, so the RAM word is written three cycles after the visit instead of two and a register read answers one core cycle later. The visit cycle and so the read and clear semantics are unchanged, and the counter bench passes unchanged. With the table in a block RAM the counters would save another 300 LUT4s, which we did not do because it would take a 191st block.
 
 The control port's result memory (256 x 32) was LUT RAM to spare a block, and its read multiplexer alone took about 460 LUT4s. It is now a block RAM, read one word ahead while the reply is copied, so the router uses 190 block RAMs. That is the total of the specification's budget, in which the counters were given two blocks and use one.
 
-Every output of a bridge on its target side now comes from a flip-flop of the target clock. The address and data used to be the source domain's held registers, so their paths into the Ethernet CAM, the link registers and the core tables were crossings that no clock constrained. They are now loaded on the target side in the cycle that raises the strobe. The largest routed delay from clk_ctrl into clk_core was 5.90 ns on 8b77278 (seed 1, the core bridge's held address into the table decode) and is 2.59 ns on fb3d607 (seed 2), and every such path now ends at a flip-flop's data input.
+Every output of a bridge on its target side now comes from a flip-flop of the target clock. The address and data used to be the source domain's held registers, so their paths into the Ethernet CAM, the link registers and the core tables were crossings that no clock constrained. They are now loaded on the target side in the cycle that raises the strobe. The largest routed delay from clk_ctrl into clk_core was 5.90 ns on 8b77278 (seed 1, the core bridge's held address into the table decode) and is 2.76 ns on 858eeb6 (seed 1), into a synchronizer.
 
 Registers that are never read before they are written after a reset lost their reset: the counters' pipeline and operands, the tables' operand and read registers, the bridges' held access and read data, and the data registers of the control and spacecraft-computer ports. Read data registers that are zero outside their done cycle now clear synchronously, which maps onto the flip-flop's own clear instead of a LUT.
 
@@ -75,21 +75,22 @@ Registers that are never read before they are written after a reset lost their r
 |---|---|---|---|---|
 | 8b77278 | 1 | 102.9 | 131.2 | 339.7 to 389.0 |
 | fb3d607 | 1 to 4 | 110.4, 110.7, 115.1, 118.9 | 135.0, 134.0, 138.1, 126.9 | 280.3 to 412.0 |
+| 858eeb6 | 1 to 4 | 115.4, 112.1, 111.7, 112.2 | 133.9, 126.5, 128.1, 135.8 | 236.6 to 421.6 |
 
 ```
-seed 4: Info: Max frequency for clock 'clk_core': 126.94 MHz (PASS at 120.00 MHz)
-seed 1: Info: Max frequency for clock 'clk_ctrl': 110.42 MHz (PASS at 66.70 MHz)
-seed 2: Info: Max delay posedge clk_ctrl -> posedge clk_core: 2.59 ns
-Info:     Total LUT4s:      8723/83640    10%
+seed 2: Info: Max frequency for clock 'clk_core': 126.45 MHz (PASS at 120.00 MHz)
+seed 3: Info: Max frequency for clock 'clk_ctrl': 111.74 MHz (PASS at 66.70 MHz)
+seed 1: Info: Max delay posedge clk_ctrl -> posedge clk_core: 2.76 ns
+Info:     Total LUT4s:      8613/83640    10%
 ```
 
-Every clock meets its aim on all four seeds. The worst clk_core path on every seed is still inside the one-block egress buffers' free-space count (2.5 ns logic and 4.8 to 5.4 ns routing), which this section did not touch.
+Every clock meets its aim on all four seeds of both trees. The worst clk_core path on every seed is still inside the one-block egress buffers' free-space count (2.4 to 2.7 ns logic and 4.8 to 5.4 ns routing), which this section did not touch.
 
 ### Checks and what was not checked
 
-- `make tb-ci` on fb3d607 passed 20 tests, and tb_r5_reset_core failed as its listed miss. The unit benches (`make ctrl-unit`) pass, with their planted faults caught. The counter fault is now pending counts that wrap after 127 events. The tables bench now also reads the MAC table over the register bus while the four MAC lookups run, and 250 of those reads waited for a lookup.
+- `make tb-ci` on fb3d607 and on 858eeb6 passed 20 tests, and tb_r5_reset_core failed as its listed miss. The unit benches (`make ctrl-unit`) pass, with their planted faults caught. The counter fault is now pending counts that wrap after 127 events. The tables bench now also reads the MAC table over the register bus while the four MAC lookups run, 250 of those reads wait for a lookup, and a planted fault in that wait is caught.
 - The mission time was run in lockstep against the previous version in a bench kept outside the repository, because it needs the old module. With both versions' constants cut by 1,000 it ran 187 million cycles and 3,000 PPS edges, at gaps of up to 3.2 of the shortened seconds, with random seconds loads. Seconds, ticks, load state and PPS presence agreed in every cycle, and the bench failed on a planted fault. The full-size constants were not run this way.
-- `make top-four-state` on fb3d607 passes: 66 signal groups stay known for 40 us after the release. The board links do not come up in it, as before these changes.
-- The new address decode was compared with the previous one for all 65,536 addresses, read and write.
+- `make top-four-state` on fb3d607 and on 858eeb6 passes: 66 signal groups stay known for 40 us after the release. The board links do not come up in it, as before these changes.
+- The new address decode was compared with the previous one for all 65,536 addresses, read and write, and the range decodes of the global registers, tables and counters likewise, each check failing on a planted difference.
 - A bench forces the ticks near the wrap. Because the half-second flag is now separate state, it is forced with them.
 - Hold time was not checked, and the whole design was not placed with these changes.
