@@ -1077,9 +1077,10 @@ Control ingress       1       512       two maximum replies
 Control egress        1       512       two maximum telecommands
 ====================  ======  ========  ======================================
 
-With the route and APID tables (two blocks each), the counters (two) and the
-control buffers the router uses 190 of the 208 block RAMs, which is 91%:
-4 x 28 + 6 x 11 + 2 x 2 + 4 + 2 + 2 = 190.
+With the route and APID tables (two blocks each), the counters (one), the
+control port's result memory (one) and the control buffers the router uses
+190 of the 208 block RAMs, which is 91%:
+4 x 28 + 6 x 11 + 2 x 2 + 4 + 1 + 1 + 2 = 190.
 
 In the worst alignment of the rate tests, all four Ethernet ports send a
 jumbo to the same link at the same time. The link carries them one after

@@ -128,7 +128,7 @@ def ram_plan():
     control = ["control.control.ingress", "control.control.egress", "control.g_sc[0].port.ingress",
                "control.g_sc[0].port.egress", "control.g_sc[1].port.ingress", "control.g_sc[1].port.egress"]
     names = [c + ".g_block[0].ram.memory.0.0" for c in control] + [
-        "control.counters.count_mem.0.0", "control.tables.apid_mem.0.0", "control.tables.apid_mem.0.1",
+        "control.control.result_mem.0.0", "control.counters.count_mem.0.0", "control.tables.apid_mem.0.0", "control.tables.apid_mem.0.1",
         "control.tables.route_mem.0.0", "control.tables.route_mem.0.1"]
     for i, name in enumerate(names):
         plan.append((82, 22 + i, name) if i < 8 else (70, 30 + i - 8, name))
