@@ -134,7 +134,7 @@ The failing core endpoints fell from 13,947 to 1,146. What is left in clk_core i
 
 ## Block RAM floorplan, and routing the placements of runs 6 and 7
 
-In run 6 a buffer's blocks were spread over whatever RAM sites were left, and its logic followed them: the read side of Ethernet egress buffer 3 ran from X3 to X92. `flow/floorplan.py` now binds every block RAM to a site before placement (`FLOORPLAN_RAMS=1`, on by default in `make pnr` and `make pnr-place`). The four RAM rows (Y 22, 46, 70 and 82) hold 52 sites each. Each Ethernet port takes a band of 13 columns over rows 22 and 46 (ingress blocks 0 to 20 and the egress buffer) and two sites of row 70 (ingress blocks 21 and 22). Links 0 to 2 take rows 70 and 82 at the left edge, links 3 to 5 the same at the right, and the control unit's twelve blocks row 82 and row 70 between them. The script stops the run when a RAM of the plan is missing from the netlist; on a link port netlist it stopped with `floorplan: no block RAM named g_eth[0].port.ingress.g_block[0].ram.memory.0.0`.
+In run 6 a buffer's blocks were spread over whatever RAM sites were left, and its logic followed them: the read side of Ethernet egress buffer 3 ran from X3 to X92. `flow/floorplan.py` now binds every block RAM to a site before placement (`FLOORPLAN_RAMS=1`, on by default in `make pnr` and `make pnr-place`). The four RAM rows (Y 22, 46, 70 and 82) hold 52 sites each. Each Ethernet port takes a band of 13 columns over rows 22 and 46 (ingress blocks 0 to 20 and the egress buffer) and two sites of row 70 (ingress blocks 21 and 22). Links 0 to 2 take rows 70 and 82 at the left edge, links 3 to 5 the same at the right, and the control unit's blocks (eleven in run 7, twelve since the control port's result memory moved into a block RAM) rows 82 and 70 between them. The script stops the run when a RAM of the plan is missing from the netlist; on a link port netlist it stopped with `floorplan: no block RAM named g_eth[0].port.ingress.g_block[0].ram.memory.0.0`.
 
 Run 7 placed the netlist of run 6 with this plan on seed 1 (`make pnr-place`). The placer's wirelength fell from 716,386 to 596,307 and its timing cost from 8,462 to 4,133 at the same iteration of the refinement:
 
