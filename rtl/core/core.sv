@@ -73,27 +73,55 @@ module core
     end
   end
 
-  // header lookup, one request per cycle in turn
-  logic [NP-1:0]                 lk_want;
-  logic [NP-1:0][RID_BITS-1:0]   lk_want_rid;
-  logic [NP-1:0]                 lk_take;
-  logic [3:0]                    lk_last;
-  logic [NP-1:0]                 lk_owner [LK_LATENCY+1];
+  // Header lookup, one request per cycle in turn. The requests and routing
+  // IDs are registered here before the round robin, and the engines see the
+  // pick from lk_owner[0], so the wires between the engines and the lookup
+  // carry no logic. An engine drops its request the cycle after it sees the
+  // take, so a picked request is masked for the two cycles it still shows.
+  // That needs lk_owner[1], and an engine must be waiting for the answer
+  // when it comes, so LK_LATENCY must be at least 1.
+  logic [NP-1:0]               lk_want;
+  logic [NP-1:0][RID_BITS-1:0] lk_want_rid;
+  logic [NP-1:0]               lk_want_q;
+  logic [NP-1:0]               lk_open;
+  logic [NP-1:0][RID_BITS-1:0] lk_rid_q;
+  logic [NP-1:0]               lk_pick;
+  logic [NP-1:0]               lk_take;
+  logic [RID_BITS-1:0]         lk_pick_rid;
+  logic [3:0]                  lk_last;
+  logic [NP-1:0]               lk_owner [LK_LATENCY+1];
 
-  assign lk_take = round_robin(lk_want, lk_last);
+  if (LK_LATENCY < 1) begin : g_lookup_check
+    $error("core: the lookup needs LK_LATENCY of at least 1");
+  end
+
+  assign lk_open = lk_want_q & ~lk_owner[0] & ~lk_owner[1];
+  assign lk_pick = round_robin(lk_open, lk_last);
+  assign lk_take = lk_owner[0];
+
+  always_comb begin
+    lk_pick_rid = '0;
+    for (int p = 0; p < NP; p++) lk_pick_rid = lk_pick_rid | (lk_pick[p] ? lk_rid_q[p] : '0);
+  end
+
+  always_ff @(posedge clk_core) lk_rid_q <= lk_want_rid;
 
   always_ff @(posedge clk_core or posedge rst_lookup) begin
     if (rst_lookup) begin
-      lk_req  <= 1'b0;
-      lk_rid  <= '0;
-      lk_last <= '0;
+      lk_want_q <= '0;
+      lk_req    <= 1'b0;
+      lk_rid    <= '0;
+      lk_last   <= '0;
       for (int i = 0; i <= LK_LATENCY; i++) lk_owner[i] <= '0;
     end else begin
-      lk_req      <= |lk_want;
-      lk_rid      <= lk_want_rid[index_of(lk_take)];
-      lk_owner[0] <= lk_take;
+      lk_want_q   <= lk_want;
+      lk_req      <= |lk_open;
+      lk_owner[0] <= lk_pick;
       for (int i = 1; i <= LK_LATENCY; i++) lk_owner[i] <= lk_owner[i-1];
-      if (|lk_want) lk_last <= index_of(lk_take);
+      if (|lk_open) begin
+        lk_rid  <= lk_pick_rid;
+        lk_last <= index_of(lk_pick);
+      end
     end
   end
 

@@ -292,6 +292,7 @@ module source_engine
   mask_t          w_oversize;
   mask_t          w_at_resume;
   logic           w_looked;
+  logic           looking;
 
   // read return pipeline
   typedef struct packed {
@@ -644,7 +645,7 @@ module source_engine
   assign pushing      = insert ? insert_mask : '0;
   assign insert_mask  = d_mask;
 
-  assign lk_want     = w_state == W_LOOKUP;
+  assign lk_want     = looking;
   assign lk_want_rid = w_rid;
 
   // the control bits of a buffer word are rebuilt, and the full mask at the
@@ -720,6 +721,7 @@ module source_engine
       w_oversize     <= '0;
       w_at_resume    <= '0;
       w_looked       <= 1'b0;
+      looking        <= 1'b0;
       c_can          <= 1'b0;
       c_changed      <= 1'b0;
       c_nonzero      <= 1'b0;
@@ -944,11 +946,15 @@ module source_engine
           for (int d = 0; d < NQ; d++) w_at_resume[d] <= blocked[d] && resume[d] == w_x;
         end
 
+        // The lookup is asked for as soon as the header word is in, since
+        // the request and the take each pass a register at the lookup. A
+        // rescan looks up only a packet that may be filed.
         W_WAIT: begin
           if (out.valid && out.header) begin
             w_rid   <= rd_word[31:21];
             w_len   <= rd_word[13:0];
             w_state <= W_HEADER;
+            looking <= !w_rescan || |(blocked & (reached | w_at_resume) & ~stalled);
           end
         end
 
@@ -961,12 +967,15 @@ module source_engine
           w_route    <= '0;
           w_oversize <= '0;
           if (w_rescan) reached <= reached | w_at_resume;
-          if (!w_rescan || |(blocked & (reached | w_at_resume) & ~stalled)) w_state <= W_LOOKUP;
-          else                                                               w_state <= W_CHECK;
+          if (looking) w_state <= W_LOOKUP;
+          else         w_state <= W_CHECK;
         end
 
         W_LOOKUP: begin
-          if (lk_take) w_state <= W_LKWAIT;
+          if (lk_take) begin
+            w_state <= W_LKWAIT;
+            looking <= 1'b0;
+          end
         end
 
         W_LKWAIT: begin
@@ -1051,6 +1060,7 @@ module source_engine
         sel_valid   <= 1'b0;
         offer_valid <= 1'b0;
         w_state     <= W_IDLE;
+        looking     <= 1'b0;
         if (flush_wait != 3'd7) flush_wait <= flush_wait + 3'd1;
         if (flush_wait == 3'd7 && !grant_cycle && !any_active) begin
           for (int d = 0; d < NQ; d++) q_count[d] <= '0;

@@ -95,8 +95,16 @@ module source_engine_lite
   logic       live;
   logic       flushing;
   logic [2:0] flush_wait;
+  ptr_t       commit_q;
 
   assign live = core_ready && !flushing;
+
+  // The commit pointer only grows, so a copy a cycle old is safe to start a
+  // read from, and it keeps the buffer's pointer off the walker's compare.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) commit_q <= '0;
+    else     commit_q <= commit_ptr;
+  end
 
   // walker
   typedef enum logic [2:0] {W_IDLE, W_READ, W_WAIT, W_HEADER, W_LOOKUP, W_LKWAIT, W_DECIDE, W_OFFER} walk_t;
@@ -227,6 +235,24 @@ module source_engine_lite
     end
   end
 
+  // Header fields, the stamp and the transfer's copy of them have no reset,
+  // because each is read only after it has been loaded.
+  always_ff @(posedge clk) begin
+    if (w_state == W_WAIT && out.valid && out.header) begin
+      w_rid <= rd_word[31:21];
+      w_len <= rd_word[13:0];
+    end
+    if (w_state == W_DECIDE) begin
+      w_seconds <= time_seconds;
+      w_ticks   <= time_ticks;
+    end
+    if (grant) begin
+      slot_count   <= w_len[1:0];
+      slot_seconds <= w_seconds;
+      slot_ticks   <= w_ticks;
+    end
+  end
+
   // ageing of the offered multicast
   logic                           aging;
   logic                           aged;
@@ -248,8 +274,6 @@ module source_engine_lite
       w_state      <= W_IDLE;
       w_x          <= '0;
       w_next       <= '0;
-      w_rid        <= '0;
-      w_len        <= '0;
       w_words      <= '0;
       w_bad        <= 1'b0;
       w_fits_eth   <= 1'b0;
@@ -259,17 +283,12 @@ module source_engine_lite
       w_multi      <= 1'b0;
       looking      <= 1'b0;
       granted      <= 1'b0;
-      w_seconds    <= '0;
-      w_ticks      <= '0;
       slot_active  <= 1'b0;
       slot_mask    <= '0;
       slot_tag     <= '0;
       slot_ptr     <= '0;
       slot_rem     <= '0;
       slot_kind    <= '0;
-      slot_count   <= '0;
-      slot_seconds <= '0;
-      slot_ticks   <= '0;
       aging        <= 1'b0;
       aged         <= 1'b0;
       age          <= '0;
@@ -282,16 +301,17 @@ module source_engine_lite
       // walker
       case (w_state)
         W_IDLE:
-          if (live && w_x != commit_ptr) w_state <= W_READ;
+          if (live && w_x != commit_q) w_state <= W_READ;
 
         W_READ:
           w_state <= W_WAIT;
 
+        // The lookup is asked for as soon as the header word is in, since
+        // the request and the take each pass a register at the lookup.
         W_WAIT:
           if (out.valid && out.header) begin
-            w_rid   <= rd_word[31:21];
-            w_len   <= rd_word[13:0];
             w_state <= W_HEADER;
+            looking <= 1'b1;
           end
 
         W_HEADER: begin
@@ -300,7 +320,6 @@ module source_engine_lite
           w_fits_eth <= 32'(w_len) <= MAX_PKT_ETH;
           w_fits_sc  <= 32'(w_len) <= MAX_PKT_SC;
           w_state    <= W_LOOKUP;
-          looking    <= 1'b1;
         end
 
         W_LOOKUP:
@@ -327,9 +346,7 @@ module source_engine_lite
             w_x     <= w_next;
             w_state <= W_IDLE;
           end else begin
-            w_seconds <= time_seconds;
-            w_ticks   <= time_ticks;
-            w_state   <= W_OFFER;
+            w_state <= W_OFFER;
           end
         end
 
@@ -348,8 +365,8 @@ module source_engine_lite
       if (grant) begin
         w_x     <= w_next;
         looking <= 1'b0;
-        if (live && w_next != commit_ptr) w_state <= W_READ;
-        else                              w_state <= W_IDLE;
+        if (live && w_next != commit_q) w_state <= W_READ;
+        else                            w_state <= W_IDLE;
       end
 
       // Grant counts are taken a cycle late from the transfer's mask, which
@@ -371,9 +388,6 @@ module source_engine_lite
         slot_ptr     <= w_x;
         slot_rem     <= w_words;
         slot_kind    <= 2'd0;
-        slot_count   <= w_len[1:0];
-        slot_seconds <= w_seconds;
-        slot_ticks   <= w_ticks;
       end else if (issue) begin
         slot_ptr <= step(slot_ptr);
         slot_rem <= slot_rem - 1'b1;
