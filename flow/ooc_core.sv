@@ -79,6 +79,7 @@ module ooc_crossbar
 (
   input  logic                                clk,
   input  logic                                rst,
+  input  logic                                rst_egress,
   input  logic [NUM_PORTS-1:0]                src_valid,
   input  logic [NUM_PORTS-1:0][WORD_BITS-1:0] src_word,
   input  logic [NUM_PORTS-1:0][TAG_BITS-1:0]  src_tag,
@@ -87,6 +88,7 @@ module ooc_crossbar
   input  logic [TAG_BITS-1:0]                 load_tag,
   output logic [NUM_PORTS-1:0]                dst_valid,
   output logic [NUM_PORTS-1:0][WORD_BITS-1:0] dst_word,
+  output logic [NUM_PORTS-1:0]                dst_taken,
   output logic [NUM_PORTS-1:0]                dst_end
 );
 
@@ -106,10 +108,10 @@ module ooc_crossbar
   end
 
   crossbar unit (
-    .clk(clk), .rst(rst),
+    .clk(clk), .rst(rst), .rst_egress(rst_egress),
     .src_valid(r_src_valid), .src_word(r_src_word), .src_tag(r_src_tag),
     .load(r_load), .load_source(r_load_source), .load_tag(r_load_tag),
-    .dst_valid(dst_valid), .dst_word(dst_word), .dst_end(dst_end)
+    .dst_valid(dst_valid), .dst_word(dst_word), .dst_taken(dst_taken), .dst_end(dst_end)
   );
 
 endmodule

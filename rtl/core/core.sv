@@ -47,17 +47,19 @@ module core
   logic unused_inputs;
   assign unused_inputs = &{1'b0, lk_entry[ROUTE_BITS-1:NP], mission_time_core[31:26]};
 
-  // Local reset copies for the lookup, the scheduler, the crossbar and each
-  // engine, so no reset net spans the core. Every copy releases in the same
-  // cycle.
+  // Local reset copies for the lookup, the scheduler, the crossbar, the
+  // crossbar's egress strobes and each engine, so no reset net spans the
+  // core. Every copy releases in the same cycle.
   logic          rst_lookup;
   logic          rst_sched;
   logic          rst_xbar;
+  logic          rst_egress;
   logic [NP-1:0] rst_engine;
 
   reset_copy lookup_reset (.clk(clk_core), .rst_in(rst_core), .rst(rst_lookup));
   reset_copy sched_reset  (.clk(clk_core), .rst_in(rst_core), .rst(rst_sched));
   reset_copy xbar_reset   (.clk(clk_core), .rst_in(rst_core), .rst(rst_xbar));
+  reset_copy egress_reset (.clk(clk_core), .rst_in(rst_core), .rst(rst_egress));
 
   // destination state for the scheduler, registered at the core
   logic [NP-1:0]                   dest_up;
@@ -242,6 +244,7 @@ module core
   logic [NP-1:0]         xb_load;
   logic [3:0]            xb_source;
   logic [TAG_BITS-1:0]   xb_tag;
+  logic [NP-1:0]         dst_taken;
   logic [NP-1:0]         dst_end;
 
   scheduler sched (
@@ -249,7 +252,7 @@ module core
     .req_valid(req_valid), .req_mask(req_mask), .req_words(req_words),
     .req_entry(req_entry),
     .aged_valid(aged_valid), .aged_mask(aged_mask),
-    .dest_up(dest_up), .dest_free(dest_free), .dest_release(dst_end), .dest_word(eb_xb_valid),
+    .dest_up(dest_up), .dest_free(dest_free), .dest_release(dst_end), .dest_word(dst_taken),
     .grant(grant), .grant_entry(grant_entry), .grant_mask(grant_mask), .grant_any(grant_any),
     .xb_load(xb_load), .xb_source(xb_source), .xb_tag(xb_tag),
     .busy(busy)
@@ -267,23 +270,22 @@ module core
   logic [TAG_BITS-1:0] xb_tag_q;
 
   always_ff @(posedge clk_core or posedge rst_xbar) begin
-    if (rst_xbar) begin
-      xb_load_q   <= '0;
-      xb_source_q <= '0;
-      xb_tag_q    <= '0;
-    end else begin
-      xb_load_q   <= xb_load;
-      xb_source_q <= xb_source;
-      xb_tag_q    <= xb_tag;
-    end
+    if (rst_xbar) xb_load_q <= '0;
+    else          xb_load_q <= xb_load;
+  end
+
+  // read only with xb_load_q
+  always_ff @(posedge clk_core) begin
+    xb_source_q <= xb_source;
+    xb_tag_q    <= xb_tag;
   end
 
   // crossbar
   crossbar xbar (
-    .clk(clk_core), .rst(rst_xbar),
+    .clk(clk_core), .rst(rst_xbar), .rst_egress(rst_egress),
     .src_valid(src_valid), .src_word(src_word), .src_tag(src_tag),
     .load(xb_load_q), .load_source(xb_source_q), .load_tag(xb_tag_q),
-    .dst_valid(eb_xb_valid), .dst_word(eb_xb_word), .dst_end(dst_end)
+    .dst_valid(eb_xb_valid), .dst_word(eb_xb_word), .dst_taken(dst_taken), .dst_end(dst_end)
   );
 
 endmodule

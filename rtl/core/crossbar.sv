@@ -1,13 +1,17 @@
 // Crossbar of 13 ports by 36-bit words with the transfer tag. A word is
 // registered at its source, after each destination's multiplexer and at the
 // destination, where only words from the granted source with the granted
-// tag are taken. A source marks an idle cycle with tag 15.
+// tag are taken. A source marks an idle cycle with tag 15. The destination
+// registers that leave the core drive nothing else, and the scheduler takes
+// its own copies of the word and end strobes.
 module crossbar
   import rtr_pkg::*;
   import core_pkg::*;
 (
   input  logic                                 clk,
   input  logic                                 rst,
+  // a reset copy of their own for the egress strobes
+  input  logic                                 rst_egress,
 
   input  logic [NUM_PORTS-1:0]                 src_valid,
   input  logic [NUM_PORTS-1:0][WORD_BITS-1:0]  src_word,
@@ -18,8 +22,12 @@ module crossbar
   input  logic [3:0]                           load_source,
   input  logic [TAG_BITS-1:0]                  load_tag,
 
+  // to the egress buffers
   output logic [NUM_PORTS-1:0]                 dst_valid,
   output logic [NUM_PORTS-1:0][WORD_BITS-1:0]  dst_word,
+
+  // to the scheduler
+  output logic [NUM_PORTS-1:0]                 dst_taken,
   output logic [NUM_PORTS-1:0]                 dst_end
 );
 
@@ -29,16 +37,14 @@ module crossbar
 
   typedef logic [NP-1:0] vec_t;
 
-  // source stage
+  // Source stage. Words and tags need no reset, because a multiplexer
+  // picks nothing until its first set-up, which comes after the first
+  // cycle, and each stage below is written every cycle.
   logic [NP-1:0][XW-1:0] src_q;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      for (int s = 0; s < NP; s++) src_q[s] <= {IDLE, {WORD_BITS{1'b0}}};
-    end else begin
-      for (int s = 0; s < NP; s++)
-        src_q[s] <= {src_valid[s] ? src_tag[s] : IDLE, src_word[s]};
-    end
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < NP; s++)
+      src_q[s] <= {src_valid[s] ? src_tag[s] : IDLE, src_word[s]};
   end
 
   // destination set-up
@@ -69,33 +75,41 @@ module crossbar
       if (rst) begin
         select[d]       <= '0;
         select_index[d] <= '0;
-        want_tag[d]     <= '0;
         active[d]       <= 1'b0;
-        mux_q[d]        <= '0;
-        mux_from[d]     <= '0;
-        mux_any[d]      <= 1'b0;
-        dst_valid[d]    <= 1'b0;
-        dst_word[d]     <= '0;
+        dst_taken[d]    <= 1'b0;
         dst_end[d]      <= 1'b0;
       end else begin
         if (load[d]) begin
           select[d]       <= one_hot(load_source);
           select_index[d] <= load_source;
-          want_tag[d]     <= load_tag;
           active[d]       <= 1'b1;
         end else if (take[d] && mux_q[d][BIT_EOP]) begin
           active[d] <= 1'b0;
         end
 
-        mux_q[d]    <= picked;
-        mux_from[d] <= select_index[d];
-        mux_any[d]  <= |select[d];
-
-        dst_valid[d] <= take[d];
-        dst_word[d]  <= mux_q[d][WORD_BITS-1:0];
+        dst_taken[d] <= take[d];
         dst_end[d]   <= take[d] && mux_q[d][BIT_EOP];
       end
     end
+
+    // the tag is compared only while the destination is active
+    always_ff @(posedge clk) begin
+      if (load[d]) want_tag[d] <= load_tag;
+      mux_q[d]    <= picked;
+      mux_from[d] <= select_index[d];
+      mux_any[d]  <= |select[d];
+    end
+
+    // Egress copy of the strobe, which can be placed at the egress. Its own
+    // reset keeps Yosys from merging it with dst_taken, which a keep
+    // attribute does not. The word needs no reset, since every egress reads
+    // it only with the strobe.
+    always_ff @(posedge clk or posedge rst_egress) begin
+      if (rst_egress) dst_valid[d] <= 1'b0;
+      else            dst_valid[d] <= take[d];
+    end
+
+    always_ff @(posedge clk) dst_word[d] <= mux_q[d][WORD_BITS-1:0];
   end
 
 endmodule
