@@ -181,16 +181,14 @@ module core
 
     // The read request is registered here, beside the engine, so the wire to
     // the buffer starts at a flip-flop. The engine counts this cycle in
-    // IB_READ_LATENCY.
+    // IB_READ_LATENCY. The address has no reset, because the buffer ignores
+    // it while the enable is low.
     always_ff @(posedge clk_core or posedge rst_engine[p]) begin
-      if (rst_engine[p]) begin
-        rd_en_q   <= 1'b0;
-        rd_addr_q <= '0;
-      end else begin
-        rd_en_q   <= rd_en;
-        rd_addr_q <= rd_addr;
-      end
+      if (rst_engine[p]) rd_en_q <= 1'b0;
+      else               rd_en_q <= rd_en;
     end
+
+    always_ff @(posedge clk_core) rd_addr_q <= rd_addr;
 
     // per-destination queues only where the idle-link latency rule applies
     if (p < LITE_FROM) begin : g_full
