@@ -179,11 +179,13 @@ module source_engine
 
   // Destination state, time and the commit pointer pass one more register
   // here, because they come from across the core and only steer the request
-  // heuristics, the walker start and the stamps. The room check of the word
-  // issue, the wake-up of heads passed over for a busy destination and
-  // everything that reacts to a grant or a lookup take the inputs as they
-  // arrive, so the sources keep the relative timing that the scheduler's
-  // per-destination fairness depends on.
+  // heuristics, the walker start and the stamps. The port-up mask reaches
+  // nothing but these registers, and a change of it wakes the passed-over
+  // heads a cycle later, together with the offers that see the new mask.
+  // The room check of the word issue, the wake-up of heads passed over for
+  // a busy destination and everything that reacts to a grant or a lookup
+  // take the inputs as they arrive, so the sources keep the relative timing
+  // that the scheduler's per-destination fairness depends on.
   mask_t       up_q;
   mask_t       busy_q;
   mask_t       room_q;
@@ -770,7 +772,7 @@ module source_engine
       busy_q    <= dest_busy;
       room_q    <= dest_room;
       busy_seen <= dest_busy;
-      up_seen   <= dest_up;
+      up_seen   <= up_q;
       commit_q  <= commit_ptr;
       seconds_q <= time_seconds;
       ticks_q   <= time_ticks;
@@ -878,7 +880,7 @@ module source_engine
 
       // heads found waiting on a busy destination are passed over until a
       // destination frees or a port changes state
-      if (|(busy_seen & ~dest_busy) || up_seen != dest_up) not_free <= '0;
+      if (|(busy_seen & ~dest_busy) || up_seen != up_q) not_free <= '0;
       else if (offer_valid && !grant_cycle && sel_ready && !sel_free) not_free[offer_q] <= 1'b1;
 
       // ageing of one ready multicast at a time, until it is granted; a
