@@ -1,4 +1,4 @@
-# Core unit bench, out-of-context timing of the scheduler and the crossbar on four seeds side by side, and the area of an Ethernet source engine
+# Core unit bench, out-of-context timing of the scheduler and the crossbar on four seeds side by side, the area of an Ethernet source engine, and the logic depth on the core's connections
 
 CORE_UNIT_DIR   = $(BUILD)/core/unit
 CORE_UNIT_RTL   := rtl/common/rtr_pkg.sv rtl/common/reset_copy.sv rtl/core/core_pkg.sv rtl/core/source_engine.sv rtl/core/source_engine_lite.sv \
@@ -60,3 +60,24 @@ ooc-core: $(foreach u,$(OOC_CORE_UNITS),$(foreach s,$(OOC_CORE_SEEDS),$(OOC_CORE
 	    echo "$$u seed $$s: $$f"; \
 	  done; \
 	done
+
+
+# Logic depth on the core's connections, from the core synthesized with its hierarchy kept. Every
+# output leaves from a flip-flop, the egress outputs from flip-flops that drive nothing else, no
+# connection in the core's own logic between its inputs, registers and units carries more than two
+# LUTs, and the source engines take the port-up mask straight into a register and the lookup take
+# and answer through at most two LUTs.
+OOC_PATHS_DIR = $(BUILD)/core/paths
+
+.PHONY: ooc-core-paths
+
+$(OOC_PATHS_DIR)/core.json: $(CORE_UNIT_RTL)
+	mkdir -p $(OOC_PATHS_DIR)
+	yosys -q -l $(OOC_PATHS_DIR)/core.yosys.log \
+	  -p "read_slang --keep-hierarchy --top core -D SYNTHESIS $(CORE_UNIT_RTL)" \
+	  -p "hierarchy -check -top core" \
+	  -p "synth_ecp5 -nowidelut -noflatten -top core -json $@"
+
+ooc-core-paths: $(OOC_PATHS_DIR)/core.json flow/ooc_core_paths.py
+	python3 flow/ooc_core_paths.py $< --exclusive eb_xb_valid,eb_xb_word \
+	  --inputs source_engine.dest_up:0,source_engine.lk_take:2,source_engine.lk_done:2
