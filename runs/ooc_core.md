@@ -157,3 +157,63 @@ The scheduler still passes 120 MHz on every seed but lost a little on its worst 
 
 `make ooc-core-ib` times an ingress buffer alone at 23 and 9 blocks. A version with a register on each block's output and per-group copies of the request and write port reached 160.3 to 184.0 MHz on clk_core against 143.9 to 164.9 MHz for the buffer of c408a35, but it was taken out again because with it the link bench lost and misordered packets around a framing loss (`runs/pnr_full.md`), so the tree keeps the buffer of c408a35, whose read path runs from the block RAM through one LUT into a group register.
 
+
+## Connections between units after run 6
+
+Run 6 of the full place and route record placed the whole device, and four groups of its failing clk_core paths came from the core. Each left a unit through several LUTs and crossed much of the die on the way, at about 0.08 ns per tile of wire. We therefore made every connection between the core's units, and every core output, run from a flip-flop with at most two LUTs before the next flip-flop.
+
+| Run 6 paths | Worst path after placement (period 11.1 ns) | Cause |
+|---|---|---|
+| In-order engines of ports 5 to 12 | 11.5 to 16.5 ns | The lookup's round robin took every engine's request and returned `lk_take` in the same cycle, so an engine's state register reached its own state logic through the round robin left of centre and back |
+| Scheduler into the egress of Ethernet port 3 | 13.4 ns | The crossbar's `dst_valid` also counted down the scheduler's remaining words (`rem`), so it was placed beside the scheduler, far from the egress |
+| `dest_up_q` of Ethernet engine 3 into the engine | 12.3 ns | The engine compared the port-up mask as it arrived with its own earlier copy, so the core's copy drove logic in the engine and was placed near the port |
+| Crossbar word into the control port's egress | 11.8 ns | The word leaves the crossbar from a register, and 8.7 ns of the path is the egress's own logic after it |
+
+### Changes
+
+The lookup registers the thirteen requests and routing IDs (`lk_want_q`, `lk_rid_q`) before its round robin, and the engines see the pick from `lk_owner[0]`, a cycle after it is made. An engine drops its request in the cycle after it sees the take, so a picked request is masked with `lk_owner[0]` and `lk_owner[1]` for the two cycles that it still shows. To keep the cycle in which the answer arrives, both engines raise the request when the header word comes back instead of a cycle later. The request then reaches the round robin in the same cycle as before, and `lk_req`, `lk_rid` and `lk_done` keep their timing. The Ethernet engine decides at that point whether a rescan looks the packet up, from the same registers as before.
+
+The crossbar's `dst_valid` and `dst_word` go to the egress buffers and nowhere else, and the scheduler counts its remaining words from a copy of the strobe, `dst_taken`. Yosys merges two flip-flops with the same input and reset even when the block carries a keep attribute, which a trial synthesis showed, so `dst_valid` takes its own reset copy (`egress_reset`), which releases in the same cycle as the others.
+
+The Ethernet engine's port-up copy now feeds only the register `up_q`. Heads passed over for a busy destination are woken when `up_q` differs from its value a cycle earlier, one cycle later than before, and the offers that set `not_free` already use `up_q`, so a set and a clear never see different masks.
+
+The in-order engine starts header reads from a copy of the commit pointer a cycle old, as the Ethernet engine does. The pointer only grows, so this costs a cycle of latency for a packet committed in the cycle before and nothing while packets wait.
+
+Registers that are read only after they are loaded lost their reset: the read address per engine (the buffer ignores it while the enable is low), the crossbar set-up's source and tag, the crossbar's source, multiplexer and output word registers and its wanted tag, and the in-order engine's header fields, time stamp and the transfer's copy of the count and stamp. In the core synthesized with its hierarchy kept, the flip-flops with a reset fall from 15,333 of 17,010 to 12,501 of 17,350.
+
+The control port's egress still runs a carry chain straight from the incoming word (`write_now` into `free`). That logic is in the egress buffer, and registering the word as it enters the buffer would leave only a wire from the core.
+
+### Connection check
+
+`make ooc-core-paths` synthesizes the core with its hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -nowidelut -noflatten`, about 150 s) and runs `flow/ooc_core_paths.py` on it. The check fails when a core output comes from logic or from a unit output that is not a flip-flop, when `eb_xb_valid` or `eb_xb_word` shares its flip-flop with anything in the core, when a connection in the core's own logic from an input, a register or a unit to a unit carries more than two LUTs, or when a source engine puts logic between `dest_up` and a register or more than two LUTs after `lk_take` or `lk_done`.
+
+| Tree | Faults | Faults found |
+|---|---|---|
+| 8b77278, before | 201 | 171 into `lk_take` from other engines' requests (3 to 7 LUTs), 13 from an engine's request into the lookup's registers (up to 10 LUTs), 4 on the Ethernet engines' `dest_up` (5 and 6 LUTs), 13 egress strobes shared with the scheduler |
+| This change with a keep attribute instead of `egress_reset` | 13 | the egress strobes, merged with `dst_taken` |
+| This change | 0 | |
+
+The check sees the core's own logic and the named engine inputs only. Inside the units, the same netlist still has these depths from an input to the first register, each fed by a register of another unit: the scheduler's `req_mask`, `req_words` and `dest_up` 8 LUTs and `aged_valid` 8, the Ethernet engine's `grant_mask` and `grant_entry` 8, `grant` 7, `dest_room` 6 and `core_ready` 5, and the in-order engine's `dest_room` 6, `grant` 3 and `core_ready` 3. None of them failed in run 6. The lookup's own logic, from `lk_want_q` through the round robin and the routing-ID multiplexer into `lk_rid`, is 8 LUTs deep and sits in one place.
+
+### Out of context
+
+Each unit was timed as its target does, four seeds side by side, at 120 MHz. The before column is the tree of 8b77278 run the same way with the same tools.
+
+| Unit | Target | Before, seeds 1 to 4 | After, seeds 1 to 4 |
+|---|---|---|---|
+| Crossbar | `make ooc-core` | 218.34, 221.58, 225.02, 217.77 MHz | 209.60, 207.17, 204.04, 210.66 MHz |
+| Ethernet source engine | `make ooc-engine` | 130.77, 133.83, 128.45, 139.39 MHz | 145.52, 137.89, 142.51, 136.41 MHz |
+| In-order engine, link port | `make ooc-core-lite` | 182.78, 189.50, 187.86, 194.29 MHz | 187.86, 177.37, 192.34, 173.25 MHz |
+| In-order engine, spacecraft-computer port | `make ooc-core-lite` | 191.57, 194.14, 197.28, 191.57 MHz | 197.98, 182.32, 189.79, 194.63 MHz |
+
+Every seed passes 120 MHz. The crossbar lost about 5% and stays above 200 MHz, with its worst path (seed 3, 4.90 ns) in the multiplexer into `mux_q`. The worst engine path (seed 4, 7.33 ns) runs from the harness's grant mask register into a clock enable, and the worst in-order path (link, seed 4, 5.77 ns) from an event register through the transfer start into the read return pipeline. The scheduler's RTL did not change and was not run again. Alone, the Ethernet engine has 2,964 LUT4 and 1,782 flip-flops (2,981 and 1,768 before), the in-order engine with a link buffer 335 LUT4 and 351 flip-flops (345 and 337), and the crossbar in its harness 5,040 LUT4 and 2,452 flip-flops (5,079 and 2,439). The core with its hierarchy kept has 24,427 LUT4 and 17,350 flip-flops against 24,303 and 17,010, within the spread that ABC gives identical Ethernet engines (2,912 to 2,978 LUT4 before).
+
+### Bench
+
+`make core-unit` passes its 13 runs and `make core-lite-unit` its 18. Every figure they print is the same as `make core-lite-unit` gave on 8b77278, except that the in-order aged multicast starts a cycle later (2,815 against 2,814 cycles) because of the commit pointer copy, so the lookup change moved no Ethernet walker by a cycle, rescans included (58 packets skipped, longest wait 2,821 cycles, as before). The in-order engine still sends 13-byte packets every 19.0 cycles (`rate_lite`), against 21.6 cycles for such a frame on a link.
+
+`make tb-ci` on this tree gives 20 passed and the listed miss `tb_r5_reset_core`, as before, in 25.4 minutes with three jobs. `make top-four-state` passes: 66 signal groups known over 40 us after the release, one frame counted per Ethernet port, no board link up (the known issue of that run). `make lint` passes.
+
+### Unchecked
+
+No placement of the whole device was run with these changes, so their effect on the run 6 paths is argued from the netlists, not measured. The four-state run carries little core traffic in its 40 us, so the registers that lost their reset were checked there mostly through their reset state and by reading each of their consumers. The unit benches and `make tb-ci` ran on the final tree only, not on each commit. `make ooc-core-paths` is not in the CI set. The control port's egress logic is unchanged.

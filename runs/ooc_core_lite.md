@@ -74,6 +74,17 @@ Planted faults in copies of the engine, each caught by the case named:
 | empty-mask grant not counted | dest_down_lite (no-destination count 0) |
 | ageing never completes | aged_lite (multicast waited 39,898 cycles) |
 
+## Lookup, commit pointer and resets after run 6
+
+In run 6 of the full place and route record, the in-order engines of ports 5 to 12 had clk_core paths of up to 16.5 ns after placement, against the 11.1 ns period, every one through the lookup's round robin left of centre and back to the engine. The core now registers the requests before the round robin and returns the take from a register (see the scheduler and crossbar record), and the engine raises its request when the header word comes back, a cycle before it enters the lookup state, so the answer comes in the same cycle as before. The engine also starts header reads from a copy of the commit pointer a cycle old, and its header fields, time stamp and the transfer's count and stamp lost their reset, because each is read only after it is loaded.
+
+| Configuration | Target | 8b77278, seeds 1 to 4 | This change, seeds 1 to 4 |
+|---|---|---|---|
+| Link (port 4) | `make ooc-core-lite` | 182.78, 189.50, 187.86, 194.29 MHz | 187.86, 177.37, 192.34, 173.25 MHz |
+| Spacecraft computer (port 10) | `make ooc-core-lite` | 191.57, 194.14, 197.28, 191.57 MHz | 197.98, 182.32, 189.79, 194.63 MHz |
+
+Alone, the engine for a link buffer has 335 LUT4, 57 CCU2C and 351 flip-flops (345, 56 and 337 before). All 18 cases of `make core-lite-unit` pass, and `rate_lite` still gives 19.0 cycles per 13-byte packet, against 21.6 cycles for such a frame on a link. The aged case's multicast starts one cycle later (2,815 cycles) because of the commit pointer copy. In the harness every input is registered, so these runs do not see the lookup change, and no placement of the whole device was run with it.
+
 ## Unchecked
 
 No place and route of the core or of the full design was run with the in-order engines, and the full design was not synthesized with them. The top-level testbench has not run with them.
