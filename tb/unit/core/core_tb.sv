@@ -440,6 +440,17 @@ module core_tb;
                  dut.g_source[p].g_full.engine.w_len, dut.g_source[p].g_full.engine.w_route,
                  dut.g_source[p].g_full.engine.w_looked, dut.g_source[p].g_full.engine.d_mask,
                  dut.g_source[p].g_full.engine.d_insert, dut.g_source[p].g_full.engine.d_skip);
+    // the lookup's take finds the engine asking, and its answer finds it
+    // waiting, except while the buffer is in reset
+    always @(posedge clk) begin
+      if (!rst && !dut.g_source[p].g_full.engine.flushing) begin
+        if (dut.lk_take[p] && dut.g_source[p].g_full.engine.w_state != 3'd4)
+          fail($sformatf("source %0d took a lookup it was not waiting for", p));
+        if (dut.lk_owner[LK_LATENCY][p] && dut.g_source[p].g_full.engine.w_state != 3'd5)
+          fail($sformatf("source %0d missed its lookup answer", p));
+      end
+    end
+
     always @(posedge clk) begin
       if (!rst && dut.grant[p]) begin
         if (dut.grant_mask[p] != '0 &&

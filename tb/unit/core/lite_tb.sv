@@ -439,6 +439,27 @@ module lite_tb;
     end
   end
 
+  // the lookup's take finds the engine asking, and its answer finds it
+  // waiting, except while the buffer is in reset; both engines code the two
+  // states as 4 and 5
+  for (genvar p = 0; p < NP; p++) begin : g_lookup_check
+    logic [2:0] state;
+    if (p < PORT_LINK0) begin : g_full
+      assign state = dut.g_source[p].g_full.engine.w_state;
+    end else begin : g_lite
+      assign state = dut.g_source[p].g_lite.engine.w_state;
+    end
+
+    always @(posedge clk) begin
+      if (!rst && !src_flushing[p]) begin
+        if (dut.lk_take[p] && state != 3'd4)
+          fail($sformatf("source %0d took a lookup it was not waiting for", p));
+        if (dut.lk_owner[LK_LATENCY][p] && state != 3'd5)
+          fail($sformatf("source %0d missed its lookup answer", p));
+      end
+    end
+  end
+
   for (genvar p = 0; p < NP; p++) begin : g_src_check
     if (p < PORT_LINK0) begin : g_full
       always @(posedge clk) if (noage) force dut.g_source[p].g_full.engine.aged = 1'b0;

@@ -212,6 +212,8 @@ Every seed passes 120 MHz. The crossbar lost about 5% and stays above 200 MHz, w
 
 `make core-unit` passes its 13 runs and `make core-lite-unit` its 18. Every figure they print is the same as `make core-lite-unit` gave on 8b77278, except that the in-order aged multicast starts a cycle later (2,815 against 2,814 cycles) because of the commit pointer copy, so the lookup change moved no Ethernet walker by a cycle, rescans included (58 packets skipped, longest wait 2,821 cycles, as before). The in-order engine still sends 13-byte packets every 19.0 cycles (`rate_lite`), against 21.6 cycles for such a frame on a link.
 
+Both benches now also check, for every engine outside a buffer reset, that a take from the lookup finds the engine in its lookup state and that the answer finds it waiting. In a copy of the core whose lookup masks a picked request for one cycle instead of two, `rate_lite` and `random` of the in-order bench fail at once (`source 6 took a lookup it was not waiting for`, then `source 6 missed its lookup answer`). With the check in place, both benches pass again, and `random` passes on eight more seeds in each bench (`+verilator+seed+11` to `18`).
+
 `make tb-ci` on this tree gives 20 passed and the listed miss `tb_r5_reset_core`, as before, in 25.4 minutes with three jobs. `make top-four-state` passes: 66 signal groups known over 40 us after the release, one frame counted per Ethernet port, no board link up (the known issue of that run). `make lint` passes.
 
 ### Unchecked
