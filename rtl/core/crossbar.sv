@@ -3,7 +3,7 @@
 // destination, where only words from the granted source with the granted
 // tag are taken. A source marks an idle cycle with tag 15. The destination
 // registers that leave the core drive nothing else, and the scheduler takes
-// its own copies of the word and end strobes.
+// its own copies of the strobes (dst_taken, dst_end).
 module crossbar
   import rtr_pkg::*;
   import core_pkg::*;
@@ -37,9 +37,9 @@ module crossbar
 
   typedef logic [NP-1:0] vec_t;
 
-  // Source stage. Words and tags need no reset, because a multiplexer
-  // picks nothing until its first set-up, which comes after the first
-  // cycle, and each stage below is written every cycle.
+  // Source stage. Words and tags need no reset: the reset clears every
+  // select, so no multiplexer picks a source before its first set-up, and
+  // the stages below are written in every cycle.
   logic [NP-1:0][XW-1:0] src_q;
 
   always_ff @(posedge clk) begin
@@ -92,7 +92,7 @@ module crossbar
       end
     end
 
-    // the tag is compared only while the destination is active
+    // no reset, since take needs active, which the reset clears
     always_ff @(posedge clk) begin
       if (load[d]) want_tag[d] <= load_tag;
       mux_q[d]    <= picked;
