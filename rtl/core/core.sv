@@ -267,15 +267,19 @@ module core
   logic [3:0]          xb_source_q;
   logic [TAG_BITS-1:0] xb_tag_q;
 
+  // The source and tag keep their reset although they are read only with
+  // xb_load_q, because without one Yosys makes the tag's zero a synchronous
+  // reset, a control set of its own.
   always_ff @(posedge clk_core or posedge rst_xbar) begin
-    if (rst_xbar) xb_load_q <= '0;
-    else          xb_load_q <= xb_load;
-  end
-
-  // read only with xb_load_q
-  always_ff @(posedge clk_core) begin
-    xb_source_q <= xb_source;
-    xb_tag_q    <= xb_tag;
+    if (rst_xbar) begin
+      xb_load_q   <= '0;
+      xb_source_q <= '0;
+      xb_tag_q    <= '0;
+    end else begin
+      xb_load_q   <= xb_load;
+      xb_source_q <= xb_source;
+      xb_tag_q    <= xb_tag;
+    end
   end
 
   // crossbar

@@ -37,14 +37,19 @@ module crossbar
 
   typedef logic [NP-1:0] vec_t;
 
-  // Source stage. Words and tags need no reset: the reset clears every
-  // select, so no multiplexer picks a source before its first set-up, and
-  // the stages below are written in every cycle.
+  // Source stage. It keeps its reset although nothing reads it before the
+  // first set-up, because without one Yosys turns the idle tag and the
+  // engines' abort word into synchronous sets and resets, which adds a
+  // control set per source.
   logic [NP-1:0][XW-1:0] src_q;
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < NP; s++)
-      src_q[s] <= {src_valid[s] ? src_tag[s] : IDLE, src_word[s]};
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int s = 0; s < NP; s++) src_q[s] <= {IDLE, {WORD_BITS{1'b0}}};
+    end else begin
+      for (int s = 0; s < NP; s++)
+        src_q[s] <= {src_valid[s] ? src_tag[s] : IDLE, src_word[s]};
+    end
   end
 
   // destination set-up
