@@ -79,13 +79,16 @@ module core
   // IDs are registered here before the round robin, and the engines see the
   // pick from lk_owner[0], so the wires between the engines and the lookup
   // carry no logic. An engine drops its request the cycle after it sees the
-  // take, so a picked request is masked for the two cycles it still shows.
-  // That needs lk_owner[1], and an engine must be waiting for the answer
-  // when it comes, so LK_LATENCY must be at least 1.
+  // take, so a picked request is masked for the two cycles it still shows,
+  // by lk_recent, which holds the picks of the last two cycles apart from
+  // lk_owner so that the take can be placed towards the engines. An engine
+  // must be waiting for the answer when it comes, so LK_LATENCY must be at
+  // least 1.
   logic [NP-1:0]               lk_want;
   logic [NP-1:0][RID_BITS-1:0] lk_want_rid;
   logic [NP-1:0]               lk_want_q;
   logic [NP-1:0]               lk_open;
+  logic [NP-1:0]               lk_recent;
   logic [NP-1:0][RID_BITS-1:0] lk_rid_q;
   logic [NP-1:0]               lk_pick;
   logic [NP-1:0]               lk_take;
@@ -97,7 +100,7 @@ module core
     $error("core: the lookup needs LK_LATENCY of at least 1");
   end
 
-  assign lk_open = lk_want_q & ~lk_owner[0] & ~lk_owner[1];
+  assign lk_open = lk_want_q & ~lk_recent;
   assign lk_pick = round_robin(lk_open, lk_last);
   assign lk_take = lk_owner[0];
 
@@ -111,12 +114,14 @@ module core
   always_ff @(posedge clk_core or posedge rst_lookup) begin
     if (rst_lookup) begin
       lk_want_q <= '0;
+      lk_recent <= '0;
       lk_req    <= 1'b0;
       lk_rid    <= '0;
       lk_last   <= '0;
       for (int i = 0; i <= LK_LATENCY; i++) lk_owner[i] <= '0;
     end else begin
       lk_want_q   <= lk_want;
+      lk_recent   <= lk_pick | lk_owner[0];
       lk_req      <= |lk_open;
       lk_owner[0] <= lk_pick;
       for (int i = 1; i <= LK_LATENCY; i++) lk_owner[i] <= lk_owner[i-1];

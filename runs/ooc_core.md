@@ -171,7 +171,7 @@ Run 6 of the full place and route record placed the whole device, and four group
 
 ### Changes
 
-The lookup registers the thirteen requests and routing IDs (`lk_want_q`, `lk_rid_q`) before its round robin, and the engines see the pick from `lk_owner[0]`, a cycle after it is made. An engine drops its request in the cycle after it sees the take, so a picked request is masked with `lk_owner[0]` and `lk_owner[1]` for the two cycles that it still shows. To keep the cycle in which the answer arrives, both engines raise the request when the header word comes back instead of a cycle later. The request then reaches the round robin in the same cycle as before, and `lk_req`, `lk_rid` and `lk_done` keep their timing. The Ethernet engine decides at that point whether a rescan looks the packet up, from the same registers as before.
+The lookup registers the thirteen requests and routing IDs (`lk_want_q`, `lk_rid_q`) before its round robin, and the engines see the pick from `lk_owner[0]`, a cycle after it is made. An engine drops its request in the cycle after it sees the take, so a picked request is masked for the two cycles that it still shows, by a register of the last two cycles' picks (`lk_recent`) that is kept apart from `lk_owner[0]`, so that the take can be placed towards the engines. To keep the cycle in which the answer arrives, both engines raise the request when the header word comes back instead of a cycle later. The request then reaches the round robin in the same cycle as before, and `lk_req`, `lk_rid` and `lk_done` keep their timing. The Ethernet engine decides at that point whether a rescan looks the packet up, from the same registers as before.
 
 The crossbar's `dst_valid` and `dst_word` go to the egress buffers and nowhere else, and the scheduler counts its remaining words from a copy of the strobe, `dst_taken`. Yosys merges two flip-flops with the same input and reset even when the block carries a keep attribute, which a trial synthesis showed, so `dst_valid` takes its own reset copy (`egress_reset`), which releases in the same cycle as the others.
 
@@ -179,7 +179,7 @@ The Ethernet engine's port-up copy now feeds only the register `up_q`. Heads pas
 
 The in-order engine starts header reads from a copy of the commit pointer a cycle old, as the Ethernet engine does. The pointer only grows, so this costs a cycle of latency for a packet committed in the cycle before and nothing while packets wait.
 
-Registers that are read only after they are loaded lost their reset: the read address per engine (the buffer ignores it while the enable is low), the crossbar set-up's source and tag, the crossbar's source, multiplexer and output word registers and its wanted tag, and the in-order engine's header fields, time stamp and the transfer's copy of the count and stamp. In the core synthesized with its hierarchy kept, the flip-flops with a reset fall from 15,333 of 17,010 to 12,501 of 17,350.
+Registers that are read only after they are loaded lost their reset: the read address per engine (the buffer ignores it while the enable is low), the crossbar's multiplexer and output word registers and its wanted tag, and the in-order engine's header fields, time stamp and the transfer's copy of the count and stamp. The crossbar's source stage and the set-up's source and tag keep their reset. Without it, Yosys made the idle tag, the engines' abort word and the zero tag into synchronous sets and resets, 35 more control sets in the core. In the core synthesized alone and flattened, the flip-flops with a reset fall from 15,333 of 16,736 to 12,977 of 17,076, while the control sets rise from 564 to 592, mostly because registers that lost their reset share a clock enable with registers that keep one.
 
 The control port's egress still runs a carry chain straight from the incoming word (`write_now` into `free`). That logic is in the egress buffer, and registering the word as it enters the buffer would leave only a wire from the core.
 
@@ -201,12 +201,12 @@ Each unit was timed as its target does, four seeds side by side, at 120 MHz. The
 
 | Unit | Target | Before, seeds 1 to 4 | After, seeds 1 to 4 |
 |---|---|---|---|
-| Crossbar | `make ooc-core` | 218.34, 221.58, 225.02, 217.77 MHz | 209.60, 207.17, 204.04, 210.66 MHz |
+| Crossbar | `make ooc-core` | 218.34, 221.58, 225.02, 217.77 MHz | 219.83, 217.77, 219.20, 208.46 MHz |
 | Ethernet source engine | `make ooc-engine` | 130.77, 133.83, 128.45, 139.39 MHz | 145.52, 137.89, 142.51, 136.41 MHz |
 | In-order engine, link port | `make ooc-core-lite` | 182.78, 189.50, 187.86, 194.29 MHz | 187.86, 177.37, 192.34, 173.25 MHz |
 | In-order engine, spacecraft-computer port | `make ooc-core-lite` | 191.57, 194.14, 197.28, 191.57 MHz | 197.98, 182.32, 189.79, 194.63 MHz |
 
-Every seed passes 120 MHz. The crossbar lost about 5% and stays above 200 MHz, with its worst path (seed 3, 4.90 ns) in the multiplexer into `mux_q`. The worst engine path (seed 4, 7.33 ns) runs from the harness's grant mask register into a clock enable, and the worst in-order path (link, seed 4, 5.77 ns) from an event register through the transfer start into the read return pipeline. The scheduler's RTL did not change and was not run again. Alone, the Ethernet engine has 2,964 LUT4 and 1,782 flip-flops (2,981 and 1,768 before), the in-order engine with a link buffer 335 LUT4 and 351 flip-flops (345 and 337), and the crossbar in its harness 5,040 LUT4 and 2,452 flip-flops (5,079 and 2,439). The core with its hierarchy kept has 24,427 LUT4 and 17,350 flip-flops against 24,303 and 17,010, within the spread that ABC gives identical Ethernet engines (2,912 to 2,978 LUT4 before).
+Every seed passes 120 MHz. The crossbar's worst path (seed 4, 4.80 ns) is its multiplexer into `mux_q`, as before. With the source stage also without reset it had reached only 204.04 to 210.66 MHz. The worst engine path (seed 4, 7.33 ns) runs from the harness's grant mask register into a clock enable, and the worst in-order path (link, seed 4, 5.77 ns) from an event register through the transfer start into the read return pipeline. The scheduler's RTL did not change, and `make ooc-core` gives it 131.11, 127.29, 125.13 and 129.25 MHz, the figures of 3528ada. Alone, the Ethernet engine has 2,964 LUT4 and 1,782 flip-flops (2,981 and 1,768 before), the in-order engine with a link buffer 335 LUT4 and 351 flip-flops (345 and 337), and the crossbar in its harness 5,071 LUT4 and 2,452 flip-flops (5,079 and 2,439). The core synthesized alone and flattened has 24,572 LUT4 and 17,076 flip-flops against 24,337 and 16,736. Part of the 235 LUT4 is ABC's spread, since four identical Ethernet engines synthesized with the hierarchy kept come to 2,912 to 2,978 LUT4 each.
 
 ### Bench
 
@@ -215,6 +215,10 @@ Every seed passes 120 MHz. The crossbar lost about 5% and stays above 200 MHz, w
 Both benches now also check, for every engine outside a buffer reset, that a take from the lookup finds the engine in its lookup state and that the answer finds it waiting. In a copy of the core whose lookup masks a picked request for one cycle instead of two, `rate_lite` and `random` of the in-order bench fail at once (`source 6 took a lookup it was not waiting for`, then `source 6 missed its lookup answer`). With the check in place, both benches pass again, and `random` passes on eight more seeds in each bench (`+verilator+seed+11` to `18`).
 
 `make tb-ci` on this tree gives 20 passed and the listed miss `tb_r5_reset_core`, as before, in 25.4 minutes with three jobs. `make top-four-state` passes: 66 signal groups known over 40 us after the release, one frame counted per Ethernet port, no board link up (the known issue of that run). `make lint` passes.
+
+### Whole core placed alone
+
+The core was also placed alone once, which no target does (`nextpnr-ecp5 --out-of-context --freq 120 --no-route`, seed 1, then `scripts/placed_timing.py`). That placement spreads the core over much of the die, so its 58.6 MHz is no closure figure, but it shows which connections break first. The 5,902 endpoints over 8.33 ns are led by the scheduler's grant registers (`gsel`, `out_mask`, `busy`) into the Ethernet engines, up to 15.5 ns, and by paths inside the Ethernet engines, up to 13.2 ns. In the tree before `lk_recent`, the lookup's own path from `lk_owner[0]` through the round robin into `lk_rid` was 9.7 ns, because `lk_owner[0]` was placed towards the engines, which led to `lk_recent`. No failing group started at the crossbar's outputs, at `dest_up_q` or at the read address.
 
 ### Unchecked
 
