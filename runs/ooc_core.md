@@ -160,7 +160,7 @@ The scheduler still passes 120 MHz on every seed but lost a little on its worst 
 
 ## Connections between units after run 6
 
-Run 6 of the full place and route record placed the whole device, and four groups of its failing clk_core paths came from the core. Each left a unit through several LUTs and crossed much of the die on the way, at about 0.08 ns per tile of wire. We therefore made every connection between the core's units, and every core output, run from a flip-flop with at most two LUTs before the next flip-flop.
+Run 6 of the full place and route record placed the whole device, and four groups of its failing clk_core paths came from the core. Each left a unit through several LUTs and crossed much of the die on the way, at about 0.08 ns per tile of wire. We made the connections of these four groups, every core output and every connection in the core's own logic run from a flip-flop with at most two LUTs before the next flip-flop. The deeper connections that remain inside the units are listed under the connection check.
 
 | Run 6 paths | Worst path after placement (period 11.1 ns) | Cause |
 |---|---|---|
@@ -179,7 +179,7 @@ The Ethernet engine's port-up copy now feeds only the register `up_q`. Heads pas
 
 The in-order engine starts header reads from a copy of the commit pointer a cycle old, as the Ethernet engine does. The pointer only grows, so this costs a cycle of latency for a packet committed in the cycle before and nothing while packets wait.
 
-Registers that are read only after they are loaded lost their reset: the read address per engine (the buffer ignores it while the enable is low), the crossbar's multiplexer and output word registers and its wanted tag, and the in-order engine's header fields, time stamp and the transfer's copy of the count and stamp. The crossbar's source stage and the set-up's source and tag keep their reset. Without it, Yosys made the idle tag, the engines' abort word and the zero tag into synchronous sets and resets, 35 more control sets in the core. In the core synthesized alone and flattened, the flip-flops with a reset fall from 15,333 of 16,736 to 12,977 of 17,076, while the control sets rise from 564 to 592, mostly because registers that lost their reset share a clock enable with registers that keep one.
+Registers that are read only after they are loaded lost their reset: the read address per engine (the buffer ignores it while the enable is low), the crossbar's multiplexer and output word registers and its wanted tag, and the in-order engine's header fields, time stamp and the transfer's copy of the count and stamp. The crossbar's source stage and the set-up's source and tag keep their reset. Without it, Yosys made the idle tag, the engines' abort word and the zero tag into synchronous sets and resets, 35 more control sets in the core. In the core synthesized alone and flattened, the flip-flops with a reset fall from 15,333 of 16,736 to 12,990 of 17,089, while the control sets rise from 564 to 592, mostly because registers that lost their reset share a clock enable with registers that keep one.
 
 The control port's egress still runs a carry chain straight from the incoming word (`write_now` into `free`). That logic is in the egress buffer, and registering the word as it enters the buffer would leave only a wire from the core.
 
@@ -191,9 +191,9 @@ The control port's egress still runs a carry chain straight from the incoming wo
 |---|---|---|
 | 8b77278, before | 201 | 171 into `lk_take` from other engines' requests (3 to 7 LUTs), 13 from an engine's request into the lookup's registers (up to 10 LUTs), 4 on the Ethernet engines' `dest_up` (5 and 6 LUTs), 13 egress strobes shared with the scheduler |
 | This change with a keep attribute instead of `egress_reset` | 13 | the egress strobes, merged with `dst_taken` |
-| This change | 0 | |
+| This change | 0 | 6,543 connections checked |
 
-The check sees the core's own logic and the named engine inputs only. Inside the units, the same netlist still has these depths from an input to the first register, each fed by a register of another unit: the scheduler's `req_mask`, `req_words` and `dest_up` 8 LUTs and `aged_valid` 8, the Ethernet engine's `grant_mask` and `grant_entry` 8, `grant` 7, `dest_room` 6 and `core_ready` 5, and the in-order engine's `dest_room` 6, `grant` 3 and `core_ready` 3. None of them failed in run 6. The lookup's own logic, from `lk_want_q` through the round robin and the routing-ID multiplexer into `lk_rid`, is 8 LUTs deep and sits in one place.
+The check sees the core's own logic and the named engine inputs only. Inside the units, the same netlist still has these depths from an input to the first register, each fed by a register of another unit: the scheduler's `req_mask`, `req_words` and `dest_up` 8 LUTs and `aged_valid` 8, the Ethernet engine's `grant_mask` and `grant_entry` 8, `grant` 7, `dest_room` 6 and `core_ready` 5, and the in-order engine's `dest_room` 6, `grant` 3 and `core_ready` 3. None of them failed in run 6. The lookup's own logic, from its registers through the round robin and the routing-ID multiplexer into `lk_rid`, is 9 LUTs deep and sits in one place.
 
 ### Out of context
 
@@ -206,19 +206,19 @@ Each unit was timed as its target does, four seeds side by side, at 120 MHz. The
 | In-order engine, link port | `make ooc-core-lite` | 182.78, 189.50, 187.86, 194.29 MHz | 187.86, 177.37, 192.34, 173.25 MHz |
 | In-order engine, spacecraft-computer port | `make ooc-core-lite` | 191.57, 194.14, 197.28, 191.57 MHz | 197.98, 182.32, 189.79, 194.63 MHz |
 
-Every seed passes 120 MHz. The crossbar's worst path (seed 4, 4.80 ns) is its multiplexer into `mux_q`, as before. With the source stage also without reset it had reached only 204.04 to 210.66 MHz. The worst engine path (seed 4, 7.33 ns) runs from the harness's grant mask register into a clock enable, and the worst in-order path (link, seed 4, 5.77 ns) from an event register through the transfer start into the read return pipeline. The scheduler's RTL did not change, and `make ooc-core` gives it 131.11, 127.29, 125.13 and 129.25 MHz, the figures of 3528ada. Alone, the Ethernet engine has 2,964 LUT4 and 1,782 flip-flops (2,981 and 1,768 before), the in-order engine with a link buffer 335 LUT4 and 351 flip-flops (345 and 337), and the crossbar in its harness 5,071 LUT4 and 2,452 flip-flops (5,079 and 2,439). The core synthesized alone and flattened has 24,572 LUT4 and 17,076 flip-flops against 24,337 and 16,736. Part of the 235 LUT4 is ABC's spread, since four identical Ethernet engines synthesized with the hierarchy kept come to 2,912 to 2,978 LUT4 each.
+Every seed passes 120 MHz. The crossbar's worst path (seed 4, 4.80 ns) is its multiplexer into `mux_q`, as before. With the source stage also without reset it had reached only 204.04 to 210.66 MHz. The worst engine path (seed 4, 7.33 ns) runs from the harness's grant mask register into a clock enable, and the worst in-order path (link, seed 4, 5.77 ns) from an event register through the transfer start into the read return pipeline. The scheduler's RTL did not change, and `make ooc-core` gives it 131.11, 127.29, 125.13 and 129.25 MHz, the figures of 3528ada. Alone, the Ethernet engine has 2,964 LUT4 and 1,782 flip-flops (2,981 and 1,768 before), the in-order engine with a link buffer 335 LUT4 and 351 flip-flops (345 and 337), and the crossbar in its harness 5,071 LUT4 and 2,452 flip-flops (5,079 and 2,439). The core synthesized alone and flattened has 24,563 LUT4 and 17,089 flip-flops against 24,337 and 16,736. Part of the 226 LUT4 is ABC's spread, since four identical Ethernet engines synthesized with the hierarchy kept come to 2,912 to 2,978 LUT4 each.
 
 ### Bench
 
 `make core-unit` passes its 13 runs and `make core-lite-unit` its 18. Every figure they print is the same as `make core-lite-unit` gave on 8b77278, except that the in-order aged multicast starts a cycle later (2,815 against 2,814 cycles) because of the commit pointer copy, so the lookup change moved no Ethernet walker by a cycle, rescans included (58 packets skipped, longest wait 2,821 cycles, as before). The in-order engine still sends 13-byte packets every 19.0 cycles (`rate_lite`), against 21.6 cycles for such a frame on a link.
 
-Both benches now also check, for every engine outside a buffer reset, that a take from the lookup finds the engine in its lookup state and that the answer finds it waiting. In a copy of the core whose lookup masks a picked request for one cycle instead of two, `rate_lite` and `random` of the in-order bench fail at once (`source 6 took a lookup it was not waiting for`, then `source 6 missed its lookup answer`). With the check in place, both benches pass again, and `random` passes on eight more seeds in each bench (`+verilator+seed+11` to `18`).
+Both benches now also check, for every engine outside a buffer reset, that a take from the lookup finds the engine in its lookup state and that the answer finds it waiting. In a copy of the core whose lookup masks a picked request for one cycle instead of two, `rate_lite` and `random` of the in-order bench fail at once (`source 6 took a lookup it was not waiting for`, then `source 6 missed its lookup answer`). With the check in place, both benches pass on the final tree, and `random` passes on eight more seeds in each bench (`+verilator+seed+11` to `18`).
 
-`make tb-ci` on this tree gives 20 passed and the listed miss `tb_r5_reset_core`, as before, in 25.4 minutes with three jobs. `make top-four-state` passes: 66 signal groups known over 40 us after the release, one frame counted per Ethernet port, no board link up (the known issue of that run). `make lint` passes.
+`make tb-ci` on the final tree (e8577fd) gives 20 passed and the listed miss `tb_r5_reset_core`, as before, in 20.5 minutes with three jobs. `make top-four-state` passes on the same tree: 66 signal groups known over 40 us after the release, one frame counted per Ethernet port, no board link up (the known issue of that run). `make lint` passes.
 
 ### Whole core placed alone
 
-The core was also placed alone once, which no target does (`nextpnr-ecp5 --out-of-context --freq 120 --no-route`, seed 1, then `scripts/placed_timing.py`). That placement spreads the core over much of the die, so its 58.6 MHz is no closure figure, but it shows which connections break first. The 5,902 endpoints over 8.33 ns are led by the scheduler's grant registers (`gsel`, `out_mask`, `busy`) into the Ethernet engines, up to 15.5 ns, and by paths inside the Ethernet engines, up to 13.2 ns. In the tree before `lk_recent`, the lookup's own path from `lk_owner[0]` through the round robin into `lk_rid` was 9.7 ns, because `lk_owner[0]` was placed towards the engines, which led to `lk_recent`. No failing group started at the crossbar's outputs, at `dest_up_q` or at the read address.
+The core of bfbcb4e was also placed alone once, which no target does (`nextpnr-ecp5 --out-of-context --freq 120 --no-route`, seed 1, then `scripts/placed_timing.py`). That placement spreads the core over much of the die, so its 58.6 MHz is no closure figure, but it shows which connections break first. The 5,902 endpoints over 8.33 ns are led by the scheduler's grant registers (`gsel`, `out_mask`, `busy`) into the Ethernet engines, up to 15.5 ns, and by paths inside the Ethernet engines, up to 13.2 ns. The lookup's own path from `lk_owner[0]` through the round robin into `lk_rid` took 9.7 ns there, because `lk_owner[0]` was placed towards the engines, which led to `lk_recent` in the next commit. That placement was not repeated. No failing group started at the crossbar's outputs, at `dest_up_q` or at the read address.
 
 ### Unchecked
 
