@@ -47,17 +47,19 @@ module core
   logic unused_inputs;
   assign unused_inputs = &{1'b0, lk_entry[ROUTE_BITS-1:NP], mission_time_core[31:26]};
 
-  // Local reset copies for the lookup, the scheduler, the crossbar and each
-  // engine, so no reset net spans the core. Every copy releases in the same
-  // cycle.
+  // Local reset copies for the lookup, the scheduler, the crossbar, the
+  // crossbar's egress strobes and each engine, so no reset net spans the
+  // core. Every copy releases in the same cycle.
   logic          rst_lookup;
   logic          rst_sched;
   logic          rst_xbar;
+  logic          rst_egress;
   logic [NP-1:0] rst_engine;
 
   reset_copy lookup_reset (.clk(clk_core), .rst_in(rst_core), .rst(rst_lookup));
   reset_copy sched_reset  (.clk(clk_core), .rst_in(rst_core), .rst(rst_sched));
   reset_copy xbar_reset   (.clk(clk_core), .rst_in(rst_core), .rst(rst_xbar));
+  reset_copy egress_reset (.clk(clk_core), .rst_in(rst_core), .rst(rst_egress));
 
   // destination state for the scheduler, registered at the core
   logic [NP-1:0]                   dest_up;
@@ -73,27 +75,60 @@ module core
     end
   end
 
-  // header lookup, one request per cycle in turn
-  logic [NP-1:0]                 lk_want;
-  logic [NP-1:0][RID_BITS-1:0]   lk_want_rid;
-  logic [NP-1:0]                 lk_take;
-  logic [3:0]                    lk_last;
-  logic [NP-1:0]                 lk_owner [LK_LATENCY+1];
+  // Header lookup, one request per cycle in turn. The requests and routing
+  // IDs are registered here before the round robin, and the engines see the
+  // pick from lk_owner[0], so the wires between the engines and the lookup
+  // carry no logic. An engine drops its request the cycle after it sees the
+  // take, so a picked request is masked for the two cycles it still shows,
+  // by lk_recent, which holds the picks of the last two cycles apart from
+  // lk_owner so that the take can be placed towards the engines. An engine
+  // must be waiting for the answer when it comes, so LK_LATENCY must be at
+  // least 1.
+  logic [NP-1:0]               lk_want;
+  logic [NP-1:0][RID_BITS-1:0] lk_want_rid;
+  logic [NP-1:0]               lk_want_q;
+  logic [NP-1:0]               lk_open;
+  logic [NP-1:0]               lk_recent;
+  logic [NP-1:0][RID_BITS-1:0] lk_rid_q;
+  logic [NP-1:0]               lk_pick;
+  logic [NP-1:0]               lk_take;
+  logic [RID_BITS-1:0]         lk_pick_rid;
+  logic [3:0]                  lk_last;
+  logic [NP-1:0]               lk_owner [LK_LATENCY+1];
 
-  assign lk_take = round_robin(lk_want, lk_last);
+  if (LK_LATENCY < 1) begin : g_lookup_check
+    $error("core: the lookup needs LK_LATENCY of at least 1");
+  end
+
+  assign lk_open = lk_want_q & ~lk_recent;
+  assign lk_pick = round_robin(lk_open, lk_last);
+  assign lk_take = lk_owner[0];
+
+  always_comb begin
+    lk_pick_rid = '0;
+    for (int p = 0; p < NP; p++) lk_pick_rid = lk_pick_rid | (lk_pick[p] ? lk_rid_q[p] : '0);
+  end
+
+  always_ff @(posedge clk_core) lk_rid_q <= lk_want_rid;
 
   always_ff @(posedge clk_core or posedge rst_lookup) begin
     if (rst_lookup) begin
-      lk_req  <= 1'b0;
-      lk_rid  <= '0;
-      lk_last <= '0;
+      lk_want_q <= '0;
+      lk_recent <= '0;
+      lk_req    <= 1'b0;
+      lk_rid    <= '0;
+      lk_last   <= '0;
       for (int i = 0; i <= LK_LATENCY; i++) lk_owner[i] <= '0;
     end else begin
-      lk_req      <= |lk_want;
-      lk_rid      <= lk_want_rid[index_of(lk_take)];
-      lk_owner[0] <= lk_take;
+      lk_want_q   <= lk_want;
+      lk_recent   <= lk_pick | lk_owner[0];
+      lk_req      <= |lk_open;
+      lk_owner[0] <= lk_pick;
       for (int i = 1; i <= LK_LATENCY; i++) lk_owner[i] <= lk_owner[i-1];
-      if (|lk_want) lk_last <= index_of(lk_take);
+      if (|lk_open) begin
+        lk_rid  <= lk_pick_rid;
+        lk_last <= index_of(lk_pick);
+      end
     end
   end
 
@@ -151,16 +186,14 @@ module core
 
     // The read request is registered here, beside the engine, so the wire to
     // the buffer starts at a flip-flop. The engine counts this cycle in
-    // IB_READ_LATENCY.
+    // IB_READ_LATENCY. The address has no reset, because the buffer ignores
+    // it while the enable is low.
     always_ff @(posedge clk_core or posedge rst_engine[p]) begin
-      if (rst_engine[p]) begin
-        rd_en_q   <= 1'b0;
-        rd_addr_q <= '0;
-      end else begin
-        rd_en_q   <= rd_en;
-        rd_addr_q <= rd_addr;
-      end
+      if (rst_engine[p]) rd_en_q <= 1'b0;
+      else               rd_en_q <= rd_en;
     end
+
+    always_ff @(posedge clk_core) rd_addr_q <= rd_addr;
 
     // per-destination queues only where the idle-link latency rule applies
     if (p < LITE_FROM) begin : g_full
@@ -214,6 +247,7 @@ module core
   logic [NP-1:0]         xb_load;
   logic [3:0]            xb_source;
   logic [TAG_BITS-1:0]   xb_tag;
+  logic [NP-1:0]         dst_taken;
   logic [NP-1:0]         dst_end;
 
   scheduler sched (
@@ -221,7 +255,7 @@ module core
     .req_valid(req_valid), .req_mask(req_mask), .req_words(req_words),
     .req_entry(req_entry),
     .aged_valid(aged_valid), .aged_mask(aged_mask),
-    .dest_up(dest_up), .dest_free(dest_free), .dest_release(dst_end), .dest_word(eb_xb_valid),
+    .dest_up(dest_up), .dest_free(dest_free), .dest_release(dst_end), .dest_word(dst_taken),
     .grant(grant), .grant_entry(grant_entry), .grant_mask(grant_mask), .grant_any(grant_any),
     .xb_load(xb_load), .xb_source(xb_source), .xb_tag(xb_tag),
     .busy(busy)
@@ -238,6 +272,9 @@ module core
   logic [3:0]          xb_source_q;
   logic [TAG_BITS-1:0] xb_tag_q;
 
+  // The source and tag keep their reset although they are read only with
+  // xb_load_q, because without one Yosys makes the tag's zero a synchronous
+  // reset, a control set of its own.
   always_ff @(posedge clk_core or posedge rst_xbar) begin
     if (rst_xbar) begin
       xb_load_q   <= '0;
@@ -252,10 +289,10 @@ module core
 
   // crossbar
   crossbar xbar (
-    .clk(clk_core), .rst(rst_xbar),
+    .clk(clk_core), .rst(rst_xbar), .rst_egress(rst_egress),
     .src_valid(src_valid), .src_word(src_word), .src_tag(src_tag),
     .load(xb_load_q), .load_source(xb_source_q), .load_tag(xb_tag_q),
-    .dst_valid(eb_xb_valid), .dst_word(eb_xb_word), .dst_end(dst_end)
+    .dst_valid(eb_xb_valid), .dst_word(eb_xb_word), .dst_taken(dst_taken), .dst_end(dst_end)
   );
 
 endmodule

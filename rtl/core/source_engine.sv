@@ -179,11 +179,13 @@ module source_engine
 
   // Destination state, time and the commit pointer pass one more register
   // here, because they come from across the core and only steer the request
-  // heuristics, the walker start and the stamps. The room check of the word
-  // issue, the wake-up of heads passed over for a busy destination and
-  // everything that reacts to a grant or a lookup take the inputs as they
-  // arrive, so the sources keep the relative timing that the scheduler's
-  // per-destination fairness depends on.
+  // heuristics, the walker start and the stamps. The port-up mask reaches
+  // nothing but these registers, and a change of it wakes the passed-over
+  // heads a cycle later, together with the offers that see the new mask.
+  // The room check of the word issue, the wake-up of heads passed over for
+  // a busy destination and everything that reacts to a grant or a lookup
+  // take the inputs as they arrive, so the sources keep the relative timing
+  // that the scheduler's per-destination fairness depends on.
   mask_t       up_q;
   mask_t       busy_q;
   mask_t       room_q;
@@ -292,6 +294,7 @@ module source_engine
   mask_t          w_oversize;
   mask_t          w_at_resume;
   logic           w_looked;
+  logic           looking;
 
   // read return pipeline
   typedef struct packed {
@@ -644,7 +647,7 @@ module source_engine
   assign pushing      = insert ? insert_mask : '0;
   assign insert_mask  = d_mask;
 
-  assign lk_want     = w_state == W_LOOKUP;
+  assign lk_want     = looking;
   assign lk_want_rid = w_rid;
 
   // the control bits of a buffer word are rebuilt, and the full mask at the
@@ -720,6 +723,7 @@ module source_engine
       w_oversize     <= '0;
       w_at_resume    <= '0;
       w_looked       <= 1'b0;
+      looking        <= 1'b0;
       c_can          <= 1'b0;
       c_changed      <= 1'b0;
       c_nonzero      <= 1'b0;
@@ -768,7 +772,7 @@ module source_engine
       busy_q    <= dest_busy;
       room_q    <= dest_room;
       busy_seen <= dest_busy;
-      up_seen   <= dest_up;
+      up_seen   <= up_q;
       commit_q  <= commit_ptr;
       seconds_q <= time_seconds;
       ticks_q   <= time_ticks;
@@ -876,7 +880,7 @@ module source_engine
 
       // heads found waiting on a busy destination are passed over until a
       // destination frees or a port changes state
-      if (|(busy_seen & ~dest_busy) || up_seen != dest_up) not_free <= '0;
+      if (|(busy_seen & ~dest_busy) || up_seen != up_q) not_free <= '0;
       else if (offer_valid && !grant_cycle && sel_ready && !sel_free) not_free[offer_q] <= 1'b1;
 
       // ageing of one ready multicast at a time, until it is granted; a
@@ -944,11 +948,15 @@ module source_engine
           for (int d = 0; d < NQ; d++) w_at_resume[d] <= blocked[d] && resume[d] == w_x;
         end
 
+        // The lookup is asked for as soon as the header word is in, since
+        // the request and the take each pass a register at the lookup. A
+        // rescan looks up only a packet that may be filed.
         W_WAIT: begin
           if (out.valid && out.header) begin
             w_rid   <= rd_word[31:21];
             w_len   <= rd_word[13:0];
             w_state <= W_HEADER;
+            looking <= !w_rescan || |(blocked & (reached | w_at_resume) & ~stalled);
           end
         end
 
@@ -961,12 +969,15 @@ module source_engine
           w_route    <= '0;
           w_oversize <= '0;
           if (w_rescan) reached <= reached | w_at_resume;
-          if (!w_rescan || |(blocked & (reached | w_at_resume) & ~stalled)) w_state <= W_LOOKUP;
-          else                                                               w_state <= W_CHECK;
+          if (looking) w_state <= W_LOOKUP;
+          else         w_state <= W_CHECK;
         end
 
         W_LOOKUP: begin
-          if (lk_take) w_state <= W_LKWAIT;
+          if (lk_take) begin
+            w_state <= W_LKWAIT;
+            looking <= 1'b0;
+          end
         end
 
         W_LKWAIT: begin
@@ -1051,6 +1062,7 @@ module source_engine
         sel_valid   <= 1'b0;
         offer_valid <= 1'b0;
         w_state     <= W_IDLE;
+        looking     <= 1'b0;
         if (flush_wait != 3'd7) flush_wait <= flush_wait + 3'd1;
         if (flush_wait == 3'd7 && !grant_cycle && !any_active) begin
           for (int d = 0; d < NQ; d++) q_count[d] <= '0;
