@@ -3,7 +3,10 @@
 // and accept-whole modes the committed pointer moves only at the end of a
 // packet, so the port sees whole packets, and a packet that ends in an abort
 // or overruns the buffer is rolled back. In cut-through mode every word is
-// visible at once and an abort is passed on to the port.
+// visible at once and an abort is passed on to the port. Crossbar words are
+// registered before any logic. In the whole-packet modes every block RAM also
+// has registered read controls and the OR of the block outputs is registered
+// before the queue, because a buffer's blocks may be spread along a RAM row.
 module egress_buffer #(
   parameter  int DEPTH_BLOCKS = 5,
   parameter  int MODE         = buffer_pkg::STORE_FORWARD,
@@ -32,6 +35,10 @@ module egress_buffer #(
   localparam bit  WHOLE      = MODE == buffer_pkg::ACCEPT_WHOLE;
   localparam logic [35:0] ABORT_WORD = {4'b0011, 32'h0};
 
+  // cycles from a read request to the queue write, and the queue size
+  localparam int READ_STAGES = CUT ? 2 : 4;
+  localparam int QUEUE_BITS  = CUT ? 2 : 3;
+
   typedef logic [AW:0] pointer_t;
 
   function automatic pointer_t advance(input pointer_t p);
@@ -53,15 +60,27 @@ module egress_buffer #(
   /* verilator lint_on UNUSEDSIGNAL */
   logic rd_clear, rd_flush, rd_stop, rd_side_ready;
   logic reader_in_packet;
+  logic reader_busy;
 
   reset_bridge bridge (
     .a_clk(clk_core), .a_rst(rst_core), .a_busy(1'b0),
     .a_clear(core_clear), .a_flush(core_flush), .a_stop(core_stop), .a_ready(core_ready),
-    .b_clk(rd_clk), .b_rst(rd_rst), .b_busy(reader_in_packet),
+    .b_clk(rd_clk), .b_rst(rd_rst), .b_busy(reader_busy),
     .b_clear(rd_clear), .b_flush(rd_flush), .b_stop(rd_stop), .b_ready(rd_side_ready)
   );
 
   assign ready = core_ready;
+
+  // crossbar word, registered before any logic
+  logic        in_valid;
+  logic [35:0] in_word;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) in_valid <= 1'b0;
+    else          in_valid <= xb_valid;
+  end
+
+  always_ff @(posedge clk_core) in_word <= xb_word;
 
   // core side
   pointer_t wr_ptr;
@@ -73,36 +92,40 @@ module egress_buffer #(
 
   logic          is_sop, is_eop, is_abort;
   logic          space;
-  logic [11:0]   packet_words;
   logic          fits;
   logic          write_now;
   logic [35:0]   write_word;
 
-  assign is_sop       = xb_word[32] & ~xb_word[33];
-  assign is_eop       = xb_word[33] & ~xb_word[32];
-  assign is_abort     = xb_word[32] & xb_word[33];
+  assign is_sop       = in_word[32] & ~in_word[33];
+  assign is_eop       = in_word[33] & ~in_word[32];
+  assign is_abort     = in_word[32] & in_word[33];
   // Free space is a running count, which is faster than comparing pointers.
   logic [AW:0]   free;
   logic [AW:0]   packet_count;
   pointer_t      release_seen;
-  logic [AW:0]   release_delta;
+  logic [AW:0]   returned;
   logic          rollback;
 
+  // A packet of L bytes takes ceil(L / 4) words, which fit exactly when L <= 4 * free.
   assign space        = free != '0;
-  assign packet_words = 12'((xb_word[13:0] + 14'd3) >> 2);
-  assign fits         = 14'(packet_words) <= 14'(free);
-  assign rollback     = !CUT && core_ready && xb_valid && accepting && (is_sop || is_abort || !space);
+  assign fits         = 16'(in_word[13:0]) <= 16'({free, 2'b00});
+  assign rollback     = !CUT && core_ready && in_valid && accepting && (is_sop || is_abort || !space);
   assign free_words   = free;
+
+  // Up to SKID words arrive after room falls, one more is in the input
+  // register, free may fall by one word in this cycle, and one more before
+  // room is seen.
+  localparam int ROOM_WORDS = SKID + 3;
 
   always_comb begin
     write_now  = 1'b0;
-    write_word = xb_word;
+    write_word = in_word;
     if (!core_ready) begin
       write_now = 1'b0;
     end else if (CUT && owe_abort) begin
       write_now  = space;
       write_word = ABORT_WORD;
-    end else if (xb_valid && space) begin
+    end else if (in_valid && space) begin
       if (is_sop)        write_now = !accepting && (!WHOLE || fits);
       else if (is_abort) write_now = CUT && accepting;
       else               write_now = accepting;
@@ -136,8 +159,10 @@ module egress_buffer #(
         if (CUT && write_now) commit_ptr <= advance(wr_ptr);
 
         if (CUT && owe_abort) begin
+          // the abort takes the write port, so a packet starting now is lost
           if (space) owe_abort <= 1'b0;
-        end else if (xb_valid) begin
+          if (in_valid && is_sop) drop_full <= 1'b1;
+        end else if (in_valid) begin
           if (accepting && (is_sop || !space)) begin
             // a packet without its end, or one that overruns, is dropped
             accepting <= 1'b0;
@@ -163,27 +188,28 @@ module egress_buffer #(
         end
       end
 
-      // free may fall by one word in this cycle and one more before room is seen
-      room <= !core_ready || WHOLE || free >= (AW + 1)'(SKID + 2);
+      room <= !core_ready || WHOLE || free >= (AW + 1)'(ROOM_WORDS);
     end
   end
 
+  // Words released by the reader and those of a rolled-back packet are added
+  // a cycle late, which only understates the space.
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
-      free          <= (AW + 1)'(WORDS);
-      packet_count  <= '0;
-      release_seen  <= '0;
-      release_delta <= '0;
+      free         <= (AW + 1)'(WORDS);
+      packet_count <= '0;
+      release_seen <= '0;
+      returned     <= '0;
     end else if (core_clear) begin
-      free          <= (AW + 1)'(WORDS);
-      packet_count  <= '0;
-      release_seen  <= '0;
-      release_delta <= '0;
+      free         <= (AW + 1)'(WORDS);
+      packet_count <= '0;
+      release_seen <= '0;
+      returned     <= '0;
     end else begin
-      release_seen  <= released_at_core;
-      release_delta <= (AW + 1)'(distance(released_at_core, release_seen));
-      free          <= free + release_delta - (AW + 1)'(write_now)
-                            + (rollback ? packet_count : '0);
+      release_seen <= released_at_core;
+      returned     <= (AW + 1)'(distance(released_at_core, release_seen))
+                      + (rollback ? packet_count : '0);
+      free         <= free + returned - (AW + 1)'(write_now);
       if (rollback || (write_now && is_eop))  packet_count <= '0;
       else if (write_now && is_sop)           packet_count <= (AW + 1)'(1);
       else if (write_now)                     packet_count <= packet_count + 1'b1;
@@ -221,46 +247,72 @@ module egress_buffer #(
   logic [35:0]   block_data [DEPTH_BLOCKS];
 
   for (genvar b = 0; b < DEPTH_BLOCKS; b++) begin : g_block
+    logic       read_en;
+    logic       read_zero;
+    logic [8:0] read_addr;
+
+    if (CUT) begin : g_direct
+      assign read_en   = issue;
+      assign read_zero = issue && (rd_ptr[AW-1:0] >> 9) != AW'(b);
+      assign read_addr = rd_ptr[8:0];
+    end else begin : g_staged
+      // one copy per block, kept apart so that each can sit beside its block
+      (* keep *)
+      always_ff @(posedge rd_clk) begin
+        read_en   <= issue;
+        read_zero <= issue && (rd_ptr[AW-1:0] >> 9) != AW'(b);
+        read_addr <= rd_ptr[8:0];
+      end
+    end
+
     bram_512x36 ram (
       .wr_clk(clk_core), .wr_en(ram_write_block[b]), .wr_addr(ram_write_addr), .wr_data(ram_write_data),
-      .rd_clk(rd_clk), .rd_en(issue), .rd_zero(issue && (rd_ptr[AW-1:0] >> 9) != AW'(b)),
-      .rd_addr(rd_ptr[8:0]), .rd_data(block_data[b])
+      .rd_clk(rd_clk), .rd_en(read_en), .rd_zero(read_zero), .rd_addr(read_addr), .rd_data(block_data[b])
     );
   end
 
-  // Read side: a four-word queue behind a registered output word. Each
-  // block's output is registered as it is, because the block RAM's
-  // clock-to-output time leaves no room for logic. Blocks that were not read
-  // have cleared outputs, so the word is the OR of those registers.
-  logic [35:0] block_held [DEPTH_BLOCKS];
-  logic        fetched;
-  logic        grouped;
-  logic [35:0] queue [4];
-  logic [1:0]  queue_head;
-  logic [1:0]  queue_tail;
-  logic [2:0]  queue_count;
-  logic [35:0] merged;
-  logic        out_valid;
-  logic [35:0] out_word;
-  logic        take;
-  logic        load;
-  logic        in_packet_next;
+  // Read side: a small queue behind a registered output word. Each block's
+  // output is registered as it is, because the block RAM's clock-to-output
+  // time leaves no room for logic. Blocks that were not read have cleared
+  // outputs, so the word is the OR of those registers.
+  localparam int QUEUE_WORDS = 1 << QUEUE_BITS;
+
+  logic [35:0]            block_held [DEPTH_BLOCKS];
+  logic [READ_STAGES-1:0] in_flight;
+  logic [35:0]            merged;
+  logic [35:0]            queue_in;
+  logic [35:0]            queue [QUEUE_WORDS];
+  logic [QUEUE_BITS-1:0]  queue_head;
+  logic [QUEUE_BITS-1:0]  queue_tail;
+  logic [QUEUE_BITS:0]    queue_count;
+  logic                   queue_write;
+  logic                   out_valid;
+  logic [35:0]            out_word;
+  logic                   take;
+  logic                   load;
+  logic                   in_packet_next;
 
   // whether words wait is registered, and it may lag the committed pointer
-  logic more;
+  logic     more;
+  pointer_t rd_ptr_ahead;
 
   // words queued or on their way from the block RAMs
-  logic [2:0] reserved;
+  logic [QUEUE_BITS:0] reserved;
 
   // readiness is taken a cycle late here, which at most starts one read
   // that the coming clear throws away
   logic issue_ready;
 
-  assign issue    = issue_ready && more && !reserved[2];
-  assign take     = out_valid && rd_ready;
-  assign load     = rd_side_ready && queue_count != 3'd0 && (!out_valid || take);
-  assign rd_valid = out_valid;
-  assign rd_word  = out_word;
+  assign issue       = issue_ready && more && !reserved[QUEUE_BITS];
+  assign queue_write = in_flight[READ_STAGES-1];
+  assign take        = out_valid && rd_ready;
+  assign load        = rd_side_ready && queue_count != '0 && (!out_valid || take);
+  assign rd_valid    = out_valid;
+  assign rd_word     = out_word;
+
+  // A start of packet on show may be taken in the cycle in which a reset
+  // request arrives, so it holds the acknowledge back like a packet begun.
+  assign reader_busy = reader_in_packet || (out_valid && out_word[32]);
 
   always_comb begin
     in_packet_next = reader_in_packet;
@@ -277,12 +329,18 @@ module egress_buffer #(
     for (int b = 0; b < DEPTH_BLOCKS; b++) merged |= block_held[b];
   end
 
+  if (CUT) begin : g_merge_direct
+    assign queue_in = merged;
+  end else begin : g_merge_staged
+    always_ff @(posedge rd_clk) queue_in <= merged;
+  end
+
   always_ff @(posedge rd_clk or posedge rd_rst) begin
     if (rd_rst) begin
       rd_ptr           <= '0;
+      rd_ptr_ahead     <= advance('0);
       more             <= 1'b0;
-      fetched          <= 1'b0;
-      grouped          <= 1'b0;
+      in_flight        <= '0;
       queue_head       <= '0;
       queue_tail       <= '0;
       queue_count      <= '0;
@@ -293,9 +351,9 @@ module egress_buffer #(
       reader_in_packet <= 1'b0;
     end else if (rd_clear) begin
       rd_ptr           <= '0;
+      rd_ptr_ahead     <= advance('0);
       more             <= 1'b0;
-      fetched          <= 1'b0;
-      grouped          <= 1'b0;
+      in_flight        <= '0;
       queue_head       <= '0;
       queue_tail       <= '0;
       queue_count      <= '0;
@@ -305,15 +363,17 @@ module egress_buffer #(
       reader_in_packet <= 1'b0;
     end else begin
       issue_ready <= rd_side_ready;
-      fetched <= issue;
-      grouped <= fetched;
-      if (issue) rd_ptr <= advance(rd_ptr);
-      more <= issue ? advance(rd_ptr) != committed_at_rd : rd_ptr != committed_at_rd;
+      in_flight   <= {in_flight[READ_STAGES-2:0], issue};
+      if (issue) begin
+        rd_ptr       <= rd_ptr_ahead;
+        rd_ptr_ahead <= advance(rd_ptr_ahead);
+      end
+      more <= issue ? rd_ptr_ahead != committed_at_rd : rd_ptr != committed_at_rd;
 
-      if (grouped) queue_tail <= queue_tail + 1'b1;
-      if (load)    queue_head <= queue_head + 1'b1;
-      queue_count <= queue_count + 3'(grouped) - 3'(load);
-      reserved    <= reserved + 3'(issue) - 3'(load);
+      if (queue_write) queue_tail <= queue_tail + 1'b1;
+      if (load)        queue_head <= queue_head + 1'b1;
+      queue_count <= queue_count + (QUEUE_BITS + 1)'(queue_write) - (QUEUE_BITS + 1)'(load);
+      reserved    <= reserved + (QUEUE_BITS + 1)'(issue) - (QUEUE_BITS + 1)'(load);
 
       reader_in_packet <= in_packet_next;
 
@@ -332,7 +392,7 @@ module egress_buffer #(
   end
 
   always_ff @(posedge rd_clk) begin
-    if (grouped) queue[queue_tail] <= merged;
+    if (queue_write) queue[queue_tail] <= queue_in;
   end
 
 endmodule

@@ -1,6 +1,6 @@
 // Unit testbench for egress_buffer in each mode: random packets with aborts,
-// a crossbar that honours room with skid, a stalling reader and resets of
-// either side in mid-traffic.
+// a crossbar that honours room with the full skid, a stalling reader and
+// resets of either side in mid-traffic.
 module tb_egress_buffer;
 
   parameter int DEPTH_BLOCKS = 1;
@@ -10,7 +10,8 @@ module tb_egress_buffer;
   localparam int WORDS = DEPTH_BLOCKS * 512;
   localparam int AW    = $clog2(WORDS);
   localparam int SKID  = 8;
-  localparam int MAX_WORDS = (WORDS < 600) ? WORDS - 8 : 600;
+  // a lone packet must fit below the room threshold, or it waits for ever
+  localparam int MAX_WORDS = (WORDS < 600) ? WORDS - SKID - 3 : 600;
 
   logic clk_core = 0, rd_clk = 0;
   logic rst_core = 1, rd_rst = 1;
@@ -48,8 +49,9 @@ module tb_egress_buffer;
     return {4'b0000, payload(seq, index)};
   endfunction
 
-  // crossbar side: room is seen a few cycles late and the skid covers it
-  logic [3:0] room_seen;
+  // Crossbar side. Room is seen so late that exactly SKID words reach the
+  // buffer after it falls, which the buffer must take without an overrun.
+  logic [SKID-2:0] room_seen;
   logic [3:0] ready_seen;
   int  c_seq = 0, c_words, c_index, c_abort_at, c_epoch, c_state = 0, c_gap = 0;
   bit  c_dirty, c_dropped;
@@ -58,14 +60,14 @@ module tb_egress_buffer;
     if (rst_core) begin
       xb_valid <= 0; c_state = 0; room_seen <= '0; ready_seen <= '0;
     end else begin
-      room_seen  <= {room_seen[2:0], room};
+      room_seen  <= {room_seen[SKID-3:0], room};
       ready_seen <= {ready_seen[2:0], ready};
       xb_valid <= 0;
       if (!ready) c_dirty = 1;
       if (drop_full || drop_abort) c_dropped = 1;
       case (c_state)
         0: if (c_gap > 0) c_gap--;
-           else if (ready_seen[3] && room_seen[3] && c_seq < PACKETS) begin
+           else if (ready_seen[3] && room_seen[SKID-2] && c_seq < PACKETS) begin
              c_seq++;
              c_words = 4 + $urandom_range(0, MAX_WORDS - 4);
              c_abort_at = ($urandom_range(0, 7) == 0) ? $urandom_range(1, c_words - 1) : -1;
@@ -73,7 +75,7 @@ module tb_egress_buffer;
              c_state = 1;
              if (MODE == 0) expected.push_back('{c_seq, c_words, c_abort_at, c_epoch});
            end
-        1: if (room_seen[3] || MODE == 2) begin
+        1: if (room_seen[SKID-2] || MODE == 2) begin
              xb_valid <= 1;
              if (c_index == c_abort_at) begin
                xb_word <= {4'b0011, 32'h0};
@@ -166,6 +168,10 @@ module tb_egress_buffer;
   int drop_pulses = 0;
   always @(posedge clk_core) if (drop_full || drop_abort) drop_pulses++;
 
+  // The crossbar keeps to room, so only an accept-whole buffer may lack space.
+  int overruns = 0;
+  always @(posedge clk_core) if (MODE != 2 && drop_full) overruns++;
+
   initial begin
     void'($urandom(SEED));
     repeat (20) @(posedge clk_core);
@@ -181,6 +187,7 @@ module tb_egress_buffer;
     if (free_words != (AW + 1)'(WORDS)) begin
       $display("ERROR free words %0d when empty, expected %0d", free_words, WORDS); errors++;
     end
+    if (overruns != 0) begin $display("ERROR %0d overruns although room was kept", overruns); errors++; end
     if (MODE != 0 && drop_pulses < clean_aborts) begin
       $display("ERROR %0d drop pulses for %0d aborted packets", drop_pulses, aborted); errors++;
     end
