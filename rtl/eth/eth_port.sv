@@ -97,7 +97,8 @@ module eth_port
   logic        mdio_busy;
   logic [15:0] mdio_read_data;
 
-  cdc_sync interrupt_synchronizer (.clk(clk_eth), .rst(rst_settings), .d(!phy_int_n), .q(phy_interrupt));
+  // The clock runs through every reset, so the synchronizer fills without one.
+  cdc_sync interrupt_synchronizer (.clk(clk_eth), .rst(1'b0), .d(!phy_int_n), .q(phy_interrupt));
 
   eth_regs #(.PORT(PORT)) regs (
     .clk(clk_eth), .rst(rst_eth), .rst_settings,
@@ -159,18 +160,15 @@ module eth_port
 
   // The enable bit reaches the receiver and the transmitter through copies
   // of their own, a cycle late, which is nothing beside a register access.
+  // They need no reset, since they follow the enable register on every
+  // clock, also while the settings reset holds it at 1.
   logic enable_rx;
   logic enable_tx;
 
   (* keep *)
-  always_ff @(posedge clk_eth or posedge rst_settings) begin
-    if (rst_settings) begin
-      enable_rx <= 1'b1;
-      enable_tx <= 1'b1;
-    end else begin
-      enable_rx <= enable;
-      enable_tx <= enable;
-    end
+  always_ff @(posedge clk_eth) begin
+    enable_rx <= enable;
+    enable_tx <= enable;
   end
 
   eth_rx #(.PORT(PORT)) rx (

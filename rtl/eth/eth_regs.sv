@@ -1,7 +1,10 @@
 // Register slave of one Ethernet port on the clk_eth side of the register
 // bridge: settings, station MAC, MDIO, PHY control and the CAM entries.
 // Settings are cleared only by the control reset, so an Ethernet reset keeps
-// them. Two-word entries are staged and then written in one step.
+// them. Two-word entries are staged and then written in one step. The bridge
+// is shared by every port and sits far away, so its request is registered
+// here before any decoding, and a CAM write is registered once more before it
+// fans out to the LUT RAM.
 module eth_regs #(
   parameter int PORT = 0
 ) (
@@ -47,13 +50,38 @@ module eth_regs #(
   localparam logic [5:0] MDIO_STATUS  = 6'h06;
   localparam logic [5:0] PHY_CONTROL  = 6'h07;
 
+  // request from the bridge, a copy per port
+  logic        write;
+  logic        read;
+  logic [15:0] address;
+  logic [31:0] data;
+
+  (* keep *)
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      write <= 1'b0;
+      read  <= 1'b0;
+    end else begin
+      write <= reg_write;
+      read  <= reg_read;
+    end
+  end
+
+  // The bridge holds the address and data while its request is up, so they
+  // are sampled every cycle.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    address <= reg_addr;
+    data    <= reg_wdata;
+  end
+
   logic       settings_hit;
   logic       cam_hit;
   logic [5:0] offset;
 
-  assign settings_hit = reg_addr[15:6] == SETTINGS_BASE[15:6];
-  assign cam_hit      = reg_addr[15:6] == CAM_BASE[15:6];
-  assign offset       = reg_addr[5:0];
+  assign settings_hit = address[15:6] == SETTINGS_BASE[15:6];
+  assign cam_hit      = address[15:6] == CAM_BASE[15:6];
+  assign offset       = address[5:0];
 
   // settings
   logic [31:0] mac_staged;
@@ -69,46 +97,57 @@ module eth_regs #(
       mac_staged   <= '0;
       cam_staged   <= '0;
       mdio_command <= '0;
-    end else if (reg_write && settings_hit) begin
+    end else if (write && settings_hit) begin
       case (offset)
-        CONTROL:      enable      <= reg_wdata[0];
-        MAC_HIGH:     mac_staged  <= reg_wdata;
-        MAC_LOW:      station_mac <= {mac_staged, reg_wdata[15:0]};
-        ETHERTYPE:    ethertype   <= reg_wdata[15:0];
-        MDIO_COMMAND: if (!mdio_busy) mdio_command <= reg_wdata;
-        PHY_CONTROL:  phy_reset   <= reg_wdata[0];
+        CONTROL:      enable      <= data[0];
+        MAC_HIGH:     mac_staged  <= data;
+        MAC_LOW:      station_mac <= {mac_staged, data[15:0]};
+        ETHERTYPE:    ethertype   <= data[15:0];
+        MDIO_COMMAND: if (!mdio_busy) mdio_command <= data;
+        PHY_CONTROL:  phy_reset   <= data[0];
         default: ;
       endcase
-    end else if (reg_write && cam_hit && !offset[0]) begin
-      cam_staged <= reg_wdata;
+    end else if (write && cam_hit && !offset[0]) begin
+      cam_staged <= data;
     end
   end
 
-  assign mdio_start         = reg_write && settings_hit && offset == MDIO_COMMAND && !mdio_busy;
-  assign mdio_start_command = reg_wdata;
-  assign cam_write       = reg_write && cam_hit && offset[0];
-  assign cam_write_index = offset[5:1];
-  assign cam_write_entry = {reg_wdata[31], reg_wdata[26:16], cam_staged, reg_wdata[15:0]};
-  assign cam_read_req    = reg_read && cam_hit;
-  assign cam_read_index  = offset[5:1];
+  assign mdio_start         = write && settings_hit && offset == MDIO_COMMAND && !mdio_busy;
+  assign mdio_start_command = data;
+  assign cam_read_req       = read && cam_hit;
+  assign cam_read_index     = offset[5:1];
+
+  // CAM write, one cycle after the request
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) cam_write <= 1'b0;
+    else     cam_write <= write && cam_hit && offset[0];
+  end
+
+  always_ff @(posedge clk) begin
+    cam_write_index <= offset[5:1];
+    cam_write_entry <= {data[31], data[26:16], cam_staged, data[15:0]};
+  end
 
   // access handshake
   logic        cam_reading;
   logic        cam_read_high;
 
+  always_ff @(posedge clk) begin
+    if (cam_read_req) cam_read_high <= !offset[0];
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      reg_done      <= 1'b0;
-      reg_rdata     <= '0;
-      cam_reading   <= 1'b0;
-      cam_read_high <= 1'b0;
+      reg_done    <= 1'b0;
+      reg_rdata   <= '0;
+      cam_reading <= 1'b0;
     end else begin
       reg_done  <= 1'b0;
       reg_rdata <= '0;
 
-      if (reg_write && (settings_hit || cam_hit)) reg_done <= 1'b1;
+      if (write && (settings_hit || cam_hit)) reg_done <= 1'b1;
 
-      if (reg_read && settings_hit) begin
+      if (read && settings_hit) begin
         reg_done <= 1'b1;
         case (offset)
           CONTROL:      reg_rdata <= {31'h0, enable};
@@ -122,10 +161,7 @@ module eth_regs #(
         endcase
       end
 
-      if (cam_read_req) begin
-        cam_reading   <= 1'b1;
-        cam_read_high <= !offset[0];
-      end
+      if (cam_read_req) cam_reading <= 1'b1;
       if (cam_reading && cam_read_done) begin
         cam_reading <= 1'b0;
         reg_done    <= 1'b1;
