@@ -53,14 +53,11 @@ module eth_cam (
       comparing    <= 1'b0;
       last_read    <= 1'b0;
       last_compare <= 1'b0;
-      entry        <= '0;
-      mac          <= '0;
       search_busy  <= 1'b0;
       search_hit   <= 1'b0;
       search_rid   <= '0;
       read_pending <= 1'b0;
       read_done    <= 1'b0;
-      read_entry   <= '0;
     end else begin
       read_done <= 1'b0;
       if (read_req) read_pending <= 1'b1;
@@ -72,9 +69,7 @@ module eth_cam (
         comparing   <= 1'b0;
         search_busy <= 1'b1;
         search_hit  <= 1'b0;
-        mac         <= search_mac;
       end else if (reading) begin
-        entry     <= selected;
         comparing <= 1'b1;
         last_read <= index == 5'd31;
         index     <= index + 1'b1;
@@ -82,7 +77,6 @@ module eth_cam (
       end else begin
         comparing <= 1'b0;
         if (read_pending || read_req) begin
-          read_entry   <= selected;
           read_done    <= 1'b1;
           read_pending <= 1'b0;
         end
@@ -95,6 +89,13 @@ module eth_cam (
       end
       if (last_compare) search_busy <= 1'b0;
     end
+  end
+
+  // entry and address, each loaded before it is read
+  always_ff @(posedge clk) begin
+    if (search_start) mac <= search_mac;
+    if (!search_start && reading) entry <= selected;
+    if (!search_start && !reading && (read_pending || read_req)) read_entry <= selected;
   end
 
 endmodule

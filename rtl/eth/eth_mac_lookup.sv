@@ -46,7 +46,6 @@ module eth_mac_lookup (
     if (rst_eth) begin
       waiting <= 1'b0;
       done    <= 1'b0;
-      mac     <= '0;
     end else begin
       done <= 1'b0;
       if (start && idle) begin
@@ -54,9 +53,13 @@ module eth_mac_lookup (
       end else if (waiting && idle) begin
         waiting <= 1'b0;
         done    <= 1'b1;
-        mac     <= result;
       end
     end
+  end
+
+  // the address is read only with done
+  always_ff @(posedge clk_eth) begin
+    if (!start && waiting && idle) mac <= result;
   end
 
   // core side

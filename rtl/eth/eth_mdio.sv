@@ -37,9 +37,7 @@ module eth_mdio #(
       timer     <= '0;
       edge_next <= 1'b0;
       bit_index <= '0;
-      frame     <= '0;
       reading   <= 1'b0;
-      shift_in  <= '0;
       busy      <= 1'b0;
       read_data <= '0;
       mdc       <= 1'b0;
@@ -50,8 +48,6 @@ module eth_mdio #(
       if (start && (operation == 2'b01 || operation == 2'b10)) begin
         busy      <= 1'b1;
         reading   <= operation == 2'b10;
-        frame     <= {32'hFFFF_FFFF, 2'b01, operation, phy, register,
-                      operation == 2'b10 ? 2'b11 : 2'b10, write_data};
         bit_index <= '0;
         timer     <= '0;
       end
@@ -70,19 +66,28 @@ module eth_mdio #(
             if (reading) read_data <= shift_in;
           end else begin
             bit_index <= bit_index + 1'b1;
-            frame     <= {frame[62:0], 1'b1};
             mdio_out  <= frame[62];
             mdio_oe   <= !(reading && bit_index >= 6'd45);
           end
-        end else begin
-          // rising edge: the PHY's read bits
-          if (reading && bit_index >= 6'd48) shift_in <= {shift_in[14:0], mdio_sync};
         end
       end
       if (bit_index == 6'd0 && timer == '0 && !mdc) begin
         mdio_out <= frame[63];
         mdio_oe  <= 1'b1;
       end
+    end
+  end
+
+  // Frame and read shift register, without reset: the frame is loaded at the
+  // start, and all 16 read bits are shifted in before they are taken.
+  always_ff @(posedge clk) begin
+    if (!busy) begin
+      if (start && (operation == 2'b01 || operation == 2'b10))
+        frame <= {32'hFFFF_FFFF, 2'b01, operation, phy, register,
+                  operation == 2'b10 ? 2'b11 : 2'b10, write_data};
+    end else if (edge_next) begin
+      if (mdc && bit_index != 6'd63)             frame    <= {frame[62:0], 1'b1};
+      if (!mdc && reading && bit_index >= 6'd48) shift_in <= {shift_in[14:0], mdio_sync};
     end
   end
 

@@ -54,22 +54,21 @@ module eth_rx #(
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      byte_valid    <= 1'b0;
-      byte_data     <= '0;
-      byte_error    <= 1'b0;
-      byte_last     <= 1'b0;
-      byte_preamble <= 1'b0;
-      byte_sfd      <= 1'b0;
-      rx_lost       <= 1'b0;
+      byte_valid <= 1'b0;
+      rx_lost    <= 1'b0;
     end else begin
-      byte_valid    <= fifo_valid;
-      byte_data     <= fifo_data;
-      byte_error    <= fifo_error;
-      byte_last     <= fifo_last;
-      byte_preamble <= fifo_preamble;
-      byte_sfd      <= fifo_sfd;
-      rx_lost       <= fifo_lost;
+      byte_valid <= fifo_valid;
+      rx_lost    <= fifo_lost;
     end
+  end
+
+  // the byte and its flags are used only with byte_valid
+  always_ff @(posedge clk) begin
+    byte_data     <= fifo_data;
+    byte_error    <= fifo_error;
+    byte_last     <= fifo_last;
+    byte_preamble <= fifo_preamble;
+    byte_sfd      <= fifo_sfd;
   end
 
   state_t      state;
@@ -122,6 +121,11 @@ module eth_rx #(
   logic        finish_short;
   logic [13:0] frame_length;
   logic        fcs_bad;
+  logic        frame_byte;
+  logic        final_word;
+
+  assign frame_byte = !rx_lost && byte_valid && state == FRAME;
+  assign final_word = finish && storing && !finish_error && !finish_short && (pending || word_bytes != 2'd0);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -131,21 +135,14 @@ module eth_rx #(
       past_fcs_delay <= 1'b0;
       long_enough    <= 1'b0;
       at_limit       <= 1'b0;
-      crc           <= CRC_INIT;
-      source        <= '0;
-      type_high     <= '0;
-      type_expected <= '0;
       type_bad      <= 1'b0;
       truncated     <= 1'b0;
       too_long      <= 1'b0;
       no_room       <= 1'b0;
       storing       <= 1'b0;
-      delay         <= '0;
-      word          <= '0;
       word_bytes    <= '0;
       pending       <= 1'b0;
       wr_valid      <= 1'b0;
-      wr_word       <= '0;
       cam_start     <= 1'b0;
       finish        <= 1'b0;
       finish_error  <= 1'b0;
@@ -182,8 +179,6 @@ module eth_rx #(
               past_fcs_delay <= 1'b0;
               long_enough    <= 1'b0;
               at_limit       <= 1'b0;
-              crc           <= CRC_INIT;
-              type_expected <= ethertype;
               type_bad      <= 1'b0;
               truncated     <= 1'b0;
               too_long      <= 1'b0;
@@ -197,7 +192,6 @@ module eth_rx #(
           end
 
           FRAME: begin
-            crc <= crc32_byte(crc, byte_data);
             if (count != 14'h3FFF) count <= count + 1'b1;
             if (count == 14'd13) past_type      <= 1'b1;
             if (count == 14'd17) past_fcs_delay <= 1'b1;
@@ -214,20 +208,14 @@ module eth_rx #(
             end
 
             // MAC header
-            // the last five bytes, which are source bytes 0 to 4 when byte 11 arrives
-            source <= {source[31:0], byte_data};
             if (count == 14'd11) cam_start <= 1'b1;
-            if (count == 14'd12) type_high <= byte_data;
             if (count == 14'd13) type_bad  <= {type_high, byte_data} != type_expected;
 
             // payload, four bytes behind
-            if (past_type) delay <= {delay[23:0], byte_data};
-
             if (payload_valid) begin
               if (pending && storing) begin
                 if (room_for_word) begin
                   wr_valid <= 1'b1;
-                  wr_word  <= {4'b0000, word};
                 end else begin
                   no_room <= 1'b1;
                   storing <= 1'b0;
@@ -235,12 +223,6 @@ module eth_rx #(
               end
               pending    <= word_bytes == 2'd3;
               word_bytes <= word_bytes + 1'b1;
-              case (word_bytes)
-                2'd0: word <= {payload_byte, 24'h0};
-                2'd1: word[23:16] <= payload_byte;
-                2'd2: word[15:8]  <= payload_byte;
-                default: word[7:0] <= payload_byte;
-              endcase
             end
 
             if (byte_last) begin
@@ -259,10 +241,9 @@ module eth_rx #(
       end
 
       // final word, with its byte count
-      if (finish && storing && !finish_error && !finish_short && (pending || word_bytes != 2'd0)) begin
+      if (final_word) begin
         if (room_for_word) begin
           wr_valid <= 1'b1;
-          wr_word  <= {pending ? 2'd0 : word_bytes, 2'b10, word};
         end else begin
           no_room <= 1'b1;
         end
@@ -274,6 +255,34 @@ module eth_rx #(
         fcs_bad <= crc != CRC_RESIDUE;
       end
     end
+  end
+
+  // Frame datapath without reset. The CRC and the expected EtherType are set
+  // at the delimiter, and everything else is loaded before it is used.
+  always_ff @(posedge clk) begin
+    if (!rx_lost && byte_valid && state == PREAMBLE_SEEN && !byte_last && byte_sfd) begin
+      crc           <= CRC_INIT;
+      type_expected <= ethertype;
+    end
+
+    if (frame_byte) begin
+      crc <= crc32_byte(crc, byte_data);
+      // the last five bytes, which are source bytes 0 to 4 when byte 11 arrives
+      source <= {source[31:0], byte_data};
+      if (count == 14'd12) type_high <= byte_data;
+      if (past_type) delay <= {delay[23:0], byte_data};
+      if (payload_valid) begin
+        if (pending) wr_word <= {4'b0000, word};
+        case (word_bytes)
+          2'd0: word <= {payload_byte, 24'h0};
+          2'd1: word[23:16] <= payload_byte;
+          2'd2: word[15:8]  <= payload_byte;
+          default: word[7:0] <= payload_byte;
+        endcase
+      end
+    end
+
+    if (final_word) wr_word <= {pending ? 2'd0 : word_bytes, 2'b10, word};
   end
 
   // The CAM takes the address only in the cycle of cam_start, so the address
@@ -288,7 +297,6 @@ module eth_rx #(
       decide      <= 1'b0;
       wr_commit   <= 1'b0;
       wr_rollback <= 1'b0;
-      wr_header   <= '0;
       events      <= '0;
     end else begin
       decide      <= finish;
@@ -298,10 +306,14 @@ module eth_rx #(
       if (decide) begin
         if (verdict[CAUSE_COMMITTED]) wr_commit <= 1'b1;
         else                          wr_rollback <= 1'b1;
-        wr_header <= {cam_rid, 4'(PORT), 3'b000, frame_length - 14'd6};
-        events    <= verdict;
+        events <= verdict;
       end
     end
+  end
+
+  // the header is taken only with a commit
+  always_ff @(posedge clk) begin
+    if (decide) wr_header <= {cam_rid, 4'(PORT), 3'b000, frame_length - 14'd6};
   end
 
   always_comb begin

@@ -65,17 +65,12 @@ module eth_tx (
     if (rst) begin
       header_state <= H_IDLE;
       lookup_start <= 1'b0;
-      lookup_rid   <= '0;
-      packet_length <= '0;
-      dest_mac     <= '0;
       discard      <= 1'b0;
     end else begin
       lookup_start <= 1'b0;
       discard      <= 1'b0;
       case (header_state)
         H_IDLE: if (header_pop && head_sop) begin
-          lookup_rid    <= rd_word[31:21];
-          packet_length <= rd_word[13:0];
           header_state  <= H_WORD1;
         end
         // a packet too long for a frame is dropped whole
@@ -98,7 +93,6 @@ module eth_tx (
           header_state <= H_WAIT;
         end
         H_WAIT: if (lookup_done) begin
-          dest_mac     <= lookup_mac;
           header_state <= H_READY;
         end
         H_READY: begin
@@ -110,6 +104,15 @@ module eth_tx (
         default: header_state <= H_IDLE;
       endcase
     end
+  end
+
+  // header fields, loaded before they are used
+  always_ff @(posedge clk) begin
+    if (header_state == H_IDLE && header_pop && head_sop) begin
+      lookup_rid    <= rd_word[31:21];
+      packet_length <= rd_word[13:0];
+    end
+    if (header_state == H_WAIT && lookup_done) dest_mac <= lookup_mac;
   end
 
   // frame stage, one byte per cycle
@@ -151,9 +154,6 @@ module eth_tx (
     if (rst) begin
       frame_state   <= F_IDLE;
       step          <= '0;
-      addresses     <= '0;
-      frame_type    <= '0;
-      word          <= '0;
       word_left     <= '0;
       word_one      <= 1'b0;
       address_last  <= 1'b0;
@@ -184,8 +184,6 @@ module eth_tx (
           if (frame_start) begin
             frame_state <= F_PREAMBLE;
             frame_owns  <= 1'b1;
-            addresses   <= {dest_mac, station_mac};
-            frame_type  <= ethertype;
           end
         end
 
@@ -207,14 +205,12 @@ module eth_tx (
           step  <= step + 1'b1;
           if (step < 5'd12) begin
             a_data    <= addresses[95:88];
-            addresses <= {addresses[87:0], 8'h00};
           end else if (step == 5'd12) begin
             a_data <= frame_type[15:8];
           end else begin
             a_data        <= frame_type[7:0];
             payload_count <= '0;
             if (frame_pop && !head_abort) begin
-              word        <= rd_word[31:0];
               word_left   <= bytes_of(rd_word[35:33]);
               word_one    <= bytes_of(rd_word[35:33]) == 3'd1;
               word_last   <= head_eop;
@@ -239,7 +235,6 @@ module eth_tx (
             a_en   <= 1'b1;
             a_crc  <= 1'b1;
             a_data <= word[31:24];
-            word   <= {word[23:0], 8'h00};
             if (payload_count != 6'd63) payload_count <= payload_count + 1'b1;
             word_left <= word_left - 1'b1;
             word_one  <= word_left == 3'd2;
@@ -250,7 +245,6 @@ module eth_tx (
                 if (payload_count >= 6'(MIN_PAYLOAD - 1)) frame_state <= F_FCS;
                 else                                       frame_state <= F_PAD;
               end else if (frame_pop && !head_abort) begin
-                word      <= rd_word[31:0];
                 word_left <= bytes_of(rd_word[35:33]);
                 word_one  <= bytes_of(rd_word[35:33]) == 3'd1;
                 word_last <= head_eop;
@@ -287,6 +281,25 @@ module eth_tx (
         end
       endcase
     end
+  end
+
+  // addresses and payload word, loaded before they are sent
+  always_ff @(posedge clk) begin
+    case (frame_state)
+      F_IDLE: if (frame_start) begin
+        addresses  <= {dest_mac, station_mac};
+        frame_type <= ethertype;
+      end
+      F_ADDRESS: begin
+        if (step < 5'd12) addresses <= {addresses[87:0], 8'h00};
+        else if (step != 5'd12 && frame_pop && !head_abort) word <= rd_word[31:0];
+      end
+      F_PAYLOAD: if (word_left != 3'd0) begin
+        word <= {word[23:0], 8'h00};
+        if (word_left == 3'd1 && !word_last && frame_pop && !head_abort) word <= rd_word[31:0];
+      end
+      default: ;
+    endcase
   end
 
   // stage B: CRC and the FCS bytes
