@@ -3,8 +3,8 @@
 // Settings are cleared only by the control reset, so an Ethernet reset keeps
 // them. Two-word entries are staged and then written in one step. The bridge
 // is shared by every port and sits far away, so its request is registered
-// here before any decoding, and a CAM write is registered once more before it
-// fans out to the LUT RAM.
+// here before any decoding, and the decoded strobes are registered once more
+// before they reach the settings, the MDIO master and the CAM.
 module eth_regs #(
   parameter int PORT = 0
 ) (
@@ -67,8 +67,8 @@ module eth_regs #(
     end
   end
 
-  // The bridge holds the address and data while its request is up, so they
-  // are sampled every cycle.
+  // The bridge holds the address and data until the access is done, so they
+  // are sampled every cycle and are still valid for the decoded strobes.
   (* keep *)
   always_ff @(posedge clk) begin
     address <= reg_addr;
@@ -82,6 +82,47 @@ module eth_regs #(
   assign settings_hit = address[15:6] == SETTINGS_BASE[15:6];
   assign cam_hit      = address[15:6] == CAM_BASE[15:6];
   assign offset       = address[5:0];
+
+  // decoded strobes
+  logic write_done;
+  logic write_control;
+  logic write_mac_high;
+  logic write_mac_low;
+  logic write_ethertype;
+  logic write_mdio;
+  logic write_phy;
+  logic write_cam_high;
+  logic write_cam_low;
+  logic read_settings;
+  logic read_cam;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      write_done      <= 1'b0;
+      write_control   <= 1'b0;
+      write_mac_high  <= 1'b0;
+      write_mac_low   <= 1'b0;
+      write_ethertype <= 1'b0;
+      write_mdio      <= 1'b0;
+      write_phy       <= 1'b0;
+      write_cam_high  <= 1'b0;
+      write_cam_low   <= 1'b0;
+      read_settings   <= 1'b0;
+      read_cam        <= 1'b0;
+    end else begin
+      write_done      <= write && (settings_hit || cam_hit);
+      write_control   <= write && settings_hit && offset == CONTROL;
+      write_mac_high  <= write && settings_hit && offset == MAC_HIGH;
+      write_mac_low   <= write && settings_hit && offset == MAC_LOW;
+      write_ethertype <= write && settings_hit && offset == ETHERTYPE;
+      write_mdio      <= write && settings_hit && offset == MDIO_COMMAND;
+      write_phy       <= write && settings_hit && offset == PHY_CONTROL;
+      write_cam_high  <= write && cam_hit && !offset[0];
+      write_cam_low   <= write && cam_hit && offset[0];
+      read_settings   <= read && settings_hit;
+      read_cam        <= read && cam_hit;
+    end
+  end
 
   // settings
   logic [31:0] mac_staged;
@@ -97,43 +138,31 @@ module eth_regs #(
       mac_staged   <= '0;
       cam_staged   <= '0;
       mdio_command <= '0;
-    end else if (write && settings_hit) begin
-      case (offset)
-        CONTROL:      enable      <= data[0];
-        MAC_HIGH:     mac_staged  <= data;
-        MAC_LOW:      station_mac <= {mac_staged, data[15:0]};
-        ETHERTYPE:    ethertype   <= data[15:0];
-        MDIO_COMMAND: if (!mdio_busy) mdio_command <= data;
-        PHY_CONTROL:  phy_reset   <= data[0];
-        default: ;
-      endcase
-    end else if (write && cam_hit && !offset[0]) begin
-      cam_staged <= data;
+    end else begin
+      if (write_control)             enable       <= data[0];
+      if (write_mac_high)            mac_staged   <= data;
+      if (write_mac_low)             station_mac  <= {mac_staged, data[15:0]};
+      if (write_ethertype)           ethertype    <= data[15:0];
+      if (write_mdio && !mdio_busy)  mdio_command <= data;
+      if (write_phy)                 phy_reset    <= data[0];
+      if (write_cam_high)            cam_staged   <= data;
     end
   end
 
-  assign mdio_start         = write && settings_hit && offset == MDIO_COMMAND && !mdio_busy;
+  assign mdio_start         = write_mdio && !mdio_busy;
   assign mdio_start_command = data;
-  assign cam_read_req       = read && cam_hit;
+  assign cam_write          = write_cam_low;
+  assign cam_write_index    = offset[5:1];
+  assign cam_write_entry    = {data[31], data[26:16], cam_staged, data[15:0]};
+  assign cam_read_req       = read_cam;
   assign cam_read_index     = offset[5:1];
-
-  // CAM write, one cycle after the request
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) cam_write <= 1'b0;
-    else     cam_write <= write && cam_hit && offset[0];
-  end
-
-  always_ff @(posedge clk) begin
-    cam_write_index <= offset[5:1];
-    cam_write_entry <= {data[31], data[26:16], cam_staged, data[15:0]};
-  end
 
   // access handshake
   logic        cam_reading;
   logic        cam_read_high;
 
   always_ff @(posedge clk) begin
-    if (cam_read_req) cam_read_high <= !offset[0];
+    if (read_cam) cam_read_high <= !offset[0];
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -145,9 +174,9 @@ module eth_regs #(
       reg_done  <= 1'b0;
       reg_rdata <= '0;
 
-      if (write && (settings_hit || cam_hit)) reg_done <= 1'b1;
+      if (write_done) reg_done <= 1'b1;
 
-      if (read && settings_hit) begin
+      if (read_settings) begin
         reg_done <= 1'b1;
         case (offset)
           CONTROL:      reg_rdata <= {31'h0, enable};
@@ -161,7 +190,7 @@ module eth_regs #(
         endcase
       end
 
-      if (cam_read_req) cam_reading <= 1'b1;
+      if (read_cam) cam_reading <= 1'b1;
       if (cam_reading && cam_read_done) begin
         cam_reading <= 1'b0;
         reg_done    <= 1'b1;
