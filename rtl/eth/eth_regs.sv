@@ -3,8 +3,8 @@
 // Settings are cleared only by the control reset, so an Ethernet reset keeps
 // them. Two-word entries are staged and then written in one step. The bridge
 // is shared by every port and sits far away, so its request is registered
-// here before any decoding, and the decoded strobes are registered once more
-// before they reach the settings, the MDIO master and the CAM.
+// here before any decoding, and the decoded write strobes are registered once
+// more before they reach the settings, the MDIO master and the CAM.
 module eth_regs #(
   parameter int PORT = 0
 ) (
@@ -83,8 +83,9 @@ module eth_regs #(
   assign cam_hit      = address[15:6] == CAM_BASE[15:6];
   assign offset       = address[5:0];
 
-  // decoded strobes
-  logic write_done;
+  // Decoded write strobes. The done goes back from the request, a cycle before
+  // the write lands, which no access can see, since the next one needs a
+  // round trip through the bridge.
   logic write_control;
   logic write_mac_high;
   logic write_mac_low;
@@ -93,12 +94,9 @@ module eth_regs #(
   logic write_phy;
   logic write_cam_high;
   logic write_cam_low;
-  logic read_settings;
-  logic read_cam;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      write_done      <= 1'b0;
       write_control   <= 1'b0;
       write_mac_high  <= 1'b0;
       write_mac_low   <= 1'b0;
@@ -107,10 +105,7 @@ module eth_regs #(
       write_phy       <= 1'b0;
       write_cam_high  <= 1'b0;
       write_cam_low   <= 1'b0;
-      read_settings   <= 1'b0;
-      read_cam        <= 1'b0;
     end else begin
-      write_done      <= write && (settings_hit || cam_hit);
       write_control   <= write && settings_hit && offset == CONTROL;
       write_mac_high  <= write && settings_hit && offset == MAC_HIGH;
       write_mac_low   <= write && settings_hit && offset == MAC_LOW;
@@ -119,8 +114,6 @@ module eth_regs #(
       write_phy       <= write && settings_hit && offset == PHY_CONTROL;
       write_cam_high  <= write && cam_hit && !offset[0];
       write_cam_low   <= write && cam_hit && offset[0];
-      read_settings   <= read && settings_hit;
-      read_cam        <= read && cam_hit;
     end
   end
 
@@ -154,7 +147,7 @@ module eth_regs #(
   assign cam_write          = write_cam_low;
   assign cam_write_index    = offset[5:1];
   assign cam_write_entry    = {data[31], data[26:16], cam_staged, data[15:0]};
-  assign cam_read_req       = read_cam;
+  assign cam_read_req       = read && cam_hit;
   assign cam_read_index     = offset[5:1];
 
   // access handshake
@@ -162,7 +155,7 @@ module eth_regs #(
   logic        cam_read_high;
 
   always_ff @(posedge clk) begin
-    if (read_cam) cam_read_high <= !offset[0];
+    if (cam_read_req) cam_read_high <= !offset[0];
   end
 
   always_ff @(posedge clk or posedge rst) begin
@@ -174,9 +167,9 @@ module eth_regs #(
       reg_done  <= 1'b0;
       reg_rdata <= '0;
 
-      if (write_done) reg_done <= 1'b1;
+      if (write && (settings_hit || cam_hit)) reg_done <= 1'b1;
 
-      if (read_settings) begin
+      if (read && settings_hit) begin
         reg_done <= 1'b1;
         case (offset)
           CONTROL:      reg_rdata <= {31'h0, enable};
@@ -190,7 +183,7 @@ module eth_regs #(
         endcase
       end
 
-      if (read_cam) cam_reading <= 1'b1;
+      if (cam_read_req) cam_reading <= 1'b1;
       if (cam_reading && cam_read_done) begin
         cam_reading <= 1'b0;
         reg_done    <= 1'b1;
