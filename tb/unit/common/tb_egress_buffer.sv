@@ -1,6 +1,6 @@
 // Unit testbench for egress_buffer in each mode: random packets with aborts,
-// a crossbar that honours room with the full skid, a stalling reader and
-// resets of either side in mid-traffic.
+// a crossbar that honours room with the full skid, a stalling reader, resets
+// of either side in mid-traffic and core resets timed to a start of packet.
 module tb_egress_buffer;
 
   parameter int DEPTH_BLOCKS = 1;
@@ -55,11 +55,20 @@ module tb_egress_buffer;
   logic [3:0] ready_seen;
   int  c_seq = 0, c_words, c_index, c_abort_at, c_epoch, c_state = 0, c_gap = 0;
   bit  c_dirty, c_dropped;
+  // an abort counts as clean only if no reset comes before its drop pulse
+  int  clean_wait = 0;
 
   always @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
-      xb_valid <= 0; c_state = 0; room_seen <= '0; ready_seen <= '0;
+      xb_valid <= 0; c_state = 0; room_seen <= '0; ready_seen <= '0; clean_wait = 0;
     end else begin
+      if (clean_wait > 0) begin
+        if (!ready) clean_wait = 0;
+        else begin
+          clean_wait--;
+          if (clean_wait == 0) clean_aborts++;
+        end
+      end
       room_seen  <= {room_seen[SKID-3:0], room};
       ready_seen <= {ready_seen[2:0], ready};
       xb_valid <= 0;
@@ -92,7 +101,7 @@ module tb_egress_buffer;
              if (c_abort_at >= 0) aborted++;
              if (c_dropped) dropped++;
              if (c_dirty || c_dropped) may_skip[c_seq] = 1;
-             if (!c_dirty && c_abort_at >= 0) clean_aborts++;
+             if (!c_dirty && c_abort_at >= 0) clean_wait = 4;
              if (!c_dirty && !c_dropped && c_abort_at < 0 && MODE != 0)
                expected.push_back('{c_seq, c_words, c_abort_at, c_epoch});
              c_state = 0; c_gap = $urandom_range(0, 3);
@@ -107,11 +116,22 @@ module tb_egress_buffer;
   bit r_in_packet = 0;
   int r_hold = 0;
 
+  // For a reset timed to a start of packet the reader waits race_wait cycles,
+  // takes one word and then pauses race_pause cycles, so that over many
+  // resets the start is taken in every cycle around the reset request.
+  bit race = 0, race_taken = 0;
+  int race_wait = 0, race_pause = 0;
+
   always @(posedge rd_clk or posedge rd_rst) begin
     if (rd_rst) begin
       rd_ready <= 0; if (r_in_packet) cut++; r_in_packet = 0;
     end else begin
-      if (r_hold > 0) begin r_hold--; rd_ready <= 0; end
+      if (race) begin
+        if (race_wait > 0)       begin race_wait--; rd_ready <= 0; end
+        else if (!race_taken)    begin race_taken = 1; rd_ready <= 1; end
+        else if (race_pause > 0) begin race_pause--; rd_ready <= 0; end
+        else race = 0;
+      end else if (r_hold > 0) begin r_hold--; rd_ready <= 0; end
       else begin
         rd_ready <= ($urandom_range(0, 3) != 0);
         if (slow_reader && $urandom_range(0, 31) == 0) r_hold = $urandom_range(1, 400);
@@ -164,6 +184,20 @@ module tb_egress_buffer;
     while (expected.size() > 0 && expected[0].epoch < epoch) begin void'(expected.pop_front()); lost++; end
   endtask
 
+  // a core reset timed to a start of packet on show at the reader
+  task automatic reset_at_start();
+    int waited = 0;
+    while (!(rd_valid && rd_word[35:32] == 4'b0001) && waited < 20000) begin
+      @(posedge rd_clk);
+      waited++;
+    end
+    race_wait  = $urandom_range(0, 5);
+    race_pause = $urandom_range(1, 3);
+    race_taken = 0;
+    race       = 1;
+    reset_side(1);
+  endtask
+
   // drops are counted by the buffer, and a packet counted twice is an error
   int drop_pulses = 0;
   always @(posedge clk_core) if (drop_full || drop_abort) drop_pulses++;
@@ -179,7 +213,8 @@ module tb_egress_buffer;
     while (c_seq < PACKETS) begin
       repeat ($urandom_range(2000, 8000)) @(posedge clk_core);
       slow_reader = ($urandom_range(0, 2) == 0);
-      if ($urandom_range(0, 3) == 0) reset_side($urandom_range(0, 1));
+      if ($urandom_range(0, 3) == 0)      reset_side($urandom_range(0, 1));
+      else if ($urandom_range(0, 2) == 0) reset_at_start();
     end
     slow_reader = 0;
     repeat (30000) @(posedge clk_core);
