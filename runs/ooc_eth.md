@@ -68,39 +68,46 @@ We now register every such input before any logic and keep a far path to one or 
 |---|---|---|
 | Crossbar word into every egress buffer | word and valid registered before any logic, and room falls at SKID + 3 free words instead of SKID + 2 | one clk_core cycle on the write side |
 | Egress read side, store-and-forward and accept-whole modes | each block has its own registered read enable, output clear and address, the OR of the block output registers is registered before the queue, and the queue holds eight words | two read clock cycles from a committed packet to the port |
-| Register bridge into each Ethernet port | strobes, address and data registered in every port (kept apart, so Yosys cannot merge the four copies), then the decoded write and read strobes registered again | two clk_eth cycles per access |
+| Register bridge into each Ethernet port | strobes, address and data registered in every port (kept apart, so Yosys cannot merge the four copies), then the decoded write strobes registered again, while reads are decoded from the request registers | one clk_eth cycle per access, and a write lands a cycle after its done |
 | Settings reset | reaches only the settings registers, because the interrupt synchronizer and the enable copies fill from their inputs while the clock runs | none |
 | Datapath flip-flops without reset | receive byte, CRC, addresses, EtherType, delay line and words, the header, the transmit addresses, words and header fields, the CAM entry, address and read data, the MDIO frame and read shift, the looked-up MAC | none |
 
 The write side's extra cycle holds one more word that the free count does not yet show, which the higher room threshold covers. The scheduler's free-space figure for a reserved destination lags by one more cycle, and a packet admitted on it can wait for room but is never lost, since an accept-whole egress still checks the fit itself at the start of the packet. The busy vector is cleared from the crossbar's own end-of-packet word, ahead of the egress, and the input register keeps the words in order. The egress bench's crossbar now sees room so late that exactly SKID words arrive after room falls, and it fails on any overrun. With room left at SKID + 2 it fails in the cut-through, one-block and five-block cases. The read side keeps a full word per cycle, because the queue covers the five cycles from a read request to the output word. Cut-through mode keeps its unregistered read controls and four-word queue, since a registered read there once let bad frames out on a link.
 
-Two races in the egress buffer are closed as well. The acknowledge of a reset request is held while a start of packet is on show, so a start taken in the very cycle of the request is always followed by the abort. Without it the five-block store-and-forward bench fails on seed 2 (380 errors), and with it seeds 1 to 5 of every case pass. In cut-through mode a start of packet that arrives while an owed abort takes the write port is lost as before, but it is now counted as a drop for lack of room.
+Two races in the egress buffer are closed as well. The acknowledge of a reset request is held while a start of packet is on show, so a start taken in the very cycle of the request is always followed by the abort. The bench now resets the core side while a start of packet is on show and lets the reader take it at every offset around the request. Without the fix seed 1 fails in the one-block and five-block store-and-forward and the accept-whole cases (439 to 1,481 errors), and with it seeds 1 to 5 of every case pass. In cut-through mode a start of packet that arrives while an owed abort takes the write port is lost as before, but it is now counted as a drop for lack of room.
 
-Synthesis of the port at 7f78893 gives 2,206 LUT4 (2,293 at 8b77278), 206 carry cells, 28 DP16KD, 42 LUT RAMs and 2,859 flip-flops (2,652). The flip-flops with a set or reset input fell from 1,875 to 1,259, while the clock, reset and enable combinations rose from 134 to 140.
+A version that registered the read decode as well (7f78893) took two clk_eth cycles more per register access than 8b77278, and it made tb_r5_reset_eth fail. Its back-to-back CAM probes from link 5 then filled the control port's egress, and the domain reset telecommand from spacecraft computer 0 (seven words) was dropped with six words free, so the reset never came. The write done now goes back from the request stage, a cycle before the write lands, which no access can observe, and every access takes one cycle more than at 8b77278. The test depends on that pace, which is noted below.
+
+Synthesis of the port at eaddca1 gives 2,203 LUT4 (2,293 at 8b77278), 206 carry cells, 28 DP16KD, 42 LUT RAMs and 2,856 flip-flops (2,652). The flip-flops with a set or reset input fell from 1,875 to 1,256, while the clock, reset and enable combinations rose from 134 to 140.
 
 | Tree | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|
 | 8b77278, clk_eth (MHz) | 161.3 | 175.0 | 161.8 | 160.4 |
 | 7f78893, clk_eth (MHz) | 163.8 | 189.3 | 175.5 | 170.9 |
+| eaddca1, clk_eth (MHz) | 164.0 | 174.8 | 177.7 | 175.9 |
 | 8b77278, clk_core (MHz) | 141.6 | 136.5 | 144.8 | 133.0 |
 | 7f78893, clk_core (MHz) | 136.7 | 144.7 | 130.6 | 133.8 |
+| eaddca1, clk_core (MHz) | 140.6 | 149.7 | 129.8 | 125.4 |
 | 8b77278, receive clock (MHz) | 312.2 | 315.9 | 333.8 | 292.3 |
 | 7f78893, receive clock (MHz) | 308.2 | 293.0 | 286.2 | 262.5 |
+| eaddca1, receive clock (MHz) | 266.5 | 320.8 | 252.8 | 259.1 |
 
 ```
-seed 2: Info: Max frequency for clock  'clk_eth': 189.25 MHz (PASS at 166.72 MHz)
-seed 1: ERROR: Max frequency for clock  'clk_eth': 163.80 MHz (FAIL at 166.72 MHz)
-seed 1: clk_eth 6.11 ns, tx.step -> egress output word enable, seven LUT levels
-seed 3: clk_eth 5.70 ns, cam.entry -> cam.search_rid enable, six LUT levels
+eaddca1 seed 3: Info: Max frequency for clock  'clk_eth': 177.68 MHz (PASS at 166.72 MHz)
+eaddca1 seed 1: ERROR: Max frequency for clock  'clk_eth': 163.99 MHz (FAIL at 166.72 MHz)
+eaddca1 seed 1: clk_eth 6.10 ns, egress.g_block[2].ram DOA16 -> egress.block_held[0], no logic (4.10 ns clock to output)
+7f78893 seed 1: clk_eth 6.11 ns, tx.step -> egress output word enable, seven LUT levels
+7f78893 seed 3: clk_eth 5.70 ns, cam.entry -> cam.search_rid enable, six LUT levels
 ```
 
-The tree before these changes (8b77278, the run 6 tree) meets 166.7 MHz on seed 2 only. On three seeds its worst path ran from the egress read pointer through the wrap of the next pointer into the comparison with the committed pointer (6.2 ns), which the read pointer now takes from a register that holds the next value. At 7f78893 clk_eth meets 166.7 MHz on seeds 2 to 4. Seed 1 misses by 0.11 ns on the transmitter's pop into the egress output word, which still passes through the output handshake and the queue count. The worst paths of the other seeds are the CAM's 48-bit compare and the register read decode, all inside the port. clk_core is limited on every seed by the ingress buffer's block output through one LUT into its group register. The largest routed crossing delay at 7f78893 is 2.40 ns (clk_eth to clk_core, seed 1).
+The tree before these changes (8b77278, the run 6 tree) meets 166.7 MHz on seed 2 only. On three seeds its worst path ran from the egress read pointer through the wrap of the next pointer into the comparison with the committed pointer (6.2 ns), which the read pointer now takes from a register that holds the next value. At eaddca1 clk_eth meets 166.7 MHz on seeds 2 to 4, as at 7f78893. Seed 1 misses by 0.1 ns on the wire from an egress block RAM's output to its own output register, which has no logic left to take out. The other seeds end in the egress reader's handshake and the ingress buffer's reset bridge into its ready flag, six LUT levels inside the port, and at 7f78893 the transmitter's pop into the egress output word and the CAM's 48-bit compare were the worst. clk_core is limited on every seed by the ingress buffer's block output through one LUT into its group register. The largest routed crossing delay at eaddca1 is 2.25 ns (clk_eth to the receive clock, seed 3).
 
 ## Not met or not checked
 
-- At 7f78893 the clk_eth aim of 166.7 MHz is missed on seed 1 (163.8 MHz), so `make ooc-eth` fails. The transmitter's pop into the egress output word is what remains there.
+- At eaddca1 the clk_eth aim of 166.7 MHz is missed on seed 1 (164.0 MHz), so `make ooc-eth` fails. The block RAM runs without its output register, so its 4.1 ns clock to output leaves 1.9 ns for the wire to the next register.
+- tb_r5_reset_eth passes only while its probes leave room for the reset telecommand in the control port's egress. A register access one Ethernet cycle slower was enough to lose that telecommand, so the test can fail on timing changes that have nothing to do with the reset.
 - The whole router was not placed again with these changes, so the die-crossing paths that motivated them are fixed by construction but not measured. Out of context every unit sits close together, and these figures say nothing about the distance between a buffer's blocks.
-- The reset race above is reached only by seed 2 of the five-block bench case, and the bench target runs seed 1.
+- The acknowledge race is reached by the bench's core resets timed to a start of packet, which fail seed 1 of three of the four cases without the fix. The cut-through case did not hit it on seed 1.
 - The link egress (cut-through) got the registered crossbar input and both race fixes, but not the read-side stages, so its block outputs still pass the OR into the queue unregistered.
 - The clk_eth aim of 166.7 MHz is met on one seed of four at 98f39ab (144.2 to 167.3 MHz), not on the three that were set. The ingress buffer's write side and the placement of the egress output registers next to their block RAMs are what remain. The clock itself, 125 MHz, has at least 15% margin on every seed.
 - The receive clock dropped from about 300 to 237 to 267 MHz at 98f39ab, against its 166.7 MHz aim, and the cause was not looked into.
