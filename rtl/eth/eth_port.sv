@@ -71,6 +71,24 @@ module eth_port
 
   import eth_pkg::*;
 
+  // Block resets. The port's copy of the Ethernet reset feeds one copy per
+  // block, so every reset net stays inside its block. The control unit's
+  // bridge passes two copies as well, so every flip-flop on the Ethernet
+  // reset leaves it in the same cycle.
+  logic rst_regs, rst_mdio, rst_capture, rst_cam, rst_rx;
+  logic rst_ingress, rst_egress, rst_lookup, rst_tx, rst_events;
+
+  reset_copy regs_reset    (.clk(clk_eth), .rst_in(rst_eth), .rst(rst_regs));
+  reset_copy mdio_reset    (.clk(clk_eth), .rst_in(rst_eth), .rst(rst_mdio));
+  reset_copy capture_reset (.clk(clk_eth), .rst_in(rst_eth), .rst(rst_capture));
+  reset_copy cam_reset     (.clk(clk_eth), .rst_in(rst_eth), .rst(rst_cam));
+  reset_copy rx_reset      (.clk(clk_eth), .rst_in(rst_eth), .rst(rst_rx));
+  reset_copy ingress_reset (.clk(clk_eth), .rst_in(rst_eth), .rst(rst_ingress));
+  reset_copy egress_reset  (.clk(clk_eth), .rst_in(rst_eth), .rst(rst_egress));
+  reset_copy lookup_reset  (.clk(clk_eth), .rst_in(rst_eth), .rst(rst_lookup));
+  reset_copy tx_reset      (.clk(clk_eth), .rst_in(rst_eth), .rst(rst_tx));
+  reset_copy events_reset  (.clk(clk_eth), .rst_in(rst_eth), .rst(rst_events));
+
   // settings keep their values through an Ethernet reset
   logic rst_settings;
 
@@ -101,7 +119,7 @@ module eth_port
   cdc_sync interrupt_synchronizer (.clk(clk_eth), .rst(1'b0), .d(!phy_int_n), .q(phy_interrupt));
 
   eth_regs #(.PORT(PORT)) regs (
-    .clk(clk_eth), .rst(rst_eth), .rst_settings,
+    .clk(clk_eth), .rst(rst_regs), .rst_settings,
     .reg_addr, .reg_wdata, .reg_write, .reg_read, .reg_rdata, .reg_done,
     .enable, .station_mac, .ethertype, .phy_reset, .phy_interrupt,
     .cam_write, .cam_write_index, .cam_write_entry,
@@ -112,7 +130,7 @@ module eth_port
   assign phy_rst_n = !(phy_reset || rst_settings);
 
   eth_mdio mdio (
-    .clk(clk_eth), .rst(rst_eth),
+    .clk(clk_eth), .rst(rst_mdio),
     .start(mdio_start), .operation(mdio_start_command[27:26]), .phy(mdio_start_command[25:21]),
     .register(mdio_start_command[20:16]), .write_data(mdio_start_command[15:0]),
     .busy(mdio_busy), .read_data(mdio_read_data),
@@ -130,7 +148,7 @@ module eth_port
 
   eth_rx_capture capture (
     .rx_clk, .rxd_rise, .rxd_fall, .rxctl_rise, .rxctl_fall,
-    .clk_eth, .rst_eth, .rx_lost,
+    .clk_eth, .rst_eth(rst_capture), .rx_lost,
     .byte_valid, .byte_data, .byte_error, .byte_last, .byte_preamble, .byte_sfd
   );
 
@@ -141,7 +159,7 @@ module eth_port
   logic [10:0] cam_rid;
 
   eth_cam cam (
-    .clk(clk_eth), .rst(rst_eth),
+    .clk(clk_eth), .rst(rst_cam),
     .search_start(cam_start), .search_mac(cam_mac),
     .search_busy(cam_busy), .search_hit(cam_hit), .search_rid(cam_rid),
     .write_en(cam_write), .write_index(cam_write_index), .write_entry(cam_write_entry),
@@ -172,7 +190,7 @@ module eth_port
   end
 
   eth_rx #(.PORT(PORT)) rx (
-    .clk(clk_eth), .rst(rst_eth),
+    .clk(clk_eth), .rst(rst_rx),
     .fifo_valid(byte_valid), .fifo_data(byte_data), .fifo_error(byte_error), .fifo_last(byte_last),
     .fifo_preamble(byte_preamble), .fifo_sfd(byte_sfd), .fifo_lost(rx_lost),
     .enable(enable_rx), .ethertype,
@@ -183,7 +201,7 @@ module eth_port
   );
 
   ingress_buffer #(.DEPTH_BLOCKS(IB_BLOCKS_ETH)) ingress (
-    .wr_clk(clk_eth), .wr_rst(rst_eth),
+    .wr_clk(clk_eth), .wr_rst(rst_ingress),
     .wr_valid, .wr_word, .wr_commit, .wr_header, .wr_rollback, .wr_free_words, .wr_ready,
     .clk_core, .rst_core,
     .rd_en(ib_rd_en), .rd_addr(ib_rd_addr), .rd_word(ib_rd_word),
@@ -202,7 +220,7 @@ module eth_port
     .xb_valid(eb_xb_valid), .xb_word(eb_xb_word),
     .room(eb_room), .free_words(eb_free_words), .ready(eb_ready),
     .drop_abort, .drop_full,
-    .rd_clk(clk_eth), .rd_rst(rst_eth),
+    .rd_clk(clk_eth), .rd_rst(rst_egress),
     .rd_valid(eb_rd_valid), .rd_word(eb_rd_word), .rd_ready(eb_rd_ready)
   );
 
@@ -215,13 +233,13 @@ module eth_port
   logic        tx_sent;
 
   eth_mac_lookup lookup (
-    .clk_eth, .rst_eth,
+    .clk_eth, .rst_eth(rst_lookup),
     .start(lookup_start), .rid(lookup_rid), .idle(lookup_idle), .done(lookup_done), .mac(lookup_mac),
     .clk_core, .mac_req, .mac_rid, .mac_ack, .mac_addr
   );
 
   eth_tx tx (
-    .clk(clk_eth), .rst(rst_eth),
+    .clk(clk_eth), .rst(rst_tx),
     .rd_valid(eb_rd_valid), .rd_word(eb_rd_word), .rd_ready(eb_rd_ready),
     .enable(enable_tx), .station_mac, .ethertype,
     .lookup_start, .lookup_rid, .lookup_idle, .lookup_done, .lookup_mac,
@@ -240,7 +258,7 @@ module eth_port
 
   for (genvar c = 0; c < 8; c++) begin : g_event
     cdc_pulse crossing (
-      .src_clk(clk_eth), .src_rst(rst_eth), .src_pulse(eth_events[c]),
+      .src_clk(clk_eth), .src_rst(rst_events), .src_pulse(eth_events[c]),
       .dst_clk(clk_core), .dst_rst(rst_core), .dst_pulse(crossed[c])
     );
   end
