@@ -1,7 +1,7 @@
-// Local copy of a domain reset. Every flip-flop of a domain takes its reset
-// through exactly one copy, so all copies leave reset in the same cycle, one
-// cycle after the domain reset, while each copy drives a short net within its
-// own unit instead of one net across the die.
+// Local copy of a domain reset. Copies can be chained, a unit's copy feeding
+// one copy per block, so that each drives a short net within its own block.
+// Every flip-flop of a domain passes the same number of copies, so all of
+// them leave reset in the same cycle.
 module reset_copy (
   input  logic clk,
   input  logic rst_in,

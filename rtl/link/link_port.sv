@@ -61,6 +61,23 @@ module link_port
 
   localparam int IB_WORDS = rtr_pkg::IB_BLOCKS_LINK * 512;
 
+  // Block resets. The port's copy of the link word reset feeds one copy per
+  // block, so every reset net stays inside its block. Every flip-flop that
+  // takes the link word reset, the register splits and the control unit's
+  // bridges included, passes two copies and leaves reset in the same cycle.
+  logic rst_clock, rst_rx_frame, rst_ingress, rst_egress, rst_state;
+  logic rst_tx_frame, rst_gear, rst_events, rst_registers;
+
+  reset_copy clock_reset     (.clk(clk_lw), .rst_in(rst_lw), .rst(rst_clock));
+  reset_copy rx_frame_reset  (.clk(clk_lw), .rst_in(rst_lw), .rst(rst_rx_frame));
+  reset_copy ingress_reset   (.clk(clk_lw), .rst_in(rst_lw), .rst(rst_ingress));
+  reset_copy egress_reset    (.clk(clk_lw), .rst_in(rst_lw), .rst(rst_egress));
+  reset_copy state_reset     (.clk(clk_lw), .rst_in(rst_lw), .rst(rst_state));
+  reset_copy tx_frame_reset  (.clk(clk_lw), .rst_in(rst_lw), .rst(rst_tx_frame));
+  reset_copy gear_reset      (.clk(clk_lw), .rst_in(rst_lw), .rst(rst_gear));
+  reset_copy events_reset    (.clk(clk_lw), .rst_in(rst_lw), .rst(rst_events));
+  reset_copy registers_reset (.clk(clk_lw), .rst_in(rst_lw), .rst(rst_registers));
+
   logic        enable;
   link_state_t state;
   logic        up_rx;
@@ -70,25 +87,25 @@ module link_port
 
   // receive clock and capture
   logic       clock_ok;
-  logic       lw_rx_rst;
+  logic [2:0] lw_rx_rst;
   logic [1:0] lane_valid;
   logic [1:0] lane_pop;
   logic [9:0] lane_code [2];
 
-  link_rx_clock rx_clock (
-    .rx_clk(rx_clk), .clk_lw(clk_lw), .rst_lw(rst_lw), .hold(!enable),
+  link_rx_clock #(.COPIES(3)) rx_clock (
+    .rx_clk(rx_clk), .clk_lw(clk_lw), .rst_lw(rst_clock), .hold(!enable),
     .clock_ok(clock_ok), .lw_rx_rst(lw_rx_rst)
   );
 
   link_rx_lane lane0 (
     .rx_clk(rx_clk), .rx_bits(rx_bits0),
-    .clk_lw(clk_lw), .rst_lw(lw_rx_rst), .pop(lane_pop[0]),
+    .clk_lw(clk_lw), .rst_lw(lw_rx_rst[0]), .pop(lane_pop[0]),
     .head_valid(lane_valid[0]), .head_code(lane_code[0])
   );
 
   link_rx_lane lane1 (
     .rx_clk(rx_clk), .rx_bits(rx_bits1),
-    .clk_lw(clk_lw), .rst_lw(lw_rx_rst), .pop(lane_pop[1]),
+    .clk_lw(clk_lw), .rst_lw(lw_rx_rst[1]), .pop(lane_pop[1]),
     .head_valid(lane_valid[1]), .head_code(lane_code[1])
   );
 
@@ -100,7 +117,7 @@ module link_port
   logic       slip;
 
   link_rx_deskew deskew (
-    .clk_lw(clk_lw), .rst_lw(lw_rx_rst),
+    .clk_lw(clk_lw), .rst_lw(lw_rx_rst[2]),
     .lane_valid(lane_valid), .lane_code(lane_code), .lane_pop(lane_pop),
     .pair_valid(pair_valid), .pair(pair), .pair_error(pair_error),
     .deskewed(deskewed), .slip(slip)
@@ -121,7 +138,7 @@ module link_port
   logic               ev_committed, ev_crc_error, ev_length_error, ev_frame_error, ev_no_room;
 
   link_rx_frame #(.PORT(PORT), .AW(IB_AW)) rx_frame (
-    .clk_lw(clk_lw), .rst_lw(rst_lw),
+    .clk_lw(clk_lw), .rst_lw(rst_rx_frame),
     .pair_valid(pair_valid), .pair(pair), .pair_error(pair_error), .accept(up_rx),
     .ib_wr_valid(ib_wr_valid), .ib_wr_word(ib_wr_word), .ib_wr_commit(ib_wr_commit),
     .ib_wr_header(ib_wr_header), .ib_wr_rollback(ib_wr_rollback),
@@ -132,7 +149,7 @@ module link_port
   );
 
   ingress_buffer #(.DEPTH_BLOCKS(rtr_pkg::IB_BLOCKS_LINK)) ingress (
-    .wr_clk(clk_lw), .wr_rst(rst_lw),
+    .wr_clk(clk_lw), .wr_rst(rst_ingress),
     .wr_valid(ib_wr_valid), .wr_word(ib_wr_word), .wr_commit(ib_wr_commit),
     .wr_header(ib_wr_header), .wr_rollback(ib_wr_rollback),
     .wr_free_words(ib_wr_free_words), .wr_ready(ib_wr_ready),
@@ -155,7 +172,7 @@ module link_port
     .clk_core(clk_core), .rst_core(rst_core),
     .xb_valid(eb_xb_valid), .xb_word(eb_xb_word), .room(eb_room), .free_words(eb_free_words),
     .ready(eb_ready), .drop_abort(eb_drop_abort), .drop_full(eb_drop_full),
-    .rd_clk(clk_lw), .rd_rst(rst_lw),
+    .rd_clk(clk_lw), .rd_rst(rst_egress),
     .rd_valid(eb_rd_valid), .rd_word(eb_rd_word), .rd_ready(eb_rd_ready)
   );
 
@@ -171,7 +188,7 @@ module link_port
     .AW(IB_AW), .BUFFER_WORDS(IB_WORDS), .DOWN_HOLD(DOWN_HOLD), .ALIGN_LIMIT(ALIGN_LIMIT),
     .SILENCE_LIMIT(SILENCE_LIMIT), .STALL_LIMIT(STALL_LIMIT)
   ) link (
-    .clk_lw(clk_lw), .rst_lw(rst_lw),
+    .clk_lw(clk_lw), .rst_lw(rst_state),
     .enable(enable), .clock_ok(clock_ok), .deskewed(deskewed), .slip(slip),
     .buffers_ready(ib_wr_ready),
     .cw_valid(cw_valid), .cw_charged(cw_charged), .cw_limit(cw_limit),
@@ -188,7 +205,7 @@ module link_port
   logic      ev_sent, ev_discard;
 
   link_tx_frame tx_frame (
-    .clk_lw(clk_lw), .rst_lw(rst_lw), .request(request), .pair(tx_pair),
+    .clk_lw(clk_lw), .rst_lw(rst_tx_frame), .request(request), .pair(tx_pair),
     .eb_rd_valid(eb_rd_valid), .eb_rd_word(eb_rd_word[33:0]), .eb_rd_ready(eb_rd_ready),
     .clear(down_tx), .send_frames(up_tx), .discard(!up_tx),
     .state(state), .limit(limit), .rx_limit(rx_limit), .charged(charged),
@@ -197,7 +214,7 @@ module link_port
   );
 
   link_tx_gear gear (
-    .clk_lw(clk_lw), .rst_lw(rst_lw), .request(request), .pair(tx_pair),
+    .clk_lw(clk_lw), .rst_lw(rst_gear), .request(request), .pair(tx_pair),
     .tx_bits0(tx_bits0), .tx_bits1(tx_bits1)
   );
 
@@ -210,20 +227,20 @@ module link_port
 
   // both ends of the event counts clear with the link word reset, released on each side's clock
   logic event_rst;
-  reset_sync event_reset (.clk(clk_core), .rst_in(rst_lw), .rst_out(event_rst));
+  reset_sync event_reset (.clk(clk_core), .rst_in(rst_events), .rst_out(event_rst));
 
   for (genvar c = 0; c < 8; c++) begin : g_event
     logic [2:0] count_lw;
     logic [2:0] count_at_core;
     logic [2:0] count_done;
 
-    always_ff @(posedge clk_lw or posedge rst_lw) begin
-      if (rst_lw)         count_lw <= '0;
+    always_ff @(posedge clk_lw or posedge rst_events) begin
+      if (rst_events)     count_lw <= '0;
       else if (events[c]) count_lw <= count_lw + 3'd1;
     end
 
     cdc_gray #(.WIDTH(3)) crossing (
-      .src_clk(clk_lw), .src_rst(rst_lw), .src_count(count_lw),
+      .src_clk(clk_lw), .src_rst(rst_events), .src_count(count_lw),
       .dst_clk(clk_core), .dst_rst(event_rst), .dst_count(count_at_core)
     );
 
@@ -242,8 +259,8 @@ module link_port
   logic [7:0] credit_left;
   assign credit_left = (limit - charged) & {8{!(limit - charged >= 8'h80)}};
 
-  always_ff @(posedge clk_lw or posedge rst_lw) begin
-    if (rst_lw) begin
+  always_ff @(posedge clk_lw or posedge rst_registers) begin
+    if (rst_registers) begin
       enable   <= 1'b1;
       rb_rdata <= '0;
       rb_done  <= 1'b0;

@@ -5,14 +5,15 @@
 // reset, and each lane synchronizes that reset onto rx_clk itself.
 module link_rx_clock #(
   parameter int LOSS_CYCLES = 32,
-  parameter int GOOD_EDGES  = 64
+  parameter int GOOD_EDGES  = 64,
+  parameter int COPIES      = 1
 ) (
-  input  logic rx_clk,
-  input  logic clk_lw,
-  input  logic rst_lw,
-  input  logic hold,
-  output logic clock_ok,
-  output logic lw_rx_rst
+  input  logic              rx_clk,
+  input  logic              clk_lw,
+  input  logic              rst_lw,
+  input  logic              hold,
+  output logic              clock_ok,
+  output logic [COPIES-1:0] lw_rx_rst
 );
 
   // divider, reset only with the word domain so that it runs whenever rx_clk does
@@ -62,10 +63,15 @@ module link_rx_clock #(
     end
   end
 
-  // receive-lane reset
-  always_ff @(posedge clk_lw or posedge rst_lw) begin
-    if (rst_lw) lw_rx_rst <= 1'b1;
-    else        lw_rx_rst <= !clock_ok || hold;
+  // Receive-lane reset, one register per block that takes it. Each copy is
+  // a register of its own and kept, since synthesis merges the bits of one
+  // register that load the same value.
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    (* keep *)
+    always_ff @(posedge clk_lw or posedge rst_lw) begin
+      if (rst_lw) lw_rx_rst[c] <= 1'b1;
+      else        lw_rx_rst[c] <= !clock_ok || hold;
+    end
   end
 
 endmodule

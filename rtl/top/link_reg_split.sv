@@ -1,5 +1,10 @@
-// Splits one side's register bus between its three link ports
+// Splits one side's register bus between its three link ports. The bridge
+// sits with the control unit and the ports against the side edge, so both
+// directions are registered here and every hop goes flip-flop to flip-flop
+// with at most two LUTs. An access takes two cycles more than through wires,
+// which the bridge's handshake absorbs.
 module link_reg_split #(
+  // a multiple of 0x40, so the offset in a block is the address's low six bits
   parameter logic [15:0] BASE = 16'h0500
 ) (
   input  logic            clk,
@@ -20,29 +25,52 @@ module link_reg_split #(
   input  logic [2:0]       rb_done
 );
 
-  logic [15:0] offset;
-  logic [1:0]  link;
-  logic        hit;
-  logic        miss_done;
+  logic rst_local;
 
-  assign offset = reg_addr - BASE;
-  assign link   = offset[7:6];
-  assign hit    = offset < 16'h00C0;
+  reset_copy local_reset (.clk(clk), .rst_in(rst), .rst(rst_local));
+
+  // block decode
+  logic [2:0] hit;
+  logic       miss_done;
+
+  for (genvar k = 0; k < 3; k++) begin : g_hit
+    assign hit[k] = reg_addr[15:6] == BASE[15:6] + 10'(k);
+  end
+
+  // request stage
+  logic [5:0]  addr_q;
+  logic [31:0] wdata_q;
+
+  always_ff @(posedge clk) begin
+    addr_q  <= reg_addr[5:0];
+    wdata_q <= reg_wdata;
+  end
+
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) begin
+      rb_write  <= '0;
+      rb_read   <= '0;
+      miss_done <= 1'b0;
+    end else begin
+      rb_write  <= {3{reg_write}} & hit;
+      rb_read   <= {3{reg_read}} & hit;
+      miss_done <= (reg_write || reg_read) && hit == 3'b000;
+    end
+  end
 
   for (genvar k = 0; k < 3; k++) begin : g_link
-    assign rb_addr[k]  = offset[5:0];
-    assign rb_wdata[k] = reg_wdata;
-    assign rb_write[k] = reg_write && hit && link == 2'(k);
-    assign rb_read[k]  = reg_read && hit && link == 2'(k);
+    assign rb_addr[k]  = addr_q;
+    assign rb_wdata[k] = wdata_q;
   end
 
-  // an address outside the three blocks ends at once and reads zero
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) miss_done <= 1'b0;
-    else     miss_done <= (reg_write || reg_read) && !hit;
+  // Response stage. A port leaves its read data at zero outside its own
+  // access and an address outside the blocks reads zero, so the data needs
+  // no reset.
+  always_ff @(posedge clk or posedge rst_local) begin
+    if (rst_local) reg_done <= 1'b0;
+    else           reg_done <= miss_done || |rb_done;
   end
 
-  assign reg_done  = miss_done || |rb_done;
-  assign reg_rdata = rb_rdata[0] | rb_rdata[1] | rb_rdata[2];
+  always_ff @(posedge clk) reg_rdata <= rb_rdata[0] | rb_rdata[1] | rb_rdata[2];
 
 endmodule

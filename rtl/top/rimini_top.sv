@@ -334,6 +334,13 @@ module rimini_top
   logic [2:0]               ctrl_eb_ready;
   logic [2:0]               ctrl_port_up;
 
+  // The control unit takes one copy of each link word reset inside, so its
+  // bridges get a copy here first and pass the same two stages as the links.
+  logic lwl_bridge_rst, lwr_bridge_rst;
+
+  reset_copy left_bridge_reset  (.clk(clk_lw_l), .rst_in(rst_lw_l), .rst(lwl_bridge_rst));
+  reset_copy right_bridge_reset (.clk(clk_lw_r), .rst_in(rst_lw_r), .rst(lwr_bridge_rst));
+
   ctrl_unit control (
     .clk_ctrl          (clk_ctrl),
     .rst_ctrl          (rst_ctrl),
@@ -342,9 +349,9 @@ module rimini_top
     .clk_eth           (clk_eth),
     .rst_eth           (rst_eth),
     .clk_lw_l          (clk_lw_l),
-    .rst_lw_l          (rst_lw_l),
+    .rst_lw_l          (lwl_bridge_rst),
     .clk_lw_r          (clk_lw_r),
-    .rst_lw_r          (rst_lw_r),
+    .rst_lw_r          (lwr_bridge_rst),
     .sc0_rxd           (sc0_rxd),
     .sc0_txd           (sc0_txd),
     .sc1_rxd           (sc1_rxd),
@@ -430,6 +437,7 @@ module rimini_top
     logic [LINK_EB_AW:0] free_words;
     logic                port_rst_lw, port_rst_core;
 
+    // the port copies its link word reset once more for each of its blocks
     reset_copy lw_reset   (.clk(clk_lw[l]), .rst_in(rst_lw[l]), .rst(port_rst_lw));
     reset_copy core_reset (.clk(clk_core),  .rst_in(rst_core),  .rst(port_rst_core));
 
@@ -474,7 +482,8 @@ module rimini_top
     assign eb_free_words[P] = EB_FREE_BITS'(free_words);
   end
 
-  // Link register blocks, three per side at 0x40 words each (left from 0x0500, right from 0x05C0)
+  // Link register blocks, three per side at 0x40 words each (left from 0x0500,
+  // right from 0x05C0). Each split copies its reset once more inside.
   logic left_registers_rst, right_registers_rst;
 
   reset_copy left_registers_reset  (.clk(clk_lw_l), .rst_in(rst_lw_l), .rst(left_registers_rst));
