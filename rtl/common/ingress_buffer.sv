@@ -94,10 +94,7 @@ module ingress_buffer #(
     if (wr_rst) begin
       start_ptr        <= '0;
       restart_ptr      <= pointer_t'(3);
-      end_ptr          <= '0;
-      slot_ptr         <= '0;
       phase            <= 2'd0;
-      header           <= '0;
       writer_in_packet <= 1'b0;
       accepting        <= 1'b0;
       overflow         <= 1'b0;
@@ -122,8 +119,6 @@ module ingress_buffer #(
         // header slots after commit
         // The three header slots are written while the write pointer steps
         // past the next packet's slots, one word per cycle.
-        if (phase != 2'd0) slot_ptr <= advance(slot_ptr);
-        if (phase == 2'd1) end_ptr  <= wr_ptr;
         case (phase)
           2'd1: phase <= 2'd2;
           2'd2: phase <= 2'd3;
@@ -137,13 +132,24 @@ module ingress_buffer #(
 
         if (wr_commit && accepting && !overflow) begin
           phase     <= 2'd1;
-          slot_ptr  <= start_ptr;
-          header    <= wr_header;
           accepting <= 1'b0;
         end else if ((wr_commit || wr_rollback) && phase == 2'd0) begin
           accepting <= 1'b0;
           overflow  <= 1'b0;
         end
+      end
+    end
+  end
+
+  // The header, its slot pointer and the packet's end are loaded at commit
+  // and read only while the header slots are written, so they need no reset.
+  always_ff @(posedge wr_clk) begin
+    if (!wr_clear) begin
+      if (phase != 2'd0) slot_ptr <= advance(slot_ptr);
+      if (phase == 2'd1) end_ptr  <= wr_ptr;
+      if (wr_commit && accepting && !overflow) begin
+        slot_ptr <= start_ptr;
+        header   <= wr_header;
       end
     end
   end

@@ -48,26 +48,20 @@ module link_rx_frame
   logic [15:0] pair_at;
   logic      is_data, is_sof, is_eof, is_ebd, is_crd, is_fil;
 
+  // The classes follow the pair every cycle and are read only with pair_in.
   always_ff @(posedge clk_lw or posedge rst_lw) begin
-    if (rst_lw) begin
-      pair_in <= 1'b0;
-      pair_at <= '0;
-      is_data <= 1'b0;
-      is_sof  <= 1'b0;
-      is_eof  <= 1'b0;
-      is_ebd  <= 1'b0;
-      is_crd  <= 1'b0;
-      is_fil  <= 1'b0;
-    end else begin
-      pair_in <= pair_valid;
-      pair_at <= {pair.d0, pair.d1};
-      is_data <= !pair.k0 && !pair.k1 && pair_error == 2'b00;
-      is_sof  <= control(pair, pair_error, SYM_SOF);
-      is_eof  <= control(pair, pair_error, SYM_EOF);
-      is_ebd  <= control(pair, pair_error, SYM_EBD);
-      is_crd  <= control(pair, pair_error, SYM_CRD);
-      is_fil  <= control(pair, pair_error, SYM_FIL);
-    end
+    if (rst_lw) pair_in <= 1'b0;
+    else        pair_in <= pair_valid;
+  end
+
+  always_ff @(posedge clk_lw) begin
+    pair_at <= {pair.d0, pair.d1};
+    is_data <= !pair.k0 && !pair.k1 && pair_error == 2'b00;
+    is_sof  <= control(pair, pair_error, SYM_SOF);
+    is_eof  <= control(pair, pair_error, SYM_EOF);
+    is_ebd  <= control(pair, pair_error, SYM_EBD);
+    is_crd  <= control(pair, pair_error, SYM_CRD);
+    is_fil  <= control(pair, pair_error, SYM_FIL);
   end
 
   // credit word collection
@@ -79,14 +73,24 @@ module link_rx_frame
   assign cw_take = pair_in && cw_count != 2'd0;
   assign cw_word = {cw_high, pair_at};
 
+  // The state field also shows in the status register, so it keeps its
+  // reset. The counts are read only with cw_valid.
+  always_ff @(posedge clk_lw) begin
+    if (cw_take && is_data) begin
+      if (cw_count == 2'd1) begin
+        cw_high <= pair_at;
+      end else begin
+        cw_charged <= cw_word[31:24];
+        cw_limit   <= cw_word[23:16];
+      end
+    end
+  end
+
   always_ff @(posedge clk_lw or posedge rst_lw) begin
     if (rst_lw) begin
       cw_count <= '0;
-      cw_high  <= '0;
-      cw_valid   <= 1'b0;
-      cw_charged <= '0;
-      cw_limit   <= '0;
-      cw_state   <= '0;
+      cw_valid <= 1'b0;
+      cw_state <= '0;
     end else begin
       cw_valid <= 1'b0;
       if (cw_take) begin
@@ -94,11 +98,8 @@ module link_rx_frame
           cw_count <= '0;
         end else if (cw_count == 2'd1) begin
           cw_count <= 2'd2;
-          cw_high  <= pair_at;
         end else begin
           cw_count   <= '0;
-          cw_charged <= cw_word[31:24];
-          cw_limit   <= cw_word[23:16];
           cw_state   <= cw_word[15:14];
           if (cw_word[7:0] == crc8_bytes(cw_word[31:8]) && cw_word[13:8] == 6'd0 &&
               (cw_word[15:14] == ST_ALIGN || cw_word[15:14] == ST_UP))
@@ -182,43 +183,24 @@ module link_rx_frame
   assign lost_now      = in_frame && !accept;
   assign finish_crc_ok = finish_held && ~finish_crc == finish_crc_word;
 
+  // a start symbol opens a frame, also right after a cut one
+  logic start;
+  assign start = accept && pair_in && !(cw_take && is_data) && is_sof;
+
+  // frame control
   always_ff @(posedge clk_lw or posedge rst_lw) begin
     if (rst_lw) begin
-      in_frame         <= 1'b0;
-      half             <= 1'b0;
-      upper            <= '0;
-      newest           <= '0;
-      older            <= '0;
-      older_term       <= '0;
-      held             <= '0;
-      index            <= '0;
-      crc              <= '1;
-      payload_left     <= '0;
-      one_left         <= 1'b0;
-      few_left         <= 1'b0;
-      next_length_bad  <= 1'b0;
-      next_one_left    <= 1'b0;
-      next_few_left    <= 1'b0;
-      next_payload_left <= '0;
-      check_room       <= 1'b0;
-      length_bad       <= 1'b0;
-      discard          <= 1'b0;
-      wrote            <= 1'b0;
-      ib_wr_valid      <= 1'b0;
-      finish           <= 1'b0;
-      finish_crc       <= '0;
-      finish_crc_word  <= '0;
-      finish_held      <= 1'b0;
-      finish_length_ok <= 1'b0;
-      finish_no_room   <= 1'b0;
-      finish_wrote     <= 1'b0;
-      ib_wr_commit     <= 1'b0;
-      ib_wr_rollback   <= 1'b0;
-      ev_committed     <= 1'b0;
-      ev_crc_error     <= 1'b0;
-      ev_length_error  <= 1'b0;
-      ev_frame_error   <= 1'b0;
-      ev_no_room       <= 1'b0;
+      in_frame        <= 1'b0;
+      check_room      <= 1'b0;
+      ib_wr_valid     <= 1'b0;
+      finish          <= 1'b0;
+      ib_wr_commit    <= 1'b0;
+      ib_wr_rollback  <= 1'b0;
+      ev_committed    <= 1'b0;
+      ev_crc_error    <= 1'b0;
+      ev_length_error <= 1'b0;
+      ev_frame_error  <= 1'b0;
+      ev_no_room      <= 1'b0;
     end else begin
       ib_wr_valid     <= 1'b0;
       ib_wr_commit    <= 1'b0;
@@ -231,71 +213,18 @@ module link_rx_frame
       ev_frame_error  <= 1'b0;
       ev_no_room      <= 1'b0;
 
-      // data pairs
-      if (in_frame && symbol && is_data) begin
-        half <= !half;
-        if (!half) upper <= pair_at;
-      end
-
-      if (word_done) begin
-        newest     <= word;
-        older      <= newest;
-        older_term <= crc_term(newest);
-        if (held != 2'd2) held <= held + 2'd1;
-        next_length_bad   <= newest[13:0] < 14'd13 || newest[13:0] > 14'(MAX_PACKET_BYTES);
-        next_one_left     <= newest[13:0] >= 14'd13 && newest[13:0] <= 14'd16;
-        next_few_left     <= newest[13:0] >= 14'd9 && newest[13:0] <= 14'd16;
-        next_payload_left <= 12'((newest[13:0] + 14'd3) >> 2) - 12'd3;
-      end
-
       // the payload must fit the buffer, checked the cycle after the header word
-      if (check_room && {2'b00, payload_left} > 14'(ib_wr_free_words)) discard <= 1'b1;
+      if (retire && index == 2'd0) check_room <= 1'b1;
 
-      // retire the older word into the CRC and the buffer
-      if (retire) begin
-        crc <= crc_next;
-        if (index != 2'd3) index <= index + 2'd1;
-        if (index == 2'd0) begin
-          payload_left <= next_payload_left;
-          one_left     <= next_one_left;
-          few_left     <= next_few_left;
-          check_room   <= 1'b1;
-          if (next_length_bad) length_bad <= 1'b1;
-        end
-        if (index == 2'd3) begin
-          // two newer words exist, so this cannot be the packet's last
-          if (few_left) begin
-            length_bad <= 1'b1;
-          end else begin
-            payload_left <= payload_left - 12'd1;
-            one_left     <= payload_left == 12'd2;
-            few_left     <= payload_left == 12'd2;
-            if (!discard && !length_bad) begin
-              if (!wrote && !ready) begin
-                discard <= 1'b1;
-              end else begin
-                ib_wr_valid <= 1'b1;
-                wrote       <= 1'b1;
-              end
-            end
-          end
-        end
-      end
+      // two newer words exist, so the older one cannot be the packet's last
+      if (retire && index == 2'd3 && !few_left && !discard && !length_bad && (wrote || ready))
+        ib_wr_valid <= 1'b1;
 
       // end symbol: the newest word is the CRC, the older one ends the packet
       if (end_now) begin
-        in_frame         <= 1'b0;
-        finish           <= 1'b1;
-        finish_crc       <= crc_next;
-        finish_crc_word  <= newest;
-        finish_held      <= held == 2'd2;
-        finish_length_ok <= last_ok;
-        finish_no_room   <= discard || (last_ok && !wrote && !ready);
-        finish_wrote     <= wrote;
-        if (last_ok && !discard && (wrote || ready)) begin
-          ib_wr_valid  <= 1'b1;
-          finish_wrote <= 1'b1;
-        end
+        in_frame <= 1'b0;
+        finish   <= 1'b1;
+        if (last_ok && !discard && (wrote || ready)) ib_wr_valid <= 1'b1;
       end
 
       // commit or roll back one cycle after the last write
@@ -318,20 +247,78 @@ module link_rx_frame
         ev_frame_error <= 1'b1;
       end
 
-      // a start symbol opens a frame, also right after a cut one
-      if (accept && pair_in && !(cw_take && is_data) && is_sof) begin
-        in_frame     <= 1'b1;
-        half         <= 1'b0;
-        held         <= '0;
-        index        <= '0;
-        crc          <= '1;
-        payload_left <= '0;
-        one_left     <= 1'b0;
-        few_left     <= 1'b0;
-        length_bad   <= 1'b0;
-        discard      <= 1'b0;
-        wrote        <= 1'b0;
+      if (start) in_frame <= 1'b1;
+    end
+  end
+
+  // Frame state. Everything here is loaded at the start symbol or from the
+  // words, and read only inside a frame or with the finish strobe, so it
+  // needs no reset.
+  always_ff @(posedge clk_lw) begin
+    // data pairs
+    if (in_frame && symbol && is_data) begin
+      half <= !half;
+      if (!half) upper <= pair_at;
+    end
+
+    if (word_done) begin
+      newest     <= word;
+      older      <= newest;
+      older_term <= crc_term(newest);
+      if (held != 2'd2) held <= held + 2'd1;
+      next_length_bad   <= newest[13:0] < 14'd13 || newest[13:0] > 14'(MAX_PACKET_BYTES);
+      next_one_left     <= newest[13:0] >= 14'd13 && newest[13:0] <= 14'd16;
+      next_few_left     <= newest[13:0] >= 14'd9 && newest[13:0] <= 14'd16;
+      next_payload_left <= 12'((newest[13:0] + 14'd3) >> 2) - 12'd3;
+    end
+
+    if (check_room && {2'b00, payload_left} > 14'(ib_wr_free_words)) discard <= 1'b1;
+
+    // retire the older word into the CRC and the buffer
+    if (retire) begin
+      crc <= crc_next;
+      if (index != 2'd3) index <= index + 2'd1;
+      if (index == 2'd0) begin
+        payload_left <= next_payload_left;
+        one_left     <= next_one_left;
+        few_left     <= next_few_left;
+        if (next_length_bad) length_bad <= 1'b1;
       end
+      if (index == 2'd3) begin
+        if (few_left) begin
+          length_bad <= 1'b1;
+        end else begin
+          payload_left <= payload_left - 12'd1;
+          one_left     <= payload_left == 12'd2;
+          few_left     <= payload_left == 12'd2;
+          if (!discard && !length_bad) begin
+            if (!wrote && !ready) discard <= 1'b1;
+            else                  wrote   <= 1'b1;
+          end
+        end
+      end
+    end
+
+    if (end_now) begin
+      finish_crc       <= crc_next;
+      finish_crc_word  <= newest;
+      finish_held      <= held == 2'd2;
+      finish_length_ok <= last_ok;
+      finish_no_room   <= discard || (last_ok && !wrote && !ready);
+      finish_wrote     <= wrote || (last_ok && !discard && ready);
+    end
+
+    if (start) begin
+      half         <= 1'b0;
+      held         <= '0;
+      index        <= '0;
+      crc          <= '1;
+      payload_left <= '0;
+      one_left     <= 1'b0;
+      few_left     <= 1'b0;
+      length_bad   <= 1'b0;
+      discard      <= 1'b0;
+      wrote        <= 1'b0;
     end
   end
 

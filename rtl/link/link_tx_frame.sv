@@ -65,18 +65,16 @@ module link_tx_frame
   assign eb_rd_ready = !head_valid || consume;
 
   always_ff @(posedge clk_lw or posedge rst_lw) begin
-    if (rst_lw) begin
-      head_valid <= 1'b0;
-      head       <= '0;
-      head_term  <= '0;
-      head_units <= '0;
-    end else if (eb_rd_valid && eb_rd_ready) begin
-      head_valid <= 1'b1;
+    if (rst_lw)                          head_valid <= 1'b0;
+    else if (eb_rd_valid && eb_rd_ready) head_valid <= 1'b1;
+    else if (consume)                    head_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk_lw) begin
+    if (eb_rd_valid && eb_rd_ready) begin
       head       <= eb_rd_word;
       head_term  <= crc_term(eb_rd_word[31:0]);
       head_units <= packet_units(eb_rd_word[13:0]);
-    end else if (consume) begin
-      head_valid <= 1'b0;
     end
   end
 
@@ -135,14 +133,7 @@ module link_tx_frame
   always_ff @(posedge clk_lw or posedge rst_lw) begin
     if (rst_lw) begin
       st         <= S_IDLE;
-      resume     <= S_IDLE;
       pair       <= control(SYM_COM);
-      low_half   <= '0;
-      first      <= 1'b0;
-      last_word  <= 1'b0;
-      crc        <= '1;
-      cw_word    <= '0;
-      units      <= '0;
       since      <= '0;
       charged    <= '0;
       ended      <= '0;
@@ -168,23 +159,18 @@ module link_tx_frame
             if (send_frames && head_start && credit_ok) begin
               pair     <= control(SYM_SOF);
               charged  <= charged + head_units;
-              units    <= head_units;
-              first    <= 1'b1;
-              crc      <= '1;
               in_frame <= 1'b1;
               st       <= S_DATA_HIGH;
             end else begin
-              pair   <= control(SYM_COM);
-              st     <= S_CRD;
-              resume <= S_IDLE;
+              pair <= control(SYM_COM);
+              st   <= S_CRD;
             end
           end
 
           S_CRD: begin
-            pair    <= control(SYM_CRD);
-            cw_word <= cw_next;
-            since   <= '0;
-            st      <= S_CW_HIGH;
+            pair  <= control(SYM_CRD);
+            since <= '0;
+            st    <= S_CW_HIGH;
           end
 
           S_CW_HIGH: begin
@@ -200,11 +186,9 @@ module link_tx_frame
           // a word boundary inside a frame
           S_DATA_HIGH: begin
             if (gap_due) begin
-              pair    <= control(SYM_CRD);
-              cw_word <= cw_next;
-              since   <= '0;
-              st      <= S_CW_HIGH;
-              resume  <= S_DATA_HIGH;
+              pair  <= control(SYM_CRD);
+              since <= '0;
+              st    <= S_CW_HIGH;
             end else if (cut) begin
               // an abort, or a new packet before this one ended, cuts the frame
               pair     <= control(SYM_EBD);
@@ -212,12 +196,8 @@ module link_tx_frame
               in_frame <= 1'b0;
               st       <= S_IDLE;
             end else if (word_ok) begin
-              first     <= 1'b0;
-              pair      <= data(head[31:16]);
-              low_half  <= head[15:0];
-              last_word <= head_eop;
-              crc       <= crc_advance(crc) ^ head_term;
-              st        <= S_DATA_LOW;
+              pair <= data(head[31:16]);
+              st   <= S_DATA_LOW;
             end else begin
               pair <= control(SYM_FIL);
             end
@@ -231,11 +211,9 @@ module link_tx_frame
 
           S_CRC_HIGH: begin
             if (gap_due) begin
-              pair    <= control(SYM_CRD);
-              cw_word <= cw_next;
-              since   <= '0;
-              st      <= S_CW_HIGH;
-              resume  <= S_CRC_HIGH;
+              pair  <= control(SYM_CRD);
+              since <= '0;
+              st    <= S_CW_HIGH;
             end else begin
               pair <= data(~crc[31:16]);
               st   <= S_CRC_LOW;
@@ -256,6 +234,47 @@ module link_tx_frame
           end
         endcase
       end
+    end
+  end
+
+  // Frame data. Each of these is loaded in the state before the one that
+  // reads it, so none needs a reset.
+  always_ff @(posedge clk_lw) begin
+    if (!clear && request) begin
+      case (st)
+        S_IDLE: begin
+          if (send_frames && head_start && credit_ok) begin
+            units <= head_units;
+            first <= 1'b1;
+            crc   <= '1;
+          end else begin
+            resume <= S_IDLE;
+          end
+        end
+
+        S_CRD: cw_word <= cw_next;
+
+        S_DATA_HIGH: begin
+          if (gap_due) begin
+            cw_word <= cw_next;
+            resume  <= S_DATA_HIGH;
+          end else if (!cut && word_ok) begin
+            first     <= 1'b0;
+            low_half  <= head[15:0];
+            last_word <= head_eop;
+            crc       <= crc_advance(crc) ^ head_term;
+          end
+        end
+
+        S_CRC_HIGH: begin
+          if (gap_due) begin
+            cw_word <= cw_next;
+            resume  <= S_CRC_HIGH;
+          end
+        end
+
+        default: ;
+      endcase
     end
   end
 
