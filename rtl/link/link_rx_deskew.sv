@@ -6,7 +6,8 @@
 module link_rx_deskew
   import link_pkg::*;
 #(
-  parameter int WAIT_CYCLES = 8
+  parameter int WAIT_CYCLES = 8,
+  parameter int SKEW_SYMBOLS = 3
 ) (
   input  logic       clk_lw,
   input  logic       rst_lw,
@@ -37,16 +38,16 @@ module link_rx_deskew
     assign lane_pop[l] = lane_valid[l] && (!head_valid[l] || take[l]);
 
     always_ff @(posedge clk_lw or posedge rst_lw) begin
-      if (rst_lw) begin
-        head_valid[l] <= 1'b0;
-        head[l]       <= '0;
-        head_comma[l] <= 1'b0;
-      end else if (lane_pop[l]) begin
-        head_valid[l] <= 1'b1;
+      if (rst_lw)           head_valid[l] <= 1'b0;
+      else if (lane_pop[l]) head_valid[l] <= 1'b1;
+      else if (take[l])     head_valid[l] <= 1'b0;
+    end
+
+    // the head itself is read only while it is valid
+    always_ff @(posedge clk_lw) begin
+      if (lane_pop[l]) begin
         head[l]       <= lane_code[l];
         head_comma[l] <= is_comma(lane_code[l]);
-      end else if (take[l]) begin
-        head_valid[l] <= 1'b0;
       end
     end
   end
@@ -68,13 +69,31 @@ module link_rx_deskew
   assign emit         = both && !one_comma && (deskewed || commas_match);
   assign abandon      = give_up && !both;
 
+  // A lane behind the other loses at most SKEW_SYMBOLS heads while we look
+  // for its comma. After that both heads go, so noise on one lane cannot
+  // hold the other lane's FIFO until it overflows.
+  localparam int CHASE_BITS = $clog2(SKEW_SYMBOLS + 1);
+
+  logic [CHASE_BITS-1:0] chased;
+  logic                  chase_over;
+
   always_comb begin
     take = 2'b00;
     if (both) begin
-      if (one_comma) take = head_comma[0] ? 2'b10 : 2'b01;
-      else           take = 2'b11;
+      if (one_comma && !chase_over) take = head_comma[0] ? 2'b10 : 2'b01;
+      else                          take = 2'b11;
     end else if (abandon) begin
       take = head_valid;
+    end
+  end
+
+  always_ff @(posedge clk_lw or posedge rst_lw) begin
+    if (rst_lw) begin
+      chased     <= '0;
+      chase_over <= 1'b0;
+    end else if (both) begin
+      chased     <= (one_comma && !chase_over) ? chased + 1'b1 : '0;
+      chase_over <= one_comma && !chase_over && chased == CHASE_BITS'(SKEW_SYMBOLS - 1);
     end
   end
 
@@ -89,8 +108,6 @@ module link_rx_deskew
       deskewed    <= 1'b0;
       slip        <= 1'b0;
       codes_valid <= 1'b0;
-      codes[0]    <= '0;
-      codes[1]    <= '0;
     end else begin
       // one lane alone for too long is given up, registered one cycle ahead
       if (both || head_valid == 2'b00 || give_up) waited <= '0;
@@ -102,11 +119,14 @@ module link_rx_deskew
       slip <= deskewed && ((both && one_comma) || abandon);
 
       codes_valid <= emit;
-      if (emit) begin
-        codes[0] <= head[0];
-        codes[1] <= head[1];
-      end
     end
+  end
+
+  // Codes and pairs are read only with their valid flags, so they load in
+  // every cycle, without a reset or an enable.
+  always_ff @(posedge clk_lw) begin
+    codes[0] <= head[0];
+    codes[1] <= head[1];
   end
 
   // An illegal code decodes as zero. The masking also keeps the decode table
@@ -148,17 +168,13 @@ module link_rx_deskew
   assign picked[1] = parts[1][top[1]];
 
   always_ff @(posedge clk_lw or posedge rst_lw) begin
-    if (rst_lw) begin
-      pair_valid <= 1'b0;
-      pair       <= '0;
-      pair_error <= '0;
-    end else begin
-      pair_valid <= parts_valid;
-      if (parts_valid) begin
-        pair       <= {picked[1][8:0], picked[0][8:0]};
-        pair_error <= {!picked[1][9], !picked[0][9]};
-      end
-    end
+    if (rst_lw) pair_valid <= 1'b0;
+    else        pair_valid <= parts_valid;
+  end
+
+  always_ff @(posedge clk_lw) begin
+    pair       <= {picked[1][8:0], picked[0][8:0]};
+    pair_error <= {!picked[1][9], !picked[0][9]};
   end
 
 endmodule

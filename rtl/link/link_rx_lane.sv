@@ -25,9 +25,9 @@ module link_rx_lane (
 
   reset_sync rx_reset (.clk(rx_clk), .rst_in(rst_lw), .rst_out(rx_rst));
 
-  // Bit shift register, newest bit on top. The bit and symbol registers
-  // have no reset, because the clock runs through the reset and fills them,
-  // and only the flags below decide what is written.
+  // Bit shift register, newest bit on top, and the comma flags of both
+  // offsets. None of these has a reset, because the clock runs through the
+  // reset and fills them long before the lane is released.
   logic [11:1] shift;
   logic [11:1] shift_q;
   logic        hit_a;
@@ -36,87 +36,89 @@ module link_rx_lane (
   always_ff @(posedge rx_clk) begin
     shift   <= {rx_bits[1], rx_bits[0], shift[11:3]};
     shift_q <= shift[11:1];
+    hit_a   <= comma(shift[8:2]);
+    hit_b   <= comma(shift[7:1]);
   end
 
-  always_ff @(posedge rx_clk or posedge rx_rst) begin
-    if (rx_rst) begin
-      hit_a <= 1'b0;
-      hit_b <= 1'b0;
-    end else begin
-      hit_a <= comma(shift[8:2]);
-      hit_b <= comma(shift[7:1]);
-    end
-  end
-
-  // Boundary tracking. Countdowns run modulo five symbol cycles, for the
-  // boundary in use and for a candidate, and each registers when it is due.
+  // Boundary tracking. The boundary in use and a candidate each keep a
+  // one-hot countdown over the five cycle phases, bit 0 marking the cycle
+  // in which a comma at that boundary is due, and the candidate's is zero
+  // while there is none. Once aligned, a comma at a new
+  // boundary must be seen twice before we move, so a single bit error
+  // cannot break a good alignment, and a comma where we are aligned drops
+  // the candidate.
+  //
+  // What a comma at each offset would do is worked out a cycle ahead into
+  // expect_* (it is where we are aligned) and move_* (it moves the
+  // boundary). The comma flags then meet only those registers in one LUT,
+  // and every state register is one more LUT away. The kept nets hold that
+  // structure, which synthesis would otherwise flatten into four levels.
   logic       aligned;
   logic       offset;
-  logic [2:0] countdown;
-  logic       due;
-  logic       candidate;
+  logic [4:0] phase;
   logic       candidate_offset;
-  logic [2:0] candidate_countdown;
-  logic       candidate_due;
-  logic       hit;
-  logic       hit_offset;
-  logic       expected;
-  logic       realign;
-  logic       emit;
+  logic [4:0] candidate_phase;
+  logic       expect_a, expect_b;
+  logic       move_a, move_b;
   logic       select;
 
-  assign hit        = hit_a | hit_b;
-  assign hit_offset = !hit_a;
-  assign expected   = aligned && due && hit_offset == offset;
+  (* keep *) logic no_hit;
+  (* keep *) logic realign;
+  (* keep *) logic new_candidate_a;
+  (* keep *) logic new_candidate_b;
+  (* keep *) logic due_a;
+  (* keep *) logic due_b;
 
-  // Once aligned, a comma at a new boundary must be seen twice before we move,
-  // so a single bit error cannot break a good alignment.
-  assign realign = hit && !expected &&
-                   (!aligned || (candidate && candidate_due && candidate_offset == hit_offset));
-  assign emit    = realign || (aligned && due);
+  assign no_hit          = !hit_a && !hit_b;
+  assign realign         = (hit_a && move_a) || (hit_b && move_b);
+  assign new_candidate_a = hit_a && !expect_a && !move_a;
+  assign new_candidate_b = hit_b && !expect_b && !move_b;
 
-  function automatic logic [2:0] step(input logic [2:0] c);
-    return (c == 3'd0) ? 3'd4 : c - 3'd1;
-  endfunction
+  // the candidate is due next cycle and our own boundary is not
+  assign due_a = candidate_phase[1] && !candidate_offset && !(phase[1] && !offset);
+  assign due_b = candidate_phase[1] && candidate_offset && !(phase[1] && offset);
+
+  logic offset_next;
+
+  assign offset_next = realign ? !hit_a : offset;
 
   always_ff @(posedge rx_clk or posedge rx_rst) begin
     if (rx_rst) begin
-      aligned             <= 1'b0;
-      offset              <= 1'b0;
-      countdown           <= '0;
-      due                 <= 1'b0;
-      candidate           <= 1'b0;
-      candidate_offset    <= 1'b0;
-      candidate_countdown <= '0;
-      candidate_due       <= 1'b0;
-      select              <= 1'b0;
+      aligned          <= 1'b0;
+      offset           <= 1'b0;
+      phase            <= 5'b00001;
+      candidate_offset <= 1'b0;
+      candidate_phase  <= 5'b00000;
+      expect_a         <= 1'b0;
+      expect_b         <= 1'b0;
+      move_a           <= 1'b1;
+      move_b           <= 1'b1;
+      select           <= 1'b0;
     end else begin
-      countdown           <= step(countdown);
-      due                 <= countdown == 3'd1;
-      candidate_countdown <= step(candidate_countdown);
-      candidate_due       <= candidate_countdown == 3'd1;
+      aligned   <= aligned || realign;
+      offset    <= offset_next;
+      select    <= offset_next;
+      phase     <= realign ? 5'b10000 : {phase[0], phase[4:1]};
 
-      if (realign) begin
-        aligned   <= 1'b1;
-        offset    <= hit_offset;
-        countdown <= 3'd4;
-        due       <= 1'b0;
-        candidate <= 1'b0;
-      end else if (hit && !expected) begin
-        candidate           <= 1'b1;
-        candidate_offset    <= hit_offset;
-        candidate_countdown <= 3'd4;
-        candidate_due       <= 1'b0;
-      end else if (expected) begin
-        candidate <= 1'b0;
-      end
+      // any other comma drops the candidate
+      candidate_offset <= new_candidate_b || (!new_candidate_a && candidate_offset);
+      candidate_phase  <= {new_candidate_a || new_candidate_b || (no_hit && candidate_phase[0]),
+                           candidate_phase[4:1] & {4{no_hit}}};
 
-      select <= realign ? hit_offset : offset;
+      // An unaligned lane moves on any comma. An aligned one moves on a
+      // comma where the candidate is due, unless it is where we are aligned.
+      expect_a <= !realign && aligned && phase[1] && !offset;
+      expect_b <= !realign && aligned && phase[1] && offset;
+      move_a   <= no_hit && (!aligned || due_a);
+      move_b   <= no_hit && (!aligned || due_b);
     end
   end
 
-  // both windows are kept for one more cycle, and the chosen one is written
-  logic       emit_q;
+  // Both windows are kept for one more cycle, and the chosen one is written.
+  // A symbol is written after a move and whenever the boundary is due, and
+  // the two causes are registered apart to keep the move off this path.
+  logic       moved;
+  logic       due;
   logic [9:0] window_a;
   logic [9:0] window_b;
   logic       sym_valid;
@@ -124,11 +126,13 @@ module link_rx_lane (
 
   always_ff @(posedge rx_clk or posedge rx_rst) begin
     if (rx_rst) begin
-      emit_q    <= 1'b0;
+      moved     <= 1'b0;
+      due       <= 1'b0;
       sym_valid <= 1'b0;
     end else begin
-      emit_q    <= emit;
-      sym_valid <= emit_q;
+      moved     <= realign;
+      due       <= aligned && phase[0];
+      sym_valid <= moved || due;
     end
   end
 

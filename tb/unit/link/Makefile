@@ -7,9 +7,9 @@ COMMON = $(addprefix $(LINK_ROOT)/rtl/common/,rtr_pkg.sv buffer_pkg.sv cdc_sync.
          cdc_pulse.sv cdc_word.sv reset_sync.sv reset_copy.sv reset_bridge.sv lutram_fifo.sv)
 LINK_RTL   = $(LINK_ROOT)/rtl/link/link_pkg.sv $(filter-out %/link_pkg.sv,$(wildcard $(LINK_ROOT)/rtl/link/*.sv))
 
-.PHONY: all coding phy link four-state mutants clean
+.PHONY: all coding phy align link four-state mutants clean
 
-all: coding phy link four-state
+all: coding phy align link four-state
 
 coding:
 	mkdir -p $(UNIT_BUILD)
@@ -24,6 +24,12 @@ phy:
 	verilator $(VFLAGS) --top-module tb_phy -Mdir $(UNIT_BUILD)/phy -o tb_phy $(COMMON) $(LINK_RTL) tb_phy.sv
 	$(UNIT_BUILD)/phy/tb_phy | tee $(UNIT_BUILD)/phy.log
 	grep -q ' 0 failed' $(UNIT_BUILD)/phy.log
+
+align:
+	mkdir -p $(UNIT_BUILD)
+	verilator $(VFLAGS) --top-module tb_align -Mdir $(UNIT_BUILD)/align -o tb_align $(COMMON) $(LINK_RTL) tb_align.sv
+	$(UNIT_BUILD)/align/tb_align | tee $(UNIT_BUILD)/align.log
+	grep -q '^1 passed, 0 failed' $(UNIT_BUILD)/align.log
 
 link:
 	mkdir -p $(UNIT_BUILD)
@@ -47,10 +53,13 @@ clean:
 	rm -rf $(UNIT_BUILD)
 
 # Each mutant must make its bench fail: a wrong code table entry, a credit
-# word gap over the limit, and a credit word that counts the open frame.
+# word gap over the limit, a credit word that counts the open frame, an
+# aligner that checks the wrong offset when a candidate falls on its own
+# boundary's phase, and a receive FIFO whose read pointer crosses one word
+# late.
 MUTANT = $(UNIT_BUILD)/mutant
 mutants: coding
-	rm -rf $(MUTANT) && mkdir -p $(MUTANT)/code $(MUTANT)/gap $(MUTANT)/open
+	rm -rf $(MUTANT) && mkdir -p $(MUTANT)/code $(MUTANT)/gap $(MUTANT)/open $(MUTANT)/move $(MUTANT)/fifo
 	cp $(LINK_ROOT)/rtl/link/*.sv $(MUTANT)/code/
 	sed -i "s/5'd13: return 6'b101100;/5'd13: return 6'b101010;/" $(MUTANT)/code/link_pkg.sv
 	! cmp -s $(MUTANT)/code/link_pkg.sv $(LINK_ROOT)/rtl/link/link_pkg.sv
@@ -68,4 +77,14 @@ mutants: coding
 	! cmp -s $(MUTANT)/open/link_tx_frame.sv $(LINK_ROOT)/rtl/link/link_tx_frame.sv
 	$(MAKE) link UNIT_BUILD=$(MUTANT)/open/obj LINK_RTL="$(MUTANT)/open/link_pkg.sv $$(ls $(MUTANT)/open/link_*.sv | grep -v link_pkg | tr '\n' ' ')" || true
 	grep -q ' passed, [1-9][0-9]* failed' $(MUTANT)/open/obj/link.log
+	cp $(LINK_ROOT)/rtl/link/*.sv $(MUTANT)/move/
+	sed -i "s/!(phase\[1\] && !offset);/!(phase[1] \&\& offset);/" $(MUTANT)/move/link_rx_lane.sv
+	! cmp -s $(MUTANT)/move/link_rx_lane.sv $(LINK_ROOT)/rtl/link/link_rx_lane.sv
+	$(MAKE) align UNIT_BUILD=$(MUTANT)/move/obj LINK_RTL="$(MUTANT)/move/link_pkg.sv $$(ls $(MUTANT)/move/link_*.sv | grep -v link_pkg | tr '\n' ' ')" || true
+	grep -q '^0 passed, 1 failed' $(MUTANT)/move/obj/align.log
+	cp $(LINK_ROOT)/rtl/link/*.sv $(MUTANT)/fifo/
+	sed -i "s/rd_gray  <= gray(rd_ptr_next);/rd_gray  <= gray(rd_ptr);/" $(MUTANT)/fifo/link_rx_fifo.sv
+	! cmp -s $(MUTANT)/fifo/link_rx_fifo.sv $(LINK_ROOT)/rtl/link/link_rx_fifo.sv
+	$(MAKE) align UNIT_BUILD=$(MUTANT)/fifo/obj LINK_RTL="$(MUTANT)/fifo/link_pkg.sv $$(ls $(MUTANT)/fifo/link_*.sv | grep -v link_pkg | tr '\n' ' ')" || true
+	grep -q '^0 passed, 1 failed' $(MUTANT)/fifo/obj/align.log
 	@echo "all mutants caught"

@@ -293,19 +293,27 @@ module tb_link;
   // when A's view of B's credit limit last changed
   realtime    limit_moved = 0;
   logic [7:0] limit_seen = '0;
+  // Going down clears the limit, which is not a move. The state is polled
+  // every 10 ns, so the clear can otherwise be seen first.
   always @(posedge lw_a) begin
-    if (a.limit != limit_seen) limit_moved = $realtime;
+    if (a.limit != limit_seen && a.state != ST_DOWN) limit_moved = $realtime;
     limit_seen <= a.limit;
   end
 
   // The receive FIFOs' full flag is two cycles late, which relies on them
   // never coming near full. Track the deepest fill seen on the write side.
+  // The read pointer crosses in Gray code.
+  function automatic logic [4:0] binary(input logic [4:0] gray);
+    for (int i = 3; i >= 0; i--) gray[i] = gray[i] ^ gray[i+1];
+    return gray;
+  endfunction
+
   int fifo_peak = 0;
   always @(posedge b_rx_clk) begin
     int fill;
-    fill = int'(5'(b.lane0.fifo.wr_ptr - b.lane0.fifo.rd_ptr_at_wr));
+    fill = int'(5'(b.lane0.fifo.wr_ptr - binary(b.lane0.fifo.rd_gray_at_wr)));
     if (fill > fifo_peak) fifo_peak = fill;
-    fill = int'(5'(b.lane1.fifo.wr_ptr - b.lane1.fifo.rd_ptr_at_wr));
+    fill = int'(5'(b.lane1.fifo.wr_ptr - binary(b.lane1.fifo.rd_gray_at_wr)));
     if (fill > fifo_peak) fifo_peak = fill;
   end
 
