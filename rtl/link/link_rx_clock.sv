@@ -16,11 +16,22 @@ module link_rx_clock #(
   output logic [COPIES-1:0] lw_rx_rst
 );
 
-  // divider, reset only with the word domain so that it runs whenever rx_clk does
+  // Divider, reset only with the word domain so that it runs whenever rx_clk
+  // does. Its synchronizer takes the reset through a word-clock register,
+  // which is set on a word-clock edge inside the reset. A reset copy holds
+  // its reset from configuration without an edge, and rx_clk is stopped
+  // during the reset, so a synchronizer fed straight from the copy is never
+  // set in a four-state simulation and the divider stays unknown.
+  logic       divider_hold;
   logic       divider_rst;
   logic [3:0] divider;
 
-  reset_sync divider_reset (.clk(rx_clk), .rst_in(rst_lw), .rst_out(divider_rst));
+  always_ff @(posedge clk_lw or posedge rst_lw) begin
+    if (rst_lw) divider_hold <= 1'b1;
+    else        divider_hold <= 1'b0;
+  end
+
+  reset_sync divider_reset (.clk(rx_clk), .rst_in(divider_hold), .rst_out(divider_rst));
 
   always_ff @(posedge rx_clk or posedge divider_rst) begin
     if (divider_rst) divider <= '0;
