@@ -15,10 +15,10 @@ $(OOC_LINK_DIR)/seed%.log: $(OOC_LINK_DIR)/link_port.json flow/ooc_link_clocks.p
 	  --seed $* --report $(OOC_LINK_DIR)/seed$*.report.json --log $@ > /dev/null
 
 ooc-link: $(foreach s,$(OOC_LINK_SEEDS),$(OOC_LINK_DIR)/seed$(s).log)
-	@grep -E "LUT4 +[0-9]|TRELLIS_FF +[0-9]|DP16KD +[0-9]|TRELLIS_DPR16X4 +[0-9]|CCU2C +[0-9]" $(OOC_LINK_DIR)/link_port.stat.txt
+	@grep -E "^ *[0-9]+ +(LUT4|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4|CCU2C)$$" $(OOC_LINK_DIR)/link_port.stat.txt
 	@for s in $(OOC_LINK_SEEDS); do \
 	  for c in rx_clk clk_lw clk_core; do \
-	    f=$$(grep "Max frequency for clock '$$c'" $(OOC_LINK_DIR)/seed$$s.log | tail -1); \
+	    f=$$(grep -E "Max frequency for clock +'$$c'" $(OOC_LINK_DIR)/seed$$s.log | tail -1); \
 	    test -n "$$f" || { echo "seed $$s: no timing result for $$c"; exit 1; }; \
 	    echo "seed $$s: $$f"; \
 	  done; \
