@@ -39,12 +39,14 @@ the sending end is down (see Link states).
 The receiver samples each lane with an IDDRX1F on the forwarded clock, which
 gives two bits per receive-clock cycle. A per-lane aligner watches for the
 first seven bits of K28.5 (0011111 or 1100000) at either bit offset. The
-first comma sets the symbol boundary, and once a lane is aligned a comma at
-another boundary must be seen twice in the same place before the lane moves,
-so one bit error cannot break a good alignment. Every fifth receive cycle the
-aligner writes one 10-bit code into a 16-entry LUT RAM FIFO. The receive
-clock drives only these flip-flops, the LUT RAM write port and the input
-registers.
+first comma sets the symbol boundary. Once a lane is aligned, a comma at
+another boundary becomes a candidate, and the lane moves only when a second
+comma arrives at the candidate's boundary, a multiple of five receive cycles
+later, with no comma at the present boundary in between. One bit error
+therefore cannot break a good alignment, and a comma at the present boundary
+drops the candidate. Every fifth receive cycle the aligner writes one 10-bit
+code into a 16-entry LUT RAM FIFO. The receive clock drives only these
+flip-flops, the LUT RAM write port and the input registers.
 
 Everything after the FIFO runs on the receiving end's word clock. Codes
 leave the FIFO with a valid flag, so a board clock that differs from ours by
@@ -60,7 +62,17 @@ legal for neither is a code error. A disparity check would catch some bit
 errors one or more symbols late, often in the start symbol of the next frame,
 and so cost a second frame for one error. The CRC-32 and the rule that a
 control symbol must appear on both lanes already catch what the check would.
-Decoding runs in its own pipeline stage after deskew.
+
+Decoding takes two pipeline stages after deskew, so a lookup of ten code bits
+never sits in one cycle. The first stage decodes the low eight bits of each
+lane's code four times, once for each value of the top two bits, and
+registers the four results, each with its legality bit. The second stage
+picks the result that matches the code's top two bits and registers the
+symbol pair with one code error flag per lane. An illegal code decodes as
+zero with its flag set. A pair reaches the receive framer two word-clock
+cycles (16 ns) after it leaves deskew, one cycle more than a single stage
+would take. Nothing else changes, because the pairs keep their order and
+their valid flag travels with them.
 
 Deskew
 ~~~~~~
@@ -72,6 +84,10 @@ from each lane, once the commas line up. A pair of commas that arrive out of
 line later, or one lane with data while the other has none for eight cycles,
 is a slip and clears the deskewed state. Idle frames repeat every four
 symbol times, so the lanes may differ by up to three symbol times (60 ns).
+The lane that is behind therefore loses at most three symbols while we look
+for its comma, and at the fourth both heads are dropped. Without that limit a
+lane carrying noise without commas would hold the comma at the head of the
+other lane for good, and that lane's receive FIFO would overflow.
 
 Symbols and striping
 --------------------
@@ -358,21 +374,21 @@ back through behavioural wiring.
 Case                                                  Result
 ====================================================  =========================
 Both ends up after reset                              10.4 us
-Stopped forwarded clock seen by the receiver          0.30 us
+Stopped forwarded clock seen by the receiver          0.28 us
 The sender down after the receiver stopped its clock  0.30 us later
 Port-up bit low in the core after going down          0.01 us
 Egress flushed, the packet in flight included         3.96 us
-Rejoin after the clock returned                       30.4 us
-Down after a far-end power loss                       0.28 us
+Rejoin after the clock returned                       26.4 us
+Down after a far-end power loss                       0.30 us
 Rejoin after the far end's power returned             10.4 us
-Framing loss (one lane inverted) seen                 0.2 us
-Credit stall, from the last change of the limit       40.0 us, cause 3
+Framing loss (garbage on the lanes) seen              16.2 us
+Credit stall, from the last change of the limit       40.02 us, cause 3
 Longest gap between credit symbols                    251 symbol times
 Core reset of one end in mid-traffic                  down with cause 5, rejoin
-Link word reset of one end in mid-traffic             far end down in 0.14 us
+Link word reset of one end in mid-traffic             far end down in 0.13 us
 ====================================================  =========================
 
-The rejoin after the cut clock took 30 us because one end came up first on
+The rejoin after the cut clock took 26 us because one end came up first on
 the other's credit words while its own clock still could not reach the other
 end, and went down once more when the other end hit its align limit.
 

@@ -62,9 +62,51 @@ The link state now loads registered copies of its up and down flags from its nex
 
 A one-cycle-later read in the cut-through egress (registered read controls per block, as the Ethernet egress now has) passed the unit benches but let two frames with a wrong length or CRC out on link 3 in the top-level reset test of the right link word domain, although the egress delivered exactly the words written, in order. The cut-through egress keeps its unregistered read controls until that is explained. With the other port changes above, the same two frames (3664.0 and 3675.2 us) still went out wrong at 98f39ab, while the port changes with the c408a35 egress buffer passed the test, so the egress buffer was set back to c408a35 at 7b1bbd1. The 98f39ab figures therefore include egress changes (spare output word, per-block write registers, a registered crossbar input) that the tree no longer has.
 
+## Block reset copies, fewer resets and the receive aligner
+
+After placement of the whole router (run 6, seed 1) clk_lw[0] was set by the link reset copies. The copies of links 0 to 2 sat at X98 Y54, on the right half of the die, and drove every block of their ports on the left edge, 9.6 to 11.9 ns away:
+
+```
+316  g_link[0].lw_reset.held_TRELLIS_FF_Q  ->  g_link[0].port.rx_frame  (worst 10.56 ns)
+145  g_link[2].lw_reset.held_TRELLIS_FF_Q  ->  g_link[2].port.link  (worst 11.85 ns)
+```
+
+The port's copy in rimini_top now feeds one more copy per block inside link_port (receive clock monitor, receive framer, ingress write side, egress read side, link state, transmit framer, gearbox, event counters, registers), and the clock monitor keeps its own lane reset register for each lane and for deskew. Every clk_lw flip-flop that takes the domain reset passes two copies, so the register splits take a copy in rimini_top and one inside, and the control unit's bridges take a copy in rimini_top ahead of the one in ctrl_unit. The link word domain now leaves reset two cycles after rst_lw_l or rst_lw_r falls instead of one. In run 6 the left register split's address decode sat at X52, between the bridge at X98 and the ports, on a 12.4 ns path, so the splits are now registered in both directions. That adds two clk_lw cycles to a link register access.
+
+Registers that are never read before they are written lost their reset: the symbol pairs, codes and lane heads in deskew, the symbol classes, credit word fields and frame state in the receive framer, the head word and frame data in the transmit framer, the receive FIFO's output word, and the ingress buffer's header, slot pointer and packet end. The status fields, the gearbox and the credit limit pipeline keep theirs, since they reach a register read or a pin in the first cycles after a reset.
+
+The receive aligner works out what a comma at each offset would do a cycle ahead, keeps both countdowns one-hot, and registers the two causes of a symbol write apart. Its worst paths are now the comma detection, three LUT levels. The receive FIFO crosses and compares its pointers in Gray code, which removes the Gray-to-binary chain (four LUT levels on one seed of an intermediate run). The rework showed that the old aligner, when aligned at offset 1, dropped its candidate at every due cycle without a comma, so it could only move to the same phase at the other offset. The new `tb_align` bench compares the aligner with a cycle model of the rule in `doc/link.rst`, and the FIFO's output with what was written. With the FIFO one cycle faster, the link bench's garbage case filled a receive FIFO (16 of 16), because deskew kept dropping the heads of a lane without commas while the other lane waited with a comma at its head. Deskew now drops both heads after three symbols, and the deepest fill is 4 of 16.
+
+| Tree | Seeds | rx_clk (MHz) | clk_lw (MHz) | clk_core (MHz) |
+|---|---|---|---|---|
+| 8b77278, before | 1 to 4 | 301.7, 289.9, 298.6, 325.7 | 161.2, 167.8, 160.4, 166.0 | 151.7, 149.1, 158.7, 150.4 |
+| this tree | 1 to 4 | 361.4, 381.1, 367.5, 341.5 | 171.4, 176.6, 178.6, 171.2 | 171.3, 168.0, 171.6, 170.1 |
+
+| Port alone, after synthesis | 8b77278 | this tree |
+|---|---|---|
+| LUT4 / flip-flops / carry cells | 2,810 / 2,263 / 261 | 2,758 / 2,265 / 266 |
+| flip-flops with a reset | 1,691 | 1,180 |
+| reset nets / largest (loads) | 13 / 1,170 | 29 / 245 |
+| control sets (clock, reset, enable) | 133 | 146 |
+
+The control sets rise by 13 because every block now has its own reset net. Each seed meets every aim. The worst clk_lw paths run from the ingress buffer's ready into the receive framer's length checks, and on seed 3 through the first decode stage, about 5.8 ns with six LUT levels each, three quarters of it routing. The worst rx_clk paths are the comma detection, three LUT levels.
+
+```
+seed 4: Info: Max frequency for clock   'rx_clk': 341.53 MHz (PASS at 333.33 MHz)
+seed 4: Info: Max frequency for clock   'clk_lw': 171.17 MHz (PASS at 166.72 MHz)
+seed 4: clk_lw 5.85 ns, ingress.wr_ready -> rx_frame.length_bad, 1.48 ns logic, 4.37 ns routing
+```
+
+`make ooc-link` could not pass before, whatever the timing. Its summary looked for `LUT4 123` in the statistics, which this Yosys prints as `123 LUT4`, and for one space after `clock`, which nextpnr pads. Both patterns are fixed, and the summary still fails when a seed's log has no result for a clock.
+
+The whole router has not been placed with these changes, so the run 6 figures for clk_lw[0] and the receive clocks are not yet replaced.
+
+The four-state run of the whole RTL (`make top-four-state`) had never brought a link up since the reset copies came in. The receive clock monitor's divider took its reset through a synchronizer on rx_clk straight from a reset copy. A copy holds its reset from configuration without an edge, and the link's own forwarded clock, looped back in that run, is stopped during the reset, so in Icarus the synchronizer was never set and the divider was never cleared. A monitor on link 0 showed clock_ok low for the whole 32 us of ALIGN, until the align limit took the link down. The synchronizer now takes the reset through a word-clock register that is set on a clock edge inside the reset, and the four-state run ends with all six links up.
+
 ## Not met or not checked
 
-- The aim of 166.7 MHz on clk_lw is met on two seeds of four at 98f39ab, not on the three that were set, and the aim of 333.3 MHz on rx_clk is missed on every seed (280 to 320 MHz, four LUT levels in the aligner's realignment decision). `make ooc-link` fails for that reason. Both clocks meet their running frequencies on every seed, with at least 12% to spare.
+- At 98f39ab the aim of 166.7 MHz on clk_lw was met on two seeds of four and the aim of 333.3 MHz on rx_clk on none. With the block reset copies and the aligner rework every seed meets both, with 2.5% to spare on rx_clk and 2.7% on clk_lw at worst, so a small change in placement can still miss them.
+- With these changes tb_r10_link_ppm fails in the top-level CI set. Link 2's first frame after the board's power cycle reaches the board model with a wrong CRC, while the words and CRC that the transmit framer sends are right (checked from its symbol pairs). The board model's receiver clears both lanes' symbol queues whenever one lane realigns, so when both lanes realign on the same comma, lane 0's comma is lost and the model deskews the lanes one idle frame apart. With the clear limited to the realigning lane, in a copy of the model that is not committed, the test passes. The two bad frames of the egress trial above may have the same cause, which was not checked.
 - The egress block RAM's output register is not held next to its block. The block RAM's own output register would remove that path but adds a read cycle, and that was not tried.
 - The cause of the bad frames with the new egress read timing is not found, and the egress buffer changes are out of the tree until it is. The out-of-context figures of the tree as committed (7b1bbd1) were not measured. The egress output was checked word by word in that run, so the transmit framer or the board model's frame check is the place to look.
 - The common LUT RAM FIFO's write path (pointer compare into the write enable) stays at about 240 MHz in the worst placement. The Ethernet receive domain runs at 125 MHz and is not affected, but any other user at 250 MHz would be.
