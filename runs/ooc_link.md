@@ -71,7 +71,7 @@ After placement of the whole router (run 6, seed 1) clk_lw[0] was set by the lin
 145  g_link[2].lw_reset.held_TRELLIS_FF_Q  ->  g_link[2].port.link  (worst 11.85 ns)
 ```
 
-The port's copy in rimini_top now feeds one more copy per block inside link_port (receive clock monitor, receive framer, ingress write side, egress read side, link state, transmit framer, gearbox, event counters, registers), and the clock monitor keeps its own lane reset register for each lane and for deskew. Every clk_lw flip-flop that takes the domain reset passes two copies, so the register splits take a copy in rimini_top and one inside, and the control unit's bridges take a copy in rimini_top ahead of the one in ctrl_unit. The link word domain now leaves reset two cycles after rst_lw_l or rst_lw_r falls instead of one. In run 6 the left register split's address decode sat at X52, between the bridge at X98 and the ports, on a 12.4 ns path, so the splits are now registered in both directions. That adds two clk_lw cycles to a link register access.
+The port's copy in rimini_top now feeds one more copy per block inside link_port (receive clock monitor, receive framer, ingress write side, egress read side, link state, transmit framer, gearbox, event counters, registers), and the clock monitor keeps its own lane reset register for each lane and for deskew. Every clk_lw flip-flop that takes the domain reset passes two copies, so the register splits take a copy in rimini_top and one inside, and the control unit's bridges take a copy in rimini_top ahead of the one in ctrl_unit. The link word domain now leaves reset two cycles after rst_lw_l or rst_lw_r falls instead of one. In run 6 the left register split's address decode sat at X52, between the bridge at X98 and the ports, on a 12.4 ns path, so the splits are now registered in both directions. That adds two clk_lw cycles to a link register access, which the bridge's handshake absorbs.
 
 Registers that are never read before they are written lost their reset: the symbol pairs, codes and lane heads in deskew, the symbol classes, credit word fields and frame state in the receive framer, the head word and frame data in the transmit framer, the receive FIFO's output word, and the ingress buffer's header, slot pointer and packet end. The status fields, the gearbox and the credit limit pipeline keep theirs, since they reach a register read or a pin in the first cycles after a reset.
 
@@ -99,7 +99,21 @@ seed 4: clk_lw 5.85 ns, ingress.wr_ready -> rx_frame.length_bad, 1.48 ns logic, 
 
 `make ooc-link` could not pass before, whatever the timing. Its summary looked for `LUT4 123` in the statistics, which this Yosys prints as `123 LUT4`, and for one space after `clock`, which nextpnr pads. Both patterns are fixed, and the summary still fails when a seed's log has no result for a clock.
 
-The whole router has not been placed with these changes, so the run 6 figures for clk_lw[0] and the receive clocks are not yet replaced.
+The whole router was placed once with these changes (`make top-synth`, `make pnr-place`, seed 1): 72,498 LUT4 and 48,304 flip-flops after packing. nextpnr's estimates after placement against run 6:
+
+| Clock | Run 6 (MHz) | This tree (MHz) |
+|---|---|---|
+| clk_lw[0] | 94.2 | 105.4 |
+| clk_lw[3] | 132.3 | 123.0 |
+| link_rx_clk[0] to [5] | three of them 199 to 251 | 374.4, 214.0, 268.5, 288.1, 185.4, 226.9 |
+
+No reset copy is left among the clk_lw[0] paths over 8 ns. The worst path now starts at the left split's request register, which the placer put at X91 beside the bridge, and runs through the port's read decode to X16, 7.7 ns of it wire:
+
+```
+69  left_registers.addr_q_TRELLIS_FF_Q_3  ->  g_link[2].port.registers_reset  (worst 11.02 ns)
+```
+
+A register on each port's bus input would take the logic off that crossing. It was tried: the unit benches, the four-state run and the top-level CI set gave the same results as without it, but out of context rx_clk fell to 321 to 372 MHz and clk_lw to 160 to 178 MHz, and every seed missed one of the two aims, so it is not in the tree. The worst receive clock paths are placement, not logic: on link 4 the divider's reset synchronizer sat 22 columns and 38 rows from the divider (6.2 ns), and on link 1 one lane's shift register was stretched from its pins at Y33 to Y85 (5.4 ns for one bit). Keeping each lane's receive logic next to its pins needs a placement region, which the RTL cannot give.
 
 The four-state run of the whole RTL (`make top-four-state`) had never brought a link up since the reset copies came in. The receive clock monitor's divider took its reset through a synchronizer on rx_clk straight from a reset copy. A copy holds its reset from configuration without an edge, and the link's own forwarded clock, looped back in that run, is stopped during the reset, so in Icarus the synchronizer was never set and the divider was never cleared. A monitor on link 0 showed clock_ok low for the whole 32 us of ALIGN, until the align limit took the link down. The synchronizer now takes the reset through a word-clock register that is set on a clock edge inside the reset, and the four-state run ends with all six links up.
 
