@@ -5,21 +5,33 @@
 // reset, and each lane synchronizes that reset onto rx_clk itself.
 module link_rx_clock #(
   parameter int LOSS_CYCLES = 32,
-  parameter int GOOD_EDGES  = 64
+  parameter int GOOD_EDGES  = 64,
+  parameter int COPIES      = 1
 ) (
-  input  logic rx_clk,
-  input  logic clk_lw,
-  input  logic rst_lw,
-  input  logic hold,
-  output logic clock_ok,
-  output logic lw_rx_rst
+  input  logic              rx_clk,
+  input  logic              clk_lw,
+  input  logic              rst_lw,
+  input  logic              hold,
+  output logic              clock_ok,
+  output logic [COPIES-1:0] lw_rx_rst
 );
 
-  // divider, reset only with the word domain so that it runs whenever rx_clk does
+  // Divider, reset only with the word domain so that it runs whenever rx_clk
+  // does. Its synchronizer takes the reset through a word-clock register,
+  // which is set on a word-clock edge inside the reset. A reset copy holds
+  // its reset from configuration without an edge, and rx_clk is stopped
+  // during the reset, so a synchronizer fed straight from the copy is never
+  // set in a four-state simulation and the divider stays unknown.
+  logic       divider_hold;
   logic       divider_rst;
   logic [3:0] divider;
 
-  reset_sync divider_reset (.clk(rx_clk), .rst_in(rst_lw), .rst_out(divider_rst));
+  always_ff @(posedge clk_lw or posedge rst_lw) begin
+    if (rst_lw) divider_hold <= 1'b1;
+    else        divider_hold <= 1'b0;
+  end
+
+  reset_sync divider_reset (.clk(rx_clk), .rst_in(divider_hold), .rst_out(divider_rst));
 
   always_ff @(posedge rx_clk or posedge divider_rst) begin
     if (divider_rst) divider <= '0;
@@ -62,10 +74,15 @@ module link_rx_clock #(
     end
   end
 
-  // receive-lane reset
-  always_ff @(posedge clk_lw or posedge rst_lw) begin
-    if (rst_lw) lw_rx_rst <= 1'b1;
-    else        lw_rx_rst <= !clock_ok || hold;
+  // Receive-lane reset, one register per block that takes it. Each copy is
+  // a register of its own and kept, since synthesis merges the bits of one
+  // register that load the same value.
+  for (genvar c = 0; c < COPIES; c++) begin : g_copy
+    (* keep *)
+    always_ff @(posedge clk_lw or posedge rst_lw) begin
+      if (rst_lw) lw_rx_rst[c] <= 1'b1;
+      else        lw_rx_rst[c] <= !clock_ok || hold;
+    end
   end
 
 endmodule
