@@ -334,12 +334,14 @@ module rimini_top
   logic [2:0]               ctrl_eb_ready;
   logic [2:0]               ctrl_port_up;
 
-  // The control unit takes one copy of each link word reset inside, so its
-  // bridges get a copy here first and pass the same two stages as the links.
-  logic lwl_bridge_rst, lwr_bridge_rst;
+  // The control unit takes one copy of each link word reset and of the
+  // Ethernet reset inside, so its bridges get a copy here first and pass the
+  // same two stages as the links and the Ethernet ports.
+  logic lwl_bridge_rst, lwr_bridge_rst, eth_bridge_rst;
 
   reset_copy left_bridge_reset  (.clk(clk_lw_l), .rst_in(rst_lw_l), .rst(lwl_bridge_rst));
   reset_copy right_bridge_reset (.clk(clk_lw_r), .rst_in(rst_lw_r), .rst(lwr_bridge_rst));
+  reset_copy eth_bridge_reset   (.clk(clk_eth),  .rst_in(rst_eth),  .rst(eth_bridge_rst));
 
   ctrl_unit control (
     .clk_ctrl          (clk_ctrl),
@@ -347,7 +349,7 @@ module rimini_top
     .clk_core          (clk_core),
     .rst_core          (rst_core),
     .clk_eth           (clk_eth),
-    .rst_eth           (rst_eth),
+    .rst_eth           (eth_bridge_rst),
     .clk_lw_l          (clk_lw_l),
     .rst_lw_l          (lwl_bridge_rst),
     .clk_lw_r          (clk_lw_r),

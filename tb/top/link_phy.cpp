@@ -108,11 +108,13 @@ void LinkPhy::lane_bit(int lane, int bit) {
     const auto result = probe.decode(code);
     if (!result.code_error && result.symbol.control) {
       if (!aligned_[lane] || phase_[lane] != count_[lane] % 10) {
+        // Only the realigning lane is flushed: when both lanes realign on
+        // the same comma, flushing both would drop the first lane's comma
+        // and deskew the lanes a frame apart.
         if (aligned_[lane]) {
           ++realignments;
           deskewed_ = false;
-          lanes_[0].clear();
-          lanes_[1].clear();
+          lanes_[lane].clear();
         }
         aligned_[lane] = true;
         phase_[lane] = count_[lane] % 10;
