@@ -132,6 +132,16 @@ released on its own clock. A reset stays asserted for at least 16 cycles of
 the domain's clock after its request goes away, counted in the domain, so a
 one-cycle request still gives a full reset.
 
+A domain reset leaves the reset controller on one flip-flop, and the
+flip-flops of the domain take it through local copies (reset_copy), so that
+no reset net crosses the die. The core and control domains pass one copy, a
+unit's own. The Ethernet and link word domains pass two, the port's copy and
+one per block inside the port, and the control unit's bridges and the link
+register splits take two copies as well. Every flip-flop of a domain
+therefore leaves reset in the same cycle: one cycle after the domain reset
+for clk_core and clk_ctrl, two cycles after it for clk_eth and the link word
+clocks.
+
 ========  ========================  ===========================================================
 Step      Domain                    Action
 ========  ========================  ===========================================================
@@ -187,7 +197,7 @@ Ingress release pointer (13)     clk_core              port clock             he
 Egress write pointer (13)        clk_core              port clock             held value, request and acknowledge (cdc_word)       two destination periods
 Egress release pointer (13)      port clock            clk_core               held value, request and acknowledge (cdc_word)       two destination periods
 Buffer reset handshake (26)      either side           other side             request and acknowledge levels (reset_bridge)        one source period
-Receive FIFO pointers (10)       eth_rxc, link_rxc     clk_eth, clk_lw        Gray code both ways (lutram_fifo, cdc_gray)          one source period
+Receive FIFO pointers (10)       eth_rxc, link_rxc     clk_eth, clk_lw        Gray code both ways (cdc_gray, cdc_sync)             one source period
 Receive FIFO data (10)           eth_rxc, link_rxc     clk_eth, clk_lw        LUT RAM read after the pointer crossing              two destination periods
 Receive clock sampling (10)      eth_rxc, link_rxc     clk_eth, clk_lw        top bit of a divide-by-16 counter, two stages        one source period
 Receive domain reset (10)        clk_eth, clk_lw       eth_rxc, link_rxc      asynchronous assert, released in the receive domain  none (asynchronous)
