@@ -60,6 +60,7 @@ Outside CI:
 | `make pnr-seeds` | the same on seeds 1 to 4 side by side |
 | `make pnr-place` | placement alone on one seed, with each clock's worst paths estimated from the placed netlist |
 | `make ooc-core`, `make ooc-engine`, `make ooc-core-lite`, `make ooc-core-ib`, `make ooc-link`, `make ooc-eth`, `make ooc-ctrl` | units timed alone out of context |
+| `make ooc-core-paths` | the core synthesized with its hierarchy kept, failing on a core output driven by logic or on more than two LUTs between the core's units |
 | `make netlist-smoke` | the top-level testbench built on the synthesized netlist, with a smoke set of tests |
 | `make top-four-state` | the whole RTL in Icarus, checking that no control signal is unknown after reset |
 
@@ -73,67 +74,68 @@ Figures below name the commit or run that made them. Records of the runs are in 
 
 | Item | Figure | Source |
 |---|---|---|
-| CI (`.ci/run` in a clean clone, empty HOME) | passed in 16.4 minutes (`ci: 7 passed, 0 failed`), with a synthesis and placement running beside it | clean clone of 634496d |
-| Top-level testbench, CI set | 20 passed, 1 listed miss (tb_r5_reset_core) | the CI run of 634496d |
-| Unit benches (core, in-order engine, Ethernet, link, control, clocks and resets) | all pass, every planted mutant caught | the CI run of 634496d |
+| CI (`.ci/run` in a clean clone, empty HOME) | passed in 16.2 minutes (`ci: 7 passed, 0 failed`), with a placement running beside it | clean clone of 06bc141 |
+| Top-level testbench, CI set | 20 passed, 1 listed miss (tb_r5_reset_core) | the CI run of 06bc141 |
+| Unit benches (core, in-order engine, Ethernet, link with its aligner, control, clocks and resets) | all pass, every planted mutant caught | the CI run of 06bc141 |
 | Top-level testbench, every test | 28 passed, 5 failed, each failure a listed miss | `make tb-head-tb-all` at 8b42294 (not rerun since) |
 | Line coverage of the RTL by the CI set | 91.5% (3,159 of 3,452 lines, `rtl/sim` included) | `make tb-coverage` after a86a48d (not rerun since) |
-| Latency, Ethernet to an idle link, pin to pin | 0.735 us at worst (behind a 9,216-byte frame), 0.671 us for a 64-byte frame; limit 3 us | tb_r2_latency_idle in the CI run of 634496d |
+| Latency, Ethernet to an idle link, pin to pin | 0.747 us at worst (a 1,518-byte frame), 0.679 us for a 64-byte frame; limit 3 us | tb_r2_latency_idle in the CI run of 06bc141 |
 | Rates (R1, R3) | four Ethernet ports at line rate from the worst alignment with jumbo and minimum frames, six links returning 486 to 492 Mb/s: 6,725 packets, none lost, Ethernet ingress peak 10,421 of 11,776 words | `runs/rate_r1_r3.md` (8b42294, not rerun since) |
-| Port recovery | credit stall: link down 40.6 us after its credit ran out; stopped board clock seen as down in 0.56 us; link bench: fault to flushed 3.96 us | tb_case_credit_stall, tb_r10_link_ppm, `runs/ooc_link.md` |
+| Port recovery | credit stall: link down 40.7 us after its credit ran out; stopped board clock seen as down in 0.56 us; link bench: fault to flushed 3.96 us | tb_case_credit_stall and tb_r10_link_ppm in the CI run of 06bc141, `runs/ooc_link.md` |
 | Pin plan | 152 pins in 116 ports pass the pin check; each of 15 bad plans in `tests/cases/pins/` fails it | `make pins-check` |
 | Murphi models | both pass `make model` (link 163,898 states in 4 s, scheduler 4,688,180 states in 15 s), and every rejected rule fails as a variant | `runs/model_link.md`, `runs/model_sched.md` |
 | Reference model | 38 unit tests pass | `make refmodel-test` |
 | Planted bugs | 4 of 4 caught; the runner's self-check fails on a fault no check can catch | `runs/planted_bugs.md` |
-| Fit and global networks (R6) | 70,467 LUT4s (84%), 189 of 208 block RAMs; all 15 clocks on global networks, the five block-RAM clocks on networks 0 to 4 | `runs/pnr_full.md`, run 2 at c5d6b67 |
-| Units out of context (aim a third above the clock) | Ethernet source engine 132.8 to 134.3 MHz, scheduler 125.1 to 131.1 MHz, crossbar 218 to 225 MHz, in-order engine 187.8 to 206.8 MHz (aim 120); control unit clk_core 124 to 131 MHz | `runs/ooc_engine.md` (625444e), `runs/ooc_core.md`, `runs/ooc_core_lite.md`, `runs/ooc_ctrl.md` |
+| Fit and global networks (R6) | 68,912 LUT4s (82%), 71,850 LUT cells (85.9%), 190 of 208 block RAMs; all 15 clocks on global networks, the five block-RAM clocks on networks 0 to 4 | `make top-pack` at 06bc141; global networks from `runs/pnr_full.md`, run 2 at c5d6b67 |
+| Units out of context (aim a third above the clock) | Ethernet source engine 136.4 to 145.5 MHz, scheduler 125.1 to 131.1 MHz, crossbar 208.5 to 219.8 MHz, in-order engine 173.3 to 198.0 MHz (aim 120); link port word clock 171.2 to 178.6 MHz and receive clock 341.5 to 381.1 MHz (aims 167 and 333); control unit clk_ctrl 111.7 to 115.4 MHz and clk_core 126.5 to 135.8 MHz | `runs/ooc_core.md`, `runs/ooc_core_lite.md` (e8577fd), `runs/ooc_link.md`, `runs/ooc_ctrl.md` (858eeb6) |
 | Netlist smoke test | tb_smoke and tb_link_bring_up pass on the synthesized netlist, and a planted wiring fault fails it | `make netlist-smoke` on the RTL of c408a35 (`runs/netlist_checks.md`), not rerun on the present tree |
-| Four-state run (Icarus) | no unknown value on 66 signal groups for 40 us after reset, one frame counted per Ethernet port; a forced X fails it; the board links do not come up in it (known issue 29) | `make top-four-state` at 793c167 (`runs/netlist_checks.md`) |
+| Four-state run (Icarus) | no unknown value on 66 signal groups for 40 us after reset, one frame counted per Ethernet port, all six board links up; a forced X fails it | `make top-four-state` at 06bc141 (`runs/netlist_checks.md`) |
 | Interface timing budgets | every external interface has a budget, each data-sheet and board figure marked as assumed | `doc/interface_timing.rst` |
 
 ### Open
 
 | Item | Figure | Source |
 |---|---|---|
-| Full place and route | not routed; the present tree placed on seed 1 (run 6) estimates clk_core 63.1 MHz (target 90), clk_eth 65.0 (125), clk_lw[0] 94.2 (125), clk_lw[3] 132.3 (125), three link receive clocks 199 to 251 (250); routing of an earlier tree stalled with 47,000 wires overused | `runs/pnr_full.md`, run 6 at 793c167 |
+| Full place and route | not routed; the present tree placed on seed 1 (run 8) estimates clk_core 72.7 MHz (target 90), clk_eth 66.8 (125), clk_lw[0] 111.4 and clk_lw[3] 118.6 (125), link_rx_clk[4] 153.1 (250); router2 did not converge on the placements of runs 6 and 7 (overuse at best 38,955 wires, then rising) | `runs/pnr_full.md`, run 8 at 06bc141 |
 | Hold and routed clock-crossing bounds | not checked, since no run finished routing | `runs/pnr_full.md` |
-| Whole-design size | 72,867 LUT4s (87%, 76,727 LUT cells or 91%), 48,212 flip-flops, 189 block RAMs, against the 45,800-LUT estimate | `make top-pack` in the CI run of 634496d |
-| Out-of-context aims | link word clock 163.6 to 167.1 MHz and its receive clock 280 to 320 MHz against 167 and 333; clk_eth 144 to 167 MHz against 167 | `runs/ooc_link.md`, `runs/ooc_eth.md` (98f39ab) |
+| Whole-design size | 68,912 LUT4s (82%, 71,850 LUT cells or 85.9%), 49,887 flip-flops, 190 block RAMs, against the 45,800-LUT estimate | `make top-pack` at 06bc141 |
+| Out-of-context aims | Ethernet port clk_eth 164.0 to 177.7 MHz against 166.7 (seed 1 misses, so `make ooc-eth` fails) | `runs/ooc_eth.md` (eaddca1) |
 | Release items | four-seed closure; the netlist smoke test on the present tree; confirmation of the budgets' assumed figures and of the routed delay taps | |
 
 ## Known issues
 
 Each item gives its reason. The review tables in `doc/design_review.rst` carry the same findings with their tests.
 
-1. The full place and route does not meet timing and has not been routed (`runs/pnr_full.md`). The paths found after placement were die-crossing connections with logic on them (engine read requests into block RAMs spread along the rows, the shared destination state, the domain resets, the spread write side of the Ethernet ingress buffers) and about 20 LUT levels inside the Ethernet source engines. With their fixes, the present tree (run 6, seed 1, after placement) reaches clk_core 63.1 MHz against 90 (40.0 before), with what remains inside the in-order engines and on a few scheduler and crossbar outputs; clk_eth 65.0 against 125, limited by the Ethernet egress buffers' read side and the reset copies; clk_lw[0] 94.2 against 125, limited by the link reset copies placed away from their links; clk_lw[3] 132.3 meets 125. Routing an earlier placement stalled with 47,000 wires overused, so the design is congested as well as slow.
-2. The tree with a per-block ingress output register and reset copies that took the incoming reset as their data input could not be placed: the static placer's strict legalisation ran 55 minutes without end, and the heap placer found no legal site for a reset copy. The copies had been given that input so that they could be moved to their loads after placement, since a moved copy with a constant input cannot be routed. They are back to a constant and stay where the placer leaves them, which in run 4 was beside the domain reset, 12.9 ns from their farthest loads at 125 MHz. The synthesized netlist of 793c167 has 48,212 flip-flops in 2,583 control sets, 731 of them a single flip-flop; registers that need no reset would cut both the reset fan-out and the control sets.
-3. The design is far above the customer's LUT estimate: 72,867 LUT4 against 45,800. The core takes about 23,500 with the in-order engines on ports 4 to 12, the board links are 32% and the control unit 26% above their estimates (`runs/whole_design_fit.md`, `runs/ooc_core_lite.md`, `runs/ooc_ctrl.md`).
-4. The ingress buffer's read path runs from the block RAM (4.26 ns clock to output at speed 8) through one LUT into a group register. A version with a register on each block's output and per-group copies of the request and the write port was withdrawn, because with it the link bench lost and misordered packets around a framing loss and an egress abort and its receive FIFO filled, while the buffer's own bench passed; the cause was not found.
-5. In the Ethernet source engine the inputs from across the core still pass several LUTs before a register, because the engine must react to them in the cycle they arrive: `grant_entry` and `grant_mask` 7 levels, `grant`, `core_ready` and `dest_room` 6, `dest_up` and `dest_busy` 5. `lk_take` is a round robin over all thirteen engines' requests and crosses the core twice in one cycle. `ib_commit_ptr` reaches the engines through about six LUTs unregistered.
+1. The full place and route has not been routed and does not meet timing after placement (`runs/pnr_full.md`). Router2 did not converge on the placements of runs 6 and 7: the overuse fell to 38,955 wires and then rose again, concentrated in the short wires and slice inputs in the middle of the die, where the scheduler, crossbar and source engines sit. Router1 made almost no progress on run 6. At 91% of the LUT cells (runs 6 and 7) the design was too dense to route; the present tree uses 85.9%, and no routing of it was tried. After placement (run 8) clk_core reaches 72.7 MHz against 90, limited inside the source engines and by the ports' ready and up outputs (item 5); clk_eth 66.8 against 125, limited inside the Ethernet ports; clk_lw[0] 111.4 and clk_lw[3] 118.6 against 125; link_rx_clk[4] 153.1 against 250.
+2. Strict legalisation puts single flip-flops with a control set of their own far from their logic when the area around them is full: in run 8 a bit of the MDIO frame register of Ethernet port 0 (its LSR comes from a LUT) landed 64 tiles across the die from the rest of the block (17.8 ns on clk_eth), and a link lane's receive reset synchronizer 88 tiles from its FIFO (link_rx_clk[4]). The same tree without the Ethernet ports' second reset stage estimated clk_eth at 74.0 MHz in a trial placement, so these outliers move from one placement to the next. The heap placer does not legalise the design at all. Fewer control sets and regions for the receive lanes are the likely fixes; neither was tried. Reset copies that took the incoming reset as data (so that they could be moved after placement) made the design unplaceable earlier and are not used.
+3. The design is far above the customer's LUT estimate: 68,912 LUT4 against 45,800. The core takes about 24,500 LUT4 with the in-order engines on ports 4 to 12 (`runs/whole_design_fit.md`, `runs/ooc_core.md`); the control unit now packs into 8,613 LUT4s against 12,441 before (`runs/ooc_ctrl.md`). A routed run needs the design smaller still, or its middle less dense.
+4. The ingress buffer's read path runs from the block RAM (4.26 ns clock to output at speed 8) through one LUT into a group register. A version with a register on each block's output was withdrawn, because with it the link bench lost and misordered packets around a framing loss and an egress abort; the cause was not found. No block RAM uses its output register, so `make ooc-eth` misses 166.7 MHz on seed 1 (164.0 MHz) on the wire from an egress block's output to its register.
+5. `port_up`, `eb_ready` and `ib_core_ready` reach the core from LUTs in the ports, not from flip-flops; in run 8 the ready and room outputs of links 4 and 5 reach the engines' destination copies and the scheduler in 14.7 to 15.5 ns. Registering them adds a cycle to a port going down, which the egress buffer's reset handshake must allow, so it was not done. Inside the core, inputs from across the core still pass several LUTs before a register: the scheduler's `req_mask`, `req_words`, `aged_valid` and `dest_up` 8 levels, the Ethernet engine's `grant_mask` and `grant_entry` 8, `grant` 7, `dest_room` 6, `core_ready` and `dest_busy` 5, the in-order engine's `dest_room` 6. The lookup's own logic is 9 LUTs deep and no out-of-context target times it.
 6. An idle link reserved by an aged multicast can make a unicast wait for the multicast (S1): a unicast above 4,096 bytes never fits, and a short one that arrives late is not admitted. tb_s1_reserved_long, tb_s1_reserved_late and tb_r2_latency_b (about 19 us for three of eight unicasts) are listed misses. The external 3 us figure stands.
 7. The scheduler model found that ageing only multicasts lets a unicast starve when two other sources take turns with multicasts. The specification now ages every source's oldest candidate; both source engines still age only multicasts (S9).
-8. The reservation rule in the RTL compares against a lagged view of the longest running transfer without the allowance the specification requires (S7). The model shows that a one-cycle-late view can starve an aged multicast. No test covers it yet. The scheduler's free-space figure for a reserved destination lags by six or more cycles and does not count the last words on their way, so a packet can be admitted that then waits for room.
+8. The reservation rule in the RTL compares against a lagged view of the longest running transfer without the allowance the specification requires (S7). The model shows that a one-cycle-late view can starve an aged multicast. No test covers it yet. The scheduler's free-space figure for a reserved destination lags by six or more cycles and does not count the last words on their way (one more since the egress buffers register the crossbar word), so a packet can be admitted that then waits for room.
 9. The fits check uses the smallest free space over the whole reserved set, not each reserved destination of the packet.
-10. Ports 4 to 12 use the in-order source engine: a packet waits for every older packet of its port, and an aged multicast holds back its own port's later packets. Its effect on the link return rate has not been measured. It now sends a 13-byte packet every 20.0 cycles at best, against 21.6 cycles for such a frame on a link, which leaves 1.6 cycles.
+10. Ports 4 to 12 use the in-order source engine: a packet waits for every older packet of its port, and an aged multicast holds back its own port's later packets. Its effect on the link return rate has not been measured. It sends a 13-byte packet every 19.0 cycles at best in its bench, against 21.6 cycles for such a frame on a link.
 11. Neither source engine checks the header length against the committed words; a too-long length would read past the commit pointer.
 12. A route-table change while a rescan is pending for that routing ID can drop or duplicate a packet, because the rescan looks the route up again.
 13. Packets flushed by a buffer reset are counted under no core cause, so cause 0 = causes 8 + 9 + 15 does not hold across a reset.
-14. Egress buffer, found by reading the code and not yet fixed: a start of packet on show can be taken in the very cycle a reset request from the core arrives, so the acknowledge goes out on the old busy flag and the next packet's words can follow the first packet's header; and a word that arrives while a pending abort is being written is ignored, so a start of packet arriving then loses its whole packet without a count. The fix for the first was withdrawn with the egress timing work, which let two bad frames out in tb_r5_reset_link_right for a reason not found.
+14. Egress buffer: the acknowledge of a core reset request is now held while a start of packet is on show, so the race in which the next packet's words could follow the first packet's header is closed; the bench reaches it on seed 1 in three of four modes, not in cut-through mode. In cut-through mode a start of packet that arrives while an owed abort is being written is still lost; it is now counted as a drop for lack of room inside the buffer, but the top leaves the links' drop outputs open, so no counter sees it. The bench cases for both were written with the fix, not separately from the specification.
 15. A PPS edge shortly after the ticks wrapped by themselves can step the mission time back by up to the oscillator error (about 50 us at 50 ppm). The core's copy of the time steps by up to 5 ticks (100 ns).
-16. The board link goes UP on the first good credit word, which proves that we hear the far end, not that it hears us; a one-way fault gives a 30 us rejoin. The link RTL does not check the far end's charged count against the window. The link RTL was written alongside its Murphi model, not after it; `doc/link.rst` compares the two. Decoding now takes two stages, while `doc/link.rst` still describes one.
+16. The board link goes UP on the first good credit word, which proves that we hear the far end, not that it hears us; a one-way fault gives a 30 us rejoin. The link RTL does not check the far end's charged count against the window. The link RTL was written alongside its Murphi model, not after it; `doc/link.rst` compares the two. The receive deskew now gives up after three symbols of searching, and the aligner follows the rule in `doc/link.rst`, which the old one did not at offset 1; `tb_align` checks it against a model of that rule written with the change.
 17. The link model's liveness check runs with data one way only; with data both ways only safety was checked, at a 2-unit buffer.
 18. Hold and the routed clock-crossing bounds are unchecked, since no full run finished routing. nextpnr 0.11 checks hold at one delay model with ideal clocks; `make top-crossings` checks one uniform bound per clock pair.
-19. Whole-design synthesis and the top-level CI set take most of the CI run: the clean-clone run of 634496d took 16.4 minutes with a placement running beside it, under the 20-minute aim with little margin.
-20. A reply already leaving on a spacecraft computer when the core resets is cut in its egress buffer, but the UART transmitter is not told and closes the frame with a good CRC (tb_r5_reset_core). The first housekeeping packet comes 1.5 ms after the period is written with 1 ms (tb_housekeeping).
+19. Whole-design synthesis and the top-level CI set take most of the CI run: the clean-clone run of 06bc141 took 16.2 minutes with a placement beside it, under the 20-minute aim with little margin.
+20. A reply already leaving on a spacecraft computer when the core resets is cut in its egress buffer, but the UART transmitter is not told and closes the frame with a good CRC (tb_r5_reset_core). The first housekeeping packet comes 1.5 ms after the period is written with 1 ms (tb_housekeeping); each of its 212 counter reads waits for that counter's next visit of the scan (about 2.3 us), which likely accounts for about 0.5 ms.
 21. The interface budgets rest on assumed data-sheet and board figures (`doc/interface_timing.rst`). The input delay taps are set as user values of 39 and 50 because nextpnr writes zero taps for a named mode once synthesis has given the cell a DEL_VALUE; the routed configuration has not yet been read back to show them, and whether the vendor's tools use the same counts is unconfirmed. MDC runs at exactly the 400 ns minimum period, 0.04 ns short if the oscillator is 100 ppm fast.
-22. The reset tests approximate "an access in the first cycle after the reset": register probes bracket the release within 0.3 to 1.3 us, and after a core reset the only probe path is the UART, 116 us later. The control domain cannot be reset alone, so tb_r5_reset_ctrl stops the oscillator and resets every domain.
-23. The board model applies the 40 us credit-stall rule at the board too, which `doc/link.rst` leaves open for boards.
-24. The in-order engine's bench (`tb/unit/core/lite_tb.sv`) repeats most of the core bench's checking code instead of sharing it. The aged case of both benches depends on the phase between its two streams: every phase from 380 to 500 cycles but 406 starves the multicast without ageing, as the case needs, and the benches use 430.
+22. The reset tests approximate "an access in the first cycle after the reset": register probes bracket the release within 0.3 to 1.3 us, and after a core reset the only probe path is the UART, 116 us later. The control domain cannot be reset alone, so tb_r5_reset_ctrl stops the oscillator and resets every domain. The Ethernet and link word domains now leave reset two cycles after the domain reset (one per copy stage) and a link register access takes two link word cycles more through the registered split.
+23. The board model applies the 40 us credit-stall rule at the board too, which `doc/link.rst` leaves open for boards. The model used to flush both lanes' queues when one lane realigned, which deskewed the lanes a frame apart when both realigned on the same comma and made tb_r10_link_ppm and tb_r5_reset_link_right report bad CRCs from the router; it now flushes only the realigning lane.
+24. The in-order engine's bench (`tb/unit/core/lite_tb.sv`) repeats most of the core bench's checking code instead of sharing it, including the `aged_offset` plusarg. The aged case of both benches depends on the phase between its two streams: every phase from 380 to 500 cycles but 406 starves the multicast without ageing, as the case needs, and the benches use 430. The buffer's own read latency (IB_READ_LATENCY - 1) is worked out separately in the core, in-order engine, Ethernet and link benches.
 25. Packets dropped in an Ethernet egress buffer (abort or no room) or too long for the transmitter are counted only by the core, because the specification's eight Ethernet causes are all taken; its Counters section still calls such a packet an egress discard at the port.
 26. The link enable register resets with the link word domain, while the specification keeps settings through every reset but the control domain's.
 27. The multicast wait bound (433 us at worst) exceeds the 377 us of line rate that an Ethernet ingress buffer holds behind a waiting packet, so that port can lose frames in the worst case; the specification states this.
-28. The netlist smoke test runs two tests (those that need no internal signal) with zero-delay cell models and our own DP16KD model, since Yosys declares the cell without behaviour; it takes about an hour and was run on the RTL of c408a35 only. The four-state run reads copies of the RTL in which `tb/netlist/icarus_rtl.py` rewrites the assignment patterns and array copies that Icarus 13 cannot read, treats an unknown condition as false, and checks from the release of the last domain reset. The full source engines drive an unknown read address between reads (their slot RAM has no reset), which is harmless while the read enable is low.
-29. In the four-state run no board link comes up within 40 us (at 793c167), and in a 150 us run all six were still aligning at the end (at ffe6587), although every checked signal stays known and the frames are counted. With the link ports taking the link word and core resets straight from the reset controller instead of through their reset copies, all six come up, as they did before the copies; the two-state Verilator runs bring the links up with the copies (tb_link_bring_up, tb_drifting_clocks, tb_r10_link_ppm). The cause is not found, so a behaviour that only Icarus's event order shows is not ruled out.
-30. Yosys warns of an asynchronous load value missing for two temporaries in the scheduler's reset block (`scheduler.sv`, the tree stage) and of shift counts that overflow in the one-block buffers, whose results are correct; Verilator reports combinational loops of single bits in the synthesized netlist (the header words of Ethernet port 3 and the control unit), which cost only simulation speed. None was changed.
+28. The netlist smoke test runs two tests (those that need no internal signal) with zero-delay cell models and our own DP16KD model, since Yosys declares the cell without behaviour; it takes about an hour and was run on the RTL of c408a35 only. The four-state run reads copies of the RTL in which `tb/netlist/icarus_rtl.py` rewrites the assignment patterns and array copies that Icarus 13 cannot read, treats an unknown condition as false, and checks from the release of the last domain reset.
+29. tb_r5_reset_eth passes only while its probes leave room for the reset telecommand in the control port's egress: a register access one Ethernet cycle slower lost that telecommand in a trial, so the test can fail on timing changes that have nothing to do with the reset.
+30. Yosys warns of an asynchronous load value missing for two temporaries in the scheduler's reset block and of shift counts that overflow in the one-block buffers, whose results are correct; Verilator reports combinational loops of single bits in the synthesized netlist, which cost only simulation speed. These were seen at 793c167 and not checked again. In this flow a `keep` attribute does not stop Yosys merging identical registers: the engines' destination copies stay apart only because each engine has its own reset copy, and the crossbar's egress strobe has a reset copy of its own for the same reason.
 31. The Ethernet engine keeps `grant_orig` and `w_looked` only for the core bench's checks. The specification's bound of 23 cycles from commit to candidate leaves out waiting for the shared route lookup. `make ooc-engine` builds the engine with its Ethernet buffer size written into the flow, and a nextpnr crash leaves a log that make then treats as up to date.
-
+32. Removing resets from data registers raised the control sets slightly (core 564 to 592, 13 more per link port, 6 more per Ethernet port), which works against item 2. A register stage on each link port's bus input was tried and left out, because every out-of-context seed then missed one aim. Out of context the link port has 2.5% margin on its receive clock and 2.7% on its word clock.
+33. The new bench checks of this round (the aligner bench, the egress reset cases, the lookup take assertions in the core benches, the MAC read case of the tables bench) were written together with the RTL they check.

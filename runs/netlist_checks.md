@@ -23,6 +23,13 @@ The four-state run was repeated on the RTL of 793c167, with the reset copies in 
 signal groups for 40 us after the release, one frame counted per Ethernet port. In it the board links did not come up
 within the 40 us, and in a 150 us run at ffe6587 all six were still aligning at the end. With the link ports taking
 their resets straight from the reset controller instead of through the copies, all six came up. The two-state
-Verilator runs bring the links up with the copies, and the cause is not found (README known issue 29).
+Verilator runs brought the links up with the copies.
+
+The cause was the link clock monitor. Its divider took its reset through a receive-clock synchronizer fed straight
+from a reset copy, whose reset state comes from its initial value without an edge. In the looped-back run a link's
+forwarded clock is stopped during reset, so in Icarus the synchronizer was never set, the divider never cleared, and
+the monitor showed the clock as lost through the whole alignment time. The synchronizer now takes the reset through a
+word-clock register that is set on a clock edge inside the reset. With it `make top-four-state` at 06bc141 passes with
+every board link up (link states 2 2 2 2 2 2, `port_up` all ones) and 66 signal groups in 40,000 samples.
 
 The netlist smoke test has not been run on a tree after c408a35.

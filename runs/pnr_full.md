@@ -118,7 +118,7 @@ Run 4 placed c202517 (reset copies in the ports and the control unit, not yet in
 
 Run 5 placed the tree with every change above and an ingress buffer with a per-block output register and per-group request and write copies (read latency 5, the netlist of 6ae6cbe). The design grew to 76,331 LUT cells (91%) and 53,698 flip-flops in 2,583 control sets, 731 of them single flip-flops. The static placer's strict legalisation of its 88,163 cells had not finished after 55 minutes and was stopped; the whole placement of run 4, at 89% and with fewer control sets, took about 20 minutes. The heap placer, tried on the same netlist, stopped with "Unable to find legal placement for cell 'g_eth[3].eth_reset.held_TRELLIS_FF_Q'" after 11.5 million attempts. That cell is a reset copy. To make the copies movable after placement their data input had become the incoming reset instead of a constant (a moved copy's constant, which comes from the LUT beside it, could not be routed in a test design), so the copies are the likely reason neither placer finished. The copies are back to a constant input, and moving them after placement is left off (`PNR_RELOCATE=1` turns it on), which gives the placement of run 4 for them. That ingress buffer was then taken out again, because with it the link bench lost and misordered packets around a framing loss and an egress abort and its receive FIFO filled, which the bench of the buffer alone did not show and which was not explained in time; the tree now registers the read request in the core and keeps the buffer of c408a35 (read latency 4).
 
-Run 6 placed the present tree (the RTL of 793c167, synthesized for the CI run's tree) on seed 1 with `make pnr-place`: 72,867 LUT4s, 76,727 LUT cells (91%), 48,212 flip-flops, 189 block RAMs, and strict legalisation finished, so the reset copies with a data input, or the withdrawn buffer's extra registers, had stopped run 5. runs/pnr_full_seed1.png is this placement (drawn by scripts/placement_png.py): Ethernet engines in cyan over the upper left, the scheduler in yellow and the crossbar in magenta left of centre, the control unit in green on the right, links 0 to 2 in red and 3 to 5 in orange.
+Run 6 placed the present tree (the RTL of 793c167, synthesized for the CI run's tree) on seed 1 with `make pnr-place`: 72,867 LUT4s, 76,727 LUT cells (91%), 48,212 flip-flops, 189 block RAMs, and strict legalisation finished, so the reset copies with a data input, or the withdrawn buffer's extra registers, had stopped run 5. In it the Ethernet engines lay over the upper left, the scheduler and the crossbar left of centre and the control unit on the right.
 
 | Clock | Target | nextpnr after placement | `placed_timing.py` | Failing endpoints | Run 3 (nextpnr) |
 |---|---|---|---|---|---|
@@ -159,10 +159,36 @@ Both placements were routed with router2 as a diagnostic, from the placed netlis
 
 Neither converges. The maps put the overuse in the short general wires (H00 to H06, V00 to V06) and the slice inputs, and on the die in the middle, X 42 to 84 and Y 42 to 78, where the scheduler, the crossbar and the source engines sit; the edges, with the links, Ethernet ports and control unit, are far less congested. The most congested nets are the core's unit resets (`switching.rst_xbar`, `switching.rst_sched`), nextpnr's constant-zero net (2,095 sinks, mostly carry-chain inputs), the control unit's counter scan and the crossbar's source selects. The cause is the density: with 91% of the LUT cells in use, the placer fills the middle as full as the edges, and the core's connections there exceed the local routing. A routed run needs the design smaller (the core's data registers without reset would also take most loads off the two reset nets). Synthesis without `-nowidelut`, tried for size, gave 57,425 LUT4 and 4,440 PFUMX against 57,947 LUT4 for the same RTL, and the crossbar alone 5,142 LUT4 against 5,069, so the wide multiplexers do not make it smaller.
 
+## Run 8: the merged timing and size work
+
+Run 8 placed the tree of 06bc141 on seed 1 with `make pnr-place` and the block RAM plan. Since run 7 the tree has taken: a smaller control unit (counter pending counts as LFSRs, the control port's result memory in a block RAM, narrower spacecraft-computer counters, `runs/ooc_ctrl.md`); core outputs straight from flip-flops, a registered lookup and fewer resets in the core (`runs/ooc_core.md`); registered crossbar input, read controls and bridge requests in the egress buffers and Ethernet ports (`runs/ooc_eth.md`); a second stage of reset copies, one per block, in the link and Ethernet ports; and a faster link receive path (`runs/ooc_link.md`). Synthesis gives 56,908 LUT4, 4,349 CCU2C, 551 LUT RAMs, 49,887 flip-flops and 190 block RAMs, which nextpnr packs into 68,912 LUT4s (82%) and 71,850 LUT cells (85.9%, 91.7% in run 6).
+
+| Clock | Target | Run 6 | Run 7 | Run 8 | `placed_timing.py`, run 8 | Failing endpoints, run 8 |
+|---|---|---|---|---|---|---|
+| clk_core | 90 | 63.08 | 67.65 | 72.66 | 64.60 | 326 |
+| clk_eth | 125 | 65.02 | 86.25 | 66.76 | 56.12 | 789 |
+| clk_lw[0] (left) | 125 | 94.22 | 149.63 | 111.40 | 97.90 | 35 |
+| clk_lw[3] (right) | 125 | 132.33 | 121.55 | 118.60 | 100.46 | 2 |
+| clk_ctrl | 50 | 74.84 | 76.30 | 71.35 | 66.34 | 0 |
+| eth_rx_clk[0] to [3] | 125 | 239.75 to 342.58 | 302.21 to 340.48 | 189.14 to 230.20 | 168.75 to 233.26 | 0 |
+| link_rx_clk[0] to [5] | 250 | 198.69 to 335.57 | 200.68 to 322.68 | 153.07 to 402.58 | 130.02 to 395.10 | 36 |
+
+The reset copies are gone from every clock's worst groups. What remains:
+
+- clk_core: paths inside the source engines (Ethernet engine 3 up to 12.1 ns, in-order engines 11.7 to 14.9 ns), and the egress buffers' ready and room outputs of links 4 and 5 through the ports' `port_up` logic into the engines' destination copies and the scheduler (14.7 to 15.5 ns). `port_up`, `eb_ready` and `ib_core_ready` still leave their ports from LUTs.
+- clk_eth: paths inside the Ethernet ports, no longer between units. The worst (17.8 ns) ends at one flip-flop of the MDIO frame register of port 0 that strict legalisation put at X3 Y86, while the rest of the MDIO block sits at X67 Y3; it takes its LSR from a LUT, so it needs a slice with that control set of its own. The others are the transmitter's enable copy into the transmitter (up to 11.8 ns), the receiver into the CAM (11.2 ns), the port registers (12.2 ns) and the ingress write side (14.0 ns).
+- clk_lw[0] and clk_lw[3]: the register splits' address into the ports' leaf copies and bridges (8 to 9 ns).
+- link_rx_clk[4]: lane 0's receive reset synchronizer was placed at X29 Y90 and its FIFO at X117 Y90 (7.7 ns at 250 MHz); run 7 had 200.7 MHz on the same clock from a different lane path. eth_rx_clk[0] to [3] fell from about 300 to 189 to 230 MHz, still well above 125.
+
+runs/pnr_full_seed1.png is the placement of run 8 (drawn by scripts/placement_png.py): Ethernet ports in blue along the top, their engines in cyan below them, the scheduler in yellow and the crossbar in magenta in the middle, links 0 to 2 in red on the left, 3 to 5 in orange on the right and the control unit in green at the bottom.
+
+clk_eth estimated 74.0 MHz on the same tree without the Ethernet ports' second reset stage (a trial placement of the four branches before they were merged), so the single flip-flops that legalisation pushes away vary from one placement to the next and now set clk_eth. Run 8 was not routed: routing runs 6 and 7 had shown that router2 does not converge at 91% of the LUT cells, and no routing of run 8 at 85.9% was started in this session.
+
 ## Not met or not checked
 
-- Timing: no run has been routed, so no routed figure exists for any tree. Every placed tree missed clk_core, clk_eth and clk_lw[0] after placement; the present tree (run 6) reaches 63.08, 65.02 and 94.22 MHz against 90, 125 and 125. Router1 was still routing all four seeds of run 2 after about an hour (221,000 to 302,000 of 326,198 arcs queued), and router2 stalled on run 3 with 47,000 wires overused, so a routed run will take well over an hour.
-- What comes next, from these runs: registers that need no reset (the datapath, the block RAM copies) should lose it, which cuts both the reset fan-out and the control sets that made legalisation fail; the reset copies need a placement that holds (a copy whose data comes through its slice's M input, which the router can reach anywhere, was the one that did not legalise); and the engines' inputs from across the core still pass five to seven LUTs in the cycle they arrive.
+- Timing: no run has been routed, so no routed figure exists for any tree. Every placed tree missed clk_core and clk_eth after placement; run 8 reaches 72.66 MHz on clk_core against 90, 66.76 on clk_eth against 125, 111.40 and 118.60 on the link word clocks against 125, and 153.07 on link_rx_clk[4] against 250. Router2 did not converge on runs 6 and 7 (overuse at best 38,955 wires, then rising) and router1 made almost no progress on run 6, so the design must become smaller, or its middle less dense, before a routed run is likely.
+- The heap placer, tried on the netlist of run 7 with the RAM plan, stopped with "Unable to find legal placement for cell 'control.counters.visit_TRELLIS_FF_Q_6'" after its first iterations, so only the static placer places this design.
+- Single flip-flops with a control set of their own are put far from their logic by strict legalisation when the area around them is full (run 8: an MDIO frame bit 64 tiles across the die, a lane's reset synchronizer 88 tiles from its FIFO). Fewer control sets, or regions for the receive lanes, are the likely fixes; neither was tried.
 - Hold: not checked, because no run finished routing. nextpnr 0.11 checks hold after routing. It compares the shortest data arrival at each register input (clock to output, logic and routing, from the one delay model of the speed grade) with that register's hold time, with ideal clocks, and ends the run with an error for every violation. It checks no fast corner and no I/O path (the LPF sets no input or output delays), and paths between our unrelated clocks are bounded by `make top-crossings` instead.
 - Clock crossings: `make top-crossings` needs a routed log and has not run on this design.
 - Every Fmax figure in this record is an estimate after placement, by nextpnr or by `scripts/placed_timing.py`.
