@@ -96,7 +96,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 
 | Item | Figure | Source |
 |---|---|---|
-| Full place and route | not routed; the present tree placed on seed 1 (run 8) estimates clk_core 72.7 MHz (target 90), clk_eth 66.8 (125), clk_lw[0] 111.4 and clk_lw[3] 118.6 (125), link_rx_clk[4] 153.1 (250); router2 did not converge on the placements of runs 6 and 7 (overuse at best 38,955 wires, then rising) | `runs/pnr_full.md`, run 8 at 06bc141 |
+| Full place and route | not routed; the present tree placed on seed 1 (run 8) estimates clk_core 72.7 MHz (target 90), clk_eth 66.8 (125), clk_lw[0] 111.4 and clk_lw[3] 118.6 (125), link_rx_clk[4] 153.1 (250); router2 did not converge on the placements of runs 6, 7 and 8 (overuse at best 36,148 wires on run 8, then rising) | `runs/pnr_full.md`, run 8 at 06bc141 |
 | Hold and routed clock-crossing bounds | not checked, since no run finished routing | `runs/pnr_full.md` |
 | Whole-design size | 68,912 LUT4s (82%, 71,850 LUT cells or 85.9%), 49,887 flip-flops, 190 block RAMs, against the 45,800-LUT estimate | `make top-pack` at 06bc141 |
 | Out-of-context aims | Ethernet port clk_eth 164.0 to 177.7 MHz against 166.7 (seed 1 misses, so `make ooc-eth` fails) | `runs/ooc_eth.md` (eaddca1) |
@@ -106,7 +106,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 
 Each item gives its reason. The review tables in `doc/design_review.rst` carry the same findings with their tests.
 
-1. The full place and route has not been routed and does not meet timing after placement (`runs/pnr_full.md`). Router2 did not converge on the placements of runs 6 and 7: the overuse fell to 38,955 wires and then rose again, concentrated in the short wires and slice inputs in the middle of the die, where the scheduler, crossbar and source engines sit. Router1 made almost no progress on run 6. At 91% of the LUT cells (runs 6 and 7) the design was too dense to route; the present tree uses 85.9%, and no routing of it was tried. After placement (run 8) clk_core reaches 72.7 MHz against 90, limited inside the source engines and by the ports' ready and up outputs (item 5); clk_eth 66.8 against 125, limited inside the Ethernet ports; clk_lw[0] 111.4 and clk_lw[3] 118.6 against 125; link_rx_clk[4] 153.1 against 250.
+1. The full place and route has not been routed and does not meet timing after placement (`runs/pnr_full.md`). Router2 did not converge on the placements of runs 6, 7 and 8: the overuse fell to 36,148 wires at best (run 8) and then rose again, about half of it in the middle 13% of the die, where the scheduler, crossbar and source engines sit. Router1 made almost no progress on run 6. The design is too dense to route at 91% of the LUT cells (runs 6 and 7) and still at 85.9% (run 8); the core units' own reset nets are still the most congested nets. After placement (run 8) clk_core reaches 72.7 MHz against 90, limited inside the source engines and by the ports' ready and up outputs (item 5); clk_eth 66.8 against 125, limited inside the Ethernet ports; clk_lw[0] 111.4 and clk_lw[3] 118.6 against 125; link_rx_clk[4] 153.1 against 250.
 2. Strict legalisation puts single flip-flops with a control set of their own far from their logic when the area around them is full: in run 8 a bit of the MDIO frame register of Ethernet port 0 (its LSR comes from a LUT) landed 64 tiles across the die from the rest of the block (17.8 ns on clk_eth), and a link lane's receive reset synchronizer 88 tiles from its FIFO (link_rx_clk[4]). The same tree without the Ethernet ports' second reset stage estimated clk_eth at 74.0 MHz in a trial placement, so these outliers move from one placement to the next. The heap placer does not legalise the design at all. Fewer control sets and regions for the receive lanes are the likely fixes; neither was tried. Reset copies that took the incoming reset as data (so that they could be moved after placement) made the design unplaceable earlier and are not used.
 3. The design is far above the customer's LUT estimate: 68,912 LUT4 against 45,800. The core takes about 24,500 LUT4 with the in-order engines on ports 4 to 12 (`runs/whole_design_fit.md`, `runs/ooc_core.md`); the control unit now packs into 8,613 LUT4s against 12,441 before (`runs/ooc_ctrl.md`). A routed run needs the design smaller still, or its middle less dense.
 4. The ingress buffer's read path runs from the block RAM (4.26 ns clock to output at speed 8) through one LUT into a group register. A version with a register on each block's output was withdrawn, because with it the link bench lost and misordered packets around a framing loss and an egress abort; the cause was not found. No block RAM uses its output register, so `make ooc-eth` misses 166.7 MHz on seed 1 (164.0 MHz) on the wire from an egress block's output to its register.

@@ -156,8 +156,9 @@ Both placements were routed with router2 as a diagnostic, from the placed netlis
 |---|---|---|
 | run 6 | 127,896, 94,109, 77,828, 70,943, 69,810, 70,953, 73,862 | after iteration 7, rising |
 | run 7 | 119,651, 79,840, 58,344, 47,383, 41,650, 39,572, 38,955, 39,427, 40,516, 42,238, 44,778 | after iteration 11, rising since iteration 7 |
+| run 8 | 114,688, 75,622, 54,746, 44,010, 38,753, 36,590, 36,148, 36,167, 37,489, 39,343 | after iteration 10, rising since iteration 8 |
 
-Neither converges. The maps put the overuse in the short general wires (H00 to H06, V00 to V06) and the slice inputs, and on the die in the middle, X 42 to 84 and Y 42 to 78, where the scheduler, the crossbar and the source engines sit; the edges, with the links, Ethernet ports and control unit, are far less congested. The most congested nets are the core's unit resets (`switching.rst_xbar`, `switching.rst_sched`), nextpnr's constant-zero net (2,095 sinks, mostly carry-chain inputs), the control unit's counter scan and the crossbar's source selects. The cause is the density: with 91% of the LUT cells in use, the placer fills the middle as full as the edges, and the core's connections there exceed the local routing. A routed run needs the design smaller (the core's data registers without reset would also take most loads off the two reset nets). Synthesis without `-nowidelut`, tried for size, gave 57,425 LUT4 and 4,440 PFUMX against 57,947 LUT4 for the same RTL, and the crossbar alone 5,142 LUT4 against 5,069, so the wide multiplexers do not make it smaller.
+Neither converges, nor does run 8 below. The maps put the overuse in the short general wires (H00 to H06, V00 to V06) and the slice inputs, and on the die in the middle, X 42 to 84 and Y 42 to 78, where the scheduler, the crossbar and the source engines sit; the edges, with the links, Ethernet ports and control unit, are far less congested. The most congested nets are the core's unit resets (`switching.rst_xbar`, `switching.rst_sched`), nextpnr's constant-zero net (2,095 sinks, mostly carry-chain inputs), the control unit's counter scan and the crossbar's source selects. The cause is the density: with 91% of the LUT cells in use, the placer fills the middle as full as the edges, and the core's connections there exceed the local routing. A routed run needs the design smaller (the core's data registers without reset would also take most loads off the two reset nets). Synthesis without `-nowidelut`, tried for size, gave 57,425 LUT4 and 4,440 PFUMX against 57,947 LUT4 for the same RTL, and the crossbar alone 5,142 LUT4 against 5,069, so the wide multiplexers do not make it smaller.
 
 ## Run 8: the merged timing and size work
 
@@ -182,11 +183,11 @@ The reset copies are gone from every clock's worst groups. What remains:
 
 runs/pnr_full_seed1.png is the placement of run 8 (drawn by scripts/placement_png.py): Ethernet ports in blue along the top, their engines in cyan below them, the scheduler in yellow and the crossbar in magenta in the middle, links 0 to 2 in red on the left, 3 to 5 in orange on the right and the control unit in green at the bottom.
 
-clk_eth estimated 74.0 MHz on the same tree without the Ethernet ports' second reset stage (a trial placement of the four branches before they were merged), so the single flip-flops that legalisation pushes away vary from one placement to the next and now set clk_eth. Run 8 was not routed: routing runs 6 and 7 had shown that router2 does not converge at 91% of the LUT cells, and no routing of run 8 at 85.9% was started in this session.
+clk_eth estimated 74.0 MHz on the same tree without the Ethernet ports' second reset stage (a trial placement of the four branches before they were merged), so the single flip-flops that legalisation pushes away vary from one placement to the next and now set clk_eth. Router2 on run 8, run the same way as on runs 6 and 7 (table above), did not converge at 85.9% of the LUT cells either: the overuse bottomed out at 36,148 wires in iteration 7 and rose from iteration 9. In its tenth iteration 49% of the overuse lay in X 42 to 84 and Y 42 to 78, 13% of the die, and the most congested nets were still the scheduler's and the crossbar's unit resets (`switching.rst_sched`, `switching.rst_xbar`, whose loads are now the control registers that kept their reset), an engine's reset and nextpnr's constant nets.
 
 ## Not met or not checked
 
-- Timing: no run has been routed, so no routed figure exists for any tree. Every placed tree missed clk_core and clk_eth after placement; run 8 reaches 72.66 MHz on clk_core against 90, 66.76 on clk_eth against 125, 111.40 and 118.60 on the link word clocks against 125, and 153.07 on link_rx_clk[4] against 250. Router2 did not converge on runs 6 and 7 (overuse at best 38,955 wires, then rising) and router1 made almost no progress on run 6, so the design must become smaller, or its middle less dense, before a routed run is likely.
+- Timing: no run has been routed, so no routed figure exists for any tree. Every placed tree missed clk_core and clk_eth after placement; run 8 reaches 72.66 MHz on clk_core against 90, 66.76 on clk_eth against 125, 111.40 and 118.60 on the link word clocks against 125, and 153.07 on link_rx_clk[4] against 250. Router2 did not converge on runs 6, 7 and 8 (overuse at best 36,148 wires on run 8, then rising) and router1 made almost no progress on run 6, so the design must become smaller, or its middle less dense, before a routed run is likely.
 - The heap placer, tried on the netlist of run 7 with the RAM plan, stopped with "Unable to find legal placement for cell 'control.counters.visit_TRELLIS_FF_Q_6'" after its first iterations, so only the static placer places this design.
 - Single flip-flops with a control set of their own are put far from their logic by strict legalisation when the area around them is full (run 8: an MDIO frame bit 64 tiles across the die, a lane's reset synchronizer 88 tiles from its FIFO). Fewer control sets, or regions for the receive lanes, are the likely fixes; neither was tried.
 - Hold: not checked, because no run finished routing. nextpnr 0.11 checks hold after routing. It compares the shortest data arrival at each register input (clock to output, logic and routing, from the one delay model of the speed grade) with that register's hold time, with ideal clocks, and ends the run with an error for every violation. It checks no fast corner and no I/O path (the LPF sets no input or output delays), and paths between our unrelated clocks are bounded by `make top-crossings` instead.
