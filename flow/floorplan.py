@@ -99,7 +99,7 @@ if os.environ.get("FLOORPLAN_RESETS", "0") == "1":
         if found == 0:
             raise RuntimeError("floorplan: no reset flip-flop named " + prefix)
 
-# Block RAM sites. With 189 of 208 blocks in use the placer scatters each
+# Block RAM sites. With 190 of 208 blocks in use the placer scatters each
 # buffer over whatever sites are left, and the logic of the buffer follows
 # it across the die. With FLOORPLAN_RAMS=1 every buffer gets a run of
 # neighbouring sites: each Ethernet port a band of columns over rows 22 and

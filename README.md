@@ -135,7 +135,7 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 27. The multicast wait bound (433 us at worst) exceeds the 377 us of line rate that an Ethernet ingress buffer holds behind a waiting packet, so that port can lose frames in the worst case; the specification states this.
 28. The netlist smoke test runs two tests (those that need no internal signal) with zero-delay cell models and our own DP16KD model, since Yosys declares the cell without behaviour; it takes about an hour and was run on the RTL of c408a35 only. The four-state run reads copies of the RTL in which `tb/netlist/icarus_rtl.py` rewrites the assignment patterns and array copies that Icarus 13 cannot read, treats an unknown condition as false, and checks from the release of the last domain reset.
 29. tb_r5_reset_eth passes only while its probes leave room for the reset telecommand in the control port's egress: a register access one Ethernet cycle slower lost that telecommand in a trial, so the test can fail on timing changes that have nothing to do with the reset.
-30. Yosys warns of an asynchronous load value missing for two temporaries in the scheduler's reset block and of shift counts that overflow in the one-block buffers, whose results are correct; Verilator reports combinational loops of single bits in the synthesized netlist, which cost only simulation speed. These were seen at 793c167 and not checked again. In this flow a `keep` attribute does not stop Yosys merging identical registers: the engines' destination copies stay apart only because each engine has its own reset copy, and the crossbar's egress strobe has a reset copy of its own for the same reason.
+30. Yosys warns of an asynchronous load value missing for two temporaries in the scheduler's reset block and of shift counts that overflow in the one-block buffers, whose results are correct; Verilator reports combinational loops of single bits in the synthesized netlist, which cost only simulation speed. These were seen at 793c167 and not checked again. In a trial synthesis a `keep` attribute did not stop Yosys merging the engines' destination copies, nor the bits of one multi-bit register, so the destination copies stay apart through each engine's own reset copy, the crossbar's egress strobe has a reset copy of its own, and the link lane resets use one register per copy. The reset copies and the egress buffers' per-block read registers, kept with the same attribute on their own `always_ff` blocks, are separate flip-flops in the netlist of 06bc141; which constructs the attribute holds was not worked out.
 31. The Ethernet engine keeps `grant_orig` and `w_looked` only for the core bench's checks. The specification's bound of 23 cycles from commit to candidate leaves out waiting for the shared route lookup. `make ooc-engine` builds the engine with its Ethernet buffer size written into the flow, and a nextpnr crash leaves a log that make then treats as up to date.
-32. Removing resets from data registers raised the control sets slightly (core 564 to 592, 13 more per link port, 6 more per Ethernet port), which works against item 2. A register stage on each link port's bus input was tried and left out, because every out-of-context seed then missed one aim. Out of context the link port has 2.5% margin on its receive clock and 2.7% on its word clock.
+32. Removing resets from data registers raised the control sets slightly (core 564 to 592, 13 more per link port, 6 more per Ethernet port), which works against item 2. A register stage on each link port's bus input was tried and left out, because every out-of-context seed then missed one aim. Out of context the link port has 2.5% margin on its receive clock and 2.7% on its word clock. The Ethernet ports' enable copies and interrupt synchronizer take no reset and rely on clk_eth running through every reset. The common buffer benches (`tb/unit/common`) run seed 1 only, and the egress acknowledge race is not reached on seed 1 in cut-through mode. The link bench's planted faults are five near-identical Makefile stanzas rather than one rule.
 33. The new bench checks of this round (the aligner bench, the egress reset cases, the lookup take assertions in the core benches, the MAC read case of the tables bench) were written together with the RTL they check.
