@@ -64,13 +64,45 @@ module crossbar
   vec_t          mux_any;
   vec_t          take;
 
+  // The multiplexers are cut into groups of ten bits, and every group after
+  // the first has its own copy of the selects. A group then depends only on
+  // its own source bits, so the placer can spread the groups instead of
+  // packing all 520 multiplexed bits into one block, whose inputs the local
+  // routing could not carry. The copies need no reset, because take needs
+  // active, and keep stops Yosys from merging them.
+  localparam int GROUPS = 4;
+  localparam int GW     = XW / GROUPS;
+
   for (genvar d = 0; d < NP; d++) begin : g_dest
     logic [XW-1:0] picked;
 
-    always_comb begin
-      picked = '0;
-      for (int s = 0; s < NP; s++)
-        picked = picked | (select[d][s] ? src_q[s] : '0);
+    for (genvar g = 1; g < GROUPS; g++) begin : g_copy
+      vec_t copy;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (load[d]) copy <= one_hot(load_source);
+      end
+    end
+
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      vec_t group_select;
+
+      if (g == 0) begin : g_first
+        assign group_select = select[d];
+      end else begin : g_other
+        assign group_select = g_copy[g].copy;
+      end
+
+      logic [GW-1:0] group_picked;
+
+      always_comb begin
+        group_picked = '0;
+        for (int s = 0; s < NP; s++)
+          group_picked = group_picked | (group_select[s] ? src_q[s][g*GW +: GW] : '0);
+      end
+
+      assign picked[g*GW +: GW] = group_picked;
     end
 
     assign take[d] = active[d] && mux_any[d] && mux_from[d] == select_index[d] &&
