@@ -1,9 +1,11 @@
-// Crossbar of 13 ports by 36-bit words with the transfer tag. A word is
-// registered at its source, after each destination's multiplexer and at the
-// destination, where only words from the granted source with the granted
-// tag are taken. A source marks an idle cycle with tag 15. The destination
-// registers that leave the core drive nothing else, and the scheduler takes
-// its own copies of the strobes (dst_taken, dst_end).
+// Crossbar of 13 ports by 36-bit words with the transfer tag. Each
+// destination's multiplexer is cut into four partial multiplexers, one per
+// group of sources (Ethernet, left links, right links, control), whose
+// registered outputs are then ORed and registered again, and the word is
+// registered once more at the destination, where only words from the granted
+// source with the granted tag are taken. A source marks an idle cycle with
+// tag 15. The destination registers that leave the core drive nothing else,
+// and the scheduler takes its own copies of the strobes (dst_taken, dst_end).
 module crossbar
   import rtr_pkg::*;
   import core_pkg::*;
@@ -37,19 +39,17 @@ module crossbar
 
   typedef logic [NP-1:0] vec_t;
 
-  // Source stage. It keeps its reset although nothing reads it before the
-  // first set-up, because without one Yosys turns the idle tag and the
-  // engines' abort word into synchronous sets and resets, which adds a
-  // control set per source.
-  logic [NP-1:0][XW-1:0] src_q;
+  // Source groups by the side of the die their ports sit on. A partial
+  // multiplexer depends only on its own group's words, so it can be placed
+  // near those ports, and the 520 source bits no longer meet in one block
+  // whose inputs the local routing cannot carry.
+  localparam int GROUPS = 4;
+  localparam int GROUP_FIRST [GROUPS+1] = '{0, 4, 7, 10, 13};
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      for (int s = 0; s < NP; s++) src_q[s] <= {IDLE, {WORD_BITS{1'b0}}};
-    end else begin
-      for (int s = 0; s < NP; s++)
-        src_q[s] <= {src_valid[s] ? src_tag[s] : IDLE, src_word[s]};
-    end
+  logic [XW-1:0] src_marked [NP];
+
+  for (genvar s = 0; s < NP; s++) begin : g_source
+    assign src_marked[s] = {src_valid[s] ? src_tag[s] : IDLE, src_word[s]};
   end
 
   // destination set-up
@@ -64,46 +64,39 @@ module crossbar
   vec_t          mux_any;
   vec_t          take;
 
-  // The multiplexers are cut into groups of ten bits, and every group after
-  // the first has its own copy of the selects. A group then depends only on
-  // its own source bits, so the placer can spread the groups instead of
-  // packing all 520 multiplexed bits into one block, whose inputs the local
-  // routing could not carry. The copies need no reset, because take needs
-  // active, and keep stops Yosys from merging them.
-  localparam int GROUPS = 4;
-  localparam int GW     = XW / GROUPS;
-
   for (genvar d = 0; d < NP; d++) begin : g_dest
-    logic [XW-1:0] picked;
+    logic [XW-1:0] part_q [GROUPS];
+    logic [3:0]    part_from;
+    logic          part_any;
 
-    for (genvar g = 1; g < GROUPS; g++) begin : g_copy
-      vec_t copy;
-
-      (* keep *)
-      always_ff @(posedge clk) begin
-        if (load[d]) copy <= one_hot(load_source);
-      end
-    end
-
+    // The partial stage takes the place of the old source register, so a
+    // word still reaches mux_q two cycles after it leaves its engine. It
+    // applies the select a cycle earlier than the old multiplexer did, which
+    // is safe because the set-up is in place at least three cycles before a
+    // transfer's first word leaves its engine (core.sv). No reset is needed,
+    // since take needs active.
     for (genvar g = 0; g < GROUPS; g++) begin : g_group
-      vec_t group_select;
-
-      if (g == 0) begin : g_first
-        assign group_select = select[d];
-      end else begin : g_other
-        assign group_select = g_copy[g].copy;
+      always_ff @(posedge clk) begin
+        logic [XW-1:0] merged;
+        merged = '0;
+        for (int s = GROUP_FIRST[g]; s < GROUP_FIRST[g+1]; s++)
+          merged = merged | (select[d][s] ? src_marked[s] : '0);
+        part_q[g] <= merged;
       end
-
-      logic [GW-1:0] group_picked;
-
-      always_comb begin
-        group_picked = '0;
-        for (int s = 0; s < NP; s++)
-          group_picked = group_picked | (group_select[s] ? src_q[s][g*GW +: GW] : '0);
-      end
-
-      assign picked[g*GW +: GW] = group_picked;
     end
+
+    always_ff @(posedge clk) begin
+      part_from <= select_index[d];
+      part_any  <= |select[d];
+    end
+
+`ifndef SYNTHESIS
+    // the set-up must lead the transfer's first word
+    always_ff @(posedge clk) begin
+      if (!rst && load[d] && src_valid[load_source] && src_tag[load_source] == load_tag)
+        $error("crossbar: a word for destination %0d left source %0d before its set-up", d, load_source);
+    end
+`endif
 
     assign take[d] = active[d] && mux_any[d] && mux_from[d] == select_index[d] &&
                      mux_q[d][XW-1 -: TAG_BITS] == want_tag[d];
@@ -132,9 +125,9 @@ module crossbar
     // no reset, since take needs active, which the reset clears
     always_ff @(posedge clk) begin
       if (load[d]) want_tag[d] <= load_tag;
-      mux_q[d]    <= picked;
-      mux_from[d] <= select_index[d];
-      mux_any[d]  <= |select[d];
+      mux_q[d]    <= part_q[0] | part_q[1] | part_q[2] | part_q[3];
+      mux_from[d] <= part_from;
+      mux_any[d]  <= part_any;
     end
 
     // Egress copy of the strobe, which can be placed at the egress. Its own
