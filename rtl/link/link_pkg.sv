@@ -175,44 +175,155 @@ package link_pkg;
     return {k, y, x};
   endfunction
 
-  // Coding tables, built at elaboration from the functions above, so that
-  // the encoder and decoder are flat lookups in hardware.
-  function automatic logic [1023:0] legal_codes(input logic rd);
-    logic [1023:0] mask;
-    logic [8:0]    kd;
-    for (int c = 0; c < 1024; c++) begin
-      kd      = decode_8b10b(10'(c));
-      mask[c] = encode_8b10b(kd[7:0], kd[8], rd) == 10'(c);
+  // Sub-block tables for the encoder and decoder in hardware, built at
+  // elaboration from the functions above. Each sub-block is looked up on its
+  // own few bits and a handful of gates joins them, which is far smaller than
+  // a lookup on the whole symbol or code.
+  function automatic bit unbalanced(input logic [5:0] c);
+    return ones({4'b0, c}) != 3;
+  endfunction
+
+  // per 5-bit x: the minus code, and whether a plus disparity inverts it
+  function automatic logic [223:0] code6_table();
+    logic [223:0] table_bits;
+    logic [5:0]   c6;
+    for (int x = 0; x < 32; x++) begin
+      c6 = code6_neg(5'(x));
+      table_bits[7 * x +: 7] = {unbalanced(c6) || x == 7, c6};
     end
-    return mask;
-  endfunction
-
-  function automatic logic [9215:0] decode_codes();
-    logic [9215:0] table_bits;
-    for (int c = 0; c < 1024; c++) table_bits[9 * c +: 9] = decode_8b10b(10'(c));
     return table_bits;
   endfunction
 
-  // encoding tables, indexed by {K, byte}
-  function automatic logic [5119:0] encode_codes(input logic rd);
-    logic [5119:0] table_bits;
-    for (int v = 0; v < 512; v++) table_bits[10 * v +: 10] = encode_8b10b(8'(v), v >= 256, rd);
+  localparam logic [223:0] CODE6 = code6_table();
+
+  // x values whose y = 7 takes the alternate fghj after each disparity
+  localparam logic [31:0] ALT7_MINUS = (32'h1 << 17) | (32'h1 << 18) | (32'h1 << 20);
+  localparam logic [31:0] ALT7_PLUS  = (32'h1 << 11) | (32'h1 << 13) | (32'h1 << 14);
+
+  // y values whose fghj is inverted after a plus disparity, and those unbalanced
+  localparam logic [7:0] INVERT4     = 8'b1001_1001;
+  localparam logic [7:0] UNBALANCED4 = 8'b1001_0001;
+
+  // {disparity flips, code} for a {K, byte} symbol, the same as encode_8b10b
+  function automatic logic [10:0] encode_symbol(input logic [8:0] symbol, input logic rd);
+    logic [4:0] x;
+    logic [2:0] y;
+    logic       k;
+    logic       k28;
+    logic [6:0] entry;
+    logic [5:0] c6;
+    logic       flips6;
+    logic       rd6;
+    logic       alt7;
+    logic [3:0] c4;
+    x     = symbol[4:0];
+    y     = symbol[7:5];
+    k     = symbol[8];
+    k28   = k && x == 5'd28;
+    entry = CODE6[7 * x +: 7];
+
+    // 5b/6b, K28 has its own unbalanced code and every K code inverts whole
+    c6     = k28 ? 6'b001111 : entry[5:0];
+    flips6 = k28 || (entry[6] && x != 5'd7);
+    if (rd && (k || entry[6])) c6 = ~c6;
+    rd6 = rd ^ flips6;
+
+    // 3b/4b
+    alt7 = rd6 ? ALT7_PLUS[x] : ALT7_MINUS[x];
+    c4   = (y == 3'd7 && (k || alt7)) ? 4'b0111 : code4_neg(y);
+    if (k ? INVERT4[y] ^ rd : INVERT4[y] && rd6) c4 = ~c4;
+
+    return {flips6 ^ UNBALANCED4[y], wire_order(c6, c4)};
+  endfunction
+
+  // Decoding in two steps. The first looks up the 6-bit sub-block alone: its
+  // x, which disparities it can leave, and which fghj sets it takes. The
+  // second checks the fghj against those sets and decodes y.
+  typedef struct packed {
+    logic [4:0] x;
+    logic       minus;      // leaves a minus disparity, so the fghj is from the minus set
+    logic       plus;
+    logic       alt_minus;  // A7 (0111) instead of the primary 7 in the minus set
+    logic       alt_plus;   // A7 (1000) in the plus set
+    logic       k7;         // K23, K27, K29 or K30, which add A7 as K.7
+    logic       k28;
+    logic [3:0] fghj;
+  } code_split_t;
+
+  function automatic logic [703:0] split6_table();
+    logic [703:0] table_bits;
+    logic [5:0]   c6;
+    logic [10:0]  entry;
+    bit           k7;
+    for (int c = 0; c < 64; c++) table_bits[11 * c +: 11] = '0;
+    for (int x = 0; x < 32; x++) begin
+      c6 = code6_neg(5'(x));
+      k7 = x == 23 || x == 27 || x == 29 || x == 30;
+      entry = {5'(x), 1'b0, 1'b0, ALT7_MINUS[x], ALT7_PLUS[x], k7, 1'b0};
+      // the minus code, a balanced one also serving a plus disparity
+      entry[5] = !unbalanced(c6);
+      entry[4] = unbalanced(c6) || x != 7;
+      table_bits[11 * int'(c6) +: 11] = entry;
+      // the plus code where it differs
+      if (unbalanced(c6) || x == 7) begin
+        c6       = ~c6;
+        entry[5] = x != 7;
+        entry[4] = x == 7;
+        table_bits[11 * int'(c6) +: 11] = entry;
+      end
+    end
+    table_bits[11 * 6'b001111 +: 11] = {5'd28, 1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1};
+    table_bits[11 * 6'b110000 +: 11] = {5'd28, 1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1};
     return table_bits;
   endfunction
 
-  // symbols whose codes move the running disparity, the same for either one
-  function automatic logic [511:0] flipping_symbols();
-    logic [511:0] mask;
-    for (int v = 0; v < 512; v++) mask[v] = ones(encode_8b10b(8'(v), v >= 256, 1'b0)) != 5;
-    return mask;
+  localparam logic [703:0] SPLIT6 = split6_table();
+
+  function automatic code_split_t decode_split(input logic [9:0] code);
+    logic [5:0]  c6;
+    logic [3:0]  c4;
+    code_split_t split;
+    for (int i = 0; i < 6; i++) c6[5 - i] = code[i];
+    for (int i = 0; i < 4; i++) c4[3 - i] = code[6 + i];
+    {split.x, split.minus, split.plus, split.alt_minus, split.alt_plus, split.k7, split.k28} =
+      SPLIT6[11 * c6 +: 11];
+    split.fghj = c4;
+    return split;
   endfunction
 
-  localparam logic [5119:0] ENCODE_MINUS = encode_codes(1'b0);
-  localparam logic [5119:0] ENCODE_PLUS  = encode_codes(1'b1);
-  localparam logic [511:0]  FLIPS        = flipping_symbols();
-  localparam logic [1023:0] LEGAL_MINUS  = legal_codes(1'b0);
-  localparam logic [1023:0] LEGAL_PLUS   = legal_codes(1'b1);
-  localparam logic [9215:0] DECODE_TABLE = decode_codes();
+  // {legal, K, byte}, the same as decode_8b10b for a code legal for either
+  // disparity, and zero for any other
+  function automatic logic [9:0] decode_join(input code_split_t split);
+    logic [3:0] f;
+    logic       in_minus;
+    logic       in_plus;
+    logic       legal;
+    logic       k;
+    logic [2:0] y;
+    f = split.fghj;
+    in_minus = f == 4'b1011 || f == 4'b1001 || f == 4'b0101 || f == 4'b1100 || f == 4'b1101 ||
+               f == 4'b1010 || f == 4'b0110 || (f == 4'b1110 && !split.alt_minus) ||
+               (f == 4'b0111 && (split.alt_minus || split.k7));
+    in_plus  = f == 4'b0100 || f == 4'b1001 || f == 4'b0101 || f == 4'b0011 || f == 4'b0010 ||
+               f == 4'b1010 || f == 4'b0110 || (f == 4'b0001 && !split.alt_plus) ||
+               (f == 4'b1000 && (split.alt_plus || split.k7));
+    legal = (split.minus && in_minus) || (split.plus && in_plus);
+    k     = split.k28 || (split.k7 && (f == 4'b0111 || f == 4'b1000));
+
+    // K28 with a plus disparity inverts its fghj
+    if (split.k28 && split.minus) f = ~f;
+    case (f)
+      4'b1011, 4'b0100: y = 3'd0;
+      4'b1001:          y = 3'd1;
+      4'b0101:          y = 3'd2;
+      4'b1100, 4'b0011: y = 3'd3;
+      4'b1101, 4'b0010: y = 3'd4;
+      4'b1010:          y = 3'd5;
+      4'b0110:          y = 3'd6;
+      default:          y = 3'd7;
+    endcase
+    return {legal, {k, y, split.x} & {9{legal}}};
+  endfunction
 
   // CRC-32 with the Ethernet polynomial, reflected, bytes taken from bit 31 down
   function automatic logic [31:0] crc32_word(input logic [31:0] crc, input logic [31:0] w);
@@ -227,32 +338,19 @@ package link_pkg;
     return c;
   endfunction
 
-  // The same CRC as two 32 x 32 matrices over GF(2), one for the running
-  // value and one for the word. Written as one XOR reduction per output bit,
-  // it maps to balanced trees instead of the bit-serial chain above.
-  function automatic logic [1023:0] crc_matrix(input bit of_word);
-    logic [1023:0] matrix;
-    logic [31:0]   column;
-    for (int j = 0; j < 32; j++) begin
-      column = of_word ? crc32_word(32'h0, 32'h1 << j) : crc32_word(32'h1 << j, 32'h0);
-      for (int i = 0; i < 32; i++) matrix[32 * i + j] = column[i];
-    end
-    return matrix;
-  endfunction
-
-  localparam logic [1023:0] CRC_STATE_MATRIX = crc_matrix(1'b0);
-  localparam logic [1023:0] CRC_WORD_MATRIX  = crc_matrix(1'b1);
-
-  function automatic logic [31:0] crc_advance(input logic [31:0] crc);
-    logic [31:0] next;
-    for (int i = 0; i < 32; i++) next[i] = ^(crc & CRC_STATE_MATRIX[32 * i +: 32]);
-    return next;
-  endfunction
-
-  function automatic logic [31:0] crc_term(input logic [31:0] w);
-    logic [31:0] term;
-    for (int i = 0; i < 32; i++) term[i] = ^(w & CRC_WORD_MATRIX[32 * i +: 32]);
-    return term;
+  // The same CRC over one 16-bit symbol pair, bits 15:8 first. The framers
+  // take a word as two pairs, one per cycle, which halves the XOR trees of a
+  // whole-word update.
+  function automatic logic [31:0] crc32_half(input logic [31:0] crc, input logic [15:0] h);
+    logic [31:0] c;
+    logic        fb;
+    c = crc;
+    for (int b = 1; b >= 0; b--)
+      for (int i = 0; i < 8; i++) begin
+        fb = c[0] ^ h[8 * b + i];
+        c  = {1'b0, c[31:1]} ^ (fb ? 32'hEDB88320 : 32'h0);
+      end
+    return c;
   endfunction
 
   // CRC-8 with polynomial 0x07, zero start, MSB first

@@ -129,21 +129,17 @@ module link_rx_deskew
     codes[1] <= head[1];
   end
 
-  // An illegal code decodes as zero. The masking also keeps the decode table
-  // in logic, since synthesis would otherwise fold it with the register into
-  // a block RAM ROM.
+  // An illegal code decodes as zero with its error flag set.
   //
   // Decoding takes the code as sent even when it is legal only for the other
   // running disparity, because one bit error would otherwise also cost the
   // symbol after it. The CRC and the rule that control symbols come on both
   // lanes catch what that lets through.
   //
-  // The lookup is split over two stages to keep each one shallow. The first
-  // decodes the low eight bits once for each value of the top two, and the
-  // second picks by the top two. The extra cycle only delays the pairs.
-  logic       parts_valid;
-  logic [9:0] parts [2][4];
-  logic [1:0] top [2];
+  // The first stage looks up each code's 6-bit sub-block, and the second
+  // checks the 4-bit sub-block against it and decodes y.
+  logic        parts_valid;
+  code_split_t parts [2];
 
   always_ff @(posedge clk_lw or posedge rst_lw) begin
     if (rst_lw) parts_valid <= 1'b0;
@@ -151,21 +147,13 @@ module link_rx_deskew
   end
 
   always_ff @(posedge clk_lw) begin
-    for (int l = 0; l < 2; l++) begin
-      top[l] <= codes[l][9:8];
-      for (int t = 0; t < 4; t++) begin
-        logic [9:0] code;
-        logic       legal;
-        code  = {2'(t), codes[l][7:0]};
-        legal = LEGAL_MINUS[code] || LEGAL_PLUS[code];
-        parts[l][t] <= {legal, DECODE_TABLE[9 * code +: 9] & {9{legal}}};
-      end
-    end
+    parts[0] <= decode_split(codes[0]);
+    parts[1] <= decode_split(codes[1]);
   end
 
   logic [9:0] picked [2];
-  assign picked[0] = parts[0][top[0]];
-  assign picked[1] = parts[1][top[1]];
+  assign picked[0] = decode_join(parts[0]);
+  assign picked[1] = decode_join(parts[1]);
 
   always_ff @(posedge clk_lw or posedge rst_lw) begin
     if (rst_lw) pair_valid <= 1'b0;

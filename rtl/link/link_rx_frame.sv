@@ -133,8 +133,7 @@ module link_rx_frame
   logic [1:0]  held;
   logic [1:0]  index;
   logic [31:0] crc;
-  logic [31:0] crc_next;
-  logic [31:0] older_term;
+  logic [31:0] crc_before;
   logic [10:0] rid;
   logic [13:0] length;
   logic [11:0] payload_left;
@@ -151,10 +150,6 @@ module link_rx_frame
   assign word      = {upper, pair_at};
   assign retire    = word_done && held == 2'd2;
 
-  // The CRC is linear, so the older word's share is worked out when that word
-  // moves into place, and the update itself is one XOR of two terms.
-  assign crc_next  = crc_advance(crc) ^ older_term;
-
   // Length checks of the word moving into the older place, worked out from
   // the newest word one word ahead. They are used only for header word 0.
   logic        next_length_bad;
@@ -168,9 +163,6 @@ module link_rx_frame
 
   // end of frame
   logic        finish;
-  logic [31:0] finish_crc;
-  logic [31:0] finish_crc_word;
-  logic        finish_held;
   logic        finish_crc_ok;
   logic        finish_length_ok;
   logic        finish_no_room;
@@ -181,7 +173,6 @@ module link_rx_frame
   assign end_now       = in_frame && symbol && is_eof;
   assign abort_now     = in_frame && symbol && (is_ebd || is_sof || !(is_data || is_fil || is_crd || is_eof));
   assign lost_now      = in_frame && !accept;
-  assign finish_crc_ok = finish_held && ~finish_crc == finish_crc_word;
 
   // a start symbol opens a frame, also right after a cut one
   logic start;
@@ -261,10 +252,18 @@ module link_rx_frame
       if (!half) upper <= pair_at;
     end
 
+    // The CRC takes the newest word a pair at a time while the next word
+    // arrives, so at the end symbol it covers every word before the newest.
+    // A lone pair after the last whole word has already gone in, and then
+    // the value from before it is the one to check.
+    if (in_frame && symbol && is_data && held != 2'd0) begin
+      crc <= crc32_half(crc, half ? newest[15:0] : newest[31:16]);
+      if (!half) crc_before <= crc;
+    end
+
     if (word_done) begin
       newest     <= word;
       older      <= newest;
-      older_term <= crc_term(newest);
       if (held != 2'd2) held <= held + 2'd1;
       next_length_bad   <= newest[13:0] < 14'd13 || newest[13:0] > 14'(MAX_PACKET_BYTES);
       next_one_left     <= newest[13:0] >= 14'd13 && newest[13:0] <= 14'd16;
@@ -276,7 +275,6 @@ module link_rx_frame
 
     // retire the older word into the CRC and the buffer
     if (retire) begin
-      crc <= crc_next;
       if (index != 2'd3) index <= index + 2'd1;
       if (index == 2'd0) begin
         payload_left <= next_payload_left;
@@ -300,9 +298,7 @@ module link_rx_frame
     end
 
     if (end_now) begin
-      finish_crc       <= crc_next;
-      finish_crc_word  <= newest;
-      finish_held      <= held == 2'd2;
+      finish_crc_ok    <= held == 2'd2 && ~(half ? crc_before : crc) == newest;
       finish_length_ok <= last_ok;
       finish_no_room   <= discard || (last_ok && !wrote && !ready);
       finish_wrote     <= wrote || (last_ok && !discard && ready);

@@ -55,10 +55,8 @@ module link_tx_frame
 
   // Head register in front of the egress FIFO, so that every decision below
   // starts from flip-flops and the FIFO's pop does not wait on its own data.
-  // The word's share of the CRC is worked out as it is loaded.
   logic        head_valid;
   logic [33:0] head;
-  logic [31:0] head_term;
   logic [7:0]  head_units;
   logic        consume;
 
@@ -73,7 +71,6 @@ module link_tx_frame
   always_ff @(posedge clk_lw) begin
     if (eb_rd_valid && eb_rd_ready) begin
       head       <= eb_rd_word;
-      head_term  <= crc_term(eb_rd_word[31:0]);
       head_units <= packet_units(eb_rd_word[13:0]);
     end
   end
@@ -246,7 +243,6 @@ module link_tx_frame
           if (send_frames && head_start && credit_ok) begin
             units <= head_units;
             first <= 1'b1;
-            crc   <= '1;
           end else begin
             resume <= S_IDLE;
           end
@@ -262,7 +258,6 @@ module link_tx_frame
             first     <= 1'b0;
             low_half  <= head[15:0];
             last_word <= head_eop;
-            crc       <= crc_advance(crc) ^ head_term;
           end
         end
 
@@ -276,6 +271,23 @@ module link_tx_frame
         default: ;
       endcase
     end
+  end
+
+  // The CRC takes each data pair of a frame in the cycle after it is sent,
+  // from the pair register. Requests come at least two cycles apart, so the
+  // last pair is in before the CRC is sent, and no step meets the reset at
+  // the start symbol.
+  logic crc_step;
+
+  always_ff @(posedge clk_lw or posedge rst_lw) begin
+    if (rst_lw) crc_step <= 1'b0;
+    else        crc_step <= !clear && request &&
+                            ((st == S_DATA_HIGH && !gap_due && !cut && word_ok) || st == S_DATA_LOW);
+  end
+
+  always_ff @(posedge clk_lw) begin
+    if (!clear && request && st == S_IDLE) crc <= '1;
+    else if (crc_step)                     crc <= crc32_half(crc, {pair.d0, pair.d1});
   end
 
 endmodule

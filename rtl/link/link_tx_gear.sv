@@ -35,10 +35,10 @@ module link_tx_gear
   logic [3:0] bits [2];
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
-    logic [8:0] symbol;
-    logic [9:0] coded;
+    logic [8:0]  symbol;
+    logic [10:0] coded;
     assign symbol = (l == 0) ? {pair.k0, pair.d0} : {pair.k1, pair.d1};
-    assign coded  = rd[l] ? ENCODE_PLUS[10 * symbol +: 10] : ENCODE_MINUS[10 * symbol +: 10];
+    assign coded  = encode_symbol(symbol, rd[l]);
 
     always_ff @(posedge clk_lw or posedge rst_lw) begin
       if (rst_lw) begin
@@ -48,8 +48,8 @@ module link_tx_gear
         bits[l] <= '0;
       end else begin
         if (encode) begin
-          rd[l]   <= rd[l] ^ FLIPS[symbol];
-          code[l] <= coded;
+          rd[l]   <= rd[l] ^ coded[10];
+          code[l] <= coded[9:0];
         end
 
         // bits left over: 6, 2, 8, 4, 0 after phases 0 to 4

@@ -94,13 +94,39 @@ module tb_coding;
     checks++;
     if (crc8_bytes(24'h123456) != 8'h7C) fail($sformatf("crc8 %h", crc8_bytes(24'h123456)));
 
-    // matrix form of the CRC against the bit-serial one
+    // the CRC a pair at a time against the whole-word one
     for (int i = 0; i < 2000; i++) begin
       logic [31:0] c, w;
       c = $urandom;
       w = $urandom;
       checks++;
-      if ((crc_advance(c) ^ crc_term(w)) != crc32_word(c, w)) fail($sformatf("crc matrix at %h %h", c, w));
+      if (crc32_half(crc32_half(c, w[31:16]), w[15:0]) != crc32_word(c, w))
+        fail($sformatf("crc by pairs at %h %h", c, w));
+    end
+
+    // the hardware encoder on every symbol, used or not, and both disparities
+    for (int v = 0; v < 512; v++)
+      for (int rd = 0; rd < 2; rd++) begin
+        logic [10:0] got;
+        logic        flips;
+        got   = encode_symbol(9'(v), 1'(rd));
+        e     = encode_8b10b(8'(v), v >= 256, 1'(rd));
+        flips = ones(encode_8b10b(8'(v), v >= 256, 1'b0)) != 5;
+        checks++;
+        if (got != {flips, e}) fail($sformatf("encoder for %h rd %0d gives %b, expected %b", v, rd, got, {flips, e}));
+      end
+
+    // the hardware decoder on every code: a code legal for either disparity
+    // decodes as the function does, and any other is flagged and gives zero
+    for (int c = 0; c < 1024; c++) begin
+      logic [9:0] got;
+      logic       legal;
+      dk    = decode_8b10b(10'(c));
+      legal = encode_8b10b(dk[7:0], dk[8], 1'b0) == 10'(c) || encode_8b10b(dk[7:0], dk[8], 1'b1) == 10'(c);
+      got   = decode_join(decode_split(10'(c)));
+      checks++;
+      if (got != {legal, dk & {9{legal}}})
+        fail($sformatf("decoder for %b gives %b, expected %b", 10'(c), got, {legal, dk & {9{legal}}}));
     end
 
     // every code against the C++ reference model's encoder
