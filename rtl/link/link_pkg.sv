@@ -365,9 +365,34 @@ package link_pkg;
     return c;
   endfunction
 
-  // credit units a packet charges, from its length in bytes
+  // Small adders and comparisons with a constant, written out bit by bit.
+  // Synthesis would give each one a carry chain, and a short chain costs
+  // more in packing than the few LUTs of the same logic.
+  function automatic logic [13:0] increment(input logic [13:0] value, input logic carry);
+    logic [13:0] sum;
+    for (int i = 0; i < 14; i++) begin
+      sum[i] = value[i] ^ carry;
+      carry  = carry & value[i];
+    end
+    return sum;
+  endfunction
+
+  // value < bound, for a constant bound
+  function automatic logic below(input logic [13:0] value, input logic [13:0] bound);
+    logic less;
+    logic equal;
+    less  = 1'b0;
+    equal = 1'b1;
+    for (int i = 13; i >= 0; i--) begin
+      less  = less | (equal & bound[i] & !value[i]);
+      equal = equal & (bound[i] == value[i]);
+    end
+    return less;
+  endfunction
+
+  // credit units a packet charges, ceil(length / 256), from its length in bytes
   function automatic logic [7:0] packet_units(input logic [13:0] length);
-    return 8'((int'(length) + 4 * 64 - 1) / (4 * 64));
+    return 8'(increment(14'(length[13:8]), length[7:0] != 8'd0));
   endfunction
 
 endpackage

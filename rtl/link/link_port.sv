@@ -256,8 +256,10 @@ module link_port
   end
 
   // registers
+  logic [7:0] credit_difference;
   logic [7:0] credit_left;
-  assign credit_left = (limit - charged) & {8{!(limit - charged >= 8'h80)}};
+  assign credit_difference = limit - charged;
+  assign credit_left       = credit_difference[7] ? 8'd0 : credit_difference;
 
   always_ff @(posedge clk_lw or posedge rst_registers) begin
     if (rst_registers) begin

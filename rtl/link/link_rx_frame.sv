@@ -138,7 +138,6 @@ module link_rx_frame
   logic [13:0] length;
   logic [11:0] payload_left;
   logic        one_left;
-  logic        few_left;
   logic        check_room;
   logic        length_bad;
   logic        discard;
@@ -154,7 +153,6 @@ module link_rx_frame
   // the newest word one word ahead. They are used only for header word 0.
   logic        next_length_bad;
   logic        next_one_left;
-  logic        next_few_left;
   logic [11:0] next_payload_left;
 
   // the older word is the packet's last when exactly one payload word is left
@@ -208,7 +206,7 @@ module link_rx_frame
       if (retire && index == 2'd0) check_room <= 1'b1;
 
       // two newer words exist, so the older one cannot be the packet's last
-      if (retire && index == 2'd3 && !few_left && !discard && !length_bad && (wrote || ready))
+      if (retire && index == 2'd3 && !one_left && !discard && !length_bad && (wrote || ready))
         ib_wr_valid <= 1'b1;
 
       // end symbol: the newest word is the CRC, the older one ends the packet
@@ -265,10 +263,10 @@ module link_rx_frame
       newest     <= word;
       older      <= newest;
       if (held != 2'd2) held <= held + 2'd1;
-      next_length_bad   <= newest[13:0] < 14'd13 || newest[13:0] > 14'(MAX_PACKET_BYTES);
-      next_one_left     <= newest[13:0] >= 14'd13 && newest[13:0] <= 14'd16;
-      next_few_left     <= newest[13:0] >= 14'd9 && newest[13:0] <= 14'd16;
-      next_payload_left <= 12'((newest[13:0] + 14'd3) >> 2) - 12'd3;
+      next_length_bad   <= below(newest[13:0], 14'd13) || !below(newest[13:0], 14'(MAX_PACKET_BYTES + 1));
+      next_one_left     <= !below(newest[13:0], 14'd13) && below(newest[13:0], 14'd17);
+      // ceil(length / 4) - 3, as length / 4 - 3 with a carry in for a remainder
+      next_payload_left <= 12'(({newest[13:2], 1'b1} + {12'hFFD, newest[1:0] != 2'd0}) >> 1);
     end
 
     if (check_room && {2'b00, payload_left} > 14'(ib_wr_free_words)) discard <= 1'b1;
@@ -279,16 +277,14 @@ module link_rx_frame
       if (index == 2'd0) begin
         payload_left <= next_payload_left;
         one_left     <= next_one_left;
-        few_left     <= next_few_left;
         if (next_length_bad) length_bad <= 1'b1;
       end
       if (index == 2'd3) begin
-        if (few_left) begin
+        if (one_left) begin
           length_bad <= 1'b1;
         end else begin
           payload_left <= payload_left - 12'd1;
           one_left     <= payload_left == 12'd2;
-          few_left     <= payload_left == 12'd2;
           if (!discard && !length_bad) begin
             if (!wrote && !ready) discard <= 1'b1;
             else                  wrote   <= 1'b1;
@@ -311,7 +307,6 @@ module link_rx_frame
       crc          <= '1;
       payload_left <= '0;
       one_left     <= 1'b0;
-      few_left     <= 1'b0;
       length_bad   <= 1'b0;
       discard      <= 1'b0;
       wrote        <= 1'b0;

@@ -52,37 +52,51 @@ module link_state
   // Receiver's credit limit: the far sender's last charged count plus our
   // free units. The buffer counts three reserved header slots for the next
   // packet, and shows a commit a few cycles late, so we add those words back
-  // meanwhile. The sum is pipelined over three cycles, one carry chain each.
-  logic [7:0]    seen;
-  logic [2:0]    settle;
+  // meanwhile. The sum is pipelined over three cycles, one carry chain each:
+  // the occupied words, then 72 less the occupied units, then the limit.
+  logic [7:0]  seen;
+  logic [2:0]  settle;
+  logic [AW+2:0] counted;
+  logic [AW+2:0] difference;
   logic [AW+1:0] occupied_words;
-  logic [7:0]    occupied_units;
-  logic [AW+1:0] counted;
+  logic [7:0]  units_free;
+  logic [7:0]  units_free_next;
 
-  assign counted = (settle != 3'd0) ? (AW + 2)'(BUFFER_WORDS) : (AW + 2)'(BUFFER_WORDS - 3);
+  assign counted    = (settle != 3'd0) ? (AW + 3)'(BUFFER_WORDS) : (AW + 3)'(BUFFER_WORDS - 3);
+  assign difference = counted - (AW + 3)'(ib_wr_free_words);
+
+  // 72 - ceil(words / 64) as 72 + ~(words / 64) + (no remainder), the last as carry in
+  assign units_free_next = 8'(({~8'(occupied_words >> 6), 1'b1} + {8'(RX_UNITS), occupied_words[5:0] == 6'd0}) >> 1);
 
   always_ff @(posedge clk_lw or posedge rst_lw) begin
     if (rst_lw) begin
       settle         <= '0;
       occupied_words <= '0;
-      occupied_units <= '0;
+      units_free     <= 8'(RX_UNITS);
       rx_limit       <= '0;
     end else begin
       if (ib_wr_commit)        settle <= 3'd6;
       else if (settle != 3'd0) settle <= settle - 3'd1;
-      occupied_words <= ((AW + 2)'(ib_wr_free_words) >= counted) ? '0 : counted - (AW + 2)'(ib_wr_free_words);
-      occupied_units <= 8'((occupied_words + (AW + 2)'(63)) >> 6);
-      rx_limit       <= seen + 8'(RX_UNITS) - occupied_units;
+      occupied_words <= difference[AW+2] ? '0 : difference[AW+1:0];
+      units_free     <= units_free_next;
+      rx_limit       <= seen + units_free;
     end
   end
 
-  // faults
-  localparam int TIMER_BITS = 16;
+  // Fault timers. The silence and stall counts never pass their limit plus
+  // one, because a fault takes the link down in the next cycle and that
+  // clears them, so they need no saturation. The timer wraps. It is compared
+  // with the align limit only in ALIGN, which it enters at zero, and the hold
+  // time has a flag of its own, set as the timer passes it and cleared with it.
+  localparam int TIMER_BITS   = $clog2((ALIGN_LIMIT > DOWN_HOLD ? ALIGN_LIMIT : DOWN_HOLD) + 1);
+  localparam int SILENCE_BITS = $clog2(SILENCE_LIMIT + 2);
+  localparam int STALL_BITS   = $clog2(STALL_LIMIT + 2);
 
-  logic [TIMER_BITS-1:0] timer;
-  logic [TIMER_BITS-1:0] silence;
-  logic [TIMER_BITS-1:0] stall;
-  logic                  heard;
+  logic [TIMER_BITS-1:0]   timer;
+  logic                    hold_done;
+  logic [SILENCE_BITS-1:0] silence;
+  logic [STALL_BITS-1:0]   stall;
+  logic                    heard;
   logic                  clock_seen;
   logic [2:0]            not_ready;
   cause_t                fault;
@@ -96,9 +110,9 @@ module link_state
     else if (state == ST_ALIGN && clock_seen && !clock_ok) fault = CAUSE_CLOCK;
     else if (state == ST_ALIGN && timer == TIMER_BITS'(ALIGN_LIMIT)) fault = CAUSE_ALIGN;
     else if (state == ST_UP && !clock_ok)                fault = CAUSE_CLOCK;
-    else if (state == ST_UP && (slip || !deskewed || silence == TIMER_BITS'(SILENCE_LIMIT)))
+    else if (state == ST_UP && (slip || !deskewed || silence == SILENCE_BITS'(SILENCE_LIMIT)))
                                                          fault = CAUSE_FRAMING;
-    else if (state == ST_UP && stall == TIMER_BITS'(STALL_LIMIT)) fault = CAUSE_STALL;
+    else if (state == ST_UP && stall == STALL_BITS'(STALL_LIMIT)) fault = CAUSE_STALL;
   end
 
   // next state, worked out once for the state register and its copies
@@ -107,7 +121,7 @@ module link_state
   always_comb begin
     state_next = state;
     if (state == ST_DOWN) begin
-      if (heard && enable && buffers_ready && timer >= TIMER_BITS'(DOWN_HOLD)) state_next = ST_ALIGN;
+      if (heard && enable && buffers_ready && hold_done) state_next = ST_ALIGN;
     end else begin
       if (cw_valid && state == ST_ALIGN) state_next = ST_UP;
       if (fault_seen != CAUSE_NONE)      state_next = ST_DOWN;
@@ -137,6 +151,7 @@ module link_state
       state       <= ST_DOWN;
       tx_clock_on <= 1'b0;
       timer       <= '0;
+      hold_done   <= 1'b0;
       silence     <= '0;
       stall       <= '0;
       heard       <= 1'b0;
@@ -156,7 +171,8 @@ module link_state
       if (buffers_ready)           not_ready <= '0;
       else if (not_ready != 3'd7)  not_ready <= not_ready + 3'd1;
 
-      if (timer != '1) timer <= timer + 1'b1;
+      timer <= timer + 1'b1;
+      if (timer == TIMER_BITS'(DOWN_HOLD - 1)) hold_done <= 1'b1;
 
       case (state)
         ST_DOWN: begin
@@ -164,6 +180,7 @@ module link_state
           if (state_next == ST_ALIGN) begin
             tx_clock_on <= 1'b1;
             timer       <= '0;
+            hold_done   <= 1'b0;
             clock_seen  <= 1'b0;
           end
         end
@@ -177,16 +194,17 @@ module link_state
             limit <= cw_limit;
           end
 
-          if (cw_valid || state != ST_UP)          silence <= '0;
-          else if (silence != '1)                  silence <= silence + 1'b1;
+          if (cw_valid || state != ST_UP) silence <= '0;
+          else                            silence <= silence + 1'b1;
 
           // a stall ends when a frame starts or the far end gives more credit
           if (!waiting_credit || (cw_valid && cw_limit != limit)) stall <= '0;
-          else if (stall != '1)                                   stall <= stall + 1'b1;
+          else                                                    stall <= stall + 1'b1;
 
           if (fault_seen != CAUSE_NONE) begin
             tx_clock_on <= 1'b0;
             timer       <= '0;
+            hold_done   <= 1'b0;
             heard       <= !clock_ok;
             seen        <= '0;
             limit       <= '0;

@@ -99,7 +99,7 @@ module link_tx_frame
       fresh          <= 1'b0;
       waiting_credit <= 1'b0;
     end else begin
-      gap_due        <= since >= 8'(CREDIT_GAP);
+      gap_due        <= !below(14'(since), 14'(CREDIT_GAP));
       credit_left    <= limit - charged;
       enough         <= !credit_left[7] && credit_left >= head_units;
       fresh          <= eb_rd_valid && eb_rd_ready;
@@ -148,7 +148,7 @@ module link_tx_frame
         in_frame <= 1'b0;
         if (in_frame) ev_discard <= 1'b1;
       end else if (request) begin
-        since <= (since == 8'hFF) ? since : since + 8'd1;
+        since <= 8'(increment(14'(since), since != 8'hFF));
 
         case (st)
           // comma opening an idle frame, or the start of a frame
