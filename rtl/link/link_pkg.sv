@@ -390,6 +390,41 @@ package link_pkg;
     return less;
   endfunction
 
+  // Maximal-length LFSR taps for 2 to 16 bits, bit t - 1 for tap t. A timer
+  // that only runs up from a clear and is compared with constants can count
+  // in an LFSR, which takes no carry chain.
+  function automatic logic [15:0] lfsr_taps(input int bits);
+    case (bits)
+      2:       return 16'h0003;
+      3:       return 16'h0006;
+      4:       return 16'h000C;
+      5:       return 16'h0014;
+      6:       return 16'h0030;
+      7:       return 16'h0060;
+      8:       return 16'h00B8;
+      9:       return 16'h0110;
+      10:      return 16'h0240;
+      11:      return 16'h0500;
+      12:      return 16'h0829;
+      13:      return 16'h100D;
+      14:      return 16'h2015;
+      15:      return 16'h6000;
+      default: return 16'hD008;
+    endcase
+  endfunction
+
+  function automatic logic [15:0] lfsr_next(input logic [15:0] state, input logic [15:0] taps);
+    return {state[14:0], ^(state & taps)};
+  endfunction
+
+  // the state of a cleared LFSR after a number of steps, for the comparisons
+  function automatic logic [15:0] lfsr_after(input int bits, input int steps);
+    logic [15:0] state;
+    state = 16'h0001;
+    for (int i = 0; i < steps; i++) state = lfsr_next(state, lfsr_taps(bits)) & 16'((1 << bits) - 1);
+    return state;
+  endfunction
+
   // credit units a packet charges, ceil(length / 256), from its length in bytes
   function automatic logic [7:0] packet_units(input logic [13:0] length);
     return 8'(increment(14'(length[13:8]), length[7:0] != 8'd0));

@@ -271,7 +271,7 @@ module link_rx_frame
 
     if (check_room && {2'b00, payload_left} > 14'(ib_wr_free_words)) discard <= 1'b1;
 
-    // retire the older word into the CRC and the buffer
+    // retire the older word into the buffer
     if (retire) begin
       if (index != 2'd3) index <= index + 2'd1;
       if (index == 2'd0) begin

@@ -83,24 +83,38 @@ module link_state
     end
   end
 
-  // Fault timers. The silence and stall counts never pass their limit plus
-  // one, because a fault takes the link down in the next cycle and that
-  // clears them, so they need no saturation. The timer wraps. It is compared
-  // with the align limit only in ALIGN, which it enters at zero, and the hold
-  // time has a flag of its own, set as the timer passes it and cleared with it.
-  localparam int TIMER_BITS   = $clog2((ALIGN_LIMIT > DOWN_HOLD ? ALIGN_LIMIT : DOWN_HOLD) + 1);
+  // Fault timers, each an LFSR cleared to its start state and compared with
+  // the state that its limit takes it to. The silence and stall counts never
+  // pass their limit plus one, because a fault takes the link down in the
+  // next cycle and that clears them, so an LFSR period longer than the limit
+  // is enough. The timer wraps. It is compared with the align limit only in
+  // ALIGN, which it enters cleared, and the hold time has a flag of its own,
+  // set as the timer passes it and cleared with it.
+  localparam int TIMER_BITS   = $clog2((ALIGN_LIMIT > DOWN_HOLD ? ALIGN_LIMIT : DOWN_HOLD) + 2);
   localparam int SILENCE_BITS = $clog2(SILENCE_LIMIT + 2);
   localparam int STALL_BITS   = $clog2(STALL_LIMIT + 2);
+
+  localparam logic [15:0] TIMER_TAPS   = lfsr_taps(TIMER_BITS);
+  localparam logic [15:0] SILENCE_TAPS = lfsr_taps(SILENCE_BITS);
+  localparam logic [15:0] STALL_TAPS   = lfsr_taps(STALL_BITS);
+
+  localparam logic [TIMER_BITS-1:0]   TIMER_CLEAR     = TIMER_BITS'(lfsr_after(TIMER_BITS, 0));
+  localparam logic [TIMER_BITS-1:0]   TIMER_HOLD      = TIMER_BITS'(lfsr_after(TIMER_BITS, DOWN_HOLD - 1));
+  localparam logic [TIMER_BITS-1:0]   TIMER_ALIGN     = TIMER_BITS'(lfsr_after(TIMER_BITS, ALIGN_LIMIT));
+  localparam logic [SILENCE_BITS-1:0] SILENCE_CLEAR   = SILENCE_BITS'(lfsr_after(SILENCE_BITS, 0));
+  localparam logic [SILENCE_BITS-1:0] SILENCE_REACHED = SILENCE_BITS'(lfsr_after(SILENCE_BITS, SILENCE_LIMIT));
+  localparam logic [STALL_BITS-1:0]   STALL_CLEAR     = STALL_BITS'(lfsr_after(STALL_BITS, 0));
+  localparam logic [STALL_BITS-1:0]   STALL_REACHED   = STALL_BITS'(lfsr_after(STALL_BITS, STALL_LIMIT));
 
   logic [TIMER_BITS-1:0]   timer;
   logic                    hold_done;
   logic [SILENCE_BITS-1:0] silence;
   logic [STALL_BITS-1:0]   stall;
   logic                    heard;
-  logic                  clock_seen;
-  logic [2:0]            not_ready;
-  cause_t                fault;
-  cause_t                fault_seen;
+  logic                    clock_seen;
+  logic [2:0]              not_ready;
+  cause_t                  fault;
+  cause_t                  fault_seen;
 
   // Faults are registered and act one cycle later, which costs nothing.
   always_comb begin
@@ -108,11 +122,11 @@ module link_state
     if (!enable)                                         fault = CAUSE_DISABLED;
     else if (not_ready == 3'd7)                          fault = CAUSE_BUFFER;
     else if (state == ST_ALIGN && clock_seen && !clock_ok) fault = CAUSE_CLOCK;
-    else if (state == ST_ALIGN && timer == TIMER_BITS'(ALIGN_LIMIT)) fault = CAUSE_ALIGN;
+    else if (state == ST_ALIGN && timer == TIMER_ALIGN)  fault = CAUSE_ALIGN;
     else if (state == ST_UP && !clock_ok)                fault = CAUSE_CLOCK;
-    else if (state == ST_UP && (slip || !deskewed || silence == SILENCE_BITS'(SILENCE_LIMIT)))
+    else if (state == ST_UP && (slip || !deskewed || silence == SILENCE_REACHED))
                                                          fault = CAUSE_FRAMING;
-    else if (state == ST_UP && stall == STALL_BITS'(STALL_LIMIT)) fault = CAUSE_STALL;
+    else if (state == ST_UP && stall == STALL_REACHED)   fault = CAUSE_STALL;
   end
 
   // next state, worked out once for the state register and its copies
@@ -150,10 +164,10 @@ module link_state
     if (rst_lw) begin
       state       <= ST_DOWN;
       tx_clock_on <= 1'b0;
-      timer       <= '0;
+      timer       <= TIMER_CLEAR;
       hold_done   <= 1'b0;
-      silence     <= '0;
-      stall       <= '0;
+      silence     <= SILENCE_CLEAR;
+      stall       <= STALL_CLEAR;
       heard       <= 1'b0;
       clock_seen  <= 1'b0;
       not_ready   <= '0;
@@ -171,15 +185,15 @@ module link_state
       if (buffers_ready)           not_ready <= '0;
       else if (not_ready != 3'd7)  not_ready <= not_ready + 3'd1;
 
-      timer <= timer + 1'b1;
-      if (timer == TIMER_BITS'(DOWN_HOLD - 1)) hold_done <= 1'b1;
+      timer <= TIMER_BITS'(lfsr_next(16'(timer), TIMER_TAPS));
+      if (timer == TIMER_HOLD) hold_done <= 1'b1;
 
       case (state)
         ST_DOWN: begin
           if (!clock_ok) heard <= 1'b1;
           if (state_next == ST_ALIGN) begin
             tx_clock_on <= 1'b1;
-            timer       <= '0;
+            timer       <= TIMER_CLEAR;
             hold_done   <= 1'b0;
             clock_seen  <= 1'b0;
           end
@@ -194,22 +208,22 @@ module link_state
             limit <= cw_limit;
           end
 
-          if (cw_valid || state != ST_UP) silence <= '0;
-          else                            silence <= silence + 1'b1;
+          if (cw_valid || state != ST_UP) silence <= SILENCE_CLEAR;
+          else                            silence <= SILENCE_BITS'(lfsr_next(16'(silence), SILENCE_TAPS));
 
           // a stall ends when a frame starts or the far end gives more credit
-          if (!waiting_credit || (cw_valid && cw_limit != limit)) stall <= '0;
-          else                                                    stall <= stall + 1'b1;
+          if (!waiting_credit || (cw_valid && cw_limit != limit)) stall <= STALL_CLEAR;
+          else                                                    stall <= STALL_BITS'(lfsr_next(16'(stall), STALL_TAPS));
 
           if (fault_seen != CAUSE_NONE) begin
             tx_clock_on <= 1'b0;
-            timer       <= '0;
+            timer       <= TIMER_CLEAR;
             hold_done   <= 1'b0;
             heard       <= !clock_ok;
             seen        <= '0;
             limit       <= '0;
-            silence     <= '0;
-            stall       <= '0;
+            silence     <= SILENCE_CLEAR;
+            stall       <= STALL_CLEAR;
             down_cause  <= fault_seen;
             ev_down     <= state == ST_UP;
           end

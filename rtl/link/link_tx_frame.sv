@@ -273,10 +273,10 @@ module link_tx_frame
     end
   end
 
-  // The CRC takes each data pair of a frame in the cycle after it is sent,
-  // from the pair register. Requests come at least two cycles apart, so the
-  // last pair is in before the CRC is sent, and no step meets the reset at
-  // the start symbol.
+  // The CRC is set at every request between frames and takes each data pair
+  // of a frame in the cycle after it is sent, from the pair register.
+  // Requests come at least two cycles apart, so the last pair is in before
+  // the CRC goes out, and a step never meets the set.
   logic crc_step;
 
   always_ff @(posedge clk_lw or posedge rst_lw) begin
