@@ -133,13 +133,11 @@ module link_rx_frame
   logic [1:0]  held;
   logic [1:0]  index;
   logic [31:0] crc;
-  logic [31:0] crc_next;
-  logic [31:0] older_term;
+  logic [31:0] crc_before;
   logic [10:0] rid;
   logic [13:0] length;
   logic [11:0] payload_left;
   logic        one_left;
-  logic        few_left;
   logic        check_room;
   logic        length_bad;
   logic        discard;
@@ -151,15 +149,10 @@ module link_rx_frame
   assign word      = {upper, pair_at};
   assign retire    = word_done && held == 2'd2;
 
-  // The CRC is linear, so the older word's share is worked out when that word
-  // moves into place, and the update itself is one XOR of two terms.
-  assign crc_next  = crc_advance(crc) ^ older_term;
-
   // Length checks of the word moving into the older place, worked out from
   // the newest word one word ahead. They are used only for header word 0.
   logic        next_length_bad;
   logic        next_one_left;
-  logic        next_few_left;
   logic [11:0] next_payload_left;
 
   // the older word is the packet's last when exactly one payload word is left
@@ -168,9 +161,6 @@ module link_rx_frame
 
   // end of frame
   logic        finish;
-  logic [31:0] finish_crc;
-  logic [31:0] finish_crc_word;
-  logic        finish_held;
   logic        finish_crc_ok;
   logic        finish_length_ok;
   logic        finish_no_room;
@@ -181,7 +171,6 @@ module link_rx_frame
   assign end_now       = in_frame && symbol && is_eof;
   assign abort_now     = in_frame && symbol && (is_ebd || is_sof || !(is_data || is_fil || is_crd || is_eof));
   assign lost_now      = in_frame && !accept;
-  assign finish_crc_ok = finish_held && ~finish_crc == finish_crc_word;
 
   // a start symbol opens a frame, also right after a cut one
   logic start;
@@ -217,7 +206,7 @@ module link_rx_frame
       if (retire && index == 2'd0) check_room <= 1'b1;
 
       // two newer words exist, so the older one cannot be the packet's last
-      if (retire && index == 2'd3 && !few_left && !discard && !length_bad && (wrote || ready))
+      if (retire && index == 2'd3 && !one_left && !discard && !length_bad && (wrote || ready))
         ib_wr_valid <= 1'b1;
 
       // end symbol: the newest word is the CRC, the older one ends the packet
@@ -261,36 +250,41 @@ module link_rx_frame
       if (!half) upper <= pair_at;
     end
 
+    // The CRC takes the newest word a pair at a time while the next word
+    // arrives, so at the end symbol it covers every word before the newest.
+    // A lone pair after the last whole word has already gone in, and then
+    // the value from before it is the one to check.
+    if (in_frame && symbol && is_data && held != 2'd0) begin
+      crc <= crc32_half(crc, half ? newest[15:0] : newest[31:16]);
+      if (!half) crc_before <= crc;
+    end
+
     if (word_done) begin
       newest     <= word;
       older      <= newest;
-      older_term <= crc_term(newest);
       if (held != 2'd2) held <= held + 2'd1;
-      next_length_bad   <= newest[13:0] < 14'd13 || newest[13:0] > 14'(MAX_PACKET_BYTES);
-      next_one_left     <= newest[13:0] >= 14'd13 && newest[13:0] <= 14'd16;
-      next_few_left     <= newest[13:0] >= 14'd9 && newest[13:0] <= 14'd16;
-      next_payload_left <= 12'((newest[13:0] + 14'd3) >> 2) - 12'd3;
+      next_length_bad   <= below(newest[13:0], 14'd13) || !below(newest[13:0], 14'(MAX_PACKET_BYTES + 1));
+      next_one_left     <= !below(newest[13:0], 14'd13) && below(newest[13:0], 14'd17);
+      // ceil(length / 4) - 3, as length / 4 - 3 with a carry in for a remainder
+      next_payload_left <= 12'(({newest[13:2], 1'b1} + {12'hFFD, newest[1:0] != 2'd0}) >> 1);
     end
 
     if (check_room && {2'b00, payload_left} > 14'(ib_wr_free_words)) discard <= 1'b1;
 
-    // retire the older word into the CRC and the buffer
+    // retire the older word into the buffer
     if (retire) begin
-      crc <= crc_next;
       if (index != 2'd3) index <= index + 2'd1;
       if (index == 2'd0) begin
         payload_left <= next_payload_left;
         one_left     <= next_one_left;
-        few_left     <= next_few_left;
         if (next_length_bad) length_bad <= 1'b1;
       end
       if (index == 2'd3) begin
-        if (few_left) begin
+        if (one_left) begin
           length_bad <= 1'b1;
         end else begin
           payload_left <= payload_left - 12'd1;
           one_left     <= payload_left == 12'd2;
-          few_left     <= payload_left == 12'd2;
           if (!discard && !length_bad) begin
             if (!wrote && !ready) discard <= 1'b1;
             else                  wrote   <= 1'b1;
@@ -300,9 +294,7 @@ module link_rx_frame
     end
 
     if (end_now) begin
-      finish_crc       <= crc_next;
-      finish_crc_word  <= newest;
-      finish_held      <= held == 2'd2;
+      finish_crc_ok    <= held == 2'd2 && ~(half ? crc_before : crc) == newest;
       finish_length_ok <= last_ok;
       finish_no_room   <= discard || (last_ok && !wrote && !ready);
       finish_wrote     <= wrote || (last_ok && !discard && ready);
@@ -315,7 +307,6 @@ module link_rx_frame
       crc          <= '1;
       payload_left <= '0;
       one_left     <= 1'b0;
-      few_left     <= 1'b0;
       length_bad   <= 1'b0;
       discard      <= 1'b0;
       wrote        <= 1'b0;

@@ -52,41 +52,69 @@ module link_state
   // Receiver's credit limit: the far sender's last charged count plus our
   // free units. The buffer counts three reserved header slots for the next
   // packet, and shows a commit a few cycles late, so we add those words back
-  // meanwhile. The sum is pipelined over three cycles, one carry chain each.
-  logic [7:0]    seen;
-  logic [2:0]    settle;
+  // meanwhile. The sum is pipelined over three cycles, one carry chain each:
+  // the occupied words, then 72 less the occupied units, then the limit.
+  logic [7:0]  seen;
+  logic [2:0]  settle;
+  logic [AW+2:0] counted;
+  logic [AW+2:0] difference;
   logic [AW+1:0] occupied_words;
-  logic [7:0]    occupied_units;
-  logic [AW+1:0] counted;
+  logic [7:0]  units_free;
+  logic [7:0]  units_free_next;
 
-  assign counted = (settle != 3'd0) ? (AW + 2)'(BUFFER_WORDS) : (AW + 2)'(BUFFER_WORDS - 3);
+  assign counted    = (settle != 3'd0) ? (AW + 3)'(BUFFER_WORDS) : (AW + 3)'(BUFFER_WORDS - 3);
+  assign difference = counted - (AW + 3)'(ib_wr_free_words);
+
+  // 72 - ceil(words / 64) as 72 + ~(words / 64) + (no remainder), the last as carry in
+  assign units_free_next = 8'(({~8'(occupied_words >> 6), 1'b1} + {8'(RX_UNITS), occupied_words[5:0] == 6'd0}) >> 1);
 
   always_ff @(posedge clk_lw or posedge rst_lw) begin
     if (rst_lw) begin
       settle         <= '0;
       occupied_words <= '0;
-      occupied_units <= '0;
+      units_free     <= 8'(RX_UNITS);
       rx_limit       <= '0;
     end else begin
       if (ib_wr_commit)        settle <= 3'd6;
       else if (settle != 3'd0) settle <= settle - 3'd1;
-      occupied_words <= ((AW + 2)'(ib_wr_free_words) >= counted) ? '0 : counted - (AW + 2)'(ib_wr_free_words);
-      occupied_units <= 8'((occupied_words + (AW + 2)'(63)) >> 6);
-      rx_limit       <= seen + 8'(RX_UNITS) - occupied_units;
+      occupied_words <= difference[AW+2] ? '0 : difference[AW+1:0];
+      units_free     <= units_free_next;
+      rx_limit       <= seen + units_free;
     end
   end
 
-  // faults
-  localparam int TIMER_BITS = 16;
+  // Fault timers, each an LFSR cleared to its start state and compared with
+  // the state that its limit takes it to. The silence and stall counts never
+  // pass their limit plus one, because a fault takes the link down in the
+  // next cycle and that clears them, so an LFSR period longer than the limit
+  // is enough. The timer wraps. It is compared with the align limit only in
+  // ALIGN, which it enters cleared, and the hold time has a flag of its own,
+  // set as the timer passes it and cleared with it.
+  localparam int TIMER_BITS   = $clog2((ALIGN_LIMIT > DOWN_HOLD ? ALIGN_LIMIT : DOWN_HOLD) + 2);
+  localparam int SILENCE_BITS = $clog2(SILENCE_LIMIT + 2);
+  localparam int STALL_BITS   = $clog2(STALL_LIMIT + 2);
 
-  logic [TIMER_BITS-1:0] timer;
-  logic [TIMER_BITS-1:0] silence;
-  logic [TIMER_BITS-1:0] stall;
-  logic                  heard;
-  logic                  clock_seen;
-  logic [2:0]            not_ready;
-  cause_t                fault;
-  cause_t                fault_seen;
+  localparam logic [15:0] TIMER_TAPS   = lfsr_taps(TIMER_BITS);
+  localparam logic [15:0] SILENCE_TAPS = lfsr_taps(SILENCE_BITS);
+  localparam logic [15:0] STALL_TAPS   = lfsr_taps(STALL_BITS);
+
+  localparam logic [TIMER_BITS-1:0]   TIMER_CLEAR     = TIMER_BITS'(lfsr_after(TIMER_BITS, 0));
+  localparam logic [TIMER_BITS-1:0]   TIMER_HOLD      = TIMER_BITS'(lfsr_after(TIMER_BITS, DOWN_HOLD - 1));
+  localparam logic [TIMER_BITS-1:0]   TIMER_ALIGN     = TIMER_BITS'(lfsr_after(TIMER_BITS, ALIGN_LIMIT));
+  localparam logic [SILENCE_BITS-1:0] SILENCE_CLEAR   = SILENCE_BITS'(lfsr_after(SILENCE_BITS, 0));
+  localparam logic [SILENCE_BITS-1:0] SILENCE_REACHED = SILENCE_BITS'(lfsr_after(SILENCE_BITS, SILENCE_LIMIT));
+  localparam logic [STALL_BITS-1:0]   STALL_CLEAR     = STALL_BITS'(lfsr_after(STALL_BITS, 0));
+  localparam logic [STALL_BITS-1:0]   STALL_REACHED   = STALL_BITS'(lfsr_after(STALL_BITS, STALL_LIMIT));
+
+  logic [TIMER_BITS-1:0]   timer;
+  logic                    hold_done;
+  logic [SILENCE_BITS-1:0] silence;
+  logic [STALL_BITS-1:0]   stall;
+  logic                    heard;
+  logic                    clock_seen;
+  logic [2:0]              not_ready;
+  cause_t                  fault;
+  cause_t                  fault_seen;
 
   // Faults are registered and act one cycle later, which costs nothing.
   always_comb begin
@@ -94,11 +122,11 @@ module link_state
     if (!enable)                                         fault = CAUSE_DISABLED;
     else if (not_ready == 3'd7)                          fault = CAUSE_BUFFER;
     else if (state == ST_ALIGN && clock_seen && !clock_ok) fault = CAUSE_CLOCK;
-    else if (state == ST_ALIGN && timer == TIMER_BITS'(ALIGN_LIMIT)) fault = CAUSE_ALIGN;
+    else if (state == ST_ALIGN && timer == TIMER_ALIGN)  fault = CAUSE_ALIGN;
     else if (state == ST_UP && !clock_ok)                fault = CAUSE_CLOCK;
-    else if (state == ST_UP && (slip || !deskewed || silence == TIMER_BITS'(SILENCE_LIMIT)))
+    else if (state == ST_UP && (slip || !deskewed || silence == SILENCE_REACHED))
                                                          fault = CAUSE_FRAMING;
-    else if (state == ST_UP && stall == TIMER_BITS'(STALL_LIMIT)) fault = CAUSE_STALL;
+    else if (state == ST_UP && stall == STALL_REACHED)   fault = CAUSE_STALL;
   end
 
   // next state, worked out once for the state register and its copies
@@ -107,7 +135,7 @@ module link_state
   always_comb begin
     state_next = state;
     if (state == ST_DOWN) begin
-      if (heard && enable && buffers_ready && timer >= TIMER_BITS'(DOWN_HOLD)) state_next = ST_ALIGN;
+      if (heard && enable && buffers_ready && hold_done) state_next = ST_ALIGN;
     end else begin
       if (cw_valid && state == ST_ALIGN) state_next = ST_UP;
       if (fault_seen != CAUSE_NONE)      state_next = ST_DOWN;
@@ -136,9 +164,10 @@ module link_state
     if (rst_lw) begin
       state       <= ST_DOWN;
       tx_clock_on <= 1'b0;
-      timer       <= '0;
-      silence     <= '0;
-      stall       <= '0;
+      timer       <= TIMER_CLEAR;
+      hold_done   <= 1'b0;
+      silence     <= SILENCE_CLEAR;
+      stall       <= STALL_CLEAR;
       heard       <= 1'b0;
       clock_seen  <= 1'b0;
       not_ready   <= '0;
@@ -156,14 +185,16 @@ module link_state
       if (buffers_ready)           not_ready <= '0;
       else if (not_ready != 3'd7)  not_ready <= not_ready + 3'd1;
 
-      if (timer != '1) timer <= timer + 1'b1;
+      timer <= TIMER_BITS'(lfsr_next(16'(timer), TIMER_TAPS));
+      if (timer == TIMER_HOLD) hold_done <= 1'b1;
 
       case (state)
         ST_DOWN: begin
           if (!clock_ok) heard <= 1'b1;
           if (state_next == ST_ALIGN) begin
             tx_clock_on <= 1'b1;
-            timer       <= '0;
+            timer       <= TIMER_CLEAR;
+            hold_done   <= 1'b0;
             clock_seen  <= 1'b0;
           end
         end
@@ -177,21 +208,22 @@ module link_state
             limit <= cw_limit;
           end
 
-          if (cw_valid || state != ST_UP)          silence <= '0;
-          else if (silence != '1)                  silence <= silence + 1'b1;
+          if (cw_valid || state != ST_UP) silence <= SILENCE_CLEAR;
+          else                            silence <= SILENCE_BITS'(lfsr_next(16'(silence), SILENCE_TAPS));
 
           // a stall ends when a frame starts or the far end gives more credit
-          if (!waiting_credit || (cw_valid && cw_limit != limit)) stall <= '0;
-          else if (stall != '1)                                   stall <= stall + 1'b1;
+          if (!waiting_credit || (cw_valid && cw_limit != limit)) stall <= STALL_CLEAR;
+          else                                                    stall <= STALL_BITS'(lfsr_next(16'(stall), STALL_TAPS));
 
           if (fault_seen != CAUSE_NONE) begin
             tx_clock_on <= 1'b0;
-            timer       <= '0;
+            timer       <= TIMER_CLEAR;
+            hold_done   <= 1'b0;
             heard       <= !clock_ok;
             seen        <= '0;
             limit       <= '0;
-            silence     <= '0;
-            stall       <= '0;
+            silence     <= SILENCE_CLEAR;
+            stall       <= STALL_CLEAR;
             down_cause  <= fault_seen;
             ev_down     <= state == ST_UP;
           end
