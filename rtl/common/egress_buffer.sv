@@ -39,6 +39,13 @@ module egress_buffer #(
   localparam int READ_STAGES = CUT ? 2 : 4;
   localparam int QUEUE_BITS  = CUT ? 2 : 3;
 
+  // Every four blocks form a bank of 2048x9 blocks cut by width, and the
+  // blocks left over stay 512x36. The banks take the low addresses.
+  localparam int BANKS   = DEPTH_BLOCKS / 4;
+  localparam int SINGLES = DEPTH_BLOCKS - 4 * BANKS;
+  localparam int SOURCES = BANKS + SINGLES;
+  localparam int RAM_AW  = BANKS > 0 ? 11 : 9;
+
   typedef logic [AW:0] pointer_t;
 
   function automatic pointer_t advance(input pointer_t p);
@@ -51,6 +58,12 @@ module egress_buffer #(
     a = to[AW]   ? {2'b00, to[AW-1:0]}   + (AW + 2)'(WORDS) : {2'b00, to[AW-1:0]};
     b = from[AW] ? {2'b00, from[AW-1:0]} + (AW + 2)'(WORDS) : {2'b00, from[AW-1:0]};
     return (a >= b) ? a - b : a + (AW + 2)'(2 * WORDS) - b;
+  endfunction
+
+  // the bank or single block that holds a word
+  function automatic logic [SOURCES-1:0] holder(input logic [AW-1:0] address);
+    for (int s = 0; s < SOURCES; s++)
+      holder[s] = s < BANKS ? (address >> 11) == AW'(s) : (address >> 9) == AW'(3 * BANKS + s);
   endfunction
 
   // reset unit
@@ -217,15 +230,14 @@ module egress_buffer #(
   end
 
   // block RAM write port register
-  logic [DEPTH_BLOCKS-1:0] ram_write_block;
-  logic [8:0]              ram_write_addr;
-  logic [35:0]             ram_write_data;
+  logic [SOURCES-1:0] ram_write_block;
+  logic [RAM_AW-1:0]  ram_write_addr;
+  logic [35:0]        ram_write_data;
 
   always_ff @(posedge clk_core) begin
-    ram_write_addr <= wr_ptr[8:0];
-    ram_write_data <= write_word;
-    for (int i = 0; i < DEPTH_BLOCKS; i++)
-      ram_write_block[i] <= write_now && (wr_ptr[AW-1:0] >> 9) == AW'(i);
+    ram_write_addr  <= RAM_AW'(wr_ptr[AW-1:0]);
+    ram_write_data  <= write_word;
+    ram_write_block <= write_now ? holder(wr_ptr[AW-1:0]) : '0;
   end
 
   // pointers across
@@ -243,41 +255,70 @@ module egress_buffer #(
   );
 
   // block RAMs
-  logic          issue;
-  logic [35:0]   block_data [DEPTH_BLOCKS];
+  logic               issue;
+  logic [SOURCES-1:0] issue_holder;
+  logic [35:0]        source_data [SOURCES];
 
-  for (genvar b = 0; b < DEPTH_BLOCKS; b++) begin : g_block
+  assign issue_holder = holder(rd_ptr[AW-1:0]);
+
+  for (genvar g = 0; g < BANKS; g++) begin : g_bank
+    for (genvar l = 0; l < 4; l++) begin : g_lane
+      logic        read_en;
+      logic        read_zero;
+      logic [10:0] read_addr;
+
+      if (CUT) begin : g_direct
+        assign read_en   = issue;
+        assign read_zero = issue && !issue_holder[g];
+        assign read_addr = 11'(rd_ptr[AW-1:0]);
+      end else begin : g_staged
+        // one copy per block, kept apart so that each can sit beside its block
+        (* keep *)
+        always_ff @(posedge rd_clk) begin
+          read_en   <= issue;
+          read_zero <= issue && !issue_holder[g];
+          read_addr <= 11'(rd_ptr[AW-1:0]);
+        end
+      end
+
+      bram_2048x9 ram (
+        .wr_clk(clk_core), .wr_en(ram_write_block[g]), .wr_addr(ram_write_addr), .wr_data(ram_write_data[9*l +: 9]),
+        .rd_clk(rd_clk), .rd_en(read_en), .rd_zero(read_zero), .rd_addr(read_addr), .rd_data(source_data[g][9*l +: 9])
+      );
+    end
+  end
+
+  for (genvar b = 0; b < SINGLES; b++) begin : g_block
     logic       read_en;
     logic       read_zero;
     logic [8:0] read_addr;
 
     if (CUT) begin : g_direct
       assign read_en   = issue;
-      assign read_zero = issue && (rd_ptr[AW-1:0] >> 9) != AW'(b);
+      assign read_zero = issue && !issue_holder[BANKS + b];
       assign read_addr = rd_ptr[8:0];
     end else begin : g_staged
-      // one copy per block, kept apart so that each can sit beside its block
       (* keep *)
       always_ff @(posedge rd_clk) begin
         read_en   <= issue;
-        read_zero <= issue && (rd_ptr[AW-1:0] >> 9) != AW'(b);
+        read_zero <= issue && !issue_holder[BANKS + b];
         read_addr <= rd_ptr[8:0];
       end
     end
 
     bram_512x36 ram (
-      .wr_clk(clk_core), .wr_en(ram_write_block[b]), .wr_addr(ram_write_addr), .wr_data(ram_write_data),
-      .rd_clk(rd_clk), .rd_en(read_en), .rd_zero(read_zero), .rd_addr(read_addr), .rd_data(block_data[b])
+      .wr_clk(clk_core), .wr_en(ram_write_block[BANKS + b]), .wr_addr(ram_write_addr[8:0]), .wr_data(ram_write_data),
+      .rd_clk(rd_clk), .rd_en(read_en), .rd_zero(read_zero), .rd_addr(read_addr), .rd_data(source_data[BANKS + b])
     );
   end
 
   // Read side: a small queue behind a registered output word. Each block's
   // output is registered as it is, because the block RAM's clock-to-output
-  // time leaves no room for logic. Blocks that were not read have cleared
-  // outputs, so the word is the OR of those registers.
+  // time leaves no room for logic. Banks and blocks that were not read have
+  // cleared outputs, so the word is the OR of those registers.
   localparam int QUEUE_WORDS = 1 << QUEUE_BITS;
 
-  logic [35:0]            block_held [DEPTH_BLOCKS];
+  logic [35:0]            source_held [SOURCES];
   logic [READ_STAGES-1:0] in_flight;
   logic [35:0]            merged;
   logic [35:0]            queue_in;
@@ -321,12 +362,12 @@ module egress_buffer #(
   end
 
   always_ff @(posedge rd_clk) begin
-    for (int b = 0; b < DEPTH_BLOCKS; b++) block_held[b] <= block_data[b];
+    for (int s = 0; s < SOURCES; s++) source_held[s] <= source_data[s];
   end
 
   always_comb begin
     merged = '0;
-    for (int b = 0; b < DEPTH_BLOCKS; b++) merged |= block_held[b];
+    for (int s = 0; s < SOURCES; s++) merged |= source_held[s];
   end
 
   if (CUT) begin : g_merge_direct

@@ -30,13 +30,25 @@ module ingress_buffer #(
   output logic          core_ready
 );
 
-  localparam int GROUPS = (DEPTH_BLOCKS + 3) / 4;
+  // Every four blocks form a bank of 2048x9 blocks cut by width, and the
+  // blocks left over stay 512x36. The banks take the low addresses.
+  localparam int BANKS   = DEPTH_BLOCKS / 4;
+  localparam int SINGLES = DEPTH_BLOCKS - 4 * BANKS;
+  localparam int SOURCES = BANKS + SINGLES;
+  localparam int GROUPS  = (SOURCES + 3) / 4;
+  localparam int RAM_AW  = BANKS > 0 ? 11 : 9;
 
   typedef logic [AW:0] pointer_t;
 
   function automatic pointer_t advance(input pointer_t p);
     if (p[AW-1:0] == AW'(WORDS - 1)) return {~p[AW], {AW{1'b0}}};
     return {p[AW], p[AW-1:0] + 1'b1};
+  endfunction
+
+  // the bank or single block that holds a word
+  function automatic logic [SOURCES-1:0] holder(input logic [AW-1:0] address);
+    for (int s = 0; s < SOURCES; s++)
+      holder[s] = s < BANKS ? (address >> 11) == AW'(s) : (address >> 9) == AW'(3 * BANKS + s);
   endfunction
 
   // reset unit
@@ -86,9 +98,9 @@ module ingress_buffer #(
                       (accepting || (first_word && wr_ready));
   assign wr_ready   = wr_side_ready && phase == 2'd0;
 
-  logic [DEPTH_BLOCKS-1:0] write_block;
-  logic [8:0]              write_addr;
-  logic [35:0]             write_data;
+  logic [SOURCES-1:0] write_block;
+  logic [RAM_AW-1:0]  write_addr;
+  logic [35:0]        write_data;
 
   always_ff @(posedge wr_clk or posedge wr_rst) begin
     if (wr_rst) begin
@@ -286,10 +298,9 @@ module ingress_buffer #(
   always_ff @(posedge wr_clk) begin
     write_addr_staged <= write_addr_next;
     write_data_staged <= write_data_next;
-    write_addr        <= write_addr_staged[8:0];
+    write_addr        <= RAM_AW'(write_addr_staged);
     write_data        <= write_data_staged;
-    for (int i = 0; i < DEPTH_BLOCKS; i++)
-      write_block[i] <= write_staged && (write_addr_staged >> 9) == AW'(i);
+    write_block       <= write_staged ? holder(write_addr_staged) : '0;
   end
 
   // The committed pointer is published two cycles late, once the header
@@ -327,19 +338,32 @@ module ingress_buffer #(
   assign core_ready = core_side_ready;
 
   // block RAMs
-  logic [35:0] block_data [DEPTH_BLOCKS];
-  logic [35:0] rd_word_next;
+  logic [SOURCES-1:0] read_holder;
+  logic [35:0]        source_data [SOURCES];
+  logic [35:0]        rd_word_next;
 
-  for (genvar b = 0; b < DEPTH_BLOCKS; b++) begin : g_block
+  assign read_holder = holder(rd_addr);
+
+  for (genvar g = 0; g < BANKS; g++) begin : g_bank
+    for (genvar l = 0; l < 4; l++) begin : g_lane
+      bram_2048x9 ram (
+        .wr_clk(wr_clk), .wr_en(write_block[g]), .wr_addr(write_addr), .wr_data(write_data[9*l +: 9]),
+        .rd_clk(clk_core), .rd_en(rd_en), .rd_zero(rd_en && !read_holder[g]),
+        .rd_addr(11'(rd_addr)), .rd_data(source_data[g][9*l +: 9])
+      );
+    end
+  end
+
+  for (genvar b = 0; b < SINGLES; b++) begin : g_block
     bram_512x36 ram (
-      .wr_clk(wr_clk), .wr_en(write_block[b]), .wr_addr(write_addr), .wr_data(write_data),
-      .rd_clk(clk_core), .rd_en(rd_en), .rd_zero(rd_en && (rd_addr >> 9) != AW'(b)),
-      .rd_addr(rd_addr[8:0]), .rd_data(block_data[b])
+      .wr_clk(wr_clk), .wr_en(write_block[BANKS + b]), .wr_addr(write_addr[8:0]), .wr_data(write_data),
+      .rd_clk(clk_core), .rd_en(rd_en), .rd_zero(rd_en && !read_holder[BANKS + b]),
+      .rd_addr(rd_addr[8:0]), .rd_data(source_data[BANKS + b])
     );
   end
 
-  // Every block but the one read clears its output, so the read data is an
-  // OR of all blocks, taken in two registered levels.
+  // Every bank and block but the one read clears its output, so the read
+  // data is an OR of all of them, taken in two registered levels.
   logic [35:0] group_data [GROUPS];
 
   always_comb begin
@@ -351,12 +375,12 @@ module ingress_buffer #(
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     localparam int FIRST = g * 4;
-    localparam int COUNT = (DEPTH_BLOCKS - FIRST < 4) ? DEPTH_BLOCKS - FIRST : 4;
+    localparam int COUNT = (SOURCES - FIRST < 4) ? SOURCES - FIRST : 4;
 
     always_ff @(posedge clk_core) begin
       logic [35:0] merged;
       merged = '0;
-      for (int i = 0; i < COUNT; i++) merged |= block_data[FIRST + i];
+      for (int i = 0; i < COUNT; i++) merged |= source_data[FIRST + i];
       group_data[g] <= merged;
     end
   end

@@ -6,7 +6,7 @@ VFLAGS    := --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-sty
 RTL       := $(ROOT)/rtl/common
 SEED      ?= 1
 
-BASE    := $(RTL)/buffer_pkg.sv $(RTL)/cdc_sync.sv $(RTL)/cdc_word.sv $(RTL)/bram_512x36.sv \
+BASE    := $(RTL)/buffer_pkg.sv $(RTL)/cdc_sync.sv $(RTL)/cdc_word.sv $(RTL)/bram_512x36.sv $(RTL)/bram_2048x9.sv \
 	         $(RTL)/reset_bridge.sv $(RTL)/reset_bridge_side.sv
 IB_SRC  := $(BASE) $(RTL)/ingress_buffer.sv tb_ingress_buffer.sv
 EB_SRC  := $(BASE) $(RTL)/egress_buffer.sv tb_egress_buffer.sv
@@ -50,18 +50,23 @@ clean:
 
 # Each mutant must make its bench fail: a header slot written non-zero, a
 # store-and-forward egress that shows words before the end of the packet,
-# and a reset bridge that acknowledges before an abort has been delivered.
+# a reset bridge that acknowledges before an abort has been delivered, and
+# an ingress buffer whose 512x36 blocks after the banks are decoded one bank
+# too high.
 MUTANT = $(BUILD)/mutant
 mutants:
 	rm -rf $(MUTANT) && mkdir -p $(MUTANT)
-	for m in header early cut; do mkdir -p $(MUTANT)/$$m/rtl/common && cp $(RTL)/*.sv $(MUTANT)/$$m/rtl/common/; done
+	for m in header early cut bank; do mkdir -p $(MUTANT)/$$m/rtl/common && cp $(RTL)/*.sv $(MUTANT)/$$m/rtl/common/; done
 	sed -i "s/2'd2: begin write_next = 1'b1; write_ptr_next = slot_ptr; write_data_next = '0; end/2'd2: begin write_next = 1'b1; write_ptr_next = slot_ptr; write_data_next = 36'd1; end/" $(MUTANT)/header/rtl/common/ingress_buffer.sv
 	! cmp -s $(MUTANT)/header/rtl/common/ingress_buffer.sv $(RTL)/ingress_buffer.sv
 	sed -i "s/            if (!CUT) commit_ptr <= advance(wr_ptr);/            commit_ptr <= advance(wr_ptr);/; s/        if (CUT \&\& write_now) commit_ptr <= advance(wr_ptr);/        if (write_now) commit_ptr <= advance(wr_ptr);/" $(MUTANT)/early/rtl/common/egress_buffer.sv
 	! cmp -s $(MUTANT)/early/rtl/common/egress_buffer.sv $(RTL)/egress_buffer.sv
 	sed -i "s/else if (!ack \&\& peer_request_sync \&\& !busy) ack <= 1'b1;/else if (!ack \&\& peer_request_sync) ack <= 1'b1;/" $(MUTANT)/cut/rtl/common/reset_bridge_side.sv
 	! cmp -s $(MUTANT)/cut/rtl/common/reset_bridge_side.sv $(RTL)/reset_bridge_side.sv
+	sed -i "s/(address >> 9) == AW'(3 \* BANKS + s)/(address >> 9) == AW'(4 * BANKS + s)/" $(MUTANT)/bank/rtl/common/ingress_buffer.sv
+	! cmp -s $(MUTANT)/bank/rtl/common/ingress_buffer.sv $(RTL)/ingress_buffer.sv
 	! $(MAKE) ib-2 RTL=$(MUTANT)/header/rtl/common BUILD=$(MUTANT)/header/obj
 	! $(MAKE) eb-1-1 RTL=$(MUTANT)/early/rtl/common BUILD=$(MUTANT)/early/obj
 	! $(MAKE) eb-2-0 RTL=$(MUTANT)/cut/rtl/common BUILD=$(MUTANT)/cut/obj
-	@echo "all three mutants caught"
+	! $(MAKE) ib-9 RTL=$(MUTANT)/bank/rtl/common BUILD=$(MUTANT)/bank/obj
+	@echo "all four mutants caught"
