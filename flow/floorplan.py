@@ -110,24 +110,38 @@ if os.environ.get("FLOORPLAN_RESETS", "0") == "1":
 def ram_plan():
     plan = []
 
-    def put(row, first, prefix, blocks):
-        for i, b in enumerate(blocks):
-            plan.append((row, first + i, prefix % b))
+    def put(row, first, names):
+        for i, name in enumerate(names):
+            plan.append((row, first + i, name))
+
+    # A bank of 2048x9 blocks takes nine bits of the word in each lane, and a
+    # 512x36 block all of them. Blocks of one lane sit together, so each data
+    # bit stays on fewer sites, and the 512x36 blocks sit among them.
+    def lane(buffer, bank, index):
+        return "%s.g_bank[%d].g_lane[%d].ram.memory.0.0" % (buffer, bank, index)
+
+    def single(buffer, index):
+        return "%s.g_block[%d].ram.memory.0.0" % (buffer, index)
 
     for port in range(4):
         band = 13 * port
-        ingress = "g_eth[%d].port.ingress.g_block[%%d].ram.memory.0.0" % port
-        egress = "g_eth[%d].port.egress.g_block[%%d].ram.memory.0.0" % port
-        put(22, band, ingress, range(13))
-        put(46, band, ingress, range(13, 21))
-        put(46, band + 8, egress, range(5))
-        put(70, band + (11 if port < 2 else 0), ingress, range(21, 23))
+        ingress = "g_eth[%d].port.ingress" % port
+        egress = "g_eth[%d].port.egress" % port
+        put(22, band, [lane(ingress, b, 0) for b in range(5)] + [single(ingress, i) for i in range(3)] +
+            [lane(ingress, b, 1) for b in (4, 3, 2, 1, 0)])
+        put(46, band, [lane(ingress, b, 2) for b in range(5)] + [lane(ingress, b, 3) for b in (2, 1, 0)])
+        put(46, band + 8, [lane(egress, 0, 0), lane(egress, 0, 1), single(egress, 0), lane(egress, 0, 2),
+                           lane(egress, 0, 3)])
+        put(70, band + (11 if port < 2 else 0), [lane(ingress, 3, 3), lane(ingress, 4, 3)])
     for link, (row, first) in enumerate([(70, 0), (82, 0), (82, 11), (70, 41), (82, 41), (82, 30)]):
-        put(row, first, "g_link[%d].port.ingress.g_block[%%d].ram.memory.0.0" % link, range(9))
-        put(row, first + 9, "g_link[%d].port.egress.g_block[%%d].ram.memory.0.0" % link, range(2))
+        ingress = "g_link[%d].port.ingress" % link
+        egress = "g_link[%d].port.egress" % link
+        put(row, first, [lane(ingress, b, l) for l in (0, 1) for b in (0, 1)] + [single(ingress, 0)] +
+            [lane(ingress, b, l) for l in (2, 3) for b in (0, 1)])
+        put(row, first + 9, [single(egress, i) for i in range(2)])
     control = ["control.control.ingress", "control.control.egress", "control.g_sc[0].port.ingress",
                "control.g_sc[0].port.egress", "control.g_sc[1].port.ingress", "control.g_sc[1].port.egress"]
-    names = [c + ".g_block[0].ram.memory.0.0" for c in control] + [
+    names = [single(c, 0) for c in control] + [
         "control.control.result_mem.0.0", "control.counters.count_mem.0.0", "control.tables.apid_mem.0.0", "control.tables.apid_mem.0.1",
         "control.tables.route_mem.0.0", "control.tables.route_mem.0.1"]
     for i, name in enumerate(names):
