@@ -1,5 +1,4 @@
-// One block RAM as 2048x9, with the same ports as bram_512x36. Four of them
-// side by side hold 2,048 words of 36 bits, each block taking nine bits.
+// One block RAM as 2048x9, with the write and read ports of bram_512x36
 module bram_2048x9 (
   input  logic        wr_clk,
   input  logic        wr_en,
