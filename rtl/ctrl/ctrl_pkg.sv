@@ -54,6 +54,14 @@ package ctrl_pkg;
     TARGET_LINK_RIGHT
   } target_t;
 
+  // value <= limit from gates, for a constant limit, where Yosys would
+  // otherwise build a carry chain
+  function automatic logic at_most(input logic [15:0] value, input logic [15:0] limit);
+    at_most = 1'b1;
+    for (int i = 0; i < 16; i++)
+      if (value[i] != limit[i]) at_most = limit[i];
+  endfunction
+
   // Where an address lives, or TARGET_NONE when the access is not allowed:
   // an unmapped address, or a write to a read-only register. Every range is
   // decoded from bit fields, so no compare needs a carry chain.
@@ -64,35 +72,35 @@ package ctrl_pkg;
     port   = address[9:6];
 
     // global
-    if (address[15:4] == 12'h000 && address[3:0] <= 4'hA) begin
+    if (address[15:4] == 12'h000 && at_most(16'(address[3:0]), 16'hA)) begin
       if (write && !(address == REG_DOMAIN_RESET || address == REG_DISCRETE_OUT ||
                      address == REG_SECONDS_LOAD || address == REG_SCRATCH))
         return TARGET_NONE;
       return TARGET_LOCAL;
     end
-    if (address[15:4] == 12'h001 && address[3:0] <= 4'hC) return TARGET_LOCAL;
+    if (address[15:4] == 12'h001 && at_most(16'(address[3:0]), 16'hC)) return TARGET_LOCAL;
 
     // counters
-    if (address[15:8] == 8'h02 && address[7:4] <= 4'hC) return TARGET_CORE;
+    if (address[15:8] == 8'h02 && at_most(16'(address[7:4]), 16'hC)) return TARGET_CORE;
 
     // per-port settings, 0x0400 to 0x07FF
     if (address[15:10] == 6'b000001) begin
-      if (port <= 4'd3) begin
-        if (offset <= 6'h03 || offset == 6'h05 || offset == 6'h07) return TARGET_ETH;
+      if (port[3:2] == 2'b00) begin
+        if (offset[5:2] == 4'd0 || offset == 6'h05 || offset == 6'h07) return TARGET_ETH;
         if (offset == 6'h06 && !write) return TARGET_ETH;
         return TARGET_NONE;
       end
-      if (port <= 4'd9) begin
+      if (at_most(16'(port), 16'd9)) begin
         if (offset == 6'h00 || ((offset == 6'h08 || offset == 6'h09) && !write))
-          if (port <= 4'd6) return TARGET_LINK_LEFT;
-          else              return TARGET_LINK_RIGHT;
+          if (at_most(16'(port), 16'd6)) return TARGET_LINK_LEFT;
+          else                           return TARGET_LINK_RIGHT;
         return TARGET_NONE;
       end
-      if (port <= 4'd11) begin
+      if (at_most(16'(port), 16'd11)) begin
         if (offset == SC_CONTROL || offset == SC_BAUD_DIVIDER) return TARGET_LOCAL;
         return TARGET_NONE;
       end
-      if (port == 4'd12 && offset <= HK_RID) return TARGET_LOCAL;
+      if (port == 4'd12 && at_most(16'(offset), 16'(HK_RID))) return TARGET_LOCAL;
       return TARGET_NONE;
     end
 
@@ -140,6 +148,27 @@ package ctrl_pkg;
 
   // largest space packet that fits the port limit with the router header
   localparam int MAX_SPACE_PACKET = 1024 - 12;
+
+  // Counter steps built from gates. For a short counter, or one that is also
+  // cleared or loaded, they take fewer LUTs than a carry chain, which nextpnr
+  // pads with two more carry cells. Callers cast to their own width.
+  function automatic logic [15:0] count_up(input logic [15:0] value);
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      count_up[i] = value[i] ^ carry;
+      carry       = carry & value[i];
+    end
+  endfunction
+
+  function automatic logic [15:0] count_down(input logic [15:0] value);
+    logic borrow;
+    borrow = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      count_down[i] = value[i] ^ borrow;
+      borrow        = borrow & !value[i];
+    end
+  endfunction
 
   function automatic logic [15:0] crc16_byte(input logic [15:0] crc, input logic [7:0] data);
     logic [15:0] c;

@@ -53,7 +53,6 @@ module ctrl_port (
   import ctrl_pkg::*;
 
   localparam logic [3:0] PORT          = 4'd12;
-  localparam logic [8:0] RESULT_WORDS  = 9'd251;
   localparam logic [8:0] HK_WORDS      = 9'd212;
   localparam int         CYCLES_PER_MS = 50_000;
 
@@ -113,10 +112,10 @@ module ctrl_port (
           ms_count <= 16'd1;
           hk_due   <= 1'b1;
         end else begin
-          ms_count <= ms_count + 1'b1;
+          ms_count <= count_up(ms_count);
         end
       end else begin
-        ms_timer <= ms_timer + 1'b1;
+        ms_timer <= count_up(ms_timer);
       end
     end
   end
@@ -174,20 +173,42 @@ module ctrl_port (
   logic [16:0] check_sum;
   target_t     check_target;
   logic        check_bad;
-  logic [9:0]  need;
-  logic        from_self;
+  logic [9:0]  reply_sum;
+  logic        reply_full;
+  logic        used_full;
+  logic [8:0]  used_next;
+  logic [7:0]  access_next;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [14:0] command_bytes;
+  logic [10:0] copy_room;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic        from_self;
+  logic        command_short;
+  logic [7:0]  command_words;
 
   assign opcode        = rd_word[31:28];
   assign command_count = rd_word[27:16];
   assign check_sum     = {1'b0, command[15:0]} + {9'd0, access_index};
   assign check_target  = target_of(check_sum[15:0], command[31:28] == OP_WRITE);
   assign check_bad     = check_sum[16] || check_target == TARGET_NONE;
-  assign need          = (!bad_address && !in_reset && command[31:28] == OP_READ) ? 10'd1 + {2'b00, count} : 10'd1;
   assign from_self     = rd_word[20:17] == PORT;
-  assign command_bytes = {1'b0, rd_word[13:0]} - 15'd20;
+
+  // A command needs one result word, and a read N more, so the reply is full
+  // when used + N (or used alone) reaches 251. The compares against 251 are
+  // taken from bit fields, so only the sum needs a carry chain.
+  assign reply_sum   = {1'b0, used} + {2'b00, (!bad_address && !in_reset && command[31:28] == OP_READ) ? count : 8'd0};
+  assign reply_full  = reply_sum[9:8] != 2'd0 || (reply_sum[7:3] == 5'h1F && (reply_sum[2] || reply_sum[1:0] == 2'b11));
+  assign used_full   = used[8] || (used[7:3] == 5'h1F && (used[2] || used[1:0] == 2'b11));
+  assign used_next   = 9'(count_up(16'(used)));
+  assign access_next = 8'(count_up(16'(access_index)));
+
+  // the reply and its prefix need used + 2 free words
+  assign copy_room = {1'b0, wr_free_words} - {2'b00, used};
+
+  // Commands start after the 12-byte header and the 8-byte prefix, so a
+  // telecommand of L bytes holds L / 4 - 5 whole words of them, and at most
+  // 251, which fits 8 bits.
+  assign command_short = rd_word[13:5] == 9'd0 && at_most(16'(rd_word[4:2]), 16'd4);
+  assign command_words = rd_word[9:2] - 8'd5;
   assign rd_ready      = pop;
   assign reply_port    = (source <= PORT) ? source : 4'd0;
 
@@ -261,7 +282,7 @@ module ctrl_port (
               skip_left  <= 3'd4;
               // Commands start after the 12-byte header and the 8-byte prefix. A
               // telecommand is at most 1,024 bytes, so at most 251 words follow.
-              words_left <= command_bytes[14] ? '0 : command_bytes[9:2];
+              words_left <= command_short ? '0 : command_words;
               state      <= S_SKIP;
             end
           end
@@ -283,7 +304,7 @@ module ctrl_port (
             state <= S_DRAIN;
           end else if (rd_valid && !pop) begin
             pop          <= 1'b1;
-            words_left   <= words_left - 1'b1;
+            words_left   <= 8'(count_down(16'(words_left)));
             access_index <= '0;
             bad_address  <= 1'b0;
             in_reset     <= 1'b0;
@@ -293,17 +314,17 @@ module ctrl_port (
                 (opcode != OP_WRITE && opcode != OP_READ)) begin
               stop         <= 1'b1;
               nonzero      <= 1'b1;
-              result_write <= used < RESULT_WORDS;
+              result_write <= !used_full;
               result_index <= used[7:0];
               result_word  <= {STATUS_BAD_COMMAND, rd_word[27:0]};
-              used         <= (used < RESULT_WORDS) ? used + 1'b1 : used;
+              used         <= used_full ? used : used_next;
             end else if (opcode == OP_WRITE && 12'(words_left) <= command_count) begin
               stop         <= 1'b1;
               nonzero      <= 1'b1;
-              result_write <= used < RESULT_WORDS;
+              result_write <= !used_full;
               result_index <= used[7:0];
               result_word  <= {STATUS_TRUNCATED, rd_word[27:0]};
-              used         <= (used < RESULT_WORDS) ? used + 1'b1 : used;
+              used         <= used_full ? used : used_next;
             end else begin
               state <= S_CHECK;
             end
@@ -314,28 +335,28 @@ module ctrl_port (
         S_CHECK: begin
           if (check_bad) bad_address <= 1'b1;
           else if (!target_ready[check_target]) in_reset <= 1'b1;
-          access_index <= access_index + 1'b1;
-          if (check_bad || access_index + 1'b1 == count) begin
+          access_index <= access_next;
+          if (check_bad || access_next == count) begin
             access_index <= '0;
             state        <= S_DECIDE;
           end
         end
 
         S_DECIDE: begin
-          if ({1'b0, used} + need > {1'b0, RESULT_WORDS}) begin
+          if (reply_full) begin
             stop         <= 1'b1;
             nonzero      <= 1'b1;
-            result_write <= used < RESULT_WORDS;
+            result_write <= !used_full;
             result_index <= used[7:0];
             result_word  <= {STATUS_REPLY_FULL, command[27:0]};
-            used         <= (used < RESULT_WORDS) ? used + 1'b1 : used;
+            used         <= used_full ? used : used_next;
             state        <= S_COMMAND;
           end else if (bad_address || in_reset) begin
-            used  <= used + 1'b1;
+            used  <= used_next;
             if (command[31:28] == OP_WRITE) state <= S_SKIP_DATA;
             else                            state <= S_RESULT;
           end else begin
-            used  <= used + 1'b1;
+            used  <= used_next;
             if (command[31:28] == OP_WRITE) state <= S_WRITE;
             else                            state <= S_READ;
           end
@@ -346,9 +367,9 @@ module ctrl_port (
             state <= S_RESULT;
           end else if (rd_valid && !pop) begin
             pop          <= 1'b1;
-            words_left   <= words_left - 1'b1;
-            access_index <= access_index + 1'b1;
-            if (access_index + 1'b1 == count) state <= S_RESULT;
+            words_left   <= 8'(count_down(16'(words_left)));
+            access_index <= access_next;
+            if (access_next == count) state <= S_RESULT;
           end
         end
 
@@ -359,7 +380,7 @@ module ctrl_port (
             state       <= S_RESULT;
           end else if (rd_valid && !pop) begin
             pop         <= 1'b1;
-            words_left  <= words_left - 1'b1;
+            words_left  <= 8'(count_down(16'(words_left)));
             rb_write    <= 1'b1;
             reset_write <= check_sum[15:0] == REG_DOMAIN_RESET && rd_word[0];
             state       <= S_WRITE_WAIT;
@@ -370,14 +391,14 @@ module ctrl_port (
         S_WRITE_WAIT: begin
           if (rb_done) begin
             if (rb_error) no_response <= 1'b1;
-            access_index <= access_index + 1'b1;
+            access_index <= access_next;
             if (rb_error) state <= S_SKIP_DATA;
             else          state <= S_WRITE;
             if (reset_write) begin
               port_event[CP_EXECUTED] <= 1'b1;
               if (nonzero) port_event[CP_NONZERO_STATUS] <= 1'b1;
               state <= S_ABORT;
-            end else if (access_index + 1'b1 == count) begin
+            end else if (access_next == count) begin
               state <= S_RESULT;
             end
           end
@@ -394,10 +415,10 @@ module ctrl_port (
             result_write <= 1'b1;
             result_index <= used[7:0];
             result_word  <= rb_error ? '0 : rb_rdata;
-            used         <= used + 1'b1;
-            access_index <= access_index + 1'b1;
-            if (access_index + 1'b1 == count) state <= S_RESULT;
-            else                              state <= S_READ;
+            used         <= used_next;
+            access_index <= access_next;
+            if (access_next == count) state <= S_RESULT;
+            else                      state <= S_READ;
           end
         end
 
@@ -442,7 +463,7 @@ module ctrl_port (
         S_HK_HEAD: begin
           result_write <= 1'b1;
           result_index <= used[7:0];
-          used         <= used + 1'b1;
+          used         <= used_next;
           case (used[1:0])
             2'd0:    result_word <= {16'h484B, hk_count};
             2'd1:    result_word <= hk_seconds;
@@ -465,8 +486,8 @@ module ctrl_port (
             result_write <= 1'b1;
             result_index <= used[7:0];
             result_word  <= rb_error ? '0 : rb_rdata;
-            used         <= used + 1'b1;
-            access_index <= access_index + 1'b1;
+            used         <= used_next;
+            access_index <= access_next;
             if (access_index == 8'(NUM_COUNTERS - 1)) state <= S_COPY_START;
             else                                      state <= S_HK_READ;
             if (access_index == 8'(NUM_COUNTERS - 1)) hk_count <= hk_count + 1'b1;
@@ -477,7 +498,7 @@ module ctrl_port (
         S_COPY_START: begin
           copy_index  <= '0;
           prefix_done <= 1'b0;
-          if (wr_ready && {1'b0, wr_free_words} >= {2'b00, used} + 11'd2) begin
+          if (wr_ready && !copy_room[10] && copy_room[9:1] != 9'd0) begin
             wr_valid <= 1'b1;
             state    <= S_COPY;
           end else begin
@@ -489,7 +510,7 @@ module ctrl_port (
         // copy_index runs one word ahead of the word written
         S_COPY: begin
           wr_valid   <= 1'b1;
-          copy_index <= copy_index + 1'b1;
+          copy_index <= 8'(count_up(16'(copy_index)));
           if (!prefix_done) begin
             prefix_done <= 1'b1;
             if (used == 0) state <= S_COMMIT;

@@ -69,7 +69,7 @@ module event_counters (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) scan_index <= '0;
-    else     scan_index <= (scan_index == 8'(COUNT - 1)) ? '0 : scan_index + 1'b1;
+    else     scan_index <= (scan_index == 8'(COUNT - 1)) ? '0 : 8'(count_up(16'(scan_index)));
   end
 
   // The pending counts and the ring clear synchronously, on reset too, so

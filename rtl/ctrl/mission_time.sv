@@ -25,6 +25,8 @@ module mission_time (
   output logic [63:0] mission_time_core
 );
 
+  import ctrl_pkg::count_up;
+
   localparam logic [25:0] LAST_TICK = 26'd49_999_999;
   localparam logic [25:0] HALF_TICK = 26'd24_999_999;
 
@@ -46,14 +48,21 @@ module mission_time (
   logic        wrapped;
   logic        second_starts;
   logic [31:0] seconds_next;
+  logic [31:0] seconds_step;
+  logic [25:0] ticks_step;
 
   assign pps_level     = pps_sync;
   assign second_starts = pps_edge || ticks == LAST_TICK;
 
+  // Both counts step in two halves of gates, because each also loads or
+  // clears, which a carry chain would need another LUT per bit for.
+  assign ticks_step   = {&ticks[15:0] ? 10'(count_up(16'(ticks[25:16]))) : ticks[25:16], count_up(ticks[15:0])};
+  assign seconds_step = {&seconds[15:0] ? count_up(seconds[31:16]) : seconds[31:16], count_up(seconds[15:0])};
+
   always_comb begin
     seconds_next = seconds;
     if (load_armed)                    seconds_next = load_seconds;
-    else if (!pps_edge || second_half) seconds_next = seconds + 1'b1;
+    else if (!pps_edge || second_half) seconds_next = seconds_step;
   end
 
   always_ff @(posedge clk_ctrl or posedge rst_ctrl) begin
@@ -74,7 +83,7 @@ module mission_time (
         second_half <= 1'b0;
         seconds     <= seconds_next;
       end else begin
-        ticks <= ticks + 1'b1;
+        ticks <= ticks_step;
         if (ticks == HALF_TICK) second_half <= 1'b1;
       end
 

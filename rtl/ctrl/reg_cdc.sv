@@ -35,8 +35,9 @@ module reg_cdc #(
   input  logic        t_done
 );
 
+  import ctrl_pkg::count_up;
+
   localparam int TIMER_BITS = $clog2(TIMEOUT + 1);
-  localparam int DRAIN_CYCLES = 4;
 
   // source side
   typedef enum logic [1:0] {S_IDLE, S_WAIT, S_DRAIN} src_state_t;
@@ -113,7 +114,7 @@ module reg_cdc #(
         end
 
         S_WAIT: begin
-          timer <= timer + 1'b1;
+          timer <= TIMER_BITS'(count_up(16'(timer)));
           if (ack_sync) begin
             s_done    <= 1'b1;
             req       <= 1'b0;
@@ -128,10 +129,11 @@ module reg_cdc #(
           end
         end
 
-        // req stays low long enough for the slowest target to see it
+        // req stays low for at least four cycles, so the slowest target sees
+        // it. The timer enters from zero and stops at four, which bit 2 shows.
         default: begin
-          if (timer < TIMER_BITS'(DRAIN_CYCLES)) timer <= timer + 1'b1;
-          if (!ack_sync && timer >= TIMER_BITS'(DRAIN_CYCLES)) src_state <= S_IDLE;
+          if (!timer[2]) timer <= TIMER_BITS'(count_up(16'(timer)));
+          if (!ack_sync && timer[2]) src_state <= S_IDLE;
         end
       endcase
     end

@@ -75,9 +75,8 @@ module sc_port #(
   );
 
   // UART, with dividers below 16 taken as 16
-  localparam logic [10:0] GAP_LIMIT = 11'd1024;
-
   logic [15:0] divider;
+  logic [15:0] divider_less_one;
   logic        rx_valid;
   logic [7:0] rx_byte;
   logic       rx_frame_error;
@@ -85,15 +84,16 @@ module sc_port #(
   logic [7:0] tx_byte;
   logic       tx_ready;
 
-  assign divider = (baud_divider < 16'd16) ? 16'd16 : baud_divider;
+  assign divider          = (baud_divider[15:4] == 12'd0) ? 16'd16 : baud_divider;
+  assign divider_less_one = count_down(divider);
 
   sc_uart_rx uart_rx (
-    .clk(clk_ctrl), .rst(rst_ctrl), .rxd, .divider,
+    .clk(clk_ctrl), .rst(rst_ctrl), .rxd, .half_divider(divider[15:1]), .divider_less_one,
     .byte_valid(rx_valid), .byte_data(rx_byte), .frame_error(rx_frame_error)
   );
 
   sc_uart_tx uart_tx (
-    .clk(clk_ctrl), .rst(rst_ctrl), .divider,
+    .clk(clk_ctrl), .rst(rst_ctrl), .divider_less_one,
     .byte_valid(tx_valid), .byte_data(tx_byte), .byte_ready(tx_ready), .txd
   );
 
@@ -104,28 +104,35 @@ module sc_port #(
 
   always_ff @(posedge clk_ctrl or posedge rst_ctrl) begin
     if (rst_ctrl) tick_timer <= '0;
-    else          tick_timer <= bit_tick ? divider : tick_timer - 1'b1;
+    else          tick_timer <= bit_tick ? divider : count_down(tick_timer);
   end
 
-  assign bit_tick = tick_timer <= 16'd1;
+  assign bit_tick = tick_timer[15:1] == 15'd0;
 
   // receive
   typedef enum logic [2:0] {R_HUNT, R_HEADER, R_BODY, R_CRC, R_DECIDE, R_SKIP} rx_state_t;
 
-  // A packet that gets past the header check is at most 1,012 bytes, so its
-  // length, byte index and skip count fit 10 bits. The gap count stops at
-  // 2,047 bit times, above the 1,024 limit.
+  // The header check passes only a data length field of 4k + 1 up to 1,005,
+  // which is a space packet of 4(k + 2) bytes, whole words up to 1,012. The
+  // bytes after the header are then counted down from the field itself, so
+  // the count reaches 0 on the last data byte and its low bits are 0 on every
+  // word's last byte. Skipping the packet and its CRC runs the same count on
+  // to -2. The gap count stops at 2,047 bit times, above the 1,024 limit.
   rx_state_t   rx_state;
   logic [23:0] sync_shift;
   logic [39:0] header_shift;
   logic [47:0] header_now;
-  logic [9:0]  total;
-  logic [16:0] header_total;
-  logic [9:0]  index;
+  logic [15:0] length_field;
+  logic        header_bad;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [10:0] words_short;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [7:0]  body_words;
+  logic [2:0]  index;
+  logic [9:0]  left;
   logic [23:0] word_shift;
   logic [15:0] crc;
   logic [15:0] crc_next;
-  logic [9:0]  skip_left;
   logic [10:0] gap;
   logic        written;
   logic [7:0]  port_event;
@@ -137,17 +144,19 @@ module sc_port #(
   logic [10:0] lookup_apid;
 
   assign header_now   = {header_shift, rx_byte};
-  assign header_total = {1'b0, header_now[15:0]} + 17'd7;
+  assign length_field = header_now[15:0];
+  assign header_bad   = header_now[47:45] != 3'b000 || length_field[15:10] != 6'd0 ||
+                        length_field[9:4] == 6'h3F || length_field[1:0] != 2'b01;
+  assign words_short  = {1'b0, wr_free_words} - {3'b000, length_field[9:2]};
   assign crc_next     = crc16_byte(crc, rx_byte);
 
   always_ff @(posedge clk_ctrl or posedge rst_ctrl) begin
     if (rst_ctrl) begin
       rx_state     <= R_HUNT;
       sync_shift   <= '0;
-      total        <= '0;
       index        <= '0;
       crc          <= '1;
-      skip_left    <= '0;
+      left         <= '0;
       gap          <= '0;
       written      <= 1'b0;
       port_event   <= '0;
@@ -163,7 +172,7 @@ module sc_port #(
       lookup_start <= 1'b0;
 
       if (rx_valid || rx_state == R_HUNT) gap <= '0;
-      else if (bit_tick && gap != 11'h7FF) gap <= gap + 1'b1;
+      else if (bit_tick && gap != 11'h7FF) gap <= 11'(count_up(16'(gap)));
 
       case (rx_state)
         R_HUNT: begin
@@ -182,23 +191,17 @@ module sc_port #(
           if (rx_valid) begin
             crc          <= crc_next;
             index        <= index + 1'b1;
-            if (index == 10'd5) begin
+            if (index == 3'd5) begin
               sync_shift <= '0;
-              if (header_now[47:45] != 3'b000) begin
+              left       <= length_field[9:0];
+              // no room when the free words are fewer than k + 2
+              if (header_bad) begin
                 port_event[SC_HEADER_ERROR] <= 1'b1;
                 rx_state <= R_HUNT;
-              end else if (header_total > 17'(MAX_SPACE_PACKET)) begin
-                port_event[SC_HEADER_ERROR] <= 1'b1;
-                rx_state <= R_HUNT;
-              end else if (header_total[1:0] != 2'b00) begin
-                port_event[SC_HEADER_ERROR] <= 1'b1;
-                rx_state <= R_HUNT;
-              end else if (!wr_ready || wr_free_words < 10'(header_total >> 2)) begin
+              end else if (!wr_ready || words_short[10] || words_short[9:1] == 9'd0) begin
                 port_event[SC_NO_ROOM] <= 1'b1;
-                skip_left <= 10'(header_total - 17'd4);
                 rx_state  <= R_SKIP;
               end else begin
-                total        <= 10'(header_total);
                 wr_valid     <= 1'b1;
                 written      <= 1'b1;
                 lookup_start <= 1'b1;
@@ -210,10 +213,10 @@ module sc_port #(
 
         R_BODY: begin
           if (rx_valid) begin
-            crc   <= crc_next;
-            index <= index + 1'b1;
-            if (index[1:0] == 2'b11) wr_valid <= 1'b1;
-            if (index + 10'd1 == total) begin
+            crc  <= crc_next;
+            left <= 10'(count_down(16'(left)));
+            if (left[1:0] == 2'b00) wr_valid <= 1'b1;
+            if (left == 10'd0) begin
               index    <= '0;
               rx_state <= R_CRC;
             end
@@ -246,15 +249,15 @@ module sc_port #(
 
         default: begin
           if (rx_valid) begin
-            skip_left <= skip_left - 1'b1;
-            if (skip_left == 10'd1) rx_state <= R_HUNT;
+            left <= 10'(count_down(16'(left)));
+            if (left == 10'h3FE) rx_state <= R_HUNT;
           end
         end
       endcase
 
       // a stalled or broken byte ends the packet
       if ((rx_state == R_HEADER || rx_state == R_BODY || rx_state == R_CRC || rx_state == R_SKIP) &&
-          (rx_frame_error || gap > GAP_LIMIT)) begin
+          (rx_frame_error || (gap[10] && gap[9:0] != 10'd0))) begin
         rx_state   <= R_HUNT;
         sync_shift <= '0;
         if (rx_state != R_SKIP) begin
@@ -273,18 +276,20 @@ module sc_port #(
   always_ff @(posedge clk_ctrl) begin
     if (rx_valid) header_shift <= header_now[39:0];
 
-    if (rx_state == R_HEADER && rx_valid && index == 10'd5) begin
+    if (rx_state == R_HEADER && rx_valid && index == 3'd5) begin
       wr_word     <= {4'b0000, header_now[47:16]};
       word_shift  <= {8'h00, header_now[15:0]};
       lookup_apid <= header_now[42:32];
+      body_words  <= length_field[9:2];
     end
 
     if (rx_state == R_BODY && rx_valid) begin
       word_shift <= {word_shift[15:0], rx_byte};
-      if (index[1:0] == 2'b11) wr_word <= {2'b00, index + 10'd1 == total, 1'b0, word_shift, rx_byte};
+      if (left[1:0] == 2'b00) wr_word <= {2'b00, left == 10'd0, 1'b0, word_shift, rx_byte};
     end
 
-    if (rx_state == R_DECIDE) wr_header <= {lookup_rid, PORT, 3'b000, 14'(total) + 14'd12};
+    // 12 header bytes and a space packet of 4(k + 2) bytes
+    if (rx_state == R_DECIDE) wr_header <= {lookup_rid, PORT, 3'b000, 3'd0, 9'(body_words) + 9'd5, 2'b00};
   end
 
   // APID lookup through the core's register bridge

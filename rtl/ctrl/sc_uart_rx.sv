@@ -3,11 +3,14 @@ module sc_uart_rx (
   input  logic        clk,
   input  logic        rst,
   input  logic        rxd,
-  input  logic [15:0] divider,
+  input  logic [14:0] half_divider,
+  input  logic [15:0] divider_less_one,
   output logic        byte_valid,
   output logic [7:0]  byte_data,
   output logic        frame_error
 );
+
+  import ctrl_pkg::count_down;
 
   logic line;
   logic line_last;
@@ -16,6 +19,8 @@ module sc_uart_rx (
 
   typedef enum logic [1:0] {IDLE, START, DATA, STOP} state_t;
 
+  // The bit time is kept less one, so a bit reloads the timer without a
+  // subtraction. The timer, bit time and bits are loaded before they are read.
   state_t      state;
   logic [15:0] bit_time;
   logic [15:0] timer;
@@ -26,12 +31,7 @@ module sc_uart_rx (
     if (rst) begin
       state       <= IDLE;
       line_last   <= 1'b1;
-      bit_time    <= '0;
-      timer       <= '0;
-      bit_index   <= '0;
-      shift       <= '0;
       byte_valid  <= 1'b0;
-      byte_data   <= '0;
       frame_error <= 1'b0;
     end else begin
       line_last   <= line;
@@ -39,53 +39,54 @@ module sc_uart_rx (
       frame_error <= 1'b0;
 
       case (state)
-        IDLE: begin
-          if (line_last && !line) begin
-            bit_time <= divider;
-            timer    <= {1'b0, divider[15:1]};
-            state    <= START;
-          end
-        end
+        IDLE: if (line_last && !line) state <= START;
 
         // middle of the start bit
         START: begin
-          if (timer != 0) begin
-            timer <= timer - 1'b1;
-          end else if (line) begin
-            state <= IDLE;
-          end else begin
-            timer     <= bit_time - 1'b1;
-            bit_index <= '0;
-            state     <= DATA;
+          if (timer == 0) begin
+            if (line) state <= IDLE;
+            else      state <= DATA;
           end
         end
 
-        DATA: begin
-          if (timer != 0) begin
-            timer <= timer - 1'b1;
-          end else begin
-            shift     <= {line, shift[7:1]};
-            timer     <= bit_time - 1'b1;
-            bit_index <= bit_index + 1'b1;
-            if (bit_index == 3'd7) state <= STOP;
-          end
-        end
+        DATA: if (timer == 0 && bit_index == 3'd7) state <= STOP;
 
         default: begin
-          if (timer != 0) begin
-            timer <= timer - 1'b1;
-          end else begin
-            if (line) begin
-              byte_valid <= 1'b1;
-              byte_data  <= shift;
-            end else begin
-              frame_error <= 1'b1;
-            end
+          if (timer == 0) begin
+            if (line) byte_valid  <= 1'b1;
+            else      frame_error <= 1'b1;
             state <= IDLE;
           end
         end
       endcase
     end
+  end
+
+  always_ff @(posedge clk) begin
+    case (state)
+      IDLE: begin
+        bit_time <= divider_less_one;
+        timer    <= {1'b0, half_divider};
+      end
+
+      START: begin
+        timer     <= (timer == 0) ? bit_time : count_down(timer);
+        bit_index <= '0;
+      end
+
+      DATA: begin
+        timer <= (timer == 0) ? bit_time : count_down(timer);
+        if (timer == 0) begin
+          shift     <= {line, shift[7:1]};
+          bit_index <= bit_index + 1'b1;
+        end
+      end
+
+      default: begin
+        timer <= count_down(timer);
+        if (timer == 0) byte_data <= shift;
+      end
+    endcase
   end
 
 endmodule
