@@ -20,17 +20,27 @@ module eth_mdio #(
   input  logic        mdio_in
 );
 
+  import eth_pkg::count_up;
+
   localparam int TIMER_BITS = $clog2(HALF_PERIOD);
 
   logic [TIMER_BITS-1:0] timer;
   logic                  edge_next;
   logic [5:0]            bit_index;
-  logic [63:0]           frame;
+  logic [31:0]           frame;
   logic                  reading;
   logic [15:0]           shift_in;
   logic                  mdio_sync;
+  logic                  frame_bits;
+  logic                  turnaround;
 
   cdc_sync mdio_synchronizer (.clk(clk), .rst(rst), .d(mdio_in), .q(mdio_sync));
+
+  // The preamble is sent as constant ones, and the frame register shifts
+  // from the bit before its first one. The PHY drives MDIO from bit 46 of a
+  // read and its data from bit 48.
+  assign frame_bits = bit_index[5] || bit_index[4:0] == 5'd31;
+  assign turnaround = bit_index[5] && (bit_index[4] || (bit_index[3:2] == 2'b11 && bit_index[1:0] != 2'b00));
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -53,7 +63,7 @@ module eth_mdio #(
       end
     end else begin
       // MDC edges, flagged a cycle ahead
-      timer     <= timer + 1'b1;
+      timer     <= TIMER_BITS'(count_up(16'(timer)));
       edge_next <= timer == TIMER_BITS'(HALF_PERIOD - 2);
       if (edge_next) begin
         timer <= '0;
@@ -65,14 +75,14 @@ module eth_mdio #(
             mdio_oe <= 1'b0;
             if (reading) read_data <= shift_in;
           end else begin
-            bit_index <= bit_index + 1'b1;
-            mdio_out  <= frame[62];
-            mdio_oe   <= !(reading && bit_index >= 6'd45);
+            bit_index <= 6'(count_up(16'(bit_index)));
+            mdio_out  <= !frame_bits || frame[31];
+            mdio_oe   <= !(reading && turnaround);
           end
         end
       end
       if (bit_index == 6'd0 && timer == '0 && !mdc) begin
-        mdio_out <= frame[63];
+        mdio_out <= 1'b1;
         mdio_oe  <= 1'b1;
       end
     end
@@ -83,11 +93,10 @@ module eth_mdio #(
   always_ff @(posedge clk) begin
     if (!busy) begin
       if (start && (operation == 2'b01 || operation == 2'b10))
-        frame <= {32'hFFFF_FFFF, 2'b01, operation, phy, register,
-                  operation == 2'b10 ? 2'b11 : 2'b10, write_data};
+        frame <= {2'b01, operation, phy, register, operation == 2'b10 ? 2'b11 : 2'b10, write_data};
     end else if (edge_next) begin
-      if (mdc && bit_index != 6'd63)             frame    <= {frame[62:0], 1'b1};
-      if (!mdc && reading && bit_index >= 6'd48) shift_in <= {shift_in[14:0], mdio_sync};
+      if (mdc && frame_bits && bit_index != 6'd63) frame    <= {frame[30:0], 1'b1};
+      if (!mdc && reading && bit_index[5:4] == 2'b11)  shift_in <= {shift_in[14:0], mdio_sync};
     end
   end
 

@@ -71,6 +71,15 @@ module eth_rx #(
     byte_sfd      <= fifo_sfd;
   end
 
+  // The byte count runs 5 behind the byte index, so at the last byte it is
+  // already the packet length (frame bytes less 18 plus the 12-byte header).
+  // It stops where the byte index would reach 16,383.
+  localparam logic [13:0] COUNT_START = 14'h3FFB;
+
+  function automatic logic [13:0] at_byte(input int index);
+    return 14'(index - 5);
+  endfunction
+
   state_t      state;
   logic [13:0] count;
   logic [31:0] crc;
@@ -109,7 +118,7 @@ module eth_rx #(
       room_for_word <= 1'b0;
       ready_seen    <= 1'b0;
     end else begin
-      room_for_word <= wr_free_words > 15'd2;
+      room_for_word <= wr_free_words[14:2] != 13'd0 || wr_free_words[1:0] == 2'b11;
       ready_seen    <= wr_ready;
     end
   end
@@ -119,7 +128,7 @@ module eth_rx #(
   logic        decide;
   logic        finish_error;
   logic        finish_short;
-  logic [13:0] frame_length;
+  logic [13:0] packet_length;
   logic        fcs_bad;
   logic        frame_byte;
   logic        final_word;
@@ -147,7 +156,7 @@ module eth_rx #(
       finish        <= 1'b0;
       finish_error  <= 1'b0;
       finish_short  <= 1'b0;
-      frame_length  <= '0;
+      packet_length <= '0;
       fcs_bad       <= 1'b0;
     end else begin
       wr_valid  <= 1'b0;
@@ -174,7 +183,7 @@ module eth_rx #(
               state <= HUNT;
             end else if (byte_sfd) begin
               state         <= FRAME;
-              count         <= '0;
+              count         <= COUNT_START;
               past_type      <= 1'b0;
               past_fcs_delay <= 1'b0;
               long_enough    <= 1'b0;
@@ -192,11 +201,11 @@ module eth_rx #(
           end
 
           FRAME: begin
-            if (count != 14'h3FFF) count <= count + 1'b1;
-            if (count == 14'd13) past_type      <= 1'b1;
-            if (count == 14'd17) past_fcs_delay <= 1'b1;
-            if (count == 14'(MIN_FRAME - 2)) long_enough <= 1'b1;
-            if (count == 14'(MAX_FRAME - 1)) at_limit    <= 1'b1;
+            if (count != at_byte(16383)) count <= count + 1'b1;
+            if (count == at_byte(13)) past_type      <= 1'b1;
+            if (count == at_byte(17)) past_fcs_delay <= 1'b1;
+            if (count == at_byte(MIN_FRAME - 2)) long_enough <= 1'b1;
+            if (count == at_byte(MAX_FRAME - 1)) at_limit    <= 1'b1;
             if (byte_error) truncated <= 1'b1;
             if (!ready_seen) begin
               no_room <= 1'b1;
@@ -208,8 +217,8 @@ module eth_rx #(
             end
 
             // MAC header
-            if (count == 14'd11) cam_start <= 1'b1;
-            if (count == 14'd13) type_bad  <= {type_high, byte_data} != type_expected;
+            if (count == at_byte(11)) cam_start <= 1'b1;
+            if (count == at_byte(13)) type_bad  <= {type_high, byte_data} != type_expected;
 
             // payload, four bytes behind
             if (payload_valid) begin
@@ -230,7 +239,7 @@ module eth_rx #(
               finish           <= 1'b1;
               finish_error     <= truncated || byte_error;
               finish_short     <= !long_enough;
-              frame_length     <= count + 1'b1;
+              packet_length    <= count;
             end
           end
 
@@ -269,7 +278,7 @@ module eth_rx #(
       crc <= crc32_byte(crc, byte_data);
       // the last five bytes, which are source bytes 0 to 4 when byte 11 arrives
       source <= {source[31:0], byte_data};
-      if (count == 14'd12) type_high <= byte_data;
+      if (count == at_byte(12)) type_high <= byte_data;
       if (past_type) delay <= {delay[23:0], byte_data};
       if (payload_valid) begin
         if (pending) wr_word <= {4'b0000, word};
@@ -313,7 +322,7 @@ module eth_rx #(
 
   // the header is taken only with a commit
   always_ff @(posedge clk) begin
-    if (decide) wr_header <= {cam_rid, 4'(PORT), 3'b000, frame_length - 14'd6};
+    if (decide) wr_header <= {cam_rid, 4'(PORT), 3'b000, packet_length};
   end
 
   always_comb begin

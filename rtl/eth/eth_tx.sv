@@ -77,7 +77,7 @@ module eth_tx (
         H_WORD1: if (header_pop) begin
           if (head_abort || head_eop) begin
             header_state <= H_IDLE;
-          end else if (packet_length > 14'(rtr_pkg::MAX_PKT_ETH)) begin
+          end else if (!at_most(16'(packet_length), 16'(rtr_pkg::MAX_PKT_ETH))) begin
             header_state <= H_DROP;
             discard      <= 1'b1;
           end else begin
@@ -127,6 +127,11 @@ module eth_tx (
   logic         word_last;
   logic [5:0]   payload_count;
   logic         frame_pop;
+  logic [4:0]   step_next;
+  logic [5:0]   payload_next;
+
+  assign step_next    = 5'(count_up(16'(step)));
+  assign payload_next = 6'(count_up(16'(payload_count)));
 
   // stage A, the byte to send
   logic       a_en, a_er, a_crc, a_first, a_fcs;
@@ -190,7 +195,7 @@ module eth_tx (
         F_PREAMBLE: begin
           a_en   <= 1'b1;
           a_data <= (step == 5'd7) ? SFD : PREAMBLE;
-          step   <= step + 1'b1;
+          step   <= step_next;
           if (step == 5'd7) begin
             a_first     <= 1'b1;
             step        <= '0;
@@ -202,7 +207,7 @@ module eth_tx (
         F_ADDRESS: begin
           a_en  <= 1'b1;
           a_crc <= 1'b1;
-          step  <= step + 1'b1;
+          step  <= step_next;
           if (step < 5'd12) begin
             a_data    <= addresses[95:88];
           end else if (step == 5'd12) begin
@@ -235,14 +240,14 @@ module eth_tx (
             a_en   <= 1'b1;
             a_crc  <= 1'b1;
             a_data <= word[31:24];
-            if (payload_count != 6'd63) payload_count <= payload_count + 1'b1;
+            if (payload_count != 6'd63) payload_count <= payload_next;
             word_left <= word_left - 1'b1;
             word_one  <= word_left == 3'd2;
             if (word_left == 3'd1) begin
               if (word_last) begin
                 frame_owns  <= 1'b0;
                 step        <= '0;
-                if (payload_count >= 6'(MIN_PAYLOAD - 1)) frame_state <= F_FCS;
+                if (!at_most(16'(payload_count), 16'(MIN_PAYLOAD - 2))) frame_state <= F_FCS;
                 else                                       frame_state <= F_PAD;
               end else if (frame_pop && !head_abort) begin
                 word_left <= bytes_of(rd_word[35:33]);
@@ -259,7 +264,7 @@ module eth_tx (
         F_PAD: begin
           a_en   <= 1'b1;
           a_crc  <= 1'b1;
-          payload_count <= payload_count + 1'b1;
+          payload_count <= payload_next;
           if (payload_count == 6'(MIN_PAYLOAD - 1)) frame_state <= F_FCS;
         end
 
@@ -267,7 +272,7 @@ module eth_tx (
           a_en        <= 1'b1;
           a_fcs       <= 1'b1;
           a_fcs_index <= step[1:0];
-          step        <= step + 1'b1;
+          step        <= step_next;
           if (step == 5'd3) begin
             step        <= '0;
             sent        <= 1'b1;
@@ -276,7 +281,7 @@ module eth_tx (
         end
 
         default: begin
-          step <= step + 1'b1;
+          step <= step_next;
           if (step == 5'(GAP_BYTES - 2)) frame_state <= F_IDLE;
         end
       endcase
