@@ -45,7 +45,6 @@ module eth_tx (
 
   header_state_t header_state;
   logic [13:0]   packet_length;
-  logic [47:0]   dest_mac;
   logic          frame_owns;
   logic          header_pop;
   logic          frame_start;
@@ -112,7 +111,6 @@ module eth_tx (
       lookup_rid    <= rd_word[31:21];
       packet_length <= rd_word[13:0];
     end
-    if (header_state == H_WAIT && lookup_done) dest_mac <= lookup_mac;
   end
 
   // frame stage, one byte per cycle
@@ -120,8 +118,10 @@ module eth_tx (
 
   frame_state_t frame_state;
   logic [4:0]   step;
-  logic [95:0]  addresses;
+  logic [47:0]  station_copy;
   logic [15:0]  frame_type;
+  logic [11:0]  address_ring;
+  logic [7:0]   address_byte;
   logic [31:0]  word;
   logic [2:0]   word_left;
   logic         word_last;
@@ -209,7 +209,7 @@ module eth_tx (
           a_crc <= 1'b1;
           step  <= step_next;
           if (step < 5'd12) begin
-            a_data    <= addresses[95:88];
+            a_data    <= address_byte;
           end else if (step == 5'd12) begin
             a_data <= frame_type[15:8];
           end else begin
@@ -292,12 +292,11 @@ module eth_tx (
   always_ff @(posedge clk) begin
     case (frame_state)
       F_IDLE: if (frame_start) begin
-        addresses  <= {dest_mac, station_mac};
-        frame_type <= ethertype;
+        station_copy <= station_mac;
+        frame_type   <= ethertype;
       end
       F_ADDRESS: begin
-        if (step < 5'd12) addresses <= {addresses[87:0], 8'h00};
-        else if (step != 5'd12 && frame_pop && !head_abort) word <= rd_word[31:0];
+        if (step == 5'd13 && frame_pop && !head_abort) word <= rd_word[31:0];
       end
       F_PAYLOAD: if (word_left != 3'd0) begin
         word <= {word[23:0], 8'h00};
@@ -305,6 +304,23 @@ module eth_tx (
       end
       default: ;
     endcase
+  end
+
+  // Address bytes, picked by a one-hot ring that turns once per byte. The
+  // looked-up destination is held by the lookup until the next lookup ends,
+  // and the next one starts only after the frame has taken its last word.
+  // The station address is copied at the frame start.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) address_ring <= '0;
+    else     address_ring <= {address_ring[10:0], frame_state == F_PREAMBLE && step == 5'd7};
+  end
+
+  always_comb begin
+    address_byte = '0;
+    for (int k = 0; k < 6; k++) begin
+      address_byte = address_byte | ({8{address_ring[k]}}     & lookup_mac[47 - 8 * k -: 8]);
+      address_byte = address_byte | ({8{address_ring[k + 6]}} & station_copy[47 - 8 * k -: 8]);
+    end
   end
 
   // stage B: CRC and the FCS bytes
