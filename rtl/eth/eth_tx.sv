@@ -45,7 +45,6 @@ module eth_tx (
 
   header_state_t header_state;
   logic [13:0]   packet_length;
-  logic [47:0]   dest_mac;
   logic          frame_owns;
   logic          header_pop;
   logic          frame_start;
@@ -77,7 +76,7 @@ module eth_tx (
         H_WORD1: if (header_pop) begin
           if (head_abort || head_eop) begin
             header_state <= H_IDLE;
-          end else if (packet_length > 14'(rtr_pkg::MAX_PKT_ETH)) begin
+          end else if (!at_most(16'(packet_length), 16'(rtr_pkg::MAX_PKT_ETH))) begin
             header_state <= H_DROP;
             discard      <= 1'b1;
           end else begin
@@ -112,7 +111,6 @@ module eth_tx (
       lookup_rid    <= rd_word[31:21];
       packet_length <= rd_word[13:0];
     end
-    if (header_state == H_WAIT && lookup_done) dest_mac <= lookup_mac;
   end
 
   // frame stage, one byte per cycle
@@ -120,13 +118,20 @@ module eth_tx (
 
   frame_state_t frame_state;
   logic [4:0]   step;
-  logic [95:0]  addresses;
+  logic [47:0]  station_copy;
   logic [15:0]  frame_type;
+  logic [11:0]  address_ring;
+  logic [7:0]   address_byte;
   logic [31:0]  word;
   logic [2:0]   word_left;
   logic         word_last;
   logic [5:0]   payload_count;
   logic         frame_pop;
+  logic [4:0]   step_next;
+  logic [5:0]   payload_next;
+
+  assign step_next    = 5'(count_up(16'(step)));
+  assign payload_next = 6'(count_up(16'(payload_count)));
 
   // stage A, the byte to send
   logic       a_en, a_er, a_crc, a_first, a_fcs;
@@ -190,7 +195,7 @@ module eth_tx (
         F_PREAMBLE: begin
           a_en   <= 1'b1;
           a_data <= (step == 5'd7) ? SFD : PREAMBLE;
-          step   <= step + 1'b1;
+          step   <= step_next;
           if (step == 5'd7) begin
             a_first     <= 1'b1;
             step        <= '0;
@@ -202,9 +207,9 @@ module eth_tx (
         F_ADDRESS: begin
           a_en  <= 1'b1;
           a_crc <= 1'b1;
-          step  <= step + 1'b1;
+          step  <= step_next;
           if (step < 5'd12) begin
-            a_data    <= addresses[95:88];
+            a_data    <= address_byte;
           end else if (step == 5'd12) begin
             a_data <= frame_type[15:8];
           end else begin
@@ -235,14 +240,14 @@ module eth_tx (
             a_en   <= 1'b1;
             a_crc  <= 1'b1;
             a_data <= word[31:24];
-            if (payload_count != 6'd63) payload_count <= payload_count + 1'b1;
+            if (payload_count != 6'd63) payload_count <= payload_next;
             word_left <= word_left - 1'b1;
             word_one  <= word_left == 3'd2;
             if (word_left == 3'd1) begin
               if (word_last) begin
                 frame_owns  <= 1'b0;
                 step        <= '0;
-                if (payload_count >= 6'(MIN_PAYLOAD - 1)) frame_state <= F_FCS;
+                if (!at_most(16'(payload_count), 16'(MIN_PAYLOAD - 2))) frame_state <= F_FCS;
                 else                                       frame_state <= F_PAD;
               end else if (frame_pop && !head_abort) begin
                 word_left <= bytes_of(rd_word[35:33]);
@@ -259,7 +264,7 @@ module eth_tx (
         F_PAD: begin
           a_en   <= 1'b1;
           a_crc  <= 1'b1;
-          payload_count <= payload_count + 1'b1;
+          payload_count <= payload_next;
           if (payload_count == 6'(MIN_PAYLOAD - 1)) frame_state <= F_FCS;
         end
 
@@ -267,7 +272,7 @@ module eth_tx (
           a_en        <= 1'b1;
           a_fcs       <= 1'b1;
           a_fcs_index <= step[1:0];
-          step        <= step + 1'b1;
+          step        <= step_next;
           if (step == 5'd3) begin
             step        <= '0;
             sent        <= 1'b1;
@@ -276,7 +281,7 @@ module eth_tx (
         end
 
         default: begin
-          step <= step + 1'b1;
+          step <= step_next;
           if (step == 5'(GAP_BYTES - 2)) frame_state <= F_IDLE;
         end
       endcase
@@ -287,12 +292,11 @@ module eth_tx (
   always_ff @(posedge clk) begin
     case (frame_state)
       F_IDLE: if (frame_start) begin
-        addresses  <= {dest_mac, station_mac};
-        frame_type <= ethertype;
+        station_copy <= station_mac;
+        frame_type   <= ethertype;
       end
       F_ADDRESS: begin
-        if (step < 5'd12) addresses <= {addresses[87:0], 8'h00};
-        else if (step != 5'd12 && frame_pop && !head_abort) word <= rd_word[31:0];
+        if (step == 5'd13 && frame_pop && !head_abort) word <= rd_word[31:0];
       end
       F_PAYLOAD: if (word_left != 3'd0) begin
         word <= {word[23:0], 8'h00};
@@ -300,6 +304,23 @@ module eth_tx (
       end
       default: ;
     endcase
+  end
+
+  // Address bytes, picked by a one-hot ring that turns once per byte. The
+  // looked-up destination is held by the lookup until the next lookup ends,
+  // and the next one starts only after the frame has taken its last word.
+  // The station address is copied at the frame start.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) address_ring <= '0;
+    else     address_ring <= {address_ring[10:0], frame_state == F_PREAMBLE && step == 5'd7};
+  end
+
+  always_comb begin
+    address_byte = '0;
+    for (int k = 0; k < 6; k++) begin
+      address_byte = address_byte | ({8{address_ring[k]}}     & lookup_mac[47 - 8 * k -: 8]);
+      address_byte = address_byte | ({8{address_ring[k + 6]}} & station_copy[47 - 8 * k -: 8]);
+    end
   end
 
   // stage B: CRC and the FCS bytes
