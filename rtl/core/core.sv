@@ -66,14 +66,12 @@ module core
   logic [NP-1:0][EB_FREE_BITS-1:0] dest_free;
 
   always_ff @(posedge clk_core or posedge rst_sched) begin
-    if (rst_sched) begin
-      dest_up   <= '0;
-      dest_free <= '0;
-    end else begin
-      dest_up   <= port_up & eb_ready;
-      dest_free <= eb_free_words;
-    end
+    if (rst_sched) dest_up <= '0;
+    else           dest_up <= port_up & eb_ready;
   end
+
+  // the scheduler reads the free space only of a reserved destination
+  always_ff @(posedge clk_core) dest_free <= eb_free_words;
 
   // Header lookup, one request per cycle in turn. The requests and routing
   // IDs are registered here before the round robin, and the engines see the
@@ -272,19 +270,15 @@ module core
   logic [3:0]          xb_source_q;
   logic [TAG_BITS-1:0] xb_tag_q;
 
-  // The source and tag keep their reset although they are read only with
-  // xb_load_q, because without one Yosys makes the tag's zero a synchronous
-  // reset, a control set of its own.
   always_ff @(posedge clk_core or posedge rst_xbar) begin
-    if (rst_xbar) begin
-      xb_load_q   <= '0;
-      xb_source_q <= '0;
-      xb_tag_q    <= '0;
-    end else begin
-      xb_load_q   <= xb_load;
-      xb_source_q <= xb_source;
-      xb_tag_q    <= xb_tag;
-    end
+    if (rst_xbar) xb_load_q <= '0;
+    else          xb_load_q <= xb_load;
+  end
+
+  // read only with xb_load_q
+  always_ff @(posedge clk_core) begin
+    xb_source_q <= xb_source;
+    xb_tag_q    <= xb_tag;
   end
 
   // crossbar

@@ -37,19 +37,14 @@ module crossbar
 
   typedef logic [NP-1:0] vec_t;
 
-  // Source stage. It keeps its reset although nothing reads it before the
-  // first set-up, because without one Yosys turns the idle tag and the
-  // engines' abort word into synchronous sets and resets, which adds a
-  // control set per source.
+  // Source stage, without reset because no destination is active before its
+  // first set-up. Yosys turns the idle tag and the engines' abort word into
+  // synchronous sets and resets here, a control set per source.
   logic [NP-1:0][XW-1:0] src_q;
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      for (int s = 0; s < NP; s++) src_q[s] <= {IDLE, {WORD_BITS{1'b0}}};
-    end else begin
-      for (int s = 0; s < NP; s++)
-        src_q[s] <= {src_valid[s] ? src_tag[s] : IDLE, src_word[s]};
-    end
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < NP; s++)
+      src_q[s] <= {src_valid[s] ? src_tag[s] : IDLE, src_word[s]};
   end
 
   // destination set-up
@@ -78,16 +73,14 @@ module crossbar
 
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
-        select[d]       <= '0;
-        select_index[d] <= '0;
-        active[d]       <= 1'b0;
-        dst_taken[d]    <= 1'b0;
-        dst_end[d]      <= 1'b0;
+        select[d]    <= '0;
+        active[d]    <= 1'b0;
+        dst_taken[d] <= 1'b0;
+        dst_end[d]   <= 1'b0;
       end else begin
         if (load[d]) begin
-          select[d]       <= one_hot(load_source);
-          select_index[d] <= load_source;
-          active[d]       <= 1'b1;
+          select[d] <= one_hot(load_source);
+          active[d] <= 1'b1;
         end else if (take[d] && mux_q[d][BIT_EOP]) begin
           active[d] <= 1'b0;
         end
@@ -97,9 +90,13 @@ module crossbar
       end
     end
 
-    // no reset, since take needs active, which the reset clears
+    // No reset, since take needs active, which the reset clears. The index
+    // is compared only while mux_any shows a select that was loaded.
     always_ff @(posedge clk) begin
-      if (load[d]) want_tag[d] <= load_tag;
+      if (load[d]) begin
+        want_tag[d]     <= load_tag;
+        select_index[d] <= load_source;
+      end
       mux_q[d]    <= picked;
       mux_from[d] <= select_index[d];
       mux_any[d]  <= |select[d];

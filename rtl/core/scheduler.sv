@@ -220,16 +220,15 @@ module scheduler
     end
   end
 
+  // the values need no reset, since a node is read only with its flag
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      free_tree <= '{default: '{default: '0}};
-      long_tree <= '{default: '{default: '0}};
-      in_tree   <= '{default: '0};
-    end else begin
-      free_tree <= free_next;
-      long_tree <= long_next;
-      in_tree   <= in_next;
-    end
+    if (rst) in_tree <= '{default: '0};
+    else     in_tree <= in_next;
+  end
+
+  always_ff @(posedge clk) begin
+    free_tree <= free_next;
+    long_tree <= long_next;
   end
 
   assign res_free    = in_tree[4][0] ? free_tree[4][0] : '1;
@@ -294,42 +293,37 @@ module scheduler
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      b_base   <= '0;
-      p_base   <= '0;
-      c_base   <= '0;
-      d_base   <= '0;
-      d_winpre <= '0;
-      for (int s = 0; s < NP; s++) begin
-        b_mask[s]  <= '0;
-        p_mask[s]  <= '0;
-        p_want[s]  <= '0;
-        p_after[s] <= '0;
-        c_mask[s]  <= '0;
-        d_mask[s]  <= '0;
-        c_loses[s] <= '0;
-      end
+      b_base <= '0;
+      p_base <= '0;
+      c_base <= '0;
+      d_base <= '0;
     end else begin
       b_base <= a_base;
       for (int s = 0; s < NP; s++) begin
-        b_mask[s]   <= a_mask[s];
-        p_base[s]   <= b_base[s] && !gq[s] && !(|(b_mask[s] & busy));
-        p_mask[s]   <= b_mask[s];
-        c_base[s]   <= p_base[s] && !gq[s] && !(|(p_mask[s] & busy));
-        c_loses[s]  <= loses[s];
-        c_mask[s]   <= p_mask[s];
-        d_base[s]   <= c_base[s] && !gq[s] && !(|(c_mask[s] & busy));
-        d_winpre[s] <= c_base[s] && !(|c_loses[s]);
-        d_mask[s]   <= c_mask[s];
+        p_base[s] <= b_base[s] && !gq[s] && !(|(b_mask[s] & busy));
+        c_base[s] <= p_base[s] && !gq[s] && !(|(p_mask[s] & busy));
+        d_base[s] <= c_base[s] && !gq[s] && !(|(c_mask[s] & busy));
       end
-      for (int d = 0; d < NP; d++)
-        for (int s = 0; s < NP; s++) begin
-          p_want[d][s]  <= b_base[s] && b_mask[s][d];
-          p_after[d][s] <= b_base[s] && b_mask[s][d] && dest_after[d][s];
-        end
     end
   end
 
+  // Masks, picks and request data need no reset. Each is read only with the
+  // base bit of its own stage, and the per-destination picks of the first
+  // cycle after a reset reach only a stage whose base bit is still clear.
   always_ff @(posedge clk) begin
+    for (int s = 0; s < NP; s++) begin
+      b_mask[s]    <= a_mask[s];
+      p_mask[s]    <= b_mask[s];
+      c_mask[s]    <= p_mask[s];
+      d_mask[s]    <= c_mask[s];
+      c_loses[s]   <= loses[s];
+      d_winpre[s]  <= c_base[s] && !(|c_loses[s]);
+    end
+    for (int d = 0; d < NP; d++)
+      for (int s = 0; s < NP; s++) begin
+        p_want[d][s]  <= b_base[s] && b_mask[s][d];
+        p_after[d][s] <= b_base[s] && b_mask[s][d] && dest_after[d][s];
+      end
     for (int s = 0; s < NP; s++) begin
       b_words[s]   <= req_words[s];
       b_entry[s]   <= req_entry[s];
@@ -380,21 +374,18 @@ module scheduler
     for (int d = 0; d < NP; d++) owned_any[d] = |owner[d];
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      owned_two <= '0;
-    end else begin
-      for (int d = 0; d < NP; d++) begin
-        logic one;
-        logic two;
-        one = 1'b0;
-        two = 1'b0;
-        for (int s = 0; s < NP; s++) begin
-          two = two || (one && d_base[s] && d_mask[s][d]);
-          one = one || (d_base[s] && d_mask[s][d]);
-        end
-        owned_two[d] <= fallback && two;
+  // read only where a destination has an owner, which the reset clears
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < NP; d++) begin
+      logic one;
+      logic two;
+      one = 1'b0;
+      two = 1'b0;
+      for (int s = 0; s < NP; s++) begin
+        two = two || (one && d_base[s] && d_mask[s][d]);
+        one = one || (d_base[s] && d_mask[s][d]);
       end
+      owned_two[d] <= fallback && two;
     end
   end
 

@@ -255,6 +255,8 @@ module source_engine
   } slot_t;
 
   logic                 slot_active [NQ];
+  // keeps its reset, because a slot just started is first picked by the
+  // room seen for the mask of its previous transfer
   mask_t                slot_mask   [NQ];
   blk_t                 slot_blk    [NQ];
   slot_t                slot_ram    [16];
@@ -295,6 +297,11 @@ module source_engine
   mask_t          w_at_resume;
   logic           w_looked;
   logic           looking;
+  logic           walk_forward;
+  logic           walk_rescan;
+
+  assign walk_rescan  = live && (round_active || (|blocked && rescan_wanted));
+  assign walk_forward = live && w_fw != commit_q && (!(round_active || (|blocked && rescan_wanted)) || last_rescan);
 
   // read return pipeline
   typedef struct packed {
@@ -308,8 +315,9 @@ module source_engine
     entry_t       entry;
   } ret_t;
 
-  ret_t ret [RL];
-  ret_t ret_new;
+  ret_t          ret [RL];
+  ret_t          ret_new;
+  logic [RL-1:0] ret_valid;
 
   // grant and entry events
   logic   grant_cycle;
@@ -414,13 +422,16 @@ module source_engine
     end
   end
 
+  // only the valid bits take the reset, since every use of a return is
+  // qualified by its valid bit
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      for (int i = 0; i < RL; i++) ret[i] <= '0;
-    end else begin
-      ret[0] <= ret_new;
-      for (int i = 1; i < RL; i++) ret[i] <= ret[i-1];
-    end
+    if (rst) ret_valid <= '0;
+    else     ret_valid <= {ret_valid[RL-2:0], ret_new.valid};
+  end
+
+  always_ff @(posedge clk) begin
+    ret[0] <= ret_new;
+    for (int i = 1; i < RL; i++) ret[i] <= ret[i-1];
   end
 
   //--------------------------------------------------------------------------
@@ -438,8 +449,12 @@ module source_engine
   logic [31:0] fill_use;
   logic [3:0]  fill_flags;
 
-  assign out          = ret[RL-1];
-  assign early        = ret[RL-2];
+  always_comb begin
+    out         = ret[RL-1];
+    out.valid   = ret_valid[RL-1];
+    early       = ret[RL-2];
+    early.valid = ret_valid[RL-2];
+  end
   // taken apart in two steps, because Icarus cannot select a member of an
   // array element
   /* verilator lint_off UNUSEDSIGNAL */
@@ -451,37 +466,31 @@ module source_engine
   assign seconds_back = seconds_q[5:0] - stamp[31:26];
   assign now_seconds  = seconds_q - 32'(seconds_back);
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      stamp      <= '0;
-      fill_value <= '0;
-      fill_use   <= '0;
-      fill_flags <= '0;
+  // the crossbar reads the word only with xb_valid
+  always_ff @(posedge clk) begin
+    stamp      <= time_ram[stamp_entry];
+    fill_value <= '0;
+    fill_use   <= '0;
+    fill_flags <= {early.last ? early.count : 2'd0, early.last, early.kind == 2'd0};
+    if (early.cut) begin
+      fill_use   <= '1;
+      fill_flags <= 4'b0011;
     end else begin
-      stamp      <= time_ram[stamp_entry];
-      fill_value <= '0;
-      fill_use   <= '0;
-      fill_flags <= {early.last ? early.count : 2'd0, early.last, early.kind == 2'd0};
-      if (early.cut) begin
-        fill_use   <= '1;
-        fill_flags <= 4'b0011;
-      end else begin
-        case (early.kind)
-          2'd0: begin
-            fill_value[20:17] <= 4'(PORT);
-            fill_use[20:17]   <= '1;
-          end
-          2'd1: begin
-            fill_value <= now_seconds;
-            fill_use   <= '1;
-          end
-          2'd2: begin
-            fill_value <= {6'd0, stamp[25:0]};
-            fill_use   <= '1;
-          end
-          default: ;
-        endcase
-      end
+      case (early.kind)
+        2'd0: begin
+          fill_value[20:17] <= 4'(PORT);
+          fill_use[20:17]   <= '1;
+        end
+        2'd1: begin
+          fill_value <= now_seconds;
+          fill_use   <= '1;
+        end
+        2'd2: begin
+          fill_value <= {6'd0, stamp[25:0]};
+          fill_use   <= '1;
+        end
+        default: ;
+      endcase
     end
   end
 
@@ -516,6 +525,8 @@ module source_engine
   entry_t     age_start_entry;
   mask_t      age_start_mask;
   logic [$clog2(AGE_LIMIT+1)-1:0] age;
+  logic       aging_end;
+  logic       aging_begin;
 
   assign cand = q_nonempty & ~not_ready & ~not_free;
 
@@ -547,7 +558,9 @@ module source_engine
 
   // an aged multicast goes first whenever its destinations are free, and the
   // source offers its other candidates meanwhile
-  assign aged_free  = ~|(aging_mask & up_q & busy_q);
+  assign aged_free   = ~|(aging_mask & up_q & busy_q);
+  assign aging_end   = grant_cycle && aging && grant_entry == aging_entry;
+  assign aging_begin = age_start && !(grant_cycle && grant_entry == age_start_entry);
   assign aged_valid = aged;
   assign aged_mask  = aging_mask;
 
@@ -662,79 +675,30 @@ module source_engine
     if (rst) begin
       flushing       <= 1'b0;
       flush_wait     <= '0;
-      up_q           <= '0;
-      busy_q         <= '0;
-      room_q         <= '0;
-      busy_seen      <= '0;
-      up_seen        <= '0;
       commit_q       <= '0;
-      seconds_q      <= '0;
-      ticks_q        <= '0;
       for (int d = 0; d < NQ; d++) begin
         q_count[d]     <= '0;
-        q_entry[d][0]  <= '0;
-        q_entry[d][1]  <= '0;
-        q_blk[d][0]    <= '0;
-        q_blk[d][1]    <= '0;
         slot_active[d] <= 1'b0;
         slot_mask[d]   <= '0;
-        slot_blk[d]    <= '0;
-        resume[d]      <= '0;
       end
       entry_used      <= '0;
-      free_entry_q    <= '0;
       table_full_q    <= 1'b0;
       freed_q         <= 1'b0;
-      freed_entry_q   <= '0;
       dropped_q       <= 1'b0;
-      dropped_entry_q <= '0;
-      room_seen      <= '0;
       cand_valid     <= 1'b0;
       cand_idx       <= '0;
-      cand_onehot    <= '0;
       g_first        <= 1'b0;
-      g_tag_q        <= '0;
-      g_slot_q       <= '0;
       wb_valid       <= 1'b0;
-      wb_idx         <= '0;
-      wb_slot        <= '0;
       blocked        <= '0;
       reached        <= '0;
       stalled        <= '0;
       round_active   <= 1'b0;
-      round_x        <= '0;
-      base           <= '0;
-      base_next      <= '0;
       base_next_set  <= 1'b0;
       rescan_wanted  <= 1'b0;
       last_rescan    <= 1'b0;
       w_state        <= W_IDLE;
-      w_rescan       <= 1'b0;
-      w_x            <= '0;
       w_fw           <= '0;
-      w_rid          <= '0;
-      w_len          <= '0;
-      w_words        <= '0;
-      w_bad          <= 1'b0;
-      w_next         <= '0;
-      w_fits         <= '0;
-      w_too_long     <= '0;
-      w_route        <= '0;
-      w_oversize     <= '0;
-      w_at_resume    <= '0;
-      w_looked       <= 1'b0;
       looking        <= 1'b0;
-      c_can          <= 1'b0;
-      c_changed      <= 1'b0;
-      c_nonzero      <= 1'b0;
-      c_blocked      <= 1'b0;
-      c_pending      <= 1'b0;
-      c_multi        <= 1'b0;
-      c_mask_blocked <= '0;
-      c_open         <= 1'b0;
-      c_open_after   <= 1'b0;
-      c_keep_all     <= 1'b0;
-      c_keep_rest    <= 1'b0;
       release_q      <= '0;
       hold_seen      <= 1'b1;
       release_fresh  <= 1'b0;
@@ -743,39 +707,18 @@ module source_engine
       sel_valid      <= 1'b0;
       sel_q          <= '0;
       offer_valid    <= 1'b0;
-      offer_q        <= '0;
-      offer_entry    <= '0;
-      offer          <= '0;
-      offer_same     <= '0;
       probe_count    <= '0;
       probe_ptr      <= '0;
       aging          <= 1'b0;
       aged           <= 1'b0;
-      aging_q        <= '0;
-      aging_entry    <= '0;
-      aging_mask     <= '0;
       age            <= '0;
       age_start      <= 1'b0;
-      age_start_q    <= '0;
-      age_start_entry <= '0;
-      age_start_mask <= '0;
       req_valid      <= 1'b0;
-      req_mask       <= '0;
-      req_words      <= '0;
-      req_entry      <= '0;
       cnt_event      <= '0;
     end else begin
       cnt_event <= '0;
 
-      // far inputs
-      up_q      <= dest_up;
-      busy_q    <= dest_busy;
-      room_q    <= dest_room;
-      busy_seen <= dest_busy;
-      up_seen   <= up_q;
-      commit_q  <= commit_ptr;
-      seconds_q <= time_seconds;
-      ticks_q   <= time_ticks;
+      commit_q <= commit_ptr;
 
       // grant: pop the packet from all its queues and start its slot
       if (grant_cycle) begin
@@ -791,47 +734,27 @@ module source_engine
       // a packet has at least its three header words, so a new slot is never
       // on its last word
       g_first  <= grant_load;
-      g_tag_q  <= grant_tag;
-      g_slot_q <= '{ptr: desc_g.start, rem: desc_g.words, last: 1'b0, kind: 2'd0,
-                    entry: grant_entry, count: desc_g.count, mask: grant_mask};
       wb_valid <= issue;
-      wb_idx   <= cand_idx;
-      wb_slot  <= slot_next;
 
       // slots: started by a grant, moved by a word, ended by the last word
       // or an abort
-      for (int d = 0; d < NQ; d++) room_seen[d] <= &(room_q | ~slot_mask[d]);
       cand_valid <= grant_load || |pick_req;
-      if (grant_load) begin
-        cand_idx    <= grant_tag;
-        cand_onehot <= first_bit(grant_mask);
-      end else if (|pick_req) begin
-        cand_idx    <= rr_index(pick_req, cand_idx);
-        cand_onehot <= rr_onehot(pick_req, cand_idx);
-      end
+      if (grant_load)     cand_idx <= grant_tag;
+      else if (|pick_req) cand_idx <= rr_index(pick_req, cand_idx);
       if (abort_now) cnt_event[EV_ABORT] <= 1'b1;
       for (int d = 0; d < NQ; d++) begin
         if (grant_start[d]) begin
           slot_active[d] <= 1'b1;
           slot_mask[d]   <= grant_mask;
-          slot_blk[d]    <= block_of(desc_g.start);
         end else if (slot_end[d]) begin
           slot_active[d] <= 1'b0;
         end
       end
 
-      // The block of a slot's read position follows from the write-back a
-      // cycle late, which only holds the release pointer longer.
-      for (int d = 0; d < NQ; d++)
-        if (wb_valid && wb_idx == 4'(d) && !grant_start[d]) slot_blk[d] <= block_of(wb_slot.ptr);
-
       // entries; a packet dropped at its grant frees its entry a cycle later
-      free_entry_q    <= lowest_free(entry_used);
       table_full_q    <= &entry_used;
       freed_q         <= free_stamped || dropped_q;
-      freed_entry_q   <= free_stamped ? out.entry : dropped_entry_q;
       dropped_q       <= grant_cycle && grant_mask == '0;
-      dropped_entry_q <= grant_entry;
       for (int i = 0; i < NE; i++) begin
         if ((free_stamped && out.entry == entry_t'(i)) || (dropped_q && dropped_entry_q == entry_t'(i)))
           entry_used[i] <= 1'b0;
@@ -840,19 +763,8 @@ module source_engine
       end
       if ((free_stamped || dropped_q) && |blocked) rescan_wanted <= 1'b1;
 
-      // queues; a push and a pop on one queue in the same cycle are merged
+      // queue counts; a push and a pop on one queue in the same cycle are merged
       for (int d = 0; d < NQ; d++) begin
-        if (popping[d] && q_count[d] == 2'd2) begin
-          q_entry[d][0] <= q_entry[d][1];
-          q_blk[d][0]   <= q_blk[d][1];
-        end else if (pushing[d] && (q_count[d] == 2'd0 || popping[d])) begin
-          q_entry[d][0] <= insert_entry;
-          q_blk[d][0]   <= block_of(w_x);
-        end
-        if (pushing[d] && (q_count[d] == 2'd2 || (q_count[d] == 2'd1 && !popping[d]))) begin
-          q_entry[d][1] <= insert_entry;
-          q_blk[d][1]   <= block_of(w_x);
-        end
         q_count[d] <= q_count[d] + 2'(pushing[d]) - 2'(popping[d]);
         if (pushing[d] && (q_count[d] == 2'd0 || (q_count[d] == 2'd1 && popping[d]))) not_ready[d] <= 1'b0;
       end
@@ -866,16 +778,9 @@ module source_engine
 
       // request stage 2: its head entry, its header and the heads equal to it
       offer_valid <= sel_valid && q_nonempty[sel_q] && live && !grant_cycle;
-      offer_q     <= sel_q;
-      offer_entry <= sel_entry;
-      offer       <= desc_offer[sel_entry];
-      for (int d = 0; d < NQ; d++) offer_same[d] <= q_nonempty[d] && q_entry[d][0] == sel_entry;
 
       // request stage 3: the offer
       req_valid <= offer_valid && sel_ready && sel_free && live && !grant_cycle;
-      req_mask  <= sel_mask;
-      req_words <= offer.words;
-      req_entry <= offer_entry;
       if (offer_valid && !grant_cycle && !sel_ready) not_ready[offer_q] <= 1'b1;
 
       // heads found waiting on a busy destination are passed over until a
@@ -887,20 +792,12 @@ module source_engine
       // multicast found ready starts to age a cycle later unless it is
       // granted in that cycle
       age_start <= !aging && !age_start && offer_valid && !grant_cycle && sel_ready && sel_multi && live;
-      if (!age_start) begin
-        age_start_q     <= offer_q;
-        age_start_entry <= offer_entry;
-        age_start_mask  <= sel_mask;
-      end
-      if (grant_cycle && aging && grant_entry == aging_entry) begin
+      if (aging_end) begin
         aging <= 1'b0;
         aged  <= 1'b0;
-      end else if (age_start && !(grant_cycle && grant_entry == age_start_entry)) begin
-        aging       <= 1'b1;
-        aging_q     <= age_start_q;
-        aging_entry <= age_start_entry;
-        aging_mask  <= age_start_mask;
-        age         <= '0;
+      end else if (aging_begin) begin
+        aging <= 1'b1;
+        age   <= '0;
       end else if (aging && !aged) begin
         age <= age + 1'b1;
         if (age == $bits(age)'(AGE_LIMIT - 1)) begin
@@ -920,20 +817,13 @@ module source_engine
       // walker
       case (w_state)
         W_IDLE: begin
-          if (live && w_fw != commit_q && (!(round_active || (|blocked && rescan_wanted)) || last_rescan)) begin
+          if (walk_forward) begin
             w_state     <= W_READ;
-            w_rescan    <= 1'b0;
-            w_x         <= w_fw;
             last_rescan <= 1'b0;
-          end else if (live && (round_active || (|blocked && rescan_wanted))) begin
+          end else if (walk_rescan) begin
             w_state     <= W_READ;
-            w_rescan    <= 1'b1;
             last_rescan <= 1'b1;
-            if (round_active) begin
-              w_x <= round_x;
-            end else begin
-              w_x           <= base;
-              round_x       <= base;
+            if (!round_active) begin
               round_active  <= 1'b1;
               reached       <= '0;
               stalled       <= '0;
@@ -943,31 +833,19 @@ module source_engine
           end
         end
 
-        W_READ: begin
-          w_state <= W_WAIT;
-          for (int d = 0; d < NQ; d++) w_at_resume[d] <= blocked[d] && resume[d] == w_x;
-        end
+        W_READ: w_state <= W_WAIT;
 
         // The lookup is asked for as soon as the header word is in, since
         // the request and the take each pass a register at the lookup. A
         // rescan looks up only a packet that may be filed.
         W_WAIT: begin
           if (out.valid && out.header) begin
-            w_rid   <= rd_word[31:21];
-            w_len   <= rd_word[13:0];
             w_state <= W_HEADER;
             looking <= !w_rescan || |(blocked & (reached | w_at_resume) & ~stalled);
           end
         end
 
         W_HEADER: begin
-          w_words    <= (w_len < 14'd12) ? WORDS_BITS'(3) : WORDS_BITS'((15'(w_len) + 15'd3) >> 2);
-          w_bad      <= w_len < 14'd12 || 32'(w_len) > MAX_PKT_LINK;
-          w_fits     <= (w_len < 14'd12 || 32'(w_len) > MAX_PKT_LINK) ? '0 : size_ok(w_len);
-          w_too_long <= (w_len < 14'd12 || 32'(w_len) > MAX_PKT_LINK) ? '0 : ~size_ok(w_len);
-          w_looked   <= 1'b0;
-          w_route    <= '0;
-          w_oversize <= '0;
           if (w_rescan) reached <= reached | w_at_resume;
           if (looking) w_state <= W_LOOKUP;
           else         w_state <= W_CHECK;
@@ -981,28 +859,10 @@ module source_engine
         end
 
         W_LKWAIT: begin
-          if (lk_done) begin
-            w_route    <= lk_mask & w_fits;
-            w_oversize <= lk_mask & w_too_long;
-            w_looked   <= 1'b1;
-            w_state    <= W_CHECK;
-          end
+          if (lk_done) w_state <= W_CHECK;
         end
 
-        W_CHECK: begin
-          c_nonzero <= w_route != '0;
-          c_blocked <= |(w_route & blocked);
-          c_pending <= w_rescan && |(w_route & blocked & reached);
-          c_can     <= ~|(w_route & (q_full | stalled)) && !table_full;
-          c_changed <= |(popping & w_route) || (table_full && (free_stamped || dropped_q));
-          c_multi   <= |(w_route & (w_route - 1'b1));
-          c_mask_blocked <= w_route & blocked;
-          c_open         <= |(blocked & ~stalled);
-          c_open_after   <= |(blocked & ~stalled & ~w_route);
-          c_keep_all     <= |(blocked & w_at_resume);
-          c_keep_rest    <= |(blocked & w_at_resume & ~w_route);
-          w_state   <= W_DECIDE;
-        end
+        W_CHECK: w_state <= W_DECIDE;
 
         W_DECIDE: begin
           if (d_retry) begin
@@ -1018,28 +878,14 @@ module source_engine
                 cnt_event[EV_OVERFLOW] <= 1'b1;
                 blocked <= blocked | d_mask;
                 for (int d = 0; d < NQ; d++)
-                  if (d_mask[d] && !blocked[d]) begin
-                    resume[d]  <= w_x;
-                    reached[d] <= 1'b0;
-                  end
-                if (blocked == '0) base <= w_x;
+                  if (d_mask[d] && !blocked[d]) reached[d] <= 1'b0;
               end
             end else begin
               stalled <= d_stalled;
-              if (d_insert)
-                for (int d = 0; d < NQ; d++)
-                  if (d_mask[d]) resume[d] <= w_next;
-              if (d_keep_any && !base_next_set) begin
-                base_next     <= w_x;
-                base_next_set <= 1'b1;
-              end
+              if (d_keep_any) base_next_set <= 1'b1;
               if (d_end || d_stop) begin
                 round_active <= 1'b0;
                 if (d_end) blocked <= blocked & ~((reached | (d_insert ? d_mask : '0)) & ~d_stalled);
-                if (base_next_set)      base <= base_next;
-                else if (d_keep_any)    base <= w_x;
-              end else begin
-                round_x <= w_next;
               end
             end
           end
@@ -1047,9 +893,6 @@ module source_engine
 
         default: w_state <= W_IDLE;
       endcase
-
-      // next packet position, from the word count of the header state
-      if (w_state == W_LOOKUP || w_state == W_CHECK) w_next <= advance(w_x, 13'(w_words));
 
       // flush while the buffer is in reset: cut every running transfer with
       // an abort, then clear everything once late grants have had time to land
@@ -1084,6 +927,167 @@ module source_engine
         end
       end
     end
+  end
+
+  // Contents without reset: queue entries, slot blocks, the
+  // candidate and write-back of the word issue, the offer, the ageing
+  // packet, the walker's packet and its check terms, and the rescan
+  // positions. Each is read only under a flag that the reset clears (a queue
+  // count, slot_active, cand_valid, g_first, wb_valid, offer_valid, age_start,
+  // aging, blocked, round_active, base_next_set or the walker state) and is
+  // written when that flag is set. The far inputs are copied every cycle and
+  // only steer offers, which start several cycles after a reset.
+  always_ff @(posedge clk) begin
+    up_q      <= dest_up;
+    busy_q    <= dest_busy;
+    room_q    <= dest_room;
+    busy_seen <= dest_busy;
+    up_seen   <= up_q;
+    seconds_q <= time_seconds;
+    ticks_q   <= time_ticks;
+
+    // grant and word issue
+    g_tag_q  <= grant_tag;
+    g_slot_q <= '{ptr: desc_g.start, rem: desc_g.words, last: 1'b0, kind: 2'd0,
+                  entry: grant_entry, count: desc_g.count, mask: grant_mask};
+    wb_idx   <= cand_idx;
+    wb_slot  <= slot_next;
+    for (int d = 0; d < NQ; d++) room_seen[d] <= &(room_q | ~slot_mask[d]);
+    if (grant_load)     cand_onehot <= first_bit(grant_mask);
+    else if (|pick_req) cand_onehot <= rr_onehot(pick_req, cand_idx);
+
+    // The block of a slot's read position follows from the write-back a
+    // cycle late, which only holds the release pointer longer.
+    for (int d = 0; d < NQ; d++) begin
+      if (grant_start[d]) slot_blk[d] <= block_of(desc_g.start);
+      if (wb_valid && wb_idx == 4'(d) && !grant_start[d]) slot_blk[d] <= block_of(wb_slot.ptr);
+    end
+
+    // entries
+    free_entry_q    <= lowest_free(entry_used);
+    freed_entry_q   <= free_stamped ? out.entry : dropped_entry_q;
+    dropped_entry_q <= grant_entry;
+
+    // queue contents
+    for (int d = 0; d < NQ; d++) begin
+      if (popping[d] && q_count[d] == 2'd2) begin
+        q_entry[d][0] <= q_entry[d][1];
+        q_blk[d][0]   <= q_blk[d][1];
+      end else if (pushing[d] && (q_count[d] == 2'd0 || popping[d])) begin
+        q_entry[d][0] <= insert_entry;
+        q_blk[d][0]   <= block_of(w_x);
+      end
+      if (pushing[d] && (q_count[d] == 2'd2 || (q_count[d] == 2'd1 && !popping[d]))) begin
+        q_entry[d][1] <= insert_entry;
+        q_blk[d][1]   <= block_of(w_x);
+      end
+    end
+
+    // offer and request
+    offer_q     <= sel_q;
+    offer_entry <= sel_entry;
+    offer       <= desc_offer[sel_entry];
+    for (int d = 0; d < NQ; d++) offer_same[d] <= q_nonempty[d] && q_entry[d][0] == sel_entry;
+    req_mask  <= sel_mask;
+    req_words <= offer.words;
+    req_entry <= offer_entry;
+
+    // ageing packet
+    if (!age_start) begin
+      age_start_q     <= offer_q;
+      age_start_entry <= offer_entry;
+      age_start_mask  <= sel_mask;
+    end
+    if (!aging_end && aging_begin) begin
+      aging_q     <= age_start_q;
+      aging_entry <= age_start_entry;
+      aging_mask  <= age_start_mask;
+    end
+
+    // walker packet
+    case (w_state)
+      W_IDLE: begin
+        if (walk_forward) begin
+          w_rescan <= 1'b0;
+          w_x      <= w_fw;
+        end else if (walk_rescan) begin
+          w_rescan <= 1'b1;
+          w_x      <= round_active ? round_x : base;
+          if (!round_active) round_x <= base;
+        end
+      end
+
+      W_READ: begin
+        for (int d = 0; d < NQ; d++) w_at_resume[d] <= blocked[d] && resume[d] == w_x;
+      end
+
+      W_WAIT: begin
+        if (out.valid && out.header) begin
+          w_rid <= rd_word[31:21];
+          w_len <= rd_word[13:0];
+        end
+      end
+
+      W_HEADER: begin
+        w_words    <= (w_len < 14'd12) ? WORDS_BITS'(3) : WORDS_BITS'((15'(w_len) + 15'd3) >> 2);
+        w_bad      <= w_len < 14'd12 || 32'(w_len) > MAX_PKT_LINK;
+        w_fits     <= (w_len < 14'd12 || 32'(w_len) > MAX_PKT_LINK) ? '0 : size_ok(w_len);
+        w_too_long <= (w_len < 14'd12 || 32'(w_len) > MAX_PKT_LINK) ? '0 : ~size_ok(w_len);
+        w_looked   <= 1'b0;
+        w_route    <= '0;
+        w_oversize <= '0;
+      end
+
+      W_LKWAIT: begin
+        if (lk_done) begin
+          w_route    <= lk_mask & w_fits;
+          w_oversize <= lk_mask & w_too_long;
+          w_looked   <= 1'b1;
+        end
+      end
+
+      W_CHECK: begin
+        c_nonzero      <= w_route != '0;
+        c_blocked      <= |(w_route & blocked);
+        c_pending      <= w_rescan && |(w_route & blocked & reached);
+        c_can          <= ~|(w_route & (q_full | stalled)) && !table_full;
+        c_changed      <= |(popping & w_route) || (table_full && (free_stamped || dropped_q));
+        c_multi        <= |(w_route & (w_route - 1'b1));
+        c_mask_blocked <= w_route & blocked;
+        c_open         <= |(blocked & ~stalled);
+        c_open_after   <= |(blocked & ~stalled & ~w_route);
+        c_keep_all     <= |(blocked & w_at_resume);
+        c_keep_rest    <= |(blocked & w_at_resume & ~w_route);
+      end
+
+      W_DECIDE: begin
+        if (!d_retry) begin
+          if (!w_rescan) begin
+            if (d_skip) begin
+              for (int d = 0; d < NQ; d++)
+                if (d_mask[d] && !blocked[d]) resume[d] <= w_x;
+              if (blocked == '0) base <= w_x;
+            end
+          end else begin
+            if (d_insert)
+              for (int d = 0; d < NQ; d++)
+                if (d_mask[d]) resume[d] <= w_next;
+            if (d_keep_any && !base_next_set) base_next <= w_x;
+            if (d_end || d_stop) begin
+              if (base_next_set)   base <= base_next;
+              else if (d_keep_any) base <= w_x;
+            end else begin
+              round_x <= w_next;
+            end
+          end
+        end
+      end
+
+      default: ;
+    endcase
+
+    // next packet position, from the word count of the header state
+    if (w_state == W_LOOKUP || w_state == W_CHECK) w_next <= advance(w_x, 13'(w_words));
   end
 
   // memories
