@@ -67,7 +67,6 @@ module scheduler
   vec_t   d_winpre;
   vec_t   b_mask  [NP];
   vec_t   p_mask  [NP];
-  vec_t   p_want  [NP];
   vec_t   p_after [NP];
   vec_t   c_mask  [NP];
   vec_t   d_mask  [NP];
@@ -148,8 +147,6 @@ module scheduler
   (* fsm_encoding = "none" *) logic [3:0] res_last;
   vec_t       res_pick;
   vec_t       holder_mask;
-  free_t      res_free;
-  words_t     res_longest;
 
   always_comb begin
     holder_mask = '0;
@@ -184,35 +181,39 @@ module scheduler
     end
   end
 
-  // smallest free space and longest transfer on the reserved set, one
-  // comparison per stage; the answer lags the set by five cycles. A node
+  // Smallest free space and longest transfer on the reserved set, one
+  // comparison per stage, and from them the bound below which a request's
+  // word count is excepted. The bound lags the set by five cycles. A node
   // carries a flag for whether it holds any reserved destination, in place of
-  // masking every leaf to a neutral value.
-  free_t  free_tree [5][NP];
-  words_t long_tree [5][NP];
-  vec_t   in_tree   [5];
-  free_t  free_next [5][NP];
-  words_t long_next [5][NP];
-  vec_t   in_next   [5];
+  // masking every leaf to a neutral value. The tree takes its leaves straight
+  // from the registers of the free space and the words left.
+  free_t  free_tree [1:4][NP];
+  words_t long_tree [1:4][NP];
+  vec_t   in_tree   [1:4];
+  free_t  free_next [1:4][NP];
+  words_t long_next [1:4][NP];
+  vec_t   in_next   [1:4];
 
   always_comb begin
-    for (int d = 0; d < NP; d++) begin
-      free_next[0][d] = dest_free[d];
-      long_next[0][d] = rem[d];
-    end
-    in_next[0] = res_mask;
     for (int level = 1; level < 5; level++) begin
       in_next[level] = '0;
       for (int i = 0; i < NP; i++) begin
         free_t  fa, fb;
         words_t la, lb;
         logic   ia, ib;
-        fa = (2*i < NP)     ? free_tree[level-1][2*i]   : '1;
-        la = (2*i < NP)     ? long_tree[level-1][2*i]   : '0;
-        ia = (2*i < NP)     ? in_tree[level-1][2*i]     : 1'b0;
-        fb = (2*i + 1 < NP) ? free_tree[level-1][2*i+1] : '1;
-        lb = (2*i + 1 < NP) ? long_tree[level-1][2*i+1] : '0;
-        ib = (2*i + 1 < NP) ? in_tree[level-1][2*i+1]   : 1'b0;
+        fa = '1;
+        la = '0;
+        ia = 1'b0;
+        fb = '1;
+        lb = '0;
+        ib = 1'b0;
+        if (level == 1) begin
+          if (2*i < NP)     begin fa = dest_free[2*i];   la = rem[2*i];   ia = res_mask[2*i];   end
+          if (2*i + 1 < NP) begin fb = dest_free[2*i+1]; lb = rem[2*i+1]; ib = res_mask[2*i+1]; end
+        end else begin
+          if (2*i < NP)     begin fa = free_tree[level-1][2*i];   la = long_tree[level-1][2*i];   ia = in_tree[level-1][2*i];   end
+          if (2*i + 1 < NP) begin fb = free_tree[level-1][2*i+1]; lb = long_tree[level-1][2*i+1]; ib = in_tree[level-1][2*i+1]; end
+        end
         in_next[level][i]   = ia || ib;
         free_next[level][i] = (!ib || (ia && fa < fb)) ? fa : fb;
         long_next[level][i] = (!ib || (ia && la > lb)) ? la : lb;
@@ -231,8 +232,17 @@ module scheduler
     long_tree <= long_next;
   end
 
-  assign res_free    = in_tree[4][0] ? free_tree[4][0] : '1;
-  assign res_longest = in_tree[4][0] ? long_tree[4][0] : '0;
+  // A request fits the smallest free space and ends before the longest
+  // transfer when its word count is below the smaller of free + 1 and the
+  // longest, which is then at most 4,095. An empty set gives 0, so nothing
+  // is excepted. Read only while a reservation is held, so no reset.
+  words_t res_bound;
+
+  always_ff @(posedge clk) begin
+    if (!in_tree[4][0])                              res_bound <= '0;
+    else if (free_tree[4][0] < 13'(long_tree[4][0])) res_bound <= free_tree[4][0][WORDS_BITS-1:0] + 1'b1;
+    else                                             res_bound <= long_tree[4][0];
+  end
 
   //--------------------------------------------------------------------------
   // stage B: busy and reservation check. A source granted in the last cycle
@@ -248,7 +258,7 @@ module scheduler
     assign res_hit   = res_valid && !res_src[s] && |(a_mask[s] & res_mask);
     // a reserved destination takes only a packet that fits its free space
     // and ends before the longest transfer on the reserved set
-    assign excepted  = 13'(req_words[s]) <= 13'(res_free) && req_words[s] < res_longest;
+    assign excepted  = req_words[s] < res_bound;
     assign a_base[s] = req_valid[s] && !gq[s] && !(|(a_mask[s] & busy)) && !(res_hit && !excepted);
   end
 
@@ -259,7 +269,12 @@ module scheduler
   vec_t loses [NP];
 
   for (genvar d = 0; d < NP; d++) begin : g_pick
+    vec_t p_want;
     vec_t ahead_of;
+
+    for (genvar s = 0; s < NP; s++) begin : g_want
+      assign p_want[s] = p_mask[s][d];
+    end
 
     always_comb begin
       logic any_plain;
@@ -268,13 +283,13 @@ module scheduler
       any_after = 1'b0;
       for (int s = 0; s < NP; s++) begin
         ahead_of[s] = p_after[d][s] ? any_after : (|p_after[d] || any_plain);
-        any_plain = any_plain | p_want[d][s];
+        any_plain = any_plain | p_want[s];
         any_after = any_after | p_after[d][s];
       end
     end
 
     for (genvar s = 0; s < NP; s++) begin : g_lose
-      assign loses[s][d] = p_want[d][s] && ahead_of[s];
+      assign loses[s][d] = p_want[s] && ahead_of[s];
     end
   end
 
@@ -310,20 +325,19 @@ module scheduler
   // Masks, picks and request data need no reset. Each is read only with the
   // base bit of its own stage, and the per-destination picks of the first
   // cycle after a reset reach only a stage whose base bit is still clear.
+  // Stage P keeps the mask of a request only with its base bit from B, so
+  // the mask is also the per-destination want of the picks.
   always_ff @(posedge clk) begin
     for (int s = 0; s < NP; s++) begin
       b_mask[s]    <= a_mask[s];
-      p_mask[s]    <= b_mask[s];
+      p_mask[s]    <= b_base[s] ? b_mask[s] : '0;
       c_mask[s]    <= p_mask[s];
       d_mask[s]    <= c_mask[s];
       c_loses[s]   <= loses[s];
       d_winpre[s]  <= c_base[s] && !(|c_loses[s]);
     end
     for (int d = 0; d < NP; d++)
-      for (int s = 0; s < NP; s++) begin
-        p_want[d][s]  <= b_base[s] && b_mask[s][d];
-        p_after[d][s] <= b_base[s] && b_mask[s][d] && dest_after[d][s];
-      end
+      for (int s = 0; s < NP; s++) p_after[d][s] <= b_base[s] && b_mask[s][d] && dest_after[d][s];
     for (int s = 0; s < NP; s++) begin
       b_words[s]   <= req_words[s];
       b_entry[s]   <= req_entry[s];

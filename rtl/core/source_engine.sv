@@ -639,6 +639,7 @@ module source_engine
   logic  d_end;
   logic  d_stop;
   logic  d_insert;
+  mask_t resume_load;
 
   // the route arrives already cut to the sizes, and zero unless looked up
   always_comb begin
@@ -657,6 +658,8 @@ module source_engine
   end
 
   assign insert       = w_state == W_DECIDE && !d_retry && d_insert;
+  assign resume_load  = (w_state == W_DECIDE && !d_retry && (w_rescan ? d_insert : d_skip)) ?
+                        d_mask & (w_rescan ? '1 : ~blocked) : '0;
   assign pushing      = insert ? insert_mask : '0;
   assign insert_mask  = d_mask;
 
@@ -1063,15 +1066,8 @@ module source_engine
       W_DECIDE: begin
         if (!d_retry) begin
           if (!w_rescan) begin
-            if (d_skip) begin
-              for (int d = 0; d < NQ; d++)
-                if (d_mask[d] && !blocked[d]) resume[d] <= w_x;
-              if (blocked == '0) base <= w_x;
-            end
+            if (d_skip && blocked == '0) base <= w_x;
           end else begin
-            if (d_insert)
-              for (int d = 0; d < NQ; d++)
-                if (d_mask[d]) resume[d] <= w_next;
             if (d_keep_any && !base_next_set) base_next <= w_x;
             if (d_end || d_stop) begin
               if (base_next_set)   base <= base_next;
@@ -1085,6 +1081,13 @@ module source_engine
 
       default: ;
     endcase
+
+    // A skip sets the resume point of a newly blocked destination to the
+    // skipped packet, and a rescan that files a packet moves it past the
+    // packet. Both take one shared value, so each point needs no multiplexer
+    // of its own.
+    for (int d = 0; d < NQ; d++)
+      if (resume_load[d]) resume[d] <= w_rescan ? w_next : w_x;
 
     // next packet position, from the word count of the header state
     if (w_state == W_LOOKUP || w_state == W_CHECK) w_next <= advance(w_x, 13'(w_words));
