@@ -103,16 +103,14 @@ module crossbar
 
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
-        select[d]       <= '0;
-        select_index[d] <= '0;
-        active[d]       <= 1'b0;
-        dst_taken[d]    <= 1'b0;
-        dst_end[d]      <= 1'b0;
+        select[d]    <= '0;
+        active[d]    <= 1'b0;
+        dst_taken[d] <= 1'b0;
+        dst_end[d]   <= 1'b0;
       end else begin
         if (load[d]) begin
-          select[d]       <= one_hot(load_source);
-          select_index[d] <= load_source;
-          active[d]       <= 1'b1;
+          select[d] <= one_hot(load_source);
+          active[d] <= 1'b1;
         end else if (take[d] && mux_q[d][BIT_EOP]) begin
           active[d] <= 1'b0;
         end
@@ -122,9 +120,13 @@ module crossbar
       end
     end
 
-    // no reset, since take needs active, which the reset clears
+    // No reset, since take needs active, which the reset clears. The index
+    // is compared only while mux_any shows a select that was loaded.
     always_ff @(posedge clk) begin
-      if (load[d]) want_tag[d] <= load_tag;
+      if (load[d]) begin
+        want_tag[d]     <= load_tag;
+        select_index[d] <= load_source;
+      end
       mux_q[d]    <= part_q[0] | part_q[1] | part_q[2] | part_q[3];
       mux_from[d] <= part_from;
       mux_any[d]  <= part_any;

@@ -67,7 +67,6 @@ module scheduler
   vec_t   d_winpre;
   vec_t   b_mask  [NP];
   vec_t   p_mask  [NP];
-  vec_t   p_want  [NP];
   vec_t   p_after [NP];
   vec_t   c_mask  [NP];
   vec_t   d_mask  [NP];
@@ -148,8 +147,6 @@ module scheduler
   (* fsm_encoding = "none" *) logic [3:0] res_last;
   vec_t       res_pick;
   vec_t       holder_mask;
-  free_t      res_free;
-  words_t     res_longest;
 
   always_comb begin
     holder_mask = '0;
@@ -184,35 +181,39 @@ module scheduler
     end
   end
 
-  // smallest free space and longest transfer on the reserved set, one
-  // comparison per stage; the answer lags the set by five cycles. A node
+  // Smallest free space and longest transfer on the reserved set, one
+  // comparison per stage, and from them the bound below which a request's
+  // word count is excepted. The bound lags the set by five cycles. A node
   // carries a flag for whether it holds any reserved destination, in place of
-  // masking every leaf to a neutral value.
-  free_t  free_tree [5][NP];
-  words_t long_tree [5][NP];
-  vec_t   in_tree   [5];
-  free_t  free_next [5][NP];
-  words_t long_next [5][NP];
-  vec_t   in_next   [5];
+  // masking every leaf to a neutral value. The tree takes its leaves straight
+  // from the registers of the free space and the words left.
+  free_t  free_tree [1:4][NP];
+  words_t long_tree [1:4][NP];
+  vec_t   in_tree   [1:4];
+  free_t  free_next [1:4][NP];
+  words_t long_next [1:4][NP];
+  vec_t   in_next   [1:4];
 
   always_comb begin
-    for (int d = 0; d < NP; d++) begin
-      free_next[0][d] = dest_free[d];
-      long_next[0][d] = rem[d];
-    end
-    in_next[0] = res_mask;
     for (int level = 1; level < 5; level++) begin
       in_next[level] = '0;
       for (int i = 0; i < NP; i++) begin
         free_t  fa, fb;
         words_t la, lb;
         logic   ia, ib;
-        fa = (2*i < NP)     ? free_tree[level-1][2*i]   : '1;
-        la = (2*i < NP)     ? long_tree[level-1][2*i]   : '0;
-        ia = (2*i < NP)     ? in_tree[level-1][2*i]     : 1'b0;
-        fb = (2*i + 1 < NP) ? free_tree[level-1][2*i+1] : '1;
-        lb = (2*i + 1 < NP) ? long_tree[level-1][2*i+1] : '0;
-        ib = (2*i + 1 < NP) ? in_tree[level-1][2*i+1]   : 1'b0;
+        fa = '1;
+        la = '0;
+        ia = 1'b0;
+        fb = '1;
+        lb = '0;
+        ib = 1'b0;
+        if (level == 1) begin
+          if (2*i < NP)     begin fa = dest_free[2*i];   la = rem[2*i];   ia = res_mask[2*i];   end
+          if (2*i + 1 < NP) begin fb = dest_free[2*i+1]; lb = rem[2*i+1]; ib = res_mask[2*i+1]; end
+        end else begin
+          if (2*i < NP)     begin fa = free_tree[level-1][2*i];   la = long_tree[level-1][2*i];   ia = in_tree[level-1][2*i];   end
+          if (2*i + 1 < NP) begin fb = free_tree[level-1][2*i+1]; lb = long_tree[level-1][2*i+1]; ib = in_tree[level-1][2*i+1]; end
+        end
         in_next[level][i]   = ia || ib;
         free_next[level][i] = (!ib || (ia && fa < fb)) ? fa : fb;
         long_next[level][i] = (!ib || (ia && la > lb)) ? la : lb;
@@ -220,20 +221,28 @@ module scheduler
     end
   end
 
+  // the values need no reset, since a node is read only with its flag
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      free_tree <= '{default: '{default: '0}};
-      long_tree <= '{default: '{default: '0}};
-      in_tree   <= '{default: '0};
-    end else begin
-      free_tree <= free_next;
-      long_tree <= long_next;
-      in_tree   <= in_next;
-    end
+    if (rst) in_tree <= '{default: '0};
+    else     in_tree <= in_next;
   end
 
-  assign res_free    = in_tree[4][0] ? free_tree[4][0] : '1;
-  assign res_longest = in_tree[4][0] ? long_tree[4][0] : '0;
+  always_ff @(posedge clk) begin
+    free_tree <= free_next;
+    long_tree <= long_next;
+  end
+
+  // A request fits the smallest free space and ends before the longest
+  // transfer when its word count is below the smaller of free + 1 and the
+  // longest, which is then at most 4,095. An empty set gives 0, so nothing
+  // is excepted. Read only while a reservation is held, so no reset.
+  words_t res_bound;
+
+  always_ff @(posedge clk) begin
+    if (!in_tree[4][0])                              res_bound <= '0;
+    else if (free_tree[4][0] < 13'(long_tree[4][0])) res_bound <= free_tree[4][0][WORDS_BITS-1:0] + 1'b1;
+    else                                             res_bound <= long_tree[4][0];
+  end
 
   //--------------------------------------------------------------------------
   // stage B: busy and reservation check. A source granted in the last cycle
@@ -249,7 +258,7 @@ module scheduler
     assign res_hit   = res_valid && !res_src[s] && |(a_mask[s] & res_mask);
     // a reserved destination takes only a packet that fits its free space
     // and ends before the longest transfer on the reserved set
-    assign excepted  = 13'(req_words[s]) <= 13'(res_free) && req_words[s] < res_longest;
+    assign excepted  = req_words[s] < res_bound;
     assign a_base[s] = req_valid[s] && !gq[s] && !(|(a_mask[s] & busy)) && !(res_hit && !excepted);
   end
 
@@ -260,7 +269,12 @@ module scheduler
   vec_t loses [NP];
 
   for (genvar d = 0; d < NP; d++) begin : g_pick
+    vec_t p_want;
     vec_t ahead_of;
+
+    for (genvar s = 0; s < NP; s++) begin : g_want
+      assign p_want[s] = p_mask[s][d];
+    end
 
     always_comb begin
       logic any_plain;
@@ -269,13 +283,13 @@ module scheduler
       any_after = 1'b0;
       for (int s = 0; s < NP; s++) begin
         ahead_of[s] = p_after[d][s] ? any_after : (|p_after[d] || any_plain);
-        any_plain = any_plain | p_want[d][s];
+        any_plain = any_plain | p_want[s];
         any_after = any_after | p_after[d][s];
       end
     end
 
     for (genvar s = 0; s < NP; s++) begin : g_lose
-      assign loses[s][d] = p_want[d][s] && ahead_of[s];
+      assign loses[s][d] = p_want[s] && ahead_of[s];
     end
   end
 
@@ -294,42 +308,36 @@ module scheduler
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      b_base   <= '0;
-      p_base   <= '0;
-      c_base   <= '0;
-      d_base   <= '0;
-      d_winpre <= '0;
-      for (int s = 0; s < NP; s++) begin
-        b_mask[s]  <= '0;
-        p_mask[s]  <= '0;
-        p_want[s]  <= '0;
-        p_after[s] <= '0;
-        c_mask[s]  <= '0;
-        d_mask[s]  <= '0;
-        c_loses[s] <= '0;
-      end
+      b_base <= '0;
+      p_base <= '0;
+      c_base <= '0;
+      d_base <= '0;
     end else begin
       b_base <= a_base;
       for (int s = 0; s < NP; s++) begin
-        b_mask[s]   <= a_mask[s];
-        p_base[s]   <= b_base[s] && !gq[s] && !(|(b_mask[s] & busy));
-        p_mask[s]   <= b_mask[s];
-        c_base[s]   <= p_base[s] && !gq[s] && !(|(p_mask[s] & busy));
-        c_loses[s]  <= loses[s];
-        c_mask[s]   <= p_mask[s];
-        d_base[s]   <= c_base[s] && !gq[s] && !(|(c_mask[s] & busy));
-        d_winpre[s] <= c_base[s] && !(|c_loses[s]);
-        d_mask[s]   <= c_mask[s];
+        p_base[s] <= b_base[s] && !gq[s] && !(|(b_mask[s] & busy));
+        c_base[s] <= p_base[s] && !gq[s] && !(|(p_mask[s] & busy));
+        d_base[s] <= c_base[s] && !gq[s] && !(|(c_mask[s] & busy));
       end
-      for (int d = 0; d < NP; d++)
-        for (int s = 0; s < NP; s++) begin
-          p_want[d][s]  <= b_base[s] && b_mask[s][d];
-          p_after[d][s] <= b_base[s] && b_mask[s][d] && dest_after[d][s];
-        end
     end
   end
 
+  // Masks, picks and request data need no reset. Each is read only with the
+  // base bit of its own stage, and the per-destination picks of the first
+  // cycle after a reset reach only a stage whose base bit is still clear.
+  // Stage P keeps the mask of a request only with its base bit from B, so
+  // the mask is also the per-destination want of the picks.
   always_ff @(posedge clk) begin
+    for (int s = 0; s < NP; s++) begin
+      b_mask[s]    <= a_mask[s];
+      p_mask[s]    <= b_base[s] ? b_mask[s] : '0;
+      c_mask[s]    <= p_mask[s];
+      d_mask[s]    <= c_mask[s];
+      c_loses[s]   <= loses[s];
+      d_winpre[s]  <= c_base[s] && !(|c_loses[s]);
+    end
+    for (int d = 0; d < NP; d++)
+      for (int s = 0; s < NP; s++) p_after[d][s] <= b_base[s] && b_mask[s][d] && dest_after[d][s];
     for (int s = 0; s < NP; s++) begin
       b_words[s]   <= req_words[s];
       b_entry[s]   <= req_entry[s];
@@ -380,21 +388,18 @@ module scheduler
     for (int d = 0; d < NP; d++) owned_any[d] = |owner[d];
   end
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      owned_two <= '0;
-    end else begin
-      for (int d = 0; d < NP; d++) begin
-        logic one;
-        logic two;
-        one = 1'b0;
-        two = 1'b0;
-        for (int s = 0; s < NP; s++) begin
-          two = two || (one && d_base[s] && d_mask[s][d]);
-          one = one || (d_base[s] && d_mask[s][d]);
-        end
-        owned_two[d] <= fallback && two;
+  // read only where a destination has an owner, which the reset clears
+  always_ff @(posedge clk) begin
+    for (int d = 0; d < NP; d++) begin
+      logic one;
+      logic two;
+      one = 1'b0;
+      two = 1'b0;
+      for (int s = 0; s < NP; s++) begin
+        two = two || (one && d_base[s] && d_mask[s][d]);
+        one = one || (d_base[s] && d_mask[s][d]);
       end
+      owned_two[d] <= fallback && two;
     end
   end
 
