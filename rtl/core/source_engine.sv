@@ -952,7 +952,7 @@ module source_engine
     // grant and word issue
     g_tag_q  <= grant_tag;
     g_slot_q <= '{ptr: desc_g.start, rem: desc_g.words, last: 1'b0, kind: 2'd0,
-                  entry: grant_entry, count: desc_g.count, mask: grant_mask};
+                    entry: grant_entry, count: desc_g.count, mask: grant_mask};
     wb_idx   <= cand_idx;
     wb_slot  <= slot_next;
     for (int d = 0; d < NQ; d++) room_seen[d] <= &(room_q | ~slot_mask[d]);
@@ -1041,12 +1041,12 @@ module source_engine
         w_oversize <= '0;
       end
 
+      // The route is taken in every waiting cycle, so that lk_done steers
+      // only the state, because the walker leaves this state only with it.
       W_LKWAIT: begin
-        if (lk_done) begin
-          w_route    <= lk_mask & w_fits;
-          w_oversize <= lk_mask & w_too_long;
-          w_looked   <= 1'b1;
-        end
+        w_route    <= lk_mask & w_fits;
+        w_oversize <= lk_mask & w_too_long;
+        if (lk_done) w_looked <= 1'b1;
       end
 
       W_CHECK: begin

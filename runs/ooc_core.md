@@ -223,3 +223,80 @@ The core of bfbcb4e was also placed alone once, which no target does (`nextpnr-e
 ### Unchecked
 
 No placement of the whole device was run with these changes, so their effect on the run 6 paths is argued from the netlists, not measured. The four-state run carries little core traffic in its 40 us, so the registers that lost their reset were checked there mostly through their reset state and by reading each of their consumers. The unit benches and `make tb-ci` ran on the final tree only, not on each commit. `make ooc-core-paths` is not in the CI set. The control port's egress logic is unchanged.
+
+## Reset loads and size
+
+After placement of the full device, the reset nets of the Ethernet source engines, the scheduler and the crossbar were among the most congested nets. We took the reset off every register whose value is never read before it is written after a reset, and kept it on valid bits, counters and state. Each register was checked by reading its consumers, and the whole core was then compared cycle by cycle with the core of ad97f0e (see below).
+
+| Reset net (core alone, flattened) | ad97f0e | 0d35dcd | 682763f |
+|---|---|---|---|
+| `rst_engine` of each Ethernet source engine | 1,809 | 448 | 448 |
+| `rst_sched` (scheduler and the core's destination registers) | 2,896 | 843 | 830 |
+| `rst_xbar` (crossbar and its set-up registers) | 801 | 221 | 221 |
+
+The Ethernet engine's queue entries and blocks, the slot blocks, the grant and write-back copies of a slot, the candidate's one-hot pick, the offer and request data, the ageing packet, the walker's packet and check terms, the rescan positions, the copies of time and destination state, the return pipeline except its valid bits, and the header stamps have no reset now. In the scheduler the stage masks, the per-destination picks, the two-owner flag and the values of the reservation trees lost theirs, and in the crossbar the source stage and the select index. The crossbar's source stage kept its reset before, because without one Yosys turns the idle tag and the abort word into synchronous sets and resets. That is still so, and it now costs 53 LUT4 less in the harness.
+
+One register had to keep its reset. `slot_mask` looks like slot contents, but the room of a slot that has just started is first picked from `room_seen`, which was computed from the mask of the slot's previous transfer, or from the reset value before its first one. Without the reset the first word of such a transfer could leave a cycle later. The core unit bench did not notice this, but the comparison below did.
+
+### Size
+
+Every figure is Yosys `read_slang` and `synth_ecp5 -nowidelut`, the same way before and after. The scheduler and crossbar are in their `make ooc-core` harness, the engine alone as port 0 with its 11,776-word buffer, and the core alone and flattened. LUT cells count LUT4 + 2 per CCU2C + 2 per TRELLIS_DPR16X4.
+
+| Unit | Tree | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF | LUT cells |
+|---|---|---|---|---|---|---|
+| Scheduler | ad97f0e | 4,308 | 378 | 0 | 5,478 | 5,064 |
+| Scheduler | 0d35dcd | 4,300 | 378 | 0 | 5,478 | 5,056 |
+| Scheduler | 682763f | 4,006 | 312 | 0 | 4,983 | 4,630 |
+| Ethernet source engine | ad97f0e | 2,964 | 84 | 59 | 1,782 | 3,250 |
+| Ethernet source engine | 0d35dcd | 3,100 | 83 | 59 | 1,783 | 3,384 |
+| Ethernet source engine | 682763f | 2,908 | 83 | 59 | 1,783 | 3,192 |
+| Ethernet source engine | next commit | 2,891 | 83 | 59 | 1,783 | 3,175 |
+| Crossbar | ad97f0e | 5,071 | 0 | 0 | 2,452 | 5,071 |
+| Crossbar | 682763f | 5,018 | 0 | 0 | 2,452 | 5,018 |
+| Core | ad97f0e | 24,563 | 1,199 | 236 | 17,089 | 27,433 |
+| Core | 0d35dcd | 25,060 | 1,201 | 236 | 16,880 | 27,934 |
+| Core | 682763f | 23,862 | 1,134 | 236 | 16,385 | 26,602 |
+
+No core unit has block RAM. The reset step alone made the Ethernet engine 136 LUT4 larger. Trials that put the reset back on the header stamps (2,923 LUT4) or on the return pipeline data (2,943) were both larger than the result, so we kept the step and recovered the LUT4 with the resume points below.
+
+In the scheduler, a request is excepted from the reservation when its word count fits the smallest free space and is below the longest transfer on the reserved set. Those were two comparisons for each of the thirteen sources. For integers, words <= free and words < longest hold together exactly when words < min(free + 1, longest), and that bound is at most 4,095 whenever a set is reserved. The tree now registers the bound once, from its last level, and each source makes a single 12-bit comparison. An empty set gives a bound of 0, which excepts nothing, as before. To keep the lag of five cycles, the trees take their leaves straight from `dest_free` and `rem`, which are registers already, instead of from a copy of them. This removed 13 carry chains net (26 comparisons became 13, plus one comparison and one increment for the bound).
+
+Stage P now keeps a request's mask only while its base bit from stage B is set, and the per-destination picks read that mask instead of a separate 169-bit want matrix. Everything after stage P reads the mask only with its own base bit, so no consumer sees a difference, and Yosys maps the gating into the flip-flops' synchronous reset.
+
+In the Ethernet engine, a resume point is loaded with the skipped packet's position by a skip and with the next packet's position by a rescan that files the packet. Both writes now take one value chosen by `w_rescan`, so the thirteen resume registers share one multiplexer instead of one per destination.
+
+### Comparison with the previous core
+
+A scratch testbench, not committed, ran each case of the core unit bench with the core of ad97f0e (modules renamed) beside the changed core, on the same inputs, and compared every core output at every cycle: the read enables and release pointers, the egress strobes, the counter events and the lookup request, the read address while its enable is set and the egress word while its strobe is set. The flip-flops without reset started at all ones and, in a second run, at random values (`+verilator+rand+reset+1` and `+2`), and a third run held the core reset for six cycles in the middle of traffic at cycle 3,000.
+
+| Run | Cases | Differing cycles |
+|---|---|---|
+| 0d35dcd before the `slot_mask` fix, random start | 12 | first at cycle 1,128 of `random`, in 5 cases |
+| 0d35dcd, all ones and random start | 11 | 0 |
+| 0d35dcd, reset at cycle 3,000 | 5 finished, 3 stopped early | 0 |
+| 682763f, all ones | 11 | 0 |
+| 682763f with the bound made words < free, all ones | 4 | 137,193 in `random`, 58,942 in `aged` |
+| Next commit (route taken in every wait cycle), all ones | 11 | 0 |
+
+The aged case with ageing forced off is left out, because the force reaches only the changed core. After the reset in mid traffic the unit bench's own checks fail, since its buffer models are not reset, so only the comparison counts there. The `random`, `unicast` and `oversize` runs with that reset were stopped at a time limit before their end, without a difference up to that point. The last row is a planted fault, which the comparison finds while `make core-unit` still passes every case.
+
+### Tests
+
+`make core-unit` passes its 13 runs and `make core-lite-unit` its 18 on 0d35dcd, on 682763f and on the commit that follows it, with the same printed figures on each (for example 32 cycles from the commit to the first word on an idle router, 58 packets skipped for rescan). Both benches were built by hand with the targets' Verilator command and `-j 1` to `-j 3`, and after 0d35dcd with `-O0` instead of `-O1`, and then run by the make targets. `make tb-ci` on 682763f gives 20 passes and the listed miss `tb_r5_reset_core`, which fails for its known reason (a 13-byte frame on spacecraft computer 1), with two jobs. `make lint` passes. `make ooc-core-paths` failed on 682763f with two faults, `lk_done` 3 LUTs before a flip-flop in the engines of ports 1 and 2, because the walker's route registers now loaded under `lk_done` with a clock enable of their own. The route is now taken in every cycle of the wait state, which the walker leaves only with `lk_done`, and the check passes again with 6,543 connections and no fault on the next commit.
+
+### Out of context
+
+Each unit was run as its target does, three seeds side by side at 120 MHz, and the before column is ad97f0e run the same way with the same tools. It gave the figures of the earlier record again.
+
+| Unit | Target | ad97f0e, seeds 1 to 3 | After, seeds 1 to 3 |
+|---|---|---|---|
+| Scheduler | `make ooc-core` | 131.11, 127.29, 125.13 MHz | 131.27, 132.01, 125.83 MHz (682763f) |
+| Crossbar | `make ooc-core` | 219.83, 217.77, 219.20 MHz | 203.62, 203.29, 201.57 MHz (682763f) |
+| Crossbar, reset kept on the source tag | `make ooc-core` | | 210.79, 216.40, 227.22 MHz (trial, not committed) |
+| Ethernet source engine | `make ooc-engine` | 145.52, 137.89, 142.51 MHz | 140.61, 135.70, 126.23 MHz (next commit), see the record "Ethernet source engine, out of context" |
+
+The scheduler is as fast as before on every seed. The crossbar lost 7 to 8%, as the earlier record found when its source stage lost the reset (204.04 to 210.66 MHz then). Its worst path is still the multiplexer into `mux_q`, at 4.96 ns on seed 3, and it keeps more than 60% of margin at 120 MHz. A trial that kept the reset on the four tag bits of each source (52 more reset loads, 5,065 LUT4) gave 210.79 to 227.22 MHz. Neither version is as fast as ad97f0e on every seed, so this stands as a miss against the rule that timing must not get worse, and we left the committed version without the reset. The in-order engine did not change, so `make ooc-core-lite` was not run again.
+
+### Unchecked
+
+The cut of at least 2,000 LUT cells was not reached. The core is 831 (27,433 to 26,602 in the synthesis count, and 11 carry chains fewer, about 44 more cells in packing) LUT cells smaller, most of it in the scheduler. The crossbar's select registers were not copied per group of destination bits, and no placement of the full device was run with these changes. The equivalence comparison is a scratch bench outside the repository, and neither core bench catches the planted bound fault above. The four-state run (`make top-four-state`) was not repeated, so the registers without reset were checked for unknown values only by reading their consumers.

@@ -64,3 +64,16 @@ A buffer read latency of 5 was run only in a scratch copy of the tree, with `IB_
 ## Unchecked
 
 The engine was not placed in the full device, so the die-crossing inputs above are not timed where they are long. Hold was not looked at. The top-level testbench was not run with a read latency of 5.
+
+## Resets and resume points
+
+At 682763f the engine keeps its reset only on valid bits, counters and state, which takes its reset net from 1,809 to 448 flip-flops, and its thirteen resume points load one shared value. The reasons and the comparison with the previous core are in the scheduler and crossbar record, under reset loads and size. `make ooc-engine` on three seeds side by side, with the same tools as the before column (ad97f0e):
+
+| Engine | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF | Seed 1 | Seed 2 | Seed 3 |
+|---|---|---|---|---|---|---|---|
+| ad97f0e | 2,964 | 84 | 59 | 1,782 | 145.52 MHz | 137.89 MHz | 142.51 MHz |
+| 0d35dcd (resets only) | 3,100 | 83 | 59 | 1,783 | 131.72 MHz | 130.91 MHz | 123.53 MHz |
+| 682763f | 2,908 | 83 | 59 | 1,783 | 134.84 MHz | 135.70 MHz | 134.28 MHz |
+| Next commit (route taken in every wait cycle) | 2,891 | 83 | 59 | 1,783 | 140.61 MHz | 135.70 MHz | 126.23 MHz |
+
+Every seed still passes 120 MHz, but the engine is slower than ad97f0e on every seed, by up to 11% (seed 3 of the last tree, 7.92 ns from the word issue into the return pipeline). The loss came with the reset step (0d35dcd), and the later changes won part of it back. At 682763f the worst path of seed 3 (7.45 ns) ran from the release pointer through the probe and grant logic into the hold flag, the release path of the earlier record, and that of seed 1 started at the candidate slot's one-hot pick, which lost its reset. We did not find the cause in the time we had, so it stands as a miss against the rule that timing must not get worse.
