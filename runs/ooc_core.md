@@ -299,4 +299,4 @@ The scheduler is as fast as before on every seed. The crossbar lost 7 to 8%, as 
 
 ### Unchecked
 
-The cut of at least 2,000 LUT cells was not reached. The core is 831 (27,433 to 26,602 in the synthesis count, and 11 carry chains fewer, about 44 more cells in packing) LUT cells smaller, most of it in the scheduler. The crossbar's select registers were not copied per group of destination bits, and no placement of the full device was run with these changes. The equivalence comparison is a scratch bench outside the repository, and neither core bench catches the planted bound fault above. The four-state run (`make top-four-state`) was not repeated, so the registers without reset were checked for unknown values only by reading their consumers.
+The cut of at least 2,000 LUT cells was not reached. The core is 831 (27,433 to 26,602 in the synthesis count, and 11 carry chains fewer, about 44 more cells in packing) LUT cells smaller, most of it in the scheduler. The crossbar's select registers were not copied per group of destination bits, and no placement of the full device was run with these changes. The equivalence comparison is a scratch bench outside the repository, and neither core bench catches the planted bound fault above. `make top-four-state` now stops at its first step, because `tb/netlist/icarus_rtl.py` rewrites the whole-array assignments of the reservation trees for Icarus and no longer finds their old text. With a copy of that script whose tree rewrites were changed to the new text (levels 1 to 4, `in_tree` reset and load apart from the values), the run passes on 6c555d4: 66 signal groups known in 40,000 samples over 40 us after the release. The script itself still has to be changed. The comparison started every flip-flop without reset at known values, not unknown ones, so the four-state run is the only check of unknown values, and it carries little core traffic.
