@@ -94,3 +94,58 @@ Every clock meets its aim on all four seeds of both trees. The worst clk_core pa
 - The new address decode was compared with the previous one for all 65,536 addresses, read and write, and the range decodes of the global registers, tables and counters likewise, each check failing on a planted difference.
 - A bench forces the ticks near the wrap. Because the half-second flag is now separate state, it is forced with them.
 - Hold time was not checked, and the whole design was not placed with these changes.
+
+## Second size cut
+
+The whole router still did not route, so the unit was gone through once more, this time for carry chains. Of the 119 chains in the unit 69 are left, and most of those are in the buffers, which belong to rtl/common and were not touched. A counter that is also cleared or loaded needs a LUT per bit beside its chain, and nextpnr pads every chain with two more carry cells, so such counters and every compare against a constant are now built from gates (`count_up`, `count_down` and `at_most` in the control package).
+
+| Block | Change |
+|---|---|
+| Register bridges (six) | The timeout count steps from gates. The drain wait enters from zero and stops at four, so bit 2 replaces both compares. |
+| UARTs | The port forms the divider less one once for both directions, and each timer reloads from it, so the two subtractions per port are gone. The clamp of the divider is a bit-field test. |
+| Space packet receiver | The header check passes only a data length field of 4k + 1 up to 1,005, so it is taken from bit fields. The bytes after the header are counted down from the field itself, which reaches 0 on the last data byte and has low bits 0 on the last byte of every word. Skipping a packet runs the same count on to -2. The room check is one subtraction, and the header length is 4(k + 5). |
+| Control port | The reply-full, copy-room and 251-word checks use one sum or difference each and bit fields. The command word count is an 8-bit subtraction, the address decode's range compares come from gates, and the small counters step from gates. |
+| Mission time | Ticks and seconds step in two halves of gates, because each is also cleared or loaded. |
+
+The new address decode was compared with the one of ad97f0e for all 65,536 addresses, read and write, and that check failed on a planted difference.
+
+Synthesis of `make ooc-ctrl` and nextpnr's packing (seed 1), before at ad97f0e and after at 8b47f14:
+
+| Tree | LUT4 | CCU2C | LUT RAM | Flip-flops | DP16KD | LUT cells after packing | Total LUT4s |
+|---|---|---|---|---|---|---|---|
+| ad97f0e | 6,910 | 714 | 57 | 7,815 | 12 | 9,145 | 8,667 |
+| 8b47f14 | 7,164 | 397 | 57 | 7,789 | 12 | 8,552 | 8,274 |
+
+That is 593 LUT cells fewer. The blocks synthesized alone with `synth_ecp5 -nowidelut` give LUT4 + 2 per CCU2C + 4 per carry chain + 6 per LUT RAM as follows:
+
+| Block | ad97f0e | 8b47f14 |
+|---|---|---|
+| Spacecraft-computer port, with its UARTs and buffers (each) | 1,722 | 1,579 |
+| Control port, with its buffers | 1,784 | 1,662 |
+| Register bridge (each of six) | 74 | 51 |
+| Mission time | 213 | 189 |
+| Counters | 2,371 | 2,360 |
+
+`make ooc-ctrl` was run on three seeds side by side for both trees:
+
+| Tree | clk_ctrl (MHz), seeds 1 to 3 | clk_core (MHz) | clk_eth, clk_lw_l, clk_lw_r (MHz) |
+|---|---|---|---|
+| ad97f0e | 112.7, 110.8, 115.1 | 137.7, 136.5, 131.4 | 341.1 to 439.0 |
+| 8b47f14 | 107.5, 111.4, 110.1 | 138.1, 141.7, 140.6 | 265.5 to 343.5 |
+
+```
+8b47f14 seed 1: Info: Max frequency for clock 'clk_ctrl': 107.49 MHz (PASS at 66.70 MHz)
+8b47f14 seed 3: Info: Max frequency for clock 'clk_lw_l': 265.53 MHz (PASS at 166.72 MHz)
+8b47f14 seed 1:         TRELLIS_COMB:    8552/  83640    10%
+```
+
+Every clock meets its aim on every seed of both trees. clk_ctrl has 61% to 67% to spare, and its worst paths still run from the control port's command register into the result and reply words, with 6 ns of routing. On seed 1 the worst is a UART transmit register into the egress buffer's reset bridge. The bridge target clocks are set by one or two LUTs between a synchronizer and a register of the bridge, unchanged logic whose 2.2 to 3.0 ns of routing varies with placement.
+
+### Checks and what was not checked
+
+- `make tb-ci` on 8b47f14 passed 20 tests, and tb_r5_reset_core failed as its listed miss.
+- `make ctrl-unit` on 8b47f14 passed, with its planted faults caught, and `make lint` passed.
+- The register bridge and the spacecraft-computer port were run in lockstep with their ad97f0e versions in benches kept outside the repository, and every output was compared at every clock edge. The bridge got random strobes, answers and resets on both sides, once with quick answers (100,000 cycles) and once with slow ones that reach the timeout (200,000 cycles). The port got UART frames with good and bad sync markers, headers, lengths, CRCs, stop bits and gaps, divider changes, APID answers of random latency and crossbar packets of right and wrong lengths, for 6 million control cycles on each of three seeds. Seed 2 alone counted 44 commits, 684 frames sent, 40 header errors, 44 packets without room, 11 receive errors, 7 CRC errors and 11 unknown APIDs. No output differed, and each bench failed on a planted fault (the drain wait, and the skip count of a packet without room).
+- Mission time was run the same way, once with its own constants for 200 million cycles (19 PPS edges, which never let the ticks wrap) and once with both versions' second cut to 100,000 ticks for 40 million cycles (278 PPS edges, 278 wraps, loads next to the carry out of the low half of the seconds). No output differed, and the short run failed on a planted fault in that carry.
+- The control port was not run in lockstep. Its changed checks are covered by the unit bench's telecommands (every status, a reply of 251 words, a full reply) and by `make tb-ci`.
+- Hold time was not checked, and the whole router was not placed again.

@@ -114,3 +114,59 @@ The tree before these changes (8b77278, the run 6 tree) meets 166.7 MHz on seed 
 - Hold time is not reported by nextpnr-ecp5 out of context and was not checked.
 - The crossings between clk_eth, clk_core and the receive clock are not constrained here. The largest routed crossing delay was 6.04 ns (clk_eth to clk_core, seed 1). By construction every multi-bit crossing in the unit holds its data stable from before its request toggle until the acknowledge returns, and the receive FIFO pointers cross in Gray code, so the bound to check in the whole design is one destination period.
 - Out of context the pins are not placed, so the RGMII input and output register timing belongs to the whole-design run.
+
+## Size cut of the port
+
+The whole router placed at 85.9% of the LUT cells and did not route, so the port's own logic was gone through for cells that change nothing at its ports. Most of them went into carry chains. nextpnr pads every chain with two more carry cells, and a counter that is also loaded or cleared needs a LUT per bit beside its chain, so short counters and compares against constants are now built from gates (`count_up` and `at_most` in the Ethernet package).
+
+| Block | Change |
+|---|---|
+| Receive frame handler | The byte count starts at -5, so at the last byte it already holds the packet length and the header needs no subtraction. The room flag comes from bit fields. |
+| Transmitter | The address bytes are picked by a 12-bit one-hot ring from the looked-up address and from a copy of the station address taken at the frame start, instead of a loaded 96-bit shift register and a copy of the looked-up address. Length and padding compares come from bit fields, and the byte and padding counts from gates. |
+| MDIO master | The 32 preamble ones come from the bit count, so the frame register is 32 bits instead of 64. The timer and bit count are gates. |
+| CAM, receive clock monitor | The entry index, the divide-by-16 counter and the quiet count are gates. |
+
+The transmitter may read the lookup's address register directly because that register changes only when a lookup ends, and the header stage starts the next lookup only after the frame stage has taken the packet's last word, which is after the address bytes have gone out.
+
+The CAM keeps its structure. It already searches one entry per cycle, and its 32 x 60-bit table needs 30 LUT RAMs (180 LUT cells after packing) in any arrangement of LUT RAM. Its read multiplexer between the two 16-entry banks is shared by the search and the register reads, so a search of both banks at once would need a second multiplexer for the register view, which costs more than it saves.
+
+Synthesis of `make ooc-eth` and nextpnr's packing (seed 1), before at ad97f0e and after at 8b47f14:
+
+| Tree | LUT4 | CCU2C | LUT RAM | Flip-flops | DP16KD | LUT cells after packing | Total LUT4s |
+|---|---|---|---|---|---|---|---|
+| ad97f0e | 2,209 | 206 | 42 | 2,866 | 28 | 3,017 | 2,873 |
+| 8b47f14 | 2,192 | 162 | 42 | 2,750 | 28 | 2,868 | 2,768 |
+
+That is 149 LUT cells fewer per port, 596 for the four. The blocks synthesized alone with `synth_ecp5 -nowidelut` give LUT4 + 2 per CCU2C + 4 per carry chain + 6 per LUT RAM as follows:
+
+| Block | ad97f0e | 8b47f14 |
+|---|---|---|
+| Transmitter | 384 | 318 |
+| Receive frame handler | 228 | 191 |
+| CAM | 321 | 307 |
+| MDIO master | 94 | 68 |
+| Receive capture (with its FIFO) | 97 | 94 |
+
+`make ooc-eth` was run on three seeds side by side for both trees:
+
+| Tree | clk_eth (MHz), seeds 1 to 3 | clk_core (MHz) | receive clock (MHz) |
+|---|---|---|---|
+| ad97f0e | 164.7, 160.5, 157.3 | 134.7, 128.2, 127.1 | 303.9, 279.8, 292.2 |
+| 8b47f14 | 172.4, 168.0, 167.7 | 127.7, 130.6, 128.2 | 278.9, 258.2, 272.6 |
+
+```
+8b47f14 seed 3: Info: Max frequency for clock  'clk_eth': 167.73 MHz (PASS at 166.72 MHz)
+8b47f14 seed 1: Info: Max frequency for clock 'clk_core': 127.70 MHz (PASS at 120.00 MHz)
+ad97f0e seed 3: ERROR: Max frequency for clock  'clk_eth': 157.28 MHz (FAIL at 166.72 MHz)
+8b47f14 seed 1:         TRELLIS_COMB:    2868/  83640     3%
+```
+
+clk_eth meets 166.7 MHz on all three seeds at 8b47f14 and on none at ad97f0e. Its worst paths are the ingress buffer's reset bridge into its ready flag, the transmitter's length register into the header state and, on seed 2, the wire from an egress block RAM to its output register. clk_core is limited in both trees by the ingress buffer's block RAM output into its group register, and the receive clock by the LUT RAM FIFO's write pointer into the RAM write enable. Neither path was changed here, and their spread between the trees is placement. clk_core is lower on seed 1 (134.7 to 127.7 MHz) and the receive clock on all three seeds, but both keep their aims with room to spare.
+
+### Checks and what was not checked
+
+- `make eth-unit` (the buffer benches, the port bench, lint and the planted faults) and `make lint` passed on the Ethernet files of 8b47f14.
+- `make tb-ci` on 8b47f14 passed 20 tests, and tb_r5_reset_core failed as its listed miss.
+- The transmitter, the frame handler and the MDIO master were each run in lockstep with their ad97f0e version in a bench kept outside the repository, because it needs the old modules, and every output was compared in every cycle. The transmitter ran 400,102 cycles and 697 frames with aborts, oversize packets, disabled sends, lookups of random latency and resets, the frame handler 1,000,106 cycles with every verdict and 56 commits, and the MDIO master 838 operations. No output differed, and each bench failed on a planted fault. A planted fault at the 9,216-byte limit went unseen by the frame handler's bench, because its long frames found no room, so that limit rests on the port bench.
+- The CAM and the receive capture changed only a counter each and were not run in lockstep.
+- The whole router was not placed again. Hold time was not checked.
