@@ -131,6 +131,7 @@ On the link port clk_core rises by 9 MHz on average, while clk_lw falls by 2.6 M
 | `make lint` | pass |
 | `make tb-ci` | 20 passed, 1 known miss (tb_r5_reset_core), 0 unexpected |
 | `make top-four-state` | pass, 66 signal groups in 40,000 samples |
+| `make netlist-smoke` (the testbench on the synthesized netlist, our DP16KD model in 9-bit and 36-bit mode) | 2 passed (tb_link_bring_up, tb_smoke) |
 | Floorplan of ad97f0e on the new netlist | stops as it should, `floorplan: no block RAM named g_eth[0].port.ingress.g_block[3].ram.memory.0.0` |
 
 A lane wired to the wrong write bits (ingress, 9 blocks) and an egress bank that clears its output when it is read instead of when it is not (5 blocks) were also tried by hand, and the benches failed on both (286,100 and 657,660 errors).
@@ -138,6 +139,6 @@ A lane wired to the wrong write bits (ingress, 9 blocks) and an egress bank that
 ## Not run or not met
 
 - `make ooc-core-ib` lists its source files by name as well and was not run. It needs `bram_2048x9` in its list.
-- The netlist smoke test was not run to its end on this tree. The netlist's block RAM model covers the 9-bit mode.
+- The netlist smoke test with its planted wiring fault (`NETLIST_FAULT=1`) was not run on this tree.
 - No whole-design placement or routing was run, so the effect on the placer's wire and the router's overuse is not measured.
 - clk_eth still misses 166.7 MHz out of context, on eight seeds of eight before and seven after. clk_lw misses it on three seeds before and five after. rx_clk of the link port is lower after the change, and the reason was not found.
