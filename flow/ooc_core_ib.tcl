@@ -3,7 +3,7 @@ set out $::env(OUT)
 set root [file normalize [file dirname [info script]]/..]
 
 set files {}
-foreach f {buffer_pkg cdc_sync cdc_word bram_512x36 reset_bridge_side reset_bridge ingress_buffer} {
+foreach f {buffer_pkg cdc_sync cdc_word bram_512x36 bram_2048x9 reset_bridge_side reset_bridge ingress_buffer} {
   lappend files $root/rtl/common/$f.sv
 }
 lappend files $root/flow/ooc_core_ib.sv

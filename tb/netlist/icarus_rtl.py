@@ -9,35 +9,36 @@ import sys
 # packed struct members concatenated in their declared order and arrays
 # copied element by element. A rewrite that no longer matches its text
 # exactly once stops the run, because the RTL has changed under it.
-TREE_RESET = """      free_tree <= '{default: '{default: '0}};
-      long_tree <= '{default: '{default: '0}};
-      in_tree   <= '{default: '0};
+TREE_RESET = """    if (rst) in_tree <= '{default: '0};
 """
-TREE_RESET_LOOP = """      for (int level = 0; level < 5; level++) begin
-        in_tree[level] <= '0;
-        for (int i = 0; i < NP; i++) begin
-          free_tree[level][i] <= '0;
-          long_tree[level][i] <= '0;
-        end
+TREE_RESET_LOOP = """    if (rst) begin
+      for (int level = 1; level < 5; level++) in_tree[level] <= '0;
+    end
+"""
+TREE_LOAD = """  always_ff @(posedge clk) begin
+    free_tree <= free_next;
+    long_tree <= long_next;
+  end
+"""
+TREE_LOAD_LOOP = """  always_ff @(posedge clk) begin
+    for (int level = 1; level < 5; level++)
+      for (int i = 0; i < NP; i++) begin
+        free_tree[level][i] <= free_next[level][i];
+        long_tree[level][i] <= long_next[level][i];
       end
+  end
 """
-TREE_LOAD = """      free_tree <= free_next;
-      long_tree <= long_next;
-      in_tree   <= in_next;
+IN_LOAD = """    else     in_tree <= in_next;
 """
-TREE_LOAD_LOOP = """      for (int level = 0; level < 5; level++) begin
-        in_tree[level] <= in_next[level];
-        for (int i = 0; i < NP; i++) begin
-          free_tree[level][i] <= free_next[level][i];
-          long_tree[level][i] <= long_next[level][i];
-        end
-      end
+IN_LOAD_LOOP = """    else
+      for (int level = 1; level < 5; level++) in_tree[level] <= in_next[level];
 """
 
 REWRITES = {
     "rtl/core/scheduler.sv": [
         (TREE_RESET, TREE_RESET_LOOP),
         (TREE_LOAD, TREE_LOAD_LOOP),
+        (IN_LOAD, IN_LOAD_LOOP),
     ],
     "rtl/core/source_engine.sv": [
         ("'{start: w_x, words: w_words, count: w_len[1:0], mask: d_mask}",
