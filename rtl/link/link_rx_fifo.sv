@@ -47,7 +47,23 @@ module link_rx_fifo #(
   end
 
   // A full FIFO has the write pointer one lap ahead, which in Gray code
-  // differs from the read pointer in its top two bits.
+  // differs from the read pointer in its top two bits. The compare is kept
+  // as one LUT per two bits and their AND, because synthesis has otherwise
+  // chained it over four levels, at 250 MHz the slowest path of the domain.
+  localparam int PARTS = (DEPTH_BITS + 2) / 2;
+
+  logic [2*PARTS-1:0] wr_gray_wide;
+  logic [2*PARTS-1:0] full_at;
+
+  assign wr_gray_wide = (2 * PARTS)'(wr_gray);
+  assign full_at      = (2 * PARTS)'(rd_gray_at_wr ^ pointer_t'(3 << (DEPTH_BITS - 1)));
+
+  (* keep *) logic [PARTS-1:0] full_part;
+
+  for (genvar j = 0; j < PARTS; j++) begin : g_full
+    assign full_part[j] = wr_gray_wide[2 * j +: 2] == full_at[2 * j +: 2];
+  end
+
   always_ff @(posedge wr_clk or posedge wr_rst) begin
     if (wr_rst) begin
       wr_ptr  <= '0;
@@ -56,7 +72,7 @@ module link_rx_fifo #(
     end else begin
       if (write) wr_ptr <= wr_ptr + 1'b1;
       wr_gray <= gray(wr_ptr);
-      full    <= wr_gray == (rd_gray_at_wr ^ pointer_t'(3 << (DEPTH_BITS - 1)));
+      full    <= &full_part;
     end
   end
 
