@@ -87,7 +87,8 @@ module link_state
   // the state that its limit takes it to. The silence and stall counts never
   // pass their limit plus one, because a fault takes the link down in the
   // next cycle and that clears them, so an LFSR period longer than the limit
-  // is enough. The timer wraps. It is compared with the align limit only in
+  // is enough. Outside UP they stay clear, the stall count because the
+  // framer waits for credit only while it sends frames. The timer wraps. It is compared with the align limit only in
   // ALIGN, which it enters cleared, and the hold time has a flag of its own,
   // set as the timer passes it and cleared with it.
   localparam int TIMER_BITS   = $clog2((ALIGN_LIMIT > DOWN_HOLD ? ALIGN_LIMIT : DOWN_HOLD) + 2);

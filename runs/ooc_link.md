@@ -117,6 +117,44 @@ A register on each port's bus input would take the logic off that crossing. It w
 
 The four-state run of the whole RTL (`make top-four-state`) had never brought a link up since the reset copies came in. The receive clock monitor's divider took its reset through a synchronizer on rx_clk straight from a reset copy. A copy holds its reset from configuration without an edge, and the link's own forwarded clock, looped back in that run, is stopped during the reset, so in Icarus the synchronizer was never set and the divider was never cleared. A monitor on link 0 showed clock_ok low for the whole 32 us of ALIGN, until the align limit took the link down. The synchronizer now takes the reset through a word-clock register that is set on a clock edge inside the reset, and the four-state run ends with all six links up.
 
+## A smaller port
+
+The whole router placed but did not route, so every unit had to shrink. At ad97f0e one port packed into 3,600 LUT cells out of context. The largest parts were two 32-bit CRC-32 updates, each a 32 x 32 matrix on the running value and another on the word (283 LUT4 per framer in a standalone check), the 8b/10b lookups on the whole symbol or code (152 LUT4 per lane for decoding, 91 for encoding), and 20 carry chains in the framers and the link state, many of them for comparisons with constants. Each chain costs nextpnr its width plus four cells for its feed-in and feed-out.
+
+The changes keep the behaviour at the port's pins and buffer ports cycle for cycle:
+
+- Both framers take the CRC one symbol pair (16 bits) per cycle (`crc32_half`, 92 LUT4 in the same check). The receiver steps the newest word's two halves while the next word arrives, so at the end symbol its CRC covers every word before the CRC word, as before. A lone pair before the end symbol has already gone in, so the value from before it is kept and checked instead, which keeps such a frame a length error when its CRC is right. The transmitter steps from its pair register in the cycle after each data pair, and requests come at least two cycles apart.
+- The encoder looks up the 5b/6b and 3b/4b sub-blocks apart. The decoder's first stage looks up the 6-bit sub-block (its x, the disparity it leaves and the fghj sets it takes) and the second checks the fghj and decodes y, with the same two cycles of latency.
+- The header's length checks, the packet units and the credit-word gap are written bit by bit, and a header length of 9 to 12 bytes is caught by the length check at the header alone, so the separate few-words flag went. The credit limit takes three carry chains instead of five.
+- The clock-loss, framing-loss and credit-stall timers are LFSRs, compared with the states that their limits reach, and the hold time is a flag set as the timer passes it. The silence and stall counts never pass their limit plus one, because the fault at the limit takes the link down in the next cycle, so they need no saturation.
+- The receive FIFO's full compare is kept as one LUT per two pointer bits, because the first run of the smaller port mapped it over four levels and rx_clk fell to 326.8 and 331.2 MHz on seeds 1 and 2.
+
+| link_port after synthesis (`synth_ecp5 -nowidelut`) | ad97f0e | 624b46e |
+|---|---|---|
+| LUT4 | 2,798 | 2,293 |
+| CCU2C (chains) | 265 (45) | 197 (35) |
+| TRELLIS_DPR16X4 | 15 | 15 |
+| TRELLIS_FF | 2,313 | 2,152 |
+| DP16KD | 11 | 11 |
+| LUT cells after packing (TRELLIS_COMB) | 3,600 | 2,919 |
+
+The unit by itself, synthesized alone as a top module, went from 578 to 370 LUT cells (LUT4 plus two per CCU2C) for the receive framer, 545 to 347 for the transmit framer, 272 to 192 for the link state, 310 to 243 for deskew and decoding and 211 to 136 for the gearbox. Six ports save about 4,100 LUT cells in the whole device.
+
+| Tree | Seeds | rx_clk (MHz) | clk_lw (MHz) | clk_core (MHz) |
+|---|---|---|---|---|
+| ad97f0e, before | 1 to 4 | 372.7, 367.0, 360.8, 382.3 | 170.4, 163.2, 179.1, 175.6 | 167.9, 150.9, 153.9, 169.1 |
+| 624b46e, after | 1 to 4 | 355.0, 353.7, 359.5, 353.2 | 172.7, 173.3, 172.9, 179.2 | 169.7, 170.2, 169.2, 170.0 |
+
+```
+seed 4: Info: Max frequency for clock   'rx_clk': 353.23 MHz (PASS at 333.33 MHz)
+seed 1: Info: Max frequency for clock   'clk_lw': 172.74 MHz (PASS at 166.72 MHz)
+seed 1: rx_clk 2.82 ns, lane1.window_b -> lane1.hit_a, 0.94 ns logic, 1.88 ns routing
+```
+
+Every seed now meets every aim, where ad97f0e missed clk_lw on seed 2. The worst rx_clk paths are the aligner's comma detection and realignment, three LUT levels as before, and only their routing is slower, by up to 0.2 ns, so the worst seed is 2% below the worst of ad97f0e.
+
+The unit benches (`make link-unit`) passed at every commit with their five planted faults caught, and the link bench gives the same figures as before (up after 10.4 us, rejoin after 26.4 us, credit stall after 40.02 us, a credit-word gap of at most 251 symbol times). `tb_coding` now checks the hardware encoder on all 512 symbols at both disparities, the decoder on all 1,024 codes and the CRC by pairs against the whole-word CRC. It failed on the first decoder table, whose plus codes went to the wrong entries. A Yosys SAT check of the synthesized functions against the old tables showed the encoder and decoder equal, and the CRC by pairs equal to the old matrices on all 64 unit inputs, which settles a linear function. The old and new RTL were also compared cycle by cycle in benches that are not in the repository: the link bench with a copy of the ad97f0e port beside each port (3.8 million comparisons of every port output), the receive framer on random frames with CRC, length, code and cut errors (14 million cycles), the transmit framer with random clears (3 million cycles), and the link state at three sets of limits. None showed a difference, and each reported differences when a fault was planted. `make lint` is clean, and `make tb-ci` at f3a607a and at 624b46e gave 20 passes and the listed miss tb_r5_reset_core, with three jobs.
+
 ## Not met or not checked
 
 - At 98f39ab the aim of 166.7 MHz on clk_lw was met on two seeds of four and the aim of 333.3 MHz on rx_clk on none. With the block reset copies and the aligner rework every seed meets both, with 2.5% to spare on rx_clk and 2.7% on clk_lw at worst, so a small change in placement can still miss them.
@@ -124,7 +162,9 @@ The four-state run of the whole RTL (`make top-four-state`) had never brought a 
 - The egress block RAM's output register is not held next to its block. The block RAM's own output register would remove that path but adds a read cycle, and that was not tried.
 - The cause of the bad frames with the new egress read timing is not found, and the egress buffer changes are out of the tree until it is. The out-of-context figures of the tree as committed (7b1bbd1) were not measured. The egress output was checked word by word in that run, so the transmit framer or the board model's frame check is the place to look.
 - The common LUT RAM FIFO's write path (pointer compare into the write enable) stays at about 240 MHz in the worst placement. The Ethernet receive domain runs at 125 MHz and is not affected, but any other user at 250 MHz would be.
-- The unit is 32% over its LUT estimate (3,426 LUT4 positions after packing against 2,600). The decode and legality tables for two lanes, the two CRC-32 trees and the three-stage credit limit are the main costs, and no area work was done.
+- The unit is still 12% over its LUT estimate (2,919 LUT cells after packing against 2,600). The ingress and egress buffers (about 1,050 LUT cells after synthesis) were not part of the size work. The decoder still masks the byte of an illegal code, and registers that need no reset keep it, which were both left as they were.
+- The decoding paragraph of the board link protocol document still describes the older first stage, one lookup per value of the code's top two bits.
+- The whole router was not placed with the smaller ports, so their effect on routing congestion is not measured.
 - Hold time is not reported by nextpnr-ecp5 out of context and was not checked.
 - The crossings between rx_clk, clk_lw and clk_core are not constrained here. The receive FIFOs cross in Gray code, the counter events cross as 3-bit Gray counts, and the port-up bit and the divider bit cross through two-stage synchronizers. The bound to check in the whole design is one destination period.
 - Out of context the pins are not placed, so the IDDRX1F and ODDRX2F timing belongs to the whole-design run.
