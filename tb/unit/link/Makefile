@@ -34,7 +34,7 @@ align:
 link:
 	mkdir -p $(UNIT_BUILD)
 	verilator $(VFLAGS) --top-module tb_link -Mdir $(UNIT_BUILD)/link -o tb_link $(COMMON) \
-	  $(LINK_ROOT)/rtl/common/bram_512x36.sv $(LINK_ROOT)/rtl/common/reset_bridge_side.sv \
+	  $(LINK_ROOT)/rtl/common/bram_512x36.sv $(LINK_ROOT)/rtl/common/bram_2048x9.sv $(LINK_ROOT)/rtl/common/reset_bridge_side.sv \
 	  $(LINK_ROOT)/rtl/common/ingress_buffer.sv $(LINK_ROOT)/rtl/common/egress_buffer.sv \
 	  $(LINK_RTL) link_wire.sv link_core_end.sv tb_link.sv > $(UNIT_BUILD)/link.build.log
 	$(UNIT_BUILD)/link/tb_link | tee $(UNIT_BUILD)/link.log
@@ -43,7 +43,7 @@ link:
 four-state:
 	mkdir -p $(UNIT_BUILD)
 	iverilog -g2012 -o $(UNIT_BUILD)/four_state.vvp -s tb_four_state $(COMMON) \
-	  $(LINK_ROOT)/rtl/common/bram_512x36.sv $(LINK_ROOT)/rtl/common/reset_bridge_side.sv \
+	  $(LINK_ROOT)/rtl/common/bram_512x36.sv $(LINK_ROOT)/rtl/common/bram_2048x9.sv $(LINK_ROOT)/rtl/common/reset_bridge_side.sv \
 	  $(LINK_ROOT)/rtl/common/ingress_buffer.sv $(LINK_ROOT)/rtl/common/egress_buffer.sv \
 	  $(LINK_RTL) tb_four_state.sv > $(UNIT_BUILD)/four_state.build.log 2>&1
 	vvp -n $(UNIT_BUILD)/four_state.vvp | tee $(UNIT_BUILD)/four_state.log
