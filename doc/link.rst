@@ -64,11 +64,11 @@ and so cost a second frame for one error. The CRC-32 and the rule that a
 control symbol must appear on both lanes already catch what the check would.
 
 Decoding takes two pipeline stages after deskew, so a lookup of ten code bits
-never sits in one cycle. The first stage decodes the low eight bits of each
-lane's code four times, once for each value of the top two bits, and
-registers the four results, each with its legality bit. The second stage
-picks the result that matches the code's top two bits and registers the
-symbol pair with one code error flag per lane. An illegal code decodes as
+never sits in one cycle. The first stage looks up each lane's 6-bit
+sub-block and registers the five data bits it gives, the disparity it leaves
+and the set of 4-bit sub-blocks that may follow it. The second stage checks
+the 4-bit sub-block against that set, decodes its three data bits and
+registers the symbol pair with one code error flag per lane. An illegal code decodes as
 zero with its flag set. A pair reaches the receive framer two word-clock
 cycles (16 ns) after it leaves deskew, one cycle more than a single stage
 would take. Nothing else changes, because the pairs keep their order and

@@ -29,7 +29,11 @@ Port  Unit                            Local clock           Ingress buffer  Egre
 ====  ==============================  ====================  ==============  =============
 
 Links 0 to 2 sit on the left side of the die and use clk_lw_l. Links 3 to 5
-sit on the right and use clk_lw_r. A block is one 512 x 36 block RAM.
+sit on the right and use clk_lw_r. A block is one block RAM of 18 Kbit
+(512 words of 36 bits). A buffer of four or more blocks uses every four of them
+as a bank of 2,048 words, each block in 2048 x 9 mode holding nine bits of
+every word, and its remaining blocks in 512 x 36 mode, so each write bit
+reaches only one block per bank.
 
 Packets
 -------
