@@ -69,7 +69,9 @@ top-globals:
 # Clock crossings in a routed nextpnr log. The worst path of every clock pair
 # must be shorter than one source period and than two destination periods,
 # which covers the Gray codes, levels and held values of doc/clocks.rst.
-# Paths into asynchronous resets have no bound.
+# Paths into asynchronous resets, and from input pins into their
+# synchronizers (nextpnr's <async> source), have no bound here; the input
+# pins have their budgets in doc/interface_timing.rst.
 top-crossings:
 	test -f $(PNR_LOG)
 	awk 'function period(name) { \
@@ -79,10 +81,12 @@ top-crossings:
 	     /Max delay .* -> / { line = $$0; sub(/.*Max delay (pos|neg)edge /, "", line); \
 	       split(line, part, / *-> */); src = part[1]; gsub(/ /, "", src); \
 	       if (part[2] ~ /<async>/) next; \
+	       if (part[1] ~ /<async>/) { pins++; next } \
 	       dst = part[2]; sub(/^(pos|neg)edge /, "", dst); sub(/ *:.*/, "", dst); \
 	       delay[src " -> " dst] = $$(NF - 1) + 0 } \
 	     END { for (pair in delay) { split(pair, c, / -> /); ts = period(c[1]); td = period(c[2]); \
 	             if (ts < 0 || td < 0) { print "unknown clock in " pair; bad++; continue } \
 	             bound = (ts < 2 * td) ? ts : 2 * td; n++; \
 	             if (delay[pair] >= bound) { printf "%s: %.2f ns, bound %.2f ns\n", pair, delay[pair], bound; bad++ } } \
-	           print n " clock pairs checked, " bad + 0 " over their bound"; exit !(n > 0 && bad == 0) }' $(PNR_LOG)
+	           print n " clock pairs checked, " bad + 0 " over their bound, " pins + 0 " from input pins not bounded"; \
+	           exit !(n > 0 && bad == 0) }' $(PNR_LOG)

@@ -185,6 +185,42 @@ runs/pnr_full_seed1.png is the placement of run 8 (drawn by scripts/placement_pn
 
 clk_eth estimated 74.0 MHz on the same tree without the Ethernet ports' second reset stage (a trial placement of the four branches before they were merged), so the single flip-flops that legalisation pushes away vary from one placement to the next and now set clk_eth. Router2 on run 8, run the same way as on runs 6 and 7 (table above), did not converge at 85.9% of the LUT cells either: the overuse bottomed out at 36,148 wires in iteration 7 and rose from iteration 9. In its tenth iteration 49% of the overuse lay in X 42 to 84 and Y 42 to 78, 13% of the die, and the most congested nets were still the scheduler's and the crossbar's unit resets (`switching.rst_sched`, `switching.rst_xbar`, whose loads are now the control registers that kept their reset), an engine's reset and nextpnr's constant nets.
 
+## Why router2 does not converge, and run 9
+
+Four trials on the netlist of 06bc141 (run 8) and three on a smaller trial netlist separated the router's settings from the design. Router2 was run on a placed netlist reloaded with `--no-pack --no-place` and with its congestion maps written each iteration. The smaller netlist is 06bc141 with links 2 and 5 tied off in a local copy of `rimini_top` (not committed), which also lets Yosys remove the core logic that served them: 46,838 LUT4 and 59,740 LUT cells (71.4%).
+
+| Trial | Netlist | Placement | Router | Overused wires by iteration | Best |
+|---|---|---|---|---|---|
+| a | 06bc141 | run 8 | router2 | 114,688 to 36,148, then rising (table above) | 36,148 |
+| b | 06bc141 | run 8 | router2 without timing weights | 114,492, 70,768, 50,061, 39,983, 36,456, 35,412, 35,754, 36,975 | 35,412 |
+| c | 06bc141 | placed without timing (`--no-tmdriv`, wirelength 572,176 against 604,150) | router2 without timing weights | 115,353, 71,682, 50,640, 40,431, 36,659, 35,554, then up to 40,401 | 35,554 |
+| d | 06bc141 | run 8 | router1 | 316,825 arcs left at 5,000 iterations, 127,262 at 51 minutes, 57,857 at 3.3 hours | still running |
+| e | trial, 71.4% | seed 1, RAM plan | router2 without timing weights | 86,176 to 6,870 at iteration 10, then up to 15,150 at 28 | 6,870 |
+| f | trial, crossbar in bit groups | seed 1, RAM plan | the same | 84,871 to 6,167 at 11, then up to 7,909 at 16 | 6,167 |
+| g | trial, crossbar in partial multiplexers | seed 1, RAM plan | the same | 86,224 to 2,845 at 15, then up to 8,401 at 27 | 2,845 |
+
+Router2 scales the congestion cost of each connection by one minus the square of its criticality, so with clocks failing by 20% and more the critical connections ignore congestion. Trials b and c show that this is not why it stalls: without timing weights, and on a placement with 5% less wire, it stops at the same level. Even at 71.4% (trial e) it stalls, and there 84% of the overuse lay in X 36 to 71, Y 44 to 77, and 43% of it on the crossbar's own multiplexer nets. Each of its 13 destinations ORed 13 sources of 40 bits (36 data and the 4-bit tag), so all 520 source bits met, 13 times each, in one block of 5,000 LUTs, most of them with four different input nets.
+
+Cutting the multiplexers into four groups of ten bits, each with its own copy of the selects (trial f), let the placer separate the groups, but they stayed side by side and the crossbar still made 39% of the overuse. The crossbar now ORs each destination's sources in four partial multiplexers, one per group of ports (Ethernet, left links, right links, control), registered in place of the old source stage, and ORs the four partial results into the multiplexer stage (rtl/core/crossbar.sv). The latency is the same. The select is applied one cycle earlier than before, which is safe because the scheduler's set-up reaches the crossbar three cycles before a transfer's first word leaves its engine; a simulation check in the crossbar stops the run if a word of a new transfer leaves before its set-up, and it stopped all 12 core bench cases when the set-up was delayed by four more cycles in a copy of core.sv (with three more cycles, the three cases that ran before that run was stopped passed). The crossbar grows from 5,078 to 5,593 LUT4 and from 1,898 to 3,523 flip-flops. In trial g its share of the overuse fell to 8% and the best overuse to 2,845.
+
+Run 9 placed cd2d3dd, which has that crossbar and the size work of this round: link framers with the CRC a symbol pair at a time, sub-block 8b/10b tables and LFSR fault timers (`runs/ooc_link.md`); buffers of four or more blocks banked by width (`runs/buffer_geometry.md`); fewer carry chains and a smaller transmit address path in the Ethernet ports and the control unit (`runs/ooc_eth.md`, `runs/ooc_ctrl.md`); and the core without reset on its data registers and with a smaller scheduler (`runs/ooc_core.md`). Synthesis gives 52,523 LUT4, 3,381 CCU2C, 551 LUT RAMs, 47,988 flip-flops and 190 block RAMs, which nextpnr packs into 64,873 LUT cells (77.6%, 85.9% in run 8). The engines' reset nets fell from 1,809 loads to 448 each, the scheduler's from 2,896 to 830 and the crossbar's from 801 to 221.
+
+| Clock | Target | Run 8 | Run 9 | Failing endpoints, run 9 |
+|---|---|---|---|---|
+| clk_core | 90 | 72.66 | 67.21 | 472 |
+| clk_eth | 125 | 66.76 | 106.06 | 210 |
+| clk_lw[0] (left) | 125 | 111.40 | 129.15 | 16 |
+| clk_lw[3] (right) | 125 | 118.60 | 129.45 | 3 |
+| clk_ctrl | 50 | 71.35 | 80.65 | 0 |
+| eth_rx_clk[0] to [3] | 125 | 189.14 to 230.20 | 206.78 to 267.59 | 0 |
+| link_rx_clk[0] to [5] | 250 | 153.07 to 402.58 | 281.14 to 392.62 | 1 |
+
+These are nextpnr's estimates after placement. The worst clk_core paths are single flip-flops that strict legalisation put far from their logic (an Ethernet egress commit crossing's register 70 tiles from its enable logic, 17.6 ns), the scheduler's grant select into Ethernet engine 3 (14.0 ns) and paths inside the engines (13 to 15 ns).
+
+Router2 on run 9 did better than on run 8 but still did not converge: with timing weights 92,873, 54,128, 33,957, 22,024, 15,867, 12,357, 10,262, 9,142, 8,719, 8,568, 8,204 and then rising, and without them a best of 7,482 at iteration 9. The overuse now lies in X 40 to 90, Y 40 to 88, and the nets that carry most of it are the Ethernet source engines' (27%), the in-order engines' (14%), the link ports' event crossings to the counters (9%) and the crossbar's (5%).
+
+Router1 on the same placement, reloaded the same way, finished: "Routing complete" after 2,009 s, with 220,410 arcs left at 149 s, 55,324 at 818 s and 2,667 at 1,954 s. That result is not a routed design, for two reasons the log and the written netlist show. The LPF's frequency constraints name the nets before nextpnr promotes them to globals (`clk_core`), and in a reloaded netlist they do not reach the promoted nets (`$glbnet$clk_core`), so every clock was timed against nextpnr's default of 12 MHz and the router had no timing pressure. And the global router routed only the ten receive clocks (networks 0 to 9); the five promoted fabric clocks carry no routing in the written netlist, so `make top-globals` fails on that log (10 clocks on global networks, none of the five block RAM clocks). What it does show is that router1 can route every data net of this placement. With ideal clocks, its report gives clk_core 96.50 MHz, clk_eth 126.57, clk_lw[0] 133.64, clk_lw[3] 137.29, clk_ctrl 100.11, the receive clocks 232.56 to 266.95 (Ethernet) and 285.47 to 371.61 MHz (links), no hold error, and a worst clk_core path of 10.36 ns, an Ethernet egress commit crossing register 51 columns and 40 rows from its enable logic (4.29 ns and 4.12 ns of routing each way). The routed wires are much faster than the estimates after placement: 4.3 ns for a connection that `placed_timing.py` puts at about 8 ns. `make top-crossings` on that log found every clock pair within its bound once it was taught that nextpnr's `<async>` source is an input pin (two such paths, a discrete input into its synchronizer in 4.07 ns and a PHY interrupt in 3.25 ns); it fails when one pair's delay is raised above its bound.
+
 ## Not met or not checked
 
 - Timing: no run has been routed, so no routed figure exists for any tree. Every placed tree missed clk_core and clk_eth after placement; run 8 reaches 72.66 MHz on clk_core against 90, 66.76 on clk_eth against 125, 111.40 and 118.60 on the link word clocks against 125, and 153.07 on link_rx_clk[4] against 250. Router2 did not converge on runs 6, 7 and 8 (overuse at best 36,148 wires on run 8, then rising) and router1 made almost no progress on run 6, so the design must become smaller, or its middle less dense, before a routed run is likely.
