@@ -86,8 +86,8 @@ Figures below name the commit or run that made them. Records of the runs are in 
 | Murphi models | both pass `make model` (link 163,898 states in 4 s, scheduler 4,688,180 states in 15 s), and every rejected rule fails as a variant | `runs/model_link.md`, `runs/model_sched.md` |
 | Reference model | 38 unit tests pass | `make refmodel-test` |
 | Planted bugs | 4 of 4 caught; the runner's self-check fails on a fault no check can catch | `runs/planted_bugs.md` |
-| Fit and global networks (R6) | 68,912 LUT4s (82%), 71,850 LUT cells (85.9%), 190 of 208 block RAMs; all 15 clocks on global networks, the five block-RAM clocks on networks 0 to 4 | `make top-pack` at 06bc141; global networks from `runs/pnr_full.md`, run 2 at c5d6b67 |
-| Units out of context (aim a third above the clock) | Ethernet source engine 136.4 to 145.5 MHz, scheduler 125.1 to 131.1 MHz, crossbar 208.5 to 219.8 MHz, in-order engine 173.3 to 198.0 MHz (aim 120); link port word clock 171.2 to 178.6 MHz and receive clock 341.5 to 381.1 MHz (aims 167 and 333); control unit clk_ctrl 111.7 to 115.4 MHz and clk_core 126.5 to 135.8 MHz | `runs/ooc_core.md`, `runs/ooc_core_lite.md` (e8577fd), `runs/ooc_link.md`, `runs/ooc_ctrl.md` (858eeb6) |
+| Fit and global networks (R6) | 52,422 LUT4, 3,383 CCU2C and 551 LUT RAMs, packed into 64,776 LUT cells (77.4%), 47,980 flip-flops, 190 of 208 block RAMs; all 15 clocks on global networks, the five block-RAM clocks on networks 0 to 4 | synthesis and packing of 743a137 (`make pnr`, seed 1); global networks from `runs/pnr_full.md`, run 2 at c5d6b67 |
+| Units out of context (aim a third above the clock) | scheduler 125.8 to 133.2 MHz and crossbar 184.8 to 207.4 MHz on four seeds (aim 120, `make ooc-core` at 743a137); Ethernet source engine 126.2 to 140.6 MHz (`runs/ooc_engine.md`, 682763f); in-order engine 173.3 to 198.0 MHz (`runs/ooc_core_lite.md`, e8577fd); link port word clock 172.7 to 179.2 MHz and receive clock 353.2 to 359.5 MHz (aims 167 and 333, `runs/ooc_link.md`, 624b46e); control unit clk_ctrl 107.5 to 111.4 MHz and clk_core 138.1 to 141.7 MHz (`runs/ooc_ctrl.md`, 8b47f14) | as named; the Ethernet and link figures come from their own branches before the merge, and the merged tree was timed out of context only for the scheduler and the crossbar |
 | Netlist smoke test | tb_smoke and tb_link_bring_up pass on the synthesized netlist, and a planted wiring fault fails it | `make netlist-smoke` on the RTL of c408a35 (`runs/netlist_checks.md`), not rerun on the present tree |
 | Four-state run (Icarus) | no unknown value on 66 signal groups for 40 us after reset, one frame counted per Ethernet port, all six board links up; a forced X fails it | `make top-four-state` at 06bc141 (`runs/netlist_checks.md`) |
 | Interface timing budgets | every external interface has a budget, each data-sheet and board figure marked as assumed | `doc/interface_timing.rst` |
@@ -96,19 +96,19 @@ Figures below name the commit or run that made them. Records of the runs are in 
 
 | Item | Figure | Source |
 |---|---|---|
-| Full place and route | not routed; the present tree placed on seed 1 (run 8) estimates clk_core 72.7 MHz (target 90), clk_eth 66.8 (125), clk_lw[0] 111.4 and clk_lw[3] 118.6 (125), link_rx_clk[4] 153.1 (250); router2 did not converge on the placements of runs 6, 7 and 8 (overuse at best 36,148 wires on run 8, then rising) | `runs/pnr_full.md`, run 8 at 06bc141 |
+| Full place and route | RUN9ROUTE | `runs/pnr_full.md`, run 9 at cd2d3dd |
 | Hold and routed clock-crossing bounds | not checked, since no run finished routing | `runs/pnr_full.md` |
-| Whole-design size | 68,912 LUT4s (82%, 71,850 LUT cells or 85.9%), 49,887 flip-flops, 190 block RAMs, against the 45,800-LUT estimate | `make top-pack` at 06bc141 |
-| Out-of-context aims | Ethernet port clk_eth 164.0 to 177.7 MHz against 166.7 (seed 1 misses, so `make ooc-eth` fails) | `runs/ooc_eth.md` (eaddca1) |
+| Whole-design size | 64,776 LUT cells (77.4%), 47,980 flip-flops, 190 block RAMs, against the 45,800-LUT estimate | synthesis and packing of 743a137 |
+| Out-of-context aims | OOCAIMS | `runs/ooc_eth.md`, `runs/ooc_link.md`, `runs/buffer_geometry.md` |
 | Release items | four-seed closure; the netlist smoke test on the present tree; confirmation of the budgets' assumed figures and of the routed delay taps | |
 
 ## Known issues
 
 Each item gives its reason. The review tables in `doc/design_review.rst` carry the same findings with their tests.
 
-1. The full place and route has not been routed and does not meet timing after placement (`runs/pnr_full.md`). Router2 did not converge on the placements of runs 6, 7 and 8: the overuse fell to 36,148 wires at best (run 8) and then rose again, about half of it in the middle 13% of the die, where the scheduler, crossbar and source engines sit. Router1 made almost no progress on run 6. The design is too dense to route at 91% of the LUT cells (runs 6 and 7) and still at 85.9% (run 8); the core units' own reset nets are still the most congested nets. After placement (run 8) clk_core reaches 72.7 MHz against 90, limited inside the source engines and by the ports' ready and up outputs (item 5); clk_eth 66.8 against 125, limited inside the Ethernet ports; clk_lw[0] 111.4 and clk_lw[3] 118.6 against 125; link_rx_clk[4] 153.1 against 250.
-2. Strict legalisation puts single flip-flops with a control set of their own far from their logic when the area around them is full: in run 8 a bit of the MDIO frame register of Ethernet port 0 (its LSR comes from a LUT) landed 64 tiles across the die from the rest of the block (17.8 ns on clk_eth), and a link lane's receive reset synchronizer 88 tiles from its FIFO (link_rx_clk[4]). The same tree without the Ethernet ports' second reset stage estimated clk_eth at 74.0 MHz in a trial placement, so these outliers move from one placement to the next. The heap placer does not legalise the design at all. Fewer control sets and regions for the receive lanes are the likely fixes; neither was tried. Reset copies that took the incoming reset as data (so that they could be moved after placement) made the design unplaceable earlier and are not used.
-3. The design is far above the customer's LUT estimate: 68,912 LUT4 against 45,800. The core takes about 24,500 LUT4 with the in-order engines on ports 4 to 12 (`runs/whole_design_fit.md`, `runs/ooc_core.md`); the control unit now packs into 8,613 LUT4s against 12,441 before (`runs/ooc_ctrl.md`). A routed run needs the design smaller still, or its middle less dense.
+1. No full-size run has yet been routed with every clock (`runs/pnr_full.md`). Router2 does not converge on this design even at 71% of the LUT cells: the crossbar's 13-way multiplexers gathered all 520 source bits in one block that the local routing could not feed, and after they were cut into registered partial multiplexers per group of ports, the overuse of run 9 (cd2d3dd, 77.6% of the LUT cells) bottoms out at about 7,500 wires in the middle of the die, now mostly on the source engines' nets. Router1 routed every data net of run 9's placement in 33 minutes when the placed netlist was reloaded, but in that reload the LPF's frequency targets did not reach the promoted clock nets and the five fabric clocks were left unrouted, so it is no routed result; with ideal clocks it reported clk_core 96.5 MHz, clk_eth 126.6, clk_lw 133.6 and 137.3, clk_ctrl 100.1 and every receive clock above its target. RUNPNR
+2. Strict legalisation puts single flip-flops with a control set of their own far from their logic when the area around them is full: in run 9 the worst clk_core path is a register of an Ethernet egress commit crossing 91 tiles from its own enable logic; in run 8 a bit of the MDIO frame register of Ethernet port 0 (its LSR comes from a LUT) landed 64 tiles across the die from the rest of the block (17.8 ns on clk_eth), and a link lane's receive reset synchronizer 88 tiles from its FIFO (link_rx_clk[4]). The same tree without the Ethernet ports' second reset stage estimated clk_eth at 74.0 MHz in a trial placement, so these outliers move from one placement to the next. The heap placer does not legalise the design at all. Fewer control sets and regions for the receive lanes are the likely fixes; neither was tried. Reset copies that took the incoming reset as data (so that they could be moved after placement) made the design unplaceable earlier and are not used.
+3. The design is far above the customer's LUT estimate: 64,776 LUT cells (77.4%) at 743a137 against 45,800 LUTs. In Yosys LUT4s the scheduler takes 4,006, each Ethernet engine 2,891 and the core in all about 24,400 (`runs/ooc_core.md`, and `make ooc-core` at 743a137 for the crossbar's 5,585); a link port packs into 2,919 LUT cells (`runs/ooc_link.md`) and the control unit into 8,552 (`runs/ooc_ctrl.md`); the Ethernet port took 2,192 LUT4 with its own size work (`runs/ooc_eth.md`) and 1,938 with the banked buffers (`runs/buffer_geometry.md`), each measured on its own branch. The crossbar's partial multiplexers cost 515 LUT4 and 1,625 flip-flops more than the single 13-way multiplexer they replaced (`runs/pnr_full.md`).
 4. The ingress buffer's read path runs from the block RAM (4.26 ns clock to output at speed 8) through one LUT into a group register. A version with a register on each block's output was withdrawn, because with it the link bench lost and misordered packets around a framing loss and an egress abort; the cause was not found. No block RAM uses its output register, so `make ooc-eth` misses 166.7 MHz on seed 1 (164.0 MHz) on the wire from an egress block's output to its register.
 5. `port_up`, `eb_ready` and `ib_core_ready` reach the core from LUTs in the ports, not from flip-flops; in run 8 the ready and room outputs of links 4 and 5 reach the engines' destination copies and the scheduler in 14.7 to 15.5 ns. Registering them adds a cycle to a port going down, which the egress buffer's reset handshake must allow, so it was not done. Inside the core, inputs from across the core still pass several LUTs before a register: the scheduler's `req_mask`, `req_words`, `aged_valid` and `dest_up` 8 levels, the Ethernet engine's `grant_mask` and `grant_entry` 8, `grant` 7, `dest_room` 6, `core_ready` and `dest_busy` 5, the in-order engine's `dest_room` 6. The lookup's own logic is 9 LUTs deep and no out-of-context target times it.
 6. An idle link reserved by an aged multicast can make a unicast wait for the multicast (S1): a unicast above 4,096 bytes never fits, and a short one that arrives late is not admitted. tb_s1_reserved_long, tb_s1_reserved_late and tb_r2_latency_b (about 19 us for three of eight unicasts) are listed misses. The external 3 us figure stands.
@@ -138,4 +138,10 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 30. Yosys warns of an asynchronous load value missing for two temporaries in the scheduler's reset block and of shift counts that overflow in the one-block buffers, whose results are correct; Verilator reports combinational loops of single bits in the synthesized netlist, which cost only simulation speed. These were seen at 793c167 and not checked again. In a trial synthesis a `keep` attribute did not stop Yosys merging the engines' destination copies, nor the bits of one multi-bit register, so the destination copies stay apart through each engine's own reset copy, the crossbar's egress strobe has a reset copy of its own, and the link lane resets use one register per copy. The reset copies and the egress buffers' per-block read registers, kept with the same attribute on their own `always_ff` blocks, are separate flip-flops in the netlist of 06bc141; which constructs the attribute holds was not worked out.
 31. The Ethernet engine keeps `grant_orig` and `w_looked` only for the core bench's checks. The specification's bound of 23 cycles from commit to candidate leaves out waiting for the shared route lookup. `make ooc-engine` builds the engine with its Ethernet buffer size written into the flow, and a nextpnr crash leaves a log that make then treats as up to date.
 32. Removing resets from data registers raised the control sets slightly (core 564 to 592, 13 more per link port, 6 more per Ethernet port), which works against item 2. A register stage on each link port's bus input was tried and left out, because every out-of-context seed then missed one aim. Out of context the link port has 2.5% margin on its receive clock and 2.7% on its word clock. The Ethernet ports' enable copies and interrupt synchronizer take no reset and rely on clk_eth running through every reset. The common buffer benches (`tb/unit/common`) run seed 1 only, and the egress acknowledge race is not reached on seed 1 in cut-through mode. The link bench's planted faults are five near-identical Makefile stanzas rather than one rule.
-33. The new bench checks of this round (the aligner bench, the egress reset cases, the lookup take assertions in the core benches, the MAC read case of the tables bench) were written together with the RTL they check.
+33. Several bench checks were written together with the RTL they check: the aligner bench, the egress reset cases, the lookup take assertions in the core benches, the MAC read case of the tables bench, the exhaustive 8b/10b and CRC-by-pairs checks in `tb/unit/link/tb_coding.sv`, the buffer bench's bank-decode mutant and the crossbar's set-up check. The size reductions in the units were otherwise checked by the existing benches, written before them.
+34. The size work was checked against the old RTL by lockstep comparisons (old and new units side by side on random and bench traffic, every output compared each cycle: core, link port and framers, Ethernet transmitter, receiver and MDIO, register bridges, spacecraft-computer port, mission time), which ran from build folders and are not in the repository. The core benches do not catch a missing reset on an engine's `slot_mask` or an off-by-one in the scheduler's reservation bound, which only the comparison caught; the core-reset comparison did not finish for three of eight cases.
+35. Out of context after the size work: the Ethernet engine fell from 137.9 to 145.5 MHz to 126.2 to 140.6 MHz (aim 120) when its data registers lost their reset, for a reason not found, and in isolation it grew by 136 LUT4; the merged Ethernet port misses 166.7 MHz on clk_eth on seed 2 of four (153.5 MHz, `make ooc-eth` at 743a137); the link port's receive clock fell to 353 to 360 MHz with the smaller port and missed 333.3 MHz on one of eight seeds with the banked buffers alone (329.8 MHz).
+36. The gate-counter functions (`count_up`, `count_down`, `at_most`) are copied in `eth_pkg` and `ctrl_pkg`, since `rtr_pkg` was not changed in the same step. The MDIO command register reads back bits 31:28 as written, while `doc/interface.rst` says unlisted bits read 0. `doc/interface.rst` says staged table words are held in the control domain, but `eth_regs` holds them in the Ethernet domain and `route_tables` in the core domain. `HK_WORDS` in `ctrl_port` is unused. The Ethernet transmitter's address bytes come from the lookup's held address, which relies on the next lookup never starting while a frame owns the buffer (true of the present frame handler, and stated in a comment).
+37. In a banked buffer one write enable and one output clear drive the four blocks of a bank, which the floorplan puts apart (one per lane), so those control nets span further than before. The egress buffer's bank decode is checked only by hand mutation, not by a planted mutant of the buffer bench.
+38. The crossbar's partial stage applies the select one cycle earlier than the old multiplexer, so the scheduler's set-up must reach the crossbar before a transfer's first word leaves its engine; today it leads by three cycles. A simulation check in `rtl/core/crossbar.sv` stops any run in which it does not.
+39. The smaller link state would behave differently from the old one only if the transmit framer waited for credit outside UP, which it never does (a comment says so). With the new credit-gap logic the bench's `CREDIT_GAP=300` mutant means no forced credit words at all, and the bench still catches it, with 13 failures instead of 1.

@@ -181,7 +181,7 @@ The reset copies are gone from every clock's worst groups. What remains:
 - clk_lw[0] and clk_lw[3]: the register splits' address into the ports' leaf copies and bridges (8 to 9 ns).
 - link_rx_clk[4]: lane 0's receive reset synchronizer was placed at X29 Y90 and its FIFO at X117 Y90 (7.7 ns at 250 MHz); run 7 had 200.7 MHz on the same clock from a different lane path. eth_rx_clk[0] to [3] fell from about 300 to 189 to 230 MHz, still well above 125.
 
-runs/pnr_full_seed1.png is the placement of run 8 (drawn by scripts/placement_png.py): Ethernet ports in blue along the top, their engines in cyan below them, the scheduler in yellow and the crossbar in magenta in the middle, links 0 to 2 in red on the left, 3 to 5 in orange on the right and the control unit in green at the bottom.
+In run 8 the Ethernet ports lay in blue along the top, their engines in cyan below them, the scheduler in yellow and the crossbar in magenta in the middle, links 0 to 2 in red on the left, 3 to 5 in orange on the right and the control unit in green at the bottom.
 
 clk_eth estimated 74.0 MHz on the same tree without the Ethernet ports' second reset stage (a trial placement of the four branches before they were merged), so the single flip-flops that legalisation pushes away vary from one placement to the next and now set clk_eth. Router2 on run 8, run the same way as on runs 6 and 7 (table above), did not converge at 85.9% of the LUT cells either: the overuse bottomed out at 36,148 wires in iteration 7 and rose from iteration 9. In its tenth iteration 49% of the overuse lay in X 42 to 84 and Y 42 to 78, 13% of the die, and the most congested nets were still the scheduler's and the crossbar's unit resets (`switching.rst_sched`, `switching.rst_xbar`, whose loads are now the control registers that kept their reset), an engine's reset and nextpnr's constant nets.
 
@@ -203,7 +203,7 @@ Router2 scales the congestion cost of each connection by one minus the square of
 
 Cutting the multiplexers into four groups of ten bits, each with its own copy of the selects (trial f), let the placer separate the groups, but they stayed side by side and the crossbar still made 39% of the overuse. The crossbar now ORs each destination's sources in four partial multiplexers, one per group of ports (Ethernet, left links, right links, control), registered in place of the old source stage, and ORs the four partial results into the multiplexer stage (rtl/core/crossbar.sv). The latency is the same. The select is applied one cycle earlier than before, which is safe because the scheduler's set-up reaches the crossbar three cycles before a transfer's first word leaves its engine; a simulation check in the crossbar stops the run if a word of a new transfer leaves before its set-up, and it stopped all 12 core bench cases when the set-up was delayed by four more cycles in a copy of core.sv (with three more cycles, the three cases that ran before that run was stopped passed). The crossbar grows from 5,078 to 5,593 LUT4 and from 1,898 to 3,523 flip-flops. In trial g its share of the overuse fell to 8% and the best overuse to 2,845.
 
-Run 9 placed cd2d3dd, which has that crossbar and the size work of this round: link framers with the CRC a symbol pair at a time, sub-block 8b/10b tables and LFSR fault timers (`runs/ooc_link.md`); buffers of four or more blocks banked by width (`runs/buffer_geometry.md`); fewer carry chains and a smaller transmit address path in the Ethernet ports and the control unit (`runs/ooc_eth.md`, `runs/ooc_ctrl.md`); and the core without reset on its data registers and with a smaller scheduler (`runs/ooc_core.md`). Synthesis gives 52,523 LUT4, 3,381 CCU2C, 551 LUT RAMs, 47,988 flip-flops and 190 block RAMs, which nextpnr packs into 64,873 LUT cells (77.6%, 85.9% in run 8). The engines' reset nets fell from 1,809 loads to 448 each, the scheduler's from 2,896 to 830 and the crossbar's from 801 to 221.
+Run 9 placed cd2d3dd, which has that crossbar and the size work that followed run 8: link framers with the CRC a symbol pair at a time, sub-block 8b/10b tables and LFSR fault timers (`runs/ooc_link.md`); buffers of four or more blocks banked by width (`runs/buffer_geometry.md`); fewer carry chains and a smaller transmit address path in the Ethernet ports and the control unit (`runs/ooc_eth.md`, `runs/ooc_ctrl.md`); and the core without reset on its data registers and with a smaller scheduler (`runs/ooc_core.md`). Synthesis gives 52,523 LUT4, 3,381 CCU2C, 551 LUT RAMs, 47,988 flip-flops and 190 block RAMs, which nextpnr packs into 64,873 LUT cells (77.6%, 85.9% in run 8). The engines' reset nets fell from 1,809 loads to 448 each, the scheduler's from 2,896 to 830 and the crossbar's from 801 to 221.
 
 | Clock | Target | Run 8 | Run 9 | Failing endpoints, run 9 |
 |---|---|---|---|---|
@@ -216,6 +216,8 @@ Run 9 placed cd2d3dd, which has that crossbar and the size work of this round: l
 | link_rx_clk[0] to [5] | 250 | 153.07 to 402.58 | 281.14 to 392.62 | 1 |
 
 These are nextpnr's estimates after placement. The worst clk_core paths are single flip-flops that strict legalisation put far from their logic (an Ethernet egress commit crossing's register 70 tiles from its enable logic, 17.6 ns), the scheduler's grant select into Ethernet engine 3 (14.0 ns) and paths inside the engines (13 to 15 ns).
+
+runs/pnr_full_seed1.png is now the placement of run 9 (drawn by scripts/placement_png.py, colours as in run 8). The crossbar's partial multiplexers (magenta) are spread over the middle among the engines, and the scheduler (yellow) sits in two parts, above the middle and to its left.
 
 Router2 on run 9 did better than on run 8 but still did not converge: with timing weights 92,873, 54,128, 33,957, 22,024, 15,867, 12,357, 10,262, 9,142, 8,719, 8,568, 8,204 and then rising, and without them a best of 7,482 at iteration 9. The overuse now lies in X 40 to 90, Y 40 to 88, and the nets that carry most of it are the Ethernet source engines' (27%), the in-order engines' (14%), the link ports' event crossings to the counters (9%) and the crossbar's (5%).
 
