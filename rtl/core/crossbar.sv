@@ -44,7 +44,16 @@ module crossbar
   // near those ports, and the 520 source bits no longer meet in one block
   // whose inputs the local routing cannot carry.
   localparam int GROUPS = 4;
-  localparam int GROUP_FIRST [GROUPS+1] = '{0, 4, 7, 10, 13};
+
+  function automatic int group_first(input int group);
+    case (group)
+      0:       return 0;
+      1:       return 4;
+      2:       return 7;
+      3:       return 10;
+      default: return 13;
+    endcase
+  endfunction
 
   logic [XW-1:0] src_marked [NP];
 
@@ -79,8 +88,9 @@ module crossbar
       always_ff @(posedge clk) begin
         logic [XW-1:0] merged;
         merged = '0;
-        for (int s = GROUP_FIRST[g]; s < GROUP_FIRST[g+1]; s++)
-          merged = merged | (select[d][s] ? src_marked[s] : '0);
+        for (int s = 0; s < NP; s++)
+          if (s >= group_first(g) && s < group_first(g + 1))
+            merged = merged | (select[d][s] ? src_marked[s] : '0);
         part_q[g] <= merged;
       end
     end
@@ -92,7 +102,7 @@ module crossbar
 
 `ifndef SYNTHESIS
     // the set-up must lead the transfer's first word
-    always_ff @(posedge clk) begin
+    always @(posedge clk) begin
       if (!rst && load[d] && src_valid[load_source] && src_tag[load_source] == load_tag)
         $error("crossbar: a word for destination %0d left source %0d before its set-up", d, load_source);
     end
