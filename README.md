@@ -87,7 +87,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 | Reference model | 38 unit tests pass | `make refmodel-test` |
 | Planted bugs | 4 of 4 caught; the runner's self-check fails on a fault no check can catch | `runs/planted_bugs.md` |
 | Fit and global networks (R6) | 52,422 LUT4, 3,383 CCU2C and 551 LUT RAMs, packed into 64,776 LUT cells (77.4%), 47,980 flip-flops, 190 of 208 block RAMs; all 15 clocks on global networks, the five block-RAM clocks on networks 0 to 4 | synthesis and packing of 743a137 (`make pnr`, seed 1); global networks from `runs/pnr_full.md`, run 2 at c5d6b67 |
-| Units out of context (aim a third above the clock) | scheduler 125.8 to 133.2 MHz and crossbar 184.8 to 207.4 MHz on four seeds (aim 120, `make ooc-core` at 743a137); Ethernet source engine 126.2 to 140.6 MHz (`runs/ooc_engine.md`, 682763f); in-order engine 173.3 to 198.0 MHz (`runs/ooc_core_lite.md`, e8577fd); link port word clock 172.7 to 179.2 MHz and receive clock 353.2 to 359.5 MHz (aims 167 and 333, `runs/ooc_link.md`, 624b46e); control unit clk_ctrl 107.5 to 111.4 MHz and clk_core 138.1 to 141.7 MHz (`runs/ooc_ctrl.md`, 8b47f14) | as named; the Ethernet and link figures come from their own branches before the merge, and the merged tree was timed out of context only for the scheduler and the crossbar |
+| Units out of context (aim a third above the clock) | scheduler 125.8 to 133.2 MHz and crossbar 184.8 to 207.4 MHz on four seeds (aim 120, `make ooc-core` at 743a137); Ethernet source engine 126.2 to 140.6 MHz (`runs/ooc_engine.md`, 682763f); in-order engine 173.3 to 198.0 MHz (`runs/ooc_core_lite.md`, e8577fd); link port word clock 171.5 to 177.9 MHz and receive clock 348.2 to 381.4 MHz (aims 167 and 333, `make ooc-link` at 743a137); control unit clk_ctrl 107.5 to 111.4 MHz and clk_core 138.1 to 141.7 MHz (`runs/ooc_ctrl.md`, 8b47f14) | as named; the engine and control figures come from their own branches before the merge; the Ethernet port is under Open |
 | Netlist smoke test | tb_smoke and tb_link_bring_up pass on the synthesized netlist, and a planted wiring fault fails it | `make netlist-smoke` on the RTL of c408a35 (`runs/netlist_checks.md`), not rerun on the present tree |
 | Four-state run (Icarus) | no unknown value on 66 signal groups for 40 us after reset, one frame counted per Ethernet port, all six board links up; a forced X fails it | `make top-four-state` at 06bc141 (`runs/netlist_checks.md`) |
 | Interface timing budgets | every external interface has a budget, each data-sheet and board figure marked as assumed | `doc/interface_timing.rst` |
@@ -99,7 +99,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 | Full place and route | RUN9ROUTE | `runs/pnr_full.md`, run 9 at cd2d3dd |
 | Hold and routed clock-crossing bounds | not checked, since no run finished routing | `runs/pnr_full.md` |
 | Whole-design size | 64,776 LUT cells (77.4%), 47,980 flip-flops, 190 block RAMs, against the 45,800-LUT estimate | synthesis and packing of 743a137 |
-| Out-of-context aims | OOCAIMS | `runs/ooc_eth.md`, `runs/ooc_link.md`, `runs/buffer_geometry.md` |
+| Out-of-context aims | the merged Ethernet port misses 166.7 MHz on clk_eth on one seed of four (153.5 MHz on seed 2; 170.5 to 174.1 on the others), so `make ooc-eth` fails; the merged link port meets every aim on four seeds (`make ooc-link` at 743a137: receive clock 348.2 to 381.4 MHz, clk_lw 171.5 to 177.9, clk_core 154.4 to 176.6) | `make ooc-eth` and `make ooc-link` at 743a137 |
 | Release items | four-seed closure; the netlist smoke test on the present tree; confirmation of the budgets' assumed figures and of the routed delay taps | |
 
 ## Known issues

@@ -300,3 +300,16 @@ The scheduler is as fast as before on every seed. The crossbar lost 7 to 8%, as 
 ### Unchecked
 
 The cut of at least 2,000 LUT cells was not reached. The core is 831 (27,433 to 26,602 in the synthesis count, and 11 carry chains fewer, about 44 more cells in packing) LUT cells smaller, most of it in the scheduler. The crossbar's select registers were not copied per group of destination bits, and no placement of the full device was run with these changes. The equivalence comparison is a scratch bench outside the repository, and neither core bench catches the planted bound fault above. `make top-four-state` now stops at its first step, because `tb/netlist/icarus_rtl.py` rewrites the whole-array assignments of the reservation trees for Icarus and no longer finds their old text. With a copy of that script whose tree rewrites were changed to the new text (levels 1 to 4, `in_tree` reset and load apart from the values), the run passes on 6c555d4: 66 signal groups known in 40,000 samples over 40 us after the release. The script itself still has to be changed. The comparison started every flip-flop without reset at known values, not unknown ones, so the four-state run is the only check of unknown values, and it carries little core traffic.
+
+## Crossbar in partial multiplexers
+
+The crossbar's multiplexers gathered all 520 source bits, 13 times each, in one block, and in the whole design that block carried the largest share of the router's overuse (`runs/pnr_full.md`). Each destination's multiplexer is now four partial multiplexers, one per group of ports (Ethernet 0 to 3, links 0 to 2, links 3 to 5, the spacecraft-computer and control ports), registered where the source stage was, and the multiplexer stage ORs the four partial results. The latency is the same; the select reaches the partial stage one cycle earlier than it reached the old multiplexer, and a simulation check stops a run in which a transfer's first word leaves its engine before its set-up.
+
+`make ooc-core` at 743a137 (the merged tree), four seeds side by side at 120 MHz:
+
+| Unit | LUT4 | Flip-flops (wrapper included) | Seeds 1 to 4 |
+|---|---|---|---|
+| Scheduler | 4,006 | 4,983 | 131.27, 132.01, 125.83, 133.21 MHz |
+| Crossbar | 5,585 | 4,077 | 203.54, 207.38, 187.90, 184.77 MHz |
+
+Alone (`synth_ecp5 -nowidelut` of the crossbar), the partial multiplexers take 5,591 LUT4 and 3,523 flip-flops against 5,078 and 1,898 for the single multiplexer of ad97f0e. `make core-unit` passes its 12 cases; the same bench with the set-up delayed by four more cycles in a copy of `core.sv` stopped all 12 on the check.
