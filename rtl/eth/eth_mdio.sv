@@ -90,12 +90,21 @@ module eth_mdio #(
 
   // Frame and read shift register, without reset: the frame is loaded at the
   // start, and all 16 read bits are shifted in before they are taken.
+  // The start bits and the first turnaround bit are written from the
+  // operation (01 or 10 whenever the frame loads) and the frame rotates,
+  // because Yosys turns a constant load or shift-in into a synchronous set or
+  // reset, a control set of its own that legalisation places far away.
+  logic operation_valid;
+
+  assign operation_valid = operation[1] ^ operation[0];
+
   always_ff @(posedge clk) begin
     if (!busy) begin
       if (start && (operation == 2'b01 || operation == 2'b10))
-        frame <= {2'b01, operation, phy, register, operation == 2'b10 ? 2'b11 : 2'b10, write_data};
+        frame <= {!operation_valid, operation_valid, operation, phy, register,
+                  operation_valid, operation == 2'b10, write_data};
     end else if (edge_next) begin
-      if (mdc && frame_bits && bit_index != 6'd63) frame    <= {frame[30:0], 1'b1};
+      if (mdc && frame_bits && bit_index != 6'd63) frame    <= {frame[30:0], frame[31]};
       if (!mdc && reading && bit_index[5:4] == 2'b11)  shift_in <= {shift_in[14:0], mdio_sync};
     end
   end
