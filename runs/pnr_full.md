@@ -217,17 +217,48 @@ Run 9 placed cd2d3dd, which has that crossbar and the size work that followed ru
 
 These are nextpnr's estimates after placement. The worst clk_core paths are single flip-flops that strict legalisation put far from their logic (an Ethernet egress commit crossing's register 70 tiles from its enable logic, 17.6 ns), the scheduler's grant select into Ethernet engine 3 (14.0 ns) and paths inside the engines (13 to 15 ns).
 
-runs/pnr_full_seed1.png is now the placement of run 9 (drawn by scripts/placement_png.py, colours as in run 8). The crossbar's partial multiplexers (magenta) are spread over the middle among the engines, and the scheduler (yellow) sits in two parts, above the middle and to its left.
+In the placement of run 9 (colours as in run 8) the crossbar's partial multiplexers (magenta) are spread over the middle among the engines, and the scheduler (yellow) sits in two parts, above the middle and to its left.
 
 Router2 on run 9 did better than on run 8 but still did not converge: with timing weights 92,873, 54,128, 33,957, 22,024, 15,867, 12,357, 10,262, 9,142, 8,719, 8,568, 8,204 and then rising, and without them a best of 7,482 at iteration 9. The overuse now lies in X 40 to 90, Y 40 to 88, and the nets that carry most of it are the Ethernet source engines' (27%), the in-order engines' (14%), the link ports' event crossings to the counters (9%) and the crossbar's (5%).
 
 Router1 on the same placement, reloaded the same way, finished: "Routing complete" after 2,009 s, with 220,410 arcs left at 149 s, 55,324 at 818 s and 2,667 at 1,954 s. That result is not a routed design, for two reasons the log and the written netlist show. The LPF's frequency constraints name the nets before nextpnr promotes them to globals (`clk_core`), and in a reloaded netlist they do not reach the promoted nets (`$glbnet$clk_core`), so every clock was timed against nextpnr's default of 12 MHz and the router had no timing pressure. And the global router routed only the ten receive clocks (networks 0 to 9); the five promoted fabric clocks carry no routing in the written netlist, so `make top-globals` fails on that log (10 clocks on global networks, none of the five block RAM clocks). What it does show is that router1 can route every data net of this placement. With ideal clocks, its report gives clk_core 96.50 MHz, clk_eth 126.57, clk_lw[0] 133.64, clk_lw[3] 137.29, clk_ctrl 100.11, the receive clocks 232.56 to 266.95 (Ethernet) and 285.47 to 371.61 MHz (links), no hold error, and a worst clk_core path of 10.36 ns, an Ethernet egress commit crossing register 51 columns and 40 rows from its enable logic (4.29 ns and 4.12 ns of routing each way). The routed wires are much faster than the estimates after placement: 4.3 ns for a connection that `placed_timing.py` puts at about 8 ns. `make top-crossings` on that log found every clock pair within its bound once it was taught that nextpnr's `<async>` source is an input pin (two such paths, a discrete input into its synchronizer in 4.07 ns and a PHY interrupt in 3.25 ns); it fails when one pair's delay is raised above its bound.
 
+## Run 10: the first routed run
+
+Run 10 is `make pnr` on seed 1 (the committed seed) at 743a137, the merged tree of run 9 with its last fixes, made in one nextpnr process from the synthesized netlist with the LPF, the RAM plan and router1, and with neither `--timing-allow-fail` nor `--lpf-allow-unconstrained`. It routed: "Routing complete" after 2,079 s of routing, 3,155 s in all. Synthesis gives 52,422 LUT4, 3,383 CCU2C, 551 LUT RAMs, 47,980 flip-flops and 190 block RAMs; nextpnr packs them into 62,494 LUT4s (74%) and 64,776 LUT cells (77.4%).
+
+| Clock | Target (MHz) | After routing (MHz) | Margin |
+|---|---|---|---|
+| clk_core | 90 | 96.89 | +7.7% |
+| clk_eth | 125 | 104.68 | -16.3% (fails) |
+| clk_lw[0] (left) | 125 | 141.00 | +12.8% |
+| clk_lw[3] (right) | 125 | 134.92 | +7.9% |
+| clk_ctrl | 50 | 105.82 | +111.6% |
+| eth_rx_clk[0] to [3] | 125 | 233.97 to 296.47 | +87% and more |
+| link_rx_clk[0] to [5] | 250 | 306.84 to 360.88 | +22.7% and more |
+
+- Hold: nextpnr reported no violation.
+- Global networks (`make top-globals`): 15 clocks on global networks, the five block RAM clocks on networks 0 to 4, and no clock on general routing (R6).
+- Clock crossings (`make top-crossings`): all 34 clock pairs within their bounds, the largest clk_ctrl to clk_lw[0] at 9.48 ns against 16 ns; four paths start at input pins and have no bound here.
+- nextpnr ends with an error for clk_eth, so `make pnr` fails, as it must while a clock misses its target.
+
+The routed delays are well below the estimates after placement: run 9, a placement of nearly the same tree, was estimated at 67.2 MHz on clk_core, and run 10 reached 96.9 MHz routed. The worst clk_core path (10.32 ns) runs inside an Ethernet engine, with one 2.27 ns connection across 41 columns; the worst link word clock paths are 10 LUT levels in the transmit framers. clk_eth is set by one path:
+
+```
+clk_eth: 9.55 ns (slack -1.55 ns), 2.12 ns logic in 8 levels, 7.43 ns routing
+  to   g_eth[0].port.mdio.frame_TRELLIS_FF_Q_30
+  longest net g_eth[0].port.mdio.frame_TRELLIS_FF_Q_30_LSR 3.99 ns, (65,13) -> (82,85)
+```
+
+The MDIO frame register loaded its start and turnaround bits as constants and shifted in ones, and Yosys turned those constant loads into synchronous sets and resets, so two frame bits each had an LSR of their own, driven by the start logic. Strict legalisation found no slice with that control set near the MDIO block and put the bit 72 rows away. e25f782 loads those bits from the operation (01 or 10 whenever the frame loads) and rotates the frame, which gives the same MDIO waveform (`make eth-unit` passes) and leaves no frame bit with an LSR from logic (the MDIO block alone has 11 control sets instead of 14). That change has not yet been through a full run. Other single flip-flops with a control set of their own remain, so another one may set clk_eth next (README, known issue 2).
+
+runs/pnr_full_seed1.png is the placement of run 10 (drawn by scripts/placement_png.py, colours as in run 8).
+
 ## Not met or not checked
 
-- Timing: no run has been routed, so no routed figure exists for any tree. Every placed tree missed clk_core and clk_eth after placement; run 8 reaches 72.66 MHz on clk_core against 90, 66.76 on clk_eth against 125, 111.40 and 118.60 on the link word clocks against 125, and 153.07 on link_rx_clk[4] against 250. Router2 did not converge on runs 6, 7 and 8 (overuse at best 36,148 wires on run 8, then rising) and router1 made almost no progress on run 6, so the design must become smaller, or its middle less dense, before a routed run is likely.
+- Timing: run 10 (743a137, seed 1) is the only routed run. It meets every clock but clk_eth (104.68 MHz against 125), whose cause has a fix in e25f782 that no full run has checked yet. Seeds 2 to 4 have not been routed, so the release rule (the committed seed and at least one of three others) is not yet met.
+- Router2 does not converge on this design (runs 6 to 9, trials a to g above); router1 does, in about 35 minutes on run 10.
 - The heap placer, tried on the netlist of run 7 with the RAM plan, stopped with "Unable to find legal placement for cell 'control.counters.visit_TRELLIS_FF_Q_6'" after its first iterations, so only the static placer places this design.
-- Single flip-flops with a control set of their own are put far from their logic by strict legalisation when the area around them is full (run 8: an MDIO frame bit 64 tiles across the die, a lane's reset synchronizer 88 tiles from its FIFO). Fewer control sets, or regions for the receive lanes, are the likely fixes; neither was tried.
-- Hold: not checked, because no run finished routing. nextpnr 0.11 checks hold after routing. It compares the shortest data arrival at each register input (clock to output, logic and routing, from the one delay model of the speed grade) with that register's hold time, with ideal clocks, and ends the run with an error for every violation. It checks no fast corner and no I/O path (the LPF sets no input or output delays), and paths between our unrelated clocks are bounded by `make top-crossings` instead.
-- Clock crossings: `make top-crossings` needs a routed log and has not run on this design.
-- Every Fmax figure in this record is an estimate after placement, by nextpnr or by `scripts/placed_timing.py`.
+- Single flip-flops with a control set of their own are put far from their logic by strict legalisation when the area around them is full (run 8: an MDIO frame bit 64 tiles across the die, a lane's reset synchronizer 88 tiles from its FIFO; run 10: an MDIO frame bit 72 rows from its block, which set clk_eth). Only the MDIO register was changed; the other such flip-flops stay.
+- Hold: nextpnr 0.11 checks hold after routing, and run 10 reported no violation. It compares the shortest data arrival at each register input (clock to output, logic and routing, from the one delay model of the speed grade) with that register's hold time, with ideal clocks. It checks no fast corner and no I/O path (the LPF sets no input or output delays), and paths between our unrelated clocks are bounded by `make top-crossings` instead.
+- The Fmax figures of runs 1 to 9 are estimates after placement, by nextpnr or by `scripts/placed_timing.py`, and they were about a third lower than the routed figures of run 10.
