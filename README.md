@@ -88,8 +88,8 @@ Figures below name the commit or run that made them. Records of the runs are in 
 | Planted bugs | 4 of 4 caught; the runner's self-check fails on a fault no check can catch | `runs/planted_bugs.md` |
 | Fit and global networks (R6) | 52,422 LUT4, 3,383 CCU2C and 551 LUT RAMs, packed into 64,776 LUT cells (77.4%), 47,980 flip-flops, 190 of 208 block RAMs; all 15 clocks on global networks, the five block-RAM clocks on networks 0 to 4 | synthesis and packing of 743a137, and its routed run 10 (`runs/pnr_full.md`) |
 | Units out of context (aim a third above the clock) | scheduler 125.8 to 133.2 MHz and crossbar 184.8 to 207.4 MHz on four seeds (aim 120, `make ooc-core` at 743a137); Ethernet source engine 126.2 to 140.6 MHz (`runs/ooc_engine.md`, 682763f); in-order engine 173.3 to 198.0 MHz (`runs/ooc_core_lite.md`, e8577fd); link port word clock 171.5 to 177.9 MHz and receive clock 348.2 to 381.4 MHz (aims 167 and 333, `make ooc-link` at 743a137); control unit clk_ctrl 107.5 to 111.4 MHz and clk_core 138.1 to 141.7 MHz (`runs/ooc_ctrl.md`, 8b47f14) | as named; the engine and control figures come from their own branches before the merge; the Ethernet port is under Open |
-| Netlist smoke test | tb_smoke and tb_link_bring_up pass on the synthesized netlist, and a planted wiring fault fails it | `make netlist-smoke` on the RTL of c408a35 (`runs/netlist_checks.md`), not rerun on the present tree |
-| Four-state run (Icarus) | no unknown value on 66 signal groups for 40 us after reset, one frame counted per Ethernet port, all six board links up; a forced X fails it | `make top-four-state` at 06bc141 (`runs/netlist_checks.md`) |
+| Netlist smoke test | tb_smoke and tb_link_bring_up pass on the synthesized netlist, and a planted wiring fault fails it | `make netlist-smoke` on the RTL of c408a35 with the planted fault (`runs/netlist_checks.md`); on the banked-buffer branch (ec93276) the two tests passed again without the planted fault (`runs/buffer_geometry.md`); not rerun on the merged tree |
+| Four-state run (Icarus) | no unknown value on 66 signal groups for 40 us after reset, one frame counted per Ethernet port, all six board links up; a forced X fails it | `make top-four-state` at 9a5d46a; the forced X at 06bc141 (`runs/netlist_checks.md`) |
 | Hold, global networks and clock crossings after routing | no hold violation; 15 clocks on global networks with the five block RAM clocks on networks 0 to 4; all 34 clock pairs within their bounds (the largest 9.48 ns against 16 ns) | run 10 (`make pnr` at 743a137), `runs/pnr_full.md` |
 | Interface timing budgets | every external interface has a budget, each data-sheet and board figure marked as assumed | `doc/interface_timing.rst` |
 
