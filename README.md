@@ -79,9 +79,9 @@ Figures below name the commit or run that made them. Records of the runs are in 
 | Unit benches (core, in-order engine, Ethernet, link with its aligner, control, clocks and resets, common buffers) | all pass, every planted mutant caught | the CI run of 9a5d46a; the common buffer benches by `make -C tb/unit/common` at 743a137 |
 | Top-level testbench, every test | 28 passed, 5 failed, each failure a listed miss | `make tb-head-tb-all` at 8b42294 (not rerun since) |
 | Line coverage of the RTL by the CI set | 91.5% (3,159 of 3,452 lines, `rtl/sim` included) | `make tb-coverage` after a86a48d (not rerun since) |
-| Latency, Ethernet to an idle link, pin to pin | 0.747 us at worst (a 1,518-byte frame), 0.679 us for a 64-byte frame; limit 3 us | tb_r2_latency_idle in the CI run of 06bc141 |
+| Latency, Ethernet to an idle link, pin to pin | 0.747 us at worst (a 1,518-byte frame), 0.679 us for a 64-byte frame; limit 3 us | tb_r2_latency_idle in `make tb-ci` at 743a137 |
 | Rates (R1, R3) | four Ethernet ports at line rate from the worst alignment with jumbo and minimum frames, six links returning 486 to 492 Mb/s: 6,725 packets, none lost, Ethernet ingress peak 10,421 of 11,776 words | `runs/rate_r1_r3.md` (8b42294, not rerun since) |
-| Port recovery | credit stall: link down 40.7 us after its credit ran out; stopped board clock seen as down in 0.56 us; link bench: fault to flushed 3.96 us | tb_case_credit_stall and tb_r10_link_ppm in the CI run of 06bc141, `runs/ooc_link.md` |
+| Port recovery | credit stall: link down 40.7 us after its credit ran out; stopped board clock seen as down in 0.56 us; link bench: fault to flushed 3.96 us | tb_case_credit_stall in `make tb-ci` at 743a137; the stopped clock in tb_r10_link_ppm of 06bc141; `runs/ooc_link.md` |
 | Pin plan | 152 pins in 116 ports pass the pin check; each of 15 bad plans in `tests/cases/pins/` fails it | `make pins-check` |
 | Murphi models | both pass `make model` (link 163,898 states in 4 s, scheduler 4,688,180 states in 15 s), and every rejected rule fails as a variant | `runs/model_link.md`, `runs/model_sched.md` |
 | Reference model | 38 unit tests pass | `make refmodel-test` |
