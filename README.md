@@ -97,7 +97,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 
 | Item | Figure | Source |
 |---|---|---|
-| Full place and route | routed on the committed seed (run 10, `make pnr` at 743a137, 53 minutes): every clock meets its target but clk_eth, 104.68 MHz against 125 (clk_core 96.89 against 90, clk_lw 141.00 and 134.92 against 125, clk_ctrl 105.82 against 50, every receive clock 23% or more above its target); the cause of the clk_eth miss has a fix in e25f782 that no full run has checked; seeds 2 to 4 not routed | `runs/pnr_full.md`, run 10 |
+| Full place and route | routed on the committed seed (run 10, `make pnr` at 743a137, 53 minutes): every clock meets its target but clk_eth, 104.68 MHz against 125 (clk_core 96.89 against 90, clk_lw 141.00 and 134.92 against 125, clk_ctrl 105.82 against 50, every receive clock 22% or more above its target); the cause of the clk_eth miss has a fix in e25f782 that no full run has checked; seeds 2 to 4 not routed | `runs/pnr_full.md`, run 10 |
 | Whole-design size | 64,776 LUT cells (77.4%), 47,980 flip-flops, 190 block RAMs, against the 45,800-LUT estimate | synthesis and packing of 743a137 |
 | Out-of-context aims | the merged Ethernet port misses 166.7 MHz on clk_eth on one seed of four (153.5 MHz on seed 2; 170.5 to 174.1 on the others), so `make ooc-eth` fails; the merged link port meets every aim on four seeds (`make ooc-link` at 743a137: receive clock 348.2 to 381.4 MHz, clk_lw 171.5 to 177.9, clk_core 154.4 to 176.6) | `make ooc-eth` and `make ooc-link` at 743a137 |
 | Release items | closure on the committed seed and on one of three others, all four reported; the netlist smoke test on the present tree; confirmation of the budgets' assumed figures and of the routed delay taps | |
