@@ -97,7 +97,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 
 | Item | Figure | Source |
 |---|---|---|
-| Full place and route | routed on the committed seed (run 10, `make pnr` at 743a137, 53 minutes): every clock meets its target but clk_eth, 104.68 MHz against 125 (clk_core 96.89 against 90, clk_lw 141.00 and 134.92 against 125, clk_ctrl 105.82 against 50, every receive clock 22% or more above its target); the cause of the clk_eth miss has a fix in e25f782 that no full run has checked; seeds 2 to 4 not routed | `runs/pnr_full.md`, run 10 |
+| Full place and route | routed on the committed seed (run 10, `make pnr` at 743a137, 53 minutes): every clock meets its target but clk_eth, 104.68 MHz against 125 (clk_core 96.89 against 90, clk_lw 141.00 and 134.92 against 125, clk_ctrl 105.82 against 50, every receive clock 22% or more above its target); the cause of the clk_eth miss has a fix in e25f782 that no full run has checked; seed 2 (run 11) routed too and misses clk_eth (115.78) and clk_lw[3] (118.78) on other paths; seeds 3 and 4 not run | `runs/pnr_full.md`, run 10 |
 | Whole-design size | 64,776 LUT cells (77.4%), 47,980 flip-flops, 190 block RAMs, against the 45,800-LUT estimate | synthesis and packing of 743a137 |
 | Out-of-context aims | the merged Ethernet port misses 166.7 MHz on clk_eth on one seed of four (153.5 MHz on seed 2; 170.5 to 174.1 on the others), so `make ooc-eth` fails; the merged link port meets every aim on four seeds (`make ooc-link` at 743a137: receive clock 348.2 to 381.4 MHz, clk_lw 171.5 to 177.9, clk_core 154.4 to 176.6) | `make ooc-eth` and `make ooc-link` at 743a137 |
 | Release items | closure on the committed seed and on one of three others, all four reported; the netlist smoke test on the present tree; confirmation of the budgets' assumed figures and of the routed delay taps | |
@@ -106,7 +106,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 
 Each item gives its reason. The review tables in `doc/design_review.rst` carry the same findings with their tests.
 
-1. clk_eth misses its target in the only routed run (run 10, 743a137, seed 1): 104.68 MHz against 125, set by one bit of the MDIO frame register whose synchronous reset, made by Yosys from a constant load, gave it a control set of its own that legalisation placed 72 rows from its block. e25f782 removes those constant loads; no full run has checked it, and other single flip-flops of that kind remain (item 2). Seeds 2 to 4 have not been routed with the present tree. Router2 does not converge on this design even at 71% of the LUT cells, and router1 is used (`runs/pnr_full.md`): the crossbar's 13-way multiplexers gathered all 520 source bits in one block that the local routing could not feed, and after they were cut into registered partial multiplexers per group of ports, router2's overuse on run 9 still bottoms out at about 7,500 wires in the middle of the die, mostly on the source engines' nets. The estimates after placement (`scripts/placed_timing.py` and nextpnr's own) came out about a third below the routed figures.
+1. clk_eth misses its target in the only routed run (run 10, 743a137, seed 1): 104.68 MHz against 125, set by one bit of the MDIO frame register whose synchronous reset, made by Yosys from a constant load, gave it a control set of its own that legalisation placed 72 rows from its block. e25f782 removes those constant loads; no full run has checked it, and other single flip-flops of that kind remain (item 2). On seed 2 (run 11) clk_eth misses on the transmitter's enable logic (10 LUT levels, 115.78 MHz) and clk_lw[3] on one displaced register of link 5's egress release crossing (118.78 MHz); seeds 3 and 4 were not run. Router2 does not converge on this design even at 71% of the LUT cells, and router1 is used (`runs/pnr_full.md`): the crossbar's 13-way multiplexers gathered all 520 source bits in one block that the local routing could not feed, and after they were cut into registered partial multiplexers per group of ports, router2's overuse on run 9 still bottoms out at about 7,500 wires in the middle of the die, mostly on the source engines' nets. The estimates after placement (`scripts/placed_timing.py` and nextpnr's own) came out about a third below the routed figures.
 2. Strict legalisation puts single flip-flops with a control set of their own far from their logic when the area around them is full: in run 9 the worst clk_core path is a register of an Ethernet egress commit crossing 91 tiles from its own enable logic; in run 8 a bit of the MDIO frame register of Ethernet port 0 (its LSR comes from a LUT) landed 64 tiles across the die from the rest of the block (17.8 ns on clk_eth), and a link lane's receive reset synchronizer 88 tiles from its FIFO (link_rx_clk[4]). The same tree without the Ethernet ports' second reset stage estimated clk_eth at 74.0 MHz in a trial placement, so these outliers move from one placement to the next. The heap placer does not legalise the design at all. Fewer control sets and regions for the receive lanes are the likely fixes; neither was tried. Reset copies that took the incoming reset as data (so that they could be moved after placement) made the design unplaceable earlier and are not used.
 3. The design is far above the customer's LUT estimate: 64,776 LUT cells (77.4%) at 743a137 against 45,800 LUTs. In Yosys LUT4s the scheduler takes 4,006, each Ethernet engine 2,891 and the core in all about 24,400 (`runs/ooc_core.md`, and `make ooc-core` at 743a137 for the crossbar's 5,585); a link port packs into 2,919 LUT cells (`runs/ooc_link.md`) and the control unit into 8,552 (`runs/ooc_ctrl.md`); the Ethernet port took 2,192 LUT4 with its own size work (`runs/ooc_eth.md`) and 1,938 with the banked buffers (`runs/buffer_geometry.md`), each measured on its own branch. The crossbar's partial multiplexers cost 515 LUT4 and 1,625 flip-flops more than the single 13-way multiplexer they replaced (`runs/pnr_full.md`).
 4. The ingress buffer's read path runs from the block RAM (4.26 ns clock to output at speed 8) through one LUT into a group register. A version with a register on each block's output was withdrawn, because with it the link bench lost and misordered packets around a framing loss and an egress abort; the cause was not found. No block RAM uses its output register, so `make ooc-eth` misses 166.7 MHz on seed 1 (164.0 MHz) on the wire from an egress block's output to its register.

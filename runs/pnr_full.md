@@ -254,9 +254,23 @@ The MDIO frame register loaded its start and turnaround bits as constants and sh
 
 runs/pnr_full_seed1.png is the placement of run 10 (drawn by scripts/placement_png.py, colours as in run 8).
 
+Run 11 is `make pnr` on seed 2 of the same tree, run beside run 10. It routed too (3,276 s in all), with no hold violation, the same global networks and all 34 clock pairs within their bounds, and it misses two clocks:
+
+| Clock | Target (MHz) | Run 10, seed 1 | Run 11, seed 2 |
+|---|---|---|---|
+| clk_core | 90 | 96.89 | 97.62 |
+| clk_eth | 125 | 104.68 (fails) | 115.78 (fails) |
+| clk_lw[0] | 125 | 141.00 | 142.90 |
+| clk_lw[3] | 125 | 134.92 | 118.78 (fails) |
+| clk_ctrl | 50 | 105.82 | 102.98 |
+| eth_rx_clk[0] to [3] | 125 | 233.97 to 296.47 | 251.26 to 303.58 |
+| link_rx_clk[0] to [5] | 250 | 306.84 to 360.88 | 303.21 to 367.78 |
+
+On seed 2 clk_eth is set by the Ethernet transmitter's enable logic (10 LUT levels, 8.64 ns, one connection of 24 rows at 1.77 ns), and clk_lw[3] by one register of link 5's egress release crossing that legalisation put 45 rows from the rest of it (8.42 ns, 3.06 ns on that net). Neither is changed by e25f782. Seeds 3 and 4 were not run.
+
 ## Not met or not checked
 
-- Timing: run 10 (743a137, seed 1) is the only routed run. It meets every clock but clk_eth (104.68 MHz against 125), whose cause has a fix in e25f782 that no full run has checked yet. Seeds 2 to 4 have not been routed, so the release rule (the committed seed and at least one of three others) is not yet met.
+- Timing: runs 10 and 11 (743a137, seeds 1 and 2) are the routed runs. Run 10 meets every clock but clk_eth (104.68 MHz against 125), whose cause has a fix in e25f782 that no full run has checked yet; run 11 misses clk_eth (115.78) and clk_lw[3] (118.78). Seeds 3 and 4 were not run, so the release rule (the committed seed and at least one of three others) is not met.
 - Router2 does not converge on this design (runs 6 to 9, trials a to g above); router1 does, in about 35 minutes on run 10.
 - The heap placer, tried on the netlist of run 7 with the RAM plan, stopped with "Unable to find legal placement for cell 'control.counters.visit_TRELLIS_FF_Q_6'" after its first iterations, so only the static placer places this design.
 - Single flip-flops with a control set of their own are put far from their logic by strict legalisation when the area around them is full (run 8: an MDIO frame bit 64 tiles across the die, a lane's reset synchronizer 88 tiles from its FIFO; run 10: an MDIO frame bit 72 rows from its block, which set clk_eth). Only the MDIO register was changed; the other such flip-flops stay.
