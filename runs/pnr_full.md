@@ -194,7 +194,7 @@ Four trials on the netlist of 06bc141 (run 8) and three on a smaller trial netli
 | a | 06bc141 | run 8 | router2 | 114,688 to 36,148, then rising (table above) | 36,148 |
 | b | 06bc141 | run 8 | router2 without timing weights | 114,492, 70,768, 50,061, 39,983, 36,456, 35,412, 35,754, 36,975 | 35,412 |
 | c | 06bc141 | placed without timing (`--no-tmdriv`, wirelength 572,176 against 604,150) | router2 without timing weights | 115,353, 71,682, 50,640, 40,431, 36,659, 35,554, then up to 40,401 | 35,554 |
-| d | 06bc141 | run 8 | router1 | 316,825 arcs left at 5,000 iterations, 127,262 at 51 minutes, 57,857 at 3.3 hours | still running |
+| d | 06bc141 | run 8 | router1 | 316,825 arcs left at 5,000 iterations, 127,262 at 51 minutes, 57,857 at 3.3 hours, 35,868 at 4.8 hours | stopped |
 | e | trial, 71.4% | seed 1, RAM plan | router2 without timing weights | 86,176 to 6,870 at iteration 10, then up to 15,150 at 28 | 6,870 |
 | f | trial, crossbar in bit groups | seed 1, RAM plan | the same | 84,871 to 6,167 at 11, then up to 7,909 at 16 | 6,167 |
 | g | trial, crossbar in partial multiplexers | seed 1, RAM plan | the same | 86,224 to 2,845 at 15, then up to 8,401 at 27 | 2,845 |
