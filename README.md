@@ -74,9 +74,9 @@ Figures below name the commit or run that made them. Records of the runs are in 
 
 | Item | Figure | Source |
 |---|---|---|
-| CI (`.ci/run` in a clean clone, empty HOME) | passed in 16.3 minutes (`ci: 7 passed, 0 failed`), with two place and route runs beside it | clean clone of 9a5d46a |
-| Top-level testbench, CI set | 20 passed, 1 listed miss (tb_r5_reset_core) | the CI run of 9a5d46a |
-| Unit benches (core, in-order engine, Ethernet, link with its aligner, control, clocks and resets, common buffers) | all pass, every planted mutant caught | the CI run of 9a5d46a; the common buffer benches by `make -C tb/unit/common` at 743a137 |
+| CI (`.ci/run` in a clean clone, empty HOME) | passed in 16.3 minutes (`ci: 7 passed, 0 failed`), with place and route runs beside it | clean clones of 9a5d46a and of e25f782, the last RTL change |
+| Top-level testbench, CI set | 20 passed, 1 listed miss (tb_r5_reset_core) | the CI runs of 9a5d46a and e25f782 |
+| Unit benches (core, in-order engine, Ethernet, link with its aligner, control, clocks and resets, common buffers) | all pass, every planted mutant caught | the CI runs of 9a5d46a and e25f782; the common buffer benches by `make -C tb/unit/common` at 743a137 |
 | Top-level testbench, every test | 28 passed, 5 failed, each failure a listed miss | `make tb-head-tb-all` at 8b42294 (not rerun since) |
 | Line coverage of the RTL by the CI set | 91.5% (3,159 of 3,452 lines, `rtl/sim` included) | `make tb-coverage` after a86a48d (not rerun since) |
 | Latency, Ethernet to an idle link, pin to pin | 0.747 us at worst (a 1,518-byte frame), 0.679 us for a 64-byte frame; limit 3 us | tb_r2_latency_idle in `make tb-ci` at 743a137 |
@@ -124,7 +124,7 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 16. The board link goes UP on the first good credit word, which proves that we hear the far end, not that it hears us; a one-way fault gives a 30 us rejoin. The link RTL does not check the far end's charged count against the window. The link RTL was written alongside its Murphi model, not after it; `doc/link.rst` compares the two. The receive deskew now gives up after three symbols of searching, and the aligner follows the rule in `doc/link.rst`, which the old one did not at offset 1; `tb_align` checks it against a model of that rule written with the change.
 17. The link model's liveness check runs with data one way only; with data both ways only safety was checked, at a 2-unit buffer.
 18. Hold and the routed clock-crossing bounds were checked on run 10 only. nextpnr 0.11 checks hold at one delay model with ideal clocks and no fast corner; `make top-crossings` checks one uniform bound per clock pair and leaves paths from input pins to their budgets in `doc/interface_timing.rst`.
-19. Whole-design synthesis and the top-level CI set take most of the CI run: the clean-clone run of 9a5d46a took 16.3 minutes with two place and route runs beside it, under the 20-minute aim with little margin.
+19. Whole-design synthesis and the top-level CI set take most of the CI run: the clean-clone runs of 9a5d46a and e25f782 took 16.3 minutes each with place and route runs beside them, under the 20-minute aim with little margin.
 20. A reply already leaving on a spacecraft computer when the core resets is cut in its egress buffer, but the UART transmitter is not told and closes the frame with a good CRC (tb_r5_reset_core). The first housekeeping packet comes 1.5 ms after the period is written with 1 ms (tb_housekeeping); each of its 212 counter reads waits for that counter's next visit of the scan (about 2.3 us), which likely accounts for about 0.5 ms.
 21. The interface budgets rest on assumed data-sheet and board figures (`doc/interface_timing.rst`). The input delay taps are set as user values of 39 and 50 because nextpnr writes zero taps for a named mode once synthesis has given the cell a DEL_VALUE; the routed configuration has not yet been read back to show them, and whether the vendor's tools use the same counts is unconfirmed. MDC runs at exactly the 400 ns minimum period, 0.04 ns short if the oscillator is 100 ppm fast.
 22. The reset tests approximate "an access in the first cycle after the reset": register probes bracket the release within 0.3 to 1.3 us, and after a core reset the only probe path is the UART, 116 us later. The control domain cannot be reset alone, so tb_r5_reset_ctrl stops the oscillator and resets every domain. The Ethernet and link word domains now leave reset two cycles after the domain reset (one per copy stage) and a link register access takes two link word cycles more through the registered split.
