@@ -143,5 +143,5 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 35. Out of context after the size work: the Ethernet engine fell from 137.9 to 145.5 MHz to 126.2 to 140.6 MHz (aim 120) when its data registers lost their reset, for a reason not found, and in isolation it grew by 136 LUT4; the merged Ethernet port misses 166.7 MHz on clk_eth on seed 2 of four (153.5 MHz, `make ooc-eth` at 743a137); the link port's receive clock fell to 353 to 360 MHz with the smaller port and missed 333.3 MHz on one of eight seeds with the banked buffers alone (329.8 MHz).
 36. The gate-counter functions (`count_up`, `count_down`, `at_most`) are copied in `eth_pkg` and `ctrl_pkg`, since `rtr_pkg` was not changed in the same step. The MDIO command register reads back bits 31:28 as written, while `doc/interface.rst` says unlisted bits read 0. `doc/interface.rst` says staged table words are held in the control domain, but `eth_regs` holds them in the Ethernet domain and `route_tables` in the core domain. `HK_WORDS` in `ctrl_port` is unused. The Ethernet transmitter's address bytes come from the lookup's held address, which relies on the next lookup never starting while a frame owns the buffer (true of the present frame handler, and stated in a comment).
 37. In a banked buffer one write enable and one output clear drive the four blocks of a bank, which the floorplan puts apart (one per lane), so those control nets span further than before. The egress buffer's bank decode is checked only by hand mutation, not by a planted mutant of the buffer bench.
-38. The crossbar's partial stage applies the select one cycle earlier than the old multiplexer, so the scheduler's set-up must reach the crossbar before a transfer's first word leaves its engine; today it leads by three cycles. A simulation check in `rtl/core/crossbar.sv` stops any run in which it does not.
+38. The crossbar's partial stage applies the select one cycle earlier than the old multiplexer, so the scheduler's set-up must reach the crossbar before a transfer's first word leaves its engine; at present it leads by three cycles. A simulation check in `rtl/core/crossbar.sv` stops any run in which it does not.
 39. The smaller link state would behave differently from the old one only if the transmit framer waited for credit outside UP, which it never does (a comment says so). With the new credit-gap logic the bench's `CREDIT_GAP=300` mutant means no forced credit words at all, and the bench still catches it, with 13 failures instead of 1.
