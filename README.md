@@ -90,14 +90,15 @@ Figures below name the commit or run that made them. Records of the runs are in 
 | Units out of context (aim a third above the clock) | scheduler 125.8 to 133.2 MHz and crossbar 184.8 to 207.4 MHz on four seeds (aim 120, `make ooc-core` at 743a137); Ethernet source engine 126.2 to 140.6 MHz (`runs/ooc_engine.md`, 682763f); in-order engine 173.3 to 198.0 MHz (`runs/ooc_core_lite.md`, e8577fd); link port word clock 171.5 to 177.9 MHz and receive clock 348.2 to 381.4 MHz (aims 167 and 333, `make ooc-link` at 743a137); control unit clk_ctrl 107.5 to 111.4 MHz and clk_core 138.1 to 141.7 MHz (`runs/ooc_ctrl.md`, 8b47f14) | as named; the engine and control figures come from their own branches before the merge; the Ethernet port is under Open |
 | Netlist smoke test | tb_smoke and tb_link_bring_up pass on the synthesized netlist, and a planted wiring fault fails it | `make netlist-smoke` on the RTL of c408a35 with the planted fault (`runs/netlist_checks.md`); on the banked-buffer branch (ec93276) the two tests passed again without the planted fault (`runs/buffer_geometry.md`); not rerun on the merged tree |
 | Four-state run (Icarus) | no unknown value on 66 signal groups for 40 us after reset, one frame counted per Ethernet port, all six board links up; a forced X fails it | `make top-four-state` at 9a5d46a; the forced X at 06bc141 (`runs/netlist_checks.md`) |
-| Hold, global networks and clock crossings after routing | no hold violation; 15 clocks on global networks with the five block RAM clocks on networks 0 to 4; all 34 clock pairs within their bounds (the largest 9.48 ns against 16 ns) | run 10 (`make pnr` at 743a137), `runs/pnr_full.md` |
+| Full place and route on the committed seed | `make pnr` passes (run 12 at e25f782, 50 minutes, no allow-fail option): clk_core 94.38 MHz (target 90), clk_eth 127.65 (125), clk_lw[0] 151.84 and clk_lw[3] 127.52 (125), clk_ctrl 109.52 (50), Ethernet receive clocks 235.52 to 287.69 (125), link receive clocks 276.47 to 373.69 (250) | `runs/pnr_full.md`, run 12 |
+| Hold, global networks and clock crossings after routing | no hold violation; 15 clocks on global networks with the five block RAM clocks on networks 0 to 4; all 34 clock pairs within their bounds (the largest 9.67 ns against 16 ns) | runs 10, 11 and 12, `runs/pnr_full.md` |
 | Interface timing budgets | every external interface has a budget, each data-sheet and board figure marked as assumed | `doc/interface_timing.rst` |
 
 ### Open
 
 | Item | Figure | Source |
 |---|---|---|
-| Full place and route | routed on the committed seed (run 10, `make pnr` at 743a137, 53 minutes): every clock meets its target but clk_eth, 104.68 MHz against 125 (clk_core 96.89 against 90, clk_lw 141.00 and 134.92 against 125, clk_ctrl 105.82 against 50, every receive clock 22% or more above its target); the cause of the clk_eth miss has a fix in e25f782 that no full run has checked; seed 2 (run 11) routed too and misses clk_eth (115.78) and clk_lw[3] (118.78) on other paths; seeds 3 and 4 not run | `runs/pnr_full.md`, run 10 |
+| Full place and route, other seeds | the present tree was not run on seeds 2 to 4; seed 2 of 743a137 (run 11) missed clk_eth (115.78 MHz) and clk_lw[3] (118.78) on paths the last change does not touch | `runs/pnr_full.md`, run 11 |
 | Whole-design size | 64,776 LUT cells (77.4%), 47,980 flip-flops, 190 block RAMs, against the 45,800-LUT estimate | synthesis and packing of 743a137 |
 | Out-of-context aims | the merged Ethernet port misses 166.7 MHz on clk_eth on one seed of four (153.5 MHz on seed 2; 170.5 to 174.1 on the others), so `make ooc-eth` fails; the merged link port meets every aim on four seeds (`make ooc-link` at 743a137: receive clock 348.2 to 381.4 MHz, clk_lw 171.5 to 177.9, clk_core 154.4 to 176.6) | `make ooc-eth` and `make ooc-link` at 743a137 |
 | Release items | closure on the committed seed and on one of three others, all four reported; the netlist smoke test on the present tree; confirmation of the budgets' assumed figures and of the routed delay taps | |
@@ -106,7 +107,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 
 Each item gives its reason. The review tables in `doc/design_review.rst` carry the same findings with their tests.
 
-1. clk_eth misses its target in the only routed run (run 10, 743a137, seed 1): 104.68 MHz against 125, set by one bit of the MDIO frame register whose synchronous reset, made by Yosys from a constant load, gave it a control set of its own that legalisation placed 72 rows from its block. e25f782 removes those constant loads; no full run has checked it, and other single flip-flops of that kind remain (item 2). On seed 2 (run 11) clk_eth misses on the transmitter's enable logic (10 LUT levels, 115.78 MHz) and clk_lw[3] on one displaced register of link 5's egress release crossing (118.78 MHz); seeds 3 and 4 were not run. Router2 does not converge on this design even at 71% of the LUT cells, and router1 is used (`runs/pnr_full.md`): the crossbar's 13-way multiplexers gathered all 520 source bits in one block that the local routing could not feed, and after they were cut into registered partial multiplexers per group of ports, router2's overuse on run 9 still bottoms out at about 7,500 wires in the middle of the die, mostly on the source engines' nets. The estimates after placement (`scripts/placed_timing.py` and nextpnr's own) came out about a third below the routed figures.
+1. Timing closes on the committed seed only, and narrowly: run 12 (e25f782, seed 1) meets every clock, with 2.1% margin on clk_eth and 2.0% on clk_lw[3], both set by ten LUT levels (the Ethernet transmitter's enable logic, link 4's transmit framer). The present tree was not run on seeds 2 to 4. Seed 2 of the previous tree (run 11) missed clk_eth at 115.78 MHz on the same transmitter logic and clk_lw[3] at 118.78 MHz on one displaced register of link 5's egress release crossing, and seed 1 of that tree (run 10) missed clk_eth at 104.68 MHz on an MDIO frame bit whose Yosys-made synchronous reset gave it a control set of its own, which e25f782 removed. Router2 does not converge on this design even at 71% of the LUT cells, and router1 is used (`runs/pnr_full.md`): the crossbar's 13-way multiplexers gathered all 520 source bits in one block that the local routing could not feed, and after they were cut into registered partial multiplexers per group of ports, router2's overuse on run 9 still bottoms out at about 7,500 wires in the middle of the die, mostly on the source engines' nets. The estimates after placement (`scripts/placed_timing.py` and nextpnr's own) came out about a third below the routed figures.
 2. Strict legalisation puts single flip-flops with a control set of their own far from their logic when the area around them is full: in run 9 the worst clk_core path is a register of an Ethernet egress commit crossing 91 tiles from its own enable logic; in run 8 a bit of the MDIO frame register of Ethernet port 0 (its LSR comes from a LUT) landed 64 tiles across the die from the rest of the block (17.8 ns on clk_eth), and a link lane's receive reset synchronizer 88 tiles from its FIFO (link_rx_clk[4]). The same tree without the Ethernet ports' second reset stage estimated clk_eth at 74.0 MHz in a trial placement, so these outliers move from one placement to the next. The heap placer does not legalise the design at all. Fewer control sets and regions for the receive lanes are the likely fixes; neither was tried. Reset copies that took the incoming reset as data (so that they could be moved after placement) made the design unplaceable earlier and are not used.
 3. The design is far above the customer's LUT estimate: 64,776 LUT cells (77.4%) at 743a137 against 45,800 LUTs. In Yosys LUT4s the scheduler takes 4,006, each Ethernet engine 2,891 and the core in all about 24,400 (`runs/ooc_core.md`, and `make ooc-core` at 743a137 for the crossbar's 5,585); a link port packs into 2,919 LUT cells (`runs/ooc_link.md`) and the control unit into 8,552 (`runs/ooc_ctrl.md`); the Ethernet port took 2,192 LUT4 with its own size work (`runs/ooc_eth.md`) and 1,938 with the banked buffers (`runs/buffer_geometry.md`), each measured on its own branch. The crossbar's partial multiplexers cost 515 LUT4 and 1,625 flip-flops more than the single 13-way multiplexer they replaced (`runs/pnr_full.md`).
 4. The ingress buffer's read path runs from the block RAM (4.26 ns clock to output at speed 8) through one LUT into a group register. A version with a register on each block's output was withdrawn, because with it the link bench lost and misordered packets around a framing loss and an egress abort; the cause was not found. No block RAM uses its output register, so `make ooc-eth` misses 166.7 MHz on seed 1 (164.0 MHz) on the wire from an egress block's output to its register.
@@ -123,7 +124,7 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 15. A PPS edge shortly after the ticks wrapped by themselves can step the mission time back by up to the oscillator error (about 50 us at 50 ppm). The core's copy of the time steps by up to 5 ticks (100 ns).
 16. The board link goes UP on the first good credit word, which proves that we hear the far end, not that it hears us; a one-way fault gives a 30 us rejoin. The link RTL does not check the far end's charged count against the window. The link RTL was written alongside its Murphi model, not after it; `doc/link.rst` compares the two. The receive deskew now gives up after three symbols of searching, and the aligner follows the rule in `doc/link.rst`, which the old one did not at offset 1; `tb_align` checks it against a model of that rule written with the change.
 17. The link model's liveness check runs with data one way only; with data both ways only safety was checked, at a 2-unit buffer.
-18. Hold and the routed clock-crossing bounds were checked on run 10 only. nextpnr 0.11 checks hold at one delay model with ideal clocks and no fast corner; `make top-crossings` checks one uniform bound per clock pair and leaves paths from input pins to their budgets in `doc/interface_timing.rst`.
+18. Hold and the routed clock-crossing bounds were checked on runs 10, 11 and 12 only. nextpnr 0.11 checks hold at one delay model with ideal clocks and no fast corner; `make top-crossings` checks one uniform bound per clock pair and leaves paths from input pins to their budgets in `doc/interface_timing.rst`.
 19. Whole-design synthesis and the top-level CI set take most of the CI run: the clean-clone runs of 9a5d46a and e25f782 took 16.3 minutes each with place and route runs beside them, under the 20-minute aim with little margin.
 20. A reply already leaving on a spacecraft computer when the core resets is cut in its egress buffer, but the UART transmitter is not told and closes the frame with a good CRC (tb_r5_reset_core). The first housekeeping packet comes 1.5 ms after the period is written with 1 ms (tb_housekeeping); each of its 212 counter reads waits for that counter's next visit of the scan (about 2.3 us), which likely accounts for about 0.5 ms.
 21. The interface budgets rest on assumed data-sheet and board figures (`doc/interface_timing.rst`). The input delay taps are set as user values of 39 and 50 because nextpnr writes zero taps for a named mode once synthesis has given the cell a DEL_VALUE; the routed configuration has not yet been read back to show them, and whether the vendor's tools use the same counts is unconfirmed. MDC runs at exactly the 400 ns minimum period, 0.04 ns short if the oscillator is 100 ppm fast.

@@ -252,7 +252,7 @@ clk_eth: 9.55 ns (slack -1.55 ns), 2.12 ns logic in 8 levels, 7.43 ns routing
 
 The MDIO frame register loaded its start and turnaround bits as constants and shifted in ones, and Yosys turned those constant loads into synchronous sets and resets, so two frame bits each had an LSR of their own, driven by the start logic. Strict legalisation found no slice with that control set near the MDIO block and put the bit 72 rows away. e25f782 loads those bits from the operation (01 or 10 whenever the frame loads) and rotates the frame, which gives the same MDIO waveform (`make eth-unit` passes) and leaves no frame bit with an LSR from logic (the MDIO block alone has 11 control sets instead of 14). That change has not yet been through a full run. Other single flip-flops with a control set of their own remain, so another one may set clk_eth next (README, known issue 2).
 
-runs/pnr_full_seed1.png is the placement of run 10 (drawn by scripts/placement_png.py, colours as in run 8).
+The placement pictures are drawn by scripts/placement_png.py, in the colours of run 8.
 
 Run 11 is `make pnr` on seed 2 of the same tree, run beside run 10. It routed too (3,276 s in all), with no hold violation, the same global networks and all 34 clock pairs within their bounds, and it misses two clocks:
 
@@ -268,9 +268,25 @@ Run 11 is `make pnr` on seed 2 of the same tree, run beside run 10. It routed to
 
 On seed 2 clk_eth is set by the Ethernet transmitter's enable logic (10 LUT levels, 8.64 ns, one connection of 24 rows at 1.77 ns), and clk_lw[3] by one register of link 5's egress release crossing that legalisation put 45 rows from the rest of it (8.42 ns, 3.06 ns on that net). Neither is changed by e25f782. Seeds 3 and 4 were not run.
 
+## Run 12: every clock met on the committed seed
+
+Run 12 is `make pnr` on seed 1 of e25f782, the tree of run 10 with the MDIO frame register changed. It passed: routed after 1,758 s of routing (3,020 s in all), every clock at or above its target, no hold violation, 15 clocks on global networks with the five block RAM clocks on networks 0 to 4, and all 34 clock pairs within their bounds (the largest clk_ctrl to clk_lw[0] at 9.67 ns against 16 ns). Synthesis gave 52,646 LUT4 this time, packed into 62,720 LUT4s (74%) and 65,002 LUT cells (77.7%).
+
+| Clock | Target (MHz) | Run 10 | Run 12 | Margin, run 12 |
+|---|---|---|---|---|
+| clk_core | 90 | 96.89 | 94.38 | +4.9% |
+| clk_eth | 125 | 104.68 | 127.65 | +2.1% |
+| clk_lw[0] | 125 | 141.00 | 151.84 | +21.5% |
+| clk_lw[3] | 125 | 134.92 | 127.52 | +2.0% |
+| clk_ctrl | 50 | 105.82 | 109.52 | +119.0% |
+| eth_rx_clk[0] to [3] | 125 | 233.97 to 296.47 | 235.52 to 287.69 | +88% and more |
+| link_rx_clk[0] to [5] | 250 | 306.84 to 360.88 | 276.47 to 373.69 | +10.6% and more |
+
+The margins are thin. clk_eth and clk_lw[3] are now set by ten LUT levels each (the Ethernet transmitter's enable logic with one 1.76 ns connection, and link 4's transmit framer), with 0.17 ns and 0.16 ns of slack, and clk_core by a request mask into an in-order engine's read address (10.60 ns, one 2.97 ns connection). Run 11 showed that another seed can miss on the same kinds of path, and the MDIO change was not tried on seeds 2 to 4. runs/pnr_full_seed1.png is the placement of run 12.
+
 ## Not met or not checked
 
-- Timing: runs 10 and 11 (743a137, seeds 1 and 2) are the routed runs. Run 10 meets every clock but clk_eth (104.68 MHz against 125), whose cause has a fix in e25f782 that no full run has checked yet; run 11 misses clk_eth (115.78) and clk_lw[3] (118.78). Seeds 3 and 4 were not run, so the release rule (the committed seed and at least one of three others) is not met.
+- Timing: run 12 (e25f782, seed 1, the committed seed) meets every clock, with 2% margin on clk_eth and clk_lw[3]. Runs 10 and 11 (743a137, seeds 1 and 2) missed clk_eth and, on seed 2, clk_lw[3]. The present tree was not run on seeds 2 to 4, so the release rule (the committed seed and at least one of three others, all four reported) is not met.
 - Router2 does not converge on this design (runs 6 to 9, trials a to g above); router1 does, in about 35 minutes on run 10.
 - The heap placer, tried on the netlist of run 7 with the RAM plan, stopped with "Unable to find legal placement for cell 'control.counters.visit_TRELLIS_FF_Q_6'" after its first iterations, so only the static placer places this design.
 - Single flip-flops with a control set of their own are put far from their logic by strict legalisation when the area around them is full (run 8: an MDIO frame bit 64 tiles across the die, a lane's reset synchronizer 88 tiles from its FIFO; run 10: an MDIO frame bit 72 rows from its block, which set clk_eth). Only the MDIO register was changed; the other such flip-flops stay.
