@@ -86,7 +86,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 | Murphi models | both pass `make model` (link 163,898 states in 4 s, scheduler 4,688,180 states in 15 s), and every rejected rule fails as a variant | `runs/model_link.md`, `runs/model_sched.md` |
 | Reference model | 38 unit tests pass | `make refmodel-test` |
 | Planted bugs | 4 of 4 caught; the runner's self-check fails on a fault no check can catch | `runs/planted_bugs.md` |
-| Fit and global networks (R6) | 52,422 LUT4, 3,383 CCU2C and 551 LUT RAMs, packed into 64,776 LUT cells (77.4%), 47,980 flip-flops, 190 of 208 block RAMs; all 15 clocks on global networks, the five block-RAM clocks on networks 0 to 4 | synthesis and packing of 743a137, and its routed run 10 (`runs/pnr_full.md`) |
+| Fit and global networks (R6) | 52,646 LUT4 packed into 62,720 LUT4s (74%) and 65,002 LUT cells (77.7%), 47,988 flip-flops, 190 of 208 block RAMs; all 15 clocks on global networks, the five block-RAM clocks on networks 0 to 4 | run 12 at e25f782 (`runs/pnr_full.md`) |
 | Units out of context (aim a third above the clock) | scheduler 125.8 to 133.2 MHz and crossbar 184.8 to 207.4 MHz on four seeds (aim 120, `make ooc-core` at 743a137); Ethernet source engine 126.2 to 140.6 MHz (`runs/ooc_engine.md`, 682763f); in-order engine 173.3 to 198.0 MHz (`runs/ooc_core_lite.md`, e8577fd); link port word clock 171.5 to 177.9 MHz and receive clock 348.2 to 381.4 MHz (aims 167 and 333, `make ooc-link` at 743a137); control unit clk_ctrl 107.5 to 111.4 MHz and clk_core 138.1 to 141.7 MHz (`runs/ooc_ctrl.md`, 8b47f14) | as named; the engine and control figures come from their own branches before the merge; the Ethernet port is under Open |
 | Netlist smoke test | tb_smoke and tb_link_bring_up pass on the synthesized netlist, and a planted wiring fault fails it | `make netlist-smoke` on the RTL of c408a35 with the planted fault (`runs/netlist_checks.md`); on the banked-buffer branch (ec93276) the two tests passed again without the planted fault (`runs/buffer_geometry.md`); not rerun on the merged tree |
 | Four-state run (Icarus) | no unknown value on 66 signal groups for 40 us after reset, one frame counted per Ethernet port, all six board links up; a forced X fails it | `make top-four-state` at 9a5d46a; the forced X at 06bc141 (`runs/netlist_checks.md`) |
@@ -99,8 +99,8 @@ Figures below name the commit or run that made them. Records of the runs are in 
 | Item | Figure | Source |
 |---|---|---|
 | Full place and route, other seeds | the present tree was not run on seeds 2 to 4; seed 2 of 743a137 (run 11) missed clk_eth (115.78 MHz) and clk_lw[3] (118.78) on paths the last change does not touch | `runs/pnr_full.md`, run 11 |
-| Whole-design size | 64,776 LUT cells (77.4%), 47,980 flip-flops, 190 block RAMs, against the 45,800-LUT estimate | synthesis and packing of 743a137 |
-| Out-of-context aims | the merged Ethernet port misses 166.7 MHz on clk_eth on one seed of four (153.5 MHz on seed 2; 170.5 to 174.1 on the others), so `make ooc-eth` fails; the merged link port meets every aim on four seeds (`make ooc-link` at 743a137: receive clock 348.2 to 381.4 MHz, clk_lw 171.5 to 177.9, clk_core 154.4 to 176.6) | `make ooc-eth` and `make ooc-link` at 743a137 |
+| Whole-design size | 65,002 LUT cells (77.7%), 47,988 flip-flops, 190 block RAMs, against the 45,800-LUT estimate | run 12 at e25f782 |
+| Out-of-context aims | the merged Ethernet port misses 166.7 MHz on clk_eth on one seed of four (153.5 MHz on seed 2; 170.5 to 174.1 on the others), so `make ooc-eth` fails; the merged link port meets every aim on four seeds (`make ooc-link` at 743a137: receive clock 348.2 to 381.4 MHz, clk_lw 171.5 to 177.9, clk_core 154.4 to 176.6) | `runs/ooc_eth.md`, `runs/ooc_link.md` (743a137) |
 | Release items | closure on the committed seed and on one of three others, all four reported; the netlist smoke test on the present tree; confirmation of the budgets' assumed figures and of the routed delay taps | |
 
 ## Known issues

@@ -170,3 +170,16 @@ clk_eth meets 166.7 MHz on all three seeds at 8b47f14 and on none at ad97f0e. It
 - The transmitter, the frame handler and the MDIO master were each run in lockstep with their ad97f0e version in a bench kept outside the repository, because it needs the old modules, and every output was compared in every cycle. The transmitter ran 400,102 cycles and 697 frames with aborts, oversize packets, disabled sends, lookups of random latency and resets, the frame handler 1,000,106 cycles with every verdict and 56 commits, and the MDIO master 838 operations. No output differed, and each bench failed on a planted fault. A planted fault at the 9,216-byte limit went unseen by the frame handler's bench, because its long frames found no room, so that limit rests on the port bench.
 - The CAM and the receive capture changed only a counter each and were not run in lockstep.
 - The whole router was not placed again. Hold time was not checked.
+
+## The merged tree
+
+`make ooc-eth` at 743a137, with the Ethernet port's own size work and the banked buffers together, four seeds side by side:
+
+| Seed | clk_eth (aim 166.7) | clk_core (aim 120) | rx_clk (aim 166.7) |
+|---|---|---|---|
+| 1 | 170.47 | 131.20 | 297.44 |
+| 2 | 153.49 (fails) | 132.19 | 332.89 |
+| 3 | 172.95 | 133.85 | 297.53 |
+| 4 | 174.13 | 132.47 | 296.03 |
+
+The target fails on seed 2. Its worst path was not read. In the whole design clk_eth reached 127.65 MHz routed on seed 1 of e25f782 (`runs/pnr_full.md`, run 12).

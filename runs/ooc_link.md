@@ -168,3 +168,14 @@ The unit benches (`make link-unit`) passed at every commit with their five plant
 - Hold time is not reported by nextpnr-ecp5 out of context and was not checked.
 - The crossings between rx_clk, clk_lw and clk_core are not constrained here. The receive FIFOs cross in Gray code, the counter events cross as 3-bit Gray counts, and the port-up bit and the divider bit cross through two-stage synchronizers. The bound to check in the whole design is one destination period.
 - Out of context the pins are not placed, so the IDDRX1F and ODDRX2F timing belongs to the whole-design run.
+
+## The merged tree
+
+`make ooc-link` at 743a137, with the smaller port and the banked buffers together, four seeds side by side; it passes:
+
+| Seed | rx_clk (aim 333.3) | clk_lw (aim 166.7) | clk_core (aim 120) |
+|---|---|---|---|
+| 1 | 348.19 | 174.95 | 154.37 |
+| 2 | 350.39 | 177.90 | 168.41 |
+| 3 | 372.30 | 171.47 | 169.06 |
+| 4 | 381.39 | 177.65 | 176.55 |
