@@ -3,7 +3,8 @@
 # make ci       what CI runs (lint, reference model tests, top-level tests, pin check,
 #               synthesis and packing, planted bugs)
 # make model    Murphi models (outside CI)
-# make release  full-size place and route on four seeds and the full-length rate run
+# make release  every full-size check on a clean commit: synthesis, four seeds, bitstream,
+#               all top-level tests with the rate run, coverage, netlist smoke, four-state run, models
 
 BUILD   ?= build
 TOP     := rimini_top

@@ -92,4 +92,4 @@ tb-coverage: $(TB_COV_DIR)/Vrimini_top
 	rm -rf $(VERIF_DIR)/coverage && mkdir -p $(VERIF_DIR)/coverage
 	COVERAGE_DIR=$(abspath $(VERIF_DIR))/coverage $(TB_COV_DIR)/Vrimini_top --ci --jobs $(TB_TEST_JOBS) --misses $(TB_MISSES) || true
 	verilator_coverage --write-info $(VERIF_DIR)/coverage/merged.info $(VERIF_DIR)/coverage/*.dat
-	python3 tb/top/coverage_summary.py $(VERIF_DIR)/coverage/merged.info rtl
+	python3 tb/top/coverage_summary.py $(VERIF_DIR)/coverage/merged.info rtl $(if $(COVERAGE_MIN),--min $(COVERAGE_MIN))

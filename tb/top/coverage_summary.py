@@ -1,12 +1,16 @@
 #!/usr/bin/env python3
 """Line coverage per file and in total from an lcov info file, for the files under one folder."""
+import argparse
 import sys
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: coverage_summary.py merged.info folder")
-    path, folder = sys.argv[1], sys.argv[2].rstrip("/") + "/"
+    parser = argparse.ArgumentParser()
+    parser.add_argument("info")
+    parser.add_argument("folder")
+    parser.add_argument("--min", type=float, help="fail below this total, in percent")
+    args = parser.parse_args()
+    path, folder = args.info, args.folder.rstrip("/") + "/"
     files = {}
     current = None
     with open(path) as info:
@@ -31,6 +35,8 @@ def main():
         hit += covered
         print(f"{100.0 * covered / len(lines):6.1f}%  {covered:5d}/{len(lines):<5d}  {name}")
     print(f"{100.0 * hit / total:6.1f}%  {hit:5d}/{total:<5d}  total")
+    if args.min is not None and 100.0 * hit < args.min * total:
+        sys.exit(f"line coverage {100.0 * hit / total:.1f}% is below {args.min:g}%")
 
 
 if __name__ == "__main__":
