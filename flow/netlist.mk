@@ -8,7 +8,7 @@ NETLIST       := $(NETLIST_BUILD)/$(TOP)_netlist.v
 # the same synthesis as top-synth, written out as a mapped Verilog netlist
 $(NETLIST): $(RTL_FILES)
 	mkdir -p $(NETLIST_BUILD)
-	yosys -q -l $(NETLIST_BUILD)/yosys.log \
+	ulimit -s $(YOSYS_STACK_KB) && yosys -q -l $(NETLIST_BUILD)/yosys.log \
 	  -p "read_slang -v $(ECP5_CELLS_BB) --top $(TOP) -D SYNTHESIS $(RTL_FILES)" \
 	  -p "hierarchy -check -top $(TOP)" \
 	  -p "synth_ecp5 -nowidelut -top $(TOP)" \

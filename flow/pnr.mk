@@ -20,7 +20,7 @@ export PNR_RELOCATE
 PNR_FLAGS    = $(PNR_BASE) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) \
                $(if $(filter 1,$(PNR_RELOCATE)),--pre-route flow/reset_relocate.py)
 
-.PHONY: pnr pnr-seeds pnr-place bitstream
+.PHONY: pnr pnr-seeds pnr-place pnr-taps bitstream
 
 # nextpnr ends with an error on a missed clock or a hold violation, and may stop
 # earlier when the design does not fit. Its log and report are kept either way,
@@ -41,6 +41,9 @@ pnr: $(TOP_BUILD)/$(TOP).json
 	$(MAKE) --no-print-directory -s top-globals PNR_LOG=$(PNR_DIR)/nextpnr.log >> $(PNR_DIR)/summary.txt 2>&1 || status=1; \
 	echo "Clock crossings" >> $(PNR_DIR)/summary.txt; \
 	$(MAKE) --no-print-directory -s top-crossings PNR_LOG=$(PNR_DIR)/nextpnr.log >> $(PNR_DIR)/summary.txt 2>&1 || status=1; \
+	echo "Delay taps" >> $(PNR_DIR)/summary.txt; \
+	$(MAKE) --no-print-directory -s pnr-taps SEED=$(SEED) > $(PNR_DIR)/taps.txt 2>&1 || status=1; \
+	tail -1 $(PNR_DIR)/taps.txt >> $(PNR_DIR)/summary.txt; \
 	echo "Placement" >> $(PNR_DIR)/summary.txt; \
 	python3 scripts/placement_png.py $(PNR_DIR)/routed.json $(PNR_DIR)/placement.png >> $(PNR_DIR)/summary.txt 2>&1 || status=1; \
 	echo "pnr seed $(SEED): $$( [ $$status = 0 ] && echo PASS || echo FAIL)" >> $(PNR_DIR)/summary.txt; \
@@ -67,6 +70,12 @@ pnr-place: $(TOP_BUILD)/$(TOP).json
 	python3 scripts/placed_timing.py $(PLACE_DIR)/placed.json --log $(PLACE_DIR)/nextpnr.log \
 	  --paths 1 --groups 12 --group-paths > $(PLACE_DIR)/paths.txt
 	sed -n '1,/^$$/p' $(PLACE_DIR)/paths.txt
+
+# input delay taps read back from the routed configuration, against the RTL's settings
+PNR_TAPS = --expect 'eth[0-3]_rx(d\[[0-3]\]|_ctl)=39' --expect 'link[0-5]_rx_d[01]=50'
+
+pnr-taps:
+	python3 scripts/delay_taps.py $(PNR_DIR)/$(TOP).config --lpf $(LPF) $(PNR_TAPS)
 
 bitstream: pnr
 	ecppack --compress $(PNR_DIR)/$(TOP).config $(PNR_DIR)/$(TOP).bit

@@ -32,9 +32,14 @@ top-unit: $(TOP_UNIT_FILES) tb/unit/top/tb_clocks_resets.sv
 # library, because blackboxes read by read_verilog -lib lose their parameters.
 ECP5_CELLS_BB = $(shell yosys-config --datdir)/ecp5/cells_bb.v
 
+# One synthesis of the whole design ended in a segmentation fault in a worker
+# thread whose stack had run out, and the next run of the same input passed.
+# A thread takes the stack limit as its size, so the limit is raised.
+YOSYS_STACK_KB ?= 262144
+
 $(TOP_BUILD)/$(TOP).json: $(RTL_FILES)
 	mkdir -p $(TOP_BUILD)
-	yosys -q -l $(TOP_BUILD)/yosys.log \
+	ulimit -s $(YOSYS_STACK_KB) && yosys -q -l $(TOP_BUILD)/yosys.log \
 	  -p "read_slang -v $(ECP5_CELLS_BB) --top $(TOP) -D SYNTHESIS $(RTL_FILES)" \
 	  -p "hierarchy -check -top $(TOP)" \
 	  -p "synth_ecp5 -nowidelut -top $(TOP) -json $@" \

@@ -1,0 +1,67 @@
+Floorplan
+=========
+
+The LFE5U-85F is a grid of 126 by 95 tiles. Logic sits at X 2 to 124 and
+Y 2 to 93, with Y growing downwards, and the four block RAM rows are at Y 22,
+46, 70 and 82, 52 sites each. The frozen pin plan (doc/pins.rst) fixes where
+each unit's traffic enters the die: the four RGMII PHYs on the top edge, links
+0 to 2 on the left edge and links 3 to 5 on the right, both between Y 38 and 86,
+and the UARTs, PPS and discretes on the bottom edge near X 110. The core has no
+pins, so it sits in the middle, where the crossbar is nearly the same distance
+from every port.
+
+The floorplan is applied by ``flow/floorplan.py``, which nextpnr runs with
+``--pre-place`` after packing. It first checks that the packed design fits the
+device, because the static placer does not stop on a design that is too large.
+Then it binds every block RAM to its site. Logic placement is left to the static
+placer.
+
+Block RAM plan
+--------------
+
+With 190 of the 208 blocks in use, the placer would scatter each buffer over
+whatever sites are left, and the buffer's logic would follow it across the die.
+Every buffer therefore gets a run of neighbouring sites on the side of its
+pins.
+
+==========================  ====================================  =================================================
+Buffer                      Sites                                 Reason
+==========================  ====================================  =================================================
+Ethernet port n ingress     a band of 13 columns from 13n, rows   under the port's PHY pins, next to the core
+(23 blocks)                 22 and 46, and two sites of row 70
+Ethernet port n egress      the same band, row 46, columns 8 to   beside the ingress, so the port's read and
+(5 blocks)                  12                                    write sides stay in one band
+Links 0 to 2                rows 70 and 82 from column 0 and 11   at the left edge beside the lane pins
+(9 + 2 blocks each)
+Links 3 to 5                rows 70 and 82 from column 30 and 41  the same at the right edge
+Control unit (12 blocks)    rows 82 and 70 between the links      beside the UART pins on the bottom edge
+==========================  ====================================  =================================================
+
+A banked buffer keeps the four blocks of one lane together and puts its
+512 x 36 blocks among them, so each data bit reaches fewer sites. The script
+stops the run when a block RAM of the plan is missing from the netlist, so a
+renamed buffer cannot fall back to the placer's choice unnoticed.
+
+Regions
+-------
+
+The script also holds logic regions (links on their sides, the Ethernet ports
+over the upper half, the control unit at the bottom, the scheduler and crossbar
+in the middle) and reset sites for the five domain reset flip-flops. Neither is
+in use. With the regions set, the static placer's strict legalisation of about
+78,000 cells had not finished after 15 minutes, and holding the reset
+flip-flops in their domains did not move any clock's estimate
+(``runs/pnr_full.md``). The placement below comes from the block RAM plan
+alone, and the units fall into the areas the regions would have given them.
+
+Placement
+---------
+
+``runs/pnr_full_seed1.png`` shows the placement of the committed seed, one
+pixel block per tile, coloured by unit. The figure in the repository is that of
+run 12 (e25f782, seed 1). The Ethernet ports and their engines fill the upper
+half under the PHYs, the links fill the lower corners beside their pins, the
+control unit takes the bottom middle above the UARTs, and the scheduler and
+crossbar sit between them in the centre. The Ethernet source engines spread
+into the upper middle, because each engine is about as large as its port and
+the band above the core is the only free area close to both.
