@@ -98,4 +98,33 @@ package rtr_pkg;
     return MAX_PKT_SC;
   endfunction
 
+  // Counter steps and a compare against a constant, built from gates. For a
+  // short counter, or one that is also cleared or loaded, they take fewer LUTs
+  // than a carry chain, which nextpnr pads with two more carry cells. Callers
+  // cast to their own width.
+  function automatic logic [15:0] count_up(input logic [15:0] value);
+    logic carry;
+    carry = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      count_up[i] = value[i] ^ carry;
+      carry       = carry & value[i];
+    end
+  endfunction
+
+  function automatic logic [15:0] count_down(input logic [15:0] value);
+    logic borrow;
+    borrow = 1'b1;
+    for (int i = 0; i < 16; i++) begin
+      count_down[i] = value[i] ^ borrow;
+      borrow        = borrow & !value[i];
+    end
+  endfunction
+
+  // value <= limit, for a constant limit
+  function automatic logic at_most(input logic [15:0] value, input logic [15:0] limit);
+    at_most = 1'b1;
+    for (int i = 0; i < 16; i++)
+      if (value[i] != limit[i]) at_most = limit[i];
+  endfunction
+
 endpackage

@@ -1,6 +1,8 @@
 // Register map, counter causes and telecommand codes of the control unit
 package ctrl_pkg;
 
+  import rtr_pkg::at_most;
+
   // global registers
   localparam logic [15:0] REG_ID            = 16'h0000;
   localparam logic [15:0] REG_VERSION       = 16'h0001;
@@ -53,14 +55,6 @@ package ctrl_pkg;
     TARGET_LINK_LEFT,
     TARGET_LINK_RIGHT
   } target_t;
-
-  // value <= limit from gates, for a constant limit, where Yosys would
-  // otherwise build a carry chain
-  function automatic logic at_most(input logic [15:0] value, input logic [15:0] limit);
-    at_most = 1'b1;
-    for (int i = 0; i < 16; i++)
-      if (value[i] != limit[i]) at_most = limit[i];
-  endfunction
 
   // Where an address lives, or TARGET_NONE when the access is not allowed:
   // an unmapped address, or a write to a read-only register. Every range is
@@ -148,27 +142,6 @@ package ctrl_pkg;
 
   // largest space packet that fits the port limit with the router header
   localparam int MAX_SPACE_PACKET = 1024 - 12;
-
-  // Counter steps built from gates. For a short counter, or one that is also
-  // cleared or loaded, they take fewer LUTs than a carry chain, which nextpnr
-  // pads with two more carry cells. Callers cast to their own width.
-  function automatic logic [15:0] count_up(input logic [15:0] value);
-    logic carry;
-    carry = 1'b1;
-    for (int i = 0; i < 16; i++) begin
-      count_up[i] = value[i] ^ carry;
-      carry       = carry & value[i];
-    end
-  endfunction
-
-  function automatic logic [15:0] count_down(input logic [15:0] value);
-    logic borrow;
-    borrow = 1'b1;
-    for (int i = 0; i < 16; i++) begin
-      count_down[i] = value[i] ^ borrow;
-      borrow        = borrow & !value[i];
-    end
-  endfunction
 
   function automatic logic [15:0] crc16_byte(input logic [15:0] crc, input logic [7:0] data);
     logic [15:0] c;

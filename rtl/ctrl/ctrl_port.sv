@@ -51,6 +51,7 @@ module ctrl_port (
 );
 
   import ctrl_pkg::*;
+  import rtr_pkg::count_up, rtr_pkg::count_down, rtr_pkg::at_most;
 
   localparam logic [3:0] PORT          = 4'd12;
   localparam logic [8:0] HK_WORDS      = 9'd212;

@@ -27,6 +27,7 @@ module event_counters (
 );
 
   import ctrl_pkg::*;
+  import rtr_pkg::count_up;
 
   localparam int COUNT  = NUM_COUNTERS;
   localparam int GROUPS = COUNT / 16;

@@ -25,7 +25,7 @@ module mission_time (
   output logic [63:0] mission_time_core
 );
 
-  import ctrl_pkg::count_up;
+  import rtr_pkg::count_up;
 
   localparam logic [25:0] LAST_TICK = 26'd49_999_999;
   localparam logic [25:0] HALF_TICK = 26'd24_999_999;

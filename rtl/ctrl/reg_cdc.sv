@@ -35,7 +35,7 @@ module reg_cdc #(
   input  logic        t_done
 );
 
-  import ctrl_pkg::count_up;
+  import rtr_pkg::count_up;
 
   localparam int TIMER_BITS = $clog2(TIMEOUT + 1);
 

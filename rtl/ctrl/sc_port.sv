@@ -43,6 +43,7 @@ module sc_port #(
 );
 
   import ctrl_pkg::*;
+  import rtr_pkg::count_up, rtr_pkg::count_down, rtr_pkg::at_most;
 
   // buffers
   logic        wr_valid;

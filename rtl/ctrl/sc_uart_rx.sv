@@ -10,7 +10,7 @@ module sc_uart_rx (
   output logic        frame_error
 );
 
-  import ctrl_pkg::count_down;
+  import rtr_pkg::count_down;
 
   logic line;
   logic line_last;

@@ -9,7 +9,7 @@ module sc_uart_tx (
   output logic        txd
 );
 
-  import ctrl_pkg::count_down;
+  import rtr_pkg::count_down;
 
   // The shift register and the bit time, kept less one, are loaded with the
   // byte before they are read.

@@ -72,7 +72,7 @@ module eth_cam (
       end else if (reading) begin
         comparing <= 1'b1;
         last_read <= index == 5'd31;
-        index     <= 5'(eth_pkg::count_up(16'(index)));
+        index     <= 5'(rtr_pkg::count_up(16'(index)));
         if (index == 5'd31) reading <= 1'b0;
       end else begin
         comparing <= 1'b0;

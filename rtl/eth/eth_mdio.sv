@@ -20,7 +20,7 @@ module eth_mdio #(
   input  logic        mdio_in
 );
 
-  import eth_pkg::count_up;
+  import rtr_pkg::count_up;
 
   localparam int TIMER_BITS = $clog2(HALF_PERIOD);
 

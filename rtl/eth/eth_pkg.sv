@@ -20,26 +20,6 @@ package eth_pkg;
     return c;
   endfunction
 
-  // A counter step from gates. For a short counter, or one that is also
-  // cleared or loaded, it takes fewer LUTs than a carry chain, which nextpnr
-  // pads with two more carry cells. Callers cast to their own width.
-  function automatic logic [15:0] count_up(input logic [15:0] value);
-    logic carry;
-    carry = 1'b1;
-    for (int i = 0; i < 16; i++) begin
-      count_up[i] = value[i] ^ carry;
-      carry       = carry & value[i];
-    end
-  endfunction
-
-  // value <= limit from gates, for a constant limit, where Yosys would
-  // otherwise build a carry chain
-  function automatic logic at_most(input logic [15:0] value, input logic [15:0] limit);
-    at_most = 1'b1;
-    for (int i = 0; i < 16; i++)
-      if (value[i] != limit[i]) at_most = limit[i];
-  endfunction
-
   // counter causes 0 to 7 of an Ethernet port
   localparam int CAUSE_COMMITTED      = 0;
   localparam int CAUSE_SENT           = 1;

@@ -32,7 +32,7 @@ module eth_rx_capture #(
   logic       divider_seen;
   logic [$clog2(LOSS_CYCLES+1)-1:0] quiet;
 
-  always_ff @(posedge rx_clk) divider <= 4'(eth_pkg::count_up(16'(divider)));
+  always_ff @(posedge rx_clk) divider <= 4'(rtr_pkg::count_up(16'(divider)));
 
   cdc_sync divider_synchronizer (.clk(clk_eth), .rst(rst_eth), .d(divider[3]), .q(divider_top));
 
@@ -49,7 +49,7 @@ module eth_rx_capture #(
       end else if (quiet == ($bits(quiet))'(LOSS_CYCLES)) begin
         rx_lost <= 1'b1;
       end else begin
-        quiet <= ($bits(quiet))'(eth_pkg::count_up(16'(quiet)));
+        quiet <= ($bits(quiet))'(rtr_pkg::count_up(16'(quiet)));
       end
     end
   end

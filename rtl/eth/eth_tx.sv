@@ -34,6 +34,7 @@ module eth_tx (
 );
 
   import eth_pkg::*;
+  import rtr_pkg::count_up, rtr_pkg::at_most;
 
   logic head_abort, head_sop, head_eop;
   assign head_sop   = rd_word[32] && !rd_word[33];

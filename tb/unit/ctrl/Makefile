@@ -16,14 +16,14 @@ test: counters tables unit xcheck
 counters:
 	mkdir -p $(BUILD)
 	$(VERILATOR) $(VFLAGS) --top-module tb_event_counters -Mdir $(BUILD)/$@ -GSEED=$(SEED) \
-	  $(CTRL)/ctrl_pkg.sv $(CTRL)/event_counters.sv tb_event_counters.sv > $(BUILD)/$@.build.log 2>&1
+	  $(COMMON)/rtr_pkg.sv $(CTRL)/ctrl_pkg.sv $(CTRL)/event_counters.sv tb_event_counters.sv > $(BUILD)/$@.build.log 2>&1
 	$(BUILD)/$@/Vtb_event_counters | tee $(BUILD)/$@.log | grep -v '^-'
 	grep -q '^PASS' $(BUILD)/$@.log
 
 tables:
 	mkdir -p $(BUILD)
 	$(VERILATOR) $(VFLAGS) --top-module tb_route_tables -Mdir $(BUILD)/$@ -GSEED=$(SEED) \
-	  $(CTRL)/ctrl_pkg.sv $(CTRL)/route_tables.sv tb_route_tables.sv > $(BUILD)/$@.build.log 2>&1
+	  $(COMMON)/rtr_pkg.sv $(CTRL)/ctrl_pkg.sv $(CTRL)/route_tables.sv tb_route_tables.sv > $(BUILD)/$@.build.log 2>&1
 	$(BUILD)/$@/Vtb_route_tables | tee $(BUILD)/$@.log | grep -v '^-'
 	grep -q '^PASS' $(BUILD)/$@.log
 
@@ -54,21 +54,21 @@ mutants:
 	    $(CTRL)/event_counters.sv > $(MUTANT_DIR)/event_counters.sv
 	! cmp -s $(CTRL)/event_counters.sv $(MUTANT_DIR)/event_counters.sv
 	$(VERILATOR) $(VFLAGS) --top-module tb_event_counters -Mdir $(MUTANT_DIR)/counters \
-	  $(CTRL)/ctrl_pkg.sv $(MUTANT_DIR)/event_counters.sv tb_event_counters.sv > $(MUTANT_DIR)/counters.build.log 2>&1
+	  $(COMMON)/rtr_pkg.sv $(CTRL)/ctrl_pkg.sv $(MUTANT_DIR)/event_counters.sv tb_event_counters.sv > $(MUTANT_DIR)/counters.build.log 2>&1
 	$(MUTANT_DIR)/counters/Vtb_event_counters > $(MUTANT_DIR)/counters.log
 	grep -q '^FAIL tb_event_counters' $(MUTANT_DIR)/counters.log
 	sed -e 's/lk_entry <= lk_collide ? lk_bypass : route_a_q;/lk_entry <= route_a_q;/' \
 	    $(CTRL)/route_tables.sv > $(MUTANT_DIR)/route_tables.sv
 	! cmp -s $(CTRL)/route_tables.sv $(MUTANT_DIR)/route_tables.sv
 	$(VERILATOR) $(VFLAGS) --top-module tb_route_tables -Mdir $(MUTANT_DIR)/tables \
-	  $(CTRL)/ctrl_pkg.sv $(MUTANT_DIR)/route_tables.sv tb_route_tables.sv > $(MUTANT_DIR)/tables.build.log 2>&1
+	  $(COMMON)/rtr_pkg.sv $(CTRL)/ctrl_pkg.sv $(MUTANT_DIR)/route_tables.sv tb_route_tables.sv > $(MUTANT_DIR)/tables.build.log 2>&1
 	$(MUTANT_DIR)/tables/Vtb_route_tables > $(MUTANT_DIR)/tables.log
 	grep -q '^FAIL tb_route_tables' $(MUTANT_DIR)/tables.log
 	sed -e 's/  assign mac_read_now = mac_read_pending \&\& !mac_lookup;/  assign mac_read_now = mac_read_pending;/' \
 	    $(CTRL)/route_tables.sv > $(MUTANT_DIR)/route_tables_mac.sv
 	! cmp -s $(CTRL)/route_tables.sv $(MUTANT_DIR)/route_tables_mac.sv
 	$(VERILATOR) $(VFLAGS) --top-module tb_route_tables -Mdir $(MUTANT_DIR)/tables_mac \
-	  $(CTRL)/ctrl_pkg.sv $(MUTANT_DIR)/route_tables_mac.sv tb_route_tables.sv > $(MUTANT_DIR)/tables_mac.build.log 2>&1
+	  $(COMMON)/rtr_pkg.sv $(CTRL)/ctrl_pkg.sv $(MUTANT_DIR)/route_tables_mac.sv tb_route_tables.sv > $(MUTANT_DIR)/tables_mac.build.log 2>&1
 	$(MUTANT_DIR)/tables_mac/Vtb_route_tables > $(MUTANT_DIR)/tables_mac.log
 	grep -q '^FAIL tb_route_tables' $(MUTANT_DIR)/tables_mac.log
 	sed -e 's/if ((s_write || s_read) \&\& src_state != S_IDLE) begin/if (1'"'"'b0) begin/' \
