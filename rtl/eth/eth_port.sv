@@ -240,7 +240,7 @@ module eth_port
 
   eth_tx tx (
     .clk(clk_eth), .rst(rst_tx),
-    .rd_valid(eb_rd_valid), .rd_word(eb_rd_word), .rd_ready(eb_rd_ready),
+    .buffer_valid(eb_rd_valid), .buffer_word(eb_rd_word), .buffer_ready(eb_rd_ready),
     .enable(enable_tx), .station_mac, .ethertype,
     .lookup_start, .lookup_rid, .lookup_idle, .lookup_done, .lookup_mac,
     .discard(tx_discard), .sent(tx_sent),

@@ -10,9 +10,9 @@ module eth_tx (
   input  logic        rst,
   /* verilator lint_on SYNCASYNCNET */
 
-  input  logic        rd_valid,
-  input  logic [35:0] rd_word,
-  output logic        rd_ready,
+  input  logic        buffer_valid,
+  input  logic [35:0] buffer_word,
+  output logic        buffer_ready,
 
   input  logic        enable,
   input  logic [47:0] station_mac,
@@ -35,6 +35,36 @@ module eth_tx (
 
   import eth_pkg::*;
 
+  // Input stage with a spare word. The buffer's ready comes straight from a
+  // flip-flop, so the pop decisions below never reach into the buffer's read
+  // logic, which may sit far away. A word still flows in every cycle.
+  logic        rd_valid;
+  logic [35:0] rd_word;
+  logic        rd_ready;
+  logic        spare_valid;
+  logic [35:0] spare_word;
+  logic        accept;
+
+  assign buffer_ready = !spare_valid;
+  assign accept       = buffer_valid && !spare_valid;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      rd_valid    <= 1'b0;
+      spare_valid <= 1'b0;
+    end else if (rd_ready || !rd_valid) begin
+      rd_valid    <= spare_valid || accept;
+      spare_valid <= 1'b0;
+    end else if (accept) begin
+      spare_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_ready || !rd_valid) rd_word <= spare_valid ? spare_word : buffer_word;
+    if (accept)                spare_word <= buffer_word;
+  end
+
   logic head_abort, head_sop, head_eop;
   assign head_sop   = rd_word[32] && !rd_word[33];
   assign head_eop   = rd_word[33] && !rd_word[32];
@@ -44,7 +74,7 @@ module eth_tx (
   typedef enum logic [2:0] {H_IDLE, H_WORD1, H_WORD2, H_LOOKUP, H_WAIT, H_READY, H_DROP} header_state_t;
 
   header_state_t header_state;
-  logic [13:0]   packet_length;
+  logic          too_long;
   logic          frame_owns;
   logic          header_pop;
   logic          frame_start;
@@ -76,7 +106,7 @@ module eth_tx (
         H_WORD1: if (header_pop) begin
           if (head_abort || head_eop) begin
             header_state <= H_IDLE;
-          end else if (!at_most(16'(packet_length), 16'(rtr_pkg::MAX_PKT_ETH))) begin
+          end else if (too_long) begin
             header_state <= H_DROP;
             discard      <= 1'b1;
           end else begin
@@ -108,8 +138,8 @@ module eth_tx (
   // header fields, loaded before they are used
   always_ff @(posedge clk) begin
     if (header_state == H_IDLE && header_pop && head_sop) begin
-      lookup_rid    <= rd_word[31:21];
-      packet_length <= rd_word[13:0];
+      lookup_rid <= rd_word[31:21];
+      too_long   <= !at_most(16'(rd_word[13:0]), 16'(rtr_pkg::MAX_PKT_ETH));
     end
   end
 
@@ -139,7 +169,7 @@ module eth_tx (
   logic [1:0] a_fcs_index;
 
   // The pops are decided from flags registered a cycle ahead, because the
-  // pop steers the egress buffer's output word in the same cycle.
+  // pop steers the input stage in the same cycle.
   logic address_last;
   logic word_one;
   logic need_word;
