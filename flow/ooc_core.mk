@@ -38,13 +38,12 @@ $(OOC_CORE_DIR)/engine.json: flow/ooc_core.tcl rtl/core/core_pkg.sv rtl/core/sou
 	mkdir -p $(OOC_CORE_DIR)
 	TMPDIR=/tmp TOP=source_engine OUT=$@ yosys -q -l $(OOC_CORE_DIR)/engine.yosys.log -c flow/ooc_core.tcl
 
-OOC_CORE_PNR = nextpnr-ecp5 $(DEVICE) --out-of-context --freq $(OOC_CORE_FREQ) --json $< \
-	  --seed $* --report $(basename $(basename $@)).report.json --log $@ > /dev/null 2>&1
+OOC_CORE_PNR = $(call ooc_nextpnr,$(DEVICE) --out-of-context --freq $(OOC_CORE_FREQ) --json $< --seed $*,$(basename $(basename $@)).report.json)
 
-$(OOC_CORE_DIR)/scheduler-%.pnr.log: $(OOC_CORE_DIR)/scheduler.json
+$(OOC_CORE_DIR)/scheduler-%.pnr.log: $(OOC_CORE_DIR)/scheduler.json flow/ooc_common.mk
 	$(OOC_CORE_PNR)
 
-$(OOC_CORE_DIR)/crossbar-%.pnr.log: $(OOC_CORE_DIR)/crossbar.json
+$(OOC_CORE_DIR)/crossbar-%.pnr.log: $(OOC_CORE_DIR)/crossbar.json flow/ooc_common.mk
 	$(OOC_CORE_PNR)
 
 ooc-core: $(foreach u,$(OOC_CORE_UNITS),$(foreach s,$(OOC_CORE_SEEDS),$(OOC_CORE_DIR)/$(u)-$(s).pnr.log)) \

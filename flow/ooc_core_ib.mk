@@ -13,15 +13,11 @@ $(OOC_IB_DIR)/%.json: $(OOC_IB_RTL)
 	mkdir -p $(OOC_IB_DIR)
 	DEPTH=$(DEPTH) OUT=$@ yosys -q -l $(OOC_IB_DIR)/$*.yosys.log -c flow/ooc_core_ib.tcl
 
-$(OOC_IB_DIR)/eth-%.pnr.log: $(OOC_IB_DIR)/eth.json flow/ooc_core_ib_clocks.py
-	nextpnr-ecp5 $(DEVICE) --out-of-context --pre-pack flow/ooc_core_ib_clocks.py --json $< \
-	  --seed $* --report $(basename $(basename $@)).report.json --log $@ > /dev/null 2>&1 || true
-	grep -q "Max frequency for clock" $@
+$(OOC_IB_DIR)/eth-%.pnr.log: $(OOC_IB_DIR)/eth.json flow/ooc_core_ib_clocks.py flow/ooc_common.mk
+	$(call ooc_nextpnr,$(DEVICE) --out-of-context --pre-pack flow/ooc_core_ib_clocks.py --json $< --seed $*,$(basename $(basename $@)).report.json)
 
-$(OOC_IB_DIR)/link-%.pnr.log: $(OOC_IB_DIR)/link.json flow/ooc_core_ib_clocks.py
-	nextpnr-ecp5 $(DEVICE) --out-of-context --pre-pack flow/ooc_core_ib_clocks.py --json $< \
-	  --seed $* --report $(basename $(basename $@)).report.json --log $@ > /dev/null 2>&1 || true
-	grep -q "Max frequency for clock" $@
+$(OOC_IB_DIR)/link-%.pnr.log: $(OOC_IB_DIR)/link.json flow/ooc_core_ib_clocks.py flow/ooc_common.mk
+	$(call ooc_nextpnr,$(DEVICE) --out-of-context --pre-pack flow/ooc_core_ib_clocks.py --json $< --seed $*,$(basename $(basename $@)).report.json)
 
 ooc-core-ib: $(foreach u,eth link,$(foreach s,$(OOC_IB_SEEDS),$(OOC_IB_DIR)/$(u)-$(s).pnr.log))
 	@status=0; for u in eth link; do \

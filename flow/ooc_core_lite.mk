@@ -47,11 +47,11 @@ $(OOC_LITE_DIR)/%.json: $(OOC_LITE_RTL)
 	mkdir -p $(OOC_LITE_DIR)
 	TOP=ooc_source_engine_lite PORT=$(PORT) WORDS=$(WORDS) OUT=$@ yosys -q -l $(OOC_LITE_DIR)/$*.yosys.log -c flow/ooc_core_lite.tcl
 
-$(OOC_LITE_DIR)/link-%.pnr.log: $(OOC_LITE_DIR)/link.json
-	nextpnr-ecp5 $(DEVICE) --out-of-context --freq $(OOC_LITE_FREQ) --json $< --seed $* --log $@ > /dev/null 2>&1
+$(OOC_LITE_DIR)/link-%.pnr.log: $(OOC_LITE_DIR)/link.json flow/ooc_common.mk
+	$(call ooc_nextpnr,$(DEVICE) --out-of-context --freq $(OOC_LITE_FREQ) --json $< --seed $*,$(basename $(basename $@)).report.json)
 
-$(OOC_LITE_DIR)/sc-%.pnr.log: $(OOC_LITE_DIR)/sc.json
-	nextpnr-ecp5 $(DEVICE) --out-of-context --freq $(OOC_LITE_FREQ) --json $< --seed $* --log $@ > /dev/null 2>&1
+$(OOC_LITE_DIR)/sc-%.pnr.log: $(OOC_LITE_DIR)/sc.json flow/ooc_common.mk
+	$(call ooc_nextpnr,$(DEVICE) --out-of-context --freq $(OOC_LITE_FREQ) --json $< --seed $*,$(basename $(basename $@)).report.json)
 
 ooc-core-lite: $(foreach u,link sc,$(OOC_LITE_DIR)/$(u)-alone.json $(foreach s,$(OOC_LITE_SEEDS),$(OOC_LITE_DIR)/$(u)-$(s).pnr.log))
 	@for u in link sc; do \

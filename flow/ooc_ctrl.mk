@@ -11,10 +11,8 @@ $(OOC_CTRL_DIR)/ctrl_unit.json: flow/ooc_ctrl.tcl $(OOC_CTRL_RTL)
 	mkdir -p $(OOC_CTRL_DIR)
 	OUT=$(abspath $@) yosys -q -l $(OOC_CTRL_DIR)/yosys.log -c flow/ooc_ctrl.tcl
 
-$(OOC_CTRL_DIR)/seed%.log: $(OOC_CTRL_DIR)/ctrl_unit.json flow/ooc_ctrl_clocks.py
-	nextpnr-ecp5 $(DEVICE) --out-of-context --pre-pack flow/ooc_ctrl_clocks.py --json $< \
-	  --seed $* --report $(OOC_CTRL_DIR)/seed$*.report.json --log $@ > /dev/null 2>&1 || true
-	grep -q "Max frequency for clock" $@
+$(OOC_CTRL_DIR)/seed%.log: $(OOC_CTRL_DIR)/ctrl_unit.json flow/ooc_ctrl_clocks.py flow/ooc_common.mk
+	$(call ooc_nextpnr,$(DEVICE) --out-of-context --pre-pack flow/ooc_ctrl_clocks.py --json $< --seed $*,$(OOC_CTRL_DIR)/seed$*.report.json)
 
 ooc-ctrl: $(foreach s,$(OOC_CTRL_SEEDS),$(OOC_CTRL_DIR)/seed$(s).log)
 	@grep -E "[0-9]+ +(LUT4|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4|CCU2C)$$" $(OOC_CTRL_DIR)/ctrl_unit.stat.txt

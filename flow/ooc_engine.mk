@@ -15,9 +15,8 @@ $(OOC_ENGINE_DIR)/engine.json: $(OOC_ENGINE_RTL)
 	mkdir -p $(OOC_ENGINE_DIR)
 	TOP=ooc_source_engine PORT=0 WORDS=11776 OUT=$@ yosys -q -l $(OOC_ENGINE_DIR)/engine.yosys.log -c flow/ooc_engine.tcl
 
-$(OOC_ENGINE_DIR)/engine-%.pnr.log: $(OOC_ENGINE_DIR)/engine.json
-	nextpnr-ecp5 $(DEVICE) --out-of-context --freq $(OOC_ENGINE_FREQ) --json $< --seed $* \
-	  --report $(OOC_ENGINE_DIR)/engine-$*.report.json --log $@ > /dev/null 2>&1 || true
+$(OOC_ENGINE_DIR)/engine-%.pnr.log: $(OOC_ENGINE_DIR)/engine.json flow/ooc_common.mk
+	$(call ooc_nextpnr,$(DEVICE) --out-of-context --freq $(OOC_ENGINE_FREQ) --json $< --seed $*,$(OOC_ENGINE_DIR)/engine-$*.report.json)
 
 # the seeds run side by side with make -j 4; three of four must pass
 ooc-engine: $(OOC_ENGINE_DIR)/alone.json $(foreach s,$(OOC_ENGINE_SEEDS),$(OOC_ENGINE_DIR)/engine-$(s).pnr.log)

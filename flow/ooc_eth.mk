@@ -10,10 +10,8 @@ $(OOC_ETH_DIR)/eth_port.json: flow/ooc_eth.tcl $(OOC_ETH_RTL)
 	mkdir -p $(OOC_ETH_DIR)
 	OUT=$(abspath $@) yosys -q -l $(OOC_ETH_DIR)/yosys.log -c flow/ooc_eth.tcl
 
-$(OOC_ETH_DIR)/seed%.log: $(OOC_ETH_DIR)/eth_port.json flow/ooc_eth_clocks.py
-	nextpnr-ecp5 $(DEVICE) --out-of-context --pre-pack flow/ooc_eth_clocks.py --json $< \
-	  --seed $* --report $(OOC_ETH_DIR)/seed$*.report.json --log $@ > /dev/null 2>&1 || true
-	grep -q "Max frequency for clock" $@
+$(OOC_ETH_DIR)/seed%.log: $(OOC_ETH_DIR)/eth_port.json flow/ooc_eth_clocks.py flow/ooc_common.mk
+	$(call ooc_nextpnr,$(DEVICE) --out-of-context --pre-pack flow/ooc_eth_clocks.py --json $< --seed $*,$(OOC_ETH_DIR)/seed$*.report.json)
 
 ooc-eth: $(foreach s,$(OOC_ETH_SEEDS),$(OOC_ETH_DIR)/seed$(s).log)
 	@grep -E "[0-9]+ +(LUT4|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4|CCU2C)$$" $(OOC_ETH_DIR)/eth_port.stat.txt

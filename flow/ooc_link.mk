@@ -10,9 +10,8 @@ $(OOC_LINK_DIR)/link_port.json: flow/ooc_link.tcl $(OOC_LINK_RTL)
 	mkdir -p $(OOC_LINK_DIR)
 	OUT=$@ yosys -q -l $(OOC_LINK_DIR)/yosys.log -c flow/ooc_link.tcl
 
-$(OOC_LINK_DIR)/seed%.log: $(OOC_LINK_DIR)/link_port.json flow/ooc_link_clocks.py
-	nextpnr-ecp5 $(DEVICE) --out-of-context --pre-pack flow/ooc_link_clocks.py --json $< \
-	  --seed $* --report $(OOC_LINK_DIR)/seed$*.report.json --log $@ > /dev/null
+$(OOC_LINK_DIR)/seed%.log: $(OOC_LINK_DIR)/link_port.json flow/ooc_link_clocks.py flow/ooc_common.mk
+	$(call ooc_nextpnr,$(DEVICE) --out-of-context --pre-pack flow/ooc_link_clocks.py --json $< --seed $*,$(OOC_LINK_DIR)/seed$*.report.json)
 
 ooc-link: $(foreach s,$(OOC_LINK_SEEDS),$(OOC_LINK_DIR)/seed$(s).log)
 	@grep -E "^ *[0-9]+ +(LUT4|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4|CCU2C)$$" $(OOC_LINK_DIR)/link_port.stat.txt
