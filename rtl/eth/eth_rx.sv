@@ -140,15 +140,6 @@ module eth_rx #(
     if (rst) begin
       state         <= HUNT;
       count         <= '0;
-      past_type      <= 1'b0;
-      past_fcs_delay <= 1'b0;
-      long_enough    <= 1'b0;
-      at_limit       <= 1'b0;
-      type_bad      <= 1'b0;
-      truncated     <= 1'b0;
-      too_long      <= 1'b0;
-      no_room       <= 1'b0;
-      storing       <= 1'b0;
       word_bytes    <= '0;
       pending       <= 1'b0;
       wr_valid      <= 1'b0;
@@ -157,7 +148,6 @@ module eth_rx #(
       finish_error  <= 1'b0;
       finish_short  <= 1'b0;
       packet_length <= '0;
-      fcs_bad       <= 1'b0;
     end else begin
       wr_valid  <= 1'b0;
       cam_start <= 1'b0;
@@ -184,15 +174,6 @@ module eth_rx #(
             end else if (byte_sfd) begin
               state         <= FRAME;
               count         <= COUNT_START;
-              past_type      <= 1'b0;
-              past_fcs_delay <= 1'b0;
-              long_enough    <= 1'b0;
-              at_limit       <= 1'b0;
-              type_bad      <= 1'b0;
-              truncated     <= 1'b0;
-              too_long      <= 1'b0;
-              no_room       <= !enable || !ready_seen;
-              storing       <= enable && ready_seen;
               word_bytes    <= '0;
               pending       <= 1'b0;
             end else if (!byte_preamble) begin
@@ -202,34 +183,13 @@ module eth_rx #(
 
           FRAME: begin
             if (count != at_byte(16383)) count <= count + 1'b1;
-            if (count == at_byte(13)) past_type      <= 1'b1;
-            if (count == at_byte(17)) past_fcs_delay <= 1'b1;
-            if (count == at_byte(MIN_FRAME - 2)) long_enough <= 1'b1;
-            if (count == at_byte(MAX_FRAME - 1)) at_limit    <= 1'b1;
-            if (byte_error) truncated <= 1'b1;
-            if (!ready_seen) begin
-              no_room <= 1'b1;
-              storing <= 1'b0;
-            end
-            if (at_limit) begin
-              too_long <= 1'b1;
-              storing  <= 1'b0;
-            end
 
             // MAC header
             if (count == at_byte(11)) cam_start <= 1'b1;
-            if (count == at_byte(13)) type_bad  <= {type_high, byte_data} != type_expected;
 
             // payload, four bytes behind
             if (payload_valid) begin
-              if (pending && storing) begin
-                if (room_for_word) begin
-                  wr_valid <= 1'b1;
-                end else begin
-                  no_room <= 1'b1;
-                  storing <= 1'b0;
-                end
-              end
+              if (pending && storing && room_for_word) wr_valid <= 1'b1;
               pending    <= word_bytes == 2'd3;
               word_bytes <= word_bytes + 1'b1;
             end
@@ -250,19 +210,53 @@ module eth_rx #(
       end
 
       // final word, with its byte count
-      if (final_word) begin
-        if (room_for_word) begin
-          wr_valid <= 1'b1;
-        end else begin
-          no_room <= 1'b1;
-        end
-      end
-      // the CRC register holds the whole frame, FCS included, by now
-      if (finish) begin
-        storing <= 1'b0;
-        pending <= 1'b0;
-        fcs_bad <= crc != CRC_RESIDUE;
-      end
+      if (final_word && room_for_word) wr_valid <= 1'b1;
+      if (finish) pending <= 1'b0;
+    end
+  end
+
+  // Frame flags, written as plain next-state logic. With the usual if
+  // statements Yosys gives each flag an enable of its own, a control set of
+  // one flip-flop that legalisation can place far from its logic.
+  logic frame_begin;
+  logic type_seen;
+  logic word_lost;
+
+  assign frame_begin = !rx_lost && byte_valid && state == PREAMBLE_SEEN && !byte_last && byte_sfd;
+  assign type_seen   = frame_byte && count == at_byte(13);
+  assign word_lost   = frame_byte && payload_valid && pending && storing && !room_for_word;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      past_type      <= 1'b0;
+      past_fcs_delay <= 1'b0;
+      long_enough    <= 1'b0;
+      at_limit       <= 1'b0;
+      type_bad       <= 1'b0;
+      truncated      <= 1'b0;
+      too_long       <= 1'b0;
+      no_room        <= 1'b0;
+      storing        <= 1'b0;
+      fcs_bad        <= 1'b0;
+    end else begin
+      past_type      <= !frame_begin && (past_type || (frame_byte && count == at_byte(13)));
+      past_fcs_delay <= !frame_begin && (past_fcs_delay || (frame_byte && count == at_byte(17)));
+      long_enough    <= !frame_begin && (long_enough || (frame_byte && count == at_byte(MIN_FRAME - 2)));
+      at_limit       <= !frame_begin && (at_limit || (frame_byte && count == at_byte(MAX_FRAME - 1)));
+      truncated      <= !frame_begin && (truncated || (frame_byte && byte_error));
+      too_long       <= !frame_begin && (too_long || (frame_byte && at_limit));
+      type_bad       <= !frame_begin && ((type_seen && {type_high, byte_data} != type_expected) ||
+                                         (!type_seen && type_bad));
+
+      storing <= !finish && (frame_begin ? enable && ready_seen
+                                         : storing && !(frame_byte && (!ready_seen || at_limit)) && !word_lost);
+      no_room <= (frame_begin ? !enable || !ready_seen
+                              : no_room || (frame_byte && !ready_seen) || word_lost) ||
+                 (final_word && !room_for_word);
+
+      // read only in the cycle after finish, when the CRC register holds the
+      // whole frame with its FCS
+      fcs_bad <= crc != CRC_RESIDUE;
     end
   end
 
