@@ -47,13 +47,8 @@ module eth_mac_lookup (
       waiting <= 1'b0;
       done    <= 1'b0;
     end else begin
-      done <= 1'b0;
-      if (start && idle) begin
-        waiting <= 1'b1;
-      end else if (waiting && idle) begin
-        waiting <= 1'b0;
-        done    <= 1'b1;
-      end
+      waiting <= (start && idle) || (waiting && !idle);
+      done    <= !start && waiting && idle;
     end
   end
 

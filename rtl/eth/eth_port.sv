@@ -209,6 +209,7 @@ module eth_port
   );
 
   // transmit
+  logic        eb_side_ready;
   logic        eb_rd_valid;
   logic [35:0] eb_rd_word;
   logic        eb_rd_ready;
@@ -218,7 +219,7 @@ module eth_port
   egress_buffer #(.DEPTH_BLOCKS(EB_BLOCKS_ETH), .MODE(buffer_pkg::STORE_FORWARD), .SKID(XBAR_SKID)) egress (
     .clk_core, .rst_core,
     .xb_valid(eb_xb_valid), .xb_word(eb_xb_word),
-    .room(eb_room), .free_words(eb_free_words), .ready(eb_ready),
+    .room(eb_room), .free_words(eb_free_words), .ready(eb_side_ready),
     .drop_abort, .drop_full,
     .rd_clk(clk_eth), .rd_rst(rst_egress),
     .rd_valid(eb_rd_valid), .rd_word(eb_rd_word), .rd_ready(eb_rd_ready)
@@ -280,6 +281,17 @@ module eth_port
 
   cdc_sync enable_synchronizer (.clk(clk_core), .rst(rst_core), .d(enable), .q(enable_core));
 
-  assign port_up = enable_core && eb_ready;
+  // Both leave the port from flip-flops, so the core sees a falling ready one
+  // cycle late. The egress buffer drops every word while it is not ready,
+  // which covers that cycle as it covers the words already in the crossbar.
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) begin
+      eb_ready <= 1'b0;
+      port_up  <= 1'b0;
+    end else begin
+      eb_ready <= eb_side_ready;
+      port_up  <= enable_core && eb_side_ready;
+    end
+  end
 
 endmodule

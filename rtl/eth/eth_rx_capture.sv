@@ -43,12 +43,10 @@ module eth_rx_capture #(
       rx_lost      <= 1'b1;
     end else begin
       divider_seen <= divider_top;
+      rx_lost      <= divider_top == divider_seen && (rx_lost || quiet == ($bits(quiet))'(LOSS_CYCLES));
       if (divider_top != divider_seen) begin
-        quiet   <= '0;
-        rx_lost <= 1'b0;
-      end else if (quiet == ($bits(quiet))'(LOSS_CYCLES)) begin
-        rx_lost <= 1'b1;
-      end else begin
+        quiet <= '0;
+      end else if (quiet != ($bits(quiet))'(LOSS_CYCLES)) begin
         quiet <= ($bits(quiet))'(eth_pkg::count_up(16'(quiet)));
       end
     end
@@ -89,10 +87,9 @@ module eth_rx_capture #(
       error_held <= error_now;
 
       // after a reset, wait for an idle byte so we never start mid-frame
-      if (!valid_now) armed <= 1'b1;
+      armed <= armed || !valid_now;
 
-      if (write && fifo_full) overflow <= 1'b1;
-      else if (write && !valid_now) overflow <= 1'b0;
+      overflow <= (write && fifo_full) || (overflow && !(write && !valid_now));
     end
   end
 

@@ -52,11 +52,10 @@ module eth_tx (
     if (rst) begin
       rd_valid    <= 1'b0;
       spare_valid <= 1'b0;
-    end else if (rd_ready || !rd_valid) begin
-      rd_valid    <= spare_valid || accept;
-      spare_valid <= 1'b0;
-    end else if (accept) begin
-      spare_valid <= 1'b1;
+    end else begin
+      // next-state form, so neither flag gets an enable of its own
+      rd_valid    <= spare_valid || accept || (rd_valid && !rd_ready);
+      spare_valid <= rd_valid && !rd_ready && (spare_valid || accept);
     end
   end
 
