@@ -33,6 +33,7 @@ module ooc_source_engine
   output logic [ENTRY_BITS-1:0] req_entry,
   output logic                  aged_valid,
   output logic [NUM_PORTS-1:0]  aged_mask,
+  input  logic                  res_held,
   input  logic                  grant,
   input  logic [ENTRY_BITS-1:0] grant_entry,
   input  logic [NUM_PORTS-1:0]  grant_mask,
@@ -44,7 +45,7 @@ module ooc_source_engine
 
   logic [WORD_BITS-1:0]  r_rd_word;
   logic [AW:0]           r_commit_ptr;
-  logic                  r_core_ready, r_lk_take, r_lk_done, r_grant;
+  logic                  r_core_ready, r_lk_take, r_lk_done, r_grant, r_res_held;
   logic [NUM_PORTS-1:0]  r_lk_mask, r_dest_up, r_dest_room, r_dest_busy, r_grant_mask;
   logic [31:0]           r_time_seconds;
   logic [25:0]           r_time_ticks;
@@ -74,6 +75,7 @@ module ooc_source_engine
     r_dest_room    <= dest_room;
     r_dest_busy    <= dest_busy;
     r_grant        <= grant;
+    r_res_held     <= res_held;
     r_grant_entry  <= grant_entry;
     r_grant_mask   <= grant_mask;
     rd_en          <= s_rd_en;
@@ -103,7 +105,7 @@ module ooc_source_engine
     .dest_up(r_dest_up), .dest_room(r_dest_room), .dest_busy(r_dest_busy),
     .req_valid(s_req_valid), .req_mask(s_req_mask), .req_words(s_req_words),
     .req_entry(s_req_entry),
-    .aged_valid(s_aged_valid), .aged_mask(s_aged_mask),
+    .aged_valid(s_aged_valid), .aged_mask(s_aged_mask), .res_held(r_res_held),
     .grant(r_grant), .grant_entry(r_grant_entry), .grant_mask(r_grant_mask),
     .xb_valid(s_xb_valid), .xb_word(s_xb_word), .xb_tag(s_xb_tag),
     .cnt_event(s_cnt_event)

@@ -136,6 +136,7 @@ module core
   logic [NP-1:0][WORDS_BITS-1:0]   req_words;
   logic [NP-1:0]                   aged_valid;
   logic [NP-1:0][NP-1:0]           aged_mask;
+  logic [NP-1:0]                   res_holder;
   logic [NP-1:0][ENTRY_BITS-1:0]   req_entry;
   logic [NP-1:0]                   grant;
   logic [NP-1:0][ENTRY_BITS-1:0]   grant_entry;
@@ -208,7 +209,7 @@ module core
         .dest_up(dest_up_q), .dest_room(dest_room_q), .dest_busy(busy),
         .req_valid(req_valid[p]), .req_mask(req_mask[p]), .req_words(req_words[p]),
         .req_entry(req_entry[p]),
-        .aged_valid(aged_valid[p]), .aged_mask(aged_mask[p]),
+        .aged_valid(aged_valid[p]), .aged_mask(aged_mask[p]), .res_held(res_holder[p]),
         .grant(grant[p]), .grant_entry(grant_entry[p]),
         .grant_mask(grant_mask[p]),
         .xb_valid(src_valid[p]), .xb_word(src_word[p]), .xb_tag(src_tag[p]),
@@ -252,7 +253,7 @@ module core
     .clk(clk_core), .rst(rst_sched),
     .req_valid(req_valid), .req_mask(req_mask), .req_words(req_words),
     .req_entry(req_entry),
-    .aged_valid(aged_valid), .aged_mask(aged_mask),
+    .aged_valid(aged_valid), .aged_mask(aged_mask), .res_holder(res_holder),
     .dest_up(dest_up), .dest_free(dest_free), .dest_release(dst_end), .dest_word(dst_taken),
     .grant(grant), .grant_entry(grant_entry), .grant_mask(grant_mask), .grant_any(grant_any),
     .xb_load(xb_load), .xb_source(xb_source), .xb_tag(xb_tag),

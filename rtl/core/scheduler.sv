@@ -20,9 +20,10 @@ module scheduler
   input  logic [NUM_PORTS-1:0][WORDS_BITS-1:0]     req_words,
   input  logic [NUM_PORTS-1:0][ENTRY_BITS-1:0]     req_entry,
 
-  // each source's aged multicast
+  // each source's aged candidate, and the source holding the reservation
   input  logic [NUM_PORTS-1:0]                     aged_valid,
   input  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]      aged_mask,
+  output logic [NUM_PORTS-1:0]                     res_holder,
 
   // destination state, registered
   input  logic [NUM_PORTS-1:0]                     dest_up,
@@ -147,6 +148,8 @@ module scheduler
   (* fsm_encoding = "none" *) logic [3:0] res_last;
   vec_t       res_pick;
   vec_t       holder_mask;
+
+  assign res_holder = res_src;
 
   always_comb begin
     holder_mask = '0;

@@ -48,9 +48,11 @@ module source_engine
   output logic [WORDS_BITS-1:0] req_words,
   output logic [ENTRY_BITS-1:0] req_entry,
 
-  // the aged multicast, held until it is granted or dropped
+  // the aged candidate, held until it is granted or dropped, and whether
+  // this source holds the reservation
   output logic                  aged_valid,
   output logic [NUM_PORTS-1:0]  aged_mask,
+  input  logic                  res_held,
 
   // grant, with the mask left after the port-up mask
   input  logic                  grant,
@@ -191,6 +193,7 @@ module source_engine
   mask_t       room_q;
   mask_t       busy_seen;
   mask_t       up_seen;
+  logic        held_q;
   logic [AW:0] commit_q;
   logic [31:0] seconds_q;
   logic [25:0] ticks_q;
@@ -218,7 +221,6 @@ module source_engine
 
   typedef struct packed {
     logic [WORDS_BITS-1:0] words;
-    logic                  multi;
     mask_t                 mask;
   } offer_t;
 
@@ -531,7 +533,7 @@ module source_engine
   assign cand = q_nonempty & ~not_ready & ~not_free;
 
   // every PROBE cycles look at the next queue whatever its state, so a
-  // multicast waiting on busy destinations is seen and starts to age
+  // candidate waiting on busy destinations is seen and starts to age
   logic       probe_due;
   logic       probe;
   mask_t      rr_req;
@@ -545,7 +547,7 @@ module source_engine
   always_comb begin
     sel_next       = sel_q;
     sel_next_valid = 1'b0;
-    if (aged && aged_free && q_nonempty[aging_q]) begin
+    if (aged && held_q && aged_free && q_nonempty[aging_q]) begin
       sel_next       = aging_q;
       sel_next_valid = 1'b1;
     end else if (probe || !(sel_valid && cand[sel_q])) begin
@@ -556,8 +558,10 @@ module source_engine
     end
   end
 
-  // an aged multicast goes first whenever its destinations are free, and the
-  // source offers its other candidates meanwhile
+  // The aged candidate goes first whenever it holds the reservation and its
+  // destinations are free. Without the reservation it takes its turn with
+  // the others, because the scheduler would refuse it every cycle while
+  // another source's aged candidate holds one of its destinations.
   assign aged_free   = ~|(aging_mask & up_q & busy_q);
   assign aging_end   = grant_cycle && aging && grant_entry == aging_entry;
   assign aging_begin = age_start && !(grant_cycle && grant_entry == age_start_entry);
@@ -573,12 +577,10 @@ module source_engine
   mask_t      sel_mask;
   logic       sel_free;
   logic       sel_ready;
-  logic       sel_multi;
 
   assign sel_entry = q_entry[sel_q][0];
   assign sel_mask  = offer.mask;
   assign sel_free  = ~|(sel_mask & up_q & busy_q);
-  assign sel_multi = offer.multi;
   assign sel_ready = &(offer_same | ~sel_mask);
 
   //--------------------------------------------------------------------------
@@ -622,13 +624,11 @@ module source_engine
   logic  c_nonzero;
   logic  c_blocked;
   logic  c_pending;
-  logic  c_multi;
   mask_t c_mask_blocked;
   logic  c_open;
   logic  c_open_after;
   logic  c_keep_all;
   logic  c_keep_rest;
-  logic  d_multi;
   mask_t d_mask;
   mask_t d_oversize;
   logic  d_pending;
@@ -645,7 +645,6 @@ module source_engine
   always_comb begin
     d_mask     = w_route;
     d_oversize = w_oversize;
-    d_multi    = c_multi;
     d_pending  = c_pending;
     d_can      = c_can;
     d_retry    = !c_can && c_changed;
@@ -791,10 +790,10 @@ module source_engine
       if (|(busy_seen & ~dest_busy) || up_seen != up_q) not_free <= '0;
       else if (offer_valid && !grant_cycle && sel_ready && !sel_free) not_free[offer_q] <= 1'b1;
 
-      // ageing of one ready multicast at a time, until it is granted; a
-      // multicast found ready starts to age a cycle later unless it is
-      // granted in that cycle
-      age_start <= !aging && !age_start && offer_valid && !grant_cycle && sel_ready && sel_multi && live;
+      // ageing of one ready candidate at a time, whatever its set, until it
+      // is granted; a candidate found ready starts to age a cycle later
+      // unless it is granted in that cycle
+      age_start <= !aging && !age_start && offer_valid && !grant_cycle && sel_ready && live;
       if (aging_end) begin
         aging <= 1'b0;
         aged  <= 1'b0;
@@ -946,6 +945,7 @@ module source_engine
     room_q    <= dest_room;
     busy_seen <= dest_busy;
     up_seen   <= up_q;
+    held_q    <= res_held;
     seconds_q <= time_seconds;
     ticks_q   <= time_ticks;
 
@@ -1055,7 +1055,6 @@ module source_engine
         c_pending      <= w_rescan && |(w_route & blocked & reached);
         c_can          <= ~|(w_route & (q_full | stalled)) && !table_full;
         c_changed      <= |(popping & w_route) || (table_full && (free_stamped || dropped_q));
-        c_multi        <= |(w_route & (w_route - 1'b1));
         c_mask_blocked <= w_route & blocked;
         c_open         <= |(blocked & ~stalled);
         c_open_after   <= |(blocked & ~stalled & ~w_route);
@@ -1097,7 +1096,7 @@ module source_engine
   always_ff @(posedge clk) begin
     if (insert) begin
       desc_grant[insert_entry] <= '{start: w_x, words: w_words, count: w_len[1:0], mask: d_mask};
-      desc_offer[insert_entry] <= '{words: w_words, multi: d_multi, mask: d_mask};
+      desc_offer[insert_entry] <= '{words: w_words, mask: d_mask};
       time_ram[insert_entry]   <= {seconds_q[5:0], ticks_q};
     end
     // a grant stops the issue, so the two writes never meet

@@ -45,7 +45,7 @@ module source_engine_lite
   output logic [WORDS_BITS-1:0] req_words,
   output logic [ENTRY_BITS-1:0] req_entry,
 
-  // the aged multicast, held until it is granted or dropped
+  // the aged candidate, held until it is granted or dropped
   output logic                  aged_valid,
   output logic [NUM_PORTS-1:0]  aged_mask,
 
@@ -119,7 +119,6 @@ module source_engine_lite
   logic                  w_fits_sc;
   mask_t                 w_lookup;
   mask_t                 w_route;
-  logic                  w_multi;
   logic [31:0]           w_seconds;
   logic [25:0]           w_ticks;
   mask_t                 size_ok;
@@ -253,7 +252,7 @@ module source_engine_lite
     end
   end
 
-  // ageing of the offered multicast
+  // ageing of the offered packet, whatever its set
   logic                           aging;
   logic                           aged;
   logic [$clog2(AGE_LIMIT+1)-1:0] age;
@@ -280,7 +279,6 @@ module source_engine_lite
       w_fits_sc    <= 1'b0;
       w_lookup     <= '0;
       w_route      <= '0;
-      w_multi      <= 1'b0;
       looking      <= 1'b0;
       granted      <= 1'b0;
       slot_active  <= 1'b0;
@@ -338,7 +336,6 @@ module source_engine_lite
         // and offer it
         W_DECIDE: begin
           w_route <= route_now;
-          w_multi <= |(route_now & (route_now - 1'b1));
           if (w_bad)                 cnt_event[EV_BAD_LEN]  <= 1'b1;
           else if (route_now == '0)  cnt_event[EV_NO_DEST]  <= 1'b1;
           if (!w_bad && |(w_lookup & ~size_ok)) cnt_event[EV_OVERSIZE] <= 1'b1;
@@ -403,7 +400,7 @@ module source_engine_lite
       if (grant) begin
         aging <= 1'b0;
         aged  <= 1'b0;
-      end else if (!aging && req_valid && w_multi) begin
+      end else if (!aging && req_valid) begin
         aging <= 1'b1;
         age   <= '0;
       end else if (aging && !aged) begin

@@ -89,6 +89,8 @@ module core_tb;
   //--------------------------------------------------------------------------
   // packets
   int     pk_len    [NP][MAXSEQ];
+  int     pk_claim  [NP][MAXSEQ];   // header length written in place of pk_len
+  bit     room_off  [NP];           // egress reports no room
   int     pk_rid    [NP][MAXSEQ];
   longint pk_commit [NP][MAXSEQ];
   longint pk_tcommit[NP][MAXSEQ];
@@ -125,6 +127,7 @@ module core_tb;
     pk_len[s][q]   = len;
     pk_rid[s][q]   = rid;
     pk_first[s][q] = -1;
+    pk_claim[s][q] = 0;
     pend_buf[s][pend_wr[s]] = q;
     pend_wr[s]++;
     m = route[rid][NP-1:0] & size_mask(len);
@@ -174,7 +177,7 @@ module core_tb;
     logic [31:0] h;
     len = pk_len[s][q];
     n   = words_of(len);
-    h   = {11'(pk_rid[s][q]), 4'(s), 3'd0, 14'(len)};
+    h   = {11'(pk_rid[s][q]), 4'(s), 3'd0, 14'((pk_claim[s][q] > 0) ? pk_claim[s][q] : len)};
     for (int i = 0; i < n; i++) begin
       logic [WORD_BITS-1:0] w;
       if (i == 0)      w = {4'b0001, h};
@@ -308,7 +311,7 @@ module core_tb;
           fill[d]--;
           dcount[d] = drain[d];
         end
-        eb_room[d]       <= (cap[d] - fill[d]) >= XBAR_SKID;
+        eb_room[d]       <= (cap[d] - fill[d]) >= XBAR_SKID && !room_off[d];
         eb_free_words[d] <= EB_FREE_BITS'(cap[d] - fill[d]);
       end
     end
@@ -783,6 +786,155 @@ module core_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Engine cases: ageing of every oldest candidate, the aged queue's
+  // priority, reset state, header lengths and route changes
+
+  // Sources 1 and 2 take turns with jumbo multicasts to links 0 and 1, so
+  // each multicast ages while the other's transfer runs, and source 3 has a
+  // jumbo unicast for link 0. The unicast must age and take the reservation
+  // in its turn, within the age limit plus three transfers.
+  task automatic test_aged_unicast();
+    int q, w, bound;
+    drain[4] = 4;
+    drain[5] = 4;
+    rate[1]  = 0;
+    rate[2]  = 0;
+    for (int k = 0; k < 16; k++) begin
+      void'(send(1, rid_for(13'h0030), 9216));
+      void'(send(2, rid_for(13'h0030), 9216));
+    end
+    repeat (5000) @(posedge clk);
+    q = send(3, rid_for(13'h0010), 9216);
+    bound = AGE + 3 * (words_of(9216) * drain[4] + 200);
+    while (pk_first[3][q] < 0 && cycle - pk_commit[3][q] < 2 * bound) @(posedge clk);
+    w = int'((pk_first[3][q] < 0) ? cycle - pk_commit[3][q] : pk_first[3][q] - pk_commit[3][q]);
+    $display("aged_unicast: unicast %s after %0d cycles (bound %0d)",
+             (pk_first[3][q] < 0) ? "still waiting" : "started", w, bound);
+    if (pk_first[3][q] < 0 || w > bound) fail($sformatf("unicast waited %0d cycles", w));
+    run_until_drained(4_000_000);
+    check_all_delivered();
+  endtask
+
+  // Ethernet 2 holds the reservation with an aged multicast for Ethernet 1
+  // and port 4 while Ethernet 1 is kept busy. Ethernet 0's aged multicast
+  // for ports 4 and 5 then has free destinations but is not the holder, and
+  // Ethernet 0's short packet for idle port 6 must still leave at once.
+  task automatic test_aged_pair();
+    int u, w;
+    drain[1] = 8;
+    drain[5] = 4;
+    void'(send(3, rid_for(13'h0002), 9210));
+    void'(send(1, rid_for(13'h0020), 9216));
+    repeat (100) @(posedge clk);
+    void'(send(2, rid_for(13'h0012), 9210));
+    repeat (300) @(posedge clk);
+    void'(send(0, rid_for(13'h0030), 9210));
+    while (!dut.sched.busy[5] && cycle < 50_000) @(posedge clk);
+    while (dut.sched.busy[5] && cycle < 50_000) @(posedge clk);
+    repeat (100) @(posedge clk);
+    if (!dut.g_source[0].g_full.engine.aged || !dut.sched.res_src[2] || !dut.sched.busy[1] || dut.sched.busy[4])
+      fail($sformatf("the two aged multicasts are not in place (aged %0b, holder %b, busy %b)",
+                     dut.g_source[0].g_full.engine.aged, dut.sched.res_src, dut.sched.busy));
+    u = send(0, rid_for(13'h0040), 64);
+    while (pk_first[0][u] < 0 && cycle - pk_commit[0][u] < 30_000) @(posedge clk);
+    w = int'((pk_first[0][u] < 0) ? cycle - pk_commit[0][u] : pk_first[0][u] - pk_commit[0][u]);
+    $display("aged_pair: packet for an idle port %s after %0d cycles", (pk_first[0][u] < 0) ? "still waiting" : "started", w);
+    if (pk_first[0][u] < 0 || w > 60) fail($sformatf("the packet for an idle port waited %0d cycles", w));
+    run_until_drained(4_000_000);
+    check_all_delivered();
+  endtask
+
+  // Timing after a core reset must be that after power-up. The same
+  // packet for port 4 is sent once after power-up and once after a core
+  // reset that follows a multicast to ports 4 and 5, each time while
+  // port 5 reports no room, and its words must reach port 4 in the same
+  // cycles relative to its commit.
+  int reset_times [2][1024];
+  int reset_count [2];
+  int reset_phase = -1;
+  int reset_seq;
+
+  always @(posedge clk)
+    if (!rst && reset_phase >= 0 && eb_xb_valid[4] && reset_count[reset_phase] < 1024) begin
+      reset_times[reset_phase][reset_count[reset_phase]] = int'(cycle - pk_commit[0][reset_seq]);
+      reset_count[reset_phase]++;
+    end
+
+  task automatic reset_pattern(input int phase);
+    room_off[5] = 1;
+    repeat (20) @(posedge clk);
+    reset_count[phase] = 0;
+    reset_seq   = send(0, rid_for(13'h0010), 400);
+    reset_phase = phase;
+    while (pk_first[0][reset_seq] < 0 || in_pkt[4]) @(posedge clk);
+    reset_phase = -1;
+    room_off[5] = 0;
+    run_until_drained(100_000);
+  endtask
+
+  task automatic test_reset_timing();
+    reset_pattern(0);
+    void'(send(0, rid_for(13'h0030), 400));
+    run_until_drained(100_000);
+    check_all_delivered();
+
+    // core reset with every buffer model emptied alongside, as the
+    // buffers' reset handshake does
+    rst = 1'b1;
+    for (int p = 0; p < NP; p++) begin
+      wlin[p] = 0;
+      rlin[p] = 0;
+      gap[p]  = 0;
+      dcount[p] = 0;
+    end
+    ib_commit_ptr = '0;
+    repeat (5) @(posedge clk);
+    rst = 1'b0;
+    repeat (5) @(posedge clk);
+
+    reset_pattern(1);
+    check_all_delivered();
+    if (reset_count[0] != words_of(400) || reset_count[1] != reset_count[0])
+      fail($sformatf("reset_timing: %0d and %0d words seen", reset_count[0], reset_count[1]));
+    for (int i = 0; i < reset_count[0] && i < reset_count[1]; i++)
+      if (reset_times[0][i] != reset_times[1][i]) begin
+        fail($sformatf("reset_timing: word %0d at %0d cycles after power-up, %0d after the core reset",
+                       i, reset_times[0][i], reset_times[1][i]));
+        break;
+      end
+    $display("reset_timing: last word %0d cycles after the commit after power-up, %0d after the core reset",
+             reset_times[0][reset_count[0] - 1], reset_times[1][reset_count[1] - 1]);
+  endtask
+
+  // A header whose length reaches past the commit pointer. Its packet
+  // must be dropped and counted as a bad length, with no read past the
+  // commit pointer, and the packets before and after it delivered.
+  task automatic send_claimed(input int s, input int rid, input int len, input int claim);
+    int q;
+    q = next_seq[s];
+    next_seq[s]++;
+    pk_len[s][q]   = len;
+    pk_rid[s][q]   = rid;
+    pk_first[s][q] = -1;
+    pk_claim[s][q] = claim;
+    pend_buf[s][pend_wr[s]] = q;
+    pend_wr[s]++;
+  endtask
+
+  task automatic test_bad_length(input int s);
+    void'(send(s, rid_for(13'h0100), 100));
+    send_claimed(s, rid_for(13'h0100), 100, 2000);
+    repeat (500) @(posedge clk);
+    void'(send(s, rid_for(13'h0100), 200));
+    run_until_drained(200_000);
+    check_all_delivered();
+    $display("bad_length: source %0d counted %0d bad lengths, delivered %0d of 2", s,
+             events[s][EV_BAD_LEN], delivered[s][8]);
+    if (events[s][EV_BAD_LEN] != 1) fail($sformatf("bad-length count %0d, expected 1", events[s][EV_BAD_LEN]));
+    if (delivered[s][8] != 2) fail("the packets around the bad length were not both delivered");
+  endtask
+
+  //--------------------------------------------------------------------------
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "random";
     trace = $test$plusargs("trace");
@@ -804,6 +956,10 @@ module core_tb;
       "dest_down": test_dest_down();
       "src_reset": test_source_reset();
       "cycle":     test_cycle();
+      "aged_unicast": test_aged_unicast();
+      "aged_pair": test_aged_pair();
+      "reset_timing": test_reset_timing();
+      "bad_length": test_bad_length(0);
       default:     fail({"unknown test ", test});
     endcase
     $display("test %s: %0d grants, %0d errors, cycle %0d", test, grants, errors, cycle);
