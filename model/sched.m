@@ -11,16 +11,27 @@
 -- candidates are eligible but none wins, the final pointer grants an eligible
 -- one anyway. The oldest candidate of each source ages, and after AGE cycles
 -- as a candidate it joins the aged list. The oldest aged candidate reserves
--- its destinations, and a reserved free destination admits another packet
--- only when the packet is shorter than the longest transfer still running on
--- the reserved set. After each cycle at most one new packet arrives, at any
--- source with room.
+-- its destinations. A reserved free destination admits another packet when
+-- the packet is shorter than the longest counted transfer still running on
+-- the reserved set, or when it is a fresh unicast for an idle link while
+-- another reserved destination is busy. A unicast to a link is not counted,
+-- and a link stays busy for DRAIN cycles after its transfer while it sends
+-- its last words. A unicast is fresh until it is a candidate while its link
+-- is not idle. After each cycle at most one new packet arrives, at any source
+-- with room.
 --
 -- Checked: no destination is granted while it still has a transfer, packets
 -- of one source reach each destination in arrival order, and a watched packet
 -- (any one, chosen when it arrives) waits no more than BOUND - 1 cycles as a
 -- candidate. Since any packet may be the watched one, the bound also rules
 -- out deadlock and livelock. BOUND is the smallest value that passes.
+--
+-- The highest LINKS destinations are links. With one link in the set the
+-- bound holds. With two, fresh unicasts that reach each link as it goes idle
+-- while the other link is busy keep the set from ever being free together,
+-- which is the conflict between the unicast latency and the multicast wait
+-- that the design accepts. IDLE_COUNTED shows why an idle-link transfer must
+-- not raise the longest transfer that other packets are admitted against.
 --
 -- With AGE_ALL false only multicasts age, as first specified. Two sources
 -- then need AGE of at least the longest transfer plus the two cycles from a
@@ -39,7 +50,8 @@
 -- header reading and queue overflow with its rescan (a source takes a new
 -- packet only while it holds fewer than SLOTS), drops other than an empty set
 -- at the grant, and the crossbar and buffer release beyond freeing a
--- destination when its transfer ends. Packets are 1 or 2 cycles long in the
+-- destination when its transfer ends. Every source may send fresh unicasts,
+-- as the Ethernet ports do. Packets are 1 or 2 cycles long in the
 -- committed runs, which have two sources with two queued packets each, three
 -- sources with one each, and two sources with one each and three
 -- destinations. Port-down events are checked in a run of their own without
@@ -56,6 +68,8 @@ const
   DOWNS: 0;               -- port-down events
   WATCH: true;            -- follow one packet's wait
   REJOIN: false;          -- a port that went down may come back
+  LINKS: 1;               -- destinations that are links, the highest ones
+  DRAIN: 1;               -- cycles a link sends after its transfer ends
 
   -- Rules that the design rejected
   SHARED_POINTER: false;  -- one round-robin pointer for every destination
@@ -63,10 +77,12 @@ const
   NO_BYPASS: false;       -- last grant not bypassed into the check
   ADMIT_LAG: 0;           -- longest transfer seen this many cycles late
   AGE_ALL: true;          -- false: only multicasts age and reserve
+  IDLE_ADMIT: true;       -- false: no admission of fresh unicasts to idle links
+  IDLE_COUNTED: false;    -- a unicast to a link counts in the longest transfer
 
 type
   Src: 0..NS-1;
-  Dst: scalarset(ND);
+  Dst: 0..ND-1;
   Len: 1..MAXLEN;
   Rem: 0..MAXLEN;
   Slot: 0..SLOTS-1;
@@ -77,6 +93,7 @@ type
     mask: Mask;
     len: Len;
     age: 0..AGE;           -- multicast candidates only
+    stale: boolean;        -- a candidate while its link was not idle
     watched: boolean;      -- ghost
   end;
 
@@ -89,6 +106,7 @@ type
     valid: boolean;
     mask: Mask;
     len: Len;
+    counted: boolean;
   end;
 
   Ref: record
@@ -100,6 +118,8 @@ type
 var
   queue: array [Src] of Queue;
   rem: array [Dst] of Rem;          -- cycles left of the running transfer
+  drain: array [Dst] of 0..DRAIN;   -- link still sending after its transfer
+  counted: array [Dst] of boolean;  -- running transfer counts for admission
   up: array [Dst] of boolean;
   ptr: array [Dst] of Src;
   fptr: Src;
@@ -149,6 +169,21 @@ begin
   return count_of(queue[s].pkt[k].mask) >= 2;
 end;
 
+function is_link(d: Dst): boolean;
+begin
+  return d >= ND - LINKS;
+end;
+
+-- A unicast to a link, and which link
+function link_unicast(m: Mask): Wide;
+begin
+  if count_of(m) != 1 then return -1; end;
+  for d: Dst do
+    if m[d] & is_link(d) then return d; end;
+  end;
+  return -1;
+end;
+
 -- Candidates that age: multicasts, or with AGE_ALL the oldest candidate of
 -- each source whatever its set
 function ages(s: Src; k: Slot): boolean;
@@ -179,6 +214,12 @@ begin
   return rem[d] > 0 | (!NO_BYPASS & last.valid & last.mask[d]);
 end;
 
+-- free, and the link has sent its last words
+function idle(d: Dst): boolean;
+begin
+  return is_link(d) & !busy(d) & drain[d] = 0;
+end;
+
 -- Reservation of the oldest aged multicast
 function holder(): Ref;
 var r: Ref; k: Wide;
@@ -207,11 +248,21 @@ begin
   n := 0;
   for d: Dst do
     if reserved(d, h) then
-      if rem[d] > n then n := rem[d]; end;
-      if last.valid & last.mask[d] & last.len > n then n := last.len; end;
+      if counted[d] & rem[d] > n then n := rem[d]; end;
+      if last.valid & last.counted & last.mask[d] & last.len > n then n := last.len; end;
     end;
   end;
   return n;
+end;
+
+-- A fresh unicast for an idle reserved link, while another destination of
+-- the reserved set is busy
+function idle_admit(s: Src; k: Slot; d: Dst; h: Ref): boolean;
+begin
+  if !IDLE_ADMIT then return false; end;
+  if link_unicast(queue[s].pkt[k].mask) != d then return false; end;
+  if queue[s].pkt[k].stale | !idle(d) then return false; end;
+  return exists e: Dst do e != d & reserved(e, h) & busy(e) end;
 end;
 
 function eligible(s: Src; k: Slot; h: Ref): boolean;
@@ -230,7 +281,7 @@ begin
   for d: Dst do
     if m[d] then
       if busy(d) then return false; end;
-      if reserved(d, h) & !mine & !admit then return false; end;
+      if reserved(d, h) & !mine & !admit & !idle_admit(s, k, d, h) then return false; end;
     end;
   end;
   return true;
@@ -308,6 +359,7 @@ begin
   last.valid := true;
   last.mask := m;
   last.len := queue[s].pkt[k].len;
+  last.counted := IDLE_COUNTED | link_unicast(queue[s].pkt[k].mask) < 0;
   retire(s, k);
 end;
 
@@ -321,6 +373,8 @@ startstate "empty"
   undefine agedq;
   for d: Dst do
     rem[d] := 0;
+    drain[d] := 0;
+    counted[d] := false;
     up[d] := true;
     ptr[d] := 0;
   end;
@@ -343,6 +397,7 @@ begin
   queue[s].pkt[k].mask := m;
   queue[s].pkt[k].len := l;
   queue[s].pkt[k].age := 0;
+  queue[s].pkt[k].stale := false;
   queue[s].pkt[k].watched := w;
   if w then
     watching := true;
@@ -379,8 +434,21 @@ var
   won: boolean;
   dropped: boolean;
   listed: boolean;
+  n: Wide;
 begin
   h := holder();
+
+  -- a unicast offered while its link is not idle is no longer fresh
+  for s: Src do
+    for j: Slot do
+      if candidate(s, j) then
+        n := link_unicast(queue[s].pkt[j].mask);
+        if n >= 0 then
+          if !idle(n) then queue[s].pkt[j].stale := true; end;
+        end;
+      end;
+    end;
+  end;
 
   -- eligibility against the busy vector and the reservation
   any_eligible := false;
@@ -453,8 +521,16 @@ begin
     if last.valid & last.mask[d] then
       assert rem[d] = 0 "destination granted to two transfers";
       rem[d] := last.len;
+      counted[d] := last.counted;
+      drain[d] := 0;
     elsif rem[d] > 0 then
       rem[d] := rem[d] - 1;
+      if rem[d] = 0 then
+        counted[d] := false;
+        if is_link(d) then drain[d] := DRAIN; end;
+      end;
+    elsif drain[d] > 0 then
+      drain[d] := drain[d] - 1;
     end;
   end;
   undefine last;

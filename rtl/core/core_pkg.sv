@@ -11,6 +11,22 @@ package core_pkg;
   localparam int WORDS_BITS   = 12;
   localparam int ENTRY_BITS   = 5;
 
+  // Reservation admission. A view of the reserved set is at most 12 cycles
+  // old when the packet checked against it is granted, and a destination
+  // moves at most one word a cycle, so both the longest transfer and the
+  // free space are taken RES_LAG words short. A packet fits in the first of
+  // the FIT_CLASSES sizes that holds it, and a link is idle once it has been
+  // free for IDLE_QUIET cycles with all its egress space back.
+  localparam int RES_LAG           = 16;
+  localparam int FIT_CLASSES       = 4;
+  localparam int LINK_EGRESS_WORDS = EB_BLOCKS_LINK * BLOCK_WORDS;
+  localparam int IDLE_QUIET        = 8;
+
+  // 16, 64, 256 and 1,024 words
+  function automatic int class_words(input int c);
+    return 16 << (2 * c);
+  endfunction
+
   // source counter causes 8..15, as bits of cnt_event_core
   localparam int EV_GRANT     = 0;
   localparam int EV_NO_DEST   = 1;

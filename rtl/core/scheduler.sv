@@ -1,6 +1,6 @@
-// Multicast scheduler. Each source offers one request at a time. Stage B
-// checks it against the busy vector and the reservation, stages P, C and D
-// work out the per-destination round-robin picks. Every cycle the winners in D
+// Multicast scheduler. Each source offers one request at a time. Stages A
+// and B check it against the busy vector and the reservation, stages P, C
+// and D work out the per-destination round-robin picks. Every cycle the winners in D
 // that are still all-free and overlap nothing that may be granted in the
 // current cycle form the safe set of the next cycle, and the final pick
 // grants one member of the safe set per cycle, so the loop holds only the
@@ -181,41 +181,44 @@ module scheduler
     end
   end
 
-  // Smallest free space and longest transfer on the reserved set, one
-  // comparison per stage, and from them the bound below which a request's
-  // word count is excepted. The bound lags the set by five cycles. A node
-  // carries a flag for whether it holds any reserved destination, in place of
-  // masking every leaf to a neutral value. The tree takes its leaves straight
-  // from the registers of the free space and the words left.
-  free_t  free_tree [1:4][NP];
-  words_t long_tree [1:4][NP];
-  vec_t   in_tree   [1:4];
-  free_t  free_next [1:4][NP];
-  words_t long_next [1:4][NP];
-  vec_t   in_next   [1:4];
+  // Longest counted transfer on the reserved set, one comparison per stage.
+  // A unicast from an Ethernet port to a link is not counted, because such a
+  // transfer may have been admitted to an idle link outside the rule below.
+  // A node carries a flag for whether it holds any counted reserved
+  // destination, in place of masking every leaf to a neutral value.
+  logic       counted [NP];
+  words_t     long_tree [1:4][NP];
+  vec_t       in_tree   [1:4];
+  words_t     long_next [1:4][NP];
+  vec_t       in_next   [1:4];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int d = 0; d < NP; d++) counted[d] <= 1'b0;
+    end else begin
+      for (int d = 0; d < NP; d++)
+        if (gm_now[d]) counted[d] <= !(|gq[PORT_LINK0-1:0] && d >= PORT_LINK0 && d < PORT_SC0 && gm_now == one_hot(4'(d)));
+    end
+  end
 
   always_comb begin
     for (int level = 1; level < 5; level++) begin
       in_next[level] = '0;
       for (int i = 0; i < NP; i++) begin
-        free_t  fa, fb;
         words_t la, lb;
         logic   ia, ib;
-        fa = '1;
         la = '0;
         ia = 1'b0;
-        fb = '1;
         lb = '0;
         ib = 1'b0;
         if (level == 1) begin
-          if (2*i < NP)     begin fa = dest_free[2*i];   la = rem[2*i];   ia = res_mask[2*i];   end
-          if (2*i + 1 < NP) begin fb = dest_free[2*i+1]; lb = rem[2*i+1]; ib = res_mask[2*i+1]; end
+          if (2*i < NP)     begin la = rem[2*i];   ia = res_mask[2*i] && counted[2*i];     end
+          if (2*i + 1 < NP) begin lb = rem[2*i+1]; ib = res_mask[2*i+1] && counted[2*i+1]; end
         end else begin
-          if (2*i < NP)     begin fa = free_tree[level-1][2*i];   la = long_tree[level-1][2*i];   ia = in_tree[level-1][2*i];   end
-          if (2*i + 1 < NP) begin fb = free_tree[level-1][2*i+1]; lb = long_tree[level-1][2*i+1]; ib = in_tree[level-1][2*i+1]; end
+          if (2*i < NP)     begin la = long_tree[level-1][2*i];   ia = in_tree[level-1][2*i];   end
+          if (2*i + 1 < NP) begin lb = long_tree[level-1][2*i+1]; ib = in_tree[level-1][2*i+1]; end
         end
         in_next[level][i]   = ia || ib;
-        free_next[level][i] = (!ib || (ia && fa < fb)) ? fa : fb;
         long_next[level][i] = (!ib || (ia && la > lb)) ? la : lb;
       end
     end
@@ -227,39 +230,132 @@ module scheduler
     else     in_tree <= in_next;
   end
 
-  always_ff @(posedge clk) begin
-    free_tree <= free_next;
-    long_tree <= long_next;
-  end
+  always_ff @(posedge clk) long_tree <= long_next;
 
-  // A request fits the smallest free space and ends before the longest
-  // transfer when its word count is below the smaller of free + 1 and the
-  // longest, which is then at most 4,095. An empty set gives 0, so nothing
-  // is excepted. Read only while a reservation is held, so no reset.
+  // A request is shorter than the longest transfer by the allowance when its
+  // word count is below res_bound. An empty set gives 0, so nothing is
+  // excepted. Read only while a reservation is held, so no reset.
   words_t res_bound;
 
   always_ff @(posedge clk) begin
-    if (!in_tree[4][0])                              res_bound <= '0;
-    else if (free_tree[4][0] < 13'(long_tree[4][0])) res_bound <= free_tree[4][0][WORDS_BITS-1:0] + 1'b1;
-    else                                             res_bound <= long_tree[4][0];
+    if (in_tree[4][0] && long_tree[4][0] > words_t'(RES_LAG)) res_bound <= long_tree[4][0] - words_t'(RES_LAG);
+    else                                                      res_bound <= '0;
+  end
+
+  // room of each destination for each size class, less the words that can
+  // still be on their way into it
+  vec_t room_for [FIT_CLASSES];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < FIT_CLASSES; c++)
+      for (int d = 0; d < NP; d++)
+        room_for[c][d] <= dest_free[d] >= free_t'(class_words(c) + RES_LAG);
+  end
+
+  // A link is idle once it has been free for IDLE_QUIET cycles, which covers
+  // the words of its last transfer still on their way to the free count,
+  // and its egress is empty. An idle reserved link is open to a fresh
+  // unicast only while another destination of the reserved set is busy;
+  // otherwise the holder is about to take the whole set.
+  localparam int NL = PORT_SC0 - PORT_LINK0;
+
+  logic [NL-1:0] link_idle;
+  logic [NL-1:0] link_open;
+  logic [$clog2(IDLE_QUIET+1)-1:0] quiet [NL];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      link_idle <= '0;
+      link_open <= '0;
+      for (int l = 0; l < NL; l++) quiet[l] <= '0;
+    end else begin
+      for (int l = 0; l < NL; l++) begin
+        if (busy[PORT_LINK0+l])                          quiet[l] <= '0;
+        else if (quiet[l] != $bits(quiet[l])'(IDLE_QUIET)) quiet[l] <= quiet[l] + 1'b1;
+        link_idle[l] <= dest_up[PORT_LINK0+l] && !busy[PORT_LINK0+l] && quiet[l] == $bits(quiet[l])'(IDLE_QUIET) &&
+                        dest_free[PORT_LINK0+l] == free_t'(LINK_EGRESS_WORDS);
+        link_open[l] <= res_valid && res_mask[PORT_LINK0+l] && link_idle[l] &&
+                        |(res_mask & busy & ~one_hot(4'(PORT_LINK0 + l)));
+      end
+    end
   end
 
   //--------------------------------------------------------------------------
-  // stage B: busy and reservation check. A source granted in the last cycle
-  // may still offer the same packet, so it sits out every stage once.
+  // stage A: busy check, and the parts of the reservation check that need
+  // the request itself. A source granted in the last cycle may still offer
+  // the same packet, so it sits out every stage once.
   vec_t a_mask [NP];
   vec_t a_base;
+  vec_t b_hit;
+  vec_t b_shorter;
+  vec_t b_req;
+  vec_t b_echo;
+  logic [FIT_CLASSES-1:0] b_within [NP];
+  logic [FIT_CLASSES-1:0] b_tight  [NP];
+  logic [NL-1:0]          b_unicast [PORT_LINK0];
+  logic [NL-1:0]          stale     [PORT_LINK0];
 
   for (genvar s = 0; s < NP; s++) begin : g_stage_a
-    logic res_hit;
-    logic excepted;
-
     assign a_mask[s] = req_mask[s] & dest_up;
-    assign res_hit   = res_valid && !res_src[s] && |(a_mask[s] & res_mask);
-    // a reserved destination takes only a packet that fits its free space
-    // and ends before the longest transfer on the reserved set
-    assign excepted  = req_words[s] < res_bound;
-    assign a_base[s] = req_valid[s] && !gq[s] && !(|(a_mask[s] & busy)) && !(res_hit && !excepted);
+    assign a_base[s] = req_valid[s] && !gq[s] && !(|(a_mask[s] & busy));
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < NP; s++) begin
+      b_hit[s]     <= res_valid && !res_src[s] && |(a_mask[s] & res_mask);
+      b_shorter[s] <= req_words[s] < res_bound;
+      for (int c = 0; c < FIT_CLASSES; c++) begin
+        b_within[s][c] <= req_words[s] <= words_t'(class_words(c));
+        b_tight[s][c]  <= |(a_mask[s] & res_mask & ~room_for[c]);
+      end
+    end
+    for (int s = 0; s < PORT_LINK0; s++)
+      for (int l = 0; l < NL; l++) b_unicast[s][l] <= a_mask[s] == one_hot(4'(PORT_LINK0 + l));
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      b_req  <= '0;
+      b_echo <= '0;
+    end else begin
+      b_req  <= req_valid;
+      b_echo <= gq;
+    end
+  end
+
+  // A unicast stops being fresh once it is offered while its link is not
+  // idle, and the next packet of the source for that link starts fresh. The
+  // offer still showing in the grant cycle is the granted packet, so it
+  // does not count.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int s = 0; s < PORT_LINK0; s++) stale[s] <= '0;
+    end else begin
+      for (int s = 0; s < PORT_LINK0; s++)
+        for (int l = 0; l < NL; l++) begin
+          if ((gq[s] && gm_now[PORT_LINK0+l]) || !dest_up[PORT_LINK0+l]) stale[s][l] <= 1'b0;
+          else if (b_req[s] && !b_echo[s] && b_unicast[s][l] && !link_idle[l]) stale[s][l] <= 1'b1;
+        end
+    end
+  end
+
+  // stage B: a request that meets the reservation goes on if it is shorter
+  // than the longest counted transfer by the allowance and fits each reserved
+  // destination of its own, or if it is a fresh Ethernet unicast for an open
+  // idle link
+  vec_t b_go;
+
+  for (genvar s = 0; s < NP; s++) begin : g_stage_b
+    logic fits;
+    logic fresh_idle;
+
+    assign fits = |(b_within[s] & ~b_tight[s]);
+    if (s < PORT_LINK0) begin : g_eth
+      assign fresh_idle = |(b_unicast[s] & link_open & ~stale[s]);
+    end else begin : g_other
+      assign fresh_idle = 1'b0;
+    end
+    assign b_go[s] = b_base[s] && (!b_hit[s] || (b_shorter[s] && fits) || fresh_idle);
   end
 
   //--------------------------------------------------------------------------
@@ -315,7 +411,7 @@ module scheduler
     end else begin
       b_base <= a_base;
       for (int s = 0; s < NP; s++) begin
-        p_base[s] <= b_base[s] && !gq[s] && !(|(b_mask[s] & busy));
+        p_base[s] <= b_go[s] && !gq[s] && !(|(b_mask[s] & busy));
         c_base[s] <= p_base[s] && !gq[s] && !(|(p_mask[s] & busy));
         d_base[s] <= c_base[s] && !gq[s] && !(|(c_mask[s] & busy));
       end
@@ -325,19 +421,19 @@ module scheduler
   // Masks, picks and request data need no reset. Each is read only with the
   // base bit of its own stage, and the per-destination picks of the first
   // cycle after a reset reach only a stage whose base bit is still clear.
-  // Stage P keeps the mask of a request only with its base bit from B, so
-  // the mask is also the per-destination want of the picks.
+  // Stage P keeps the mask of a request only when it goes on from B, so the
+  // mask is also the per-destination want of the picks.
   always_ff @(posedge clk) begin
     for (int s = 0; s < NP; s++) begin
       b_mask[s]    <= a_mask[s];
-      p_mask[s]    <= b_base[s] ? b_mask[s] : '0;
+      p_mask[s]    <= b_go[s] ? b_mask[s] : '0;
       c_mask[s]    <= p_mask[s];
       d_mask[s]    <= c_mask[s];
       c_loses[s]   <= loses[s];
       d_winpre[s]  <= c_base[s] && !(|c_loses[s]);
     end
     for (int d = 0; d < NP; d++)
-      for (int s = 0; s < NP; s++) p_after[d][s] <= b_base[s] && b_mask[s][d] && dest_after[d][s];
+      for (int s = 0; s < NP; s++) p_after[d][s] <= b_go[s] && b_mask[s][d] && dest_after[d][s];
     for (int s = 0; s < NP; s++) begin
       b_words[s]   <= req_words[s];
       b_entry[s]   <= req_entry[s];
