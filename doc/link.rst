@@ -21,7 +21,7 @@ cumulative counts, so a lost symbol never loses credit for good.
 
 The credit and link-state rules follow the Murphi model of the link
 (model/link.m), whose header says what it checks and what it leaves out. With
-data one way it passes, and its three rejected rules fail as they should
+data one way it passes, and its four rejected rules fail as they should
 (make model). The 8b/10b layer, alignment, deskew and the timings are not in
 the model, and the unit benches in tb/unit/link cover them.
 
@@ -184,13 +184,16 @@ Bits     Field
          symbol (EOF or EBD) went out before this word
 23:16    Limit: the receiver's credit limit, in units, modulo 256
 15:14    State of the sending end: 1 for ALIGN, 2 for UP
-13:8     Zero
+13       Holding: the sending end's ingress buffer holds words that its core
+         has not released
+12:8     Zero
 7:0      CRC-8 of bits 31:8, polynomial 0x07, started at zero, bit 31 first
 =======  ======================================================================
 
-A credit word with a wrong check byte, nonzero bits 13:8 or a state other
+A credit word with a wrong check byte, nonzero bits 12:8 or a state other
 than ALIGN or UP is ignored. For example, charged 0x12, limit 0x5A and state
-UP give the word 0x125A8073.
+UP give the word 0x125A8073, and the same word with the holding flag set is
+0x125AA093.
 
 Credits
 -------
@@ -228,12 +231,65 @@ CRC error and an aborted frame work the same way. A lost credit word only
 delays the next limit. The charged count in a credit word must not include
 the frame that is still being sent, because the receiver would then give
 back space that the rest of that frame is about to fill. The model has this
-as a variant, and it overflows the buffer.
+as a variant. It overflowed the buffer before the holding flag was added,
+and now it stops sooner: after a lost symbol it leaves the
+sender short of credit from a far end that is up and not holding, which
+the stall assertion catches.
 
 While the receiver is receiving a frame, the words already stored are in
 occupied and the whole frame is in the sender's charged count beyond seen,
 so they count twice. The limit is then a little low until the next credit
 word, never high.
+
+Holding and stalls
+~~~~~~~~~~~~~~~~~~
+
+A receiver whose limit stands still is either holding, because its core has
+not yet taken the packets in its buffer, or stalled. The router can hold a
+board's packets far longer than 40 us in ordinary traffic. Say six boards
+each return a 9,210-byte packet to Ethernet 0 at the same moment. The first
+transfer into Ethernet 0's egress takes 25.6 us, its frame takes 73.9 us on
+the wire, and each later transfer ends once the frame ahead of it has drained
+the 2,046 words that the buffer's spare 257 words cannot take (65.5 us). The
+sixth link's head packet is therefore granted about 312 us after the others
+(25.6 + 3 x 73.9 + 65.5 us), and its ingress releases nothing meanwhile. A
+board that sent two maximum packets back to back sees its limit stand still
+for all that time.
+
+The holding flag tells the two cases apart. Every credit word carries it,
+set while the sending end's ingress buffer holds any word that its core has
+not released, committed or still arriving. The rules are:
+
+* A board times a credit stall only while the router's last good credit word
+  had the flag clear. A credit word with the flag set or with a new limit
+  restarts the timer. A board whose frame has waited 40 us with the limit
+  unchanged and the flag clear goes down.
+* The router ignores the flag in a board's credit words. It goes down after
+  40 us of waiting with an unchanged limit whatever the flag says, which is
+  the specification's rule, so a board must return credit within 40 us
+  whenever the router waits for it.
+
+A receiver with the flag clear has nothing in its buffer, so once the credit
+words have gone round its limit leaves the sender the whole window. Idle
+frames carry a credit word every 80 ns, so a sender that still waits after
+40 us is facing a receiver that has lost count, and going down restarts the
+counts. The model checks that a sender can never be short of credit from a
+far end that is up, has its flag clear and has heard every count.
+
+A longer stall limit at the board would not do. The router's longest hold is
+the scheduler's wait bound, 433 us for a packet that holds the reservation
+and 4.4 ms behind twelve others (see the specification's section on the
+wait bound), and
+the present source engines age only multicasts, so a unicast from a board has
+no bound at all. Going down would not help either, because the packets
+committed in the router's ingress buffer stay there across a rejoin. The
+flag has one cost: a board cannot tell a hung router core from a slow one.
+Both keep the flag set, and the board waits with the link up. Its clock,
+framing and silence checks still take it down if the router stops sending.
+
+In the six-board case above no link may go down, every packet must arrive,
+and each board must see the flag set in the router's credit words while its
+packet waits.
 
 Receive checks
 --------------
@@ -304,7 +360,8 @@ UP          A deskew slip, the lanes not deskewed, or no     DOWN
             good credit word for the silence limit
             (framing loss)
 UP          A frame has waited for credit and the limit has  DOWN
-            not moved for the stall limit (credit stall)
+            not moved for the stall limit (credit stall), at
+            a board only while the router's flag is clear
 any         The port is disabled, or the ingress buffer      DOWN
             reports not ready for seven cycles (a reset of
             the core or of its write side)
@@ -409,7 +466,7 @@ bits 23:16.
 Model and RTL
 -------------
 
-The RTL follows the model's rules. It refines them in four places, each of
+The RTL follows the model's rules. It refines them in five places, each of
 which the model allows or leaves out.
 
 * The model may take an end from ALIGN to DOWN at any time (its align limit)
@@ -417,11 +474,20 @@ which the model allows or leaves out.
   when the far clock stops after it was seen running, and otherwise waits
   for the align limit, so the end that reaches ALIGN first waits for the
   other.
-* The model allows a credit stall only while the far end is not up, because
-  it has no time. The RTL goes down after 40 us without a new limit whatever
-  the far end's state, which is the specification's rule. A far end that is
+* The model has no time, so it lets the stall timer expire whenever the far
+  end is not up, or once the credit words have gone round (nothing of the
+  sender in flight, the far end has its ended count, and the sender holds
+  the far end's present limit and flag) with the flag clear. It asserts that
+  the stall never takes down a far end that is up, and its variant that also
+  times a holding far end, as boards did before the flag, fails on that
+  assertion. The router RTL follows the specification and goes down after
+  40 us without a new limit whatever the board's flag says. A board that is
   up but stops freeing its buffer is then one more fault, like a framing
   loss in the model.
+* The model sets the flag from committed units only. The RTL sets it while
+  its ingress buffer holds any word, so also while a frame arrives and for
+  six cycles after each commit. A flag that is set more often only makes a
+  board wait longer, and the extra cases end within a frame.
 * The model counts the receiver's occupancy in whole units per frame. The
   RTL counts buffer words and rounds the total up, which is never more than
   the model's count, and is exact for two maximum packets.

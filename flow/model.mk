@@ -25,11 +25,13 @@ model-sched:
 # with a bound of 40 cycles, far above the 8 to 15 that the design meets
 model-variants:
 	$(MODEL_CHECK) model/link.m $(MODEL_DIR) link_charge_open CHARGE_OPEN_FRAME=true \
-	  --expect "receiver buffer overflow"
+	  --expect "credit stall on a far end that is up"
 	$(MODEL_CHECK) model/link.m $(MODEL_DIR) link_freed_only LIMIT_FROM_FREED=true \
-	  --expect "liveness property"
+	  --expect "credit stall on a far end that is up"
 	$(MODEL_CHECK) model/link.m $(MODEL_DIR) link_no_idle_cut IDLE_CUTS_FRAME=false \
-	  --expect "liveness property"
+	  --expect "credit stall on a far end that is up"
+	$(MODEL_CHECK) model/link.m $(MODEL_DIR) link_stall_on_hold STALL_IGNORES_HOLD=true \
+	  --expect "credit stall on a far end that is up"
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_bound_short BOUND=14 $(SCHED_FLAGS) \
 	  --expect "waited past the bound"
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_three_bound_short NS=3 SLOTS=1 BOUND=12 $(SCHED_FLAGS) \

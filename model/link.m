@@ -3,9 +3,10 @@
 -- Each end has a sender and a receiver. A frame is a start symbol, one data
 -- symbol per credit unit and an end symbol (EOF, or EBD for a cut packet).
 -- Credit words go in idle frames and inside frames, and carry the end's link
--- state, its sender's charged count (frames whose end symbol has gone) and
--- its receiver's limit, which is the last seen charged count plus the free
--- space of its buffer. A frame lost on the wire is thus given back as soon as
+-- state, its sender's charged count (frames whose end symbol has gone), its
+-- receiver's limit, which is the last seen charged count plus the free space
+-- of its buffer, and a holding flag, set while that buffer holds committed
+-- units. A frame lost on the wire is thus given back as soon as
 -- a later credit word covers it. An idle frame cuts a frame left open by a
 -- lost end symbol. Going down stops the forwarded clock, which flushes the
 -- wire and takes the far end down too, and the counts restart at zero.
@@ -14,12 +15,21 @@
 -- count window, a frame is delivered only if every one of its symbols arrived
 -- (nothing merged from a neighbour), no frame of an earlier session is
 -- delivered after a rejoin, a symbol that no state expects stops the run,
--- and from every state the link can come back up with both windows full and
--- nothing in flight (which covers both leaks and deadlocks).
+-- no end goes down for a credit stall while the far end is up, and from
+-- every state the link can come back up with both windows full and nothing
+-- in flight (which covers both leaks and deadlocks).
+--
+-- The stall timer has no time either. It may expire whenever the sender waits
+-- for credit and the far end is not up, or when the exchange has settled
+-- (nothing in flight from the sender, the far end has its ended count, and
+-- the sender holds the far end's present limit and flag) with the flag
+-- clear. That is what 40 us without a new limit means, when idle frames
+-- carry a credit word every 80 ns. The router's own rule, which also times
+-- a far end that is holding, is the specification's and is left out here,
+-- like any other fault of a far end that stops freeing its buffer.
 --
 -- Left out: 8b/10b, alignment, deskew and fill symbols (a corrupted symbol is
--- a lost one), time (the stall timer may expire whenever the sender is
--- stalled and the far end is not up, the align limit at any time in ALIGN,
+-- a lost one), time (the align limit may expire at any time in ALIGN,
 -- the down hold is longer than the far end's clock-loss detection, and the
 -- silence limit is folded into framing loss), frame contents (the CRC-32 is
 -- taken to catch every damaged frame), more than one credit word in flight
@@ -39,11 +49,13 @@ const
   FAULTS: 1;              -- power cycles plus framing losses
   DUPLEX: false;          -- data frames both ways, or only from end 0
   CHECK_DRAIN: true;      -- false skips the liveness check (it is slow)
+  FLAG_WORDS: true;       -- false: a settled sender reads the far end's flag directly (smaller)
 
   -- Variants that must fail
   CHARGE_OPEN_FRAME: false;   -- credit word also counts the frame still open
   LIMIT_FROM_FREED: false;    -- receiver grants the units it freed, ignoring charges
   IDLE_CUTS_FRAME: true;      -- false: an open frame waits for the next start symbol
+  STALL_IGNORES_HOLD: false;  -- the stall timer also runs while the far end reports holding
 
 type
   Side: 0..1;
@@ -59,6 +71,7 @@ type
     damaged: boolean;      -- start symbol only, ghost
     stale: boolean;        -- start symbol only, ghost: sent before a reset
     idle: boolean;         -- credit word only, sent between frames
+    holding: boolean;      -- credit word only, the receiver holds committed units
     state: LinkState;
     charged: Count;
     limit: Count;
@@ -75,6 +88,7 @@ type
     sent: 0..MAXLEN;
     charged: Count;        -- frames started
     limit: Count;
+    far_holding: boolean;  -- flag of the last credit word taken
   end;
 
   Receiver: record
@@ -148,6 +162,25 @@ begin
     end;
   end;
   return n;
+end;
+
+-- Nothing of ours in flight, the far end has our ended count, and we hold its
+-- present limit and flag
+function settled(e: Side): boolean;
+var f: Side;
+begin
+  f := 1 - e;
+  return chan[e].count = 0 & port[f].rx.seen = ended(e) & port[e].tx.limit = rxlimit(f)
+    & (!FLAG_WORDS | port[e].tx.far_holding = (port[f].rx.committed > 0));
+end;
+
+function far_holding(e: Side): boolean;
+begin
+  if FLAG_WORDS then
+    return port[e].tx.far_holding;
+  else
+    return port[1-e].rx.committed > 0;
+  end;
 end;
 
 function clock(e: Side): boolean;
@@ -276,6 +309,9 @@ begin
         "charged count out of window";
       port[e].rx.seen := m.charged;
       port[e].tx.limit := m.limit;
+      if FLAG_WORDS then
+        port[e].tx.far_holding := m.holding;
+      end;
       assert credit(e) >= -CAP & credit(e) <= CAP "credit out of window";
       if port[e].state = ALIGN then
         port[e].state := UP;
@@ -332,6 +368,11 @@ begin
   port[e].tx.sent := 0;
   port[e].tx.charged := 0;
   port[e].tx.limit := 0;
+  if FLAG_WORDS then
+    port[e].tx.far_holding := false;
+  else
+    undefine port[e].tx.far_holding;
+  end;
 end;
 
 -- Whatever this end sent before a reset is marked, so that its delivery
@@ -485,6 +526,9 @@ ruleset e: Side do
       m.charged := ended(e);
     end;
     m.limit := rxlimit(e);
+    if FLAG_WORDS then
+      m.holding := port[e].rx.committed > 0;
+    end;
     push(e, m);
   end;
 
@@ -528,9 +572,11 @@ ruleset e: Side do
   end;
 
   rule "credit stall"
-    port[e].state = UP & !port[e].tx.open & credit(e) < MAXLEN & port[1-e].state != UP
+    port[e].state = UP & !port[e].tx.open & credit(e) < MAXLEN
+    & (port[1-e].state != UP | (settled(e) & (STALL_IGNORES_HOLD | !far_holding(e))))
   ==>
   begin
+    assert port[1-e].state != UP "credit stall on a far end that is up";
     go_down(e);
   end;
 

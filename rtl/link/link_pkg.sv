@@ -23,7 +23,8 @@ package link_pkg;
     logic [7:0] charged;  // sender's units charged, frames ended before this word
     logic [7:0] limit;    // receiver's credit limit, its last seen charged count plus free units
     logic [1:0] state;
-    logic [5:0] zero;
+    logic       holding;  // receiver's ingress buffer holds words its core has not released
+    logic [4:0] zero;
     logic [7:0] check;    // CRC-8 over the three bytes above
   } credit_word_t;
 

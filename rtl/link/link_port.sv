@@ -179,6 +179,7 @@ module link_port
   // link state and credits
   logic [7:0] limit;
   logic [7:0] rx_limit;
+  logic       holding;
   logic [7:0] charged;
   logic       waiting_credit;
   logic [2:0] down_cause;
@@ -195,7 +196,7 @@ module link_port
     .ib_wr_free_words(ib_wr_free_words), .ib_wr_commit(ib_wr_commit),
     .waiting_credit(waiting_credit),
     .state(state), .up_rx(up_rx), .up_tx(up_tx), .up_core(up_core), .down_tx(down_tx),
-    .tx_clock_on(tx_clock_on), .limit(limit), .rx_limit(rx_limit),
+    .tx_clock_on(tx_clock_on), .limit(limit), .rx_limit(rx_limit), .holding(holding),
     .down_cause(down_cause), .ev_down(ev_down)
   );
 
@@ -208,7 +209,7 @@ module link_port
     .clk_lw(clk_lw), .rst_lw(rst_tx_frame), .request(request), .pair(tx_pair),
     .eb_rd_valid(eb_rd_valid), .eb_rd_word(eb_rd_word[33:0]), .eb_rd_ready(eb_rd_ready),
     .clear(down_tx), .send_frames(up_tx), .discard(!up_tx),
-    .state(state), .limit(limit), .rx_limit(rx_limit), .charged(charged),
+    .state(state), .limit(limit), .rx_limit(rx_limit), .holding(holding), .charged(charged),
     .waiting_credit(waiting_credit),
     .ev_sent(ev_sent), .ev_discard(ev_discard)
   );

@@ -101,7 +101,7 @@ module link_rx_frame
         end else begin
           cw_count   <= '0;
           cw_state   <= cw_word[15:14];
-          if (cw_word[7:0] == crc8_bytes(cw_word[31:8]) && cw_word[13:8] == 6'd0 &&
+          if (cw_word[7:0] == crc8_bytes(cw_word[31:8]) && cw_word[12:8] == 5'd0 &&
               (cw_word[15:14] == ST_ALIGN || cw_word[15:14] == ST_UP))
             cw_valid <= 1'b1;
         end

@@ -39,6 +39,7 @@ module link_state
   output logic        tx_clock_on,
   output logic [7:0]  limit,
   output logic [7:0]  rx_limit,
+  output logic        holding,
   output logic [2:0]  down_cause,
   output logic        ev_down
 );
@@ -54,6 +55,8 @@ module link_state
   // packet, and shows a commit a few cycles late, so we add those words back
   // meanwhile. The sum is pipelined over three cycles, one carry chain each:
   // the occupied words, then 72 less the occupied units, then the limit.
+  // Our credit words carry a holding flag while the buffer holds any word, so
+  // that a board waiting for credit does not take us for a stalled receiver.
   logic [7:0]  seen;
   logic [2:0]  settle;
   logic [AW+2:0] counted;
@@ -74,12 +77,14 @@ module link_state
       occupied_words <= '0;
       units_free     <= 8'(RX_UNITS);
       rx_limit       <= '0;
+      holding        <= 1'b0;
     end else begin
       if (ib_wr_commit)        settle <= 3'd6;
       else if (settle != 3'd0) settle <= settle - 3'd1;
       occupied_words <= difference[AW+2] ? '0 : difference[AW+1:0];
       units_free     <= units_free_next;
       rx_limit       <= seen + units_free;
+      holding        <= occupied_words != '0;
     end
   end
 

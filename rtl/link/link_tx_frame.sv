@@ -21,6 +21,7 @@ module link_tx_frame
   input  logic [1:0]  state,
   input  logic [7:0]  limit,
   input  logic [7:0]  rx_limit,
+  input  logic        holding,
   output logic [7:0]  charged,
   output logic        waiting_credit,
 
@@ -54,24 +55,42 @@ module link_tx_frame
   logic        gap_due;
 
   // Head register in front of the egress FIFO, so that every decision below
-  // starts from flip-flops and the FIFO's pop does not wait on its own data.
+  // starts from flip-flops, and a spare word behind it. The FIFO's ready is
+  // then the spare's empty flag, so the framer's decisions never reach into
+  // the egress read controls in the same cycle. The spare
+  // word counts only while the head is held, and empties into the head first.
   logic        head_valid;
   logic [33:0] head;
   logic [7:0]  head_units;
+  logic        spare_valid;
+  logic [33:0] spare;
+  logic [7:0]  spare_units;
   logic        consume;
+  logic        take;
+  logic        head_load;
 
-  assign eb_rd_ready = !head_valid || consume;
+  assign eb_rd_ready = !spare_valid;
+  assign take        = eb_rd_valid && !spare_valid;
+  assign head_load   = (!head_valid || consume) && (spare_valid || take);
 
   always_ff @(posedge clk_lw or posedge rst_lw) begin
-    if (rst_lw)                          head_valid <= 1'b0;
-    else if (eb_rd_valid && eb_rd_ready) head_valid <= 1'b1;
-    else if (consume)                    head_valid <= 1'b0;
+    if (rst_lw) begin
+      head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      head_valid  <= spare_valid || take || (head_valid && !consume);
+      spare_valid <= head_valid && !consume && (spare_valid || take);
+    end
   end
 
   always_ff @(posedge clk_lw) begin
-    if (eb_rd_valid && eb_rd_ready) begin
-      head       <= eb_rd_word;
-      head_units <= packet_units(eb_rd_word[13:0]);
+    if (take) begin
+      spare       <= eb_rd_word;
+      spare_units <= packet_units(eb_rd_word[13:0]);
+    end
+    if (head_load) begin
+      head       <= spare_valid ? spare : eb_rd_word;
+      head_units <= spare_valid ? spare_units : packet_units(eb_rd_word[13:0]);
     end
   end
 
@@ -102,7 +121,7 @@ module link_tx_frame
       gap_due        <= !below(14'(since), 14'(CREDIT_GAP));
       credit_left    <= limit - charged;
       enough         <= !credit_left[7] && credit_left >= head_units;
-      fresh          <= eb_rd_valid && eb_rd_ready;
+      fresh          <= head_load;
       waiting_credit <= send_frames && !in_frame && head_start && !fresh && !enough;
     end
   end
@@ -111,7 +130,7 @@ module link_tx_frame
 
   // credit word for this symbol time
   credit_word_t cw_next;
-  assign cw_next = {ended, rx_limit, state, 6'b0, crc8_bytes({ended, rx_limit, state, 6'b0})};
+  assign cw_next = {ended, rx_limit, state, holding, 5'b0, crc8_bytes({ended, rx_limit, state, holding, 5'b0})};
 
   // head words: frame words, stray words between frames, everything while discarding
   logic word_ok;

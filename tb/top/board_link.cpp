@@ -84,6 +84,8 @@ void BoardLink::go_down() {
   far_running_seen_ = false;
   charged_ = ended_ = seen_ = router_limit_ = 0;
   limit_known_ = false;
+  router_holding_ = false;
+  stall_since_ = 0;
   held_units_ = 0;
   rx_ = Rx::Idle;
   router_state_ = kStateDown;
@@ -125,12 +127,13 @@ void BoardLink::step_state() {
   }
 }
 
-// credit word: ended count, limit, state, check byte
+// credit word: ended count, limit, state, holding flag, check byte
 uint32_t BoardLink::credit_word() const {
   const uint8_t charged = state_ == kStateUp ? ended_ : 0;
   const uint8_t limit = static_cast<uint8_t>(seen_ + kReceiveUnits - held_units_);
   const uint32_t state = state_ == kStateUp ? 2 : 1;
-  const uint32_t upper = (uint32_t(charged) << 16) | (uint32_t(limit) << 8) | (state << 6);
+  const uint32_t holding = held_units_ > 0 && hold_flagged_ ? 1 : 0;
+  const uint32_t upper = (uint32_t(charged) << 16) | (uint32_t(limit) << 8) | (state << 6) | (holding << 5);
   return (upper << 8) | crc8(upper);
 }
 
@@ -220,7 +223,7 @@ SymbolPair BoardLink::next_pair() {
 void BoardLink::take_credit_word(uint32_t word) {
   const uint32_t upper = word >> 8;
   const int state = (upper >> 6) & 3;
-  if (crc8(upper) != (word & 0xFF) || (upper & 0x3F) != 0 || (state != kStateAlign && state != kStateUp)) {
+  if (crc8(upper) != (word & 0xFF) || (upper & 0x1F) != 0 || (state != kStateAlign && state != kStateUp)) {
     ++credit_word_errors;
     return;
   }
@@ -230,6 +233,12 @@ void BoardLink::take_credit_word(uint32_t word) {
   const uint8_t limit = static_cast<uint8_t>(upper >> 8);
   if (log_freed && (!limit_known_ || router_limit_ != limit))
     router_freed_log.push_back(Change{scheduler_.now(), static_cast<uint8_t>(limit - kReceiveUnits)});
+
+  // A router that is holding is alive and will free its buffer when its core takes the packets, so only a
+  // limit that stays put with the flag clear counts towards a stall.
+  router_holding_ = (upper >> 5) & 1;
+  if (router_holding_) ++holding_words;
+  if (router_holding_ || (limit_known_ && router_limit_ != limit)) stall_since_ = 0;
   router_limit_ = limit;
   limit_known_ = true;
   seen_ = static_cast<uint8_t>(upper >> 16);

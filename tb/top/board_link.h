@@ -37,8 +37,12 @@ class BoardLink {
   bool idle() const { return frames_.empty() && stream_.empty(); }
   size_t queued_frames() const { return frames_.size(); }
 
-  // the board stops freeing buffer units, so the router's credit runs out
-  void hold_credits(bool hold) { hold_ = hold; }
+  // The board stops freeing buffer units, so the router's credit runs out. A flagged hold sets the holding
+  // flag in the board's credit words, as a live board would; an unflagged one is a stuck receiver.
+  void hold_credits(bool hold, bool flagged = true) {
+    hold_ = hold;
+    hold_flagged_ = flagged;
+  }
   // the board goes down as if powered off, and comes back when released
   void power(bool on);
 
@@ -46,6 +50,8 @@ class BoardLink {
   bool router_clock_running() const;
   int router_state() const { return router_clock_running() ? router_state_ : kStateDown; }
   bool router_up() const { return router_state() == kStateUp; }
+  // holding flag of the router's last good credit word
+  bool router_holding() const { return router_holding_; }
   bool up() const { return state_ == kStateUp; }
   int state() const { return state_; }
 
@@ -73,6 +79,7 @@ class BoardLink {
   uint64_t protocol_errors = 0;
   uint64_t longest_credit_gap = 0;
   uint64_t stalled_symbols = 0;
+  uint64_t holding_words = 0;   // good credit words from the router with the holding flag set
   uint64_t downs = 0;
 
   static constexpr int kStateDown = 0;
@@ -147,6 +154,8 @@ class BoardLink {
   uint8_t seen_ = 0;
   int held_units_ = 0;
   bool hold_ = false;
+  bool hold_flagged_ = true;
+  bool router_holding_ = false;
   int router_state_ = kStateDown;
   Time credit_exhausted_at_ = 0;
 };

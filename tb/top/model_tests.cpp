@@ -223,14 +223,31 @@ TEST(board_link_back_to_back) {
   CHECK(pair.b.longest_credit_gap <= 256);
 }
 
+// a receiver that stops freeing its buffer without the holding flag is stalled
 TEST(board_link_stall_and_rejoin) {
   BoardPair pair;
   pair.run(60 * kUs);
-  pair.b.hold_credits(true);
+  pair.b.hold_credits(true, false);
   for (int i = 0; i < 4; ++i) pair.a.send(rimini::make_packet(9, 4, pattern(9204, uint8_t(i))), LinkSendOptions(), 1 + i);
   pair.run(300 * kUs);
   CHECK(pair.a.downs >= 1);
   pair.b.hold_credits(false);
   pair.run(400 * kUs);
   CHECK(pair.a.up() && pair.b.up());
+}
+
+// one that holds with the flag set is alive, and the sender waits for it as long as it takes
+TEST(board_link_holding_receiver) {
+  BoardPair pair;
+  pair.run(60 * kUs);
+  pair.b.hold_credits(true);
+  for (int i = 0; i < 4; ++i) pair.a.send(rimini::make_packet(9, 4, pattern(9204, uint8_t(i))), LinkSendOptions(), 1 + i);
+  pair.run(460 * kUs);
+  CHECK_EQ(pair.at_b.size(), 2u);
+  CHECK(pair.a.router_holding());
+  CHECK(pair.a.stalled_symbols > 2000);  // idle frames while waiting, 160 us or four stall limits
+  pair.b.hold_credits(false);
+  pair.run(800 * kUs);
+  CHECK_EQ(pair.at_b.size(), 4u);
+  CHECK_EQ(pair.a.downs + pair.b.downs, 0u);
 }

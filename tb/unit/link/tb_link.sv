@@ -515,6 +515,7 @@ module tb_link;
     $display("%t A went down for a credit stall %0.2f us after its credit limit last moved, cause %0d",
              $realtime, ($realtime - limit_moved) / 1000.0, a.link.down_cause);
     if ($realtime - limit_moved < 39000.0 || $realtime - limit_moved > 41000.0) fail("stall not detected at 40 us");
+    if (!b.tx_frame.cw_word.holding) fail("B's credit words do not report that it is holding");
     cb.hold = 0;
     wait_up(300us, took);
     if (!(a_up && b_up)) fail("no rejoin after the stall");
@@ -523,6 +524,7 @@ module tb_link;
     traffic(10, 0);
     wait_drained(1ms);
     if (to_b.size() != 0 || to_a.size() != 0) fail("traffic after the stall did not drain");
+    if (a.link.holding || b.link.holding) fail("holding flag set with empty buffers");
     check_credit("credit stall");
     close_case("credit stall", e0);
 
