@@ -99,6 +99,7 @@ void Env::start_models(const EnvOptions& options) {
       on_observed(e, received.frame, received.start, received.end);
     };
     phy[e]->on_frame_sent = [this, e](int tag, Time end) {
+      sent_end[tag] = end;
       auto it = eth_tags_[e].find(tag);
       if (it == eth_tags_[e].end()) return;
       const Pending pending = it->second;
@@ -120,6 +121,7 @@ void Env::start_models(const EnvOptions& options) {
       on_observed(rimini::kPortLink0 + l, received.packet, received.start, received.end);
     };
     board[l]->on_sent = [this, l](int tag, Time end) {
+      sent_end[tag] = end;
       auto it = link_tags_[l].find(tag);
       if (it == link_tags_[l].end()) return;
       const PendingLink pending = it->second;
@@ -143,6 +145,7 @@ void Env::start_models(const EnvOptions& options) {
       }
     };
     uart[s]->on_sent = [this, s](int tag, Time end) {
+      sent_end[tag] = end;
       auto it = sc_tags_[s].find(tag);
       if (it == sc_tags_[s].end()) return;
       const Pending pending = it->second;
@@ -189,6 +192,7 @@ void Env::run(Time duration) {
     if (rst_ctrl_) {
       if (last_rst_ctrl_ && !*rst_ctrl_) {
         time_origin_ = next;
+        mission_clock.restart(next, osc_ppm_);
         for (uint64_t& stamp : last_stamp_) stamp = 0;
       }
       last_rst_ctrl_ = *rst_ctrl_;
@@ -243,8 +247,10 @@ int Env::link_send(int link, const rimini::Packet& packet, const LinkSendOptions
   return tag;
 }
 
-void Env::accept(int source, const IngressResult& result, bool optional, Time end, int tag) {
+void Env::accept(int source, IngressResult result, bool optional, Time end, int tag) {
+  if (on_accept) on_accept(source, tag, result);
   std::vector<uint64_t>& ids = deliveries_of[tag];
+  if (result.accepted) packet_of[tag] = result.packet;
   for (Delivery delivery : result.deliveries) {
     ids.push_back(delivery.id);
     delivery.optional = optional || accept_optional;
@@ -259,6 +265,7 @@ void Env::accept(int source, const IngressResult& result, bool optional, Time en
 
 void Env::on_observed(int port, const Bytes& image, Time start, Time end) {
   ++observed[port];
+  if (on_image) on_image(port, image, start, end);
   if (port == probe_port) {
     // the routing ID sits in the router header on a link and in the space packet header on a UART
     const uint16_t rid = rimini::is_link(port) ? static_cast<uint16_t>(rimini::get32(image, 0) >> 21)
@@ -277,7 +284,10 @@ void Env::on_observed(int port, const Bytes& image, Time start, Time end) {
   timing.egress_start = start;
   timing.egress_end = end;
   if (rimini::is_link(port) && check_time) check_stamp(timing, image);
-  if (seen.source == rimini::kPortCtrl && port == config_port) replies_.push_back(image);
+  if (seen.source == rimini::kPortCtrl && port == config_port) {
+    replies_.push_back(image);
+    reply_times_.push_back(end);
+  }
 }
 
 double Env::latency_us(int tag, int destination) const {
@@ -351,13 +361,13 @@ void Env::check_stamp(const Timing& timing, const Bytes& image) {
     return;
   }
   const uint64_t stamp = uint64_t(rimini::get32(image, 4)) * rimini::kTicksPerSecond + rimini::get32(image, 8);
-  const double scale = (1.0 + osc_ppm_ * 1e-6) / 20000.0;
-  const double earliest = (double(timing.ingress_end) - double(time_origin_)) * scale - 4;
-  const double latest = (double(timing.egress_start) - double(time_origin_)) * scale + 4;
-  if (double(stamp) < earliest || double(stamp) > latest) {
+  ++stamps_checked;
+  if (!mission_clock.allows(stamp, timing.ingress_end, timing.egress_start, 4)) {
     char line[200];
-    std::snprintf(line, sizeof line, "port %d: mission time stamp %llu ticks outside %.0f to %.0f", timing.destination,
-                  static_cast<unsigned long long>(stamp), earliest, latest);
+    std::snprintf(line, sizeof line, "port %d: mission time stamp %llu ticks outside %llu to %llu", timing.destination,
+                  static_cast<unsigned long long>(stamp),
+                  static_cast<unsigned long long>(mission_clock.at(timing.ingress_end)),
+                  static_cast<unsigned long long>(mission_clock.at(timing.egress_start)));
     fail(line);
   }
   // packets of one source reach one destination in order, so their stamps must not go back there
@@ -451,8 +461,18 @@ bool Env::reg_read(uint16_t address, int count, std::vector<uint32_t>& data, Tim
 
 // pins
 void Env::pulse_pps() {
+  mission_clock.pps(now());
+  for (uint64_t& stamp : last_stamp_) stamp = 0;
   top->pps_in = 1;
   scheduler.after(1 * kUs, [this] { top->pps_in = 0; });
+}
+
+void Env::hold_pps(bool high) {
+  if (high && !top->pps_in) {
+    mission_clock.pps(now());
+    for (uint64_t& stamp : last_stamp_) stamp = 0;
+  }
+  top->pps_in = high;
 }
 
 void Env::set_discretes(uint8_t value) { top->disc_in = value & 0x1F; }

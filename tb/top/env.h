@@ -8,6 +8,7 @@
 #include <string>
 #include <vector>
 
+#include "../../refmodel/mission_clock.h"
 #include "../../refmodel/router.h"
 #include "../../refmodel/scoreboard.h"
 #include "board_link.h"
@@ -89,6 +90,13 @@ class Env {
 
   // deliveries made from one packet sent at the pins, by the tag its send call returned
   std::map<int, std::vector<uint64_t>> deliveries_of;
+  // the packet the model built from it, and when its last byte left the model at the pins
+  std::map<int, rimini::Packet> packet_of;
+  std::map<int, Time> sent_end;
+  // sees and may change what the model made of a packet before the scoreboard expects it
+  std::function<void(int source, int tag, rimini::IngressResult& result)> on_accept;
+  // every image seen at an egress, before the scoreboard takes it
+  std::function<void(int port, const Bytes& image, Time start, Time end)> on_image;
   // pin-to-pin latency of a sent packet at one destination, or -1 when it has not come out
   double latency_us(int tag, int destination) const;
 
@@ -96,8 +104,11 @@ class Env {
   bool signal(const std::string& name, uint64_t& value);
 
   // Mission time starts at 0 when rst_ctrl is released and counts 20 ns ticks of the control clock.
-  // A stamp must lie between the packet's arrival and its first word out, and never go back per source.
+  // A stamp must lie between the packet's arrival and its first word out, and never go back per source
+  // except across a PPS edge that steps the time back.
   bool check_time = true;
+  rimini::MissionClock mission_clock;
+  uint64_t stamps_checked = 0;
   Time time_origin() const { return time_origin_; }
   // domain reset through the global register, bit per domain as the specification gives
   bool domain_reset(int bit_index);
@@ -130,6 +141,8 @@ class Env {
 
   // domain reset through the global register, or port control
   void pulse_pps();
+  // PPS held at a level; a rising edge steps the mission time
+  void hold_pps(bool high);
   void stop_oscillator(bool stopped) { osc_stopped_ = stopped; }
   void set_discretes(uint8_t value);
   uint8_t discretes_out() const;
@@ -159,6 +172,7 @@ class Env {
   int send_telecommand(const std::vector<uint32_t>& words);
   size_t replies_seen() const { return replies_.size(); }
   const Bytes& last_reply() const { return replies_.back(); }
+  Time last_reply_time() const { return reply_times_.empty() ? 0 : reply_times_.back(); }
   // offset of the first result word in an observed reply image at the config port
   size_t result_offset() const;
 
@@ -180,7 +194,7 @@ class Env {
   void osc_edge();
   Time model_next() const;
   void on_observed(int port, const Bytes& image, Time start, Time end);
-  void accept(int source, const rimini::IngressResult& result, bool optional, Time end, int tag);
+  void accept(int source, rimini::IngressResult result, bool optional, Time end, int tag);
 
   double ticks_per_ps_ = 1.0;
   Time osc_half_ = 20000;
@@ -207,6 +221,7 @@ class Env {
   Time last_telecommand_time_ = 0;
   std::vector<std::string> failures_;
   std::vector<Bytes> replies_;
+  std::vector<Time> reply_times_;
   int next_tag_ = 1;
   std::map<int, Pending> eth_tags_[4];
   std::map<int, Pending> sc_tags_[2];
