@@ -70,7 +70,7 @@ tb-one: $(TB_BIN)
 	$(TB_BIN) --jobs $(TB_TEST_JOBS) --misses $(TB_MISSES) $(TESTS)
 
 tb-rate: $(TB_BIN)
-	$(TB_BIN) --misses $(TB_MISSES) tb_r1_rate
+	$(TB_BIN) --jobs 2 --misses $(TB_MISSES) tb_r1_rate tb_r3_small_returns
 
 # the same targets on the committed tree, exported clean, so that other work in progress stays out
 HEAD_DIR := $(VERIF_DIR)/head

@@ -306,4 +306,14 @@ void BoardLink::on_pair(const SymbolPair& pair, bool error) {
   }
 }
 
+void BoardLink::switch_off() {
+  while (!frames_.empty()) {
+    const int tag = frames_.front().tag;
+    frames_.pop_front();
+    if (on_dropped) on_dropped(tag);
+  }
+  hold_ = false;
+  power(false);
+}
+
 }  // namespace tb

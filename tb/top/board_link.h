@@ -41,6 +41,10 @@ class BoardLink {
   void hold_credits(bool hold) { hold_ = hold; }
   // the board goes down as if powered off, and comes back when released
   void power(bool on);
+  // power off as the spacecraft does it: the queue is lost with the frame on the wire, and the board
+  // starts again from zero when power(true) follows
+  void switch_off();
+  bool frame_open() const { return open_tag_ >= 0; }
 
   // what the board sees of the router: its clock, and its state from the last good credit word
   bool router_clock_running() const;
@@ -51,6 +55,8 @@ class BoardLink {
 
   std::function<void(int tag, Time end)> on_sent;
   std::function<void(int tag)> on_lost;
+  // frames still queued at the board when it was switched off, never started
+  std::function<void(int tag)> on_dropped;
   std::function<void(const LinkReceived&)> on_packet;
   // source port of each packet received, from its header, in arrival order
   std::function<void(int source)> on_order;

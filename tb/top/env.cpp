@@ -214,6 +214,20 @@ bool Env::inputs_idle() const {
   return true;
 }
 
+void Env::track_board_losses() {
+  for (int l = 0; l < 6; ++l) {
+    board[l]->on_lost = [this, l](int tag) {
+      auto it = link_tags_[l].find(tag);
+      if (it == link_tags_[l].end()) return;
+      const PendingLink pending = it->second;
+      link_tags_[l].erase(it);
+      if (pending.options.lose_start) return;
+      accept(rimini::kPortLink0 + l, model.link_in(l, pending.packet, true, true), pending.optional, now(), tag);
+    };
+    board[l]->on_dropped = [this, l](int tag) { link_tags_[l].erase(tag); };
+  }
+}
+
 // traffic
 int Env::eth_send(int eth, const Bytes& frame, const RgmiiSend& options, bool optional) {
   const int tag = next_tag_++;
@@ -331,6 +345,10 @@ void Env::sample_levels() {
     level.lowest = std::min(level.lowest, value);
   }
   scheduler.after(40 * kNs, [this] { sample_levels(); });
+}
+
+void Env::reset_level_peaks() {
+  for (Level& level : levels_) level.lowest = ~uint64_t(0);
 }
 
 std::vector<std::pair<std::string, uint64_t>> Env::lowest_free() const {

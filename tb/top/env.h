@@ -106,6 +106,8 @@ class Env {
   // seen is kept, which gives the peak occupancy of that buffer.
   void start_level_sampling();
   std::vector<std::pair<std::string, uint64_t>> lowest_free() const;
+  // starts the peaks again, for a run in phases
+  void reset_level_peaks();
 
   // Probe telecommands bypass the model: their replies, told apart by routing ID at one port, are kept
   // here with their arrival time instead of going to the scoreboard.
@@ -118,6 +120,10 @@ class Env {
   std::vector<ProbeReply> probe_replies;
   void send_untracked_link(int link, const rimini::Packet& packet) { board[link]->send(packet, LinkSendOptions(), 0); }
   void send_untracked_sc(int sc, const Bytes& bytes) { uart[sc]->send(bytes, 0); }
+
+  // Frames that a board loses when it goes down are settled with the model: one whose start symbol went out
+  // is a frame error at the router, and one still queued is forgotten.
+  void track_board_losses();
 
   // the model builds the next housekeeping packet, and the scoreboard expects it
   void expect_housekeeping() { accept(rimini::kPortCtrl, model.housekeeping(), false, now(), -1); }

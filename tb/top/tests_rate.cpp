@@ -1,4 +1,5 @@
 // R1 and R3: four Ethernet ports at line rate over the six links while every board returns 480 Mb/s
+#include <algorithm>
 #include <cstdio>
 
 #include "registry.h"
@@ -7,63 +8,56 @@
 namespace tb {
 namespace {
 
-namespace cause = rimini::cause;
-
+// The PHYs sit at the Ethernet limit of 100 ppm either way, so over a jumbo phase port 0 slips 1.5 us
+// against port 1, which walks every byte and word phase of the four streams against each other and the core.
 EnvOptions rate_options() {
   EnvOptions options;
-  const double eth[4] = {60, -60, 25, -25};
+  const double eth[4] = {100, -100, 40, -40};
   const double link[6] = {300, -300, 120, -120, 0, 200};
   for (int e = 0; e < 4; ++e) options.eth_ppm[e] = eth[e];
   for (int l = 0; l < 6; ++l) options.link_ppm[l] = link[l];
   return options;
 }
 
-struct RatePhase {
-  const char* name;
-  size_t frame;
-  int frames_per_port;
+// Frame k of port e goes to link (k + shift) mod 6. The shift steps once per rotation of six frames, by
+// 0, 1, 2 or 3 and once more every six rotations for ports 2 and 3, so within 17 rotations every pair of
+// ports meets at every offset. Rotation 0 is the worst alignment, all four on one link.
+int rotation_link(int eth, int k) {
+  static const int step[4] = {0, 1, 2, 3};
+  static const int slow[4] = {0, 0, 1, 1};
+  const int block = k / 6;
+  return (k + step[eth] * block + slow[eth] * (block / 6)) % 6;
+}
+
+struct ReturnPlan {
+  double bits_per_second;  // packet bytes, header included, per link
+  size_t smallest;
+  size_t spread;           // sizes run from smallest to smallest + spread - 1
 };
 
-// Every port sends its k-th frame to link k mod 6, all four starting together, which is the alignment
-// where they meet on one link. Boards pace their return packets to 480 Mb/s from 256 bytes up.
-void run_phase(Env& env, Traffic& traffic, std::vector<std::vector<Flow*>>& outbound,
-               std::vector<std::vector<Flow*>>& inbound, const RatePhase& phase) {
-  int sent[4] = {0, 0, 0, 0};
-  double returned[6] = {0, 0, 0, 0, 0, 0};
-  int next_return[6] = {0, 0, 0, 0, 0, 0};
-  const Time start = env.now();
-  bool outbound_done = false;
-  while (!outbound_done) {
-    outbound_done = true;
-    for (int e = 0; e < 4; ++e) {
-      if (sent[e] >= phase.frames_per_port) continue;
-      outbound_done = false;
-      while (sent[e] < phase.frames_per_port && env.phy[e]->queued_bytes() < 2 * (phase.frame + 20)) {
-        traffic.send(*outbound[e][sent[e] % 6], phase.frame);
-        ++sent[e];
-      }
-    }
-    const double elapsed_s = (env.now() - start) / 1e12;
-    for (int l = 0; l < 6; ++l) {
-      while (returned[l] * 8 < 480e6 * elapsed_s && env.board[l]->queued_frames() < 3) {
-        const size_t size = 256 + (next_return[l] * 389) % 1245;
-        traffic.send(*inbound[l][next_return[l] % 4], size);
-        returned[l] += size + 12;
-        ++next_return[l];
-      }
-    }
-    env.run(1 * kUs);
-  }
-  const double seconds = (env.now() - start) / 1e12;
-  char line[200];
-  std::snprintf(line, sizeof line, "%s: %d frames per port queued at the PHYs in %.1f us", phase.name, phase.frames_per_port,
-                seconds * 1e6);
-  env.note(line);
-  for (int l = 0; l < 6; ++l) {
-    std::snprintf(line, sizeof line, "  link %d returned %.0f Mb/s, board waited for credit %llu symbol times", l,
-                  returned[l] * 8 / seconds / 1e6, static_cast<unsigned long long>(env.board[l]->stalled_symbols));
-    env.note(line);
-  }
+struct RatePhase {
+  const char* name;
+  std::vector<size_t> sizes;  // frame sizes in turn, each port starting at its own place
+  int frames_per_port;
+  ReturnPlan returns;
+};
+
+struct Flows {
+  std::vector<std::vector<Flow*>> outbound;  // [Ethernet][link]
+  std::vector<std::vector<Flow*>> inbound;   // [link][Ethernet]
+};
+
+Flows program_flows(Env& env, Traffic& traffic) {
+  Flows flows;
+  flows.outbound.resize(4);
+  flows.inbound.resize(6);
+  for (int e = 0; e < 4; ++e)
+    for (int l = 0; l < 6; ++l) flows.outbound[e].push_back(&traffic.add(e, port_bit(kLink0 + l)));
+  for (int l = 0; l < 6; ++l)
+    for (int e = 0; e < 4; ++e) flows.inbound[l].push_back(&traffic.add(kLink0 + l, port_bit(e), l));
+  traffic.program();
+  env.start_level_sampling();
+  return flows;
 }
 
 // The buffer's size less the lowest free count seen is its peak occupancy. Sizes are the specification's.
@@ -85,28 +79,132 @@ void report_occupancy(Env& env) {
   if (env.lowest_free().empty()) env.fail("no buffer level could be read, so the peak occupancy is not reported");
 }
 
-void rate(Env& env) {
-  if (!bring_up(env)) return;
-  Traffic traffic(env);
-  std::vector<std::vector<Flow*>> outbound(4), inbound(6);
-  for (int e = 0; e < 4; ++e)
-    for (int l = 0; l < 6; ++l) outbound[e].push_back(&traffic.add(e, port_bit(kLink0 + l)));
-  for (int l = 0; l < 6; ++l)
-    for (int e = 0; e < 4; ++e) inbound[l].push_back(&traffic.add(kLink0 + l, port_bit(e), l));
-  traffic.program();
-  env.start_level_sampling();
+// Packet bytes delivered from each source port to any destination, from deliveries that ended in the window,
+// and the end of each source's last delivery. An Ethernet frame is its packet plus 6 bytes (MAC header and
+// FCS less the router header), or 64 bytes for a padded one, so returns of one size are counted at that size.
+void delivered_bytes(Env& env, Time from, Time to, size_t return_size, double bytes[rimini::kNumPorts],
+                     Time last[rimini::kNumPorts]) {
+  for (int p = 0; p < rimini::kNumPorts; ++p) {
+    bytes[p] = 0;
+    last[p] = from;
+  }
+  for (const auto& [id, timing] : env.timings) {
+    if (timing.egress_end < from || timing.egress_end > to || timing.ingress_end < from) continue;
+    double packet = rimini::is_eth(timing.destination) ? double(timing.bytes) - 6 : double(timing.bytes);
+    if (return_size && rimini::is_link(timing.source)) packet = double(return_size);
+    bytes[timing.source] += packet;
+    last[timing.source] = std::max(last[timing.source], timing.egress_end);
+  }
+}
 
-  run_phase(env, traffic, outbound, inbound, RatePhase{"jumbo frames", 9216, 12});
-  finish(env, 3000 * kUs, false);
-  run_phase(env, traffic, outbound, inbound, RatePhase{"minimum frames", 64, 1500});
+// megabits per second from a source's first offer to its last delivery
+double rate_mbps(double bytes, Time from, Time last) { return last > from ? bytes * 8 / ((last - from) / 1e12) / 1e6 : 0; }
+
+// Ports are fed so that their PHY queues never run dry, all four starting together. Boards pace their
+// return packets to the plan's rate, each taking the four Ethernet ports in turn.
+void run_phase(Env& env, Traffic& traffic, Flows& flows, const RatePhase& phase) {
+  env.reset_level_peaks();
+  int sent[4] = {0, 0, 0, 0};
+  double returned[6] = {0, 0, 0, 0, 0, 0};
+  int next_return[6] = {0, 0, 0, 0, 0, 0};
+  const Time start = env.now();
+  const size_t kinds = phase.sizes.size();
+  size_t largest = 0;
+  for (size_t size : phase.sizes) largest = std::max(largest, size);
+  bool outbound_done = false;
+  while (!outbound_done) {
+    outbound_done = true;
+    for (int e = 0; e < 4; ++e) {
+      if (sent[e] >= phase.frames_per_port) continue;
+      outbound_done = false;
+      while (sent[e] < phase.frames_per_port && env.phy[e]->queued_bytes() < 2 * (largest + 20)) {
+        const size_t size = phase.sizes[(sent[e] + 3 * e) % kinds];
+        traffic.send(*flows.outbound[e][rotation_link(e, sent[e])], size);
+        ++sent[e];
+      }
+    }
+    const double elapsed_s = (env.now() - start) / 1e12;
+    for (int l = 0; l < 6; ++l) {
+      while (returned[l] * 8 < phase.returns.bits_per_second * elapsed_s && env.board[l]->queued_frames() < 3) {
+        const size_t size = phase.returns.smallest + (next_return[l] * 389) % phase.returns.spread;
+        traffic.send(*flows.inbound[l][next_return[l] % 4], size);
+        returned[l] += size;
+        ++next_return[l];
+      }
+    }
+    env.run(1 * kUs);
+  }
+  const Time offered_end = env.now();
+  const double seconds = (offered_end - start) / 1e12;
+  finish(env, 4000 * kUs, false);
+
+  double bytes[rimini::kNumPorts];
+  Time last[rimini::kNumPorts];
+  delivered_bytes(env, start, env.now(), phase.returns.spread == 1 ? phase.returns.smallest : 0, bytes, last);
+  const Time final_delivery = *std::max_element(last, last + rimini::kNumPorts);
+  char line[220];
+  std::snprintf(line, sizeof line, "%s: %d frames per port queued at the PHYs in %.1f us, last delivery %.1f us after the start",
+                phase.name, phase.frames_per_port, seconds * 1e6, (final_delivery - start) / 1e6);
+  env.note(line);
+  for (int e = 0; e < 4; ++e) {
+    std::snprintf(line, sizeof line, "  Ethernet %d delivered %.0f Mb/s of packets", e, rate_mbps(bytes[e], start, last[e]));
+    env.note(line);
+  }
+  for (int l = 0; l < 6; ++l) {
+    std::snprintf(line, sizeof line,
+                  "  link %d offered %.0f Mb/s in %d packets, delivered %.0f Mb/s, board waited for credit %llu symbol times", l,
+                  returned[l] * 8 / seconds / 1e6, next_return[l], rate_mbps(bytes[kLink0 + l], start, last[kLink0 + l]),
+                  static_cast<unsigned long long>(env.board[l]->stalled_symbols));
+    env.note(line);
+    if (returned[l] * 8 / seconds < 0.97 * phase.returns.bits_per_second)
+      env.fail("board " + std::to_string(l) + " could not offer its return rate during the " + phase.name + " phase");
+    env.board[l]->stalled_symbols = 0;
+    if (!env.board[l]->state_log.empty()) {
+      env.fail("link " + std::to_string(l) + " changed state during the " + phase.name + " phase");
+      env.board[l]->state_log.clear();
+    }
+  }
+  report_occupancy(env);
+}
+
+void check_end(Env& env) {
   finish(env, 3000 * kUs);
-
   char line[120];
   std::snprintf(line, sizeof line, "%zu packets delivered, %zu never came out", env.scoreboard.matched, env.scoreboard.outstanding());
   env.note(line);
-  report_occupancy(env);
+}
+
+// Returns of 256 bytes and more fit the Ethernet egress ports, 720 Mb/s each, with room to spare.
+const ReturnPlan kReturns{480e6, 256, 1245};
+
+void rate(Env& env) {
+  if (!bring_up(env)) return;
+  Traffic traffic(env);
+  Flows flows = program_flows(env, traffic);
+  for (auto& board : env.board) board->state_log.clear();
+  run_phase(env, traffic, flows, RatePhase{"jumbo frames", {9216}, 102, kReturns});
+  run_phase(env, traffic, flows, RatePhase{"minimum frames", {64}, 1500, kReturns});
+  run_phase(env, traffic, flows,
+            RatePhase{"mixed sizes", {64, 1518, 9216, 576, 128, 4000, 65, 9216, 300, 1518, 2000, 64}, 120, kReturns});
+  check_end(env);
 }
 TopTestRegistrar rate_test("tb_r1_rate", false, 14400, rate, rate_options);
+
+// R3 with the shortest returns. A return packet of L bytes leaves Ethernet as L + 26 byte times, so four
+// ports carry 6 x 480 Mb/s only from L = 67 bytes. The 13-byte minimum link packet is padded to a 64-byte
+// frame, and then the four ports take 4 x 1.488 M frames per second, 103 Mb/s per link, which the boards
+// offer at 95%.
+void small_returns(Env& env) {
+  if (!bring_up(env)) return;
+  Traffic traffic(env);
+  Flows flows = program_flows(env, traffic);
+  for (auto& board : env.board) board->state_log.clear();
+  const std::vector<size_t> mixed{64, 1518, 9216, 576, 128, 4000, 65, 9216, 300, 1518, 2000, 64};
+  run_phase(env, traffic, flows, RatePhase{"67-byte returns", mixed, 60, ReturnPlan{480e6, 67, 1}});
+  run_phase(env, traffic, flows, RatePhase{"13-byte returns", mixed, 60, ReturnPlan{0.95 * 4 * 1.488e6 * 13 * 8 / 6, 13, 1}});
+  check_end(env);
+}
+TopTestRegistrar small_returns_test("tb_r3_small_returns", false, 14400, small_returns, rate_options);
 
 }  // namespace
 }  // namespace tb
