@@ -136,7 +136,10 @@ module core
   logic [NP-1:0][WORDS_BITS-1:0]   req_words;
   logic [NP-1:0]                   aged_valid;
   logic [NP-1:0][NP-1:0]           aged_mask;
+  // only the Ethernet engines take it
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [NP-1:0]                   res_holder;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [NP-1:0][ENTRY_BITS-1:0]   req_entry;
   logic [NP-1:0]                   grant;
   logic [NP-1:0][ENTRY_BITS-1:0]   grant_entry;
