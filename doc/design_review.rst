@@ -273,13 +273,16 @@ Found while writing the specification
        it has is not admitted. Either waits for the multicast's transfer, up
        to 93 us, against 3 us.
      - serious
-     - None yet. A proposed fix lets each reserved destination admit one
-       packet per reservation outside the rule, which keeps the 3 us for the
-       first packet to an idle link and raises the multicast bound to
-       100 + (n + 1) x 333 us for a set of n destinations. The 3 us is the
-       external figure and stays.
-     - tb_s1_reserved_long and tb_s1_reserved_late, listed as known misses
-     - open, both tests are listed misses
+     - A reserved idle link takes a fresh unicast from an Ethernet port
+       while another destination of the set is busy, and that transfer does
+       not count towards the longest transfer others are admitted against.
+       The 3 us is the external figure and stays. The multicast's wait bound
+       under this rule is not yet derived, the scheduler model's three-source
+       run fails its bound, and with two links in the set unicasts of about
+       7 KB can starve the multicast.
+     - tb_s1_reserved_long, tb_s1_reserved_late and tb_r2_latency_b pass
+       (0.711 to 0.751 us); model_sched fails sched_three
+     - open, the multicast bound is not met in the model
    * - S2
      - A reserved destination was said to take a fitting packet because that
        transfer runs at full speed and ends within its own length, but a
@@ -358,10 +361,84 @@ Found while writing the specification
        multicasts to {X, Y}. Each ages while it waits for the other's
        transfer and reserves X and Y before they free, and a unicast of
        source C for X is never admitted (the scheduler model's
-       sched_multicast_age_only run). The core still ages only multicasts.
+       sched_multicast_age_only run).
      - serious
      - Every source's oldest candidate ages, unicast or multicast, and takes
-       the reservation in its turn.
-     - model_sched (sched_multicast_age_only must fail), and no top-level
-       test yet
+       the reservation in its turn. Both source engines now do so.
+     - model_sched (sched_multicast_age_only must fail); core bench
+       aged_unicast, which fails on the earlier RTL and passes now but is
+       not in the core-unit list; tb_unit_s9_unicast_ageing, which passed on
+       the earlier RTL too, so it does not reach the case
+     - open, no committed test reaches the case
+
+Review of the design as built
+-----------------------------
+
+These cases were found by reading the specification against the RTL, with
+nothing run. Each gets a test that would show it, and the design is changed
+only where the test fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - B1
+     - A clk_eth reset while a jumbo of Ethernet 0 waits for link credit. The
+       ingress reset bridge has `a_busy` and `b_busy` tied low, so the core
+       side acknowledges at once while the engine is still aborting, and its
+       stale release pointer reaches the cleared writer. A later fall to 0
+       reads as a wrap of 23,552 words, the free count goes negative and
+       every frame is refused. A link word reset during a board-to-board
+       credit wait would grant the board a full window.
+     - serious
+     - None yet. Holding the release crossing after a clear until the
+       buffer's first read is the proposed fix, since an engine reads only
+       after its flush has brought its release pointer back to zero.
+     - no test yet
      - open
+   * - B2
+     - With Ethernet 2's aged multicast for {Ethernet 1, link 4} holding the
+       reservation, Ethernet 0's aged multicast for {link 4, link 5} is
+       offered alone every cycle although it cannot be admitted, so a
+       64-byte frame of Ethernet 0 for an idle link waits tens of
+       microseconds.
+     - serious
+     - An aged candidate goes first only while its source holds the
+       reservation; otherwise it takes its turn with the source's other
+       candidates.
+     - tb_unit_overlapping_aged, listed miss (its multicasts do not age, so
+       the case is not reached); core bench aged_pair, which fails in its
+       set-up
+     - open, the fix has no test that reaches the case
+   * - B3
+     - Ethernet 0 sends a 1,518-byte multicast for {link 4, link 5} while
+       link 5 carries another port's jumbo, and 1 us later a 64-byte frame
+       for idle link 4, which order per source and destination keeps behind
+       the multicast.
+     - serious
+     - None. Order per source and destination and the 3 us grant to an idle
+       link cannot both hold here, and the specification does not yet
+       record the conflict.
+     - tb_unit_multicast_then_idle, listed miss at 14.4 us (tree before the
+       scheduler and engine changes)
+     - open
+   * - B4
+     - Six boards each return a 9,210-byte packet to Ethernet 0 at once. The
+       sixth link's engine waits about 312 us, its ingress releases nothing,
+       and a board applying the 40 us credit-stall rule takes its own
+       healthy link down.
+     - serious
+     - Credit words carry a holding flag, and a board times its stall only
+       while the flag is clear (doc/link.rst). The router RTL, the board
+       model and the link model follow it.
+     - link model (no end goes down for a stall while the far end is up,
+       with a variant that fails), board model pair test
+       board_link_holding_receiver; the six-board top-level test is not
+       written
+     - open, no top-level test

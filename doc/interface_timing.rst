@@ -566,7 +566,10 @@ A release needs the following.
   every budget redone with it. A budget whose margin is then negative is a
   design change, not a waiver.
 * The routed configuration of the release read back to show DELAY.DEL_VALUE
-  39 on every RGMII input and 50 on every link lane.
+  39 on every RGMII input and 50 on every link lane. `make pnr-taps` does
+  this on every routed seed. In place and route run 13 (the RTL of e25f782,
+  seeds 1 to 4) all 32 delay cells read back with these values and none
+  differed. The release run of the final tree must repeat it.
 * The PHY's clock delays read back through MDIO after the spacecraft's setup,
   and the MDC period allowed by the PHY's data sheet, or MDC slowed.
 * On the board, at temperature and supply corners: TXC against TXD at each

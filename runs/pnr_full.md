@@ -284,9 +284,26 @@ Run 12 is `make pnr` on seed 1 of e25f782, the tree of run 10 with the MDIO fram
 
 The margins are thin. clk_eth and clk_lw[3] are now set by ten LUT levels each (the Ethernet transmitter's enable logic with one 1.76 ns connection, and link 4's transmit framer), with 0.17 ns and 0.16 ns of slack, and clk_core by a request mask into an in-order engine's read address (10.60 ns, one 2.97 ns connection). Run 11 showed that another seed can miss on the same kinds of path, and the MDIO change was not tried on seeds 2 to 4. runs/pnr_full_seed1.png is the placement of run 12.
 
+## Run 13: four seeds of the same RTL, in the first release run
+
+Run 13 is the `pnr` step of `make release` on a clean clone of 9353f4d, whose RTL is that of e25f782 (run 12), so synthesis gave the same 52,646 LUT4 and seed 1 repeated run 12 exactly. The four seeds ran side by side, 54 to 65 minutes each. Seeds 1 and 2 meet every clock with no hold violation, so the release rule (the committed seed and one of three others) is met on this RTL. Seeds 3 and 4 miss. Every seed reads back 32 delay cells with the expected taps and none mismatched (`make pnr-taps`).
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 90 | 94.38 | 91.00 | 98.52 | 94.30 |
+| clk_eth | 125 | 127.65 | 125.85 | 115.46 | 108.55 |
+| clk_lw[0] | 125 | 151.84 | 135.76 | 142.11 | 143.02 |
+| clk_lw[3] | 125 | 127.52 | 133.51 | 104.80 | 142.69 |
+| clk_ctrl | 50 | 109.52 | 114.47 | 99.47 | 111.88 |
+| eth_rx_clk[0] to [3] | 125 | 235.52 to 287.69 | 238.61 to 298.33 | 213.86 to 286.29 | 178.95 to 313.38 |
+| link_rx_clk[0] to [5] | 250 | 276.47 to 373.69 | 295.77 to 367.24 | 322.58 to 375.38 | 249.19 (link 4) to 357.78 |
+| Hold | | met | met | met | met |
+
+The misses are the outliers of known issue 2, single registers far from their logic. On seed 3 clk_lw[3] is set by a register of link 4's egress release crossing whose busy net runs 3.48 ns from row 84 to row 11 (4 LUT levels, 8.43 ns of routing), and clk_eth by the Ethernet transmitter's enable logic of port 1 (10 LUT levels, one 1.77 ns connection). On seed 4 clk_eth is set by a register of Ethernet 2's ingress commit crossing (busy net 3.59 ns from row 18 to row 89), and link_rx_clk[4] by the second stage of its divider reset synchronizer, 3.62 ns of wire from (101,88) to (118,31) with no logic. Seed 2 passes with 0.7% on clk_eth and 1.1% on clk_core, set by an Ethernet ingress bridge acknowledge (8 levels) and a request mask into an in-order engine's read address (7 levels, one 3.07 ns connection).
+
 ## Not met or not checked
 
-- Timing: run 12 (e25f782, seed 1, the committed seed) meets every clock, with 2% margin on clk_eth and clk_lw[3]. Runs 10 and 11 (743a137, seeds 1 and 2) missed clk_eth and, on seed 2, clk_lw[3]. The present tree was not run on seeds 2 to 4, so the release rule (the committed seed and at least one of three others, all four reported) is not met.
+- Timing: on the RTL of e25f782 seeds 1 and 2 meet every clock (runs 12 and 13) and seeds 3 and 4 miss clk_eth by 8% and 13% on single displaced registers and the Ethernet transmitter's enable logic (run 13). The RTL merged after 9353f4d (registered port status, spare words in the transmitters, the scheduler's admission rule and the engines' ageing) has not been placed or routed.
 - Router2 does not converge on this design (runs 6 to 9, trials a to g above); router1 does, in about 35 minutes on run 10.
 - The heap placer, tried on the netlist of run 7 with the RAM plan, stopped with "Unable to find legal placement for cell 'control.counters.visit_TRELLIS_FF_Q_6'" after its first iterations, so only the static placer places this design.
 - Single flip-flops with a control set of their own are put far from their logic by strict legalisation when the area around them is full (run 8: an MDIO frame bit 64 tiles across the die, a lane's reset synchronizer 88 tiles from its FIFO; run 10: an MDIO frame bit 72 rows from its block, which set clk_eth). Only the MDIO register was changed; the other such flip-flops stay.

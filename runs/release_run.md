@@ -1,0 +1,32 @@
+# First release run
+
+`make release` was run once, on a clean clone of 9353f4d, before the scheduler, engine, port and test changes that followed it were merged. It checks every full-size item of the release on one commit and writes one summary. The run took about 2 hours 45 minutes with `-j4`, beside other work on the same machine. It failed on one step, so 9353f4d is not a release.
+
+```
+Release run of 9353f4d85adef2ee37b6fc5fa21e48e077b7cb4b
+Steps
+  synth          PASS               14 min 46 s
+  pnr            FAIL (exit 2)      65 min 31 s
+  bitstream      PASS                0 min  5 s
+  tb-all         FAIL (exit 2)      64 min 22 s
+  coverage       PASS               37 min 14 s
+  netlist-smoke  PASS               75 min 56 s
+  four-state     PASS                2 min 26 s
+  model          PASS                6 min  8 s
+Seeds
+  seed 1: PASS, tightest clk_lw[3] 127.52 MHz against 125.00 (+2.0%)
+  seed 2: PASS, tightest clk_eth 125.85 MHz against 125.00 (+0.7%)
+  seed 3: FAIL, tightest clk_lw[3] 104.80 MHz against 125.00 (-16.2%), missed clk_eth 115.46, clk_lw[3] 104.80
+  seed 4: FAIL, tightest clk_eth 108.55 MHz against 125.00 (-13.2%), missed clk_eth 108.55, link_rx_clk[4] 249.19
+  closure: committed seed 1 passes, 1 other seed(s) pass, 0 without a result: MET
+Result
+  FAIL: tb-all
+```
+
+The pnr step exits non-zero because two seeds miss, while the summary's closure rule (the committed seed and one of the three others) is met. The four seeds are run 13 in runs/pnr_full.md. The bitstream was packed by ecppack from seed 1 (1,784,180 bytes) and is not kept.
+
+tb-all ran 33 tests: 29 passed and 4 failed as listed misses (tb_housekeeping, tb_s1_reserved_long, tb_s1_reserved_late, tb_r5_reset_core). It failed because tb_r2_latency_b, listed as a miss, passed. That test measured about 19 us in earlier runs of the same RTL, so whether its probes meet the reservation depends on run conditions such as the relative phase of its streams, and a pass of it on one run shows nothing. The scheduler change merged later makes it pass by rule, and it has left the list. tb_r1_rate passed in its short form of that tree (986 s).
+
+Line coverage by the CI set was 92.0% (3,356 of 3,647 lines) against the 90% floor. The netlist smoke test passed tb_smoke and tb_link_bring_up on the synthesized netlist of this RTL. The four-state run and both Murphi models with every rejected-rule variant passed.
+
+Not checked by this run: anything merged after 9353f4d. The new top-level tests of recovery, rates and units, and the RTL changes, were run only as their own branches record (README).
