@@ -72,15 +72,15 @@ Outside CI:
 
 ## Status
 
-Figures below name the commit or run that made them. Records of the runs are in `runs/`. The RTL of 9353f4d is that of e25f782, and the full-size runs come from it: the first release run (`runs/release_run.md`) and place and route runs 12 and 13. The changes merged after it (the scheduler's admission rule, ageing of every source's oldest candidate, the board-link holding flag, registered Ethernet port status and transmitter input stages, and the new top-level tests) were checked by CI at c07f420 and by the runs their rows name, not by a full-size run.
+Figures below name the commit or run that made them. Records of the runs are in `runs/`. The RTL of 9353f4d is that of e25f782, and the full-size runs come from it: the first release run (`runs/release_run.md`) and place and route runs 12 and 13. The changes merged after it (the scheduler's admission rule, ageing of every source's oldest candidate, the board-link holding flag, registered Ethernet port status and transmitter input stages, and the new top-level tests) were checked by CI at e4416de and by the runs their rows name, not by a full-size run.
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
-| CI (`.ci/run` in a clean clone, empty HOME) | CI_FIGURE | clean clone of c07f420, the last RTL and test change |
-| Top-level testbench, CI set | CITB_FIGURE | the CI run of c07f420 |
-| Unit benches (core, in-order engine, Ethernet, link with its aligner, control, clocks and resets, common buffers) | all pass, every planted mutant caught | the CI run of c07f420; the common buffer benches by `make -C tb/unit/common` at 743a137 |
+| CI (`.ci/run` in a clean clone, empty HOME) | passed in 17.6 minutes (`ci: 7 passed, 0 failed`) | clean clone of e4416de, whose last RTL change is 0890fbd |
+| Top-level testbench, CI set | 20 passed, 2 listed misses (tb_r5_reset_core, tb_unit_mission_time) | the CI run of e4416de |
+| Unit benches (core, in-order engine, Ethernet, link with its aligner, control, clocks and resets, common buffers) | all pass, every planted mutant caught | the CI run of e4416de; the common buffer benches by `make -C tb/unit/common` at 743a137 |
 | Top-level testbench, every test | 29 passed and 4 failed as listed misses of 33; tb_r2_latency_b, then listed, passed, so the step failed | the first release run at 9353f4d (`runs/release_run.md`); the tests added after it were run as the Open rows say |
 | Line coverage of the RTL by the CI set | 92.0% (3,356 of 3,647 lines, `rtl/sim` included), floor 90% | the first release run at 9353f4d |
 | Latency, Ethernet to an idle link, pin to pin | 0.747 us at worst (a 1,518-byte frame), 0.679 us for a 64-byte frame; limit 3 us. Behind an aged multicast's reservation (R2 case B, S1): 0.711, 0.751 and 0.743 us at worst in tb_r2_latency_b, tb_s1_reserved_long and tb_s1_reserved_late | tb_r2_latency_idle in `make tb-ci` at 743a137; the three reservation tests by `make tb-one` on the scheduler branch (2a4ac94) |
@@ -132,7 +132,7 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 16. The board link goes UP on the first good credit word, which proves that we hear the far end, not that it hears us; a one-way fault gives a 30 us rejoin. The link RTL does not check the far end's charged count against the window. The link RTL was written alongside its Murphi model, not after it; `doc/link.rst` compares the two. The receive deskew now gives up after three symbols of searching, and the aligner follows the rule in `doc/link.rst`, which the old one did not at offset 1; `tb_align` checks it against a model of that rule written with the change.
 17. The link model's liveness check runs with data one way only; with data both ways only safety was checked, at a 2-unit buffer.
 18. Hold and the routed clock-crossing bounds were checked on runs 10, 11 and 12 only. nextpnr 0.11 checks hold at one delay model with ideal clocks and no fast corner; `make top-crossings` checks one uniform bound per clock pair and leaves paths from input pins to their budgets in `doc/interface_timing.rst`.
-19. Whole-design synthesis and the top-level CI set take most of the CI run: the clean-clone runs of 9a5d46a and e25f782 took 16.3 minutes each with place and route runs beside them, under the 20-minute aim with little margin.
+19. Whole-design synthesis and the top-level CI set take most of the CI run: the clean-clone run of e4416de took 17.6 minutes, under the 20-minute aim with little margin.
 20. A reply already leaving on a spacecraft computer when the core resets is cut in its egress buffer, but the UART transmitter is not told and closes the frame with a good CRC (tb_r5_reset_core). The first housekeeping packet comes 1.5 ms after the period is written with 1 ms (tb_housekeeping); each of its 212 counter reads waits for that counter's next visit of the scan (about 2.3 us), which likely accounts for about 0.5 ms.
 21. The interface budgets rest on assumed data-sheet and board figures (`doc/interface_timing.rst`). The input delay taps are set as user values of 39 and 50 because nextpnr writes zero taps for a named mode once synthesis has given the cell a DEL_VALUE; the routed configurations of run 13 read back 39 and 50 on all 32 delay cells on every seed (`make pnr-taps`), but whether the vendor's tools use the same counts is unconfirmed. MDC runs at exactly the 400 ns minimum period, 0.04 ns short if the oscillator is 100 ppm fast.
 22. The reset tests approximate "an access in the first cycle after the reset": register probes bracket the release within 0.3 to 1.3 us, and after a core reset the only probe path is the UART, 116 us later. The control domain cannot be reset alone, so tb_r5_reset_ctrl stops the oscillator and resets every domain. The Ethernet and link word domains now leave reset two cycles after the domain reset (one per copy stage) and a link register access takes two link word cycles more through the registered split.
@@ -156,4 +156,5 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 40. The long rate runs lose packets: in tb_r1_rate at full length and in tb_r3_small_returns a packet of Ethernet 3 for a link (mostly link 2, also links 0 and 5) never arrives and later packets of the same flow arrive one or two places early (15 and 4 packets). No router fault is logged and the cause is not found. Both are listed misses, the runs took 35 minutes side by side, and their checks were not shown failing on a planted fault. The rate checks accept a board that offers 97% of its planned rate.
 41. Seven new top-level unit tests fail as listed misses, each with the cause seen in its one run, before the merged RTL changes: link stamps up to 110 ticks above the mission clock model after the first PPS edge (tb_unit_mission_time, in the CI set), link 3's frames-sent counter in housekeeping packets 1 to 4 below the model (tb_unit_discretes_housekeeping), packets of Ethernet 1 arriving 31 places earlier than the model after its route entry changes (tb_unit_table_writes), three ports counting one frame sent fewer than seen after a core reset (tb_unit_counts_reset_core), two aged multicasts that never aged so review case 2 is not reached, with an unexplained link 4 down event (tb_unit_overlapping_aged), a 64-byte frame for idle link 4 waiting 14.4 us behind its own port's multicast (tb_unit_multicast_then_idle, review case 3, which the specification does not yet record as a conflict), and two 1,018-byte space packets between the computers at 3,125,000 baud that never come out (tb_unit_sc_fast). Whether the model or the RTL is wrong was not worked out for the first four and the last. tb_unit_sc_slowest was not run. None of the new tests was shown failing on a planted fault, and none was run on the merged tree.
 42. Review case 1 (a domain reset during a credit wait corrupts the ingress free count) holds as far as the code shows: the release crossing is held only while the core side clears and `b_busy` is tied low, so an engine still aborting sends its old release pointer to the cleared writer. No test exists and nothing was fixed. The block RAM output registers are not in use, and the two faults that withdrew them earlier (packets lost and misordered around a framing loss and an egress abort in the link bench, two bad frames on link 3 in tb_r5_reset_link_right) were not reproduced or explained: the link bench passed with the extra latency on seed 1. The ingress buffer bench's pass threshold (more than a fifth of the packets received) depends on latency and seed.
-43. The new core bench cases aged_unicast, aged_pair, reset_timing and bad_length are not in the core-unit list, so CI does not run them; aged_pair fails in its set-up (Ethernet 0 wins the reservation first, so Ethernet 2 never holds it) and bad_length fails on known issue 11. The reset of an engine's `slot_mask` and the reservation bound's off-by-one still fail no committed bench case that was shown by planting them.
+43. `flow/control_sets.mk` names its targets with build folders that are set only in files read after it, so both packed-netlist rules become `/packed.json` and make warns that one overrides the other; `make control-sets` and `make control-sets-eth` were never run as targets, and the counts in `runs/control_sets.md` come from the same commands run by hand.
+44. The new core bench cases aged_unicast, aged_pair, reset_timing and bad_length are not in the core-unit list, so CI does not run them; aged_pair fails in its set-up (Ethernet 0 wins the reservation first, so Ethernet 2 never holds it) and bad_length fails on known issue 11. The reset of an engine's `slot_mask` and the reservation bound's off-by-one still fail no committed bench case that was shown by planting them.
