@@ -105,7 +105,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 | Full place and route, all four seeds | seeds 3 and 4 of the RTL of e25f782 miss clk_eth (115.46 and 108.55 MHz), clk_lw[3] on seed 3 (104.80) and link_rx_clk[4] on seed 4 (249.19), on displaced single registers and the Ethernet transmitter's enable logic; the RTL merged after 9353f4d was not placed or routed | run 13, `runs/pnr_full.md` |
 | Whole-design size | 65,002 LUT cells (77.7%), 47,988 flip-flops, 190 block RAMs, against the 45,800-LUT estimate | run 12 at e25f782 |
 | Out-of-context aims | the Ethernet port misses 166.7 MHz on clk_eth on three seeds of four (156.05, 154.80 and 159.44 MHz, 181.79 on seed 4) after its status outputs were registered: seeds 2 and 3 on the path from an egress block RAM's output, seed 1 inside the ingress buffer's reset bridge; not rerun after its last transmitter and capture changes. The link port, scheduler and engines were not rerun after the merged changes | `make -j4 ooc-eth` on the Ethernet branch (between 47232d3 and 2ffe5b9); `runs/ooc_link.md` (743a137) |
-| Longer rate run (R1, R3) | tb_r1_rate at full length (102 jumbos per port, 1,500 minimum and 120 mixed frames, PHYs at +-100 and +-40 ppm) and tb_r3_small_returns fail: a packet of Ethernet 3 for a link (mostly link 2) never arrives and later packets of its flow arrive early, 15 and 4 packets lost; links returned 464 to 465 Mb/s in the jumbo phase and 476 to 479 Mb/s in the mixed phase against 480 offered, 98 Mb/s with 13-byte returns (the Ethernet egress frame rate bounds that case at about 103 Mb/s); link egress peak 1,021 of 1,024 words, link 5 ingress peak 586 of 4,608 | both tests on their branch (a8601ec), tree before the merged RTL changes; `runs/rate_r1_r3.md` still holds the short run of 8b42294 |
+| Longer rate run (R1, R3) | tb_r1_rate at full length (102 jumbos per port, 1,500 minimum and 120 mixed frames, PHYs at +-100 and +-40 ppm) and tb_r3_small_returns fail: a packet of Ethernet 3 for a link (mostly link 2) never arrives and later packets of its flow arrive early, 15 and 4 packets lost; links returned 464 to 465 Mb/s in the jumbo phase and 476 to 479 Mb/s in the mixed phase against 480 offered, 98 Mb/s with 13-byte returns (the Ethernet egress frame rate bounds that case at about 103 Mb/s); link egress peak 1,021 of 1,024 words, link 5 ingress peak 586 of 4,608 | both tests on their branch (a8601ec), tree before the merged RTL changes; `runs/rate_long.md`; `runs/rate_r1_r3.md` holds the short run of 8b42294 |
 | Top-level tests of the units | of 13 new tests, 5 pass (counts across Ethernet and link resets and a link going down, and the S9 case, which does not reach the starvation it is meant to show) and 7 fail as listed misses (mission time, discretes and housekeeping, table writes, counts after a core reset, two aged multicasts on overlapping sets, a unicast behind its own port's multicast at 14.4 us, the spacecraft computers at 3,125,000 baud); tb_unit_sc_slowest was not run | their branch (27c24c6), tree before the merged RTL changes; not rerun on the merged tree |
 | Control sets | 2,729 control sets, 757 with a single flip-flop, before; 2,689 and 709 after the Ethernet units' changes; the placement was not rerun with them | `make control-sets` method on 81a15d8 and on the Ethernet branch (2ffe5b9), `runs/control_sets.md` |
 | Release 1.0 | not released: `make release` failed at 9353f4d on tb-all and on two seeds, and the merged RTL has no release run. The hand-off documents have not been brought up to the merged RTL (specification scheduler sections, `doc/interface.rst` outcomes for table writes, design review statuses) | `runs/release_run.md` |

@@ -71,3 +71,7 @@ Without the bypass, a multicast to {X, Y} is granted in one cycle and a unicast 
 ## Sizes that did not finish
 
 With every candidate ageing, packets of 1 to 3 cycles did not finish in five minutes even with two sources (no result in 290 s), nor did three sources with them (63 million states in 289 s). Three destinations did not finish without the wait count either: three sources (48.6 million states in 278 s, or 62 million in 283 s with one queued packet each) and two sources with two queued packets (62 million in 267 s). The first version of the model, with arrivals as separate steps and the wait counted from arrival, reached 27 million states without finishing at two sources and two destinations, and its liveness check alone ran for minutes over 6 million states, so arrivals now follow each cycle, the wait counts from candidacy, and the wait bound replaced the drain check.
+
+## Idle-link admission
+
+The model gained links as the highest destinations, a drain time after each link transfer, and the rule that a reserved idle link takes a fresh unicast while another destination of the reserved set is busy (IDLE_ADMIT), with such a transfer left out of the longest transfer that others are admitted against (IDLE_COUNTED false). On the scheduler branch (2a4ac94) `make model-sched` passed the two-source run (11,240,284 states in 42 s) and then failed the three-source run with "watched packet waited past the bound" at BOUND=13. Make stopped there, so the wide, port-down and variant runs were not made with the new rule. The bound was not reworked. By hand, with two links in the reserved set, unicasts long enough to outlast the other link's drain keep the set from being free together, and the multicast can wait without bound.

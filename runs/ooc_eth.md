@@ -183,3 +183,16 @@ clk_eth meets 166.7 MHz on all three seeds at 8b47f14 and on none at ad97f0e. It
 | 4 | 174.13 | 132.47 | 296.03 |
 
 The target fails on seed 2. Its worst path was not read. In the whole design clk_eth reached 127.65 MHz routed on seed 1 of e25f782 (`runs/pnr_full.md`, run 12).
+
+## After registering the port status outputs
+
+With `port_up` and `eb_ready` leaving the port from flip-flops and the receiver's frame flags written as next-state logic (the Ethernet branch between 47232d3 and 2ffe5b9, before its last transmitter, capture and lookup edits), `make -j4 ooc-eth` gave:
+
+| Seed | clk_eth (MHz, aim 166.7) | clk_core (MHz) | rx clock (MHz) |
+|---|---|---|---|
+| 1 | 156.05 (fails) | 133.9 to 140.1 on the four seeds | 282 to 317 on the four seeds |
+| 2 | 154.80 (fails) | | |
+| 3 | 159.44 (fails) | | |
+| 4 | 181.79 | | |
+
+Seeds 2 and 3 fail on the path from an egress block RAM's output to `source_held`, which the block RAM output register would cut, and seed 1 inside the ingress buffer's reset bridge, where the stop signal feeds the write address and then the free-word adder (6.41 ns against 6.0 ns). None of the worst paths is in the Ethernet logic that changed. The tree as merged was not run.
