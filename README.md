@@ -119,7 +119,7 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 3. The design is far above the customer's LUT estimate: 64,776 LUT cells (77.4%) at 743a137 against 45,800 LUTs. In Yosys LUT4s the scheduler takes 4,006, each Ethernet engine 2,891 and the core in all about 24,400 (`runs/ooc_core.md`, and `make ooc-core` at 743a137 for the crossbar's 5,585); a link port packs into 2,919 LUT cells (`runs/ooc_link.md`) and the control unit into 8,552 (`runs/ooc_ctrl.md`); the Ethernet port took 2,192 LUT4 with its own size work (`runs/ooc_eth.md`) and 1,938 with the banked buffers (`runs/buffer_geometry.md`), each measured on its own branch. The crossbar's partial multiplexers cost 515 LUT4 and 1,625 flip-flops more than the single 13-way multiplexer they replaced (`runs/pnr_full.md`).
 4. The ingress buffer's read path runs from the block RAM (4.26 ns clock to output at speed 8) through one LUT into a group register. A version with a register on each block's output was withdrawn, because with it the link bench lost and misordered packets around a framing loss and an egress abort; the cause was not found. No block RAM uses its output register, so `make ooc-eth` misses 166.7 MHz on seed 1 (164.0 MHz) on the wire from an egress block's output to its register.
 5. The Ethernet ports now register `port_up` and `eb_ready` on clk_core, which makes a falling ready reach the core one cycle late, argued safe because the egress buffer drops every word while it is not ready, with no test aimed at that cycle. The link ports' `port_up` and `eb_ready` and every `ib_core_ready` still reach the core from LUTs; in run 8 the ready and room outputs of links 4 and 5 reach the engines' destination copies and the scheduler in 14.7 to 15.5 ns. Registering them adds a cycle to a port going down, which the egress buffer's reset handshake must allow, so it was not done. Inside the core, inputs from across the core still pass several LUTs before a register: the scheduler's `req_mask`, `req_words`, `aged_valid` and `dest_up` 8 levels, the Ethernet engine's `grant_mask` and `grant_entry` 8, `grant` 7, `dest_room` 6, `core_ready` and `dest_busy` 5, the in-order engine's `dest_room` 6. The lookup's own logic is 9 LUTs deep and no out-of-context target times it.
-6. An idle link reserved by an aged multicast now takes a fresh unicast from an Ethernet port while another destination of the reserved set is busy, and such a transfer does not count in the longest transfer that other packets are admitted against, so tb_r2_latency_b, tb_s1_reserved_long and tb_s1_reserved_late pass (0.711 to 0.751 us). The cost is not yet settled. The scheduler model's three-source run `sched_three` fails its wait bound with this rule (the other runs and the variants were not run after it), a reserved set of two links can be kept from ever being free together by unicasts of about 7 KB or more that reach each link as it goes idle (worked by hand and seen in the model with two links, so the multicast can starve), a set with one link is estimated by hand at about 766 us against the 433 us bound, the later multicasts of the three tests waited up to 509.2 us and are not checked against any bound, and `doc/specification.rst` still describes the old rule. Every unicast from an Ethernet port to a link is left out of the longest transfer, not only those admitted to an idle link, so the admission window on a reserved set is shorter than the rule needs and the multicast's wait may grow. Ports 4 to 12 get no idle-link admission. The fit classes (16, 64, 256 and 1,024 words) can refuse a packet that would fit, and the 16-word allowance assumes a view at most 12 cycles old, which no bench checks.
+6. An idle link reserved by an aged multicast now takes a fresh unicast from an Ethernet port while another destination of the reserved set is busy, and such a transfer does not count in the longest transfer that other packets are admitted against, so tb_r2_latency_b, tb_s1_reserved_long and tb_s1_reserved_late pass (0.711 to 0.751 us). The cost is not yet settled. The scheduler model's three-source run `sched_three` fails its wait bound with this rule (the other runs and the variants were not run after it), a reserved set of two links can be kept from ever being free together by unicasts of about 7 KB or more that reach each link as it goes idle (worked by hand and seen in the model with two links, so the multicast can starve), a set with one link is estimated by hand at about 766 us against the 433 us bound, the later multicasts of the three tests waited up to 509.2 us and are not checked against any bound, and `doc/specification.rst` still describes the old rule. Every unicast from an Ethernet port to a link is left out of the longest transfer, not only those admitted to an idle link, so a packet that is shorter than such a transfer is refused on the reserved set and waits for the multicast, which the rule as written would admit. Ports 4 to 12 get no idle-link admission. The fit classes (16, 64, 256 and 1,024 words) can refuse a packet that would fit, and the 16-word allowance assumes a view at most 12 cycles old, which no bench checks.
 7. Both source engines now age every source's oldest candidate, and the Ethernet engine offers its aged queue alone only while its source holds the reservation (review case 2). The core bench's aged_unicast case fails on the earlier RTL and passes on this one. The top-level S9 test passed before the change, because its traffic does not starve the unicast, so it shows nothing yet, and the effect of unicasts holding the reservation on the scheduler model and its bound was not checked.
 8. The reservation rule now takes the lagged longest transfer and the free space with a 16-word allowance, and counts the words on their way (S7). No core bench case shows either without its fix.
 9. The fit is now checked for each reserved destination of the packet, which removed the cause of tb_r2_latency_b's 19 us (the smallest free space over the set came from an egress kept full by a running jumbo). No core bench case shows it without its fix.
