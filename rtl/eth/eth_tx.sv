@@ -36,34 +36,19 @@ module eth_tx (
   import eth_pkg::*;
   import rtr_pkg::count_up, rtr_pkg::at_most;
 
-  // Input stage with a spare word. The buffer's ready comes straight from a
-  // flip-flop, so the pop decisions below never reach into the buffer's read
-  // logic, which may sit far away. A word still flows in every cycle.
+  // Input stage with a spare word, so the buffer's ready comes from a
+  // flip-flop and the pop decisions below stay out of the buffer's read logic.
   logic        rd_valid;
   logic [35:0] rd_word;
   logic        rd_ready;
-  logic        spare_valid;
-  logic [35:0] spare_word;
-  logic        accept;
 
-  assign buffer_ready = !spare_valid;
-  assign accept       = buffer_valid && !spare_valid;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      rd_valid    <= 1'b0;
-      spare_valid <= 1'b0;
-    end else begin
-      // next-state form, so neither flag gets an enable of its own
-      rd_valid    <= spare_valid || accept || (rd_valid && !rd_ready);
-      spare_valid <= rd_valid && !rd_ready && (spare_valid || accept);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rd_ready || !rd_valid) rd_word <= spare_valid ? spare_word : buffer_word;
-    if (accept)                spare_word <= buffer_word;
-  end
+  /* verilator lint_off PINCONNECTEMPTY */
+  skid_register #(.WIDTH(36)) input_stage (
+    .clk, .rst,
+    .in_valid(buffer_valid), .in_data(buffer_word), .in_ready(buffer_ready),
+    .out_valid(rd_valid), .out_data(rd_word), .out_ready(rd_ready), .out_load()
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   logic head_abort, head_sop, head_eop;
   assign head_sop   = rd_word[32] && !rd_word[33];

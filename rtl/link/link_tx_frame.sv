@@ -54,45 +54,21 @@ module link_tx_frame
   logic [7:0]  since;
   logic        gap_due;
 
-  // Head register in front of the egress FIFO, so that every decision below
-  // starts from flip-flops, and a spare word behind it. The FIFO's ready is
-  // then the spare's empty flag, so the framer's decisions never reach into
-  // the egress read controls in the same cycle. The spare
-  // word counts only while the head is held, and empties into the head first.
+  // Head register in front of the egress FIFO with a spare word behind it,
+  // so every decision below starts from flip-flops and the FIFO's ready is
+  // the spare's empty flag. Each word carries its packet units, worked out
+  // before the stage.
   logic        head_valid;
   logic [33:0] head;
   logic [7:0]  head_units;
-  logic        spare_valid;
-  logic [33:0] spare;
-  logic [7:0]  spare_units;
   logic        consume;
-  logic        take;
   logic        head_load;
 
-  assign eb_rd_ready = !spare_valid;
-  assign take        = eb_rd_valid && !spare_valid;
-  assign head_load   = (!head_valid || consume) && (spare_valid || take);
-
-  always_ff @(posedge clk_lw or posedge rst_lw) begin
-    if (rst_lw) begin
-      head_valid  <= 1'b0;
-      spare_valid <= 1'b0;
-    end else begin
-      head_valid  <= spare_valid || take || (head_valid && !consume);
-      spare_valid <= head_valid && !consume && (spare_valid || take);
-    end
-  end
-
-  always_ff @(posedge clk_lw) begin
-    if (take) begin
-      spare       <= eb_rd_word;
-      spare_units <= packet_units(eb_rd_word[13:0]);
-    end
-    if (head_load) begin
-      head       <= spare_valid ? spare : eb_rd_word;
-      head_units <= spare_valid ? spare_units : packet_units(eb_rd_word[13:0]);
-    end
-  end
+  skid_register #(.WIDTH(42)) input_stage (
+    .clk(clk_lw), .rst(rst_lw),
+    .in_valid(eb_rd_valid), .in_data({packet_units(eb_rd_word[13:0]), eb_rd_word}), .in_ready(eb_rd_ready),
+    .out_valid(head_valid), .out_data({head_units, head}), .out_ready(consume), .out_load(head_load)
+  );
 
   logic head_sop, head_eop, head_abort, head_start;
 

@@ -4,7 +4,7 @@ UNIT_BUILD ?= $(LINK_ROOT)/build/link/unit
 VFLAGS = --binary --timing -Wno-fatal -Wno-lint -Wno-style
 
 COMMON = $(addprefix $(LINK_ROOT)/rtl/common/,rtr_pkg.sv buffer_pkg.sv cdc_sync.sv cdc_gray.sv \
-         cdc_pulse.sv cdc_word.sv reset_sync.sv reset_copy.sv reset_bridge.sv lutram_fifo.sv)
+         cdc_pulse.sv cdc_word.sv reset_sync.sv reset_copy.sv reset_bridge.sv lutram_fifo.sv skid_register.sv)
 LINK_RTL   = $(LINK_ROOT)/rtl/link/link_pkg.sv $(filter-out %/link_pkg.sv,$(wildcard $(LINK_ROOT)/rtl/link/*.sv))
 
 .PHONY: all coding phy align link four-state mutants clean
