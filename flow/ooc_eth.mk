@@ -4,11 +4,13 @@ OOC_ETH_DIR   = $(BUILD)/eth/ooc
 OOC_ETH_SEEDS := 1 2 3 4
 OOC_ETH_RTL   := $(wildcard rtl/common/*.sv rtl/eth/*.sv)
 
-.PHONY: ooc-eth eth-unit
+.PHONY: ooc-eth ooc-eth-synth eth-unit
 
 $(OOC_ETH_DIR)/eth_port.json: flow/ooc_eth.tcl $(OOC_ETH_RTL)
 	mkdir -p $(OOC_ETH_DIR)
 	OUT=$(abspath $@) yosys -q -l $(OOC_ETH_DIR)/yosys.log -c flow/ooc_eth.tcl
+
+ooc-eth-synth: $(OOC_ETH_DIR)/eth_port.json
 
 $(OOC_ETH_DIR)/seed%.log: $(OOC_ETH_DIR)/eth_port.json flow/ooc_eth_clocks.py flow/ooc_common.mk
 	$(call ooc_nextpnr,$(DEVICE) --out-of-context --pre-pack flow/ooc_eth_clocks.py --json $< --seed $*,$(OOC_ETH_DIR)/seed$*.report.json)
