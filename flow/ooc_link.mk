@@ -15,13 +15,14 @@ $(OOC_LINK_DIR)/seed%.log: $(OOC_LINK_DIR)/link_port.json flow/ooc_link_clocks.p
 
 ooc-link: $(foreach s,$(OOC_LINK_SEEDS),$(OOC_LINK_DIR)/seed$(s).log)
 	@grep -E "^ *[0-9]+ +(LUT4|TRELLIS_FF|DP16KD|TRELLIS_DPR16X4|CCU2C)$$" $(OOC_LINK_DIR)/link_port.stat.txt
-	@for s in $(OOC_LINK_SEEDS); do \
+	@status=0; for s in $(OOC_LINK_SEEDS); do \
 	  for c in rx_clk clk_lw clk_core; do \
 	    f=$$(grep -E "Max frequency for clock +'$$c'" $(OOC_LINK_DIR)/seed$$s.log | tail -1); \
 	    test -n "$$f" || { echo "seed $$s: no timing result for $$c"; exit 1; }; \
 	    echo "seed $$s: $$f"; \
+	    case "$$f" in *FAIL*) status=1;; esac; \
 	  done; \
-	done
+	done; exit $$status
 
 # unit benches and their mutants
 link-unit:

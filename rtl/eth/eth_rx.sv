@@ -50,6 +50,7 @@ module eth_rx #(
   logic       byte_last;
   logic       byte_preamble;
   logic       byte_sfd;
+  logic       byte_start;
   logic       rx_lost;
 
   always_ff @(posedge clk or posedge rst) begin
@@ -69,6 +70,8 @@ module eth_rx #(
     byte_last     <= fifo_last;
     byte_preamble <= fifo_preamble;
     byte_sfd      <= fifo_sfd;
+    // a delimiter that can open a frame, decoded ahead for the frame flags
+    byte_start    <= fifo_valid && !fifo_lost && !fifo_last && fifo_sfd;
   end
 
   // The byte count runs 5 behind the byte index, so at the last byte it is
@@ -112,14 +115,17 @@ module eth_rx #(
   // Room and readiness are registered. Words are at least four cycles apart
   // apart from the final one, so two words of margin cover the lag.
   logic ready_seen;
+  logic start_ok;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       room_for_word <= 1'b0;
       ready_seen    <= 1'b0;
+      start_ok      <= 1'b0;
     end else begin
       room_for_word <= wr_free_words[14:2] != 13'd0 || wr_free_words[1:0] == 2'b11;
       ready_seen    <= wr_ready;
+      start_ok      <= enable && wr_ready;
     end
   end
 
@@ -222,7 +228,7 @@ module eth_rx #(
   logic type_seen;
   logic word_lost;
 
-  assign frame_begin = !rx_lost && byte_valid && state == PREAMBLE_SEEN && !byte_last && byte_sfd;
+  assign frame_begin = byte_start && state == PREAMBLE_SEEN;
   assign type_seen   = frame_byte && count == at_byte(13);
   assign word_lost   = frame_byte && payload_valid && pending && storing && !room_for_word;
 
@@ -248,9 +254,9 @@ module eth_rx #(
       type_bad       <= !frame_begin && ((type_seen && {type_high, byte_data} != type_expected) ||
                                          (!type_seen && type_bad));
 
-      storing <= !finish && (frame_begin ? enable && ready_seen
+      storing <= !finish && (frame_begin ? start_ok
                                          : storing && !(frame_byte && (!ready_seen || at_limit)) && !word_lost);
-      no_room <= (frame_begin ? !enable || !ready_seen
+      no_room <= (frame_begin ? !start_ok
                               : no_room || (frame_byte && !ready_seen) || word_lost) ||
                  (final_word && !room_for_word);
 
@@ -263,7 +269,7 @@ module eth_rx #(
   // Frame datapath without reset. The CRC and the expected EtherType are set
   // at the delimiter, and everything else is loaded before it is used.
   always_ff @(posedge clk) begin
-    if (!rx_lost && byte_valid && state == PREAMBLE_SEEN && !byte_last && byte_sfd) begin
+    if (frame_begin) begin
       crc           <= CRC_INIT;
       type_expected <= ethertype;
     end

@@ -38,15 +38,19 @@ module eth_tx (
 
   // Input stage with a spare word, so the buffer's ready comes from a
   // flip-flop and the pop decisions below stay out of the buffer's read logic.
+  // The length check of a first header word is made before the stage.
   logic        rd_valid;
   logic [35:0] rd_word;
+  logic        rd_long;
   logic        rd_ready;
 
   /* verilator lint_off PINCONNECTEMPTY */
-  skid_register #(.WIDTH(36)) input_stage (
+  skid_register #(.WIDTH(37)) input_stage (
     .clk, .rst,
-    .in_valid(buffer_valid), .in_data(buffer_word), .in_ready(buffer_ready),
-    .out_valid(rd_valid), .out_data(rd_word), .out_ready(rd_ready), .out_load()
+    .in_valid(buffer_valid),
+    .in_data({!at_most(16'(buffer_word[13:0]), 16'(rtr_pkg::MAX_PKT_ETH)), buffer_word}),
+    .in_ready(buffer_ready),
+    .out_valid(rd_valid), .out_data({rd_long, rd_word}), .out_ready(rd_ready), .out_load()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -124,7 +128,7 @@ module eth_tx (
   always_ff @(posedge clk) begin
     if (header_state == H_IDLE && header_pop && head_sop) begin
       lookup_rid <= rd_word[31:21];
-      too_long   <= !at_most(16'(rd_word[13:0]), 16'(rtr_pkg::MAX_PKT_ETH));
+      too_long   <= rd_long;
     end
   end
 
@@ -133,10 +137,7 @@ module eth_tx (
 
   frame_state_t frame_state;
   logic [4:0]   step;
-  logic [47:0]  station_copy;
-  logic [15:0]  frame_type;
-  logic [11:0]  address_ring;
-  logic [7:0]   address_byte;
+  logic [111:0] address_bytes;
   logic [31:0]  word;
   logic [2:0]   word_left;
   logic         word_last;
@@ -220,15 +221,11 @@ module eth_tx (
 
         // destination, source and EtherType, 14 bytes
         F_ADDRESS: begin
-          a_en  <= 1'b1;
-          a_crc <= 1'b1;
-          step  <= step_next;
-          if (step < 5'd12) begin
-            a_data    <= address_byte;
-          end else if (step == 5'd12) begin
-            a_data <= frame_type[15:8];
-          end else begin
-            a_data        <= frame_type[7:0];
+          a_en   <= 1'b1;
+          a_crc  <= 1'b1;
+          a_data <= address_bytes[111:104];
+          step   <= step_next;
+          if (step == 5'd13) begin
             payload_count <= '0;
             if (frame_pop && !head_abort) begin
               word_left   <= bytes_of(rd_word[35:33]);
@@ -303,14 +300,15 @@ module eth_tx (
     end
   end
 
-  // addresses and payload word, loaded before they are sent
+  // Addresses, EtherType and payload word, loaded before they are sent. The
+  // address bytes are copied in every idle cycle, the last time at the frame
+  // start, and then shifted out one byte per cycle. The looked-up destination
+  // is already held then, because the header stage waited for it.
   always_ff @(posedge clk) begin
     case (frame_state)
-      F_IDLE: if (frame_start) begin
-        station_copy <= station_mac;
-        frame_type   <= ethertype;
-      end
+      F_IDLE: address_bytes <= {lookup_mac, station_mac, ethertype};
       F_ADDRESS: begin
+        address_bytes <= {address_bytes[103:0], 8'h00};
         if (step == 5'd13 && frame_pop && !head_abort) word <= rd_word[31:0];
       end
       F_PAYLOAD: if (word_left != 3'd0) begin
@@ -319,23 +317,6 @@ module eth_tx (
       end
       default: ;
     endcase
-  end
-
-  // Address bytes, picked by a one-hot ring that turns once per byte. The
-  // looked-up destination is held by the lookup until the next lookup ends,
-  // and the next one starts only after the frame has taken its last word.
-  // The station address is copied at the frame start.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) address_ring <= '0;
-    else     address_ring <= {address_ring[10:0], frame_state == F_PREAMBLE && step == 5'd7};
-  end
-
-  always_comb begin
-    address_byte = '0;
-    for (int k = 0; k < 6; k++) begin
-      address_byte = address_byte | ({8{address_ring[k]}}     & lookup_mac[47 - 8 * k -: 8]);
-      address_byte = address_byte | ({8{address_ring[k + 6]}} & station_copy[47 - 8 * k -: 8]);
-    end
   end
 
   // stage B: CRC and the FCS bytes
