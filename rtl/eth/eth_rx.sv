@@ -281,7 +281,7 @@ module eth_rx #(
       if (count == at_byte(12)) type_high <= byte_data;
       if (past_type) delay <= {delay[23:0], byte_data};
       if (payload_valid) begin
-        if (pending) wr_word <= {4'b0000, word};
+        if (pending) wr_word[31:0] <= word;
         case (word_bytes)
           2'd0: word <= {payload_byte, 24'h0};
           2'd1: word[23:16] <= payload_byte;
@@ -291,7 +291,12 @@ module eth_rx #(
       end
     end
 
-    if (final_word) wr_word <= {pending ? 2'd0 : word_bytes, 2'b10, word};
+    if (final_word) wr_word[31:0] <= word;
+
+    // The flags load in every cycle, because a flag bit that only the final
+    // word sets and a middle word clears becomes a control set of its own.
+    // Middle and final words never meet in one cycle.
+    wr_word[35:32] <= final_word ? {pending ? 2'd0 : word_bytes, 2'b10} : 4'b0000;
   end
 
   // The CAM takes the address only in the cycle of cam_start, so the address
