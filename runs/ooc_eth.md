@@ -196,3 +196,27 @@ With `port_up` and `eb_ready` leaving the port from flip-flops and the receiver'
 | 4 | 181.79 | | |
 
 Seeds 2 and 3 fail on the path from an egress block RAM's output to `source_held`, which the block RAM output register would cut, and seed 1 inside the ingress buffer's reset bridge, where the stop signal feeds the write address and then the free-word adder (6.41 ns against 6.0 ns). None of the worst paths is in the Ethernet logic that changed. The tree as merged was not run.
+
+## Shared input stage and shallower transmit decisions
+
+The merged tree was first run as a whole at 5b992d9 (`make -j4 ooc-eth`, four seeds side by side). clk_eth missed 166.7 MHz on three seeds of four. Seeds 2 and 4 were set by the wire from an egress block RAM's output to its held register, with no logic on it, and seed 3 by the port registers' read multiplexer, seven LUT levels from the address register to `reg_rdata`:
+
+```
+seed 2: clk_eth 6.07 ns, egress.g_bank[0].g_lane[3].ram DOB1 -> egress.source_held[0], 4.26 ns clock to output, 1.80 ns routing
+seed 3: clk_eth 6.24 ns, regs.address[15] -> reg_rdata[31], 1.65 ns logic, 4.59 ns routing
+```
+
+Neither path is in the transmitter or receiver. The block RAM path goes away with the buffers' output registers, and the read multiplexer sits in `eth_regs`. We still took the deepest decisions out of our own units, because the whole device had set clk_eth with ten LUT levels in the transmitter. A depth count on the synthesized port (not in the repository) showed these as the deepest paths that start or end in the transmitter and receiver:
+
+| Path | LUT levels before | Change |
+|---|---|---|
+| transmit address ring into the byte register | 6 | one 112-bit register holds destination, source and EtherType, copied in every idle cycle and shifted one byte per cycle while the addresses go out |
+| head word into the transmit length check (`too_long`) | 5 | the check is made on the buffer's word and carried through the input stage as an extra field |
+| receive delimiter and ready into `storing` and `no_room` | 6 | the input register decodes a delimiter that can open a frame, and enable and ready are registered together |
+
+The Ethernet transmitter and the link transmit framer now share `rtl/common/skid_register.sv`, the head register and spare word that both had written out by hand. With the address register the transmitter no longer reads the lookup's address after the frame start, so it no longer relies on the next lookup waiting for the frame's last word.
+
+| Tree | clk_eth (MHz), seeds 1 to 4 | clk_core (MHz) | rx clock (MHz) | LUT4 / flip-flops |
+|---|---|---|---|---|
+| 5b992d9, before | 178.73, 164.83 (fails), 160.23 (fails), 163.85 (fails) | 129.6 to 135.5 | 256 to 268 | 1,962 / 2,555 |
+| 1c84588, shared stage and shallower decisions | 168.46, 181.79, 163.51 (fails), 181.75 | 135.2 to 145.1 | 297 to 316 | 1,992 / 2,595 |

@@ -179,3 +179,24 @@ The unit benches (`make link-unit`) passed at every commit with their five plant
 | 2 | 350.39 | 177.90 | 168.41 |
 | 3 | 372.30 | 171.47 | 169.06 |
 | 4 | 381.39 | 177.65 | 176.55 |
+
+## Shared input stage
+
+The transmit framer's head register and spare word are now `rtl/common/skid_register.sv`, the stage that the Ethernet transmitter uses too, with the packet units carried as an extra field of 8 bits. The units are still worked out on the egress word before the stage. The head now loads whenever it is free, with or without a word, so the FIFO's valid no longer reaches the data enables. `make -j4 ooc-link` on the tree before (5b992d9) and after (dd466cb, whose link files are those of the later commits):
+
+| Tree | rx_clk (MHz, aim 333.3) | clk_lw (MHz, aim 166.7) | clk_core (MHz, aim 120) |
+|---|---|---|---|
+| 5b992d9, before | 351.37, 367.11, 348.43, 382.85 | 178.00, 177.71, 181.19, 181.59 | 163.11, 163.59, 163.93, 158.23 |
+| dd466cb, shared stage | 356.00, 377.22, 381.68, 374.11 | 176.58, 169.66, 175.62, 175.44 | 177.87, 166.78, 161.32, 168.49 |
+
+Every seed meets every aim. Synthesis gives 2,250 LUT4 and 2,120 flip-flops. clk_lw keeps 1.8% on seed 2, where the limit is the receive framer's CRC update from its half-word register (six LUT levels, 4.42 ns of its 5.89 ns in routing). Seed 3 is set by the ingress buffer's reset bridge through its ready into the register bus write data, and seed 4 by the transmit framer's state into its CRC register, six LUT levels each:
+
+```
+seed 2: Info: Max frequency for clock   'clk_lw': 169.66 MHz (PASS at 166.72 MHz)
+seed 2: clk_lw 5.89 ns, rx_frame.half -> rx_frame.crc[14], 1.48 ns logic, 4.42 ns routing
+seed 4: clk_lw 5.70 ns, tx_frame state -> tx_frame.crc, 1.48 ns logic, 4.22 ns routing
+```
+
+The `ooc-link` summary printed a seed that missed an aim but did not fail. It now fails as `ooc-eth` does, which was shown by editing one seed's log to report a miss.
+
+Not checked: hold (nextpnr does not report it out of context), and the whole device with these changes.
