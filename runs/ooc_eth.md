@@ -220,3 +220,14 @@ The Ethernet transmitter and the link transmit framer now share `rtl/common/skid
 |---|---|---|---|---|
 | 5b992d9, before | 178.73, 164.83 (fails), 160.23 (fails), 163.85 (fails) | 129.6 to 135.5 | 256 to 268 | 1,962 / 2,555 |
 | 1c84588, shared stage and shallower decisions | 168.46, 181.79, 163.51 (fails), 181.75 | 135.2 to 145.1 | 297 to 316 | 1,992 / 2,595 |
+| ef16e98, receiver write-word flags loaded every cycle | 170.53, 176.83, 161.21 (fails), 161.16 (fails) | 126.3 to 139.8 | 279 to 313 | 1,979 / 2,595 |
+
+At ef16e98 both misses are the egress block RAM path again, and seed 1 of 1c84588 (168.46 MHz) was set by the ingress buffer's reset bridge, whose acknowledge runs through the buffer's ready into its write pointer and free count in seven LUT levels:
+
+```
+seed 3: ERROR: Max frequency for clock  'clk_eth': 161.21 MHz (FAIL at 166.72 MHz)
+seed 3: clk_eth 6.20 ns, egress.g_bank[0].g_lane[1].ram DOB5 -> egress.source_held[0], 4.26 ns clock to output, 1.94 ns routing
+seed 1 (1c84588): clk_eth 5.94 ns, ingress.bridge.side_a.ack -> ingress write pointer, 1.65 ns logic, 4.28 ns routing
+```
+
+So `make ooc-eth` still fails. On every seed of both trees the worst clk_eth path now lies in the buffers (the block RAM output and the ingress reset bridge) or in the port registers' read multiplexer, not in the transmitter or receiver. The buffers' block RAM output registers should remove the first, and the other two were left to the owners of those files. clk_core and the receive clock meet their aims on every seed. `make eth-unit` passed at 1c84588, and `make tb-ci` at ef16e98 gave 20 passes and the two listed misses. Hold was not checked, and the whole device was not placed with these changes.
