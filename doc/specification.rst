@@ -582,19 +582,31 @@ bypassed into the next cycle's check, so two grants never overlap.
 Ageing and reservation
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Each source ages one candidate at a time, its oldest, whatever its set, and
-the age counts from the cycle in which the source first offers it. When the
-age reaches the age limit of 9,000 core cycles (100 us), the candidate is
-aged. The sources with an aged candidate take the reservation in round-robin
-order, and the holder reserves every destination of its candidate's set that
-is up. Each source has at most one aged candidate, so an aged candidate waits
-for at most 12 other reservations before it holds its own, as it would if
-the oldest went first. Only one reservation is held at a time, and it ends
-when its candidate is granted or dropped. The source of an aged candidate
-goes on offering its other candidates in turn, and the reservation stays
-while it does, so an aged candidate never holds back its own source's traffic
-to destinations outside its set. The next candidate of the same source
-starts its age when the first has been granted.
+Each source ages one candidate at a time, whatever its set. An Ethernet source
+ages the first candidate that it offers with its header ready after the
+previous one has been granted or dropped, and an in-order source ages the
+packet it offers. The age counts core cycles from the cycle after that first
+offer, and at the age limit of 9,000 cycles (100 us) the candidate is aged. It
+stays aged until it is granted or dropped, and the source's next candidate
+then starts its age.
+
+The sources with an aged candidate take the reservation in round-robin order,
+and only one holds it at a time. The holder reserves every destination of its
+aged candidate's set that is up, and the reserved set is taken again every
+cycle, so a port that goes down leaves it. The reservation ends in the cycle
+after the aged candidate is granted or dropped, and the next holder, chosen
+one cycle ahead, must still be aged when it takes over. Each source has at
+most one aged candidate, so an aged candidate waits for at most 12 other
+reservations before it holds its own.
+
+An Ethernet source offers its aged candidate alone, ahead of its other
+candidates, only while its own source holds the reservation and no
+destination of the set is busy. Without the reservation the aged candidate
+takes its turn with the source's other candidates, because the scheduler
+would refuse it every cycle while another source's aged candidate holds one
+of its destinations, and the source's packets for idle links would wait
+behind it. The other candidates of the holder's source are never checked
+against the reservation, since their sets are disjoint from the aged one.
 
 Unicasts age as well as multicasts, because the scheduler model found a
 unicast that starves otherwise. Two sources take turns with multicasts to
@@ -602,31 +614,63 @@ unicast that starves otherwise. Two sources take turns with multicasts to
 reserves X and Y before they free, and a third source's unicast for X is
 never admitted. In the router that is two Ethernet ports multicasting jumbo
 packets to the same two links while a third port has a jumbo for one of
-them. When every oldest candidate ages, the unicast joins the round robin of
-the reservation and holds it in its turn. A unicast that holds the
-reservation of a busy destination simply takes it next, so the rule costs an
-idle link nothing.
+them. When every source's candidate ages, the unicast joins the round robin
+of the reservation and holds it in its turn.
 
-A reserved destination that is free admits another packet only when both
-hold:
+Admission to a reserved destination
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* the packet fits, meaning its words are no more than the free egress space
-  of each reserved destination in its set, and
-* its words are fewer than the remaining words of the longest transfer
-  running on any destination of the reserved set.
+A request from any source other than the holder's, whose set meets the
+reserved set in a destination that is up, is admitted by one of two rules.
+Otherwise it waits until the aged candidate has been granted.
 
-Otherwise the packet waits until the multicast has been granted. When nothing
-runs on the reserved set, nothing is admitted, the multicast is eligible and
-it wins all its destinations.
+The first rule admits a short packet. Let L be the largest number of words
+left in a counted transfer running on the reserved set, as the core sees it.
+The packet is admitted when both hold:
 
-The second test must use the remaining words as they are at the grant. The
-core finds the longest transfer on the reserved set through a pipeline, so
-it sees that count k cycles late, and a transfer's remaining words fall by
-at most one per cycle, so the count it sees is at most k too high. It
-therefore admits a packet only when the packet's words plus k are fewer than
-the count it sees. Without the k, a late view lets short packets on two
-destinations of the set keep one of them busy for ever, which the scheduler
-model shows (see Model checking).
+* its words are fewer than L - 16, and
+* it fits every reserved destination of its own set. The packet is rounded
+  up to the first of four size classes (16, 64, 256 and 1,024 words) that
+  holds it, and the class plus 16 words must be no more than the
+  destination's free egress space. A packet above 1,024 words never fits.
+
+Every transfer is counted except a unicast from an Ethernet port to a link.
+When no counted transfer runs on the reserved set, L is 0 and nothing is
+admitted by this rule.
+
+The 16 words allow for the age of the core's view. The core keeps the words
+left in each destination's transfer, loaded at the grant and counted down as
+the destination takes words, and finds the largest over the reserved set
+through a four-level tree and a register. The free egress space comes from
+the destination through a register as well. A view is at most 12 cycles old
+when the request checked against it is granted, and a destination takes at
+most one word per cycle, so the true L can be up to 12 lower and the true
+free space can hold up to 12 words still on their way. Without the allowance
+a late view lets short packets on two destinations of the set keep one of
+them busy for ever, which the scheduler model shows (see Model checking).
+
+The second rule admits a fresh unicast for an idle link, so the latency rule
+holds on a reserved link. A request is admitted when all hold:
+
+* its source is an Ethernet port and its set is exactly one link,
+* the link is reserved and idle, meaning it is up, no transfer has run to
+  it for 8 cycles, and its egress FIFO is empty (1,024 words free),
+* another destination of the reserved set is busy, and
+* the packet is fresh.
+
+A source's unicasts for a link stop being fresh when the source offers one
+while that link is not idle, and are fresh again after the source's next
+grant to that link, or after the link goes down. When no other destination
+of the reserved set is busy, the holder is eligible on the whole set and is
+granted within a few cycles, so the unicast waits behind it.
+
+Here is an example. Ethernet 2's multicast for {Ethernet 1, link 4} has aged
+and holds the reservation while Ethernet 1 takes another port's jumbo, with
+1,800 words left. A 64-byte frame of Ethernet 0 for idle link 4 becomes a
+15-word packet and is admitted by the second rule. A 256-word packet of link
+5 for Ethernet 1, once Ethernet 1 is free, is admitted by the first rule
+only while a counted transfer with more than 272 words left runs on the set,
+and the link 4 unicast does not count, so it waits for the multicast.
 
 The age limit is chosen above the longest time that one destination stays
 busy in ordinary traffic, which is a maximum packet paced by a link, 93.3 us.
@@ -689,8 +733,8 @@ Wait bound
 Take a candidate M with set D, a multicast or not, that its source first
 offers at time 0. By the age limit, it either has been granted by 100 us or
 it is aged. Suppose it holds the reservation from then on. Let m be the
-largest number of words left in any transfer running on D. An admitted packet
-has fewer words than m, so m never grows, and it falls by at least one word
+largest number of words left in any transfer running on D. A packet admitted by the
+short-packet rule has fewer words than m, so m never grows, and it falls by at least one word
 each time every running transfer has moved a word. A running transfer moves
 at least one word every 13 core cycles, because its source serves at most 13
 transfers in turn and every healthy destination drains faster than that (a
@@ -709,6 +753,15 @@ ahead of it, or 100 + 13 x 93.3 us = 1.3 ms when each source runs one
 transfer at a time. A destination that goes down during the wait leaves the
 set, and a stalled link adds at most its stall limit (40 us) before it goes
 down.
+
+This argument covers the short-packet rule only. A unicast admitted to an
+idle link by the second rule can be longer than m and is not counted in it,
+so it can keep its link busy after the rest of the set has freed. With one
+link in the set, the holder is granted when that unicast ends, because
+nothing else is admitted to the link meanwhile. With two or more links in
+the set, unicasts that reach each link as it goes idle while another link of
+the set is busy can keep the set from ever being free together, and the
+multicast then has no bound. This is open (see Latency).
 
 A waiting packet holds its source's release pointer, and an Ethernet ingress
 buffer holds 11,776 / 31.2 = 377 us of line rate behind it. The bound of
@@ -1169,14 +1222,16 @@ instead of 15, adding 167 ns).
 
 The latency holds while the same port sends other packets to other
 destinations, because of the per-destination header queues. It also holds
-while an aged multicast reserves the idle link, as long as the packet is
-admitted under the reservation rule. Two cases are not admitted, and the
-packet then waits for the multicast's transfer, up to 93 us:
+while an aged multicast reserves the idle link and another destination of
+the reserved set is busy, because the packet is then admitted by the
+idle-link rule under Admission to a reserved destination. Two cases are not
+covered, and the packet then waits for a transfer of up to 93 us:
 
-* a packet longer than the link's free egress space, which for an idle link
-  is more than 1,024 words (a packet above 4,096 bytes), and
-* a packet that arrives when the longest transfer on the reserved set has no
-  more words left than the packet has.
+* the reserved set has no other busy destination, so the multicast itself is
+  about to be granted, and
+* an older packet of the same port shares the link, such as a multicast that
+  waits for another of its destinations, because order per source and
+  destination keeps the unicast behind it.
 
 These are open against the 3 us requirement and are listed in
 doc/design_review.rst.
