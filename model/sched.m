@@ -14,24 +14,29 @@
 -- its destinations. A reserved free destination admits another packet when
 -- the packet is shorter than the longest counted transfer still running on
 -- the reserved set, or when it is a fresh unicast for an idle link while
--- another reserved destination is busy. A unicast to a link is not counted,
--- and a link stays busy for DRAIN cycles after its transfer while it sends
--- its last words. A unicast is fresh until it is a candidate while its link
--- is not idle. After each cycle at most one new packet arrives, at any source
--- with room.
+-- another reserved destination is busy. A transfer admitted only by the
+-- idle-link rule is not counted, and a link stays busy for DRAIN cycles
+-- after its transfer while it sends its last words. A unicast is fresh until
+-- it is a candidate while its link is not idle. After each cycle at most one
+-- new packet arrives, at any source with room.
 --
 -- Checked: no destination is granted while it still has a transfer, packets
--- of one source reach each destination in arrival order, and a watched packet
--- (any one, chosen when it arrives) waits no more than BOUND - 1 cycles as a
--- candidate. Since any packet may be the watched one, the bound also rules
--- out deadlock and livelock. BOUND is the smallest value that passes.
+-- of one source reach each destination in arrival order, a fresh unicast for
+-- an idle link is eligible unless the holder's whole set is free, and a
+-- watched packet (any one, chosen when it arrives) waits no more than
+-- BOUND - 1 cycles as a candidate. Since any packet may be the watched one,
+-- the bound also rules out deadlock and livelock. BOUND is the smallest
+-- value that passes.
 --
 -- The highest LINKS destinations are links. With one link in the set the
 -- bound holds. With two, fresh unicasts that reach each link as it goes idle
 -- while the other link is busy keep the set from ever being free together,
 -- which is the conflict between the unicast latency and the multicast wait
--- that the design accepts. IDLE_COUNTED shows why an idle-link transfer must
--- not raise the longest transfer that other packets are admitted against.
+-- that the design accepts. IDLE_ONCE, one idle admission per link per
+-- reservation, would end that but refuses a fresh unicast for an idle link.
+-- IDLE_COUNTED, counting idle admissions in the longest transfer, also holds
+-- the bound at these sizes, but lets the longest transfer grow, which the
+-- argument for the bound in the specification cannot allow.
 --
 -- With AGE_ALL false only multicasts age, as first specified. Two sources
 -- then need AGE of at least the longest transfer plus the two cycles from a
@@ -78,7 +83,9 @@ const
   ADMIT_LAG: 0;           -- longest transfer seen this many cycles late
   AGE_ALL: true;          -- false: only multicasts age and reserve
   IDLE_ADMIT: true;       -- false: no admission of fresh unicasts to idle links
-  IDLE_COUNTED: false;    -- a unicast to a link counts in the longest transfer
+  IDLE_COUNTED: false;    -- an idle-link admission counts in the longest transfer
+  IDLE_ONCE: false;       -- one idle-link admission per link per reservation
+  CHECK_IDLE: true;       -- a fresh unicast for an idle link is never refused
 
 type
   Src: 0..NS-1;
@@ -120,6 +127,9 @@ var
   rem: array [Dst] of Rem;          -- cycles left of the running transfer
   drain: array [Dst] of 0..DRAIN;   -- link still sending after its transfer
   counted: array [Dst] of boolean;  -- running transfer counts for admission
+  idle_done: array [Dst] of boolean;  -- idle admission made this reservation
+  res_src: Src;                     -- holder of the last cycle
+  res_had: boolean;
   up: array [Dst] of boolean;
   ptr: array [Dst] of Src;
   fptr: Src;
@@ -262,6 +272,7 @@ begin
   if !IDLE_ADMIT then return false; end;
   if link_unicast(queue[s].pkt[k].mask) != d then return false; end;
   if queue[s].pkt[k].stale | !idle(d) then return false; end;
+  if IDLE_ONCE & idle_done[d] then return false; end;
   return exists e: Dst do e != d & reserved(e, h) & busy(e) end;
 end;
 
@@ -285,6 +296,17 @@ begin
     end;
   end;
   return true;
+end;
+
+-- Eligible only through the idle-link rule
+function idle_used(s: Src; k: Slot; h: Ref): boolean;
+var m: Mask;
+begin
+  m := effective(s, k);
+  if h.valid & h.s = s & h.k = k then return false; end;
+  if !ADMIT_IF_FITS & h.valid & queue[s].pkt[k].len < longest(h) + ADMIT_LAG then return false; end;
+  if ADMIT_IF_FITS then return false; end;
+  return exists d: Dst do m[d] & reserved(d, h) end;
 end;
 
 function counting(): boolean;
@@ -342,7 +364,7 @@ begin
   remove(s, k);
 end;
 
-procedure grant(s: Src; k: Slot);
+procedure grant(s: Src; k: Slot; via_idle: boolean);
 var m: Mask;
 begin
   m := effective(s, k);
@@ -359,7 +381,12 @@ begin
   last.valid := true;
   last.mask := m;
   last.len := queue[s].pkt[k].len;
-  last.counted := IDLE_COUNTED | link_unicast(queue[s].pkt[k].mask) < 0;
+  last.counted := IDLE_COUNTED | !via_idle;
+  if IDLE_ONCE & via_idle then
+    for d: Dst do
+      if m[d] then idle_done[d] := true; end;
+    end;
+  end;
   retire(s, k);
 end;
 
@@ -375,10 +402,13 @@ startstate "empty"
     rem[d] := 0;
     drain[d] := 0;
     counted[d] := false;
+    idle_done[d] := false;
     up[d] := true;
     ptr[d] := 0;
   end;
   fptr := 0;
+  res_src := 0;
+  res_had := false;
   undefine last;
   last.valid := false;
   agedn := 0;
@@ -426,6 +456,7 @@ procedure cycle();
 var
   h: Ref;
   ok: array [Src] of array [Slot] of boolean;
+  via: array [Src] of array [Slot] of boolean;
   eff: array [Src] of array [Slot] of Mask;
   pick: array [Dst] of Ref;
   any_eligible: boolean;
@@ -437,6 +468,15 @@ var
   n: Wide;
 begin
   h := holder();
+
+  -- a new reservation may make one idle admission per link again
+  if IDLE_ONCE then
+    if !h.valid | !res_had | res_src != h.s then
+      for d: Dst do idle_done[d] := false; end;
+    end;
+    res_had := h.valid;
+    if h.valid then res_src := h.s; else res_src := 0; end;
+  end;
 
   -- a unicast offered while its link is not idle is no longer fresh
   for s: Src do
@@ -457,9 +497,31 @@ begin
       ok[s][j] := eligible(s, j, h);
       if ok[s][j] then
         eff[s][j] := effective(s, j);
+        via[s][j] := idle_used(s, j, h);
         any_eligible := true;
       else
         undefine eff[s][j];
+        via[s][j] := false;
+      end;
+    end;
+  end;
+
+  -- a fresh unicast for an idle link may always compete for it, unless the
+  -- holder's whole set is free and about to be granted
+  if CHECK_IDLE then
+    for s: Src do
+      for j: Slot do
+        if candidate(s, j) then
+          n := link_unicast(queue[s].pkt[j].mask);
+          if n >= 0 then
+            if idle(n) & up[n] & !queue[s].pkt[j].stale then
+              if !(reserved(n, h) & !(h.s = s & h.k = j)
+                   & !(exists e: Dst do e != n & reserved(e, h) & busy(e) end)) then
+                assert ok[s][j] "unicast for an idle link refused";
+              end;
+            end;
+          end;
+        end;
       end;
     end;
   end;
@@ -549,7 +611,7 @@ begin
 
   -- grant and drops
   if chosen.valid then
-    grant(chosen.s, chosen.k);
+    grant(chosen.s, chosen.k, via[chosen.s][chosen.k]);
   end;
   for s: Src do
     dropped := false;
