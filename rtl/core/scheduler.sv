@@ -91,6 +91,7 @@ module scheduler
   entry_t cp_entry  [NP];
   vec_t   out_mask  [NP];
   vec_t   out_any;
+  vec_t   p_idle, c_idle, d_idle, cp_idle, out_idle;
   words_t out_words [NP];
   entry_t out_entry [NP];
   vec_t   gm_next;
@@ -185,8 +186,9 @@ module scheduler
   end
 
   // Longest counted transfer on the reserved set, one comparison per stage.
-  // A unicast from an Ethernet port to a link is not counted, because such a
-  // transfer may have been admitted to an idle link outside the rule below.
+  // A transfer admitted only by the idle-link rule is not counted, because it
+  // can be longer than the longest transfer that was running, and counting it
+  // would let other packets in behind it.
   // A node carries a flag for whether it holds any counted reserved
   // destination, in place of masking every leaf to a neutral value.
   logic       counted [NP];
@@ -200,7 +202,7 @@ module scheduler
       for (int d = 0; d < NP; d++) counted[d] <= 1'b0;
     end else begin
       for (int d = 0; d < NP; d++)
-        if (gm_now[d]) counted[d] <= !(|gq[PORT_LINK0-1:0] && d >= PORT_LINK0 && d < PORT_SC0 && gm_now == one_hot(4'(d)));
+        if (gm_now[d]) counted[d] <= !(|(gq & out_idle));
     end
   end
 
@@ -347,6 +349,7 @@ module scheduler
   // destination of its own, or if it is a fresh Ethernet unicast for an open
   // idle link
   vec_t b_go;
+  vec_t b_idle;
 
   for (genvar s = 0; s < NP; s++) begin : g_stage_b
     logic fits;
@@ -358,7 +361,8 @@ module scheduler
     end else begin : g_other
       assign fresh_idle = 1'b0;
     end
-    assign b_go[s] = b_base[s] && (!b_hit[s] || (b_shorter[s] && fits) || fresh_idle);
+    assign b_go[s]   = b_base[s] && (!b_hit[s] || (b_shorter[s] && fits) || fresh_idle);
+    assign b_idle[s] = b_hit[s] && !(b_shorter[s] && fits);
   end
 
   //--------------------------------------------------------------------------
@@ -437,6 +441,11 @@ module scheduler
     end
     for (int d = 0; d < NP; d++)
       for (int s = 0; s < NP; s++) p_after[d][s] <= b_go[s] && b_mask[s][d] && dest_after[d][s];
+    p_idle   <= b_idle;
+    c_idle   <= p_idle;
+    d_idle   <= c_idle;
+    cp_idle  <= d_idle;
+    out_idle <= cp_idle;
     for (int s = 0; s < NP; s++) begin
       b_words[s]   <= req_words[s];
       b_entry[s]   <= req_entry[s];
