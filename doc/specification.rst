@@ -634,7 +634,10 @@ The packet is admitted when both hold:
   holds it, and the class plus 16 words must be no more than the
   destination's free egress space. A packet above 1,024 words never fits.
 
-Every transfer is counted except a unicast from an Ethernet port to a link.
+Every transfer is counted except one admitted only by the idle-link rule
+below. Such a unicast can be longer than any transfer that was running, and
+counting it would let other packets of that length in behind it, so the
+longest transfer could grow and the argument under Wait bound would fail.
 When no counted transfer runs on the reserved set, L is 0 and nothing is
 admitted by this rule.
 
@@ -669,8 +672,9 @@ and holds the reservation while Ethernet 1 takes another port's jumbo, with
 1,800 words left. A 64-byte frame of Ethernet 0 for idle link 4 becomes a
 15-word packet and is admitted by the second rule. A 256-word packet of link
 5 for Ethernet 1, once Ethernet 1 is free, is admitted by the first rule
-only while a counted transfer with more than 272 words left runs on the set,
-and the link 4 unicast does not count, so it waits for the multicast.
+only while a counted transfer with more than 272 words left runs on the set.
+The jumbo on Ethernet 1 has ended by then, and the link 4 unicast does not
+count, so the packet waits for the multicast.
 
 The age limit is chosen above the longest time that one destination stays
 busy in ordinary traffic, which is a maximum packet paced by a link, 93.3 us.
@@ -732,42 +736,71 @@ Wait bound
 
 Take a candidate M with set D, a multicast or not, that its source first
 offers at time 0. By the age limit, it either has been granted by 100 us or
-it is aged. Suppose it holds the reservation from then on. Let m be the
-largest number of words left in any transfer running on D. A packet admitted by the
-short-packet rule has fewer words than m, so m never grows, and it falls by at least one word
-each time every running transfer has moved a word. A running transfer moves
-at least one word every 13 core cycles, because its source serves at most 13
+it is aged. Suppose it holds the reservation from then on. The holder is
+granted within 13 cycles (0.2 us) of the first cycle in which no destination
+of D is busy, because then neither admission rule lets anything else in.
+Two kinds of transfer keep D busy: counted ones, and unicasts admitted by
+the idle-link rule.
+
+For the counted transfers, let m be the largest number of words left in any
+counted transfer on D. A packet admitted by the short-packet rule has fewer
+words than m, so m never grows, and it falls by at least one word each time
+every running transfer has moved a word. A running transfer moves at least
+one word every 13 core cycles, because its source serves at most 13
 transfers in turn and every healthy destination drains faster than that (a
 link takes a word every 3.6 core cycles and an Ethernet port every 2.9, and a
-spacecraft-computer or control egress has room for the whole packet). So D is
-free after at most 2,304 x 13 cycles = 332.8 us, nothing more is admitted,
-and M is granted within the next 13 cycles.
+spacecraft-computer or control egress has room for the whole packet). So
+every counted transfer on D has ended after at most C = 2,304 x 13 cycles =
+332.8 us. When each source runs one transfer at a time, as in ordinary
+traffic and the rate tests, the pace is set by the destination, and C is
+93.3 us.
 
-The wait of a candidate that holds the reservation is therefore at most 100
-+ 332.8 + 0.2 = 433 us while its destinations stay up. When each source runs
-one transfer at a time, as in ordinary traffic and the rate tests, the pace
-is set by the destination, and the bound is 100 + 93.3 = 193 us. A candidate
-that ages while k others hold or wait for the reservation, with k at most 12,
-is granted within 100 + (k + 1) x 333 us, which is 4.4 ms when all twelve are
-ahead of it, or 100 + 13 x 93.3 us = 1.3 ms when each source runs one
-transfer at a time. A destination that goes down during the wait leaves the
-set, and a stalled link adds at most its stall limit (40 us) before it goes
-down.
+A unicast admitted by the idle-link rule starts only while another
+destination of D is busy, so it extends the time during which D has a busy
+destination by at most its own transfer, U. In ordinary traffic U is at most
+51.8 us, a jumbo into an empty link FIFO (1,411 words in 15.7 us, then 892
+words at link pace in 36.1 us), and at worst it is 2,303 x 13 cycles =
+332.7 us. With n such admissions during the wait, M is granted within
+100 + C + n x U + 0.2 us. How large n can be depends on how many links D
+holds:
 
-This argument covers the short-packet rule only. A unicast admitted to an
-idle link by the second rule can be longer than m and is not counted in it,
-so it can keep its link busy after the rest of the set has freed. With one
-link in the set, the holder is granted when that unicast ends, because
-nothing else is admitted to the link meanwhile. With two or more links in
-the set, unicasts that reach each link as it goes idle while another link of
-the set is busy can keep the set from ever being free together, and the
-multicast then has no bound. This is open (see Latency).
+* With no link in D, n is 0, and the bound is 433 us, or 193 us in ordinary
+  traffic.
+* With one link in D, the other destinations are busy only with counted
+  transfers, so every idle admission starts before C, and the last one ends
+  within U after it. The bound is 100 + C + U + 0.2 = 766 us, or 245 us in
+  ordinary traffic.
+* With two or more links in D, an idle admission to one link can start while
+  another link of D takes an earlier idle admission, so n is bounded only by
+  the traffic.
+
+The last case is the conflict between the 3 us latency and the multicast
+wait, and we keep the 3 us. Each link of D then alternates between an
+admitted unicast of W words and the drain of its egress FIFO. For W up to
+1,411 words the transfer takes W / 90 us and leaves 0.726 W words in the
+FIFO, which drain in W / 34 us, so the link is busy for 27% of the time. For
+longer packets the transfer takes 15.7 + (W - 1,411) / 24.7 us and the full
+FIFO drains in 41.5 us. D is never free together only if the busy fractions
+of its links add up to at least one. That needs unicasts of more than 2,048
+words (8,192 bytes) with two links in D, and more than 1,536 words (6,144
+bytes) with three. With four links or more, 27% per link is enough, and four
+Ethernet ports at line rate can send the unicasts needed down to about 25
+words (100 bytes). Such traffic must also aim each unicast at a link just as
+it goes idle, so we expect it only rarely, but nothing in the router
+prevents it, and the multicast then waits without bound.
+
+In ordinary traffic the wait is 193.3 + 51.8 n us for n idle admissions. A
+candidate that ages while k others hold or wait for the reservation, with k
+at most 12, waits for their reservations too, each bounded in the same way.
+A destination that goes down during the wait leaves the set, and a stalled
+link adds at most its stall limit (40 us) before it goes down.
 
 A waiting packet holds its source's release pointer, and an Ethernet ingress
-buffer holds 11,776 / 31.2 = 377 us of line rate behind it. The bound of
-193 us fits in that, but the worst case of 433 us, and a wait behind other
-reservations, can cost the waiting packet's own port frames, which it counts
-as no room.
+buffer holds 11,776 / 31.2 = 377 us of line rate behind it. In ordinary
+traffic the wait fits in that with up to three idle admissions (349 us), but
+not with four (400 us), nor in the worst cases of 433 and 766 us, nor behind
+other reservations. The waiting packet's own port can then lose frames,
+which it counts as no room.
 
 Model checking
 --------------
@@ -818,22 +851,30 @@ after the search, so that case is left out.
 The scheduler model (model/sched.m) runs the grant pipeline cycle by cycle
 with two destinations, packets of 1 or 2 cycles, an age limit of 4 cycles and
 at most one new packet per cycle, either with two sources holding two queued
-packets each or with three sources holding one each, and once more with three
-destinations. It has the per-destination queues, the busy vector with the
-last grant bypassed into the check, the per-destination and final
-round-robin pointers, the fallback grant, ageing, the reservation and a port
-going down. It checks that no destination is granted while it still has a
-transfer, that each source's packets reach each destination in order, and
-that a watched packet, which may be any packet, is granted or dropped within
-a bound, which also rules out deadlock and livelock. The smallest bounds
-that hold are 15, 13 and 8 cycles in the three settings, and one less fails
-in each (runs/model_sched.md). The model leaves out egress room (every
-transfer runs at one word per cycle), the request and pick stages of the
-core, header reading with queue overflow and rescan, drops other than an
-empty set at the grant, and the crossbar and release. Larger sizes did not
-finish in five minutes.
+packets each or with three sources holding one each, once more with three
+destinations, and once with two sources, one queued packet each and two
+links. The highest destinations are links, which stay busy for a drain time
+after each transfer, and every source may send fresh unicasts to them. The
+model has the per-destination queues, the busy vector with the last grant
+bypassed into the check, the per-destination and final round-robin
+pointers, the fallback grant, ageing, the reservation with both admission
+rules and a port going down. It checks that no destination is granted while
+it still has a transfer, that each source's packets reach each destination
+in order, that a fresh unicast for an idle link is eligible unless the
+holder's whole set is free, and that a watched packet, which may be any
+packet, is granted or dropped within a bound, which also rules out deadlock
+and livelock. The smallest bounds that hold are 15 cycles with two sources,
+15 with three sources and 11 with three destinations, all with one link,
+and 10 with two links whose drain (3 cycles) outlasts every transfer and
+the cycle from grant to start. One less fails in each (runs/model_sched.md).
+With two links and a drain of one cycle, the multicast waits without bound,
+which is the conflict derived under Wait bound. The model leaves out egress
+room (every transfer runs at one word per cycle), the request and pick
+stages of the core, the 16-word allowance, header reading with queue
+overflow and rescan, drops other than an empty set at the grant, and the
+crossbar and release. Larger sizes did not finish in five minutes.
 
-The model decided six rules, and each rejected one is kept as a variant
+The model decided seven rules, and each rejected one is kept as a variant
 that must still fail:
 
 ==========================================  ======================================
@@ -858,6 +899,10 @@ to the start of its transfer                one source reserve their set before 
 The reservation rule uses the longest       Seeing it one cycle late lets short
 transfer's remaining words as they are at   unicasts on two destinations keep the
 the grant, or allows for its lag            aged candidate waiting for ever
+A reserved idle link takes every fresh      One idle admission per link and
+unicast while another destination of the    reservation refuses a fresh unicast
+set is busy                                 for an idle link with two links in
+                                            the set
 ==========================================  ======================================
 
 The age rule is met by 9,000 cycles against the longest ordinary transfer of
@@ -871,6 +916,13 @@ tb_case_reservation_starvation and the core's unit bench, which checks every
 grant against the busy vector. The rules that every oldest candidate ages
 and that the reservation allows for its lag have no test in the design yet,
 and they are listed as S7 and S9 in doc/design_review.rst.
+
+Counting idle admissions in the longest transfer held the same bounds in the
+model, so the model did not decide that rule. Idle admissions are left out
+of the count because the argument under Wait bound needs a longest transfer
+that never grows. The latency under idle admission is measured by
+tb_r2_latency_b, tb_s1_reserved_long and tb_s1_reserved_late. The multicast
+wait with two links in the set has no test.
 
 Mission time
 ------------
@@ -1224,14 +1276,30 @@ The latency holds while the same port sends other packets to other
 destinations, because of the per-destination header queues. It also holds
 while an aged multicast reserves the idle link and another destination of
 the reserved set is busy, because the packet is then admitted by the
-idle-link rule under Admission to a reserved destination. Two cases are not
-covered, and the packet then waits for a transfer of up to 93 us:
+idle-link rule under Admission to a reserved destination, however often this
+happens. The multicast's wait is what gives way, as derived under Wait
+bound. Two cases are not covered.
 
-* the reserved set has no other busy destination, so the multicast itself is
-  about to be granted, and
-* an older packet of the same port shares the link, such as a multicast that
-  waits for another of its destinations, because order per source and
-  destination keeps the unicast behind it.
+In the first, the reserved set has no other busy destination. The holder is
+then eligible on its whole set and is granted within about 13 cycles, so a
+unicast that arrives in that window is in the position of a second packet
+for a link that has just been granted, and it waits for the multicast's
+transfer, up to 93.3 us.
 
-These are open against the 3 us requirement and are listed in
-doc/design_review.rst.
+The second is a conflict between the requirements. Take a 1,518-byte frame
+that Ethernet 0 multicasts to {link 4, link 5} while link 5 carries another
+port's jumbo, and 1 us later a 64-byte frame of Ethernet 0 for idle link 4.
+Order per source and destination keeps the 64-byte packet behind the
+multicast at link 4, and the multicast is granted only when link 5 is free
+as well. The multicast waits up to 93.3 us for link 5, its 378 words take
+4.2 us on the crossbar, and the 64-byte packet's frame starts on link 4 only
+after the multicast's frame, 378 / 24.7 = 15.3 us after the multicast
+starts, so about 108 us after its last byte. In general the unicast waits
+for the multicast's whole wait under Wait bound plus the multicast's time on
+the link, up to 93.3 us for a jumbo. In ordinary traffic the multicast waits
+for one transfer on link 5 and does not age, so that is 93.3 + 93.3 = 187
+us. No scheduling rule can keep the order, the all-free grant and the 3 us
+at once: starting the unicast first breaks the order, and sending the
+multicast to link 4 first breaks the all-free grant. All three are
+requirements. The design keeps the order and the all-free grant, and this
+case is open against the 3 us with the figures above.

@@ -14,15 +14,18 @@ model-link:
 	$(MODEL_CHECK) model/link.m $(MODEL_DIR) link_duplex DUPLEX=true CAP=2 CHAN=2 CHECK_DRAIN=false
 
 # the wait bound with queues of two, with three sources, with three
-# destinations, then ports going down
+# destinations, with two links whose drain outlasts every transfer, then
+# ports going down
 model-sched:
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched $(SCHED_FLAGS)
-	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_three NS=3 SLOTS=1 BOUND=13 $(SCHED_FLAGS)
-	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_wide ND=3 SLOTS=1 BOUND=8 $(SCHED_FLAGS)
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_three NS=3 SLOTS=1 BOUND=15 $(SCHED_FLAGS)
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_wide ND=3 SLOTS=1 BOUND=11 $(SCHED_FLAGS)
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_two_links_drain LINKS=2 SLOTS=1 DRAIN=3 BOUND=10 $(SCHED_FLAGS)
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_down DOWNS=1 REJOIN=true WATCH=false $(SCHED_FLAGS)
 
 # a bound one short must fail, and so must the rules that the design rejected,
-# with a bound of 40 cycles, far above the 8 to 15 that the design meets
+# with a bound of 40 cycles, far above the 10 to 15 that the design meets;
+# two links with a short drain show the conflict with the idle-link latency
 model-variants:
 	$(MODEL_CHECK) model/link.m $(MODEL_DIR) link_charge_open CHARGE_OPEN_FRAME=true \
 	  --expect "credit stall on a far end that is up"
@@ -34,10 +37,16 @@ model-variants:
 	  --expect "credit stall on a far end that is up"
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_bound_short BOUND=14 $(SCHED_FLAGS) \
 	  --expect "waited past the bound"
-	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_three_bound_short NS=3 SLOTS=1 BOUND=12 $(SCHED_FLAGS) \
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_three_bound_short NS=3 SLOTS=1 BOUND=14 $(SCHED_FLAGS) \
 	  --expect "waited past the bound"
-	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_wide_bound_short ND=3 SLOTS=1 BOUND=7 $(SCHED_FLAGS) \
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_wide_bound_short ND=3 SLOTS=1 BOUND=10 $(SCHED_FLAGS) \
 	  --expect "waited past the bound"
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_two_links_drain_bound_short LINKS=2 SLOTS=1 DRAIN=3 BOUND=9 $(SCHED_FLAGS) \
+	  --expect "waited past the bound"
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_two_links LINKS=2 SLOTS=1 BOUND=40 $(SCHED_FLAGS) \
+	  --expect "waited past the bound"
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_idle_once LINKS=2 SLOTS=1 IDLE_ONCE=true BOUND=40 $(SCHED_FLAGS) \
+	  --expect "unicast for an idle link refused"
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_multicast_age_only NS=3 SLOTS=1 AGE_ALL=false BOUND=40 $(SCHED_FLAGS) \
 	  --expect "waited past the bound"
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_short_age AGE=3 AGE_ALL=false BOUND=40 $(SCHED_FLAGS) \
