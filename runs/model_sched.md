@@ -4,6 +4,8 @@ The Murphi model of the grant pipeline (`model/sched.m`) was checked with Rumur 
 
 The model found that ageing only multicasts, as first specified, lets a unicast starve when two other sources take turns with multicasts to its destination. The committed model therefore lets the oldest candidate of every source age and reserve, whatever its set, and the rule that only multicasts age is kept as a failing variant.
 
+The tables under Result and Failing variants come from the model before idle-link admission was added. The present runs and bounds are under Idle-link admission at the end.
+
 ## Result
 
 | Run | Setting | States | Rules fired | Time | Result |
@@ -74,4 +76,30 @@ With every candidate ageing, packets of 1 to 3 cycles did not finish in five min
 
 ## Idle-link admission
 
-The model gained links as the highest destinations, a drain time after each link transfer, and the rule that a reserved idle link takes a fresh unicast while another destination of the reserved set is busy (IDLE_ADMIT), with such a transfer left out of the longest transfer that others are admitted against (IDLE_COUNTED false). On the scheduler branch (2a4ac94) `make model-sched` passed the two-source run (11,240,284 states in 42 s) and then failed the three-source run with "watched packet waited past the bound" at BOUND=13. Make stopped there, so the wide, port-down and variant runs were not made with the new rule. The bound was not reworked. By hand, with two links in the reserved set, unicasts long enough to outlast the other link's drain keep the set from being free together, and the multicast can wait without bound.
+The model has links as the highest destinations, a drain time after each link transfer, and the rule that a reserved idle link takes a fresh unicast while another destination of the reserved set is busy. On the scheduler branch (2a4ac94) `make model-sched` passed the two-source run (11,240,284 states in 42 s) and then failed the three-source run with "watched packet waited past the bound" at BOUND=13, and make stopped there.
+
+The bounds had not been reworked for the new rule, and a larger bound holds. The model now also leaves out of the longest transfer only a transfer that was admitted by the idle-link rule alone, as the core does from 01d22df (before, every unicast to a link was left out), and it checks that a fresh unicast for an idle link is eligible unless the holder's whole set is free. With these changes (84bef7e), run by hand with 2 to 4 threads at a machine load of 25 to 37:
+
+| Run | Setting | Bound | States | Time | Result |
+|---|---|---|---|---|---|
+| sched | 2 sources, 2 queued packets each, one link | 15 | 11,152,236 | 124 s | no error |
+| sched | the same, bound 14 | 14 | | | not finished in 300 s |
+| sched_three | 3 sources, 1 queued packet each | 15 | 9,482,616 | 258 s | no error |
+| sched_three | bound 14 | 14 | | | wait bound exceeded |
+| sched_wide | 3 destinations | 11 | 2,894,712 | 84 s | no error |
+| sched_wide | bound 10 | 10 | | | wait bound exceeded |
+| sched_down | one port down and back up | | 7,061,592 | 62 s | no error |
+| sched_two_links_drain | 2 sources, 1 queued packet each, two links, drain 3 cycles | 10 | 255,144 | 3 s | no error |
+| sched_two_links_drain | bound 9 | 9 | | | wait bound exceeded |
+| sched_two_links | two links, drain 1 cycle, bound 40 | 40 | 168,105 | 4 s | wait bound exceeded |
+| sched_idle_once | two links, one idle admission per link per reservation | 40 | 137,040 | 1 s | unicast for an idle link refused |
+| counting idle admissions | 2 sources, bound 20 | 20 | 11,051,468 | 116 s | no error |
+| counting idle admissions | 3 sources, bound 20 | 20 | 9,361,680 | 233 s | no error |
+
+With one link in the set every bound holds, higher than before (15, 15 and 11 against 15, 13 and 8), because an idle admission adds its own transfer to the wait. With two links and a drain of one cycle the multicast waits for ever: the trace has unicasts of 2 cycles that reach each link as it goes idle while the other is busy. With a drain of 2 cycles it still fails, because the cycle from a grant to the start of its transfer lets a unicast admitted on one link outlast the other link's drain. With a drain of 3 cycles, longer than any transfer and that cycle together, the bound of 10 holds. The specification turns this into sizes for the real links.
+
+One idle admission per link and reservation would end the conflict, and the new check shows what it costs: with two links a fresh unicast for an idle link is refused, against the 3 us. It is kept as a must-fail variant. The check was seen to fail on this variant and to pass on the committed rule.
+
+Counting idle admissions in the longest transfer held the bounds in both runs, so the model does not decide it. We leave them out because the specification's argument for the bound needs a longest transfer that never grows, and no must-fail variant exists for it.
+
+The two-source run took 124 to 294 s in four runs on the loaded machine, and twice did not finish in 300 s under `make model` at 4 threads (load about 35), the second time for its bound-14 variant as well. So `make model` did not pass in full on this machine. The three-source run took 152 to 258 s. Both are close to the five-minute limit when other jobs share the cores. The link model's duplex run also timed out once in the same `make model`, after it had passed before at 25 s.
