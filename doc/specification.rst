@@ -760,7 +760,10 @@ destination of D is busy, so it extends the time during which D has a busy
 destination by at most its own transfer, U. In ordinary traffic U is at most
 51.8 us, a jumbo into an empty link FIFO (1,411 words in 15.7 us, then 892
 words at link pace in 36.1 us), and at worst it is 2,303 x 13 cycles =
-332.7 us. With n such admissions during the wait, M is granted within
+332.7 us. The core sees the busy vector a few cycles late at this check,
+so an idle admission can still be granted in the first cycles after the
+rest of D frees, and it counts as one more admission here. With n such
+admissions during the wait, M is granted within
 100 + C + n x U + 0.2 us. How large n can be depends on how many links D
 holds:
 
