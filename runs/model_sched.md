@@ -102,4 +102,28 @@ One idle admission per link and reservation would end the conflict, and the new 
 
 Counting idle admissions in the longest transfer held the bounds in both runs, so the model does not decide it. We leave them out because the specification's argument for the bound needs a longest transfer that never grows, and no must-fail variant exists for it.
 
-The two-source run took 124 to 294 s in four runs on the loaded machine, and twice did not finish in 300 s under `make model` at 4 threads (load about 35), the second time for its bound-14 variant as well. So `make model` did not pass in full on this machine. The three-source run took 152 to 258 s. Both are close to the five-minute limit when other jobs share the cores. The link model's duplex run also timed out once in the same `make model`, after it had passed before at 25 s.
+The two-source run took 124 to 294 s in four runs by hand on the loaded machine, and in a first `make model` at 4 threads (load about 35) it and its bound-14 variant did not finish in 300 s. A second `make model` at 22eb5bc, also with `MODEL_THREADS=4`, ran every scheduler run within the limit, but the link model's duplex run (`link_duplex`, 25 s when it was recorded in its own run record) again did not finish in 300 s, so `make model` exited with status 2 and did not pass in full. The scheduler runs of that make:
+
+```
+sched: pass, 11152236 states, 24124236 rules fired in 181s., 181 s
+sched_three: pass, 9482616 states, 16116408 rules fired in 121s., 121 s
+sched_wide: pass, 2894712 states, 5342472 rules fired in 37s., 37 s
+sched_two_links_drain: pass, 255144 states, 437992 rules fired in 4s., 4 s
+sched_down: pass, 7061592 states, 17083548 rules fired in 132s., 132 s
+sched_bound_short: fails as expected (waited past the bound), 9325956 states, 19389620 rules fired in 167s., 167 s
+sched_three_bound_short: fails as expected (waited past the bound), 9228342 states, 15630999 rules fired in 200s., 201 s
+sched_wide_bound_short: fails as expected (waited past the bound), 2632373 states, 4474152 rules fired in 43s., 43 s
+sched_two_links_drain_bound_short: fails as expected (waited past the bound), 84645 states, 114381 rules fired in 0s., 0 s
+sched_two_links: fails as expected (waited past the bound), 136520 states, 217087 rules fired in 2s., 2 s
+sched_idle_once: fails as expected (unicast for an idle link refused), 21415 states, 27811 rules fired in 0s., 0 s
+sched_multicast_age_only: fails as expected (waited past the bound), 4565506 states, 8161313 rules fired in 74s., 74 s
+sched_short_age: fails as expected (waited past the bound), 5121403 states, 10845448 rules fired in 71s., 71 s
+sched_no_bypass: fails as expected (destination granted to two transfers), 1638 states, 2333 rules fired in 0s., 0 s
+sched_shared_pointer: fails as expected (waited past the bound), 5663109 states, 12041651 rules fired in 61s., 62 s
+sched_admit_if_fits: fails as expected (waited past the bound), 5965550 states, 12825427 rules fired in 48s., 48 s
+sched_admit_late: fails as expected (waited past the bound), 12377374 states, 26609838 rules fired in 110s., 110 s
+```
+
+The two-source and three-source runs stay close to the five-minute limit whenever other jobs share the cores, and were not cut down.
+
+The core with this rule (RTL of 01d22df) passes the five top-level tests it touches (`make tb-one TESTS="tb_r2_latency_b tb_s1_reserved_long tb_s1_reserved_late tb_r2_latency_idle tb_s6_aged_own_source" TB_JOBS=4 TB_TEST_JOBS=3`), with unicasts to a reserved idle link at 0.711 to 0.751 us pin to pin, as before the change. In tb_s1_reserved_late the sixth multicast of one source waited 509.2 us at link 4. That figure counts from the multicast's arrival and includes its wait behind the five earlier multicasts of its own source, so it is not a measure of the specification's bound, which counts from the first offer, and no test checks that bound.
