@@ -126,4 +126,4 @@ sched_admit_late: fails as expected (waited past the bound), 12377374 states, 26
 
 The two-source and three-source runs stay close to the five-minute limit whenever other jobs share the cores, and were not cut down.
 
-The core with this rule (RTL of 01d22df) passes the five top-level tests it touches (`make tb-one TESTS="tb_r2_latency_b tb_s1_reserved_long tb_s1_reserved_late tb_r2_latency_idle tb_s6_aged_own_source" TB_JOBS=4 TB_TEST_JOBS=3`), with unicasts to a reserved idle link at 0.711 to 0.751 us pin to pin, as before the change. In tb_s1_reserved_late the sixth multicast of one source waited 509.2 us at link 4. That figure counts from the multicast's arrival and includes its wait behind the five earlier multicasts of its own source, so it is not a measure of the specification's bound, which counts from the first offer, and no test checks that bound.
+The core with this rule (RTL of 01d22df) passes the five top-level tests it touches (`make tb-one TESTS="tb_r2_latency_b tb_s1_reserved_long tb_s1_reserved_late tb_r2_latency_idle tb_s6_aged_own_source" TB_JOBS=4 TB_TEST_JOBS=3`), with unicasts to a reserved idle link at 0.711 to 0.751 us pin to pin, as before the change. In tb_s1_reserved_late the sixth multicast of one source waited 509.2 us at link 4. The tests send the multicasts 75 us apart to the same set, and each starts to age only when the one before it is granted, so that figure includes the waits behind the earlier multicasts of its own source. The tests check only the first multicast, against 433 us, which is the bound without idle admissions. The set {Ethernet 1, link 4} holds one link, for which the specification's bound is now 766 us, or 245 us in ordinary traffic. The first multicasts waited 59.4 to 136.2 us.
