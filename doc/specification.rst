@@ -541,6 +541,17 @@ it, however many packets of that source wait for other destinations, and the
 walker reaches a newly committed packet within 23 core cycles (256 ns) when
 no rescan is running.
 
+Each engine checks the length field of a header before it uses it. A length
+below 12 or above 9,216 bytes, or one that would reach past the commit
+pointer, gives no trustworthy start for the next header. The engine then
+drops the packet together with every word committed after it, up to the
+commit pointer seen with the header, counts one bad length and goes on from
+that pointer, so it never reads past the commit pointer. An Ethernet source
+first lets the packets it skipped for full queues be filed, so that no rescan
+walks over the dropped words. For example, a 100-byte packet whose header
+claims 2,000 bytes, committed alone, is dropped with its 25 words, and the
+next packet committed after it is routed as usual.
+
 An Ethernet source offers the scheduler one candidate at a time. It keeps
 offering the same one while it stays a candidate with free destinations,
 moves round its queues to the next candidate when that one is granted or

@@ -4,26 +4,27 @@ LITE_UNIT_DIR   = $(BUILD)/lite/unit
 LITE_UNIT_RTL   := rtl/common/rtr_pkg.sv rtl/common/reset_copy.sv rtl/core/core_pkg.sv rtl/core/source_engine.sv rtl/core/source_engine_lite.sv \
                    rtl/core/scheduler.sv rtl/core/crossbar.sv rtl/core/core.sv
 LITE_UNIT_TESTS := random unicast window aged aged-noage aged_fast pointer overflow oversize dest_down src_reset cycle \
-                   aged_lite aged_lite-noage dest_down_lite src_reset_lite cycle_lite rate_lite
+                   aged_lite aged_lite-noage dest_down_lite src_reset_lite cycle_lite rate_lite bad_length bad_length_lite
+LITE_MISSES     := tb/unit/core/lite_misses.txt
 
 .PHONY: core-lite-unit
 
 $(LITE_UNIT_DIR)/lite_tb: $(LITE_UNIT_RTL) tb/unit/core/lite_tb.sv
 	mkdir -p $(LITE_UNIT_DIR)
-	verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1 --top-module lite_tb \
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1 --top-module lite_tb \
 	  -Mdir $(LITE_UNIT_DIR)/obj -o ../lite_tb $(LITE_UNIT_RTL) tb/unit/core/lite_tb.sv > $(LITE_UNIT_DIR)/build.log 2>&1 \
 	  || { tail -20 $(LITE_UNIT_DIR)/build.log; exit 1; }
 
-# four cases at a time; a -noage case runs with ageing forced off and passes only if the multicast starves
+# three cases at a time; a -noage case runs with ageing forced off and passes only if the multicast starves; a
+# case listed in $(LITE_MISSES) must fail
 core-lite-unit: $(LITE_UNIT_DIR)/lite_tb
-	@printf "%s\n" $(LITE_UNIT_TESTS) | xargs -P 4 -I{} sh -c \
+	@printf "%s\n" $(LITE_UNIT_TESTS) | xargs -P 3 -I{} sh -c \
 	  't={}; args="+test=$$t"; case $$t in *-noage) args="+test=$${t%-noage} +noage";; esac; \
 	   $(LITE_UNIT_DIR)/lite_tb $$args > $(LITE_UNIT_DIR)/$$t.log 2>&1; true'
-	@status=0; for t in $(LITE_UNIT_TESTS); do \
-	  test -s $(LITE_UNIT_DIR)/$$t.log || { echo "FAIL $$t (no log)"; status=1; continue; }; \
-	  grep -E "^(window|aged|aged_fast|aged_lite|pointer|overflow|cycle|rate_lite):" $(LITE_UNIT_DIR)/$$t.log; \
-	  if grep -q "^PASS" $(LITE_UNIT_DIR)/$$t.log; then echo "PASS $$t"; else echo "FAIL $$t"; status=1; fi; \
-	done; exit $$status
+	@for t in $(LITE_UNIT_TESTS); do \
+	  grep -s -v "^-" $(LITE_UNIT_DIR)/$$t.log | grep -E "^[a-z_]+: " ; \
+	done; true
+	@sh scripts/unit_verdict.sh $(LITE_MISSES) $(LITE_UNIT_DIR) $(LITE_UNIT_TESTS)
 
 
 OOC_LITE_DIR   = $(BUILD)/lite/ooc

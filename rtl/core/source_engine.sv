@@ -104,6 +104,12 @@ module source_engine
     return {p[AW], p[AW-1:0] + 1'b1};
   endfunction
 
+  // committed words from position p up to the commit pointer c
+  function automatic ptr_t committed_from(input ptr_t p, input ptr_t c);
+    if (p[AW] == c[AW]) return {1'b0, c[AW-1:0] - p[AW-1:0]};
+    return ptr_t'(WORDS) - ptr_t'(p[AW-1:0]) + ptr_t'(c[AW-1:0]);
+  endfunction
+
   function automatic blk_t block_of(input ptr_t p);
     return {p[AW], p[AW-1:BB]};
   endfunction
@@ -292,6 +298,9 @@ module source_engine
   logic [WORDS_BITS-1:0] w_words;
   logic           w_bad;
   ptr_t           w_next;
+  ptr_t           w_avail;
+  ptr_t           w_resync;
+  logic           bad_hold;
   mask_t          w_fits;
   mask_t          w_too_long;
   mask_t          w_route;
@@ -303,7 +312,8 @@ module source_engine
   logic           walk_rescan;
 
   assign walk_rescan  = live && (round_active || (|blocked && rescan_wanted));
-  assign walk_forward = live && w_fw != commit_q && (!(round_active || (|blocked && rescan_wanted)) || last_rescan);
+  assign walk_forward = live && w_fw != commit_q && !bad_hold &&
+                        (!(round_active || (|blocked && rescan_wanted)) || last_rescan);
 
   // read return pipeline
   typedef struct packed {
@@ -700,6 +710,7 @@ module source_engine
       last_rescan    <= 1'b0;
       w_state        <= W_IDLE;
       w_fw           <= '0;
+      bad_hold       <= 1'b0;
       looking        <= 1'b0;
       release_q      <= '0;
       hold_seen      <= 1'b1;
@@ -871,8 +882,14 @@ module source_engine
             w_state <= W_CHECK;
           end else begin
             w_state <= W_IDLE;
-            if (!w_rescan) begin
-              w_fw <= w_next;
+            // The end of a packet with a bad length is unknown, so the
+            // walker goes on from the commit pointer it saw. It first lets
+            // the skipped packets be filed, so that no rescan walks over
+            // the dropped words.
+            if (!w_rescan && w_bad && |blocked) begin
+              bad_hold <= 1'b1;
+            end else if (!w_rescan) begin
+              w_fw <= w_bad ? w_resync : w_next;
               if (w_bad)                                cnt_event[EV_BAD_LEN]  <= 1'b1;
               else if (d_mask == '0)                    cnt_event[EV_NO_DEST]  <= 1'b1;
               if (d_oversize != '0)                     cnt_event[EV_OVERSIZE] <= 1'b1;
@@ -895,6 +912,7 @@ module source_engine
 
         default: w_state <= W_IDLE;
       endcase
+      if (bad_hold && !(|blocked)) bad_hold <= 1'b0;
 
       // flush while the buffer is in reset: cut every running transfer with
       // an abort, then clear everything once late grants have had time to land
@@ -922,6 +940,7 @@ module source_engine
           aged          <= 1'b0;
           age_start     <= 1'b0;
           w_fw          <= '0;
+          bad_hold      <= 1'b0;
           release_q     <= '0;
           release_fresh <= 1'b0;
           w_state       <= W_IDLE;
@@ -1039,6 +1058,18 @@ module source_engine
         w_looked   <= 1'b0;
         w_route    <= '0;
         w_oversize <= '0;
+        w_avail    <= committed_from(w_x, commit_q);
+        w_resync   <= commit_q;
+      end
+
+      // a forward walk always looks the route up, so this state sees every
+      // new header
+      W_LOOKUP: begin
+        if (32'(w_words) > 32'(w_avail)) begin
+          w_bad      <= 1'b1;
+          w_fits     <= '0;
+          w_too_long <= '0;
+        end
       end
 
       // The route is taken in every waiting cycle, so that lk_done steers

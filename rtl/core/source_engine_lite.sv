@@ -85,6 +85,12 @@ module source_engine_lite
     return {p[AW], p[AW-1:0] + 1'b1};
   endfunction
 
+  // committed words from position p up to the commit pointer c
+  function automatic ptr_t committed_from(input ptr_t p, input ptr_t c);
+    if (p[AW] == c[AW]) return {1'b0, c[AW-1:0] - p[AW-1:0]};
+    return ptr_t'(WORDS) - ptr_t'(p[AW-1:0]) + ptr_t'(c[AW-1:0]);
+  endfunction
+
   // the scheduler answers every request of this engine with entry 0, and
   // the busy and port-up checks are left to it
   logic unused_inputs;
@@ -115,6 +121,8 @@ module source_engine_lite
   logic [13:0]           w_len;
   logic [WORDS_BITS:0]   w_words;
   logic                  w_bad;
+  ptr_t                  w_avail;
+  ptr_t                  w_resync;
   logic                  w_fits_eth;
   logic                  w_fits_sc;
   mask_t                 w_lookup;
@@ -241,6 +249,10 @@ module source_engine_lite
       w_rid <= rd_word[31:21];
       w_len <= rd_word[13:0];
     end
+    if (w_state == W_HEADER) begin
+      w_avail  <= committed_from(w_x, commit_q);
+      w_resync <= commit_q;
+    end
     if (w_state == W_DECIDE) begin
       w_seconds <= time_seconds;
       w_ticks   <= time_ticks;
@@ -320,11 +332,13 @@ module source_engine_lite
           w_state    <= W_LOOKUP;
         end
 
-        W_LOOKUP:
+        W_LOOKUP: begin
+          if (32'(w_words) > 32'(w_avail)) w_bad <= 1'b1;
           if (lk_take) begin
             w_state <= W_LKWAIT;
             looking <= 1'b0;
           end
+        end
 
         W_LKWAIT:
           if (lk_done) begin
@@ -333,14 +347,15 @@ module source_engine_lite
           end
 
         // drop a packet with a bad length or no destination, or stamp it
-        // and offer it
+        // and offer it. The end of a packet with a bad length is unknown,
+        // so the walker goes on from the commit pointer it saw.
         W_DECIDE: begin
           w_route <= route_now;
           if (w_bad)                 cnt_event[EV_BAD_LEN]  <= 1'b1;
           else if (route_now == '0)  cnt_event[EV_NO_DEST]  <= 1'b1;
           if (!w_bad && |(w_lookup & ~size_ok)) cnt_event[EV_OVERSIZE] <= 1'b1;
           if (route_now == '0) begin
-            w_x     <= w_next;
+            w_x     <= w_bad ? w_resync : w_next;
             w_state <= W_IDLE;
           end else begin
             w_state <= W_OFFER;

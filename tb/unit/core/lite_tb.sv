@@ -106,6 +106,7 @@ module lite_tb;
   int     delivered [NP][NP];
   longint max_wait  [NP];
   int     last_started [NP];
+  int     pk_claim  [NP][MAXSEQ];   // header length written in place of pk_len
 
   function automatic int words_of(input int len);
     return (len + 3) / 4;
@@ -126,6 +127,7 @@ module lite_tb;
     pk_len[s][q]   = len;
     pk_rid[s][q]   = rid;
     pk_first[s][q] = -1;
+    pk_claim[s][q] = 0;
     pend_buf[s][pend_wr[s]] = q;
     pend_wr[s]++;
     m = route[rid][NP-1:0] & size_mask(len);
@@ -175,7 +177,7 @@ module lite_tb;
     logic [31:0] h;
     len = pk_len[s][q];
     n   = words_of(len);
-    h   = {11'(pk_rid[s][q]), 4'(s), 3'd0, 14'(len)};
+    h   = {11'(pk_rid[s][q]), 4'(s), 3'd0, 14'((pk_claim[s][q] > 0) ? pk_claim[s][q] : len)};
     for (int i = 0; i < n; i++) begin
       logic [WORD_BITS-1:0] w;
       if (i == 0)      w = {4'b0001, h};
@@ -888,6 +890,35 @@ module lite_tb;
     check_all_delivered();
   endtask
 
+  // A header of an in-order source whose length reaches past the commit
+  // pointer. Its packet must be dropped and counted as a bad length, with no
+  // read past the commit pointer, and the packets before and after it
+  // delivered.
+  task automatic send_claimed(input int s, input int rid, input int len, input int claim);
+    int q;
+    q = next_seq[s];
+    next_seq[s]++;
+    pk_len[s][q]   = len;
+    pk_rid[s][q]   = rid;
+    pk_first[s][q] = -1;
+    pk_claim[s][q] = claim;
+    pend_buf[s][pend_wr[s]] = q;
+    pend_wr[s]++;
+  endtask
+
+  task automatic test_bad_length(input int s);
+    void'(send(s, rid_for(13'h0100), 100));
+    send_claimed(s, rid_for(13'h0100), 100, 2000);
+    repeat (500) @(posedge clk);
+    void'(send(s, rid_for(13'h0100), 200));
+    run_until_drained(200_000);
+    check_all_delivered();
+    $display("bad_length: source %0d counted %0d bad lengths, delivered %0d of 2", s,
+             events[s][EV_BAD_LEN], delivered[s][8]);
+    if (events[s][EV_BAD_LEN] != 1) fail($sformatf("bad-length count %0d, expected 1", events[s][EV_BAD_LEN]));
+    if (delivered[s][8] != 2) fail("the packets around the bad length were not both delivered");
+  endtask
+
   //--------------------------------------------------------------------------
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "random";
@@ -915,6 +946,8 @@ module lite_tb;
       "src_reset_lite": test_source_reset(8, 5);
       "cycle_lite": test_cycle(6);
       "rate_lite": test_rate_lite();
+      "bad_length": test_bad_length(0);
+      "bad_length_lite": test_bad_length(6);
       default:     fail({"unknown test ", test});
     endcase
     $display("test %s: %0d grants, %0d errors, cycle %0d", test, grants, errors, cycle);
