@@ -3,24 +3,28 @@
 CORE_UNIT_DIR   = $(BUILD)/core/unit
 CORE_UNIT_RTL   := rtl/common/rtr_pkg.sv rtl/common/reset_copy.sv rtl/core/core_pkg.sv rtl/core/source_engine.sv rtl/core/source_engine_lite.sv \
                    rtl/core/scheduler.sv rtl/core/crossbar.sv rtl/core/core.sv
-CORE_UNIT_TESTS := random unicast window aged aged-noage aged_fast pointer overflow oversize dest_down src_reset cycle
+CORE_UNIT_TESTS := random unicast window aged aged-noage aged_fast pointer overflow oversize dest_down src_reset cycle \
+                   aged_unicast aged_pair reset_timing bad_length res_lag res_fit_each res_in_flight
+CORE_MISSES     := tb/unit/core/core_misses.txt
 
 .PHONY: core-unit
 
 $(CORE_UNIT_DIR)/core_tb: $(CORE_UNIT_RTL) tb/unit/core/core_tb.sv
 	mkdir -p $(CORE_UNIT_DIR)
-	verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1 --top-module core_tb \
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1 --top-module core_tb \
 	  -Mdir $(CORE_UNIT_DIR)/obj -o ../core_tb $(CORE_UNIT_RTL) tb/unit/core/core_tb.sv > $(CORE_UNIT_DIR)/build.log 2>&1 \
 	  || { tail -20 $(CORE_UNIT_DIR)/build.log; exit 1; }
 
-# aged-noage runs the aged case with ageing forced off and passes only if the multicast starves
+# three cases at a time; aged-noage runs the aged case with ageing forced off and passes only if the multicast
+# starves; a case listed in $(CORE_MISSES) must fail
 core-unit: $(CORE_UNIT_DIR)/core_tb
-	@status=0; for t in $(CORE_UNIT_TESTS); do \
-	  args="+test=$$t"; test $$t = aged-noage && args="+test=aged +noage"; \
-	  $(CORE_UNIT_DIR)/core_tb $$args > $(CORE_UNIT_DIR)/$$t.log 2>&1; \
-	  grep -v "^-" $(CORE_UNIT_DIR)/$$t.log | grep -E "^(window|aged|aged_fast|pointer|overflow|cycle):" ; \
-	  if grep -q "^PASS" $(CORE_UNIT_DIR)/$$t.log; then echo "PASS $$t"; else echo "FAIL $$t"; status=1; fi; \
-	done; exit $$status
+	@printf "%s\n" $(CORE_UNIT_TESTS) | xargs -P 3 -I{} sh -c \
+	  't={}; args="+test=$$t"; test $$t = aged-noage && args="+test=aged +noage"; \
+	   $(CORE_UNIT_DIR)/core_tb $$args > $(CORE_UNIT_DIR)/$$t.log 2>&1; true'
+	@for t in $(CORE_UNIT_TESTS); do \
+	  grep -s -v "^-" $(CORE_UNIT_DIR)/$$t.log | grep -E "^[a-z_]+: " ; \
+	done; true
+	@sh scripts/unit_verdict.sh $(CORE_MISSES) $(CORE_UNIT_DIR) $(CORE_UNIT_TESTS)
 
 
 OOC_CORE_DIR   = $(BUILD)/core/ooc

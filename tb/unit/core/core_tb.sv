@@ -819,9 +819,12 @@ module core_tb;
   // and port 4 while Ethernet 1 is kept busy. Ethernet 0's aged multicast
   // for ports 4 and 5 then has free destinations but is not the holder, and
   // Ethernet 0's short packet for idle port 6 must still leave at once.
+  // Ethernet 1 gets a small egress, so that the jumbo from Ethernet 3 is
+  // paced by its drain and not swallowed by the egress.
   task automatic test_aged_pair();
     int u, w;
     drain[1] = 8;
+    cap[1]   = 256;
     drain[5] = 4;
     void'(send(3, rid_for(13'h0002), 9210));
     void'(send(1, rid_for(13'h0020), 9216));
@@ -934,6 +937,120 @@ module core_tb;
     if (delivered[s][8] != 2) fail("the packets around the bad length were not both delivered");
   endtask
 
+
+  //--------------------------------------------------------------------------
+  // Admission to a reserved destination. In each case source 6 runs a
+  // transfer on the reserved set and Ethernet 2's short multicast waits for
+  // it until it ages and holds the reservation. The packets offered against
+  // the reservation come from ports 7 and 8, so no rule for Ethernet
+  // unicasts applies to them.
+  // the last grant of each source, with the fill of link 1 at that grant
+  longint grant_fill [NP];
+  longint grant_at   [NP] = '{default: -1};
+
+  always @(posedge clk)
+    if (!rst)
+      for (int p = 0; p < NP; p++)
+        if (dut.grant[p]) begin
+          grant_fill[p] = fill[5];
+          grant_at[p]   = cycle;
+        end
+
+  task automatic hold_reservation(input logic [NP-1:0] set, output int m);
+    m = send(2, rid_for(set), 256);
+    repeat (AGE + 400) @(posedge clk);
+  endtask
+
+  function automatic longint started_after(input int s, input int q);
+    return (pk_first[s][q] < 0) ? -1 : pk_first[s][q] - pk_commit[s][q];
+  endfunction
+
+  // The longest transfer on the set is held with exactly n words left
+  // (Ethernet 1 reports no room from the start). A packet is admitted only
+  // if its words plus the allowance are fewer than n, so one of n - RES_LAG
+  // words must wait for the multicast and one of n - RES_LAG - 1 words
+  // must go at once.
+  task automatic test_res_lag();
+    int n, m, u_wait, u_go;
+    longint w_go;
+    n = 200;
+    room_off[1] = 1;
+    void'(send(6, rid_for(13'h0002), 4 * n));
+    repeat (100) @(posedge clk);
+    hold_reservation(13'h0222, m);
+    u_wait = send(7, rid_for(13'h0020), 4 * (n - RES_LAG));
+    u_go   = send(8, rid_for(13'h0200), 4 * (n - RES_LAG - 1));
+    repeat (400) @(posedge clk);
+    w_go = started_after(8, u_go);
+    $display("res_lag: %0d words with %0d left %s, %0d words %s", n - RES_LAG - 1, n,
+             (w_go < 0) ? "still waiting" : $sformatf("started after %0d cycles", w_go), n - RES_LAG,
+             (grant_at[7] < 0) ? "waiting" : "admitted");
+    if (w_go < 0 || w_go > 80) fail($sformatf("a packet of %0d words against %0d left was not admitted", n - RES_LAG - 1, n));
+    if (grant_at[7] >= 0) fail($sformatf("a packet of %0d words against %0d left was admitted", n - RES_LAG, n));
+    room_off[1] = 0;
+    run_until_drained(1_000_000);
+    check_all_delivered();
+    if (pk_first[7][u_wait] < pk_first[2][m]) fail("the refused packet went before the multicast");
+  endtask
+
+  // Link 1 drains so slowly that its egress stays full while its transfer
+  // has about a thousand words left. A short packet for idle link 5, the
+  // other destination of the set, fits link 5 and must be admitted at once,
+  // whatever the free space of link 1.
+  task automatic test_res_fit_each();
+    int m, u;
+    longint w;
+    drain[5] = 1000;
+    void'(send(6, rid_for(13'h0020), 8000));
+    while (fill[5] < cap[5] - 2 * XBAR_SKID) @(posedge clk);
+    hold_reservation(13'h0220, m);
+    u = send(7, rid_for(13'h0200), 256);
+    repeat (200) @(posedge clk);
+    w = started_after(7, u);
+    $display("res_fit_each: link 1 has %0d words free, 64 words for link 5 %s", cap[5] - fill[5],
+             (w < 0) ? "still waiting" : $sformatf("started after %0d cycles", w));
+    if (w < 0 || w > 80) fail("a packet that fits its own reserved destination was not admitted");
+    drain[5] = 1;
+    run_until_drained(1_000_000);
+    check_all_delivered();
+  endtask
+
+  // Link 1 has a 2,048-word egress that does not drain. A 1,000-word packet
+  // is admitted to it and runs at a word per cycle while the next packet for
+  // link 1, one word longer than the space that will be left, waits for it.
+  // When link 1 frees, the words that have just arrived must count against
+  // the free space, so that packet must wait for the multicast. A packet
+  // is complete at the egress only at its last word, so admissions are
+  // taken from the grants.
+
+  task automatic test_res_in_flight();
+    int m, t, u, words;
+    cap[5]      = 2048;
+    drain[5]    = 1_000_000_000;
+    room_off[1] = 1;
+    void'(send(6, rid_for(13'h0002), 9210));
+    repeat (100) @(posedge clk);
+    hold_reservation(13'h0022, m);
+    // one word drains when the first one arrives
+    words = cap[5] - 1000 + 2;
+    t = send(7, rid_for(13'h0020), 4000);
+    u = send(8, rid_for(13'h0020), 4 * words);
+    while (grant_at[8] < 0 && cycle - pk_commit[8][u] < 20_000) @(posedge clk);
+    if (grant_at[8] < 0)
+      $display("res_in_flight: 1,000 words %s, then %0d words waiting", (grant_at[7] < 0) ? "waiting" : "admitted", words);
+    else
+      $display("res_in_flight: 1,000 words %s, then %0d words granted with %0d free", (grant_at[7] < 0) ? "waiting" : "admitted",
+               words, cap[5] - grant_fill[8]);
+    if (grant_at[7] < 0) fail("the 1,000-word packet that fits was not admitted, so the case is not reached");
+    if (grant_at[8] >= 0 && grant_at[2] < 0 && words > cap[5] - grant_fill[8])
+      fail($sformatf("a packet of %0d words was admitted with %0d words free", words, cap[5] - grant_fill[8]));
+    room_off[1] = 0;
+    drain[5]    = 1;
+    dcount[5]   = 0;
+    run_until_drained(1_000_000);
+    check_all_delivered();
+  endtask
+
   //--------------------------------------------------------------------------
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "random";
@@ -960,6 +1077,9 @@ module core_tb;
       "aged_pair": test_aged_pair();
       "reset_timing": test_reset_timing();
       "bad_length": test_bad_length(0);
+      "res_lag":   test_res_lag();
+      "res_fit_each": test_res_fit_each();
+      "res_in_flight": test_res_in_flight();
       default:     fail({"unknown test ", test});
     endcase
     $display("test %s: %0d grants, %0d errors, cycle %0d", test, grants, errors, cycle);

@@ -29,6 +29,13 @@ The bench in `tb/unit/core/core_tb.sv` drives the whole core (`make core-unit`, 
 | dest_down | a link goes down in the middle of a 9,210-byte multicast | pass, the multicast ends at the other two links |
 | src_reset | a source buffer resets in the middle of a 9,000-byte multicast, then takes a packet in the first cycle after | pass, one abort at each destination |
 | cycle | four sources with two overlapping multicast sets | pass, 1 fallback grant |
+| aged_unicast | two sources take turns with jumbo multicasts to links 0 and 1 while a third has a jumbo unicast for link 0, which must age and be granted within the age limit and three transfers | pass |
+| aged_pair | Ethernet 2's aged multicast for {Ethernet 1, link 0} holds the reservation while Ethernet 0's aged multicast for {link 0, link 1} waits, and Ethernet 0's 64-byte packet for idle link 2 must leave within 60 cycles (review case 2) | pass |
+| reset_timing | the same packet after power-up and after a core reset that follows a multicast, with one destination of the multicast reporting no room; every word must arrive in the same cycle relative to its commit | pass |
+| bad_length | a 100-byte packet whose header claims 2,000 bytes between two good packets; one bad length counted, both good packets delivered, no read past the commit pointer | pass |
+| res_lag | the longest transfer on the reserved set is held with exactly 200 words left; a packet of 200 - 16 words must wait for the multicast and one of 200 - 17 words must be admitted | pass |
+| res_fit_each | one reserved link's egress is full while its transfer has about 980 words left; a 64-word packet for the other, idle reserved link must be admitted | pass |
+| res_in_flight | a 1,000-word packet is admitted to a reserved link with a 2,048-word egress that does not drain, and the next packet for that link, one word longer than the space left, must not be admitted when the link frees | pass |
 
 Figures from the last run (cycles of the 90 MHz core, waits from the commit to the first word at the egress):
 
@@ -61,6 +68,28 @@ Each check was seen to fail on a copy of the RTL with one fault planted (build/c
 | One round-robin pointer for every destination | pointer | source 1 waited behind 135 packets |
 
 The admit-if-fits fault passed the aged case, whose links fill their egress so long packets do not fit; aged_fast was added for it, and it also passed a first version of aged_fast with short packets from six sources, which left both links free together often enough.
+
+## Later cases seen failing
+
+The cases added for the reservation rule, the ageing and the header check were each run on a scratch copy of the RTL with the fault or the earlier file in place, built from a build folder and not committed. The plants were switched on by a plusarg in the scratch copy, so one build carried both; without the plusarg that copy is the present RTL and passes every case below.
+
+| RTL in the scratch copy | Case | Result |
+|---|---|---|
+| `slot_mask` left out of the Ethernet engine's reset | reset_timing | `word 1 at 33 cycles after power-up, 34 after the core reset` |
+| reservation bound taken as `<=` instead of `<` | res_lag | `a packet of 184 words against 200 left was admitted` |
+| scheduler before 2a4ac94 (lagged longest transfer without allowance, S7) | res_lag | `a packet of 184 words against 200 left was admitted` |
+| scheduler before 2a4ac94 (smallest free space over the whole set, known issue 9) | res_fit_each | `res_fit_each: link 1 has 2 words free, 64 words for link 5 still waiting`, then `a packet that fits its own reserved destination was not admitted` |
+| scheduler before 2a4ac94 (words on their way not counted, known issue 8) | res_in_flight | `a packet of 1050 words was admitted with 1049 words free` |
+| Ethernet engine before 508fde5 (aged queue offered alone whenever its set is free) | aged_pair | `the packet for an idle port waited 9201 cycles`; 35 cycles on the present engine |
+| both engines before 83702e0 (no check of the length against the commit pointer) | bad_length, bad_length_lite | `source 0 reads address 525 outside its packets`, 8,093 bad lengths counted and one good packet lost; the in-order engine likewise with 16,698 |
+
+The earlier scheduler and engine files were adapted only by the `res_holder` port that the present core connects (an output of the scheduler, an unused input of the old engine). The old scheduler also fails res_lag on the same line as the planted bound, because without the allowance it admits 184 words against 200, so one case covers both S7 and the off-by-one.
+
+The aged_pair case did not reach its case before: the jumbo that keeps Ethernet 1 busy fitted its 2,560-word egress model whole, so Ethernet 1 freed early, Ethernet 2's multicast was granted and Ethernet 0 took the reservation. The case now gives Ethernet 1 a 256-word egress, so the jumbo is paced by the drain.
+
+## Expected misses
+
+`make core-unit` and `make core-lite-unit` judge their cases with `scripts/unit_verdict.sh` against `tb/unit/core/core_misses.txt` and `tb/unit/core/lite_misses.txt`, one line per case with its reason. A listed case must fail, and the target fails on an unlisted failure, a listed case that passes or is not run, a line without a reason, a missing list or a missing log. Each of these was planted once in a copy of a list or a log and failed the verdict. Both lists are empty at present.
 ## Unchecked
 
-The egress models all behave as FIFOs with room, so the accept-whole mode of the spacecraft-computer egress is not exercised. Mission time advances one tick per core cycle instead of one per 20 ns. A reset of the whole core in mid-traffic, a destination whose egress reports not ready (rather than its port going down), and a route table write during a rescan are not covered.
+The egress models all behave as FIFOs with room, so the accept-whole mode of the spacecraft-computer egress is not exercised. Mission time advances one tick per core cycle instead of one per 20 ns. A reset of the whole core in mid-traffic, a destination whose egress reports not ready (rather than its port going down), and a route table write during a rescan are not covered. The header check is covered only with a length that reaches past the commit pointer; a length that is too short, or too long but still inside the committed words, is not detected by either engine and is not tested. The reservation cases offer their packets from ports 7 and 8, so the admission of a fresh Ethernet unicast to an idle reserved link is not covered by this bench.
