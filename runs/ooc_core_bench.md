@@ -37,22 +37,29 @@ The bench in `tb/unit/core/core_tb.sv` drives the whole core (`make core-unit`, 
 | res_fit_each | one reserved link's egress is full while its transfer has about 980 words left; a 64-word packet for the other, idle reserved link must be admitted | pass |
 | res_in_flight | a 1,000-word packet is admitted to a reserved link with a 2,048-word egress that does not drain, and the next packet for that link, one word longer than the space left, must not be admitted when the link frees | pass |
 
-Figures from the last run (cycles of the 90 MHz core, waits from the commit to the first word at the egress):
+Figures from `make core-unit` on the tree of fa0dfc7 (cycles of the 90 MHz core, waits from the commit to the first word at the egress):
 
 ```
-window: idle router, first word out 27 cycles after the commit
-window: behind four packets for a busy link, first word out 27 cycles after the commit
-window: four packets committed just before it, first word out 67 cycles after the commit
-aged: unicast from the holder's source to an idle link started after 27 cycles
-aged: multicast started after 2807 cycles (age limit 2048), reservation held 723 cycles
-aged: multicast started after 39897 cycles (age limit 2048), reservation held 0 cycles    (+noage)
-aged_fast: multicast started after 2252 cycles (age limit 2048), reservation held 183 cycles
-overflow: 58 packets skipped for rescan, longest wait of a packet for an idle link 2357 cycles
+window: idle router, first word out 32 cycles after the commit
+window: behind four packets for a busy link, first word out 32 cycles after the commit
+window: four packets committed just before it, first word out 80 cycles after the commit
+aged: unicast from the holder's source to an idle link started after 32 cycles
+aged: multicast started after 2820 cycles (age limit 2048), reservation held 739 cycles
+aged: multicast started after 39918 cycles (age limit 2048), reservation held 0 cycles    (+noage)
+aged_fast: multicast started after 2268 cycles (age limit 2048), reservation held 193 cycles
+overflow: 58 packets skipped for rescan, longest wait of a packet for an idle link 2821 cycles
+aged_unicast: unicast started after 27844 cycles (bound 30296)
+aged_pair: packet for an idle port started after 35 cycles
+reset_timing: last word 131 cycles after the commit after power-up, 131 after the core reset
+bad_length: source 0 counted 1 bad lengths, delivered 2 of 2
+res_lag: 183 words with 200 left started after 33 cycles, 184 words waiting
+res_fit_each: link 1 has 2 words free, 64 words for link 5 started after 32 cycles
+res_in_flight: 1,000 words admitted, then 1050 words waiting
 ```
 
 The bench sets the age limit to 2,048 cycles to keep the runs short. That is above the longest transfer of its cases (800 cycles), which the scheduler model shows is needed for the wait bound; the core's default is the specification's 9,000 cycles.
 
-An idle router takes 27 cycles (300 ns) from the commit to the first word at the egress: 11 for the header read and lookup, 8 through the request stages to the grant, and 8 for the slot, the buffer read and the crossbar. In the aged case the two long streams are half a period apart, so without the reservation the multicast only starts when one stream runs out. The longest wait in the overflow case is queueing at the fast links themselves, which each take 20 packets at once.
+An idle router took 27 cycles (300 ns) from the commit to the first word at the egress on an earlier tree: 11 for the header read and lookup, 8 through the request stages to the grant, and 8 for the slot, the buffer read and the crossbar. At fa0dfc7 it takes 32 cycles (356 ns); the five extra cycles were not broken down here. In the aged case the two long streams are half a period apart, so without the reservation the multicast only starts when one stream runs out. The longest wait in the overflow case is queueing at the fast links themselves, which each take 20 packets at once.
 
 ## Planted faults
 
