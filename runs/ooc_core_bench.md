@@ -100,3 +100,15 @@ The aged_pair case did not reach its case before: the jumbo that keeps Ethernet 
 ## Unchecked
 
 The egress models all behave as FIFOs with room, so the accept-whole mode of the spacecraft-computer egress is not exercised. Mission time advances one tick per core cycle instead of one per 20 ns. A reset of the whole core in mid-traffic, a destination whose egress reports not ready (rather than its port going down), and a route table write during a rescan are not covered. The header check is covered only with a length that reaches past the commit pointer; a length that is too short, or too long but still inside the committed words, is not detected by either engine and is not tested. The reservation cases offer their packets from ports 7 and 8, so the admission of a fresh Ethernet unicast to an idle reserved link is not covered by this bench.
+
+## Engines out of context after the header check
+
+`make ooc-engine` and `make ooc-core-lite` were run on the RTL of 83702e0, which adds the header check to both engines, with the seeds one after another. Every seed meets 120 MHz:
+
+| Engine | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|---|
+| Ethernet (port 0, 11,776 words) | 2,987 | 99 | 59 | 1,813 | 129.40 MHz | 136.78 MHz | 141.86 MHz | 131.77 MHz |
+| In-order, link (4,608 words) | 394 | 71 | 0 | 378 | 196.54 MHz | 195.39 MHz | 196.89 MHz | 199.64 MHz |
+| In-order, spacecraft computer (512 words) | 344 | 60 | 0 | 350 | 199.20 MHz | 206.23 MHz | 200.16 MHz | 199.84 MHz |
+
+The cell counts are those of each engine synthesized alone. Against the last Ethernet engine figures in its own record (2,891 LUT4, 83 CCU2C, 1,783 flip-flops) the check costs about 96 LUT4, 16 CCU2C and 30 flip-flops, and against the in-order engine's last figures (335 LUT4, 57 CCU2C and 351 flip-flops for the link buffer) about 59 LUT4, 14 CCU2C and 27 flip-flops. The worst paths of these runs were not read.
