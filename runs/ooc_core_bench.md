@@ -78,7 +78,7 @@ The admit-if-fits fault passed the aged case, whose links fill their egress so l
 
 ## Later cases seen failing
 
-The cases added for the reservation rule, the ageing and the header check were each run on a scratch copy of the RTL with the fault or the earlier file in place, built from a build folder and not committed. The plants were switched on by a plusarg in the scratch copy, so one build carried both; without the plusarg that copy is the present RTL and passes every case below.
+The cases added for the reservation rule, the ageing and the header check were each run on a scratch copy of the RTL with the fault or the earlier file in place, built from a build folder and not committed. The plants were switched on by a plusarg in the scratch copy, so one build carried both; without the plusarg that copy is the present RTL, and it passed reset_timing and res_lag.
 
 | RTL in the scratch copy | Case | Result |
 |---|---|---|
