@@ -112,3 +112,5 @@ The egress models all behave as FIFOs with room, so the accept-whole mode of the
 | In-order, spacecraft computer (512 words) | 344 | 60 | 0 | 350 | 199.20 MHz | 206.23 MHz | 200.16 MHz | 199.84 MHz |
 
 The cell counts are those of each engine synthesized alone. Against the last Ethernet engine figures in its own record (2,891 LUT4, 83 CCU2C, 1,783 flip-flops) the check costs about 96 LUT4, 16 CCU2C and 30 flip-flops, and against the in-order engine's last figures (335 LUT4, 57 CCU2C and 351 flip-flops for the link buffer) about 59 LUT4, 14 CCU2C and 27 flip-flops. The worst paths of these runs were not read.
+
+The top-level CI set (`make tb-ci`, three tests at a time) on the tree of 5c851c2, which carries the header check, gave 20 passed and 2 failed as listed misses (tb_r5_reset_core, tb_unit_mission_time), with no unexpected result. The other top-level tests were not run on it.
