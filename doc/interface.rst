@@ -344,6 +344,13 @@ where the order is free.
      - A write completed more than three control cycles before the edge
        takes effect at that edge. Otherwise it takes effect at the next start
        of a second.
+   * - Core reset while a space packet is on a UART
+     - The frame keeps the length in its primary header, filled out with
+       zero bytes, and ends with the complement of its CRC-16, so the
+       computer drops it on the CRC and stays in step with the next sync
+       marker. Packets behind it in the egress buffer are lost with the
+       buffer, and the next packet the core sends after the reset goes out
+       whole.
    * - Baud divider written while a byte is on the line
      - The new divider applies from the next start bit. The byte in progress
        keeps the old one.

@@ -376,6 +376,16 @@ routing ID. The control port does exactly this.
 At 115,200 baud a byte takes 86.8 us, so the longest frame (4 + 1,012 + 2
 bytes) takes 88.4 ms.
 
+A packet can be cut while its frame is on the line, when a core reset makes
+the egress buffer end it with an abort. The transmitter then fills the frame
+out with zero bytes to the length in its primary header and closes it with
+the complement of the CRC-16 over the bytes it sent. The computer therefore
+sees a frame of the announced length whose CRC fails. It drops the frame and
+finds the next sync marker where it expects one, so only the cut packet is
+lost. For example, a 40-byte reply cut after 12 of its bytes is sent as the
+sync marker, those 12 bytes, 28 zero bytes and the inverted CRC. The port
+counts a cut packet as an egress discard (cause 6), not as sent.
+
 Control port
 ------------
 

@@ -321,7 +321,7 @@ module sc_port #(
 
   // transmit
   typedef enum logic [3:0] {
-    T_IDLE, T_TIME, T_FIRST, T_CHECK, T_SYNC, T_HELD, T_DATA, T_CRC, T_DISCARD
+    T_IDLE, T_TIME, T_FIRST, T_CHECK, T_SYNC, T_HELD, T_DATA, T_PAD, T_CRC, T_DISCARD
   } tx_state_t;
 
   tx_state_t   tx_state;
@@ -329,14 +329,18 @@ module sc_port #(
   logic [1:0]  last_byte;
   logic        time_left;
   logic [14:0] data_length;
+  logic [9:0]  bytes_left;
   logic [31:0] held_word;
   logic [15:0] tx_crc;
   logic        tx_take;
+  logic        tx_cut;
   logic        tx_sent;
   logic        tx_discard;
+  logic        rd_abort;
 
   assign last_byte = (rd_word[33] && rd_word[35:34] != 2'd0) ? rd_word[35:34] - 1'b1 : 2'd3;
   assign tx_take   = tx_valid && tx_ready;
+  assign rd_abort  = rd_word[33] && rd_word[32];
 
   always_comb begin
     tx_valid = 1'b0;
@@ -351,8 +355,12 @@ module sc_port #(
         tx_byte  = held_word[{~byte_index, 3'b000} +: 8];
       end
       T_DATA: begin
-        tx_valid = rd_valid && !rd_ready;
+        tx_valid = rd_valid && !rd_ready && !rd_abort;
         tx_byte  = rd_word[{1'b0, ~byte_index, 3'b000} +: 8];
+      end
+      T_PAD: begin
+        tx_valid = 1'b1;
+        tx_byte  = 8'h00;
       end
       T_CRC: begin
         tx_valid = 1'b1;
@@ -368,7 +376,9 @@ module sc_port #(
       byte_index    <= '0;
       time_left     <= 1'b0;
       data_length   <= '0;
+      bytes_left    <= '0;
       tx_crc        <= '1;
+      tx_cut        <= 1'b0;
       rd_ready      <= 1'b0;
       tx_sent       <= 1'b0;
       tx_discard    <= 1'b0;
@@ -419,7 +429,9 @@ module sc_port #(
         T_CHECK: begin
           if (rd_valid && !rd_ready) begin
             byte_index <= '0;
+            bytes_left <= 10'(data_length[9:0] + 10'd3);
             tx_crc     <= 16'hFFFF;
+            tx_cut     <= 1'b0;
             if (enable && !data_length[14] && {2'b00, data_length[13:0]} == rd_word[31:16]) begin
               tx_state <= T_SYNC;
             end else begin
@@ -444,9 +456,24 @@ module sc_port #(
           end
         end
 
+        // A packet cut by an abort is filled out to the length in its header
+        // and closed with the inverted CRC, so the computer stays in step with
+        // the frames and rejects this one on its CRC.
         T_DATA: begin
-          if (tx_take) begin
+          if (rd_valid && !rd_ready && rd_abort) begin
+            rd_ready   <= 1'b1;
+            tx_cut     <= 1'b1;
+            tx_discard <= 1'b1;
+            byte_index <= '0;
+            if (bytes_left == 10'd0) begin
+              tx_crc   <= ~tx_crc;
+              tx_state <= T_CRC;
+            end else begin
+              tx_state <= T_PAD;
+            end
+          end else if (tx_take) begin
             tx_crc     <= crc16_byte(tx_crc, tx_byte);
+            bytes_left <= 10'(count_down(16'(bytes_left)));
             byte_index <= byte_index + 1'b1;
             if (byte_index == last_byte) begin
               byte_index <= '0;
@@ -456,11 +483,22 @@ module sc_port #(
           end
         end
 
+        T_PAD: begin
+          if (tx_take) begin
+            tx_crc     <= crc16_byte(tx_crc, tx_byte);
+            bytes_left <= 10'(count_down(16'(bytes_left)));
+            if (bytes_left == 10'd1) begin
+              tx_crc   <= ~crc16_byte(tx_crc, tx_byte);
+              tx_state <= T_CRC;
+            end
+          end
+        end
+
         T_CRC: begin
           if (tx_take) begin
             byte_index <= byte_index + 1'b1;
             if (byte_index[0]) begin
-              tx_sent  <= 1'b1;
+              tx_sent  <= !tx_cut;
               tx_state <= T_IDLE;
             end
           end

@@ -138,10 +138,13 @@ void Env::start_models(const EnvOptions& options) {
   for (int s = 0; s < 2; ++s) {
     uart[s]->on_byte = [this, s](uint8_t) {
       while (auto frame = uart[s]->deframer.pop()) {
-        const Bytes image = rimini::uart_frame(frame->space);
-        Bytes seen = image;
-        if (!frame->crc_ok) seen.back() ^= 0xFF;
-        on_observed(rimini::kPortSc0 + s, seen, now(), now());
+        // a computer drops a frame whose CRC-16 fails, which the router sends only for a packet cut by a reset
+        if (!frame->crc_ok) {
+          ++uart_crc_errors[s];
+          if (!tx_error_allowed) fail("spacecraft computer " + std::to_string(s) + ": frame with a bad CRC-16 from the router");
+          continue;
+        }
+        on_observed(rimini::kPortSc0 + s, rimini::uart_frame(frame->space), now(), now());
       }
     };
     uart[s]->on_sent = [this, s](int tag, Time end) {

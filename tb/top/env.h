@@ -59,10 +59,12 @@ class Env {
   // while set, every packet accepted is one that may be lost, as around a reset of the whole router
   bool accept_optional = false;
 
-  // An Ethernet egress cuts a frame with TX_ER only when its buffer is reset mid-frame, so a test allows it
-  // only around a reset. The PHY discards such frames either way.
+  // An Ethernet egress cuts a frame with TX_ER, and a spacecraft-computer egress closes it with a bad CRC-16,
+  // only when its buffer is reset mid-frame, so a test allows it only around a reset. The PHY and the computer
+  // discard such frames either way.
   bool tx_error_allowed = false;
   uint64_t tx_errors[4] = {};
+  uint64_t uart_crc_errors[2] = {};
 
   // called after every evaluation of the design, for edge watchers of the tests
   std::vector<std::function<void()>> watchers;

@@ -44,7 +44,8 @@ xcheck:
 # Each bench must fail on its planted fault: pending counts that wrap after 127 events,
 # the table write bypass removed, a MAC register read that does not wait for a
 # lookup, a bridge that drops a strobe arriving while the last access drains,
-# and a UART line without its reset value.
+# a UART line without its reset value, and a space packet cut by an abort
+# that is closed with its true CRC.
 MUTANT_DIR := $(BUILD)/mutants
 
 .PHONY: mutants
@@ -84,4 +85,11 @@ mutants:
 	  $(MUTANT_DIR)/sc_uart_tx.sv tb_ctrl_unit_x.sv 2> $(MUTANT_DIR)/xcheck.build.log
 	vvp -n $(MUTANT_DIR)/xcheck.vvp > $(MUTANT_DIR)/xcheck.log
 	grep -q '^FAIL tb_ctrl_unit_x' $(MUTANT_DIR)/xcheck.log
+	sed -e 's/tx_crc   <= ~crc16_byte(tx_crc, tx_byte);/tx_crc   <= crc16_byte(tx_crc, tx_byte);/' \
+	    $(CTRL)/sc_port.sv > $(MUTANT_DIR)/sc_port.sv
+	! cmp -s $(CTRL)/sc_port.sv $(MUTANT_DIR)/sc_port.sv
+	$(VERILATOR) $(VFLAGS) --top-module tb_ctrl_unit -Mdir $(MUTANT_DIR)/cut -GSEED=$(SEED) \
+	  $(filter-out $(CTRL)/sc_port.sv,$(UNIT)) $(MUTANT_DIR)/sc_port.sv tb_ctrl_unit.sv > $(MUTANT_DIR)/cut.build.log 2>&1
+	$(MUTANT_DIR)/cut/Vtb_ctrl_unit +only=12 > $(MUTANT_DIR)/cut.log
+	grep -q '^FAIL tb_ctrl_unit' $(MUTANT_DIR)/cut.log
 	@echo "PASS every planted fault was caught"

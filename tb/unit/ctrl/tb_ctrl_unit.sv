@@ -393,6 +393,7 @@ module tb_ctrl_unit;
   bit          replied;
   int          seed = SEED;
   int          tests;
+  int          only = 0;
 
   initial begin
     for (int i = 0; i < 1024; i++) begin
@@ -410,7 +411,9 @@ module tb_ctrl_unit;
     rst_lw_r = 0;
     repeat (20) @(negedge clk_ctrl);
 
-    if (!$value$plusargs("tests=%d", tests)) tests = 11;
+    // +tests=N runs the first N tests, +only=N the Nth alone
+    if (!$value$plusargs("tests=%d", tests)) tests = 12;
+    if ($value$plusargs("only=%d", only)) tests = 0;
     if (tests > 0)  test_defaults();
     if (tests > 1)  test_status_codes();
     if (tests > 2)  test_tables();
@@ -422,6 +425,7 @@ module tb_ctrl_unit;
     if (tests > 8)  test_housekeeping();
     if (tests > 9)  test_back_to_back();
     if (tests > 10) test_core_reset_telecommand();
+    if (tests > 11 || only == 12) test_uart_cut();
 
     $display("%0d checks", checks);
     if (errors == 0) $display("PASS tb_ctrl_unit");
@@ -999,6 +1003,56 @@ module tb_ctrl_unit;
     reg_read(REG_SCRATCH, data);
     check(data == 32'h1, "commands after the core reset do not run");
     check(soft_resets[0] == 1, "the core reset was requested");
+  endtask
+
+  // a core reset cuts a space packet while the UART sends it
+  task automatic test_uart_cut();
+    logic [7:0] space [$];
+    logic [7:0] wire_bytes [$];
+    logic [7:0] sent [$];
+    word_t packet [$];
+    logic [15:0] crc;
+    int frame;
+    int differ;
+
+    reg_write(REG_SC0_SETTINGS + 16'h4, 32'd16);
+    divider[0] = 16;
+    space_packet(11'h321, 197, 12, space);
+    make_packet(11'h321, 4'd4, space, packet);
+    frame = 4 + space.size() + 2;
+    uart_out_0.delete();
+    send_packet(0, packet);
+    while (uart_out_0.size() < 40) @(negedge clk_ctrl);
+    hold_reset(0, 20);
+    #((frame + 4) * 10 * divider[0] * 20);
+
+    wire_bytes = uart_out_0;
+    check(wire_bytes.size() == frame, $sformatf("a cut frame is sent at the length in its header (%0d of %0d bytes)",
+                                                wire_bytes.size(), frame));
+    if (wire_bytes.size() == frame) begin
+      check({wire_bytes[0], wire_bytes[1], wire_bytes[2], wire_bytes[3]} == SYNC_MARKER, "cut frame sync marker");
+      differ = 0;
+      for (int i = 0; i < space.size(); i++) begin
+        sent.push_back(wire_bytes[4 + i]);
+        if (wire_bytes[4 + i] != space[i]) differ++;
+      end
+      check(differ != 0, "the reset cut the packet on the wire");
+      check(sent[4] == space[4] && sent[5] == space[5], "cut frame keeps its data length field");
+      crc = crc16(sent);
+      check({wire_bytes[frame - 2], wire_bytes[frame - 1]} != crc, "a cut frame fails its CRC");
+    end
+
+    // the next packet goes out whole
+    uart_out_0.delete();
+    space_packet(11'h321, 21, 13, space);
+    make_packet(11'h321, 4'd4, space, packet);
+    send_packet(0, packet);
+    frame = 4 + space.size() + 2;
+    #((frame + 4) * 10 * divider[0] * 20);
+    wire_bytes = uart_out_0;
+    crc = crc16(space);
+    check(wire_bytes.size() == frame && {wire_bytes[frame - 2], wire_bytes[frame - 1]} == crc,
+          $sformatf("the packet after a cut frame goes out whole (%0d bytes)", wire_bytes.size()));
   endtask
 
 endmodule
