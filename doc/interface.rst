@@ -299,8 +299,11 @@ where the order is free.
        event is counted exactly once, in the discarded value or in the new
        count.
    * - Housekeeping and telecommand reading the same counters
-     - They never run at the same time. A housekeeping packet due during a
-       telecommand waits for its reply to be committed.
+     - They never run at the same time. A housekeeping packet whose build
+       time (200 us before the end of its period) comes during a telecommand
+       waits for that reply to be committed, and a telecommand that arrives
+       during a build or hold waits until the housekeeping packet is
+       committed.
    * - Telecommands from both spacecraft computers at once
      - Both are routed to port 12, and the round robin of port 12 grants
        them one after the other, in either order. Each telecommand runs

@@ -514,6 +514,18 @@ of one cycle, and reading them does not clear them. A housekeeping packet
 that falls due while a telecommand runs waits until that reply is committed.
 One that finds no room in the control ingress buffer is skipped and counted.
 
+So that each packet leaves on time, the port starts building it 200 us
+before the end of its period and holds it until the period ends. It then
+copies the packet into the control ingress buffer and commits it, which
+takes 217 control cycles (4.3 us). A counter read waits for the counter
+unit's next visit of that counter (see doc/interface.rst), so the port reads
+the counters 37 indices apart, modulo 208, in the order in which the scan
+reaches them. The 208 reads then take about 86 us instead of the 0.5 ms that
+index order costs. With a 1 ms period, for example, the packet is built from
+0.8 ms on and is committed at 1.0 ms after the period register was written.
+A telecommand that arrives while a packet is built or held waits for it, at
+most about 205 us.
+
 Scheduler and crossbar
 ----------------------
 

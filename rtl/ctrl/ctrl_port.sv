@@ -54,8 +54,9 @@ module ctrl_port (
   import rtr_pkg::count_up, rtr_pkg::count_down, rtr_pkg::at_most;
 
   localparam logic [3:0] PORT          = 4'd12;
-  localparam logic [8:0] HK_WORDS      = 9'd212;
   localparam int         CYCLES_PER_MS = 50_000;
+  localparam int         HK_LEAD       = 10_000;
+  localparam int         HK_STRIDE     = 37;
 
   // buffers
   logic        wr_valid;
@@ -89,34 +90,47 @@ module ctrl_port (
   );
 
   // housekeeping period
-  // The period changes only together with hk_restart, which restarts the
-  // count, so an equal compare is enough.
+  // A packet is built HK_LEAD cycles (200 us) ahead of the end of its period
+  // and held until then, so it leaves one period after the last. The period
+  // changes only together with hk_restart, which restarts the count, so an
+  // equal compare is enough. A due time with no packet building (cut by a
+  // core reset) is not kept, because it would let the next packet out early.
   logic [15:0] ms_timer;
   logic [15:0] ms_count;
+  logic        hk_stopped;
+  logic        hk_start;
   logic        hk_due;
   logic        hk_taken;
+  logic        hk_sent;
+  logic        housekeeping;
+
+  assign hk_stopped = !hk_enable || hk_period_ms == 0;
 
   always_ff @(posedge clk_ctrl or posedge rst_ctrl) begin
     if (rst_ctrl) begin
       ms_timer <= '0;
       ms_count <= 16'd1;
+      hk_start <= 1'b0;
       hk_due   <= 1'b0;
     end else begin
-      if (hk_taken) hk_due <= 1'b0;
-      if (!hk_enable || hk_period_ms == 0 || hk_restart) begin
+      if (hk_taken) hk_start <= 1'b0;
+      if (hk_sent)  hk_due   <= 1'b0;
+      if (hk_stopped || hk_restart) begin
         ms_timer <= '0;
         ms_count <= 16'd1;
+        hk_start <= 1'b0;
         hk_due   <= 1'b0;
       end else if (ms_timer == 16'(CYCLES_PER_MS - 1)) begin
         ms_timer <= '0;
         if (ms_count == hk_period_ms) begin
           ms_count <= 16'd1;
-          hk_due   <= 1'b1;
+          hk_due   <= hk_start || housekeeping;
         end else begin
           ms_count <= count_up(ms_count);
         end
       end else begin
         ms_timer <= count_up(ms_timer);
+        if (ms_count == hk_period_ms && ms_timer == 16'(CYCLES_PER_MS - HK_LEAD - 1)) hk_start <= 1'b1;
       end
     end
   end
@@ -140,11 +154,10 @@ module ctrl_port (
   typedef enum logic [4:0] {
     S_IDLE, S_SKIP, S_COMMAND, S_CHECK, S_DECIDE, S_SKIP_DATA, S_WRITE, S_WRITE_WAIT,
     S_READ, S_READ_WAIT, S_RESULT, S_DRAIN, S_END, S_ABORT, S_HK_HEAD, S_HK_READ, S_HK_WAIT,
-    S_COPY_START, S_COPY, S_COMMIT
+    S_HK_HOLD, S_COPY_START, S_COPY, S_COMMIT
   } state_t;
 
   state_t      state;
-  logic        housekeeping;
   logic [3:0]  source;
   logic [7:0]  words_left;
   logic [2:0]  skip_left;
@@ -179,6 +192,7 @@ module ctrl_port (
   logic        used_full;
   logic [8:0]  used_next;
   logic [7:0]  access_next;
+  logic [7:0]  counter_next;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [10:0] copy_room;
   /* verilator lint_on UNUSEDSIGNAL */
@@ -201,6 +215,13 @@ module ctrl_port (
   assign used_full   = used[8] || (used[7:3] == 5'h1F && (used[2] || used[1:0] == 2'b11));
   assign used_next   = 9'(count_up(16'(used)));
   assign access_next = 8'(count_up(16'(access_index)));
+
+  // Housekeeping reads the counters HK_STRIDE apart, which is coprime to
+  // 208, so each read reaches the counter unit shortly before the scan visits
+  // that counter instead of just after. In index order every read waited
+  // most of a scan (2.3 us), about 0.5 ms a packet.
+  assign counter_next = (access_index >= 8'(NUM_COUNTERS - HK_STRIDE)) ? access_index - 8'(NUM_COUNTERS - HK_STRIDE)
+                                                                       : access_index + 8'(HK_STRIDE);
 
   // the reply and its prefix need used + 2 free words
   assign copy_room = {1'b0, wr_free_words} - {2'b00, used};
@@ -237,6 +258,7 @@ module ctrl_port (
       hk_count       <= '0;
       port_event     <= '0;
       hk_taken       <= 1'b0;
+      hk_sent        <= 1'b0;
       result_write   <= 1'b0;
       result_index   <= '0;
       result_word    <= '0;
@@ -249,6 +271,7 @@ module ctrl_port (
       pop          <= 1'b0;
       port_event   <= '0;
       hk_taken     <= 1'b0;
+      hk_sent      <= 1'b0;
       result_write <= 1'b0;
       rb_write     <= 1'b0;
       rb_read      <= 1'b0;
@@ -266,7 +289,7 @@ module ctrl_port (
           stop         <= 1'b0;
           housekeeping <= 1'b0;
           executing    <= 1'b0;
-          if (hk_due && !pop) begin
+          if (hk_start && !pop) begin
             hk_taken     <= 1'b1;
             housekeeping <= 1'b1;
             state        <= S_HK_HEAD;
@@ -485,13 +508,22 @@ module ctrl_port (
         S_HK_WAIT: begin
           if (rb_done) begin
             result_write <= 1'b1;
-            result_index <= used[7:0];
+            result_index <= 8'd4 + access_index;
             result_word  <= rb_error ? '0 : rb_rdata;
             used         <= used_next;
-            access_index <= access_next;
-            if (access_index == 8'(NUM_COUNTERS - 1)) state <= S_COPY_START;
-            else                                      state <= S_HK_READ;
-            if (access_index == 8'(NUM_COUNTERS - 1)) hk_count <= hk_count + 1'b1;
+            access_index <= counter_next;
+            if (used == 9'(NUM_COUNTERS + 3)) state <= S_HK_HOLD;
+            else                              state <= S_HK_READ;
+          end
+        end
+
+        // The settings change only by telecommand, so none changes while a
+        // packet is held.
+        S_HK_HOLD: begin
+          if (hk_due) begin
+            hk_sent  <= 1'b1;
+            hk_count <= hk_count + 1'b1;
+            state    <= S_COPY_START;
           end
         end
 
