@@ -28,7 +28,7 @@ eth{e}_txc, _tx_ctl, _txd[3:0]      out        RGMII transmit, the same layout, 
                                                sent edge-aligned, and the PHY adds the 2 ns
                                                delay in both directions.
 eth{e}_mdc, eth{e}_mdio             out, io    MDIO master (IEEE 802.3 clause 22), MDC at
-                                               2.5 MHz, driven from the MDIO registers.
+                                               2.40 MHz, driven from the MDIO registers.
 eth{e}_rst_n                        out        PHY reset, low while the PHY control register
                                                asks for it or the control domain is in reset
                                                (power-on or loss of PLL A lock).
@@ -155,7 +155,7 @@ Offset  Name                Access  Reset           Bits
 ======  ==================  ======  ==============  ===========================================
 
 The station MAC resets to 02:00:00:00:52:0p for port p. An MDIO operation
-takes 64 MDC cycles, 25.6 us.
+takes 64 MDC cycles, 26.6 us.
 
 Board links, ports 4 to 9:
 

@@ -36,9 +36,9 @@ RGMII receive     UI 4.00            setup +0.50, hold +0.50
 RGMII transmit    UI 4.00            +0.10 each side
 Link receive      UI 2.00            +0.25 rising, +0.20 falling
 Link transmit     UI 2.00            +0.25 rising, +0.20 falling
-MDIO and MDC      MDC period 400     read +60, write +178, MDC
-                                     period 0 (-0.04 if the
-                                     oscillator runs fast)
+MDIO and MDC      MDC period 416     read +76, write +186, MDC
+                                     period +15.96 with the
+                                     oscillator 100 ppm fast
 UARTs             bit 8.68 us        +2.23 us at the stop bit
 PPS input         pulse 100 minimum  +70 on the pulse width
 Discretes         asynchronous       no timing relation
@@ -337,8 +337,8 @@ the edge clock is stopped, so every gearbox of a side starts on the same edge
 MDIO and MDC
 ------------
 
-The MDIO master runs in clk_eth and toggles MDC every 25 cycles, so MDC is
-2.5 MHz with 200 ns high and 200 ns low. It changes MDIO in the same clk_eth
+The MDIO master runs in clk_eth and toggles MDC every 26 cycles, so MDC is
+2.40 MHz with 208 ns high and 208 ns low. It changes MDIO in the same clk_eth
 cycle as the falling edge of MDC. It takes the PHY's bits at the rising edge,
 from a two-stage synchronizer, so the pin is sampled two clk_eth cycles
 (16 ns) before our MDC register rises. MDC, MDIO and the output enable are
@@ -351,23 +351,24 @@ to 300 ns after that edge (22.3.4).
 ===========================================  ===========================  ==========
 Item                                         Arithmetic                   Margin
 ===========================================  ===========================  ==========
-MDC high and low time                        200 - 160                    +40
-MDC period                                   400 - 400                    0
-MDC period, oscillator 100 ppm fast (A8)     399.96 - 400                 -0.04
-Write setup at the PHY                       200 - 10 (A17) - 2 (A18)     +178
+MDC high and low time                        208 - 160                    +48
+MDC period                                   416 - 400                    +16
+MDC period, oscillator 100 ppm fast (A8)     415.96 - 400                 +15.96
+Write setup at the PHY                       208 - 10 (A17) - 2 (A18)     +186
                                              - 10
-Write hold at the PHY                        200 - 10 - 2 - 10            +178
-Read setup, PHY at its 300 ns limit          400 - 16 - 300 - 2 x 2       +60
+Write hold at the PHY                        208 - 10 - 2 - 10            +186
+Read setup, PHY at its 300 ns limit          416 - 16 - 300 - 2 x 2       +76
                                              (A18) - 10 - 10 (A17)
 Read hold, PHY at its 0 ns limit             16 + tCO + tIN, at least     +16
 ===========================================  ===========================  ==========
 
-The MDC period has no margin. It is exactly the clause 22 minimum, and an
-oscillator that runs fast makes it short by the same fraction. Either the
-PHY's data sheet must allow a faster MDC, as most do, or the half period must
-grow to 26 clk_eth cycles (2.40 MHz, 416 ns). The turnaround is set by the
-board's pull-up on MDIO, which must bring the released line high well within
-one 200 ns half period.
+The half period is 26 cycles rather than 25, because 25 gives exactly the
+400 ns minimum, and an oscillator that runs fast would make it short by the
+same fraction (399.96 ns at 100 ppm). At 26 the period keeps 16 ns over the
+minimum at any oscillator error within A8, and the Ethernet unit bench
+checks every MDC period and level against the clause 22 limits raised by
+100 ppm. The turnaround is set by the board's pull-up on MDIO, which must
+bring the released line high well within one 208 ns half period.
 
 Spacecraft-computer UARTs
 -------------------------
@@ -570,8 +571,7 @@ A release needs the following.
   this on every routed seed. In place and route run 13 (the RTL of e25f782,
   seeds 1 to 4) all 32 delay cells read back with these values and none
   differed. The release run of the final tree must repeat it.
-* The PHY's clock delays read back through MDIO after the spacecraft's setup,
-  and the MDC period allowed by the PHY's data sheet, or MDC slowed.
+* The PHY's clock delays read back through MDIO after the spacecraft's setup.
 * On the board, at temperature and supply corners: TXC against TXD at each
   PHY's pins and TXC's duty cycle, RXC against RXD at our pins, and the
   forwarded clock against each lane at both ends of every link.

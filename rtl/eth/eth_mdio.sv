@@ -1,8 +1,9 @@
 // Clause 22 MDIO master. One operation is 32 preamble bits and a 32-bit
 // frame, with MDIO changed after the falling edge of MDC and read at its
-// rising edge.
+// rising edge. MDC is clk_eth / 52 (416 ns), not / 50, because a 400 ns
+// period falls below the clause 22 minimum when the oscillator runs fast.
 module eth_mdio #(
-  parameter int HALF_PERIOD = 25
+  parameter int HALF_PERIOD = 26
 ) (
   input  logic        clk,
   input  logic        rst,

@@ -350,6 +350,24 @@ module tb_eth_port;
     end
   end
 
+  // MDC period and levels against clause 22 with the oscillator 100 ppm fast
+  realtime mdc_rise = 0, mdc_fall = 0;
+  int      mdc_cycles = 0;
+
+  always @(posedge mdc) begin
+    if (mdc_rise > 0 && $realtime - mdc_rise < 400.0 * 1.0001)
+      fail($sformatf("MDC period %0.2f ns", $realtime - mdc_rise));
+    if (mdc_fall > 0 && $realtime - mdc_fall < 160.0 * 1.0001)
+      fail($sformatf("MDC low for %0.2f ns", $realtime - mdc_fall));
+    mdc_rise = $realtime;
+    mdc_cycles++;
+  end
+
+  always @(negedge mdc) begin
+    if ($realtime - mdc_rise < 160.0 * 1.0001) fail($sformatf("MDC high for %0.2f ns", $realtime - mdc_rise));
+    mdc_fall = $realtime;
+  end
+
   // tests
   localparam logic [47:0] MAC_A = 48'h0050_C2AA_0001;
   localparam logic [47:0] MAC_B = 48'h0050_C2AA_0002;
@@ -545,12 +563,13 @@ module tb_eth_port;
     reg_set(settings(5), {4'h0, 2'b01, 5'd1, 5'd3, 16'h1357});
     reg_access(0, settings(6), 0, value);
     if (!value[31]) fail("MDIO not busy");
-    repeat (3300) @(posedge clk_eth);
+    repeat (3500) @(posedge clk_eth);
     if (mdio_written != 16'h1357) fail($sformatf("MDIO wrote %h", mdio_written));
     reg_set(settings(5), {4'h0, 2'b10, 5'd1, 5'd3, 16'h0});
-    repeat (3300) @(posedge clk_eth);
+    repeat (3500) @(posedge clk_eth);
     reg_access(0, settings(6), 0, value);
     if (value != 32'h0000_BEEF) fail($sformatf("MDIO read %h", value));
+    if (mdc_cycles != 128) fail($sformatf("%0d MDC cycles in two operations", mdc_cycles));
     reg_set(settings(7), 1);
     @(posedge clk_eth);
     if (phy_rst_n) fail("PHY reset not driven");
