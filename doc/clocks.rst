@@ -209,6 +209,7 @@ Control counter events (3 x 8)   clk_ctrl              clk_core               to
 Ethernet counter events (4 x 8)  clk_eth               clk_core               toggle per cause (cdc_pulse)                         one source period
 MAC lookup for egress (4)        clk_eth               clk_core               held request, toggle handshake (eth_mac_lookup)      two destination periods
 Ethernet settings reset (4)      clk_ctrl              clk_eth                asynchronous assert, released in clk_eth             none (asynchronous)
+Link settings reset (6)          clk_ctrl              clk_lw                 asynchronous assert, released in clk_lw              none (asynchronous)
 Port up (13)                     clk_core              clk_ctrl               level, two stages (cdc_sync)                         one source period
 Link state, port enable          clk_lw, eth, ctrl     clk_core               level, two stages (cdc_sync)                         one source period
 Domain reset requests (4)        clk_ctrl              core, eth, lw_l, lw_r  asynchronous assert, released in the domain          none (asynchronous)

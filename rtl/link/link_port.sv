@@ -15,6 +15,7 @@ module link_port
 ) (
   input  logic             clk_lw,
   input  logic             rst_lw,
+  input  logic             rst_ctrl,
 
   // transmit wrapper
   output logic [3:0]       tx_bits0,
@@ -77,6 +78,12 @@ module link_port
   reset_copy gear_reset      (.clk(clk_lw), .rst_in(rst_lw), .rst(rst_gear));
   reset_copy events_reset    (.clk(clk_lw), .rst_in(rst_lw), .rst(rst_events));
   reset_copy registers_reset (.clk(clk_lw), .rst_in(rst_lw), .rst(rst_registers));
+
+  // The enable setting keeps its value through a link word reset, so it
+  // takes the control domain's reset, released on the link word clock.
+  logic rst_settings;
+
+  reset_sync settings_reset (.clk(clk_lw), .rst_in(rst_ctrl), .rst_out(rst_settings));
 
   logic        enable;
   link_state_t state;
@@ -262,15 +269,18 @@ module link_port
   assign credit_difference = limit - charged;
   assign credit_left       = credit_difference[7] ? 8'd0 : credit_difference;
 
+  always_ff @(posedge clk_lw or posedge rst_settings) begin
+    if (rst_settings)                      enable <= 1'b1;
+    else if (rb_write && rb_addr == 6'h00) enable <= rb_wdata[0];
+  end
+
   always_ff @(posedge clk_lw or posedge rst_registers) begin
     if (rst_registers) begin
-      enable   <= 1'b1;
       rb_rdata <= '0;
       rb_done  <= 1'b0;
     end else begin
       rb_done  <= rb_write || rb_read;
       rb_rdata <= '0;
-      if (rb_write && rb_addr == 6'h00) enable <= rb_wdata[0];
       if (rb_read) begin
         case (rb_addr)
           6'h00: rb_rdata <= {31'b0, enable};

@@ -437,17 +437,19 @@ module rimini_top
 
     logic [LINK_IB_AW:0] commit_ptr;
     logic [LINK_EB_AW:0] free_words;
-    logic                port_rst_lw, port_rst_core;
+    logic                port_rst_lw, port_rst_core, port_rst_ctrl;
 
     // the port copies its link word reset once more for each of its blocks
     reset_copy lw_reset   (.clk(clk_lw[l]), .rst_in(rst_lw[l]), .rst(port_rst_lw));
     reset_copy core_reset (.clk(clk_core),  .rst_in(rst_core),  .rst(port_rst_core));
+    reset_copy ctrl_reset (.clk(clk_ctrl),  .rst_in(rst_ctrl),  .rst(port_rst_ctrl));
 
     // The egress drop strobes have no counter cause yet, so they stay open.
     /* verilator lint_off PINCONNECTEMPTY */
     link_port #(.PORT(P)) port (
       .clk_lw         (clk_lw[l]),
       .rst_lw         (port_rst_lw),
+      .rst_ctrl       (port_rst_ctrl),
       .tx_bits0       (link_tx_bits0[l]),
       .tx_bits1       (link_tx_bits1[l]),
       .tx_clock_on    (link_tx_clock_on[l]),

@@ -19,7 +19,7 @@ module tb_four_state;
   logic [31:0] rb_rdata;
 
   link_port #(.PORT(4)) dut (
-    .clk_lw(clk_lw), .rst_lw(rst_lw),
+    .clk_lw(clk_lw), .rst_lw(rst_lw), .rst_ctrl(rst_lw),
     .tx_bits0(tx_bits0), .tx_bits1(tx_bits1), .tx_clock_on(tx_clock_on),
     .rx_clk(rx_clk), .rx_bits0(2'b01), .rx_bits1(2'b10),
     .clk_core(clk_core), .rst_core(rst_core),

@@ -26,7 +26,7 @@ module tb_link;
   always @(posedge bit_b) lw_b <= ~lw_b;
   initial forever #5.5556 clk_core = ~clk_core;
 
-  logic rst_a = 1, rst_b = 1, rst_core_a = 1, rst_core_b = 1;
+  logic rst_a = 1, rst_b = 1, rst_core_a = 1, rst_core_b = 1, rst_ctrl = 1;
 
   // the two ports
   logic [3:0]       a_tx0, a_tx1, b_tx0, b_tx1;
@@ -52,7 +52,7 @@ module tb_link;
   logic [EB_AW:0]   a_free, b_free;
 
   link_port #(.PORT(PORT_A)) a (
-    .clk_lw(lw_a), .rst_lw(rst_a),
+    .clk_lw(lw_a), .rst_lw(rst_a), .rst_ctrl(rst_ctrl),
     .tx_bits0(a_tx0), .tx_bits1(a_tx1), .tx_clock_on(a_clock_on),
     .rx_clk(a_rx_clk), .rx_bits0(a_rx0), .rx_bits1(a_rx1),
     .clk_core(clk_core), .rst_core(rst_core_a),
@@ -66,7 +66,7 @@ module tb_link;
   );
 
   link_port #(.PORT(PORT_B)) b (
-    .clk_lw(lw_b), .rst_lw(rst_b),
+    .clk_lw(lw_b), .rst_lw(rst_b), .rst_ctrl(rst_ctrl),
     .tx_bits0(b_tx0), .tx_bits1(b_tx1), .tx_clock_on(b_clock_on),
     .rx_clk(b_rx_clk), .rx_bits0(b_rx0), .rx_bits1(b_rx1),
     .clk_core(clk_core), .rst_core(rst_core_b),
@@ -363,7 +363,9 @@ module tb_link;
     logic [31:0] r;
 
     $display("link bench: two link_ports back to back");
-    #100;
+    #50;
+    rst_ctrl = 0;
+    #50;
     @(negedge lw_a) rst_a = 0;
     @(negedge lw_b) rst_b = 0;
     @(negedge clk_core) begin rst_core_a = 0; rst_core_b = 0; end
@@ -653,6 +655,14 @@ module tb_link;
     if (r[1:0] != 2'd0 || r[10:8] != 3'd4) fail($sformatf("disabled status %h", r));
     #30us;
     if (a.state != ST_DOWN) fail("disabled link left down");
+    // a link word reset keeps the setting
+    @(negedge lw_a) rst_a = 1;
+    repeat (20) @(negedge lw_a);
+    rst_a = 0;
+    #30us;
+    read_a(6'h00, r);
+    if (r[0] != 1'b0) fail("enable setting lost in a link word reset");
+    if (a.state != ST_DOWN) fail("disabled link came up after a link word reset");
     write_a(6'h00, 32'h1);
     wait_up(300us, took);
     if (!(a_up && b_up)) fail("no rejoin after enable");
