@@ -942,9 +942,14 @@ module tb_ctrl_unit;
   task automatic test_housekeeping();
     word_t packet [$];
     logic [31:0] expected_counter;
+    realtime written, first;
 
     reg_write(REG_CTRL_SETTINGS + 16'h1, 32'd1);
+    written = $realtime;
     take_packet(2, packet, 3000);
+    first = $realtime;
+    check(first - written > 990_000 && first - written < 1_020_000,
+          $sformatf("first housekeeping packet %0.1f us after the write", (first - written) / 1000.0));
     check(packet.size() == 3 + 2 + 212, $sformatf("housekeeping packet of %0d words", packet.size()));
     if (packet.size() == 217) begin
       check(packet[0][31:21] == 11'h7F3 && packet[0][13:0] == 14'd868, "housekeeping header");
@@ -958,6 +963,8 @@ module tb_ctrl_unit;
     end
     take_packet(2, packet, 3000);
     check(packet.size() == 217 && packet[5][15:0] != 0, "housekeeping repeats with its count");
+    check($realtime - first > 999_000 && $realtime - first < 1_001_000,
+          $sformatf("housekeeping packets %0.1f us apart", ($realtime - first) / 1000.0));
     reg_write(REG_CTRL_SETTINGS, 32'h0);
     #3000000;
     while (packets_waiting(2) != 0) take_packet(2, packet, 1);
