@@ -148,7 +148,7 @@ Offset  Name                Access  Reset           Bits
                                                     [25:21] PHY address, [20:16] register,
                                                     [15:0] write data. A write starts the
                                                     operation, and one written while busy is
-                                                    ignored.
+                                                    ignored. Bits 31:28 read 0.
 0x06    MDIO status         RO      0x0             [31] busy, [15:0] data of the last read
 0x07    PHY control         RW      0x0             [0] PHY reset (eth{e}_rst_n low while 1),
                                                     [8] read only, 1 while eth{e}_int_n is low
@@ -233,10 +233,14 @@ CAM 0x1901+0x40e+2n         RW      [31] valid, [26:16] routing ID, [15:0] MAC[1
 ==========================  ======  ===============================================================
 
 A two-word entry changes in one step, so a lookup never sees half of an old
-address and half of a new one. A staged word is held in the control domain,
-one per table instance (the destination MAC table, each CAM, each station
-MAC), and the next commit write to that instance uses it whatever entry it
-was written for. Software writes the high word and then the low word, which
+address and half of a new one. A staged word is held beside the table it
+belongs to, one per table instance, and the next commit write to that
+instance uses it whatever entry it was written for. The destination MAC
+table keeps its staged word in the core domain, with no reset, like the
+table. Each Ethernet port keeps the staged words of its CAM and of its
+station MAC in the Ethernet domain, where they return to 0 only with the
+control domain's reset, so a reset of the Ethernet domain between the two
+writes keeps the staged word. Software writes the high word and then the low word, which
 a write command with N = 2 at the high address does. Reads of either word
 return the committed entry.
 

@@ -136,7 +136,7 @@ module eth_regs #(
       if (write_mac_high)            mac_staged   <= data;
       if (write_mac_low)             station_mac  <= {mac_staged, data[15:0]};
       if (write_ethertype)           ethertype    <= data[15:0];
-      if (write_mdio && !mdio_busy)  mdio_command <= data;
+      if (write_mdio && !mdio_busy)  mdio_command <= {4'h0, data[27:0]};
       if (write_phy)                 phy_reset    <= data[0];
       if (write_cam_high)            cam_staged   <= data;
     end
