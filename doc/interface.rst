@@ -28,7 +28,7 @@ eth{e}_txc, _tx_ctl, _txd[3:0]      out        RGMII transmit, the same layout, 
                                                sent edge-aligned, and the PHY adds the 2 ns
                                                delay in both directions.
 eth{e}_mdc, eth{e}_mdio             out, io    MDIO master (IEEE 802.3 clause 22), MDC at
-                                               2.5 MHz, driven from the MDIO registers.
+                                               2.40 MHz, driven from the MDIO registers.
 eth{e}_rst_n                        out        PHY reset, low while the PHY control register
                                                asks for it or the control domain is in reset
                                                (power-on or loss of PLL A lock).
@@ -148,14 +148,14 @@ Offset  Name                Access  Reset           Bits
                                                     [25:21] PHY address, [20:16] register,
                                                     [15:0] write data. A write starts the
                                                     operation, and one written while busy is
-                                                    ignored.
+                                                    ignored. Bits 31:28 read 0.
 0x06    MDIO status         RO      0x0             [31] busy, [15:0] data of the last read
 0x07    PHY control         RW      0x0             [0] PHY reset (eth{e}_rst_n low while 1),
                                                     [8] read only, 1 while eth{e}_int_n is low
 ======  ==================  ======  ==============  ===========================================
 
 The station MAC resets to 02:00:00:00:52:0p for port p. An MDIO operation
-takes 64 MDC cycles, 25.6 us.
+takes 64 MDC cycles, 26.6 us.
 
 Board links, ports 4 to 9:
 
@@ -233,10 +233,14 @@ CAM 0x1901+0x40e+2n         RW      [31] valid, [26:16] routing ID, [15:0] MAC[1
 ==========================  ======  ===============================================================
 
 A two-word entry changes in one step, so a lookup never sees half of an old
-address and half of a new one. A staged word is held in the control domain,
-one per table instance (the destination MAC table, each CAM, each station
-MAC), and the next commit write to that instance uses it whatever entry it
-was written for. Software writes the high word and then the low word, which
+address and half of a new one. A staged word is held beside the table it
+belongs to, one per table instance, and the next commit write to that
+instance uses it whatever entry it was written for. The destination MAC
+table keeps its staged word in the core domain, with no reset, like the
+table. Each Ethernet port keeps the staged words of its CAM and of its
+station MAC in the Ethernet domain, where they return to 0 only with the
+control domain's reset, so a reset of the Ethernet domain between the two
+writes keeps the staged word. Software writes the high word and then the low word, which
 a write command with N = 2 at the high address does. Reads of either word
 return the committed entry.
 
@@ -299,8 +303,11 @@ where the order is free.
        event is counted exactly once, in the discarded value or in the new
        count.
    * - Housekeeping and telecommand reading the same counters
-     - They never run at the same time. A housekeeping packet due during a
-       telecommand waits for its reply to be committed.
+     - They never run at the same time. A housekeeping packet whose build
+       time (200 us before the end of its period) comes during a telecommand
+       waits for that reply to be committed, and a telecommand that arrives
+       during a build or hold waits until the housekeeping packet is
+       committed.
    * - Telecommands from both spacecraft computers at once
      - Both are routed to port 12, and the round robin of port 12 grants
        them one after the other, in either order. Each telecommand runs
@@ -344,6 +351,13 @@ where the order is free.
      - A write completed more than three control cycles before the edge
        takes effect at that edge. Otherwise it takes effect at the next start
        of a second.
+   * - Core reset while a space packet is on a UART
+     - The frame keeps the length in its primary header, filled out with
+       zero bytes, and ends with the complement of its CRC-16, so the
+       computer drops it on the CRC and stays in step with the next sync
+       marker. Packets behind it in the egress buffer are lost with the
+       buffer, and the next packet the core sends after the reset goes out
+       whole.
    * - Baud divider written while a byte is on the line
      - The new divider applies from the next start bit. The byte in progress
        keeps the old one.

@@ -376,6 +376,16 @@ routing ID. The control port does exactly this.
 At 115,200 baud a byte takes 86.8 us, so the longest frame (4 + 1,012 + 2
 bytes) takes 88.4 ms.
 
+A packet can be cut while its frame is on the line, when a core reset makes
+the egress buffer end it with an abort. The transmitter then fills the frame
+out with zero bytes to the length in its primary header and closes it with
+the complement of the CRC-16 over the bytes it sent. The computer therefore
+sees a frame of the announced length whose CRC fails. It drops the frame and
+finds the next sync marker where it expects one, so only the cut packet is
+lost. For example, a 40-byte reply cut after 12 of its bytes is sent as the
+sync marker, those 12 bytes, 28 zero bytes and the inverted CRC. The port
+counts a cut packet as an egress discard (cause 6), not as sent.
+
 Control port
 ------------
 
@@ -503,6 +513,18 @@ read one after another while the packet is built, so they are not a snapshot
 of one cycle, and reading them does not clear them. A housekeeping packet
 that falls due while a telecommand runs waits until that reply is committed.
 One that finds no room in the control ingress buffer is skipped and counted.
+
+So that each packet leaves on time, the port starts building it 200 us
+before the end of its period and holds it until the period ends. It then
+copies the packet into the control ingress buffer and commits it, which
+takes 217 control cycles (4.3 us). A counter read waits for the counter
+unit's next visit of that counter (see doc/interface.rst), so the port reads
+the counters 37 indices apart, modulo 208, in the order in which the scan
+reaches them. The 208 reads then take about 86 us instead of the 0.5 ms that
+index order costs. With a 1 ms period, for example, the packet is built from
+0.8 ms on and is committed at 1.0 ms after the period register was written.
+A telecommand that arrives while a packet is built or held waits for it, at
+most about 205 us.
 
 Scheduler and crossbar
 ----------------------
