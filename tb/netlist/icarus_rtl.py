@@ -2,30 +2,26 @@
 """Copy the RTL for Icarus Verilog, rewriting the few constructs that it cannot parse or elaborate."""
 import argparse
 import pathlib
+import re
 import sys
 
 # Icarus 13 has no assignment patterns and no whole-array assignment of
 # multidimensional unpacked arrays. Each rewrite gives the same value, with
 # packed struct members concatenated in their declared order and arrays
 # copied element by element. A rewrite that no longer matches its text
-# exactly once stops the run, because the RTL has changed under it.
+# exactly once stops the run, because the RTL has changed under it, and so
+# does a named pattern that matches no struct of its file or several.
 TREE_RESET = """    if (rst) in_tree <= '{default: '0};
 """
 TREE_RESET_LOOP = """    if (rst) begin
       for (int level = 1; level < 5; level++) in_tree[level] <= '0;
     end
 """
-TREE_LOAD = """  always_ff @(posedge clk) begin
-    free_tree <= free_next;
-    long_tree <= long_next;
-  end
+TREE_LOAD = """  always_ff @(posedge clk) long_tree <= long_next;
 """
 TREE_LOAD_LOOP = """  always_ff @(posedge clk) begin
     for (int level = 1; level < 5; level++)
-      for (int i = 0; i < NP; i++) begin
-        free_tree[level][i] <= free_next[level][i];
-        long_tree[level][i] <= long_next[level][i];
-      end
+      for (int i = 0; i < NP; i++) long_tree[level][i] <= long_next[level][i];
   end
 """
 IN_LOAD = """    else     in_tree <= in_next;
@@ -40,46 +36,72 @@ REWRITES = {
         (TREE_LOAD, TREE_LOAD_LOOP),
         (IN_LOAD, IN_LOAD_LOOP),
     ],
-    "rtl/core/source_engine.sv": [
-        ("'{start: w_x, words: w_words, count: w_len[1:0], mask: d_mask}",
-         "{w_x, w_words, w_len[1:0], d_mask}"),
-        ("'{words: w_words, multi: d_multi, mask: d_mask}",
-         "{w_words, d_multi, d_mask}"),
-        ("'{ptr: step(slot_q.ptr), rem: slot_q.rem - 1'b1, last: slot_q.rem == WORDS_BITS'(2),\n"
-         "                       kind: (slot_q.kind == 2'd3) ? 2'd3 : slot_q.kind + 2'd1,\n"
-         "                       entry: slot_q.entry, count: slot_q.count, mask: slot_q.mask}",
-         "{step(slot_q.ptr), slot_q.rem - 1'b1, slot_q.rem == WORDS_BITS'(2),\n"
-         "                       (slot_q.kind == 2'd3) ? 2'd3 : slot_q.kind + 2'd1,\n"
-         "                       slot_q.entry, slot_q.count, slot_q.mask}"),
-        ("'{ptr: desc_g.start, rem: desc_g.words, last: 1'b0, kind: 2'd0,\n"
-         "                    entry: grant_entry, count: desc_g.count, mask: grant_mask}",
-         "{desc_g.start, desc_g.words, 1'b0, 2'd0,\n"
-         "                    grant_entry, desc_g.count, grant_mask}"),
-    ],
 }
 
-# struct layouts the concatenations rely on
-LAYOUTS = {
-    "rtl/core/source_engine.sv": [
-        """    ptr_t                  start;
-    logic [WORDS_BITS-1:0] words;
-    logic [1:0]            count;
-    mask_t                 mask;
-  } desc_t;""",
-        """    logic [WORDS_BITS-1:0] words;
-    logic                  multi;
-    mask_t                 mask;
-  } offer_t;""",
-        """    ptr_t                  ptr;
-    logic [WORDS_BITS-1:0] rem;
-    logic                  last;
-    logic [1:0]            kind;
-    entry_t                entry;
-    logic [1:0]            count;
-    mask_t                 mask;
-  } slot_t;""",
-    ],
-}
+STRUCT = re.compile(r"typedef\s+struct\s+packed\s*\{(.*?)\}\s*(\w+)\s*;", re.S)
+FIELD = re.compile(r"(\w+)\s*(?:\[[^\]]*\]\s*)*;")
+
+
+def struct_fields(text):
+    """Field names of every packed struct in a file, in declared order."""
+    structs = {}
+    for body, name in STRUCT.findall(text):
+        fields = []
+        for line in body.split(";"):
+            line = line.split("//")[0].strip()
+            if line:
+                fields.append(re.sub(r"\[[^\]]*\]", "", line).split()[-1])
+        structs[name] = fields
+    return structs
+
+
+def split_top(text):
+    """Split at the commas that are not nested in brackets."""
+    parts, depth, last = [], 0, 0
+    for i, c in enumerate(text):
+        if c in "([{":
+            depth += 1
+        elif c in ")]}":
+            depth -= 1
+        elif c == "," and depth == 0:
+            parts.append(text[last:i])
+            last = i + 1
+    parts.append(text[last:])
+    return parts
+
+
+def named_patterns(name, text):
+    """Rewrite each named assignment pattern as a concatenation in the order of the struct whose fields it names."""
+    structs = struct_fields(text)
+    out, pos, errors = [], 0, 0
+    while True:
+        at = text.find("'{", pos)
+        if at < 0:
+            break
+        depth, end = 0, at + 1
+        while True:
+            c = text[end]
+            depth += c in "([{"
+            depth -= c in ")]}"
+            if depth == 0:
+                break
+            end += 1
+        items = [item.split(":", 1) for item in split_top(text[at + 2:end])]
+        if any(len(item) != 2 for item in items) or items[0][0].strip() == "default":
+            out.append(text[pos:end + 1])
+            pos = end + 1
+            continue
+        values = {key.strip(): value.strip() for key, value in items}
+        matches = [fields for fields in structs.values() if sorted(fields) == sorted(values)]
+        if len(matches) != 1:
+            print(f"{name}: assignment pattern names {sorted(values)}, matching {len(matches)} structs")
+            errors += 1
+            out.append(text[pos:end + 1])
+        else:
+            out.append(text[pos:at] + "{" + ", ".join(values[f] for f in matches[0]) + "}")
+        pos = end + 1
+    out.append(text[pos:])
+    return "".join(out), errors
 
 
 def main() -> int:
@@ -100,10 +122,8 @@ def main() -> int:
             return 1
         names.add(path.name)
         text = path.read_text()
-        for layout in LAYOUTS.get(name, []):
-            if text.count(layout) != 1:
-                print(f"{name}: struct layout changed:\n{layout}")
-                errors += 1
+        text, pattern_errors = named_patterns(name, text)
+        errors += pattern_errors
         for old, new in REWRITES.get(name, []):
             count = text.count(old)
             if count != 1:
