@@ -169,9 +169,28 @@ void run_phase(Env& env, Traffic& traffic, Flows& flows, const RatePhase& phase)
 
 void check_end(Env& env) {
   finish(env, 3000 * kUs);
-  char line[120];
+  char line[160];
   std::snprintf(line, sizeof line, "%zu packets delivered, %zu never came out", env.scoreboard.matched, env.scoreboard.outstanding());
   env.note(line);
+  // The drain check stops before the counter comparison when packets are missing, so the counters that
+  // differ from the model are listed here, with the link errors, to show where those packets went.
+  if (env.scoreboard.outstanding() == 0) return;
+  for (const std::string& missing : env.scoreboard.missing_report(20)) env.note(missing);
+  for (int l = 0; l < 6; ++l) {
+    std::snprintf(line, sizeof line, "link %d: %llu frames ended bad, %llu CRC errors, %llu protocol errors", l,
+                  static_cast<unsigned long long>(env.link_aborts[l]),
+                  static_cast<unsigned long long>(env.board[l]->crc_errors),
+                  static_cast<unsigned long long>(env.board[l]->protocol_errors));
+    env.note(line);
+  }
+  std::vector<uint32_t> values;
+  if (!read_counters(env, values)) return;
+  for (int index = 0; index < rimini::kNumCounters; ++index)
+    if (values[index] != env.model.counters.at(index)) {
+      std::snprintf(line, sizeof line, "counter %d (port %d, cause %d) reads %u, model %u", index, index / 16, index % 16,
+                    values[index], static_cast<unsigned>(env.model.counters.at(index)));
+      env.note(line);
+    }
 }
 
 // Returns of 256 bytes and more fit the Ethernet egress ports, 720 Mb/s each, with room to spare.
