@@ -1131,6 +1131,17 @@ therefore return packets of 256 bytes and more. Each link then carries 83%
 outbound while its board returns 480 Mb/s (60%), with credit words inside the
 outbound frames (see doc/link.rst).
 
+Below 67 bytes the four Ethernet egress ports, not the links, limit what the
+boards can return. The shortest link packet, 13 bytes, leaves Ethernet as a
+padded 64-byte frame of 84 byte times, so the four ports take at most 4 x
+1.488 million such packets per second, and each of the six links can return
+only 4 x 1.488 M x 13 x 8 / 6 = 103 Mb/s of them. The link itself would carry
+more. A packet of up to 16 bytes takes four data words, the CRC word and the
+start and end symbols, which is 12 symbol times (240 ns), so a link carries
+433 Mb/s of 13-byte packets and 480 Mb/s from 15 bytes (494 Mb/s after the
+credit words). A link therefore returns 480 Mb/s for every packet size of 67
+bytes and more, and with 13-byte packets the ports' frame rate is the limit.
+
 Latency
 ~~~~~~~
 

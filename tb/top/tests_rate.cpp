@@ -37,7 +37,7 @@ struct ReturnPlan {
 
 struct RatePhase {
   const char* name;
-  std::vector<size_t> sizes;  // frame sizes in turn, each port starting at its own place
+  std::vector<size_t> sizes;  // frame sizes in turn, one per rotation, each port starting at its own place
   int frames_per_port;
   ReturnPlan returns;
 };
@@ -106,6 +106,7 @@ void run_phase(Env& env, Traffic& traffic, Flows& flows, const RatePhase& phase)
   env.reset_level_peaks();
   int sent[4] = {0, 0, 0, 0};
   double returned[6] = {0, 0, 0, 0, 0, 0};
+  double outbound[6] = {0, 0, 0, 0, 0, 0};
   int next_return[6] = {0, 0, 0, 0, 0, 0};
   const Time start = env.now();
   const size_t kinds = phase.sizes.size();
@@ -118,8 +119,13 @@ void run_phase(Env& env, Traffic& traffic, Flows& flows, const RatePhase& phase)
       if (sent[e] >= phase.frames_per_port) continue;
       outbound_done = false;
       while (sent[e] < phase.frames_per_port && env.phy[e]->queued_bytes() < 2 * (largest + 20)) {
-        const size_t size = phase.sizes[(sent[e] + 3 * e) % kinds];
-        traffic.send(*flows.outbound[e][rotation_link(e, sent[e])], size);
+        // A port keeps one size for a whole rotation, so every link gets the same bytes from it. Stepping the
+        // size with every frame instead pins each pair of sizes to one link for a rotation, and with twelve
+        // sizes over six links links 1 and 2 were offered 114 to 123% of their rate for a whole phase.
+        const size_t size = phase.sizes[(sent[e] / 6 + 3 * e) % kinds];
+        const int link = rotation_link(e, sent[e]);
+        traffic.send(*flows.outbound[e][link], size);
+        outbound[link] += double(size) - 6;
         ++sent[e];
       }
     }
@@ -148,6 +154,12 @@ void run_phase(Env& env, Traffic& traffic, Flows& flows, const RatePhase& phase)
   env.note(line);
   for (int e = 0; e < 4; ++e) {
     std::snprintf(line, sizeof line, "  Ethernet %d delivered %.0f Mb/s of packets", e, rate_mbps(bytes[e], start, last[e]));
+    env.note(line);
+  }
+  const double outbound_total = outbound[0] + outbound[1] + outbound[2] + outbound[3] + outbound[4] + outbound[5];
+  for (int l = 0; l < 6; ++l) {
+    std::snprintf(line, sizeof line, "  link %d was sent %.1f%% of the packet bytes from the Ethernet ports", l,
+                  100 * outbound[l] / std::max(outbound_total, 1.0));
     env.note(line);
   }
   for (int l = 0; l < 6; ++l) {
