@@ -48,3 +48,58 @@ no board saw a CRC or protocol error, so nothing was lost after the source engin
 Ethernet ingress for the worst alignment with no loss, and the later packets of the flow then show up as arriving early.
 The other differences in that list are the counter-read telecommand itself and the rescan and ageing counters, which
 depend on timing and are never compared.
+
+tb_r1_rate ran the same way on 5b992d9 (2,517 s, 29,459 us simulated) and lost 13 packets, again each one refused by
+its Ethernet port for lack of ingress room (cause 5 reads 4, 5, 2 and 2 on Ethernet 0 to 3, and the committed and
+granted counts are short by the same numbers). Two were Ethernet 3's, in the jumbo phase, and eleven came from all four
+ports in the mixed phase. The minimum-frame phase lost nothing, and its Ethernet ingress peaks were 80 to 108 words.
+
+| Phase of tb_r1_rate (5b992d9) | Ethernet ingress peaks (of 11,776) | Ethernet 0 to 3 delivered | Lost |
+|---|---|---|---|
+| Jumbo frames | 10,485, 8,267, 8,719, 11,774 | 985, 985, 973, 682 Mb/s | 2 |
+| Minimum frames | 108, 80, 95, 104 | 690, 690, 690, 460 Mb/s | 0 |
+| Mixed sizes | 11,774, 11,774, 11,774, 11,081 | 653, 544, 807, 567 Mb/s | 11 |
+
+The two phases fail for different reasons.
+
+The mixed phases offered some links more than they can carry. The test stepped the frame size with every frame, and
+with twelve sizes over six links, each port starting three sizes on, a link got the same pair of sizes from a port for a
+whole rotation. Counted from the rotation, with 40 ns per link word, three words of start, end and CRC per packet and the credit words,
+link 2 was offered 123% of its rate over the 67-byte phase of tb_r3_small_returns and 120% over the mixed phase of
+tb_r1_rate, and link 1 104% and 114%, while link 3 had 41% and 51%. No router can carry that, and the requirement asks for
+the four ports spread over the links at about 83%, so the phases were wrong against the specification. From 5c14fbd a
+port keeps one size for a whole rotation, so every link gets the same bytes from every port, and the test prints each
+link's share of the outbound bytes.
+
+The jumbo phase is spread evenly, yet Ethernet 3 filled its buffer while the other ports stayed below 10,500 words. Its
+delivered rate, measured to its last delivery, was 682 Mb/s against 973 to 985 Mb/s for the others, so its packets were
+served late throughout the phase. The worst alignment that the specification derives (10,340 words) is the first
+rotation, where the first run of 8b42294 measured 10,421 words on Ethernet 3. Later rotations, in which three ports meet
+and a port waits behind the others again before its older packet has gone, are not covered by that derivation, and with
+release in order one waiting packet holds all the space behind it. A likely part of the cause is how an Ethernet engine
+offers again after a destination frees. It clears its passed-over heads and then steps through its waiting queues one
+offer at a time. The source that offers first takes the destination, and the per-destination round robin decides only
+between offers that arrive together, so the port with the most waiting destinations comes last most often. A trial
+change, in which the engine offers the freed destination's queue first, raised Ethernet 3 to 826 Mb/s in a
+jumbo-only run and cut the loss to one packet (an early packet of the phase, for link 2), but Ethernet 3 still peaked at
+11,774 words. The change was not kept, because it does not remove the loss and it touches the engine's queue selection,
+whose timing out of context and core bench were not rerun with it.
+
+## Runs of 5c14fbd
+
+`make tb-rate TB_JOBS=4` ran both tests side by side on 5c14fbd, with every link now sent 16.7% of the outbound packet
+bytes in every phase. The machine was shared with other work, so the wall times are long.
+
+tb_r3_small_returns passed (854 s, 12,504.6 us simulated): 12,935 packets delivered, none missing, and every counter
+matched the model at the end.
+
+| Phase of tb_r3_small_returns | Ethernet ingress peaks (of 11,776) | Ethernet egress peaks (of 2,560) | Link egress, link ingress peaks | Links offered, delivered |
+|---|---|---|---|---|
+| 67-byte returns | 3,937, 4,393, 4,804, 4,051 | 802 to 818 | 1,021 to 1,022 of 1,024, 54 of 4,608 | 480, 464 to 465 Mb/s |
+| 13-byte returns | 3,941, 2,882, 5,643, 4,061 | 6 | 1,021 to 1,022, 11 | 98, 98 Mb/s |
+
+No board waited for credit in either phase. The delivered rate is taken from the phase's start to each source's last
+delivery, and the last returns leave after the outbound traffic, so 464 Mb/s reads low against the 480 Mb/s offered. With
+67-byte returns the Ethernet egress ports run at their full frame rate (the smallest size that fits, as the
+specification derives). With 13-byte returns the boards offer 95% of the Ethernet egress frame rate, 98 Mb/s per link,
+which is the limit the specification now states for packets below 67 bytes.
