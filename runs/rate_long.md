@@ -103,3 +103,31 @@ delivery, and the last returns leave after the outbound traffic, so 464 Mb/s rea
 67-byte returns the Ethernet egress ports run at their full frame rate (the smallest size that fits, as the
 specification derives). With 13-byte returns the boards offer 95% of the Ethernet egress frame rate, 98 Mb/s per link,
 which is the limit the specification now states for packets below 67 bytes.
+
+tb_r1_rate failed (1,921 s, 29,657.6 us simulated) on two packets of Ethernet 3, both in the jumbo phase, and it stays a
+listed miss. The mixed phase lost nothing once the links were evenly loaded. The 581 failures are almost all later packets
+of the two flows arriving one place early.
+
+```
+  29155.600 us: 10587 packets delivered, 2 never came out
+  29155.600 us: missing packet 438 from port 3 to port 4, 9210 bytes
+  29155.600 us: missing packet 404 from port 3 to port 6, 9210 bytes
+  29657.600 us: counter 48 (port 3, cause 0) reads 1720, model 1722
+  29657.600 us: counter 53 (port 3, cause 5) reads 2, model 0
+```
+
+| Phase of tb_r1_rate (5c14fbd) | Ethernet ingress peaks (of 11,776) | Ethernet 0 to 3 delivered | Links returned (480 offered) | Lost |
+|---|---|---|---|---|
+| Jumbo frames | 10,485, 8,267, 8,719, 11,774 | 985, 985, 973, 682 Mb/s | 476 to 479 Mb/s | 2 |
+| Minimum frames | 108, 80, 95, 104 | 690, 690, 690, 460 Mb/s | 458 to 477 Mb/s | 0 |
+| Mixed sizes | 7,714, 6,868, 6,226, 7,752 | 956, 955, 903, 615 Mb/s | 469 to 479 Mb/s | 0 |
+
+Other peaks over the three phases: Ethernet egress 1,334 to 1,583 of 2,560 words, link egress 1,022 to 1,023 of 1,024,
+link ingress 539 to 591 of 4,608. No board waited for credit and no link changed state. The jumbo phase is unchanged
+from 5b992d9, because the stimulus change does not touch it. Ethernet 3's lower delivered rates in the other two phases
+come from the same late service.
+
+Not done or not checked: the late service of Ethernet 3 is not fixed, and its cause is only narrowed down as above. The
+trial engine change was run once (jumbo phase only) and then dropped. No planted fault was shown to fail these checks.
+The rate check still accepts a board that offers 97% of its plan, and the delivered rates still include the drain at the
+end of each phase.
