@@ -37,7 +37,7 @@ struct ReturnPlan {
 
 struct RatePhase {
   const char* name;
-  std::vector<size_t> sizes;  // frame sizes in turn, each port starting at its own place
+  std::vector<size_t> sizes;  // frame sizes in turn, one per rotation, each port starting at its own place
   int frames_per_port;
   ReturnPlan returns;
 };
@@ -106,6 +106,7 @@ void run_phase(Env& env, Traffic& traffic, Flows& flows, const RatePhase& phase)
   env.reset_level_peaks();
   int sent[4] = {0, 0, 0, 0};
   double returned[6] = {0, 0, 0, 0, 0, 0};
+  double outbound[6] = {0, 0, 0, 0, 0, 0};
   int next_return[6] = {0, 0, 0, 0, 0, 0};
   const Time start = env.now();
   const size_t kinds = phase.sizes.size();
@@ -118,8 +119,13 @@ void run_phase(Env& env, Traffic& traffic, Flows& flows, const RatePhase& phase)
       if (sent[e] >= phase.frames_per_port) continue;
       outbound_done = false;
       while (sent[e] < phase.frames_per_port && env.phy[e]->queued_bytes() < 2 * (largest + 20)) {
-        const size_t size = phase.sizes[(sent[e] + 3 * e) % kinds];
-        traffic.send(*flows.outbound[e][rotation_link(e, sent[e])], size);
+        // A port keeps one size for a whole rotation, so every link gets the same bytes from it. Stepping the
+        // size with every frame instead pins each pair of sizes to one link for a rotation, and with twelve
+        // sizes over six links links 1 and 2 were offered 114 to 123% of their rate for a whole phase.
+        const size_t size = phase.sizes[(sent[e] / 6 + 3 * e) % kinds];
+        const int link = rotation_link(e, sent[e]);
+        traffic.send(*flows.outbound[e][link], size);
+        outbound[link] += double(size) - 6;
         ++sent[e];
       }
     }
@@ -150,6 +156,12 @@ void run_phase(Env& env, Traffic& traffic, Flows& flows, const RatePhase& phase)
     std::snprintf(line, sizeof line, "  Ethernet %d delivered %.0f Mb/s of packets", e, rate_mbps(bytes[e], start, last[e]));
     env.note(line);
   }
+  const double outbound_total = outbound[0] + outbound[1] + outbound[2] + outbound[3] + outbound[4] + outbound[5];
+  for (int l = 0; l < 6; ++l) {
+    std::snprintf(line, sizeof line, "  link %d was sent %.1f%% of the packet bytes from the Ethernet ports", l,
+                  100 * outbound[l] / std::max(outbound_total, 1.0));
+    env.note(line);
+  }
   for (int l = 0; l < 6; ++l) {
     std::snprintf(line, sizeof line,
                   "  link %d offered %.0f Mb/s in %d packets, delivered %.0f Mb/s, board waited for credit %llu symbol times", l,
@@ -169,9 +181,28 @@ void run_phase(Env& env, Traffic& traffic, Flows& flows, const RatePhase& phase)
 
 void check_end(Env& env) {
   finish(env, 3000 * kUs);
-  char line[120];
+  char line[160];
   std::snprintf(line, sizeof line, "%zu packets delivered, %zu never came out", env.scoreboard.matched, env.scoreboard.outstanding());
   env.note(line);
+  // The drain check stops before the counter comparison when packets are missing, so the counters that
+  // differ from the model are listed here, with the link errors, to show where those packets went.
+  if (env.scoreboard.outstanding() == 0) return;
+  for (const std::string& missing : env.scoreboard.missing_report(20)) env.note(missing);
+  for (int l = 0; l < 6; ++l) {
+    std::snprintf(line, sizeof line, "link %d: %llu frames ended bad, %llu CRC errors, %llu protocol errors", l,
+                  static_cast<unsigned long long>(env.link_aborts[l]),
+                  static_cast<unsigned long long>(env.board[l]->crc_errors),
+                  static_cast<unsigned long long>(env.board[l]->protocol_errors));
+    env.note(line);
+  }
+  std::vector<uint32_t> values;
+  if (!read_counters(env, values)) return;
+  for (int index = 0; index < rimini::kNumCounters; ++index)
+    if (values[index] != env.model.counters.at(index)) {
+      std::snprintf(line, sizeof line, "counter %d (port %d, cause %d) reads %u, model %u", index, index / 16, index % 16,
+                    values[index], static_cast<unsigned>(env.model.counters.at(index)));
+      env.note(line);
+    }
 }
 
 // Returns of 256 bytes and more fit the Ethernet egress ports, 720 Mb/s each, with room to spare.
