@@ -9,12 +9,11 @@
 // register read or clear waits for the counter's next visit and acts on it
 // there: a read returns every event that arrived before the visit, and a
 // clear drops those events with the old value while events after the visit
-// cycle count from zero.
+// cycle count from zero. The scan runs through a core reset, which only
+// cancels a register operation.
 module event_counters (
   input  logic            clk,
-  /* verilator lint_off SYNCASYNCNET */
   input  logic            rst,
-  /* verilator lint_on SYNCASYNCNET */
 
   input  logic [12:0][7:0] port_event,
   input  logic [12:0][7:0] core_event,
@@ -64,22 +63,26 @@ module event_counters (
   localparam logic [2047:0] BINARY_OF = binary_table();
 
   // scan, with a one-hot copy of the index that picks and clears the visited count
-  logic [7:0]       scan_index;
-  logic [COUNT-1:0] visit;
+  // The scan, the pending counts and the update pipeline take power-on values
+  // and no reset. Events keep arriving from the ports during a core reset,
+  // and a reset here would drop them together with those still pending.
+  /* verilator lint_off PROCASSINIT */
+  logic [7:0]       scan_index = '0;
+  logic [COUNT-1:0] visit      = COUNT'(1);
+  /* verilator lint_on PROCASSINIT */
   logic [7:0]       pending [COUNT];
 
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) scan_index <= '0;
-    else     scan_index <= (scan_index == 8'(COUNT - 1)) ? '0 : 8'(count_up(16'(scan_index)));
+  initial for (int i = 0; i < COUNT; i++) pending[i] = '0;
+
+  always_ff @(posedge clk) begin
+    scan_index <= (scan_index == 8'(COUNT - 1)) ? '0 : 8'(count_up(16'(scan_index)));
+    visit      <= {visit[COUNT-2:0], visit[COUNT-1]};
   end
 
-  // The pending counts and the ring clear synchronously, on reset too, so
-  // each count maps onto flip-flops with a synchronous clear and an enable.
+  // each count maps onto flip-flops with a synchronous clear and an enable
   always_ff @(posedge clk) begin
-    if (rst) visit <= COUNT'(1);
-    else     visit <= {visit[COUNT-2:0], visit[COUNT-1]};
     for (int i = 0; i < COUNT; i++) begin
-      if (rst || visit[i])  pending[i] <= '0;
+      if (visit[i])         pending[i] <= '0;
       else if (event_in[i]) pending[i] <= lfsr_step(pending[i]);
     end
   end
@@ -135,12 +138,14 @@ module event_counters (
   end
 
   // pipeline
-  logic        s1_valid;
+  /* verilator lint_off PROCASSINIT */
+  logic        s1_valid = 1'b0;
+  logic        s2_valid = 1'b0;
+  logic        s3_valid = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic        s1_tagged;
-  logic        s2_valid;
-  logic [7:0]  s2_index;
   logic        s2_tagged;
-  logic        s3_valid;
+  logic [7:0]  s2_index;
   logic [7:0]  s3_index;
   logic        s3_tagged;
   logic [31:0] s3_count;
@@ -160,6 +165,9 @@ module event_counters (
 
   // data stages, without reset
   always_ff @(posedge clk) begin
+    s1_valid  <= 1'b1;
+    s2_valid  <= s1_valid;
+    s3_valid  <= s2_valid;
     s1_index  <= scan_index;
     s2_index  <= s1_index;
     s3_index  <= s2_index;
@@ -171,11 +179,8 @@ module event_counters (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      s1_valid    <= 1'b0;
       s1_tagged   <= 1'b0;
-      s2_valid    <= 1'b0;
       s2_tagged   <= 1'b0;
-      s3_valid    <= 1'b0;
       s3_tagged   <= 1'b0;
       op_pending  <= 1'b0;
       op_visiting <= 1'b0;
@@ -183,13 +188,10 @@ module event_counters (
     end else begin
       reg_done <= 1'b0;
 
-      s1_valid  <= 1'b1;
       s1_tagged <= op_pending && !op_visiting && scan_index == op_index;
       if (op_pending && !op_visiting && scan_index == op_index) op_visiting <= 1'b1;
 
-      s2_valid  <= s1_valid;
       s2_tagged <= s1_tagged;
-      s3_valid  <= s2_valid;
       s3_tagged <= s2_tagged;
 
       if (s3_valid && s3_tagged) begin

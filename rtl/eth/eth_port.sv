@@ -257,17 +257,22 @@ module eth_port
     eth_events[CAUSE_SENT] = tx_sent;
   end
 
+  // The core end takes no reset, because the counters keep counting through
+  // a core reset and a frame sent or refused meanwhile must still reach them.
   for (genvar c = 0; c < 8; c++) begin : g_event
     cdc_pulse crossing (
       .src_clk(clk_eth), .src_rst(rst_events), .src_pulse(eth_events[c]),
-      .dst_clk(clk_core), .dst_rst(rst_core), .dst_pulse(crossed[c])
+      .dst_clk(clk_core), .dst_rst(1'b0), .dst_pulse(crossed[c])
     );
   end
 
-  always_ff @(posedge clk_core or posedge rst_core) begin
-    if (rst_core) cnt_event <= '0;
-    else          cnt_event <= crossed;
-  end
+  /* verilator lint_off PROCASSINIT */
+  logic [7:0] events_core = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk_core) events_core <= crossed;
+
+  assign cnt_event = events_core;
 
   // The Ethernet causes have no egress discard, so a packet dropped in the
   // egress buffer or by the transmitter is counted only by the core.

@@ -230,10 +230,32 @@ module link_port
   logic event_rst;
   reset_sync event_reset (.clk(clk_core), .rst_in(rst_events), .rst_out(event_rst));
 
+  // Packets dropped in the egress buffer (cut by a new start, or without
+  // room) are egress discards too, and join cause 6 at the core end. A drop
+  // that meets a discard from the link side waits in a small count.
+  logic       drop_in;
+  logic       drop_due;
+  logic       discard_crossed;
+  /* verilator lint_off PROCASSINIT */
+  logic [2:0] drops_owed = '0;
+  /* verilator lint_on PROCASSINIT */
+
+  assign drop_in  = eb_drop_abort || eb_drop_full;
+  assign drop_due = drops_owed != '0 || drop_in;
+
+  always_ff @(posedge clk_core)
+    drops_owed <= drops_owed + 3'(drop_in) - 3'(drop_due && !discard_crossed);
+
   for (genvar c = 0; c < 8; c++) begin : g_event
     logic [2:0] count_lw;
     logic [2:0] count_at_core;
     logic [2:0] count_done;
+    logic       crossed;
+
+    assign crossed = count_done != count_at_core;
+    if (c == 6) begin : g_discard
+      assign discard_crossed = crossed;
+    end
 
     always_ff @(posedge clk_lw or posedge rst_events) begin
       if (rst_events)     count_lw <= '0;
@@ -250,8 +272,8 @@ module link_port
         count_done   <= '0;
         cnt_event[c] <= 1'b0;
       end else begin
-        cnt_event[c] <= count_done != count_at_core;
-        if (count_done != count_at_core) count_done <= count_done + 3'd1;
+        cnt_event[c] <= crossed || (c == 6 && drop_due);
+        if (crossed) count_done <= count_done + 3'd1;
       end
     end
   end

@@ -443,7 +443,7 @@ module rimini_top
     reset_copy lw_reset   (.clk(clk_lw[l]), .rst_in(rst_lw[l]), .rst(port_rst_lw));
     reset_copy core_reset (.clk(clk_core),  .rst_in(rst_core),  .rst(port_rst_core));
 
-    // The egress drop strobes have no counter cause yet, so they stay open.
+    // The port counts its own egress drops, and the strobes are for its bench.
     /* verilator lint_off PINCONNECTEMPTY */
     link_port #(.PORT(P)) port (
       .clk_lw         (clk_lw[l]),

@@ -1,6 +1,6 @@
 // Unit testbench for event_counters: every input at once, random bursts,
-// reads and clears in the middle of traffic, against a model that applies
-// each read and clear at the counter's visit
+// reads and clears in the middle of traffic and a reset in traffic, against a
+// model that applies each read and clear at the counter's visit
 module tb_event_counters;
 
   parameter int SEED   = 1;
@@ -36,7 +36,8 @@ module tb_event_counters;
   endfunction
 
   // The model follows the scan: a counter's events up to and including its
-  // visit cycle belong to the value read or cleared there.
+  // visit cycle belong to the value read or cleared there. The scan and the
+  // counts run from power-on whatever the reset does.
   int unsigned scan = 0;
   int          op_index = -1;
   bit          op_clear;
@@ -47,8 +48,8 @@ module tb_event_counters;
   assign events = flat(port_event, core_event);
 
   always @(posedge clk) begin
+    for (int i = 0; i < 208; i++) if (events[i]) count[i]++;
     if (!rst) begin
-      for (int i = 0; i < 208; i++) if (events[i]) count[i]++;
       if (op_armed && scan == op_index) begin
         op_value = count[op_index];
         if (op_clear) count[op_index] = 0;
@@ -59,8 +60,8 @@ module tb_event_counters;
         op_clear = reg_write;
         op_armed = op_index < 208;
       end
-      scan = (scan == 207) ? 0 : scan + 1;
     end
+    scan = (scan == 207) ? 0 : scan + 1;
   end
 
   task automatic access(input int index, input bit clear);
@@ -89,7 +90,9 @@ module tb_event_counters;
   int mode;
   initial begin
     for (int i = 0; i < 208; i++) count[i] = 0;
-    repeat (20) @(negedge clk);
+    // one whole scan in reset, so that the first release finds the scan at 0
+    // as it would after a reset that stops it
+    repeat (208) @(negedge clk);
     rst <= 0;
     repeat (5) @(negedge clk);
 
@@ -123,6 +126,31 @@ module tb_event_counters;
     join
 
     // quiet, then every counter against the model
+    repeat (500) @(negedge clk);
+    for (int i = 0; i < 208; i++) access(i, 0);
+
+    // a reset in the middle of random traffic, asserted between clock edges,
+    // with events arriving all through it; none may be lost
+    fork
+      begin : reset_traffic
+        for (int c = 0; c < 2000; c++) begin
+          @(negedge clk);
+          for (int p = 0; p < 13; p++) begin
+            port_event[p] <= 8'($urandom(seed));
+            core_event[p] <= 8'($urandom(seed));
+            seed++;
+          end
+        end
+        port_event <= '0;
+        core_event <= '0;
+      end
+      begin : reset_pulse
+        repeat (700 + $urandom(seed) % 208) @(negedge clk);
+        #2 rst <= 1;
+        repeat (40) @(negedge clk);
+        rst <= 0;
+      end
+    join
     repeat (500) @(negedge clk);
     for (int i = 0; i < 208; i++) access(i, 0);
 
