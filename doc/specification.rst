@@ -942,8 +942,8 @@ Core (rst_core)   Clears the scheduler, the crossbar, the header queues and the
                   empties. Running transfers end, and every link goes down
                   and rejoins with a fresh credit exchange. Frames arriving
                   during the reset are dropped and counted as no room by
-                  their ports. Counter events of the last 208 core cycles
-                  (2.3 us), which still wait in the counter scan, are lost.
+                  their ports. The counter unit keeps counting through
+                  the reset, so no counter event is lost.
                   A loss of PLL B lock resets the core alone.
 Ethernet          Clears the four MACs, frame handlers and receive FIFOs and
 (rst_eth)         their ingress and egress buffers. A transfer reading from an
@@ -1021,7 +1021,8 @@ the counter unit loses none of them, however many arrive at once.
      - no room: reply or housekeeping lost
    * - 6
      - EtherType mismatch
-     - egress discard: flushed when the link went down
+     - egress discard: flushed when the link went down, or dropped in
+       the egress buffer
      - egress discard: no room, or not a space packet
      - egress discard: telecommand without room
    * - 7
@@ -1053,12 +1054,29 @@ Cause  Name                 Counts one per packet of this source that
 =====  ===================  ======================================================
 
 Every packet that a port commits ends in exactly one of granted, no
-destination and bad length, so at the source cause 0 equals the sum of causes
-8, 9 and 15 once the buffer is empty. Oversize and destination down count
-packets that lost a destination, whether or not others were left. A packet
-for a port that goes down is counted at its source as destination down, or,
-if it was already in the port's egress when the port went down, at the port
-as an egress discard.
+destination and bad length, unless a reset of its ingress buffer flushes it
+first. Flushed packets are not counted one by one (see Resets), so once the
+buffer is empty cause 0 at the source equals the sum of causes 8, 9 and 15
+plus the packets that resets have flushed. Without a reset of the port's own
+domain or of the core the sum is exact. Oversize and destination down count
+packets that lost a destination, whether or not others were left.
+
+A packet for a port that goes down is counted at its source as destination
+down, or, if it was already in the port's egress when the port went down, at
+the port as an egress discard. A board link also counts as egress discards
+the packets that its egress buffer drops, because a new packet started
+before the last one ended or because the buffer had no room. A link frame
+that ends in an abort passed on from a cut transfer is counted only at its
+source, as transfer cut, and never as sent. The Ethernet causes have no
+egress discard. A packet cut by an abort is counted at its source as
+transfer cut and dropped by the Ethernet egress. Packets that an Ethernet
+egress drops for lack of room, for a length too long for a frame, or because
+the port was disabled while they waited are not counted.
+
+The counter unit keeps counting through a core reset, and the Ethernet
+ports' events reach it during that reset. A reset of a link word domain
+clears the event crossings of its links, so an event of those links that is
+still crossing when the reset starts (a few cycles) can be lost.
 
 Budgets
 -------
