@@ -258,27 +258,42 @@ where the order is free.
    * - Case
      - Outcome
    * - Route table write while packets with that routing ID are routed
-     - A packet is routed once, with the entry as it is when the core reads
-       its header. A packet whose last byte reaches the router after the
+     - The event that decides is the source's first lookup of the packet,
+       which the core makes when it first reads the header after the commit
+       (within 23 core cycles, 256 ns, of the commit while no rescan runs). A
+       write lands in one step, so that lookup returns the old or the new
+       entry whole. A packet whose last byte reaches the router after the
        write has completed uses the new entry. A packet whose first word has
-       left any egress before the write started used the old one. In
-       between the order is free, and each packet uses exactly one of the two
-       entries, never a mix.
+       left any egress before the write started used the old one. In between
+       the order is free.
+   * - Route table write while a packet waits after its lookup
+     - The packet keeps the destinations of its first lookup. That holds in
+       a header queue, in a transfer, and for a packet that an Ethernet
+       source skipped for a full header queue and files on a later rescan,
+       which must not route it again. Every packet is thus routed exactly
+       once. An Ethernet egress reads the entry's MAC index again when it
+       builds the frame (see the specification), so a write between the
+       routing and the frame gives the frame the new entry's MAC index.
    * - APID table write while a space packet with that APID arrives
-     - The entry is read once per packet, between its sync marker and its
-       commit. Before the packet's sync marker the new entry is used, after
-       its last CRC byte the order is free, and a write completed before its
-       first byte is always seen.
+     - The spacecraft-computer port reads the entry once per packet, after
+       the packet's primary header is in and before its commit, and the
+       routing ID it gets is the one that the route lookup uses. A write
+       completed before the packet's first byte is used, one started after
+       its last CRC byte is not, and in between the order is free.
    * - Destination MAC table write while an Ethernet egress builds a frame
      - The entry is read once per frame, before its first preamble byte
        leaves. A write committed before the packet's last byte reaches the
        router is used, one that starts after the frame's first byte has left
        is not, and in between the order is free. The address is never a mix.
    * - CAM write while a frame from that source arrives
-     - The frame is looked up once, after its source address has been
-       received. A write committed before the frame's first preamble byte
-       is used, a write started after its last FCS byte is not, and in
-       between the order is free. The entry changes in one step.
+     - The frame is looked up once, by a search that starts when its source
+       address is in and visits the 32 entries in order, one per Ethernet
+       cycle (272 ns in all). A write committed before the frame's first
+       preamble byte is used, a write started after its last FCS byte is
+       not, and in between the order is free. The entry changes in one step.
+       Note that two writes that move an address from one entry to another
+       can both fall inside one search, which then finds neither and drops
+       the frame as an unknown source.
    * - EtherType or station MAC write during a frame
      - The value is sampled once per frame, at its start. A frame in
        progress keeps the old value.
@@ -350,6 +365,7 @@ where the order is free.
    * - MDIO command written while an operation runs
      - Ignored. The status register shows busy until the first operation
        ends.
-   * - Route entry changed while its packets wait in a header queue
-     - A queued packet keeps the destinations of its own lookup. Only
-       packets read after the change use the new entry.
+   * - Domain reset while counter events happen
+     - The counter unit keeps counting through a core reset, so no event is
+       lost by it. A reset of a link word domain can lose an event of its
+       links that is still in the port's crossing when the reset starts.
