@@ -267,7 +267,7 @@ void Env::accept(int source, IngressResult result, bool optional, Time end, int 
   if (result.accepted) packet_of[tag] = result.packet;
   for (Delivery delivery : result.deliveries) {
     ids.push_back(delivery.id);
-    delivery.optional = optional || accept_optional;
+    delivery.optional = delivery.optional || optional || accept_optional;
     Timing& timing = timings[delivery.id];
     timing.ingress_end = end;
     timing.source = source;
