@@ -236,15 +236,15 @@ module link_port
   logic       drop_in;
   logic       drop_due;
   logic       discard_crossed;
-  /* verilator lint_off PROCASSINIT */
-  logic [2:0] drops_owed = '0;
-  /* verilator lint_on PROCASSINIT */
+  logic [2:0] drops_owed;
 
   assign drop_in  = eb_drop_abort || eb_drop_full;
   assign drop_due = drops_owed != '0 || drop_in;
 
-  always_ff @(posedge clk_core)
-    drops_owed <= drops_owed + 3'(drop_in) - 3'(drop_due && !discard_crossed);
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) drops_owed <= '0;
+    else          drops_owed <= drops_owed + 3'(drop_in) - 3'(drop_due && !discard_crossed);
+  end
 
   for (genvar c = 0; c < 8; c++) begin : g_event
     logic [2:0] count_lw;
