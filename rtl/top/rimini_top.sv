@@ -444,7 +444,7 @@ module rimini_top
     reset_copy core_reset (.clk(clk_core),  .rst_in(rst_core),  .rst(port_rst_core));
     reset_copy ctrl_reset (.clk(clk_ctrl),  .rst_in(rst_ctrl),  .rst(port_rst_ctrl));
 
-    // The egress drop strobes have no counter cause yet, so they stay open.
+    // The port counts its own egress drops, and the strobes are for its bench.
     /* verilator lint_off PINCONNECTEMPTY */
     link_port #(.PORT(P)) port (
       .clk_lw         (clk_lw[l]),
