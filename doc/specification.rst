@@ -960,6 +960,19 @@ Receive domain    Held while its clock is lost. The receive FIFO empties, and
                   a frame in progress is dropped as a receive error.
 ================  =============================================================
 
+A source engine cuts its running transfers with aborts, and an abort needs
+room at its destination, so an engine may still hold its old release pointer
+well after the reset handshake of its ingress buffer has finished. The buffer
+therefore keeps the release pointer from crossing to the writer after a clear
+until the core side's first read, which no engine makes before its own flush
+has ended and set the pointer back to 0. Without this, an Ethernet reset while
+a jumbo waits for link credit lets the old pointer reach the cleared writer,
+and its later return to 0 reads as a wrap of 23,552 words, so the free count
+goes negative and the port refuses every frame. On a link, the same case gives
+the board a full credit window over packets that have not been read. The
+ingress buffer bench reproduces this with a reader that keeps its pointer for
+up to 40 us after the reset.
+
 Packets lost inside a buffer that is reset are not counted one by one. A
 transfer cut by a reset is counted at its source, and the abort that ends it
 makes each egress discard it. A register access that reaches a domain in

@@ -328,9 +328,23 @@ module ingress_buffer #(
     .dst_clk(clk_core), .dst_flush(core_flush), .dst_value(committed_at_core)
   );
 
+  // An engine clears its release pointer only when its own flush ends, once
+  // every cut transfer has sent its abort, and that can be long after the
+  // bridge has let both sides go. Until the core side's first read after a
+  // clear, the old pointer is therefore held back, because the cleared writer
+  // would take it for released words. No reader releases a packet before
+  // reading its header.
+  logic release_stale;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core)        release_stale <= 1'b1;
+    else if (core_clear) release_stale <= 1'b1;
+    else if (rd_en)      release_stale <= 1'b0;
+  end
+
   // release pointer to the writer
   cdc_word #(.WIDTH(AW + 1)) release_crossing (
-    .src_clk(clk_core), .src_hold(core_clear), .src_flush(core_flush), .src_value(release_ptr),
+    .src_clk(clk_core), .src_hold(core_clear || release_stale), .src_flush(core_flush), .src_value(release_ptr),
     .dst_clk(wr_clk), .dst_flush(wr_flush), .dst_value(release_at_wr)
   );
 

@@ -50,13 +50,13 @@ clean:
 
 # Each mutant must make its bench fail: a header slot written non-zero, a
 # store-and-forward egress that shows words before the end of the packet,
-# a reset bridge that acknowledges before an abort has been delivered, and
-# an ingress buffer whose 512x36 blocks after the banks are decoded one bank
-# too high.
+# a reset bridge that acknowledges before an abort has been delivered, an
+# ingress buffer whose 512x36 blocks after the banks are decoded one bank
+# too high, and one that lets the old release pointer cross after a clear.
 MUTANT = $(BUILD)/mutant
 mutants:
 	rm -rf $(MUTANT) && mkdir -p $(MUTANT)
-	for m in header early cut bank; do mkdir -p $(MUTANT)/$$m/rtl/common && cp $(RTL)/*.sv $(MUTANT)/$$m/rtl/common/; done
+	for m in header early cut bank stale; do mkdir -p $(MUTANT)/$$m/rtl/common && cp $(RTL)/*.sv $(MUTANT)/$$m/rtl/common/; done
 	sed -i "s/2'd2: begin write_next = 1'b1; write_ptr_next = slot_ptr; write_data_next = '0; end/2'd2: begin write_next = 1'b1; write_ptr_next = slot_ptr; write_data_next = 36'd1; end/" $(MUTANT)/header/rtl/common/ingress_buffer.sv
 	! cmp -s $(MUTANT)/header/rtl/common/ingress_buffer.sv $(RTL)/ingress_buffer.sv
 	sed -i "s/            if (!CUT) commit_ptr <= advance(wr_ptr);/            commit_ptr <= advance(wr_ptr);/; s/        if (CUT \&\& write_now) commit_ptr <= advance(wr_ptr);/        if (write_now) commit_ptr <= advance(wr_ptr);/" $(MUTANT)/early/rtl/common/egress_buffer.sv
@@ -68,5 +68,8 @@ mutants:
 	! $(MAKE) ib-2 RTL=$(MUTANT)/header/rtl/common BUILD=$(MUTANT)/header/obj
 	! $(MAKE) eb-1-1 RTL=$(MUTANT)/early/rtl/common BUILD=$(MUTANT)/early/obj
 	! $(MAKE) eb-2-0 RTL=$(MUTANT)/cut/rtl/common BUILD=$(MUTANT)/cut/obj
+	sed -i "s/.src_hold(core_clear || release_stale)/.src_hold(core_clear)/" $(MUTANT)/stale/rtl/common/ingress_buffer.sv
+	! cmp -s $(MUTANT)/stale/rtl/common/ingress_buffer.sv $(RTL)/ingress_buffer.sv
 	! $(MAKE) ib-9 RTL=$(MUTANT)/bank/rtl/common BUILD=$(MUTANT)/bank/obj
-	@echo "all four mutants caught"
+	! $(MAKE) ib-9 RTL=$(MUTANT)/stale/rtl/common BUILD=$(MUTANT)/stale/obj
+	@echo "all five mutants caught"

@@ -1,5 +1,6 @@
 // Unit testbench for ingress_buffer: random packets with rollbacks, a slow
-// and a fast reader, buffer overflow and resets of either side in mid-traffic.
+// and a fast reader, buffer overflow and resets of either side in mid-traffic,
+// with a reader that may keep its old release pointer long after a reset.
 module tb_ingress_buffer;
 
   parameter int DEPTH_BLOCKS = 2;
@@ -44,6 +45,7 @@ module tb_ingress_buffer;
   int errors = 0;
   int received = 0, cut = 0, committed = 0, rolled_back = 0, overflowed = 0, lost = 0;
   bit slow_reader = 0;
+  bit lazy_reader = 0;
 
   function automatic logic [31:0] payload(input int seq, input int index);
     return {seq[15:0], index[15:0]} ^ 32'h5a5a_0000;
@@ -112,14 +114,32 @@ module tb_ingress_buffer;
   bit r_in_packet;
   int r_hold;
 
+  // Like a source engine whose aborts wait for room at their destinations,
+  // a lazy reader keeps its release pointer through the reset and for up to
+  // 40 us after it, and clears it only when its own flush ends.
+  bit r_flushing = 0;
+  int r_flush_left = 0;
+
   assign rd_addr     = issue_ptr[AW-1:0];
-  assign rd_en       = core_ready && issue_ptr != commit_ptr && r_hold == 0;
+  assign rd_en       = core_ready && !r_flushing && issue_ptr != commit_ptr && r_hold == 0;
   assign release_ptr = recv_ptr;
 
   always @(posedge clk_core or posedge rst_core) begin
     if (rst_core) begin
       if (r_in_packet) cut++;
-      issue_ptr <= '0; recv_ptr <= '0; tag <= '0; r_in_packet = 0; r_hold = 0;
+      issue_ptr <= '0; recv_ptr <= '0; tag <= '0; r_in_packet = 0; r_hold = 0; r_flushing = 0;
+    end else if (!core_ready && lazy_reader) begin
+      if (!r_flushing) begin
+        if (r_in_packet) cut++;
+        r_in_packet = 0; r_flushing = 1; r_flush_left = $urandom_range(100, 3600);
+      end
+      tag <= '0;
+    end else if (r_flushing) begin
+      tag <= '0;
+      if (r_flush_left > 0) r_flush_left--;
+      else begin
+        issue_ptr <= '0; recv_ptr <= '0; r_flushing = 0;
+      end
     end else if (!core_ready) begin
       if (r_in_packet) cut++;
       issue_ptr <= '0; recv_ptr <= '0; tag <= '0; r_in_packet = 0;
@@ -171,12 +191,22 @@ module tb_ingress_buffer;
     return -1;
   endfunction
 
+  // The free count may never show more than an empty buffer holds.
+  bit free_error_seen = 0;
+
+  always @(posedge wr_clk) begin
+    if (!wr_rst && wr_free_words > (AW + 1)'(WORDS - 3) && !free_error_seen) begin
+      $display("%t ERROR free words %0d above an empty buffer's %0d", $time, wr_free_words, WORDS - 3);
+      errors++; free_error_seen = 1;
+    end
+  end
+
   // resets
   task automatic reset_side(input bit core);
     epoch++;
     if (core) begin rst_core = 1; repeat (16) @(posedge clk_core); rst_core = 0; end
     else      begin wr_rst = 1;   repeat (16) @(posedge wr_clk);   wr_rst = 0;   end
-    wait (core_ready && dut.wr_side_ready);
+    wait (core_ready && dut.wr_side_ready && !r_flushing);
     // nothing committed before the reset may appear now
     while (expected.size() > 0 && expected[0].epoch < epoch) begin void'(expected.pop_front()); lost++; end
   endtask
@@ -185,12 +215,26 @@ module tb_ingress_buffer;
     void'($urandom(SEED));
     repeat (20) @(posedge clk_core);
     wr_rst = 0; rst_core = 0;
+
+    // write-side reset while the reader is stopped inside a packet with
+    // packets already released, as an engine waiting for link credit
+    lazy_reader = 1;
+    wait (received >= 8 && r_in_packet);
+    r_hold = 1000000;
+    repeat (200) @(posedge clk_core);
+    if (recv_ptr == '0) begin $display("ERROR the stale release case did not set up"); errors++; end
+    reset_side(0);
+    r_hold = 0;
+    lazy_reader = 0;
+
     fork
       begin
         while (w_seq < PACKETS) begin
           repeat ($urandom_range(2000, 8000)) @(posedge clk_core);
           slow_reader = ($urandom_range(0, 2) == 0);
+          lazy_reader = ($urandom_range(0, 1) == 0);
           if ($urandom_range(0, 3) == 0) reset_side($urandom_range(0, 1));
+          lazy_reader = 0;
         end
       end
     join
@@ -203,7 +247,10 @@ module tb_ingress_buffer;
     end
     $display("ingress_buffer DEPTH_BLOCKS=%0d: committed %0d received %0d cut %0d rolled back %0d overflowed %0d lost to resets %0d epochs %0d errors %0d",
              DEPTH_BLOCKS, committed, received, cut, rolled_back, overflowed, lost, epoch, errors);
-    if (errors == 0 && received + cut + lost == committed && received > PACKETS / 5) $display("PASS");
+    // The floor only shows that packets got through. With the lazy reader's
+    // stalls a one- or two-block buffer delivers 340 to 1,200 of the 3,000
+    // offered, depending on the seed.
+    if (errors == 0 && received + cut + lost == committed && received > PACKETS / 10) $display("PASS");
     else $display("FAIL");
     $finish;
   end
