@@ -218,6 +218,13 @@ Pins                             UART, PPS, discretes  clk_ctrl               tw
 Pins                             MDIO, PHY interrupt   clk_eth                two stages                                           none (asynchronous)
 ===============================  ====================  =====================  ===================================================  =============================
 
+The ingress release pointer is not sent after a buffer clear until the core
+side has read again, because a source engine still flushing keeps its old
+pointer (see Resets in the specification). A block RAM crossing has no
+synchronizer: the write and read ports of a DP16KD take different clocks, and
+a word is read only after its committed pointer has crossed, several
+destination cycles after the write.
+
 A count in brackets is the number of instances. The ports whose clock is not
 clk_core are the Ethernet ports (clk_eth), the links (clk_lw of their side)
 and the UART and control ports (clk_ctrl). Pulses through cdc_pulse

@@ -35,6 +35,18 @@ as a bank of 2,048 words, each block in 2048 x 9 mode holding nine bits of
 every word, and its remaining blocks in 512 x 36 mode, so each write bit
 reaches only one block per bank.
 
+Every block reads through its own output register (DP16KD in REGMODE OUTREG),
+because without it the block's clock-to-output time of 4.26 ns leaves no room
+for the wire and the logic after it at 166.7 MHz. Yosys does not place that
+register, so the block RAM wrappers place the cell themselves and keep a
+behavioural copy for simulation. The output register keeps the last word its
+block read, so the buffers mask every block but the one read before they OR
+the blocks together. An ingress buffer answers a read four core cycles after
+it (the block, its output register and two merge registers), and the source
+engines see five, counting the core's request register. The egress buffers
+keep their read latency, because the output register takes the place of the
+fabric register that held each block's output before.
+
 Packets
 -------
 
@@ -538,7 +550,7 @@ skipped, in order, before it goes on with new packets. Every such overflow is
 counted as a header rescan. The first packet of a source for a destination
 that is not blocked is therefore a candidate as soon as the walker reaches
 it, however many packets of that source wait for other destinations, and the
-walker reaches a newly committed packet within 23 core cycles (256 ns) when
+walker reaches a newly committed packet within 24 core cycles (267 ns) when
 no rescan is running.
 
 An Ethernet source offers the scheduler one candidate at a time. It keeps
@@ -1158,13 +1170,13 @@ Step                                       Clock       Cycles  Budget (ns)
 Input registers and receive FIFO           125 MHz     6       48
 FCS check, last write and commit           125 MHz     6       48
 Committed pointer into the core            90 MHz      4       44
-Header read, route lookup, queue           90 MHz      23      256
+Header read, route lookup, queue           90 MHz      24      267
 Request, checks, round-robin picks, grant  90 MHz      8       89
-Buffer read and three crossbar stages      90 MHz      8       89
+Buffer read and three crossbar stages      90 MHz      9       100
 Egress FIFO write and pointer crossing     125 MHz     5       40
 End of the current idle frame              125 MHz     10      80
 Encoding, gearing and output               125 MHz     8       64
-Total                                                          758
+Total                                                          780
 =========================================  ==========  ======  ==============
 
 The budget is an allocation for the RTL, to be measured pin to pin by the

@@ -6,10 +6,10 @@ NETLIST       := $(NETLIST_BUILD)/$(TOP)_netlist.v
 .PHONY: netlist-synth netlist-build netlist-smoke top-four-state
 
 # the same synthesis as top-synth, written out as a mapped Verilog netlist
-$(NETLIST): $(RTL_FILES)
+$(NETLIST): $(RTL_FILES) tb/netlist/DP16KD.sv
 	mkdir -p $(NETLIST_BUILD)
 	ulimit -s $(YOSYS_STACK_KB) && yosys -q -l $(NETLIST_BUILD)/yosys.log \
-	  -p "read_slang -v $(ECP5_CELLS_BB) --top $(TOP) -D SYNTHESIS $(RTL_FILES)" \
+	  -p "read_slang $(CELL_DECLARATIONS) --top $(TOP) -D SYNTHESIS $(RTL_FILES)" \
 	  -p "hierarchy -check -top $(TOP)" \
 	  -p "synth_ecp5 -nowidelut -top $(TOP)" \
 	  -p "tee -q -o $(NETLIST_BUILD)/stat.txt stat" \

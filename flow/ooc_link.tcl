@@ -7,8 +7,10 @@ foreach f [lsort [glob $rtl/common/*.sv $rtl/link/*.sv]] {
   if {[lsearch $files $f] < 0} { lappend files $f }
 }
 
-yosys read_verilog -lib -specify +/ecp5/cells_sim.v +/ecp5/cells_bb.v
-yosys read_slang --top link_port -D SYNTHESIS {*}$files
+# The block RAM wrappers place DP16KD cells. Slang takes the cell's ports and
+# parameters from our simulation model and keeps the cell as a black box.
+set dp16kd [file normalize [file dirname [info script]]/../tb/netlist/DP16KD.sv]
+yosys read_slang -v $dp16kd --blackboxed-module DP16KD --top link_port -D SYNTHESIS {*}$files
 yosys hierarchy -check -top link_port
 yosys synth_ecp5 -nowidelut -top link_port -json $out
 yosys tee -o [file rootname $out].stat.txt stat

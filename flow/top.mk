@@ -30,17 +30,20 @@ top-unit: $(TOP_UNIT_FILES) tb/unit/top/tb_clocks_resets.sv
 
 # Synthesis in this folder. read_slang takes the ECP5 cell declarations as a
 # library, because blackboxes read by read_verilog -lib lose their parameters.
+# That file has no DP16KD, which the block RAM wrappers place, so its ports and
+# parameters come from our own model and the cell is kept as a black box.
 ECP5_CELLS_BB = $(shell yosys-config --datdir)/ecp5/cells_bb.v
+CELL_DECLARATIONS = -v $(ECP5_CELLS_BB) -v tb/netlist/DP16KD.sv --blackboxed-module DP16KD
 
 # One synthesis of the whole design ended in a segmentation fault in a worker
 # thread whose stack had run out, and the next run of the same input passed.
 # A thread takes the stack limit as its size, so the limit is raised.
 YOSYS_STACK_KB ?= 262144
 
-$(TOP_BUILD)/$(TOP).json: $(RTL_FILES)
+$(TOP_BUILD)/$(TOP).json: $(RTL_FILES) tb/netlist/DP16KD.sv
 	mkdir -p $(TOP_BUILD)
 	ulimit -s $(YOSYS_STACK_KB) && yosys -q -l $(TOP_BUILD)/yosys.log \
-	  -p "read_slang -v $(ECP5_CELLS_BB) --top $(TOP) -D SYNTHESIS $(RTL_FILES)" \
+	  -p "read_slang $(CELL_DECLARATIONS) --top $(TOP) -D SYNTHESIS $(RTL_FILES)" \
 	  -p "hierarchy -check -top $(TOP)" \
 	  -p "synth_ecp5 -nowidelut -top $(TOP) -json $@" \
 	  -p "tee -q -o $(TOP_BUILD)/stat.txt stat"

@@ -264,61 +264,57 @@ module egress_buffer #(
   for (genvar g = 0; g < BANKS; g++) begin : g_bank
     for (genvar l = 0; l < 4; l++) begin : g_lane
       logic        read_en;
-      logic        read_zero;
       logic [10:0] read_addr;
 
       if (CUT) begin : g_direct
         assign read_en   = issue;
-        assign read_zero = issue && !issue_holder[g];
         assign read_addr = 11'(rd_ptr[AW-1:0]);
       end else begin : g_staged
         // one copy per block, kept apart so that each can sit beside its block
         (* keep *)
         always_ff @(posedge rd_clk) begin
           read_en   <= issue;
-          read_zero <= issue && !issue_holder[g];
           read_addr <= 11'(rd_ptr[AW-1:0]);
         end
       end
 
       bram_2048x9 ram (
         .wr_clk(clk_core), .wr_en(ram_write_block[g]), .wr_addr(ram_write_addr), .wr_data(ram_write_data[9*l +: 9]),
-        .rd_clk(rd_clk), .rd_en(read_en), .rd_zero(read_zero), .rd_addr(read_addr), .rd_data(source_data[g][9*l +: 9])
+        .rd_clk(rd_clk), .rd_en(read_en), .rd_addr(read_addr), .rd_data(source_data[g][9*l +: 9])
       );
     end
   end
 
   for (genvar b = 0; b < SINGLES; b++) begin : g_block
     logic       read_en;
-    logic       read_zero;
     logic [8:0] read_addr;
 
     if (CUT) begin : g_direct
       assign read_en   = issue;
-      assign read_zero = issue && !issue_holder[BANKS + b];
       assign read_addr = rd_ptr[8:0];
     end else begin : g_staged
       (* keep *)
       always_ff @(posedge rd_clk) begin
         read_en   <= issue;
-        read_zero <= issue && !issue_holder[BANKS + b];
         read_addr <= rd_ptr[8:0];
       end
     end
 
     bram_512x36 ram (
       .wr_clk(clk_core), .wr_en(ram_write_block[BANKS + b]), .wr_addr(ram_write_addr[8:0]), .wr_data(ram_write_data),
-      .rd_clk(rd_clk), .rd_en(read_en), .rd_zero(read_zero), .rd_addr(read_addr), .rd_data(source_data[BANKS + b])
+      .rd_clk(rd_clk), .rd_en(read_en), .rd_addr(read_addr), .rd_data(source_data[BANKS + b])
     );
   end
 
   // Read side: a small queue behind a registered output word. Each block's
-  // output is registered as it is, because the block RAM's clock-to-output
-  // time leaves no room for logic. Banks and blocks that were not read have
-  // cleared outputs, so the word is the OR of those registers.
+  // output leaves through the block's own output register, because the
+  // block RAM's clock-to-output time without it leaves no room for logic.
+  // Those registers keep their last word, so the banks and blocks that were
+  // not read are masked and the word is the OR of the rest.
   localparam int QUEUE_WORDS = 1 << QUEUE_BITS;
+  localparam int OUT_STAGES  = CUT ? 2 : 3;
 
-  logic [35:0]            source_held [SOURCES];
+  logic [SOURCES-1:0]     output_select [OUT_STAGES];
   logic [READ_STAGES-1:0] in_flight;
   logic [35:0]            merged;
   logic [35:0]            queue_in;
@@ -361,13 +357,15 @@ module egress_buffer #(
     else if (take && out_word[32]) in_packet_next = 1'b1;
   end
 
+  // which bank or block was read, in step with its output register
   always_ff @(posedge rd_clk) begin
-    for (int s = 0; s < SOURCES; s++) source_held[s] <= source_data[s];
+    output_select[0] <= issue ? issue_holder : '0;
+    for (int i = 1; i < OUT_STAGES; i++) output_select[i] <= output_select[i-1];
   end
 
   always_comb begin
     merged = '0;
-    for (int s = 0; s < SOURCES; s++) merged |= source_held[s];
+    for (int s = 0; s < SOURCES; s++) merged |= source_data[s] & {36{output_select[OUT_STAGES-1][s]}};
   end
 
   if (CUT) begin : g_merge_direct

@@ -3,7 +3,7 @@
 // the header into the first slot, or rolls it back, which drops it unseen.
 // Only the committed pointer crosses to the core, which reads any committed
 // word by address and hands back a release pointer as it finishes packets.
-// Reads take a fixed three core cycles. Addresses wrap at the buffer's size,
+// Reads take a fixed four core cycles. Addresses wrap at the buffer's size,
 // which need not be a power of two, and toggle the pointer's top bit.
 module ingress_buffer #(
   parameter  int DEPTH_BLOCKS = 9,
@@ -353,17 +353,24 @@ module ingress_buffer #(
 
   // block RAMs
   logic [SOURCES-1:0] read_holder;
+  logic [SOURCES-1:0] read_select;
+  logic [SOURCES-1:0] output_select;
   logic [35:0]        source_data [SOURCES];
   logic [35:0]        rd_word_next;
 
   assign read_holder = holder(rd_addr);
 
+  // which bank or block was read, in step with its output register
+  always_ff @(posedge clk_core) begin
+    read_select   <= rd_en ? read_holder : '0;
+    output_select <= read_select;
+  end
+
   for (genvar g = 0; g < BANKS; g++) begin : g_bank
     for (genvar l = 0; l < 4; l++) begin : g_lane
       bram_2048x9 ram (
         .wr_clk(wr_clk), .wr_en(write_block[g]), .wr_addr(write_addr), .wr_data(write_data[9*l +: 9]),
-        .rd_clk(clk_core), .rd_en(rd_en), .rd_zero(rd_en && !read_holder[g]),
-        .rd_addr(11'(rd_addr)), .rd_data(source_data[g][9*l +: 9])
+        .rd_clk(clk_core), .rd_en(rd_en), .rd_addr(11'(rd_addr)), .rd_data(source_data[g][9*l +: 9])
       );
     end
   end
@@ -371,13 +378,13 @@ module ingress_buffer #(
   for (genvar b = 0; b < SINGLES; b++) begin : g_block
     bram_512x36 ram (
       .wr_clk(wr_clk), .wr_en(write_block[BANKS + b]), .wr_addr(write_addr[8:0]), .wr_data(write_data),
-      .rd_clk(clk_core), .rd_en(rd_en), .rd_zero(rd_en && !read_holder[BANKS + b]),
-      .rd_addr(rd_addr[8:0]), .rd_data(source_data[BANKS + b])
+      .rd_clk(clk_core), .rd_en(rd_en), .rd_addr(rd_addr[8:0]), .rd_data(source_data[BANKS + b])
     );
   end
 
-  // Every bank and block but the one read clears its output, so the read
-  // data is an OR of all of them, taken in two registered levels.
+  // Each block's output register keeps its last word, so every bank and
+  // block but the one read is masked, and the read data is an OR of all of
+  // them, taken in two registered levels.
   logic [35:0] group_data [GROUPS];
 
   always_comb begin
@@ -394,7 +401,7 @@ module ingress_buffer #(
     always_ff @(posedge clk_core) begin
       logic [35:0] merged;
       merged = '0;
-      for (int i = 0; i < COUNT; i++) merged |= source_data[FIRST + i];
+      for (int i = 0; i < COUNT; i++) merged |= source_data[FIRST + i] & {36{output_select[FIRST + i]}};
       group_data[g] <= merged;
     end
   end

@@ -67,8 +67,8 @@ package rtr_pkg;
   localparam int EB_BLOCKS_LINK    = 2;
   localparam int EB_BLOCKS_SC      = 1;
   // read latency seen by a source engine: the core's request register, then
-  // the buffer's block RAM and its two merge registers
-  localparam int IB_READ_LATENCY   = 4;
+  // the buffer's block RAM, its output register and two merge registers
+  localparam int IB_READ_LATENCY   = 5;
   // An egress lowers room while IB_READ_LATENCY + 5 words can still be on
   // their way: its room and the core's copy of it are registers, the word
   // passes the three crossbar stages, and its free count is written a cycle

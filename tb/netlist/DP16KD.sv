@@ -1,8 +1,8 @@
 // Behavioural model of the ECP5 DP16KD block RAM, for the netlist simulation
 // only. It covers what our netlist uses: the x36 pseudo dual-port mode (write
 // on A with four byte enables on ADA[3:0], read on B) and the x9 true
-// dual-port mode, unregistered outputs, chip selects decoded at 0b000, and
-// the initial contents. Any other setting stops the simulation at time zero.
+// dual-port mode, with or without the output registers, chip selects decoded
+// at 0b000, and the initial contents. Any other setting stops the simulation at time zero.
 // Contents are kept in 9-bit units in the order Yosys packs its INIT value,
 // which is the order of the INITVAL slices below.
 module DP16KD #(
@@ -98,8 +98,8 @@ module DP16KD #(
   output logic DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
 );
 
-  localparam bit WIDE  = DATA_WIDTH_A == 36;
-  localparam bit ASYNC = RESETMODE == "ASYNC";
+  // No localparam at module level: synthesis reads this file for the cell's
+  // declaration, and would take one for a parameter of the cell.
 
   function automatic logic [319:0] initval(input int index);
     case (index)
@@ -175,12 +175,14 @@ module DP16KD #(
   initial begin
     if (!((DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36) || (DATA_WIDTH_A == 9 && DATA_WIDTH_B == 9)))
       $fatal(1, "DP16KD %m: widths %0d and %0d are not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
-    if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG") $fatal(1, "DP16KD %m: output registers are not modelled");
+    if ((REGMODE_A != "NOREG" && REGMODE_A != "OUTREG") || (REGMODE_B != "NOREG" && REGMODE_B != "OUTREG"))
+      $fatal(1, "DP16KD %m: register modes %s and %s", REGMODE_A, REGMODE_B);
+    if ((DATA_WIDTH_A == 36) && REGMODE_A != REGMODE_B) $fatal(1, "DP16KD %m: x36 with register modes %s and %s", REGMODE_A, REGMODE_B);
     if (CSDECODE_A != "0b000" || CSDECODE_B != "0b000") $fatal(1, "DP16KD %m: chip select decode is not modelled");
     if (CLKAMUX != "CLKA" || CLKBMUX != "CLKB") $fatal(1, "DP16KD %m: inverted clocks are not modelled");
     if (RESETMODE != "SYNC" && RESETMODE != "ASYNC") $fatal(1, "DP16KD %m: reset mode %s", RESETMODE);
     if (INIT_DATA != "STATIC") $fatal(1, "DP16KD %m: dynamic initialisation is not modelled");
-    if (WIDE && WRITEMODE_A != "NORMAL") $fatal(1, "DP16KD %m: write mode %s in x36", WRITEMODE_A);
+    if ((DATA_WIDTH_A == 36) && WRITEMODE_A != "NORMAL") $fatal(1, "DP16KD %m: write mode %s in x36", WRITEMODE_A);
   end
 
   // contents in 9-bit units, two to each 18-bit INITVAL slice
@@ -203,16 +205,35 @@ module DP16KD #(
   wire [13:0] addr_b = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4, ADB3, ADB2, ADB1, ADB0};
   wire        select_a = {CSA2, CSA1, CSA0} == 3'b000;
   wire        select_b = {CSB2, CSB1, CSB0} == 3'b000;
-  wire        reset_a_async = ASYNC && RSTA;
-  wire        reset_b_async = ASYNC && RSTB;
+  wire        reset_a_async = (RESETMODE == "ASYNC") && RSTA;
+  wire        reset_b_async = (RESETMODE == "ASYNC") && RSTB;
 
+  // out_a and out_b are the output latches, held_a and held_b the output
+  // registers behind them. In x36 both halves are read on B, so both
+  // registers take CLKB and OCEB. The reset clears a register as it does
+  // the latch; our wrappers tie the resets low and never rely on it.
   logic [17:0] out_a = '0;
   logic [17:0] out_b = '0;
+  logic [17:0] held_a = '0;
+  logic [17:0] held_b = '0;
 
-  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = out_a;
-  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = out_b;
+  wire clock_a_out  = (DATA_WIDTH_A == 36) ? CLKB : CLKA;
+  wire enable_a_out = (DATA_WIDTH_A == 36) ? OCEB : OCEA;
+  wire reset_a_out  = (DATA_WIDTH_A == 36) ? RSTB : RSTA;
+  wire reset_a_out_async = (RESETMODE == "ASYNC") && reset_a_out;
 
-  if (WIDE) begin : g_x36
+  always_ff @(posedge clock_a_out or posedge reset_a_out_async)
+    if (reset_a_out_async || reset_a_out) held_a <= '0;
+    else if (enable_a_out)                held_a <= out_a;
+
+  always_ff @(posedge CLKB or posedge reset_b_async)
+    if (reset_b_async || RSTB) held_b <= '0;
+    else if (OCEB)             held_b <= out_b;
+
+  assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9, DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = REGMODE_A == "OUTREG" ? held_a : out_a;
+  assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9, DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = REGMODE_B == "OUTREG" ? held_b : out_b;
+
+  if (DATA_WIDTH_A == 36) begin : g_x36
     // write on A, nine bits per byte enable, at the word address ADA[13:5]
     wire [35:0] data = {data_b, data_a};
     wire [10:0] write_unit = {addr_a[13:5], 2'b00};
@@ -241,7 +262,7 @@ module DP16KD #(
     always_ff @(posedge CLKA or posedge reset_a_async)
       if (reset_a_async || RSTA) begin
         out_a <= '0;
-        if (!ASYNC && CEA && WEA) $fatal(1, "DP16KD %m: write during a synchronous reset is not modelled");
+        if (!(RESETMODE == "ASYNC") && CEA && WEA) $fatal(1, "DP16KD %m: write during a synchronous reset is not modelled");
       end else if (CEA && select_a) begin
         if (WEA) begin
           memory[unit_a] <= data_a[8:0];
@@ -255,7 +276,7 @@ module DP16KD #(
     always_ff @(posedge CLKB or posedge reset_b_async)
       if (reset_b_async || RSTB) begin
         out_b <= '0;
-        if (!ASYNC && CEB && WEB) $fatal(1, "DP16KD %m: write during a synchronous reset is not modelled");
+        if (!(RESETMODE == "ASYNC") && CEB && WEB) $fatal(1, "DP16KD %m: write during a synchronous reset is not modelled");
       end else if (CEB && select_b) begin
         if (WEB) begin
           memory[unit_b] <= data_b[8:0];

@@ -17,8 +17,14 @@ IB_SIZES := 1 2 9 23
 # egress size and mode pairs (0 cut-through, 1 store-and-forward, 2 accept-whole)
 EB_CASES := 2-0 5-1 1-1 1-2
 
-.PHONY: test lint clean mutants
+.PHONY: test lint clean mutants cells
 test: $(IB_SIZES:%=ib-%) $(EB_CASES:%=eb-%) lf
+
+# The same benches on the block RAM wrappers as synthesis builds them, with
+# DP16KD cells in output-register mode and the netlist test's model of the cell.
+CELL_MODEL := $(ROOT)/tb/netlist/DP16KD.sv
+cells:
+	$(MAKE) ib-9 ib-23 eb-5-1 eb-2-0 BUILD=$(BUILD)/cells VFLAGS="$(VFLAGS) -DSYNTHESIS" BASE="$(BASE) $(CELL_MODEL)"
 
 ib-%:
 	mkdir -p $(BUILD)

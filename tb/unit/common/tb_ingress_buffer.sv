@@ -109,7 +109,8 @@ module tb_ingress_buffer;
 
   // reader: stream every committed word and parse packets
   pointer_t issue_ptr, recv_ptr;
-  logic [2:0] tag;
+  // the buffer answers a read four cycles after it
+  logic [3:0] tag;
   int r_index, r_words, r_seq;
   bit r_in_packet;
   int r_hold;
@@ -146,9 +147,9 @@ module tb_ingress_buffer;
     end else begin
       if (r_hold > 0) r_hold--;
       else if (slow_reader && $urandom_range(0, 15) == 0) r_hold = $urandom_range(1, 200);
-      tag <= {tag[1:0], rd_en};
+      tag <= {tag[2:0], rd_en};
       if (rd_en) issue_ptr <= advance(issue_ptr);
-      if (tag[2]) begin
+      if (tag[3]) begin
         recv_ptr <= advance(recv_ptr);
         check_word(rd_word);
       end

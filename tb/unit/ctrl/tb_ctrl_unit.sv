@@ -202,7 +202,8 @@ module tb_ctrl_unit;
             ib_rd_addr[p] = read_ptr[8:0];
             @(negedge clk_core);
             ib_rd_en[p] = 0;
-            repeat (2) @(negedge clk_core);
+            // the buffer answers one cycle short of the engines' read latency
+            repeat (rtr_pkg::IB_READ_LATENCY - 2) @(negedge clk_core);
             push_word(p, ib_rd_word[p]);
             words++;
             read_ptr = (read_ptr[8:0] == 9'h1FF) ? {~read_ptr[9], 9'h000} : read_ptr + 1'b1;
