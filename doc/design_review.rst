@@ -397,11 +397,13 @@ only where the test fails.
        every frame is refused. A link word reset during a board-to-board
        credit wait would grant the board a full window.
      - serious
-     - None yet. Holding the release crossing after a clear until the
-       buffer's first read is the proposed fix, since an engine reads only
-       after its flush has brought its release pointer back to zero.
-     - no test yet
-     - open
+     - The ingress buffer holds the release crossing after a clear until
+       the core side's first read, since an engine reads only after its
+       flush has brought its release pointer back to zero.
+     - ingress buffer bench (directed write-side reset with a reader that
+       keeps its pointer up to 40 us, failing before the fix at every size);
+       no top-level test of either domain reset during a credit wait
+     - fixed in the buffer; top-level case open
    * - B2
      - With Ethernet 2's aged multicast for {Ethernet 1, link 4} holding the
        reservation, Ethernet 0's aged multicast for {link 4, link 5} is
