@@ -29,7 +29,7 @@ The wrappers place DP16KD cells with REGMODE OUTREG under `SYNTHESIS` and keep a
 
 Link bench. The earlier registered ingress read (6e1ef82, read latency 5) did not change `tb/unit/link/link_core_end.sv`, whose read model took data three cycles after its read register, one cycle early. The bench then read each word one cycle early, which it reported as lost and misordered packets. The bench has derived its read latency from `IB_READ_LATENCY` since 8ccf70b. With the output registers in, `make link-unit` passes all 16 cases (the bench takes no seed) and catches its mutants. Planting the old model (`RETURN = IB_READ_LATENCY - 2`) on this tree fails 12 of 16 cases with the same signature, for example `ERROR A to B: unexpected packet, header 1000a0157, 86 words`, against 13 of 16 in the withdrawn run. So the fault was in the bench, not in the port or flush logic.
 
-Egress. The bad frames on link 3 came from a cut-through egress with one more read cycle (registered read controls per block, 98f39ab). This change keeps the cut-through read at its present latency, so that timing is not in the tree. Its cause was not found here.
+Egress. The bad frames on link 3 came from a cut-through egress with one more read cycle (registered read controls per block, 98f39ab). This change keeps the cut-through read at its present latency, so that timing is not in the tree. To look for the fault, a copy of 79d3e17 was built with that timing (cut-through read controls registered per block, one more read stage). The egress bench passed with it (2 blocks, cut-through, seed 1), and so did tb_r5_reset_link_right (244 probes normal, 13 packets lost in the reset window, 0 failures). The fault did not show on this tree, so its cause was not found. The link transmit framer has changed since 98f39ab (registered input stage with a spare word), which may have removed it or hidden it from this test. That copy was not committed.
 
 | Test (79d3e17 RTL) | Result |
 |---|---|
@@ -39,3 +39,18 @@ Egress. The bad frames on link 3 came from a cut-through egress with one more re
 | tb_r5_reset_core | fails as its listed miss (13-byte reply with a good CRC) |
 | `make core-unit` | 12 of 12 pass |
 | `make link-unit` | 16 of 16 cases, four-state run and mutants pass |
+| `make tb-ci` (TB_TEST_JOBS=2) | 20 pass, 2 fail as listed misses (tb_r5_reset_core, tb_unit_mission_time); latency to an idle link 0.719 and 0.759 us, behind the port's own jumbo 0.711 us |
+| `make eth-unit`, `make ctrl-unit` | pass, mutants caught |
+
+## Ethernet port out of context
+
+`make ooc-eth` on the tree of 79d3e17 (28 DP16KD, 2,104 LUT4, 2,501 flip-flops) was run one seed after another:
+
+| Seed | clk_eth (aim 166.7 MHz) | clk_core (aim 120) | rx_clk | Worst clk_eth path |
+|---|---|---|---|---|
+| 1 | 166.06 (fail) | 153.05 | 304.60 | CAM entry to the CAM's search enable through the event logic, 8 LUT levels, 6.02 ns |
+| 2 | 167.93 | 156.81 | 305.62 | |
+| 3 | 166.50 (fail) | 150.06 | 314.47 | ingress reset bridge acknowledge into the receive enable, 6.01 ns |
+| 4 | 173.16 | 155.84 | 299.04 | |
+
+The README's figures before this change were 156.05, 154.80, 159.44 and 181.79 MHz, with seeds 2 and 3 limited by the wire from an egress block RAM's output. No seed is now limited by a block RAM output. The target still fails on seeds 1 and 3 by 0.4% and 0.1%. Those paths are outside the buffers' read side and were not worked on.
