@@ -35,7 +35,7 @@ module tb_lutram_fifo;
 
       src_pulse <= 0;
       if (pulse_gap > 0) pulse_gap--;
-      else if ($urandom_range(0, 3) == 0) begin src_pulse <= 1; pulses_in++; pulse_gap = 4; end
+      else if (written < 20000 && $urandom_range(0, 3) == 0) begin src_pulse <= 1; pulses_in++; pulse_gap = 4; end
     end
   end
 
