@@ -3,7 +3,7 @@
 // the header into the first slot, or rolls it back, which drops it unseen.
 // Only the committed pointer crosses to the core, which reads any committed
 // word by address and hands back a release pointer as it finishes packets.
-// Reads take a fixed three core cycles. Addresses wrap at the buffer's size,
+// Reads take a fixed four core cycles. Addresses wrap at the buffer's size,
 // which need not be a power of two, and toggle the pointer's top bit.
 module ingress_buffer #(
   parameter  int DEPTH_BLOCKS = 9,
@@ -328,9 +328,23 @@ module ingress_buffer #(
     .dst_clk(clk_core), .dst_flush(core_flush), .dst_value(committed_at_core)
   );
 
+  // An engine clears its release pointer only when its own flush ends, once
+  // every cut transfer has sent its abort, and that can be long after the
+  // bridge has let both sides go. Until the core side's first read after a
+  // clear, the old pointer is therefore held back, because the cleared writer
+  // would take it for released words. No reader releases a packet before
+  // reading its header.
+  logic release_stale;
+
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core)        release_stale <= 1'b1;
+    else if (core_clear) release_stale <= 1'b1;
+    else if (rd_en)      release_stale <= 1'b0;
+  end
+
   // release pointer to the writer
   cdc_word #(.WIDTH(AW + 1)) release_crossing (
-    .src_clk(clk_core), .src_hold(core_clear), .src_flush(core_flush), .src_value(release_ptr),
+    .src_clk(clk_core), .src_hold(core_clear || release_stale), .src_flush(core_flush), .src_value(release_ptr),
     .dst_clk(wr_clk), .dst_flush(wr_flush), .dst_value(release_at_wr)
   );
 
@@ -339,17 +353,24 @@ module ingress_buffer #(
 
   // block RAMs
   logic [SOURCES-1:0] read_holder;
+  logic [SOURCES-1:0] read_select;
+  logic [SOURCES-1:0] output_select;
   logic [35:0]        source_data [SOURCES];
   logic [35:0]        rd_word_next;
 
   assign read_holder = holder(rd_addr);
 
+  // which bank or block was read, in step with its output register
+  always_ff @(posedge clk_core) begin
+    read_select   <= rd_en ? read_holder : '0;
+    output_select <= read_select;
+  end
+
   for (genvar g = 0; g < BANKS; g++) begin : g_bank
     for (genvar l = 0; l < 4; l++) begin : g_lane
       bram_2048x9 ram (
         .wr_clk(wr_clk), .wr_en(write_block[g]), .wr_addr(write_addr), .wr_data(write_data[9*l +: 9]),
-        .rd_clk(clk_core), .rd_en(rd_en), .rd_zero(rd_en && !read_holder[g]),
-        .rd_addr(11'(rd_addr)), .rd_data(source_data[g][9*l +: 9])
+        .rd_clk(clk_core), .rd_en(rd_en), .rd_addr(11'(rd_addr)), .rd_data(source_data[g][9*l +: 9])
       );
     end
   end
@@ -357,13 +378,13 @@ module ingress_buffer #(
   for (genvar b = 0; b < SINGLES; b++) begin : g_block
     bram_512x36 ram (
       .wr_clk(wr_clk), .wr_en(write_block[BANKS + b]), .wr_addr(write_addr[8:0]), .wr_data(write_data),
-      .rd_clk(clk_core), .rd_en(rd_en), .rd_zero(rd_en && !read_holder[BANKS + b]),
-      .rd_addr(rd_addr[8:0]), .rd_data(source_data[BANKS + b])
+      .rd_clk(clk_core), .rd_en(rd_en), .rd_addr(rd_addr[8:0]), .rd_data(source_data[BANKS + b])
     );
   end
 
-  // Every bank and block but the one read clears its output, so the read
-  // data is an OR of all of them, taken in two registered levels.
+  // Each block's output register keeps its last word, so every bank and
+  // block but the one read is masked, and the read data is an OR of all of
+  // them, taken in two registered levels.
   logic [35:0] group_data [GROUPS];
 
   always_comb begin
@@ -380,7 +401,7 @@ module ingress_buffer #(
     always_ff @(posedge clk_core) begin
       logic [35:0] merged;
       merged = '0;
-      for (int i = 0; i < COUNT; i++) merged |= source_data[FIRST + i];
+      for (int i = 0; i < COUNT; i++) merged |= source_data[FIRST + i] & {36{output_select[FIRST + i]}};
       group_data[g] <= merged;
     end
   end
