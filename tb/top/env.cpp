@@ -388,10 +388,18 @@ void Env::check_stamp(const Timing& timing, const Bytes& image) {
                   static_cast<unsigned long long>(mission_clock.at(timing.egress_start)));
     fail(line);
   }
-  // packets of one source reach one destination in order, so their stamps must not go back there
-  uint64_t& last = last_stamp_[timing.source * rimini::kNumPorts + timing.destination];
-  if (stamp < last) fail("mission time stamps of port " + std::to_string(timing.source) + " went back");
-  last = stamp;
+  // Packets of one source reach one destination in order, so their stamps must not go back there. A PPS
+  // edge that steps the ticks back may fall between the two stamps whenever it lies between the earlier
+  // packet's arrival and the later one's first word out, so such a pair is not compared.
+  const int key = timing.source * rimini::kNumPorts + timing.destination;
+  const Time edge_margin = 3 * 20 * kNs;
+  bool straddles = false;
+  for (Time edge : pps_edges_)
+    if (edge + edge_margin > last_stamp_in_[key] && edge < timing.egress_start + edge_margin) straddles = true;
+  if (stamp < last_stamp_[key] && !straddles)
+    fail("mission time stamps of port " + std::to_string(timing.source) + " went back");
+  last_stamp_[key] = stamp;
+  last_stamp_in_[key] = timing.ingress_end;
 }
 
 // register access through telecommands
@@ -479,8 +487,12 @@ bool Env::reg_read(uint16_t address, int count, std::vector<uint32_t>& data, Tim
 
 // pins
 void Env::pulse_pps() {
+  if (top->pps_in) {
+    fail("PPS pulse asked for while the pin is still high, which makes no edge");
+    return;
+  }
   mission_clock.pps(now());
-  for (uint64_t& stamp : last_stamp_) stamp = 0;
+  pps_edges_.push_back(now());
   top->pps_in = 1;
   scheduler.after(1 * kUs, [this] { top->pps_in = 0; });
 }
@@ -488,7 +500,7 @@ void Env::pulse_pps() {
 void Env::hold_pps(bool high) {
   if (high && !top->pps_in) {
     mission_clock.pps(now());
-    for (uint64_t& stamp : last_stamp_) stamp = 0;
+    pps_edges_.push_back(now());
   }
   top->pps_in = high;
 }

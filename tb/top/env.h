@@ -210,6 +210,8 @@ class Env {
   uint8_t last_rst_ctrl_ = 1;
   double osc_ppm_ = 0;
   uint64_t last_stamp_[rimini::kNumPorts * rimini::kNumPorts] = {};
+  Time last_stamp_in_[rimini::kNumPorts * rimini::kNumPorts] = {};
+  std::vector<Time> pps_edges_;
   struct Level {
     std::string scope;
     const void* data;

@@ -69,6 +69,9 @@ uint16_t link_status_address(int link) {
 // to Ethernet 3.
 enum class Fault { Power, Framing, Credit };
 
+// time for an in-order engine to drop or discard its packets for a link that has gone down
+constexpr double kFlushUs = 10;
+
 struct Probe {
   int tag;
   int destination;
@@ -316,6 +319,24 @@ FaultResult Recovery::inject(Fault fault) {
     double& worst = result.probe_max[probe.kind][probe.phase];
     worst = us < 0 ? 1e9 : std::max(worst, us);
   }
+
+  // The probe board's engine is in order, so during a credit stall its probe may wait behind its own packet
+  // for the stalled link until that link goes down. It must then move within its usual latency and the
+  // time to drop or discard the few packets of that board still bound for the link.
+  double held_after_down = 0;
+  const bool in_order_wait = fault == Fault::Credit;
+  if (in_order_wait)
+    for (const Probe& probe : probes_) {
+      if (probe.phase != 1 || probe.kind != 1) continue;
+      const double us = env_.latency_us(probe.tag, probe.destination);
+      if (us < 0) {
+        held_after_down = 1e9;
+        continue;
+      }
+      const double in_us = double(env_.sent_end[probe.tag]) / 1e6;
+      const double start_us = in_us + us;
+      held_after_down = std::max(held_after_down, start_us - std::max(in_us, double(down_time) / 1e6));
+    }
   probes_.clear();
   std::snprintf(line, sizeof line,
                 "link %d %s: down after %.2f us, rejoined %.1f us after %s; probe to link %d %.2f then %.2f us, "
@@ -325,7 +346,14 @@ FaultResult Recovery::inject(Fault fault) {
                 result.probe_max[1][1]);
   env_.note(line);
   if (result.down_us > 1000) env_.fail("link " + std::to_string(x) + " took longer than 1 ms to go down");
-  for (int kind = 0; kind < 2; ++kind)
+  if (in_order_wait) {
+    std::snprintf(line, sizeof line, "board %d probe: at most %.2f us from the later of its arrival and link %d going down",
+                  probe_board_, held_after_down, x);
+    env_.note(line);
+    if (held_after_down > result.probe_max[1][0] + 0.5 + kFlushUs)
+      env_.fail("board probe held after link " + std::to_string(x) + " went down");
+  }
+  for (int kind = 0; kind < (in_order_wait ? 1 : 2); ++kind)
     if (result.probe_max[kind][1] > result.probe_max[kind][0] + 0.5)
       env_.fail(std::string(kind ? "board probe" : "probe to an idle link") + " latency rose during the " + names[int(fault)] +
                 " of link " + std::to_string(x));

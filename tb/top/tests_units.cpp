@@ -229,8 +229,9 @@ void mission_time(Env& env) {
   // traffic from every source type while early edges step the ticks back and the seconds stay
   for (int round = 0; round < 24; ++round) {
     send_stamped(env, traffic, flows, round);
+    // two edges 1.5 us apart, with the pin low for 0.5 us between them
     if (round == 6 || round == 11 || round == 12) env.pulse_pps();
-    env.run(round == 11 ? 700 * kNs : 7 * kUs);
+    env.run(round == 11 ? 1500 * kNs : 7 * kUs);
   }
   if (!env.drain(1000 * kUs)) env.check_scoreboard_empty("stamps across PPS edges");
   check_time_read(env, "after the edges", &seconds);
@@ -311,8 +312,9 @@ void discretes_and_housekeeping(Env& env) {
   env.reg_write(port_register(rimini::kPortCtrl, reg::kPortHousekeepingPeriod), {1});
   if (!env.flush_writes()) return;
   const int packets = 4;
+  const rimini::Counters model_before = env.model.counters;
   for (int n = 0; n < packets; ++n) env.expect_housekeeping();
-  const rimini::Counters model = env.model.counters;
+  const rimini::Counters model_after = env.model.counters;
   env.run_until([&] { return static_cast<int>(seen.size()) >= packets; }, 6000 * kUs, 2 * kUs);
   env.reg_write(port_register(rimini::kPortCtrl, reg::kPortHousekeepingPeriod), {0});
   env.flush_writes();
@@ -350,10 +352,14 @@ void discretes_and_housekeeping(Env& env) {
       if (port == rimini::kPortCtrl && (cause_index == cause::kReplyCommitted || cause_index == cause::kHousekeepingSent ||
                                         cause_index == cause::kGranted))
         continue;
+      // Each packet reads the counters while it is built, so it counts the housekeeping packets before it
+      // at their destination and not itself.
+      const uint32_t step = (model_after.at(index) - model_before.at(index)) / packets;
+      const uint32_t expected = model_before.at(index) + step * n;
       const uint32_t value = rimini::get32(image, words + 16 + 4 * index);
-      if (value != model.at(index) && counter_mismatches++ < 8)
+      if (value != expected && counter_mismatches++ < 8)
         say(env, "housekeeping %d: counter %d (port %d, cause %d) reads %u, model %u", n, index, port, cause_index, value,
-            model.at(index));
+            expected);
     }
     if (n > 0) {
       const double interval = (seen[n].start - seen[n - 1].start) / 1e6;
@@ -887,43 +893,126 @@ void s9_unicast(Env& env) {
 }
 TopTestRegistrar s9_unicast_test("tb_unit_s9_unicast_ageing", false, 3600, s9_unicast);
 
-// Two aged multicasts on overlapping sets: Ethernet 2's for {Ethernet 1, link 4} holds the reservation while
-// Ethernet 1 is kept busy by Ethernet 3, and Ethernet 0's jumbo for {link 4, link 5} ages behind a board jumbo
-// on link 5. A 64-byte frame of Ethernet 0 for idle link 4, and one for idle link 0, must start within 3 us.
+// Two aged multicasts on overlapping sets. Ethernet 1 and link 5 are kept busy by three sources each, so
+// Ethernet 2's multicasts for {Ethernet 1, link 4} and Ethernet 0's jumbo multicasts for {link 4, link 5} wait
+// through several transfers and age. While Ethernet 2 holds the reservation and Ethernet 0's multicast is aged
+// without it, Ethernet 0's 64-byte frames for idle link 0, and for link 4 whenever it is idle, must start within
+// 3 us. The scheduler's aged, reservation and busy vectors show when that state holds.
+struct Feeder {
+  Flow* flow;
+  size_t size;
+  int destination;
+  std::vector<int> tags;
+};
+
+// a feeder keeps at most two packets in the router, so no buffer runs out of room
+void feed(Env& env, Traffic& traffic, Feeder& feeder) {
+  int waiting = 0;
+  for (int tag : feeder.tags)
+    if (env.latency_us(tag, feeder.destination) < 0) ++waiting;
+  if (waiting >= 2) return;
+  const int source = feeder.flow->source;
+  if (rimini::is_eth(source) ? !env.phy[source]->idle() : env.board[source - kLink0]->queued_frames() > 0) return;
+  feeder.tags.push_back(traffic.send(*feeder.flow, feeder.size));
+}
+
 void overlapping_aged(Env& env) {
   Traffic traffic(env);
-  Flow& keep_eth1 = traffic.add(3, port_bit(1), 1);
-  Flow& keep_link5 = traffic.add(kLink0 + 2, port_bit(kLink0 + 5));
-  Flow& reserving = traffic.add(2, port_bit(1) | port_bit(kLink0 + 4), 1);
-  Flow& waiting = traffic.add(0, port_bit(kLink0 + 4) | port_bit(kLink0 + 5));
-  Flow& to_link4 = traffic.add(0, port_bit(kLink0 + 4));
-  Flow& to_link0 = traffic.add(0, port_bit(kLink0 + 0));
+  const int eth1 = 1, link0 = kLink0 + 0, link4 = kLink0 + 4, link5 = kLink0 + 5;
+  std::vector<Feeder> feeders;
+  for (int source : {3, kLink0 + 0, kLink0 + 1})
+    feeders.push_back(Feeder{&traffic.add(source, port_bit(eth1), 1), 9216, eth1, {}});
+  for (int source : {1, kLink0 + 2, kLink0 + 3})
+    feeders.push_back(Feeder{&traffic.add(source, port_bit(link5)), 9216, link5, {}});
+  Feeder reserving{&traffic.add(2, port_bit(eth1) | port_bit(link4), 1), 9216, link4, {}};
+  Feeder waiting{&traffic.add(0, port_bit(link4) | port_bit(link5)), 9216, link4, {}};
+  Flow& to_link4 = traffic.add(0, port_bit(link4));
+  Flow& to_link0 = traffic.add(0, port_bit(link0));
   traffic.program();
   uint32_t aged_before[3];
   for (int e = 0; e < 3; ++e) aged_before[e] = read_counter(env, e, cause::kMulticastAged);
-  for (int n = 0; n < 6; ++n) traffic.send(keep_eth1, 9216);
-  for (int n = 0; n < 5; ++n) traffic.send(keep_link5, 9216);
-  env.run(20 * kUs);
-  traffic.send(reserving, 9216);
-  env.run(80 * kUs);
-  traffic.send(waiting, 9216);
-  env.run(110 * kUs);
-  double worst[2] = {0, 0};
-  for (int n = 0; n < 6; ++n) {
-    const int tags[2] = {traffic.send(to_link4, 64), traffic.send(to_link0, 64)};
-    const int destinations[2] = {kLink0 + 4, kLink0 + 0};
-    for (int k = 0; k < 2; ++k) {
-      const double us = wait_start_us(env, tags[k], destinations[k], 150 * kUs);
-      worst[k] = us < 0 ? 1e9 : std::max(worst[k], us);
+
+  struct Small {
+    int tag;
+    int destination;
+  };
+  std::vector<Small> smalls;
+  std::vector<std::pair<Time, Time>> windows;  // Ethernet 2 holding, Ethernet 0 aged without it
+  std::vector<std::pair<Time, Time>> link4_idle;
+  Time state_since = 0, idle_since = 0;
+  bool seen_eth2_holds = false, seen_eth0_aged = false;
+  Time next_small = 0;
+  int small_count = 0;
+  const Time start = env.now();
+  const Time end = start + 1500 * kUs;
+  while (env.now() < end) {
+    const bool traffic_on = env.now() < end - 300 * kUs;
+    if (traffic_on) {
+      for (Feeder& feeder : feeders) feed(env, traffic, feeder);
+      if (env.now() > start + 100 * kUs) {
+        feed(env, traffic, reserving);
+        feed(env, traffic, waiting);
+      }
+      // 64-byte frames go between Ethernet 0's multicasts, since its PHY sends one frame at a time
+      if (env.now() >= next_small && env.phy[0]->idle() && env.now() > start + 100 * kUs) {
+        const bool four = small_count++ % 2;
+        smalls.push_back(Small{traffic.send(four ? to_link4 : to_link0, 64), four ? link4 : link0});
+        next_small = env.now() + 2 * kUs;
+      }
     }
-    env.run(12 * kUs);
+    uint64_t aged = 0, holder = 0, busy = 0;
+    if (!env.signal("switching.aged_valid", aged) || !env.signal("switching.res_holder", holder) ||
+        !env.signal("switching.busy", busy))
+      return;
+    seen_eth2_holds |= (holder >> 2 & 1) != 0;
+    seen_eth0_aged |= (aged & 1) != 0;
+    const bool state = (holder >> 2 & 1) && (aged & 1) && !(holder & 1);
+    if (state && !state_since) state_since = env.now();
+    if (!state && state_since) {
+      windows.emplace_back(state_since, env.now());
+      state_since = 0;
+    }
+    const bool idle = !(busy >> link4 & 1);
+    if (idle && !idle_since) idle_since = env.now();
+    if (!idle && idle_since) {
+      link4_idle.emplace_back(idle_since, env.now());
+      idle_since = 0;
+    }
+    env.run(100 * kNs);
   }
-  say(env, "64-byte frames of Ethernet 0: worst %.3f us to idle link 4, %.3f us to idle link 0", worst[0], worst[1]);
+  if (state_since) windows.emplace_back(state_since, env.now());
+  if (idle_since) link4_idle.emplace_back(idle_since, env.now());
+
+  auto inside = [](const std::vector<std::pair<Time, Time>>& spans, Time from, Time to) {
+    for (const auto& [low, high] : spans)
+      if (low <= from && to <= high) return true;
+    return false;
+  };
+  Time in_state = 0;
+  for (const auto& [low, high] : windows) in_state += high - low;
+  int judged[2] = {0, 0};
+  double worst[2] = {0, 0};
+  for (const Small& small : smalls) {
+    const Time last = env.sent_end[small.tag];
+    if (!inside(windows, last, last)) continue;
+    const int k = small.destination == link4;
+    // link 4 counts as idle when no transfer ran on it over the 3 us that the frame is given
+    if (k && !inside(link4_idle, last, last + 3 * kUs)) continue;
+    const double us = env.latency_us(small.tag, small.destination);
+    ++judged[k];
+    worst[k] = us < 0 ? 1e9 : std::max(worst[k], us);
+  }
+  say(env, "Ethernet 2 held the reservation while Ethernet 0's multicast was aged for %.1f us in %zu spans "
+      "(Ethernet 2 held it at some time: %d, Ethernet 0 aged at some time: %d)", in_state / 1e6, windows.size(),
+      seen_eth2_holds, seen_eth0_aged);
+  say(env, "64-byte frames of Ethernet 0 in that state: %d for idle link 0, worst %.3f us; %d for idle link 4, worst %.3f us",
+      judged[0], worst[0], judged[1], worst[1]);
   finish(env, 3000 * kUs);
-  uint32_t aged[3];
-  for (int e = 0; e < 3; ++e) aged[e] = read_counter(env, e, cause::kMulticastAged) - aged_before[e];
-  say(env, "aged counts rose by %u (Ethernet 0), %u (Ethernet 1), %u (Ethernet 2)", aged[0], aged[1], aged[2]);
-  if (!aged[0] || !aged[2]) env.fail("the two multicasts did not both age, so the case was not reached");
+  uint32_t aged_counts[3];
+  for (int e = 0; e < 3; ++e) aged_counts[e] = read_counter(env, e, cause::kMulticastAged) - aged_before[e];
+  say(env, "aged counts rose by %u (Ethernet 0), %u (Ethernet 1), %u (Ethernet 2)", aged_counts[0], aged_counts[1],
+      aged_counts[2]);
+  if (windows.empty() || !judged[0]) env.fail("the case was not reached: no frame arrived while both multicasts were aged");
   if (worst[0] >= 3.0 || worst[1] >= 3.0) env.fail("a 64-byte frame for an idle link took 3 us or more");
 }
 TopTestRegistrar overlapping_aged_test("tb_unit_overlapping_aged", false, 3600, overlapping_aged);
@@ -938,8 +1027,10 @@ void multicast_then_idle(Env& env) {
   traffic.program();
   double worst = 0;
   for (int round = 0; round < 3; ++round) {
-    traffic.send(jumbo, 9216);
-    env.run(20 * kUs);
+    // the multicast comes once link 5 carries the board's jumbo, so it waits for link 5
+    const int jumbo_tag = traffic.send(jumbo, 9216);
+    env.run_until([&] { return env.latency_us(jumbo_tag, kLink0 + 5) >= 0; }, 300 * kUs, 100 * kNs);
+    env.run(2 * kUs);
     const int multicast_tag = traffic.send(multicast, 1518);
     env.run_until([&] { return env.sent_end.count(multicast_tag); }, 100 * kUs, 100 * kNs);
     env.run(1 * kUs);
@@ -947,6 +1038,7 @@ void multicast_then_idle(Env& env) {
     const double us = wait_start_us(env, tag, kLink0 + 4, 200 * kUs);
     say(env, "round %d: 64-byte frame for idle link 4 started %.3f us after its last byte; the multicast waited %.1f us",
         round, us, env.latency_us(multicast_tag, kLink0 + 4));
+    if (env.latency_us(multicast_tag, kLink0 + 4) < 10) env.fail("the multicast did not wait for link 5, so the case was not reached");
     worst = us < 0 ? 1e9 : std::max(worst, us);
     env.run(100 * kUs);
   }
