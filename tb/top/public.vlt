@@ -8,3 +8,9 @@ public_flat_rd -module "egress_buffer" -var "free_words"
 public_flat_rd -module "core" -var "aged_valid"
 public_flat_rd -module "core" -var "res_holder"
 public_flat_rd -module "core" -var "busy"
+// register bridges and unit reset copies, read by the first-cycle reset tests
+public_flat_rd -module "reg_cdc" -var "target_reset_sync"
+public_flat_rd -module "reg_cdc" -var "s_read"
+public_flat_rd -module "reg_cdc" -var "t_read"
+public_flat_rd -module "reg_cdc" -var "rst_tgt"
+public_flat_rd -module "reset_copy" -var "held"

@@ -69,7 +69,9 @@ uint16_t link_status_address(int link) {
 // to Ethernet 3.
 enum class Fault { Power, Framing, Credit };
 
-// time for an in-order engine to drop or discard its packets for a link that has gone down
+// Time for an in-order engine to get past its packets for a link that has gone down: 8.2 us to empty the
+// link egress FIFO (the specification's recovery table) and about 1.2 us to drop ten queued packets at 11
+// cycles each.
 constexpr double kFlushUs = 10;
 
 struct Probe {

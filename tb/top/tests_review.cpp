@@ -1,9 +1,12 @@
 // Cases from the design review: latency, symbols, resets, bursts, telecommands, sizes and link clocks
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
 
 #include "registry.h"
 #include "setup.h"
+#include "verilated.h"
+#include "verilated_syms.h"
 
 namespace tb {
 namespace {
@@ -599,6 +602,338 @@ void link_ppm(Env& env) {
   finish(env, 1000 * kUs, false);
 }
 TopTestRegistrar link_ppm_test("tb_r10_link_ppm", true, 3600, link_ppm, ppm_options);
+
+// Review case B1: a domain reset while a transfer out of that domain's ingress waits for link credit. The
+// board of the destination link holds its credit, so after two jumbos the third waits at the link, and the
+// source domain is reset about 5 us into that wait by a telecommand from board 5. The board frees its credit
+// again before the 40 us stall limit. Afterwards the source sends more than its buffer holds, and every
+// packet must commit and arrive intact.
+struct CreditWaitCase {
+  int bit;
+  const char* signal;
+  uint16_t ports;     // ports behind the domain
+  int source;         // port whose transfer waits for credit
+  int link;           // destination link whose board holds its credit
+  size_t size;        // packet size at the source's pins
+  int refill;         // packets sent after the reset, more than the source's buffer holds
+};
+
+void send_reset_from_board(Env& env, int board, int bit) {
+  rimini::SpaceHeader header;
+  header.apid = rimini::kTelecommandApid;
+  Bytes data{0, 0};
+  rimini::put32(data, rimini::telecommand_word(rimini::tc::kOpWrite, 1, reg::kDomainReset));
+  rimini::put32(data, 1u << bit);
+  env.send_untracked_link(board, rimini::make_packet(rimini::kTelecommandRid, 0, rimini::space_packet(header, data)));
+}
+
+void credit_wait_reset(Env& env, const CreditWaitCase& test) {
+  Traffic traffic(env);
+  Flow& waiting = traffic.add(test.source, port_bit(kLink0 + test.link), 0);
+  std::vector<Flow*> others;
+  for (int e = 0; e < 4; ++e)
+    if (e != test.source) others.push_back(&traffic.add(e, port_bit(kLink0 + (e + 2) % 6), 0));
+  for (int l = 0; l < 6; ++l)
+    if (kLink0 + l != test.source && l != 5) others.push_back(&traffic.add(kLink0 + l, port_bit(l % 4), l));
+  traffic.program();
+  setup_probes(env, ProbePlan{kLink0 + 5, reg::kScratch, false});
+  env.track_board_losses();
+  BoardLink& board = *env.board[test.link];
+
+  // two packets fill the board's window, and the third waits for credit
+  board.hold_credits(true);
+  const uint64_t received_before = board.frames_received;
+  std::vector<int> held;
+  for (int n = 0; n < 3; ++n) held.push_back(traffic.send(waiting, test.size));
+  if (!env.run_until([&] { return board.frames_received >= received_before + 2; }, 1000 * kUs, 100 * kNs)) {
+    env.fail("the board did not take the two packets that fill its window");
+    return;
+  }
+  const Time exhausted = env.now();
+  env.run(2 * kUs);
+  if (env.latency_us(held[2], kLink0 + test.link) >= 0) {
+    env.fail("the third packet started without credit");
+    return;
+  }
+
+  // reset about 5 us into the wait, and credit back before the stall limit
+  env.tx_error_allowed = true;
+  mark_optional(env, test.ports);
+  send_reset_from_board(env, 5, test.bit);
+  uint64_t level = 0;
+  Time asserted = 0, released = 0;
+  while (env.now() < exhausted + 400 * kUs && !released) {
+    if (!env.signal(test.signal, level)) return;
+    if (level && !asserted) asserted = env.now();
+    if (!level && asserted) released = env.now();
+    if (env.now() >= exhausted + 25 * kUs) board.hold_credits(false);
+    mark_optional(env, test.ports);
+    env.run(20 * kNs);
+  }
+  board.hold_credits(false);
+  char line[200];
+  std::snprintf(line, sizeof line, "%s asserted %.2f us and released %.2f us after the third packet began to wait",
+                test.signal, asserted ? (asserted - exhausted) / 1e6 : -1.0, released ? (released - exhausted) / 1e6 : -1.0);
+  env.note(line);
+  if (!released) {
+    env.fail(std::string(test.signal) + " was not asserted and released");
+    return;
+  }
+  if (!wait_links_up(env, 1000 * kUs)) return;
+  env.run(20 * kUs);
+  mark_optional(env, test.ports);
+  env.scoreboard.drop_optional();
+  env.tx_error_allowed = false;
+
+  // more than the source's buffer holds, with traffic on every other port
+  std::vector<int> after;
+  for (int n = 0; n < test.refill; ++n) {
+    after.push_back(traffic.send(waiting, test.size));
+    for (Flow* flow : others) traffic.send(*flow, 300 + 200 * (n % 4));
+    env.run_until([&] { return env.latency_us(after.back(), kLink0 + test.link) >= 0; }, 400 * kUs, 500 * kNs);
+  }
+  finish(env, 3000 * kUs, false);
+  int arrived = 0;
+  for (int tag : after) arrived += env.latency_us(tag, kLink0 + test.link) >= 0;
+  std::snprintf(line, sizeof line, "%d of %d packets from port %d after the reset arrived on link %d", arrived,
+                test.refill, test.source, test.link);
+  env.note(line);
+}
+
+// Ethernet 0's jumbos for link 4 with board 4 holding its credit, and rst_eth
+void credit_wait_eth(Env& env) {
+  credit_wait_reset(env, CreditWaitCase{reg::kResetEth, "rst_eth", kEthPorts, 0, 4, 9216, 8});
+}
+TopTestRegistrar credit_wait_eth_test("tb_b1_reset_eth_credit_wait", false, 3600, credit_wait_eth);
+
+// Board 1's jumbos for link 4 with board 4 holding its credit, and the left link word reset
+void credit_wait_link(Env& env) {
+  credit_wait_reset(env, CreditWaitCase{reg::kResetLinkLeft, "rst_lw_l", kLeftLinks, kLink0 + 1, 4, 9216, 6});
+}
+TopTestRegistrar credit_wait_link_test("tb_b1_reset_link_credit_wait", false, 3600, credit_wait_link);
+
+// An access in the first cycle after a domain's reset ends. One telecommand from a board outside the domain
+// writes the domain reset and then reads a register of the domain over and over, so the reads meet the reset
+// and the first one after it. The register bridge's signals show the control cycle of each read strobe
+// against the first cycle in which the bridge sees the domain out of reset, and the domain cycle of the
+// access against the release of the bridge's own reset. Reads during the reset must end with status 5 and
+// no data, and the first read after it with status 0 and the kept value. In the first cycle after the port
+// units' own reset copies release, a frame starts at the pins of every port of the domain, and each must
+// arrive intact.
+struct FirstCycleCase {
+  int bit;
+  const char* bridge;      // register bridge of the domain, below the control unit
+  uint16_t ports;          // ports behind the domain
+  const char* unit_reset;  // a reset copy of the first port of the domain
+  int board;               // board outside the domain that sends the telecommand
+  uint16_t address;        // register read in the domain
+  bool value_known;
+  double clock_ns;         // the domain's clock period
+};
+
+class PublicBit {
+ public:
+  PublicBit(Env& env, const std::string& path) {
+    const size_t dot = path.rfind('.');
+    const VerilatedScope* scope = env.context->scopeFind(("top.rimini_top." + path.substr(0, dot)).c_str());
+    const VerilatedVar* var = scope ? scope->varFind(path.substr(dot + 1).c_str()) : nullptr;
+    if (var) data_ = static_cast<const uint8_t*>(var->datap());
+    else env.fail("signal rimini_top." + path + " is not public or does not exist");
+  }
+  bool ok() const { return data_ != nullptr; }
+  bool value() const { return data_ && (*data_ & 1); }
+
+ private:
+  const uint8_t* data_ = nullptr;
+};
+
+void first_cycle(Env& env, const FirstCycleCase& test) {
+  Traffic traffic(env);
+  std::vector<Flow*> behind;
+  for (int p = 0; p < kLink0 + 6; ++p)
+    if (test.ports >> p & 1)
+      behind.push_back(&traffic.add(p, port_bit(rimini::is_eth(p) ? kLink0 + test.board : (p - kLink0 + 2) % 4), p % 4));
+  traffic.program();
+  setup_probes(env, ProbePlan{kLink0 + test.board, test.address, test.value_known});
+  env.track_board_losses();
+
+  const std::string bridge = std::string("control.") + test.bridge;
+  PublicBit target_reset(env, bridge + ".target_reset_sync");
+  PublicBit source_read(env, bridge + ".s_read");
+  PublicBit target_read(env, bridge + ".t_read");
+  PublicBit bridge_reset(env, bridge + ".rst_tgt");
+  PublicBit unit_reset(env, test.unit_reset);
+  if (!target_reset.ok() || !source_read.ok() || !target_read.ok() || !bridge_reset.ok() || !unit_reset.ok()) return;
+
+  // the reset and then the reads, in one telecommand
+  const int reads = 110;
+  rimini::SpaceHeader header;
+  header.apid = rimini::kTelecommandApid;
+  Bytes data{0, 0};
+  rimini::put32(data, rimini::telecommand_word(rimini::tc::kOpWrite, 1, reg::kDomainReset));
+  rimini::put32(data, 1u << test.bit);
+  for (int n = 0; n < reads; ++n) rimini::put32(data, rimini::telecommand_word(rimini::tc::kOpRead, 1, test.address));
+
+  // strobes and edges, as times of the evaluation that shows them
+  Time ready_at = 0, released_at = 0, unit_released_at = 0;
+  std::vector<Time> read_strobes, access_strobes;
+  bool last_ready = true, last_bridge_reset = false, last_unit_reset = false, last_source = false, last_target = false;
+  bool asserted = false;
+  std::vector<int> first_tags;
+  env.watchers.push_back([&] {
+    const bool ready = !target_reset.value();
+    if (!ready) asserted = true;
+    if (asserted && ready && !last_ready && !ready_at) ready_at = env.now();
+    last_ready = ready;
+    if (source_read.value() && !last_source) read_strobes.push_back(env.now());
+    last_source = source_read.value();
+    if (target_read.value() && !last_target) access_strobes.push_back(env.now());
+    last_target = target_read.value();
+    if (!bridge_reset.value() && last_bridge_reset && !released_at) released_at = env.now();
+    last_bridge_reset = bridge_reset.value();
+    if (!unit_reset.value() && last_unit_reset && !unit_released_at) {
+      unit_released_at = env.now();
+      for (Flow* flow : behind) first_tags.push_back(traffic.send(*flow, rimini::is_eth(flow->source) ? 64 : 48));
+    }
+    last_unit_reset = unit_reset.value();
+  });
+  env.tx_error_allowed = true;
+  env.send_untracked_link(test.board, rimini::make_packet(rimini::kTelecommandRid, 0, rimini::space_packet(header, data)));
+  if (!env.run_until([&] { return !env.probe_replies.empty(); }, 2000 * kUs, 100 * kNs)) {
+    env.fail("no reply to the reset and read telecommand");
+    env.watchers.pop_back();
+    return;
+  }
+  env.watchers.pop_back();
+  env.tx_error_allowed = false;
+
+  // statuses of the reads, in order, against the strobes
+  const Bytes& reply = env.probe_replies.front().image;
+  size_t at = rimini::kHeaderBytes + rimini::tc::kPrefixBytes;
+  if (reply.size() < at + 4 || (rimini::get32(reply, at) >> 28) != rimini::tc::kStatusOk) {
+    env.fail("the domain reset write did not end with status 0");
+    return;
+  }
+  at += 4;
+  uint32_t expected = 0;
+  if (test.value_known) env.model.reg_read(test.address, expected);
+  int no_response = 0, normal = 0, first_normal = -1;
+  for (int n = 0; n < reads && at + 4 <= reply.size(); ++n) {
+    const uint32_t result = rimini::get32(reply, at);
+    at += 4;
+    const int status = result >> 28;
+    if (status == 5) {
+      ++no_response;
+      if (normal) env.fail("a read after a normal one ended with status 5");
+    } else if (status == rimini::tc::kStatusOk) {
+      if (at + 4 > reply.size()) {
+        env.fail("a read with status 0 has no data");
+        break;
+      }
+      const uint32_t value = rimini::get32(reply, at);
+      at += 4;
+      if (first_normal < 0) first_normal = n;
+      ++normal;
+      if (test.value_known && value != expected) env.fail("a read after the reset returned a value that was never written");
+    } else {
+      env.fail("a read ended with status " + std::to_string(status));
+    }
+  }
+  const double control_ns = 20.0;
+  char line[240];
+  std::snprintf(line, sizeof line, "%s: %d reads with status 5, then %d with status 0 (first normal read %d)", test.bridge,
+                no_response, normal, first_normal);
+  env.note(line);
+  if (!no_response || !normal) env.fail("the reads did not meet both the reset and the first cycles after it");
+
+  // read strobes at the bridge's control side around the first cycle that sees the domain ready
+  Time before = 0, first = 0, first_access = 0;
+  for (Time t : read_strobes) {
+    if (t < ready_at) before = t;
+    else if (!first) first = t;
+  }
+  for (Time t : access_strobes)
+    if (t >= released_at && !first_access) first_access = t;
+  if (!ready_at || !first || !released_at || !first_access) {
+    env.fail("the bridge's ready edge or a read strobe after it was not seen");
+    return;
+  }
+  std::snprintf(line, sizeof line,
+                "%s: last read strobe in reset %.0f control cycles before the first ready cycle, first after it in "
+                "control cycle %.0f of the ready domain; first access in domain cycle %.1f after the bridge's reset",
+                test.bridge, (double(ready_at) - double(before)) / 1e3 / control_ns, (double(first) - double(ready_at)) / 1e3 / control_ns,
+                (double(first_access) - double(released_at)) / 1e3 / test.clock_ns);
+  env.note(line);
+  if (read_strobes.size() != static_cast<size_t>(reads))
+    env.fail("read strobes seen " + std::to_string(read_strobes.size()) + ", reads sent " + std::to_string(reads));
+  else if (first_normal != static_cast<int>(std::lower_bound(read_strobes.begin(), read_strobes.end(), ready_at) - read_strobes.begin()))
+    env.fail("the first read with status 0 is not the first read strobe in a ready cycle");
+
+  // frames started in the first cycle after the units' reset, delivered intact
+  std::snprintf(line, sizeof line, "%s released %.3f us after the bridge's reset; %zu frames started in that cycle",
+                test.unit_reset, (double(unit_released_at) - double(released_at)) / 1e6, first_tags.size());
+  env.note(line);
+  if (!unit_released_at) env.fail("the ports' reset copy was never seen to release");
+  if (!wait_links_up(env, 1000 * kUs)) return;
+  finish(env, 2000 * kUs, false);
+}
+
+void first_cycle_eth(Env& env) {
+  first_cycle(env, FirstCycleCase{reg::kResetEth, "eth_bridge", kEthPorts, "g_eth[0].port.ingress_reset.held", 5,
+                                  kCamProbe, true, 8.0});
+}
+void first_cycle_left(Env& env) {
+  first_cycle(env, FirstCycleCase{reg::kResetLinkLeft, "link_left_bridge", kLeftLinks, "g_link[0].port.ingress_reset.held", 5,
+                                  static_cast<uint16_t>(reg::kPortSettings + kLink0 * 0x40 + reg::kPortLinkStatus), false, 8.0});
+}
+void first_cycle_right(Env& env) {
+  first_cycle(env, FirstCycleCase{reg::kResetLinkRight, "link_right_bridge", kRightLinks, "g_link[3].port.ingress_reset.held", 0,
+                                  static_cast<uint16_t>(reg::kPortSettings + (kLink0 + 3) * 0x40 + reg::kPortLinkStatus), false, 8.0});
+}
+TopTestRegistrar first_cycle_eth_test("tb_reset_first_cycle_eth", false, 3600, first_cycle_eth);
+TopTestRegistrar first_cycle_left_test("tb_reset_first_cycle_link_left", false, 3600, first_cycle_left);
+TopTestRegistrar first_cycle_right_test("tb_reset_first_cycle_link_right", false, 3600, first_cycle_right);
+
+// Review case B4: six boards each return three 9,210-byte packets to Ethernet 0 at once. Ethernet 0 drains
+// one every 74 us, so the last engine waits over 300 us, its board's third packet waits for credit the
+// whole time, and the router holds with the flag set in its credit words. No link may go down at either end,
+// and nothing may be lost.
+void six_boards(Env& env) {
+  Traffic traffic(env);
+  std::vector<Flow*> returns;
+  for (int l = 0; l < 6; ++l) returns.push_back(&traffic.add(kLink0 + l, port_bit(0), l % 4));
+  traffic.program();
+  uint64_t downs[6], holding[6];
+  uint32_t router_downs[6];
+  for (int l = 0; l < 6; ++l) {
+    downs[l] = env.board[l]->downs;
+    holding[l] = env.board[l]->holding_words;
+    router_downs[l] = read_counter(env, kLink0 + l, cause::kLinkDown);
+  }
+  std::vector<int> tags;
+  for (int n = 0; n < 3; ++n)
+    for (Flow* flow : returns) tags.push_back(traffic.send(*flow, 9210));
+  finish(env, 3000 * kUs);
+  int flagged = 0;
+  for (int l = 0; l < 6; ++l) {
+    const uint64_t flags = env.board[l]->holding_words - holding[l];
+    const uint32_t router = read_counter(env, kLink0 + l, cause::kLinkDown) - router_downs[l];
+    char line[160];
+    std::snprintf(line, sizeof line, "board %d: %llu credit words with the holding flag, %llu downs at the board, %u at the router",
+                  l, static_cast<unsigned long long>(flags), static_cast<unsigned long long>(env.board[l]->downs - downs[l]),
+                  router);
+    env.note(line);
+    flagged += flags > 0;
+    if (env.board[l]->downs != downs[l] || router) env.fail("link " + std::to_string(l) + " went down while the router held its packets");
+  }
+  double last = 0;
+  for (int tag : tags) last = std::max(last, env.latency_us(tag, 0));
+  char line[120];
+  std::snprintf(line, sizeof line, "longest wait for Ethernet 0: %.1f us from a packet's last byte to its first", last);
+  env.note(line);
+  if (!flagged || last < 40) env.fail("no packet waited beyond the 40 us stall limit under the holding flag, so the case was not reached");
+}
+TopTestRegistrar six_boards_test("tb_b4_six_boards", false, 3600, six_boards);
 
 }  // namespace
 }  // namespace tb

@@ -943,6 +943,8 @@ void overlapping_aged(Env& env) {
   bool seen_eth2_holds = false, seen_eth0_aged = false;
   Time next_small = 0;
   int small_count = 0;
+  uint64_t last_view = 0;
+  int changes = 0;
   const Time start = env.now();
   const Time end = start + 1500 * kUs;
   while (env.now() < end) {
@@ -964,6 +966,11 @@ void overlapping_aged(Env& env) {
     if (!env.signal("switching.aged_valid", aged) || !env.signal("switching.res_holder", holder) ||
         !env.signal("switching.busy", busy))
       return;
+    const uint64_t view = (holder & 0x7) | (aged & 0x7) << 4;
+    if (view != last_view && changes++ < 80)
+      say(env, "holder %llx aged %llx busy eth1 %d link4 %d link5 %d", static_cast<unsigned long long>(holder & 7),
+          static_cast<unsigned long long>(aged & 7), int(busy >> eth1 & 1), int(busy >> link4 & 1), int(busy >> link5 & 1));
+    last_view = view;
     seen_eth2_holds |= (holder >> 2 & 1) != 0;
     seen_eth0_aged |= (aged & 1) != 0;
     const bool state = (holder >> 2 & 1) && (aged & 1) && !(holder & 1);
