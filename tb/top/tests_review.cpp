@@ -686,6 +686,7 @@ void credit_wait_reset(Env& env, const CreditWaitCase& test) {
   env.tx_error_allowed = false;
 
   // more than the source's buffer holds, with traffic on every other port
+  const uint32_t no_room_before = read_counter(env, test.source, cause::kNoRoom);
   std::vector<int> after;
   for (int n = 0; n < test.refill; ++n) {
     after.push_back(traffic.send(waiting, test.size));
@@ -695,8 +696,8 @@ void credit_wait_reset(Env& env, const CreditWaitCase& test) {
   finish(env, 3000 * kUs, false);
   int arrived = 0;
   for (int tag : after) arrived += env.latency_us(tag, kLink0 + test.link) >= 0;
-  std::snprintf(line, sizeof line, "%d of %d packets from port %d after the reset arrived on link %d", arrived,
-                test.refill, test.source, test.link);
+  std::snprintf(line, sizeof line, "%d of %d packets from port %d after the reset arrived on link %d; its no-room count rose by %u",
+                arrived, test.refill, test.source, test.link, read_counter(env, test.source, cause::kNoRoom) - no_room_before);
   env.note(line);
 }
 
@@ -773,108 +774,121 @@ void first_cycle(Env& env, const FirstCycleCase& test) {
   rimini::put32(data, rimini::telecommand_word(rimini::tc::kOpWrite, 1, reg::kDomainReset));
   rimini::put32(data, 1u << test.bit);
   for (int n = 0; n < reads; ++n) rimini::put32(data, rimini::telecommand_word(rimini::tc::kOpRead, 1, test.address));
-
-  // strobes and edges, as times of the evaluation that shows them
-  Time ready_at = 0, released_at = 0, unit_released_at = 0;
-  std::vector<Time> read_strobes, access_strobes;
-  bool last_ready = true, last_bridge_reset = false, last_unit_reset = false, last_source = false, last_target = false;
-  bool asserted = false;
-  std::vector<int> first_tags;
-  env.watchers.push_back([&] {
-    const bool ready = !target_reset.value();
-    if (!ready) asserted = true;
-    if (asserted && ready && !last_ready && !ready_at) ready_at = env.now();
-    last_ready = ready;
-    if (source_read.value() && !last_source) read_strobes.push_back(env.now());
-    last_source = source_read.value();
-    if (target_read.value() && !last_target) access_strobes.push_back(env.now());
-    last_target = target_read.value();
-    if (!bridge_reset.value() && last_bridge_reset && !released_at) released_at = env.now();
-    last_bridge_reset = bridge_reset.value();
-    if (!unit_reset.value() && last_unit_reset && !unit_released_at) {
-      unit_released_at = env.now();
-      for (Flow* flow : behind) first_tags.push_back(traffic.send(*flow, rimini::is_eth(flow->source) ? 64 : 48));
-    }
-    last_unit_reset = unit_reset.value();
-  });
-  env.tx_error_allowed = true;
-  env.send_untracked_link(test.board, rimini::make_packet(rimini::kTelecommandRid, 0, rimini::space_packet(header, data)));
-  if (!env.run_until([&] { return !env.probe_replies.empty(); }, 2000 * kUs, 100 * kNs)) {
-    env.fail("no reply to the reset and read telecommand");
-    env.watchers.pop_back();
-    return;
-  }
-  env.watchers.pop_back();
-  env.tx_error_allowed = false;
-
-  // statuses of the reads, in order, against the strobes
-  const Bytes& reply = env.probe_replies.front().image;
-  size_t at = rimini::kHeaderBytes + rimini::tc::kPrefixBytes;
-  if (reply.size() < at + 4 || (rimini::get32(reply, at) >> 28) != rimini::tc::kStatusOk) {
-    env.fail("the domain reset write did not end with status 0");
-    return;
-  }
-  at += 4;
   uint32_t expected = 0;
   if (test.value_known) env.model.reg_read(test.address, expected);
-  int no_response = 0, normal = 0, first_normal = -1;
-  for (int n = 0; n < reads && at + 4 <= reply.size(); ++n) {
-    const uint32_t result = rimini::get32(reply, at);
-    at += 4;
-    const int status = result >> 28;
-    if (status == 5) {
-      ++no_response;
-      if (normal) env.fail("a read after a normal one ended with status 5");
-    } else if (status == rimini::tc::kStatusOk) {
-      if (at + 4 > reply.size()) {
-        env.fail("a read with status 0 has no data");
-        break;
-      }
-      const uint32_t value = rimini::get32(reply, at);
-      at += 4;
-      if (first_normal < 0) first_normal = n;
-      ++normal;
-      if (test.value_known && value != expected) env.fail("a read after the reset returned a value that was never written");
-    } else {
-      env.fail("a read ended with status " + std::to_string(status));
-    }
-  }
   const double control_ns = 20.0;
-  char line[240];
-  std::snprintf(line, sizeof line, "%s: %d reads with status 5, then %d with status 0 (first normal read %d)", test.bridge,
-                no_response, normal, first_normal);
-  env.note(line);
-  if (!no_response || !normal) env.fail("the reads did not meet both the reset and the first cycles after it");
 
-  // read strobes at the bridge's control side around the first cycle that sees the domain ready
-  Time before = 0, first = 0, first_access = 0;
-  for (Time t : read_strobes) {
-    if (t < ready_at) before = t;
-    else if (!first) first = t;
-  }
-  for (Time t : access_strobes)
-    if (t >= released_at && !first_access) first_access = t;
-  if (!ready_at || !first || !released_at || !first_access) {
-    env.fail("the bridge's ready edge or a read strobe after it was not seen");
-    return;
-  }
-  std::snprintf(line, sizeof line,
-                "%s: last read strobe in reset %.0f control cycles before the first ready cycle, first after it in "
-                "control cycle %.0f of the ready domain; first access in domain cycle %.1f after the bridge's reset",
-                test.bridge, (double(ready_at) - double(before)) / 1e3 / control_ns, (double(first) - double(ready_at)) / 1e3 / control_ns,
-                (double(first_access) - double(released_at)) / 1e3 / test.clock_ns);
-  env.note(line);
-  if (read_strobes.size() != static_cast<size_t>(reads))
-    env.fail("read strobes seen " + std::to_string(read_strobes.size()) + ", reads sent " + std::to_string(reads));
-  else if (first_normal != static_cast<int>(std::lower_bound(read_strobes.begin(), read_strobes.end(), ready_at) - read_strobes.begin()))
-    env.fail("the first read with status 0 is not the first read strobe in a ready cycle");
+  // Reads in the reset are answered by the control unit without a strobe at the bridge, and they come every
+  // few control cycles, so the telecommand is sent one control cycle later on each attempt until a read
+  // strobe falls in the first cycle in which the bridge sees the domain ready.
+  const int attempts = 16;
+  bool reached = false;
+  std::string offsets;
+  for (int attempt = 0; attempt < attempts && !reached; ++attempt) {
+    Time ready_at = 0, released_at = 0, unit_released_at = 0, sent_at = 0;
+    std::vector<Time> read_strobes, access_strobes;
+    bool last_ready = true, last_bridge_reset = false, last_unit_reset = false, last_source = false, last_target = false;
+    bool asserted = false;
+    int frames = 0;
+    env.watchers.push_back([&] {
+      const bool ready = !target_reset.value();
+      if (!ready) asserted = true;
+      if (asserted && ready && !last_ready && !ready_at) ready_at = env.now();
+      last_ready = ready;
+      if (source_read.value() && !last_source && sent_at) read_strobes.push_back(env.now());
+      last_source = source_read.value();
+      if (target_read.value() && !last_target && sent_at) access_strobes.push_back(env.now());
+      last_target = target_read.value();
+      if (!bridge_reset.value() && last_bridge_reset && !released_at) released_at = env.now();
+      last_bridge_reset = bridge_reset.value();
+      if (!unit_reset.value() && last_unit_reset && !unit_released_at) {
+        unit_released_at = env.now();
+        for (Flow* flow : behind) traffic.send(*flow, rimini::is_eth(flow->source) ? 64 : 48);
+        frames = static_cast<int>(behind.size());
+      }
+      last_unit_reset = unit_reset.value();
+    });
+    env.tx_error_allowed = true;
+    env.run(static_cast<Time>(attempt * control_ns * kNs));
+    const size_t replies = env.probe_replies.size();
+    sent_at = env.now();
+    env.send_untracked_link(test.board, rimini::make_packet(rimini::kTelecommandRid, 0, rimini::space_packet(header, data)));
+    const bool answered = env.run_until([&] { return env.probe_replies.size() > replies; }, 2000 * kUs, 100 * kNs);
+    env.watchers.pop_back();
+    env.tx_error_allowed = false;
+    if (!answered) {
+      env.fail("no reply to the reset and read telecommand");
+      return;
+    }
 
-  // frames started in the first cycle after the units' reset, delivered intact
-  std::snprintf(line, sizeof line, "%s released %.3f us after the bridge's reset; %zu frames started in that cycle",
-                test.unit_reset, (double(unit_released_at) - double(released_at)) / 1e6, first_tags.size());
-  env.note(line);
-  if (!unit_released_at) env.fail("the ports' reset copy was never seen to release");
-  if (!wait_links_up(env, 1000 * kUs)) return;
+    // statuses of the reads, in order
+    const Bytes& reply = env.probe_replies.back().image;
+    size_t at = rimini::kHeaderBytes + rimini::tc::kPrefixBytes;
+    if (reply.size() < at + 4 || (rimini::get32(reply, at) >> 28) != rimini::tc::kStatusOk) {
+      env.fail("the domain reset write did not end with status 0");
+      return;
+    }
+    at += 4;
+    int no_response = 0, normal = 0;
+    bool first_value_ok = false;
+    for (int n = 0; n < reads && at + 4 <= reply.size(); ++n) {
+      const int status = rimini::get32(reply, at) >> 28;
+      at += 4;
+      if (status == 5) {
+        ++no_response;
+        if (normal) env.fail("a read after a normal one ended with status 5");
+      } else if (status == rimini::tc::kStatusOk) {
+        if (at + 4 > reply.size()) {
+          env.fail("a read with status 0 has no data");
+          break;
+        }
+        const uint32_t value = rimini::get32(reply, at);
+        at += 4;
+        const bool value_ok = !test.value_known || value == expected;
+        if (!normal) first_value_ok = value_ok;
+        if (!value_ok) env.fail("a read after the reset returned a value that was never written");
+        ++normal;
+      } else {
+        env.fail("a read ended with status " + std::to_string(status));
+      }
+    }
+    if (!ready_at || !released_at || !unit_released_at) {
+      env.fail("the bridge's ready edge, its reset release or the ports' reset release was not seen");
+      return;
+    }
+    size_t after_ready = 0;
+    Time first = 0;
+    for (Time t : read_strobes)
+      if (t >= ready_at) {
+        if (!first) first = t;
+        ++after_ready;
+      }
+    Time first_access = 0;
+    for (Time t : access_strobes)
+      if (t >= released_at && !first_access) first_access = t;
+    const double offset = first ? (double(first) - double(ready_at)) / 1e3 / control_ns : -1;
+    char line[300];
+    std::snprintf(line, sizeof line,
+                  "attempt %d: %d reads with status 5, %d with status 0; first read strobe in control cycle %.0f of the "
+                  "ready domain (cycle 0 is the first), its access in domain cycle %.1f after the bridge's reset; "
+                  "ports' reset released %.3f us after the bridge's, %d frames started then",
+                  attempt, no_response, normal, offset,
+                  first_access ? (double(first_access) - double(released_at)) / 1e3 / test.clock_ns : -1.0,
+                  (double(unit_released_at) - double(released_at)) / 1e6, frames);
+    env.note(line);
+    offsets += (offsets.empty() ? "" : " ") + std::to_string(static_cast<int>(offset));
+    if (!no_response || !normal) env.fail("the reads did not meet both the reset and the cycles after it");
+    if (after_ready != static_cast<size_t>(normal))
+      env.fail("read strobes after the ready edge " + std::to_string(after_ready) + ", reads with status 0 " +
+               std::to_string(normal));
+    if (!first_value_ok) env.fail("the first read after the reset did not return the kept value");
+    reached = first && offset < 0.5;
+
+    if (!wait_links_up(env, 1000 * kUs)) return;
+    env.run(20 * kUs);
+  }
+  env.note(std::string("first read strobe offsets per attempt: ") + offsets);
+  if (!reached) env.fail("no attempt placed a read in the first ready cycle");
   finish(env, 2000 * kUs, false);
 }
 

@@ -67,6 +67,16 @@ double wait_start_us(Env& env, int tag, int destination, Time timeout) {
 // ------------------------------------------------------------------------------------------------------------
 // Spacecraft computers
 
+// counters of the given ports that differ from the model, to show where a lost packet was dropped
+void report_counter_differences(Env& env, uint32_t ports) {
+  std::vector<uint32_t> values;
+  if (!read_counters(env, values)) return;
+  for (int index = 0; index < rimini::kNumCounters; ++index)
+    if ((ports >> (index / 16) & 1) && values[index] != env.model.counters.at(index))
+      say(env, "counter %d (port %d, cause %d) reads %u, model %u", index, index / 16, index % 16, values[index],
+          env.model.counters.at(index));
+}
+
 // Space packets from each computer to an Ethernet port, a link and the other computer, and packets from
 // Ethernet and links back to each computer, from the shortest to the 1,024-byte limit. Every egress gets at
 // most two maximum packets at once, which its buffer holds.
@@ -88,7 +98,11 @@ void computer_traffic(Env& env, const std::vector<size_t>& out_sizes, const std:
   for (size_t size : out_sizes) {
     for (Flow* flow : {&prime_eth, &prime_link, &prime_other, &redundant_eth, &redundant_link, &redundant_other})
       traffic.send(*flow, size);
-    if (!env.drain(3 * (size + 10) * per_byte + 2000 * kUs)) env.check_scoreboard_empty("computer ingress");
+    // each computer sends three frames one after the other, and the last then takes a frame's time out
+    if (!env.drain(4 * (size + 10) * per_byte + 2000 * kUs)) {
+      env.check_scoreboard_empty("computer ingress");
+      report_counter_differences(env, (1u << kSc0) | (1u << kSc1));
+    }
   }
   for (size_t size : in_sizes) {
     traffic.send_space(link_to_prime, size);
@@ -895,9 +909,10 @@ TopTestRegistrar s9_unicast_test("tb_unit_s9_unicast_ageing", false, 3600, s9_un
 
 // Two aged multicasts on overlapping sets. Ethernet 1 and link 5 are kept busy by three sources each, so
 // Ethernet 2's multicasts for {Ethernet 1, link 4} and Ethernet 0's jumbo multicasts for {link 4, link 5} wait
-// through several transfers and age. While Ethernet 2 holds the reservation and Ethernet 0's multicast is aged
-// without it, Ethernet 0's 64-byte frames for idle link 0, and for link 4 whenever it is idle, must start within
-// 3 us. The scheduler's aged, reservation and busy vectors show when that state holds.
+// through several transfers and age, and so do Ethernet 1's jumbos for link 5. While Ethernet 0's multicast is
+// aged and another source holds a reservation that overlaps its set, Ethernet 0's 64-byte frames for idle
+// link 0, and for link 4 whenever it is idle, must start within 3 us. The scheduler's aged, reservation and busy
+// vectors show when that state holds.
 struct Feeder {
   Flow* flow;
   size_t size;
@@ -937,14 +952,15 @@ void overlapping_aged(Env& env) {
     int destination;
   };
   std::vector<Small> smalls;
-  std::vector<std::pair<Time, Time>> windows;  // Ethernet 2 holding, Ethernet 0 aged without it
+  std::vector<std::pair<Time, Time>> windows;  // Ethernet 0 aged, another source holding an overlapping set
   std::vector<std::pair<Time, Time>> link4_idle;
   Time state_since = 0, idle_since = 0;
   bool seen_eth2_holds = false, seen_eth0_aged = false;
   Time next_small = 0;
   int small_count = 0;
-  uint64_t last_view = 0;
-  int changes = 0;
+  // sources whose aged candidate's set overlaps {link 4, link 5}
+  const uint64_t overlapping = port_bit(1) | port_bit(2) | port_bit(kLink0 + 2) | port_bit(kLink0 + 3);
+  Time held_by[rimini::kNumPorts] = {};
   const Time start = env.now();
   const Time end = start + 1500 * kUs;
   while (env.now() < end) {
@@ -966,14 +982,12 @@ void overlapping_aged(Env& env) {
     if (!env.signal("switching.aged_valid", aged) || !env.signal("switching.res_holder", holder) ||
         !env.signal("switching.busy", busy))
       return;
-    const uint64_t view = (holder & 0x7) | (aged & 0x7) << 4;
-    if (view != last_view && changes++ < 80)
-      say(env, "holder %llx aged %llx busy eth1 %d link4 %d link5 %d", static_cast<unsigned long long>(holder & 7),
-          static_cast<unsigned long long>(aged & 7), int(busy >> eth1 & 1), int(busy >> link4 & 1), int(busy >> link5 & 1));
-    last_view = view;
     seen_eth2_holds |= (holder >> 2 & 1) != 0;
     seen_eth0_aged |= (aged & 1) != 0;
-    const bool state = (holder >> 2 & 1) && (aged & 1) && !(holder & 1);
+    // Ethernet 1's aged unicasts for link 5 take the reservation as well, and their set overlaps too
+    const bool state = (aged & 1) && (holder & overlapping) != 0;
+    for (int p = 0; p < rimini::kNumPorts; ++p)
+      if (state && (holder >> p & 1)) held_by[p] += 100 * kNs;
     if (state && !state_since) state_since = env.now();
     if (!state && state_since) {
       windows.emplace_back(state_since, env.now());
@@ -1009,9 +1023,10 @@ void overlapping_aged(Env& env) {
     ++judged[k];
     worst[k] = us < 0 ? 1e9 : std::max(worst[k], us);
   }
-  say(env, "Ethernet 2 held the reservation while Ethernet 0's multicast was aged for %.1f us in %zu spans "
-      "(Ethernet 2 held it at some time: %d, Ethernet 0 aged at some time: %d)", in_state / 1e6, windows.size(),
-      seen_eth2_holds, seen_eth0_aged);
+  say(env, "Ethernet 0's multicast was aged while another source held an overlapping reservation for %.1f us in %zu spans: "
+      "held by Ethernet 1 %.1f us, Ethernet 2 %.1f us, link 2 %.1f us, link 3 %.1f us (Ethernet 2 held it at some time: %d, "
+      "Ethernet 0 aged at some time: %d)", in_state / 1e6, windows.size(), held_by[1] / 1e6, held_by[2] / 1e6,
+      held_by[kLink0 + 2] / 1e6, held_by[kLink0 + 3] / 1e6, seen_eth2_holds, seen_eth0_aged);
   say(env, "64-byte frames of Ethernet 0 in that state: %d for idle link 0, worst %.3f us; %d for idle link 4, worst %.3f us",
       judged[0], worst[0], judged[1], worst[1]);
   finish(env, 3000 * kUs);
@@ -1034,10 +1049,11 @@ void multicast_then_idle(Env& env) {
   traffic.program();
   double worst = 0;
   for (int round = 0; round < 3; ++round) {
-    // the multicast comes once link 5 carries the board's jumbo, so it waits for link 5
-    const int jumbo_tag = traffic.send(jumbo, 9216);
-    env.run_until([&] { return env.latency_us(jumbo_tag, kLink0 + 5) >= 0; }, 300 * kUs, 100 * kNs);
-    env.run(2 * kUs);
+    // The multicast comes once link 5 carries the board's jumbo, so it waits for link 5. A delivery's start
+    // is known only when it has wholly left, so the board's own send marks the time instead.
+    traffic.send(jumbo, 9216);
+    env.run_until([&] { return env.board[1]->idle() && !env.board[1]->frame_open(); }, 300 * kUs, 100 * kNs);
+    env.run(5 * kUs);
     const int multicast_tag = traffic.send(multicast, 1518);
     env.run_until([&] { return env.sent_end.count(multicast_tag); }, 100 * kUs, 100 * kNs);
     env.run(1 * kUs);
