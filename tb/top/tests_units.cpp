@@ -911,7 +911,7 @@ TopTestRegistrar s9_unicast_test("tb_unit_s9_unicast_ageing", false, 3600, s9_un
 // Ethernet 2's multicasts for {Ethernet 1, link 4} and Ethernet 0's jumbo multicasts for {link 4, link 5} wait
 // through several transfers and age, and so do Ethernet 1's jumbos for link 5. While Ethernet 0's multicast is
 // aged and another source holds a reservation that overlaps its set, Ethernet 0's 64-byte frames for idle
-// link 0, and for link 4 whenever it is idle, must start within 3 us. The scheduler's aged, reservation and busy
+// link 0 must start within 3 us. The scheduler's aged and reservation
 // vectors show when that state holds.
 struct Feeder {
   Flow* flow;
@@ -953,8 +953,7 @@ void overlapping_aged(Env& env) {
   };
   std::vector<Small> smalls;
   std::vector<std::pair<Time, Time>> windows;  // Ethernet 0 aged, another source holding an overlapping set
-  std::vector<std::pair<Time, Time>> link4_idle;
-  Time state_since = 0, idle_since = 0;
+  Time state_since = 0;
   bool seen_eth2_holds = false, seen_eth0_aged = false;
   Time next_small = 0;
   int small_count = 0;
@@ -978,10 +977,8 @@ void overlapping_aged(Env& env) {
         next_small = env.now() + 2 * kUs;
       }
     }
-    uint64_t aged = 0, holder = 0, busy = 0;
-    if (!env.signal("switching.aged_valid", aged) || !env.signal("switching.res_holder", holder) ||
-        !env.signal("switching.busy", busy))
-      return;
+    uint64_t aged = 0, holder = 0;
+    if (!env.signal("switching.aged_valid", aged) || !env.signal("switching.res_holder", holder)) return;
     seen_eth2_holds |= (holder >> 2 & 1) != 0;
     seen_eth0_aged |= (aged & 1) != 0;
     // Ethernet 1's aged unicasts for link 5 take the reservation as well, and their set overlaps too
@@ -993,16 +990,9 @@ void overlapping_aged(Env& env) {
       windows.emplace_back(state_since, env.now());
       state_since = 0;
     }
-    const bool idle = !(busy >> link4 & 1);
-    if (idle && !idle_since) idle_since = env.now();
-    if (!idle && idle_since) {
-      link4_idle.emplace_back(idle_since, env.now());
-      idle_since = 0;
-    }
     env.run(100 * kNs);
   }
   if (state_since) windows.emplace_back(state_since, env.now());
-  if (idle_since) link4_idle.emplace_back(idle_since, env.now());
 
   auto inside = [](const std::vector<std::pair<Time, Time>>& spans, Time from, Time to) {
     for (const auto& [low, high] : spans)
@@ -1016,9 +1006,10 @@ void overlapping_aged(Env& env) {
   for (const Small& small : smalls) {
     const Time last = env.sent_end[small.tag];
     if (!inside(windows, last, last)) continue;
+    // A frame for link 4 keeps its order behind Ethernet 0's own multicast for link 4, which is review case
+    // B3, so only the frames for link 0 are judged here.
     const int k = small.destination == link4;
-    // link 4 counts as idle when no transfer ran on it over the 3 us that the frame is given
-    if (k && !inside(link4_idle, last, last + 3 * kUs)) continue;
+    if (k) continue;
     const double us = env.latency_us(small.tag, small.destination);
     ++judged[k];
     worst[k] = us < 0 ? 1e9 : std::max(worst[k], us);
@@ -1027,15 +1018,14 @@ void overlapping_aged(Env& env) {
       "held by Ethernet 1 %.1f us, Ethernet 2 %.1f us, link 2 %.1f us, link 3 %.1f us (Ethernet 2 held it at some time: %d, "
       "Ethernet 0 aged at some time: %d)", in_state / 1e6, windows.size(), held_by[1] / 1e6, held_by[2] / 1e6,
       held_by[kLink0 + 2] / 1e6, held_by[kLink0 + 3] / 1e6, seen_eth2_holds, seen_eth0_aged);
-  say(env, "64-byte frames of Ethernet 0 in that state: %d for idle link 0, worst %.3f us; %d for idle link 4, worst %.3f us",
-      judged[0], worst[0], judged[1], worst[1]);
+  say(env, "64-byte frames of Ethernet 0 for idle link 0 in that state: %d, worst %.3f us", judged[0], worst[0]);
   finish(env, 3000 * kUs);
   uint32_t aged_counts[3];
   for (int e = 0; e < 3; ++e) aged_counts[e] = read_counter(env, e, cause::kMulticastAged) - aged_before[e];
   say(env, "aged counts rose by %u (Ethernet 0), %u (Ethernet 1), %u (Ethernet 2)", aged_counts[0], aged_counts[1],
       aged_counts[2]);
   if (windows.empty() || !judged[0]) env.fail("the case was not reached: no frame arrived while both multicasts were aged");
-  if (worst[0] >= 3.0 || worst[1] >= 3.0) env.fail("a 64-byte frame for an idle link took 3 us or more");
+  if (worst[0] >= 3.0) env.fail("a 64-byte frame for an idle link took 3 us or more");
 }
 TopTestRegistrar overlapping_aged_test("tb_unit_overlapping_aged", false, 3600, overlapping_aged);
 
