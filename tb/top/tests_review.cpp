@@ -1,9 +1,12 @@
 // Cases from the design review: latency, symbols, resets, bursts, telecommands, sizes and link clocks
+#include <algorithm>
 #include <cmath>
 #include <cstdio>
 
 #include "registry.h"
 #include "setup.h"
+#include "verilated.h"
+#include "verilated_syms.h"
 
 namespace tb {
 namespace {
@@ -599,6 +602,368 @@ void link_ppm(Env& env) {
   finish(env, 1000 * kUs, false);
 }
 TopTestRegistrar link_ppm_test("tb_r10_link_ppm", true, 3600, link_ppm, ppm_options);
+
+// Review case B1: a domain reset while a transfer out of that domain's ingress waits for link credit. The
+// board of the destination link holds its credit, so after two jumbos the third waits at the link, and the
+// source domain is reset about 5 us into that wait by a telecommand from board 5. The board frees its credit
+// again before the 40 us stall limit. Afterwards the source sends more than its buffer holds, and every
+// packet must commit and arrive intact.
+struct CreditWaitCase {
+  int bit;
+  const char* signal;
+  uint16_t ports;     // ports behind the domain
+  int source;         // port whose transfer waits for credit
+  int link;           // destination link whose board holds its credit
+  size_t size;        // packet size at the source's pins
+  int refill;         // packets sent after the reset, more than the source's buffer holds
+};
+
+void send_reset_from_board(Env& env, int board, int bit) {
+  rimini::SpaceHeader header;
+  header.apid = rimini::kTelecommandApid;
+  Bytes data{0, 0};
+  rimini::put32(data, rimini::telecommand_word(rimini::tc::kOpWrite, 1, reg::kDomainReset));
+  rimini::put32(data, 1u << bit);
+  env.send_untracked_link(board, rimini::make_packet(rimini::kTelecommandRid, 0, rimini::space_packet(header, data)));
+}
+
+void credit_wait_reset(Env& env, const CreditWaitCase& test) {
+  Traffic traffic(env);
+  Flow& waiting = traffic.add(test.source, port_bit(kLink0 + test.link), 0);
+  std::vector<Flow*> others;
+  for (int e = 0; e < 4; ++e)
+    if (e != test.source) others.push_back(&traffic.add(e, port_bit(kLink0 + (e + 2) % 6), 0));
+  for (int l = 0; l < 6; ++l)
+    if (kLink0 + l != test.source && l != 5) others.push_back(&traffic.add(kLink0 + l, port_bit(l % 4), l));
+  traffic.program();
+  setup_probes(env, ProbePlan{kLink0 + 5, reg::kScratch, false});
+  env.track_board_losses();
+  BoardLink& board = *env.board[test.link];
+
+  // two packets fill the board's window, and the third waits for credit
+  board.hold_credits(true);
+  const uint64_t received_before = board.frames_received;
+  std::vector<int> held;
+  for (int n = 0; n < 3; ++n) held.push_back(traffic.send(waiting, test.size));
+  if (!env.run_until([&] { return board.frames_received >= received_before + 2; }, 1000 * kUs, 100 * kNs)) {
+    env.fail("the board did not take the two packets that fill its window");
+    return;
+  }
+  const Time exhausted = env.now();
+  env.run(2 * kUs);
+  if (env.latency_us(held[2], kLink0 + test.link) >= 0) {
+    env.fail("the third packet started without credit");
+    return;
+  }
+
+  // reset about 5 us into the wait, and credit back before the stall limit
+  env.tx_error_allowed = true;
+  mark_optional(env, test.ports);
+  send_reset_from_board(env, 5, test.bit);
+  uint64_t level = 0;
+  Time asserted = 0, released = 0;
+  while (env.now() < exhausted + 400 * kUs && !released) {
+    if (!env.signal(test.signal, level)) return;
+    if (level && !asserted) asserted = env.now();
+    if (!level && asserted) released = env.now();
+    if (env.now() >= exhausted + 25 * kUs) board.hold_credits(false);
+    mark_optional(env, test.ports);
+    env.run(20 * kNs);
+  }
+  board.hold_credits(false);
+  char line[200];
+  std::snprintf(line, sizeof line, "%s asserted %.2f us and released %.2f us after the third packet began to wait",
+                test.signal, asserted ? (asserted - exhausted) / 1e6 : -1.0, released ? (released - exhausted) / 1e6 : -1.0);
+  env.note(line);
+  if (!released) {
+    env.fail(std::string(test.signal) + " was not asserted and released");
+    return;
+  }
+  if (!wait_links_up(env, 1000 * kUs)) return;
+  env.run(20 * kUs);
+  mark_optional(env, test.ports);
+  env.scoreboard.drop_optional();
+  env.tx_error_allowed = false;
+
+  // more than the source's buffer holds, with traffic on every other port
+  const uint32_t no_room_before = read_counter(env, test.source, cause::kNoRoom);
+  std::vector<int> after;
+  for (int n = 0; n < test.refill; ++n) {
+    after.push_back(traffic.send(waiting, test.size));
+    for (Flow* flow : others) traffic.send(*flow, 300 + 200 * (n % 4));
+    env.run_until([&] { return env.latency_us(after.back(), kLink0 + test.link) >= 0; }, 400 * kUs, 500 * kNs);
+  }
+  finish(env, 3000 * kUs, false);
+  int arrived = 0;
+  for (int tag : after) arrived += env.latency_us(tag, kLink0 + test.link) >= 0;
+  std::snprintf(line, sizeof line, "%d of %d packets from port %d after the reset arrived on link %d; its no-room count rose by %u",
+                arrived, test.refill, test.source, test.link, read_counter(env, test.source, cause::kNoRoom) - no_room_before);
+  env.note(line);
+}
+
+// Ethernet 0's jumbos for link 4 with board 4 holding its credit, and rst_eth
+void credit_wait_eth(Env& env) {
+  credit_wait_reset(env, CreditWaitCase{reg::kResetEth, "rst_eth", kEthPorts, 0, 4, 9216, 8});
+}
+TopTestRegistrar credit_wait_eth_test("tb_b1_reset_eth_credit_wait", false, 3600, credit_wait_eth);
+
+// Board 1's jumbos for link 4 with board 4 holding its credit, and the left link word reset
+void credit_wait_link(Env& env) {
+  credit_wait_reset(env, CreditWaitCase{reg::kResetLinkLeft, "rst_lw_l", kLeftLinks, kLink0 + 1, 4, 9216, 6});
+}
+TopTestRegistrar credit_wait_link_test("tb_b1_reset_link_credit_wait", false, 3600, credit_wait_link);
+
+// An access in the first cycle after a domain's reset ends. One telecommand from a board outside the domain
+// writes the domain reset and then reads a register of the domain over and over, so the reads meet the reset
+// and the first one after it. The register bridge's signals show the control cycle of each read strobe
+// against the first cycle in which the bridge sees the domain out of reset, and the domain cycle of the
+// access against the release of the bridge's own reset. Reads during the reset must end with status 5 and
+// no data, and the first read after it with status 0 and the kept value. In the first cycle after the port
+// units' own reset copies release, a frame starts at the pins of every port of the domain, and each must
+// arrive intact.
+struct FirstCycleCase {
+  int bit;
+  const char* bridge;      // register bridge of the domain, below the control unit
+  uint16_t ports;          // ports behind the domain
+  const char* unit_reset;  // a reset copy of the first port of the domain
+  int board;               // board outside the domain that sends the telecommand
+  uint16_t address;        // register read in the domain
+  bool value_known;
+  double clock_ns;         // the domain's clock period
+};
+
+class PublicBit {
+ public:
+  PublicBit(Env& env, const std::string& path) {
+    const size_t dot = path.rfind('.');
+    const VerilatedScope* scope = env.context->scopeFind(("top.rimini_top." + path.substr(0, dot)).c_str());
+    const VerilatedVar* var = scope ? scope->varFind(path.substr(dot + 1).c_str()) : nullptr;
+    if (var) data_ = static_cast<const uint8_t*>(var->datap());
+    else env.fail("signal rimini_top." + path + " is not public or does not exist");
+  }
+  bool ok() const { return data_ != nullptr; }
+  bool value() const { return data_ && (*data_ & 1); }
+
+ private:
+  const uint8_t* data_ = nullptr;
+};
+
+void first_cycle(Env& env, const FirstCycleCase& test) {
+  Traffic traffic(env);
+  std::vector<Flow*> behind;
+  for (int p = 0; p < kLink0 + 6; ++p)
+    if (test.ports >> p & 1)
+      behind.push_back(&traffic.add(p, port_bit(rimini::is_eth(p) ? kLink0 + test.board : (p - kLink0 + 2) % 4), p % 4));
+  traffic.program();
+  setup_probes(env, ProbePlan{kLink0 + test.board, test.address, test.value_known});
+  env.track_board_losses();
+
+  const std::string bridge = std::string("control.") + test.bridge;
+  PublicBit target_reset(env, bridge + ".target_reset_sync");
+  PublicBit source_read(env, bridge + ".s_read");
+  PublicBit target_read(env, bridge + ".t_read");
+  PublicBit bridge_reset(env, bridge + ".rst_tgt");
+  PublicBit unit_reset(env, test.unit_reset);
+  if (!target_reset.ok() || !source_read.ok() || !target_read.ok() || !bridge_reset.ok() || !unit_reset.ok()) return;
+
+  const int reads = 100;
+  uint32_t expected = 0;
+  if (test.value_known) env.model.reg_read(test.address, expected);
+  const double control_ns = 20.0;
+
+  // Reads in the reset are answered by the control unit without a strobe at the bridge, every few control
+  // cycles and in a fixed phase to the reset, which the same telecommand starts. Each attempt puts one more
+  // scratch read between the reset and the reads, to move that phase, until a read strobe falls in the first
+  // cycle in which the bridge sees the domain ready.
+  const int attempts = 10;
+  bool reached = false;
+  std::string offsets;
+  for (int attempt = 0; attempt < attempts && !reached; ++attempt) {
+    Time ready_at = 0, released_at = 0, unit_released_at = 0, sent_at = 0;
+    std::vector<Time> read_strobes, access_strobes;
+    bool last_ready = true, last_bridge_reset = false, last_unit_reset = false, last_source = false, last_target = false;
+    bool asserted = false;
+    int frames = 0;
+    env.watchers.push_back([&] {
+      const bool ready = !target_reset.value();
+      if (!ready) asserted = true;
+      if (asserted && ready && !last_ready && !ready_at) ready_at = env.now();
+      last_ready = ready;
+      if (source_read.value() && !last_source && sent_at) read_strobes.push_back(env.now());
+      last_source = source_read.value();
+      if (target_read.value() && !last_target && sent_at) access_strobes.push_back(env.now());
+      last_target = target_read.value();
+      if (!bridge_reset.value() && last_bridge_reset && !released_at) released_at = env.now();
+      last_bridge_reset = bridge_reset.value();
+      if (!unit_reset.value() && last_unit_reset && !unit_released_at) {
+        unit_released_at = env.now();
+        for (Flow* flow : behind) traffic.send(*flow, rimini::is_eth(flow->source) ? 64 : 48);
+        frames = static_cast<int>(behind.size());
+      }
+      last_unit_reset = unit_reset.value();
+    });
+    rimini::SpaceHeader header;
+    header.apid = rimini::kTelecommandApid;
+    Bytes data{0, 0};
+    rimini::put32(data, rimini::telecommand_word(rimini::tc::kOpWrite, 1, reg::kDomainReset));
+    rimini::put32(data, 1u << test.bit);
+    for (int n = 0; n < attempt; ++n) rimini::put32(data, rimini::telecommand_word(rimini::tc::kOpRead, 1, reg::kScratch));
+    for (int n = 0; n < reads; ++n) rimini::put32(data, rimini::telecommand_word(rimini::tc::kOpRead, 1, test.address));
+    std::vector<uint32_t> counters_before;
+    if (!read_counters(env, counters_before)) return;
+    env.tx_error_allowed = true;
+    const size_t replies = env.probe_replies.size();
+    sent_at = env.now();
+    env.send_untracked_link(test.board, rimini::make_packet(rimini::kTelecommandRid, 0, rimini::space_packet(header, data)));
+    const bool answered = env.run_until([&] { return env.probe_replies.size() > replies; }, 2000 * kUs, 100 * kNs);
+    env.watchers.pop_back();
+    env.tx_error_allowed = false;
+    if (!answered) {
+      env.fail("no reply to the reset and read telecommand");
+      return;
+    }
+
+    // statuses of the reads, in order
+    const Bytes& reply = env.probe_replies.back().image;
+    size_t at = rimini::kHeaderBytes + rimini::tc::kPrefixBytes;
+    if (reply.size() < at + 4 || (rimini::get32(reply, at) >> 28) != rimini::tc::kStatusOk) {
+      env.fail("the domain reset write did not end with status 0");
+      return;
+    }
+    at += 4 + 8 * attempt;
+    int no_response = 0, normal = 0;
+    bool first_value_ok = false;
+    for (int n = 0; n < reads && at + 4 <= reply.size(); ++n) {
+      const int status = rimini::get32(reply, at) >> 28;
+      at += 4;
+      if (status == 5) {
+        ++no_response;
+        if (normal) env.fail("a read after a normal one ended with status 5");
+      } else if (status == rimini::tc::kStatusOk) {
+        if (at + 4 > reply.size()) {
+          env.fail("a read with status 0 has no data");
+          break;
+        }
+        const uint32_t value = rimini::get32(reply, at);
+        at += 4;
+        const bool value_ok = !test.value_known || value == expected;
+        if (!normal) first_value_ok = value_ok;
+        if (!value_ok) env.fail("a read after the reset returned a value that was never written");
+        ++normal;
+      } else {
+        env.fail("a read ended with status " + std::to_string(status));
+      }
+    }
+    if (!ready_at || !released_at || !unit_released_at) {
+      env.fail("the bridge's ready edge, its reset release or the ports' reset release was not seen");
+      return;
+    }
+    size_t after_ready = 0;
+    Time first = 0;
+    for (Time t : read_strobes)
+      if (t >= ready_at) {
+        if (!first) first = t;
+        ++after_ready;
+      }
+    Time first_access = 0;
+    for (Time t : access_strobes)
+      if (t >= released_at && !first_access) first_access = t;
+    const double offset = first ? (double(first) - double(ready_at)) / 1e3 / control_ns : -1;
+    char line[300];
+    std::snprintf(line, sizeof line,
+                  "attempt %d: %d reads with status 5, %d with status 0; first read strobe in control cycle %.0f of the "
+                  "ready domain (cycle 0 is the first), its access in domain cycle %.1f after the bridge's reset; "
+                  "ports' reset released %.3f us after the bridge's, %d frames started then",
+                  attempt, no_response, normal, offset,
+                  first_access ? (double(first_access) - double(released_at)) / 1e3 / test.clock_ns : -1.0,
+                  (double(unit_released_at) - double(released_at)) / 1e6, frames);
+    env.note(line);
+    offsets += (offsets.empty() ? "" : " ") + std::to_string(static_cast<int>(offset));
+    if (!no_response || !normal) env.fail("the reads did not meet both the reset and the cycles after it");
+    if (after_ready != static_cast<size_t>(normal))
+      env.fail("read strobes after the ready edge " + std::to_string(after_ready) + ", reads with status 0 " +
+               std::to_string(normal));
+    if (!first_value_ok) env.fail("the first read after the reset did not return the kept value");
+    reached = first && offset < 0.5;
+
+    if (!wait_links_up(env, 1000 * kUs)) return;
+    env.run(20 * kUs);
+
+    // where the frames started in the first cycle went, if they were dropped
+    std::vector<uint32_t> counters_after;
+    if (!read_counters(env, counters_after)) return;
+    for (int p = 0; p < kLink0 + 6; ++p)
+      if (test.ports >> p & 1)
+        for (int kind : {cause::kReceiveError, cause::kNoRoom})
+          if (const uint32_t rose = counters_after[p * 16 + kind] - counters_before[p * 16 + kind]) {
+            std::snprintf(line, sizeof line, "attempt %d: port %d counted %u %s", attempt, p, rose,
+                          kind == cause::kNoRoom ? "no room" : "receive error");
+            env.note(line);
+          }
+  }
+  env.note(std::string("first read strobe offsets per attempt: ") + offsets);
+  if (!reached)
+    env.note("the testbench could not place a read strobe in the first ready cycle, since every register access comes "
+             "from the control unit in a phase that the same telecommand sets");
+  finish(env, 2000 * kUs, false);
+}
+
+void first_cycle_eth(Env& env) {
+  first_cycle(env, FirstCycleCase{reg::kResetEth, "eth_bridge", kEthPorts, "g_eth[0].port.ingress_reset.held", 5,
+                                  kCamProbe, true, 8.0});
+}
+void first_cycle_left(Env& env) {
+  first_cycle(env, FirstCycleCase{reg::kResetLinkLeft, "link_left_bridge", kLeftLinks, "g_link[0].port.ingress_reset.held", 5,
+                                  static_cast<uint16_t>(reg::kPortSettings + kLink0 * 0x40 + reg::kPortLinkStatus), false, 8.0});
+}
+void first_cycle_right(Env& env) {
+  first_cycle(env, FirstCycleCase{reg::kResetLinkRight, "link_right_bridge", kRightLinks, "g_link[3].port.ingress_reset.held", 0,
+                                  static_cast<uint16_t>(reg::kPortSettings + (kLink0 + 3) * 0x40 + reg::kPortLinkStatus), false, 8.0});
+}
+TopTestRegistrar first_cycle_eth_test("tb_reset_first_cycle_eth", false, 3600, first_cycle_eth);
+TopTestRegistrar first_cycle_left_test("tb_reset_first_cycle_link_left", false, 3600, first_cycle_left);
+TopTestRegistrar first_cycle_right_test("tb_reset_first_cycle_link_right", false, 3600, first_cycle_right);
+
+// Review case B4: six boards each return three 9,210-byte packets to Ethernet 0 at once. Ethernet 0 drains
+// one every 74 us, so the last engine waits over 300 us, its board's third packet waits for credit the
+// whole time, and the router holds with the flag set in its credit words. No link may go down at either end,
+// and nothing may be lost.
+void six_boards(Env& env) {
+  Traffic traffic(env);
+  std::vector<Flow*> returns;
+  for (int l = 0; l < 6; ++l) returns.push_back(&traffic.add(kLink0 + l, port_bit(0), l % 4));
+  traffic.program();
+  uint64_t downs[6], holding[6];
+  uint32_t router_downs[6];
+  for (int l = 0; l < 6; ++l) {
+    downs[l] = env.board[l]->downs;
+    holding[l] = env.board[l]->holding_words;
+    router_downs[l] = read_counter(env, kLink0 + l, cause::kLinkDown);
+  }
+  std::vector<int> tags;
+  for (int n = 0; n < 3; ++n)
+    for (Flow* flow : returns) tags.push_back(traffic.send(*flow, 9210));
+  finish(env, 3000 * kUs);
+  int flagged = 0;
+  for (int l = 0; l < 6; ++l) {
+    const uint64_t flags = env.board[l]->holding_words - holding[l];
+    const uint32_t router = read_counter(env, kLink0 + l, cause::kLinkDown) - router_downs[l];
+    char line[160];
+    std::snprintf(line, sizeof line, "board %d: %llu credit words with the holding flag, %llu downs at the board, %u at the router",
+                  l, static_cast<unsigned long long>(flags), static_cast<unsigned long long>(env.board[l]->downs - downs[l]),
+                  router);
+    env.note(line);
+    flagged += flags > 0;
+    if (env.board[l]->downs != downs[l] || router) env.fail("link " + std::to_string(l) + " went down while the router held its packets");
+  }
+  double last = 0;
+  for (int tag : tags) last = std::max(last, env.latency_us(tag, 0));
+  char line[120];
+  std::snprintf(line, sizeof line, "longest wait for Ethernet 0: %.1f us from a packet's last byte to its first", last);
+  env.note(line);
+  if (!flagged || last < 40) env.fail("no packet waited beyond the 40 us stall limit under the holding flag, so the case was not reached");
+}
+TopTestRegistrar six_boards_test("tb_b4_six_boards", false, 3600, six_boards);
 
 }  // namespace
 }  // namespace tb
