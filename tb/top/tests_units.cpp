@@ -133,7 +133,8 @@ void computers_fast(Env& env) {
 TopTestRegistrar computers_fast_test("tb_unit_sc_fast", false, 7200, computers_fast);
 
 // Slowest rate the divider gives, 65,535 cycles a bit (763 baud); a minimum frame takes 0.18 s there, so one
-// short packet goes each way.
+// short packet goes each way. That is about 0.4 s simulated, hours beyond this testbench's speed, so the test
+// ends on its time-out and is a listed miss.
 void computers_slowest(Env& env) {
   const uint32_t divider = 65535;
   env.reg_write(port_register(kSc0, reg::kPortBaudDivider), {divider});
@@ -151,7 +152,7 @@ void computers_slowest(Env& env) {
   traffic.send_space(link_to_redundant, 8);
   finish(env, 400000 * kUs);
 }
-TopTestRegistrar computers_slowest_test("tb_unit_sc_slowest", false, 14400, computers_slowest);
+TopTestRegistrar computers_slowest_test("tb_unit_sc_slowest", false, 1800, computers_slowest);
 
 // ------------------------------------------------------------------------------------------------------------
 // Mission time
