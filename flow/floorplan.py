@@ -118,10 +118,10 @@ def ram_plan():
     # 512x36 block all of them. Blocks of one lane sit together, so each data
     # bit stays on fewer sites, and the 512x36 blocks sit among them.
     def lane(buffer, bank, index):
-        return "%s.g_bank[%d].g_lane[%d].ram.memory.0.0" % (buffer, bank, index)
+        return "%s.g_bank[%d].g_lane[%d].ram.ram" % (buffer, bank, index)
 
     def single(buffer, index):
-        return "%s.g_block[%d].ram.memory.0.0" % (buffer, index)
+        return "%s.g_block[%d].ram.ram" % (buffer, index)
 
     for port in range(4):
         band = 13 * port

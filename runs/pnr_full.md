@@ -301,6 +301,22 @@ Run 13 is the `pnr` step of `make release` on a clean clone of 9353f4d, whose RT
 
 The misses are the outliers of known issue 2, single registers far from their logic. On seed 3 clk_lw[3] is set by a register of link 4's egress release crossing whose busy net runs 3.48 ns from row 84 to row 11 (4 LUT levels, 8.43 ns of routing), and clk_eth by the Ethernet transmitter's enable logic of port 1 (10 LUT levels, one 1.77 ns connection). On seed 4 clk_eth is set by a register of Ethernet 2's ingress commit crossing (busy net 3.59 ns from row 18 to row 89), and link_rx_clk[4] by the second stage of its divider reset synchronizer, 3.62 ns of wire from (101,88) to (118,31) with no logic. Seed 2 passes with 0.7% on clk_eth and 1.1% on clk_core, set by an Ethernet ingress bridge acknowledge (8 levels) and a request mask into an in-order engine's read address (7 levels, one 3.07 ns connection).
 
+## Run 14: the merged tree of 5b992d9, in a second release run
+
+Run 14 is the `pnr` step of `make release` on a clean clone of 5b992d9, the first full-size run of the scheduler's idle-link admission, the engines' ageing of every oldest candidate, the registered Ethernet port status, the transmitters' spare words and the link holding flag. Synthesis gave 53,699 LUT4, 48,589 flip-flops and 190 block RAMs (66,429 LUT cells, 79.4%). The four seeds ran side by side on a machine loaded well beyond its cores by other simulations, 127 to 130 minutes each, so the run times say nothing of the design. Seeds 2 and 3 meet every clock, seeds 1 (the committed seed) and 4 miss, so the release rule is not met on this tree. No seed has a hold violation, all 34 clock pairs are within their bounds (4 pairs from input pins are not bounded), and every seed reads back 32 delay cells with the expected taps.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 90 | 94.07 | 90.30 | 90.40 | 88.12 |
+| clk_eth | 125 | 132.45 | 146.91 | 139.80 | 113.79 |
+| clk_lw[0] | 125 | 137.72 | 143.18 | 139.90 | 136.78 |
+| clk_lw[3] | 125 | 140.69 | 144.59 | 137.51 | 138.35 |
+| clk_ctrl | 50 | 98.84 | 95.78 | 105.67 | 102.30 |
+| link_rx_clk[0] to [5] | 250 | 180.25 (link 2) to 347.83 | 319.08 to 342.00 | 271.15 to 371.61 | 273.52 to 379.51 |
+| Hold | | met | met | met | met |
+
+Every miss is again one long wire to a displaced register, with little logic. On seed 1 link_rx_clk[2] is set by a lane's alignment compare, from `lane0.shift_q` to `lane0.hit_a` in 2 LUT levels, with a 4.37 ns connection from (96,87) to (20,72), so part of link 2's lane logic sits on the far side of the die from its edge clock. On seed 4 clk_eth is set by Ethernet 1's CAM search (a 4.18 ns net from row 5 to row 89) and clk_core by Ethernet 2's ingress release crossing (a 4.51 ns busy net from row 2 to row 87). Seeds 2 and 3 pass clk_core by 0.3% and 0.4% on a request mask into the in-order engine of port 8's read address (7 LUT levels, one 3.1 to 3.3 ns connection), the path that set seed 2 in run 13. The admission logic of the new scheduler rule does not appear among the worst paths.
+
 ## Not met or not checked
 
 - Timing: on the RTL of e25f782 seeds 1 and 2 meet every clock (runs 12 and 13) and seeds 3 and 4 miss clk_eth by 8% and 13% on single displaced registers and the Ethernet transmitter's enable logic (run 13). The RTL merged after 9353f4d (registered port status, spare words in the transmitters, the scheduler's admission rule and the engines' ageing) has not been placed or routed.

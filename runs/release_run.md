@@ -30,3 +30,19 @@ tb-all ran 33 tests: 29 passed and 4 failed as listed misses (tb_housekeeping, t
 Line coverage by the CI set was 92.0% (3,356 of 3,647 lines) against the 90% floor. The netlist smoke test passed tb_smoke and tb_link_bring_up on the synthesized netlist of this RTL. The four-state run and both Murphi models with every rejected-rule variant passed.
 
 Not checked by this run: anything merged after 9353f4d. The new top-level tests of recovery, rates and units, and the RTL changes, were run only as their own branches record (README).
+
+# Second release run, of 5b992d9
+
+`make release` was started on a clean clone of 5b992d9, the tree with the merged scheduler, engine, port and test changes, beside eight other jobs on the same machine, so that the load stood between 25 and 55 on 15 cores for most of the run. It was stopped by hand after 3 hours 15 minutes and wrote no summary. What each step had shown by then:
+
+| Step | Outcome |
+|---|---|
+| synth | pass, 13 min 56 s |
+| pnr | fail: seeds 2 and 3 meet every clock, seeds 1 and 4 miss (run 14 in runs/pnr_full.md), about 130 minutes per seed under the load |
+| bitstream | not packed, because seed 1 failed |
+| tb-all | stopped after 43 of its 50 tests: 33 passed, 9 failed as listed misses, and tb_recovery_credit, never run before, failed unlisted; tb_unit_sc_slowest was still running and needs hours |
+| coverage, netlist-smoke | stopped by hand after 63 minutes, to give their cores to the place and route |
+| four-state | fail at once: the copy script's exact-text rewrites no longer matched the engine and scheduler (fixed afterwards by rewriting each named pattern from its file's struct declarations) |
+| model | fail: sched_three missed its bound under the idle-link rule (reworked afterwards, runs/model_sched.md), and link_duplex did not finish within its five minutes on the loaded machine, against 153 s on a quiet one |
+
+The run showed three faults of the release flow itself, beside the design's: a test that needs hours in the full list, a four-state copy step that breaks on any edit of the rewritten lines, and model time limits that the machine's load alone can break. The first two were changed after the run; the third is listed in the README.
