@@ -277,12 +277,14 @@ counts. The model checks that a sender can never be short of credit from a
 far end that is up, has its flag clear and has heard every count.
 
 A longer stall limit at the board would not do. The router's longest hold is
-the scheduler's wait bound, 433 us for a packet that holds the reservation
-and 4.4 ms behind twelve others (see the specification's section on the
-wait bound), and
-the present source engines age only multicasts, so a unicast from a board has
-no bound at all. Going down would not help either, because the packets
-committed in the router's ingress buffer stay there across a rejoin. The
+the scheduler's wait bound (see the specification's section on the wait
+bound). A packet that holds the reservation waits up to 433 us when its set
+has no link and 766 us when it has one, and behind twelve other
+reservations about 4.4 ms and 8.8 ms. Every source's oldest candidate ages,
+unicasts from boards included, but a packet whose set has two links or more
+can wait without bound, and so can every aged packet behind it. Going down
+would not help either, because the packets committed in the router's ingress
+buffer stay there across a rejoin. The
 flag has one cost: a board cannot tell a hung router core from a slow one.
 Both keep the flag set, and the board waits with the link up. Its clock,
 framing and silence checks still take it down if the router stops sending.

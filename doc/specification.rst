@@ -556,12 +556,15 @@ it has been granted. A packet that finds one of its queues full is skipped,
 its destinations are marked blocked, and every later packet for a blocked
 destination is skipped too, so order is kept. When a queue frees, the walker
 scans the buffer again from the oldest skipped packet and files what it
-skipped, in order, before it goes on with new packets. Every such overflow is
-counted as a header rescan. The first packet of a source for a destination
-that is not blocked is therefore a candidate as soon as the walker reaches
-it, however many packets of that source wait for other destinations, and the
-walker reaches a newly committed packet within 23 core cycles (256 ns) when
-no rescan is running.
+skipped, in order. Every such overflow is counted as a header rescan. While
+a rescan is pending the walker alternates between a rescan step and a step
+over the next new packet, one header each, so a rescan never holds new
+packets back by more than one step, however long the backlog is. The first
+packet of a source for a destination that is not blocked is therefore a
+candidate as soon as the walker reaches it, however many packets of that
+source wait for other destinations. The walker reaches a newly committed
+packet within 23 core cycles (256 ns), plus one step of the same length when
+a rescan step or the step over an earlier packet is under way.
 
 Each engine checks the length field of a header before it uses it. A length
 below 12 or above 9,216 bytes, or one that would reach past the commit
@@ -579,7 +582,10 @@ offering the same one while it stays a candidate with free destinations,
 moves round its queues to the next candidate when that one is granted or
 blocked by a busy destination, and every fourth cycle offers the next queue
 whatever its state, so that a candidate waiting for busy destinations is
-seen and starts to age.
+seen and starts to age. A candidate that has free destinations but is
+refused, for example by the reservation, keeps the offer until the next
+fourth cycle, so a new candidate can wait for the other twelve queues in
+turn, 48 cycles (533 ns) at most, before it is first offered.
 
 An Ethernet source can run one transfer per destination at a time, and
 several transfers at once to disjoint sets. Its buffer read port serves its
@@ -591,9 +597,13 @@ granted.
 Eligibility and round robin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A candidate is eligible when every destination in its set is up, free (no
-transfer is running to it), and not reserved by another packet, or when a
-reserved destination admits it under the rule below.
+A candidate is eligible when every destination of its set that is up is
+free (no transfer is running to it) and not reserved by another packet, or
+when a reserved destination admits it under the rule below. Both the source
+engines and the scheduler apply these checks to the set ANDed with the
+port-up mask, so a destination that is down never holds a candidate back. A
+candidate with no destination up is eligible at once and is dropped at its
+grant (see Port-up mask and drops).
 
 Each destination has its own round-robin pointer over the sources. In a
 cycle, every free destination picks, among the eligible candidates that want
@@ -605,8 +615,12 @@ the other, the final pointer grants the first eligible candidate at or after
 it anyway, so the scheduler never livelocks. A grant moves the pointer of
 each destination it takes to the source after the granted one, and the final
 pointer likewise. A destination's pointer moves only on grants to that
-destination, so a source that wants a busy common destination gets it within
-12 grants there, however often other sources are granted elsewhere.
+destination, so other sources being granted elsewhere never push a source
+back. The pointer alone does not bound the wait, though. A source offers one
+candidate at a time, and when the destination frees in a cycle in which the
+source offers another of its candidates, the destination can go to a source
+after it and the pointer passes it. Such a candidate can be passed over at
+every grant there, and its wait is bounded only by ageing (see Wait bound).
 
 The scheduler grants at most one packet per cycle. A destination is busy from
 its grant until the end-of-packet word leaves the crossbar, and a grant is
@@ -621,7 +635,8 @@ previous one has been granted or dropped, and an in-order source ages the
 packet it offers. The age counts core cycles from the cycle after that first
 offer, and at the age limit of 9,000 cycles (100 us) the candidate is aged. It
 stays aged until it is granted or dropped, and the source's next candidate
-then starts its age.
+then starts its age. A candidate offered while an earlier one of its source
+ages therefore has no age of its own until that one is granted or dropped.
 
 The sources with an aged candidate take the reservation in round-robin order,
 and only one holds it at a time. The holder reserves every destination of its
@@ -665,7 +680,9 @@ The packet is admitted when both hold:
 * it fits every reserved destination of its own set. The packet is rounded
   up to the first of four size classes (16, 64, 256 and 1,024 words) that
   holds it, and the class plus 16 words must be no more than the
-  destination's free egress space. A packet above 1,024 words never fits.
+  destination's free egress space. A packet above 1,024 words never fits,
+  and since a link egress holds 1,024 words, a packet above 256 words never
+  fits a reserved link.
 
 Every transfer is counted except one admitted only by the idle-link rule
 below. Such a unicast can be longer than any transfer that was running, and
@@ -768,8 +785,9 @@ Wait bound
 ~~~~~~~~~~
 
 Take a candidate M with set D, a multicast or not, that its source first
-offers at time 0. By the age limit, it either has been granted by 100 us or
-it is aged. Suppose it holds the reservation from then on. The holder is
+offers at time 0, and suppose M is the candidate that its source ages. By
+the age limit, it either has been granted by 100 us or it is aged. Suppose
+it holds the reservation from then on. The holder is
 granted within 13 cycles (0.2 us) of the first cycle in which no destination
 of D is busy, because then neither admission rule lets anything else in.
 Two kinds of transfer keep D busy: counted ones, and unicasts admitted by
@@ -782,7 +800,12 @@ every running transfer has moved a word. A running transfer moves at least
 one word every 13 core cycles, because its source serves at most 13
 transfers in turn and every healthy destination drains faster than that (a
 link takes a word every 3.6 core cycles and an Ethernet port every 2.9, and a
-spacecraft-computer or control egress has room for the whole packet). So
+spacecraft-computer or control egress has room for the whole packet). For a
+link this assumes that the board frees credit at the link's pace while the
+router sends to it. The link protocol does not require that. Its stall rule
+only catches a credit limit that stands still for 40 us, so a board that
+frees one 64-word unit every 39 us stays up while a jumbo frame waits about
+1.4 ms for its 36 units, and the bounds below do not hold for it. So
 every counted transfer on D has ended after at most C = 2,304 x 13 cycles =
 332.8 us. When each source runs one transfer at a time, as in ordinary
 traffic and the rate tests, the pace is set by the destination, and C is
@@ -828,15 +851,37 @@ prevents it, and the multicast then waits without bound.
 In ordinary traffic the wait is 193.3 + 51.8 n us for n idle admissions. A
 candidate that ages while k others hold or wait for the reservation, with k
 at most 12, waits for their reservations too, each bounded in the same way.
+Behind twelve others that comes to 100 + 13 x 333.0 us = 4.4 ms when no set
+has a link, and 100 + 13 x 665.7 us = 8.8 ms when each set has one link.
+
+The reservation is held until its candidate is granted or dropped. When a
+holder waits without bound in the conflict above, every other aged candidate
+in the router waits behind it without bound as well, whatever its own set,
+and an in-order source whose aged packet is among them stops altogether.
+For example, a 256-byte multicast of link 2 for {Ethernet 1, Ethernet 2},
+aged while those two ports take turns with other traffic, would otherwise
+be granted within 433 us. No limit on the holder's tenure is built, so this
+case is open.
+
+A candidate that is not its source's ageing candidate starts to age only
+when the earlier one is granted or dropped, so its wait is that of the
+earlier candidate plus its own bound. For example, Ethernet 0's jumbo
+unicast for link 4, offered 1 us after the port's jumbo multicast for
+{Ethernet 1, link 5} has started to age, can wait 245 us for the multicast
+and then about 245 us of its own, about 490 us in all. If the earlier
+candidate's set has two links or more and it meets the conflict above, the
+later candidate never ages.
 A destination that goes down during the wait leaves the set, and a stalled
 link adds at most its stall limit (40 us) before it goes down.
 
-A waiting packet holds its source's release pointer, and an Ethernet ingress
-buffer holds 11,776 / 31.2 = 377 us of line rate behind it. In ordinary
-traffic the wait fits in that with up to three idle admissions (349 us), but
-not with four (400 us), nor in the worst cases of 433 and 766 us, nor behind
-other reservations. The waiting packet's own port can then lose frames,
-which it counts as no room.
+A waiting packet of w words holds its source's release pointer, and an
+Ethernet ingress buffer holds (11,776 - w - 63) / 31.2 us of line rate
+behind it, counting the 63 words that the release steps can hold back.
+That is 302 us behind a jumbo packet (9,410 words) and 375 us behind a
+15-word packet. Behind a jumbo the ordinary wait fits with up to two idle
+admissions (296.9 us) but not with three (348.7 us), nor in the worst cases
+of 433 and 766 us, nor behind other reservations. The waiting packet's own
+port can then lose frames, which it counts as no room.
 
 Model checking
 --------------
@@ -1045,7 +1090,25 @@ link buffers, 2 x 512 / 5 = 204 in the spacecraft-computer buffers and 512 /
 4 = 128 in the control buffer. 10,384 x 4 cycles is 462 us. An in-order
 engine reads one header at a time and needs about 11 cycles per dropped
 packet, so a single link source takes up to 1,152 x 11 cycles = 141 us alone,
-but the sources drop in parallel, and the bound holds with room to spare.
+but the sources drop in parallel.
+
+Flushing the queue means that every packet routed to the port and not yet
+granted is dropped at its grant and counted. The bound above assumes that
+each source reaches its packets for the port at once, and two things break
+that assumption, so the 1 ms is not shown for them:
+
+* An in-order source reaches a packet only after every older packet of its
+  own has been granted. When board link 2 holds a jumbo multicast for
+  {Ethernet 1, Ethernet 2} and then a 64-byte packet for link 4, and board 4
+  is power-cycled, the small packet is dropped only after the multicast is
+  granted, which can take up to 433 us holding the reservation, about 4.4 ms
+  behind twelve other reservations, 8.8 ms if their sets each hold one link,
+  and without bound in the conflict under Wait bound.
+* An Ethernet source holds at most two packets per destination in its
+  queues. Each drop frees one place, the next packet for the port is filed
+  by a rescan step, and rescan steps alternate with steps over new packets,
+  so such a source drops at most one packet for the port every two walker
+  steps. That rate has not been measured.
 
 The link rejoins by itself as described under Board links, which took
 10.4 us after a far-end power cycle in the link's unit bench (doc/link.rst).
@@ -1286,13 +1349,16 @@ Step                                       Clock       Cycles  Budget (ns)
 Input registers and receive FIFO           125 MHz     6       48
 FCS check, last write and commit           125 MHz     6       48
 Committed pointer into the core            90 MHz      4       44
+Walker step already under way              90 MHz      23      256
 Header read, route lookup, queue           90 MHz      23      256
+Offer rotation over the other queues       90 MHz      48      533
 Request, checks, round-robin picks, grant  90 MHz      8       89
+Final pick among the winners               90 MHz      12      133
 Buffer read and three crossbar stages      90 MHz      8       89
 Egress FIFO write and pointer crossing     125 MHz     5       40
 End of the current idle frame              125 MHz     10      80
 Encoding, gearing and output               125 MHz     8       64
-Total                                                          758
+Total                                                          1,680
 =========================================  ==========  ======  ==============
 
 The budget is an allocation for the RTL, to be measured pin to pin by the
@@ -1300,13 +1366,19 @@ latency tests. A frame starts only at the end of an idle frame, which is four
 symbol times (comma, credit symbol and the two halves of the credit word), so
 the wait for it is at most 80 ns. The scheduler takes a request through a
 check stage, two stages of round-robin picks and a safe-set stage before its
-final pick grants it. The total leaves 2.2 us of margin. The latency tests
+final pick grants it, and the final pick grants one of up to 13 winners per
+cycle in round-robin order. A granted transfer issues its first word in the
+cycle after the grant, ahead of the source's running transfers, so the
+packet does not wait for a turn at the read port. The total leaves 1.3 us of
+margin. The latency tests
 measured 0.61 to 0.74 us pin to pin on the committed tree at 110fb58, to an
 idle link, behind the port's own jumbo and behind 40 queued frames
 (doc/design_review.rst), though each of those runs failed a later register
-read. The margin covers the packet sharing its source's read port with
-another transfer (a 15-word packet beside one other transfer takes 30 cycles
-instead of 15, adding 167 ns).
+read. The three rows for the walker step under way, the offer rotation and
+the final pick were added to the budget after those runs and are worked
+from the RTL, not measured. A packet that shares its source's read port
+with other transfers moves more slowly through the crossbar, but the link
+egress is cut-through, so only its first word counts here.
 
 The latency holds while the same port sends other packets to other
 destinations, because of the per-destination header queues. It also holds
@@ -1320,7 +1392,17 @@ In the first, the reserved set has no other busy destination. The holder is
 then eligible on its whole set and is granted within about 13 cycles, so a
 unicast that arrives in that window is in the position of a second packet
 for a link that has just been granted, and it waits for the multicast's
-transfer, up to 93.3 us.
+transfer, up to 93.3 us. This is one instance of two packets that meet at
+one idle link. The requirement does not say which of them the idle link is
+owed to, and no rule can meet the 3 us for both when the
+first is long. Two 9,216-byte unicasts from Ethernet 0 and Ethernet 3 whose
+last bytes arrive in the same cycle take link 4 one after the other, so one
+starts about 93.3 us late. The per-destination round robin does not order
+by arrival, and an in-order engine reads a header in about 11 cycles
+against the Ethernet walker's 23, so a packet that completes slightly later
+can take the link first. We read the rule as applying to a packet for a
+link that is idle, with nothing granted to it or waiting for it, at the
+packet's last byte. That reading has not been agreed, so this case is open.
 
 The second is a conflict between the requirements. Take a 1,518-byte frame
 that Ethernet 0 multicasts to {link 4, link 5} while link 5 carries another
@@ -1330,11 +1412,15 @@ multicast at link 4, and the multicast is granted only when link 5 is free
 as well. The multicast waits up to 93.3 us for link 5, its 378 words take
 4.2 us on the crossbar, and the 64-byte packet's frame starts on link 4 only
 after the multicast's frame, 378 / 24.7 = 15.3 us after the multicast
-starts, so about 108 us after its last byte. In general the unicast waits
-for the multicast's whole wait under Wait bound plus the multicast's time on
-the link, up to 93.3 us for a jumbo. In ordinary traffic the multicast waits
-for one transfer on link 5 and does not age, so that is 93.3 + 93.3 = 187
-us. No scheduling rule can keep the order, the all-free grant and the 3 us
+starts, so about 108 us after its last byte. The multicast is not even a
+candidate while older packets of its own source for link 5 are queued, so
+in general the unicast waits for its source's queued traffic for the
+multicast's other destinations, then the multicast's wait under Wait bound,
+then the multicast's time on the link, up to 93.3 us for a jumbo. For
+example, if Ethernet 0 first sends two jumbo packets for link 5, they take
+link 5 from 0 to 186.6 us, the multicast is granted at 186.6 us and the
+64-byte packet starts at about 202 us, about 195 us after its last byte
+(6.9 us), or about 273 us with a jumbo multicast. No scheduling rule can keep the order, the all-free grant and the 3 us
 at once: starting the unicast first breaks the order, and sending the
 multicast to link 4 first breaks the all-free grant. All three are
 requirements. The design keeps the order and the all-free grant, and this
