@@ -442,3 +442,195 @@ only where the test fails.
        board_link_holding_receiver; the six-board top-level test is not
        written
      - open, no top-level test
+
+Review of the idle-link admission rule
+--------------------------------------
+
+The scheduler's rules for ageing, the reservation and admission to a
+reserved idle link were read again against the requirements and the
+specification alone, by readers who had no part in them. Each case below was
+then checked against the RTL of the scheduler and the source engines and
+against its own arithmetic. A case is marked "wording" where the RTL already
+does what the case asks and only the specification was wrong, "arithmetic"
+where a figure was wrong, "fixed" where the RTL was changed, and "open"
+where the fault is real and no fix was made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - V1
+     - Ethernet 0's 1,518-byte multicast for {link 0, link 1} ages while
+       Ethernet 1 and Ethernet 2 send 9,216-byte unicasts that reach each
+       link just as it goes idle, so one of the two links is always busy.
+       The multicast holds the reservation for ever. A 256-byte multicast of
+       board link 2 for {Ethernet 1, Ethernet 2}, which ages at about 110 us
+       and would otherwise be granted within 433 us, waits behind it without
+       bound, and board link 2's in-order engine stops all its traffic.
+     - serious
+     - None. The specification now states that one holder in the two-link
+       conflict starves every other aged candidate. A limit on the holder's
+       tenure, after which the reservation passes on in round-robin order,
+       would confine the starvation to that multicast and the packets
+       ordered behind it, but it changes the wait-bound argument and was not
+       made.
+     - no test
+     - open
+   * - V2
+     - Ethernet 2's aged multicast for {Ethernet 1, link 4} holds the
+       reservation while Ethernet 1 is busy for 60 us. Ethernet 3's 64-byte
+       frame for idle link 4 is admitted, and Ethernet 0's 1,518-byte frame
+       for link 4, whose last byte came 0.2 us after it, is first offered
+       while link 4 drains the short packet. It stops being fresh, the
+       short-packet rule refuses it (378 words never fit a reserved link),
+       and it starts about 154 us after its last byte.
+     - serious
+     - None. The RTL has the race: freshness is lost at the first offer
+       made while the link is not idle, whoever made it busy. The
+       specification now records the case and its arithmetic, and that a
+       packet above 256 words never fits a reserved link. Deciding
+       freshness once per packet at its commit would close it, but needs a
+       freshness bit per packet in the Ethernet engine. Relaxing the rule in
+       the scheduler alone was rejected, because it would let unicasts that
+       arrive while a link is busy starve a multicast with two links in
+       ordinary traffic.
+     - core bench res_fresh_race, listed miss
+     - open
+   * - V3
+     - The specification made a candidate eligible only when every
+       destination of its set is up, which contradicts dropping a down
+       destination at the grant. Read that way, board link 2's packet for a
+       board that is off for 10 s would stall board link 2 for 10 s.
+     - serious as written
+     - The RTL already checks the set ANDed with the port-up mask, in the
+       source engines and in the scheduler, and grants an empty result at
+       once as a drop. The eligibility rule now says so.
+     - core bench dest_down
+     - wording
+   * - V4
+     - Board link 2's ingress holds a jumbo multicast for {Ethernet 1,
+       Ethernet 2} and then a 64-byte packet for link 4, and board 4 is
+       power-cycled. The in-order engine reaches the small packet only
+       after the multicast is granted, up to 433 us holding the
+       reservation, about 4.4 ms behind twelve others, or without bound, so
+       the packet is dropped and counted long after the 1 ms.
+     - serious
+     - None. The specification now defines the flush and states that its
+       462 us assumes every source reaches its packets for the port at
+       once, which an in-order source behind a waiting packet does not. A
+       look-ahead that drops packets whose up-masked set is empty was not
+       built.
+     - no test
+     - open
+   * - V5
+     - The specification said that a rescan files the skipped packets
+       before the walker goes on with new packets, so a 64-byte frame for
+       an idle link behind 137 skipped headers, with rescans repeating as
+       the blocked queue frees, would wait tens of microseconds.
+     - serious as written
+     - The RTL already alternates rescan steps with steps over new packets,
+       so a new packet waits at most one step. The specification now says
+       so, and the latency budget has a row for a walker step under way.
+       Each Ethernet source also drops at most one packet for a down port
+       per two walker steps, which the flush bound leaves out (see V4).
+     - no test of a rescan beside a latency measurement
+     - wording; flush rate open
+   * - V6
+     - Ethernet 0 offers a jumbo multicast for {Ethernet 1, link 5}, which
+       becomes its ageing candidate, and 1 us later a jumbo unicast for
+       link 4. The unicast starts to age only when the multicast is
+       granted, at up to 245 us, and is granted by about 490 us, against
+       the 245 us stated for a one-link set.
+     - minor
+     - The wait bound now applies to a source's ageing candidate, and a
+       later candidate's wait adds the earlier one's. Per-queue ageing was
+       not built, so a candidate behind an earlier one that meets the
+       two-link conflict never ages.
+     - no test
+     - arithmetic; open for the two-link case
+   * - V7
+     - Ethernet 0 holds a packet for link 4 and one for busy Ethernet 1,
+       and board link 5 offers a packet for link 4 every cycle. Whenever
+       link 4 frees while Ethernet 0 offers its other packet, link 4 goes
+       to board link 5 and its pointer passes Ethernet 0.
+     - minor
+     - The claim of a grant within 12 grants at the destination is
+       withdrawn. The pointer only keeps other grants from pushing a source
+       back, and the wait of a candidate that is passed over is bounded by
+       ageing.
+     - no test
+     - wording
+   * - V8
+     - The headroom behind a waiting packet was taken as 11,776 / 31.2 =
+       377 us, without the packet's own words. Behind a jumbo it is 9,410
+       words, or 302 us, so the ordinary wait fits two idle admissions
+       (296.9 us) but not three (348.7 us).
+     - minor
+     - Figure and count corrected in the specification.
+     - arithmetic only
+     - arithmetic
+   * - V9
+     - Ethernet 0 sends two jumbo packets for link 5, then a 1,518-byte
+       multicast for {link 4, link 5}, then a 64-byte frame for idle link 4.
+       The multicast is a candidate only after the two jumbo packets, and
+       the small frame starts about 195 us after its last byte (273 us
+       with a jumbo multicast), against the stated 108 us.
+     - minor
+     - The figure now counts the source's queued traffic for the
+       multicast's other destinations, then the multicast's wait, then its
+       time on the link. The conflict itself stays open against the 3 us.
+     - tb_unit_multicast_then_idle (listed miss)
+     - arithmetic; conflict open
+   * - V10
+     - A board frees one 64-word unit every 39 us, so its credit limit never
+       stands still for 40 us and it meets the stall rule, while a jumbo
+       frame waits about 1.4 ms for its 36 units. The wait bound assumed
+       that every healthy destination drains at its own pace.
+     - minor
+     - None. The specification now states the assumption and that the
+       bounds do not hold for such a board. A minimum credit rate for the
+       boards was not added to the link protocol.
+     - no test
+     - open
+   * - V11
+     - Ethernet 0 and Ethernet 3 each send a 9,216-byte unicast to idle
+       link 4, with last bytes in the same cycle. One starts about 93.3 us
+       late. A board packet that completes about 0.1 us after an Ethernet
+       unicast can also take the link first.
+     - minor
+     - None. No rule meets the 3 us for both packets. The specification
+       records the case, its arithmetic and the reading we use (the link is
+       idle, with nothing granted to it or waiting for it, at the packet's
+       last byte), which has not been agreed. Grants are not ordered by
+       arrival.
+     - no test
+     - open
+   * - V12
+     - The link protocol said that the source engines age only multicasts,
+       so a board's unicast has no bound, while the specification requires
+       every oldest candidate to age. Its bound figures left out sets that
+       contain a link.
+     - minor
+     - The link protocol now agrees with the specification and the RTL
+       (every oldest candidate ages) and gives 433 and 766 us, 4.4 and
+       8.8 ms, and no bound with two links or more.
+     - core bench aged_unicast and res_lag
+     - wording
+   * - V13
+     - The latency budget left out the offer rotation over a source's
+       other queues (48 cycles, 533 ns) and the final pick among the
+       winners (12 cycles, 133 ns), and counted a read-port turn.
+     - minor
+     - Both rows are added, with a row for a walker step already under way
+       (256 ns), for 1,680 ns in all. The granted transfer issues its first
+       word in the cycle after the grant, so the read-port turn is 0, and
+       the note on a shared read port was replaced, since the link egress
+       is cut-through.
+     - arithmetic only; the added rows are not measured
+     - arithmetic

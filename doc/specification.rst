@@ -726,6 +726,25 @@ only while a counted transfer with more than 272 words left runs on the set.
 The jumbo on Ethernet 1 has ended by then, and the link 4 unicast does not
 count, so the packet waits for the multicast.
 
+Freshness is decided at the offer, not when the packet arrives, and a packet
+is first offered some way behind its commit (see Latency). Two packets from
+different ports that reach one idle reserved link close together are
+therefore treated differently. In the example above, let the multicast be a
+jumbo and Ethernet 1 be busy until 60 us. Ethernet 3's 64-byte frame for
+link 4 ends at -0.2 us and is admitted at about 0.25 us. Ethernet 0's
+1,518-byte frame for link 4 ends at 0, is first offered at about 0.45 us
+while link 4 still sends the short packet, and stops being fresh. When link
+4 is idle again at about 1.2 us, the idle-link rule refuses it, and its 378
+words are too many for the short-packet rule on a link. It waits for the
+multicast, which takes link 4 for 93.3 us from about 60 us, so its frame
+starts about 154 us after its last byte instead of about 1.3 us. This case
+is open. Deciding freshness once per packet at its commit (the link was idle
+and the source had no unicast of its own running there) would close it, but
+the engines do not carry a freshness bit per packet. Relaxing the rule in
+the scheduler alone, for example by ignoring a link made busy by another
+port, would let unicasts that arrive while the link is busy keep a set with
+two links from ever being free together in ordinary traffic.
+
 The age limit is chosen above the longest time that one destination stays
 busy in ordinary traffic, which is a maximum packet paced by a link, 93.3 us.
 A candidate that only waits for one transfer per destination therefore never
@@ -994,9 +1013,11 @@ tail of an earlier one also waits longer than that. In both cases a
 unicast kept off one of those destinations ages too and holds the
 reservation in its turn, so its wait stays within the bound above. The counterexamples are covered by tb_case_rr_per_destination,
 tb_case_reservation_starvation and the core's unit bench, which checks every
-grant against the busy vector. The rules that every oldest candidate ages
-and that the reservation allows for its lag have no test in the design yet,
-and they are listed as S7 and S9 in doc/design_review.rst.
+grant against the busy vector. The rule that every oldest candidate ages is
+covered by the core bench case aged_unicast, which fails with multicast-only
+ageing, and the allowance for the lag by res_lag, which has not been run
+without the allowance (S9 and S7 in doc/design_review.rst). Both pass in
+make core-unit on the RTL of b7b9e6f.
 
 Counting idle admissions in the longest transfer held the same bounds in the
 model, so the model did not decide that rule. Idle admissions are left out
@@ -1384,9 +1405,11 @@ The latency holds while the same port sends other packets to other
 destinations, because of the per-destination header queues. It also holds
 while an aged multicast reserves the idle link and another destination of
 the reserved set is busy, because the packet is then admitted by the
-idle-link rule under Admission to a reserved destination, however often this
-happens. The multicast's wait is what gives way, as derived under Wait
-bound. Two cases are not covered.
+idle-link rule under Admission to a reserved destination, as long as it is
+still fresh when the link is idle. The multicast's wait is what gives way,
+as derived under Wait bound. A packet that loses its freshness to another
+port's packet on the same link is not covered (see Admission to a reserved
+destination), nor are the two cases below.
 
 In the first, the reserved set has no other busy destination. The holder is
 then eligible on its whole set and is granted within about 13 cycles, so a

@@ -1051,6 +1051,38 @@ module core_tb;
     check_all_delivered();
   endtask
 
+  // Ethernet 2's multicast for {Ethernet 1, link 0} holds the reservation
+  // while Ethernet 1 takes a transfer that cannot finish. Ethernet 3's short
+  // packet for idle link 0 is committed first, and Ethernet 0's 275-word
+  // packet for link 0 a few cycles later, before the first is granted. The
+  // second is first offered while link 0 drains the first. Both reached an
+  // idle link, so once link 0 is idle again the second must be admitted
+  // rather than wait for the multicast. It is too long for the short-packet
+  // rule on a link.
+  task automatic test_res_fresh_race();
+    int m, v, u;
+    longint w;
+    room_off[1] = 1;
+    drain[4]    = 8;
+    void'(send(6, rid_for(13'h0002), 4000));
+    repeat (100) @(posedge clk);
+    hold_reservation(13'h0012, m);
+    v = send(3, rid_for(13'h0010), 64);
+    repeat (12) @(posedge clk);
+    u = send(0, rid_for(13'h0010), 1100);
+    repeat (3000) @(posedge clk);
+    w = started_after(0, u);
+    $display("res_fresh_race: first packet committed at %0d, granted at %0d; second committed at %0d, %s",
+             pk_commit[3][v], grant_at[3], pk_commit[0][u],
+             (w < 0) ? "still waiting" : $sformatf("started %0d cycles after its commit", w));
+    if (grant_at[3] < 0 || pk_commit[0][u] > grant_at[3] || (grant_at[0] >= 0 && grant_at[0] < grant_at[3]))
+      fail("the second packet was not committed between the first one's commit and grant, so the case is not reached");
+    if (w < 0 || w > 600) fail("a unicast that reached an idle link was left to wait for the multicast");
+    room_off[1] = 0;
+    run_until_drained(1_000_000);
+    check_all_delivered();
+  endtask
+
   //--------------------------------------------------------------------------
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "random";
@@ -1080,6 +1112,7 @@ module core_tb;
       "res_lag":   test_res_lag();
       "res_fit_each": test_res_fit_each();
       "res_in_flight": test_res_in_flight();
+      "res_fresh_race": test_res_fresh_race();
       default:     fail({"unknown test ", test});
     endcase
     $display("test %s: %0d grants, %0d errors, cycle %0d", test, grants, errors, cycle);
