@@ -491,17 +491,18 @@ where the fault is real and no fix was made.
        short-packet rule refuses it (378 words never fit a reserved link),
        and it starts about 154 us after its last byte.
      - serious
-     - None. The RTL has the race: freshness is lost at the first offer
-       made while the link is not idle, whoever made it busy. The
-       specification now records the case and its arithmetic, and that a
-       packet above 256 words never fits a reserved link. Deciding
-       freshness once per packet at its commit would close it, but needs a
-       freshness bit per packet in the Ethernet engine. Relaxing the rule in
-       the scheduler alone was rejected, because it would let unicasts that
-       arrive while a link is busy starve a multicast with two links in
+     - The RTL had the race: freshness was lost at the first offer made
+       while the link was not idle, whoever made it busy. Each Ethernet
+       engine now marks a unicast fresh when its link is idle at the
+       packet's header read and no earlier packet of the source waits for
+       it, and the scheduler takes the mark with the request. The
+       specification also states that a packet above 256 words never fits
+       a reserved link. Ignoring, in the scheduler alone, a link made busy
+       by another port was rejected, because unicasts that arrive while a
+       link is busy could then starve a multicast with two links in
        ordinary traffic.
-     - core bench res_fresh_race, listed miss
-     - open
+     - core bench res_fresh_race, which fails on the earlier RTL
+     - fixed; scheduler model not rerun
    * - V3
      - The specification made a candidate eligible only when every
        destination of its set is up, which contradicts dropping a down

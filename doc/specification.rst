@@ -711,11 +711,16 @@ holds on a reserved link. A request is admitted when all hold:
 * another destination of the reserved set is busy, and
 * the packet is fresh.
 
-A source's unicasts for a link stop being fresh when the source offers one
-while that link is not idle, and are fresh again after the source's next
-grant to that link, or after the link goes down. When no other destination
-of the reserved set is busy, the holder is eligible on the whole set and is
-granted within a few cycles, so the unicast waits behind it.
+A unicast is fresh when its link is idle at the cycle in which the source's
+walker reads its header, and no earlier packet of the same source waits for
+that link when the walker files it. The walker reads a header within 23
+cycles of the commit, plus one step when it is busy (see Order and
+candidates), so freshness is in effect decided when the packet arrives, and
+each packet carries its own mark to the scheduler. A packet that arrives
+while the link carries or drains another packet, including its own source's
+earlier one, is not fresh. When no other destination of the reserved set is
+busy, the holder is eligible on the whole set and is granted within a few
+cycles, so the unicast waits behind it.
 
 Here is an example. Ethernet 2's multicast for {Ethernet 1, link 4} has aged
 and holds the reservation while Ethernet 1 takes another port's jumbo, with
@@ -726,24 +731,19 @@ only while a counted transfer with more than 272 words left runs on the set.
 The jumbo on Ethernet 1 has ended by then, and the link 4 unicast does not
 count, so the packet waits for the multicast.
 
-Freshness is decided at the offer, not when the packet arrives, and a packet
-is first offered some way behind its commit (see Latency). Two packets from
-different ports that reach one idle reserved link close together are
-therefore treated differently. In the example above, let the multicast be a
-jumbo and Ethernet 1 be busy until 60 us. Ethernet 3's 64-byte frame for
-link 4 ends at -0.2 us and is admitted at about 0.25 us. Ethernet 0's
-1,518-byte frame for link 4 ends at 0, is first offered at about 0.45 us
-while link 4 still sends the short packet, and stops being fresh. When link
-4 is idle again at about 1.2 us, the idle-link rule refuses it, and its 378
-words are too many for the short-packet rule on a link. It waits for the
-multicast, which takes link 4 for 93.3 us from about 60 us, so its frame
-starts about 154 us after its last byte instead of about 1.3 us. This case
-is open. Deciding freshness once per packet at its commit (the link was idle
-and the source had no unicast of its own running there) would close it, but
-the engines do not carry a freshness bit per packet. Relaxing the rule in
-the scheduler alone, for example by ignoring a link made busy by another
-port, would let unicasts that arrive while the link is busy keep a set with
-two links from ever being free together in ordinary traffic.
+Freshness is decided per packet at its arrival because two packets from
+different ports can reach one idle reserved link close together. In the
+example above, let the multicast be a jumbo and Ethernet 1 be busy until
+60 us. Ethernet 3's 64-byte frame for link 4 ends at -0.2 us and is admitted
+at about 0.25 us. Ethernet 0's 1,518-byte frame for link 4 ends at 0, and
+its header is read while link 4 is still idle, so it is fresh. It is first
+offered at about 0.45 us, while link 4 still sends the short packet, and is
+admitted when link 4 is idle again at about 1.2 us, so its frame starts
+about 1.3 us after its last byte. Its 378 words are too many for the
+short-packet rule on a link. Had freshness been decided at the first offer,
+it would have been lost to the other port's packet, and the frame would
+have waited for the multicast, which takes link 4 for 93.3 us from about
+60 us, and started about 154 us after its last byte.
 
 The age limit is chosen above the longest time that one destination stays
 busy in ordinary traffic, which is a maximum packet paced by a link, 93.3 us.
@@ -804,13 +804,12 @@ Wait bound
 ~~~~~~~~~~
 
 Take a candidate M with set D, a multicast or not, that its source first
-offers at time 0, and suppose M is the candidate that its source ages. By
-the age limit, it either has been granted by 100 us or it is aged. Suppose
-it holds the reservation from then on. The holder is
-granted within 13 cycles (0.2 us) of the first cycle in which no destination
-of D is busy, because then neither admission rule lets anything else in.
-Two kinds of transfer keep D busy: counted ones, and unicasts admitted by
-the idle-link rule.
+offers at time 0, and suppose M is the candidate that its source ages. By the
+age limit, it either has been granted by 100 us or it is aged. Suppose it
+holds the reservation from then on. The holder is granted within 13 cycles
+(0.2 us) of the first cycle in which no destination of D is busy, because then
+neither admission rule lets anything else in. Two kinds of transfer keep D
+busy: counted ones, and unicasts admitted by the idle-link rule.
 
 For the counted transfers, let m be the largest number of words left in any
 counted transfer on D. A packet admitted by the short-packet rule has fewer
@@ -1025,6 +1024,12 @@ of the count because the argument under Wait bound needs a longest transfer
 that never grows. The latency under idle admission is measured by
 tb_r2_latency_b, tb_s1_reserved_long and tb_s1_reserved_late. The multicast
 wait with two links in the set has no test.
+
+The model marks a unicast as not fresh when it is a candidate while its link
+is not idle. The RTL decides at the packet's header read instead (see
+Admission to a reserved destination), which differs only for a unicast that
+arrives at an idle link a few cycles before another port's packet takes it.
+The model was not run again with that rule.
 
 Mission time
 ------------
@@ -1389,8 +1394,9 @@ the wait for it is at most 80 ns. The scheduler takes a request through a
 check stage, two stages of round-robin picks and a safe-set stage before its
 final pick grants it, and the final pick grants one of up to 13 winners per
 cycle in round-robin order. A granted transfer issues its first word in the
-cycle after the grant, ahead of the source's running transfers, so the
-packet does not wait for a turn at the read port. The total leaves 1.3 us of
+cycle after the grant, ahead of the source's running transfers, or one cycle
+later when the walker reads a header then, so the packet does not wait for a
+turn at the read port. The total leaves 1.3 us of
 margin. The latency tests
 measured 0.61 to 0.74 us pin to pin on the committed tree at 110fb58, to an
 idle link, behind the port's own jumbo and behind 40 queued frames
@@ -1405,27 +1411,28 @@ The latency holds while the same port sends other packets to other
 destinations, because of the per-destination header queues. It also holds
 while an aged multicast reserves the idle link and another destination of
 the reserved set is busy, because the packet is then admitted by the
-idle-link rule under Admission to a reserved destination, as long as it is
-still fresh when the link is idle. The multicast's wait is what gives way,
-as derived under Wait bound. A packet that loses its freshness to another
-port's packet on the same link is not covered (see Admission to a reserved
-destination), nor are the two cases below.
+idle-link rule under Admission to a reserved destination, because its
+header is read while the link is idle. The multicast's wait is what gives
+way, as derived under Wait bound. A walker that is behind with a burst of
+its port's headers can read the header only after the link has been taken,
+and the packet is then not fresh. That case, and the two cases below, are
+not covered.
 
 In the first, the reserved set has no other busy destination. The holder is
 then eligible on its whole set and is granted within about 13 cycles, so a
-unicast that arrives in that window is in the position of a second packet
-for a link that has just been granted, and it waits for the multicast's
-transfer, up to 93.3 us. This is one instance of two packets that meet at
-one idle link. The requirement does not say which of them the idle link is
-owed to, and no rule can meet the 3 us for both when the
-first is long. Two 9,216-byte unicasts from Ethernet 0 and Ethernet 3 whose
-last bytes arrive in the same cycle take link 4 one after the other, so one
-starts about 93.3 us late. The per-destination round robin does not order
-by arrival, and an in-order engine reads a header in about 11 cycles
-against the Ethernet walker's 23, so a packet that completes slightly later
-can take the link first. We read the rule as applying to a packet for a
-link that is idle, with nothing granted to it or waiting for it, at the
-packet's last byte. That reading has not been agreed, so this case is open.
+unicast that arrives in that window is in the position of a second packet for
+a link that has just been granted, and it waits for the multicast's transfer,
+up to 93.3 us. This is one instance of two packets that meet at one idle link.
+The requirement does not say which of them the idle link is owed to, and no
+rule can meet the 3 us for both when the first is long. Two 9,216-byte
+unicasts from Ethernet 0 and Ethernet 3 whose last bytes arrive in the same
+cycle take link 4 one after the other, so one starts about 93.3 us late. The
+per-destination round robin does not order by arrival, and an in-order engine
+reads a header in about 11 cycles against the Ethernet walker's 23, so a
+packet that completes slightly later can take the link first. We read the rule
+as applying to a packet for a link that is idle, with nothing granted to it or
+waiting for it, at the packet's last byte. That reading has not been agreed,
+so this case is open.
 
 The second is a conflict between the requirements. Take a 1,518-byte frame
 that Ethernet 0 multicasts to {link 4, link 5} while link 5 carries another

@@ -27,10 +27,12 @@ module ooc_source_engine
   input  logic [NUM_PORTS-1:0]  dest_up,
   input  logic [NUM_PORTS-1:0]  dest_room,
   input  logic [NUM_PORTS-1:0]  dest_busy,
+  input  logic [PORT_SC0-PORT_LINK0-1:0] link_idle,
   output logic                  req_valid,
   output logic [NUM_PORTS-1:0]  req_mask,
   output logic [WORDS_BITS-1:0] req_words,
   output logic [ENTRY_BITS-1:0] req_entry,
+  output logic                  req_fresh,
   output logic                  aged_valid,
   output logic [NUM_PORTS-1:0]  aged_mask,
   input  logic                  res_held,
@@ -50,8 +52,9 @@ module ooc_source_engine
   logic [31:0]           r_time_seconds;
   logic [25:0]           r_time_ticks;
   logic [ENTRY_BITS-1:0] r_grant_entry;
+  logic [PORT_SC0-PORT_LINK0-1:0] r_link_idle;
 
-  logic                  s_rd_en, s_lk_want, s_req_valid, s_aged_valid, s_xb_valid;
+  logic                  s_rd_en, s_lk_want, s_req_valid, s_req_fresh, s_aged_valid, s_xb_valid;
   logic [AW-1:0]         s_rd_addr;
   logic [AW:0]           s_release_ptr;
   logic [RID_BITS-1:0]   s_lk_want_rid;
@@ -74,6 +77,7 @@ module ooc_source_engine
     r_dest_up      <= dest_up;
     r_dest_room    <= dest_room;
     r_dest_busy    <= dest_busy;
+    r_link_idle    <= link_idle;
     r_grant        <= grant;
     r_res_held     <= res_held;
     r_grant_entry  <= grant_entry;
@@ -87,6 +91,7 @@ module ooc_source_engine
     req_mask       <= s_req_mask;
     req_words      <= s_req_words;
     req_entry      <= s_req_entry;
+    req_fresh      <= s_req_fresh;
     aged_valid     <= s_aged_valid;
     aged_mask      <= s_aged_mask;
     xb_valid       <= s_xb_valid;
@@ -104,7 +109,7 @@ module ooc_source_engine
     .time_seconds(r_time_seconds), .time_ticks(r_time_ticks),
     .dest_up(r_dest_up), .dest_room(r_dest_room), .dest_busy(r_dest_busy),
     .req_valid(s_req_valid), .req_mask(s_req_mask), .req_words(s_req_words),
-    .req_entry(s_req_entry),
+    .req_entry(s_req_entry), .link_idle(r_link_idle), .req_fresh(s_req_fresh),
     .aged_valid(s_aged_valid), .aged_mask(s_aged_mask), .res_held(r_res_held),
     .grant(r_grant), .grant_entry(r_grant_entry), .grant_mask(r_grant_mask),
     .xb_valid(s_xb_valid), .xb_word(s_xb_word), .xb_tag(s_xb_tag),

@@ -141,6 +141,11 @@ module core
   logic [NP-1:0]                   res_holder;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [NP-1:0][ENTRY_BITS-1:0]   req_entry;
+  // only the Ethernet sources' marks are used
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [NP-1:0]                   req_fresh;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [PORT_SC0-PORT_LINK0-1:0]  link_idle;
   logic [NP-1:0]                   grant;
   logic [NP-1:0][ENTRY_BITS-1:0]   grant_entry;
   logic [NP-1:0][NP-1:0]           grant_mask;
@@ -211,7 +216,7 @@ module core
         .time_seconds(mission_time_core[63:32]), .time_ticks(mission_time_core[25:0]),
         .dest_up(dest_up_q), .dest_room(dest_room_q), .dest_busy(busy),
         .req_valid(req_valid[p]), .req_mask(req_mask[p]), .req_words(req_words[p]),
-        .req_entry(req_entry[p]),
+        .req_entry(req_entry[p]), .link_idle(link_idle), .req_fresh(req_fresh[p]),
         .aged_valid(aged_valid[p]), .aged_mask(aged_mask[p]), .res_held(res_holder[p]),
         .grant(grant[p]), .grant_entry(grant_entry[p]),
         .grant_mask(grant_mask[p]),
@@ -219,6 +224,8 @@ module core
         .cnt_event(cnt_event_core[p])
       );
     end else begin : g_lite
+      assign req_fresh[p] = 1'b0;
+
       source_engine_lite #(
         .PORT(p), .WORDS(ib_words(p)), .AGE_LIMIT(AGE_LIMIT)
       ) engine (
@@ -255,12 +262,12 @@ module core
   scheduler sched (
     .clk(clk_core), .rst(rst_sched),
     .req_valid(req_valid), .req_mask(req_mask), .req_words(req_words),
-    .req_entry(req_entry),
+    .req_entry(req_entry), .req_fresh(req_fresh[PORT_LINK0-1:0]),
     .aged_valid(aged_valid), .aged_mask(aged_mask), .res_holder(res_holder),
     .dest_up(dest_up), .dest_free(dest_free), .dest_release(dst_end), .dest_word(dst_taken),
     .grant(grant), .grant_entry(grant_entry), .grant_mask(grant_mask), .grant_any(grant_any),
     .xb_load(xb_load), .xb_source(xb_source), .xb_tag(xb_tag),
-    .busy(busy)
+    .busy(busy), .link_idle(link_idle)
   );
 
   // The crossbar set-up is registered between the scheduler and the

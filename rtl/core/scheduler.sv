@@ -19,6 +19,7 @@ module scheduler
   input  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]      req_mask,
   input  logic [NUM_PORTS-1:0][WORDS_BITS-1:0]     req_words,
   input  logic [NUM_PORTS-1:0][ENTRY_BITS-1:0]     req_entry,
+  input  logic [PORT_LINK0-1:0]                    req_fresh,
 
   // each source's aged candidate, and the source holding the reservation
   input  logic [NUM_PORTS-1:0]                     aged_valid,
@@ -43,7 +44,9 @@ module scheduler
   output logic [3:0]                               xb_source,
   output logic [TAG_BITS-1:0]                      xb_tag,
 
-  output logic [NUM_PORTS-1:0]                     busy
+  output logic [NUM_PORTS-1:0]                     busy,
+  // links idle for the idle-link rule, for the sources to mark packets fresh
+  output logic [PORT_SC0-PORT_LINK0-1:0]           link_idle
 );
 
   localparam int NP = NUM_PORTS;
@@ -264,7 +267,6 @@ module scheduler
   // otherwise the holder is about to take the whole set.
   localparam int NL = PORT_SC0 - PORT_LINK0;
 
-  logic [NL-1:0] link_idle;
   logic [NL-1:0] link_open;
   logic [$clog2(IDLE_QUIET+1)-1:0] quiet [NL];
 
@@ -293,12 +295,10 @@ module scheduler
   vec_t a_base;
   vec_t b_hit;
   vec_t b_shorter;
-  vec_t b_req;
-  vec_t b_echo;
+  logic [PORT_LINK0-1:0] b_fresh;
   logic [FIT_CLASSES-1:0] b_within [NP];
   logic [FIT_CLASSES-1:0] b_tight  [NP];
   logic [NL-1:0]          b_unicast [PORT_LINK0];
-  logic [NL-1:0]          stale     [PORT_LINK0];
 
   for (genvar s = 0; s < NP; s++) begin : g_stage_a
     assign a_mask[s] = req_mask[s] & dest_up;
@@ -316,38 +316,13 @@ module scheduler
     end
     for (int s = 0; s < PORT_LINK0; s++)
       for (int l = 0; l < NL; l++) b_unicast[s][l] <= a_mask[s] == one_hot(4'(PORT_LINK0 + l));
-  end
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      b_req  <= '0;
-      b_echo <= '0;
-    end else begin
-      b_req  <= req_valid;
-      b_echo <= gq;
-    end
-  end
-
-  // A unicast stops being fresh once it is offered while its link is not
-  // idle, and the next packet of the source for that link starts fresh. The
-  // offer still showing in the grant cycle is the granted packet, so it
-  // does not count.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      for (int s = 0; s < PORT_LINK0; s++) stale[s] <= '0;
-    end else begin
-      for (int s = 0; s < PORT_LINK0; s++)
-        for (int l = 0; l < NL; l++) begin
-          if ((gq[s] && gm_now[PORT_LINK0+l]) || !dest_up[PORT_LINK0+l]) stale[s][l] <= 1'b0;
-          else if (b_req[s] && !b_echo[s] && b_unicast[s][l] && !link_idle[l]) stale[s][l] <= 1'b1;
-        end
-    end
+    b_fresh <= req_fresh;
   end
 
   // stage B: a request that meets the reservation goes on if it is shorter
   // than the longest counted transfer by the allowance and fits each reserved
   // destination of its own, or if it is a fresh Ethernet unicast for an open
-  // idle link
+  // idle link, fresh as its source marked it when reading its header
   vec_t b_go;
   vec_t b_idle;
 
@@ -357,7 +332,7 @@ module scheduler
 
     assign fits = |(b_within[s] & ~b_tight[s]);
     if (s < PORT_LINK0) begin : g_eth
-      assign fresh_idle = |(b_unicast[s] & link_open & ~stale[s]);
+      assign fresh_idle = |(b_unicast[s] & link_open) && b_fresh[s];
     end else begin : g_other
       assign fresh_idle = 1'b0;
     end

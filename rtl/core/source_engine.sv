@@ -41,12 +41,14 @@ module source_engine
   input  logic [NUM_PORTS-1:0]  dest_up,
   input  logic [NUM_PORTS-1:0]  dest_room,
   input  logic [NUM_PORTS-1:0]  dest_busy,
+  input  logic [PORT_SC0-PORT_LINK0-1:0] link_idle,
 
   // request to the scheduler
   output logic                  req_valid,
   output logic [NUM_PORTS-1:0]  req_mask,
   output logic [WORDS_BITS-1:0] req_words,
   output logic [ENTRY_BITS-1:0] req_entry,
+  output logic                  req_fresh,
 
   // the aged candidate, held until it is granted or dropped, and whether
   // this source holds the reservation
@@ -196,6 +198,8 @@ module source_engine
   // that the scheduler's per-destination fairness depends on.
   mask_t       up_q;
   mask_t       busy_q;
+  logic [PORT_SC0-PORT_LINK0-1:0] idle_q;
+  logic [PORT_SC0-PORT_LINK0-1:0] w_idle;
   mask_t       room_q;
   mask_t       busy_seen;
   mask_t       up_seen;
@@ -228,6 +232,7 @@ module source_engine
   typedef struct packed {
     logic [WORDS_BITS-1:0] words;
     mask_t                 mask;
+    logic                  fresh;
   } offer_t;
 
   logic [NE-1:0]        entry_used;
@@ -961,6 +966,7 @@ module source_engine
   always_ff @(posedge clk) begin
     up_q      <= dest_up;
     busy_q    <= dest_busy;
+    idle_q    <= link_idle;
     room_q    <= dest_room;
     busy_seen <= dest_busy;
     up_seen   <= up_q;
@@ -1012,6 +1018,7 @@ module source_engine
     for (int d = 0; d < NQ; d++) offer_same[d] <= q_nonempty[d] && q_entry[d][0] == sel_entry;
     req_mask  <= sel_mask;
     req_words <= offer.words;
+    req_fresh <= offer.fresh;
     req_entry <= offer_entry;
 
     // ageing packet
@@ -1039,7 +1046,13 @@ module source_engine
         end
       end
 
+      // A unicast is fresh if its link is idle when its header is read, a
+      // few cycles after its commit, and no earlier packet of this source
+      // waits for the link when it is filed. Deciding this at its first
+      // offer instead would let another port's packet, admitted in between,
+      // take the freshness away.
       W_READ: begin
+        w_idle <= idle_q;
         for (int d = 0; d < NQ; d++) w_at_resume[d] <= blocked[d] && resume[d] == w_x;
       end
 
@@ -1123,11 +1136,15 @@ module source_engine
     if (w_state == W_LOOKUP || w_state == W_CHECK) w_next <= advance(w_x, 13'(w_words));
   end
 
+  logic [PORT_SC0-PORT_LINK0-1:0] fresh_links;
+
+  assign fresh_links = w_idle & d_mask[PORT_SC0-1:PORT_LINK0] & ~q_nonempty[PORT_SC0-1:PORT_LINK0];
+
   // memories
   always_ff @(posedge clk) begin
     if (insert) begin
       desc_grant[insert_entry] <= '{start: w_x, words: w_words, count: w_len[1:0], mask: d_mask};
-      desc_offer[insert_entry] <= '{words: w_words, mask: d_mask};
+      desc_offer[insert_entry] <= '{words: w_words, mask: d_mask, fresh: fresh_links != '0};
       time_ram[insert_entry]   <= {seconds_q[5:0], ticks_q};
     end
     // a grant stops the issue, so the two writes never meet
