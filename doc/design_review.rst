@@ -455,6 +455,15 @@ does what the case asks and only the specification was wrong, "arithmetic"
 where a figure was wrong, "fixed" where the RTL was changed, and "open"
 where the fault is real and no fix was made.
 
+With the fix for V2 (ed62128), make lint passed, make core-unit passed all 20
+cases with no listed miss (res_fresh_race, which failed on the RTL of
+b7b9e6f, starts its unicast 157 cycles after its commit, and the other
+cases print the same figures as before), and make core-lite-unit passed all
+20 cases. The top-level tests tb_r2_latency_idle, tb_r2_latency_b,
+tb_s1_reserved_long and tb_s1_reserved_late passed with 0.747, 0.711, 0.751
+and 0.743 us at worst, pin to pin. Neither the scheduler model nor any
+out-of-context run was repeated, and no other top-level test was run.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 14 8
