@@ -448,7 +448,7 @@ Review of the idle-link admission rule
 
 The scheduler's rules for ageing, the reservation and admission to a
 reserved idle link were read again against the requirements and the
-specification alone, by readers who had no part in them. Each case below was
+specification alone, apart from their design. Each case below was
 then checked against the RTL of the scheduler and the source engines and
 against its own arithmetic. A case is marked "wording" where the RTL already
 does what the case asks and only the specification was wrong, "arithmetic"
