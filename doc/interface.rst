@@ -264,7 +264,7 @@ where the order is free.
    * - Route table write while packets with that routing ID are routed
      - The event that decides is the source's first lookup of the packet,
        which the core makes when it first reads the header after the commit
-       (within 23 core cycles, 256 ns, of the commit while no rescan runs). A
+       (within 24 core cycles, 267 ns, of the commit while no rescan runs). A
        write lands in one step, so that lookup returns the old or the new
        entry whole. A packet whose last byte reaches the router after the
        write has completed uses the new entry. A packet whose first word has
