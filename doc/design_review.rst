@@ -7,13 +7,12 @@ depths, clock crossings, resources and pins. Each finding below has the case
 that failed, its severity, the fix now in doc/specification.rst or the reason
 for none, and the test or run that covers it. A finding stays open until that
 test or run exists in the project and passes, or fails as a listed miss.
-The tests named below were run on the committed tree at 8b42294 (make
-tb-head-tb-all, Verilator): 28 passed and 5 failed, each failure a listed
-miss (tb_r2_latency_b, tb_r5_reset_core, tb_s1_reserved_long,
-tb_s1_reserved_late, tb_housekeeping). Both Murphi models pass
-(runs/model_link.md and runs/model_sched.md). The first full place and route
-is recorded in runs/pnr_full.md. A finding is closed below where every test
-that covers it passed in that run.
+The table below gives the figures measured at 8b42294. The statuses were
+brought up to date by the full top-level test list on the RTL of b1c2440
+(Verilator, every test of the testbench, each failure a listed miss), by the
+core and in-order benches at a28552a, and by the scheduler model runs in
+runs/model_sched.md. A finding is closed below where every test that covers
+it passed in those runs.
 
 ===============================  ==================================================
 Test                             Measured at 8b42294
@@ -70,7 +69,8 @@ First review
        holds only for admitted packets (S1).
      - tb_r2_latency_a, tb_r2_latency_b, tb_r2_latency_idle, each pin to pin
        under 3 us
-     - open, tb_r2_latency_b is a listed miss (A and idle pass)
+     - closed, tb_r2_latency_a, tb_r2_latency_b and tb_r2_latency_idle pass
+       (0.703 to 0.767 us) on b1c2440; the multicast's own wait is under S1
    * - R3
      - With credit words only in idle frames, a link busy 368.6 us of every
        443.3 us lets its board return 18,432 + 7,470 bytes per 443.3 us, which
@@ -102,7 +102,8 @@ First review
      - tb_r5_reset_core, tb_r5_reset_eth, tb_r5_reset_link_left,
        tb_r5_reset_link_right and tb_r5_reset_ctrl, each in mid-traffic with
        an access in the first cycle after the reset
-     - open, tb_r5_reset_core is a listed miss (the other four pass)
+     - closed, all five pass on b1c2440 (tb_r5_reset_core since a cut UART
+       frame ends with the inverted CRC-16)
    * - R6
      - Nine clocks drove block RAMs or PLL inputs, but nextpnr gives general
        routing only to networks 0 to 7, and it numbers lightly loaded receive
@@ -281,8 +282,10 @@ Found while writing the specification
        run fails its bound, and with two links in the set unicasts of about
        7 KB can starve the multicast.
      - tb_s1_reserved_long, tb_s1_reserved_late and tb_r2_latency_b pass
-       (0.711 to 0.751 us); model_sched fails sched_three
-     - open, the multicast bound is not met in the model
+       (0.751 to 0.767 us on b1c2440); model_sched passes every run with the
+       reworked bounds and one link in the set
+     - open for sets with two or more links, where the specification records
+       the conflict and the multicast has no bound
    * - S2
      - A reserved destination was said to take a fitting packet because that
        transfer runs at full speed and ends within its own length, but a
@@ -292,7 +295,7 @@ Found while writing the specification
      - The wait bound is derived from one word per 13 cycles per transfer,
        433 us, and 193 us when each source runs one transfer.
      - model_sched, tb_case_reservation_starvation
-     - open
+     - closed, both pass
    * - S3
      - After configuration every table entry is zero, so no telecommand can
        reach the control port and the router can never be commanded.
@@ -300,7 +303,7 @@ Found while writing the specification
      - Default entries after configuration route APID 0x7F0 to the control
        port, replies to each spacecraft computer and housekeeping to both.
      - tb_r8_max_telecommands, starting from the default tables
-     - open
+     - closed, tb_r8_max_telecommands passes
    * - S4
      - A space packet's 6-byte primary header leaves the command words of a
        telecommand off word boundaries, and a reply sent to a spacecraft
@@ -311,7 +314,7 @@ Found while writing the specification
        telecommand, reply and housekeeping packet. Replies carry a valid
        primary header with the APID equal to their routing ID.
      - tb_r8_max_telecommands
-     - open
+     - closed, tb_r8_max_telecommands passes
    * - S5
      - A telecommand of 251 reads of 255 words asks for a reply far above
        the control port's 1,024-byte limit.
@@ -320,7 +323,7 @@ Found while writing the specification
        does not fit gets status 4 and ends the telecommand.
      - the reference model's telecommand tests only, and no top-level case
        yet (tb_r8_max_telecommands reads 250 words, which fit)
-     - open
+     - open, no top-level case
    * - S6
      - A source offers the scheduler one candidate at a time, and the
        reservation lapses in any cycle in which the aged multicast is not
@@ -343,9 +346,10 @@ Found while writing the specification
      - serious
      - A packet is admitted only when its words plus the lag are fewer than
        the count seen, since the count falls by at most one word per cycle.
-     - model_sched (sched_admit_late must fail), and the core unit bench's
-       aged case once the core allows for its lag
-     - open
+     - model_sched (sched_admit_late must fail), core bench res_lag, which
+       fails on the scheduler without the allowance and on a planted
+       off-by-one in the bound
+     - closed, res_lag passes and sched_admit_late fails as it must
    * - S8
      - The core releases Ethernet ingress space in 512-word blocks, so the
        release can trail the oldest unfinished packet by 511 words. In the
@@ -355,7 +359,7 @@ Found while writing the specification
      - serious
      - Release steps of at most 64 words (128 would still leave 41.9 us).
      - tb_case_credit_stall at the worst alignment
-     - open
+     - closed, tb_case_credit_stall passes
    * - S9
      - With only multicasts ageing, sources A and B take turns with
        multicasts to {X, Y}. Each ages while it waits for the other's
@@ -366,10 +370,10 @@ Found while writing the specification
      - Every source's oldest candidate ages, unicast or multicast, and takes
        the reservation in its turn. Both source engines now do so.
      - model_sched (sched_multicast_age_only must fail); core bench
-       aged_unicast, which fails on the earlier RTL and passes now but is
-       not in the core-unit list; tb_unit_s9_unicast_ageing, which passed on
-       the earlier RTL too, so it does not reach the case
-     - open, no committed test reaches the case
+       aged_unicast, which fails on the earlier RTL, passes now and is in the
+       core-unit list; tb_unit_s9_unicast_ageing, which passed on the
+       earlier RTL too, so it does not reach the case
+     - closed by the core bench; no top-level test reaches the case
 
 Review of the design as built
 -----------------------------
@@ -402,8 +406,9 @@ only where the test fails.
        flush has brought its release pointer back to zero.
      - ingress buffer bench (directed write-side reset with a reader that
        keeps its pointer up to 40 us, failing before the fix at every size);
-       no top-level test of either domain reset during a credit wait
-     - fixed in the buffer; top-level case open
+       tb_b1_reset_eth_credit_wait (0 of 8 jumbos after the reset on
+       5b992d9, 8 of 8 on b1c2440) and tb_b1_reset_link_credit_wait
+     - closed, both top-level tests pass
    * - B2
      - With Ethernet 2's aged multicast for {Ethernet 1, link 4} holding the
        reservation, Ethernet 0's aged multicast for {link 4, link 5} is
@@ -414,22 +419,23 @@ only where the test fails.
      - An aged candidate goes first only while its source holds the
        reservation; otherwise it takes its turn with the source's other
        candidates.
-     - tb_unit_overlapping_aged, listed miss (its multicasts do not age, so
-       the case is not reached); core bench aged_pair, which fails in its
-       set-up
-     - open, the fix has no test that reaches the case
+     - core bench aged_pair (waits 9,201 cycles on the engine before the
+       fix, 35 cycles now); tb_unit_overlapping_aged, whose two multicasts
+       age but with Ethernet 1 or link 3 holding the reservation, not
+       Ethernet 2
+     - closed by the core bench; the top-level test passes without the
+       case's exact holder
    * - B3
      - Ethernet 0 sends a 1,518-byte multicast for {link 4, link 5} while
        link 5 carries another port's jumbo, and 1 us later a 64-byte frame
        for idle link 4, which order per source and destination keeps behind
        the multicast.
      - serious
-     - None. Order per source and destination and the 3 us grant to an idle
-       link cannot both hold here, and the specification does not yet
-       record the conflict.
-     - tb_unit_multicast_then_idle, listed miss at 14.4 us (tree before the
-       scheduler and engine changes)
-     - open
+     - None. Order per source and destination, the all-free grant and the
+       3 us grant to an idle link cannot all hold here, and the
+       specification records the conflict with its arithmetic.
+     - tb_unit_multicast_then_idle, listed miss at 49.2 to 49.5 us
+     - open, a recorded conflict
    * - B4
      - Six boards each return a 9,210-byte packet to Ethernet 0 at once. The
        sixth link's engine waits about 312 us, its ingress releases nothing,
@@ -441,9 +447,9 @@ only where the test fails.
        model and the link model follow it.
      - link model (no end goes down for a stall while the far end is up,
        with a variant that fails), board model pair test
-       board_link_holding_receiver; the six-board top-level test is not
-       written
-     - open, no top-level test
+       board_link_holding_receiver; tb_b4_six_boards (longest wait 802 us,
+       no link down at either end)
+     - closed, tb_b4_six_boards passes
 
 Review of the idle-link admission rule
 --------------------------------------

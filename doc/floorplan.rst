@@ -59,7 +59,7 @@ Placement
 
 ``runs/pnr_full_seed1.png`` shows the placement of the committed seed, one
 pixel block per tile, coloured by unit. The figure in the repository is that of
-run 12 (e25f782, seed 1). The Ethernet ports and their engines fill the upper
+run 15 (RTL of b1c2440, seed 1). The Ethernet ports and their engines fill the upper
 half under the PHYs, the links fill the lower corners beside their pins, the
 control unit takes the bottom middle above the UARTs, and the scheduler and
 crossbar sit between them in the centre. The Ethernet source engines spread

@@ -282,7 +282,7 @@ Run 12 is `make pnr` on seed 1 of e25f782, the tree of run 10 with the MDIO fram
 | eth_rx_clk[0] to [3] | 125 | 233.97 to 296.47 | 235.52 to 287.69 | +88% and more |
 | link_rx_clk[0] to [5] | 250 | 306.84 to 360.88 | 276.47 to 373.69 | +10.6% and more |
 
-The margins are thin. clk_eth and clk_lw[3] are now set by ten LUT levels each (the Ethernet transmitter's enable logic with one 1.76 ns connection, and link 4's transmit framer), with 0.17 ns and 0.16 ns of slack, and clk_core by a request mask into an in-order engine's read address (10.60 ns, one 2.97 ns connection). Run 11 showed that another seed can miss on the same kinds of path, and the MDIO change was not tried on seeds 2 to 4. runs/pnr_full_seed1.png is the placement of run 12.
+The margins are thin. clk_eth and clk_lw[3] are now set by ten LUT levels each (the Ethernet transmitter's enable logic with one 1.76 ns connection, and link 4's transmit framer), with 0.17 ns and 0.16 ns of slack, and clk_core by a request mask into an in-order engine's read address (10.60 ns, one 2.97 ns connection). Run 11 showed that another seed can miss on the same kinds of path, and the MDIO change was not tried on seeds 2 to 4. runs/pnr_full_seed1.png showed the placement of run 12 until run 15 replaced it.
 
 ## Run 13: four seeds of the same RTL, in the first release run
 
@@ -317,9 +317,26 @@ Run 14 is the `pnr` step of `make release` on a clean clone of 5b992d9, the firs
 
 Every miss is again one long wire to a displaced register, with little logic. On seed 1 link_rx_clk[2] is set by a lane's alignment compare, from `lane0.shift_q` to `lane0.hit_a` in 2 LUT levels, with a 4.37 ns connection from (96,87) to (20,72), so part of link 2's lane logic sits on the far side of the die from its edge clock. On seed 4 clk_eth is set by Ethernet 1's CAM search (a 4.18 ns net from row 5 to row 89) and clk_core by Ethernet 2's ingress release crossing (a 4.51 ns busy net from row 2 to row 87). Seeds 2 and 3 pass clk_core by 0.3% and 0.4% on a request mask into the in-order engine of port 8's read address (7 LUT levels, one 3.1 to 3.3 ns connection), the path that set seed 2 in run 13. The admission logic of the new scheduler rule does not appear among the worst paths.
 
+## Run 15: the tree with the block RAM output registers and the review fixes
+
+Run 15 is `make -j4 pnr-seeds` on a clean clone of 52d16ff, whose RTL is that of b1c2440: the block RAM output registers, the ingress release hold, the header-length check, the scheduler's counting of idle-link admissions only, the counters kept through a core reset, the control and timing changes. Synthesis gave 55,549 LUT4, 3,762 CCU2C, 48,668 flip-flops and 190 block RAMs, packed into 66,379 LUT4s (79%) and 69,021 LUT cells (82.5%). The first attempt stopped in packing, because the floorplan script looked for the block RAMs under the names that Yosys gives inferred memories and the wrappers now place their own DP16KD cells; 52d16ff renames them. The seeds ran side by side for 71 to 80 minutes, on a machine shared with the full test list. Seeds 1 (the committed seed), 2 and 3 meet every clock, so the release rule is met on this RTL. Seed 4 misses clk_eth. No seed has a hold violation, all 34 clock pairs are within their bounds (4 from input pins are not bounded), and every seed reads back 32 delay cells with the expected taps.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 90 | 99.99 | 102.05 | 99.63 | 98.69 |
+| clk_eth | 125 | 127.93 | 132.36 | 126.97 | 106.52 |
+| clk_lw[0] | 125 | 152.77 | 139.90 | 143.70 | 146.20 |
+| clk_lw[3] | 125 | 148.04 | 136.20 | 133.05 | 137.10 |
+| clk_ctrl | 50 | 99.88 | 98.87 | 100.51 | 103.59 |
+| eth_rx_clk[0] to [3] | 125 | 222.62 to 302.76 | 150.15 to 298.95 | 219.39 to 307.22 | 242.19 to 275.94 |
+| link_rx_clk[0] to [5] | 250 | 257.27 to 375.38 | 262.47 to 355.49 | 305.72 to 367.38 | 273.45 to 358.17 |
+| Hold | | met | met | met | met |
+
+clk_core gained about 10% on every seed against runs 13 and 14: the request mask into an in-order engine's read address, which set it before, is gone from the worst paths, and seed 1 is now set inside the scheduler (10 LUT levels, no connection above 1.35 ns). clk_eth is the thin clock. Seed 4 misses it on Ethernet 1's CAM search, whose result register sits 81 rows from its logic (a 4.71 ns connection from (81,4) to (96,85)), the same displaced register as in run 14. Seeds 1 and 3 pass it by 2.3% and 1.6%, on the receiver's final-word logic with one 4.33 ns connection and on the ingress reset bridge's request into the write side (8 LUT levels), which the out-of-context runs also name. The slowest receive clocks are set by single stages far from their partners: link 5's divider reset synchronizer on seed 1 (3.49 ns of wire, 2.9% to spare) and a link 2 lane shift register bit on seed 2 (3.41 ns).
+
 ## Not met or not checked
 
-- Timing: on the RTL of e25f782 seeds 1 and 2 meet every clock (runs 12 and 13) and seeds 3 and 4 miss clk_eth by 8% and 13% on single displaced registers and the Ethernet transmitter's enable logic (run 13). The RTL merged after 9353f4d (registered port status, spare words in the transmitters, the scheduler's admission rule and the engines' ageing) has not been placed or routed.
+- Timing: on the RTL of b1c2440 seeds 1, 2 and 3 meet every clock and seed 4 misses clk_eth by 14.8% on a displaced CAM register (run 15). clk_eth passes by 1.6% to 5.9% on the other seeds. The RTL change after b1c2440 (ed62128, freshness of an idle-link unicast decided in the engines) has not been placed or routed. Runs 13 and 14, of earlier trees, each had two seeds of four passing.
 - Router2 does not converge on this design (runs 6 to 9, trials a to g above); router1 does, in about 35 minutes on run 10.
 - The heap placer, tried on the netlist of run 7 with the RAM plan, stopped with "Unable to find legal placement for cell 'control.counters.visit_TRELLIS_FF_Q_6'" after its first iterations, so only the static placer places this design.
 - Single flip-flops with a control set of their own are put far from their logic by strict legalisation when the area around them is full (run 8: an MDIO frame bit 64 tiles across the die, a lane's reset synchronizer 88 tiles from its FIFO; run 10: an MDIO frame bit 72 rows from its block, which set clk_eth). Only the MDIO register was changed; the other such flip-flops stay.
