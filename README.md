@@ -72,89 +72,92 @@ Outside CI:
 
 ## Status
 
-Figures below name the commit or run that made them. Records of the runs are in `runs/`. The RTL of 9353f4d is that of e25f782, and the full-size runs come from it: the first release run (`runs/release_run.md`) and place and route runs 12 and 13. The changes merged after it (the scheduler's admission rule, ageing of every source's oldest candidate, the board-link holding flag, registered Ethernet port status and transmitter input stages, and the new top-level tests) were checked by CI at e4416de and by the runs their rows name, not by a full-size run.
+Figures below name the commit or run that made them. Records of the runs are in `runs/`. The RTL of the present tree is that of a28552a. Its full-size runs are place and route run 15 and the full top-level test list, both on the RTL of b1c2440 (`runs/pnr_full.md`); the one RTL change after it (ed62128, an idle-link unicast's freshness decided per packet) was checked by CI at a28552a, by the core benches and by the latency tests that its row names, and was not placed or routed. Release 1.0 is not made, because `make release` has not been run to its end on this tree and the rows under Open are not met.
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
-| CI (`.ci/run` in a clean clone, empty HOME) | passed in 17.6 minutes (`ci: 7 passed, 0 failed`) | clean clone of e4416de, whose last RTL change is 0890fbd |
-| Top-level testbench, CI set | 20 passed, 2 listed misses (tb_r5_reset_core, tb_unit_mission_time) | the CI run of e4416de |
-| Unit benches (core, in-order engine, Ethernet, link with its aligner, control, clocks and resets, common buffers) | all pass, every planted mutant caught | the CI run of e4416de; the common buffer benches by `make -C tb/unit/common` at 743a137 |
-| Top-level testbench, every test | 29 passed and 4 failed as listed misses of 33; tb_r2_latency_b, then listed, passed, so the step failed | the first release run at 9353f4d (`runs/release_run.md`); the tests added after it were run as the Open rows say |
-| Line coverage of the RTL by the CI set | 92.0% (3,356 of 3,647 lines, `rtl/sim` included), floor 90% | the first release run at 9353f4d |
-| Latency, Ethernet to an idle link, pin to pin | 0.747 us at worst (a 1,518-byte frame), 0.679 us for a 64-byte frame; limit 3 us. Behind an aged multicast's reservation (R2 case B, S1): 0.711, 0.751 and 0.743 us at worst in tb_r2_latency_b, tb_s1_reserved_long and tb_s1_reserved_late | tb_r2_latency_idle in `make tb-ci` at 743a137; the three reservation tests by `make tb-one` on the scheduler branch (2a4ac94) |
-| Rates (R1, R3), short run | four Ethernet ports at line rate from the worst alignment with jumbo and minimum frames, six links returning 486 to 492 Mb/s: 6,725 packets, none lost, Ethernet ingress peak 10,421 of 11,776 words | `runs/rate_r1_r3.md` (8b42294); the short tb_r1_rate passed again in the first release run at 9353f4d. The longer run replaced it and is under Open |
-| Port recovery | credit stall: link down 40.7 us after its credit ran out; stopped board clock seen as down in 0.56 us; link bench: fault to flushed 3.96 us. Each of the six boards power-cycled in turn in mid-traffic (tb_recovery_power) and a lane slipped with the clock running on links 1 and 4 (tb_recovery_framing): both pass, 151 lost copies counted by the router and by the model | tb_case_credit_stall in `make tb-ci` at 743a137; the stopped clock in tb_r10_link_ppm of 06bc141; `runs/ooc_link.md`; the two recovery tests on their branch (a8601ec), tree before the merged RTL changes |
+| CI (`.ci/run` in a clean clone, empty HOME) | passed in 24.3 minutes (`ci: 7 passed, 0 failed`), beside other runs on the same machine | clean clone of a28552a |
+| Top-level testbench, CI set | 22 passed, no listed miss | the CI run of a28552a |
+| Unit benches (core with 20 cases, in-order engine with 20, Ethernet, link with its aligner, control, clocks and resets, common buffers) | all pass, every planted mutant caught; the core and in-order benches judge their cases against a miss list, which is empty | `make unit-tests` on b1c2440 and the CI run of a28552a; the common buffer benches on seeds 1 to 3 by `make -C tb/unit/common` at 79d3e17 (`runs/buffer_outreg.md`) |
+| Top-level testbench, every test | 56 tests: 49 passed and 7 failed as listed misses (tb_r1_rate, tb_unit_table_writes, tb_unit_multicast_then_idle, tb_unit_sc_slowest on its time-out, and the three first-cycle tests); tb_unit_sc_fast and tb_b1_reset_eth_credit_wait passed while listed and left the list, so the run's verdict was a failure on those two | `Vrimini_top --all` on the tree of 6d9277f (RTL of b1c2440) |
+| Latency, Ethernet to an idle link, pin to pin | 0.703 to 0.759 us over frame sizes from 64 to 9,216 bytes (tb_r2_latency_idle), 0.711 and 0.735 us behind a jumbo and a 1,518-byte frame of its port; limit 3 us. Behind an aged multicast's reservation (R2 case B, S1): 0.751, 0.751 and 0.767 us at worst in tb_r2_latency_b, tb_s1_reserved_long and tb_s1_reserved_late. With the freshness change, on its branch before the output registers, the same tests gave 0.711 to 0.751 us | the full list on the RTL of b1c2440; the freshness change by `make tb-one` at ed62128 |
+| Rates (R3) | tb_r3_small_returns passes: 12,935 packets, counters match the model; links returned 464 to 465 Mb/s of 480 offered with 67-byte returns (the figure includes each phase's drain), and 98 Mb/s with 13-byte returns, the Ethernet egress frame-rate limit, which the specification derives | `make tb-rate` at 5c14fbd (`runs/rate_long.md`) and the full list on b1c2440 |
+| Port recovery | tb_recovery_power (each of six boards power-cycled in mid-traffic), tb_recovery_framing and tb_recovery_credit pass; credit stall: link down 40.7 us after its credit ran out; stopped board clock seen as down in 0.56 us | the full list on b1c2440; `runs/ooc_link.md` |
+| Review case 1 (a domain reset during a credit wait) | the ingress buffer holds its release pointer after a clear until the core side's first read; tb_b1_reset_eth_credit_wait failed on 5b992d9 (0 of 8 jumbos after the reset) and passes (8 of 8), tb_b1_reset_link_credit_wait passes | the tests' branch (a9d3c05) and the full list on b1c2440 |
+| Resets | tb_r5_reset_core (a reply cut on the UART now ends with the inverted CRC-16), tb_r5_reset_eth, tb_r5_reset_link_left, tb_r5_reset_link_right and tb_r5_reset_ctrl pass; counters match the model across a reset of each domain in tb_unit_counts_reset_core, _eth, _link_left, _link_right | the full list on b1c2440 |
+| Housekeeping and mission time | first housekeeping packet 1.013 ms after the period is written with 1 ms (tb_housekeeping); tb_unit_mission_time and tb_unit_discretes_housekeeping pass | the full list on b1c2440 |
+| Six boards returning at once (review case 4) | tb_b4_six_boards: longest wait 802 us, the holding flag seen at every board, no link down at either end | the full list on b1c2440 |
 | Pin plan | 152 pins in 116 ports pass the pin check; each of 15 bad plans in `tests/cases/pins/` fails it | `make pins-check` |
-| Murphi models | both pass `make model` with every rejected rule failing as a variant at 9353f4d (first release run); with the holding flag the link models pass (276,142 states in 8 s, duplex 23.8 million in 153 s) on their branch (65b321c) | `runs/model_link.md`, `runs/model_sched.md`, `runs/release_run.md` |
+| Murphi models | every scheduler run passes under the idle-link rule (sched bound 15, sched_three 15, sched_wide 11, sched_two_links_drain 10, sched_down) and every must-fail variant fails; the link models pass on a quiet machine (276,142 states in 8 s, duplex 23.8 million in 153 s at 65b321c) | `runs/model_sched.md` (22eb5bc), `runs/model_link.md`; link_duplex timed out on the loaded machine in the second release run |
 | Reference model | 38 unit tests pass | `make refmodel-test` |
 | Planted bugs | 4 of 4 caught; the runner's self-check fails on a fault no check can catch | `runs/planted_bugs.md` |
-| Fit and global networks (R6) | 52,646 LUT4 packed into 62,720 LUT4s (74%) and 65,002 LUT cells (77.7%), 47,988 flip-flops, 190 of 208 block RAMs; all 15 clocks on global networks, the five block-RAM clocks on networks 0 to 4 | runs 12 and 13 on the RTL of e25f782 (`runs/pnr_full.md`) |
-| Units out of context (aim a third above the clock) | scheduler 125.8 to 133.2 MHz and crossbar 184.8 to 207.4 MHz on four seeds (aim 120, `make ooc-core` at 743a137); Ethernet source engine 126.2 to 140.6 MHz (`runs/ooc_engine.md`, 682763f); in-order engine 173.3 to 198.0 MHz (`runs/ooc_core_lite.md`, e8577fd); link port word clock 171.5 to 177.9 MHz and receive clock 348.2 to 381.4 MHz (aims 167 and 333, `make ooc-link` at 743a137); control unit clk_ctrl 107.5 to 111.4 MHz and clk_core 138.1 to 141.7 MHz (`runs/ooc_ctrl.md`, 8b47f14) | as named; the engine and control figures come from their own branches before the merge; the Ethernet port is under Open |
-| Netlist smoke test | tb_smoke and tb_link_bring_up pass on the synthesized netlist (76 minutes), and a planted wiring fault fails it | the first release run at 9353f4d; the planted fault on the RTL of c408a35 (`runs/netlist_checks.md`) |
-| Four-state run (Icarus) | no unknown value on 66 signal groups for 40 us after reset, one frame counted per Ethernet port, all six board links up; a forced X fails it | the first release run at 9353f4d; the forced X at 06bc141 (`runs/netlist_checks.md`) |
-| Full place and route, committed seed and one other | seeds 1 and 2 meet every clock with no allow-fail option: clk_core 94.38 and 91.00 MHz (target 90), clk_eth 127.65 and 125.85 (125), clk_lw[0] 151.84 and 135.76, clk_lw[3] 127.52 and 133.51 (125), clk_ctrl 109.52 and 114.47 (50), Ethernet receive clocks from 235.52 (125), link receive clocks from 276.47 (250); the bitstream packs from seed 1; routed delay taps read back as set on 32 cells | runs 12 and 13 on the RTL of e25f782, `runs/pnr_full.md`, `runs/release_run.md` |
-| Hold, global networks and clock crossings after routing | no hold violation on any seed; 15 clocks on global networks with the five block RAM clocks on networks 0 to 4; all 34 clock pairs within their bounds (the largest 9.67 ns against 16 ns on run 12) | runs 10 to 13, `runs/pnr_full.md` |
-| Interface timing budgets | every external interface has a budget, each data-sheet and board figure marked as assumed | `doc/interface_timing.rst` |
+| Four-state run (Icarus) | no unknown value on 66 signal groups for 40 us after reset, one frame counted per Ethernet port, all six board links up | `make top-four-state` at a28552a; the forced X at 06bc141 (`runs/netlist_checks.md`) |
+| Full place and route, committed seed and others | seeds 1, 2 and 3 meet every clock with no allow-fail option: clk_core 99.99, 102.05 and 99.63 MHz (target 90), clk_eth 127.93, 132.36 and 126.97 (125), clk_lw[0] 152.77, 139.90 and 143.70 and clk_lw[3] 148.04, 136.20 and 133.05 (125), clk_ctrl from 98.87 (50), Ethernet receive clocks from 150.15 (125), link receive clocks from 257.27 (250); the bitstream packs from seed 1 (1,827,128 bytes with `ecppack --compress`) | run 15 on the RTL of b1c2440, `runs/pnr_full.md` |
+| Hold, global networks and clock crossings after routing | no hold violation on any seed of runs 10 to 15; 15 clocks on global networks with the five block RAM clocks on networks 0 to 4; all 34 clock pairs within their bounds; 32 delay cells read back with the expected taps on every seed | runs 10 to 15, `runs/pnr_full.md` |
+| Interface timing budgets | every external interface has a budget, each data-sheet and board figure marked as assumed; MDC now 416 ns, 15.96 ns over the 400 ns minimum with the oscillator 100 ppm fast | `doc/interface_timing.rst`, 316bc3e |
 
 ### Open
 
 | Item | Figure | Source |
 |---|---|---|
-| Full place and route, all four seeds | seeds 3 and 4 of the RTL of e25f782 miss clk_eth (115.46 and 108.55 MHz), clk_lw[3] on seed 3 (104.80) and link_rx_clk[4] on seed 4 (249.19), on displaced single registers and the Ethernet transmitter's enable logic; the RTL merged after 9353f4d was not placed or routed | run 13, `runs/pnr_full.md` |
-| Whole-design size | 65,002 LUT cells (77.7%), 47,988 flip-flops, 190 block RAMs, against the 45,800-LUT estimate | run 12 at e25f782 |
-| Out-of-context aims | the Ethernet port misses 166.7 MHz on clk_eth on three seeds of four (156.05, 154.80 and 159.44 MHz, 181.79 on seed 4) after its status outputs were registered: seeds 2 and 3 on the path from an egress block RAM's output, seed 1 inside the ingress buffer's reset bridge; not rerun after its last transmitter and capture changes. The link port, scheduler and engines were not rerun after the merged changes | `make -j4 ooc-eth` on the Ethernet branch (between 47232d3 and 2ffe5b9); `runs/ooc_link.md` (743a137) |
-| Longer rate run (R1, R3) | tb_r1_rate at full length (102 jumbos per port, 1,500 minimum and 120 mixed frames, PHYs at +-100 and +-40 ppm) and tb_r3_small_returns fail: a packet of Ethernet 3 for a link (mostly link 2) never arrives and later packets of its flow arrive early, 15 and 4 packets lost; links returned 464 to 465 Mb/s in the jumbo phase and 476 to 479 Mb/s in the mixed phase against 480 offered, 98 Mb/s with 13-byte returns (the Ethernet egress frame rate bounds that case at about 103 Mb/s); link egress peak 1,021 of 1,024 words, link 5 ingress peak 586 of 4,608 | both tests on their branch (a8601ec), tree before the merged RTL changes; `runs/rate_long.md`; `runs/rate_r1_r3.md` holds the short run of 8b42294 |
-| Top-level tests of the units | of 13 new tests, 5 pass (counts across Ethernet and link resets and a link going down, and the S9 case, which does not reach the starvation it is meant to show) and 7 fail as listed misses (mission time, discretes and housekeeping, table writes, counts after a core reset, two aged multicasts on overlapping sets, a unicast behind its own port's multicast at 14.4 us, the spacecraft computers at 3,125,000 baud); tb_unit_sc_slowest was not run | their branch (27c24c6), tree before the merged RTL changes; not rerun on the merged tree |
-| Control sets | 2,729 control sets, 757 with a single flip-flop, before; 2,689 and 709 after the Ethernet units' changes; the placement was not rerun with them | `make control-sets` method on 81a15d8 and on the Ethernet branch (2ffe5b9), `runs/control_sets.md` |
-| Release 1.0 | not released: `make release` failed at 9353f4d on tb-all and on two seeds, and the merged RTL has no release run. The hand-off documents have not been brought up to the merged RTL (specification scheduler sections, `doc/interface.rst` outcomes for table writes, design review statuses) | `runs/release_run.md` |
+| Full place and route, all four seeds | seed 4 misses clk_eth (106.52 MHz, target 125) on a displaced CAM register; the RTL change of ed62128 was not placed or routed | run 15 on the RTL of b1c2440 |
+| Whole-design size | 55,549 LUT4 in synthesis, 69,021 LUT cells (82.5%), 48,668 flip-flops, 190 block RAMs against the 45,800-LUT estimate | run 15 on b1c2440 |
+| Rate R1 at full length | tb_r1_rate loses one jumbo of Ethernet 3 (refused for lack of ingress room, cause 5), because Ethernet ports that wait for one link are not served evenly (known issue 9); in its run at 5c14fbd Ethernet 3 delivered 682 Mb/s in the jumbo phase against 973 to 985 Mb/s | the full list on b1c2440; `runs/rate_long.md` |
+| Scheduler bounds | a multicast whose set holds two or more links has no wait bound under traffic the specification gives, the 3 us being kept; an aged candidate holds the reservation without limit, so that case blocks every other aged candidate; the 1 ms flush is not shown for in-order sources; review case 3 (own-order conflict, 49.5 us measured) stands | `doc/specification.rst`, `doc/design_review.rst` (review of the idle-link admission rule), tb_unit_multicast_then_idle |
+| Table writes | a route-table write during a pending rescan can drop or duplicate a packet (known issue 12); tb_unit_table_writes fails on link 3's route change to a spacecraft computer | the full list on b1c2440 |
+| First cycle after a reset | frames started in the first clk_eth cycle after the reset are lost in some resets, and no test places a register read in a domain's first ready cycle (known issue 22) | the full list on b1c2440 |
+| Out-of-context aims | the Ethernet port misses 166.7 MHz on seeds 1 and 3 (166.06 and 166.50 MHz) on the CAM search enable and the ingress reset bridge's acknowledge; the other units meet their aims as known issue 35 says | `make ooc-eth` at 79d3e17 (`runs/buffer_outreg.md`) |
+| Release 1.0 | not released; `make release` was not run to its end on this tree, and the second release run, on 5b992d9, was stopped (`runs/release_run.md`) | |
 
 ## Known issues
 
 Each item gives its reason. The review tables in `doc/design_review.rst` carry the same findings with their tests.
 
-1. Timing closes on the committed seed and on seed 2 of the RTL of e25f782 (runs 12 and 13) and narrowly: 2.0% on clk_lw[3] and 2.1% on clk_eth on seed 1, 0.7% on clk_eth and 1.1% on clk_core on seed 2. Seeds 3 and 4 miss clk_eth (115.46 and 108.55 MHz) on the Ethernet transmitter's enable logic (ten LUT levels) and on a displaced register of an Ethernet ingress commit crossing, clk_lw[3] on seed 3 (104.80 MHz) on a displaced register of link 4's egress release crossing, and link_rx_clk[4] on seed 4 (249.19 MHz) on a divider reset synchronizer stage placed 57 rows from its partner. The RTL merged after 9353f4d has not been placed or routed, so closure of the present tree is unknown; its scheduler admission logic adds to clk_core, which had 1.1% on seed 2. Router2 does not converge on this design even at 71% of the LUT cells, and router1 is used (`runs/pnr_full.md`): the crossbar's 13-way multiplexers gathered all 520 source bits in one block that the local routing could not feed, and after they were cut into registered partial multiplexers per group of ports, router2's overuse on run 9 still bottoms out at about 7,500 wires in the middle of the die, mostly on the source engines' nets. The estimates after placement (`scripts/placed_timing.py` and nextpnr's own) came out about a third below the routed figures.
-2. Strict legalisation puts single flip-flops with a control set of their own far from their logic when the area around them is full: in run 9 the worst clk_core path is a register of an Ethernet egress commit crossing 91 tiles from its own enable logic; in run 8 a bit of the MDIO frame register of Ethernet port 0 (its LSR comes from a LUT) landed 64 tiles across the die from the rest of the block (17.8 ns on clk_eth), and a link lane's receive reset synchronizer 88 tiles from its FIFO (link_rx_clk[4]). The same tree without the Ethernet ports' second reset stage estimated clk_eth at 74.0 MHz in a trial placement, so these outliers move from one placement to the next. The heap placer does not legalise the design at all. Fewer control sets and regions for the receive lanes are the likely fixes; neither was tried. Reset copies that took the incoming reset as data (so that they could be moved after placement) made the design unplaceable earlier and are not used.
-3. The design is far above the customer's LUT estimate: 64,776 LUT cells (77.4%) at 743a137 against 45,800 LUTs. In Yosys LUT4s the scheduler takes 4,006, each Ethernet engine 2,891 and the core in all about 24,400 (`runs/ooc_core.md`, and `make ooc-core` at 743a137 for the crossbar's 5,585); a link port packs into 2,919 LUT cells (`runs/ooc_link.md`) and the control unit into 8,552 (`runs/ooc_ctrl.md`); the Ethernet port took 2,192 LUT4 with its own size work (`runs/ooc_eth.md`) and 1,938 with the banked buffers (`runs/buffer_geometry.md`), each measured on its own branch. The crossbar's partial multiplexers cost 515 LUT4 and 1,625 flip-flops more than the single 13-way multiplexer they replaced (`runs/pnr_full.md`).
-4. The ingress buffer's read path runs from the block RAM (4.26 ns clock to output at speed 8) through one LUT into a group register. A version with a register on each block's output was withdrawn, because with it the link bench lost and misordered packets around a framing loss and an egress abort; the cause was not found. No block RAM uses its output register, so `make ooc-eth` misses 166.7 MHz on seed 1 (164.0 MHz) on the wire from an egress block's output to its register.
-5. The Ethernet ports now register `port_up` and `eb_ready` on clk_core, which makes a falling ready reach the core one cycle late, argued safe because the egress buffer drops every word while it is not ready, with no test aimed at that cycle. The link ports' `port_up` and `eb_ready` and every `ib_core_ready` still reach the core from LUTs; in run 8 the ready and room outputs of links 4 and 5 reach the engines' destination copies and the scheduler in 14.7 to 15.5 ns. Registering them adds a cycle to a port going down, which the egress buffer's reset handshake must allow, so it was not done. Inside the core, inputs from across the core still pass several LUTs before a register: the scheduler's `req_mask`, `req_words`, `aged_valid` and `dest_up` 8 levels, the Ethernet engine's `grant_mask` and `grant_entry` 8, `grant` 7, `dest_room` 6, `core_ready` and `dest_busy` 5, the in-order engine's `dest_room` 6. The lookup's own logic is 9 LUTs deep and no out-of-context target times it.
-6. An idle link reserved by an aged multicast now takes a fresh unicast from an Ethernet port while another destination of the reserved set is busy, and such a transfer does not count in the longest transfer that other packets are admitted against, so tb_r2_latency_b, tb_s1_reserved_long and tb_s1_reserved_late pass (0.711 to 0.751 us). The cost is not yet settled. The scheduler model's three-source run `sched_three` fails its wait bound with this rule (the other runs and the variants were not run after it), a reserved set of two links can be kept from ever being free together by unicasts of about 7 KB or more that reach each link as it goes idle (worked by hand and seen in the model with two links, so the multicast can starve), a set with one link is estimated by hand at about 766 us against the 433 us bound, the later multicasts of the three tests waited up to 509.2 us and are not checked against any bound, and `doc/specification.rst` still describes the old rule. Every unicast from an Ethernet port to a link is left out of the longest transfer, not only those admitted to an idle link, so a packet that is shorter than such a transfer is refused on the reserved set and waits for the multicast, which the rule as written would admit. Ports 4 to 12 get no idle-link admission. The fit classes (16, 64, 256 and 1,024 words) can refuse a packet that would fit, and the 16-word allowance assumes a view at most 12 cycles old, which no bench checks.
-7. Both source engines now age every source's oldest candidate, and the Ethernet engine offers its aged queue alone only while its source holds the reservation (review case 2). The core bench's aged_unicast case fails on the earlier RTL and passes on this one. The top-level S9 test passed before the change, because its traffic does not starve the unicast, so it shows nothing yet, and the effect of unicasts holding the reservation on the scheduler model and its bound was not checked.
-8. The reservation rule now takes the lagged longest transfer and the free space with a 16-word allowance, and counts the words on their way (S7). No core bench case shows either without its fix.
-9. The fit is now checked for each reserved destination of the packet, which removed the cause of tb_r2_latency_b's 19 us (the smallest free space over the set came from an egress kept full by a running jumbo). No core bench case shows it without its fix.
-10. Ports 4 to 12 use the in-order source engine: a packet waits for every older packet of its port, and an aged multicast holds back its own port's later packets. Its effect on the link return rate has not been measured. It sends a 13-byte packet every 19.0 cycles at best in its bench, against 21.6 cycles for such a frame on a link.
-11. Neither source engine checks the header length against the committed words; a too-long length would read past the commit pointer, and a length of 16,381 bytes or more gives the Ethernet engine's 12-bit word count 0. The core bench case bad_length fails for this reason. A check that drops such a packet was written but not built or tested, and is not in the tree.
-12. A route-table change while a rescan is pending for that routing ID can drop or duplicate a packet, because the rescan looks the route up again.
-13. Packets flushed by a buffer reset are counted under no core cause, so cause 0 = causes 8 + 9 + 15 does not hold across a reset.
-14. Egress buffer: the acknowledge of a core reset request is now held while a start of packet is on show, so the race in which the next packet's words could follow the first packet's header is closed; the bench reaches it on seed 1 in three of four modes, not in cut-through mode. In cut-through mode a start of packet that arrives while an owed abort is being written is still lost; it is now counted as a drop for lack of room inside the buffer, but the top leaves the links' drop outputs open, so no counter sees it. The bench cases for both were written with the fix, not separately from the specification.
+1. Timing closes on the committed seed and on seeds 2 and 3 of the RTL of b1c2440 (run 15), and clk_eth narrowly: 2.3%, 5.9% and 1.6% on seeds 1 to 3, on the receiver's final-word logic with one 4.33 ns connection and on the ingress reset bridge's request into the write side (8 LUT levels). Seed 4 misses clk_eth (106.52 MHz) on Ethernet 1's CAM search, whose result register lies 81 rows from its logic, as it did in run 14. The slowest receive clock passes by 2.9% (link 5's divider reset synchronizer, 3.49 ns of wire, on seed 1). The RTL change made after b1c2440 (ed62128) was not placed or routed. Router2 does not converge on this design, and router1 is used (`runs/pnr_full.md`): after the crossbar was cut into registered partial multiplexers, router2's overuse on run 9 still bottomed out at about 7,500 wires in the middle of the die, mostly on the source engines' nets. The estimates after placement came out about a third below the routed figures.
+2. Strict legalisation puts single flip-flops with a control set of their own far from their logic when the area around them is full, and every seed that missed in runs 13 and 14 missed on such a register: in run 14 a link 2 lane's alignment compare with a 4.37 ns connection across the die, Ethernet 1's CAM search (a net from row 5 to row 89) and Ethernet 2's ingress release crossing (row 2 to row 87); in run 9 a register of an Ethernet egress commit crossing 91 tiles from its enable logic, in run 8 an MDIO frame bit 64 tiles from its block. The heap placer does not legalise the design at all. Regions for the receive lanes and the crossings were not tried. The control sets were cut only slightly (2,715 to 2,719 sets and 725 to 721 single flip-flops in the whole device between 5b992d9 and ef16e98, `runs/control_sets.md`), and the per-unit counts move between syntheses more than the RTL changes explain (Ethernet source engine 2 went from 13 to 42 single sets with no core file changed).
+3. The design is far above the customer's LUT estimate: 55,549 LUT4 and 3,762 CCU2C in synthesis at b1c2440, packed into 69,021 LUT cells (82.5%), with 48,668 flip-flops and 190 of 208 block RAMs in run 15, against 45,800 LUTs. In Yosys LUT4s the scheduler takes about 4,000 (4,932 LUT4 with its test harness at 01d22df), each Ethernet engine 2,987 (`make ooc-engine` at 83702e0) and the crossbar 5,585 (`make ooc-core` at 743a137); a link port packs into 2,919 LUT cells (`runs/ooc_link.md`) and the control unit into 8,552 (`runs/ooc_ctrl.md`). The header-length check added about 96 LUT4 to each Ethernet engine and 59 to each in-order engine.
+4. The block RAM wrappers place DP16KD cells with the output register (REGMODE OUTREG) only under `SYNTHESIS`, and keep a behavioural copy for simulation. The 36-bit output register is assumed to take CLKB and OCEB in pseudo dual-port mode, which was checked only against our own DP16KD model (`tb/netlist/DP16KD.sv`), which shares that assumption, and not against vendor data or hardware. Synthesis reads that model as the cell's declaration, so the file must keep no module-level localparams. The ingress read latency at the engines is now 5 cycles, which adds one core cycle to every latency row of the specification (derived, not measured apart from the tests). The earlier faults that withdrew a registered read were found in the link bench, which read one cycle early at the time; the two bad frames on link 3 with a cut-through egress of one more read cycle did not reproduce with that timing rebuilt, and their cause is unknown.
+5. The Ethernet ports register `port_up` and `eb_ready` on clk_core, which makes a falling ready reach the core one cycle late, argued safe because the egress buffer drops every word while it is not ready, with no test aimed at that cycle. The link ports' `port_up` and `eb_ready` and every `ib_core_ready` still reach the core from LUTs. Inside the core, inputs from across the core still pass several LUTs before a register: the scheduler's `req_mask`, `req_words`, `aged_valid` and `dest_up` 8 levels, the Ethernet engine's `grant_mask` and `grant_entry` 8, `grant` 7, `dest_room` 6, `core_ready` and `dest_busy` 5, the in-order engine's `dest_room` 6. The lookup's own logic is 9 LUTs deep and no out-of-context target times it.
+6. A reserved idle link takes every fresh Ethernet unicast while another destination of the reserved set is busy, and only such transfers are left out of the longest transfer that other packets are admitted against (01d22df). The specification derives the multicast's wait: 433 us with no link in its set and 766 us with one (193 and 245 us in ordinary traffic). With two or more links in the set the multicast has no bound under traffic that the specification gives (unicasts above 2,048 words for two links, 1,536 for three, about 25 words at four ports' line rate for four or more), and the 3 us is kept. No test reaches that case. The reservation tests check only the first multicast against 433 us; later multicasts waited up to 509.2 us, some behind their own source's earlier multicasts.
+7. Both source engines age every source's oldest candidate, and the Ethernet engine offers its aged queue alone only while its source holds the reservation (review case 2). The core bench's aged_unicast and aged_pair cases fail on the engines before that change and pass. At the top level, tb_unit_overlapping_aged reaches two aged multicasts on overlapping sets with Ethernet 1 or link 3 holding the reservation, not Ethernet 2 as the review case has it; frames to idle link 0 started within 0.855 us while Ethernet 0's aged multicast waited 219 us.
+8. The core bench cases res_lag, res_fit_each and res_in_flight fail on the scheduler before its lagged-view, per-destination-fit and words-in-flight changes and pass now; res_lag also fails on an off-by-one planted in the reservation bound, and reset_timing on a missing `slot_mask` reset (`runs/ooc_core_bench.md`). The cases offer their packets from ports 7 and 8, so the idle-link admission of Ethernet unicasts is not in the core bench, and the 12-cycle age of the scheduler's view behind the 16-word allowance is checked by no bench.
+9. Ethernet ports that wait for the same link are not served evenly. In tb_r1_rate's jumbo phase (5c14fbd) Ethernet 3 delivered 682 Mb/s against 973 to 985 for the others, its ingress buffer filled, and two jumbo frames were refused for lack of room (cause 5). An Ethernet engine offers one candidate at a time and steps through its waiting queues, and the first source to offer a freed link takes it, so the port with the most waiting links is often last. Offering the freed link's queue first raised Ethernet 3 to 826 Mb/s in one trial but did not remove the loss, and was not kept. The specification's worst-case ingress figure (10,340 words) covers the first meeting of the ports, not later rotations.
+10. Ports 4 to 12 use the in-order source engine: a packet waits for every older packet of its port, and an aged multicast holds back its own port's later packets. It sends a 13-byte packet every 19.0 cycles at best in its bench, against 21.6 cycles for such a frame on a link.
+11. Both engines drop a packet whose length is out of range or reaches past the commit pointer, together with every word committed up to that pointer, and count one bad length. Good packets committed after it in that span are lost and not counted one by one. A length that is too short, or too long but still inside the committed words, is not detected, because the engines do not check the start and end flags of the stored words. After a bad length the Ethernet walker waits until every skipped packet is filed, so new packets of that port wait as long as a destination stays blocked.
+12. A route-table write that lands while an Ethernet source has skipped packets waiting for a rescan can drop or duplicate a packet, because the rescan looks each packet up again instead of keeping its first lookup, which `doc/interface.rst` requires. The fix is in the Ethernet engine (keep each packet's looked-up mask, 1,024 entries of 13 bits, and let the rescan read it) and was not made. tb_unit_table_writes fails only on link 3's route moving to spacecraft computer 0: 31 packets sent after the write reach neither port before the test ends, at about 7 ms each on the UART at the default baud, which was not analysed further.
+13. Packets flushed by a reset of their ingress buffer are not counted one by one, so the specification states cause 0 = causes 8 + 9 + 15 plus the flushed packets. Packets that an Ethernet egress drops for lack of room, for a length too long for a frame or because the port was disabled while they waited are counted by no Ethernet cause, because all eight are taken; a packet cut by an abort is counted at its source as cause 12. A link word reset clears its links' event crossings, so an event still crossing when the reset starts can be lost, and a link egress drop still owed when the core resets is lost too (that needs a drop and a link-side discard in the same cycle).
+14. Egress buffer: the acknowledge of a core reset request is held while a start of packet is on show; the bench reaches that race on seed 1 in three of four modes, not in cut-through mode. In cut-through mode a start of packet that arrives while an owed abort is being written is lost and counted as a drop for lack of room, which the link ports now count as cause 6. The bench cases for both were written with the fix, not separately from the specification.
 15. A PPS edge shortly after the ticks wrapped by themselves can step the mission time back by up to the oscillator error (about 50 us at 50 ppm). The core's copy of the time steps by up to 5 ticks (100 ns).
-16. The board link goes UP on the first good credit word, which proves that we hear the far end, not that it hears us; a one-way fault gives a 30 us rejoin. The link RTL does not check the far end's charged count against the window. The link RTL was written alongside its Murphi model, not after it; `doc/link.rst` compares the two. The receive deskew now gives up after three symbols of searching, and the aligner follows the rule in `doc/link.rst`, which the old one did not at offset 1; `tb_align` checks it against a model of that rule written with the change.
-17. The link model's liveness check runs with data one way only; with data both ways only safety was checked, at a 2-unit buffer.
-18. Hold and the routed clock-crossing bounds were checked on runs 10, 11 and 12 only. nextpnr 0.11 checks hold at one delay model with ideal clocks and no fast corner; `make top-crossings` checks one uniform bound per clock pair and leaves paths from input pins to their budgets in `doc/interface_timing.rst`.
-19. Whole-design synthesis and the top-level CI set take most of the CI run: the clean-clone run of e4416de took 17.6 minutes, under the 20-minute aim with little margin.
-20. A reply already leaving on a spacecraft computer when the core resets is cut in its egress buffer, but the UART transmitter is not told and closes the frame with a good CRC (tb_r5_reset_core). The first housekeeping packet comes 1.5 ms after the period is written with 1 ms (tb_housekeeping); each of its 212 counter reads waits for that counter's next visit of the scan (about 2.3 us), which likely accounts for about 0.5 ms.
-21. The interface budgets rest on assumed data-sheet and board figures (`doc/interface_timing.rst`). The input delay taps are set as user values of 39 and 50 because nextpnr writes zero taps for a named mode once synthesis has given the cell a DEL_VALUE; the routed configurations of run 13 read back 39 and 50 on all 32 delay cells on every seed (`make pnr-taps`), but whether the vendor's tools use the same counts is unconfirmed. MDC runs at exactly the 400 ns minimum period, 0.04 ns short if the oscillator is 100 ppm fast.
-22. The reset tests approximate "an access in the first cycle after the reset": register probes bracket the release within 0.3 to 1.3 us, and after a core reset the only probe path is the UART, 116 us later. The control domain cannot be reset alone, so tb_r5_reset_ctrl stops the oscillator and resets every domain. The Ethernet and link word domains now leave reset two cycles after the domain reset (one per copy stage) and a link register access takes two link word cycles more through the registered split.
-23. Credit words now carry a holding flag (bit 13, set while the router's ingress holds words the core has not released), and a board times its 40 us credit stall only while the flag is clear (`doc/link.rst`, review case 4). The router still takes a board down after 40 us even when that board holds with its flag set. The flag is set by any word in the buffer, including a frame still arriving, while the link model sets it from committed units only. With it, a board cannot tell a hung router core from a slow one. Four must-fail link model variants (charge-open, freed-only, no-idle-cut, stall-on-hold) now stop on the same new assertion, not on their original faults. The six-board return case has no top-level test. The board model flushes only the realigning lane's queue, as before.
-24. The in-order engine's bench (`tb/unit/core/lite_tb.sv`) repeats most of the core bench's checking code instead of sharing it, including the `aged_offset` plusarg. The aged case of both benches depends on the phase between its two streams: every phase from 380 to 500 cycles but 406 starves the multicast without ageing, as the case needs, and the benches use 430. The buffer's own read latency (IB_READ_LATENCY - 1) is worked out separately in the core, in-order engine, Ethernet and link benches.
-25. Packets dropped in an Ethernet egress buffer (abort or no room) or too long for the transmitter are counted only by the core, because the specification's eight Ethernet causes are all taken; its Counters section still calls such a packet an egress discard at the port.
-26. The link enable register resets with the link word domain, while the specification keeps settings through every reset but the control domain's.
-27. The multicast wait bound (433 us at worst) exceeds the 377 us of line rate that an Ethernet ingress buffer holds behind a waiting packet, so that port can lose frames in the worst case; the specification states this.
-28. The netlist smoke test runs two tests (those that need no internal signal) with zero-delay cell models and our own DP16KD model, since Yosys declares the cell without behaviour; it took 76 minutes in the first release run, on the RTL of 9353f4d. The four-state run reads copies of the RTL in which `tb/netlist/icarus_rtl.py` rewrites the assignment patterns and array copies that Icarus 13 cannot read, treats an unknown condition as false, and checks from the release of the last domain reset.
-29. tb_r5_reset_eth passes only while its probes leave room for the reset telecommand in the control port's egress: a register access one Ethernet cycle slower lost that telecommand in a trial, so the test can fail on timing changes that have nothing to do with the reset.
-30. Yosys warns of an asynchronous load value missing for two temporaries in the scheduler's reset block and of shift counts that overflow in the one-block buffers, whose results are correct; Verilator reports combinational loops of single bits in the synthesized netlist, which cost only simulation speed. These were seen at 793c167 and not checked again. In a trial synthesis a `keep` attribute did not stop Yosys merging the engines' destination copies, nor the bits of one multi-bit register, so the destination copies stay apart through each engine's own reset copy, the crossbar's egress strobe has a reset copy of its own, and the link lane resets use one register per copy. The reset copies and the egress buffers' per-block read registers, kept with the same attribute on their own `always_ff` blocks, are separate flip-flops in the netlist of 06bc141; which constructs the attribute holds was not worked out.
-31. The Ethernet engine keeps `grant_orig` and `w_looked` only for the core bench's checks. The specification's bound of 23 cycles from commit to candidate leaves out waiting for the shared route lookup. `make ooc-engine` builds the engine with its Ethernet buffer size written into the flow and passes with three seeds of four. A nextpnr crash or a run without a routed report now fails its out-of-context seed (flow/ooc_common.mk), shown on a truncated netlist and a killed nextpnr.
-32. Removing resets from data registers raised the control sets slightly (core 564 to 592, 13 more per link port, 6 more per Ethernet port), which works against item 2. A register stage on each link port's bus input was tried and left out, because every out-of-context seed then missed one aim. Out of context the link port has 2.5% margin on its receive clock and 2.7% on its word clock. The Ethernet ports' enable copies and interrupt synchronizer take no reset and rely on clk_eth running through every reset. The common buffer benches (`tb/unit/common`) run seed 1 only, and the egress acknowledge race is not reached on seed 1 in cut-through mode. The link bench's planted faults are five near-identical Makefile stanzas rather than one rule.
-33. Several bench checks were written together with the RTL they check: the aligner bench, the egress reset cases, the lookup take assertions in the core benches, the MAC read case of the tables bench, the exhaustive 8b/10b and CRC-by-pairs checks in `tb/unit/link/tb_coding.sv`, the buffer bench's bank-decode mutant and the crossbar's set-up check. The size reductions in the units were otherwise checked by the existing benches, written before them.
-34. The size work was checked against the old RTL by lockstep comparisons (old and new units side by side on random and bench traffic, every output compared each cycle: core, link port and framers, Ethernet transmitter, receiver and MDIO, register bridges, spacecraft-computer port, mission time), which ran from build folders and are not in the repository. The core benches do not catch a missing reset on an engine's `slot_mask` or an off-by-one in the scheduler's reservation bound, which only the comparison caught; the core-reset comparison did not finish for three of eight cases.
-35. Out of context after the size work: the Ethernet engine fell from 137.9 to 145.5 MHz to 126.2 to 140.6 MHz (aim 120) when its data registers lost their reset, for a reason not found, and in isolation it grew by 136 LUT4; the merged Ethernet port misses 166.7 MHz on clk_eth on seed 2 of four (153.5 MHz, `make ooc-eth` at 743a137); the link port's receive clock fell to 353 to 360 MHz with the smaller port and missed 333.3 MHz on one of eight seeds with the banked buffers alone (329.8 MHz).
-36. The gate-counter functions are now shared from `rtr_pkg`. The MDIO command register reads back bits 31:28 as written, while `doc/interface.rst` says unlisted bits read 0. `doc/interface.rst` says staged table words are held in the control domain, but `eth_regs` holds them in the Ethernet domain and `route_tables` in the core domain. `HK_WORDS` in `ctrl_port` is unused. The Ethernet transmitter's address bytes come from the lookup's held address, which relies on the next lookup never starting while a frame owns the buffer (true of the present frame handler, and stated in a comment).
-37. In a banked buffer one write enable and one output clear drive the four blocks of a bank, which the floorplan puts apart (one per lane), so those control nets span further than before. The egress buffer's bank decode is checked only by hand mutation, not by a planted mutant of the buffer bench.
-38. The crossbar's partial stage applies the select one cycle earlier than the old multiplexer, so the scheduler's set-up must reach the crossbar before a transfer's first word leaves its engine; at present it leads by three cycles. A simulation check in `rtl/core/crossbar.sv` stops any run in which it does not.
-39. The smaller link state would behave differently from the old one only if the transmit framer waited for credit outside UP, which it never does (a comment says so). With the new credit-gap logic the bench's `CREDIT_GAP=300` mutant means no forced credit words at all, and the bench still catches it, with 13 failures instead of 1.
-40. The long rate runs lose packets: in tb_r1_rate at full length and in tb_r3_small_returns a packet of Ethernet 3 for a link (mostly link 2, also links 0 and 5) never arrives and later packets of the same flow arrive one or two places early (15 and 4 packets). No router fault is logged and the cause is not found. Both are listed misses, the runs took 35 minutes side by side, and their checks were not shown failing on a planted fault. The rate checks accept a board that offers 97% of its planned rate.
-41. Seven new top-level unit tests fail as listed misses, each with the cause seen in its one run, before the merged RTL changes: link stamps up to 110 ticks above the mission clock model after the first PPS edge (tb_unit_mission_time, in the CI set), link 3's frames-sent counter in housekeeping packets 1 to 4 below the model (tb_unit_discretes_housekeeping), packets of Ethernet 1 arriving 31 places earlier than the model after its route entry changes (tb_unit_table_writes), three ports counting one frame sent fewer than seen after a core reset (tb_unit_counts_reset_core), two aged multicasts that never aged so review case 2 is not reached, with an unexplained link 4 down event (tb_unit_overlapping_aged), a 64-byte frame for idle link 4 waiting 14.4 us behind its own port's multicast (tb_unit_multicast_then_idle, review case 3, which the specification does not yet record as a conflict), and two 1,018-byte space packets between the computers at 3,125,000 baud that never come out (tb_unit_sc_fast). Whether the model or the RTL is wrong was not worked out for the first four and the last. tb_unit_sc_slowest was not run. None of the new tests was shown failing on a planted fault, and none was run on the merged tree.
-42. Review case 1 (a domain reset during a credit wait corrupts the ingress free count) holds as far as the code shows: the release crossing is held only while the core side clears and `b_busy` is tied low, so an engine still aborting sends its old release pointer to the cleared writer. No test exists and nothing was fixed. The block RAM output registers are not in use, and the two faults that withdrew them earlier (packets lost and misordered around a framing loss and an egress abort in the link bench, two bad frames on link 3 in tb_r5_reset_link_right) were not reproduced or explained: the link bench passed with the extra latency on seed 1. The ingress buffer bench's pass threshold (more than a fifth of the packets received) depends on latency and seed.
-43. `flow/control_sets.mk` names its targets with build folders that are set only in files read after it, so both packed-netlist rules become `/packed.json` and make warns that one overrides the other; `make control-sets` and `make control-sets-eth` were never run as targets, and the counts in `runs/control_sets.md` come from the same commands run by hand.
-44. The new core bench cases aged_unicast, aged_pair, reset_timing and bad_length are not in the core-unit list, so CI does not run them; aged_pair fails in its set-up (Ethernet 0 wins the reservation first, so Ethernet 2 never holds it) and bad_length fails on known issue 11. The reset of an engine's `slot_mask` and the reservation bound's off-by-one still fail no committed bench case that was shown by planting them.
+16. The board link goes UP on the first good credit word, which proves that we hear the far end, not that it hears us; a one-way fault gives a 30 us rejoin. The link RTL does not check the far end's charged count against the window. The link RTL was written alongside its Murphi model, not after it; `doc/link.rst` compares the two. The receive deskew gives up after three symbols of searching, and the aligner follows the rule in `doc/link.rst`; `tb_align` checks it against a model of that rule written with the change.
+17. The link model's liveness check runs with data one way only; with data both ways only safety was checked, at a 2-unit buffer. The models' five-minute limit is a wall-clock limit, and on a loaded machine runs that take 120 to 180 s on a quiet one can exceed it: link_duplex (153 s quiet) timed out in the second release run, and sched and sched_three took 120 to 300 s beside other jobs.
+18. Hold and the routed clock-crossing bounds were checked on runs 10 to 14 only. nextpnr 0.11 checks hold at one delay model with ideal clocks and no fast corner; `make top-crossings` checks one uniform bound per clock pair and leaves paths from input pins to their budgets in `doc/interface_timing.rst`.
+19. The clean-clone CI run of a28552a took 24.3 minutes, above the 20-minute aim, beside a place and route run and the full test list on the same machine; e4416de took 17.6 minutes on a quieter one. Whole-design synthesis and the top-level CI set take most of it.
+20. A UART frame cut by a core reset is padded to its header length with zero bytes (up to 1,008 bytes, 88 ms at 115,200 baud) and closed with the inverted CRC-16, so the first packet after the reset on that UART can wait that long; its egress-discard count crosses into a core that may still be in reset and can be lost. Housekeeping builds each packet 200 us before its period ends and reads the counters 37 indices apart, which assumes that a read's round trip through the core bridge stays under 37 core cycles; a read that misses its visit costs a full scan of 2.3 us, and the lead absorbs about 50 such misses. A telecommand can wait up to about 205 us behind a build, and the time and counters in a packet are taken up to 200 us before it leaves. The top-level testbench now fails on any UART frame with a bad CRC-16 outside a reset window.
+21. The interface budgets rest on assumed data-sheet and board figures (`doc/interface_timing.rst`). The input delay taps are set as user values of 39 and 50 because nextpnr writes zero taps for a named mode once synthesis has given the cell a DEL_VALUE; the routed configurations of runs 13 and 14 read back 39 and 50 on all 32 delay cells on every seed (`make pnr-taps`), but whether the vendor's tools use the same counts is unconfirmed.
+22. An access in the first cycle after each reset is only partly tested. Frames started at the Ethernet pins in exactly the first clk_eth cycle after the ports' reset copies release were lost in 5 of 16 resets in the first version of tb_reset_first_cycle_eth, for a cause not read (listed miss). The testbench cannot place a register read in a domain's first ready cycle, because the control unit answers reads during a reset itself in a phase fixed by the telecommand that starts the reset; the nearest reached was 3 control cycles after it, and the link first-cycle tests fail on their own read sweep (listed misses). The core domain was not tried, and after a core reset the only probe path is the UART. The control domain cannot be reset alone, so tb_r5_reset_ctrl stops the oscillator and resets every domain.
+23. Credit words carry a holding flag (bit 13, set while the router's ingress holds words the core has not released), and a board times its 40 us credit stall only while the flag is clear (`doc/link.rst`, review case 4). tb_b4_six_boards has six boards return to Ethernet 0 at once: the longest wait was 802 us, every board saw the flag, and no link went down at either end. The router still takes a board down after 40 us even when that board holds with its flag set. The flag is set by any word in the buffer, including a frame still arriving, while the link model sets it from committed units only, and with it a board cannot tell a hung router core from a slow one. Four must-fail link model variants stop on the same new assertion, not on their original faults.
+24. The in-order engine's bench (`tb/unit/core/lite_tb.sv`) repeats most of the core bench's checking code instead of sharing it. The aged case of both benches depends on the phase between its two streams (the benches use 430 cycles). An idle router now takes 32 cycles in the benches from commit to first word, against 27 recorded before the output registers and the header check, and the five cycles were not broken down. The reservation cases are not in the in-order bench, whose ports 7 and 8 are in-order engines there.
+25. The ingress buffer holds its release pointer after a clear until the core side's first read (review case 1). This relies on every engine reading before it releases anything and not reading until its flush has ended, which no assertion checks. The buffer bench's case for it was written with the fix. tb_b1_reset_eth_credit_wait failed on 5b992d9 (none of 8 jumbos after the reset came out) and passes with the hold (8 of 8); the link-word case passes both ways.
+26. The multicast wait bounds of item 6 exceed what an Ethernet ingress buffer holds behind a waiting jumbo (302 us at line rate), so that port can lose frames in the worst case and in ordinary traffic after three idle admissions; the specification states this.
+27. The netlist smoke test runs two tests (those that need no internal signal) with zero-delay cell models and our own DP16KD model, since Yosys declares the cell without behaviour; it took 76 minutes in the first release run, on the RTL of 9353f4d, and was not run on the present tree. The four-state run reads copies of the RTL in which `tb/netlist/icarus_rtl.py` rewrites named assignment patterns from each file's struct declarations and a few array copies that Icarus 13 cannot read by exact text (a rewrite that no longer matches stops the run), treats an unknown condition as false, and checks from the release of the last domain reset.
+28. tb_r5_reset_eth passes only while its probes leave room for the reset telecommand in the control port's egress: a register access one Ethernet cycle slower lost that telecommand in a trial, so the test can fail on timing changes that have nothing to do with the reset.
+29. Yosys warns of an asynchronous load value missing for two temporaries in the scheduler's reset block and of shift counts that overflow in the one-block buffers, whose results are correct; Verilator reports combinational loops of single bits in the synthesized netlist, which cost only simulation speed. These were seen at 793c167 and not checked again. A `keep` attribute did not stop Yosys merging the engines' destination copies in a trial synthesis, so the copies stay apart through each engine's own reset copy.
+30. Several bench checks were written together with the RTL they check: the aligner bench, the egress reset cases, the lookup take assertions in the core benches, the MAC read case of the tables bench, the exhaustive 8b/10b and CRC-by-pairs checks in `tb/unit/link/tb_coding.sv`, the buffer bench's bank-decode mutant and release-hold case, the crossbar's set-up check, and the header-length check's bench cases.
+31. The size work was checked against the old RTL by lockstep comparisons, which ran from build folders and are not in the repository; the core-reset comparison did not finish for three of eight cases.
+32. In a banked buffer one write enable drives the four blocks of a bank, which the floorplan puts apart (one per lane), so those nets span further than before. The egress buffer's bank decode is checked only by hand mutation, not by a planted mutant of the buffer bench.
+33. The crossbar's partial stage applies the select one cycle earlier than the old multiplexer, so the scheduler's set-up must reach the crossbar before a transfer's first word leaves its engine. A simulation check in `rtl/core/crossbar.sv` stops any run in which it does not, and no run on the present tree stopped on it; the lead in cycles after the output registers was not measured.
+34. The smaller link state would behave differently from the old one only if the transmit framer waited for credit outside UP, which it never does (a comment says so). The bench's `CREDIT_GAP=300` mutant means no forced credit words at all, and the bench still catches it.
+35. Out of context the Ethernet port misses 166.7 MHz on clk_eth on seeds 1 and 3 of four (166.06 and 166.50 MHz, `make ooc-eth` at 79d3e17 with the output registers), on the CAM search enable (8 LUT levels) and the ingress reset bridge's acknowledge into the receive enable; before the output registers (ef16e98) seeds 3 and 4 missed on the egress block RAM output. The link port meets every aim on four seeds (dd466cb) with 1.8% on clk_lw, set by the receive framer's CRC update. The Ethernet engine passes 120 MHz on four seeds (129.4 to 141.9 MHz at 83702e0), the scheduler alone 123.2 to 124.8 MHz (01d22df), the in-order engines 195 to 206 MHz. The crossbar and control unit were not rerun after the merged changes.
+36. The Ethernet engine keeps `grant_orig` and `w_looked` only for the core bench's checks. The specification's bound of 23 cycles from commit to candidate leaves out waiting for the shared route lookup and any rescan.
+37. Review case 3 stands: a 64-byte frame for idle link 4 starts 49.2 to 49.5 us after its last byte behind its own port's 1,518-byte multicast to links 4 and 5 (tb_unit_multicast_then_idle, listed miss). No rule keeps order per source and destination, the all-free grant and the 3 us together, and the specification records the conflict with its arithmetic.
+38. tb_unit_sc_slowest needs about 0.4 s of simulated time at 763 baud, hours at this testbench's speed, and ends on its 30-minute time-out as a listed miss, so no test runs the UARTs at the slowest rate. tb_unit_sc_fast was changed to wait four frame times for the last packets. With that window it passed on b1c2440 and left the listed misses.
+39. Of the new top-level tests, only the mission-time check was shown failing on a planted fault; the planted faults for the overlapping-aged, six-board, credit-stall, housekeeping and first-cycle checks were built but not run to a verdict, and the rate checks were not shown failing on a planted fault. The rate checks accept a board that offers 97% of its planned rate, and the returned rates include each phase's drain.
+40. An aged candidate keeps the reservation until it is granted. In the two-link conflict of item 6 it never is, so every other aged candidate in the router waits behind it without bound, and an in-order port whose aged packet is among them stops. No limit on the holder's tenure is built (review of the idle-link admission rule, V1).
+41. The flush bound of 462 us assumes each source reaches its packets for a down port at once. An in-order port drops such a packet only after its older packets are granted (up to 433 us, about 4.4 to 8.8 ms behind other reservations, or without bound), and an Ethernet port drops at most one per two walker steps, a rate not measured. So the 1 ms flush is not shown for every source (V4).
+42. Each source ages one candidate at a time, so a later candidate's wait adds the earlier one's (about 490 us in the specification's example), and if the earlier one meets the two-link conflict, the later one never ages (V6).
+43. The wait bounds assume that a board frees credit at link pace. A board that frees one unit every 39 us passes the 40 us stall rule while a jumbo waits about 1.4 ms for credit; no minimum credit rate is specified or checked (V10).
+44. Two packets that reach one idle link together cannot both start within 3 us (with two jumbos one starts about 93.3 us late), and grants are not ordered by arrival. The specification's reading of an idle link (nothing granted to it or waiting for it at the last byte) has not been agreed with the customer (V11).
+45. A unicast is fresh only if its header is read while its link is idle and no earlier packet of its port waits for that link (ed62128). If its port's walker is behind with a burst of headers and another packet takes the link first, the unicast waits for the reserved multicast. The scheduler model still has the earlier freshness rule and was not rerun, and no top-level test aims at the race; the core bench case res_fresh_race failed before the change and passes.
+46. The specification's latency budget is 1,713 ns with the offer rotation, the final pick and a walker step under way added; these rows are worked from the RTL, not measured on their own, and the tests measured 0.703 to 0.767 us.
