@@ -568,9 +568,10 @@ A release needs the following.
   design change, not a waiver.
 * The routed configuration of the release read back to show DELAY.DEL_VALUE
   39 on every RGMII input and 50 on every link lane. `make pnr-taps` does
-  this on every routed seed. In place and route run 13 (the RTL of e25f782,
-  seeds 1 to 4) all 32 delay cells read back with these values and none
-  differed. The release run of the final tree must repeat it.
+  this on every routed seed. In place and route runs 13, 14 and 15 (the RTL
+  of e25f782, 5b992d9 and b1c2440, seeds 1 to 4 each) all 32 delay cells read
+  back with these values and none differed. The release run of the final
+  tree must repeat it.
 * The PHY's clock delays read back through MDIO after the spacecraft's setup.
 * On the board, at temperature and supply corners: TXC against TXD at each
   PHY's pins and TXC's duty cycle, RXC against RXD at our pins, and the
