@@ -78,7 +78,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 
 | Item | Figure | Source |
 |---|---|---|
-| CI (`.ci/run` in a clean clone, empty HOME) | passed in 24.3 minutes (`ci: 7 passed, 0 failed`), beside other runs on the same machine | clean clone of a28552a |
+| CI (`.ci/run` in a clean clone, empty HOME) | passed in 15.9 minutes (`ci: 7 passed, 0 failed`) at 34d5d04, and in 24.3 minutes at a28552a beside other runs on the same machine | clean clones of 34d5d04 and a28552a |
 | Top-level testbench, CI set | 22 passed, no listed miss | the CI run of a28552a |
 | Unit benches (core with 20 cases, in-order engine with 20, Ethernet, link with its aligner, control, clocks and resets, common buffers) | all pass, every planted mutant caught; the core and in-order benches judge their cases against a miss list, which is empty | `make unit-tests` on b1c2440 and the CI run of a28552a; the common buffer benches on seeds 1 to 3 by `make -C tb/unit/common` at 79d3e17 (`runs/buffer_outreg.md`) |
 | Top-level testbench, every test | 56 tests: 49 passed and 7 failed as listed misses (tb_r1_rate, tb_unit_table_writes, tb_unit_multicast_then_idle, tb_unit_sc_slowest on its time-out, and the three first-cycle tests); tb_unit_sc_fast and tb_b1_reset_eth_credit_wait passed while listed and left the list, so the run's verdict was a failure on those two | `Vrimini_top --all` on the tree of 6d9277f (RTL of b1c2440) |
@@ -133,7 +133,7 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 16. The board link goes UP on the first good credit word, which proves that we hear the far end, not that it hears us; a one-way fault gives a 30 us rejoin. The link RTL does not check the far end's charged count against the window. The link RTL was written alongside its Murphi model, not after it; `doc/link.rst` compares the two. The receive deskew gives up after three symbols of searching, and the aligner follows the rule in `doc/link.rst`; `tb_align` checks it against a model of that rule written with the change.
 17. The link model's liveness check runs with data one way only; with data both ways only safety was checked, at a 2-unit buffer. The models' five-minute limit is a wall-clock limit, and on a loaded machine runs that take 120 to 180 s on a quiet one can exceed it: link_duplex (153 s quiet) timed out in the second release run, and sched and sched_three took 120 to 300 s beside other jobs.
 18. Hold and the routed clock-crossing bounds were checked on runs 10 to 14 only. nextpnr 0.11 checks hold at one delay model with ideal clocks and no fast corner; `make top-crossings` checks one uniform bound per clock pair and leaves paths from input pins to their budgets in `doc/interface_timing.rst`.
-19. The clean-clone CI run of a28552a took 24.3 minutes, above the 20-minute aim, beside a place and route run and the full test list on the same machine; e4416de took 17.6 minutes on a quieter one. Whole-design synthesis and the top-level CI set take most of it.
+19. The clean-clone CI run of 34d5d04 took 15.9 minutes, and that of a28552a 24.3 minutes, above the 20-minute aim, beside a place and route run and the full test list on the same machine. Whole-design synthesis and the top-level CI set take most of it.
 20. A UART frame cut by a core reset is padded to its header length with zero bytes (up to 1,008 bytes, 88 ms at 115,200 baud) and closed with the inverted CRC-16, so the first packet after the reset on that UART can wait that long; its egress-discard count crosses into a core that may still be in reset and can be lost. Housekeeping builds each packet 200 us before its period ends and reads the counters 37 indices apart, which assumes that a read's round trip through the core bridge stays under 37 core cycles; a read that misses its visit costs a full scan of 2.3 us, and the lead absorbs about 50 such misses. A telecommand can wait up to about 205 us behind a build, and the time and counters in a packet are taken up to 200 us before it leaves. The top-level testbench now fails on any UART frame with a bad CRC-16 outside a reset window.
 21. The interface budgets rest on assumed data-sheet and board figures (`doc/interface_timing.rst`). The input delay taps are set as user values of 39 and 50 because nextpnr writes zero taps for a named mode once synthesis has given the cell a DEL_VALUE; the routed configurations of runs 13 and 14 read back 39 and 50 on all 32 delay cells on every seed (`make pnr-taps`), but whether the vendor's tools use the same counts is unconfirmed.
 22. An access in the first cycle after each reset is only partly tested. Frames started at the Ethernet pins in exactly the first clk_eth cycle after the ports' reset copies release were lost in 5 of 16 resets in the first version of tb_reset_first_cycle_eth, for a cause not read (listed miss). The testbench cannot place a register read in a domain's first ready cycle, because the control unit answers reads during a reset itself in a phase fixed by the telecommand that starts the reset; the nearest reached was 3 control cycles after it, and the link first-cycle tests fail on their own read sweep (listed misses). The core domain was not tried, and after a core reset the only probe path is the UART. The control domain cannot be reset alone, so tb_r5_reset_ctrl stops the oscillator and resets every domain.
