@@ -85,8 +85,8 @@ The cases added for the reservation rule, the ageing and the header check were e
 | `slot_mask` left out of the Ethernet engine's reset | reset_timing | `word 1 at 33 cycles after power-up, 34 after the core reset` |
 | reservation bound taken as `<=` instead of `<` | res_lag | `a packet of 184 words against 200 left was admitted` |
 | scheduler before 2a4ac94 (lagged longest transfer without allowance, S7) | res_lag | `a packet of 184 words against 200 left was admitted` |
-| scheduler before 2a4ac94 (smallest free space over the whole set, known issue 9) | res_fit_each | `res_fit_each: link 1 has 2 words free, 64 words for link 5 still waiting`, then `a packet that fits its own reserved destination was not admitted` |
-| scheduler before 2a4ac94 (words on their way not counted, known issue 8) | res_in_flight | `a packet of 1050 words was admitted with 1049 words free` |
+| scheduler before 2a4ac94 (smallest free space over the whole set) | res_fit_each | `res_fit_each: link 1 has 2 words free, 64 words for link 5 still waiting`, then `a packet that fits its own reserved destination was not admitted` |
+| scheduler before 2a4ac94 (words on their way not counted) | res_in_flight | `a packet of 1050 words was admitted with 1049 words free` |
 | Ethernet engine before 508fde5 (aged queue offered alone whenever its set is free) | aged_pair | `the packet for an idle port waited 9201 cycles`; 35 cycles on the present engine |
 | both engines before 83702e0 (no check of the length against the commit pointer) | bad_length, bad_length_lite | `source 0 reads address 525 outside its packets`, 8,093 bad lengths counted and one good packet lost; the in-order engine likewise with 16,698 |
 
