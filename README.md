@@ -72,7 +72,7 @@ Outside CI:
 
 ## Status
 
-Figures below name the commit or run that made them. Records of the runs are in `runs/`. The RTL of the present tree is that of a28552a. Its full-size runs are place and route run 15 and the full top-level test list, both on the RTL of b1c2440 (`runs/pnr_full.md`); the one RTL change after it (ed62128, an idle-link unicast's freshness decided per packet) was checked by CI at a28552a, by the core benches and by the latency tests that its row names, and was not placed or routed. Release 1.0 is not made, because `make release` has not been run to its end on this tree and the rows under Open are not met.
+Figures below name the commit or run that made them. Records of the runs are in `runs/`. The RTL of the present tree is that of a28552a. Its full-size runs are place and route run 15 and the full top-level test list, both on the RTL of b1c2440 (`runs/pnr_full.md`); the one RTL change after it (ed62128, an idle-link unicast's freshness decided per packet) was checked by CI at a28552a and 34d5d04, by the core benches and by the latency tests that its row names, and was not placed or routed. Release 1.0 is not made, because `make release` has not been run to its end on this tree and the rows under Open are not met.
 
 ### Met
 
@@ -82,7 +82,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 | Top-level testbench, CI set | 22 passed, no listed miss | the CI run of a28552a |
 | Unit benches (core with 20 cases, in-order engine with 20, Ethernet, link with its aligner, control, clocks and resets, common buffers) | all pass, every planted mutant caught; the core and in-order benches judge their cases against a miss list, which is empty | `make unit-tests` on b1c2440 and the CI run of a28552a; the common buffer benches on seeds 1 to 3 by `make -C tb/unit/common` at 79d3e17 (`runs/buffer_outreg.md`) |
 | Top-level testbench, every test | 56 tests: 49 passed and 7 failed as listed misses (tb_r1_rate, tb_unit_table_writes, tb_unit_multicast_then_idle, tb_unit_sc_slowest on its time-out, and the three first-cycle tests); tb_unit_sc_fast and tb_b1_reset_eth_credit_wait passed while listed and left the list, so the run's verdict was a failure on those two | `Vrimini_top --all` on the tree of 6d9277f (RTL of b1c2440) |
-| Latency, Ethernet to an idle link, pin to pin | 0.703 to 0.759 us over frame sizes from 64 to 9,216 bytes (tb_r2_latency_idle), 0.711 and 0.735 us behind a jumbo and a 1,518-byte frame of its port; limit 3 us. Behind an aged multicast's reservation (R2 case B, S1): 0.751, 0.751 and 0.767 us at worst in tb_r2_latency_b, tb_s1_reserved_long and tb_s1_reserved_late. With the freshness change, on its branch before the output registers, the same tests gave 0.711 to 0.751 us | the full list on the RTL of b1c2440; the freshness change by `make tb-one` at ed62128 |
+| Latency, Ethernet to an idle link, pin to pin | 0.703 to 0.759 us over frame sizes from 64 to 9,216 bytes (tb_r2_latency_idle), 0.711 and 0.735 us behind a jumbo and a 1,518-byte frame of its port; limit 3 us. Behind an aged multicast's reservation (R2 case B, S1): 0.751, 0.751 and 0.767 us at worst in tb_r2_latency_b, tb_s1_reserved_long and tb_s1_reserved_late. On 34d5d04, with the freshness change, the same tests gave the same figures, and tb_unit_overlapping_aged and tb_b1_reset_eth_credit_wait passed there too | the full list on the RTL of b1c2440; seven tests again on 34d5d04 |
 | Rates (R3) | tb_r3_small_returns passes: 12,935 packets, counters match the model; links returned 464 to 465 Mb/s of 480 offered with 67-byte returns (the figure includes each phase's drain), and 98 Mb/s with 13-byte returns, the Ethernet egress frame-rate limit, which the specification derives | `make tb-rate` at 5c14fbd (`runs/rate_long.md`) and the full list on b1c2440 |
 | Port recovery | tb_recovery_power (each of six boards power-cycled in mid-traffic), tb_recovery_framing and tb_recovery_credit pass; credit stall: link down 40.7 us after its credit ran out; stopped board clock seen as down in 0.56 us | the full list on b1c2440; `runs/ooc_link.md` |
 | Review case 1 (a domain reset during a credit wait) | the ingress buffer holds its release pointer after a clear until the core side's first read; tb_b1_reset_eth_credit_wait failed on 5b992d9 (0 of 8 jumbos after the reset) and passes (8 of 8), tb_b1_reset_link_credit_wait passes | the tests' branch (a9d3c05) and the full list on b1c2440 |
