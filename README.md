@@ -81,7 +81,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 | CI (`.ci/run` in a clean clone, empty HOME) | passed in 15.9 minutes (`ci: 7 passed, 0 failed`) at 34d5d04, and in 24.3 minutes at a28552a beside other runs on the same machine | clean clones of 34d5d04 and a28552a |
 | Top-level testbench, CI set | 22 passed, no listed miss | the CI run of a28552a |
 | Unit benches (core with 20 cases, in-order engine with 20, Ethernet, link with its aligner, control, clocks and resets, common buffers) | all pass, every planted mutant caught; the core and in-order benches judge their cases against a miss list, which is empty | `make unit-tests` on b1c2440 and the CI run of a28552a; the common buffer benches on seeds 1 to 3 by `make -C tb/unit/common` at 79d3e17 (`runs/buffer_outreg.md`) |
-| Top-level testbench, every test | 56 tests: 49 passed and 7 failed as listed misses (tb_r1_rate, tb_unit_table_writes, tb_unit_multicast_then_idle, tb_unit_sc_slowest on its time-out, and the three first-cycle tests); tb_unit_sc_fast and tb_b1_reset_eth_credit_wait passed while listed and left the list, so the run's verdict was a failure on those two | `Vrimini_top --all` on the tree of 6d9277f (RTL of b1c2440) |
+| Top-level testbench, every test (`runs/release_run.md`) | 56 tests: 49 passed and 7 failed as listed misses (tb_r1_rate, tb_unit_table_writes, tb_unit_multicast_then_idle, tb_unit_sc_slowest on its time-out, and the three first-cycle tests); tb_unit_sc_fast and tb_b1_reset_eth_credit_wait passed while listed and left the list, so the run's verdict was a failure on those two | `Vrimini_top --all` on the tree of 6d9277f (RTL of b1c2440) |
 | Latency, Ethernet to an idle link, pin to pin | 0.703 to 0.759 us over frame sizes from 64 to 9,216 bytes (tb_r2_latency_idle), 0.711 and 0.735 us behind a jumbo and a 1,518-byte frame of its port; limit 3 us. Behind an aged multicast's reservation (R2 case B, S1): 0.751, 0.751 and 0.767 us at worst in tb_r2_latency_b, tb_s1_reserved_long and tb_s1_reserved_late. On 34d5d04, with the freshness change, the same tests gave the same figures, and tb_unit_overlapping_aged and tb_b1_reset_eth_credit_wait passed there too | the full list on the RTL of b1c2440; seven tests again on 34d5d04 |
 | Rates (R3) | tb_r3_small_returns passes: 12,935 packets, counters match the model; links returned 464 to 465 Mb/s of 480 offered with 67-byte returns (the figure includes each phase's drain), and 98 Mb/s with 13-byte returns, the Ethernet egress frame-rate limit, which the specification derives | `make tb-rate` at 5c14fbd (`runs/rate_long.md`) and the full list on b1c2440 |
 | Port recovery | tb_recovery_power (each of six boards power-cycled in mid-traffic), tb_recovery_framing and tb_recovery_credit pass; credit stall: link down 40.7 us after its credit ran out; stopped board clock seen as down in 0.56 us | the full list on b1c2440; `runs/ooc_link.md` |
@@ -138,7 +138,7 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 21. The interface budgets rest on assumed data-sheet and board figures (`doc/interface_timing.rst`). The input delay taps are set as user values of 39 and 50 because nextpnr writes zero taps for a named mode once synthesis has given the cell a DEL_VALUE; the routed configurations of runs 13 and 14 read back 39 and 50 on all 32 delay cells on every seed (`make pnr-taps`), but whether the vendor's tools use the same counts is unconfirmed.
 22. An access in the first cycle after each reset is only partly tested. Frames started at the Ethernet pins in exactly the first clk_eth cycle after the ports' reset copies release were lost in 5 of 16 resets in the first version of tb_reset_first_cycle_eth, for a cause not read (listed miss). The testbench cannot place a register read in a domain's first ready cycle, because the control unit answers reads during a reset itself in a phase fixed by the telecommand that starts the reset; the nearest reached was 3 control cycles after it, and the link first-cycle tests fail on their own read sweep (listed misses). The core domain was not tried, and after a core reset the only probe path is the UART. The control domain cannot be reset alone, so tb_r5_reset_ctrl stops the oscillator and resets every domain.
 23. Credit words carry a holding flag (bit 13, set while the router's ingress holds words the core has not released), and a board times its 40 us credit stall only while the flag is clear (`doc/link.rst`, review case 4). tb_b4_six_boards has six boards return to Ethernet 0 at once: the longest wait was 802 us, every board saw the flag, and no link went down at either end. The router still takes a board down after 40 us even when that board holds with its flag set. The flag is set by any word in the buffer, including a frame still arriving, while the link model sets it from committed units only, and with it a board cannot tell a hung router core from a slow one. Four must-fail link model variants stop on the same new assertion, not on their original faults.
-24. The in-order engine's bench (`tb/unit/core/lite_tb.sv`) repeats most of the core bench's checking code instead of sharing it. The aged case of both benches depends on the phase between its two streams (the benches use 430 cycles). An idle router now takes 32 cycles in the benches from commit to first word, against 27 recorded before the output registers and the header check, and the five cycles were not broken down. The reservation cases are not in the in-order bench, whose ports 7 and 8 are in-order engines there.
+24. The in-order engine's bench (`tb/unit/core/lite_tb.sv`) repeats most of the core bench's checking code instead of sharing it. The aged case of both benches depends on the phase between its two streams (the benches use 430 cycles). An idle router now takes 32 cycles in the benches from commit to first word, against 27 recorded before the output registers and the header check, and the five cycles were not broken down. The reservation cases are not in the in-order bench, whose ports 7 and 8 are in-order engines there. The bad-length cases (`send_claimed`, `test_bad_length`) are written out again in both benches, and both engines carry their own copy of the new `committed_from` beside their own `advance` and `step`, because each engine's pointer type follows its buffer size; no shared package function or include serves them. The planted faults of the link and control benches are near-identical Makefile stanzas (the control benches now have six, with the cut UART frame) rather than one rule.
 25. The ingress buffer holds its release pointer after a clear until the core side's first read (review case 1). This relies on every engine reading before it releases anything and not reading until its flush has ended, which no assertion checks. The buffer bench's case for it was written with the fix. tb_b1_reset_eth_credit_wait failed on 5b992d9 (none of 8 jumbos after the reset came out) and passes with the hold (8 of 8); the link-word case passes both ways.
 26. The multicast wait bounds of item 6 exceed what an Ethernet ingress buffer holds behind a waiting jumbo (302 us at line rate), so that port can lose frames in the worst case and in ordinary traffic after three idle admissions; the specification states this.
 27. The netlist smoke test runs two tests (those that need no internal signal) with zero-delay cell models and our own DP16KD model, since Yosys declares the cell without behaviour; it took 76 minutes in the first release run, on the RTL of 9353f4d, and was not run on the present tree. The four-state run reads copies of the RTL in which `tb/netlist/icarus_rtl.py` rewrites named assignment patterns from each file's struct declarations and a few array copies that Icarus 13 cannot read by exact text (a rewrite that no longer matches stops the run), treats an unknown condition as false, and checks from the release of the last domain reset.

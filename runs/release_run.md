@@ -46,3 +46,15 @@ Not checked by this run: anything merged after 9353f4d. The new top-level tests 
 | model | fail: sched_three missed its bound under the idle-link rule (reworked afterwards, runs/model_sched.md), and link_duplex did not finish within its five minutes on the loaded machine, against 153 s on a quiet one |
 
 The run showed three faults of the release flow itself, beside the design's: a test that needs hours in the full list, a four-state copy step that breaks on any edit of the rewritten lines, and model time limits that the machine's load alone can break. The first two were changed after the run; the third is listed in the README.
+
+# Full top-level list on the RTL of b1c2440
+
+The `tb-all` step was run alone, as `Vrimini_top --all --jobs 6`, on the tree of 6d9277f (RTL of b1c2440), beside place and route run 15. It took about 95 minutes, the longest tests being tb_unit_sc_fast (50 minutes), tb_r1_rate (37 minutes) and tb_unit_sc_slowest on its 30-minute time-out.
+
+| Result | Tests |
+|---|---|
+| passed | 47 tests, tb_r3_small_returns among them (12,935 packets, none lost) |
+| passed while listed | tb_b1_reset_eth_credit_wait and tb_unit_sc_fast, both since taken off the list, so the run's verdict was a failure |
+| failed, listed | tb_r1_rate (one 9,210-byte packet of Ethernet 3 for link 2 refused for lack of room), tb_unit_table_writes, tb_unit_multicast_then_idle, tb_reset_first_cycle_eth, tb_reset_first_cycle_link_left, tb_reset_first_cycle_link_right, and tb_unit_sc_slowest ended by its time-out |
+
+Seven of these tests were run again on 34d5d04, after the freshness change of ed62128: tb_r2_latency_b, tb_s1_reserved_long, tb_s1_reserved_late, tb_s6_aged_own_source, tb_unit_overlapping_aged and tb_b1_reset_eth_credit_wait passed with the same latency figures (0.715 to 0.767 us), and tb_unit_multicast_then_idle failed as listed. The other tests were not run on the final RTL apart from the CI set.
