@@ -49,7 +49,7 @@ The run showed three faults of the release flow itself, beside the design's: a t
 
 # Full top-level list on the RTL of b1c2440
 
-The `tb-all` step was run alone, as `Vrimini_top --all --jobs 6`, on the tree of 6d9277f (RTL of b1c2440), beside place and route run 15. It took about 95 minutes, the longest tests being tb_unit_sc_fast (50 minutes), tb_r1_rate (37 minutes) and tb_unit_sc_slowest on its 30-minute time-out.
+The `tb-all` step was run alone, as `Vrimini_top --all --jobs 6`, on the tree of 6d9277f (RTL of b1c2440), beside place and route run 15. It took 89 minutes, the longest tests being tb_unit_sc_fast (50 minutes), tb_r1_rate (37 minutes) and tb_unit_sc_slowest on its 30-minute time-out.
 
 | Result | Tests |
 |---|---|
