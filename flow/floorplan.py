@@ -99,7 +99,7 @@ if os.environ.get("FLOORPLAN_RESETS", "0") == "1":
         if found == 0:
             raise RuntimeError("floorplan: no reset flip-flop named " + prefix)
 
-# Block RAM sites. With 190 of 208 blocks in use the placer scatters each
+# Block RAM sites. With 194 of 208 blocks in use the placer scatters each
 # buffer over whatever sites are left, and the logic of the buffer follows
 # it across the die. With FLOORPLAN_RAMS=1 every buffer gets a run of
 # neighbouring sites: each Ethernet port a band of columns over rows 22 and
@@ -146,6 +146,11 @@ def ram_plan():
         "control.tables.route_mem.0.0", "control.tables.route_mem.0.1"]
     for i, name in enumerate(names):
         plan.append((82, 22 + i, name) if i < 8 else (70, 30 + i - 8, name))
+
+    # first-lookup masks of the Ethernet engines, on free sites of row 70
+    # towards the middle of the die, where the engines sit
+    for engine, index in enumerate((21, 23, 28, 29)):
+        plan.append((70, index, "switching.g_source[%d].g_full.engine.kept_masks.ram" % engine))
     return plan
 
 

@@ -1,10 +1,11 @@
 # Core unit bench, out-of-context timing of the scheduler and the crossbar on four seeds side by side, the area of an Ethernet source engine, and the logic depth on the core's connections
 
 CORE_UNIT_DIR   = $(BUILD)/core/unit
-CORE_UNIT_RTL   := rtl/common/rtr_pkg.sv rtl/common/reset_copy.sv rtl/core/core_pkg.sv rtl/core/source_engine.sv rtl/core/source_engine_lite.sv \
+CORE_UNIT_RTL   := rtl/common/rtr_pkg.sv rtl/common/reset_copy.sv rtl/common/bram_1024x18.sv rtl/core/core_pkg.sv rtl/core/source_engine.sv rtl/core/source_engine_lite.sv \
                    rtl/core/scheduler.sv rtl/core/crossbar.sv rtl/core/core.sv
 CORE_UNIT_TESTS := random unicast window aged aged-noage aged_fast pointer overflow oversize dest_down src_reset cycle \
-                   aged_unicast aged_pair reset_timing bad_length res_lag res_fit_each res_in_flight res_fresh_race
+                   aged_unicast aged_pair reset_timing bad_length res_lag res_fit_each res_in_flight res_fresh_race res_tenure \
+                   rescan_write core_first_cycle
 CORE_MISSES     := tb/unit/core/core_misses.txt
 
 .PHONY: core-unit
@@ -38,7 +39,7 @@ $(OOC_CORE_DIR)/%.json: flow/ooc_core.tcl flow/ooc_core.sv rtl/core/core_pkg.sv 
 	mkdir -p $(OOC_CORE_DIR)
 	TOP=ooc_$* OUT=$@ yosys -q -l $(OOC_CORE_DIR)/$*.yosys.log -c flow/ooc_core.tcl
 
-$(OOC_CORE_DIR)/engine.json: flow/ooc_core.tcl rtl/core/core_pkg.sv rtl/core/source_engine.sv
+$(OOC_CORE_DIR)/engine.json: flow/ooc_core.tcl rtl/core/core_pkg.sv rtl/common/bram_1024x18.sv rtl/core/source_engine.sv
 	mkdir -p $(OOC_CORE_DIR)
 	TMPDIR=/tmp TOP=source_engine OUT=$@ yosys -q -l $(OOC_CORE_DIR)/engine.yosys.log -c flow/ooc_core.tcl
 

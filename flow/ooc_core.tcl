@@ -5,14 +5,15 @@ set out $::env(OUT)
 set root [file normalize [file dirname [info script]]/..]
 
 set files [list $root/rtl/common/rtr_pkg.sv $root/rtl/core/core_pkg.sv \
-                $root/rtl/core/scheduler.sv $root/rtl/core/crossbar.sv $root/rtl/core/source_engine.sv \
-                $root/flow/ooc_core.sv]
+                $root/rtl/core/scheduler.sv $root/rtl/core/crossbar.sv $root/rtl/common/bram_1024x18.sv \
+                $root/rtl/core/source_engine.sv $root/flow/ooc_core.sv]
 
 # the engine is synthesized for area only, as port 0 with its 23-block buffer
 set params {}
 if {$top eq "source_engine"} { set params {-G PORT=0 -G WORDS=11776} }
 
-yosys read_slang --top $top -D SYNTHESIS {*}$params {*}$files
+set dp16kd $root/tb/netlist/DP16KD.sv
+yosys read_slang -v $dp16kd --blackboxed-module DP16KD --top $top -D SYNTHESIS {*}$params {*}$files
 yosys hierarchy -check -top $top
 yosys synth_ecp5 -nowidelut -top $top -json $out
 yosys tee -o [file rootname $out].stat.txt stat

@@ -9,7 +9,9 @@ module scheduler
   import rtr_pkg::*;
   import core_pkg::*;
 #(
-  parameter int FALLBACK_WAIT = 4
+  parameter int FALLBACK_WAIT = 4,
+  // cycles a holder keeps the reservation without its grant, 0 for no limit
+  parameter int TENURE        = 65536
 ) (
   input  logic                                     clk,
   input  logic                                     rst,
@@ -141,9 +143,12 @@ module scheduler
   end
 
   //--------------------------------------------------------------------------
-  // reservation by one aged multicast at a time, taken in turn by the
-  // sources that have one, and held until that multicast is granted or
-  // dropped whatever else its source offers
+  // Reservation by one aged candidate at a time, taken in turn by the sources
+  // that have one, and held until that candidate is granted or dropped or its
+  // tenure runs out. A holder whose set has two links can wait for ever while
+  // idle-link admissions keep one of them busy, so after TENURE cycles the
+  // reservation passes to the next source in turn and the holder waits for
+  // its own turn again.
   vec_t       res_src;
   vec_t       res_mask;
   logic       res_valid;
@@ -161,6 +166,20 @@ module scheduler
       holder_mask = holder_mask | ((res_valid ? res_src[s] : res_pick[s]) ? aged_mask[s] : '0);
   end
 
+  // tenure of the present holder
+  localparam int TENURE_BITS = TENURE > 1 ? $clog2(TENURE) : 1;
+
+  logic [TENURE_BITS-1:0] tenure;
+  logic                   tenure_out;
+
+  assign tenure_out = TENURE != 0 && tenure == TENURE_BITS'(TENURE - 1);
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst)             tenure <= '0;
+    else if (!res_valid) tenure <= '0;
+    else                 tenure <= tenure + 1'b1;
+  end
+
   // the next holder is chosen one cycle ahead and must still be aged
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -172,7 +191,7 @@ module scheduler
     end else begin
       res_pick <= res_valid ? '0 : round_robin(aged_valid, res_last);
       if (res_valid) begin
-        if (!(|(res_src & aged_valid))) begin
+        if (!(|(res_src & aged_valid)) || tenure_out) begin
           res_valid <= 1'b0;
           res_src   <= '0;
           res_mask  <= '0;

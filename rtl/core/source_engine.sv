@@ -4,8 +4,9 @@
 // is offered to the scheduler whatever waits for the others. A packet that
 // finds a queue full is skipped and its destinations are marked blocked, and
 // a later rescan of the buffer from the oldest skipped packet files it in
-// order. Granted packets run in one transfer slot per destination and share
-// the buffer read port word by word.
+// order, with the mask of its first lookup kept in a block RAM. Granted
+// packets run in one transfer slot per destination and share the buffer read
+// port word by word.
 module source_engine
   import rtr_pkg::*;
   import core_pkg::*;
@@ -77,6 +78,7 @@ module source_engine
   localparam int BW      = AW + 1 - BB;
   localparam int PROBE   = 4;
   localparam int RL      = IB_READ_LATENCY;
+  localparam int SEQ_BITS = 10;
 
   // the header words are worked out two stages ahead of the buffer word,
   // and the free-entry search is written for 32 entries
@@ -292,6 +294,26 @@ module source_engine
   logic   rescan_wanted;
   logic   last_rescan;
 
+  // Each packet the forward walk steps over gets the next walk sequence
+  // number, and its route mask is kept at that number in a 1,024-entry RAM
+  // for the rescans. A rescan reads only packets from base up to the forward
+  // walker, all still in the buffer, since the release pointer stops at
+  // base's block while anything is blocked. An Ethernet packet takes at least
+  // 15 words, so at most 11,776 / 15 = 785 of them lie in that span and no
+  // number comes round again while its packet can be rescanned. ring_full
+  // stops the forward walk at 1,022 numbers past base all the same, because
+  // the engine itself accepts packets of three words.
+  typedef logic [SEQ_BITS-1:0] seq_t;
+  seq_t   fw_seq;
+  seq_t   w_seq;
+  seq_t   base_seq;
+  seq_t   base_next_seq;
+  seq_t   round_seq;
+  logic   ring_full;
+  logic   kept_write;
+  logic   kept_read;
+  logic [17:0] kept_entry;
+
   // walker
   typedef enum logic [2:0] {W_IDLE, W_READ, W_WAIT, W_HEADER, W_LOOKUP, W_LKWAIT, W_DECIDE, W_CHECK} walk_t;
   walk_t          w_state;
@@ -313,11 +335,12 @@ module source_engine
   mask_t          w_at_resume;
   logic           w_looked;
   logic           looking;
+  logic           w_refile;
   logic           walk_forward;
   logic           walk_rescan;
 
   assign walk_rescan  = live && (round_active || (|blocked && rescan_wanted));
-  assign walk_forward = live && w_fw != commit_q && !bad_hold &&
+  assign walk_forward = live && w_fw != commit_q && !bad_hold && !ring_full &&
                         (!(round_active || (|blocked && rescan_wanted)) || last_rescan);
 
   // read return pipeline
@@ -680,11 +703,21 @@ module source_engine
   assign lk_want     = looking;
   assign lk_want_rid = w_rid;
 
+  // first-lookup masks, written by every forward decision and read by a
+  // rescan with its header, which is back well after the RAM's two cycles
+  assign kept_write = w_state == W_DECIDE && !w_rescan;
+  assign kept_read  = walker_read && w_rescan;
+
+  bram_1024x18 kept_masks (
+    .wr_clk(clk), .wr_en(kept_write), .wr_addr(w_seq), .wr_data(18'(d_mask)),
+    .rd_clk(clk), .rd_en(kept_read), .rd_addr(w_seq), .rd_data(kept_entry)
+  );
+
   // the control bits of a buffer word are rebuilt, and the full mask at the
   // grant and the lookup flag are kept for the testbench
   logic unused_signals;
   assign unused_signals = &{1'b0, rd_word[35:32], grant_orig, w_looked, out.tag, out.last, out.count, early.valid,
-                            early.header, early.tag, early.entry};
+                            early.header, early.tag, early.entry, kept_entry[17:NQ]};
 
   //--------------------------------------------------------------------------
   // state
@@ -715,6 +748,8 @@ module source_engine
       last_rescan    <= 1'b0;
       w_state        <= W_IDLE;
       w_fw           <= '0;
+      fw_seq         <= '0;
+      ring_full      <= 1'b0;
       bad_hold       <= 1'b0;
       looking        <= 1'b0;
       release_q      <= '0;
@@ -832,6 +867,11 @@ module source_engine
         else                           release_q <= next_block(release_q);
       end
 
+      // The flag lags a cycle, in which the forward walk can step once more,
+      // so it stops two short of the ring and a write never reaches base's
+      // number.
+      ring_full <= |blocked && fw_seq - base_seq >= seq_t'((1 << SEQ_BITS) - 2);
+
       // walker
       case (w_state)
         W_IDLE: begin
@@ -855,11 +895,12 @@ module source_engine
 
         // The lookup is asked for as soon as the header word is in, since
         // the request and the take each pass a register at the lookup. A
-        // rescan looks up only a packet that may be filed.
+        // rescan never looks up, since it must file the packet with the mask
+        // of its first lookup whatever the table holds now.
         W_WAIT: begin
           if (out.valid && out.header) begin
             w_state <= W_HEADER;
-            looking <= !w_rescan || |(blocked & (reached | w_at_resume) & ~stalled);
+            looking <= !w_rescan;
           end
         end
 
@@ -894,7 +935,8 @@ module source_engine
             if (!w_rescan && w_bad && |blocked) begin
               bad_hold <= 1'b1;
             end else if (!w_rescan) begin
-              w_fw <= w_bad ? w_resync : w_next;
+              w_fw   <= w_bad ? w_resync : w_next;
+              fw_seq <= fw_seq + 1'b1;
               if (w_bad)                                cnt_event[EV_BAD_LEN]  <= 1'b1;
               else if (d_mask == '0)                    cnt_event[EV_NO_DEST]  <= 1'b1;
               if (d_oversize != '0)                     cnt_event[EV_OVERSIZE] <= 1'b1;
@@ -945,6 +987,8 @@ module source_engine
           aged          <= 1'b0;
           age_start     <= 1'b0;
           w_fw          <= '0;
+          fw_seq        <= '0;
+          ring_full     <= 1'b0;
           bad_hold      <= 1'b0;
           release_q     <= '0;
           release_fresh <= 1'b0;
@@ -1039,10 +1083,15 @@ module source_engine
         if (walk_forward) begin
           w_rescan <= 1'b0;
           w_x      <= w_fw;
+          w_seq    <= fw_seq;
         end else if (walk_rescan) begin
           w_rescan <= 1'b1;
           w_x      <= round_active ? round_x : base;
-          if (!round_active) round_x <= base;
+          w_seq    <= round_active ? round_seq : base_seq;
+          if (!round_active) begin
+            round_x   <= base;
+            round_seq <= base_seq;
+          end
         end
       end
 
@@ -1056,10 +1105,12 @@ module source_engine
         for (int d = 0; d < NQ; d++) w_at_resume[d] <= blocked[d] && resume[d] == w_x;
       end
 
+      // a rescan takes the kept mask only for a packet that may be filed
       W_WAIT: begin
         if (out.valid && out.header) begin
-          w_rid <= rd_word[31:21];
-          w_len <= rd_word[13:0];
+          w_rid    <= rd_word[31:21];
+          w_len    <= rd_word[13:0];
+          w_refile <= w_rescan && |(blocked & (reached | w_at_resume) & ~stalled);
         end
       end
 
@@ -1069,7 +1120,7 @@ module source_engine
         w_fits     <= (w_len < 14'd12 || 32'(w_len) > MAX_PKT_LINK) ? '0 : size_ok(w_len);
         w_too_long <= (w_len < 14'd12 || 32'(w_len) > MAX_PKT_LINK) ? '0 : ~size_ok(w_len);
         w_looked   <= 1'b0;
-        w_route    <= '0;
+        w_route    <= w_refile ? kept_entry[NQ-1:0] : '0;
         w_oversize <= '0;
         w_avail    <= committed_from(w_x, commit_q);
         w_resync   <= commit_q;
@@ -1109,14 +1160,26 @@ module source_engine
       W_DECIDE: begin
         if (!d_retry) begin
           if (!w_rescan) begin
-            if (d_skip && blocked == '0) base <= w_x;
+            if (d_skip && blocked == '0) begin
+              base     <= w_x;
+              base_seq <= w_seq;
+            end
           end else begin
-            if (d_keep_any && !base_next_set) base_next <= w_x;
+            if (d_keep_any && !base_next_set) begin
+              base_next     <= w_x;
+              base_next_seq <= w_seq;
+            end
             if (d_end || d_stop) begin
-              if (base_next_set)   base <= base_next;
-              else if (d_keep_any) base <= w_x;
+              if (base_next_set) begin
+                base     <= base_next;
+                base_seq <= base_next_seq;
+              end else if (d_keep_any) begin
+                base     <= w_x;
+                base_seq <= w_seq;
+              end
             end else begin
-              round_x <= w_next;
+              round_x   <= w_next;
+              round_seq <= w_seq + 1'b1;
             end
           end
         end

@@ -1,6 +1,6 @@
 // Source-MAC CAM of one Ethernet port: 32 entries of {valid, routing ID, MAC}
 // in LUT RAM. A search walks the entries in order, one per cycle, so the
-// lowest-numbered valid match wins, and takes 34 cycles. That fits between
+// lowest-numbered valid match wins, and takes 35 cycles. That fits between
 // the source address and the end of the shortest frame. Register reads use
 // the same read port between searches.
 module eth_cam (
@@ -31,71 +31,77 @@ module eth_cam (
     if (write_en) entries[write_index] <= write_entry;
   end
 
-  // search pipeline: read entry, then compare
+  // search pipeline: read entry, compare in slices, take the first hit
   logic [4:0]  index;
   logic        reading;
   logic        comparing;
+  logic        matching;
   logic        last_read;
   logic        last_compare;
-  logic [59:0] entry;
-  logic [47:0] mac;
+  logic        last_match;
   logic        read_pending;
+  logic        read_now;
   logic [4:0]  address;
   logic [59:0] selected;
+  logic [59:0] entry;
+  logic [47:0] mac;
+  logic [3:0]  slice_equal;
+  logic [10:0] candidate_rid;
+  logic        first_hit;
 
-  assign address  = reading ? index : read_index;
-  assign selected = entries[address];
+  assign address   = reading ? index : read_index;
+  assign selected  = entries[address];
+  assign read_now  = !search_start && !reading && (read_pending || read_req);
+  assign first_hit = matching && &slice_equal && !search_hit;
 
+  // The result and the search flags are plain next-state logic on the CAM
+  // reset. An enable built from the compare would give search_rid a control
+  // set of its own, which legalisation can place far from its logic.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       index        <= '0;
       reading      <= 1'b0;
       comparing    <= 1'b0;
+      matching     <= 1'b0;
       last_read    <= 1'b0;
       last_compare <= 1'b0;
+      last_match   <= 1'b0;
       search_busy  <= 1'b0;
       search_hit   <= 1'b0;
       search_rid   <= '0;
       read_pending <= 1'b0;
       read_done    <= 1'b0;
     end else begin
-      read_done <= 1'b0;
-      if (read_req) read_pending <= 1'b1;
+      index        <= search_start ? 5'd0 : 5'(rtr_pkg::count_up(16'(index)));
+      reading      <= search_start || (reading && index != 5'd31);
+      comparing    <= !search_start && reading;
+      last_read    <= !search_start && reading && index == 5'd31;
+      matching     <= !search_start && comparing && entry[59];
+      last_compare <= !search_start && comparing && last_read;
+      last_match   <= !search_start && last_compare;
+      search_busy  <= search_start || (search_busy && !last_match);
+      search_hit   <= !search_start && (search_hit || first_hit);
+      search_rid   <= {11{!search_start}} & (search_rid | ({11{first_hit}} & candidate_rid));
 
-      if (search_start) begin
-        index       <= '0;
-        reading     <= 1'b1;
-        last_read   <= 1'b0;
-        comparing   <= 1'b0;
-        search_busy <= 1'b1;
-        search_hit  <= 1'b0;
-      end else if (reading) begin
-        comparing <= 1'b1;
-        last_read <= index == 5'd31;
-        index     <= 5'(rtr_pkg::count_up(16'(index)));
-        if (index == 5'd31) reading <= 1'b0;
-      end else begin
-        comparing <= 1'b0;
-        if (read_pending || read_req) begin
-          read_done    <= 1'b1;
-          read_pending <= 1'b0;
-        end
-      end
-
-      last_compare <= comparing && last_read;
-      if (comparing && !search_hit && entry[59] && entry[47:0] == mac) begin
-        search_hit <= 1'b1;
-        search_rid <= entry[58:48];
-      end
-      if (last_compare) search_busy <= 1'b0;
+      read_pending <= (read_pending || read_req) && !read_now;
+      read_done    <= read_now;
     end
   end
 
-  // entry and address, each loaded before it is read
+  // Datapath without enables. The entry register follows the read port in
+  // every cycle, so between searches it holds the entry at read_index, which
+  // is what a register read takes with read_done.
+  always_ff @(posedge clk) begin
+    entry         <= selected;
+    candidate_rid <= entry[58:48];
+    for (int s = 0; s < 4; s++) slice_equal[s] <= entry[12*s +: 12] == mac[12*s +: 12];
+  end
+
+  assign read_entry = entry;
+
+  // the address is taken with the start pulse
   always_ff @(posedge clk) begin
     if (search_start) mac <= search_mac;
-    if (!search_start && reading) entry <= selected;
-    if (!search_start && !reading && (read_pending || read_req)) read_entry <= selected;
   end
 
 endmodule

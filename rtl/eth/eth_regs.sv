@@ -150,13 +150,9 @@ module eth_regs #(
   assign cam_read_req       = read && cam_hit;
   assign cam_read_index     = offset[5:1];
 
-  // access handshake
-  logic        cam_reading;
-  logic        cam_read_high;
-
-  always_ff @(posedge clk) begin
-    if (cam_read_req) cam_read_high <= !offset[0];
-  end
+  // Access handshake. The bridge holds the address until the access is
+  // done, so the word of a CAM read is picked from the offset as it stands.
+  logic cam_reading;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -183,12 +179,11 @@ module eth_regs #(
         endcase
       end
 
-      if (cam_read_req) cam_reading <= 1'b1;
+      cam_reading <= cam_reading ? !cam_read_done : cam_read_req;
       if (cam_reading && cam_read_done) begin
-        cam_reading <= 1'b0;
-        reg_done    <= 1'b1;
-        reg_rdata   <= cam_read_high ? cam_read_entry[47:16]
-                                     : {cam_read_entry[59], 4'h0, cam_read_entry[58:48], cam_read_entry[15:0]};
+        reg_done  <= 1'b1;
+        reg_rdata <= !offset[0] ? cam_read_entry[47:16]
+                                : {cam_read_entry[59], 4'h0, cam_read_entry[58:48], cam_read_entry[15:0]};
       end
     end
   end

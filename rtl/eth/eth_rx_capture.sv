@@ -36,11 +36,15 @@ module eth_rx_capture #(
 
   cdc_sync divider_synchronizer (.clk(clk_eth), .rst(rst_eth), .d(divider[3]), .q(divider_top));
 
+  // The monitor leaves reset taking the clock as running, so the receive side
+  // is released with the Ethernet domain and a frame that starts right after
+  // the reset keeps its preamble. A clock stopped at that point is found 32
+  // cycles later.
   always_ff @(posedge clk_eth or posedge rst_eth) begin
     if (rst_eth) begin
       divider_seen <= 1'b0;
       quiet        <= '0;
-      rx_lost      <= 1'b1;
+      rx_lost      <= 1'b0;
     end else begin
       divider_seen <= divider_top;
       rx_lost      <= divider_top == divider_seen && (rx_lost || quiet == ($bits(quiet))'(LOSS_CYCLES));
@@ -52,7 +56,10 @@ module eth_rx_capture #(
     end
   end
 
-  // resets of both FIFO sides
+  // Resets of both FIFO sides. A frame already under way when the write side
+  // leaves reset is written from that byte on. eth_rx takes it only if a
+  // preamble byte is left before the delimiter, and otherwise skips it to
+  // its last byte.
   logic rst_rx;
   logic rst_read;
 
@@ -63,7 +70,6 @@ module eth_rx_capture #(
   logic [7:0] data_now, data_held;
   logic       valid_now, valid_held;
   logic       error_now, error_held;
-  logic       armed;
   logic       overflow;
   logic       fifo_full;
   logic       write;
@@ -76,18 +82,14 @@ module eth_rx_capture #(
       data_held  <= '0;
       valid_held <= 1'b0;
       error_held <= 1'b0;
-      armed      <= 1'b0;
       overflow   <= 1'b0;
     end else begin
       data_now   <= {rxd_fall, rxd_rise};
       valid_now  <= rxctl_rise;
       error_now  <= rxctl_rise ^ rxctl_fall;
       data_held  <= data_now;
-      valid_held <= valid_now && armed;
+      valid_held <= valid_now;
       error_held <= error_now;
-
-      // after a reset, wait for an idle byte so we never start mid-frame
-      armed <= armed || !valid_now;
 
       overflow <= (write && fifo_full) || (overflow && !(write && !valid_now));
     end
