@@ -17,7 +17,7 @@ RTL_PKG   := rtl/common/rtr_pkg.sv
 RTL_FILES := $(RTL_PKG) $(sort $(filter-out $(RTL_PKG),$(wildcard rtl/common/*.sv rtl/core/*.sv rtl/eth/*.sv rtl/link/*.sv rtl/ctrl/*.sv rtl/top/*.sv)))
 SIM_FILES := $(sort $(wildcard rtl/sim/*.sv))
 
-.PHONY: ci ci-count lint tools unit-tests mutants
+.PHONY: ci ci-count lint tools unit-tests mutants mutants-selftest top-mutants top-mutants-selftest
 
 tools:
 	@for t in yosys nextpnr-ecp5 ecppack verilator iverilog python3 g++; do \
@@ -47,3 +47,16 @@ mutants:
 # the planted-bug runner's own check: a fault that no check can catch must fail the run (outside CI)
 mutants-selftest:
 	! python3 scripts/planted_bugs.py --table tests/cases/planted_bugs_selftest.tsv run --jobs 1
+
+# Written faults for the long top-level checks, each built into its own copy of the tree and judged by the
+# tests its row names (outside CI: the rate rows take about 40 minutes). Rows on listed misses are also
+# judged against a run of the unplanted tree.
+top-mutants:
+	python3 scripts/planted_bugs.py top --jobs 2 --baseline
+
+# its own check: a comment edit, and a fault whose test fails without the row's line, must both be missed
+top-mutants-selftest:
+	mkdir -p $(BUILD)
+	python3 scripts/planted_bugs.py top --jobs 2 --table tests/cases/planted_top_checks_selftest.tsv \
+	  > $(BUILD)/top-mutants-selftest.log; status=$$?; cat $(BUILD)/top-mutants-selftest.log; \
+	  test $$status -eq 1 && grep -q "^0 caught, 2 not caught" $(BUILD)/top-mutants-selftest.log

@@ -4,6 +4,7 @@
   planted_bugs.py draw --rtl N --constraints N --seed S   add rows to the table (never removes any)
   planted_bugs.py run [--jobs J] [ID ...]                 build every active mutant copy and run the checks
   planted_bugs.py show                                    print the table
+  planted_bugs.py top [--jobs J] [--baseline] [ID ...]    run the written faults for named top-level tests
 
 A row names the file, the exact original line and the exact faulty line. The fault follows its line:
 the line is found by its text wherever it has moved in the file. A row whose line is no longer found
@@ -17,6 +18,7 @@ import re
 import shutil
 import subprocess
 import sys
+import threading
 import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -201,6 +203,9 @@ def make_copy(row, dest):
         target = os.path.join(dest, path)
         os.makedirs(os.path.dirname(target), exist_ok=True)
         shutil.copy2(src, target)
+    os.makedirs(os.path.join(dest, "build"), exist_ok=True)
+    if row is None:
+        return
     target = os.path.join(dest, row["file"])
     lines = open(target, encoding="utf-8").read().split("\n")
     hits = [i for i, t in enumerate(lines) if t == row["original"]]
@@ -245,6 +250,142 @@ def run(args):
     sys.exit(1 if missed else 0)
 
 
+# Written faults for the long top-level checks. Each row names the file, the exact original and faulty
+# lines, the tests that must fail and a pattern that each test's log must show. A test that ends on a
+# crash or time-out, or fails without the pattern, has not caught its fault.
+TOP_TABLE = os.path.join(ROOT, "tests", "cases", "planted_top_checks.tsv")
+TOP_FIELDS = ["id", "file", "original", "faulty", "tests", "expect", "fault"]
+TOP_MISSES = os.path.join(ROOT, "tb", "top", "expected_misses.txt")
+
+
+def read_top_table(path):
+    with open(path, newline="", encoding="utf-8") as f:
+        rows = list(csv.DictReader(f, delimiter="\t"))
+    for row in rows:
+        if set(row) != set(TOP_FIELDS) or not row["tests"].split():
+            sys.exit("planted_bugs: malformed row in %s: %r" % (path, row))
+        re.compile(row["expect"])
+    return rows
+
+
+def listed_misses():
+    names = set()
+    for line in open(TOP_MISSES, encoding="utf-8"):
+        if line.strip() and not line.startswith("#"):
+            names.add(line.split()[0])
+    return names
+
+
+def test_sections(log_text):
+    """Each test's lines from the runner's log, from its RUN line to its verdict line."""
+    sections, current, lines = {}, None, []
+    for line in log_text.split("\n"):
+        if line.startswith("RUN  "):
+            current, lines = line[5:].strip(), [line]
+            continue
+        if current is None:
+            continue
+        lines.append(line)
+        m = re.match(r"(PASS|FAIL|ERROR)\S* (\S+) \(([\d.]+) s\)", line)
+        if m and m.group(2) == current:
+            sections[current] = (m.group(1), float(m.group(3)), "\n".join(lines))
+            current = None
+    return sections
+
+
+build_lock = threading.Lock()
+
+
+def build_and_run(dest, tests, name):
+    """Build the testbench in a copy and run the tests one after another; the log's sections by test."""
+    env = dict(os.environ, BUILD="build")
+    log_path = os.path.join(dest, "build", name + ".log")
+    with build_lock, open(os.path.join(dest, "build", "tb-build.log"), "w") as log:
+        rc = subprocess.run(["make", "-s", "tb-build", "TB_JOBS=%s" % os.environ.get("TB_JOBS", "3")],
+                            cwd=dest, env=env, stdout=log, stderr=subprocess.STDOUT).returncode
+    if rc != 0:
+        return None, log_path
+    with open(log_path, "w") as log:
+        subprocess.run([os.path.join("build", "verif", "top", "Vrimini_top"), "--jobs", "1"] + tests,
+                       cwd=dest, env=env, stdout=log, stderr=subprocess.STDOUT)
+    return test_sections(open(log_path, encoding="utf-8", errors="replace").read()), log_path
+
+
+def run_top_row(row, base):
+    dest = os.path.join(base, "t%s" % row["id"])
+    start = time.time()
+    make_copy(row, dest)
+    sections, log_path = build_and_run(dest, row["tests"].split(), "top_checks")
+    print("planted top check %s: built and run in %.0f s, log %s" % (row["id"], time.time() - start, log_path), flush=True)
+    verdicts = []
+    for test in row["tests"].split():
+        if sections is None:
+            verdicts.append((test, False, "testbench did not build", 0.0))
+            continue
+        if test not in sections:
+            verdicts.append((test, False, "no verdict in " + log_path, 0.0))
+            continue
+        verdict, seconds, text = sections[test]
+        match = re.search(row["expect"], text)
+        if verdict != "FAIL":
+            verdicts.append((test, False, verdict, seconds))
+        elif not match:
+            verdicts.append((test, False, "FAIL without the expected line", seconds))
+        else:
+            line = text[:match.end()].split("\n")[-1] + text[match.end():].split("\n")[0]
+            verdicts.append((test, True, line.strip(), seconds))
+    return verdicts
+
+
+def run_baseline(tests, base):
+    """The listed misses on the tree without a fault: the log of each, so that a row's pattern can be
+    shown to come from its fault."""
+    dest = os.path.join(base, "unplanted")
+    make_copy(None, dest)
+    sections, log_path = build_and_run(dest, tests, "baseline")
+    return sections or {}, log_path
+
+
+def top(args):
+    rows = [r for r in read_top_table(args.top_table) if not args.ids or r["id"] in args.ids]
+    if not rows:
+        sys.exit("planted_bugs: no rows to run")
+    base = os.path.join(ROOT, os.environ.get("BUILD", "build"), "planted_top",
+                        os.path.splitext(os.path.basename(args.top_table))[0])
+    os.makedirs(base, exist_ok=True)
+    misses = listed_misses()
+    listed = sorted({t for r in rows for t in r["tests"].split() if t in misses})
+    if listed and not args.baseline:
+        sys.exit("planted_bugs: %s listed as known misses; their rows need --baseline" % ", ".join(listed))
+
+    from concurrent.futures import ThreadPoolExecutor
+    with ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        baseline = pool.submit(run_baseline, listed, base) if listed else None
+        results = list(pool.map(lambda r: (r, run_top_row(r, base)), rows))
+        baseline_sections, baseline_log = baseline.result() if baseline else ({}, None)
+
+    missed = 0
+    for row, verdicts in results:
+        caught = True
+        for test, ok, detail, seconds in verdicts:
+            if ok and test in misses:
+                # a listed miss fails without any fault, so its pattern must be absent from the plain tree
+                if test not in baseline_sections or baseline_sections[test][0] == "ERROR":
+                    ok, detail = False, "no baseline verdict in %s" % baseline_log
+                elif re.search(row["expect"], baseline_sections[test][2]):
+                    ok, detail = False, "the expected line also appears without the fault"
+            caught &= ok
+            print("planted top check %s (%s) %s: %s, %s (%.0f s)" % (row["id"], row["file"], test,
+                                                                   "caught" if ok else "NOT CAUGHT", detail, seconds))
+        missed += not caught
+    for test in listed:
+        if test in baseline_sections:
+            verdict, seconds, _ = baseline_sections[test]
+            print("baseline %s: %s (%.0f s)" % (test, verdict, seconds))
+    print("%d caught, %d not caught" % (len(results) - missed, missed))
+    sys.exit(1 if missed else 0)
+
+
 def main():
     parser = argparse.ArgumentParser()
     sub = parser.add_subparsers(dest="cmd", required=True)
@@ -256,12 +397,17 @@ def main():
     r.add_argument("--jobs", type=int, default=4)
     r.add_argument("ids", nargs="*")
     sub.add_parser("show")
+    t = sub.add_parser("top")
+    t.add_argument("--jobs", type=int, default=2, help="rows run at once, each with one simulation")
+    t.add_argument("--baseline", action="store_true", help="also run the listed misses without a fault")
+    t.add_argument("--table", dest="top_table", default=TOP_TABLE)
+    t.add_argument("ids", nargs="*")
     parser.add_argument("--table", help="table to use instead of tests/cases/planted_bugs.tsv")
     args = parser.parse_args()
     if args.table:
         global TABLE
         TABLE = os.path.abspath(args.table)
-    {"draw": draw, "run": run, "show": show}[args.cmd](args)
+    {"draw": draw, "run": run, "show": show, "top": top}[args.cmd](args)
 
 
 if __name__ == "__main__":

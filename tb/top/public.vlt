@@ -13,3 +13,5 @@ public_flat_rd -module "reg_cdc" -var "s_read"
 public_flat_rd -module "reg_cdc" -var "t_read"
 public_flat_rd -module "reg_cdc" -var "rst_tgt"
 public_flat_rd -module "reset_copy" -var "held"
+// control port state, read by the link first-cycle tests to place a read's readiness check
+public_flat_rd -module "ctrl_port" -var "state"

@@ -730,7 +730,14 @@ struct FirstCycleCase {
   uint16_t address;        // register read in the domain
   bool value_known;
   double clock_ns;         // the domain's clock period
+  // Judge the sweep by the control port's readiness check of each read rather than by its strobe. The
+  // interface counts a domain as ready for register access from the first control cycle in which its reset
+  // is seen released, and the port checks a command there, three cycles ahead of its strobe.
+  bool by_check = false;
 };
+
+// S_CHECK in the control port's state encoding
+constexpr int kPortCheckState = 3;
 
 class PublicBit {
  public:
@@ -765,6 +772,13 @@ void first_cycle(Env& env, const FirstCycleCase& test) {
   PublicBit bridge_reset(env, bridge + ".rst_tgt");
   PublicBit unit_reset(env, test.unit_reset);
   if (!target_reset.ok() || !source_read.ok() || !target_read.ok() || !bridge_reset.ok() || !unit_reset.ok()) return;
+  const VerilatedScope* port_scope = env.context->scopeFind("top.rimini_top.control.control");
+  const VerilatedVar* port_state = port_scope ? port_scope->varFind("state") : nullptr;
+  if (test.by_check && !port_state) {
+    env.fail("the control port's state is not public");
+    return;
+  }
+  const auto checking = [&] { return (*static_cast<const uint8_t*>(port_state->datap()) & 0x1F) == kPortCheckState; };
 
   const int reads = 100;
   uint32_t expected = 0;
@@ -777,11 +791,13 @@ void first_cycle(Env& env, const FirstCycleCase& test) {
   // cycle in which the bridge sees the domain ready.
   const int attempts = 10;
   bool reached = false;
+  int straddled = 0;
   std::string offsets;
   for (int attempt = 0; attempt < attempts && !reached; ++attempt) {
     Time ready_at = 0, released_at = 0, unit_released_at = 0, sent_at = 0;
-    std::vector<Time> read_strobes, access_strobes;
+    std::vector<Time> read_strobes, access_strobes, checks;
     bool last_ready = true, last_bridge_reset = false, last_unit_reset = false, last_source = false, last_target = false;
+    bool last_check = false;
     bool asserted = false;
     int frames = 0;
     env.watchers.push_back([&] {
@@ -793,6 +809,10 @@ void first_cycle(Env& env, const FirstCycleCase& test) {
       last_source = source_read.value();
       if (target_read.value() && !last_target && sent_at) access_strobes.push_back(env.now());
       last_target = target_read.value();
+      if (test.by_check) {
+        if (checking() && !last_check && sent_at) checks.push_back(env.now());
+        last_check = checking();
+      }
       if (!bridge_reset.value() && last_bridge_reset && !released_at) released_at = env.now();
       last_bridge_reset = bridge_reset.value();
       if (!unit_reset.value() && last_unit_reset && !unit_released_at) {
@@ -868,7 +888,11 @@ void first_cycle(Env& env, const FirstCycleCase& test) {
     Time first_access = 0;
     for (Time t : access_strobes)
       if (t >= released_at && !first_access) first_access = t;
+    Time first_check = 0;
+    for (Time t : checks)
+      if (t >= ready_at && !first_check) first_check = t;
     const double offset = first ? (double(first) - double(ready_at)) / 1e3 / control_ns : -1;
+    const double check_offset = first_check ? (double(first_check) - double(ready_at)) / 1e3 / control_ns : -1;
     char line[300];
     std::snprintf(line, sizeof line,
                   "attempt %d: %d reads with status 5, %d with status 0; first read strobe in control cycle %.0f of the "
@@ -878,13 +902,26 @@ void first_cycle(Env& env, const FirstCycleCase& test) {
                   first_access ? (double(first_access) - double(released_at)) / 1e3 / test.clock_ns : -1.0,
                   (double(unit_released_at) - double(released_at)) / 1e6, frames);
     env.note(line);
-    offsets += (offsets.empty() ? "" : " ") + std::to_string(static_cast<int>(offset));
-    if (!no_response || !normal) env.fail("the reads did not meet both the reset and the cycles after it");
+    offsets += (offsets.empty() ? "" : " ") + std::to_string(static_cast<int>(test.by_check ? check_offset : offset));
+    if (test.by_check) {
+      std::snprintf(line, sizeof line, "attempt %d: first readiness check that found the domain ready in control cycle %.0f",
+                    attempt, check_offset);
+      env.note(line);
+      if (!no_response) {
+        env.fail("attempt " + std::to_string(attempt) + ": the scratch reads outlast the reset, so the sweep cannot go on");
+        return;
+      }
+    }
+    // Once the scratch reads outlast the reset, every read comes after it. Those reads are still checked,
+    // and the attempt only fails to move the phase, so it is noted. At least one attempt must meet both.
+    if (no_response && normal) ++straddled;
+    else
+      env.note("attempt " + std::to_string(attempt) + ": the reads did not meet both the reset and the cycles after it");
     if (after_ready != static_cast<size_t>(normal))
       env.fail("read strobes after the ready edge " + std::to_string(after_ready) + ", reads with status 0 " +
                std::to_string(normal));
     if (!first_value_ok) env.fail("the first read after the reset did not return the kept value");
-    reached = first && offset < 0.5;
+    reached = test.by_check ? first_check && check_offset > -0.5 && check_offset < 0.5 : first && offset < 0.5;
 
     if (!wait_links_up(env, 1000 * kUs)) return;
     env.run(20 * kUs);
@@ -901,8 +938,11 @@ void first_cycle(Env& env, const FirstCycleCase& test) {
             env.note(line);
           }
   }
-  env.note(std::string("first read strobe offsets per attempt: ") + offsets);
-  if (!reached)
+  env.note(std::string(test.by_check ? "first ready check offsets per attempt: " : "first read strobe offsets per attempt: ") +
+           offsets);
+  if (!straddled) env.fail("in no attempt did the reads meet both the reset and the cycles after it");
+  if (!reached && test.by_check) env.fail("no read was checked in the first ready control cycle");
+  if (!reached && !test.by_check)
     env.note("the testbench could not place a read strobe in the first ready cycle, since every register access comes "
              "from the control unit in a phase that the same telecommand sets");
   finish(env, 2000 * kUs, false);
@@ -914,11 +954,13 @@ void first_cycle_eth(Env& env) {
 }
 void first_cycle_left(Env& env) {
   first_cycle(env, FirstCycleCase{reg::kResetLinkLeft, "link_left_bridge", kLeftLinks, "g_link[0].port.ingress_reset.held", 5,
-                                  static_cast<uint16_t>(reg::kPortSettings + kLink0 * 0x40 + reg::kPortLinkStatus), false, 8.0});
+                                  static_cast<uint16_t>(reg::kPortSettings + kLink0 * 0x40 + reg::kPortLinkStatus), false, 8.0,
+                                  true});
 }
 void first_cycle_right(Env& env) {
   first_cycle(env, FirstCycleCase{reg::kResetLinkRight, "link_right_bridge", kRightLinks, "g_link[3].port.ingress_reset.held", 0,
-                                  static_cast<uint16_t>(reg::kPortSettings + (kLink0 + 3) * 0x40 + reg::kPortLinkStatus), false, 8.0});
+                                  static_cast<uint16_t>(reg::kPortSettings + (kLink0 + 3) * 0x40 + reg::kPortLinkStatus), false, 8.0,
+                                  true});
 }
 TopTestRegistrar first_cycle_eth_test("tb_reset_first_cycle_eth", false, 3600, first_cycle_eth);
 TopTestRegistrar first_cycle_left_test("tb_reset_first_cycle_link_left", false, 3600, first_cycle_left);

@@ -519,16 +519,34 @@ void table_writes(Env& env) {
   env.reg_write(static_cast<uint16_t>(reg::kRoute + computer_next), {port_bit(kLink0 + 4)});
   if (!env.flush_writes()) return;
 
+  // Link 3's route moves to spacecraft computer 0, whose UART at 115,200 baud sends about one 16-byte space
+  // packet in 1.9 ms and discards what finds its one-block egress full. From the telecommand on, link 3
+  // therefore sends only a few such packets, which the UART carries within the test, and it sends nothing
+  // in the later cases.
+  const Time short_frame = static_cast<Time>((4 + 16 + 2) * 10 * env.uart[0]->bit_time());
+  const Time long_frame = static_cast<Time>((4 + 92 + 2) * 10 * env.uart[0]->bit_time());
+  int link_left = -1;
+  std::vector<int> link_tags;
+
   // flows keep going at their own pace while one telecommand rewrites a table, and go on after its reply
-  auto run_change = [&](std::vector<TableChange>& changes, const std::vector<uint32_t>& words) {
+  auto run_change = [&](std::vector<TableChange>& changes, const std::vector<uint32_t>& words, bool link_moves) {
     env.on_accept = [&](int source, int tag, rimini::IngressResult& result) {
       for (TableChange& change : changes)
         if (change.source == source) add_alternative(env, change, tag, result);
     };
     int round = 0;
+    link_left = link_moves ? -1 : 0;
+    link_tags.clear();
     auto feed = [&] {
       if (env.phy[1]->queued_bytes() < 300) traffic.send(eth, 64 + 61 * (round % 5));
-      if (env.board[3]->queued_frames() < 1) traffic.send_space(link, 60 + 16 * (round % 3));
+      if (link_left != 0 && env.board[3]->queued_frames() < 1) {
+        if (link_left < 0) {
+          link_tags.push_back(traffic.send_space(link, 60 + 16 * (round % 3)));
+        } else {
+          link_tags.push_back(traffic.send_space(link, 16));
+          --link_left;
+        }
+      }
       if (env.uart[1]->idle()) traffic.send(computer, 12 + 4 * (round % 4));
       ++round;
     };
@@ -538,6 +556,7 @@ void table_writes(Env& env) {
     }
     const size_t before = env.replies_seen();
     const int tag = env.send_telecommand(words);
+    if (link_moves) link_left = 1;
     while (env.replies_seen() == before && env.now() < 100000 * kUs) {
       feed();
       env.run(1 * kUs);
@@ -546,11 +565,24 @@ void table_writes(Env& env) {
       change.written = env.sent_end[tag];
       change.completed = env.last_reply_time();
     }
+    if (link_moves) link_left = 2;
     for (int n = 0; n < 40; ++n) {
       feed();
       env.run(2 * kUs);
     }
+    link_left = 0;
     env.run_until([&] { return env.uart[1]->idle(); }, 2000 * kUs);
+
+    // Every packet of link 3 on one port or the other. Those that took the new entry leave one UART frame
+    // after another, and one long packet sent just before the write may be among them.
+    const auto link_done = [&] {
+      for (int link_tag : link_tags)
+        if (!any_arrived(env, env.deliveries_of[link_tag])) return false;
+      return true;
+    };
+    const Time link_window = 3 * short_frame + long_frame + 2000 * kUs;
+    if (link_moves && !env.run_until(link_done, link_window))
+      say(env, "link 3: some packets had not arrived %.1f ms after the last was sent", link_window / 1e9);
     if (!env.drain(2000 * kUs)) env.check_scoreboard_empty("after a table write");
     env.on_accept = nullptr;
   };
@@ -565,7 +597,7 @@ void table_writes(Env& env) {
     words.push_back(rimini::telecommand_word(tc::kOpWrite, 1, static_cast<uint16_t>(reg::kRoute + change.rid_old)));
     words.push_back((uint32_t(change.source == kLink0 + 3 ? 2 : 0) << 13) | change.mask_new);
   }
-  run_change(routes, words);
+  run_change(routes, words, true);
   judge_change(env, routes[0], "route entry of Ethernet 1");
   judge_change(env, routes[1], "route entry of link 3");
   judge_change(env, routes[2], "route entry of computer 1");
@@ -573,14 +605,16 @@ void table_writes(Env& env) {
   // the computer's APID entry and the Ethernet source's CAM entry
   std::vector<TableChange> apid = {{TableChange::Apid, kSc1, computer.rid, computer_next, 0, 0}};
   run_change(apid, {rimini::telecommand_word(tc::kOpWrite, 1, static_cast<uint16_t>(reg::kApid + computer.apid)),
-                    (1u << 11) | computer_next});
+                    (1u << 11) | computer_next},
+             false);
   judge_change(env, apid[0], "APID entry of computer 1");
 
   const Mac mac = host_mac(1, eth.flow);
   std::vector<TableChange> cam = {{TableChange::Cam, 1, eth.rid, eth_next, 0, 0}};
   run_change(cam, {rimini::telecommand_word(tc::kOpWrite, 2,
                                             static_cast<uint16_t>(reg::kSourceCam + 1 * reg::kCamStride + 2 * eth.flow)),
-                   static_cast<uint32_t>(mac >> 16), (1u << 31) | (uint32_t(eth_next) << 16) | static_cast<uint32_t>(mac & 0xFFFF)});
+                   static_cast<uint32_t>(mac >> 16), (1u << 31) | (uint32_t(eth_next) << 16) | static_cast<uint32_t>(mac & 0xFFFF)},
+             false);
   judge_change(env, cam[0], "CAM entry of Ethernet 1");
 
   // The frames sent count at whichever port got each packet, so each group of destinations is compared as a sum.

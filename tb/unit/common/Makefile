@@ -67,7 +67,7 @@ mutants:
 	! cmp -s $(MUTANT)/header/rtl/common/ingress_buffer.sv $(RTL)/ingress_buffer.sv
 	sed -i "s/            if (!CUT) commit_ptr <= advance(wr_ptr);/            commit_ptr <= advance(wr_ptr);/; s/        if (CUT \&\& write_now) commit_ptr <= advance(wr_ptr);/        if (write_now) commit_ptr <= advance(wr_ptr);/" $(MUTANT)/early/rtl/common/egress_buffer.sv
 	! cmp -s $(MUTANT)/early/rtl/common/egress_buffer.sv $(RTL)/egress_buffer.sv
-	sed -i "s/else if (!ack \&\& peer_request_sync \&\& !busy) ack <= 1'b1;/else if (!ack \&\& peer_request_sync) ack <= 1'b1;/" $(MUTANT)/cut/rtl/common/reset_bridge_side.sv
+	sed -i "s/if (!ack \&\& peer_request_seen \&\& !busy) ack_next = 1'b1;/if (!ack \&\& peer_request_seen) ack_next = 1'b1;/" $(MUTANT)/cut/rtl/common/reset_bridge_side.sv
 	! cmp -s $(MUTANT)/cut/rtl/common/reset_bridge_side.sv $(RTL)/reset_bridge_side.sv
 	sed -i "s/(address >> 9) == AW'(3 \* BANKS + s)/(address >> 9) == AW'(4 * BANKS + s)/" $(MUTANT)/bank/rtl/common/ingress_buffer.sv
 	! cmp -s $(MUTANT)/bank/rtl/common/ingress_buffer.sv $(RTL)/ingress_buffer.sv

@@ -46,6 +46,7 @@ module core_tb;
   string  test;
   bit     trace;
   bit     noage;
+  bit     notenure;
 
   task automatic fail(input string msg);
     errors++;
@@ -434,6 +435,10 @@ module core_tb;
   for (genvar p = 0; p < NP; p++) begin : g_noage
     always @(posedge clk) if (noage) force dut.g_source[p].g_full.engine.aged = 1'b0;
   end
+
+  // +notenure holds the scheduler's tenure count at zero, which is the
+  // scheduler without the limit, for showing that res_tenure depends on it
+  always @(posedge clk) if (notenure) force dut.sched.tenure = '0;
 
   for (genvar p = 0; p < NP; p++) begin : g_src_check
     always @(posedge clk)
@@ -1084,10 +1089,259 @@ module core_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Reservation tenure. Ethernet 2's aged multicast for {Ethernet 1,
+  // Ethernet 3} holds the reservation while Ethernet 1 takes a transfer that
+  // never moves, so the multicast cannot be granted. Port 8 and then
+  // Ethernet 0 each send a 1,000-byte unicast for free Ethernet 3, which the
+  // reservation refuses until both have aged. When the tenure runs out, the
+  // reservation must go to port 8, the next aged source after Ethernet 2,
+  // which is granted at once, then to Ethernet 0 and back to Ethernet 2.
+  // The bounds use the specification's tenure, not the scheduler's
+  // parameter, so a scheduler without the limit fails here.
+  localparam int SPEC_TENURE = 65536;
+  localparam int HOLDER_GRANT = 13;   // holder granted after its set frees
+  localparam int HANDOFF      = 2;    // cycles without a holder between two
+
+  int     holder_src  [64];
+  longint holder_from [64];
+  longint holder_to   [64];
+  int     holder_n = 0;
+  int     grant_count [NP];
+  longint busy_last   [NP] = '{default: -1};
+  longint free_from   [NP];           // first cycle with the granted set free
+
+  always @(posedge clk)
+    if (!rst) begin
+      logic [NP-1:0] h;
+      h = dut.sched.res_holder;
+      if (holder_n > 0 && holder_to[holder_n - 1] < 0 && h != (NP'(1) << holder_src[holder_n - 1]))
+        holder_to[holder_n - 1] = cycle;
+      if (h != '0 && (holder_n == 0 || holder_to[holder_n - 1] >= 0) && holder_n < 64) begin
+        holder_src[holder_n]  = int'(index_of(h));
+        holder_from[holder_n] = cycle;
+        holder_to[holder_n]   = -1;
+        holder_n++;
+      end
+
+      // a granted destination shows busy in its grant cycle already
+      for (int p = 0; p < NP; p++)
+        if (dut.grant[p]) begin
+          grant_count[p]++;
+          free_from[p] = 0;
+          for (int d = 0; d < NP; d++)
+            if (dut.grant_mask[p][d] && busy_last[d] + 1 > free_from[p]) free_from[p] = busy_last[d] + 1;
+        end
+      for (int d = 0; d < NP; d++) if (dut.sched.busy[d]) busy_last[d] = cycle;
+    end
+
+  task automatic test_res_tenure();
+    int m, first, second;
+    longint t_hold, limit;
+    first  = 8;
+    second = 0;
+    $display("res_tenure: scheduler tenure %0d cycles%s, specification %0d", dut.sched.TENURE,
+             notenure ? " with its count held at zero" : "", SPEC_TENURE);
+
+    room_off[1] = 1;
+    void'(send(6, rid_for(13'h0002), 64));
+    repeat (100) @(posedge clk);
+    hold_reservation(13'h000A, m);
+    if (holder_n != 1 || holder_src[0] != 2 || !dut.sched.busy[1]) begin
+      fail("Ethernet 2's multicast does not hold the reservation with Ethernet 1 busy, so the case is not reached");
+      return;
+    end
+    t_hold = holder_from[0];
+    void'(send(first, rid_for(13'h0008), 1000));
+    repeat (20) @(posedge clk);
+    void'(send(second, rid_for(13'h0008), 1000));
+
+    // both unicasts must age and wait for the reservation
+    repeat (2 * AGE) @(posedge clk);
+    if (!dut.sched.aged_valid[first] || !dut.sched.aged_valid[second] ||
+        grant_at[first] >= 0 || grant_at[second] >= 0)
+      fail("the unicasts for Ethernet 3 were not waiting aged behind the reservation, so the case is not reached");
+
+    // run until Ethernet 2 holds again, or well past the tenure
+    limit = t_hold + SPEC_TENURE + 4000;
+    while (holder_n < 4 && cycle < limit) @(posedge clk);
+    $display("res_tenure: Ethernet 2 took the reservation at %0d and held it %0d cycles", t_hold,
+             (holder_to[0] < 0) ? cycle - t_hold : holder_to[0] - t_hold);
+    for (int k = 1; k < holder_n; k++)
+      $display("res_tenure: holder %0d source %0d from %0d to %0d", k, holder_src[k], holder_from[k], holder_to[k]);
+    $display("res_tenure: port %0d granted %0d cycles and Ethernet 0 %0d cycles after Ethernet 2 took the reservation",
+             first, (grant_at[first] < 0) ? -1 : grant_at[first] - t_hold, (grant_at[second] < 0) ? -1 : grant_at[second] - t_hold);
+
+    // Ethernet 2 keeps the reservation for exactly its tenure
+    if (holder_to[0] < 0)
+      fail($sformatf("Ethernet 2 still holds the reservation after %0d cycles", cycle - t_hold));
+    else if (holder_to[0] - t_hold < SPEC_TENURE || holder_to[0] - t_hold > SPEC_TENURE + 1)
+      fail($sformatf("Ethernet 2 held the reservation %0d cycles, not its tenure", holder_to[0] - t_hold));
+
+    // then port 8, Ethernet 0 and Ethernet 2 again in round-robin order
+    if (holder_n < 4 || holder_src[1] != first || holder_src[2] != second || holder_src[3] != 2)
+      fail($sformatf("the reservation went to %0d holders after Ethernet 2, not to port %0d, Ethernet %0d and Ethernet 2",
+                     holder_n - 1, first, second));
+    for (int k = 1; k < holder_n; k++)
+      if (holder_from[k] - holder_to[k - 1] > HANDOFF)
+        fail($sformatf("the hand-off to source %0d took %0d cycles", holder_src[k], holder_from[k] - holder_to[k - 1]));
+
+    // each unicast granted within a few cycles of holding with its set free
+    if (grant_at[first] < 0 || grant_at[first] > t_hold + SPEC_TENURE + 1 + HANDOFF + HOLDER_GRANT)
+      fail($sformatf("port %0d's unicast was not granted within the tenure, the hand-off and %0d cycles", first, HOLDER_GRANT));
+    if (holder_n > 1 && grant_at[first] >= 0 && grant_at[first] < holder_from[1])
+      fail($sformatf("port %0d's unicast was granted before it held the reservation", first));
+    if (holder_n > 2 && (grant_at[second] < 0 ||
+        grant_at[second] > ((holder_from[2] > free_from[second]) ? holder_from[2] : free_from[second]) + HOLDER_GRANT))
+      fail($sformatf("Ethernet 0's unicast was not granted within %0d cycles of holding with Ethernet 3 free", HOLDER_GRANT));
+    if (grant_count[2] != 0) fail("the multicast was granted while Ethernet 1 was still busy");
+
+    room_off[1] = 0;
+    run_until_drained(1_000_000);
+    check_all_delivered();
+    $display("res_tenure: grants of Ethernet 2, port %0d, Ethernet 0 and port 6: %0d %0d %0d %0d", first,
+             grant_count[2], grant_count[first], grant_count[second], grant_count[6]);
+    if (grant_count[2] != 1 || grant_count[first] != 1 || grant_count[second] != 1 || grant_count[6] != 1)
+      fail("a packet of the case was granted more than once or not at all");
+    if (delivered[2][1] != 1 || delivered[2][3] != 1 || delivered[first][3] != 1 || delivered[second][3] != 1 ||
+        delivered[6][1] != 1)
+      fail("a packet of the case was not delivered exactly once");
+  endtask
+
+  //--------------------------------------------------------------------------
+  // Route table write during a pending rescan. The interface document's rule:
+  // "The packet keeps the destinations of its first lookup. That holds in a
+  // header queue, in a transfer, and for a packet that an Ethernet source
+  // skipped for a full header queue and files on a later rescan, which must
+  // not route it again. Every packet is thus routed exactly once."
+
+  // a routing ID of its own, even when another one has the same mask
+  function automatic int new_rid(input logic [NP-1:0] m);
+    route[next_rid] = {5'd0, m};
+    next_rid++;
+    return next_rid - 1;
+  endfunction
+
+  int     watch_rid = -1;
+  int     watch_lookups;
+  longint watch_first = -1;
+
+  always @(posedge clk)
+    if (!rst && lk_req && int'(lk_rid) == watch_rid) begin
+      if (watch_lookups == 0) watch_first = cycle;
+      watch_lookups++;
+    end
+
+  // Ethernet 0 queues ten 2,000-byte packets for slow link 0, so its header
+  // queue for link 0 fills and the later packets are skipped for a rescan.
+  // Packet 5 has a routing ID of its own, and its entry moves to link 1
+  // after its first lookup, long before link 0 frees. Packet 7 shares
+  // another ID whose entry gains Ethernet 2 at the same time. Both must
+  // still reach link 0 alone, once and in order. A packet with packet 5's ID
+  // sent after the write must take the new entry.
+  task automatic test_rescan_write();
+    int plain, moved, widened, q_moved, q_widened, q_after;
+    drain[4] = 12;
+    rate[0]  = 0;
+    plain   = rid_for(13'h0010);
+    moved   = new_rid(13'h0010);
+    widened = new_rid(13'h0010);
+    for (int k = 0; k < 10; k++) begin
+      int q;
+      q = send(0, (k == 5) ? moved : (k == 7) ? widened : plain, 2000);
+      if (k == 5) q_moved = q;
+      if (k == 7) q_widened = q;
+    end
+    watch_rid = widened;
+    while (watch_lookups == 0 && cycle < 20_000) @(posedge clk);
+    repeat (LK_LATENCY + 2) @(posedge clk);
+    $display("rescan_write: last rewritten packet first looked up at %0d, %0d overflows, %0d grants to link 0, rewrite at %0d",
+             watch_first, events[0][EV_OVERFLOW], delivered[0][4] + (in_pkt[4] ? 1 : 0), cycle);
+    if (watch_lookups == 0) fail("the rewritten packets were never looked up");
+    if (events[0][EV_OVERFLOW] == 0 || pk_first[0][q_moved] >= 0 || pk_first[0][q_widened] >= 0 ||
+        delivered[0][4] > 1)
+      fail("the rewritten packets were not waiting for a rescan at the write, so the case is not reached");
+    route[moved]   = {5'd0, 13'h0020};
+    route[widened] = {5'd0, 13'h0014};
+    q_after = send(0, moved, 200);
+    run_until_drained(1_000_000);
+    check_all_delivered();
+    $display("rescan_write: link 0 got %0d of 10, link 1 got %0d of 1, Ethernet 2 got %0d of 0",
+             delivered[0][4], delivered[0][5], delivered[0][2]);
+    if (delivered[0][4] != 10 || delivered[0][5] != 1 || delivered[0][2] != 0)
+      fail("a packet was not routed by its first lookup");
+    if (pk_first[0][q_after] < 0) fail("the packet sent after the write was not delivered");
+  endtask
+
+  // A core reset in mid-traffic, then packets committed at two sources so
+  // that the core sees the new commit pointers at its first clock edge out of
+  // reset. Each must come out whole and once, as soon as the same packet does
+  // from an idle router after power-up, give or take one walker step of 24
+  // cycles.
+  task automatic test_core_first_cycle();
+    int idle_wait, q0, q7, before0, before7;
+    longint w0, w7;
+    q0 = send(0, rid_for(13'h0010), 400);
+    while (pk_first[0][q0] < 0) @(posedge clk);
+    idle_wait = int'(pk_first[0][q0] - pk_commit[0][q0]);
+    run_until_drained(100_000);
+
+    drain[4] = 8;
+    drain[5] = 8;
+    for (int k = 0; k < 6; k++) begin
+      void'(send(0, rid_for(13'h0030), 1500));
+      void'(send(7, rid_for(13'h0020), 900));
+    end
+    while (!in_pkt[4] || !in_pkt[5]) @(posedge clk);
+    repeat (300) @(posedge clk);
+
+    // core reset, every buffer model emptied alongside
+    @(negedge clk) rst = 1'b1;
+    for (int p = 0; p < NP; p++) begin
+      gen_on[p] = 0;
+      wlin[p]   = 0;
+      rlin[p]   = 0;
+      gap[p]    = 0;
+      dcount[p] = 0;
+      pend_rd[p] = pend_wr[p];
+      for (int d = 0; d < NP; d++) exp_rd[p][d] = exp_wr[p][d];
+    end
+    ib_commit_ptr = '0;
+    repeat (5) @(posedge clk);
+    @(negedge clk) rst = 1'b0;
+    while (dut.rst_sched) @(negedge clk);
+
+    // the first cycle out of reset
+    before0 = delivered[0][4];
+    before7 = delivered[7][5];
+    q0 = send(0, rid_for(13'h0010), 400);
+    q7 = send(7, rid_for(13'h0020), 400);
+    pend_rd[0]++;
+    pend_rd[7]++;
+    write_packet(0, q0);
+    write_packet(7, q7);
+    ib_commit_ptr[0] = lin_to_ptr(0, wlin[0]);
+    ib_commit_ptr[7] = lin_to_ptr(7, wlin[7]);
+    @(posedge clk);
+    if (dut.rst_sched || dut.rst_engine[0] || dut.rst_engine[7]) fail("the core was still in reset at the commit edge");
+    for (int p = 0; p < NP; p++) gen_on[p] = 1;
+
+    run_until_drained(200_000);
+    check_all_delivered();
+    w0 = started_after(0, q0);
+    w7 = started_after(7, q7);
+    $display("core_first_cycle: idle router %0d cycles; first-cycle packets of Ethernet 0 and link 3 started after %0d and %0d",
+             idle_wait, w0, w7);
+    if (w0 < 0 || w7 < 0) fail("a packet committed in the first cycle after the core reset was lost");
+    else if (w0 > idle_wait + 24 || w7 > idle_wait + 24) fail("a packet committed in the first cycle after the core reset was late");
+    if (delivered[0][4] != before0 + 1 || delivered[7][5] != before7 + 1) fail("the first-cycle packets were not each delivered once");
+  endtask
+
+  //--------------------------------------------------------------------------
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "random";
     trace = $test$plusargs("trace");
     noage = $test$plusargs("noage");
+    notenure = $test$plusargs("notenure");
     if (!$value$plusargs("aged_offset=%d", aged_offset)) aged_offset = 430;
     setup();
     repeat (5) @(posedge clk);
@@ -1113,6 +1367,9 @@ module core_tb;
       "res_fit_each": test_res_fit_each();
       "res_in_flight": test_res_in_flight();
       "res_fresh_race": test_res_fresh_race();
+      "res_tenure": test_res_tenure();
+      "rescan_write": test_rescan_write();
+      "core_first_cycle": test_core_first_cycle();
       default:     fail({"unknown test ", test});
     endcase
     $display("test %s: %0d grants, %0d errors, cycle %0d", test, grants, errors, cycle);

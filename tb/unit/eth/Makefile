@@ -28,19 +28,22 @@ clean:
 	rm -rf $(BUILD)
 
 # Each mutant must make the bench fail: a wrong FCS residue, padding one
-# byte short, and a CAM search where the last match wins.
+# byte short, a CAM search that takes every match, not only the first, and a
+# receive clock monitor that leaves reset counting the clock as lost.
 MUTANT = $(BUILD)/mutant
 mutants:
 	rm -rf $(MUTANT) && mkdir -p $(MUTANT)
-	for m in residue pad cam; do mkdir -p $(MUTANT)/$$m/rtl && cp -r $(ROOT)/rtl/common $(ROOT)/rtl/eth $(MUTANT)/$$m/rtl/; done
+	for m in residue pad cam monitor; do mkdir -p $(MUTANT)/$$m/rtl && cp -r $(ROOT)/rtl/common $(ROOT)/rtl/eth $(MUTANT)/$$m/rtl/; done
 	sed -i "s/CRC_RESIDUE = 32'hDEBB_20E3;/CRC_RESIDUE = 32'hDEBB_20E2;/" $(MUTANT)/residue/rtl/eth/eth_pkg.sv
 	! cmp -s $(MUTANT)/residue/rtl/eth/eth_pkg.sv $(ROOT)/rtl/eth/eth_pkg.sv
 	sed -i "s/6'(MIN_PAYLOAD - 1)/6'(MIN_PAYLOAD - 2)/g" $(MUTANT)/pad/rtl/eth/eth_tx.sv
 	! cmp -s $(MUTANT)/pad/rtl/eth/eth_tx.sv $(ROOT)/rtl/eth/eth_tx.sv
-	sed -i "s/if (comparing \&\& !search_hit \&\& entry/if (comparing \&\& entry/" $(MUTANT)/cam/rtl/eth/eth_cam.sv
+	sed -i "s/assign first_hit = matching \&\& \&slice_equal \&\& !search_hit;/assign first_hit = matching \&\& \&slice_equal;/" $(MUTANT)/cam/rtl/eth/eth_cam.sv
 	! cmp -s $(MUTANT)/cam/rtl/eth/eth_cam.sv $(ROOT)/rtl/eth/eth_cam.sv
-	for m in residue pad cam; do \
+	sed -i "s/rx_lost      <= 1'b0;/rx_lost      <= 1'b1;/" $(MUTANT)/monitor/rtl/eth/eth_rx_capture.sv
+	! cmp -s $(MUTANT)/monitor/rtl/eth/eth_rx_capture.sv $(ROOT)/rtl/eth/eth_rx_capture.sv
+	for m in residue pad cam monitor; do \
 	  if $(MAKE) test ROOT=$(MUTANT)/$$m BUILD=$(MUTANT)/$$m/obj > $(MUTANT)/$$m.log 2>&1; then \
 	    echo "mutant $$m not caught"; exit 1; fi; \
 	done
-	@echo "all three mutants caught"
+	@echo "all four mutants caught"

@@ -679,6 +679,24 @@ module tb_eth_port;
     expected_counts[0] = 52; expected_counts[1] = 13;
     expect_counts(expected_counts, "Ethernet reset");
 
+    // A frame whose preamble starts in the first clk_eth cycle after the
+    // port's reset copies release must be received. Each reset comes after
+    // a different number of receive cycles, so the receive clock divider is
+    // at a different phase when the reset ends.
+    $display("%t frames in the first cycle after Ethernet resets", $time);
+    for (int n = 0; n < 16; n++) begin
+      rx_idle(20 + n);
+      @(posedge clk_eth);
+      rst_eth = 1;
+      repeat (16) @(posedge clk_eth);
+      rst_eth = 0;
+      @(negedge dut.rx_reset.held);
+      good_frame(n % 2 ? MAC_A : MAC_B, n % 2 ? 11'h123 : 11'h456, 46);
+      wait_ingress(53 + n);
+    end
+    expected_counts[0] = 68;
+    expect_counts(expected_counts, "first cycle after Ethernet resets");
+
     $display("counts %p, ingress %0d, transmit %0d (cut %0d), errors %0d", counts, ingress_received, tx_frames, tx_cut, errors);
     if (errors == 0 && ingress_expected.size() == 0 && tx_expected.size() == 0) $display("PASS");
     else $display("FAIL");

@@ -317,6 +317,33 @@ module tb_link;
     if (fill > fifo_peak) fifo_peak = fill;
   end
 
+  // Reset A's link word domain alone and present one register access at the
+  // port so that it is sampled at the first clock edge after the port's
+  // reset copies release. done_after is the cycle of rb_done counted from
+  // that edge, or -1 if none came.
+  task automatic first_cycle_access(input bit write, input logic [5:0] addr, input logic [31:0] wdata,
+                                    output logic [31:0] data, output int done_after);
+    @(negedge lw_a) rst_a = 1;
+    repeat (20) @(negedge lw_a);
+    rst_a = 0;
+    while (a.rst_ingress) @(negedge lw_a);
+    a_rb_addr  = addr;
+    a_rb_wdata = wdata;
+    a_rb_write = write;
+    a_rb_read  = !write;
+    @(negedge lw_a) begin a_rb_read = 0; a_rb_write = 0; end
+    done_after = -1;
+    data = '0;
+    for (int n = 0; n < 8 && done_after < 0; n++) begin
+      if (a_rb_done) begin
+        done_after = n;
+        data = a_rb_rdata;
+      end else begin
+        @(negedge lw_a);
+      end
+    end
+  endtask
+
   int cases = 0, case_failures = 0;
 
   task automatic close_case(input string name, input int errors_before);
@@ -669,6 +696,33 @@ module tb_link;
     read_a(6'h08, r);
     if (r[1:0] != 2'd2 || !r[6] || !r[5] || !r[4]) fail($sformatf("up status %h", r));
     close_case("disable and enable", e0);
+
+    // A register access in the first cycle after a link word reset ends
+    // completes normally and sees the kept setting or the reset values.
+    e0 = errors;
+    begin
+      int done_after;
+      first_cycle_access(0, 6'h00, '0, r, done_after);
+      $display("%t first-cycle read of the enable: done %0d cycles after, data %h", $realtime, done_after, r);
+      if (done_after != 0 || r != 32'h1) fail("first-cycle read of the enable was lost or did not see the kept setting");
+      first_cycle_access(0, 6'h08, '0, r, done_after);
+      $display("%t first-cycle read of the status: done %0d cycles after, data %h", $realtime, done_after, r);
+      if (done_after != 0 || r[1:0] != 2'd0 || r[6]) fail("first-cycle read of the status was lost or not the reset state");
+      first_cycle_access(1, 6'h00, '0, r, done_after);
+      read_a(6'h00, r);
+      $display("%t first-cycle write of enable 0: done %0d cycles after, read back %h", $realtime, done_after, r);
+      if (done_after != 0 || r != 32'h0) fail("first-cycle write of the enable was lost");
+      write_a(6'h00, 32'h1);
+      wait_up(300us, took);
+      if (!(a_up && b_up)) fail("no rejoin after the first-cycle cases");
+      wait_drained(1ms);
+      to_a.delete();
+      to_b.delete();
+      traffic(5, 0);
+      wait_drained(1ms);
+      if (to_b.size() != 0 || to_a.size() != 0) fail("traffic after the first-cycle cases did not drain");
+    end
+    close_case("register access in the first cycle after a link word reset", e0);
 
     $display("delivered A to B %0d, B to A %0d, lost in fault cases %0d and %0d",
              delivered_ab, delivered_ba, lost_ab, lost_ba);
