@@ -15,17 +15,24 @@ model-link:
 
 # the wait bound with queues of two, with three sources, with three
 # destinations, with two links whose drain outlasts every transfer, then
-# ports going down
+# ports going down, and with two links and three sources, where only the
+# starving multicast is left out of the watch
 model-sched:
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched $(SCHED_FLAGS)
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_three NS=3 SLOTS=1 BOUND=15 $(SCHED_FLAGS)
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_wide ND=3 SLOTS=1 BOUND=11 $(SCHED_FLAGS)
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_two_links_drain LINKS=2 SLOTS=1 DRAIN=3 BOUND=10 $(SCHED_FLAGS)
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_down DOWNS=1 REJOIN=true WATCH=false $(SCHED_FLAGS)
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_two_links_tenure NS=3 LINKS=2 SLOTS=1 WATCH_CONFLICT=false BOUND=16 $(SCHED_FLAGS)
 
 # a bound one short must fail, and so must the rules that the design rejected,
-# with a bound of 40 cycles, far above the 10 to 15 that the design meets;
-# two links with a short drain show the conflict with the idle-link latency
+# with a bound of 40 cycles, far above the 10 to 16 that the design meets;
+# two links with a short drain show the conflict with the idle-link latency,
+# which starves every other aged candidate too without a tenure limit, and a
+# tenure one short runs out on a set with one link. Two rejected rules starve a
+# holder with one link, which the tenure check would report first, so their
+# runs leave it off, and the late view runs without the tenure because with
+# it the run took 843 s on the loaded machine.
 model-variants:
 	$(MODEL_CHECK) model/link.m $(MODEL_DIR) link_charge_open CHARGE_OPEN_FRAME=true \
 	  --expect "credit stall on a far end that is up"
@@ -45,6 +52,12 @@ model-variants:
 	  --expect "waited past the bound"
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_two_links LINKS=2 SLOTS=1 BOUND=40 $(SCHED_FLAGS) \
 	  --expect "waited past the bound"
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_two_links_tenure_bound_short NS=3 LINKS=2 SLOTS=1 WATCH_CONFLICT=false BOUND=15 $(SCHED_FLAGS) \
+	  --expect "waited past the bound"
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_two_links_no_tenure NS=3 LINKS=2 SLOTS=1 WATCH_CONFLICT=false TENURE=0 BOUND=40 $(SCHED_FLAGS) \
+	  --expect "waited past the bound"
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_short_tenure ND=3 SLOTS=1 TENURE=7 BOUND=11 $(SCHED_FLAGS) \
+	  --expect "tenure ran out on a set with fewer than two links"
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_idle_once LINKS=2 SLOTS=1 IDLE_ONCE=true BOUND=40 $(SCHED_FLAGS) \
 	  --expect "unicast for an idle link refused"
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_multicast_age_only NS=3 SLOTS=1 AGE_ALL=false BOUND=40 $(SCHED_FLAGS) \
@@ -55,7 +68,7 @@ model-variants:
 	  --expect "destination granted to two transfers"
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_shared_pointer SHARED_POINTER=true AGE_ALL=false BOUND=40 $(SCHED_FLAGS) \
 	  --expect "waited past the bound"
-	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_admit_if_fits ADMIT_IF_FITS=true AGE_ALL=false BOUND=40 $(SCHED_FLAGS) \
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_admit_if_fits ADMIT_IF_FITS=true AGE_ALL=false BOUND=40 CHECK_TENURE=false $(SCHED_FLAGS) \
 	  --expect "waited past the bound"
-	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_admit_late ADMIT_LAG=1 BOUND=40 $(SCHED_FLAGS) \
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_admit_late ADMIT_LAG=1 BOUND=40 TENURE=0 $(SCHED_FLAGS) \
 	  --expect "waited past the bound"

@@ -12,8 +12,11 @@ model=$1 outdir=$2 name=$3
 shift 3
 expect=
 flags=
-limit=${MODEL_TIME_LIMIT:-300}
-threads=${MODEL_THREADS:-0}
+# A run is limited by its processor time, which the machine's load does not
+# change, and by a wall-clock guard against a run that stops making progress.
+cpu_limit=${MODEL_CPU_LIMIT:-1800}
+limit=${MODEL_TIME_LIMIT:-3600}
+threads=${MODEL_THREADS:-4}
 
 mkdir -p "$outdir" || exit 1
 src=$outdir/$name.m
@@ -40,13 +43,17 @@ cc -std=c11 -O2 -mcx16 -o "$outdir/$name" "$outdir/$name.c" -lpthread \
 # Run
 log=$outdir/$name.log
 start=$(date +%s)
-timeout "$limit" "$outdir/$name" > "$log" 2>&1
+( ulimit -t "$cpu_limit" && exec timeout "$limit" "$outdir/$name" ) > "$log" 2>&1
 rc=$?
 seconds=$(( $(date +%s) - start ))
 states=$(grep -E '^[[:space:]]*[0-9]+ states, [0-9]+ rules fired' "$log" | tail -1 | sed 's/^[[:space:]]*//')
 
 if [ $rc -eq 124 ]; then
   echo "$name: FAIL, did not finish in $limit s"
+  exit 1
+fi
+if [ $rc -eq 152 ] || [ $rc -eq 137 ]; then
+  echo "$name: FAIL, stopped at its limit of $cpu_limit s of processor time (exit $rc)"
   exit 1
 fi
 if [ -z "$states" ]; then

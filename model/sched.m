@@ -17,16 +17,20 @@
 -- another reserved destination is busy. A transfer admitted only by the
 -- idle-link rule is not counted, and a link stays busy for DRAIN cycles
 -- after its transfer while it sends its last words. A unicast is fresh until
--- it is a candidate while its link is not idle. After each cycle at most one
--- new packet arrives, at any source with room.
+-- it is a candidate while its link is not idle. A holder that has held the
+-- reservation for TENURE cycles without its grant goes to the back of the
+-- aged list, so the next aged candidate reserves and the old holder reserves
+-- again only in its turn. After each cycle at most one new packet arrives, at
+-- any source with room.
 --
 -- Checked: no destination is granted while it still has a transfer, packets
 -- of one source reach each destination in arrival order, a fresh unicast for
--- an idle link is eligible unless the holder's whole set is free, and a
--- watched packet (any one, chosen when it arrives) waits no more than
--- BOUND - 1 cycles as a candidate. Since any packet may be the watched one,
--- the bound also rules out deadlock and livelock. BOUND is the smallest
--- value that passes.
+-- an idle link is eligible unless the holder's whole set is free, the tenure
+-- runs out only on a holder whose set has two links, and a watched packet
+-- (any one, chosen when it arrives) waits no more than BOUND - 1 cycles as a
+-- candidate. Since any packet may be the watched one, the bound also rules
+-- out deadlock and livelock. BOUND is the smallest value that passes, and
+-- TENURE the smallest that passes the tenure check.
 --
 -- The highest LINKS destinations are links. With one link in the set the
 -- bound holds. With two, fresh unicasts that reach each link as it goes idle
@@ -36,7 +40,12 @@
 -- reservation, would end that but refuses a fresh unicast for an idle link.
 -- IDLE_COUNTED, counting idle admissions in the longest transfer, also holds
 -- the bound at these sizes, but lets the longest transfer grow, which the
--- argument for the bound in the specification cannot allow.
+-- argument for the bound in the specification cannot allow. Without a tenure
+-- limit the starving multicast keeps the reservation, and with three sources
+-- an aged unicast of the third waits behind it for ever. With the limit only
+-- the multicast itself starves, and WATCH_CONFLICT false keeps the watch off
+-- it and off any packet of its source queued behind it, so that the bound
+-- speaks for every other packet.
 --
 -- With AGE_ALL false only multicasts age, as first specified. Two sources
 -- then need AGE of at least the longest transfer plus the two cycles from a
@@ -52,14 +61,17 @@
 -- always met), the request and pick register stages of the implementation
 -- (the grant loop here sees every candidate of the same cycle, the longest
 -- transfer on the reserved set without delay, and falls back at once),
--- header reading and queue overflow with its rescan (a source takes a new
+-- the core's round-robin order of the reservation by source number (the
+-- model keeps the aged list in ageing order, and both give each waiting aged
+-- candidate one turn before the old holder's next), the cycle between two
+-- holders, header reading and queue overflow with its rescan (a source takes a new
 -- packet only while it holds fewer than SLOTS), drops other than an empty set
 -- at the grant, and the crossbar and buffer release beyond freeing a
 -- destination when its transfer ends. Every source may send fresh unicasts,
 -- as the Ethernet ports do. Packets are 1 or 2 cycles long in the
 -- committed runs, which have two sources with two queued packets each, three
--- sources with one each, and two sources with one each and three
--- destinations. Port-down events are checked in a run of their own without
+-- sources with one each, two sources with one each and three destinations,
+-- and three sources with one each and two links. Port-down events are checked in a run of their own without
 -- the wait count. Lengths of 3 cycles with every candidate ageing, and three
 -- sources with three destinations, did not finish in five minutes.
 
@@ -75,6 +87,10 @@ const
   REJOIN: false;          -- a port that went down may come back
   LINKS: 1;               -- destinations that are links, the highest ones
   DRAIN: 1;               -- cycles a link sends after its transfer ends
+  TENURE: 8;              -- cycles a holder keeps the reservation, 0 = until granted
+  CHECK_TENURE: true;     -- the tenure runs out only on a set with two links
+  WATCH_CONFLICT: true;   -- false: never watch a multicast with two links or
+                          -- a packet of its source queued behind it
 
   -- Rules that the design rejected
   SHARED_POINTER: false;  -- one round-robin pointer for every destination
@@ -138,6 +154,7 @@ var
   agedn: 0..NS;
   watching: boolean;                -- ghost
   wait: 0..BOUND;                   -- ghost
+  held: 0..TENURE;                  -- cycles the present holder has held
   downs: 0..DOWNS;
   between: boolean;                 -- cycle done, arrivals next
 
@@ -182,6 +199,15 @@ end;
 function is_link(d: Dst): boolean;
 begin
   return d >= ND - LINKS;
+end;
+
+-- Links in a set
+function links_in(m: Mask): Wide;
+var n: Wide;
+begin
+  n := 0;
+  for d: Dst do if m[d] & is_link(d) then n := n + 1; end; end;
+  return n;
 end;
 
 -- A unicast to a link, and which link
@@ -414,6 +440,7 @@ startstate "empty"
   agedn := 0;
   watching := false;
   undefine wait;
+  held := 0;
   downs := DOWNS;
   between := false;
 end;
@@ -625,6 +652,29 @@ begin
     end;
   end;
 
+  -- A holder that has held for TENURE cycles without its grant goes to the
+  -- back of the aged list, and the next aged candidate reserves.
+  if TENURE > 0 then
+    if h.valid & agedn > 0 & agedq[0] = h.s then
+      if held = TENURE - 1 then
+        if CHECK_TENURE then
+          n := aged_slot(h.s);
+          assert links_in(queue[h.s].pkt[n].mask) >= 2 "tenure ran out on a set with fewer than two links";
+        end;
+        p := agedq[0];
+        for i := 0 to NS-2 do
+          if i + 1 < agedn then agedq[i] := agedq[i+1]; end;
+        end;
+        agedq[agedn-1] := p;
+        held := 0;
+      else
+        held := held + 1;
+      end;
+    else
+      held := 0;
+    end;
+  end;
+
   -- newly aged multicasts join the reservation order
   for s: Src do
     if aged_slot(s) >= 0 then
@@ -648,6 +698,22 @@ begin
   end;
 end;
 
+-- Whether a new packet of source s may be watched. Without WATCH_CONFLICT the
+-- watch skips a set with two links and a packet queued behind one.
+function watchable(s: Src; a: Dst; b: Dst; all: boolean): boolean;
+var m: Mask;
+begin
+  if WATCH_CONFLICT then return true; end;
+  for d: Dst do m[d] := all | d = a | d = b; end;
+  if links_in(m) >= 2 then return false; end;
+  for k: Slot do
+    if k < queue[s].count then
+      if links_in(queue[s].pkt[k].mask) >= 2 & overlaps(queue[s].pkt[k].mask, m) then return false; end;
+    end;
+  end;
+  return true;
+end;
+
 -- A cycle, then at most one new packet from any source
 rule "cycle"
   !between
@@ -668,7 +734,7 @@ ruleset s: Src; l: Len; w: boolean do
 
   ruleset a: Dst; b: Dst do
     rule "packet arrives"
-      between & queue[s].count < SLOTS & (!w | (WATCH & !watching))
+      between & queue[s].count < SLOTS & (!w | (WATCH & !watching & watchable(s, a, b, false)))
     ==>
     var m: Mask;
     begin
@@ -679,7 +745,7 @@ ruleset s: Src; l: Len; w: boolean do
   end;
 
   rule "broadcast arrives"
-    ND > 2 & between & queue[s].count < SLOTS & (!w | (WATCH & !watching))
+    ND > 2 & between & queue[s].count < SLOTS & (!w | (WATCH & !watching & watchable(s, 0, 0, true)))
   ==>
   var m: Mask;
   begin
