@@ -4,7 +4,7 @@ RELEASE_DIR   := $(BUILD)/release
 RELEASE_STEPS := synth pnr bitstream tb-all coverage netlist-smoke four-state model
 RELEASE_JOBS  ?= 4
 
-.PHONY: release release-tools $(addprefix release-,$(RELEASE_STEPS))
+.PHONY: release release-tools release-implementation $(addprefix release-,$(RELEASE_STEPS))
 
 # Each step keeps its log, exit status and run time in RELEASE_DIR, so that one
 # failing step does not hide the others. The summary fails on a missing status.
@@ -19,7 +19,7 @@ release: release-tools
 	rm -rf $(RELEASE_DIR) && mkdir -p $(RELEASE_DIR)
 	git rev-parse HEAD > $(RELEASE_DIR)/commit
 	date -u +%FT%TZ > $(RELEASE_DIR)/started
-	-$(MAKE) -k -j4 $(addprefix release-,$(RELEASE_STEPS))
+	-$(MAKE) -k -j4 release-implementation $(addprefix release-,$(filter-out synth pnr bitstream,$(RELEASE_STEPS)))
 	python3 scripts/release_summary.py $(RELEASE_DIR) --pnr $(BUILD)/pnr --seed $(SEED) --steps $(RELEASE_STEPS) \
 	  > $(RELEASE_DIR)/summary.txt; status=$$?; cat $(RELEASE_DIR)/summary.txt; exit $$status
 
@@ -28,14 +28,15 @@ release-tools: tools
 	command -v rumur >/dev/null || { apt-get update && DEBIAN_FRONTEND=noninteractive apt-get install -y rumur; }
 	command -v rumur >/dev/null
 
-release-synth:
-	$(call release_step,synth,$(MAKE) top-synth)
+# Synthesis, the seeds and the bitstream are the longest chain, so they run in
+# one recipe that starts at once rather than waiting behind the test steps for
+# a job slot. The bitstream comes from the committed seed, once that seed has
+# passed.
+release-synth release-pnr release-bitstream: release-implementation
 
-release-pnr: release-synth
-	$(call release_step,pnr,$(MAKE) pnr-seeds)
-
-# the bitstream comes from the committed seed, and only once that seed has passed
-release-bitstream: release-pnr
+release-implementation:
+	$(call release_step,synth,$(MAKE) top-synth); \
+	$(call release_step,pnr,$(MAKE) pnr-seeds); \
 	$(call release_step,bitstream,grep -q "^pnr seed $(SEED): PASS" $(BUILD)/pnr/seed$(SEED)/summary.txt && \
 	  ecppack --compress $(BUILD)/pnr/seed$(SEED)/$(TOP).config $(RELEASE_DIR)/$(TOP).bit && \
 	  ls -l $(RELEASE_DIR)/$(TOP).bit)
