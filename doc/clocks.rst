@@ -175,6 +175,17 @@ port in link_rx_clock, which also waits for 64 toggles in a row before the
 clock counts as back, and an Ethernet port in eth_rx_capture, which takes the
 first toggle.
 
+The two monitors leave a reset of their domain differently. A link monitor
+starts from a lost clock and waits for its 64 toggles after every link word
+reset. The Ethernet monitor starts with the clock counted as running, so the
+receive domain leaves reset one or two receive cycles after the Ethernet
+domain, and a frame that starts at the pins in the first cycle after the
+reset keeps most of its preamble. A receive clock that is stopped at that
+moment is found 32 cycles later, like any other loss. Had it started from a
+lost clock, it would hold the receive domain until the first toggle had
+crossed, up to ten more cycles, which is long enough for a whole preamble to
+pass.
+
 Clock crossings
 ---------------
 

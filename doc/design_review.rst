@@ -12,7 +12,11 @@ brought up to date by the full top-level test list on the RTL of b1c2440
 (Verilator, every test of the testbench, each failure a listed miss), by the
 core and in-order benches at a28552a, and by the scheduler model runs in
 runs/model_sched.md. A finding is closed below where every test that covers
-it passed in those runs.
+it passed in those runs. The full list was run again in the release run of
+c65ded4 (whose RTL is that of 156a40a; c65ded4 and d9d8b8d were
+lost from the history before they landed), where only tb_r1_rate, tb_unit_multicast_then_idle
+and tb_unit_sc_slowest failed, as listed misses, and the rows were checked
+against that run.
 
 ===============================  ==================================================
 Test                             Measured at 8b42294
@@ -55,7 +59,10 @@ First review
        peaks at 10,340 of 11,776 words.
      - tb_r1_rate, jumbo and minimum frames at the worst alignment with
        drifting stream phases, reporting the peak occupancy
-     - closed, tb_r1_rate passes
+     - open, tb_r1_rate at full length is a listed miss: in the release run
+       of c65ded4 Ethernet 3 filled its ingress (11,774 of 11,776 words) and
+       one 9,210-byte packet was refused, because ports that meet on a link
+       are not served evenly
    * - R2
      - (A) A 64-byte frame for idle link 4 waits behind a 1,518-byte frame of
        its own port for link 5 (4.2 us), or behind a jumbo paced by link 5
@@ -79,7 +86,9 @@ First review
      - Credit words are also sent inside frames, at least every 256 symbol
        times.
      - tb_r1_rate with every link returning 480 Mb/s, and model_link
-     - closed, tb_r1_rate and model_link pass
+     - closed on the return rate, model_link passes and in the release run
+       of c65ded4 the links returned 476 to 480 Mb/s of 480 offered in the
+       jumbo phase of tb_r1_rate, which fails on R1's loss alone
    * - R4
      - A bit error on the start symbol of a 2,303-word frame loses the 36
        units it was charged, and two such errors close the window of a
@@ -491,14 +500,19 @@ out-of-context run was repeated, and no other top-level test was run.
        and would otherwise be granted within 433 us, waits behind it without
        bound, and board link 2's in-order engine stops all its traffic.
      - serious
-     - None. The specification now states that one holder in the two-link
-       conflict starves every other aged candidate. A limit on the holder's
-       tenure, after which the reservation passes on in round-robin order,
-       would confine the starvation to that multicast and the packets
-       ordered behind it, but it changes the wait-bound argument and was not
-       made.
-     - no test
-     - open
+     - A holder now keeps the reservation for at most its tenure of 65,536
+       cycles (728.2 us), after which the reservation passes to the next
+       source in round-robin order with an aged candidate, and the old
+       holder reserves again in its turn. The tenure is above the 705.7 us
+       in which a holder with at most one link is granted, so the 433 us
+       and 766 us bounds stand, and each holder in the two-link conflict
+       delays every other aged candidate by at most its tenure. The
+       multicast in the conflict, and the packets ordered behind it, still
+       wait without bound.
+     - scheduler model runs sched_two_links_tenure (bound 16) and
+       sched_two_links_no_tenure (fails without the tenure); no bench or
+       top-level test
+     - fixed for the other candidates; the multicast itself open
    * - V2
      - Ethernet 2's aged multicast for {Ethernet 1, link 4} holds the
        reservation while Ethernet 1 is busy for 60 us. Ethernet 3's 64-byte

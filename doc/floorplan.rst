@@ -19,10 +19,12 @@ placer.
 Block RAM plan
 --------------
 
-With 190 of the 208 blocks in use, the placer would scatter each buffer over
+With 194 of the 208 blocks in use, the placer would scatter each buffer over
 whatever sites are left, and the buffer's logic would follow it across the die.
 Every buffer therefore gets a run of neighbouring sites on the side of its
-pins.
+pins. The four blocks that hold the Ethernet engines' first-lookup masks are
+left to the placer, which puts them on any of the 18 sites that the plan
+leaves free.
 
 ==========================  ====================================  =================================================
 Buffer                      Sites                                 Reason
@@ -59,7 +61,8 @@ Placement
 
 ``runs/pnr_full_seed1.png`` shows the placement of the committed seed, one
 pixel block per tile, coloured by unit. The figure in the repository is that of
-run 15 (RTL of b1c2440, seed 1). The Ethernet ports and their engines fill the upper
+run 17 (the release run of c65ded4, seed 1; c65ded4 was lost from the history
+before it landed, and its RTL is that of 156a40a). The Ethernet ports and their engines fill the upper
 half under the PHYs, the links fill the lower corners beside their pins, the
 control unit takes the bottom middle above the UARTs, and the scheduler and
 crossbar sit between them in the centre. The Ethernet source engines spread

@@ -274,10 +274,11 @@ where the order is free.
      - The packet keeps the destinations of its first lookup. That holds in
        a header queue, in a transfer, and for a packet that an Ethernet
        source skipped for a full header queue and files on a later rescan,
-       which must not route it again. Every packet is thus routed exactly
-       once. An Ethernet egress reads the entry's MAC index again when it
-       builds the frame (see the specification), so a write between the
-       routing and the frame gives the frame the new entry's MAC index.
+       which reads the mask kept from the first lookup and does not look the
+       route up again. Every packet is thus routed exactly once. An Ethernet
+       egress reads the entry's MAC index again when it builds the frame
+       (see the specification), so a write between the routing and the frame
+       gives the frame the new entry's MAC index.
    * - APID table write while a space packet with that APID arrives
      - The spacecraft-computer port reads the entry once per packet, after
        the packet's primary header is in and before its commit, and the
@@ -292,7 +293,7 @@ where the order is free.
    * - CAM write while a frame from that source arrives
      - The frame is looked up once, by a search that starts when its source
        address is in and visits the 32 entries in order, one per Ethernet
-       cycle (272 ns in all). A write committed before the frame's first
+       cycle (280 ns in all). A write committed before the frame's first
        preamble byte is used, a write started after its last FCS byte is
        not, and in between the order is free. The entry changes in one step.
        Note that two writes that move an address from one entry to another
@@ -354,6 +355,19 @@ where the order is free.
        domain counts as out of reset for register access once its reset
        has been released and seen in the control domain, two control
        cycles later.
+   * - Frame at the Ethernet pins as an Ethernet reset ends
+     - The Ethernet domain is out of reset once its port flip-flops leave
+       it, two clk_eth cycles after rst_eth (see the clock and reset plan). A
+       frame whose first preamble byte reaches the pins in the first clk_eth
+       cycle after that, or later, is received and checked like any other.
+       Its receive side leaves reset one or two receive clock cycles after
+       the domain, inside the preamble, and the ingress buffer's reset
+       handshake (two crossings each way, at most 13 clk_eth cycles) ends
+       before the delimiter that follows seven preamble bytes reaches the
+       receiver. A frame whose delimiter reaches the receiver before the
+       buffer is ready is refused and counted as no room. A frame whose
+       delimiter passed the pins before the receive side left reset is
+       dropped without a count.
    * - Telecommand that resets the core
      - The core reset clears the control port's buffers, so the telecommand
        ends with that write. Later commands in it do not run, and no reply is

@@ -215,7 +215,7 @@ A frame is committed as a packet only when all of these hold:
 The CAM has 32 entries, each with a valid bit, a MAC address and the routing
 ID that the packet gets. A search starts when the source address is in (byte
 12 of the frame) and walks the entries in order, one per Ethernet cycle, so
-the lowest-numbered valid match wins. It takes 34 cycles and ends by byte 46,
+the lowest-numbered valid match wins. It takes 35 cycles and ends by byte 47,
 before the end of the shortest frame. A frame from an
 unknown source is dropped and counted. We chose dropping over a default
 routing ID, because an unknown instrument on a spacecraft is more likely a
@@ -578,6 +578,28 @@ source wait for other destinations. The walker reaches a newly committed
 packet within 24 core cycles (267 ns), plus one step of the same length when
 a rescan step or the step over an earlier packet is under way.
 
+Only the first step over a packet looks its route up. A rescan files the
+packet with the destinations of that first lookup, so a route-table write
+that lands between the two neither drops the packet nor sends it twice. The
+walker numbers the packets of its forward walk modulo 1,024 and writes each
+packet's mask, already cut to the size limits, at its number in a block RAM
+of 1,024 entries. A rescan step reads the mask back beside the header. It
+takes 10 core cycles (111 ns), one to start, one for the buffer read, five of
+read latency, and one each for the header, the check and the decision. A
+forward step takes 14 cycles when the lookup is free, so the figures above
+still hold. The core bench's overflow case showed both step lengths in its
+walker trace at bf8fbeb.
+
+A number comes round again only after 1,024 forward steps. A rescan reads
+packets from the oldest skipped packet up to the walker's forward position,
+and all of them are still in the buffer, because the release pointer stops at
+the block of the oldest skipped packet. The shortest Ethernet packet has 15
+words (from a 64-byte frame), so that span holds at most 11,776 / 15 = 785
+packets and no number is reused while its packet can still be rescanned. The
+engine itself accepts packets of 3 words, though, so its forward walk also
+waits while it is 1,022 numbers ahead of the oldest skipped packet. Ethernet
+traffic never reaches that point.
+
 Each engine checks the length field of a header before it uses it. A length
 below 12 or above 9,216 bytes, or one that would reach past the commit
 pointer, gives no trustworthy start for the next header. The engine then
@@ -654,10 +676,23 @@ The sources with an aged candidate take the reservation in round-robin order,
 and only one holds it at a time. The holder reserves every destination of its
 aged candidate's set that is up, and the reserved set is taken again every
 cycle, so a port that goes down leaves it. The reservation ends in the cycle
-after the aged candidate is granted or dropped, and the next holder, chosen
-one cycle ahead, must still be aged when it takes over. Each source has at
-most one aged candidate, so an aged candidate waits for at most 12 other
-reservations before it holds its own.
+after the aged candidate is granted or dropped, or after the holder has held
+it for its tenure of 65,536 cycles (728.2 us), whichever comes first. The
+next holder, chosen one cycle ahead, must still be aged when it takes over.
+Each source has at most one aged candidate, so an aged candidate waits for
+at most 12 other reservations before it holds its own.
+
+A holder whose tenure runs out keeps its aged candidate, which stays aged
+and is offered as before, and the reservation goes to the next source after
+it in round-robin order that has an aged candidate. The old holder reserves
+again only in its turn, or at once if no other source has an aged
+candidate. The tenure is there for a multicast whose set has two links,
+which can wait without bound (see Wait bound). Without it, such a holder
+would keep the reservation for ever and every other aged candidate in the
+router would wait behind it. The tenure is chosen above the longest time
+that a holder whose set has at most one link can wait under its own
+reservation, so it never runs out on such a holder while every destination
+drains at its own pace.
 
 An Ethernet source offers its aged candidate alone, ahead of its other
 candidates, only while its own source holds the reservation and no
@@ -884,14 +919,26 @@ at most 12, waits for their reservations too, each bounded in the same way.
 Behind twelve others that comes to 100 + 13 x 333.0 us = 4.4 ms when no set
 has a link, and 100 + 13 x 665.7 us = 8.8 ms when each set has one link.
 
-The reservation is held until its candidate is granted or dropped. When a
-holder waits without bound in the conflict above, every other aged candidate
-in the router waits behind it without bound as well, whatever its own set,
-and an in-order source whose aged packet is among them stops altogether.
-For example, a 256-byte multicast of link 2 for {Ethernet 1, Ethernet 2},
-aged while those two ports take turns with other traffic, would otherwise
-be granted within 433 us. No limit on the holder's tenure is built, so this
-case is open.
+The tenure follows from the one-link bound. A holder whose set has at most
+one link is granted within C + U + 0.2 us = 665.7 us (about 59,900 cycles) of
+taking the reservation, or within 705.7 us when a stalled link of its set
+takes its 40 us to go down. The tenure of 65,536 cycles (728.2 us) is above
+both, so the bounds above are unchanged, and it is a power of two so that
+its counter is a plain 16-bit count. A holder in the conflict of two links
+or more keeps the reservation for at most the tenure and then waits for its
+turn again, so every other aged candidate still meets its bound, with at
+most 728.2 us and the two cycles of its hand-off for each such holder ahead
+of it. Behind twelve of them a candidate whose set has one link is granted
+within 100 + 12 x 728.2 + 665.7 us = 9.5 ms, and one whose set has no link
+within 9.2 ms.
+
+The starvation is thereby confined to the multicast in the conflict and the
+packets ordered behind it, which are its own source's later packets for a
+destination of its set and, at an in-order source, every later packet. For
+example, a 256-byte multicast of link 2 for {Ethernet 1, Ethernet 2}, aged
+while a multicast of Ethernet 0 for {link 0, link 1} holds the reservation
+in the conflict, is granted within 100 + 728.2 + 333.0 us = 1.2 ms, where
+without the tenure it would wait for ever.
 
 A candidate that is not its source's ageing candidate starts to age only
 when the earlier one is granted or dropped, so its wait is that of the
@@ -918,8 +965,9 @@ Model checking
 
 The board link protocol and the scheduler's grant pipeline are checked in
 Murphi with rumur, at the smallest sizes at which requests collide, by make
-model outside CI. A model that runs past five minutes is cut down, and what
-it leaves out is said here.
+model outside CI. The sizes were cut down wherever a run took more than five
+minutes on the whole machine, and what they leave out is said here. Each run
+now has four threads and a limit of 1,800 s of processor time.
 
 The link model (model/link.m) has two ends, each with a sender and a
 receiver, a receive buffer of 3 credit units, frames of 1 or 2 units, 3
@@ -974,18 +1022,26 @@ it still has a transfer, that each source's packets reach each destination
 in order, that a fresh unicast for an idle link is eligible unless the
 holder's whole set is free, and that a watched packet, which may be any
 packet, is granted or dropped within a bound, which also rules out deadlock
-and livelock. The smallest bounds that hold are 15 cycles with two sources,
-15 with three sources and 11 with three destinations, all with one link,
-and 10 with two links whose drain (3 cycles) outlasts every transfer and
-the cycle from grant to start. One less fails in each (runs/model_sched.md).
-With two links and a drain of one cycle, the multicast waits without bound,
-which is the conflict derived under Wait bound. The model leaves out egress
+and livelock. It also checks that the tenure runs out only on a holder whose
+set has two links. The model's tenure is 8 cycles, the smallest that passes
+that check, and with it the smallest bounds that hold are 15 cycles with two
+sources, 15 with three sources and 11 with three destinations, all with one
+link, and 10 with two links whose drain (3 cycles) outlasts every transfer
+and the cycle from grant to start. One less fails in each
+(runs/model_sched.md). With two links and a drain of one cycle, the
+multicast waits without bound, which is the conflict derived under Wait
+bound. With three sources and two links the watch then leaves out the
+multicast in the conflict and any packet of its source queued behind it,
+and every other packet meets a bound of 16 cycles (15 fails). Without the
+tenure the same run fails a bound of 40 on an aged unicast of the third
+source. The model leaves out egress
 room (every transfer runs at one word per cycle), the request and pick
-stages of the core, the 16-word allowance, header reading with queue
+stages of the core, the cycle between two holders, the reservation's order
+by source number (the model passes it on in ageing order), the 16-word allowance, header reading with queue
 overflow and rescan, drops other than an empty set at the grant, and the
 crossbar and release. Larger sizes did not finish in five minutes.
 
-The model decided seven rules, and each rejected one is kept as a variant
+The model decided eight rules, and each rejected one is kept as a variant
 that must still fail:
 
 ==========================================  ======================================
@@ -1014,6 +1070,12 @@ A reserved idle link takes every fresh      One idle admission per link and
 unicast while another destination of the    reservation refuses a fresh unicast
 set is busy                                 for an idle link with two links in
                                             the set
+A holder keeps the reservation for at most  Without the tenure, a multicast in the
+its tenure, which exceeds the wait of a     conflict of two links keeps the
+holder whose set has one link               reservation and a third source's aged
+                                            unicast waits for ever. A tenure one
+                                            cycle short runs out on a set with one
+                                            link
 ==========================================  ======================================
 
 The age rule is met by 9,000 cycles against the longest ordinary transfer of
@@ -1222,7 +1284,8 @@ reset is not done and gets status 5 (no response).
 
 A register access in the first cycle after a domain's reset ends behaves
 normally and sees the kept contents or the reset values. The domain reset
-register and the access rules are in doc/interface.rst.
+register, the access rules and the outcome of a frame that meets the end of
+an Ethernet reset are in doc/interface.rst.
 
 Counters
 --------
@@ -1355,9 +1418,10 @@ Control egress        1       512       two maximum telecommands
 ====================  ======  ========  ======================================
 
 With the route and APID tables (two blocks each), the counters (one), the
-control port's result memory (one) and the control buffers the router uses
-190 of the 208 block RAMs, which is 91%:
-4 x 28 + 6 x 11 + 2 x 2 + 4 + 1 + 1 + 2 = 190.
+control port's result memory (one), the control buffers and the mask RAM of
+each Ethernet source engine (one each) the router uses 194 of the 208 block
+RAMs, which is 93%:
+4 x 28 + 6 x 11 + 2 x 2 + 4 + 1 + 1 + 2 + 4 = 194.
 
 In the worst alignment of the rate tests, all four Ethernet ports send a
 jumbo to the same link at the same time. The link carries them one after

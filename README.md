@@ -55,7 +55,7 @@ Outside CI:
 
 | Target | What it runs |
 |---|---|
-| `make model` | both Murphi models (each must finish in under five minutes) |
+| `make model` | both Murphi models, four threads each, each run limited to 1,800 s of processor time and one hour of wall time |
 | `make tb-rate` | the full-length rate runs (R1 and R3, with small return packets) side by side, with buffer peaks and rates per phase |
 | `make pnr` | full-size place and route on the committed seed, with the utilization, clock and placement reports |
 | `make pnr-seeds` | the same on seeds 1 to 4 side by side |
@@ -72,52 +72,51 @@ Outside CI:
 
 ## Status
 
-Figures below name the commit or run that made them. Records of the runs are in `runs/`. The RTL of the present tree is that of a28552a. Its full-size runs are place and route run 15 and the full top-level test list, both on the RTL of b1c2440 (`runs/pnr_full.md`); the one RTL change after it (ed62128, an idle-link unicast's freshness decided per packet) was checked by CI at a28552a and 34d5d04, by the core benches and by the latency tests that its row names, and was not placed or routed. Release 1.0 is not made, because `make release` has not been run to its end on this tree and the rows under Open are not met.
+Figures below name the commit or run that made them. Records of the runs are in `runs/`. The commits named d9d8b8d, c65ded4, f3a9824, 57dd3a8, 935faf8, 7484f86 and ccd21d3 were made on a line of work that was lost from the history before it landed; its changes were committed again, with the same content, as 156a40a to c7ff1e3 and the document commit that follows them. The RTL of d9d8b8d and c65ded4 is that of 156a40a, and the RTL of ccd21d3 and 7484f86 is that of aa10301. The RTL of the present tree is that of d9d8b8d, and its full-size runs are the fourth release run, `make release` on a clean clone of c65ded4 (`runs/release_run.md`), whose commit adds only a floorplan fix and documents to d9d8b8d. Later commits change only documents, run records, the core bench and the reason text of one listed miss. Release 1.0 is not made: that run passed every step but place and route, where no seed met every clock (see Open).
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
-| CI (`.ci/run` in a clean clone, empty HOME) | passed in 15.9 minutes (`ci: 7 passed, 0 failed`) at 34d5d04, and in 24.3 minutes at a28552a beside other runs on the same machine | clean clones of 34d5d04 and a28552a |
-| Top-level testbench, CI set | 22 passed, no listed miss | the CI run of a28552a |
-| Unit benches (core with 20 cases, in-order engine with 20, Ethernet, link with its aligner, control, clocks and resets, common buffers) | all pass, every planted mutant caught; the core and in-order benches judge their cases against a miss list, which is empty | `make unit-tests` on b1c2440 and the CI run of a28552a; the common buffer benches on seeds 1 to 3 by `make -C tb/unit/common` at 79d3e17 (`runs/buffer_outreg.md`) |
-| Top-level testbench, every test (`runs/release_run.md`) | 56 tests: 49 passed and 7 failed as listed misses (tb_r1_rate, tb_unit_table_writes, tb_unit_multicast_then_idle, tb_unit_sc_slowest on its time-out, and the three first-cycle tests); tb_unit_sc_fast and tb_b1_reset_eth_credit_wait passed while listed and left the list, so the run's verdict was a failure on those two | `Vrimini_top --all` on the tree of 6d9277f (RTL of b1c2440) |
-| Latency, Ethernet to an idle link, pin to pin | 0.703 to 0.759 us over frame sizes from 64 to 9,216 bytes (tb_r2_latency_idle), 0.711 and 0.735 us behind a jumbo and a 1,518-byte frame of its port; limit 3 us. Behind an aged multicast's reservation (R2 case B, S1): 0.751, 0.751 and 0.767 us at worst in tb_r2_latency_b, tb_s1_reserved_long and tb_s1_reserved_late. On 34d5d04, with the freshness change, the same tests gave the same figures, and tb_unit_overlapping_aged and tb_b1_reset_eth_credit_wait passed there too | the full list on the RTL of b1c2440; seven tests again on 34d5d04 |
-| Rates (R3) | tb_r3_small_returns passes: 12,935 packets, counters match the model; links returned 464 to 465 Mb/s of 480 offered with 67-byte returns (the figure includes each phase's drain), and 98 Mb/s with 13-byte returns, the Ethernet egress frame-rate limit, which the specification derives | `make tb-rate` at 5c14fbd (`runs/rate_long.md`) and the full list on b1c2440 |
-| Port recovery | tb_recovery_power (each of six boards power-cycled in mid-traffic), tb_recovery_framing and tb_recovery_credit pass; credit stall: link down 40.7 us after its credit ran out; stopped board clock seen as down in 0.56 us | the full list on b1c2440; `runs/ooc_link.md` |
-| Review case 1 (a domain reset during a credit wait) | the ingress buffer holds its release pointer after a clear until the core side's first read; tb_b1_reset_eth_credit_wait failed on 5b992d9 (0 of 8 jumbos after the reset) and passes (8 of 8), tb_b1_reset_link_credit_wait passes | the tests' branch (a9d3c05) and the full list on b1c2440 |
-| Resets | tb_r5_reset_core (a reply cut on the UART now ends with the inverted CRC-16), tb_r5_reset_eth, tb_r5_reset_link_left, tb_r5_reset_link_right and tb_r5_reset_ctrl pass; counters match the model across a reset of each domain in tb_unit_counts_reset_core, _eth, _link_left, _link_right | the full list on b1c2440 |
-| Housekeeping and mission time | first housekeeping packet 1.013 ms after the period is written with 1 ms (tb_housekeeping); tb_unit_mission_time and tb_unit_discretes_housekeeping pass | the full list on b1c2440 |
-| Six boards returning at once (review case 4) | tb_b4_six_boards: longest wait 802 us, the holding flag seen at every board, no link down at either end | the full list on b1c2440 |
-| Pin plan | 152 pins in 116 ports pass the pin check; each of 15 bad plans in `tests/cases/pins/` fails it | `make pins-check` |
-| Murphi models | every scheduler run passes under the idle-link rule (sched bound 15, sched_three 15, sched_wide 11, sched_two_links_drain 10, sched_down) and every must-fail variant fails; the link models pass on a quiet machine (276,142 states in 8 s, duplex 23.8 million in 153 s at 65b321c) | `runs/model_sched.md` (22eb5bc), `runs/model_link.md`; link_duplex timed out on the loaded machine in the second release run |
-| Reference model | 38 unit tests pass | `make refmodel-test` |
-| Planted bugs | 4 of 4 caught; the runner's self-check fails on a fault no check can catch | `runs/planted_bugs.md` |
-| Four-state run (Icarus) | no unknown value on 66 signal groups for 40 us after reset, one frame counted per Ethernet port, all six board links up | `make top-four-state` at a28552a; the forced X at 06bc141 (`runs/netlist_checks.md`) |
-| Full place and route, committed seed and others | seeds 1, 2 and 3 meet every clock with no allow-fail option: clk_core 99.99, 102.05 and 99.63 MHz (target 90), clk_eth 127.93, 132.36 and 126.97 (125), clk_lw[0] 152.77, 139.90 and 143.70 and clk_lw[3] 148.04, 136.20 and 133.05 (125), clk_ctrl from 98.87 (50), Ethernet receive clocks from 150.15 (125), link receive clocks from 257.27 (250); the bitstream packs from seed 1 (1,827,128 bytes with `ecppack --compress`) | run 15 on the RTL of b1c2440, `runs/pnr_full.md` |
-| Hold, global networks and clock crossings after routing | no hold violation on any seed of runs 10 to 15; 15 clocks on global networks with the five block RAM clocks on networks 0 to 4; all 34 clock pairs within their bounds; 32 delay cells read back with the expected taps on every seed | runs 10 to 15, `runs/pnr_full.md` |
+| CI (`.ci/run` in a clean clone, empty HOME) | passed at f3a9824 in 25.2 minutes and at d9d8b8d in 47.4 minutes (`ci: 7 passed, 0 failed`), each beside the release run on the same machine, against the 20-minute aim; 15.9 minutes at 34d5d04 on a quieter machine | clean clones of f3a9824, d9d8b8d and 34d5d04 |
+| Top-level testbench, CI set | 22 passed, no listed miss | the CI run of d9d8b8d |
+| Unit benches (core with 23 cases, in-order engine with 20, Ethernet, link with its aligner, control, clocks and resets, common buffers) | all pass but the core bench's res_tenure, a listed miss (known issue 49); every planted mutant caught; rescan_write, core_first_cycle and the link bench's first-cycle access are new | the CI runs of d9d8b8d and f3a9824 |
+| Top-level testbench, every test | 56 tests: 53 passed and 3 failed as listed misses (tb_r1_rate, tb_unit_multicast_then_idle, tb_unit_sc_slowest on its time-out), no unexpected result; worst idle-link latency 0.759 us, behind a reservation 0.751 to 0.767 us, 0.815 us in tb_unit_overlapping_aged | the tb-all step of the fourth release run (c65ded4, RTL of d9d8b8d) |
+| Latency, Ethernet to an idle link, pin to pin | 0.703 to 0.767 us over frame sizes from 64 to 9,216 bytes, behind frames of its own port and behind an aged multicast's reservation (tb_r2_latency_idle, tb_r2_latency_a, tb_r2_latency_b, tb_s1_reserved_long, tb_s1_reserved_late); limit 3 us | the full list on b1c2440, the tenure change at 6dc1fdf, and the fourth release run |
+| Rates (R3) | tb_r3_small_returns passes; links returned 464 to 465 Mb/s of 480 offered with 67-byte returns (the figure includes each phase's drain), and 98 Mb/s with 13-byte returns, the Ethernet egress frame-rate limit, which the specification derives | `runs/rate_long.md` (5c14fbd) and the release runs |
+| Port recovery | tb_recovery_power (each of six boards power-cycled in mid-traffic), tb_recovery_framing and tb_recovery_credit pass; credit stall: link down 40.7 us after its credit ran out; stopped board clock seen as down in 0.56 us | the release runs; `runs/ooc_link.md` |
+| Resets and the first cycle after them | tb_r5_reset_core, _eth, _link_left, _link_right and _ctrl pass; counters match the model across a reset of each domain; frames started in the first clk_eth cycle after an Ethernet reset arrive (tb_reset_first_cycle_eth, since the receive-clock monitor leaves reset taking the clock as running), and the link first-cycle tests reach the first ready control cycle (known issue 22) | the fourth release run; `make eth-unit` at 045f715 |
+| Table writes | a rescan files each skipped packet with its first lookup's mask (known issue 12); core bench rescan_write fails on ccd21d3 and passes; tb_unit_table_writes passes with traffic that the UART can carry (known issue 47) | `make core-unit` on d9d8b8d; the fourth release run |
+| Housekeeping and mission time | first housekeeping packet 1.013 ms after the period is written with 1 ms (tb_housekeeping); tb_unit_mission_time and tb_unit_discretes_housekeeping pass | the release runs |
+| Six boards returning at once (review case 4) | tb_b4_six_boards: longest wait 802 us, the holding flag seen at every board, no link down at either end | the full list on b1c2440 and the release runs |
+| Pin plan | 152 pins in 116 ports pass the pin check; each of 15 bad plans in `tests/cases/pins/` fails it | `make pins-check` in the CI run of d9d8b8d |
+| Murphi models | every run passes and every must-fail variant fails, with the reservation tenure (sched bound 15, sched_three 15, sched_wide 11, sched_two_links_drain 10, sched_two_links_tenure 16) under a limit of processor time | `make model` in the third and fourth release runs; `runs/model_sched.md` |
+| Reference model | 38 unit tests pass | `make refmodel-test` in the CI run of d9d8b8d |
+| Planted bugs | 4 of 4 drawn bugs caught; of seven written faults for the long top-level checks, four caught and three without a clean verdict (known issue 39) | `runs/planted_bugs.md`, `runs/planted_top_checks.md` |
+| Four-state run (Icarus) and netlist smoke test | both pass on the synthesized and rewritten RTL of the release runs | the third and fourth release runs |
+| Line coverage by the CI set | 92.4% (3,472 of 3,756 lines), floor 90% | the fourth release run |
+| Out of context | Ethernet port 178.35 to 189.61 MHz on clk_eth on eight seeds (aim 166.7); Ethernet engine 126.18 to 133.53 MHz on four seeds with the kept masks (aim 120) | `runs/ooc_eth.md` (935faf8), `runs/ooc_core_bench.md` (bf8fbeb) |
+| Hold, global networks, clock crossings and delay taps after routing | no hold violation on any finished seed of runs 10 to 17; 15 clocks on global networks with the five block RAM clocks on networks 0 to 4; all 34 clock pairs within their bounds; 32 delay cells read back with the expected taps (39 and 50) on every finished seed | runs 10 to 17, `runs/pnr_full.md` |
 | Interface timing budgets | every external interface has a budget, each data-sheet and board figure marked as assumed; MDC now 416 ns, 15.96 ns over the 400 ns minimum with the oscillator 100 ppm fast | `doc/interface_timing.rst`, 316bc3e |
 
 ### Open
 
 | Item | Figure | Source |
 |---|---|---|
-| Full place and route, all four seeds | seed 4 misses clk_eth (106.52 MHz, target 125) on a displaced CAM register; the RTL change of ed62128 was not placed or routed | run 15 on the RTL of b1c2440 |
-| Whole-design size | 55,549 LUT4 in synthesis, 69,021 LUT cells (82.5%), 48,668 flip-flops, 190 block RAMs against the 45,800-LUT estimate | run 15 on b1c2440 |
-| Rate R1 at full length | tb_r1_rate loses one jumbo of Ethernet 3 (refused for lack of ingress room, cause 5), because Ethernet ports that wait for one link are not served evenly (known issue 9); in its run at 5c14fbd Ethernet 3 delivered 682 Mb/s in the jumbo phase against 973 to 985 Mb/s | the full list on b1c2440; `runs/rate_long.md` |
-| Scheduler bounds | a multicast whose set holds two or more links has no wait bound under traffic the specification gives, the 3 us being kept; an aged candidate holds the reservation without limit, so that case blocks every other aged candidate; the 1 ms flush is not shown for in-order sources; review case 3 (own-order conflict, 49.5 us measured) stands | `doc/specification.rst`, `doc/design_review.rst` (review of the idle-link admission rule), tb_unit_multicast_then_idle |
-| Table writes | a route-table write during a pending rescan can drop or duplicate a packet (known issue 12); tb_unit_table_writes fails on link 3's route change to a spacecraft computer | the full list on b1c2440 |
-| First cycle after a reset | frames started in the first clk_eth cycle after the reset are lost in some resets, and no test places a register read in a domain's first ready cycle (known issue 22) | the full list on b1c2440 |
-| Out-of-context aims | the Ethernet port misses 166.7 MHz on seeds 1 and 3 (166.06 and 166.50 MHz) on the CAM search enable and the ingress reset bridge's acknowledge; the other units meet their aims as known issue 35 says | `make ooc-eth` at 79d3e17 (`runs/buffer_outreg.md`) |
-| Release 1.0 | not released; `make release` was not run to its end on this tree, and the second release run, on 5b992d9, was stopped (`runs/release_run.md`) | |
+| Release 1.0 | not released: the fourth release run (c65ded4) passed synthesis, every top-level test with only listed misses, coverage, the netlist smoke test, the four-state run and the models, and failed on place and route, because the committed seed misses link_rx_clk[4] (known issue 1); no bitstream was packed from it | `runs/release_run.md` |
+| Full place and route | no seed meets every clock: seed 1 (committed) misses link_rx_clk[4] at 233.48 MHz on a displaced reset synchronizer, and seeds 2, 3 and 4 miss clk_core (87.85, 84.51, 87.54 MHz against 90) on Ethernet engine 2's walker, pulled towards its mask block on row 70, with clk_eth on seeds 2 and 4 (122.93, 114.47) and link_rx_clk[5] on seed 3 (196.00); run 16 (ccd21d3) had seeds 2 and 4 passing | run 17, `runs/pnr_full.md` |
+| Whole-design size | 69,630 LUT cells (83%), 48,999 flip-flops and 194 block RAMs after packing, against the 45,800-LUT estimate | run 17, the fourth release run |
+| Rate R1 at full length | tb_r1_rate loses one 9,210-byte packet of Ethernet 3 (refused for lack of ingress room), because Ethernet ports that wait for one link are not served evenly (known issue 9); in the jumbo phase Ethernet 3 delivered 826 Mb/s against 973 to 985 Mb/s | the third and fourth release runs |
+| Scheduler bounds | a multicast whose set holds two or more links has no wait bound under traffic the specification gives, the 3 us being kept; the reservation's tenure now limits how long such a holder blocks other aged candidates (728.2 us each); the 1 ms flush is not shown for in-order sources; review case 3 (own-order conflict, 49.5 us measured) stands; the hand-off between two holders is not specified (known issue 49) | `doc/specification.rst`, `doc/design_review.rst`, tb_unit_multicast_then_idle, res_tenure |
+| Scheduler out of context | seed 4 misses 120 MHz (116.10 MHz) on the grant pointer path | the scheduler targets of `flow/ooc_core.mk` at 6fa7b6b (`runs/model_sched.md`) |
 
 ## Known issues
 
 Each item gives its reason. The review tables in `doc/design_review.rst` carry the same findings with their tests.
 
-1. Timing closes on the committed seed and on seeds 2 and 3 of the RTL of b1c2440 (run 15), and clk_eth narrowly: 2.3%, 5.9% and 1.6% on seeds 1 to 3, on the receiver's final-word logic with one 4.33 ns connection and on the ingress reset bridge's request into the write side (8 LUT levels). Seed 4 misses clk_eth (106.52 MHz) on Ethernet 1's CAM search, whose result register lies 81 rows from its logic, as it did in run 14. The slowest receive clock passes by 2.9% (link 5's divider reset synchronizer, 3.49 ns of wire, on seed 1). The RTL change made after b1c2440 (ed62128) was not placed or routed. Router2 does not converge on this design, and router1 is used (`runs/pnr_full.md`): after the crossbar was cut into registered partial multiplexers, router2's overuse on run 9 still bottomed out at about 7,500 wires in the middle of the die, mostly on the source engines' nets. The estimates after placement came out about a third below the routed figures.
+1. Timing does not close on the committed seed of the present RTL. In the fourth release run (c65ded4, run 17 in `runs/pnr_full.md`) seed 1 misses link_rx_clk[4] (233.48 MHz against 250) on a lane's receive reset synchronizer whose two stages were placed 79 rows apart (3.89 ns of wire) and passes clk_eth by 0.4%, and seeds 2, 3 and 4 miss clk_core (87.85, 84.51 and 87.54 MHz against 90) on Ethernet engine 2's walker, whose logic is pulled towards its first-lookup mask block (a 5.22 ns connection on the block's write enable on seed 3); seed 3 also misses clk_lw[3] by 0.1% and link_rx_clk[5] (196.00 MHz) on another displaced reset synchronizer, and seeds 2 and 4 miss clk_eth (122.93 and 114.47 MHz, on seed 4 an MDIO output enable with a 5.51 ns connection). The mask blocks sit on row 70, the only free block RAM sites, while the engines lie in the upper middle of the die; registering the block's write port, or giving it sites near the engines by moving an Ethernet buffer's block, was not tried. In run 16 (ccd21d3) seeds 2 and 4 met every clock and seeds 1 and 3 missed clk_eth on displaced registers (the CAM search result, since given a shared control set, and an egress release crossing). Router2 does not converge on this design, and router1 is used: after the crossbar was cut into registered partial multiplexers, router2's overuse on run 9 still bottomed out at about 7,500 wires in the middle of the die. The estimates after placement came out about a third below the routed figures.
 2. Strict legalisation puts single flip-flops with a control set of their own far from their logic when the area around them is full, and every seed that missed in runs 13 and 14 missed on such a register: in run 14 a link 2 lane's alignment compare with a 4.37 ns connection across the die, Ethernet 1's CAM search (a net from row 5 to row 89) and Ethernet 2's ingress release crossing (row 2 to row 87); in run 9 a register of an Ethernet egress commit crossing 91 tiles from its enable logic, in run 8 an MDIO frame bit 64 tiles from its block. The heap placer does not legalise the design at all. Regions for the receive lanes and the crossings were not tried. The control sets were cut only slightly (2,715 to 2,719 sets and 725 to 721 single flip-flops in the whole device between 5b992d9 and ef16e98, `runs/control_sets.md`), and the per-unit counts move between syntheses more than the RTL changes explain (Ethernet source engine 2 went from 13 to 42 single sets with no core file changed).
-3. The design is far above the customer's LUT estimate: 55,549 LUT4 and 3,762 CCU2C in synthesis at b1c2440, packed into 69,021 LUT cells (82.5%), with 48,668 flip-flops and 190 of 208 block RAMs in run 15, against 45,800 LUTs. In Yosys LUT4s the scheduler takes about 4,000 (4,932 LUT4 with its test harness at 01d22df), each Ethernet engine 2,987 (`make ooc-engine` at 83702e0) and the crossbar 5,585 (`make ooc-core` at 743a137); a link port packs into 2,919 LUT cells (`runs/ooc_link.md`) and the control unit into 8,552 (`runs/ooc_ctrl.md`). The header-length check added about 96 LUT4 to each Ethernet engine and 59 to each in-order engine.
+3. The design is far above the customer's LUT estimate: 55,549 LUT4 and 3,762 CCU2C in synthesis at b1c2440, packed into 69,021 LUT cells (82.5%), with 48,668 flip-flops and 190 of 208 block RAMs in run 15, against 45,800 LUTs; with the kept lookup masks run 17 packed 69,630 LUT cells, 48,999 flip-flops and 194 block RAMs. In Yosys LUT4s the scheduler takes about 4,000 (4,932 LUT4 with its test harness at 01d22df), each Ethernet engine 2,987 (`make ooc-engine` at 83702e0) and the crossbar 5,585 (`make ooc-core` at 743a137); a link port packs into 2,919 LUT cells (`runs/ooc_link.md`) and the control unit into 8,552 (`runs/ooc_ctrl.md`). The header-length check added about 96 LUT4 to each Ethernet engine and 59 to each in-order engine.
 4. The block RAM wrappers place DP16KD cells with the output register (REGMODE OUTREG) only under `SYNTHESIS`, and keep a behavioural copy for simulation. The 36-bit output register is assumed to take CLKB and OCEB in pseudo dual-port mode, which was checked only against our own DP16KD model (`tb/netlist/DP16KD.sv`), which shares that assumption, and not against vendor data or hardware. Synthesis reads that model as the cell's declaration, so the file must keep no module-level localparams. The ingress read latency at the engines is now 5 cycles, which adds one core cycle to every latency row of the specification (derived, not measured apart from the tests). The earlier faults that withdrew a registered read were found in the link bench, which read one cycle early at the time; the two bad frames on link 3 with a cut-through egress of one more read cycle did not reproduce with that timing rebuilt, and their cause is unknown.
 5. The Ethernet ports register `port_up` and `eb_ready` on clk_core, which makes a falling ready reach the core one cycle late, argued safe because the egress buffer drops every word while it is not ready, with no test aimed at that cycle. The link ports' `port_up` and `eb_ready` and every `ib_core_ready` still reach the core from LUTs. Inside the core, inputs from across the core still pass several LUTs before a register: the scheduler's `req_mask`, `req_words`, `aged_valid` and `dest_up` 8 levels, the Ethernet engine's `grant_mask` and `grant_entry` 8, `grant` 7, `dest_room` 6, `core_ready` and `dest_busy` 5, the in-order engine's `dest_room` 6. The lookup's own logic is 9 LUTs deep and no out-of-context target times it.
 6. A reserved idle link takes every fresh Ethernet unicast while another destination of the reserved set is busy, and only such transfers are left out of the longest transfer that other packets are admitted against (01d22df). The specification derives the multicast's wait: 433 us with no link in its set and 766 us with one (193 and 245 us in ordinary traffic). With two or more links in the set the multicast has no bound under traffic that the specification gives (unicasts above 2,048 words for two links, 1,536 for three, about 25 words at four ports' line rate for four or more), and the 3 us is kept. No test reaches that case. The reservation tests check only the first multicast against 433 us; later multicasts waited up to 509.2 us, some behind their own source's earlier multicasts.
@@ -126,19 +125,19 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 9. Ethernet ports that wait for the same link are not served evenly. In tb_r1_rate's jumbo phase (5c14fbd) Ethernet 3 delivered 682 Mb/s against 973 to 985 for the others, its ingress buffer filled, and two jumbo frames were refused for lack of room (cause 5). An Ethernet engine offers one candidate at a time and steps through its waiting queues, and the first source to offer a freed link takes it, so the port with the most waiting links is often last. Offering the freed link's queue first raised Ethernet 3 to 826 Mb/s in one trial but did not remove the loss, and was not kept. The specification's worst-case ingress figure (10,340 words) covers the first meeting of the ports, not later rotations.
 10. Ports 4 to 12 use the in-order source engine: a packet waits for every older packet of its port, and an aged multicast holds back its own port's later packets. It sends a 13-byte packet every 19.0 cycles at best in its bench, against 21.6 cycles for such a frame on a link.
 11. Both engines drop a packet whose length is out of range or reaches past the commit pointer, together with every word committed up to that pointer, and count one bad length. Good packets committed after it in that span are lost and not counted one by one. A length that is too short, or too long but still inside the committed words, is not detected, because the engines do not check the start and end flags of the stored words. After a bad length the Ethernet walker waits until every skipped packet is filed, so new packets of that port wait as long as a destination stays blocked.
-12. A route-table write that lands while an Ethernet source has skipped packets waiting for a rescan can drop or duplicate a packet, because the rescan looks each packet up again instead of keeping its first lookup, which `doc/interface.rst` requires. The fix is in the Ethernet engine (keep each packet's looked-up mask, 1,024 entries of 13 bits, and let the rescan read it) and was not made. tb_unit_table_writes fails only on link 3's route moving to spacecraft computer 0: 31 packets sent after the write reach neither port before the test ends, at about 7 ms each on the UART at the default baud, which was not analysed further.
+12. A route-table write that landed while an Ethernet source had skipped packets waiting for a rescan could drop or duplicate a packet, because the rescan looked each packet up again. Each Ethernet engine now keeps the mask of every packet's first lookup in one block RAM (1,024 entries, indexed by a walk sequence number) and a rescan files the packet with it (bf8fbeb). The core bench case rescan_write, written from `doc/interface.rst` apart from the fix, fails on ccd21d3 (a moved packet reached no port and a widened one also went to Ethernet 2) and passes with the fix. No top-level test writes the route table while a rescan is pending. The forward walk also stops 1,022 packets past the oldest skipped one, which Ethernet frames cannot reach; that guard was seen engaged only in a scratch copy with a 16-entry ring. The new wrapper `bram_1024x18` writes half of a DP16KD x36 word with byte enables, which was checked only against our own DP16KD model (item 4).
 13. Packets flushed by a reset of their ingress buffer are not counted one by one, so the specification states cause 0 = causes 8 + 9 + 15 plus the flushed packets. Packets that an Ethernet egress drops for lack of room, for a length too long for a frame or because the port was disabled while they waited are counted by no Ethernet cause, because all eight are taken; a packet cut by an abort is counted at its source as cause 12. A link word reset clears its links' event crossings, so an event still crossing when the reset starts can be lost, and a link egress drop still owed when the core resets is lost too (that needs a drop and a link-side discard in the same cycle).
 14. Egress buffer: the acknowledge of a core reset request is held while a start of packet is on show; the bench reaches that race on seed 1 in three of four modes, not in cut-through mode. In cut-through mode a start of packet that arrives while an owed abort is being written is lost and counted as a drop for lack of room, which the link ports now count as cause 6. The bench cases for both were written with the fix, not separately from the specification.
 15. A PPS edge shortly after the ticks wrapped by themselves can step the mission time back by up to the oscillator error (about 50 us at 50 ppm). The core's copy of the time steps by up to 5 ticks (100 ns).
 16. The board link goes UP on the first good credit word, which proves that we hear the far end, not that it hears us; a one-way fault gives a 30 us rejoin. The link RTL does not check the far end's charged count against the window. The link RTL was written alongside its Murphi model, not after it; `doc/link.rst` compares the two. The receive deskew gives up after three symbols of searching, and the aligner follows the rule in `doc/link.rst`; `tb_align` checks it against a model of that rule written with the change.
-17. The link model's liveness check runs with data one way only; with data both ways only safety was checked, at a 2-unit buffer. The models' five-minute limit is a wall-clock limit, and on a loaded machine runs that take 120 to 180 s on a quiet one can exceed it: link_duplex (153 s quiet) timed out in the second release run, and sched and sched_three took 120 to 300 s beside other jobs.
+17. The link model's liveness check runs with data one way only; with data both ways only safety was checked, at a 2-unit buffer. Each model run is limited by processor time (1,800 s on four threads) instead of five minutes of wall time, which a loaded machine broke in the second release run; link_duplex used 740 s of processor time in 187 s on a quiet machine (ccd21d3). The runs with the reservation tenure took 117 to 522 s beside other jobs, and `sched_admit_late` runs without the tenure, because with it the run took 843 s.
 18. Hold and the routed clock-crossing bounds were checked on runs 10 to 14 only. nextpnr 0.11 checks hold at one delay model with ideal clocks and no fast corner; `make top-crossings` checks one uniform bound per clock pair and leaves paths from input pins to their budgets in `doc/interface_timing.rst`.
 19. The clean-clone CI run of 34d5d04 took 15.9 minutes, and that of a28552a 24.3 minutes, above the 20-minute aim, beside a place and route run and the full test list on the same machine. Whole-design synthesis and the top-level CI set take most of it.
 20. A UART frame cut by a core reset is padded to its header length with zero bytes (up to 1,008 bytes, 88 ms at 115,200 baud) and closed with the inverted CRC-16, so the first packet after the reset on that UART can wait that long; its egress-discard count crosses into a core that may still be in reset and can be lost. Housekeeping builds each packet 200 us before its period ends and reads the counters 37 indices apart, which assumes that a read's round trip through the core bridge stays under 37 core cycles; a read that misses its visit costs a full scan of 2.3 us, and the lead absorbs about 50 such misses. A telecommand can wait up to about 205 us behind a build, and the time and counters in a packet are taken up to 200 us before it leaves. The top-level testbench now fails on any UART frame with a bad CRC-16 outside a reset window.
 21. The interface budgets rest on assumed data-sheet and board figures (`doc/interface_timing.rst`). The input delay taps are set as user values of 39 and 50 because nextpnr writes zero taps for a named mode once synthesis has given the cell a DEL_VALUE; the routed configurations of runs 13 and 14 read back 39 and 50 on all 32 delay cells on every seed (`make pnr-taps`), but whether the vendor's tools use the same counts is unconfirmed.
-22. An access in the first cycle after each reset is only partly tested. Frames started at the Ethernet pins in exactly the first clk_eth cycle after the ports' reset copies release were lost in 5 of 16 resets in the first version of tb_reset_first_cycle_eth, for a cause not read (listed miss). The testbench cannot place a register read in a domain's first ready cycle, because the control unit answers reads during a reset itself in a phase fixed by the telecommand that starts the reset; the nearest reached was 3 control cycles after it, and the link first-cycle tests fail on their own read sweep (listed misses). The core domain was not tried, and after a core reset the only probe path is the UART. The control domain cannot be reset alone, so tb_r5_reset_ctrl stops the oscillator and resets every domain.
+22. An access in the first cycle after each reset is tested as follows. Frames started at the Ethernet pins in the first clk_eth cycle after an Ethernet reset were lost, because the receive-clock monitor left reset counting the clock as lost and held the receive side until the divider's first toggle had crossed (24 to 80 ns); it now leaves reset taking the clock as running and still finds a stopped clock after 32 cycles (6a662b1), and tb_reset_first_cycle_eth passes. The testbench cannot place a register access at a link port in the link word domain's first ready cycle, so that case is in the link bench (a read of the enable and the status and a write of the enable in the first clk_lw cycle); the top-level link tests judge the first ready cycle by the control port's readiness check, which their sweep reaches on its fourth attempt, so a change to the reset length or the control port's timing can leave the sweep short. The core domain is tried only in the core bench (core_first_cycle), not in the in-order bench or at the top level. The control domain cannot be reset alone, so tb_r5_reset_ctrl stops the oscillator and resets every domain. A frame that starts in the first cycle after an Ethernet reset has about two clk_eth cycles of margin before the buffer's reset handshake ends (derived; the Ethernet bench measured the buffer ready after 8 to 10 cycles), and the reset bridge outputs now come from flip-flops, which adds a cycle each way to that handshake (0c353a8). A frame cut by an Ethernet reset, or whose delimiter passed while the receive side was in reset, is not counted, although the specification lists a cut frame under cause 4, because the same reset clears the receiver and the event crossings. The link receive-clock monitor still starts from a lost clock after a link word reset and waits 64 toggles (about 2 us); board frames in that window were not examined.
 23. Credit words carry a holding flag (bit 13, set while the router's ingress holds words the core has not released), and a board times its 40 us credit stall only while the flag is clear (`doc/link.rst`, review case 4). tb_b4_six_boards has six boards return to Ethernet 0 at once: the longest wait was 802 us, every board saw the flag, and no link went down at either end. The router still takes a board down after 40 us even when that board holds with its flag set. The flag is set by any word in the buffer, including a frame still arriving, while the link model sets it from committed units only, and with it a board cannot tell a hung router core from a slow one. Four must-fail link model variants stop on the same new assertion, not on their original faults.
-24. The in-order engine's bench (`tb/unit/core/lite_tb.sv`) repeats most of the core bench's checking code instead of sharing it. The aged case of both benches depends on the phase between its two streams (the benches use 430 cycles). An idle router now takes 32 cycles in the benches from commit to first word, against 27 recorded before the output registers and the header check, and the five cycles were not broken down. The reservation cases are not in the in-order bench, whose ports 7 and 8 are in-order engines there. The bad-length cases (`send_claimed`, `test_bad_length`) are written out again in both benches, and both engines carry their own copy of the new `committed_from` beside their own `advance` and `step`, because each engine's pointer type follows its buffer size; no shared package function or include serves them. The planted faults of the link and control benches are near-identical Makefile stanzas (the control benches now have six, with the cut UART frame) rather than one rule.
+24. The in-order engine's bench (`tb/unit/core/lite_tb.sv`) repeats most of the core bench's checking code instead of sharing it. The aged case of both benches depends on the phase between its two streams (the benches use 430 cycles). An idle router now takes 32 cycles in the benches from commit to first word, against 27 recorded before the output registers and the header check, and the five cycles were not broken down. The reservation cases are not in the in-order bench, whose ports 7 and 8 are in-order engines there. The bad-length cases (`send_claimed`, `test_bad_length`) are written out again in both benches, and both engines carry their own copy of the new `committed_from` beside their own `advance` and `step`, because each engine's pointer type follows its buffer size; no shared package function or include serves them. The planted faults of the link and control benches are near-identical Makefile stanzas (the control benches now have six, with the cut UART frame) rather than one rule. The new `bram_1024x18` writes out again the whole DP16KD instance of `bram_512x36` (and the behavioural branch of `bram_2048x9`) to add per-half byte enables; a byte-enable input on `bram_512x36` would let it serve both, but that changes the block under every buffer after the release run and was not made.
 25. The ingress buffer holds its release pointer after a clear until the core side's first read (review case 1). This relies on every engine reading before it releases anything and not reading until its flush has ended, which no assertion checks. The buffer bench's case for it was written with the fix. tb_b1_reset_eth_credit_wait failed on 5b992d9 (none of 8 jumbos after the reset came out) and passes with the hold (8 of 8); the link-word case passes both ways.
 26. The multicast wait bounds of item 6 exceed what an Ethernet ingress buffer holds behind a waiting jumbo (302 us at line rate), so that port can lose frames in the worst case and in ordinary traffic after three idle admissions; the specification states this.
 27. The netlist smoke test runs two tests (those that need no internal signal) with zero-delay cell models and our own DP16KD model, since Yosys declares the cell without behaviour; it took 76 minutes in the first release run, on the RTL of 9353f4d, and was not run on the present tree. The four-state run reads copies of the RTL in which `tb/netlist/icarus_rtl.py` rewrites named assignment patterns from each file's struct declarations and a few array copies that Icarus 13 cannot read by exact text (a rewrite that no longer matches stops the run), treats an unknown condition as false, and checks from the release of the last domain reset.
@@ -149,15 +148,18 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 32. In a banked buffer one write enable drives the four blocks of a bank, which the floorplan puts apart (one per lane), so those nets span further than before. The egress buffer's bank decode is checked only by hand mutation, not by a planted mutant of the buffer bench.
 33. The crossbar's partial stage applies the select one cycle earlier than the old multiplexer, so the scheduler's set-up must reach the crossbar before a transfer's first word leaves its engine. A simulation check in `rtl/core/crossbar.sv` stops any run in which it does not, and no run on the present tree stopped on it; the lead in cycles after the output registers was not measured.
 34. The smaller link state would behave differently from the old one only if the transmit framer waited for credit outside UP, which it never does (a comment says so). The bench's `CREDIT_GAP=300` mutant means no forced credit words at all, and the bench still catches it.
-35. Out of context the Ethernet port misses 166.7 MHz on clk_eth on seeds 1 and 3 of four (166.06 and 166.50 MHz, `make ooc-eth` at 79d3e17 with the output registers), on the CAM search enable (8 LUT levels) and the ingress reset bridge's acknowledge into the receive enable; before the output registers (ef16e98) seeds 3 and 4 missed on the egress block RAM output. The link port meets every aim on four seeds (dd466cb) with 1.8% on clk_lw, set by the receive framer's CRC update. The Ethernet engine passes 120 MHz on four seeds (129.4 to 141.9 MHz at 83702e0), the scheduler alone 123.2 to 124.8 MHz (01d22df), the in-order engines 195 to 206 MHz. The crossbar and control unit were not rerun after the merged changes.
-36. The Ethernet engine keeps `grant_orig` and `w_looked` only for the core bench's checks. The specification's bound of 23 cycles from commit to candidate leaves out waiting for the shared route lookup and any rescan.
+35. Out of context the Ethernet port meets 166.7 MHz on clk_eth on seeds 1 to 8 (178.35 to 189.61 MHz, `make ooc-eth` and the same command by hand at 935faf8), after the CAM search was compared in registered slices (one more cycle, 35 in all) and the buffer reset bridges drove their outputs from flip-flops (`runs/ooc_eth.md`). The margin is thin: one commit earlier (0c353a8) synthesis mapped the transmitter's frame-stage enables into 7 LUT levels instead of 6 and seven of eight seeds missed (149.10 to 166.58 MHz). The transmitter's frame stage, the ingress write side and commit crossing, the receiver's byte count into `cam_start` and the register read multiplexer all lie within about one LUT level of the aim. The link port meets every aim on four seeds (dd466cb) with 1.8% on clk_lw. The Ethernet engine passes 120 MHz on four seeds with the kept lookup masks (126.18 to 133.53 MHz at bf8fbeb), the in-order engines 195 to 206 MHz. The crossbar and control unit were not rerun after the merged changes.
+36. The Ethernet engine keeps `grant_orig` and `w_looked` only for the core bench's checks. The specification's bound of 23 cycles from commit to candidate leaves out waiting for the shared route lookup and any rescan. A rescan step takes 10 cycles and never uses the shared lookup.
 37. Review case 3 stands: a 64-byte frame for idle link 4 starts 49.2 to 49.5 us after its last byte behind its own port's 1,518-byte multicast to links 4 and 5 (tb_unit_multicast_then_idle, listed miss). No rule keeps order per source and destination, the all-free grant and the 3 us together, and the specification records the conflict with its arithmetic.
 38. tb_unit_sc_slowest needs about 0.4 s of simulated time at 763 baud, hours at this testbench's speed, and ends on its 30-minute time-out as a listed miss, so no test runs the UARTs at the slowest rate. tb_unit_sc_fast was changed to wait four frame times for the last packets. With that window it passed on b1c2440 and left the listed misses.
-39. Of the new top-level tests, only the mission-time check was shown failing on a planted fault; the planted faults for the overlapping-aged, six-board, credit-stall, housekeeping and first-cycle checks were built but not run to a verdict, and the rate checks were not shown failing on a planted fault. The rate checks accept a board that offers 97% of its planned rate, and the returned rates include each phase's drain.
-40. An aged candidate keeps the reservation until it is granted. In the two-link conflict of item 6 it never is, so every other aged candidate in the router waits behind it without bound, and an in-order port whose aged packet is among them stops. No limit on the holder's tenure is built (review of the idle-link admission rule, V1).
+39. Planted faults for the long top-level checks are in `tests/cases/planted_top_checks.tsv` and run by `make top-mutants` outside CI (`runs/planted_top_checks.md`, on the RTL of ccd21d3). Four of seven rows were caught: the six-board holding flag, the credit-stall timer, the housekeeping period (both housekeeping tests) and an undersized Ethernet ingress in tb_r3_small_returns. tb_unit_overlapping_aged does not catch review case 2: with the aged candidate offered whether or not its source holds the reservation, it passed (0.855 us at worst), probably because its traffic keeps link 5 busy so that the multicast's set is seldom free (not measured). A first phase that reaches the case as the review gives it (Ethernet 2 holding the reservation for {Ethernet 1, link 4} while Ethernet 0's jumbo multicast for {link 4, link 5} is aged with its set free for 33.2 us) was written apart from this tree's main line, and with the fault planted all 16 frames for idle link 0 in that span took up to 32.5 us and it failed; it was not run without the fault before this release, so it is not in the testbench. The test's present phase feeds Ethernet 1 from links 0 and 1 with 9,216-byte packets, which the lookup drops as too long for Ethernet, so only Ethernet 3 keeps Ethernet 1 busy there. The first-cycle row failed with its own lines but has no verdict, because its run without a fault was stopped, and the R1 rate row was not run. The runner's self-check was run on one of its two rows. The rate checks judge loss, link state and a board's offer (97% of plan), not the delivered rate, so a fault that only slows a port may be absorbed by the buffers over a phase and pass (worked out, not run). The mission-time check was shown failing earlier. The new whole-test rule of the first-cycle tests (an attempt whose reads all follow the reset is noted and only no straddling attempt fails) was not seen failing on a planted fault.
+40. An aged candidate holds the reservation for at most 65,536 core cycles (728.2 us), then the reservation passes to the next source in round-robin order (7f54aa4). A holder with at most one link is granted within 665.7 us (705.7 us with a stalled link), so the 433 us and 766 us bounds stand. The multicast in the two-link conflict of item 6, and the packets ordered behind it, still wait without bound, and every other aged candidate waits at most one tenure for each such holder ahead of it (9.5 ms behind twelve). The scheduler model shows this with a watch that leaves out the conflicting multicast and its source's later packets (`WATCH_CONFLICT=false`), with a smallest tenure of 8 model cycles. The core bench case res_tenure reaches an expired tenure at the default value (item 49), and no top-level test does. Out of context the scheduler alone misses 120 MHz on seed 4 (116.10 MHz against 127.26 MHz before the change on the same seed) on the grant pointer path through `xb_source` into `p_after`, which the change does not touch; seeds 1 to 3 give 126.4 to 128.4 MHz.
 41. The flush bound of 462 us assumes each source reaches its packets for a down port at once. An in-order port drops such a packet only after its older packets are granted (up to 433 us, about 4.4 to 8.8 ms behind other reservations, or without bound), and an Ethernet port drops at most one per two walker steps, a rate not measured. So the 1 ms flush is not shown for every source (V4).
 42. Each source ages one candidate at a time, so a later candidate's wait adds the earlier one's (about 490 us in the specification's example), and if the earlier one meets the two-link conflict, the later one never ages (V6).
 43. The wait bounds assume that a board frees credit at link pace. A board that frees one unit every 39 us passes the 40 us stall rule while a jumbo waits about 1.4 ms for credit; no minimum credit rate is specified or checked (V10).
 44. Two packets that reach one idle link together cannot both start within 3 us (with two jumbos one starts about 93.3 us late), and grants are not ordered by arrival. The specification's reading of an idle link (nothing granted to it or waiting for it at the last byte) has not been agreed with the customer (V11).
 45. A unicast is fresh only if its header is read while its link is idle and no earlier packet of its port waits for that link (ed62128). If its port's walker is behind with a burst of headers and another packet takes the link first, the unicast waits for the reserved multicast. The scheduler model still has the earlier freshness rule and was not rerun, and no top-level test aims at the race; the core bench case res_fresh_race failed before the change and passes.
 46. The specification's latency budget is 1,713 ns with the offer rotation, the final pick and a walker step under way added; these rows are worked from the RTL, not measured on their own, and the tests measured 0.703 to 0.767 us.
+47. The reference model does not model a spacecraft-computer egress discarding a packet for lack of room, so a test that sends to a computer faster than its UART carries fails on packets that the model expects to arrive. tb_unit_table_writes therefore sends link 3 only three short packets after its route moves to computer 0; before that change its 160 discards (cause 6 at port 10) were the test's own failure, not a routing fault. That test took 2,999 s beside other jobs, close to its 3,600 s limit.
+48. The CAM search result register and the port register's CAM read state no longer have control sets of their own: `make control-sets` counted 2,641 sets and 618 of a single flip-flop in the whole device at 57dd3a8, against 2,773 and 734 at ccd21d3. Other registers that strict legalisation displaced in run 16 (an Ethernet egress release crossing and a link lane's shift register) were not changed.
+49. The core bench case res_tenure, written from the specification apart from the tenure's RTL, lets Ethernet 2's aged multicast hold the reservation while one of its destinations cannot move. The hold ends after exactly 65,536 cycles and passes to port 8, the next aged source, two cycles later; with the tenure count held at zero (`+notenure`) it does not end. In the two cycles without a holder, which every hand-off has because the next holder is chosen a cycle after the release, Ethernet 0's aged unicast for the reserved and free Ethernet 3 is granted ahead of port 8, which then waits 272 cycles for that transfer. The specification does not say whether the hand-off cycles keep the reservation, and the scheduler model leaves out the cycle between two holders, so the case fails on its order and 13-cycle checks and is a listed miss (`tb/unit/core/core_misses.txt`). The case runs the default tenure, because `core.sv` passes no tenure value and Verilator accepts no deeper defparam; a holder whose set has links, the old holder taking the reservation back at once and the in-order engine are not covered.

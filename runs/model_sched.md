@@ -127,3 +127,83 @@ sched_admit_late: fails as expected (waited past the bound), 12377374 states, 26
 The two-source and three-source runs stay close to the five-minute limit whenever other jobs share the cores, and were not cut down.
 
 The core with this rule (RTL of 01d22df) passes the five top-level tests it touches (`make tb-one TESTS="tb_r2_latency_b tb_s1_reserved_long tb_s1_reserved_late tb_r2_latency_idle tb_s6_aged_own_source" TB_JOBS=4 TB_TEST_JOBS=3`), with unicasts to a reserved idle link at 0.711 to 0.751 us pin to pin, as before the change. In tb_s1_reserved_late the sixth multicast of one source waited 509.2 us at link 4. The tests send the multicasts 75 us apart to the same set, and each starts to age only when the one before it is granted, so that figure includes the waits behind the earlier multicasts of its own source. The tests check only the first multicast, against 433 us, which is the bound without idle admissions. The set {Ethernet 1, link 4} holds one link, for which the specification's bound is now 766 us, or 245 us in ordinary traffic. The first multicasts waited 59.4 to 136.2 us.
+
+## Tenure limit
+
+Without a limit an aged candidate keeps the reservation until it is granted, and with two links in its set it may never be. The existing `sched_two_links` run shows only that the multicast itself starves: with two sources the watched packet in its trace is the multicast, and the other source is the one that keeps the links busy. To see what the holder does to others, the new runs use three sources with one queued packet each and two links, and `WATCH_CONFLICT=false` keeps the watch off any set with two links and off packets of that source queued behind one, which is the starvation the tenure is not meant to cure. Without the tenure (`sched_two_links_no_tenure`, `TENURE=0`) the run fails a bound of 40: source 1's multicast for both links ages and holds the reservation, source 2 sends unicasts of 1 and 2 cycles to each link as it goes idle, and source 0's unicast for link 0, not fresh because it came while the link was busy, ages behind the multicast and is never admitted. The trace repeats source 2's pattern, so we read it as starvation, as with the other variants.
+
+The model's rule is `TENURE`: after that many cycles without its grant the holder goes to the back of the aged list and the next aged candidate reserves. A new check asserts that the tenure runs out only on a holder whose set has two links, so the tenure must be above the wait of any other holder under its own reservation. In the three-destination run a tenure of 7 cycles fails that check and 8 passes (`sched_short_tenure`), and 8 passes it in every other run, so the committed model uses 8. A holder with at most one link is then never cut short, the rule changes nothing for it, and the old runs keep their bounds. With three sources and two links every watched packet meets a bound of 16 cycles, and 15 fails: source 0's unicast for link 1 waits for its age limit, for the multicast's tenure of 8 cycles, and for its own grant.
+
+Run by `make model-sched` at 0dad5e6 with 4 threads, on the shared machine at a load of 26 to 47:
+
+| Run | Setting | Bound before (84bef7e) | Bound now | States now | Time | Result |
+|---|---|---|---|---|---|---|
+| sched | 2 sources, 2 queued packets each, one link | 15 | 15 | 16,560,854 | 200 s | no error |
+| sched_three | 3 sources, 1 queued packet each, one link | 15 | 15 | 14,841,780 | 522 s | no error |
+| sched_wide | 3 destinations | 11 | 11 | 3,439,120 | 117 s | no error |
+| sched_two_links_drain | two links, drain 3 cycles | 10 | 10 | 302,056 | 7 s | no error |
+| sched_down | one port down and back up | | | 10,695,320 | 369 s | no error |
+| sched_two_links_tenure | 3 sources, two links, drain 1, watch off the conflict | none | 16 | 13,520,808 | 384 s | no error |
+
+```
+sched: pass, 16560854 states, 35444838 rules fired in 199s., 200 s
+sched_three: pass, 14841780 states, 24460596 rules fired in 522s., 522 s
+sched_wide: pass, 3439120 states, 6172480 rules fired in 117s., 117 s
+sched_two_links_drain: pass, 302056 states, 503336 rules fired in 7s., 7 s
+sched_down: pass, 10695320 states, 25885216 rules fired in 369s., 369 s
+sched_two_links_tenure: pass, 13520808 states, 22036368 rules fired in 383s., 384 s
+```
+
+The state counts grow by 18 to 52% with the tenure count. Four runs took longer than five minutes of wall-clock time beside the release run and other jobs, against 200 s or less for the same runs alone by hand before the change (sched_three 177 s at 00:15). They were not cut down, because each stays well within the processor-time limit of `model/check.sh`.
+
+By hand before the make, with the same model: `sched_two_links_tenure` passed at bounds 16, 17, 20 and 40 with the same state count and failed at 15 and 14, and with `TENURE=0` and bound 40 it failed (7,256,577 states, 60 s). In two-source runs even a tenure of 1 cycle held the old bounds (`sched_two_links_drain` 255,144 states, `sched_wide` 2,894,712, before the tenure check existed), because with two sources the reservation can only pass back and forth.
+
+Two rejected rules, admitting whatever fits and a late view of the longest transfer, starve a holder with one link, so with the tenure on they stop first on the tenure check. `sched_admit_if_fits` now runs with that check off and still fails the bound of 40 with the tenure (8,129,195 states, 70 s), so the tenure does not rescue it. `sched_admit_late` with the check off also failed the bound (20,943,450 states, 843 s), which is too long for `make model`, so it runs without the tenure as before.
+
+The variants, run by `make model-variants` on the same model after the runs above, all stopped on their expected error (exit status 0 for the whole target):
+
+```
+sched_bound_short: fails as expected (waited past the bound), 16500506 states, 35255935 rules fired in 454s., 454 s
+sched_three_bound_short: fails as expected (waited past the bound), 13537868 states, 22174809 rules fired in 366s., 366 s
+sched_wide_bound_short: fails as expected (waited past the bound), 3101046 states, 5423308 rules fired in 79s., 79 s
+sched_two_links_drain_bound_short: fails as expected (waited past the bound), 282775 states, 460104 rules fired in 5s., 5 s
+sched_two_links: fails as expected (waited past the bound), 196368 states, 304244 rules fired in 4s., 4 s
+sched_two_links_tenure_bound_short: fails as expected (waited past the bound), 12673792 states, 20467807 rules fired in 336s., 336 s
+sched_two_links_no_tenure: fails as expected (waited past the bound), 6835279 states, 11525931 rules fired in 109s., 109 s
+sched_short_tenure: fails as expected (tenure ran out on a set with fewer than two links), 3049472 states, 5327601 rules fired in 41s., 41 s
+sched_idle_once: fails as expected (unicast for an idle link refused), 164631 states, 261426 rules fired in 2s., 2 s
+sched_multicast_age_only: fails as expected (waited past the bound), 6363846 states, 11008556 rules fired in 114s., 114 s
+sched_short_age: fails as expected (waited past the bound), 6510218 states, 13905116 rules fired in 106s., 106 s
+sched_no_bypass: fails as expected (destination granted to two transfers), 1456 states, 2012 rules fired in 0s., 0 s
+sched_shared_pointer: fails as expected (waited past the bound), 8285932 states, 17644844 rules fired in 107s., 107 s
+sched_admit_if_fits: fails as expected (waited past the bound), 8451307 states, 18312486 rules fired in 104s., 104 s
+sched_admit_late: fails as expected (waited past the bound), 12099906 states, 26100100 rules fired in 157s., 157 s
+```
+
+So every old bound is still the smallest that holds with the tenure, since one lower fails in each. The link model's runs were not repeated, apart from the four link variants at the head of `make model-variants`, which failed as expected.
+
+The tenure model leaves out the cycle between two holders and the core's round-robin order by source number (the model moves the holder to the back of its aged list in ageing order).
+
+### The core with the tenure
+
+The scheduler (7f54aa4) takes the reservation from its holder after `TENURE` cycles (65,536 by default) and picks the next holder in round-robin order from the holder's own index, as at the end of an ordinary reservation, so the old holder comes round again only after every other source with an aged candidate. The core passes no `TENURE` of its own, so the benches and the top-level testbench run with the default. No bench case or top-level test reaches a holder in the two-link conflict, so the tenure running out was not simulated.
+
+With that RTL, `make lint` passed, `make core-unit` passed all 20 cases, and `make tb-one TESTS="tb_r2_latency_b tb_s1_reserved_long tb_s1_reserved_late tb_unit_overlapping_aged tb_s6_aged_own_source" TB_JOBS=3 TB_TEST_JOBS=2` passed all five: tb_r2_latency_b, tb_s1_reserved_long, tb_s1_reserved_late and tb_s6_aged_own_source with 0.715 to 0.767 us at worst for a unicast to the reserved link or from the waiting source, pin to pin, and the same multicast waits as before the change (up to 509.2 us for the sixth multicast in tb_s1_reserved_late). In tb_unit_overlapping_aged Ethernet 0's aged multicast waited 219.6 us behind other holders, and its 64-byte frames for idle link 0 started within 0.855 us, the figures recorded before the change. The longest multicast wait in these tests is below the tenure, so it never ran out in them. `make core-lite-unit` passed all 20 cases. `make tb-ci` was not run in the time left, and `make ooc-core` was run for the scheduler only, not for the crossbar or the engine.
+
+Out of context (`make` of the four `build/core/ooc/scheduler-N.pnr.log` targets of `flow/ooc_core.mk`, 120 MHz aim), the scheduler with the tenure takes 4,732 LUT4, 535 CCU2C and 5,025 flip-flops with its harness, against 4,715, 527 and 5,009 for the scheduler of 7338c7e synthesized the same way:
+
+| Seed | 7338c7e (no tenure) | 7f54aa4 (tenure) |
+|---|---|---|
+| 1 | not run | 128.40 MHz |
+| 2 | not run | 126.41 MHz |
+| 3 | not run | 128.35 MHz |
+| 4 | 127.26 MHz | 116.10 MHz, fails |
+
+Seed 4 misses 120 MHz on a path that the change does not touch, from the grant register through the encoded source (`xb_source`) and the pointer thermometer (`gq_after`) into the per-destination pick register `p_after`, 1.65 ns of logic and 6.96 ns of routing with one 1.80 ns net:
+
+```
+Info: Max frequency for clock 'clk': 116.10 MHz (FAIL at 120.00 MHz)
+Info: 1.65 ns logic, 6.96 ns routing
+```
+
+The tenure counter and its compare are 16 bits beside the reservation registers, and no path through them is in the report. The miss comes from placement moved by the new cells, and no fix was tried.

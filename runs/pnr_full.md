@@ -2,6 +2,8 @@
 
 The whole router is placed and routed with `make pnr` (one seed, seed 1 is the committed seed) or `make pnr-seeds` (seeds 1 to 4 side by side, two threads each). Both run nextpnr-ecp5 0.11.1 with `--85k --package CABGA554 --speed 8 --placer static --lpf constraints/router.lpf`, the default router (router1), and neither `--timing-allow-fail` nor `--lpf-allow-unconstrained`. The netlist comes from `make top-synth` (Yosys `read_slang` and `synth_ecp5 -nowidelut`). Every run below was made from a clean export of the named commit, so files that were not committed are not in it.
 
+The commits named d9d8b8d, c65ded4, f3a9824, 57dd3a8, 935faf8, 7484f86 and ccd21d3 in this record were made on a line of work that was lost from the history before it landed. Its changes were committed again with the same content as 156a40a to c7ff1e3: the RTL of d9d8b8d and c65ded4 is that of 156a40a, and the RTL of ccd21d3 and 7484f86 is that of aa10301.
+
 flow/floorplan.py runs before placement. It stops the run when the packed design needs more cells of any type than the device has, because the static placer does not stop on an oversized design. Given the 160% design of an earlier tree, it was still spreading cells after four minutes with nothing to show that it would stop. The regions of the architecture's floorplan are in the same script but stay off (`FLOORPLAN_REGIONS=0`) until a run shows that they are needed.
 
 Each run leaves `summary.txt` beside its log, with the utilization, the global network of each clock, the Fmax of every clock against its target, the hold result, the worst path of each clock, `make top-globals`, `make top-crossings` and a placement picture. nextpnr ends with an error when a clock misses its target or a path fails hold, but it still writes its log, report and routed netlist, so the summary is made from whatever exists and the target fails when any part fails.
@@ -333,6 +335,61 @@ Run 15 is `make -j4 pnr-seeds` on a clean clone of 52d16ff, whose RTL is that of
 | Hold | | met | met | met | met |
 
 clk_core gained about 10% on every seed against runs 13 and 14: the request mask into an in-order engine's read address, which set it before, is gone from the worst paths, and seed 1 is now set inside the scheduler (10 LUT levels, no connection above 1.35 ns). clk_eth is the thin clock. Seed 4 misses it on Ethernet 1's CAM search, whose result register sits 81 rows from its logic (a 4.71 ns connection from (81,4) to (96,85)), the same displaced register as in run 14. Seeds 1 and 3 pass it by 2.3% and 1.6%, on the receiver's final-word logic with one 4.33 ns connection and on the ingress reset bridge's request into the write side (8 LUT levels), which the out-of-context runs also name. The slowest receive clocks are set by single stages far from their partners: link 5's divider reset synchronizer on seed 1 (3.49 ns of wire, 2.9% to spare) and a link 2 lane shift register bit on seed 2 (3.41 ns).
+
+## Run 16: the third release run, on ccd21d3
+
+Run 16 is the pnr step of `make release` on a clean clone of ccd21d3, whose RTL adds the freshness change of ed62128 to that of run 15. Synthesis and packing gave the same sizes within a few cells (69,119 LUT cells, 82.6%, 48,678 flip-flops, 190 block RAMs). The seeds ran side by side for 71 to 77 minutes, beside the release's test steps and other work. Seeds 2 and 4 meet every clock. Seed 1, the committed seed, misses clk_eth and one link receive clock, and seed 3 misses clk_eth, so the release rule is not met and no bitstream was packed. No seed has a hold violation, all 34 clock pairs are within their bounds, and every seed reads back 32 delay cells with the expected taps.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 90 | 92.12 | 97.01 | 93.76 | 91.60 |
+| clk_eth | 125 | 101.24 | 136.78 | 107.02 | 130.87 |
+| clk_lw[0] | 125 | 137.32 | 143.02 | 139.70 | 147.12 |
+| clk_lw[3] | 125 | 141.24 | 141.66 | 141.48 | 136.02 |
+| clk_ctrl | 50 | 103.35 | 103.28 | 100.65 | 112.63 |
+| eth_rx_clk[0] to [3] | 125 | 222.32 to 313.19 | 243.13 to 306.47 | 233.15 to 301.93 | 132.45 to 344.00 |
+| link_rx_clk[0] to [5] | 250 | 229.73 to 346.50 | 304.51 to 341.18 | 258.53 to 349.41 | 286.94 to 388.95 |
+| Hold | | met | met | met | met |
+
+Every miss is a single register placed far from its logic, as in runs 14 and 15:
+
+```
+seed 1: clk_eth 9.88 ns, g_eth[3].port.cam.entry -> cam.search_rid, longest net 5.66 ns, (109,4) -> (58,80)
+seed 1: link_rx_clk[2] 4.35 ns, lane0.shift -> lane0.shift_q, 0 LUT levels, 3.96 ns, (36,26) -> (16,87)
+seed 3: clk_eth 9.34 ns, g_eth[1].port.egress.release_crossing.held[6], 3.99 ns, (97,89) -> (57,41)
+```
+
+The CAM's result register is the one that set seed 4 of runs 14 and 15. clk_core lost about 6% against run 15 on seeds 1 and 4, on paths from a source engine's rescan flag through `c_changed` with one connection of about 5 ns across the die (from row 84 or 90 to row 13 or 14).
+
+## Run 17: the fourth release run, on c65ded4
+
+Run 17 is the pnr step of `make release` on a clean clone of c65ded4, the RTL of d9d8b8d: the kept first-lookup masks (four more block RAMs, bound to the free sites of row 70), the reservation tenure, the receive-clock monitor's reset value, the registered CAM compare and reset bridge outputs. Packing gave 69,630 LUT cells (83%), 48,999 flip-flops and 194 block RAMs. The seeds ran side by side beside the release's test steps and CI, and routing took longer than in run 16 (router1 needed 740,000 to 820,000 iterations against about 650,000). No seed meets every clock, so the release rule is not met. Every seed has no hold violation, all 34 clock pairs within their bounds and 32 delay cells read back with the expected taps.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 90 | 95.59 | 87.85 | 84.51 | 87.54 |
+| clk_eth | 125 | 125.52 | 122.93 | 131.48 | 114.47 |
+| clk_lw[0] | 125 | 139.20 | 144.95 | 135.80 | 139.59 |
+| clk_lw[3] | 125 | 135.80 | 132.29 | 124.81 | 134.72 |
+| clk_ctrl | 50 | 94.10 | 101.92 | 104.12 | 106.72 |
+| eth_rx_clk[0] to [3] | 125 | 232.07 to 273.45 | 185.98 to 271.22 | 223.81 to 271.67 | 268.89 to 293.60 |
+| link_rx_clk[0] to [5] | 250 | 233.48 to 362.06 | 310.46 to 383.00 | 196.00 to 344.12 | 313.28 to 357.53 |
+| Hold | | met | met | met | met |
+| Result | | fail | fail | fail | fail |
+
+The misses:
+
+```
+seed 1: link_rx_clk[4] 4.28 ns, lane0.rx_reset.stage -> lane0.fifo.rd_crossing.rst, 3.89 ns, (121,91) -> (121,12)
+seed 3: clk_core 11.83 ns, engine[2].resume_load -> engine[2].w_rescan, kept_masks.wr_en net 5.22 ns, (86,26) -> (33,88)
+seed 3: link_rx_clk[5] 5.10 ns, lane0.rx_reset.stage -> lane0.fifo.rd_crossing.rst, 4.71 ns, (122,15) -> (100,89)
+seed 3: clk_lw[3] 8.01 ns, link 3 egress release_crossing.held -> busy, 2.22 ns
+seed 4: clk_core 11.42 ns, engine[2].resume_load -> engine[2].w_rescan, one 5.37 ns net to (39,93)
+seed 4: clk_eth 8.74 ns, eth2 MDIO output enable logic, one 5.51 ns net, (97,2) -> (54,86)
+seed 2: clk_core 11.38 ns, engine[2].w_rescan -> engine[2].time_ram, c_blocked net 4.36 ns, (52,79) -> (86,25)
+```
+
+Two causes stand out. A lane's receive reset synchronizer has a control set of its own and strict legalisation placed its stages up to 79 rows apart on seeds 1 and 3, as single registers were in every earlier run. The Ethernet engine's new mask block sits on row 70, the only free block RAM row, while the engines lie in the upper middle, so its write enable pulls Ethernet engine 2's walker logic across the die, and clk_core misses on that engine on seeds 2, 3 and 4 (87.85, 84.51 and 87.54 MHz; seed 2 also misses clk_eth at 122.93). Registering the mask block's write port, or moving an Ethernet buffer block to free a site beside the engines, would address the second; neither was tried. The CAM search result, which set seeds of runs 14 to 16, is not the worst clk_eth path of any seed.
 
 ## Not met or not checked
 

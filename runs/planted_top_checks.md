@@ -1,0 +1,150 @@
+# Planted faults for the long top-level checks
+
+The top-level tests added for recovery, housekeeping, the review cases, first-cycle resets and rates run too long for the
+CI set, so the drawn planted bugs of `make mutants` never reach them. We wrote one plausible fault for each of these checks
+into `tests/cases/planted_top_checks.tsv`, the same kind of row as the drawn table (file, exact original line, exact
+faulty line) plus the tests that must fail and a pattern that each test's log must show. `scripts/planted_bugs.py top`
+copies the tracked tree into `build/planted_top/` once per row, plants the fault, builds the top-level testbench from the
+copy with `TB_JOBS=3` and runs the named tests with `Vrimini_top --jobs 1`. Rows run two at a time, one build at a time.
+
+The commits named d9d8b8d, c65ded4, f3a9824, 57dd3a8, 935faf8, 7484f86 and ccd21d3 in this record were made on a line of work that was lost from the history before it landed. Its changes were committed again with the same content as 156a40a to c7ff1e3: the RTL of d9d8b8d and c65ded4 is that of 156a40a, and the RTL of ccd21d3 and 7484f86 is that of aa10301.
+
+The commits named d9d8b8d, c65ded4, f3a9824, 57dd3a8, 935faf8, 7484f86 and ccd21d3 in this record were made on a line of work that was lost from the history before it landed. Its changes were committed again with the same content as 156a40a to c7ff1e3: the RTL of d9d8b8d and c65ded4 is that of 156a40a, and the RTL of ccd21d3 and 7484f86 is that of aa10301.
+
+A row is caught only if every named test ends with FAIL and its log holds the row's pattern. A crash, a time-out, a
+failure for some other reason or a testbench that does not build counts as not caught, and the runner exits with 1 if
+any row is not caught. Three of the tests fail without any fault (listed misses), so for a row on such a test the runner
+also builds the unplanted tree, runs those tests once, and requires the pattern to be absent from that log.
+
+`make top-mutants` runs the table with `--baseline`. It is not part of `make ci`, because one row with its build and
+the shared bring-up took 6 to 45 minutes on this machine under load, and the rate tests alone need 15 to 35 minutes each
+on a quieter one.
+
+## Faults and verdicts
+
+Run of `make top-mutants TB_JOBS=3` on 7484f86, whose RTL is that of ccd21d3 (faults planted into copies of that tree), beside a release run and
+other simulations, with the load between 24 and 35 on 15 cores, so the wall times are long.
+
+| Row | File | Fault | Test | Verdict | Test time |
+|---|---|---|---|---|---|
+| 1 | `rtl/link/link_tx_frame.sv` | credit word sent with the holding flag left as a zero bit | tb_b4_six_boards | caught | 278 s |
+| 2 | `rtl/link/link_state.sv` | credit-stall timer cleared by every credit word, even one that gives no new credit | tb_recovery_credit | caught | 93 s |
+| 3 | `rtl/ctrl/ctrl_port.sv` | housekeeping millisecond counted as 25,000 control cycles, so the period is halved | tb_housekeeping | caught | 133 s |
+| 3 | | | tb_unit_discretes_housekeeping | caught | 362 s |
+| 4 | `rtl/core/source_engine.sv` | aged candidate offered first whenever its set is free, whether or not its source holds the reservation (review case 2 undone) | tb_unit_overlapping_aged | NOT CAUGHT, the test passed | 1,837 s |
+| 5 | `rtl/ctrl/ctrl_port.sv` | a read of a domain in reset goes to the bridge instead of ending with status 5 (only writes are refused) | tb_reset_first_cycle_eth | failed with the row's lines; not counted as caught, because the unplanted run has no verdict | 2,259 s |
+| 6 | `rtl/common/rtr_pkg.sv` | Ethernet ingress buffer of 9 blocks (two maximum packets) instead of 23 | tb_r3_small_returns | caught | 1,513 s |
+| 7 | `rtl/common/rtr_pkg.sv` | the same | tb_r1_rate | not run to a verdict, stopped at its start for time | |
+
+Test time is the runner's figure for the test alone. Each row also spent 190 to 835 s on the shared bring-up and a few
+minutes on its build.
+
+Lines from the logs:
+
+```
+row 1  FAIL 6979.400 us: link 3 went down while the router held its packets
+       6979.400 us: board 3: 0 credit words with the holding flag, 1 downs at the board, 1 at the router
+       (links 4 and 5 the same, with 3 and 4 downs)
+row 2  FAIL 5052.600 us: link 3 did not go down within 1 ms of a credit stall
+row 3  3945.200 us: first housekeeping packet 0.513 ms after the period was written
+       FAIL 3945.200 us: first housekeeping packet not one period after the write
+       6479.400 us: housekeeping 1 left 500.02 us after the one before
+       FAIL 6479.400 us: housekeeping interval is not the 1 ms period
+row 4  4949.600 us: Ethernet 0's multicast was aged while another source held an overlapping reservation for 219.6 us
+       in 4 spans: held by Ethernet 1 86.8 us, Ethernet 2 0.0 us, link 2 0.0 us, link 3 132.8 us
+       4949.600 us: 64-byte frames of Ethernet 0 for idle link 0 in that state: 27, worst 0.855 us
+       PASS tb_unit_overlapping_aged (1836.5 s)
+row 5  3981.500 us: attempt 0: 0 reads with status 5, 100 with status 0; first read strobe in control cycle 6 of the
+       ready domain (cycle 0 is the first), its access in domain cycle 25.0 after the bridge's reset
+       FAIL 3981.500 us: a read after the reset returned a value that was never written
+       FAIL 3981.500 us: read strobes after the ready edge 96, reads with status 0 100
+       FAIL 3981.500 us: the first read after the reset did not return the kept value
+row 6  FAIL 8591.800 us: after the traffic: 1 packets never came out
+       FAIL 8591.800 us:   missing packet 4282 from port 3 to port 5, 3994 bytes
+       FAIL 13720.800 us:   missing packet 10951 from port 2 to port 9, 9210 bytes
+       17224.600 us: counter 37 (port 2, cause 5) reads 1, model 0
+       17224.600 us: counter 53 (port 3, cause 5) reads 1, model 0
+```
+
+In row 6 the 9-block buffers refused one frame of Ethernet 3 in the 67-byte phase and one jumbo of Ethernet 2 in the
+13-byte phase for lack of room (cause 5), and the test failed on the two missing packets. With the 23-block buffers
+this test passed at 5c14fbd with peaks of 3,937 to 5,643 words. The runner's summary of the whole run:
+
+```
+planted top check 4 (rtl/core/source_engine.sv) tb_unit_overlapping_aged: NOT CAUGHT, PASS (1836 s)
+planted top check 5 (rtl/ctrl/ctrl_port.sv) tb_reset_first_cycle_eth: NOT CAUGHT, no baseline verdict in ...
+planted top check 6 (rtl/common/rtr_pkg.sv) tb_r3_small_returns: caught, FAIL 8591.800 us: after the traffic: 1 packets never came out (1513 s)
+planted top check 7 (rtl/common/rtr_pkg.sv) tb_r1_rate: NOT CAUGHT, no verdict in ...
+baseline tb_r1_rate: ERROR (3970 s)
+baseline tb_reset_first_cycle_eth: ERROR (2903 s)
+4 caught, 3 not caught
+make: *** [Makefile:55: top-mutants] Error 1
+```
+
+The run took 149 minutes.
+
+Row 4 puts back the fault of review case 2, and the test written for that case does not see it. With the fault,
+Ethernet 0's engine offers only its aged multicast while that multicast's set {link 4, link 5} is not busy, and the
+scheduler refuses it while another source holds the reservation. The test judges the small frames in every span where
+Ethernet 0's multicast is aged and another source holds an overlapping reservation, but it keeps link 5 busy with three
+feeders. The likely reason is that the set is seldom free inside those spans, so the engine is seldom stuck, but we did
+not measure how long it was free. The row stays in the table as not caught.
+
+## Runs of the unplanted tree
+
+The runner's baseline copy ran tb_r1_rate and then tb_reset_first_cycle_eth on the unplanted tree of 7484f86, one after
+the other. Both were stopped before their end to free a simulation slot for the rate row before the end of the session, so
+neither has a verdict and the runner cannot count the rows on them as caught.
+
+tb_r1_rate was stopped after 3,970 s, at 26,155.8 us simulated, in its mixed phase. Its jumbo phase lost one
+9,210-byte packet of Ethernet 3 again, with Ethernet 3 delivering 826 Mb/s against 973 to 985 Mb/s for the others:
+
+```
+  FAIL 14780.800 us: after the traffic: 1 packets never came out
+  FAIL 14780.800 us:   missing packet 404 from port 3 to port 6, 9210 bytes
+  14780.800 us:   peak  11243 of 11776 words  top.rimini_top.g_eth[0].port.ingress.wr_free_words
+  14780.800 us:   peak  11774 of 11776 words  top.rimini_top.g_eth[3].port.ingress.wr_free_words
+```
+
+tb_reset_first_cycle_eth was stopped after 2,903 s, during its last attempt (9 of 0 to 9). Besides the later frames at
+link 5 arriving one to three places early, which its entry in the listed misses gives, it failed from attempt 4 on
+because no read met the reset any more, as the link tests do:
+
+```
+  8265.700 us: attempt 4: 0 reads with status 5, 100 with status 0; first read strobe in control cycle 6 of the ready domain
+  FAIL 8265.700 us: the reads did not meet both the reset and the cycles after it
+```
+
+None of row 5's lines (read strobes against reads with status 0, a value never written, the kept value) appeared in
+attempts 0 to 8.
+
+## Self-check
+
+`make top-mutants-selftest` runs `tests/cases/planted_top_checks_selftest.tsv`, whose two rows must both be missed: a
+comment edit judged by tb_smoke, which passes, and the housekeeping fault of row 3 judged by tb_housekeeping with the
+pattern that only tb_unit_discretes_housekeeping prints, so the test fails but not for the row's reason. The whole
+target was not run. Its second row was run alone (`planted_bugs.py top --table
+tests/cases/planted_top_checks_selftest.tsv 2`) and was missed as required:
+
+```
+planted top check 2 (rtl/ctrl/ctrl_port.sv) tb_housekeeping: NOT CAUGHT, FAIL without the expected line (186 s)
+0 caught, 1 not caught
+```
+
+The comment-edit row was not run. The path of a test that passes on its fault was seen on a real row instead, row 4
+above.
+
+## Not done
+
+- Row 7 (tb_r1_rate on the undersized Ethernet ingress) was started by the runner and stopped at once, because it would
+  not have ended within the session, and its unplanted run was stopped in the mixed phase. The R1 check has not been
+  seen to fail on a planted fault.
+- The unplanted run of tb_reset_first_cycle_eth was stopped in its last attempt, so the runner does not count row 5 as
+  caught, although the lines it looks for were absent from every attempt that ran.
+- `make top-mutants` ran to its end but with its two unplanted runs and row 7 cut short, so its failure comes from
+  rows 5 and 7 as well as from row 4. With row 4 not caught it fails whatever the others give.
+- No row was written for tb_unit_mission_time, tb_reset_first_cycle_link_left or tb_reset_first_cycle_link_right. The
+  two link tests fail on their own set-up from the fifth attempt, and the same happens to the Ethernet test above.
+- The rate checks judge loss, state changes and whether a board could offer 97% of its plan. A fault that only slows
+  a port, such as a longer Ethernet interframe gap, can be absorbed by the buffers over a phase of about 1.3 ms and may
+  pass. That was reasoned from the phase lengths and buffer sizes and was not run.
