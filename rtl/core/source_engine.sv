@@ -703,15 +703,63 @@ module source_engine
   assign lk_want     = looking;
   assign lk_want_rid = w_rid;
 
-  // first-lookup masks, written by every forward decision and read by a
-  // rescan with its header, which is back well after the RAM's two cycles
+  // First-lookup masks, written by every forward decision and read by a
+  // rescan with its header. The mask block cannot sit beside the engine on a
+  // full device (doc/floorplan.rst), so its write port, its read request and
+  // its read data each pass a register of their own, and only
+  // register-to-register nets cross to it. A write lands one cycle after the
+  // decision, and a read is back in kept_entry three cycles after W_READ,
+  // before the header, which takes IB_READ_LATENCY (at least 3) cycles and a
+  // W_WAIT state. A rescan of a sequence number starts no earlier than two
+  // cycles after the forward decision that wrote it (W_IDLE, W_READ), so the
+  // delayed write is in the block first. Both orders are asserted below.
+  logic        kept_wr_en;
+  seq_t        kept_wr_addr;
+  logic [17:0] kept_wr_data;
+  logic        kept_rd_en;
+  seq_t        kept_rd_addr;
+  logic [17:0] kept_ram_out;
+
   assign kept_write = w_state == W_DECIDE && !w_rescan;
   assign kept_read  = walker_read && w_rescan;
 
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      kept_wr_en <= 1'b0;
+      kept_rd_en <= 1'b0;
+    end else begin
+      kept_wr_en <= kept_write;
+      kept_rd_en <= kept_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    kept_wr_addr <= w_seq;
+    kept_wr_data <= 18'(d_mask);
+    kept_rd_addr <= w_seq;
+    kept_entry   <= kept_ram_out;
+  end
+
   bram_1024x18 kept_masks (
-    .wr_clk(clk), .wr_en(kept_write), .wr_addr(w_seq), .wr_data(18'(d_mask)),
-    .rd_clk(clk), .rd_en(kept_read), .rd_addr(w_seq), .rd_data(kept_entry)
+    .wr_clk(clk), .wr_en(kept_wr_en), .wr_addr(kept_wr_addr), .wr_data(kept_wr_data),
+    .rd_clk(clk), .rd_en(kept_rd_en), .rd_addr(kept_rd_addr), .rd_data(kept_ram_out)
   );
+
+`ifndef SYNTHESIS
+  // cycles since the last read request reached the block, saturating
+  logic [2:0] kept_age;
+  always @(posedge clk or posedge rst) begin
+    if (rst)             kept_age <= 3'd7;
+    else if (kept_rd_en) kept_age <= 3'd1;
+    else if (kept_age != 3'd7) kept_age <= kept_age + 3'd1;
+  end
+  always @(posedge clk) begin
+    if (!rst && w_state == W_HEADER && w_rescan && kept_age < 3'd3)
+      $error("source_engine: a rescan took its kept mask %0d cycles after the read request", kept_age);
+    if (!rst && kept_rd_en && kept_wr_en && kept_rd_addr == kept_wr_addr)
+      $error("source_engine: a kept mask was read in the cycle of its write");
+  end
+`endif
 
   // the control bits of a buffer word are rebuilt, and the full mask at the
   // grant and the lookup flag are kept for the testbench

@@ -33,7 +33,6 @@ module eth_mdio #(
   logic [15:0]           shift_in;
   logic                  mdio_sync;
   logic                  frame_bits;
-  logic                  turnaround;
 
   cdc_sync mdio_synchronizer (.clk(clk), .rst(rst), .d(mdio_in), .q(mdio_sync));
 
@@ -41,7 +40,6 @@ module eth_mdio #(
   // from the bit before its first one. The PHY drives MDIO from bit 46 of a
   // read and its data from bit 48.
   assign frame_bits = bit_index[5] || bit_index[4:0] == 5'd31;
-  assign turnaround = bit_index[5] && (bit_index[4] || (bit_index[3:2] == 2'b11 && bit_index[1:0] != 2'b00));
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -53,7 +51,6 @@ module eth_mdio #(
       read_data <= '0;
       mdc       <= 1'b0;
       mdio_out  <= 1'b1;
-      mdio_oe   <= 1'b0;
     end else if (!busy) begin
       mdc <= 1'b0;
       if (start && (operation == 2'b01 || operation == 2'b10)) begin
@@ -73,20 +70,28 @@ module eth_mdio #(
           // falling edge: next bit, or the end of the frame
           if (bit_index == 6'd63) begin
             busy    <= 1'b0;
-            mdio_oe <= 1'b0;
             if (reading) read_data <= shift_in;
           end else begin
             bit_index <= 6'(count_up(16'(bit_index)));
             mdio_out  <= !frame_bits || frame[31];
-            mdio_oe   <= !(reading && turnaround);
           end
         end
       end
       if (bit_index == 6'd0 && timer == '0 && !mdc) begin
         mdio_out <= 1'b1;
-        mdio_oe  <= 1'b1;
       end
     end
+  end
+
+  // MDIO is driven through the whole operation but for bits 46 to 63 of a
+  // read, where the PHY drives it. The enable follows the state a cycle
+  // late (8 ns of a 416 ns MDC period) and is loaded on every cycle, so it
+  // has no enable logic of its own and shares the port's plain reset control
+  // set; as a register with its own enable, strict legalisation once placed
+  // it 84 rows from its logic.
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) mdio_oe <= 1'b0;
+    else     mdio_oe <= busy && !(reading && bit_index >= 6'd46);
   end
 
   // Frame and read shift register, without reset: the frame is loaded at the

@@ -80,8 +80,16 @@ module link_rx_fifo #(
     .clk(rd_clk), .rst(rd_rst), .d(wr_gray), .q(wr_gray_at_rd)
   );
 
+  // The read pointer's crossing has no reset. In the lane, the write side's
+  // reset is the read side's taken through two write-clock flip-flops, and
+  // the word side holds it for hundreds of word-clock cycles at least, so
+  // rd_gray sits at its reset value through most of the write side's reset,
+  // and stays there after it until the write side has written. The crossing
+  // thus holds that value when the write side is released. Without the write
+  // reset on its pins it shares the write clock's plain control set and is
+  // placed with the write side.
   cdc_sync #(.WIDTH(DEPTH_BITS + 1)) rd_crossing (
-    .clk(wr_clk), .rst(wr_rst), .d(rd_gray), .q(rd_gray_at_wr)
+    .clk(wr_clk), .rst(1'b0), .d(rd_gray), .q(rd_gray_at_wr)
   );
 
   // read side, first word falls through into a register

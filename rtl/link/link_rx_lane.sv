@@ -20,10 +20,28 @@ module link_rx_lane (
     return (w == 7'b1111100) || (w == 7'b0000011);
   endfunction
 
-  // receive-domain reset, held while the word side holds the lane
+  // Receive-domain reset, held while the word side holds the lane. It is
+  // sampled by two flip-flops without a reset or an enable, which share the
+  // control set of the shift register below. A synchronizer with an
+  // asynchronous set has a control set of its own, and strict legalisation
+  // placed its stages up to 79 rows from the lane on a full device. The
+  // reset therefore asserts on the second rx_clk edge after the word side
+  // raises it. The word side holds it while the clock monitor has not seen
+  // 64 good divider edges, over 1,000 rx_clk cycles after the clock returns,
+  // and while the link is disabled, between two register writes, so the
+  // lane is reset long before it is released. Before the first
+  // rx_clk edges the lane's registers hold what configuration gave them and
+  // write nothing that is read: the read side is held by the same reset.
+  (* async_reg = "true" *) logic [1:0] rx_reset_stage;
   logic rx_rst;
 
-  reset_sync rx_reset (.clk(rx_clk), .rst_in(rst_lw), .rst_out(rx_rst));
+  // the word-side reset is data to this synchronizer and a reset to the
+  // FIFO's read side
+  /* verilator lint_off SYNCASYNCNET */
+  always_ff @(posedge rx_clk) rx_reset_stage <= {rx_reset_stage[0], rst_lw};
+  /* verilator lint_on SYNCASYNCNET */
+
+  assign rx_rst = rx_reset_stage[1];
 
   // Bit shift register, newest bit on top, and the comma flags of both
   // offsets. None of these has a reset, because the clock runs through the
