@@ -175,6 +175,15 @@ port in link_rx_clock, which also waits for 64 toggles in a row before the
 clock counts as back, and an Ethernet port in eth_rx_capture, which takes the
 first toggle.
 
+A link lane takes the reset through two receive-clock flip-flops that have no
+reset of their own, because a synchronizer with an asynchronous set forms a
+control set of its own, and strict legalisation placed such stages up to 79
+rows from their lane. The lane therefore enters reset on the second receive
+edge after the word side asserts it. The word side holds it for at least the
+64 toggles of the clock's return, or while the link is disabled, so the lane is
+reset well before it is released, and its FIFO's read side, reset at once by
+the word side, holds the FIFO empty meanwhile.
+
 The two monitors leave a reset of their domain differently. A link monitor
 starts from a lost clock and waits for its 64 toggles after every link word
 reset. The Ethernet monitor starts with the clock counted as running, so the
@@ -211,7 +220,7 @@ Buffer reset handshake (26)      either side           other side             re
 Receive FIFO pointers (10)       eth_rxc, link_rxc     clk_eth, clk_lw        Gray code both ways (cdc_gray, cdc_sync)             one source period
 Receive FIFO data (10)           eth_rxc, link_rxc     clk_eth, clk_lw        LUT RAM read after the pointer crossing              two destination periods
 Receive clock sampling (10)      eth_rxc, link_rxc     clk_eth, clk_lw        top bit of a divide-by-16 counter, two stages        one source period
-Receive domain reset (10)        clk_eth, clk_lw       eth_rxc, link_rxc      asynchronous assert, released in the receive domain  none (asynchronous)
+Receive domain reset (10)        clk_eth, clk_lw       eth_rxc, link_rxc      two stages, asynchronous assert for Ethernet         none (a level)
 Register bridge (4)              clk_ctrl              core, eth, lw_l, lw_r  held request, toggle handshake (reg_cdc)             two destination periods
 APID lookup bridge (2)           clk_ctrl              clk_core               held request, toggle handshake (reg_cdc)             two destination periods
 Mission time                     clk_ctrl              clk_core               held value, request and acknowledge (cdc_word)       two destination periods

@@ -23,8 +23,10 @@ With 194 of the 208 blocks in use, the placer would scatter each buffer over
 whatever sites are left, and the buffer's logic would follow it across the die.
 Every buffer therefore gets a run of neighbouring sites on the side of its
 pins. The four blocks that hold the Ethernet engines' first-lookup masks are
-left to the placer, which puts them on any of the 18 sites that the plan
-leaves free.
+bound to sites 21, 23, 28 and 29 of row 70, the free sites nearest the middle,
+because rows 22 and 46 are full. The engines lie well above them, so each
+block's write port, read request and read data pass a register in the engine,
+and only register-to-register nets cross to the block.
 
 ==========================  ====================================  =================================================
 Buffer                      Sites                                 Reason
