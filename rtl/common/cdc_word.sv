@@ -26,17 +26,29 @@ module cdc_word #(
   logic             ack_sync;
   logic             request_sync;
   logic [WIDTH-1:0] value   = '0;
+  logic             changed = 1'b0;
   /* verilator lint_on PROCASSINIT */
+  logic             load;
 
   // source
   cdc_sync ack_synchronizer (.clk(src_clk), .rst(1'b0), .d(ack), .q(ack_sync));
+
+  // The compare is registered, so that the held register's load is one LUT
+  // from a register. On a full device a cell of this small control set is
+  // sometimes placed far from the rest, and then the compare and the long
+  // net no longer fit in one cycle together. A stale flag costs nothing: it
+  // is seen only while not busy, so at worst it sends the held value again
+  // or starts a change one cycle later.
+  always_ff @(posedge src_clk) changed <= src_value != held;
+
+  assign load = !busy && !src_hold && changed;
 
   always_ff @(posedge src_clk) begin
     if (busy && ack_sync == request) busy <= 1'b0;
 
     if (src_flush) begin
       held <= '0;
-    end else if (!busy && !src_hold && src_value != held) begin
+    end else if (load) begin
       held    <= src_value;
       request <= ~request;
       busy    <= 1'b1;
