@@ -391,6 +391,33 @@ seed 2: clk_core 11.38 ns, engine[2].w_rescan -> engine[2].time_ram, c_blocked n
 
 Two causes stand out. A lane's receive reset synchronizer has a control set of its own and strict legalisation placed its stages up to 79 rows apart on seeds 1 and 3, as single registers were in every earlier run. The Ethernet engine's new mask block sits on row 70, the only free block RAM row, while the engines lie in the upper middle, so its write enable pulls Ethernet engine 2's walker logic across the die, and clk_core misses on that engine on seeds 2, 3 and 4 (87.85, 84.51 and 87.54 MHz; seed 2 also misses clk_eth at 122.93). Registering the mask block's write port, or moving an Ethernet buffer block to free a site beside the engines, would address the second; neither was tried. The CAM search result, which set seeds of runs 14 to 16, is not the worst clk_eth path of any seed.
 
+## Run 18: registered mask ports, sampled lane reset and MDIO enable, on 52ceb3f
+
+Run 18 is `make pnr-seeds` on a clean export of 52ceb3f, beside CI and two unit-level jobs. It changes three things that set run 17: each Ethernet engine's mask block has a register on its write port, its read request and its read data, a link lane samples its receive reset with two flip-flops of the lane's plain control set and its FIFO's read-pointer crossing has no reset, and the MDIO output enable is loaded every cycle. Packing gave 69,605 LUT cells (83.2%), 49,151 flip-flops and 194 block RAMs. Each seed took 68 to 78 minutes. Seed 1 meets every clock, and seeds 2 to 4 each miss one or two. Every seed has no hold violation, 34 clock pairs within their bounds and 32 delay cells with the expected taps.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 90 | 97.41 | 91.55 | 91.17 | 91.96 |
+| clk_eth | 125 | 131.70 | 80.66 | 134.64 | 123.40 |
+| clk_lw[0] | 125 | 139.86 | 148.61 | 131.30 | 138.20 |
+| clk_lw[3] | 125 | 139.26 | 122.71 | 119.36 | 144.74 |
+| clk_ctrl | 50 | 99.37 | 103.05 | 104.31 | 97.80 |
+| eth_rx_clk[0] to [3] | 125 | 186.74 to 305.16 | 170.10 to 302.57 | 139.33 to 272.33 | 211.42 to 295.51 |
+| link_rx_clk[0] to [5] | 250 | 257.27 to 330.69 | 308.83 to 357.27 | 278.47 to 362.06 | 295.07 to 346.86 |
+| Hold | | met | met | met | met |
+| Result | | pass | fail | fail | fail |
+
+The misses:
+
+```
+seed 2: clk_eth 12.40 ns, g_eth[2].port.ingress.commit_crossing.held, net held[6] 4.95 ns, (51,87) -> (84,15)
+seed 2: clk_lw[3] 8.15 ns, g_link[3].port.egress.release_crossing.held -> busy, 6 levels, 6.67 ns routing
+seed 3: clk_lw[3] 8.38 ns, g_link[4].port.ingress.commit_crossing.held, net busy_LUT4_C_Z[1] 3.26 ns, (104,65) -> (120,19)
+seed 4: clk_eth 8.10 ns, eth0 MDIO register logic, one 5.29 ns net, (83,2) -> (107,92)
+```
+
+The engine, lane and MDIO enable paths of run 17 are gone: clk_core passes on every seed, with its worst path on seeds 2 to 4 in an engine's offer logic, and no link receive clock is below 257 MHz. Three of the four misses are in a value crossing (cdc_word), whose held register has a control set of its own (its load enable and its flush) and whose load enable came from a 13-bit compare of the held and offered values. Where legalisation placed one of its cells far from the rest, the compare and the long net no longer fit in one cycle. The compare is now registered (246ce24), so the held register's load is one LUT from the registered change flag.
+
 ## Not met or not checked
 
 - Timing: on the RTL of b1c2440 seeds 1, 2 and 3 meet every clock and seed 4 misses clk_eth by 14.8% on a displaced CAM register (run 15). clk_eth passes by 1.6% to 5.9% on the other seeds. The RTL change after b1c2440 (ed62128, freshness of an idle-link unicast decided in the engines) has not been placed or routed. Runs 13 and 14, of earlier trees, each had two seeds of four passing.
