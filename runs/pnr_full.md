@@ -418,6 +418,30 @@ seed 4: clk_eth 8.10 ns, eth0 MDIO register logic, one 5.29 ns net, (83,2) -> (1
 
 The engine, lane and MDIO enable paths of run 17 are gone: clk_core passes on every seed, with its worst path on seeds 2 to 4 in an engine's offer logic, and no link receive clock is below 257 MHz. Three of the four misses are in a value crossing (cdc_word), whose held register has a control set of its own (its load enable and its flush) and whose load enable came from a 13-bit compare of the held and offered values. Where legalisation placed one of its cells far from the rest, the compare and the long net no longer fit in one cycle. The compare is now registered (246ce24), so the held register's load is one LUT from the registered change flag.
 
+## Run 19: the fifth release run, on 246ce24
+
+Run 19 is the pnr step of `make release` on a clean clone of 246ce24, whose RTL adds the registered change flag of the value crossings to that of run 18. Packing gave 69,657 LUT cells, 49,204 flip-flops and 194 block RAMs. Each seed took 56 to 75 minutes. Seed 3 spent its first 25 minutes of routing with all 304,639 arcs left, ripping up about 990 arcs in every 1,000 iterations, and then converged. Seed 1 meets every clock, and seeds 2, 3 and 4 miss clk_eth. Every seed has no hold violation, 34 clock pairs within their bounds and 32 delay cells with the expected taps.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 90 | 98.12 | 97.56 | 95.28 | 101.46 |
+| clk_eth | 125 | 132.21 | 107.83 | 119.42 | 114.16 |
+| clk_lw[0] | 125 | 140.41 | 148.06 | 152.53 | 142.76 |
+| clk_lw[3] | 125 | 149.12 | 132.07 | 155.01 | 142.59 |
+| clk_ctrl | 50 | 111.89 | 101.03 | 106.30 | 85.53 |
+| eth_rx_clk[0] to [3] | 125 | 169.41 to 284.98 | 162.81 to 277.39 | 217.82 to 305.62 | 225.63 to 315.96 |
+| link_rx_clk[0] to [5] | 250 | 300.30 to 362.45 | 282.25 to 350.26 | 289.10 to 352.86 | 280.43 to 365.10 |
+| Hold | | met | met | met | met |
+| Result | | pass | fail | fail | fail |
+
+```
+seed 2: clk_eth 9.27 ns, control.eth_bridge.t_read -> control.eth_bridge.ack (CE), net 6.02 ns, (89,30) -> (6,90)
+seed 3: clk_eth 8.37 ns, g_eth[3].port.rx.byte_error -> g_eth[3].port.rx.wr_word (LSR), net 5.51 ns, (119,15) -> (74,90)
+seed 4: clk_eth 8.76 ns, g_eth[2].port.rx.count -> g_eth[2].port.rx.word, net 5.26 ns, (98,19) -> (49,89)
+```
+
+The value crossings and the paths of run 18 are gone, and clk_core has 5.9% to 12.7% margin. Each miss is again one register of a small control set placed at the bottom of the die, 60 to 75 rows from its logic: the register bridge's acknowledge into the Ethernet domain, which loads with an enable of its own, and the Ethernet receiver's word registers, whose lower bytes are cleared by the first byte of each word (a synchronous reset built from logic) and whose stored word takes an enable of its own. These are the kinds of control set that known issue 2 of the README describes, and none of them was changed for this run.
+
 ## Not met or not checked
 
 - Timing: on the RTL of b1c2440 seeds 1, 2 and 3 meet every clock and seed 4 misses clk_eth by 14.8% on a displaced CAM register (run 15). clk_eth passes by 1.6% to 5.9% on the other seeds. The RTL change after b1c2440 (ed62128, freshness of an idle-link unicast decided in the engines) has not been placed or routed. Runs 13 and 14, of earlier trees, each had two seeds of four passing.

@@ -122,3 +122,33 @@ Result
 ```
 
 So c65ded4 is not a release. Every step that checks function passed on this tree, and the closure lost ground against run 16: the new mask blocks, bound to the only free block RAM row, pull Ethernet engine 2's logic across the die, and two link lanes' reset synchronizers were again placed far apart.
+
+# Fifth release run, of 246ce24
+
+`make release RELEASE_JOBS=6` was run on a clean clone of 246ce24 from 07:09 to 08:35 (1 hour 26 minutes), beside unit-level work of up to six jobs. Its RTL adds to that of run 18 (52ceb3f) the registered change flag of the value crossings.
+
+| Step | Outcome | Time |
+|---|---|---|
+| synth | pass | 6 min 28 s |
+| pnr | fail: seed 1 meets every clock, seeds 2, 3 and 4 miss clk_eth (run 19 in runs/pnr_full.md) | 75 min 30 s |
+| bitstream | pass: packed from seed 1 | 3 s |
+| tb-all | fail: 56 tests, 54 passed and 2 failed as listed misses (tb_unit_multicast_then_idle, tb_unit_sc_slowest on its time-out), and tb_r1_rate, a listed miss, passed | 62 min |
+| coverage | pass: 92.5% of lines (3,495 of 3,777) by the CI set, floor 90% | 21 min |
+| netlist-smoke | pass: tb_smoke and tb_link_bring_up on the synthesized netlist | 47 min |
+| four-state | pass | 1 min 3 s |
+| model | pass: every run and every must-fail variant | 28 min |
+
+tb_r1_rate passed: in its jumbo phase Ethernet 0 to 3 delivered 985, 985, 973 and 980 Mb/s, the Ethernet ingress peaks were 11,246, 8,267, 10,427 and 10,427 of 11,776 words, and the links returned 476 to 479 Mb/s of 480. On 52ceb3f the same test lost one packet of Ethernet 3 in that phase. The cause of the loss, uneven service of ports that wait for one link, was not changed by 246ce24, whose crossings only shift when the engines see their pointers, so the pass shows a different phase of the offers and not a fix. The unexpected pass fails the step, because the list of misses must match the tree. Worst idle-link latencies in this run: 0.799 us behind 40 queued frames, 0.775 to 0.791 us while multicasts wait for the link, 0.855 us in tb_unit_overlapping_aged.
+
+```
+  seed 1: PASS, tightest clk_eth 132.21 MHz against 125.00 (+5.8%)
+  seed 2: FAIL, tightest clk_eth 107.83 MHz against 125.00 (-13.7%), missed clk_eth 107.83
+  seed 3: FAIL, tightest clk_eth 119.42 MHz against 125.00 (-4.5%), missed clk_eth 119.42
+  seed 4: FAIL, tightest clk_eth 114.16 MHz against 125.00 (-8.7%), missed clk_eth 114.16
+  closure: committed seed 1 passes, 0 other seed(s) pass, 0 without a result: NOT MET
+Result
+  FAIL: tb-all, pnr
+```
+
+So 246ce24 is not a release. It is the first release run whose committed seed met every clock.
+
