@@ -168,6 +168,20 @@ module reg_cdc #(
     if (tgt_state == T_WAIT && t_done) hold_rdata <= t_rdata;
   end
 
+  // The acknowledge loads from the next state in every cycle, so that it has
+  // no enable of its own. As a single register with its own enable, strict
+  // legalisation once placed it 60 rows from its logic.
+  tgt_state_t tgt_next;
+
+  always_comb begin
+    tgt_next = tgt_state;
+    case (tgt_state)
+      T_IDLE:  if (start) tgt_next = T_WAIT;
+      T_WAIT:  if (t_done) tgt_next = T_ACK;
+      default: if (!req_sync) tgt_next = T_IDLE;
+    endcase
+  end
+
   always_ff @(posedge clk_tgt or posedge rst_tgt) begin
     if (rst_tgt) begin
       tgt_state  <= T_IDLE;
@@ -176,34 +190,12 @@ module reg_cdc #(
       t_write    <= 1'b0;
       t_read     <= 1'b0;
     end else begin
-      t_write <= 1'b0;
-      t_read  <= 1'b0;
-      if (!req_sync) armed <= 1'b1;
-
-      case (tgt_state)
-        T_IDLE: begin
-          if (start) begin
-            t_write   <= hold_write;
-            t_read    <= !hold_write;
-            armed     <= 1'b0;
-            tgt_state <= T_WAIT;
-          end
-        end
-
-        T_WAIT: begin
-          if (t_done) begin
-            ack        <= 1'b1;
-            tgt_state  <= T_ACK;
-          end
-        end
-
-        default: begin
-          if (!req_sync) begin
-            ack       <= 1'b0;
-            tgt_state <= T_IDLE;
-          end
-        end
-      endcase
+      tgt_state <= tgt_next;
+      ack       <= tgt_next == T_ACK;
+      t_write   <= start && hold_write;
+      t_read    <= start && !hold_write;
+      if (start)          armed <= 1'b0;
+      else if (!req_sync) armed <= 1'b1;
     end
   end
 

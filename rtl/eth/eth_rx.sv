@@ -266,6 +266,28 @@ module eth_rx #(
     end
   end
 
+  // The payload bytes shift into the word, which is one register with one
+  // enable. Written byte by byte, with the lower bytes cleared at the first,
+  // it formed four control sets, one with a synchronous reset built from
+  // logic, and strict legalisation placed one of their registers 70 rows
+  // away. A short final word is moved to the top and padded with zeros as
+  // it is stored, by a mask rather than a constant so that the stored word
+  // keeps its enable alone.
+  logic [31:0] final_rotated;
+  logic [31:0] final_mask;
+  logic [31:0] final_aligned;
+
+  always_comb begin
+    case (word_bytes)
+      2'd1:    begin final_rotated = {word[7:0], word[31:8]};  final_mask = 32'hFF00_0000; end
+      2'd2:    begin final_rotated = {word[15:0], word[31:16]}; final_mask = 32'hFFFF_0000; end
+      2'd3:    begin final_rotated = {word[23:0], word[31:24]}; final_mask = 32'hFFFF_FF00; end
+      default: begin final_rotated = word;                      final_mask = 32'hFFFF_FFFF; end
+    endcase
+  end
+
+  assign final_aligned = final_rotated & final_mask;
+
   // Frame datapath without reset. The CRC and the expected EtherType are set
   // at the delimiter, and everything else is loaded before it is used.
   always_ff @(posedge clk) begin
@@ -282,16 +304,11 @@ module eth_rx #(
       if (past_type) delay <= {delay[23:0], byte_data};
       if (payload_valid) begin
         if (pending) wr_word[31:0] <= word;
-        case (word_bytes)
-          2'd0: word <= {payload_byte, 24'h0};
-          2'd1: word[23:16] <= payload_byte;
-          2'd2: word[15:8]  <= payload_byte;
-          default: word[7:0] <= payload_byte;
-        endcase
+        word <= {word[23:0], payload_byte};
       end
     end
 
-    if (final_word) wr_word[31:0] <= word;
+    if (final_word) wr_word[31:0] <= final_aligned;
 
     // The flags load in every cycle, because a flag bit that only the final
     // word sets and a middle word clears becomes a control set of its own.
