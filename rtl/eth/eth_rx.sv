@@ -312,8 +312,10 @@ module eth_rx #(
 
     // The flags load in every cycle, because a flag bit that only the final
     // word sets and a middle word clears becomes a control set of its own.
-    // Middle and final words never meet in one cycle.
-    wr_word[35:32] <= final_word ? {pending ? 2'd0 : word_bytes, 2'b10} : 4'b0000;
+    // They are masked rather than selected against a constant, which Yosys
+    // would turn into a synchronous reset. Middle and final words never meet
+    // in one cycle.
+    wr_word[35:32] <= {pending ? 2'd0 : word_bytes, 2'b10} & {4{final_word}};
   end
 
   // The CAM takes the address only in the cycle of cam_start, so the address
