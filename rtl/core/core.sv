@@ -146,6 +146,8 @@ module core
   logic [NP-1:0]                   req_fresh;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [PORT_SC0-PORT_LINK0-1:0]  link_idle;
+  logic [PORT_LINK0-1:0][NP-1:0]   req_want;
+  logic [PORT_LINK0-1:0][NP-1:0]   turn;
   logic [NP-1:0]                   grant;
   logic [NP-1:0][ENTRY_BITS-1:0]   grant_entry;
   logic [NP-1:0][NP-1:0]           grant_mask;
@@ -217,6 +219,7 @@ module core
         .dest_up(dest_up_q), .dest_room(dest_room_q), .dest_busy(busy),
         .req_valid(req_valid[p]), .req_mask(req_mask[p]), .req_words(req_words[p]),
         .req_entry(req_entry[p]), .link_idle(link_idle), .req_fresh(req_fresh[p]),
+        .want(req_want[p]), .turn(turn[p]),
         .aged_valid(aged_valid[p]), .aged_mask(aged_mask[p]), .res_held(res_holder[p]),
         .grant(grant[p]), .grant_entry(grant_entry[p]),
         .grant_mask(grant_mask[p]),
@@ -225,6 +228,10 @@ module core
       );
     end else begin : g_lite
       assign req_fresh[p] = 1'b0;
+
+      if (p < PORT_LINK0) begin : g_want
+        assign req_want[p] = (req_valid[p] && single_bit(req_mask[p])) ? req_mask[p] : '0;
+      end
 
       source_engine_lite #(
         .PORT(p), .WORDS(ib_words(p)), .AGE_LIMIT(AGE_LIMIT)
@@ -263,6 +270,7 @@ module core
     .clk(clk_core), .rst(rst_sched),
     .req_valid(req_valid), .req_mask(req_mask), .req_words(req_words),
     .req_entry(req_entry), .req_fresh(req_fresh[PORT_LINK0-1:0]),
+    .req_want(req_want), .turn(turn),
     .aged_valid(aged_valid), .aged_mask(aged_mask), .res_holder(res_holder),
     .dest_up(dest_up), .dest_free(dest_free), .dest_release(dst_end), .dest_word(dst_taken),
     .grant(grant), .grant_entry(grant_entry), .grant_mask(grant_mask), .grant_any(grant_any),

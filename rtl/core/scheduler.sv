@@ -11,7 +11,10 @@ module scheduler
 #(
   parameter int FALLBACK_WAIT = 4,
   // cycles a holder keeps the reservation without its grant, 0 for no limit
-  parameter int TENURE        = 65536
+  parameter int TENURE        = 65536,
+  // cycles after a destination frees in which only the source whose turn it
+  // is may take it
+  parameter int TURN_WAIT     = 32
 ) (
   input  logic                                     clk,
   input  logic                                     rst,
@@ -22,6 +25,11 @@ module scheduler
   input  logic [NUM_PORTS-1:0][WORDS_BITS-1:0]     req_words,
   input  logic [NUM_PORTS-1:0][ENTRY_BITS-1:0]     req_entry,
   input  logic [PORT_LINK0-1:0]                    req_fresh,
+
+  // the Ethernet engines' queues headed by a unicast, and the free
+  // destinations whose turn each of them holds
+  input  logic [PORT_LINK0-1:0][NUM_PORTS-1:0]     req_want,
+  output logic [PORT_LINK0-1:0][NUM_PORTS-1:0]     turn,
 
   // each source's aged candidate, and the source holding the reservation
   input  logic [NUM_PORTS-1:0]                     aged_valid,
@@ -86,6 +94,7 @@ module scheduler
   entry_t d_entry [NP];
   vec_t   c_loses [NP];
   vec_t   dest_after [NP];
+  vec_t   turn_other [NP];
 
   // safe set, grant and the copies of the granted request
   vec_t   safe;
@@ -320,8 +329,15 @@ module scheduler
   logic [NL-1:0]          b_unicast [PORT_LINK0];
 
   for (genvar s = 0; s < NP; s++) begin : g_stage_a
+    logic waits_turn;
+
     assign a_mask[s] = req_mask[s] & dest_up;
-    assign a_base[s] = req_valid[s] && !gq[s] && !(|(a_mask[s] & busy));
+    if (s < PORT_LINK0) begin : g_eth
+      assign waits_turn = |(a_mask[s] & turn_other[s]) && !req_fresh[s];
+    end else begin : g_other
+      assign waits_turn = |(a_mask[s] & turn_other[s]);
+    end
+    assign a_base[s] = req_valid[s] && !gq[s] && !(|(a_mask[s] & busy)) && !waits_turn;
   end
 
   always_ff @(posedge clk) begin
@@ -397,6 +413,64 @@ module scheduler
     end else begin
       for (int d = 0; d < NP; d++)
         if (gm_now[d]) dest_after[d] <= after(gq);
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Turns. A source offers one packet at a time, so when a destination frees,
+  // the source that happens to be offering for it takes it, and a source with
+  // many waiting queues is often last. Every source whose next packet for a
+  // destination is a unicast is therefore counted as waiting for it, and the
+  // turn goes to the first of them at or after the destination's pointer.
+  // For TURN_WAIT cycles after the destination frees only the holder of the
+  // turn may request it, while its engine is steered to that queue. A fresh
+  // Ethernet unicast is let through so the idle-link latency is kept, and a
+  // reserved destination has no turn so the reservation rules stand.
+  vec_t want    [NP];
+  vec_t turn_of [NP];
+  vec_t turn_open;
+  logic [$clog2(TURN_WAIT+1)-1:0] free_for [NP];
+
+  // an in-order source offers its one packet all the time, so its request
+  // shows what it waits for
+  for (genvar s = 0; s < NP; s++) begin : g_want
+    vec_t wanted;
+
+    if (s < PORT_LINK0) begin : g_eth
+      assign wanted = req_want[s];
+    end else begin : g_other
+      assign wanted = (req_valid[s] && single_bit(req_mask[s])) ? req_mask[s] : '0;
+    end
+
+    always_ff @(posedge clk or posedge rst) begin
+      if (rst) want[s] <= '0;
+      else     want[s] <= wanted & dest_up;
+    end
+  end
+
+  always_comb begin
+    for (int d = 0; d < NP; d++) begin
+      vec_t column;
+      for (int s = 0; s < NP; s++) column[s] = want[s][d];
+      turn_of[d]   = |(column & dest_after[d]) ? first_set(column & dest_after[d]) : first_set(column);
+      turn_open[d] = free_for[d] != $bits(free_for[d])'(TURN_WAIT) && !(res_valid && res_mask[d]);
+    end
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int d = 0; d < NP; d++) free_for[d] <= '0;
+      for (int s = 0; s < NP; s++) turn_other[s] <= '0;
+      turn <= '0;
+    end else begin
+      for (int d = 0; d < NP; d++) begin
+        if (busy[d])                                           free_for[d] <= '0;
+        else if (free_for[d] != $bits(free_for[d])'(TURN_WAIT)) free_for[d] <= free_for[d] + 1'b1;
+      end
+      for (int s = 0; s < NP; s++)
+        for (int d = 0; d < NP; d++) turn_other[s][d] <= turn_open[d] && |turn_of[d] && !turn_of[d][s];
+      for (int s = 0; s < PORT_LINK0; s++)
+        for (int d = 0; d < NP; d++) turn[s][d] <= turn_open[d] && turn_of[d][s] && !busy[d];
     end
   end
 
