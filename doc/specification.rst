@@ -619,7 +619,10 @@ whatever its state, so that a candidate waiting for busy destinations is
 seen and starts to age. A candidate that has free destinations but is
 refused, for example by the reservation, keeps the offer until the next
 fourth cycle, so a new candidate can wait for the other twelve queues in
-turn, 48 cycles (533 ns) at most, before it is first offered.
+turn, 48 cycles (533 ns) at most, before it is first offered. A queue whose
+destination the scheduler has given to this source as its turn (see
+Eligibility and round robin) is offered ahead of all these, and only an aged
+candidate that holds the reservation comes before it.
 
 An Ethernet source can run one transfer per destination at a time, and
 several transfers at once to disjoint sets. Its buffer read port serves its
@@ -650,11 +653,37 @@ it anyway, so the scheduler never livelocks. A grant moves the pointer of
 each destination it takes to the source after the granted one, and the final
 pointer likewise. A destination's pointer moves only on grants to that
 destination, so other sources being granted elsewhere never push a source
-back. The pointer alone does not bound the wait, though. A source offers one
-candidate at a time, and when the destination frees in a cycle in which the
-source offers another of its candidates, the destination can go to a source
-after it and the pointer passes it. Such a candidate can be passed over at
-every grant there, and its wait is bounded only by ageing (see Wait bound).
+back.
+
+The pointer alone would not serve the sources in turn. An Ethernet source
+offers one candidate at a time, so when a destination frees while the source
+offers another of its candidates, a source after it takes the destination
+and the pointer passes it. A port with packets waiting for several links is
+then often last everywhere. Each destination therefore also has a turn. Every
+source whose next packet for the destination is a unicast waits for it: for
+an Ethernet source, the head of its queue for that destination when that
+packet goes nowhere else, and for an in-order source, its offered packet
+when that is a unicast. The turn belongs to the first waiting source at or
+after the destination's pointer. For 32 core cycles (356 ns) after the
+destination frees, a request of any other source that includes it is held
+back at the scheduler's first stage, and the holder's engine offers its
+queue for that destination ahead of its other candidates. After those
+cycles, or once the destination is granted, the destination is open to every
+request as before. Three kinds of request are never held back by a turn: a
+fresh Ethernet unicast, so the idle-link latency below stands; any request
+for a destination reserved by an aged candidate, which has no turn; and a
+request for a destination that nobody waits for.
+
+Because the pointer moves past every source granted there, a unicast that
+waits for a destination is passed over at most once by each other source
+that waits for it, as long as every holder takes its turn within the 32
+cycles. For example, Ethernet 3 waits for link 2 while Ethernet 0 sends a
+jumbo there, and Ethernet 1 and 2 also wait. When link 2 frees, the pointer
+stands after Ethernet 0, so Ethernet 1 takes it, then Ethernet 2, then
+Ethernet 3. If Ethernet 0 has another packet for link 2 by then, it comes
+after Ethernet 3. A multicast is not counted as waiting and can still be
+passed over at every grant, and its wait is bounded by ageing (see Wait
+bound).
 
 The scheduler grants at most one packet per cycle. A destination is busy from
 its grant until the end-of-packet word leaves the crossbar, and a grant is
@@ -846,6 +875,15 @@ from the start of its transfer at 238.4 us, and the occupancy peaks at
 11,515 - 2,303 + (331.7 - 295.6) x 31.25 = 10,340 words just before it
 finishes, leaving 1,436 words free, or 1,373 with the 63 words that the
 block steps can hold back.
+
+At later meetings of the ports on a link, the turns keep a waiting jumbo
+behind at most one transfer of each other port, three in all, as in the
+worst alignment (see Eligibility and round robin). Without the turns a port
+could also wait for ports whose packets arrived after its own. In the jumbo
+phase of the R1 rate test Ethernet 3 then waited up to 339 us for a link,
+its buffer filled and a frame was lost. With the turns the same phase
+peaked at 10,540 words (Ethernet 1), which is 200 words above the figure
+derived here. That difference was not broken down.
 
 Wait bound
 ~~~~~~~~~~
@@ -1496,13 +1534,14 @@ Committed pointer into the core            90 MHz      4       44
 Walker step already under way              90 MHz      24      267
 Header read, route lookup, queue           90 MHz      24      267
 Offer rotation over the other queues       90 MHz      48      533
+Offers held by a turn of the same source   90 MHz      32      356
 Request, checks, round-robin picks, grant  90 MHz      8       89
 Final pick among the winners               90 MHz      12      133
 Buffer read and three crossbar stages      90 MHz      9       100
 Egress FIFO write and pointer crossing     125 MHz     5       40
 End of the current idle frame              125 MHz     10      80
 Encoding, gearing and output               125 MHz     8       64
-Total                                                          1,713
+Total                                                          2,069
 =========================================  ==========  ======  ==============
 
 The budget is an allocation for the RTL, to be measured pin to pin by the
@@ -1511,11 +1550,14 @@ symbol times (comma, credit symbol and the two halves of the credit word), so
 the wait for it is at most 80 ns. The scheduler takes a request through a
 check stage, two stages of round-robin picks and a safe-set stage before its
 final pick grants it, and the final pick grants one of up to 13 winners per
-cycle in round-robin order. A granted transfer issues its first word in the
+cycle in round-robin order. A turn of the packet's own source for another
+destination can hold its offer for up to 32 cycles, and the budget counts one
+such turn. Each further turn in the same window needs another destination of
+that source to free, and it ends in that source's grant or after 32 cycles,
+which the table does not bound. A granted transfer issues its first word in the
 cycle after the grant, ahead of the source's running transfers, or one cycle
-later when the walker reads a header then, so the packet does not wait for a
-turn at the read port. The total leaves 1.3 us of
-margin. The latency tests
+later when the walker reads a header then, so the packet does not wait for
+its place at the read port. The total leaves 0.9 us of margin. The latency tests
 measured 0.61 to 0.74 us pin to pin on the committed tree at 110fb58, to an
 idle link, behind the port's own jumbo and behind 40 queued frames
 (doc/design_review.rst), though each of those runs failed a later register
