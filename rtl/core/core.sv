@@ -206,6 +206,18 @@ module core
 
     // per-destination queues only where the idle-link latency rule applies
     if (p < LITE_FROM) begin : g_full
+      // the scheduler counts the queues of the Ethernet sources only, and
+      // a bench's full engine on a later port waits without turns
+      logic [NP-1:0] engine_want;
+      logic [NP-1:0] engine_turn;
+
+      if (p < PORT_LINK0) begin : g_turn
+        assign req_want[p] = engine_want;
+        assign engine_turn      = turn[p];
+      end else begin : g_no_turn
+        assign engine_turn = '0;
+      end
+
       source_engine #(
         .PORT(p), .WORDS(ib_words(p)), .AGE_LIMIT(AGE_LIMIT)
       ) engine (
@@ -219,7 +231,7 @@ module core
         .dest_up(dest_up_q), .dest_room(dest_room_q), .dest_busy(busy),
         .req_valid(req_valid[p]), .req_mask(req_mask[p]), .req_words(req_words[p]),
         .req_entry(req_entry[p]), .link_idle(link_idle), .req_fresh(req_fresh[p]),
-        .want(req_want[p]), .turn(turn[p]),
+        .want(engine_want), .turn(engine_turn),
         .aged_valid(aged_valid[p]), .aged_mask(aged_mask[p]), .res_held(res_holder[p]),
         .grant(grant[p]), .grant_entry(grant_entry[p]),
         .grant_mask(grant_mask[p]),
