@@ -213,7 +213,7 @@ module core
 
       if (p < PORT_LINK0) begin : g_turn
         assign req_want[p] = engine_want;
-        assign engine_turn      = turn[p];
+        assign engine_turn = turn[p];
       end else begin : g_no_turn
         assign engine_turn = '0;
       end
