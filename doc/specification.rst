@@ -1074,7 +1074,8 @@ and every other packet meets a bound of 16 cycles (15 fails). Without the
 tenure the same run fails a bound of 40 on an aged unicast of the third
 source. The model leaves out egress
 room (every transfer runs at one word per cycle), the request and pick
-stages of the core, the cycle between two holders, the reservation's order
+stages of the core, the turns per destination and the 32 cycles in which a
+turn holds other requests back, the cycle between two holders, the reservation's order
 by source number (the model passes it on in ageing order), the 16-word allowance, header reading with queue
 overflow and rescan, drops other than an empty set at the grant, and the
 crossbar and release. Larger sizes did not finish in five minutes.
