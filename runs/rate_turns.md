@@ -65,4 +65,4 @@ The new report also counts, for each packet, the packets of other ports that sta
 
 ## Not run or not shown
 
-Whole-design synthesis and packing (`make top-pack`, part of `make ci`), the planted bugs (`make mutants`), `make ooc-core-paths`, the crossbar's out-of-context run, the other top-level tests outside the CI set, the netlist smoke test, the four-state run and `make model` were not run on this change. The first version of the RTL used `$onehot`, which Verilator took and Yosys's `read_slang` refused, and only the scheduler and engine syntheses of the out-of-context targets have read the committed RTL since. The scheduler model does not have the turns. No core bench case aims at a turn, so the 32-cycle hold, its time-out and the fresh-unicast exception were seen only through the top-level tests above, and no planted fault in the turn logic was tried.
+Whole-design synthesis (`make top-synth`) read the committed RTL and gave 57,532 LUT4, 3,978 CCU2C, 49,778 flip-flops and 194 DP16KD. `make ooc-core-paths` stops at elaboration, because its read of the core has no declaration of DP16KD, which the mask RAM of every Ethernet engine places, so the logic depth on the core's connections was not checked. Packing (`make top-pack`), the planted bugs (`make mutants`), the crossbar's out-of-context run, the other top-level tests outside the CI set, the netlist smoke test, the four-state run and `make model` were not run on this change. The first version of the RTL used `$onehot`, which Verilator took and Yosys's `read_slang` refused. The scheduler model does not have the turns. No core bench case aims at a turn, so the 32-cycle hold, its time-out and the fresh-unicast exception were seen only through the top-level tests above, and no planted fault in the turn logic was tried.
