@@ -149,6 +149,9 @@ module scheduler
   // idle-link admissions keep one of them busy, so after TENURE cycles the
   // reservation passes to the next source in turn and the holder waits for
   // its own turn again.
+  // The next holder is picked every cycle, also while one holds, and takes
+  // over in the cycle after the release. A cycle without a holder would let
+  // any packet take the next holder's free destinations.
   vec_t       res_src;
   vec_t       res_mask;
   logic       res_valid;
@@ -157,13 +160,19 @@ module scheduler
   (* fsm_encoding = "none" *) logic [3:0] res_last;
   vec_t       res_pick;
   vec_t       holder_mask;
+  vec_t       pick_mask;
+  logic       res_release;
+  logic       res_take;
 
   assign res_holder = res_src;
 
   always_comb begin
     holder_mask = '0;
-    for (int s = 0; s < NP; s++)
-      holder_mask = holder_mask | ((res_valid ? res_src[s] : res_pick[s]) ? aged_mask[s] : '0);
+    pick_mask   = '0;
+    for (int s = 0; s < NP; s++) begin
+      holder_mask = holder_mask | (res_src[s]  ? aged_mask[s] : '0);
+      pick_mask   = pick_mask   | (res_pick[s] ? aged_mask[s] : '0);
+    end
   end
 
   // tenure of the present holder
@@ -174,13 +183,18 @@ module scheduler
 
   assign tenure_out = TENURE != 0 && tenure == TENURE_BITS'(TENURE - 1);
 
+  // release of the present holder, and a picked source that is still aged
+  assign res_release = !(|(res_src & aged_valid)) || tenure_out;
+  assign res_take    = (!res_valid || res_release) && |(res_pick & aged_valid);
+
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)             tenure <= '0;
-    else if (!res_valid) tenure <= '0;
-    else                 tenure <= tenure + 1'b1;
+    if (rst)                         tenure <= '0;
+    else if (!res_valid || res_take) tenure <= '0;
+    else                             tenure <= tenure + 1'b1;
   end
 
-  // the next holder is chosen one cycle ahead and must still be aged
+  // While a source holds, the pick comes from after it, so it is the holder
+  // itself only when no other source has an aged candidate.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       res_valid <= 1'b0;
@@ -189,20 +203,18 @@ module scheduler
       res_pick  <= '0;
       res_last  <= 4'(NP - 1);
     end else begin
-      res_pick <= res_valid ? '0 : round_robin(aged_valid, res_last);
-      if (res_valid) begin
-        if (!(|(res_src & aged_valid)) || tenure_out) begin
-          res_valid <= 1'b0;
-          res_src   <= '0;
-          res_mask  <= '0;
-        end else begin
-          res_mask <= holder_mask & dest_up;
-        end
-      end else if (|(res_pick & aged_valid)) begin
+      res_pick <= round_robin(aged_valid, res_last);
+      if (res_take) begin
         res_valid <= 1'b1;
         res_src   <= res_pick;
         res_last  <= index_of(res_pick);
+        res_mask  <= pick_mask & dest_up;
+      end else if (res_valid && !res_release) begin
         res_mask  <= holder_mask & dest_up;
+      end else begin
+        res_valid <= 1'b0;
+        res_src   <= '0;
+        res_mask  <= '0;
       end
     end
   end
