@@ -678,9 +678,33 @@ aged candidate's set that is up, and the reserved set is taken again every
 cycle, so a port that goes down leaves it. The reservation ends in the cycle
 after the aged candidate is granted or dropped, or after the holder has held
 it for its tenure of 65,536 cycles (728.2 us), whichever comes first. The
-next holder, chosen one cycle ahead, must still be aged when it takes over.
-Each source has at most one aged candidate, so an aged candidate waits for
-at most 12 other reservations before it holds its own.
+next holder is picked every cycle from the aged candidates of the previous
+cycle, also while a source holds, and it takes over in the cycle after the
+release if it is still aged. The reservation therefore passes from one
+holder to the next with no cycle between them, and the next holder's set is
+reserved from the first cycle in which the old holder's set is not. A
+source whose candidate has just aged while no source holds takes the
+reservation two cycles later. Each source has at most one aged candidate,
+so an aged candidate waits for at most 12 other reservations before it holds
+its own.
+
+A cycle without a holder would open every reserved destination to any
+packet. For example, Ethernet 2's multicast for {Ethernet 1, Ethernet 3}
+holds the reservation while Ethernet 1 cannot take words, and port 8 and
+Ethernet 0 each have an aged 1,000-byte unicast for Ethernet 3, which is
+free. When Ethernet 2's tenure runs out, port 8 is next in turn. Had the
+hand-off left two cycles without a holder, Ethernet 0's unicast would be
+granted Ethernet 3 in them, and port 8 would wait for that whole transfer
+(272 cycles in the core bench) although its set was free at the hand-off. With
+the rule above port 8 holds Ethernet 3 from the first cycle and is granted
+within 13 cycles.
+
+The reservation still lapses for two cycles if the picked source's aged
+candidate is granted in the cycle before the release, or flushed, because
+the pick is then no longer aged when it would take over. The holder's own
+grant cannot fall in that cycle, since one packet is granted per cycle, so
+only a tenure that runs out in the cycle after the picked candidate's grant
+leads to it.
 
 A holder whose tenure runs out keeps its aged candidate, which stays aged
 and is offered as before, and the reservation goes to the next source after
@@ -915,7 +939,8 @@ prevents it, and the multicast then waits without bound.
 
 In ordinary traffic the wait is 193.3 + 51.8 n us for n idle admissions. A
 candidate that ages while k others hold or wait for the reservation, with k
-at most 12, waits for their reservations too, each bounded in the same way.
+at most 12, waits for their reservations too, each bounded in the same way,
+and each reservation starts in the cycle after the one before it ends.
 Behind twelve others that comes to 100 + 13 x 333.0 us = 4.4 ms when no set
 has a link, and 100 + 13 x 665.7 us = 8.8 ms when each set has one link.
 
@@ -927,7 +952,7 @@ both, so the bounds above are unchanged, and it is a power of two so that
 its counter is a plain 16-bit count. A holder in the conflict of two links
 or more keeps the reservation for at most the tenure and then waits for its
 turn again, so every other aged candidate still meets its bound, with at
-most 728.2 us and the two cycles of its hand-off for each such holder ahead
+most 728.2 us for each such holder ahead
 of it. Behind twelve of them a candidate whose set has one link is granted
 within 100 + 12 x 728.2 + 665.7 us = 9.5 ms, and one whose set has no link
 within 9.2 ms.
@@ -1023,7 +1048,8 @@ in order, that a fresh unicast for an idle link is eligible unless the
 holder's whole set is free, and that a watched packet, which may be any
 packet, is granted or dropped within a bound, which also rules out deadlock
 and livelock. It also checks that the tenure runs out only on a holder whose
-set has two links. The model's tenure is 8 cycles, the smallest that passes
+set has two links, and that no packet takes a destination of the first aged
+candidate in line without passing that source's reservation. The model's tenure is 8 cycles, the smallest that passes
 that check, and with it the smallest bounds that hold are 15 cycles with two
 sources, 15 with three sources and 11 with three destinations, all with one
 link, and 10 with two links whose drain (3 cycles) outlasts every transfer
@@ -1036,12 +1062,13 @@ and every other packet meets a bound of 16 cycles (15 fails). Without the
 tenure the same run fails a bound of 40 on an aged unicast of the third
 source. The model leaves out egress
 room (every transfer runs at one word per cycle), the request and pick
-stages of the core, the cycle between two holders, the reservation's order
+stages of the core, the two cycles in which a newly aged candidate takes a
+reservation that no source holds, the reservation's order
 by source number (the model passes it on in ageing order), the 16-word allowance, header reading with queue
 overflow and rescan, drops other than an empty set at the grant, and the
 crossbar and release. Larger sizes did not finish in five minutes.
 
-The model decided eight rules, and each rejected one is kept as a variant
+The model decided nine rules, and each rejected one is kept as a variant
 that must still fail:
 
 ==========================================  ======================================
@@ -1076,6 +1103,11 @@ holder whose set has one link               reservation and a third source's age
                                             unicast waits for ever. A tenure one
                                             cycle short runs out on a set with one
                                             link
+The next holder reserves its set in the     Two cycles without a holder let
+cycle after the old holder's release        another source's packet take a free
+                                            destination of the next holder's set,
+                                            and the next holder then waits for
+                                            that transfer
 ==========================================  ======================================
 
 The age rule is met by 9,000 cycles against the longest ordinary transfer of
@@ -1090,7 +1122,9 @@ grant against the busy vector. The rule that every oldest candidate ages is
 covered by the core bench case aged_unicast, which fails with multicast-only
 ageing, and the allowance for the lag by res_lag, which has not been run
 without the allowance (S9 and S7 in doc/design_review.rst). Both pass in
-make core-unit on the RTL of b7b9e6f.
+make core-unit on the RTL of b7b9e6f. The hand-off rule is covered by the
+core bench case res_tenure, which fails when the scheduler leaves two cycles
+between holders and passes with the rule.
 
 Counting idle admissions in the longest transfer held the same bounds in the
 model, so the model did not decide that rule. Idle admissions are left out
