@@ -699,12 +699,11 @@ granted Ethernet 3 in them, and port 8 would wait for that whole transfer
 the rule above port 8 holds Ethernet 3 from the first cycle and is granted
 within 13 cycles.
 
-The reservation still lapses for two cycles if the picked source's aged
-candidate is granted in the cycle before the release, or flushed, because
-the pick is then no longer aged when it would take over. The holder's own
-grant cannot fall in that cycle, since one packet is granted per cycle, so
-only a tenure that runs out in the cycle after the picked candidate's grant
-leads to it.
+The reservation still lapses for two cycles when the picked source's aged
+candidate leaves in the cycle before the release, by its grant or by a
+flush of its source, because the pick is then no longer aged when it would
+take over. Such a grant can meet only a release by tenure, because a release
+by the holder's own grant would need a second grant in the same cycle.
 
 A holder whose tenure runs out keeps its aged candidate, which stays aged
 and is offered as before, and the reservation goes to the next source after

@@ -67,7 +67,9 @@
 -- transfer on the reserved set without delay, and falls back at once),
 -- the core's round-robin order of the reservation by source number (the
 -- model keeps the aged list in ageing order, and both give each waiting aged
--- candidate one turn before the old holder's next), header reading and queue overflow with its rescan (a source takes a new
+-- candidate one turn before the old holder's next), the two cycles in which
+-- the core's newly aged candidate takes a reservation that no source holds,
+-- header reading and queue overflow with its rescan (a source takes a new
 -- packet only while it holds fewer than SLOTS), drops other than an empty set
 -- at the grant, and the crossbar and buffer release beyond freeing a
 -- destination when its transfer ends. Every source may send fresh unicasts,

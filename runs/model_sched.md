@@ -207,3 +207,77 @@ Info: 1.65 ns logic, 6.96 ns routing
 ```
 
 The tenure counter and its compare are 16 bits beside the reservation registers, and no path through them is in the report. The miss comes from placement moved by the new cells, and no fix was tried.
+
+## Hand-off between two holders
+
+The core bench case res_tenure showed that a reservation did not pass straight from one holder to the next. The scheduler chose the next holder only once no source held the reservation, so every hand-off left two cycles without a holder. In them Ethernet 0's aged unicast for Ethernet 3 passed the reservation check and was granted ahead of port 8, whose set was free when Ethernet 2's tenure ran out, and port 8 then waited 272 cycles for that transfer. The specification now requires the next holder to reserve in the cycle after the release (Ageing and reservation), and the scheduler picks it every cycle, also while a source holds.
+
+The model had no cycle between two holders: the next aged candidate in its list reserved at once. It now has `HANDOFF`, the cycles without a holder after a reservation ends while another aged candidate waits, and a check that a packet which meets the set of the first aged candidate in line was granted under that source's reservation. With `HANDOFF=0`, the rule now specified, the check cannot fail, and the committed runs keep their state counts. With `HANDOFF=2`, the two cycles of the old scheduler, the three-source run stops on it (`sched_handoff_gap`, run by hand with `model/check.sh`, one thread, the flags of `make model`):
+
+```
+sched_handoff_gap: fails as expected (between two holders), 8572825 states, 12908693 rules fired in 185s., 185 s
+```
+
+Its trace has the shape of res_tenure. Source 0's unicast for destination 0 ages and holds the reservation, and source 2's multicast for both destinations ages behind it. Source 0's unicast is granted, and in the two cycles that follow, a new unicast of source 0 for destination 1 is granted, although destination 1 belongs to the set of source 2, which is next in line.
+
+One cycle without a holder is enough (`HANDOFF=1`, 8,571,320 states in 180 s, the same error).
+
+With `HANDOFF=0` the runs that reach hand-offs between aged candidates passed with the new check, again by hand with `model/check.sh`, one thread each and the flags of `make model`, with the same state counts as the runs of 0dad5e6 above:
+
+| Run | Setting | Bound | States | Time | Result |
+|---|---|---|---|---|---|
+| sched_three | 3 sources, 1 queued packet each, one link | 15 | 14,841,780 | 406 s | no error |
+| sched_two_links_tenure | 3 sources, two links, drain 1, watch off the conflict | 16 | 13,520,808 | 384 s | no error |
+| sched_wide | 2 sources, 3 destinations | 11 | 3,439,120 | 88 s | no error |
+
+```
+sched_three: pass, 14841780 states, 24460596 rules fired in 406s., 406 s
+sched_two_links_tenure: pass, 13520808 states, 22036368 rules fired in 384s., 384 s
+sched_wide: pass, 3439120 states, 6172480 rules fired in 88s., 88 s
+```
+
+The runs `sched`, `sched_two_links_drain` and `sched_down` and the other variants of `make model-variants` were not run again, and neither was `make model` as a whole. With two sources and one queued packet each the gap never arises: a probe that asserted against two aged candidates at once found none in the three-destination run, and `sched_two_links_drain` with `HANDOFF=2` reached the same 302,056 states as without it (7 s each, without the flags of `make model`). The two-source run with two queued packets each was not tried with the gap.
+
+A wait bound did not show the gap quickly. The same three-source run with `HANDOFF=2` and the bound of 15 was stopped by hand at 12.4 million states after 335 s without an error, so whether the gap breaks the model's bound is not known.
+
+The model still takes up a free reservation in the cycle in which a candidate ages, where the core needs two cycles, and it does not have the core's one exception. If the picked source's aged candidate is granted in the cycle before a release by tenure, the core finds it no longer aged and lets the reservation lapse for two cycles (specification, Ageing and reservation).
+
+### The core with the hand-off
+
+The scheduler (dcaf4f8) registers a pick from the aged candidates every cycle, also while a source holds, from the source after the holder in round-robin order, so the pick is the holder itself only when no other source has an aged candidate. When the holder's candidate is granted or dropped, or its tenure runs out, the pick takes over in the next cycle if it is still aged, and its tenure count starts again. The core bench case res_tenure, unchanged, now passes:
+
+```
+res_tenure: Ethernet 2 took the reservation at 2179 and held it 65536 cycles
+res_tenure: holder 1 source 8 from 67715 to 67723
+res_tenure: holder 2 source 0 from 67723 to 67991
+res_tenure: holder 3 source 2 from 67991 to -1
+res_tenure: port 8 granted 65542 cycles and Ethernet 0 65810 cycles after Ethernet 2 took the reservation
+PASS res_tenure
+```
+
+| Scheduler | Holders after Ethernet 2 (from cycle) | Port 8 granted after its hold began | Ethernet 0 | Verdict |
+|---|---|---|---|---|
+| 52ceb3f, two cycles between holders | port 8 (67,717), Ethernet 2 (67,993) | 272 cycles | granted in the gap, never holds | FAIL, 2 errors |
+| dcaf4f8, next holder in the cycle after the release | port 8 (67,715), Ethernet 0 (67,723), Ethernet 2 (67,991) | 6 cycles | holds for 268 cycles behind port 8's transfer | PASS |
+
+The old rule was planted once by hand to see the case fail. In a scratch copy of dcaf4f8 the pick line was given back its old form, `res_pick <= res_valid ? '0 : round_robin(aged_valid, res_last);`, so that no pick exists while a source holds, and the bench was rebuilt. res_tenure then failed with the same figures and the same two errors as on 52ceb3f ("the reservation went to 2 holders after Ethernet 2" and "port 8's unicast was not granted within the tenure, the hand-off and 13 cycles"). The plant is not in the planted-fault table, because a row there would add a rebuild of the core bench, 15 minutes on the loaded machine, to every CI run.
+
+`make core-unit` passed all 23 cases with no listed miss. `make tb-one TESTS="tb_s1_reserved_long tb_s1_reserved_late tb_r2_latency_b tb_s6_aged_own_source tb_unit_overlapping_aged"` (two tests at a time) passed all five. Unicasts to the reserved link or from the waiting source started within 0.715 to 0.767 us pin to pin, and the multicasts waited up to 509.2 us (the sixth multicast in tb_s1_reserved_late), as before the change. In tb_unit_overlapping_aged Ethernet 0's aged multicast waited 176.3 us behind other holders, against 219.6 us before, and its 64-byte frames for idle link 0 started within 0.815 us (0.855 us before).
+
+Out of context (`make` of the four `scheduler-N.pnr.log` targets of `flow/ooc_core.mk`, 120 MHz aim), the scheduler with its harness takes 4,861 LUT4, 527 CCU2C and 5,025 flip-flops, against 4,732, 535 and 5,025 on 52ceb3f. The second mask selection (`pick_mask`) accounts for most of the 129 LUT4. Both trees were run side by side on the same machine:
+
+| Seed | 52ceb3f | dcaf4f8 |
+|---|---|---|
+| 1 | 128.40 MHz | 129.79 MHz |
+| 2 | 126.41 MHz | 118.41 MHz, fails |
+| 3 | 128.35 MHz | 120.47 MHz |
+| 4 | 116.10 MHz, fails | 116.82 MHz, fails |
+
+On seeds 2, 3 and 4 the critical path is the one that failed seed 4 before: from the grant register through the encoded source (`xb_source`) and the pointer thermometer (`gq_after`) into the per-destination pointer registers, with 1.65 ns of logic and 6.65 to 6.91 ns of routing.
+
+```
+ERROR: Max frequency for clock 'clk': 118.41 MHz (FAIL at 120.00 MHz)
+Info: 1.65 ns logic, 6.79 ns routing
+```
+
+The change does not touch that path, and the reservation logic appears in no reported path, but nextpnr reports only the worst path per clock, so the slack on the new pick logic is not known. The miss on seed 2 comes from placement moved by the added cells. No fix was tried.

@@ -187,3 +187,5 @@ With the tenure the hold ends after exactly 65,536 cycles and the reservation go
 The run with the tenure fails on the hand-off. In the two cycles between holders no destination is reserved, and Ethernet 0 is granted Ethernet 3 at cycle 67,721, four cycles after port 8 has taken the reservation. From the scheduler's stages, its request passed the reservation check in the cycles without a holder, and Ethernet 3's round-robin pointer, not yet moved, put source 0 ahead of source 8. This was read from the grant cycles and the RTL, not from a trace. Port 8 then holds the reservation with Ethernet 3 busy and is granted 272 cycles after taking it, when Ethernet 0's 250-word transfer has ended, and Ethernet 0 never holds. The specification's bounds still hold here, because a holder is granted within 13 cycles of its set becoming free and the transfer granted in the gap is a counted one. The specification does not say whether a destination of the next holder's set may be granted in the hand-off cycles, so the case is listed in `tb/unit/core/core_misses.txt` with this cause until that is decided. If those cycles are free by the specification, the order check should ask only for port 8 after Ethernet 2 and the grant check should start from the first cycle with Ethernet 3 free. Neither change has been made or run, because a rebuild of the bench takes about 45 minutes on the loaded machine. Whether the old holder reserves again at once when no other source has an aged candidate is not checked.
 
 `make core-unit` with res_tenure in its list, on the bench of c1c2996 and the RTL of 14a44bc (run on two processor cores), gave 22 passes and res_tenure as a listed miss, with no unexpected result. The other cases' figures were within a few cycles of those above (an idle router 34 cycles from commit to first word).
+
+The specification now has the next holder reserve in the cycle after the release, and the scheduler picks it every cycle (dcaf4f8). The case passes unchanged on that RTL, with port 8 holding from cycle 67,715 and granted 6 cycles later, and it fails again with the old pick line planted back by hand (`runs/model_sched.md`, Hand-off between two holders). It is no longer in `tb/unit/core/core_misses.txt`.
