@@ -878,8 +878,13 @@ offers at time 0, and suppose M is the candidate that its source ages. By the
 age limit, it either has been granted by 100 us or it is aged. Suppose it
 holds the reservation from then on. The holder is granted within 13 cycles
 (0.2 us) of the first cycle in which no destination of D is busy, because then
-neither admission rule lets anything else in. Two kinds of transfer keep D
-busy: counted ones, and unicasts admitted by the idle-link rule.
+neither admission rule lets anything else in. Since the reservation passes
+on with no cycle between holders, a holder whose set is free when the one
+before it releases is granted within 13 cycles of that release, and nothing
+is granted on D in between. Two kinds of transfer keep D busy: counted ones,
+and unicasts admitted by the idle-link rule. The hand-off leaves the
+idle-link rule as it was, so the 3 us for a fresh unicast to an idle link
+is unchanged.
 
 For the counted transfers, let m be the largest number of words left in any
 counted transfer on D. A packet admitted by the short-packet rule has fewer
