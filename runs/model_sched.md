@@ -262,7 +262,7 @@ PASS res_tenure
 
 The old rule was planted once by hand to see the case fail. In a scratch copy of dcaf4f8 the pick line was given back its old form, `res_pick <= res_valid ? '0 : round_robin(aged_valid, res_last);`, so that no pick exists while a source holds, and the bench was rebuilt. res_tenure then failed with the same figures and the same two errors as on 52ceb3f ("the reservation went to 2 holders after Ethernet 2" and "port 8's unicast was not granted within the tenure, the hand-off and 13 cycles"). The plant is not in the planted-fault table, because a row there would add a rebuild of the core bench, 15 minutes on the loaded machine, to every CI run.
 
-`make lint` passed with no warning, `make core-unit` passed all 23 cases with no listed miss, and `make tb-ci` passed all 22 tests with no known miss (two tests at a time, 32 minutes). `make tb-one TESTS="tb_s1_reserved_long tb_s1_reserved_late tb_r2_latency_b tb_s6_aged_own_source tb_unit_overlapping_aged"` (two tests at a time) passed all five. Unicasts to the reserved link or from the waiting source started within 0.715 to 0.767 us pin to pin, and the multicasts waited up to 509.2 us (the sixth multicast in tb_s1_reserved_late), as before the change. In tb_unit_overlapping_aged Ethernet 0's aged multicast waited 176.3 us behind other holders, against 219.6 us before, and its 64-byte frames for idle link 0 started within 0.815 us (0.855 us before).
+`make lint` passed with no warning, `make core-unit` passed all 23 cases with no listed miss, `make tb-ci` passed all 22 tests with no known miss (two tests at a time, 32 minutes), and `make core-lite-unit` passed all 20 cases. `make tb-one TESTS="tb_s1_reserved_long tb_s1_reserved_late tb_r2_latency_b tb_s6_aged_own_source tb_unit_overlapping_aged"` (two tests at a time) passed all five. Unicasts to the reserved link or from the waiting source started within 0.715 to 0.767 us pin to pin, and the multicasts waited up to 509.2 us (the sixth multicast in tb_s1_reserved_late), as before the change. In tb_unit_overlapping_aged Ethernet 0's aged multicast waited 176.3 us behind other holders, against 219.6 us before, and its 64-byte frames for idle link 0 started within 0.815 us (0.855 us before).
 
 Out of context (`make` of the four `scheduler-N.pnr.log` targets of `flow/ooc_core.mk`, 120 MHz aim), the scheduler with its harness takes 4,861 LUT4, 527 CCU2C and 5,025 flip-flops, against 4,732, 535 and 5,025 on 52ceb3f. The second mask selection (`pick_mask`) accounts for most of the 129 LUT4. Both trees were run side by side on the same machine:
 
