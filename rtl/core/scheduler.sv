@@ -76,6 +76,20 @@ module scheduler
     return t;
   endfunction
 
+  // Lowest set bit and round robin with one OR per bit over the bits below
+  // it. The package's running form maps into a chain of up to thirteen LUTs.
+  function automatic vec_t first_of(input vec_t v);
+    vec_t pick;
+    for (int i = 0; i < NP; i++) pick[i] = v[i] && !(|(v & vec_t'((1 << i) - 1)));
+    return pick;
+  endfunction
+
+  function automatic vec_t next_after(input vec_t v, input logic [3:0] last);
+    vec_t higher;
+    for (int i = 0; i < NP; i++) higher[i] = 4'(i) > last;
+    return |(v & higher) ? first_of(v & higher) : first_of(v);
+  endfunction
+
   // request stages
   vec_t   b_base,  p_base,  c_base,  d_base;
   vec_t   d_winpre;
@@ -212,7 +226,7 @@ module scheduler
       res_pick  <= '0;
       res_last  <= 4'(NP - 1);
     end else begin
-      res_pick <= round_robin(aged_valid, res_last);
+      res_pick <= next_after(aged_valid, res_last);
       if (res_take) begin
         res_valid <= 1'b1;
         res_src   <= res_pick;
@@ -401,15 +415,12 @@ module scheduler
       assign p_want[s] = p_mask[s][d];
     end
 
+    // each source looks only at the sources below it, so no running OR
     always_comb begin
-      logic any_plain;
-      logic any_after;
-      any_plain = 1'b0;
-      any_after = 1'b0;
       for (int s = 0; s < NP; s++) begin
-        ahead_of[s] = p_after[d][s] ? any_after : (|p_after[d] || any_plain);
-        any_plain = any_plain | p_want[s];
-        any_after = any_after | p_after[d][s];
+        vec_t below;
+        below       = vec_t'((1 << s) - 1);
+        ahead_of[s] = p_after[d][s] ? |(p_after[d] & below) : (|p_after[d] || |(p_want & below));
       end
     end
 
@@ -438,8 +449,9 @@ module scheduler
   // turn may request it, while its engine is steered to that queue. A fresh
   // Ethernet unicast is let through so the idle-link latency is kept, and a
   // reserved destination has no turn so the reservation rules stand.
-  vec_t want    [NP];
-  vec_t turn_of [NP];
+  vec_t want      [NP];
+  vec_t turn_of   [NP];
+  vec_t turn_pick [NP];
   vec_t turn_open;
   logic [$clog2(TURN_WAIT+1)-1:0] free_for [NP];
 
@@ -464,14 +476,19 @@ module scheduler
     for (int d = 0; d < NP; d++) begin
       vec_t column;
       for (int s = 0; s < NP; s++) column[s] = want[s][d];
-      turn_of[d]   = |(column & dest_after[d]) ? first_set(column & dest_after[d]) : first_set(column);
+      turn_of[d]   = |(column & dest_after[d]) ? first_of(column & dest_after[d]) : first_of(column);
       turn_open[d] = free_for[d] != $bits(free_for[d])'(TURN_WAIT) && !(res_valid && res_mask[d]);
     end
   end
 
+  // The holder is registered before it gates the requests, because the
+  // round-robin search over the want column and the gating together were
+  // too deep for one cycle. The turn therefore follows the wants and the
+  // pointer a cycle later, while the destination is still busy.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       for (int d = 0; d < NP; d++) free_for[d] <= '0;
+      for (int d = 0; d < NP; d++) turn_pick[d] <= '0;
       for (int s = 0; s < NP; s++) turn_other[s] <= '0;
       turn <= '0;
     end else begin
@@ -479,10 +496,11 @@ module scheduler
         if (busy[d])                                           free_for[d] <= '0;
         else if (free_for[d] != $bits(free_for[d])'(TURN_WAIT)) free_for[d] <= free_for[d] + 1'b1;
       end
+      turn_pick <= turn_of;
       for (int s = 0; s < NP; s++)
-        for (int d = 0; d < NP; d++) turn_other[s][d] <= turn_open[d] && |turn_of[d] && !turn_of[d][s];
+        for (int d = 0; d < NP; d++) turn_other[s][d] <= turn_open[d] && |turn_pick[d] && !turn_pick[d][s];
       for (int s = 0; s < PORT_LINK0; s++)
-        for (int d = 0; d < NP; d++) turn[s][d] <= turn_open[d] && turn_of[d][s] && !busy[d];
+        for (int d = 0; d < NP; d++) turn[s][d] <= turn_open[d] && turn_pick[d][s] && !busy[d];
     end
   end
 
@@ -557,7 +575,6 @@ module scheduler
   vec_t clash;
   vec_t ahead;
   vec_t ahead_in [NP];
-  vec_t gq_after;
   logic fallback;
   logic any_eligible;
   logic [$clog2(FALLBACK_WAIT+1)-1:0] stuck;
@@ -576,18 +593,29 @@ module scheduler
     for (int d = 0; d < NP; d++) owned_any[d] = |owner[d];
   end
 
+  // Two or more bits set, found over a tree of pairs. A running count over
+  // the sources mapped into a chain of thirteen LUTs.
+  function automatic logic two_set(input vec_t v);
+    logic any_set [16];
+    logic two_seen [16];
+    for (int i = 0; i < 16; i++) begin
+      any_set[i]  = i < NP ? v[i] : 1'b0;
+      two_seen[i] = 1'b0;
+    end
+    for (int width = 8; width > 0; width /= 2)
+      for (int i = 0; i < width; i++) begin
+        two_seen[i] = two_seen[2*i] || two_seen[2*i+1] || (any_set[2*i] && any_set[2*i+1]);
+        any_set[i]  = any_set[2*i] || any_set[2*i+1];
+      end
+    return two_seen[0];
+  endfunction
+
   // read only where a destination has an owner, which the reset clears
   always_ff @(posedge clk) begin
     for (int d = 0; d < NP; d++) begin
-      logic one;
-      logic two;
-      one = 1'b0;
-      two = 1'b0;
-      for (int s = 0; s < NP; s++) begin
-        two = two || (one && d_base[s] && d_mask[s][d]);
-        one = one || (d_base[s] && d_mask[s][d]);
-      end
-      owned_two[d] <= fallback && two;
+      vec_t column;
+      for (int s = 0; s < NP; s++) column[s] = d_base[s] && d_mask[s][d];
+      owned_two[d] <= fallback && two_set(column);
     end
   end
 
@@ -598,7 +626,7 @@ module scheduler
     end
     assign eligible[s] = d_base[s] && !(|(d_mask[s] & busy));
     assign clash[s]    = |(d_mask[s] & taken);
-    assign joins[s]    = eligible[s] && (d_winpre[s] || fallback) && !clash[s] && !gsel[s] && !gq[s];
+    assign joins[s]    = eligible[s] && (d_winpre[s] || fallback) && !clash[s] && !gq[s];
     assign ahead[s]    = |(safe & ahead_in[s]);
     assign gsel[s]     = safe[s] && !ahead[s];
   end
@@ -613,8 +641,6 @@ module scheduler
     end
   end
 
-  assign gq_after = after(gq);
-
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       safe         <= '0;
@@ -625,19 +651,23 @@ module scheduler
       any_eligible <= 1'b0;
       for (int s = 0; s < NP; s++) ahead_in[s] <= vec_t'((1 << s) - 1);
     end else begin
-      safe         <= joins;
+      safe         <= joins & ~gsel;
       gq           <= gsel;
       for (int d = 0; d < NP; d++)
-        for (int s = 0; s < NP; s++) owner[d][s] <= joins[s] && d_mask[s][d];
+        for (int s = 0; s < NP; s++) owner[d][s] <= joins[s] && !gsel[s] && d_mask[s][d];
       any_eligible <= |eligible;
 
-      // source t is ahead of source s when it comes first after the last
-      // grant; taken from the registered grant, so it lags by a cycle
+      // Source t is ahead of source s when it comes first after the last
+      // grant, taken from the registered grant, so it lags by a cycle. Each
+      // entry is an OR over the grants that put t first, because the encoded
+      // index and its compares mapped into ten LUTs.
       if (|gq) begin
         for (int s = 0; s < NP; s++)
-          for (int t = 0; t < NP; t++)
-            ahead_in[s][t] <= (t < s) ? (gq_after[t] || !gq_after[s])
-                                      : (t > s && gq_after[t] && !gq_after[s]);
+          for (int t = 0; t < NP; t++) begin
+            vec_t puts_first;
+            for (int g = 0; g < NP; g++) puts_first[g] = (t < s) ? (g < t || g >= s) : (g >= s && g < t);
+            ahead_in[s][t] <= |(gq & puts_first);
+          end
       end
 
       // let every eligible request in once the picks have agreed on no
