@@ -674,6 +674,14 @@ fresh Ethernet unicast, so the idle-link latency below stands; any request
 for a destination reserved by an aged candidate, which has no turn; and a
 request for a destination that nobody waits for.
 
+The scheduler registers the holder of each turn before the holder gates the
+requests, so a turn follows the waiting sources and the destination's
+pointer three cycles after the sources report them and two cycles after a
+grant moves the pointer. The destination is busy in those cycles after a
+grant, and the 32 cycles still count from the cycle in which it frees. A
+source that stops waiting keeps the turn for those cycles at most, so the
+32 cycles still bound every hold.
+
 Because the pointer moves past every source granted there, a unicast that
 waits for a destination is passed over at most once by each other source
 that waits for it, as long as every holder takes its turn within the 32

@@ -66,14 +66,25 @@ module scheduler
   typedef logic [EB_FREE_BITS-1:0] free_t;
   typedef logic [ENTRY_BITS-1:0]   entry_t;
 
-  // sources after the one last granted, as a thermometer; built from the
-  // encoded index rather than a running OR, which maps into a long chain
-  function automatic vec_t after(input vec_t onehot);
-    vec_t       t;
-    logic [3:0] idx;
-    idx = index_of(onehot);
-    for (int i = 0; i < NP; i++) t[i] = |onehot && idx < 4'(i);
-    return t;
+  // Two or more bits set, found over a tree of pairs. A running count over
+  // the sources mapped into a chain of thirteen LUTs.
+  function automatic logic two_set(input vec_t v);
+    logic any_set [16];
+    logic two_seen [16];
+    for (int i = 0; i < 16; i++) begin
+      any_set[i]  = i < NP ? v[i] : 1'b0;
+      two_seen[i] = 1'b0;
+    end
+    for (int width = 8; width > 0; width /= 2)
+      for (int i = 0; i < width; i++) begin
+        two_seen[i] = two_seen[2*i] || two_seen[2*i+1] || (any_set[2*i] && any_set[2*i+1]);
+        any_set[i]  = any_set[2*i] || any_set[2*i+1];
+      end
+    return two_seen[0];
+  endfunction
+
+  function automatic logic one_set(input vec_t v);
+    return |v && !two_set(v);
   endfunction
 
   // Lowest set bit and round robin with one OR per bit over the bits below
@@ -82,6 +93,45 @@ module scheduler
     vec_t pick;
     for (int i = 0; i < NP; i++) pick[i] = v[i] && !(|(v & vec_t'((1 << i) - 1)));
     return pick;
+  endfunction
+
+  // Round-robin order over sources in groups of four. A source is ahead of
+  // s when it is in the after set below s, or when s is not in the after
+  // set and the source is in the after set or is any requester below s. The
+  // group ORs are kept wires at the callers, so synthesis cannot fold the
+  // searches of the thirteen sources into one running chain.
+  localparam int NG = (NP + 3) / 4;
+
+  typedef logic [NG-1:0] group_t;
+
+  function automatic group_t group_any(input vec_t v);
+    group_t g;
+    for (int k = 0; k < NG; k++) g[k] = |(v & (vec_t'(4'hf) << (4 * k)));
+    return g;
+  endfunction
+
+  function automatic vec_t rr_ahead(input vec_t after_set, input vec_t want_set,
+                                    input group_t after_groups, input group_t want_groups);
+    vec_t ahead_bits;
+    for (int s = 0; s < NP; s++) begin
+      group_t groups_below;
+      vec_t   near_below;
+      groups_below = group_t'((1 << (s / 4)) - 1);
+      near_below   = vec_t'(((1 << (s % 4)) - 1) << (4 * (s / 4)));
+      if (after_set[s]) ahead_bits[s] = |(after_groups & groups_below) || |(after_set & near_below);
+      else              ahead_bits[s] = |after_groups || |(want_groups & groups_below) || |(want_set & near_below);
+    end
+    return ahead_bits;
+  endfunction
+
+  // Sources after the one last granted, as a thermometer, from the kept
+  // group ORs of the grant. A running OR, and the encoded index with its
+  // compares, both mapped into long chains.
+  function automatic vec_t after_grant(input vec_t onehot, input group_t groups);
+    vec_t t;
+    for (int i = 0; i < NP; i++)
+      t[i] = |(groups & group_t'((1 << (i / 4)) - 1)) || |(onehot & vec_t'(((1 << (i % 4)) - 1) << (4 * (i / 4))));
+    return t;
   endfunction
 
   function automatic vec_t next_after(input vec_t v, input logic [3:0] last);
@@ -112,7 +162,7 @@ module scheduler
 
   // safe set, grant and the copies of the granted request
   vec_t   safe;
-  vec_t   gsel;
+  (* keep *) vec_t gsel;    // see the final pick
   vec_t   gq;
   vec_t   cp_mask   [NP];
   words_t cp_words  [NP];
@@ -124,6 +174,10 @@ module scheduler
   entry_t out_entry [NP];
   vec_t   gm_next;
   vec_t   gm_now;
+  // Kept as wires so that the 169 order bits and the pointers read the
+  // thermometer rather than each fold an OR of the grant into themselves.
+  (* keep *) vec_t   gq_after;
+  (* keep *) group_t gq_groups;
   words_t gw_now;
   logic [3:0] gt_now;
 
@@ -410,19 +464,16 @@ module scheduler
   for (genvar d = 0; d < NP; d++) begin : g_pick
     vec_t p_want;
     vec_t ahead_of;
+    (* keep *) group_t after_groups;
+    (* keep *) group_t want_groups;
 
     for (genvar s = 0; s < NP; s++) begin : g_want
       assign p_want[s] = p_mask[s][d];
     end
 
-    // each source looks only at the sources below it, so no running OR
-    always_comb begin
-      for (int s = 0; s < NP; s++) begin
-        vec_t below;
-        below       = vec_t'((1 << s) - 1);
-        ahead_of[s] = p_after[d][s] ? |(p_after[d] & below) : (|p_after[d] || |(p_want & below));
-      end
-    end
+    assign after_groups = group_any(p_after[d]);
+    assign want_groups  = group_any(p_want);
+    assign ahead_of     = rr_ahead(p_after[d], p_want, after_groups, want_groups);
 
     for (genvar s = 0; s < NP; s++) begin : g_lose
       assign loses[s][d] = p_want[s] && ahead_of[s];
@@ -435,7 +486,7 @@ module scheduler
       for (int d = 0; d < NP; d++) dest_after[d] <= '1;
     end else begin
       for (int d = 0; d < NP; d++)
-        if (gm_now[d]) dest_after[d] <= after(gq);
+        if (gm_now[d]) dest_after[d] <= gq_after;
     end
   end
 
@@ -463,7 +514,7 @@ module scheduler
     if (s < PORT_LINK0) begin : g_eth
       assign wanted = req_want[s];
     end else begin : g_other
-      assign wanted = (req_valid[s] && single_bit(req_mask[s])) ? req_mask[s] : '0;
+      assign wanted = (req_valid[s] && one_set(req_mask[s])) ? req_mask[s] : '0;
     end
 
     always_ff @(posedge clk or posedge rst) begin
@@ -472,13 +523,21 @@ module scheduler
     end
   end
 
-  always_comb begin
-    for (int d = 0; d < NP; d++) begin
-      vec_t column;
-      for (int s = 0; s < NP; s++) column[s] = want[s][d];
-      turn_of[d]   = |(column & dest_after[d]) ? first_of(column & dest_after[d]) : first_of(column);
-      turn_open[d] = free_for[d] != $bits(free_for[d])'(TURN_WAIT) && !(res_valid && res_mask[d]);
+  for (genvar d = 0; d < NP; d++) begin : g_turn
+    vec_t column;
+    vec_t waits_after;
+    (* keep *) group_t after_groups;
+    (* keep *) group_t want_groups;
+
+    for (genvar s = 0; s < NP; s++) begin : g_column
+      assign column[s] = want[s][d];
     end
+
+    assign waits_after  = column & dest_after[d];
+    assign after_groups = group_any(waits_after);
+    assign want_groups  = group_any(column);
+    assign turn_of[d]   = column & ~rr_ahead(waits_after, column, after_groups, want_groups);
+    assign turn_open[d] = free_for[d] != $bits(free_for[d])'(TURN_WAIT) && !(res_valid && res_mask[d]);
   end
 
   // The holder is registered before it gates the requests, because the
@@ -573,7 +632,9 @@ module scheduler
   vec_t eligible;
   vec_t joins;
   vec_t clash;
-  vec_t ahead;
+  // The final pick is kept apart from the granted mask and the join test,
+  // because synthesis otherwise merged the three into eight LUT levels.
+  (* keep *) vec_t ahead;
   vec_t ahead_in [NP];
   logic fallback;
   logic any_eligible;
@@ -592,23 +653,6 @@ module scheduler
   always_comb begin
     for (int d = 0; d < NP; d++) owned_any[d] = |owner[d];
   end
-
-  // Two or more bits set, found over a tree of pairs. A running count over
-  // the sources mapped into a chain of thirteen LUTs.
-  function automatic logic two_set(input vec_t v);
-    logic any_set [16];
-    logic two_seen [16];
-    for (int i = 0; i < 16; i++) begin
-      any_set[i]  = i < NP ? v[i] : 1'b0;
-      two_seen[i] = 1'b0;
-    end
-    for (int width = 8; width > 0; width /= 2)
-      for (int i = 0; i < width; i++) begin
-        two_seen[i] = two_seen[2*i] || two_seen[2*i+1] || (any_set[2*i] && any_set[2*i+1]);
-        any_set[i]  = any_set[2*i] || any_set[2*i+1];
-      end
-    return two_seen[0];
-  endfunction
 
   // read only where a destination has an owner, which the reset clears
   always_ff @(posedge clk) begin
@@ -641,6 +685,9 @@ module scheduler
     end
   end
 
+  assign gq_groups = group_any(gq);
+  assign gq_after  = after_grant(gq, gq_groups);
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       safe         <= '0;
@@ -657,17 +704,13 @@ module scheduler
         for (int s = 0; s < NP; s++) owner[d][s] <= joins[s] && !gsel[s] && d_mask[s][d];
       any_eligible <= |eligible;
 
-      // Source t is ahead of source s when it comes first after the last
-      // grant, taken from the registered grant, so it lags by a cycle. Each
-      // entry is an OR over the grants that put t first, because the encoded
-      // index and its compares mapped into ten LUTs.
+      // source t is ahead of source s when it comes first after the last
+      // grant; taken from the registered grant, so it lags by a cycle
       if (|gq) begin
         for (int s = 0; s < NP; s++)
-          for (int t = 0; t < NP; t++) begin
-            vec_t puts_first;
-            for (int g = 0; g < NP; g++) puts_first[g] = (t < s) ? (g < t || g >= s) : (g >= s && g < t);
-            ahead_in[s][t] <= |(gq & puts_first);
-          end
+          for (int t = 0; t < NP; t++)
+            ahead_in[s][t] <= (t < s) ? (gq_after[t] || !gq_after[s])
+                                      : (t > s && gq_after[t] && !gq_after[s]);
       end
 
       // let every eligible request in once the picks have agreed on no
