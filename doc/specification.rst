@@ -674,13 +674,13 @@ fresh Ethernet unicast, so the idle-link latency below stands; any request
 for a destination reserved by an aged candidate, which has no turn; and a
 request for a destination that nobody waits for.
 
-The scheduler registers the holder of each turn before the holder gates the
-requests, so a turn follows the waiting sources and the destination's
-pointer three cycles after the sources report them and two cycles after a
-grant moves the pointer. The destination is busy in those cycles after a
-grant, and the 32 cycles still count from the cycle in which it frees. A
-source that stops waiting keeps the turn for those cycles at most, so the
-32 cycles still bound every hold.
+The scheduler registers the holder of each turn before the holder gates any
+request. A turn therefore follows what the sources report three cycles
+later, and a grant that moves the destination's pointer two cycles later.
+The destination is still busy in those cycles after a grant, and the 32
+cycles count from the cycle in which it frees, so the hold and the latency
+budget do not change. A source that has stopped waiting can keep a turn for
+three cycles.
 
 Because the pointer moves past every source granted there, a unicast that
 waits for a destination is passed over at most once by each other source

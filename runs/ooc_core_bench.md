@@ -189,3 +189,58 @@ The run with the tenure fails on the hand-off. In the two cycles between holders
 `make core-unit` with res_tenure in its list, on the bench of c1c2996 and the RTL of 14a44bc (run on two processor cores), gave 22 passes and res_tenure as a listed miss, with no unexpected result. The other cases' figures were within a few cycles of those above (an idle router 34 cycles from commit to first word).
 
 The specification now has the next holder reserve in the cycle after the release, and the scheduler picks it every cycle (dcaf4f8). The case passes unchanged on that RTL, with port 8 holding from cycle 67,715 and granted 6 cycles later, and it fails again with the old pick line planted back by hand (`runs/model_sched.md`, Hand-off between two holders). It is no longer in `tb/unit/core/core_misses.txt`.
+
+## Scheduler timing with the turns and the hand-off
+
+With both the turns per destination and the reservation hand-off merged (78661e6), the scheduler missed its 120 MHz aim out of context on two seeds of four. Before the merge each change had missed on its own: the turns gave 134.39, 124.60, 114.72 and 118.79 MHz (`runs/rate_turns.md`), and the hand-off 129.79, 118.41, 120.47 and 116.82 MHz (`runs/model_sched.md`).
+
+### Cause
+
+The failing paths on 78661e6 were not one loop but three separate cones, each nine LUTs deep with about 6 to 7 ns of routing: the final pick through the granted mask into the join test and the owner registers (seed 1), the turn search from the want registers into the turn registers (seeds 2 and 3, the worst paths there though seed 2 passed), and the two-owner flag from the stage D registers (seed 4).
+
+```
+seed 1: 9 LUTs, safe-set registers -> final pick -> gm_next -> joins -> owner register
+Info: 2.02 ns logic, 7.14 ns routing
+ERROR: Max frequency for clock 'clk': 109.23 MHz (FAIL at 120.00 MHz)
+seed 3: 9 LUTs, want registers -> turn_of -> turn registers
+Info: 2.02 ns logic, 6.45 ns routing
+ERROR: Max frequency for clock 'clk': 118.13 MHz (FAIL at 120.00 MHz)
+```
+
+Each of those functions is three to five LUTs deep as written. A count of LUT levels between registers in the synthesized netlist (a script run by hand on the JSON, not committed) showed that they had been mapped into running chains: the per-destination picks, the turn search and the reservation pick each searched for the first requester with an OR over all lower sources, the two-owner flag counted owners source by source, the final pointer went through the encoded grant and its compares, and the in-order want test subtracted one from the mask. ABC reported a mapped depth of 9 levels (12 before its last step), and the routing of 0.6 to 1.1 ns per level turned every nine-LUT cone into a near miss.
+
+### Fix
+
+Every search for the first requester after a pointer now ORs the sources in groups of four (`group_any`, `rr_ahead`), and the group ORs, the final pick (`ahead`, `gsel`) and the grant thermometer (`gq_after`, `gq_groups`) are kept wires, so synthesis cannot fold them back into chains. The two-owner flag and the single-destination test use a tree of pairs (`two_set`). The granted member leaves the safe set at the register instead of inside the join test. These are all the same logic function as before. The one change of behaviour is the turn holder, which is now registered (`turn_pick`) before it gates the requests, so a turn follows the wants and the pointer one cycle later than before. The specification gives the new cycle count under Eligibility and round robin. The 32-cycle hold still counts from the cycle in which the destination frees, so the latency budget and the wait bounds do not change.
+
+Both trees were synthesized with `flow/ooc_core.tcl` and placed and routed with the `scheduler-N.pnr.log` rules of `flow/ooc_core.mk` at 120 MHz, two seeds at a time beside other jobs. The after column is the netlist of e4b99dd, which differs from the placed one only in comments.
+
+| Figure | 78661e6 | e4b99dd |
+|---|---|---|
+| LUT4, CCU2C, flip-flops (with the harness) | 6,423, 625, 5,708 | 6,655, 571, 5,877 |
+| Mapped LUT depth reported by ABC | 9 | 7 |
+| Seed 1 | 109.23 MHz, fails (final pick into the owner registers) | 123.18 MHz (grant register into `rem`) |
+| Seed 2 | 123.90 MHz (want registers into the turn registers) | 130.21 MHz (grant register into `rem`) |
+| Seed 3 | 118.13 MHz, fails (want registers into the turn registers) | 131.65 MHz (grant register into `rem`) |
+| Seed 4 | 121.08 MHz (stage D registers into `owned_two`) | 125.96 MHz (grant register into `rem`) |
+
+The change costs 232 LUT4 and 169 flip-flops (the registered turn holders) and saves 54 CCU2C. After it the worst path of every seed is the load of the words left per destination: from the grant register through the mux of the granted source's word count into `rem`, five LUTs with 1.29 ns of logic and 6.30 to 6.82 ns of routing. Its first hop leaves the grant register, which fans out to the word mux and to the stage gating, and takes 2.1 to 2.5 ns.
+
+```
+seed 1: gq -> gw_now -> rem, 5 LUTs
+Info: 1.29 ns logic, 6.82 ns routing
+Info: Max frequency for clock 'clk': 123.18 MHz (PASS at 120.00 MHz)
+```
+
+The scheduler still holds cones of seven mapped levels that are not on the worst paths: the stage A request check from the harness inputs, the reservation fit test (`b_tight`), the per-destination picks into `c_loses`, and the order matrix update (`ahead_in`, eight). No path is down to five levels, and the worst seed keeps 2.6% above the aim.
+
+The kept wires were needed. Each row below is one synthesis placed on seeds 1 to 4; only the first and the last were committed.
+
+| Step | Seeds 1 to 4 (MHz) |
+|---|---|
+| Running ORs written out per source, no kept wires (aafe764) | 120.67, 119.66, 117.87, 120.39 |
+| The same, with the want test as a tree of pairs | 123.15, 119.43, 129.82, 125.91 |
+| Grouped searches with kept group ORs, kept final pick | 121.85, 131.68, 128.90, 119.16 |
+| Also the grant thermometer kept (e4b99dd) | 123.18, 130.21, 131.65, 125.96 |
+
+Each of the first three missed one seed or more on a chain that synthesis had rebuilt from parallel ORs, and the third missed on the word load above. With the thermometer kept, the 169 order bits load it instead of the grant register, and that path met the aim on every seed.
