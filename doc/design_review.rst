@@ -692,9 +692,14 @@ res_handoff_bound failed and is listed as a miss (H1). A copy of the bench
 built with the scheduler of 52ceb3f, before the hand-off change, fails
 res_tenure_alone (two cycles without a holder, and Ethernet 0 granted
 Ethernet 3 seven cycles after the tenure ran out) as well as res_tenure and
-res_handoff_bound. The scheduler model, the out-of-context runs, lint and
-the top-level tests were not run, and no case below was tried at the top
-level.
+res_handoff_bound. In another copy, whose scheduler holds the short-packet
+bound at 0 for five cycles after every take-over, res_handoff_bound passes
+(port 8 granted 6 cycles after the hand-off), and so do res_tenure,
+res_tenure_alone, res_lag, res_fit_each, res_in_flight, res_fresh_race and
+aged_pair. That change is a trial only and is not in the RTL, and the other
+cases were not run with it. The scheduler model, the out-of-context runs,
+lint and the top-level tests were not run, and no case below was tried at
+the top level.
 
 .. list-table::
    :header-rows: 1
@@ -725,8 +730,8 @@ level.
        meets the same stale bound.
      - minor
      - Not fixed. Holding the bound at 0 for five cycles after every
-       take-over would close it, at the cost of refusing a few short
-       packets that the rule admits. Carrying the reserved set down the
+       take-over closes it in a trial copy of the scheduler, at the cost of
+       refusing a few short packets that the rule admits. Carrying the reserved set down the
        tree and using the bound only when it matches would also work. A
        packet let in this way can have up to 1,024 words on an Ethernet
        destination or 256 on a link, and the new holder waits for its
