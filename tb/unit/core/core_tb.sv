@@ -1337,6 +1337,223 @@ module core_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Turns per destination. Every destination logs the sources it is granted
+  // to, in order, and the cycle in which it last went from busy to free.
+  localparam int TURN_WAIT = 32;
+
+  int     dest_src  [NP][64];
+  longint dest_cyc  [NP][64];
+  int     dest_n    [NP];
+  longint freed_at  [NP] = '{default: -1};
+  logic [NP-1:0] busy_prev;
+
+  always @(posedge clk)
+    if (!rst) begin
+      for (int p = 0; p < NP; p++)
+        if (dut.grant[p])
+          for (int d = 0; d < NP; d++)
+            if (dut.grant_mask[p][d] && dest_n[d] < 64) begin
+              dest_src[d][dest_n[d]] = p;
+              dest_cyc[d][dest_n[d]] = cycle;
+              dest_n[d]++;
+            end
+      for (int d = 0; d < NP; d++)
+        if (busy_prev[d] && !dut.sched.busy[d]) freed_at[d] = cycle;
+      busy_prev = dut.sched.busy;
+    end
+
+  logic [NP-1:0] turn_seen [PORT_LINK0];
+
+  always @(posedge clk)
+    if (!rst)
+      for (int s = 0; s < PORT_LINK0; s++) turn_seen[s] = turn_seen[s] | dut.sched.turn[s];
+
+  // the first grant of destination d to source s at or after cycle from
+  function automatic longint granted_at(input int d, input int s, input longint from);
+    for (int k = 0; k < dest_n[d]; k++)
+      if (dest_src[d][k] == s && dest_cyc[d][k] >= from) return dest_cyc[d][k];
+    return -1;
+  endfunction
+
+  // Links 0, 1 and 3 each take a transfer that cannot move, so a source
+  // with packets queued for them offers those queues in turn with its others.
+  task automatic hold_decoys();
+    room_off[4] = 1;
+    room_off[5] = 1;
+    room_off[7] = 1;
+    void'(send(8, rid_for(13'h0010), 400));
+    void'(send(9, rid_for(13'h0020), 400));
+    void'(send(10, rid_for(13'h0080), 400));
+    repeat (100) @(posedge clk);
+  endtask
+
+  // Ethernet 0 sends a 1,000-word packet to link 2, then three more.
+  // Ethernet 1, 2 and 3 each queue a packet for link 2 behind short packets
+  // for the three held links. When link 2 frees its pointer stands after
+  // Ethernet 0, so link 2 must go to Ethernet 1, 2 and 3 in that order and
+  // only then to Ethernet 0 again, although Ethernet 0 offers nothing else.
+  task automatic test_turn_pointer();
+    int first, expect_src [7];
+    hold_decoys();
+    drain[6] = 1;
+    for (int s = 0; s < 4; s++) rate[s] = 0;
+    first = send(0, rid_for(13'h0040), 4000);
+    while (grant_at[0] < 0) @(posedge clk);
+    for (int s = 1; s < 4; s++) begin
+      void'(send(s, rid_for(13'h0010), 64));
+      void'(send(s, rid_for(13'h0020), 64));
+      void'(send(s, rid_for(13'h0080), 64));
+      void'(send(s, rid_for(13'h0040), 400));
+    end
+    for (int k = 0; k < 3; k++) void'(send(0, rid_for(13'h0040), 400));
+    repeat (400) @(posedge clk);
+    if (!dut.sched.busy[6] || grant_at[1] >= 0 || grant_at[2] >= 0 || grant_at[3] >= 0)
+      fail("link 2 freed before Ethernet 1, 2 and 3 were waiting for it, so the case is not reached");
+
+    while (dest_n[6] < 7 && cycle < 40_000) @(posedge clk);
+    expect_src = '{0, 1, 2, 3, 0, 0, 0};
+    begin
+      string order;
+      order = "";
+      for (int k = 0; k < dest_n[6]; k++) order = {order, $sformatf(" %0d", dest_src[6][k])};
+      $display("turn_pointer: link 2 granted to sources%s", order);
+    end
+    if (dest_n[6] < 7) fail($sformatf("link 2 was granted %0d times, not 7", dest_n[6]));
+    else
+      for (int k = 0; k < 7; k++)
+        if (dest_src[6][k] != expect_src[k]) begin
+          fail($sformatf("grant %0d of link 2 went to source %0d, not %0d", k, dest_src[6][k], expect_src[k]));
+          break;
+        end
+
+    room_off[4] = 0;
+    room_off[5] = 0;
+    room_off[7] = 0;
+    run_until_drained(1_000_000);
+    check_all_delivered();
+  endtask
+
+  // Port 12 multicasts to links 0 to 5 and both spacecraft-computer ports,
+  // held by computer 1's egress, while Ethernet 1 queues a unicast for each
+  // of the eight. When the multicast ends they all free together and
+  // Ethernet 1 holds all eight turns, which it takes one at a time, so some
+  // of them run out before it gets to them. With second set, Ethernet 2
+  // also queues a unicast for computer 1.
+  task automatic hold_eight_turns(input bit second, output longint t_free);
+    int m;
+    room_off[11] = 1;
+    grant_at[12] = -1;
+    m = send(12, rid_for(13'h0FF0), 200);
+    while (grant_at[12] < 0 && cycle < 200_000) @(posedge clk);
+    rate[1] = 0;
+    for (int d = 4; d < 12; d++) void'(send(1, rid_for(13'(1 << d)), 64));
+    if (second) void'(send(2, rid_for(13'h0800), 64));
+    repeat (400) @(posedge clk);
+    if (dut.g_source[1].g_full.engine.want != 13'h0FF0)
+      fail($sformatf("Ethernet 1 waits for %h, not for the eight destinations", dut.g_source[1].g_full.engine.want));
+    room_off[11] = 0;
+    while (dut.sched.busy[11] && cycle < 200_000) @(posedge clk);
+    @(posedge clk);
+    t_free = freed_at[11];
+    for (int d = 4; d < 11; d++)
+      if (freed_at[d] != t_free) fail("the multicast's destinations did not free in the same cycle");
+  endtask
+
+  // A fresh 64-byte frame of Ethernet 3 for link 5 arrives just after link 5
+  // has become idle, while Ethernet 1 holds the turn there and is busy with
+  // its turns on other ports. Its request must not be held back by that
+  // turn, and it must start as fast as on an idle router. A link is idle only
+  // from 8 cycles after it frees, and the request follows the commit by
+  // about 25 cycles, so the frame is committed at several offsets to find
+  // the cycles in which both meet.
+  logic   fresh_watch;
+  logic   fresh_held;
+  logic   fresh_met;
+  logic   fresh_marked;
+  longint fresh_req_at;
+
+  always @(posedge clk)
+    if (!rst && fresh_watch && dut.req_valid[3] && dut.req_mask[3] == 13'h0200 && !dut.sched.busy[9] &&
+        !dut.sched.gq[3]) begin
+      if (fresh_req_at < 0) fresh_req_at = cycle;
+      if (dut.req_fresh[3]) fresh_marked = 1'b1;
+      if (dut.sched.turn_other[3][9] && dut.req_fresh[3]) begin
+        fresh_met = 1'b1;
+        if (!dut.sched.a_base[3]) fresh_held = 1'b1;
+      end
+    end
+
+  task automatic test_turn_fresh();
+    int u, q, idle_wait, reached;
+    longint t_free, w;
+    fresh_watch = 1'b0;
+    q = send(3, rid_for(13'h0200), 64);
+    while (pk_first[3][q] < 0) @(posedge clk);
+    idle_wait = int'(pk_first[3][q] - pk_commit[3][q]);
+    run_until_drained(100_000);
+    $display("turn_fresh: idle router, first word %0d cycles after the commit", idle_wait);
+
+    // link 5 takes a word a cycle, so its egress is empty as soon as the
+    // multicast ends
+    rate[3]  = 0;
+    drain[9] = 1;
+    reached  = 0;
+    for (int k = 4; k <= 14; k++) begin
+      hold_eight_turns(1'b0, t_free);
+      fresh_req_at = -1;
+      fresh_met    = 1'b0;
+      fresh_held   = 1'b0;
+      fresh_marked = 1'b0;
+      fresh_watch  = 1'b1;
+      while (cycle < t_free + k) @(posedge clk);
+      u = send(3, rid_for(13'h0200), 64);
+      while (pk_first[3][u] < 0 && cycle < t_free + 2000) @(posedge clk);
+      fresh_watch = 1'b0;
+      w = started_after(3, u);
+      $display("turn_fresh: committed %0d and requested %0d cycles after link 5 freed, %s, %s, first word %0d cycles after the commit",
+               pk_commit[3][u] - t_free, (fresh_req_at < 0) ? -1 : fresh_req_at - t_free,
+               fresh_marked ? "fresh" : "not fresh", fresh_met ? "met Ethernet 1's turn" : "not during a turn", w);
+      if (fresh_met) reached++;
+      if (fresh_held) fail("the fresh unicast for idle link 5 was held back by Ethernet 1's turn");
+      if (fresh_marked && (w < 0 || w > idle_wait + 8))
+        fail($sformatf("the fresh unicast started %0d cycles after its commit", w));
+      run_until_drained(1_000_000);
+    end
+    if (reached == 0) fail("no fresh request met Ethernet 1's turn on link 5, so the case is not reached");
+    check_all_delivered();
+  endtask
+
+  // Ethernet 2 also waits for computer 1, the last of Ethernet 1's eight
+  // turns. Ethernet 1 does not take that turn within its 32 cycles, so
+  // computer 1 must then go to Ethernet 2, held back until the turn ran out.
+  task automatic test_turn_lapse();
+    longint t_free, t_g, t_h;
+    turn_seen = '{default: '0};
+    hold_eight_turns(1'b1, t_free);
+    repeat (TURN_WAIT) @(posedge clk);
+    if (!turn_seen[1][11]) fail("Ethernet 1 never held the turn on computer 1, so the case is not reached");
+    while (dest_n[11] < 3 && cycle < t_free + 4000) @(posedge clk);
+    t_g = granted_at(11, 2, t_free);
+    t_h = granted_at(11, 1, t_free);
+    $display("turn_lapse: computer 1 freed at %0d; Ethernet 2 granted %0d and Ethernet 1 %0d cycles later",
+             t_free, (t_g < 0) ? -1 : t_g - t_free, (t_h < 0) ? -1 : t_h - t_free);
+    for (int d = 4; d < 12; d++)
+      $display("turn_lapse: port %0d to Ethernet 1 %0d cycles after the free", d,
+               (granted_at(d, 1, t_free) < 0) ? -1 : granted_at(d, 1, t_free) - t_free);
+    if (t_h >= 0 && t_h <= t_free + TURN_WAIT)
+      fail("Ethernet 1 took its turn on computer 1 in time, so the case is not reached");
+    if (t_g < 0) fail("Ethernet 2 was never granted computer 1");
+    else begin
+      if (t_g <= t_free + TURN_WAIT) fail("Ethernet 2 was granted computer 1 during Ethernet 1's turn");
+      if (t_g > t_free + TURN_WAIT + 24)
+        fail($sformatf("computer 1 went to Ethernet 2 only %0d cycles after the turn ran out", t_g - t_free - TURN_WAIT));
+      if (t_h >= 0 && t_h < t_g) fail("computer 1 went to Ethernet 1 first after its turn ran out");
+    end
+    run_until_drained(1_000_000);
+    check_all_delivered();
+  endtask
+
+  //--------------------------------------------------------------------------
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "random";
     trace = $test$plusargs("trace");
@@ -1370,6 +1587,9 @@ module core_tb;
       "res_tenure": test_res_tenure();
       "rescan_write": test_rescan_write();
       "core_first_cycle": test_core_first_cycle();
+      "turn_pointer": test_turn_pointer();
+      "turn_fresh": test_turn_fresh();
+      "turn_lapse": test_turn_lapse();
       default:     fail({"unknown test ", test});
     endcase
     $display("test %s: %0d grants, %0d errors, cycle %0d", test, grants, errors, cycle);
