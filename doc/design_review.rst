@@ -895,253 +895,3 @@ the top level.
        release is not in that pick and waits behind the renewed hold.
      - res_tenure_alone, which fails with the old pick
      - holds
-
-Review of the turns per destination
------------------------------------
-
-The turn rule (specification, Eligibility and round robin) was read against
-the requirements and the specification alone, apart from its design. The run
-record of the turns was read only for the R1 figures of T8. Each case below was worked through the
-rule with its own numbers and then checked against the RTL of the scheduler,
-the Ethernet source engine and the in-order engine's request. Three core
-bench cases were written from the specification for it: turn_pointer (two
-or more sources waiting for one destination are served in pointer order),
-turn_fresh (a fresh Ethernet unicast for an idle link is not held back by
-another source's turn) and turn_lapse (a turn not taken within 32 cycles
-lapses and the destination goes to the next request).
-
-The core bench was built with the Verilator command of make core-unit at
-one job and its 26 cases were run one after another with the same arguments
-and verdict script, on the RTL of 78661e6. All 26 pass with no listed miss,
-83 s in all. turn_pointer gave link 2 to sources 0, 1, 2, 3, 0, 0, 0. To
-show that it depends on the turns, the bench was built again from a scratch
-copy in which the scheduler's `turn_open` is tied low, so that no request is
-held back and no engine is steered, with the C++ at -O0 and otherwise the
-same. There link 2 went to sources 0, 0, 0, 3, 0, 1, 2 and turn_pointer
-failed, and turn_lapse failed as well (Ethernet 2 was granted computer 1
-11 cycles after it freed, and Ethernet 1 never held a turn). In a second
-scratch copy the hold no longer exempts a fresh request. There turn_fresh
-failed on all seven fresh frames that met the turn, which started 35 to 41
-cycles after their commit against 34, while turn_pointer and turn_lapse
-passed.
-No top-level test, the in-order bench, the scheduler model (which has no
-turns) or an out-of-context run was repeated for this review.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 5 35 8 30 14 8
-
-   * - ID
-     - Failing case
-     - Severity
-     - Fix or reason for none
-     - Covered by
-     - Status
-   * - T1
-     - Link 5 frees at cycle 0 when port 12's multicast to links 0 to 5 and
-       both computers ends, and Ethernet 1, which waits for all eight, holds
-       the turn on link 5 while it takes its turns on the others. Ethernet
-       3's 64-byte frame for link 5 commits a few cycles later. Were its
-       request held back, it would wait for the end of the window and then
-       meet Ethernet 1's request in link 5's pointer order, behind which it
-       would wait for Ethernet 1's whole transfer.
-     - none
-     - The scheduler lets any request marked fresh past the turn hold, so
-       the 3 us stands. Note that the exemption can act only late in the
-       window. A link is idle for the rule only from about 9 cycles after
-       it frees, the header must be read after that to be fresh, and the
-       request follows the commit by about 19 cycles, so a fresh request
-       reaches the scheduler no earlier than cycle 26 of the 32. A link
-       with another source's unicast waiting for it is not idle under the
-       specification's reading of the requirement (V11), so no 3 us is
-       owed to a packet that meets a turn after the window.
-     - core bench turn_fresh: frames committed 7 to 13 cycles after the
-       free were fresh, met the turn at cycles 26 to 32 and started 34
-       cycles after their commit, as on an idle router. Frames committed 4
-       to 6 cycles after it were not fresh and were held, and started 42
-       to 44 cycles after their commit.
-     - holds
-   * - T2
-     - Ethernet 0 commits a 64-byte frame for idle link 4 while it has
-       unicasts queued for the three other Ethernet ports, the five other
-       links and both computers, all busy, and these ten free one after
-       another, each just as Ethernet 0 is granted the one before. Ethernet
-       0 comes first in each pointer order and gets every turn, and its
-       engine offers each turn's queue ahead of the frame. The turns in turn_lapse were granted 9 to 10
-       cycles apart, and a grant of another source in between adds a cycle
-       or two, so the frame's offer waits 100 to 120 cycles (1,111 to
-       1,333 ns) against the one turn of 32 cycles (356 ns) in the latency
-       budget. With every other row of the budget at its worst, the total
-       is 2,824 to 3,046 ns against 3 us.
-     - minor
-     - None. The specification already says that further turns of the
-       same source are not bounded by the budget. A source whose only
-       waiter is itself gets the turn again each time its destination
-       frees, but its read port shares the transfers that the turns start,
-       so the turns cannot keep its offers steered without a gap (about 30
-       of every 58 cycles with three Ethernet destinations and 15-word
-       packets, worked out, not run). A fix would offer a queued fresh
-       unicast ahead of its own source's turns.
-     - no test
-     - open
-   * - T3
-     - Ethernet 2's multicast for {link 0, link 1} waits while Ethernet 0,
-       1 and 3 queue unicasts for both links. Each time a link frees, it is
-       held for up to 32 cycles for a waiting unicast, which then takes it,
-       so the multicast is granted only when both links free with nobody
-       waiting. If the turns also held a destination reserved by the aged
-       multicast, the multicast could be passed over after ageing too, and
-       the 433 us, 766 us and 8.8 ms bounds would fail.
-     - none
-     - The RTL closes a turn on every destination of the reserved set
-       (the `turn_open` term `!(res_valid && res_mask[d])`), and the
-       holder's engine offers its aged candidate ahead of its turn queues,
-       so a holder is never held back by a turn and the derivation under
-       Wait bound is unchanged. Before ageing the multicast is passed over
-       at every grant, which the specification accepts.
-     - read in the RTL; the reservation cases of the core bench pass with
-       the turns (res_lag, res_fit_each, res_in_flight, res_fresh_race,
-       res_tenure, aged, aged_fast, aged_pair); no case has a turn on a
-       reserved destination
-     - holds
-   * - T4
-     - Board link 2's in-order engine offers a 256-byte multicast for
-       {Ethernet 1, Ethernet 2} amid the return traffic, in which each
-       Ethernet egress takes 720 Mb/s of unicasts from the six links. Each
-       link's engine requests all the time and counts as waiting, so
-       whenever Ethernet 1 or 2 frees with a link waiting, it is held for
-       that link. The multicast then usually waits for its age (100 us)
-       and its reservation, up to 193 us in ordinary traffic, and board
-       link 2 sends nothing else meanwhile. At 480 Mb/s the board fills
-       2,895 of its 4,608 ingress words in that time. Without the turns
-       such a multicast could also be granted whenever both ports happened
-       to be free at once.
-     - minor
-     - None. The multicast's wait stays within the bounds that ageing
-       gives, and the holding flag in the credit words keeps a full link
-       ingress from taking the board's link down. How often multicasts age
-       with the turns was not measured, because the rate tests return only
-       unicasts.
-     - no test
-     - holds for the bound; the rate of ageing open
-   * - T5
-     - In turn_lapse the multicast of T1 ends and all eight destinations
-       free in the same cycle, with Ethernet 1 waiting for all of them and
-       Ethernet 2 for computer 1. Ethernet 1 holds eight turns but offers
-       one candidate at a time, so it takes three within the 32 cycles
-       (grants at cycles 10, 20 and 30) and the other five lapse. The
-       engine takes its turns lowest port first, so the highest-numbered
-       destinations are always the ones to lapse. The specification's
-       claim that a waiting unicast is passed over at most once by each
-       other source holds only while every holder takes its turn, which a
-       source with more than three turns at once cannot do. A single turn
-       can also lapse on paper. A holder that also holds the reservation
-       offers its aged candidate first (up to 13 cycles), then its turn
-       queue (about 10), and the final pick can add 12, which is 35.
-     - minor
-     - None. The lapse works as specified, and the waits it adds are
-       bounded by ageing. The limit of three turns per source at once is
-       not stated in the specification.
-     - core bench turn_lapse: Ethernet 2 is held for the window and
-       granted computer 1 39 cycles after it freed, 7 after the
-       turn ran out, and Ethernet 1 only after 77 cycles
-     - holds as specified; the fairness claim's limit open
-   * - T6
-     - Board link 3's in-order engine offers a unicast for Ethernet 0 while
-       Ethernet 0 takes another port's jumbo, and Ethernet 1 also waits for
-       Ethernet 0 with a unicast. If the in-order engine were not seen as
-       waiting, Ethernet 1's turn would hold it back at every free of
-       Ethernet 0 while its own packets queue behind the one it offers.
-     - none
-     - The in-order engine requests in its offer state whatever the busy
-       vector, and the scheduler counts an in-order source's single-bit
-       request as waiting, so it takes its turn in pointer order like an
-       Ethernet source, and being always offered it needs no steering.
-       While its previous transfer still issues words it does not request
-       and is not waiting, as the specification's "its offered packet"
-       implies.
-     - read in the RTL only; the core bench runs full engines on ports 4
-       to 12, which get no turns, and the in-order bench (make
-       core-lite-unit) was not run on this change
-     - holds by reading, not tested
-   * - T7
-     - Link 2 frees with Ethernet 1 holding its turn, and in the window
-       either board 2 is power-cycled, so link 2 goes down, or Ethernet 1's
-       buffer is reset and its engine flushes. Were the turn kept, every
-       other source's request for link 2, or for a multicast set with link
-       2 in it, would be held for the rest of the 32 cycles, and after a
-       rejoin the link would need a grant to restart its window.
-     - none
-     - The scheduler ANDs each source's waiting mask with the port-up mask,
-       and each request is ANDed with it before the hold, so a down
-       destination is never held and its turn ends within two cycles. A
-       flushing or reset engine reports no waiting queue, so the turn
-       passes to the next waiting source within three cycles. A link that
-       comes back up was not busy, so it has no window and no turn. A down
-       port's own committed packets are still offered and still wait as
-       before.
-     - read in the RTL; dest_down and src_reset of the core bench pass
-       with the turns, though neither aims at a turn
-     - holds
-   * - T8
-     - All four Ethernet ports send jumbo frames over the links in a fixed
-       rotation, as in the R1 jumbo phase. Ethernet 3, which was last
-       granted link 2, waits there behind Ethernet 0, 1 and 2, whose
-       frames ended after its own, because a turn follows the pointer and
-       not the order of arrival. That is 3 x 93.3 = 279.9 us of link
-       time, against 302 us of ingress headroom behind a waiting jumbo. A
-       fourth pass, by a lapsed turn (T5) or a fresh mark (T9, T10),
-       would exceed it.
-     - minor
-     - None. The run record of the turns, read and not rerun here, gives the
-       longest waits in that phase as 280.7 to 284.6 us and the ingress
-       peak as 10,540 of 11,776 words, 200 words above the 10,340 derived,
-       so the margin is about 17 us. Ordering turns by arrival cost 9,446
-       LUT4 against 6,380 in the scheduler's harness and was dropped.
-     - tb_r1_rate and tb_r1_rate_jumbo on the RTL of cd563f6, per that
-       record
-     - holds with a thin margin
-   * - T9
-     - Ethernet 0 multicasts a packet to {link 4, Ethernet 1}, and its
-       header is read while link 4 is idle. Ethernet 1 frees with Ethernet
-       2 waiting for it and holding the turn. The multicast is not held
-       back, and if Ethernet 0 comes first in Ethernet 1's pointer order it
-       takes Ethernet 1 in Ethernet 2's turn, although the specification
-       lets only a fresh unicast past a turn.
-     - minor
-     - None. The engine marks a packet fresh when any link of its
-       set is idle at its header read (`fresh_links != '0`), and the turn
-       hold exempts every request so marked. The idle-link admission is
-       not affected, because stage B also checks that the set is exactly
-       one link. The hold's exemption would need the same check.
-     - found by reading; no test
-     - open
-   * - T10
-     - Ethernet 0 and Ethernet 1 each send a jumbo unicast to idle link 4
-       with their last bytes together (V11). Both are fresh, and Ethernet
-       1's packet takes the link. A unicast of Ethernet 2 for link 4 arrives
-       during that transfer, and Ethernet 2 comes before Ethernet 0 in the
-       link's pointer order, so it holds the turn when link 4 frees 93.3 us
-       later. Ethernet 0's packet keeps its mark and is not held back, so
-       it can take link 4 in Ethernet 2's turn, although its 3 us is
-       already missed and the exemption no longer serves it.
-     - minor
-     - None. The specification exempts every fresh unicast, and the mark
-       is set once at the header read. The pass adds at most one transfer
-       to the waiting source, once per such race.
-     - no test
-     - open
-   * - T11
-     - Link 2 frees with Ethernet 3 the first waiting source after the
-       pointer, and 20 cycles later the walker of Ethernet 1, which comes
-       before Ethernet 3 in link 2's order, files a unicast for link 2. The
-       turn moves to Ethernet 1 in the next cycle, because it is worked out
-       again every cycle, and Ethernet 1's request, about 10 cycles away,
-       may not reach the scheduler before the window closes.
-     - minor
-     - None. The RTL follows the pointer order every cycle, which is what
-       the rule says, but the specification's "the turn belongs to" reads
-       as if the holder were fixed at the free. A request of Ethernet 3
-       that has already passed the first stage still goes on.
-     - no test
-     - holds by reading
