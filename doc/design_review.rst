@@ -56,17 +56,13 @@ First review
      - serious
      - Ethernet ingress of 23 blocks (five maximum packets), with
        per-destination header queues and word-by-word release. The buffer
-       peaks at 10,340 of 11,776 words. Turns per destination keep later
-       meetings of the ports within that case.
+       peaks at 10,340 of 11,776 words.
      - tb_r1_rate, jumbo and minimum frames at the worst alignment with
-       drifting stream phases, reporting the peak occupancy, and
-       tb_r1_rate_jumbo, its jumbo phase alone
-     - closed on loss: in the release run of c65ded4 Ethernet 3 filled its
-       ingress (11,774 of 11,776 words) and one 9,210-byte packet was
-       refused, because ports that meet on a link were not served evenly.
-       With the turns tb_r1_rate passes on the RTL of d7259d7 (no packet
-       lost, Ethernet 3 at 980 Mb/s in the jumbo phase), but the jumbo phase
-       peaked at 10,540 words, 200 above the derived figure
+       drifting stream phases, reporting the peak occupancy
+     - open, tb_r1_rate at full length is a listed miss: in the release run
+       of c65ded4 Ethernet 3 filled its ingress (11,774 of 11,776 words) and
+       one 9,210-byte packet was refused, because ports that meet on a link
+       are not served evenly
    * - R2
      - (A) A 64-byte frame for idle link 4 waits behind a 1,518-byte frame of
        its own port for link 5 (4.2 us), or behind a jumbo paced by link 5

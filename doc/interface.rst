@@ -341,14 +341,8 @@ where the order is free.
        gets the packet exactly once, and the lost copy is counted exactly
        once.
    * - Two sources want the same destination in the same cycle
-     - The turn decides: the first source at or after the destination's
-       round-robin pointer whose next packet for it is a unicast. For 32
-       core cycles after the destination frees only that source's request
-       for it is taken, apart from a fresh Ethernet unicast and requests for
-       a reserved destination. A unicast that did not win is granted within
-       the next 12 grants to that destination while every holder takes its
-       turn in those cycles. A multicast has no turn, and its wait is bounded
-       by ageing (rimini-rtr specification, Wait bound).
+     - The destination's round-robin pointer decides. The source that did
+       not win is granted within the next 12 grants to that destination.
    * - Domain reset during a register access to that domain
      - An access that reaches a domain in reset is not done, and its command
        gets status 5 (no response). An access already under way when the

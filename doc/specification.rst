@@ -619,10 +619,7 @@ whatever its state, so that a candidate waiting for busy destinations is
 seen and starts to age. A candidate that has free destinations but is
 refused, for example by the reservation, keeps the offer until the next
 fourth cycle, so a new candidate can wait for the other twelve queues in
-turn, 48 cycles (533 ns) at most, before it is first offered. A queue whose
-destination the scheduler has given to this source as its turn (see
-Eligibility and round robin) is offered ahead of all these, and only an aged
-candidate that holds the reservation comes before it.
+turn, 48 cycles (533 ns) at most, before it is first offered.
 
 An Ethernet source can run one transfer per destination at a time, and
 several transfers at once to disjoint sets. Its buffer read port serves its
@@ -653,45 +650,11 @@ it anyway, so the scheduler never livelocks. A grant moves the pointer of
 each destination it takes to the source after the granted one, and the final
 pointer likewise. A destination's pointer moves only on grants to that
 destination, so other sources being granted elsewhere never push a source
-back.
-
-The pointer alone would not serve the sources in turn. An Ethernet source
-offers one candidate at a time, so when a destination frees while the source
-offers another of its candidates, a source after it takes the destination
-and the pointer passes it. A port with packets waiting for several links is
-then often last everywhere. Each destination therefore also has a turn. Every
-source whose next packet for the destination is a unicast waits for it: for
-an Ethernet source, the head of its queue for that destination when that
-packet goes nowhere else, and for an in-order source, its offered packet
-when that is a unicast. The turn belongs to the first waiting source at or
-after the destination's pointer. For 32 core cycles (356 ns) after the
-destination frees, a request of any other source that includes it is held
-back at the scheduler's first stage, and the holder's engine offers its
-queue for that destination ahead of its other candidates. After those
-cycles, or once the destination is granted, the destination is open to every
-request as before. Three kinds of request are never held back by a turn: a
-fresh Ethernet unicast, so the idle-link latency below stands; any request
-for a destination reserved by an aged candidate, which has no turn; and a
-request for a destination that nobody waits for.
-
-The scheduler registers the holder of each turn before the holder gates any
-request. A turn therefore follows what the sources report three cycles
-later, and a grant that moves the destination's pointer two cycles later.
-The destination is still busy in those cycles after a grant, and the 32
-cycles count from the cycle in which it frees, so the hold and the latency
-budget do not change. A source that has stopped waiting can keep a turn for
-three cycles.
-
-Because the pointer moves past every source granted there, a unicast that
-waits for a destination is passed over at most once by each other source
-that waits for it, as long as every holder takes its turn within the 32
-cycles. For example, Ethernet 3 waits for link 2 while Ethernet 0 sends a
-jumbo there, and Ethernet 1 and 2 also wait. When link 2 frees, the pointer
-stands after Ethernet 0, so Ethernet 1 takes it, then Ethernet 2, then
-Ethernet 3. If Ethernet 0 has another packet for link 2 by then, it comes
-after Ethernet 3. A multicast is not counted as waiting and can still be
-passed over at every grant, and its wait is bounded by ageing (see Wait
-bound).
+back. The pointer alone does not bound the wait, though. A source offers one
+candidate at a time, and when the destination frees in a cycle in which the
+source offers another of its candidates, the destination can go to a source
+after it and the pointer passes it. Such a candidate can be passed over at
+every grant there, and its wait is bounded only by ageing (see Wait bound).
 
 The scheduler grants at most one packet per cycle. A destination is busy from
 its grant until the end-of-packet word leaves the crossbar, and a grant is
@@ -715,32 +678,9 @@ aged candidate's set that is up, and the reserved set is taken again every
 cycle, so a port that goes down leaves it. The reservation ends in the cycle
 after the aged candidate is granted or dropped, or after the holder has held
 it for its tenure of 65,536 cycles (728.2 us), whichever comes first. The
-next holder is picked every cycle from the aged candidates of the previous
-cycle, also while a source holds, and it takes over in the cycle after the
-release if it is still aged. The reservation therefore passes from one
-holder to the next with no cycle between them, and the next holder's set is
-reserved from the first cycle in which the old holder's set is not. A
-source whose candidate has just aged while no source holds takes the
-reservation two cycles later. Each source has at most one aged candidate,
-so an aged candidate waits for at most 12 other reservations before it holds
-its own.
-
-A cycle without a holder would open every reserved destination to any
-packet. For example, Ethernet 2's multicast for {Ethernet 1, Ethernet 3}
-holds the reservation while Ethernet 1 cannot take words, and port 8 and
-Ethernet 0 each have an aged 1,000-byte unicast for Ethernet 3, which is
-free. When Ethernet 2's tenure runs out, port 8 is next in turn. Had the
-hand-off left two cycles without a holder, Ethernet 0's unicast would be
-granted Ethernet 3 in them, and port 8 would wait for that whole transfer
-(272 cycles in the core bench) although its set was free at the hand-off. With
-the rule above port 8 holds Ethernet 3 from the first cycle and is granted
-within 13 cycles.
-
-The reservation still lapses for two cycles when the picked source's aged
-candidate leaves in the cycle before the release, by its grant or by a
-flush of its source, because the pick is then no longer aged when it would
-take over. Such a grant can meet only a release by tenure, because a release
-by the holder's own grant would need a second grant in the same cycle.
+next holder, chosen one cycle ahead, must still be aged when it takes over.
+Each source has at most one aged candidate, so an aged candidate waits for
+at most 12 other reservations before it holds its own.
 
 A holder whose tenure runs out keeps its aged candidate, which stays aged
 and is offered as before, and the reservation goes to the next source after
@@ -907,15 +847,6 @@ from the start of its transfer at 238.4 us, and the occupancy peaks at
 finishes, leaving 1,436 words free, or 1,373 with the 63 words that the
 block steps can hold back.
 
-At later meetings of the ports on a link, the turns keep a waiting jumbo
-behind at most one transfer of each other port, three in all, as in the
-worst alignment (see Eligibility and round robin). Without the turns a port
-could also wait for ports whose packets arrived after its own. In the jumbo
-phase of the R1 rate test Ethernet 3 then waited up to 339 us for a link,
-its buffer filled and a frame was lost. With the turns the same phase
-peaked at 10,540 words (Ethernet 1), which is 200 words above the figure
-derived here. That difference was not broken down.
-
 Wait bound
 ~~~~~~~~~~
 
@@ -924,13 +855,8 @@ offers at time 0, and suppose M is the candidate that its source ages. By the
 age limit, it either has been granted by 100 us or it is aged. Suppose it
 holds the reservation from then on. The holder is granted within 13 cycles
 (0.2 us) of the first cycle in which no destination of D is busy, because then
-neither admission rule lets anything else in. Since the reservation passes
-on with no cycle between holders, a holder whose set is free when the one
-before it releases is granted within 13 cycles of that release, and nothing
-is granted on D in between. Two kinds of transfer keep D busy: counted ones,
-and unicasts admitted by the idle-link rule. The hand-off leaves the
-idle-link rule as it was, so the 3 us for a fresh unicast to an idle link
-is unchanged.
+neither admission rule lets anything else in. Two kinds of transfer keep D
+busy: counted ones, and unicasts admitted by the idle-link rule.
 
 For the counted transfers, let m be the largest number of words left in any
 counted transfer on D. A packet admitted by the short-packet rule has fewer
@@ -989,8 +915,7 @@ prevents it, and the multicast then waits without bound.
 
 In ordinary traffic the wait is 193.3 + 51.8 n us for n idle admissions. A
 candidate that ages while k others hold or wait for the reservation, with k
-at most 12, waits for their reservations too, each bounded in the same way,
-and each reservation starts in the cycle after the one before it ends.
+at most 12, waits for their reservations too, each bounded in the same way.
 Behind twelve others that comes to 100 + 13 x 333.0 us = 4.4 ms when no set
 has a link, and 100 + 13 x 665.7 us = 8.8 ms when each set has one link.
 
@@ -1002,7 +927,7 @@ both, so the bounds above are unchanged, and it is a power of two so that
 its counter is a plain 16-bit count. A holder in the conflict of two links
 or more keeps the reservation for at most the tenure and then waits for its
 turn again, so every other aged candidate still meets its bound, with at
-most 728.2 us for each such holder ahead
+most 728.2 us and the two cycles of its hand-off for each such holder ahead
 of it. Behind twelve of them a candidate whose set has one link is granted
 within 100 + 12 x 728.2 + 665.7 us = 9.5 ms, and one whose set has no link
 within 9.2 ms.
@@ -1098,8 +1023,7 @@ in order, that a fresh unicast for an idle link is eligible unless the
 holder's whole set is free, and that a watched packet, which may be any
 packet, is granted or dropped within a bound, which also rules out deadlock
 and livelock. It also checks that the tenure runs out only on a holder whose
-set has two links, and that no packet takes a destination of the first aged
-candidate in line without passing that source's reservation. The model's tenure is 8 cycles, the smallest that passes
+set has two links. The model's tenure is 8 cycles, the smallest that passes
 that check, and with it the smallest bounds that hold are 15 cycles with two
 sources, 15 with three sources and 11 with three destinations, all with one
 link, and 10 with two links whose drain (3 cycles) outlasts every transfer
@@ -1112,14 +1036,12 @@ and every other packet meets a bound of 16 cycles (15 fails). Without the
 tenure the same run fails a bound of 40 on an aged unicast of the third
 source. The model leaves out egress
 room (every transfer runs at one word per cycle), the request and pick
-stages of the core, the turns per destination and the 32 cycles in which a
-turn holds other requests back, the two cycles in which a newly aged
-candidate takes a reservation that no source holds, the reservation's order
+stages of the core, the cycle between two holders, the reservation's order
 by source number (the model passes it on in ageing order), the 16-word allowance, header reading with queue
 overflow and rescan, drops other than an empty set at the grant, and the
 crossbar and release. Larger sizes did not finish in five minutes.
 
-The model decided nine rules, and each rejected one is kept as a variant
+The model decided eight rules, and each rejected one is kept as a variant
 that must still fail:
 
 ==========================================  ======================================
@@ -1154,11 +1076,6 @@ holder whose set has one link               reservation and a third source's age
                                             unicast waits for ever. A tenure one
                                             cycle short runs out on a set with one
                                             link
-The next holder reserves its set in the     Two cycles without a holder let
-cycle after the old holder's release        another source's packet take a free
-                                            destination of the next holder's set,
-                                            and the next holder then waits for
-                                            that transfer
 ==========================================  ======================================
 
 The age rule is met by 9,000 cycles against the longest ordinary transfer of
@@ -1173,9 +1090,7 @@ grant against the busy vector. The rule that every oldest candidate ages is
 covered by the core bench case aged_unicast, which fails with multicast-only
 ageing, and the allowance for the lag by res_lag, which has not been run
 without the allowance (S9 and S7 in doc/design_review.rst). Both pass in
-make core-unit on the RTL of b7b9e6f. The hand-off rule is covered by the
-core bench case res_tenure, which fails when the scheduler leaves two cycles
-between holders and passes with the rule.
+make core-unit on the RTL of b7b9e6f.
 
 Counting idle admissions in the longest transfer held the same bounds in the
 model, so the model did not decide that rule. Idle admissions are left out
@@ -1581,14 +1496,13 @@ Committed pointer into the core            90 MHz      4       44
 Walker step already under way              90 MHz      24      267
 Header read, route lookup, queue           90 MHz      24      267
 Offer rotation over the other queues       90 MHz      48      533
-Offers held by a turn of the same source   90 MHz      32      356
 Request, checks, round-robin picks, grant  90 MHz      8       89
 Final pick among the winners               90 MHz      12      133
 Buffer read and three crossbar stages      90 MHz      9       100
 Egress FIFO write and pointer crossing     125 MHz     5       40
 End of the current idle frame              125 MHz     10      80
 Encoding, gearing and output               125 MHz     8       64
-Total                                                          2,069
+Total                                                          1,713
 =========================================  ==========  ======  ==============
 
 The budget is an allocation for the RTL, to be measured pin to pin by the
@@ -1597,14 +1511,11 @@ symbol times (comma, credit symbol and the two halves of the credit word), so
 the wait for it is at most 80 ns. The scheduler takes a request through a
 check stage, two stages of round-robin picks and a safe-set stage before its
 final pick grants it, and the final pick grants one of up to 13 winners per
-cycle in round-robin order. A turn of the packet's own source for another
-destination can hold its offer for up to 32 cycles, and the budget counts one
-such turn. Each further turn in the same window needs another destination of
-that source to free, and it ends in that source's grant or after 32 cycles,
-which the table does not bound. A granted transfer issues its first word in the
+cycle in round-robin order. A granted transfer issues its first word in the
 cycle after the grant, ahead of the source's running transfers, or one cycle
-later when the walker reads a header then, so the packet does not wait for
-its place at the read port. The total leaves 0.9 us of margin. The latency tests
+later when the walker reads a header then, so the packet does not wait for a
+turn at the read port. The total leaves 1.3 us of
+margin. The latency tests
 measured 0.61 to 0.74 us pin to pin on the committed tree at 110fb58, to an
 idle link, behind the port's own jumbo and behind 40 queued frames
 (doc/design_review.rst), though each of those runs failed a later register

@@ -29,12 +29,10 @@ model-sched:
 # with a bound of 40 cycles, far above the 10 to 16 that the design meets;
 # two links with a short drain show the conflict with the idle-link latency,
 # which starves every other aged candidate too without a tenure limit, and a
-# tenure one short runs out on a set with one link, and two cycles without a
-# holder at a hand-off let another packet take the next holder's free
-# destination. Two rejected rules starve a holder with one link, which the
-# tenure check would report first, so their runs leave it off, and the late
-# view runs without the tenure because with it the run took 843 s on the
-# loaded machine.
+# tenure one short runs out on a set with one link. Two rejected rules starve a
+# holder with one link, which the tenure check would report first, so their
+# runs leave it off, and the late view runs without the tenure because with
+# it the run took 843 s on the loaded machine.
 model-variants:
 	$(MODEL_CHECK) model/link.m $(MODEL_DIR) link_charge_open CHARGE_OPEN_FRAME=true \
 	  --expect "credit stall on a far end that is up"
@@ -60,8 +58,6 @@ model-variants:
 	  --expect "waited past the bound"
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_short_tenure ND=3 SLOTS=1 TENURE=7 BOUND=11 $(SCHED_FLAGS) \
 	  --expect "tenure ran out on a set with fewer than two links"
-	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_handoff_gap NS=3 SLOTS=1 HANDOFF=2 $(SCHED_FLAGS) \
-	  --expect "packet granted on the next holder's set between two holders"
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_idle_once LINKS=2 SLOTS=1 IDLE_ONCE=true BOUND=40 $(SCHED_FLAGS) \
 	  --expect "unicast for an idle link refused"
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_multicast_age_only NS=3 SLOTS=1 AGE_ALL=false BOUND=40 $(SCHED_FLAGS) \

@@ -20,17 +20,13 @@
 -- it is a candidate while its link is not idle. A holder that has held the
 -- reservation for TENURE cycles without its grant goes to the back of the
 -- aged list, so the next aged candidate reserves and the old holder reserves
--- again only in its turn. The next holder reserves in the cycle after the
--- release. HANDOFF cycles without a holder between two reservations let any
--- packet take the next holder's free destinations first. After each cycle at
--- most one new packet arrives, at any source with room.
+-- again only in its turn. After each cycle at most one new packet arrives, at
+-- any source with room.
 --
 -- Checked: no destination is granted while it still has a transfer, packets
 -- of one source reach each destination in arrival order, a fresh unicast for
 -- an idle link is eligible unless the holder's whole set is free, the tenure
--- runs out only on a holder whose set has two links, no packet takes a
--- destination of the first aged candidate in line without passing its
--- source's reservation, and a watched packet
+-- runs out only on a holder whose set has two links, and a watched packet
 -- (any one, chosen when it arrives) waits no more than BOUND - 1 cycles as a
 -- candidate. Since any packet may be the watched one, the bound also rules
 -- out deadlock and livelock. BOUND is the smallest value that passes, and
@@ -67,9 +63,8 @@
 -- transfer on the reserved set without delay, and falls back at once),
 -- the core's round-robin order of the reservation by source number (the
 -- model keeps the aged list in ageing order, and both give each waiting aged
--- candidate one turn before the old holder's next), the two cycles in which
--- the core's newly aged candidate takes a reservation that no source holds,
--- header reading and queue overflow with its rescan (a source takes a new
+-- candidate one turn before the old holder's next), the cycle between two
+-- holders, header reading and queue overflow with its rescan (a source takes a new
 -- packet only while it holds fewer than SLOTS), drops other than an empty set
 -- at the grant, and the crossbar and buffer release beyond freeing a
 -- destination when its transfer ends. Every source may send fresh unicasts,
@@ -93,7 +88,6 @@ const
   LINKS: 1;               -- destinations that are links, the highest ones
   DRAIN: 1;               -- cycles a link sends after its transfer ends
   TENURE: 8;              -- cycles a holder keeps the reservation, 0 = until granted
-  HANDOFF: 0;             -- cycles without a holder when a reservation passes on
   CHECK_TENURE: true;     -- the tenure runs out only on a set with two links
   WATCH_CONFLICT: true;   -- false: never watch a multicast with two links or
                           -- a packet of its source queued behind it
@@ -108,7 +102,6 @@ const
   IDLE_COUNTED: false;    -- an idle-link admission counts in the longest transfer
   IDLE_ONCE: false;       -- one idle-link admission per link per reservation
   CHECK_IDLE: true;       -- a fresh unicast for an idle link is never refused
-  CHECK_HANDOFF: true;    -- the next holder's set stays reserved through a hand-off
 
 type
   Src: 0..NS-1;
@@ -162,7 +155,6 @@ var
   watching: boolean;                -- ghost
   wait: 0..BOUND;                   -- ghost
   held: 0..TENURE;                  -- cycles the present holder has held
-  gap: 0..HANDOFF;                  -- hand-off cycles left without a holder
   downs: 0..DOWNS;
   between: boolean;                 -- cycle done, arrivals next
 
@@ -270,7 +262,7 @@ var r: Ref; k: Wide;
 begin
   undefine r;
   r.valid := false;
-  if agedn > 0 & gap = 0 then
+  if agedn > 0 then
     k := aged_slot(agedq[0]);
     assert k >= 0 "reservation without an aged multicast";
     r.valid := true;
@@ -449,7 +441,6 @@ startstate "empty"
   watching := false;
   undefine wait;
   held := 0;
-  gap := 0;
   downs := DOWNS;
   between := false;
 end;
@@ -501,11 +492,9 @@ var
   won: boolean;
   dropped: boolean;
   listed: boolean;
-  ended: boolean;
   n: Wide;
 begin
   h := holder();
-  ended := false;
 
   -- a new reservation may make one idle admission per link again
   if IDLE_ONCE then
@@ -616,18 +605,6 @@ begin
     end;
   end;
 
-  -- A packet that meets the set of the first aged candidate in line must have
-  -- passed the reservation of that candidate's source.
-  if CHECK_HANDOFF & chosen.valid & agedn > 0 then
-    p := agedq[0];
-    n := aged_slot(p);
-    if chosen.s != p & n >= 0 then
-      if overlaps(eff[chosen.s][chosen.k], effective(p, n)) then
-        assert h.valid & h.s = p "packet granted on the next holder's set between two holders";
-      end;
-    end;
-  end;
-
   -- last cycle's grant takes its destinations, running transfers move on
   for d: Dst do
     if last.valid & last.mask[d] then
@@ -690,21 +667,11 @@ begin
         end;
         agedq[agedn-1] := p;
         held := 0;
-        ended := true;
       else
         held := held + 1;
       end;
     else
       held := 0;
-    end;
-  end;
-
-  -- A reservation that ended hands on after HANDOFF cycles without a holder,
-  -- in which its successor's set is open to any packet.
-  if gap > 0 then gap := gap - 1; end;
-  if h.valid & agedn > 0 then
-    if ended | agedq[0] != h.s | aged_slot(h.s) < 0 then
-      gap := HANDOFF;
     end;
   end;
 

@@ -146,8 +146,6 @@ module core
   logic [NP-1:0]                   req_fresh;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [PORT_SC0-PORT_LINK0-1:0]  link_idle;
-  logic [PORT_LINK0-1:0][NP-1:0]   req_want;
-  logic [PORT_LINK0-1:0][NP-1:0]   turn;
   logic [NP-1:0]                   grant;
   logic [NP-1:0][ENTRY_BITS-1:0]   grant_entry;
   logic [NP-1:0][NP-1:0]           grant_mask;
@@ -206,18 +204,6 @@ module core
 
     // per-destination queues only where the idle-link latency rule applies
     if (p < LITE_FROM) begin : g_full
-      // the scheduler counts the queues of the Ethernet sources only, and
-      // a bench's full engine on a later port waits without turns
-      logic [NP-1:0] engine_want;
-      logic [NP-1:0] engine_turn;
-
-      if (p < PORT_LINK0) begin : g_turn
-        assign req_want[p] = engine_want;
-        assign engine_turn = turn[p];
-      end else begin : g_no_turn
-        assign engine_turn = '0;
-      end
-
       source_engine #(
         .PORT(p), .WORDS(ib_words(p)), .AGE_LIMIT(AGE_LIMIT)
       ) engine (
@@ -231,7 +217,6 @@ module core
         .dest_up(dest_up_q), .dest_room(dest_room_q), .dest_busy(busy),
         .req_valid(req_valid[p]), .req_mask(req_mask[p]), .req_words(req_words[p]),
         .req_entry(req_entry[p]), .link_idle(link_idle), .req_fresh(req_fresh[p]),
-        .want(engine_want), .turn(engine_turn),
         .aged_valid(aged_valid[p]), .aged_mask(aged_mask[p]), .res_held(res_holder[p]),
         .grant(grant[p]), .grant_entry(grant_entry[p]),
         .grant_mask(grant_mask[p]),
@@ -240,10 +225,6 @@ module core
       );
     end else begin : g_lite
       assign req_fresh[p] = 1'b0;
-
-      if (p < PORT_LINK0) begin : g_want
-        assign req_want[p] = (req_valid[p] && single_bit(req_mask[p])) ? req_mask[p] : '0;
-      end
 
       source_engine_lite #(
         .PORT(p), .WORDS(ib_words(p)), .AGE_LIMIT(AGE_LIMIT)
@@ -282,7 +263,6 @@ module core
     .clk(clk_core), .rst(rst_sched),
     .req_valid(req_valid), .req_mask(req_mask), .req_words(req_words),
     .req_entry(req_entry), .req_fresh(req_fresh[PORT_LINK0-1:0]),
-    .req_want(req_want), .turn(turn),
     .aged_valid(aged_valid), .aged_mask(aged_mask), .res_holder(res_holder),
     .dest_up(dest_up), .dest_free(dest_free), .dest_release(dst_end), .dest_word(dst_taken),
     .grant(grant), .grant_entry(grant_entry), .grant_mask(grant_mask), .grant_any(grant_any),

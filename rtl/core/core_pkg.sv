@@ -77,11 +77,6 @@ package core_pkg;
     return first_set(req);
   endfunction
 
-  // exactly one bit set, as for a unicast mask
-  function automatic logic single_bit(input port_vec_t m);
-    return m != '0 && (m & (m - 1'b1)) == '0;
-  endfunction
-
   function automatic port_vec_t one_hot(input logic [3:0] idx);
     port_vec_t v;
     for (int i = 0; i < NUM_PORTS; i++) v[i] = idx == 4'(i);

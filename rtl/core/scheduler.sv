@@ -11,10 +11,7 @@ module scheduler
 #(
   parameter int FALLBACK_WAIT = 4,
   // cycles a holder keeps the reservation without its grant, 0 for no limit
-  parameter int TENURE        = 65536,
-  // cycles after a destination frees in which only the source whose turn it
-  // is may take it
-  parameter int TURN_WAIT     = 32
+  parameter int TENURE        = 65536
 ) (
   input  logic                                     clk,
   input  logic                                     rst,
@@ -25,11 +22,6 @@ module scheduler
   input  logic [NUM_PORTS-1:0][WORDS_BITS-1:0]     req_words,
   input  logic [NUM_PORTS-1:0][ENTRY_BITS-1:0]     req_entry,
   input  logic [PORT_LINK0-1:0]                    req_fresh,
-
-  // the Ethernet engines' queues headed by a unicast, and the free
-  // destinations whose turn each of them holds
-  input  logic [PORT_LINK0-1:0][NUM_PORTS-1:0]     req_want,
-  output logic [PORT_LINK0-1:0][NUM_PORTS-1:0]     turn,
 
   // each source's aged candidate, and the source holding the reservation
   input  logic [NUM_PORTS-1:0]                     aged_valid,
@@ -66,78 +58,14 @@ module scheduler
   typedef logic [EB_FREE_BITS-1:0] free_t;
   typedef logic [ENTRY_BITS-1:0]   entry_t;
 
-  // Two or more bits set, found over a tree of pairs. A running count over
-  // the sources mapped into a chain of thirteen LUTs.
-  function automatic logic two_set(input vec_t v);
-    logic any_set [16];
-    logic two_seen [16];
-    for (int i = 0; i < 16; i++) begin
-      any_set[i]  = i < NP ? v[i] : 1'b0;
-      two_seen[i] = 1'b0;
-    end
-    for (int width = 8; width > 0; width /= 2)
-      for (int i = 0; i < width; i++) begin
-        two_seen[i] = two_seen[2*i] || two_seen[2*i+1] || (any_set[2*i] && any_set[2*i+1]);
-        any_set[i]  = any_set[2*i] || any_set[2*i+1];
-      end
-    return two_seen[0];
-  endfunction
-
-  function automatic logic one_set(input vec_t v);
-    return |v && !two_set(v);
-  endfunction
-
-  // Lowest set bit and round robin with one OR per bit over the bits below
-  // it. The package's running form maps into a chain of up to thirteen LUTs.
-  function automatic vec_t first_of(input vec_t v);
-    vec_t pick;
-    for (int i = 0; i < NP; i++) pick[i] = v[i] && !(|(v & vec_t'((1 << i) - 1)));
-    return pick;
-  endfunction
-
-  // Round-robin order over sources in groups of four. A source is ahead of
-  // s when it is in the after set below s, or when s is not in the after
-  // set and the source is in the after set or is any requester below s. The
-  // group ORs are kept wires at the callers, so synthesis cannot fold the
-  // searches of the thirteen sources into one running chain.
-  localparam int NG = (NP + 3) / 4;
-
-  typedef logic [NG-1:0] group_t;
-
-  function automatic group_t group_any(input vec_t v);
-    group_t g;
-    for (int k = 0; k < NG; k++) g[k] = |(v & (vec_t'(4'hf) << (4 * k)));
-    return g;
-  endfunction
-
-  function automatic vec_t rr_ahead(input vec_t after_set, input vec_t want_set,
-                                    input group_t after_groups, input group_t want_groups);
-    vec_t ahead_bits;
-    for (int s = 0; s < NP; s++) begin
-      group_t groups_below;
-      vec_t   near_below;
-      groups_below = group_t'((1 << (s / 4)) - 1);
-      near_below   = vec_t'(((1 << (s % 4)) - 1) << (4 * (s / 4)));
-      if (after_set[s]) ahead_bits[s] = |(after_groups & groups_below) || |(after_set & near_below);
-      else              ahead_bits[s] = |after_groups || |(want_groups & groups_below) || |(want_set & near_below);
-    end
-    return ahead_bits;
-  endfunction
-
-  // Sources after the one last granted, as a thermometer, from the kept
-  // group ORs of the grant. A running OR, and the encoded index with its
-  // compares, both mapped into long chains.
-  function automatic vec_t after_grant(input vec_t onehot, input group_t groups);
-    vec_t t;
-    for (int i = 0; i < NP; i++)
-      t[i] = |(groups & group_t'((1 << (i / 4)) - 1)) || |(onehot & vec_t'(((1 << (i % 4)) - 1) << (4 * (i / 4))));
+  // sources after the one last granted, as a thermometer; built from the
+  // encoded index rather than a running OR, which maps into a long chain
+  function automatic vec_t after(input vec_t onehot);
+    vec_t       t;
+    logic [3:0] idx;
+    idx = index_of(onehot);
+    for (int i = 0; i < NP; i++) t[i] = |onehot && idx < 4'(i);
     return t;
-  endfunction
-
-  function automatic vec_t next_after(input vec_t v, input logic [3:0] last);
-    vec_t higher;
-    for (int i = 0; i < NP; i++) higher[i] = 4'(i) > last;
-    return |(v & higher) ? first_of(v & higher) : first_of(v);
   endfunction
 
   // request stages
@@ -158,11 +86,10 @@ module scheduler
   entry_t d_entry [NP];
   vec_t   c_loses [NP];
   vec_t   dest_after [NP];
-  vec_t   turn_other [NP];
 
   // safe set, grant and the copies of the granted request
   vec_t   safe;
-  (* keep *) vec_t gsel;    // see the final pick
+  vec_t   gsel;
   vec_t   gq;
   vec_t   cp_mask   [NP];
   words_t cp_words  [NP];
@@ -174,10 +101,6 @@ module scheduler
   entry_t out_entry [NP];
   vec_t   gm_next;
   vec_t   gm_now;
-  // Kept as wires so that the 169 order bits and the pointers read the
-  // thermometer rather than each fold an OR of the grant into themselves.
-  (* keep *) vec_t   gq_after;
-  (* keep *) group_t gq_groups;
   words_t gw_now;
   logic [3:0] gt_now;
 
@@ -226,9 +149,6 @@ module scheduler
   // idle-link admissions keep one of them busy, so after TENURE cycles the
   // reservation passes to the next source in turn and the holder waits for
   // its own turn again.
-  // The next holder is picked every cycle, also while one holds, and takes
-  // over in the cycle after the release. A cycle without a holder would let
-  // any packet take the next holder's free destinations.
   vec_t       res_src;
   vec_t       res_mask;
   logic       res_valid;
@@ -237,19 +157,13 @@ module scheduler
   (* fsm_encoding = "none" *) logic [3:0] res_last;
   vec_t       res_pick;
   vec_t       holder_mask;
-  vec_t       pick_mask;
-  logic       res_release;
-  logic       res_take;
 
   assign res_holder = res_src;
 
   always_comb begin
     holder_mask = '0;
-    pick_mask   = '0;
-    for (int s = 0; s < NP; s++) begin
-      holder_mask = holder_mask | (res_src[s]  ? aged_mask[s] : '0);
-      pick_mask   = pick_mask   | (res_pick[s] ? aged_mask[s] : '0);
-    end
+    for (int s = 0; s < NP; s++)
+      holder_mask = holder_mask | ((res_valid ? res_src[s] : res_pick[s]) ? aged_mask[s] : '0);
   end
 
   // tenure of the present holder
@@ -260,18 +174,13 @@ module scheduler
 
   assign tenure_out = TENURE != 0 && tenure == TENURE_BITS'(TENURE - 1);
 
-  // release of the present holder, and a picked source that is still aged
-  assign res_release = !(|(res_src & aged_valid)) || tenure_out;
-  assign res_take    = (!res_valid || res_release) && |(res_pick & aged_valid);
-
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)                         tenure <= '0;
-    else if (!res_valid || res_take) tenure <= '0;
-    else                             tenure <= tenure + 1'b1;
+    if (rst)             tenure <= '0;
+    else if (!res_valid) tenure <= '0;
+    else                 tenure <= tenure + 1'b1;
   end
 
-  // While a source holds, the pick comes from after it, so it is the holder
-  // itself only when no other source has an aged candidate.
+  // the next holder is chosen one cycle ahead and must still be aged
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       res_valid <= 1'b0;
@@ -280,18 +189,20 @@ module scheduler
       res_pick  <= '0;
       res_last  <= 4'(NP - 1);
     end else begin
-      res_pick <= next_after(aged_valid, res_last);
-      if (res_take) begin
+      res_pick <= res_valid ? '0 : round_robin(aged_valid, res_last);
+      if (res_valid) begin
+        if (!(|(res_src & aged_valid)) || tenure_out) begin
+          res_valid <= 1'b0;
+          res_src   <= '0;
+          res_mask  <= '0;
+        end else begin
+          res_mask <= holder_mask & dest_up;
+        end
+      end else if (|(res_pick & aged_valid)) begin
         res_valid <= 1'b1;
         res_src   <= res_pick;
         res_last  <= index_of(res_pick);
-        res_mask  <= pick_mask & dest_up;
-      end else if (res_valid && !res_release) begin
         res_mask  <= holder_mask & dest_up;
-      end else begin
-        res_valid <= 1'b0;
-        res_src   <= '0;
-        res_mask  <= '0;
       end
     end
   end
@@ -409,15 +320,8 @@ module scheduler
   logic [NL-1:0]          b_unicast [PORT_LINK0];
 
   for (genvar s = 0; s < NP; s++) begin : g_stage_a
-    logic waits_turn;
-
     assign a_mask[s] = req_mask[s] & dest_up;
-    if (s < PORT_LINK0) begin : g_eth
-      assign waits_turn = |(a_mask[s] & turn_other[s]) && !req_fresh[s];
-    end else begin : g_other
-      assign waits_turn = |(a_mask[s] & turn_other[s]);
-    end
-    assign a_base[s] = req_valid[s] && !gq[s] && !(|(a_mask[s] & busy)) && !waits_turn;
+    assign a_base[s] = req_valid[s] && !gq[s] && !(|(a_mask[s] & busy));
   end
 
   always_ff @(posedge clk) begin
@@ -464,16 +368,22 @@ module scheduler
   for (genvar d = 0; d < NP; d++) begin : g_pick
     vec_t p_want;
     vec_t ahead_of;
-    (* keep *) group_t after_groups;
-    (* keep *) group_t want_groups;
 
     for (genvar s = 0; s < NP; s++) begin : g_want
       assign p_want[s] = p_mask[s][d];
     end
 
-    assign after_groups = group_any(p_after[d]);
-    assign want_groups  = group_any(p_want);
-    assign ahead_of     = rr_ahead(p_after[d], p_want, after_groups, want_groups);
+    always_comb begin
+      logic any_plain;
+      logic any_after;
+      any_plain = 1'b0;
+      any_after = 1'b0;
+      for (int s = 0; s < NP; s++) begin
+        ahead_of[s] = p_after[d][s] ? any_after : (|p_after[d] || any_plain);
+        any_plain = any_plain | p_want[s];
+        any_after = any_after | p_after[d][s];
+      end
+    end
 
     for (genvar s = 0; s < NP; s++) begin : g_lose
       assign loses[s][d] = p_want[s] && ahead_of[s];
@@ -486,80 +396,7 @@ module scheduler
       for (int d = 0; d < NP; d++) dest_after[d] <= '1;
     end else begin
       for (int d = 0; d < NP; d++)
-        if (gm_now[d]) dest_after[d] <= gq_after;
-    end
-  end
-
-  //--------------------------------------------------------------------------
-  // Turns. A source offers one packet at a time, so when a destination frees,
-  // the source that happens to be offering for it takes it, and a source with
-  // many waiting queues is often last. Every source whose next packet for a
-  // destination is a unicast is therefore counted as waiting for it, and the
-  // turn goes to the first of them at or after the destination's pointer.
-  // For TURN_WAIT cycles after the destination frees only the holder of the
-  // turn may request it, while its engine is steered to that queue. A fresh
-  // Ethernet unicast is let through so the idle-link latency is kept, and a
-  // reserved destination has no turn so the reservation rules stand.
-  vec_t want      [NP];
-  vec_t turn_of   [NP];
-  vec_t turn_pick [NP];
-  vec_t turn_open;
-  logic [$clog2(TURN_WAIT+1)-1:0] free_for [NP];
-
-  // an in-order source offers its one packet all the time, so its request
-  // shows what it waits for
-  for (genvar s = 0; s < NP; s++) begin : g_want
-    vec_t wanted;
-
-    if (s < PORT_LINK0) begin : g_eth
-      assign wanted = req_want[s];
-    end else begin : g_other
-      assign wanted = (req_valid[s] && one_set(req_mask[s])) ? req_mask[s] : '0;
-    end
-
-    always_ff @(posedge clk or posedge rst) begin
-      if (rst) want[s] <= '0;
-      else     want[s] <= wanted & dest_up;
-    end
-  end
-
-  for (genvar d = 0; d < NP; d++) begin : g_turn
-    vec_t column;
-    vec_t waits_after;
-    (* keep *) group_t after_groups;
-    (* keep *) group_t want_groups;
-
-    for (genvar s = 0; s < NP; s++) begin : g_column
-      assign column[s] = want[s][d];
-    end
-
-    assign waits_after  = column & dest_after[d];
-    assign after_groups = group_any(waits_after);
-    assign want_groups  = group_any(column);
-    assign turn_of[d]   = column & ~rr_ahead(waits_after, column, after_groups, want_groups);
-    assign turn_open[d] = free_for[d] != $bits(free_for[d])'(TURN_WAIT) && !(res_valid && res_mask[d]);
-  end
-
-  // The holder is registered before it gates the requests, because the
-  // round-robin search over the want column and the gating together were
-  // too deep for one cycle. The turn therefore follows the wants and the
-  // pointer a cycle later, while the destination is still busy.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      for (int d = 0; d < NP; d++) free_for[d] <= '0;
-      for (int d = 0; d < NP; d++) turn_pick[d] <= '0;
-      for (int s = 0; s < NP; s++) turn_other[s] <= '0;
-      turn <= '0;
-    end else begin
-      for (int d = 0; d < NP; d++) begin
-        if (busy[d])                                           free_for[d] <= '0;
-        else if (free_for[d] != $bits(free_for[d])'(TURN_WAIT)) free_for[d] <= free_for[d] + 1'b1;
-      end
-      turn_pick <= turn_of;
-      for (int s = 0; s < NP; s++)
-        for (int d = 0; d < NP; d++) turn_other[s][d] <= turn_open[d] && |turn_pick[d] && !turn_pick[d][s];
-      for (int s = 0; s < PORT_LINK0; s++)
-        for (int d = 0; d < NP; d++) turn[s][d] <= turn_open[d] && turn_pick[d][s] && !busy[d];
+        if (gm_now[d]) dest_after[d] <= after(gq);
     end
   end
 
@@ -632,10 +469,9 @@ module scheduler
   vec_t eligible;
   vec_t joins;
   vec_t clash;
-  // The final pick is kept apart from the granted mask and the join test,
-  // because synthesis otherwise merged the three into eight LUT levels.
-  (* keep *) vec_t ahead;
+  vec_t ahead;
   vec_t ahead_in [NP];
+  vec_t gq_after;
   logic fallback;
   logic any_eligible;
   logic [$clog2(FALLBACK_WAIT+1)-1:0] stuck;
@@ -657,9 +493,15 @@ module scheduler
   // read only where a destination has an owner, which the reset clears
   always_ff @(posedge clk) begin
     for (int d = 0; d < NP; d++) begin
-      vec_t column;
-      for (int s = 0; s < NP; s++) column[s] = d_base[s] && d_mask[s][d];
-      owned_two[d] <= fallback && two_set(column);
+      logic one;
+      logic two;
+      one = 1'b0;
+      two = 1'b0;
+      for (int s = 0; s < NP; s++) begin
+        two = two || (one && d_base[s] && d_mask[s][d]);
+        one = one || (d_base[s] && d_mask[s][d]);
+      end
+      owned_two[d] <= fallback && two;
     end
   end
 
@@ -670,7 +512,7 @@ module scheduler
     end
     assign eligible[s] = d_base[s] && !(|(d_mask[s] & busy));
     assign clash[s]    = |(d_mask[s] & taken);
-    assign joins[s]    = eligible[s] && (d_winpre[s] || fallback) && !clash[s] && !gq[s];
+    assign joins[s]    = eligible[s] && (d_winpre[s] || fallback) && !clash[s] && !gsel[s] && !gq[s];
     assign ahead[s]    = |(safe & ahead_in[s]);
     assign gsel[s]     = safe[s] && !ahead[s];
   end
@@ -685,8 +527,7 @@ module scheduler
     end
   end
 
-  assign gq_groups = group_any(gq);
-  assign gq_after  = after_grant(gq, gq_groups);
+  assign gq_after = after(gq);
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -698,10 +539,10 @@ module scheduler
       any_eligible <= 1'b0;
       for (int s = 0; s < NP; s++) ahead_in[s] <= vec_t'((1 << s) - 1);
     end else begin
-      safe         <= joins & ~gsel;
+      safe         <= joins;
       gq           <= gsel;
       for (int d = 0; d < NP; d++)
-        for (int s = 0; s < NP; s++) owner[d][s] <= joins[s] && !gsel[s] && d_mask[s][d];
+        for (int s = 0; s < NP; s++) owner[d][s] <= joins[s] && d_mask[s][d];
       any_eligible <= |eligible;
 
       // source t is ahead of source s when it comes first after the last

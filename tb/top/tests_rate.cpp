@@ -97,69 +97,6 @@ void delivered_bytes(Env& env, Time from, Time to, size_t return_size, double by
   }
 }
 
-// How evenly the links served the Ethernet ports that waited for them. A packet's wait runs from the end of
-// its frame at the PHY to its first symbol on the link. It is passed over by every packet of another Ethernet
-// port that starts on its link in that time, and overtaken by those of them whose frames ended after its own.
-// Packets that the scoreboard did not match in order have no start time and are left out.
-void report_link_service(Env& env, Time from, Time offered_end) {
-  struct Start {
-    Time start;
-    Time ingress_end;
-    int source;
-  };
-  std::vector<std::vector<Start>> starts(6);
-  for (const auto& [id, timing] : env.timings)
-    if (rimini::is_eth(timing.source) && rimini::is_link(timing.destination) && timing.egress_start >= from)
-      starts[timing.destination - kLink0].push_back(Start{timing.egress_start, timing.ingress_end, timing.source});
-  for (auto& list : starts)
-    std::sort(list.begin(), list.end(), [](const Start& a, const Start& b) { return a.start < b.start; });
-
-  double share[4][6] = {};
-  double total[6] = {};
-  double wait_sum[4] = {};
-  double wait_max[4] = {};
-  int passed_max[4] = {};
-  int overtaken_max[4] = {};
-  int overtaken[4] = {};
-  int packets[4] = {};
-  for (const auto& [id, timing] : env.timings) {
-    if (!rimini::is_eth(timing.source) || !rimini::is_link(timing.destination) || timing.ingress_end < from) continue;
-    if (!timing.egress_start) continue;
-    const int e = timing.source;
-    const int l = timing.destination - kLink0;
-    if (timing.egress_end <= offered_end) {
-      share[e][l] += double(timing.bytes);
-      total[l] += double(timing.bytes);
-    }
-    const double wait = (double(timing.egress_start) - double(timing.ingress_end)) / 1e6;
-    wait_sum[e] += wait;
-    wait_max[e] = std::max(wait_max[e], wait);
-    ++packets[e];
-    int passed = 0;
-    int later = 0;
-    for (const Start& other : starts[l])
-      if (other.start > timing.ingress_end && other.start < timing.egress_start && other.source != e) {
-        ++passed;
-        if (other.ingress_end > timing.ingress_end) ++later;
-      }
-    passed_max[e] = std::max(passed_max[e], passed);
-    overtaken_max[e] = std::max(overtaken_max[e], later);
-    if (later) ++overtaken[e];
-  }
-  char line[320];
-  for (int e = 0; e < 4; ++e) {
-    std::snprintf(line, sizeof line,
-                  "  Ethernet %d share of links 0 to 5 up to the last offer %.1f %.1f %.1f %.1f %.1f %.1f%%, wait for a link mean %.1f us, "
-                  "longest %.1f us, passed over at most %d times, overtaken in %d of %d packets (at most %d times)",
-                  e, 100 * share[e][0] / std::max(total[0], 1.0), 100 * share[e][1] / std::max(total[1], 1.0),
-                  100 * share[e][2] / std::max(total[2], 1.0), 100 * share[e][3] / std::max(total[3], 1.0),
-                  100 * share[e][4] / std::max(total[4], 1.0), 100 * share[e][5] / std::max(total[5], 1.0),
-                  packets[e] ? wait_sum[e] / packets[e] : 0.0, wait_max[e], passed_max[e], overtaken[e], packets[e],
-                  overtaken_max[e]);
-    env.note(line);
-  }
-}
-
 // megabits per second from a source's first offer to its last delivery
 double rate_mbps(double bytes, Time from, Time last) { return last > from ? bytes * 8 / ((last - from) / 1e12) / 1e6 : 0; }
 
@@ -219,7 +156,6 @@ void run_phase(Env& env, Traffic& traffic, Flows& flows, const RatePhase& phase)
     std::snprintf(line, sizeof line, "  Ethernet %d delivered %.0f Mb/s of packets", e, rate_mbps(bytes[e], start, last[e]));
     env.note(line);
   }
-  report_link_service(env, start, offered_end);
   const double outbound_total = outbound[0] + outbound[1] + outbound[2] + outbound[3] + outbound[4] + outbound[5];
   for (int l = 0; l < 6; ++l) {
     std::snprintf(line, sizeof line, "  link %d was sent %.1f%% of the packet bytes from the Ethernet ports", l,
@@ -284,17 +220,6 @@ void rate(Env& env) {
   check_end(env);
 }
 TopTestRegistrar rate_test("tb_r1_rate", false, 14400, rate, rate_options);
-
-// the jumbo phase of R1 alone, where ports that meet on a link wait longest
-void rate_jumbo(Env& env) {
-  if (!bring_up(env)) return;
-  Traffic traffic(env);
-  Flows flows = program_flows(env, traffic);
-  for (auto& board : env.board) board->state_log.clear();
-  run_phase(env, traffic, flows, RatePhase{"jumbo frames", {9216}, 102, kReturns});
-  check_end(env);
-}
-TopTestRegistrar rate_jumbo_test("tb_r1_rate_jumbo", false, 7200, rate_jumbo, rate_options);
 
 // R3 with the shortest returns. A return packet of L bytes leaves Ethernet as L + 26 byte times, so four
 // ports carry 6 x 480 Mb/s only from L = 67 bytes. The 13-byte minimum link packet is padded to a 64-byte
