@@ -152,3 +152,19 @@ Result
 
 So 246ce24 is not a release. It is the first release run whose committed seed met every clock.
 
+# Sixth release run, of 943377d
+
+`make release RELEASE_JOBS=7` was started at 09:14 on a clean clone of 943377d, which merged into the RTL of cfb5e31 the turns per destination (the scheduler gives a freed destination to the next waiting source in pointer order), the reservation hand-off without a cycle between holders, the scheduler's restructured round-robin searches and their bench cases and reviews. At 11:45 the steps stood as below, and seeds 1 and 4 were still routing after about 110 minutes with 20,000 to 24,000 overused wires left. The run was not waited for.
+
+| Step | Outcome | Time |
+|---|---|---|
+| synth | pass | 5 min 52 s |
+| pnr | not finished: seed 2 misses clk_eth (93.41 MHz) and clk_lw[3] (82.35 MHz), seed 3 misses clk_core (87.37 MHz), clk_eth (95.65 MHz) and clk_lw[3] (72.74 MHz); seeds 1 and 4 still routing | |
+| tb-all | fail: 56 tests, 54 passed, 2 failed as listed misses, and tb_recovery_credit failed ("board probe held after link 3 went down"), not analysed | 66 min |
+| coverage | pass: 93.1% of lines (3,559 of 3,821) by the CI set | 22 min |
+| netlist-smoke | pass | 51 min |
+| four-state | fail: Icarus does not elaborate the restructured scheduler (`turn_of` at scheduler.sv line 564, a variable index in a constant expression at line 568) | 2 s |
+| model | pass | 27 min |
+
+tb_r1_rate passed on this tree, with Ethernet 3's share of the links 23.4 to 24.6% and its longest wait for a link 273.6 us. The merged scheduler routes worse than that of run 19 on both finished seeds, and the tree breaks a recovery test and the four-state run, so the merge was reverted on the main line (its tree is that of cfb5e31 again) and the changes stay on their own branches (fair, handoff, schedtiming, handoff-review, turnreview) until these are fixed.
+
