@@ -63,8 +63,7 @@ Placement
 
 ``runs/pnr_full_seed1.png`` shows the placement of the committed seed, one
 pixel block per tile, coloured by unit. The figure in the repository is that of
-run 17 (the release run of c65ded4, seed 1; c65ded4 was lost from the history
-before it landed, and its RTL is that of 156a40a). The Ethernet ports and their engines fill the upper
+run 18 (52ceb3f, seed 1, which met every clock). The Ethernet ports and their engines fill the upper
 half under the PHYs, the links fill the lower corners beside their pins, the
 control unit takes the bottom middle above the UARTs, and the scheduler and
 crossbar sit between them in the centre. The Ethernet source engines spread

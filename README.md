@@ -72,16 +72,16 @@ Outside CI:
 
 ## Status
 
-Figures below name the commit or run that made them. Records of the runs are in `runs/`. The commits named d9d8b8d, c65ded4, f3a9824, 57dd3a8, 935faf8, 7484f86 and ccd21d3 were made on a line of work that was lost from the history before it landed; its changes were committed again, with the same content, as 156a40a to c7ff1e3 and the document commit that follows them. The RTL of d9d8b8d and c65ded4 is that of 156a40a, and the RTL of ccd21d3 and 7484f86 is that of aa10301. The RTL of the present tree is that of d9d8b8d, and its full-size runs are the fourth release run, `make release` on a clean clone of c65ded4 (`runs/release_run.md`), whose commit adds only a floorplan fix and documents to d9d8b8d. Later commits change only documents, run records, the core bench and the reason text of one listed miss. Release 1.0 is not made: that run passed every step but place and route, where no seed met every clock (see Open).
+Figures below name the commit or run that made them. Records of the runs are in `runs/`. The commits named d9d8b8d, c65ded4, f3a9824, 57dd3a8, 935faf8, 7484f86 and ccd21d3 were made on a line of work that was lost from the history before it landed; its changes were committed again, with the same content, as 156a40a to c7ff1e3 and the document commit that follows them. The RTL of the present tree is that of cfb5e31. Its latest full-size run is the fifth release run, `make release` on a clean clone of 246ce24 (`runs/release_run.md`), whose RTL lacks only the register bridge and Ethernet receiver changes of af21dcb and cfb5e31; these passed the unit benches and were in the CI run of 943377d, and have not been placed and routed. Release 1.0 is not made: in that run seed 1 met every clock, seeds 2 to 4 missed clk_eth, and the full list failed because a listed miss passed (see Open). A merge of the scheduler's turns per destination and reservation hand-off was release-run as 943377d, failed, and was reverted (known issue 50).
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
-| CI (`.ci/run` in a clean clone, empty HOME) | passed at f3a9824 in 25.2 minutes and at d9d8b8d in 47.4 minutes (`ci: 7 passed, 0 failed`), each beside the release run on the same machine, against the 20-minute aim; 15.9 minutes at 34d5d04 on a quieter machine | clean clones of f3a9824, d9d8b8d and 34d5d04 |
-| Top-level testbench, CI set | 22 passed, no listed miss | the CI run of d9d8b8d |
-| Unit benches (core with 23 cases, in-order engine with 20, Ethernet, link with its aligner, control, clocks and resets, common buffers) | all pass but the core bench's res_tenure, a listed miss (known issue 49); every planted mutant caught; rescan_write, core_first_cycle and the link bench's first-cycle access are new | the CI runs of d9d8b8d and f3a9824 |
-| Top-level testbench, every test | 56 tests: 53 passed and 3 failed as listed misses (tb_r1_rate, tb_unit_multicast_then_idle, tb_unit_sc_slowest on its time-out), no unexpected result; worst idle-link latency 0.759 us, behind a reservation 0.751 to 0.767 us, 0.815 us in tb_unit_overlapping_aged | the tb-all step of the fourth release run (c65ded4, RTL of d9d8b8d) |
+| CI (`.ci/run` in a clean clone, empty HOME) | passed at 26f4953 in 11.5 minutes on a quiet machine and at 943377d in 29.8 minutes beside a release run (`ci: 7 passed, 0 failed`), against the 20-minute aim | clean clones of 26f4953 and 943377d |
+| Top-level testbench, CI set | 22 passed, no listed miss | the CI runs of 26f4953 and 943377d, the fifth release run |
+| Unit benches (core with 23 cases, in-order engine with 20, Ethernet, link with its aligner, control, clocks and resets, common buffers) | all pass but the core bench's res_tenure, a listed miss (known issue 49); every planted mutant caught | `make core-unit eth-unit link-unit ctrl-unit top-unit` on cfb5e31 and its parents |
+| Top-level testbench, every test | 56 tests: 54 passed and 2 failed as listed misses (tb_unit_multicast_then_idle, tb_unit_sc_slowest on its time-out); tb_r1_rate, listed, passed (known issue 9), which fails the step; worst idle-link latency 0.799 us, behind a reservation 0.775 to 0.791 us, 0.855 us in tb_unit_overlapping_aged | the tb-all step of the fifth release run (246ce24) |
 | Latency, Ethernet to an idle link, pin to pin | 0.703 to 0.767 us over frame sizes from 64 to 9,216 bytes, behind frames of its own port and behind an aged multicast's reservation (tb_r2_latency_idle, tb_r2_latency_a, tb_r2_latency_b, tb_s1_reserved_long, tb_s1_reserved_late); limit 3 us | the full list on b1c2440, the tenure change at 6dc1fdf, and the fourth release run |
 | Rates (R3) | tb_r3_small_returns passes; links returned 464 to 465 Mb/s of 480 offered with 67-byte returns (the figure includes each phase's drain), and 98 Mb/s with 13-byte returns, the Ethernet egress frame-rate limit, which the specification derives | `runs/rate_long.md` (5c14fbd) and the release runs |
 | Port recovery | tb_recovery_power (each of six boards power-cycled in mid-traffic), tb_recovery_framing and tb_recovery_credit pass; credit stall: link down 40.7 us after its credit ran out; stopped board clock seen as down in 0.56 us | the release runs; `runs/ooc_link.md` |
@@ -90,23 +90,23 @@ Figures below name the commit or run that made them. Records of the runs are in 
 | Housekeeping and mission time | first housekeeping packet 1.013 ms after the period is written with 1 ms (tb_housekeeping); tb_unit_mission_time and tb_unit_discretes_housekeeping pass | the release runs |
 | Six boards returning at once (review case 4) | tb_b4_six_boards: longest wait 802 us, the holding flag seen at every board, no link down at either end | the full list on b1c2440 and the release runs |
 | Pin plan | 152 pins in 116 ports pass the pin check; each of 15 bad plans in `tests/cases/pins/` fails it | `make pins-check` in the CI run of d9d8b8d |
-| Murphi models | every run passes and every must-fail variant fails, with the reservation tenure (sched bound 15, sched_three 15, sched_wide 11, sched_two_links_drain 10, sched_two_links_tenure 16) under a limit of processor time | `make model` in the third and fourth release runs; `runs/model_sched.md` |
+| Murphi models | every run passes and every must-fail variant fails, with the reservation tenure (sched bound 15, sched_three 15, sched_wide 11, sched_two_links_drain 10, sched_two_links_tenure 16) under a limit of processor time | `make model` in the third to fifth release runs; `runs/model_sched.md` |
 | Reference model | 38 unit tests pass | `make refmodel-test` in the CI run of d9d8b8d |
 | Planted bugs | 4 of 4 drawn bugs caught; of seven written faults for the long top-level checks, four caught and three without a clean verdict (known issue 39) | `runs/planted_bugs.md`, `runs/planted_top_checks.md` |
-| Four-state run (Icarus) and netlist smoke test | both pass on the synthesized and rewritten RTL of the release runs | the third and fourth release runs |
-| Line coverage by the CI set | 92.4% (3,472 of 3,756 lines), floor 90% | the fourth release run |
+| Four-state run (Icarus) and netlist smoke test | both pass | the fifth release run |
+| Line coverage by the CI set | 92.5% (3,495 of 3,777 lines), floor 90% | the fifth release run |
 | Out of context | Ethernet port 178.35 to 189.61 MHz on clk_eth on eight seeds (aim 166.7); Ethernet engine 126.18 to 133.53 MHz on four seeds with the kept masks (aim 120) | `runs/ooc_eth.md` (935faf8), `runs/ooc_core_bench.md` (bf8fbeb) |
-| Hold, global networks, clock crossings and delay taps after routing | no hold violation on any finished seed of runs 10 to 17; 15 clocks on global networks with the five block RAM clocks on networks 0 to 4; all 34 clock pairs within their bounds; 32 delay cells read back with the expected taps (39 and 50) on every finished seed | runs 10 to 17, `runs/pnr_full.md` |
+| Hold, global networks, clock crossings and delay taps after routing | no hold violation on any finished seed of runs 10 to 19; 15 clocks on global networks with the five block RAM clocks on networks 0 to 4; all 34 clock pairs within their bounds; 32 delay cells read back with the expected taps (39 and 50) on every finished seed | runs 10 to 19, `runs/pnr_full.md` |
 | Interface timing budgets | every external interface has a budget, each data-sheet and board figure marked as assumed; MDC now 416 ns, 15.96 ns over the 400 ns minimum with the oscillator 100 ppm fast | `doc/interface_timing.rst`, 316bc3e |
 
 ### Open
 
 | Item | Figure | Source |
 |---|---|---|
-| Release 1.0 | not released: the fourth release run (c65ded4) passed synthesis, every top-level test with only listed misses, coverage, the netlist smoke test, the four-state run and the models, and failed on place and route, because the committed seed misses link_rx_clk[4] (known issue 1); no bitstream was packed from it | `runs/release_run.md` |
-| Full place and route | no seed meets every clock: seed 1 (committed) misses link_rx_clk[4] at 233.48 MHz on a displaced reset synchronizer, and seeds 2, 3 and 4 miss clk_core (87.85, 84.51, 87.54 MHz against 90) on Ethernet engine 2's walker, pulled towards its mask block on row 70, with clk_eth on seeds 2 and 4 (122.93, 114.47) and link_rx_clk[5] on seed 3 (196.00); run 16 (ccd21d3) had seeds 2 and 4 passing | run 17, `runs/pnr_full.md` |
-| Whole-design size | 69,630 LUT cells (83%), 48,999 flip-flops and 194 block RAMs after packing, against the 45,800-LUT estimate | run 17, the fourth release run |
-| Rate R1 at full length | tb_r1_rate loses one 9,210-byte packet of Ethernet 3 (refused for lack of ingress room), because Ethernet ports that wait for one link are not served evenly (known issue 9); in the jumbo phase Ethernet 3 delivered 826 Mb/s against 973 to 985 Mb/s | the third and fourth release runs |
+| Release 1.0 | not released: the fifth release run (246ce24) passed synthesis, coverage, the netlist smoke test, the four-state run, the models and the bitstream from seed 1, and failed on place and route (seeds 2 to 4 miss clk_eth) and on the full list (tb_r1_rate, listed, passed) | `runs/release_run.md` |
+| Full place and route | the committed seed meets every clock, and no other seed does: in run 19 (246ce24) seed 1 passes with clk_core at 98.12 MHz and clk_eth at 132.21 MHz, and seeds 2, 3 and 4 miss clk_eth (107.83, 119.42, 114.16 MHz) on registers of small control sets placed 60 to 75 rows from their logic, which af21dcb and cfb5e31 then changed (known issues 1 and 2) | runs 18 and 19, `runs/pnr_full.md` |
+| Whole-design size | 69,657 LUT cells (83%), 49,204 flip-flops and 194 block RAMs after packing, against the 45,800-LUT estimate | run 19, the fifth release run |
+| Rate R1 at full length | tb_r1_rate passed on 246ce24 (jumbo phase 985, 985, 973 and 980 Mb/s, nothing lost) but lost a packet of Ethernet 3 on 52ceb3f; the cause, uneven service of ports that wait for one link, is not fixed on this tree (known issue 9) | the fifth release run; `runs/release_run.md` |
 | Scheduler bounds | a multicast whose set holds two or more links has no wait bound under traffic the specification gives, the 3 us being kept; the reservation's tenure now limits how long such a holder blocks other aged candidates (728.2 us each); the 1 ms flush is not shown for in-order sources; review case 3 (own-order conflict, 49.5 us measured) stands; the hand-off between two holders is not specified (known issue 49) | `doc/specification.rst`, `doc/design_review.rst`, tb_unit_multicast_then_idle, res_tenure |
 | Scheduler out of context | seed 4 misses 120 MHz (116.10 MHz) on the grant pointer path | the scheduler targets of `flow/ooc_core.mk` at 6fa7b6b (`runs/model_sched.md`) |
 
@@ -114,15 +114,15 @@ Figures below name the commit or run that made them. Records of the runs are in 
 
 Each item gives its reason. The review tables in `doc/design_review.rst` carry the same findings with their tests.
 
-1. Timing does not close on the committed seed of the present RTL. In the fourth release run (c65ded4, run 17 in `runs/pnr_full.md`) seed 1 misses link_rx_clk[4] (233.48 MHz against 250) on a lane's receive reset synchronizer whose two stages were placed 79 rows apart (3.89 ns of wire) and passes clk_eth by 0.4%, and seeds 2, 3 and 4 miss clk_core (87.85, 84.51 and 87.54 MHz against 90) on Ethernet engine 2's walker, whose logic is pulled towards its first-lookup mask block (a 5.22 ns connection on the block's write enable on seed 3); seed 3 also misses clk_lw[3] by 0.1% and link_rx_clk[5] (196.00 MHz) on another displaced reset synchronizer, and seeds 2 and 4 miss clk_eth (122.93 and 114.47 MHz, on seed 4 an MDIO output enable with a 5.51 ns connection). The mask blocks sit on row 70, the only free block RAM sites, while the engines lie in the upper middle of the die; registering the block's write port, or giving it sites near the engines by moving an Ethernet buffer's block, was not tried. In run 16 (ccd21d3) seeds 2 and 4 met every clock and seeds 1 and 3 missed clk_eth on displaced registers (the CAM search result, since given a shared control set, and an egress release crossing). Router2 does not converge on this design, and router1 is used: after the crossbar was cut into registered partial multiplexers, router2's overuse on run 9 still bottomed out at about 7,500 wires in the middle of the die. The estimates after placement came out about a third below the routed figures.
-2. Strict legalisation puts single flip-flops with a control set of their own far from their logic when the area around them is full, and every seed that missed in runs 13 and 14 missed on such a register: in run 14 a link 2 lane's alignment compare with a 4.37 ns connection across the die, Ethernet 1's CAM search (a net from row 5 to row 89) and Ethernet 2's ingress release crossing (row 2 to row 87); in run 9 a register of an Ethernet egress commit crossing 91 tiles from its enable logic, in run 8 an MDIO frame bit 64 tiles from its block. The heap placer does not legalise the design at all. Regions for the receive lanes and the crossings were not tried. The control sets were cut only slightly (2,715 to 2,719 sets and 725 to 721 single flip-flops in the whole device between 5b992d9 and ef16e98, `runs/control_sets.md`), and the per-unit counts move between syntheses more than the RTL changes explain (Ethernet source engine 2 went from 13 to 42 single sets with no core file changed).
+1. Timing closes on the committed seed only. In run 18 (52ceb3f) the registered ports of the engines' mask blocks, the sampled lane reset and the MDIO enable removed every path that set run 17, and seed 1 met every clock; seeds 2 to 4 missed on value crossings and an MDIO register. In run 19 (the fifth release run, 246ce24) the registered compare of the value crossings removed those, seed 1 met every clock again (clk_core 98.12, clk_eth 132.21, clk_lw 140.41 and 149.12, link receive clocks from 300.30 MHz), and seeds 2, 3 and 4 missed clk_eth (107.83, 119.42 and 114.16 MHz) on the register bridge's acknowledge and the Ethernet receiver's word registers, each displaced 60 to 75 rows (item 2). Those registers were changed in af21dcb and cfb5e31 and not placed since. Each of the three attempts removed what set the one before, and each seed still meets a new displaced register, so the release rule of a second passing seed is not met. Router2 does not converge on this design, and router1 is used.
+2. Strict legalisation puts registers of small control sets (an enable of their own, or a synchronous reset built from logic) far from their logic when the area around them is full, and every seed that missed since run 13 missed on such a register. In run 19 (the fifth release run) seeds 2 to 4 missed clk_eth on three of them, each placed 60 to 75 rows away at the bottom of the die: the register bridge's acknowledge into the Ethernet domain, and the Ethernet receiver's word and stored-word flags. Those three, the value crossings' compare (run 18), a lane's receive reset synchronizer and its FIFO crossing, the engines' mask block ports and the MDIO output enable (run 17) were changed after the run that showed them; the whole device had 2,633 control sets and 618 of a single flip-flop at 246ce24 (counted from the synthesized netlist by clock, reset and enable), and the same count gave 2,621 and 618 after the bridge and receiver changes, so the single-register sets that remain are still the most likely cause of a miss on any seed. The heap placer does not legalise the design at all. Regions for the whole design did not legalise in 15 minutes (run 8), and regions for small groups and a placement repair after legalisation were not tried.
 3. The design is far above the customer's LUT estimate: 55,549 LUT4 and 3,762 CCU2C in synthesis at b1c2440, packed into 69,021 LUT cells (82.5%), with 48,668 flip-flops and 190 of 208 block RAMs in run 15, against 45,800 LUTs; with the kept lookup masks run 17 packed 69,630 LUT cells, 48,999 flip-flops and 194 block RAMs. In Yosys LUT4s the scheduler takes about 4,000 (4,932 LUT4 with its test harness at 01d22df), each Ethernet engine 2,987 (`make ooc-engine` at 83702e0) and the crossbar 5,585 (`make ooc-core` at 743a137); a link port packs into 2,919 LUT cells (`runs/ooc_link.md`) and the control unit into 8,552 (`runs/ooc_ctrl.md`). The header-length check added about 96 LUT4 to each Ethernet engine and 59 to each in-order engine.
 4. The block RAM wrappers place DP16KD cells with the output register (REGMODE OUTREG) only under `SYNTHESIS`, and keep a behavioural copy for simulation. The 36-bit output register is assumed to take CLKB and OCEB in pseudo dual-port mode, which was checked only against our own DP16KD model (`tb/netlist/DP16KD.sv`), which shares that assumption, and not against vendor data or hardware. Synthesis reads that model as the cell's declaration, so the file must keep no module-level localparams. The ingress read latency at the engines is now 5 cycles, which adds one core cycle to every latency row of the specification (derived, not measured apart from the tests). The earlier faults that withdrew a registered read were found in the link bench, which read one cycle early at the time; the two bad frames on link 3 with a cut-through egress of one more read cycle did not reproduce with that timing rebuilt, and their cause is unknown.
 5. The Ethernet ports register `port_up` and `eb_ready` on clk_core, which makes a falling ready reach the core one cycle late, argued safe because the egress buffer drops every word while it is not ready, with no test aimed at that cycle. The link ports' `port_up` and `eb_ready` and every `ib_core_ready` still reach the core from LUTs. Inside the core, inputs from across the core still pass several LUTs before a register: the scheduler's `req_mask`, `req_words`, `aged_valid` and `dest_up` 8 levels, the Ethernet engine's `grant_mask` and `grant_entry` 8, `grant` 7, `dest_room` 6, `core_ready` and `dest_busy` 5, the in-order engine's `dest_room` 6. The lookup's own logic is 9 LUTs deep and no out-of-context target times it.
 6. A reserved idle link takes every fresh Ethernet unicast while another destination of the reserved set is busy, and only such transfers are left out of the longest transfer that other packets are admitted against (01d22df). The specification derives the multicast's wait: 433 us with no link in its set and 766 us with one (193 and 245 us in ordinary traffic). With two or more links in the set the multicast has no bound under traffic that the specification gives (unicasts above 2,048 words for two links, 1,536 for three, about 25 words at four ports' line rate for four or more), and the 3 us is kept. No test reaches that case. The reservation tests check only the first multicast against 433 us; later multicasts waited up to 509.2 us, some behind their own source's earlier multicasts.
 7. Both source engines age every source's oldest candidate, and the Ethernet engine offers its aged queue alone only while its source holds the reservation (review case 2). The core bench's aged_unicast and aged_pair cases fail on the engines before that change and pass. At the top level, tb_unit_overlapping_aged reaches two aged multicasts on overlapping sets with Ethernet 1 or link 3 holding the reservation, not Ethernet 2 as the review case has it; frames to idle link 0 started within 0.855 us while Ethernet 0's aged multicast waited 219 us.
 8. The core bench cases res_lag, res_fit_each and res_in_flight fail on the scheduler before its lagged-view, per-destination-fit and words-in-flight changes and pass now; res_lag also fails on an off-by-one planted in the reservation bound, and reset_timing on a missing `slot_mask` reset (`runs/ooc_core_bench.md`). The cases offer their packets from ports 7 and 8, so the idle-link admission of Ethernet unicasts is not in the core bench, and the 12-cycle age of the scheduler's view behind the 16-word allowance is checked by no bench.
-9. Ethernet ports that wait for the same link are not served evenly. In tb_r1_rate's jumbo phase (5c14fbd) Ethernet 3 delivered 682 Mb/s against 973 to 985 for the others, its ingress buffer filled, and two jumbo frames were refused for lack of room (cause 5). An Ethernet engine offers one candidate at a time and steps through its waiting queues, and the first source to offer a freed link takes it, so the port with the most waiting links is often last. Offering the freed link's queue first raised Ethernet 3 to 826 Mb/s in one trial but did not remove the loss, and was not kept. The specification's worst-case ingress figure (10,340 words) covers the first meeting of the ports, not later rotations.
+9. Ethernet ports that wait for the same link are not served evenly: an Ethernet engine offers one candidate at a time, and the first source to offer a freed link takes it, so the port with the most waiting links is often last. On 52ceb3f tb_r1_rate's jumbo phase gave Ethernet 3 826 Mb/s, filled its ingress to 11,774 of 11,776 words and lost one packet; on 246ce24, whose value crossings only shift when the engines see their pointers, the same test passed (980 Mb/s, peak 10,427 words) with the cause unchanged, and it stays listed as a miss, so the full list fails on that unexpected pass. It was not run on cfb5e31. A fix was written and kept on the branch `fair` (with `schedtiming`): the scheduler gives a freed destination a turn, the first source at or after its pointer whose next packet for it is a unicast, and holds other sources' requests for it back for 32 cycles, except fresh Ethernet unicasts and reserved destinations. With it tb_r1_rate passed at the cause, but merged with the hand-off (item 49) it failed in the sixth release run (item 50).
 10. Ports 4 to 12 use the in-order source engine: a packet waits for every older packet of its port, and an aged multicast holds back its own port's later packets. It sends a 13-byte packet every 19.0 cycles at best in its bench, against 21.6 cycles for such a frame on a link.
 11. Both engines drop a packet whose length is out of range or reaches past the commit pointer, together with every word committed up to that pointer, and count one bad length. Good packets committed after it in that span are lost and not counted one by one. A length that is too short, or too long but still inside the committed words, is not detected, because the engines do not check the start and end flags of the stored words. After a bad length the Ethernet walker waits until every skipped packet is filed, so new packets of that port wait as long as a destination stays blocked.
 12. A route-table write that landed while an Ethernet source had skipped packets waiting for a rescan could drop or duplicate a packet, because the rescan looked each packet up again. Each Ethernet engine now keeps the mask of every packet's first lookup in one block RAM (1,024 entries, indexed by a walk sequence number) and a rescan files the packet with it (bf8fbeb). The core bench case rescan_write, written from `doc/interface.rst` apart from the fix, fails on ccd21d3 (a moved packet reached no port and a widened one also went to Ethernet 2) and passes with the fix. No top-level test writes the route table while a rescan is pending. The forward walk also stops 1,022 packets past the oldest skipped one, which Ethernet frames cannot reach; that guard was seen engaged only in a scratch copy with a 16-entry ring. The new wrapper `bram_1024x18` writes half of a DP16KD x36 word with byte enables, which was checked only against our own DP16KD model (item 4).
@@ -132,7 +132,7 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 16. The board link goes UP on the first good credit word, which proves that we hear the far end, not that it hears us; a one-way fault gives a 30 us rejoin. The link RTL does not check the far end's charged count against the window. The link RTL was written alongside its Murphi model, not after it; `doc/link.rst` compares the two. The receive deskew gives up after three symbols of searching, and the aligner follows the rule in `doc/link.rst`; `tb_align` checks it against a model of that rule written with the change.
 17. The link model's liveness check runs with data one way only; with data both ways only safety was checked, at a 2-unit buffer. Each model run is limited by processor time (1,800 s on four threads) instead of five minutes of wall time, which a loaded machine broke in the second release run; link_duplex used 740 s of processor time in 187 s on a quiet machine (ccd21d3). The runs with the reservation tenure took 117 to 522 s beside other jobs, and `sched_admit_late` runs without the tenure, because with it the run took 843 s.
 18. Hold and the routed clock-crossing bounds were checked on runs 10 to 14 only. nextpnr 0.11 checks hold at one delay model with ideal clocks and no fast corner; `make top-crossings` checks one uniform bound per clock pair and leaves paths from input pins to their budgets in `doc/interface_timing.rst`.
-19. The clean-clone CI run of 34d5d04 took 15.9 minutes, and that of a28552a 24.3 minutes, above the 20-minute aim, beside a place and route run and the full test list on the same machine. Whole-design synthesis and the top-level CI set take most of it.
+19. CI took 11.5 minutes in a clean clone of 26f4953 on a quiet machine and 29.8 minutes at 943377d beside a release run, against the 20-minute aim. Whole-design synthesis and the top-level CI set take most of it.
 20. A UART frame cut by a core reset is padded to its header length with zero bytes (up to 1,008 bytes, 88 ms at 115,200 baud) and closed with the inverted CRC-16, so the first packet after the reset on that UART can wait that long; its egress-discard count crosses into a core that may still be in reset and can be lost. Housekeeping builds each packet 200 us before its period ends and reads the counters 37 indices apart, which assumes that a read's round trip through the core bridge stays under 37 core cycles; a read that misses its visit costs a full scan of 2.3 us, and the lead absorbs about 50 such misses. A telecommand can wait up to about 205 us behind a build, and the time and counters in a packet are taken up to 200 us before it leaves. The top-level testbench now fails on any UART frame with a bad CRC-16 outside a reset window.
 21. The interface budgets rest on assumed data-sheet and board figures (`doc/interface_timing.rst`). The input delay taps are set as user values of 39 and 50 because nextpnr writes zero taps for a named mode once synthesis has given the cell a DEL_VALUE; the routed configurations of runs 13 and 14 read back 39 and 50 on all 32 delay cells on every seed (`make pnr-taps`), but whether the vendor's tools use the same counts is unconfirmed.
 22. An access in the first cycle after each reset is tested as follows. Frames started at the Ethernet pins in the first clk_eth cycle after an Ethernet reset were lost, because the receive-clock monitor left reset counting the clock as lost and held the receive side until the divider's first toggle had crossed (24 to 80 ns); it now leaves reset taking the clock as running and still finds a stopped clock after 32 cycles (6a662b1), and tb_reset_first_cycle_eth passes. The testbench cannot place a register access at a link port in the link word domain's first ready cycle, so that case is in the link bench (a read of the enable and the status and a write of the enable in the first clk_lw cycle); the top-level link tests judge the first ready cycle by the control port's readiness check, which their sweep reaches on its fourth attempt, so a change to the reset length or the control port's timing can leave the sweep short. The core domain is tried only in the core bench (core_first_cycle), not in the in-order bench or at the top level. The control domain cannot be reset alone, so tb_r5_reset_ctrl stops the oscillator and resets every domain. A frame that starts in the first cycle after an Ethernet reset has about two clk_eth cycles of margin before the buffer's reset handshake ends (derived; the Ethernet bench measured the buffer ready after 8 to 10 cycles), and the reset bridge outputs now come from flip-flops, which adds a cycle each way to that handshake (0c353a8). A frame cut by an Ethernet reset, or whose delimiter passed while the receive side was in reset, is not counted, although the specification lists a cut frame under cause 4, because the same reset clears the receiver and the event crossings. The link receive-clock monitor still starts from a lost clock after a link word reset and waits 64 toggles (about 2 us); board frames in that window were not examined.
@@ -161,5 +161,8 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 45. A unicast is fresh only if its header is read while its link is idle and no earlier packet of its port waits for that link (ed62128). If its port's walker is behind with a burst of headers and another packet takes the link first, the unicast waits for the reserved multicast. The scheduler model still has the earlier freshness rule and was not rerun, and no top-level test aims at the race; the core bench case res_fresh_race failed before the change and passes.
 46. The specification's latency budget is 1,713 ns with the offer rotation, the final pick and a walker step under way added; these rows are worked from the RTL, not measured on their own, and the tests measured 0.703 to 0.767 us.
 47. The reference model does not model a spacecraft-computer egress discarding a packet for lack of room, so a test that sends to a computer faster than its UART carries fails on packets that the model expects to arrive. tb_unit_table_writes therefore sends link 3 only three short packets after its route moves to computer 0; before that change its 160 discards (cause 6 at port 10) were the test's own failure, not a routing fault. That test took 2,999 s beside other jobs, close to its 3,600 s limit.
-48. The CAM search result register and the port register's CAM read state no longer have control sets of their own: `make control-sets` counted 2,641 sets and 618 of a single flip-flop in the whole device at 57dd3a8, against 2,773 and 734 at ccd21d3. Other registers that strict legalisation displaced in run 16 (an Ethernet egress release crossing and a link lane's shift register) were not changed.
-49. The core bench case res_tenure, written from the specification apart from the tenure's RTL, lets Ethernet 2's aged multicast hold the reservation while one of its destinations cannot move. The hold ends after exactly 65,536 cycles and passes to port 8, the next aged source, two cycles later; with the tenure count held at zero (`+notenure`) it does not end. In the two cycles without a holder, which every hand-off has because the next holder is chosen a cycle after the release, Ethernet 0's aged unicast for the reserved and free Ethernet 3 is granted ahead of port 8, which then waits 272 cycles for that transfer. The specification does not say whether the hand-off cycles keep the reservation, and the scheduler model leaves out the cycle between two holders, so the case fails on its order and 13-cycle checks and is a listed miss (`tb/unit/core/core_misses.txt`). The case runs the default tenure, because `core.sv` passes no tenure value and Verilator accepts no deeper defparam; a holder whose set has links, the old holder taking the reservation back at once and the in-order engine are not covered.
+48. The CAM search result register, the port register's CAM read state, the register bridge's acknowledge and the Ethernet receiver's word registers no longer have control sets of their own. `make control-sets` counted 2,641 sets and 618 of a single flip-flop in the whole device at 57dd3a8, against 2,773 and 734 at ccd21d3; a count of the synthesized netlist gave 2,633 and 618 at 246ce24 and 2,621 and 618 after the bridge and receiver changes (item 2).
+49. The core bench case res_tenure, written from the specification apart from the tenure's RTL, lets Ethernet 2's aged multicast hold the reservation while one of its destinations cannot move. The hold ends after exactly 65,536 cycles and passes to port 8, the next aged source, two cycles later; with the tenure count held at zero (`+notenure`) it does not end. In the two cycles without a holder, which every hand-off has because the next holder is chosen a cycle after the release, Ethernet 0's aged unicast for the reserved and free Ethernet 3 is granted ahead of port 8, which then waits 272 cycles for that transfer. The specification does not say whether the hand-off cycles keep the reservation, and the scheduler model leaves out the cycle between two holders, so the case fails on its order and 13-cycle checks and is a listed miss (`tb/unit/core/core_misses.txt`). The case runs the default tenure, because `core.sv` passes no tenure value and Verilator accepts no deeper defparam; a holder whose set has links, the old holder taking the reservation back at once and the in-order engine are not covered. A fix that picks the next holder every cycle and hands over in the cycle after the release, with the model's HANDOFF check, passes res_tenure and is kept on the branch `handoff`; its review (H1 to H12, on the branch `handoff-review`) found the short-packet bound still checked against the old holder's set for five cycles after a take-over (bench case res_handoff_bound, failing), one cycle without a holder when the picked source is granted or flushed just before the release, and two wrong statements of the specification (nothing granted on the set in between, and 13 cycles where about 23 hold). It is not on the main line (item 50).
+50. The turns per destination (item 9), the reservation hand-off (item 49), the scheduler's round-robin searches split into groups of four with kept wires (out of context 123.18 to 131.65 MHz on seeds 1 to 4), and the reviews and bench cases of both rules were merged as 943377d and release-run. The full list lost tb_recovery_credit ("board probe held after link 3 went down", not analysed), the four-state run stopped because Icarus does not elaborate the new scheduler (a variable index in a constant expression), and place and route got worse: seed 2 missed clk_eth (93.41 MHz) and clk_lw[3] (82.35 MHz), seed 3 also clk_core (87.37 MHz), and seeds 1 and 4 had not finished routing after 110 minutes. The merge was reverted, and the work stays on the branches `fair`, `handoff`, `schedtiming`, `handoff-review` and `turnreview`. The review of the turns (T1 to T11 on `turnreview`) left four points open: a source's own turns can delay its fresh unicast beyond the one turn the latency budget counts (2.8 to 3.0 us at worst against 3 us), a source takes only about three of several turns in the 32 cycles, a fresh multicast passes every turn though the specification exempts only fresh unicasts, and a packet that lost the race for an idle link keeps its fresh mark.
+51. The worst idle-link latency rose from 0.759 to 0.783 us, behind a reservation from 0.767 to 0.791 us, and in tb_unit_overlapping_aged from 0.815 to 0.855 us, in the fifth release run on 246ce24. It most likely comes with the value crossings' registered compare, one more clk_eth cycle before a commit reaches the core; this was not checked further.
+52. nextpnr's router1 can spend a long time at the start of routing without progress: in run 19 seed 3 routed 10,000 iterations in 25 minutes with all 304,639 arcs still left, ripping up about 990 arcs in every 1,000, and then converged. No seed has failed on this, and the pnr targets have no time limit of their own.

@@ -393,7 +393,7 @@ Two causes stand out. A lane's receive reset synchronizer has a control set of i
 
 ## Run 18: registered mask ports, sampled lane reset and MDIO enable, on 52ceb3f
 
-Run 18 is `make pnr-seeds` on a clean export of 52ceb3f, beside CI and two unit-level jobs. It changes three things that set run 17: each Ethernet engine's mask block has a register on its write port, its read request and its read data, a link lane samples its receive reset with two flip-flops of the lane's plain control set and its FIFO's read-pointer crossing has no reset, and the MDIO output enable is loaded every cycle. Packing gave 69,605 LUT cells (83.2%), 49,151 flip-flops and 194 block RAMs. Each seed took 68 to 78 minutes. Seed 1 meets every clock, and seeds 2 to 4 each miss one or two. Every seed has no hold violation, 34 clock pairs within their bounds and 32 delay cells with the expected taps.
+Run 18 is `make pnr-seeds` on a clean export of 52ceb3f, beside CI and two unit-level jobs. It changes three things that set run 17: each Ethernet engine's mask block has a register on its write port, its read request and its read data, a link lane samples its receive reset with two flip-flops of the lane's plain control set and its FIFO's read-pointer crossing has no reset, and the MDIO output enable is loaded every cycle. Packing gave 69,605 LUT cells (83.2%), 49,151 flip-flops and 194 block RAMs. Each seed took 68 to 78 minutes. Seed 1 meets every clock, and seeds 2 to 4 each miss one or two. `runs/pnr_full_seed1.png` is the placement of this run's seed 1. Every seed has no hold violation, 34 clock pairs within their bounds and 32 delay cells with the expected taps.
 
 | Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
