@@ -5,13 +5,12 @@ NETLIST       := $(NETLIST_BUILD)/$(TOP)_netlist.v
 
 .PHONY: netlist-synth netlist-build netlist-smoke top-four-state
 
-# the same synthesis as top-synth, written out as a mapped Verilog netlist
-$(NETLIST): $(RTL_FILES) tb/netlist/DP16KD.sv
+# the netlist that place and route reads, written out as Verilog
+$(NETLIST): $(BUILD)/top/$(TOP).json
 	mkdir -p $(NETLIST_BUILD)
-	ulimit -s $(YOSYS_STACK_KB) && yosys -q -l $(NETLIST_BUILD)/yosys.log \
-	  -p "read_slang $(CELL_DECLARATIONS) --top $(TOP) -D SYNTHESIS $(RTL_FILES)" \
+	yosys -q -l $(NETLIST_BUILD)/yosys.log \
+	  -p "read_json $<" \
 	  -p "hierarchy -check -top $(TOP)" \
-	  -p "synth_ecp5 -nowidelut -top $(TOP)" \
 	  -p "tee -q -o $(NETLIST_BUILD)/stat.txt stat" \
 	  -p "write_verilog -noattr $@.tmp"
 	mv $@.tmp $@

@@ -47,8 +47,12 @@ release-tb-all:
 release-coverage:
 	$(call release_step,coverage,$(MAKE) tb-coverage TB_JOBS=$(RELEASE_JOBS) TB_TEST_JOBS=$(RELEASE_JOBS) COVERAGE_MIN=90)
 
+# The smoke test simulates the netlist that synthesis writes for place and
+# route, so it waits for the synthesis step instead of starting its own.
 release-netlist-smoke:
-	$(call release_step,netlist-smoke,$(MAKE) netlist-smoke NETLIST_JOBS=$(RELEASE_JOBS))
+	while [ ! -f $(RELEASE_DIR)/synth.status ]; do sleep 20; done
+	$(call release_step,netlist-smoke,test "$$(cat $(RELEASE_DIR)/synth.status)" = 0 && \
+	  $(MAKE) netlist-smoke NETLIST_JOBS=$(RELEASE_JOBS))
 
 release-four-state:
 	$(call release_step,four-state,$(MAKE) top-four-state)

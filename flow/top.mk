@@ -40,13 +40,30 @@ CELL_DECLARATIONS = -v $(ECP5_CELLS_BB) -v tb/netlist/DP16KD.sv --blackboxed-mod
 # A thread takes the stack limit as its size, so the limit is raised.
 YOSYS_STACK_KB ?= 262144
 
-$(TOP_BUILD)/$(TOP).json: $(RTL_FILES) tb/netlist/DP16KD.sv
+# Small control sets go back into logic before the flip-flops are mapped.
+# Placement must put a flip-flop with an enable or synchronous reset of its
+# own in a slice of its own, and where the area around its logic is full,
+# legalisation moves it far away (doc/floorplan.rst). A set of fewer than
+# SMALL_SET flip-flops loses its enable and synchronous reset to a multiplexer
+# on D, and so joins its clock's set, when that set is not itself small.
+SMALL_SET ?= 4
+
+$(TOP_BUILD)/$(TOP).json: $(RTL_FILES) tb/netlist/DP16KD.sv scripts/small_control_sets.py
 	mkdir -p $(TOP_BUILD)
+	rm -f $(TOP_BUILD)/flops.il $(TOP_BUILD)/small_sets.txt $(TOP_BUILD)/small_sets.ys $(TOP_BUILD)/small_sets.log
 	ulimit -s $(YOSYS_STACK_KB) && yosys -q -l $(TOP_BUILD)/yosys.log \
 	  -p "read_slang $(CELL_DECLARATIONS) --top $(TOP) -D SYNTHESIS $(RTL_FILES)" \
 	  -p "hierarchy -check -top $(TOP)" \
-	  -p "synth_ecp5 -nowidelut -top $(TOP) -json $@" \
+	  -p "synth_ecp5 -nowidelut -top $(TOP) -run :map_ffs" \
+	  -p "select t:\$$_*DFF*_ t:\$$_DLATCH*_" \
+	  -p "write_rtlil -selected $(TOP_BUILD)/flops.il" \
+	  -p "select -clear" \
+	  -p "!python3 scripts/small_control_sets.py $(TOP_BUILD)/flops.il --below $(SMALL_SET) \
+	      --selection $(TOP_BUILD)/small_sets.txt --script $(TOP_BUILD)/small_sets.ys > $(TOP_BUILD)/small_sets.log" \
+	  -p "script $(TOP_BUILD)/small_sets.ys" \
+	  -p "synth_ecp5 -nowidelut -top $(TOP) -run map_ffs: -json $@" \
 	  -p "tee -q -o $(TOP_BUILD)/stat.txt stat"
+	cat $(TOP_BUILD)/small_sets.log
 
 top-synth: $(TOP_BUILD)/$(TOP).json
 
