@@ -33,7 +33,7 @@ lint: tools
 # unit benches of every block
 unit-tests: top-unit core-unit core-lite-unit eth-unit link-unit ctrl-unit
 
-CI_CHECKS := lint pins-check unit-tests refmodel-test tb-ci top-pack mutants
+CI_CHECKS := lint pins-check small-sets-check unit-tests refmodel-test tb-ci top-pack mutants
 
 ci: $(CI_CHECKS)
 

@@ -4,7 +4,7 @@ TRELLIS_DB ?= $(abspath $(dir $(shell command -v ecppack))../share/trellis/datab
 export ECP5_IODB ?= $(TRELLIS_DB)/ECP5/LFE5U-85F/iodb.json
 TOP_BUILD  := $(BUILD)/top
 
-.PHONY: pins-check pins-doc top-unit top-synth top-pack top-globals top-crossings
+.PHONY: pins-check pins-doc top-unit top-synth small-sets-check top-pack top-globals top-crossings
 
 pins-check:
 	python3 scripts/check_pins.py $(LPF)
@@ -66,6 +66,19 @@ $(TOP_BUILD)/$(TOP).json: $(RTL_FILES) tb/netlist/DP16KD.sv scripts/small_contro
 	cat $(TOP_BUILD)/small_sets.log
 
 top-synth: $(TOP_BUILD)/$(TOP).json
+
+# the picker on written cases: the expected selection, and a failure on each bad file
+SMALL_SET_CASES := tests/cases/control_sets
+
+small-sets-check:
+	mkdir -p $(TOP_BUILD)/small_sets_check
+	python3 scripts/small_control_sets.py $(SMALL_SET_CASES)/good.il --below 4 \
+	  --selection $(TOP_BUILD)/small_sets_check/good.txt --script $(TOP_BUILD)/small_sets_check/good.ys
+	diff $(SMALL_SET_CASES)/good.expected $(TOP_BUILD)/small_sets_check/good.txt
+	for bad in $(SMALL_SET_CASES)/bad_*.il; do \
+	  if python3 scripts/small_control_sets.py $$bad --below 4 --selection $(TOP_BUILD)/small_sets_check/bad.txt \
+	       --script $(TOP_BUILD)/small_sets_check/bad.ys; then echo "small-sets-check: $$bad was accepted"; exit 1; fi; \
+	done
 
 # nextpnr only warns about a clock constraint on a net it cannot find, and packs
 # a design larger than the device, so the log is checked for both.

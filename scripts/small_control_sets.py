@@ -54,6 +54,8 @@ def cells_of(path):
                 raise NetlistError(f"{path}:{number}: unexpected '{line}' in cell {cell[1]}")
             elif words[0] not in ("connect", "process", "memory", "switch", "case", "sync", "assign"):
                 raise NetlistError(f"{path}:{number}: unexpected '{line}'")
+    if module is not None or cell is not None:
+        raise NetlistError(f"{path} ends inside a module")
 
 
 def control_of(kind, connections):
