@@ -10,7 +10,6 @@ $(NETLIST): $(BUILD)/top/$(TOP).json
 	mkdir -p $(NETLIST_BUILD)
 	yosys -q -l $(NETLIST_BUILD)/yosys.log \
 	  -p "read_json $<" \
-	  -p "hierarchy -check -top $(TOP)" \
 	  -p "tee -q -o $(NETLIST_BUILD)/stat.txt stat" \
 	  -p "write_verilog -noattr $@.tmp"
 	mv $@.tmp $@
