@@ -56,7 +56,10 @@ NETLIST_TB_DIR := $(NETLIST_BUILD)/tb$(if $(NETLIST_FAULT),_fault)
 $(NETLIST_BUILD)/$(TOP)_netlist_fault.v: $(NETLIST) tb/netlist/plant_fault.py
 	python3 tb/netlist/plant_fault.py $< $@
 
-$(NETLIST_TB_DIR)/Vrimini_top: $(NETLIST_SIM) $(SIM_FILES) tb/netlist/DP16KD.sv tb/top/public.vlt $(TB_SOURCES) $(wildcard tb/top/*.h) $(REFMODEL)
+# verif.mk, read after this file, sets the testbench sources and the reference
+# model library, so those prerequisites are expanded a second time
+.SECONDEXPANSION:
+$(NETLIST_TB_DIR)/Vrimini_top: $(NETLIST_SIM) $(SIM_FILES) tb/netlist/DP16KD.sv tb/top/public.vlt $$(TB_SOURCES) $(wildcard tb/top/*.h) $$(REFMODEL)
 	for file in $(NETLIST_CELLS); do test -f $$file || { echo "missing $$file"; exit 1; }; done
 	mkdir -p $(NETLIST_TB_DIR)
 	rm -f $@
