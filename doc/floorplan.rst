@@ -58,6 +58,18 @@ flip-flops in their domains did not move any clock's estimate
 (``runs/pnr_full.md``). The placement below comes from the block RAM plan
 alone, and the units fall into the areas the regions would have given them.
 
+Control sets
+------------
+
+A slice's two flip-flops share their clock, enable and set/reset, and a pair
+of slices shares the clock and set/reset. When the area around a register of
+a small control set is full, the static placer's strict legalisation moves it
+to the nearest slice that takes its set, which was 60 to 90 rows away in
+several runs. Synthesis therefore turns the enable and synchronous reset of
+every set under four flip-flops into logic on D (``runs/control_sets.md``),
+which left 19 single-flip-flop sets in the device, all of them domain reset
+copies with an asynchronous reset of their own.
+
 Placement
 ---------
 

@@ -33,3 +33,20 @@ We counted the tree before the work of this section (5b992d9) and after it (ef16
 The Ethernet port gained 40 flip-flops from its transmit address register, which replaces a one-hot ring and two copies, and from the length flag carried through the transmitter's input stage. The receiver's write-word flags now load in every cycle, which removes the single-flip-flop set that the end-of-packet bit had in every port. The single sets left in the transmitter and receiver are state bits that Yosys recodes out of their state machines, each with an enable of its own. Rewriting those was not tried.
 
 In the whole device the count hardly moved. The per-unit figures moved more than our changes explain (the Ethernet source engine of port 2 went from 13 to 42 single sets although no core file changed), which suggests that the whole-device synthesis shares or splits enables differently when any part of the design changes. That was not worked out, so unit figures compare exactly only within one netlist. The placement was not rerun with these counts.
+
+## Small sets moved into logic in synthesis
+
+Every seed that failed since run 13 failed on a register of a small control set placed far from its logic, and the RTL changes after each run only moved the miss to the next such register. Synthesis now removes them as a class. `make top-synth` stops `synth_ecp5` before the flip-flops are mapped, writes the flip-flop cells out, and `scripts/small_control_sets.py` groups them by clock, enable and set/reset. A set of fewer than four flip-flops (`SMALL_SET`) whose enable or synchronous reset can go into logic is picked when the set it would join, its clock's set with the same asynchronous reset or none, is not small itself. Yosys's `dffunmap` then turns the enable and synchronous reset of the picked cells into a multiplexer on D, and synthesis goes on. Four flip-flops is the set that shares one pair of slices' clock and set/reset, so a smaller set leaves flip-flop sites that no other set can use. An asynchronous reset is never moved.
+
+Counted with `make control-sets` on the packed netlist of 88dac2a (the RTL of cfb5e31), with the step and with `SMALL_SET=0`, which moves nothing:
+
+| Synthesis | LUT4 | LUT cells after packing | Flip-flops | Control sets | Single flip-flop |
+|---|---|---|---|---|---|
+| without the step | 56,176 | 69,942 | 49,207 | 2,617 | 618 |
+| with the step | 56,097 | 69,859 | 49,204 | 1,743 | 19 |
+
+The picker moved 875 sets holding 1,303 flip-flops. The multiplexers went into LUTs that synthesis builds anyway, and the LUT count fell by 79. The 19 single sets left are the domain reset copies, whose asynchronous reset is their own. In run 20 (`runs/pnr_full.md`) three of four seeds met every clock, and no miss was on such a register.
+
+CI runs `make small-sets-check`, which gives the picker a written set of cells in `tests/cases/control_sets/` and compares its choice with the expected one, and checks that it fails on an unknown cell type, a cell without its enable and a file that ends inside a module. Yosys checks that the selection it reads back holds as many cells as the picker chose.
+
+The extra multiplexer can add a LUT level on the D path of a moved register. No run was made to measure that apart from the full seeds, and the out-of-context flows do not use the step, so their figures do not include it.

@@ -442,6 +442,31 @@ seed 4: clk_eth 8.76 ns, g_eth[2].port.rx.count -> g_eth[2].port.rx.word, net 5.
 
 The value crossings and the paths of run 18 are gone, and clk_core has 5.9% to 12.7% margin. Each miss is again one register of a small control set placed at the bottom of the die, 60 to 75 rows from its logic: the register bridge's acknowledge into the Ethernet domain, which loads with an enable of its own, and the Ethernet receiver's word registers, whose lower bytes are cleared by the first byte of each word (a synchronous reset built from logic) and whose stored word takes an enable of its own. These are the kinds of control set that known issue 2 of the README describes, and none of them was changed for this run.
 
+## Run 20: small control sets moved into logic, on 88dac2a
+
+Run 20 is `make pnr-seeds` on 88dac2a, whose RTL is that of cfb5e31 and whose synthesis moves the enable and synchronous reset of every control set under four flip-flops into logic before the flip-flops are mapped (`runs/control_sets.md`). Packing gave 69,859 LUT cells, 49,204 flip-flops and 194 block RAMs. The seeds ran side by side beside other jobs and took 45 to 55 minutes each. Seeds 2, 3 and 4 meet every clock, and seed 1 misses clk_core by 2.4%. Every seed has no hold violation, 34 clock pairs within their bounds and 32 delay cells with the expected taps.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 90 | 87.86 | 99.54 | 98.84 | 94.74 |
+| clk_eth | 125 | 126.82 | 134.57 | 127.81 | 128.98 |
+| clk_lw[0] | 125 | 145.69 | 144.47 | 142.29 | 145.88 |
+| clk_lw[3] | 125 | 147.12 | 149.54 | 145.79 | 147.47 |
+| clk_ctrl | 50 | 101.60 | 97.28 | 100.86 | 97.94 |
+| eth_rx_clk[0] to [3] | 125 | 237.64 to 282.09 | 175.65 to 286.29 | 221.88 to 317.16 | 240.50 to 280.27 |
+| link_rx_clk[0] to [5] | 250 | 275.18 to 356.51 | 289.35 to 331.13 | 282.49 to 332.23 | 257.33 to 369.82 |
+| Hold | | met | met | met | met |
+| Result | | fail | pass | pass | pass |
+
+```
+seed 1: clk_core 11.38 ns, engine 3 q_entry -> sel_entry -> desc_offer (LUT RAM) -> offer, nets 3.69 and 3.36 ns, (100,33) -> (57,63) -> (88,28)
+seed 2: clk_eth 7.43 ns (slack +0.57), Ethernet 0 lookup ack_sync -> enable of mac, nets 2.85 and 3.24 ns, (83,39) -> (28,35) -> (87,25)
+seed 3: clk_eth 7.82 ns (slack +0.18), 8 LUT levels inside one Ethernet port, longest net 1.65 ns
+seed 4: clk_eth 7.75 ns (slack +0.25), Ethernet 0 lookup request -> enable of mac, net 3.32 ns, (26,23) -> (80,41)
+```
+
+No miss is on a displaced register of a small control set, the cause of every failing seed since run 13. Seed 1 misses on one of the Ethernet engine's LUT RAMs (the offered-header copy) placed 43 columns and 30 rows from the engine's read address, so the read crosses the die twice in one cycle; of the 426 LUT RAM cells of each engine about a third lie more than 25 tiles from the engine's median, because the upper half is full. The thinnest passing figures are clk_eth on seeds 3 and 4 (2.2% and 3.2%): Ethernet 0's MAC lookup is pulled towards the middle of the die, and its enable logic sits beside the port's reset copy, 55 to 60 columns away.
+
 ## Not met or not checked
 
 - Timing: on the RTL of b1c2440 seeds 1, 2 and 3 meet every clock and seed 4 misses clk_eth by 14.8% on a displaced CAM register (run 15). clk_eth passes by 1.6% to 5.9% on the other seeds. The RTL change after b1c2440 (ed62128, freshness of an idle-link unicast decided in the engines) has not been placed or routed. Runs 13 and 14, of earlier trees, each had two seeds of four passing.
