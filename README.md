@@ -47,9 +47,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It lints all RTL with Verilator, checks the pin plan against the Trellis database, runs the reference model's unit tests and the
-CI set of the top-level testbench, synthesizes the whole design and packs it for the device, and builds each planted bug to check
-that the project's checks catch it.
+It lints all RTL with Verilator, checks the pin plan against the Trellis database, checks the small-control-set picker of the
+synthesis flow on written cases, runs the reference model's unit tests and the CI set of the top-level testbench, synthesizes the
+whole design and packs it for the device, and builds each planted bug to check that the project's checks catch it.
 
 Outside CI:
 
@@ -72,7 +72,7 @@ Outside CI:
 
 ## Status
 
-Figures below name the commit or run that made them. Records of the runs are in `runs/`. The commits named d9d8b8d, c65ded4, f3a9824, 57dd3a8, 935faf8, 7484f86 and ccd21d3 were made on a line of work that was lost from the history before it landed; its changes were committed again, with the same content, as 156a40a to c7ff1e3 and the document commit that follows them. The RTL of the present tree is that of cfb5e31. Its latest full-size run is the fifth release run, `make release` on a clean clone of 246ce24 (`runs/release_run.md`), whose RTL lacks only the register bridge and Ethernet receiver changes of af21dcb and cfb5e31; these passed the unit benches and were in the CI run of 943377d, and have not been placed and routed. Release 1.0 is not made: in that run seed 1 met every clock, seeds 2 to 4 missed clk_eth, and the full list failed because a listed miss passed (see Open). A merge of the scheduler's turns per destination and reservation hand-off was release-run as 943377d, failed, and was reverted (known issue 50).
+Figures below name the commit or run that made them. Records of the runs are in `runs/`. The commits named d9d8b8d, c65ded4, f3a9824, 57dd3a8, 935faf8, 7484f86 and ccd21d3 were made on a line of work that was lost from the history before it landed; its changes were committed again, with the same content, as 156a40a to c7ff1e3 and the document commit that follows them. The RTL of the present tree is that of cfb5e31. Synthesis now moves the enable and synchronous reset of every control set under four flip-flops into logic, and run 20 (`make pnr-seeds` on 88dac2a, the RTL of cfb5e31 with that step) met every clock on seeds 2, 3 and 4 and missed clk_core on seed 1 (`runs/pnr_full.md`). The latest release run is the fifth, `make release` on a clean clone of 246ce24 (`runs/release_run.md`), whose RTL lacks only the register bridge and Ethernet receiver changes of af21dcb and cfb5e31; these passed the unit benches and were in the CI run of 943377d, and have not been placed and routed. Release 1.0 is not made: in that run seed 1 met every clock, seeds 2 to 4 missed clk_eth, and the full list failed because a listed miss passed (see Open). A merge of the scheduler's turns per destination and reservation hand-off was release-run as 943377d, failed, and was reverted (known issue 50).
 
 ### Met
 
@@ -104,7 +104,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 | Item | Figure | Source |
 |---|---|---|
 | Release 1.0 | not released: the fifth release run (246ce24) passed synthesis, coverage, the netlist smoke test, the four-state run, the models and the bitstream from seed 1, and failed on place and route (seeds 2 to 4 miss clk_eth) and on the full list (tb_r1_rate, listed, passed) | `runs/release_run.md` |
-| Full place and route | the committed seed meets every clock, and no other seed does: in run 19 (246ce24) seed 1 passes with clk_core at 98.12 MHz and clk_eth at 132.21 MHz, and seeds 2, 3 and 4 miss clk_eth (107.83, 119.42, 114.16 MHz) on registers of small control sets placed 60 to 75 rows from their logic, which af21dcb and cfb5e31 then changed (known issues 1 and 2) | runs 18 and 19, `runs/pnr_full.md` |
+| Full place and route | three seeds of four meet every clock with hold, and the committed seed (1) does not: in run 20 (88dac2a) seeds 2, 3 and 4 pass (clk_core 99.54, 98.84 and 94.74 MHz, clk_eth 134.57, 127.81 and 128.98 MHz), and seed 1 misses clk_core (87.86 MHz) on an Ethernet engine's LUT RAM placed 43 columns from its logic (known issues 1 and 2) | run 20, `runs/pnr_full.md` |
 | Whole-design size | 69,657 LUT cells (83%), 49,204 flip-flops and 194 block RAMs after packing, against the 45,800-LUT estimate | run 19, the fifth release run |
 | Rate R1 at full length | tb_r1_rate passed on 246ce24 (jumbo phase 985, 985, 973 and 980 Mb/s, nothing lost) but lost a packet of Ethernet 3 on 52ceb3f; the cause, uneven service of ports that wait for one link, is not fixed on this tree (known issue 9) | the fifth release run; `runs/release_run.md` |
 | Scheduler bounds | a multicast whose set holds two or more links has no wait bound under traffic the specification gives, the 3 us being kept; the reservation's tenure now limits how long such a holder blocks other aged candidates (728.2 us each); the 1 ms flush is not shown for in-order sources; review case 3 (own-order conflict, 49.5 us measured) stands; the hand-off between two holders is not specified (known issue 49) | `doc/specification.rst`, `doc/design_review.rst`, tb_unit_multicast_then_idle, res_tenure |
@@ -114,8 +114,8 @@ Figures below name the commit or run that made them. Records of the runs are in 
 
 Each item gives its reason. The review tables in `doc/design_review.rst` carry the same findings with their tests.
 
-1. Timing closes on the committed seed only. In run 18 (52ceb3f) the registered ports of the engines' mask blocks, the sampled lane reset and the MDIO enable removed every path that set run 17, and seed 1 met every clock; seeds 2 to 4 missed on value crossings and an MDIO register. In run 19 (the fifth release run, 246ce24) the registered compare of the value crossings removed those, seed 1 met every clock again (clk_core 98.12, clk_eth 132.21, clk_lw 140.41 and 149.12, link receive clocks from 300.30 MHz), and seeds 2, 3 and 4 missed clk_eth (107.83, 119.42 and 114.16 MHz) on the register bridge's acknowledge and the Ethernet receiver's word registers, each displaced 60 to 75 rows (item 2). Those registers were changed in af21dcb and cfb5e31 and not placed since. Each of the three attempts removed what set the one before, and each seed still meets a new displaced register, so the release rule of a second passing seed is not met. Router2 does not converge on this design, and router1 is used.
-2. Strict legalisation puts registers of small control sets (an enable of their own, or a synchronous reset built from logic) far from their logic when the area around them is full, and every seed that missed since run 13 missed on such a register. In run 19 (the fifth release run) seeds 2 to 4 missed clk_eth on three of them, each placed 60 to 75 rows away at the bottom of the die: the register bridge's acknowledge into the Ethernet domain, and the Ethernet receiver's word and stored-word flags. Those three, the value crossings' compare (run 18), a lane's receive reset synchronizer and its FIFO crossing, the engines' mask block ports and the MDIO output enable (run 17) were changed after the run that showed them; the whole device had 2,633 control sets and 618 of a single flip-flop at 246ce24 (counted from the synthesized netlist by clock, reset and enable), and the same count gave 2,621 and 618 after the bridge and receiver changes, so the single-register sets that remain are still the most likely cause of a miss on any seed. The heap placer does not legalise the design at all. Regions for the whole design did not legalise in 15 minutes (run 8), and regions for small groups and a placement repair after legalisation were not tried.
+1. Timing closes on three seeds of four, and the committed seed is not one of them. Runs 17 to 19 each removed the paths that set the run before, and each seed met a new register of a small control set placed far from its logic, so only seed 1 passed. With those sets moved into logic by synthesis (item 2), run 20 (88dac2a) met every clock on seeds 2, 3 and 4, with clk_eth at 2.2% and 3.2% of margin on seeds 3 and 4, and seed 1 missed clk_core (87.86 MHz) on the offered-header LUT RAM of Ethernet engine 3, placed 43 columns and 30 rows from the engine's read address, so the read crosses the die twice in one cycle. The committed seed was not changed. Router2 does not converge on this design, and router1 is used.
+2. Strict legalisation puts a register of a small control set (an enable of its own, or a synchronous reset built from logic) far from its logic when the area around it is full, and every seed that missed from run 13 to run 19 missed on such a register. Synthesis now turns the enable and synchronous reset of every control set under four flip-flops into logic on D, where the set it joins is not small (`scripts/small_control_sets.py`, `runs/control_sets.md`): 2,617 sets with 618 single became 1,743 with 19, the domain reset copies, and the LUT count fell by 79. LUT RAM is placed under the same rule and still spreads: about a third of each Ethernet engine's 426 LUT RAM cells lie more than 25 tiles from the engine's median in run 20. The out-of-context flows do not use the step. The heap placer does not legalise the design at all. Regions for the whole design did not legalise in 15 minutes (run 8), and regions for small groups were not tried.
 3. The design is far above the customer's LUT estimate: 55,549 LUT4 and 3,762 CCU2C in synthesis at b1c2440, packed into 69,021 LUT cells (82.5%), with 48,668 flip-flops and 190 of 208 block RAMs in run 15, against 45,800 LUTs; with the kept lookup masks run 17 packed 69,630 LUT cells, 48,999 flip-flops and 194 block RAMs. In Yosys LUT4s the scheduler takes about 4,000 (4,932 LUT4 with its test harness at 01d22df), each Ethernet engine 2,987 (`make ooc-engine` at 83702e0) and the crossbar 5,585 (`make ooc-core` at 743a137); a link port packs into 2,919 LUT cells (`runs/ooc_link.md`) and the control unit into 8,552 (`runs/ooc_ctrl.md`). The header-length check added about 96 LUT4 to each Ethernet engine and 59 to each in-order engine.
 4. The block RAM wrappers place DP16KD cells with the output register (REGMODE OUTREG) only under `SYNTHESIS`, and keep a behavioural copy for simulation. The 36-bit output register is assumed to take CLKB and OCEB in pseudo dual-port mode, which was checked only against our own DP16KD model (`tb/netlist/DP16KD.sv`), which shares that assumption, and not against vendor data or hardware. Synthesis reads that model as the cell's declaration, so the file must keep no module-level localparams. The ingress read latency at the engines is now 5 cycles, which adds one core cycle to every latency row of the specification (derived, not measured apart from the tests). The earlier faults that withdrew a registered read were found in the link bench, which read one cycle early at the time; the two bad frames on link 3 with a cut-through egress of one more read cycle did not reproduce with that timing rebuilt, and their cause is unknown.
 5. The Ethernet ports register `port_up` and `eb_ready` on clk_core, which makes a falling ready reach the core one cycle late, argued safe because the egress buffer drops every word while it is not ready, with no test aimed at that cycle. The link ports' `port_up` and `eb_ready` and every `ib_core_ready` still reach the core from LUTs. Inside the core, inputs from across the core still pass several LUTs before a register: the scheduler's `req_mask`, `req_words`, `aged_valid` and `dest_up` 8 levels, the Ethernet engine's `grant_mask` and `grant_entry` 8, `grant` 7, `dest_room` 6, `core_ready` and `dest_busy` 5, the in-order engine's `dest_room` 6. The lookup's own logic is 9 LUTs deep and no out-of-context target times it.
@@ -140,7 +140,7 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 24. The in-order engine's bench (`tb/unit/core/lite_tb.sv`) repeats most of the core bench's checking code instead of sharing it. The aged case of both benches depends on the phase between its two streams (the benches use 430 cycles). An idle router now takes 32 cycles in the benches from commit to first word, against 27 recorded before the output registers and the header check, and the five cycles were not broken down. The reservation cases are not in the in-order bench, whose ports 7 and 8 are in-order engines there. The bad-length cases (`send_claimed`, `test_bad_length`) are written out again in both benches, and both engines carry their own copy of the new `committed_from` beside their own `advance` and `step`, because each engine's pointer type follows its buffer size; no shared package function or include serves them. The planted faults of the link and control benches are near-identical Makefile stanzas (the control benches now have six, with the cut UART frame) rather than one rule. The new `bram_1024x18` writes out again the whole DP16KD instance of `bram_512x36` (and the behavioural branch of `bram_2048x9`) to add per-half byte enables; a byte-enable input on `bram_512x36` would let it serve both, but that changes the block under every buffer after the release run and was not made.
 25. The ingress buffer holds its release pointer after a clear until the core side's first read (review case 1). This relies on every engine reading before it releases anything and not reading until its flush has ended, which no assertion checks. The buffer bench's case for it was written with the fix. tb_b1_reset_eth_credit_wait failed on 5b992d9 (none of 8 jumbos after the reset came out) and passes with the hold (8 of 8); the link-word case passes both ways.
 26. The multicast wait bounds of item 6 exceed what an Ethernet ingress buffer holds behind a waiting jumbo (302 us at line rate), so that port can lose frames in the worst case and in ordinary traffic after three idle admissions; the specification states this.
-27. The netlist smoke test runs two tests (those that need no internal signal) with zero-delay cell models and our own DP16KD model, since Yosys declares the cell without behaviour; it took 76 minutes in the first release run, on the RTL of 9353f4d, and was not run on the present tree. The four-state run reads copies of the RTL in which `tb/netlist/icarus_rtl.py` rewrites named assignment patterns from each file's struct declarations and a few array copies that Icarus 13 cannot read by exact text (a rewrite that no longer matches stops the run), treats an unknown condition as false, and checks from the release of the last domain reset.
+27. The netlist smoke test runs two tests (those that need no internal signal) on the netlist that place and route reads, written out as Verilog, with zero-delay cell models and our own DP16KD model, since Yosys declares the cell without behaviour. It passed in the fifth release run, before synthesis moved small control sets into logic, and has not been run to its end since. The four-state run reads copies of the RTL in which `tb/netlist/icarus_rtl.py` rewrites named assignment patterns from each file's struct declarations and a few array copies that Icarus 13 cannot read by exact text (a rewrite that no longer matches stops the run), treats an unknown condition as false, and checks from the release of the last domain reset.
 28. tb_r5_reset_eth passes only while its probes leave room for the reset telecommand in the control port's egress: a register access one Ethernet cycle slower lost that telecommand in a trial, so the test can fail on timing changes that have nothing to do with the reset.
 29. Yosys warns of an asynchronous load value missing for two temporaries in the scheduler's reset block and of shift counts that overflow in the one-block buffers, whose results are correct; Verilator reports combinational loops of single bits in the synthesized netlist, which cost only simulation speed. These were seen at 793c167 and not checked again. A `keep` attribute did not stop Yosys merging the engines' destination copies in a trial synthesis, so the copies stay apart through each engine's own reset copy.
 30. Several bench checks were written together with the RTL they check: the aligner bench, the egress reset cases, the lookup take assertions in the core benches, the MAC read case of the tables bench, the exhaustive 8b/10b and CRC-by-pairs checks in `tb/unit/link/tb_coding.sv`, the buffer bench's bank-decode mutant and release-hold case, the crossbar's set-up check, and the header-length check's bench cases.
@@ -161,7 +161,7 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 45. A unicast is fresh only if its header is read while its link is idle and no earlier packet of its port waits for that link (ed62128). If its port's walker is behind with a burst of headers and another packet takes the link first, the unicast waits for the reserved multicast. The scheduler model still has the earlier freshness rule and was not rerun, and no top-level test aims at the race; the core bench case res_fresh_race failed before the change and passes.
 46. The specification's latency budget is 1,713 ns with the offer rotation, the final pick and a walker step under way added; these rows are worked from the RTL, not measured on their own, and the tests measured 0.703 to 0.767 us.
 47. The reference model does not model a spacecraft-computer egress discarding a packet for lack of room, so a test that sends to a computer faster than its UART carries fails on packets that the model expects to arrive. tb_unit_table_writes therefore sends link 3 only three short packets after its route moves to computer 0; before that change its 160 discards (cause 6 at port 10) were the test's own failure, not a routing fault. That test took 2,999 s beside other jobs, close to its 3,600 s limit.
-48. The CAM search result register, the port register's CAM read state, the register bridge's acknowledge and the Ethernet receiver's word registers no longer have control sets of their own. `make control-sets` counted 2,641 sets and 618 of a single flip-flop in the whole device at 57dd3a8, against 2,773 and 734 at ccd21d3; a count of the synthesized netlist gave 2,633 and 618 at 246ce24 and 2,621 and 618 after the bridge and receiver changes (item 2).
+48. The CAM search result register, the port register's CAM read state, the register bridge's acknowledge and the Ethernet receiver's word registers were rewritten without control sets of their own before synthesis took over the rest (item 2). The per-unit counts of `make control-sets` move more than the RTL changes explain, because synthesis shares or splits enables differently when any part of the design changes.
 49. The core bench case res_tenure, written from the specification apart from the tenure's RTL, lets Ethernet 2's aged multicast hold the reservation while one of its destinations cannot move. The hold ends after exactly 65,536 cycles and passes to port 8, the next aged source, two cycles later; with the tenure count held at zero (`+notenure`) it does not end. In the two cycles without a holder, which every hand-off has because the next holder is chosen a cycle after the release, Ethernet 0's aged unicast for the reserved and free Ethernet 3 is granted ahead of port 8, which then waits 272 cycles for that transfer. The specification does not say whether the hand-off cycles keep the reservation, and the scheduler model leaves out the cycle between two holders, so the case fails on its order and 13-cycle checks and is a listed miss (`tb/unit/core/core_misses.txt`). The case runs the default tenure, because `core.sv` passes no tenure value and Verilator accepts no deeper defparam; a holder whose set has links, the old holder taking the reservation back at once and the in-order engine are not covered. A fix that picks the next holder every cycle and hands over in the cycle after the release, with the model's HANDOFF check, passes res_tenure and is kept on the branch `handoff`; its review (H1 to H12, on the branch `handoff-review`) found the short-packet bound still checked against the old holder's set for five cycles after a take-over (bench case res_handoff_bound, failing), one cycle without a holder when the picked source is granted or flushed just before the release, and two wrong statements of the specification (nothing granted on the set in between, and 13 cycles where about 23 hold). It is not on the main line (item 50).
 50. The turns per destination (item 9), the reservation hand-off (item 49), the scheduler's round-robin searches split into groups of four with kept wires (out of context 123.18 to 131.65 MHz on seeds 1 to 4), and the reviews and bench cases of both rules were merged as 943377d and release-run. The full list lost tb_recovery_credit ("board probe held after link 3 went down", not analysed), the four-state run stopped because Icarus does not elaborate the new scheduler (a variable index in a constant expression), and place and route got worse: seed 2 missed clk_eth (93.41 MHz) and clk_lw[3] (82.35 MHz), seed 3 also clk_core (87.37 MHz), and seeds 1 and 4 had not finished routing after 110 minutes. The merge was reverted, and the work stays on the branches `fair`, `handoff`, `schedtiming`, `handoff-review` and `turnreview`. The review of the turns (T1 to T11 on `turnreview`) left four points open: a source's own turns can delay its fresh unicast beyond the one turn the latency budget counts (2.8 to 3.0 us at worst against 3 us), a source takes only about three of several turns in the 32 cycles, a fresh multicast passes every turn though the specification exempts only fresh unicasts, and a packet that lost the race for an idle link keeps its fresh mark.
 51. The worst idle-link latency rose from 0.759 to 0.783 us, behind a reservation from 0.767 to 0.791 us, and in tb_unit_overlapping_aged from 0.815 to 0.855 us, in the fifth release run on 246ce24. It most likely comes with the value crossings' registered compare, one more clk_eth cycle before a commit reaches the core; this was not checked further.
