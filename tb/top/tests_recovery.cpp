@@ -58,6 +58,18 @@ uint32_t read_register(Env& env, uint16_t address) {
   return value[0];
 }
 
+// the delivery of a sent packet at one destination, or null when it has not come out
+const Timing* delivery_of(const Env& env, int tag, int destination) {
+  auto it = env.deliveries_of.find(tag);
+  if (it == env.deliveries_of.end()) return nullptr;
+  for (uint64_t id : it->second) {
+    auto timing = env.timings.find(id);
+    if (timing != env.timings.end() && timing->second.destination == destination && timing->second.egress_start)
+      return &timing->second;
+  }
+  return nullptr;
+}
+
 uint16_t link_status_address(int link) {
   return static_cast<uint16_t>(reg::kPortSettings + (kLink0 + link) * reg::kPortStride + reg::kPortLinkStatus);
 }
@@ -73,6 +85,9 @@ enum class Fault { Power, Framing, Credit };
 // link egress FIFO (the specification's recovery table) and about 1.2 us to drop ten queued packets at 11
 // cycles each.
 constexpr double kFlushUs = 10;
+
+// Ethernet interframe gap, 12 byte times
+constexpr double kFrameGapUs = 0.096;
 
 struct Probe {
   int tag;
@@ -322,23 +337,35 @@ FaultResult Recovery::inject(Fault fault) {
     worst = us < 0 ? 1e9 : std::max(worst, us);
   }
 
-  // The probe board's engine is in order, so during a credit stall its probe may wait behind its own packet
-  // for the stalled link until that link goes down. It must then move within its usual latency and the
-  // time to drop or discard the few packets of that board still bound for the link.
+  // The probe board's engine is in order, so during a credit stall its probes may wait behind its own packet
+  // for the stalled link until that link goes down. They must then move within their usual latency and the
+  // time to drop or discard the few packets of that board still bound for the link. The probes held in the
+  // stall then queue at Ethernet 3, so each one is also due no earlier than a frame and a gap after the
+  // probe before it was due, or after the end of one that left before the link went down.
   double held_after_down = 0;
   const bool in_order_wait = fault == Fault::Credit;
-  if (in_order_wait)
+  if (in_order_wait) {
+    const double down_us = double(down_time) / 1e6;
+    double egress_free_us = 0;
     for (const Probe& probe : probes_) {
       if (probe.phase != 1 || probe.kind != 1) continue;
-      const double us = env_.latency_us(probe.tag, probe.destination);
-      if (us < 0) {
+      const Timing* out = delivery_of(env_, probe.tag, probe.destination);
+      if (!out) {
         held_after_down = 1e9;
         continue;
       }
+      const double start_us = double(out->egress_start) / 1e6;
+      const double frame_us = double(out->egress_end - out->egress_start) / 1e6;
+      if (start_us < down_us) {
+        egress_free_us = std::max(egress_free_us, start_us + frame_us + kFrameGapUs);
+        continue;
+      }
       const double in_us = double(env_.sent_end[probe.tag]) / 1e6;
-      const double start_us = in_us + us;
-      held_after_down = std::max(held_after_down, start_us - std::max(in_us, double(down_time) / 1e6));
+      const double due_us = std::max(std::max(in_us, down_us) + result.probe_max[1][0], egress_free_us);
+      held_after_down = std::max(held_after_down, start_us - due_us);
+      egress_free_us = due_us + frame_us + kFrameGapUs;
     }
+  }
   probes_.clear();
   std::snprintf(line, sizeof line,
                 "link %d %s: down after %.2f us, rejoined %.1f us after %s; probe to link %d %.2f then %.2f us, "
@@ -349,10 +376,10 @@ FaultResult Recovery::inject(Fault fault) {
   env_.note(line);
   if (result.down_us > 1000) env_.fail("link " + std::to_string(x) + " took longer than 1 ms to go down");
   if (in_order_wait) {
-    std::snprintf(line, sizeof line, "board %d probe: at most %.2f us from the later of its arrival and link %d going down",
-                  probe_board_, held_after_down, x);
+    std::snprintf(line, sizeof line, "board %d probe: at most %.2f us after it was due from its arrival, link %d going down "
+                  "and the probe before it", probe_board_, held_after_down, x);
     env_.note(line);
-    if (held_after_down > result.probe_max[1][0] + 0.5 + kFlushUs)
+    if (held_after_down > 0.5 + kFlushUs)
       env_.fail("board probe held after link " + std::to_string(x) + " went down");
   }
   for (int kind = 0; kind < (in_order_wait ? 1 : 2); ++kind)
