@@ -16,9 +16,9 @@ Both trees make the same grants on link 3 from the start of the test up to 4,144
          4144.708 us  grant src 1 mask 0000010000000 words 2303    Ethernet 1 holds the turn
 ```
 
-With the turns, the pointer of link 3 stood after Ethernet 0's multicast, so the turn went to Ethernet 1, the first waiting source after it, as the specification's round robin gives. Before the merge, board 5 took the link because Ethernet 1 happened to be offering another candidate. Board 5's packet then waited 83.5 us instead of 73.6 us, nine probes were held instead of eight, and the last one started 15.90 us after the down against a bound of 15.30 us.
+With the turns, the pointer of link 3 stood after Ethernet 0's multicast, so the turn went to Ethernet 1, the first waiting source after it, as the specification's round robin gives. Before the merge, board 5 took the link because Ethernet 1 did not request it in that cycle, most likely because its engine was offering another of its candidates (its offers were not traced). Board 5's packet then waited 83.5 us instead of 73.6 us, nine probes were held instead of eight, and the last one started 15.90 us after the down against a bound of 15.30 us.
 
-After the down nothing was held. Board 5's packet for link 3 was dropped 0.09 us after the port-up bit fell, the engine moved the nine probes and dropped its four other packets for link 3 within 7.3 us, and the first probe started on Ethernet 3 1.26 us after the down. The specification lets an in-order source's packet wait behind its older packet for a busy destination, and asks that the down port's queue be flushed. It gives no bound on how long a destination takes to send the packets released by a flush, so the check tested something the specification does not ask.
+After the down nothing was held. Board 5's packet for link 3 was dropped 0.09 us after the link went down, the engine moved the nine probes and dropped its four other packets for link 3 within 7.3 us, and the first probe started on Ethernet 3 1.26 us after the down. The specification lets an in-order source's packet wait behind its older packet for a busy destination, and asks that the down port's queue be flushed. It gives no bound on how long a destination takes to send the packets released by a flush, so the check tested something the specification does not ask.
 
 ## Fix
 
