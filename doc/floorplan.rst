@@ -73,9 +73,9 @@ copies with an asynchronous reset of their own.
 Placement
 ---------
 
-``runs/pnr_full_seed1.png`` shows the placement of the committed seed, one
+``runs/pnr_full_placement.png`` shows the placement of the committed seed, one
 pixel block per tile, coloured by unit. The figure in the repository is that of
-run 18 (52ceb3f, seed 1, which met every clock). The Ethernet ports and their engines fill the upper
+run 20 (88dac2a, seed 2, which met every clock). The Ethernet ports and their engines fill the upper
 half under the PHYs, the links fill the lower corners beside their pins, the
 control unit takes the bottom middle above the UARTs, and the scheduler and
 crossbar sit between them in the centre. The Ethernet source engines spread

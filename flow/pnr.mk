@@ -2,7 +2,9 @@
 
 # top.mk sets TOP_BUILD too, but it is read after this file
 TOP_BUILD   ?= $(BUILD)/top
-SEED        ?= 1
+# Seed 1 missed clk_core in run 20 on a displaced LUT RAM, and seed 2 met every
+# clock with the widest margins (runs/pnr_full.md), so seed 2 is committed.
+SEED        ?= 2
 SEEDS       := 1 2 3 4
 PNR_THREADS ?= 2
 PNR_DIR      = $(BUILD)/pnr/seed$(SEED)

@@ -104,7 +104,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 | Item | Figure | Source |
 |---|---|---|
 | Release 1.0 | not released: the fifth release run (246ce24) passed synthesis, coverage, the netlist smoke test, the four-state run, the models and the bitstream from seed 1, and failed on place and route (seeds 2 to 4 miss clk_eth) and on the full list (tb_r1_rate, listed, passed) | `runs/release_run.md` |
-| Full place and route | three seeds of four meet every clock with hold, and the committed seed (1) does not: in run 20 (88dac2a) seeds 2, 3 and 4 pass (clk_core 99.54, 98.84 and 94.74 MHz, clk_eth 134.57, 127.81 and 128.98 MHz), and seed 1 misses clk_core (87.86 MHz) on an Ethernet engine's LUT RAM placed 43 columns from its logic (known issues 1 and 2) | run 20, `runs/pnr_full.md` |
+| Full place and route | three seeds of four meet every clock with hold, the committed seed (2) among them: in run 20 (88dac2a) seeds 2, 3 and 4 pass (clk_core 99.54, 98.84 and 94.74 MHz, clk_eth 134.57, 127.81 and 128.98 MHz), and seed 1 misses clk_core (87.86 MHz) on an Ethernet engine's LUT RAM placed 43 columns from its logic (known issues 1 and 2) | run 20, `runs/pnr_full.md` |
 | Whole-design size | 69,657 LUT cells (83%), 49,204 flip-flops and 194 block RAMs after packing, against the 45,800-LUT estimate | run 19, the fifth release run |
 | Rate R1 at full length | tb_r1_rate passed on 246ce24 (jumbo phase 985, 985, 973 and 980 Mb/s, nothing lost) but lost a packet of Ethernet 3 on 52ceb3f; the cause, uneven service of ports that wait for one link, is not fixed on this tree (known issue 9) | the fifth release run; `runs/release_run.md` |
 | Scheduler bounds | a multicast whose set holds two or more links has no wait bound under traffic the specification gives, the 3 us being kept; the reservation's tenure now limits how long such a holder blocks other aged candidates (728.2 us each); the 1 ms flush is not shown for in-order sources; review case 3 (own-order conflict, 49.5 us measured) stands; the hand-off between two holders is not specified (known issue 49) | `doc/specification.rst`, `doc/design_review.rst`, tb_unit_multicast_then_idle, res_tenure |
@@ -114,7 +114,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 
 Each item gives its reason. The review tables in `doc/design_review.rst` carry the same findings with their tests.
 
-1. Timing closes on three seeds of four, and the committed seed is not one of them. Runs 17 to 19 each removed the paths that set the run before, and each seed met a new register of a small control set placed far from its logic, so only seed 1 passed. With those sets moved into logic by synthesis (item 2), run 20 (88dac2a) met every clock on seeds 2, 3 and 4, with clk_eth at 2.2% and 3.2% of margin on seeds 3 and 4, and seed 1 missed clk_core (87.86 MHz) on the offered-header LUT RAM of Ethernet engine 3, placed 43 columns and 30 rows from the engine's read address, so the read crosses the die twice in one cycle. The committed seed was not changed. Router2 does not converge on this design, and router1 is used.
+1. Timing closes on three seeds of four. Runs 17 to 19 each removed the paths that set the run before, and each seed met a new register of a small control set placed far from its logic, so only seed 1 passed. With those sets moved into logic by synthesis (item 2), run 20 (88dac2a) met every clock on seeds 2, 3 and 4, with clk_eth at 2.2% and 3.2% of margin on seeds 3 and 4, and seed 1 missed clk_core (87.86 MHz) on the offered-header LUT RAM of Ethernet engine 3, placed 43 columns and 30 rows from the engine's read address, so the read crosses the die twice in one cycle. The committed seed is now 2, which has the widest margins of run 20 (clk_core 99.54 MHz, clk_eth 134.57 MHz). Router2 does not converge on this design, and router1 is used.
 2. Strict legalisation puts a register of a small control set (an enable of its own, or a synchronous reset built from logic) far from its logic when the area around it is full, and every seed that missed from run 13 to run 19 missed on such a register. Synthesis now turns the enable and synchronous reset of every control set under four flip-flops into logic on D, where the set it joins is not small (`scripts/small_control_sets.py`, `runs/control_sets.md`): 2,617 sets with 618 single became 1,743 with 19, the domain reset copies, and the LUT count fell by 79. LUT RAM is placed under the same rule and still spreads: about a third of each Ethernet engine's 426 LUT RAM cells lie more than 25 tiles from the engine's median in run 20. The out-of-context flows do not use the step. The heap placer does not legalise the design at all. Regions for the whole design did not legalise in 15 minutes (run 8), and regions for small groups were not tried.
 3. The design is far above the customer's LUT estimate: 55,549 LUT4 and 3,762 CCU2C in synthesis at b1c2440, packed into 69,021 LUT cells (82.5%), with 48,668 flip-flops and 190 of 208 block RAMs in run 15, against 45,800 LUTs; with the kept lookup masks run 17 packed 69,630 LUT cells, 48,999 flip-flops and 194 block RAMs. In Yosys LUT4s the scheduler takes about 4,000 (4,932 LUT4 with its test harness at 01d22df), each Ethernet engine 2,987 (`make ooc-engine` at 83702e0) and the crossbar 5,585 (`make ooc-core` at 743a137); a link port packs into 2,919 LUT cells (`runs/ooc_link.md`) and the control unit into 8,552 (`runs/ooc_ctrl.md`). The header-length check added about 96 LUT4 to each Ethernet engine and 59 to each in-order engine.
 4. The block RAM wrappers place DP16KD cells with the output register (REGMODE OUTREG) only under `SYNTHESIS`, and keep a behavioural copy for simulation. The 36-bit output register is assumed to take CLKB and OCEB in pseudo dual-port mode, which was checked only against our own DP16KD model (`tb/netlist/DP16KD.sv`), which shares that assumption, and not against vendor data or hardware. Synthesis reads that model as the cell's declaration, so the file must keep no module-level localparams. The ingress read latency at the engines is now 5 cycles, which adds one core cycle to every latency row of the specification (derived, not measured apart from the tests). The earlier faults that withdrew a registered read were found in the link bench, which read one cycle early at the time; the two bad frames on link 3 with a cut-through egress of one more read cycle did not reproduce with that timing rebuilt, and their cause is unknown.
