@@ -163,6 +163,6 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 47. The reference model does not model a spacecraft-computer egress discarding a packet for lack of room, so a test that sends to a computer faster than its UART carries fails on packets that the model expects to arrive. tb_unit_table_writes therefore sends link 3 only three short packets after its route moves to computer 0; before that change its 160 discards (cause 6 at port 10) were the test's own failure, not a routing fault. That test took 2,999 s beside other jobs, close to its 3,600 s limit.
 48. The CAM search result register, the port register's CAM read state, the register bridge's acknowledge and the Ethernet receiver's word registers were rewritten without control sets of their own before synthesis took over the rest (item 2). The per-unit counts of `make control-sets` move more than the RTL changes explain, because synthesis shares or splits enables differently when any part of the design changes.
 49. The core bench case res_tenure, written from the specification apart from the tenure's RTL, lets Ethernet 2's aged multicast hold the reservation while one of its destinations cannot move. The hold ends after exactly 65,536 cycles and passes to port 8, the next aged source, two cycles later; with the tenure count held at zero (`+notenure`) it does not end. In the two cycles without a holder, which every hand-off has because the next holder is chosen a cycle after the release, Ethernet 0's aged unicast for the reserved and free Ethernet 3 is granted ahead of port 8, which then waits 272 cycles for that transfer. The specification does not say whether the hand-off cycles keep the reservation, and the scheduler model leaves out the cycle between two holders, so the case fails on its order and 13-cycle checks and is a listed miss (`tb/unit/core/core_misses.txt`). The case runs the default tenure, because `core.sv` passes no tenure value and Verilator accepts no deeper defparam; a holder whose set has links, the old holder taking the reservation back at once and the in-order engine are not covered. A fix that picks the next holder every cycle and hands over in the cycle after the release, with the model's HANDOFF check, passes res_tenure and is kept on the branch `handoff`; its review (H1 to H12, on the branch `handoff-review`) found the short-packet bound still checked against the old holder's set for five cycles after a take-over (bench case res_handoff_bound, failing), one cycle without a holder when the picked source is granted or flushed just before the release, and two wrong statements of the specification (nothing granted on the set in between, and 13 cycles where about 23 hold). It is not on the main line (item 50).
-50. The turns per destination (item 9), the reservation hand-off (item 49), the scheduler's round-robin searches split into groups of four with kept wires (out of context 123.18 to 131.65 MHz on seeds 1 to 4), and the reviews and bench cases of both rules were merged as 943377d and release-run. The full list lost tb_recovery_credit ("board probe held after link 3 went down", not analysed), the four-state run stopped because Icarus does not elaborate the new scheduler (a variable index in a constant expression), and place and route got worse: seed 2 missed clk_eth (93.41 MHz) and clk_lw[3] (82.35 MHz), seed 3 also clk_core (87.37 MHz), and seeds 1 and 4 had not finished routing after 110 minutes. The merge was reverted, and the work stays on the branches `fair`, `handoff`, `schedtiming`, `handoff-review` and `turnreview`. The review of the turns (T1 to T11 on `turnreview`) left four points open: a source's own turns can delay its fresh unicast beyond the one turn the latency budget counts (2.8 to 3.0 us at worst against 3 us), a source takes only about three of several turns in the 32 cycles, a fresh multicast passes every turn though the specification exempts only fresh unicasts, and a packet that lost the race for an idle link keeps its fresh mark.
+50. The turns per destination (item 9), the reservation hand-off (item 49), the scheduler's round-robin searches split into groups of four with kept wires (out of context 123.18 to 131.65 MHz on seeds 1 to 4), and the reviews and bench cases of both rules were merged as 943377d and release-run. The full list lost tb_recovery_credit ("board probe held after link 3 went down"), whose check measured every held probe from the link going down although Ethernet 3 sends the probes released by the flush one frame at a time; the turns held one probe more, and the check now allows each probe a frame and a gap after the one before it (`runs/recovery_credit_turns.md`; it passes on both trees and failed on two planted faults), the four-state run stopped because Icarus does not elaborate the new scheduler (a variable index in a constant expression), and place and route got worse: seed 2 missed clk_eth (93.41 MHz) and clk_lw[3] (82.35 MHz), seed 3 also clk_core (87.37 MHz), and seeds 1 and 4 had not finished routing after 110 minutes. The merge was reverted, and the work stays on the branches `fair`, `handoff`, `schedtiming`, `handoff-review` and `turnreview`. The review of the turns (T1 to T11 on `turnreview`) left four points open: a source's own turns can delay its fresh unicast beyond the one turn the latency budget counts (2.8 to 3.0 us at worst against 3 us), a source takes only about three of several turns in the 32 cycles, a fresh multicast passes every turn though the specification exempts only fresh unicasts, and a packet that lost the race for an idle link keeps its fresh mark.
 51. The worst idle-link latency rose from 0.759 to 0.783 us, behind a reservation from 0.767 to 0.791 us, and in tb_unit_overlapping_aged from 0.815 to 0.855 us, in the fifth release run on 246ce24. It most likely comes with the value crossings' registered compare, one more clk_eth cycle before a commit reaches the core; this was not checked further.
 52. nextpnr's router1 can spend a long time at the start of routing without progress: in run 19 seed 3 routed 10,000 iterations in 25 minutes with all 304,639 arcs still left, ripping up about 990 arcs in every 1,000, and then converged. No seed has failed on this, and the pnr targets have no time limit of their own.
