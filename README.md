@@ -140,7 +140,7 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 24. The in-order engine's bench (`tb/unit/core/lite_tb.sv`) repeats most of the core bench's checking code instead of sharing it. The aged case of both benches depends on the phase between its two streams (the benches use 430 cycles). An idle router now takes 32 cycles in the benches from commit to first word, against 27 recorded before the output registers and the header check, and the five cycles were not broken down. The reservation cases are not in the in-order bench, whose ports 7 and 8 are in-order engines there. The bad-length cases (`send_claimed`, `test_bad_length`) are written out again in both benches, and both engines carry their own copy of the new `committed_from` beside their own `advance` and `step`, because each engine's pointer type follows its buffer size; no shared package function or include serves them. The planted faults of the link and control benches are near-identical Makefile stanzas (the control benches now have six, with the cut UART frame) rather than one rule. The new `bram_1024x18` writes out again the whole DP16KD instance of `bram_512x36` (and the behavioural branch of `bram_2048x9`) to add per-half byte enables; a byte-enable input on `bram_512x36` would let it serve both, but that changes the block under every buffer after the release run and was not made.
 25. The ingress buffer holds its release pointer after a clear until the core side's first read (review case 1). This relies on every engine reading before it releases anything and not reading until its flush has ended, which no assertion checks. The buffer bench's case for it was written with the fix. tb_b1_reset_eth_credit_wait failed on 5b992d9 (none of 8 jumbos after the reset came out) and passes with the hold (8 of 8); the link-word case passes both ways.
 26. The multicast wait bounds of item 6 exceed what an Ethernet ingress buffer holds behind a waiting jumbo (302 us at line rate), so that port can lose frames in the worst case and in ordinary traffic after three idle admissions; the specification states this.
-27. The netlist smoke test runs two tests (those that need no internal signal) on the netlist that place and route reads, written out as Verilog, with zero-delay cell models and our own DP16KD model, since Yosys declares the cell without behaviour. It passed in the fifth release run, before synthesis moved small control sets into logic, and has not been run to its end since. The four-state run reads copies of the RTL in which `tb/netlist/icarus_rtl.py` rewrites named assignment patterns from each file's struct declarations and a few array copies that Icarus 13 cannot read by exact text (a rewrite that no longer matches stops the run), treats an unknown condition as false, and checks from the release of the last domain reset.
+27. The netlist smoke test runs two tests (those that need no internal signal) on the netlist that place and route reads, written out as Verilog, with zero-delay cell models and our own DP16KD model, since Yosys declares the cell without behaviour. It passed on the netlist of 31f92e2 (the RTL of cfb5e31 with small control sets moved into logic). The four-state run reads copies of the RTL in which `tb/netlist/icarus_rtl.py` rewrites named assignment patterns from each file's struct declarations and a few array copies that Icarus 13 cannot read by exact text (a rewrite that no longer matches stops the run), treats an unknown condition as false, and checks from the release of the last domain reset. No board link comes up in it: the link enable takes the control reset through a synchronizer on the link word clock, which starts only after that reset ends, so in Icarus the enable stays unknown, reads as false, and the run passes with every link idle. In the device the asynchronous set acts on its level. A power-up value for the synchronizer and a check that every link is up at the end are on the branch `m2-icarus`, not on the main line.
 28. tb_r5_reset_eth passes only while its probes leave room for the reset telecommand in the control port's egress: a register access one Ethernet cycle slower lost that telecommand in a trial, so the test can fail on timing changes that have nothing to do with the reset.
 29. Yosys warns of an asynchronous load value missing for two temporaries in the scheduler's reset block and of shift counts that overflow in the one-block buffers, whose results are correct; Verilator reports combinational loops of single bits in the synthesized netlist, which cost only simulation speed. These were seen at 793c167 and not checked again. A `keep` attribute did not stop Yosys merging the engines' destination copies in a trial synthesis, so the copies stay apart through each engine's own reset copy.
 30. Several bench checks were written together with the RTL they check: the aligner bench, the egress reset cases, the lookup take assertions in the core benches, the MAC read case of the tables bench, the exhaustive 8b/10b and CRC-by-pairs checks in `tb/unit/link/tb_coding.sv`, the buffer bench's bank-decode mutant and release-hold case, the crossbar's set-up check, and the header-length check's bench cases.
@@ -163,6 +163,6 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 47. The reference model does not model a spacecraft-computer egress discarding a packet for lack of room, so a test that sends to a computer faster than its UART carries fails on packets that the model expects to arrive. tb_unit_table_writes therefore sends link 3 only three short packets after its route moves to computer 0; before that change its 160 discards (cause 6 at port 10) were the test's own failure, not a routing fault. That test took 2,999 s beside other jobs, close to its 3,600 s limit.
 48. The CAM search result register, the port register's CAM read state, the register bridge's acknowledge and the Ethernet receiver's word registers were rewritten without control sets of their own before synthesis took over the rest (item 2). The per-unit counts of `make control-sets` move more than the RTL changes explain, because synthesis shares or splits enables differently when any part of the design changes.
 49. The core bench case res_tenure, written from the specification apart from the tenure's RTL, lets Ethernet 2's aged multicast hold the reservation while one of its destinations cannot move. The hold ends after exactly 65,536 cycles and passes to port 8, the next aged source, two cycles later; with the tenure count held at zero (`+notenure`) it does not end. In the two cycles without a holder, which every hand-off has because the next holder is chosen a cycle after the release, Ethernet 0's aged unicast for the reserved and free Ethernet 3 is granted ahead of port 8, which then waits 272 cycles for that transfer. The specification does not say whether the hand-off cycles keep the reservation, and the scheduler model leaves out the cycle between two holders, so the case fails on its order and 13-cycle checks and is a listed miss (`tb/unit/core/core_misses.txt`). The case runs the default tenure, because `core.sv` passes no tenure value and Verilator accepts no deeper defparam; a holder whose set has links, the old holder taking the reservation back at once and the in-order engine are not covered. A fix that picks the next holder every cycle and hands over in the cycle after the release, with the model's HANDOFF check, passes res_tenure and is kept on the branch `handoff`; its review (H1 to H12, on the branch `handoff-review`) found the short-packet bound still checked against the old holder's set for five cycles after a take-over (bench case res_handoff_bound, failing), one cycle without a holder when the picked source is granted or flushed just before the release, and two wrong statements of the specification (nothing granted on the set in between, and 13 cycles where about 23 hold). It is not on the main line (item 50).
-50. The turns per destination (item 9), the reservation hand-off (item 49), the scheduler's round-robin searches split into groups of four with kept wires (out of context 123.18 to 131.65 MHz on seeds 1 to 4), and the reviews and bench cases of both rules were merged as 943377d and release-run. The full list lost tb_recovery_credit ("board probe held after link 3 went down"), whose check measured every held probe from the link going down although Ethernet 3 sends the probes released by the flush one frame at a time; the turns held one probe more, and the check now allows each probe a frame and a gap after the one before it (`runs/recovery_credit_turns.md`; it passes on both trees and failed on two planted faults), the four-state run stopped because Icarus does not elaborate the new scheduler (a variable index in a constant expression), and place and route got worse: seed 2 missed clk_eth (93.41 MHz) and clk_lw[3] (82.35 MHz), seed 3 also clk_core (87.37 MHz), and seeds 1 and 4 had not finished routing after 110 minutes. The merge was reverted, and the work stays on the branches `fair`, `handoff`, `schedtiming`, `handoff-review` and `turnreview`. The review of the turns (T1 to T11 on `turnreview`) left four points open: a source's own turns can delay its fresh unicast beyond the one turn the latency budget counts (2.8 to 3.0 us at worst against 3 us), a source takes only about three of several turns in the 32 cycles, a fresh multicast passes every turn though the specification exempts only fresh unicasts, and a packet that lost the race for an idle link keeps its fresh mark.
+50. The turns per destination (item 9), the reservation hand-off (item 49), the scheduler's round-robin searches split into groups of four with kept wires (out of context 123.18 to 131.65 MHz on seeds 1 to 4), and the reviews and bench cases of both rules were merged as 943377d and release-run. The full list lost tb_recovery_credit ("board probe held after link 3 went down"), whose check measured every held probe from the link going down although Ethernet 3 sends the probes released by the flush one frame at a time; the turns held one probe more, and the check now allows each probe a frame and a gap after the one before it (`runs/recovery_credit_turns.md`; it passes on both trees and failed on two planted faults), the four-state run stopped because Icarus does not elaborate the new scheduler (a variable index in a constant expression), and place and route got worse: seed 2 missed clk_eth (93.41 MHz) and clk_lw[3] (82.35 MHz), seed 3 also clk_core (87.37 MHz), and seeds 1 and 4 had not finished routing after 110 minutes. The merge was reverted. Placed again with the control-set step as run 21 (ca8056c), it packed to 72,122 LUT cells (86.2%, 2,263 more than run 20) and missed on every seed, clk_eth by up to 26.6% and clk_lw[3] by 22.9% on seed 4, on LUT RAMs placed 40 to 65 tiles from their readers (`runs/pnr_full.md`). The work stays on the branches `fair`, `handoff`, `schedtiming`, `handoff-review` and `turnreview`. The review of the turns (T1 to T11 on `turnreview`) left four points open: a source's own turns can delay its fresh unicast beyond the one turn the latency budget counts (2.8 to 3.0 us at worst against 3 us), a source takes only about three of several turns in the 32 cycles, a fresh multicast passes every turn though the specification exempts only fresh unicasts, and a packet that lost the race for an idle link keeps its fresh mark.
 51. The worst idle-link latency rose from 0.759 to 0.783 us, behind a reservation from 0.767 to 0.791 us, and in tb_unit_overlapping_aged from 0.815 to 0.855 us, in the fifth release run on 246ce24. It most likely comes with the value crossings' registered compare, one more clk_eth cycle before a commit reaches the core; this was not checked further.
 52. nextpnr's router1 can spend a long time at the start of routing without progress: in run 19 seed 3 routed 10,000 iterations in 25 minutes with all 304,639 arcs still left, ripping up about 990 arcs in every 1,000, and then converged. No seed has failed on this, and the pnr targets have no time limit of their own.

@@ -467,6 +467,28 @@ seed 4: clk_eth 7.75 ns (slack +0.25), Ethernet 0 lookup request -> enable of ma
 
 No miss is on a displaced register of a small control set, the cause of every failing seed since run 13. Seed 1 misses on one of the Ethernet engine's LUT RAMs (the offered-header copy) placed 43 columns and 30 rows from the engine's read address, so the read crosses the die twice in one cycle; of the 426 LUT RAM cells of each engine about a third lie more than 25 tiles from the engine's median, because the upper half is full. The thinnest passing figures are clk_eth on seeds 3 and 4 (2.2% and 3.2%): Ethernet 0's MAC lookup is pulled towards the middle of the die, and its enable logic sits beside the port's reset copy, 55 to 60 columns away.
 
+## Run 21: the merged scheduler with the control-set step, on ca8056c
+
+Run 21 is `make pnr-seeds` on ca8056c, the tree of 943377d (the turns per destination, the reservation hand-off and the grouped round-robin searches merged into the RTL of cfb5e31) with the control-set step of run 20. It ran beside run 20, the CI run and other jobs, and each seed took 72 to 85 minutes. Packing gave 72,122 LUT cells (86.2%), 2,263 more than run 20. Every seed misses at least one clock. Hold, the 34 clock pairs and the 32 delay cells pass on every seed.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 90 | 88.80 | 91.95 | 90.04 | 90.20 |
+| clk_eth | 125 | 120.45 | 102.03 | 107.78 | 91.76 |
+| clk_lw[0] | 125 | 144.43 | 148.32 | 126.28 | 132.54 |
+| clk_lw[3] | 125 | 143.20 | 137.67 | 144.70 | 96.37 |
+| link_rx_clk[0] to [5] | 250 | 280.19 to 334.90 | 277.62 to 320.92 | 212.04 to 318.17 | 303.40 to 335.91 |
+| Result | | fail | fail | fail | fail |
+
+```
+seed 2: clk_eth 9.80 ns, Ethernet 3 CAM address -> entries (LUT RAM) -> entry, net 3.88 ns, (68,55) -> (115,20)
+seed 4: clk_eth 10.90 ns, the same path, net 4.34 ns, (62,60) -> (108,14)
+seed 4: clk_lw[3] 10.38 ns, link 4 egress queue_head -> queue (LUT RAM) -> out_word, net 4.88 ns, (120,84) -> (57,44)
+seed 3: clk_core 11.11 ns, Ethernet engine 3 q_entry -> desc_offer (LUT RAM) -> offer, net 3.34 ns, (90,31) -> (74,72)
+```
+
+The misses are LUT RAMs placed 40 to 65 tiles from the logic that reads them: the CAM entries of Ethernet port 3, link 4's egress queue and Ethernet engine 3's offered-header copy, the same kind of path that set seed 1 of run 20. With 2,263 more LUT cells the areas around the ports hold fewer tiles whose slices are free for a LUT RAM. The merged scheduler is therefore not on the main line; reducing its size, or keeping LUT RAM near its readers, comes first.
+
 ## Not met or not checked
 
 - Timing: on the RTL of b1c2440 seeds 1, 2 and 3 meet every clock and seed 4 misses clk_eth by 14.8% on a displaced CAM register (run 15). clk_eth passes by 1.6% to 5.9% on the other seeds. The RTL change after b1c2440 (ed62128, freshness of an idle-link unicast decided in the engines) has not been placed or routed. Runs 13 and 14, of earlier trees, each had two seeds of four passing.
