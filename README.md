@@ -106,7 +106,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 | Release 1.0 | not released: the fifth release run (246ce24) passed synthesis, coverage, the netlist smoke test, the four-state run, the models and the bitstream from seed 1, and failed on place and route (seeds 2 to 4 miss clk_eth) and on the full list (tb_r1_rate, listed, passed) | `runs/release_run.md` |
 | Full place and route | three seeds of four meet every clock with hold, the committed seed (2) among them: in run 20 (88dac2a) seeds 2, 3 and 4 pass (clk_core 99.54, 98.84 and 94.74 MHz, clk_eth 134.57, 127.81 and 128.98 MHz), and seed 1 misses clk_core (87.86 MHz) on an Ethernet engine's LUT RAM placed 43 columns from its logic (known issues 1 and 2) | run 20, `runs/pnr_full.md` |
 | Whole-design size | 69,657 LUT cells (83%), 49,204 flip-flops and 194 block RAMs after packing, against the 45,800-LUT estimate | run 19, the fifth release run |
-| Rate R1 at full length | tb_r1_rate passed on 246ce24 (jumbo phase 985, 985, 973 and 980 Mb/s, nothing lost) but lost a packet of Ethernet 3 on 52ceb3f; the cause, uneven service of ports that wait for one link, is not fixed on this tree (known issue 9) | the fifth release run; `runs/release_run.md` |
+| Rate R1 at full length | tb_r1_rate passed on 246ce24 and on cfb5e31 (jumbo phase 985, 985, 973 and 980 Mb/s, nothing lost, Ethernet 0's ingress peak 11,246 of 11,776 words) but lost a packet of Ethernet 3 on 52ceb3f; the cause, uneven service of ports that wait for one link, is not fixed on this tree (known issue 9) | the fifth release run; `make tb-one` on 77d7f6d |
 | Scheduler bounds | a multicast whose set holds two or more links has no wait bound under traffic the specification gives, the 3 us being kept; the reservation's tenure now limits how long such a holder blocks other aged candidates (728.2 us each); the 1 ms flush is not shown for in-order sources; review case 3 (own-order conflict, 49.5 us measured) stands; the hand-off between two holders is not specified (known issue 49) | `doc/specification.rst`, `doc/design_review.rst`, tb_unit_multicast_then_idle, res_tenure |
 | Scheduler out of context | seed 4 misses 120 MHz (116.10 MHz) on the grant pointer path | the scheduler targets of `flow/ooc_core.mk` at 6fa7b6b (`runs/model_sched.md`) |
 
@@ -122,7 +122,7 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 6. A reserved idle link takes every fresh Ethernet unicast while another destination of the reserved set is busy, and only such transfers are left out of the longest transfer that other packets are admitted against (01d22df). The specification derives the multicast's wait: 433 us with no link in its set and 766 us with one (193 and 245 us in ordinary traffic). With two or more links in the set the multicast has no bound under traffic that the specification gives (unicasts above 2,048 words for two links, 1,536 for three, about 25 words at four ports' line rate for four or more), and the 3 us is kept. No test reaches that case. The reservation tests check only the first multicast against 433 us; later multicasts waited up to 509.2 us, some behind their own source's earlier multicasts.
 7. Both source engines age every source's oldest candidate, and the Ethernet engine offers its aged queue alone only while its source holds the reservation (review case 2). The core bench's aged_unicast and aged_pair cases fail on the engines before that change and pass. At the top level, tb_unit_overlapping_aged reaches two aged multicasts on overlapping sets with Ethernet 1 or link 3 holding the reservation, not Ethernet 2 as the review case has it; frames to idle link 0 started within 0.855 us while Ethernet 0's aged multicast waited 219 us.
 8. The core bench cases res_lag, res_fit_each and res_in_flight fail on the scheduler before its lagged-view, per-destination-fit and words-in-flight changes and pass now; res_lag also fails on an off-by-one planted in the reservation bound, and reset_timing on a missing `slot_mask` reset (`runs/ooc_core_bench.md`). The cases offer their packets from ports 7 and 8, so the idle-link admission of Ethernet unicasts is not in the core bench, and the 12-cycle age of the scheduler's view behind the 16-word allowance is checked by no bench.
-9. Ethernet ports that wait for the same link are not served evenly: an Ethernet engine offers one candidate at a time, and the first source to offer a freed link takes it, so the port with the most waiting links is often last. On 52ceb3f tb_r1_rate's jumbo phase gave Ethernet 3 826 Mb/s, filled its ingress to 11,774 of 11,776 words and lost one packet; on 246ce24, whose value crossings only shift when the engines see their pointers, the same test passed (980 Mb/s, peak 10,427 words) with the cause unchanged, and it stays listed as a miss, so the full list fails on that unexpected pass. It was not run on cfb5e31. A fix was written and kept on the branch `fair` (with `schedtiming`): the scheduler gives a freed destination a turn, the first source at or after its pointer whose next packet for it is a unicast, and holds other sources' requests for it back for 32 cycles, except fresh Ethernet unicasts and reserved destinations. With it tb_r1_rate passed at the cause, but merged with the hand-off (item 49) it failed in the sixth release run (item 50).
+9. Ethernet ports that wait for the same link are not served evenly: an Ethernet engine offers one candidate at a time, and the first source to offer a freed link takes it, so the port with the most waiting links is often last. On 52ceb3f tb_r1_rate's jumbo phase gave Ethernet 3 826 Mb/s, filled its ingress to 11,774 of 11,776 words and lost one packet; on 246ce24, whose value crossings only shift when the engines see their pointers, the same test passed (980 Mb/s, peak 10,427 words) with the cause unchanged, and on cfb5e31 it passed again (985, 985, 973 and 980 Mb/s in the jumbo phase, nothing lost, `make tb-one` on 77d7f6d), with Ethernet 0's ingress peaking at 11,246 of its 11,776 words. It is therefore no longer a listed miss, but the cause is not fixed on this tree, and a change of phase can bring the loss back. A fix was written and kept on the branch `fair` (with `schedtiming`): the scheduler gives a freed destination a turn, the first source at or after its pointer whose next packet for it is a unicast, and holds other sources' requests for it back for 32 cycles, except fresh Ethernet unicasts and reserved destinations. With it tb_r1_rate passed at the cause, but merged with the hand-off (item 49) it failed in the sixth release run (item 50).
 10. Ports 4 to 12 use the in-order source engine: a packet waits for every older packet of its port, and an aged multicast holds back its own port's later packets. It sends a 13-byte packet every 19.0 cycles at best in its bench, against 21.6 cycles for such a frame on a link.
 11. Both engines drop a packet whose length is out of range or reaches past the commit pointer, together with every word committed up to that pointer, and count one bad length. Good packets committed after it in that span are lost and not counted one by one. A length that is too short, or too long but still inside the committed words, is not detected, because the engines do not check the start and end flags of the stored words. After a bad length the Ethernet walker waits until every skipped packet is filed, so new packets of that port wait as long as a destination stays blocked.
 12. A route-table write that landed while an Ethernet source had skipped packets waiting for a rescan could drop or duplicate a packet, because the rescan looked each packet up again. Each Ethernet engine now keeps the mask of every packet's first lookup in one block RAM (1,024 entries, indexed by a walk sequence number) and a rescan files the packet with it (bf8fbeb). The core bench case rescan_write, written from `doc/interface.rst` apart from the fix, fails on ccd21d3 (a moved packet reached no port and a widened one also went to Ethernet 2) and passes with the fix. No top-level test writes the route table while a rescan is pending. The forward walk also stops 1,022 packets past the oldest skipped one, which Ethernet frames cannot reach; that guard was seen engaged only in a scratch copy with a 16-entry ring. The new wrapper `bram_1024x18` writes half of a DP16KD x36 word with byte enables, which was checked only against our own DP16KD model (item 4).
