@@ -75,7 +75,8 @@ Placement
 
 ``runs/pnr_full_placement.png`` shows the placement of the committed seed, one
 pixel block per tile, coloured by unit. The figure in the repository is that of
-run 20 (88dac2a, seed 2, which met every clock). The Ethernet ports and their engines fill the upper
+the committed seed 2 of the seventh release run (27b1d40, release 1.0), the
+same placement as seed 2 of run 20. The Ethernet ports and their engines fill the upper
 half under the PHYs, the links fill the lower corners beside their pins, the
 control unit takes the bottom middle above the UARTs, and the scheduler and
 crossbar sit between them in the centre. The Ethernet source engines spread

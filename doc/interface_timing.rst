@@ -573,8 +573,8 @@ A release needs the following.
   and 17 being the third and fourth release runs; ccd21d3 and d9d8b8d were
   lost from the history before they landed, and their RTL is that of aa10301
   and 156a40a) all 32 delay cells read
-  back with these values and none differed. A release that closes timing
-  must repeat it.
+  back with these values and none differed. The seventh release run, of
+  27b1d40 (release 1.0), read them back on all 32 cells of every seed.
 * The PHY's clock delays read back through MDIO after the spacecraft's setup.
 * On the board, at temperature and supply corners: TXC against TXD at each
   PHY's pins and TXC's duty cycle, RXC against RXD at our pins, and the

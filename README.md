@@ -72,16 +72,20 @@ Outside CI:
 
 ## Status
 
-Figures below name the commit or run that made them. Records of the runs are in `runs/`. The commits named d9d8b8d, c65ded4, f3a9824, 57dd3a8, 935faf8, 7484f86 and ccd21d3 were made on a line of work that was lost from the history before it landed; its changes were committed again, with the same content, as 156a40a to c7ff1e3 and the document commit that follows them. The RTL of the present tree is that of cfb5e31. Synthesis now moves the enable and synchronous reset of every control set under four flip-flops into logic, and run 20 (`make pnr-seeds` on 88dac2a, the RTL of cfb5e31 with that step) met every clock on seeds 2, 3 and 4 and missed clk_core on seed 1 (`runs/pnr_full.md`). The latest release run is the fifth, `make release` on a clean clone of 246ce24 (`runs/release_run.md`), whose RTL lacks only the register bridge and Ethernet receiver changes of af21dcb and cfb5e31; these passed the unit benches and were in the CI run of 943377d, and have not been placed and routed. Release 1.0 is not made: in that run seed 1 met every clock, seeds 2 to 4 missed clk_eth, and the full list failed because a listed miss passed (see Open). A merge of the scheduler's turns per destination and reservation hand-off was release-run as 943377d, failed, and was reverted (known issue 50).
+Figures below name the commit or run that made them. Records of the runs are in `runs/`. The commits named d9d8b8d, c65ded4, f3a9824, 57dd3a8, 935faf8, 7484f86 and ccd21d3 were made on a line of work that was lost from the history before it landed; its changes were committed again, with the same content, as 156a40a to c7ff1e3 and the document commit that follows them.
+
+**Release 1.0 is 27b1d40.** `make release` on a clean clone of that commit passed (the seventh release run, `runs/release_run.md`): synthesis, place and route with the committed seed 2 and seeds 3 and 4 meeting every clock with hold (seed 1 misses clk_core), the bitstream from seed 2, all 56 top-level tests with two listed misses, 92.5% line coverage by the CI set, the netlist smoke test, the four-state run and both Murphi models. Its RTL is that of cfb5e31, and its synthesis moves the enable and synchronous reset of every control set under four flip-flops into logic (known issue 2). The commits after it change only documents. The scheduler's turns per destination, which fix the uneven service of known issue 9 at its cause, and the reservation hand-off are on the branch `merge2` and do not yet close timing (known issue 50).
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
-| CI (`.ci/run` in a clean clone, empty HOME) | passed at e6e10be (RTL of cfb5e31) in 10.0 minutes and at 26f4953 in 11.5 minutes on a quiet machine, and at 943377d in 29.8 minutes beside a release run (`ci: 7 passed, 0 failed`), against the 20-minute aim | clean clones of e6e10be, 26f4953 and 943377d |
-| Top-level testbench, CI set | 22 passed, no listed miss | the CI runs of 26f4953 and 943377d, the fifth release run |
+| CI (`.ci/run` in a clean clone, empty HOME) | passed at 27b1d40 in 48 minutes beside the seventh release run and at baaf5ca in 12.4 minutes beside two place and route runs (`ci: 8 passed, 0 failed`), and at e6e10be in 10.0 minutes on a quiet machine, against the 20-minute aim | clean clones of 27b1d40, baaf5ca and e6e10be |
+| Release 1.0 | `make release` passed on a clean clone of 27b1d40 in 1 hour 16 minutes | the seventh release run, `runs/release_run.md` |
+| Full place and route | the committed seed 2 and seeds 3 and 4 meet every clock with hold (clk_core 99.54, 98.84 and 94.74 MHz, clk_eth 134.57, 127.81 and 128.98 MHz, clk_lw from 142.29 MHz, link receive clocks from 257.33 MHz); seed 1 misses clk_core at 87.86 MHz on an Ethernet engine's LUT RAM placed 43 columns from its logic (known issues 1 and 2) | runs 20 and 22 (the seventh release run), `runs/pnr_full.md` |
+| Top-level testbench, CI set | 22 passed, no listed miss | the CI runs of baaf5ca and 27b1d40, the seventh release run |
 | Unit benches (core with 23 cases, in-order engine with 20, Ethernet, link with its aligner, control, clocks and resets, common buffers) | all pass but the core bench's res_tenure, a listed miss (known issue 49); every planted mutant caught | `make core-unit eth-unit link-unit ctrl-unit top-unit` on cfb5e31 and its parents |
-| Top-level testbench, every test | 56 tests: 54 passed and 2 failed as listed misses (tb_unit_multicast_then_idle, tb_unit_sc_slowest on its time-out); tb_r1_rate, listed, passed (known issue 9), which fails the step; worst idle-link latency 0.799 us, behind a reservation 0.775 to 0.791 us, 0.855 us in tb_unit_overlapping_aged | the tb-all step of the fifth release run (246ce24) |
+| Top-level testbench, every test | 56 tests: 54 passed and 2 failed as listed misses (tb_unit_multicast_then_idle, tb_unit_sc_slowest on its time-out); worst idle-link latency 0.799 us behind 40 queued frames, 0.783 us over frame sizes from 64 to 9,216 bytes, 0.855 us in tb_unit_overlapping_aged | the tb-all step of the seventh release run (27b1d40) |
 | Latency, Ethernet to an idle link, pin to pin | 0.703 to 0.767 us over frame sizes from 64 to 9,216 bytes, behind frames of its own port and behind an aged multicast's reservation (tb_r2_latency_idle, tb_r2_latency_a, tb_r2_latency_b, tb_s1_reserved_long, tb_s1_reserved_late); limit 3 us | the full list on b1c2440, the tenure change at 6dc1fdf, and the fourth release run |
 | Rates (R3) | tb_r3_small_returns passes; links returned 464 to 465 Mb/s of 480 offered with 67-byte returns (the figure includes each phase's drain), and 98 Mb/s with 13-byte returns, the Ethernet egress frame-rate limit, which the specification derives | `runs/rate_long.md` (5c14fbd) and the release runs |
 | Port recovery | tb_recovery_power (each of six boards power-cycled in mid-traffic), tb_recovery_framing and tb_recovery_credit pass; credit stall: link down 40.7 us after its credit ran out; stopped board clock seen as down in 0.56 us | the release runs; `runs/ooc_link.md` |
@@ -90,23 +94,21 @@ Figures below name the commit or run that made them. Records of the runs are in 
 | Housekeeping and mission time | first housekeeping packet 1.013 ms after the period is written with 1 ms (tb_housekeeping); tb_unit_mission_time and tb_unit_discretes_housekeeping pass | the release runs |
 | Six boards returning at once (review case 4) | tb_b4_six_boards: longest wait 802 us, the holding flag seen at every board, no link down at either end | the full list on b1c2440 and the release runs |
 | Pin plan | 152 pins in 116 ports pass the pin check; each of 15 bad plans in `tests/cases/pins/` fails it | `make pins-check` in the CI run of d9d8b8d |
-| Murphi models | every run passes and every must-fail variant fails, with the reservation tenure (sched bound 15, sched_three 15, sched_wide 11, sched_two_links_drain 10, sched_two_links_tenure 16) under a limit of processor time | `make model` in the third to fifth release runs; `runs/model_sched.md` |
+| Murphi models | every run passes and every must-fail variant fails, with the reservation tenure (sched bound 15, sched_three 15, sched_wide 11, sched_two_links_drain 10, sched_two_links_tenure 16) under a limit of processor time | `make model` in the third to seventh release runs; `runs/model_sched.md` |
 | Reference model | 38 unit tests pass | `make refmodel-test` in the CI run of d9d8b8d |
 | Planted bugs | 4 of 4 drawn bugs caught; of seven written faults for the long top-level checks, four caught and three without a clean verdict (known issue 39) | `runs/planted_bugs.md`, `runs/planted_top_checks.md` |
-| Four-state run (Icarus) and netlist smoke test | both pass | the fifth release run |
-| Line coverage by the CI set | 92.5% (3,495 of 3,777 lines), floor 90% | the fifth release run |
+| Four-state run (Icarus) and netlist smoke test | both pass; the four-state run with every board link idle (known issue 27) | the seventh release run |
+| Line coverage by the CI set | 92.5% (3,491 of 3,773 lines), floor 90% | the seventh release run |
 | Out of context | Ethernet port 178.35 to 189.61 MHz on clk_eth on eight seeds (aim 166.7); Ethernet engine 126.18 to 133.53 MHz on four seeds with the kept masks (aim 120) | `runs/ooc_eth.md` (935faf8), `runs/ooc_core_bench.md` (bf8fbeb) |
-| Hold, global networks, clock crossings and delay taps after routing | no hold violation on any finished seed of runs 10 to 19; 15 clocks on global networks with the five block RAM clocks on networks 0 to 4; all 34 clock pairs within their bounds; 32 delay cells read back with the expected taps (39 and 50) on every finished seed | runs 10 to 19, `runs/pnr_full.md` |
+| Hold, global networks, clock crossings and delay taps after routing | no hold violation on any finished seed of runs 10 to 22; 15 clocks on global networks with the five block RAM clocks on networks 0 to 4; all 34 clock pairs within their bounds; 32 delay cells read back with the expected taps (39 and 50) on every finished seed | runs 10 to 22, `runs/pnr_full.md` |
 | Interface timing budgets | every external interface has a budget, each data-sheet and board figure marked as assumed; MDC now 416 ns, 15.96 ns over the 400 ns minimum with the oscillator 100 ppm fast | `doc/interface_timing.rst`, 316bc3e |
 
 ### Open
 
 | Item | Figure | Source |
 |---|---|---|
-| Release 1.0 | not released: the fifth release run (246ce24) passed synthesis, coverage, the netlist smoke test, the four-state run, the models and the bitstream from seed 1, and failed on place and route (seeds 2 to 4 miss clk_eth) and on the full list (tb_r1_rate, listed, passed) | `runs/release_run.md` |
-| Full place and route | three seeds of four meet every clock with hold, the committed seed (2) among them: in run 20 (88dac2a) seeds 2, 3 and 4 pass (clk_core 99.54, 98.84 and 94.74 MHz, clk_eth 134.57, 127.81 and 128.98 MHz), and seed 1 misses clk_core (87.86 MHz) on an Ethernet engine's LUT RAM placed 43 columns from its logic (known issues 1 and 2) | run 20, `runs/pnr_full.md` |
-| Whole-design size | 69,657 LUT cells (83%), 49,204 flip-flops and 194 block RAMs after packing, against the 45,800-LUT estimate | run 19, the fifth release run |
-| Rate R1 at full length | tb_r1_rate passed on 246ce24 and on cfb5e31 (jumbo phase 985, 985, 973 and 980 Mb/s, nothing lost, Ethernet 0's ingress peak 11,246 of 11,776 words) but lost a packet of Ethernet 3 on 52ceb3f; the cause, uneven service of ports that wait for one link, is not fixed on this tree (known issue 9) | the fifth release run; `make tb-one` on 77d7f6d |
+| Whole-design size | 69,859 LUT cells (83.5%), 49,204 flip-flops and 194 block RAMs after packing, against the 45,800-LUT estimate | runs 20 and 22 |
+| Rate R1 at full length | tb_r1_rate passed on 246ce24 and in the seventh release run (jumbo phase 985, 985, 973 and 980 Mb/s, nothing lost, Ethernet 0's ingress peak 11,246 of 11,776 words) but lost a packet of Ethernet 3 on 52ceb3f; the cause, uneven service of ports that wait for one link, is not fixed on this tree (known issue 9) | the fifth and seventh release runs |
 | Scheduler bounds | a multicast whose set holds two or more links has no wait bound under traffic the specification gives, the 3 us being kept; the reservation's tenure now limits how long such a holder blocks other aged candidates (728.2 us each); the 1 ms flush is not shown for in-order sources; review case 3 (own-order conflict, 49.5 us measured) stands; the hand-off between two holders is not specified (known issue 49) | `doc/specification.rst`, `doc/design_review.rst`, tb_unit_multicast_then_idle, res_tenure |
 | Scheduler out of context | seed 4 misses 120 MHz (116.10 MHz) on the grant pointer path | the scheduler targets of `flow/ooc_core.mk` at 6fa7b6b (`runs/model_sched.md`) |
 

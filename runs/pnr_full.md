@@ -489,6 +489,10 @@ seed 3: clk_core 11.11 ns, Ethernet engine 3 q_entry -> desc_offer (LUT RAM) -> 
 
 The misses are LUT RAMs placed 40 to 65 tiles from the logic that reads them: the CAM entries of Ethernet port 3, link 4's egress queue and Ethernet engine 3's offered-header copy, the same kind of path that set seed 1 of run 20. With 2,263 more LUT cells the areas around the ports hold fewer tiles whose slices are free for a LUT RAM. The merged scheduler is therefore not on the main line; reducing its size, or keeping LUT RAM near its readers, comes first.
 
+## Run 22: the seventh release run, on 27b1d40
+
+The pnr step of the seventh release run placed and routed a netlist with the same content as run 20 and gave the same figures on all four seeds: seeds 2, 3 and 4 meet every clock with hold, and seed 1 misses clk_core at 87.86 MHz. Seed 2, the committed seed since run 20, gave the bitstream of release 1.0 (`runs/release_run.md`).
+
 ## Not met or not checked
 
 - Timing: on the RTL of b1c2440 seeds 1, 2 and 3 meet every clock and seed 4 misses clk_eth by 14.8% on a displaced CAM register (run 15). clk_eth passes by 1.6% to 5.9% on the other seeds. The RTL change after b1c2440 (ed62128, freshness of an idle-link unicast decided in the engines) has not been placed or routed. Runs 13 and 14, of earlier trees, each had two seeds of four passing.

@@ -168,3 +168,35 @@ So 246ce24 is not a release. It is the first release run whose committed seed me
 
 tb_r1_rate passed on this tree, with Ethernet 3's share of the links 23.4 to 24.6% and its longest wait for a link 273.6 us. The merged scheduler routes worse than that of run 19 on both finished seeds, and the tree breaks a recovery test and the four-state run, so the merge was reverted on the main line (its tree is that of cfb5e31 again) and the changes stay on their own branches (fair, handoff, schedtiming, handoff-review, turnreview) until these are fixed.
 
+
+# Seventh release run, of 27b1d40: release 1.0
+
+`make release RELEASE_JOBS=6` was run on a clean clone of 27b1d40 from 15:03 to 16:18 (1 hour 16 minutes), beside a CI run of the same commit. Its RTL is that of cfb5e31, synthesized with the small control sets moved into logic (`runs/control_sets.md`), with seed 2 as the committed seed and tb_recovery_credit's check of the probes held in a credit stall (`runs/recovery_credit_turns.md`). The summary passed, so 27b1d40 is release 1.0.
+
+| Step | Outcome | Time |
+|---|---|---|
+| synth | pass | 5 min 11 s |
+| pnr | seeds 2, 3 and 4 meet every clock with hold, seed 1 misses clk_core (87.86 MHz); `make pnr-seeds` exits with an error for seed 1, and the summary judges closure by the release rule | 70 min 24 s |
+| bitstream | pass: packed by ecppack from seed 2 | 2 s |
+| tb-all | pass: 56 tests, 54 passed and 2 failed as listed misses (tb_unit_multicast_then_idle, tb_unit_sc_slowest on its time-out) | 60 min 45 s |
+| coverage | pass: 92.5% of lines (3,491 of 3,773) by the CI set, floor 90% | 19 min 36 s |
+| netlist-smoke | pass: tb_smoke and tb_link_bring_up on the netlist that place and route read | 40 min 54 s |
+| four-state | pass, with every board link idle (README known issue 27) | 54 s |
+| model | pass: every run and every must-fail variant | 23 min 34 s |
+
+```
+Seeds
+  seed 1: FAIL, tightest clk_core 87.86 MHz against 90.00 (-2.4%), missed clk_core 87.86
+  seed 2: PASS, tightest clk_eth 134.57 MHz against 125.00 (+7.7%)
+  seed 3: PASS, tightest clk_eth 127.81 MHz against 125.00 (+2.2%)
+  seed 4: PASS, tightest link_rx_clk[2] 257.33 MHz against 250.00 (+2.9%)
+  closure: committed seed 2 passes, 2 other seed(s) pass, 0 without a result: MET
+Result
+  PASS
+```
+
+Every seed gave exactly the figures of run 20 (`runs/pnr_full.md`), whose netlist had the same content, and the placement picture of seed 2 is the same file. Every seed read back the expected delay taps on its 32 delay cells (39 on the RGMII inputs, 50 on the link lanes), had no hold violation and kept its 34 clock pairs within their bounds.
+
+tb_r1_rate passed as on 246ce24: in its jumbo phase Ethernet 0 to 3 delivered 985, 985, 973 and 980 Mb/s with nothing lost, Ethernet 0's ingress peaked at 11,246 of its 11,776 words, and the links returned 476 to 479 Mb/s of 480. tb_r3_small_returns, the three recovery tests and the reset tests passed. Worst idle-link latency 0.799 us behind 40 queued frames, 0.783 us over frame sizes from 64 to 9,216 bytes, 0.855 us in tb_unit_overlapping_aged, against 3 us.
+
+Not covered by this run: the uneven service of ports that wait for one link (README known issue 9), whose fix is on the branch `merge2` with the reservation hand-off and does not yet close timing (run 21); the out-of-context runs of the units; the UARTs at the slowest rate (tb_unit_sc_slowest ends on its time-out); and any hardware.
