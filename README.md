@@ -133,7 +133,7 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 15. A PPS edge shortly after the ticks wrapped by themselves can step the mission time back by up to the oscillator error (about 50 us at 50 ppm). The core's copy of the time steps by up to 5 ticks (100 ns).
 16. The board link goes UP on the first good credit word, which proves that we hear the far end, not that it hears us; a one-way fault gives a 30 us rejoin. The link RTL does not check the far end's charged count against the window. The link RTL was written alongside its Murphi model, not after it; `doc/link.rst` compares the two. The receive deskew gives up after three symbols of searching, and the aligner follows the rule in `doc/link.rst`; `tb_align` checks it against a model of that rule written with the change.
 17. The link model's liveness check runs with data one way only; with data both ways only safety was checked, at a 2-unit buffer. Each model run is limited by processor time (1,800 s on four threads) instead of five minutes of wall time, which a loaded machine broke in the second release run; link_duplex used 740 s of processor time in 187 s on a quiet machine (ccd21d3). The runs with the reservation tenure took 117 to 522 s beside other jobs, and `sched_admit_late` runs without the tenure, because with it the run took 843 s.
-18. Hold and the routed clock-crossing bounds were checked on runs 10 to 14 only. nextpnr 0.11 checks hold at one delay model with ideal clocks and no fast corner; `make top-crossings` checks one uniform bound per clock pair and leaves paths from input pins to their budgets in `doc/interface_timing.rst`.
+18. Hold and the routed clock-crossing bounds are checked on every routed seed (runs 10 to 22 had no violation). nextpnr 0.11 checks hold at one delay model with ideal clocks and no fast corner; `make top-crossings` checks one uniform bound per clock pair and leaves paths from input pins to their budgets in `doc/interface_timing.rst`.
 19. CI took 12.0 minutes in a clean clone of 4392e93 beside a place and route run, 10.0 minutes in one of e6e10be on a quiet machine and 48 minutes at 27b1d40 beside a release run, against the 20-minute aim. Whole-design synthesis and the top-level CI set take most of it.
 20. A UART frame cut by a core reset is padded to its header length with zero bytes (up to 1,008 bytes, 88 ms at 115,200 baud) and closed with the inverted CRC-16, so the first packet after the reset on that UART can wait that long; its egress-discard count crosses into a core that may still be in reset and can be lost. Housekeeping builds each packet 200 us before its period ends and reads the counters 37 indices apart, which assumes that a read's round trip through the core bridge stays under 37 core cycles; a read that misses its visit costs a full scan of 2.3 us, and the lead absorbs about 50 such misses. A telecommand can wait up to about 205 us behind a build, and the time and counters in a packet are taken up to 200 us before it leaves. The top-level testbench now fails on any UART frame with a bad CRC-16 outside a reset window.
 21. The interface budgets rest on assumed data-sheet and board figures (`doc/interface_timing.rst`). The input delay taps are set as user values of 39 and 50 because nextpnr writes zero taps for a named mode once synthesis has given the cell a DEL_VALUE; the routed configurations of runs 13 and 14 read back 39 and 50 on all 32 delay cells on every seed (`make pnr-taps`), but whether the vendor's tools use the same counts is unconfirmed.
