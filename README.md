@@ -165,6 +165,7 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 47. The reference model does not model a spacecraft-computer egress discarding a packet for lack of room, so a test that sends to a computer faster than its UART carries fails on packets that the model expects to arrive. tb_unit_table_writes therefore sends link 3 only three short packets after its route moves to computer 0; before that change its 160 discards (cause 6 at port 10) were the test's own failure, not a routing fault. That test took 2,999 s beside other jobs, close to its 3,600 s limit.
 48. The CAM search result register, the port register's CAM read state, the register bridge's acknowledge and the Ethernet receiver's word registers were rewritten without control sets of their own before synthesis took over the rest (item 2). The per-unit counts of `make control-sets` move more than the RTL changes explain, because synthesis shares or splits enables differently when any part of the design changes.
 49. The core bench case res_tenure, written from the specification apart from the tenure's RTL, lets Ethernet 2's aged multicast hold the reservation while one of its destinations cannot move. The hold ends after exactly 65,536 cycles and passes to port 8, the next aged source, two cycles later; with the tenure count held at zero (`+notenure`) it does not end. In the two cycles without a holder, which every hand-off has because the next holder is chosen a cycle after the release, Ethernet 0's aged unicast for the reserved and free Ethernet 3 is granted ahead of port 8, which then waits 272 cycles for that transfer. The specification does not say whether the hand-off cycles keep the reservation, and the scheduler model leaves out the cycle between two holders, so the case fails on its order and 13-cycle checks and is a listed miss (`tb/unit/core/core_misses.txt`). The case runs the default tenure, because `core.sv` passes no tenure value and Verilator accepts no deeper defparam; a holder whose set has links, the old holder taking the reservation back at once and the in-order engine are not covered. A fix that picks the next holder every cycle and hands over in the cycle after the release, with the model's HANDOFF check, passes res_tenure and is kept on the branch `handoff`; its review (H1 to H12, on the branch `handoff-review`) found the short-packet bound still checked against the old holder's set for five cycles after a take-over (bench case res_handoff_bound, failing), one cycle without a holder when the picked source is granted or flushed just before the release, and two wrong statements of the specification (nothing granted on the set in between, and 13 cycles where about 23 hold). It is on the branch `merge2`, not on the main line (item 50).
-50. The turns per destination (item 9), the reservation hand-off (item 49) and the scheduler's round-robin searches split into groups of four were merged as 943377d and release-run. The full list lost tb_recovery_credit, whose check measured every held probe from the link going down although Ethernet 3 sends the probes released by the flush one frame at a time; the turns held one probe more, and the check now allows each probe a frame and a gap after the one before it (`runs/recovery_credit_turns.md`; it passes on both trees and failed on two planted faults). The four-state run stopped because Icarus did not elaborate the turn holders' loads, and place and route got worse, so the merge was reverted. Placed again with the control-set step as run 21 (ca8056c), it packed to 72,122 LUT cells (86.2%, 2,263 more than run 20) and missed on every seed, clk_eth by up to 26.6% and clk_lw[3] by 22.9% on seed 4, on LUT RAMs placed 40 to 65 tiles from their readers (`runs/pnr_full.md`). The branch `merge2` now holds that merge with the main line, the turn holders loaded per destination and per row (Icarus elaborates them and the four-state run passes; a Yosys equivalence check of the scheduler proved the logic unchanged), and the fixes of the two reviews: a new holder's short-packet bound held at 0 for five cycles (H1), only a fresh unicast for one idle link let past a turn (T9, T10), a source's fresh unicast for an idle link offered ahead of its own turns (T2), and the specification corrected for H3, H4 and T5, each fix with a core bench case seen failing without it. On that branch the core bench passes all 31 cases and the scheduler alone meets 120 MHz out of context on four seeds (137.72 to 147.08 MHz); the full list, place and route and the models were not run on it. Still open there: one cycle without a holder when the picked source is granted or flushed just before the release (H2, worked out as at most one counted transfer, up to 93.3 us for a jumbo to a full link), and the size that keeps it from closing timing.
+50. The turns per destination (item 9), the reservation hand-off (item 49) and the scheduler's round-robin searches split into groups of four were merged as 943377d and release-run. The full list lost tb_recovery_credit, whose check measured every held probe from the link going down although Ethernet 3 sends the probes released by the flush one frame at a time; the turns held one probe more, and the check now allows each probe a frame and a gap after the one before it (`runs/recovery_credit_turns.md`; it passes on both trees and failed on two planted faults). The four-state run stopped because Icarus did not elaborate the turn holders' loads, and place and route got worse, so the merge was reverted. Placed again with the control-set step as run 21 (ca8056c), it packed to 72,122 LUT cells (86.2%, 2,263 more than run 20) and missed on every seed, clk_eth by up to 26.6% and clk_lw[3] by 22.9% on seed 4, on LUT RAMs placed 40 to 65 tiles from their readers (`runs/pnr_full.md`). The branch `merge2` now holds that merge with the main line, the turn holders loaded per destination and per row (Icarus elaborates them and the four-state run passes; a Yosys equivalence check of the scheduler proved the logic unchanged), and the fixes of the two reviews: a new holder's short-packet bound held at 0 for five cycles (H1), only a fresh unicast for one idle link let past a turn (T9, T10), a source's fresh unicast for an idle link offered ahead of its own turns (T2), and the specification corrected for H3, H4 and T5, each fix with a core bench case seen failing without it. On that branch the core bench passes all 31 cases and the scheduler alone meets 120 MHz out of context on four seeds (137.72 to 147.08 MHz); its full list passed (57 tests, 2 listed misses, tb_r1_rate among the passes) and run 23 (5cf0117) met every clock on seed 2 only, the others missing on the same LUT RAM reads as run 20's seed 1; the models were not run on it. A breakdown of its size (`runs/sched_size.md` on the branch `m2-size`) puts about 1,460 of the scheduler's 1,790 added LUT4 in the turns, about 900 of them for counting the in-order sources as waiting, and finds about 320 LUT cells of savings that keep every rule. Still open there: one cycle without a holder when the picked source is granted or flushed just before the release (H2, worked out as at most one counted transfer, up to 93.3 us for a jumbo to a full link), and the size that keeps it from closing timing.
 51. The worst idle-link latency rose from 0.759 to 0.783 us, behind a reservation from 0.767 to 0.791 us, and in tb_unit_overlapping_aged from 0.815 to 0.855 us, in the fifth release run on 246ce24. It most likely comes with the value crossings' registered compare, one more clk_eth cycle before a commit reaches the core; this was not checked further.
 52. nextpnr's router1 can spend a long time at the start of routing without progress: in run 19 seed 3 routed 10,000 iterations in 25 minutes with all 304,639 arcs still left, ripping up about 990 arcs in every 1,000, and then converged. No seed has failed on this, and the pnr targets have no time limit of their own.
+53. The main line's out-of-context scheduler harness (`flow/ooc_core.sv`) has no fresh-request input and no idle-link output, so its scheduler figures leave out the idle-link admission logic (169 LUT4 and 64 flip-flops in the core), which no out-of-context run has timed; the harness on the branch `merge2` connects both.

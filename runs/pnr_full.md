@@ -493,6 +493,26 @@ The misses are LUT RAMs placed 40 to 65 tiles from the logic that reads them: th
 
 The pnr step of the seventh release run placed and routed a netlist with the same content as run 20 and gave the same figures on all four seeds: seeds 2, 3 and 4 meet every clock with hold, and seed 1 misses clk_core at 87.86 MHz. Seed 2, the committed seed since run 20, gave the bitstream of release 1.0 (`runs/release_run.md`).
 
+## Run 23: the merged scheduler with the review fixes, on the branch merge2 (5cf0117)
+
+Run 23 is `make pnr-seeds` on 5cf0117, the head of the branch `merge2`: the tree of run 21 with the main line merged in, the turn holders loaded per destination and per row, and the fixes of the hand-off and turn reviews. Packing gave 72,304 LUT cells (86%). Each seed took 65 to 72 minutes beside the branch's full test list. Seed 2 meets every clock, seeds 1, 3 and 4 miss, and every seed has no hold violation.
+
+| Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| clk_core | 90 | 87.00 | 93.72 | 99.39 | 106.62 |
+| clk_eth | 125 | 131.18 | 130.41 | 121.07 | 110.91 |
+| clk_lw[0] | 125 | 138.08 | 142.61 | 137.76 | 138.05 |
+| clk_lw[3] | 125 | 133.46 | 143.08 | 149.32 | 144.72 |
+| Result | | fail | pass | fail | fail |
+
+```
+seed 1: clk_core 11.49 ns, Ethernet engine 3 sel_q -> desc_offer (LUT RAM) -> offer, net 3.55 ns, (93,36) -> (56,65)
+seed 3: clk_eth 8.26 ns, Ethernet 3 CAM address -> entries (LUT RAM) -> entry, net 2.95 ns, (80,47) -> (113,20)
+seed 4: clk_eth 9.02 ns, the same path, net 3.33 ns, (101,35) -> (68,8)
+```
+
+The misses are the same LUT RAM reads as in runs 20 and 21, and the branch is one passing seed short of the release rule. The full test list of the same commit passed beside it (57 tests, 55 passed and the 2 listed misses; tb_r1_rate and tb_r1_rate_jumbo pass, with Ethernet ingress peaks of 7,516 to 10,544 of 11,776 words).
+
 ## Not met or not checked
 
 - Timing: on the RTL of b1c2440 seeds 1, 2 and 3 meet every clock and seed 4 misses clk_eth by 14.8% on a displaced CAM register (run 15). clk_eth passes by 1.6% to 5.9% on the other seeds. The RTL change after b1c2440 (ed62128, freshness of an idle-link unicast decided in the engines) has not been placed or routed. Runs 13 and 14, of earlier trees, each had two seeds of four passing.
