@@ -80,7 +80,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 
 | Item | Figure | Source |
 |---|---|---|
-| CI (`.ci/run` in a clean clone, empty HOME) | passed at 4392e93 (the code of 27b1d40) in 12.0 minutes beside a four-seed place and route run, at 27b1d40 in 48 minutes beside the seventh release run and at baaf5ca in 12.4 minutes (`ci: 8 passed, 0 failed`), against the 20-minute aim | clean clones of 4392e93, 27b1d40 and baaf5ca |
+| CI (`.ci/run` in a clean clone, empty HOME) | passed at 933cfc3 (the code of 27b1d40) in 13.0 minutes on a quiet machine, at 4392e93 in 12.0 minutes beside a four-seed place and route run, at 27b1d40 in 48 minutes beside the seventh release run and at baaf5ca in 12.4 minutes (`ci: 8 passed, 0 failed`), against the 20-minute aim | clean clones of 933cfc3, 4392e93, 27b1d40 and baaf5ca |
 | Release 1.0 | `make release` passed on a clean clone of 27b1d40 in 1 hour 16 minutes | the seventh release run, `runs/release_run.md` |
 | Full place and route | the committed seed 2 and seeds 3 and 4 meet every clock with hold (clk_core 99.54, 98.84 and 94.74 MHz, clk_eth 134.57, 127.81 and 128.98 MHz, clk_lw from 142.29 MHz, link receive clocks from 257.33 MHz); seed 1 misses clk_core at 87.86 MHz on an Ethernet engine's LUT RAM placed 43 columns from its logic (known issues 1 and 2) | runs 20 and 22 (the seventh release run), `runs/pnr_full.md` |
 | Top-level testbench, CI set | 22 passed, no listed miss | the CI runs of baaf5ca and 27b1d40, the seventh release run |
@@ -134,7 +134,7 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 16. The board link goes UP on the first good credit word, which proves that we hear the far end, not that it hears us; a one-way fault gives a 30 us rejoin. The link RTL does not check the far end's charged count against the window. The link RTL was written alongside its Murphi model, not after it; `doc/link.rst` compares the two. The receive deskew gives up after three symbols of searching, and the aligner follows the rule in `doc/link.rst`; `tb_align` checks it against a model of that rule written with the change.
 17. The link model's liveness check runs with data one way only; with data both ways only safety was checked, at a 2-unit buffer. Each model run is limited by processor time (1,800 s on four threads) instead of five minutes of wall time, which a loaded machine broke in the second release run; link_duplex used 740 s of processor time in 187 s on a quiet machine (ccd21d3). The runs with the reservation tenure took 117 to 522 s beside other jobs, and `sched_admit_late` runs without the tenure, because with it the run took 843 s.
 18. Hold and the routed clock-crossing bounds are checked on every routed seed (runs 10 to 22 had no violation). nextpnr 0.11 checks hold at one delay model with ideal clocks and no fast corner; `make top-crossings` checks one uniform bound per clock pair and leaves paths from input pins to their budgets in `doc/interface_timing.rst`.
-19. CI took 12.0 minutes in a clean clone of 4392e93 beside a place and route run, 10.0 minutes in one of e6e10be on a quiet machine and 48 minutes at 27b1d40 beside a release run, against the 20-minute aim. Whole-design synthesis and the top-level CI set take most of it.
+19. CI took 13.0 minutes in a clean clone of 933cfc3 on a quiet machine, 12.0 minutes in one of 4392e93 beside a place and route run, 10.0 minutes in one of e6e10be on a quiet machine and 48 minutes at 27b1d40 beside a release run, against the 20-minute aim. Whole-design synthesis and the top-level CI set take most of it.
 20. A UART frame cut by a core reset is padded to its header length with zero bytes (up to 1,008 bytes, 88 ms at 115,200 baud) and closed with the inverted CRC-16, so the first packet after the reset on that UART can wait that long; its egress-discard count crosses into a core that may still be in reset and can be lost. Housekeeping builds each packet 200 us before its period ends and reads the counters 37 indices apart, which assumes that a read's round trip through the core bridge stays under 37 core cycles; a read that misses its visit costs a full scan of 2.3 us, and the lead absorbs about 50 such misses. A telecommand can wait up to about 205 us behind a build, and the time and counters in a packet are taken up to 200 us before it leaves. The top-level testbench now fails on any UART frame with a bad CRC-16 outside a reset window.
 21. The interface budgets rest on assumed data-sheet and board figures (`doc/interface_timing.rst`). The input delay taps are set as user values of 39 and 50 because nextpnr writes zero taps for a named mode once synthesis has given the cell a DEL_VALUE; the routed configurations of runs 13 and 14 read back 39 and 50 on all 32 delay cells on every seed (`make pnr-taps`), but whether the vendor's tools use the same counts is unconfirmed.
 22. An access in the first cycle after each reset is tested as follows. Frames started at the Ethernet pins in the first clk_eth cycle after an Ethernet reset were lost, because the receive-clock monitor left reset counting the clock as lost and held the receive side until the divider's first toggle had crossed (24 to 80 ns); it now leaves reset taking the clock as running and still finds a stopped clock after 32 cycles (6a662b1), and tb_reset_first_cycle_eth passes. The testbench cannot place a register access at a link port in the link word domain's first ready cycle, so that case is in the link bench (a read of the enable and the status and a write of the enable in the first clk_lw cycle); the top-level link tests judge the first ready cycle by the control port's readiness check, which their sweep reaches on its fourth attempt, so a change to the reset length or the control port's timing can leave the sweep short. The core domain is tried only in the core bench (core_first_cycle), not in the in-order bench or at the top level. The control domain cannot be reset alone, so tb_r5_reset_ctrl stops the oscillator and resets every domain. A frame that starts in the first cycle after an Ethernet reset has about two clk_eth cycles of margin before the buffer's reset handshake ends (derived; the Ethernet bench measured the buffer ready after 8 to 10 cycles), and the reset bridge outputs now come from flip-flops, which adds a cycle each way to that handshake (0c353a8). A frame cut by an Ethernet reset, or whose delimiter passed while the receive side was in reset, is not counted, although the specification lists a cut frame under cause 4, because the same reset clears the receiver and the event crossings. The link receive-clock monitor still starts from a lost clock after a link word reset and waits 64 toggles (about 2 us); board frames in that window were not examined.
