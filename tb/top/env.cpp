@@ -319,6 +319,17 @@ double Env::latency_us(int tag, int destination) const {
   return -1;
 }
 
+const Timing* Env::delivery(int tag, int destination) const {
+  auto it = deliveries_of.find(tag);
+  if (it == deliveries_of.end()) return nullptr;
+  for (uint64_t id : it->second) {
+    auto timing = timings.find(id);
+    if (timing != timings.end() && timing->second.destination == destination && timing->second.egress_start)
+      return &timing->second;
+  }
+  return nullptr;
+}
+
 // path below rimini_top, the last part naming the signal
 bool Env::signal(const std::string& path, uint64_t& value) {
   const size_t dot = path.rfind('.');

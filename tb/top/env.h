@@ -101,6 +101,8 @@ class Env {
   std::function<void(int port, const Bytes& image, Time start, Time end)> on_image;
   // pin-to-pin latency of a sent packet at one destination, or -1 when it has not come out
   double latency_us(int tag, int destination) const;
+  // the delivery of a sent packet at one destination whose egress has started, or null
+  const Timing* delivery(int tag, int destination) const;
 
   // top-level signals made public in public.vlt; a missing signal is a failure
   bool signal(const std::string& name, uint64_t& value);

@@ -9,16 +9,6 @@ namespace {
 
 namespace cause = rimini::cause;
 
-double egress_start_us(Env& env, int tag, int destination) {
-  auto it = env.deliveries_of.find(tag);
-  if (it == env.deliveries_of.end()) return -1;
-  for (uint64_t id : it->second) {
-    const Timing& timing = env.timings[id];
-    if (timing.destination == destination && timing.egress_start) return timing.egress_start / 1e6;
-  }
-  return -1;
-}
-
 // C1: short packets for both destinations of an aged multicast arrive at line rate; the multicast must
 // still be granted within the wait bound
 void reservation_starvation(Env& env) {

@@ -58,18 +58,6 @@ uint32_t read_register(Env& env, uint16_t address) {
   return value[0];
 }
 
-// the delivery of a sent packet at one destination, or null when it has not come out
-const Timing* delivery_of(const Env& env, int tag, int destination) {
-  auto it = env.deliveries_of.find(tag);
-  if (it == env.deliveries_of.end()) return nullptr;
-  for (uint64_t id : it->second) {
-    auto timing = env.timings.find(id);
-    if (timing != env.timings.end() && timing->second.destination == destination && timing->second.egress_start)
-      return &timing->second;
-  }
-  return nullptr;
-}
-
 uint16_t link_status_address(int link) {
   return static_cast<uint16_t>(reg::kPortSettings + (kLink0 + link) * reg::kPortStride + reg::kPortLinkStatus);
 }
@@ -349,7 +337,7 @@ FaultResult Recovery::inject(Fault fault) {
     double egress_free_us = 0;
     for (const Probe& probe : probes_) {
       if (probe.phase != 1 || probe.kind != 1) continue;
-      const Timing* out = delivery_of(env_, probe.tag, probe.destination);
+      const Timing* out = env_.delivery(probe.tag, probe.destination);
       if (!out) {
         held_after_down = 1e9;
         continue;
