@@ -124,7 +124,7 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 6. A reserved idle link takes every fresh Ethernet unicast while another destination of the reserved set is busy, and only such transfers are left out of the longest transfer that other packets are admitted against (01d22df). The specification derives the multicast's wait: 433 us with no link in its set and 766 us with one (193 and 245 us in ordinary traffic). With two or more links in the set the multicast has no bound under traffic that the specification gives (unicasts above 2,048 words for two links, 1,536 for three, about 25 words at four ports' line rate for four or more), and the 3 us is kept. No test reaches that case. The reservation tests check only the first multicast against 433 us; later multicasts waited up to 509.2 us, some behind their own source's earlier multicasts.
 7. Both source engines age every source's oldest candidate, and the Ethernet engine offers its aged queue alone only while its source holds the reservation (review case 2). The core bench's aged_unicast and aged_pair cases fail on the engines before that change and pass. At the top level, tb_unit_overlapping_aged reaches two aged multicasts on overlapping sets with Ethernet 1 or link 3 holding the reservation, not Ethernet 2 as the review case has it; frames to idle link 0 started within 0.855 us while Ethernet 0's aged multicast waited 219 us.
 8. The core bench cases res_lag, res_fit_each and res_in_flight fail on the scheduler before its lagged-view, per-destination-fit and words-in-flight changes and pass now; res_lag also fails on an off-by-one planted in the reservation bound, and reset_timing on a missing `slot_mask` reset (`runs/ooc_core_bench.md`). The cases offer their packets from ports 7 and 8, so the idle-link admission of Ethernet unicasts is not in the core bench, and the 12-cycle age of the scheduler's view behind the 16-word allowance is checked by no bench.
-9. Ethernet ports that wait for the same link are not served evenly: an Ethernet engine offers one candidate at a time, and the first source to offer a freed link takes it, so the port with the most waiting links is often last. On 52ceb3f tb_r1_rate's jumbo phase gave Ethernet 3 826 Mb/s, filled its ingress to 11,774 of 11,776 words and lost one packet; on 246ce24, whose value crossings only shift when the engines see their pointers, the same test passed (980 Mb/s, peak 10,427 words) with the cause unchanged, and on cfb5e31 it passed again (985, 985, 973 and 980 Mb/s in the jumbo phase, nothing lost, `make tb-one` on 77d7f6d), with Ethernet 0's ingress peaking at 11,246 of its 11,776 words. It is therefore no longer a listed miss, but the cause is not fixed on this tree, and a change of phase can bring the loss back. A fix is kept on the branch `merge2` (item 50): the scheduler gives a freed destination a turn, the first source at or after its pointer whose next packet for it is a unicast, and holds other sources' requests for it back for 32 cycles, except fresh Ethernet unicasts and reserved destinations. With it tb_r1_rate passed at the cause, but the merged tree does not close timing (item 50).
+9. Ethernet ports that wait for the same link are not served evenly: an Ethernet engine offers one candidate at a time, and the first source to offer a freed link takes it, so the port with the most waiting links is often last. On 52ceb3f tb_r1_rate's jumbo phase gave Ethernet 3 826 Mb/s, filled its ingress to 11,774 of 11,776 words and lost one packet; on 246ce24, whose value crossings only shift when the engines see their pointers, the same test passed (980 Mb/s, peak 10,427 words) with the cause unchanged, and on cfb5e31 it passed again (985, 985, 973 and 980 Mb/s in the jumbo phase, nothing lost, `make tb-one` on 77d7f6d, `runs/rate_long.md`), with Ethernet 0's ingress peaking at 11,246 of its 11,776 words. It is therefore no longer a listed miss, but the cause is not fixed on this tree, and a change of phase can bring the loss back. A fix is kept on the branch `merge2` (item 50): the scheduler gives a freed destination a turn, the first source at or after its pointer whose next packet for it is a unicast, and holds other sources' requests for it back for 32 cycles, except fresh Ethernet unicasts and reserved destinations. With it tb_r1_rate passed at the cause, but the merged tree does not close timing (item 50).
 10. Ports 4 to 12 use the in-order source engine: a packet waits for every older packet of its port, and an aged multicast holds back its own port's later packets. It sends a 13-byte packet every 19.0 cycles at best in its bench, against 21.6 cycles for such a frame on a link.
 11. Both engines drop a packet whose length is out of range or reaches past the commit pointer, together with every word committed up to that pointer, and count one bad length. Good packets committed after it in that span are lost and not counted one by one. A length that is too short, or too long but still inside the committed words, is not detected, because the engines do not check the start and end flags of the stored words. After a bad length the Ethernet walker waits until every skipped packet is filed, so new packets of that port wait as long as a destination stays blocked.
 12. A route-table write that landed while an Ethernet source had skipped packets waiting for a rescan could drop or duplicate a packet, because the rescan looked each packet up again. Each Ethernet engine now keeps the mask of every packet's first lookup in one block RAM (1,024 entries, indexed by a walk sequence number) and a rescan files the packet with it (bf8fbeb). The core bench case rescan_write, written from `doc/interface.rst` apart from the fix, fails on ccd21d3 (a moved packet reached no port and a widened one also went to Ethernet 2) and passes with the fix. No top-level test writes the route table while a rescan is pending. The forward walk also stops 1,022 packets past the oldest skipped one, which Ethernet frames cannot reach; that guard was seen engaged only in a scratch copy with a 16-entry ring. The new wrapper `bram_1024x18` writes half of a DP16KD x36 word with byte enables, which was checked only against our own DP16KD model (item 4).
@@ -165,7 +165,8 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 47. The reference model does not model a spacecraft-computer egress discarding a packet for lack of room, so a test that sends to a computer faster than its UART carries fails on packets that the model expects to arrive. tb_unit_table_writes therefore sends link 3 only three short packets after its route moves to computer 0; before that change its 160 discards (cause 6 at port 10) were the test's own failure, not a routing fault. That test took 2,999 s beside other jobs, close to its 3,600 s limit.
 48. The CAM search result register, the port register's CAM read state, the register bridge's acknowledge and the Ethernet receiver's word registers were rewritten without control sets of their own before synthesis took over the rest (item 2). The per-unit counts of `make control-sets` move more than the RTL changes explain, because synthesis shares or splits enables differently when any part of the design changes.
 49. The core bench case res_tenure, written from the specification apart from the tenure's RTL, lets Ethernet 2's aged multicast hold the reservation while one of its destinations cannot move. The hold ends after exactly 65,536 cycles and passes to port 8, the next aged source, two cycles later; with the tenure count held at zero (`+notenure`) it does not end. In the two cycles without a holder, which every hand-off has because the next holder is chosen a cycle after the release, Ethernet 0's aged unicast for the reserved and free Ethernet 3 is granted ahead of port 8, which then waits 272 cycles for that transfer. The specification does not say whether the hand-off cycles keep the reservation, and the scheduler model leaves out the cycle between two holders, so the case fails on its order and 13-cycle checks and is a listed miss (`tb/unit/core/core_misses.txt`). The case runs the default tenure, because `core.sv` passes no tenure value and Verilator accepts no deeper defparam; a holder whose set has links, the old holder taking the reservation back at once and the in-order engine are not covered. A fix that picks the next holder every cycle and hands over in the cycle after the release, with the model's HANDOFF check, passes res_tenure and is kept on the branch `handoff`; its review (H1 to H12, on the branch `handoff-review`) found the short-packet bound still checked against the old holder's set for five cycles after a take-over (bench case res_handoff_bound, failing), one cycle without a holder when the picked source is granted or flushed just before the release, and two wrong statements of the specification (nothing granted on the set in between, and 13 cycles where about 23 hold). It is on the branch `merge2`, not on the main line (item 50).
-50. The turns per destination (item 9), the reservation hand-off (item 49) and the scheduler's round-robin searches split into groups of four were merged as 943377d and release-run. The full list lost tb_recovery_credit, whose check measured every held probe from the link going down although Ethernet 3 sends the probes released by the flush one frame at a time; the turns held one probe more, and the check now allows each probe a frame and a gap after the one before it (`runs/recovery_credit_turns.md`; it passes on both trees and failed on two planted faults). The four-state run stopped because Icarus did not elaborate the turn holders' loads, and place and route got worse, so the merge was reverted. Placed again with the control-set step as run 21 (ca8056c), it packed to 72,122 LUT cells (86.2%, 2,263 more than run 20) and missed on every seed, clk_eth by up to 26.6% and clk_lw[3] by 22.9% on seed 4, on LUT RAMs placed 40 to 65 tiles from their readers (`runs/pnr_full.md`). The branch `merge2` now holds that merge with the main line, the turn holders loaded per destination and per row (Icarus elaborates them and the four-state run passes; a Yosys equivalence check of the scheduler proved the logic unchanged), and the fixes of the two reviews: a new holder's short-packet bound held at 0 for five cycles (H1), only a fresh unicast for one idle link let past a turn (T9, T10), a source's fresh unicast for an idle link offered ahead of its own turns (T2), and the specification corrected for H3, H4 and T5, each fix with a core bench case seen failing without it. On that branch the core bench passes all 31 cases and the scheduler alone meets 120 MHz out of context on four seeds (137.72 to 147.08 MHz); its full list passed (57 tests, 2 listed misses, tb_r1_rate among the passes) and run 23 (5cf0117) met every clock on seed 2 only, the others missing on the same LUT RAM reads as run 20's seed 1; the models were not run on it. A breakdown of its size (`runs/sched_size.md` on the branch `m2-size`) puts about 1,460 of the scheduler's 1,790 added LUT4 in the turns, about 900 of them for counting the in-order sources as waiting, and finds about 320 LUT cells of savings that keep every rule. Still open there: one cycle without a holder when the picked source is granted or flushed just before the release (H2, worked out as at most one counted transfer, up to 93.3 us for a jumbo to a full link), and the size that keeps it from closing timing.
+50. The turns per destination (item 9), the reservation hand-off (item 49) and the scheduler's round-robin searches split into groups of four were merged as 943377d and release-run. The full list lost tb_recovery_credit, whose check measured every held probe from the link going down although Ethernet 3 sends the probes released by the flush one frame at a time; the turns held one probe more, and the check now allows each probe a frame and a gap after the one before it (`runs/recovery_credit_turns.md`; it passes on both trees and failed on two planted faults). The four-state run stopped because Icarus did not elaborate the turn holders' loads, and place and route got worse, so the merge was reverted. Placed again with the control-set step as run 21 (ca8056c), it packed to 72,122 LUT cells (86.2%, 2,263 more than run 20) and missed on every seed, clk_eth by up to 26.6% and clk_lw[3] by 22.9% on seed 4, on LUT RAMs placed 40 to 65 tiles from their readers (`runs/pnr_full.md`). The branch `merge2` now holds that merge with the main line, the turn holders loaded per destination and per row (Icarus elaborates them and the four-state run passes; a Yosys equivalence check of the scheduler proved the logic unchanged), and the fixes of the two reviews: a new holder's short-packet bound held at 0 for five cycles (H1), only a fresh unicast for one idle link let past a turn (T9, T10), a source's fresh unicast for an idle link offered ahead of its own turns (T2), and the specification corrected for H3, H4 and T5, each fix with a core bench case seen failing without it. On that branch the core bench passes all 31 cases and the scheduler alone meets 120 MHz out of context on four seeds (137.72 to 147.08 MHz); its full list passed (57 tests, 2 listed misses, tb_r1_rate among the passes) and run 23 (5cf0117) met every clock on seed 2 only, the others missing on the same LUT RAM reads as run 20's seed 1; the models were not run on it. A breakdown of its size (`runs/sched_size.md` on the branch `m2-size`) puts about 1,460 of the scheduler's 1,790 added LUT4 in the turns, about 900 of them for counting the in-order sources as waiting, and finds about 320 LUT cells of savings that keep every rule. Weaknesses found there: the new core case turn_own_fresh passes by one cycle (+7 against a +8 limit); the engines still mark multicasts fresh, though nothing reads the mark; and the scheduler's out-of-context margin moves by several percent between equivalent ways of writing the same logic (a third form missed 120 MHz on one seed at 118.75 MHz). Still open there: one cycle without a holder when the picked source is granted or flushed just before the release (H2, worked out as at most one counted transfer, up to 93.3 us for a jumbo to a full link), and the size that keeps it from closing timing.
 51. The worst idle-link latency rose from 0.759 to 0.783 us, behind a reservation from 0.767 to 0.791 us, and in tb_unit_overlapping_aged from 0.815 to 0.855 us, in the fifth release run on 246ce24. It most likely comes with the value crossings' registered compare, one more clk_eth cycle before a commit reaches the core; this was not checked further.
 52. nextpnr's router1 can spend a long time at the start of routing without progress: in run 19 seed 3 routed 10,000 iterations in 25 minutes with all 304,639 arcs still left, ripping up about 990 arcs in every 1,000, and then converged. No seed has failed on this, and the pnr targets have no time limit of their own.
 53. The main line's out-of-context scheduler harness (`flow/ooc_core.sv`) has no fresh-request input and no idle-link output, so its scheduler figures leave out the idle-link admission logic (169 LUT4 and 64 flip-flops in the core), which no out-of-context run has timed; the harness on the branch `merge2` connects both.
+54. tb_recovery_credit's check of the probes held in a credit stall allows each probe 10.5 us past the time it is due, so a router that holds probes for less than that after the link goes down still passes (worked out, not run); the figure it prints is clamped at 0 when no probe is late, so it does not show the margin; and the probes' wait during the stall itself (up to 83 us, which the specification allows an in-order source) is not checked.

@@ -131,3 +131,7 @@ Not done or not checked: the late service of Ethernet 3 is not fixed, and its ca
 trial engine change was run once (jumbo phase only) and then dropped. No planted fault was shown to fail these checks.
 The rate check still accepts a board that offers 97% of its plan, and the delivered rates still include the drain at the
 end of each phase.
+
+## tb_r1_rate on the RTL of cfb5e31 (77d7f6d)
+
+`make tb-one TESTS=tb_r1_rate` on 77d7f6d passed in 902 s, with the same figures as on 246ce24: in the jumbo phase Ethernet 0 to 3 delivered 985, 985, 973 and 980 Mb/s with nothing lost, the links returned 476 to 479 Mb/s of 480, and the Ethernet ingress peaks were 11,246, 8,267, 10,427 and 10,427 of 11,776 words. This run took the test off the list of misses. The uneven service that lost a packet on 52ceb3f is not changed on this tree, so Ethernet 0's 530 words of headroom are a property of this phase of the offers, not a bound. The seventh release run repeated the result.
