@@ -74,7 +74,7 @@ Outside CI:
 
 Figures below name the commit or run that made them. Records of the runs are in `runs/`. The commits named d9d8b8d, c65ded4, f3a9824, 57dd3a8, 935faf8, 7484f86 and ccd21d3 were made on a line of work that was lost from the history before it landed; its changes were committed again, with the same content, as 156a40a to c7ff1e3 and the document commit that follows them.
 
-**Release 1.0 is 27b1d40.** `make release` on a clean clone of that commit passed (the seventh release run, `runs/release_run.md`): synthesis, place and route with the committed seed 2 and seeds 3 and 4 meeting every clock with hold (seed 1 misses clk_core), the bitstream from seed 2, all 56 top-level tests with two listed misses, 92.5% line coverage by the CI set, the netlist smoke test, the four-state run and both Murphi models. Its RTL is that of cfb5e31, and its synthesis moves the enable and synchronous reset of every control set under four flip-flops into logic (known issue 2). The commits after it change only documents. The scheduler's turns per destination, which fix the uneven service of known issue 9 at its cause, and the reservation hand-off are on the branch `merge2` and do not yet close timing (known issue 50).
+**Release 1.0 is 27b1d40.** `make release` on a clean clone of that commit passed (the seventh release run, `runs/release_run.md`): synthesis, place and route with the committed seed 2 and seeds 3 and 4 meeting every clock with hold (seed 1 misses clk_core), the bitstream from seed 2, all 56 top-level tests with two listed misses, 92.5% line coverage by the CI set, the netlist smoke test, the four-state run and both Murphi models. Its RTL is that of cfb5e31, and its synthesis moves the enable and synchronous reset of every control set under four flip-flops into logic (known issue 2). The commits after it change documents and, in e5e9ffd, merge three copies of one delivery lookup in the testbench, after which the CI set and tb_recovery_credit passed again. The scheduler's turns per destination, which fix the uneven service of known issue 9 at its cause, and the reservation hand-off are on the branch `merge2` and do not yet close timing (known issue 50).
 
 ### Met
 
