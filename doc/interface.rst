@@ -79,13 +79,15 @@ Register map
 Range         Block                                                 Words
 ============  ====================================================  ============
 0x0000-00FF   global registers                                      256 (sparse)
-0x0200-02CF   counters, index = port x 16 + cause                   208
+0x0200-02DF   counters, index as in the specification               224
 0x0400-073F   per-port settings, port p at 0x0400 + p x 0x40        13 x 64
                                                                     (sparse)
 0x0800-0FFF   route table, entry i at 0x0800 + i                    2,048
 0x1000-17FF   APID table, entry a at 0x1000 + a                     2,048
 0x1800-183F   destination MAC table, entry n at 0x1800 + 2n         64
 0x1900-19FF   source-MAC CAM, Ethernet port e at 0x1900 + e x 0x40  4 x 64
+0x1A00-1DFF   policer, Ethernet port e at 0x1A00 + e x 0x100        4 x 256
+                                                                    (sparse)
 ============  ====================================================  ============
 
 Global registers
@@ -204,13 +206,46 @@ Offset  Name                    Access  Reset           Bits
 Counters
 ~~~~~~~~
 
-Counter index n = port x 16 + cause is at address 0x0200 + n. Every counter
-is RC, 32 bits wide, wraps and reads 0 after configuration. No reset of any
-domain clears it. The causes per port type are tabled in the specification,
-and the address of a counter follows from them. For example, FCS errors on
-Ethernet 2 are counter 2 x 16 + 2 = 34 at 0x0222, and packets of link 3
-(port 7) that lost a destination because it was down are counter 7 x 16 +
-11 = 123 at 0x027B.
+Counter index n is at address 0x0200 + n, with n = port x 16 + cause for
+causes 0 to 15 and n = 208 + e x 4 + (cause - 16) for the causes 16 to 19 of
+Ethernet port e. Every counter is RC, 32 bits wide, wraps and reads 0 after
+configuration. No reset of any domain clears it. The causes per port type
+are tabled in the specification, and the address of a counter follows from
+them. For example, FCS errors on Ethernet 2 are counter 2 x 16 + 2 = 34 at
+0x0222, packets of link 3 (port 7) that lost a destination because it was
+down are counter 7 x 16 + 11 = 123 at 0x027B, and policed frames of
+Ethernet 1 are counter 208 + 4 = 212 at 0x02D4.
+
+Policer
+~~~~~~~
+
+Each Ethernet port e has its policer at 0x1A00 + e x 0x100, with n the CAM
+entry and b the bucket, both 0 to 31. The settings and their arithmetic are
+in the specification. Every word keeps its value through every reset but
+configuration, after which it reads 0, except that the control reset clears
+every enable bit.
+
+===============  ====================  ======  ====================================================
+Address          Name                  Access  Bits
+===============  ====================  ======  ====================================================
+base + n         entry bucket          RW      [4:0] bucket that polices frames matching CAM entry n
+base + 0x40+2b   bucket control        RW      [31] enable, [20:0] rate R in 2^-20 bytes per clk_eth
+                                               cycle. A write fills the bucket.
+base + 0x41+2b   bucket depth          RW      [18:0] depth D in bytes. A write fills the bucket.
+base + 0x80+b    bucket drops          RC      [31:0] frames of this bucket dropped as policed,
+                                               wrapping
+===============  ====================  ======  ====================================================
+
+For example, to police routing ID 0x123, which CAM entries 4 and 9 of
+Ethernet 0 carry, to 10 Mb/s with a depth of 16 KB in bucket 3, software
+writes 3 to 0x1A04 and 0x1A09, 16,384 to 0x1A47 and then 0x800028F6
+(R = 10,486) to 0x1A46.
+
+The policer lands each write through its sequencer, outside the span in which
+a frame of the port is being decided (see Where requests meet), and a write
+completes only when it has landed, which can take one frame time, at most
+74 us behind a jumbo frame. Reads and the clear of a drop counter go through
+the same sequencer.
 
 Tables
 ~~~~~~
@@ -299,6 +334,29 @@ where the order is free.
        Note that two writes that move an address from one entry to another
        can both fall inside one search, which then finds neither and drops
        the frame as an unknown source.
+   * - Policer write (entry bucket, bucket control or depth) while frames
+       of that port are decided
+     - A frame is decided on the entry bucket, settings and state that it
+       finds at its refill instant, when byte 47 has been received, and its
+       bucket is written back at its end. The sequencer never lands a write
+       inside that span, so a write never changes a frame's decision half
+       way. A write that has completed before the frame's first preamble
+       byte reaches the pins is used for the frame. A write that starts
+       after the frame's byte 47 has reached the pins lands after the
+       frame's write-back and is not used for it, and a control or depth
+       write then finds the bucket as that frame left it and fills it. In
+       between the order is free. The reference model is given the cycle in
+       which each write lands.
+   * - CAM write while a frame from that source is policed
+     - The CAM row above decides which entry the frame matches, and the
+       entry bucket of that entry at the refill instant decides its bucket.
+       A frame that matches no entry is dropped as an unknown source and
+       leaves every bucket as it was.
+   * - Bucket drop counter read or clear while its bucket drops frames
+     - The read or clear lands outside any decision. A drop is counted at
+       its frame's write-back, so each drop is in the value read or counts
+       from zero after the clear, never both and never neither. The port's
+       policed counter (cause 16) follows the counter rows below.
    * - EtherType or station MAC write during a frame
      - The value is sampled once per frame, at its start. A frame in
        progress keeps the old value.
@@ -308,10 +366,10 @@ where the order is free.
        leaves the port-up mask within 1 us of the write, and packets for it
        are then dropped at their sources.
    * - Counter read while its event happens
-     - The counter unit visits each counter once every 208 core cycles
-       (2.3 us) and acts on a read or clear at the counter's next visit. A
+     - The counter unit visits each counter once every 224 core cycles
+       (2.5 us) and acts on a read or clear at the counter's next visit. A
        read returns every event that arrived before that visit, so an event
-       within 2.3 us of the read is in it or not. The value is never torn,
+       within 2.5 us of the read is in it or not. The value is never torn,
        and no event is lost.
    * - Counter clear (write) while its event happens
      - The clear acts at the counter's next visit. Events before the visit
@@ -355,6 +413,11 @@ where the order is free.
        domain counts as out of reset for register access once its reset
        has been released and seen in the control domain, two control
        cycles later.
+   * - Ethernet reset while a frame is decided
+     - The frame is cut and not decided, its bucket is not written back,
+       and every bucket is full after the reset. A policer write that has
+       not landed when the reset starts ends with status 5 and may or may
+       not have landed, as for any domain reset.
    * - Frame at the Ethernet pins as an Ethernet reset ends
      - The Ethernet domain is out of reset once its port flip-flops leave
        it, two clk_eth cycles after rst_eth (see the clock and reset plan). A

@@ -223,9 +223,121 @@ fault than a guest, and it must not be able to fill a board's queue.
 
 A frame that fails several checks is counted once, under the first failure
 in this order: receive error (RX_ER, or the frame was cut by a reset or a
-lost receive clock), length, FCS, EtherType, unknown source, no room. The
-drop is decided at the end of the frame, and a frame that runs out of buffer
-space is written no further but still checked to its end.
+lost receive clock), length, FCS, EtherType, unknown source, policed, no
+room. The drop is decided at the end of the frame, and a frame that runs out
+of buffer space is written no further but still checked to its end.
+
+Policing
+~~~~~~~~
+
+Each Ethernet port polices its frames by routing ID, so that a babbling
+instrument cannot fill a board's queue. The port has 32 token buckets, and
+each CAM entry names the bucket that polices the frames it matches, in the
+port's entry bucket registers. Software names one bucket for all the entries
+of one routing ID. Nothing checks this: two entries that name one bucket share
+it whatever their routing IDs, and two entries of one routing ID that name
+different buckets are policed apart.
+
+A bucket has three settings and a state. All are integers, so the reference
+model reproduces every decision exactly.
+
+=========  ============  ==========================================================
+Name       Width         Meaning
+=========  ============  ==========================================================
+E          1 bit         enable. A disabled bucket passes every frame and is never
+                         updated.
+R          21 bits       rate, in units of 2^-20 bytes per clk_eth cycle
+D          19 bits       depth in bytes
+T          39 bits       tokens, in units of 2^-20 bytes, 0 to D x 2^20
+S          33 bits       time count of the bucket's last update
+F          1 bit         full: the bucket reads as full at its next update
+=========  ============  ==========================================================
+
+At 125 MHz one unit of R is 10^9 / 2^20 = 953.7 b/s, so the rate for r b/s is
+R = round(r x 2^20 / 10^9). Line rate, 1 Gb/s, is R = 1,048,576, and 64 kb/s
+is R = 67 (63.9 kb/s). Rounding to the nearest unit keeps the error under
+0.75% from 64 kb/s up. The depth ranges from 0 to 524,287 bytes, which covers
+one maximum packet (9,210 bytes) and 256 KB. Note that the rate and the depth
+count packet bytes, the frame less 6 (see Size limits), because that is what
+fills a board's queue. A minimum frame at line rate therefore brings 58 bytes
+every 84 byte times, 690 Mb/s, so a bucket at 1 Gb/s never drops it.
+
+The time count N counts clk_eth cycles modulo 2^33 and starts from 0 when
+the Ethernet reset ends.
+
+Each frame is decided in two steps. The refill instant t is the clk_eth cycle
+in which the receiver takes byte 47 of the frame (byte 0 being the first
+byte of the destination address), when the CAM search has ended. If the
+search hit entry n, the port reads bucket b = entry bucket n and works out
+the refilled count
+
+* T' = D x 2^20 if F is set, or if t - S is 2^32 cycles (34.4 s) or more,
+* T' = min(D x 2^20, T + R x (t - S)) otherwise.
+
+At the end of the frame, a frame that passes every earlier check (receive
+error, length, FCS, EtherType, unknown source) with E set is policed: it
+passes if T' >= L x 2^20, where L is its packet length in bytes, and it is
+dropped and counted as policed otherwise. The bucket is then written back
+with S = t, F = 0 and
+
+* T = T' - L x 2^20 if the frame is committed,
+* T = T' if it is not, because it was policed or found no room.
+
+Only a committed frame takes tokens, so a frame dropped for lack of room
+costs none. A frame that fails an earlier check, or whose bucket is
+disabled, leaves the bucket as it was. A bucket shallower than a frame never
+passes it, and a bucket with R = 0 never refills after its first D bytes.
+
+The full flag stands for a bucket that has been idle so long that the time
+count could wrap. A scan of the 32 buckets sets F on every bucket whose last
+update lies 2^32 or more cycles back. It visits each bucket at least once
+every 2^20 cycles, so no distance of 2^33 or more goes unseen. A bucket at
+64 kb/s or more gains at least 67 x 2^32 / 2^20 = 274,432 bytes in 2^32
+cycles, so for every depth up to 256 KB reading it as full after that time
+is what the refill would give anyway. Deeper buckets at the lowest rates
+gain a little more than their rate after such an idle time.
+
+The verdict is ready at most 16 clk_eth cycles after the receiver takes the
+frame's last byte, and the frame is committed or rolled back then. The next
+frame's first word reaches the ingress buffer at least 30 cycles after that
+byte, even at the shortest gap the receiver accepts (8 idle bytes, one
+preamble byte and the delimiter, then 14 header bytes, four bytes of FCS
+delay and the four bytes of the first word), so the open packet never holds
+a word of the next frame.
+
+The refill instant follows the arrival of byte 47 at the RGMII pins by the
+delay of the input registers and the receive FIFO, at most 6 clk_eth cycles
+(48 ns, the first row of the latency budget). The reference model is given
+t and the bucket of every decision, and checks the arithmetic, the bucket,
+the settings and the counts.
+
+Register writes to the policer go through the port's own sequencer, which
+lands each of them in a cycle in which no decision is in flight, that is,
+outside the span from a frame's refill instant to its write-back. So a
+write never falls between a bucket's read and its write-back, and a frame is
+decided on the settings it found at its refill instant. A write to a
+bucket's control or depth word sets F, so the bucket is full from that
+cycle. The reference model is given the cycle in which each write lands.
+
+================  =============================================================
+Event             Effect on the policer
+================  =============================================================
+Ethernet reset    N restarts at 0 and every bucket's F is set, so every bucket
+                  is full. A frame cut by the reset is not decided. Settings,
+                  entry buckets and drop counters are kept.
+Lost receive      The frame in progress ends as a receive error and is not
+clock             decided. N runs on clk_eth, so the buckets are untouched.
+Control reset     Every enable bit is cleared, so policing is off. Rates,
+                  depths, entry buckets and drop counters are kept, like the
+                  CAM. It also resets the Ethernet domain.
+Core or link      No effect.
+reset
+================  =============================================================
+
+Every policed frame is counted at its port (cause 16, see Counters) and in
+its bucket's drop counter, so the instrument that babbles can be found.
+Policing is off after configuration and after every control reset, because
+every enable bit is clear.
 
 Transmit
 ~~~~~~~~
@@ -515,12 +627,12 @@ Word    Content
 1       Mission time seconds when the packet is built
 2       Mission time ticks when the packet is built
 3       [12:0] port-up mask, [20:16] discrete inputs, [24] PPS present
-4-211   Counters 0 to 207 in index order
+4-227   Counters 0 to 223 in index order
 ======  =======================================================================
 
-That is 12 + 8 + 212 x 4 = 868 bytes, within the 1,024-byte limit. On a
-spacecraft computer it becomes a UART frame of 4 + 856 + 2 = 862 bytes, or
-74.8 ms, which is 7.5% of the UART at the default period. The counters are
+That is 12 + 8 + 228 x 4 = 932 bytes, within the 1,024-byte limit. On a
+spacecraft computer it becomes a UART frame of 4 + 920 + 2 = 926 bytes, or
+80.4 ms, which is 8.0% of the UART at the default period. The counters are
 read one after another while the packet is built, so they are not a snapshot
 of one cycle, and reading them does not clear them. A housekeeping packet
 that falls due while a telecommand runs waits until that reply is committed.
@@ -531,8 +643,8 @@ before the end of its period and holds it until the period ends. It then
 copies the packet into the control ingress buffer and commits it, which
 takes 217 control cycles (4.3 us). A counter read waits for the counter
 unit's next visit of that counter (see doc/interface.rst), so the port reads
-the counters 37 indices apart, modulo 208, in the order in which the scan
-reaches them. The 208 reads then take about 86 us instead of the 0.5 ms that
+the counters 37 indices apart, modulo 224, in the order in which the scan
+reaches them. The 224 reads then take about 92 us instead of the 0.56 ms that
 index order costs. With a 1 ms period, for example, the packet is built from
 0.8 ms on and is committed at 1.0 ms after the period register was written.
 A telecommand that arrives while a packet is built or held waits for it, at
@@ -1290,11 +1402,13 @@ an Ethernet reset are in doc/interface.rst.
 Counters
 --------
 
-Every port has 16 counters, so there are 208. Counter index = port x 16 +
-cause. Causes 0 to 7 come from the port's own unit and their meaning depends
-on the port type. Causes 8 to 15 come from the core, mean the same on every
-port and are counted at the source port of the packet. Each counter is 32
-bits and wraps. A packet that fails several checks is counted once, under its
+Every port has 16 counters, and each Ethernet port has four more, so there
+are 224. Counter index = port x 16 + cause for causes 0 to 15, and
+208 + e x 4 + (cause - 16) for the causes 16 to 19 of Ethernet port e.
+Causes 0 to 7 and 16 to 19 come from the port's own unit and their meaning
+depends on the port type. Causes 8 to 15 come from the core, mean the same on
+every port and are counted at the source port of the packet. Each counter is
+32 bits and wraps. A packet that fails several checks is counted once, under its
 first failure. Every port raises at most one event per cause per cycle, and
 the counter unit loses none of them, however many arrive at once.
 
@@ -1349,6 +1463,22 @@ the counter unit loses none of them, however many arrive at once.
      - unknown APID
      - always 0
 
+.. list-table:: Ethernet causes 16 to 19
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Cause
+     - Ethernet 0-3
+   * - 16
+     - policed: dropped by its bucket (see Policing)
+   * - 17
+     - egress discard, no room: the egress buffer had no room for the packet
+   * - 18
+     - egress discard, too long: the packet is too long for a frame
+   * - 19
+     - egress discard, disabled: the port was disabled while the packet
+       waited
+
 The core causes in detail:
 
 =====  ===================  ======================================================
@@ -1385,11 +1515,11 @@ the port as an egress discard. A board link also counts as egress discards
 the packets that its egress buffer drops, because a new packet started
 before the last one ended or because the buffer had no room. A link frame
 that ends in an abort passed on from a cut transfer is counted only at its
-source, as transfer cut, and never as sent. The Ethernet causes have no
-egress discard. A packet cut by an abort is counted at its source as
-transfer cut and dropped by the Ethernet egress. Packets that an Ethernet
-egress drops for lack of room, for a length too long for a frame, or because
-the port was disabled while they waited are not counted.
+source, as transfer cut, and never as sent. An Ethernet egress counts the
+packets it drops for lack of room, for a length too long for a frame and
+because the port was disabled while they waited under causes 17, 18 and 19.
+A packet cut by an abort is counted at its source as transfer cut and
+dropped by the Ethernet egress without a count of its own.
 
 The counter unit keeps counting through a core reset, and the Ethernet
 ports' events reach it during that reset. A reset of a link word domain
@@ -1491,7 +1621,7 @@ cut-through, so the frame starts as soon as the first word reaches it.
 Step                                       Clock       Cycles  Budget (ns)
 =========================================  ==========  ======  ==============
 Input registers and receive FIFO           125 MHz     6       48
-FCS check, last write and commit           125 MHz     6       48
+FCS check, policing, last write, commit    125 MHz     16      128
 Committed pointer into the core            90 MHz      4       44
 Walker step already under way              90 MHz      24      267
 Header read, route lookup, queue           90 MHz      24      267
@@ -1502,7 +1632,7 @@ Buffer read and three crossbar stages      90 MHz      9       100
 Egress FIFO write and pointer crossing     125 MHz     5       40
 End of the current idle frame              125 MHz     10      80
 Encoding, gearing and output               125 MHz     8       64
-Total                                                          1,713
+Total                                                          1,793
 =========================================  ==========  ======  ==============
 
 The budget is an allocation for the RTL, to be measured pin to pin by the
@@ -1514,7 +1644,7 @@ final pick grants it, and the final pick grants one of up to 13 winners per
 cycle in round-robin order. A granted transfer issues its first word in the
 cycle after the grant, ahead of the source's running transfers, or one cycle
 later when the walker reads a header then, so the packet does not wait for a
-turn at the read port. The total leaves 1.3 us of
+turn at the read port. The total leaves 1.2 us of
 margin. The latency tests
 measured 0.61 to 0.74 us pin to pin on the committed tree at 110fb58, to an
 idle link, behind the port's own jumbo and behind 40 queued frames
