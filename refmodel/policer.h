@@ -22,7 +22,7 @@ struct Bucket {
   uint32_t drops = 0;
 };
 
-enum class Verdict { NotPoliced, Pass, Drop };
+enum class PoliceVerdict { NotPoliced, Pass, Drop };
 
 class PortPolicer {
  public:
@@ -42,7 +42,7 @@ class PortPolicer {
   // One frame that passed every earlier check: bucket b, refill instant t in clk_eth cycles since the end of
   // the last Ethernet reset (not wrapped), packet length in bytes, and whether the port had room to commit it
   // if it passes. Updates the bucket and its drop counter as the specification gives.
-  Verdict decide(int b, uint64_t t, uint32_t length, bool room);
+  PoliceVerdict decide(int b, uint64_t t, uint32_t length, bool room);
 
   // Ethernet reset: every bucket full, the time count restarts (the caller's cycles restart from 0).
   void reset_ethernet();

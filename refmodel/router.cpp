@@ -274,7 +274,8 @@ static IngressResult dropped(Counters& counters, int port, int cause_index, cons
 }
 
 // checks in the order in which the specification counts them
-IngressResult Router::eth_in(int eth, const Bytes& frame, bool receive_error) {
+IngressResult Router::eth_in(int eth, const Bytes& frame, bool receive_error, const Policing* policing) {
+  (void)policing;
   const int source = kPortEth0 + eth;
   if (receive_error) return dropped(counters, source, cause::kReceiveError, "receive error");
   if (frame.size() < kEthMinFrame || frame.size() > kMaxFrameEth)

@@ -7,6 +7,7 @@
 
 #include "framing.h"
 #include "packet.h"
+#include "policer.h"
 #include "spec.h"
 
 namespace rimini {
@@ -57,6 +58,13 @@ struct Delivery {
   bool optional = false;
 };
 
+// What the port's policer showed for one Ethernet frame: its refill instant in clk_eth cycles since the end of the
+// last Ethernet reset, and whether the port had room to commit the frame
+struct Policing {
+  uint64_t refill_cycle = 0;
+  bool room = true;
+};
+
 struct IngressResult {
   bool accepted = false;
   int drop_cause = -1;
@@ -86,6 +94,7 @@ class Router {
   std::array<ApidEntry, kTableEntries> apid{};
   std::array<Mac, kMacEntries> destination_mac{};
   std::array<std::array<CamEntry, kCamEntries>, kNumEth> source_cam{};
+  std::array<PortPolicer, kNumEth> policer{};
   std::array<PortSettings, kNumPorts> port{};
   std::array<uint16_t, kNumPorts> reply_rid{};
   uint16_t housekeeping_rid = kHousekeepingRidDefault;
@@ -118,7 +127,8 @@ class Router {
   void reset_control_domain();
 
   // ingress at the pins
-  IngressResult eth_in(int eth, const Bytes& frame, bool receive_error = false);
+  // A frame whose bucket is enabled needs its policing; without it the model cannot decide the frame.
+  IngressResult eth_in(int eth, const Bytes& frame, bool receive_error = false, const Policing* policing = nullptr);
   IngressResult link_in(int link, const Packet& sent, bool crc_ok = true, bool aborted = false);
   IngressResult sc_in(int sc, const Bytes& uart_bytes);
 

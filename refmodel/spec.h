@@ -37,9 +37,21 @@ constexpr int kMulticastAged = 14;
 constexpr int kBadLength = 15;
 
 constexpr int kCount = 16;
+
+// Ethernet ports only, counted after the 208 counters of causes 0 to 15
+constexpr int kPoliced = 16;
+constexpr int kEgressNoRoom = 17;
+constexpr int kEgressTooLong = 18;
+constexpr int kEgressDisabled = 19;
+constexpr int kEthExtra = 4;
 }  // namespace cause
 
-constexpr int kNumCounters = 13 * cause::kCount;
+constexpr int kNumCounters = 13 * cause::kCount + 4 * cause::kEthExtra;
+
+constexpr int counter_index(int port, int cause_index) {
+  return cause_index < cause::kCount ? port * cause::kCount + cause_index
+                                     : 13 * cause::kCount + port * cause::kEthExtra + cause_index - cause::kCount;
+}
 
 // register map, word addresses
 namespace reg {
@@ -63,6 +75,8 @@ constexpr uint16_t kApid = 0x1000;
 constexpr uint16_t kDestinationMac = 0x1800;
 constexpr uint16_t kSourceCam = 0x1900;
 constexpr uint16_t kCamStride = 0x40;
+constexpr uint16_t kPolicer = 0x1A00;
+constexpr uint16_t kPolicerStride = 0x100;
 
 // domain reset bits
 constexpr int kResetCore = 0;
