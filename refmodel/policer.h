@@ -35,6 +35,8 @@ class PortPolicer {
   bool write(uint32_t offset, uint32_t data);
   bool read(uint32_t offset, uint32_t& data) const;
   bool read_clear(uint32_t offset, uint32_t& data);
+  static bool mapped(uint32_t offset);
+  static bool drop_counter(uint32_t offset);
 
   // Tokens after a refill at cycle t, without changing the bucket.
   uint64_t refilled(int b, uint64_t t) const;
