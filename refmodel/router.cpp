@@ -7,7 +7,7 @@
 namespace rimini {
 
 void Counters::add(int port, int cause_index, uint32_t amount) {
-  values_[port * cause::kCount + cause_index] += amount;
+  values_.at(counter_index(port, cause_index)) += amount;
 }
 
 uint32_t telecommand_word(int opcode, int count, uint16_t address) {
@@ -42,6 +42,12 @@ void Router::reset_control_domain() {
   staged_cam = {};
   staged_station = {};
   control_sequence = 0;
+  for (PortPolicer& policer_of_port : policer) policer_of_port.reset_control();
+  reset_ethernet_domain();
+}
+
+void Router::reset_ethernet_domain() {
+  for (PortPolicer& policer_of_port : policer) policer_of_port.reset_ethernet();
 }
 
 uint16_t Router::up_mask() const {
@@ -109,6 +115,11 @@ static Access access_of(uint16_t address) {
     return (address - reg::kDestinationMac) & 1 ? Access::ReadWrite : Access::Staged;
   if (in_range(address, reg::kSourceCam, kNumEth * reg::kCamStride))
     return (address - reg::kSourceCam) & 1 ? Access::ReadWrite : Access::Staged;
+  if (in_range(address, reg::kPolicer, kNumEth * reg::kPolicerStride)) {
+    const uint32_t offset = (address - reg::kPolicer) % reg::kPolicerStride;
+    if (!PortPolicer::mapped(offset)) return Access::None;
+    return PortPolicer::drop_counter(offset) ? Access::ReadClear : Access::ReadWrite;
+  }
   return Access::None;
 }
 
@@ -124,6 +135,9 @@ bool Router::reg_known_timing(uint16_t address) const {
     default: break;
   }
   if (in_range(address, reg::kCounters, kNumCounters)) return false;
+  if (in_range(address, reg::kPolicer, kNumEth * reg::kPolicerStride) &&
+      PortPolicer::drop_counter((address - reg::kPolicer) % reg::kPolicerStride))
+    return false;
   if (in_range(address, reg::kPortSettings, kNumPorts * reg::kPortStride)) {
     const int p = (address - reg::kPortSettings) / reg::kPortStride;
     const int offset = (address - reg::kPortSettings) % reg::kPortStride;
@@ -191,6 +205,9 @@ bool Router::reg_read(uint16_t address, uint32_t& data) const {
       data = (uint32_t(entry.valid) << 31) | (uint32_t(entry.rid & 0x7FF) << 16) | static_cast<uint32_t>(entry.mac & 0xFFFF);
     else
       data = static_cast<uint32_t>(entry.mac >> 16);
+  } else if (in_range(address, reg::kPolicer, kNumEth * reg::kPolicerStride)) {
+    const int offset = address - reg::kPolicer;
+    return policer[offset / reg::kPolicerStride].read(offset % reg::kPolicerStride, data);
   }
   return true;
 }
@@ -254,15 +271,23 @@ bool Router::reg_write(uint16_t address, uint32_t data) {
     } else {
       staged_cam[eth] = data;
     }
+  } else if (in_range(address, reg::kPolicer, kNumEth * reg::kPolicerStride)) {
+    const int offset = address - reg::kPolicer;
+    return policer[offset / reg::kPolicerStride].write(offset % reg::kPolicerStride, data);
   }
   return true;
 }
 
 // ingress
-int Router::cam_lookup(int eth, Mac source) const {
+int Router::cam_entry(int eth, Mac source) const {
   for (int n = 0; n < kCamEntries; ++n)
-    if (source_cam[eth][n].valid && source_cam[eth][n].mac == source) return source_cam[eth][n].rid;
+    if (source_cam[eth][n].valid && source_cam[eth][n].mac == source) return n;
   return -1;
+}
+
+int Router::cam_lookup(int eth, Mac source) const {
+  const int n = cam_entry(eth, source);
+  return n < 0 ? -1 : source_cam[eth][n].rid;
 }
 
 static IngressResult dropped(Counters& counters, int port, int cause_index, const std::string& note) {
@@ -275,7 +300,6 @@ static IngressResult dropped(Counters& counters, int port, int cause_index, cons
 
 // checks in the order in which the specification counts them
 IngressResult Router::eth_in(int eth, const Bytes& frame, bool receive_error, const Policing* policing) {
-  (void)policing;
   const int source = kPortEth0 + eth;
   if (receive_error) return dropped(counters, source, cause::kReceiveError, "receive error");
   if (frame.size() < kEthMinFrame || frame.size() > kMaxFrameEth)
@@ -283,12 +307,28 @@ IngressResult Router::eth_in(int eth, const Bytes& frame, bool receive_error, co
   if (!eth_fcs_ok(frame)) return dropped(counters, source, cause::kBadCheck, "FCS error");
   if (uint16_t(frame[12] << 8 | frame[13]) != port[source].ethertype)
     return dropped(counters, source, cause::kEtherType, "EtherType");
-  const int rid = cam_lookup(eth, mac_at(frame, 6));
-  if (rid < 0) return dropped(counters, source, cause::kUnknownSource, "source MAC not in CAM");
+  const int entry = cam_entry(eth, mac_at(frame, 6));
+  if (entry < 0) return dropped(counters, source, cause::kUnknownSource, "source MAC not in CAM");
+
+  // A disabled port counts as no room, so its frames take no tokens.
+  const bool room = port[source].enable && (policing == nullptr || policing->room);
+  const int b = policer[eth].entry_bucket[entry];
+  if (policer[eth].bucket[b].enable) {
+    if (policing == nullptr) {
+      IngressResult result;
+      result.undecided = true;
+      result.note = "bucket " + std::to_string(b) + " is enabled but the caller gave no policing for the frame";
+      return result;
+    }
+    const uint32_t length = static_cast<uint32_t>(frame.size() - kEthHeaderBytes - kEthFcsBytes + kHeaderBytes);
+    if (policer[eth].decide(b, policing->refill_cycle, length, room) == PoliceVerdict::Drop)
+      return dropped(counters, source, cause::kPoliced, "policed by bucket " + std::to_string(b));
+  }
   if (!port[source].enable) return dropped(counters, source, cause::kNoRoom, "port disabled");
+  if (!room) return dropped(counters, source, cause::kNoRoom, "no room in the ingress buffer");
 
   counters.add(source, cause::kCommitted);
-  Packet packet = make_packet(static_cast<uint16_t>(rid), static_cast<uint8_t>(source),
+  Packet packet = make_packet(source_cam[eth][entry].rid, static_cast<uint8_t>(source),
                               Bytes(frame.begin() + kEthHeaderBytes, frame.end() - kEthFcsBytes));
   return route_packet(source, packet);
 }

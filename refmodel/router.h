@@ -71,14 +71,16 @@ struct IngressResult {
   Packet packet;
   std::vector<Delivery> deliveries;
   std::string note;
+  // set when the frame's bucket is enabled and the caller gave no policing, so the model could not decide it
+  bool undecided = false;
 };
 
 class Counters {
  public:
   void add(int port, int cause_index, uint32_t amount = 1);
-  uint32_t get(int port, int cause_index) const { return values_[port * cause::kCount + cause_index]; }
-  uint32_t at(int index) const { return values_[index]; }
-  void clear(int index) { values_[index] = 0; }
+  uint32_t get(int port, int cause_index) const { return values_.at(counter_index(port, cause_index)); }
+  uint32_t at(int index) const { return values_.at(index); }
+  void clear(int index) { values_.at(index) = 0; }
   void clear_all() { values_.fill(0); }
 
  private:
@@ -123,8 +125,11 @@ class Router {
   bool reg_known_timing(uint16_t address) const;
   uint16_t up_mask() const;
 
-  // a control-domain reset returns the settings to their reset values; tables, CAMs and counters stay
+  // a control-domain reset returns the settings to their reset values and clears every bucket's enable; tables,
+  // CAMs, policer settings and counters stay
   void reset_control_domain();
+  // an Ethernet reset fills every bucket, and the caller's refill cycles restart from 0
+  void reset_ethernet_domain();
 
   // ingress at the pins
   // A frame whose bucket is enabled needs its policing; without it the model cannot decide the frame.
@@ -135,8 +140,9 @@ class Router {
   // after ingress: route a committed packet
   IngressResult route_packet(int source, const Packet& packet);
 
-  // source-MAC lookup, -1 on a miss
+  // source-MAC lookup: the routing ID, or the lowest matching entry; -1 on a miss
   int cam_lookup(int eth, Mac source) const;
+  int cam_entry(int eth, Mac source) const;
 
   // expected image at an egress
   Delivery make_delivery(int source, int destination, const Packet& packet);
