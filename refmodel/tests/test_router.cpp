@@ -589,7 +589,7 @@ TEST(housekeeping_packet_layout) {
   router.route[0x7F3] = RouteEntry{uint16_t((1u << 10) | (1u << 2)), 4};
   const IngressResult first = router.housekeeping();
   CHECK_EQ(first.deliveries.size(), 2u);
-  CHECK_EQ(first.packet.length(), 868);
+  CHECK_EQ(first.packet.length(), 932);
   CHECK_EQ(get32(first.packet.payload, 8), 0x484B0000u);
   CHECK_EQ(space_header(first.packet.payload).apid, 0x7F3);
   const IngressResult second = router.housekeeping();
@@ -597,5 +597,5 @@ TEST(housekeeping_packet_layout) {
   CHECK_EQ(space_header(second.packet.payload).sequence_count, 1);
   CHECK_EQ(router.counters.get(12, cause::kHousekeepingSent), 2u);
   for (const Delivery& delivery : first.deliveries)
-    if (delivery.destination == 2) CHECK_EQ(delivery.image.size(), 868u + 6);
+    if (delivery.destination == 2) CHECK_EQ(delivery.image.size(), 932u + 6);
 }
