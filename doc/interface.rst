@@ -222,8 +222,7 @@ Policer
 Each Ethernet port e has its policer at 0x1A00 + e x 0x100, with n the CAM
 entry and b the bucket, both 0 to 31. The settings and their arithmetic are
 in the specification. Every word keeps its value through every reset but
-configuration, after which it reads 0, except that the control reset clears
-every enable bit.
+configuration, after which it reads 0.
 
 ===============  ====================  ======  ====================================================
 Address          Name                  Access  Bits
@@ -241,11 +240,11 @@ Ethernet 0 carry, to 10 Mb/s with a depth of 16 KB in bucket 3, software
 writes 3 to 0x1A04 and 0x1A09, 16,384 to 0x1A47 and then 0x800028F6
 (R = 10,486) to 0x1A46.
 
-The policer lands each write through its sequencer, outside the span in which
-a frame of the port is being decided (see Where requests meet), and a write
-completes only when it has landed, which can take one frame time, at most
-74 us behind a jumbo frame. Reads and the clear of a drop counter go through
-the same sequencer.
+Every access goes through the policer's sequencer and completes when it has
+landed. A write to the control or depth word of the bucket whose frame is
+being decided waits for that decision, at most 73.5 us behind a jumbo frame,
+which is within the register bridge's time-out of 4,095 control cycles
+(81.9 us). Every other access lands within a few clk_eth cycles.
 
 Tables
 ~~~~~~
@@ -337,14 +336,16 @@ where the order is free.
    * - Policer write (entry bucket, bucket control or depth) while frames
        of that port are decided
      - A frame is decided on the entry bucket, settings and state that it
-       finds at its refill instant, when byte 47 has been received, and its
-       bucket is written back at its end. The sequencer never lands a write
-       inside that span, so a write never changes a frame's decision half
-       way. A write that has completed before the frame's first preamble
-       byte reaches the pins is used for the frame. A write that starts
-       after the frame's byte 47 has reached the pins lands after the
-       frame's write-back and is not used for it, and a control or depth
-       write then finds the bucket as that frame left it and fills it. In
+       finds at its refill instant, up to 48 ns after byte 47 reaches the
+       pins, and its bucket is written back at its end. A control or depth
+       write to that bucket is held until the write-back, so a write never
+       changes a frame's decision half way, and writes that cannot change
+       it (entry buckets, other buckets) land at once. A write that has
+       completed before the frame's first preamble byte reaches the pins is
+       used for the frame. A write that reaches the port more than 48 ns
+       after the frame's byte 47 has reached the pins is not used for it,
+       and a control or depth write to its bucket then lands after the
+       write-back, finds the bucket as that frame left it and fills it. In
        between the order is free. The reference model is given the cycle in
        which each write lands.
    * - CAM write while a frame from that source is policed
@@ -353,8 +354,8 @@ where the order is free.
        A frame that matches no entry is dropped as an unknown source and
        leaves every bucket as it was.
    * - Bucket drop counter read or clear while its bucket drops frames
-     - The read or clear lands outside any decision. A drop is counted at
-       its frame's write-back, so each drop is in the value read or counts
+     - A drop is counted at its frame's write-back, and the sequencer takes
+       one access at a time, so each drop is in the value read or counts
        from zero after the clear, never both and never neither. The port's
        policed counter (cause 16) follows the counter rows below.
    * - EtherType or station MAC write during a frame

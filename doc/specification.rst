@@ -271,8 +271,12 @@ byte of the destination address), when the CAM search has ended. If the
 search hit entry n, the port reads bucket b = entry bucket n and works out
 the refilled count
 
-* T' = D x 2^20 if F is set, or if t - S is 2^32 cycles (34.4 s) or more,
-* T' = min(D x 2^20, T + R x (t - S)) otherwise.
+* T' = D x 2^20 if F is set, or if the bucket's last update lies 2^32
+  cycles (34.4 s) or more before t,
+* T' = min(D x 2^20, T + R x ((t - S) mod 2^33)) otherwise.
+
+The product needs up to 53 bits, and the minimum is taken on the exact
+integers.
 
 At the end of the frame, a frame that passes every earlier check (receive
 error, length, FCS, EtherType, unknown source) with E set is policed: it
@@ -281,21 +285,27 @@ dropped and counted as policed otherwise. The bucket is then written back
 with S = t, F = 0 and
 
 * T = T' - L x 2^20 if the frame is committed,
-* T = T' if it is not, because it was policed or found no room.
+* T = T' if it is not, because it was policed or found no room (which
+  includes a port that is not ready or is disabled).
 
 Only a committed frame takes tokens, so a frame dropped for lack of room
 costs none. A frame that fails an earlier check, or whose bucket is
 disabled, leaves the bucket as it was. A bucket shallower than a frame never
-passes it, and a bucket with R = 0 never refills after its first D bytes.
+passes it.
 
 The full flag stands for a bucket that has been idle so long that the time
 count could wrap. A scan of the 32 buckets sets F on every bucket whose last
 update lies 2^32 or more cycles back. It visits each bucket at least once
-every 2^20 cycles, so no distance of 2^33 or more goes unseen. A bucket at
-64 kb/s or more gains at least 67 x 2^32 / 2^20 = 274,432 bytes in 2^32
-cycles, so for every depth up to 256 KB reading it as full after that time
-is what the refill would give anyway. Deeper buckets at the lowest rates
-gain a little more than their rate after such an idle time.
+every 2^20 cycles, so no distance of 2^33 or more goes unseen, and it never
+acts on a bucket between that bucket's read and its write-back, so a
+write-back always wins over a scan result read before it. A bucket at 64 kb/s
+or more gains at least 67 x 2^32 / 2^20 = 274,432 bytes in 2^32 cycles, so
+for every depth up to 256 KB reading it as full after that time is what the
+refill would give anyway. Outside those ranges the rule still holds: a bucket
+idle for 2^32 cycles or more reads as full whatever its rate. A bucket at
+R = 0 therefore passes up to D bytes again after every such idle time, as
+after every reset and settings write, and a bucket of 524,287 bytes at
+R = 67 reads 524,287 bytes where its rate alone would give 274,432.
 
 The verdict is ready at most 16 clk_eth cycles after the receiver takes the
 frame's last byte, and the frame is committed or rolled back then. The next
@@ -308,16 +318,25 @@ a word of the next frame.
 The refill instant follows the arrival of byte 47 at the RGMII pins by the
 delay of the input registers and the receive FIFO, at most 6 clk_eth cycles
 (48 ns, the first row of the latency budget). The reference model is given
-t and the bucket of every decision, and checks the arithmetic, the bucket,
-the settings and the counts.
+t, the CAM entry and the bucket of every decision, in clk_eth cycles since
+the end of the last Ethernet reset (not wrapped), and checks the arithmetic,
+the entry, the bucket, the settings and the counts.
 
-Register writes to the policer go through the port's own sequencer, which
-lands each of them in a cycle in which no decision is in flight, that is,
-outside the span from a frame's refill instant to its write-back. So a
-write never falls between a bucket's read and its write-back, and a frame is
-decided on the settings it found at its refill instant. A write to a
-bucket's control or depth word sets F, so the bucket is full from that
-cycle. The reference model is given the cycle in which each write lands.
+Register accesses to the policer go through the port's own sequencer. A
+frame's decision span runs from its refill instant to the first of its
+write-back (at most 16 cycles after its last byte), the moment it is known
+to fail an earlier check (a receive error, a lost receive clock, or byte
+9,216 of a frame that is too long) and an Ethernet reset, so it lasts at
+most 9,169 + 16 = 9,185 cycles (73.5 us). A write to the control or depth
+word of the bucket being decided is held until the span ends, so a write
+never falls between a bucket's read and its write-back, and a frame is
+decided on the settings it found at its refill instant. Every other access
+(entry bucket writes, writes to other buckets, reads and drop counter
+clears) is served within a few cycles, because none of them can change a
+decision under way: the frame's bucket was chosen at its refill instant, and
+its drop is counted at its write-back. A write to a bucket's control or depth
+word sets F, so the bucket is full from that cycle. The reference model is
+given the cycle in which each write lands.
 
 ================  =============================================================
 Event             Effect on the policer
@@ -327,17 +346,16 @@ Ethernet reset    N restarts at 0 and every bucket's F is set, so every bucket
                   entry buckets and drop counters are kept.
 Lost receive      The frame in progress ends as a receive error and is not
 clock             decided. N runs on clk_eth, so the buckets are untouched.
-Control reset     Every enable bit is cleared, so policing is off. Rates,
-                  depths, entry buckets and drop counters are kept, like the
-                  CAM. It also resets the Ethernet domain.
+Control reset     Settings, entry buckets and drop counters are kept, like
+                  the CAM, so policing goes on. It also resets the Ethernet
+                  domain, which fills every bucket.
 Core or link      No effect.
 reset
 ================  =============================================================
 
 Every policed frame is counted at its port (cause 16, see Counters) and in
 its bucket's drop counter, so the instrument that babbles can be found.
-Policing is off after configuration and after every control reset, because
-every enable bit is clear.
+Policing is off after configuration, because every enable bit is clear.
 
 Transmit
 ~~~~~~~~
@@ -641,7 +659,7 @@ One that finds no room in the control ingress buffer is skipped and counted.
 So that each packet leaves on time, the port starts building it 200 us
 before the end of its period and holds it until the period ends. It then
 copies the packet into the control ingress buffer and commits it, which
-takes 217 control cycles (4.3 us). A counter read waits for the counter
+takes 233 control cycles (4.7 us). A counter read waits for the counter
 unit's next visit of that counter (see doc/interface.rst), so the port reads
 the counters 37 indices apart, modulo 224, in the order in which the scan
 reaches them. The 224 reads then take about 92 us instead of the 0.56 ms that
@@ -1651,7 +1669,8 @@ idle link, behind the port's own jumbo and behind 40 queued frames
 (doc/design_review.rst), though each of those runs failed a later register
 read. The three rows for the walker step under way, the offer rotation and
 the final pick were added to the budget after those runs and are worked
-from the RTL, not measured. A packet that shares its source's read port
+from the RTL, not measured, and the policing row grew from 6 to 16 cycles
+after them. A packet that shares its source's read port
 with other transfers moves more slowly through the crossbar, but the link
 egress is cut-through, so only its first word counts here.
 
