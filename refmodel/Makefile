@@ -5,7 +5,7 @@ CXX ?= g++
 CXXFLAGS ?= -std=c++17 -O2 -g -Wall -Wextra -Werror
 
 SOURCES := crc.cpp packet.cpp framing.cpp code8b10b.cpp router.cpp scoreboard.cpp mission_clock.cpp
-TEST_SOURCES := tests/main.cpp tests/test_framing.cpp tests/test_router.cpp tests/test_mission_clock.cpp
+TEST_SOURCES := tests/main.cpp tests/test_framing.cpp tests/test_router.cpp tests/test_mission_clock.cpp tests/test_policer.cpp
 OBJECTS := $(SOURCES:%.cpp=$(BUILD)/%.o)
 TEST_OBJECTS := $(TEST_SOURCES:%.cpp=$(BUILD)/%.o)
 
