@@ -192,9 +192,11 @@ TEST(policer_highest_rate_refill) {
   // about 2 bytes a cycle: 4,605 cycles do not quite cover a longest packet, 4,606 do
   CHECK(uint64_t(rate) * 4605 < full(kLongestPacket));
   CHECK(policer.decide(31, 500 + 4605, kLongestPacket, true) == PoliceVerdict::Drop);
-  CHECK_EQ(policer.refilled(31, 500 + 4606), uint64_t(rate) * 4606);
+  CHECK(uint64_t(rate) * 4606 > full(kLongestPacket));
+  CHECK_EQ(policer.refilled(31, 500 + 4606), full(kLongestPacket));
   CHECK(policer.decide(31, 500 + 4606, kLongestPacket, true) == PoliceVerdict::Pass);
-  CHECK_EQ(policer.refilled(31, 500 + 4606), uint64_t(rate) * 4606 - full(kLongestPacket));
+  CHECK_EQ(policer.refilled(31, 500 + 4606), 0u);
+  CHECK_EQ(policer.refilled(31, 500 + 4607), uint64_t(rate));
 
   // capped well before a jumbo frame time
   CHECK_EQ(policer.refilled(31, 500 + 4606 + kJumboGap), full(kLongestPacket));
