@@ -94,8 +94,7 @@ void PortPolicer::reset_ethernet() {
   for (Bucket& target : bucket) target.full = true;
 }
 
-void PortPolicer::reset_control() {
-  for (Bucket& target : bucket) target.enable = false;
-}
+// the control reset keeps every setting and resets the Ethernet domain with the rest
+void PortPolicer::reset_control() { reset_ethernet(); }
 
 }  // namespace rimini

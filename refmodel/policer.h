@@ -48,7 +48,7 @@ class PortPolicer {
 
   // Ethernet reset: every bucket full, the time count restarts (the caller's cycles restart from 0).
   void reset_ethernet();
-  // Control reset: every enable cleared; the rest is kept.
+  // Control reset: settings, entry buckets and drop counters kept, every bucket full.
   void reset_control();
 };
 

@@ -53,6 +53,15 @@ constexpr int counter_index(int port, int cause_index) {
                                      : 13 * cause::kCount + port * cause::kEthExtra + cause_index - cause::kCount;
 }
 
+constexpr int counter_port(int index) {
+  return index < 13 * cause::kCount ? index / cause::kCount : (index - 13 * cause::kCount) / cause::kEthExtra;
+}
+
+constexpr int counter_cause(int index) {
+  return index < 13 * cause::kCount ? index % cause::kCount
+                                    : cause::kCount + (index - 13 * cause::kCount) % cause::kEthExtra;
+}
+
 // register map, word addresses
 namespace reg {
 constexpr uint16_t kId = 0x0000;

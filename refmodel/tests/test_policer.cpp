@@ -558,7 +558,7 @@ TEST(policer_ethernet_reset_fills_every_bucket) {
   CHECK_EQ(policer.refilled(7, 3 + 50), 70u * 50);
 }
 
-TEST(policer_control_reset_clears_enables_only) {
+TEST(policer_control_reset_keeps_settings) {
   PortPolicer policer;
   for (int b = 0; b < kBuckets; ++b) {
     configure(policer, b, true, 1000 + b, 200 + b);
@@ -569,14 +569,15 @@ TEST(policer_control_reset_clears_enables_only) {
   uint32_t data = 0;
   for (int b = 0; b < kBuckets; ++b) {
     CHECK(policer.read(control_offset(b), data));
-    CHECK_EQ(data, uint32_t(1000 + b));
+    CHECK_EQ(data, 0x80000000u | uint32_t(1000 + b));
     CHECK(policer.read(depth_offset(b), data));
     CHECK_EQ(data, uint32_t(200 + b));
     CHECK(policer.read(b, data));
     CHECK_EQ(data, uint32_t((b + 3) % kBuckets));
     CHECK(policer.read(drops_offset(b), data));
     CHECK_EQ(data, 1u);
-    CHECK(policer.decide(b, 20, 300, true) == PoliceVerdict::NotPoliced);
+    CHECK_EQ(policer.refilled(b, 20), full(200 + b));
+    CHECK(policer.decide(b, 20, 300, true) == PoliceVerdict::Drop);
   }
 }
 
@@ -768,7 +769,7 @@ TEST(policer_router_control_reset) {
   CHECK_EQ(router.policer[0].refilled(2, 1000), full(42));
   router.reset_control_domain();
   for (int eth = 0; eth < kNumEth; ++eth) {
-    CHECK(!router.policer[eth].bucket[2].enable);
+    CHECK(router.policer[eth].bucket[2].enable);
     CHECK_EQ(router.policer[eth].bucket[2].rate, 67u);
     CHECK_EQ(router.policer[eth].bucket[2].depth, 100u);
     CHECK_EQ(router.policer[eth].bucket[2].drops, 5u);
@@ -777,7 +778,8 @@ TEST(policer_router_control_reset) {
 
   // the control reset also resets the Ethernet domain, which fills the buckets
   CHECK_EQ(router.policer[0].refilled(2, 0), full(100));
-  CHECK(router.eth_in(0, frame_from(kInstrument, 46)).accepted);
+  const Policing after_reset{5, true};
+  CHECK(router.eth_in(0, frame_from(kInstrument, 46), false, &after_reset).accepted);
 }
 
 TEST(policer_counter_map_and_housekeeping) {

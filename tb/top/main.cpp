@@ -73,7 +73,7 @@ std::map<int, std::string> waived_counters() {
     std::string reason;
     std::getline(fields, reason);
     for (int p = port_first; p <= port_last; ++p)
-      for (int c = cause_first; c <= cause_last; ++c) out[p * 16 + c] = reason;
+      for (int c = cause_first; c <= cause_last; ++c) out[rimini::counter_index(p, c)] = reason;
   }
   return out;
 }

@@ -220,10 +220,10 @@ bool check_all_counters(Env& env) {
   if (!read_counters(env, values)) return false;
   bool ok = true;
   for (int index = 0; index < rimini::kNumCounters; ++index) {
-    if (index / rimini::cause::kCount == rimini::kPortCtrl) continue;
+    if (rimini::counter_port(index) == rimini::kPortCtrl) continue;
     // header rescans and aged multicasts depend on the scheduler's timing, which the model does not have
-    if (index % rimini::cause::kCount == rimini::cause::kHeaderRescan ||
-        index % rimini::cause::kCount == rimini::cause::kMulticastAged)
+    if (rimini::counter_cause(index) == rimini::cause::kHeaderRescan ||
+        rimini::counter_cause(index) == rimini::cause::kMulticastAged)
       continue;
     if (env.counters_skipped.count(index)) continue;
     if (env.use_waivers && env.counters_waived.count(index)) continue;
@@ -235,8 +235,8 @@ bool check_all_counters(Env& env) {
     for (const auto& [a, b] : env.counter_sums) summed |= index == a || index == b;
     if (summed) continue;
     if (values[index] != expected) {
-      env.fail("counter " + std::to_string(index) + " (port " + std::to_string(index / 16) + ", cause " +
-               std::to_string(index % 16) + ") reads " + std::to_string(values[index]) + ", model " +
+      env.fail("counter " + std::to_string(index) + " (port " + std::to_string(rimini::counter_port(index)) + ", cause " +
+               std::to_string(rimini::counter_cause(index)) + ") reads " + std::to_string(values[index]) + ", model " +
                std::to_string(expected));
       ok = false;
     }

@@ -199,7 +199,7 @@ void check_end(Env& env) {
   if (!read_counters(env, values)) return;
   for (int index = 0; index < rimini::kNumCounters; ++index)
     if (values[index] != env.model.counters.at(index)) {
-      std::snprintf(line, sizeof line, "counter %d (port %d, cause %d) reads %u, model %u", index, index / 16, index % 16,
+      std::snprintf(line, sizeof line, "counter %d (port %d, cause %d) reads %u, model %u", index, rimini::counter_port(index), rimini::counter_cause(index),
                     values[index], static_cast<unsigned>(env.model.counters.at(index)));
       env.note(line);
     }

@@ -37,8 +37,8 @@ bool check_deltas(Env& env, const CounterSnapshot& before, const CounterSnapshot
                   const std::string& what) {
   bool ok = true;
   for (int index = 0; index < rimini::kNumCounters; ++index) {
-    const int port = index / cause::kCount;
-    const int kind = index % cause::kCount;
+    const int port = rimini::counter_port(index);
+    const int kind = rimini::counter_cause(index);
     if (port == rimini::kPortCtrl || kind == cause::kHeaderRescan || kind == cause::kMulticastAged) continue;
     if (skip.count(index) || (env.use_waivers && env.counters_waived.count(index))) continue;
     const uint32_t router = router_delta(before, after, index);

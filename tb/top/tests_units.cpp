@@ -72,8 +72,8 @@ void report_counter_differences(Env& env, uint32_t ports) {
   std::vector<uint32_t> values;
   if (!read_counters(env, values)) return;
   for (int index = 0; index < rimini::kNumCounters; ++index)
-    if ((ports >> (index / 16) & 1) && values[index] != env.model.counters.at(index))
-      say(env, "counter %d (port %d, cause %d) reads %u, model %u", index, index / 16, index % 16, values[index],
+    if ((ports >> (rimini::counter_port(index)) & 1) && values[index] != env.model.counters.at(index))
+      say(env, "counter %d (port %d, cause %d) reads %u, model %u", index, rimini::counter_port(index), rimini::counter_cause(index), values[index],
           env.model.counters.at(index));
 }
 
@@ -344,8 +344,8 @@ void discretes_and_housekeeping(Env& env) {
   int counter_mismatches = 0;
   for (int n = 0; n < packets; ++n) {
     const Bytes& image = seen[n].image;
-    if (image.size() != 868) {
-      env.fail("housekeeping packet of " + std::to_string(image.size()) + " bytes, 868 expected");
+    if (image.size() != 932) {
+      env.fail("housekeeping packet of " + std::to_string(image.size()) + " bytes, 932 expected");
       continue;
     }
     const uint32_t first = rimini::get32(image, words);
@@ -361,7 +361,7 @@ void discretes_and_housekeeping(Env& env) {
     if (built > stamp || !env.mission_clock.allows(built, seen[n].start > 2000 * kUs ? seen[n].start - 2000 * kUs : 0, seen[n].start, 4))
       env.fail("housekeeping build time outside the model's time before its header stamp");
     for (int index = 0; index < rimini::kNumCounters; ++index) {
-      const int port = index / 16, cause_index = index % 16;
+      const int port = rimini::counter_port(index), cause_index = rimini::counter_cause(index);
       if (cause_index == cause::kHeaderRescan || cause_index == cause::kMulticastAged) continue;
       // the control port counts the housekeeping packets themselves while they are built
       if (port == rimini::kPortCtrl && (cause_index == cause::kReplyCommitted || cause_index == cause::kHousekeepingSent ||
@@ -841,7 +841,7 @@ void reset_counting(Env& env, const DomainCase& domain) {
   if (!read_counters(env, clean)) return;
   int wrong = 0;
   for (int index = 0; index < rimini::kNumCounters; ++index) {
-    const int port = index / 16, cause_index = index % 16;
+    const int port = rimini::counter_port(index), cause_index = rimini::counter_cause(index);
     if (port == rimini::kPortCtrl || port == env.config_port || port == kSc0) continue;
     if (cause_index == cause::kHeaderRescan || cause_index == cause::kMulticastAged) continue;
     const uint32_t seen = clean[index] - base[index];
