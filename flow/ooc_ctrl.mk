@@ -5,7 +5,7 @@ OOC_CTRL_SEEDS := 1 2 3 4
 OOC_CTRL_RTL   := $(wildcard rtl/common/*.sv rtl/ctrl/*.sv)
 OOC_CTRL_CLOCKS := clk_ctrl clk_core clk_eth clk_lw_l clk_lw_r
 
-.PHONY: ooc-ctrl ctrl-unit
+.PHONY: ooc-ctrl ctrl-unit sc-port-unit
 
 $(OOC_CTRL_DIR)/ctrl_unit.json: flow/ooc_ctrl.tcl $(OOC_CTRL_RTL)
 	mkdir -p $(OOC_CTRL_DIR)
@@ -27,3 +27,8 @@ ooc-ctrl: $(foreach s,$(OOC_CTRL_SEEDS),$(OOC_CTRL_DIR)/seed$(s).log)
 
 ctrl-unit:
 	$(MAKE) -C tb/unit/ctrl test mutants
+
+# one spacecraft-computer port at the fastest and the slowest baud (outside CI: most of
+# the run is the slowest rate's 13.7 s of simulated time)
+sc-port-unit:
+	$(MAKE) -C tb/unit/ctrl sc-port sc-port-mutant

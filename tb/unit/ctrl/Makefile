@@ -10,7 +10,7 @@ CTRL   := $(ROOT)/rtl/ctrl
 PKG    := $(COMMON)/rtr_pkg.sv $(COMMON)/buffer_pkg.sv $(CTRL)/ctrl_pkg.sv
 UNIT   := $(PKG) $(filter-out %_pkg.sv,$(wildcard $(COMMON)/*.sv) $(wildcard $(CTRL)/*.sv))
 
-.PHONY: test counters tables unit xcheck
+.PHONY: test counters tables unit xcheck sc-port sc-port-mutant
 test: counters tables unit xcheck
 
 counters:
@@ -40,6 +40,34 @@ xcheck:
 	iverilog -g2012 -s tb_ctrl_unit_x -o $(BUILD)/xcheck.vvp $(UNIT) tb_ctrl_unit_x.sv 2> $(BUILD)/xcheck.build.log
 	vvp -n $(BUILD)/xcheck.vvp | tee $(BUILD)/xcheck.log
 	grep -q '^PASS' $(BUILD)/xcheck.log
+
+# One spacecraft-computer port at the fastest and the slowest baud. The bench
+# is clocked from its own C++ main and has no timed processes, which keeps the
+# slowest rate's 13.7 s of simulated time to a few minutes.
+PORT       := $(PKG) $(filter-out %_pkg.sv,$(wildcard $(COMMON)/*.sv)) $(CTRL)/sc_port.sv $(CTRL)/sc_uart_tx.sv
+PORT_FLAGS := --cc --exe --build -CFLAGS -O2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
+
+sc-port:
+	mkdir -p $(BUILD)
+	$(VERILATOR) $(PORT_FLAGS) --top-module tb_sc_port -Mdir $(BUILD)/$@ -GSEED=$(SEED) \
+	  $(PORT) $(CTRL)/sc_uart_rx.sv tb_sc_port.sv $(CURDIR)/tb_sc_port_main.cpp > $(BUILD)/$@.build.log 2>&1
+	$(BUILD)/$@/Vtb_sc_port +clock_file=$(BUILD)/$@.clock | tee $(BUILD)/$@.log | grep -v '^-'
+	grep -q '^PASS' $(BUILD)/$@.log
+
+# A receiver whose bit time keeps only 15 bits passes the fastest phase and
+# must fail the slowest, here with one smallest packet each way.
+sc-port-mutant:
+	mkdir -p $(MUTANT_DIR)
+	sed -e 's/bit_time <= divider_less_one;/bit_time <= {1'"'"'b0, divider_less_one[14:0]};/' \
+	    $(CTRL)/sc_uart_rx.sv > $(MUTANT_DIR)/sc_uart_rx.sv
+	! cmp -s $(CTRL)/sc_uart_rx.sv $(MUTANT_DIR)/sc_uart_rx.sv
+	$(VERILATOR) $(PORT_FLAGS) --top-module tb_sc_port -Mdir $(MUTANT_DIR)/sc_port -GSEED=$(SEED) \
+	  $(PORT) $(MUTANT_DIR)/sc_uart_rx.sv tb_sc_port.sv $(CURDIR)/tb_sc_port_main.cpp > $(MUTANT_DIR)/sc_port.build.log 2>&1
+	$(MUTANT_DIR)/sc_port/Vtb_sc_port +only=1 > $(MUTANT_DIR)/sc_port_fastest.log
+	grep -q '^PASS tb_sc_port' $(MUTANT_DIR)/sc_port_fastest.log
+	$(MUTANT_DIR)/sc_port/Vtb_sc_port +only=2 +short > $(MUTANT_DIR)/sc_port.log
+	grep -q '^FAIL tb_sc_port' $(MUTANT_DIR)/sc_port.log
+	@echo "PASS the slowest rate caught the 15-bit receiver bit time"
 
 # Each bench must fail on its planted fault: pending counts that wrap after 127 events,
 # the table write bypass removed, a MAC register read that does not wait for a
