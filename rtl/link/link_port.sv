@@ -239,7 +239,9 @@ module link_port
 
   // Packets dropped in the egress buffer (cut by a new start, or without
   // room) are egress discards too, and join cause 6 at the core end. A drop
-  // that meets a discard from the link side waits in a small count.
+  // that meets a discard from the link side waits in a small count, which
+  // clears with the event crossings rather than the core, so a core reset
+  // does not lose it.
   logic       drop_in;
   logic       drop_due;
   logic       discard_crossed;
@@ -248,9 +250,9 @@ module link_port
   assign drop_in  = eb_drop_abort || eb_drop_full;
   assign drop_due = drops_owed != '0 || drop_in;
 
-  always_ff @(posedge clk_core or posedge rst_core) begin
-    if (rst_core) drops_owed <= '0;
-    else          drops_owed <= drops_owed + 3'(drop_in) - 3'(drop_due && !discard_crossed);
+  always_ff @(posedge clk_core or posedge event_rst) begin
+    if (event_rst) drops_owed <= '0;
+    else           drops_owed <= drops_owed + 3'(drop_in) - 3'(drop_due && !discard_crossed);
   end
 
   for (genvar c = 0; c < 8; c++) begin : g_event

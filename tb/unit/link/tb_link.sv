@@ -612,6 +612,35 @@ module tb_link;
     check_credit("core reset");
     close_case("core domain reset of one end", e0);
 
+    // A buffer drop that meets a link-side discard in one cycle is counted a
+    // cycle late, and a core reset in that cycle must not lose it. The two
+    // are forced together, because traffic seldom lines them up.
+    e0 = errors;
+    #5us;
+    base_b = ev_b;
+    @(negedge clk_core);
+    force b.discard_crossed = 1'b1;
+    force b.eb_drop_full    = 1'b1;
+    @(negedge clk_core);
+    release b.discard_crossed;
+    release b.eb_drop_full;
+    rst_core_b = 1;
+    repeat (20) @(negedge clk_core);
+    rst_core_b = 0;
+    #2us;
+    $display("%t B discards %0d for a drop owed at its core reset", $realtime, ev_b[EV_DISCARD] - base_b[EV_DISCARD]);
+    if (ev_b[EV_DISCARD] - base_b[EV_DISCARD] != 2) fail("egress drop owed at a core reset not counted");
+    wait_up(300us, took);
+    if (!(a_up && b_up)) fail("no rejoin after the core reset with a drop owed");
+    cb.received.delete();
+    wait_drained(2ms);
+    to_a.delete();
+    to_b.delete();
+    traffic(5, 0);
+    wait_drained(2ms);
+    if (to_b.size() != 0 || to_a.size() != 0) fail("traffic after the owed drop did not drain");
+    close_case("egress drop owed at a core reset", e0);
+
     // B's link word domain reset alone in mid-traffic
     e0 = errors;
     lossy = 1;
