@@ -1,7 +1,9 @@
 // Unit testbench for one spacecraft-computer port at the fastest and the slowest baud
-// Every process is clocked, with no timed waits, because Verilator's timing
-// scheduler would slow the slowest rate's 13.7 s of simulated time to a
-// crawl. The clocks come from tb_sc_port_main.cpp.
+
+// Every process here is clocked and none waits on time, because with timed
+// processes and clocks Verilator ran this bench about seven times slower, too
+// slow for the 14 s of simulated time at the slowest rate. The clocks come
+// from tb_sc_port_main.cpp.
 module tb_sc_port (
   input logic clk_ctrl,
   input logic clk_core
@@ -247,7 +249,7 @@ module tb_sc_port (
 
   // Far end receiver. Every edge of the transmit line inside a byte must fall
   // a whole number of set bit times after its start bit, and a start bit
-  // must come at least ten bit times after the one before.
+  // must come at least ten of the last byte's bit times after its start.
   logic [7:0] line_bytes [$];
   bit         monitor_on = 0;
   int         stop_errors = 0;
@@ -266,12 +268,12 @@ module tb_sc_port (
     line_last <= txd;
     if (monitor_on && !line_busy) begin
       if (line_last && !txd) begin
+        if (line_start >= 0 && ctrl_cycle - line_start < 10 * line_bit_cycles) spacing_errors++;
         line_busy       = 1;
         line_bit        = 0;
         line_count      = 0;
         line_bit_cycles = bit_cycles;
-        if (line_start >= 0 && ctrl_cycle - line_start < 10 * bit_cycles) spacing_errors++;
-        line_start = ctrl_cycle;
+        line_start      = ctrl_cycle;
       end
     end else if (monitor_on) begin
       line_count++;
