@@ -56,6 +56,7 @@ Outside CI:
 | Target | What it runs |
 |---|---|
 | `make model` | both Murphi models, four threads each, each run limited to 1,800 s of processor time and one hour of wall time |
+| `make sc-port-unit` | one spacecraft-computer port with its UARTs and buffers at divider 16 and 65,535, space packets both ways at once, and its planted fault (about nine minutes) |
 | `make tb-rate` | the full-length rate runs (R1 and R3, with small return packets) side by side, with buffer peaks and rates per phase |
 | `make pnr` | full-size place and route on the committed seed, with the utilization, clock and placement reports |
 | `make pnr-seeds` | the same on seeds 1 to 4 side by side |
@@ -128,7 +129,7 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 10. Ports 4 to 12 use the in-order source engine: a packet waits for every older packet of its port, and an aged multicast holds back its own port's later packets. It sends a 13-byte packet every 19.0 cycles at best in its bench, against 21.6 cycles for such a frame on a link.
 11. Both engines drop a packet whose length is out of range or reaches past the commit pointer, together with every word committed up to that pointer, and count one bad length. Good packets committed after it in that span are lost and not counted one by one. A length that is too short, or too long but still inside the committed words, is not detected, because the engines do not check the start and end flags of the stored words. After a bad length the Ethernet walker waits until every skipped packet is filed, so new packets of that port wait as long as a destination stays blocked.
 12. A route-table write that landed while an Ethernet source had skipped packets waiting for a rescan could drop or duplicate a packet, because the rescan looked each packet up again. Each Ethernet engine now keeps the mask of every packet's first lookup in one block RAM (1,024 entries, indexed by a walk sequence number) and a rescan files the packet with it (bf8fbeb). The core bench case rescan_write, written from `doc/interface.rst` apart from the fix, fails on ccd21d3 (a moved packet reached no port and a widened one also went to Ethernet 2) and passes with the fix. No top-level test writes the route table while a rescan is pending. The forward walk also stops 1,022 packets past the oldest skipped one, which Ethernet frames cannot reach; that guard was seen engaged only in a scratch copy with a 16-entry ring. The new wrapper `bram_1024x18` writes half of a DP16KD x36 word with byte enables, which was checked only against our own DP16KD model (item 4).
-13. Packets flushed by a reset of their ingress buffer are not counted one by one, so the specification states cause 0 = causes 8 + 9 + 15 plus the flushed packets. Packets that an Ethernet egress drops for lack of room, for a length too long for a frame or because the port was disabled while they waited are counted by no Ethernet cause, because all eight are taken; a packet cut by an abort is counted at its source as cause 12. A link word reset clears its links' event crossings, so an event still crossing when the reset starts can be lost, and a link egress drop still owed when the core resets is lost too (that needs a drop and a link-side discard in the same cycle).
+13. Packets flushed by a reset of their ingress buffer are not counted one by one, so the specification states cause 0 = causes 8 + 9 + 15 plus the flushed packets. Packets that an Ethernet egress drops for lack of room, for a length too long for a frame or because the port was disabled while they waited are counted by no Ethernet cause, because all eight are taken; a packet cut by an abort is counted at its source as cause 12. A link word reset clears its links' event crossings, so an event still crossing when the reset starts can be lost. A link egress drop that meets a link-side discard in the same cycle is counted a cycle late, and its count now clears with the event crossings instead of the core, so a core reset in that cycle no longer loses it; the link bench case that forces the two together failed with one count instead of two before the change.
 14. Egress buffer: the acknowledge of a core reset request is held while a start of packet is on show; the bench reaches that race on seed 1 in three of four modes, not in cut-through mode. In cut-through mode a start of packet that arrives while an owed abort is being written is lost and counted as a drop for lack of room, which the link ports now count as cause 6. The bench cases for both were written with the fix, not separately from the specification.
 15. A PPS edge shortly after the ticks wrapped by themselves can step the mission time back by up to the oscillator error (about 50 us at 50 ppm). The core's copy of the time steps by up to 5 ticks (100 ns).
 16. The board link goes UP on the first good credit word, which proves that we hear the far end, not that it hears us; a one-way fault gives a 30 us rejoin. The link RTL does not check the far end's charged count against the window. The link RTL was written alongside its Murphi model, not after it; `doc/link.rst` compares the two. The receive deskew gives up after three symbols of searching, and the aligner follows the rule in `doc/link.rst`; `tb_align` checks it against a model of that rule written with the change.
@@ -153,7 +154,7 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 35. Out of context the Ethernet port meets 166.7 MHz on clk_eth on seeds 1 to 8 (178.35 to 189.61 MHz, `make ooc-eth` and the same command by hand at 935faf8), after the CAM search was compared in registered slices (one more cycle, 35 in all) and the buffer reset bridges drove their outputs from flip-flops (`runs/ooc_eth.md`). The margin is thin: one commit earlier (0c353a8) synthesis mapped the transmitter's frame-stage enables into 7 LUT levels instead of 6 and seven of eight seeds missed (149.10 to 166.58 MHz). The transmitter's frame stage, the ingress write side and commit crossing, the receiver's byte count into `cam_start` and the register read multiplexer all lie within about one LUT level of the aim. The link port meets every aim on four seeds (dd466cb) with 1.8% on clk_lw. The Ethernet engine passes 120 MHz on four seeds with the kept lookup masks (126.18 to 133.53 MHz at bf8fbeb), the in-order engines 195 to 206 MHz. The crossbar and control unit were not rerun after the merged changes.
 36. The Ethernet engine keeps `grant_orig` and `w_looked` only for the core bench's checks. The specification's bound of 23 cycles from commit to candidate leaves out waiting for the shared route lookup and any rescan. A rescan step takes 10 cycles and never uses the shared lookup.
 37. Review case 3 stands: a 64-byte frame for idle link 4 starts 49.2 to 49.5 us after its last byte behind its own port's 1,518-byte multicast to links 4 and 5 (tb_unit_multicast_then_idle, listed miss). No rule keeps order per source and destination, the all-free grant and the 3 us together, and the specification records the conflict with its arithmetic.
-38. tb_unit_sc_slowest needs about 0.4 s of simulated time at 763 baud, hours at this testbench's speed, and ends on its 30-minute time-out as a listed miss, so no test runs the UARTs at the slowest rate. tb_unit_sc_fast was changed to wait four frame times for the last packets. With that window it passed on b1c2440 and left the listed misses.
+38. tb_unit_sc_slowest needs about 0.4 s of simulated time at 763 baud, hours at this testbench's speed, and ends on its 30-minute time-out as a listed miss. The unit bench `tb/unit/ctrl/tb_sc_port.sv` (`make sc-port-unit`, outside CI) runs one spacecraft-computer port with its UARTs and buffers at divider 16 and at 65,535 instead. A far-end UART sends framed space packets of 1,012, 8, 8 and 8 bytes back to back, the last two 2% fast and 2% slow, while the egress sends 1,012 and 7 bytes; the bench compares bytes, CRC-16, bit times and counts, and a third phase sets divider 5, taken as 16. In `make sc-port-unit` at fefe82e, beside other jobs, the slowest phase took 14.09 s of simulated time and 458 s of wall time, each fastest phase about 3.4 ms in under a second, and the whole target with its planted fault 8.6 minutes. A receiver bit time cut to 15 bits passes the fastest phase and fails the slowest. Unlike the other control benches, this one takes its clocks from a C++ main and has no timed processes. It leaves out the register write of the divider, the APID lookup through the register bridge and the counters of the control unit, which the top-level test would cover, and it sends no bad frame and no byte gap at the slowest rate. tb_unit_sc_fast was changed to wait four frame times for the last packets. With that window it passed on b1c2440 and left the listed misses.
 39. Planted faults for the long top-level checks are in `tests/cases/planted_top_checks.tsv` and run by `make top-mutants` outside CI (`runs/planted_top_checks.md`, on the RTL of ccd21d3). Four of seven rows were caught: the six-board holding flag, the credit-stall timer, the housekeeping period (both housekeeping tests) and an undersized Ethernet ingress in tb_r3_small_returns. tb_unit_overlapping_aged does not catch review case 2: with the aged candidate offered whether or not its source holds the reservation, it passed (0.855 us at worst), probably because its traffic keeps link 5 busy so that the multicast's set is seldom free (not measured). A first phase that reaches the case as the review gives it (Ethernet 2 holding the reservation for {Ethernet 1, link 4} while Ethernet 0's jumbo multicast for {link 4, link 5} is aged with its set free for 33.2 us) was written apart from this tree's main line, and with the fault planted all 16 frames for idle link 0 in that span took up to 32.5 us and it failed; it was not run without the fault before this release, so it is not in the testbench. The test's present phase feeds Ethernet 1 from links 0 and 1 with 9,216-byte packets, which the lookup drops as too long for Ethernet, so only Ethernet 3 keeps Ethernet 1 busy there. The first-cycle row failed with its own lines but has no verdict, because its run without a fault was stopped, and the R1 rate row was not run. The runner's self-check was run on one of its two rows. The rate checks judge loss, link state and a board's offer (97% of plan), not the delivered rate, so a fault that only slows a port may be absorbed by the buffers over a phase and pass (worked out, not run). The mission-time check was shown failing earlier. The new whole-test rule of the first-cycle tests (an attempt whose reads all follow the reset is noted and only no straddling attempt fails) was not seen failing on a planted fault.
 40. An aged candidate holds the reservation for at most 65,536 core cycles (728.2 us), then the reservation passes to the next source in round-robin order (7f54aa4). A holder with at most one link is granted within 665.7 us (705.7 us with a stalled link), so the 433 us and 766 us bounds stand. The multicast in the two-link conflict of item 6, and the packets ordered behind it, still wait without bound, and every other aged candidate waits at most one tenure for each such holder ahead of it (9.5 ms behind twelve). The scheduler model shows this with a watch that leaves out the conflicting multicast and its source's later packets (`WATCH_CONFLICT=false`), with a smallest tenure of 8 model cycles. The core bench case res_tenure reaches an expired tenure at the default value (item 49), and no top-level test does. Out of context the scheduler alone misses 120 MHz on seed 4 (116.10 MHz against 127.26 MHz before the change on the same seed) on the grant pointer path through `xb_source` into `p_after`, which the change does not touch; seeds 1 to 3 give 126.4 to 128.4 MHz.
 41. The flush bound of 462 us assumes each source reaches its packets for a down port at once. An in-order port drops such a packet only after its older packets are granted (up to 433 us, about 4.4 to 8.8 ms behind other reservations, or without bound), and an Ethernet port drops at most one per two walker steps, a rate not measured. So the 1 ms flush is not shown for every source (V4).
