@@ -28,7 +28,7 @@ ooc-ctrl: $(foreach s,$(OOC_CTRL_SEEDS),$(OOC_CTRL_DIR)/seed$(s).log)
 ctrl-unit:
 	$(MAKE) -C tb/unit/ctrl test mutants
 
-# one spacecraft-computer port at the fastest and the slowest baud (outside CI: most of
-# the run is the slowest rate's 13.7 s of simulated time)
+# one spacecraft-computer port at the fastest and the slowest baud (outside CI: the slowest
+# rate's 14 s of simulated time take about eight minutes)
 sc-port-unit:
 	$(MAKE) -C tb/unit/ctrl sc-port sc-port-mutant

@@ -42,8 +42,8 @@ xcheck:
 	grep -q '^PASS' $(BUILD)/xcheck.log
 
 # One spacecraft-computer port at the fastest and the slowest baud. The bench
-# is clocked from its own C++ main and has no timed processes, which keeps the
-# slowest rate's 13.7 s of simulated time to a few minutes.
+# is clocked from its own C++ main and has no timed processes, which brings
+# the slowest rate's 14 s of simulated time down to about eight minutes.
 PORT       := $(PKG) $(filter-out %_pkg.sv,$(wildcard $(COMMON)/*.sv)) $(CTRL)/sc_port.sv $(CTRL)/sc_uart_tx.sv
 PORT_FLAGS := --cc --exe --build -CFLAGS -O2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style
 
