@@ -75,7 +75,7 @@ package ctrl_pkg;
     if (address[15:4] == 12'h001 && at_most(16'(address[3:0]), 16'hC)) return TARGET_LOCAL;
 
     // counters
-    if (address[15:8] == 8'h02 && at_most(16'(address[7:4]), 16'hC)) return TARGET_CORE;
+    if (address[15:8] == 8'h02 && at_most(16'(address[7:4]), 16'hD)) return TARGET_CORE;
 
     // per-port settings, 0x0400 to 0x07FF
     if (address[15:10] == 6'b000001) begin
@@ -102,6 +102,13 @@ package ctrl_pkg;
     if (address[15:11] == 5'b00001 || address[15:11] == 5'b00010) return TARGET_CORE;
     if (address[15:6] == 10'b0001100000) return TARGET_CORE;
     if (address[15:8] == 8'h19) return TARGET_ETH;
+
+    // policer, 0x1A00 to 0x1DFF: entry buckets 0x00 to 0x1F, bucket control
+    // and depth 0x40 to 0x7F, drop counters 0x80 to 0x9F
+    if (address[15:9] == 7'b0001101 || address[15:9] == 7'b0001110) begin
+      if (address[7:5] == 3'b000 || address[7:6] == 2'b01 || address[7:5] == 3'b100) return TARGET_ETH;
+      return TARGET_NONE;
+    end
     return TARGET_NONE;
   endfunction
 
@@ -124,7 +131,9 @@ package ctrl_pkg;
   localparam int CP_NO_ROOM        = 5;
   localparam int CP_EGRESS_DISCARD = 6;
 
-  localparam int NUM_COUNTERS = 13 * 16;
+  // 16 per port, then causes 16 to 19 of each Ethernet port from 208 on
+  localparam int NUM_COUNTERS    = 13 * 16 + 4 * 4;
+  localparam int ETH_EXTRA_FIRST = 13 * 16;
 
   // telecommand
   localparam logic [3:0] OP_WRITE = 4'd1;

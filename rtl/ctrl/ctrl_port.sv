@@ -217,7 +217,7 @@ module ctrl_port (
   assign access_next = 8'(count_up(16'(access_index)));
 
   // Housekeeping reads the counters HK_STRIDE apart, which is coprime to
-  // 208, so each read reaches the counter unit shortly before the scan visits
+  // 224, so each read reaches the counter unit shortly before the scan visits
   // that counter instead of just after. In index order every read waited
   // most of a scan (2.3 us), about 0.5 ms a packet.
   assign counter_next = (access_index >= 8'(NUM_COUNTERS - HK_STRIDE)) ? access_index - 8'(NUM_COUNTERS - HK_STRIDE)

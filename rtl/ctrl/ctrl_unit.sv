@@ -43,6 +43,7 @@ module ctrl_unit (
   output logic [63:0]           mission_time_core,
   input  logic [12:0]           port_up_all,
   input  logic [9:0][7:0]       cnt_event_port,
+  input  logic [3:0][3:0]       cnt_event_eth,
   input  logic [12:0][7:0]      cnt_event_core,
 
   // ports 10, 11 and 12 towards the core (clk_core), index 0 is port 10
@@ -247,7 +248,7 @@ module ctrl_unit (
 
   event_counters counters (
     .clk(clk_core), .rst(core_rst[CORE_COUNTERS]),
-    .port_event({own_event, cnt_event_port}), .core_event(cnt_event_core),
+    .port_event({own_event, cnt_event_port}), .core_event(cnt_event_core), .eth_event(cnt_event_eth),
     .reg_addr(core_addr), .reg_write(core_write), .reg_read(core_read),
     .reg_rdata(counters_rdata), .reg_done(counters_done)
   );

@@ -1,9 +1,10 @@
-// Drop and packet counters, 13 ports by 16 causes of 32 bits in one block RAM.
+// Drop and packet counters of 32 bits in one block RAM: 13 ports by 16
+// causes, then causes 16 to 19 of the four Ethernet ports.
 //
 // Every event input has its own pending count in flip-flops. A scan visits
 // one counter per cycle in a fixed rotation, takes and clears its pending
 // count and adds it to the RAM word three cycles later. A counter is visited
-// every 208 cycles, so no event is lost, however many arrive at once. The
+// every 224 cycles, so no event is lost, however many arrive at once. The
 // pending counts run as 8-bit LFSRs, which need no carry chain, and the one
 // count taken per cycle is turned back into binary after the pick. A
 // register read or clear waits for the counter's next visit and acts on it
@@ -17,6 +18,7 @@ module event_counters (
 
   input  logic [12:0][7:0] port_event,
   input  logic [12:0][7:0] core_event,
+  input  logic [3:0][3:0]  eth_event,
 
   input  logic [15:0]     reg_addr,
   input  logic            reg_write,
@@ -39,11 +41,12 @@ module event_counters (
       event_in[p*16 +: 8]     = port_event[p];
       event_in[p*16 + 8 +: 8] = core_event[p];
     end
+    for (int e = 0; e < 4; e++) event_in[ETH_EXTRA_FIRST + e*4 +: 4] = eth_event[e];
   end
 
   // pending count code
   // XNOR feedback on taps 8, 6, 5 and 4 runs through 255 states from zero,
-  // and a count reaches at most 207 between two visits.
+  // and a count reaches at most 223 between two visits.
   function automatic logic [7:0] lfsr_step(input logic [7:0] state);
     return {state[6:0], ~(state[7] ^ state[5] ^ state[4] ^ state[3])};
   endfunction

@@ -1,8 +1,9 @@
 // Source-MAC CAM of one Ethernet port: 32 entries of {valid, routing ID, MAC}
 // in LUT RAM. A search walks the entries in order, one per cycle, so the
 // lowest-numbered valid match wins, and takes 35 cycles. That fits between
-// the source address and the end of the shortest frame. Register reads use
-// the same read port between searches.
+// the source address and the end of the shortest frame. The index of the
+// first hit goes to the policer with the routing ID. Register reads use the
+// same read port between searches.
 module eth_cam (
   input  logic        clk,
   input  logic        rst,
@@ -12,6 +13,7 @@ module eth_cam (
   output logic        search_busy,
   output logic        search_hit,
   output logic [10:0] search_rid,
+  output logic [4:0]  search_index,
 
   input  logic        write_en,
   input  logic [4:0]  write_index,
@@ -47,6 +49,8 @@ module eth_cam (
   logic [47:0] mac;
   logic [3:0]  slice_equal;
   logic [10:0] candidate_rid;
+  logic [4:0]  entry_index;
+  logic [4:0]  candidate_index;
   logic        first_hit;
 
   assign address   = reading ? index : read_index;
@@ -69,6 +73,7 @@ module eth_cam (
       search_busy  <= 1'b0;
       search_hit   <= 1'b0;
       search_rid   <= '0;
+      search_index <= '0;
       read_pending <= 1'b0;
       read_done    <= 1'b0;
     end else begin
@@ -82,6 +87,7 @@ module eth_cam (
       search_busy  <= search_start || (search_busy && !last_match);
       search_hit   <= !search_start && (search_hit || first_hit);
       search_rid   <= {11{!search_start}} & (search_rid | ({11{first_hit}} & candidate_rid));
+      search_index <= {5{!search_start}} & (search_index | ({5{first_hit}} & candidate_index));
 
       read_pending <= (read_pending || read_req) && !read_now;
       read_done    <= read_now;
@@ -92,8 +98,10 @@ module eth_cam (
   // every cycle, so between searches it holds the entry at read_index, which
   // is what a register read takes with read_done.
   always_ff @(posedge clk) begin
-    entry         <= selected;
-    candidate_rid <= entry[58:48];
+    entry           <= selected;
+    entry_index     <= address;
+    candidate_rid   <= entry[58:48];
+    candidate_index <= entry_index;
     for (int s = 0; s < 4; s++) slice_equal[s] <= entry[12*s +: 12] == mac[12*s +: 12];
   end
 

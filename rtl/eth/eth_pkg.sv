@@ -30,4 +30,11 @@ package eth_pkg;
   localparam int CAUSE_BAD_ETHERTYPE  = 6;
   localparam int CAUSE_UNKNOWN_SOURCE = 7;
 
+  // causes 16 to 19 follow in bits 8 to 11 of a port's event vector
+  localparam int EVENT_BITS            = 12;
+  localparam int EVENT_POLICED         = 8;
+  localparam int EVENT_EGRESS_ROOM     = 9;
+  localparam int EVENT_EGRESS_LONG     = 10;
+  localparam int EVENT_EGRESS_DISABLED = 11;
+
 endpackage

@@ -1,7 +1,8 @@
 // One Ethernet port: RGMII receive domain, receive MAC and frame handler with
-// the source-MAC CAM, a 23-block ingress buffer, a 5-block store-and-forward
-// egress buffer, the transmit MAC with its destination lookup, MDIO, PHY reset
-// and the port's registers. Counter events cross into clk_core here.
+// the source-MAC CAM and the policer, a 23-block ingress buffer, a 5-block
+// store-and-forward egress buffer, the transmit MAC with its destination
+// lookup, MDIO, PHY reset and the port's registers. Counter events cross into
+// clk_core here.
 module eth_port
   import rtr_pkg::*;
 #(
@@ -66,7 +67,7 @@ module eth_port
   input  logic [47:0]       mac_addr,
 
   output logic              port_up,
-  output logic [7:0]        cnt_event
+  output logic [eth_pkg::EVENT_BITS-1:0] cnt_event
 );
 
   import eth_pkg::*;
@@ -75,7 +76,7 @@ module eth_port
   // block, so every reset net stays inside its block. The control unit's
   // bridge passes two copies as well, so every flip-flop on the Ethernet
   // reset leaves it in the same cycle.
-  logic rst_regs, rst_mdio, rst_capture, rst_cam, rst_rx;
+  logic rst_regs, rst_mdio, rst_capture, rst_cam, rst_rx, rst_policer;
   logic rst_ingress, rst_egress, rst_lookup, rst_tx, rst_events;
 
   reset_copy regs_reset    (.clk(clk_eth), .rst_in(rst_eth), .rst(rst_regs));
@@ -83,6 +84,7 @@ module eth_port
   reset_copy capture_reset (.clk(clk_eth), .rst_in(rst_eth), .rst(rst_capture));
   reset_copy cam_reset     (.clk(clk_eth), .rst_in(rst_eth), .rst(rst_cam));
   reset_copy rx_reset      (.clk(clk_eth), .rst_in(rst_eth), .rst(rst_rx));
+  reset_copy policer_reset (.clk(clk_eth), .rst_in(rst_eth), .rst(rst_policer));
   reset_copy ingress_reset (.clk(clk_eth), .rst_in(rst_eth), .rst(rst_ingress));
   reset_copy egress_reset  (.clk(clk_eth), .rst_in(rst_eth), .rst(rst_egress));
   reset_copy lookup_reset  (.clk(clk_eth), .rst_in(rst_eth), .rst(rst_lookup));
@@ -108,6 +110,13 @@ module eth_port
   logic        cam_read_done;
   logic [59:0] cam_read_entry;
 
+  logic        policer_request;
+  logic        policer_write;
+  logic [7:0]  policer_offset;
+  logic [31:0] policer_data;
+  logic        policer_done;
+  logic [31:0] policer_word;
+
   logic        mdio_start;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] mdio_start_command;
@@ -124,6 +133,7 @@ module eth_port
     .enable, .station_mac, .ethertype, .phy_reset, .phy_interrupt,
     .cam_write, .cam_write_index, .cam_write_entry,
     .cam_read_req, .cam_read_index, .cam_read_done, .cam_read_entry,
+    .policer_request, .policer_write, .policer_offset, .policer_data, .policer_done, .policer_word,
     .mdio_start, .mdio_start_command, .mdio_busy, .mdio_read_data
   );
 
@@ -157,11 +167,12 @@ module eth_port
   logic        cam_busy;
   logic        cam_hit;
   logic [10:0] cam_rid;
+  logic [4:0]  cam_index;
 
   eth_cam cam (
     .clk(clk_eth), .rst(rst_cam),
     .search_start(cam_start), .search_mac(cam_mac),
-    .search_busy(cam_busy), .search_hit(cam_hit), .search_rid(cam_rid),
+    .search_busy(cam_busy), .search_hit(cam_hit), .search_rid(cam_rid), .search_index(cam_index),
     .write_en(cam_write), .write_index(cam_write_index), .write_entry(cam_write_entry),
     .read_req(cam_read_req), .read_index(cam_read_index),
     .read_done(cam_read_done), .read_entry(cam_read_entry)
@@ -174,7 +185,15 @@ module eth_port
   logic          wr_rollback;
   logic [IB_AW:0] wr_free_words;
   logic          wr_ready;
-  logic [7:0]    rx_events;
+  logic [8:0]    rx_events;
+  logic          refill;
+  logic          refill_soon;
+  logic          police_request;
+  logic          police_eligible;
+  logic          police_room;
+  logic [13:0]   police_length;
+  logic          police_done;
+  logic          police_pass;
 
   // The enable bit reaches the receiver and the transmitter through copies
   // of their own, a cycle late, which is nothing beside a register access.
@@ -197,7 +216,18 @@ module eth_port
     .cam_start, .cam_mac, .cam_busy, .cam_hit, .cam_rid,
     .wr_valid, .wr_word, .wr_commit, .wr_header, .wr_rollback,
     .wr_free_words, .wr_ready,
+    .refill, .refill_soon, .police_request, .police_eligible, .police_room, .police_length,
+    .police_done, .police_pass,
     .events(rx_events)
+  );
+
+  eth_policer policer (
+    .clk(clk_eth), .rst(rst_policer), .rst_settings,
+    .refill, .refill_soon, .refill_entry(cam_index),
+    .request(police_request), .request_eligible(police_eligible), .request_room(police_room),
+    .request_length(police_length), .verdict_valid(police_done), .verdict_pass(police_pass),
+    .reg_request(policer_request), .reg_write(policer_write), .reg_offset(policer_offset),
+    .reg_data(policer_data), .reg_done(policer_done), .reg_word(policer_word)
   );
 
   ingress_buffer #(.DEPTH_BLOCKS(IB_BLOCKS_ETH)) ingress (
@@ -230,7 +260,8 @@ module eth_port
   logic        lookup_idle;
   logic        lookup_done;
   logic [47:0] lookup_mac;
-  logic        tx_discard;
+  logic        tx_discard_long;
+  logic        tx_discard_disabled;
   logic        tx_sent;
 
   eth_mac_lookup lookup (
@@ -244,41 +275,49 @@ module eth_port
     .buffer_valid(eb_rd_valid), .buffer_word(eb_rd_word), .buffer_ready(eb_rd_ready),
     .enable(enable_tx), .station_mac, .ethertype,
     .lookup_start, .lookup_rid, .lookup_idle, .lookup_done, .lookup_mac,
-    .discard(tx_discard), .sent(tx_sent),
+    .discard_long(tx_discard_long), .discard_disabled(tx_discard_disabled), .sent(tx_sent),
     .txd_rise, .txd_fall, .txctl_rise, .txctl_fall
   );
 
-  // counter events into clk_core
-  logic [7:0] eth_events;
-  logic [7:0] crossed;
+  // Counter events into clk_core. A packet that the egress buffer drops for
+  // lack of room is counted there, in clk_core, and a packet that the
+  // transmitter drops as too long or for a disabled port is counted in
+  // clk_eth. A packet cut by an abort is counted only at its source.
+  logic [EVENT_BITS-1:0] eth_events;
+  logic [EVENT_BITS-1:0] crossed;
 
   always_comb begin
-    eth_events = rx_events;
-    eth_events[CAUSE_SENT] = tx_sent;
+    eth_events                        = '0;
+    eth_events[8:0]                   = rx_events;
+    eth_events[CAUSE_SENT]            = tx_sent;
+    eth_events[EVENT_EGRESS_LONG]     = tx_discard_long;
+    eth_events[EVENT_EGRESS_DISABLED] = tx_discard_disabled;
   end
 
   // The core end takes no reset, because the counters keep counting through
   // a core reset and a frame sent or refused meanwhile must still reach them.
-  for (genvar c = 0; c < 8; c++) begin : g_event
-    cdc_pulse crossing (
-      .src_clk(clk_eth), .src_rst(rst_events), .src_pulse(eth_events[c]),
-      .dst_clk(clk_core), .dst_rst(1'b0), .dst_pulse(crossed[c])
-    );
+  for (genvar c = 0; c < EVENT_BITS; c++) begin : g_event
+    if (c == EVENT_EGRESS_ROOM) begin : g_core
+      assign crossed[c] = drop_full;
+    end else begin : g_crossing
+      cdc_pulse crossing (
+        .src_clk(clk_eth), .src_rst(rst_events), .src_pulse(eth_events[c]),
+        .dst_clk(clk_core), .dst_rst(1'b0), .dst_pulse(crossed[c])
+      );
+    end
   end
 
   /* verilator lint_off PROCASSINIT */
-  logic [7:0] events_core = '0;
+  logic [EVENT_BITS-1:0] events_core = '0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk_core) events_core <= crossed;
 
   assign cnt_event = events_core;
 
-  // The Ethernet causes have no egress discard, so a packet dropped in the
-  // egress buffer or by the transmitter is counted only by the core.
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_discards;
-  assign unused_discards = tx_discard || drop_abort || drop_full;
+  assign unused_discards = drop_abort || eth_events[EVENT_EGRESS_ROOM];
   /* verilator lint_on UNUSEDSIGNAL */
 
   // a port is up while it is enabled and its egress buffer is ready

@@ -1,5 +1,6 @@
 // Register slave of one Ethernet port on the clk_eth side of the register
-// bridge: settings, station MAC, MDIO, PHY control and the CAM entries.
+// bridge: settings, station MAC, MDIO, PHY control, the CAM entries and the
+// policer, whose accesses are done when its sequencer has landed them.
 // Settings are cleared only by the control reset, so an Ethernet reset keeps
 // them. Two-word entries are staged and then written in one step. The bridge
 // is shared by every port and sits far away, so its request is registered
@@ -33,6 +34,13 @@ module eth_regs #(
   input  logic        cam_read_done,
   input  logic [59:0] cam_read_entry,
 
+  output logic        policer_request,
+  output logic        policer_write,
+  output logic [7:0]  policer_offset,
+  output logic [31:0] policer_data,
+  input  logic        policer_done,
+  input  logic [31:0] policer_word,
+
   output logic        mdio_start,
   output logic [31:0] mdio_start_command,
   input  logic        mdio_busy,
@@ -41,6 +49,7 @@ module eth_regs #(
 
   localparam logic [15:0] SETTINGS_BASE = 16'h0400 + 16'(PORT) * 16'h0040;
   localparam logic [15:0] CAM_BASE      = 16'h1900 + 16'(PORT) * 16'h0040;
+  localparam logic [15:0] POLICER_BASE  = 16'h1A00 + 16'(PORT) * 16'h0100;
 
   localparam logic [5:0] CONTROL      = 6'h00;
   localparam logic [5:0] MAC_HIGH     = 6'h01;
@@ -77,10 +86,12 @@ module eth_regs #(
 
   logic       settings_hit;
   logic       cam_hit;
+  logic       policer_hit;
   logic [5:0] offset;
 
   assign settings_hit = address[15:6] == SETTINGS_BASE[15:6];
   assign cam_hit      = address[15:6] == CAM_BASE[15:6];
+  assign policer_hit  = address[15:8] == POLICER_BASE[15:8];
   assign offset       = address[5:0];
 
   // Decoded write strobes. The done goes back from the request, a cycle before
@@ -150,6 +161,13 @@ module eth_regs #(
   assign cam_read_req       = read && cam_hit;
   assign cam_read_index     = offset[5:1];
 
+  // The register bridge decodes only the policer's mapped offsets. Address
+  // and data stay in place until the policer's done.
+  assign policer_request = (write || read) && policer_hit;
+  assign policer_write   = write;
+  assign policer_offset  = address[7:0];
+  assign policer_data    = data;
+
   // Access handshake. The bridge holds the address until the access is
   // done, so the word of a CAM read is picked from the offset as it stands.
   logic cam_reading;
@@ -160,8 +178,8 @@ module eth_regs #(
       reg_rdata   <= '0;
       cam_reading <= 1'b0;
     end else begin
-      reg_done  <= 1'b0;
-      reg_rdata <= '0;
+      reg_done  <= policer_done;
+      reg_rdata <= policer_word;
 
       if (write && (settings_hit || cam_hit)) reg_done <= 1'b1;
 

@@ -36,7 +36,17 @@ module eth_rx #(
   input  logic [14:0] wr_free_words,
   input  logic        wr_ready,
 
-  output logic [7:0]  events
+  // policer: refill instant, then the verdict at the end of the frame
+  output logic        refill,
+  output logic        refill_soon,
+  output logic        police_request,
+  output logic        police_eligible,
+  output logic        police_room,
+  output logic [13:0] police_length,
+  input  logic        police_done,
+  input  logic        police_pass,
+
+  output logic [8:0]  events
 );
 
   import eth_pkg::*;
@@ -109,23 +119,31 @@ module eth_rx #(
   logic past_fcs_delay;
   logic long_enough;
   logic at_limit;
+  logic at_refill;
 
   assign payload_valid = state == FRAME && byte_valid && past_fcs_delay && !too_long;
   assign payload_byte  = delay[31:24];
   // Room and readiness are registered. Words are at least four cycles apart
   // apart from the final one, so two words of margin cover the lag.
-  logic ready_seen;
-  logic start_ok;
+  // The buffer is not ready for three cycles after a commit while it writes
+  // the header. That is not held against the next frame, whose delimiter can
+  // come 16 cycles after the last byte while the policer's verdict takes up
+  // to 14, and whose first word comes much later.
+  logic       ready_seen;
+  logic       start_ok;
+  logic [3:0] committing;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       room_for_word <= 1'b0;
       ready_seen    <= 1'b0;
       start_ok      <= 1'b0;
+      committing    <= '0;
     end else begin
       room_for_word <= wr_free_words[14:2] != 13'd0 || wr_free_words[1:0] == 2'b11;
-      ready_seen    <= wr_ready;
-      start_ok      <= enable && wr_ready;
+      ready_seen    <= wr_ready || committing != '0;
+      start_ok      <= enable && (wr_ready || committing != '0);
+      committing    <= {committing[2:0], wr_commit};
     end
   end
 
@@ -238,6 +256,7 @@ module eth_rx #(
       past_fcs_delay <= 1'b0;
       long_enough    <= 1'b0;
       at_limit       <= 1'b0;
+      at_refill      <= 1'b0;
       type_bad       <= 1'b0;
       truncated      <= 1'b0;
       too_long       <= 1'b0;
@@ -249,6 +268,8 @@ module eth_rx #(
       past_fcs_delay <= !frame_begin && (past_fcs_delay || (frame_byte && count == at_byte(17)));
       long_enough    <= !frame_begin && (long_enough || (frame_byte && count == at_byte(MIN_FRAME - 2)));
       at_limit       <= !frame_begin && (at_limit || (frame_byte && count == at_byte(MAX_FRAME - 1)));
+      // set while byte 47 is the next one, so the refill pulse is one LUT deep
+      at_refill      <= frame_byte ? count == at_byte(46) && !byte_last : at_refill && state == FRAME;
       truncated      <= !frame_begin && (truncated || (frame_byte && byte_error));
       too_long       <= !frame_begin && (too_long || (frame_byte && at_limit));
       type_bad       <= !frame_begin && ((type_seen && {type_high, byte_data} != type_expected) ||
@@ -322,32 +343,14 @@ module eth_rx #(
   // register loads every cycle and needs no enable from the byte count.
   always_ff @(posedge clk) cam_mac <= {source, byte_data};
 
-  // verdict, one cycle after the final word
+  // The refill instant is the cycle in which byte 47 is taken here. The
+  // sequencer of the policer lands no register write while refill_soon is
+  // set, so no write falls into that cycle.
+  assign refill      = frame_byte && at_refill;
+  assign refill_soon = at_refill;
+
+  // verdict of the receiver's own checks, one cycle after the final word
   logic [7:0] verdict;
-
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) begin
-      decide      <= 1'b0;
-      wr_commit   <= 1'b0;
-      wr_rollback <= 1'b0;
-      events      <= '0;
-    end else begin
-      decide      <= finish;
-      wr_commit   <= 1'b0;
-      wr_rollback <= 1'b0;
-      events      <= '0;
-      if (decide) begin
-        if (verdict[CAUSE_COMMITTED]) wr_commit <= 1'b1;
-        else                          wr_rollback <= 1'b1;
-        events <= verdict;
-      end
-    end
-  end
-
-  // the header is taken only with a commit
-  always_ff @(posedge clk) begin
-    if (decide) wr_header <= {cam_rid, 4'(PORT), 3'b000, packet_length};
-  end
 
   always_comb begin
     verdict = '0;
@@ -358,6 +361,48 @@ module eth_rx #(
     else if (!cam_hit)      verdict[CAUSE_UNKNOWN_SOURCE] = 1'b1;
     else if (no_room)       verdict[CAUSE_NO_ROOM]        = 1'b1;
     else                    verdict[CAUSE_COMMITTED]      = 1'b1;
+  end
+
+  assign police_request  = decide;
+  assign police_eligible = verdict[CAUSE_COMMITTED] || verdict[CAUSE_NO_ROOM];
+  assign police_room     = !no_room;
+  assign police_length   = packet_length;
+
+  // The policer answers within 14 cycles of the last byte, long before the
+  // next frame's first word reaches the ingress buffer, so the open packet is
+  // committed or rolled back then. Policed comes after unknown source and
+  // before no room.
+  logic [7:0] held;
+  logic       waiting;
+  logic       answered;
+  logic       policed;
+
+  assign answered = waiting && police_done;
+  assign policed  = (held[CAUSE_COMMITTED] || held[CAUSE_NO_ROOM]) && !police_pass;
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      decide      <= 1'b0;
+      waiting     <= 1'b0;
+      wr_commit   <= 1'b0;
+      wr_rollback <= 1'b0;
+      events      <= '0;
+    end else begin
+      decide      <= finish;
+      waiting     <= decide || (waiting && !police_done);
+      wr_commit   <= answered && held[CAUSE_COMMITTED] && police_pass;
+      wr_rollback <= answered && !(held[CAUSE_COMMITTED] && police_pass);
+      events      <= {9{answered}} & (policed ? 9'h100 : {1'b0, held});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decide) held <= verdict;
+  end
+
+  // the header is taken only with a commit
+  always_ff @(posedge clk) begin
+    if (decide) wr_header <= {cam_rid, 4'(PORT), 3'b000, packet_length};
   end
 
   // cam_busy is low again long before a frame of legal length ends

@@ -24,7 +24,8 @@ module eth_tx (
   input  logic        lookup_done,
   input  logic [47:0] lookup_mac,
 
-  output logic        discard,
+  output logic        discard_long,
+  output logic        discard_disabled,
   output logic        sent,
 
   output logic [3:0]  txd_rise,
@@ -81,12 +82,14 @@ module eth_tx (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      header_state <= H_IDLE;
-      lookup_start <= 1'b0;
-      discard      <= 1'b0;
+      header_state     <= H_IDLE;
+      lookup_start     <= 1'b0;
+      discard_long     <= 1'b0;
+      discard_disabled <= 1'b0;
     end else begin
-      lookup_start <= 1'b0;
-      discard      <= 1'b0;
+      lookup_start     <= 1'b0;
+      discard_long     <= 1'b0;
+      discard_disabled <= 1'b0;
       case (header_state)
         H_IDLE: if (header_pop && head_sop) begin
           header_state  <= H_WORD1;
@@ -97,7 +100,7 @@ module eth_tx (
             header_state <= H_IDLE;
           end else if (too_long) begin
             header_state <= H_DROP;
-            discard      <= 1'b1;
+            discard_long <= 1'b1;
           end else begin
             header_state <= H_WORD2;
           end
@@ -116,7 +119,10 @@ module eth_tx (
         H_READY: begin
           if (header_pop) header_state <= H_IDLE;
           else if (frame_start) header_state <= H_IDLE;
-          else if (!enable) header_state <= H_DROP;
+          else if (!enable) begin
+            header_state     <= H_DROP;
+            discard_disabled <= 1'b1;
+          end
         end
         H_DROP: if (header_pop && (head_eop || head_abort)) header_state <= H_IDLE;
         default: header_state <= H_IDLE;

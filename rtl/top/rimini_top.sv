@@ -277,6 +277,7 @@ module rimini_top
   logic [NUM_PORTS-1:0]                   port_up;
   logic [NUM_PORTS-1:0][7:0]              cnt_event_core;
   logic [PORT_SC0-1:0][7:0]               cnt_event_port;
+  logic [NUM_ETH-1:0][3:0]                cnt_event_eth;
 
   logic                  lk_req;
   logic [RID_BITS-1:0]   lk_rid;
@@ -373,6 +374,7 @@ module rimini_top
     .mission_time_core (mission_time_core),
     .port_up_all       (port_up),
     .cnt_event_port    (cnt_event_port),
+    .cnt_event_eth     (cnt_event_eth),
     .cnt_event_core    (cnt_event_core),
     .ib_rd_en          (ctrl_ib_rd_en),
     .ib_rd_addr        (ctrl_ib_rd_addr),
@@ -578,7 +580,7 @@ module rimini_top
       .mac_ack        (mac_ack[e]),
       .mac_addr       (mac_addr[e]),
       .port_up        (port_up[P]),
-      .cnt_event      (cnt_event_port[P])
+      .cnt_event      ({cnt_event_eth[e], cnt_event_port[P]})
     );
 
     assign ib_commit_ptr[P] = IB_PTR_BITS'(commit_ptr);

@@ -38,6 +38,7 @@ module tb_ctrl_unit;
   logic [12:0]      port_up_all;
   logic [9:0][7:0]  cnt_event_port = '0;
   logic [12:0][7:0] cnt_event_core = '0;
+  logic [3:0][3:0]  cnt_event_eth = '0;
 
   logic [2:0]       ib_rd_en = '0;
   logic [2:0][8:0]  ib_rd_addr = '0;
@@ -664,13 +665,13 @@ module tb_ctrl_unit;
 
   // every counter input at once, and reads while they count
   task automatic test_counters_together();
-    logic [31:0] earlier [208];
-    logic [31:0] later [208];
-    int pulses [208];
-    for (int i = 0; i < 208; i++) pulses[i] = 0;
-    for (int start = 0; start < 208; start += 104) begin
-      run_tc(4'd0, '{command(OP_READ, 104, REG_COUNTERS + 16'(start))}, results, replied);
-      for (int i = 0; i < 104; i++) earlier[start + i] = results[i + 1];
+    logic [31:0] earlier [224];
+    logic [31:0] later [224];
+    int pulses [224];
+    for (int i = 0; i < 224; i++) pulses[i] = 0;
+    for (int start = 0; start < 224; start += 112) begin
+      run_tc(4'd0, '{command(OP_READ, 112, REG_COUNTERS + 16'(start))}, results, replied);
+      for (int i = 0; i < 112; i++) earlier[start + i] = results[i + 1];
     end
     fork
       begin
@@ -687,10 +688,17 @@ module tb_ctrl_unit;
               if (core_bits[b]) pulses[p * 16 + 8 + b]++;
             end
           end
+          for (int e = 0; e < 4; e++) begin
+            logic [3:0] eth_bits;
+            eth_bits = (c < 300) ? 4'hF : 4'($urandom(seed + c * 7 + e));
+            cnt_event_eth[e] = eth_bits;
+            for (int b = 0; b < 4; b++) if (eth_bits[b]) pulses[208 + e * 4 + b]++;
+          end
         end
         @(negedge clk_core);
         cnt_event_port = '0;
         cnt_event_core = '0;
+        cnt_event_eth  = '0;
       end
       begin
         // reads in the middle of the traffic must only ever grow
@@ -703,13 +711,13 @@ module tb_ctrl_unit;
       end
     join
     #5000;
-    for (int start = 0; start < 208; start += 104) begin
-      run_tc(4'd0, '{command(OP_READ, 104, REG_COUNTERS + 16'(start))}, results, replied);
-      for (int i = 0; i < 104; i++) later[start + i] = results[i + 1];
+    for (int start = 0; start < 224; start += 112) begin
+      run_tc(4'd0, '{command(OP_READ, 112, REG_COUNTERS + 16'(start))}, results, replied);
+      for (int i = 0; i < 112; i++) later[start + i] = results[i + 1];
     end
-    for (int i = 0; i < 208; i++) begin
+    for (int i = 0; i < 224; i++) begin
       // the control unit's own ports count their telecommand traffic as well
-      if (i / 16 >= 10 && i % 16 < 8) continue;
+      if (i < 208 && i / 16 >= 10 && i % 16 < 8) continue;
       if (later[i] - earlier[i] != pulses[i]) begin
         check(0, $sformatf("counter %0d counted %0d of %0d events", i, later[i] - earlier[i], pulses[i]));
         break;
@@ -951,10 +959,10 @@ module tb_ctrl_unit;
     first = $realtime;
     check(first - written > 990_000 && first - written < 1_020_000,
           $sformatf("first housekeeping packet %0.1f us after the write", (first - written) / 1000.0));
-    check(packet.size() == 3 + 2 + 212, $sformatf("housekeeping packet of %0d words", packet.size()));
+    check(packet.size() == 3 + 2 + 228, $sformatf("housekeeping packet of %0d words", packet.size()));
     if (packet.size() == 217) begin
-      check(packet[0][31:21] == 11'h7F3 && packet[0][13:0] == 14'd868, "housekeeping header");
-      check(packet[3][26:16] == 11'h7F3 && packet[4][31:16] == 16'(856 - 7), "housekeeping prefix");
+      check(packet[0][31:21] == 11'h7F3 && packet[0][13:0] == 14'd932, "housekeeping header");
+      check(packet[3][26:16] == 11'h7F3 && packet[4][31:16] == 16'(920 - 7), "housekeeping prefix");
       check(packet[5][31:16] == 16'h484B, "housekeeping tag");
       check(packet[6][31:0] >= 1000, "housekeeping time");
       check(packet[8][12:0] == 13'h1FFF && packet[8][20:16] == 5'h15 && packet[8][24], "housekeeping status word");
@@ -963,7 +971,7 @@ module tb_ctrl_unit;
       check(data == expected_counter && data != 0, "housekeeping carries the counters");
     end
     take_packet(2, packet, 3000);
-    check(packet.size() == 217 && packet[5][15:0] != 0, "housekeeping repeats with its count");
+    check(packet.size() == 233 && packet[5][15:0] != 0, "housekeeping repeats with its count");
     check($realtime - first > 999_000 && $realtime - first < 1_001_000,
           $sformatf("housekeeping packets %0.1f us apart", ($realtime - first) / 1000.0));
     reg_write(REG_CTRL_SETTINGS, 32'h0);

@@ -37,7 +37,7 @@ module tb_ctrl_unit_x;
     .soft_reset_req,
     .lk_req(1'b0), .lk_rid(11'h000), .lk_ack, .lk_entry,
     .mac_req(4'h0), .mac_rid('0), .mac_ack, .mac_addr,
-    .mission_time_core, .port_up_all(13'h1FFF), .cnt_event_port('0), .cnt_event_core('0),
+    .mission_time_core, .port_up_all(13'h1FFF), .cnt_event_port('0), .cnt_event_eth('0), .cnt_event_core('0),
     .ib_rd_en(3'b000), .ib_rd_addr('0), .ib_rd_word, .ib_commit_ptr, .ib_release_ptr('0), .ib_core_ready,
     .eb_xb_valid(3'b000), .eb_xb_word('0), .eb_room, .eb_free_words, .eb_ready, .port_up,
     .eth_reg_addr, .eth_reg_wdata, .eth_reg_write, .eth_reg_read, .eth_reg_rdata('0), .eth_reg_done(1'b0),

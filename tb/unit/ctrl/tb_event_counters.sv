@@ -12,6 +12,7 @@ module tb_event_counters;
 
   logic [12:0][7:0] port_event = '0;
   logic [12:0][7:0] core_event = '0;
+  logic [3:0][3:0]  eth_event = '0;
   logic [15:0]      reg_addr = '0;
   logic             reg_write = 0;
   logic             reg_read = 0;
@@ -21,7 +22,7 @@ module tb_event_counters;
   event_counters dut (.*);
 
   // model: events counted per counter, and the value a pending operation will see
-  longint unsigned count [208];
+  longint unsigned count [224];
   int errors = 0;
   int reads = 0, clears = 0;
   int seed = SEED;
@@ -45,10 +46,10 @@ module tb_event_counters;
   longint unsigned op_value;
 
   logic [207:0] events;
-  assign events = flat(port_event, core_event);
+  assign events = flat(port_event, core_event, eth_event);
 
   always @(posedge clk) begin
-    for (int i = 0; i < 208; i++) if (events[i]) count[i]++;
+    for (int i = 0; i < 224; i++) if (events[i]) count[i]++;
     if (!rst) begin
       if (op_armed && scan == op_index) begin
         op_value = count[op_index];
@@ -58,7 +59,7 @@ module tb_event_counters;
       if (reg_read || reg_write) begin
         op_index = reg_addr - 16'h0200;
         op_clear = reg_write;
-        op_armed = op_index < 208;
+        op_armed = op_index < 224;
       end
     end
     scan = (scan == 207) ? 0 : scan + 1;
@@ -89,15 +90,15 @@ module tb_event_counters;
 
   int mode;
   initial begin
-    for (int i = 0; i < 208; i++) count[i] = 0;
+    for (int i = 0; i < 224; i++) count[i] = 0;
     // one whole scan in reset, so that the first release finds the scan at 0
     // as it would after a reset that stops it
-    repeat (208) @(negedge clk);
+    repeat (224) @(negedge clk);
     rst <= 0;
     repeat (5) @(negedge clk);
 
     // every counter clear, so the model and the RAM start equal
-    for (int i = 0; i < 208; i++) access(i, 1);
+    for (int i = 0; i < 224; i++) access(i, 1);
 
     fork
       begin : stimulus
@@ -116,18 +117,27 @@ module tb_event_counters;
               default: begin port_event[p] <= (c % 3 == 0) ? '1 : '0; core_event[p] <= (c % 7 == 0) ? '1 : '0; end
             endcase
           end
+          for (int e = 0; e < 4; e++) begin
+            case (mode)
+              0:       eth_event[e] <= '1;
+              1:       eth_event[e] <= 4'($urandom(seed + 100 + e));
+              2:       eth_event[e] <= ($urandom(seed + 200 + e) % 16 == 0) ? 4'($urandom(seed + 300 + e)) : '0;
+              default: eth_event[e] <= (c % 5 == 0) ? '1 : '0;
+            endcase
+          end
         end
         port_event <= '0;
         core_event <= '0;
+        eth_event  <= '0;
       end
       begin : accesses
-        for (int n = 0; n < CYCLES / 400; n++) access($urandom(seed + n) % 208, ($urandom(seed + 7 * n) % 5) == 0);
+        for (int n = 0; n < CYCLES / 400; n++) access($urandom(seed + n) % 224, ($urandom(seed + 7 * n) % 5) == 0);
       end
     join
 
     // quiet, then every counter against the model
     repeat (500) @(negedge clk);
-    for (int i = 0; i < 208; i++) access(i, 0);
+    for (int i = 0; i < 224; i++) access(i, 0);
 
     // a reset in the middle of random traffic, asserted between clock edges,
     // with events arriving all through it; none may be lost
@@ -140,19 +150,21 @@ module tb_event_counters;
             core_event[p] <= 8'($urandom(seed));
             seed++;
           end
+          for (int e = 0; e < 4; e++) eth_event[e] <= 4'($urandom(seed + e));
         end
         port_event <= '0;
         core_event <= '0;
+        eth_event  <= '0;
       end
       begin : reset_pulse
-        repeat (700 + $urandom(seed) % 208) @(negedge clk);
+        repeat (700 + $urandom(seed) % 224) @(negedge clk);
         #2 rst <= 1;
         repeat (40) @(negedge clk);
         rst <= 0;
       end
     join
     repeat (500) @(negedge clk);
-    for (int i = 0; i < 208; i++) access(i, 0);
+    for (int i = 0; i < 224; i++) access(i, 0);
 
     // an address past the last counter answers at once with zero
     @(negedge clk);

@@ -1,6 +1,7 @@
 // Unit testbench for eth_port: RGMII frames in, packets out of the ingress
 // buffer, packets into the egress buffer, frames out on RGMII, with the
-// register bus, the MAC lookup, MDIO and the counter events.
+// register bus, the MAC lookup, MDIO, the counter events and a check of the
+// policer's arithmetic against a copy of its buckets kept here.
 module tb_eth_port;
 
   import rtr_pkg::*;
@@ -46,7 +47,7 @@ module tb_eth_port;
   logic        mac_ack = 0;
   logic [47:0] mac_addr = '0;
   logic        port_up;
-  logic [7:0]  cnt_event;
+  logic [11:0] cnt_event;
 
   eth_port #(.PORT(PORT)) dut (.*);
 
@@ -68,8 +69,8 @@ module tb_eth_port;
   endfunction
 
   // counters
-  int counts [8];
-  always @(posedge clk_core) for (int c = 0; c < 8; c++) if (cnt_event[c]) counts[c]++;
+  int counts [12];
+  always @(posedge clk_core) for (int c = 0; c < 12; c++) if (cnt_event[c]) counts[c]++;
 
   task automatic expect_counts(input int expected [8], input string what);
     for (int c = 0; c < 8; c++)
@@ -86,7 +87,7 @@ module tb_eth_port;
     reg_write <= 0; reg_read <= 0;
     while (!reg_done) begin
       @(posedge clk_eth);
-      if (++waited > 100) begin fail($sformatf("no done for %h", address)); break; end
+      if (++waited > 20000) begin fail($sformatf("no done for %h", address)); break; end
     end
     result = reg_rdata;
   endtask
@@ -231,7 +232,7 @@ module tb_eth_port;
       if (header[31:21] != e.rid) fail($sformatf("routing ID %h, expected %h", header[31:21], e.rid));
       if (header[20:17] != 4'(PORT)) fail("source port wrong");
       if (int'(header[13:0]) != e.payload.size() + 12) fail($sformatf("length %0d, expected %0d", header[13:0], e.payload.size() + 12));
-      if (got != e.payload) fail($sformatf("payload differs, %0d bytes", got.size()));
+      if (got != e.payload) fail($sformatf("payload differs, %0d bytes: %p expected %p", got.size(), got[0:5], e.payload[0:5]));
     end
   endtask
 
@@ -367,6 +368,114 @@ module tb_eth_port;
     if ($realtime - mdc_rise < 160.0 * 1.0001) fail($sformatf("MDC high for %0.2f ns", $realtime - mdc_rise));
     mdc_fall = $realtime;
   end
+
+
+  // Policer buckets, kept from the policer's probes with the integer rules of
+  // the specification. Every decision of the policer is compared with them.
+  typedef struct {
+    bit          enable;
+    longint      rate, depth, tokens, stamp;
+    bit          full;
+    int unsigned drops;
+  } bucket_t;
+
+  localparam longint WRAP = 64'd1 << 33;
+  localparam longint IDLE_FULL = 64'd1 << 32;
+
+  bucket_t     buckets [32];
+  int          entry_bucket [32];
+  int          decided = 0, policed = 0, landed = 0;
+  int          longest_verdict = 0;
+  byte unsigned pending_payload [$][$];
+  logic [10:0] pending_rid [$];
+  longint      refill_seen = -1;
+
+  initial for (int b = 0; b < 32; b++) buckets[b] = '{enable: 0, rate: 0, depth: 0, tokens: 0, stamp: 0, full: 1, drops: 0};
+
+  always @(posedge rst_eth) for (int b = 0; b < 32; b++) buckets[b].full = 1;
+  always @(posedge rst_ctrl) for (int b = 0; b < 32; b++) buckets[b].enable = 0;
+
+  // the refill instant is the time count in the cycle the receiver takes byte 47
+  always @(posedge clk_eth) if (dut.rx.refill) refill_seen = longint'(dut.policer.time_count);
+
+  // cycles from the last byte taken to the commit or rollback
+  int since_last = -1;
+  always @(posedge clk_eth) begin
+    if (since_last >= 0) since_last++;
+    if (dut.rx.frame_byte && dut.rx.byte_last) since_last = 0;
+    if ((dut.rx.wr_commit || dut.rx.wr_rollback) && since_last >= 0) begin
+      if (since_last > longest_verdict) longest_verdict = since_last;
+      if (since_last > 14) $display("%t verdict %0d cycles after the last byte", $time, since_last);
+      since_last = -1;
+    end
+  end
+
+  always @(posedge clk_eth) begin
+    if (dut.policer.probe_landed) begin
+      int offset;
+      logic [31:0] data;
+      offset = dut.policer.probe_land_offset;
+      data   = dut.policer.probe_land_data;
+      landed++;
+      if (offset < 32) entry_bucket[offset] = data[4:0];
+      else if (offset >= 8'h40 && offset < 8'h80 && offset[0] == 0) begin
+        buckets[(offset - 8'h40) / 2].enable = data[31];
+        buckets[(offset - 8'h40) / 2].rate   = data[20:0];
+        buckets[(offset - 8'h40) / 2].full   = 1;
+      end else if (offset >= 8'h40 && offset < 8'h80) begin
+        buckets[(offset - 8'h41) / 2].depth = data[18:0];
+        buckets[(offset - 8'h41) / 2].full  = 1;
+      end else if (offset >= 8'h80 && offset < 8'hA0 && dut.policer.probe_land_clear) begin
+        buckets[offset - 8'h80].drops = 0;
+      end else fail($sformatf("landing at offset %h", offset));
+    end
+
+    if (dut.policer.probe_decided) begin
+      int          b;
+      longint      t, length, capacity, refilled, age;
+      bit          pass;
+      b      = dut.policer.probe_bucket;
+      t      = dut.policer.probe_refill_time;
+      length = dut.policer.probe_length;
+      decided++;
+      if (t != refill_seen) fail($sformatf("refill time %0d, the receiver took byte 47 at %0d", t, refill_seen));
+      if (b != entry_bucket[dut.policer.probe_entry]) fail($sformatf("bucket %0d for entry %0d", b, dut.policer.probe_entry));
+      if (dut.policer.probe_enabled != buckets[b].enable) fail($sformatf("bucket %0d enable", b));
+      capacity = buckets[b].depth << 20;
+      age      = (t - buckets[b].stamp + WRAP) % WRAP;
+      refilled = (buckets[b].full || age >= IDLE_FULL) ? capacity : buckets[b].tokens + buckets[b].rate * age;
+      if (refilled > capacity) refilled = capacity;
+      pass = !buckets[b].enable || refilled >= (length << 20);
+      if (dut.policer.probe_pass != pass)
+        fail($sformatf("bucket %0d: pass %0d, expected %0d (tokens %0d, length %0d)", b, dut.policer.probe_pass, pass, refilled, length));
+      if (buckets[b].enable) begin
+        buckets[b].stamp  = t;
+        buckets[b].full   = 0;
+        buckets[b].tokens = dut.policer.probe_committed ? refilled - (length << 20) : refilled;
+        if (!pass) begin buckets[b].drops++; policed++; end
+      end
+      if (pending_rid.size() > 0) begin
+        packet_t e;
+        e.rid = pending_rid.pop_front();
+        e.payload = pending_payload.pop_front();
+        if (dut.policer.probe_committed) ingress_expected.push_back(e);
+      end
+    end
+  end
+
+  function automatic logic [15:0] policer_word(input int offset);
+    return 16'h1A00 + 16'(PORT * 256 + offset);
+  endfunction
+
+  // a frame whose packet is expected only if the policer commits it
+  task automatic policed_frame(input logic [47:0] source, input logic [10:0] rid, input int length, input int gap = 12);
+    byte unsigned payload [$], frame [$];
+    random_payload(payload, length);
+    make_frame(frame, source, ethertype, payload);
+    pending_rid.push_back(rid);
+    pending_payload.push_back(payload);
+    rx_frame(frame, -1, 7, gap);
+  endtask
 
   // tests
   localparam logic [47:0] MAC_A = 48'h0050_C2AA_0001;
@@ -696,6 +805,77 @@ module tb_eth_port;
     end
     expected_counts[0] = 68;
     expect_counts(expected_counts, "first cycle after Ethernet resets");
+
+
+    // policer: arithmetic against the copy of the buckets, drop counters,
+    // register words and the verdict's latency
+    $display("%t policer", $time);
+    begin
+      int before_ingress, before_policed;
+      reg_set(policer_word(3), 5);
+      reg_set(policer_word(7), 9);
+      reg_set(policer_word(9), 9);
+      reg_access(0, policer_word(7), 0, value);
+      if (value != 9) fail($sformatf("entry bucket readback %h", value));
+
+      // R = 0 and a depth of 300 bytes: three packets of 100 bytes pass
+      reg_set(policer_word(8'h41 + 2 * 5), 300);
+      reg_set(policer_word(8'h40 + 2 * 5), 32'h8000_0000);
+      reg_access(0, policer_word(8'h40 + 2 * 5), 0, value);
+      if (value != 32'h8000_0000) fail($sformatf("bucket control readback %h", value));
+      reg_access(0, policer_word(8'h41 + 2 * 5), 0, value);
+      if (value != 300) fail($sformatf("bucket depth readback %h", value));
+      before_ingress = ingress_received;
+      for (int i = 0; i < 6; i++) policed_frame(MAC_A, 11'h123, 88);
+      wait_ingress(before_ingress + 3);
+      if (policed != 3) fail($sformatf("%0d policed at R = 0, expected 3", policed));
+      reg_access(0, policer_word(8'h80 + 5), 0, value);
+      if (value != 3) fail($sformatf("drop counter %0d, expected 3", value));
+
+      // a depth write fills the bucket again, a drop counter write clears it
+      reg_set(policer_word(8'h41 + 2 * 5), 200);
+      reg_set(policer_word(8'h80 + 5), 32'hFFFF_FFFF);
+      reg_access(0, policer_word(8'h80 + 5), 0, value);
+      if (value != 0) fail($sformatf("drop counter %0d after the clear", value));
+      for (int i = 0; i < 3; i++) policed_frame(MAC_A, 11'h123, 88);
+      wait_ingress(before_ingress + 5);
+
+      // half a byte per cycle under minimum frames at the shortest gap, with
+      // register writes to the same bucket in mid-traffic
+      reg_set(policer_word(8'h41 + 2 * 9), 400);
+      reg_set(policer_word(8'h40 + 2 * 9), 32'h8000_0000 | (1 << 19));
+      before_policed = policed;
+      fork
+        for (int i = 0; i < 200; i++) policed_frame(i % 3 ? MAC_B : MAC_A, i % 3 ? 11'h456 : 11'h123, 46 + (i % 5) * 7, 8);
+        for (int i = 0; i < 6; i++) begin
+          repeat (2000) @(posedge clk_eth);
+          reg_set(policer_word(8'h41 + 2 * 9), 300 + 40 * i);
+          reg_set(policer_word(8'h40 + 2 * 5), 32'h8000_0000 | (i * 9000));
+        end
+      join
+      rx_idle(200);
+      repeat (200) @(posedge clk_core);
+      if (pending_rid.size() != 0) fail($sformatf("%0d frames without a decision", pending_rid.size()));
+      if (policed == before_policed) fail("no frame policed at half a byte per cycle");
+      reg_access(0, policer_word(8'h80 + 9), 0, value);
+      if (value != buckets[9].drops) fail($sformatf("bucket 9 drop counter %0d, expected %0d", value, buckets[9].drops));
+      if (counts[8] != policed) fail($sformatf("cause 16 counted %0d, expected %0d", counts[8], policed));
+      if (longest_verdict > 16) fail($sformatf("verdict %0d cycles after the last byte", longest_verdict));
+
+      // a control reset clears every enable
+      rst_ctrl = 1; rst_eth = 1;
+      repeat (16) @(posedge clk_eth);
+      rst_ctrl = 0;
+      repeat (8) @(posedge clk_eth);
+      rst_eth = 0;
+      wait (ib_core_ready && eb_ready);
+      reg_access(0, policer_word(8'h40 + 2 * 9), 0, value);
+      if (value != (1 << 19)) fail($sformatf("bucket control %h after a control reset", value));
+      reg_access(0, policer_word(7), 0, value);
+      if (value != 9) fail($sformatf("entry bucket %h after a control reset", value));
+      $display("policer: %0d decided, %0d policed, %0d landed, verdict at most %0d cycles after the last byte",
+               decided, policed, landed, longest_verdict);
+    end
 
     $display("counts %p, ingress %0d, transmit %0d (cut %0d), errors %0d", counts, ingress_received, tx_frames, tx_cut, errors);
     if (errors == 0 && ingress_expected.size() == 0 && tx_expected.size() == 0) $display("PASS");
