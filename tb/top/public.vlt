@@ -15,3 +15,7 @@ public_flat_rd -module "reg_cdc" -var "rst_tgt"
 public_flat_rd -module "reset_copy" -var "held"
 // control port state, read by the link first-cycle tests to place a read's readiness check
 public_flat_rd -module "ctrl_port" -var "state"
+// Ethernet policer: the time count, which the policing tests may set to jump
+// time, and the probes of each decision and register landing
+public_flat_rw -module "eth_policer" -var "time_count"
+public_flat_rd -module "eth_policer" -var "probe_*"
