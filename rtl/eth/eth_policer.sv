@@ -12,17 +12,17 @@
 // The refill takes 29 cycles, and the verdict follows the frame's end by at
 // most 15 cycles (a 64-byte frame) or 4 cycles (from 80 bytes on).
 // The enable and full flags and the entry buckets are in LUT RAM. After an
-// Ethernet reset a sweep sets every full flag, and clears every enable after
-// a control reset, in the 33 cycles before any frame can reach byte 47.
+// Ethernet reset a sweep sets every full flag, in the 33 cycles before any
+// frame can reach byte 47.
 module eth_policer (
   input  logic        clk,
   input  logic        rst,
-  input  logic        rst_settings,
 
   // receiver
   input  logic        refill,
   input  logic        refill_soon,
   input  logic [4:0]  refill_entry,
+  input  logic        cancel,
   input  logic        request,
   input  logic        request_eligible,
   input  logic        request_room,
@@ -109,6 +109,7 @@ module eth_policer (
   logic        enabled;
   logic        was_full;
   logic        asked;
+  logic        ready;
   logic        asked_eligible;
   logic        asked_room;
   logic [13:0] asked_length;
@@ -155,10 +156,15 @@ module eth_policer (
   logic land;
   assign land = state == Q_LAND && landing_open;
 
-  // LUT RAM reads. The entry bucket is read at the hit entry except while a
-  // register read of an entry bucket lands.
+  // LUT RAM reads. The entry bucket is read at the hit entry except while an
+  // access to an entry bucket lands, which is never in a refill cycle. The
+  // choice is registered a cycle ahead, as the access enters Q_LAND.
+  logic entry_select;
+
+  always_ff @(posedge clk) entry_select <= state == Q_PREPARE && landing_open && !refill && op_entry;
+
   assign flag_read  = flags[bucket];
-  assign entry_read = entry_bucket[(state == Q_LAND && op_entry && !refill_soon) ? bucket : refill_entry];
+  assign entry_read = entry_bucket[entry_select ? bucket : refill_entry];
 
   always_ff @(posedge clk) begin
     if (land && op_entry && op_write) entry_bucket[bucket] <= reg_data[4:0];
@@ -210,7 +216,7 @@ module eth_policer (
 
   assign left         = {1'b0, tokens_high} - {6'd0, asked_length};
   assign tokens_cover = !left[19];
-  assign decide_now   = asked && (!span || phase == 5'd29 || phase[4:1] == 4'b1111 || !asked_eligible);
+  assign decide_now   = asked && (!span || ready || !asked_eligible);
 
   // age at the refill, or at a scan step
   logic [32:0] age_now;
@@ -221,6 +227,7 @@ module eth_policer (
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       span             <= 1'b0;
+      ready            <= 1'b0;
       phase            <= '0;
       asked            <= 1'b0;
       verdict_valid    <= 1'b0;
@@ -242,7 +249,8 @@ module eth_policer (
       write_state_now  <= decide_now && write_back;
       write_tokens_now <= write_state_now;
       write_drops_now  <= write_tokens_now && count_drop;
-      span             <= refill || (span && !(decide_now && !write_back) &&
+      ready            <= !refill && (ready || phase == P_TOKENS);
+      span             <= refill || (span && !(decide_now && !write_back) && !(cancel && !decide_now) &&
                                      !(write_tokens_now && !count_drop) && !write_drops_now);
     end
   end
@@ -259,7 +267,8 @@ module eth_policer (
   logic clear_refill_time;
   logic scan_start;
 
-  assign clear_refill_time = (decide_now && !write_back) || write_state_now || state == Q_SCAN_SET;
+  assign clear_refill_time = (decide_now && !write_back) || (span && cancel) || write_state_now ||
+                             state == Q_SCAN_SET;
 
   always_ff @(posedge clk) begin
     // refill time, zero whenever it is not in use because it drives the
@@ -279,7 +288,8 @@ module eth_policer (
     end else if (stepping) begin
       high <= step_sum[34:2];
       low  <= {step_sum[1], low[21:1]};
-    end else if ((span && phase == P_TOKENS && was_capped) || (decide_now && !write_back) || write_state_now) begin
+    end else if ((span && phase == P_TOKENS && was_capped) || (decide_now && !write_back) || (span && cancel) ||
+                 write_state_now) begin
       low  <= '0;
     end
 
@@ -345,7 +355,6 @@ module eth_policer (
 
   // flags: the write-back clears full, a settings write, a scan step and the
   // sweep set it
-  logic clear_enables;
 
   always_comb begin
     flag_write = 1'b0;
@@ -360,7 +369,6 @@ module eth_policer (
       flag_write = 1'b1;
     end else if (state == Q_SWEEP) begin
       flag_write = 1'b1;
-      if (clear_enables) flag_data[1] = 1'b0;
     end
   end
 
@@ -407,9 +415,13 @@ module eth_policer (
             state  <= Q_SCAN_READ;
           end
         end
-        Q_PREPARE: state <= Q_LAND;
+        Q_PREPARE: if (landing_open) state <= Q_LAND;
+        // An access that cannot land goes back to PREPARE, so that the entry
+        // bucket LUT RAM is free for the refill that may follow.
         Q_LAND: begin
-          if (landing_open) begin
+          if (!landing_open) begin
+            state <= Q_PREPARE;
+          end else begin
             if (op_write || op_entry) begin
               reg_done <= 1'b1;
               state    <= Q_IDLE;
@@ -441,11 +453,6 @@ module eth_policer (
         if (state != Q_READ_WAIT && state != Q_READ_DATA) state <= Q_IDLE;
       end
     end
-  end
-
-  always_ff @(posedge clk or posedge rst_settings) begin
-    if (rst_settings) clear_enables <= 1'b1;
-    else              clear_enables <= clear_enables && !(state == Q_SWEEP && bucket == 5'd31);
   end
 
   // landing data, masked to the word's own field and zero outside a landing

@@ -188,6 +188,7 @@ module eth_port
   logic [8:0]    rx_events;
   logic          refill;
   logic          refill_soon;
+  logic          police_cancel;
   logic          police_request;
   logic          police_eligible;
   logic          police_room;
@@ -216,14 +217,14 @@ module eth_port
     .cam_start, .cam_mac, .cam_busy, .cam_hit, .cam_rid,
     .wr_valid, .wr_word, .wr_commit, .wr_header, .wr_rollback,
     .wr_free_words, .wr_ready,
-    .refill, .refill_soon, .police_request, .police_eligible, .police_room, .police_length,
+    .refill, .refill_soon, .police_cancel, .police_request, .police_eligible, .police_room, .police_length,
     .police_done, .police_pass,
     .events(rx_events)
   );
 
   eth_policer policer (
-    .clk(clk_eth), .rst(rst_policer), .rst_settings,
-    .refill, .refill_soon, .refill_entry(cam_index),
+    .clk(clk_eth), .rst(rst_policer),
+    .refill, .refill_soon, .refill_entry(cam_index), .cancel(police_cancel),
     .request(police_request), .request_eligible(police_eligible), .request_room(police_room),
     .request_length(police_length), .verdict_valid(police_done), .verdict_pass(police_pass),
     .reg_request(policer_request), .reg_write(policer_write), .reg_offset(policer_offset),

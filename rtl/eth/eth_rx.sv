@@ -39,6 +39,7 @@ module eth_rx #(
   // policer: refill instant, then the verdict at the end of the frame
   output logic        refill,
   output logic        refill_soon,
+  output logic        police_cancel,
   output logic        police_request,
   output logic        police_eligible,
   output logic        police_room,
@@ -120,6 +121,7 @@ module eth_rx #(
   logic long_enough;
   logic at_limit;
   logic at_refill;
+  logic at_soon;
 
   assign payload_valid = state == FRAME && byte_valid && past_fcs_delay && !too_long;
   assign payload_byte  = delay[31:24];
@@ -257,6 +259,7 @@ module eth_rx #(
       long_enough    <= 1'b0;
       at_limit       <= 1'b0;
       at_refill      <= 1'b0;
+      at_soon        <= 1'b0;
       type_bad       <= 1'b0;
       truncated      <= 1'b0;
       too_long       <= 1'b0;
@@ -270,6 +273,9 @@ module eth_rx #(
       at_limit       <= !frame_begin && (at_limit || (frame_byte && count == at_byte(MAX_FRAME - 1)));
       // set while byte 47 is the next one, so the refill pulse is one LUT deep
       at_refill      <= frame_byte ? count == at_byte(46) && !byte_last : at_refill && state == FRAME;
+      // set from byte 45 to byte 47, so it leads the refill by a cycle at least
+      at_soon        <= frame_byte ? (count == at_byte(45) && !byte_last) || (at_soon && !at_refill)
+                                   : at_soon && state == FRAME;
       truncated      <= !frame_begin && (truncated || (frame_byte && byte_error));
       too_long       <= !frame_begin && (too_long || (frame_byte && at_limit));
       type_bad       <= !frame_begin && ((type_seen && {type_high, byte_data} != type_expected) ||
@@ -344,10 +350,12 @@ module eth_rx #(
   always_ff @(posedge clk) cam_mac <= {source, byte_data};
 
   // The refill instant is the cycle in which byte 47 is taken here. The
-  // sequencer of the policer lands no register write while refill_soon is
-  // set, so no write falls into that cycle.
-  assign refill      = frame_byte && at_refill;
-  assign refill_soon = at_refill;
+  // policer's sequencer lands no access while refill_soon is set, which is
+  // from the cycle after byte 45 to the refill, so no access falls into it.
+  // The policer may end a frame's decision early once the frame has failed.
+  assign refill        = frame_byte && at_refill;
+  assign refill_soon   = at_soon;
+  assign police_cancel = truncated || too_long;
 
   // verdict of the receiver's own checks, one cycle after the final word
   logic [7:0] verdict;

@@ -1,4 +1,4 @@
-// Unit testbench for event_counters: every input at once, random bursts,
+// Unit testbench for event_counters (224 counters): every input at once, random bursts,
 // reads and clears in the middle of traffic and a reset in traffic, against a
 // model that applies each read and clear at the counter's visit
 module tb_event_counters;
@@ -27,12 +27,14 @@ module tb_event_counters;
   int reads = 0, clears = 0;
   int seed = SEED;
 
-  function automatic logic [207:0] flat(input logic [12:0][7:0] p, input logic [12:0][7:0] c);
-    logic [207:0] f;
+  function automatic logic [223:0] flat(input logic [12:0][7:0] p, input logic [12:0][7:0] c,
+                                        input logic [3:0][3:0] e);
+    logic [223:0] f;
     for (int i = 0; i < 13; i++) begin
       f[i*16 +: 8]     = p[i];
       f[i*16 + 8 +: 8] = c[i];
     end
+    for (int i = 0; i < 4; i++) f[208 + i*4 +: 4] = e[i];
     return f;
   endfunction
 
@@ -45,7 +47,7 @@ module tb_event_counters;
   bit          op_armed = 0;
   longint unsigned op_value;
 
-  logic [207:0] events;
+  logic [223:0] events;
   assign events = flat(port_event, core_event, eth_event);
 
   always @(posedge clk) begin
@@ -62,7 +64,7 @@ module tb_event_counters;
         op_armed = op_index < 224;
       end
     end
-    scan = (scan == 207) ? 0 : scan + 1;
+    scan = (scan == 223) ? 0 : scan + 1;
   end
 
   task automatic access(input int index, input bit clear);

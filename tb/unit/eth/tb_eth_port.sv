@@ -393,7 +393,6 @@ module tb_eth_port;
   initial for (int b = 0; b < 32; b++) buckets[b] = '{enable: 0, rate: 0, depth: 0, tokens: 0, stamp: 0, full: 1, drops: 0};
 
   always @(posedge rst_eth) for (int b = 0; b < 32; b++) buckets[b].full = 1;
-  always @(posedge rst_ctrl) for (int b = 0; b < 32; b++) buckets[b].enable = 0;
 
   // the refill instant is the time count in the cycle the receiver takes byte 47
   always @(posedge clk_eth) if (dut.rx.refill) refill_seen = longint'(dut.policer.time_count);
@@ -862,7 +861,7 @@ module tb_eth_port;
       if (counts[8] != policed) fail($sformatf("cause 16 counted %0d, expected %0d", counts[8], policed));
       if (longest_verdict > 16) fail($sformatf("verdict %0d cycles after the last byte", longest_verdict));
 
-      // a control reset clears every enable
+      // a control reset keeps the settings and fills every bucket
       rst_ctrl = 1; rst_eth = 1;
       repeat (16) @(posedge clk_eth);
       rst_ctrl = 0;
@@ -870,7 +869,7 @@ module tb_eth_port;
       rst_eth = 0;
       wait (ib_core_ready && eb_ready);
       reg_access(0, policer_word(8'h40 + 2 * 9), 0, value);
-      if (value != (1 << 19)) fail($sformatf("bucket control %h after a control reset", value));
+      if (value != (32'h8000_0000 | (1 << 19))) fail($sformatf("bucket control %h after a control reset", value));
       reg_access(0, policer_word(7), 0, value);
       if (value != 9) fail($sformatf("entry bucket %h after a control reset", value));
       $display("policer: %0d decided, %0d policed, %0d landed, verdict at most %0d cycles after the last byte",
