@@ -10,7 +10,7 @@
 //   control [20:0] R, depth [18:0] D, drops [31:0],
 //   state   [35:33] T[2:0], [32:0] S, tokens [35:0] T[38:3].
 // The refill takes 29 cycles, and the verdict follows the frame's end by at
-// most 15 cycles (a 64-byte frame) or 4 cycles (from 80 bytes on).
+// most 15 cycles (a 64-byte frame) or 5 cycles (from 74 bytes on).
 // The enable and full flags and the entry buckets are in LUT RAM. After an
 // Ethernet reset a sweep sets every full flag, in the 33 cycles before any
 // frame can reach byte 47.
