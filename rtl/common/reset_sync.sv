@@ -9,6 +9,12 @@ module reset_sync #(
 
   (* async_reg = "true" *) logic [STAGES-1:0] stage;
 
+  // Configuration loads the set state, as it does for every flip-flop with an
+  // asynchronous set. A simulation must start there too, because a source
+  // reset held from time zero gives no edge, and a clock that only starts
+  // after that reset would otherwise shift zeros into unknown stages.
+  initial stage = '1;
+
   always_ff @(posedge clk or posedge rst_in) begin
     if (rst_in) stage <= '1;
     else        stage <= {stage[STAGES-2:0], 1'b0};
