@@ -30,12 +30,26 @@ IN_LOAD_LOOP = """    else
       for (int level = 1; level < 5; level++) in_tree[level] <= in_next[level];
 """
 
+# Icarus 13 reads a constant of a wildcard-imported package as unknown where
+# it is an operand in a port connection, so the register bus of the control
+# unit would strobe every target with X. The copy names the package.
+BUS_TARGETS = ["CORE", "ETH", "LINK_LEFT", "LINK_RIGHT"]
+BUS_SELECTS = [
+    (f"    .s_write(rb_write && rb_target == TARGET_{t}), .s_read(rb_read && rb_target == TARGET_{t}),\n",
+     f"    .s_write(rb_write && rb_target == ctrl_pkg::TARGET_{t}), .s_read(rb_read && rb_target == ctrl_pkg::TARGET_{t}),\n")
+    for t in BUS_TARGETS
+] + [
+    ("    .reg_write(rb_write && rb_target == TARGET_LOCAL), .reg_read(rb_read && rb_target == TARGET_LOCAL),\n",
+     "    .reg_write(rb_write && rb_target == ctrl_pkg::TARGET_LOCAL), .reg_read(rb_read && rb_target == ctrl_pkg::TARGET_LOCAL),\n"),
+]
+
 REWRITES = {
     "rtl/core/scheduler.sv": [
         (TREE_RESET, TREE_RESET_LOOP),
         (TREE_LOAD, TREE_LOAD_LOOP),
         (IN_LOAD, IN_LOAD_LOOP),
     ],
+    "rtl/ctrl/ctrl_unit.sv": BUS_SELECTS,
 }
 
 STRUCT = re.compile(r"typedef\s+struct\s+packed\s*\{(.*?)\}\s*(\w+)\s*;", re.S)
