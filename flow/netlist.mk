@@ -20,7 +20,7 @@ netlist-synth: $(NETLIST)
 # compiling fails the run, except its note that an always_comb with a constant
 # part-select is sensitive to the whole vector, which only costs speed.
 FOUR_STATE_BUILD := $(BUILD)/four_state
-FOUR_STATE_US    ?= 40
+FOUR_STATE_US    ?= 320
 FOUR_STATE_FLAGS := -Ptb_four_state.RUN_US=$(FOUR_STATE_US) $(if $(FOUR_STATE_FAULT),-DFOUR_STATE_FAULT)
 
 top-four-state: $(RTL_FILES) $(SIM_FILES) tb/netlist/tb_four_state.sv tb/netlist/icarus_rtl.py

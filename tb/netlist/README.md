@@ -32,22 +32,40 @@ frame leaving that port after the preamble. `tb_smoke` must then fail, and `tb_l
 ## Four-state run
 
 Icarus cannot read a few constructs of the RTL, so `icarus_rtl.py` copies the RTL into the build folder and rewrites
-them: the reset and load of the scheduler's reserved-set trees (assignment patterns and whole-array copies) and three
-assignment patterns of packed structs in the full source engine. Each rewrite gives the same value, and the script
-stops if a rewrite or a struct layout it depends on no longer matches exactly once. Icarus also notes that an
+them: the reset and load of the scheduler's reserved-set trees (assignment patterns and whole-array copies), three
+assignment patterns of packed structs in the full source engine, and the five target selects of the control unit's
+register bus. Icarus 13 reads a constant of a wildcard-imported package as unknown where it is an operand in a port
+connection, so `rb_write && rb_target == TARGET_LOCAL` gave X with both operands known and every register access
+stalled. The copy names the package there (`ctrl_pkg::TARGET_LOCAL`). Each rewrite gives the same value, and the
+script stops if a rewrite or a struct layout it depends on no longer matches exactly once. Icarus also notes that an
 `always_comb` with a constant part-select is sensitive to the whole vector. That note is allowed, and any other line
 Icarus prints while compiling fails the run.
 
 The testbench drives the oscillator and four PHY receive clocks, each a little off its nominal rate. Every board link
 is looped back to itself through 1 ns, so its receiver hears our own symbols and the links come up. The loop passes
-an unknown pin level on as zero, and the pins themselves are checked. Three microseconds after the release, each
-Ethernet port receives one minimum frame from a source that the empty CAM does not know (ports 1 and 3 with a bad FCS),
-and each port must count it under the expected cause (unknown source or bad FCS).
+an unknown pin level on as zero, and the pins themselves are checked. A looped link is its own far end, so a packet
+routed to it comes back with its routing ID and is routed again.
+
+The traffic after the release is as follows.
+
+| Time after the release | Traffic |
+|---|---|
+| 0 | the bench sets the baud divider of spacecraft computer 0 to 16 (see below) |
+| 1 us | telecommand 1 on spacecraft computer 0: divider 16 for spacecraft computer 1, CAM entry 31 of Ethernet 0 for the ground MAC with routing ID 0x7E0, route 0x7E0 to the control port, read of ID and version |
+| 3 us | one minimum frame into each Ethernet port from a source that the empty CAM does not know, ports 1 and 3 with a bad FCS |
+| reply 1 starts | telecommand 2 in an Ethernet frame from the ground MAC on Ethernet 0: reply routing ID 0x7F2 for port 0, CAM entries 0 to 6 of Ethernet 0, routes 0x100 to 0x106, destination MAC entry 0, read of the port-up mask |
+| reply 2 starts | seven minimum frames on Ethernet 0, flows 0 to 6 |
+
+Flow 0 (routing ID 0x100) goes to Ethernet 1. Flow k + 1 goes to link k, whose loop returns it, so it circulates on
+that link until the run ends, and each return on link 0 also goes to Ethernet 3. The reply to telecommand 1 leaves on
+spacecraft computer 0 and the reply to telecommand 2 on spacecraft computer 1. A UART frame at the reset divider of
+434 takes 86.8 us a byte, so telecommand 1 alone would take 4 ms of simulated time, about an hour and a half in Icarus.
+The bench therefore writes 16 into the prime UART's divider register at the release by a hierarchical assignment,
+which a register write would give, and every UART byte then takes 3.2 us.
 
 From the moment all five domain resets have ended and both PLLs have locked, every signal below is sampled every
-nanosecond, off the clock edges, for `FOUR_STATE_US` microseconds (40 by default). A sample counts as unknown when the
-XOR reduction of the signal is X, which catches X and Z in any bit. The run fails on any unknown sample, on a reset
-that is never released, on a clock with fewer than 100 edges, or on a frame that was not sent or counted.
+nanosecond, off the clock edges, for `FOUR_STATE_US` microseconds (320 by default). A sample counts as unknown when the
+XOR reduction of the signal is X, which catches X and Z in any bit.
 
 | Group | Signals (names in `rimini_top`) |
 |---|---|
@@ -56,7 +74,7 @@ that is never released, on a clock with fewer than 100 edges, or on a frame that
 | Ports to core | `ib_commit_ptr`, `ib_core_ready`, `eb_room`, `eb_free_words`, `eb_ready`, `port_up`, `cnt_event_port` |
 | Core to ports | `ib_rd_en`, `ib_rd_addr` while its `ib_rd_en` is set, `ib_release_ptr`, `eb_xb_valid`, `cnt_event_core` |
 | Lookups and time | `lk_req`, `lk_ack`, `mac_req`, `mac_ack`, `mission_time_core` |
-| Register buses | write, read and done of the Ethernet and both link-side buses, `link_rb_write`, `link_rb_read`, `link_rb_done`, `eth_port_done` |
+| Register buses | write, read and done of the Ethernet and both link-side buses, `link_rb_write`, `link_rb_read`, `link_rb_done`, `eth_port_done`, and of the control unit's own bus and its local target (`control.rb_*`, `control.globals.reg_*`) |
 | Pad wrappers | `link_tx_clock_on`, `link_tx_bits0`, `link_tx_bits1`, `eth_txctl_rise`, `eth_txctl_fall`, `eth_mdio_oe` |
 | Core | `req_valid`, `aged_valid`, `grant`, `busy`, `xb_load`, `src_valid`, `dst_end`, `lk_want`, `lk_take` |
 | Links | `state` of each of the six link ports |
@@ -65,6 +83,17 @@ that is never released, on a clock with fewer than 100 edges, or on a frame that
 Data buses (crossbar words, buffer read words, register read data) are not checked, because they may carry unknown
 RAM contents while their valid or enable is low. The read address of the full source engines is unknown between
 reads, because it comes from the slot RAM, which has no reset, so it is checked only while its enable is set.
+
+The run also fails unless the traffic arrived:
+
+| Check | Expected |
+|---|---|
+| replies at the UART pins | both exactly as expected byte by byte, with sync marker and CRC-16: status 0 for every command, ID 0x52494D49, version 1 and port-up mask 0x1FFF |
+| Ethernet counter events, causes 0 to 7 | Ethernet 0 commits 8 frames and counts one unknown source, Ethernet 1 sends 1 frame and counts one bad FCS, Ethernet 2 counts one unknown source, Ethernet 3 counts one bad FCS and sends at least one frame, nothing else |
+| frames at the RGMII transmit pins | one on Ethernet 1 and at least one on Ethernet 3, each with good preamble and FCS, the table's destination MAC, the port's station MAC, EtherType 0x88B5 and the payload of its flow, and none on Ethernet 0 and 2 |
+| links | all six in UP and `port_up` all ones at the end, each link with at least two frames committed and two sent, and no count of causes 2 to 7 |
+| core events | no packet of any port counted as no destination, oversize, destination down, transfer cut or bad length |
+| run | the resets released, every clock with at least 100 edges after the release |
 
 `make top-four-state FOUR_STATE_FAULT=1` forces an unknown onto `eb_ready[2]` for 100 ns, 5 us after the release, and
 the run must fail.
@@ -79,8 +108,17 @@ The runs and their figures are recorded in `runs/netlist_checks.md`.
   The four-state run finds unreset state that reaches a checked signal, not every X inside the units.
 - The run starts checking when the last domain reset ends, not when each domain's own reset ends, and it resets no
   domain alone.
-- The stimulus is small: no UART, telecommand or switched packet, so control paths that only move with traffic are
-  checked only in their idle state.
+- The stimulus is one packet or a few of each kind. It has no error on a link or UART, no link going down, no
+  multicast to several links, no link-to-link or spacecraft-computer-to-link packet and no housekeeping packet (its
+  first is due 1 s after the release), so those control paths are checked only in their idle state.
+- The prime UART's divider is set by the bench, not by a telecommand, so the first telecommand at the reset rate of
+  434 is not run, and the write path of that register is exercised only by the write to the redundant UART's divider.
+- A looped link is its own far end. Its credits, link state and clock monitor see our own transmitter, at our own
+  clock rate and with a fixed 1 ns skew, so a far end with its own clock offset is covered only by the Verilator
+  testbench.
+- `icarus_rtl.py` names the package only in the control unit's five register bus selects. A scan of the RTL found no
+  other port connection with an imported constant as an operand, but the scan is not part of the run, so a new one
+  would reach Icarus as X.
 - The netlist smoke test uses zero-delay cell models, so it shows that synthesis kept the function, not that the
   design meets timing. It runs two tests, and the netlist runs about five times slower than the RTL.
 - The block RAMs on the netlist take our own DP16KD model, not a vendor model, and its INITVAL order is the one Yosys
