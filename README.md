@@ -66,7 +66,7 @@ Outside CI:
 | `make ooc-core`, `make ooc-engine`, `make ooc-core-lite`, `make ooc-core-ib`, `make ooc-link`, `make ooc-eth`, `make ooc-ctrl` | units timed alone out of context |
 | `make ooc-core-paths` | the core synthesized with its hierarchy kept, failing on a core output driven by logic or on more than two LUTs between the core's units |
 | `make netlist-smoke` | the top-level testbench built on the synthesized netlist, with a smoke set of tests |
-| `make top-four-state` | the whole RTL in Icarus, checking that no control signal is unknown after reset |
+| `make top-four-state` | the whole RTL in Icarus with traffic on every port type, checking that no control signal is unknown after reset and that the traffic arrived |
 
 `build/` holds every result and is not committed.
 
@@ -97,7 +97,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 | Murphi models | every run passes and every must-fail variant fails, with the reservation tenure (sched bound 15, sched_three 15, sched_wide 11, sched_two_links_drain 10, sched_two_links_tenure 16) under a limit of processor time | `make model` in the third to seventh release runs; `runs/model_sched.md` |
 | Reference model | 38 unit tests pass | `make refmodel-test` in the CI run of d9d8b8d |
 | Planted bugs | 4 of 4 drawn bugs caught; of seven written faults for the long top-level checks, four caught and three without a clean verdict (known issue 39) | `runs/planted_bugs.md`, `runs/planted_top_checks.md` |
-| Four-state run (Icarus) and netlist smoke test | both pass; the four-state run with every board link idle (known issue 27) | the seventh release run |
+| Four-state run (Icarus) and netlist smoke test | both passed in the seventh release run, the four-state run then with every board link idle; the four-state run at 3f41208 passes with all six links up, two telecommands, switched Ethernet frames and traffic on every link, in 9.0 minutes (known issue 27) | the seventh release run, `runs/four_state_traffic.md` |
 | Line coverage by the CI set | 92.5% (3,491 of 3,773 lines), floor 90% | the seventh release run |
 | Out of context | Ethernet port 178.35 to 189.61 MHz on clk_eth on eight seeds (aim 166.7); Ethernet engine 126.18 to 133.53 MHz on four seeds with the kept masks (aim 120) | `runs/ooc_eth.md` (935faf8), `runs/ooc_core_bench.md` (bf8fbeb) |
 | Hold, global networks, clock crossings and delay taps after routing | no hold violation on any finished seed of runs 10 to 22; 15 clocks on global networks with the five block RAM clocks on networks 0 to 4; all 34 clock pairs within their bounds; 32 delay cells read back with the expected taps (39 and 50) on every finished seed | runs 10 to 22, `runs/pnr_full.md` |
@@ -142,7 +142,7 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 24. The in-order engine's bench (`tb/unit/core/lite_tb.sv`) repeats most of the core bench's checking code instead of sharing it. The aged case of both benches depends on the phase between its two streams (the benches use 430 cycles). An idle router now takes 32 cycles in the benches from commit to first word, against 27 recorded before the output registers and the header check, and the five cycles were not broken down. The reservation cases are not in the in-order bench, whose ports 7 and 8 are in-order engines there. The bad-length cases (`send_claimed`, `test_bad_length`) are written out again in both benches, and both engines carry their own copy of the new `committed_from` beside their own `advance` and `step`, because each engine's pointer type follows its buffer size; no shared package function or include serves them. The planted faults of the link and control benches are near-identical Makefile stanzas (the control benches now have six, with the cut UART frame) rather than one rule. The new `bram_1024x18` writes out again the whole DP16KD instance of `bram_512x36` (and the behavioural branch of `bram_2048x9`) to add per-half byte enables; a byte-enable input on `bram_512x36` would let it serve both, but that changes the block under every buffer after the release run and was not made.
 25. The ingress buffer holds its release pointer after a clear until the core side's first read (review case 1). This relies on every engine reading before it releases anything and not reading until its flush has ended, which no assertion checks. The buffer bench's case for it was written with the fix. tb_b1_reset_eth_credit_wait failed on 5b992d9 (none of 8 jumbos after the reset came out) and passes with the hold (8 of 8); the link-word case passes both ways.
 26. The multicast wait bounds of item 6 exceed what an Ethernet ingress buffer holds behind a waiting jumbo (302 us at line rate), so that port can lose frames in the worst case and in ordinary traffic after three idle admissions; the specification states this.
-27. The netlist smoke test runs two tests (those that need no internal signal) on the netlist that place and route reads, written out as Verilog, with zero-delay cell models and our own DP16KD model, since Yosys declares the cell without behaviour. It passed on the netlist of 31f92e2 (the RTL of cfb5e31 with small control sets moved into logic). The four-state run reads copies of the RTL in which `tb/netlist/icarus_rtl.py` rewrites named assignment patterns from each file's struct declarations and a few array copies that Icarus 13 cannot read by exact text (a rewrite that no longer matches stops the run), treats an unknown condition as false, and checks from the release of the last domain reset. No board link comes up in it: the link enable takes the control reset through a synchronizer on the link word clock, which starts only after that reset ends, so in Icarus the enable stays unknown, reads as false, and the run passes with every link idle. In the device the asynchronous set acts on its level. A power-up value for the synchronizer and a check that every link is up at the end are on the branch `m2-icarus`, not on the main line.
+27. The netlist smoke test runs two tests (those that need no internal signal) on the netlist that place and route reads, written out as Verilog, with zero-delay cell models and our own DP16KD model, since Yosys declares the cell without behaviour. It passed on the netlist of 31f92e2 (the RTL of cfb5e31 with small control sets moved into logic). The four-state run reads copies of the RTL in which `tb/netlist/icarus_rtl.py` rewrites named assignment patterns from each file's struct declarations and a few array copies that Icarus 13 cannot read by exact text (a rewrite that no longer matches stops the run), treats an unknown condition as false, and checks from the release of the last domain reset. The links used to stay down in it, because the link enable takes the control reset through `reset_sync` on the link word clock, which starts only after that reset ends, so in Icarus the enable stayed unknown. `reset_sync` now starts every stage set, as configuration leaves an asynchronously set flip-flop, which leaves the synthesized netlist unchanged. The run now carries a telecommand on each UART path, Ethernet frames in and out and a packet circulating on every looped-back link for 320 us, and fails unless the replies, frames and link counts arrive (`runs/four_state_traffic.md`). The bench sets the prime UART's baud divider to 16 itself, so the first telecommand at the reset rate is not run in Icarus, and a looped link is its own far end. Icarus 13 reads a wildcard-imported package constant as unknown where it is an operand in a port connection, so `icarus_rtl.py` names the package in the control unit's five register bus selects; a scan found no other such operand, but the scan is not part of the run.
 28. tb_r5_reset_eth passes only while its probes leave room for the reset telecommand in the control port's egress: a register access one Ethernet cycle slower lost that telecommand in a trial, so the test can fail on timing changes that have nothing to do with the reset.
 29. Yosys warns of an asynchronous load value missing for two temporaries in the scheduler's reset block and of shift counts that overflow in the one-block buffers, whose results are correct; Verilator reports combinational loops of single bits in the synthesized netlist, which cost only simulation speed. These were seen at 793c167 and not checked again. A `keep` attribute did not stop Yosys merging the engines' destination copies in a trial synthesis, so the copies stay apart through each engine's own reset copy.
 30. Several bench checks were written together with the RTL they check: the aligner bench, the egress reset cases, the lookup take assertions in the core benches, the MAC read case of the tables bench, the exhaustive 8b/10b and CRC-by-pairs checks in `tb/unit/link/tb_coding.sv`, the buffer bench's bank-decode mutant and release-hold case, the crossbar's set-up check, and the header-length check's bench cases.

@@ -6,7 +6,7 @@ test at the pins, and the RTL must show no unknown control signal once reset is 
 | Target | What it runs |
 |---|---|
 | `make netlist-smoke` | synthesis of `rimini_top` written as a mapped Verilog netlist, the top-level testbench built on it, and `tb_smoke` and `tb_link_bring_up` |
-| `make top-four-state` | the whole `rimini_top` RTL in Icarus Verilog with clocks, the start sequence and a little traffic, checking every listed signal for X or Z |
+| `make top-four-state` | the whole `rimini_top` RTL in Icarus Verilog with clocks, the start sequence and traffic on every port type, checking every listed signal for X or Z and that the traffic arrived |
 
 ## Netlist smoke test
 
@@ -100,7 +100,8 @@ the run must fail.
 
 ## Results
 
-The runs and their figures are recorded in `runs/netlist_checks.md`.
+The runs and their figures are recorded in `runs/netlist_checks.md`, and those of the four-state run with traffic in
+`runs/four_state_traffic.md`.
 
 ## Limits
 
