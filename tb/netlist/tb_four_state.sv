@@ -462,7 +462,7 @@ module tb_four_state;
   // Each signal is checked every nanosecond from the release on, off the
   // clock edges. The XOR reduction stands in for $isunknown, which Icarus
   // gets wrong above 32 bits.
-  localparam int SIGNALS = 68;
+  localparam int SIGNALS = 69;
   string      name    [SIGNALS];
   int         unknown [SIGNALS];
   realtime    first   [SIGNALS];
@@ -593,6 +593,10 @@ module tb_four_state;
       `SAMPLE(66, "control rb_write, rb_read, rb_done", {dut.control.rb_write, dut.control.rb_read, dut.control.rb_done});
       `SAMPLE(67, "global_regs reg_write, reg_read, reg_done",
               {dut.control.globals.reg_write, dut.control.globals.reg_read, dut.control.globals.reg_done});
+
+      // link enables, which take the control reset on the link word clock
+      `SAMPLE(68, "link enable", {dut.g_link[0].port.enable, dut.g_link[1].port.enable, dut.g_link[2].port.enable,
+                                  dut.g_link[3].port.enable, dut.g_link[4].port.enable, dut.g_link[5].port.enable});
     end
     #0.863;
   end

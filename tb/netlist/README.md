@@ -77,7 +77,7 @@ XOR reduction of the signal is X, which catches X and Z in any bit.
 | Register buses | write, read and done of the Ethernet and both link-side buses, `link_rb_write`, `link_rb_read`, `link_rb_done`, `eth_port_done`, and of the control unit's own bus and its local target (`control.rb_*`, `control.globals.reg_*`) |
 | Pad wrappers | `link_tx_clock_on`, `link_tx_bits0`, `link_tx_bits1`, `eth_txctl_rise`, `eth_txctl_fall`, `eth_mdio_oe` |
 | Core | `req_valid`, `aged_valid`, `grant`, `busy`, `xb_load`, `src_valid`, `dst_end`, `lk_want`, `lk_take` |
-| Links | `state` of each of the six link ports |
+| Links | `state` and the `enable` setting of each of the six link ports |
 | Control ports | `ctrl_ib_core_ready`, `ctrl_eb_ready`, `ctrl_eb_room`, `ctrl_port_up`, `ctrl_ib_rd_en` |
 
 Data buses (crossbar words, buffer read words, register read data) are not checked, because they may carry unknown
