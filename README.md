@@ -97,7 +97,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 | Murphi models | every run passes and every must-fail variant fails, with the reservation tenure (sched bound 15, sched_three 15, sched_wide 11, sched_two_links_drain 10, sched_two_links_tenure 16) under a limit of processor time | `make model` in the third to seventh release runs; `runs/model_sched.md` |
 | Reference model | 38 unit tests pass | `make refmodel-test` in the CI run of d9d8b8d |
 | Planted bugs | 4 of 4 drawn bugs caught; of seven written faults for the long top-level checks, four caught and three without a clean verdict (known issue 39) | `runs/planted_bugs.md`, `runs/planted_top_checks.md` |
-| Four-state run (Icarus) and netlist smoke test | both passed in the seventh release run, the four-state run then with every board link idle; the four-state run at 3f41208 passes with all six links up, two telecommands, switched Ethernet frames and traffic on every link, in 9.0 minutes (known issue 27) | the seventh release run, `runs/four_state_traffic.md` |
+| Four-state run (Icarus) and netlist smoke test | both passed in the seventh release run, the four-state run then with every board link idle; the four-state run at 089a38b passes with all six links up, two telecommands, switched Ethernet frames and traffic on every link, in 12.2 minutes beside other runs (known issue 27) | the seventh release run, `runs/four_state_traffic.md` |
 | Line coverage by the CI set | 92.5% (3,491 of 3,773 lines), floor 90% | the seventh release run |
 | Out of context | Ethernet port 178.35 to 189.61 MHz on clk_eth on eight seeds (aim 166.7); Ethernet engine 126.18 to 133.53 MHz on four seeds with the kept masks (aim 120) | `runs/ooc_eth.md` (935faf8), `runs/ooc_core_bench.md` (bf8fbeb) |
 | Hold, global networks, clock crossings and delay taps after routing | no hold violation on any finished seed of runs 10 to 22; 15 clocks on global networks with the five block RAM clocks on networks 0 to 4; all 34 clock pairs within their bounds; 32 delay cells read back with the expected taps (39 and 50) on every finished seed | runs 10 to 22, `runs/pnr_full.md` |

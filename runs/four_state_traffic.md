@@ -11,7 +11,9 @@ A link's enable setting is reset by the control domain's reset, taken onto the l
 control reset is held from time zero by the initial value of its domain reset, so its rising edge never happens in
 simulation, and the link word clock only starts after that reset ends. In Icarus the two synchronizer stages therefore
 started unknown, shifted in zeros once the clock ran, and the enable, an asynchronously set flip-flop, never saw a set.
-It stayed unknown, read as false in the link state machine, and no link left DOWN. In the device the set acts on its
+It stayed unknown, read as false in the link state machine, and no link left DOWN. A probe 5 us after the release
+printed `rst_settings 0, enable x, state 0` for link 0 before the fix and `rst_settings 0, enable 1, state 0` after
+it. The enable was not a checked signal, so the unknown check passed. It is checked now. In the device the set acts on its
 level, and configuration loads an asynchronously set ECP5 flip-flop with its set value in any case.
 
 `reset_sync` now starts every stage set (`initial stage = '1`), as `domain_reset` and `reset_copy` already start their
@@ -44,18 +46,19 @@ unknown check covers the control unit's own register bus and its local target, w
 
 ## Runs
 
-Times are wall clock on the shared machine, with the CI planted-bug run or two other Icarus runs beside them.
+Times are wall clock on the shared machine, with other runs of ours beside them (the CI planted-bug run, the top-level
+CI set or other Icarus runs). The same bench without the link enable group took 9.0 and 10.8 minutes at 3f41208.
 
-| | b73d23f (before) | 28288ef (synchronizer only) | 3f41208 (traffic) |
+| | b73d23f (before) | 28288ef (synchronizer only) | 089a38b (traffic) |
 |---|---|---|---|
 | command | `make top-four-state` | `make top-four-state FOUR_STATE_US=60` | `make top-four-state BUILD=build` |
 | checked after the release | 40 us | 60 us | 320 us |
-| signal groups, unknown samples | 66, none | 66, none | 68, none |
+| signal groups, unknown samples | 66, none | 66, none | 69, none |
 | link states at the end, `port_up` | 0 0 0 0 0 0, 1110000001111 | 2 2 2 2 2 2, all ones | 2 2 2 2 2 2, all ones |
 | telecommands and replies | none | none | 2, both replies exact |
 | Ethernet frames committed, sent | 0, 0 | 0, 0 | 8 on Ethernet 0; 1 on Ethernet 1, 107 on Ethernet 3 |
 | link frames committed and sent | 0 | 0 | 105 to 107 per link |
-| wall time | 53 s | 105 s | 9.0 min (10.8 min in an earlier run of the same bench) |
+| wall time | 53 s | 105 s | 12.2 min |
 
 The traffic run prints:
 
@@ -71,7 +74,7 @@ links 0 to 5 frames committed 107 107 106 106 105 105, sent 107 107 106 106 105 
 core grants by source port: 8 0 0 0 107 107 106 106 105 105 1 0 2
 UART bytes received: 38 on spacecraft computer 0, 38 on 1
 link states at the end: 2 2 2 2 2 2, port_up 1111111111111
-68 signal groups checked in 320000 samples over 320 us after the release
+69 signal groups checked in 320000 samples over 320 us after the release
 PASS tb_four_state
 ```
 
@@ -81,17 +84,19 @@ entry word. Both failed as they should, with the replies or the frame counts mis
 
 ## Planted faults
 
-Each fault was planted in a scratch copy of the RTL that `icarus_rtl.py` wrote, and the bench of 3f41208 was built on
+Each fault was planted in a scratch copy of the RTL that `icarus_rtl.py` wrote, and the bench was built on
 that copy with the flags of `make top-four-state`. Neither fault is kept in the tree.
 
 | Fault in the copy | Result |
 |---|---|
 | `txd <= 1'b1` removed from the reset of `sc_uart_tx` | FAIL: `sc0_txd` unknown in 151,649 samples and `sc1_txd` in 164,529, both first at 2.651 us, until each UART sends its first byte; all traffic arrived |
-| `initial stage = '1` removed from `reset_sync` (the tree before the fix) | FAIL: no unknown sample, but every link stays DOWN (`port_up` 1110000001111), no link frame, the port-up mask in reply 2 reads 0x1C0F, and Ethernet 0 counts 5 packets with no destination and 6 with a destination down |
+| `initial stage = '1` removed from `reset_sync` (the tree before the fix) | FAIL: every link stays DOWN (`port_up` 1110000001111), no link frame, the port-up mask in reply 2 reads 0x1C0F, and Ethernet 0 counts 5 packets with no destination and 6 with a destination down. With the bench of 3f41208 there was no unknown sample; with that of 089a38b the link enable is also unknown in all 320,000 samples |
 
-The second fault is the state of the tree before this change. It shows that the unknown check alone passes with the
-links down, and that the link and reply checks are what catch it. `make top-four-state FOUR_STATE_FAULT=1`, which forces
-an unknown onto `eb_ready[2]`, was not run again on this tree.
+The second fault is the state of the tree before this change. Before the link enable was a checked signal, the
+unknown check passed with the links down, and only the link and reply checks caught it. The txd fault was run with
+the bench of 3f41208. `make top-four-state FOUR_STATE_FAULT=1`, which forces
+an unknown onto `eb_ready[2]`, failed at 3f41208 as it must (`eb_ready unknown in 100 samples, first at 7.651 us as
+1ffX`) in 9.0 minutes, with all the traffic checks passing.
 
 ## Not covered
 
