@@ -2,15 +2,18 @@
 // instant (byte 47 taken) the bucket of the CAM's hit entry is read from one
 // block RAM and refilled by a serial shift-add over the 21 rate bits, so only
 // a compare with the packet length is left at the end of the frame. The
-// bucket is then written back, and a sequencer lands register accesses and
-// an idle scan only between a frame's refill and its write-back.
+// bucket is then written back. A sequencer lands register accesses and an
+// idle scan around the decision, and holds only a control or depth write to
+// the bucket being decided until its write-back.
 //
 // Block RAM words, address {kind, bucket}, with T the tokens, S the time of
 // the last update and D the depth:
 //   control [20:0] R, depth [18:0] D, drops [31:0],
 //   state   [35:33] T[2:0], [32:0] S, tokens [35:0] T[38:3].
 // The refill takes 29 cycles, and the verdict follows the frame's end by at
-// most 15 cycles (a 64-byte frame) or 5 cycles (from 74 bytes on).
+// most 15 cycles (a 64-byte frame) or 5 cycles (from 74 bytes on). The
+// drop counter is read again at the write-back, so accesses may read the
+// block RAM once the refill steps are done.
 // The enable and full flags and the entry buckets are in LUT RAM. After an
 // Ethernet reset a sweep sets every full flag, in the 33 cycles before any
 // frame can reach byte 47.
@@ -53,7 +56,7 @@ module eth_policer (
   localparam logic [4:0] P_RATE         = 5'd3;
   localparam logic [4:0] P_AGE          = 5'd4;
   localparam logic [4:0] P_FIRST_STEP   = 5'd5;
-  localparam logic [4:0] P_READ_DROPS   = 5'd25;
+  localparam logic [4:0] P_LAST_READ    = 5'd24;
   localparam logic [4:0] P_LAST_STEP    = 5'd26;
   localparam logic [4:0] P_TOKENS       = 5'd28;
 
@@ -79,11 +82,13 @@ module eth_policer (
   );
 
   (* ram_style = "distributed" *) logic [4:0] entry_bucket [32];
-  (* ram_style = "distributed" *) logic [1:0] flags [32];
+  (* ram_style = "distributed" *) logic       enable_flags [32];
+  (* ram_style = "distributed" *) logic       full_flags [32];
 
   initial for (int i = 0; i < 32; i++) begin
     entry_bucket[i] = '0;
-    flags[i]        = '0;
+    enable_flags[i] = 1'b0;
+    full_flags[i]   = 1'b0;
   end
 
   // sequencer states
@@ -94,10 +99,11 @@ module eth_policer (
 
   sequence_state_t state;
 
-  // decision state
+  // decision state; target is the bucket of an access or a scan step
   logic        span;
   logic [4:0]  phase;
   logic [4:0]  bucket;
+  logic [4:0]  target;
   logic [32:0] refill_time;
   logic [31:0] age;
   logic        age_wide;
@@ -118,21 +124,19 @@ module eth_policer (
   logic        write_back;
   logic        write_state_now;
   logic        write_tokens_now;
+  logic        drops_wait;
   logic        write_drops_now;
+  logic [35:0] state_word;
   logic [35:0] tokens_word;
   logic [31:0] drops;
   logic [20:0] land_word;
 
-  logic        landing_open;
   logic        decide_now;
-  logic [1:0]  flag_read;
+  logic        enable_read;
+  logic        full_read;
   logic [4:0]  entry_read;
-  logic        flag_write;
-  logic [1:0]  flag_data;
-
-  // A register access or a scan step lands only outside a decision, and not
-  // in the cycle before a refill can come.
-  assign landing_open = !span && !refill_soon;
+  logic        decision_flags;
+  logic        full_write;
 
   // register access decode; the offset and data are held, the strobe is not
   logic op_write;
@@ -141,34 +145,58 @@ module eth_policer (
     if (reg_request) op_write <= reg_write;
   end
 
-  logic op_entry, op_settings, op_control, op_depth, op_drops;
+  logic op_entry, op_settings, op_control, op_drops;
   logic [4:0] op_bucket;
   logic [2:0] op_kind;
 
   assign op_entry    = reg_offset[7:5] == 3'b000;
   assign op_settings = reg_offset[7:6] == 2'b01;
   assign op_control  = op_settings && !reg_offset[0];
-  assign op_depth    = op_settings && reg_offset[0];
   assign op_drops    = reg_offset[7];
   assign op_bucket   = reg_offset[6] ? reg_offset[5:1] : reg_offset[4:0];
   assign op_kind     = op_drops ? KIND_DROPS : (reg_offset[0] ? KIND_DEPTH : KIND_CONTROL);
 
+  // An access lands in the cycle after Q_PREPARE finds its resources free
+  // in that cycle. None lands right after a cycle with refill_soon, so no
+  // access meets the refill cycle itself. The decision keeps the read port
+  // from its refill through the last multiply step, while the tokens word
+  // sits on the block RAM output, and for the drop counter read at the
+  // write-back. It keeps the write port through the write-back. A control
+  // or depth write to the bucket being decided waits for the span to end.
   logic land;
-  assign land = state == Q_LAND && landing_open;
+  logic prepare_land;
+  logic can_land;
+  logic read_busy_next;
+  logic write_busy_next;
+  logic held;
+
+  assign land            = state == Q_LAND;
+  assign read_busy_next  = asked || (span && phase < P_LAST_READ);
+  assign write_busy_next = asked || write_state_now || write_tokens_now || drops_wait;
+  assign held            = op_settings && span && target == bucket;
+  assign can_land        = !refill_soon && (op_entry || (op_write ? !write_busy_next && !held : !read_busy_next));
+  assign prepare_land    = state == Q_PREPARE && can_land;
 
   // LUT RAM reads. The entry bucket is read at the hit entry except while an
   // access to an entry bucket lands, which is never in a refill cycle. The
-  // choice is registered a cycle ahead, as the access enters Q_LAND.
+  // choice is registered a cycle ahead, as the access enters Q_LAND. The
+  // enable flag is read at the decision's bucket only in the cycle after the
+  // refill, when no access lands.
   logic entry_select;
 
-  always_ff @(posedge clk) entry_select <= state == Q_PREPARE && landing_open && !refill && op_entry;
+  always_ff @(posedge clk) begin
+    entry_select   <= prepare_land && op_entry;
+    decision_flags <= refill;
+  end
 
-  assign flag_read  = flags[bucket];
-  assign entry_read = entry_bucket[entry_select ? bucket : refill_entry];
+  assign enable_read = enable_flags[decision_flags ? bucket : target];
+  assign full_read   = full_flags[bucket];
+  assign entry_read  = entry_bucket[entry_select ? target : refill_entry];
 
   always_ff @(posedge clk) begin
-    if (land && op_entry && op_write) entry_bucket[bucket] <= reg_data[4:0];
-    if (flag_write) flags[bucket] <= flag_data;
+    if (land && op_entry && op_write) entry_bucket[target] <= reg_data[4:0];
+    if (land && op_write && op_control) enable_flags[target] <= reg_data[31];
+    if (full_write) full_flags[write_state_now ? bucket : target] <= !write_state_now;
   end
 
   // multiply step: high + (rate bit ? age : 0) + token bit, shifted right into low
@@ -183,7 +211,7 @@ module eth_policer (
   assign last_step = phase == P_LAST_STEP;
 
   // The tokens word stays on the block RAM output through the steps, since
-  // nothing else is read until P_READ_DROPS. Token bit k enters as the carry
+  // nothing else is read before P_LAST_READ. Token bit k enters as the carry
   // of step k, picked a cycle ahead into a register because the block RAM
   // output and the pick would otherwise sit in front of the carry chain.
   always_comb begin
@@ -234,6 +262,7 @@ module eth_policer (
       verdict_pass     <= 1'b0;
       write_state_now  <= 1'b0;
       write_tokens_now <= 1'b0;
+      drops_wait       <= 1'b0;
       write_drops_now  <= 1'b0;
       committed        <= 1'b0;
       count_drop       <= 1'b0;
@@ -245,10 +274,12 @@ module eth_policer (
       committed        <= decide_now ? asked_room && tokens_cover : committed;
       count_drop       <= decide_now ? write_back && !tokens_cover : count_drop;
 
-      // write-back: state word, tokens word, then the drop counter
+      // write-back: state word and drop counter read, tokens word, then
+      // the drop counter two cycles after its read
       write_state_now  <= decide_now && write_back;
       write_tokens_now <= write_state_now;
-      write_drops_now  <= write_tokens_now && count_drop;
+      drops_wait       <= write_tokens_now && count_drop;
+      write_drops_now  <= drops_wait;
       ready            <= !refill && (ready || phase == P_TOKENS);
       span             <= refill || (span && !(decide_now && !write_back) && !(cancel && !decide_now) &&
                                      !(write_tokens_now && !count_drop) && !write_drops_now);
@@ -264,19 +295,12 @@ module eth_policer (
   end
 
   // datapath
-  logic clear_refill_time;
   logic scan_start;
 
-  assign clear_refill_time = (decide_now && !write_back) || (span && cancel) || write_state_now ||
-                             state == Q_SCAN_SET;
-
   always_ff @(posedge clk) begin
-    // refill time, zero whenever it is not in use because it drives the
-    // state word's write data directly
-    if (refill || scan_start)   refill_time <= time_count;
-    else if (clear_refill_time) refill_time <= '0;
+    if (refill || scan_start) refill_time <= time_count;
 
-    if (phase == P_READ_CONTROL) {enabled, was_full} <= flag_read;
+    if (decision_flags) {enabled, was_full} <= {enable_read, full_read};
 
     if ((span && phase == P_AGE) || state == Q_SCAN_DATA) {age_wide, age} <= age_now;
     if (phase == P_AGE)          tokens_low <= ram_data[35:34];
@@ -288,8 +312,7 @@ module eth_policer (
     end else if (stepping) begin
       high <= step_sum[34:2];
       low  <= {step_sum[1], low[21:1]};
-    end else if ((span && phase == P_TOKENS && was_capped) || (decide_now && !write_back) || (span && cancel) ||
-                 write_state_now) begin
+    end else if (span && phase == P_TOKENS && was_capped) begin
       low  <= '0;
     end
 
@@ -297,8 +320,8 @@ module eth_policer (
     was_capped <= capped;
     if (span && phase == P_TOKENS) tokens_high <= was_capped ? depth : whole;
 
-    // the tokens word is staged after the state word has gone, since both
-    // share the write data
+    // write words, each zero outside the cycle before its own write
+    state_word  <= (decide_now && write_back) ? {low[2:0], refill_time} : '0;
     tokens_word <= write_state_now ? {committed ? left[18:0] : tokens_high, low[19:3]} : '0;
   end
 
@@ -306,71 +329,54 @@ module eth_policer (
   // data except in the cycle in which it is written.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) drops <= '1;
-    else     drops <= (write_tokens_now && count_drop) ? ram_data[31:0] : '1;
+    else     drops <= drops_wait ? ram_data[31:0] : '1;
   end
 
   // Write data: every source is zero outside its own write.
-  assign ram_write_data = {low[2:0], refill_time} | tokens_word |
-                          {4'd0, drops + 32'd1} | {15'd0, land_word};
+  assign ram_write_data = state_word | tokens_word | {4'd0, drops + 32'd1} | {15'd0, land_word};
 
-  // The write address comes from a register, so the landing decision
+  // The write address comes from registers, so the landing decision
   // reaches only the write enable.
   logic [2:0] write_kind;
+  logic       write_decision;
 
   always_ff @(posedge clk) begin
-    write_kind <= decide_now ? KIND_STATE : write_state_now ? KIND_TOKENS :
-                  write_tokens_now ? KIND_DROPS : op_kind;
+    write_kind     <= asked ? KIND_STATE : write_state_now ? KIND_TOKENS : drops_wait ? KIND_DROPS : op_kind;
+    write_decision <= asked || write_state_now || drops_wait;
   end
 
-  assign ram_write         = write_state_now || write_tokens_now || write_drops_now ||
-                             (land && op_write && !op_entry);
-  assign ram_write_address = {1'b0, write_kind, bucket};
+  assign ram_write         = write_state_now || write_tokens_now || write_drops_now || (land && op_write && !op_entry);
+  assign ram_write_address = {1'b0, write_kind, write_decision ? bucket : target};
 
-  // read address: the next phase's word during a decision, else the access
-  // or the scan step
+  // read address: the next phase's word and the drop counter for a
+  // decision, else the access or the scan step
   logic [2:0] read_kind;
+  logic       read_decision;
 
   always_ff @(posedge clk) begin
     if (refill)
       read_kind <= KIND_CONTROL;
-    else if (span)
-      case (phase)
-        P_READ_CONTROL: read_kind <= KIND_STATE;
-        P_READ_STATE:   read_kind <= KIND_DEPTH;
-        P_READ_DEPTH:   read_kind <= KIND_TOKENS;
-        default:        read_kind <= KIND_DROPS;
-      endcase
+    else if (span && phase == P_READ_CONTROL)
+      read_kind <= KIND_STATE;
+    else if (span && phase == P_READ_STATE)
+      read_kind <= KIND_DEPTH;
+    else if (span && phase == P_READ_DEPTH)
+      read_kind <= KIND_TOKENS;
+    else if (asked)
+      read_kind <= KIND_DROPS;
     else
-      read_kind <= (state == Q_PREPARE || state == Q_LAND) ? op_kind : KIND_STATE;
+      read_kind <= state == Q_PREPARE ? op_kind : KIND_STATE;
+    read_decision <= refill || (span && phase <= P_READ_DEPTH) || asked;
   end
 
-  assign ram_read_address = {1'b0, read_kind, bucket};
+  assign ram_read_address = {1'b0, read_kind, read_decision ? bucket : target};
+  assign ram_read         = (span && phase >= P_READ_CONTROL && phase <= P_READ_TOKENS) || write_state_now ||
+                            (land && !op_write && !op_entry) || state == Q_SCAN_READ;
 
-  always_comb begin
-    ram_read = 1'b0;
-    if (span) ram_read = phase == P_READ_CONTROL || phase == P_READ_STATE || phase == P_READ_DEPTH ||
-                         phase == P_READ_TOKENS || phase == P_READ_DROPS;
-    else      ram_read = (land && !op_write && !op_entry) || (state == Q_SCAN_READ && landing_open);
-  end
-
-  // flags: the write-back clears full, a settings write, a scan step and the
-  // sweep set it
-
-  always_comb begin
-    flag_write = 1'b0;
-    flag_data  = {flag_read[1], 1'b1};
-    if (write_state_now) begin
-      flag_write = 1'b1;
-      flag_data  = {enabled, 1'b0};
-    end else if (land && op_write && (op_control || op_depth)) begin
-      flag_write = 1'b1;
-      if (op_control) flag_data[1] = reg_data[31];
-    end else if (state == Q_SCAN_SET && age_wide) begin
-      flag_write = 1'b1;
-    end else if (state == Q_SWEEP) begin
-      flag_write = 1'b1;
-    end
-  end
+  // full flags: the write-back clears them, a settings write, a scan step
+  // and the sweep set them
+  assign full_write = write_state_now || (land && op_write && op_settings) || (state == Q_SCAN_SET && age_wide) ||
+                      state == Q_SWEEP;
 
   // sequencer
   logic       pending;
@@ -381,7 +387,7 @@ module eth_policer (
   logic op_complete;
 
   assign op_complete = (land && (op_write || op_entry)) || state == Q_READ_DATA;
-  assign scan_start  = state == Q_IDLE && !pending && scan_due && !span && !refill;
+  assign scan_start  = state == Q_IDLE && !pending && scan_due && !span && !asked && !refill_soon;
 
   // Every bucket is visited once in 32 x 2^14 cycles, well inside the 2^20
   // that the full flag allows.
@@ -389,6 +395,7 @@ module eth_policer (
     if (rst) begin
       state      <= Q_SWEEP;
       bucket     <= '0;
+      target     <= '0;
       scan_index <= '0;
       pending    <= 1'b0;
       scan_due   <= 1'b0;
@@ -402,32 +409,26 @@ module eth_policer (
 
       case (state)
         Q_SWEEP: begin
-          bucket     <= scan_index;
+          target     <= scan_index;
           scan_index <= scan_index + 5'd1;
-          if (bucket == 5'd31) state <= Q_IDLE;
+          if (target == 5'd31) state <= Q_IDLE;
         end
         Q_IDLE: begin
-          if (pending && !span && !refill) begin
-            bucket <= op_bucket;
+          if (pending) begin
+            target <= op_bucket;
             state  <= Q_PREPARE;
           end else if (scan_start) begin
-            bucket <= scan_index;
+            target <= scan_index;
             state  <= Q_SCAN_READ;
           end
         end
-        Q_PREPARE: if (landing_open) state <= Q_LAND;
-        // An access that cannot land goes back to PREPARE, so that the entry
-        // bucket LUT RAM is free for the refill that may follow.
+        Q_PREPARE: if (can_land) state <= Q_LAND;
         Q_LAND: begin
-          if (!landing_open) begin
-            state <= Q_PREPARE;
+          if (op_write || op_entry) begin
+            reg_done <= 1'b1;
+            state    <= Q_IDLE;
           end else begin
-            if (op_write || op_entry) begin
-              reg_done <= 1'b1;
-              state    <= Q_IDLE;
-            end else begin
-              state <= Q_READ_WAIT;
-            end
+            state <= Q_READ_WAIT;
           end
         end
         Q_READ_WAIT: state <= Q_READ_DATA;
@@ -435,7 +436,7 @@ module eth_policer (
           reg_done <= 1'b1;
           state    <= Q_IDLE;
         end
-        Q_SCAN_READ: if (landing_open) state <= Q_SCAN_WAIT;
+        Q_SCAN_READ: state <= Q_SCAN_WAIT;
         Q_SCAN_WAIT: state <= Q_SCAN_DATA;
         Q_SCAN_DATA: state <= Q_SCAN_SET;
         Q_SCAN_SET: begin
@@ -445,23 +446,25 @@ module eth_policer (
         default: state <= Q_IDLE;
       endcase
 
-      // A refill cancels an access or scan step that has not landed, and the
-      // bucket of the hit entry takes its place. The access starts again
-      // after the write-back.
-      if (refill && state != Q_SWEEP) begin
+      // A refill takes the refill time from a scan step, which then starts
+      // again later. Accesses go on.
+      if (refill) begin
         bucket <= entry_read;
-        if (state != Q_READ_WAIT && state != Q_READ_DATA) state <= Q_IDLE;
+        if (state == Q_SCAN_READ || state == Q_SCAN_WAIT || state == Q_SCAN_DATA || state == Q_SCAN_SET)
+          state <= Q_IDLE;
       end
     end
   end
 
-  // landing data, masked to the word's own field and zero outside a landing
+  // Landing data, masked to the word's own field. It is zero in every cycle
+  // of a decision's write, and may stay nonzero in a cycle without a write,
+  // so its clear is set by the write port alone.
   always_ff @(posedge clk) begin
-    if (refill || land || (state != Q_PREPARE && state != Q_LAND)) begin
-      land_word <= '0;
-    end else if (state == Q_PREPARE && op_write && op_settings) begin
+    if (state == Q_PREPARE && op_write && op_settings && !write_busy_next) begin
       land_word[18:0]  <= reg_data[18:0];
       land_word[20:19] <= op_control ? reg_data[20:19] : 2'b00;
+    end else begin
+      land_word <= '0;
     end
   end
 
@@ -469,7 +472,7 @@ module eth_policer (
   logic read_enable_bit;
 
   always_ff @(posedge clk) begin
-    if (land) read_enable_bit <= flag_read[1] && op_control;
+    if (land) read_enable_bit <= enable_read && op_control;
     if (state == Q_READ_DATA)                       reg_word <= {ram_data[31] | read_enable_bit, ram_data[30:0]};
     else if (land && op_entry && !op_write)        reg_word <= {27'd0, entry_read};
     else                                            reg_word <= '0;

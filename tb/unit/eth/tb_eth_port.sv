@@ -385,6 +385,7 @@ module tb_eth_port;
   bucket_t     buckets [32];
   int          entry_bucket [32];
   int          decided = 0, policed = 0, landed = 0;
+  int          refill_bucket = -1;
   int          longest_verdict = 0;
   byte unsigned pending_payload [$][$];
   logic [10:0] pending_rid [$];
@@ -427,7 +428,13 @@ module tb_eth_port;
       end else if (offset >= 8'h80 && offset < 8'hA0 && dut.policer.probe_land_clear) begin
         buckets[offset - 8'h80].drops = 0;
       end else fail($sformatf("landing at offset %h", offset));
+      if (offset >= 8'h40 && offset < 8'h80 && dut.policer.span && (offset - 8'h40) / 2 == dut.policer.bucket)
+        fail($sformatf("write to bucket %0d landed while its frame was decided", dut.policer.bucket));
     end
+
+    // The frame's bucket is the entry bucket at the refill instant, after
+    // any write that landed before it.
+    if (dut.rx.refill) refill_bucket = entry_bucket[dut.policer.refill_entry];
 
     if (dut.policer.probe_decided) begin
       int          b;
@@ -438,7 +445,7 @@ module tb_eth_port;
       length = dut.policer.probe_length;
       decided++;
       if (t != refill_seen) fail($sformatf("refill time %0d, the receiver took byte 47 at %0d", t, refill_seen));
-      if (b != entry_bucket[dut.policer.probe_entry]) fail($sformatf("bucket %0d for entry %0d", b, dut.policer.probe_entry));
+      if (b != refill_bucket) fail($sformatf("bucket %0d for entry %0d, expected %0d", b, dut.policer.probe_entry, refill_bucket));
       if (dut.policer.probe_enabled != buckets[b].enable) fail($sformatf("bucket %0d enable", b));
       capacity = buckets[b].depth << 20;
       age      = (t - buckets[b].stamp + WRAP) % WRAP;
@@ -860,6 +867,36 @@ module tb_eth_port;
       if (value != buckets[9].drops) fail($sformatf("bucket 9 drop counter %0d, expected %0d", value, buckets[9].drops));
       if (counts[8] != policed) fail($sformatf("cause 16 counted %0d, expected %0d", counts[8], policed));
       if (longest_verdict > 16) fail($sformatf("verdict %0d cycles after the last byte", longest_verdict));
+
+      // During the decision of a long frame in bucket 5, accesses to other
+      // buckets and to an entry bucket land at once, while a depth write to
+      // bucket 5 waits for the write-back. The frame passes on the depth it
+      // found at its refill.
+      reg_set(policer_word(8'h41 + 2 * 5), 2000);
+      reg_set(policer_word(8'h40 + 2 * 5), 32'h8000_0000);
+      before_policed = policed;
+      fork
+        policed_frame(MAC_A, 11'h123, 1500);
+        begin
+          int decided_before;
+          wait (dut.policer.span && dut.policer.bucket == 5);
+          decided_before = decided;
+          repeat (20) @(posedge clk_eth);
+          reg_set(policer_word(8'h41 + 2 * 11), 700);
+          reg_set(policer_word(8'h40 + 2 * 11), 32'h8000_0000 | 1000);
+          reg_set(policer_word(12), 11);
+          reg_access(0, policer_word(8'h41 + 2 * 11), 0, value);
+          if (value != 700) fail($sformatf("bucket 11 depth readback %h during a decision", value));
+          reg_set(policer_word(8'h80 + 11), 0);
+          if (!dut.policer.span || decided != decided_before) fail("accesses to another bucket waited for a decision");
+          reg_set(policer_word(8'h41 + 2 * 5), 100);
+          if (decided != decided_before + 1) fail("a depth write to the bucket being decided did not wait for it");
+        end
+      join
+      rx_idle(100);
+      if (ingress_expected.size() != 0) wait_ingress(ingress_received + 1);
+      if (buckets[5].depth != 100) fail("the held depth write to bucket 5 did not land");
+      if (policed != before_policed) fail("the long frame was policed");
 
       // a control reset keeps the settings and fills every bucket
       rst_ctrl = 1; rst_eth = 1;
