@@ -8,13 +8,13 @@
 //
 // Block RAM words, address {kind, bucket}, with T the tokens, S the time of
 // the last update and D the depth:
-//   control [20:0] R, depth [18:0] D, drops [31:0],
+//   control [31] E, [20:0] R, depth [18:0] D, drops [31:0],
 //   state   [35:33] T[2:0], [32:0] S, tokens [35:0] T[38:3].
 // The refill takes 29 cycles, and the verdict follows the frame's end by at
 // most 15 cycles (a 64-byte frame) or 5 cycles (from 74 bytes on). The
 // drop counter is read again at the write-back, so accesses may read the
 // block RAM once the refill steps are done.
-// The enable and full flags and the entry buckets are in LUT RAM. After an
+// The full flags and the entry buckets are in LUT RAM. After an
 // Ethernet reset a sweep sets every full flag, in the 33 cycles before any
 // frame can reach byte 47.
 module eth_policer (
@@ -82,12 +82,10 @@ module eth_policer (
   );
 
   (* ram_style = "distributed" *) logic [4:0] entry_bucket [32];
-  (* ram_style = "distributed" *) logic       enable_flags [32];
   (* ram_style = "distributed" *) logic       full_flags [32];
 
   initial for (int i = 0; i < 32; i++) begin
     entry_bucket[i] = '0;
-    enable_flags[i] = 1'b0;
     full_flags[i]   = 1'b0;
   end
 
@@ -102,6 +100,7 @@ module eth_policer (
   // decision state; target is the bucket of an access or a scan step
   logic        span;
   logic [4:0]  phase;
+  logic [5:1]  early;   // early[k]: phase k
   logic [4:0]  bucket;
   logic [4:0]  target;
   logic [32:0] refill_time;
@@ -119,7 +118,6 @@ module eth_policer (
   logic        asked_eligible;
   logic        asked_room;
   logic [13:0] asked_length;
-  logic        committed;
   logic        count_drop;
   logic        write_back;
   logic        write_state_now;
@@ -129,10 +127,9 @@ module eth_policer (
   logic [35:0] state_word;
   logic [35:0] tokens_word;
   logic [31:0] drops;
-  logic [20:0] land_word;
+  logic [31:0] land_word;
 
   logic        decide_now;
-  logic        enable_read;
   logic        full_read;
   logic [4:0]  entry_read;
   logic        decision_flags;
@@ -179,9 +176,7 @@ module eth_policer (
 
   // LUT RAM reads. The entry bucket is read at the hit entry except while an
   // access to an entry bucket lands, which is never in a refill cycle. The
-  // choice is registered a cycle ahead, as the access enters Q_LAND. The
-  // enable flag is read at the decision's bucket only in the cycle after the
-  // refill, when no access lands.
+  // choice is registered a cycle ahead, as the access enters Q_LAND.
   logic entry_select;
 
   always_ff @(posedge clk) begin
@@ -189,13 +184,11 @@ module eth_policer (
     decision_flags <= refill;
   end
 
-  assign enable_read = enable_flags[decision_flags ? bucket : target];
   assign full_read   = full_flags[bucket];
   assign entry_read  = entry_bucket[entry_select ? target : refill_entry];
 
   always_ff @(posedge clk) begin
     if (land && op_entry && op_write) entry_bucket[target] <= reg_data[4:0];
-    if (land && op_write && op_control) enable_flags[target] <= reg_data[31];
     if (full_write) full_flags[write_state_now ? bucket : target] <= !write_state_now;
   end
 
@@ -207,7 +200,6 @@ module eth_policer (
   logic [31:0] carry_bits;
   logic [34:0] step_sum;
 
-  assign stepping  = span && phase >= P_FIRST_STEP && phase <= P_LAST_STEP;
   assign last_step = phase == P_LAST_STEP;
 
   // The tokens word stays on the block RAM output through the steps, since
@@ -257,6 +249,7 @@ module eth_policer (
       span             <= 1'b0;
       ready            <= 1'b0;
       phase            <= '0;
+      early            <= '0;
       asked            <= 1'b0;
       verdict_valid    <= 1'b0;
       verdict_pass     <= 1'b0;
@@ -264,14 +257,13 @@ module eth_policer (
       write_tokens_now <= 1'b0;
       drops_wait       <= 1'b0;
       write_drops_now  <= 1'b0;
-      committed        <= 1'b0;
       count_drop       <= 1'b0;
     end else begin
       verdict_valid    <= decide_now;
       verdict_pass     <= !span || !enabled || tokens_cover;
       phase            <= refill ? 5'd1 : (phase == 5'd31 ? phase : phase + 5'd1);
+      early            <= {early[4:1], refill};
       asked            <= request || (asked && !decide_now);
-      committed        <= decide_now ? asked_room && tokens_cover : committed;
       count_drop       <= decide_now ? write_back && !tokens_cover : count_drop;
 
       // write-back: state word and drop counter read, tokens word, then
@@ -290,8 +282,20 @@ module eth_policer (
     if (request) begin
       asked_eligible <= request_eligible;
       asked_room     <= request_room;
-      asked_length   <= request_length;
     end
+  end
+
+  // The length is cleared at a decision that commits nothing, so the tokens
+  // after the write-back are always tokens_high less the length.
+  always_ff @(posedge clk) begin
+    if (request)                                       asked_length <= request_length;
+    else if (decide_now && !(asked_room && tokens_cover)) asked_length <= '0;
+  end
+
+  // multiply steps, P_FIRST_STEP to P_LAST_STEP
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) stepping <= 1'b0;
+    else     stepping <= span && (early[P_AGE] || (stepping && !last_step));
   end
 
   // datapath
@@ -300,13 +304,14 @@ module eth_policer (
   always_ff @(posedge clk) begin
     if (refill || scan_start) refill_time <= time_count;
 
-    if (decision_flags) {enabled, was_full} <= {enable_read, full_read};
+    if (decision_flags)          was_full   <= full_read;
+    if (span && early[P_RATE]) enabled    <= ram_data[31];
 
-    if ((span && phase == P_AGE) || state == Q_SCAN_DATA) {age_wide, age} <= age_now;
-    if (phase == P_AGE)          tokens_low <= ram_data[35:34];
-    if (phase == P_FIRST_STEP)   depth      <= ram_data[18:0];
+    if ((span && early[P_AGE]) || state == Q_SCAN_DATA) {age_wide, age} <= age_now;
+    if (early[P_AGE])            tokens_low <= ram_data[35:34];
+    if (early[P_FIRST_STEP])     depth      <= ram_data[18:0];
 
-    if (span && phase == P_RATE) begin
+    if (span && early[P_RATE]) begin
       high <= '0;
       low  <= {1'b0, ram_data[20:0]};
     end else if (stepping) begin
@@ -322,18 +327,15 @@ module eth_policer (
 
     // write words, each zero outside the cycle before its own write
     state_word  <= (decide_now && write_back) ? {low[2:0], refill_time} : '0;
-    tokens_word <= write_state_now ? {committed ? left[18:0] : tokens_high, low[19:3]} : '0;
+    tokens_word <= write_state_now ? {left[18:0], low[19:3]} : '0;
   end
 
-  // The drop count rests at all ones, so its increment is zero on the write
-  // data except in the cycle in which it is written.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) drops <= '1;
-    else     drops <= drops_wait ? ram_data[31:0] : '1;
-  end
+  // The drop count is incremented from the block RAM output into its own
+  // write word, which is zero outside its write.
+  always_ff @(posedge clk) drops <= drops_wait ? ram_data[31:0] + 32'd1 : '0;
 
   // Write data: every source is zero outside its own write.
-  assign ram_write_data = state_word | tokens_word | {4'd0, drops + 32'd1} | {15'd0, land_word};
+  assign ram_write_data = state_word | tokens_word | {4'd0, drops} | {4'd0, land_word};
 
   // The write address comes from registers, so the landing decision
   // reaches only the write enable.
@@ -356,21 +358,21 @@ module eth_policer (
   always_ff @(posedge clk) begin
     if (refill)
       read_kind <= KIND_CONTROL;
-    else if (span && phase == P_READ_CONTROL)
+    else if (span && early[P_READ_CONTROL])
       read_kind <= KIND_STATE;
-    else if (span && phase == P_READ_STATE)
+    else if (span && early[P_READ_STATE])
       read_kind <= KIND_DEPTH;
-    else if (span && phase == P_READ_DEPTH)
+    else if (span && early[P_READ_DEPTH])
       read_kind <= KIND_TOKENS;
     else if (asked)
       read_kind <= KIND_DROPS;
     else
       read_kind <= state == Q_PREPARE ? op_kind : KIND_STATE;
-    read_decision <= refill || (span && phase <= P_READ_DEPTH) || asked;
+    read_decision <= refill || (span && early[3:1] != '0) || asked;
   end
 
   assign ram_read_address = {1'b0, read_kind, read_decision ? bucket : target};
-  assign ram_read         = (span && phase >= P_READ_CONTROL && phase <= P_READ_TOKENS) || write_state_now ||
+  assign ram_read         = (span && early[4:1] != '0) || write_state_now ||
                             (land && !op_write && !op_entry) || state == Q_SCAN_READ;
 
   // full flags: the write-back clears them, a settings write, a scan step
@@ -460,20 +462,15 @@ module eth_policer (
   // of a decision's write, and may stay nonzero in a cycle without a write,
   // so its clear is set by the write port alone.
   always_ff @(posedge clk) begin
-    if (state == Q_PREPARE && op_write && op_settings && !write_busy_next) begin
-      land_word[18:0]  <= reg_data[18:0];
-      land_word[20:19] <= op_control ? reg_data[20:19] : 2'b00;
-    end else begin
+    if (state == Q_PREPARE && op_write && op_settings && !write_busy_next)
+      land_word <= {op_control && reg_data[31], 10'd0, op_control ? reg_data[20:19] : 2'b00, reg_data[18:0]};
+    else
       land_word <= '0;
-    end
   end
 
   // register read data
-  logic read_enable_bit;
-
   always_ff @(posedge clk) begin
-    if (land) read_enable_bit <= enable_read && op_control;
-    if (state == Q_READ_DATA)                       reg_word <= {ram_data[31] | read_enable_bit, ram_data[30:0]};
+    if (state == Q_READ_DATA)                       reg_word <= ram_data[31:0];
     else if (land && op_entry && !op_write)        reg_word <= {27'd0, entry_read};
     else                                            reg_word <= '0;
   end

@@ -44,7 +44,7 @@ mutants:
 	! cmp -s $(MUTANT)/cam/rtl/eth/eth_cam.sv $(ROOT)/rtl/eth/eth_cam.sv
 	sed -i "s/rx_lost      <= 1'b0;/rx_lost      <= 1'b1;/" $(MUTANT)/monitor/rtl/eth/eth_rx_capture.sv
 	! cmp -s $(MUTANT)/monitor/rtl/eth/eth_rx_capture.sv $(ROOT)/rtl/eth/eth_rx_capture.sv
-	sed -i "s/{committed ? left\[18:0\] : tokens_high, low\[19:3\]}/{tokens_high, low[19:3]}/" $(MUTANT)/policer/rtl/eth/eth_policer.sv
+	sed -i "s/else if (decide_now \&\& !(asked_room \&\& tokens_cover)) asked_length/else if (decide_now) asked_length/" $(MUTANT)/policer/rtl/eth/eth_policer.sv
 	! cmp -s $(MUTANT)/policer/rtl/eth/eth_policer.sv $(ROOT)/rtl/eth/eth_policer.sv
 	sed -i "s/assign held \( *\)= op_settings \&\& span \&\& target == bucket;/assign held \1= 1'b0;/" $(MUTANT)/hold/rtl/eth/eth_policer.sv
 	! cmp -s $(MUTANT)/hold/rtl/eth/eth_policer.sv $(ROOT)/rtl/eth/eth_policer.sv
