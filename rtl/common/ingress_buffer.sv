@@ -68,9 +68,11 @@ module ingress_buffer #(
   // write side
   pointer_t    start_ptr;
   pointer_t    restart_ptr;
+  pointer_t    restart_ahead;
   pointer_t    end_ptr;
   pointer_t    slot_ptr;
   pointer_t    wr_ptr;
+  pointer_t    wr_ptr_ahead;
   pointer_t    release_at_wr;
   logic [1:0]  phase;
   logic [31:0] header;
@@ -106,6 +108,7 @@ module ingress_buffer #(
     if (wr_rst) begin
       start_ptr        <= '0;
       restart_ptr      <= pointer_t'(3);
+      restart_ahead    <= pointer_t'(4);
       phase            <= 2'd0;
       writer_in_packet <= 1'b0;
       accepting        <= 1'b0;
@@ -116,8 +119,9 @@ module ingress_buffer #(
       else if (wr_valid)            writer_in_packet <= 1'b1;
 
       if (wr_clear) begin
-        start_ptr   <= '0;
-        restart_ptr <= pointer_t'(3);
+        start_ptr     <= '0;
+        restart_ptr   <= pointer_t'(3);
+        restart_ahead <= pointer_t'(4);
         phase       <= 2'd0;
         accepting <= 1'b0;
         overflow  <= 1'b0;
@@ -135,9 +139,10 @@ module ingress_buffer #(
           2'd1: phase <= 2'd2;
           2'd2: phase <= 2'd3;
           2'd3: begin
-            phase       <= 2'd0;
-            start_ptr   <= end_ptr;
-            restart_ptr <= advance(wr_ptr);
+            phase         <= 2'd0;
+            start_ptr     <= end_ptr;
+            restart_ptr   <= wr_ptr_ahead;
+            restart_ahead <= advance(wr_ptr_ahead);
           end
           default: ;
         endcase
@@ -166,19 +171,30 @@ module ingress_buffer #(
     end
   end
 
-  // write pointer and free space
+  // Write pointer and free space. The pointer's successor is held in a
+  // register of its own, and so is the restart pointer's, so a word taken
+  // only selects between registers and no increment follows the decision.
   pointer_t wr_ptr_next;
+  pointer_t wr_ptr_ahead_next;
   logic     drop_packet;
 
   assign drop_packet = (wr_commit || wr_rollback) && phase == 2'd0 && !(wr_commit && accepting && !overflow);
 
   always_comb begin
-    wr_ptr_next = wr_ptr;
+    wr_ptr_next       = wr_ptr;
+    wr_ptr_ahead_next = wr_ptr_ahead;
     if (wr_clear) begin
-      wr_ptr_next = pointer_t'(3);
+      wr_ptr_next       = pointer_t'(3);
+      wr_ptr_ahead_next = pointer_t'(4);
     end else begin
-      if (take_word || phase != 2'd0) wr_ptr_next = advance(wr_ptr);
-      if (drop_packet)   wr_ptr_next = restart_ptr;
+      if (take_word || phase != 2'd0) begin
+        wr_ptr_next       = wr_ptr_ahead;
+        wr_ptr_ahead_next = advance(wr_ptr_ahead);
+      end
+      if (drop_packet) begin
+        wr_ptr_next       = restart_ptr;
+        wr_ptr_ahead_next = restart_ahead;
+      end
     end
   end
 
@@ -206,6 +222,7 @@ module ingress_buffer #(
   always_ff @(posedge wr_clk or posedge wr_rst) begin
     if (wr_rst) begin
       wr_ptr        <= pointer_t'(3);
+      wr_ptr_ahead  <= pointer_t'(4);
       free          <= (AW + 2)'(WORDS - 3);
       packet_words  <= '0;
       release_linear      <= '0;
@@ -221,6 +238,7 @@ module ingress_buffer #(
       wr_free_words       <= (AW + 1)'(WORDS - 3);
     end else if (wr_clear) begin
       wr_ptr        <= pointer_t'(3);
+      wr_ptr_ahead  <= pointer_t'(4);
       free          <= (AW + 2)'(WORDS - 3);
       packet_words  <= '0;
       release_linear      <= '0;
@@ -236,6 +254,7 @@ module ingress_buffer #(
       wr_free_words       <= (AW + 1)'(WORDS - 3);
     end else begin
       wr_ptr        <= wr_ptr_next;
+      wr_ptr_ahead  <= wr_ptr_ahead_next;
       // released words, in two stages
       release_linear      <= release_at_wr[AW] ? (AW + 2)'(release_at_wr[AW-1:0]) + (AW + 2)'(WORDS)
                                                : (AW + 2)'(release_at_wr[AW-1:0]);

@@ -100,18 +100,34 @@ module eth_mdio #(
   // operation (01 or 10 whenever the frame loads) and the frame rotates,
   // because Yosys turns a constant load or shift-in into a synchronous set or
   // reset, a control set of its own that legalisation places far away.
+  // The shifts come a cycle after their MDC edge, from flags registered at
+  // the edge, which keeps the edge decode out of the 48 enables. The frame's
+  // next bit is sent a whole MDC period later, and the read bit is sampled
+  // 8 ns later in a 416 ns period.
   logic operation_valid;
+  logic rotate;
+  logic sample;
 
   assign operation_valid = operation[1] ^ operation[0];
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      rotate <= 1'b0;
+      sample <= 1'b0;
+    end else begin
+      rotate <= busy && edge_next && mdc && frame_bits && bit_index != 6'd63;
+      sample <= busy && edge_next && !mdc && reading && bit_index[5:4] == 2'b11;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!busy) begin
       if (start && (operation == 2'b01 || operation == 2'b10))
         frame <= {!operation_valid, operation_valid, operation, phy, register,
                   operation_valid, operation == 2'b10, write_data};
-    end else if (edge_next) begin
-      if (mdc && frame_bits && bit_index != 6'd63) frame    <= {frame[30:0], frame[31]};
-      if (!mdc && reading && bit_index[5:4] == 2'b11)  shift_in <= {shift_in[14:0], mdio_sync};
+    end else begin
+      if (rotate) frame    <= {frame[30:0], frame[31]};
+      if (sample) shift_in <= {shift_in[14:0], mdio_sync};
     end
   end
 

@@ -168,33 +168,45 @@ module eth_regs #(
   assign policer_offset  = address[7:0];
   assign policer_data    = data;
 
+  // Settings word at the held offset. The offset is decoded into a register
+  // and the word is picked from it a cycle later, so a read is answered
+  // three cycles after its request rather than one.
+  logic [6:0]  settings_select;
+  logic [31:0] settings_word;
+
+  always_ff @(posedge clk) begin
+    settings_select <= {offset == PHY_CONTROL, offset == MDIO_STATUS, offset == MDIO_COMMAND, offset == ETHERTYPE,
+                        offset == MAC_LOW, offset == MAC_HIGH, offset == CONTROL};
+    settings_word   <= ({32{settings_select[0]}} & {31'h0, enable}) |
+                       ({32{settings_select[1]}} & station_mac[47:16]) |
+                       ({32{settings_select[2]}} & {16'h0, station_mac[15:0]}) |
+                       ({32{settings_select[3]}} & {16'h0, ethertype}) |
+                       ({32{settings_select[4]}} & mdio_command) |
+                       ({32{settings_select[5]}} & {mdio_busy, 15'h0, mdio_read_data}) |
+                       ({32{settings_select[6]}} & {23'h0, phy_interrupt, 7'h0, phy_reset});
+  end
+
   // Access handshake. The bridge holds the address until the access is
   // done, so the word of a CAM read is picked from the offset as it stands.
-  logic cam_reading;
+  logic       cam_reading;
+  logic [1:0] settings_reading;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      reg_done    <= 1'b0;
-      reg_rdata   <= '0;
-      cam_reading <= 1'b0;
+      reg_done         <= 1'b0;
+      reg_rdata        <= '0;
+      cam_reading      <= 1'b0;
+      settings_reading <= '0;
     end else begin
       reg_done  <= policer_done;
       reg_rdata <= policer_word;
 
       if (write && (settings_hit || cam_hit)) reg_done <= 1'b1;
 
-      if (read && settings_hit) begin
-        reg_done <= 1'b1;
-        case (offset)
-          CONTROL:      reg_rdata <= {31'h0, enable};
-          MAC_HIGH:     reg_rdata <= station_mac[47:16];
-          MAC_LOW:      reg_rdata <= {16'h0, station_mac[15:0]};
-          ETHERTYPE:    reg_rdata <= {16'h0, ethertype};
-          MDIO_COMMAND: reg_rdata <= mdio_command;
-          MDIO_STATUS:  reg_rdata <= {mdio_busy, 15'h0, mdio_read_data};
-          PHY_CONTROL:  reg_rdata <= {23'h0, phy_interrupt, 7'h0, phy_reset};
-          default:      reg_rdata <= '0;
-        endcase
+      settings_reading <= {settings_reading[0], read && settings_hit};
+      if (settings_reading[1]) begin
+        reg_done  <= 1'b1;
+        reg_rdata <= settings_word;
       end
 
       cam_reading <= cam_reading ? !cam_read_done : cam_read_req;

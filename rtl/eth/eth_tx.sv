@@ -231,7 +231,7 @@ module eth_tx (
           a_crc  <= 1'b1;
           a_data <= address_bytes[111:104];
           step   <= step_next;
-          if (step == 5'd13) begin
+          if (address_last) begin
             payload_count <= '0;
             if (frame_pop && !head_abort) begin
               word_left   <= bytes_of(rd_word[35:33]);
@@ -261,7 +261,7 @@ module eth_tx (
             if (payload_count != 6'd63) payload_count <= payload_next;
             word_left <= word_left - 1'b1;
             word_one  <= word_left == 3'd2;
-            if (word_left == 3'd1) begin
+            if (word_one) begin
               if (word_last) begin
                 frame_owns  <= 1'b0;
                 step        <= '0;
@@ -315,11 +315,11 @@ module eth_tx (
       F_IDLE: address_bytes <= {lookup_mac, station_mac, ethertype};
       F_ADDRESS: begin
         address_bytes <= {address_bytes[103:0], 8'h00};
-        if (step == 5'd13 && frame_pop && !head_abort) word <= rd_word[31:0];
+        if (address_last && frame_pop && !head_abort) word <= rd_word[31:0];
       end
       F_PAYLOAD: if (word_left != 3'd0) begin
         word <= {word[23:0], 8'h00};
-        if (word_left == 3'd1 && !word_last && frame_pop && !head_abort) word <= rd_word[31:0];
+        if (word_one && !word_last && frame_pop && !head_abort) word <= rd_word[31:0];
       end
       default: ;
     endcase
