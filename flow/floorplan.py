@@ -99,7 +99,7 @@ if os.environ.get("FLOORPLAN_RESETS", "0") == "1":
         if found == 0:
             raise RuntimeError("floorplan: no reset flip-flop named " + prefix)
 
-# Block RAM sites. With 194 of 208 blocks in use the placer scatters each
+# Block RAM sites. With 198 of 208 blocks in use the placer scatters each
 # buffer over whatever sites are left, and the logic of the buffer follows
 # it across the die. With FLOORPLAN_RAMS=1 every buffer gets a run of
 # neighbouring sites: each Ethernet port a band of columns over rows 22 and
@@ -151,6 +151,10 @@ def ram_plan():
     # towards the middle of the die, where the engines sit
     for engine, index in enumerate((21, 23, 28, 29)):
         plan.append((70, index, "switching.g_source[%d].g_full.engine.kept_masks.ram" % engine))
+
+    # bucket words of the Ethernet policers, on the free sites of row 70 nearest each port's band
+    for port, index in enumerate((13, 22, 34, 38)):
+        plan.append((70, index, "g_eth[%d].port.policer.ram.ram" % port))
     return plan
 
 
