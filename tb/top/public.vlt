@@ -7,6 +7,10 @@ public_flat_rd -module "egress_buffer" -var "free_words"
 // scheduler ageing and reservation, read by the scheduler cases to show that a case was reached
 public_flat_rd -module "core" -var "aged_valid"
 public_flat_rd -module "core" -var "res_holder"
+// busy destinations, idle links and the sources' counter events, read by the gap cases
+public_flat_rd -module "core" -var "busy"
+public_flat_rd -module "core" -var "link_idle"
+public_flat_rd -module "core" -var "cnt_event_core"
 // register bridges and unit reset copies, read by the first-cycle reset tests
 public_flat_rd -module "reg_cdc" -var "target_reset_sync"
 public_flat_rd -module "reg_cdc" -var "s_read"

@@ -966,21 +966,135 @@ void feed(Env& env, Traffic& traffic, Feeder& feeder) {
   feeder.tags.push_back(traffic.send(*feeder.flow, feeder.size));
 }
 
+// Review case B2 as the review gives it. Ethernet 2's aged multicast for {Ethernet 1, link 4} holds the
+// reservation while Ethernet 0's aged jumbo multicast for {link 4, link 5} finds neither destination busy.
+// Ethernet 1 is kept busy by three feeders, link 4 by two boards, and only Ethernet 0's multicasts go to link 5.
+// The reservation passes in round-robin order, so each round lets Ethernet 1's 64-byte frame for link 4 age and
+// hold link 4 first: when it is granted the reservation goes to Ethernet 2 ahead of Ethernet 0, and link 4 is
+// left idle under it while Ethernet 1 still finishes its transfer.
+bool aged_beside_holder(Env& env, Traffic& traffic, std::vector<Feeder>& feeders, Feeder& reserving, Feeder& waiting,
+                        Flow& before_holder, Flow& to_link0) {
+  const int link0 = kLink0 + 0, link4 = kLink0 + 4, link5 = kLink0 + 5;
+  std::vector<int> smalls;
+  std::vector<std::pair<Time, Time>> spans;
+  Time since = 0, next_small = 0;
+  Time held[4] = {}, eth0_aged = 0;
+  int rounds = 0;
+  const Time start = env.now();
+  const Time end = start + 3000 * kUs;
+  auto frames_inside = [&] {
+    int count = 0;
+    for (int tag : smalls) {
+      auto it = env.sent_end.find(tag);
+      if (it == env.sent_end.end()) continue;
+      for (const auto& [low, high] : spans)
+        if (low <= it->second && it->second <= high) ++count;
+    }
+    return count;
+  };
+
+  // A round sends Ethernet 2's multicast, and Ethernet 1's frame for link 4 so that it is first offered about
+  // 10 us after the multicast, and ends when both have come out.
+  int multicast_tag = -1, early_tag = -1;
+  Time early_at = 0;
+  while (env.now() < end) {
+    for (Feeder& feeder : feeders) feed(env, traffic, feeder);
+    if (env.now() > start + 100 * kUs) {
+      feed(env, traffic, waiting);
+      if (env.now() >= next_small && env.phy[0]->idle()) {
+        smalls.push_back(traffic.send(to_link0, 64));
+        next_small = env.now() + 2 * kUs;
+      }
+      const bool round_over = multicast_tag < 0 || (env.latency_us(multicast_tag, link4) >= 0 &&
+                                                    env.latency_us(early_tag, link4) >= 0);
+      if (round_over && env.phy[2]->idle()) {
+        multicast_tag = traffic.send(*reserving.flow, reserving.size);
+        early_at = env.now() + 64 * kUs;
+        early_tag = -2;
+        ++rounds;
+      }
+      if (early_tag == -2 && env.now() >= early_at && env.phy[1]->idle()) early_tag = traffic.send(before_holder, 64);
+    }
+    uint64_t aged = 0, holder = 0, busy = 0;
+    if (!env.signal("switching.aged_valid", aged) || !env.signal("switching.res_holder", holder) ||
+        !env.signal("switching.busy", busy))
+      return false;
+    const bool state = (aged & 1) && holder == port_bit(2) && !(busy >> link4 & 1) && !(busy >> link5 & 1);
+    if (holder == port_bit(2)) {
+      held[0] += 100 * kNs;
+      if (aged & 1) held[1] += 100 * kNs;
+      if ((aged & 1) && !(busy >> link4 & 1)) held[2] += 100 * kNs;
+      if ((aged & 1) && !(busy >> link5 & 1)) held[3] += 100 * kNs;
+    }
+    if (aged & 1) eth0_aged += 100 * kNs;
+    if (state && !since) since = env.now();
+    if (!state && since) {
+      spans.emplace_back(since, env.now());
+      since = 0;
+      if (frames_inside() >= 12) break;
+    }
+    env.run(100 * kNs);
+  }
+  if (since) spans.emplace_back(since, env.now());
+
+  // frames whose last byte came in that state, once they have had time to come out
+  env.run(100 * kUs);
+  Time in_state = 0, longest = 0;
+  for (const auto& [low, high] : spans) {
+    in_state += high - low;
+    longest = std::max(longest, high - low);
+  }
+  int judged = 0;
+  double worst = 0;
+  for (int tag : smalls) {
+    auto it = env.sent_end.find(tag);
+    if (it == env.sent_end.end()) continue;
+    bool inside = false;
+    for (const auto& [low, high] : spans) inside |= low <= it->second && it->second <= high;
+    if (!inside) continue;
+    const double us = env.latency_us(tag, link0);
+    ++judged;
+    worst = us < 0 ? 1e9 : std::max(worst, us);
+  }
+  say(env, "holder phase: Ethernet 2 held the reservation with Ethernet 0's multicast aged and links 4 and 5 not busy "
+      "for %.1f us in %zu spans (longest %.1f us) within %.0f us and %d rounds", in_state / 1e6, spans.size(),
+      longest / 1e6, (env.now() - start) / 1e6, rounds);
+  say(env, "holder phase: Ethernet 2 held the reservation %.1f us, with Ethernet 0's multicast aged %.1f us, and link 4 or "
+      "link 5 not busy then %.1f and %.1f us; Ethernet 0's multicast aged %.1f us in all", held[0] / 1e6, held[1] / 1e6,
+      held[2] / 1e6, held[3] / 1e6, eth0_aged / 1e6);
+  say(env, "holder phase: 64-byte frames of Ethernet 0 for idle link 0 in that state: %d, worst %.3f us", judged, worst);
+  if (!judged) env.fail("holder phase: the case was not reached, no frame arrived while Ethernet 2 held the reservation "
+                        "beside Ethernet 0's aged multicast with its set free");
+  if (worst >= 3.0) env.fail("holder phase: a 64-byte frame for an idle link took 3 us or more");
+  return true;
+}
+
 void overlapping_aged(Env& env) {
   Traffic traffic(env);
   const int eth1 = 1, link0 = kLink0 + 0, link4 = kLink0 + 4, link5 = kLink0 + 5;
+  // Ethernet 1 takes at most 9,210 bytes, so the boards' packets for it are that long.
   std::vector<Feeder> feeders;
   for (int source : {3, kLink0 + 0, kLink0 + 1})
-    feeders.push_back(Feeder{&traffic.add(source, port_bit(eth1), 1), 9216, eth1, {}});
+    feeders.push_back(Feeder{&traffic.add(source, port_bit(eth1), 1), rimini::is_eth(source) ? 9216u : 9210u, eth1, {}});
+  std::vector<Feeder> holder_feeders(feeders);
+  for (int source : {kLink0 + 2, kLink0 + 3})
+    holder_feeders.push_back(Feeder{&traffic.add(source, port_bit(link4)), 9216, link4, {}});
   for (int source : {1, kLink0 + 2, kLink0 + 3})
     feeders.push_back(Feeder{&traffic.add(source, port_bit(link5)), 9216, link5, {}});
   Feeder reserving{&traffic.add(2, port_bit(eth1) | port_bit(link4), 1), 9216, link4, {}};
   Feeder waiting{&traffic.add(0, port_bit(link4) | port_bit(link5)), 9216, link4, {}};
   Flow& to_link4 = traffic.add(0, port_bit(link4));
   Flow& to_link0 = traffic.add(0, port_bit(link0));
+  Flow& before_holder = traffic.add(1, port_bit(link4));
   traffic.program();
   uint32_t aged_before[3];
   for (int e = 0; e < 3; ++e) aged_before[e] = read_counter(env, e, cause::kMulticastAged);
+
+  if (!aged_beside_holder(env, traffic, holder_feeders, reserving, waiting, before_holder, to_link0)) return;
+  if (!env.drain(3000 * kUs)) env.check_scoreboard_empty("after the holder phase");
+  for (Feeder& feeder : feeders) feeder.tags.clear();
+  reserving.tags.clear();
+  waiting.tags.clear();
 
   struct Small {
     int tag;
