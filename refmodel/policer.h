@@ -35,6 +35,8 @@ class PortPolicer {
   bool write(uint32_t offset, uint32_t data);
   bool read(uint32_t offset, uint32_t& data) const;
   bool read_clear(uint32_t offset, uint32_t& data);
+  static bool mapped(uint32_t offset);
+  static bool drop_counter(uint32_t offset);
 
   // Tokens after a refill at cycle t, without changing the bucket.
   uint64_t refilled(int b, uint64_t t) const;
@@ -46,7 +48,7 @@ class PortPolicer {
 
   // Ethernet reset: every bucket full, the time count restarts (the caller's cycles restart from 0).
   void reset_ethernet();
-  // Control reset: every enable cleared; the rest is kept.
+  // Control reset: settings, entry buckets and drop counters kept, every bucket full.
   void reset_control();
 };
 
