@@ -429,11 +429,11 @@ only where the test fails.
        reservation; otherwise it takes its turn with the source's other
        candidates.
      - core bench aged_pair (waits 9,201 cycles on the engine before the
-       fix, 35 cycles now); tb_unit_overlapping_aged, whose two multicasts
-       age but with Ethernet 1 or link 3 holding the reservation, not
-       Ethernet 2
-     - closed by the core bench; the top-level test passes without the
-       case's exact holder
+       fix, 35 cycles now); tb_unit_overlapping_aged, whose first phase
+       has Ethernet 2 holding the reservation beside Ethernet 0's aged
+       multicast with both links free for 28.7 us (frames for idle link 0
+       within 0.895 us, 28.2 us with the fault planted back)
+     - closed, both pass
    * - B3
      - Ethernet 0 sends a 1,518-byte multicast for {link 4, link 5} while
        link 5 carries another port's jumbo, and 1 us later a 64-byte frame
@@ -510,8 +510,10 @@ out-of-context run was repeated, and no other top-level test was run.
        multicast in the conflict, and the packets ordered behind it, still
        wait without bound.
      - scheduler model runs sched_two_links_tenure (bound 16) and
-       sched_two_links_no_tenure (fails without the tenure); no bench or
-       top-level test
+       sched_two_links_no_tenure (fails without the tenure);
+       tb_unit_two_link_conflict (two tenures of 65,536 cycles, then the
+       reservation passes to the next aged source; the multicast granted
+       after 1,654.7 us, unicasts within 0.803 us)
      - fixed for the other candidates; the multicast itself open
    * - V2
      - Ethernet 2's aged multicast for {Ethernet 1, link 4} holds the
@@ -558,7 +560,9 @@ out-of-context run was repeated, and no other top-level test was run.
        once, which an in-order source behind a waiting packet does not. A
        look-ahead that drops packets whose up-masked set is empty was not
        built.
-     - no test
+     - tb_recovery_inorder_flush (330.4 us behind a multicast for two
+       busy Ethernet ports); tb_recovery_inorder_flush_conflict, a listed
+       miss (1,600.2 us behind a multicast in the two-link conflict)
      - open
    * - V5
      - The specification said that a rescan files the skipped packets

@@ -1043,6 +1043,25 @@ words (100 bytes). Such traffic must also aim each unicast at a link just as
 it goes idle, so we expect it only rarely, but nothing in the router
 prevents it, and the multicast then waits without bound.
 
+The top-level test tb_unit_two_link_conflict holds such a pattern with two
+links. Ethernet 1 and Ethernet 2 send 9,216-byte unicasts to link 0 and
+link 1, each ending 1.5 us after its link goes idle and half a period after
+the other link's. A unicast into the empty FIFO keeps its link busy for
+52.1 us of every 95 us, so each link is busy 55% of the time, together
+110%, and the two were never free at once. Ethernet 0's 1,518-byte multicast
+for both links aged 100.5 us after its last byte and took the reservation at
+once. The derived wait is then the age limit plus one tenure for every turn
+in which the unicasts go on, with no bound of its own. In the test the
+multicast held two tenures of exactly 65,536 cycles, taking the reservation
+back two cycles after the first because no other source was aged. After the
+second the reservation passed to an aged jumbo of Ethernet 3 for link 0,
+whose grant broke the pattern, and the multicast was granted
+100.5 + 2 x 728.2 + 97.8 = 1,654.7 us after its last byte, the last term
+being Ethernet 3's turn and the drain of the two links. All 31 unicasts of
+that time were admitted as fresh and started within 0.803 us of their last
+byte, so the 3 us held throughout (make tb-one
+TESTS=tb_unit_two_link_conflict at 4b98f75).
+
 In ordinary traffic the wait is 193.3 + 51.8 n us for n idle admissions. A
 candidate that ages while k others hold or wait for the reservation, with k
 at most 12, waits for their reservations too, each bounded in the same way.
@@ -1333,7 +1352,14 @@ that assumption, so the 1 ms is not shown for them:
   is power-cycled, the small packet is dropped only after the multicast is
   granted, which can take up to 433 us holding the reservation, about 4.4 ms
   behind twelve other reservations, 8.8 ms if their sets each hold one link,
-  and without bound in the conflict under Wait bound.
+  and without bound in the conflict under Wait bound. At the top level,
+  board link 2's 24 packets of 64 bytes for link 4, queued behind its jumbo
+  multicast for two busy Ethernet ports, were all dropped 330.4 us after
+  link 4 went down (tb_recovery_inorder_flush). Behind a 1,024-byte
+  multicast for {link 0, link 1} in that conflict none was dropped while the
+  unicasts went on, and all were dropped 1,600.2 us after link 4 went down,
+  100 us after the unicasts stopped (tb_recovery_inorder_flush_conflict,
+  which fails on the 1 ms). Both figures are from make tb-one at 4b98f75.
 * An Ethernet source holds at most two packets per destination in its
   queues. Each drop frees one place, the next packet for the port is filed
   by a rescan step, and rescan steps alternate with steps over new packets,
