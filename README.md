@@ -110,7 +110,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 |---|---|---|
 | Whole-design size | 69,859 LUT cells (83.5%), 49,204 flip-flops and 194 block RAMs after packing, against the 45,800-LUT estimate | runs 20 and 22 |
 | Rate R1 at full length | tb_r1_rate passed on 246ce24 and in the seventh release run (jumbo phase 985, 985, 973 and 980 Mb/s, nothing lost, Ethernet 0's ingress peak 11,246 of 11,776 words) but lost a packet of Ethernet 3 on 52ceb3f; the cause, uneven service of ports that wait for one link, is not fixed on this tree (known issue 9) | the fifth and seventh release runs |
-| Scheduler bounds | a multicast whose set holds two or more links has no wait bound under traffic the specification gives, the 3 us being kept; the reservation's tenure now limits how long such a holder blocks other aged candidates (728.2 us each); the 1 ms flush is not shown for in-order sources; review case 3 (own-order conflict, 49.5 us measured) stands; the hand-off between two holders is not specified (known issue 49) | `doc/specification.rst`, `doc/design_review.rst`, tb_unit_multicast_then_idle, res_tenure |
+| Scheduler bounds | a multicast whose set holds two or more links has no wait bound under traffic the specification gives, the 3 us being kept; the reservation's tenure now limits how long such a holder blocks other aged candidates (728.2 us each); the 1 ms flush is not shown for in-order sources, and one behind a multicast in the two-link conflict was measured at 1,600.2 us; review case 3 (own-order conflict, 49.5 us measured) stands; the hand-off between two holders is not specified (known issue 49) | `doc/specification.rst`, `doc/design_review.rst`, tb_unit_multicast_then_idle, res_tenure, tb_unit_two_link_conflict, tb_recovery_inorder_flush_conflict |
 | Scheduler out of context | seed 4 misses 120 MHz (116.10 MHz) on the grant pointer path | the scheduler targets of `flow/ooc_core.mk` at 6fa7b6b (`runs/model_sched.md`) |
 
 ## Known issues
@@ -122,8 +122,8 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 3. The design is far above the customer's LUT estimate: 55,549 LUT4 and 3,762 CCU2C in synthesis at b1c2440, packed into 69,021 LUT cells (82.5%), with 48,668 flip-flops and 190 of 208 block RAMs in run 15, against 45,800 LUTs; with the kept lookup masks run 17 packed 69,630 LUT cells, 48,999 flip-flops and 194 block RAMs. In Yosys LUT4s the scheduler takes about 4,000 (4,932 LUT4 with its test harness at 01d22df), each Ethernet engine 2,987 (`make ooc-engine` at 83702e0) and the crossbar 5,585 (`make ooc-core` at 743a137); a link port packs into 2,919 LUT cells (`runs/ooc_link.md`) and the control unit into 8,552 (`runs/ooc_ctrl.md`). The header-length check added about 96 LUT4 to each Ethernet engine and 59 to each in-order engine.
 4. The block RAM wrappers place DP16KD cells with the output register (REGMODE OUTREG) only under `SYNTHESIS`, and keep a behavioural copy for simulation. The 36-bit output register is assumed to take CLKB and OCEB in pseudo dual-port mode, which was checked only against our own DP16KD model (`tb/netlist/DP16KD.sv`), which shares that assumption, and not against vendor data or hardware. Synthesis reads that model as the cell's declaration, so the file must keep no module-level localparams. The ingress read latency at the engines is now 5 cycles, which adds one core cycle to every latency row of the specification (derived, not measured apart from the tests). The earlier faults that withdrew a registered read were found in the link bench, which read one cycle early at the time; the two bad frames on link 3 with a cut-through egress of one more read cycle did not reproduce with that timing rebuilt, and their cause is unknown.
 5. The Ethernet ports register `port_up` and `eb_ready` on clk_core, which makes a falling ready reach the core one cycle late, argued safe because the egress buffer drops every word while it is not ready, with no test aimed at that cycle. The link ports' `port_up` and `eb_ready` and every `ib_core_ready` still reach the core from LUTs. Inside the core, inputs from across the core still pass several LUTs before a register: the scheduler's `req_mask`, `req_words`, `aged_valid` and `dest_up` 8 levels, the Ethernet engine's `grant_mask` and `grant_entry` 8, `grant` 7, `dest_room` 6, `core_ready` and `dest_busy` 5, the in-order engine's `dest_room` 6. The lookup's own logic is 9 LUTs deep and no out-of-context target times it.
-6. A reserved idle link takes every fresh Ethernet unicast while another destination of the reserved set is busy, and only such transfers are left out of the longest transfer that other packets are admitted against (01d22df). The specification derives the multicast's wait: 433 us with no link in its set and 766 us with one (193 and 245 us in ordinary traffic). With two or more links in the set the multicast has no bound under traffic that the specification gives (unicasts above 2,048 words for two links, 1,536 for three, about 25 words at four ports' line rate for four or more), and the 3 us is kept. No test reaches that case. The reservation tests check only the first multicast against 433 us; later multicasts waited up to 509.2 us, some behind their own source's earlier multicasts.
-7. Both source engines age every source's oldest candidate, and the Ethernet engine offers its aged queue alone only while its source holds the reservation (review case 2). The core bench's aged_unicast and aged_pair cases fail on the engines before that change and pass. At the top level, tb_unit_overlapping_aged reaches two aged multicasts on overlapping sets with Ethernet 1 or link 3 holding the reservation, not Ethernet 2 as the review case has it; frames to idle link 0 started within 0.855 us while Ethernet 0's aged multicast waited 219 us.
+6. A reserved idle link takes every fresh Ethernet unicast while another destination of the reserved set is busy, and only such transfers are left out of the longest transfer that other packets are admitted against (01d22df). The specification derives the multicast's wait: 433 us with no link in its set and 766 us with one (193 and 245 us in ordinary traffic). With two or more links in the set the multicast has no bound under traffic that the specification gives (unicasts above 2,048 words for two links, 1,536 for three, about 25 words at four ports' line rate for four or more), and the 3 us is kept. tb_unit_two_link_conflict reaches it with two links and jumbo unicasts: the multicast held two tenures and was granted 1,654.7 us after its last byte, only because the reservation passed to another aged source and broke the unicasts' pattern, while all 31 unicasts started within 0.803 us (`doc/specification.rst`, Wait bound). The reservation tests check only the first multicast against 433 us; later multicasts waited up to 509.2 us, some behind their own source's earlier multicasts.
+7. Both source engines age every source's oldest candidate, and the Ethernet engine offers its aged queue alone only while its source holds the reservation (review case 2). The core bench's aged_unicast and aged_pair cases fail on the engines before that change and pass. At the top level, tb_unit_overlapping_aged reaches the case as the review gives it in a first phase: Ethernet 2 held the reservation for {Ethernet 1, link 4} while Ethernet 0's aged jumbo multicast for {link 4, link 5} found both links free for 28.7 us, and the 14 frames for idle link 0 in that span started within 0.895 us (28.2 us with the fault of the review case planted back). Its second phase has Ethernet 1, Ethernet 2 or link 3 holding the reservation.
 8. The core bench cases res_lag, res_fit_each and res_in_flight fail on the scheduler before its lagged-view, per-destination-fit and words-in-flight changes and pass now; res_lag also fails on an off-by-one planted in the reservation bound, and reset_timing on a missing `slot_mask` reset (`runs/ooc_core_bench.md`). The cases offer their packets from ports 7 and 8, so the idle-link admission of Ethernet unicasts is not in the core bench, and the 12-cycle age of the scheduler's view behind the 16-word allowance is checked by no bench.
 9. Ethernet ports that wait for the same link are not served evenly: an Ethernet engine offers one candidate at a time, and the first source to offer a freed link takes it, so the port with the most waiting links is often last. On 52ceb3f tb_r1_rate's jumbo phase gave Ethernet 3 826 Mb/s, filled its ingress to 11,774 of 11,776 words and lost one packet; on 246ce24, whose value crossings only shift when the engines see their pointers, the same test passed (980 Mb/s, peak 10,427 words) with the cause unchanged, and on cfb5e31 it passed again (985, 985, 973 and 980 Mb/s in the jumbo phase, nothing lost, `make tb-one` on 77d7f6d, `runs/rate_long.md`), with Ethernet 0's ingress peaking at 11,246 of its 11,776 words. It is therefore no longer a listed miss, but the cause is not fixed on this tree, and a change of phase can bring the loss back. A fix is kept on the branch `merge2` (item 50): the scheduler gives a freed destination a turn, the first source at or after its pointer whose next packet for it is a unicast, and holds other sources' requests for it back for 32 cycles, except fresh Ethernet unicasts and reserved destinations. With it tb_r1_rate passed at the cause, but the merged tree does not close timing (item 50).
 10. Ports 4 to 12 use the in-order source engine: a packet waits for every older packet of its port, and an aged multicast holds back its own port's later packets. It sends a 13-byte packet every 19.0 cycles at best in its bench, against 21.6 cycles for such a frame on a link.
@@ -155,9 +155,9 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 36. The Ethernet engine keeps `grant_orig` and `w_looked` only for the core bench's checks. The specification's bound of 23 cycles from commit to candidate leaves out waiting for the shared route lookup and any rescan. A rescan step takes 10 cycles and never uses the shared lookup.
 37. Review case 3 stands: a 64-byte frame for idle link 4 starts 49.2 to 49.5 us after its last byte behind its own port's 1,518-byte multicast to links 4 and 5 (tb_unit_multicast_then_idle, listed miss). No rule keeps order per source and destination, the all-free grant and the 3 us together, and the specification records the conflict with its arithmetic.
 38. tb_unit_sc_slowest needs about 0.4 s of simulated time at 763 baud, hours at this testbench's speed, and ends on its 30-minute time-out as a listed miss. The unit bench `tb/unit/ctrl/tb_sc_port.sv` (`make sc-port-unit`, outside CI) runs one spacecraft-computer port with its UARTs and buffers at divider 16 and at 65,535 instead. A far-end UART sends framed space packets of 1,012, 8, 8 and 8 bytes back to back, the last two 2% fast and 2% slow, while the egress sends 1,012 and 7 bytes; the bench compares bytes, CRC-16, bit times and counts, and a third phase sets divider 5, taken as 16. In `make sc-port-unit` at fefe82e, beside other jobs, the slowest phase took 14.09 s of simulated time and 458 s of wall time, each fastest phase about 3.4 ms in under a second, and the whole target with its planted fault 8.6 minutes. A receiver bit time cut to 15 bits passes the fastest phase and fails the slowest. Unlike the other control benches, this one takes its clocks from a C++ main and has no timed processes. It leaves out the register write of the divider, the APID lookup through the register bridge and the counters of the control unit, which the top-level test would cover, and it sends no bad frame and no byte gap at the slowest rate. tb_unit_sc_fast was changed to wait four frame times for the last packets. With that window it passed on b1c2440 and left the listed misses.
-39. Planted faults for the long top-level checks are in `tests/cases/planted_top_checks.tsv` and run by `make top-mutants` outside CI (`runs/planted_top_checks.md`, on the RTL of ccd21d3). Four of seven rows were caught: the six-board holding flag, the credit-stall timer, the housekeeping period (both housekeeping tests) and an undersized Ethernet ingress in tb_r3_small_returns. tb_unit_overlapping_aged does not catch review case 2: with the aged candidate offered whether or not its source holds the reservation, it passed (0.855 us at worst), probably because its traffic keeps link 5 busy so that the multicast's set is seldom free (not measured). A first phase that reaches the case as the review gives it (Ethernet 2 holding the reservation for {Ethernet 1, link 4} while Ethernet 0's jumbo multicast for {link 4, link 5} is aged with its set free for 33.2 us) was written apart from this tree's main line, and with the fault planted all 16 frames for idle link 0 in that span took up to 32.5 us and it failed; it was not run without the fault before this release, so it is not in the testbench. The test's present phase feeds Ethernet 1 from links 0 and 1 with 9,216-byte packets, which the lookup drops as too long for Ethernet, so only Ethernet 3 keeps Ethernet 1 busy there. The first-cycle row failed with its own lines but has no verdict, because its run without a fault was stopped, and the R1 rate row was not run. The runner's self-check was run on one of its two rows. The rate checks judge loss, link state and a board's offer (97% of plan), not the delivered rate, so a fault that only slows a port may be absorbed by the buffers over a phase and pass (worked out, not run). The mission-time check was shown failing earlier. The new whole-test rule of the first-cycle tests (an attempt whose reads all follow the reset is noted and only no straddling attempt fails) was not seen failing on a planted fault.
-40. An aged candidate holds the reservation for at most 65,536 core cycles (728.2 us), then the reservation passes to the next source in round-robin order (7f54aa4). A holder with at most one link is granted within 665.7 us (705.7 us with a stalled link), so the 433 us and 766 us bounds stand. The multicast in the two-link conflict of item 6, and the packets ordered behind it, still wait without bound, and every other aged candidate waits at most one tenure for each such holder ahead of it (9.5 ms behind twelve). The scheduler model shows this with a watch that leaves out the conflicting multicast and its source's later packets (`WATCH_CONFLICT=false`), with a smallest tenure of 8 model cycles. The core bench case res_tenure reaches an expired tenure at the default value (item 49), and no top-level test does. Out of context the scheduler alone misses 120 MHz on seed 4 (116.10 MHz against 127.26 MHz before the change on the same seed) on the grant pointer path through `xb_source` into `p_after`, which the change does not touch; seeds 1 to 3 give 126.4 to 128.4 MHz.
-41. The flush bound of 462 us assumes each source reaches its packets for a down port at once. An in-order port drops such a packet only after its older packets are granted (up to 433 us, about 4.4 to 8.8 ms behind other reservations, or without bound), and an Ethernet port drops at most one per two walker steps, a rate not measured. So the 1 ms flush is not shown for every source (V4).
+39. Planted faults for the long top-level checks are in `tests/cases/planted_top_checks.tsv` and run by `make top-mutants` outside CI (`runs/planted_top_checks.md`). All seven rows are caught, each run with its fault and without it on the same build: the six-board holding flag, the credit-stall timer, the housekeeping period (both housekeeping tests), an undersized Ethernet ingress in tb_r3_small_returns and in tb_r1_rate (13 to 19 frames refused for room at each of Ethernet 0 to 2, the unplanted run passing with 11,159 packets and none lost on the RTL before the policer merge), the first-cycle read refusal (the unplanted run passing), and review case 2 in tb_unit_overlapping_aged, whose new first phase has Ethernet 2 holding the reservation as the review gives it (28.2 us with the fault, 0.895 us without). Rows 4, 5 and 7 were run on the RTL before and after the policer merge (4b98f75). After it, tb_r1_rate fails without any fault: Ethernet 0 refused one 9,210-byte frame for room in the jumbo phase (counter 5 reads 1), the loss seen once before on Ethernet 3 at 7484f86, cause not found, so row 7 has a clean verdict only on the earlier RTL. `make top-mutants` as a whole was not run again, and the runner's self-check was run on one of its two rows. The rate checks judge loss, link state and a board's offer (97% of plan), not the delivered rate, so a fault that only slows a port may be absorbed by the buffers over a phase and pass (worked out, not run). The mission-time check was shown failing earlier. The new whole-test rule of the first-cycle tests (an attempt whose reads all follow the reset is noted and only no straddling attempt fails) was not seen failing on a planted fault.
+40. An aged candidate holds the reservation for at most 65,536 core cycles (728.2 us), then the reservation passes to the next source in round-robin order (7f54aa4). A holder with at most one link is granted within 665.7 us (705.7 us with a stalled link), so the 433 us and 766 us bounds stand. The multicast in the two-link conflict of item 6, and the packets ordered behind it, still wait without bound, and every other aged candidate waits at most one tenure for each such holder ahead of it (9.5 ms behind twelve). The scheduler model shows this with a watch that leaves out the conflicting multicast and its source's later packets (`WATCH_CONFLICT=false`), with a smallest tenure of 8 model cycles. The core bench case res_tenure reaches an expired tenure at the default value (item 49), and so does tb_unit_two_link_conflict at the top level: two tenures of exactly 65,536 cycles, the holder taking the reservation back two cycles after the first because no other source was aged, and the reservation passing two cycles after the second to Ethernet 3's aged jumbo. It fails on a tenure of 32,768 cycles planted in a copy. Out of context the scheduler alone misses 120 MHz on seed 4 (116.10 MHz against 127.26 MHz before the change on the same seed) on the grant pointer path through `xb_source` into `p_after`, which the change does not touch; seeds 1 to 3 give 126.4 to 128.4 MHz.
+41. The flush bound of 462 us assumes each source reaches its packets for a down port at once. An in-order port drops such a packet only after its older packets are granted (up to 433 us, about 4.4 to 8.8 ms behind other reservations, or without bound), and an Ethernet port drops at most one per two walker steps, a rate not measured. So the 1 ms flush is not shown for every source (V4). At the top level, board link 2's 24 packets for link 4 behind its jumbo multicast for two busy Ethernet ports were dropped and counted 330.4 us after link 4 went down (tb_recovery_inorder_flush), and behind a multicast in the two-link conflict none was dropped while the unicasts went on and all 24 only 1,600.2 us after it went down, 100 us after the unicasts stopped (tb_recovery_inorder_flush_conflict, a listed miss until the in-order engine can reach such packets past an older one).
 42. Each source ages one candidate at a time, so a later candidate's wait adds the earlier one's (about 490 us in the specification's example), and if the earlier one meets the two-link conflict, the later one never ages (V6).
 43. The wait bounds assume that a board frees credit at link pace. A board that frees one unit every 39 us passes the 40 us stall rule while a jumbo waits about 1.4 ms for credit; no minimum credit rate is specified or checked (V10).
 44. Two packets that reach one idle link together cannot both start within 3 us (with two jumbos one starts about 93.3 us late), and grants are not ordered by arrival. The specification's reading of an idle link (nothing granted to it or waiting for it at the last byte) has not been agreed with the customer (V11).

@@ -72,7 +72,7 @@ listed miss until that engine can drop such packets past an older one.
 | two-link tenure of 65,536 cycles | `TENURE` of 32,768 in a copy of `rtl/core/scheduler.sv` | failed, three tenures of 32,768 cycles |
 | two-link fresh unicasts within 3 us, hand-off, conflict held | the idle-link admission tied off in a copy of `rtl/core/scheduler.sv` | failed, worst 226.7 us, no hand-off |
 | flush within 1 ms | the two-link conflict in front of the packets | failed, 1,600.2 us (the listed miss) |
-| flush observed and counted | the destination-down event tied off in a copy of `rtl/core/source_engine_lite.sv` | see below |
+| flush observed and counted | the destination-down event tied off in a copy of `rtl/core/source_engine_lite.sv` | failed, no drop seen in 3 ms and destination down counted 0 times for 24 packets (no destination 24) |
 
 The two scheduler faults were run on the RTL of b69ab96, the others at 4b98f75.
 

@@ -9,8 +9,6 @@ copy with `TB_JOBS=3` and runs the named tests with `Vrimini_top --jobs 1`. Rows
 
 The commits named d9d8b8d, c65ded4, f3a9824, 57dd3a8, 935faf8, 7484f86 and ccd21d3 in this record were made on a line of work that was lost from the history before it landed. Its changes were committed again with the same content as 156a40a to c7ff1e3: the RTL of d9d8b8d and c65ded4 is that of 156a40a, and the RTL of ccd21d3 and 7484f86 is that of aa10301.
 
-The commits named d9d8b8d, c65ded4, f3a9824, 57dd3a8, 935faf8, 7484f86 and ccd21d3 in this record were made on a line of work that was lost from the history before it landed. Its changes were committed again with the same content as 156a40a to c7ff1e3: the RTL of d9d8b8d and c65ded4 is that of 156a40a, and the RTL of ccd21d3 and 7484f86 is that of aa10301.
-
 A row is caught only if every named test ends with FAIL and its log holds the row's pattern. A crash, a time-out, a
 failure for some other reason or a testbench that does not build counts as not caught, and the runner exits with 1 if
 any row is not caught. Three of the tests fail without any fault (listed misses), so for a row on such a test the runner
@@ -20,7 +18,59 @@ also builds the unplanted tree, runs those tests once, and requires the pattern 
 the shared bring-up took 6 to 45 minutes on this machine under load, and the rate tests alone need 15 to 35 minutes each
 on a quieter one.
 
-## Faults and verdicts
+## Verdicts of rows 4, 5 and 7
+
+Rows 4, 5 and 7 had no clean verdict after the first run below. Each was run again with its fault and without it, one
+row at a time with `scripts/planted_bugs.py top ID` and the unplanted tests with `Vrimini_top --jobs 2` from the same
+build, so that both runs of a row meet the same testbench. Row 4 needed a new first phase of tb_unit_overlapping_aged,
+which reaches review case B2 with Ethernet 2 holding the reservation (`runs/gap_cases.md`).
+
+The runs were made twice. The first used the RTL of b50d351 with the reference model of 1a764b5, because the model of
+b50d351 already had the 224 counters of the policer while its RTL had 208, so that every counter read of the testbench
+failed with an unexpected reply. The second used 4b98f75, the branch with the main line's policer and 224-counter RTL
+merged, and the rows unchanged.
+
+| Row | Test | Without the fault | With the fault, first run | With the fault, 4b98f75 |
+|---|---|---|---|---|
+| 4 | tb_unit_overlapping_aged | pass, 14 frames in the case within 0.815 us (0.895 us at 4b98f75) | caught, worst 27.495 us | caught, worst 28.175 us |
+| 5 | tb_reset_first_cycle_eth | pass, 829.5 s (606.8 s at 4b98f75) | caught | caught |
+| 7 | tb_r1_rate | pass, 1,219.7 s, 11,159 packets and none lost; at 4b98f75 fail, one jumbo of Ethernet 0 refused for room | caught | fails with the row's line, but no clean verdict, since the line also appears without the fault |
+
+Lines from the logs with the faults, at 4b98f75:
+
+```
+row 4  holder phase: Ethernet 2 held the reservation with Ethernet 0's multicast aged and links 4 and 5 not busy
+       for 28.7 us in 1 spans (longest 28.7 us) within 562 us and 1 rounds
+       holder phase: 64-byte frames of Ethernet 0 for idle link 0 in that state: 14, worst 28.175 us
+       FAIL 4015.000 us: holder phase: a 64-byte frame for an idle link took 3 us or more
+row 5  FAIL 4060.400 us: a read after the reset returned a value that was never written
+       FAIL 4060.400 us: read strobes after the ready edge 96, reads with status 0 100
+row 7  29155.800 us: 4919 packets delivered, 58 never came out
+       29737.000 us: counter 5 (port 0, cause 5) reads 14, model 0
+       29737.000 us: counter 21 (port 1, cause 5) reads 14, model 0
+       29737.000 us: counter 37 (port 2, cause 5) reads 19, model 0
+```
+
+Without its fault row 5's test sees 1 to 7 reads refused with status 5 in attempts 0 to 3 and none of the row's lines.
+With the fault every read of every attempt ends with status 0, four attempts read values that were never written, and
+the whole test fails on the sweep as well. In row 7 the 9-block buffers refused 14 to 19 frames at each of Ethernet 0
+to 2 for lack of room (13 to 14 in the first run), and the scoreboard saw packets out of order around each lost one before the counters were read.
+At 4b98f75 tb_r1_rate fails without any fault. In its jumbo phase Ethernet 0 refused one 9,210-byte frame for link 3
+for lack of room, and the scoreboard then saw Ethernet 0's later packets at link 3 arrive one place early (293 failures in all). The
+same loss was seen once before, on Ethernet 3 at 7484f86 (below). Its cause was not found here. So row 7 is caught
+cleanly only on the RTL of b50d351, and at 4b98f75 the row's line (port 0, cause 5, reads 1) comes without the fault
+as well:
+
+```
+  FAIL 14780.800 us:   missing packet 338 from port 0 to port 7, 9210 bytes
+  29737.000 us: counter 5 (port 0, cause 5) reads 1, model 0
+  FAIL tb_r1_rate (1470.7 s)
+```
+
+Row 4's fault shows only in the holder phase: the second phase, which is the whole of the test that the first run
+judged, gave its 19 frames within 0.935 us with the fault as well (0.779 us in the first run).
+
+## First run of the table
 
 Run of `make top-mutants TB_JOBS=3` on 7484f86, whose RTL is that of ccd21d3 (faults planted into copies of that tree), beside a release run and
 other simulations, with the load between 24 and 35 on 15 cores, so the wall times are long.
@@ -136,13 +186,8 @@ above.
 
 ## Not done
 
-- Row 7 (tb_r1_rate on the undersized Ethernet ingress) was started by the runner and stopped at once, because it would
-  not have ended within the session, and its unplanted run was stopped in the mixed phase. The R1 check has not been
-  seen to fail on a planted fault.
-- The unplanted run of tb_reset_first_cycle_eth was stopped in its last attempt, so the runner does not count row 5 as
-  caught, although the lines it looks for were absent from every attempt that ran.
-- `make top-mutants` ran to its end but with its two unplanted runs and row 7 cut short, so its failure comes from
-  rows 5 and 7 as well as from row 4. With row 4 not caught it fails whatever the others give.
+- In the first run, row 7 and both unplanted runs were stopped before their end and row 4 was not caught; the section
+  above gives their verdicts. `make top-mutants` as a whole, with `--baseline` and all seven rows, was not run again.
 - No row was written for tb_unit_mission_time, tb_reset_first_cycle_link_left or tb_reset_first_cycle_link_right. The
   two link tests fail on their own set-up from the fifth attempt, and the same happens to the Ethernet test above.
 - The rate checks judge loss, state changes and whether a board could offer 97% of its plan. A fault that only slows
