@@ -1,5 +1,6 @@
 #include "env.h"
 
+#include <array>
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
@@ -42,6 +43,10 @@ Env::Env(const EnvOptions& options) {
     }
   if (const VerilatedScope* scope = context->scopeFind("top.rimini_top"))
     if (const VerilatedVar* var = scope->varFind("rst_ctrl")) rst_ctrl_ = static_cast<const uint8_t*>(var->datap());
+  if (const VerilatedScope* scope = context->scopeFind("top.rimini_top"))
+    if (const VerilatedVar* var = scope->varFind("rst_eth")) rst_eth_ = static_cast<const uint8_t*>(var->datap());
+  for (int e = 0; e < 4; ++e) eth_ppm_[e] = options.eth_ppm[e];
+  find_policer_probes();
   bind(options);
   start_models(options);
 #ifdef TB_TRACE
@@ -98,13 +103,24 @@ void Env::start_models(const EnvOptions& options) {
         fail("Ethernet " + std::to_string(e) + ": " + std::to_string(received.gap_before) + " idle bytes before a frame");
       on_observed(e, received.frame, received.start, received.end);
     };
+    phy[e]->on_byte47 = [this, e](int tag, Time when) {
+      auto it = eth_tags_[e].find(tag);
+      if (it != eth_tags_[e].end()) it->second.byte47 = when;
+    };
     phy[e]->on_frame_sent = [this, e](int tag, Time end) {
       sent_end[tag] = end;
       auto it = eth_tags_[e].find(tag);
       if (it == eth_tags_[e].end()) return;
-      const Pending pending = it->second;
+      Pending pending = it->second;
       eth_tags_[e].erase(it);
-      accept(e, model.eth_in(e, pending.bytes, pending.receive_error), pending.optional, end, tag);
+      if (policer_found_) {
+        pending.tag = tag;
+        pending.end = end;
+        policer_[e].arrived.push_back(pending);
+        return;
+      }
+      accept(e, model_ingress([&] { return model.eth_in(e, pending.bytes, pending.receive_error); }), pending.optional,
+             end, tag);
     };
     phy[e]->start();
   }
@@ -131,7 +147,8 @@ void Env::start_models(const EnvOptions& options) {
       if (o.lose_start) return;
       const bool aborted = o.end_bad || o.lose_end || o.cut_after_words >= 0 || o.flip_at_word >= 0;
       if (o.flip_at_word >= 0) counter_sums.emplace_back((kLink0Port + l) * 16 + 2, (kLink0Port + l) * 16 + 4);
-      accept(rimini::kPortLink0 + l, model.link_in(l, pending.packet, !o.bad_crc, aborted), pending.optional, end, tag);
+      accept(rimini::kPortLink0 + l, model_ingress([&] { return model.link_in(l, pending.packet, !o.bad_crc, aborted); }),
+             pending.optional, end, tag);
     };
     link_phy[l]->start();
   }
@@ -153,7 +170,8 @@ void Env::start_models(const EnvOptions& options) {
       if (it == sc_tags_[s].end()) return;
       const Pending pending = it->second;
       sc_tags_[s].erase(it);
-      accept(rimini::kPortSc0 + s, model.sc_in(s, pending.bytes), pending.optional, end, tag);
+      accept(rimini::kPortSc0 + s, model_ingress([&] { return model.sc_in(s, pending.bytes); }), pending.optional, end,
+             tag);
     };
     uart[s]->start();
   }
@@ -191,6 +209,7 @@ void Env::run(Time duration) {
     for (auto& model : phy) model->watch();
     for (auto& model : link_phy) model->watch();
     for (auto& model : uart) model->watch();
+    if (policer_found_) watch_policers();
     for (size_t i = 0; i < watchers.size(); ++i) watchers[i]();
     if (rst_ctrl_) {
       if (last_rst_ctrl_ && !*rst_ctrl_) {
@@ -229,7 +248,8 @@ void Env::track_board_losses() {
       const PendingLink pending = it->second;
       link_tags_[l].erase(it);
       if (pending.options.lose_start) return;
-      accept(rimini::kPortLink0 + l, model.link_in(l, pending.packet, true, true), pending.optional, now(), tag);
+      accept(rimini::kPortLink0 + l, model_ingress([&] { return model.link_in(l, pending.packet, true, true); }),
+             pending.optional, now(), tag);
     };
     board[l]->on_dropped = [this, l](int tag) { link_tags_[l].erase(tag); };
   }
@@ -539,6 +559,304 @@ bool Env::check_scoreboard_empty(const std::string& when) {
   fail(when + ": " + std::to_string(scoreboard.outstanding()) + " packets never came out");
   for (const std::string& line : scoreboard.missing_report(5)) fail("  " + line);
   return false;
+}
+
+// policer probes
+namespace {
+
+constexpr uint64_t kCountMask = (uint64_t(1) << 33) - 1;
+// a frame with no decision this long after its last byte failed an earlier check
+constexpr uint64_t kDecisionWaitCycles = 40;
+constexpr double kRefillDelayCycles = 6;
+constexpr double kVerdictCycles = 16;
+
+const char* const kProbeNames[] = {"time_count",   "probe_decided",     "probe_refill_time", "probe_entry",
+                                   "probe_bucket", "probe_enabled",     "probe_pass",        "probe_committed",
+                                   "probe_length", "probe_landed",      "probe_land_offset", "probe_land_data",
+                                   "probe_land_clear"};
+
+bool earlier_check_failed(int cause_index) {
+  namespace cause = rimini::cause;
+  return cause_index == cause::kReceiveError || cause_index == cause::kLength || cause_index == cause::kBadCheck ||
+         cause_index == cause::kEtherType || cause_index == cause::kUnknownSource;
+}
+
+}  // namespace
+
+uint64_t Env::PolicerProbe::Var::read() const {
+  uint64_t value = 0;
+  std::memcpy(&value, data, bytes);
+  return value;
+}
+
+void Env::find_policer_probes() {
+  policer_found_ = true;
+  for (int e = 0; e < 4; ++e) {
+    const std::string scope_name = "top.rimini_top.g_eth[" + std::to_string(e) + "].port.policer";
+    const VerilatedScope* scope = context->scopeFind(scope_name.c_str());
+    PolicerProbe& probe = policer_[e];
+    PolicerProbe::Var* vars[] = {&probe.time_count, &probe.decided, &probe.refill_time, &probe.entry,
+                                 &probe.bucket,     &probe.enabled, &probe.pass,        &probe.committed,
+                                 &probe.length,     &probe.landed,  &probe.land_offset, &probe.land_data,
+                                 &probe.land_clear};
+    for (size_t i = 0; i < sizeof vars / sizeof vars[0]; ++i) {
+      const VerilatedVar* var = scope ? scope->varFind(kProbeNames[i]) : nullptr;
+      if (!var) {
+        policer_found_ = false;
+        continue;
+      }
+      vars[i]->data = var->datap();
+      vars[i]->bytes = std::min<size_t>(var->entSize(), 8);
+    }
+  }
+}
+
+bool Env::require_policer_probes() {
+  if (policer_found_ && rst_eth_) return true;
+  std::string missing;
+  for (int e = 0; e < 4; ++e) {
+    const std::string scope_name = "top.rimini_top.g_eth[" + std::to_string(e) + "].port.policer";
+    const VerilatedScope* scope = context->scopeFind(scope_name.c_str());
+    for (const char* name : kProbeNames)
+      if (!scope || !scope->varFind(name)) missing += " g_eth[" + std::to_string(e) + "].port.policer." + name;
+  }
+  if (!rst_eth_) missing += " rst_eth";
+  fail("policer probes are not public or do not exist:" + missing.substr(0, 400));
+  return false;
+}
+
+uint64_t Env::time_count(int eth) { return policer_found_ ? policer_[eth].time_count.read() & kCountMask : 0; }
+
+// Only while the port is idle, so no frame is between its refill instant and its write-back.
+bool Env::jump_time_count(int eth, uint64_t cycles) {
+  if (!require_policer_probes()) return false;
+  PolicerProbe& probe = policer_[eth];
+  if (!phy[eth]->idle() || !probe.arrived.empty()) {
+    fail("time count of Ethernet " + std::to_string(eth) + " moved while a frame was in flight");
+    return false;
+  }
+  const uint64_t raw = (probe.time_count.read() + cycles) & kCountMask;
+  if (probe.time_count.bytes != 8) {
+    fail("time count is not a 64-bit variable in the model of the design");
+    return false;
+  }
+  std::memcpy(probe.time_count.data, &raw, 8);
+  probe.cycles += cycles;
+  probe.last_raw = raw;
+  probe.jumped += cycles;
+  return true;
+}
+
+void Env::watch_policers() {
+  if (rst_eth_) {
+    if (!last_rst_eth_ && *rst_eth_)
+      for (int e = 0; e < 4; ++e) {
+        undecided_from[e] = now();
+        undecided_until[e] = kNever;
+      }
+    if (last_rst_eth_ && !*rst_eth_) {
+      eth_reset_end_ = now();
+      model.reset_ethernet_domain();
+      for (int e = 0; e < 4; ++e) {
+        PolicerProbe& probe = policer_[e];
+        probe.last_raw = probe.time_count.read() & kCountMask;
+        probe.cycles = probe.last_raw;
+        probe.jumped = 0;
+        probe.recent_landings.clear();
+        // the receive side leaves reset within two receive clock cycles of the port
+        undecided_until[e] = now() + 100 * kNs;
+      }
+    }
+    last_rst_eth_ = *rst_eth_;
+  }
+  const double period = 8000.0 * (1 + osc_ppm_ * 1e-6);
+  for (int e = 0; e < 4; ++e) {
+    PolicerProbe& probe = policer_[e];
+    const uint64_t raw = probe.time_count.read() & kCountMask;
+    if (raw != probe.last_raw) {
+      probe.cycles += (raw - probe.last_raw) & kCountMask;
+      probe.last_raw = raw;
+      if (probe.landed.read() & 1) policer_landing(e, probe);
+      if (probe.decided.read() & 1) policer_decision(e, probe);
+    }
+    while (!probe.arrived.empty() && now() > probe.arrived.front().end + Time(kDecisionWaitCycles * period)) {
+      const Pending pending = probe.arrived.front();
+      probe.arrived.pop_front();
+      undecided_frame(e, pending);
+    }
+  }
+}
+
+// The first telecommand's writes reach the model when the telecommand runs there, which is earlier than
+// they land in the port, so the policer is put back and takes each write at its landing instead.
+IngressResult Env::model_ingress(const std::function<IngressResult()>& call, bool* telecommand) {
+  if (telecommand) *telecommand = false;
+  if (!policer_found_) return call();
+  const std::array<rimini::PortPolicer, rimini::kNumEth> saved = model.policer;
+  const uint32_t executed = model.counters.get(rimini::kPortCtrl, rimini::cause::kTelecommandExecuted);
+  IngressResult result = call();
+  if (model.counters.get(rimini::kPortCtrl, rimini::cause::kTelecommandExecuted) != executed) {
+    model.policer = saved;
+    if (telecommand) *telecommand = true;
+  }
+  return result;
+}
+
+void Env::policer_landing(int eth, PolicerProbe& probe) {
+  PolicerLanding landing;
+  landing.eth = eth;
+  landing.when = now();
+  landing.cycle = probe.cycles;
+  landing.offset = static_cast<uint32_t>(probe.land_offset.read());
+  landing.data = static_cast<uint32_t>(probe.land_data.read());
+  landing.clear = probe.land_clear.read() & 1;
+  uint32_t discarded = 0;
+  const bool mapped = landing.clear ? model.policer[eth].read_clear(landing.offset, discarded)
+                                    : model.policer[eth].write(landing.offset, landing.data);
+  if (!mapped) {
+    char line[160];
+    std::snprintf(line, sizeof line, "Ethernet %d: policer %s landed at unmapped offset 0x%02X", eth,
+                  landing.clear ? "clear" : "write", landing.offset);
+    fail(line);
+  }
+  landings.push_back(landing);
+  probe.recent_landings.push_back(landing);
+  if (probe.recent_landings.size() > 64) probe.recent_landings.pop_front();
+}
+
+void Env::policer_decision(int eth, PolicerProbe& probe) {
+  const double period = 8000.0 * (1 + osc_ppm_ * 1e-6);
+  const std::string port = "Ethernet " + std::to_string(eth) + ": ";
+  PolicerDecision decision;
+  decision.eth = eth;
+  decision.when = now();
+  decision.decided_cycle = probe.cycles;
+  const uint64_t back = (probe.last_raw - (probe.refill_time.read() & kCountMask)) & kCountMask;
+  decision.refill_cycle = probe.cycles - back;
+  decision.entry = static_cast<int>(probe.entry.read());
+  decision.bucket = static_cast<int>(probe.bucket.read());
+  decision.enabled = probe.enabled.read() & 1;
+  decision.pass = probe.pass.read() & 1;
+  decision.committed = probe.committed.read() & 1;
+  decision.length = static_cast<uint32_t>(probe.length.read());
+  char line[300];
+  if (probe.arrived.empty()) {
+    std::snprintf(line, sizeof line, "%sa decision at cycle %llu with no frame that had ended at the pins", port.c_str(),
+                  static_cast<unsigned long long>(decision.decided_cycle));
+    fail(line);
+    return;
+  }
+  const Pending pending = probe.arrived.front();
+  probe.arrived.pop_front();
+  decision.tag = pending.tag;
+  const size_t size = pending.bytes.size();
+
+  // the sequencer keeps every landing outside the span from t to the write-back
+  for (const PolicerLanding& landing : probe.recent_landings)
+    if (landing.cycle >= decision.refill_cycle && landing.cycle <= decision.decided_cycle) {
+      std::snprintf(line, sizeof line, "%sa write to offset 0x%02X landed at cycle %llu, inside the decision span %llu to %llu",
+                    port.c_str(), landing.offset, static_cast<unsigned long long>(landing.cycle),
+                    static_cast<unsigned long long>(decision.refill_cycle),
+                    static_cast<unsigned long long>(decision.decided_cycle));
+      fail(line);
+    }
+  while (!probe.recent_landings.empty() && probe.recent_landings.front().cycle < decision.refill_cycle)
+    probe.recent_landings.pop_front();
+
+  // delays from the pins; a PHY that runs off clk_eth slips a byte every 1/ppm bytes
+  const double slip = std::ceil(double(size) * std::fabs(eth_ppm_[eth] - osc_ppm_) * 1e-6);
+  const double refill_edge = double(now()) - double(back) * period;
+  decision.refill_delay_ns = pending.byte47 ? (refill_edge - double(pending.byte47)) / 1000 : 0;
+  decision.commit_cycles = double(decision.decided_cycle) - double(decision.refill_cycle + (size - 1 - 47));
+  decision.pin_to_decision_ns = (double(now()) - double(pending.end - 2 * kNs)) / 1000;
+  if (!pending.byte47 || decision.refill_delay_ns < 0 || decision.refill_delay_ns > kRefillDelayCycles * period / 1000) {
+    std::snprintf(line, sizeof line, "%srefill instant %.1f ns after byte 47 reached the pins, outside 0 to %.0f ns",
+                  port.c_str(), decision.refill_delay_ns, kRefillDelayCycles * period / 1000);
+    fail(line);
+  }
+  if (decision.commit_cycles < -slip || decision.commit_cycles > kVerdictCycles + slip) {
+    std::snprintf(line, sizeof line, "%swrite-back %.0f cycles after the receiver took the last byte, outside 0 to %.0f",
+                  port.c_str(), decision.commit_cycles, kVerdictCycles + slip);
+    fail(line);
+  }
+  if (decision.pin_to_decision_ns > (kRefillDelayCycles + kVerdictCycles + slip) * period / 1000) {
+    std::snprintf(line, sizeof line, "%swrite-back %.1f ns after the last byte reached the pins", port.c_str(),
+                  decision.pin_to_decision_ns);
+    fail(line);
+  }
+  worst_refill_delay_ns = std::max(worst_refill_delay_ns, decision.refill_delay_ns);
+  worst_commit_cycles = std::max(worst_commit_cycles, decision.commit_cycles);
+  worst_pin_to_decision_ns = std::max(worst_pin_to_decision_ns, decision.pin_to_decision_ns);
+
+  // N counts every clk_eth cycle from the end of the Ethernet reset
+  if (rst_eth_ && eth_reset_end_ && now() - eth_reset_end_ < 1000 * kUs) {
+    const double expected = (double(now()) - double(eth_reset_end_)) / period;
+    const double counted = double(decision.decided_cycle - probe.jumped);
+    if (std::fabs(expected - counted) > 4) {
+      std::snprintf(line, sizeof line, "%stime count %.0f cycles after the Ethernet reset ended, %.0f expected",
+                    port.c_str(), counted, expected);
+      fail(line);
+    }
+  }
+
+  // the bucket and the verdict against the model
+  const rimini::Mac source = rimini::mac_at(pending.bytes, 6);
+  const int entry = model.cam_entry(eth, source);
+  const uint32_t length = static_cast<uint32_t>(size - 6);
+  rimini::PortPolicer& policer = model.policer[eth];
+  const int bucket = entry >= 0 ? policer.entry_bucket[entry] & 31 : -1;
+  const bool enabled = bucket >= 0 && policer.bucket[bucket].enable;
+  if (entry != decision.entry || bucket != decision.bucket || enabled != decision.enabled || length != decision.length) {
+    std::snprintf(line, sizeof line,
+                  "%sdecision of tag %d on entry %d bucket %d enabled %d length %u, model entry %d bucket %d enabled %d "
+                  "length %u",
+                  port.c_str(), pending.tag, decision.entry, decision.bucket, decision.enabled, decision.length, entry,
+                  bucket, enabled, length);
+    fail(line);
+  }
+  const uint64_t refilled = enabled ? policer.refilled(bucket, decision.refill_cycle) : 0;
+  rimini::Policing policing;
+  policing.refill_cycle = decision.refill_cycle;
+  policing.room = decision.committed || !decision.pass;
+  bool telecommand = false;
+  const IngressResult result = model_ingress(
+      [&] { return model.eth_in(eth, pending.bytes, pending.receive_error, &policing); }, &telecommand);
+  if (telecommand && decision.enabled) fail(port + "a telecommand frame was policed, so the model cannot follow its writes");
+  if (!result.accepted && earlier_check_failed(result.drop_cause)) {
+    std::snprintf(line, sizeof line, "%sthe port decided tag %d, which the model drops for cause %d (%s)", port.c_str(),
+                  pending.tag, result.drop_cause, result.note.c_str());
+    fail(line);
+  }
+  const bool model_pass = result.accepted || result.drop_cause != rimini::cause::kPoliced;
+  if (model_pass != decision.pass || result.accepted != decision.committed) {
+    std::snprintf(line, sizeof line,
+                  "%stag %d at t = %llu in bucket %d: port %s and %s, model %s and %s (model refill %llu bytes, length %u)",
+                  port.c_str(), pending.tag, static_cast<unsigned long long>(decision.refill_cycle), decision.bucket,
+                  decision.pass ? "passed" : "policed", decision.committed ? "committed" : "not committed",
+                  model_pass ? "passed" : "policed", result.accepted ? "committed" : "not committed",
+                  bucket >= 0 ? static_cast<unsigned long long>(refilled >> 20) : 0ull, length);
+    fail(line);
+  }
+  decisions.push_back(decision);
+  if (on_decision) on_decision(decision);
+  accept(eth, result, pending.optional, pending.end, pending.tag);
+}
+
+void Env::undecided_frame(int eth, const Pending& pending) {
+  const Time start = pending.end - Time(pending.bytes.size() + 2) * 8 * kNs;
+  const bool disturbed = pending.end + 400 * kNs >= undecided_from[eth] && start <= undecided_until[eth];
+  if (disturbed && !pending.receive_error) ++undecided_frames;
+  const bool receive_error = pending.receive_error || disturbed;
+  const IngressResult result =
+      model_ingress([&] { return model.eth_in(eth, pending.bytes, receive_error); });
+  if (result.accepted || !earlier_check_failed(result.drop_cause)) {
+    char line[200];
+    std::snprintf(line, sizeof line, "Ethernet %d: tag %d passed every earlier check in the model, but the port made no "
+                  "decision within %llu cycles of its last byte", eth, pending.tag,
+                  static_cast<unsigned long long>(kDecisionWaitCycles));
+    fail(line);
+  }
+  accept(eth, result, pending.optional, pending.end, pending.tag);
 }
 
 }  // namespace tb

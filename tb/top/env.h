@@ -2,6 +2,7 @@
 #pragma once
 #include <functional>
 #include <cstdlib>
+#include <deque>
 #include <map>
 #include <set>
 #include <memory>
@@ -39,6 +40,34 @@ struct Timing {
   int source = 0;
   int destination = 0;
   size_t bytes = 0;
+};
+
+// One policer decision at an Ethernet port, as its probes showed it, with the delays measured from the pins
+struct PolicerDecision {
+  int eth = 0;
+  int tag = 0;
+  Time when = 0;                // write-back
+  uint64_t refill_cycle = 0;    // t, in cycles since the end of the last Ethernet reset
+  uint64_t decided_cycle = 0;
+  int entry = 0;
+  int bucket = 0;
+  bool enabled = false;
+  bool pass = false;
+  bool committed = false;
+  uint32_t length = 0;
+  double refill_delay_ns = 0;   // from byte 47 at the pins to the start of cycle t
+  double commit_cycles = 0;     // from the cycle in which the receiver takes the last byte to the write-back
+  double pin_to_decision_ns = 0;
+};
+
+// A policer write or drop counter clear as it landed
+struct PolicerLanding {
+  int eth = 0;
+  Time when = 0;
+  uint64_t cycle = 0;
+  uint32_t offset = 0;
+  uint32_t data = 0;
+  bool clear = false;
 };
 
 class Env {
@@ -106,6 +135,29 @@ class Env {
 
   // top-level signals made public in public.vlt; a missing signal is a failure
   bool signal(const std::string& name, uint64_t& value);
+
+  // Policer probes. With them, an Ethernet frame reaches the model at its port's decision, with its refill
+  // instant and room, or when no decision has come 40 cycles after its last byte, and every policer write
+  // and clear reaches the model at the cycle in which it landed. Every decision is compared with the model.
+  bool policer_probes() const { return policer_found_; }
+  // fails the test when the probes are missing
+  bool require_policer_probes();
+  std::vector<PolicerDecision> decisions;
+  std::vector<PolicerLanding> landings;
+  std::function<void(const PolicerDecision&)> on_decision;
+  double worst_refill_delay_ns = 0;
+  double worst_commit_cycles = 0;
+  double worst_pin_to_decision_ns = 0;
+  // time count N of a port, raw and in cycles since the end of the last Ethernet reset
+  uint64_t time_count(int eth);
+  uint64_t cycles_since_reset(int eth) const { return policer_[eth].cycles; }
+  // moves N forward between evaluations, and the model's cycles with it
+  bool jump_time_count(int eth, uint64_t cycles);
+  // Frames of a port that end before this time may go undecided, as around a lost receive clock; they
+  // reach the model as receive errors. An Ethernet reset sets it for every port by itself.
+  Time undecided_until[4] = {0, 0, 0, 0};
+  Time undecided_from[4] = {kNever, kNever, kNever, kNever};
+  uint64_t undecided_frames = 0;
 
   // Mission time starts at 0 when rst_ctrl is released and counts 20 ns ticks of the control clock.
   // A stamp must lie between the packet's arrival and its first word out, and never go back per source
@@ -191,6 +243,23 @@ class Env {
     Bytes bytes;
     bool optional = false;
     bool receive_error = false;
+    int tag = 0;
+    Time byte47 = 0;
+    Time end = 0;
+  };
+  struct PolicerProbe {
+    struct Var {
+      void* data = nullptr;
+      size_t bytes = 0;
+      uint64_t read() const;
+    };
+    Var time_count, decided, refill_time, entry, bucket, enabled, pass, committed, length;
+    Var landed, land_offset, land_data, land_clear;
+    uint64_t last_raw = 0;
+    uint64_t cycles = 0;
+    uint64_t jumped = 0;
+    std::deque<Pending> arrived;
+    std::deque<PolicerLanding> recent_landings;
   };
   struct PendingLink {
     rimini::Packet packet;
@@ -205,6 +274,19 @@ class Env {
   Time model_next() const;
   void on_observed(int port, const Bytes& image, Time start, Time end);
   void accept(int source, rimini::IngressResult result, bool optional, Time end, int tag);
+  rimini::IngressResult model_ingress(const std::function<rimini::IngressResult()>& call, bool* telecommand = nullptr);
+  void find_policer_probes();
+  void watch_policers();
+  void policer_decision(int eth, PolicerProbe& probe);
+  void policer_landing(int eth, PolicerProbe& probe);
+  void undecided_frame(int eth, const Pending& pending);
+
+  bool policer_found_ = false;
+  PolicerProbe policer_[4];
+  const uint8_t* rst_eth_ = nullptr;
+  uint8_t last_rst_eth_ = 1;
+  Time eth_reset_end_ = 0;
+  double eth_ppm_[4] = {0, 0, 0, 0};
 
   double ticks_per_ps_ = 1.0;
   Time osc_half_ = 20000;

@@ -20,9 +20,9 @@ void RgmiiPhy::send(const Bytes& frame, const RgmiiSend& options) {
   if (options.cut_after >= 0) length = std::min(length, header + options.cut_after);
   for (int i = 0; i < length; ++i) {
     const bool error = options.error_at >= 0 && i == header + options.error_at;
-    symbols_.push_back(Symbol{stream[i], true, error, i + 1 == length, tag});
+    symbols_.push_back(Symbol{stream[i], true, error, i + 1 == length, tag, i >= header ? i - header : -1});
   }
-  for (int i = 0; i < options.gap_bytes; ++i) symbols_.push_back(Symbol{0, false, false, false, tag});
+  for (int i = 0; i < options.gap_bytes; ++i) symbols_.push_back(Symbol{0, false, false, false, tag, -1});
 }
 
 // Data changes on the PHY's own edge, and RXC follows 2 ns later, so RXC lands in the middle of the data eye.
@@ -33,8 +33,9 @@ void RgmiiPhy::half_edge() {
       current_ = symbols_.front();
       symbols_.pop_front();
     } else {
-      current_ = Symbol{0, false, false, false, 0};
+      current_ = Symbol{0, false, false, false, 0, -1};
     }
+    if (current_.index == 47 && on_byte47 && !stopped_) on_byte47(current_.tag, now + 6000);
     *pins_.rxd = current_.data & 0xF;
     *pins_.rx_ctl = current_.valid;
     if (current_.last) {

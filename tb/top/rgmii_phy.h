@@ -50,6 +50,8 @@ class RgmiiPhy {
   // last byte of the most recent frame put on the wire, in PHY time
   Time last_frame_end() const { return last_end_; }
   std::function<void(int tag, Time end)> on_frame_sent;
+  // byte 47 of a frame fully at the pins, at the RXC edge that carries its high nibble
+  std::function<void(int tag, Time when)> on_byte47;
   std::function<void(const RgmiiReceived&)> on_frame;
 
   void watch();
@@ -67,6 +69,7 @@ class RgmiiPhy {
     bool error;
     bool last;
     int tag;
+    int index;  // byte of the frame from the destination address, or -1
   };
 
   void half_edge();
@@ -77,7 +80,7 @@ class RgmiiPhy {
   RgmiiPins pins_;
   DriftClock clock_;
   std::deque<Symbol> symbols_;
-  Symbol current_{0, false, false, false, 0};
+  Symbol current_{0, false, false, false, 0, -1};
   bool rising_next_ = true;
   bool stopped_ = false;
   Time last_end_ = 0;

@@ -194,7 +194,7 @@ bool bring_up(Env& env, bool wait_links) {
 
 uint32_t read_counter(Env& env, int port, int cause_index) {
   std::vector<uint32_t> value;
-  if (!env.reg_read(static_cast<uint16_t>(rimini::reg::kCounters + port * rimini::cause::kCount + cause_index), 1, value))
+  if (!env.reg_read(static_cast<uint16_t>(rimini::reg::kCounters + rimini::counter_index(port, cause_index)), 1, value))
     return ~0u;
   return value[0];
 }
@@ -202,7 +202,7 @@ uint32_t read_counter(Env& env, int port, int cause_index) {
 bool check_counter(Env& env, int port, int cause_index, uint32_t expected, const std::string& what) {
   const uint32_t value = read_counter(env, port, cause_index);
   if (value == expected) return true;
-  env.fail(what + ": counter " + std::to_string(port * rimini::cause::kCount + cause_index) + " reads " +
+  env.fail(what + ": counter " + std::to_string(rimini::counter_index(port, cause_index)) + " reads " +
            std::to_string(value) + ", expected " + std::to_string(expected));
   return false;
 }
@@ -220,10 +220,11 @@ bool check_all_counters(Env& env) {
   if (!read_counters(env, values)) return false;
   bool ok = true;
   for (int index = 0; index < rimini::kNumCounters; ++index) {
-    if (index / rimini::cause::kCount == rimini::kPortCtrl) continue;
+    const bool port_cause = index < rimini::kNumPorts * rimini::cause::kCount;
+    if (port_cause && index / rimini::cause::kCount == rimini::kPortCtrl) continue;
     // header rescans and aged multicasts depend on the scheduler's timing, which the model does not have
-    if (index % rimini::cause::kCount == rimini::cause::kHeaderRescan ||
-        index % rimini::cause::kCount == rimini::cause::kMulticastAged)
+    if (port_cause && (index % rimini::cause::kCount == rimini::cause::kHeaderRescan ||
+                       index % rimini::cause::kCount == rimini::cause::kMulticastAged))
       continue;
     if (env.counters_skipped.count(index)) continue;
     if (env.use_waivers && env.counters_waived.count(index)) continue;
@@ -235,8 +236,12 @@ bool check_all_counters(Env& env) {
     for (const auto& [a, b] : env.counter_sums) summed |= index == a || index == b;
     if (summed) continue;
     if (values[index] != expected) {
-      env.fail("counter " + std::to_string(index) + " (port " + std::to_string(index / 16) + ", cause " +
-               std::to_string(index % 16) + ") reads " + std::to_string(values[index]) + ", model " +
+      const bool extra = index >= rimini::kNumPorts * rimini::cause::kCount;
+      const int port = extra ? (index - rimini::kNumPorts * rimini::cause::kCount) / rimini::cause::kEthExtra : index / 16;
+      const int kind = extra ? rimini::cause::kCount + (index - rimini::kNumPorts * rimini::cause::kCount) % rimini::cause::kEthExtra
+                             : index % 16;
+      env.fail("counter " + std::to_string(index) + " (port " + std::to_string(port) + ", cause " +
+               std::to_string(kind) + ") reads " + std::to_string(values[index]) + ", model " +
                std::to_string(expected));
       ok = false;
     }

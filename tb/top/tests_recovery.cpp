@@ -37,9 +37,10 @@ bool check_deltas(Env& env, const CounterSnapshot& before, const CounterSnapshot
                   const std::string& what) {
   bool ok = true;
   for (int index = 0; index < rimini::kNumCounters; ++index) {
-    const int port = index / cause::kCount;
-    const int kind = index % cause::kCount;
-    if (port == rimini::kPortCtrl || kind == cause::kHeaderRescan || kind == cause::kMulticastAged) continue;
+    const bool port_cause = index < rimini::kNumPorts * cause::kCount;
+    const int port = port_cause ? index / cause::kCount : (index - rimini::kNumPorts * cause::kCount) / cause::kEthExtra;
+    const int kind = port_cause ? index % cause::kCount : cause::kCount + index % cause::kEthExtra;
+    if (port_cause && (port == rimini::kPortCtrl || kind == cause::kHeaderRescan || kind == cause::kMulticastAged)) continue;
     if (skip.count(index) || (env.use_waivers && env.counters_waived.count(index))) continue;
     const uint32_t router = router_delta(before, after, index);
     const uint32_t model = model_delta(before, after, index);
