@@ -710,6 +710,7 @@ void Env::policer_landing(int eth, PolicerProbe& probe) {
   landing.offset = static_cast<uint32_t>(probe.land_offset.read());
   landing.data = static_cast<uint32_t>(probe.land_data.read());
   landing.clear = probe.land_clear.read() & 1;
+  model.policer[eth].read(landing.offset, landing.previous);
   uint32_t discarded = 0;
   const bool mapped = landing.clear ? model.policer[eth].read_clear(landing.offset, discarded)
                                     : model.policer[eth].write(landing.offset, landing.data);
@@ -751,10 +752,13 @@ void Env::policer_decision(int eth, PolicerProbe& probe) {
   decision.tag = pending.tag;
   const size_t size = pending.bytes.size();
 
-  // the sequencer keeps every landing outside the span from t to the write-back
+  // the sequencer holds a control or depth write to the bucket being decided until its write-back
+  const uint32_t control = 0x40 + 2 * uint32_t(decision.bucket);
   for (const PolicerLanding& landing : probe.recent_landings)
-    if (landing.cycle >= decision.refill_cycle && landing.cycle <= decision.decided_cycle) {
-      std::snprintf(line, sizeof line, "%sa write to offset 0x%02X landed at cycle %llu, inside the decision span %llu to %llu",
+    if (landing.cycle >= decision.refill_cycle && landing.cycle <= decision.decided_cycle && !landing.clear &&
+        (landing.offset == control || landing.offset == control + 1)) {
+      std::snprintf(line, sizeof line,
+                    "%sa write to offset 0x%02X landed at cycle %llu, inside the decision span %llu to %llu of its bucket",
                     port.c_str(), landing.offset, static_cast<unsigned long long>(landing.cycle),
                     static_cast<unsigned long long>(decision.refill_cycle),
                     static_cast<unsigned long long>(decision.decided_cycle));
@@ -769,20 +773,20 @@ void Env::policer_decision(int eth, PolicerProbe& probe) {
   decision.refill_delay_ns = pending.byte47 ? (refill_edge - double(pending.byte47)) / 1000 : 0;
   decision.commit_cycles = double(decision.decided_cycle) - double(decision.refill_cycle + (size - 1 - 47));
   decision.pin_to_decision_ns = (double(now()) - double(pending.end - 2 * kNs)) / 1000;
-  if (!pending.byte47 || decision.refill_delay_ns < 0 || decision.refill_delay_ns > kRefillDelayCycles * period / 1000) {
-    std::snprintf(line, sizeof line, "%srefill instant %.1f ns after byte 47 reached the pins, outside 0 to %.0f ns",
-                  port.c_str(), decision.refill_delay_ns, kRefillDelayCycles * period / 1000);
-    fail(line);
-  }
-  if (decision.commit_cycles < -slip || decision.commit_cycles > kVerdictCycles + slip) {
-    std::snprintf(line, sizeof line, "%swrite-back %.0f cycles after the receiver took the last byte, outside 0 to %.0f",
-                  port.c_str(), decision.commit_cycles, kVerdictCycles + slip);
-    fail(line);
-  }
-  if (decision.pin_to_decision_ns > (kRefillDelayCycles + kVerdictCycles + slip) * period / 1000) {
-    std::snprintf(line, sizeof line, "%swrite-back %.1f ns after the last byte reached the pins", port.c_str(),
-                  decision.pin_to_decision_ns);
-    fail(line);
+  // the delays are kept for the tests that check them, so that a late pipeline does not hide the verdicts
+  const double refill_limit = kRefillDelayCycles * period / 1000;
+  const double commit_limit = kVerdictCycles + slip;
+  const double pin_limit = (kRefillDelayCycles + kVerdictCycles + slip) * period / 1000;
+  if (!pending.byte47 || decision.refill_delay_ns < 0 || decision.refill_delay_ns > refill_limit ||
+      decision.commit_cycles < -slip || decision.commit_cycles > commit_limit || decision.pin_to_decision_ns > pin_limit) {
+    if (!late_decisions++) {
+      std::snprintf(line, sizeof line,
+                    "%stag %d of %zu bytes: refill instant %.1f ns after byte 47 at the pins (0 to %.0f), write-back %.0f "
+                    "cycles after the last byte is taken (0 to %.0f) and %.1f ns after it reached the pins (up to %.0f)",
+                    port.c_str(), pending.tag, size, decision.refill_delay_ns, refill_limit, decision.commit_cycles,
+                    commit_limit, decision.pin_to_decision_ns, pin_limit);
+      first_late_decision = line;
+    }
   }
   worst_refill_delay_ns = std::max(worst_refill_delay_ns, decision.refill_delay_ns);
   worst_commit_cycles = std::max(worst_commit_cycles, decision.commit_cycles);
@@ -804,6 +808,15 @@ void Env::policer_decision(int eth, PolicerProbe& probe) {
   const int entry = model.cam_entry(eth, source);
   const uint32_t length = static_cast<uint32_t>(size - 6);
   rimini::PortPolicer& policer = model.policer[eth];
+  // An entry bucket write lands at once, even inside a decision span, and the frame keeps the bucket that
+  // its entry named at the refill instant, so the model is given that one for the decision.
+  const uint8_t current_bucket = entry >= 0 ? policer.entry_bucket[entry] : 0;
+  if (entry >= 0)
+    for (const PolicerLanding& landing : probe.recent_landings)
+      if (landing.offset == uint32_t(entry) && !landing.clear && landing.cycle > decision.refill_cycle) {
+        policer.entry_bucket[entry] = static_cast<uint8_t>(landing.previous);
+        break;
+      }
   const int bucket = entry >= 0 ? policer.entry_bucket[entry] & 31 : -1;
   const bool enabled = bucket >= 0 && policer.bucket[bucket].enable;
   if (entry != decision.entry || bucket != decision.bucket || enabled != decision.enabled || length != decision.length) {
@@ -821,6 +834,7 @@ void Env::policer_decision(int eth, PolicerProbe& probe) {
   bool telecommand = false;
   const IngressResult result = model_ingress(
       [&] { return model.eth_in(eth, pending.bytes, pending.receive_error, &policing); }, &telecommand);
+  if (entry >= 0) policer.entry_bucket[entry] = current_bucket;
   if (telecommand && decision.enabled) fail(port + "a telecommand frame was policed, so the model cannot follow its writes");
   if (!result.accepted && earlier_check_failed(result.drop_cause)) {
     std::snprintf(line, sizeof line, "%sthe port decided tag %d, which the model drops for cause %d (%s)", port.c_str(),

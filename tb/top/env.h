@@ -68,6 +68,7 @@ struct PolicerLanding {
   uint32_t offset = 0;
   uint32_t data = 0;
   bool clear = false;
+  uint32_t previous = 0;  // the word's value in the model before the landing
 };
 
 class Env {
@@ -145,6 +146,9 @@ class Env {
   std::vector<PolicerDecision> decisions;
   std::vector<PolicerLanding> landings;
   std::function<void(const PolicerDecision&)> on_decision;
+  // decisions outside the refill instant's 6 cycles or the verdict's 16, and the first of them
+  uint64_t late_decisions = 0;
+  std::string first_late_decision;
   double worst_refill_delay_ns = 0;
   double worst_commit_cycles = 0;
   double worst_pin_to_decision_ns = 0;

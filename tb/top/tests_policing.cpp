@@ -2,6 +2,7 @@
 #include <algorithm>
 #include <cmath>
 #include <cstdio>
+#include <functional>
 #include <random>
 
 #include "registry.h"
@@ -107,12 +108,13 @@ DecisionSummary summarize(Env& env, size_t from, const char* what) {
     else ++summary.passed;
     if (decision.pass && !decision.committed) ++summary.not_committed;
   }
-  char line[300];
+  char line[400];
   std::snprintf(line, sizeof line,
                 "%s: %zu decisions, %zu passed, %zu policed, %zu passed without room; worst refill instant %.1f ns after "
-                "byte 47 at the pins, worst write-back %.0f cycles after the last byte, %.1f ns from the pins",
+                "byte 47 at the pins, worst write-back %.0f cycles after the last byte, %.1f ns from the pins, %llu "
+                "decisions late",
                 what, summary.decisions, summary.passed, summary.policed, summary.not_committed, env.worst_refill_delay_ns,
-                env.worst_commit_cycles, env.worst_pin_to_decision_ns);
+                env.worst_commit_cycles, env.worst_pin_to_decision_ns, static_cast<unsigned long long>(env.late_decisions));
   env.note(line);
   return summary;
 }
@@ -122,8 +124,56 @@ bool policing_ready(Env& env) {
   if (!env.require_policer_probes()) return false;
   env.decisions.clear();
   env.landings.clear();
+  env.late_decisions = 0;
+  env.first_late_decision.clear();
+  env.worst_refill_delay_ns = env.worst_commit_cycles = env.worst_pin_to_decision_ns = 0;
   return true;
 }
+
+// Delays from the pins on every port, each PHY off clk_eth by its own offset so that the byte and clock
+// phases walk. Frames of every size from the minimum to a jumbo, on enabled and disabled buckets.
+EnvOptions delay_options() {
+  EnvOptions options;
+  const double eth[4] = {100, -100, 35, -60};
+  for (int e = 0; e < 4; ++e) options.eth_ppm[e] = eth[e];
+  return options;
+}
+
+void delays(Env& env) {
+  if (!bring_up(env) || !policing_ready(env)) return;
+  Traffic traffic(env);
+  std::vector<Flow*> flows;
+  for (int e = 0; e < 4; ++e) {
+    flows.push_back(&traffic.add(e, port_bit(kLink0 + e)));
+    flows.push_back(&traffic.add(e, port_bit(kLink0 + e + 2)));
+  }
+  traffic.program();
+  for (int e = 0; e < 4; ++e) {
+    set_bucket(env, e, 1, {true, rate_units(200e6), 20000});
+    police(env, *flows[2 * e], 1);
+  }
+  env.flush_writes();
+  const size_t sizes[] = {64, 65, 66, 67, 68, 80, 81, 127, 300, 1518, 64, 4001, 9216, 64};
+  for (int round = 0; round < 60; ++round)
+    for (int e = 0; e < 4; ++e) {
+      RgmiiSend options;
+      options.preamble_bytes = 1 + (round + e) % 7;
+      options.gap_bytes = 8 + (round * 5 + e) % 23;
+      traffic.send(*flows[2 * e + round % 2], sizes[(round + 3 * e) % 14], options);
+    }
+  finish(env, 3000 * kUs);
+  summarize(env, 0, "delays");
+  double lowest = 1e9;
+  for (const PolicerDecision& decision : env.decisions) lowest = std::min(lowest, decision.refill_delay_ns);
+  char line[200];
+  std::snprintf(line, sizeof line, "refill instant %.1f to %.1f ns after byte 47 reached the pins", lowest,
+                env.worst_refill_delay_ns);
+  env.note(line);
+  if (env.late_decisions)
+    env.fail(std::to_string(env.late_decisions) + " of " + std::to_string(env.decisions.size()) +
+             " decisions outside their delays, the first: " + env.first_late_decision);
+}
+TopTestRegistrar delays_test("tb_police_delays", true, 1800, delays, delay_options);
 
 // C: minimum frames at the shortest gap the receiver accepts, one preamble byte and eight idle bytes, on
 // every port with policing on. Consecutive frames alternate between buckets and then stay on one, so the
@@ -242,12 +292,13 @@ void babbler(Env& env) {
   finish(env, 3000 * kUs);
 
   const DecisionSummary summary = summarize(env, 0, "babbler");
-  uint64_t babble_passed_bytes = 0, first_cycle = 0, last_cycle = 0;
+  uint64_t babble_passed_bytes = 0, first_cycle = 0, last_cycle = 0, babble_frames = 0;
   for (const PolicerDecision& decision : env.decisions) {
     const bool babbling = decision.eth == 0 && decision.bucket == 1;
     if (!decision.pass && !babbling) env.fail("a frame of an instrument within its rate was policed");
     if (decision.pass && !decision.committed) env.fail("a frame found no room in its ingress buffer");
     if (babbling) {
+      ++babble_frames;
       if (!first_cycle) first_cycle = decision.refill_cycle;
       last_cycle = decision.refill_cycle;
       if (decision.pass) babble_passed_bytes += decision.length;
@@ -265,20 +316,29 @@ void babbler(Env& env) {
     const double latency = env.latency_us(tag, kLink0 + 2);
     worst_link2 = std::max(worst_link2, latency);
   }
-  char line[240];
-  const double seconds = (last_cycle - first_cycle) * 8e-9;
+  // what the bucket allows from its first frame to its last, a full depth and the rate in between
+  char line[300];
+  const uint64_t cycles = last_cycle - first_cycle;
+  const double allowance = 2.0 * kMaxPacketDepth + double(babble_rate) * double(cycles) / 1048576.0;
   std::snprintf(line, sizeof line,
-                "babbler passed %.1f Mb/s of packets against 100 Mb/s and a depth of 18,420 bytes over %.0f us; %zu "
-                "probes to idle link 5, worst %.3f us; worst latency of the others to link 2 %.1f us",
-                seconds > 0 ? babble_passed_bytes * 8 / seconds / 1e6 : 0.0, seconds * 1e6, probe_tags.size(), worst,
-                worst_link2);
+                "babbler: %llu frames decided in %.0f us, %llu packet bytes passed against %.0f allowed by the depth and "
+                "the rate, %.1f Mb/s beyond the depth against 100 Mb/s",
+                static_cast<unsigned long long>(babble_frames), cycles * 8e-3,
+                static_cast<unsigned long long>(babble_passed_bytes), allowance,
+                cycles ? (double(babble_passed_bytes) - 2.0 * kMaxPacketDepth) * 8 / (cycles * 8e-9) / 1e6 : 0.0);
   env.note(line);
+  if (double(babble_passed_bytes) > allowance) env.fail("the babbler passed more than its bucket allows");
+  std::snprintf(line, sizeof line, "%zu probes to idle link 5, worst %.3f us; the others to busy link 2, worst %.1f us",
+                probe_tags.size(), worst, worst_link2);
+  env.note(line);
+  // An Ethernet ingress buffer that ran dry would drop the others' frames for lack of room, which the
+  // decisions above exclude. Link 2's cut-through egress filling up is its normal flow control.
   for (const auto& [name, lowest] : env.lowest_free())
-    if ((name.find("g_eth[0]") != std::string::npos && name.find("ingress") != std::string::npos) ||
+    if ((name.find("g_eth[") != std::string::npos && name.find("ingress") != std::string::npos) ||
         (name.find("g_link[2]") != std::string::npos && name.find("egress") != std::string::npos)) {
       std::snprintf(line, sizeof line, "lowest free count %llu words in %s", static_cast<unsigned long long>(lowest), name.c_str());
       env.note(line);
-      if (lowest == 0) env.fail(name + " ran out of space");
+      if (lowest == 0 && name.find("g_eth[") != std::string::npos) env.fail(name + " ran out of space");
     }
   if (!summary.policed) env.fail("the babbler was never policed");
   check_policer_registers(env, "after the traffic", true);
@@ -622,7 +682,7 @@ TopTestRegistrar wrap_33_test("tb_police_wrap_33", false, 3600, wrap_33);
 // F: policer and CAM writes while Ethernet 1 runs at line rate. Flow A sends jumbo frames, so nearly every
 // write to its bucket arrives while one of its frames is between its refill instant and its write-back, and
 // flow B sends minimum frames between them. Flow C is moved between CAM entries while it is quiet.
-void writes(Env& env) {
+void writes(Env& env, bool landing_times) {
   if (!policing_ready(env)) return;
   Traffic traffic(env);
   Flow& jumbo = traffic.add(1, port_bit(kLink0 + 1));
@@ -654,6 +714,9 @@ void writes(Env& env) {
       env.run(2 * kUs);
     }
   };
+  // A control or depth write to bucket 5 may wait for the jumbo being decided, at most 73.5 us. Every other
+  // access lands within a few cycles of reaching the port, which the telecommand from Ethernet 0 does within
+  // a few microseconds of being sent.
   auto write = [&](const char* what, uint16_t address, uint32_t data) {
     const size_t before = env.landings.size();
     const Time start = env.now();
@@ -679,6 +742,14 @@ void writes(Env& env) {
     std::snprintf(line, sizeof line, "%s landed %.1f us after the write was sent, %llu cycles after the port's last write-back",
                   what, (landing.when - start) / 1e6, static_cast<unsigned long long>(since));
     env.note(line);
+    const uint32_t offset = landing.offset;
+    const bool may_wait = offset == 0x40 + 10 || offset == 0x41 + 10;
+    const double limit_us = may_wait ? 73.5 + 10 : 10;
+    if (landing_times && (landing.when - start) / 1e6 > limit_us) {
+      std::snprintf(line, sizeof line, "%s landed %.1f us after the write was sent, beyond %.1f us", what,
+                    (landing.when - start) / 1e6, limit_us);
+      env.fail(line);
+    }
   };
 
   run(100 * kUs);
@@ -703,32 +774,38 @@ void writes(Env& env) {
   run(50 * kUs);
   write("drop counter of bucket 5 cleared", policer_address(1, 0x80 + 5), 0);
 
-  // CAM writes with traffic on the port: C moves from entry 2 (bucket 8) to entry 3 (bucket 9) and back
-  for (int i = 0; i < 4; ++i) {
-    traffic.send(moved, 300);
-    run(5 * kUs);
-  }
-  run(20 * kUs);
+  // CAM writes with traffic on the port: C moves from entry 2 (bucket 8) to entry 3 (bucket 9) and back.
+  // Each write goes in while B's minimum frames run, and C sends only once the write has completed and
+  // its own frames have been decided, so no frame of C meets a CAM write.
+  auto drain = [&] { env.run_until([&] { return env.phy[1]->idle(); }, 400 * kUs); };
+  auto send_moved = [&](int count) {
+    drain();
+    for (int i = 0; i < count; ++i) {
+      for (int k = 0; k < 4; ++k) traffic.send(small, 64);
+      traffic.send(moved, 300);
+    }
+    drain();
+    env.run(2 * kUs);
+  };
+  auto during_small = [&](const std::function<void()>& action) {
+    drain();
+    for (int k = 0; k < 60; ++k) traffic.send(small, 64);
+    action();
+    env.flush_writes();
+    drain();
+  };
   const rimini::Mac mac = host_mac(1, moved.flow);
   const uint16_t cam = static_cast<uint16_t>(reg::kSourceCam + 1 * reg::kCamStride);
   const uint32_t high = static_cast<uint32_t>(mac >> 16);
   const uint32_t low = (1u << 31) | (uint32_t(moved.rid) << 16) | static_cast<uint32_t>(mac & 0xFFFF);
-  env.reg_write(cam + 2 * 3, {high, low});
-  env.reg_write(cam + 2 * 2, {0, 0});
-  env.flush_writes();
-  run(20 * kUs);
-  for (int i = 0; i < 6; ++i) {
-    traffic.send(moved, 300);
-    run(5 * kUs);
-  }
-  run(20 * kUs);
-  env.reg_write(cam + 2 * 2, {high, low});
-  env.flush_writes();
-  run(20 * kUs);
-  for (int i = 0; i < 6; ++i) {
-    traffic.send(moved, 300);
-    run(5 * kUs);
-  }
+  send_moved(4);
+  during_small([&] {
+    env.reg_write(cam + 2 * 3, {high, low});
+    env.reg_write(cam + 2 * 2, {0, 0});
+  });
+  send_moved(6);
+  during_small([&] { env.reg_write(cam + 2 * 2, {high, low}); });
+  send_moved(6);
   int on_entry[32] = {};
   for (const PolicerDecision& decision : env.decisions)
     if (decision.eth == 1) ++on_entry[decision.entry];
@@ -736,7 +813,7 @@ void writes(Env& env) {
   std::snprintf(line, sizeof line, "decisions of Ethernet 1 by entry: 0: %d, 1: %d, 2: %d, 3: %d", on_entry[0], on_entry[1],
                 on_entry[2], on_entry[3]);
   env.note(line);
-  if (!on_entry[3]) env.fail("no frame was decided on the entry that C moved to");
+  if (on_entry[2] != 10 || on_entry[3] != 6) env.fail("C's frames were not decided on the entries it was moved to");
 
   env.run_until([&] { return env.phy[1]->idle(); }, 300 * kUs);
   finish(env, 2000 * kUs);
@@ -744,7 +821,10 @@ void writes(Env& env) {
   if (!summary.policed) env.fail("no frame was policed");
   check_policer_registers(env, "after the writes");
 }
-TopTestRegistrar writes_test("tb_police_writes", true, 2400, writes);
+void writes_exact(Env& env) { writes(env, false); }
+void writes_landing(Env& env) { writes(env, true); }
+TopTestRegistrar writes_test("tb_police_writes", true, 2400, writes_exact);
+TopTestRegistrar write_landing_test("tb_police_write_landing", false, 2400, writes_landing);
 
 // G: an Ethernet reset in mid-traffic, then a lost receive clock on Ethernet 3 inside a jumbo frame.
 // Frames cut by either are not decided. After the reset every bucket is full and the time count starts
