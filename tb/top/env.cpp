@@ -625,8 +625,6 @@ bool Env::require_policer_probes() {
   return false;
 }
 
-uint64_t Env::time_count(int eth) { return policer_found_ ? policer_[eth].time_count.read() & kCountMask : 0; }
-
 // Only while the port is idle, so no frame is between its refill instant and its write-back.
 bool Env::jump_time_count(int eth, uint64_t cycles) {
   if (!require_policer_probes()) return false;
@@ -687,7 +685,7 @@ void Env::watch_policers() {
   }
 }
 
-// The first telecommand's writes reach the model when the telecommand runs there, which is earlier than
+// A telecommand's policer writes reach the model when the telecommand runs there, which is earlier than
 // they land in the port, so the policer is put back and takes each write at its landing instead.
 IngressResult Env::model_ingress(const std::function<IngressResult()>& call, bool* telecommand) {
   if (telecommand) *telecommand = false;

@@ -152,8 +152,7 @@ class Env {
   double worst_refill_delay_ns = 0;
   double worst_commit_cycles = 0;
   double worst_pin_to_decision_ns = 0;
-  // time count N of a port, raw and in cycles since the end of the last Ethernet reset
-  uint64_t time_count(int eth);
+  // time count N of a port in cycles since the end of the last Ethernet reset
   uint64_t cycles_since_reset(int eth) const { return policer_[eth].cycles; }
   // moves N forward between evaluations, and the model's cycles with it
   bool jump_time_count(int eth, uint64_t cycles);

@@ -119,7 +119,7 @@ DecisionSummary summarize(Env& env, size_t from, const char* what) {
   return summary;
 }
 
-// every Ethernet frame sent was decided or failed an earlier check, and nothing is left waiting
+// decisions, landings and delay figures start again for each test
 bool policing_ready(Env& env) {
   if (!env.require_policer_probes()) return false;
   env.decisions.clear();
@@ -175,7 +175,7 @@ void delays(Env& env) {
 }
 TopTestRegistrar delays_test("tb_police_delays", true, 1800, delays, delay_options);
 
-// C: minimum frames at the shortest gap the receiver accepts, one preamble byte and eight idle bytes, on
+// Minimum frames at the shortest gap the receiver accepts, one preamble byte and eight idle bytes, on
 // every port with policing on. Consecutive frames alternate between buckets and then stay on one, so the
 // write-back of one frame and the refill of the next meet at the closest spacing.
 void min_gap(Env& env) {
@@ -213,7 +213,7 @@ void min_gap(Env& env) {
 }
 TopTestRegistrar min_gap_test("tb_police_min_gap", true, 1800, min_gap);
 
-// A: the instrument behind CAM entry 0 of Ethernet 0 babbles minimum and jumbo frames at line rate to
+// The instrument behind CAM entry 0 of Ethernet 0 babbles minimum and jumbo frames at line rate to
 // link 2, policed to 100 Mb/s. Two other instruments of Ethernet 0 and one on each other port send to link
 // 2 and to other links within their buckets, and every 20 us a 64-byte probe goes to idle link 5 from a
 // port in turn.
@@ -346,7 +346,7 @@ void babbler(Env& env) {
 }
 TopTestRegistrar babbler_test("tb_police_babbler", true, 2400, babbler);
 
-// B: random traffic over all four ports. Each port has ten flows on eight or more buckets with random
+// Random traffic over all four ports. Each port has ten flows on eight or more buckets with random
 // rates and depths, the lowest and highest rate, a depth of one maximum packet and one below the frame,
 // two CAM entries of one routing ID on one bucket and two on different buckets.
 struct RandomPlan {
@@ -448,7 +448,7 @@ void random_short(Env& env) { random_traffic(env, RandomPlan{150, 7}); }
 TopTestRegistrar random_long_test("tb_police_random", false, 14400, random_long);
 TopTestRegistrar random_short_test("tb_police_random_short", true, 1800, random_short);
 
-// D: a babbler of minimum frames at line rate on Ethernet 1. Once the bucket has first policed a frame,
+// A babbler of minimum frames at line rate on Ethernet 1. Once the bucket has first policed a frame,
 // the passes come exactly as the tokens allow, so the bytes passed between the first and the last pass
 // counted, over the cycles between their refill instants, is the rate. A depth of two minimum packets
 // keeps the cap from eating tokens between passes.
@@ -545,7 +545,7 @@ void rate_highest(Env& env) {
 }
 TopTestRegistrar rate_highest_test("tb_police_rate_highest", false, 7200, rate_highest);
 
-// E: a bucket idle past the wrap of its time count. Flow 0 enters Ethernet 2 on a bucket with R = 0, so
+// A bucket idle past the wrap of its time count. Flow 0 enters Ethernet 2 on a bucket with R = 0, so
 // only a full bucket passes its 600-byte packets after the first, and flow 1 enters Ethernet 3 on a bucket
 // at the lowest rate. Each port has its own time count, which is moved so that the next frame's refill
 // instant lands just before or just after 2^32 cycles from its bucket's last update. For 2^33 the counts
@@ -679,7 +679,7 @@ void wrap_33(Env& env) {
 }
 TopTestRegistrar wrap_33_test("tb_police_wrap_33", false, 3600, wrap_33);
 
-// F: policer and CAM writes while Ethernet 1 runs at line rate. Flow A sends jumbo frames, so nearly every
+// Policer and CAM writes while Ethernet 1 runs at line rate. Flow A sends jumbo frames, so nearly every
 // write to its bucket arrives while one of its frames is between its refill instant and its write-back, and
 // flow B sends minimum frames between them. Flow C is moved between CAM entries while it is quiet.
 void writes(Env& env, bool landing_times) {
@@ -753,7 +753,7 @@ void writes(Env& env, bool landing_times) {
   };
 
   run(100 * kUs);
-  // P4: the depth raised while a jumbo of the bucket is decided, then the rate lowered and raised
+  // the depth raised while a jumbo of the bucket is decided, then the rate lowered and raised
   write("depth of bucket 5 raised", policer_address(1, 0x41 + 10), 40000);
   run(150 * kUs);
   write("rate of bucket 5 lowered", policer_address(1, 0x40 + 10), (1u << 31) | rate_units(50e6));
@@ -826,7 +826,7 @@ void writes_landing(Env& env) { writes(env, true); }
 TopTestRegistrar writes_test("tb_police_writes", true, 2400, writes_exact);
 TopTestRegistrar write_landing_test("tb_police_write_landing", false, 2400, writes_landing);
 
-// G: an Ethernet reset in mid-traffic, then a lost receive clock on Ethernet 3 inside a jumbo frame.
+// An Ethernet reset in mid-traffic, then a lost receive clock on Ethernet 3 inside a jumbo frame.
 // Frames cut by either are not decided. After the reset every bucket is full and the time count starts
 // again from 0, while settings, entry buckets and drop counters are kept; the lost clock leaves every
 // bucket as it was.
@@ -946,7 +946,7 @@ void resets(Env& env) {
 }
 TopTestRegistrar resets_test("tb_police_resets", false, 3600, resets);
 
-// H: every counter against the model, with several buckets dropping on every port, two drop counters
+// Every counter against the model, with several buckets dropping on every port, two drop counters
 // cleared in mid-traffic and the drop counters read while their buckets drop.
 void counters(Env& env) {
   if (!policing_ready(env)) return;
