@@ -505,9 +505,11 @@ void pass_rate(Env& env, const RatePlan& plan) {
   } else if (!emptied) {
     // a rate at or above the frames' own rate: the bucket never polices, and every frame passes
     uint64_t passed = 0, length = 0, first_cycle = 0, last_cycle = 0;
+    frames = 0;
     for (size_t i = first; i < env.decisions.size(); ++i) {
       const PolicerDecision& decision = env.decisions[i];
       if (decision.eth != 1 || decision.bucket != 3) continue;
+      ++frames;
       if (!first_cycle) first_cycle = decision.refill_cycle;
       if (decision.pass && decision.refill_cycle != first_cycle) length += decision.length;
       passed += decision.pass;
