@@ -177,13 +177,15 @@ TopTestRegistrar delays_test("tb_police_delays", true, 1800, delays, delay_optio
 
 // Minimum frames at the shortest gap the receiver accepts, one preamble byte and eight idle bytes, on
 // every port with policing on. Consecutive frames alternate between buckets and then stay on one, so the
-// write-back of one frame and the refill of the next meet at the closest spacing.
+// write-back of one frame and the refill of the next meet at the closest spacing. Last, frames of mixed
+// sizes at the same gap keep a fourth bucket at its threshold, where a refill instant taken at the wrong
+// byte of the frame would turn verdicts.
 void min_gap(Env& env) {
   if (!policing_ready(env)) return;
   Traffic traffic(env);
   std::vector<std::vector<Flow*>> flows(4);
   for (int e = 0; e < 4; ++e)
-    for (int f = 0; f < 3; ++f) flows[e].push_back(&traffic.add(e, port_bit(kLink0 + (e + 2 * f) % 6)));
+    for (int f = 0; f < 4; ++f) flows[e].push_back(&traffic.add(e, port_bit(kLink0 + (e + 2 * f) % 6)));
   traffic.program();
   // 58 bytes every 74 cycles is 0.784 bytes per cycle; bucket 1 of each port gives half that
   const BucketSetting settings[3] = {{true, 411000, 116}, {true, kLineRate, kMaxPacketDepth}, {true, rate_units(10e6), 600}};
@@ -192,6 +194,10 @@ void min_gap(Env& env) {
       set_bucket(env, e, f + 1, settings[f]);
       police(env, *flows[e][f], f + 1);
     }
+  for (int e = 0; e < 4; ++e) {
+    set_bucket(env, e, 4, {true, 419430, 3000});
+    police(env, *flows[e][3], 4);
+  }
   env.flush_writes();
 
   RgmiiSend tight;
@@ -202,6 +208,12 @@ void min_gap(Env& env) {
     for (int e = 0; e < 4; ++e) {
       const int f = round < 60 ? round % 3 : 0;
       traffic.send(*flows[e][f], 64 + (round % 11 == 10 ? round % 4 : 0), tight);
+      ++sent;
+    }
+  const size_t mixed[] = {64, 1518, 300, 1000, 700, 64, 64, 2000};
+  for (int round = 0; round < 40; ++round)
+    for (int e = 0; e < 4; ++e) {
+      traffic.send(*flows[e][3], mixed[(round + e) % 8], tight);
       ++sent;
     }
   finish(env, 2000 * kUs);
