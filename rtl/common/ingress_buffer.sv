@@ -68,13 +68,12 @@ module ingress_buffer #(
   // write side
   pointer_t    start_ptr;
   pointer_t    restart_ptr;
-  pointer_t    restart_ahead;
   pointer_t    end_ptr;
   pointer_t    slot_ptr;
   pointer_t    wr_ptr;
-  pointer_t    wr_ptr_ahead;
   pointer_t    release_at_wr;
   logic [1:0]  phase;
+  logic        phase_idle;
   logic [31:0] header;
   logic        writer_in_packet;
   logic        accepting;
@@ -98,7 +97,7 @@ module ingress_buffer #(
   assign first_word = wr_valid && !writer_in_packet;
   assign take_word  = wr_valid && !overflow && room_now &&
                       (accepting || (first_word && wr_ready));
-  assign wr_ready   = wr_side_ready && phase == 2'd0;
+  assign wr_ready   = wr_side_ready && phase_idle;
 
   logic [SOURCES-1:0] write_block;
   logic [RAM_AW-1:0]  write_addr;
@@ -108,8 +107,8 @@ module ingress_buffer #(
     if (wr_rst) begin
       start_ptr        <= '0;
       restart_ptr      <= pointer_t'(3);
-      restart_ahead    <= pointer_t'(4);
       phase            <= 2'd0;
+      phase_idle       <= 1'b1;
       writer_in_packet <= 1'b0;
       accepting        <= 1'b0;
       overflow         <= 1'b0;
@@ -118,10 +117,12 @@ module ingress_buffer #(
       if (wr_commit || wr_rollback) writer_in_packet <= 1'b0;
       else if (wr_valid)            writer_in_packet <= 1'b1;
 
+      // phase == 0 for the ready, registered from the phase's next state
+      phase_idle <= wr_clear || (!(wr_commit && accepting && !overflow) && (phase == 2'd0 || phase == 2'd3));
+
       if (wr_clear) begin
-        start_ptr     <= '0;
-        restart_ptr   <= pointer_t'(3);
-        restart_ahead <= pointer_t'(4);
+        start_ptr   <= '0;
+        restart_ptr <= pointer_t'(3);
         phase       <= 2'd0;
         accepting <= 1'b0;
         overflow  <= 1'b0;
@@ -139,10 +140,9 @@ module ingress_buffer #(
           2'd1: phase <= 2'd2;
           2'd2: phase <= 2'd3;
           2'd3: begin
-            phase         <= 2'd0;
-            start_ptr     <= end_ptr;
-            restart_ptr   <= wr_ptr_ahead;
-            restart_ahead <= advance(wr_ptr_ahead);
+            phase       <= 2'd0;
+            start_ptr   <= end_ptr;
+            restart_ptr <= advance(wr_ptr);
           end
           default: ;
         endcase
@@ -171,30 +171,19 @@ module ingress_buffer #(
     end
   end
 
-  // Write pointer and free space. The pointer's successor is held in a
-  // register of its own, and so is the restart pointer's, so a word taken
-  // only selects between registers and no increment follows the decision.
+  // write pointer and free space
   pointer_t wr_ptr_next;
-  pointer_t wr_ptr_ahead_next;
   logic     drop_packet;
 
   assign drop_packet = (wr_commit || wr_rollback) && phase == 2'd0 && !(wr_commit && accepting && !overflow);
 
   always_comb begin
-    wr_ptr_next       = wr_ptr;
-    wr_ptr_ahead_next = wr_ptr_ahead;
+    wr_ptr_next = wr_ptr;
     if (wr_clear) begin
-      wr_ptr_next       = pointer_t'(3);
-      wr_ptr_ahead_next = pointer_t'(4);
+      wr_ptr_next = pointer_t'(3);
     end else begin
-      if (take_word || phase != 2'd0) begin
-        wr_ptr_next       = wr_ptr_ahead;
-        wr_ptr_ahead_next = advance(wr_ptr_ahead);
-      end
-      if (drop_packet) begin
-        wr_ptr_next       = restart_ptr;
-        wr_ptr_ahead_next = restart_ahead;
-      end
+      if (take_word || phase != 2'd0) wr_ptr_next = advance(wr_ptr);
+      if (drop_packet)   wr_ptr_next = restart_ptr;
     end
   end
 
@@ -222,7 +211,6 @@ module ingress_buffer #(
   always_ff @(posedge wr_clk or posedge wr_rst) begin
     if (wr_rst) begin
       wr_ptr        <= pointer_t'(3);
-      wr_ptr_ahead  <= pointer_t'(4);
       free          <= (AW + 2)'(WORDS - 3);
       packet_words  <= '0;
       release_linear      <= '0;
@@ -238,7 +226,6 @@ module ingress_buffer #(
       wr_free_words       <= (AW + 1)'(WORDS - 3);
     end else if (wr_clear) begin
       wr_ptr        <= pointer_t'(3);
-      wr_ptr_ahead  <= pointer_t'(4);
       free          <= (AW + 2)'(WORDS - 3);
       packet_words  <= '0;
       release_linear      <= '0;
@@ -254,7 +241,6 @@ module ingress_buffer #(
       wr_free_words       <= (AW + 1)'(WORDS - 3);
     end else begin
       wr_ptr        <= wr_ptr_next;
-      wr_ptr_ahead  <= wr_ptr_ahead_next;
       // released words, in two stages
       release_linear      <= release_at_wr[AW] ? (AW + 2)'(release_at_wr[AW-1:0]) + (AW + 2)'(WORDS)
                                                : (AW + 2)'(release_at_wr[AW-1:0]);

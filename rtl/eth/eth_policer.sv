@@ -200,7 +200,6 @@ module eth_policer (
   logic [31:0] carry_bits;
   logic [34:0] step_sum;
 
-  assign last_step = phase == P_LAST_STEP;
 
   // The tokens word stays on the block RAM output through the steps, since
   // nothing else is read before P_LAST_READ. Token bit k enters as the carry
@@ -293,9 +292,16 @@ module eth_policer (
   end
 
   // multiply steps, P_FIRST_STEP to P_LAST_STEP
+  // The last step is flagged a cycle ahead, because it steers the operand
+  // in front of the carry chain.
   always_ff @(posedge clk or posedge rst) begin
-    if (rst) stepping <= 1'b0;
-    else     stepping <= span && (early[P_AGE] || (stepping && !last_step));
+    if (rst) begin
+      stepping  <= 1'b0;
+      last_step <= 1'b0;
+    end else begin
+      stepping  <= span && (early[P_AGE] || (stepping && !last_step));
+      last_step <= !refill && phase == P_LAST_STEP - 5'd1;
+    end
   end
 
   // datapath
