@@ -12,8 +12,8 @@
 //   state   [35:33] T[2:0], [32:0] S, tokens [35:0] T[38:3].
 // The refill takes 29 cycles, and the verdict follows the frame's end by at
 // most 15 cycles (a 64-byte frame) or 5 cycles (from 74 bytes on). The
-// drop counter is read again at the write-back, so accesses may read the
-// block RAM once the refill steps are done.
+// drop counter is read at the write-back, so accesses may read the block
+// RAM once the refill steps are done.
 // The full flags and the entry buckets are in LUT RAM. After an
 // Ethernet reset a sweep sets every full flag, in the 33 cycles before any
 // frame can reach byte 47.
@@ -200,7 +200,6 @@ module eth_policer (
   logic [31:0] carry_bits;
   logic [34:0] step_sum;
 
-
   // The tokens word stays on the block RAM output through the steps, since
   // nothing else is read before P_LAST_READ. Token bit k enters as the carry
   // of step k, picked a cycle ahead into a register because the block RAM
@@ -291,9 +290,8 @@ module eth_policer (
     else if (decide_now && !(asked_room && tokens_cover)) asked_length <= '0;
   end
 
-  // multiply steps, P_FIRST_STEP to P_LAST_STEP
-  // The last step is flagged a cycle ahead, because it steers the operand
-  // in front of the carry chain.
+  // Multiply steps, P_FIRST_STEP to P_LAST_STEP. The last step is flagged a
+  // cycle ahead, because it steers the operand in front of the carry chain.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       stepping  <= 1'b0;
