@@ -73,6 +73,7 @@ module ingress_buffer #(
   pointer_t    wr_ptr;
   pointer_t    release_at_wr;
   logic [1:0]  phase;
+  logic        phase_idle;
   logic [31:0] header;
   logic        writer_in_packet;
   logic        accepting;
@@ -96,7 +97,7 @@ module ingress_buffer #(
   assign first_word = wr_valid && !writer_in_packet;
   assign take_word  = wr_valid && !overflow && room_now &&
                       (accepting || (first_word && wr_ready));
-  assign wr_ready   = wr_side_ready && phase == 2'd0;
+  assign wr_ready   = wr_side_ready && phase_idle;
 
   logic [SOURCES-1:0] write_block;
   logic [RAM_AW-1:0]  write_addr;
@@ -107,6 +108,7 @@ module ingress_buffer #(
       start_ptr        <= '0;
       restart_ptr      <= pointer_t'(3);
       phase            <= 2'd0;
+      phase_idle       <= 1'b1;
       writer_in_packet <= 1'b0;
       accepting        <= 1'b0;
       overflow         <= 1'b0;
@@ -114,6 +116,9 @@ module ingress_buffer #(
       // packet boundaries as the writer sees them
       if (wr_commit || wr_rollback) writer_in_packet <= 1'b0;
       else if (wr_valid)            writer_in_packet <= 1'b1;
+
+      // phase == 0 for the ready, registered from the phase's next state
+      phase_idle <= wr_clear || (!(wr_commit && accepting && !overflow) && (phase == 2'd0 || phase == 2'd3));
 
       if (wr_clear) begin
         start_ptr   <= '0;

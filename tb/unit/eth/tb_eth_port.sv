@@ -385,6 +385,7 @@ module tb_eth_port;
   bucket_t     buckets [32];
   int          entry_bucket [32];
   int          decided = 0, policed = 0, landed = 0;
+  int          refill_bucket = -1;
   int          longest_verdict = 0;
   byte unsigned pending_payload [$][$];
   logic [10:0] pending_rid [$];
@@ -393,7 +394,6 @@ module tb_eth_port;
   initial for (int b = 0; b < 32; b++) buckets[b] = '{enable: 0, rate: 0, depth: 0, tokens: 0, stamp: 0, full: 1, drops: 0};
 
   always @(posedge rst_eth) for (int b = 0; b < 32; b++) buckets[b].full = 1;
-  always @(posedge rst_ctrl) for (int b = 0; b < 32; b++) buckets[b].enable = 0;
 
   // the refill instant is the time count in the cycle the receiver takes byte 47
   always @(posedge clk_eth) if (dut.rx.refill) refill_seen = longint'(dut.policer.time_count);
@@ -428,7 +428,13 @@ module tb_eth_port;
       end else if (offset >= 8'h80 && offset < 8'hA0 && dut.policer.probe_land_clear) begin
         buckets[offset - 8'h80].drops = 0;
       end else fail($sformatf("landing at offset %h", offset));
+      if (offset >= 8'h40 && offset < 8'h80 && dut.policer.span && (offset - 8'h40) / 2 == dut.policer.bucket)
+        fail($sformatf("write to bucket %0d landed while its frame was decided", dut.policer.bucket));
     end
+
+    // The frame's bucket is the entry bucket at the refill instant, after
+    // any write that landed before it.
+    if (dut.rx.refill) refill_bucket = entry_bucket[dut.policer.refill_entry];
 
     if (dut.policer.probe_decided) begin
       int          b;
@@ -439,7 +445,7 @@ module tb_eth_port;
       length = dut.policer.probe_length;
       decided++;
       if (t != refill_seen) fail($sformatf("refill time %0d, the receiver took byte 47 at %0d", t, refill_seen));
-      if (b != entry_bucket[dut.policer.probe_entry]) fail($sformatf("bucket %0d for entry %0d", b, dut.policer.probe_entry));
+      if (b != refill_bucket) fail($sformatf("bucket %0d for entry %0d, expected %0d", b, dut.policer.probe_entry, refill_bucket));
       if (dut.policer.probe_enabled != buckets[b].enable) fail($sformatf("bucket %0d enable", b));
       capacity = buckets[b].depth << 20;
       age      = (t - buckets[b].stamp + WRAP) % WRAP;
@@ -862,7 +868,37 @@ module tb_eth_port;
       if (counts[8] != policed) fail($sformatf("cause 16 counted %0d, expected %0d", counts[8], policed));
       if (longest_verdict > 16) fail($sformatf("verdict %0d cycles after the last byte", longest_verdict));
 
-      // a control reset clears every enable
+      // During the decision of a long frame in bucket 5, accesses to other
+      // buckets and to an entry bucket land at once, while a depth write to
+      // bucket 5 waits for the write-back. The frame passes on the depth it
+      // found at its refill.
+      reg_set(policer_word(8'h41 + 2 * 5), 2000);
+      reg_set(policer_word(8'h40 + 2 * 5), 32'h8000_0000);
+      before_policed = policed;
+      fork
+        policed_frame(MAC_A, 11'h123, 1500);
+        begin
+          int decided_before;
+          wait (dut.policer.span && dut.policer.bucket == 5);
+          decided_before = decided;
+          repeat (20) @(posedge clk_eth);
+          reg_set(policer_word(8'h41 + 2 * 11), 700);
+          reg_set(policer_word(8'h40 + 2 * 11), 32'h8000_0000 | 1000);
+          reg_set(policer_word(12), 11);
+          reg_access(0, policer_word(8'h41 + 2 * 11), 0, value);
+          if (value != 700) fail($sformatf("bucket 11 depth readback %h during a decision", value));
+          reg_set(policer_word(8'h80 + 11), 0);
+          if (!dut.policer.span || decided != decided_before) fail("accesses to another bucket waited for a decision");
+          reg_set(policer_word(8'h41 + 2 * 5), 100);
+          if (decided != decided_before + 1) fail("a depth write to the bucket being decided did not wait for it");
+        end
+      join
+      rx_idle(100);
+      if (ingress_expected.size() != 0) wait_ingress(ingress_received + 1);
+      if (buckets[5].depth != 100) fail("the held depth write to bucket 5 did not land");
+      if (policed != before_policed) fail("the long frame was policed");
+
+      // a control reset keeps the settings and fills every bucket
       rst_ctrl = 1; rst_eth = 1;
       repeat (16) @(posedge clk_eth);
       rst_ctrl = 0;
@@ -870,7 +906,7 @@ module tb_eth_port;
       rst_eth = 0;
       wait (ib_core_ready && eb_ready);
       reg_access(0, policer_word(8'h40 + 2 * 9), 0, value);
-      if (value != (1 << 19)) fail($sformatf("bucket control %h after a control reset", value));
+      if (value != (32'h8000_0000 | (1 << 19))) fail($sformatf("bucket control %h after a control reset", value));
       reg_access(0, policer_word(7), 0, value);
       if (value != 9) fail($sformatf("entry bucket %h after a control reset", value));
       $display("policer: %0d decided, %0d policed, %0d landed, verdict at most %0d cycles after the last byte",
