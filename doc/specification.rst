@@ -291,7 +291,11 @@ with S = t, F = 0 and
 Only a committed frame takes tokens, so a frame dropped for lack of room
 costs none. A frame that fails an earlier check, or whose bucket is
 disabled, leaves the bucket as it was. A bucket shallower than a frame never
-passes it.
+passes it. A bucket whose depth is less than a packet plus the tokens of one
+gap between its frames loses tokens at the cap, so its long-run rate falls
+below R. For example, a bucket of 58 bytes at R = 700,000 gains 56.1 bytes
+between minimum frames 84 cycles apart, so it passes one frame in two, where
+its rate would allow 56 frames in 58.
 
 The full flag stands for a bucket that has been idle so long that the time
 count could wrap. A scan of the 32 buckets sets F on every bucket whose last
