@@ -670,3 +670,197 @@ out-of-context run was repeated, and no other top-level test was run.
        is cut-through.
      - arithmetic only; the added rows are not measured
      - arithmetic
+
+Review of the release 2 plan
+----------------------------
+
+The plan for policing on Ethernet ingress and the fair service of a freed
+link was read against the requirements and the router's specification as
+built, apart from its design. Nothing was run for the review itself; the
+tests named below were written afterwards from the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P1
+     - Minimum frames at the shortest accepted gap end 74 clk_eth cycles
+       apart, and the next frame's first word is written about 33 cycles
+       after the last FCS byte. A verdict that takes 40 cycles finds that
+       word inside the open packet.
+     - serious
+     - The bucket is read at byte 47, after the CAM search, and refilled
+       while the frame arrives. The verdict is given at most 16 cycles
+       after the last byte (14 measured), and the receiver no longer takes
+       the ingress buffer's three not-ready cycles after a commit as a lack
+       of room, which had turned every minimum frame after a late commit
+       into a drop.
+     - tb_police_min_gap, with a mixed-size phase at the shortest gap
+     - closed
+   * - P2
+     - Link 4 frees in cycle t. Board link 5 offers for it every cycle and
+       is granted by about t+5, while Ethernet 0's engine reaches the pick
+       at t+4, when link 4 is busy again, at every free.
+     - serious
+     - See the scheduler's turn of a freed destination in the
+       specification.
+     - core bench fair_link, tb_r1_rate at four alignments
+     - see below
+   * - P3
+     - Ethernet 0 commits A for {link 5}, then B for {link 4, link 5}.
+       Both links free together and the engine offers the head of queue 4,
+       B, which is granted ahead of A on link 5.
+     - serious
+     - An engine offers out of its rotation only a packet at the head of
+       every queue it is in.
+     - core bench case for the order of A and B, the model's order check
+       in every top-level test
+     - see below
+   * - P4
+     - A bucket is read at t+2 for a frame ending at t and written back at
+       t+34. A depth write at t+20 fills it, and the write-back leaves 88
+       tokens under the new depth, so 40 frames are dropped that the model
+       passes.
+     - serious
+     - A control or depth write to the bucket being decided is held until
+       the decision span ends. Every other access lands within a few
+       cycles. The model is given the cycle in which each write lands.
+     - tb_police_writes (held 9 to 55 us behind a jumbo), tb_police_write_landing
+       (other writes land 2.0 us after they are sent)
+     - closed
+   * - P5
+     - At 64 kb/s a bucket gains 6.4e-5 bytes per cycle, so a babbler
+       decided every 84 cycles gains 0.0054 bytes per frame, which whole
+       bytes would round to nothing.
+     - medium
+     - Tokens carry 20 fraction bits, the width of the rate's fraction.
+     - tb_police_rate_lowest (R = 67, error -0.0072% over three passes),
+       tb_police_rate_highest (R = 724,016 passes every frame, R = 362,008
+       within 0.0001%), the reference model's policer unit tests
+     - closed
+
+Review of the policing specification
+------------------------------------
+
+The specification's policing section, its counters and the policer's
+registers were read against the requirements, the plan and its review,
+apart from their writing, with concrete cases worked by hand. The text was
+changed for each finding before the tests were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - Q1
+     - A frame that never ends (RX_DV held with a good clock) kept every
+       policer write waiting for ever, and a write held past the bridge's
+       time-out stalls the telecommand that made it.
+     - serious
+     - A decision span ends at the write-back, when the frame is known to
+       fail (receive error, lost clock, byte 9,216) or at an Ethernet reset,
+       so it lasts at most 73.5 us, inside the bridge's 81.9 us.
+     - tb_police_writes holds writes 9 to 55 us behind jumbos; no test
+       sends a frame that never ends
+     - closed in the text, the endless frame not tested
+   * - Q2
+     - With every access held behind a decision, one telecommand writing 64
+       bucket words under jumbo traffic takes up to 4.7 ms.
+     - medium
+     - Only a control or depth write to the bucket being decided is held.
+     - tb_police_write_landing
+     - closed
+   * - Q3
+     - The housekeeping copy time was that of the 868-byte packet.
+     - medium
+     - 233 control cycles (4.7 us) for 932 bytes.
+     - tb_unit_discretes_housekeeping checks the 932-byte packet; the copy
+       time is worked out, not measured
+     - closed
+   * - Q4
+     - A bucket at R = 0 refills to its depth after 2^32 idle cycles,
+       against the text "never refills", and a 524,287-byte bucket at
+       R = 67 gets 91% more than its rate after such a time.
+     - medium
+     - The rule is stated as built: a bucket idle for 2^32 cycles or more
+       reads as full whatever its rate, with both examples.
+     - tb_police_wrap_32, tb_police_wrap_33, the model's idle cases
+     - closed
+   * - Q5
+     - The control reset cleared every enable, against the plan's
+       settings kept through every reset, so policing stopped after a loss
+       of PLL A lock.
+     - medium
+     - Settings, entry buckets and drop counters are kept through the
+       control reset, which fills every bucket.
+     - the model's control reset case; no top-level test resets the
+       control domain with policing on
+     - closed in the text, not tested at the top level
+   * - Q6
+     - A write that reaches the port 1 cycle after byte 47 is at the pins
+       lands before the refill instant.
+     - minor
+     - The boundary is stated from the refill instant.
+     - tb_police_writes
+     - closed
+   * - Q7
+     - t - S was not stated modulo 2^33.
+     - minor
+     - Stated, and the model is given unwrapped cycles.
+     - tb_police_wrap_32
+     - closed
+   * - Q8
+     - A scan that reads a stamp before a write-back and sets the full
+       flag after it makes the next frame read a full bucket.
+     - minor
+     - The scan never acts on a bucket between its read and its write-back.
+     - tb_police_wrap_33 (scan engaged); the race itself is not aimed at
+     - closed in the text
+   * - Q9
+     - A frame refused as not ready or disabled had no place in the check
+       order, the latency figures predate the longer policing row, the
+       model could not check the entry it was not given, and P5 cannot be
+       shown at line rate with minimum frames.
+     - minor
+     - Not ready and disabled are part of no room, the row is named as
+       unmeasured, the model is given the entry, and the highest binding
+       rate for minimum frames (R = 724,016) is used.
+     - tb_police_rate_highest
+     - closed
+
+Found while testing the policer:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - Q10
+     - The specification puts the refill instant at most 48 ns (the first
+       row of the latency budget) after byte 47 reaches the pins. The
+       receive path before the frame handler (input registers, two capture
+       stages, the LUT RAM FIFO and its pointer crossing) takes about 9
+       clk_eth cycles, so the instant comes 68 to 76 ns after, and the
+       write-back 188 ns after the last byte against 176 ns.
+     - minor
+     - None yet. The 3 us latency is not at risk (0.879 us at worst in
+       tb_police_babbler), but the first budget row is short by about
+       3 cycles.
+     - tb_police_delays
+     - open, listed miss
