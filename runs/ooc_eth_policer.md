@@ -1,54 +1,71 @@
 # Ethernet port out of context with the policer
 
-The policer adds to each Ethernet port one block RAM of bucket words, two small LUT RAMs (entry buckets, and the enable and full flags), a 33-bit time count and a serial multiplier that refills the bucket over 22 steps of a 35-bit adder while the frame is still arriving. The counter map grew by causes 16 to 19, so every port has four more event crossings. The port was synthesized and placed alone with `make ooc-eth BUILD=build` (Yosys `synth_ecp5 -nowidelut`, nextpnr on seeds 1 to 4, clk_eth and the receive clock at 166.7 MHz, clk_core at 120 MHz), before the work at b73d23f and after it at 3f649b4.
+The policer adds to each Ethernet port one block RAM of bucket words, two small LUT RAMs (entry buckets and full flags), a 33-bit time count and a serial multiplier that refills the bucket over 22 steps of a 35-bit adder while the frame is still arriving. The counter map grew by causes 16 to 19, so every port has four more event crossings. The port was synthesized and placed alone with `make ooc-eth BUILD=build` (Yosys `synth_ecp5 -nowidelut`, nextpnr on seeds 1 to 4, clk_eth and the receive clock at 166.7 MHz, clk_core at 120 MHz): before the policer at b73d23f, with it at 3f649b4, and in its final form at 5594ce4.
 
-## Size
+## Sequencer
 
-| Cells | Before (b73d23f) | After (3f649b4) | Growth |
-|---|---|---|---|
-| LUT4 | 2,190 | 2,581 | 391 (17.9%) |
-| CCU2C | 165 | 261 | 96 (58%) |
-| LUT RAM (TRELLIS_DPR16X4) | 42 | 48 | 6 (14%) |
-| Flip-flops | 2,516 | 2,930 | 414 (16.5%) |
-| Block RAMs (DP16KD) | 28 | 29 | 1 (3.6%) |
-| Packed logic cells (TRELLIS_COMB) | 2,876 | 3,531 | 655 (22.8%) |
+At 3f649b4 the sequencer held every register access and scan step from byte 45 of a frame to its write-back. An access now has its own bucket register beside the decision's and lands as soon as the block RAM ports it needs are free. The decision keeps the read port from its refill through the last multiply step, while the tokens word sits on the block RAM output, and for one read of the drop counter at the write-back. It keeps the write port through the write-back. Only a control or depth write to the bucket being decided waits for the span to end. An access that needs a port the decision holds waits for it, at most 24 cycles after a refill or at the end of a frame, and no access lands in the cycle after one with refill_soon. The enable bit moved into the control word of the block RAM, where register reads find it, and the full flags keep a LUT RAM of their own.
 
-The requirement is growth under a tenth in LUTs and block RAMs. The block RAM meets it, the LUTs do not: the port grows by 17.9% in LUT4 and by 22.8% in packed logic cells. This is a miss.
-
-The policer synthesized alone gives 341 LUT4, 96 CCU2C, 6 LUT RAMs, 377 flip-flops and one DP16KD, so it holds nearly all of the growth. The rest (about 50 LUT4) is the receiver's wait for the verdict, the CAM's hit index, the register decode, the transmitter's two discard pulses and four more event crossings. The carry chains of the policer, by the width of Yosys's adders:
-
-| Adder | Bits | Purpose |
-|---|---|---|
-| time count N | 33 | clk_eth cycles modulo 2^33 |
-| age t - S | 33 | refill age, and the idle scan |
-| multiply step | 35 | high + rate bit x age + token bit |
-| depth compare | 20 | cap at D x 2^20 |
-| length subtract | 20 | verdict and tokens after a commit |
-| drop count | 32 | drop counter increment |
-| phase and scan index | 5, 5 | sequencing |
-| step window | 5, 5 | two compares of the phase |
-
-Most LUT4 go to the multiply operand (rate bit AND age, 32), the rate shift register's load (22), the write data of the block RAM (an OR of sources that are zero outside their write, 36), the tokens multiplexers (2 x 19), the register read path and the sequencer. The two step-window compares could become one flag, and the drop counter could share an adder, but neither brings the port under a tenth. The arithmetic the specification asks for (39-bit tokens, 33-bit times, 21-bit rates and 32-bit drop counters, exact) costs about 230 logic cells in carry chains alone, against a budget of about 290 packed cells for everything.
+The unit bench lands a depth and a control write to another bucket, an entry bucket write, a depth read and a drop counter clear during the span of a 1,500-byte frame and checks that the span is still open and nothing was decided when they complete. A depth write to the frame's own bucket must complete only after the decision, and a landing on the bucket being decided fails the bench. The bench takes a frame's bucket from the entry buckets at the refill instant. With the hold removed the bench fails (a write landed on bucket 5 during its decision, and the decisions then differ), and with every access held through the span it fails on the waiting accesses. The first is now the sixth mutant of `make -C tb/unit/eth mutants`.
 
 ## Timing
 
-| Seed | clk_eth before (MHz) | clk_eth after (MHz) | clk_core before | clk_core after |
+The worst clk_eth paths of each placement were read from the seed logs, and their cells traced to the RTL through the netlist's source attributes.
+
+| Tree | Worst clk_eth path | Delay | Fix |
+|---|---|---|---|
+| 3f649b4, seed 3 | transmit frame stage, one of its registers through 7 LUTs into the enable of another | 6.05 ns | the frame stage takes the end of the address bytes and the last byte of a word from flags it already registers (`address_last`, `word_one`) in place of two compares |
+| 3f649b4, seed 4 | receiver's enable copy and the ingress buffer's ready into the buffer's write side, 7 LUTs | 6.10 ns | the ready flag below |
+| sequencer change before 3b23848, seeds 1 and 4 | landing decision into the clear of the landing word (LSR of 32 flip-flops) | 6.03, 6.33 ns | clear from the write port's busy flags alone (in 3b23848) |
+| same, seed 3 | MDIO edge decode into the 48 shift enables | 6.48 ns | shifts a cycle after the edge, from flags registered at it |
+| 3b23848, seeds 1 and 2 | transmit frame stage, as at 3f649b4 | 6.41, 6.28 ns | as above |
+| 3b23848, seed 3 | settings offset decode into the register read word | 6.12 ns | offset decoded into a register, word picked a cycle later |
+| policer cuts and a first register read fix, seed 1 | drop count increment (32-bit carry chain) into the block RAM data input | 6.31 ns | increment into a register from the block RAM output |
+| c354872 with the fixes above, seed 1 | ingress buffer's phase through the ready and the take decision into the write pointer, 7 LUTs | 6.05 ns | ready flag registered from the phase's next state (7f38d63) |
+| 7f38d63 without its policer change, seed 2 (passes) | last-step compare of the phase into the multiply operand and the 35-bit carry chain | 5.92 ns | last step flagged a cycle ahead |
+
+A settings register read is answered two cycles later than before. Every change keeps the function, and the unit benches of the port and of the buffers pass on it. At 65924ce the ingress buffer held the write pointer's successor in a register (187 to 197 MHz on the four seeds), which cost 36 LUT4 in every ingress buffer, link ports included, so 7f38d63 uses the ready flag instead. Seed 4 of the final tree meets clk_eth by 0.06 ns, on the transmit frame stage's word enables behind the input stage (five LUTs, 5.93 ns), so that cone is still the first to fail when the port changes.
+
+| Seed | clk_eth 3f649b4 (MHz) | clk_eth 5594ce4 | clk_core 5594ce4 | receive clock 5594ce4 |
 |---|---|---|---|---|
-| 1 | 164.55 (fails) | 177.53 | 141.70 | 152.81 |
-| 2 | 186.01 | 175.93 | 150.53 | 148.21 |
-| 3 | 176.62 | 165.18 (fails) | 149.97 | 151.49 |
-| 4 | 183.12 | 163.91 (fails) | 154.42 | 151.01 |
+| 1 | 177.53 | 197.20 | 150.65 | 278.09 |
+| 2 | 175.93 | 187.86 | 143.78 | 253.23 |
+| 3 | 165.18 (fails) | 194.29 | 157.83 | 255.17 |
+| 4 | 163.91 (fails) | 168.55 | 152.32 | 247.10 |
 
 ```
-3f649b4 seed 3: ERROR: Max frequency for clock  'clk_eth': 165.18 MHz (FAIL at 166.72 MHz)
-3f649b4 seed 4: ERROR: Max frequency for clock  'clk_eth': 163.91 MHz (FAIL at 166.72 MHz)
-b73d23f seed 1: ERROR: Max frequency for clock  'clk_eth': 164.55 MHz (FAIL at 166.72 MHz)
+5594ce4 seed 1: Info: Max frequency for clock  'clk_eth': 197.20 MHz (PASS at 166.72 MHz)
+5594ce4 seed 4: Info: Max frequency for clock  'clk_eth': 168.55 MHz (PASS at 166.72 MHz)
+5594ce4 seed 2: Info: Max frequency for clock 'clk_core': 143.78 MHz (PASS at 120.00 MHz)
 ```
 
-The tree before this work already missed clk_eth on seed 1, on the ingress buffer's write side (its ready into the write pointer, six LUTs and a carry chain, 6.08 ns). After it, seeds 3 and 4 miss by 0.05 and 0.1 ns: seed 3 on the transmitter's frame stage behind `too_long`, seed 4 on the receiver's enable copy into the ingress write side. Both cones are the ones the earlier record names as sitting within one LUT level of the aim, and both changed here (the transmitter's header stage has a second discard pulse, and the receiver's readiness now ignores the buffer's three header cycles after a commit). clk_core and the receive clock meet their aims on every seed.
+## Size
 
-The policer's own paths set clk_eth on the first placements and were cut in three steps. The token bit that enters the multiply as its carry was picked from the block RAM output through four LUTs in front of the 35-bit chain (7.05 ns, 141.8 MHz), and is now picked a cycle ahead into a register. The write and read addresses of the block RAM came through the landing decision (6.51 ns) and are now registers. The depth compare drove the tokens' multiplexer and the clear of the low product bits directly (6.5 ns) and is now registered first, which adds one cycle to the refill. Last, the entry bucket LUT RAM's address was chosen from the sequencer's state in the same cycle (6.4 ns) and is now chosen a cycle ahead.
+| Cells | b73d23f | 3f649b4 | 5594ce4 | Growth over b73d23f |
+|---|---|---|---|---|
+| LUT4 | 2,190 | 2,581 | 2,524 | 334 (15.3%) |
+| CCU2C | 165 | 261 | 259 | 94 (57%) |
+| LUT RAM (TRELLIS_DPR16X4) | 42 | 48 | 48 | 6 (14%) |
+| Flip-flops | 2,516 | 2,930 | 3,045 | 529 (21%) |
+| Block RAMs (DP16KD) | 28 | 29 | 29 | 1 (3.6%) |
+| Packed logic cells (TRELLIS_COMB) | 2,876 | 3,531 | 3,466 | 590 (20.5%) |
+
+The policer synthesized alone went from 341 LUT4 at 3f649b4 to 273 (94 CCU2C, 6 LUT RAMs, 434 flip-flops, one DP16KD). Each step was measured on the policer alone, in this order:
+
+| Change | LUT4 after | Step |
+|---|---|---|
+| sequencer change (own bucket register, address multiplexers, a second flag LUT RAM) | 355 | +14 |
+| drop counter word with a synchronous clear in place of an asynchronous reset and a rest at all ones | 322 | -33 |
+| length cleared at a decision that commits nothing, so the tokens word needs no multiplexer, and the step window from one flag | 295 | -27 |
+| enable bit in the block RAM's control word, one LUT RAM and its read path less | 286 | -9 |
+| phases 1 to 5 as flags | 282 | -4 |
+| drop count incremented into its register (timing) | 283 | +1 |
+| last step flagged a cycle ahead (timing) | 273 | -10 |
+
+The ingress buffer's ready flag adds 5 LUT4 to the port. The register read pipeline and the MDIO flags were not measured apart.
+
+The requirement is growth under a tenth. The block RAMs meet it, and the LUTs do not: the port still grows by 15.3% in LUT4 and 20.5% in packed cells, against a budget of 219 LUT4 and 288 packed cells. This is a miss. About 270 LUT4 are the policer and about 60 the receiver's wait for the verdict, the CAM's hit index, the register decode, the transmitter's two discard pulses and four more event crossings. By our count of the RTL, most of the policer's LUT4 go to the multiply operand (the rate bit AND the age, 32), the write data of the block RAM (an OR of four words that are zero outside their writes, 36), the rate shift register's load (22), the tokens' cap (19), the pick of the token bit that enters each step as a carry, and the sequencer with its five-bit address multiplexers. Its carry chains (the 33-bit time count and age, the 35-bit step adder, the 32-bit drop increment and two 20-bit subtractions) give the arithmetic that the specification asks for exactly.
 
 ## Not done or not checked
 
-The LUT growth is a miss, as above. clk_eth misses on two seeds of four. Hold was not checked, and the whole device was not placed.
+The time count was not shared by the four ports. The top-level tests may set `time_count` in each policer (it is public in their Verilator configuration), so it stays there, and the count is carry cells only (17 CCU2C, no LUT4), so sharing it would not change the LUT4 figure. The drop counter increment does not go through an existing adder, because the only free one (the 35-bit step adder) would need a 33-bit multiplexer on its accumulator, which costs as many LUT4 as the increment's carry cells save. Hold was not checked, and the whole device was not placed.
