@@ -56,14 +56,15 @@ ooc-core: $(foreach u,$(OOC_CORE_UNITS),$(foreach s,$(OOC_CORE_SEEDS),$(OOC_CORE
 	@n=$$(grep -cE "[0-9]+ +(LUT4|TRELLIS_FF|TRELLIS_DPR16X4)$$" $(OOC_CORE_DIR)/engine.stat.txt); \
 	  test "$$n" = 3 || { echo "source engine: cell counts missing"; exit 1; }; \
 	  grep -E "[0-9]+ +(LUT4|TRELLIS_FF|TRELLIS_DPR16X4)$$" $(OOC_CORE_DIR)/engine.stat.txt | sed "s/^/source engine: /"
-	@for u in $(OOC_CORE_UNITS); do \
-	  grep -E "[0-9]+ +(LUT4|TRELLIS_FF)$$" $(OOC_CORE_DIR)/$$u.stat.txt | sed "s/^/$$u: /"; \
+	@status=0; for u in $(OOC_CORE_UNITS); do \
+	  grep -E "[0-9]+ +(LUT4|CCU2C|TRELLIS_FF|DP16KD)$$" $(OOC_CORE_DIR)/$$u.stat.txt | sed "s/^/$$u: /"; \
 	  for s in $(OOC_CORE_SEEDS); do \
 	    f=$$(grep "Max frequency for clock" $(OOC_CORE_DIR)/$$u-$$s.pnr.log | tail -1); \
 	    test -n "$$f" || { echo "$$u seed $$s: no timing result"; exit 1; }; \
 	    echo "$$u seed $$s: $$f"; \
+	    case "$$f" in *FAIL*) status=1;; esac; \
 	  done; \
-	done
+	done; exit $$status
 
 
 # Logic depth on the core's connections, from the core synthesized with its hierarchy kept. Every
