@@ -313,3 +313,29 @@ The crossbar's multiplexers gathered all 520 source bits, 13 times each, in one 
 | Crossbar | 5,585 | 4,077 | 203.54, 207.38, 187.90, 184.77 MHz |
 
 Alone (`synth_ecp5 -nowidelut` of the crossbar), the partial multiplexers take 5,591 LUT4 and 3,523 flip-flops against 5,078 and 1,898 for the single multiplexer of ad97f0e. `make core-unit` passes its 12 cases; the same bench with the set-up delayed by four more cycles in a copy of `core.sv` stopped all 12 on the check.
+
+## Crossbar and scheduler at 6173084
+
+The crossbar had not been timed since the partial multiplexers (743a137). `make ooc-core BUILD=build` times it together with the scheduler and also synthesizes the Ethernet engine, so the scheduler below is the scheduler of the main line at 6173084, with the harness that leaves its fresh-request input undriven (Yosys warns of `unit.req_fresh` used without a driver, so the idle-link admission is not timed). Four seeds ran side by side at 120 MHz, with Yosys 0.69 and nextpnr-ecp5 0.11.1. No unit has a block RAM, and the flip-flops include the harness registers.
+
+| Unit | LUT4 | CCU2C | Flip-flops | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|---|
+| Crossbar, 743a137 | 5,585 | 0 | 4,077 | 203.54 | 207.38 | 187.90 | 184.77 MHz |
+| Crossbar, 6173084 | 5,582 | 0 | 4,077 | 230.68 | 212.95 | 221.24 | 226.86 MHz |
+| Scheduler, 6173084 | 4,732 | 535 | 5,025 | 128.40 | 126.41 | 128.35 | 116.10 MHz |
+
+```
+crossbar seed 2: Info: Max frequency for clock 'clk': 212.95 MHz (PASS at 120.00 MHz)
+scheduler seed 4: ERROR: Max frequency for clock 'clk': 116.10 MHz (FAIL at 120.00 MHz)
+scheduler seed 4: Info: 1.65 ns logic, 6.96 ns routing
+```
+
+The crossbar keeps 77% to 92% to spare. Its worst path on every seed is the take test of one destination (the multiplexer's source and tag against the select and the wanted tag), four LUTs into the clock enable of the destination's active flag, 4.34 to 4.70 ns with 1.12 ns of logic. The Ethernet engine synthesized by the same target comes to 3,046 LUT4, 59 TRELLIS_DPR16X4 and 1,936 flip-flops, and was not placed.
+
+The scheduler misses on seed 4 at the 116.10 MHz that `runs/model_sched.md` gives for the reservation tenure, and seeds 1 to 3 match that record too. The path starts at bit 8 of the grant register `gq`, passes the encoder that also forms `xb_source` (two LUTs) and five LUTs of the rotation thermometer `after(gq)`, and ends in bit 9 of one destination's round-robin pointer (`dest_after`). The thermometer bit feeds the pointers of all thirteen destinations, and its last wire crosses 27 columns in 1.80 ns. Seed 2 ends in the same pointers (`gq[5]` into bit 7, 7.91 ns), and seeds 1 and 3 end in stage C's lose bits and in the joins register. The scheduler is being changed on another branch, so the path was left as it is.
+
+`make ooc-core` used to print a seed that missed and still exit with status 0. It now exits non-zero when any seed of either unit fails, as `make ooc-ctrl` does, and it also prints CCU2C and DP16KD counts. On 6173084 it fails on the scheduler's seed 4, and with `OOC_CORE_UNITS=crossbar` it passes.
+
+### Not checked
+
+Hold time is not reported out of context and was not checked. The idle-link admission of the scheduler is still outside the harness, and the whole core was not synthesized or placed.

@@ -149,3 +149,38 @@ Every clock meets its aim on every seed of both trees. clk_ctrl has 61% to 67% t
 - Mission time was run the same way, once with its own constants for 200 million cycles (19 PPS edges, which never let the ticks wrap) and once with both versions' second cut to 100,000 ticks for 40 million cycles (278 PPS edges, 278 wraps, loads next to the carry out of the low half of the seconds). No output differed, and the short run failed on a planted fault in that carry.
 - The control port was not run in lockstep. Its changed checks are covered by the unit bench's telecommands (every status, a reply of 251 words, a full reply) and by `make tb-ci`.
 - Hold time was not checked, and the whole router was not placed again.
+
+## Main line at 6173084
+
+Since the second size cut the unit has gained the policer's register range and counter causes 16 to 19 (224 counters in place of 208), a housekeeping packet of 228 words (932 bytes) built ahead of its period, counters that keep their events through a core reset, and a bridge acknowledge loaded from the next state. The unit of 6173084 was run with `make ooc-ctrl BUILD=build`, four seeds side by side, with the flow and clock aims unchanged (Yosys 0.69, nextpnr-ecp5 0.11.1).
+
+| Tree | LUT4 | CCU2C | LUT RAM | Flip-flops | DP16KD | LUT cells after packing | Total LUT4s |
+|---|---|---|---|---|---|---|---|
+| 8b47f14 | 7,164 | 397 | 57 | 7,789 | 12 | 8,552 | 8,274 |
+| 6173084 | 7,513 | 418 | 57 | 7,954 | 12 | 8,989 | 8,691 |
+
+| Clock (aim) | Seed 1 | Seed 2 | Seed 3 | Seed 4 | 8b47f14, seeds 1 to 3 |
+|---|---|---|---|---|---|
+| clk_ctrl (66.7 MHz) | 106.29 | 120.99 | 113.53 | 111.35 | 107.5, 111.4, 110.1 |
+| clk_core (120 MHz) | 123.79 | 139.53 | 131.23 | 130.11 | 138.1, 141.7, 140.6 |
+| clk_eth (166.7 MHz) | 285.31 | 321.34 | 312.40 | 283.93 | 265.5 to 343.5 for the three bridge clocks |
+| clk_lw_l (166.7 MHz) | 279.88 | 274.73 | 310.27 | 292.57 | |
+| clk_lw_r (166.7 MHz) | 286.29 | 367.78 | 288.18 | 293.77 | |
+
+```
+seed 1: Info: Max frequency for clock 'clk_core': 123.79 MHz (PASS at 120.00 MHz)
+seed 2: Info: Max frequency for clock 'clk_ctrl': 120.99 MHz (PASS at 66.70 MHz)
+seed 1: Info: 2.41 ns logic, 5.66 ns routing
+Info:         TRELLIS_COMB:    8989/  83640    10%
+```
+
+Every clock meets its aim on every seed, and the unit packs into 437 LUT cells more than at 8b47f14. No path lies within 3% of its aim, so no path was changed. The nearest is clk_core on seed 1, at 8.08 ns against 8.33 ns (3.2% to spare). It is the free-space count of the control port's egress buffer, as on every earlier run. It starts at the registered crossbar word (`in_word[2]`, a bit of the length field), passes one carry cell of the fits compare, five LUTs that form `write_now` and three carry cells and a LUT of `free + returned - write_now`, and ends in `free`. The register is placed 22 columns from the compare that it feeds, so the first wire alone takes 1.62 ns. Seeds 2 to 4 end in the same count, in the control port's egress on seeds 2 and 4 and in the egress of spacecraft-computer port 1 on seed 3, with 2.36 to 2.53 ns of logic. The buffer is in rtl/common and also serves the Ethernet and link ports, and registering the fits compare would move the cycle in which `free` answers the core, so we left it.
+
+The counters and the housekeeping packet do not set any clock. In a placement-only estimate of seed 1 (`scripts/placed_timing.py` on a `--no-route` run, target 140 MHz), 46 clk_core endpoints exceed 7.14 ns. Apart from the control port's egress buffer they are five bits of the counters' add, from `taken_count` through the 32-bit adder into the count RAM, at up to 7.57 ns estimated against 8.79 ns for the egress count. clk_ctrl keeps 59% to 81% to spare. Its worst paths are the control port's command and result-write logic (seeds 1 and 3, nine LUTs and a short carry chain), an event crossing of spacecraft-computer port 0 into its transmit byte enable (seed 2) and the transmit enable of port 1 (seed 4), each with 6.2 to 7.0 ns of routing. The bridge clocks are set by the request synchronizer into the acknowledge (three LUTs) or by the target's done flag into the enable of the held read data (one LUT and a wire of up to 2.64 ns).
+
+### Not checked
+
+- Hold time is not reported by nextpnr-ecp5 out of context and was not checked.
+- The placement estimate is the script's, not nextpnr's routed timing, and only seed 1 was estimated.
+- The crossings are still not constrained. The largest routed crossing delay was 3.03 ns (clk_lw_l into clk_ctrl, seed 1, held read data into its clk_ctrl register).
+- The whole router was not placed with this unit.
