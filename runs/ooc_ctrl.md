@@ -176,11 +176,13 @@ Info:         TRELLIS_COMB:    8989/  83640    10%
 
 Every clock meets its aim on every seed, and the unit packs into 437 LUT cells more than at 8b47f14. No path lies within 3% of its aim, so no path was changed. The nearest is clk_core on seed 1, at 8.08 ns against 8.33 ns (3.2% to spare). It is the free-space count of the control port's egress buffer, as on every earlier run. It starts at the registered crossbar word (`in_word[2]`, a bit of the length field), passes one carry cell of the fits compare, five LUTs that form `write_now` and three carry cells and a LUT of `free + returned - write_now`, and ends in `free`. The register is placed 22 columns from the compare that it feeds, so the first wire alone takes 1.62 ns. Seeds 2 to 4 end in the same count, in the control port's egress on seeds 2 and 4 and in the egress of spacecraft-computer port 1 on seed 3, with 2.36 to 2.53 ns of logic. The buffer is in rtl/common and also serves the Ethernet and link ports, and registering the fits compare would move the cycle in which `free` answers the core, so we left it.
 
-The counters and the housekeeping packet do not set any clock. In a placement-only estimate of seed 1 (`scripts/placed_timing.py` on a `--no-route` run, target 140 MHz), 46 clk_core endpoints exceed 7.14 ns. Apart from the control port's egress buffer they are five bits of the counters' add, from `taken_count` through the 32-bit adder into the count RAM, at up to 7.57 ns estimated against 8.79 ns for the egress count. clk_ctrl keeps 59% to 81% to spare. Its worst paths are the control port's command and result-write logic (seeds 1 and 3, nine LUTs and a short carry chain), an event crossing of spacecraft-computer port 0 into its transmit byte enable (seed 2) and the transmit enable of port 1 (seed 4), each with 6.2 to 7.0 ns of routing. The bridge clocks are set by the request synchronizer into the acknowledge (three LUTs) or by the target's done flag into the enable of the held read data (one LUT and a wire of up to 2.64 ns).
+Because seed 1 came close, seeds 5 to 8 were also run by the same rule (`make` of `seed5.log` to `seed8.log` in the unit's build folder). They pass as well, with clk_core at 129.40, 137.19, 135.43 and 141.08 MHz, clk_ctrl at 105.41, 113.42, 102.03 and 104.81 MHz and the bridge clocks at 260.42 MHz or more. On seeds 5 and 8 the worst clk_core path is in the counters, from `snapshot_code` through the 256-entry table that turns an LFSR count into binary (ten LUTs as mapped) into `taken_count`, 7.73 ns on seed 5. The table is as large for 224 counters as it was for 208.
+
+Among the four seeds of the rule, the counters and the housekeeping packet set no clock. In a placement-only estimate of seed 1 (`scripts/placed_timing.py` on a `--no-route` run, target 140 MHz), 46 clk_core endpoints exceed 7.14 ns. Apart from the control port's egress buffer they are five bits of the counters' add, from `taken_count` through the 32-bit adder into the count RAM, at up to 7.57 ns estimated against 8.79 ns for the egress count. clk_ctrl keeps 59% to 81% to spare. Its worst paths are the control port's command and result-write logic (seeds 1 and 3, nine LUTs and a short carry chain), an event crossing of spacecraft-computer port 0 into its transmit byte enable (seed 2) and the transmit enable of port 1 (seed 4), each with 6.2 to 7.0 ns of routing. The bridge clocks are set by the request synchronizer into the acknowledge (three LUTs) or by the target's done flag into the enable of the held read data (one LUT and a wire of up to 2.64 ns).
 
 ### Not checked
 
 - Hold time is not reported by nextpnr-ecp5 out of context and was not checked.
 - The placement estimate is the script's, not nextpnr's routed timing, and only seed 1 was estimated.
-- The crossings are still not constrained. The largest routed crossing delay was 3.03 ns (clk_lw_l into clk_ctrl, seed 1, held read data into its clk_ctrl register).
+- The crossings are still not constrained. The largest routed crossing delay on seeds 1 to 8 was 3.03 ns (clk_lw_l into clk_ctrl, seed 1, held read data into its clk_ctrl register).
 - The whole router was not placed with this unit.
