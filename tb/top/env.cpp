@@ -66,7 +66,7 @@ void Env::bind(const EnvOptions& options) {
   const RgmiiPins eth_pins[4] = {ETH_PINS(0), ETH_PINS(1), ETH_PINS(2), ETH_PINS(3)};
   const LinkPins link_pins[6] = {LINK_PINS(0), LINK_PINS(1), LINK_PINS(2), LINK_PINS(3), LINK_PINS(4), LINK_PINS(5)};
   for (int e = 0; e < 4; ++e)
-    phy.push_back(std::make_unique<RgmiiPhy>(scheduler, eth_pins[e], options.eth_ppm[e], 1000.0 + 1777.0 * e));
+    phy.push_back(std::make_unique<RgmiiPhy>(scheduler, eth_pins[e], options.eth_ppm[e], options.eth_phase_ps[e]));
   for (int l = 0; l < 6; ++l) {
     link_phy.push_back(std::make_unique<LinkPhy>(scheduler, link_pins[l], options.link_ppm[l], 500.0 + 613.0 * l));
     board.push_back(std::make_unique<BoardLink>(scheduler, *link_phy[l], l));

@@ -26,6 +26,7 @@ namespace tb {
 struct EnvOptions {
   double osc_ppm = 0;
   double eth_ppm[4] = {0, 0, 0, 0};
+  double eth_phase_ps[4] = {1000, 2777, 4554, 6331};
   double link_ppm[6] = {0, 0, 0, 0, 0, 0};
   uint32_t seed = 1;
   bool trace = false;

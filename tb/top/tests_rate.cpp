@@ -1,6 +1,7 @@
 // R1 and R3: four Ethernet ports at line rate over the six links while every board returns 480 Mb/s
 #include <algorithm>
 #include <cstdio>
+#include <cstdlib>
 
 #include "registry.h"
 #include "setup.h"
@@ -10,11 +11,34 @@ namespace {
 
 // The PHYs sit at the Ethernet limit of 100 ppm either way, so over a jumbo phase port 0 slips 1.5 us
 // against port 1, which walks every byte and word phase of the four streams against each other and the core.
+// TB_RATE_ALIGNMENT picks one of four alignments of the Ethernet streams, each with its own PHY clock offsets,
+// clock phases and start times of the ports in every phase. Alignment 0 is the committed one, all four ports
+// starting together.
+struct Alignment {
+  double eth_ppm[4];
+  double eth_phase_ps[4];
+  double start_us[4];
+};
+
+const Alignment& alignment() {
+  static const Alignment table[4] = {
+      {{100, -100, 40, -40}, {1000, 2777, 4554, 6331}, {0, 0, 0, 0}},
+      {{-100, 100, -40, 40}, {6331, 1000, 4554, 2777}, {0, 0.37, 0.74, 1.11}},
+      {{40, -40, 100, -100}, {2500, 7000, 500, 3900}, {2.9, 0, 5.3, 1.7}},
+      {{0, 60, -60, 20}, {3000, 3300, 3600, 3900}, {0, 11.3, 23.9, 37.1}},
+  };
+  const char* text = std::getenv("TB_RATE_ALIGNMENT");
+  const int index = text ? std::atoi(text) : 0;
+  return table[index >= 0 && index < 4 ? index : 0];
+}
+
 EnvOptions rate_options() {
   EnvOptions options;
-  const double eth[4] = {100, -100, 40, -40};
   const double link[6] = {300, -300, 120, -120, 0, 200};
-  for (int e = 0; e < 4; ++e) options.eth_ppm[e] = eth[e];
+  for (int e = 0; e < 4; ++e) {
+    options.eth_ppm[e] = alignment().eth_ppm[e];
+    options.eth_phase_ps[e] = alignment().eth_phase_ps[e];
+  }
   for (int l = 0; l < 6; ++l) options.link_ppm[l] = link[l];
   return options;
 }
@@ -97,10 +121,73 @@ void delivered_bytes(Env& env, Time from, Time to, size_t return_size, double by
   }
 }
 
+// How evenly the links served the Ethernet ports that waited for them. A packet's wait runs from the end of
+// its frame at the PHY to its first symbol on the link. It is passed over by every packet of another Ethernet
+// port that starts on its link in that time, and overtaken by those of them whose frames ended after its own.
+// Packets that the scoreboard did not match in order have no start time and are left out.
+void report_link_service(Env& env, Time from, Time offered_end) {
+  struct Start {
+    Time start;
+    Time ingress_end;
+    int source;
+  };
+  std::vector<std::vector<Start>> starts(6);
+  for (const auto& [id, timing] : env.timings)
+    if (rimini::is_eth(timing.source) && rimini::is_link(timing.destination) && timing.egress_start >= from)
+      starts[timing.destination - kLink0].push_back(Start{timing.egress_start, timing.ingress_end, timing.source});
+  for (auto& list : starts)
+    std::sort(list.begin(), list.end(), [](const Start& a, const Start& b) { return a.start < b.start; });
+
+  double share[4][6] = {};
+  double total[6] = {};
+  double wait_sum[4] = {};
+  double wait_max[4] = {};
+  int passed_max[4] = {};
+  int overtaken_max[4] = {};
+  int overtaken[4] = {};
+  int packets[4] = {};
+  for (const auto& [id, timing] : env.timings) {
+    if (!rimini::is_eth(timing.source) || !rimini::is_link(timing.destination) || timing.ingress_end < from) continue;
+    if (!timing.egress_start) continue;
+    const int e = timing.source;
+    const int l = timing.destination - kLink0;
+    if (timing.egress_end <= offered_end) {
+      share[e][l] += double(timing.bytes);
+      total[l] += double(timing.bytes);
+    }
+    const double wait = (double(timing.egress_start) - double(timing.ingress_end)) / 1e6;
+    wait_sum[e] += wait;
+    wait_max[e] = std::max(wait_max[e], wait);
+    ++packets[e];
+    int passed = 0;
+    int later = 0;
+    for (const Start& other : starts[l])
+      if (other.start > timing.ingress_end && other.start < timing.egress_start && other.source != e) {
+        ++passed;
+        if (other.ingress_end > timing.ingress_end) ++later;
+      }
+    passed_max[e] = std::max(passed_max[e], passed);
+    overtaken_max[e] = std::max(overtaken_max[e], later);
+    if (later) ++overtaken[e];
+  }
+  char line[320];
+  for (int e = 0; e < 4; ++e) {
+    std::snprintf(line, sizeof line,
+                  "  Ethernet %d share of links 0 to 5 up to the last offer %.1f %.1f %.1f %.1f %.1f %.1f%%, wait for a link mean %.1f us, "
+                  "longest %.1f us, passed over at most %d times, overtaken in %d of %d packets (at most %d times)",
+                  e, 100 * share[e][0] / std::max(total[0], 1.0), 100 * share[e][1] / std::max(total[1], 1.0),
+                  100 * share[e][2] / std::max(total[2], 1.0), 100 * share[e][3] / std::max(total[3], 1.0),
+                  100 * share[e][4] / std::max(total[4], 1.0), 100 * share[e][5] / std::max(total[5], 1.0),
+                  packets[e] ? wait_sum[e] / packets[e] : 0.0, wait_max[e], passed_max[e], overtaken[e], packets[e],
+                  overtaken_max[e]);
+    env.note(line);
+  }
+}
+
 // megabits per second from a source's first offer to its last delivery
 double rate_mbps(double bytes, Time from, Time last) { return last > from ? bytes * 8 / ((last - from) / 1e12) / 1e6 : 0; }
 
-// Ports are fed so that their PHY queues never run dry, all four starting together. Boards pace their
+// Ports are fed so that their PHY queues never run dry from their start times on. Boards pace their
 // return packets to the plan's rate, each taking the four Ethernet ports in turn.
 void run_phase(Env& env, Traffic& traffic, Flows& flows, const RatePhase& phase) {
   env.reset_level_peaks();
@@ -118,6 +205,7 @@ void run_phase(Env& env, Traffic& traffic, Flows& flows, const RatePhase& phase)
     for (int e = 0; e < 4; ++e) {
       if (sent[e] >= phase.frames_per_port) continue;
       outbound_done = false;
+      if (env.now() - start < Time(alignment().start_us[e] * kUs)) continue;
       while (sent[e] < phase.frames_per_port && env.phy[e]->queued_bytes() < 2 * (largest + 20)) {
         // A port keeps one size for a whole rotation, so every link gets the same bytes from it. Stepping the
         // size with every frame instead pins each pair of sizes to one link for a rotation, and with twelve
@@ -156,6 +244,7 @@ void run_phase(Env& env, Traffic& traffic, Flows& flows, const RatePhase& phase)
     std::snprintf(line, sizeof line, "  Ethernet %d delivered %.0f Mb/s of packets", e, rate_mbps(bytes[e], start, last[e]));
     env.note(line);
   }
+  report_link_service(env, start, offered_end);
   const double outbound_total = outbound[0] + outbound[1] + outbound[2] + outbound[3] + outbound[4] + outbound[5];
   for (int l = 0; l < 6; ++l) {
     std::snprintf(line, sizeof line, "  link %d was sent %.1f%% of the packet bytes from the Ethernet ports", l,
@@ -210,6 +299,8 @@ const ReturnPlan kReturns{480e6, 256, 1245};
 
 void rate(Env& env) {
   if (!bring_up(env)) return;
+  const char* chosen = std::getenv("TB_RATE_ALIGNMENT");
+  env.note(std::string("alignment ") + (chosen ? chosen : "0") + " of the Ethernet streams");
   Traffic traffic(env);
   Flows flows = program_flows(env, traffic);
   for (auto& board : env.board) board->state_log.clear();
