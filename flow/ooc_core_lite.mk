@@ -4,7 +4,8 @@ LITE_UNIT_DIR   = $(BUILD)/lite/unit
 LITE_UNIT_RTL   := rtl/common/rtr_pkg.sv rtl/common/reset_copy.sv rtl/common/bram_1024x18.sv rtl/core/core_pkg.sv rtl/core/source_engine.sv rtl/core/source_engine_lite.sv \
                    rtl/core/scheduler.sv rtl/core/crossbar.sv rtl/core/core.sv
 LITE_UNIT_TESTS := random unicast window aged aged-noage aged_fast pointer overflow oversize dest_down src_reset cycle \
-                   aged_lite aged_lite-noage dest_down_lite src_reset_lite cycle_lite rate_lite bad_length bad_length_lite
+                   aged_lite aged_lite-noage dest_down_lite src_reset_lite cycle_lite rate_lite bad_length bad_length_lite \
+                   fair_link
 LITE_MISSES     := tb/unit/core/lite_misses.txt
 
 .PHONY: core-lite-unit

@@ -890,6 +890,46 @@ module lite_tb;
     check_all_delivered();
   endtask
 
+  // Ethernet 0 sends in turn to links 0 to 5 (ports 4 to 9), so it waits for
+  // link 0 among five other queues, while the in-order link 2 (port 6) sends
+  // to link 0 all the time. While Ethernet 0 has a unicast at the head of its
+  // queue for link 0, the in-order source may be granted the link at most
+  // once in a row, since a freed destination goes to the first waiting source
+  // after the one last served.
+  int  fair_run;
+  int  fair_worst;
+  int  fair_passes;
+  int  fair_served;
+  bit  fair_on;
+
+  always @(posedge clk)
+    if (fair_on && dut.sched.xb_load[4]) begin
+      if (dut.sched.xb_source == 4'd0) begin
+        fair_served++;
+        fair_run = 0;
+      end else if (dut.req_wait[0][4]) begin
+        fair_passes++;
+        fair_run++;
+        if (fair_run > fair_worst) fair_worst = fair_run;
+        if (trace) $display("@%0d link 0 to source %0d while Ethernet 0 waits (%0d in a row)", cycle,
+                            dut.sched.xb_source, fair_run);
+      end
+    end
+
+  task automatic test_fair_link();
+    for (int s = 0; s < NP; s++) rate[s] = 0;
+    for (int d = 5; d < 10; d++) drain[d] = 6;
+    fair_on = 1;
+    for (int k = 0; k < 240; k++) void'(send(0, rid_for(13'(1 << (4 + k % 6))), $urandom_range(64, 160)));
+    for (int k = 0; k < 200; k++) void'(send(6, rid_for(13'h0010), $urandom_range(64, 160)));
+    run_until_drained(2_000_000);
+    check_all_delivered();
+    $display("fair_link: link 0 served Ethernet 0 %0d times and passed it over %0d times, at most %0d in a row",
+             fair_served, fair_passes, fair_worst);
+    if (fair_served != 40) fail("Ethernet 0 was not served 40 times on link 0");
+    if (fair_worst > 1) fail($sformatf("the in-order source took link 0 %0d times in a row while Ethernet 0 waited", fair_worst));
+  endtask
+
   // A header of an in-order source whose length reaches past the commit
   // pointer. Its packet must be dropped and counted as a bad length, with no
   // read past the commit pointer, and the packets before and after it
@@ -948,6 +988,7 @@ module lite_tb;
       "rate_lite": test_rate_lite();
       "bad_length": test_bad_length(0);
       "bad_length_lite": test_bad_length(6);
+      "fair_link": test_fair_link();
       default:     fail({"unknown test ", test});
     endcase
     $display("test %s: %0d grants, %0d errors, cycle %0d", test, grants, errors, cycle);
