@@ -13,6 +13,8 @@ module ooc_scheduler
   input  logic [NUM_PORTS-1:0]                 aged_valid,
   input  logic [NUM_PORTS-1:0][NUM_PORTS-1:0]  aged_mask,
   input  logic [NUM_PORTS-1:0][ENTRY_BITS-1:0] req_entry,
+  input  logic [PORT_LINK0-1:0]                req_fresh,
+  input  logic [PORT_LINK0-1:0][NUM_PORTS-1:0] req_wait,
   input  logic [NUM_PORTS-1:0]                 dest_up,
   input  logic [NUM_PORTS-1:0][EB_FREE_BITS-1:0] dest_free,
   input  logic [NUM_PORTS-1:0]                 dest_release,
@@ -24,7 +26,10 @@ module ooc_scheduler
   output logic [NUM_PORTS-1:0]                 xb_load,
   output logic [3:0]                           xb_source,
   output logic [TAG_BITS-1:0]                  xb_tag,
-  output logic [NUM_PORTS-1:0]                 busy
+  output logic [NUM_PORTS-1:0]                 busy,
+  output logic [NUM_PORTS-1:0]                 res_holder,
+  output logic [PORT_LINK0-1:0][NUM_PORTS-1:0] turn,
+  output logic [PORT_SC0-PORT_LINK0-1:0]       link_idle
 );
 
   logic [NUM_PORTS-1:0]                 r_req_valid, r_aged_valid, r_dest_up, r_dest_release, r_dest_word;
@@ -33,6 +38,10 @@ module ooc_scheduler
   logic [NUM_PORTS-1:0][WORDS_BITS-1:0] r_req_words;
   logic [NUM_PORTS-1:0][ENTRY_BITS-1:0] r_req_entry;
   logic [NUM_PORTS-1:0][EB_FREE_BITS-1:0] r_dest_free;
+  logic [PORT_LINK0-1:0]                r_req_fresh;
+  logic [PORT_LINK0-1:0][NUM_PORTS-1:0] r_req_wait, s_turn;
+  logic [NUM_PORTS-1:0]                 s_res_holder;
+  logic [PORT_SC0-PORT_LINK0-1:0]       s_link_idle;
   logic [NUM_PORTS-1:0]                 s_grant, s_xb_load, s_busy;
   logic [NUM_PORTS-1:0][ENTRY_BITS-1:0] s_grant_entry;
   logic [NUM_PORTS-1:0][NUM_PORTS-1:0]  s_grant_mask;
@@ -47,6 +56,8 @@ module ooc_scheduler
     r_aged_valid   <= aged_valid;
     r_aged_mask    <= aged_mask;
     r_req_entry    <= req_entry;
+    r_req_fresh    <= req_fresh;
+    r_req_wait     <= req_wait;
     r_dest_up      <= dest_up;
     r_dest_free    <= dest_free;
     r_dest_release <= dest_release;
@@ -59,16 +70,19 @@ module ooc_scheduler
     xb_source      <= s_xb_source;
     xb_tag         <= s_xb_tag;
     busy           <= s_busy;
+    res_holder     <= s_res_holder;
+    turn           <= s_turn;
+    link_idle      <= s_link_idle;
   end
 
   scheduler unit (
     .clk(clk), .rst(rst),
     .req_valid(r_req_valid), .req_mask(r_req_mask), .req_words(r_req_words),
-    .req_entry(r_req_entry),
-    .aged_valid(r_aged_valid), .aged_mask(r_aged_mask),
+    .req_entry(r_req_entry), .req_fresh(r_req_fresh), .req_wait(r_req_wait), .turn(s_turn),
+    .aged_valid(r_aged_valid), .aged_mask(r_aged_mask), .res_holder(s_res_holder),
     .dest_up(r_dest_up), .dest_free(r_dest_free), .dest_release(r_dest_release), .dest_word(r_dest_word),
     .grant(s_grant), .grant_entry(s_grant_entry), .grant_mask(s_grant_mask), .grant_any(s_grant_any),
-    .xb_load(s_xb_load), .xb_source(s_xb_source), .xb_tag(s_xb_tag), .busy(s_busy)
+    .xb_load(s_xb_load), .xb_source(s_xb_source), .xb_tag(s_xb_tag), .busy(s_busy), .link_idle(s_link_idle)
   );
 
 endmodule

@@ -33,6 +33,8 @@ module ooc_source_engine
   output logic [WORDS_BITS-1:0] req_words,
   output logic [ENTRY_BITS-1:0] req_entry,
   output logic                  req_fresh,
+  output logic [NUM_PORTS-1:0]  req_wait,
+  input  logic [NUM_PORTS-1:0]  turn,
   output logic                  aged_valid,
   output logic [NUM_PORTS-1:0]  aged_mask,
   input  logic                  res_held,
@@ -48,7 +50,7 @@ module ooc_source_engine
   logic [WORD_BITS-1:0]  r_rd_word;
   logic [AW:0]           r_commit_ptr;
   logic                  r_core_ready, r_lk_take, r_lk_done, r_grant, r_res_held;
-  logic [NUM_PORTS-1:0]  r_lk_mask, r_dest_up, r_dest_room, r_dest_busy, r_grant_mask;
+  logic [NUM_PORTS-1:0]  r_lk_mask, r_dest_up, r_dest_room, r_dest_busy, r_grant_mask, r_turn;
   logic [31:0]           r_time_seconds;
   logic [25:0]           r_time_ticks;
   logic [ENTRY_BITS-1:0] r_grant_entry;
@@ -58,7 +60,7 @@ module ooc_source_engine
   logic [AW-1:0]         s_rd_addr;
   logic [AW:0]           s_release_ptr;
   logic [RID_BITS-1:0]   s_lk_want_rid;
-  logic [NUM_PORTS-1:0]  s_req_mask, s_aged_mask;
+  logic [NUM_PORTS-1:0]  s_req_mask, s_aged_mask, s_req_wait;
   logic [WORDS_BITS-1:0] s_req_words;
   logic [ENTRY_BITS-1:0] s_req_entry;
   logic [WORD_BITS-1:0]  s_xb_word;
@@ -82,6 +84,7 @@ module ooc_source_engine
     r_res_held     <= res_held;
     r_grant_entry  <= grant_entry;
     r_grant_mask   <= grant_mask;
+    r_turn         <= turn;
     rd_en          <= s_rd_en;
     rd_addr        <= s_rd_addr;
     release_ptr    <= s_release_ptr;
@@ -92,6 +95,7 @@ module ooc_source_engine
     req_words      <= s_req_words;
     req_entry      <= s_req_entry;
     req_fresh      <= s_req_fresh;
+    req_wait       <= s_req_wait;
     aged_valid     <= s_aged_valid;
     aged_mask      <= s_aged_mask;
     xb_valid       <= s_xb_valid;
@@ -110,6 +114,7 @@ module ooc_source_engine
     .dest_up(r_dest_up), .dest_room(r_dest_room), .dest_busy(r_dest_busy),
     .req_valid(s_req_valid), .req_mask(s_req_mask), .req_words(s_req_words),
     .req_entry(s_req_entry), .link_idle(r_link_idle), .req_fresh(s_req_fresh),
+    .req_wait(s_req_wait), .turn(r_turn),
     .aged_valid(s_aged_valid), .aged_mask(s_aged_mask), .res_held(r_res_held),
     .grant(r_grant), .grant_entry(r_grant_entry), .grant_mask(r_grant_mask),
     .xb_valid(s_xb_valid), .xb_word(s_xb_word), .xb_tag(s_xb_tag),

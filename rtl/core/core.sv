@@ -146,6 +146,8 @@ module core
   logic [NP-1:0]                   req_fresh;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [PORT_SC0-PORT_LINK0-1:0]  link_idle;
+  logic [PORT_LINK0-1:0][NP-1:0]   req_wait;
+  logic [PORT_LINK0-1:0][NP-1:0]   turn;
   logic [NP-1:0]                   grant;
   logic [NP-1:0][ENTRY_BITS-1:0]   grant_entry;
   logic [NP-1:0][NP-1:0]           grant_mask;
@@ -202,8 +204,19 @@ module core
 
     always_ff @(posedge clk_core) rd_addr_q <= rd_addr;
 
-    // per-destination queues only where the idle-link latency rule applies
+    // per-destination queues only where the idle-link latency rule applies;
+    // only the Ethernet engines report their waiting queues and take turns
     if (p < LITE_FROM) begin : g_full
+      logic [NP-1:0] wait_queues;
+      logic [NP-1:0] turn_here;
+
+      if (p < PORT_LINK0) begin : g_turn
+        assign req_wait[p] = wait_queues;
+        assign turn_here   = turn[p];
+      end else begin : g_no_turn
+        assign turn_here   = '0;
+      end
+
       source_engine #(
         .PORT(p), .WORDS(ib_words(p)), .AGE_LIMIT(AGE_LIMIT)
       ) engine (
@@ -217,6 +230,7 @@ module core
         .dest_up(dest_up_q), .dest_room(dest_room_q), .dest_busy(busy),
         .req_valid(req_valid[p]), .req_mask(req_mask[p]), .req_words(req_words[p]),
         .req_entry(req_entry[p]), .link_idle(link_idle), .req_fresh(req_fresh[p]),
+        .req_wait(wait_queues), .turn(turn_here),
         .aged_valid(aged_valid[p]), .aged_mask(aged_mask[p]), .res_held(res_holder[p]),
         .grant(grant[p]), .grant_entry(grant_entry[p]),
         .grant_mask(grant_mask[p]),
@@ -225,6 +239,10 @@ module core
       );
     end else begin : g_lite
       assign req_fresh[p] = 1'b0;
+
+      if (p < PORT_LINK0) begin : g_no_wait
+        assign req_wait[p] = '0;
+      end
 
       source_engine_lite #(
         .PORT(p), .WORDS(ib_words(p)), .AGE_LIMIT(AGE_LIMIT)
@@ -263,6 +281,7 @@ module core
     .clk(clk_core), .rst(rst_sched),
     .req_valid(req_valid), .req_mask(req_mask), .req_words(req_words),
     .req_entry(req_entry), .req_fresh(req_fresh[PORT_LINK0-1:0]),
+    .req_wait(req_wait), .turn(turn),
     .aged_valid(aged_valid), .aged_mask(aged_mask), .res_holder(res_holder),
     .dest_up(dest_up), .dest_free(dest_free), .dest_release(dst_end), .dest_word(dst_taken),
     .grant(grant), .grant_entry(grant_entry), .grant_mask(grant_mask), .grant_any(grant_any),

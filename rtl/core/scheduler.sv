@@ -11,7 +11,10 @@ module scheduler
 #(
   parameter int FALLBACK_WAIT = 4,
   // cycles a holder keeps the reservation without its grant, 0 for no limit
-  parameter int TENURE        = 65536
+  parameter int TENURE        = 65536,
+  // cycles after a free in which the turn of the destination holds other
+  // requests back, at least IDLE_QUIET
+  parameter int TURN_WAIT     = 24
 ) (
   input  logic                                     clk,
   input  logic                                     rst,
@@ -22,6 +25,11 @@ module scheduler
   input  logic [NUM_PORTS-1:0][WORDS_BITS-1:0]     req_words,
   input  logic [NUM_PORTS-1:0][ENTRY_BITS-1:0]     req_entry,
   input  logic [PORT_LINK0-1:0]                    req_fresh,
+
+  // queues of the Ethernet engines headed by a unicast, and the freed
+  // destinations whose turn each of them holds
+  input  logic [PORT_LINK0-1:0][NUM_PORTS-1:0]     req_wait,
+  output logic [PORT_LINK0-1:0][NUM_PORTS-1:0]     turn,
 
   // each source's aged candidate, and the source holding the reservation
   input  logic [NUM_PORTS-1:0]                     aged_valid,
@@ -286,23 +294,91 @@ module scheduler
   // otherwise the holder is about to take the whole set.
   localparam int NL = PORT_SC0 - PORT_LINK0;
 
+  // Every destination counts its quiet cycles up to TURN_WAIT, which also
+  // bounds the turn of a freed destination below.
   logic [NL-1:0] link_open;
-  logic [$clog2(IDLE_QUIET+1)-1:0] quiet [NL];
+  logic [$clog2(TURN_WAIT+1)-1:0] quiet [NP];
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       link_idle <= '0;
       link_open <= '0;
-      for (int l = 0; l < NL; l++) quiet[l] <= '0;
+      for (int d = 0; d < NP; d++) quiet[d] <= '0;
     end else begin
+      for (int d = 0; d < NP; d++) begin
+        if (busy[d])                                       quiet[d] <= '0;
+        else if (quiet[d] != $bits(quiet[d])'(TURN_WAIT)) quiet[d] <= quiet[d] + 1'b1;
+      end
       for (int l = 0; l < NL; l++) begin
-        if (busy[PORT_LINK0+l])                          quiet[l] <= '0;
-        else if (quiet[l] != $bits(quiet[l])'(IDLE_QUIET)) quiet[l] <= quiet[l] + 1'b1;
-        link_idle[l] <= dest_up[PORT_LINK0+l] && !busy[PORT_LINK0+l] && quiet[l] == $bits(quiet[l])'(IDLE_QUIET) &&
+        link_idle[l] <= dest_up[PORT_LINK0+l] && !busy[PORT_LINK0+l] &&
+                        quiet[PORT_LINK0+l] >= $bits(quiet[0])'(IDLE_QUIET) &&
                         dest_free[PORT_LINK0+l] == free_t'(LINK_EGRESS_WORDS);
         link_open[l] <= res_valid && res_mask[PORT_LINK0+l] && link_idle[l] &&
                         |(res_mask & busy & ~one_hot(4'(PORT_LINK0 + l)));
       end
+    end
+  end
+
+  //--------------------------------------------------------------------------
+  // Turn of a freed destination. An Ethernet engine offers one candidate at a
+  // time and needs a few cycles to offer for a destination that has just
+  // freed, while an in-order source requests it all the time, so the
+  // Ethernet engines report their queues headed by a unicast instead. For
+  // TURN_WAIT cycles after a free, a request for the destination is held back
+  // while such a waiting Ethernet source comes before the requester from the
+  // destination's pointer, and the first of them is told to offer that
+  // queue. TURN_WAIT lets an engine serve two turns one after the other. An in-order source's waiting is its request, which the picks
+  // order by the same pointer. A reserved destination keeps its own rules.
+  localparam int NE = PORT_LINK0;
+
+  vec_t waits      [NE];
+  vec_t turn_open;
+  vec_t wait_after;
+  vec_t wait_any;
+  vec_t eth_held   [NE];
+
+  always_comb begin
+    for (int d = 0; d < NP; d++)
+      turn_open[d] = quiet[d] != $bits(quiet[0])'(TURN_WAIT) && !(res_valid && res_mask[d]);
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      for (int e = 0; e < NE; e++) begin
+        waits[e]    <= '0;
+        eth_held[e] <= '0;
+      end
+      wait_after <= '0;
+      wait_any   <= '0;
+      turn       <= '0;
+    end else begin
+      for (int e = 0; e < NE; e++) waits[e] <= req_wait[e] & dest_up;
+
+      // an Ethernet waiter comes before every in-order source after the
+      // pointer, and before those ahead of the pointer if it is after it
+      for (int d = 0; d < NP; d++) begin
+        logic after_any;
+        logic any;
+        after_any = 1'b0;
+        any       = 1'b0;
+        for (int e = 0; e < NE; e++) begin
+          after_any = after_any || (waits[e][d] && dest_after[d][e]);
+          any       = any || waits[e][d];
+        end
+        wait_after[d] <= turn_open[d] && after_any;
+        wait_any[d]   <= turn_open[d] && any;
+      end
+
+      for (int e = 0; e < NE; e++)
+        for (int d = 0; d < NP; d++) begin
+          logic other_first;
+          other_first = 1'b0;
+          for (int f = 0; f < NE; f++)
+            if (f != e)
+              other_first = other_first || (waits[f][d] && (dest_after[d][f] == dest_after[d][e] ? f < e : dest_after[d][f]));
+          eth_held[e][d] <= turn_open[d] && other_first;
+          turn[e][d]     <= turn_open[d] && !busy[d] && waits[e][d] && !other_first;
+        end
     end
   end
 
@@ -320,8 +396,19 @@ module scheduler
   logic [NL-1:0]          b_unicast [PORT_LINK0];
 
   for (genvar s = 0; s < NP; s++) begin : g_stage_a
+    vec_t held;
+
+    if (s < NE) begin : g_eth
+      assign held = eth_held[s];
+    end else begin : g_other
+      vec_t ahead;
+      for (genvar d = 0; d < NP; d++) begin : g_ahead
+        assign ahead[d] = !dest_after[d][s];
+      end
+      assign held = wait_after | (wait_any & ahead);
+    end
     assign a_mask[s] = req_mask[s] & dest_up;
-    assign a_base[s] = req_valid[s] && !gq[s] && !(|(a_mask[s] & busy));
+    assign a_base[s] = req_valid[s] && !gq[s] && !(|(a_mask[s] & (busy | held)));
   end
 
   always_ff @(posedge clk) begin

@@ -51,6 +51,11 @@ module source_engine
   output logic [ENTRY_BITS-1:0] req_entry,
   output logic                  req_fresh,
 
+  // queues headed by a unicast, which is always a candidate, and the freed
+  // destinations whose turn this source holds
+  output logic [NUM_PORTS-1:0]  req_wait,
+  input  logic [NUM_PORTS-1:0]  turn,
+
   // the aged candidate, held until it is granted or dropped, and whether
   // this source holds the reservation
   output logic                  aged_valid,
@@ -211,15 +216,18 @@ module source_engine
   logic [25:0] ticks_q;
 
   // per-destination queues, entry 0 is the head
-  logic [1:0]  q_count [NQ];
-  entry_t      q_entry [NQ][2];
-  blk_t        q_blk   [NQ][2];
+  logic [1:0]  q_count   [NQ];
+  entry_t      q_entry   [NQ][2];
+  blk_t        q_blk     [NQ][2];
+  logic        q_unicast [NQ][2];
   mask_t       q_nonempty;
   mask_t       q_full;
+  mask_t       unicast_head;
 
   for (genvar d = 0; d < NQ; d++) begin : g_queue_flags
-    assign q_nonempty[d] = q_count[d] != 2'd0;
-    assign q_full[d]     = q_count[d] == 2'd2;
+    assign q_nonempty[d]   = q_count[d] != 2'd0;
+    assign q_full[d]       = q_count[d] == 2'd2;
+    assign unicast_head[d] = q_nonempty[d] && q_unicast[d][0];
   end
 
   // Header entries, kept twice in LUT RAM so that the grant and the request
@@ -369,6 +377,7 @@ module source_engine
   logic   walker_read;
   logic   insert;
   mask_t  insert_mask;
+  logic   insert_unicast;
   mask_t  pushing;
   mask_t  popping;
 
@@ -577,6 +586,14 @@ module source_engine
   mask_t      rr_req;
   logic [3:0] rr_pick;
 
+  // A freed destination whose turn this source holds is offered first. Its
+  // head is a unicast, so it is a candidate and order is kept. A turn is
+  // dropped here as soon as it is granted, two cycles before the scheduler
+  // clears it, so the next turn is offered at once.
+  mask_t      turn_pick;
+
+  assign turn_pick = turn & unicast_head & ~dest_busy & ~(grant_cycle ? grant_mask : '0);
+
   assign probe_due = probe_count == 2'(PROBE - 1);
   assign probe     = probe_due && |q_nonempty;
   assign rr_req    = probe_due ? q_nonempty : cand;
@@ -587,6 +604,9 @@ module source_engine
     sel_next_valid = 1'b0;
     if (aged && held_q && aged_free && q_nonempty[aging_q]) begin
       sel_next       = aging_q;
+      sel_next_valid = 1'b1;
+    end else if (|turn_pick) begin
+      sel_next       = (sel_valid && turn_pick[sel_q]) ? sel_q : first_index(turn_pick);
       sel_next_valid = 1'b1;
     end else if (probe || !(sel_valid && cand[sel_q])) begin
       sel_next       = rr_pick;
@@ -699,6 +719,7 @@ module source_engine
                         d_mask & (w_rescan ? '1 : ~blocked) : '0;
   assign pushing      = insert ? insert_mask : '0;
   assign insert_mask  = d_mask;
+  assign insert_unicast = d_mask != '0 && (d_mask & (d_mask - 1'b1)) == '0;
 
   assign lk_want     = looking;
   assign lk_want_rid = w_rid;
@@ -815,6 +836,7 @@ module source_engine
       age            <= '0;
       age_start      <= 1'b0;
       req_valid      <= 1'b0;
+      req_wait       <= '0;
       cnt_event      <= '0;
     end else begin
       cnt_event <= '0;
@@ -882,6 +904,7 @@ module source_engine
 
       // request stage 3: the offer
       req_valid <= offer_valid && sel_ready && sel_free && live && !grant_cycle;
+      req_wait  <= live ? unicast_head : '0;
       if (offer_valid && !grant_cycle && !sel_ready) not_ready[offer_q] <= 1'b1;
 
       // heads found waiting on a busy destination are passed over until a
@@ -1091,15 +1114,18 @@ module source_engine
     // queue contents
     for (int d = 0; d < NQ; d++) begin
       if (popping[d] && q_count[d] == 2'd2) begin
-        q_entry[d][0] <= q_entry[d][1];
-        q_blk[d][0]   <= q_blk[d][1];
+        q_entry[d][0]   <= q_entry[d][1];
+        q_blk[d][0]     <= q_blk[d][1];
+        q_unicast[d][0] <= q_unicast[d][1];
       end else if (pushing[d] && (q_count[d] == 2'd0 || popping[d])) begin
-        q_entry[d][0] <= insert_entry;
-        q_blk[d][0]   <= block_of(w_x);
+        q_entry[d][0]   <= insert_entry;
+        q_blk[d][0]     <= block_of(w_x);
+        q_unicast[d][0] <= insert_unicast;
       end
       if (pushing[d] && (q_count[d] == 2'd2 || (q_count[d] == 2'd1 && !popping[d]))) begin
-        q_entry[d][1] <= insert_entry;
-        q_blk[d][1]   <= block_of(w_x);
+        q_entry[d][1]   <= insert_entry;
+        q_blk[d][1]     <= block_of(w_x);
+        q_unicast[d][1] <= insert_unicast;
       end
     end
 
