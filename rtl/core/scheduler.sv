@@ -76,6 +76,35 @@ module scheduler
     return t;
   endfunction
 
+  // Round-robin order over sources in groups of four. A source is ahead of
+  // s when it is in the after set below s, or when s is not in the after
+  // set and the source is in the after set or is any requester below s. The
+  // group ORs are kept wires at the callers, because synthesis folded the
+  // search over thirteen sources into one running chain of nine LUTs.
+  localparam int NG = (NP + 3) / 4;
+
+  typedef logic [NG-1:0] group_t;
+
+  function automatic group_t group_any(input vec_t v);
+    group_t g;
+    for (int k = 0; k < NG; k++) g[k] = |(v & (vec_t'(4'hf) << (4 * k)));
+    return g;
+  endfunction
+
+  function automatic vec_t rr_ahead(input vec_t after_set, input vec_t want_set,
+                                    input group_t after_groups, input group_t want_groups);
+    vec_t ahead_bits;
+    for (int s = 0; s < NP; s++) begin
+      group_t groups_below;
+      vec_t   near_below;
+      groups_below = group_t'((1 << (s / 4)) - 1);
+      near_below   = vec_t'(((1 << (s % 4)) - 1) << (4 * (s / 4)));
+      if (after_set[s]) ahead_bits[s] = |(after_groups & groups_below) || |(after_set & near_below);
+      else              ahead_bits[s] = |after_groups || |(want_groups & groups_below) || |(want_set & near_below);
+    end
+    return ahead_bits;
+  endfunction
+
   // request stages
   vec_t   b_base,  p_base,  c_base,  d_base;
   vec_t   d_winpre;
@@ -455,37 +484,43 @@ module scheduler
   for (genvar d = 0; d < NP; d++) begin : g_pick
     vec_t p_want;
     vec_t ahead_of;
+    (* keep *) group_t after_groups;
+    (* keep *) group_t want_groups;
 
     for (genvar s = 0; s < NP; s++) begin : g_want
       assign p_want[s] = p_mask[s][d];
     end
 
-    always_comb begin
-      logic any_plain;
-      logic any_after;
-      any_plain = 1'b0;
-      any_after = 1'b0;
-      for (int s = 0; s < NP; s++) begin
-        ahead_of[s] = p_after[d][s] ? any_after : (|p_after[d] || any_plain);
-        any_plain = any_plain | p_want[s];
-        any_after = any_after | p_after[d][s];
-      end
-    end
+    assign after_groups = group_any(p_after[d]);
+    assign want_groups  = group_any(p_want);
+    assign ahead_of     = rr_ahead(p_after[d], p_want, after_groups, want_groups);
 
     for (genvar s = 0; s < NP; s++) begin : g_lose
       assign loses[s][d] = p_want[s] && ahead_of[s];
     end
   end
 
-  // per-destination round-robin pointers, moved only by grants
+  // Per-destination round-robin pointers, moved only by grants. The move
+  // is registered once more, so the encoded grant reaches only a register
+  // beside it, since the pointers now also feed the turns. A granted
+  // destination is busy for more than the extra cycle, and every request
+  // for it is dropped while it is busy, so no pick reads the old pointer.
+  vec_t pointer_after;
+  vec_t pointer_load;
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
+      pointer_load <= '0;
       for (int d = 0; d < NP; d++) dest_after[d] <= '1;
     end else begin
+      pointer_load <= gm_now;
       for (int d = 0; d < NP; d++)
-        if (gm_now[d]) dest_after[d] <= after(gq);
+        if (pointer_load[d]) dest_after[d] <= pointer_after;
     end
   end
+
+  // read only with pointer_load
+  always_ff @(posedge clk) pointer_after <= after(gq);
 
   //--------------------------------------------------------------------------
   // stages B, P, C and D
