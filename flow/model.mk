@@ -16,7 +16,9 @@ model-link:
 # the wait bound with queues of two, with three sources, with three
 # destinations, with two links whose drain outlasts every transfer, then
 # ports going down, and with two links and three sources, where only the
-# starving multicast is left out of the watch
+# starving multicast is left out of the watch; then the turn of a freed
+# destination, with one source that offers one candidate at a time beside an
+# in-order one, and with two such sources beside an in-order one
 model-sched:
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched $(SCHED_FLAGS)
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_three NS=3 SLOTS=1 BOUND=15 $(SCHED_FLAGS)
@@ -24,8 +26,13 @@ model-sched:
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_two_links_drain LINKS=2 SLOTS=1 DRAIN=3 BOUND=10 $(SCHED_FLAGS)
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_down DOWNS=1 REJOIN=true WATCH=false $(SCHED_FLAGS)
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_two_links_tenure NS=3 LINKS=2 SLOTS=1 WATCH_CONFLICT=false BOUND=16 $(SCHED_FLAGS)
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_fair OFFER_ONE=1 IN_ORDER=true BOUND=17 $(SCHED_FLAGS)
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_fair_three NS=3 OFFER_ONE=2 IN_ORDER=true SLOTS=1 PASS_BOUND=3 BOUND=40 $(SCHED_FLAGS)
 
 # a bound one short must fail, and so must the rules that the design rejected,
+# among them a freed destination without a turn, a turn that only steers its
+# holder's offer without holding others back, and a turn that offers the
+# oldest packet for the destination whether or not it is a candidate,
 # with a bound of 40 cycles, far above the 10 to 16 that the design meets;
 # two links with a short drain show the conflict with the idle-link latency,
 # which starves every other aged candidate too without a tenure limit, and a
@@ -72,3 +79,13 @@ model-variants:
 	  --expect "waited past the bound"
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_admit_late ADMIT_LAG=1 BOUND=40 TENURE=0 $(SCHED_FLAGS) \
 	  --expect "waited past the bound"
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_fair_no_turns OFFER_ONE=1 IN_ORDER=true BOUND=40 TURNS=false $(SCHED_FLAGS) \
+	  --expect "waiting unicast passed over past the bound"
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_fair_no_hold OFFER_ONE=1 IN_ORDER=true BOUND=40 HOLD=false $(SCHED_FLAGS) \
+	  --expect "waiting unicast passed over past the bound"
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_fair_jump_any OFFER_ONE=1 IN_ORDER=true BOUND=40 JUMP_ANY=true $(SCHED_FLAGS) \
+	  --expect "packets of one source out of order"
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_fair_pass_short OFFER_ONE=1 IN_ORDER=true BOUND=40 PASS_BOUND=1 $(SCHED_FLAGS) \
+	  --expect "waiting unicast passed over past the bound"
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_fair_three_pass_short NS=3 OFFER_ONE=2 IN_ORDER=true SLOTS=1 PASS_BOUND=2 BOUND=40 $(SCHED_FLAGS) \
+	  --expect "waiting unicast passed over past the bound"

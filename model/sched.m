@@ -56,6 +56,25 @@
 -- that the reservation rule must see the longest transfer as it is at the
 -- grant.
 --
+-- The lowest OFFER_ONE sources stand for Ethernet engines, which offer one
+-- candidate at a time: the same one while its destinations are free, else
+-- the next candidate in turn, decided a cycle ahead. With IN_ORDER the other
+-- sources offer only their oldest packet, every cycle. With TURNS a
+-- destination freed in the last TURN_WAIT cycles and not reserved has a
+-- turn: the first source at or after its pointer that waits for it, a
+-- one-at-a-time source when it holds a unicast candidate for it and any
+-- other when it requests it. While the turn is a one-at-a-time source's,
+-- other requests for the destination are not eligible, and that source
+-- offers its unicast next. The fairness check counts the grants that take
+-- the destination of a watched unicast of a one-at-a-time source, while it
+-- is a candidate and the destination is not reserved, and fails at
+-- PASS_BOUND of them. HOLD false lets a turn only steer the offer, and
+-- JUMP_ANY offers the source's oldest packet for the destination on its
+-- turn, candidate or not, which breaks order. In these runs BOUND is a
+-- guard against deadlock and livelock, not the smallest bound. TURN_WAIT is
+-- 1 here because the model's offer is decided one cycle ahead, against about
+-- five cycles from a free to a checked request in the core.
+--
 -- Left out: egress room (every transfer runs at full speed, one word per
 -- cycle, so the rule that an admitted packet fits the free egress space is
 -- always met), the request and pick register stages of the implementation
@@ -91,6 +110,12 @@ const
   CHECK_TENURE: true;     -- the tenure runs out only on a set with two links
   WATCH_CONFLICT: true;   -- false: never watch a multicast with two links or
                           -- a packet of its source queued behind it
+  OFFER_ONE: 0;           -- sources, the lowest, that offer one candidate at a time
+  IN_ORDER: false;        -- the other sources offer only their oldest packet
+  TURNS: true;            -- a freed destination waits for the first waiting source
+  TURN_WAIT: 1;           -- cycles after a free in which the turn holds others back
+  PASS_BOUND: 2;          -- smallest bound on grants that pass a waiting unicast
+  CHECK_FAIR: true;       -- a waiting unicast is passed over fewer than PASS_BOUND times
 
   -- Rules that the design rejected
   SHARED_POINTER: false;  -- one round-robin pointer for every destination
@@ -102,6 +127,9 @@ const
   IDLE_COUNTED: false;    -- an idle-link admission counts in the longest transfer
   IDLE_ONCE: false;       -- one idle-link admission per link per reservation
   CHECK_IDLE: true;       -- a fresh unicast for an idle link is never refused
+  JUMP_ANY: false;        -- a turn offers the oldest packet for the destination,
+                          -- candidate or not
+  HOLD: true;             -- false: a turn only steers its holder's offer
 
 type
   Src: 0..NS-1;
@@ -157,6 +185,10 @@ var
   held: 0..TENURE;                  -- cycles the present holder has held
   downs: 0..DOWNS;
   between: boolean;                 -- cycle done, arrivals next
+  offer: array [Src] of Slot;       -- slot offered by a one-at-a-time source
+  jumped: array [Src] of boolean;   -- that offer was made for a turn
+  freed: array [Dst] of 0..TURN_WAIT;  -- cycles since the destination freed
+  passes: 0..PASS_BOUND;            -- ghost: grants that passed the watched unicast
 
 -- Packet helpers
 function count_of(m: Mask): Wide;
@@ -176,6 +208,7 @@ end;
 function candidate(s: Src; k: Slot): boolean;
 begin
   if k >= queue[s].count then return false; end;
+  if IN_ORDER & s >= OFFER_ONE then return k = 0; end;
   for j := 0 to SLOTS-1 do
     if j < k then
       if overlaps(queue[s].pkt[j].mask, queue[s].pkt[k].mask) then return false; end;
@@ -250,10 +283,11 @@ begin
   return rem[d] > 0 | (!NO_BYPASS & last.valid & last.mask[d]);
 end;
 
--- free, and the link has sent its last words
+-- free, and the link has sent its last words; with turns a link is idle
+-- only once its turn has ended, as in the core
 function idle(d: Dst): boolean;
 begin
-  return is_link(d) & !busy(d) & drain[d] = 0;
+  return is_link(d) & !busy(d) & drain[d] = 0 & (OFFER_ONE = 0 | !TURNS | freed[d] = TURN_WAIT);
 end;
 
 -- Reservation of the oldest aged multicast
@@ -291,6 +325,55 @@ begin
   return n;
 end;
 
+-- Cyclic order from a pointer
+function order(p: Src; i: Wide): Src;
+begin
+  return (p + i) % NS;
+end;
+
+-- The packet that a one-at-a-time source offers on its turn for d: its
+-- unicast candidate for d, or with JUMP_ANY its oldest packet for d
+function turn_slot(s: Src; d: Dst): Wide;
+begin
+  for k: Slot do
+    if k < queue[s].count then
+      if JUMP_ANY then
+        if queue[s].pkt[k].mask[d] then return k; end;
+      elsif candidate(s, k) & count_of(queue[s].pkt[k].mask) = 1 & queue[s].pkt[k].mask[d] then
+        return k;
+      end;
+    end;
+  end;
+  return -1;
+end;
+
+-- A source that offers all its candidates waits for d when one of them has d
+function requests(s: Src; d: Dst): boolean;
+begin
+  return up[d] & exists k: Slot do candidate(s, k) & queue[s].pkt[k].mask[d] end;
+end;
+
+-- Turn of a destination freed in the last TURN_WAIT cycles and not reserved:
+-- the first source at or after its pointer that waits for it, a
+-- one-at-a-time source through its waiting vector and any other through its
+-- request. Only a one-at-a-time source's turn holds other requests back, so
+-- -1 is returned when no turn does.
+function turn_of(d: Dst; h: Ref): Wide;
+var p: Src;
+begin
+  if OFFER_ONE = 0 | !TURNS then return -1; end;
+  if busy(d) | freed[d] = TURN_WAIT | reserved(d, h) | !up[d] then return -1; end;
+  for i := 0 to NS-1 do
+    p := order(ptr[d], i);
+    if p < OFFER_ONE then
+      if turn_slot(p, d) >= 0 then return p; end;
+    elsif requests(p, d) then
+      return -1;
+    end;
+  end;
+  return -1;
+end;
+
 -- A fresh unicast for an idle reserved link, while another destination of
 -- the reserved set is busy
 function idle_admit(s: Src; k: Slot; d: Dst; h: Ref): boolean;
@@ -303,9 +386,10 @@ begin
 end;
 
 function eligible(s: Src; k: Slot; h: Ref): boolean;
-var m: Mask; mine: boolean; admit: boolean;
+var m: Mask; mine: boolean; admit: boolean; t: Wide;
 begin
-  if !candidate(s, k) then return false; end;
+  if s < OFFER_ONE & k != offer[s] then return false; end;
+  if !candidate(s, k) & !(JUMP_ANY & s < OFFER_ONE & jumped[s] & k < queue[s].count) then return false; end;
   m := effective(s, k);
   if count_of(m) = 0 then return false; end;
   mine := h.valid & h.s = s & h.k = k;
@@ -319,6 +403,8 @@ begin
     if m[d] then
       if busy(d) then return false; end;
       if reserved(d, h) & !mine & !admit & !idle_admit(s, k, d, h) then return false; end;
+      t := turn_of(d, h);
+      if HOLD & t >= 0 & t != s then return false; end;
     end;
   end;
   return true;
@@ -347,12 +433,6 @@ begin
   return false;
 end;
 
--- Cyclic order from a pointer
-function order(p: Src; i: Wide): Src;
-begin
-  return (p + i) % NS;
-end;
-
 procedure remove(s: Src; k: Slot);
 begin
   for j := 0 to SLOTS-1 do
@@ -371,6 +451,11 @@ begin
   if queue[s].pkt[k].watched then
     watching := false;
     undefine wait;
+    passes := 0;
+  end;
+  if s < OFFER_ONE then
+    if k < offer[s] then offer[s] := offer[s] - 1; end;
+    if k = offer[s] then jumped[s] := false; end;
   end;
   if ages(s, k) & queue[s].pkt[k].age = AGE then
     n := 0;
@@ -443,6 +528,12 @@ startstate "empty"
   held := 0;
   downs := DOWNS;
   between := false;
+  for s: Src do
+    offer[s] := 0;
+    jumped[s] := false;
+  end;
+  for d: Dst do freed[d] := 0; end;
+  passes := 0;
 end;
 
 -- A new header reaches the queues at the end of a cycle
@@ -459,6 +550,7 @@ begin
   if w then
     watching := true;
     wait := 0;
+    passes := 0;
   end;
 end;
 
@@ -493,8 +585,17 @@ var
   dropped: boolean;
   listed: boolean;
   n: Wide;
+  turn: array [Dst] of Wide;
+  was_busy: array [Dst] of boolean;
+  ws: Wide;
+  wk: Wide;
+  om: Mask;
 begin
   h := holder();
+  for d: Dst do
+    turn[d] := turn_of(d, h);
+    was_busy[d] := busy(d);
+  end;
 
   -- a new reservation may make one idle admission per link again
   if IDLE_ONCE then
@@ -540,7 +641,7 @@ begin
       for j: Slot do
         if candidate(s, j) then
           n := link_unicast(queue[s].pkt[j].mask);
-          if n >= 0 then
+          if n >= 0 & (s >= OFFER_ONE | j = offer[s]) then
             if idle(n) & up[n] & !queue[s].pkt[j].stale then
               if !(reserved(n, h) & !(h.s = s & h.k = j)
                    & !(exists e: Dst do e != n & reserved(e, h) & busy(e) end)) then
@@ -636,6 +737,34 @@ begin
     end;
   end;
 
+  -- A grant that takes the destination of the watched unicast of a
+  -- one-at-a-time source, while it is a candidate and the destination is not
+  -- reserved, passes it over.
+  if CHECK_FAIR & watching & chosen.valid then
+    ws := -1;
+    wk := -1;
+    for s: Src do
+      for j: Slot do
+        if j < queue[s].count then
+          if queue[s].pkt[j].watched then
+            ws := s;
+            wk := j;
+          end;
+        end;
+      end;
+    end;
+    if ws >= 0 & ws < OFFER_ONE & ws != chosen.s then
+      if candidate(ws, wk) & count_of(queue[ws].pkt[wk].mask) = 1 then
+        for d: Dst do
+          if queue[ws].pkt[wk].mask[d] & eff[chosen.s][chosen.k][d] & !reserved(d, h) then
+            assert passes < PASS_BOUND - 1 "waiting unicast passed over past the bound";
+            passes := passes + 1;
+          end;
+        end;
+      end;
+    end;
+  end;
+
   -- grant and drops
   if chosen.valid then
     grant(chosen.s, chosen.k, via[chosen.s][chosen.k]);
@@ -687,6 +816,44 @@ begin
       if !listed then
         agedq[agedn] := s;
         agedn := agedn + 1;
+      end;
+    end;
+  end;
+
+  -- Turn windows, and the next offer of each one-at-a-time source: the
+  -- packet for a destination whose turn it holds, else the same packet while
+  -- it is a candidate whose destinations are free, else the next candidate
+  -- in turn.
+  if OFFER_ONE > 0 & TURNS then
+    for d: Dst do
+      if was_busy[d] then freed[d] := 0;
+      elsif freed[d] < TURN_WAIT then freed[d] := freed[d] + 1;
+      end;
+    end;
+  end;
+  for s: Src do
+    if s < OFFER_ONE then
+      n := -1;
+      for d: Dst do
+        if n < 0 & turn[d] = s then n := turn_slot(s, d); end;
+      end;
+      if n >= 0 then
+        offer[s] := n;
+        jumped[s] := true;
+      else
+        jumped[s] := false;
+        listed := false;
+        if candidate(s, offer[s]) then
+          om := effective(s, offer[s]);
+          listed := !(exists d: Dst do om[d] & busy(d) end);
+        end;
+        if !listed then
+          n := -1;
+          for i := 1 to SLOTS do
+            if n < 0 & candidate(s, (offer[s] + i) % SLOTS) then n := (offer[s] + i) % SLOTS; end;
+          end;
+          if n >= 0 then offer[s] := n; else offer[s] := 0; end;
+        end;
       end;
     end;
   end;
