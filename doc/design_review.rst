@@ -666,3 +666,49 @@ out-of-context run was repeated, and no other top-level test was run.
        is cut-through.
      - arithmetic only; the added rows are not measured
      - arithmetic
+
+Review of the release 2 plan: fair service of a freed link
+-----------------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - P2
+     - Link 4 frees in cycle t. Board link 5's in-order engine requests link
+       4 every cycle and is granted by about t+5, while Ethernet 0's engine
+       sees the free at t+1 and its request is checked at about t+4, when
+       link 4 is taken again. This repeats at every free, so offers alone
+       leave Ethernet 0 served last.
+     - serious
+     - Each Ethernet engine reports its queues headed by a unicast. For 24
+       cycles after a free, a destination that is not reserved is held for
+       the first waiting source at or after its pointer, an in-order source
+       waiting through its request. Requests from sources after an Ethernet
+       turn holder are held back, and its engine offers that queue first.
+       The latency budget carries the 24 cycles (267 ns).
+     - in-order engine bench fair_link (Ethernet 0 passed over up to 47
+       times in a row before the change, at most once with it); scheduler
+       model sched_fair and sched_fair_three with the fairness check, and
+       sched_fair_no_turns and sched_fair_no_hold, which must fail;
+       tb_r1_rate at four alignments of the Ethernet streams
+     - see runs/fair_service.md
+   * - P3
+     - Ethernet 0 commits A for {link 5}, then B for {link 4, link 5}. Both
+       links free together, the engine offers the head of queue 4, which is
+       B, and B is granted ahead of A on link 5.
+     - serious
+     - An engine offers out of its rotation only the head of a queue that
+       is a unicast, which is a candidate, since it is in no other queue.
+       A multicast candidate is not counted as waiting.
+     - core bench turn_order (20 rounds of the case, B never ahead of A);
+       scheduler model sched_fair_jump_any, which offers the oldest packet
+       for the destination and must fail on order; the order check of
+       every top-level test
+     - see runs/fair_service.md

@@ -401,6 +401,12 @@ where the order is free.
    * - Two sources want the same destination in the same cycle
      - The destination's round-robin pointer decides. The source that did
        not win is granted within the next 12 grants to that destination.
+   * - Two sources wait for a destination that frees, one of them an
+       Ethernet port that is offering another of its packets
+     - For 24 core cycles after the free the destination's turn decides: the
+       first waiting source at or after its pointer takes it, an Ethernet
+       port waiting when the head of its queue for the destination is a
+       unicast. A reserved destination has no turn.
    * - Domain reset during a register access to that domain
      - An access that reaches a domain in reset is not done, and its command
        gets status 5 (no response). An access already under way when the

@@ -733,6 +733,18 @@ refused, for example by the reservation, keeps the offer until the next
 fourth cycle, so a new candidate can wait for the other twelve queues in
 turn, 48 cycles (533 ns) at most, before it is first offered.
 
+Each Ethernet source also reports to the scheduler, every cycle, the
+destinations whose queue is headed by a unicast. Such a packet is always a
+candidate, since it is in no other queue. While the source holds the turn of
+a freed destination (see Turn of a freed destination), it offers the head of
+that queue first, ahead of its rotation. Only a unicast is offered this way,
+because the head of one queue of a multicast can still be behind an older
+packet of its source for another destination. For example, Ethernet 0
+commits A for {link 5} and then B for {link 4, link 5}. B heads the queue of
+link 4 but not that of link 5, so it is not a candidate until A has been
+granted, and offering it when link 4 frees would send it to link 5 ahead of
+A.
+
 An Ethernet source can run one transfer per destination at a time, and
 several transfers at once to disjoint sets. Its buffer read port serves its
 running transfers in turn, one word each, and a transfer moves only while all
@@ -762,15 +774,60 @@ it anyway, so the scheduler never livelocks. A grant moves the pointer of
 each destination it takes to the source after the granted one, and the final
 pointer likewise. A destination's pointer moves only on grants to that
 destination, so other sources being granted elsewhere never push a source
-back. The pointer alone does not bound the wait, though. A source offers one
-candidate at a time, and when the destination frees in a cycle in which the
-source offers another of its candidates, the destination can go to a source
-after it and the pointer passes it. Such a candidate can be passed over at
-every grant there, and its wait is bounded only by ageing (see Wait bound).
+back. The pointer alone does not order sources that offer one candidate at a
+time, though, which the turn below does.
 
 The scheduler grants at most one packet per cycle. A destination is busy from
 its grant until the end-of-packet word leaves the crossbar, and a grant is
 bypassed into the next cycle's check, so two grants never overlap.
+
+Turn of a freed destination
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An Ethernet source offers one candidate at a time, and it needs about five
+cycles from a free to have its request for that destination checked. An
+in-order source requests its packet every cycle, so without a further rule
+it takes a freed destination before any Ethernet source that waits for it
+is offering it, at every free, whatever the pointer says. A port that waits
+for one link among several queues is then served last, and at line rate its
+ingress buffer overflows.
+
+The scheduler therefore gives each freed destination a turn. For 24 cycles
+(267 ns) after a destination's busy bit clears, unless it is reserved, its
+turn belongs to the first source at or after its pointer that waits for it.
+An Ethernet source waits for it when the head of its queue for it is a
+unicast, as the source reports. An in-order source waits for it when its
+request includes it, so its request is its waiting. A request for the
+destination is held back, as if the destination were busy for that
+requester, while an Ethernet source that waits for it comes before the
+requester from the destination's pointer, and the first such Ethernet
+source is told to offer its queue for the destination. An in-order source
+that comes before every waiting Ethernet source is not held, and its request
+takes the destination through the ordinary pick. The turn ends when the
+destination is granted or the 24 cycles have passed, whichever is first.
+
+The 24 cycles cover an engine that holds two turns at once and offers them
+one after the other, each about nine cycles from its offer to its grant. A
+third turn of the same engine at the same time, or one that meets the
+engine's own aged candidate under the reservation, can lapse, and the
+destination then goes by the ordinary pick. A multicast candidate does not
+count as waiting, because while another destination of its set is busy it
+cannot take the freed one, and holding the destination for it would leave
+the destination unused for 24 cycles at every free. Such a candidate is
+bounded by ageing (see Wait bound). A reserved destination has no turn, so
+the reservation and its two admission rules are unchanged.
+
+With the turn, a unicast at the head of its queue at an Ethernet source,
+for a destination that is not reserved, is passed over there only by
+sources that come before it from the destination's pointer. Each grant of
+the destination moves the pointer past the granted source, so the unicast
+is passed over at most once by each of the 12 other sources before it is
+granted, as long as its engine reaches its turn in time. The bench case
+fair_link shows it: Ethernet 0 waits for link 0 among queues for five
+other links, the in-order link 2 sends to link 0 all the time, and the link
+went to link 2 up to 47 times in a row while Ethernet 0 waited before the
+turn, and at most once with it (the in-order engine bench, see
+runs/fair_service.md).
 
 Ageing and reservation
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1217,6 +1274,33 @@ Admission to a reserved destination), which differs only for a unicast that
 arrives at an idle link a few cycles before another port's packet takes it.
 The model was not run again with that rule.
 
+The turn of a freed destination was checked before its RTL was written, in
+runs of its own. In them the lowest sources stand for Ethernet engines and
+offer one candidate at a time, the same one while its destinations are free
+and otherwise the next one in turn, decided a cycle ahead. The other sources
+are in-order ones, which offer only their oldest packet. A new check counts
+the grants that take the destination of a watched unicast of a
+one-at-a-time source while the unicast is a candidate and the destination is
+not reserved. With one such source beside one in-order source, two queued
+packets each and two destinations (sched_fair), the unicast is passed over
+at most once. With two such sources beside one in-order source, one packet
+each (sched_fair_three), it is passed over at most twice. Order, the busy
+check, the idle-link check (for the packet that a one-at-a-time source
+offers) and the tenure check hold in both, and the smallest watch bound of
+sched_fair is 16 cycles, against 15 for sched, because a turn holds the
+in-order source back while the Ethernet source comes to offer. The bound of sched_fair_three was only checked at 40. Three
+rejected rules are kept as variants that must fail: without the turn the
+unicast is passed over twice (sched_fair_no_turns), a turn that only steers
+its holder's offer and holds nothing back does no better
+(sched_fair_no_hold), and a turn that offers the oldest packet for the
+destination, candidate or not, breaks order (sched_fair_jump_any). The
+model's turn lasts one cycle, because its offer is decided a cycle ahead,
+where the core needs about five cycles and gives 24. These runs leave out an
+engine that holds turns for several destinations at once beyond what two
+queued packets allow, the core's lag in seeing the waiting queues, an
+in-order source's single transfer, and multicast candidates of the
+one-at-a-time sources as waiters, which the RTL does not count either.
+
 Mission time
 ------------
 
@@ -1626,13 +1710,14 @@ Committed pointer into the core            90 MHz      4       44
 Walker step already under way              90 MHz      24      267
 Header read, route lookup, queue           90 MHz      24      267
 Offer rotation over the other queues       90 MHz      48      533
+Turn of a freed link held by another port  90 MHz      24      267
 Request, checks, round-robin picks, grant  90 MHz      8       89
 Final pick among the winners               90 MHz      12      133
 Buffer read and three crossbar stages      90 MHz      9       100
 Egress FIFO write and pointer crossing     125 MHz     5       40
 End of the current idle frame              125 MHz     10      80
 Encoding, gearing and output               125 MHz     8       64
-Total                                                          1,793
+Total                                                          2,060
 =========================================  ==========  ======  ==============
 
 The budget is an allocation for the RTL, to be measured pin to pin by the
@@ -1644,14 +1729,22 @@ final pick grants it, and the final pick grants one of up to 13 winners per
 cycle in round-robin order. A granted transfer issues its first word in the
 cycle after the grant, ahead of the source's running transfers, or one cycle
 later when the walker reads a header then, so the packet does not wait for a
-turn at the read port. The total leaves 1.2 us of
-margin. The latency tests
+turn at the read port. The total leaves 0.9 us of margin. The latency tests
 measured 0.61 to 0.74 us pin to pin on the committed tree at 110fb58, to an
 idle link, behind the port's own jumbo and behind 40 queued frames
 (doc/design_review.rst), though each of those runs failed a later register
 read. The three rows for the walker step under way, the offer rotation and
 the final pick were added to the budget after those runs and are worked
-from the RTL, not measured. A packet that shares its source's read port
+from the RTL, not measured, and so is the turn of a freed link, which holds
+the packet back only when its link freed less than 24 cycles before and an
+Ethernet source that waits for the link comes before its own, and which ends
+after 24 cycles whether that source has taken the link or not. If that
+source takes the link, the packet waits for its transfer, which is the case
+of two packets that meet at one link, below. The packet's own engine can
+also be offering its turns for other freed destinations when the packet
+becomes a candidate. Each such turn ends at its grant, about nine cycles
+later, or after 24 cycles, and this delay is not in the table, because
+nothing bounds how many turns follow one another. A packet that shares its source's read port
 with other transfers moves more slowly through the crossbar, but the link
 egress is cut-through, so only its first word counts here.
 
