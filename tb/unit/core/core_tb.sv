@@ -1338,21 +1338,20 @@ module core_tb;
 
   //--------------------------------------------------------------------------
   // Ethernet 0 commits A for link 5 and then B for links 4 and 5 while a
-  // multicast of Ethernet 1 holds both links, and other sources wait for
-  // each link, so both links free together with turns to give. B heads the
-  // queue for link 4 but not the one for link 5, and must never be granted
-  // ahead of A.
+  // multicast of Ethernet 1 holds both links, so both links free together
+  // with Ethernet 0 first at both pointers and Ethernet 1 waiting for link 4
+  // behind it. B heads the queue for link 4 but not the one for link 5, so
+  // an engine that took B for a waiting packet would offer it on the turn
+  // of link 4. B must never be granted ahead of A.
   task automatic test_turn_order();
     int a, b;
     for (int s = 0; s < NP; s++) rate[s] = 0;
     for (int k = 0; k < 20; k++) begin
       void'(send(1, rid_for(13'h0300), 600 + 40 * k));
+      void'(send(1, rid_for(13'h0100), 100));
       repeat (60) @(posedge clk);
       a = send(0, rid_for(13'h0200), 64 + 8 * k);
       b = send(0, rid_for(13'h0300), 64);
-      void'(send(2, rid_for(13'h0100), 100));
-      void'(send(3, rid_for(13'h0200), 100));
-      void'(send(5, rid_for(13'h0100), 100));
       while ((pk_first[0][a] < 0 || pk_first[0][b] < 0) && cycle < 2_000_000) @(posedge clk);
       if (pk_first[0][b] <= pk_first[0][a])
         fail($sformatf("round %0d: B started at %0d, A at %0d", k, pk_first[0][b], pk_first[0][a]));

@@ -892,9 +892,9 @@ module lite_tb;
 
   // Ethernet 0 sends in turn to links 0 to 5 (ports 4 to 9), so it waits for
   // link 0 among five other queues, while the in-order link 2 (port 6) sends
-  // to link 0 all the time. While Ethernet 0 has a unicast at the head of its
-  // queue for link 0, the in-order source may be granted the link at most
-  // once in a row, since a freed destination goes to the first waiting source
+  // to link 0 all the time. While Ethernet 0 has a packet, always a unicast
+  // here, in its queue for link 0, the in-order source may be granted the
+  // link at most once in a row, since a freed destination goes to the first waiting source
   // after the one last served.
   int  fair_run;
   int  fair_worst;
@@ -907,7 +907,7 @@ module lite_tb;
       if (dut.sched.xb_source == 4'd0) begin
         fair_served++;
         fair_run = 0;
-      end else if (dut.req_wait[0][4]) begin
+      end else if (dut.g_source[0].g_full.engine.q_count[4] != 2'd0) begin
         fair_passes++;
         fair_run++;
         if (fair_run > fair_worst) fair_worst = fair_run;
