@@ -84,7 +84,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 | Release 1.0 | `make release` passed on a clean clone of 27b1d40 in 1 hour 16 minutes | the seventh release run, `runs/release_run.md` |
 | Full place and route | the committed seed 2 and seeds 3 and 4 meet every clock with hold (clk_core 99.54, 98.84 and 94.74 MHz, clk_eth 134.57, 127.81 and 128.98 MHz, clk_lw from 142.29 MHz, link receive clocks from 257.33 MHz); seed 1 misses clk_core at 87.86 MHz on an Ethernet engine's LUT RAM placed 43 columns from its logic (known issues 1 and 2) | runs 20 and 22 (the seventh release run), `runs/pnr_full.md` |
 | Top-level testbench, CI set | 22 passed, no listed miss | the CI runs of baaf5ca and 27b1d40, the seventh release run |
-| Unit benches (core with 23 cases, in-order engine with 20, Ethernet, link with its aligner, control, clocks and resets, common buffers) | all pass but the core bench's res_tenure, a listed miss (known issue 49); every planted mutant caught | `make core-unit eth-unit link-unit ctrl-unit top-unit` on cfb5e31 and its parents |
+| Unit benches (core with 24 cases, in-order engine with 21, Ethernet, link with its aligner, control, clocks and resets, common buffers) | all pass but the core bench's res_tenure, a listed miss (known issue 49); every planted mutant caught | `make core-unit eth-unit link-unit ctrl-unit top-unit` on cfb5e31 and its parents |
 | Top-level testbench, every test | 56 tests: 54 passed and 2 failed as listed misses (tb_unit_multicast_then_idle, tb_unit_sc_slowest on its time-out); worst idle-link latency 0.799 us behind 40 queued frames, 0.783 us over frame sizes from 64 to 9,216 bytes, 0.855 us in tb_unit_overlapping_aged | the tb-all step of the seventh release run (27b1d40) |
 | Latency, Ethernet to an idle link, pin to pin | 0.703 to 0.767 us over frame sizes from 64 to 9,216 bytes, behind frames of its own port and behind an aged multicast's reservation (tb_r2_latency_idle, tb_r2_latency_a, tb_r2_latency_b, tb_s1_reserved_long, tb_s1_reserved_late); limit 3 us | the full list on b1c2440, the tenure change at 6dc1fdf, and the fourth release run |
 | Rates (R3) | tb_r3_small_returns passes; links returned 464 to 465 Mb/s of 480 offered with 67-byte returns (the figure includes each phase's drain), and 98 Mb/s with 13-byte returns, the Ethernet egress frame-rate limit, which the specification derives | `runs/rate_long.md` (5c14fbd) and the release runs |
@@ -94,12 +94,13 @@ Figures below name the commit or run that made them. Records of the runs are in 
 | Housekeeping and mission time | first housekeeping packet 1.013 ms after the period is written with 1 ms (tb_housekeeping); tb_unit_mission_time and tb_unit_discretes_housekeeping pass | the release runs |
 | Six boards returning at once (review case 4) | tb_b4_six_boards: longest wait 802 us, the holding flag seen at every board, no link down at either end | the full list on b1c2440 and the release runs |
 | Pin plan | 152 pins in 116 ports pass the pin check; each of 15 bad plans in `tests/cases/pins/` fails it | `make pins-check` in the CI run of d9d8b8d |
-| Murphi models | every run passes and every must-fail variant fails, with the reservation tenure (sched bound 15, sched_three 15, sched_wide 11, sched_two_links_drain 10, sched_two_links_tenure 16) under a limit of processor time | `make model` in the third to seventh release runs; `runs/model_sched.md` |
+| Murphi models | every run passes and every must-fail variant fails, with the reservation tenure (sched bound 15, sched_three 15, sched_wide 11, sched_two_links_drain 10, sched_two_links_tenure 16) under a limit of processor time; the turn of a freed destination (sched_fair, smallest bound 16 and passed over at most once, and sched_fair_three) passes and its three rejected rules fail, run by hand with `model/check.sh` | `make model` in the third to seventh release runs; `runs/model_sched.md`, `runs/fair_service.md` |
 | Reference model | 38 unit tests pass | `make refmodel-test` in the CI run of d9d8b8d |
 | Planted bugs | 4 of 4 drawn bugs caught; of seven written faults for the long top-level checks, four caught and three without a clean verdict (known issue 39) | `runs/planted_bugs.md`, `runs/planted_top_checks.md` |
 | Four-state run (Icarus) and netlist smoke test | both pass; the four-state run with every board link idle (known issue 27) | the seventh release run |
 | Line coverage by the CI set | 92.5% (3,491 of 3,773 lines), floor 90% | the seventh release run |
 | Out of context | Ethernet port 178.35 to 189.61 MHz on clk_eth on eight seeds (aim 166.7); Ethernet engine 126.18 to 133.53 MHz on four seeds with the kept masks (aim 120) | `runs/ooc_eth.md` (935faf8), `runs/ooc_core_bench.md` (bf8fbeb) |
+| Scheduler out of context | with the turn, the pointer stage and the grouped picks (4c369c2) seeds 1 to 4 meet 120 MHz (130.80 to 142.67 MHz) in the harness with the idle-link logic; before, seed 4 missed (116.10 MHz) on the grant pointer path without it | `runs/fair_service.md`, `runs/model_sched.md` |
 | Hold, global networks, clock crossings and delay taps after routing | no hold violation on any finished seed of runs 10 to 22; 15 clocks on global networks with the five block RAM clocks on networks 0 to 4; all 34 clock pairs within their bounds; 32 delay cells read back with the expected taps (39 and 50) on every finished seed | runs 10 to 22, `runs/pnr_full.md` |
 | Interface timing budgets | every external interface has a budget, each data-sheet and board figure marked as assumed; MDC now 416 ns, 15.96 ns over the 400 ns minimum with the oscillator 100 ppm fast | `doc/interface_timing.rst`, 316bc3e |
 
@@ -108,9 +109,8 @@ Figures below name the commit or run that made them. Records of the runs are in 
 | Item | Figure | Source |
 |---|---|---|
 | Whole-design size | 69,859 LUT cells (83.5%), 49,204 flip-flops and 194 block RAMs after packing, against the 45,800-LUT estimate | runs 20 and 22 |
-| Rate R1 at full length | tb_r1_rate passed on 246ce24 and in the seventh release run (jumbo phase 985, 985, 973 and 980 Mb/s, nothing lost, Ethernet 0's ingress peak 11,246 of 11,776 words) but lost a packet of Ethernet 3 on 52ceb3f; the cause, uneven service of ports that wait for one link, is not fixed on this tree (known issue 9) | the fifth and seventh release runs |
+| Rate R1 at full length | with the turn of a freed destination (5b96214) nothing was lost at four alignments of the Ethernet streams, where the main-line RTL lost a jumbo packet at two of them; the test still fails as a whole on both trees on the counter read at its end, because the reference model already carries the policing counters (known issue 9) | `runs/fair_service.md` |
 | Scheduler bounds | a multicast whose set holds two or more links has no wait bound under traffic the specification gives, the 3 us being kept; the reservation's tenure now limits how long such a holder blocks other aged candidates (728.2 us each); the 1 ms flush is not shown for in-order sources; review case 3 (own-order conflict, 49.5 us measured) stands; the hand-off between two holders is not specified (known issue 49) | `doc/specification.rst`, `doc/design_review.rst`, tb_unit_multicast_then_idle, res_tenure |
-| Scheduler out of context | seed 4 misses 120 MHz (116.10 MHz) on the grant pointer path | the scheduler targets of `flow/ooc_core.mk` at 6fa7b6b (`runs/model_sched.md`) |
 
 ## Known issues
 
@@ -124,7 +124,7 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 6. A reserved idle link takes every fresh Ethernet unicast while another destination of the reserved set is busy, and only such transfers are left out of the longest transfer that other packets are admitted against (01d22df). The specification derives the multicast's wait: 433 us with no link in its set and 766 us with one (193 and 245 us in ordinary traffic). With two or more links in the set the multicast has no bound under traffic that the specification gives (unicasts above 2,048 words for two links, 1,536 for three, about 25 words at four ports' line rate for four or more), and the 3 us is kept. No test reaches that case. The reservation tests check only the first multicast against 433 us; later multicasts waited up to 509.2 us, some behind their own source's earlier multicasts.
 7. Both source engines age every source's oldest candidate, and the Ethernet engine offers its aged queue alone only while its source holds the reservation (review case 2). The core bench's aged_unicast and aged_pair cases fail on the engines before that change and pass. At the top level, tb_unit_overlapping_aged reaches two aged multicasts on overlapping sets with Ethernet 1 or link 3 holding the reservation, not Ethernet 2 as the review case has it; frames to idle link 0 started within 0.855 us while Ethernet 0's aged multicast waited 219 us.
 8. The core bench cases res_lag, res_fit_each and res_in_flight fail on the scheduler before its lagged-view, per-destination-fit and words-in-flight changes and pass now; res_lag also fails on an off-by-one planted in the reservation bound, and reset_timing on a missing `slot_mask` reset (`runs/ooc_core_bench.md`). The cases offer their packets from ports 7 and 8, so the idle-link admission of Ethernet unicasts is not in the core bench, and the 12-cycle age of the scheduler's view behind the 16-word allowance is checked by no bench.
-9. Ethernet ports that wait for the same link are not served evenly: an Ethernet engine offers one candidate at a time, and the first source to offer a freed link takes it, so the port with the most waiting links is often last. On 52ceb3f tb_r1_rate's jumbo phase gave Ethernet 3 826 Mb/s, filled its ingress to 11,774 of 11,776 words and lost one packet; on 246ce24, whose value crossings only shift when the engines see their pointers, the same test passed (980 Mb/s, peak 10,427 words) with the cause unchanged, and on cfb5e31 it passed again (985, 985, 973 and 980 Mb/s in the jumbo phase, nothing lost, `make tb-one` on 77d7f6d, `runs/rate_long.md`), with Ethernet 0's ingress peaking at 11,246 of its 11,776 words. It is therefore no longer a listed miss, but the cause is not fixed on this tree, and a change of phase can bring the loss back. A fix is kept on the branch `merge2` (item 50): the scheduler gives a freed destination a turn, the first source at or after its pointer whose next packet for it is a unicast, and holds other sources' requests for it back for 32 cycles, except fresh Ethernet unicasts and reserved destinations. With it tb_r1_rate passed at the cause, but the merged tree does not close timing (item 50).
+9. Ethernet ports that wait for the same link were not served evenly: an Ethernet engine offers one candidate at a time, and an in-order engine, which requests every cycle, took a freed link before any Ethernet port waiting for it was offering it. tb_r1_rate lost a jumbo packet in its jumbo phase on 52ceb3f, and on the main-line RTL of 631c196 it lost one at two of four alignments of the Ethernet streams (`TB_RATE_ALIGNMENT` 1 and 2, Ethernet 3 at 836 Mb/s and Ethernet 0 at 830 Mb/s, ingress peaks of 11,774 words). The cause is fixed by the turn of a freed destination (doc/specification.rst, Turn of a freed destination; 5b96214 and 4c369c2): each Ethernet engine reports its queues headed by a unicast, a freed destination is held for 24 cycles for the first waiting source after its pointer, and that engine offers the queue first. With it tb_r1_rate lost nothing at all four alignments on 5b96214, each port took 23.2 to 28.6% of every link in every phase, and the Ethernet ingress peaked at 10,545 words (`runs/fair_service.md`). Weaknesses: the runs at full length were made on 5b96214, not on 4c369c2, whose pointer stage and grouped picks only passed the benches and tb-ci; tb_r1_rate still fails as a whole on both trees on the counter read at its end (the reference model expects the policing counters); an engine that holds three turns at once can let the third lapse; multicast candidates are not counted as waiting and are bounded only by ageing; the turn adds 24 cycles (267 ns) to the latency budget, which is worked out, not measured; the core bench case turn_order passes on the main line too, and its fault was planted only by hand.
 10. Ports 4 to 12 use the in-order source engine: a packet waits for every older packet of its port, and an aged multicast holds back its own port's later packets. It sends a 13-byte packet every 19.0 cycles at best in its bench, against 21.6 cycles for such a frame on a link.
 11. Both engines drop a packet whose length is out of range or reaches past the commit pointer, together with every word committed up to that pointer, and count one bad length. Good packets committed after it in that span are lost and not counted one by one. A length that is too short, or too long but still inside the committed words, is not detected, because the engines do not check the start and end flags of the stored words. After a bad length the Ethernet walker waits until every skipped packet is filed, so new packets of that port wait as long as a destination stays blocked.
 12. A route-table write that landed while an Ethernet source had skipped packets waiting for a rescan could drop or duplicate a packet, because the rescan looked each packet up again. Each Ethernet engine now keeps the mask of every packet's first lookup in one block RAM (1,024 entries, indexed by a walk sequence number) and a rescan files the packet with it (bf8fbeb). The core bench case rescan_write, written from `doc/interface.rst` apart from the fix, fails on ccd21d3 (a moved packet reached no port and a widened one also went to Ethernet 2) and passes with the fix. No top-level test writes the route table while a rescan is pending. The forward walk also stops 1,022 packets past the oldest skipped one, which Ethernet frames cannot reach; that guard was seen engaged only in a scratch copy with a 16-entry ring. The new wrapper `bram_1024x18` writes half of a DP16KD x36 word with byte enables, which was checked only against our own DP16KD model (item 4).
@@ -168,5 +168,5 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 50. The turns per destination (item 9), the reservation hand-off (item 49) and the scheduler's round-robin searches split into groups of four were merged as 943377d and release-run. The full list lost tb_recovery_credit, whose check measured every held probe from the link going down although Ethernet 3 sends the probes released by the flush one frame at a time; the turns held one probe more, and the check now allows each probe a frame and a gap after the one before it (`runs/recovery_credit_turns.md`; it passes on both trees and failed on two planted faults). The four-state run stopped because Icarus did not elaborate the turn holders' loads, and place and route got worse, so the merge was reverted. Placed again with the control-set step as run 21 (ca8056c), it packed to 72,122 LUT cells (86.2%, 2,263 more than run 20) and missed on every seed, clk_eth by up to 26.6% and clk_lw[3] by 22.9% on seed 4, on LUT RAMs placed 40 to 65 tiles from their readers (`runs/pnr_full.md`). The branch `merge2` now holds that merge with the main line, the turn holders loaded per destination and per row (Icarus elaborates them and the four-state run passes; a Yosys equivalence check of the scheduler proved the logic unchanged), and the fixes of the two reviews: a new holder's short-packet bound held at 0 for five cycles (H1), only a fresh unicast for one idle link let past a turn (T9, T10), a source's fresh unicast for an idle link offered ahead of its own turns (T2), and the specification corrected for H3, H4 and T5, each fix with a core bench case seen failing without it. On that branch the core bench passes all 31 cases and the scheduler alone meets 120 MHz out of context on four seeds (137.72 to 147.08 MHz); its full list passed (57 tests, 2 listed misses, tb_r1_rate among the passes) and run 23 (5cf0117) met every clock on seed 2 only, the others missing on the same LUT RAM reads as run 20's seed 1; the models were not run on it. A breakdown of its size (`runs/sched_size.md` on the branch `m2-size`) puts about 1,460 of the scheduler's 1,790 added LUT4 in the turns, about 900 of them for counting the in-order sources as waiting, and finds about 320 LUT cells of savings that keep every rule. Weaknesses found there: the new core case turn_own_fresh passes by one cycle (+7 against a +8 limit); the engines still mark multicasts fresh, though nothing reads the mark; and the scheduler's out-of-context margin moves by several percent between equivalent ways of writing the same logic (a third form missed 120 MHz on one seed at 118.75 MHz). Still open there: one cycle without a holder when the picked source is granted or flushed just before the release (H2, worked out as at most one counted transfer, up to 93.3 us for a jumbo to a full link), and the size that keeps it from closing timing.
 51. The worst idle-link latency rose from 0.759 to 0.783 us, behind a reservation from 0.767 to 0.791 us, and in tb_unit_overlapping_aged from 0.815 to 0.855 us, in the fifth release run on 246ce24. It most likely comes with the value crossings' registered compare, one more clk_eth cycle before a commit reaches the core; this was not checked further.
 52. nextpnr's router1 can spend a long time at the start of routing without progress: in run 19 seed 3 routed 10,000 iterations in 25 minutes with all 304,639 arcs still left, ripping up about 990 arcs in every 1,000, and then converged. No seed has failed on this, and the pnr targets have no time limit of their own.
-53. The main line's out-of-context scheduler harness (`flow/ooc_core.sv`) has no fresh-request input and no idle-link output, so its scheduler figures leave out the idle-link admission logic (169 LUT4 and 64 flip-flops in the core), which no out-of-context run has timed; the harness on the branch `merge2` connects both.
+53. The out-of-context scheduler harness (`flow/ooc_core.sv`) now connects the fresh marks, the idle links, the reservation holder, the Ethernet engines' waiting queues and the turns. With it the scheduler of 4c369c2 takes 5,625 LUT4, 575 CCU2C and 5,488 flip-flops and meets 120 MHz on seeds 1 to 4 (135.48, 142.67, 130.80 and 141.86 MHz), against 4,878 LUT4, 519 CCU2C and 5,136 flip-flops for the main-line scheduler in the same harness without the turn ports, which was not placed (`runs/fair_service.md`).
 54. tb_recovery_credit's check of the probes held in a credit stall allows each probe 10.5 us past the time it is due, so a router that holds probes for less than that after the link goes down still passes (worked out, not run); the figure it prints is clamped at 0 when no probe is late, so it does not show the margin; and the probes' wait during the stall itself (up to 83 us, which the specification allows an in-order source) is not checked.
