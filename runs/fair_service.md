@@ -51,7 +51,7 @@ The runs without the new constants (OFFER_ONE = 0) keep every source offering al
 | Case | Main line RTL (631c196) | With the turn |
 |---|---|---|
 | fair_link, in-order engine bench | fails: Ethernet 0 passed over 187 times in its 40 services, up to 47 times in a row | passes on 5b96214: 37 passes in 40 services, at most one in a row |
-| turn_order, core bench | see below | passes on 4c369c2: B after A in all 20 rounds |
+| turn_order, core bench | passes: B after A in all 20 rounds, as expected, since the main line never offers out of its rotation | passes on 4c369c2: B after A in all 20 rounds |
 
 ```
 main line:  fair_link: link 0 served Ethernet 0 40 times and passed it over 187 times, at most 47 in a row
@@ -60,7 +60,7 @@ main line:  fair_link: link 0 served Ethernet 0 40 times and passed it over 187 
 
 fair_link counts a grant of link 0 to another source as a pass while Ethernet 0's queue for link 0 holds a packet (always a unicast in this case). In its first form it counted every in-order packet between two of Ethernet 0's, which gave 32 in a row on the main line and 79 with a first version of the turn whose window was only 8 cycles; with the window of 8 cycles and the committed count it gave 2 in a row, which is how the 24-cycle window was chosen.
 
-`make core-unit` passed every case on the RTL of 5b96214 and again on 4c369c2 (with the committed turn_order) but res_tenure, which stays a listed miss (the turn does not touch the hand-off). `make core-lite-unit` passed all 21 cases on 5b96214. `make lint` passed on 5b96214 and on 4c369c2.
+`make core-unit` passed every case on the RTL of 5b96214 and again on 4c369c2 (with the committed turn_order) but res_tenure, which stays a listed miss (the turn does not touch the hand-off). `make core-lite-unit` passed all 21 cases on 5b96214 and again on 4c369c2 (fair_link: 37 passes in 40 services, at most one in a row). `make lint` passed on 5b96214 and on 4c369c2.
 
 ## Out of context
 
