@@ -155,7 +155,7 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 37. Review case 3 stands: a 64-byte frame for idle link 4 starts 49.2 to 49.5 us after its last byte behind its own port's 1,518-byte multicast to links 4 and 5 (tb_unit_multicast_then_idle, listed miss). No rule keeps order per source and destination, the all-free grant and the 3 us together, and the specification records the conflict with its arithmetic.
 38. tb_unit_sc_slowest needs about 0.4 s of simulated time at 763 baud, hours at this testbench's speed, and ends on its 30-minute time-out as a listed miss, so no test runs the UARTs at the slowest rate. tb_unit_sc_fast was changed to wait four frame times for the last packets. With that window it passed on b1c2440 and left the listed misses.
 39. Planted faults for the long top-level checks are in `tests/cases/planted_top_checks.tsv` and run by `make top-mutants` outside CI (`runs/planted_top_checks.md`, on the RTL of ccd21d3). Four of seven rows were caught: the six-board holding flag, the credit-stall timer, the housekeeping period (both housekeeping tests) and an undersized Ethernet ingress in tb_r3_small_returns. tb_unit_overlapping_aged does not catch review case 2: with the aged candidate offered whether or not its source holds the reservation, it passed (0.855 us at worst), probably because its traffic keeps link 5 busy so that the multicast's set is seldom free (not measured). A first phase that reaches the case as the review gives it (Ethernet 2 holding the reservation for {Ethernet 1, link 4} while Ethernet 0's jumbo multicast for {link 4, link 5} is aged with its set free for 33.2 us) was written apart from this tree's main line, and with the fault planted all 16 frames for idle link 0 in that span took up to 32.5 us and it failed; it was not run without the fault before this release, so it is not in the testbench. The test's present phase feeds Ethernet 1 from links 0 and 1 with 9,216-byte packets, which the lookup drops as too long for Ethernet, so only Ethernet 3 keeps Ethernet 1 busy there. The first-cycle row failed with its own lines but has no verdict, because its run without a fault was stopped, and the R1 rate row was not run. The runner's self-check was run on one of its two rows. The rate checks judge loss, link state and a board's offer (97% of plan), not the delivered rate, so a fault that only slows a port may be absorbed by the buffers over a phase and pass (worked out, not run). The mission-time check was shown failing earlier. The new whole-test rule of the first-cycle tests (an attempt whose reads all follow the reset is noted and only no straddling attempt fails) was not seen failing on a planted fault.
-40. An aged candidate holds the reservation for at most 65,536 core cycles (728.2 us), then the reservation passes to the next source in round-robin order (7f54aa4). A holder with at most one link is granted within 665.7 us (705.7 us with a stalled link), so the 433 us and 766 us bounds stand. The multicast in the two-link conflict of item 6, and the packets ordered behind it, still wait without bound, and every other aged candidate waits at most one tenure for each such holder ahead of it (9.5 ms behind twelve). The scheduler model shows this with a watch that leaves out the conflicting multicast and its source's later packets (`WATCH_CONFLICT=false`), with a smallest tenure of 8 model cycles. The core bench case res_tenure reaches an expired tenure at the default value (item 49), and no top-level test does. Out of context the scheduler alone misses 120 MHz on seed 4 (116.10 MHz against 127.26 MHz before the change on the same seed) on the grant pointer path through `xb_source` into `p_after`, which the change does not touch; seeds 1 to 3 give 126.4 to 128.4 MHz.
+40. An aged candidate holds the reservation for at most 65,536 core cycles (728.2 us), then the reservation passes to the next source in round-robin order (7f54aa4). A holder with at most one link is granted within 665.7 us (705.7 us with a stalled link), so the 433 us and 766 us bounds stand. The multicast in the two-link conflict of item 6, and the packets ordered behind it, still wait without bound, and every other aged candidate waits at most one tenure for each such holder ahead of it (9.5 ms behind twelve). The scheduler model shows this with a watch that leaves out the conflicting multicast and its source's later packets (`WATCH_CONFLICT=false`), with a smallest tenure of 8 model cycles. The core bench case res_tenure reaches an expired tenure at the default value (item 49), and no top-level test does. Out of context the scheduler alone misses 120 MHz on seed 4 (116.10 MHz against 127.26 MHz before the change on the same seed) on the grant pointer path through `xb_source` into `p_after`, which the change does not touch; seeds 1 to 3 give 126.4 to 128.4 MHz. On 4c369c2, whose per-destination pointers load a registered thermometer of the grant and whose picks are grouped, all four seeds meet 120 MHz (known issue 53).
 41. The flush bound of 462 us assumes each source reaches its packets for a down port at once. An in-order port drops such a packet only after its older packets are granted (up to 433 us, about 4.4 to 8.8 ms behind other reservations, or without bound), and an Ethernet port drops at most one per two walker steps, a rate not measured. So the 1 ms flush is not shown for every source (V4).
 42. Each source ages one candidate at a time, so a later candidate's wait adds the earlier one's (about 490 us in the specification's example), and if the earlier one meets the two-link conflict, the later one never ages (V6).
 43. The wait bounds assume that a board frees credit at link pace. A board that frees one unit every 39 us passes the 40 us stall rule while a jumbo waits about 1.4 ms for credit; no minimum credit rate is specified or checked (V10).
