@@ -109,7 +109,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 | Item | Figure | Source |
 |---|---|---|
 | Whole-design size | 69,859 LUT cells (83.5%), 49,204 flip-flops and 194 block RAMs after packing, against the 45,800-LUT estimate | runs 20 and 22 |
-| Rate R1 at full length | with the turn of a freed destination (5b96214) nothing was lost at four alignments of the Ethernet streams, where the main-line RTL lost a jumbo packet at two of them; the test still fails as a whole on both trees on the counter read at its end, because the reference model already carries the policing counters (known issue 9) | `runs/fair_service.md` |
+| Rate R1 at full length | with the turn of a freed destination (5b96214 and 4c369c2) nothing was lost at four alignments of the Ethernet streams, where the main-line RTL lost a jumbo packet at two of them; the test still fails as a whole on both trees on the counter read at its end, because the reference model already carries the policing counters (known issue 9) | `runs/fair_service.md` |
 | Scheduler bounds | a multicast whose set holds two or more links has no wait bound under traffic the specification gives, the 3 us being kept; the reservation's tenure now limits how long such a holder blocks other aged candidates (728.2 us each); the 1 ms flush is not shown for in-order sources; review case 3 (own-order conflict, 49.5 us measured) stands; the hand-off between two holders is not specified (known issue 49) | `doc/specification.rst`, `doc/design_review.rst`, tb_unit_multicast_then_idle, res_tenure |
 
 ## Known issues
@@ -124,7 +124,7 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 6. A reserved idle link takes every fresh Ethernet unicast while another destination of the reserved set is busy, and only such transfers are left out of the longest transfer that other packets are admitted against (01d22df). The specification derives the multicast's wait: 433 us with no link in its set and 766 us with one (193 and 245 us in ordinary traffic). With two or more links in the set the multicast has no bound under traffic that the specification gives (unicasts above 2,048 words for two links, 1,536 for three, about 25 words at four ports' line rate for four or more), and the 3 us is kept. No test reaches that case. The reservation tests check only the first multicast against 433 us; later multicasts waited up to 509.2 us, some behind their own source's earlier multicasts.
 7. Both source engines age every source's oldest candidate, and the Ethernet engine offers its aged queue alone only while its source holds the reservation (review case 2). The core bench's aged_unicast and aged_pair cases fail on the engines before that change and pass. At the top level, tb_unit_overlapping_aged reaches two aged multicasts on overlapping sets with Ethernet 1 or link 3 holding the reservation, not Ethernet 2 as the review case has it; frames to idle link 0 started within 0.855 us while Ethernet 0's aged multicast waited 219 us.
 8. The core bench cases res_lag, res_fit_each and res_in_flight fail on the scheduler before its lagged-view, per-destination-fit and words-in-flight changes and pass now; res_lag also fails on an off-by-one planted in the reservation bound, and reset_timing on a missing `slot_mask` reset (`runs/ooc_core_bench.md`). The cases offer their packets from ports 7 and 8, so the idle-link admission of Ethernet unicasts is not in the core bench, and the 12-cycle age of the scheduler's view behind the 16-word allowance is checked by no bench.
-9. Ethernet ports that wait for the same link were not served evenly: an Ethernet engine offers one candidate at a time, and an in-order engine, which requests every cycle, took a freed link before any Ethernet port waiting for it was offering it. tb_r1_rate lost a jumbo packet in its jumbo phase on 52ceb3f, and on the main-line RTL of 631c196 it lost one at two of four alignments of the Ethernet streams (`TB_RATE_ALIGNMENT` 1 and 2, Ethernet 3 at 836 Mb/s and Ethernet 0 at 830 Mb/s, ingress peaks of 11,774 words). The cause is fixed by the turn of a freed destination (doc/specification.rst, Turn of a freed destination; 5b96214 and 4c369c2): each Ethernet engine reports its queues headed by a unicast, a freed destination is held for 24 cycles for the first waiting source after its pointer, and that engine offers the queue first. With it tb_r1_rate lost nothing at all four alignments on 5b96214, each port took 23.2 to 28.6% of every link in every phase, and the Ethernet ingress peaked at 10,545 words (`runs/fair_service.md`). Weaknesses: the runs at full length were made on 5b96214, not on 4c369c2, whose pointer stage and grouped picks only passed the benches and tb-ci; tb_r1_rate still fails as a whole on both trees on the counter read at its end (the reference model expects the policing counters); an engine that holds three turns at once can let the third lapse; multicast candidates are not counted as waiting and are bounded only by ageing; the turn adds 24 cycles (267 ns) to the latency budget, which is worked out, not measured; the core bench case turn_order passes on the main line too, and its fault was planted only by hand.
+9. Ethernet ports that wait for the same link were not served evenly: an Ethernet engine offers one candidate at a time, and an in-order engine, which requests every cycle, took a freed link before any Ethernet port waiting for it was offering it. tb_r1_rate lost a jumbo packet in its jumbo phase on 52ceb3f, and on the main-line RTL of 631c196 it lost one at two of four alignments of the Ethernet streams (`TB_RATE_ALIGNMENT` 1 and 2, Ethernet 3 at 836 Mb/s and Ethernet 0 at 830 Mb/s, ingress peaks of 11,774 words). The cause is fixed by the turn of a freed destination (doc/specification.rst, Turn of a freed destination; 5b96214 and 4c369c2): each Ethernet engine reports its queues headed by a unicast, a freed destination is held for 24 cycles for the first waiting source after its pointer, and that engine offers the queue first. With it tb_r1_rate lost nothing at all four alignments on 5b96214 and 4c369c2, each port took 23.2 to 28.6% of every link in every phase, and the Ethernet ingress peaked at 10,545 words (`runs/fair_service.md`). The same runs on 4c369c2, with the registered pointer load and the grouped picks, printed the same output. Weaknesses: tb_r1_rate still fails as a whole on both trees on the counter read at its end (the reference model expects the policing counters); an engine that holds three turns at once can let the third lapse; multicast candidates are not counted as waiting and are bounded only by ageing; the turn adds 24 cycles (267 ns) to the latency budget, which is worked out, not measured; the core bench case turn_order passes on the main line too, and its fault was planted only by hand.
 10. Ports 4 to 12 use the in-order source engine: a packet waits for every older packet of its port, and an aged multicast holds back its own port's later packets. It sends a 13-byte packet every 19.0 cycles at best in its bench, against 21.6 cycles for such a frame on a link.
 11. Both engines drop a packet whose length is out of range or reaches past the commit pointer, together with every word committed up to that pointer, and count one bad length. Good packets committed after it in that span are lost and not counted one by one. A length that is too short, or too long but still inside the committed words, is not detected, because the engines do not check the start and end flags of the stored words. After a bad length the Ethernet walker waits until every skipped packet is filed, so new packets of that port wait as long as a destination stays blocked.
 12. A route-table write that landed while an Ethernet source had skipped packets waiting for a rescan could drop or duplicate a packet, because the rescan looked each packet up again. Each Ethernet engine now keeps the mask of every packet's first lookup in one block RAM (1,024 entries, indexed by a walk sequence number) and a rescan files the packet with it (bf8fbeb). The core bench case rescan_write, written from `doc/interface.rst` apart from the fix, fails on ccd21d3 (a moved packet reached no port and a widened one also went to Ethernet 2) and passes with the fix. No top-level test writes the route table while a rescan is pending. The forward walk also stops 1,022 packets past the oldest skipped one, which Ethernet frames cannot reach; that guard was seen engaged only in a scratch copy with a 16-entry ring. The new wrapper `bram_1024x18` writes half of a DP16KD x36 word with byte enables, which was checked only against our own DP16KD model (item 4).

@@ -80,7 +80,7 @@ Ethernet engine alone (`make ooc-engine`, Yosys): 3,046 LUT4, 118 CCU2C and 1,93
 
 tb_r1_rate now prints each port's share of every link, and `TB_RATE_ALIGNMENT` picks one of four alignments of the Ethernet streams (PHY clock offsets, clock phases and start times), alignment 0 being the committed one.
 
-Each run was `TB_RATE_ALIGNMENT=n build/verif/top/Vrimini_top --jobs 1 --misses tb/top/expected_misses.txt --waivers tb/top/waived_counters.txt tb_r1_rate`, the four side by side, on a build of 631c196 (main line RTL with the new prints) and of 5b96214 (the turn, before the timing changes of 4c369c2, which were not run at full length). In every alignment the four ports together offer each link the same bytes (16.7%), and in the jumbo phase all four meet on one link at rotation 0, so a port's share of a link shows how evenly the link served the ports that waited for it.
+Each run was `TB_RATE_ALIGNMENT=n build/verif/top/Vrimini_top --jobs 1 --misses tb/top/expected_misses.txt --waivers tb/top/waived_counters.txt tb_r1_rate`, the four side by side, on a build of 631c196 (main line RTL with the new prints) and of 5b96214 (the turn, before the timing changes of 4c369c2). The same four runs on a build of 4c369c2 printed exactly the same output as on 5b96214 at all four alignments, apart from the run times (955.6, 933.0, 900.9 and 1,155.0 s), so the registered pointer load and the grouped picks changed no grant that the test sees, and the rows for 5b96214 below stand for 4c369c2 too. In every alignment the four ports together offer each link the same bytes (16.7%), and in the jumbo phase all four meet on one link at rotation 0, so a port's share of a link shows how evenly the link served the ports that waited for it.
 
 Jumbo phase, share of the link that the lost packet was for (link 0, or link 3 in alignment 2), delivered rate, highest Ethernet ingress peak and packets lost in the whole test:
 
@@ -123,7 +123,6 @@ ERROR 3 @5914: round 2: B started at 5858, A at 5894
 
 ## Not done
 
-- tb_r1_rate at full length was run on 5b96214, before the registered pointer load and the grouped picks of 4c369c2, which only passed the benches and tb-ci.
 - The main line's scheduler in the harness with the idle-link logic was synthesized but not placed, so the before column of the timing table is empty.
 - `make model` as a whole, and the old scheduler runs with the turn's constants left off, were not run again.
 - The turn's 24 cycles in the latency budget, and the delay of a packet whose own engine is busy offering its turns, are worked out, not measured.
