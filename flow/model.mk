@@ -26,7 +26,7 @@ model-sched:
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_two_links_drain LINKS=2 SLOTS=1 DRAIN=3 BOUND=10 $(SCHED_FLAGS)
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_down DOWNS=1 REJOIN=true WATCH=false $(SCHED_FLAGS)
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_two_links_tenure NS=3 LINKS=2 SLOTS=1 WATCH_CONFLICT=false BOUND=16 $(SCHED_FLAGS)
-	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_fair OFFER_ONE=1 IN_ORDER=true BOUND=17 $(SCHED_FLAGS)
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_fair OFFER_ONE=1 IN_ORDER=true BOUND=16 $(SCHED_FLAGS)
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_fair_three NS=3 OFFER_ONE=2 IN_ORDER=true SLOTS=1 PASS_BOUND=3 BOUND=40 $(SCHED_FLAGS)
 
 # a bound one short must fail, and so must the rules that the design rejected,
@@ -78,6 +78,8 @@ model-variants:
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_admit_if_fits ADMIT_IF_FITS=true AGE_ALL=false BOUND=40 CHECK_TENURE=false $(SCHED_FLAGS) \
 	  --expect "waited past the bound"
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_admit_late ADMIT_LAG=1 BOUND=40 TENURE=0 $(SCHED_FLAGS) \
+	  --expect "waited past the bound"
+	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_fair_bound_short OFFER_ONE=1 IN_ORDER=true BOUND=15 $(SCHED_FLAGS) \
 	  --expect "waited past the bound"
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_fair_no_turns OFFER_ONE=1 IN_ORDER=true BOUND=40 TURNS=false $(SCHED_FLAGS) \
 	  --expect "waiting unicast passed over past the bound"

@@ -31,7 +31,7 @@ A first window of 8 cycles failed fair_link (twice in a row): an engine held tur
 | sched_fair_no_hold | turn steers the offer only | passed over twice, as expected, 5,969,151 states, 98 s |
 | sched_fair_three | 2 Ethernet-like and 1 in-order source, 1 packet each, pass bound 3, bound 40 | no error, 19,239,577 states, 686 s |
 | sched_fair_three_pass_short | the same with pass bound 2 | fails, as expected, 6,466,553 states, 131 s |
-| sched_fair, bound 15 | turn of 1 cycle | watched packet waited past the bound, 16,294,709 states, 495 s |
+| sched_fair_bound_short (sched_fair, bound 15) | turn of 1 cycle | watched packet waited past the bound, as expected, 16,294,709 states, 495 s |
 | sched_fair, bound 20 | turn of 1 cycle | no error, 16,308,653 states, 525 s |
 | sched_fair, bound 17 | turn of 1 cycle | no error, 16,308,653 states, 626 s |
 | sched_fair, bound 16 | turn of 1 cycle | no error, 16,308,653 states, 436 s |
