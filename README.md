@@ -168,5 +168,5 @@ Each item gives its reason. The review tables in `doc/design_review.rst` carry t
 50. The turns per destination (item 9), the reservation hand-off (item 49) and the scheduler's round-robin searches split into groups of four were merged as 943377d and release-run. The full list lost tb_recovery_credit, whose check measured every held probe from the link going down although Ethernet 3 sends the probes released by the flush one frame at a time; the turns held one probe more, and the check now allows each probe a frame and a gap after the one before it (`runs/recovery_credit_turns.md`; it passes on both trees and failed on two planted faults). The four-state run stopped because Icarus did not elaborate the turn holders' loads, and place and route got worse, so the merge was reverted. Placed again with the control-set step as run 21 (ca8056c), it packed to 72,122 LUT cells (86.2%, 2,263 more than run 20) and missed on every seed, clk_eth by up to 26.6% and clk_lw[3] by 22.9% on seed 4, on LUT RAMs placed 40 to 65 tiles from their readers (`runs/pnr_full.md`). The branch `merge2` now holds that merge with the main line, the turn holders loaded per destination and per row (Icarus elaborates them and the four-state run passes; a Yosys equivalence check of the scheduler proved the logic unchanged), and the fixes of the two reviews: a new holder's short-packet bound held at 0 for five cycles (H1), only a fresh unicast for one idle link let past a turn (T9, T10), a source's fresh unicast for an idle link offered ahead of its own turns (T2), and the specification corrected for H3, H4 and T5, each fix with a core bench case seen failing without it. On that branch the core bench passes all 31 cases and the scheduler alone meets 120 MHz out of context on four seeds (137.72 to 147.08 MHz); its full list passed (57 tests, 2 listed misses, tb_r1_rate among the passes) and run 23 (5cf0117) met every clock on seed 2 only, the others missing on the same LUT RAM reads as run 20's seed 1; the models were not run on it. A breakdown of its size (`runs/sched_size.md` on the branch `m2-size`) puts about 1,460 of the scheduler's 1,790 added LUT4 in the turns, about 900 of them for counting the in-order sources as waiting, and finds about 320 LUT cells of savings that keep every rule. Weaknesses found there: the new core case turn_own_fresh passes by one cycle (+7 against a +8 limit); the engines still mark multicasts fresh, though nothing reads the mark; and the scheduler's out-of-context margin moves by several percent between equivalent ways of writing the same logic (a third form missed 120 MHz on one seed at 118.75 MHz). Still open there: one cycle without a holder when the picked source is granted or flushed just before the release (H2, worked out as at most one counted transfer, up to 93.3 us for a jumbo to a full link), and the size that keeps it from closing timing.
 51. The worst idle-link latency rose from 0.759 to 0.783 us, behind a reservation from 0.767 to 0.791 us, and in tb_unit_overlapping_aged from 0.815 to 0.855 us, in the fifth release run on 246ce24. It most likely comes with the value crossings' registered compare, one more clk_eth cycle before a commit reaches the core; this was not checked further.
 52. nextpnr's router1 can spend a long time at the start of routing without progress: in run 19 seed 3 routed 10,000 iterations in 25 minutes with all 304,639 arcs still left, ripping up about 990 arcs in every 1,000, and then converged. No seed has failed on this, and the pnr targets have no time limit of their own.
-53. The out-of-context scheduler harness (`flow/ooc_core.sv`) now connects the fresh marks, the idle links, the reservation holder, the Ethernet engines' waiting queues and the turns. With it the scheduler of 4c369c2 takes 5,625 LUT4, 575 CCU2C and 5,488 flip-flops and meets 120 MHz on seeds 1 to 4 (135.48, 142.67, 130.80 and 141.86 MHz), against 4,878 LUT4, 519 CCU2C and 5,136 flip-flops for the main-line scheduler in the same harness without the turn ports, which was not placed (`runs/fair_service.md`).
+53. The out-of-context scheduler harness (`flow/ooc_core.sv`) now connects the fresh marks, the idle links, the reservation holder, the Ethernet engines' waiting queues and the turns. With it the scheduler of 4c369c2 takes 5,625 LUT4, 575 CCU2C and 5,488 flip-flops and meets 120 MHz on seeds 1 to 4 (135.48, 142.67, 130.80 and 141.86 MHz), against 4,878 LUT4, 519 CCU2C and 5,136 flip-flops for the main-line scheduler in the same harness without the turn ports, which gave 119.98 (a miss), 120.18, 122.25 and 125.60 MHz (`runs/fair_service.md`).
 54. tb_recovery_credit's check of the probes held in a credit stall allows each probe 10.5 us past the time it is due, so a router that holds probes for less than that after the link goes down still passes (worked out, not run); the figure it prints is clamped at 0 when no probe is late, so it does not show the margin; and the probes' wait during the stall itself (up to 83 us, which the specification allows an in-order source) is not checked.

@@ -68,7 +68,7 @@ Scheduler with its harness, which now also connects the fresh marks, the idle li
 
 | Tree | LUT4 | CCU2C | Flip-flops | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|---|---|
-| 631c196, main line RTL, harness with fresh marks and idle links | 4,878 | 519 | 5,136 | not run | not run | not run | not run |
+| 631c196, main line RTL, harness with fresh marks and idle links | 4,878 | 519 | 5,136 | 119.98, fails | 120.18 | 122.25 | 125.60 |
 | 5b96214, the turn | 5,444 | 578 | 5,463 | 122.58 | 116.60 | 115.97 | stopped |
 | 4c369c2, pointers registered and grouped picks | 5,625 | 575 | 5,488 | 135.48 | 142.67 | 130.80 | 141.86 |
 
@@ -123,6 +123,5 @@ ERROR 3 @5914: round 2: B started at 5858, A at 5894
 
 ## Not done
 
-- The main line's scheduler in the harness with the idle-link logic was synthesized but not placed, so the before column of the timing table is empty.
 - `make model` as a whole, and the old scheduler runs with the turn's constants left off, were not run again.
 - The turn's 24 cycles in the latency budget, and the delay of a packet whose own engine is busy offering its turns, are worked out, not measured.
