@@ -125,3 +125,23 @@ ERROR 3 @5914: round 2: B started at 5858, A at 5894
 
 - `make model` as a whole, and the old scheduler runs with the turn's constants left off, were not run again.
 - The turn's 24 cycles in the latency budget, and the delay of a packet whose own engine is busy offering its turns, are worked out, not measured.
+
+## On the merged tree with the policer
+
+tb_r1_rate was run again at the four alignments on a clean clone of 316f359, the main line with the policer and the turn merged, with `TB_RATE_ALIGNMENT` 0 to 3 and one test job each, side by side beside a place and route run. All four passed with nothing lost, in 1,063 to 1,251 s.
+
+| Alignment | Jumbo phase, Ethernet 0 to 3 (Mb/s) | Highest Ethernet ingress peak (words of 11,776) |
+|---|---|---|
+| 0 | 985, 985, 973, 980 | 10,545 |
+| 1 | 985, 973, 985, 980 | 10,502 |
+| 2 | 984, 985, 973, 980 | 10,537 |
+| 3 | 984, 983, 971, 978 | 10,192 |
+
+Every port's share of every link in every phase lay between 23.2% and 28.6%, as on 4c369c2. A waiting port was passed over at most 3 times in a row in the jumbo phase, and at most 10 and 13 times in two of the minimum-frame phases (Ethernet 2), where 24 frames of each port are queued at once.
+
+```
+alignment 0: 0 failure(s), 20585.2 us simulated
+PASS tb_r1_rate (1089.8 s)
+alignment 3: 0 failure(s), 25951.4 us simulated
+PASS tb_r1_rate (1250.9 s)
+```
