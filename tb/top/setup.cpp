@@ -194,7 +194,7 @@ bool bring_up(Env& env, bool wait_links) {
 
 uint32_t read_counter(Env& env, int port, int cause_index) {
   std::vector<uint32_t> value;
-  if (!env.reg_read(static_cast<uint16_t>(rimini::reg::kCounters + port * rimini::cause::kCount + cause_index), 1, value))
+  if (!env.reg_read(static_cast<uint16_t>(rimini::reg::kCounters + rimini::counter_index(port, cause_index)), 1, value))
     return ~0u;
   return value[0];
 }
@@ -202,7 +202,7 @@ uint32_t read_counter(Env& env, int port, int cause_index) {
 bool check_counter(Env& env, int port, int cause_index, uint32_t expected, const std::string& what) {
   const uint32_t value = read_counter(env, port, cause_index);
   if (value == expected) return true;
-  env.fail(what + ": counter " + std::to_string(port * rimini::cause::kCount + cause_index) + " reads " +
+  env.fail(what + ": counter " + std::to_string(rimini::counter_index(port, cause_index)) + " reads " +
            std::to_string(value) + ", expected " + std::to_string(expected));
   return false;
 }
