@@ -113,14 +113,13 @@ void Env::start_models(const EnvOptions& options) {
       if (it == eth_tags_[e].end()) return;
       Pending pending = it->second;
       eth_tags_[e].erase(it);
+      pending.tag = tag;
+      pending.end = end;
       if (policer_found_) {
-        pending.tag = tag;
-        pending.end = end;
         policer_[e].arrived.push_back(pending);
         return;
       }
-      accept(e, model_ingress([&] { return model.eth_in(e, pending.bytes, pending.receive_error); }), pending.optional,
-             end, tag);
+      accept(e, eth_without_probes(e, pending), pending.optional, end, tag);
     };
     phy[e]->start();
   }
@@ -623,6 +622,45 @@ bool Env::require_policer_probes() {
   if (!rst_eth_) missing += " rst_eth";
   fail("policer probes are not public or do not exist:" + missing.substr(0, 400));
   return false;
+}
+
+// Only between frames, so that no frame is owed a decision by the probes.
+bool Env::use_rate_zero_policing() {
+  for (int e = 0; e < 4; ++e)
+    if (!phy[e]->idle() || !policer_[e].arrived.empty()) {
+      fail("rate-zero policing asked for while Ethernet " + std::to_string(e) + " has a frame in flight");
+      return false;
+    }
+  policer_found_ = false;
+  rate_zero_policing_ = true;
+  return true;
+}
+
+IngressResult Env::eth_without_probes(int eth, const Pending& pending) {
+  int bucket = -1;
+  if (pending.bytes.size() >= 12) {
+    const int entry = model.cam_entry(eth, rimini::mac_at(pending.bytes, 6));
+    if (entry >= 0) bucket = model.policer[eth].entry_bucket[entry] & 31;
+  }
+  const rimini::Bucket settings = bucket >= 0 ? model.policer[eth].bucket[bucket] : rimini::Bucket();
+  // the bucket's own last update as the refill instant, so that no idle time reaches the model
+  rimini::Policing policing;
+  policing.refill_cycle = settings.stamp;
+  policing.room = true;
+  const rimini::Policing* given = rate_zero_policing_ ? &policing : nullptr;
+  const IngressResult result =
+      model_ingress([&] { return model.eth_in(eth, pending.bytes, pending.receive_error, given); });
+  char line[240];
+  if (result.undecided) {
+    std::snprintf(line, sizeof line, "Ethernet %d: tag %d reached the model with no policing decision (%s)", eth,
+                  pending.tag, result.note.c_str());
+    fail(line);
+  } else if (settings.enable && settings.rate != 0 && (result.accepted || !earlier_check_failed(result.drop_cause))) {
+    std::snprintf(line, sizeof line, "Ethernet %d: tag %d was policed by bucket %d at R = %u, which rate-zero policing "
+                  "cannot decide", eth, pending.tag, bucket, settings.rate);
+    fail(line);
+  }
+  return result;
 }
 
 // Only while the port is idle, so no frame is between its refill instant and its write-back.

@@ -143,6 +143,14 @@ class Env {
   bool policer_probes() const { return policer_found_; }
   // fails the test when the probes are missing
   bool require_policer_probes();
+  // Without probes an Ethernet frame reaches the model at its last byte, and a frame whose bucket is enabled
+  // fails the test there, because the model cannot decide it. Rate-zero policing lets such a frame through
+  // on a bucket at R = 0, whose refill gives T' = T at every instant short of 2^32 idle cycles (34.4 s), so
+  // the model decides it at the bucket's last update with room. An enabled bucket at any other rate still
+  // fails. The probes are dropped, so the RTL takes the path of the netlist. An Ethernet reset or a frame
+  // without room in the port is not followed, and either shows as a mismatch.
+  bool use_rate_zero_policing();
+  bool rate_zero_policing() const { return rate_zero_policing_; }
   std::vector<PolicerDecision> decisions;
   std::vector<PolicerLanding> landings;
   std::function<void(const PolicerDecision&)> on_decision;
@@ -283,8 +291,10 @@ class Env {
   void policer_decision(int eth, PolicerProbe& probe);
   void policer_landing(int eth, PolicerProbe& probe);
   void undecided_frame(int eth, const Pending& pending);
+  rimini::IngressResult eth_without_probes(int eth, const Pending& pending);
 
   bool policer_found_ = false;
+  bool rate_zero_policing_ = false;
   PolicerProbe policer_[4];
   const uint8_t* rst_eth_ = nullptr;
   uint8_t last_rst_eth_ = 1;
