@@ -1002,5 +1002,109 @@ void counters(Env& env) {
 }
 TopTestRegistrar counters_test("tb_police_counters", true, 1800, counters);
 
+
+// Policing with no probe, as on the netlist. Every enabled bucket runs at R = 0, so it holds what its last
+// fill left less the packets it passed, and each verdict follows from the depths and the order of the frames
+// alone. Frames of 106 bytes are packets of 100. Each step's frames are sent once its writes have been
+// answered, and every verdict is checked in the model and at the pins before the next step.
+void rate_zero(Env& env) {
+  if (!env.use_rate_zero_policing()) return;
+  Traffic traffic(env);
+  Flow& a = traffic.add(2, port_bit(kLink0 + 1));
+  Flow& b = traffic.add(2, port_bit(kLink0 + 2));
+  Flow& c = traffic.add(3, port_bit(kLink0 + 3));
+  traffic.program();
+  set_bucket(env, 2, 3, {true, 0, 350});
+  set_bucket(env, 2, 7, {true, 0, 150});
+  set_bucket(env, 2, 9, {true, 0, 250});
+  set_bucket(env, 3, 3, {true, 0, 120});
+  police(env, a, 3);
+  police(env, b, 7);
+  police(env, c, 3);
+  env.flush_writes();
+
+  const char* names[] = {"A", "B", "C"};
+  Flow* flows[] = {&a, &b, &c};
+  // frames in order of sending, each with its flow and whether it must pass
+  auto step = [&](const char* what, const std::vector<std::pair<int, bool>>& frames) {
+    env.flush_writes();
+    std::vector<int> tags;
+    for (const auto& [f, pass] : frames) tags.push_back(traffic.send(*flows[f], 106));
+    if (!env.drain(400 * kUs)) env.check_scoreboard_empty(what);
+    int passed = 0;
+    for (size_t i = 0; i < frames.size(); ++i) {
+      const auto& [f, pass] = frames[i];
+      const int destination = __builtin_ctz(flows[f]->mask);
+      const bool model_pass = !env.deliveries_of[tags[i]].empty();
+      const bool delivered = env.delivery(tags[i], destination) != nullptr;
+      passed += delivered;
+      if (model_pass != pass || delivered != pass) {
+        char line[200];
+        std::snprintf(line, sizeof line, "%s: frame %zu of flow %s %s in the model and %s at link %d, expected %s",
+                      what, i, names[f], model_pass ? "passed" : "policed", delivered ? "delivered" : "not delivered",
+                      destination - kLink0, pass ? "to pass" : "to be policed");
+        env.fail(line);
+      }
+    }
+    char line[160];
+    std::snprintf(line, sizeof line, "%s: %d of %zu frames passed", what, passed, frames.size());
+    env.note(line);
+  };
+
+  // A drains 350 to 50, B 150 to 50 and C 120 to 20
+  step("full buckets", {{0, true}, {0, true}, {2, true}, {0, true}, {1, true}, {2, false}, {0, false}, {1, false},
+                        {2, false}, {0, false}});
+  // A's entry moves to bucket 9, which is still full, and B finds bucket 7 as it was left
+  set_entry_bucket(env, 2, a.flow, 9);
+  step("entry bucket write", {{0, true}, {0, true}, {1, false}, {0, false}});
+  // back on bucket 3, A finds the 50 bytes it left there
+  set_entry_bucket(env, 2, a.flow, 3);
+  step("entry bucket written back", {{0, false}});
+  // a depth write fills bucket 3 of Ethernet 2, and a disabled bucket 3 of Ethernet 3 passes everything
+  env.reg_write(policer_address(2, 0x41 + 2 * 3), {350});
+  env.reg_write(policer_address(3, 0x40 + 2 * 3), {0});
+  step("depth write and a disabled bucket",
+       {{0, true}, {2, true}, {0, true}, {2, true}, {0, true}, {2, true}, {0, false}});
+  // enabling bucket 3 of Ethernet 3 again fills it to its 120 bytes
+  env.reg_write(policer_address(3, 0x40 + 2 * 3), {1u << 31});
+  step("control write", {{2, true}, {2, false}});
+
+  finish(env, 1000 * kUs);
+  struct Expected {
+    int eth;
+    uint32_t policed;
+    std::vector<std::pair<int, uint32_t>> drops;
+  };
+  const Expected expected[] = {{2, 7, {{3, 4}, {7, 2}, {9, 1}}}, {3, 3, {{3, 3}}}};
+  for (const Expected& port : expected) {
+    std::vector<uint32_t> value;
+    const int index = rimini::counter_index(port.eth, cause::kPoliced);
+    if (!env.reg_read(static_cast<uint16_t>(reg::kCounters + index), 1, value)) {
+      env.fail("policed counter " + std::to_string(index) + " could not be read");
+    } else if (value[0] != port.policed) {
+      env.fail("policed counter " + std::to_string(index) + " reads " + std::to_string(value[0]) + ", expected " +
+               std::to_string(port.policed));
+    }
+    if (!env.reg_read(policer_address(port.eth, 0x80), 32, value)) {
+      env.fail("drop counters of Ethernet " + std::to_string(port.eth) + " could not be read");
+      continue;
+    }
+    for (int bucket = 0; bucket < 32; ++bucket) {
+      uint32_t drops = 0;
+      for (const auto& [b, count] : port.drops)
+        if (b == bucket) drops = count;
+      if (value[bucket] != drops) {
+        char line[160];
+        std::snprintf(line, sizeof line, "drop counter of Ethernet %d bucket %d (0x%04X) reads %u, expected %u",
+                      port.eth, bucket, policer_address(port.eth, 0x80 + bucket), value[bucket], drops);
+        env.fail(line);
+      }
+    }
+  }
+  check_policer_registers(env, "at the end");
+  check_policed_sum(env);
+}
+TopTestRegistrar rate_zero_test("tb_police_rate_zero", true, 1800, rate_zero);
+
 }  // namespace
 }  // namespace tb
