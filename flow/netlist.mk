@@ -69,9 +69,9 @@ $(NETLIST_TB_DIR)/Vrimini_top: $(NETLIST_SIM) $(SIM_FILES) tb/netlist/DP16KD.sv 
 netlist-build: $(NETLIST_TB_DIR)/Vrimini_top
 
 # Smoke set at the pins, with no probe of internal signals: one packet of
-# every port kind both ways with every counter read back by telecommand, and
-# the six links coming up from reset.
-NETLIST_TESTS ?= tb_smoke tb_link_bring_up
+# every port kind both ways with every counter read back by telecommand, the
+# six links coming up from reset, and policing on buckets at rate zero.
+NETLIST_TESTS ?= tb_smoke tb_link_bring_up tb_police_rate_zero
 
 netlist-smoke: $(NETLIST_TB_DIR)/Vrimini_top
 	$< --jobs 2 --misses $(TB_MISSES) $(NETLIST_TESTS) > $(NETLIST_TB_DIR)/smoke.log 2>&1; status=$$?; \

@@ -5,7 +5,7 @@ test at the pins, and the RTL must show no unknown control signal once reset is 
 
 | Target | What it runs |
 |---|---|
-| `make netlist-smoke` | synthesis of `rimini_top` written as a mapped Verilog netlist, the top-level testbench built on it, and `tb_smoke` and `tb_link_bring_up` |
+| `make netlist-smoke` | synthesis of `rimini_top` written as a mapped Verilog netlist, the top-level testbench built on it, and `tb_smoke`, `tb_link_bring_up` and `tb_police_rate_zero` |
 | `make top-four-state` | the whole `rimini_top` RTL in Icarus Verilog with clocks, the start sequence and traffic on every port type, checking every listed signal for X or Z and that the traffic arrived |
 
 ## Netlist smoke test
@@ -21,13 +21,41 @@ dual-port mode with byte enables on ADA[3:0] and the x9 true dual-port mode, wit
 contents, and stops the simulation at time zero on any other setting. Its initial contents follow the order in which
 Yosys packs them into the INITVAL slices, so a mistake there would be shared with synthesis.
 
-The two tests need no internal probe. The only internal signal they read is `rst_ctrl`, for the mission time check,
-and the netlist keeps that name. Tests that read other internal signals (the reset tests and the buffer levels of the
-rate test) cannot run on the netlist.
+The three tests need no internal probe. The only internal signal they read is `rst_ctrl`, for the mission time check,
+and the netlist keeps that name. Tests that read other internal signals (the reset tests, the buffer levels of the
+rate test and the other policing tests) cannot run on the netlist.
+
+### Policing
+
+On the RTL the testbench takes each Ethernet frame's refill instant, bucket, verdict and room from probes in the
+policer, and gives the reference model the frame at its decision. The netlist has no such probes, so a frame reaches
+the model when its last byte has been sent, with no refill instant. The model cannot decide a frame whose bucket is
+enabled without one, and the testbench then fails the test rather than let the frame through undecided.
+
+`tb_police_rate_zero` turns on rate-zero policing for itself, which drops the probes on the RTL too, so both run the
+same path. A bucket at R = 0 refills to T' = T at every refill instant less than 2^32 cycles (34.4 s) after its last
+update, and to D after a settings write, so its verdicts follow from its depth and the order of its frames alone. The
+model is given the bucket's last update as the refill instant and room for the frame. A frame policed by an enabled
+bucket at any other rate still fails the test. The test uses two ports and frames of 106 bytes, which are packets of
+100, and checks every frame in the model and at its destination link before the next step.
+
+| Step | Writes before the frames | Frames and verdicts |
+|---|---|---|
+| full buckets | Ethernet 2 bucket 3 at D = 350 for flow A (CAM entry 0), bucket 7 at D = 150 for flow B, bucket 9 at D = 250, Ethernet 3 bucket 3 at D = 120 for flow C | A passes 3 of 5, B 1 of 2, C 1 of 3 |
+| entry bucket write | entry 0 of Ethernet 2 names bucket 9 | A passes 2 of 3, B none of 1 |
+| entry bucket written back | entry 0 names bucket 3 again | A, on the 50 bytes it left there, none of 1 |
+| depth write and a disabled bucket | depth of bucket 3 of Ethernet 2 written, which fills it, and bucket 3 of Ethernet 3 disabled | A passes 3 of 4, C all 3 |
+| control write | bucket 3 of Ethernet 3 enabled at R = 0, which fills it | C passes 1 of 2 |
+
+Then every counter is compared with the model, the policed counters (cause 16, counters 216 and 220) and the drop counters
+of both ports (0x1C80 and 0x1D80 onwards) are read against the numbers above, 7 and 3 policed, drops 4, 2 and 1 in
+buckets 3, 7 and 9 of Ethernet 2 and 3 in bucket 3 of Ethernet 3, and every policer word of every port is compared
+with the model.
 
 `make netlist-smoke NETLIST_FAULT=1` runs the same on a copy of the netlist with one planted wiring fault. The
 falling-edge data of RGMII transmit bit 2 on Ethernet 1 is taken from bit 2 instead of bit 6, which corrupts every
-frame leaving that port after the preamble. `tb_smoke` must then fail, and `tb_link_bring_up` still passes.
+frame leaving that port after the preamble. `tb_smoke` must then fail, and `tb_link_bring_up` and
+`tb_police_rate_zero`, which sends nothing to Ethernet 1, still pass.
 
 ## Four-state run
 
@@ -121,6 +149,9 @@ The runs and their figures are recorded in `runs/netlist_checks.md`, and those o
   other port connection with an imported constant as an operand, but the scan is not part of the run, so a new one
   would reach Icarus as X.
 - The netlist smoke test uses zero-delay cell models, so it shows that synthesis kept the function, not that the
-  design meets timing. It runs two tests, and the netlist runs about five times slower than the RTL.
+  design meets timing. It runs three tests, and the netlist runs about five times slower than the RTL.
+- Policing on the netlist is checked only on buckets at R = 0 with room in the ingress buffer. The refill arithmetic
+  at a nonzero rate, the idle limit of 2^32 cycles, the refill instant and verdict delays, the landing of writes
+  during a decision and the filling of every bucket by an Ethernet reset are checked only on the RTL.
 - The block RAMs on the netlist take our own DP16KD model, not a vendor model, and its INITVAL order is the one Yosys
   assumes when it packs the contents.
