@@ -8,8 +8,8 @@ import sys
 # wrong on the wire. The preamble and start delimiter have both bits set and
 # pass, so the fault shows up only in the frame data and FCS.
 INSTANCE = r"\g_rgmii_io[1].pads.g_tx[2].drive  ("
-GOOD = r".D1(\g_eth[1].port.tx.out_data [6]),"
-BAD = r".D1(\g_eth[1].port.tx.out_data [2]),"
+GOOD = r".D1(\g_rgmii_io[1].pads.txd_fall [2]),"
+BAD = r".D1(\g_rgmii_io[1].pads.txd_rise [2]),"
 
 
 def main() -> int:
