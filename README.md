@@ -49,7 +49,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It lints all RTL with Verilator, checks the pin plan against the Trellis database, checks the small-control-set picker of the
 synthesis flow on written cases, runs the unit benches, the reference model's unit tests and the CI set of the top-level
-testbench (with seven policing tests), synthesizes the whole design and packs it for the device, and builds each planted bug to
+testbench (with eight policing tests), synthesizes the whole design and packs it for the device, and builds each planted bug to
 check that the project's checks catch it.
 
 Outside CI:
@@ -94,6 +94,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 | Scheduler model | sched_fair (smallest bound 16 cycles, a waiting unicast passed over at most once) and sched_fair_three pass; no turn, a turn that holds nothing back and a turn that offers a non-candidate fail as they must | `runs/fair_service.md`, run by hand with `model/check.sh` |
 | Unit benches | core bench 24 cases with res_tenure a listed miss (known issue 31), in-order bench 21 cases with fair_link (failing before the turn), Ethernet bench with a policer section and six mutants, link bench 18 cases, control benches with 224 counters, every mutant caught | `make core-unit core-lite-unit eth-unit link-unit ctrl-unit` at 4c369c2, 5594ce4 and be1c113; CI |
 | UARTs at both baud limits | a spacecraft-computer port carries 1,012-byte space packets both ways at divider 16 and 65,535 (763 baud, 14.09 s simulated in 458 s) and its planted bit-time fault fails | `make sc-port-unit` at fefe82e |
+| Netlist smoke test | tb_smoke, tb_link_bring_up and tb_police_rate_zero (policing verdicts, drop counters and settings writes with buckets at R = 0, which need no probe) pass on the synthesized netlist in 36 minutes from a clean build; with the planted wiring fault tb_smoke fails | `make netlist-smoke` on the RTL of 6173084, `runs/netlist_checks.md` |
 | Four-state run (Icarus) | all six links up, two telecommands, Ethernet frames in and out and traffic on every link for 320 us with 69 signal groups never unknown; fails on a planted unknown | `make top-four-state` at dc13cbd, `runs/four_state_traffic.md` |
 | Review case B2 and the open scheduler bounds | tb_unit_overlapping_aged reaches B2 as the review gives it and fails with its planted fault (27.5 us); tb_unit_two_link_conflict measures the multicast granted after 1,654.7 us, two tenures and the hand-off, its unicasts within 0.803 us; tb_recovery_inorder_flush drops 24 packets of a down link 330.4 us after it went down | `runs/gap_cases.md` (4b98f75) |
 | Planted faults for the long checks | rows 4, 5 and 7 have clean verdicts, rows 8 to 10 (policer) are caught | `runs/planted_top_checks.md` |
@@ -107,7 +108,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 | Policer growth | the Ethernet port grows 15.3% in LUT4 (2,190 to 2,524) and 20.5% in packed cells, against under a tenth; block RAMs 3.6% (known issue 3) | `runs/ooc_eth_policer.md` (5594ce4) |
 | Refill instant at the pins | 68 to 76 ns after byte 47 against the specification's 48 ns (tb_police_delays, listed miss, known issue 4) | the policing tests at 6173084 |
 | Full place and route of the present tree | run 24 placed and routed the RTL of 85edf4d (policing, without the turn of a freed destination) on seeds 1 to 4: 72,807 LUT cells (87%) and 198 block RAMs after packing; seeds 1 and 4 were stopped in routing to leave the machine to seeds 2 and 3, which had not finished routing at this commit | run 24, `runs/pnr_full.md` |
-| Release 2.0 | not made: closure on four seeds, `make release` from a clean clone, the full test list with coverage, the netlist smoke test with a policing case and the models on this tree are open | |
+| Release 2.0 | not made: closure on four seeds, `make release` from a clean clone, the full test list with coverage on this tree are open | |
 | Scheduler bounds | a multicast whose set holds two links waits without bound under traffic the specification gives (1,654.7 us measured); the flush of an in-order source's packets behind such a multicast (listed miss, 1,600.2 us, against 1 ms); review case 3 (listed miss) | known issues 27 to 29 |
 
 ## Known issues
@@ -135,7 +136,7 @@ Each item gives its figure, cause and run. The review tables in `doc/design_revi
 19. The first cycle after each reset: the link first-cycle tests reach the first ready control cycle by a sweep that lands on its fourth attempt, so a change of reset length can leave it short; the core domain is tried only in the core bench; a frame cut by an Ethernet reset is not counted although cause 4 lists it; frames in the 2 us after a link word reset were not examined. tb_r5_reset_eth passes only while its probes leave room for the reset telecommand.
 20. The ingress buffer holds its release pointer after a clear until the core's first read (review case 1), which relies on every engine's order with no assertion.
 21. The multicast wait bounds exceed what an Ethernet ingress buffer holds behind a waiting jumbo (302 us at line rate), so that port can lose frames in the worst case; the specification states this.
-22. The netlist smoke test runs two tests that need no internal signal, with zero-delay cell models and our DP16KD model, and has no policing case yet. The four-state run reads copies of the RTL rewritten for Icarus 13 (`tb/netlist/icarus_rtl.py`, which also names the package in five register bus selects where Icarus reads a wildcard-imported constant as unknown); it sets the UART divider to 16 itself, and each link is looped back as its own far end.
+22. The netlist smoke test runs three tests that need no internal signal, with zero-delay cell models and our DP16KD model; its policing case covers buckets at R = 0 with room only, so refill at a nonzero rate, the idle rule, the delays and writes during a decision are checked on the RTL alone, and that mode does not follow an Ethernet reset. The four-state run reads copies of the RTL rewritten for Icarus 13 (`tb/netlist/icarus_rtl.py`, which also names the package in five register bus selects where Icarus reads a wildcard-imported constant as unknown); it sets the UART divider to 16 itself, and each link is looped back as its own far end.
 23. Yosys warns of an asynchronous load value missing for two temporaries in the scheduler's reset block and of shift counts that overflow in the one-block buffers (seen at 793c167); Verilator reports single-bit combinational loops in the netlist.
 24. Several bench checks were written with the RTL they check (the aligner bench, egress reset cases, the core benches' lookup assertions, the exhaustive 8b/10b check, the header-length cases, the policer's unit bench section), and the benches repeat code (the in-order bench the core bench's checks, the gap tests a feeder of `tests_units.cpp`, the planted-fault Makefile stanzas, `bram_1024x18` the DP16KD instance of `bram_512x36`).
 25. Out of context the Ethernet port's seed 4 meets clk_eth by 0.06 ns on the transmitter's frame-stage enables (5 LUTs), and the control unit's clk_core has 3.2% on seed 1 on the egress free count. The crossing bounds out of context are not constrained and hold is not checked there.
