@@ -85,7 +85,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 | Item | Figure | Source |
 |---|---|---|
 | CI (`.ci/run` in a clean clone, empty HOME) | passed at 316f359 in 15.5 minutes beside a place and route run and four rate runs (`ci: 8 passed, 0 failed`; the top-level CI set 28 passed with tb_police_delays its one listed miss), against the 20-minute aim; release 1.0 took 10.0 to 13.0 minutes on a quiet machine | a clean clone of 316f359 |
-| Policing, top level | 14 tests compare every decision with the reference model with no tolerance (entry, bucket, enable, length, verdict, commit); 13 pass and tb_police_delays is a listed miss (known issue 4). tb_police_random: 10,403 decisions over four ports and eight buckets each; tb_police_babbler: the babbler passed 33,210 bytes against 35,036 allowed and the others' frames to an idle link started within 0.879 us; tb_police_rate_lowest: R = 67 within 0.0072% of the setting; tb_police_wrap_32 and _33: buckets idle past 2^32 and 2^33 cycles read full; tb_police_writes: control and depth writes to the bucket being decided held 9 to 55 us, others landing 2.0 us after they are sent | `runs/policing_tests.md` (the policing tests on the merged RTL of 6173084 and its parents) |
+| Policing, top level | 15 tests compare every decision with the reference model with no tolerance (entry, bucket, enable, length, verdict, commit); 14 pass and tb_police_delays is a listed miss (known issue 4). tb_police_random: 10,403 decisions over four ports and eight buckets each; tb_police_babbler: the babbler passed 33,210 bytes against 35,036 allowed and the others' frames to an idle link started within 0.879 us; tb_police_rate_lowest: R = 67 within 0.0072% of the setting; tb_police_wrap_32 and _33: buckets idle past 2^32 and 2^33 cycles read full; tb_police_writes: control and depth writes to the bucket being decided held 9 to 55 us, others landing 2.0 us after they are sent | `runs/policing_tests.md` (the policing tests on the merged RTL of 6173084 and its parents) |
 | Policer out of context | the Ethernet port with its policer meets clk_eth 166.7 MHz on seeds 1 to 4 (197.20, 187.86, 194.29 and 168.55 MHz) and clk_core 120 MHz (143.78 to 157.83 MHz); no DSP block | `runs/ooc_eth_policer.md` (5594ce4) |
 | Fair service of a freed link | tb_r1_rate at four alignments of the Ethernet streams lost nothing, each port taking 23.2 to 28.6% of every link in every phase, where the RTL before the turn lost a jumbo at two of them and gave the losing port 2.0% of a link; on the merged tree of 316f359 the same four runs passed again, shares 23.2 to 28.6%, jumbo phase 971 to 985 Mb/s per port, Ethernet ingress peak 10,545 of 11,776 words | `runs/fair_service.md` (5b96214, 4c369c2, 316f359) |
 | Scheduler and engines out of context | the scheduler with the turn and the idle-link logic in its harness 135.48, 142.67, 130.80 and 141.86 MHz, the Ethernet engine 125.61 to 131.93 MHz (aim 120 on four seeds) | `runs/fair_service.md` (4c369c2) |
