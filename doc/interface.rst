@@ -244,7 +244,8 @@ Every access goes through the policer's sequencer and completes when it has
 landed. A write to the control or depth word of the bucket whose frame is
 being decided waits for that decision, at most 73.5 us behind a jumbo frame,
 which is within the register bridge's time-out of 4,095 control cycles
-(81.9 us). Every other access lands within a few clk_eth cycles.
+(81.9 us). Every other access lands within 24 clk_eth cycles, the longest a
+refill holds the bucket memory.
 
 Tables
 ~~~~~~

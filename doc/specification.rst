@@ -336,7 +336,8 @@ word of the bucket being decided is held until the span ends, so a write
 never falls between a bucket's read and its write-back, and a frame is
 decided on the settings it found at its refill instant. Every other access
 (entry bucket writes, writes to other buckets, reads and drop counter
-clears) is served within a few cycles, because none of them can change a
+clears) is served within 24 cycles, the longest a refill holds the bucket
+memory, because none of them can change a
 decision under way: the frame's bucket was chosen at its refill instant, and
 its drop is counted at its write-back. A write to a bucket's control or depth
 word sets F, so the bucket is full from that cycle. The reference model is
