@@ -84,14 +84,14 @@ Figures below name the commit or run that made them. Records of the runs are in 
 
 | Item | Figure | Source |
 |---|---|---|
-| CI (`.ci/run` in a clean clone, empty HOME) | passed at 316f359 in 15.5 minutes beside a place and route run and four rate runs (`ci: 8 passed, 0 failed`; the top-level CI set 28 passed with tb_police_delays its one listed miss), against the 20-minute aim; release 1.0 took 10.0 to 13.0 minutes on a quiet machine | a clean clone of 316f359 |
+| CI (`.ci/run` in a clean clone, empty HOME) | passed at 7827d77 in 13.7 minutes beside a two-seed place and route run (`ci: 8 passed, 0 failed`; the top-level CI set 29 passed with tb_police_delays its one listed miss), and at 316f359 in 15.5 minutes beside four more runs, against the 20-minute aim | clean clones of 7827d77 and 316f359 |
 | Policing, top level | 15 tests compare every decision with the reference model with no tolerance (entry, bucket, enable, length, verdict, commit); 14 pass and tb_police_delays is a listed miss (known issue 4). tb_police_random: 10,403 decisions over four ports and eight buckets each; tb_police_babbler: the babbler passed 33,210 bytes against 35,036 allowed and the others' frames to an idle link started within 0.879 us; tb_police_rate_lowest: R = 67 within 0.0072% of the setting; tb_police_wrap_32 and _33: buckets idle past 2^32 and 2^33 cycles read full; tb_police_writes: control and depth writes to the bucket being decided held 9 to 55 us, others landing 2.0 us after they are sent | `runs/policing_tests.md` (the policing tests on the merged RTL of 6173084 and its parents) |
 | Policer out of context | the Ethernet port with its policer meets clk_eth 166.7 MHz on seeds 1 to 4 (197.20, 187.86, 194.29 and 168.55 MHz) and clk_core 120 MHz (143.78 to 157.83 MHz); no DSP block | `runs/ooc_eth_policer.md` (5594ce4) |
 | Fair service of a freed link | tb_r1_rate at four alignments of the Ethernet streams lost nothing, each port taking 23.2 to 28.6% of every link in every phase, where the RTL before the turn lost a jumbo at two of them and gave the losing port 2.0% of a link; on the merged tree of 316f359 the same four runs passed again, shares 23.2 to 28.6%, jumbo phase 971 to 985 Mb/s per port, Ethernet ingress peak 10,545 of 11,776 words | `runs/fair_service.md` (5b96214, 4c369c2, 316f359) |
 | Scheduler and engines out of context | the scheduler with the turn and the idle-link logic in its harness 135.48, 142.67, 130.80 and 141.86 MHz, the Ethernet engine 125.61 to 131.93 MHz (aim 120 on four seeds) | `runs/fair_service.md` (4c369c2) |
 | Control unit and crossbar out of context | the control unit with 224 counters meets every aim on eight seeds (clk_ctrl from 106.29 MHz against 66.7, clk_core from 123.79 MHz against 120); the crossbar 212.95 to 230.68 MHz | `runs/ooc_ctrl.md`, `runs/ooc_core.md` (6173084) |
 | Reference model | 77 unit tests pass, 34 of them the policer's, written from the specification apart from the model | `make refmodel-test` at 1dc632f |
-| Scheduler model | sched_fair (smallest bound 16 cycles, a waiting unicast passed over at most once) and sched_fair_three pass; no turn, a turn that holds nothing back and a turn that offers a non-candidate fail as they must | `runs/fair_service.md`, run by hand with `model/check.sh` |
+| Murphi models | `make model` passed every run: 10 runs pass and 25 must-fail variants fail, among them sched_fair (the turn, bound 16 cycles, a waiting unicast passed over at most once, 16,308,653 states) and sched_fair_three; no turn, a turn that holds nothing back and a turn that offers a non-candidate fail as they must | `make model` on a clean clone of 316f359 in 29 minutes, `runs/fair_service.md` |
 | Unit benches | core bench 24 cases with res_tenure a listed miss (known issue 31), in-order bench 21 cases with fair_link (failing before the turn), Ethernet bench with a policer section and six mutants, link bench 18 cases, control benches with 224 counters, every mutant caught | `make core-unit core-lite-unit eth-unit link-unit ctrl-unit` at 4c369c2, 5594ce4 and be1c113; CI |
 | UARTs at both baud limits | a spacecraft-computer port carries 1,012-byte space packets both ways at divider 16 and 65,535 (763 baud, 14.09 s simulated in 458 s) and its planted bit-time fault fails | `make sc-port-unit` at fefe82e |
 | Netlist smoke test | tb_smoke, tb_link_bring_up and tb_police_rate_zero (policing verdicts, drop counters and settings writes with buckets at R = 0, which need no probe) pass on the synthesized netlist in 36 minutes from a clean build; with the planted wiring fault tb_smoke fails | `make netlist-smoke` on the RTL of 6173084, `runs/netlist_checks.md` |
@@ -120,7 +120,7 @@ Each item gives its figure, cause and run. The review tables in `doc/design_revi
 3. The policer misses its growth limit: the Ethernet port grows 15.3% in LUT4 and 20.5% in packed cells against under a tenth (`runs/ooc_eth_policer.md`, 5594ce4). The policer alone is 273 LUT4, 96 CCU2C, 6 LUT RAMs and one block RAM; the exact arithmetic (33-bit times, a 35-bit shift-add multiply over 22 steps, 39-bit tokens, 32-bit drop counters) costs about 230 cells in carry chains alone against a budget of about 290. Two attempts cut it from 17.9%; sharing the time count between ports would save carry cells only.
 4. The refill instant comes 68 to 76 ns after byte 47 reaches the RGMII pins, against the 48 ns that the specification derives from the first row of the latency budget, so the write-back comes 188 ns after the last byte against 176 ns (tb_police_delays, listed miss). The receive path before the frame handler (input registers, two capture stages, the LUT RAM FIFO and its pointer crossing) takes about 9 clk_eth cycles, where the budget row gives 6. Every decision still matches the model, which is given the instant, and the 3 us latency is not at risk (0.879 us at worst with policing on).
 5. Policer details. An access that needs a block RAM port held by a decision waits up to 24 cycles, which the specification now states and no test measures (the tests see landings 2.0 us after the telecommand); a settings read answers two cycles later than before. No test sends a frame that never ends, resets the control domain with policing on, or aims at the scan against a write-back; the held-write bench case covers a depth write only. The testbench applies telecommand writes to the model's policer at their landing and needs bucket 0 of Ethernet 0 disabled for that. The long-run rate within 1% needs a depth of at least a packet plus one gap's tokens, which the specification now states. tb_police_rate_lowest ran on the first policer RTL and was not rerun after the sequencer change. No test makes the Ethernet egress drop for room, for a length too long for a frame or for a disabled port (causes 17 to 19), and the model does not model them.
-6. The turn of a freed destination (`runs/fair_service.md`) counts only unicast queue heads as waiting, so a multicast candidate is still bounded only by ageing; an engine that holds three turns at once, or whose own aged candidate holds the reservation, can let a turn lapse. The 24-cycle hold is in the latency budget (2,060 ns in all), and the delay of a packet whose own engine is offering turns is not, since nothing bounds how many follow one another; neither is measured. The scheduler model runs the turn for one cycle, not 24, and leaves out the core's lag. turn_order passes on the RTL before the turn too and was seen failing only on a fault planted by hand. The pointer register stage was argued safe, not proven. `make model` as a whole was not run on this tree.
+6. The turn of a freed destination (`runs/fair_service.md`) counts only unicast queue heads as waiting, so a multicast candidate is still bounded only by ageing; an engine that holds three turns at once, or whose own aged candidate holds the reservation, can let a turn lapse. The 24-cycle hold is in the latency budget (2,060 ns in all), and the delay of a packet whose own engine is offering turns is not, since nothing bounds how many follow one another; neither is measured. The scheduler model runs the turn for one cycle, not 24, and leaves out the core's lag. turn_order passes on the RTL before the turn too and was seen failing only on a fault planted by hand. The pointer register stage was argued safe, not proven.
 7. The block RAM wrappers place DP16KD cells with the output register only under `SYNTHESIS`. The 36-bit output register is assumed to take CLKB and OCEB in pseudo dual-port mode, checked only against our own DP16KD model (`tb/netlist/DP16KD.sv`), which shares the assumption. `bram_1024x18` writes half of an x36 word with byte enables under the same check.
 8. Inside the core, inputs from across the core pass several LUTs before a register (the scheduler's request inputs 8 levels, the Ethernet engine's grant inputs 7 to 8), and the lookup's own logic is 9 LUTs deep with no out-of-context target of its own. The link ports' `port_up` and `eb_ready` and every `ib_core_ready` reach the core from LUTs; the Ethernet ports register theirs, so a falling ready reaches the core a cycle late, argued safe and not tested.
 9. Ports 4 to 12 use the in-order source engine: a packet waits for every older packet of its port, and an aged multicast holds back its port's later packets. It sends a 13-byte packet every 19.0 cycles at best.

@@ -145,3 +145,14 @@ PASS tb_r1_rate (1089.8 s)
 alignment 3: 0 failure(s), 25951.4 us simulated
 PASS tb_r1_rate (1250.9 s)
 ```
+
+## `make model` on the merged tree
+
+`make model` ran on a clean clone of 316f359 in 28 minutes 57 seconds beside a place and route run. Every run gave its expected verdict: 10 pass (link, link_duplex, the scheduler runs with and without the tenure, sched_fair and sched_fair_three among them) and 25 must-fail variants fail with the error they are written for.
+
+```
+sched_fair: pass, 16308653 states, 35120237 rules fired in 92s., 92 s
+sched_fair_three: pass, 19239577 states, 31690169 rules fired in 155s., 155 s
+sched_fair_no_turns: fails as expected (waiting unicast passed over past the bound)
+sched_fair_jump_any: fails as expected (packets of one source out of order)
+```
