@@ -107,7 +107,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 |---|---|---|
 | Policer growth | the Ethernet port grows 15.3% in LUT4 (2,190 to 2,524) and 20.5% in packed cells, against under a tenth; block RAMs 3.6% (known issue 3) | `runs/ooc_eth_policer.md` (5594ce4) |
 | Refill instant at the pins | 68 to 76 ns after byte 47 against the specification's 48 ns (tb_police_delays, listed miss, known issue 4) | the policing tests at 6173084 |
-| Full place and route of the present tree | run 24 placed and routed the RTL of 85edf4d (policing, without the turn of a freed destination) on seeds 1 to 4: 72,807 LUT cells (87%) and 198 block RAMs after packing; seeds 1 and 4 were stopped in routing to leave the machine to seeds 2 and 3, which had not finished routing at this commit | run 24, `runs/pnr_full.md` |
+| Full place and route of the present tree | run 24 on the RTL of 85edf4d (policing, without the turn): 72,807 LUT cells (87%) and 198 block RAMs after packing; seeds 1 and 4 were stopped in routing to leave the machine to seeds 2 and 3, which had not finished routing at this commit (32,185 and 25,805 arcs left after two hours on a loaded machine), so no routed figure of this tree exists yet | run 24, `runs/pnr_full.md` |
 | Release 2.0 | not made: closure on four seeds, `make release` from a clean clone, the full test list with coverage on this tree are open | |
 | Scheduler bounds | a multicast whose set holds two links waits without bound under traffic the specification gives (1,654.7 us measured); the flush of an in-order source's packets behind such a multicast (listed miss, 1,600.2 us, against 1 ms); review case 3 (listed miss) | known issues 27 to 29 |
 

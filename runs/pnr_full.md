@@ -513,6 +513,14 @@ seed 4: clk_eth 9.02 ns, the same path, net 3.33 ns, (101,35) -> (68,8)
 
 The misses are the same LUT RAM reads as in runs 20 and 21, and the branch is one passing seed short of the release rule. The full test list of the same commit passed beside it (57 tests, 55 passed and the 2 listed misses; tb_r1_rate and tb_r1_rate_jumbo pass, with Ethernet ingress peaks of 7,516 to 10,544 of 11,776 words).
 
+## Run 24: the policer tree, before the turn of a freed destination (6134913)
+
+Run 24 is `make pnr-seeds PNR_THREADS=2` on a clean clone of 6134913, whose RTL is that of 85edf4d: the Ethernet policers, the 224-counter map and the Ethernet port's timing fixes, without the turn of a freed destination. Synthesis moved 943 control sets under four flip-flops into logic (2,771 sets, 671 single). Packing gave 72,807 LUT cells (87%), 51,813 flip-flops and 198 block RAMs. The first attempt stopped in the floorplan script, because the four policer block RAMs had no site in the RAM plan; they are now bound to the free sites 13, 22, 34 and 38 of row 70, nearest their ports' bands.
+
+The seeds shared the machine with CI, the four alignments of tb_r1_rate and other simulations, at a load of 10 to 28 on 15 cores. Seeds 1 and 4 were stopped in routing after about 45 minutes of it, with 124,457 and 144,879 arcs left, to leave the cores to the committed seed 2 and to seed 3. Placement took 587 to 648 s per seed. The placer's own estimates after placement (clk_core 68.40 and 68.70 MHz, clk_eth 66.93 and 73.96 MHz on seeds 2 and 3) are not routed figures; earlier runs routed about a third faster than these estimates.
+
+Router1 was still converging on seeds 2 and 3 when this record was written, two hours after the run started: at 02:00 seed 2 had 32,185 arcs left after 1,111,000 iterations and seed 3 25,805 after 1,170,000, against about 650,000 to 820,000 iterations for a whole route in runs 16 to 20 on a quieter machine. No routed timing, hold, crossing or tap figure of this tree exists yet, and the closure of the release 2 tree starts from these sizes.
+
 ## Not met or not checked
 
 - Timing: on the RTL of b1c2440 seeds 1, 2 and 3 meet every clock and seed 4 misses clk_eth by 14.8% on a displaced CAM register (run 15). clk_eth passes by 1.6% to 5.9% on the other seeds. The RTL change after b1c2440 (ed62128, freshness of an idle-link unicast decided in the engines) has not been placed or routed. Runs 13 and 14, of earlier trees, each had two seeds of four passing.
