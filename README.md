@@ -138,7 +138,7 @@ Each item gives its figure, cause and run. The review tables in `doc/design_revi
 21. The multicast wait bounds exceed what an Ethernet ingress buffer holds behind a waiting jumbo (302 us at line rate), so that port can lose frames in the worst case; the specification states this.
 22. The netlist smoke test runs three tests that need no internal signal, with zero-delay cell models and our DP16KD model; its policing case covers buckets at R = 0 with room only, so refill at a nonzero rate, the idle rule, the delays and writes during a decision are checked on the RTL alone, and that mode does not follow an Ethernet reset. The four-state run reads copies of the RTL rewritten for Icarus 13 (`tb/netlist/icarus_rtl.py`, which also names the package in five register bus selects where Icarus reads a wildcard-imported constant as unknown); it sets the UART divider to 16 itself, and each link is looped back as its own far end.
 23. Yosys warns of an asynchronous load value missing for two temporaries in the scheduler's reset block and of shift counts that overflow in the one-block buffers (seen at 793c167); Verilator reports single-bit combinational loops in the netlist.
-24. Several bench checks were written with the RTL they check (the aligner bench, egress reset cases, the core benches' lookup assertions, the exhaustive 8b/10b check, the header-length cases, the policer's unit bench section), and the benches repeat code (the in-order bench the core bench's checks, the gap tests a feeder of `tests_units.cpp`, the planted-fault Makefile stanzas, `bram_1024x18` the DP16KD instance of `bram_512x36`).
+24. Several bench checks were written with the RTL they check (the aligner bench, egress reset cases, the core benches' lookup assertions, the exhaustive 8b/10b check, the header-length cases, the policer's unit bench section), and the benches repeat code (the in-order bench the core bench's checks, the gap tests a feeder of `tests_units.cpp`, and the two in-order flush tests the same closing steps of draining, counter deltas, skipped counters and the 1 ms verdict, the planted-fault Makefile stanzas, `bram_1024x18` the DP16KD instance of `bram_512x36`).
 25. Out of context the Ethernet port's seed 4 meets clk_eth by 0.06 ns on the transmitter's frame-stage enables (5 LUTs), and the control unit's clk_core has 3.2% on seed 1 on the egress free count. The crossing bounds out of context are not constrained and hold is not checked there.
 26. The Ethernet engine keeps `grant_orig` and `w_looked` only for the core bench. The 23-cycle bound from commit to candidate leaves out waiting for the shared lookup and any rescan.
 27. A multicast whose set holds two or more links has no wait bound under traffic that the specification gives, the 3 us being kept: tb_unit_two_link_conflict measured 1,654.7 us with two tenures of 728.2 us and a hand-off. Each source ages one candidate at a time, so a later candidate's wait adds the earlier one's, and behind such a multicast it never ages. Every other aged candidate waits at most one tenure per such holder ahead of it (9.5 ms behind twelve). The two-link tests pace their traffic from the core's busy and idle-link vectors and depend on the scheduler's timing.
