@@ -97,7 +97,7 @@ Global registers
 Address        Name                 Access  Reset         Bits
 =============  ===================  ======  ============  =====================================
 0x0000         ID                   RO      0x52494D49    ASCII "RIMI"
-0x0001         version              RO      0x00000001    [31:16] major, [15:0] minor
+0x0001         version              RO      0x00020000    [31:16] major, [15:0] minor
 0x0002         domain reset         RW      0x0           [0] core, [1] Ethernet, [2] link word
                                                           left, [3] link word right. Writing 1
                                                           starts a reset of that domain and

@@ -108,7 +108,7 @@ constexpr uint16_t kPortHousekeepingPeriod = 0x01;  // control port
 constexpr uint16_t kPortHousekeepingRid = 0x02;
 
 constexpr uint32_t kIdValue = 0x52494D49;
-constexpr uint32_t kVersionValue = 1;
+constexpr uint32_t kVersionValue = 0x00020000;
 }  // namespace reg
 
 // telecommands

@@ -18,7 +18,7 @@ package ctrl_pkg;
   localparam logic [15:0] REG_REPLY_RID     = 16'h0010;
 
   localparam logic [31:0] ID_VALUE      = 32'h5249_4D49;
-  localparam logic [31:0] VERSION_VALUE = 32'h0000_0001;
+  localparam logic [31:0] VERSION_VALUE = 32'h0002_0000;
 
   // blocks
   localparam logic [15:0] REG_COUNTERS      = 16'h0200;
