@@ -216,6 +216,12 @@ them. For example, FCS errors on Ethernet 2 are counter 2 x 16 + 2 = 34 at
 down are counter 7 x 16 + 11 = 123 at 0x027B, and policed frames of
 Ethernet 1 are counter 208 + 4 = 212 at 0x02D4.
 
+A housekeeping packet carries all 224 counters in index order after its four
+status words, 932 bytes in all (specification, Housekeeping). The control
+port reads them 37 indices apart, modulo 224, because each read waits for the
+counter's next visit (see Where requests meet) and that order follows the
+visits.
+
 Policer
 ~~~~~~~
 
@@ -244,8 +250,15 @@ Every access goes through the policer's sequencer and completes when it has
 landed. A write to the control or depth word of the bucket whose frame is
 being decided waits for that decision, at most 73.5 us behind a jumbo frame,
 which is within the register bridge's time-out of 4,095 control cycles
-(81.9 us). Every other access lands within 24 clk_eth cycles, the longest a
-refill holds the bucket memory.
+(81.9 us). Every other access waits only while the port of the bucket memory
+that it needs is taken. No access lands in the two cycles up to a refill or
+during a step of the idle scan (four cycles). A read also waits while the
+refill reads the memory, up to 23 cycles after the refill, and while a
+decision is asked for, which for a 64-byte frame lasts until 29 cycles after
+its refill. A write waits while a decision is asked for and written back. An
+access that is not held therefore lands within 40 clk_eth cycles (320 ns) of
+reaching the policer, against 3 cycles when nothing is in its way. Note that
+the specification's 24 cycles cover the refill alone.
 
 Tables
 ~~~~~~
@@ -337,18 +350,21 @@ where the order is free.
    * - Policer write (entry bucket, bucket control or depth) while frames
        of that port are decided
      - A frame is decided on the entry bucket, settings and state that it
-       finds at its refill instant, up to 48 ns after byte 47 reaches the
-       pins, and its bucket is written back at its end. A control or depth
-       write to that bucket is held until the write-back, so a write never
+       finds at its refill instant, and its bucket is written back at its
+       end. The specification puts the refill instant at most 48 ns after
+       byte 47 reaches the pins. The RTL takes 68 to 76 ns, which
+       tb_police_delays measures as a listed miss. A control or depth write
+       to that bucket is held until the write-back, so a write never
        changes a frame's decision half way, and writes that cannot change
-       it (entry buckets, other buckets) land at once. A write that has
-       completed before the frame's first preamble byte reaches the pins is
-       used for the frame. A write that reaches the port more than 48 ns
-       after the frame's byte 47 has reached the pins is not used for it,
-       and a control or depth write to its bucket then lands after the
-       write-back, finds the bucket as that frame left it and fills it. In
-       between the order is free. The reference model is given the cycle in
-       which each write lands.
+       it (entry buckets, other buckets) land as the bucket memory allows
+       (see Policer). A write that has completed before the frame's first
+       preamble byte reaches the pins is used for the frame. A write that
+       reaches the port after the refill instant (76 ns after byte 47 is at
+       the pins, at the latest) is not used for it, and a control or depth
+       write to its bucket then lands after the write-back, finds the
+       bucket as that frame left it and fills it. In between the order is
+       free. The reference model is given the cycle in which each write
+       lands.
    * - CAM write while a frame from that source is policed
      - The CAM row above decides which entry the frame matches, and the
        entry bucket of that entry at the refill instant decides its bucket.
@@ -401,14 +417,21 @@ where the order is free.
        gets the packet exactly once, and the lost copy is counted exactly
        once.
    * - Two sources want the same destination in the same cycle
-     - The destination's round-robin pointer decides. The source that did
-       not win is granted within the next 12 grants to that destination.
+     - The destination's round-robin pointer decides, and it moves only on
+       grants to that destination. The source that did not win is passed
+       over at most once by each other source if it waits with the turn
+       below (a unicast at the head of an Ethernet queue, or an in-order
+       request) and its engine reaches every turn in time. Otherwise its
+       wait is bounded by ageing (specification, Wait bound).
    * - Two sources wait for a destination that frees, one of them an
        Ethernet port that is offering another of its packets
      - For 24 core cycles after the free the destination's turn decides: the
-       first waiting source at or after its pointer takes it, an Ethernet
-       port waiting when the head of its queue for the destination is a
-       unicast. A reserved destination has no turn.
+       first waiting source at or after its pointer takes it. An Ethernet
+       port waits when the head of its queue for the destination is a
+       unicast, and an in-order port through its request. A turn that its
+       engine does not reach within the 24 cycles lapses, and the
+       destination then goes by the ordinary pick. A reserved destination
+       has no turn.
    * - Domain reset during a register access to that domain
      - An access that reaches a domain in reset is not done, and its command
        gets status 5 (no response). An access already under way when the
