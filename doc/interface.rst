@@ -488,6 +488,9 @@ where the order is free.
      - Ignored. The status register shows busy until the first operation
        ends.
    * - Domain reset while counter events happen
-     - The counter unit keeps counting through a core reset, so no event is
-       lost by it. A reset of a link word domain can lose an event of its
-       links that is still in the port's crossing when the reset starts.
+     - The counter unit keeps counting through a core reset, and so do the
+       Ethernet ports' event crossings, whose core end has no reset. The
+       crossings of the spacecraft-computer and control ports drop an event
+       that reaches the core while it is in reset. A reset of a link word
+       domain can lose an event of its links that is still in the port's
+       crossing when the reset starts.
