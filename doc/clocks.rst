@@ -222,14 +222,16 @@ Receive FIFO data (10)           eth_rxc, link_rxc     clk_eth, clk_lw        LU
 Receive clock sampling (10)      eth_rxc, link_rxc     clk_eth, clk_lw        top bit of a divide-by-16 counter, two stages        one source period
 Receive domain reset (10)        clk_eth, clk_lw       eth_rxc, link_rxc      two stages, asynchronous assert for Ethernet         none (a level)
 Register bridge (4)              clk_ctrl              core, eth, lw_l, lw_r  held request, toggle handshake (reg_cdc)             two destination periods
+Bridge target reset (4)          target domain         clk_ctrl               level, two stages (cdc_sync in reg_cdc)              none (a level)
 APID lookup bridge (2)           clk_ctrl              clk_core               held request, toggle handshake (reg_cdc)             two destination periods
 Mission time                     clk_ctrl              clk_core               held value, request and acknowledge (cdc_word)       two destination periods
 Link counter events (6 x 8)      clk_lw                clk_core               3-bit count per cause in Gray code (cdc_gray)        one source period
-Control counter events (3 x 8)   clk_ctrl              clk_core               toggle per cause (cdc_pulse)                         one source period
-Ethernet counter events (4 x 8)  clk_eth               clk_core               toggle per cause (cdc_pulse)                         one source period
+Control counter events (22)      clk_ctrl              clk_core               toggle per cause (cdc_pulse)                         one source period
+Ethernet events (4 x 11)         clk_eth               clk_core               toggle per cause (cdc_pulse)                         one source period
 MAC lookup for egress (4)        clk_eth               clk_core               held request, toggle handshake (eth_mac_lookup)      two destination periods
 Ethernet settings reset (4)      clk_ctrl              clk_eth                asynchronous assert, released in clk_eth             none (asynchronous)
 Link settings reset (6)          clk_ctrl              clk_lw                 asynchronous assert, released in clk_lw              none (asynchronous)
+Link event crossing reset (6)    clk_lw                clk_core               asynchronous assert, released in clk_core            none (asynchronous)
 Port up (13)                     clk_core              clk_ctrl               level, two stages (cdc_sync)                         one source period
 Link state, port enable          clk_lw, eth, ctrl     clk_core               level, two stages (cdc_sync)                         one source period
 Domain reset requests (4)        clk_ctrl              core, eth, lw_l, lw_r  asynchronous assert, released in the domain          none (asynchronous)
@@ -252,6 +254,39 @@ and the UART and control ports (clk_ctrl). Pulses through cdc_pulse
 must be at least three destination cycles apart, which every cause meets
 because it fires at most once per packet and a packet takes longer than three
 core cycles (33 ns) on every port, 672 ns for a minimum Ethernet frame.
+
+Each spacecraft-computer port sends its eight causes across, and the control
+port causes 0 to 5. An Ethernet port sends eleven of its twelve causes
+across, causes 0 to 7 and 16 from the receiver and causes 1, 18 and 19 from
+the transmitter. Cause 17, a packet that the egress buffer drops for lack of
+room, is counted in clk_core where it happens. The transmitter drops a packet
+too long for a frame after reading it whole, and a packet for a disabled
+port after its MAC lookup through the core, so causes 18 and 19 also keep
+their pulses more than three core cycles apart. The core end of the Ethernet
+crossings has no reset, so events keep reaching the counters through a core
+reset, while the crossings of the UART and control ports drop the events
+that arrive during one.
+
+The policer of each Ethernet port runs wholly in clk_eth and adds no
+crossing. Register accesses reach it through the Ethernet register bridge,
+whose acknowledge waits until the policer's sequencer has landed the access,
+and its verdict goes to the receiver in the same clock. It takes rst_eth
+through a reset copy of its own, which clears its time count, the decision
+under way and the sequencer, and after the reset a sweep sets every bucket's
+full flag in 33 cycles. Its block RAM and LUT RAMs have no reset, so the
+settings, entry buckets and drop counters are kept through every reset.
+
+The crossings give 34 clock pairs, each direction counted apart. Each is
+checked by ``make top-crossings`` on its worst path:
+
+===========================================================  =====
+Pairs                                                        Count
+===========================================================  =====
+clk_core with clk_eth, clk_lw_l, clk_lw_r and clk_ctrl       8
+clk_ctrl with clk_eth, clk_lw_l and clk_lw_r                 6
+eth_rxc[e] with clk_eth                                      8
+link_rxc[l] with clk_lw of its side                          12
+===========================================================  =====
 
 Verification
 ------------
@@ -276,5 +311,8 @@ paths, and gave the five fabric clocks networks 0 to 4 and the receive clocks
 inside the units (link word clocks 58 MHz, clk_eth 98 MHz, link receive clocks
 182 to 201 MHz). In that run all 34 clock pairs met their crossing bound
 (``make top-crossings``); the tightest was clk_ctrl to clk_eth at 9.33 ns
-against 16 ns. The crossings of the core have not been routed yet, because the
-core is still a port list.
+against 16 ns. The core was still a port list then. Every seed of the
+seventh release run (27b1d40, release 1.0) kept all 34 pairs within their
+bounds. The release 2 tree, with the policers and the new event crossings,
+has no routed run yet, so its crossings have not been checked after
+routing.
