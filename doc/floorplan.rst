@@ -19,17 +19,22 @@ placer.
 Block RAM plan
 --------------
 
-With 194 of the 208 blocks in use, the placer would scatter each buffer over
-whatever sites are left, and the buffer's logic would follow it across the die.
-Every buffer therefore gets a run of neighbouring sites on the side of its
-pins. The four blocks that hold the Ethernet engines' first-lookup masks are
-bound to sites 21, 23, 28 and 29 of row 70, the free sites nearest the middle,
-because rows 22 and 46 are full. The engines lie well above them, so each
+The design uses 198 of the 208 blocks after packing (run 24 in
+``runs/pnr_full.md``, 6134913). With so few spare, the placer would scatter
+each buffer over whatever sites are left, and the buffer's logic would follow
+it across the die. Every buffer therefore gets a run of neighbouring sites on
+the side of its pins. Rows 22, 46 and 82 are full, so the blocks that are not
+port buffers go to free sites of row 70. The four blocks that hold the
+Ethernet engines' first-lookup masks are bound to sites 21, 23, 28 and 29, the
+free sites nearest the middle. The engines lie well above them, so each
 block's write port, read request and read data pass a register in the engine,
-and only register-to-register nets cross to the block.
+and only register-to-register nets cross to the block. The four blocks of the
+Ethernet policers, one per port with every bucket word of that port, are bound
+to sites 13, 22, 34 and 38, the free sites nearest their ports' bands. That
+leaves sites 14 to 20 and 35 to 37 of row 70 free.
 
 ==========================  ====================================  =================================================
-Buffer                      Sites                                 Reason
+Blocks                      Sites                                 Reason
 ==========================  ====================================  =================================================
 Ethernet port n ingress     a band of 13 columns from 13n, rows   under the port's PHY pins, next to the core
 (23 blocks)                 22 and 46, and two sites of row 70
@@ -39,6 +44,10 @@ Links 0 to 2                rows 70 and 82 from column 0 and 11   at the left ed
 (9 + 2 blocks each)
 Links 3 to 5                rows 70 and 82 from column 30 and 41  the same at the right edge
 Control unit (12 blocks)    rows 82 and 70 between the links      beside the UART pins on the bottom edge
+Ethernet engine masks       row 70, sites 21, 23, 28 and 29       nearest the engines in the upper middle
+(4 blocks)
+Ethernet port n policer     row 70, sites 13, 22, 34 and 38       nearest the port's band
+(1 block)
 ==========================  ====================================  =================================================
 
 A banked buffer keeps the four blocks of one lane together and puts its
@@ -82,3 +91,18 @@ control unit takes the bottom middle above the UARTs, and the scheduler and
 crossbar sit between them in the centre. The Ethernet source engines spread
 into the upper middle, because each engine is about as large as its port and
 the band above the core is the only free area close to both.
+
+That placement predates the policers, whose blocks sit on row 70 below their
+ports' bands, and the turn of a freed destination. Run 24 placed the policer
+tree on seeds 2 and 3, but its placement was not drawn or examined, so where
+the policers' logic lies, and whether the units still sit as above, is not
+known for this tree.
+
+Release 2.0 run
+~~~~~~~~~~~~~~~
+
+This section holds the placement of the release 2.0 run once it has routed:
+the picture of its committed seed, which then replaces
+``runs/pnr_full_placement.png``, the commit and command that made it, the
+block RAM, LUT cell and flip-flop counts of that seed, and a note of where
+each unit was placed. No run of the release 2 tree has routed yet.
