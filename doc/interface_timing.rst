@@ -36,9 +36,10 @@ RGMII receive     UI 4.00            setup +0.50, hold +0.50
 RGMII transmit    UI 4.00            +0.10 each side
 Link receive      UI 2.00            +0.25 rising, +0.20 falling
 Link transmit     UI 2.00            +0.25 rising, +0.20 falling
-MDIO and MDC      MDC period 416     read +76, write +186, MDC
-                                     period +15.96 with the
-                                     oscillator 100 ppm fast
+MDIO and MDC      MDC period 416     read setup +84, read hold +8,
+                                     write +186, MDC period +15.96
+                                     with the oscillator 100 ppm
+                                     fast
 UARTs             bit 8.68 us        +2.23 us at the stop bit
 PPS input         pulse 100 minimum  +70 on the pulse width
 Discretes         asynchronous       no timing relation
@@ -339,9 +340,10 @@ MDIO and MDC
 
 The MDIO master runs in clk_eth and toggles MDC every 26 cycles, so MDC is
 2.40 MHz with 208 ns high and 208 ns low. It changes MDIO in the same clk_eth
-cycle as the falling edge of MDC. It takes the PHY's bits at the rising edge,
-from a two-stage synchronizer, so the pin is sampled two clk_eth cycles
-(16 ns) before our MDC register rises. MDC, MDIO and the output enable are
+cycle as the falling edge of MDC. It takes each of the PHY's bits from a
+two-stage synchronizer one clk_eth cycle after the rising edge, through a
+registered flag, so the pin is sampled one clk_eth cycle (8 ns) before our
+MDC register rises. MDC, MDIO and the output enable are
 fabric flip-flops, and their paths to the pins are not constrained (A17).
 The limits are those of IEEE 802.3, clause 22: MDC high and low at least
 160 ns and its period at least 400 ns (22.2.2.11), MDIO from the station set
@@ -357,9 +359,9 @@ MDC period, oscillator 100 ppm fast (A8)     415.96 - 400                 +15.96
 Write setup at the PHY                       208 - 10 (A17) - 2 (A18)     +186
                                              - 10
 Write hold at the PHY                        208 - 10 - 2 - 10            +186
-Read setup, PHY at its 300 ns limit          416 - 16 - 300 - 2 x 2       +76
+Read setup, PHY at its 300 ns limit          416 - 8 - 300 - 2 x 2        +84
                                              (A18) - 10 - 10 (A17)
-Read hold, PHY at its 0 ns limit             16 + tCO + tIN, at least     +16
+Read hold, PHY at its 0 ns limit             8 + tCO + tIN, at least      +8
 ===========================================  ===========================  ==========
 
 The half period is 26 cycles rather than 25, because 25 gives exactly the
@@ -549,10 +551,11 @@ at the pins is checked:
   the discretes. The routed delays of these nets can be read from nextpnr, but
   nothing compares them with a limit.
 
-The fabric side is not closed either. In the first full place and route
-(its run record, at c5d6b67), the link receive clocks reached 179 to 384 MHz in
-nextpnr's estimates after placement, several below their 250 MHz, and no
-run has yet finished routing. The RGMII and link loopbacks of the clock and
+The fabric side is timed by nextpnr alone. In the seventh release run
+(27b1d40, release 1.0) the committed seed 2 and seeds 3 and 4 met every
+clock, hold included. No run of the release 2 tree has finished routing yet
+(run 24 in its run record), so its fabric paths from the input cells and into
+the output cells have not been timed. The RGMII and link loopbacks of the clock and
 reset bench run on our behavioural models, whose DELAYG has no delay and
 whose DDR cells have no setup or hold, so they show the bit order and the
 edges used, not a margin.
