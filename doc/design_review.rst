@@ -16,7 +16,21 @@ it passed in those runs. The full list was run again in the release run of
 c65ded4 (whose RTL is that of 156a40a; c65ded4 and d9d8b8d were
 lost from the history before they landed), where only tb_r1_rate, tb_unit_multicast_then_idle
 and tb_unit_sc_slowest failed, as listed misses, and the rows were checked
-against that run.
+against that run. In the seventh release run (27b1d40, release 1.0) all 56
+tests ran and only tb_unit_multicast_then_idle and tb_unit_sc_slowest failed,
+as listed misses.
+
+On the release 2 tree, whose RTL is that of e010eaa, the statuses were checked
+against the listed misses of the top-level testbench
+(tb_unit_multicast_then_idle, tb_unit_sc_slowest,
+tb_recovery_inorder_flush_conflict and tb_police_delays) and of the core bench
+(res_tenure), and against the runs each row names: the CI set of the top-level
+testbench at 7827d77 (29 passed, tb_police_delays a listed miss), the policing
+tests on the RTL of 6173084 (run record Top-level policing tests), tb_r1_rate
+at four alignments and ``make model`` at 316f359, and the core and in-order
+benches at 4c369c2 (run record Fair service of a freed link). The full test
+list has not been run on this tree, so a row closed by a test outside those
+runs rests on its last pass, named in the row or in the release 1.0 run.
 
 ===============================  ==================================================
 Test                             Measured at 8b42294
@@ -59,10 +73,11 @@ First review
        peaks at 10,340 of 11,776 words.
      - tb_r1_rate, jumbo and minimum frames at the worst alignment with
        drifting stream phases, reporting the peak occupancy
-     - open, tb_r1_rate at full length is a listed miss: in the release run
-       of c65ded4 Ethernet 3 filled its ingress (11,774 of 11,776 words) and
-       one 9,210-byte packet was refused, because ports that meet on a link
-       are not served evenly
+     - closed, tb_r1_rate passes: in the seventh release run (27b1d40) with
+       nothing lost and a peak of 11,246 words, and on 316f359 at four
+       alignments of the Ethernet streams with nothing lost and a peak of
+       10,545 words at most, since the turn of a freed destination (P2)
+       serves the ports that meet on a link evenly
    * - R2
      - (A) A 64-byte frame for idle link 4 waits behind a 1,518-byte frame of
        its own port for link 5 (4.2 us), or behind a jumbo paced by link 5
@@ -86,9 +101,9 @@ First review
      - Credit words are also sent inside frames, at least every 256 symbol
        times.
      - tb_r1_rate with every link returning 480 Mb/s, and model_link
-     - closed on the return rate, model_link passes and in the release run
-       of c65ded4 the links returned 476 to 480 Mb/s of 480 offered in the
-       jumbo phase of tb_r1_rate, which fails on R1's loss alone
+     - closed, model_link passes, and in the seventh release run (27b1d40)
+       the links returned 476 to 479 Mb/s of the 480 offered in the jumbo
+       phase of tb_r1_rate with nothing lost
    * - R4
      - A bit error on the start symbol of a 2,303-word frame loses the 36
        units it was charged, and two such errors close the window of a
@@ -513,8 +528,11 @@ out-of-context run was repeated, and no other top-level test was run.
        sched_two_links_no_tenure (fails without the tenure);
        tb_unit_two_link_conflict (two tenures of 65,536 cycles, then the
        reservation passes to the next aged source; the multicast granted
-       after 1,654.7 us, unicasts within 0.803 us)
-     - fixed for the other candidates; the multicast itself open
+       after 1,654.7 us, unicasts within 0.803 us); core bench res_tenure,
+       a listed miss, in which another aged unicast is granted in the two
+       cycles of the hand-off that have no holder
+     - fixed for the other candidates, with the hand-off a listed miss
+       (res_tenure); the multicast itself open
    * - V2
      - Ethernet 2's aged multicast for {Ethernet 1, link 4} holds the
        reservation while Ethernet 1 is busy for 60 us. Ethernet 3's 64-byte
@@ -535,7 +553,8 @@ out-of-context run was repeated, and no other top-level test was run.
        link is busy could then starve a multicast with two links in
        ordinary traffic.
      - core bench res_fresh_race, which fails on the earlier RTL
-     - fixed; scheduler model not rerun
+     - fixed, res_fresh_race passes (4c369c2), and ``make model`` passed on
+       316f359
    * - V3
      - The specification made a candidate eligible only when every
        destination of its set is up, which contradicts dropping a down
@@ -598,10 +617,11 @@ out-of-context run was repeated, and no other top-level test was run.
      - minor
      - The claim of a grant within 12 grants at the destination is
        withdrawn. The pointer only keeps other grants from pushing a source
-       back, and the wait of a candidate that is passed over is bounded by
-       ageing.
-     - no test
-     - wording
+       back. The turn of a freed destination (P2) later gave the waiting
+       unicast the link, and a candidate that the turn does not cover is
+       bounded by ageing.
+     - in-order engine bench fair_link (see P2)
+     - wording; the case fixed by the turn, fair_link passes
    * - V8
      - The headroom behind a waiting packet was taken as 11,776 / 31.2 =
        377 us, without the packet's own words. Behind a jumbo it is 9,410
@@ -664,10 +684,11 @@ out-of-context run was repeated, and no other top-level test was run.
        winners (12 cycles, 133 ns), and counted a read-port turn.
      - minor
      - Both rows are added, with a row for a walker step already under way
-       (267 ns), for 1,713 ns in all with the output registers. The granted transfer issues its first
-       word in the cycle after the grant, so the read-port turn is 0, and
-       the note on a shared read port was replaced, since the link egress
-       is cut-through.
+       (267 ns), for 1,713 ns in all with the output registers. The granted
+       transfer issues its first word in the cycle after the grant, so the
+       read-port turn is 0, and the note on a shared read port was
+       replaced, since the link egress is cut-through. With the turn's row
+       (P2) and the longer policing row the budget is now 2,060 ns.
      - arithmetic only; the added rows are not measured
      - arithmetic
 
@@ -702,7 +723,7 @@ tests named below were written afterwards from the specification.
        of room, which had turned every minimum frame after a late commit
        into a drop.
      - tb_police_min_gap, with a mixed-size phase at the shortest gap
-     - closed
+     - closed, tb_police_min_gap passes (CI set at 7827d77)
    * - P2
      - Link 4 frees in cycle t. Board link 5's in-order engine requests link
        4 every cycle and is granted by about t+5, while Ethernet 0's engine
@@ -722,7 +743,8 @@ tests named below were written afterwards from the specification.
        sched_fair_no_turns and sched_fair_no_hold, which must fail;
        tb_r1_rate at four alignments of the Ethernet streams (one packet
        lost at two of them before, none after)
-     - closed (runs/fair_service.md)
+     - closed, fair_link and the model runs pass (4c369c2, 316f359), and
+       tb_r1_rate passes at four alignments on 316f359
    * - P3
      - Ethernet 0 commits A for {link 5}, then B for {link 4, link 5}. Both
        links free together, the engine offers the head of queue 4, which is
@@ -736,7 +758,9 @@ tests named below were written afterwards from the specification.
        scheduler model sched_fair_jump_any, which offers the oldest packet
        for the destination and must fail on order; the order check of
        every top-level test
-     - closed (runs/fair_service.md)
+     - closed, turn_order passes (4c369c2) and sched_fair_jump_any fails
+       as it must (316f359). turn_order passes on the RTL before the turn
+       as well, so only its planted fault shows that it reaches the case
    * - P4
      - A bucket is read at t+2 for a frame ending at t and written back at
        t+34. A depth write at t+20 fills it, and the write-back leaves 88
@@ -744,11 +768,12 @@ tests named below were written afterwards from the specification.
        passes.
      - serious
      - A control or depth write to the bucket being decided is held until
-       the decision span ends. Every other access lands within a few
-       cycles. The model is given the cycle in which each write lands.
+       the decision span ends. Every other access lands as soon as the
+       bucket memory allows. The model is given the cycle in which each
+       write lands.
      - tb_police_writes (held 9 to 55 us behind a jumbo), tb_police_write_landing
        (other writes land 2.0 us after they are sent)
-     - closed
+     - closed, both pass (6173084)
    * - P5
      - At 64 kb/s a bucket gains 6.4e-5 bytes per cycle, so a babbler
        decided every 84 cycles gains 0.0054 bytes per frame, which whole
@@ -758,7 +783,9 @@ tests named below were written afterwards from the specification.
      - tb_police_rate_lowest (R = 67, error -0.0072% over three passes),
        tb_police_rate_highest (R = 724,016 passes every frame, R = 362,008
        within 0.0001%), the reference model's policer unit tests
-     - closed
+     - closed, tb_police_rate_highest and the model's tests pass;
+       tb_police_rate_lowest passed on the first policer RTL and was not
+       run again after the sequencer change
 
 Review of the policing specification
 ------------------------------------
@@ -788,21 +815,27 @@ changed for each finding before the tests were written.
        so it lasts at most 73.5 us, inside the bridge's 81.9 us.
      - tb_police_writes holds writes 9 to 55 us behind jumbos; no test
        sends a frame that never ends
-     - closed in the text, the endless frame not tested
+     - fixed, tb_police_writes passes; open for the endless frame, which no
+       test sends
    * - Q2
      - With every access held behind a decision, one telecommand writing 64
        bucket words under jumbo traffic takes up to 4.7 ms.
      - medium
      - Only a control or depth write to the bucket being decided is held.
-     - tb_police_write_landing
-     - closed
+       Every other access waits only for the bucket memory, at most 40
+       clk_eth cycles as worked from the RTL (interface, section Policer),
+       where the specification gives 24.
+     - tb_police_write_landing, which checks landings 2.0 us after the
+       telecommand and not the wait in cycles
+     - closed for the hold, tb_police_write_landing passes; the bound in
+       cycles is open, not measured, and the specification's 24 is short
    * - Q3
      - The housekeeping copy time was that of the 868-byte packet.
      - medium
      - 233 control cycles (4.7 us) for 932 bytes.
      - tb_unit_discretes_housekeeping checks the 932-byte packet; the copy
        time is worked out, not measured
-     - closed
+     - closed, tb_unit_discretes_housekeeping passes (RUNPLACEHOLDER)
    * - Q4
      - A bucket at R = 0 refills to its depth after 2^32 idle cycles,
        against the text "never refills", and a 524,287-byte bucket at
@@ -811,7 +844,7 @@ changed for each finding before the tests were written.
      - The rule is stated as built: a bucket idle for 2^32 cycles or more
        reads as full whatever its rate, with both examples.
      - tb_police_wrap_32, tb_police_wrap_33, the model's idle cases
-     - closed
+     - closed, all pass
    * - Q5
      - The control reset cleared every enable, against the plan's
        settings kept through every reset, so policing stopped after a loss
@@ -821,27 +854,30 @@ changed for each finding before the tests were written.
        control reset, which fills every bucket.
      - the model's control reset case; no top-level test resets the
        control domain with policing on
-     - closed in the text, not tested at the top level
+     - fixed, the model's case passes; open at the top level, where no test
+       resets the control domain with policing on
    * - Q6
      - A write that reaches the port 1 cycle after byte 47 is at the pins
        lands before the refill instant.
      - minor
      - The boundary is stated from the refill instant.
      - tb_police_writes
-     - closed
+     - closed, tb_police_writes passes
    * - Q7
      - t - S was not stated modulo 2^33.
      - minor
      - Stated, and the model is given unwrapped cycles.
      - tb_police_wrap_32
-     - closed
+     - closed, tb_police_wrap_32 passes
    * - Q8
      - A scan that reads a stamp before a write-back and sets the full
        flag after it makes the next frame read a full bucket.
      - minor
      - The scan never acts on a bucket between its read and its write-back.
      - tb_police_wrap_33 (scan engaged); the race itself is not aimed at
-     - closed in the text
+     - fixed in the RTL, whose scan starts only outside a decision span and
+       gives way to a refill; tb_police_wrap_33 passes, and the race is
+       open as a test
    * - Q9
      - A frame refused as not ready or disabled had no place in the check
        order, the latency figures predate the longer policing row, the
@@ -852,7 +888,7 @@ changed for each finding before the tests were written.
        unmeasured, the model is given the entry, and the highest binding
        rate for minimum frames (R = 724,016) is used.
      - tb_police_rate_highest
-     - closed
+     - closed, tb_police_rate_highest passes
 
 Found while testing the policer:
 

@@ -20,18 +20,19 @@ Block RAM plan
 --------------
 
 The design uses 198 of the 208 blocks after packing (run 24 in
-``runs/pnr_full.md``, 6134913). With so few spare, the placer would scatter
-each buffer over whatever sites are left, and the buffer's logic would follow
-it across the die. Every buffer therefore gets a run of neighbouring sites on
-the side of its pins. Rows 22, 46 and 82 are full, so the blocks that are not
-port buffers go to free sites of row 70. The four blocks that hold the
-Ethernet engines' first-lookup masks are bound to sites 21, 23, 28 and 29, the
-free sites nearest the middle. The engines lie well above them, so each
-block's write port, read request and read data pass a register in the engine,
-and only register-to-register nets cross to the block. The four blocks of the
-Ethernet policers, one per port with every bucket word of that port, are bound
-to sites 13, 22, 34 and 38, the free sites nearest their ports' bands. That
-leaves sites 14 to 20 and 35 to 37 of row 70 free.
+``runs/pnr_full.md`` at 6134913, and ``make control-sets`` at e010eaa). With
+so few spare, the placer would scatter each buffer over whatever sites are
+left, and the buffer's logic would follow it across the die. Every buffer
+therefore gets a run of neighbouring sites on the side of its pins. Rows 22,
+46 and 82 are full, so the blocks that are not port buffers go to free sites
+of row 70. The four blocks that hold the Ethernet engines' first-lookup masks
+are bound to sites 21, 23, 28 and 29, the free sites nearest the middle. The
+engines lie well above them, so each block's write port, read request and read
+data pass a register in the engine, and only register-to-register nets cross
+to the block. The four blocks of the Ethernet policers, one per port with
+every bucket word of that port, are bound to sites 13, 22, 34 and 38, the free
+sites nearest their ports' bands. That leaves sites 14 to 20 and 35 to 37 of
+row 70 free.
 
 ==========================  ====================================  =================================================
 Blocks                      Sites                                 Reason
@@ -75,9 +76,12 @@ of slices shares the clock and set/reset. When the area around a register of
 a small control set is full, the static placer's strict legalisation moves it
 to the nearest slice that takes its set, which was 60 to 90 rows away in
 several runs. Synthesis therefore turns the enable and synchronous reset of
-every set under four flip-flops into logic on D (``runs/control_sets.md``),
-which left 19 single-flip-flop sets in the device, all of them domain reset
-copies with an asynchronous reset of their own.
+every set under four flip-flops into logic on D (``runs/control_sets.md``).
+On the release 2 tree (``make control-sets`` at e010eaa) that moved 956 sets
+and left 19 single-flip-flop sets in the device, each kept apart by its
+asynchronous reset: five domain reset copies, the enable and PHY reset
+registers of each Ethernet port, and one register of each link port on the
+settings reset from the control domain.
 
 Placement
 ---------
