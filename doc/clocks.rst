@@ -257,8 +257,8 @@ core cycles (33 ns) on every port, 672 ns for a minimum Ethernet frame.
 
 Each spacecraft-computer port sends its eight causes across, and the control
 port causes 0 to 5. An Ethernet port sends eleven of its twelve causes
-across, causes 0 to 7 and 16 from the receiver and causes 1, 18 and 19 from
-the transmitter. Cause 17, a packet that the egress buffer drops for lack of
+across, causes 0, 2 to 7 and 16 from the receiver and causes 1, 18 and 19
+from the transmitter. Cause 17, a packet that the egress buffer drops for lack of
 room, is counted in clk_core where it happens. The transmitter drops a packet
 too long for a frame after reading it whole, and a packet for a disabled
 port after its MAC lookup through the core, so causes 18 and 19 also keep
