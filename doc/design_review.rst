@@ -835,7 +835,8 @@ changed for each finding before the tests were written.
      - 233 control cycles (4.7 us) for 932 bytes.
      - tb_unit_discretes_housekeeping checks the 932-byte packet; the copy
        time is worked out, not measured
-     - closed, tb_unit_discretes_housekeeping passes (RUNPLACEHOLDER)
+     - closed, tb_unit_discretes_housekeeping passes (``make tb-one`` at
+       e010eaa, 417 s)
    * - Q4
      - A bucket at R = 0 refills to its depth after 2^32 idle cycles,
        against the text "never refills", and a 524,287-byte bucket at
