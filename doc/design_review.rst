@@ -783,9 +783,9 @@ tests named below were written afterwards from the specification.
      - tb_police_rate_lowest (R = 67, error -0.0072% over three passes),
        tb_police_rate_highest (R = 724,016 passes every frame, R = 362,008
        within 0.0001%), the reference model's policer unit tests
-     - closed, tb_police_rate_highest and the model's tests pass;
-       tb_police_rate_lowest passed on the first policer RTL and was not
-       run again after the sequencer change
+     - closed, tb_police_rate_highest and the model's tests pass, and
+       tb_police_rate_lowest passes on the present policer (``make tb-one``
+       at e010eaa, -0.0072% as before)
 
 Review of the policing specification
 ------------------------------------
