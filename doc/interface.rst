@@ -257,8 +257,7 @@ refill reads the memory, up to 23 cycles after the refill, and while a
 decision is asked for, which for a 64-byte frame lasts until 29 cycles after
 its refill. A write waits while a decision is asked for and written back. An
 access that is not held therefore lands within 40 clk_eth cycles (320 ns) of
-reaching the policer, against 3 cycles when nothing is in its way. Note that
-the specification's 24 cycles cover the refill alone.
+reaching the policer, against 3 cycles when nothing is in its way.
 
 Tables
 ~~~~~~

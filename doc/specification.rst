@@ -336,9 +336,10 @@ word of the bucket being decided is held until the span ends, so a write
 never falls between a bucket's read and its write-back, and a frame is
 decided on the settings it found at its refill instant. Every other access
 (entry bucket writes, writes to other buckets, reads and drop counter
-clears) is served within 24 cycles, the longest a refill holds the bucket
-memory, because none of them can change a
-decision under way: the frame's bucket was chosen at its refill instant, and
+clears) waits only for the port of the bucket memory that it needs, and is
+served within 40 cycles (the two cycles before a refill, the refill's reads,
+a scan step and the decision's reads and write-back), because none of them
+can change a decision under way: the frame's bucket was chosen at its refill instant, and
 its drop is counted at its write-back. A write to a bucket's control or depth
 word sets F, so the bucket is full from that cycle. The reference model is
 given the cycle in which each write lands.
