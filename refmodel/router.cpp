@@ -10,6 +10,10 @@ void Counters::add(int port, int cause_index, uint32_t amount) {
   values_.at(counter_index(port, cause_index)) += amount;
 }
 
+void Counters::remove(int port, int cause_index, uint32_t amount) {
+  values_.at(counter_index(port, cause_index)) -= amount;
+}
+
 uint32_t telecommand_word(int opcode, int count, uint16_t address) {
   return (uint32_t(opcode & 0xF) << 28) | (uint32_t(count & 0xFFF) << 16) | address;
 }
@@ -421,6 +425,14 @@ void Router::deliver(IngressResult& result, int source, const Packet& packet, ui
     counters.add(p, cause::kSent);
     result.deliveries.push_back(make_delivery(source, p, packet));
   }
+}
+
+bool Router::eth_egress_discard(const Delivery& delivery, int cause_index) {
+  if (!is_eth(delivery.destination)) return false;
+  if (cause_index < cause::kEgressNoRoom || cause_index > cause::kEgressDisabled) return false;
+  counters.remove(delivery.destination, cause::kSent);
+  counters.add(delivery.destination, cause_index);
+  return true;
 }
 
 // A reply leaves the control port as a packet of its own and is routed again. Result words whose value

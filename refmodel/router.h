@@ -78,6 +78,7 @@ struct IngressResult {
 class Counters {
  public:
   void add(int port, int cause_index, uint32_t amount = 1);
+  void remove(int port, int cause_index, uint32_t amount = 1);
   uint32_t get(int port, int cause_index) const { return values_.at(counter_index(port, cause_index)); }
   uint32_t at(int index) const { return values_.at(index); }
   void clear(int index) { values_.at(index) = 0; }
@@ -146,6 +147,11 @@ class Router {
 
   // expected image at an egress
   Delivery make_delivery(int source, int destination, const Packet& packet);
+
+  // An Ethernet egress that drops a routed packet before its frame starts counts it under cause 17 (no room),
+  // 18 (too long) or 19 (disabled while it waited) and not as sent. Which packets wait in an egress depends
+  // on timing that the model does not have, so the caller names each drop. Any other port or cause is refused.
+  bool eth_egress_discard(const Delivery& delivery, int cause_index);
 
   // one housekeeping packet from the control port, routed like any packet; the time, status and counter
   // words are masked because they depend on the moment the packet is built

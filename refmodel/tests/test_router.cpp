@@ -226,6 +226,78 @@ TEST(oversize_cleared_per_port_type) {
            router.counters.get(4, cause::kGranted) + router.counters.get(4, cause::kNoDestination));
 }
 
+// Ethernet egress drops, read at 0x0200 + 208 + 4e + (cause - 16)
+uint32_t eth_extra_counter(const Router& router, int eth, int cause_index) {
+  uint32_t data = 0;
+  CHECK(router.reg_read(static_cast<uint16_t>(0x0200 + 208 + 4 * eth + cause_index - 16), data));
+  return data;
+}
+
+TEST(ethernet_egress_discard_replaces_sent) {
+  Router router = configured();
+  router.route[0x101] = RouteEntry{(1u << 2) | (1u << 4), 2};
+  std::vector<IngressResult> results;
+  for (size_t bytes : {200, 300, 400}) results.push_back(router.eth_in(0, frame_from(kInstrument, bytes)));
+  CHECK_EQ(results[0].deliveries.size(), 2u);
+  CHECK_EQ(router.counters.get(2, cause::kSent), 3u);
+
+  const int causes[3] = {cause::kEgressDisabled, cause::kEgressNoRoom, cause::kEgressTooLong};
+  for (int k = 0; k < 3; ++k) {
+    for (const Delivery& delivery : results[k].deliveries)
+      if (delivery.destination == 2) CHECK(router.eth_egress_discard(delivery, causes[k]));
+    CHECK_EQ(router.counters.get(2, cause::kSent), uint32_t(2 - k));
+  }
+  CHECK_EQ(eth_extra_counter(router, 2, 16), 0u);
+  CHECK_EQ(eth_extra_counter(router, 2, 17), 1u);
+  CHECK_EQ(eth_extra_counter(router, 2, 18), 1u);
+  CHECK_EQ(eth_extra_counter(router, 2, 19), 1u);
+  CHECK_EQ(router.counters.get(4, cause::kSent), 3u);
+  CHECK_EQ(router.counters.get(0, cause::kGranted), 3u);
+  for (int e = 0; e < kNumEth; ++e)
+    if (e != 2)
+      for (int c = 16; c < 20; ++c) CHECK_EQ(eth_extra_counter(router, e, c), 0u);
+}
+
+TEST(ethernet_egress_discard_only_ethernet_causes) {
+  Router router = configured();
+  router.route[0x101] = RouteEntry{(1u << 2) | (1u << 4), 2};
+  const IngressResult result = router.eth_in(0, frame_from(kInstrument, 200));
+  for (const Delivery& delivery : result.deliveries) {
+    if (delivery.destination == 4) {
+      CHECK(!router.eth_egress_discard(delivery, cause::kEgressDisabled));
+      continue;
+    }
+    CHECK(!router.eth_egress_discard(delivery, cause::kPoliced));
+    CHECK(!router.eth_egress_discard(delivery, cause::kEgressDiscard));
+    CHECK(!router.eth_egress_discard(delivery, cause::kEgressDisabled + 1));
+  }
+  CHECK_EQ(router.counters.get(2, cause::kSent), 1u);
+  CHECK_EQ(router.counters.get(4, cause::kSent), 1u);
+  for (int c = 16; c < 20; ++c) CHECK_EQ(eth_extra_counter(router, 2, c), 0u);
+}
+
+// A packet too long for a frame never reaches an Ethernet egress, because the route lookup clears it there.
+TEST(too_long_for_a_frame_cleared_at_the_route) {
+  Router router = configured();
+  router.route[0x300] = RouteEntry{(1u << 1) | (1u << 3), 4};
+  for (int bytes : {kMaxPacketEth + 1, kMaxPacketLink}) {
+    const IngressResult result = router.link_in(2, make_packet(0x300, 0, counting(bytes - kHeaderBytes)));
+    CHECK(result.accepted);
+    CHECK(result.deliveries.empty());
+  }
+  CHECK_EQ(router.counters.get(6, cause::kOversize), 2u);
+  CHECK_EQ(router.counters.get(6, cause::kNoDestination), 2u);
+  CHECK_EQ(router.counters.get(6, cause::kGranted), 0u);
+
+  const IngressResult longest = router.link_in(2, make_packet(0x300, 0, counting(kMaxPacketEth - kHeaderBytes)));
+  CHECK_EQ(longest.deliveries.size(), 2u);
+  for (const Delivery& delivery : longest.deliveries) CHECK_EQ(delivery.image.size(), size_t(kMaxFrameEth));
+  for (int e : {1, 3}) {
+    CHECK_EQ(router.counters.get(e, cause::kSent), 1u);
+    CHECK_EQ(eth_extra_counter(router, e, 18), 0u);
+  }
+}
+
 TEST(link_ingress_checks_and_source_overwrite) {
   Router router = configured();
   router.route[0x55] = RouteEntry{1u << 9, 0};
