@@ -30,4 +30,23 @@ Not caught at first: the others' bucket at 10 Mb/s with a depth of 20,000, becau
 
 ## Not checked
 
-tb_police_rate_lowest was not rerun after the sequencer change. Planted rows 8 and 10 of `tests/cases/planted_top_checks.tsv` were rewritten for the new RTL lines and not rerun. The board's credit towards link 2 in the babbler test is not measured directly. CAM writes are kept away from the instrument's own frames, so the window in which a CAM write's order is free is not tested. "A few cycles" for accesses that are not held is checked as 10 us from sending the telecommand.
+The board's credit towards link 2 in the babbler test is not measured directly. CAM writes are kept away from the instrument's own frames, so the window in which a CAM write's order is free is not tested. "A few cycles" for accesses that are not held is checked as 10 us from sending the telecommand.
+
+## Reruns on the policer with the sequencer
+
+tb_police_rate_lowest and planted rows 8 and 10 of `tests/cases/planted_top_checks.tsv` were run again on 6c56c26, whose RTL is that of e010eaa. The lowest-rate test was run with `make tb-one TESTS=tb_police_rate_lowest TB_JOBS=3 TB_TEST_JOBS=1`, and the two rows with `TB_JOBS=1 python3 scripts/planted_bugs.py top --jobs 1 8 10`, each beside other simulations.
+
+| Check | First policer (a1f0945) | 6c56c26 |
+|---|---|---|
+| tb_police_rate_lowest | pass, 1,218 s; R = 67: three passes after the first drop over 1,815,576 cycles, -0.0072% | pass, 839.1 s after a 127.4 s bring-up; the same three passes over 1,815,576 cycles, -0.0072%, in 32,443 decisions (5 passed, 32,438 policed) |
+| Row 8, the scan never sets F (tb_police_wrap_33) | caught | caught, 334.5 s |
+| Row 10, the write-back drops the tokens' fraction (tb_police_rate_highest) | caught | caught, 217.0 s |
+
+```
+lowest rate: R = 67 (0.0639 Mb/s), D = 58: 3 passes after the first drop over 1815576 cycles, 0.000064 bytes per cycle against 0.000064, error -0.0072%; 32425 frames in 22383.4 us simulated
+planted top check 8 (rtl/eth/eth_policer.sv) tb_police_wrap_33: caught, FAIL 11921.000 us: a bucket idle past 2^33 cycles did not read full (334 s)
+planted top check 10 (rtl/eth/eth_policer.sv) tb_police_rate_highest: caught, FAIL 3474.010 us: Ethernet 1: tag 65 at t = 433897 in bucket 3: port policed and not committed, model passed and committed (model refill 115 bytes, length 58) (217 s)
+```
+
+With row 8 the bucket idle past 2^33 cycles was policed where the model filled it, and the frame of the second flow got no decision (3 failures). With row 10 the first frame policed for a missing fraction came 3.47 ms into the run, and the packets behind it then arrived one place early at link 1 (2,284 failures). The lowest-rate run also reports 32,445 decisions outside the refill instant's 6 cycles or the verdict's 16, the delay of known issue 4 that tb_police_delays fails on, which this test counts but does not judge.
+
