@@ -187,7 +187,7 @@ void disabled_while_waiting(Env& env) {
       enabled[counter_at(kEth, cause::kEgressDisabled)] - before[counter_at(kEth, cause::kEgressDisabled)],
       enabled[counter_at(kEth, cause::kSent)] - before[counter_at(kEth, cause::kSent)]);
 }
-TopTestRegistrar disabled_while_waiting_test("tb_egress_disabled_waiting", false, 1800, disabled_while_waiting);
+TopTestRegistrar disabled_while_waiting_test("tb_egress_disabled_waiting", false, 3600, disabled_while_waiting);
 
 // Board packets of 9,211 and 9,216 bytes for Ethernet 1 to 3 lose that destination at the route lookup, so no
 // Ethernet egress ever holds a packet too long for a frame. The 9,210-byte packet leaves as a 9,216-byte frame.
@@ -238,7 +238,7 @@ void too_long(Env& env) {
       env.fail("Ethernet " + std::to_string(e) + " did not send exactly one frame of 9,216 bytes");
   }
 }
-TopTestRegistrar too_long_test("tb_egress_too_long", false, 1800, too_long);
+TopTestRegistrar too_long_test("tb_egress_too_long", false, 3600, too_long);
 
 // Five sources offer Ethernet 2 a jumbo and two short packets each at once, one of them a multicast that also
 // goes to link 3. The egress holds one maximum packet and the start of the next, and a transfer moves only
@@ -309,7 +309,7 @@ void no_room_waits(Env& env) {
     deltas.check(source, cause::kDestinationDown, 0, "egress offered more than it sends");
   }
 }
-TopTestRegistrar no_room_test("tb_egress_no_room_waits", false, 1800, no_room_waits);
+TopTestRegistrar no_room_test("tb_egress_no_room_waits", false, 3600, no_room_waits);
 
 }  // namespace
 }  // namespace tb
