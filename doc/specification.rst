@@ -807,7 +807,7 @@ bypassed into the next cycle's check, so two grants never overlap.
 Turn of a freed destination
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An Ethernet source offers one candidate at a time, and it needs about six
+An Ethernet source offers one candidate at a time, and it needs about five
 cycles from a free to have its request for that destination checked. An
 in-order source requests its packet every cycle, so without a further rule
 it takes a freed destination before any Ethernet source that waits for it
@@ -1045,7 +1045,7 @@ Wait bound
 Take a candidate M with set D, a multicast or not, that its source first
 offers at time 0, and suppose M is the candidate that its source ages. By the
 age limit, it either has been granted by 100 us or it is aged. Suppose it
-holds the reservation from then on. The holder is granted within 14 cycles
+holds the reservation from then on. The holder is granted within 13 cycles
 (0.2 us) of the first cycle in which no destination of D is busy, because then
 neither admission rule lets anything else in. Two kinds of transfer keep D
 busy: counted ones, and unicasts admitted by the idle-link rule.
@@ -1337,7 +1337,7 @@ its holder's offer and holds nothing back does no better
 (sched_fair_no_hold), and a turn that offers the oldest packet for the
 destination, candidate or not, breaks order (sched_fair_jump_any). The
 model's turn lasts one cycle, because its offer is decided a cycle ahead,
-where the core needs about six cycles and gives 24. These runs leave out an
+where the core needs about five cycles and gives 24. These runs leave out an
 engine that holds turns for several destinations at once beyond what two
 queued packets allow, the core's lag in seeing the waiting queues, an
 in-order source's single transfer, and multicast candidates of the
@@ -1760,13 +1760,13 @@ Walker step already under way              90 MHz      24      267
 Header read, route lookup, queue           90 MHz      24      267
 Offer rotation over the other queues       90 MHz      48      533
 Turn of a freed link held by another port  90 MHz      24      267
-Request, checks, round-robin picks, grant  90 MHz      9       100
+Request, checks, round-robin picks, grant  90 MHz      8       89
 Final pick among the winners               90 MHz      12      133
 Buffer read and three crossbar stages      90 MHz      9       100
 Egress FIFO write and pointer crossing     125 MHz     5       40
 End of the current idle frame              125 MHz     10      80
 Encoding, gearing and output               125 MHz     8       64
-Total                                                          2,071
+Total                                                          2,060
 =========================================  ==========  ======  ==============
 
 The budget is an allocation for the RTL, to be measured pin to pin by the
@@ -1810,7 +1810,7 @@ and the packet is then not fresh. That case, and the two cases below, are
 not covered.
 
 In the first, the reserved set has no other busy destination. The holder is
-then eligible on its whole set and is granted within about 14 cycles, so a
+then eligible on its whole set and is granted within about 13 cycles, so a
 unicast that arrives in that window is in the position of a second packet for
 a link that has just been granted, and it waits for the multicast's transfer,
 up to 93.3 us. This is one instance of two packets that meet at one idle link.

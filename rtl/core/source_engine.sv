@@ -551,10 +551,9 @@ module source_engine
   assign free_stamped = out.valid && !out.header && !out.cut && out.kind == 2'd2;
 
   //--------------------------------------------------------------------------
-  // Request selection over four stages: pick a queue, take its head entry,
-  // read the entry's header and compare it with the other heads, then check
-  // that the entry heads every queue of its set and that its destinations
-  // are free.
+  // Request selection over three stages: pick a queue, read its head entry
+  // and compare it with the other heads, then check that the entry heads
+  // every queue of its set and that its destinations are free.
   mask_t      not_ready;
   mask_t      not_free;
   mask_t      cand;
@@ -627,23 +626,17 @@ module source_engine
   assign aged_valid = aged;
   assign aged_mask  = aging_mask;
 
-  logic       head_valid;
-  logic [3:0] head_q;
-  entry_t     head_entry;
-  entry_t     offer_addr;
   logic       offer_valid;
   logic [3:0] offer_q;
   entry_t     offer_entry;
   mask_t      offer_same;
   entry_t     sel_entry;
-  logic       head_same;
   offer_t     offer;
   mask_t      sel_mask;
   logic       sel_free;
   logic       sel_ready;
 
   assign sel_entry = q_entry[sel_q][0];
-  assign head_same = q_nonempty[sel_q] && !(grant_cycle && sel_entry == grant_entry);
   assign sel_mask  = offer.mask;
   assign sel_free  = ~|(sel_mask & up_q & busy_q);
   assign sel_ready = &(offer_same | ~sel_mask);
@@ -835,7 +828,6 @@ module source_engine
       not_free       <= '0;
       sel_valid      <= 1'b0;
       sel_q          <= '0;
-      head_valid     <= 1'b0;
       offer_valid    <= 1'b0;
       probe_count    <= '0;
       probe_ptr      <= '0;
@@ -907,15 +899,10 @@ module source_engine
       sel_q     <= sel_next;
       sel_valid <= sel_next_valid && live;
 
-      // request stage 2: its head entry. A grant pops only the granted
-      // packet, so any other head taken in a grant cycle still heads its
-      // queue in the next cycle.
-      head_valid <= sel_valid && head_same && live;
+      // request stage 2: its head entry, its header and the heads equal to it
+      offer_valid <= sel_valid && q_nonempty[sel_q] && live && !grant_cycle;
 
-      // request stage 3: the entry's header and the heads equal to it
-      offer_valid <= head_valid && live && !grant_cycle;
-
-      // request stage 4: the offer
+      // request stage 3: the offer
       req_valid <= offer_valid && sel_ready && sel_free && live && !grant_cycle;
       req_wait  <= live ? unicast_head : '0;
       if (offer_valid && !grant_cycle && !sel_ready) not_ready[offer_q] <= 1'b1;
@@ -1054,7 +1041,6 @@ module source_engine
       if (flushing) begin
         req_valid   <= 1'b0;
         sel_valid   <= 1'b0;
-        head_valid  <= 1'b0;
         offer_valid <= 1'b0;
         w_state     <= W_IDLE;
         looking     <= 1'b0;
@@ -1084,13 +1070,13 @@ module source_engine
     end
   end
 
-  // Contents without reset: queue entries, slot blocks, the candidate and
-  // write-back of the word issue, the head and the offer, the ageing packet,
-  // the walker's packet and its check terms, and the rescan positions. Each
-  // is read only under a flag that the reset clears (a queue count,
-  // slot_active, cand_valid, g_first, wb_valid, head_valid, offer_valid,
-  // age_start, aging, blocked, round_active, base_next_set or the walker
-  // state) and is written when that flag is set. The far inputs are copied every cycle and
+  // Contents without reset: queue entries, slot blocks, the
+  // candidate and write-back of the word issue, the offer, the ageing
+  // packet, the walker's packet and its check terms, and the rescan
+  // positions. Each is read only under a flag that the reset clears (a queue
+  // count, slot_active, cand_valid, g_first, wb_valid, offer_valid, age_start,
+  // aging, blocked, round_active, base_next_set or the walker state) and is
+  // written when that flag is set. The far inputs are copied every cycle and
   // only steer offers, which start several cycles after a reset.
   always_ff @(posedge clk) begin
     up_q      <= dest_up;
@@ -1144,12 +1130,10 @@ module source_engine
     end
 
     // offer and request
-    head_q      <= sel_q;
-    head_entry  <= sel_entry;
-    offer_q     <= head_q;
-    offer_entry <= head_entry;
-    offer       <= desc_offer[offer_addr];
-    for (int d = 0; d < NQ; d++) offer_same[d] <= q_nonempty[d] && q_entry[d][0] == head_entry;
+    offer_q     <= sel_q;
+    offer_entry <= sel_entry;
+    offer       <= desc_offer[sel_entry];
+    for (int d = 0; d < NQ; d++) offer_same[d] <= q_nonempty[d] && q_entry[d][0] == sel_entry;
     req_mask  <= sel_mask;
     req_words <= offer.words;
     req_fresh <= offer.fresh;
@@ -1287,15 +1271,6 @@ module source_engine
 
     // next packet position, from the word count of the header state
     if (w_state == W_LOOKUP || w_state == W_CHECK) w_next <= advance(w_x, 13'(w_words));
-  end
-
-  // The header RAM of the offers takes its read address straight from a
-  // register of its own, so no logic lies ahead of the RAM and the register
-  // can be placed beside it on a full device. Its reset keeps Yosys from
-  // merging it with head_entry, which the queue compares pull the other way.
-  always_ff @(posedge clk or posedge rst) begin
-    if (rst) offer_addr <= '0;
-    else     offer_addr <= sel_entry;
   end
 
   logic [PORT_SC0-PORT_LINK0-1:0] fresh_links;

@@ -1099,7 +1099,7 @@ module core_tb;
   // The bounds use the specification's tenure, not the scheduler's
   // parameter, so a scheduler without the limit fails here.
   localparam int SPEC_TENURE = 65536;
-  localparam int HOLDER_GRANT = 14;   // holder granted after its set frees
+  localparam int HOLDER_GRANT = 13;   // holder granted after its set frees
   localparam int HANDOFF      = 2;    // cycles without a holder between two
 
   int     holder_src  [64];

@@ -120,7 +120,7 @@ Each item gives its figure, cause and run. The review tables in `doc/design_revi
 3. The policer misses its growth limit: the Ethernet port grows 15.3% in LUT4 and 20.5% in packed cells against under a tenth (`runs/ooc_eth_policer.md`, 5594ce4). The policer alone is 273 LUT4, 96 CCU2C, 6 LUT RAMs and one block RAM; the exact arithmetic (33-bit times, a 35-bit shift-add multiply over 22 steps, 39-bit tokens, 32-bit drop counters) costs about 230 cells in carry chains alone against a budget of about 290. Two attempts cut it from 17.9%; sharing the time count between ports would save carry cells only.
 4. The refill instant comes 68 to 76 ns after byte 47 reaches the RGMII pins, against the 48 ns that the specification derives from the first row of the latency budget, so the write-back comes 188 ns after the last byte against 176 ns (tb_police_delays, listed miss). The receive path before the frame handler (input registers, two capture stages, the LUT RAM FIFO and its pointer crossing) takes about 9 clk_eth cycles, where the budget row gives 6. Every decision still matches the model, which is given the instant, and the 3 us latency is not at risk (0.879 us at worst with policing on).
 5. Policer details. An access that needs a block RAM port held by a decision waits up to 24 cycles, which the specification now states and no test measures (the tests see landings 2.0 us after the telecommand); a settings read answers two cycles later than before. No test sends a frame that never ends, resets the control domain with policing on, or aims at the scan against a write-back; the held-write bench case covers a depth write only. The testbench applies telecommand writes to the model's policer at their landing and needs bucket 0 of Ethernet 0 disabled for that. The long-run rate within 1% needs a depth of at least a packet plus one gap's tokens, which the specification now states. tb_police_rate_lowest ran on the first policer RTL and was not rerun after the sequencer change. No test makes the Ethernet egress drop for room, for a length too long for a frame or for a disabled port (causes 17 to 19), and the model does not model them.
-6. The turn of a freed destination (`runs/fair_service.md`) counts only unicast queue heads as waiting, so a multicast candidate is still bounded only by ageing; an engine that holds three turns at once, or whose own aged candidate holds the reservation, can let a turn lapse. The 24-cycle hold is in the latency budget (2,071 ns in all), and the delay of a packet whose own engine is offering turns is not, since nothing bounds how many follow one another; neither is measured. The scheduler model runs the turn for one cycle, not 24, and leaves out the core's lag. turn_order passes on the RTL before the turn too and was seen failing only on a fault planted by hand. The pointer register stage was argued safe, not proven.
+6. The turn of a freed destination (`runs/fair_service.md`) counts only unicast queue heads as waiting, so a multicast candidate is still bounded only by ageing; an engine that holds three turns at once, or whose own aged candidate holds the reservation, can let a turn lapse. The 24-cycle hold is in the latency budget (2,060 ns in all), and the delay of a packet whose own engine is offering turns is not, since nothing bounds how many follow one another; neither is measured. The scheduler model runs the turn for one cycle, not 24, and leaves out the core's lag. turn_order passes on the RTL before the turn too and was seen failing only on a fault planted by hand. The pointer register stage was argued safe, not proven.
 7. The block RAM wrappers place DP16KD cells with the output register only under `SYNTHESIS`. The 36-bit output register is assumed to take CLKB and OCEB in pseudo dual-port mode, checked only against our own DP16KD model (`tb/netlist/DP16KD.sv`), which shares the assumption. `bram_1024x18` writes half of an x36 word with byte enables under the same check.
 8. Inside the core, inputs from across the core pass several LUTs before a register (the scheduler's request inputs 8 levels, the Ethernet engine's grant inputs 7 to 8), and the lookup's own logic is 9 LUTs deep with no out-of-context target of its own. The link ports' `port_up` and `eb_ready` and every `ib_core_ready` reach the core from LUTs; the Ethernet ports register theirs, so a falling ready reaches the core a cycle late, argued safe and not tested.
 9. Ports 4 to 12 use the in-order source engine: a packet waits for every older packet of its port, and an aged multicast holds back its port's later packets. It sends a 13-byte packet every 19.0 cycles at best.
