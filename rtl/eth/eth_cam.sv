@@ -44,6 +44,8 @@ module eth_cam (
   logic        read_pending;
   logic        read_now;
   logic [4:0]  address;
+  logic [4:0]  index_next;
+  logic        reading_next;
   logic [59:0] selected;
   logic [59:0] entry;
   logic [47:0] mac;
@@ -53,10 +55,19 @@ module eth_cam (
   logic [4:0]  candidate_index;
   logic        first_hit;
 
-  assign address   = reading ? index : read_index;
+  assign index_next   = search_start ? 5'd0 : 5'(rtr_pkg::count_up(16'(index)));
+  assign reading_next = search_start || (reading && index != 5'd31);
+
   assign selected  = entries[address];
-  assign read_now  = !search_start && !reading && (read_pending || read_req);
+  assign read_now  = !search_start && !reading && read_pending;
   assign first_hit = matching && &slice_equal && !search_hit;
+
+  // The read address is a register loaded from the next state, so the LUT
+  // RAM has no logic in front of it and may be placed away from the search
+  // logic. A search reads exactly the entries it read before. A register
+  // read waits one cycle after its request, because the index arrives with
+  // the request and reaches the address register a cycle later.
+  always_ff @(posedge clk) address <= reading_next ? index_next : read_index;
 
   // The result and the search flags are plain next-state logic on the CAM
   // reset. An enable built from the compare would give search_rid a control
@@ -77,8 +88,8 @@ module eth_cam (
       read_pending <= 1'b0;
       read_done    <= 1'b0;
     end else begin
-      index        <= search_start ? 5'd0 : 5'(rtr_pkg::count_up(16'(index)));
-      reading      <= search_start || (reading && index != 5'd31);
+      index        <= index_next;
+      reading      <= reading_next;
       comparing    <= !search_start && reading;
       last_read    <= !search_start && reading && index == 5'd31;
       matching     <= !search_start && comparing && entry[59];
@@ -95,8 +106,8 @@ module eth_cam (
   end
 
   // Datapath without enables. The entry register follows the read port in
-  // every cycle, so between searches it holds the entry at read_index, which
-  // is what a register read takes with read_done.
+  // every cycle, so between searches it holds the entry at read_index two
+  // cycles back, which is what a register read takes with read_done.
   always_ff @(posedge clk) begin
     entry           <= selected;
     entry_index     <= address;
