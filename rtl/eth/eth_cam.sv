@@ -34,8 +34,9 @@ module eth_cam (
   end
 
   // search pipeline: read entry, compare in slices, take the first hit
-  logic [4:0]  index;
+  logic [4:0]  next_entry;
   logic        reading;
+  logic        stepping;
   logic        comparing;
   logic        matching;
   logic        last_read;
@@ -44,8 +45,6 @@ module eth_cam (
   logic        read_pending;
   logic        read_now;
   logic [4:0]  address;
-  logic [4:0]  index_next;
-  logic        reading_next;
   logic [59:0] selected;
   logic [59:0] entry;
   logic [47:0] mac;
@@ -55,27 +54,27 @@ module eth_cam (
   logic [4:0]  candidate_index;
   logic        first_hit;
 
-  assign index_next   = search_start ? 5'd0 : 5'(rtr_pkg::count_up(16'(index)));
-  assign reading_next = search_start || (reading && index != 5'd31);
-
   assign selected  = entries[address];
   assign read_now  = !search_start && !reading && read_pending;
   assign first_hit = matching && &slice_equal && !search_hit;
 
-  // The read address is a register loaded from the next state, so the LUT
-  // RAM has no logic in front of it and may be placed away from the search
-  // logic. A search reads exactly the entries it read before. A register
-  // read waits one cycle after its request, because the index arrives with
-  // the request and reaches the address register a cycle later.
-  always_ff @(posedge clk) address <= reading_next ? index_next : read_index;
+  // The read address is a register, so the LUT RAM has no logic in front of
+  // it and may be placed away from the search logic. Its input is one LUT from
+  // registers (the start pulse, the step flag, the next entry and the read
+  // index), so a long net on either side of it still fits. A search reads
+  // exactly the entries it read before. A register read waits one cycle after
+  // its request, because the index arrives with the request and reaches the
+  // address register a cycle later.
+  always_ff @(posedge clk) address <= search_start ? 5'd0 : (stepping ? next_entry : read_index);
 
   // The result and the search flags are plain next-state logic on the CAM
   // reset. An enable built from the compare would give search_rid a control
   // set of its own, which legalisation can place far from its logic.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      index        <= '0;
+      next_entry   <= 5'd1;
       reading      <= 1'b0;
+      stepping     <= 1'b0;
       comparing    <= 1'b0;
       matching     <= 1'b0;
       last_read    <= 1'b0;
@@ -88,10 +87,12 @@ module eth_cam (
       read_pending <= 1'b0;
       read_done    <= 1'b0;
     end else begin
-      index        <= index_next;
-      reading      <= reading_next;
+      // the entry after the one being read, 0 while the last one is read
+      next_entry   <= search_start ? 5'd1 : 5'(rtr_pkg::count_up(16'(next_entry)));
+      reading      <= search_start || (reading && next_entry != 5'd0);
+      stepping     <= search_start || (reading && next_entry != 5'd0 && next_entry != 5'd31);
       comparing    <= !search_start && reading;
-      last_read    <= !search_start && reading && index == 5'd31;
+      last_read    <= !search_start && reading && next_entry == 5'd0;
       matching     <= !search_start && comparing && entry[59];
       last_compare <= !search_start && comparing && last_read;
       last_match   <= !search_start && last_compare;
