@@ -319,8 +319,7 @@ module egress_buffer #(
   logic [35:0]            merged;
   logic [35:0]            queue_in;
   logic [35:0]            queue [QUEUE_WORDS];
-  logic [QUEUE_BITS-1:0]  queue_second;
-  logic [35:0]            head_word;
+  logic [QUEUE_BITS-1:0]  queue_head;
   logic [QUEUE_BITS-1:0]  queue_tail;
   logic [QUEUE_BITS:0]    queue_count;
   logic                   queue_write;
@@ -381,7 +380,7 @@ module egress_buffer #(
       rd_ptr_ahead     <= advance('0);
       more             <= 1'b0;
       in_flight        <= '0;
-      queue_second     <= QUEUE_BITS'(1);
+      queue_head       <= '0;
       queue_tail       <= '0;
       queue_count      <= '0;
       reserved         <= '0;
@@ -394,7 +393,7 @@ module egress_buffer #(
       rd_ptr_ahead     <= advance('0);
       more             <= 1'b0;
       in_flight        <= '0;
-      queue_second     <= QUEUE_BITS'(1);
+      queue_head       <= '0;
       queue_tail       <= '0;
       queue_count      <= '0;
       reserved         <= '0;
@@ -411,7 +410,7 @@ module egress_buffer #(
       more <= issue ? rd_ptr_ahead != committed_at_rd : rd_ptr != committed_at_rd;
 
       if (queue_write) queue_tail <= queue_tail + 1'b1;
-      if (load)        queue_second <= queue_second + 1'b1;
+      if (load)        queue_head <= queue_head + 1'b1;
       queue_count <= queue_count + (QUEUE_BITS + 1)'(queue_write) - (QUEUE_BITS + 1)'(load);
       reserved    <= reserved + (QUEUE_BITS + 1)'(issue) - (QUEUE_BITS + 1)'(load);
 
@@ -424,7 +423,7 @@ module egress_buffer #(
         out_word  <= ABORT_WORD;
       end else if (load) begin
         out_valid <= 1'b1;
-        out_word  <= head_word;
+        out_word  <= queue[queue_head];
       end else if (take) begin
         out_valid <= 1'b0;
       end
@@ -433,18 +432,6 @@ module egress_buffer #(
 
   always_ff @(posedge rd_clk) begin
     if (queue_write) queue[queue_tail] <= queue_in;
-  end
-
-  // The head word is held in a register ahead of its load, so the LUT RAM
-  // read ends in a register that nothing else loads, which can sit beside
-  // the queue wherever the queue is placed. A load takes the word behind
-  // the head from the queue. While at most one word is queued the register
-  // follows the queue input instead, which holds the word written in a cycle
-  // that leaves it at the head, and a value taken when no word arrives is
-  // never shown. Every word therefore leaves in the same cycle as before.
-  always_ff @(posedge rd_clk) begin
-    if (load || queue_count == '0)
-      head_word <= queue_count[QUEUE_BITS:1] == '0 ? queue_in : queue[queue_second];
   end
 
 endmodule
