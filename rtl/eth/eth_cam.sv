@@ -34,8 +34,9 @@ module eth_cam (
   end
 
   // search pipeline: read entry, compare in slices, take the first hit
-  logic [4:0]  index;
+  logic [4:0]  next_entry;
   logic        reading;
+  logic        stepping;
   logic        comparing;
   logic        matching;
   logic        last_read;
@@ -53,18 +54,27 @@ module eth_cam (
   logic [4:0]  candidate_index;
   logic        first_hit;
 
-  assign address   = reading ? index : read_index;
   assign selected  = entries[address];
-  assign read_now  = !search_start && !reading && (read_pending || read_req);
+  assign read_now  = !search_start && !reading && read_pending;
   assign first_hit = matching && &slice_equal && !search_hit;
+
+  // The read address is a register, so the LUT RAM has no logic in front of
+  // it and may be placed away from the search logic. Its input is one LUT from
+  // registers (the start pulse, the step flag, the next entry and the read
+  // index), so a long net on either side of it still fits. A search reads
+  // exactly the entries it read before. A register read waits one cycle after
+  // its request, because the index arrives with the request and reaches the
+  // address register a cycle later.
+  always_ff @(posedge clk) address <= search_start ? 5'd0 : (stepping ? next_entry : read_index);
 
   // The result and the search flags are plain next-state logic on the CAM
   // reset. An enable built from the compare would give search_rid a control
   // set of its own, which legalisation can place far from its logic.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      index        <= '0;
+      next_entry   <= 5'd1;
       reading      <= 1'b0;
+      stepping     <= 1'b0;
       comparing    <= 1'b0;
       matching     <= 1'b0;
       last_read    <= 1'b0;
@@ -77,10 +87,12 @@ module eth_cam (
       read_pending <= 1'b0;
       read_done    <= 1'b0;
     end else begin
-      index        <= search_start ? 5'd0 : 5'(rtr_pkg::count_up(16'(index)));
-      reading      <= search_start || (reading && index != 5'd31);
+      // the entry after the one being read, 0 while the last one is read
+      next_entry   <= search_start ? 5'd1 : 5'(rtr_pkg::count_up(16'(next_entry)));
+      reading      <= search_start || (reading && next_entry != 5'd0);
+      stepping     <= search_start || (reading && next_entry != 5'd0 && next_entry != 5'd31);
       comparing    <= !search_start && reading;
-      last_read    <= !search_start && reading && index == 5'd31;
+      last_read    <= !search_start && reading && next_entry == 5'd0;
       matching     <= !search_start && comparing && entry[59];
       last_compare <= !search_start && comparing && last_read;
       last_match   <= !search_start && last_compare;
@@ -95,8 +107,8 @@ module eth_cam (
   end
 
   // Datapath without enables. The entry register follows the read port in
-  // every cycle, so between searches it holds the entry at read_index, which
-  // is what a register read takes with read_done.
+  // every cycle, so between searches it holds the entry at read_index two
+  // cycles back, which is what a register read takes with read_done.
   always_ff @(posedge clk) begin
     entry           <= selected;
     entry_index     <= address;
