@@ -9,11 +9,11 @@
 // Block RAM words, address {kind, bucket}, with T the tokens, S the time of
 // the last update and D the depth:
 //   control [31] E, [20:0] R, depth [18:0] D, drops [31:0],
-//   state   [35:33] T[2:0], [32:0] S, tokens [35:0] T[38:3].
+//   state   [35:33] T[2:0], [32:0] S, tokens [35:18] T[20:3], [17:0] T[38:21].
 // The refill takes 29 cycles, and the verdict follows the frame's end by at
 // most 15 cycles (a 64-byte frame) or 5 cycles (from 74 bytes on). The
-// drop counter is read at the write-back, so accesses may read the block
-// RAM once the refill steps are done.
+// drop counter is read at the write-back and incremented by the step adder,
+// so accesses may read the block RAM once the refill steps are done.
 // The full flags and the entry buckets are in LUT RAM. After an
 // Ethernet reset a sweep sets every full flag, in the 33 cycles before any
 // frame can reach byte 47.
@@ -195,6 +195,7 @@ module eth_policer (
   // multiply step: high + (rate bit ? age : 0) + token bit, shifted right into low
   logic        stepping;
   logic        last_step;
+  logic        word_step;
   logic [31:0] operand;
   logic        carry_in;
   logic [31:0] carry_bits;
@@ -204,16 +205,20 @@ module eth_policer (
   // nothing else is read before P_LAST_READ. Token bit k enters as the carry
   // of step k, picked a cycle ahead into a register because the block RAM
   // output and the pick would otherwise sit in front of the carry chain.
+  // The upper tokens sit in the low half of the word, where the drop count
+  // also enters the adder, so both share one operand select.
   always_comb begin
     for (int j = 0; j < 32; j++) operand[j] = low[0] && age[j];
-    if (last_step) operand[17:0] = ram_data[35:18];
+    if (word_step)  operand[17:0]  = ram_data[17:0];
+    if (drops_wait) operand[31:18] = ram_data[31:18];
     carry_bits       = '0;
     carry_bits[4]    = ram_data[33];
     carry_bits[6:5]  = tokens_low[2:1];
-    carry_bits[24:7] = ram_data[17:0];
+    carry_bits[24:7] = ram_data[35:18];
   end
 
-  always_ff @(posedge clk) carry_in <= carry_bits[phase];
+  // drop count increment as the adder's carry
+  always_ff @(posedge clk) carry_in <= carry_bits[phase] || (write_tokens_now && count_drop);
 
   assign step_sum = {1'b0, high, 1'b1} + {2'b00, operand, carry_in};
 
@@ -296,9 +301,11 @@ module eth_policer (
     if (rst) begin
       stepping  <= 1'b0;
       last_step <= 1'b0;
+      word_step <= 1'b0;
     end else begin
       stepping  <= span && (early[P_AGE] || (stepping && !last_step));
       last_step <= !refill && phase == P_LAST_STEP - 5'd1;
+      word_step <= (!refill && phase == P_LAST_STEP - 5'd1) || (write_tokens_now && count_drop);
     end
   end
 
@@ -315,14 +322,16 @@ module eth_policer (
     if (early[P_AGE])            tokens_low <= ram_data[35:34];
     if (early[P_FIRST_STEP])     depth      <= ram_data[18:0];
 
+    // high is cleared after its last use, for the drop count increment
     if (span && early[P_RATE]) begin
       high <= '0;
       low  <= {1'b0, ram_data[20:0]};
+    end else if (span && phase == P_TOKENS) begin
+      high <= '0;
+      if (was_capped) low <= '0;
     end else if (stepping) begin
       high <= step_sum[34:2];
       low  <= {step_sum[1], low[21:1]};
-    end else if (span && phase == P_TOKENS && was_capped) begin
-      low  <= '0;
     end
 
     // the compare is registered before it steers the tokens
@@ -331,12 +340,12 @@ module eth_policer (
 
     // write words, each zero outside the cycle before its own write
     state_word  <= (decide_now && write_back) ? {low[2:0], refill_time} : '0;
-    tokens_word <= write_state_now ? {left[18:0], low[19:3]} : '0;
+    tokens_word <= write_state_now ? {left[0], low[19:3], left[18:1]} : '0;
   end
 
   // The drop count is incremented from the block RAM output into its own
   // write word, which is zero outside its write.
-  always_ff @(posedge clk) drops <= drops_wait ? ram_data[31:0] + 32'd1 : '0;
+  always_ff @(posedge clk) drops <= drops_wait ? step_sum[32:1] : '0;
 
   // Write data: every source is zero outside its own write.
   assign ram_write_data = state_word | tokens_word | {4'd0, drops} | {4'd0, land_word};
