@@ -264,7 +264,7 @@ module eth_policer (
     end else begin
       verdict_valid    <= decide_now;
       verdict_pass     <= !span || !enabled || tokens_cover;
-      phase            <= refill ? 5'd1 : (phase == 5'd31 ? phase : phase + 5'd1);
+      phase            <= refill ? 5'd1 : (phase == 5'd31 ? phase : 5'(rtr_pkg::count_up(16'(phase))));
       early            <= {early[4:1], refill};
       asked            <= request || (asked && !decide_now);
       count_drop       <= decide_now ? write_back && !tokens_cover : count_drop;
