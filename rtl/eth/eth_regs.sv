@@ -168,14 +168,16 @@ module eth_regs #(
   assign policer_offset  = address[7:0];
   assign policer_data    = data;
 
-  // Settings word at the held offset. The offset is decoded into a register
-  // and the word is picked from it a cycle later, so a read is answered
-  // three cycles after its request rather than one.
+  // Settings word at the held offset. The offset of a settings read is
+  // decoded into a register and the word is picked from it a cycle later, so
+  // a read is answered three cycles after its request rather than one. The
+  // word is zero outside that read, like the policer's, so the two are ORed.
   logic [6:0]  settings_select;
   logic [31:0] settings_word;
 
   always_ff @(posedge clk) begin
-    settings_select <= {offset == PHY_CONTROL, offset == MDIO_STATUS, offset == MDIO_COMMAND, offset == ETHERTYPE,
+    settings_select <= {7{read && settings_hit}} &
+                       {offset == PHY_CONTROL, offset == MDIO_STATUS, offset == MDIO_COMMAND, offset == ETHERTYPE,
                         offset == MAC_LOW, offset == MAC_HIGH, offset == CONTROL};
     settings_word   <= ({32{settings_select[0]}} & {31'h0, enable}) |
                        ({32{settings_select[1]}} & station_mac[47:16]) |
@@ -199,15 +201,12 @@ module eth_regs #(
       settings_reading <= '0;
     end else begin
       reg_done  <= policer_done;
-      reg_rdata <= policer_word;
+      reg_rdata <= policer_word | settings_word;
 
       if (write && (settings_hit || cam_hit)) reg_done <= 1'b1;
 
       settings_reading <= {settings_reading[0], read && settings_hit};
-      if (settings_reading[1]) begin
-        reg_done  <= 1'b1;
-        reg_rdata <= settings_word;
-      end
+      if (settings_reading[1]) reg_done <= 1'b1;
 
       cam_reading <= cam_reading ? !cam_read_done : cam_read_req;
       if (cam_reading && cam_read_done) begin
