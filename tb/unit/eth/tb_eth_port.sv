@@ -863,8 +863,12 @@ module tb_eth_port;
       repeat (200) @(posedge clk_core);
       if (pending_rid.size() != 0) fail($sformatf("%0d frames without a decision", pending_rid.size()));
       if (policed == before_policed) fail("no frame policed at half a byte per cycle");
+      // Bucket 5 drops frames while it still holds tokens, which bucket 9 and
+      // the cases above never do.
       reg_access(0, policer_word(8'h80 + 9), 0, value);
       if (value != buckets[9].drops) fail($sformatf("bucket 9 drop counter %0d, expected %0d", value, buckets[9].drops));
+      reg_access(0, policer_word(8'h80 + 5), 0, value);
+      if (value != buckets[5].drops) fail($sformatf("bucket 5 drop counter %0d, expected %0d", value, buckets[5].drops));
       if (counts[8] != policed) fail($sformatf("cause 16 counted %0d, expected %0d", counts[8], policed));
       if (longest_verdict > 16) fail($sformatf("verdict %0d cycles after the last byte", longest_verdict));
 

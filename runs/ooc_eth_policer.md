@@ -66,6 +66,54 @@ The ingress buffer's ready flag adds 5 LUT4 to the port. The register read pipel
 
 The requirement is growth under a tenth. The block RAMs meet it, and the LUTs do not: the port still grows by 15.3% in LUT4 and 20.5% in packed cells, against a budget of 219 LUT4 and 288 packed cells. This is a miss. About 270 LUT4 are the policer and about 60 the receiver's wait for the verdict, the CAM's hit index, the register decode, the transmitter's two discard pulses and four more event crossings. By our count of the RTL, most of the policer's LUT4 go to the multiply operand (the rate bit AND the age, 32), the write data of the block RAM (an OR of four words that are zero outside their writes, 36), the rate shift register's load (22), the tokens' cap (19), the pick of the token bit that enters each step as a carry, and the sequencer with its five-bit address multiplexers. Its carry chains (the 33-bit time count and age, the 35-bit step adder, the 32-bit drop increment and two 20-bit subtractions) give the arithmetic that the specification asks for exactly.
 
+## Size cuts after 5594ce4
+
+Three cuts keep every decision, counter and register of the port and take it from 2,524 to 2,499 LUT4 and from 3,466 to 3,395 packed cells. The drop counter is now incremented by the step adder, which is idle at the write-back. The adder's high input is cleared at the tokens cycle, after its last use, the drop word on the block RAM output enters as the operand and the increment as the carry. To share one operand select between this and the last multiply step, the tokens word was reordered so that T[38:21] sits in bits 17 to 0 and T[20:3] in bits 35 to 18. The phase count uses `count_up` in place of a carry chain. The register decode sets the settings word only for a settings read, so it is zero outside that read like the policer's word, and the two meet in an OR in place of a priority multiplexer.
+
+Each step was synthesized with `make ooc-eth-synth` and packed with `nextpnr-ecp5 --pack-only` on the port's clock file, and passed `make lint`, `make eth-unit` (every mutant caught) and `make refmodel-test` (77 passed). The policer alone is synthesized with the same Yosys script and `eth_policer` as its top.
+
+| Cells | b73d23f | 5594ce4 | eb80cfe, drop count by the step adder | 82434bb, phase count | 4164635, settings word | Growth over b73d23f |
+|---|---|---|---|---|---|---|
+| LUT4 | 2,190 | 2,524 | 2,530 | 2,519 | 2,499 | 309 (14.1%) |
+| CCU2C | 165 | 259 | 243 | 240 | 240 | 75 (45%) |
+| LUT RAM (TRELLIS_DPR16X4) | 42 | 48 | 48 | 48 | 48 | 6 (14%) |
+| Flip-flops | 2,516 | 3,045 | 3,046 | 3,046 | 3,046 | 530 (21%) |
+| Block RAMs (DP16KD) | 28 | 29 | 29 | 29 | 29 | 1 (3.6%) |
+| Packed logic cells (TRELLIS_COMB) | 2,876 | 3,466 | 3,436 | 3,415 | 3,395 | 519 (18.0%) |
+| Policer alone, LUT4 and CCU2C | | 273, 94 | 279, 78 | 283, 75 | 283, 75 | |
+
+A carry chain costs more than its CCU2C. The packer adds a CCU2C at each end of a chain that starts from a constant carry or whose carry out is used, so the 32-bit increment took 16 CCU2C and 4 more packed cells with it. Note that the abc step moves the LUT4 count by about ten on a change of one line. The phase count written as a loop of XORs gave 2,531 LUT4 and 3,427 packed cells, and with `count_up` 2,519 and 3,415.
+
+The other ideas were measured on a copy of the tree and left out:
+
+| Idea | Measured on | LUT4 | CCU2C | Packed cells | Result |
+|---|---|---|---|---|---|
+| age subtraction in the step adder, high loaded with the refill time and the operand with the inverted time stamp | 82434bb (2,519, 240, 3,415) | 2,612 | 223 | 3,470 | the 33-bit multiplexer on high and the wider operand select cost more than the 17 CCU2C saved |
+| one write word register with a multiplexer in place of the OR of four | 82434bb | 2,583 | 240 | 3,479 | 90 flip-flops fewer, 64 LUT4 more |
+| tokens count kept in the depth register | 82434bb | 2,544 | 240 | 3,440 | 19 flip-flops fewer, 25 LUT4 more |
+| scan index with `count_up` | 82434bb | 2,536 | 237 | 3,422 | worse |
+| receiver's event word written per cause (the held verdict is one-hot) | 4164635 (2,499, 240, 3,395) | 2,503 | 240 | 3,399 | no gain |
+| the product by inference, four MULT18X18D (sizing only, not a working policer) | 82434bb | 2,484 | 303 | 3,522 | the partial products are summed in carry chains |
+
+To size the parts that stay, three were removed from a copy at 4164635 (not working policers). Without the pick of the token bit the port has 28 LUT4 fewer, and without three of the four write words 29 fewer. Without the AND of the rate bit and the age it has none fewer, because the AND shares a LUT with the word select of the operand. The packed netlist at 4164635 puts about 150 CCU2C halves, 36 LUT RAM cells and 300 LUT cells in the policer, so its carry chains and LUT RAMs alone come to about 190 of the 288 cells that the limit allows the whole growth.
+
+The drop count path is now the worst clk_eth path on three seeds, from the block RAM output through the operand select and the step adder into the drop word. All four seeds meet clk_eth with `make ooc-eth BUILD=build` at 4164635.
+
+| Seed | clk_eth 5594ce4 (MHz) | clk_eth 4164635 | clk_core 4164635 | receive clock 4164635 | worst clk_eth path at 4164635 |
+|---|---|---|---|---|---|
+| 1 | 197.20 | 174.98 | 151.38 | 279.88 | block RAM output bit 4 into the drop word, 5.72 ns |
+| 2 | 187.86 | 174.76 | 154.97 | 305.44 | block RAM output bit 6 into the drop word, 5.72 ns |
+| 3 | 194.29 | 182.32 | 159.87 | 298.86 | block RAM output bit 14 through the token bit pick into the carry register, 5.49 ns |
+| 4 | 168.55 | 180.96 | 158.40 | 288.10 | block RAM output bit 2 into the drop word, 5.53 ns |
+
+```
+seed 1: Info: Max frequency for clock  'clk_eth': 174.98 MHz (PASS at 166.72 MHz)
+seed 2: Info: Max frequency for clock  'clk_eth': 174.76 MHz (PASS at 166.72 MHz)
+seed 4: Info: Max frequency for clock  'clk_eth': 180.96 MHz (PASS at 166.72 MHz)
+```
+
+The port still misses the limit by 90 LUT4 and 231 packed cells. With the specification's arithmetic done in the fabric, the time count, the age, the step adder and the two 20-bit subtractions need 75 CCU2C, and no cut of the control logic can make up the rest. A refill by DSP blocks would have to do the multiply and the addition of T together, in four MULT18X18D (the rate and the age split at bit 18) and the ALU54B adders of their two DSP slices. Yosys does not infer the ALU54B, so the blocks would be instantiated in the RTL and need simulation models of our own. That would replace the step adder, the rate shift register, the pick of the token bit and the operand select, about 80 LUT4 and 120 packed cells, but the drop count would then need its own carry chain again (about 36 packed cells). By our estimate that still leaves the port above the limit in packed cells, and it was not tried.
+
 ## Not done or not checked
 
 The time count was not shared by the four ports. The top-level tests may set `time_count` in each policer (it is public in their Verilator configuration), so it stays there, and the count is carry cells only (17 CCU2C, no LUT4), so sharing it would not change the LUT4 figure. The drop counter increment does not go through an existing adder, because the only free one (the 35-bit step adder) would need a 33-bit multiplexer on its accumulator, which costs as many LUT4 as the increment's carry cells save. Hold was not checked, and the whole device was not placed.
