@@ -114,6 +114,12 @@ seed 4: Info: Max frequency for clock  'clk_eth': 180.96 MHz (PASS at 166.72 MHz
 
 The port still misses the limit by 90 LUT4 and 231 packed cells. With the specification's arithmetic done in the fabric, the time count, the age, the step adder and the two 20-bit subtractions need 75 CCU2C, and no cut of the control logic can make up the rest. A refill by DSP blocks would have to do the multiply and the addition of T together, in four MULT18X18D (the rate and the age split at bit 18) and the ALU54B adders of their two DSP slices. Yosys does not infer the ALU54B, so the blocks would be instantiated in the RTL and need simulation models of our own. That would replace the step adder, the rate shift register, the pick of the token bit and the operand select, about 80 LUT4 and 120 packed cells, but the drop count would then need its own carry chain again (about 36 packed cells). By our estimate that still leaves the port above the limit in packed cells, and it was not tried.
 
+On the RTL of 4164635 the top-level policing tests give the decision counts of the policing test record. tb_police_random made 10,403 decisions (6,662 passed, 3,741 policed) and tb_police_min_gap 643 (455 passed, 188 policed), and tb_police_babbler, tb_police_random_short, tb_police_wrap_32, tb_police_rate_highest and tb_police_writes pass. tb_police_delays fails as its listed miss (refill instant 68 to 76 ns after byte 47 at the pins). `make tb-ci TB_JOBS=3 TB_TEST_JOBS=3` gave 29 passed and 1 failed, the failure being the listed miss tb_police_delays and no unexpected result. Among them tb_police_counters (76 frames policed per port, every drop counter as in the model) and tb_police_rate_zero pass.
+
+The unit bench passed every step, but none of its policed frames had four bytes of tokens or more, so the high half of the step adder was zero at every drop increment even with its clear taken out. The bench now also checks the drop counter of bucket 5, which drops frames while it holds tokens. With the clear taken out it fails (`bucket 5 drop counter 382, expected 47`), and it passes on the tree. With the tokens word written in the old order it fails as well (`bucket 5: pass 0, expected 1`), and so does an increment without its carry.
+
 ## Not done or not checked
 
-The time count was not shared by the four ports. The top-level tests may set `time_count` in each policer (it is public in their Verilator configuration), so it stays there, and the count is carry cells only (17 CCU2C, no LUT4), so sharing it would not change the LUT4 figure. The drop counter increment does not go through an existing adder, because the only free one (the 35-bit step adder) would need a 33-bit multiplexer on its accumulator, which costs as many LUT4 as the increment's carry cells save. Hold was not checked, and the whole device was not placed.
+The time count was not shared by the four ports. The top-level tests may set `time_count` in each policer (it is public in their Verilator configuration), so it stays there, and the count is carry cells only (17 CCU2C, no LUT4), so sharing it would not change the LUT4 figure. At 5594ce4 the drop counter increment was kept out of the step adder, on the view that the adder would need a 33-bit multiplexer on its accumulator. Since eb80cfe the drop word enters on the operand side instead, where the last multiply step already selects a block RAM word, so no multiplexer was added. Hold was not checked, and the whole device was not placed.
+
+For the cuts after 5594ce4, tb_police_wrap_33, tb_police_write_landing and tb_police_resets were started and stopped unfinished to leave the cores to `make tb-ci`, and tb_police_rate_lowest (20 minutes) was not run. `make ci`, the netlist smoke test and the Murphi models were not run. The drop count path now sets clk_eth on three seeds with 0.28 ns to spare, and registering the block RAM output before the increment (32 flip-flops) was not tried. The figures of the port and the policer come from one synthesis each, and the abc step moves them by about ten LUT4 on small changes, so a step of that size is within the noise.
