@@ -158,7 +158,7 @@ def ram_plan():
     return plan
 
 
-if os.environ.get("FLOORPLAN_RAMS", "0") == "1":
+def ram_sites():
     sites = collections.defaultdict(list)
     for bel in each(ctx.getBels()):
         if str(ctx.getBelType(bel)) == "DP16KD":
@@ -166,6 +166,11 @@ if os.environ.get("FLOORPLAN_RAMS", "0") == "1":
             sites[loc.y].append((loc.x, bel))
     for row in sites:
         sites[row].sort()
+    return sites
+
+
+if os.environ.get("FLOORPLAN_RAMS", "0") == "1":
+    sites = ram_sites()
     rams = {str(pair.first).lstrip("\\"): pair.first for pair in each(ctx.cells)
             if str(pair.second.type) == "DP16KD"}
     plan = ram_plan()
@@ -181,3 +186,73 @@ if os.environ.get("FLOORPLAN_RAMS", "0") == "1":
         missing = sorted(set(rams) - {name for _, _, name in plan})
         raise RuntimeError("floorplan: block RAMs without a site: " + ", ".join(missing[:5]))
     print("floorplan: %d block RAMs bound to their sites" % len(plan))
+
+# LUT RAM regions. In full-size runs the placer put CAM entries and egress
+# queues 40 to 65 tiles from the logic that reads them, likely because the area
+# around the port had no slice left for a LUT RAM. With FLOORPLAN_LUTRAM=1 these
+# LUT RAMs and their write cells are held in a small area beside their port's
+# block RAMs. Large logic regions are avoided, because their strict legalisation
+# did not finish. The engines' LUT RAMs stay free, because where an engine's
+# logic lies is not known before placement. Note that the static placer's solver
+# ignores regions, and only legalisation and refinement keep a cell in its own.
+
+
+def lutram_regions():
+    sites = ram_sites()
+    column = {name: sites[row][index][0] for row, index, name in ram_plan()}
+
+    # a box of the given width centred on the columns of a buffer's blocks
+    def around(buffer, width, y0, y1):
+        xs = [x for name, x in column.items() if name.startswith(buffer + ".")]
+        if not xs:
+            raise RuntimeError("floorplan: no block RAM of " + buffer)
+        left = max(2, min((min(xs) + max(xs)) // 2 - width // 2, 125 - width))
+        return left, y0, left + width - 1, y1
+
+    regions = []
+    for port in range(4):
+        eth = "g_eth[%d].port" % port
+        regions.append((eth + ".cam.entries", around(eth + ".ingress", 14, 24, 33)))
+        regions.append((eth + ".egress.queue", around(eth + ".egress", 10, 40, 52)))
+    for link in range(6):
+        egress = "g_link[%d].port.egress" % link
+        row = next(r for r, _, name in ram_plan() if name.startswith(egress + "."))
+        regions.append((egress + ".queue", around(egress, 12, row - 5, row + 5)))
+    return regions
+
+
+if os.environ.get("FLOORPLAN_LUTRAM", "0") == "1":
+    if os.environ.get("FLOORPLAN_RAMS", "0") != "1":
+        raise RuntimeError("floorplan: FLOORPLAN_LUTRAM=1 needs the block RAM plan (FLOORPLAN_RAMS=1)")
+    regions = lutram_regions()
+
+    # a tile holds one LUT RAM, so a region's capacity is its write cell sites
+    capacity = collections.Counter()
+    for bel in each(ctx.getBels()):
+        if str(ctx.getBelType(bel)) != "TRELLIS_RAMW":
+            continue
+        loc = ctx.getBelLocation(bel)
+        for prefix, (x0, y0, x1, y1) in regions:
+            if x0 <= loc.x <= x1 and y0 <= loc.y <= y1:
+                capacity[prefix] += 1
+
+    for prefix, (x0, y0, x1, y1) in regions:
+        name = "lutram_" + re.sub(r"\W+", "_", prefix)
+        ctx.createRectangularRegion(name, x0, y0, x1, y1)
+        rams = 0
+        for pair in each(ctx.cells):
+            if not str(pair.first).lstrip("\\").startswith(prefix + "."):
+                continue
+            # the RAM's four LUTs, its write cell and the two LUTs beside that
+            cell = pair.second
+            kind = str(cell.type)
+            mode = str(cell.params["MODE"]) if "MODE" in cell.params else ""
+            if kind == "TRELLIS_RAMW" or kind == "TRELLIS_COMB" and mode in ("DPRAM", "RAMW_BLOCK"):
+                ctx.constrainCellToRegion(pair.first, name)
+                rams += kind == "TRELLIS_RAMW"
+        print("floorplan: %-28s %3d LUT RAMs in %s, %4d sites" % (prefix, rams, (x0, y0, x1, y1), capacity[prefix]))
+        if rams == 0:
+            raise RuntimeError("floorplan: no LUT RAM named " + prefix)
+        # the region's slices are shared with free logic, so it keeps room to spare
+        if 3 * rams > capacity[prefix]:
+            raise RuntimeError("floorplan: LUT RAM region of %s too small" % prefix)

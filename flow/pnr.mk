@@ -14,6 +14,10 @@ export FLOORPLAN_REGIONS
 # every buffer's block RAMs on neighbouring sites (flow/floorplan.py)
 FLOORPLAN_RAMS ?= 1
 export FLOORPLAN_RAMS
+# FLOORPLAN_LUTRAM=1 keeps the LUT RAMs of every CAM and egress queue beside
+# their port's block RAMs (flow/floorplan.py, runs/lutram_regions.md)
+FLOORPLAN_LUTRAM ?= 0
+export FLOORPLAN_LUTRAM
 PNR_BASE     = $(DEVICE) --lpf $(LPF) --placer static --threads $(PNR_THREADS)
 # PNR_RELOCATE=1 moves the reset copies after placement (flow/reset_relocate.py);
 # off, because a moved copy's constant input cannot be routed (see runs/pnr_full.md)
@@ -71,6 +75,7 @@ pnr-place: $(TOP_BUILD)/$(TOP).json
 	  --log $(PLACE_DIR)/nextpnr.log > $(PLACE_DIR)/console.txt 2>&1
 	python3 scripts/placed_timing.py $(PLACE_DIR)/placed.json --log $(PLACE_DIR)/nextpnr.log \
 	  --paths 1 --groups 12 --group-paths > $(PLACE_DIR)/paths.txt
+	python3 scripts/lutram_distance.py $(PLACE_DIR)/placed.json > $(PLACE_DIR)/lutram.txt
 	sed -n '1,/^$$/p' $(PLACE_DIR)/paths.txt
 
 # input delay taps read back from the routed configuration, against the RTL's settings
