@@ -58,6 +58,12 @@ flip-flops in their domains did not move any clock's estimate
 (``runs/pnr_full.md``). The placement below comes from the block RAM plan
 alone, and the units fall into the areas the regions would have given them.
 
+A third set, off as well, holds only the LUT RAMs of each port's CAM and egress
+queue in a small box beside the port's block RAMs (``FLOORPLAN_LUTRAM=1``). Its
+first trial was not finished, because strict legalisation of the present tree
+had not ended after 106 minutes without any region either
+(``runs/lutram_regions.md``).
+
 Control sets
 ------------
 

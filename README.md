@@ -115,7 +115,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 
 Each item gives its figure, cause and run. The review tables in `doc/design_review.rst` carry the same findings with their tests, and `runs/known_issues_history.md` says which items of release 1.0's list were closed and how.
 
-1. Timing closure of the present tree is open (run 24 above). Release 1.0 closed on seeds 2 to 4 with clk_eth at 2.2% on seed 3, and its misses were registers of small control sets and LUT RAMs placed far from their readers. Synthesis moves the enable and synchronous reset of every control set under four flip-flops into logic (`scripts/small_control_sets.py`, `runs/control_sets.md`); LUT RAM still spreads, and regions for small groups were never tried. Router2 does not converge on this design, and router1 can spend 25 minutes at the start of routing without progress (run 19).
+1. Timing closure of the present tree is open (run 24 above). Release 1.0 closed on seeds 2 to 4 with clk_eth at 2.2% on seed 3, and its misses were registers of small control sets and LUT RAMs placed far from their readers. Synthesis moves the enable and synchronous reset of every control set under four flip-flops into logic (`scripts/small_control_sets.py`, `runs/control_sets.md`); LUT RAM still spreads. Regions for the LUT RAMs of each port's CAM and egress queue exist but are off (`FLOORPLAN_LUTRAM=1`), and their first trial did not finish, because strict legalisation of the present tree had not ended after 106 minutes without them either (`runs/lutram_regions.md`). Router2 does not converge on this design, and router1 can spend 25 minutes at the start of routing without progress (run 19).
 2. The design is far above the customer's 45,800-LUT estimate: 58,700 LUT4 and 4,300 CCU2C in synthesis at 316f359, packed into 73,680 LUT cells (88%), with 51,886 flip-flops and 198 of 208 block RAMs and no multiplier, where release 1.0 packed 69,859 LUT cells (83.5%) and 194 block RAMs (`make top-pack` in the CI run of 316f359). The out-of-context figures of the units are in `runs/` (control unit 8,989 LUT cells, scheduler 5,625 LUT4 with its harness, Ethernet engine 3,197 LUT4, crossbar 5,582 LUT4).
 3. The policer misses its growth limit: the Ethernet port grows 15.3% in LUT4 and 20.5% in packed cells against under a tenth (`runs/ooc_eth_policer.md`, 5594ce4). The policer alone is 273 LUT4, 96 CCU2C, 6 LUT RAMs and one block RAM; the exact arithmetic (33-bit times, a 35-bit shift-add multiply over 22 steps, 39-bit tokens, 32-bit drop counters) costs about 230 cells in carry chains alone against a budget of about 290. Two attempts cut it from 17.9%; sharing the time count between ports would save carry cells only.
 4. The refill instant comes 68 to 76 ns after byte 47 reaches the RGMII pins, against the 48 ns that the specification derives from the first row of the latency budget, so the write-back comes 188 ns after the last byte against 176 ns (tb_police_delays, listed miss). The receive path before the frame handler (input registers, two capture stages, the LUT RAM FIFO and its pointer crossing) takes about 9 clk_eth cycles, where the budget row gives 6. Every decision still matches the model, which is given the instant, and the 3 us latency is not at risk (0.879 us at worst with policing on).
