@@ -30,6 +30,27 @@ IN_LOAD_LOOP = """    else
       for (int level = 1; level < 5; level++) in_tree[level] <= in_next[level];
 """
 
+# Icarus 13 cannot elaborate a write to one bit of a two-dimensional packed
+# output with loop indices, so the copy keeps the scheduler's turns in an
+# unpacked array of rows and drives the output from it.
+TURN_DECLARE = """  vec_t eth_held   [NE];
+"""
+TURN_DECLARE_ROWS = """  vec_t eth_held   [NE];
+  vec_t turn_rows  [NE];
+
+  for (genvar row = 0; row < NE; row++) begin : g_turn_rows
+    assign turn[row] = turn_rows[row];
+  end
+"""
+TURN_RESET = """      turn       <= '0;
+"""
+TURN_RESET_ROWS = """      for (int row = 0; row < NE; row++) turn_rows[row] <= '0;
+"""
+TURN_SET = """          turn[e][d]     <= turn_open[d] && !busy[d] && waits[e][d] && !other_first;
+"""
+TURN_SET_ROWS = """          turn_rows[e][d] <= turn_open[d] && !busy[d] && waits[e][d] && !other_first;
+"""
+
 # Icarus 13 reads a constant of a wildcard-imported package as unknown where
 # it is an operand in a port connection, so the register bus of the control
 # unit would strobe every target with X. The copy names the package.
@@ -48,6 +69,9 @@ REWRITES = {
         (TREE_RESET, TREE_RESET_LOOP),
         (TREE_LOAD, TREE_LOAD_LOOP),
         (IN_LOAD, IN_LOAD_LOOP),
+        (TURN_DECLARE, TURN_DECLARE_ROWS),
+        (TURN_RESET, TURN_RESET_ROWS),
+        (TURN_SET, TURN_SET_ROWS),
     ],
     "rtl/ctrl/ctrl_unit.sv": BUS_SELECTS,
 }
