@@ -371,7 +371,7 @@ module tb_four_state;
     result[2] = 32'h00010FE0;
     result[3] = 32'h00020000;
     result[4] = 32'h52494D49;
-    result[5] = 32'h00000001;
+    result[5] = 32'h00020000;
     expect_reply(0, 11'h7F1, 0, 6);
     build_telecommand(words);
     begin
