@@ -72,6 +72,10 @@ module bram_1024x18 (
   );
 `else
   logic [17:0] memory [1024];
+
+  // the configured device starts with every block RAM word at zero
+  initial for (int i = 0; i < 1024; i++) memory[i] = '0;
+
   logic [17:0] read_latch;
 
   always_ff @(posedge wr_clk) begin

@@ -62,6 +62,10 @@ module bram_2048x9 (
   );
 `else
   logic [8:0] memory [2048];
+
+  // the configured device starts with every block RAM word at zero
+  initial for (int i = 0; i < 2048; i++) memory[i] = '0;
+
   logic [8:0] read_latch;
 
   always_ff @(posedge wr_clk) begin

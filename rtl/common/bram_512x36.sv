@@ -64,6 +64,10 @@ module bram_512x36 (
   );
 `else
   logic [35:0] memory [512];
+
+  // the configured device starts with every block RAM word at zero
+  initial for (int i = 0; i < 512; i++) memory[i] = '0;
+
   logic [35:0] read_latch;
 
   always_ff @(posedge wr_clk) begin
