@@ -521,6 +521,20 @@ The seeds shared the machine with CI, the four alignments of tb_r1_rate and othe
 
 Router1 was still converging on seeds 2 and 3 when this record was written, two hours after the run started: at 02:00 seed 2 had 32,185 arcs left after 1,111,000 iterations and seed 3 25,805 after 1,170,000, against about 650,000 to 820,000 iterations for a whole route in runs 16 to 20 on a quieter machine. No routed timing, hold, crossing or tap figure of this tree exists yet, and the closure of the release 2 tree starts from these sizes.
 
+## Run 25: the release 2 tree in the eighth release run (e010eaa)
+
+Run 25 is the pnr step of the eighth release run (`runs/release_run.md`) on a clean clone of e010eaa, the tree of run 24 with the turn of a freed destination and the version register at 2.0. Synthesis moved 956 control sets under four flip-flops into logic, leaving 1,834 sets (19 of a single flip-flop). Packing gave 73,711 LUT cells of 83,640 (88.1%, 87% in run 24), 51,886 flip-flops and 198 block RAMs, and the static placer had 84,429 cells to legalise (83,648 in run 24).
+
+The static placer spreads the cells until they overlap by less than a tenth and then legalises them strictly, one cell at a time, ripping up cells that are in the way. On every seed the spreading ended about six minutes after packing, at 9.9% to 10.0% overlap of the logic cells and a wirelength of about 420,000. Seed 4 left legalisation after about 17 minutes, with its wirelength doubled to 865,639 (run 24 saw the same doubling, to 806,483 to 819,236). Seeds 1, 2 and 3 began legalising at 03:01 and had not finished at 04:45, when they were stopped; a placement-only run of seed 2 on the same netlist, and one with the LUT RAM regions of `runs/lutram_regions.md`, did not finish in 106 and 91 minutes either. nextpnr's legaliser ends with an error only after eight times as many attempts as there are cells, so a run can spend hours there. All four seeds of run 24 legalised, so the 781 more cells of this tree seem to have taken the placer over an edge. The HeAP placer, tried on the same netlist with the block RAM plan, stopped with "Unable to find legal placement for cell 'g_eth[2].port.ingress.write_data_staged_TRELLIS_FF_Q_5'" after 10,001 attempts, and with no limit on attempts it had not finished its first legalisation after 12 minutes and was stopped. Moving control sets of up to eight flip-flops into logic (`SMALL_SET=8`) left 1,691 sets against 1,834 but 74,043 LUT cells against 73,711, so it was not taken.
+
+Seed 4's estimates after placement were clk_core 70.19, clk_eth 69.83, clk_lw[0] 69.17, clk_lw[3] 60.60, clk_ctrl 61.53 MHz, with link_rx_clk[1] and [5] at 244.44 and 184.60 MHz. Its routing ran beside the other runs of the session:
+
+```
+Info:     100000 |    19245      80754 |  184   816 |    271683|       2.76     301.63|
+Info:     541000 |   160075     380636 |  484   516 |    162217|       6.28    2927.74|
+Info:     920000 |   310147     608326 |  461   539 |     96647|       7.94    6112.91|
+```
+
 ## Not met or not checked
 
 - Timing: on the RTL of b1c2440 seeds 1, 2 and 3 meet every clock and seed 4 misses clk_eth by 14.8% on a displaced CAM register (run 15). clk_eth passes by 1.6% to 5.9% on the other seeds. The RTL change after b1c2440 (ed62128, freshness of an idle-link unicast decided in the engines) has not been placed or routed. Runs 13 and 14, of earlier trees, each had two seeds of four passing.

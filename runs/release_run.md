@@ -200,3 +200,22 @@ Every seed gave exactly the figures of run 20 (`runs/pnr_full.md`), whose netlis
 tb_r1_rate passed as on 246ce24: in its jumbo phase Ethernet 0 to 3 delivered 985, 985, 973 and 980 Mb/s with nothing lost, Ethernet 0's ingress peaked at 11,246 of its 11,776 words, and the links returned 476 to 479 Mb/s of 480. tb_r3_small_returns, the three recovery tests and the reset tests passed. Worst idle-link latency 0.799 us behind 40 queued frames, 0.783 us over frame sizes from 64 to 9,216 bytes, 0.855 us in tb_unit_overlapping_aged, against 3 us.
 
 Not covered by this run: the uneven service of ports that wait for one link (README known issue 9), whose fix is on the branch `merge2` with the reservation hand-off and does not yet close timing (run 21); the out-of-context runs of the units; the UARTs at the slowest rate (tb_unit_sc_slowest ends on its time-out); and any hardware.
+
+# Eighth release run, of e010eaa: the first run of the release 2 tree
+
+`make release RELEASE_JOBS=6` was started on a clean clone of e010eaa at 02:48, beside the out-of-context and unit work that followed it. Its RTL is the release 2 tree of 316f359 (policing, the 224-counter map, the turn of a freed destination) with the version register at 2.0. It wrote no passing summary: the four-state step failed at once, and the place and route step could not place the design on three of its four seeds.
+
+| Step | Outcome | Time |
+|---|---|---|
+| synth | pass: 58,719 LUT4, 4,304 CCU2C, 575 LUT RAMs, 51,886 flip-flops, 198 block RAMs, no multiplier | 5 min 47 s |
+| pnr | fail: seeds 1 to 3 did not leave strict legalisation in 104 minutes and were stopped; seed 4 left it and was still routing at the end of this record (run 25 in `runs/pnr_full.md`) | |
+| bitstream | not packed | |
+| tb-all | pass: 73 tests, 69 passed and 4 failed as listed misses (tb_police_delays, tb_recovery_inorder_flush_conflict, tb_unit_multicast_then_idle, and tb_unit_sc_slowest on its time-out) | 116 min 24 s |
+| coverage | pass: 93.2% of lines (3,751 of 4,024) by the CI set, floor 90% | 47 min 22 s |
+| netlist-smoke | pass: tb_smoke, tb_link_bring_up and tb_police_rate_zero on the synthesized netlist | 95 min 12 s |
+| four-state | fail: Icarus 13 stopped at elaboration on the scheduler's turn output | 1 s |
+| model | pass: 10 runs pass and 25 must-fail variants fail as they must | 58 min 40 s |
+
+The four-state run had last passed on dc13cbd, before the policer and the turn were merged, and three faults stood behind each other. Icarus cannot elaborate a write to one bit of the scheduler's two-dimensional packed `turn` output with loop indices, so the copy for Icarus now keeps the turns in an unpacked array of rows (534abce). The run then failed on its first reply, which reads the version register, still expected as 1 (7504aab). Last, every Ethernet frame was dropped: the policer reads its settings from a block RAM that no reset clears, and our block RAM simulation models started unknown, where the configured device starts every word at zero. The models now start at zero (30ceab6), and the run passes with traffic on every port type (8 frames committed on Ethernet 0, 105 to 107 on every link, replies on both spacecraft computers, 69 signal groups never unknown over 320 us). Verilator had hidden the last fault, because it starts memories at zero.
+
+tb-all and coverage ran on this tree for the first time: tb_r1_rate, tb_r3_small_returns, the fifteen policing tests, the gap tests and every recovery test passed or failed only as listed. The longest tests were tb_unit_sc_fast (43 minutes), tb_r8_max_telecommands (35 minutes) and tb_police_rate_lowest (29 minutes).
