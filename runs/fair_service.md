@@ -72,7 +72,7 @@ Scheduler with its harness, which now also connects the fresh marks, the idle li
 | 5b96214, the turn | 5,444 | 578 | 5,463 | 122.58 | 116.60 | 115.97 | stopped |
 | 4c369c2, pointers registered and grouped picks | 5,625 | 575 | 5,488 | 135.48 | 142.67 | 130.80 | 141.86 |
 
-The harness adds 104 of the flip-flops for the new ports. On 5b96214 seeds 2 and 3 missed on the path from the grant register through the encoded source into the per-destination pointers, and once those loaded a register a cycle later, seed 2 missed at 118.84 MHz on the per-destination pick, a chain of nine LUTs (seeds 1, 3 and 4 gave 129.53, 126.41 and 123.95 MHz). The main line's seed 1 misses on the same pick (from `p_after`, 2.02 ns logic and 6.32 ns routing). The grouped search of that pick is the one written for the merged scheduler of release 1.0's branches.
+The harness adds 104 of the flip-flops for the new ports. On 5b96214 seeds 2 and 3 missed on the path from the grant register through the encoded source into the per-destination pointers, and once those loaded a register a cycle later, seed 2 missed at 118.84 MHz on the per-destination pick, a chain of nine LUTs (seeds 1, 3 and 4 gave 129.53, 126.41 and 123.95 MHz). The main line's seed 1 misses on the same pick (from `p_after`, 2.02 ns logic and 6.32 ns routing). The grouped search of that pick is the one written for the scheduler merged in 943377d and reverted before release 1.0.
 
 Ethernet engine alone (`make ooc-engine`, Yosys): 3,046 LUT4, 118 CCU2C and 1,936 flip-flops on the main line (synthesis only), 3,197, 123 and 1,975 with the turn. With its harness, which now connects the waiting queues and the turns, the engine of 4c369c2 meets 120 MHz on all four seeds (125.61, 122.53, 126.82 and 131.93 MHz), against 126.18 to 133.53 MHz recorded for the main line's engine in `runs/ooc_engine.md`; the main line's engine was not placed again here. The four engines add 604 LUT4 and the scheduler 747 with the timing changes, about 1,350 in all against 1,460 for the turns per destination in the scheduler alone.
 

@@ -7,7 +7,7 @@ scoreboard and reads the core's busy, idle-link, holder and counter-event vector
 public. None is in the CI set, since each needs 2 to 8 minutes besides the shared bring-up.
 
 The figures below are from `make tb-one BUILD=build TB_JOBS=3 TB_TEST_JOBS=2 TESTS="tb_unit_overlapping_aged
-tb_unit_two_link_conflict tb_recovery_inorder_flush tb_recovery_inorder_flush_conflict"` at 4b98f75, the branch with
+tb_unit_two_link_conflict tb_recovery_inorder_flush tb_recovery_inorder_flush_conflict"` at 4b98f75, the gap tests' tree with
 the main line's policer merged. The same tests gave the same verdicts on the RTL of b69ab96 (before the policer), with
 idle-link latencies 0.02 to 0.08 us lower.
 

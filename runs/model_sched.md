@@ -76,7 +76,7 @@ With every candidate ageing, packets of 1 to 3 cycles did not finish in five min
 
 ## Idle-link admission
 
-The model has links as the highest destinations, a drain time after each link transfer, and the rule that a reserved idle link takes a fresh unicast while another destination of the reserved set is busy. On the scheduler branch (2a4ac94) `make model-sched` passed the two-source run (11,240,284 states in 42 s) and then failed the three-source run with "watched packet waited past the bound" at BOUND=13, and make stopped there.
+The model has links as the highest destinations, a drain time after each link transfer, and the rule that a reserved idle link takes a fresh unicast while another destination of the reserved set is busy. On the tree of the scheduler change (2a4ac94) `make model-sched` passed the two-source run (11,240,284 states in 42 s) and then failed the three-source run with "watched packet waited past the bound" at BOUND=13, and make stopped there.
 
 The bounds had not been reworked for the new rule, and a larger bound holds. The model now also leaves out of the longest transfer only a transfer that was admitted by the idle-link rule alone, as the core does from 01d22df (before, every unicast to a link was left out), and it checks that a fresh unicast for an idle link is eligible unless the holder's whole set is free. With these changes (84bef7e), run by hand with 2 to 4 threads at a machine load of 25 to 37:
 

@@ -188,7 +188,7 @@ The target fails on seed 2. Its worst path was not read. In the whole design clk
 
 ## After registering the port status outputs
 
-With `port_up` and `eb_ready` leaving the port from flip-flops and the receiver's frame flags written as next-state logic (the Ethernet branch between 47232d3 and 2ffe5b9, before its last transmitter, capture and lookup edits), `make -j4 ooc-eth` gave:
+With `port_up` and `eb_ready` leaving the port from flip-flops and the receiver's frame flags written as next-state logic (the Ethernet work between 47232d3 and 2ffe5b9, before its last transmitter, capture and lookup edits), `make -j4 ooc-eth` gave:
 
 | Seed | clk_eth (MHz, aim 166.7) | clk_core (MHz) | rx clock (MHz) |
 |---|---|---|---|

@@ -27,7 +27,7 @@ which reaches review case B2 with Ethernet 2 holding the reservation (`runs/gap_
 
 The runs were made twice. The first used the RTL of b50d351 with the reference model of 1a764b5, because the model of
 b50d351 already had the 224 counters of the policer while its RTL had 208, so that every counter read of the testbench
-failed with an unexpected reply. The second used 4b98f75, the branch with the main line's policer and 224-counter RTL
+failed with an unexpected reply. The second used 4b98f75, the gap tests' tree with the main line's policer and 224-counter RTL
 merged, and the rows unchanged.
 
 | Row | Test | Without the fault | With the fault, first run | With the fault, 4b98f75 |

@@ -185,7 +185,7 @@ The reset copies are gone from every clock's worst groups. What remains:
 
 In run 8 the Ethernet ports lay in blue along the top, their engines in cyan below them, the scheduler in yellow and the crossbar in magenta in the middle, links 0 to 2 in red on the left, 3 to 5 in orange on the right and the control unit in green at the bottom.
 
-clk_eth estimated 74.0 MHz on the same tree without the Ethernet ports' second reset stage (a trial placement of the four branches before they were merged), so the single flip-flops that legalisation pushes away vary from one placement to the next and now set clk_eth. Router2 on run 8, run the same way as on runs 6 and 7 (table above), did not converge at 85.9% of the LUT cells either: the overuse bottomed out at 36,148 wires in iteration 7 and rose from iteration 9. In its tenth iteration 49% of the overuse lay in X 42 to 84 and Y 42 to 78, 13% of the die, and the most congested nets were still the scheduler's and the crossbar's unit resets (`switching.rst_sched`, `switching.rst_xbar`, whose loads are now the control registers that kept their reset), an engine's reset and nextpnr's constant nets.
+clk_eth estimated 74.0 MHz on the same tree without the Ethernet ports' second reset stage (a trial placement of the four sets of changes before they were merged), so the single flip-flops that legalisation pushes away vary from one placement to the next and now set clk_eth. Router2 on run 8, run the same way as on runs 6 and 7 (table above), did not converge at 85.9% of the LUT cells either: the overuse bottomed out at 36,148 wires in iteration 7 and rose from iteration 9. In its tenth iteration 49% of the overuse lay in X 42 to 84 and Y 42 to 78, 13% of the die, and the most congested nets were still the scheduler's and the crossbar's unit resets (`switching.rst_sched`, `switching.rst_xbar`, whose loads are now the control registers that kept their reset), an engine's reset and nextpnr's constant nets.
 
 ## Why router2 does not converge, and run 9
 
@@ -493,9 +493,9 @@ The misses are LUT RAMs placed 40 to 65 tiles from the logic that reads them: th
 
 The pnr step of the seventh release run placed and routed a netlist with the same content as run 20 and gave the same figures on all four seeds: seeds 2, 3 and 4 meet every clock with hold, and seed 1 misses clk_core at 87.86 MHz. Seed 2, the committed seed since run 20, gave the bitstream of release 1.0 (`runs/release_run.md`).
 
-## Run 23: the merged scheduler with the review fixes, on the branch merge2 (5cf0117)
+## Run 23: the merged scheduler with the review fixes, on a trial tree
 
-Run 23 is `make pnr-seeds` on 5cf0117, the head of the branch `merge2`: the tree of run 21 with the main line merged in, the turn holders loaded per destination and per row, and the fixes of the hand-off and turn reviews. Packing gave 72,304 LUT cells (86%). Each seed took 65 to 72 minutes beside the branch's full test list. Seed 2 meets every clock, seeds 1, 3 and 4 miss, and every seed has no hold violation.
+Run 23 is `make pnr-seeds` on a trial tree that was not kept: the tree of run 21 with the main line merged in, the turn holders loaded per destination and per row, and the fixes of the hand-off and turn reviews. Packing gave 72,304 LUT cells (86%). Each seed took 65 to 72 minutes beside the full test list of the same tree. Seed 2 meets every clock, seeds 1, 3 and 4 miss, and every seed has no hold violation.
 
 | Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
@@ -511,7 +511,7 @@ seed 3: clk_eth 8.26 ns, Ethernet 3 CAM address -> entries (LUT RAM) -> entry, n
 seed 4: clk_eth 9.02 ns, the same path, net 3.33 ns, (101,35) -> (68,8)
 ```
 
-The misses are the same LUT RAM reads as in runs 20 and 21, and the branch is one passing seed short of the release rule. The full test list of the same commit passed beside it (57 tests, 55 passed and the 2 listed misses; tb_r1_rate and tb_r1_rate_jumbo pass, with Ethernet ingress peaks of 7,516 to 10,544 of 11,776 words).
+The misses are the same LUT RAM reads as in runs 20 and 21, and the trial tree is one passing seed short of the release rule. The full test list of the same tree passed beside it (57 tests, 55 passed and the 2 listed misses; tb_r1_rate and tb_r1_rate_jumbo pass, with Ethernet ingress peaks of 7,516 to 10,544 of 11,776 words).
 
 ## Run 24: the policer tree, before the turn of a freed destination (6134913)
 

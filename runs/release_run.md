@@ -31,7 +31,7 @@ tb-all ran 33 tests: 29 passed and 4 failed as listed misses (tb_housekeeping, t
 
 Line coverage by the CI set was 92.0% (3,356 of 3,647 lines) against the 90% floor. The netlist smoke test passed tb_smoke and tb_link_bring_up on the synthesized netlist of this RTL. The four-state run and both Murphi models with every rejected-rule variant passed.
 
-Not checked by this run: anything merged after 9353f4d. The new top-level tests of recovery, rates and units, and the RTL changes, were run only as their own branches record (README).
+Not checked by this run: anything merged after 9353f4d. The new top-level tests of recovery, rates and units, and the RTL changes, were run only on the trees where they were made, as the README records.
 
 # Second release run, of 5b992d9
 
@@ -166,7 +166,7 @@ So 246ce24 is not a release. It is the first release run whose committed seed me
 | four-state | fail: Icarus does not elaborate the restructured scheduler (`turn_of` at scheduler.sv line 564, a variable index in a constant expression at line 568) | 2 s |
 | model | pass | 27 min |
 
-tb_r1_rate passed on this tree, with Ethernet 3's share of the links 23.4 to 24.6% and its longest wait for a link 273.6 us. The merged scheduler routes worse than that of run 19 on both finished seeds, and the tree breaks a recovery test and the four-state run, so the merge was reverted on the main line (its tree is that of cfb5e31 again) and the changes stay on their own branches (fair, handoff, schedtiming, handoff-review, turnreview) until these are fixed.
+tb_r1_rate passed on this tree, with Ethernet 3's share of the links 23.4 to 24.6% and its longest wait for a link 273.6 us. The merged scheduler routes worse than that of run 19 on both finished seeds, and the tree breaks a recovery test and the four-state run, so the merge was reverted on the main line (its tree is that of cfb5e31 again) and the changes (the turns per destination, the reservation hand-off, the restructured searches and their reviews) stay out of the main line until these are fixed.
 
 
 # Seventh release run, of 27b1d40: release 1.0
@@ -199,4 +199,4 @@ Every seed gave exactly the figures of run 20 (`runs/pnr_full.md`), whose netlis
 
 tb_r1_rate passed as on 246ce24: in its jumbo phase Ethernet 0 to 3 delivered 985, 985, 973 and 980 Mb/s with nothing lost, Ethernet 0's ingress peaked at 11,246 of its 11,776 words, and the links returned 476 to 479 Mb/s of 480. tb_r3_small_returns, the three recovery tests and the reset tests passed. Worst idle-link latency 0.799 us behind 40 queued frames, 0.783 us over frame sizes from 64 to 9,216 bytes, 0.855 us in tb_unit_overlapping_aged, against 3 us.
 
-Not covered by this run: the uneven service of ports that wait for one link (README known issue 9), whose fix is on the branch `merge2` with the reservation hand-off and does not yet close timing (run 21); the out-of-context runs of the units; the UARTs at the slowest rate (tb_unit_sc_slowest ends on its time-out); and any hardware.
+Not covered by this run: the uneven service of ports that wait for one link (README known issue 9), whose fix is in a trial tree with the reservation hand-off, outside the main line, and does not yet close timing (run 21); the out-of-context runs of the units; the UARTs at the slowest rate (tb_unit_sc_slowest ends on its time-out); and any hardware.
