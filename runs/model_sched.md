@@ -134,7 +134,7 @@ Without a limit an aged candidate keeps the reservation until it is granted, and
 
 The model's rule is `TENURE`: after that many cycles without its grant the holder goes to the back of the aged list and the next aged candidate reserves. A new check asserts that the tenure runs out only on a holder whose set has two links, so the tenure must be above the wait of any other holder under its own reservation. In the three-destination run a tenure of 7 cycles fails that check and 8 passes (`sched_short_tenure`), and 8 passes it in every other run, so the committed model uses 8. A holder with at most one link is then never cut short, the rule changes nothing for it, and the old runs keep their bounds. With three sources and two links every watched packet meets a bound of 16 cycles, and 15 fails: source 0's unicast for link 1 waits for its age limit, for the multicast's tenure of 8 cycles, and for its own grant.
 
-Run by `make model-sched` at 0dad5e6 with 4 threads, on the shared machine at a load of 26 to 47:
+Run by `make model-sched` on the tree of the tenure model with 4 threads, on the shared machine at a load of 26 to 47:
 
 | Run | Setting | Bound before (84bef7e) | Bound now | States now | Time | Result |
 |---|---|---|---|---|---|---|
@@ -186,13 +186,13 @@ The tenure model leaves out the cycle between two holders and the core's round-r
 
 ### The core with the tenure
 
-The scheduler (7f54aa4) takes the reservation from its holder after `TENURE` cycles (65,536 by default) and picks the next holder in round-robin order from the holder's own index, as at the end of an ordinary reservation, so the old holder comes round again only after every other source with an aged candidate. The core passes no `TENURE` of its own, so the benches and the top-level testbench run with the default. No bench case or top-level test reaches a holder in the two-link conflict, so the tenure running out was not simulated.
+The scheduler with the tenure takes the reservation from its holder after `TENURE` cycles (65,536 by default) and picks the next holder in round-robin order from the holder's own index, as at the end of an ordinary reservation, so the old holder comes round again only after every other source with an aged candidate. The core passes no `TENURE` of its own, so the benches and the top-level testbench run with the default. No bench case or top-level test reaches a holder in the two-link conflict, so the tenure running out was not simulated.
 
 With that RTL, `make lint` passed, `make core-unit` passed all 20 cases, and `make tb-one TESTS="tb_r2_latency_b tb_s1_reserved_long tb_s1_reserved_late tb_unit_overlapping_aged tb_s6_aged_own_source" TB_JOBS=3 TB_TEST_JOBS=2` passed all five: tb_r2_latency_b, tb_s1_reserved_long, tb_s1_reserved_late and tb_s6_aged_own_source with 0.715 to 0.767 us at worst for a unicast to the reserved link or from the waiting source, pin to pin, and the same multicast waits as before the change (up to 509.2 us for the sixth multicast in tb_s1_reserved_late). In tb_unit_overlapping_aged Ethernet 0's aged multicast waited 219.6 us behind other holders, and its 64-byte frames for idle link 0 started within 0.855 us, the figures recorded before the change. The longest multicast wait in these tests is below the tenure, so it never ran out in them. `make core-lite-unit` passed all 20 cases. `make tb-ci` was not run in the time left, and `make ooc-core` was run for the scheduler only, not for the crossbar or the engine.
 
-Out of context (`make` of the four `build/core/ooc/scheduler-N.pnr.log` targets of `flow/ooc_core.mk`, 120 MHz aim), the scheduler with the tenure takes 4,732 LUT4, 535 CCU2C and 5,025 flip-flops with its harness, against 4,715, 527 and 5,009 for the scheduler of 7338c7e synthesized the same way:
+Out of context (`make` of the four `build/core/ooc/scheduler-N.pnr.log` targets of `flow/ooc_core.mk`, 120 MHz aim), the scheduler with the tenure takes 4,732 LUT4, 535 CCU2C and 5,025 flip-flops with its harness, against 4,715, 527 and 5,009 for the scheduler before the tenure, synthesized the same way:
 
-| Seed | 7338c7e (no tenure) | 7f54aa4 (tenure) |
+| Seed | Before (no tenure) | With the tenure |
 |---|---|---|
 | 1 | not run | 128.40 MHz |
 | 2 | not run | 126.41 MHz |

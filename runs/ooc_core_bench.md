@@ -2,8 +2,6 @@
 
 The bench in `tb/unit/core/core_tb.sv` drives the whole core (`make core-unit`, Verilator) with a model of each ingress buffer behind the core read port, a model of each egress buffer's core side with the egress room and free-space timing, and a two-cycle route table. Every packet carries its source, sequence number and word index in its payload, so each egress can check the header stamp, the length, the payload and the order per source and destination against a scoreboard. The bench also asserts on the scheduler and source engines directly:
 
-The commits named d9d8b8d, c65ded4, f3a9824, 57dd3a8, 935faf8, 7484f86 and ccd21d3 in this record were made on a line of work that was lost from the history before it landed. Its changes were committed again with the same content as 156a40a to c7ff1e3: the RTL of d9d8b8d and c65ded4 is that of 156a40a, and the RTL of ccd21d3 and 7484f86 is that of aa10301.
-
 | Check | Fails when |
 |---|---|
 | Double grant | a grant's mask meets the busy vector, or the crossbar sets up a destination whose transfer still runs |
@@ -119,24 +117,24 @@ The top-level CI set (`make tb-ci`, three tests at a time) on the tree of 5c851c
 
 ## Rescans that keep the first lookup
 
-A route-table write that landed while an Ethernet source had skipped packets waiting could drop or duplicate a packet, because every rescan step looked the packet's route up again. Take a packet routed to link A and skipped for a full queue. If a write moves its routing ID to link B before the rescan, the rescan finds no blocked destination in the new mask and never files the packet. A packet filed at once for an unblocked destination, whose new mask holds a blocked one, is filed a second time. At bf8fbeb the walker numbers the packets of its forward walk and writes each mask into a block RAM (`bram_1024x18`) at that number, and a rescan reads the mask back with the header and makes no lookup. The reasons why a number cannot come round while its packet can be rescanned are in the specification, under Order and candidates.
+A route-table write that landed while an Ethernet source had skipped packets waiting could drop or duplicate a packet, because every rescan step looked the packet's route up again. Take a packet routed to link A and skipped for a full queue. If a write moves its routing ID to link B before the rescan, the rescan finds no blocked destination in the new mask and never files the packet. A packet filed at once for an unblocked destination, whose new mask holds a blocked one, is filed a second time. With the change the walker numbers the packets of its forward walk and writes each mask into a block RAM (`bram_1024x18`) at that number, and a rescan reads the mask back with the header and makes no lookup. The reasons why a number cannot come round while its packet can be rescanned are in the specification, under Order and candidates.
 
-`make core-unit` at bf8fbeb passes all 20 cases. The walker trace of the overflow case (`+trace`) shows 4,968 rescan steps of 10 cycles following each other, and forward steps of 14 cycles. The case skipped 58 packets, and its longest wait of a packet for an idle link was 2,671 cycles. The tree before the change was not run on this bench in the same session, so there is no before column for these figures.
+`make core-unit` on the tree with the change passes all 20 cases. The walker trace of the overflow case (`+trace`) shows 4,968 rescan steps of 10 cycles following each other, and forward steps of 14 cycles. The case skipped 58 packets, and its longest wait of a packet for an idle link was 2,671 cycles. The tree before the change was not run on this bench in the same session, so there is no before column for these figures.
 
 `make ooc-engine` (four seeds side by side, 120 MHz aim on clk_core) before and after:
 
 | Engine | LUT4 | CCU2C | TRELLIS_DPR16X4 | TRELLIS_FF | DP16KD | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|---|---|---|---|
-| ccd21d3 (before) | 2,979 | 99 | 59 | 1,844 | 0 | 132.59 MHz | 126.61 MHz | 140.71 MHz | 133.00 MHz |
-| bf8fbeb | 3,067 | 118 | 59 | 1,898 | 1 | 133.53 MHz | 131.91 MHz | 130.51 MHz | 126.18 MHz |
+| RTL of aa10301 (before) | 2,979 | 99 | 59 | 1,844 | 0 | 132.59 MHz | 126.61 MHz | 140.71 MHz | 133.00 MHz |
+| with the kept masks | 3,067 | 118 | 59 | 1,898 | 1 | 133.53 MHz | 131.91 MHz | 130.51 MHz | 126.18 MHz |
 
 Every seed meets 120 MHz on both trees. The engine grows by 88 LUT4, 19 CCU2C and 54 flip-flops (the sequence numbers beside the rescan positions, their increments and the ring check) and one block RAM, so the four Ethernet engines add four blocks. After the change the worst path of every seed runs from the selected queue or the probe flag through the round robin into the next selection (7.49 to 7.93 ns), a path that also set seeds 1 and 4 before. Before, seed 2 ended in the word issue's return pipeline (7.90 ns) and seed 3 in the walker check (7.11 ns). No worst path passes through the new logic, and the loss on seeds 3 and 4 is on unchanged paths.
 
 The RAM wrapper was checked alone in a scratch testbench (not committed) that writes all 1,024 entries, then mixes random writes and reads and compares every read with a reference array. Both the simulation branch and the `SYNTHESIS` branch on our DP16KD model passed 9,930 reads. With the half select planted one read stage early in a copy of the wrapper, 2,505 of them failed.
 
-No case of this bench writes the route table while a rescan is pending, so the fault itself is not shown failing here or passing after the fix. The ring check that stops the forward walk 1,022 packets past the oldest skipped one cannot engage in these cases, since none sends more than 400 packets from one source. In a scratch copy with the ring cut to 16 numbers (the check at 14), all 20 cases passed, and the overflow case's longest wait for an idle link grew from 2,671 to 79,621 cycles, so the check held the forward walk there without a loss, a duplicate or a reordering. The same copy without the check fails the overflow case at once (`ERROR 1 @11176: egress 5: packet 24 from 0 out of order, expected 120`), because reused numbers gave rescanned packets the masks of later ones; the other cases were not run on it. `make core-lite-unit` at bf8fbeb passes its 20 cases, and `make tb-ci TB_JOBS=3 TB_TEST_JOBS=2` gives 22 passed, 0 failed, 0 unexpected results.
+No case of this bench writes the route table while a rescan is pending, so the fault itself is not shown failing here or passing after the fix. The ring check that stops the forward walk 1,022 packets past the oldest skipped one cannot engage in these cases, since none sends more than 400 packets from one source. In a scratch copy with the ring cut to 16 numbers (the check at 14), all 20 cases passed, and the overflow case's longest wait for an idle link grew from 2,671 to 79,621 cycles, so the check held the forward walk there without a loss, a duplicate or a reordering. The same copy without the check fails the overflow case at once (`ERROR 1 @11176: egress 5: packet 24 from 0 out of order, expected 120`), because reused numbers gave rescanned packets the masks of later ones; the other cases were not run on it. `make core-lite-unit` on the same tree passes its 20 cases, and `make tb-ci TB_JOBS=3 TB_TEST_JOBS=2` gives 22 passed, 0 failed, 0 unexpected results.
 
-The top-level tb_unit_table_writes was run on the RTL of bf8fbeb, in a scratch copy of the testbench that prints every failure, every frame at ports 3 and 10 and the counters of ports 3, 7 and 10 at the end. It fails as before, and only on link 3's route moving from Ethernet 3 to spacecraft computer 0. Those packets are neither lost by the engines nor still queued. Spacecraft computer 0's egress discards them for lack of room, as the specification requires of that egress, because link 3 offers a packet about every 2 us and the UART, at divider 16 since the bring-up, sends one every 210 to 320 us:
+The top-level tb_unit_table_writes was run on the RTL with the kept masks, in a scratch copy of the testbench that prints every failure, every frame at ports 3 and 10 and the counters of ports 3, 7 and 10 at the end. It fails as before, and only on link 3's route moving from Ethernet 3 to spacecraft computer 0. Those packets are neither lost by the engines nor still queued. Spacecraft computer 0's egress discards them for lack of room, as the specification requires of that egress, because link 3 offers a packet about every 2 us and the UART, at divider 16 since the bring-up, sends one every 210 to 320 us:
 
 ```
 DIAG image port 10 from 3760.650 to 3760.650 us, 82 bytes
@@ -166,7 +164,7 @@ The case checks the following:
 
 The bounds use the specification's 65,536 cycles rather than the scheduler's parameter. The bench runs the scheduler's default tenure, because `core.sv` passes none, Verilator 5.046 stops on a defparam more than one level down (`Unsupported: defparam with more than one dot`) and `-G` sets only parameters of the top module. The case therefore runs for about 75,000 cycles. The scheduler without the limit is shown by `+notenure`, which forces the tenure count to zero so that it never reaches the limit, which is the same as `TENURE = 0`.
 
-Both runs used the bench of c1c2996 on the unchanged RTL of 14a44bc (`build/core/unit/core_tb +test=res_tenure`, once with `+notenure`):
+Both runs used the bench with res_tenure on the RTL of the tenure change, left unchanged (`build/core/unit/core_tb +test=res_tenure`, once with `+notenure`):
 
 | Scheduler | Verdict | Ethernet 2's hold | Holders after it | Grants after Ethernet 2 took the reservation |
 |---|---|---|---|---|
@@ -186,4 +184,4 @@ With the tenure the hold ends after exactly 65,536 cycles and the reservation go
 
 The run with the tenure fails on the hand-off. In the two cycles between holders no destination is reserved, and Ethernet 0 is granted Ethernet 3 at cycle 67,721, four cycles after port 8 has taken the reservation. From the scheduler's stages, its request passed the reservation check in the cycles without a holder, and Ethernet 3's round-robin pointer, not yet moved, put source 0 ahead of source 8. This was read from the grant cycles and the RTL, not from a trace. Port 8 then holds the reservation with Ethernet 3 busy and is granted 272 cycles after taking it, when Ethernet 0's 250-word transfer has ended, and Ethernet 0 never holds. The specification's bounds still hold here, because a holder is granted within 13 cycles of its set becoming free and the transfer granted in the gap is a counted one. The specification does not say whether a destination of the next holder's set may be granted in the hand-off cycles, so the case is listed in `tb/unit/core/core_misses.txt` with this cause until that is decided. If those cycles are free by the specification, the order check should ask only for port 8 after Ethernet 2 and the grant check should start from the first cycle with Ethernet 3 free. Neither change has been made or run, because a rebuild of the bench takes about 45 minutes on the loaded machine. Whether the old holder reserves again at once when no other source has an aged candidate is not checked.
 
-`make core-unit` with res_tenure in its list, on the bench of c1c2996 and the RTL of 14a44bc (run on two processor cores), gave 22 passes and res_tenure as a listed miss, with no unexpected result. The other cases' figures were within a few cycles of those above (an idle router 34 cycles from commit to first word).
+`make core-unit` with res_tenure in its list, on the same bench and RTL (run on two processor cores), gave 22 passes and res_tenure as a listed miss, with no unexpected result. The other cases' figures were within a few cycles of those above (an idle router 34 cycles from commit to first word).

@@ -2,8 +2,6 @@
 
 One eth_port (23-block ingress buffer, 5-block egress buffer, MACs, CAM, MDIO and registers) was synthesized alone with `flow/ooc_eth.tcl` (Yosys 0.69, `read_slang`, `synth_ecp5 -nowidelut`) and placed and routed with `nextpnr-ecp5 --85k --package CABGA554 --speed 8 --out-of-context` on seeds 1 to 4 (`make ooc-eth`). The clocks are constrained a third above their running frequencies: clk_eth and the receive clock at 166.7 MHz, clk_core at 120 MHz.
 
-The commits named d9d8b8d, c65ded4, f3a9824, 57dd3a8, 935faf8, 7484f86 and ccd21d3 in this record were made on a line of work that was lost from the history before it landed. Its changes were committed again with the same content as 156a40a to c7ff1e3: the RTL of d9d8b8d and c65ded4 is that of 156a40a, and the RTL of ccd21d3 and 7484f86 is that of aa10301.
-
 Synthesis gives exactly the 28 block RAMs intended (23 + 5 DP16KD), 2,284 LUT4, 42 LUT RAMs (the CAM, the receive FIFO and the egress output queue), 200 carry cells and 2,634 flip-flops, which is about 3,070 logic cells after packing, against the 3,200 LUTs estimated for the unit.
 
 ## First run and what limited it
@@ -236,9 +234,9 @@ So `make ooc-eth` still fails. On every seed of both trees the worst clk_eth pat
 
 ## CAM search and reset bridge from registers
 
-The whole device set clk_eth on Ethernet 1's CAM search in runs 14 and 15, where `search_rid` was placed 81 rows from its logic. Its enable came straight from the 48-bit compare, so the eleven result bits formed a control set of their own. Out of context the same compare and the ingress reset bridge were the worst clk_eth paths. The tree before this work (ccd21d3) already met 166.7 MHz on seeds 1 to 4, because the paths were close to the limit on every seed rather than over it.
+The whole device set clk_eth on Ethernet 1's CAM search in runs 14 and 15, where `search_rid` was placed 81 rows from its logic. Its enable came straight from the 48-bit compare, so the eleven result bits formed a control set of their own. Out of context the same compare and the ingress reset bridge were the worst clk_eth paths. The tree before this work (the RTL of aa10301) already met 166.7 MHz on seeds 1 to 4, because the paths were close to the limit on every seed rather than over it.
 
-| Seed | Worst clk_eth path at ccd21d3 | LUT levels | Delay (ns) |
+| Seed | Worst clk_eth path on the RTL of aa10301 | LUT levels | Delay (ns) |
 |---|---|---|---|
 | 1 | `ingress.bridge.side_a.ack` through `stop` and `wr_ready` into the ingress write pointer and free count | 6 and a carry chain | 5.78 |
 | 2 | `cam.entry` through the compare into the enable of `cam.search_rid` | 5 | 5.51 |
@@ -255,47 +253,47 @@ Each reset bridge side now drives `clear`, `flush`, `stop` and `ready` from flip
 
 ### Results
 
-`make ooc-eth` at each commit, and the same nextpnr command on seeds 5 to 8:
+`make ooc-eth` on each tree, and the same nextpnr command on seeds 5 to 8. The first tree of this work has the CAM slices and the bridge registers, and the second also moves the CAM read state into the port registers:
 
 | Tree | clk_eth (MHz), seeds 1 to 4 | clk_eth, seeds 5 to 8 | clk_core, seeds 1 to 8 | rx clock, seeds 1 to 8 | LUT4 / flip-flops |
 |---|---|---|---|---|---|
-| ccd21d3, before | 173.01, 181.46, 181.85, 181.62 | 179.57, 186.08, 192.23, 177.87 | 144.5 to 160.8 | 269 to 329 | 2,126 / 2,537 |
-| 0c353a8, CAM slices and bridge registers | 175.07, 149.10 (fails), 165.26 (fails), 162.13 (fails) | 158.65, 163.96, 166.58, 164.37 (all fail) | 142.6 to 151.7 on seeds 1 to 4 | 291 to 314 on seeds 1 to 4 | 2,140 / 2,514 |
-| 935faf8, CAM read state in the port registers | 188.39, 185.29, 184.74, 178.35 | 183.89, 182.65, 188.15, 189.61 | 145.0 to 160.8 | 277 to 334 | 2,135 / 2,513 |
+| RTL of aa10301, before | 173.01, 181.46, 181.85, 181.62 | 179.57, 186.08, 192.23, 177.87 | 144.5 to 160.8 | 269 to 329 | 2,126 / 2,537 |
+| first tree, CAM slices and bridge registers | 175.07, 149.10 (fails), 165.26 (fails), 162.13 (fails) | 158.65, 163.96, 166.58, 164.37 (all fail) | 142.6 to 151.7 on seeds 1 to 4 | 291 to 314 on seeds 1 to 4 | 2,140 / 2,514 |
+| second tree, CAM read state in the port registers | 188.39, 185.29, 184.74, 178.35 | 183.89, 182.65, 188.15, 189.61 | 145.0 to 160.8 | 277 to 334 | 2,135 / 2,513 |
 
 ```
-935faf8 seed 4: Info: Max frequency for clock  'clk_eth': 178.35 MHz (PASS at 166.72 MHz)
-935faf8 seed 2: Info: Max frequency for clock 'clk_core': 149.41 MHz (PASS at 120.00 MHz)
-0c353a8 seed 2: ERROR: Max frequency for clock  'clk_eth': 149.10 MHz (FAIL at 166.72 MHz)
-0c353a8 seed 2: clk_eth 6.71 ns, tx.step -> frame stage enable, 7 LUT levels, 1.21 and 1.04 ns connections
+second tree, seed 4: Info: Max frequency for clock  'clk_eth': 178.35 MHz (PASS at 166.72 MHz)
+second tree, seed 2: Info: Max frequency for clock 'clk_core': 149.41 MHz (PASS at 120.00 MHz)
+first tree, seed 2: ERROR: Max frequency for clock  'clk_eth': 149.10 MHz (FAIL at 166.72 MHz)
+first tree, seed 2: clk_eth 6.71 ns, tx.step -> frame stage enable, 7 LUT levels, 1.21 and 1.04 ns connections
 ```
 
-At 935faf8 clk_eth meets 166.7 MHz on all eight seeds, with the slowest seed at 178.35 MHz against 173.01 before. No flip-flop of the CAM or of a reset bridge starts or ends any of the 60 worst clk_eth paths of seeds 1 to 4. The worst paths are now the receiver's byte count into `cam_start` (6 levels, 5.31 ns on seed 1), the ingress buffer's write side from its own packet state (`phase`, `accepting`) into the write pointer (5 to 6 levels, 5.40 ns on seed 2), the receive FIFO's output into the receiver (5.41 ns on seed 3), the ingress commit crossing's busy flag (7 levels, 5.61 ns on seed 4) and the register read multiplexer (5.0 to 5.3 ns).
+On the second tree clk_eth meets 166.7 MHz on all eight seeds, with the slowest seed at 178.35 MHz against 173.01 before. No flip-flop of the CAM or of a reset bridge starts or ends any of the 60 worst clk_eth paths of seeds 1 to 4. The worst paths are now the receiver's byte count into `cam_start` (6 levels, 5.31 ns on seed 1), the ingress buffer's write side from its own packet state (`phase`, `accepting`) into the write pointer (5 to 6 levels, 5.40 ns on seed 2), the receive FIFO's output into the receiver (5.41 ns on seed 3), the ingress commit crossing's busy flag (7 levels, 5.61 ns on seed 4) and the register read multiplexer (5.0 to 5.3 ns).
 
-0c353a8 missed on seven of eight seeds, although the transmitter and the ingress buffer did not change. Synthesis of that netlist mapped the transmitter's frame-stage enables into 7 LUT levels where the other two trees have 6, and the misses were on that cone (seeds 2 and 4) and on the ingress write side from its phase flag (seed 3, 6.05 ns, 7 levels). The commit after it changed only two flip-flops of the port registers and brought the cone back to 6 levels. So the transmitter's frame stage and the ingress write side sit about one LUT level from the aim, and an unrelated change to the port can move them over it.
+The first tree missed on seven of eight seeds, although the transmitter and the ingress buffer did not change. Synthesis of that netlist mapped the transmitter's frame-stage enables into 7 LUT levels where the other two trees have 6, and the misses were on that cone (seeds 2 and 4) and on the ingress write side from its phase flag (seed 3, 6.05 ns, 7 levels). The second tree changed only two more flip-flops of the port registers and brought the cone back to 6 levels. So the transmitter's frame stage and the ingress write side sit about one LUT level from the aim, and an unrelated change to the port can move them over it.
 
 ### Control sets
 
-`make control-sets-eth` at 935faf8, and the same pack and count on the synthesis of ccd21d3:
+`make control-sets-eth` on the second tree, and the same pack and count on the synthesis of the RTL of aa10301:
 
 | Tree | Flip-flops | Control sets | Single flip-flop sets | CAM sets (single) | Port registers sets (single) |
 |---|---|---|---|---|---|
-| ccd21d3 | 2,537 | 140 | 45 | 8 (1) | 12 (3) |
-| 935faf8 | 2,513 | 125 | 34 | 4 (0) | 11 (2) |
+| RTL of aa10301 | 2,537 | 140 | 45 | 8 (1) | 12 (3) |
+| second tree | 2,513 | 125 | 34 | 4 (0) | 11 (2) |
 
-`make control-sets` on the whole device at 57dd3a8 (the RTL of 935faf8), and the same target in an export of ccd21d3:
+`make control-sets` on the whole device on a tree with the RTL of the second tree, and the same target in an export of a tree with the RTL of aa10301:
 
 | Tree | Flip-flops | Control sets | Single flip-flop sets | Ethernet ports, sets (single) |
 |---|---|---|---|---|
-| whole device, ccd21d3 | 48,678 | 2,773 | 734 | 142 to 156 (42 to 56) |
-| whole device, 57dd3a8 | 48,771 | 2,641 | 618 | 128 to 136 (32 to 43) |
+| whole device, RTL of aa10301 | 48,678 | 2,773 | 734 | 142 to 156 (42 to 56) |
+| whole device, RTL of the second tree | 48,771 | 2,641 | 618 | 128 to 136 (32 to 43) |
 
 Most of the whole-device drop is in the reset bridges, which every ingress and egress buffer of the thirteen ports has. Before, the eleven `cam.search_rid` flip-flops had a set of their own, with the compare as enable and the CAM reset. Now they sit in the CAM's set of 22 flip-flops on the CAM reset without an enable, in the whole device as well (`g_eth[1].port.cam.search_rid`). The ingress and egress buffers lost seven single sets between them, which were the bridge's request, wait and acknowledge flags with enables built from logic.
 
 ### Checks and what was not checked
 
-- `make eth-unit` passed at 0c353a8 (buffer benches for every size and mode, the port bench, its four-state run, lint). All five buffer mutants and all three port mutants were caught. The two mutants whose lines were rewritten here follow the new lines: the bridge acknowledge without `busy` failed the cut-through egress bench (25,290 errors), and the CAM with its first-hit guard removed failed the port bench with 24 errors.
-- At 935faf8 the port bench and lint of `tb/unit/eth` passed, which read back both words of a CAM entry. `make link-unit` passed at 0c353a8 (sixteen link cases, PHY, alignment, coding and four-state benches), and its mutants were caught.
-- `make tb-ci TB_JOBS=2 TB_TEST_JOBS=2` at 935faf8 passed 15 of the 22 CI tests (tb_smoke, tb_short_frames, tb_fcs_errors, tb_stalls, tb_link_crc_errors, tb_truncated_frames, tb_link_bring_up, tb_eth_counters, tb_case_rr_per_destination, tb_drifting_clocks, tb_case_credit_stall, tb_case_window_latency, tb_r2_latency_a, tb_r2_latency_idle, tb_r4_start_end_symbols) before its 90-minute time-out stopped it on a loaded machine. tb_r5_reset_core, tb_r5_reset_eth, tb_r5_reset_link_left, tb_r5_reset_link_right, tb_r9_oversize, tb_r10_link_ppm and tb_unit_mission_time did not reach a verdict in that run. Rerun afterwards with `make tb-one`, tb_r5_reset_eth passed (267 probes answered normally, the first 0.23 us after the release, 0 failures) and tb_r5_reset_link_left passed. The other five were not rerun, and no test outside the CI set was run, tb_b1_reset_eth_credit_wait and tb_reset_first_cycle_eth included.
+- `make eth-unit` passed on the first tree (buffer benches for every size and mode, the port bench, its four-state run, lint). All five buffer mutants and all three port mutants were caught. The two mutants whose lines were rewritten here follow the new lines: the bridge acknowledge without `busy` failed the cut-through egress bench (25,290 errors), and the CAM with its first-hit guard removed failed the port bench with 24 errors.
+- On the second tree the port bench and lint of `tb/unit/eth` passed, which read back both words of a CAM entry. `make link-unit` passed on the first tree (sixteen link cases, PHY, alignment, coding and four-state benches), and its mutants were caught.
+- `make tb-ci TB_JOBS=2 TB_TEST_JOBS=2` on the second tree passed 15 of the 22 CI tests (tb_smoke, tb_short_frames, tb_fcs_errors, tb_stalls, tb_link_crc_errors, tb_truncated_frames, tb_link_bring_up, tb_eth_counters, tb_case_rr_per_destination, tb_drifting_clocks, tb_case_credit_stall, tb_case_window_latency, tb_r2_latency_a, tb_r2_latency_idle, tb_r4_start_end_symbols) before its 90-minute time-out stopped it on a loaded machine. tb_r5_reset_core, tb_r5_reset_eth, tb_r5_reset_link_left, tb_r5_reset_link_right, tb_r9_oversize, tb_r10_link_ppm and tb_unit_mission_time did not reach a verdict in that run. Rerun afterwards with `make tb-one`, tb_r5_reset_eth passed (267 probes answered normally, the first 0.23 us after the release, 0 failures) and tb_r5_reset_link_left passed. The other five were not rerun, and no test outside the CI set was run, tb_b1_reset_eth_credit_wait and tb_reset_first_cycle_eth included.
 - The whole device was not placed with these changes, so the effect on the placement of `search_rid` is expected from the control set count, not measured.
 - Hold time is not reported out of context and was not checked.

@@ -7,8 +7,6 @@ faulty line) plus the tests that must fail and a pattern that each test's log mu
 copies the tracked tree into `build/planted_top/` once per row, plants the fault, builds the top-level testbench from the
 copy with `TB_JOBS=3` and runs the named tests with `Vrimini_top --jobs 1`. Rows run two at a time, one build at a time.
 
-The commits named d9d8b8d, c65ded4, f3a9824, 57dd3a8, 935faf8, 7484f86 and ccd21d3 in this record were made on a line of work that was lost from the history before it landed. Its changes were committed again with the same content as 156a40a to c7ff1e3: the RTL of d9d8b8d and c65ded4 is that of 156a40a, and the RTL of ccd21d3 and 7484f86 is that of aa10301.
-
 A row is caught only if every named test ends with FAIL and its log holds the row's pattern. A crash, a time-out, a
 failure for some other reason or a testbench that does not build counts as not caught, and the runner exits with 1 if
 any row is not caught. Three of the tests fail without any fault (listed misses), so for a row on such a test the runner
@@ -57,7 +55,7 @@ the whole test fails on the sweep as well. In row 7 the 9-block buffers refused 
 to 2 for lack of room (13 to 14 in the first run), and the scoreboard saw packets out of order around each lost one before the counters were read.
 At 4b98f75 tb_r1_rate fails without any fault. In its jumbo phase Ethernet 0 refused one 9,210-byte frame for link 3
 for lack of room, and the scoreboard then saw Ethernet 0's later packets at link 3 arrive one place early (293 failures in all). The
-same loss was seen once before, on Ethernet 3 at 7484f86 (below). Its cause was not found here. So row 7 is caught
+same loss was seen once before, on Ethernet 3 on the RTL of aa10301 (below). Its cause was not found here. So row 7 is caught
 cleanly only on the RTL of b50d351, and at 4b98f75 the row's line (port 0, cause 5, reads 1) comes without the fault
 as well:
 
@@ -72,7 +70,7 @@ judged, gave its 19 frames within 0.935 us with the fault as well (0.779 us in t
 
 ## First run of the table
 
-Run of `make top-mutants TB_JOBS=3` on 7484f86, whose RTL is that of ccd21d3 (faults planted into copies of that tree), beside a release run and
+Run of `make top-mutants TB_JOBS=3` on a tree with the RTL of aa10301 (faults planted into copies of that tree), beside a release run and
 other simulations, with the load between 24 and 35 on 15 cores, so the wall times are long.
 
 | Row | File | Fault | Test | Verdict | Test time |
@@ -142,7 +140,7 @@ not measure how long it was free. The row stays in the table as not caught.
 
 ## Runs of the unplanted tree
 
-The runner's baseline copy ran tb_r1_rate and then tb_reset_first_cycle_eth on the unplanted tree of 7484f86, one after
+The runner's baseline copy ran tb_r1_rate and then tb_reset_first_cycle_eth on the unplanted tree of that run, one after
 the other. Both were stopped before their end to free a simulation slot for the rate row before the end of the session, so
 neither has a verdict and the runner cannot count the rows on them as caught.
 

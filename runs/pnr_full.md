@@ -2,8 +2,6 @@
 
 The whole router is placed and routed with `make pnr` (one seed, seed 1 is the committed seed) or `make pnr-seeds` (seeds 1 to 4 side by side, two threads each). Both run nextpnr-ecp5 0.11.1 with `--85k --package CABGA554 --speed 8 --placer static --lpf constraints/router.lpf`, the default router (router1), and neither `--timing-allow-fail` nor `--lpf-allow-unconstrained`. The netlist comes from `make top-synth` (Yosys `read_slang` and `synth_ecp5 -nowidelut`). Every run below was made from a clean export of the named commit, so files that were not committed are not in it.
 
-The commits named d9d8b8d, c65ded4, f3a9824, 57dd3a8, 935faf8, 7484f86 and ccd21d3 in this record were made on a line of work that was lost from the history before it landed. Its changes were committed again with the same content as 156a40a to c7ff1e3: the RTL of d9d8b8d and c65ded4 is that of 156a40a, and the RTL of ccd21d3 and 7484f86 is that of aa10301.
-
 flow/floorplan.py runs before placement. It stops the run when the packed design needs more cells of any type than the device has, because the static placer does not stop on an oversized design. Given the 160% design of an earlier tree, it was still spreading cells after four minutes with nothing to show that it would stop. The regions of the architecture's floorplan are in the same script but stay off (`FLOORPLAN_REGIONS=0`) until a run shows that they are needed.
 
 Each run leaves `summary.txt` beside its log, with the utilization, the global network of each clock, the Fmax of every clock against its target, the hold result, the worst path of each clock, `make top-globals`, `make top-crossings` and a placement picture. nextpnr ends with an error when a clock misses its target or a path fails hold, but it still writes its log, report and routed netlist, so the summary is made from whatever exists and the target fails when any part fails.
@@ -336,9 +334,9 @@ Run 15 is `make -j4 pnr-seeds` on a clean clone of 52d16ff, whose RTL is that of
 
 clk_core gained about 10% on every seed against runs 13 and 14: the request mask into an in-order engine's read address, which set it before, is gone from the worst paths, and seed 1 is now set inside the scheduler (10 LUT levels, no connection above 1.35 ns). clk_eth is the thin clock. Seed 4 misses it on Ethernet 1's CAM search, whose result register sits 81 rows from its logic (a 4.71 ns connection from (81,4) to (96,85)), the same displaced register as in run 14. Seeds 1 and 3 pass it by 2.3% and 1.6%, on the receiver's final-word logic with one 4.33 ns connection and on the ingress reset bridge's request into the write side (8 LUT levels), which the out-of-context runs also name. The slowest receive clocks are set by single stages far from their partners: link 5's divider reset synchronizer on seed 1 (3.49 ns of wire, 2.9% to spare) and a link 2 lane shift register bit on seed 2 (3.41 ns).
 
-## Run 16: the third release run, on ccd21d3
+## Run 16: the third release run, on the RTL of aa10301
 
-Run 16 is the pnr step of `make release` on a clean clone of ccd21d3, whose RTL adds the freshness change of ed62128 to that of run 15. Synthesis and packing gave the same sizes within a few cells (69,119 LUT cells, 82.6%, 48,678 flip-flops, 190 block RAMs). The seeds ran side by side for 71 to 77 minutes, beside the release's test steps and other work. Seeds 2 and 4 meet every clock. Seed 1, the committed seed, misses clk_eth and one link receive clock, and seed 3 misses clk_eth, so the release rule is not met and no bitstream was packed. No seed has a hold violation, all 34 clock pairs are within their bounds, and every seed reads back 32 delay cells with the expected taps.
+Run 16 is the pnr step of `make release` on a clean clone of a tree with the RTL of aa10301, which adds the freshness change of ed62128 to that of run 15. Synthesis and packing gave the same sizes within a few cells (69,119 LUT cells, 82.6%, 48,678 flip-flops, 190 block RAMs). The seeds ran side by side for 71 to 77 minutes, beside the release's test steps and other work. Seeds 2 and 4 meet every clock. Seed 1, the committed seed, misses clk_eth and one link receive clock, and seed 3 misses clk_eth, so the release rule is not met and no bitstream was packed. No seed has a hold violation, all 34 clock pairs are within their bounds, and every seed reads back 32 delay cells with the expected taps.
 
 | Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
@@ -361,9 +359,9 @@ seed 3: clk_eth 9.34 ns, g_eth[1].port.egress.release_crossing.held[6], 3.99 ns,
 
 The CAM's result register is the one that set seed 4 of runs 14 and 15. clk_core lost about 6% against run 15 on seeds 1 and 4, on paths from a source engine's rescan flag through `c_changed` with one connection of about 5 ns across the die (from row 84 or 90 to row 13 or 14).
 
-## Run 17: the fourth release run, on c65ded4
+## Run 17: the fourth release run, on the RTL of 156a40a
 
-Run 17 is the pnr step of `make release` on a clean clone of c65ded4, the RTL of d9d8b8d: the kept first-lookup masks (four more block RAMs, bound to the free sites of row 70), the reservation tenure, the receive-clock monitor's reset value, the registered CAM compare and reset bridge outputs. Packing gave 69,630 LUT cells (83%), 48,999 flip-flops and 194 block RAMs. The seeds ran side by side beside the release's test steps and CI, and routing took longer than in run 16 (router1 needed 740,000 to 820,000 iterations against about 650,000). No seed meets every clock, so the release rule is not met. Every seed has no hold violation, all 34 clock pairs within their bounds and 32 delay cells read back with the expected taps.
+Run 17 is the pnr step of `make release` on a clean clone of a tree with the RTL of 156a40a: the kept first-lookup masks (four more block RAMs, bound to the free sites of row 70), the reservation tenure, the receive-clock monitor's reset value, the registered CAM compare and reset bridge outputs. Packing gave 69,630 LUT cells (83%), 48,999 flip-flops and 194 block RAMs. The seeds ran side by side beside the release's test steps and CI, and routing took longer than in run 16 (router1 needed 740,000 to 820,000 iterations against about 650,000). No seed meets every clock, so the release rule is not met. Every seed has no hold violation, all 34 clock pairs within their bounds and 32 delay cells read back with the expected taps.
 
 | Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
@@ -467,9 +465,9 @@ seed 4: clk_eth 7.75 ns (slack +0.25), Ethernet 0 lookup request -> enable of ma
 
 No miss is on a displaced register of a small control set, the cause of every failing seed since run 13. Seed 1 misses on one of the Ethernet engine's LUT RAMs (the offered-header copy) placed 43 columns and 30 rows from the engine's read address, so the read crosses the die twice in one cycle; of the 426 LUT RAM cells of each engine about a third lie more than 25 tiles from the engine's median, because the upper half is full. The thinnest passing figures are clk_eth on seeds 3 and 4 (2.2% and 3.2%): Ethernet 0's MAC lookup is pulled towards the middle of the die, and its enable logic sits beside the port's reset copy, 55 to 60 columns away.
 
-## Run 21: the merged scheduler with the control-set step, on ca8056c
+## Run 21: the merged scheduler with the control-set step, on a trial tree
 
-Run 21 is `make pnr-seeds` on ca8056c, the tree of 943377d (the turns per destination, the reservation hand-off and the grouped round-robin searches merged into the RTL of cfb5e31) with the control-set step of run 20. It ran beside run 20, the CI run and other jobs, and each seed took 72 to 85 minutes. Packing gave 72,122 LUT cells (86.2%), 2,263 more than run 20. Every seed misses at least one clock. Hold, the 34 clock pairs and the 32 delay cells pass on every seed.
+Run 21 is `make pnr-seeds` on a trial tree that was not kept: the tree of 943377d (the turns per destination, the reservation hand-off and the grouped round-robin searches merged into the RTL of cfb5e31) with the control-set step of run 20. It ran beside run 20, the CI run and other jobs, and each seed took 72 to 85 minutes. Packing gave 72,122 LUT cells (86.2%), 2,263 more than run 20. Every seed misses at least one clock. Hold, the 34 clock pairs and the 32 delay cells pass on every seed.
 
 | Clock | Target (MHz) | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|

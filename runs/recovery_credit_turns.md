@@ -1,6 +1,6 @@
 # Credit-stall recovery with the turns per destination
 
-The release run of 943377d, the main line with the turns per destination, the reservation hand-off and the grouped round-robin searches merged in, failed tb_recovery_credit with "board probe held after link 3 went down". The same test passes on the main line. We reproduced it on 46d0f70 (the same scheduler and test) with `make tb-one TESTS=tb_recovery_credit`, and compared it with the scheduler of 356a482, the main line before the merge, with prints of the grants on link 3 and of board 5's in-order engine added to build copies that were not committed.
+The release run of 943377d, the main line with the turns per destination, the reservation hand-off and the grouped round-robin searches merged in, failed tb_recovery_credit with "board probe held after link 3 went down". The same test passes on the main line. We reproduced it with `make tb-one TESTS=tb_recovery_credit` on a trial tree that has the same scheduler and test and was not kept, and compared it with the scheduler of 356a482, the main line before the merge, with prints of the grants on link 3 and of board 5's in-order engine added to build copies that were not committed.
 
 ## Cause
 
@@ -12,7 +12,7 @@ Both trees make the same grants on link 3 from the start of the test up to 4,144
 356a482  4144.652 us  grant src 9 mask 0000010000000 words 250     board 5 first
          4154.963 us  grant src 1 mask 0000010000000 words 2303    Ethernet 1's jumbo
          4163.097 us  board 5 requests link 3 again, held until the link goes down at 4236.7 us
-46d0f70  4143.052 us  board 5 requests link 3, held until the link goes down at 4226.6 us
+trial    4143.052 us  board 5 requests link 3, held until the link goes down at 4226.6 us
          4144.708 us  grant src 1 mask 0000010000000 words 2303    Ethernet 1 holds the turn
 ```
 
@@ -26,7 +26,7 @@ The check now takes each probe as due at the later of its usual latency after it
 
 ## Results
 
-| Figure | 356a482 | 46d0f70 |
+| Figure | 356a482 | Trial tree |
 |---|---|---|
 | Credit ran out after the hold | 143.84 us | 133.64 us |
 | Link down after the credit ran out | 40.30 us | 40.34 us |
@@ -35,7 +35,7 @@ The check now takes each probe as due at the later of its usual latency after it
 | Old check (limit 15.30 us) | passes | fails |
 | New check, latest start after it was due (limit 10.5 us) | 0 (none late) | 0 (none late) |
 
-The new check was seen to fail on two planted faults in copies of 46d0f70 that were not committed:
+The new check was seen to fail on two planted faults in copies of the trial tree that were not committed:
 
 | Planted fault | Result |
 |---|---|
@@ -44,7 +44,7 @@ The new check was seen to fail on two planted faults in copies of 46d0f70 that w
 
 ## Runs
 
-On 46d0f70 with the new check (df73625), beside other jobs, at most three at a time:
+On the trial tree with the new check, beside other jobs, at most three at a time:
 
 | Run | Result |
 |---|---|

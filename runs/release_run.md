@@ -2,8 +2,6 @@
 
 `make release` was run once, on a clean clone of 9353f4d, before the scheduler, engine, port and test changes that followed it were merged. It checks every full-size item of the release on one commit and writes one summary. The run took about 2 hours 45 minutes with `-j4`, beside other work on the same machine. It failed on one step, so 9353f4d is not a release.
 
-The commits named d9d8b8d, c65ded4, f3a9824, 57dd3a8, 935faf8, 7484f86 and ccd21d3 in this record were made on a line of work that was lost from the history before it landed. Its changes were committed again with the same content as 156a40a to c7ff1e3: the RTL of d9d8b8d and c65ded4 is that of 156a40a, and the RTL of ccd21d3 and 7484f86 is that of aa10301.
-
 ```
 Release run of 9353f4d85adef2ee37b6fc5fa21e48e077b7cb4b
 Steps
@@ -61,12 +59,11 @@ The `tb-all` step was run alone, as `Vrimini_top --all --jobs 6`, on the tree of
 
 Seven of these tests were run again on 34d5d04, after the freshness change of ed62128: tb_r2_latency_b, tb_s1_reserved_long, tb_s1_reserved_late, tb_s6_aged_own_source, tb_unit_overlapping_aged and tb_b1_reset_eth_credit_wait passed with the same latency figures (0.715 to 0.767 us), and tb_unit_multicast_then_idle failed as listed. The other tests were not run on the final RTL apart from the CI set.
 
-# Third release run, of ccd21d3
+# Third release run, on the RTL of aa10301
 
-`make release` was run on a clean clone of ccd21d3 from 23:34 to 02:16 (2 hours 42 minutes), beside six other jobs for most of that time, with the load between 20 and 42 on 15 cores. It wrote its summary, and it fails on the place and route rule alone.
+`make release` was run from 23:34 to 02:16 (2 hours 42 minutes) on a clean clone of a tree whose RTL is that of aa10301 and whose commit is not in the history, beside six other jobs for most of that time, with the load between 20 and 42 on 15 cores. It wrote its summary, and it fails on the place and route rule alone. The summary's first line, which gives the full commit name of that tree, is left out below.
 
 ```
-Release run of ccd21d32be8803a78a096f791b35b58e05ab8316
 Steps
   synth          PASS                9 min 48 s
   pnr            FAIL (exit 2)      77 min  0 s
@@ -90,11 +87,11 @@ The four seeds are run 16 in runs/pnr_full.md. Each miss is a single register th
 
 tb-all ran all 56 tests: 49 passed and 7 failed as listed misses (tb_r1_rate, tb_unit_table_writes, tb_unit_multicast_then_idle, the three first-cycle tests and tb_unit_sc_slowest on its time-out), with no unexpected result. tb_unit_sc_fast passed in 52 minutes and tb_r1_rate failed as listed after 62 minutes. Line coverage by the CI set was 92.5% (3,441 of 3,721 lines). The netlist smoke test passed tb_smoke and tb_link_bring_up on the synthesized netlist with the block RAM output registers, the first time on that RTL. The four-state run passed. Every model run passed and every must-fail variant failed as expected, under the limit of processor time that replaced the five-minute wall-clock limit; link_duplex took 564 s of wall time on the loaded machine, which the old limit would have failed.
 
-In this run the seeds waited 36 minutes for a job slot, because the make rule gave the four slots to the test steps and the models first. 5cb496f runs synthesis, the seeds and the bitstream as one chain that starts at once.
+In this run the seeds waited 36 minutes for a job slot, because the make rule gave the four slots to the test steps and the models first. Since c7ff1e3 the release runs synthesis, the seeds and the bitstream as one chain that starts at once.
 
-# Fourth release run, of c65ded4
+# Fourth release run, on the RTL of 156a40a
 
-`make release RELEASE_JOBS=6` was started on a clean clone of c65ded4 at 02:49, with the tree of the rescan, tenure, first-cycle, timing and test changes (RTL of d9d8b8d) and the floorplan fix that binds the four new block RAMs. A first attempt on d9d8b8d stopped in the pnr step after 35 s, because the floorplan found the engines' new mask blocks without a site; c65ded4 binds them to free sites of row 70. This was the first release run to start synthesis and the seeds at once.
+`make release RELEASE_JOBS=6` was started at 02:49 on a clean clone of a tree whose commit is not in the history, with the rescan, tenure, first-cycle, timing and test changes (the RTL of 156a40a) and the floorplan fix that binds the four new block RAMs. A first attempt on the same RTL without the fix stopped in the pnr step after 35 s, because the floorplan found the engines' new mask blocks without a site; the fix binds them to free sites of row 70. This was the first release run to start synthesis and the seeds at once.
 
 | Step | Outcome | Time |
 |---|---|---|
@@ -107,7 +104,7 @@ In this run the seeds waited 36 minutes for a job slot, because the make rule ga
 | pnr | fail: no seed meets every clock (run 17 in runs/pnr_full.md); the committed seed misses link_rx_clk[4] at 233.48 MHz | 119 min |
 | bitstream | fail, not packed because the committed seed failed | 0 s |
 
-Every test that the specification's review rows and the README name as passing passed again, among them the three first-cycle tests, tb_unit_table_writes and tb_b1_reset_eth_credit_wait, which were listed misses or new on ccd21d3. Pin to pin, the worst idle-link latency was 0.759 us, and 0.751 to 0.767 us behind a reservation. tb_r1_rate failed as listed: Ethernet 3 delivered 826 Mb/s in the jumbo phase against 973 to 985 Mb/s for the others, filled its ingress to 11,774 of 11,776 words, and one 9,210-byte packet from Ethernet 3 to link 2 was never delivered; the six links returned 476 to 480 Mb/s of 480 offered in that phase.
+Every test that the specification's review rows and the README name as passing passed again, among them the three first-cycle tests, tb_unit_table_writes and tb_b1_reset_eth_credit_wait, which were listed misses or new on the tree of the third release run. Pin to pin, the worst idle-link latency was 0.759 us, and 0.751 to 0.767 us behind a reservation. tb_r1_rate failed as listed: Ethernet 3 delivered 826 Mb/s in the jumbo phase against 973 to 985 Mb/s for the others, filled its ingress to 11,774 of 11,776 words, and one 9,210-byte packet from Ethernet 3 to link 2 was never delivered; the six links returned 476 to 480 Mb/s of 480 offered in that phase.
 
 The run ended at 05:00 (2 hours 11 minutes) with this summary:
 
@@ -121,7 +118,7 @@ Result
   FAIL: bitstream, pnr
 ```
 
-So c65ded4 is not a release. Every step that checks function passed on this tree, and the closure lost ground against run 16: the new mask blocks, bound to the only free block RAM row, pull Ethernet engine 2's logic across the die, and two link lanes' reset synchronizers were again placed far apart.
+So the tree of this run is not a release. Every step that checks function passed on this tree, and the closure lost ground against run 16: the new mask blocks, bound to the only free block RAM row, pull Ethernet engine 2's logic across the die, and two link lanes' reset synchronizers were again placed far apart.
 
 # Fifth release run, of 246ce24
 
