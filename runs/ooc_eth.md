@@ -270,7 +270,7 @@ first tree, seed 2: clk_eth 6.71 ns, tx.step -> frame stage enable, 7 LUT levels
 
 On the second tree clk_eth meets 166.7 MHz on all eight seeds, with the slowest seed at 178.35 MHz against 173.01 before. No flip-flop of the CAM or of a reset bridge starts or ends any of the 60 worst clk_eth paths of seeds 1 to 4. The worst paths are now the receiver's byte count into `cam_start` (6 levels, 5.31 ns on seed 1), the ingress buffer's write side from its own packet state (`phase`, `accepting`) into the write pointer (5 to 6 levels, 5.40 ns on seed 2), the receive FIFO's output into the receiver (5.41 ns on seed 3), the ingress commit crossing's busy flag (7 levels, 5.61 ns on seed 4) and the register read multiplexer (5.0 to 5.3 ns).
 
-The first tree missed on seven of eight seeds, although the transmitter and the ingress buffer did not change. Synthesis of that netlist mapped the transmitter's frame-stage enables into 7 LUT levels where the other two trees have 6, and the misses were on that cone (seeds 2 and 4) and on the ingress write side from its phase flag (seed 3, 6.05 ns, 7 levels). The second tree changed only two more flip-flops of the port registers and brought the cone back to 6 levels. So the transmitter's frame stage and the ingress write side sit about one LUT level from the aim, and an unrelated change to the port can move them over it.
+The first tree missed on seven of eight seeds, although the transmitter and the ingress buffer did not change. Synthesis of that netlist mapped the transmitter's frame-stage enables into 7 LUT levels where the other two trees have 6, and the misses were on that cone (seeds 2 and 4) and on the ingress write side from its phase flag (seed 3, 6.05 ns, 7 levels). The second tree differs from it only in two flip-flops of the port registers, and it brought the cone back to 6 levels. So the transmitter's frame stage and the ingress write side sit about one LUT level from the aim, and an unrelated change to the port can move them over it.
 
 ### Control sets
 
