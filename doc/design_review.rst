@@ -13,8 +13,7 @@ brought up to date by the full top-level test list on the RTL of b1c2440
 core and in-order benches at a28552a, and by the scheduler model runs in
 runs/model_sched.md. A finding is closed below where every test that covers
 it passed in those runs. The full list was run again in the release run of
-c65ded4 (whose RTL is that of 156a40a; c65ded4 and d9d8b8d were
-lost from the history before they landed), where only tb_r1_rate, tb_unit_multicast_then_idle
+the fourth release run (the RTL of 156a40a), where only tb_r1_rate, tb_unit_multicast_then_idle
 and tb_unit_sc_slowest failed, as listed misses, and the rows were checked
 against that run. In the seventh release run (27b1d40, release 1.0) all 56
 tests ran and only tb_unit_multicast_then_idle and tb_unit_sc_slowest failed,

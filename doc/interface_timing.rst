@@ -572,10 +572,8 @@ A release needs the following.
 * The routed configuration of the release read back to show DELAY.DEL_VALUE
   39 on every RGMII input and 50 on every link lane. `make pnr-taps` does
   this on every routed seed. In place and route runs 13 to 17 (the RTL of
-  e25f782, 5b992d9, b1c2440, ccd21d3 and d9d8b8d, seeds 1 to 4 each, runs 16
-  and 17 being the third and fourth release runs; ccd21d3 and d9d8b8d were
-  lost from the history before they landed, and their RTL is that of aa10301
-  and 156a40a) all 32 delay cells read
+  e25f782, 5b992d9, b1c2440, aa10301 and 156a40a, seeds 1 to 4 each, runs 16
+  and 17 being the third and fourth release runs) all 32 delay cells read
   back with these values and none differed. The seventh release run, of
   27b1d40 (release 1.0), read them back on all 32 cells of every seed.
 * The PHY's clock delays read back through MDIO after the spacecraft's setup.

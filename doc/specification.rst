@@ -724,7 +724,7 @@ takes 10 core cycles (111 ns), one to start, one for the buffer read, five of
 read latency, and one each for the header, the check and the decision. A
 forward step takes 14 cycles when the lookup is free, so the figures above
 still hold. The core bench's overflow case showed both step lengths in its
-walker trace at bf8fbeb.
+walker trace on the tree with the kept masks.
 
 A number comes round again only after 1,024 forward steps. A rescan reads
 packets from the oldest skipped packet up to the walker's forward position,
