@@ -108,11 +108,12 @@ tree on seeds 2 and 3, but its placement was not drawn or examined, so where
 the policers' logic lies, and whether the units still sit as above, is not
 known for this tree.
 
-Release 2.0 run
-~~~~~~~~~~~~~~~
+Release 2 tree
+~~~~~~~~~~~~~~
 
-This section holds the placement of the release 2.0 run once it has routed:
-the picture of its committed seed, which then replaces
-``runs/pnr_full_placement.png``, the commit and command that made it, the
-block RAM, LUT cell and flip-flop counts of that seed, and a note of where
-each unit was placed. No run of the release 2 tree has routed yet.
+The release 2 tree packs to 73,370 LUT cells (87.7%) and 198 block RAMs,
+and the static placer has not yet placed it reliably. In its first two
+release runs strict legalisation did not end on most seeds after more than
+an hour and a half, so no placement of this tree has routed and the picture
+above is still that of release 1.0. The block RAM plan above holds for it,
+with the four policer block RAMs on row 70.

@@ -74,30 +74,32 @@ Outside CI:
 
 ## Status
 
-Figures below name the commit or run that made them. Records of the runs are in `runs/`. The commits named d9d8b8d, c65ded4, f3a9824, 57dd3a8, 935faf8, 7484f86 and ccd21d3 were made on a line of work that was lost from the history before it landed; its changes were committed again, with the same content, as 156a40a to c7ff1e3 and the document commit that follows them.
+Figures below name the commit or run that made them. Records of the runs are in `runs/`.
 
 **Release 1.0 is 27b1d40.** `make release` on a clean clone of that commit passed (the seventh release run, `runs/release_run.md`): the committed seed 2 and seeds 3 and 4 met every clock with hold, and every test but two listed misses passed.
 
-**The main line is the RTL of release 2, not yet released.** It adds per-routing-ID policing on Ethernet ingress (32 token buckets per port, specification section Policing), four Ethernet causes for policed frames and the Ethernet egress drops, the turn of a freed destination, which serves ports that wait for one link evenly, a four-state run with traffic on every port type, and top-level tests for the cases release 1.0 left untested. Its first full-size run (run 24, below) is the starting point of the closure. The version register still reads 1, and no release run has been made on this tree.
+**Release 2.0 is not made.** The main line is the release 2 tree: per-routing-ID policing on Ethernet ingress (32 token buckets per port, specification section Policing), four Ethernet causes for policed frames and the Ethernet egress drops, and the turn of a freed destination, which serves ports that wait for one link evenly. The version register reads 2.0 (0x00020000) since e010eaa. Every test, coverage, the netlist smoke test and the models pass on this tree, but it does not yet place and route: at 88% of the device the static placer's strict legalisation did not end on three of four seeds of e010eaa (run 25), and in the ninth release run (30ceab6) none of the four seeds left it in 81 minutes (run 26), so no seed of this tree has routed.
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
-| CI (`.ci/run` in a clean clone, empty HOME) | passed at 7827d77 in 13.7 minutes beside a two-seed place and route run (`ci: 8 passed, 0 failed`; the top-level CI set 29 passed with tb_police_delays its one listed miss), and at 316f359 in 15.5 minutes beside four more runs, against the 20-minute aim | clean clones of 7827d77 and 316f359 |
-| Policing, top level | 15 tests compare every decision with the reference model with no tolerance (entry, bucket, enable, length, verdict, commit); 14 pass and tb_police_delays is a listed miss (known issue 4). tb_police_random: 10,403 decisions over four ports and eight buckets each; tb_police_babbler: the babbler passed 33,210 bytes against 35,036 allowed and the others' frames to an idle link started within 0.879 us; tb_police_rate_lowest: R = 67 within 0.0072% of the setting; tb_police_wrap_32 and _33: buckets idle past 2^32 and 2^33 cycles read full; tb_police_writes: control and depth writes to the bucket being decided held 9 to 55 us, others landing 2.0 us after they are sent | `runs/policing_tests.md` (the policing tests on the merged RTL of 6173084 and its parents) |
-| Policer out of context | the Ethernet port with its policer meets clk_eth 166.7 MHz on seeds 1 to 4 (197.20, 187.86, 194.29 and 168.55 MHz) and clk_core 120 MHz (143.78 to 157.83 MHz); no DSP block | `runs/ooc_eth_policer.md` (5594ce4) |
+| CI (`.ci/run` in a clean clone, empty HOME) | CI_FIGURE | CI_SOURCE |
+| Full test list and coverage | 73 tests: 69 pass and 4 fail as listed misses (tb_police_delays, tb_recovery_inorder_flush_conflict, tb_unit_multicast_then_idle, tb_unit_sc_slowest on its time-out) in 116 minutes; line coverage by the CI set 93.2% (3,751 of 4,024) against the 90% floor | the eighth release run (e010eaa), `runs/release_run.md` |
+| Policing, top level | 15 tests compare every decision with the reference model with no tolerance (entry, bucket, enable, length, verdict, commit); 14 pass and tb_police_delays is a listed miss (known issue 4). tb_police_random: 10,403 decisions over four ports and eight buckets each; tb_police_babbler: the babbler passed 33,210 bytes against 35,036 allowed and the others' frames to an idle link started within 0.879 us; tb_police_rate_lowest: R = 67 within 0.0072% of the setting; tb_police_wrap_32 and _33: buckets idle past 2^32 and 2^33 cycles read full; tb_police_writes: control and depth writes to the bucket being decided held 9 to 55 us, others landing 2.0 us after they are sent | `runs/policing_tests.md`; the whole set again in the eighth release run (e010eaa) and after the policer's size cuts (72ccb60) |
+| Ethernet egress drops | tb_egress_disabled_waiting makes cause 19 at the pins (two waiting packets dropped, counter 219 up by exactly 2, the frame on the wire delivered intact); tb_egress_too_long and tb_egress_no_room_waits hold causes 18 and 17 at zero in the cases closest to them; four planted faults caught | `runs/egress_drops.md` (521de2e) |
+| Policer out of context | the Ethernet port with its policer and registered CAM address meets clk_eth 125 MHz with 22% to 42% to spare on seeds 1 to 4 (174.64, 168.52, 152.16 and 177.40 MHz) and clk_core 120 MHz (149.70 to 157.38 MHz); seed 3 misses the 166.7 MHz aim (known issue 25); no DSP block | `make ooc-eth` at 44f698c (the RTL of 30ceab6) |
 | Fair service of a freed link | tb_r1_rate at four alignments of the Ethernet streams lost nothing, each port taking 23.2 to 28.6% of every link in every phase, where the RTL before the turn lost a jumbo at two of them and gave the losing port 2.0% of a link; on the merged tree of 316f359 the same four runs passed again, shares 23.2 to 28.6%, jumbo phase 971 to 985 Mb/s per port, Ethernet ingress peak 10,545 of 11,776 words | `runs/fair_service.md` (5b96214, 4c369c2, 316f359) |
-| Scheduler and engines out of context | the scheduler with the turn and the idle-link logic in its harness 135.48, 142.67, 130.80 and 141.86 MHz, the Ethernet engine 125.61 to 131.93 MHz (aim 120 on four seeds) | `runs/fair_service.md` (4c369c2) |
-| Control unit and crossbar out of context | the control unit with 224 counters meets every aim on eight seeds (clk_ctrl from 106.29 MHz against 66.7, clk_core from 123.79 MHz against 120); the crossbar 212.95 to 230.68 MHz | `runs/ooc_ctrl.md`, `runs/ooc_core.md` (6173084) |
-| Reference model | 77 unit tests pass, 34 of them the policer's, written from the specification apart from the model | `make refmodel-test` at 1dc632f |
-| Murphi models | `make model` passed every run: 10 runs pass and 25 must-fail variants fail, among them sched_fair (the turn, bound 16 cycles, a waiting unicast passed over at most once, 16,308,653 states) and sched_fair_three; no turn, a turn that holds nothing back and a turn that offers a non-candidate fail as they must | `make model` on a clean clone of 316f359 in 29 minutes, `runs/fair_service.md` |
-| Unit benches | core bench 24 cases with res_tenure a listed miss (known issue 31), in-order bench 21 cases with fair_link (failing before the turn), Ethernet bench with a policer section and six mutants, link bench 18 cases, control benches with 224 counters, every mutant caught | `make core-unit core-lite-unit eth-unit link-unit ctrl-unit` at 4c369c2, 5594ce4 and be1c113; CI |
+| Scheduler and engines out of context | the scheduler with the turn and the idle-link logic in its harness 135.48, 142.67, 130.80 and 141.86 MHz, the Ethernet engine 122.53 to 131.93 MHz (aim 120 on four seeds) | `runs/fair_service.md` (4c369c2), `runs/engine_lutram.md` (e010eaa) |
+| Control unit, crossbar and link port out of context | the control unit with 224 counters meets every aim on eight seeds (clk_ctrl from 106.29 MHz against 66.7, clk_core from 123.79 MHz against 120); the crossbar 212.95 to 230.68 MHz; the link port clk_lw 180.77 to 187.55 MHz and its receive clock 352.24 to 375.80 MHz | `runs/ooc_ctrl.md`, `runs/ooc_core.md` (6173084), `runs/port_lutram.md` (e010eaa) |
+| Reference model | 80 unit tests and 10 model tests pass, 34 of them the policer's, written from the specification apart from the model | `make refmodel-test` at 6c56c26 |
+| Murphi models | `make model` passed every run: 10 runs pass and 25 must-fail variants fail, among them sched_fair (the turn, a waiting unicast passed over at most once, 16,308,653 states) and sched_fair_three | the eighth release run (e010eaa), in 59 minutes |
+| Unit benches | core bench 24 cases with res_tenure a listed miss (known issue 31), in-order bench 21 cases with fair_link (failing before the turn), Ethernet bench with a policer section and six mutants, link bench 18 cases, control benches with 224 counters, every mutant caught | CI at CI_COMMIT |
 | UARTs at both baud limits | a spacecraft-computer port carries 1,012-byte space packets both ways at divider 16 and 65,535 (763 baud, 14.09 s simulated in 458 s) and its planted bit-time fault fails | `make sc-port-unit` at fefe82e |
-| Netlist smoke test | tb_smoke, tb_link_bring_up and tb_police_rate_zero (policing verdicts, drop counters and settings writes with buckets at R = 0, which need no probe) pass on the synthesized netlist in 36 minutes from a clean build; with the planted wiring fault tb_smoke fails | `make netlist-smoke` on the RTL of 6173084, `runs/netlist_checks.md` |
-| Four-state run (Icarus) | all six links up, two telecommands, Ethernet frames in and out and traffic on every link for 320 us with 69 signal groups never unknown; fails on a planted unknown | `make top-four-state` at dc13cbd, `runs/four_state_traffic.md` |
+| Netlist smoke test | tb_smoke, tb_link_bring_up and tb_police_rate_zero (policing verdicts, drop counters and settings writes with buckets at R = 0, which need no probe) pass on the synthesized netlist; with the planted wiring fault tb_smoke fails | the eighth release run (e010eaa); `runs/netlist_checks.md` |
+| Four-state run (Icarus) | all six links up, two telecommands, Ethernet frames in and out and traffic on every link for 320 us with 69 signal groups never unknown; fails on a planted unknown | `make top-four-state` on the tree of 30ceab6, `runs/release_run.md` (eighth run), `runs/four_state_traffic.md` |
 | Review case B2 and the open scheduler bounds | tb_unit_overlapping_aged reaches B2 as the review gives it and fails with its planted fault (27.5 us); tb_unit_two_link_conflict measures the multicast granted after 1,654.7 us, two tenures and the hand-off, its unicasts within 0.803 us; tb_recovery_inorder_flush drops 24 packets of a down link 330.4 us after it went down | `runs/gap_cases.md` (4b98f75) |
-| Planted faults for the long checks | rows 4, 5 and 7 have clean verdicts, rows 8 to 10 (policer) are caught | `runs/planted_top_checks.md` |
+| Planted faults for the long checks | rows 4, 5 and 7 have clean verdicts, rows 8 to 10 (policer) are caught, rows 8 and 10 again on the present policer | `runs/planted_top_checks.md`, `runs/policing_tests.md` (6c56c26) |
 | Pin plan | 152 pins in 116 ports pass the pin check; each of 15 bad plans fails it | `make pins-check` in CI |
 | Release 1.0 figures | full place and route, coverage (92.5%), netlist smoke test and models as given in `runs/release_run.md` | the seventh release run (27b1d40) |
 
@@ -105,21 +107,21 @@ Figures below name the commit or run that made them. Records of the runs are in 
 
 | Item | Figure | Source |
 |---|---|---|
-| Policer growth | the Ethernet port grows 15.3% in LUT4 (2,190 to 2,524) and 20.5% in packed cells, against under a tenth; block RAMs 3.6% (known issue 3) | `runs/ooc_eth_policer.md` (5594ce4) |
-| Refill instant at the pins | 68 to 76 ns after byte 47 against the specification's 48 ns (tb_police_delays, listed miss, known issue 4) | the policing tests at 6173084 |
-| Full place and route of the present tree | run 24 on the RTL of 85edf4d (policing, without the turn): 72,807 LUT cells (87%) and 198 block RAMs after packing; seeds 1 and 4 were stopped in routing to leave the machine to seeds 2 and 3, which had not finished routing at this commit (32,185 and 25,805 arcs left after two hours on a loaded machine), so no routed figure of this tree exists yet | run 24, `runs/pnr_full.md` |
-| Release 2.0 | not made: closure on four seeds, `make release` from a clean clone, the full test list with coverage on this tree are open | |
+| Place and route of the release 2 tree | no seed has routed: at 88% of the LUT cells the static placer's strict legalisation did not end on seeds 1 to 3 of e010eaa in 104 minutes nor on any seed of 30ceab6 in 81 minutes; seed 4 of e010eaa legalised and was stopped in routing with 50,388 arcs left after 3.2 hours. No clock, hold, crossing or tap figure of this tree exists (known issue 1) | runs 25 and 26, `runs/pnr_full.md` |
+| Release 2.0 | not made: the eighth release run (e010eaa) failed on place and route and on the four-state run (since fixed), and the ninth (30ceab6) passed every step but place and route and so packed no bitstream | `runs/release_run.md` |
+| Policer growth | the Ethernet port grows 14.7% in LUT4 (2,190 to 2,511) and 18.5% in packed cells (2,876 to 3,407), against under a tenth; block RAMs 3.6% (known issue 3) | `make ooc-eth` at 44f698c, `runs/ooc_eth_policer.md` |
+| Refill instant at the pins | 68 to 76 ns after byte 47 against the specification's 48 ns (tb_police_delays, listed miss, known issue 4) | the eighth release run (e010eaa) |
 | Scheduler bounds | a multicast whose set holds two links waits without bound under traffic the specification gives (1,654.7 us measured); the flush of an in-order source's packets behind such a multicast (listed miss, 1,600.2 us, against 1 ms); review case 3 (listed miss) | known issues 27 to 29 |
 
 ## Known issues
 
 Each item gives its figure, cause and run. The review tables in `doc/design_review.rst` carry the same findings with their tests, and `runs/known_issues_history.md` says which items of release 1.0's list were closed and how.
 
-1. Timing closure of the present tree is open (run 24 above). Release 1.0 closed on seeds 2 to 4 with clk_eth at 2.2% on seed 3, and its misses were registers of small control sets and LUT RAMs placed far from their readers. Synthesis moves the enable and synchronous reset of every control set under four flip-flops into logic (`scripts/small_control_sets.py`, `runs/control_sets.md`); LUT RAM still spreads. Regions for the LUT RAMs of each port's CAM and egress queue exist but are off (`FLOORPLAN_LUTRAM=1`), and their first trial did not finish, because strict legalisation of the present tree had not ended after 106 minutes without them either (`runs/lutram_regions.md`). Router2 does not converge on this design, and router1 can spend 25 minutes at the start of routing without progress (run 19).
-2. The design is far above the customer's 45,800-LUT estimate: 58,700 LUT4 and 4,300 CCU2C in synthesis at 316f359, packed into 73,680 LUT cells (88%), with 51,886 flip-flops and 198 of 208 block RAMs and no multiplier, where release 1.0 packed 69,859 LUT cells (83.5%) and 194 block RAMs (`make top-pack` in the CI run of 316f359). The out-of-context figures of the units are in `runs/` (control unit 8,989 LUT cells, scheduler 5,625 LUT4 with its harness, Ethernet engine 3,197 LUT4, crossbar 5,582 LUT4).
-3. The policer misses its growth limit: the Ethernet port grows 15.3% in LUT4 and 20.5% in packed cells against under a tenth (`runs/ooc_eth_policer.md`, 5594ce4). The policer alone is 273 LUT4, 96 CCU2C, 6 LUT RAMs and one block RAM; the exact arithmetic (33-bit times, a 35-bit shift-add multiply over 22 steps, 39-bit tokens, 32-bit drop counters) costs about 230 cells in carry chains alone against a budget of about 290. Two attempts cut it from 17.9%; sharing the time count between ports would save carry cells only.
+1. The release 2 tree does not yet place reliably. At 88.1% of the LUT cells (73,711 at e010eaa, 84,429 cells to legalise) the static placer's strict legalisation did not end on seeds 1 to 3 in 104 minutes, nor in two placement-only runs, while seed 4 legalised in about 17 minutes with its wirelength doubled and routed slowly (run 25, `runs/pnr_full.md`); all four seeds of run 24 (83,648 cells) had legalised. In the ninth release run (30ceab6, 73,370 LUT cells and 84,419 cells to legalise) no seed left legalisation in 81 minutes (run 26), and seed 4 of run 25 was stopped in routing with 50,388 arcs left after 3.2 hours. The design must get smaller before closure can be tried again. The HeAP placer gives up on a flip-flop of the Ethernet ingress, router2 does not converge on this design, and moving control sets of up to eight flip-flops into logic costs more LUT cells than it saves in sets. Release 1.0's misses were small control sets and LUT RAMs placed far from their readers; the LUT RAM regions for the CAMs and egress queues (`FLOORPLAN_LUTRAM=1`) are off and their trial did not end (`runs/lutram_regions.md`).
+2. The design is far above the customer's 45,800-LUT estimate: 58,570 LUT4, 4,226 CCU2C, 575 LUT RAMs and 51,914 flip-flops in synthesis at 30ceab6, packed into 73,370 LUT cells (87.7%), with 198 of 208 block RAMs and no multiplier, where release 1.0 packed 69,859 LUT cells (83.5%) and 194 block RAMs (the ninth release run). The largest parts are the 13 source engines (about 20,100 LUT cells, the four Ethernet engines 3,197 LUT4 each), the scheduler (7,700), the control unit (8,989) and the four Ethernet ports (3,407 each).
+3. The policer misses its growth limit: the Ethernet port grows 14.7% in LUT4 (2,190 to 2,511) and 18.5% in packed cells (2,876 to 3,407) against under a tenth (`make ooc-eth` at 44f698c). The drop count now goes through the refill's step adder and two smaller cuts took 71 cells per port (`runs/ooc_eth_policer.md`), and the registered CAM address put back 12 LUT4. The carry chains of the exact arithmetic (33-bit times, a 35-bit step adder over 22 steps, two 20-bit subtractions) and two LUT RAMs pack to about 190 of the 288 cells allowed. A multiplier-based refill was estimated at about 120 cells less and not tried, because Yosys does not infer the ALU54B adders it needs.
 4. The refill instant comes 68 to 76 ns after byte 47 reaches the RGMII pins, against the 48 ns that the specification derives from the first row of the latency budget, so the write-back comes 188 ns after the last byte against 176 ns (tb_police_delays, listed miss). The receive path before the frame handler (input registers, two capture stages, the LUT RAM FIFO and its pointer crossing) takes about 9 clk_eth cycles, where the budget row gives 6. Every decision still matches the model, which is given the instant, and the 3 us latency is not at risk (0.879 us at worst with policing on).
-5. Policer details. An access that needs a block RAM port held by a decision waits up to 24 cycles, which the specification now states and no test measures (the tests see landings 2.0 us after the telecommand); a settings read answers two cycles later than before. No test sends a frame that never ends, resets the control domain with policing on, or aims at the scan against a write-back; the held-write bench case covers a depth write only. The testbench applies telecommand writes to the model's policer at their landing and needs bucket 0 of Ethernet 0 disabled for that. The long-run rate within 1% needs a depth of at least a packet plus one gap's tokens, which the specification now states. tb_police_rate_lowest gave the same -0.0072% on the policer with the sequencer (6c56c26). Of the Ethernet egress drops only cause 19 (disabled while waiting) can be made at the pins, and tb_egress_disabled_waiting makes it. The route lookup and the room check keep causes 17 and 18 at zero, which tb_egress_too_long and tb_egress_no_room_waits check without making them rise (`runs/egress_drops.md`).
+5. Policer details. An access that the policer does not hold waits only for the block RAM port it needs, within 40 clk_eth cycles as worked out from the sequencer (38 seen in a scratch bench that was not kept); no committed test measures it, and the tests see landings 2.0 us after the telecommand. A settings read answers two cycles later than in release 1.0 and a CAM register read one more cycle later, and the settings word reaches the port's read data through an OR that relies on the read strobe being one cycle wide. No test sends a frame that never ends, resets the control domain with policing on, or aims at the scan against a write-back; the held-write bench case covers a depth write only. The testbench applies telecommand writes to the model's policer at their landing and needs bucket 0 of Ethernet 0 disabled for that. The long-run rate within 1% needs a depth of at least a packet plus one gap's tokens, which the specification states. Of the Ethernet egress drops only cause 19 (disabled while waiting) can be made at the pins; the route lookup and the room check keep causes 17 and 18 at zero, which two tests check without making them rise (`runs/egress_drops.md`), so their counting paths are not exercised at the top level. Whether a disable that ends before a waiting packet's turn drops it is not stated; the RTL drops it.
 6. The turn of a freed destination (`runs/fair_service.md`) counts only unicast queue heads as waiting, so a multicast candidate is still bounded only by ageing; an engine that holds three turns at once, or whose own aged candidate holds the reservation, can let a turn lapse. The 24-cycle hold is in the latency budget (2,060 ns in all), and the delay of a packet whose own engine is offering turns is not, since nothing bounds how many follow one another; neither is measured. The scheduler model runs the turn for one cycle, not 24, and leaves out the core's lag. turn_order passes on the RTL before the turn too and was seen failing only on a fault planted by hand. The pointer register stage was argued safe, not proven.
 7. The block RAM wrappers place DP16KD cells with the output register only under `SYNTHESIS`. The 36-bit output register is assumed to take CLKB and OCEB in pseudo dual-port mode, checked only against our own DP16KD model (`tb/netlist/DP16KD.sv`), which shares the assumption. `bram_1024x18` writes half of an x36 word with byte enables under the same check.
 8. Inside the core, inputs from across the core pass several LUTs before a register (the scheduler's request inputs 8 levels, the Ethernet engine's grant inputs 7 to 8), and the lookup's own logic is 9 LUTs deep with no out-of-context target of its own. The link ports' `port_up` and `eb_ready` and every `ib_core_ready` reach the core from LUTs; the Ethernet ports register theirs, so a falling ready reaches the core a cycle late, argued safe and not tested.
@@ -136,10 +138,10 @@ Each item gives its figure, cause and run. The review tables in `doc/design_revi
 19. The first cycle after each reset: the link first-cycle tests reach the first ready control cycle by a sweep that lands on its fourth attempt, so a change of reset length can leave it short; the core domain is tried only in the core bench; a frame cut by an Ethernet reset is not counted although cause 4 lists it; frames in the 2 us after a link word reset were not examined. tb_r5_reset_eth passes only while its probes leave room for the reset telecommand.
 20. The ingress buffer holds its release pointer after a clear until the core's first read (review case 1), which relies on every engine's order with no assertion.
 21. The multicast wait bounds exceed what an Ethernet ingress buffer holds behind a waiting jumbo (302 us at line rate), so that port can lose frames in the worst case; the specification states this.
-22. The netlist smoke test runs three tests that need no internal signal, with zero-delay cell models and our DP16KD model; its policing case covers buckets at R = 0 with room only, so refill at a nonzero rate, the idle rule, the delays and writes during a decision are checked on the RTL alone, and that mode does not follow an Ethernet reset. The four-state run reads copies of the RTL rewritten for Icarus 13 (`tb/netlist/icarus_rtl.py`, which also names the package in five register bus selects where Icarus reads a wildcard-imported constant as unknown); it sets the UART divider to 16 itself, and each link is looped back as its own far end.
+22. The netlist smoke test runs three tests that need no internal signal, with zero-delay cell models and our DP16KD model; its policing case covers buckets at R = 0 with room only, so refill at a nonzero rate, the idle rule, the delays and writes during a decision are checked on the RTL alone, and that mode does not follow an Ethernet reset. The four-state run reads copies of the RTL rewritten for Icarus 13 (`tb/netlist/icarus_rtl.py`, which also names the package in five register bus selects where Icarus reads a wildcard-imported constant as unknown, and keeps the scheduler's turns in an unpacked array of rows); it sets the UART divider to 16 itself, and each link is looped back as its own far end.
 23. Yosys warns of an asynchronous load value missing for two temporaries in the scheduler's reset block and of shift counts that overflow in the one-block buffers (seen at 793c167); Verilator reports single-bit combinational loops in the netlist.
 24. Several bench checks were written with the RTL they check (the aligner bench, egress reset cases, the core benches' lookup assertions, the exhaustive 8b/10b check, the header-length cases, the policer's unit bench section), and the benches repeat code (the in-order bench the core bench's checks, the gap tests a feeder of `tests_units.cpp`, and the two in-order flush tests the same closing steps of draining, counter deltas, skipped counters and the 1 ms verdict, the planted-fault Makefile stanzas, `bram_1024x18` the DP16KD instance of `bram_512x36`).
-25. Out of context the Ethernet port's seed 4 meets clk_eth by 0.06 ns on the transmitter's frame-stage enables (5 LUTs), and the control unit's clk_core has 3.2% on seed 1 on the egress free count. The crossing bounds out of context are not constrained and hold is not checked there.
+25. Out of context the Ethernet port with the registered CAM address and the policer's size cuts misses the 166.7 MHz aim on seed 3 (152.16 MHz), on the policer's block RAM output through the pick of the token bit that enters each step (five LUTs, one 2.52 ns net from the block RAM); the full-size plan puts that block RAM on row 70, away from the port's band (`make ooc-eth` at 44f698c). Registering the block RAM word before the pick was not tried. The control unit's clk_core has 3.2% on seed 1 on the egress free count. The crossing bounds out of context are not constrained and hold is not checked there.
 26. The Ethernet engine keeps `grant_orig` and `w_looked` only for the core bench. The 23-cycle bound from commit to candidate leaves out waiting for the shared lookup and any rescan.
 27. A multicast whose set holds two or more links has no wait bound under traffic that the specification gives, the 3 us being kept: tb_unit_two_link_conflict measured 1,654.7 us with two tenures of 728.2 us and a hand-off. Each source ages one candidate at a time, so a later candidate's wait adds the earlier one's, and behind such a multicast it never ages. Every other aged candidate waits at most one tenure per such holder ahead of it (9.5 ms behind twelve). The two-link tests pace their traffic from the core's busy and idle-link vectors and depend on the scheduler's timing.
 28. The 1 ms flush is not met for an in-order source whose packets for a down link wait behind its own multicast in that conflict: tb_recovery_inorder_flush_conflict (listed miss) dropped them 1,600.2 us after the link went down, when its unicasts stopped. Without the conflict the flush took 330.4 us; the rate at which an Ethernet source drops packets for a down port is not measured, and an ageing limit planted 90,000 cycles long still passed that test.
@@ -152,3 +154,5 @@ Each item gives its figure, cause and run. The review tables in `doc/design_revi
 35. tb_recovery_credit allows each held probe 10.5 us past its due time, so a router that holds probes briefly after the link goes down still passes, and the probes' wait during the stall is not checked.
 36. The planted faults for the long checks are judged by their rows' tests only; the rate checks judge loss, link state and a board's offer, not the delivered rate, so a fault that only slows a port may pass (worked out, not run). Policer rows 8 and 10 were rewritten for the reworked RTL lines and not rerun.
 37. tb_r1_rate's share figures count a port as passed over when another source takes a link it waits for; in the minimum-frame phases a port was passed over up to 13 times in a row at 316f359, where 24 frames of each port queue at once, and the test judges loss and rates, not that count. It runs about 20 minutes per alignment outside CI.
+38. The policer keeps its settings in a block RAM that no reset clears, as the specification asks, so its state after power-up is the configured device's all-zero content (every bucket disabled). Our block RAM simulation models start at zero for that reason (30ceab6); Verilator starts memories at zero anyway, so only the four-state run saw the fault, and no check reads the configured content of the policer's block RAM from a bitstream.
+39. LUT RAM far from its logic, the cause of release 1.0's misses, is fixed only in the CAM (`runs/port_lutram.md`). A register stage on the Ethernet engine's offered-header RAM met 120 MHz on four seeds out of context and passed the core benches, but made tb_eth_counters and tb_police_min_gap count one packet more than the model, and it was reverted unexplained (`runs/engine_lutram.md`). The egress buffer's output queue gained nothing from a head register, because its read address already comes straight from a register.

@@ -118,6 +118,27 @@ On the RTL of 4164635 the top-level policing tests give the decision counts of t
 
 The unit bench passed every step, but none of its policed frames had four bytes of tokens or more, so the high half of the step adder was zero at every drop increment even with its clear taken out. The bench now also checks the drop counter of bucket 5, which drops frames while it holds tokens. With the clear taken out it fails (`bucket 5 drop counter 382, expected 47`), and it passes on the tree. With the tokens word written in the old order it fails as well (`bucket 5: pass 0, expected 1`), and so does an increment without its carry.
 
+## The merged tree with the registered CAM address
+
+The size cuts were merged with the CAM's registered read address (`runs/port_lutram.md`), and `make -j2 ooc-eth` was run on a clean export of 44f698c (the RTL of 30ceab6) beside the ninth release run. The port packs to 3,407 cells (2,511 LUT4, 240 CCU2C, 48 LUT RAMs, 3,052 flip-flops, 29 block RAMs), 14.7% in LUT4 and 18.5% in packed cells over b73d23f.
+
+| Seed | clk_eth (MHz) | clk_core | receive clock |
+|---|---|---|---|
+| 1 | 174.64 | 150.90 | 298.42 |
+| 2 | 168.52 | 157.38 | 261.37 |
+| 3 | 152.16 (misses 166.7) | 152.35 | 304.97 |
+| 4 | 177.40 | 149.70 | 277.39 |
+
+Seed 3 misses the aim on the path that set seed 3 before the CAM change, from the block RAM output through the pick of the token bit into the carry register, with the block RAM placed 38 rows from the pick:
+
+```
+clk-to-q  0.72  0.72 Source policer.ram.ram.DOB16
+ routing  2.52  3.24 Net policer.carry_bits[23] (51,46) -> (51,8)
+1.62 ns logic, 4.95 ns routing
+```
+
+Registering the block RAM word before the pick would take this net out of the path, because the pick runs over 22 steps from a word that stays on the block RAM output. It was not tried, and the full-size plan puts the policer block RAMs on row 70, away from the ports, where the same net is longer.
+
 ## Not done or not checked
 
 The time count was not shared by the four ports. The top-level tests may set `time_count` in each policer (it is public in their Verilator configuration), so it stays there, and the count is carry cells only (17 CCU2C, no LUT4), so sharing it would not change the LUT4 figure. At 5594ce4 the drop counter increment was kept out of the step adder, on the view that the adder would need a 33-bit multiplexer on its accumulator. Since eb80cfe the drop word enters on the operand side instead, where the last multiply step already selects a block RAM word, so no multiplexer was added. Hold was not checked, and the whole device was not placed.

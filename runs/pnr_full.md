@@ -531,7 +531,22 @@ Seed 4's estimates after placement were clk_core 70.19, clk_eth 69.83, clk_lw[0]
 Info:     100000 |    19245      80754 |  184   816 |    271683|       2.76     301.63|
 Info:     541000 |   160075     380636 |  484   516 |    162217|       6.28    2927.74|
 Info:     920000 |   310147     608326 |  461   539 |     96647|       7.94    6112.91|
+Info:    1322000 |   492360     826058 |  354   636 |     50388|       6.74   11689.05|
 ```
+
+Its routing was stopped at 06:41, 3.2 hours in, with 50,388 arcs still to route; at its last rate it needed more than another hour and a half. So no seed of this tree has routed, and the release summary's line for seed 4 repeats the estimates after placement, not routed figures.
+
+## Run 26: the ninth release run (30ceab6)
+
+Run 26 is the pnr step of the ninth release run on a clean clone of 30ceab6: the tree of run 25 with the CAM's registered read address (`runs/port_lutram.md`), the policer's size cuts (`runs/ooc_eth_policer.md`) and simulation-only changes. Synthesis gave 58,570 LUT4, 4,226 CCU2C, 575 LUT RAMs and 51,914 flip-flops, packed into 73,370 LUT cells (87.7%), 341 fewer than run 25, and 84,419 cells to legalise. All four seeds began strict legalisation at 05:20 and none had left it at 06:41, 81 minutes later, when they were stopped to free the machine. A placement-only run of seed 2 with `--debug-placer` beside them reached legalisation after 47 minutes under the load and printed nothing more than the plain run.
+
+| Run | Commit | LUT cells | Cells legalised | Seeds that left legalisation |
+|---|---|---|---|---|
+| 24 | 6134913 | 72,807 | 83,648 | 1, 2, 3, 4 |
+| 25 | e010eaa | 73,711 | 84,429 | 4 (of 1 to 4, and none of two placement-only runs of seed 2) |
+| 26 | 30ceab6 | 73,370 | 84,419 | none in 81 minutes |
+
+The 341 cells that the CAM and policer changes took out did not help. What makes this tree's legalisation stall where run 24's finished has not been found: the turn of a freed destination is the one RTL change between the two, about 800 cells in the scheduler and engines, and nextpnr 0.11 prints nothing from inside the legaliser. The next step is a smaller design, with the legalisation of each candidate tried on a placement-only run before a release run.
 
 ## Not met or not checked
 

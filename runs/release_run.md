@@ -205,7 +205,7 @@ Not covered by this run: the uneven service of ports that wait for one link (REA
 | Step | Outcome | Time |
 |---|---|---|
 | synth | pass: 58,719 LUT4, 4,304 CCU2C, 575 LUT RAMs, 51,886 flip-flops, 198 block RAMs, no multiplier | 5 min 47 s |
-| pnr | fail: seeds 1 to 3 did not leave strict legalisation in 104 minutes and were stopped; seed 4 left it and was still routing at the end of this record (run 25 in `runs/pnr_full.md`) | |
+| pnr | fail: seeds 1 to 3 did not leave strict legalisation in 104 minutes and were stopped; seed 4 left it and was stopped in routing after 3.2 hours with 50,388 arcs left (run 25 in `runs/pnr_full.md`) | |
 | bitstream | not packed | |
 | tb-all | pass: 73 tests, 69 passed and 4 failed as listed misses (tb_police_delays, tb_recovery_inorder_flush_conflict, tb_unit_multicast_then_idle, and tb_unit_sc_slowest on its time-out) | 116 min 24 s |
 | coverage | pass: 93.2% of lines (3,751 of 4,024) by the CI set, floor 90% | 47 min 22 s |
@@ -216,3 +216,46 @@ Not covered by this run: the uneven service of ports that wait for one link (REA
 The four-state run had last passed on dc13cbd, before the policer and the turn were merged, and three faults stood behind each other. Icarus cannot elaborate a write to one bit of the scheduler's two-dimensional packed `turn` output with loop indices, so the copy for Icarus now keeps the turns in an unpacked array of rows (534abce). The run then failed on its first reply, which reads the version register, still expected as 1 (7504aab). Last, every Ethernet frame was dropped: the policer reads its settings from a block RAM that no reset clears, and our block RAM simulation models started unknown, where the configured device starts every word at zero. The models now start at zero (30ceab6), and the run passes with traffic on every port type (8 frames committed on Ethernet 0, 105 to 107 on every link, replies on both spacecraft computers, 69 signal groups never unknown over 320 us). Verilator had hidden the last fault, because it starts memories at zero.
 
 tb-all and coverage ran on this tree for the first time: tb_r1_rate, tb_r3_small_returns, the fifteen policing tests, the gap tests and every recovery test passed or failed only as listed. The longest tests were tb_unit_sc_fast (43 minutes), tb_r8_max_telecommands (35 minutes) and tb_police_rate_lowest (29 minutes).
+
+```
+Seeds
+  seed 1: no result
+  seed 2: no result
+  seed 3: no result
+  seed 4: FAIL, tightest clk_lw[3] 60.60 MHz against 125.00 (-51.5%), missed clk_core 70.19, clk_eth 69.83, clk_lw[0] 69.17, clk_lw[3] 60.60, link_rx_clk[1] 244.44, link_rx_clk[5] 184.60, hold not clean
+  closure: committed seed 2 fails, 0 other seed(s) pass, 3 without a result: NOT MET
+Result
+  FAIL: bitstream, four-state, pnr
+```
+
+The summary's figures for seed 4 are nextpnr's estimates after placement, because its routing never ended; `scripts/release_summary.py` takes the last clock table of the log whether or not routing finished, and fails the seed only because no hold result follows.
+
+# Ninth release run, of 30ceab6
+
+`make release RELEASE_JOBS=6` was run on a clean clone of 30ceab6 from 05:08 to 06:43, with the CAM's registered read address, the policer's size cuts and the fixes of the four-state run. Every step passed but place and route, so no bitstream was packed and 30ceab6 is not a release.
+
+| Step | Outcome | Time |
+|---|---|---|
+| synth | pass: 58,570 LUT4, 4,226 CCU2C, 575 LUT RAMs, 51,914 flip-flops, 198 block RAMs | 6 min 29 s |
+| pnr | fail: no seed left strict legalisation in 81 minutes; stopped (run 26 in `runs/pnr_full.md`) | 87 min 28 s |
+| bitstream | not packed | |
+| tb-all | pass: 76 tests, 72 passed and 4 failed as listed misses (tb_police_delays, tb_recovery_inorder_flush_conflict, tb_unit_multicast_then_idle, tb_unit_sc_slowest on its time-out); the three Ethernet egress drop tests pass | 88 min 16 s |
+| coverage | pass: 93.3% of lines (3,760 of 4,030) by the CI set, floor 90% | 31 min 57 s |
+| netlist-smoke | pass: tb_smoke, tb_link_bring_up and tb_police_rate_zero | 61 min 4 s |
+| four-state | pass, with traffic on every port type | 16 min 27 s |
+| model | pass: 10 runs pass and 25 must-fail variants fail | 35 min 8 s |
+
+```
+Release run of 30ceab6223f9d89f31f6f20c1a0cc903fd37937d
+Seeds
+  seed 1: FAIL, no clock table, hold not clean
+  seed 2: FAIL, no clock table, hold not clean
+  seed 3: FAIL, no clock table, hold not clean
+  seed 4: FAIL, no clock table, hold not clean
+  closure: committed seed 2 fails, 0 other seed(s) pass, 0 without a result: NOT MET
+Result
+  FAIL: bitstream, pnr
+```
+
+The longest tests were tb_unit_sc_fast (31 minutes) and tb_police_rate_lowest (26 minutes). Not covered by this run: any routed figure of the tree, hold, the clock crossings and the delay taps, which need a placement first, and any hardware.
+
