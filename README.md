@@ -78,7 +78,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 
 **Release 1.0 is 27b1d40.** `make release` on a clean clone of that commit passed (the seventh release run, `runs/release_run.md`): the committed seed 2 and seeds 3 and 4 met every clock with hold, and every test but two listed misses passed.
 
-**Release 2.0 is not made.** The main line is the release 2 tree: per-routing-ID policing on Ethernet ingress (32 token buckets per port, specification section Policing), four Ethernet causes for policed frames and the Ethernet egress drops, and the turn of a freed destination, which serves ports that wait for one link evenly. The version register reads 2.0 (0x00020000) since e010eaa. Every test, coverage, the netlist smoke test and the models pass on this tree, but it does not yet place and route: at 88% of the device the static placer's strict legalisation did not end on three of four seeds of e010eaa (run 25), and in the ninth release run (30ceab6) none of the four seeds left it in 81 minutes (run 26), so no seed of this tree has routed.
+**Release 2.0 is not made.** The main line is the release 2 tree: per-routing-ID policing on Ethernet ingress (32 token buckets per port, specification section Policing), four Ethernet causes for policed frames and the Ethernet egress drops, and the turn of a freed destination, which serves ports that wait for one link evenly. The version register reads 2.0 (0x00020000) since e010eaa. The full test list with its four listed misses, coverage, the netlist smoke test, the four-state run and the models pass on this tree, but it does not yet place and route: at 88% of the device the static placer's strict legalisation did not end on three of four seeds of e010eaa (run 25), and in the ninth release run (30ceab6) none of the four seeds left it in 81 minutes (run 26), so no seed of this tree has routed.
 
 ### Met
 

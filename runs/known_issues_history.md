@@ -15,3 +15,16 @@ The README's list of known issues was rewritten to the present tree when policin
 | 50, the merged scheduler kept off the main line | no longer relevant: the turn on the main line replaces it, at about 1,350 LUT4 against 1,460 | `runs/fair_service.md` |
 | 19, CI time | the figure moved to the status table | |
 | 31 and 48, lockstep comparisons and control-set counts | history of the size work, kept in `runs/control_sets.md` | |
+
+## After the first release runs of the release 2 tree
+
+The list was rewritten again after the eighth and ninth release runs. These items changed or left it:
+
+| Item as it stood at d4eb85e | Now | Record |
+|---|---|---|
+| 1, run 24 unfinished, no routed figure of the tree | replaced by the legalisation stall of runs 25 and 26, the present cause of the open closure | `runs/pnr_full.md` |
+| 2, size at 316f359 (73,680 LUT cells) | the figures of the ninth release run (73,370 LUT cells at 30ceab6) | `runs/release_run.md` |
+| 3, policer growth of 15.3% in LUT4 and 20.5% in packed cells | 14.7% and 18.5% after the size cuts and the CAM address register | `runs/ooc_eth_policer.md` |
+| 5, a held access waits up to 24 cycles; tb_police_rate_lowest not rerun; no test of causes 17 to 19 | the bound is 40 cycles, worked out from the sequencer, in the specification and the interface; tb_police_rate_lowest gave the same -0.0072% on the present policer; cause 19 is made at the pins and causes 17 and 18 are shown held at zero | `runs/policing_tests.md`, `runs/egress_drops.md` |
+| 25, the Ethernet port's seed 4 meets clk_eth by 0.06 ns out of context | seed 3 of the merged port misses the 166.7 MHz aim on the token-bit pick | `runs/ooc_eth_policer.md` |
+| 36, policer rows 8 and 10 not rerun | both caught again on the present policer | `runs/policing_tests.md` |
