@@ -152,7 +152,7 @@ Each item gives its figure, cause and run. The review tables in `doc/design_revi
 33. The wait bounds assume that a board frees credit at link pace; a board freeing one unit every 39 us passes the 40 us stall rule while a jumbo waits about 1.4 ms, and no minimum credit rate is specified.
 34. The reference model does not model a spacecraft-computer egress discarding for lack of room, so tb_unit_table_writes sends only what the UART can carry, and it took 2,999 s against its 3,600 s limit beside other jobs.
 35. tb_recovery_credit allows each held probe 10.5 us past its due time, so a router that holds probes briefly after the link goes down still passes, and the probes' wait during the stall is not checked.
-36. The planted faults for the long checks are judged by their rows' tests only; the rate checks judge loss, link state and a board's offer, not the delivered rate, so a fault that only slows a port may pass (worked out, not run). Policer rows 8 and 10 were rewritten for the reworked RTL lines and not rerun.
+36. The planted faults for the long checks are judged by their rows' tests only; the rate checks judge loss, link state and a board's offer, not the delivered rate, so a fault that only slows a port may pass (worked out, not run). Policer rows 8 and 10 were caught again on the policer of 6c56c26 (`runs/policing_tests.md`); the size cuts of 4164635 changed the policer after that and the rows were not run on it.
 37. tb_r1_rate's share figures count a port as passed over when another source takes a link it waits for; in the minimum-frame phases a port was passed over up to 13 times in a row at 316f359, where 24 frames of each port queue at once, and the test judges loss and rates, not that count. It runs about 20 minutes per alignment outside CI.
 38. The policer keeps its settings in a block RAM that no reset clears, as the specification asks, so its state after power-up is the configured device's all-zero content (every bucket disabled). Our block RAM simulation models start at zero for that reason (30ceab6); Verilator starts memories at zero anyway, so only the four-state run saw the fault, and no check reads the configured content of the policer's block RAM from a bitstream.
 39. LUT RAM far from its logic, the cause of release 1.0's misses, is fixed only in the CAM (`runs/port_lutram.md`). A register stage on the Ethernet engine's offered-header RAM met 120 MHz on four seeds out of context and passed the core benches, but made tb_eth_counters and tb_police_min_gap count one packet more than the model, and it was reverted unexplained (`runs/engine_lutram.md`). The egress buffer's output queue gained nothing from a head register, because its read address already comes straight from a register.
