@@ -84,7 +84,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 
 | Item | Figure | Source |
 |---|---|---|
-| CI (`.ci/run` in a clean clone, empty HOME) | CI_FIGURE | CI_SOURCE |
+| CI (`.ci/run` in a clean clone, empty HOME) | passed in 14.2 minutes beside one placement-only run (`ci: 8 passed, 0 failed`; the top-level CI set 29 passed with tb_police_delays its one listed miss), against the 20-minute aim. On a machine loaded to about 35 by two release runs, tb_drifting_clocks ended on its 2,400 s time-out, so the set's wall-clock limits need a machine that is not overloaded | a clean clone of bc81cbb; the failing run on 30ceab6 |
 | Full test list and coverage | 73 tests: 69 pass and 4 fail as listed misses (tb_police_delays, tb_recovery_inorder_flush_conflict, tb_unit_multicast_then_idle, tb_unit_sc_slowest on its time-out) in 116 minutes; line coverage by the CI set 93.2% (3,751 of 4,024) against the 90% floor | the eighth release run (e010eaa), `runs/release_run.md` |
 | Policing, top level | 15 tests compare every decision with the reference model with no tolerance (entry, bucket, enable, length, verdict, commit); 14 pass and tb_police_delays is a listed miss (known issue 4). tb_police_random: 10,403 decisions over four ports and eight buckets each; tb_police_babbler: the babbler passed 33,210 bytes against 35,036 allowed and the others' frames to an idle link started within 0.879 us; tb_police_rate_lowest: R = 67 within 0.0072% of the setting; tb_police_wrap_32 and _33: buckets idle past 2^32 and 2^33 cycles read full; tb_police_writes: control and depth writes to the bucket being decided held 9 to 55 us, others landing 2.0 us after they are sent | `runs/policing_tests.md`; the whole set again in the eighth release run (e010eaa) and after the policer's size cuts (72ccb60) |
 | Ethernet egress drops | tb_egress_disabled_waiting makes cause 19 at the pins (two waiting packets dropped, counter 219 up by exactly 2, the frame on the wire delivered intact); tb_egress_too_long and tb_egress_no_room_waits hold causes 18 and 17 at zero in the cases closest to them; four planted faults caught | `runs/egress_drops.md` (521de2e) |
@@ -94,7 +94,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 | Control unit, crossbar and link port out of context | the control unit with 224 counters meets every aim on eight seeds (clk_ctrl from 106.29 MHz against 66.7, clk_core from 123.79 MHz against 120); the crossbar 212.95 to 230.68 MHz; the link port clk_lw 180.77 to 187.55 MHz and its receive clock 352.24 to 375.80 MHz | `runs/ooc_ctrl.md`, `runs/ooc_core.md` (6173084), `runs/port_lutram.md` (e010eaa) |
 | Reference model | 80 unit tests and 10 model tests pass, 34 of them the policer's, written from the specification apart from the model | `make refmodel-test` at 6c56c26 |
 | Murphi models | `make model` passed every run: 10 runs pass and 25 must-fail variants fail, among them sched_fair (the turn, a waiting unicast passed over at most once, 16,308,653 states) and sched_fair_three | the eighth release run (e010eaa), in 59 minutes |
-| Unit benches | core bench 24 cases with res_tenure a listed miss (known issue 31), in-order bench 21 cases with fair_link (failing before the turn), Ethernet bench with a policer section and six mutants, link bench 18 cases, control benches with 224 counters, every mutant caught | CI at CI_COMMIT |
+| Unit benches | core bench 24 cases with res_tenure a listed miss (known issue 31), in-order bench 21 cases with fair_link (failing before the turn), Ethernet bench with a policer section and six mutants, link bench 18 cases, control benches with 224 counters, every mutant caught | CI at bc81cbb (RTL of 30ceab6) |
 | UARTs at both baud limits | a spacecraft-computer port carries 1,012-byte space packets both ways at divider 16 and 65,535 (763 baud, 14.09 s simulated in 458 s) and its planted bit-time fault fails | `make sc-port-unit` at fefe82e |
 | Netlist smoke test | tb_smoke, tb_link_bring_up and tb_police_rate_zero (policing verdicts, drop counters and settings writes with buckets at R = 0, which need no probe) pass on the synthesized netlist; with the planted wiring fault tb_smoke fails | the eighth release run (e010eaa); `runs/netlist_checks.md` |
 | Four-state run (Icarus) | all six links up, two telecommands, Ethernet frames in and out and traffic on every link for 320 us with 69 signal groups never unknown; fails on a planted unknown | `make top-four-state` on the tree of 30ceab6, `runs/release_run.md` (eighth run), `runs/four_state_traffic.md` |
