@@ -156,3 +156,4 @@ Each item gives its figure, cause and run. The review tables in `doc/design_revi
 37. tb_r1_rate's share figures count a port as passed over when another source takes a link it waits for; in the minimum-frame phases a port was passed over up to 13 times in a row at 316f359, where 24 frames of each port queue at once, and the test judges loss and rates, not that count. It runs about 20 minutes per alignment outside CI.
 38. The policer keeps its settings in a block RAM that no reset clears, as the specification asks, so its state after power-up is the configured device's all-zero content (every bucket disabled). Our block RAM simulation models start at zero for that reason (30ceab6); Verilator starts memories at zero anyway, so only the four-state run saw the fault, and no check reads the configured content of the policer's block RAM from a bitstream.
 39. LUT RAM far from its logic, the cause of release 1.0's misses, is fixed only in the CAM (`runs/port_lutram.md`). A register stage on the Ethernet engine's offered-header RAM met 120 MHz on four seeds out of context and passed the core benches, but made tb_eth_counters and tb_police_min_gap count one packet more than the model, and it was reverted unexplained (`runs/engine_lutram.md`). The egress buffer's output queue gained nothing from a head register, because its read address already comes straight from a register.
+40. The top-level tests end on wall-clock time-outs, so a machine loaded far beyond its cores can fail a passing test: with two release runs beside it, CI's tb_drifting_clocks ended on its 2,400 s time-out on 30ceab6, and the same set passed in 14.2 minutes on bc81cbb with the same RTL.
