@@ -546,6 +546,8 @@ Run 26 is the pnr step of the ninth release run on a clean clone of 30ceab6: the
 | 25 | e010eaa | 73,711 | 84,429 | 4 (of 1 to 4, and none of two placement-only runs of seed 2) |
 | 26 | 30ceab6 | 73,370 | 84,419 | none in 81 minutes |
 
+After the release run, the same netlist was placed alone on an otherwise quiet machine (`--no-route`, two threads each): seeds 5, 6 and 7 with the block RAM plan began legalising at 07:06 and had not finished at 07:37, and seed 2 without the block RAM plan (`FLOORPLAN_RAMS=0`, the block RAMs placed by the placer) began at 06:49 and had not finished after 48 minutes. So the stall is not the block RAM plan's, and none of eight seeds of this tree (1 to 7, and 2 without the plan) has legalised.
+
 The 341 cells that the CAM and policer changes took out did not help. What makes this tree's legalisation stall where run 24's finished has not been found: the turn of a freed destination is the one RTL change between the two, about 800 cells in the scheduler and engines, and nextpnr 0.11 prints nothing from inside the legaliser. The next step is a smaller design, with the legalisation of each candidate tried on a placement-only run before a release run.
 
 ## Not met or not checked
