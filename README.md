@@ -117,7 +117,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 
 Each item gives its figure, cause and run. The review tables in `doc/design_review.rst` carry the same findings with their tests, and `runs/known_issues_history.md` says which items of release 1.0's list were closed and how.
 
-1. The release 2 tree does not yet place reliably. At 88.1% of the LUT cells (73,711 at e010eaa, 84,429 cells to legalise) the static placer's strict legalisation did not end on seeds 1 to 3 in 104 minutes, nor in two placement-only runs, while seed 4 legalised in about 17 minutes with its wirelength doubled and routed slowly (run 25, `runs/pnr_full.md`); all four seeds of run 24 (83,648 cells) had legalised. In the ninth release run (30ceab6, 73,370 LUT cells and 84,419 cells to legalise) no seed left legalisation in 81 minutes (run 26), and seed 4 of run 25 was stopped in routing with 50,388 arcs left after 3.2 hours. The design must get smaller before closure can be tried again. The HeAP placer gives up on a flip-flop of the Ethernet ingress, router2 does not converge on this design, and moving control sets of up to eight flip-flops into logic costs more LUT cells than it saves in sets. Release 1.0's misses were small control sets and LUT RAMs placed far from their readers; the LUT RAM regions for the CAMs and egress queues (`FLOORPLAN_LUTRAM=1`) are off and their trial did not end (`runs/lutram_regions.md`).
+1. The release 2 tree does not yet place reliably. At 88.1% of the LUT cells (73,711 at e010eaa, 84,429 cells to legalise) the static placer's strict legalisation did not end on seeds 1 to 3 in 104 minutes, nor in two placement-only runs, while seed 4 legalised in about 17 minutes with its wirelength doubled and routed slowly (run 25, `runs/pnr_full.md`); all four seeds of run 24 (83,648 cells) had legalised. In the ninth release run (30ceab6, 73,370 LUT cells and 84,419 cells to legalise) no seed left legalisation in 81 minutes, nor seeds 5 to 7 placed alone in 31 minutes, nor seed 2 without the block RAM plan in 48 minutes (run 26), and seed 4 of run 25 was stopped in routing with 50,388 arcs left after 3.2 hours. The design must get smaller before closure can be tried again. The HeAP placer gives up on a flip-flop of the Ethernet ingress, router2 does not converge on this design, and moving control sets of up to eight flip-flops into logic costs more LUT cells than it saves in sets. Release 1.0's misses were small control sets and LUT RAMs placed far from their readers; the LUT RAM regions for the CAMs and egress queues (`FLOORPLAN_LUTRAM=1`) are off and their trial did not end (`runs/lutram_regions.md`).
 2. The design is far above the customer's 45,800-LUT estimate: 58,570 LUT4, 4,226 CCU2C, 575 LUT RAMs and 51,914 flip-flops in synthesis at 30ceab6, packed into 73,370 LUT cells (87.7%), with 198 of 208 block RAMs and no multiplier, where release 1.0 packed 69,859 LUT cells (83.5%) and 194 block RAMs (the ninth release run). The largest parts are the 13 source engines (about 20,100 LUT cells, the four Ethernet engines 3,197 LUT4 each), the scheduler (7,700), the control unit (8,989) and the four Ethernet ports (3,407 each).
 3. The policer misses its growth limit: the Ethernet port grows 14.7% in LUT4 (2,190 to 2,511) and 18.5% in packed cells (2,876 to 3,407) against under a tenth (`make ooc-eth` at 44f698c). The drop count now goes through the refill's step adder and two smaller cuts took 71 cells per port (`runs/ooc_eth_policer.md`), and the registered CAM address put back 12 LUT4. The carry chains of the exact arithmetic (33-bit times, a 35-bit step adder over 22 steps, two 20-bit subtractions) and two LUT RAMs pack to about 190 of the 288 cells allowed. A multiplier-based refill was estimated at about 120 cells less and not tried, because Yosys does not infer the ALU54B adders it needs.
 4. The refill instant comes 68 to 76 ns after byte 47 reaches the RGMII pins, against the 48 ns that the specification derives from the first row of the latency budget, so the write-back comes 188 ns after the last byte against 176 ns (tb_police_delays, listed miss). The receive path before the frame handler (input registers, two capture stages, the LUT RAM FIFO and its pointer crossing) takes about 9 clk_eth cycles, where the budget row gives 6. Every decision still matches the model, which is given the instant, and the 3 us latency is not at risk (0.879 us at worst with policing on).
