@@ -85,7 +85,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 | Item | Figure | Source |
 |---|---|---|
 | CI (`.ci/run` in a clean clone, empty HOME) | passed in 14.2 minutes beside one placement-only run (`ci: 8 passed, 0 failed`; the top-level CI set 29 passed with tb_police_delays its one listed miss), against the 20-minute aim. On a machine loaded to about 35 by two release runs, tb_drifting_clocks ended on its 2,400 s time-out, so the set's wall-clock limits need a machine that is not overloaded | a clean clone of bc81cbb; the failing run on 30ceab6 |
-| Full test list and coverage | 73 tests: 69 pass and 4 fail as listed misses (tb_police_delays, tb_recovery_inorder_flush_conflict, tb_unit_multicast_then_idle, tb_unit_sc_slowest on its time-out) in 116 minutes; line coverage by the CI set 93.2% (3,751 of 4,024) against the 90% floor | the eighth release run (e010eaa), `runs/release_run.md` |
+| Full test list and coverage | 76 tests: 72 pass and 4 fail as listed misses (tb_police_delays, tb_recovery_inorder_flush_conflict, tb_unit_multicast_then_idle, tb_unit_sc_slowest on its time-out) in 88 minutes; line coverage by the CI set 93.3% (3,760 of 4,030) against the 90% floor | the ninth release run (30ceab6), `runs/release_run.md`; the eighth (e010eaa) gave 69 of 73 and 93.2% |
 | Policing, top level | 15 tests compare every decision with the reference model with no tolerance (entry, bucket, enable, length, verdict, commit); 14 pass and tb_police_delays is a listed miss (known issue 4). tb_police_random: 10,403 decisions over four ports and eight buckets each; tb_police_babbler: the babbler passed 33,210 bytes against 35,036 allowed and the others' frames to an idle link started within 0.879 us; tb_police_rate_lowest: R = 67 within 0.0072% of the setting; tb_police_wrap_32 and _33: buckets idle past 2^32 and 2^33 cycles read full; tb_police_writes: control and depth writes to the bucket being decided held 9 to 55 us, others landing 2.0 us after they are sent | `runs/policing_tests.md`; the whole set again in the eighth release run (e010eaa) and after the policer's size cuts (72ccb60) |
 | Ethernet egress drops | tb_egress_disabled_waiting makes cause 19 at the pins (two waiting packets dropped, counter 219 up by exactly 2, the frame on the wire delivered intact); tb_egress_too_long and tb_egress_no_room_waits hold causes 18 and 17 at zero in the cases closest to them; four planted faults caught | `runs/egress_drops.md` (521de2e) |
 | Policer out of context | the Ethernet port with its policer and registered CAM address meets clk_eth 125 MHz with 22% to 42% to spare on seeds 1 to 4 (174.64, 168.52, 152.16 and 177.40 MHz) and clk_core 120 MHz (149.70 to 157.38 MHz); seed 3 misses the 166.7 MHz aim (known issue 25); no DSP block | `make ooc-eth` at 44f698c (the RTL of 30ceab6) |
@@ -93,11 +93,11 @@ Figures below name the commit or run that made them. Records of the runs are in 
 | Scheduler and engines out of context | the scheduler with the turn and the idle-link logic in its harness 135.48, 142.67, 130.80 and 141.86 MHz, the Ethernet engine 122.53 to 131.93 MHz (aim 120 on four seeds) | `runs/fair_service.md` (4c369c2), `runs/engine_lutram.md` (e010eaa) |
 | Control unit, crossbar and link port out of context | the control unit with 224 counters meets every aim on eight seeds (clk_ctrl from 106.29 MHz against 66.7, clk_core from 123.79 MHz against 120); the crossbar 212.95 to 230.68 MHz; the link port clk_lw 180.77 to 187.55 MHz and its receive clock 352.24 to 375.80 MHz | `runs/ooc_ctrl.md`, `runs/ooc_core.md` (6173084), `runs/port_lutram.md` (e010eaa) |
 | Reference model | 80 unit tests and 10 model tests pass, 34 of them the policer's, written from the specification apart from the model | `make refmodel-test` at 6c56c26 |
-| Murphi models | `make model` passed every run: 10 runs pass and 25 must-fail variants fail, among them sched_fair (the turn, a waiting unicast passed over at most once, 16,308,653 states) and sched_fair_three | the eighth release run (e010eaa), in 59 minutes |
+| Murphi models | `make model` passed every run: 10 runs pass and 25 must-fail variants fail, among them sched_fair (the turn, a waiting unicast passed over at most once, 16,308,653 states) and sched_fair_three | the ninth release run (30ceab6), in 35 minutes, and the eighth (e010eaa) |
 | Unit benches | core bench 24 cases with res_tenure a listed miss (known issue 31), in-order bench 21 cases with fair_link (failing before the turn), Ethernet bench with a policer section and six mutants, link bench 18 cases, control benches with 224 counters, every mutant caught | CI at bc81cbb (RTL of 30ceab6) |
 | UARTs at both baud limits | a spacecraft-computer port carries 1,012-byte space packets both ways at divider 16 and 65,535 (763 baud, 14.09 s simulated in 458 s) and its planted bit-time fault fails | `make sc-port-unit` at fefe82e |
-| Netlist smoke test | tb_smoke, tb_link_bring_up and tb_police_rate_zero (policing verdicts, drop counters and settings writes with buckets at R = 0, which need no probe) pass on the synthesized netlist; with the planted wiring fault tb_smoke fails | the eighth release run (e010eaa); `runs/netlist_checks.md` |
-| Four-state run (Icarus) | all six links up, two telecommands, Ethernet frames in and out and traffic on every link for 320 us with 69 signal groups never unknown; fails on a planted unknown | `make top-four-state` on the tree of 30ceab6, `runs/release_run.md` (eighth run), `runs/four_state_traffic.md` |
+| Netlist smoke test | tb_smoke, tb_link_bring_up and tb_police_rate_zero (policing verdicts, drop counters and settings writes with buckets at R = 0, which need no probe) pass on the synthesized netlist; with the planted wiring fault tb_smoke fails | the ninth release run (30ceab6) and the eighth (e010eaa); `runs/netlist_checks.md` |
+| Four-state run (Icarus) | all six links up, two telecommands, Ethernet frames in and out and traffic on every link for 320 us with 69 signal groups never unknown; fails on a planted unknown | the ninth release run (30ceab6); its faults found in the eighth, `runs/release_run.md`; `runs/four_state_traffic.md` |
 | Review case B2 and the open scheduler bounds | tb_unit_overlapping_aged reaches B2 as the review gives it and fails with its planted fault (27.5 us); tb_unit_two_link_conflict measures the multicast granted after 1,654.7 us, two tenures and the hand-off, its unicasts within 0.803 us; tb_recovery_inorder_flush drops 24 packets of a down link 330.4 us after it went down | `runs/gap_cases.md` (4b98f75) |
 | Planted faults for the long checks | rows 4, 5 and 7 have clean verdicts, rows 8 to 10 (policer) are caught, rows 8 and 10 again on the present policer | `runs/planted_top_checks.md`, `runs/policing_tests.md` (6c56c26) |
 | Pin plan | 152 pins in 116 ports pass the pin check; each of 15 bad plans fails it | `make pins-check` in CI |
@@ -157,3 +157,4 @@ Each item gives its figure, cause and run. The review tables in `doc/design_revi
 38. The policer keeps its settings in a block RAM that no reset clears, as the specification asks, so its state after power-up is the configured device's all-zero content (every bucket disabled). Our block RAM simulation models start at zero for that reason (30ceab6); Verilator starts memories at zero anyway, so only the four-state run saw the fault, and no check reads the configured content of the policer's block RAM from a bitstream.
 39. LUT RAM far from its logic, the cause of release 1.0's misses, is fixed only in the CAM (`runs/port_lutram.md`). A register stage on the Ethernet engine's offered-header RAM met 120 MHz on four seeds out of context and passed the core benches, but made tb_eth_counters and tb_police_min_gap count one packet more than the model, and it was reverted unexplained (`runs/engine_lutram.md`). The egress buffer's output queue gained nothing from a head register, because its read address already comes straight from a register.
 40. The top-level tests end on wall-clock time-outs, so a machine loaded far beyond its cores can fail a passing test: with two release runs beside it, CI's tb_drifting_clocks ended on its 2,400 s time-out on 30ceab6, and the same set passed in 14.2 minutes on bc81cbb with the same RTL.
+41. `scripts/release_summary.py` reads the last clock table of a seed's log whether routing finished or not, so a seed stopped in routing is shown with nextpnr's estimates after placement (seed 4 of the eighth release run, `runs/release_run.md`). Such a seed still fails, because no hold result follows, but its figures are not routed ones. The summary does not say which kind it read.
