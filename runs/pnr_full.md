@@ -523,7 +523,7 @@ Router1 was still converging on seeds 2 and 3 when this record was written, two 
 
 Run 25 is the pnr step of the eighth release run (`runs/release_run.md`) on a clean clone of e010eaa, the tree of run 24 with the turn of a freed destination and the version register at 2.0. Synthesis moved 956 control sets under four flip-flops into logic, leaving 1,834 sets (19 of a single flip-flop). Packing gave 73,711 LUT cells of 83,640 (88.1%, 87% in run 24), 51,886 flip-flops and 198 block RAMs, and the static placer had 84,429 cells to legalise (83,648 in run 24).
 
-The static placer spreads the cells until they overlap by less than a tenth and then legalises them strictly, one cell at a time, ripping up cells that are in the way. On every seed the spreading ended about six minutes after packing, at 9.9% to 10.0% overlap of the logic cells and a wirelength of about 420,000. Seed 4 left legalisation after about 17 minutes, with its wirelength doubled to 865,639 (run 24 saw the same doubling, to 806,483 to 819,236). Seeds 1, 2 and 3 began legalising at 03:01 and had not finished at 04:45, when they were stopped; a placement-only run of seed 2 on the same netlist, and one with the LUT RAM regions of `runs/lutram_regions.md`, did not finish in 106 and 91 minutes either. nextpnr's legaliser ends with an error only after eight times as many attempts as there are cells, so a run can spend hours there. All four seeds of run 24 legalised, so the 781 more cells of this tree seem to have taken the placer over an edge. The HeAP placer, tried on the same netlist with the block RAM plan, stopped with "Unable to find legal placement for cell 'g_eth[2].port.ingress.write_data_staged_TRELLIS_FF_Q_5'" after 10,001 attempts, and with no limit on attempts it had not finished its first legalisation after 12 minutes and was stopped. Moving control sets of up to eight flip-flops into logic (`SMALL_SET=8`) left 1,691 sets against 1,834 but 74,043 LUT cells against 73,711, so it was not taken.
+The static placer spreads the cells until they overlap by less than a tenth and then legalises them strictly, one cell at a time, ripping up cells that are in the way. On every seed the spreading ended about six minutes after packing, at 9.9% to 10.0% overlap of the logic cells and a wirelength of about 420,000. Seed 4 left legalisation after about 17 minutes, with its wirelength doubled to 865,639 (run 24 saw the same doubling, to 806,483 to 819,236). Seeds 1, 2 and 3 began legalising at 03:01 and had not finished at 04:45, when they were stopped; a placement-only run of seed 2 on the same netlist, and one with the LUT RAM regions of `runs/lutram_regions.md`, did not finish in 106 and 91 minutes either. nextpnr's legaliser ends with an error only after eight times as many attempts as there are cells, so a run can spend hours there. All four seeds of run 24 legalised, so the 781 more cells of this tree seem to have taken the placer over an edge. The HeAP placer, tried on the same netlist with the block RAM plan, stopped with "Unable to find legal placement for cell 'g_eth[2].port.ingress.write_data_staged_TRELLIS_FF_Q_5'" after 10,001 attempts, and with no limit on attempts it had not finished its first legalisation after 12 minutes and was stopped. Moving control sets of up to eight flip-flops into logic (`SMALL_SET=8`) left 1,691 sets against 1,834 but 74,043 LUT cells against 73,711, so it was not taken. Adding `-abc9` to `synth_ecp5` gave exactly the same 58,570 LUT4 and 73,370 LUT cells on the tree of run 26, because the ECP5 synthesis of this Yosys already maps with ABC9.
 
 Seed 4's estimates after placement were clk_core 70.19, clk_eth 69.83, clk_lw[0] 69.17, clk_lw[3] 60.60, clk_ctrl 61.53 MHz, with link_rx_clk[1] and [5] at 244.44 and 184.60 MHz. Its routing ran beside the other runs of the session:
 
