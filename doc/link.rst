@@ -315,7 +315,8 @@ Cause      Fault
 A comma inside a frame cuts it, so a frame whose end symbol was lost is
 dropped at the next idle frame instead of waiting for the next start symbol.
 Without that rule the model finds a state in which the open frame keeps its
-units for good and the window never returns to full.
+units for good and the window never returns to full. A start symbol inside a
+frame cuts it as well and starts a new frame.
 
 The receiver holds the two newest words of a frame back, because only the
 end symbol tells which word is the CRC. Words leave that delay into the
@@ -369,9 +370,10 @@ any         The port is disabled, or the ingress buffer      DOWN
             the core or of its write side)
 ==========  ===============================================  ===============
 
-The link-down counter (cause 7) counts each time the link leaves UP. An
-ALIGN that ends at the align limit, as with a board that is powered off, is
-not counted again and again.
+The link-down counter (cause 7) counts each time the link leaves UP, except
+when a reset of its own link word domain takes it down. An ALIGN that ends at
+the align limit, as with a board that is powered off, is not counted again
+and again.
 
 A DOWN end needs to see the far clock stopped before it leaves, so that both
 ends pass through DOWN and clear their counts together. An end that is

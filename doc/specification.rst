@@ -496,8 +496,8 @@ the CRC-16 does not match                                2 CRC error
 the APID table entry for its APID is not valid           7 unknown APID
 =======================================================  ==================
 
-After a header error the port hunts again from the next byte, and after a
-no-room failure it skips the packet's bytes. The 1,012-byte limit is the
+After a header error or a receive error the port hunts again from the next
+byte, and after a no-room failure it skips the packet's bytes. The 1,012-byte limit is the
 port's 1,024-byte packet limit less the 12-byte header, and 1,024 bit times
 are 8.9 ms at 115,200 baud. The multiple of 4 keeps the router's words
 aligned with the space packet, as in the reference's UART handler. Packet
@@ -647,7 +647,7 @@ routing ID register (reset 0x7F3). The payload is the prefix and then:
 ======  =======================================================================
 Word    Content
 ======  =======================================================================
-0       [31:16] 0x484B, [15:0] housekeeping packet count, modulo 65,536
+0       [31:16] 0x484B, [15:0] housekeeping packet count, modulo 65,536, 0 in the first packet after reset
 1       Mission time seconds when the packet is built
 2       Mission time ticks when the packet is built
 3       [12:0] port-up mask, [20:16] discrete inputs, [24] PPS present
@@ -1569,7 +1569,7 @@ the counter unit loses none of them, however many arrive at once.
      - FCS error
      - CRC-32 error
      - CRC-16 error
-     - telecommand with a nonzero status
+     - telecommand with a nonzero status or a command left out of a full reply
    * - 3
      - length error: below 64 or above 9,216 bytes
      - length error: length field wrong, below 13 or above 9,216 bytes
