@@ -81,6 +81,7 @@ $(OOC_PATHS_DIR)/core.json: $(CORE_UNIT_RTL)
 	yosys -q -l $(OOC_PATHS_DIR)/core.yosys.log \
 	  -p "read_slang --keep-hierarchy --top core -D SYNTHESIS $(CORE_UNIT_RTL)" \
 	  -p "hierarchy -check -top core" \
+	  -p "scratchpad -copy abc9.script.flow3 abc9.script" \
 	  -p "synth_ecp5 -nowidelut -noflatten -top core -json $@"
 
 ooc-core-paths: $(OOC_PATHS_DIR)/core.json flow/ooc_core_paths.py

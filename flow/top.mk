@@ -40,6 +40,10 @@ CELL_DECLARATIONS = -v $(ECP5_CELLS_BB) -v tb/netlist/DP16KD.sv --blackboxed-mod
 # A thread takes the stack limit as its size, so the limit is raised.
 YOSYS_STACK_KB ?= 262144
 
+# LUT mapping runs ABC's flow3 script in place of the default one, which
+# maps the whole design into about 3% fewer LUT cells, so that strict
+# legalisation of the static placer finishes (runs/pnr_full.md).
+#
 # Small control sets go back into logic before the flip-flops are mapped.
 # Placement must put a flip-flop with an enable or synchronous reset of its
 # own in a slice of its own, and where the area around its logic is full,
@@ -61,6 +65,7 @@ $(TOP_BUILD)/$(TOP).json: $(RTL_FILES) tb/netlist/DP16KD.sv scripts/small_contro
 	  -p "!python3 scripts/small_control_sets.py $(TOP_BUILD)/flops.il --below $(SMALL_SET) \
 	      --selection $(TOP_BUILD)/small_sets.txt --script $(TOP_BUILD)/small_sets.ys > $(TOP_BUILD)/small_sets.log" \
 	  -p "script $(TOP_BUILD)/small_sets.ys" \
+	  -p "scratchpad -copy abc9.script.flow3 abc9.script" \
 	  -p "synth_ecp5 -nowidelut -top $(TOP) -run map_ffs: -json $@" \
 	  -p "tee -q -o $(TOP_BUILD)/stat.txt stat"
 	cat $(TOP_BUILD)/small_sets.log
