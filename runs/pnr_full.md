@@ -550,6 +550,26 @@ After the release run, the same netlist was placed alone on an otherwise quiet m
 
 The 341 cells that the CAM and policer changes took out did not help. What makes this tree's legalisation stall where run 24's finished has not been found: the turn of a freed destination is the one RTL change between the two, about 800 cells in the scheduler and engines, and nextpnr 0.11 prints nothing from inside the legaliser. The next step is a smaller design, with the legalisation of each candidate tried on a placement-only run before a release run.
 
+## Run 27: LUT mapping with ABC's flow3 script (d69f71d)
+
+The stall of runs 25 and 26 comes from density, so we looked for LUT cells in the synthesis script before cutting RTL. `synth_ecp5` maps LUTs with ABC9's default script. Yosys also carries the scripts of ABC's own flows, chosen by `scratchpad -copy abc9.script.<name> abc9.script` before the mapping. Each was run on the RTL of 30ceab6 with the rest of the synthesis unchanged and packed with `--pack-only`:
+
+| LUT mapping | LUT cells | Flip-flops |
+|---|---|---|
+| default (before) | 73,370 | 51,914 |
+| `abc9.script.default.area` | 73,239 | 51,914 |
+| `abc9.script.flow3` | 71,120 | 51,917 |
+| `abc9.script.flow3mfs` | 70,645 | 51,914 |
+| `abc9.script.flow` | ABC stopped with exit code 134 | |
+| default, no small control set moved into logic | 73,385 | 51,914 |
+| default, only the synchronous resets of small sets moved (`dffunmap -srst-only`) | 73,489 | 51,914 |
+
+The two control-set rows show that moving the small sets into logic costs nothing in LUT cells, so it stays. With flow3 the 71,120 LUT cells (85.0%) gave 82,204 cells to legalise, and placement alone (`--no-route`, the block RAM plan, two threads each, three seeds side by side) left strict legalisation on seeds 1, 2 and 3 within 14 minutes, with the wirelength doubled as before (829,703, 844,826 and 828,655 after legalisation). Two placements of the flow3mfs netlist, seeds 2 and 4, were still legalising after 27 minutes and were stopped to free the machine, so flow3 was taken. Synthesis takes about twice as long, 11 minutes beside other jobs. The out-of-context flows use the same script.
+
+nextpnr's estimates after placement were clk_core 69.40 and 62.47 MHz, clk_eth 77.44 and 74.33, clk_lw[0] 62.72 and 57.57, clk_lw[3] 61.52 and 61.99, clk_ctrl 69.45 and 66.66 on seeds 1 and 2, and link_rx_clk[5] 136.69 MHz on seed 2. Release 1.0's seeds were estimated at about the same clk_core and clk_eth and routed a third faster. Seed 1's routing reached 221,125 arcs left after 721 s and was stopped for the tenth release run, which places and routes the same netlist on four seeds.
+
+Out of context with flow3 (d69f71d), the Ethernet port maps into 2,462 LUT4 (2,511 before) and meets clk_eth at 164.74, 175.07, 186.64 and 177.71 MHz, seed 1 missing the 166.7 MHz aim, and clk_core at 143.55 to 155.93 MHz. The Ethernet engine maps into 2,881 LUT4 (3,197) and gives 126.49, 116.51, 121.09 and 128.75 MHz against the 120 MHz aim, seed 2 missing it. The policer's growth figure compares two trees mapped with the old script and was not measured again with the new one.
+
 ## Not met or not checked
 
 - Timing: on the RTL of b1c2440 seeds 1, 2 and 3 meet every clock and seed 4 misses clk_eth by 14.8% on a displaced CAM register (run 15). clk_eth passes by 1.6% to 5.9% on the other seeds. The RTL change after b1c2440 (ed62128, freshness of an idle-link unicast decided in the engines) has not been placed or routed. Runs 13 and 14, of earlier trees, each had two seeds of four passing.
