@@ -12,9 +12,10 @@ aligns words, frames and checks the data, and keeps the link alive with idle
 traffic, but it runs on plain LVDS pins without transceivers.
 
 Between packets the sender sends idle frames. Each idle frame opens with a
-comma, which the receiver uses to find the symbol boundary and to line up
-its two lanes, and carries a credit word. A packet travels as one frame: a
-start symbol, the packet's words, a CRC-32 word and an end symbol. The
+comma, which the receiver uses to find the symbol boundary, and carries a
+credit word. In every fourth idle frame the comma is the alignment marker,
+on which the receiver lines up its two lanes. A packet travels as one frame:
+a start symbol, the packet's words, a CRC-32 word and an end symbol. The
 receiver stores a frame only when its CRC and length are right. Flow control
 uses credits for the receiver's ingress buffer, and both ends keep
 cumulative counts, so a lost symbol never loses credit for good.
@@ -38,13 +39,13 @@ the sending end is down (see Link states).
 
 The receiver samples each lane with an IDDRX1F on the forwarded clock, which
 gives two bits per receive-clock cycle. A per-lane aligner watches for the
-first seven bits of K28.5 (0011111 or 1100000) at either bit offset. The
-first comma sets the symbol boundary. Once a lane is aligned, a comma at
-another boundary becomes a candidate, and the lane moves only when a second
-comma arrives at the candidate's boundary, a multiple of five receive cycles
-later, with no comma at the present boundary in between. One bit error
-therefore cannot break a good alignment, and a comma at the present boundary
-drops the candidate. Every fifth receive cycle the aligner writes one 10-bit
+first seven bits of K28.5 (0011111 or 1100000), which K28.1 shares, at
+either bit offset. The first comma sets the symbol boundary. Once a lane is
+aligned, a comma at another boundary becomes a candidate, and the lane moves
+only when a second comma arrives at the candidate's boundary, a multiple of
+five receive cycles later, with no comma at the present boundary in between.
+One bit error therefore cannot break a good alignment, and a comma at the
+present boundary drops the candidate. Every fifth receive cycle the aligner writes one 10-bit
 code into a 16-entry LUT RAM FIFO. The receive clock drives only these
 flip-flops, the LUT RAM write port and the input registers.
 
@@ -77,17 +78,42 @@ their valid flag travels with them.
 Deskew
 ~~~~~~
 
-Both lanes carry a comma in the same symbol time of every idle frame. When
-the head of one lane is a comma and the head of the other is not, the other
-lane is behind and its head symbol is dropped. Symbols leave in pairs, one
-from each lane, once the commas line up. A pair of commas that arrive out of
-line later, or one lane with data while the other has none for eight cycles,
-is a slip and clears the deskewed state. Idle frames repeat every four
-symbol times, so the lanes may differ by up to three symbol times (60 ns).
-The lane that is behind therefore loses at most three symbols while we look
-for its comma, and at the fourth both heads are dropped. Without that limit a
-lane carrying noise without commas would hold the comma at the head of the
-other lane for good, and that lane's receive FIFO would overflow.
+Every fourth idle frame that an end sends opens with the alignment marker
+(MRK, K28.1) instead of COM, on both lanes in the same symbol time. A data
+frame between two idle frames only moves the markers further apart, so the
+markers of one lane are at least 16 symbol times (320 ns) apart. The lanes
+may differ by up to three symbol times (60 ns), either lane first. The board
+sends the markers and deskews on them as the router does.
+
+Until the lanes are deskewed, the receiver drops every symbol that reaches
+the head of a lane's FIFO except a marker. A marker waits at the head for up
+to 16 word-clock cycles (128 ns) for a marker on the other lane, and is
+dropped if none comes. When both heads are markers the lanes are deskewed,
+and symbols then leave in pairs, one from each lane. A pair with a comma on
+one lane only, or with MRK on one lane and COM on the other, is a slip and
+clears the deskewed state, and so is one lane with data while the other has
+none for eight cycles.
+
+The commas alone could not do this. They come every four symbol times, so a
+lane three symbol times behind looks the same as a lane one symbol time
+ahead, and a lane that leaves reset just after its comma of one idle frame
+has passed would be paired with the other lane's comma of the next. The
+wait rests on the 16 symbol times between markers:
+
+* Both markers of one idle frame reach the heads at most 60 ns apart, plus
+  4 ns because the receive clock takes two bits a cycle and 8 ns because
+  each lane's write pointer reaches the word clock on the first edge after
+  the write, so 72 ns, nine cycles.
+* The nearest marker of another idle frame is at least 320 - 60 = 260 ns
+  away at the pins and 248 ns at the heads, 31 cycles. A marker waiting for
+  it has been dropped long before.
+* The wait of 16 cycles leaves 56 ns to spare on the near side and 120 ns on
+  the far side.
+
+Nothing but a marker waits before deskew, so the heads keep up with the
+arrivals, and a marker that waits adds at most seven symbols to its 16-entry
+FIFO. A lane carrying noise has no markers, so the other lane's markers wait
+and go, and neither FIFO fills.
 
 Symbols and striping
 --------------------
@@ -109,7 +135,8 @@ data byte, is treated like a code error.
 ======  =====  =============================================================
 Symbol  Code   Meaning
 ======  =====  =============================================================
-COM     K28.5  Comma, opens every idle frame
+COM     K28.5  Comma, opens three idle frames in four
+MRK     K28.1  Alignment marker, a comma that opens every fourth idle frame
 CRD     K28.0  The next two symbol times hold a credit word
 FIL     K28.2  Fill inside a frame while the egress FIFO has no word ready
 SOF     K27.7  Start of frame
@@ -120,9 +147,9 @@ EBD     K30.7  End of a bad frame, which the receiver discards
 Idle frames
 ~~~~~~~~~~~
 
-An idle frame takes four symbol times (80 ns): COM, CRD and the two symbol
-times of the credit word. Idle frames follow each other until a packet can
-start. A frame may start straight after an idle frame or straight after the
+An idle frame takes four symbol times (80 ns): COM or MRK, CRD and the two
+symbol times of the credit word. Idle frames follow each other until a
+packet can start. A frame may start straight after an idle frame or straight after the
 end symbol of the previous frame.
 
 Data frames
@@ -304,7 +331,7 @@ its section on counters).
 Cause      Fault
 =========  =======================================================================
 4 frame    EBD received, a code error, a control symbol other than FIL, CRD or
-           EOF inside the frame (SOF or COM included), or the link leaving UP
+           EOF inside the frame (SOF, COM or MRK included), or the link leaving UP
 2 CRC      The CRC word differs from the CRC of the frame's words
 3 length   The length field is below 13 or above 9,216, or the frame does not
            hold exactly ceil(length / 4) words before its CRC word

@@ -2,7 +2,8 @@
 package link_pkg;
 
   // control symbols, as {K, byte}
-  localparam logic [7:0] SYM_COM = 8'hBC;  // K28.5 comma, opens every idle frame
+  localparam logic [7:0] SYM_COM = 8'hBC;  // K28.5 comma, opens three idle frames in four
+  localparam logic [7:0] SYM_MRK = 8'h3C;  // K28.1 alignment marker, a comma opening every fourth idle frame
   localparam logic [7:0] SYM_CRD = 8'h1C;  // K28.0 credit/state word follows
   localparam logic [7:0] SYM_FIL = 8'h5C;  // K28.2 fill inside a frame
   localparam logic [7:0] SYM_SOF = 8'hFB;  // K27.7 start of frame

@@ -1,13 +1,15 @@
-// Deskew and decoding of the two receive lanes on the word clock. Both lanes
-// carry a comma in the same symbol time of every idle frame, so when one lane
-// shows a comma and the other does not, the other lane is behind and its head
-// symbol is dropped. Once the commas line up, code pairs go out together and
-// are decoded in a stage of their own.
+// Deskew and decoding of the two receive lanes on the word clock. Every
+// fourth idle frame opens with an alignment marker (K28.1) on both lanes, so
+// one lane's markers are at least 16 symbol times apart. Until the lanes are
+// deskewed we drop every head but a marker as it arrives, and a marker waits
+// up to MARKER_WAIT cycles for the other lane's, so two markers that meet
+// belong to the same idle frame. Code pairs then go out together and are
+// decoded in a stage of their own.
 module link_rx_deskew
   import link_pkg::*;
 #(
   parameter int WAIT_CYCLES = 8,
-  parameter int SKEW_SYMBOLS = 3
+  parameter int MARKER_WAIT = 16
 ) (
   input  logic       clk_lw,
   input  logic       rst_lw,
@@ -23,14 +25,20 @@ module link_rx_deskew
   output logic       slip
 );
 
-  // K28.5, either disparity
+  // K28.5 or K28.1, either disparity
   function automatic logic is_comma(input logic [9:0] code);
-    return code == 10'h17C || code == 10'h283;
+    return code == 10'h17C || code == 10'h283 || code == 10'h27C || code == 10'h183;
   endfunction
 
-  // head of each lane, with its comma flag
+  // K28.1, either disparity
+  function automatic logic is_marker(input logic [9:0] code);
+    return code == 10'h27C || code == 10'h183;
+  endfunction
+
+  // head of each lane, with its comma and marker flags
   logic [9:0] head [2];
   logic [1:0] head_comma;
+  logic [1:0] head_marker;
   logic [1:0] head_valid;
   logic [1:0] take;
 
@@ -46,55 +54,41 @@ module link_rx_deskew
     // the head itself is read only while it is valid
     always_ff @(posedge clk_lw) begin
       if (lane_pop[l]) begin
-        head[l]       <= lane_code[l];
-        head_comma[l] <= is_comma(lane_code[l]);
+        head[l]        <= lane_code[l];
+        head_comma[l]  <= is_comma(lane_code[l]);
+        head_marker[l] <= is_marker(lane_code[l]);
       end
     end
   end
 
   // pairing
-  localparam int WAIT_BITS = $clog2(WAIT_CYCLES + 1);
+  localparam int WAIT_BITS = $clog2((WAIT_CYCLES > MARKER_WAIT ? WAIT_CYCLES : MARKER_WAIT) + 1);
 
+  logic [1:0]           marker;
+  logic                 both;
+  logic                 markers_meet;
+  logic                 mismatch;
+  logic                 alone;
   logic [WAIT_BITS-1:0] waited;
   logic                 give_up;
   logic                 abandon;
-  logic                 both;
-  logic                 commas_match;
-  logic                 one_comma;
   logic                 emit;
 
+  assign marker       = head_valid & head_marker;
   assign both         = &head_valid;
-  assign commas_match = &head_comma;
-  assign one_comma    = head_comma[0] != head_comma[1];
-  assign emit         = both && !one_comma && (deskewed || commas_match);
+  assign markers_meet = &marker;
+  assign mismatch     = head_comma[0] != head_comma[1] || head_marker[0] != head_marker[1];
+  assign emit         = deskewed ? both && !mismatch : markers_meet;
   assign abandon      = give_up && !both;
 
-  // A lane behind the other loses at most SKEW_SYMBOLS heads while we look
-  // for its comma. After that both heads go, so noise on one lane cannot
-  // hold the other lane's FIFO until it overflows.
-  localparam int CHASE_BITS = $clog2(SKEW_SYMBOLS + 1);
-
-  logic [CHASE_BITS-1:0] chased;
-  logic                  chase_over;
+  // Once deskewed, a head waits for the other lane's for WAIT_CYCLES, and
+  // before that a marker waits for the other lane's marker for MARKER_WAIT.
+  assign alone = deskewed ? ^head_valid : ^marker;
 
   always_comb begin
-    take = 2'b00;
-    if (both) begin
-      if (one_comma && !chase_over) take = head_comma[0] ? 2'b10 : 2'b01;
-      else                          take = 2'b11;
-    end else if (abandon) begin
-      take = head_valid;
-    end
-  end
-
-  always_ff @(posedge clk_lw or posedge rst_lw) begin
-    if (rst_lw) begin
-      chased     <= '0;
-      chase_over <= 1'b0;
-    end else if (both) begin
-      chased     <= (one_comma && !chase_over) ? chased + 1'b1 : '0;
-      chase_over <= one_comma && !chase_over && chased == CHASE_BITS'(SKEW_SYMBOLS - 1);
-    end
+    if (deskewed)          take = both ? 2'b11 : abandon ? head_valid : 2'b00;
+    else if (markers_meet) take = 2'b11;
+    else                   take = head_valid & (~head_marker | {2{give_up}});
   end
 
   // codes leaving in pairs
@@ -109,14 +103,15 @@ module link_rx_deskew
       slip        <= 1'b0;
       codes_valid <= 1'b0;
     end else begin
-      // one lane alone for too long is given up, registered one cycle ahead
-      if (both || head_valid == 2'b00 || give_up) waited <= '0;
-      else                                        waited <= waited + 1'b1;
-      give_up <= !both && head_valid != 2'b00 && !give_up && waited == WAIT_BITS'(WAIT_CYCLES - 1);
+      // a head left alone too long is given up, registered one cycle ahead
+      if (!alone || give_up) waited <= '0;
+      else                   waited <= waited + 1'b1;
+      give_up <= alone && !give_up &&
+                 waited == (deskewed ? WAIT_BITS'(WAIT_CYCLES - 1) : WAIT_BITS'(MARKER_WAIT - 1));
 
-      if (both && commas_match)                deskewed <= 1'b1;
-      else if ((both && one_comma) || abandon) deskewed <= 1'b0;
-      slip <= deskewed && ((both && one_comma) || abandon);
+      if (!deskewed && markers_meet)                        deskewed <= 1'b1;
+      else if (deskewed && ((both && mismatch) || abandon)) deskewed <= 1'b0;
+      slip <= deskewed && ((both && mismatch) || abandon);
 
       codes_valid <= emit;
     end

@@ -1,6 +1,7 @@
 // Transmit framing on the word clock, one symbol pair per request from the
 // gearbox. Between frames it sends idle frames (comma, credit symbol and the
-// credit word). A frame starts only when the credit covers the whole packet,
+// credit word), every fourth with the alignment marker as its comma.
+// A frame starts only when the credit covers the whole packet,
 // then words come from the cut-through egress FIFO with fill symbols when it
 // runs dry, and a credit word is inserted between words every 248 symbol times.
 module link_tx_frame
@@ -53,6 +54,7 @@ module link_tx_frame
   logic [7:0]  units;
   logic [7:0]  since;
   logic        gap_due;
+  logic [1:0]  idles;
 
   // Head register in front of the egress FIFO with a spare word behind it,
   // so every decision below starts from flip-flops and the FIFO's ready is
@@ -127,6 +129,7 @@ module link_tx_frame
       st         <= S_IDLE;
       pair       <= control(SYM_COM);
       since      <= '0;
+      idles      <= '0;
       charged    <= '0;
       ended      <= '0;
       in_frame   <= 1'b0;
@@ -154,8 +157,9 @@ module link_tx_frame
               in_frame <= 1'b1;
               st       <= S_DATA_HIGH;
             end else begin
-              pair <= control(SYM_COM);
-              st   <= S_CRD;
+              pair  <= control(idles == 2'd0 ? SYM_MRK : SYM_COM);
+              idles <= idles + 2'd1;
+              st    <= S_CRD;
             end
           end
 

@@ -10,6 +10,7 @@ using rimini::K;
 
 namespace {
 const Symbol kComma = K(28, 5);
+const Symbol kMarker = K(28, 1);
 const Symbol kCredit = K(28, 0);
 const Symbol kFill = K(28, 2);
 const Symbol kStart = K(27, 7);
@@ -193,7 +194,8 @@ SymbolPair BoardLink::next_pair() {
       } else {
         stall_since_ = 0;
       }
-      stream_.push_back(Slot{both(kComma), -1, false, true, 0});
+      // every fourth idle frame opens with the alignment marker
+      stream_.push_back(Slot{both(idle_frames_++ % 4 == 0 ? kMarker : kComma), -1, false, true, 0});
       push_credit_block(false);
       since_credit_ = -1;
     }

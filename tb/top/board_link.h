@@ -143,6 +143,7 @@ class BoardLink {
   std::deque<Frame> frames_;
   std::deque<Slot> stream_;
   int since_credit_ = 0;
+  uint64_t idle_frames_ = 0;
   uint8_t charged_ = 0;
   uint8_t ended_ = 0;
   uint8_t router_limit_ = 0;

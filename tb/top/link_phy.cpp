@@ -5,6 +5,9 @@ namespace tb {
 namespace {
 constexpr double kBitClockPs = 4000.0;
 const Symbol kComma = rimini::K(28, 5);
+const Symbol kMarker = rimini::K(28, 1);
+// how long a marker waits for the other lane's, 16 cycles of the 125 MHz word clock
+constexpr Time kMarkerWait = 128 * kNs;
 }  // namespace
 
 LinkPhy::LinkPhy(Scheduler& scheduler, LinkPins pins, double ppm, double phase_ps)
@@ -76,20 +79,31 @@ void LinkPhy::sample() {
   lane_bit(0, *pins_.tx_d0 & 1);
   lane_bit(1, *pins_.tx_d1 & 1);
 
-  // pair the lanes once both have found the same comma
+  // Until the lanes are deskewed only alignment markers are kept, and two of them pair only when they
+  // arrived within the marker wait of each other. Otherwise the older one goes.
   while (!lanes_[0].empty() && !lanes_[1].empty()) {
     if (!deskewed_) {
-      const bool comma0 = lanes_[0].front().first == kComma;
-      const bool comma1 = lanes_[1].front().first == kComma;
-      if (!(comma0 && comma1)) {
-        if (!comma0) lanes_[0].pop_front();
-        if (!comma1) lanes_[1].pop_front();
+      const LaneSymbol& head0 = lanes_[0].front();
+      const LaneSymbol& head1 = lanes_[1].front();
+      const bool marker0 = head0.symbol == kMarker;
+      const bool marker1 = head1.symbol == kMarker;
+      if (!(marker0 && marker1)) {
+        if (!marker0) lanes_[0].pop_front();
+        if (!marker1) lanes_[1].pop_front();
+        continue;
+      }
+      if (head0.when + kMarkerWait < head1.when) {
+        lanes_[0].pop_front();
+        continue;
+      }
+      if (head1.when + kMarkerWait < head0.when) {
+        lanes_[1].pop_front();
         continue;
       }
       deskewed_ = true;
     }
-    SymbolPair pair{{lanes_[0].front().first, lanes_[1].front().first}};
-    const bool error = lanes_[0].front().second || lanes_[1].front().second;
+    SymbolPair pair{{lanes_[0].front().symbol, lanes_[1].front().symbol}};
+    const bool error = lanes_[0].front().error || lanes_[1].front().error;
     lanes_[0].pop_front();
     lanes_[1].pop_front();
     ++pairs_received;
@@ -126,7 +140,7 @@ void LinkPhy::lane_bit(int lane, int bit) {
   const auto result = decoders_[lane].decode(code);
   code_errors += result.code_error;
   disparity_errors += result.disparity_error;
-  lanes_[lane].emplace_back(result.symbol, result.code_error || result.disparity_error);
+  lanes_[lane].push_back(LaneSymbol{result.symbol, result.code_error || result.disparity_error, scheduler_.now()});
 }
 
 }  // namespace tb

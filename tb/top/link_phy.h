@@ -87,7 +87,12 @@ class LinkPhy {
   std::array<bool, 2> aligned_{};
   bool deskewed_ = false;
   std::array<rimini::Decoder8b10b, 2> decoders_;
-  std::array<std::deque<std::pair<Symbol, bool>>, 2> lanes_;
+  struct LaneSymbol {
+    Symbol symbol;
+    bool error;
+    Time when;
+  };
+  std::array<std::deque<LaneSymbol>, 2> lanes_;
 };
 
 }  // namespace tb

@@ -37,9 +37,11 @@ struct LinkLoop {
   explicit LinkLoop(double ppm) {
     sender.set_ppm(ppm);
     receiver.sample_delay = 0;
+    // a comma every fourth symbol time, the alignment marker every sixteenth, counting data between
     sender.next_pair = [this] {
       const int n = sent++;
-      if (n < 8 || n % 100 == 0) return SymbolPair{{rimini::K(28, 5), rimini::K(28, 5)}};
+      if (n % 16 == 0) return SymbolPair{{rimini::K(28, 1), rimini::K(28, 1)}};
+      if (n % 4 == 0) return SymbolPair{{rimini::K(28, 5), rimini::K(28, 5)}};
       return SymbolPair{{rimini::D(uint8_t(n)), rimini::D(uint8_t(n * 3))}};
     };
     receiver.on_pair = [this](const SymbolPair& pair, bool error) {
@@ -58,7 +60,7 @@ struct LinkLoop {
     if (first >= got.size()) return 1;
     int n = got[first].lane[0].value;
     for (size_t i = first; i < got.size(); ++i) {
-      while (n % 100 == 0) ++n;
+      while (n % 4 == 0) ++n;
       if (got[i].lane[0].control) continue;
       if (got[i].lane[0].value != uint8_t(n) || got[i].lane[1].value != uint8_t(n * 3)) ++bad;
       ++n;
@@ -91,6 +93,33 @@ TEST(link_phy_loopback_300ppm_and_skew) {
   CHECK(loop.receiver.aligned());
   CHECK_EQ(loop.errors, 0u);
   CHECK_EQ(loop.check_sequence(), 0);
+}
+
+// Lane skews of up to three symbol times either way, with the receiver restarted at every 20 ns of a marker
+// period, so that one lane can find its first comma an idle frame before the other.
+TEST(link_phy_deskew_either_lane) {
+  int failed = 0;
+  for (int skew : {-30, -25, -20, -15, -10, -5, 5, 10, 15, 20, 25, 30}) {
+    for (int step = 0; step < 16; ++step) {
+      LinkLoop loop(0);
+      loop.sender.set_skew_bits(skew < 0 ? 0 : 1, skew < 0 ? -skew : skew);
+      const Time restart = 5 * kUs + step * 20 * kNs;
+      run_until(loop.scheduler, restart, [&] {
+        loop.sender.watch();
+        loop.receiver.watch();
+      });
+      loop.receiver.reset_receiver();
+      loop.got.clear();
+      run_until(loop.scheduler, restart + 5 * kUs, [&] {
+        loop.sender.watch();
+        loop.receiver.watch();
+      });
+      if (!loop.receiver.aligned() || loop.errors != 0 || loop.got.size() < 200 || loop.check_sequence() != 0) {
+        if (++failed <= 5) std::printf("  skew %d bits, restart at %.2f us: not deskewed on one idle frame\n", skew, restart / 1e6);
+      }
+    }
+  }
+  CHECK_EQ(failed, 0);
 }
 
 TEST(link_phy_flipped_bit_is_seen) {

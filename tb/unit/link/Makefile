@@ -21,6 +21,7 @@ coding:
 	grep -q '^1 passed, 0 failed' $(UNIT_BUILD)/coding.log
 
 phy:
+	mkdir -p $(UNIT_BUILD)
 	verilator $(VFLAGS) --top-module tb_phy -Mdir $(UNIT_BUILD)/phy -o tb_phy $(COMMON) $(LINK_RTL) tb_phy.sv
 	$(UNIT_BUILD)/phy/tb_phy | tee $(UNIT_BUILD)/phy.log
 	grep -q ' 0 failed' $(UNIT_BUILD)/phy.log
@@ -55,11 +56,11 @@ clean:
 # Each mutant must make its bench fail: a wrong code table entry, a credit
 # word gap over the limit, a credit word that counts the open frame, an
 # aligner that checks the wrong offset when a candidate falls on its own
-# boundary's phase, and a receive FIFO whose read pointer crosses one word
-# late.
+# boundary's phase, a receive FIFO whose read pointer crosses one word
+# late, and a deskew that pairs any two commas instead of two markers.
 MUTANT = $(UNIT_BUILD)/mutant
 mutants: coding
-	rm -rf $(MUTANT) && mkdir -p $(MUTANT)/code $(MUTANT)/gap $(MUTANT)/open $(MUTANT)/move $(MUTANT)/fifo
+	rm -rf $(MUTANT) && mkdir -p $(MUTANT)/code $(MUTANT)/gap $(MUTANT)/open $(MUTANT)/move $(MUTANT)/fifo $(MUTANT)/marker
 	cp $(LINK_ROOT)/rtl/link/*.sv $(MUTANT)/code/
 	sed -i "s/5'd13: return 6'b101100;/5'd13: return 6'b101010;/" $(MUTANT)/code/link_pkg.sv
 	! cmp -s $(MUTANT)/code/link_pkg.sv $(LINK_ROOT)/rtl/link/link_pkg.sv
@@ -87,4 +88,9 @@ mutants: coding
 	! cmp -s $(MUTANT)/fifo/link_rx_fifo.sv $(LINK_ROOT)/rtl/link/link_rx_fifo.sv
 	$(MAKE) align UNIT_BUILD=$(MUTANT)/fifo/obj LINK_RTL="$(MUTANT)/fifo/link_pkg.sv $$(ls $(MUTANT)/fifo/link_*.sv | grep -v link_pkg | tr '\n' ' ')" || true
 	grep -q '^0 passed, 1 failed' $(MUTANT)/fifo/obj/align.log
+	cp $(LINK_ROOT)/rtl/link/*.sv $(MUTANT)/marker/
+	sed -i "s/head_marker\[l\] <= is_marker(lane_code\[l\]);/head_marker[l] <= is_comma(lane_code[l]);/" $(MUTANT)/marker/link_rx_deskew.sv
+	! cmp -s $(MUTANT)/marker/link_rx_deskew.sv $(LINK_ROOT)/rtl/link/link_rx_deskew.sv
+	$(MAKE) phy UNIT_BUILD=$(MUTANT)/marker/obj LINK_RTL="$(MUTANT)/marker/link_pkg.sv $$(ls $(MUTANT)/marker/link_*.sv | grep -v link_pkg | tr '\n' ' ')" || true
+	grep -q 'skew sweep: [0-9]* runs, [1-9][0-9]* failed' $(MUTANT)/marker/obj/phy.log
 	@echo "all mutants caught"

@@ -25,6 +25,10 @@ module link_wire
   int     garbage_cycles = 0;
   bit     cut = 0;
 
+  // lane 1 this many bits behind lane 0, or lane 0 behind for a negative
+  // value, from the next time the clock starts
+  int     skew_bits = 0;
+
   bit     lanes [2][$];
   longint pushed = 0;
   longint popped = 0;
@@ -70,11 +74,9 @@ module link_wire
       pending_at = -1;
     end else begin
       if (lanes[0].size() == 0 && pushed == 0) begin
-        for (int i = 0; i < FILL_BITS; i++) begin
-          lanes[0].push_back(0);
-          lanes[1].push_back(0);
-        end
-        pushed = FILL_BITS;
+        for (int i = 0; i < FILL_BITS + (skew_bits < 0 ? -skew_bits : 0); i++) lanes[0].push_back(0);
+        for (int i = 0; i < FILL_BITS + (skew_bits > 0 ? skew_bits : 0); i++) lanes[1].push_back(0);
+        pushed = lanes[0].size();
       end
 
       // a symbol starts in this group at bit 0 (phase 0) or bit 2 (phase 2)

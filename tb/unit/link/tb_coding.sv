@@ -2,7 +2,7 @@
 module tb_coding;
   import link_pkg::*;
 
-  localparam logic [7:0] K_USED [6] = '{SYM_COM, SYM_CRD, SYM_FIL, SYM_SOF, SYM_EOF, SYM_EBD};
+  localparam logic [7:0] K_USED [7] = '{SYM_COM, SYM_MRK, SYM_CRD, SYM_FIL, SYM_SOF, SYM_EOF, SYM_EBD};
   localparam logic [7:0] K_ALL [12] = '{8'h1C, 8'h3C, 8'h5C, 8'h7C, 8'h9C, 8'hBC, 8'hDC, 8'hFC,
                                         8'hF7, 8'hFB, 8'hFD, 8'hFE};
 
@@ -71,10 +71,10 @@ module tb_coding;
     if (n_valid[0] != 268 || n_valid[1] != 268)
       fail($sformatf("legal code count %0d %0d", n_valid[0], n_valid[1]));
 
-    // a comma appears only at the start of K28.5 among the symbols we send
-    for (int i = 0; i < 262; i++)
+    // a comma appears only at the start of K28.5 and K28.1 among the symbols we send
+    for (int i = 0; i < 263; i++)
       for (int rd = 0; rd < 2; rd++)
-        for (int j = 0; j < 262; j++) begin
+        for (int j = 0; j < 263; j++) begin
           s = symbol(i, 0);
           s2 = symbol(j, 0);
           e = encode_8b10b(s[7:0], s[8], 1'(rd));
@@ -84,7 +84,7 @@ module tb_coding;
           for (int off = 1; off < 10; off++)
             if (is_comma(10'(pair >> off))) fail($sformatf("comma at %0d in %h %h", off, s, s2));
           checks++;
-          if (is_comma(e) != (s == {1'b1, SYM_COM})) fail($sformatf("comma flag on %h", s));
+          if (is_comma(e) != (s == {1'b1, SYM_COM} || s == {1'b1, SYM_MRK})) fail($sformatf("comma flag on %h", s));
         end
 
     // CRC-32 of "12345678" and CRC-8 of 12 34 56

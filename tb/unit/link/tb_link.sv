@@ -726,6 +726,39 @@ module tb_link;
     if (r[1:0] != 2'd2 || !r[6] || !r[5] || !r[4]) fail($sformatf("up status %h", r));
     close_case("disable and enable", e0);
 
+    // Constant lane skews of up to three symbol times (30 bits), either lane
+    // behind, in both directions. The forwarded clock is cut for each, so
+    // both ends rejoin with the new skew, and then traffic must pass with
+    // no loss and the link must stay up.
+    e0 = errors;
+    begin
+      int skews_ab [5] = '{30, -30, 15, -25, 1};
+      int skews_ba [5] = '{-30, 25, -15, 30, 29};
+      for (int k = 0; k < 5; k++) begin
+        ab.skew_bits = skews_ab[k];
+        ba.skew_bits = skews_ba[k];
+        ab.cut = 1;
+        wait_down_a(10us, took);
+        #5us;
+        ab.cut = 0;
+        wait_up(300us, took);
+        if (!(a_up && b_up)) fail($sformatf("no rejoin with skews %0d and %0d bits", skews_ab[k], skews_ba[k]));
+        base_a = ev_a;
+        base_b = ev_b;
+        lossy = 0;
+        traffic(10, k == 0);
+        wait_drained(2ms);
+        $display("%t skews %0d bits A to B, %0d bits B to A: rejoined in %0.1f us, down events A %0d B %0d", $realtime,
+                 skews_ab[k], skews_ba[k], took / 1000.0, ev_a[EV_DOWN] - base_a[EV_DOWN], ev_b[EV_DOWN] - base_b[EV_DOWN]);
+        if (to_b.size() != 0 || to_a.size() != 0) fail("traffic with lane skew did not drain");
+        if (ev_a[EV_DOWN] != base_a[EV_DOWN] || ev_b[EV_DOWN] != base_b[EV_DOWN]) fail("link went down with lane skew");
+        check_credit("lane skew");
+      end
+      ab.skew_bits = 0;
+      ba.skew_bits = 0;
+    end
+    close_case("lane skew either way at a rejoin", e0);
+
     // A register access in the first cycle after a link word reset ends
     // completes normally and sees the kept setting or the reset values.
     e0 = errors;

@@ -10,8 +10,6 @@ module tb_phy;
   logic bit_clock_on = 1;
 
   int   rx_half_period_ps = 4000;
-  int   lane1_skew_bits = 3;
-  int   start_offset_bits = 7;
 
   initial forever begin
     #2000 clk_bit = bit_clock_on ? ~clk_bit : clk_bit;
@@ -19,7 +17,7 @@ module tb_phy;
   always @(posedge clk_bit) clk_tx <= ~clk_tx;
   initial forever #(rx_half_period_ps * 1ps) clk_rx_word = ~clk_rx_word;
 
-  // symbol source: idle frames, then counting data in bursts
+  // symbol source: five idle frames, every fourth with the marker, then counting data
   logic      request;
   sym_pair_t tx_pair;
   int        tx_count = 0;
@@ -28,10 +26,12 @@ module tb_phy;
   function automatic sym_pair_t source(input int n);
     sym_pair_t p;
     int slot;
+    logic [7:0] comma;
     slot = n % 40;
+    comma = ((n / 40 * 5 + slot / 4) % 4 == 0) ? SYM_MRK : SYM_COM;
     if (slot < 20) begin
       case (slot % 4)
-        0: p = '{k1: 1, d1: SYM_COM, k0: 1, d0: SYM_COM};
+        0: p = '{k1: 1, d1: comma, k0: 1, d0: comma};
         1: p = '{k1: 1, d1: SYM_CRD, k0: 1, d0: SYM_CRD};
         default: p = '{k1: 0, d1: 8'(n >> 8), k0: 0, d0: 8'(n)};
       endcase
@@ -58,11 +58,6 @@ module tb_phy;
   bit wire0 [$];
   bit wire1 [$];
   logic [1:0] rx_bits0, rx_bits1;
-
-  initial begin
-    for (int i = 0; i < start_offset_bits; i++) wire0.push_back(0);
-    for (int i = 0; i < start_offset_bits + lane1_skew_bits; i++) wire1.push_back(0);
-  end
 
   always @(posedge clk_tx)
     for (int i = 0; i < 4; i++) begin
@@ -103,6 +98,12 @@ module tb_phy;
   int clock_drops = 0;
   logic clock_ok_seen = 0;
 
+  // cycles that a marker waited for the other lane's before they met
+  int marker_wait_peak = 0;
+  always @(posedge clk_rx_word)
+    if (!deskewed && deskew.markers_meet && int'(deskew.waited) > marker_wait_peak)
+      marker_wait_peak = int'(deskew.waited);
+
   always @(posedge clk_rx_word) begin
     clock_ok_seen <= clock_ok;
     if (clock_ok_seen && !clock_ok && !rst) clock_drops++;
@@ -127,19 +128,22 @@ module tb_phy;
     end
   end
 
-  task automatic run_case(input string name, input int offset, input int skew, input int half_ps);
-    int before_matched, before_errors;
+  // restarts sender and receiver with lane 1 skew bits behind lane 0, or lane 0 behind for a negative skew
+  task automatic restart(input int offset, input int skew, input int half_ps);
     rst = 1;
-    start_offset_bits = offset;
-    lane1_skew_bits = skew;
     rx_half_period_ps = half_ps;
     wire0.delete();
     wire1.delete();
-    for (int i = 0; i < offset; i++) wire0.push_back(0);
-    for (int i = 0; i < offset + skew; i++) wire1.push_back(0);
+    for (int i = 0; i < offset + (skew < 0 ? -skew : 0); i++) wire0.push_back(0);
+    for (int i = 0; i < offset + (skew > 0 ? skew : 0); i++) wire1.push_back(0);
     sent.delete();
     index = -1;
     #100ns rst = 0;
+  endtask
+
+  task automatic run_case(input string name, input int offset, input int skew, input int half_ps);
+    int before_matched, before_errors;
+    restart(offset, skew, half_ps);
     before_matched = matched;
     before_errors = errors + code_errors + slips;
     #60us;
@@ -185,6 +189,41 @@ module tb_phy;
       #40us;
       $display("after restart: %0d mismatches, %0d code errors, deskewed %0d", errors, code_errors, deskewed);
       cases++; if (errors != 0 || !deskewed) failures++;
+    end
+
+    // Constant skews of up to three symbol times (30 bits) either way, each
+    // from 20 start offsets, which move the lanes' first symbols against the
+    // release of the receive reset. Each run must deskew on the same idle frame
+    // and deliver the stream.
+    begin
+      int sweep_runs, sweep_failures, skew_failures;
+      sweep_runs = 0;
+      sweep_failures = 0;
+      marker_wait_peak = 0;
+      clock_drops = 0;
+      for (int skew = -30; skew <= 30; skew++) begin
+        skew_failures = 0;
+        for (int offset = 0; offset < 40; offset += 2) begin
+          int before_matched;
+          errors = 0; code_errors = 0; slips = 0;
+          restart(offset, skew, (sweep_runs % 3 == 0) ? 4000 : (sweep_runs % 3 == 1) ? 3999 : 4001);
+          before_matched = matched;
+          #10us;
+          sweep_runs++;
+          if (errors + code_errors + slips + clock_drops != 0 || matched - before_matched < 150 || !deskewed) begin
+            skew_failures++;
+            if (sweep_failures + skew_failures <= 10)
+              $display("skew %0d offset %0d: %0d pairs matched, %0d mismatches, %0d code errors, %0d slips", skew,
+                       offset, matched - before_matched, errors, code_errors, slips);
+          end
+          clock_drops = 0;
+        end
+        sweep_failures += skew_failures;
+        if (skew_failures != 0) $display("skew %0d bits: %0d of 20 runs failed", skew, skew_failures);
+      end
+      $display("skew sweep: %0d runs, %0d failed, longest marker wait %0d cycles", sweep_runs, sweep_failures,
+               marker_wait_peak);
+      cases++; if (sweep_failures != 0) failures++;
     end
 
     $display("%0d passed, %0d failed", cases - failures, failures);
