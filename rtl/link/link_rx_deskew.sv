@@ -61,8 +61,9 @@ module link_rx_deskew
     end
   end
 
-  // pairing
-  localparam int WAIT_BITS = $clog2((WAIT_CYCLES > MARKER_WAIT ? WAIT_CYCLES : MARKER_WAIT) + 1);
+  // Pairing. The wait count has no room for MARKER_WAIT itself, so it wraps
+  // to zero in the cycle of give_up, which clears it anyway.
+  localparam int WAIT_BITS = $clog2(WAIT_CYCLES > MARKER_WAIT ? WAIT_CYCLES : MARKER_WAIT);
 
   logic [1:0]           marker;
   logic                 both;
