@@ -453,26 +453,34 @@ section on port recovery.
 Figures from the unit bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These come from make -C tb/unit/link link, which runs two link ports back to
-back through behavioural wiring.
+These come from make -C tb/unit/link link at commit 3c04b1d, which runs two
+link ports back to back through behavioural wiring.
 
 ====================================================  =========================
 Case                                                  Result
 ====================================================  =========================
-Both ends up after reset                              10.4 us
-Stopped forwarded clock seen by the receiver          0.28 us
-The sender down after the receiver stopped its clock  0.30 us later
+Both ends up after reset                              10.6 us
+Stopped forwarded clock seen by the receiver          0.31 us
+The sender down after the receiver stopped its clock  0.29 us later
 Port-up bit low in the core after going down          0.01 us
-Egress flushed, the packet in flight included         3.96 us
-Rejoin after the clock returned                       26.4 us
+Egress flushed, the packet in flight included         3.97 us
+Rejoin after the clock returned                       26.6 us
 Down after a far-end power loss                       0.30 us
-Rejoin after the far end's power returned             10.4 us
+Rejoin after the far end's power returned             10.6 us
 Framing loss (garbage on the lanes) seen              16.2 us
-Credit stall, from the last change of the limit       40.02 us, cause 3
+Credit stall, from the last change of the limit       40.01 us, cause 3
 Longest gap between credit symbols                    251 symbol times
 Core reset of one end in mid-traffic                  down with cause 5, rejoin
-Link word reset of one end in mid-traffic             far end down in 0.13 us
+Link word reset of one end in mid-traffic             far end down in 0.14 us
+Lane skew of up to 30 bits, either lane behind        five rejoins, no down, no
+                                                      loss
+Deepest receive FIFO fill                             7 of 16
 ====================================================  =========================
+
+The phy bench (make -C tb/unit/link phy) restarts one receiver with constant
+skews from 30 bits one way to 30 bits the other, from 20 start offsets each.
+At 3c04b1d all 1,220 runs deskewed on one idle frame and delivered the
+stream, and no marker waited more than eight cycles for the other lane's.
 
 The rejoin after the cut clock took 26 us because one end came up first on
 the other's credit words while its own clock still could not reach the other
