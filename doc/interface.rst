@@ -323,9 +323,11 @@ where the order is free.
        source skipped for a full header queue and files on a later rescan,
        which reads the mask kept from the first lookup and does not look the
        route up again. Every packet is thus routed exactly once. An Ethernet
-       egress reads the entry's MAC index again when it builds the frame
-       (see the specification), so a write between the routing and the frame
-       gives the frame the new entry's MAC index.
+       egress reads the entry's MAC index again for the frame (see the
+       specification). A write completed before the packet reaches the
+       egress buffer gives the frame the new entry's MAC index, one started
+       after the frame's first byte has left does not, and in between the
+       order is free.
    * - APID table write while a space packet with that APID arrives
      - The spacecraft-computer port reads the entry once per packet, after
        the packet's primary header is in and before its commit, and the

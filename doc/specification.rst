@@ -385,10 +385,12 @@ FCS                      CRC-32 over the frame
 Frames waiting in the buffer leave back to back with 12 idle bytes between
 them, because the destination MAC lookup for the next frame runs while the
 current one is sent. That lookup reads the route entry again for its MAC
-index, so a route entry written between a packet's routing and its frame
-gives the frame the new entry's MAC index. The header, including the mission
-time, is not sent. TX_ER is asserted only to cut a frame when the port's
-buffer is reset mid-frame, so that the far end discards it.
+index, at some time after the packet is whole in the egress buffer and
+before its frame starts, so a route entry written between a packet's
+routing and that lookup gives the frame the new entry's MAC index. The
+header, including the mission time, is not sent. TX_ER is asserted only to
+cut a frame when the port's buffer is reset mid-frame, so that the far end
+discards it.
 
 Board links
 -----------

@@ -28,7 +28,12 @@ module egress_buffer #(
   input  logic          rd_rst,
   output logic          rd_valid,
   output logic [35:0]   rd_word,
-  input  logic          rd_ready
+  input  logic          rd_ready,
+
+  // words as they enter the read queue, some words ahead of rd_word
+  output logic          ahead_valid,
+  output logic [35:0]   ahead_word,
+  output logic          ahead_clear
 );
 
   localparam bit  CUT        = MODE == buffer_pkg::CUT_THROUGH;
@@ -346,6 +351,9 @@ module egress_buffer #(
   assign load        = rd_side_ready && queue_count != '0 && (!out_valid || take);
   assign rd_valid    = out_valid;
   assign rd_word     = out_word;
+  assign ahead_valid = queue_write;
+  assign ahead_word  = queue_in;
+  assign ahead_clear = rd_clear;
 
   // A start of packet on show may be taken in the cycle in which a reset
   // request arrives, so it holds the acknowledge back like a packet begun.

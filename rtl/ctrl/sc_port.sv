@@ -68,12 +68,15 @@ module sc_port #(
   logic        drop_abort;
   logic        drop_full;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   egress_buffer #(.DEPTH_BLOCKS(1), .MODE(buffer_pkg::ACCEPT_WHOLE)) egress (
     .clk_core, .rst_core,
     .xb_valid(eb_xb_valid), .xb_word(eb_xb_word), .room(eb_room), .free_words(eb_free_words),
     .ready(eb_ready), .drop_abort, .drop_full,
-    .rd_clk(clk_ctrl), .rd_rst(rst_ctrl), .rd_valid, .rd_word, .rd_ready
+    .rd_clk(clk_ctrl), .rd_rst(rst_ctrl), .rd_valid, .rd_word, .rd_ready,
+    .ahead_valid(), .ahead_word(), .ahead_clear()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // UART, with dividers below 16 taken as 16
   logic [15:0] divider;

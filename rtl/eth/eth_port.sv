@@ -246,6 +246,11 @@ module eth_port
   logic        eb_rd_ready;
   logic        drop_abort;
   logic        drop_full;
+  logic        eb_ahead_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [35:0] eb_ahead_word;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic        eb_ahead_clear;
 
   egress_buffer #(.DEPTH_BLOCKS(EB_BLOCKS_ETH), .MODE(buffer_pkg::STORE_FORWARD), .SKID(XBAR_SKID)) egress (
     .clk_core, .rst_core,
@@ -253,7 +258,8 @@ module eth_port
     .room(eb_room), .free_words(eb_free_words), .ready(eb_side_ready),
     .drop_abort, .drop_full,
     .rd_clk(clk_eth), .rd_rst(rst_egress),
-    .rd_valid(eb_rd_valid), .rd_word(eb_rd_word), .rd_ready(eb_rd_ready)
+    .rd_valid(eb_rd_valid), .rd_word(eb_rd_word), .rd_ready(eb_rd_ready),
+    .ahead_valid(eb_ahead_valid), .ahead_word(eb_ahead_word), .ahead_clear(eb_ahead_clear)
   );
 
   logic        lookup_start;
@@ -274,6 +280,7 @@ module eth_port
   eth_tx tx (
     .clk(clk_eth), .rst(rst_tx),
     .buffer_valid(eb_rd_valid), .buffer_word(eb_rd_word), .buffer_ready(eb_rd_ready),
+    .ahead_valid(eb_ahead_valid), .ahead_word(eb_ahead_word[33:21]), .ahead_clear(eb_ahead_clear),
     .enable(enable_tx), .station_mac, .ethertype,
     .lookup_start, .lookup_rid, .lookup_idle, .lookup_done, .lookup_mac,
     .discard_long(tx_discard_long), .discard_disabled(tx_discard_disabled), .sent(tx_sent),

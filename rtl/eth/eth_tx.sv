@@ -1,9 +1,11 @@
-// Ethernet transmit. A header stage takes the next packet's header from the
-// egress buffer and looks up its destination MAC while the frame before it is
-// still going out. The frame stage then sends preamble, delimiter, addresses,
-// EtherType, the payload padded to 46 bytes and the FCS, one byte per cycle,
-// and keeps 12 idle bytes between frames. An abort from the buffer, which
-// means its other side was reset, cuts the frame with TX_ER.
+// Ethernet transmit. The routing ID of the next packet is taken as its header
+// word enters the egress buffer's read queue, some words ahead of the frame
+// going out, and its destination MAC is looked up then. A header stage takes
+// the header from the buffer after the frame before it and uses that lookup,
+// or makes its own. The frame stage then sends preamble, delimiter,
+// addresses, EtherType, the payload padded to 46 bytes and the FCS, one byte
+// per cycle, and keeps 12 idle bytes between frames. An abort from the
+// buffer, which means its other side was reset, cuts the frame with TX_ER.
 module eth_tx (
   input  logic        clk,
   /* verilator lint_off SYNCASYNCNET */
@@ -13,6 +15,9 @@ module eth_tx (
   input  logic        buffer_valid,
   input  logic [35:0] buffer_word,
   output logic        buffer_ready,
+  input  logic        ahead_valid,
+  input  logic [33:21] ahead_word,
+  input  logic        ahead_clear,
 
   input  logic        enable,
   input  logic [47:0] station_mac,
@@ -60,10 +65,44 @@ module eth_tx (
   assign head_eop   = rd_word[33] && !rd_word[32];
   assign head_abort = rd_word[32] && rd_word[33];
 
+  // next packet, seen entering the read queue
+  // The first start word to enter while none waits between the queue and the
+  // header stage belongs to the packet after the header stage's own. At most
+  // six start words fit between them (two-word packets in 11 words).
+  logic [2:0]  starts_ahead;
+  logic        start_in;
+  logic        start_out;
+  logic        next_seen;
+  logic        next_valid;
+  logic [10:0] next_rid;
+
+  assign start_in  = ahead_valid && ahead_word[32] && !ahead_word[33];
+  assign start_out = rd_valid && rd_ready && head_sop;
+  assign next_seen = start_in && (starts_ahead == '0 || (starts_ahead == 3'd1 && start_out));
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      starts_ahead <= '0;
+      next_valid   <= 1'b0;
+    end else if (ahead_clear) begin
+      starts_ahead <= '0;
+      next_valid   <= 1'b0;
+    end else begin
+      starts_ahead <= starts_ahead + 3'(start_in) - 3'(start_out && starts_ahead != '0);
+      if (next_seen)      next_valid <= 1'b1;
+      else if (start_out) next_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (next_seen) next_rid <= ahead_word[31:21];
+  end
+
   // header stage
-  typedef enum logic [2:0] {H_IDLE, H_WORD1, H_WORD2, H_LOOKUP, H_WAIT, H_READY, H_DROP} header_state_t;
+  typedef enum logic [2:0] {H_IDLE, H_WORD1, H_WORD2, H_LOOKUP, H_READY, H_DROP} header_state_t;
 
   header_state_t header_state;
+  logic [10:0]   header_rid;
   logic          too_long;
   logic          frame_owns;
   logic          header_pop;
@@ -80,14 +119,68 @@ module eth_tx (
     end
   end
 
+  // Destination lookup. One runs at a time, and its address is held until
+  // the frame of its packet starts. The header stage starts the next
+  // packet's lookup as soon as it has no packet of its own, and takes it
+  // for the packet it reads if the routing IDs agree. Any other lookup is
+  // left to finish, its address dropped, and the lookup made again.
+  typedef enum logic [1:0] {L_FREE, L_BUSY, L_HELD} lookup_state_t;
+
+  lookup_state_t lookup_state;
+  logic          lookup_stale;
+  logic          lookup_ours;
+  logic          lookup_release;
+  logic          lookup_next;
+  logic          lookup_own;
+
+  assign lookup_ours = lookup_state != L_FREE && !lookup_stale && lookup_rid == header_rid;
+  assign lookup_next = header_state == H_IDLE && next_valid && lookup_state == L_FREE && lookup_idle;
+  assign lookup_own  = header_state == H_LOOKUP && lookup_state == L_FREE && lookup_idle;
+
+  // the header stage gives up its packet, or finds the lookup is not its own
+  always_comb begin
+    case (header_state)
+      H_WORD1:  lookup_release = header_pop && (head_abort || head_eop || too_long);
+      H_WORD2:  lookup_release = header_pop && (head_abort || head_eop);
+      H_LOOKUP: lookup_release = !lookup_ours;
+      H_READY:  lookup_release = header_pop || frame_start || !enable;
+      default:  lookup_release = 1'b0;
+    endcase
+  end
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      lookup_state <= L_FREE;
+      lookup_stale <= 1'b0;
+      lookup_start <= 1'b0;
+    end else begin
+      lookup_start <= 1'b0;
+      case (lookup_state)
+        L_FREE: if (lookup_next || lookup_own) begin
+          lookup_start <= 1'b1;
+          lookup_stale <= 1'b0;
+          lookup_state <= L_BUSY;
+        end
+        L_BUSY: begin
+          if (lookup_release) lookup_stale <= 1'b1;
+          if (lookup_done && (lookup_stale || lookup_release)) lookup_state <= L_FREE;
+          else if (lookup_done)                                 lookup_state <= L_HELD;
+        end
+        default: if (lookup_release) lookup_state <= L_FREE;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_state == L_FREE) lookup_rid <= lookup_next ? next_rid : header_rid;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       header_state     <= H_IDLE;
-      lookup_start     <= 1'b0;
       discard_long     <= 1'b0;
       discard_disabled <= 1'b0;
     end else begin
-      lookup_start     <= 1'b0;
       discard_long     <= 1'b0;
       discard_disabled <= 1'b0;
       case (header_state)
@@ -109,11 +202,7 @@ module eth_tx (
           if (head_abort || head_eop) header_state <= H_IDLE;
           else                        header_state <= H_LOOKUP;
         end
-        H_LOOKUP: if (lookup_idle) begin
-          lookup_start <= 1'b1;
-          header_state <= H_WAIT;
-        end
-        H_WAIT: if (lookup_done) begin
+        H_LOOKUP: if (lookup_ours && lookup_state == L_HELD) begin
           header_state <= H_READY;
         end
         H_READY: begin
@@ -133,7 +222,7 @@ module eth_tx (
   // header fields, loaded before they are used
   always_ff @(posedge clk) begin
     if (header_state == H_IDLE && header_pop && head_sop) begin
-      lookup_rid <= rd_word[31:21];
+      header_rid <= rd_word[31:21];
       too_long   <= rd_long;
     end
   end
@@ -309,7 +398,8 @@ module eth_tx (
   // Addresses, EtherType and payload word, loaded before they are sent. The
   // address bytes are copied in every idle cycle, the last time at the frame
   // start, and then shifted out one byte per cycle. The looked-up destination
-  // is already held then, because the header stage waited for it.
+  // is already held then, because the header stage waited for it, and no
+  // other lookup starts before the frame does.
   always_ff @(posedge clk) begin
     case (frame_state)
       F_IDLE: address_bytes <= {lookup_mac, station_mac, ethertype};

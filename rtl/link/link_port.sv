@@ -173,6 +173,7 @@ module link_port
   /* verilator lint_on UNUSEDSIGNAL */
   logic        eb_rd_ready;
 
+  /* verilator lint_off PINCONNECTEMPTY */
   egress_buffer #(
     .DEPTH_BLOCKS(rtr_pkg::EB_BLOCKS_LINK), .MODE(buffer_pkg::CUT_THROUGH), .SKID(rtr_pkg::XBAR_SKID)
   ) egress (
@@ -180,8 +181,10 @@ module link_port
     .xb_valid(eb_xb_valid), .xb_word(eb_xb_word), .room(eb_room), .free_words(eb_free_words),
     .ready(eb_ready), .drop_abort(eb_drop_abort), .drop_full(eb_drop_full),
     .rd_clk(clk_lw), .rd_rst(rst_egress),
-    .rd_valid(eb_rd_valid), .rd_word(eb_rd_word), .rd_ready(eb_rd_ready)
+    .rd_valid(eb_rd_valid), .rd_word(eb_rd_word), .rd_ready(eb_rd_ready),
+    .ahead_valid(), .ahead_word(), .ahead_clear()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // link state and credits
   logic [7:0] limit;

@@ -27,6 +27,9 @@ module tb_egress_buffer;
   logic        rd_valid;
   logic [35:0] rd_word;
   logic        rd_ready = 0;
+  logic        ahead_valid;
+  logic [35:0] ahead_word;
+  logic        ahead_clear;
 
   egress_buffer #(.DEPTH_BLOCKS(DEPTH_BLOCKS), .MODE(MODE), .SKID(SKID)) dut (.*);
 
@@ -140,6 +143,29 @@ module tb_egress_buffer;
     end
   end
 
+  // Every word the reader takes has passed the read queue's input, in order,
+  // except the abort that a reset request puts straight into the output word.
+  // A clear drops the words still queued.
+  logic [35:0] ahead_seen [$];
+  int ahead_checked = 0;
+
+  always @(posedge rd_clk or posedge rd_rst) begin
+    if (rd_rst) begin
+      ahead_seen = {};
+    end else begin
+      if (rd_valid && rd_ready) begin
+        if (ahead_seen.size() > 0 && ahead_seen[0] == rd_word) begin
+          void'(ahead_seen.pop_front());
+          ahead_checked++;
+        end else if (rd_word[35:32] != 4'b0011) begin
+          $display("%t ERROR word %h read without passing the read queue's input", $time, rd_word); errors++;
+        end
+      end
+      if (ahead_clear)      ahead_seen = {};
+      else if (ahead_valid) ahead_seen.push_back(ahead_word);
+    end
+  end
+
   task automatic check_word(input logic [35:0] w);
     if (w[35:32] == 4'b0011) begin
       if (!r_in_packet) begin $display("%t ERROR abort outside a packet", $time); errors++; end
@@ -228,6 +254,7 @@ module tb_egress_buffer;
     end
     $display("egress_buffer MODE=%0d DEPTH_BLOCKS=%0d: sent %0d received %0d aborted %0d dropped %0d cut %0d lost to resets %0d epochs %0d errors %0d",
              MODE, DEPTH_BLOCKS, sent, received, aborted, dropped, cut, lost, epoch, errors);
+    if (ahead_checked < received) begin $display("ERROR only %0d words seen entering the read queue", ahead_checked); errors++; end
     if (errors == 0 && received > PACKETS / 4) $display("PASS");
     else $display("FAIL");
     $finish;

@@ -30,12 +30,13 @@ clean:
 # Each mutant must make the bench fail: a wrong FCS residue, padding one
 # byte short, a CAM search that takes every match, not only the first, a
 # receive clock monitor that leaves reset counting the clock as lost, a
-# policer that takes no tokens for a committed frame, and a policer that
-# lands a control or depth write on the bucket being decided.
+# policer that takes no tokens for a committed frame, a policer that lands
+# a control or depth write on the bucket being decided, and a transmitter
+# that takes a lookup made ahead without checking its routing ID.
 MUTANT = $(BUILD)/mutant
 mutants:
 	rm -rf $(MUTANT) && mkdir -p $(MUTANT)
-	for m in residue pad cam monitor policer hold; do mkdir -p $(MUTANT)/$$m/rtl && cp -r $(ROOT)/rtl/common $(ROOT)/rtl/eth $(MUTANT)/$$m/rtl/; done
+	for m in residue pad cam monitor policer hold ahead; do mkdir -p $(MUTANT)/$$m/rtl && cp -r $(ROOT)/rtl/common $(ROOT)/rtl/eth $(MUTANT)/$$m/rtl/; done
 	sed -i "s/CRC_RESIDUE = 32'hDEBB_20E3;/CRC_RESIDUE = 32'hDEBB_20E2;/" $(MUTANT)/residue/rtl/eth/eth_pkg.sv
 	! cmp -s $(MUTANT)/residue/rtl/eth/eth_pkg.sv $(ROOT)/rtl/eth/eth_pkg.sv
 	sed -i "s/6'(MIN_PAYLOAD - 1)/6'(MIN_PAYLOAD - 2)/g" $(MUTANT)/pad/rtl/eth/eth_tx.sv
@@ -48,8 +49,10 @@ mutants:
 	! cmp -s $(MUTANT)/policer/rtl/eth/eth_policer.sv $(ROOT)/rtl/eth/eth_policer.sv
 	sed -i "s/assign held \( *\)= op_settings \&\& span \&\& target == bucket;/assign held \1= 1'b0;/" $(MUTANT)/hold/rtl/eth/eth_policer.sv
 	! cmp -s $(MUTANT)/hold/rtl/eth/eth_policer.sv $(ROOT)/rtl/eth/eth_policer.sv
-	for m in residue pad cam monitor policer hold; do \
+	sed -i "s/ \&\& lookup_rid == header_rid;/;/" $(MUTANT)/ahead/rtl/eth/eth_tx.sv
+	! cmp -s $(MUTANT)/ahead/rtl/eth/eth_tx.sv $(ROOT)/rtl/eth/eth_tx.sv
+	for m in residue pad cam monitor policer hold ahead; do \
 	  if $(MAKE) test ROOT=$(MUTANT)/$$m BUILD=$(MUTANT)/$$m/obj > $(MUTANT)/$$m.log 2>&1; then \
 	    echo "mutant $$m not caught"; exit 1; fi; \
 	done
-	@echo "all six mutants caught"
+	@echo "all seven mutants caught"

@@ -115,10 +115,14 @@ module tb_eth_port;
     return {16'h0A00, 21'h0, rid};
   endfunction
 
+  // The table port answers within 2 to 6 cycles when it is free. A slow
+  // answer also waits for the other three ports and a register access.
+  int mac_delay_max = 6;
+
   always @(posedge clk_core) begin
     mac_ack <= 0;
     if (mac_req && !mac_ack) begin
-      repeat ($urandom_range(2, 6)) @(posedge clk_core);
+      repeat ($urandom_range(2, mac_delay_max)) @(posedge clk_core);
       mac_addr <= dest_of(mac_rid);
       mac_ack  <= 1;
     end
@@ -269,10 +273,33 @@ module tb_eth_port;
     end
   endtask
 
+  // a word in every cycle that room allows, as the crossbar sends
+  task automatic send_packet_fast(input logic [10:0] rid, input byte unsigned payload [$]);
+    logic [35:0] words [$];
+    words.push_back({4'b0001, rid, 4'd0, 3'd0, 14'(payload.size() + 12)});
+    words.push_back({4'b0000, 32'h1234_5678});
+    words.push_back({4'b0000, 32'h9ABC_DEF0});
+    for (int i = 0; i < payload.size(); i += 4) begin
+      logic [31:0] d = '0;
+      int n = (payload.size() - i < 4) ? payload.size() - i : 4;
+      for (int k = 0; k < n; k++) d[31 - 8 * k -: 8] = payload[i + k];
+      words.push_back({i + 4 >= payload.size() ? {2'(n), 2'b10} : 4'b0000, d});
+    end
+    foreach (words[i]) begin
+      @(posedge clk_core);
+      eb_xb_valid <= 0;
+      while (!eb_room) @(posedge clk_core);
+      eb_xb_valid <= 1; eb_xb_word <= words[i];
+    end
+    @(posedge clk_core);
+    eb_xb_valid <= 0;
+  endtask
+
   // transmit monitor
   typedef struct { logic [10:0] rid; byte unsigned payload [$]; } tx_expect_t;
   tx_expect_t tx_expected [$];
   int tx_frames = 0, tx_cut = 0, tx_gap = 100, tx_min_gap = 100;
+  int tx_gaps [$];
   byte unsigned tx_bytes [$];
   bit tx_active = 0, tx_error = 0;
   logic [47:0] station = {32'h0200_0000, 16'h5200 + 16'(PORT)};
@@ -283,6 +310,7 @@ module tb_eth_port;
       if (!tx_active) begin
         tx_bytes = {}; tx_error = 0;
         if (tx_frames > 0 && tx_gap < tx_min_gap) tx_min_gap = tx_gap;
+        tx_gaps.push_back(tx_gap);
       end
       tx_active = 1;
       tx_bytes.push_back({txd_fall, txd_rise});
@@ -811,6 +839,81 @@ module tb_eth_port;
     end
     expected_counts[0] = 68;
     expect_counts(expected_counts, "first cycle after Ethernet resets");
+
+    // Packets that wait in the egress buffer leave 12 idle bytes apart, for
+    // every length of the last word and with the lookups slowed down, because
+    // the next lookup runs during the frame before. Short packets ahead of a
+    // longer one leave it less time, which their padding makes up.
+    $display("%t waiting frames", $time);
+    begin
+      static int lengths [] = '{60, 61, 62, 63, 64, 60, 100, 257, 1000, 1501, 1500, 1502, 1503, 13, 40, 41,
+                                13, 13, 52, 53, 56, 13, 60, 61, 44, 1000, 24, 57, 58, 59, 13, 1503};
+      int sent_before;
+      sent_before = counts[1];
+      for (int slow = 0; slow < 2; slow++) begin
+        int first;
+        mac_delay_max = slow ? 12 : 6;
+        wait_tx(tx_frames);
+        first = tx_gaps.size();
+        foreach (lengths[i]) begin
+          tx_expect_t e;
+          random_payload(payload, lengths[i] - 12);
+          e.rid = 11'(i * 5 + slow); e.payload = payload;
+          tx_expected.push_back(e);
+          send_packet_fast(e.rid, payload);
+        end
+        wait_tx(tx_frames + 1);
+        wait (tx_expected.size() == 0);
+        wait_tx(tx_frames);
+        for (int i = first + 1; i < tx_gaps.size(); i++)
+          if (tx_gaps[i] != 12) fail($sformatf("waiting frame %0d of %0d bytes left %0d idle bytes after the one before",
+                                               i - first, lengths[i - first], tx_gaps[i]));
+        if (tx_gaps.size() != first + lengths.size()) fail("waiting frames missing");
+        $display("%t %0d waiting frames, lookups answered within %0d cycles", $time, tx_gaps.size() - first, mac_delay_max);
+      end
+      mac_delay_max = 6;
+      repeat (100) @(posedge clk_core);
+      expected_counts[1] = 13 + counts[1] - sent_before;
+      if (counts[1] - sent_before != 2 * lengths.size()) fail($sformatf("cause 1 counted %0d waiting frames", counts[1] - sent_before));
+      expect_counts(expected_counts, "waiting frames");
+    end
+
+    // A core reset drops a waiting packet whose lookup has already run. The
+    // frame before it is cut, and the next packet, with another routing ID,
+    // gets a lookup of its own.
+    $display("%t core reset after a lookup ahead", $time);
+    begin
+      tx_expect_t e;
+      int waited, cut_before;
+      waited = 0;
+      cut_before = tx_cut;
+      mac_delay_max = 2;
+      random_payload(payload, 400);
+      e.rid = 11'h070; e.payload = payload;
+      tx_expected.push_back(e);
+      send_packet_fast(e.rid, payload);
+      random_payload(payload, 100);
+      send_packet_fast(11'h071, payload);
+      while (!(dut.tx.lookup_state == 2'd2 && dut.tx.lookup_rid == 11'h071) && waited < 5000) begin
+        @(posedge clk_eth);
+        waited++;
+      end
+      if (waited == 5000) fail("no lookup ahead for the waiting packet");
+      rst_core = 1;
+      repeat (16) @(posedge clk_core);
+      rst_core = 0;
+      wait (ib_core_ready && eb_ready);
+      repeat (100) @(posedge clk_eth);
+      if (tx_cut != cut_before + 1) fail("the frame before the dropped packet was not cut");
+      random_payload(payload, 100);
+      e.rid = 11'h072; e.payload = payload;
+      tx_expected.push_back(e);
+      send_packet(e.rid, payload);
+      wait_tx(tx_frames + 1);
+      mac_delay_max = 6;
+      expected_counts[1]++;
+      expect_counts(expected_counts, "core reset after a lookup ahead");
+    end
 
 
     // policer: arithmetic against the copy of the buckets, drop counters,
