@@ -229,9 +229,11 @@ bool Env::drain(Time timeout) {
   return run_until([this] { return scoreboard.outstanding() == 0 && inputs_idle(); }, timeout);
 }
 
+// A frame that has left its PHY reaches the model only with its policer decision, up to 16 cycles later, so
+// the PHYs alone going idle would let a counter read start before the last frames are counted.
 bool Env::inputs_idle() const {
-  for (const auto& model : phy)
-    if (!model->idle()) return false;
+  for (int e = 0; e < 4; ++e)
+    if (!phy[e]->idle() || !policer_[e].arrived.empty()) return false;
   for (const auto& model : board)
     if (!model->idle()) return false;
   for (const auto& model : uart)
