@@ -59,12 +59,13 @@ FAIL 4352.800 us: counter 208 (port 0, cause 16) reads 47, model 46
 8 failure(s), 986.8 us simulated
 ```
 
-This is the same failure that a timing change of the source engine met before (runs/engine_lutram.md). The
+This is the failure that a register stage in the source engine met before (runs/engine_lutram.md). The
 testbench gives a frame to the model only with its policer decision, up to 16 cycles after the receiver takes its
 last byte, but the drain before the counter read waited only for the PHYs to go idle and polls every 200 ns. When the
 poll fell between the last byte and the decisions, the counters were read before the model had the last four frames.
-Replies to the telecommands now leave Ethernet 0 a few byte times earlier, which moved the poll. The drain now also
-waits until no frame awaits its decision. With that, tb_police_min_gap and tb_eth_counters pass
+The change of this record moves every frame that waits in an Ethernet egress, the replies to telecommands on
+Ethernet 0 among them, which is the likely cause of the shift, but we did not trace it. The drain now also waits until
+no frame awaits its decision. With that, tb_police_min_gap and tb_eth_counters pass
 (`make tb-one BUILD=build/fixcheck TESTS="tb_police_min_gap tb_eth_counters" TB_JOBS=1 TB_TEST_JOBS=1`). The whole CI
 set was not run again after that change.
 
