@@ -106,6 +106,8 @@ void BoardLink::step_state() {
   } else if (phy_.last_far_edge() > 0 && !far_running_seen_) {
     far_running_seen_ = true;
   }
+  if (!far_running) far_running_since_ = 0;
+  else if (!far_running_since_) far_running_since_ = now;
 
   switch (state_) {
     case kStateDown:
@@ -125,6 +127,15 @@ void BoardLink::step_state() {
       else if (stall_since_ && now > stall_since_ + kStallLimit) go_down();
       break;
   }
+}
+
+bool BoardLink::far_clock_good() const {
+  return far_running_since_ && scheduler_.now() >= far_running_since_ + kClockGood;
+}
+
+// start rule
+bool BoardLink::may_start() const {
+  return state_ == kStateUp && limit_known_ && (strict || router_state_ == kStateUp);
 }
 
 // credit word: ended count, limit, state, holding flag, check byte
@@ -182,7 +193,7 @@ SymbolPair BoardLink::next_pair() {
 
   if (stream_.empty()) {
     const int room = static_cast<int8_t>(router_limit_ - charged_);
-    const bool can_send = state_ == kStateUp && router_state_ == kStateUp && !frames_.empty() && limit_known_;
+    const bool can_send = may_start() && !frames_.empty();
     if (can_send && room >= units_of(frames_.front().packet.length())) {
       stall_since_ = 0;
       start_frame();
@@ -272,7 +283,9 @@ void BoardLink::receive_end(bool bad) {
 }
 
 void BoardLink::on_pair(const SymbolPair& pair, bool error) {
+  if (pair.lane[0] == kStart) ++starts_seen;
   if (state_ == kStateDown) return;
+  if (strict && !far_clock_good()) return;
   ++since_router_credit_;
   if (!hold_) held_units_ = 0;
   const Symbol symbol = pair.lane[0];
@@ -295,6 +308,7 @@ void BoardLink::on_pair(const SymbolPair& pair, bool error) {
     return;
   }
   if (symbol == kStart) {
+    if (strict && state_ != kStateUp) return;
     if (rx_ == Rx::Frame) ++protocol_errors;
     rx_ = Rx::Frame;
     frame_bytes_.clear();

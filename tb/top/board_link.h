@@ -59,6 +59,12 @@ class BoardLink {
   bool up() const { return state_ == kStateUp; }
   int state() const { return state_; }
 
+  // A strict board keeps to the Link states table as the router's link does. Its receiver ignores the
+  // router until the router's clock has run for the clock-good time, it takes frames only in UP, and it
+  // starts a frame once it is UP and has a limit, whatever state the router's credit words give. The
+  // default board waits for the router's state UP before it sends, and takes frames in ALIGN.
+  bool strict = false;
+
   std::function<void(int tag, Time end)> on_sent;
   std::function<void(int tag)> on_lost;
   // frames still queued at the board when it was switched off, never started
@@ -87,6 +93,7 @@ class BoardLink {
   uint64_t stalled_symbols = 0;
   uint64_t holding_words = 0;   // good credit words from the router with the holding flag set
   uint64_t downs = 0;
+  uint64_t starts_seen = 0;     // start symbols from the router, whether the board took the frame or not
 
   static constexpr int kStateDown = 0;
   static constexpr int kStateAlign = 1;
@@ -123,6 +130,8 @@ class BoardLink {
   uint32_t credit_word() const;
   void receive_end(bool bad);
   void step_state();
+  bool may_start() const;
+  bool far_clock_good() const;
   void go_down();
   void set_state(int state);
 
@@ -136,6 +145,7 @@ class BoardLink {
   bool powered_ = true;
   bool far_stopped_seen_ = false;
   bool far_running_seen_ = false;
+  Time far_running_since_ = 0;
   Time last_good_credit_ = 0;
   Time stall_since_ = 0;
 
