@@ -36,18 +36,19 @@ model-sched:
 # with a bound of 40 cycles, far above the 10 to 16 that the design meets;
 # two links with a short drain show the conflict with the idle-link latency,
 # which starves every other aged candidate too without a tenure limit, and a
-# tenure one short runs out on a set with one link. Two rejected rules starve a
+# tenure one short runs out on a set with one link. The link variants leave
+# out the join check, which would otherwise stop them on the join first. Two rejected rules starve a
 # holder with one link, which the tenure check would report first, so their
 # runs leave it off, and the late view runs without the tenure because with
 # it the run took 843 s on the loaded machine.
 model-variants:
-	$(MODEL_CHECK) model/link.m $(MODEL_DIR) link_charge_open CHARGE_OPEN_FRAME=true \
+	$(MODEL_CHECK) model/link.m $(MODEL_DIR) link_charge_open CHARGE_OPEN_FRAME=true CHECK_JOIN=false \
 	  --expect "credit stall on a far end that is up"
-	$(MODEL_CHECK) model/link.m $(MODEL_DIR) link_freed_only LIMIT_FROM_FREED=true \
+	$(MODEL_CHECK) model/link.m $(MODEL_DIR) link_freed_only LIMIT_FROM_FREED=true CHECK_JOIN=false \
 	  --expect "credit stall on a far end that is up"
-	$(MODEL_CHECK) model/link.m $(MODEL_DIR) link_no_idle_cut IDLE_CUTS_FRAME=false \
+	$(MODEL_CHECK) model/link.m $(MODEL_DIR) link_no_idle_cut IDLE_CUTS_FRAME=false CHECK_JOIN=false \
 	  --expect "credit stall on a far end that is up"
-	$(MODEL_CHECK) model/link.m $(MODEL_DIR) link_stall_on_hold STALL_IGNORES_HOLD=true \
+	$(MODEL_CHECK) model/link.m $(MODEL_DIR) link_stall_on_hold STALL_IGNORES_HOLD=true CHECK_JOIN=false \
 	  --expect "credit stall on a far end that is up"
 	$(MODEL_CHECK) model/sched.m $(MODEL_DIR) sched_bound_short BOUND=14 $(SCHED_FLAGS) \
 	  --expect "waited past the bound"

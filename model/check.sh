@@ -66,7 +66,7 @@ if [ -z "$expect" ]; then
     echo "$name: pass, $states, $seconds s"
     exit 0
   fi
-  echo "$name: FAIL, $(grep -m1 -E 'failed|violated|error' "$log")"
+  echo "$name: FAIL, $( (grep -m1 -E 'Assertion failed|violated' "$log" || grep -m1 -E 'failed|error' "$log") | sed 's/^[[:space:]]*//')"
   exit 1
 fi
 

@@ -17,7 +17,11 @@
 -- delivered after a rejoin, a symbol that no state expects stops the run,
 -- no end goes down for a credit stall while the far end is up, and from
 -- every state the link can come back up with both windows full and nothing
--- in flight (which covers both leaks and deadlocks).
+-- in flight (which covers both leaks and deadlocks). A start symbol that
+-- reaches an end in ALIGN or UP must open a frame there, which is the check
+-- that no frame is lost at a join. Going down flushes the wire both ways, so
+-- a start symbol reaches an end in ALIGN only if the far end came up and
+-- sent it in the same join.
 --
 -- The stall timer has no time either. It may expire whenever the sender waits
 -- for credit and the far end is not up, or when the exchange has settled
@@ -56,6 +60,9 @@ const
   LIMIT_FROM_FREED: false;    -- receiver grants the units it freed, ignoring charges
   IDLE_CUTS_FRAME: true;      -- false: an open frame waits for the next start symbol
   STALL_IGNORES_HOLD: false;  -- the stall timer also runs while the far end reports holding
+
+  -- Join check
+  CHECK_JOIN: true;           -- false leaves out the check that no frame is lost at a join
 
 type
   Side: 0..1;
@@ -541,6 +548,11 @@ ruleset e: Side do
     m := chan[1-e].slot[0];
     remove(1-e, 0);
     receive(e, m);
+
+    -- join check
+    if CHECK_JOIN & m.kind = SOF & clock(e) then
+      assert port[e].rx.open "frame lost at a join";
+    end;
   end;
 
   rule "free a unit"
