@@ -19,20 +19,23 @@ placer.
 Block RAM plan
 --------------
 
-The design uses 198 of the 208 blocks after packing (run 24 in
-``runs/pnr_full.md`` at 6134913, and ``make control-sets`` at e010eaa). With
-so few spare, the placer would scatter each buffer over whatever sites are
+The design used 198 of the 208 blocks after packing (run 24 in
+``runs/pnr_full.md`` at 6134913, and ``make control-sets`` at e010eaa), and
+the first-read stamps of the Ethernet engines add eight, which makes 206 by
+count of the plan below. With so few spare, the placer would scatter each buffer over whatever sites are
 left, and the buffer's logic would follow it across the die. Every buffer
 therefore gets a run of neighbouring sites on the side of its pins. Rows 22,
 46 and 82 are full, so the blocks that are not port buffers go to free sites
-of row 70. The four blocks that hold the Ethernet engines' first-lookup masks
-are bound to sites 21, 23, 28 and 29, the free sites nearest the middle. The
-engines lie well above them, so each block's write port, read request and read
-data pass a register in the engine, and only register-to-register nets cross
-to the block. The four blocks of the Ethernet policers, one per port with
-every bucket word of that port, are bound to sites 13, 22, 34 and 38, the free
-sites nearest their ports' bands. That leaves sites 14 to 20 and 35 to 37 of
-row 70 free.
+of row 70. Each Ethernet engine keeps the first-lookup mask and the
+first-read stamp of every packet that it walks in three blocks (one for the
+masks, two for the stamps), and the twelve are bound to sites 16 to 21, 23,
+28, 29 and 35 to 37, the free sites nearest the middle, three neighbouring
+sites per engine where the row allows. The engines lie well above them, so
+each block's write port, read request and read data pass a register in the
+engine, and only register-to-register nets cross to the block. The four
+blocks of the Ethernet policers, one per port with every bucket word of that
+port, are bound to sites 13, 22, 34 and 38, the free sites nearest their
+ports' bands. That leaves sites 14 and 15 of row 70 free.
 
 ==========================  ====================================  =================================================
 Blocks                      Sites                                 Reason
@@ -45,8 +48,8 @@ Links 0 to 2                rows 70 and 82 from column 0 and 11   at the left ed
 (9 + 2 blocks each)
 Links 3 to 5                rows 70 and 82 from column 30 and 41  the same at the right edge
 Control unit (12 blocks)    rows 82 and 70 between the links      beside the UART pins on the bottom edge
-Ethernet engine masks       row 70, sites 21, 23, 28 and 29       nearest the engines in the upper middle
-(4 blocks)
+Ethernet engine masks and   row 70, sites 16 to 18, 19 to 21,     nearest the engines in the upper middle
+stamps (12 blocks)          23, 28 and 29, and 35 to 37
 Ethernet port n policer     row 70, sites 13, 22, 34 and 38       nearest the port's band
 (1 block)
 ==========================  ====================================  =================================================

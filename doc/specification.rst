@@ -719,7 +719,10 @@ packet with the destinations of that first lookup, so a route-table write
 that lands between the two neither drops the packet nor sends it twice. The
 walker numbers the packets of its forward walk modulo 1,024 and writes each
 packet's mask, already cut to the size limits, at its number in a block RAM
-of 1,024 entries. A rescan step reads the mask back beside the header. It
+of 1,024 entries, together with the time stamp taken when the forward step
+read the header. A rescan step reads both back beside the header and files
+the packet with that stamp, so a skipped packet carries the time of its first
+header read like every other packet (see Header). It
 takes 10 core cycles (111 ns), one to start, one for the buffer read, five of
 read latency, and one each for the header, the check and the decision. A
 forward step takes 14 cycles when the lookup is free, so the figures above

@@ -147,10 +147,11 @@ def ram_plan():
     for i, name in enumerate(names):
         plan.append((82, 22 + i, name) if i < 8 else (70, 30 + i - 8, name))
 
-    # first-lookup masks of the Ethernet engines, on free sites of row 70
-    # towards the middle of the die, where the engines sit
-    for engine, index in enumerate((21, 23, 28, 29)):
-        plan.append((70, index, "switching.g_source[%d].g_full.engine.kept_masks.ram" % engine))
+    # first-lookup masks and first-read stamps of the Ethernet engines, on
+    # free sites of row 70 towards the middle of the die, where the engines sit
+    for engine, sites in enumerate(((16, 17, 18), (19, 20, 21), (23, 28, 29), (35, 36, 37))):
+        for index, block in zip(sites, ("kept_masks", "kept_stamps_low", "kept_stamps_high")):
+            plan.append((70, index, "switching.g_source[%d].g_full.engine.%s.ram" % (engine, block)))
 
     # bucket words of the Ethernet policers, on the free sites of row 70 nearest each port's band
     for port, index in enumerate((13, 22, 34, 38)):

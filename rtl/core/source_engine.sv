@@ -4,7 +4,8 @@
 // is offered to the scheduler whatever waits for the others. A packet that
 // finds a queue full is skipped and its destinations are marked blocked, and
 // a later rescan of the buffer from the oldest skipped packet files it in
-// order, with the mask of its first lookup kept in a block RAM. Granted
+// order, with the mask of its first lookup and the time stamp of its first
+// header read kept in block RAM. Granted
 // packets run in one transfer slot per destination and share the buffer read
 // port word by word.
 module source_engine
@@ -321,6 +322,7 @@ module source_engine
   logic   kept_write;
   logic   kept_read;
   logic [17:0] kept_entry;
+  logic [31:0] kept_stamp;
 
   // walker
   typedef enum logic [2:0] {W_IDLE, W_READ, W_WAIT, W_HEADER, W_LOOKUP, W_LKWAIT, W_DECIDE, W_CHECK} walk_t;
@@ -335,6 +337,7 @@ module source_engine
   ptr_t           w_next;
   ptr_t           w_avail;
   ptr_t           w_resync;
+  logic [31:0]    w_stamp;
   logic           bad_hold;
   mask_t          w_fits;
   mask_t          w_too_long;
@@ -724,11 +727,11 @@ module source_engine
   assign lk_want     = looking;
   assign lk_want_rid = w_rid;
 
-  // First-lookup masks, written by every forward decision and read by a
-  // rescan with its header. The mask block cannot sit beside the engine on a
-  // full device (doc/floorplan.rst), so its write port, its read request and
-  // its read data each pass a register of their own, and only
-  // register-to-register nets cross to it. A write lands one cycle after the
+  // First-lookup masks and first-read stamps, written by every forward
+  // decision and read by a rescan with its header. The blocks cannot sit
+  // beside the engine on a full device (doc/floorplan.rst), so their write
+  // port, read request and read data each pass a register, and only
+  // register-to-register nets cross to them. A write lands one cycle after the
   // decision, and a read is back in kept_entry three cycles after W_READ,
   // before the header, which takes IB_READ_LATENCY (at least 3) cycles and a
   // W_WAIT state. A rescan of a sequence number starts no earlier than two
@@ -754,16 +757,32 @@ module source_engine
     end
   end
 
+  logic [17:0] stamp_low_out;
+  logic [17:0] stamp_high_out;
+
   always_ff @(posedge clk) begin
     kept_wr_addr <= w_seq;
     kept_wr_data <= 18'(d_mask);
     kept_rd_addr <= w_seq;
     kept_entry   <= kept_ram_out;
+    kept_stamp   <= {stamp_high_out[15:0], stamp_low_out[15:0]};
   end
 
   bram_1024x18 kept_masks (
     .wr_clk(clk), .wr_en(kept_wr_en), .wr_addr(kept_wr_addr), .wr_data(kept_wr_data),
     .rd_clk(clk), .rd_en(kept_rd_en), .rd_addr(kept_rd_addr), .rd_data(kept_ram_out)
+  );
+
+  // The stamps are written straight from w_stamp, which holds from the
+  // header read until the next forward header, well after the write.
+  bram_1024x18 kept_stamps_low (
+    .wr_clk(clk), .wr_en(kept_wr_en), .wr_addr(kept_wr_addr), .wr_data({2'b00, w_stamp[15:0]}),
+    .rd_clk(clk), .rd_en(kept_rd_en), .rd_addr(kept_rd_addr), .rd_data(stamp_low_out)
+  );
+
+  bram_1024x18 kept_stamps_high (
+    .wr_clk(clk), .wr_en(kept_wr_en), .wr_addr(kept_wr_addr), .wr_data({2'b00, w_stamp[31:16]}),
+    .rd_clk(clk), .rd_en(kept_rd_en), .rd_addr(kept_rd_addr), .rd_data(stamp_high_out)
   );
 
 `ifndef SYNTHESIS
@@ -786,7 +805,8 @@ module source_engine
   // grant and the lookup flag are kept for the testbench
   logic unused_signals;
   assign unused_signals = &{1'b0, rd_word[35:32], grant_orig, w_looked, out.tag, out.last, out.count, early.valid,
-                            early.header, early.tag, early.entry, kept_entry[17:NQ]};
+                            early.header, early.tag, early.entry, kept_entry[17:NQ],
+                            stamp_low_out[17:16], stamp_high_out[17:16]};
 
   //--------------------------------------------------------------------------
   // state
@@ -1180,11 +1200,13 @@ module source_engine
       end
 
       // a rescan takes the kept mask only for a packet that may be filed
+      // the forward walk reads every header first, so it takes the stamp
       W_WAIT: begin
         if (out.valid && out.header) begin
           w_rid    <= rd_word[31:21];
           w_len    <= rd_word[13:0];
           w_refile <= w_rescan && |(blocked & (reached | w_at_resume) & ~stalled);
+          if (!w_rescan) w_stamp <= {seconds_q[5:0], ticks_q};
         end
       end
 
@@ -1282,7 +1304,7 @@ module source_engine
     if (insert) begin
       desc_grant[insert_entry] <= '{start: w_x, words: w_words, count: w_len[1:0], mask: d_mask};
       desc_offer[insert_entry] <= '{words: w_words, mask: d_mask, fresh: fresh_links != '0};
-      time_ram[insert_entry]   <= {seconds_q[5:0], ticks_q};
+      time_ram[insert_entry]   <= w_rescan ? kept_stamp : w_stamp;
     end
     // a grant stops the issue, so the two writes never meet
     if (g_first)       slot_ram[g_tag_q] <= g_slot_q;

@@ -246,16 +246,14 @@ module source_engine_lite
   // because each is read only after it has been loaded.
   always_ff @(posedge clk) begin
     if (w_state == W_WAIT && out.valid && out.header) begin
-      w_rid <= rd_word[31:21];
-      w_len <= rd_word[13:0];
+      w_rid     <= rd_word[31:21];
+      w_len     <= rd_word[13:0];
+      w_seconds <= time_seconds;
+      w_ticks   <= time_ticks;
     end
     if (w_state == W_HEADER) begin
       w_avail  <= committed_from(w_x, commit_q);
       w_resync <= commit_q;
-    end
-    if (w_state == W_DECIDE) begin
-      w_seconds <= time_seconds;
-      w_ticks   <= time_ticks;
     end
     if (grant) begin
       slot_count   <= w_len[1:0];
@@ -346,9 +344,9 @@ module source_engine_lite
             w_state  <= W_DECIDE;
           end
 
-        // drop a packet with a bad length or no destination, or stamp it
-        // and offer it. The end of a packet with a bad length is unknown,
-        // so the walker goes on from the commit pointer it saw.
+        // drop a packet with a bad length or no destination, or offer it.
+        // The end of a packet with a bad length is unknown, so the walker
+        // goes on from the commit pointer it saw.
         W_DECIDE: begin
           w_route <= route_now;
           if (w_bad)                 cnt_event[EV_BAD_LEN]  <= 1'b1;

@@ -96,6 +96,7 @@ module core_tb;
   longint pk_commit [NP][MAXSEQ];
   longint pk_tcommit[NP][MAXSEQ];
   longint pk_first  [NP][MAXSEQ];
+  longint pk_stamp  [NP][MAXSEQ];
   int     next_seq  [NP];
   // seqs waiting to be written, and per source and destination the seqs
   // expected in order
@@ -384,6 +385,7 @@ module core_tb;
     if (cur_time[d] < pk_tcommit[s][q] || cur_time[d] > now_time())
       fail($sformatf("egress %0d: time stamp %0d outside %0d..%0d", d, cur_time[d], pk_tcommit[s][q], now_time()));
     if (pk_len[s][q] != cur_len[d]) fail("length changed");
+    pk_stamp[s][q] = cur_time[d];
     while (lossy[s] && exp_wr[s][d] > exp_rd[s][d] && exp_buf[s][d][exp_rd[s][d]] != q)
       exp_rd[s][d]++;
     if (exp_wr[s][d] == exp_rd[s][d]) begin
@@ -1361,6 +1363,36 @@ module core_tb;
     $display("turn_order: 20 rounds, B after A in each");
   endtask
 
+  //--------------------------------------------------------------------------
+  // Link 1 is busy with a jumbo from link 3 while Ethernet 0 commits three
+  // packets for it, so the third finds the queue full and waits for a
+  // rescan, and then one for idle link 2. Every packet must carry the time
+  // of the first read of its header, which the walker makes within a few
+  // cycles of the commit here, so no stamp of Ethernet 0 is later than that
+  // of a packet committed after it.
+  task automatic test_stamp_order();
+    int q [4];
+    longint late;
+    drain[5] = 4;
+    void'(send(7, rid_for(13'h0020), 9216));
+    while (!in_pkt[5]) @(posedge clk);
+    for (int k = 0; k < 3; k++) q[k] = send(0, rid_for(13'h0020), 212);
+    q[3] = send(0, rid_for(13'h0040), 112);
+    run_until_drained(1_000_000);
+    check_all_delivered();
+    if (events[0][EV_OVERFLOW] == 0) fail("no packet was skipped for a full queue, so the case is not reached");
+    late = 0;
+    for (int k = 0; k < 4; k++) begin
+      $display("stamp_order: packet %0d committed at %0d, stamped %0d", k, pk_tcommit[0][q[k]], pk_stamp[0][q[k]]);
+      if (pk_stamp[0][q[k]] - pk_tcommit[0][q[k]] > late) late = pk_stamp[0][q[k]] - pk_tcommit[0][q[k]];
+      if (k > 0 && pk_stamp[0][q[k]] < pk_stamp[0][q[k-1]])
+        fail($sformatf("packet %0d is stamped %0d ticks before packet %0d, which was committed ahead of it",
+                       k, pk_stamp[0][q[k-1]] - pk_stamp[0][q[k]], k - 1));
+    end
+    $display("stamp_order: %0d skipped, stamps at most %0d ticks after the commit", events[0][EV_OVERFLOW], late);
+    if (late > 100) fail($sformatf("a stamp lies %0d ticks after its commit, later than the first read of its header", late));
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "random";
     trace = $test$plusargs("trace");
@@ -1395,6 +1427,7 @@ module core_tb;
       "rescan_write": test_rescan_write();
       "core_first_cycle": test_core_first_cycle();
       "turn_order": test_turn_order();
+      "stamp_order": test_stamp_order();
       default:     fail({"unknown test ", test});
     endcase
     $display("test %s: %0d grants, %0d errors, cycle %0d", test, grants, errors, cycle);
