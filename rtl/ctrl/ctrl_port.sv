@@ -620,8 +620,13 @@ module ctrl_port (
     endcase
   end
 
-  // port state and counters in the core clock
-  assign port_up = ib_core_ready && eb_ready;
+  // Port state and counters in the core clock. Port up leaves from a
+  // flip-flop, because it crosses to the control clock and the AND of its
+  // terms could glitch.
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) port_up <= 1'b0;
+    else          port_up <= ib_core_ready && eb_ready;
+  end
 
   logic [7:0] crossed;
 

@@ -523,7 +523,12 @@ module sc_port #(
 
   cdc_sync enable_synchronizer (.clk(clk_core), .rst(rst_core), .d(enable), .q(enable_core));
 
-  assign port_up = enable_core && ib_core_ready && eb_ready;
+  // Port up leaves from a flip-flop, because it crosses to the control clock
+  // and the AND of its terms could glitch.
+  always_ff @(posedge clk_core or posedge rst_core) begin
+    if (rst_core) port_up <= 1'b0;
+    else          port_up <= enable_core && ib_core_ready && eb_ready;
+  end
 
   logic [7:0] ctrl_event;
   logic [7:0] crossed;

@@ -125,7 +125,12 @@ module eth_port
   logic [15:0] mdio_read_data;
 
   // The clock runs through every reset, so the synchronizer fills without one.
-  cdc_sync interrupt_synchronizer (.clk(clk_eth), .rst(1'b0), .d(!phy_int_n), .q(phy_interrupt));
+  // The pin is inverted after it, so the first stage samples the pin itself.
+  logic phy_int_n_sync;
+
+  cdc_sync interrupt_synchronizer (.clk(clk_eth), .rst(1'b0), .d(phy_int_n), .q(phy_int_n_sync));
+
+  assign phy_interrupt = !phy_int_n_sync;
 
   eth_regs #(.PORT(PORT)) regs (
     .clk(clk_eth), .rst(rst_regs), .rst_settings,
