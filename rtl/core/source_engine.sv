@@ -5,9 +5,8 @@
 // finds a queue full is skipped and its destinations are marked blocked, and
 // a later rescan of the buffer from the oldest skipped packet files it in
 // order, with the mask of its first lookup and the time stamp of its first
-// header read kept in block RAM. Granted
-// packets run in one transfer slot per destination and share the buffer read
-// port word by word.
+// header read kept in block RAM. Granted packets run in one transfer slot per
+// destination and share the buffer read port word by word.
 module source_engine
   import rtr_pkg::*;
   import core_pkg::*;
@@ -1199,8 +1198,9 @@ module source_engine
         for (int d = 0; d < NQ; d++) w_at_resume[d] <= blocked[d] && resume[d] == w_x;
       end
 
-      // a rescan takes the kept mask only for a packet that may be filed
-      // the forward walk reads every header first, so it takes the stamp
+      // A rescan takes the kept mask only for a packet that may be filed.
+      // Only the forward walk takes the stamp, since it reads every header
+      // first.
       W_WAIT: begin
         if (out.valid && out.header) begin
           w_rid    <= rd_word[31:21];
