@@ -209,6 +209,15 @@ lines from a routed log and fails when one is not shorter than both one source
 period and two destination periods, which is the tightest bound of any
 crossing below, so the worst path of a pair covers every crossing in it.
 
+A level synchronizer must sample a flip-flop of the source clock. Logic
+between the two can glitch when two of its inputs change on one source edge,
+and the first stage may capture the glitch. ``make top-synchronizers`` finds
+every synchronizer stage in the synthesized netlist by its ``async_reg``
+attribute and fails when a first stage takes its D from anything but a
+flip-flop of another clock, an input pin (an inverter is allowed) or a PLL
+lock output. Reset synchronizers, whose crossing is on the asynchronous set,
+are listed and not judged.
+
 ===============================  ====================  =====================  ===================================================  =============================
 Crossing                         From                  To                     Synchronizer                                         Bound on routed delay
 ===============================  ====================  =====================  ===================================================  =============================

@@ -4,7 +4,8 @@ TRELLIS_DB ?= $(abspath $(dir $(shell command -v ecppack))../share/trellis/datab
 export ECP5_IODB ?= $(TRELLIS_DB)/ECP5/LFE5U-85F/iodb.json
 TOP_BUILD  := $(BUILD)/top
 
-.PHONY: pins-check pins-doc top-unit top-synth small-sets-check top-pack top-globals top-crossings
+.PHONY: pins-check pins-doc top-unit top-synth small-sets-check top-pack top-globals top-crossings \
+        top-synchronizers synchronizers-check
 
 pins-check:
 	python3 scripts/check_pins.py $(LPF)
@@ -78,6 +79,30 @@ small-sets-check:
 	for bad in $(SMALL_SET_CASES)/bad_*.il; do \
 	  if python3 scripts/small_control_sets.py $$bad --below 4 --selection $(TOP_BUILD)/small_sets_check/bad.txt \
 	       --script $(TOP_BUILD)/small_sets_check/bad.ys; then echo "small-sets-check: $$bad was accepted"; exit 1; fi; \
+	done
+
+# Level synchronizers of the synthesized design. The first stage of each must
+# sample a flip-flop of another clock, a pin or a PLL lock output, never logic
+# (doc/clocks.rst, Clock crossings).
+top-synchronizers: $(TOP_BUILD)/$(TOP).json
+	python3 scripts/synchronizer_sources.py $<
+
+# the same check on written cases: the good one passes, each bad one and a cut
+# netlist fail
+SYNC_CASES     := tests/cases/synchronizers
+SYNC_CASES_DIR := $(TOP_BUILD)/synchronizers_check
+
+synchronizers-check:
+	mkdir -p $(SYNC_CASES_DIR)
+	for case in $(basename $(notdir $(wildcard $(SYNC_CASES)/*.sv))); do \
+	  yosys -q -l $(SYNC_CASES_DIR)/$$case.log \
+	    -p "read_slang --top sync_case rtl/common/cdc_sync.sv rtl/common/reset_sync.sv $(SYNC_CASES)/$$case.sv" \
+	    -p "synth_ecp5 -nowidelut -top sync_case -json $(SYNC_CASES_DIR)/$$case.json" || exit 1; \
+	done
+	python3 scripts/synchronizer_sources.py --list $(SYNC_CASES_DIR)/good.json
+	head -c 2000 $(SYNC_CASES_DIR)/good.json > $(SYNC_CASES_DIR)/cut.json
+	for bad in $(SYNC_CASES_DIR)/bad_*.json $(SYNC_CASES_DIR)/cut.json; do \
+	  if python3 scripts/synchronizer_sources.py $$bad; then echo "synchronizers-check: $$bad was accepted"; exit 1; fi; \
 	done
 
 # nextpnr only warns about a clock constraint on a net it cannot find, and packs
