@@ -1,10 +1,12 @@
 #include "env.h"
 
+#include <algorithm>
 #include <array>
 #include <cmath>
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
+#include <iterator>
 
 #include "Vrimini_top.h"
 #include "verilated.h"
@@ -215,6 +217,7 @@ void Env::run(Time duration) {
         time_origin_ = next;
         mission_clock.restart(next, osc_ppm_);
         for (uint64_t& stamp : last_stamp_) stamp = 0;
+        for (auto& stamps : stamps_by_arrival_) stamps.clear();
       }
       last_rst_ctrl_ = *rst_ctrl_;
     }
@@ -433,6 +436,48 @@ void Env::check_stamp(const Timing& timing, const Bytes& image) {
     fail("mission time stamps of port " + std::to_string(timing.source) + " went back");
   last_stamp_[key] = stamp;
   last_stamp_in_[key] = timing.ingress_end;
+  check_stamp_order(timing, stamp);
+}
+
+bool Env::pps_between(Time from, Time to) const {
+  const Time edge_margin = 3 * 20 * kNs;
+  for (Time edge : pps_edges_)
+    if (edge + edge_margin > from && edge < to + edge_margin) return true;
+  return false;
+}
+
+// A source commits its packets in the order in which their last bytes reached its pins, and the core reads
+// each header first in that order, so across all destinations a later packet never carries an earlier
+// stamp. The control port is left out: its replies and housekeeping packets have no arrival at the pins,
+// and the model expects them in an order that need not be the port's commit order.
+void Env::check_stamp_order(const Timing& timing, uint64_t stamp) {
+  if (timing.source == rimini::kPortCtrl) return;
+  std::map<Time, Stamped>& stamps = stamps_by_arrival_[timing.source];
+  auto same = stamps.find(timing.ingress_end);
+  if (same != stamps.end()) {
+    if (same->second.stamp != stamp) {
+      char line[200];
+      std::snprintf(line, sizeof line, "copies of one packet of port %d carry stamps %llu and %llu ticks", timing.source,
+                    static_cast<unsigned long long>(same->second.stamp), static_cast<unsigned long long>(stamp));
+      fail(line);
+    }
+    return;
+  }
+  auto later = stamps.emplace(timing.ingress_end, Stamped{stamp, timing.egress_start}).first;
+  auto report = [&](std::map<Time, Stamped>::const_iterator first, std::map<Time, Stamped>::const_iterator second) {
+    if (first->second.stamp <= second->second.stamp) return;
+    if (pps_between(first->first, std::max(first->second.egress_start, second->second.egress_start))) return;
+    if (++stamps_out_of_order > 5) return;
+    char line[300];
+    std::snprintf(line, sizeof line,
+                  "port %d: the packet that arrived at %.3f us carries %llu ticks, later than the %llu ticks of "
+                  "the packet that arrived after it at %.3f us",
+                  timing.source, first->first / 1e6, static_cast<unsigned long long>(first->second.stamp),
+                  static_cast<unsigned long long>(second->second.stamp), second->first / 1e6);
+    fail(line);
+  };
+  if (later != stamps.begin()) report(std::prev(later), later);
+  if (std::next(later) != stamps.end()) report(later, std::next(later));
 }
 
 // register access through telecommands

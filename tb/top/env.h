@@ -173,10 +173,12 @@ class Env {
 
   // Mission time starts at 0 when rst_ctrl is released and counts 20 ns ticks of the control clock.
   // A stamp must lie between the packet's arrival and its first word out, and never go back per source
-  // except across a PPS edge that steps the time back.
+  // except across a PPS edge that steps the time back. That holds in the order in which the source
+  // committed its packets, whatever their destinations, and the copies of one packet carry one stamp.
   bool check_time = true;
   rimini::MissionClock mission_clock;
   uint64_t stamps_checked = 0;
+  uint64_t stamps_out_of_order = 0;
   Time time_origin() const { return time_origin_; }
   // domain reset through the global register, bit per domain as the specification gives
   bool domain_reset(int bit_index);
@@ -305,6 +307,14 @@ class Env {
   double ticks_per_ps_ = 1.0;
   Time osc_half_ = 20000;
   void check_stamp(const Timing& timing, const Bytes& image);
+  struct Stamped {
+    uint64_t stamp;
+    Time egress_start;
+  };
+  // stamps seen at link egress, per source by the arrival of the packet's last byte
+  std::map<Time, Stamped> stamps_by_arrival_[rimini::kNumPorts];
+  bool pps_between(Time from, Time to) const;
+  void check_stamp_order(const Timing& timing, uint64_t stamp);
   Time time_origin_ = 0;
   const uint8_t* rst_ctrl_ = nullptr;
   uint8_t last_rst_ctrl_ = 1;

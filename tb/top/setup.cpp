@@ -1,5 +1,6 @@
 #include "setup.h"
 
+#include <algorithm>
 #include <cstdio>
 #include <cstdlib>
 
@@ -268,6 +269,26 @@ bool finish(Env& env, Time timeout, bool counters) {
   env.scoreboard.drop_optional();
   if (counters && ok) ok = check_all_counters(env);
   return ok && env.failures() == 0;
+}
+
+bool settle(Env& env, Time timeout) {
+  auto quiet = [&] {
+    if (env.scoreboard.outstanding() != 0) return false;
+    for (const auto& phy : env.phy)
+      if (!phy->idle()) return false;
+    for (const auto& board : env.board)
+      if (board->queued_frames() != 0 || board->frame_open()) return false;
+    for (const auto& uart : env.uart)
+      if (!uart->idle()) return false;
+    return true;
+  };
+  // quiet twice, 2 us apart, so that a packet whose last byte has just gone in is expected by then
+  const Time end = env.now() + timeout;
+  while (env.run_until(quiet, end - std::min(end, env.now()))) {
+    env.run(2 * kUs);
+    if (quiet()) return true;
+  }
+  return false;
 }
 
 // The telecommand goes in at spacecraft computer 0, because a reset can take the Ethernet path down.

@@ -64,6 +64,10 @@ constexpr int kLink0 = rimini::kPortLink0;
 void mark_optional(Env& env, uint16_t ports);
 // drain, then every packet out and every counter as the model has it
 bool finish(Env& env, Time timeout, bool counters = true);
+// Every packet out and no frame queued or under way at any input. Unlike Env::drain it takes a board with
+// only idle frames left as quiet, because the board is never idle for a whole symbol time while its idle
+// frames run, and a drain that samples it on the wrong symbol waits for its whole time-out.
+bool settle(Env& env, Time timeout);
 // resets a domain through a telecommand from spacecraft computer 0 and returns when its reset has ended
 bool reset_domain(Env& env, int bit_index, const char* signal_name, Time* start = nullptr, Time* end = nullptr);
 

@@ -270,6 +270,83 @@ void mission_time(Env& env) {
 }
 TopTestRegistrar mission_time_test("tb_unit_mission_time", true, 2400, mission_time);
 
+// Link 1 carries a jumbo from board 3 while Ethernet 0 sends a run of packets for it, more than its header
+// queue for link 1 holds, and then packets for idle links. The packets beyond the queue wait for a later
+// pass of the header walker, but each must carry the time of the first read of its header, so no stamp of
+// Ethernet 0 is later than that of a packet it committed after it. The environment checks that order for
+// every source, and the stamps are listed here.
+void stamp_order(Env& env) {
+  Traffic traffic(env);
+  Flow& jumbo = traffic.add(kLink0 + 3, port_bit(kLink0 + 1));
+  Flow& to_busy = traffic.add(0, port_bit(kLink0 + 1));
+  Flow& to_idle = traffic.add(0, port_bit(kLink0 + 2));
+  Flow& to_other_idle = traffic.add(0, port_bit(kLink0 + 0));
+  traffic.program();
+
+  std::map<uint32_t, uint64_t> stamp_of;
+  env.on_image = [&](int port, const Bytes& image, Time, Time) {
+    if (!rimini::is_link(port) || image.size() < rimini::kHeaderBytes + 8) return;
+    const uint64_t stamp = uint64_t(rimini::get32(image, 4)) * rimini::kTicksPerSecond + rimini::get32(image, 8);
+    stamp_of[rimini::get32(image, rimini::kHeaderBytes) << 16 | rimini::get32(image, rimini::kHeaderBytes + 4)] = stamp;
+  };
+  struct Sent {
+    int tag;
+    const Flow* flow;
+    uint32_t sequence;
+    int destination;
+  };
+  std::vector<Sent> sent;
+  auto send = [&](Flow& flow, size_t packet_bytes, int destination) {
+    const uint32_t sequence = flow.sequence;
+    const int tag = traffic.send(flow, packet_bytes + rimini::kEthHeaderBytes + rimini::kEthFcsBytes - rimini::kHeaderBytes);
+    sent.push_back(Sent{tag, &flow, sequence, destination});
+  };
+
+  uint64_t busy = 0;
+  const uint64_t link1_bit = uint64_t(1) << (kLink0 + 1);
+  const uint64_t checked_before = env.stamps_checked;
+  for (int round = 0; round < 2; ++round) {
+    traffic.send(jumbo, rimini::kMaxPacketLink);
+    if (!env.run_until([&] { return env.signal("switching.busy", busy) && (busy & link1_bit); }, 300 * kUs, 100 * kNs)) {
+      env.fail("link 1 never became busy with the jumbo");
+      return;
+    }
+    env.run(2 * kUs);
+    // three, then five packets for busy link 1, and packets for idle links behind them
+    for (int i = 0; i < 3 + 2 * round; ++i) send(to_busy, 212, kLink0 + 1);
+    send(to_idle, 112, kLink0 + 2);
+    if (round == 1) {
+      send(to_other_idle, 112, kLink0 + 0);
+      send(to_idle, 64, kLink0 + 2);
+    }
+    env.run_until([&] { return env.phy[0]->idle(); }, 100 * kUs);
+    env.run(3 * kUs);
+    if (!env.signal("switching.busy", busy) || !(busy & link1_bit))
+      env.fail("link 1 was no longer busy when Ethernet 0's last packet had arrived, so the case was not reached");
+    if (!settle(env, 1000 * kUs)) env.check_scoreboard_empty("stamp order round " + std::to_string(round));
+  }
+  settle(env, 1000 * kUs);
+  finish(env, 20 * kUs);
+  env.on_image = nullptr;
+
+  for (const Sent& packet : sent) {
+    auto stamp = stamp_of.find(uint32_t(packet.flow->rid) << 16 | packet.sequence);
+    const double arrived = env.sent_end.count(packet.tag) ? env.sent_end[packet.tag] / 1e6 : -1;
+    if (stamp == stamp_of.end()) {
+      say(env, "packet for port %d, arrived %.3f us: not seen", packet.destination, arrived);
+      continue;
+    }
+    const double after_us = (double(stamp->second) - double(env.mission_clock.at(env.sent_end[packet.tag]))) * 0.02;
+    say(env, "packet for port %d, arrived %.3f us: %llu ticks, %.2f us after its arrival", packet.destination, arrived,
+        static_cast<unsigned long long>(stamp->second), after_us);
+  }
+  const uint64_t checked = env.stamps_checked - checked_before;
+  say(env, "%llu stamps checked, %llu out of commit order", static_cast<unsigned long long>(checked),
+      static_cast<unsigned long long>(env.stamps_out_of_order));
+  if (checked < 2 + sent.size()) env.fail("fewer stamps checked than packets sent");
+}
+TopTestRegistrar stamp_order_test("tb_unit_stamp_order", true, 1800, stamp_order);
+
 // ------------------------------------------------------------------------------------------------------------
 // Discretes and housekeeping
 
