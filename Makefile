@@ -1,7 +1,7 @@
 # rimini-rtr build and test entry points
 #
 # make ci       what CI runs (lint, reference model tests, top-level tests, pin check,
-#               synthesis and packing, planted bugs)
+#               synthesis and packing, synchronizer sources, planted bugs)
 # make model    Murphi models (outside CI)
 # make release  every full-size check on a clean commit: synthesis, four seeds, bitstream,
 #               all top-level tests with the rate run, coverage, netlist smoke, four-state run, models
@@ -33,7 +33,8 @@ lint: tools
 # unit benches of every block
 unit-tests: top-unit core-unit core-lite-unit eth-unit link-unit ctrl-unit
 
-CI_CHECKS := lint pins-check small-sets-check unit-tests refmodel-test tb-ci top-pack mutants
+CI_CHECKS := lint pins-check small-sets-check synchronizers-check unit-tests refmodel-test tb-ci top-pack \
+             top-synchronizers mutants
 
 ci: $(CI_CHECKS)
 
