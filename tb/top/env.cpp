@@ -468,12 +468,16 @@ void Env::check_stamp_order(const Timing& timing, uint64_t stamp) {
     if (first->second.stamp <= second->second.stamp) return;
     if (pps_between(first->first, std::max(first->second.egress_start, second->second.egress_start))) return;
     if (++stamps_out_of_order > 5) return;
+    auto delay_us = [&](std::map<Time, Stamped>::const_iterator packet) {
+      return (double(packet->second.stamp) - double(mission_clock.at(packet->first))) * 0.02;
+    };
     char line[300];
     std::snprintf(line, sizeof line,
-                  "port %d: the packet that arrived at %.3f us carries %llu ticks, later than the %llu ticks of "
-                  "the packet that arrived after it at %.3f us",
+                  "port %d: the packet that arrived at %.3f us carries %llu ticks (%.2f us after its arrival), later "
+                  "than the %llu ticks (%.2f us) of the packet that arrived after it at %.3f us",
                   timing.source, first->first / 1e6, static_cast<unsigned long long>(first->second.stamp),
-                  static_cast<unsigned long long>(second->second.stamp), second->first / 1e6);
+                  delay_us(first), static_cast<unsigned long long>(second->second.stamp), delay_us(second),
+                  second->first / 1e6);
     fail(line);
   };
   if (later != stamps.begin()) report(std::prev(later), later);

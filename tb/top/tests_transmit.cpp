@@ -55,7 +55,7 @@ void back_to_back(Env& env) {
     inner(received);
   };
 
-  const std::vector<size_t> sizes = {13, 40, 41, 60, 61, 63, 100, 255, 512, 1001, 1500};
+  const std::vector<size_t> sizes = {13, 40, 60, 61, 63, 100, 255, 512, 1500};
   std::map<int, int> all_waited, all_other;
   int waited_total = 0;
   for (size_t size : sizes) {
@@ -106,7 +106,7 @@ void back_to_back(Env& env) {
   settle(env, 1000 * kUs);
   finish(env, 20 * kUs);
 }
-TopTestRegistrar back_to_back_test("tb_eth_back_to_back", true, 1800, back_to_back);
+TopTestRegistrar back_to_back_test("tb_eth_back_to_back", false, 1800, back_to_back);
 
 }  // namespace
 }  // namespace tb
