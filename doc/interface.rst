@@ -168,7 +168,8 @@ Offset  Name                Access  Reset           Bits
 0x08    link status         RO      0x0             [1:0] state (0 DOWN, 1 ALIGN, 2 UP),
                                                     [3:2] far end's state from its last good
                                                     credit word, [4] receive clock present,
-                                                    [5] lanes aligned and deskewed, [6] up,
+                                                    [5] lanes aligned and deskewed, [6] up
+                                                    in the core,
                                                     [10:8] cause of the last down (0 none,
                                                     1 clock loss, 2 framing loss, 3 credit
                                                     stall, 4 disabled, 5 buffer not ready,

@@ -337,7 +337,9 @@ DOWN          The forwarded clock and data are stopped. Counts are zero, the
               ignored.
 ALIGN         The clock runs and idle frames carry state ALIGN and charged 0.
               No frame is sent or taken. The egress FIFO is still emptied.
-UP            Frames flow both ways. The port's bit in the port-up mask is set.
+UP            Frames are taken. Frames are sent, and the port's bit in the
+              port-up mask is set, only once a good credit word in state UP
+              has come from the far end.
 ============  ================================================================
 
 A link that goes down stops its forwarded clock, which is how the far end
@@ -457,10 +459,10 @@ Registers
 The link's registers are in the port's settings block, at the offsets that
 the interface document gives. The link status register has the state in
 bits 1:0, the far end's state from its last good credit word in bits 3:2,
-receive clock present in bit 4, lanes aligned and deskewed in bit 5, up in
-bit 6 and the cause of the last down in bits 10:8 (0 none, 1 clock loss,
-2 framing loss, 3 credit stall, 4 disabled, 5 buffer not ready, 6 align
-limit). The credit status register has the units the sender may still
+receive clock present in bit 4, lanes aligned and deskewed in bit 5, the
+port-up bit in bit 6 and the cause of the last down in bits 10:8 (0 none,
+1 clock loss, 2 framing loss, 3 credit stall, 4 disabled, 5 buffer not
+ready, 6 align limit). The credit status register has the units the sender may still
 charge in bits 7:0 (0 when the difference is negative), the charged count
 in bits 15:8 and the receiver's limit less 72, its count of units freed, in
 bits 23:16.
@@ -503,10 +505,13 @@ Decisions and limits
 
 * The link goes UP on the first good credit word from a far end in ALIGN or
   UP, as in the model. That word proves that we hear the far end, not that
-  it hears us, so when only one direction works one end can be UP for up to
-  the far end's align limit. Frames sent in that time are lost and their
-  credit comes back at the next rejoin. The unit bench shows it when one
-  forwarded clock is cut, where the rejoin then takes 30 us instead of 10.
+  it hears us or that it takes frames yet, hence the wait for a credit word
+  in state UP. Either end can be first. An end whose hold time ends last
+  has qualified the far clock while it held, so it goes UP on the first
+  credit word, while the far end still needs 2 us to qualify the new clock,
+  and sends idle frames until the far end is UP too. When only one
+  direction works, one end stays UP without frames until the far end's
+  align limit takes both down, and nothing is lost.
 * The receiver does not check the far end's charged count for a jump larger
   than the window, which the model asserts. A board that sends a wrong count
   can make the router overfill its own credit, which the ingress buffer then

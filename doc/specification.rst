@@ -423,8 +423,8 @@ A link is DOWN, ALIGN or UP, and only an UP link is up in the core. A link
 that goes down for any of the faults under Port recovery stops its forwarded
 clock, which is how the far end learns of it, and clears its credit counts.
 It rejoins by itself, with no router reset, once it has seen the far clock
-stop, its hold time of 8 us has passed and the first good credit word comes
-back. While a link is not UP its egress discards every word that the
+stop, its hold time of 8 us has passed and the credit words have shown both
+ends UP. While a link is not UP its egress discards every word that the
 crossbar sends it, and packets already committed in its ingress buffer are
 still delivered.
 

@@ -9,7 +9,9 @@
 -- units. A frame lost on the wire is thus given back as soon as
 -- a later credit word covers it. An idle frame cuts a frame left open by a
 -- lost end symbol. Going down stops the forwarded clock, which flushes the
--- wire and takes the far end down too, and the counts restart at zero.
+-- wire and takes the far end down too, and the counts restart at zero. An
+-- end starts frames only once a credit word has shown the far end UP, since
+-- an end in ALIGN takes none.
 --
 -- Checked: the receiver buffer never overflows, every credit word fits the
 -- count window, a frame is delivered only if every one of its symbols arrived
@@ -89,6 +91,7 @@ type
     charged: Count;        -- frames started
     limit: Count;
     far_holding: boolean;  -- flag of the last credit word taken
+    far_up: boolean;       -- a credit word has shown the far end UP
   end;
 
   Receiver: record
@@ -309,6 +312,9 @@ begin
         "charged count out of window";
       port[e].rx.seen := m.charged;
       port[e].tx.limit := m.limit;
+      if m.state = UP then
+        port[e].tx.far_up := true;
+      end;
       if FLAG_WORDS then
         port[e].tx.far_holding := m.holding;
       end;
@@ -368,6 +374,7 @@ begin
   port[e].tx.sent := 0;
   port[e].tx.charged := 0;
   port[e].tx.limit := 0;
+  port[e].tx.far_up := false;
   if FLAG_WORDS then
     port[e].tx.far_holding := false;
   else
@@ -455,7 +462,7 @@ ruleset e: Side do
   -- Sender
   ruleset l: Len do
     rule "start frame"
-      (DUPLEX | e = 0) & port[e].state = UP & !port[e].tx.open & credit(e) >= l
+      (DUPLEX | e = 0) & port[e].state = UP & port[e].tx.far_up & !port[e].tx.open & credit(e) >= l
       & chan[e].count < CHAN
     ==>
     var m: Msg;

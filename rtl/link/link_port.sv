@@ -199,7 +199,7 @@ module link_port
     .clk_lw(clk_lw), .rst_lw(rst_state),
     .enable(enable), .clock_ok(clock_ok), .deskewed(deskewed), .slip(slip),
     .buffers_ready(ib_wr_ready),
-    .cw_valid(cw_valid), .cw_charged(cw_charged), .cw_limit(cw_limit),
+    .cw_valid(cw_valid), .cw_charged(cw_charged), .cw_limit(cw_limit), .cw_state(cw_state),
     .ib_wr_free_words(ib_wr_free_words), .ib_wr_commit(ib_wr_commit),
     .waiting_credit(waiting_credit),
     .state(state), .up_rx(up_rx), .up_tx(up_tx), .up_core(up_core), .down_tx(down_tx),

@@ -2,7 +2,8 @@
 // goes down stops its forwarded clock, which is how the far end learns of
 // it, and stays down until it has seen the far clock stop too and its own
 // hold time has run out. It then restarts its clock in ALIGN with zeroed
-// counts, and the first good credit word from the far end brings it up.
+// counts, comes UP on the first good credit word from the far end, and
+// starts sending frames once a credit word shows the far end UP as well.
 module link_state
   import link_pkg::*;
 #(
@@ -25,6 +26,7 @@ module link_state
   input  logic        cw_valid,
   input  logic [7:0]  cw_charged,
   input  logic [7:0]  cw_limit,
+  input  logic [1:0]  cw_state,
 
   input  logic [AW:0] ib_wr_free_words,
   input  logic        ib_wr_commit,
@@ -148,20 +150,31 @@ module link_state
     end
   end
 
+  // An end that came UP on a credit word in state ALIGN sends no frame and
+  // keeps the port down in the core until a credit word in state UP comes,
+  // because the far end takes no frame in ALIGN.
+  logic joined;
+  logic joined_next;
+
+  assign joined_next = state_next == ST_UP && (joined || (cw_valid && cw_state == ST_UP));
+
   // Decoded copies of the state for the framers and the core, each loaded
-  // with the state itself, so they never lag it. They are kept apart so that
-  // each can sit next to its own loads.
+  // with the next state itself (the transmitter's and the core's with the
+  // join), so they never lag it. They are kept apart so that each can sit
+  // next to its own loads.
   (* keep *)
   always_ff @(posedge clk_lw or posedge rst_lw) begin
     if (rst_lw) begin
+      joined  <= 1'b0;
       up_rx   <= 1'b0;
       up_tx   <= 1'b0;
       up_core <= 1'b0;
       down_tx <= 1'b1;
     end else begin
+      joined  <= joined_next;
       up_rx   <= state_next == ST_UP;
-      up_tx   <= state_next == ST_UP;
-      up_core <= state_next == ST_UP;
+      up_tx   <= joined_next;
+      up_core <= joined_next;
       down_tx <= state_next == ST_DOWN;
     end
   end

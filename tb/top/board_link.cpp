@@ -174,8 +174,9 @@ void BoardLink::start_frame() {
   open_tag_ = frame.tag;
 }
 
-// Called once per symbol time. Frames start only when the router's limit covers them, and a credit block
-// goes out at the first word boundary after 248 symbol times without one, inside frames too.
+// Called once per symbol time. Frames start only once a credit word has shown the router UP and its limit
+// covers them, and a credit block goes out at the first word boundary after 248 symbol times without one,
+// inside frames too.
 SymbolPair BoardLink::next_pair() {
   step_state();
   if (state_ == kStateDown) return both(kComma);
@@ -296,6 +297,12 @@ void BoardLink::on_pair(const SymbolPair& pair, bool error) {
   }
   if (symbol == kStart) {
     if (rx_ == Rx::Frame) ++protocol_errors;
+    // an end in ALIGN takes no frame
+    if (state_ != kStateUp) {
+      ++frames_in_align;
+      rx_ = Rx::Idle;
+      return;
+    }
     rx_ = Rx::Frame;
     frame_bytes_.clear();
     frame_start_ = scheduler_.now() - 21 * kNs;

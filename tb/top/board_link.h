@@ -83,6 +83,7 @@ class BoardLink {
   uint64_t crc_errors = 0;
   uint64_t credit_word_errors = 0;
   uint64_t protocol_errors = 0;
+  uint64_t frames_in_align = 0;  // start symbols from the router while the board was in ALIGN, not taken
   uint64_t longest_credit_gap = 0;
   uint64_t stalled_symbols = 0;
   uint64_t holding_words = 0;   // good credit words from the router with the holding flag set

@@ -384,6 +384,67 @@ module tb_link;
     took = $realtime - t0;
   endtask
 
+  // One end loses power while the other waits, packets are queued both ways
+  // while it is off, and its power returns within the far end's align limit.
+  task automatic join_case(input bit cycle_a);
+    realtime took, t_first, t_second;
+    int      sent_a, sent_b, committed_a, committed_b;
+    wait_drained(1ms);
+    to_a.delete();
+    to_b.delete();
+    lossy = 0;
+    if (cycle_a) begin
+      rst_a = 1;
+      rst_core_a = 1;
+      wait_down_b(10us, took);
+    end else begin
+      rst_b = 1;
+      rst_core_b = 1;
+      wait_down_a(10us, took);
+    end
+    #12us;
+    if ((cycle_a ? b.state : a.state) != ST_ALIGN) fail("far end not waiting in ALIGN");
+    if (cycle_a) begin
+      @(negedge lw_a) rst_a = 0;
+      @(negedge clk_core) rst_core_a = 0;
+      ca.received.delete();
+    end else begin
+      @(negedge lw_b) rst_b = 0;
+      @(negedge clk_core) rst_core_b = 0;
+      cb.received.delete();
+    end
+    sent_a = ev_a[EV_SENT];
+    sent_b = ev_b[EV_SENT];
+    committed_a = ev_a[EV_COMMITTED];
+    committed_b = ev_b[EV_COMMITTED];
+    for (int i = 0; i < 12; i++) begin
+      send_ab(13 + 40 * i);
+      send_ba(13 + 40 * i);
+    end
+
+    // which end reaches UP first
+    t_first = -1;
+    t_second = -1;
+    while (t_second < 0 && $realtime < 40ms) begin
+      #10;
+      if (t_first < 0 && (cycle_a ? a.state : b.state) == ST_UP) t_first = $realtime;
+      if ((cycle_a ? b.state : a.state) == ST_UP) t_second = $realtime;
+    end
+    $display("%t join: %s UP first, %0.2f us before the other", $realtime, cycle_a ? "A" : "B",
+             (t_second - t_first) / 1000.0);
+    if (t_first < 0 || t_first >= t_second) fail("the end whose power returned was not UP first");
+
+    wait_drained(2ms);
+    $display("%t join: A sent %0d, B committed %0d, B sent %0d, A committed %0d, unmatched %0d %0d", $realtime,
+             ev_a[EV_SENT] - sent_a, ev_b[EV_COMMITTED] - committed_b, ev_b[EV_SENT] - sent_b,
+             ev_a[EV_COMMITTED] - committed_a, to_b.size(), to_a.size());
+    if (to_b.size() != 0 || to_a.size() != 0) fail("packets queued at the join did not all arrive");
+    if (ev_a[EV_SENT] - sent_a != ev_b[EV_COMMITTED] - committed_b ||
+        ev_b[EV_SENT] - sent_b != ev_a[EV_COMMITTED] - committed_a)
+      fail("frames counted as sent were not committed");
+    check_credit("join");
+  endtask
+
   initial begin
     realtime took, took2;
     int      e0, lost0, base_a [8], base_b [8];
@@ -752,6 +813,16 @@ module tb_link;
       if (to_b.size() != 0 || to_a.size() != 0) fail("traffic after the first-cycle cases did not drain");
     end
     close_case("register access in the first cycle after a link word reset", e0);
+
+    // Joins with packets waiting at both ends. The end whose power returns
+    // has qualified the far clock during its hold time, so it goes UP on the
+    // first credit word while the far end still qualifies its clock. No frame
+    // may be lost in either direction, whichever end comes up first.
+    for (int first = 0; first < 2; first++) begin
+      e0 = errors;
+      join_case(first == 1);
+      close_case(first ? "join with packets waiting, A up first" : "join with packets waiting, B up first", e0);
+    end
 
     $display("delivered A to B %0d, B to A %0d, lost in fault cases %0d and %0d",
              delivered_ab, delivered_ba, lost_ab, lost_ba);
