@@ -364,8 +364,9 @@ UP          A deskew slip, the lanes not deskewed, or no     DOWN
             good credit word for the silence limit
             (framing loss)
 UP          A frame has waited for credit and the limit has  DOWN
-            not moved for the stall limit (credit stall), at
-            a board only while the router's flag is clear
+            not moved for the stall limit (credit stall),
+            at a board only while the router's flag is
+            clear
 any         The port is disabled, or the ingress buffer      DOWN
             reports not ready for seven cycles (a reset of
             the core or of its write side)
@@ -420,7 +421,7 @@ and the two-stage synchronizer of the port-up bit into the core (about
 30 ns). The worst detection is the credit stall at 40 us plus the time the
 head packet waited before its credit ran out. The link's own part of the
 flush is the egress FIFO, which the port empties by discarding every word it
-presents, while the core drops the packets still queued for the port. In the unit bench the egress was empty 3.96 us after
+presents, while the core drops the packets still queued for the port. In the unit bench the egress was empty 3.98 us after
 the port went down, once the packet that the core was still sending had
 arrived and been discarded. The whole bound is in the specification, in its
 section on port recovery.
@@ -428,30 +429,28 @@ section on port recovery.
 Figures from the unit bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These come from make -C tb/unit/link link, which runs two link ports back to
-back through behavioural wiring.
+These come from make -C tb/unit/link link at 316a7df, which runs two link
+ports back to back through behavioural wiring. An end is counted up when
+its port-up bit is set in the core.
 
 ====================================================  =========================
 Case                                                  Result
 ====================================================  =========================
-Both ends up after reset                              10.4 us
+Both ends up after reset                              10.7 us
 Stopped forwarded clock seen by the receiver          0.28 us
 The sender down after the receiver stopped its clock  0.30 us later
 Port-up bit low in the core after going down          0.01 us
-Egress flushed, the packet in flight included         3.96 us
-Rejoin after the clock returned                       26.4 us
-Down after a far-end power loss                       0.30 us
-Rejoin after the far end's power returned             10.4 us
+Egress flushed, the packet in flight included         3.98 us
+Rejoin after the clock returned                       2.7 us
+Down after a far-end power loss                       0.28 us
+Rejoin after the far end's power returned             10.7 us
+Join, 12 packets queued each way, either end first    second end UP 2.3 us later, 24 of 24 arrive
 Framing loss (garbage on the lanes) seen              16.2 us
 Credit stall, from the last change of the limit       40.02 us, cause 3
 Longest gap between credit symbols                    251 symbol times
 Core reset of one end in mid-traffic                  down with cause 5, rejoin
-Link word reset of one end in mid-traffic             far end down in 0.13 us
+Link word reset of one end in mid-traffic             far end down in 0.14 us
 ====================================================  =========================
-
-The rejoin after the cut clock took 26 us because one end came up first on
-the other's credit words while its own clock still could not reach the other
-end, and went down once more when the other end hit its align limit.
 
 Registers
 ---------
@@ -462,10 +461,10 @@ bits 1:0, the far end's state from its last good credit word in bits 3:2,
 receive clock present in bit 4, lanes aligned and deskewed in bit 5, the
 port-up bit in bit 6 and the cause of the last down in bits 10:8 (0 none,
 1 clock loss, 2 framing loss, 3 credit stall, 4 disabled, 5 buffer not
-ready, 6 align limit). The credit status register has the units the sender may still
-charge in bits 7:0 (0 when the difference is negative), the charged count
-in bits 15:8 and the receiver's limit less 72, its count of units freed, in
-bits 23:16.
+ready, 6 align limit). The credit status register has the units the sender
+may still charge in bits 7:0 (0 when the difference is negative), the
+charged count in bits 15:8 and the receiver's limit less 72, its count of
+units freed, in bits 23:16.
 
 Model and RTL
 -------------

@@ -1420,7 +1420,7 @@ Total, fault to port down and flushed             502 us, within 1 ms
 ================================================  =============================
 
 The link's unit bench measured 0.01 us from going down to the port-up bit low
-in the core, and 3.96 us until the egress FIFO was empty with the packet in
+in the core, and 3.98 us until the egress FIFO was empty with the packet in
 flight discarded (doc/link.rst). The flush bound assumes that the core drops
 the packets queued for the port at a rate of at least one every four cycles,
 counted over all sources together. Queues hold at most 10,384 packets: 4 x
@@ -1457,7 +1457,7 @@ that assumption, so the 1 ms is not shown for them:
   steps. That rate has not been measured.
 
 The link rejoins by itself as described under Board links, which took
-10.4 us after a far-end power cycle in the link's unit bench (doc/link.rst).
+10.7 us after a far-end power cycle in the link's unit bench (doc/link.rst).
 Its bit in the port-up mask is set again, and the next packets routed to it
 are granted normally. A credit stall is timed from the first cycle in which
 a frame waits for credit, so a board that stops freeing space is not stalled
