@@ -54,7 +54,9 @@ A scratch copy of `model/link.m` with an assertion that no start symbol reaches 
 | `make lint` | clean |
 | `make tb-models-test` | 10 passed, 0 failed |
 | `make tb-ci TB_JOBS=2 TB_TEST_JOBS=2` | 29 passed, 1 failed, the listed miss tb_police_delays; 0 unexpected results |
-| `make tb-one TESTS="tb_recovery_power ..."` | tb_recovery_power passed (six board power cycles, each rejoined 2.4 to 2.6 us after power returned, 152 copies lost and 152 counted) |
+| `make tb-one TB_JOBS=2 TB_TEST_JOBS=2` with the eleven recovery tests below | 11 passed, 0 failed, 0 unexpected results |
 | `make model` (`MODEL_THREADS=2`) | link and link_duplex pass, the eight scheduler runs pass, and the four link variants fail as they should; the run was stopped at the scheduler's first variant to free the machine for the top-level tests, so the 21 scheduler variants were not run (`model/sched.m` is unchanged) |
 
-The other recovery tests (tb_b4_six_boards, tb_recovery_framing, tb_recovery_credit, tb_unit_counts_link_down, tb_recovery_inorder_flush, tb_b1_reset_link_credit_wait, the first-cycle and counter tests of the left and right link resets) were still running when this record was written. The top-level cases of a board joining first and the router joining first are not in this change. The unit bench covers both orders with link ports at both ends, and the board model now refuses frames in ALIGN as the protocol says.
+The recovery tests were tb_recovery_power, tb_recovery_framing, tb_recovery_credit, tb_recovery_inorder_flush, tb_b4_six_boards, tb_b1_reset_link_credit_wait, tb_reset_first_cycle_link_left and _right, tb_unit_counts_reset_link_left and _right and tb_unit_counts_link_down. In tb_recovery_power each of the six boards rejoined 2.4 to 2.6 us after its power returned, and the router counted 152 lost copies against the model's 152. tb_recovery_inorder_flush_conflict, a listed miss, was not run.
+
+The top-level cases of a board joining first and the router joining first are not in this change. The unit bench covers both orders with link ports at both ends, and the board model now refuses frames in ALIGN as the protocol says.
