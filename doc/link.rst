@@ -365,7 +365,9 @@ DOWN          The forwarded clock and data are stopped. Counts are zero, the
               ignored.
 ALIGN         The clock runs and idle frames carry state ALIGN and charged 0.
               No frame is sent or taken. The egress FIFO is still emptied.
-UP            Frames flow both ways. The port's bit in the port-up mask is set.
+UP            Frames are taken. Frames are sent, and the port's bit in the
+              port-up mask is set, only once a good credit word in state UP
+              has come from the far end.
 ============  ================================================================
 
 A link that goes down stops its forwarded clock, which is how the far end
@@ -390,8 +392,9 @@ UP          A deskew slip, the lanes not deskewed, or no     DOWN
             good credit word for the silence limit
             (framing loss)
 UP          A frame has waited for credit and the limit has  DOWN
-            not moved for the stall limit (credit stall), at
-            a board only while the router's flag is clear
+            not moved for the stall limit (credit stall),
+            at a board only while the router's flag is
+            clear
 any         The port is disabled, or the ingress buffer      DOWN
             reports not ready for seven cycles (a reset of
             the core or of its write side)
@@ -447,7 +450,7 @@ and the two-stage synchronizer of the port-up bit into the core (about
 30 ns). The worst detection is the credit stall at 40 us plus the time the
 head packet waited before its credit ran out. The link's own part of the
 flush is the egress FIFO, which the port empties by discarding every word it
-presents, while the core drops the packets still queued for the port. In the unit bench the egress was empty 3.96 us after
+presents, while the core drops the packets still queued for the port. In the unit bench the egress was empty 3.98 us after
 the port went down, once the packet that the core was still sending had
 arrived and been discarded. The whole bound is in the specification, in its
 section on port recovery.
@@ -455,20 +458,22 @@ section on port recovery.
 Figures from the unit bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These come from make -C tb/unit/link link at commit 3c04b1d, which runs two
-link ports back to back through behavioural wiring.
+These come from make -C tb/unit/link link at 316a7df, which runs two link
+ports back to back through behavioural wiring. An end is counted up when
+its port-up bit is set in the core.
 
 ====================================================  =========================
 Case                                                  Result
 ====================================================  =========================
-Both ends up after reset                              10.6 us
-Stopped forwarded clock seen by the receiver          0.31 us
-The sender down after the receiver stopped its clock  0.29 us later
+Both ends up after reset                              10.7 us
+Stopped forwarded clock seen by the receiver          0.28 us
+The sender down after the receiver stopped its clock  0.30 us later
 Port-up bit low in the core after going down          0.01 us
-Egress flushed, the packet in flight included         3.97 us
-Rejoin after the clock returned                       26.6 us
-Down after a far-end power loss                       0.30 us
-Rejoin after the far end's power returned             10.6 us
+Egress flushed, the packet in flight included         3.98 us
+Rejoin after the clock returned                       2.7 us
+Down after a far-end power loss                       0.28 us
+Rejoin after the far end's power returned             10.7 us
+Join, 12 packets queued each way, either end first    second end UP 2.3 us later, 24 of 24 arrive
 Framing loss (garbage on the lanes) seen              16.2 us
 Credit stall, from the last change of the limit       40.01 us, cause 3
 Longest gap between credit symbols                    251 symbol times
@@ -484,23 +489,19 @@ skews from 30 bits one way to 30 bits the other, from 20 start offsets each.
 At 3c04b1d all 1,220 runs deskewed on one idle frame and delivered the
 stream, and no marker waited more than eight cycles for the other lane's.
 
-The rejoin after the cut clock took 26 us because one end came up first on
-the other's credit words while its own clock still could not reach the other
-end, and went down once more when the other end hit its align limit.
-
 Registers
 ---------
 
 The link's registers are in the port's settings block, at the offsets that
 the interface document gives. The link status register has the state in
 bits 1:0, the far end's state from its last good credit word in bits 3:2,
-receive clock present in bit 4, lanes aligned and deskewed in bit 5, up in
-bit 6 and the cause of the last down in bits 10:8 (0 none, 1 clock loss,
-2 framing loss, 3 credit stall, 4 disabled, 5 buffer not ready, 6 align
-limit). The credit status register has the units the sender may still
-charge in bits 7:0 (0 when the difference is negative), the charged count
-in bits 15:8 and the receiver's limit less 72, its count of units freed, in
-bits 23:16.
+receive clock present in bit 4, lanes aligned and deskewed in bit 5, the
+port-up bit in bit 6 and the cause of the last down in bits 10:8 (0 none,
+1 clock loss, 2 framing loss, 3 credit stall, 4 disabled, 5 buffer not
+ready, 6 align limit). The credit status register has the units the sender
+may still charge in bits 7:0 (0 when the difference is negative), the
+charged count in bits 15:8 and the receiver's limit less 72, its count of
+units freed, in bits 23:16.
 
 Model and RTL
 -------------
@@ -540,10 +541,13 @@ Decisions and limits
 
 * The link goes UP on the first good credit word from a far end in ALIGN or
   UP, as in the model. That word proves that we hear the far end, not that
-  it hears us, so when only one direction works one end can be UP for up to
-  the far end's align limit. Frames sent in that time are lost and their
-  credit comes back at the next rejoin. The unit bench shows it when one
-  forwarded clock is cut, where the rejoin then takes 30 us instead of 10.
+  it hears us or that it takes frames yet, hence the wait for a credit word
+  in state UP. Either end can be first. An end whose hold time ends last
+  has qualified the far clock while it held, so it goes UP on the first
+  credit word, while the far end still needs 2 us to qualify the new clock,
+  and sends idle frames until the far end is UP too. When only one
+  direction works, one end stays UP without frames until the far end's
+  align limit takes both down, and nothing is lost.
 * The receiver does not check the far end's charged count for a jump larger
   than the window, which the model asserts. A board that sends a wrong count
   can make the router overfill its own credit, which the ingress buffer then

@@ -136,7 +136,7 @@ bool BoardLink::far_clock_good() const {
 
 // start rule
 bool BoardLink::may_start() const {
-  return state_ == kStateUp && limit_known_ && (strict || router_state_ == kStateUp);
+  return state_ == kStateUp && limit_known_ && router_state_ == kStateUp;
 }
 
 // credit word: ended count, limit, state, holding flag, check byte
@@ -186,8 +186,9 @@ void BoardLink::start_frame() {
   open_tag_ = frame.tag;
 }
 
-// Called once per symbol time. Frames start only when the router's limit covers them, and a credit block
-// goes out at the first word boundary after 248 symbol times without one, inside frames too.
+// Called once per symbol time. Frames start only once a credit word has shown the router UP and its limit
+// covers them, and a credit block goes out at the first word boundary after 248 symbol times without one,
+// inside frames too.
 SymbolPair BoardLink::next_pair() {
   step_state();
   if (state_ == kStateDown) return both(kComma);
@@ -312,6 +313,12 @@ void BoardLink::on_pair(const SymbolPair& pair, bool error) {
   if (symbol == kStart) {
     if (strict && state_ != kStateUp) return;
     if (rx_ == Rx::Frame) ++protocol_errors;
+    // an end in ALIGN takes no frame
+    if (state_ != kStateUp) {
+      ++frames_in_align;
+      rx_ = Rx::Idle;
+      return;
+    }
     rx_ = Rx::Frame;
     frame_bytes_.clear();
     frame_start_ = scheduler_.now() - 21 * kNs;

@@ -60,9 +60,8 @@ class BoardLink {
   int state() const { return state_; }
 
   // A strict board keeps to the Link states table as the router's link does. Its receiver ignores the
-  // router until the router's clock has run for the clock-good time, it takes frames only in UP, and it
-  // starts a frame once it is UP and has a limit, whatever state the router's credit words give. The
-  // default board waits for the router's state UP before it sends, and takes frames in ALIGN.
+  // router until the router's clock has run for the clock-good time. Every board starts a frame only once it
+  // is UP, has a limit and has seen the router's state UP in a credit word, and takes frames only in UP.
   bool strict = false;
 
   std::function<void(int tag, Time end)> on_sent;
@@ -89,6 +88,7 @@ class BoardLink {
   uint64_t crc_errors = 0;
   uint64_t credit_word_errors = 0;
   uint64_t protocol_errors = 0;
+  uint64_t frames_in_align = 0;  // start symbols from the router while the board was in ALIGN, not taken
   uint64_t longest_credit_gap = 0;
   uint64_t stalled_symbols = 0;
   uint64_t holding_words = 0;   // good credit words from the router with the holding flag set
