@@ -47,7 +47,7 @@ const char* busy(Env& env) {
   return nullptr;
 }
 
-bool settle(Env& env, Time timeout) {
+bool settle_inputs(Env& env, Time timeout) {
   const Time start = env.now();
   const char* last = nullptr;
   const bool done = env.run_until([&] { last = busy(env); return !last; }, timeout, 20 * kNs);
@@ -75,7 +75,7 @@ void wait_still(Env& env, int link) {
 
 // finish, with the settling above
 bool close(Env& env, Time timeout, bool counters = true) {
-  settle(env, timeout);
+  settle_inputs(env, timeout);
   env.scoreboard.drop_optional();
   return (!counters || check_all_counters(env)) && env.failures() == 0;
 }
@@ -115,7 +115,7 @@ void skewed_traffic(Env& env, int rounds) {
       traffic.send(*to_link[l], 64 + (round * 389 + l * 97) % 1455);
       traffic.send(*from_link[l], 13 + (round * 457 + l * 131) % 1388);
     }
-  settle(env, 200 * kUs + rounds * 60 * kUs);
+  settle_inputs(env, 200 * kUs + rounds * 60 * kUs);
 
   for (int l = 0; l < 6; ++l) {
     const BoardLink& board = *env.board[l];
@@ -314,7 +314,7 @@ void join_board_first(Env& env) {
   for (const auto& change : board.router_state_log)
     if (change.when >= restart) report(env, "board saw the router's state %d from %.2f us", change.value, change.when / 1e6);
   env.run(60 * kUs);
-  settle(env, 1000 * kUs);
+  settle_inputs(env, 1000 * kUs);
   wait_still(env, link);
   if (board.downs != downs) env.fail("board 1 went down again during the join");
   Tally after;
@@ -389,7 +389,7 @@ void join_router_first(Env& env) {
     if (change.when >= restart) report(env, "board saw the router's state %d from %.2f us", change.value, change.when / 1e6);
   run(20 * kUs);
   streaming = false;
-  settle(env, 1000 * kUs);
+  settle_inputs(env, 1000 * kUs);
   wait_still(env, link);
   if (board.downs != downs) env.fail("board 1 went down again during the join");
   Tally after;
