@@ -691,6 +691,231 @@ out-of-context run was repeated, and no other top-level test was run.
      - arithmetic only; the added rows are not measured
      - arithmetic
 
+Review of the reservation hand-off
+----------------------------------
+
+The rule that passes the reservation from one aged holder to the next (the
+next holder is picked every cycle and reserves in the cycle after the
+release) was read against the requirements and the specification alone
+(Ageing and reservation, Admission to a reserved destination, Wait bound,
+Latency), apart from its design. Each case below was worked through that
+rule first and then checked against the scheduler RTL, the ageing and holder
+logic of both source engines, and the specification's arithmetic. A case
+"holds" where the rule and the RTL handle it, and is "open" where a fault
+remains, marked "wording" or "arithmetic" where only a statement or a figure
+of the specification is wrong. No RTL and no part of the specification was
+changed.
+
+Two core bench cases were written from the specification for this review.
+The bench of cb52147 (the RTL of fe2a891) was built with the command of make
+core-unit, and its 25 cases were run with that target's verdict script, one
+or two at a time. Twenty-four passed, among them res_tenure (port 8 granted
+6 cycles after it took the reservation, and no cycle without a holder
+between port 8 and Ethernet 0) and the new res_tenure_alone. The new
+res_handoff_bound failed and is listed as a miss (H1). A copy of the bench
+built with the scheduler of 52ceb3f, before the hand-off change, fails
+res_tenure_alone (two cycles without a holder, and Ethernet 0 granted
+Ethernet 3 seven cycles after the tenure ran out) as well as res_tenure and
+res_handoff_bound. In another copy, whose scheduler holds the short-packet
+bound at 0 for five cycles after every take-over, res_handoff_bound passes
+(port 8 granted 6 cycles after the hand-off), and so do res_tenure,
+res_tenure_alone, res_lag, res_fit_each, res_in_flight, res_fresh_race and
+aged_pair. That change is a trial only and is not in the RTL, and the other
+cases were not run with it. The scheduler model, the out-of-context runs,
+lint and the top-level tests were not run, and no case below was tried at
+the top level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - H1
+     - Ethernet 2's aged multicast for {Ethernet 1, link 1, Ethernet 3}
+       holds while Ethernet 1 takes a 2,000-word transfer that does not
+       move, and link 1's egress is full with no transfer running. Port 8's
+       1,250-word unicast for Ethernet 3 never fits a reserved destination,
+       and Ethernet 0's 16-word packet for {link 1, Ethernet 3} finds no
+       room at link 1, so both age. When the tenure runs out, port 8 holds
+       {Ethernet 3}, on which no counted transfer runs, so L is 0 and
+       nothing may be admitted. The scheduler builds L through its
+       four-level tree and a register from the reserved set of five cycles
+       earlier, so in the first five cycles of port 8's hold it compares
+       requests with 1,984 words, the bound of Ethernet 2's set. Ethernet
+       0's packet is granted Ethernet 3 six cycles after the hand-off, and
+       port 8 only after 39 cycles. In the router a tenure runs out in the
+       two-link conflict, and the bench stands in for it with an Ethernet 1
+       that takes no words. A release by a flush of the holder's source
+       meets the same stale bound.
+     - minor
+     - Not fixed. Holding the bound at 0 for five cycles after every
+       take-over closes it in a trial copy of the scheduler, at the cost of
+       refusing a few short packets that the rule admits. Carrying the reserved set down the
+       tree and using the bound only when it matches would also work. A
+       packet let in this way can have up to 1,024 words on an Ethernet
+       destination or 256 on a link, and the new holder waits for its
+       transfer (33 cycles for the 16 words of the case). It is shorter
+       than the old set's L, so no counted transfer exceeds 2,304 words, and C and every wait bound
+       stand. Before the hand-off change the stale bound applied for three
+       cycles, after the two without a holder.
+     - core bench res_handoff_bound (listed miss)
+     - open
+   * - H2
+     - Ethernet 2 holds in the two-link conflict, and port 8 is next in
+       line. Port 8's aged unicast, whose set lies outside Ethernet 2's, is
+       granted in the cycle before Ethernet 2's tenure runs out, so the pick
+       is no longer aged at the release. No set is reserved in the following
+       cycle, and Ethernet 0, aged third in line, reserves one cycle later.
+       A request checked in that cycle passes the reservation on Ethernet
+       0's free destinations, and a 1,000-byte unicast granted there makes
+       Ethernet 0 wait about 270 cycles for it, as res_tenure did before
+       the change. The specification calls this lapse two cycles, and the
+       RTL leaves one. The specification also says that such a grant can
+       meet only a release by tenure, but it can equally meet a release by
+       the holder's flush.
+     - minor
+     - Not fixed. Leaving the source granted in the current cycle out of the
+       pick would remove the case of a grant. A flush of the picked source
+       would still leave the cycle. The wait bounds are unchanged, because
+       a transfer granted in the cycle is a counted one.
+     - no test
+     - open
+   * - H3
+     - Port 8's aged unicast for Ethernet 3 is next in line while Ethernet 2
+       holds {link 3, link 4} in the two-link conflict, and Ethernet 3's
+       last transfer ends three cycles before Ethernet 2's tenure runs out.
+       Ethernet 0's 1,000-byte unicast for Ethernet 3 passes the reservation
+       check against Ethernet 2's set, which does not hold Ethernet 3, and
+       can win Ethernet 3 at its round-robin pointer in the first cycles of
+       port 8's hold. The
+       specification says that nothing is granted on a set that is free at
+       the release, but the reservation is checked once, six cycles before
+       the grant. A request checked in the old holder's last cycle can
+       therefore be granted in the sixth cycle of the new hold, and with H1
+       the new set is safe from the twelfth.
+     - minor
+     - None in the RTL. These requests were eligible when they were
+       checked, and a second check would add a stage to the grant loop. The
+       specification's sentence should count the six cycles. It was not
+       changed here.
+     - no test
+     - open (wording)
+   * - H4
+     - A holder whose set is free at the release is said to be granted
+       within 13 cycles of it. An Ethernet holder whose aged candidate is
+       not on offer sees its holder flag through a register, offers the
+       candidate alone, and its request reaches the scheduler four cycles
+       after the take-over, and the grant follows six cycles later. Up to
+       twelve winners on disjoint sets can go first at the final pick, for
+       about 23 cycles (0.26 us) after the release.
+     - minor
+     - The bounds carry 0.2 us for this step, and 0.26 us changes none of
+       their rounded figures. The 13 cycles hold when the candidate is
+       already on offer and no other winner is ahead, as in res_tenure
+       (6 cycles).
+     - res_tenure for the short case only
+     - open (arithmetic)
+   * - H5
+     - Ethernet 2's multicast for {Ethernet 1, Ethernet 3} reaches its
+       tenure while Ethernet 1 is busy, and link 5's aged multicast for
+       {Ethernet 1, link 4} takes over in the next cycle. A 64-byte frame
+       of Ethernet 0 for idle link 4 has its header read in the hand-off
+       cycle.
+     - none
+     - The idle-link rule is unchanged. The scheduler registers the open
+       links from the same reserved set as the reservation check, one cycle
+       ahead of the stage that uses them, so the frame is judged against one
+       holder's set. With Ethernet 1 busy it is admitted under link 5's
+       reservation, and the 1,713 ns budget stands. When the new holder's
+       whole set is free, the frame waits for the holder's transfer, as
+       before the change (V11).
+     - no test of a hand-off beside a latency measurement
+     - holds
+   * - H6
+     - The wait bounds were recomputed with no cycle between holders. A
+       holder whose set has no link is granted within 433 us and one with a
+       link within 766 us, 4.4 and 8.8 ms behind twelve others. Behind
+       twelve holders in the two-link conflict the figures are 9.2 and
+       9.5 ms, and the specification's example behind one such holder
+       takes 1.2 ms.
+     - none
+     - The figures agree with the specification. They never depended on
+       the cycles between holders, because anything granted in them is a
+       counted transfer that C already covers. H1 to H4 move none of them.
+     - arithmetic only
+     - holds
+   * - H7
+     - Ethernet 2 holds in the two-link conflict for its whole tenure.
+     - none
+     - The count restarts at every take-over, also when a source takes the
+       reservation again, and the holder keeps it for exactly 65,536 cycles
+       (728.2 us).
+     - res_tenure, res_tenure_alone
+     - holds
+   * - H8
+     - Ethernet 2 holds, and port 8, port 11 and Ethernet 0 are aged. Port
+       5 ages one cycle before Ethernet 2's release.
+     - none
+     - The pick is the first aged source after the holder in number, made
+       from the previous cycle's aged candidates, and each take-over moves
+       the pointer to the new holder. Port 5 takes over, then port 8, port
+       11, Ethernet 0 and Ethernet 2. An aged candidate waits for at most
+       12 other reservations.
+     - res_tenure (order of three holders)
+     - holds
+   * - H9
+     - Board link 2's in-order engine has the next aged candidate when the
+       holder releases.
+     - none
+     - The in-order engine offers its one packet every cycle and has no
+       holder input. The scheduler exempts the holder's own requests from
+       the reservation from the first cycle of the hold, so the packet is
+       granted as soon as its set is free. Both engines clear their aged flag
+       in the cycle after a grant, so two aged candidates never leave in
+       the same cycle by grants.
+     - no test (the core bench runs only full engines)
+     - holds
+   * - H10
+     - The holder's source buffer is reset, or a port of its set goes
+       down.
+     - none
+     - An engine in a flush withdraws its request at once but clears its
+       aged flag only when the flush ends, at least eight cycles later, so
+       the set stays reserved that long with nothing to grant. The next
+       holder then takes over in the following cycle. A picked source in a
+       flush can likewise take the reservation for those cycles. The
+       reserved set is ANDed with the port-up mask every cycle and at the
+       take-over, and a holder with no port up reserves nothing and is
+       dropped at its grant, which releases.
+     - src_reset and dest_down, neither with a holder
+     - holds
+   * - H11
+     - Ethernet 2's aged multicast is granted in the cycle before its tenure
+       runs out, or in the tenure's last cycle.
+     - none
+     - In the first case both releases fall in the same cycle and the next
+       holder takes over in the one after. In the second, if no other source
+       is aged, Ethernet 2 takes the reservation again for one cycle, on a
+       set that its own transfer keeps busy, and then releases.
+     - no test
+     - holds
+   * - H12
+     - Ethernet 2's tenure runs out while it is the only aged source, and
+       Ethernet 0's 1,250-word unicast for Ethernet 3, in Ethernet 2's set,
+       was committed 1,000 cycles before and has not aged.
+     - none
+     - The pick wraps round to the holder itself, which reserves again at
+       once with a new tenure, so no cycle is left without a holder and the
+       unicast is not granted. A source that ages in the cycle of the
+       release is not in that pick and waits behind the renewed hold.
+     - res_tenure_alone, which fails with the old pick
+     - holds
+
 Review of the release 2 plan
 ----------------------------
 

@@ -1208,6 +1208,117 @@ module core_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Hand-off to a holder whose set has nothing running. Ethernet 2's aged
+  // multicast for {Ethernet 1, link 1, Ethernet 3} holds the reservation
+  // while Ethernet 1 takes a 2,000-word transfer that never moves and link
+  // 1's egress is full with no transfer running. Port 8's 1,250-word unicast
+  // for Ethernet 3 never fits a reserved destination, and Ethernet 0's
+  // 16-word packet for {link 1, Ethernet 3} finds no room at link 1, so both
+  // age behind the reservation. When the tenure runs out, port 8 holds
+  // {Ethernet 3}. No counted transfer runs on that set, so L is 0, nothing
+  // may be admitted to it, and port 8 must be granted within 13 cycles.
+  task automatic test_res_handoff_bound();
+    int m, n, c;
+    longint t_hold, limit;
+    string bounds;
+    bit free3;
+    drain[5]    = 1_000_000_000;
+    room_off[1] = 1;
+    void'(send(7, rid_for(13'h0020), 4000));
+    void'(send(6, rid_for(13'h0002), 8000));
+    repeat (100) @(posedge clk);
+    while ((dut.sched.busy[5] || fill[5] < 900) && cycle < 20_000) @(posedge clk);
+    hold_reservation(13'h002A, m);
+    if (holder_n != 1 || holder_src[0] != 2 || !dut.sched.busy[1] || dut.sched.busy[5] ||
+        cap[5] - fill[5] >= 16 + RES_LAG) begin
+      fail("Ethernet 2 does not hold with Ethernet 1 busy and link 1 full but free, so the case is not reached");
+      return;
+    end
+    t_hold = holder_from[0];
+    n = send(8, rid_for(13'h0008), 5000);
+    repeat (20) @(posedge clk);
+    c = send(0, rid_for(13'h0028), 64);
+
+    repeat (2 * AGE) @(posedge clk);
+    if (!dut.sched.aged_valid[8] || !dut.sched.aged_valid[0] || grant_at[8] >= 0 || grant_at[0] >= 0)
+      fail("the packets of port 8 and Ethernet 0 were not waiting aged behind the reservation, so the case is not reached");
+
+    limit = t_hold + SPEC_TENURE + 4000;
+    while (holder_n < 2 && cycle < limit) @(posedge clk);
+    free3 = !dut.sched.busy[3];
+    bounds = "";
+    for (int k = 0; k < 8; k++) begin
+      bounds = {bounds, $sformatf(" %0d", dut.sched.res_bound)};
+      @(posedge clk);
+    end
+    while ((grant_at[8] < 0 || grant_at[0] < 0) && cycle < limit) @(posedge clk);
+    $display("res_handoff_bound: Ethernet 2 held from %0d to %0d, then source %0d from %0d; Ethernet 3 %s at the hand-off",
+             t_hold, holder_to[0], (holder_n > 1) ? holder_src[1] : -1, (holder_n > 1) ? holder_from[1] : -1,
+             free3 ? "free" : "busy");
+    $display("res_handoff_bound: short-packet bound in the first cycles of the new holder:%s", bounds);
+    $display("res_handoff_bound: port 8 granted %0d and Ethernet 0 granted %0d cycles after the hand-off",
+             (grant_at[8] < 0) ? -1 : grant_at[8] - holder_from[1], (grant_at[0] < 0) ? -1 : grant_at[0] - holder_from[1]);
+
+    if (holder_n < 2 || holder_src[1] != 8 || !free3) begin
+      fail("the reservation did not pass from Ethernet 2 to port 8 with Ethernet 3 free, so the case is not reached");
+    end else begin
+      if (grant_at[8] < 0 || grant_at[8] > holder_from[1] + HOLDER_GRANT)
+        fail($sformatf("port 8 holds a free set and was not granted within %0d cycles", HOLDER_GRANT));
+      if (grant_at[0] >= 0 && grant_at[0] >= holder_from[1] && (grant_at[8] < 0 || grant_at[0] < grant_at[8]))
+        fail("Ethernet 0's packet was admitted to port 8's reserved set with no counted transfer on it");
+    end
+
+    room_off[1] = 0;
+    drain[5]    = 4;
+    dcount[5]   = 0;
+    run_until_drained(1_000_000);
+    check_all_delivered();
+  endtask
+
+  // Tenure of the only aged source. Ethernet 2's multicast for {Ethernet 1,
+  // Ethernet 3} holds while Ethernet 1 takes a transfer that never moves,
+  // and no other source has an aged candidate when the tenure runs out.
+  // Ethernet 2 must reserve again at once with a new tenure. Ethernet 0's
+  // 1,250-word unicast for free Ethernet 3, committed 1,000 cycles before,
+  // has not aged and never fits a reserved destination, so it must not be
+  // granted at the expiry.
+  task automatic test_res_tenure_alone();
+    int m, u;
+    longint t_hold, t_out, gap_cycles;
+    logic [NP-1:0] h;
+    room_off[1] = 1;
+    void'(send(6, rid_for(13'h0002), 64));
+    repeat (100) @(posedge clk);
+    hold_reservation(13'h000A, m);
+    if (holder_n != 1 || holder_src[0] != 2 || !dut.sched.busy[1]) begin
+      fail("Ethernet 2's multicast does not hold the reservation with Ethernet 1 busy, so the case is not reached");
+      return;
+    end
+    t_hold = holder_from[0];
+    while (cycle < t_hold + SPEC_TENURE - 1000) @(posedge clk);
+    u = send(0, rid_for(13'h0008), 5000);
+
+    gap_cycles = 0;
+    t_out = -1;
+    while (cycle < t_hold + SPEC_TENURE + 200) begin
+      @(posedge clk);
+      h = dut.sched.res_holder;
+      if (h != 13'h0004) gap_cycles++;
+      if (t_out < 0 && dut.sched.tenure_out) t_out = cycle;
+    end
+    $display("res_tenure_alone: Ethernet 2 took the reservation at %0d, tenure out at %0d, %0d cycles without Ethernet 2 holding, Ethernet 0 %s",
+             t_hold, t_out, gap_cycles, (grant_at[0] < 0) ? "waiting" : $sformatf("granted at %0d", grant_at[0]));
+    if (t_out < 0) fail("the tenure did not run out");
+    if (gap_cycles != 0) fail("Ethernet 2, the only aged source, did not reserve again at once");
+    if (dut.sched.tenure > 300) fail("the tenure did not restart");
+    if (grant_at[0] >= 0) fail("Ethernet 0's unicast was granted Ethernet 3 at the expiry of the only holder's tenure");
+
+    room_off[1] = 0;
+    run_until_drained(1_000_000);
+    check_all_delivered();
+  endtask
+
+  //--------------------------------------------------------------------------
   // Route table write during a pending rescan. The interface document's rule:
   // "The packet keeps the destinations of its first lookup. That holds in a
   // header queue, in a transfer, and for a packet that an Ethernet source
@@ -1392,6 +1503,8 @@ module core_tb;
       "res_in_flight": test_res_in_flight();
       "res_fresh_race": test_res_fresh_race();
       "res_tenure": test_res_tenure();
+      "res_handoff_bound": test_res_handoff_bound();
+      "res_tenure_alone": test_res_tenure_alone();
       "rescan_write": test_rescan_write();
       "core_first_cycle": test_core_first_cycle();
       "turn_order": test_turn_order();
