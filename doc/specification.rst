@@ -868,12 +868,19 @@ ages therefore has no age of its own until that one is granted or dropped.
 The sources with an aged candidate take the reservation in round-robin order,
 and only one holds it at a time. The holder reserves every destination of its
 aged candidate's set that is up, and the reserved set is taken again every
-cycle, so a port that goes down leaves it. The reservation ends in the cycle
-after the aged candidate is granted or dropped, or after the holder has held
-it for its tenure of 65,536 cycles (728.2 us), whichever comes first. The
-next holder, chosen one cycle ahead, must still be aged when it takes over.
-Each source has at most one aged candidate, so an aged candidate waits for
-at most 12 other reservations before it holds its own.
+cycle, so a port that goes down leaves it. The holder releases the
+reservation in the cycle after its aged candidate is granted or dropped, or
+when it has held it for its tenure of 65,536 cycles (728.2 us), whichever
+comes first. Every cycle the scheduler picks the next holder, the first
+source after the holder in round-robin order that had an aged candidate in
+the cycle before, and the pick takes over in the cycle after the release, so
+the reservation passes from holder to holder with no cycle between them. The
+holder itself is picked only when no other source is aged. A picked source
+takes over even if its candidate has been granted in the meantime, and then
+releases in the next cycle, because waiting for a pick that is still aged
+would leave a cycle without a holder. Each source has at most one aged
+candidate, so an aged candidate waits for at most 12 other reservations
+before it holds its own.
 
 A holder whose tenure runs out keeps its aged candidate, which stays aged
 and is offered as before, and the reservation goes to the next source after
@@ -941,6 +948,17 @@ most one word per cycle, so the true L can be up to 12 lower and the true
 free space can hold up to 12 words still on their way. Without the allowance
 a late view lets short packets on two destinations of the set keep one of
 them busy for ever, which the scheduler model shows (see Model checking).
+
+The tree takes five cycles to follow a change of the reserved set, so for
+five cycles after another source takes over, or after a port of the set goes
+down, L is taken as 0 and this rule admits nothing. Requests that passed the
+reservation check before another source took over were checked against the
+old holder's set. The scheduler therefore grants nothing in the new holder's
+first cycle and lets no request into its final pick in the next four, and
+such requests are offered again and checked against the new set. No request
+granted in a hold was checked against another holder's set or L, or with no
+holder. A holder whose set is free at the take-over is granted about six
+cycles after it (core bench res_handoff_bound).
 
 The second rule admits a fresh unicast for an idle link, so the latency rule
 holds on a reserved link. A request is admitted when all hold:
@@ -1139,8 +1157,7 @@ both, so the bounds above are unchanged, and it is a power of two so that
 its counter is a plain 16-bit count. A holder in the conflict of two links
 or more keeps the reservation for at most the tenure and then waits for its
 turn again, so every other aged candidate still meets its bound, with at
-most 728.2 us and the two cycles of its hand-off for each such holder ahead
-of it. Behind twelve of them a candidate whose set has one link is granted
+most 728.2 us for each such holder ahead of it. Behind twelve of them a candidate whose set has one link is granted
 within 100 + 12 x 728.2 + 665.7 us = 9.5 ms, and one whose set has no link
 within 9.2 ms.
 
@@ -1248,7 +1265,7 @@ and every other packet meets a bound of 16 cycles (15 fails). Without the
 tenure the same run fails a bound of 40 on an aged unicast of the third
 source. The model leaves out egress
 room (every transfer runs at one word per cycle), the request and pick
-stages of the core, the cycle between two holders, the reservation's order
+stages of the core, the settling cycles after a take-over, the reservation's order
 by source number (the model passes it on in ageing order), the 16-word allowance, header reading with queue
 overflow and rescan, drops other than an empty set at the grant, and the
 crossbar and release. Larger sizes did not finish in five minutes.

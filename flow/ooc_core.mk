@@ -5,7 +5,7 @@ CORE_UNIT_RTL   := rtl/common/rtr_pkg.sv rtl/common/reset_copy.sv rtl/common/bra
                    rtl/core/scheduler.sv rtl/core/crossbar.sv rtl/core/core.sv
 CORE_UNIT_TESTS := random unicast window aged aged-noage aged_fast pointer overflow oversize dest_down src_reset cycle \
                    aged_unicast aged_pair reset_timing bad_length res_lag res_fit_each res_in_flight res_fresh_race res_tenure \
-                   res_handoff_bound res_tenure_alone rescan_write core_first_cycle turn_order
+                   res_handoff_bound res_tenure_alone rescan_write core_first_cycle turn_pointer turn_lapse turn_order
 CORE_MISSES     := tb/unit/core/core_misses.txt
 
 .PHONY: core-unit

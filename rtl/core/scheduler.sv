@@ -186,21 +186,31 @@ module scheduler
   // idle-link admissions keep one of them busy, so after TENURE cycles the
   // reservation passes to the next source in turn and the holder waits for
   // its own turn again.
+  //
+  // The next holder is picked every cycle from the sources aged in the cycle
+  // before, after the holder in round-robin order, and takes over in the
+  // cycle after the release, so a holder never leaves a cycle without one.
+  // The pick takes over even if its candidate has just been granted, and
+  // then releases a cycle later; waiting for a live pick would leave a gap.
   vec_t       res_src;
   vec_t       res_mask;
+  vec_t       res_set;
   logic       res_valid;
   // kept as a plain register, since Yosys would recode the round-robin
   // pointer as a thirteen-state machine, which takes minutes and saves nothing
   (* fsm_encoding = "none" *) logic [3:0] res_last;
   vec_t       res_pick;
-  vec_t       holder_mask;
+  vec_t       pick_mask;
+  logic       res_release;
+  logic       res_take;
+  logic       res_handoff;
 
   assign res_holder = res_src;
 
   always_comb begin
-    holder_mask = '0;
+    pick_mask = '0;
     for (int s = 0; s < NP; s++)
-      holder_mask = holder_mask | ((res_valid ? res_src[s] : res_pick[s]) ? aged_mask[s] : '0);
+      pick_mask = pick_mask | (res_pick[s] ? aged_mask[s] : '0);
   end
 
   // tenure of the present holder
@@ -209,38 +219,64 @@ module scheduler
   logic [TENURE_BITS-1:0] tenure;
   logic                   tenure_out;
 
-  assign tenure_out = TENURE != 0 && tenure == TENURE_BITS'(TENURE - 1);
+  assign tenure_out  = TENURE != 0 && tenure == TENURE_BITS'(TENURE - 1);
+  assign res_release = !(|(res_src & aged_valid)) || tenure_out;
+  assign res_take    = (!res_valid || res_release) && |res_pick;
+  assign res_handoff = res_take && !(|(res_pick & res_src));
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)             tenure <= '0;
-    else if (!res_valid) tenure <= '0;
-    else                 tenure <= tenure + 1'b1;
+    if (rst)                         tenure <= '0;
+    else if (!res_valid || res_take) tenure <= '0;
+    else                             tenure <= tenure + 1'b1;
   end
 
-  // the next holder is chosen one cycle ahead and must still be aged
+  // The holder's set is kept from the take-over, since an aged candidate
+  // keeps its set, and ANDed with the port-up mask every cycle.
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       res_valid <= 1'b0;
       res_src   <= '0;
+      res_set   <= '0;
       res_mask  <= '0;
       res_pick  <= '0;
       res_last  <= 4'(NP - 1);
     end else begin
-      res_pick <= res_valid ? '0 : round_robin(aged_valid, res_last);
-      if (res_valid) begin
-        if (!(|(res_src & aged_valid)) || tenure_out) begin
-          res_valid <= 1'b0;
-          res_src   <= '0;
-          res_mask  <= '0;
-        end else begin
-          res_mask <= holder_mask & dest_up;
-        end
-      end else if (|(res_pick & aged_valid)) begin
+      res_pick <= round_robin(aged_valid, res_last);
+      if (res_take) begin
         res_valid <= 1'b1;
         res_src   <= res_pick;
         res_last  <= index_of(res_pick);
-        res_mask  <= holder_mask & dest_up;
+        res_set   <= pick_mask;
+        res_mask  <= pick_mask & dest_up;
+      end else if (res_valid && !res_release) begin
+        res_mask  <= res_set & dest_up;
+      end else begin
+        res_valid <= 1'b0;
+        res_src   <= '0;
+        res_mask  <= '0;
       end
+    end
+  end
+
+  // Settling after the reserved set changes. The longest transfer below
+  // comes through five registers, so for five cycles after a take-over by
+  // another source, or after a port of the set goes down, requests are
+  // checked with L at 0. Requests already past stage B were checked against
+  // the set before, so the final pick grants nothing in the first of those
+  // cycles and stage D lets nothing join the safe set in the first four.
+  logic       settle_start;
+  logic [3:0] settle;
+  logic       settle_pass;
+
+  assign settle_start = res_handoff || (res_valid && |(res_mask & ~dest_up));
+
+  always_ff @(posedge clk or posedge rst) begin
+    if (rst) begin
+      settle      <= '0;
+      settle_pass <= 1'b0;
+    end else begin
+      settle      <= {settle[2:0], settle_start};
+      settle_pass <= settle_start || |settle[2:0];
     end
   end
 
@@ -298,12 +334,15 @@ module scheduler
 
   // A request is shorter than the longest transfer by the allowance when its
   // word count is below res_bound. An empty set gives 0, so nothing is
-  // excepted. Read only while a reservation is held, so no reset.
+  // excepted, and so does a tree that still holds the set of the last five
+  // cycles. Read only while a reservation is held, so no reset.
   words_t res_bound;
 
   always_ff @(posedge clk) begin
-    if (in_tree[4][0] && long_tree[4][0] > words_t'(RES_LAG)) res_bound <= long_tree[4][0] - words_t'(RES_LAG);
-    else                                                      res_bound <= '0;
+    if (in_tree[4][0] && long_tree[4][0] > words_t'(RES_LAG) && !settle_start && !(|settle))
+      res_bound <= long_tree[4][0] - words_t'(RES_LAG);
+    else
+      res_bound <= '0;
   end
 
   // room of each destination for each size class, less the words that can
@@ -632,10 +671,10 @@ module scheduler
     for (genvar d = 0; d < NP; d++) begin : g_taken
       assign taken[d] = owned_any[d] && (!owner[d][s] || owned_two[d]);
     end
-    assign eligible[s] = d_base[s] && !(|(d_mask[s] & busy));
+    assign eligible[s] = d_base[s] && !(|(d_mask[s] & busy)) && !settle_pass;
     assign clash[s]    = |(d_mask[s] & taken);
     assign joins[s]    = eligible[s] && (d_winpre[s] || fallback) && !clash[s] && !gsel[s] && !gq[s];
-    assign ahead[s]    = |(safe & ahead_in[s]);
+    assign ahead[s]    = |(safe & ahead_in[s]) || settle[0];
     assign gsel[s]     = safe[s] && !ahead[s];
   end
 

@@ -1448,6 +1448,159 @@ module core_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Turns per destination. Every destination logs the sources it is granted
+  // to, in order, and the cycle in which it last went from busy to free.
+  localparam int TURN_WAIT = 24;
+
+  int     dest_src  [NP][64];
+  longint dest_cyc  [NP][64];
+  int     dest_n    [NP];
+  longint freed_at  [NP] = '{default: -1};
+  logic [NP-1:0] busy_prev;
+
+  always @(posedge clk)
+    if (!rst) begin
+      for (int p = 0; p < NP; p++)
+        if (dut.grant[p])
+          for (int d = 0; d < NP; d++)
+            if (dut.grant_mask[p][d] && dest_n[d] < 64) begin
+              dest_src[d][dest_n[d]] = p;
+              dest_cyc[d][dest_n[d]] = cycle;
+              dest_n[d]++;
+            end
+      for (int d = 0; d < NP; d++)
+        if (busy_prev[d] && !dut.sched.busy[d]) freed_at[d] = cycle;
+      busy_prev = dut.sched.busy;
+    end
+
+  logic [NP-1:0] turn_seen [PORT_LINK0];
+
+  always @(posedge clk)
+    if (!rst)
+      for (int s = 0; s < PORT_LINK0; s++) turn_seen[s] = turn_seen[s] | dut.sched.turn[s];
+
+  // the first grant of destination d to source s at or after cycle from
+  function automatic longint granted_at(input int d, input int s, input longint from);
+    for (int k = 0; k < dest_n[d]; k++)
+      if (dest_src[d][k] == s && dest_cyc[d][k] >= from) return dest_cyc[d][k];
+    return -1;
+  endfunction
+
+  // Links 0, 1 and 3 each take a transfer that cannot move, so a source
+  // with packets queued for them offers those queues in turn with its others.
+  task automatic hold_decoys();
+    room_off[4] = 1;
+    room_off[5] = 1;
+    room_off[7] = 1;
+    void'(send(8, rid_for(13'h0010), 400));
+    void'(send(9, rid_for(13'h0020), 400));
+    void'(send(10, rid_for(13'h0080), 400));
+    repeat (100) @(posedge clk);
+  endtask
+
+  // Ethernet 0 sends a 1,000-word packet to link 2, then three more.
+  // Ethernet 1, 2 and 3 each queue a packet for link 2 behind short packets
+  // for the three held links. When link 2 frees its pointer stands after
+  // Ethernet 0, so link 2 must go to Ethernet 1, 2 and 3 in that order and
+  // only then to Ethernet 0 again, although Ethernet 0 offers nothing else.
+  task automatic test_turn_pointer();
+    int first, expect_src [7];
+    hold_decoys();
+    drain[6] = 1;
+    for (int s = 0; s < 4; s++) rate[s] = 0;
+    first = send(0, rid_for(13'h0040), 4000);
+    while (grant_at[0] < 0) @(posedge clk);
+    for (int s = 1; s < 4; s++) begin
+      void'(send(s, rid_for(13'h0010), 64));
+      void'(send(s, rid_for(13'h0020), 64));
+      void'(send(s, rid_for(13'h0080), 64));
+      void'(send(s, rid_for(13'h0040), 400));
+    end
+    for (int k = 0; k < 3; k++) void'(send(0, rid_for(13'h0040), 400));
+    repeat (400) @(posedge clk);
+    if (!dut.sched.busy[6] || grant_at[1] >= 0 || grant_at[2] >= 0 || grant_at[3] >= 0)
+      fail("link 2 freed before Ethernet 1, 2 and 3 were waiting for it, so the case is not reached");
+
+    while (dest_n[6] < 7 && cycle < 40_000) @(posedge clk);
+    expect_src = '{0, 1, 2, 3, 0, 0, 0};
+    begin
+      string order;
+      order = "";
+      for (int k = 0; k < dest_n[6]; k++) order = {order, $sformatf(" %0d", dest_src[6][k])};
+      $display("turn_pointer: link 2 granted to sources%s", order);
+    end
+    if (dest_n[6] < 7) fail($sformatf("link 2 was granted %0d times, not 7", dest_n[6]));
+    else
+      for (int k = 0; k < 7; k++)
+        if (dest_src[6][k] != expect_src[k]) begin
+          fail($sformatf("grant %0d of link 2 went to source %0d, not %0d", k, dest_src[6][k], expect_src[k]));
+          break;
+        end
+
+    room_off[4] = 0;
+    room_off[5] = 0;
+    room_off[7] = 0;
+    run_until_drained(1_000_000);
+    check_all_delivered();
+  endtask
+
+  // Port 12 multicasts to links 0 to 5 and both spacecraft-computer ports,
+  // held by computer 1's egress, while Ethernet 1 queues a unicast for each
+  // of the eight. When the multicast ends they all free together and
+  // Ethernet 1 holds all eight turns, which it takes one at a time, so some
+  // of them run out before it gets to them. With second set, Ethernet 2
+  // also queues a unicast for computer 1.
+  task automatic hold_eight_turns(input bit second, output longint t_free);
+    int m;
+    room_off[11] = 1;
+    grant_at[12] = -1;
+    m = send(12, rid_for(13'h0FF0), 200);
+    while (grant_at[12] < 0 && cycle < 200_000) @(posedge clk);
+    rate[1] = 0;
+    for (int d = 4; d < 12; d++) void'(send(1, rid_for(13'(1 << d)), 64));
+    if (second) void'(send(2, rid_for(13'h0800), 64));
+    repeat (400) @(posedge clk);
+    if (dut.req_wait[1] != 13'h0FF0)
+      fail($sformatf("Ethernet 1 waits for %h, not for the eight destinations", dut.req_wait[1]));
+    room_off[11] = 0;
+    while (dut.sched.busy[11] && cycle < 200_000) @(posedge clk);
+    @(posedge clk);
+    t_free = freed_at[11];
+    for (int d = 4; d < 11; d++)
+      if (freed_at[d] != t_free) fail("the multicast's destinations did not free in the same cycle");
+  endtask
+
+  // Ethernet 2 also waits for computer 1, the last of Ethernet 1's eight
+  // turns. Ethernet 1 does not take that turn within its 24 cycles, so
+  // computer 1 must then go to Ethernet 2, held back until the turn ran out.
+  task automatic test_turn_lapse();
+    longint t_free, t_g, t_h;
+    turn_seen = '{default: '0};
+    hold_eight_turns(1'b1, t_free);
+    repeat (TURN_WAIT) @(posedge clk);
+    if (!turn_seen[1][11]) fail("Ethernet 1 never held the turn on computer 1, so the case is not reached");
+    while (dest_n[11] < 3 && cycle < t_free + 4000) @(posedge clk);
+    t_g = granted_at(11, 2, t_free);
+    t_h = granted_at(11, 1, t_free);
+    $display("turn_lapse: computer 1 freed at %0d; Ethernet 2 granted %0d and Ethernet 1 %0d cycles later",
+             t_free, (t_g < 0) ? -1 : t_g - t_free, (t_h < 0) ? -1 : t_h - t_free);
+    for (int d = 4; d < 12; d++)
+      $display("turn_lapse: port %0d to Ethernet 1 %0d cycles after the free", d,
+               (granted_at(d, 1, t_free) < 0) ? -1 : granted_at(d, 1, t_free) - t_free);
+    if (t_h >= 0 && t_h <= t_free + TURN_WAIT)
+      fail("Ethernet 1 took its turn on computer 1 in time, so the case is not reached");
+    if (t_g < 0) fail("Ethernet 2 was never granted computer 1");
+    else begin
+      if (t_g <= t_free + TURN_WAIT) fail("Ethernet 2 was granted computer 1 during Ethernet 1's turn");
+      if (t_g > t_free + TURN_WAIT + 24)
+        fail($sformatf("computer 1 went to Ethernet 2 only %0d cycles after the turn ran out", t_g - t_free - TURN_WAIT));
+      if (t_h >= 0 && t_h < t_g) fail("computer 1 went to Ethernet 1 first after its turn ran out");
+    end
+    run_until_drained(1_000_000);
+    check_all_delivered();
+  endtask
+
+  //--------------------------------------------------------------------------
   // Ethernet 0 commits A for link 5 and then B for links 4 and 5 while a
   // multicast of Ethernet 1 holds both links, so both links free together
   // with Ethernet 0 first at both pointers and Ethernet 1 waiting for link 4
@@ -1507,6 +1660,8 @@ module core_tb;
       "res_tenure_alone": test_res_tenure_alone();
       "rescan_write": test_rescan_write();
       "core_first_cycle": test_core_first_cycle();
+      "turn_pointer": test_turn_pointer();
+      "turn_lapse": test_turn_lapse();
       "turn_order": test_turn_order();
       default:     fail({"unknown test ", test});
     endcase
