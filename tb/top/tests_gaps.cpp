@@ -1,6 +1,7 @@
 // Scheduler cases at the edge of the specification's bounds: the flush from an in-order source and the
 // multicast whose set holds two links
 #include <algorithm>
+#include <cmath>
 #include <cstdarg>
 #include <cstdio>
 #include <cstring>
@@ -451,9 +452,9 @@ TopTestRegistrar inorder_flush_conflict_test("tb_recovery_inorder_flush_conflict
 
 // Ethernet 0's 1,518-byte multicast for {link 0, link 1} in the conflict of two links. It ages and holds the
 // reservation while every unicast is admitted as a fresh one for an idle link and must start within 3 us. With
-// no other aged source it takes the reservation back when its tenure ends. Ethernet 3's jumbo for link 0 then
-// arrives while link 0 is busy, waits for the reservation and ages, and at the next end of the tenure the
-// reservation passes to it.
+// no other aged source it takes the reservation back at once when its tenure ends, so its hold shows as one span
+// of whole tenures. Ethernet 3's jumbo for link 0 then arrives while link 0 is busy, waits for the reservation and
+// ages, and at the next end of the tenure the reservation passes to it.
 void two_link_conflict(Env& env) {
   Traffic traffic(env);
   const int link0 = kLink0 + 0;
@@ -511,11 +512,16 @@ void two_link_conflict(Env& env) {
                 1000 * kUs, 500 * kNs);
   conflict.stop();
 
-  // the multicast's spans up to the hand-off, in core cycles
-  std::vector<double> tenures;
+  // the multicast's spans up to the hand-off, in core cycles, each a whole number of tenures
+  int tenures = 0;
+  bool whole = true;
   for (size_t i = first_hold; i + 1 < conflict.holders.size() && conflict.holders[i + 1].first <= handed_at; ++i)
-    if (conflict.holders[i].second == 1)
-      tenures.push_back((double(conflict.holders[i + 1].first) - double(conflict.holders[i].first)) / (kCoreCycleNs * 1000));
+    if (conflict.holders[i].second == 1) {
+      const double cycles = (double(conflict.holders[i + 1].first) - double(conflict.holders[i].first)) / (kCoreCycleNs * 1000);
+      const int n = int(cycles / 65536 + 0.5);
+      if (n < 1 || std::abs(cycles - 65536.0 * n) > 2) whole = false;
+      tenures += n;
+    }
   say(env, "holders from the multicast's first hold until 200 us after the hand-off: %s",
       holder_spans(conflict.holders, first_hold, handed_at + 200 * kUs).c_str());
   const double multicast_us = env.latency_us(multicast_tag, link0);
@@ -533,9 +539,8 @@ void two_link_conflict(Env& env) {
   say(env, "fresh unicasts for an idle link while the multicast held the reservation: %d, worst %.3f us", judged, worst);
   if (!handed) env.fail("the reservation did not pass to Ethernet 3's aged jumbo");
   if (multicast_at_handoff >= 0) env.fail("the multicast was granted before the hand-off, so the conflict did not hold");
-  if (tenures.size() < 2) env.fail("the multicast did not hold the reservation through two tenures");
-  for (double cycles : tenures)
-    if (cycles < 65536 - 2 || cycles > 65536 + 2) env.fail("a tenure of the multicast did not end after 65,536 cycles");
+  if (tenures < 2) env.fail("the multicast did not hold the reservation through two tenures");
+  if (!whole) env.fail("a hold of the multicast did not end after a whole number of tenures of 65,536 cycles");
   if (!judged) env.fail("no unicast arrived while the multicast held the reservation");
   if (worst >= 3.0) env.fail("a fresh unicast for an idle link took 3 us or more");
 }
