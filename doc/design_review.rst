@@ -528,10 +528,10 @@ out-of-context run was repeated, and no other top-level test was run.
        tb_unit_two_link_conflict (two tenures of 65,536 cycles, then the
        reservation passes to the next aged source; the multicast granted
        after 1,654.7 us, unicasts within 0.803 us); core bench res_tenure,
-       a listed miss, in which another aged unicast is granted in the two
-       cycles of the hand-off that have no holder
-     - fixed for the other candidates, with the hand-off a listed miss
-       (res_tenure); the multicast itself open
+       in which port 8 takes over in the cycle after the tenure runs out and
+       is granted 6 cycles later
+     - fixed for the other candidates (res_tenure passes at 542d488); the
+       multicast itself open
    * - V2
      - Ethernet 2's aged multicast for {Ethernet 1, link 4} holds the
        reservation while Ethernet 1 is busy for 60 us. Ethernet 3's 64-byte
@@ -725,6 +725,14 @@ cases were not run with it. The scheduler model, the out-of-context runs,
 lint and the top-level tests were not run, and no case below was tried at
 the top level.
 
+The hand-off was later mended in the scheduler (542d488) by the rules that the
+specification now gives under Ageing and reservation and Admission to a
+reserved destination. A picked source takes over even if its candidate has
+been granted since the pick, L is taken as 0 for five cycles after the
+reserved set changes, and no request checked before another source took
+over is granted after it. The rows below give their status on that RTL, from
+the runs in runs/reservation_handoff.md.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 8 30 14 8
@@ -753,18 +761,16 @@ the top level.
        that takes no words. A release by a flush of the holder's source
        meets the same stale bound.
      - minor
-     - Not fixed. Holding the bound at 0 for five cycles after every
-       take-over closes it in a trial copy of the scheduler, at the cost of
-       refusing a few short packets that the rule admits. Carrying the reserved set down the
-       tree and using the bound only when it matches would also work. A
-       packet let in this way can have up to 1,024 words on an Ethernet
-       destination or 256 on a link, and the new holder waits for its
-       transfer (33 cycles for the 16 words of the case). It is shorter
-       than the old set's L, so no counted transfer exceeds 2,304 words, and C and every wait bound
-       stand. Before the hand-off change the stale bound applied for three
-       cycles, after the two without a holder.
-     - core bench res_handoff_bound (listed miss)
-     - open
+     - Fixed. For five cycles after another source takes over, or after a
+       port of the reserved set goes down, the scheduler takes L as 0,
+       which the specification now states. A short packet that the rule
+       would admit can thereby wait up to five cycles longer. Without the
+       fix such a packet could have up to 1,024 words on an Ethernet
+       destination or 256 on a link, and the new holder waited for its
+       transfer.
+     - core bench res_handoff_bound
+     - closed, res_handoff_bound passes (542d488): port 8 is granted 6
+       cycles after it takes over, Ethernet 0 after port 8's transfer
    * - H2
      - Ethernet 2 holds in the two-link conflict, and port 8 is next in
        line. Port 8's aged unicast, whose set lies outside Ethernet 2's, is
@@ -779,12 +785,15 @@ the top level.
        meet only a release by tenure, but it can equally meet a release by
        the holder's flush.
      - minor
-     - Not fixed. Leaving the source granted in the current cycle out of the
-       pick would remove the case of a grant. A flush of the picked source
-       would still leave the cycle. The wait bounds are unchanged, because
-       a transfer granted in the cycle is a counted one.
-     - no test
-     - open
+     - Fixed. A picked source takes over even if its candidate has been
+       granted, or its flush has ended, since the pick, and releases in the
+       next cycle. The reservation therefore passes from holder to holder
+       with no cycle between them as long as some source was aged in the
+       cycle before the release. The extra hold is one cycle on a set that
+       the picked source's own transfer keeps busy.
+     - read in the RTL; no bench case times a grant into the cycle before
+       a release
+     - fixed, not tested
    * - H3
      - Port 8's aged unicast for Ethernet 3 is next in line while Ethernet 2
        holds {link 3, link 4} in the two-link conflict, and Ethernet 3's
@@ -799,12 +808,17 @@ the top level.
        therefore be granted in the sixth cycle of the new hold, and with H1
        the new set is safe from the twelfth.
      - minor
-     - None in the RTL. These requests were eligible when they were
-       checked, and a second check would add a stage to the grant loop. The
-       specification's sentence should count the six cycles. It was not
-       changed here.
-     - no test
-     - open (wording)
+     - Fixed. When another source takes over, the final pick grants
+       nothing in the new holder's first cycle and stage D lets no request
+       into the safe set in the next four, so every request granted in a
+       hold was checked against that holder's set. The requests dropped
+       this way are offered again. Every hand-off to another source thus
+       pauses all grants for five cycles, and a request that was in flight
+       is checked again a few cycles later, or after its engine's rotation
+       if the engine moves on to its other queues first.
+     - read in the RTL; res_tenure and res_handoff_bound pass with it, but
+       neither has a request in flight at the hand-off
+     - fixed, not tested
    * - H4
      - A holder whose set is free at the release is said to be granted
        within 13 cycles of it. An Ethernet holder whose aged candidate is
@@ -966,9 +980,18 @@ tests named below were written afterwards from the specification.
        model sched_fair and sched_fair_three with the fairness check, and
        sched_fair_no_turns and sched_fair_no_hold, which must fail;
        tb_r1_rate at four alignments of the Ethernet streams (one packet
-       lost at two of them before, none after)
-     - closed, fair_link and the model runs pass (4c369c2, 316f359), and
-       tb_r1_rate passes at four alignments on 316f359
+       lost at two of them before, none after); core bench turn_pointer
+       (three Ethernet sources waiting for link 2 behind held links are
+       served in pointer order) and turn_lapse (a source's third turn at
+       once lapses, and the destination then goes to the other waiting
+       source). Both were written for the first form of the turn and fail
+       with the turn tied off. A third case of that form, turn_fresh,
+       required a fresh unicast to pass another source's turn. The turn
+       as built holds a fresh unicast back like any request, and the
+       latency budget carries one turn, so that case no longer applies
+     - closed, fair_link and the model runs pass (4c369c2, 316f359),
+       tb_r1_rate passes at four alignments on 316f359, and turn_pointer
+       and turn_lapse pass (542d488)
    * - P3
      - Ethernet 0 commits A for {link 5}, then B for {link 4, link 5}. Both
        links free together, the engine offers the head of queue 4, which is

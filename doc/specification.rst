@@ -1134,14 +1134,14 @@ for both links aged 100.5 us after its last byte and took the reservation at
 once. The derived wait is then the age limit plus one tenure for every turn
 in which the unicasts go on, with no bound of its own. In the test the
 multicast held two tenures of exactly 65,536 cycles, taking the reservation
-back two cycles after the first because no other source was aged. After the
+back at once after the first because no other source was aged. After the
 second the reservation passed to an aged jumbo of Ethernet 3 for link 0,
 whose grant broke the pattern, and the multicast was granted
 100.5 + 2 x 728.2 + 97.8 = 1,654.7 us after its last byte, the last term
 being Ethernet 3's turn and the drain of the two links. All 31 unicasts of
 that time were admitted as fresh and started within 0.803 us of their last
 byte, so the 3 us held throughout (make tb-one
-TESTS=tb_unit_two_link_conflict at 4b98f75).
+TESTS=tb_unit_two_link_conflict at 4f96b2e).
 
 In ordinary traffic the wait is 193.3 + 51.8 n us for n idle admissions. A
 candidate that ages while k others hold or wait for the reservation, with k
