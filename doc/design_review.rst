@@ -528,10 +528,10 @@ out-of-context run was repeated, and no other top-level test was run.
        tb_unit_two_link_conflict (two tenures of 65,536 cycles, then the
        reservation passes to the next aged source; the multicast granted
        after 1,654.7 us, unicasts within 0.803 us); core bench res_tenure,
-       a listed miss, in which another aged unicast is granted in the two
-       cycles of the hand-off that have no holder
-     - fixed for the other candidates, with the hand-off a listed miss
-       (res_tenure); the multicast itself open
+       in which port 8 takes over in the cycle after the tenure runs out and
+       is granted 6 cycles later
+     - fixed for the other candidates (res_tenure passes at 542d488); the
+       multicast itself open
    * - V2
      - Ethernet 2's aged multicast for {Ethernet 1, link 4} holds the
        reservation while Ethernet 1 is busy for 60 us. Ethernet 3's 64-byte
@@ -691,6 +691,245 @@ out-of-context run was repeated, and no other top-level test was run.
      - arithmetic only; the added rows are not measured
      - arithmetic
 
+Review of the reservation hand-off
+----------------------------------
+
+The rule that passes the reservation from one aged holder to the next (the
+next holder is picked every cycle and reserves in the cycle after the
+release) was read against the requirements and the specification alone
+(Ageing and reservation, Admission to a reserved destination, Wait bound,
+Latency), apart from its design. Each case below was worked through that
+rule first and then checked against the scheduler RTL, the ageing and holder
+logic of both source engines, and the specification's arithmetic. A case
+"holds" where the rule and the RTL handle it, and is "open" where a fault
+remains, marked "wording" or "arithmetic" where only a statement or a figure
+of the specification is wrong. No RTL and no part of the specification was
+changed.
+
+Two core bench cases were written from the specification for this review.
+The bench of cb52147 (the RTL of fe2a891) was built with the command of make
+core-unit, and its 25 cases were run with that target's verdict script, one
+or two at a time. Twenty-four passed, among them res_tenure (port 8 granted
+6 cycles after it took the reservation, and no cycle without a holder
+between port 8 and Ethernet 0) and the new res_tenure_alone. The new
+res_handoff_bound failed and is listed as a miss (H1). A copy of the bench
+built with the scheduler of 52ceb3f, before the hand-off change, fails
+res_tenure_alone (two cycles without a holder, and Ethernet 0 granted
+Ethernet 3 seven cycles after the tenure ran out) as well as res_tenure and
+res_handoff_bound. In another copy, whose scheduler holds the short-packet
+bound at 0 for five cycles after every take-over, res_handoff_bound passes
+(port 8 granted 6 cycles after the hand-off), and so do res_tenure,
+res_tenure_alone, res_lag, res_fit_each, res_in_flight, res_fresh_race and
+aged_pair. That change is a trial only and is not in the RTL, and the other
+cases were not run with it. The scheduler model, the out-of-context runs,
+lint and the top-level tests were not run, and no case below was tried at
+the top level.
+
+The hand-off was later mended in the scheduler (542d488) by the rules that the
+specification now gives under Ageing and reservation and Admission to a
+reserved destination. A picked source takes over even if its candidate has
+been granted since the pick, L is taken as 0 for five cycles after the
+reserved set changes, and no request checked before another source took
+over is granted after it. The rows below give their status on that RTL, from
+the runs in runs/reservation_handoff.md.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 14 8
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+     - Status
+   * - H1
+     - Ethernet 2's aged multicast for {Ethernet 1, link 1, Ethernet 3}
+       holds while Ethernet 1 takes a 2,000-word transfer that does not
+       move, and link 1's egress is full with no transfer running. Port 8's
+       1,250-word unicast for Ethernet 3 never fits a reserved destination,
+       and Ethernet 0's 16-word packet for {link 1, Ethernet 3} finds no
+       room at link 1, so both age. When the tenure runs out, port 8 holds
+       {Ethernet 3}, on which no counted transfer runs, so L is 0 and
+       nothing may be admitted. The scheduler builds L through its
+       four-level tree and a register from the reserved set of five cycles
+       earlier, so in the first five cycles of port 8's hold it compares
+       requests with 1,984 words, the bound of Ethernet 2's set. Ethernet
+       0's packet is granted Ethernet 3 six cycles after the hand-off, and
+       port 8 only after 39 cycles. In the router a tenure runs out in the
+       two-link conflict, and the bench stands in for it with an Ethernet 1
+       that takes no words. A release by a flush of the holder's source
+       meets the same stale bound.
+     - minor
+     - Fixed. For five cycles after another source takes over, or after a
+       port of the reserved set goes down, the scheduler takes L as 0,
+       which the specification now states. A short packet that the rule
+       would admit can thereby wait up to five cycles longer. Without the
+       fix such a packet could have up to 1,024 words on an Ethernet
+       destination or 256 on a link, and the new holder waited for its
+       transfer.
+     - core bench res_handoff_bound
+     - closed, res_handoff_bound passes (542d488): port 8 is granted 6
+       cycles after it takes over, Ethernet 0 after port 8's transfer
+   * - H2
+     - Ethernet 2 holds in the two-link conflict, and port 8 is next in
+       line. Port 8's aged unicast, whose set lies outside Ethernet 2's, is
+       granted in the cycle before Ethernet 2's tenure runs out, so the pick
+       is no longer aged at the release. No set is reserved in the following
+       cycle, and Ethernet 0, aged third in line, reserves one cycle later.
+       A request checked in that cycle passes the reservation on Ethernet
+       0's free destinations, and a 1,000-byte unicast granted there makes
+       Ethernet 0 wait about 270 cycles for it, as res_tenure did before
+       the change. The specification calls this lapse two cycles, and the
+       RTL leaves one. The specification also says that such a grant can
+       meet only a release by tenure, but it can equally meet a release by
+       the holder's flush.
+     - minor
+     - Fixed. A picked source takes over even if its candidate has been
+       granted, or its flush has ended, since the pick, and releases in the
+       next cycle. The reservation therefore passes from holder to holder
+       with no cycle between them as long as some source was aged in the
+       cycle before the release. The extra hold is one cycle on a set that
+       the picked source's own transfer keeps busy.
+     - read in the RTL; no bench case times a grant into the cycle before
+       a release
+     - fixed, not tested
+   * - H3
+     - Port 8's aged unicast for Ethernet 3 is next in line while Ethernet 2
+       holds {link 3, link 4} in the two-link conflict, and Ethernet 3's
+       last transfer ends three cycles before Ethernet 2's tenure runs out.
+       Ethernet 0's 1,000-byte unicast for Ethernet 3 passes the reservation
+       check against Ethernet 2's set, which does not hold Ethernet 3, and
+       can win Ethernet 3 at its round-robin pointer in the first cycles of
+       port 8's hold. The
+       specification says that nothing is granted on a set that is free at
+       the release, but the reservation is checked once, six cycles before
+       the grant. A request checked in the old holder's last cycle can
+       therefore be granted in the sixth cycle of the new hold, and with H1
+       the new set is safe from the twelfth.
+     - minor
+     - Fixed. When another source takes over, the final pick grants
+       nothing in the new holder's first cycle and stage D lets no request
+       into the safe set in the next four, so every request granted in a
+       hold was checked against that holder's set. The requests dropped
+       this way are offered again. Every hand-off to another source thus
+       pauses all grants for five cycles, and a request that was in flight
+       is checked again a few cycles later, or after its engine's rotation
+       if the engine moves on to its other queues first.
+     - read in the RTL; res_tenure and res_handoff_bound pass with it, but
+       neither has a request in flight at the hand-off
+     - fixed, not tested
+   * - H4
+     - A holder whose set is free at the release is said to be granted
+       within 13 cycles of it. An Ethernet holder whose aged candidate is
+       not on offer sees its holder flag through a register, offers the
+       candidate alone, and its request reaches the scheduler four cycles
+       after the take-over, and the grant follows six cycles later. Up to
+       twelve winners on disjoint sets can go first at the final pick, for
+       about 23 cycles (0.26 us) after the release.
+     - minor
+     - The bounds carry 0.2 us for this step, and 0.26 us changes none of
+       their rounded figures. The 13 cycles hold when the candidate is
+       already on offer and no other winner is ahead, as in res_tenure
+       (6 cycles).
+     - res_tenure for the short case only
+     - open (arithmetic)
+   * - H5
+     - Ethernet 2's multicast for {Ethernet 1, Ethernet 3} reaches its
+       tenure while Ethernet 1 is busy, and link 5's aged multicast for
+       {Ethernet 1, link 4} takes over in the next cycle. A 64-byte frame
+       of Ethernet 0 for idle link 4 has its header read in the hand-off
+       cycle.
+     - none
+     - The idle-link rule is unchanged. The scheduler registers the open
+       links from the same reserved set as the reservation check, one cycle
+       ahead of the stage that uses them, so the frame is judged against one
+       holder's set. With Ethernet 1 busy it is admitted under link 5's
+       reservation, and the 1,713 ns budget stands. When the new holder's
+       whole set is free, the frame waits for the holder's transfer, as
+       before the change (V11).
+     - no test of a hand-off beside a latency measurement
+     - holds
+   * - H6
+     - The wait bounds were recomputed with no cycle between holders. A
+       holder whose set has no link is granted within 433 us and one with a
+       link within 766 us, 4.4 and 8.8 ms behind twelve others. Behind
+       twelve holders in the two-link conflict the figures are 9.2 and
+       9.5 ms, and the specification's example behind one such holder
+       takes 1.2 ms.
+     - none
+     - The figures agree with the specification. They never depended on
+       the cycles between holders, because anything granted in them is a
+       counted transfer that C already covers. H1 to H4 move none of them.
+     - arithmetic only
+     - holds
+   * - H7
+     - Ethernet 2 holds in the two-link conflict for its whole tenure.
+     - none
+     - The count restarts at every take-over, also when a source takes the
+       reservation again, and the holder keeps it for exactly 65,536 cycles
+       (728.2 us).
+     - res_tenure, res_tenure_alone
+     - holds
+   * - H8
+     - Ethernet 2 holds, and port 8, port 11 and Ethernet 0 are aged. Port
+       5 ages one cycle before Ethernet 2's release.
+     - none
+     - The pick is the first aged source after the holder in number, made
+       from the previous cycle's aged candidates, and each take-over moves
+       the pointer to the new holder. Port 5 takes over, then port 8, port
+       11, Ethernet 0 and Ethernet 2. An aged candidate waits for at most
+       12 other reservations.
+     - res_tenure (order of three holders)
+     - holds
+   * - H9
+     - Board link 2's in-order engine has the next aged candidate when the
+       holder releases.
+     - none
+     - The in-order engine offers its one packet every cycle and has no
+       holder input. The scheduler exempts the holder's own requests from
+       the reservation from the first cycle of the hold, so the packet is
+       granted as soon as its set is free. Both engines clear their aged flag
+       in the cycle after a grant, so two aged candidates never leave in
+       the same cycle by grants.
+     - no test (the core bench runs only full engines)
+     - holds
+   * - H10
+     - The holder's source buffer is reset, or a port of its set goes
+       down.
+     - none
+     - An engine in a flush withdraws its request at once but clears its
+       aged flag only when the flush ends, at least eight cycles later, so
+       the set stays reserved that long with nothing to grant. The next
+       holder then takes over in the following cycle. A picked source in a
+       flush can likewise take the reservation for those cycles. The
+       reserved set is ANDed with the port-up mask every cycle and at the
+       take-over, and a holder with no port up reserves nothing and is
+       dropped at its grant, which releases.
+     - src_reset and dest_down, neither with a holder
+     - holds
+   * - H11
+     - Ethernet 2's aged multicast is granted in the cycle before its tenure
+       runs out, or in the tenure's last cycle.
+     - none
+     - In the first case both releases fall in the same cycle and the next
+       holder takes over in the one after. In the second, if no other source
+       is aged, Ethernet 2 takes the reservation again for one cycle, on a
+       set that its own transfer keeps busy, and then releases.
+     - no test
+     - holds
+   * - H12
+     - Ethernet 2's tenure runs out while it is the only aged source, and
+       Ethernet 0's 1,250-word unicast for Ethernet 3, in Ethernet 2's set,
+       was committed 1,000 cycles before and has not aged.
+     - none
+     - The pick wraps round to the holder itself, which reserves again at
+       once with a new tenure, so no cycle is left without a holder and the
+       unicast is not granted. A source that ages in the cycle of the
+       release is not in that pick and waits behind the renewed hold.
+     - res_tenure_alone, which fails with the old pick
+     - holds
+
 Review of the release 2 plan
 ----------------------------
 
@@ -741,9 +980,18 @@ tests named below were written afterwards from the specification.
        model sched_fair and sched_fair_three with the fairness check, and
        sched_fair_no_turns and sched_fair_no_hold, which must fail;
        tb_r1_rate at four alignments of the Ethernet streams (one packet
-       lost at two of them before, none after)
-     - closed, fair_link and the model runs pass (4c369c2, 316f359), and
-       tb_r1_rate passes at four alignments on 316f359
+       lost at two of them before, none after); core bench turn_pointer
+       (three Ethernet sources waiting for link 2 behind held links are
+       served in pointer order) and turn_lapse (a source's third turn at
+       once lapses, and the destination then goes to the other waiting
+       source). Both were written for the first form of the turn and fail
+       with the turn tied off. A third case of that form, turn_fresh,
+       required a fresh unicast to pass another source's turn. The turn
+       as built holds a fresh unicast back like any request, and the
+       latency budget carries one turn, so that case no longer applies
+     - closed, fair_link and the model runs pass (4c369c2, 316f359),
+       tb_r1_rate passes at four alignments on 316f359, and turn_pointer
+       and turn_lapse pass (542d488)
    * - P3
      - Ethernet 0 commits A for {link 5}, then B for {link 4, link 5}. Both
        links free together, the engine offers the head of queue 4, which is

@@ -1210,6 +1210,117 @@ module core_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Hand-off to a holder whose set has nothing running. Ethernet 2's aged
+  // multicast for {Ethernet 1, link 1, Ethernet 3} holds the reservation
+  // while Ethernet 1 takes a 2,000-word transfer that never moves and link
+  // 1's egress is full with no transfer running. Port 8's 1,250-word unicast
+  // for Ethernet 3 never fits a reserved destination, and Ethernet 0's
+  // 16-word packet for {link 1, Ethernet 3} finds no room at link 1, so both
+  // age behind the reservation. When the tenure runs out, port 8 holds
+  // {Ethernet 3}. No counted transfer runs on that set, so L is 0, nothing
+  // may be admitted to it, and port 8 must be granted within 13 cycles.
+  task automatic test_res_handoff_bound();
+    int m, n, c;
+    longint t_hold, limit;
+    string bounds;
+    bit free3;
+    drain[5]    = 1_000_000_000;
+    room_off[1] = 1;
+    void'(send(7, rid_for(13'h0020), 4000));
+    void'(send(6, rid_for(13'h0002), 8000));
+    repeat (100) @(posedge clk);
+    while ((dut.sched.busy[5] || fill[5] < 900) && cycle < 20_000) @(posedge clk);
+    hold_reservation(13'h002A, m);
+    if (holder_n != 1 || holder_src[0] != 2 || !dut.sched.busy[1] || dut.sched.busy[5] ||
+        cap[5] - fill[5] >= 16 + RES_LAG) begin
+      fail("Ethernet 2 does not hold with Ethernet 1 busy and link 1 full but free, so the case is not reached");
+      return;
+    end
+    t_hold = holder_from[0];
+    n = send(8, rid_for(13'h0008), 5000);
+    repeat (20) @(posedge clk);
+    c = send(0, rid_for(13'h0028), 64);
+
+    repeat (2 * AGE) @(posedge clk);
+    if (!dut.sched.aged_valid[8] || !dut.sched.aged_valid[0] || grant_at[8] >= 0 || grant_at[0] >= 0)
+      fail("the packets of port 8 and Ethernet 0 were not waiting aged behind the reservation, so the case is not reached");
+
+    limit = t_hold + SPEC_TENURE + 4000;
+    while (holder_n < 2 && cycle < limit) @(posedge clk);
+    free3 = !dut.sched.busy[3];
+    bounds = "";
+    for (int k = 0; k < 8; k++) begin
+      bounds = {bounds, $sformatf(" %0d", dut.sched.res_bound)};
+      @(posedge clk);
+    end
+    while ((grant_at[8] < 0 || grant_at[0] < 0) && cycle < limit) @(posedge clk);
+    $display("res_handoff_bound: Ethernet 2 held from %0d to %0d, then source %0d from %0d; Ethernet 3 %s at the hand-off",
+             t_hold, holder_to[0], (holder_n > 1) ? holder_src[1] : -1, (holder_n > 1) ? holder_from[1] : -1,
+             free3 ? "free" : "busy");
+    $display("res_handoff_bound: short-packet bound in the first cycles of the new holder:%s", bounds);
+    $display("res_handoff_bound: port 8 granted %0d and Ethernet 0 granted %0d cycles after the hand-off",
+             (grant_at[8] < 0) ? -1 : grant_at[8] - holder_from[1], (grant_at[0] < 0) ? -1 : grant_at[0] - holder_from[1]);
+
+    if (holder_n < 2 || holder_src[1] != 8 || !free3) begin
+      fail("the reservation did not pass from Ethernet 2 to port 8 with Ethernet 3 free, so the case is not reached");
+    end else begin
+      if (grant_at[8] < 0 || grant_at[8] > holder_from[1] + HOLDER_GRANT)
+        fail($sformatf("port 8 holds a free set and was not granted within %0d cycles", HOLDER_GRANT));
+      if (grant_at[0] >= 0 && grant_at[0] >= holder_from[1] && (grant_at[8] < 0 || grant_at[0] < grant_at[8]))
+        fail("Ethernet 0's packet was admitted to port 8's reserved set with no counted transfer on it");
+    end
+
+    room_off[1] = 0;
+    drain[5]    = 4;
+    dcount[5]   = 0;
+    run_until_drained(1_000_000);
+    check_all_delivered();
+  endtask
+
+  // Tenure of the only aged source. Ethernet 2's multicast for {Ethernet 1,
+  // Ethernet 3} holds while Ethernet 1 takes a transfer that never moves,
+  // and no other source has an aged candidate when the tenure runs out.
+  // Ethernet 2 must reserve again at once with a new tenure. Ethernet 0's
+  // 1,250-word unicast for free Ethernet 3, committed 1,000 cycles before,
+  // has not aged and never fits a reserved destination, so it must not be
+  // granted at the expiry.
+  task automatic test_res_tenure_alone();
+    int m, u;
+    longint t_hold, t_out, gap_cycles;
+    logic [NP-1:0] h;
+    room_off[1] = 1;
+    void'(send(6, rid_for(13'h0002), 64));
+    repeat (100) @(posedge clk);
+    hold_reservation(13'h000A, m);
+    if (holder_n != 1 || holder_src[0] != 2 || !dut.sched.busy[1]) begin
+      fail("Ethernet 2's multicast does not hold the reservation with Ethernet 1 busy, so the case is not reached");
+      return;
+    end
+    t_hold = holder_from[0];
+    while (cycle < t_hold + SPEC_TENURE - 1000) @(posedge clk);
+    u = send(0, rid_for(13'h0008), 5000);
+
+    gap_cycles = 0;
+    t_out = -1;
+    while (cycle < t_hold + SPEC_TENURE + 200) begin
+      @(posedge clk);
+      h = dut.sched.res_holder;
+      if (h != 13'h0004) gap_cycles++;
+      if (t_out < 0 && dut.sched.tenure_out) t_out = cycle;
+    end
+    $display("res_tenure_alone: Ethernet 2 took the reservation at %0d, tenure out at %0d, %0d cycles without Ethernet 2 holding, Ethernet 0 %s",
+             t_hold, t_out, gap_cycles, (grant_at[0] < 0) ? "waiting" : $sformatf("granted at %0d", grant_at[0]));
+    if (t_out < 0) fail("the tenure did not run out");
+    if (gap_cycles != 0) fail("Ethernet 2, the only aged source, did not reserve again at once");
+    if (dut.sched.tenure > 300) fail("the tenure did not restart");
+    if (grant_at[0] >= 0) fail("Ethernet 0's unicast was granted Ethernet 3 at the expiry of the only holder's tenure");
+
+    room_off[1] = 0;
+    run_until_drained(1_000_000);
+    check_all_delivered();
+  endtask
+
+  //--------------------------------------------------------------------------
   // Route table write during a pending rescan. The interface document's rule:
   // "The packet keeps the destinations of its first lookup. That holds in a
   // header queue, in a transfer, and for a packet that an Ethernet source
@@ -1339,6 +1450,159 @@ module core_tb;
   endtask
 
   //--------------------------------------------------------------------------
+  // Turns per destination. Every destination logs the sources it is granted
+  // to, in order, and the cycle in which it last went from busy to free.
+  localparam int TURN_WAIT = 24;
+
+  int     dest_src  [NP][64];
+  longint dest_cyc  [NP][64];
+  int     dest_n    [NP];
+  longint freed_at  [NP] = '{default: -1};
+  logic [NP-1:0] busy_prev;
+
+  always @(posedge clk)
+    if (!rst) begin
+      for (int p = 0; p < NP; p++)
+        if (dut.grant[p])
+          for (int d = 0; d < NP; d++)
+            if (dut.grant_mask[p][d] && dest_n[d] < 64) begin
+              dest_src[d][dest_n[d]] = p;
+              dest_cyc[d][dest_n[d]] = cycle;
+              dest_n[d]++;
+            end
+      for (int d = 0; d < NP; d++)
+        if (busy_prev[d] && !dut.sched.busy[d]) freed_at[d] = cycle;
+      busy_prev = dut.sched.busy;
+    end
+
+  logic [NP-1:0] turn_seen [PORT_LINK0];
+
+  always @(posedge clk)
+    if (!rst)
+      for (int s = 0; s < PORT_LINK0; s++) turn_seen[s] = turn_seen[s] | dut.sched.turn[s];
+
+  // the first grant of destination d to source s at or after cycle from
+  function automatic longint granted_at(input int d, input int s, input longint from);
+    for (int k = 0; k < dest_n[d]; k++)
+      if (dest_src[d][k] == s && dest_cyc[d][k] >= from) return dest_cyc[d][k];
+    return -1;
+  endfunction
+
+  // Links 0, 1 and 3 each take a transfer that cannot move, so a source
+  // with packets queued for them offers those queues in turn with its others.
+  task automatic hold_decoys();
+    room_off[4] = 1;
+    room_off[5] = 1;
+    room_off[7] = 1;
+    void'(send(8, rid_for(13'h0010), 400));
+    void'(send(9, rid_for(13'h0020), 400));
+    void'(send(10, rid_for(13'h0080), 400));
+    repeat (100) @(posedge clk);
+  endtask
+
+  // Ethernet 0 sends a 1,000-word packet to link 2, then three more.
+  // Ethernet 1, 2 and 3 each queue a packet for link 2 behind short packets
+  // for the three held links. When link 2 frees its pointer stands after
+  // Ethernet 0, so link 2 must go to Ethernet 1, 2 and 3 in that order and
+  // only then to Ethernet 0 again, although Ethernet 0 offers nothing else.
+  task automatic test_turn_pointer();
+    int first, expect_src [7];
+    hold_decoys();
+    drain[6] = 1;
+    for (int s = 0; s < 4; s++) rate[s] = 0;
+    first = send(0, rid_for(13'h0040), 4000);
+    while (grant_at[0] < 0) @(posedge clk);
+    for (int s = 1; s < 4; s++) begin
+      void'(send(s, rid_for(13'h0010), 64));
+      void'(send(s, rid_for(13'h0020), 64));
+      void'(send(s, rid_for(13'h0080), 64));
+      void'(send(s, rid_for(13'h0040), 400));
+    end
+    for (int k = 0; k < 3; k++) void'(send(0, rid_for(13'h0040), 400));
+    repeat (400) @(posedge clk);
+    if (!dut.sched.busy[6] || grant_at[1] >= 0 || grant_at[2] >= 0 || grant_at[3] >= 0)
+      fail("link 2 freed before Ethernet 1, 2 and 3 were waiting for it, so the case is not reached");
+
+    while (dest_n[6] < 7 && cycle < 40_000) @(posedge clk);
+    expect_src = '{0, 1, 2, 3, 0, 0, 0};
+    begin
+      string order;
+      order = "";
+      for (int k = 0; k < dest_n[6]; k++) order = {order, $sformatf(" %0d", dest_src[6][k])};
+      $display("turn_pointer: link 2 granted to sources%s", order);
+    end
+    if (dest_n[6] < 7) fail($sformatf("link 2 was granted %0d times, not 7", dest_n[6]));
+    else
+      for (int k = 0; k < 7; k++)
+        if (dest_src[6][k] != expect_src[k]) begin
+          fail($sformatf("grant %0d of link 2 went to source %0d, not %0d", k, dest_src[6][k], expect_src[k]));
+          break;
+        end
+
+    room_off[4] = 0;
+    room_off[5] = 0;
+    room_off[7] = 0;
+    run_until_drained(1_000_000);
+    check_all_delivered();
+  endtask
+
+  // Port 12 multicasts to links 0 to 5 and both spacecraft-computer ports,
+  // held by computer 1's egress, while Ethernet 1 queues a unicast for each
+  // of the eight. When the multicast ends they all free together and
+  // Ethernet 1 holds all eight turns, which it takes one at a time, so some
+  // of them run out before it gets to them. With second set, Ethernet 2
+  // also queues a unicast for computer 1.
+  task automatic hold_eight_turns(input bit second, output longint t_free);
+    int m;
+    room_off[11] = 1;
+    grant_at[12] = -1;
+    m = send(12, rid_for(13'h0FF0), 200);
+    while (grant_at[12] < 0 && cycle < 200_000) @(posedge clk);
+    rate[1] = 0;
+    for (int d = 4; d < 12; d++) void'(send(1, rid_for(13'(1 << d)), 64));
+    if (second) void'(send(2, rid_for(13'h0800), 64));
+    repeat (400) @(posedge clk);
+    if (dut.req_wait[1] != 13'h0FF0)
+      fail($sformatf("Ethernet 1 waits for %h, not for the eight destinations", dut.req_wait[1]));
+    room_off[11] = 0;
+    while (dut.sched.busy[11] && cycle < 200_000) @(posedge clk);
+    @(posedge clk);
+    t_free = freed_at[11];
+    for (int d = 4; d < 11; d++)
+      if (freed_at[d] != t_free) fail("the multicast's destinations did not free in the same cycle");
+  endtask
+
+  // Ethernet 2 also waits for computer 1, the last of Ethernet 1's eight
+  // turns. Ethernet 1 does not take that turn within its 24 cycles, so
+  // computer 1 must then go to Ethernet 2, held back until the turn ran out.
+  task automatic test_turn_lapse();
+    longint t_free, t_g, t_h;
+    turn_seen = '{default: '0};
+    hold_eight_turns(1'b1, t_free);
+    repeat (TURN_WAIT) @(posedge clk);
+    if (!turn_seen[1][11]) fail("Ethernet 1 never held the turn on computer 1, so the case is not reached");
+    while (dest_n[11] < 3 && cycle < t_free + 4000) @(posedge clk);
+    t_g = granted_at(11, 2, t_free);
+    t_h = granted_at(11, 1, t_free);
+    $display("turn_lapse: computer 1 freed at %0d; Ethernet 2 granted %0d and Ethernet 1 %0d cycles later",
+             t_free, (t_g < 0) ? -1 : t_g - t_free, (t_h < 0) ? -1 : t_h - t_free);
+    for (int d = 4; d < 12; d++)
+      $display("turn_lapse: port %0d to Ethernet 1 %0d cycles after the free", d,
+               (granted_at(d, 1, t_free) < 0) ? -1 : granted_at(d, 1, t_free) - t_free);
+    if (t_h >= 0 && t_h <= t_free + TURN_WAIT)
+      fail("Ethernet 1 took its turn on computer 1 in time, so the case is not reached");
+    if (t_g < 0) fail("Ethernet 2 was never granted computer 1");
+    else begin
+      if (t_g <= t_free + TURN_WAIT) fail("Ethernet 2 was granted computer 1 during Ethernet 1's turn");
+      if (t_g > t_free + TURN_WAIT + 24)
+        fail($sformatf("computer 1 went to Ethernet 2 only %0d cycles after the turn ran out", t_g - t_free - TURN_WAIT));
+      if (t_h >= 0 && t_h < t_g) fail("computer 1 went to Ethernet 1 first after its turn ran out");
+    end
+    run_until_drained(1_000_000);
+    check_all_delivered();
+  endtask
+
+  //--------------------------------------------------------------------------
   // Ethernet 0 commits A for link 5 and then B for links 4 and 5 while a
   // multicast of Ethernet 1 holds both links, so both links free together
   // with Ethernet 0 first at both pointers and Ethernet 1 waiting for link 4
@@ -1424,8 +1688,12 @@ module core_tb;
       "res_in_flight": test_res_in_flight();
       "res_fresh_race": test_res_fresh_race();
       "res_tenure": test_res_tenure();
+      "res_handoff_bound": test_res_handoff_bound();
+      "res_tenure_alone": test_res_tenure_alone();
       "rescan_write": test_rescan_write();
       "core_first_cycle": test_core_first_cycle();
+      "turn_pointer": test_turn_pointer();
+      "turn_lapse": test_turn_lapse();
       "turn_order": test_turn_order();
       "stamp_order": test_stamp_order();
       default:     fail({"unknown test ", test});
