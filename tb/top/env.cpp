@@ -542,11 +542,15 @@ void Env::set_discretes(uint8_t value) { top->disc_in = value & 0x1F; }
 uint8_t Env::discretes_out() const { return top->disc_out; }
 
 // results
-void Env::fail(const std::string& message) {
+void Env::fail(const std::string& message) { fail_check("", 0, message); }
+
+void Env::fail_check(const std::string& check, double figure, const std::string& message) {
   char stamp[32];
   std::snprintf(stamp, sizeof stamp, "%.3f us: ", now() / 1e6);
-  failures_.push_back(stamp + message);
-  if (failures_.size() <= 20) std::printf("  FAIL %s\n", failures_.back().c_str());
+  failures_.push_back(Failure{check, figure, stamp + message});
+  if (failures_.size() > 20) return;
+  if (check.empty()) std::printf("  FAIL %s\n", failures_.back().message.c_str());
+  else std::printf("  FAIL %s [check %s %.3f]\n", failures_.back().message.c_str(), check.c_str(), figure);
 }
 
 void Env::note(const std::string& message) {
@@ -813,8 +817,15 @@ void Env::policer_decision(int eth, PolicerProbe& probe) {
   const double refill_limit = kRefillDelayCycles * period / 1000;
   const double commit_limit = kVerdictCycles + slip;
   const double pin_limit = (kRefillDelayCycles + kVerdictCycles + slip) * period / 1000;
-  if (!pending.byte47 || decision.refill_delay_ns < 0 || decision.refill_delay_ns > refill_limit ||
-      decision.commit_cycles < -slip || decision.commit_cycles > commit_limit || decision.pin_to_decision_ns > pin_limit) {
+  const bool early = !pending.byte47 || decision.refill_delay_ns < 0 || decision.commit_cycles < -slip;
+  const bool late_refill_now = decision.refill_delay_ns > refill_limit;
+  const bool late_write_back_now = decision.commit_cycles > commit_limit;
+  const bool late_pin_now = decision.pin_to_decision_ns > pin_limit;
+  early_decisions += early;
+  late_refill += late_refill_now;
+  late_write_back += late_write_back_now;
+  late_pin_to_decision += late_pin_now;
+  if (early || late_refill_now || late_write_back_now || late_pin_now) {
     if (!late_decisions++) {
       std::snprintf(line, sizeof line,
                     "%stag %d of %zu bytes: refill instant %.1f ns after byte 47 at the pins (0 to %.0f), write-back %.0f "

@@ -155,9 +155,14 @@ class Env {
   std::vector<PolicerDecision> decisions;
   std::vector<PolicerLanding> landings;
   std::function<void(const PolicerDecision&)> on_decision;
-  // decisions outside the refill instant's 6 cycles or the verdict's 16, and the first of them
+  // decisions outside the refill instant's 6 cycles or the verdict's 16, and the first of them, then the
+  // same decisions by the limit they broke (early: before byte 47 or before the last byte, or unmeasured)
   uint64_t late_decisions = 0;
   std::string first_late_decision;
+  uint64_t late_refill = 0;
+  uint64_t late_write_back = 0;
+  uint64_t late_pin_to_decision = 0;
+  uint64_t early_decisions = 0;
   double worst_refill_delay_ns = 0;
   double worst_commit_cycles = 0;
   double worst_pin_to_decision_ns = 0;
@@ -222,10 +227,18 @@ class Env {
   uint8_t discretes_out() const;
 
   // results
+  // A failure of a named check carries the check's measured figure, so that a listed miss can be held to
+  // exactly that check and figure (tb/top/expected_misses.txt). Every other failure has no name.
+  struct Failure {
+    std::string check;
+    double figure = 0;
+    std::string message;
+  };
   void fail(const std::string& message);
+  void fail_check(const std::string& check, double figure, const std::string& message);
   void note(const std::string& message);
   int failures() const { return static_cast<int>(failures_.size()); }
-  const std::vector<std::string>& failure_list() const { return failures_; }
+  const std::vector<Failure>& failure_list() const { return failures_; }
   bool check_scoreboard_empty(const std::string& when);
   std::map<uint64_t, Timing> timings;
   // counter pairs whose sum is compared, where the specification leaves the cause of one drop open
@@ -327,7 +340,7 @@ class Env {
   bool osc_stopped_ = false;
   std::vector<uint32_t> write_batch_;
   Time last_telecommand_time_ = 0;
-  std::vector<std::string> failures_;
+  std::vector<Failure> failures_;
   std::vector<Bytes> replies_;
   std::vector<Time> reply_times_;
   int next_tag_ = 1;

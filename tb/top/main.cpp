@@ -34,8 +34,20 @@ using namespace tb;
 
 namespace {
 
-std::map<std::string, std::string> read_misses(const char* path, bool& ok) {
-  std::map<std::string, std::string> misses;
+// A listed miss names the checks that must fail, each with the highest figure it may reach where it has one.
+struct ListedCheck {
+  std::string name;
+  bool bounded = false;
+  double bound = 0;
+};
+struct ListedMiss {
+  std::vector<ListedCheck> checks;
+  std::string reason;
+};
+
+// Each line: test name, its checks joined by commas (check or check<=figure), then the reason.
+std::map<std::string, ListedMiss> read_misses(const char* path, bool& ok) {
+  std::map<std::string, ListedMiss> misses;
   ok = true;
   if (!path) return misses;
   std::ifstream file(path);
@@ -45,16 +57,78 @@ std::map<std::string, std::string> read_misses(const char* path, bool& ok) {
     return misses;
   }
   std::string line;
+  int number = 0;
   while (std::getline(file, line)) {
+    ++number;
     if (line.empty() || line[0] == '#') continue;
     std::istringstream fields(line);
-    std::string name;
-    fields >> name;
-    std::string reason;
-    std::getline(fields, reason);
-    misses[name] = reason;
+    std::string name, checks;
+    fields >> name >> checks;
+    ListedMiss miss;
+    std::getline(fields, miss.reason);
+    miss.reason.erase(0, miss.reason.find_first_not_of(' '));
+    std::istringstream items(checks);
+    std::string item;
+    bool good = !miss.reason.empty();
+    while (good && std::getline(items, item, ',')) {
+      ListedCheck check;
+      const size_t at = item.find("<=");
+      check.name = item.substr(0, at);
+      if (at != std::string::npos) {
+        char* end = nullptr;
+        const std::string figure = item.substr(at + 2);
+        check.bound = std::strtod(figure.c_str(), &end);
+        check.bounded = true;
+        good = !figure.empty() && *end == '\0';
+      }
+      good = good && !check.name.empty() && check.name.find_first_not_of("abcdefghijklmnopqrstuvwxyz_0123456789") == std::string::npos;
+      miss.checks.push_back(check);
+    }
+    if (!good || miss.checks.empty() || misses.count(name)) {
+      std::printf("%s line %d: not a test, its checks and a reason: %s\n", path, number, line.c_str());
+      ok = false;
+      continue;
+    }
+    misses[name] = miss;
   }
   return misses;
+}
+
+// True when the test's failures are exactly its listed checks, each within its figure; every finding is
+// printed either way.
+bool only_listed_checks(const std::vector<Env::Failure>& failures, size_t from, const ListedMiss& miss) {
+  std::map<std::string, double> worst;
+  size_t others = 0;
+  for (size_t i = from; i < failures.size(); ++i) {
+    const Env::Failure& failure = failures[i];
+    const bool listed = std::any_of(miss.checks.begin(), miss.checks.end(),
+                                    [&](const ListedCheck& check) { return check.name == failure.check; });
+    if (!listed) {
+      ++others;
+      continue;
+    }
+    auto [it, fresh] = worst.emplace(failure.check, failure.figure);
+    if (!fresh) it->second = std::max(it->second, failure.figure);
+  }
+  bool only = true;
+  if (others) {
+    std::printf("  not the listed miss: %zu failure(s) outside its listed checks\n", others);
+    only = false;
+  }
+  for (const ListedCheck& check : miss.checks) {
+    char bound[48] = "";
+    if (check.bounded) std::snprintf(bound, sizeof bound, ", listed up to %g", check.bound);
+    if (!worst.count(check.name)) {
+      std::printf("  not the listed miss: listed check %s did not fail\n", check.name.c_str());
+      only = false;
+    } else if (check.bounded && !(worst[check.name] <= check.bound)) {
+      std::printf("  not the listed miss: check %s reached %.3f%s\n", check.name.c_str(), worst[check.name], bound);
+      only = false;
+    } else {
+      std::printf("  listed check %s failed at %.3f%s\n", check.name.c_str(), worst[check.name], bound);
+    }
+  }
+  return only;
 }
 
 // Each line: first and last port, first and last cause, then the reason. The counters in the range are left
@@ -78,6 +152,8 @@ std::map<int, std::string> waived_counters() {
   return out;
 }
 
+constexpr int kListedMiss = 3;
+
 // A running test: its child process and the file that holds the child's output.
 struct Running {
   const TopTest* test;
@@ -86,7 +162,7 @@ struct Running {
   std::chrono::steady_clock::time_point start;
 };
 
-Running start_child(const TopTest& test, Env* shared) {
+Running start_child(const TopTest& test, Env* shared, const ListedMiss* listed) {
   const char* directory = std::getenv("TMPDIR");
   std::string pattern = std::string(directory && *directory ? directory : "/tmp") + "/rimini-tb-XXXXXX";
   std::vector<char> path(pattern.begin(), pattern.end());
@@ -112,23 +188,27 @@ Running start_child(const TopTest& test, Env* shared) {
     test.body(*env);
     const int failures = env->failures() - before;
     std::printf("  %d failure(s), %.1f us simulated\n", failures, (env->now() - start) / 1e6);
+    const bool miss = failures && listed && only_listed_checks(env->failure_list(), before, *listed);
 #if VM_COVERAGE
     if (const char* directory = std::getenv("COVERAGE_DIR"))
       env->context->coveragep()->write((std::string(directory) + "/" + test.name + ".dat").c_str());
 #endif
     std::fflush(stdout);
-    _exit(failures == 0 ? 0 : 1);
+    _exit(failures == 0 ? 0 : miss ? kListedMiss : 1);
   }
   close(fd);
   return Running{&test, child, path.data(), std::chrono::steady_clock::now()};
 }
 
-// 0 pass, 1 fail, 2 crash or time-out
+// 0 pass, 1 fail, 2 crash or time-out, 3 exactly the listed miss
 int finish_child(const Running& running, int status) {
   std::ifstream log(running.log);
   std::printf("RUN  %s\n%s", running.test->name.c_str(), std::string(std::istreambuf_iterator<char>(log), {}).c_str());
   std::remove(running.log.c_str());
-  if (WIFEXITED(status)) return WEXITSTATUS(status) == 0 ? 0 : WEXITSTATUS(status) == 1 ? 1 : 2;
+  if (WIFEXITED(status)) {
+    const int code = WEXITSTATUS(status);
+    return code == 0 || code == 1 || code == kListedMiss ? code : 2;
+  }
   if (WIFSIGNALED(status))
     std::printf("  ended by signal %d%s\n", WTERMSIG(status), WTERMSIG(status) == SIGALRM ? " (time-out)" : "");
   return 2;
@@ -160,12 +240,12 @@ int main(int argc, char** argv) {
   }
 
   bool misses_ok = true;
-  const std::map<std::string, std::string> misses = read_misses(misses_path, misses_ok);
+  const std::map<std::string, ListedMiss> misses = read_misses(misses_path, misses_ok);
   if (!misses_ok) return 2;
   std::set<std::string> known;
   for (const TopTest& test : top_tests()) known.insert(test.name);
   int unexpected = 0;
-  for (const auto& [name, reason] : misses)
+  for (const auto& [name, miss] : misses)
     if (!known.count(name)) {
       std::printf("expected-miss entry for an unknown test: %s\n", name.c_str());
       ++unexpected;
@@ -209,11 +289,12 @@ int main(int argc, char** argv) {
       if (!test->options && !shared_ok) {
         std::printf("RUN  %s\n  not run: the shared bring-up failed\nFAIL %s\n", test->name.c_str(), test->name.c_str());
         ++failed;
-        if (misses.count(test->name)) ++known_misses;
-        else ++unexpected;
+        ++unexpected;
         continue;
       }
-      running.push_back(start_child(*test, test->options ? nullptr : shared.get()));
+      const auto listed = misses.find(test->name);
+      running.push_back(start_child(*test, test->options ? nullptr : shared.get(),
+                                    listed == misses.end() ? nullptr : &listed->second));
     }
     if (running.empty()) break;
     int status = 0;
@@ -226,20 +307,26 @@ int main(int argc, char** argv) {
     const int result = finish_child(finished, status);
     const double seconds = std::chrono::duration<double>(std::chrono::steady_clock::now() - finished.start).count();
     const bool listed = misses.count(test->name) > 0;
-    const char* verdict = result == 0 ? "PASS" : result == 1 ? "FAIL" : "ERROR";
+    std::string verdict = result == 0 ? "PASS" : result == 1 ? "FAIL" : result == kListedMiss ? "MISS" : "ERROR";
+    std::string detail;
     if (result == 0) {
       ++passed;
       if (listed) {
         ++unexpected;
-        verdict = "PASS (listed as a known miss: remove it from the list)";
+        detail = " listed as a known miss: remove it from the list";
       }
     } else {
       ++failed;
-      if (listed) ++known_misses;
-      else ++unexpected;
+      if (result == kListedMiss) {
+        ++known_misses;
+        detail = " known miss: " + misses.at(test->name).reason;
+      } else {
+        ++unexpected;
+        if (listed && result == 1) detail = " listed as a known miss, but failed beyond it";
+        if (listed && result == 2) detail = " listed as a known miss, which a crash or time-out never is";
+      }
     }
-    std::printf("%s %s (%.1f s)%s%s\n", verdict, test->name.c_str(), seconds, listed && result ? " known miss:" : "",
-                listed && result ? misses.at(test->name).c_str() : "");
+    std::printf("%s %s (%.1f s)%s\n", verdict.c_str(), test->name.c_str(), seconds, detail.c_str());
     std::fflush(stdout);
   }
   std::printf("%d passed, %d failed\n", passed, failed);

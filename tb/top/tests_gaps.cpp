@@ -442,7 +442,8 @@ void inorder_flush_conflict(Env& env) {
                           down_port * 16 + cause::kEgressDiscard, down_port * 16 + cause::kLinkDown};
   finish(env, 2000 * kUs);
   if (!flushed) env.fail("the packets for link 4 were not all dropped within 2 ms of the unicasts stopping");
-  else if (flush_us > 1000) env.fail("the packets for link 4 were dropped more than 1 ms after the link went down");
+  else if (flush_us > 1000)
+    env.fail_check("flush_time", flush_us, "the packets for link 4 were dropped more than 1 ms after the link went down");
 }
 TopTestRegistrar inorder_flush_conflict_test("tb_recovery_inorder_flush_conflict", false, 3600, inorder_flush_conflict);
 

@@ -124,7 +124,7 @@ bool policing_ready(Env& env) {
   if (!env.require_policer_probes()) return false;
   env.decisions.clear();
   env.landings.clear();
-  env.late_decisions = 0;
+  env.late_decisions = env.late_refill = env.late_write_back = env.late_pin_to_decision = env.early_decisions = 0;
   env.first_late_decision.clear();
   env.worst_refill_delay_ns = env.worst_commit_cycles = env.worst_pin_to_decision_ns = 0;
   return true;
@@ -170,8 +170,21 @@ void delays(Env& env) {
                 env.worst_refill_delay_ns);
   env.note(line);
   if (env.late_decisions)
-    env.fail(std::to_string(env.late_decisions) + " of " + std::to_string(env.decisions.size()) +
+    env.note(std::to_string(env.late_decisions) + " of " + std::to_string(env.decisions.size()) +
              " decisions outside their delays, the first: " + env.first_late_decision);
+
+  // each limit is its own check, with the worst delay as its figure
+  const std::string of = " of " + std::to_string(env.decisions.size()) + " decisions";
+  if (env.late_refill)
+    env.fail_check("refill_instant", env.worst_refill_delay_ns,
+                   std::to_string(env.late_refill) + of + " had their refill instant more than 6 cycles after byte 47 at the pins");
+  if (env.late_pin_to_decision)
+    env.fail_check("pin_to_decision", env.worst_pin_to_decision_ns,
+                   std::to_string(env.late_pin_to_decision) + of + " were written back more than 22 cycles, and their PHY's slips, after the last byte at the pins");
+  if (env.late_write_back)
+    env.fail(std::to_string(env.late_write_back) + of + " were written back more than 16 cycles after the receiver took the last byte");
+  if (env.early_decisions)
+    env.fail(std::to_string(env.early_decisions) + of + " came before byte 47 or the last byte, or without a byte 47 at the pins");
 }
 TopTestRegistrar delays_test("tb_police_delays", true, 1800, delays, delay_options);
 

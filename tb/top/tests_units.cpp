@@ -1,8 +1,11 @@
 // Unit-level cases at the top: spacecraft computers, mission time, discretes and housekeeping, table writes,
 // counters across resets, scheduler cases
+#include <algorithm>
+#include <cmath>
 #include <cstdarg>
 #include <cstdio>
 
+#include "Vrimini_top.h"
 #include "registry.h"
 #include "setup.h"
 
@@ -132,27 +135,105 @@ void computers_fast(Env& env) {
 }
 TopTestRegistrar computers_fast_test("tb_unit_sc_fast", false, 7200, computers_fast);
 
-// Slowest rate the divider gives, 65,535 cycles a bit (763 baud); a minimum frame takes 0.18 s there, so one
-// short packet goes each way. That is about 0.4 s simulated, hours beyond this testbench's speed, so the test
-// ends on its time-out and is a listed miss.
+// Slowest rate the divider gives, 65,535 cycles a bit (763 baud). A minimum frame takes 0.18 s there, so
+// the three packets need about 0.4 s simulated, hours beyond this testbench's speed. The test stops at a
+// budget of simulated time instead, once the first character of each computer's frame has left the router,
+// and checks what that time shows: both dividers read back, and every edge of those characters at its
+// place in whole bit times. The packets still owed then fail check simulated_budget, the listed miss.
+constexpr Time kSlowestBudget = 14000 * kUs;
+
+// edges of the router's transmit line to one computer
+struct LineEdges {
+  const uint8_t* pin;
+  uint8_t level = 1;
+  std::vector<Time> edges;
+};
+
+// the edges of one character from its start bit, against those of the expected byte at the given bit time
+void check_character(Env& env, int sc, const LineEdges& line, uint8_t expected, double bit_ps) {
+  std::vector<double> due;
+  uint8_t level = 0;
+  for (int bit = 1; bit < 10; ++bit) {
+    const uint8_t next = bit == 9 ? 1 : (expected >> (bit - 1)) & 1;
+    if (next != level) due.push_back(bit * bit_ps);
+    level = next;
+  }
+  if (line.edges.size() < due.size() + 1) {
+    say(env, "spacecraft computer %d: %zu edges on the line from the router, %zu expected for its first character", sc,
+        line.edges.size(), due.size() + 1);
+    env.fail("spacecraft computer " + std::to_string(sc) + ": the first character did not leave the router within the budget");
+    return;
+  }
+  const Time start = line.edges[0];
+  double worst = 0;
+  for (size_t k = 0; k < due.size(); ++k) worst = std::max(worst, std::fabs(double(line.edges[k + 1] - start) - due[k]));
+  say(env, "spacecraft computer %d: first character 0x%02X, start bit at %.3f ms, its %zu edges within %.1f ns of whole "
+      "bit times of %.3f us", sc, expected, start / 1e9, due.size(), worst / 1e3, bit_ps / 1e6);
+  // two control clock cycles of slack, since each edge leaves on a control clock edge
+  if (worst > 40000)
+    env.fail("spacecraft computer " + std::to_string(sc) + ": an edge of the first character is off its bit time");
+}
+
 void computers_slowest(Env& env) {
   const uint32_t divider = 65535;
   env.reg_write(port_register(kSc0, reg::kPortBaudDivider), {divider});
   env.reg_write(port_register(kSc1, reg::kPortBaudDivider), {divider});
   if (!env.flush_writes()) return;
-  for (auto& uart : env.uart) uart->set_bit_time(20000.0 * divider);
-  say(env, "both UARTs at divider %u, %.1f baud", divider, 1e12 / env.uart[0]->bit_time());
+  for (int sc = 0; sc < 2; ++sc) {
+    std::vector<uint32_t> value;
+    if (!env.reg_read(port_register(kSc0 + sc, reg::kPortBaudDivider), 1, value)) return;
+    if (value[0] != divider) env.fail("spacecraft computer " + std::to_string(sc) + ": divider reads " + std::to_string(value[0]));
+  }
+  const double bit = 20000.0 * divider;
+  for (auto& uart : env.uart) uart->set_bit_time(bit);
+  say(env, "both UARTs at divider %u, %.1f baud", divider, 1e12 / bit);
+
+  // the egress lines are idle, since every telecommand now goes through Ethernet 0
+  LineEdges lines[2];
+  lines[0].pin = &env.top->sc0_txd;
+  lines[1].pin = &env.top->sc1_txd;
+  for (int sc = 0; sc < 2; ++sc)
+    if ((*lines[sc].pin & 1) != 1) env.fail("spacecraft computer " + std::to_string(sc) + ": the line from the router is not idle");
+  env.watchers.push_back([&] {
+    for (LineEdges& line : lines)
+      if ((*line.pin & 1) != line.level) {
+        line.level = *line.pin & 1;
+        line.edges.push_back(env.now());
+      }
+  });
+
   Traffic traffic(env);
   Flow& prime_link = traffic.add(kSc0, port_bit(kLink0 + 2));
   Flow& link_to_prime = traffic.add(kLink0 + 1, port_bit(kSc0));
   Flow& link_to_redundant = traffic.add(kLink0 + 4, port_bit(kSc1));
   traffic.program();
-  traffic.send(prime_link, 8);
+  const Time sent = env.now();
+  const uint64_t taken[2] = {env.uart[0]->bytes_received, env.uart[1]->bytes_received};
+  const int uart_tag = traffic.send(prime_link, 8);
   traffic.send_space(link_to_prime, 7);
   traffic.send_space(link_to_redundant, 8);
-  finish(env, 400000 * kUs);
+  auto character_done = [&](const LineEdges& line) {
+    return !line.edges.empty() && env.now() > line.edges[0] + Time(10.5 * bit);
+  };
+  env.run_until([&] { return character_done(lines[0]) && character_done(lines[1]); }, kSlowestBudget, 10 * kUs);
+  env.watchers.pop_back();
+
+  const uint8_t first = static_cast<uint8_t>(rimini::kSyncMarker >> 24);
+  for (int sc = 0; sc < 2; ++sc) {
+    check_character(env, sc, lines[sc], first, bit);
+    if (env.uart[sc]->framing_errors)
+      env.fail("spacecraft computer " + std::to_string(sc) + ": framing error on a character from the router");
+  }
+  // the computer's own packet reaches the scoreboard only with its last byte
+  const size_t owed = env.scoreboard.outstanding() + (env.sent_end.count(uart_tag) ? 0 : 1);
+  say(env, "stopped %.3f ms after the sends with %zu of 3 packets owed; the computers took %llu and %llu characters",
+      (env.now() - sent) / 1e9, owed, static_cast<unsigned long long>(env.uart[0]->bytes_received - taken[0]),
+      static_cast<unsigned long long>(env.uart[1]->bytes_received - taken[1]));
+  if (owed)
+    env.fail_check("simulated_budget", double(owed),
+                   std::to_string(owed) + " packets still owed when the budget of simulated time ran out");
 }
-TopTestRegistrar computers_slowest_test("tb_unit_sc_slowest", false, 1800, computers_slowest);
+TopTestRegistrar computers_slowest_test("tb_unit_sc_slowest", false, 3600, computers_slowest);
 
 // ------------------------------------------------------------------------------------------------------------
 // Mission time
@@ -1205,7 +1286,8 @@ void multicast_then_idle(Env& env) {
     env.run(100 * kUs);
   }
   finish(env, 2000 * kUs);
-  if (worst >= 3.0) env.fail("the frame for idle link 4 took 3 us or more behind its port's waiting multicast");
+  if (worst >= 3.0)
+    env.fail_check("idle_link_start", worst, "the frame for idle link 4 took 3 us or more behind its port's waiting multicast");
 }
 TopTestRegistrar multicast_then_idle_test("tb_unit_multicast_then_idle", false, 3600, multicast_then_idle);
 
