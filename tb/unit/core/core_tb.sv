@@ -53,6 +53,12 @@ module core_tb;
     if (errors <= 20) $display("ERROR %0d @%0d: %s", errors, cycle, msg);
   endtask
 
+  // a failure of a named check with its figure, which a listed miss names in core_misses.txt
+  task automatic fail_check(input string check, input longint figure, input string msg);
+    errors++;
+    if (errors <= 20) $display("ERROR %0d @%0d: %s [check %s %0d]", errors, cycle, msg, check, figure);
+  endtask
+
   //--------------------------------------------------------------------------
   // mission time: 50 MHz ticks approximated as one tick per core cycle,
   // started just below a 64-second boundary to exercise the seconds rebuild
@@ -1179,15 +1185,18 @@ module core_tb;
 
     // then port 8, Ethernet 0 and Ethernet 2 again in round-robin order
     if (holder_n < 4 || holder_src[1] != first || holder_src[2] != second || holder_src[3] != 2)
-      fail($sformatf("the reservation went to %0d holders after Ethernet 2, not to port %0d, Ethernet %0d and Ethernet 2",
-                     holder_n - 1, first, second));
+      fail_check("res_order", holder_n - 1,
+                 $sformatf("the reservation went to %0d holders after Ethernet 2, not to port %0d, Ethernet %0d and Ethernet 2",
+                           holder_n - 1, first, second));
     for (int k = 1; k < holder_n; k++)
       if (holder_from[k] - holder_to[k - 1] > HANDOFF)
         fail($sformatf("the hand-off to source %0d took %0d cycles", holder_src[k], holder_from[k] - holder_to[k - 1]));
 
     // each unicast granted within a few cycles of holding with its set free
+    // figure: cycles from the end of the tenure to the grant, with no grant counted as far beyond any bound
     if (grant_at[first] < 0 || grant_at[first] > t_hold + SPEC_TENURE + 1 + HANDOFF + HOLDER_GRANT)
-      fail($sformatf("port %0d's unicast was not granted within the tenure, the hand-off and %0d cycles", first, HOLDER_GRANT));
+      fail_check("res_grant", (grant_at[first] < 0) ? 64'sd1 << 40 : grant_at[first] - t_hold - SPEC_TENURE,
+                 $sformatf("port %0d's unicast was not granted within the tenure, the hand-off and %0d cycles", first, HOLDER_GRANT));
     if (holder_n > 1 && grant_at[first] >= 0 && grant_at[first] < holder_from[1])
       fail($sformatf("port %0d's unicast was granted before it held the reservation", first));
     if (holder_n > 2 && (grant_at[second] < 0 ||
