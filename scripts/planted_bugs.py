@@ -252,7 +252,8 @@ def run(args):
 
 # Written faults for the long top-level checks. Each row names the file, the exact original and faulty
 # lines, the tests that must fail and a pattern that each test's log must show. A test that ends on a
-# crash or time-out, or fails without the pattern, has not caught its fault.
+# crash or time-out, or fails without the pattern, has not caught its fault. The tests run against the
+# list of known misses, so a listed test catches its fault only by failing beyond its listed miss.
 TOP_TABLE = os.path.join(ROOT, "tests", "cases", "planted_top_checks.tsv")
 TOP_FIELDS = ["id", "file", "original", "faulty", "tests", "expect", "fault"]
 TOP_MISSES = os.path.join(ROOT, "tb", "top", "expected_misses.txt")
@@ -286,7 +287,7 @@ def test_sections(log_text):
         if current is None:
             continue
         lines.append(line)
-        m = re.match(r"(PASS|FAIL|ERROR)\S* (\S+) \(([\d.]+) s\)", line)
+        m = re.match(r"(PASS|FAIL|MISS|ERROR)\S* (\S+) \(([\d.]+) s\)", line)
         if m and m.group(2) == current:
             sections[current] = (m.group(1), float(m.group(3)), "\n".join(lines))
             current = None
@@ -306,7 +307,9 @@ def build_and_run(dest, tests, name):
     if rc != 0:
         return None, log_path
     with open(log_path, "w") as log:
-        subprocess.run([os.path.join("build", "verif", "top", "Vrimini_top"), "--jobs", "1"] + tests,
+        subprocess.run([os.path.join("build", "verif", "top", "Vrimini_top"), "--jobs", "1",
+                        "--misses", os.path.join("tb", "top", "expected_misses.txt"),
+                        "--waivers", os.path.join("tb", "top", "waived_counters.txt")] + tests,
                        cwd=dest, env=env, stdout=log, stderr=subprocess.STDOUT)
     return test_sections(open(log_path, encoding="utf-8", errors="replace").read()), log_path
 
@@ -370,8 +373,8 @@ def top(args):
         for test, ok, detail, seconds in verdicts:
             if ok and test in misses:
                 # a listed miss fails without any fault, so its pattern must be absent from the plain tree
-                if test not in baseline_sections or baseline_sections[test][0] == "ERROR":
-                    ok, detail = False, "no baseline verdict in %s" % baseline_log
+                if test not in baseline_sections or baseline_sections[test][0] != "MISS":
+                    ok, detail = False, "no listed miss as the baseline verdict in %s" % baseline_log
                 elif re.search(row["expect"], baseline_sections[test][2]):
                     ok, detail = False, "the expected line also appears without the fault"
             caught &= ok

@@ -9,8 +9,10 @@ copy with `TB_JOBS=3` and runs the named tests with `Vrimini_top --jobs 1`. Rows
 
 A row is caught only if every named test ends with FAIL and its log holds the row's pattern. A crash, a time-out, a
 failure for some other reason or a testbench that does not build counts as not caught, and the runner exits with 1 if
-any row is not caught. Three of the tests fail without any fault (listed misses), so for a row on such a test the runner
-also builds the unplanted tree, runs those tests once, and requires the pattern to be absent from that log.
+any row is not caught. The tests run against `tb/top/expected_misses.txt`, so a listed test ends with FAIL only when the
+fault takes it beyond its listed checks and figures (a test at its listed miss ends with MISS). For a row on a listed
+test the runner also builds the unplanted tree, runs those tests once, and requires each to end there with MISS and
+without the row's pattern.
 
 `make top-mutants` runs the table with `--baseline`. It is not part of `make ci`, because one row with its build and
 the shared bring-up took 6 to 45 minutes on this machine under load, and the rate tests alone need 15 to 35 minutes each
