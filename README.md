@@ -48,9 +48,10 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It lints all RTL with Verilator, checks the pin plan against the Trellis database, checks the small-control-set picker of the
-synthesis flow on written cases, runs the unit benches, the reference model's unit tests and the CI set of the top-level
-testbench (with eight policing tests), synthesizes the whole design and packs it for the device, and builds each planted bug to
-check that the project's checks catch it.
+synthesis flow and the synchronizer check on written cases, runs the unit benches, the reference model's unit tests and the CI set of the top-level
+testbench (with eight policing tests), synthesizes the whole design and packs it for the device, checks that the first stage of every synchronizer takes its
+input from a flip-flop of another clock, a pin or the PLL lock, and builds each planted bug to check that the project's
+checks catch it.
 
 Outside CI:
 
@@ -78,26 +79,30 @@ Figures below name the commit or run that made them. Records of the runs are in 
 
 **Release 1.0 is 27b1d40.** `make release` on a clean clone of that commit passed (the seventh release run, `runs/release_run.md`): the committed seed 2 and seeds 3 and 4 met every clock with hold, and every test but two listed misses passed.
 
-**Release 2.0 is not made.** The main line is the release 2 tree: per-routing-ID policing on Ethernet ingress (32 token buckets per port, specification section Policing), four Ethernet causes for policed frames and the Ethernet egress drops, and the turn of a freed destination, which serves ports that wait for one link evenly. The version register reads 2.0 (0x00020000) since e010eaa. The full test list with its four listed misses, coverage, the netlist smoke test, the four-state run and the models pass on this tree, but it does not yet place and route: at 88% of the device the static placer's strict legalisation did not end on three of four seeds of e010eaa (run 25), and in the ninth release run (30ceab6) none of the four seeds left it in 81 minutes (run 26), so no seed of this tree has routed.
+**Release 2.0 is not made.** The main line is the release 2 tree: per-routing-ID policing on Ethernet ingress (32 token buckets per port, specification section Policing), four Ethernet causes for policed frames and the Ethernet egress drops, and the turn of a freed destination, which serves ports that wait for one link evenly. The version register reads 2.0 (0x00020000) since e010eaa. Synthesis now maps LUTs with ABC's flow3 script, which packs the same RTL into 3% fewer LUT cells (run 27). The tenth release run (d69f71d, the RTL of 30ceab6 with that script) passed the full test list with its four listed misses, coverage, the netlist smoke test, the four-state run and the models, and its placement left strict legalisation on seeds 1 to 3, but no seed had routed when this was written: router1 still had 73,451 and 93,739 arcs left on seeds 1 and 3 after 2.8 hours of routing, seed 2 was stopped in routing and seed 4 in legalisation (run 28).
+
+Since d69f71d the head carries six RTL mends, each with a test that failed before it: deskew on an alignment marker every fourth idle frame (Board link protocol, Deskew), frames sent on a link only after a credit word in state UP from the far end (Link states), the stamp taken at the first read of a header also for a packet that a rescan files, the next packet's MAC lookup run during the frame before it (12 idle bytes between waiting frames), port-up bits of the spacecraft-computer and control ports leaving from a clk_core flip-flop, and a reservation that passes from holder to holder with no cycle between them. A listed miss now passes only on its named checks within their figures. The head has been checked by CI and the unit benches, not by a release run, and its placement has not yet legalised (known issue 1).
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
-| CI (`.ci/run` in a clean clone, empty HOME) | passed in 14.2 minutes beside one placement-only run (`ci: 8 passed, 0 failed`; the top-level CI set 29 passed with tb_police_delays its one listed miss), against the 20-minute aim. On a machine loaded to about 35 by two release runs, tb_drifting_clocks ended on its 2,400 s time-out, so the set's wall-clock limits need a machine that is not overloaded | a clean clone of bc81cbb; the failing run on 30ceab6 |
-| Full test list and coverage | 76 tests: 72 pass and 4 fail as listed misses (tb_police_delays, tb_recovery_inorder_flush_conflict, tb_unit_multicast_then_idle, tb_unit_sc_slowest on its time-out) in 88 minutes; line coverage by the CI set 93.3% (3,760 of 4,030) against the 90% floor | the ninth release run (30ceab6), `runs/release_run.md`; the eighth (e010eaa) gave 69 of 73 and 93.2% |
+| CI (`.ci/run` in a clean clone, empty HOME) | passed in 22.2 minutes beside the model run and two routing seeds (`ci: 10 passed, 0 failed`; the top-level CI set 33 passed with tb_police_delays its one listed miss on its two checks), over the 20-minute aim; synthesis with flow3 takes about twice as long as before. On a machine loaded to about 35 by two release runs, a wall-clock time-out can fail a passing test (known issue 40) | `.ci/run` at be63018 |
+| Full test list and coverage | 76 tests: 72 pass and 4 fail as listed misses (tb_police_delays, tb_recovery_inorder_flush_conflict, tb_unit_multicast_then_idle, tb_unit_sc_slowest on its time-out) in 119 minutes; line coverage by the CI set 93.3% (3,760 of 4,030) against the 90% floor. The head adds six tests and pins each miss to its checks, and has not been run on the full list | the tenth release run (d69f71d), `runs/release_run.md`; the ninth (30ceab6) gave the same |
+| RTL mends after d69f71d | tb_link_deskew (lane skews of 15 to 30 bits either way from power-on), tb_link_deskew_rejoin (three power cycles at shifted phases), tb_link_join_board_first and tb_link_join_router_first (every frame delivered or counted), tb_unit_stamp_order, tb_eth_back_to_back (every waiting frame 12 idle bytes after the previous one), core bench res_handoff_bound, res_tenure_alone, res_tenure and stamp_order, and `make top-synchronizers` (705 first stages, none fed by logic) each failed on the tree before its mend and pass on the merged tree; the link model's join check fails on the old rule and passes on the new one | `make tb-one` at 7a56922, CI at be63018, `runs/link_deskew.md`, `runs/link_join.md`, `runs/link_deskew_join_tests.md`, `runs/stamp_first_read.md`, `runs/eth_egress_gap.md`, `runs/stamp_gap_port_up_checks.md`, `runs/reservation_handoff.md` |
+| Listed misses | a listed test or core bench case is a known miss only when exactly its named checks fail within their listed figures; any other failure, a crash or a time-out fails the run. Each listed test was seen to fail its run when another of its checks failed (planted rows 11 to 13: 3 caught), and a signal sent to a listed test gave ERROR | `runs/listed_misses.md` (bce34ed) |
 | Policing, top level | 15 tests compare every decision with the reference model with no tolerance (entry, bucket, enable, length, verdict, commit); 14 pass and tb_police_delays is a listed miss (known issue 4). tb_police_random: 10,403 decisions over four ports and eight buckets each; tb_police_babbler: the babbler passed 33,210 bytes against 35,036 allowed and the others' frames to an idle link started within 0.879 us; tb_police_rate_lowest: R = 67 within 0.0072% of the setting; tb_police_wrap_32 and _33: buckets idle past 2^32 and 2^33 cycles read full; tb_police_writes: control and depth writes to the bucket being decided held 9 to 55 us, others landing 2.0 us after they are sent | `runs/policing_tests.md`; the whole set again in the eighth release run (e010eaa) and after the policer's size cuts (72ccb60) |
 | Ethernet egress drops | tb_egress_disabled_waiting makes cause 19 at the pins (two waiting packets dropped, counter 219 up by exactly 2, the frame on the wire delivered intact); tb_egress_too_long and tb_egress_no_room_waits hold causes 18 and 17 at zero in the cases closest to them; four planted faults caught | `runs/egress_drops.md` (521de2e) |
-| Policer out of context | the Ethernet port with its policer and registered CAM address meets clk_eth 125 MHz with 22% to 42% to spare on seeds 1 to 4 (174.64, 168.52, 152.16 and 177.40 MHz) and clk_core 120 MHz (149.70 to 157.38 MHz); seed 3 misses the 166.7 MHz aim (known issue 25); no DSP block | `make ooc-eth` at 44f698c (the RTL of 30ceab6) |
+| Ethernet port out of context | with the transmit lookup moved into the frame before, the port meets clk_eth at 177.2, 176.6, 172.6 and 178.5 MHz against the 166.7 MHz aim, +37 LUT4 (ff33092, default mapping); with flow3 on the RTL of d69f71d it gives 164.74 to 186.64 MHz, seed 1 below the aim; clk_core 143.55 to 155.93 MHz; no DSP block | `runs/eth_egress_gap.md`, run 27 in `runs/pnr_full.md` |
 | Fair service of a freed link | tb_r1_rate at four alignments of the Ethernet streams lost nothing, each port taking 23.2 to 28.6% of every link in every phase, where the RTL before the turn lost a jumbo at two of them and gave the losing port 2.0% of a link; on the merged tree of 316f359 the same four runs passed again, shares 23.2 to 28.6%, jumbo phase 971 to 985 Mb/s per port, Ethernet ingress peak 10,545 of 11,776 words | `runs/fair_service.md` (5b96214, 4c369c2, 316f359) |
-| Scheduler and engines out of context | the scheduler with the turn and the idle-link logic in its harness 135.48, 142.67, 130.80 and 141.86 MHz, the Ethernet engine 122.53 to 131.93 MHz (aim 120 on four seeds) | `runs/fair_service.md` (4c369c2), `runs/engine_lutram.md` (e010eaa) |
-| Control unit, crossbar and link port out of context | the control unit with 224 counters meets every aim on eight seeds (clk_ctrl from 106.29 MHz against 66.7, clk_core from 123.79 MHz against 120); the crossbar 212.95 to 230.68 MHz; the link port clk_lw 180.77 to 187.55 MHz and its receive clock 352.24 to 375.80 MHz | `runs/ooc_ctrl.md`, `runs/ooc_core.md` (6173084), `runs/port_lutram.md` (e010eaa) |
+| Scheduler and engines out of context | the scheduler with the hand-off mend 127.70, 133.07, 137.06 and 125.05 MHz (542d488), +49 cells; the Ethernet engine with its stamp block RAMs 126.74, 126.50, 131.72 and 124.56 MHz (f6acbeb); aim 120 MHz on four seeds, default mapping. With flow3 the engine of d69f71d gives 116.51 MHz on seed 2 | `runs/reservation_handoff.md`, `runs/stamp_first_read.md`, run 27 |
+| Control unit, crossbar and link port out of context | the control unit with registered port-up bits clk_core 128.22 to 136.07 MHz against 120 (6d27316), clk_ctrl from 106.29 MHz against 66.7 (`runs/ooc_ctrl.md`); the crossbar 212.95 to 230.68 MHz (6173084); the link port with the marker deskew clk_lw 176.4 to 191.6 MHz and its receive clock 350.5 to 371.9 MHz (3c04b1d), with the join rule clk_lw 183.0 to 192.2 MHz (316a7df), against 166.7 and 333.3 | `runs/stamp_first_read.md`, `runs/ooc_core.md`, `runs/link_deskew.md`, `runs/link_join.md` |
 | Reference model | 80 unit tests and 10 model tests pass, 34 of them the policer's, written from the specification apart from the model | `make refmodel-test` at 6c56c26 |
-| Murphi models | `make model` passed every run: 10 runs pass and 25 must-fail variants fail, among them sched_fair (the turn, a waiting unicast passed over at most once, 16,308,653 states) and sched_fair_three | the ninth release run (30ceab6), in 35 minutes, and the eighth (e010eaa) |
-| Unit benches | core bench 24 cases with res_tenure a listed miss (known issue 31), in-order bench 21 cases with fair_link (failing before the turn), Ethernet bench with a policer section and six mutants, link bench 18 cases, control benches with 224 counters, every mutant caught | CI at bc81cbb (RTL of 30ceab6) |
+| Murphi models | `make model` passed every run: 10 runs pass and 25 must-fail variants fail, with the link model's join check and the join rule (`link_duplex` 23,700,581 states) | `make model` at be63018; the tenth release run (d69f71d) before the join rule |
+| Unit benches | core bench 29 cases with no listed miss, in-order bench 21 cases, Ethernet bench with the transmit lookup case and seven mutants, link bench 21 cases with the marker sweep (1,220 skews and offsets) and its broken-deskew mutant, control benches with 224 counters, every mutant caught | CI at be63018 |
 | UARTs at both baud limits | a spacecraft-computer port carries 1,012-byte space packets both ways at divider 16 and 65,535 (763 baud, 14.09 s simulated in 458 s) and its planted bit-time fault fails | `make sc-port-unit` at fefe82e |
-| Netlist smoke test | tb_smoke, tb_link_bring_up and tb_police_rate_zero (policing verdicts, drop counters and settings writes with buckets at R = 0, which need no probe) pass on the synthesized netlist; with the planted wiring fault tb_smoke fails | the ninth release run (30ceab6) and the eighth (e010eaa); `runs/netlist_checks.md` |
-| Four-state run (Icarus) | all six links up, two telecommands, Ethernet frames in and out and traffic on every link for 320 us with 69 signal groups never unknown; fails on a planted unknown | the ninth release run (30ceab6); its faults found in the eighth, `runs/release_run.md`; `runs/four_state_traffic.md` |
+| Netlist smoke test | tb_smoke, tb_link_bring_up and tb_police_rate_zero pass on the netlist mapped with flow3; with the planted wiring fault tb_smoke fails | the tenth release run (d69f71d); `runs/netlist_checks.md` |
+| Four-state run (Icarus) | all six links up, two telecommands, Ethernet frames in and out and traffic on every link for 320 us with 69 signal groups never unknown; fails on a planted unknown | the tenth release run (d69f71d); `runs/four_state_traffic.md` |
 | Review case B2 and the open scheduler bounds | tb_unit_overlapping_aged reaches B2 as the review gives it and fails with its planted fault (27.5 us); tb_unit_two_link_conflict measures the multicast granted after 1,654.7 us, two tenures and the hand-off, its unicasts within 0.803 us; tb_recovery_inorder_flush drops 24 packets of a down link 330.4 us after it went down | `runs/gap_cases.md` (4b98f75) |
 | Planted faults for the long checks | rows 4, 5 and 7 have clean verdicts, rows 8 to 10 (policer) are caught, rows 8 and 10 again on the present policer | `runs/planted_top_checks.md`, `runs/policing_tests.md` (6c56c26) |
 | Pin plan | 152 pins in 116 ports pass the pin check; each of 15 bad plans fails it | `make pins-check` in CI |
@@ -107,20 +112,20 @@ Figures below name the commit or run that made them. Records of the runs are in 
 
 | Item | Figure | Source |
 |---|---|---|
-| Place and route of the release 2 tree | no seed has routed: at 88% of the LUT cells the static placer's strict legalisation did not end on seeds 1 to 3 of e010eaa in 104 minutes nor on any seed of 30ceab6 in 81 minutes; seed 4 of e010eaa legalised and was stopped in routing with 50,388 arcs left after 3.2 hours. No clock, hold, crossing or tap figure of this tree exists (known issue 1) | runs 25 and 26, `runs/pnr_full.md` |
-| Release 2.0 | not made: the eighth release run (e010eaa) failed on place and route and on the four-state run (since fixed), and the ninth (30ceab6) passed every step but place and route and so packed no bitstream | `runs/release_run.md` |
+| Place and route of the release 2 tree | no seed has routed. With flow3 (71,120 LUT cells) seeds 1 to 3 of d69f71d legalised and seed 4 did not in three hours; router1 still had 73,451 and 93,739 arcs left on seeds 1 and 3 after 2.8 hours, and seeds 2 and 4 were stopped. The head (71,659 LUT cells, 206 block RAMs) did not legalise on seeds 1 to 3 placed alone in 40 to 65 minutes. No clock, hold, crossing or tap figure of this tree exists (known issue 1) | runs 27 and 28, `runs/pnr_full.md` |
+| Release 2.0 | not made: the tenth release run (d69f71d) passed every test step, but no seed routed in the session and no bitstream was packed; the eighth and ninth runs failed on place and route | `runs/release_run.md` |
 | Policer growth | the Ethernet port grows 14.7% in LUT4 (2,190 to 2,511) and 18.5% in packed cells (2,876 to 3,407), against under a tenth; block RAMs 3.6% (known issue 3) | `make ooc-eth` at 44f698c, `runs/ooc_eth_policer.md` |
-| Refill instant at the pins | 68 to 76 ns after byte 47 against the specification's 48 ns (tb_police_delays, listed miss, known issue 4) | the eighth release run (e010eaa) |
+| Refill instant at the pins | 68.0 to 76.0 ns after byte 47 against the specification's 48 ns (tb_police_delays, listed miss on refill_instant and pin_to_decision, known issue 4) | CI at be63018 |
 | Scheduler bounds | a multicast whose set holds two links waits without bound under traffic the specification gives (1,654.7 us measured); the flush of an in-order source's packets behind such a multicast (listed miss, 1,600.2 us, against 1 ms); review case 3 (listed miss) | known issues 27 to 29 |
 
 ## Known issues
 
 Each item gives its figure, cause and run. The review tables in `doc/design_review.rst` carry the same findings with their tests, and `runs/known_issues_history.md` says which items of release 1.0's list were closed and how.
 
-1. The release 2 tree does not yet place reliably. At 88.1% of the LUT cells (73,711 at e010eaa, 84,429 cells to legalise) the static placer's strict legalisation did not end on seeds 1 to 3 in 104 minutes, nor in two placement-only runs, while seed 4 legalised in about 17 minutes with its wirelength doubled and routed slowly (run 25, `runs/pnr_full.md`); all four seeds of run 24 (83,648 cells) had legalised. In the ninth release run (30ceab6, 73,370 LUT cells and 84,419 cells to legalise) no seed left legalisation in 81 minutes, nor seeds 5 to 7 placed alone in 31 minutes, nor seed 2 without the block RAM plan in 48 minutes (run 26), and seed 4 of run 25 was stopped in routing with 50,388 arcs left after 3.2 hours. The design must get smaller before closure can be tried again. The HeAP placer gives up on a flip-flop of the Ethernet ingress, router2 does not converge on this design, and moving control sets of up to eight flip-flops into logic costs more LUT cells than it saves in sets. Release 1.0's misses were small control sets and LUT RAMs placed far from their readers; the LUT RAM regions for the CAMs and egress queues (`FLOORPLAN_LUTRAM=1`) are off and their trial did not end (`runs/lutram_regions.md`).
-2. The design is far above the customer's 45,800-LUT estimate: 58,570 LUT4, 4,226 CCU2C, 575 LUT RAMs and 51,914 flip-flops in synthesis at 30ceab6, packed into 73,370 LUT cells (87.7%), with 198 of 208 block RAMs and no multiplier, where release 1.0 packed 69,859 LUT cells (83.5%) and 194 block RAMs (the ninth release run). The largest parts are the 13 source engines (about 20,100 LUT cells, the four Ethernet engines 3,197 LUT4 each), the scheduler (7,700), the control unit (8,989) and the four Ethernet ports (3,407 each).
+1. The release 2 tree does not yet place and route reliably. The static placer's strict legalisation stalls near 88% of the LUT cells: at 73,370 to 73,711 LUT cells it did not end on any seed of 30ceab6 or on three of e010eaa (runs 25 and 26). Mapping LUTs with ABC's flow3 script packs the same RTL into 71,120 LUT cells (run 27), and then seeds 1 to 3 legalised in 14 minutes while seed 4 did not in three hours. Router1 then spent hours on each seed beside the release's tests, seed 2 its first 2.4 hours without routing an arc (run 28), so routing takes longer than a session leaves after placement. The six RTL mends since then add about 520 LUT cells and eight block RAMs, and the head (71,659 LUT cells, 206 of 208 block RAMs) did not legalise on seeds 1 to 3 placed alone in 40 to 65 minutes. The edge therefore lies within a few hundred cells, or moves with the block RAM sites, and the design must get smaller again before closure. The HeAP placer gives up on a flip-flop of the Ethernet ingress, router2 does not converge on this design, and moving control sets of up to eight flip-flops into logic costs more LUT cells than it saves in sets. flow3mfs packed 475 fewer cells than flow3 but two of its placements had not legalised after 27 minutes. Release 1.0's misses were small control sets and LUT RAMs placed far from their readers; the LUT RAM regions (`FLOORPLAN_LUTRAM=1`) are off and their trial did not end (`runs/lutram_regions.md`).
+2. The design is far above the customer's 45,800-LUT estimate: 56,869 LUT4, 4,225 CCU2C, 575 LUT RAMs and 52,318 flip-flops in synthesis at be63018, packed into 71,659 LUT cells (85.7%), with 206 of 208 block RAMs and no multiplier, where release 1.0 packed 69,859 LUT cells (83.5%) and 194 block RAMs. The largest parts are the 13 source engines (the four Ethernet engines about 4,200 LUT cells each with the default mapping), the scheduler (7,700), the control unit (8,989) and the four Ethernet ports (3,407 each).
 3. The policer misses its growth limit: the Ethernet port grows 14.7% in LUT4 (2,190 to 2,511) and 18.5% in packed cells (2,876 to 3,407) against under a tenth (`make ooc-eth` at 44f698c). The drop count now goes through the refill's step adder and two smaller cuts took 71 cells per port (`runs/ooc_eth_policer.md`), and the registered CAM address put back 12 LUT4. The carry chains of the exact arithmetic (33-bit times, a 35-bit step adder over 22 steps, two 20-bit subtractions) and two LUT RAMs pack to about 190 of the 288 cells allowed. A multiplier-based refill was estimated at about 120 cells less and not tried, because Yosys does not infer the ALU54B adders it needs.
-4. The refill instant comes 68 to 76 ns after byte 47 reaches the RGMII pins, against the 48 ns that the specification derives from the first row of the latency budget, so the write-back comes 188 ns after the last byte against 176 ns (tb_police_delays, listed miss). The receive path before the frame handler (input registers, two capture stages, the LUT RAM FIFO and its pointer crossing) takes about 9 clk_eth cycles, where the budget row gives 6. Every decision still matches the model, which is given the instant, and the 3 us latency is not at risk (0.879 us at worst with policing on).
+4. The refill instant comes 68.0 to 76.0 ns after byte 47 reaches the RGMII pins, against the 48 ns that the specification derives from the first row of the latency budget, so the write-back comes up to 188.0 ns after the last byte against 176 ns, though at most 14 cycles after the receiver takes it, within its 16 (tb_police_delays, a listed miss on its checks refill_instant up to 76 ns and pin_to_decision up to 188.01 ns; any other failure of the test fails the run). The receive path before the frame handler (input registers, two capture stages, the LUT RAM FIFO and its pointer crossing) takes about 9 clk_eth cycles, where the budget row gives 6. Every decision still matches the model, which is given the instant, and the 3 us latency is not at risk (0.879 us at worst with policing on).
 5. Policer details. An access that the policer does not hold waits only for the block RAM port it needs, within 40 clk_eth cycles as worked out from the sequencer (38 seen in a scratch bench that was not kept); no committed test measures it, and the tests see landings 2.0 us after the telecommand. A settings read answers two cycles later than in release 1.0 and a CAM register read one more cycle later, and the settings word reaches the port's read data through an OR that relies on the read strobe being one cycle wide. No test sends a frame that never ends, resets the control domain with policing on, or aims at the scan against a write-back; the held-write bench case covers a depth write only. The testbench applies telecommand writes to the model's policer at their landing and needs bucket 0 of Ethernet 0 disabled for that. The long-run rate within 1% needs a depth of at least a packet plus one gap's tokens, which the specification states. Of the Ethernet egress drops only cause 19 (disabled while waiting) can be made at the pins; the route lookup and the room check keep causes 17 and 18 at zero, which two tests check without making them rise (`runs/egress_drops.md`), so their counting paths are not exercised at the top level. Whether a disable that ends before a waiting packet's turn drops it is not stated; the RTL drops it.
 6. The turn of a freed destination (`runs/fair_service.md`) counts only unicast queue heads as waiting, so a multicast candidate is still bounded only by ageing; an engine that holds three turns at once, or whose own aged candidate holds the reservation, can let a turn lapse. The 24-cycle hold is in the latency budget (2,060 ns in all), and the delay of a packet whose own engine is offering turns is not, since nothing bounds how many follow one another; neither is measured. The scheduler model runs the turn for one cycle, not 24, and leaves out the core's lag. turn_order passes on the RTL before the turn too and was seen failing only on a fault planted by hand. The pointer register stage was argued safe, not proven.
 7. The block RAM wrappers place DP16KD cells with the output register only under `SYNTHESIS`. The 36-bit output register is assumed to take CLKB and OCEB in pseudo dual-port mode, checked only against our own DP16KD model (`tb/netlist/DP16KD.sv`), which shares the assumption. `bram_1024x18` writes half of an x36 word with byte enables under the same check.
@@ -131,7 +136,7 @@ Each item gives its figure, cause and run. The review tables in `doc/design_revi
 12. Packets flushed by a reset of their ingress buffer are not counted one by one, so cause 0 equals causes 8 + 9 + 15 plus the flushed packets. A link word reset clears its links' event crossings, so an event still crossing can be lost. A link egress drop that meets a link-side discard in one cycle is counted a cycle late and now survives a core reset (link bench case, failing before the change at be1c113).
 13. Egress buffer: the acknowledge of a core reset request is held while a start of packet is on show, reached on seed 1 in three of four modes. In cut-through mode a start of packet that arrives while an owed abort is written is lost and counted as no room. Both bench cases were written with the fix.
 14. A PPS edge shortly after the ticks wrapped by themselves can step the mission time back by up to the oscillator error (about 50 us at 50 ppm); the core's copy steps by up to 5 ticks.
-15. The board link goes UP on the first good credit word, which proves that we hear the far end, not that it hears us (a one-way fault gives a 30 us rejoin), and does not check the far end's charged count. The link RTL was written alongside its Murphi model. The router takes a board down after 40 us of stall even while that board holds with its flag set, and the flag is set by any word in the buffer.
+15. The board link goes UP on the first good credit word, which proves that we hear the far end, not that it hears us. It sends frames and sets its port-up bit only after a credit word in state UP, so a one-way fault keeps the link UP without traffic until the far end's align limit, and no frame is lost at a join. The link does not check the far end's charged count. For about 0.3 us after the far end goes down the router keeps sending until its clock monitor notices, so a short frame that ends in that window is counted as sent and lost uncounted at the far end (seen in the link bench, `runs/link_join.md`). The router takes a board down after 40 us of stall even while that board holds with its flag set, and the flag is set by any word in the buffer. `link_duplex` of the link model grew from 8.6 to 23.7 million states with the join rule.
 16. The link model's liveness check runs with data one way only. Model runs are limited by processor time (1,800 s), and sched_admit_late runs without the tenure, which took 843 s with it.
 17. nextpnr 0.11 checks hold at one delay model with ideal clocks and no fast corner; `make top-crossings` checks one uniform bound per clock pair and leaves paths from input pins to their budgets in `doc/interface_timing.rst`, whose data-sheet and board figures are assumed. The input delay taps are user values of 39 and 50, read back from every routed configuration, but not confirmed against the vendor's tools.
 18. A UART frame cut by a core reset is padded to its header length (up to 88 ms at 115,200 baud) and closed with the inverted CRC-16. Housekeeping builds each packet 200 us before its period ends and reads the counters 37 indices apart, which assumes a read's round trip under 37 core cycles; a telecommand can wait about 205 us behind a build.
@@ -144,10 +149,10 @@ Each item gives its figure, cause and run. The review tables in `doc/design_revi
 25. Out of context the Ethernet port with the registered CAM address and the policer's size cuts misses the 166.7 MHz aim on seed 3 (152.16 MHz), on the policer's block RAM output through the pick of the token bit that enters each step (five LUTs, one 2.52 ns net from the block RAM); the full-size plan puts that block RAM on row 70, away from the port's band (`make ooc-eth` at 44f698c). Registering the block RAM word before the pick was not tried. The control unit's clk_core has 3.2% on seed 1 on the egress free count. The crossing bounds out of context are not constrained and hold is not checked there.
 26. The Ethernet engine keeps `grant_orig` and `w_looked` only for the core bench. The 23-cycle bound from commit to candidate leaves out waiting for the shared lookup and any rescan.
 27. A multicast whose set holds two or more links has no wait bound under traffic that the specification gives, the 3 us being kept: tb_unit_two_link_conflict measured 1,654.7 us with two tenures of 728.2 us and a hand-off. Each source ages one candidate at a time, so a later candidate's wait adds the earlier one's, and behind such a multicast it never ages. Every other aged candidate waits at most one tenure per such holder ahead of it (9.5 ms behind twelve). The two-link tests pace their traffic from the core's busy and idle-link vectors and depend on the scheduler's timing.
-28. The 1 ms flush is not met for an in-order source whose packets for a down link wait behind its own multicast in that conflict: tb_recovery_inorder_flush_conflict (listed miss) dropped them 1,600.2 us after the link went down, when its unicasts stopped. Without the conflict the flush took 330.4 us; the rate at which an Ethernet source drops packets for a down port is not measured, and an ageing limit planted 90,000 cycles long still passed that test.
-29. Review case 3 stands: a 64-byte frame for idle link 4 starts about 49.5 us after its last byte behind its own port's multicast to links 4 and 5 (tb_unit_multicast_then_idle, listed miss); no rule keeps order, the all-free grant and the 3 us together.
-30. tb_unit_sc_slowest needs hours at 763 baud and ends on its time-out as a listed miss; the port bench covers the slowest rate but leaves out the divider's register write, the APID lookup through the bridge, bad frames and byte gaps at that rate.
-31. The reservation's hand-off leaves two cycles without a holder, in which another aged unicast can be granted ahead of the next holder (core bench res_tenure, listed miss); the specification does not say whether those cycles keep the reservation.
+28. The 1 ms flush is not met for an in-order source whose packets for a down link wait behind its own multicast in that conflict: tb_recovery_inorder_flush_conflict (listed miss on flush_time up to 1,600.25 us) dropped them 1,600.24 us after the link went down, when its unicasts stopped. Without the conflict the flush took 330.4 us; the rate at which an Ethernet source drops packets for a down port is not measured, and an ageing limit planted 90,000 cycles long still passed that test.
+29. Review case 3 stands: a 64-byte frame for idle link 4 starts 49.34 to 49.52 us after its last byte behind its own port's multicast to links 4 and 5, which waits 35.6 to 35.8 us (tb_unit_multicast_then_idle, listed miss on idle_link_start up to 49.52 us); no rule keeps order, the all-free grant and the 3 us together.
+30. At 763 baud the three packets of tb_unit_sc_slowest need about 0.4 s of simulated time, hours of this testbench. The test stops 13.8 ms after the sends, once both dividers read back 65,535 and the first character of each computer's frame has left the router on whole bit times of 1,310.7 us, and fails its simulated_budget check with the three packets owed (listed miss). No whole frame at that rate is shown at the top level, nor the counters after it. It used 54% of its 3,600 s time-out at a load of about 30, and a time-out now fails the run. The port bench covers the slowest rate but leaves out the divider's register write, the APID lookup through the bridge, bad frames and byte gaps at that rate.
+31. The reservation passes from holder to holder, and from a lone holder to itself at the end of its tenure, with no cycle between them (core bench res_handoff_bound, res_tenure_alone and res_tenure pass, `runs/reservation_handoff.md`). Each hand-off to another source pauses every grant for five cycles, and a request checked in those cycles is offered again and can wait one more engine rotation (up to 533 ns), which the latency budget does not carry and no test measures. No bench case reaches review findings H2 or H3, which are fixed by reading the RTL. The scheduler alone now gives 125.05 to 137.06 MHz against the 120 MHz aim, its worst path on two seeds from the take-over decision into the bound register. tb_unit_two_link_conflict now counts whole tenures in each hold, and that form of its check has not been seen to fail.
 32. Two packets that reach one idle link together cannot both start within 3 us, and grants are not ordered by arrival; the reading of an idle link in the specification has not been agreed with the customer. A unicast whose port's walker is behind can lose its freshness to another packet.
 33. The wait bounds assume that a board frees credit at link pace; a board freeing one unit every 39 us passes the 40 us stall rule while a jumbo waits about 1.4 ms, and no minimum credit rate is specified.
 34. The reference model does not model a spacecraft-computer egress discarding for lack of room, so tb_unit_table_writes sends only what the UART can carry, and it took 2,999 s against its 3,600 s limit beside other jobs.
@@ -155,6 +160,11 @@ Each item gives its figure, cause and run. The review tables in `doc/design_revi
 36. The planted faults for the long checks are judged by their rows' tests only; the rate checks judge loss, link state and a board's offer, not the delivered rate, so a fault that only slows a port may pass (worked out, not run). Policer rows 8 and 10 were caught again on the policer of 6c56c26 (`runs/policing_tests.md`); the size cuts of 4164635 changed the policer after that and the rows were not run on it.
 37. tb_r1_rate's share figures count a port as passed over when another source takes a link it waits for; in the minimum-frame phases a port was passed over up to 13 times in a row at 316f359, where 24 frames of each port queue at once, and the test judges loss and rates, not that count. It runs about 20 minutes per alignment outside CI.
 38. The policer keeps its settings in a block RAM that no reset clears, as the specification asks, so its state after power-up is the configured device's all-zero content (every bucket disabled). Our block RAM simulation models start at zero for that reason (30ceab6); Verilator starts memories at zero anyway, so only the four-state run saw the fault, and no check reads the configured content of the policer's block RAM from a bitstream.
-39. LUT RAM far from its logic, the cause of release 1.0's misses, is fixed only in the CAM (`runs/port_lutram.md`). A register stage on the Ethernet engine's offered-header RAM met 120 MHz on four seeds out of context and passed the core benches, but made tb_eth_counters and tb_police_min_gap count one packet more than the model, and it was reverted unexplained (`runs/engine_lutram.md`). The egress buffer's output queue gained nothing from a head register, because its read address already comes straight from a register.
+39. LUT RAM far from its logic, the cause of release 1.0's misses, is fixed only in the CAM (`runs/port_lutram.md`). A register stage on the Ethernet engine's offered-header RAM met 120 MHz on four seeds out of context but made tb_eth_counters and tb_police_min_gap count one packet more than the model (`runs/engine_lutram.md`). That count was a testbench race, since the drain before the counter read did not wait for the policer decisions of the last frames, and the drain now waits for them (`runs/eth_egress_gap.md`). The register stage was not tried again. The egress buffer's output queue gained nothing from a head register, because its read address already comes straight from a register.
 40. The top-level tests end on wall-clock time-outs, so a machine loaded far beyond its cores can fail a passing test: with two release runs beside it, CI's tb_drifting_clocks ended on its 2,400 s time-out on 30ceab6, and the same set passed in 14.2 minutes on bc81cbb with the same RTL.
 41. `scripts/release_summary.py` reads the last clock table of a seed's log whether routing finished or not, so a seed stopped in routing is shown with nextpnr's estimates after placement (seed 4 of the eighth release run, `runs/release_run.md`). Such a seed still fails, because no hold result follows, but its figures are not routed ones. The summary does not say which kind it read.
+42. Deskew pairs the alignment markers that start every fourth idle frame, and its 128 ns wait rests on the arithmetic in the Board link protocol, Deskew: two markers of one idle frame reach the FIFO heads at most 72 ns apart, which assumes that both lanes' FIFO pointers cross into the word clock with the same delay. A crossing that resolves a cycle late adds 8 ns inside the 56 ns margin, and no bench makes that case. Under the join rule a far end sends no frame before it has seen this end UP, so the markers come in every idle stretch before a join. In tb_link_deskew_rejoin a board's power cycle showed as framing loss (cause 2) on every skewed link in two of three rounds and as clock loss in the first, because the lagging lane runs dry before the 256 ns clock-loss check; the test accepts either cause for a power cycle, and why the rounds differ was not traced.
+43. Each Ethernet source engine holds its first-read stamps and first-lookup masks in three block RAMs, so the block RAM plan uses 206 of the 208 blocks. A stamp keeps six bits of the seconds and is exact while a packet waits under 64 s after its first header read. About 32 LUT4 per engine would go by using the block RAM in its native 1024x18 mode, which our DP16KD model does not cover. The stamp order is checked at link egress only, because only links carry the header, and the control port's replies are left out (`runs/stamp_gap_port_up_checks.md`).
+44. The Ethernet transmitter looks up a waiting packet's destination MAC as soon as its start word enters the egress read queue, up to a whole frame (74 us behind a jumbo) before it leaves, so a route-table write in that time is not seen by the frame. A packet whose start enters the queue while another still waits for its header is looked up after its header is read, as before, and the padding of the short frame before it covers that lookup by arithmetic, not by a test of the worst table-port contention. The margin rests on the read queue staying eight words deep. tb_eth_back_to_back covers links 0 and 1 into Ethernet 1 only and judges about two thirds of the short frames (`runs/eth_egress_gap.md`).
+45. `make top-synchronizers` finds synchronizers by their `async_reg` stages. It accepts any other clock as a first stage's source, not the one that `doc/clocks.rst` names, does not judge the 35 reset synchronizers, cannot see a crossing without an `async_reg` stage, and for 236 stage bits whose net name synthesis drops it relies on the source line kept on the cells. A port-up glitch itself cannot be shown in zero-delay simulation, so the mend of the spacecraft-computer and control ports is checked by this structural check alone.
+46. A listed miss names its failing checks with their figures in `tb/top/expected_misses.txt` and `tb/unit/core/core_misses.txt`. A line in the older form (name, then reason) reads the first word of the reason as a check name; it cannot pass unnoticed, because that check never fails, but the format gives no error for it. `Env::drain` polls every 200 ns while a board counts as idle only in the gap between idle frames, so tests that use it can idle up to 1 ms of simulated time; the newer tests settle on a 20 ns poll instead.

@@ -570,6 +570,21 @@ nextpnr's estimates after placement were clk_core 69.40 and 62.47 MHz, clk_eth 7
 
 Out of context with flow3 (d69f71d), the Ethernet port maps into 2,462 LUT4 (2,511 before) and meets clk_eth at 164.74, 175.07, 186.64 and 177.71 MHz, seed 1 missing the 166.7 MHz aim, and clk_core at 143.55 to 155.93 MHz. The Ethernet engine maps into 2,881 LUT4 (3,197) and gives 126.49, 116.51, 121.09 and 128.75 MHz against the 120 MHz aim, seed 2 missing it. The policer's growth figure compares two trees mapped with the old script and was not measured again with the new one.
 
+## Run 28: the tenth release run (d69f71d), and the mended tree placed alone
+
+Run 28 is the pnr step of the tenth release run (`runs/release_run.md`) on a clean clone of d69f71d, the RTL of 30ceab6 mapped with flow3 (run 27). Synthesis took 508 s and gave the same 71,120 LUT cells and 82,204 cells to legalise as run 27. Seeds 1, 2 and 3 left strict legalisation with the same wirelengths as their placement-only runs, so the static placer repeats itself on one netlist and seed. Seed 4 had not left legalisation after about three hours and was stopped.
+
+Router1 ran beside the release's test steps at a load of 25 to 45 and then beside CI. Seed 2 spent its first 2.4 hours of routing with all 314,844 arcs left, ripping up about 990 of every 1,000 arcs it routed, as seed 3 of run 19 once did for 25 minutes, and then began to converge. Seed 3 went through a shorter spell of the same.
+
+| Seed | Arcs left after about 8,700 s of routing | Then |
+|---|---|---|
+| 1 | 81,627 | 73,451 arcs left after 10,072 s, still routing when this was written |
+| 2 | 212,340 | stopped to leave the machine to CI |
+| 3 | 107,385 | 93,739 arcs left after 10,138 s, still routing when this was written |
+| 4 | not placed | stopped in legalisation |
+
+The six RTL mends after d69f71d (`runs/link_deskew.md`, `runs/link_join.md`, `runs/stamp_first_read.md`, `runs/eth_egress_gap.md`, `runs/reservation_handoff.md`) add about 520 LUT cells and eight block RAMs. The tree of 2b3f82c (deskew, gap, stamp and port-up mends, before the join and hand-off ones) packed into 71,637 LUT cells, 52,294 flip-flops and 206 block RAMs, with 82,879 cells to legalise. Placed alone with the block RAM plan, seed 2 had not left legalisation after 65 minutes, nor seeds 1 and 3 after 40, when they were stopped. So the edge that run 27 stepped back from lies within about 500 cells, or moves with the eight block RAMs on row 70, and the head does not yet place.
+
 ## Not met or not checked
 
 - Timing: on the RTL of b1c2440 seeds 1, 2 and 3 meet every clock and seed 4 misses clk_eth by 14.8% on a displaced CAM register (run 15). clk_eth passes by 1.6% to 5.9% on the other seeds. The RTL change after b1c2440 (ed62128, freshness of an idle-link unicast decided in the engines) has not been placed or routed. Runs 13 and 14, of earlier trees, each had two seeds of four passing.

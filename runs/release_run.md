@@ -259,3 +259,20 @@ Result
 
 The longest tests were tb_unit_sc_fast (31 minutes) and tb_police_rate_lowest (26 minutes). Not covered by this run: any routed figure of the tree, hold, the clock crossings and the delay taps, which need a placement first, and any hardware.
 
+
+# Tenth release run, of d69f71d
+
+`make release RELEASE_JOBS=6` was started at 01:03 on a clean clone of d69f71d, the RTL of 30ceab6 with LUTs mapped by ABC's flow3 script (run 27 in `runs/pnr_full.md`). The test steps ran beside eight other jobs at a load of 25 to 45 and all passed. Place and route had not ended on any seed when two seeds were stopped to leave the machine to CI.
+
+| Step | Outcome | Time |
+|---|---|---|
+| synth | pass: 71,120 LUT cells and 51,917 flip-flops after packing, 198 block RAMs | 8 min 28 s |
+| pnr | not finished: seeds 1 to 3 legalised, seed 4 stopped in legalisation after about three hours, seed 2 stopped in routing (run 28) | over 3 h 35 min |
+| bitstream | not packed | |
+| tb-all | pass: 76 tests, 72 passed and 4 failed as listed misses (tb_police_delays, tb_recovery_inorder_flush_conflict, tb_unit_multicast_then_idle, tb_unit_sc_slowest on its time-out), judged by the runner of that tree, which did not yet pin a miss to its checks | 119 min 16 s |
+| coverage | pass: 93.3% of lines (3,760 of 4,030) by the CI set, floor 90% | 44 min 24 s |
+| netlist-smoke | pass: tb_smoke, tb_link_bring_up and tb_police_rate_zero on the flow3 netlist | 77 min 5 s |
+| four-state | pass, with traffic on every port type | 14 min 53 s |
+| model | pass | 46 min 54 s |
+
+The netlist smoke test is the one check of these that sees the new mapping, and it passed. No routed figure of this tree exists yet, so it is not a release.
