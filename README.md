@@ -49,7 +49,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It lints all RTL with Verilator, checks the pin plan against the Trellis database, checks the small-control-set picker of the
 synthesis flow and the synchronizer check on written cases, runs the unit benches, the reference model's unit tests and the CI set of the top-level
-testbench (with eight policing tests), synthesizes the whole design and packs it for the device, checks that the first stage of every synchronizer takes its
+testbench (34 tests, eight of them policing), synthesizes the whole design and packs it for the device, checks that the first stage of every synchronizer takes its
 input from a flip-flop of another clock, a pin or the PLL lock, and builds each planted bug to check that the project's
 checks catch it.
 
