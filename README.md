@@ -122,7 +122,7 @@ Since d69f71d the head carries six RTL mends, each with a test that failed befor
 
 Each item gives its figure, cause and run. The review tables in `doc/design_review.rst` carry the same findings with their tests, and `runs/known_issues_history.md` says which items of release 1.0's list were closed and how.
 
-1. The release 2 tree does not yet place and route reliably. The static placer's strict legalisation stalls near 88% of the LUT cells: at 73,370 to 73,711 LUT cells it did not end on any seed of 30ceab6 or on three of e010eaa (runs 25 and 26). Mapping LUTs with ABC's flow3 script packs the same RTL into 71,120 LUT cells (run 27), and then seeds 1 to 3 legalised in 14 minutes while seed 4 did not in three hours. Router1 then spent hours on each seed beside the release's tests, seed 2 its first 2.4 hours without routing an arc (run 28), so routing takes longer than a session leaves after placement. The six RTL mends since then add about 520 LUT cells and eight block RAMs, and the head (71,659 LUT cells, 206 of 208 block RAMs) did not legalise on seeds 1 to 3 placed alone in 40 to 65 minutes. Mapped with flow3mfs the head packs into 71,278 LUT cells and still did not legalise on seeds 1 to 3 in 28 minutes, so the eight new block RAMs on row 70 beside the engines, not only the cell count, may set the stall; the next trial is the head with those blocks placed apart or the stamps kept another way. The HeAP placer gives up on a flip-flop of the Ethernet ingress, router2 does not converge on this design, and moving control sets of up to eight flip-flops into logic costs more LUT cells than it saves in sets. flow3mfs packed 475 fewer cells than flow3 but two of its placements had not legalised after 27 minutes. Release 1.0's misses were small control sets and LUT RAMs placed far from their readers; the LUT RAM regions (`FLOORPLAN_LUTRAM=1`) are off and their trial did not end (`runs/lutram_regions.md`).
+1. The release 2 tree does not yet place and route reliably. The static placer's strict legalisation stalls near 88% of the LUT cells: at 73,370 to 73,711 LUT cells it did not end on any seed of 30ceab6 or on three of e010eaa (runs 25 and 26). Mapping LUTs with ABC's flow3 script packs the same RTL into 71,120 LUT cells (run 27), and then seeds 1 to 3 legalised in 14 minutes while seed 4 did not in three hours. Router1 then spent hours on each seed beside the release's tests, seed 2 its first 2.4 hours without routing an arc (run 28), so routing takes longer than a session leaves after placement. The six RTL mends since then add about 520 LUT cells and eight block RAMs, and the head (71,659 LUT cells, 206 of 208 block RAMs) did not legalise on seeds 1 to 3 placed alone in 40 to 65 minutes. Mapped with flow3mfs the head packs into 71,278 LUT cells and still did not legalise on seeds 1 to 3 in 28 minutes, and without the block RAM plan seeds 1 and 2 of the head had not legalised after 20 minutes; what besides the cell count sets the stall has not been found. The HeAP placer gives up on a flip-flop of the Ethernet ingress, router2 does not converge on this design, and moving control sets of up to eight flip-flops into logic costs more LUT cells than it saves in sets. flow3mfs packed 475 fewer cells than flow3 but two of its placements had not legalised after 27 minutes. Release 1.0's misses were small control sets and LUT RAMs placed far from their readers; the LUT RAM regions (`FLOORPLAN_LUTRAM=1`) are off and their trial did not end (`runs/lutram_regions.md`).
 2. The design is far above the customer's 45,800-LUT estimate: 56,869 LUT4, 4,225 CCU2C, 575 LUT RAMs and 52,318 flip-flops in synthesis at be63018, packed into 71,659 LUT cells (85.7%), with 206 of 208 block RAMs and no multiplier, where release 1.0 packed 69,859 LUT cells (83.5%) and 194 block RAMs. The largest parts are the 13 source engines (the four Ethernet engines about 4,200 LUT cells each with the default mapping), the scheduler (7,700), the control unit (8,989) and the four Ethernet ports (3,407 each).
 3. The policer misses its growth limit: the Ethernet port grows 14.7% in LUT4 (2,190 to 2,511) and 18.5% in packed cells (2,876 to 3,407) against under a tenth (`make ooc-eth` at 44f698c). The drop count now goes through the refill's step adder and two smaller cuts took 71 cells per port (`runs/ooc_eth_policer.md`), and the registered CAM address put back 12 LUT4. The carry chains of the exact arithmetic (33-bit times, a 35-bit step adder over 22 steps, two 20-bit subtractions) and two LUT RAMs pack to about 190 of the 288 cells allowed. A multiplier-based refill was estimated at about 120 cells less and not tried, because Yosys does not infer the ALU54B adders it needs.
 4. The refill instant comes 68.0 to 76.0 ns after byte 47 reaches the RGMII pins, against the 48 ns that the specification derives from the first row of the latency budget, so the write-back comes up to 188.0 ns after the last byte against 176 ns, though at most 14 cycles after the receiver takes it, within its 16 (tb_police_delays, a listed miss on its checks refill_instant up to 76 ns and pin_to_decision up to 188.01 ns; any other failure of the test fails the run). The receive path before the frame handler (input registers, two capture stages, the LUT RAM FIFO and its pointer crossing) takes about 9 clk_eth cycles, where the budget row gives 6. Every decision still matches the model, which is given the instant, and the 3 us latency is not at risk (0.879 us at worst with policing on).
