@@ -79,7 +79,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 
 **Release 1.0 is 27b1d40.** `make release` on a clean clone of that commit passed (the seventh release run, `runs/release_run.md`): the committed seed 2 and seeds 3 and 4 met every clock with hold, and every test but two listed misses passed.
 
-**Release 2.0 is not made.** The main line is the release 2 tree: per-routing-ID policing on Ethernet ingress (32 token buckets per port, specification section Policing), four Ethernet causes for policed frames and the Ethernet egress drops, and the turn of a freed destination, which serves ports that wait for one link evenly. The version register reads 2.0 (0x00020000) since e010eaa. Synthesis now maps LUTs with ABC's flow3 script, which packs the same RTL into 3% fewer LUT cells (run 27). The tenth release run (d69f71d, the RTL of 30ceab6 with that script) passed the full test list with its four listed misses, coverage, the netlist smoke test, the four-state run and the models, and its placement left strict legalisation on seeds 1 to 3, but no seed had routed when this was written: router1 still had 73,451 and 93,739 arcs left on seeds 1 and 3 after 2.8 hours of routing, seed 2 was stopped in routing and seed 4 in legalisation (run 28).
+**Release 2.0 is not made.** The main line is the release 2 tree: per-routing-ID policing on Ethernet ingress (32 token buckets per port, specification section Policing), four Ethernet causes for policed frames and the Ethernet egress drops, and the turn of a freed destination, which serves ports that wait for one link evenly. The version register reads 2.0 (0x00020000) since e010eaa. Synthesis now maps LUTs with ABC's flow3 script, which packs the same RTL into 3% fewer LUT cells (run 27). The tenth release run (d69f71d, the RTL of 30ceab6 with that script) passed the full test list with its four listed misses, coverage, the netlist smoke test, the four-state run and the models, and its placement left strict legalisation on seeds 1 to 3, but no seed had routed when this was written: router1 still had 36,904 and 36,728 arcs left on seeds 1 and 3 after 4.9 hours of routing, seed 2 was stopped in routing and seed 4 in legalisation (run 28).
 
 Since d69f71d the head carries six RTL mends, each with a test that failed before it: deskew on an alignment marker every fourth idle frame (Board link protocol, Deskew), frames sent on a link only after a credit word in state UP from the far end (Link states), the stamp taken at the first read of a header also for a packet that a rescan files, the next packet's MAC lookup run during the frame before it (12 idle bytes between waiting frames), port-up bits of the spacecraft-computer and control ports leaving from a clk_core flip-flop, and a reservation that passes from holder to holder with no cycle between them. A listed miss now passes only on its named checks within their figures. The head has been checked by CI and the unit benches, not by a release run, and its placement has not yet legalised (known issue 1).
 
@@ -112,7 +112,7 @@ Since d69f71d the head carries six RTL mends, each with a test that failed befor
 
 | Item | Figure | Source |
 |---|---|---|
-| Place and route of the release 2 tree | no seed has routed. With flow3 (71,120 LUT cells) seeds 1 to 3 of d69f71d legalised and seed 4 did not in three hours; router1 still had 73,451 and 93,739 arcs left on seeds 1 and 3 after 2.8 hours, and seeds 2 and 4 were stopped. The head (71,659 LUT cells, 206 block RAMs) did not legalise on seeds 1 to 3 placed alone in 40 to 65 minutes. No clock, hold, crossing or tap figure of this tree exists (known issue 1) | runs 27 and 28, `runs/pnr_full.md` |
+| Place and route of the release 2 tree | no seed has routed. With flow3 (71,120 LUT cells) seeds 1 to 3 of d69f71d legalised and seed 4 did not in three hours; router1 still had 36,904 and 36,728 arcs left on seeds 1 and 3 after 4.9 hours, and seeds 2 and 4 were stopped. The head (71,659 LUT cells, 206 block RAMs) did not legalise on seeds 1 to 3 placed alone in 40 to 65 minutes. No clock, hold, crossing or tap figure of this tree exists (known issue 1) | runs 27 and 28, `runs/pnr_full.md` |
 | Release 2.0 | not made: the tenth release run (d69f71d) passed every test step, but no seed routed in the session and no bitstream was packed; the eighth and ninth runs failed on place and route | `runs/release_run.md` |
 | Policer growth | the Ethernet port grows 14.7% in LUT4 (2,190 to 2,511) and 18.5% in packed cells (2,876 to 3,407), against under a tenth; block RAMs 3.6% (known issue 3) | `make ooc-eth` at 44f698c, `runs/ooc_eth_policer.md` |
 | Refill instant at the pins | 68.0 to 76.0 ns after byte 47 against the specification's 48 ns (tb_police_delays, listed miss on refill_instant and pin_to_decision, known issue 4) | CI at be63018 |
@@ -122,7 +122,7 @@ Since d69f71d the head carries six RTL mends, each with a test that failed befor
 
 Each item gives its figure, cause and run. The review tables in `doc/design_review.rst` carry the same findings with their tests, and `runs/known_issues_history.md` says which items of release 1.0's list were closed and how.
 
-1. The release 2 tree does not yet place and route reliably. The static placer's strict legalisation stalls near 88% of the LUT cells: at 73,370 to 73,711 LUT cells it did not end on any seed of 30ceab6 or on three of e010eaa (runs 25 and 26). Mapping LUTs with ABC's flow3 script packs the same RTL into 71,120 LUT cells (run 27), and then seeds 1 to 3 legalised in 14 minutes while seed 4 did not in three hours. Router1 then spent hours on each seed beside the release's tests, seed 2 its first 2.4 hours without routing an arc (run 28), so routing takes longer than a session leaves after placement. The six RTL mends since then add about 520 LUT cells and eight block RAMs, and the head (71,659 LUT cells, 206 of 208 block RAMs) did not legalise on seeds 1 to 3 placed alone in 40 to 65 minutes. Mapped with flow3mfs the head packs into 71,278 LUT cells and still did not legalise on seeds 1 to 3 in 28 minutes, and without the block RAM plan seeds 1 and 2 of the head had not legalised after 20 minutes; what besides the cell count sets the stall has not been found. The HeAP placer gives up on a flip-flop of the Ethernet ingress, router2 does not converge on this design, and moving control sets of up to eight flip-flops into logic costs more LUT cells than it saves in sets. flow3mfs packed 475 fewer cells than flow3 but two of its placements had not legalised after 27 minutes. Release 1.0's misses were small control sets and LUT RAMs placed far from their readers; the LUT RAM regions (`FLOORPLAN_LUTRAM=1`) are off and their trial did not end (`runs/lutram_regions.md`).
+1. The release 2 tree does not yet place and route reliably. The static placer's strict legalisation stalls near 88% of the LUT cells: at 73,370 to 73,711 LUT cells it did not end on any seed of 30ceab6 or on three of e010eaa (runs 25 and 26). Mapping LUTs with ABC's flow3 script packs the same RTL into 71,120 LUT cells (run 27), and then seeds 1 to 3 legalised in 14 minutes while seed 4 did not in three hours. Router1 then spent hours on each seed beside the release's tests, seed 2 its first 2.4 hours without routing an arc (run 28), so routing takes longer than a session leaves after placement. The six RTL mends since then add about 520 LUT cells and eight block RAMs, and the head (71,659 LUT cells, 206 of 208 block RAMs) did not legalise on seeds 1 to 3 placed alone in 40 to 65 minutes. Mapped with flow3mfs the head packs into 71,278 LUT cells and still did not legalise on seeds 1 to 3 in 28 minutes, and without the block RAM plan seeds 1 and 2 of the head had not legalised after 75 minutes; what besides the cell count sets the stall has not been found. The HeAP placer gives up on a flip-flop of the Ethernet ingress, router2 does not converge on this design, and moving control sets of up to eight flip-flops into logic costs more LUT cells than it saves in sets. flow3mfs packed 475 fewer cells than flow3 but two of its placements had not legalised after 27 minutes. Release 1.0's misses were small control sets and LUT RAMs placed far from their readers; the LUT RAM regions (`FLOORPLAN_LUTRAM=1`) are off and their trial did not end (`runs/lutram_regions.md`).
 2. The design is far above the customer's 45,800-LUT estimate: 56,869 LUT4, 4,225 CCU2C, 575 LUT RAMs and 52,318 flip-flops in synthesis at be63018, packed into 71,659 LUT cells (85.7%), with 206 of 208 block RAMs and no multiplier, where release 1.0 packed 69,859 LUT cells (83.5%) and 194 block RAMs. The largest parts are the 13 source engines (the four Ethernet engines about 4,200 LUT cells each with the default mapping), the scheduler (7,700), the control unit (8,989) and the four Ethernet ports (3,407 each).
 3. The policer misses its growth limit: the Ethernet port grows 14.7% in LUT4 (2,190 to 2,511) and 18.5% in packed cells (2,876 to 3,407) against under a tenth (`make ooc-eth` at 44f698c). The drop count now goes through the refill's step adder and two smaller cuts took 71 cells per port (`runs/ooc_eth_policer.md`), and the registered CAM address put back 12 LUT4. The carry chains of the exact arithmetic (33-bit times, a 35-bit step adder over 22 steps, two 20-bit subtractions) and two LUT RAMs pack to about 190 of the 288 cells allowed. A multiplier-based refill was estimated at about 120 cells less and not tried, because Yosys does not infer the ALU54B adders it needs.
 4. The refill instant comes 68.0 to 76.0 ns after byte 47 reaches the RGMII pins, against the 48 ns that the specification derives from the first row of the latency budget, so the write-back comes up to 188.0 ns after the last byte against 176 ns, though at most 14 cycles after the receiver takes it, within its 16 (tb_police_delays, a listed miss on its checks refill_instant up to 76 ns and pin_to_decision up to 188.01 ns; any other failure of the test fails the run). The receive path before the frame handler (input registers, two capture stages, the LUT RAM FIFO and its pointer crossing) takes about 9 clk_eth cycles, where the budget row gives 6. Every decision still matches the model, which is given the instant, and the 3 us latency is not at risk (0.879 us at worst with policing on).

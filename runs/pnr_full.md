@@ -578,12 +578,12 @@ Router1 ran beside the release's test steps at a load of 25 to 45 and then besid
 
 | Seed | Arcs left after about 8,700 s of routing | Then |
 |---|---|---|
-| 1 | 81,627 | 73,451 arcs left after 10,072 s, still routing when this was written |
+| 1 | 81,627 | 43,462 after 14,194 s, 36,904 after 17,486 s, still routing when this was written |
 | 2 | 212,340 | stopped to leave the machine to CI |
-| 3 | 107,385 | 93,739 arcs left after 10,138 s, still routing when this was written |
+| 3 | 107,385 | 59,444 after 14,226 s, 36,728 after 17,553 s, still routing when this was written |
 | 4 | not placed | stopped in legalisation |
 
-The six RTL mends after d69f71d (`runs/link_deskew.md`, `runs/link_join.md`, `runs/stamp_first_read.md`, `runs/eth_egress_gap.md`, `runs/reservation_handoff.md`) add about 520 LUT cells and eight block RAMs. The tree of 2b3f82c (deskew, gap, stamp and port-up mends, before the join and hand-off ones) packed into 71,637 LUT cells, 52,294 flip-flops and 206 block RAMs, with 82,879 cells to legalise. Placed alone with the block RAM plan, seed 2 had not left legalisation after 65 minutes, nor seeds 1 and 3 after 40, when they were stopped. The head (be63018, with the join and hand-off mends) packs into 71,659 LUT cells with flow3. Mapped with flow3mfs it packs into 71,278, and seeds 1, 2 and 3 of that netlist, placed alone with the block RAM plan, had not left legalisation after 28 minutes and were stopped. The tree of d69f71d legalised at 71,120 LUT cells on three seeds, and a head at 71,278 did not, so the cell count alone does not explain the stall; the eight new block RAMs on row 70, beside the engines, are the other difference. The head's flow3 netlist placed without the block RAM plan (`FLOORPLAN_RAMS=0`, seeds 1 and 2) had not left logic legalisation after 20 minutes either, so the plan's sites alone are not the cause. The head does not yet place.
+The six RTL mends after d69f71d (`runs/link_deskew.md`, `runs/link_join.md`, `runs/stamp_first_read.md`, `runs/eth_egress_gap.md`, `runs/reservation_handoff.md`) add about 520 LUT cells and eight block RAMs. The tree of 2b3f82c (deskew, gap, stamp and port-up mends, before the join and hand-off ones) packed into 71,637 LUT cells, 52,294 flip-flops and 206 block RAMs, with 82,879 cells to legalise. Placed alone with the block RAM plan, seed 2 had not left legalisation after 65 minutes, nor seeds 1 and 3 after 40, when they were stopped. The head (be63018, with the join and hand-off mends) packs into 71,659 LUT cells with flow3. Mapped with flow3mfs it packs into 71,278, and seeds 1, 2 and 3 of that netlist, placed alone with the block RAM plan, had not left legalisation after 28 minutes and were stopped. The tree of d69f71d legalised at 71,120 LUT cells on three seeds, and a head at 71,278 did not, so the cell count alone does not explain the stall; the eight new block RAMs on row 70, beside the engines, are the other difference. The head's flow3 netlist placed without the block RAM plan (`FLOORPLAN_RAMS=0`, seeds 1 and 2) had not left logic legalisation after 75 minutes either, so the plan's sites alone are not the cause. The head does not yet place.
 
 ## Not met or not checked
 
