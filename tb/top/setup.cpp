@@ -1,6 +1,7 @@
 #include "setup.h"
 
 #include <algorithm>
+#include <cstdarg>
 #include <cstdio>
 #include <cstdlib>
 
@@ -269,6 +270,15 @@ bool finish(Env& env, Time timeout, bool counters) {
   env.scoreboard.drop_optional();
   if (counters && ok) ok = check_all_counters(env);
   return ok && env.failures() == 0;
+}
+
+void say(Env& env, const char* format, ...) {
+  char line[300];
+  va_list arguments;
+  va_start(arguments, format);
+  std::vsnprintf(line, sizeof line, format, arguments);
+  va_end(arguments);
+  env.note(line);
 }
 
 bool settle(Env& env, Time timeout) {

@@ -68,6 +68,9 @@ bool finish(Env& env, Time timeout, bool counters = true);
 // only idle frames left as quiet, because the board is never idle for a whole symbol time while its idle
 // frames run, and a drain that samples it on the wrong symbol waits for its whole time-out.
 bool settle(Env& env, Time timeout);
+
+// a formatted note in the test's log
+void say(Env& env, const char* format, ...) __attribute__((format(printf, 2, 3)));
 // resets a domain through a telecommand from spacecraft computer 0 and returns when its reset has ended
 bool reset_domain(Env& env, int bit_index, const char* signal_name, Time* start = nullptr, Time* end = nullptr);
 

@@ -1,7 +1,6 @@
 // Ethernet egress drops: a port disabled while packets wait, packets too long for a frame, and an egress
 // offered more than it can send
 #include <algorithm>
-#include <cstdarg>
 #include <cstdio>
 #include <string>
 #include <vector>
@@ -15,15 +14,6 @@ namespace {
 
 namespace cause = rimini::cause;
 namespace reg = rimini::reg;
-
-void say(Env& env, const char* format, ...) {
-  char line[300];
-  va_list arguments;
-  va_start(arguments, format);
-  std::vsnprintf(line, sizeof line, format, arguments);
-  va_end(arguments);
-  env.note(line);
-}
 
 // counter index as the specification gives it, apart from the model's own mapping
 int counter_at(int port, int cause_index) {

@@ -2,7 +2,6 @@
 // multicast whose set holds two links
 #include <algorithm>
 #include <cmath>
-#include <cstdarg>
 #include <cstdio>
 #include <cstring>
 
@@ -17,15 +16,6 @@ namespace {
 namespace cause = rimini::cause;
 
 constexpr double kCoreCycleNs = 1000.0 / 90.0;
-
-void say(Env& env, const char* format, ...) {
-  char line[300];
-  va_list arguments;
-  va_start(arguments, format);
-  std::vsnprintf(line, sizeof line, format, arguments);
-  va_end(arguments);
-  env.note(line);
-}
 
 // A public signal found once, so that a watcher can read it after every evaluation
 class Watched {

@@ -1,5 +1,4 @@
 // Board link deskew at the protocol's skew limit, and frames at a link join
-#include <cstdarg>
 #include <cstdio>
 
 #include "registry.h"
@@ -10,15 +9,6 @@ namespace {
 
 namespace cause = rimini::cause;
 namespace reg = rimini::reg;
-
-void report(Env& env, const char* format, ...) {
-  char line[300];
-  va_list arguments;
-  va_start(arguments, format);
-  std::vsnprintf(line, sizeof line, format, arguments);
-  va_end(arguments);
-  env.note(line);
-}
 
 uint16_t link_register(int link, uint16_t offset) {
   return static_cast<uint16_t>(reg::kPortSettings + (kLink0 + link) * reg::kPortStride + offset);
@@ -51,7 +41,7 @@ bool settle_inputs(Env& env, Time timeout) {
   const Time start = env.now();
   const char* last = nullptr;
   const bool done = env.run_until([&] { last = busy(env); return !last; }, timeout, 20 * kNs);
-  report(env, "settled in %.1f us%s%s", (env.now() - start) / 1e6, last ? ", last busy: " : "", last ? last : "");
+  say(env, "settled in %.1f us%s%s", (env.now() - start) / 1e6, last ? ", last busy: " : "", last ? last : "");
   if (done) return true;
   if (env.check_scoreboard_empty("after the traffic")) env.fail("inputs still busy after the traffic");
   return false;
@@ -123,9 +113,9 @@ void skewed_traffic(Env& env, int rounds) {
     double first_down = -1;
     for (size_t n = changes[l]; n < board.state_log.size() && first_down < 0; ++n)
       if (board.state_log[n].value == BoardLink::kStateDown) first_down = board.state_log[n].when / 1e6;
-    report(env, "link %d, lane 1 %+d bits: status 0x%08X%s", l, kLaneSkewBits[l], status,
+    say(env, "link %d, lane 1 %+d bits: status 0x%08X%s", l, kLaneSkewBits[l], status,
            first_down >= 0 ? ", went down" : "");
-    if (first_down >= 0) report(env, "link %d: the board first saw it go down at %.2f us", l, first_down);
+    if (first_down >= 0) say(env, "link %d: the board first saw it go down at %.2f us", l, first_down);
     if (status == ~0u || (status & 0x7F) != kStatusUp || (status >> 8 & 7) != causes[l])
       env.fail("link " + std::to_string(l) + " status is not up, or shows a new down cause");
     if (board.state_log.size() != changes[l] || !board.router_up())
@@ -137,7 +127,7 @@ void skewed_traffic(Env& env, int rounds) {
 void check_downs(Env& env, const uint32_t* expected) {
   for (int l = 0; l < 6; ++l) {
     const uint32_t downs = read_counter(env, kLink0 + l, cause::kLinkDown);
-    report(env, "link %d: %u link-down events, %u expected", l, downs, expected[l]);
+    say(env, "link %d: %u link-down events, %u expected", l, downs, expected[l]);
     if (downs != expected[l]) env.fail("link " + std::to_string(l) + " counted link-down events of its own");
   }
 }
@@ -146,7 +136,7 @@ void check_downs(Env& env, const uint32_t* expected) {
 void deskew(Env& env) {
   set_lane_skews(env);
   if (!bring_up(env)) return;
-  report(env, "all six links up at %.2f us", env.now() / 1e6);
+  say(env, "all six links up at %.2f us", env.now() / 1e6);
   const uint32_t none[6] = {0, 0, 0, 0, 0, 0};
   skewed_traffic(env, 10);
   check_downs(env, none);
@@ -181,13 +171,13 @@ void deskew_rejoin(Env& env) {
       ++downs[l];
     }
     if (!wait_links_up(env, 200 * kUs)) return;
-    report(env, "round %d: links up again at %.2f us, lanes held back by 0 %d %d %d %d %d bits", round, env.now() / 1e6,
+    say(env, "round %d: links up again at %.2f us, lanes held back by 0 %d %d %d %d %d bits", round, env.now() / 1e6,
            offsets[1], offsets[2], offsets[3], offsets[4], offsets[5]);
     // The lagging lane runs dry as the clock stops, so a skewed link can see its deskew slip before the
     // 256 ns clock-loss check, and either cause stands for a power cycle.
     for (int l = 1; l < 6; ++l) {
       const uint32_t cause = read_register(env, link_register(l, reg::kPortLinkStatus)) >> 8 & 7;
-      report(env, "link %d: went down on cause %u", l, cause);
+      say(env, "link %d: went down on cause %u", l, cause);
       if (cause != 1 && cause != 2) env.fail("link " + std::to_string(l) + " went down on a cause other than its power cycle");
     }
     skewed_traffic(env, 3);
@@ -238,7 +228,7 @@ void check_join(Env& env, int link, int source, const Tally& before, const Tally
   const uint32_t committed = delta(port, cause::kCommitted);
   const uint32_t refused = delta(port, cause::kBadCheck) + delta(port, cause::kLength) +
                            delta(port, cause::kReceiveError) + delta(port, cause::kNoRoom);
-  report(env, "board %d to router: %llu frames sent, %u committed, %u dropped and counted (causes 2 to 5), "
+  say(env, "board %d to router: %llu frames sent, %u committed, %u dropped and counted (causes 2 to 5), "
          "%lld neither", link, static_cast<unsigned long long>(board_sent), committed, refused,
          static_cast<long long>(board_sent) - committed - refused);
   if (board_sent != committed + refused)
@@ -251,7 +241,7 @@ void check_join(Env& env, int link, int source, const Tally& before, const Tally
   const uint64_t starts = after.router_starts - before.router_starts;
   const uint64_t taken = after.board_received - before.board_received;
   const uint32_t sent = delta(port, cause::kSent);
-  report(env, "router to board %d: %u packets committed at port %d, %llu arrived, %u counted as destination down, "
+  say(env, "router to board %d: %u packets committed at port %d, %llu arrived, %u counted as destination down, "
          "%u as egress discards; %llu frames started at the pins, %llu taken by the board, %u counted as sent",
          link, offered, source, static_cast<unsigned long long>(arrived), at_source, discarded,
          static_cast<unsigned long long>(starts), static_cast<unsigned long long>(taken), sent);
@@ -259,7 +249,7 @@ void check_join(Env& env, int link, int source, const Tally& before, const Tally
     env.fail("link " + std::to_string(link) + ": packets for the board lost without a count");
   if (starts != taken) env.fail("link " + std::to_string(link) + ": frames from the router not taken by the board");
   if (sent != taken) env.fail("link " + std::to_string(link) + ": the router counts as sent frames that the board did not take");
-  report(env, "link %d: %u link-down events, link status 0x%08X", link, delta(port, cause::kLinkDown),
+  say(env, "link %d: %u link-down events, link status 0x%08X", link, delta(port, cause::kLinkDown),
          read_register(env, link_register(link, reg::kPortLinkStatus)));
 }
 
@@ -291,7 +281,7 @@ void join_board_first(Env& env) {
     env.fail("router link 1 did not stop its clock at its align limit");
     return;
   }
-  report(env, "router link 1 reached its align limit at %.2f us", env.now() / 1e6);
+  say(env, "router link 1 reached its align limit at %.2f us", env.now() / 1e6);
   for (int n = 0; n < 4; ++n) traffic.send(from_board, 100, RgmiiSend(), LinkSendOptions(), true);
   if (!env.run_until(clock_running, 20 * kUs, 10 * kNs)) {
     env.fail("router link 1 did not restart its clock after its hold");
@@ -301,7 +291,7 @@ void join_board_first(Env& env) {
   env.run(150 * kNs);
   board.power(true);
   const uint64_t downs = board.downs;
-  report(env, "router clock back at %.2f us, board powered on at %.2f us", restart / 1e6, env.now() / 1e6);
+  say(env, "router clock back at %.2f us, board powered on at %.2f us", restart / 1e6, env.now() / 1e6);
   for (int n = 0; n < 24; ++n) traffic.send(to_board, 64 + 37 * n, RgmiiSend(), LinkSendOptions(), true);
 
   if (!env.run_until([&] { return board.up() && board.router_up(); }, 100 * kUs, 10 * kNs)) {
@@ -310,9 +300,9 @@ void join_board_first(Env& env) {
   }
   for (const auto& change : board.state_log)
     if (change.when >= restart && change.value == BoardLink::kStateUp)
-      report(env, "board UP at %.2f us", change.when / 1e6);
+      say(env, "board UP at %.2f us", change.when / 1e6);
   for (const auto& change : board.router_state_log)
-    if (change.when >= restart) report(env, "board saw the router's state %d from %.2f us", change.value, change.when / 1e6);
+    if (change.when >= restart) say(env, "board saw the router's state %d from %.2f us", change.value, change.when / 1e6);
   env.run(60 * kUs);
   settle_inputs(env, 1000 * kUs);
   wait_still(env, link);
@@ -350,7 +340,7 @@ void join_router_first(Env& env) {
   }
   const Time align = env.now();
   const uint64_t downs = board.downs;
-  report(env, "board 1 in ALIGN with its clock running from %.2f us", align / 1e6);
+  say(env, "board 1 in ALIGN with its clock running from %.2f us", align / 1e6);
   for (int n = 0; n < 4; ++n) traffic.send(from_board, 100, RgmiiSend(), LinkSendOptions(), true);
 
   // the stream keeps two frames queued at board 2
@@ -370,7 +360,7 @@ void join_router_first(Env& env) {
   const Time enable_sent = env.now();
   // the write lands about 2 us after it is sent, when the router restarts its clock
   while (!board.router_clock_running() && env.now() < align + 30 * kUs) run(20 * kNs);
-  report(env, "enable telecommand sent at %.2f us, router clock back at %.2f us", enable_sent / 1e6, env.now() / 1e6);
+  say(env, "enable telecommand sent at %.2f us, router clock back at %.2f us", enable_sent / 1e6, env.now() / 1e6);
   if (!board.router_clock_running()) {
     env.fail("router link 1 did not restart after the enable");
     return;
@@ -384,9 +374,9 @@ void join_router_first(Env& env) {
   }
   for (const auto& change : board.state_log)
     if (change.when >= restart && change.value == BoardLink::kStateUp)
-      report(env, "board UP at %.2f us", change.when / 1e6);
+      say(env, "board UP at %.2f us", change.when / 1e6);
   for (const auto& change : board.router_state_log)
-    if (change.when >= restart) report(env, "board saw the router's state %d from %.2f us", change.value, change.when / 1e6);
+    if (change.when >= restart) say(env, "board saw the router's state %d from %.2f us", change.value, change.when / 1e6);
   run(20 * kUs);
   streaming = false;
   settle_inputs(env, 1000 * kUs);

@@ -1,6 +1,5 @@
 // Ethernet transmit: frames that wait in the egress leave back to back
 #include <algorithm>
-#include <cstdarg>
 #include <cstdio>
 #include <map>
 #include <string>
@@ -11,15 +10,6 @@
 
 namespace tb {
 namespace {
-
-void say(Env& env, const char* format, ...) {
-  char line[300];
-  va_list arguments;
-  va_start(arguments, format);
-  std::vsnprintf(line, sizeof line, format, arguments);
-  va_end(arguments);
-  env.note(line);
-}
 
 std::string histogram(const std::map<int, int>& counts) {
   std::string out;

@@ -20,15 +20,6 @@ namespace tc = rimini::tc;
 constexpr int kSc0 = rimini::kPortSc0;
 constexpr int kSc1 = rimini::kPortSc1;
 
-void say(Env& env, const char* format, ...) {
-  char line[240];
-  va_list arguments;
-  va_start(arguments, format);
-  std::vsnprintf(line, sizeof line, format, arguments);
-  va_end(arguments);
-  env.note(line);
-}
-
 uint16_t port_register(int port, uint16_t offset) {
   return static_cast<uint16_t>(reg::kPortSettings + port * reg::kPortStride + offset);
 }
