@@ -76,11 +76,12 @@ OOC_PATHS_DIR = $(BUILD)/core/paths
 
 .PHONY: ooc-core-paths
 
-$(OOC_PATHS_DIR)/core.json: $(CORE_UNIT_RTL) tb/netlist/DP16KD.sv
+$(OOC_PATHS_DIR)/core.json: $(CORE_UNIT_RTL) tb/netlist/DP16KD.sv flow/compare_luts.ys
 	mkdir -p $(OOC_PATHS_DIR)
 	yosys -q -l $(OOC_PATHS_DIR)/core.yosys.log \
 	  -p "read_slang --keep-hierarchy $(CELL_DECLARATIONS) --top core -D SYNTHESIS $(CORE_UNIT_RTL)" \
 	  -p "hierarchy -check -top core" \
+	  -p "script flow/compare_luts.ys" \
 	  -p "scratchpad -copy abc9.script.flow3 abc9.script" \
 	  -p "synth_ecp5 -nowidelut -noflatten -top core -json $@"
 

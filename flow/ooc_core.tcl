@@ -15,6 +15,7 @@ if {$top eq "source_engine"} { set params {-G PORT=0 -G WORDS=11776} }
 set dp16kd $root/tb/netlist/DP16KD.sv
 yosys read_slang -v $dp16kd --blackboxed-module DP16KD --top $top -D SYNTHESIS {*}$params {*}$files
 yosys hierarchy -check -top $top
+yosys script $root/flow/compare_luts.ys
 yosys scratchpad -copy abc9.script.flow3 abc9.script
 yosys synth_ecp5 -nowidelut -top $top -json $out
 yosys tee -o [file rootname $out].stat.txt stat

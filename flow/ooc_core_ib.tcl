@@ -13,6 +13,7 @@ lappend files $root/flow/ooc_core_ib.sv
 set dp16kd [file normalize [file dirname [info script]]/../tb/netlist/DP16KD.sv]
 yosys read_slang -v $dp16kd --blackboxed-module DP16KD --top ooc_ingress_buffer -G DEPTH_BLOCKS=$::env(DEPTH) -D SYNTHESIS {*}$files
 yosys hierarchy -check -top ooc_ingress_buffer
+yosys script $root/flow/compare_luts.ys
 yosys scratchpad -copy abc9.script.flow3 abc9.script
 yosys synth_ecp5 -nowidelut -top ooc_ingress_buffer -json $out
 yosys tee -o [file rootname $out].stat.txt stat

@@ -4,7 +4,7 @@ TRELLIS_DB ?= $(abspath $(dir $(shell command -v ecppack))../share/trellis/datab
 export ECP5_IODB ?= $(TRELLIS_DB)/ECP5/LFE5U-85F/iodb.json
 TOP_BUILD  := $(BUILD)/top
 
-.PHONY: pins-check pins-doc top-unit top-synth small-sets-check top-pack top-globals top-crossings \
+.PHONY: pins-check pins-doc top-unit top-synth small-sets-check compare-luts-check top-pack top-globals top-crossings \
         top-synchronizers synchronizers-check
 
 pins-check:
@@ -43,7 +43,8 @@ YOSYS_STACK_KB ?= 262144
 
 # LUT mapping runs ABC's flow3 script in place of the default one, which
 # maps the whole design into about 3% fewer LUT cells, so that strict
-# legalisation of the static placer finishes (runs/pnr_full.md).
+# legalisation of the static placer finishes (runs/pnr_full.md). Comparisons
+# with a constant are taken off the carry chains first (flow/compare_luts.ys).
 #
 # Small control sets go back into logic before the flip-flops are mapped.
 # Placement must put a flip-flop with an enable or synchronous reset of its
@@ -53,12 +54,13 @@ YOSYS_STACK_KB ?= 262144
 # on D, and so joins its clock's set, when that set is not itself small.
 SMALL_SET ?= 4
 
-$(TOP_BUILD)/$(TOP).json: $(RTL_FILES) tb/netlist/DP16KD.sv scripts/small_control_sets.py
+$(TOP_BUILD)/$(TOP).json: $(RTL_FILES) tb/netlist/DP16KD.sv scripts/small_control_sets.py flow/compare_luts.ys
 	mkdir -p $(TOP_BUILD)
 	rm -f $(TOP_BUILD)/flops.il $(TOP_BUILD)/small_sets.txt $(TOP_BUILD)/small_sets.ys $(TOP_BUILD)/small_sets.log
 	ulimit -s $(YOSYS_STACK_KB) && yosys -q -l $(TOP_BUILD)/yosys.log \
 	  -p "read_slang $(CELL_DECLARATIONS) --top $(TOP) -D SYNTHESIS $(RTL_FILES)" \
 	  -p "hierarchy -check -top $(TOP)" \
+	  -p "script flow/compare_luts.ys" \
 	  -p "synth_ecp5 -nowidelut -top $(TOP) -run :map_ffs" \
 	  -p "select t:\$$_*DFF*_ t:\$$_DLATCH*_" \
 	  -p "write_rtlil -selected $(TOP_BUILD)/flops.il" \
@@ -84,6 +86,29 @@ small-sets-check:
 	for bad in $(SMALL_SET_CASES)/bad_*.il; do \
 	  if python3 scripts/small_control_sets.py $$bad --below 4 --selection $(TOP_BUILD)/small_sets_check/bad.txt \
 	       --script $(TOP_BUILD)/small_sets_check/bad.ys; then echo "small-sets-check: $$bad was accepted"; exit 1; fi; \
+	done
+
+# The constant-comparison step on a written case: the mapped module must be
+# equivalent to the RTL and keep exactly its two variable comparisons, and the
+# check must fail with each bad script in the case folder.
+COMPARE_CASES := tests/cases/compare_luts
+
+compare-luts-check:
+	mkdir -p $(TOP_BUILD)/compare_luts
+	for script in flow/compare_luts.ys $(COMPARE_CASES)/bad_*.ys; do \
+	  name=$$(basename $$script .ys); \
+	  yosys -q -l $(TOP_BUILD)/compare_luts/$$name.log \
+	    -p "read_slang --top compares $(COMPARE_CASES)/compares.sv; hierarchy -top compares; proc" \
+	    -p "rename compares gold; design -stash gold" \
+	    -p "read_slang --top compares $(COMPARE_CASES)/compares.sv; hierarchy -top compares" \
+	    -p "script $$script; proc; select -assert-count 2 t:\$$lt t:\$$le t:\$$gt t:\$$ge" \
+	    -p "rename compares gate; design -copy-from gold -as gold gold" \
+	    -p "miter -equiv -flatten -make_assert gold gate miter; sat -verify -prove-asserts miter" \
+	    > /dev/null 2>&1; status=$$?; \
+	  case $$name in \
+	    bad_*) test $$status -ne 0 || { echo "compare-luts-check: $$script was accepted"; exit 1; } ;; \
+	    *)     test $$status -eq 0 || { echo "compare-luts-check: $$script failed"; tail -5 $(TOP_BUILD)/compare_luts/$$name.log; exit 1; } ;; \
+	  esac; \
 	done
 
 # Level synchronizers of the synthesized design. The first stage of each must

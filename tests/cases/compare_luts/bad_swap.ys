@@ -1,0 +1,3 @@
+# turns one comparison into another before the mapping
+chtype -set $le t:$lt
+script flow/compare_luts.ys
