@@ -585,6 +585,28 @@ Router1 ran beside the release's test steps at a load of 25 to 45 and then besid
 
 The six RTL mends after d69f71d (`runs/link_deskew.md`, `runs/link_join.md`, `runs/stamp_first_read.md`, `runs/eth_egress_gap.md`, `runs/reservation_handoff.md`) add about 520 LUT cells and eight block RAMs. The tree of 2b3f82c (deskew, gap, stamp and port-up mends, before the join and hand-off ones) packed into 71,637 LUT cells, 52,294 flip-flops and 206 block RAMs, with 82,879 cells to legalise. Placed alone with the block RAM plan, seed 2 had not left legalisation after 65 minutes, nor seeds 1 and 3 after 40, when they were stopped. The head (be63018, with the join and hand-off mends) packs into 71,659 LUT cells with flow3. Mapped with flow3mfs it packs into 71,278, and seeds 1, 2 and 3 of that netlist, placed alone with the block RAM plan, had not left legalisation after 28 minutes and were stopped. The tree of d69f71d legalised at 71,120 LUT cells on three seeds, and a head at 71,278 did not, so the cell count alone does not explain the stall; the eight new block RAMs on row 70, beside the engines, are the other difference. The head's flow3 netlist placed without the block RAM plan (`FLOORPLAN_RAMS=0`, seeds 1 and 2) had not left logic legalisation after 75 minutes either, so the plan's sites alone are not the cause. The head does not yet place.
 
+## Run 29: comparisons with a constant off the carry chains, and where the legalisation cliff lies
+
+Yosys turns every `<`, `<=`, `>` and `>=` into a carry chain of one LUT cell per bit, also where one operand is a constant and a few LUTs would do. `flow/compare_luts.ys` now maps such comparisons into gates before `synth_ecp5`, in the whole-design synthesis and in every out-of-context flow, and ABC packs them into LUTs. On the RTL of 8aaa4ef:
+
+| Synthesis | LUT4 | CCU2C | LUT cells | Flip-flops | Cells to legalise |
+|---|---|---|---|---|---|
+| before | 56,857 | 4,222 | 71,659 | 52,318 | 82,879 |
+| constant comparisons in LUTs | 57,122 | 3,713 | 70,384 | 52,310 | 82,926 (trial mapping of the same kind) |
+
+Mapping the comparisons of two variables up to 8 or 6 bits wide as well gave 70,246 and 70,229 LUT cells, too little to take. `make compare-luts-check` (in CI) maps a written module with four constant and two variable comparisons, proves the result equivalent to the RTL with Yosys's SAT solver and checks that both variable comparisons are left, and fails on two bad scripts, one that maps every comparison and one that changes a comparison before mapping.
+
+The trial netlist of 70,304 LUT cells (the same mapping applied after `share`) did not leave strict legalisation on seeds 1 to 4 in 45 to 85 minutes, although it has fewer LUT cells than d69f71d (71,120), which legalised. So we placed d69f71d with each mend of the head added alone, seeds 1 and 2 each, with the block RAM plan and two threads, beside a rerun of d69f71d on seed 1:
+
+| Tree | LUT cells | Flip-flops | Cells to legalise | Strict legalisation |
+|---|---|---|---|---|
+| d69f71d | 71,120 | 51,917 | 82,204 | left after 11 minutes (wirelength 829,703, as in run 27) |
+| d69f71d with the deskew mend | 71,214 | 51,923 | 82,309 | not left after 15 minutes, seeds 1 and 2 |
+| d69f71d with the Ethernet gap mend | 71,372 | 52,026 | 82,491 | not left after 15 minutes, seeds 1 and 2 |
+| d69f71d with the stamp mend | 71,380 | 52,173 | 82,567 | not left after 15 minutes, seeds 1 and 2 |
+
+Every mend alone, even the deskew one with 94 LUT cells and six flip-flops more, takes the tree over the edge, so no single unit or block RAM causes the stall. The number of cells to legalise counts here more than the LUT cells: the constant comparisons turn each two-LUT carry cell into about one LUT4, so the cell count rose while the LUT cells fell. The design must come down well below d69f71d in both, which the size cuts of the units below aim at.
+
 ## Not met or not checked
 
 - Timing: on the RTL of b1c2440 seeds 1, 2 and 3 meet every clock and seed 4 misses clk_eth by 14.8% on a displaced CAM register (run 15). clk_eth passes by 1.6% to 5.9% on the other seeds. The RTL change after b1c2440 (ed62128, freshness of an idle-link unicast decided in the engines) has not been placed or routed. Runs 13 and 14, of earlier trees, each had two seeds of four passing.
