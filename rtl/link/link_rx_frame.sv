@@ -133,7 +133,8 @@ module link_rx_frame
   logic [1:0]  held;
   logic [1:0]  index;
   logic [31:0] crc;
-  logic [31:0] crc_before;
+  logic        crc_match;
+  logic        match_before;
   logic [10:0] rid;
   logic [13:0] length;
   logic [11:0] payload_left;
@@ -146,6 +147,7 @@ module link_rx_frame
   logic        in_frame;
 
   assign word_done = in_frame && symbol && is_data && half;
+  assign crc_match = ~crc == newest;
   assign word      = {upper, pair_at};
   assign retire    = word_done && held == 2'd2;
 
@@ -253,10 +255,10 @@ module link_rx_frame
     // The CRC takes the newest word a pair at a time while the next word
     // arrives, so at the end symbol it covers every word before the newest.
     // A lone pair after the last whole word has already gone in, and then
-    // the value from before it is the one to check.
+    // the check from before it is the one that counts.
     if (in_frame && symbol && is_data && held != 2'd0) begin
       crc <= crc32_half(crc, half ? newest[15:0] : newest[31:16]);
-      if (!half) crc_before <= crc;
+      if (!half) match_before <= crc_match;
     end
 
     if (word_done) begin
@@ -294,7 +296,7 @@ module link_rx_frame
     end
 
     if (end_now) begin
-      finish_crc_ok    <= held == 2'd2 && ~(half ? crc_before : crc) == newest;
+      finish_crc_ok    <= held == 2'd2 && (half ? match_before : crc_match);
       finish_length_ok <= last_ok;
       finish_no_room   <= discard || (last_ok && !wrote && !ready);
       finish_wrote     <= wrote || (last_ok && !discard && ready);
