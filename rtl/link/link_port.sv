@@ -258,6 +258,14 @@ module link_port
     else           drops_owed <= drops_owed + 3'(drop_in) - 3'(drop_due && !discard_crossed);
   end
 
+  // Each event count runs in Gray code on the link word clock and is compared
+  // in Gray code at the core end, so neither side converts it.
+  function automatic logic [2:0] gray_step(input logic [2:0] gray);
+    logic [2:0] count;
+    count = {gray[2], gray[2] ^ gray[1], ^gray} + 3'd1;
+    return count ^ (count >> 1);
+  endfunction
+
   for (genvar c = 0; c < 8; c++) begin : g_event
     logic [2:0] count_lw;
     logic [2:0] count_at_core;
@@ -271,13 +279,10 @@ module link_port
 
     always_ff @(posedge clk_lw or posedge rst_events) begin
       if (rst_events)     count_lw <= '0;
-      else if (events[c]) count_lw <= count_lw + 3'd1;
+      else if (events[c]) count_lw <= gray_step(count_lw);
     end
 
-    cdc_gray #(.WIDTH(3)) crossing (
-      .src_clk(clk_lw), .src_rst(rst_events), .src_count(count_lw),
-      .dst_clk(clk_core), .dst_rst(event_rst), .dst_count(count_at_core)
-    );
+    cdc_sync #(.WIDTH(3)) crossing (.clk(clk_core), .rst(event_rst), .d(count_lw), .q(count_at_core));
 
     always_ff @(posedge clk_core or posedge event_rst) begin
       if (event_rst) begin
@@ -285,7 +290,7 @@ module link_port
         cnt_event[c] <= 1'b0;
       end else begin
         cnt_event[c] <= crossed || (c == 6 && drop_due);
-        if (crossed) count_done <= count_done + 3'd1;
+        if (crossed) count_done <= gray_step(count_done);
       end
     end
   end
