@@ -191,6 +191,7 @@ module link_port
   logic [7:0] rx_limit;
   logic       holding;
   logic [7:0] charged;
+  logic [7:0] credit_difference;
   logic       waiting_credit;
   logic [2:0] down_cause;
   logic       ev_down;
@@ -220,7 +221,7 @@ module link_port
     .eb_rd_valid(eb_rd_valid), .eb_rd_word(eb_rd_word[33:0]), .eb_rd_ready(eb_rd_ready),
     .clear(down_tx), .send_frames(up_tx), .discard(!up_tx),
     .state(state), .limit(limit), .rx_limit(rx_limit), .holding(holding), .charged(charged),
-    .waiting_credit(waiting_credit),
+    .credit_left(credit_difference), .waiting_credit(waiting_credit),
     .ev_sent(ev_sent), .ev_discard(ev_discard)
   );
 
@@ -295,11 +296,10 @@ module link_port
     end
   end
 
-  // registers
-  logic [7:0] credit_difference;
+  // Registers. The credit status takes the framer's registered difference,
+  // which trails the charged count by one cycle.
   logic [7:0] credit_left;
-  assign credit_difference = limit - charged;
-  assign credit_left       = credit_difference[7] ? 8'd0 : credit_difference;
+  assign credit_left = credit_difference[7] ? 8'd0 : credit_difference;
 
   always_ff @(posedge clk_lw or posedge rst_settings) begin
     if (rst_settings)                      enable <= 1'b1;

@@ -24,6 +24,7 @@ module link_tx_frame
   input  logic [7:0]  rx_limit,
   input  logic        holding,
   output logic [7:0]  charged,
+  output logic [7:0]  credit_left,
   output logic        waiting_credit,
 
   output logic        ev_sent,
@@ -83,7 +84,6 @@ module link_tx_frame
   // cycles apart, so the gap is up to date at each request. The credit check
   // runs two cycles behind the counts, and a head word loaded in the last
   // cycle has not been checked yet.
-  logic [7:0] credit_left;
   logic       enough;
   logic       fresh;
   logic       credit_ok;
