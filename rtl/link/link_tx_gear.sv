@@ -1,6 +1,7 @@
 // 8b/10b encoding and 10:4 gearing of both transmit lanes. Two symbols per
 // lane leave in every five word-clock cycles. The framer is asked for the next
-// symbol pair two cycles before its first bits go out.
+// symbol pair three cycles before its first bits go out, and one encoder
+// takes lane 0 and then lane 1 in the two cycles that the pair is held.
 module link_tx_gear
   import link_pkg::*;
 (
@@ -13,33 +14,36 @@ module link_tx_gear
 );
 
   logic [2:0] phase;
-  logic       encode;
+  logic [1:0] encode;
 
-  // framer registers at phases 3 and 0, encoder at 4 and 1, gearbox loads at
-  // 0 and 2, and the strobes are registered a phase ahead
+  // framer registers at phases 2 and 4, encoder at 3 and 0 for lane 0 and at
+  // 4 and 1 for lane 1, gearbox loads at 0 and 2, and the strobes are
+  // registered a phase ahead
   always_ff @(posedge clk_lw or posedge rst_lw) begin
     if (rst_lw) begin
       phase   <= '0;
       request <= 1'b0;
-      encode  <= 1'b0;
+      encode  <= '0;
     end else begin
       phase   <= (phase == 3'd4) ? 3'd0 : phase + 3'd1;
-      request <= phase == 3'd2 || phase == 3'd4;
-      encode  <= phase == 3'd3 || phase == 3'd0;
+      request <= phase == 3'd1 || phase == 3'd3;
+      encode  <= {phase == 3'd3 || phase == 3'd0, phase == 3'd2 || phase == 3'd4};
     end
   end
 
-  logic [1:0] rd;
-  logic [9:0] code [2];
-  logic [7:0] rest [2];
-  logic [3:0] bits [2];
+  logic [1:0]  rd;
+  logic [9:0]  code [2];
+  logic [7:0]  rest [2];
+  logic [3:0]  bits [2];
+  logic [8:0]  symbol;
+  logic        symbol_rd;
+  logic [10:0] coded;
+
+  assign symbol    = encode[1] ? {pair.k1, pair.d1} : {pair.k0, pair.d0};
+  assign symbol_rd = encode[1] ? rd[1] : rd[0];
+  assign coded     = encode_symbol(symbol, symbol_rd);
 
   for (genvar l = 0; l < 2; l++) begin : g_lane
-    logic [8:0]  symbol;
-    logic [10:0] coded;
-    assign symbol = (l == 0) ? {pair.k0, pair.d0} : {pair.k1, pair.d1};
-    assign coded  = encode_symbol(symbol, rd[l]);
-
     always_ff @(posedge clk_lw or posedge rst_lw) begin
       if (rst_lw) begin
         rd[l]   <= 1'b0;
@@ -47,7 +51,7 @@ module link_tx_gear
         rest[l] <= '0;
         bits[l] <= '0;
       end else begin
-        if (encode) begin
+        if (encode[l]) begin
           rd[l]   <= rd[l] ^ coded[10];
           code[l] <= coded[9:0];
         end
