@@ -3,7 +3,9 @@
 // word-clock cycles, so every sampling offset sees it toggle and a healthy
 // clock never looks stopped. A stopped clock holds the receive lanes in
 // reset, and each lane synchronizes that reset onto rx_clk itself.
-module link_rx_clock #(
+module link_rx_clock
+  import link_pkg::*;
+#(
   parameter int LOSS_CYCLES = 32,
   parameter int GOOD_EDGES  = 64,
   parameter int COPIES      = 1
@@ -35,7 +37,7 @@ module link_rx_clock #(
 
   always_ff @(posedge rx_clk or posedge divider_rst) begin
     if (divider_rst) divider <= '0;
-    else             divider <= divider + 4'd1;
+    else             divider <= 4'(increment(14'(divider), 1'b1));
   end
 
   // sampled on the word clock
@@ -47,8 +49,18 @@ module link_rx_clock #(
 
   assign edge_seen = top_sync ^ top_seen;
 
-  localparam int SILENT_BITS = $clog2(LOSS_CYCLES + 1);
-  localparam int EDGE_BITS   = $clog2(GOOD_EDGES + 1);
+  // Both counts run up from a clear and meet only their limits, so they count
+  // in LFSRs, compared with the state that each limit takes them to.
+  localparam int SILENT_BITS = $clog2(LOSS_CYCLES + 2);
+  localparam int EDGE_BITS   = $clog2(GOOD_EDGES + 2);
+
+  localparam logic [15:0] SILENT_TAPS = lfsr_taps(SILENT_BITS);
+  localparam logic [15:0] EDGE_TAPS   = lfsr_taps(EDGE_BITS);
+
+  localparam logic [SILENT_BITS-1:0] SILENT_CLEAR = SILENT_BITS'(lfsr_after(SILENT_BITS, 0));
+  localparam logic [SILENT_BITS-1:0] SILENT_LOST  = SILENT_BITS'(lfsr_after(SILENT_BITS, LOSS_CYCLES));
+  localparam logic [EDGE_BITS-1:0]   EDGE_CLEAR   = EDGE_BITS'(lfsr_after(EDGE_BITS, 0));
+  localparam logic [EDGE_BITS-1:0]   EDGE_GOOD    = EDGE_BITS'(lfsr_after(EDGE_BITS, GOOD_EDGES));
 
   logic [SILENT_BITS-1:0] silent;
   logic [EDGE_BITS-1:0]   edges;
@@ -56,20 +68,20 @@ module link_rx_clock #(
   always_ff @(posedge clk_lw or posedge rst_lw) begin
     if (rst_lw) begin
       top_seen <= 1'b0;
-      silent   <= '0;
-      edges    <= '0;
+      silent   <= SILENT_CLEAR;
+      edges    <= EDGE_CLEAR;
       clock_ok <= 1'b0;
     end else begin
       top_seen <= top_sync;
       if (edge_seen) begin
-        silent <= '0;
-        if (edges != EDGE_BITS'(GOOD_EDGES)) edges <= edges + 1'b1;
-        else                                 clock_ok <= 1'b1;
-      end else if (silent == SILENT_BITS'(LOSS_CYCLES)) begin
-        edges    <= '0;
+        silent <= SILENT_CLEAR;
+        if (edges != EDGE_GOOD) edges <= EDGE_BITS'(lfsr_next(16'(edges), EDGE_TAPS));
+        else                    clock_ok <= 1'b1;
+      end else if (silent == SILENT_LOST) begin
+        edges    <= EDGE_CLEAR;
         clock_ok <= 1'b0;
       end else begin
-        silent <= silent + 1'b1;
+        silent <= SILENT_BITS'(lfsr_next(16'(silent), SILENT_TAPS));
       end
     end
   end
