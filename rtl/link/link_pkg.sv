@@ -340,19 +340,23 @@ package link_pkg;
     return c;
   endfunction
 
-  // The same CRC over one 16-bit symbol pair, bits 15:8 first. The framers
-  // take a word as two pairs, one per cycle, which halves the XOR trees of a
-  // whole-word update.
-  function automatic logic [31:0] crc32_half(input logic [31:0] crc, input logic [15:0] h);
+  // The same CRC over one byte, and over one 16-bit symbol pair, bits 15:8
+  // first. The framers take a word as two pairs, which halves the XOR trees
+  // of a whole-word update, and the transmit framer takes each pair a byte
+  // at a time.
+  function automatic logic [31:0] crc32_byte(input logic [31:0] crc, input logic [7:0] b);
     logic [31:0] c;
     logic        fb;
     c = crc;
-    for (int b = 1; b >= 0; b--)
-      for (int i = 0; i < 8; i++) begin
-        fb = c[0] ^ h[8 * b + i];
-        c  = {1'b0, c[31:1]} ^ (fb ? 32'hEDB88320 : 32'h0);
-      end
+    for (int i = 0; i < 8; i++) begin
+      fb = c[0] ^ b[i];
+      c  = {1'b0, c[31:1]} ^ (fb ? 32'hEDB88320 : 32'h0);
+    end
     return c;
+  endfunction
+
+  function automatic logic [31:0] crc32_half(input logic [31:0] crc, input logic [15:0] h);
+    return crc32_byte(crc32_byte(crc, h[15:8]), h[7:0]);
   endfunction
 
   // CRC-8 with polynomial 0x07, zero start, MSB first

@@ -273,20 +273,26 @@ module link_tx_frame
   end
 
   // The CRC is set at every request between frames and takes each data pair
-  // of a frame in the cycle after it is sent, from the pair register.
+  // of a frame a byte at a time, the first byte from the word in the cycle
+  // that sends it and the second from the pair register in the cycle after.
   // Requests come at least two cycles apart, so the last pair is in before
-  // the CRC goes out, and a step never meets the set.
-  logic crc_step;
+  // the CRC goes out, and a step never meets the set or another step.
+  logic       first_byte;
+  logic       second_byte;
+  logic [7:0] crc_byte;
+
+  assign first_byte = !clear && request &&
+                      ((st == S_DATA_HIGH && !gap_due && !cut && word_ok) || st == S_DATA_LOW);
+  assign crc_byte   = second_byte ? pair.d1 : st == S_DATA_LOW ? low_half[15:8] : head[31:24];
 
   always_ff @(posedge clk_lw or posedge rst_lw) begin
-    if (rst_lw) crc_step <= 1'b0;
-    else        crc_step <= !clear && request &&
-                            ((st == S_DATA_HIGH && !gap_due && !cut && word_ok) || st == S_DATA_LOW);
+    if (rst_lw) second_byte <= 1'b0;
+    else        second_byte <= first_byte;
   end
 
   always_ff @(posedge clk_lw) begin
     if (!clear && request && st == S_IDLE) crc <= '1;
-    else if (crc_step)                     crc <= crc32_half(crc, {pair.d0, pair.d1});
+    else if (first_byte || second_byte)    crc <= crc32_byte(crc, crc_byte);
   end
 
 endmodule
