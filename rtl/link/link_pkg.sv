@@ -243,6 +243,7 @@ package link_pkg;
   // second checks the fghj against those sets and decodes y.
   typedef struct packed {
     logic [4:0] x;
+    logic       valid;      // a sub-block of some symbol, for which alone the flags below hold
     logic       minus;      // leaves a minus disparity, so the fghj is from the minus set
     logic       plus;
     logic       alt_minus;  // A7 (0111) instead of the primary 7 in the minus set
@@ -257,7 +258,10 @@ package link_pkg;
     logic [5:0]   c6;
     logic [10:0]  entry;
     bit           k7;
-    for (int c = 0; c < 64; c++) table_bits[11 * c +: 11] = '0;
+    // a sub-block of no symbol takes its own abcde as x, which is never read
+    // and happens to need the fewest LUTs
+    for (int c = 0; c < 64; c++)
+      table_bits[11 * c +: 11] = {c[1], c[2], c[3], c[4], c[5], 6'b0};
     for (int x = 0; x < 32; x++) begin
       c6 = code6_neg(5'(x));
       k7 = x == 23 || x == 27 || x == 29 || x == 30;
@@ -281,15 +285,72 @@ package link_pkg;
 
   localparam logic [703:0] SPLIT6 = split6_table();
 
+  // The flags matter only for a sub-block of some symbol, and alt_minus and
+  // alt_plus only on their own side, so each is looked up on the few bits
+  // that tell those sub-blocks apart: c to i, or d to i with the count of
+  // ones in abcd (two, or one). Any other sub-block reads whatever entry its
+  // bits pick, and its valid flag, from SPLIT6, makes the code illegal.
+  function automatic logic [1:0] ones_abcd(input logic [5:0] c6);
+    int n;
+    n = int'(c6[5]) + int'(c6[4]) + int'(c6[3]) + int'(c6[2]);
+    return {n == 2, n == 1};
+  endfunction
+
+  function automatic bit valid6(input int c);
+    return SPLIT6[11 * c + 5] || SPLIT6[11 * c + 4];
+  endfunction
+
+  // {minus, plus} at {d, e, i, two ones, one one}
+  function automatic logic [63:0] side_table();
+    logic [63:0] table_bits;
+    table_bits = '0;
+    for (int c = 0; c < 64; c++)
+      if (valid6(c)) table_bits[2 * int'({3'(c), ones_abcd(6'(c))}) +: 2] = SPLIT6[11 * c + 4 +: 2];
+    return table_bits;
+  endfunction
+
+  // SPLIT6 bit `flag` at {c, d, e, i}, from the sub-blocks with bit `need` set
+  function automatic logic [15:0] flag_table(input int flag, input int need);
+    logic [15:0] table_bits;
+    table_bits = '0;
+    for (int c = 0; c < 64; c++)
+      if (SPLIT6[11 * c + need]) table_bits[c % 16] = SPLIT6[11 * c + flag];
+    return table_bits;
+  endfunction
+
+  // k7 at {e, two ones, one one}
+  function automatic logic [7:0] k7_table();
+    logic [7:0] table_bits;
+    table_bits = '0;
+    for (int c = 0; c < 64; c++)
+      if (valid6(c)) table_bits[int'({1'(c >> 1), ones_abcd(6'(c))})] = SPLIT6[11 * c + 1];
+    return table_bits;
+  endfunction
+
+  localparam logic [63:0] SIDES     = side_table();
+  localparam logic [15:0] ALT_MINUS = flag_table(3, 5);
+  localparam logic [15:0] ALT_PLUS  = flag_table(2, 4);
+  localparam logic [15:0] K28       = flag_table(0, 5) | flag_table(0, 4);
+  localparam logic [7:0]  K7        = k7_table();
+
   function automatic code_split_t decode_split(input logic [9:0] code);
     logic [5:0]  c6;
     logic [3:0]  c4;
+    logic [10:0] entry;
+    logic [4:0]  side;
     code_split_t split;
     for (int i = 0; i < 6; i++) c6[5 - i] = code[i];
     for (int i = 0; i < 4; i++) c4[3 - i] = code[6 + i];
-    {split.x, split.minus, split.plus, split.alt_minus, split.alt_plus, split.k7, split.k28} =
-      SPLIT6[11 * c6 +: 11];
-    split.fghj = c4;
+    entry                     = SPLIT6[11 * c6 +: 11];
+    side                      = {c6[2:0], ones_abcd(c6)};
+    split.x                   = entry[10:6];
+    split.valid               = entry[5] || entry[4];
+    {split.minus, split.plus} = SIDES[2 * side +: 2];
+    split.alt_minus           = ALT_MINUS[c6[3:0]];
+    split.alt_plus            = ALT_PLUS[c6[3:0]];
+    split.k28                 = K28[c6[3:0]];
+    split.k7                  = K7[{c6[1], ones_abcd(c6)}];
+    split.fghj                = c4;
     return split;
   endfunction
 
@@ -309,7 +370,7 @@ package link_pkg;
     in_plus  = f == 4'b0100 || f == 4'b1001 || f == 4'b0101 || f == 4'b0011 || f == 4'b0010 ||
                f == 4'b1010 || f == 4'b0110 || (f == 4'b0001 && !split.alt_plus) ||
                (f == 4'b1000 && (split.alt_plus || split.k7));
-    legal = (split.minus && in_minus) || (split.plus && in_plus);
+    legal = split.valid && ((split.minus && in_minus) || (split.plus && in_plus));
     k     = split.k28 || (split.k7 && (f == 4'b0111 || f == 4'b1000));
 
     // K28 with a plus disparity inverts its fghj
