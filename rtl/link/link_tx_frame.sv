@@ -51,6 +51,9 @@ module link_tx_frame
   logic        first;
   logic        last_word;
   logic [31:0] crc;
+  logic [31:0] crc_next;
+  logic        first_byte;
+  logic        second_byte;
   credit_word_t cw_word;
   logic [7:0]  units;
   logic [7:0]  since;
@@ -211,7 +214,7 @@ module link_tx_frame
               since <= '0;
               st    <= S_CW_HIGH;
             end else begin
-              pair <= data(~crc[31:16]);
+              pair <= data(~crc_next[31:16]);
               st   <= S_CRC_LOW;
             end
           end
@@ -273,26 +276,27 @@ module link_tx_frame
   end
 
   // The CRC is set at every request between frames and takes each data pair
-  // of a frame a byte at a time, the first byte from the word in the cycle
-  // that sends it and the second from the pair register in the cycle after.
-  // Requests come at least two cycles apart, so the last pair is in before
-  // the CRC goes out, and a step never meets the set or another step.
-  logic       first_byte;
-  logic       second_byte;
-  logic [7:0] crc_byte;
-
-  assign first_byte = !clear && request &&
-                      ((st == S_DATA_HIGH && !gap_due && !cut && word_ok) || st == S_DATA_LOW);
-  assign crc_byte   = second_byte ? pair.d1 : st == S_DATA_LOW ? low_half[15:8] : head[31:24];
+  // of a frame a byte at a time from the pair register, in the two cycles
+  // after the pair is sent. Requests come at least two cycles apart, so a
+  // step never meets the set or another pair's step, and the second step
+  // may fall in the cycle that sends the CRC's upper half, which is
+  // therefore taken from the CRC's next value.
+  assign crc_next = (first_byte || second_byte) ? crc32_byte(crc, second_byte ? pair.d1 : pair.d0) : crc;
 
   always_ff @(posedge clk_lw or posedge rst_lw) begin
-    if (rst_lw) second_byte <= 1'b0;
-    else        second_byte <= first_byte;
+    if (rst_lw) begin
+      first_byte  <= 1'b0;
+      second_byte <= 1'b0;
+    end else begin
+      first_byte  <= !clear && request &&
+                     ((st == S_DATA_HIGH && !gap_due && !cut && word_ok) || st == S_DATA_LOW);
+      second_byte <= first_byte;
+    end
   end
 
   always_ff @(posedge clk_lw) begin
     if (!clear && request && st == S_IDLE) crc <= '1;
-    else if (first_byte || second_byte)    crc <= crc32_byte(crc, crc_byte);
+    else                                   crc <= crc_next;
   end
 
 endmodule
