@@ -47,6 +47,8 @@ Seed 2 missed the rx_clk aim at the start, so that miss is not from these cuts.
 
 `make link-unit` (coding, phy, align, link and four-state benches with their mutants) passed at bc539b6 and at 29ecde5. At d9b0bf0 the link and four-state benches were run alone (`make -C tb/unit/link link four-state`, 21 and 1 passed). The link bench still sees a longest credit gap of 251 symbol times and a deepest receive FIFO fill of 7 of 16. Its bring-up and rejoin times at d9b0bf0 (both ends up 10.9 us, rejoin 2.8 us, rejoin after power 11.0 us, join 2.49 us) are a little above the figures that the protocol document gives from 316a7df. The start of this work was not run for comparison, so how much of that comes from the longer transmit path is not known. The prefixes 76ceea0, dbd9730, 59343d7 and e000fe3 were not benched alone.
 
+At d9b0bf0 `make tb-ci TB_JOBS=2 TB_TEST_JOBS=2` gave 33 passed and tb_police_delays as its listed miss, with no unexpected result, in 58 minutes. The link tests outside the CI set tb_link_deskew, tb_recovery_framing, tb_recovery_credit and tb_unit_counts_link_down passed (`make tb-one`, 4 passed, 0 failed). tb_recovery_power, tb_b1_reset_link_credit_wait, tb_b4_six_boards, the rate tests tb_r1_rate and tb_r3_small_returns, `make model` and the four-state and netlist runs of the whole router were not run.
+
 ## Tried and not kept
 
 - Working out a packet's units after the transmit head register instead of carrying them through it saved 14 flip-flops and no LUT cell, and lengthened the credit check's path.
