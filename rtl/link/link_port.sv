@@ -191,6 +191,7 @@ module link_port
   logic [7:0] rx_limit;
   logic       holding;
   logic [7:0] charged;
+  logic [7:0] credit_difference;
   logic       waiting_credit;
   logic [2:0] down_cause;
   logic       ev_down;
@@ -220,7 +221,7 @@ module link_port
     .eb_rd_valid(eb_rd_valid), .eb_rd_word(eb_rd_word[33:0]), .eb_rd_ready(eb_rd_ready),
     .clear(down_tx), .send_frames(up_tx), .discard(!up_tx),
     .state(state), .limit(limit), .rx_limit(rx_limit), .holding(holding), .charged(charged),
-    .waiting_credit(waiting_credit),
+    .credit_left(credit_difference), .waiting_credit(waiting_credit),
     .ev_sent(ev_sent), .ev_discard(ev_discard)
   );
 
@@ -258,6 +259,14 @@ module link_port
     else           drops_owed <= drops_owed + 3'(drop_in) - 3'(drop_due && !discard_crossed);
   end
 
+  // Each event count runs in Gray code on the link word clock and is compared
+  // in Gray code at the core end, so neither side converts it.
+  function automatic logic [2:0] gray_step(input logic [2:0] gray);
+    logic [2:0] count;
+    count = {gray[2], gray[2] ^ gray[1], ^gray} + 3'd1;
+    return count ^ (count >> 1);
+  endfunction
+
   for (genvar c = 0; c < 8; c++) begin : g_event
     logic [2:0] count_lw;
     logic [2:0] count_at_core;
@@ -271,13 +280,10 @@ module link_port
 
     always_ff @(posedge clk_lw or posedge rst_events) begin
       if (rst_events)     count_lw <= '0;
-      else if (events[c]) count_lw <= count_lw + 3'd1;
+      else if (events[c]) count_lw <= gray_step(count_lw);
     end
 
-    cdc_gray #(.WIDTH(3)) crossing (
-      .src_clk(clk_lw), .src_rst(rst_events), .src_count(count_lw),
-      .dst_clk(clk_core), .dst_rst(event_rst), .dst_count(count_at_core)
-    );
+    cdc_sync #(.WIDTH(3)) crossing (.clk(clk_core), .rst(event_rst), .d(count_lw), .q(count_at_core));
 
     always_ff @(posedge clk_core or posedge event_rst) begin
       if (event_rst) begin
@@ -285,16 +291,15 @@ module link_port
         cnt_event[c] <= 1'b0;
       end else begin
         cnt_event[c] <= crossed || (c == 6 && drop_due);
-        if (crossed) count_done <= count_done + 3'd1;
+        if (crossed) count_done <= gray_step(count_done);
       end
     end
   end
 
-  // registers
-  logic [7:0] credit_difference;
+  // Registers. The credit status takes the framer's registered difference,
+  // which trails the charged count by one cycle.
   logic [7:0] credit_left;
-  assign credit_difference = limit - charged;
-  assign credit_left       = credit_difference[7] ? 8'd0 : credit_difference;
+  assign credit_left = credit_difference[7] ? 8'd0 : credit_difference;
 
   always_ff @(posedge clk_lw or posedge rst_settings) begin
     if (rst_settings)                      enable <= 1'b1;

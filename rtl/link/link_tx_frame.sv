@@ -24,6 +24,7 @@ module link_tx_frame
   input  logic [7:0]  rx_limit,
   input  logic        holding,
   output logic [7:0]  charged,
+  output logic [7:0]  credit_left,
   output logic        waiting_credit,
 
   output logic        ev_sent,
@@ -50,6 +51,9 @@ module link_tx_frame
   logic        first;
   logic        last_word;
   logic [31:0] crc;
+  logic [31:0] crc_next;
+  logic        first_byte;
+  logic        second_byte;
   credit_word_t cw_word;
   logic [7:0]  units;
   logic [7:0]  since;
@@ -83,7 +87,6 @@ module link_tx_frame
   // cycles apart, so the gap is up to date at each request. The credit check
   // runs two cycles behind the counts, and a head word loaded in the last
   // cycle has not been checked yet.
-  logic [7:0] credit_left;
   logic       enough;
   logic       fresh;
   logic       credit_ok;
@@ -211,7 +214,7 @@ module link_tx_frame
               since <= '0;
               st    <= S_CW_HIGH;
             end else begin
-              pair <= data(~crc[31:16]);
+              pair <= data(~crc_next[31:16]);
               st   <= S_CRC_LOW;
             end
           end
@@ -273,20 +276,27 @@ module link_tx_frame
   end
 
   // The CRC is set at every request between frames and takes each data pair
-  // of a frame in the cycle after it is sent, from the pair register.
-  // Requests come at least two cycles apart, so the last pair is in before
-  // the CRC goes out, and a step never meets the set.
-  logic crc_step;
+  // of a frame a byte at a time from the pair register, in the two cycles
+  // after the pair is sent. Requests come at least two cycles apart, so a
+  // step never meets the set or another pair's step, and the second step
+  // may fall in the cycle that sends the CRC's upper half, which is
+  // therefore taken from the CRC's next value.
+  assign crc_next = (first_byte || second_byte) ? crc32_byte(crc, second_byte ? pair.d1 : pair.d0) : crc;
 
   always_ff @(posedge clk_lw or posedge rst_lw) begin
-    if (rst_lw) crc_step <= 1'b0;
-    else        crc_step <= !clear && request &&
-                            ((st == S_DATA_HIGH && !gap_due && !cut && word_ok) || st == S_DATA_LOW);
+    if (rst_lw) begin
+      first_byte  <= 1'b0;
+      second_byte <= 1'b0;
+    end else begin
+      first_byte  <= !clear && request &&
+                     ((st == S_DATA_HIGH && !gap_due && !cut && word_ok) || st == S_DATA_LOW);
+      second_byte <= first_byte;
+    end
   end
 
   always_ff @(posedge clk_lw) begin
     if (!clear && request && st == S_IDLE) crc <= '1;
-    else if (crc_step)                     crc <= crc32_half(crc, {pair.d0, pair.d1});
+    else                                   crc <= crc_next;
   end
 
 endmodule
