@@ -424,6 +424,8 @@ module source_engine
   logic       slot_live;
   slot_t      slot_q;
   slot_t      slot_next;
+  logic [3:0] slot_wr_idx;
+  slot_t      slot_wr;
   logic       room_ok;
   logic       can_go;
   logic       issue;
@@ -448,6 +450,10 @@ module source_engine
   // abort one running slot per cycle while the buffer is in reset
   assign abort_now = can_go && flushing;
   assign slot_end  = (can_go && (flushing || slot_q.last)) ? cand_onehot : '0;
+
+  // a grant stops the issue, so the grant's write and a write-back never meet
+  assign slot_wr_idx = g_first ? g_tag_q : wb_idx;
+  assign slot_wr     = g_first ? g_slot_q : wb_slot;
 
   always_comb begin
     rd_en   = 1'b0;
@@ -659,8 +665,11 @@ module source_engine
   assign rel_blk      = block_of(release_q);
   assign release_move = release_fresh && !hold_seen && release_q != w_fw;
 
+  // A granted slot takes its block with its slot RAM write, a cycle after
+  // the pop, so the start of the granted packet holds in that cycle.
   always_comb begin
     held = |blocked && block_of(base) == rel_blk;
+    if (g_first && block_of(g_slot_q.ptr) == rel_blk) held = 1'b1;
     for (int d = 0; d < NQ; d++) begin
       if (q_nonempty[d] && q_blk[d][0] == rel_blk) held = 1'b1;
       if (slot_active[d] && slot_blk[d] == rel_blk) held = 1'b1;
@@ -1120,10 +1129,8 @@ module source_engine
 
     // The block of a slot's read position follows from the write-back a
     // cycle late, which only holds the release pointer longer.
-    for (int d = 0; d < NQ; d++) begin
-      if (grant_start[d]) slot_blk[d] <= block_of(desc_g.start);
-      if (wb_valid && wb_idx == 4'(d) && !grant_start[d]) slot_blk[d] <= block_of(wb_slot.ptr);
-    end
+    for (int d = 0; d < NQ; d++)
+      if ((g_first || wb_valid) && slot_wr_idx == 4'(d)) slot_blk[d] <= block_of(slot_wr.ptr);
 
     // entries
     free_entry_q    <= lowest_free(entry_used);
@@ -1306,9 +1313,7 @@ module source_engine
       desc_offer[insert_entry] <= '{words: w_words, mask: d_mask, fresh: fresh_links != '0};
       time_ram[insert_entry]   <= w_rescan ? kept_stamp : w_stamp;
     end
-    // a grant stops the issue, so the two writes never meet
-    if (g_first)       slot_ram[g_tag_q] <= g_slot_q;
-    else if (wb_valid) slot_ram[wb_idx]  <= wb_slot;
+    if (g_first || wb_valid) slot_ram[slot_wr_idx] <= slot_wr;
   end
 
 endmodule
