@@ -893,10 +893,12 @@ module source_engine
       if (grant_load)     cand_idx <= grant_tag;
       else if (|pick_req) cand_idx <= rr_index(pick_req, cand_idx);
       if (abort_now) cnt_event[EV_ABORT] <= 1'b1;
+      // A slot is the lowest destination of its grant, so its mask bits
+      // below its own number stay zero and their room terms drop out.
       for (int d = 0; d < NQ; d++) begin
         if (grant_start[d]) begin
           slot_active[d] <= 1'b1;
-          slot_mask[d]   <= grant_mask;
+          slot_mask[d]   <= grant_mask & ~mask_t'((1 << d) - 1);
         end else if (slot_end[d]) begin
           slot_active[d] <= 1'b0;
         end
