@@ -291,7 +291,6 @@ module source_engine
 
   // blocked destinations and the rescan round
   mask_t  blocked;
-  ptr_t   resume [NQ];
   mask_t  reached;
   mask_t  stalled;
   logic   round_active;
@@ -317,6 +316,7 @@ module source_engine
   seq_t   base_seq;
   seq_t   base_next_seq;
   seq_t   round_seq;
+  seq_t   resume [NQ];
   logic   ring_full;
   logic   kept_write;
   logic   kept_read;
@@ -807,6 +807,14 @@ module source_engine
     if (!rst && kept_rd_en && kept_wr_en && kept_rd_addr == kept_wr_addr)
       $error("source_engine: a kept mask was read in the cycle of its write");
   end
+
+  // resume points by position, to check those kept by sequence number
+  ptr_t resume_at [NQ];
+  always @(posedge clk) begin
+    for (int d = 0; d < NQ; d++)
+      if (!rst && w_state == W_READ && w_rescan && blocked[d] && (resume_at[d] == w_x) != (resume[d] == w_seq))
+        $error("source_engine: the resume point of destination %0d differs by position and by number", d);
+  end
 `endif
 
   // the control bits of a buffer word are rebuilt, and the full mask at the
@@ -1204,7 +1212,7 @@ module source_engine
       // take the freshness away.
       W_READ: begin
         w_idle <= idle_q;
-        for (int d = 0; d < NQ; d++) w_at_resume[d] <= blocked[d] && resume[d] == w_x;
+        for (int d = 0; d < NQ; d++) w_at_resume[d] <= blocked[d] && resume[d] == w_seq;
       end
 
       // A rescan takes the kept mask only for a packet that may be filed.
@@ -1296,9 +1304,16 @@ module source_engine
     // A skip sets the resume point of a newly blocked destination to the
     // skipped packet, and a rescan that files a packet moves it past the
     // packet. Both take one shared value, so each point needs no multiplexer
-    // of its own.
+    // of its own. The points are kept as walk sequence numbers, which name
+    // the packets between base and the forward walker as well as their
+    // positions do, and blocked points never fall behind base.
     for (int d = 0; d < NQ; d++)
-      if (resume_load[d]) resume[d] <= w_rescan ? w_next : w_x;
+      if (resume_load[d]) resume[d] <= w_rescan ? w_seq + 1'b1 : w_seq;
+
+`ifndef SYNTHESIS
+    for (int d = 0; d < NQ; d++)
+      if (resume_load[d]) resume_at[d] <= w_rescan ? w_next : w_x;
+`endif
 
     // next packet position, from the word count of the header state
     if (w_state == W_LOOKUP || w_state == W_CHECK) w_next <= advance(w_x, 13'(w_words));
