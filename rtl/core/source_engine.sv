@@ -157,18 +157,12 @@ module source_engine
     return pick;
   endfunction
 
-  // round robin after position last, as the encoded and the one-hot pick;
-  // both pick among the requests after last and among all in parallel
+  // round robin after position last, which picks among the requests after
+  // last and among all in parallel
   function automatic logic [3:0] rr_index(input mask_t req, input logic [3:0] last);
     mask_t high;
     for (int i = 0; i < NQ; i++) high[i] = req[i] && 4'(i) > last;
     return |high ? first_index(high) : first_index(req);
-  endfunction
-
-  function automatic mask_t rr_onehot(input mask_t req, input logic [3:0] last);
-    mask_t high;
-    for (int i = 0; i < NQ; i++) high[i] = req[i] && 4'(i) > last;
-    return |high ? first_bit(high) : first_bit(req);
   endfunction
 
   function automatic entry_t lowest_free(input logic [NE-1:0] used);
@@ -414,6 +408,7 @@ module source_engine
   // pointer as a thirteen-state machine, which takes minutes and saves nothing
   (* fsm_encoding = "none" *) logic [3:0] cand_idx;
   mask_t      cand_onehot;
+  logic [3:0] cand_next;
   logic       g_first;
   logic [3:0] g_tag_q;
   slot_t      g_slot_q;
@@ -435,7 +430,8 @@ module source_engine
 
   assign any_active = |active_vec;
 
-  assign pick_req = active_vec & room_seen;
+  assign pick_req  = active_vec & room_seen;
+  assign cand_next = grant_load ? grant_tag : rr_index(pick_req, cand_idx);
 
   assign slot_live = cand_valid && |(cand_onehot & active_vec);
   assign ram_q     = slot_ram[cand_idx];
@@ -898,8 +894,7 @@ module source_engine
       // slots: started by a grant, moved by a word, ended by the last word
       // or an abort
       cand_valid <= grant_load || |pick_req;
-      if (grant_load)     cand_idx <= grant_tag;
-      else if (|pick_req) cand_idx <= rr_index(pick_req, cand_idx);
+      if (grant_load || |pick_req) cand_idx <= cand_next;
       if (abort_now) cnt_event[EV_ABORT] <= 1'b1;
       // A slot is the lowest destination of its grant, so its mask bits
       // below its own number stay zero and their room terms drop out.
@@ -1134,8 +1129,7 @@ module source_engine
     wb_idx   <= cand_idx;
     wb_slot  <= slot_next;
     for (int d = 0; d < NQ; d++) room_seen[d] <= &(room_q | ~slot_mask[d]);
-    if (grant_load)     cand_onehot <= first_bit(grant_mask);
-    else if (|pick_req) cand_onehot <= rr_onehot(pick_req, cand_idx);
+    if (grant_load || |pick_req) cand_onehot <= mask_t'(1) << cand_next;
 
     // The block of a slot's read position follows from the write-back a
     // cycle late, which only holds the release pointer longer.
