@@ -151,6 +151,20 @@ module source_engine
     return {2'd3, low[3]};
   endfunction
 
+  // exactly one bit set, from the four-bit groups rather than from m - 1,
+  // which would take a carry chain
+  function automatic logic single_bit(input mask_t m);
+    logic [15:0] v;
+    logic [3:0]  any;
+    logic [3:0]  many;
+    v = 16'(m);
+    for (int g = 0; g < 4; g++) begin
+      any[g]  = |v[4*g +: 4];
+      many[g] = (v[4*g] && |v[4*g+1 +: 3]) || (v[4*g+1] && |v[4*g+2 +: 2]) || (v[4*g+2] && v[4*g+3]);
+    end
+    return |any && !(|many) && (any & (any - 1'b1)) == '0;
+  endfunction
+
   function automatic mask_t first_bit(input mask_t m);
     mask_t pick;
     for (int i = 0; i < NQ; i++) pick[i] = m[i] && (i == 0 || !(|(m & mask_t'((1 << i) - 1))));
@@ -726,7 +740,7 @@ module source_engine
                         d_mask & (w_rescan ? '1 : ~blocked) : '0;
   assign pushing      = insert ? insert_mask : '0;
   assign insert_mask  = d_mask;
-  assign insert_unicast = d_mask != '0 && (d_mask & (d_mask - 1'b1)) == '0;
+  assign insert_unicast = single_bit(d_mask);
 
   assign lk_want     = looking;
   assign lk_want_rid = w_rid;
