@@ -115,8 +115,7 @@ module source_engine
 
   // committed words from position p up to the commit pointer c
   function automatic ptr_t committed_from(input ptr_t p, input ptr_t c);
-    if (p[AW] == c[AW]) return {1'b0, c[AW-1:0] - p[AW-1:0]};
-    return ptr_t'(WORDS) - ptr_t'(p[AW-1:0]) + ptr_t'(c[AW-1:0]);
+    return ptr_t'(c[AW-1:0]) - ptr_t'(p[AW-1:0]) + ((p[AW] == c[AW]) ? '0 : ptr_t'(WORDS));
   endfunction
 
   function automatic blk_t block_of(input ptr_t p);
