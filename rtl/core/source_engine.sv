@@ -412,8 +412,9 @@ module source_engine
   // checked against dest_room as it arrives, so a full destination still
   // stops its transfer in the same cycle as before. The slot started by a
   // grant is the candidate of the cycle after the grant. Slot RAM writes
-  // are registered and land a cycle late, the grant's included, and the
-  // read bypasses them.
+  // pass the write-back register and land a cycle late, the grant's
+  // included, and the read bypasses them. A grant stops the issue, so the
+  // grant's slot and a word's write-back never meet there.
   mask_t      room_seen;
   mask_t      pick_req;
   logic       cand_valid;
@@ -423,8 +424,6 @@ module source_engine
   mask_t      cand_onehot;
   logic [3:0] cand_next;
   logic       g_first;
-  logic [3:0] g_tag_q;
-  slot_t      g_slot_q;
   logic       wb_valid;
   logic [3:0] wb_idx;
   slot_t      wb_slot;
@@ -432,8 +431,6 @@ module source_engine
   logic       slot_live;
   slot_t      slot_q;
   slot_t      slot_next;
-  logic [3:0] slot_wr_idx;
-  slot_t      slot_wr;
   logic       room_ok;
   logic       can_go;
   logic       issue;
@@ -448,21 +445,17 @@ module source_engine
 
   assign slot_live = cand_valid && |(cand_onehot & active_vec);
   assign ram_q     = slot_ram[cand_idx];
-  assign slot_q    = g_first ? g_slot_q : (wb_valid && wb_idx == cand_idx) ? wb_slot : ram_q;
+  assign slot_q    = (wb_valid && wb_idx == cand_idx) ? wb_slot : ram_q;
   assign slot_next = '{ptr: step(slot_q.ptr), rem: slot_q.rem - 1'b1, last: slot_q.rem == WORDS_BITS'(2),
                        kind: (slot_q.kind == 2'd3) ? 2'd3 : slot_q.kind + 2'd1,
                        entry: slot_q.entry, count: slot_q.count, mask: slot_q.mask};
   // an issue never changes the mask, so its bypass is left out here
-  assign room_ok   = &(dest_room | ~(g_first ? g_slot_q.mask : ram_q.mask));
+  assign room_ok   = &(dest_room | ~(g_first ? wb_slot.mask : ram_q.mask));
   assign can_go    = slot_live && room_ok && !grant_cycle && !walker_read;
   assign issue     = can_go && !flushing;
   // abort one running slot per cycle while the buffer is in reset
   assign abort_now = can_go && flushing;
   assign slot_end  = (can_go && (flushing || slot_q.last)) ? cand_onehot : '0;
-
-  // a grant stops the issue, so the grant's write and a write-back never meet
-  assign slot_wr_idx = g_first ? g_tag_q : wb_idx;
-  assign slot_wr     = g_first ? g_slot_q : wb_slot;
 
   always_comb begin
     rd_en   = 1'b0;
@@ -678,7 +671,7 @@ module source_engine
   // the pop, so the start of the granted packet holds in that cycle.
   always_comb begin
     held = |blocked && block_of(base) == rel_blk;
-    if (g_first && block_of(g_slot_q.ptr) == rel_blk) held = 1'b1;
+    if (g_first && block_of(wb_slot.ptr) == rel_blk) held = 1'b1;
     for (int d = 0; d < NQ; d++) begin
       if (q_nonempty[d] && q_blk[d][0] == rel_blk) held = 1'b1;
       if (slot_active[d] && slot_blk[d] == rel_blk) held = 1'b1;
@@ -902,7 +895,7 @@ module source_engine
       // a packet has at least its three header words, so a new slot is never
       // on its last word
       g_first  <= grant_load;
-      wb_valid <= issue;
+      wb_valid <= grant_load || issue;
 
       // slots: started by a grant, moved by a word, ended by the last word
       // or an abort
@@ -1136,18 +1129,21 @@ module source_engine
     ticks_q   <= time_ticks;
 
     // grant and word issue
-    g_tag_q  <= grant_tag;
-    g_slot_q <= '{ptr: desc_g.start, rem: desc_g.words, last: 1'b0, kind: 2'd0,
-                    entry: grant_entry, count: desc_g.count, mask: grant_mask};
-    wb_idx   <= cand_idx;
-    wb_slot  <= slot_next;
+    if (grant_cycle) begin
+      wb_idx  <= grant_tag;
+      wb_slot <= '{ptr: desc_g.start, rem: desc_g.words, last: 1'b0, kind: 2'd0,
+                   entry: grant_entry, count: desc_g.count, mask: grant_mask};
+    end else begin
+      wb_idx  <= cand_idx;
+      wb_slot <= slot_next;
+    end
     for (int d = 0; d < NQ; d++) room_seen[d] <= &(room_q | ~slot_mask[d]);
     if (grant_load || |pick_req) cand_onehot <= mask_t'(1) << cand_next;
 
     // The block of a slot's read position follows from the write-back a
     // cycle late, which only holds the release pointer longer.
     for (int d = 0; d < NQ; d++)
-      if ((g_first || wb_valid) && slot_wr_idx == 4'(d)) slot_blk[d] <= block_of(slot_wr.ptr);
+      if (wb_valid && wb_idx == 4'(d)) slot_blk[d] <= block_of(wb_slot.ptr);
 
     // entries
     free_entry_q    <= lowest_free(entry_used);
@@ -1337,7 +1333,7 @@ module source_engine
       desc_offer[insert_entry] <= '{words: w_words, mask: d_mask, fresh: fresh_links != '0};
       time_ram[insert_entry]   <= w_rescan ? kept_stamp : w_stamp;
     end
-    if (g_first || wb_valid) slot_ram[slot_wr_idx] <= slot_wr;
+    if (wb_valid) slot_ram[wb_idx] <= wb_slot;
   end
 
 endmodule
