@@ -115,8 +115,7 @@ module source_engine
 
   // committed words from position p up to the commit pointer c
   function automatic ptr_t committed_from(input ptr_t p, input ptr_t c);
-    if (p[AW] == c[AW]) return {1'b0, c[AW-1:0] - p[AW-1:0]};
-    return ptr_t'(WORDS) - ptr_t'(p[AW-1:0]) + ptr_t'(c[AW-1:0]);
+    return ptr_t'(c[AW-1:0]) - ptr_t'(p[AW-1:0]) + ((p[AW] == c[AW]) ? '0 : ptr_t'(WORDS));
   endfunction
 
   function automatic blk_t block_of(input ptr_t p);
@@ -151,24 +150,32 @@ module source_engine
     return {2'd3, low[3]};
   endfunction
 
+  // exactly one bit set, from the four-bit groups rather than from m - 1,
+  // which would take a carry chain
+  function automatic logic single_bit(input mask_t m);
+    logic [15:0] v;
+    logic [3:0]  any;
+    logic [3:0]  many;
+    v = 16'(m);
+    for (int g = 0; g < 4; g++) begin
+      any[g]  = |v[4*g +: 4];
+      many[g] = (v[4*g] && |v[4*g+1 +: 3]) || (v[4*g+1] && |v[4*g+2 +: 2]) || (v[4*g+2] && v[4*g+3]);
+    end
+    return |any && !(|many) && (any & (any - 1'b1)) == '0;
+  endfunction
+
   function automatic mask_t first_bit(input mask_t m);
     mask_t pick;
     for (int i = 0; i < NQ; i++) pick[i] = m[i] && (i == 0 || !(|(m & mask_t'((1 << i) - 1))));
     return pick;
   endfunction
 
-  // round robin after position last, as the encoded and the one-hot pick;
-  // both pick among the requests after last and among all in parallel
+  // round robin after position last, which picks among the requests after
+  // last and among all in parallel
   function automatic logic [3:0] rr_index(input mask_t req, input logic [3:0] last);
     mask_t high;
     for (int i = 0; i < NQ; i++) high[i] = req[i] && 4'(i) > last;
     return |high ? first_index(high) : first_index(req);
-  endfunction
-
-  function automatic mask_t rr_onehot(input mask_t req, input logic [3:0] last);
-    mask_t high;
-    for (int i = 0; i < NQ; i++) high[i] = req[i] && 4'(i) > last;
-    return |high ? first_bit(high) : first_bit(req);
   endfunction
 
   function automatic entry_t lowest_free(input logic [NE-1:0] used);
@@ -291,7 +298,6 @@ module source_engine
 
   // blocked destinations and the rescan round
   mask_t  blocked;
-  ptr_t   resume [NQ];
   mask_t  reached;
   mask_t  stalled;
   logic   round_active;
@@ -317,6 +323,7 @@ module source_engine
   seq_t   base_seq;
   seq_t   base_next_seq;
   seq_t   round_seq;
+  seq_t   resume [NQ];
   logic   ring_full;
   logic   kept_write;
   logic   kept_read;
@@ -405,8 +412,9 @@ module source_engine
   // checked against dest_room as it arrives, so a full destination still
   // stops its transfer in the same cycle as before. The slot started by a
   // grant is the candidate of the cycle after the grant. Slot RAM writes
-  // are registered and land a cycle late, the grant's included, and the
-  // read bypasses them.
+  // pass the write-back register and land a cycle late, the grant's
+  // included, and the read bypasses them. A grant stops the issue, so the
+  // grant's slot and a word's write-back never meet there.
   mask_t      room_seen;
   mask_t      pick_req;
   logic       cand_valid;
@@ -414,9 +422,8 @@ module source_engine
   // pointer as a thirteen-state machine, which takes minutes and saves nothing
   (* fsm_encoding = "none" *) logic [3:0] cand_idx;
   mask_t      cand_onehot;
+  logic [3:0] cand_next;
   logic       g_first;
-  logic [3:0] g_tag_q;
-  slot_t      g_slot_q;
   logic       wb_valid;
   logic [3:0] wb_idx;
   slot_t      wb_slot;
@@ -433,16 +440,17 @@ module source_engine
 
   assign any_active = |active_vec;
 
-  assign pick_req = active_vec & room_seen;
+  assign pick_req  = active_vec & room_seen;
+  assign cand_next = grant_load ? grant_tag : rr_index(pick_req, cand_idx);
 
   assign slot_live = cand_valid && |(cand_onehot & active_vec);
   assign ram_q     = slot_ram[cand_idx];
-  assign slot_q    = g_first ? g_slot_q : (wb_valid && wb_idx == cand_idx) ? wb_slot : ram_q;
+  assign slot_q    = (wb_valid && wb_idx == cand_idx) ? wb_slot : ram_q;
   assign slot_next = '{ptr: step(slot_q.ptr), rem: slot_q.rem - 1'b1, last: slot_q.rem == WORDS_BITS'(2),
                        kind: (slot_q.kind == 2'd3) ? 2'd3 : slot_q.kind + 2'd1,
                        entry: slot_q.entry, count: slot_q.count, mask: slot_q.mask};
   // an issue never changes the mask, so its bypass is left out here
-  assign room_ok   = &(dest_room | ~(g_first ? g_slot_q.mask : ram_q.mask));
+  assign room_ok   = &(dest_room | ~(g_first ? wb_slot.mask : ram_q.mask));
   assign can_go    = slot_live && room_ok && !grant_cycle && !walker_read;
   assign issue     = can_go && !flushing;
   // abort one running slot per cycle while the buffer is in reset
@@ -659,8 +667,11 @@ module source_engine
   assign rel_blk      = block_of(release_q);
   assign release_move = release_fresh && !hold_seen && release_q != w_fw;
 
+  // A granted slot takes its block with its slot RAM write, a cycle after
+  // the pop, so the start of the granted packet holds in that cycle.
   always_comb begin
     held = |blocked && block_of(base) == rel_blk;
+    if (g_first && block_of(wb_slot.ptr) == rel_blk) held = 1'b1;
     for (int d = 0; d < NQ; d++) begin
       if (q_nonempty[d] && q_blk[d][0] == rel_blk) held = 1'b1;
       if (slot_active[d] && slot_blk[d] == rel_blk) held = 1'b1;
@@ -721,7 +732,7 @@ module source_engine
                         d_mask & (w_rescan ? '1 : ~blocked) : '0;
   assign pushing      = insert ? insert_mask : '0;
   assign insert_mask  = d_mask;
-  assign insert_unicast = d_mask != '0 && (d_mask & (d_mask - 1'b1)) == '0;
+  assign insert_unicast = single_bit(d_mask);
 
   assign lk_want     = looking;
   assign lk_want_rid = w_rid;
@@ -797,6 +808,14 @@ module source_engine
       $error("source_engine: a rescan took its kept mask %0d cycles after the read request", kept_age);
     if (!rst && kept_rd_en && kept_wr_en && kept_rd_addr == kept_wr_addr)
       $error("source_engine: a kept mask was read in the cycle of its write");
+  end
+
+  // resume points by position, to check those kept by sequence number
+  ptr_t resume_at [NQ];
+  always @(posedge clk) begin
+    for (int d = 0; d < NQ; d++)
+      if (!rst && w_state == W_READ && w_rescan && blocked[d] && (resume_at[d] == w_x) != (resume[d] == w_seq))
+        $error("source_engine: the resume point of destination %0d differs by position and by number", d);
   end
 `endif
 
@@ -876,18 +895,19 @@ module source_engine
       // a packet has at least its three header words, so a new slot is never
       // on its last word
       g_first  <= grant_load;
-      wb_valid <= issue;
+      wb_valid <= grant_load || issue;
 
       // slots: started by a grant, moved by a word, ended by the last word
       // or an abort
       cand_valid <= grant_load || |pick_req;
-      if (grant_load)     cand_idx <= grant_tag;
-      else if (|pick_req) cand_idx <= rr_index(pick_req, cand_idx);
+      if (grant_load || |pick_req) cand_idx <= cand_next;
       if (abort_now) cnt_event[EV_ABORT] <= 1'b1;
+      // A slot is the lowest destination of its grant, so its mask bits
+      // below its own number stay zero and their room terms drop out.
       for (int d = 0; d < NQ; d++) begin
         if (grant_start[d]) begin
           slot_active[d] <= 1'b1;
-          slot_mask[d]   <= grant_mask;
+          slot_mask[d]   <= grant_mask & ~mask_t'((1 << d) - 1);
         end else if (slot_end[d]) begin
           slot_active[d] <= 1'b0;
         end
@@ -1109,21 +1129,21 @@ module source_engine
     ticks_q   <= time_ticks;
 
     // grant and word issue
-    g_tag_q  <= grant_tag;
-    g_slot_q <= '{ptr: desc_g.start, rem: desc_g.words, last: 1'b0, kind: 2'd0,
-                    entry: grant_entry, count: desc_g.count, mask: grant_mask};
-    wb_idx   <= cand_idx;
-    wb_slot  <= slot_next;
+    if (grant_cycle) begin
+      wb_idx  <= grant_tag;
+      wb_slot <= '{ptr: desc_g.start, rem: desc_g.words, last: 1'b0, kind: 2'd0,
+                   entry: grant_entry, count: desc_g.count, mask: grant_mask};
+    end else begin
+      wb_idx  <= cand_idx;
+      wb_slot <= slot_next;
+    end
     for (int d = 0; d < NQ; d++) room_seen[d] <= &(room_q | ~slot_mask[d]);
-    if (grant_load)     cand_onehot <= first_bit(grant_mask);
-    else if (|pick_req) cand_onehot <= rr_onehot(pick_req, cand_idx);
+    if (grant_load || |pick_req) cand_onehot <= mask_t'(1) << cand_next;
 
     // The block of a slot's read position follows from the write-back a
     // cycle late, which only holds the release pointer longer.
-    for (int d = 0; d < NQ; d++) begin
-      if (grant_start[d]) slot_blk[d] <= block_of(desc_g.start);
-      if (wb_valid && wb_idx == 4'(d) && !grant_start[d]) slot_blk[d] <= block_of(wb_slot.ptr);
-    end
+    for (int d = 0; d < NQ; d++)
+      if (wb_valid && wb_idx == 4'(d)) slot_blk[d] <= block_of(wb_slot.ptr);
 
     // entries
     free_entry_q    <= lowest_free(entry_used);
@@ -1195,7 +1215,7 @@ module source_engine
       // take the freshness away.
       W_READ: begin
         w_idle <= idle_q;
-        for (int d = 0; d < NQ; d++) w_at_resume[d] <= blocked[d] && resume[d] == w_x;
+        for (int d = 0; d < NQ; d++) w_at_resume[d] <= blocked[d] && resume[d] == w_seq;
       end
 
       // A rescan takes the kept mask only for a packet that may be filed.
@@ -1287,9 +1307,16 @@ module source_engine
     // A skip sets the resume point of a newly blocked destination to the
     // skipped packet, and a rescan that files a packet moves it past the
     // packet. Both take one shared value, so each point needs no multiplexer
-    // of its own.
+    // of its own. The points are kept as walk sequence numbers, which name
+    // the packets between base and the forward walker as well as their
+    // positions do, and blocked points never fall behind base.
     for (int d = 0; d < NQ; d++)
-      if (resume_load[d]) resume[d] <= w_rescan ? w_next : w_x;
+      if (resume_load[d]) resume[d] <= w_rescan ? w_seq + 1'b1 : w_seq;
+
+`ifndef SYNTHESIS
+    for (int d = 0; d < NQ; d++)
+      if (resume_load[d]) resume_at[d] <= w_rescan ? w_next : w_x;
+`endif
 
     // next packet position, from the word count of the header state
     if (w_state == W_LOOKUP || w_state == W_CHECK) w_next <= advance(w_x, 13'(w_words));
@@ -1306,9 +1333,7 @@ module source_engine
       desc_offer[insert_entry] <= '{words: w_words, mask: d_mask, fresh: fresh_links != '0};
       time_ram[insert_entry]   <= w_rescan ? kept_stamp : w_stamp;
     end
-    // a grant stops the issue, so the two writes never meet
-    if (g_first)       slot_ram[g_tag_q] <= g_slot_q;
-    else if (wb_valid) slot_ram[wb_idx]  <= wb_slot;
+    if (wb_valid) slot_ram[wb_idx] <= wb_slot;
   end
 
 endmodule
