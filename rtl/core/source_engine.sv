@@ -222,11 +222,16 @@ module source_engine
   logic [31:0] seconds_q;
   logic [25:0] ticks_q;
 
-  // per-destination queues, entry 0 is the head
-  logic [1:0]  q_count   [NQ];
-  entry_t      q_entry   [NQ][2];
-  blk_t        q_blk     [NQ][2];
-  logic        q_unicast [NQ][2];
+  // Per-destination queues of two places each. The head is the place that
+  // q_head names, a pop only flips it and a push writes the place after the
+  // last, so the places load the filed packet and nothing else.
+  logic [1:0]  q_count         [NQ];
+  logic        q_head          [NQ];
+  entry_t      q_place_entry   [NQ][2];
+  blk_t        q_place_blk     [NQ][2];
+  logic        q_place_unicast [NQ][2];
+  entry_t      q_head_entry    [NQ];
+  blk_t        q_head_blk      [NQ];
   mask_t       q_nonempty;
   mask_t       q_full;
   mask_t       unicast_head;
@@ -234,7 +239,9 @@ module source_engine
   for (genvar d = 0; d < NQ; d++) begin : g_queue_flags
     assign q_nonempty[d]   = q_count[d] != 2'd0;
     assign q_full[d]       = q_count[d] == 2'd2;
-    assign unicast_head[d] = q_nonempty[d] && q_unicast[d][0];
+    assign q_head_entry[d] = q_place_entry[d][q_head[d]];
+    assign q_head_blk[d]   = q_place_blk[d][q_head[d]];
+    assign unicast_head[d] = q_nonempty[d] && q_place_unicast[d][q_head[d]];
   end
 
   // Header entries, kept twice in LUT RAM so that the grant and the request
@@ -402,7 +409,7 @@ module source_engine
   // queues are found by comparing the heads with the granted entry, which
   // keeps the descriptor read off the pop.
   for (genvar d = 0; d < NQ; d++) begin : g_pop
-    assign popping[d] = grant_cycle && q_nonempty[d] && q_entry[d][0] == grant_entry;
+    assign popping[d] = grant_cycle && q_nonempty[d] && q_head_entry[d] == grant_entry;
   end
 
   //--------------------------------------------------------------------------
@@ -646,7 +653,7 @@ module source_engine
   logic       sel_free;
   logic       sel_ready;
 
-  assign sel_entry = q_entry[sel_q][0];
+  assign sel_entry = q_head_entry[sel_q];
   assign sel_mask  = offer.mask;
   assign sel_free  = ~|(sel_mask & up_q & busy_q);
   assign sel_ready = &(offer_same | ~sel_mask);
@@ -673,7 +680,7 @@ module source_engine
     held = |blocked && block_of(base) == rel_blk;
     if (g_first && block_of(wb_slot.ptr) == rel_blk) held = 1'b1;
     for (int d = 0; d < NQ; d++) begin
-      if (q_nonempty[d] && q_blk[d][0] == rel_blk) held = 1'b1;
+      if (q_nonempty[d] && q_head_blk[d] == rel_blk) held = 1'b1;
       if (slot_active[d] && slot_blk[d] == rel_blk) held = 1'b1;
     end
   end
@@ -835,6 +842,7 @@ module source_engine
       commit_q       <= '0;
       for (int d = 0; d < NQ; d++) begin
         q_count[d]     <= '0;
+        q_head[d]      <= 1'b0;
         slot_active[d] <= 1'b0;
         slot_mask[d]   <= '0;
       end
@@ -928,6 +936,7 @@ module source_engine
       // queue counts; a push and a pop on one queue in the same cycle are merged
       for (int d = 0; d < NQ; d++) begin
         q_count[d] <= q_count[d] + 2'(pushing[d]) - 2'(popping[d]);
+        q_head[d]  <= q_head[d] ^ popping[d];
         if (pushing[d] && (q_count[d] == 2'd0 || (q_count[d] == 2'd1 && popping[d]))) not_ready[d] <= 1'b0;
       end
 
@@ -1151,20 +1160,13 @@ module source_engine
     dropped_entry_q <= grant_entry;
 
     // queue contents
+    // the place after the last is the head's own when the queue is empty,
+    // or full and popped in the same cycle
     for (int d = 0; d < NQ; d++) begin
-      if (popping[d] && q_count[d] == 2'd2) begin
-        q_entry[d][0]   <= q_entry[d][1];
-        q_blk[d][0]     <= q_blk[d][1];
-        q_unicast[d][0] <= q_unicast[d][1];
-      end else if (pushing[d] && (q_count[d] == 2'd0 || popping[d])) begin
-        q_entry[d][0]   <= insert_entry;
-        q_blk[d][0]     <= block_of(w_x);
-        q_unicast[d][0] <= insert_unicast;
-      end
-      if (pushing[d] && (q_count[d] == 2'd2 || (q_count[d] == 2'd1 && !popping[d]))) begin
-        q_entry[d][1]   <= insert_entry;
-        q_blk[d][1]     <= block_of(w_x);
-        q_unicast[d][1] <= insert_unicast;
+      if (pushing[d]) begin
+        q_place_entry[d][q_head[d] ^ q_count[d][0]]   <= insert_entry;
+        q_place_blk[d][q_head[d] ^ q_count[d][0]]     <= block_of(w_x);
+        q_place_unicast[d][q_head[d] ^ q_count[d][0]] <= insert_unicast;
       end
     end
 
@@ -1172,7 +1174,7 @@ module source_engine
     offer_q     <= sel_q;
     offer_entry <= sel_entry;
     offer       <= desc_offer[sel_entry];
-    for (int d = 0; d < NQ; d++) offer_same[d] <= q_nonempty[d] && q_entry[d][0] == sel_entry;
+    for (int d = 0; d < NQ; d++) offer_same[d] <= q_nonempty[d] && q_head_entry[d] == sel_entry;
     req_mask  <= sel_mask;
     req_words <= offer.words;
     req_fresh <= offer.fresh;

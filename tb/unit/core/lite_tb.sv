@@ -476,7 +476,7 @@ module lite_tb;
           for (int d = 0; d < NP; d++)
             if (dut.g_source[p].g_full.engine.grant_orig[d] &&
                 (dut.g_source[p].g_full.engine.q_count[d] == 0 ||
-                 dut.g_source[p].g_full.engine.q_entry[d][0] != dut.grant_entry[p]))
+                 dut.g_source[p].g_full.engine.q_head_entry[d] != dut.grant_entry[p]))
               fail($sformatf("source %0d granted a packet that is not at the head of queue %0d", p, d));
           if ((dut.grant_mask[p] & ~dut.g_source[p].g_full.engine.grant_orig) != '0)
             fail($sformatf("source %0d granted destinations outside its route", p));
