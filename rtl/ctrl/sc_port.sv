@@ -367,7 +367,7 @@ module sc_port #(
       end
       T_CRC: begin
         tx_valid = 1'b1;
-        tx_byte  = byte_index[0] ? tx_crc[7:0] : tx_crc[15:8];
+        tx_byte  = (byte_index[0] ? tx_crc[7:0] : tx_crc[15:8]) ^ {8{tx_cut}};
       end
       default: ;
     endcase
@@ -461,7 +461,8 @@ module sc_port #(
 
         // A packet cut by an abort is filled out to the length in its header
         // and closed with the inverted CRC, so the computer stays in step with
-        // the frames and rejects this one on its CRC.
+        // the frames and rejects this one on its CRC. The CRC register is never
+        // inverted, T_CRC sends it inverted while tx_cut is set.
         T_DATA: begin
           if (rd_valid && !rd_ready && rd_abort) begin
             rd_ready   <= 1'b1;
@@ -469,7 +470,6 @@ module sc_port #(
             tx_discard <= 1'b1;
             byte_index <= '0;
             if (bytes_left == 10'd0) begin
-              tx_crc   <= ~tx_crc;
               tx_state <= T_CRC;
             end else begin
               tx_state <= T_PAD;
@@ -490,10 +490,7 @@ module sc_port #(
           if (tx_take) begin
             tx_crc     <= crc16_byte(tx_crc, tx_byte);
             bytes_left <= 10'(count_down(16'(bytes_left)));
-            if (bytes_left == 10'd1) begin
-              tx_crc   <= ~crc16_byte(tx_crc, tx_byte);
-              tx_state <= T_CRC;
-            end
+            if (bytes_left == 10'd1) tx_state <= T_CRC;
           end
         end
 

@@ -113,7 +113,7 @@ mutants:
 	  $(MUTANT_DIR)/sc_uart_tx.sv tb_ctrl_unit_x.sv 2> $(MUTANT_DIR)/xcheck.build.log
 	vvp -n $(MUTANT_DIR)/xcheck.vvp > $(MUTANT_DIR)/xcheck.log
 	grep -q '^FAIL tb_ctrl_unit_x' $(MUTANT_DIR)/xcheck.log
-	sed -e 's/tx_crc   <= ~crc16_byte(tx_crc, tx_byte);/tx_crc   <= crc16_byte(tx_crc, tx_byte);/' \
+	sed -e 's/ \^ {8{tx_cut}};/;/' \
 	    $(CTRL)/sc_port.sv > $(MUTANT_DIR)/sc_port.sv
 	! cmp -s $(CTRL)/sc_port.sv $(MUTANT_DIR)/sc_port.sv
 	$(VERILATOR) $(VFLAGS) --top-module tb_ctrl_unit -Mdir $(MUTANT_DIR)/cut -GSEED=$(SEED) \
