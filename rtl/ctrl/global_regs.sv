@@ -100,8 +100,13 @@ module global_regs (
     else if (reg_write && in_reply) reply_written[reply_index] <= 1'b1;
   end
 
-  assign reply_read = reply_written[reply_index] ? reply_mem[reply_index] : reply_default(reply_index);
-  assign reply_rid  = reply_written[reply_port] ? reply_mem[reply_port] : reply_default(reply_port);
+  // One read port serves both register reads and the control port, which
+  // takes reply_rid only in a cycle without a register access.
+  logic [3:0] reply_address;
+
+  assign reply_address = reg_read ? reply_index : reply_port;
+  assign reply_read    = reply_written[reply_address] ? reply_mem[reply_address] : reply_default(reply_address);
+  assign reply_rid     = reply_read;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin

@@ -121,7 +121,8 @@ module sc_port #(
   // bytes after the header are then counted down from the field itself, so
   // the count reaches 0 on the last data byte and its low bits are 0 on every
   // word's last byte. Skipping the packet and its CRC runs the same count on
-  // to -2. The gap count stops at 2,047 bit times, above the 1,024 limit.
+  // to -2. The gap count stops at 1,025 bit times, the first count past the
+  // 1,024 limit, so bits 10 and 0 alone show it.
   rx_state_t   rx_state;
   logic [23:0] sync_shift;
   logic [39:0] header_shift;
@@ -138,6 +139,7 @@ module sc_port #(
   logic [15:0] crc;
   logic [15:0] crc_next;
   logic [10:0] gap;
+  logic        gap_over;
   logic        written;
   logic [7:0]  port_event;
 
@@ -153,6 +155,7 @@ module sc_port #(
                         length_field[9:4] == 6'h3F || length_field[1:0] != 2'b01;
   assign words_short  = {1'b0, wr_free_words} - {3'b000, length_field[9:2]};
   assign crc_next     = crc16_byte(crc, rx_byte);
+  assign gap_over     = gap[10] && gap[0];
 
   always_ff @(posedge clk_ctrl or posedge rst_ctrl) begin
     if (rst_ctrl) begin
@@ -176,7 +179,7 @@ module sc_port #(
       lookup_start <= 1'b0;
 
       if (rx_valid || rx_state == R_HUNT) gap <= '0;
-      else if (bit_tick && gap != 11'h7FF) gap <= 11'(count_up(16'(gap)));
+      else if (bit_tick && !gap_over) gap <= 11'(count_up(16'(gap)));
 
       case (rx_state)
         R_HUNT: begin
@@ -261,7 +264,7 @@ module sc_port #(
 
       // a stalled or broken byte ends the packet
       if ((rx_state == R_HEADER || rx_state == R_BODY || rx_state == R_CRC || rx_state == R_SKIP) &&
-          (rx_frame_error || (gap[10] && gap[9:0] != 10'd0))) begin
+          (rx_frame_error || gap_over)) begin
         rx_state   <= R_HUNT;
         sync_shift <= '0;
         if (rx_state != R_SKIP) begin
