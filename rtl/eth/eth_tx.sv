@@ -247,7 +247,6 @@ module eth_tx (
   // stage A, the byte to send
   logic       a_en, a_er, a_crc, a_first, a_fcs;
   logic [7:0] a_data;
-  logic [1:0] a_fcs_index;
 
   // The pops are decided from flags registered a cycle ahead, because the
   // pop steers the input stage in the same cycle.
@@ -281,7 +280,6 @@ module eth_tx (
       a_crc         <= 1'b0;
       a_first       <= 1'b0;
       a_fcs         <= 1'b0;
-      a_fcs_index   <= '0;
       a_data        <= '0;
       sent          <= 1'b0;
     end else begin
@@ -378,7 +376,6 @@ module eth_tx (
         F_FCS: begin
           a_en        <= 1'b1;
           a_fcs       <= 1'b1;
-          a_fcs_index <= step[1:0];
           step        <= step_next;
           if (step == 5'd3) begin
             step        <= '0;
@@ -415,16 +412,19 @@ module eth_tx (
     endcase
   end
 
-  // stage B: CRC and the FCS bytes
+  // Stage B: CRC and the FCS bytes. The FCS goes out from the low byte of
+  // the CRC register, which shifts right by a byte after each FCS byte. A
+  // CRC step on a zero byte and an all-zero register does that shift, so
+  // the step's input is masked outside the frame bytes.
   logic [31:0] crc;
-  logic [31:0] fcs;
+  logic [7:0]  crc_in;
 
-  assign fcs = ~crc;
+  assign crc_in = a_crc ? crc[7:0] ^ a_data : 8'h00;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)          crc <= CRC_INIT;
-    else if (a_first) crc <= CRC_INIT;
-    else if (a_crc)   crc <= crc32_byte(crc, a_data);
+    if (rst)                 crc <= CRC_INIT;
+    else if (a_first)        crc <= CRC_INIT;
+    else if (a_crc || a_fcs) crc <= crc32_byte({crc[31:8], crc_in}, 8'h00);
   end
 
   // The output stage has no reset of its own. When rst_eth arrives during a
@@ -438,7 +438,7 @@ module eth_tx (
   always_ff @(posedge clk) begin
     out_en   <= a_en;
     out_er   <= a_er;
-    out_data <= a_fcs ? fcs[8 * a_fcs_index +: 8] : a_data;
+    out_data <= a_fcs ? ~crc[7:0] : a_data;
     if (rst) begin
       out_en <= out_en && !out_er;
       out_er <= out_en && !out_er;
