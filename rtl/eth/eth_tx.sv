@@ -233,6 +233,8 @@ module eth_tx (
   frame_state_t frame_state;
   logic [4:0]   step;
   logic [111:0] address_bytes;
+  logic [13:0]  address_select;
+  logic [7:0]   address_byte;
   logic [31:0]  word;
   logic [2:0]   word_left;
   logic         word_last;
@@ -253,6 +255,7 @@ module eth_tx (
   logic address_last;
   logic word_one;
   logic need_word;
+  assign address_last = address_select[13];
   assign need_word = frame_state == F_PAYLOAD && word_one && !word_last;
   assign frame_pop = frame_owns && rd_valid && (address_last || need_word);
   assign rd_ready  = header_pop || frame_pop;
@@ -267,21 +270,21 @@ module eth_tx (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      frame_state   <= F_IDLE;
-      step          <= '0;
-      word_left     <= '0;
-      word_one      <= 1'b0;
-      address_last  <= 1'b0;
-      word_last     <= 1'b0;
-      payload_count <= '0;
-      frame_owns    <= 1'b0;
-      a_en          <= 1'b0;
-      a_er          <= 1'b0;
-      a_crc         <= 1'b0;
-      a_first       <= 1'b0;
-      a_fcs         <= 1'b0;
-      a_data        <= '0;
-      sent          <= 1'b0;
+      frame_state    <= F_IDLE;
+      step           <= '0;
+      word_left      <= '0;
+      word_one       <= 1'b0;
+      address_select <= '0;
+      word_last      <= 1'b0;
+      payload_count  <= '0;
+      frame_owns     <= 1'b0;
+      a_en           <= 1'b0;
+      a_er           <= 1'b0;
+      a_crc          <= 1'b0;
+      a_first        <= 1'b0;
+      a_fcs          <= 1'b0;
+      a_data         <= '0;
+      sent           <= 1'b0;
     end else begin
       sent    <= 1'b0;
       a_en    <= 1'b0;
@@ -290,7 +293,7 @@ module eth_tx (
       a_first <= 1'b0;
       a_fcs   <= 1'b0;
       a_data  <= 8'h00;
-      address_last <= frame_state == F_ADDRESS && step == 5'd12;
+      address_select <= {address_select[12:0], frame_state == F_PREAMBLE && step == 5'd7};
 
       case (frame_state)
         F_IDLE: begin
@@ -316,8 +319,7 @@ module eth_tx (
         F_ADDRESS: begin
           a_en   <= 1'b1;
           a_crc  <= 1'b1;
-          a_data <= address_bytes[111:104];
-          step   <= step_next;
+          a_data <= address_byte;
           if (address_last) begin
             payload_count <= '0;
             if (frame_pop && !head_abort) begin
@@ -394,14 +396,21 @@ module eth_tx (
 
   // Addresses, EtherType and payload word, loaded before they are sent. The
   // address bytes are copied in every idle cycle, the last time at the frame
-  // start, and then shifted out one byte per cycle. The looked-up destination
-  // is already held then, because the header stage waited for it, and no
-  // other lookup starts before the frame does.
+  // start, and a one-hot select picks one per cycle. The looked-up
+  // destination is already held at the frame start, because the header
+  // stage waited for it, and the copy keeps it while the next lookup runs.
+  always_comb begin
+    address_byte = '0;
+    for (int k = 0; k < 14; k++) address_byte |= {8{address_select[k]}} & address_bytes[111 - 8 * k -: 8];
+  end
+
+  always_ff @(posedge clk) begin
+    if (frame_state == F_IDLE) address_bytes <= {lookup_mac, station_mac, ethertype};
+  end
+
   always_ff @(posedge clk) begin
     case (frame_state)
-      F_IDLE: address_bytes <= {lookup_mac, station_mac, ethertype};
       F_ADDRESS: begin
-        address_bytes <= {address_bytes[103:0], 8'h00};
         if (address_last && frame_pop && !head_abort) word <= rd_word[31:0];
       end
       F_PAYLOAD: if (word_left != 3'd0) begin
