@@ -35,7 +35,8 @@ module ingress_buffer #(
   localparam int BANKS   = DEPTH_BLOCKS / 4;
   localparam int SINGLES = DEPTH_BLOCKS - 4 * BANKS;
   localparam int SOURCES = BANKS + SINGLES;
-  localparam int GROUPS  = (SOURCES + 3) / 4;
+  localparam int GROUP   = SOURCES > 4 ? 2 : 4;
+  localparam int GROUPS  = (SOURCES + GROUP - 1) / GROUP;
   localparam int RAM_AW  = BANKS > 0 ? 11 : 9;
 
   typedef logic [AW:0] pointer_t;
@@ -389,7 +390,8 @@ module ingress_buffer #(
 
   // Each block's output register keeps its last word, so every bank and
   // block but the one read is masked, and the read data is an OR of all of
-  // them, taken in two registered levels.
+  // them, taken in two registered levels. Past four sources they are taken
+  // in pairs, one LUT per bit each, so the second level is a single LUT.
   logic [35:0] group_data [GROUPS];
 
   always_comb begin
@@ -400,8 +402,8 @@ module ingress_buffer #(
   always_ff @(posedge clk_core) rd_word <= rd_word_next;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    localparam int FIRST = g * 4;
-    localparam int COUNT = (SOURCES - FIRST < 4) ? SOURCES - FIRST : 4;
+    localparam int FIRST = g * GROUP;
+    localparam int COUNT = (SOURCES - FIRST < GROUP) ? SOURCES - FIRST : GROUP;
 
     always_ff @(posedge clk_core) begin
       logic [35:0] merged;
