@@ -236,6 +236,8 @@ module eth_tx (
   logic [13:0]  address_select;
   logic [7:0]   address_byte;
   logic [31:0]  word;
+  logic [3:0]   word_select;
+  logic [7:0]   word_byte;
   logic [2:0]   word_left;
   logic         word_last;
   logic [5:0]   payload_count;
@@ -346,7 +348,7 @@ module eth_tx (
           end else begin
             a_en   <= 1'b1;
             a_crc  <= 1'b1;
-            a_data <= word[31:24];
+            a_data <= word_byte;
             if (payload_count != 6'd63) payload_count <= payload_next;
             word_left <= word_left - 1'b1;
             word_one  <= word_left == 3'd2;
@@ -408,17 +410,23 @@ module eth_tx (
     if (frame_state == F_IDLE) address_bytes <= {lookup_mac, station_mac, ethertype};
   end
 
+  // The payload word is held as loaded, and a one-hot select walks its
+  // bytes from the top.
+  logic word_load;
+
+  assign word_load = frame_pop && !head_abort &&
+                     ((frame_state == F_ADDRESS && address_last) ||
+                      (frame_state == F_PAYLOAD && word_left != 3'd0 && word_one && !word_last));
+
+  always_comb begin
+    word_byte = '0;
+    for (int k = 0; k < 4; k++) word_byte |= {8{word_select[k]}} & word[31 - 8 * k -: 8];
+  end
+
   always_ff @(posedge clk) begin
-    case (frame_state)
-      F_ADDRESS: begin
-        if (address_last && frame_pop && !head_abort) word <= rd_word[31:0];
-      end
-      F_PAYLOAD: if (word_left != 3'd0) begin
-        word <= {word[23:0], 8'h00};
-        if (word_one && !word_last && frame_pop && !head_abort) word <= rd_word[31:0];
-      end
-      default: ;
-    endcase
+    if (word_load) word <= rd_word[31:0];
+    if (word_load)                                          word_select <= 4'b0001;
+    else if (frame_state == F_PAYLOAD && word_left != 3'd0) word_select <= {word_select[2:0], 1'b0};
   end
 
   // Stage B: CRC and the FCS bytes. The FCS goes out from the low byte of
