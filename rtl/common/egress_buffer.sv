@@ -329,7 +329,9 @@ module egress_buffer #(
   logic [QUEUE_BITS:0]    queue_count;
   logic                   queue_write;
   logic                   out_valid;
-  logic [35:0]            out_word;
+  /* verilator lint_off PROCASSINIT */
+  logic [35:0]            out_word = '0;
+  /* verilator lint_on PROCASSINIT */
   logic                   take;
   logic                   load;
   logic                   in_packet_next;
@@ -394,7 +396,6 @@ module egress_buffer #(
       reserved         <= '0;
       issue_ready      <= 1'b0;
       out_valid        <= 1'b0;
-      out_word         <= '0;
       reader_in_packet <= 1'b0;
     end else if (rd_clear) begin
       rd_ptr           <= '0;
@@ -428,10 +429,8 @@ module egress_buffer #(
       // cut with an abort, and the reset waits until the reader has it.
       if (rd_stop) begin
         out_valid <= in_packet_next;
-        out_word  <= ABORT_WORD;
       end else if (load) begin
         out_valid <= 1'b1;
-        out_word  <= queue[queue_head];
       end else if (take) begin
         out_valid <= 1'b0;
       end
@@ -440,6 +439,16 @@ module egress_buffer #(
 
   always_ff @(posedge rd_clk) begin
     if (queue_write) queue[queue_tail] <= queue_in;
+  end
+
+  // The output word is read only with its valid flag, so it needs no reset,
+  // and the abort is loaded through the flip-flops' own synchronous set and
+  // reset rather than a select in front of every bit.
+  always_ff @(posedge rd_clk) begin
+    if (!rd_clear) begin
+      if (rd_stop)   out_word <= ABORT_WORD;
+      else if (load) out_word <= queue[queue_head];
+    end
   end
 
 endmodule
