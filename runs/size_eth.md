@@ -69,7 +69,7 @@ The tree before this work already missed clk_eth on seed 4, and 0878b38 misses i
 - The egress buffer bench passed in all four cases (cut-through 2 blocks, store-and-forward 5 and 1 blocks, accept-whole 1 block). With the abort word replaced by the queue head it fails in store-and-forward at 5 blocks, and it kept running with errors until it was stopped.
 - `make eth-unit` passed in full at 0878b38, with the five buffer mutants and the seven port mutants caught, and `make lint` passed there. At d98e84b the port bench, its four-state run, its lint, `make lint`, the buffer benches on the DP16KD cell model (ingress 9 and 23 blocks, egress store-and-forward 5 blocks and cut-through 2 blocks) and the receive FIFO bench passed. The buffer and port mutants were not run again there.
 
-`make tb-ci TB_JOBS=2 TB_TEST_JOBS=2` on d98e84b had finished 31 of its 34 tests when this record was written. 30 passed, among them every CI policing test but one, tb_eth_counters, tb_r5_reset_eth (whose probes depend on the pace of register accesses) and the link tests, and tb_police_delays failed as its listed miss. The other three had not finished. The policing tests outside CI (tb_police_random and the others) were not run.
+`make tb-ci TB_JOBS=2 TB_TEST_JOBS=2` on d98e84b gave 33 passed and tb_police_delays failed as its listed miss, with no unexpected result, as on the tree before. The passes include every other CI policing test, tb_eth_counters, tb_r5_reset_eth (whose probes depend on the pace of register accesses) and the link tests. The policing tests outside CI (tb_police_random and the others) were not run.
 
 ## Tried and not kept
 
