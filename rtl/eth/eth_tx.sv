@@ -233,7 +233,11 @@ module eth_tx (
   frame_state_t frame_state;
   logic [4:0]   step;
   logic [111:0] address_bytes;
+  logic [13:0]  address_select;
+  logic [7:0]   address_byte;
   logic [31:0]  word;
+  logic [3:0]   word_select;
+  logic [7:0]   word_byte;
   logic [2:0]   word_left;
   logic         word_last;
   logic [5:0]   payload_count;
@@ -247,13 +251,13 @@ module eth_tx (
   // stage A, the byte to send
   logic       a_en, a_er, a_crc, a_first, a_fcs;
   logic [7:0] a_data;
-  logic [1:0] a_fcs_index;
 
   // The pops are decided from flags registered a cycle ahead, because the
   // pop steers the input stage in the same cycle.
   logic address_last;
   logic word_one;
   logic need_word;
+  assign address_last = address_select[13];
   assign need_word = frame_state == F_PAYLOAD && word_one && !word_last;
   assign frame_pop = frame_owns && rd_valid && (address_last || need_word);
   assign rd_ready  = header_pop || frame_pop;
@@ -268,22 +272,21 @@ module eth_tx (
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      frame_state   <= F_IDLE;
-      step          <= '0;
-      word_left     <= '0;
-      word_one      <= 1'b0;
-      address_last  <= 1'b0;
-      word_last     <= 1'b0;
-      payload_count <= '0;
-      frame_owns    <= 1'b0;
-      a_en          <= 1'b0;
-      a_er          <= 1'b0;
-      a_crc         <= 1'b0;
-      a_first       <= 1'b0;
-      a_fcs         <= 1'b0;
-      a_fcs_index   <= '0;
-      a_data        <= '0;
-      sent          <= 1'b0;
+      frame_state    <= F_IDLE;
+      step           <= '0;
+      word_left      <= '0;
+      word_one       <= 1'b0;
+      address_select <= '0;
+      word_last      <= 1'b0;
+      payload_count  <= '0;
+      frame_owns     <= 1'b0;
+      a_en           <= 1'b0;
+      a_er           <= 1'b0;
+      a_crc          <= 1'b0;
+      a_first        <= 1'b0;
+      a_fcs          <= 1'b0;
+      a_data         <= '0;
+      sent           <= 1'b0;
     end else begin
       sent    <= 1'b0;
       a_en    <= 1'b0;
@@ -292,7 +295,7 @@ module eth_tx (
       a_first <= 1'b0;
       a_fcs   <= 1'b0;
       a_data  <= 8'h00;
-      address_last <= frame_state == F_ADDRESS && step == 5'd12;
+      address_select <= {address_select[12:0], frame_state == F_PREAMBLE && step == 5'd7};
 
       case (frame_state)
         F_IDLE: begin
@@ -318,8 +321,7 @@ module eth_tx (
         F_ADDRESS: begin
           a_en   <= 1'b1;
           a_crc  <= 1'b1;
-          a_data <= address_bytes[111:104];
-          step   <= step_next;
+          a_data <= address_byte;
           if (address_last) begin
             payload_count <= '0;
             if (frame_pop && !head_abort) begin
@@ -346,7 +348,7 @@ module eth_tx (
           end else begin
             a_en   <= 1'b1;
             a_crc  <= 1'b1;
-            a_data <= word[31:24];
+            a_data <= word_byte;
             if (payload_count != 6'd63) payload_count <= payload_next;
             word_left <= word_left - 1'b1;
             word_one  <= word_left == 3'd2;
@@ -378,7 +380,6 @@ module eth_tx (
         F_FCS: begin
           a_en        <= 1'b1;
           a_fcs       <= 1'b1;
-          a_fcs_index <= step[1:0];
           step        <= step_next;
           if (step == 5'd3) begin
             step        <= '0;
@@ -397,34 +398,50 @@ module eth_tx (
 
   // Addresses, EtherType and payload word, loaded before they are sent. The
   // address bytes are copied in every idle cycle, the last time at the frame
-  // start, and then shifted out one byte per cycle. The looked-up destination
-  // is already held then, because the header stage waited for it, and no
-  // other lookup starts before the frame does.
-  always_ff @(posedge clk) begin
-    case (frame_state)
-      F_IDLE: address_bytes <= {lookup_mac, station_mac, ethertype};
-      F_ADDRESS: begin
-        address_bytes <= {address_bytes[103:0], 8'h00};
-        if (address_last && frame_pop && !head_abort) word <= rd_word[31:0];
-      end
-      F_PAYLOAD: if (word_left != 3'd0) begin
-        word <= {word[23:0], 8'h00};
-        if (word_one && !word_last && frame_pop && !head_abort) word <= rd_word[31:0];
-      end
-      default: ;
-    endcase
+  // start, and a one-hot select picks one per cycle. The looked-up
+  // destination is already held at the frame start, because the header
+  // stage waited for it, and the copy keeps it while the next lookup runs.
+  always_comb begin
+    address_byte = '0;
+    for (int k = 0; k < 14; k++) address_byte |= {8{address_select[k]}} & address_bytes[111 - 8 * k -: 8];
   end
 
-  // stage B: CRC and the FCS bytes
-  logic [31:0] crc;
-  logic [31:0] fcs;
+  always_ff @(posedge clk) begin
+    if (frame_state == F_IDLE) address_bytes <= {lookup_mac, station_mac, ethertype};
+  end
 
-  assign fcs = ~crc;
+  // The payload word is held as loaded, and a one-hot select walks its
+  // bytes from the top.
+  logic word_load;
+
+  assign word_load = frame_pop && !head_abort &&
+                     ((frame_state == F_ADDRESS && address_last) ||
+                      (frame_state == F_PAYLOAD && word_left != 3'd0 && word_one && !word_last));
+
+  always_comb begin
+    word_byte = '0;
+    for (int k = 0; k < 4; k++) word_byte |= {8{word_select[k]}} & word[31 - 8 * k -: 8];
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_load) word <= rd_word[31:0];
+    if (word_load)                                          word_select <= 4'b0001;
+    else if (frame_state == F_PAYLOAD && word_left != 3'd0) word_select <= {word_select[2:0], 1'b0};
+  end
+
+  // Stage B: CRC and the FCS bytes. The FCS goes out from the low byte of
+  // the CRC register, which shifts right by a byte after each FCS byte. A
+  // CRC step on a zero byte and an all-zero register does that shift, so
+  // the step's input is masked outside the frame bytes.
+  logic [31:0] crc;
+  logic [7:0]  crc_in;
+
+  assign crc_in = a_crc ? crc[7:0] ^ a_data : 8'h00;
 
   always_ff @(posedge clk or posedge rst) begin
-    if (rst)          crc <= CRC_INIT;
-    else if (a_first) crc <= CRC_INIT;
-    else if (a_crc)   crc <= crc32_byte(crc, a_data);
+    if (rst)                 crc <= CRC_INIT;
+    else if (a_first)        crc <= CRC_INIT;
+    else if (a_crc || a_fcs) crc <= crc32_byte({crc[31:8], crc_in}, 8'h00);
   end
 
   // The output stage has no reset of its own. When rst_eth arrives during a
@@ -438,7 +455,7 @@ module eth_tx (
   always_ff @(posedge clk) begin
     out_en   <= a_en;
     out_er   <= a_er;
-    out_data <= a_fcs ? fcs[8 * a_fcs_index +: 8] : a_data;
+    out_data <= a_fcs ? ~crc[7:0] : a_data;
     if (rst) begin
       out_en <= out_en && !out_er;
       out_er <= out_en && !out_er;
