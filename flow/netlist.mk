@@ -41,10 +41,12 @@ top-four-state: $(RTL_FILES) $(SIM_FILES) tb/netlist/tb_four_state.sv tb/netlist
 # blackboxes, take our models in rtl/sim. The Yosys DP16KD declares its
 # parameters but no behaviour, so its file is left out for the fabric models
 # it includes, and the block RAMs take our own model. NO_INCLUDES leaves out
-# the I/O and flip-flop wrapper cells, which synth_ecp5 does not emit.
+# the I/O and flip-flop wrapper cells, which synth_ecp5 does not emit. Our
+# LUT4 and PFUMX models are left out for those of Yosys.
 NETLIST_CELL_DIR = $(shell yosys-config --datdir)/lattice
 NETLIST_CELLS    = $(NETLIST_CELL_DIR)/common_sim.vh $(NETLIST_CELL_DIR)/ccu2c_sim.vh \
                    $(shell yosys-config --datdir)/simcells.v tb/netlist/DP16KD.sv
+NETLIST_MODELS   = $(filter-out rtl/sim/LUT4.sv rtl/sim/PFUMX.sv,$(SIM_FILES))
 NETLIST_JOBS   ?= 6
 NETLIST_VFLAGS  = $(subst $(TB_DIR),$(NETLIST_TB_DIR),$(subst -j $(TB_JOBS),-j $(NETLIST_JOBS),$(TB_VFLAGS))) \
                   -DNO_INCLUDES
@@ -63,7 +65,7 @@ $(NETLIST_TB_DIR)/Vrimini_top: $(NETLIST_SIM) $(SIM_FILES) tb/netlist/DP16KD.sv 
 	for file in $(NETLIST_CELLS); do test -f $$file || { echo "missing $$file"; exit 1; }; done
 	mkdir -p $(NETLIST_TB_DIR)
 	rm -f $@
-	verilator $(NETLIST_VFLAGS) tb/top/public.vlt $(NETLIST_CELLS) $(SIM_FILES) $(NETLIST_SIM) \
+	verilator $(NETLIST_VFLAGS) tb/top/public.vlt $(NETLIST_CELLS) $(NETLIST_MODELS) $(NETLIST_SIM) \
 	  $(abspath $(TB_SOURCES)) > $(NETLIST_TB_DIR)/build.log 2>&1 || { tail -40 $(NETLIST_TB_DIR)/build.log; exit 1; }
 
 netlist-build: $(NETLIST_TB_DIR)/Vrimini_top

@@ -2,7 +2,9 @@
 
 CORE_UNIT_DIR   = $(BUILD)/core/unit
 CORE_UNIT_RTL   := rtl/common/rtr_pkg.sv rtl/common/reset_copy.sv rtl/common/bram_1024x18.sv rtl/core/core_pkg.sv rtl/core/source_engine.sv rtl/core/source_engine_lite.sv \
-                   rtl/core/scheduler.sv rtl/core/crossbar.sv rtl/core/core.sv
+                   rtl/core/scheduler.sv rtl/core/mux4_slice.sv rtl/core/crossbar.sv rtl/core/core.sv
+# models of the fabric cells that the crossbar places, for the benches only
+CORE_SIM_CELLS  := rtl/sim/LUT4.sv rtl/sim/PFUMX.sv
 CORE_UNIT_TESTS := random unicast window aged aged-noage aged_fast pointer overflow oversize dest_down src_reset cycle \
                    aged_unicast aged_pair reset_timing bad_length res_lag res_fit_each res_in_flight res_fresh_race res_tenure \
                    res_handoff_bound res_tenure_alone rescan_write core_first_cycle turn_pointer turn_lapse turn_order stamp_order
@@ -10,10 +12,10 @@ CORE_MISSES     := tb/unit/core/core_misses.txt
 
 .PHONY: core-unit
 
-$(CORE_UNIT_DIR)/core_tb: $(CORE_UNIT_RTL) tb/unit/core/core_tb.sv
+$(CORE_UNIT_DIR)/core_tb: $(CORE_SIM_CELLS) $(CORE_UNIT_RTL) tb/unit/core/core_tb.sv
 	mkdir -p $(CORE_UNIT_DIR)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1 --top-module core_tb \
-	  -Mdir $(CORE_UNIT_DIR)/obj -o ../core_tb $(CORE_UNIT_RTL) tb/unit/core/core_tb.sv > $(CORE_UNIT_DIR)/build.log 2>&1 \
+	  -Mdir $(CORE_UNIT_DIR)/obj -o ../core_tb $(CORE_SIM_CELLS) $(CORE_UNIT_RTL) tb/unit/core/core_tb.sv > $(CORE_UNIT_DIR)/build.log 2>&1 \
 	  || { tail -20 $(CORE_UNIT_DIR)/build.log; exit 1; }
 
 # three cases at a time; aged-noage runs the aged case with ageing forced off and passes only if the multicast
@@ -35,7 +37,8 @@ OOC_CORE_FREQ  ?= 120
 
 .PHONY: ooc-core
 
-$(OOC_CORE_DIR)/%.json: flow/ooc_core.tcl flow/ooc_core.sv rtl/core/core_pkg.sv rtl/core/scheduler.sv rtl/core/crossbar.sv
+$(OOC_CORE_DIR)/%.json: flow/ooc_core.tcl flow/ooc_core.sv rtl/core/core_pkg.sv rtl/core/scheduler.sv rtl/core/crossbar.sv \
+                        rtl/core/mux4_slice.sv rtl/sim/LUT4.sv rtl/sim/PFUMX.sv
 	mkdir -p $(OOC_CORE_DIR)
 	TOP=ooc_$* OUT=$@ yosys -q -l $(OOC_CORE_DIR)/$*.yosys.log -c flow/ooc_core.tcl
 
@@ -76,7 +79,7 @@ OOC_PATHS_DIR = $(BUILD)/core/paths
 
 .PHONY: ooc-core-paths
 
-$(OOC_PATHS_DIR)/core.json: $(CORE_UNIT_RTL) tb/netlist/DP16KD.sv
+$(OOC_PATHS_DIR)/core.json: $(CORE_UNIT_RTL) $(CORE_SIM_CELLS) tb/netlist/DP16KD.sv
 	mkdir -p $(OOC_PATHS_DIR)
 	yosys -q -l $(OOC_PATHS_DIR)/core.yosys.log \
 	  -p "read_slang --keep-hierarchy $(CELL_DECLARATIONS) --top core -D SYNTHESIS $(CORE_UNIT_RTL)" \

@@ -2,7 +2,8 @@
 
 LITE_UNIT_DIR   = $(BUILD)/lite/unit
 LITE_UNIT_RTL   := rtl/common/rtr_pkg.sv rtl/common/reset_copy.sv rtl/common/bram_1024x18.sv rtl/core/core_pkg.sv rtl/core/source_engine.sv rtl/core/source_engine_lite.sv \
-                   rtl/core/scheduler.sv rtl/core/crossbar.sv rtl/core/core.sv
+                   rtl/core/scheduler.sv rtl/core/mux4_slice.sv rtl/core/crossbar.sv rtl/core/core.sv
+LITE_SIM_CELLS  := rtl/sim/LUT4.sv rtl/sim/PFUMX.sv
 LITE_UNIT_TESTS := random unicast window aged aged-noage aged_fast pointer overflow oversize dest_down src_reset cycle \
                    aged_lite aged_lite-noage dest_down_lite src_reset_lite cycle_lite rate_lite bad_length bad_length_lite \
                    fair_link
@@ -10,10 +11,10 @@ LITE_MISSES     := tb/unit/core/lite_misses.txt
 
 .PHONY: core-lite-unit
 
-$(LITE_UNIT_DIR)/lite_tb: $(LITE_UNIT_RTL) tb/unit/core/lite_tb.sv
+$(LITE_UNIT_DIR)/lite_tb: $(LITE_SIM_CELLS) $(LITE_UNIT_RTL) tb/unit/core/lite_tb.sv
 	mkdir -p $(LITE_UNIT_DIR)
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1 --top-module lite_tb \
-	  -Mdir $(LITE_UNIT_DIR)/obj -o ../lite_tb $(LITE_UNIT_RTL) tb/unit/core/lite_tb.sv > $(LITE_UNIT_DIR)/build.log 2>&1 \
+	  -Mdir $(LITE_UNIT_DIR)/obj -o ../lite_tb $(LITE_SIM_CELLS) $(LITE_UNIT_RTL) tb/unit/core/lite_tb.sv > $(LITE_UNIT_DIR)/build.log 2>&1 \
 	  || { tail -20 $(LITE_UNIT_DIR)/build.log; exit 1; }
 
 # three cases at a time; a -noage case runs with ageing forced off and passes only if the multicast starves; a

@@ -32,9 +32,12 @@ top-unit: $(TOP_UNIT_FILES) tb/unit/top/tb_clocks_resets.sv
 # Synthesis in this folder. read_slang takes the ECP5 cell declarations as a
 # library, because blackboxes read by read_verilog -lib lose their parameters.
 # That file has no DP16KD, which the block RAM wrappers place, so its ports and
-# parameters come from our own model and the cell is kept as a black box.
+# parameters come from our own model and the cell is kept as a black box. The
+# LUT4 and PFUMX that the crossbar places are declared by their models in the
+# same way.
 ECP5_CELLS_BB = $(shell yosys-config --datdir)/ecp5/cells_bb.v
-CELL_DECLARATIONS = -v $(ECP5_CELLS_BB) -v tb/netlist/DP16KD.sv --blackboxed-module DP16KD
+CELL_DECLARATIONS = -v $(ECP5_CELLS_BB) -v tb/netlist/DP16KD.sv --blackboxed-module DP16KD \
+                    -v rtl/sim/LUT4.sv --blackboxed-module LUT4 -v rtl/sim/PFUMX.sv --blackboxed-module PFUMX
 
 # One synthesis of the whole design ended in a segmentation fault in a worker
 # thread whose stack had run out, and the next run of the same input passed.
@@ -53,7 +56,7 @@ YOSYS_STACK_KB ?= 262144
 # on D, and so joins its clock's set, when that set is not itself small.
 SMALL_SET ?= 4
 
-$(TOP_BUILD)/$(TOP).json: $(RTL_FILES) tb/netlist/DP16KD.sv scripts/small_control_sets.py
+$(TOP_BUILD)/$(TOP).json: $(RTL_FILES) tb/netlist/DP16KD.sv rtl/sim/LUT4.sv rtl/sim/PFUMX.sv scripts/small_control_sets.py
 	mkdir -p $(TOP_BUILD)
 	rm -f $(TOP_BUILD)/flops.il $(TOP_BUILD)/small_sets.txt $(TOP_BUILD)/small_sets.ys $(TOP_BUILD)/small_sets.log
 	ulimit -s $(YOSYS_STACK_KB) && yosys -q -l $(TOP_BUILD)/yosys.log \

@@ -55,6 +55,10 @@ module crossbar
     endcase
   endfunction
 
+  if (group_first(1) != 4) begin : g_group_check
+    $error("crossbar: the Ethernet group's multiplexer takes exactly four sources");
+  end
+
   logic [XW-1:0] src_marked [NP];
 
   for (genvar s = 0; s < NP; s++) begin : g_source
@@ -63,6 +67,7 @@ module crossbar
 
   // destination set-up
   vec_t       select [NP];
+  vec_t       select_eth;
   logic [3:0] select_index [NP];
   logic [TAG_BITS-1:0] want_tag [NP];
   vec_t       active;
@@ -84,7 +89,25 @@ module crossbar
     // is safe because the set-up is in place at least three cycles before a
     // transfer's first word leaves its engine (core.sv). No reset is needed,
     // since take needs active.
-    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    //
+    // The Ethernet group takes the low bits of the source index through
+    // slice multiplexers, and its register clears while no Ethernet source
+    // is selected, which a synchronous reset does at no LUT cost. The
+    // three-source groups keep their AND-OR, which takes two LUT4 per bit,
+    // as a slice multiplexer would.
+    logic [XW-1:0] eth_pick;
+
+    mux4_slice #(.WIDTH(XW)) eth_mux (
+      .in0(src_marked[0]), .in1(src_marked[1]), .in2(src_marked[2]), .in3(src_marked[3]),
+      .sel(select_index[d][1:0]), .out(eth_pick)
+    );
+
+    always_ff @(posedge clk) begin
+      if (select_eth[d]) part_q[0] <= eth_pick;
+      else               part_q[0] <= '0;
+    end
+
+    for (genvar g = 1; g < GROUPS; g++) begin : g_group
       always_ff @(posedge clk) begin
         logic [XW-1:0] merged;
         merged = '0;
@@ -113,14 +136,16 @@ module crossbar
 
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
-        select[d]    <= '0;
-        active[d]    <= 1'b0;
-        dst_taken[d] <= 1'b0;
-        dst_end[d]   <= 1'b0;
+        select[d]     <= '0;
+        select_eth[d] <= 1'b0;
+        active[d]     <= 1'b0;
+        dst_taken[d]  <= 1'b0;
+        dst_end[d]    <= 1'b0;
       end else begin
         if (load[d]) begin
-          select[d] <= one_hot(load_source);
-          active[d] <= 1'b1;
+          select[d]     <= one_hot(load_source);
+          select_eth[d] <= load_source < 4'(group_first(1));
+          active[d]     <= 1'b1;
         end else if (take[d] && mux_q[d][BIT_EOP]) begin
           active[d] <= 1'b0;
         end
