@@ -85,10 +85,12 @@ module source_engine_lite
     return {p[AW], p[AW-1:0] + 1'b1};
   endfunction
 
-  // committed words from position p up to the commit pointer c
-  function automatic ptr_t committed_from(input ptr_t p, input ptr_t c);
-    if (p[AW] == c[AW]) return {1'b0, c[AW-1:0] - p[AW-1:0]};
-    return ptr_t'(WORDS) - ptr_t'(p[AW-1:0]) + ptr_t'(c[AW-1:0]);
+  // Whether the end p of a packet of at most WORDS words lies beyond the
+  // commit pointer c. On one lap that is p above c, and across the wrap it
+  // is p at or below c, since an end equal to c a lap away would be WORDS
+  // words past it.
+  function automatic logic beyond(input ptr_t p, input ptr_t c);
+    return (p[AW-1:0] > c[AW-1:0]) ^ p[AW] ^ c[AW];
   endfunction
 
   // the scheduler answers every request of this engine with entry 0, and
@@ -121,7 +123,6 @@ module source_engine_lite
   logic [13:0]           w_len;
   logic [WORDS_BITS:0]   w_words;
   logic                  w_bad;
-  ptr_t                  w_avail;
   ptr_t                  w_resync;
   logic                  w_fits_eth;
   logic                  w_fits_sc;
@@ -156,7 +157,8 @@ module source_engine_lite
   mask_t                 slot_mask;
   logic [TAG_BITS-1:0]   slot_tag;
   ptr_t                  slot_ptr;
-  logic [WORDS_BITS:0]   slot_rem;
+  ptr_t                  slot_end;
+  logic                  slot_last;
   logic [1:0]            slot_kind;
   logic [1:0]            slot_count;
   logic [31:0]           slot_seconds;
@@ -170,6 +172,7 @@ module source_engine_lite
   assign room      = &(dest_room | ~slot_mask);
   assign issue     = slot_active && room && !walker_read && !flushing;
   assign abort_now = slot_active && room && flushing;
+  assign slot_last = step(slot_ptr) == slot_end;
   assign started   = grant && grant_any;
 
   assign rd_en   = walker_read || issue;
@@ -199,7 +202,7 @@ module source_engine_lite
     end else if (issue) begin
       ret_new.valid = 1'b1;
       ret_new.kind  = slot_kind;
-      ret_new.last  = slot_rem == (WORDS_BITS + 1)'(1);
+      ret_new.last  = slot_last;
     end
   end
 
@@ -251,11 +254,9 @@ module source_engine_lite
       w_seconds <= time_seconds;
       w_ticks   <= time_ticks;
     end
-    if (w_state == W_HEADER) begin
-      w_avail  <= committed_from(w_x, commit_q);
-      w_resync <= commit_q;
-    end
+    if (w_state == W_HEADER) w_resync <= commit_q;
     if (grant) begin
+      slot_end     <= w_next;
       slot_count   <= w_len[1:0];
       slot_seconds <= w_seconds;
       slot_ticks   <= w_ticks;
@@ -269,6 +270,13 @@ module source_engine_lite
 
   assign aged_valid = aged;
   assign aged_mask  = w_route;
+
+  // The count has no reset and clears while no packet ages, so the clear
+  // goes to the flip-flops' synchronous reset instead of into logic.
+  always_ff @(posedge clk) begin
+    if (!aging)    age <= '0;
+    else if (!aged) age <= age + 1'b1;
+  end
 
   // release pointer: the running transfer's read position, or the start of
   // the next packet
@@ -295,11 +303,9 @@ module source_engine_lite
       slot_mask    <= '0;
       slot_tag     <= '0;
       slot_ptr     <= '0;
-      slot_rem     <= '0;
       slot_kind    <= '0;
       aging        <= 1'b0;
       aged         <= 1'b0;
-      age          <= '0;
       release_q    <= '0;
       req_valid    <= 1'b0;
       cnt_event    <= '0;
@@ -322,27 +328,33 @@ module source_engine_lite
             looking <= 1'b1;
           end
 
+        // A packet longer than the buffer could never have been committed
+        // whole, and the room test below takes only ends at most one buffer
+        // length on.
         W_HEADER: begin
           w_words    <= (w_len < 14'd12) ? (WORDS_BITS + 1)'(3) : (WORDS_BITS + 1)'((15'(w_len) + 15'd3) >> 2);
-          w_bad      <= w_len < 14'd12 || 32'(w_len) > MAX_PKT_LINK;
+          w_bad      <= w_len < 14'd12 || 32'(w_len) > MAX_PKT_LINK || 32'(w_len) > 4 * WORDS;
           w_fits_eth <= 32'(w_len) <= MAX_PKT_ETH;
           w_fits_sc  <= 32'(w_len) <= MAX_PKT_SC;
           w_state    <= W_LOOKUP;
         end
 
         W_LOOKUP: begin
-          if (32'(w_words) > 32'(w_avail)) w_bad <= 1'b1;
           if (lk_take) begin
             w_state <= W_LKWAIT;
             looking <= 1'b0;
           end
         end
 
-        W_LKWAIT:
+        // A packet that runs past the committed words has a bad length.
+        // Its end, w_next, follows w_words by a cycle, so it is ready here.
+        W_LKWAIT: begin
+          if (beyond(w_next, w_resync)) w_bad <= 1'b1;
           if (lk_done) begin
             w_lookup <= lk_mask;
             w_state  <= W_DECIDE;
           end
+        end
 
         // drop a packet with a bad length or no destination, or offer it.
         // The end of a packet with a bad length is unknown, so the walker
@@ -396,17 +408,15 @@ module source_engine_lite
       if (grant) begin
         slot_mask    <= grant_mask;
         slot_ptr     <= w_x;
-        slot_rem     <= w_words;
         slot_kind    <= 2'd0;
       end else if (issue) begin
         slot_ptr <= step(slot_ptr);
-        slot_rem <= slot_rem - 1'b1;
         if (slot_kind != 2'd3) slot_kind <= slot_kind + 2'd1;
       end
 
-      if (started)                                            slot_active <= 1'b1;
-      else if (issue && slot_rem == (WORDS_BITS + 1)'(1))     slot_active <= 1'b0;
-      else if (abort_now)                                     slot_active <= 1'b0;
+      if (started)                 slot_active <= 1'b1;
+      else if (issue && slot_last) slot_active <= 1'b0;
+      else if (abort_now)          slot_active <= 1'b0;
       if (abort_now) cnt_event[EV_ABORT] <= 1'b1;
 
       // ageing from the first offer until the grant
@@ -415,9 +425,7 @@ module source_engine_lite
         aged  <= 1'b0;
       end else if (!aging && req_valid) begin
         aging <= 1'b1;
-        age   <= '0;
       end else if (aging && !aged) begin
-        age <= age + 1'b1;
         if (age == $bits(age)'(AGE_LIMIT - 1)) begin
           aged               <= 1'b1;
           cnt_event[EV_AGED] <= 1'b1;
