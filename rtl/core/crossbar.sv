@@ -61,6 +61,16 @@ module crossbar
 
   logic [XW-1:0] src_marked [NP];
 
+`ifndef SYNTHESIS
+  vec_t                         valid_before;
+  logic [NP-1:0][TAG_BITS-1:0] tag_before;
+
+  always @(posedge clk) begin
+    valid_before <= src_valid;
+    tag_before   <= src_tag;
+  end
+`endif
+
   for (genvar s = 0; s < NP; s++) begin : g_source
     assign src_marked[s] = {src_valid[s] ? src_tag[s] : IDLE, src_word[s]};
   end
@@ -74,14 +84,11 @@ module crossbar
 
   // multiplexer stage
   logic [XW-1:0] mux_q [NP];
-  logic [3:0]    mux_from [NP];
-  vec_t          mux_any;
+  logic [1:0]    recent_load [NP];
   vec_t          take;
 
   for (genvar d = 0; d < NP; d++) begin : g_dest
     logic [XW-1:0] part_q [GROUPS];
-    logic [3:0]    part_from;
-    logic          part_any;
 
     // The partial stage takes the place of the old source register, so a
     // word still reaches mux_q two cycles after it leaves its engine. It
@@ -118,30 +125,34 @@ module crossbar
       end
     end
 
-    always_ff @(posedge clk) begin
-      part_from <= select_index[d];
-      part_any  <= |select[d];
-    end
 
 `ifndef SYNTHESIS
-    // the set-up must lead the transfer's first word
+    // the set-up must lead the transfer's first word, in the load cycle and
+    // the one before, whose words take does not look at
     always @(posedge clk) begin
-      if (!rst && load[d] && src_valid[load_source] && src_tag[load_source] == load_tag)
+      if (!rst && load[d] && (src_valid[load_source] && src_tag[load_source] == load_tag ||
+                              valid_before[load_source] && tag_before[load_source] == load_tag))
         $error("crossbar: a word for destination %0d left source %0d before its set-up", d, load_source);
     end
 `endif
 
-    assign take[d] = active[d] && mux_any[d] && mux_from[d] == select_index[d] &&
-                     mux_q[d][XW-1 -: TAG_BITS] == want_tag[d];
+    // For two cycles after a load, mux_q still holds words that the old
+    // select picked, so take waits them out. A transfer's first word leaves
+    // its engine at least three cycles after the set-up is in place, so none
+    // of its words is in those two.
+    assign take[d] = active[d] && recent_load[d] == 2'b00 && mux_q[d][XW-1 -: TAG_BITS] == want_tag[d];
 
     always_ff @(posedge clk or posedge rst) begin
       if (rst) begin
-        select[d]     <= '0;
-        select_eth[d] <= 1'b0;
-        active[d]     <= 1'b0;
-        dst_taken[d]  <= 1'b0;
-        dst_end[d]    <= 1'b0;
+        select[d]      <= '0;
+        select_eth[d]  <= 1'b0;
+        active[d]      <= 1'b0;
+        dst_taken[d]   <= 1'b0;
+        dst_end[d]     <= 1'b0;
+        recent_load[d] <= '0;
       end else begin
+        recent_load[d] <= {recent_load[d][0], load[d]};
+
         if (load[d]) begin
           select[d]     <= one_hot(load_source);
           select_eth[d] <= load_source < 4'(group_first(1));
@@ -155,16 +166,13 @@ module crossbar
       end
     end
 
-    // No reset, since take needs active, which the reset clears. The index
-    // is compared only while mux_any shows a select that was loaded.
+    // no reset, since take needs active, which the reset clears
     always_ff @(posedge clk) begin
       if (load[d]) begin
         want_tag[d]     <= load_tag;
         select_index[d] <= load_source;
       end
-      mux_q[d]    <= part_q[0] | part_q[1] | part_q[2] | part_q[3];
-      mux_from[d] <= part_from;
-      mux_any[d]  <= part_any;
+      mux_q[d] <= part_q[0] | part_q[1] | part_q[2] | part_q[3];
     end
 
     // Egress copy of the strobe, which can be placed at the egress. Its own
