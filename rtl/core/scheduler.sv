@@ -632,6 +632,7 @@ module scheduler
   vec_t clash;
   vec_t ahead;
   vec_t ahead_in [NP];
+  vec_t ahead_of [NP];
   vec_t gq_after;
   logic fallback;
   logic any_eligible;
@@ -674,7 +675,7 @@ module scheduler
     assign eligible[s] = d_base[s] && !(|(d_mask[s] & busy)) && !settle_pass;
     assign clash[s]    = |(d_mask[s] & taken);
     assign joins[s]    = eligible[s] && (d_winpre[s] || fallback) && !clash[s] && !gsel[s] && !gq[s];
-    assign ahead[s]    = |(safe & ahead_in[s]) || settle[0];
+    assign ahead[s]    = |(safe & ahead_of[s]) || settle[0];
     assign gsel[s]     = safe[s] && !ahead[s];
   end
 
@@ -690,6 +691,14 @@ module scheduler
 
   assign gq_after = after(gq);
 
+  // Of two sources exactly one is ahead of the other, so only the sources
+  // below s are registered and the rest are read from their own rows.
+  always_comb begin
+    for (int s = 0; s < NP; s++)
+      for (int t = 0; t < NP; t++)
+        ahead_of[s][t] = t < s ? ahead_in[s][t] : t > s && !ahead_in[t][s];
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       safe         <= '0;
@@ -698,7 +707,7 @@ module scheduler
       stuck        <= '0;
       fallback     <= 1'b0;
       any_eligible <= 1'b0;
-      for (int s = 0; s < NP; s++) ahead_in[s] <= vec_t'((1 << s) - 1);
+      for (int s = 0; s < NP; s++) ahead_in[s] <= '1;
     end else begin
       safe         <= joins;
       gq           <= gsel;
@@ -710,9 +719,7 @@ module scheduler
       // grant; taken from the registered grant, so it lags by a cycle
       if (|gq) begin
         for (int s = 0; s < NP; s++)
-          for (int t = 0; t < NP; t++)
-            ahead_in[s][t] <= (t < s) ? (gq_after[t] || !gq_after[s])
-                                      : (t > s && gq_after[t] && !gq_after[s]);
+          for (int t = 0; t < s; t++) ahead_in[s][t] <= gq_after[t] || !gq_after[s];
       end
 
       // let every eligible request in once the picks have agreed on no
