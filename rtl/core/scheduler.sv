@@ -544,13 +544,15 @@ module scheduler
   // beside it, since the pointers now also feed the turns. A granted
   // destination is busy for more than the extra cycle, and every request
   // for it is dropped while it is busy, so no pick reads the old pointer.
+  // The pointers start with no source after them, which gives the same
+  // order as all after them and leaves bit 0 constant at zero.
   vec_t pointer_after;
   vec_t pointer_load;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       pointer_load <= '0;
-      for (int d = 0; d < NP; d++) dest_after[d] <= '1;
+      for (int d = 0; d < NP; d++) dest_after[d] <= '0;
     end else begin
       pointer_load <= gm_now;
       for (int d = 0; d < NP; d++)
