@@ -201,6 +201,7 @@ module scheduler
   (* fsm_encoding = "none" *) logic [3:0] res_last;
   vec_t       res_pick;
   vec_t       pick_mask;
+  vec_t       res_mask_next;
   logic       res_release;
   logic       res_take;
   logic       res_handoff;
@@ -232,6 +233,12 @@ module scheduler
 
   // The holder's set is kept from the take-over, since an aged candidate
   // keeps its set, and ANDed with the port-up mask every cycle.
+  always_comb begin
+    if (res_take)                       res_mask_next = pick_mask & dest_up;
+    else if (res_valid && !res_release) res_mask_next = res_set & dest_up;
+    else                                res_mask_next = '0;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       res_valid <= 1'b0;
@@ -242,18 +249,15 @@ module scheduler
       res_last  <= 4'(NP - 1);
     end else begin
       res_pick <= round_robin(aged_valid, res_last);
+      res_mask <= res_mask_next;
       if (res_take) begin
         res_valid <= 1'b1;
         res_src   <= res_pick;
         res_last  <= index_of(res_pick);
         res_set   <= pick_mask;
-        res_mask  <= pick_mask & dest_up;
-      end else if (res_valid && !res_release) begin
-        res_mask  <= res_set & dest_up;
-      end else begin
+      end else if (!(res_valid && !res_release)) begin
         res_valid <= 1'b0;
         res_src   <= '0;
-        res_mask  <= '0;
       end
     end
   end
@@ -345,14 +349,15 @@ module scheduler
       res_bound <= '0;
   end
 
-  // room of each destination for each size class, less the words that can
-  // still be on their way into it
-  vec_t room_for [FIT_CLASSES];
+  // Reserved destinations without room for each size class, less the words
+  // that can still be on their way into them. Read only with b_hit, which
+  // the reset clears, so no reset.
+  vec_t res_short [FIT_CLASSES];
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < FIT_CLASSES; c++)
       for (int d = 0; d < NP; d++)
-        room_for[c][d] <= dest_free[d] >= free_t'(class_words(c) + RES_LAG);
+        res_short[c][d] <= res_mask_next[d] && dest_free[d] < free_t'(class_words(c) + RES_LAG);
   end
 
   // A link is idle once it has been free for IDLE_QUIET cycles, which covers
@@ -485,7 +490,7 @@ module scheduler
       b_shorter[s] <= req_words[s] < res_bound;
       for (int c = 0; c < FIT_CLASSES; c++) begin
         b_within[s][c] <= req_words[s] <= words_t'(class_words(c));
-        b_tight[s][c]  <= |(a_mask[s] & res_mask & ~room_for[c]);
+        b_tight[s][c]  <= |(a_mask[s] & res_short[c]);
       end
     end
     for (int s = 0; s < PORT_LINK0; s++)
