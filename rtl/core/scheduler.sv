@@ -466,7 +466,7 @@ module scheduler
   logic [PORT_LINK0-1:0] b_fresh;
   logic [FIT_CLASSES-1:0] b_within [NP];
   logic [FIT_CLASSES-1:0] b_tight  [NP];
-  logic [NL-1:0]          b_unicast [PORT_LINK0];
+  logic [PORT_LINK0-1:0]  b_one_link;
 
   for (genvar s = 0; s < NP; s++) begin : g_stage_a
     vec_t held;
@@ -493,8 +493,12 @@ module scheduler
         b_tight[s][c]  <= |(a_mask[s] & res_short[c]);
       end
     end
-    for (int s = 0; s < PORT_LINK0; s++)
-      for (int l = 0; l < NL; l++) b_unicast[s][l] <= a_mask[s] == one_hot(4'(PORT_LINK0 + l));
+    for (int s = 0; s < PORT_LINK0; s++) begin
+      logic single;
+      single = 1'b0;
+      for (int l = 0; l < NL; l++) single = single || a_mask[s] == one_hot(4'(PORT_LINK0 + l));
+      b_one_link[s] <= single;
+    end
     b_fresh <= req_fresh;
   end
 
@@ -511,7 +515,7 @@ module scheduler
 
     assign fits = |(b_within[s] & ~b_tight[s]);
     if (s < PORT_LINK0) begin : g_eth
-      assign fresh_idle = |(b_unicast[s] & link_open) && b_fresh[s];
+      assign fresh_idle = b_one_link[s] && |(b_mask[s][PORT_SC0-1:PORT_LINK0] & link_open) && b_fresh[s];
     end else begin : g_other
       assign fresh_idle = 1'b0;
     end
