@@ -163,15 +163,18 @@ module scheduler
   // busy vector, set in the cycle after a grant, and words left per
   // destination for the reservation
   words_t rem [NP];
+  vec_t   busy_recent;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      busy   <= '0;
-      gm_now <= '0;
+      busy        <= '0;
+      busy_recent <= '0;
+      gm_now      <= '0;
       for (int d = 0; d < NP; d++) rem[d] <= '0;
     end else begin
-      busy   <= (busy & ~dest_release) | gm_next;
-      gm_now <= gm_next;
+      busy        <= (busy & ~dest_release) | gm_next;
+      busy_recent <= busy | gm_next;
+      gm_now      <= gm_next;
       for (int d = 0; d < NP; d++) begin
         if (gm_now[d])                         rem[d] <= gw_now;
         else if (dest_word[d] && rem[d] != '0) rem[d] <= rem[d] - 1'b1;
@@ -573,7 +576,10 @@ module scheduler
   always_ff @(posedge clk) pointer_after <= after(gq);
 
   //--------------------------------------------------------------------------
-  // stages B, P, C and D
+  // Stages B, P, C and D. A request clear of the busy vector in one cycle
+  // meets the next one only in the grant of that cycle, so stage P skips
+  // its own busy check and C checks against the destinations busy in
+  // either of its two cycles.
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -584,8 +590,8 @@ module scheduler
     end else begin
       b_base <= a_base;
       for (int s = 0; s < NP; s++) begin
-        p_base[s] <= b_go[s] && !gq[s] && !(|(b_mask[s] & busy));
-        c_base[s] <= p_base[s] && !gq[s] && !(|(p_mask[s] & busy));
+        p_base[s] <= b_go[s] && !gq[s];
+        c_base[s] <= p_base[s] && !gq[s] && !(|(p_mask[s] & busy_recent));
         d_base[s] <= c_base[s] && !gq[s] && !(|(c_mask[s] & busy));
       end
     end
