@@ -163,17 +163,20 @@ module scheduler
   // busy vector, set in the cycle after a grant, and words left per
   // destination for the reservation
   words_t rem [NP];
-  vec_t   busy_recent;
+  vec_t   busy_two;
+  vec_t   busy_three;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       busy        <= '0;
-      busy_recent <= '0;
+      busy_two    <= '0;
+      busy_three  <= '0;
       gm_now      <= '0;
       for (int d = 0; d < NP; d++) rem[d] <= '0;
     end else begin
       busy        <= (busy & ~dest_release) | gm_next;
-      busy_recent <= busy | gm_next;
+      busy_two    <= busy | gm_next;
+      busy_three  <= busy_two | gm_next;
       gm_now      <= gm_next;
       for (int d = 0; d < NP; d++) begin
         if (gm_now[d])                         rem[d] <= gw_now;
@@ -576,10 +579,11 @@ module scheduler
   always_ff @(posedge clk) pointer_after <= after(gq);
 
   //--------------------------------------------------------------------------
-  // Stages B, P, C and D. A request clear of the busy vector in one cycle
-  // meets the next one only in the grant of that cycle, so stage P skips
-  // its own busy check and C checks against the destinations busy in
-  // either of its two cycles.
+  // Stages B, P, C and D. The destinations busy in any of three cycles are
+  // those busy in the first and those granted since, so a request is
+  // checked against them once on its way into D, in place of a check in
+  // each of P, C and D. Stage C feeds only D and the winner bit, which is
+  // read only together with D.
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -591,8 +595,8 @@ module scheduler
       b_base <= a_base;
       for (int s = 0; s < NP; s++) begin
         p_base[s] <= b_go[s] && !gq[s];
-        c_base[s] <= p_base[s] && !gq[s] && !(|(p_mask[s] & busy_recent));
-        d_base[s] <= c_base[s] && !gq[s] && !(|(c_mask[s] & busy));
+        c_base[s] <= p_base[s] && !gq[s];
+        d_base[s] <= c_base[s] && !gq[s] && !(|(c_mask[s] & busy_three));
       end
     end
   end
