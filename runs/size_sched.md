@@ -48,7 +48,7 @@ Every stage checked its request against the busy vector. A destination is busy i
 
 Each cut was run in a lockstep testbench outside the repository, which drives the scheduler of 8047f8d and the new one with the same random requests, aged candidates, waiting queues, releases, words, free counts and port-up changes, and compares every output in every cycle. A tenure of 64 cycles was used so that tenures run out, and random resets were included. Every cut gave 0 mismatches over at least 400,000 cycles (two or three seeds of 200,000 or 300,000 cycles, and for the first cut one more seed with the full tenure), with grants in about 40% of the cycles and a holder in about half. Each 200,000 cycles held 50 to 70 fallback cycles, about 9,500 admissions to a reserved destination and 1,200 to 1,600 settling starts. Planted errors all gave mismatches: the settling cycle dropped from the final pick and the order register loaded in cycles without a grant (both on the variant that was not kept), the two-cycle and the three-cycle busy vectors without the grant, and the one-link bit set for any request that includes a link.
 
-`make core-unit` on e548e62 passed all 29 cases. On the same tree `make tb-one` passed tb_case_rr_per_destination (link 4 served Ethernet 0 and 1 16 times each, longest run 1), tb_r2_latency_idle (worst 0.879 us), tb_case_reservation_starvation (multicast granted after 2.6 us), tb_unit_s9_unicast_ageing (67.4 us), tb_s6_aged_own_source, tb_unit_overlapping_aged, tb_smoke, tb_case_window_latency and tb_r2_latency_a. tb_unit_multicast_then_idle, a listed miss, had not finished when this record was written, and `make tb-ci` was not run, because it takes about 84 minutes at two tests at a time on this machine.
+`make core-unit` on e548e62 passed all 29 cases. On the same tree `make tb-one` passed tb_case_rr_per_destination (link 4 served Ethernet 0 and 1 16 times each, longest run 1), tb_r2_latency_idle (worst 0.879 us), tb_case_reservation_starvation (multicast granted after 2.6 us), tb_unit_s9_unicast_ageing (67.4 us), tb_s6_aged_own_source, tb_unit_overlapping_aged, tb_smoke, tb_case_window_latency and tb_r2_latency_a. tb_unit_multicast_then_idle failed as its listed miss (idle_link_start 49.515 us, listed up to 49.52 us), and `make tb-ci` was not run, because it takes about 84 minutes at two tests at a time on this machine.
 
 ## Tried and not kept
 
