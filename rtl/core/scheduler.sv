@@ -163,15 +163,21 @@ module scheduler
   // busy vector, set in the cycle after a grant, and words left per
   // destination for the reservation
   words_t rem [NP];
+  vec_t   busy_two;
+  vec_t   busy_three;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
-      busy   <= '0;
-      gm_now <= '0;
+      busy        <= '0;
+      busy_two    <= '0;
+      busy_three  <= '0;
+      gm_now      <= '0;
       for (int d = 0; d < NP; d++) rem[d] <= '0;
     end else begin
-      busy   <= (busy & ~dest_release) | gm_next;
-      gm_now <= gm_next;
+      busy        <= (busy & ~dest_release) | gm_next;
+      busy_two    <= busy | gm_next;
+      busy_three  <= busy_two | gm_next;
+      gm_now      <= gm_next;
       for (int d = 0; d < NP; d++) begin
         if (gm_now[d])                         rem[d] <= gw_now;
         else if (dest_word[d] && rem[d] != '0) rem[d] <= rem[d] - 1'b1;
@@ -201,6 +207,7 @@ module scheduler
   (* fsm_encoding = "none" *) logic [3:0] res_last;
   vec_t       res_pick;
   vec_t       pick_mask;
+  vec_t       res_mask_next;
   logic       res_release;
   logic       res_take;
   logic       res_handoff;
@@ -232,6 +239,12 @@ module scheduler
 
   // The holder's set is kept from the take-over, since an aged candidate
   // keeps its set, and ANDed with the port-up mask every cycle.
+  always_comb begin
+    if (res_take)                       res_mask_next = pick_mask & dest_up;
+    else if (res_valid && !res_release) res_mask_next = res_set & dest_up;
+    else                                res_mask_next = '0;
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       res_valid <= 1'b0;
@@ -242,18 +255,15 @@ module scheduler
       res_last  <= 4'(NP - 1);
     end else begin
       res_pick <= round_robin(aged_valid, res_last);
+      res_mask <= res_mask_next;
       if (res_take) begin
         res_valid <= 1'b1;
         res_src   <= res_pick;
         res_last  <= index_of(res_pick);
         res_set   <= pick_mask;
-        res_mask  <= pick_mask & dest_up;
-      end else if (res_valid && !res_release) begin
-        res_mask  <= res_set & dest_up;
-      end else begin
+      end else if (!(res_valid && !res_release)) begin
         res_valid <= 1'b0;
         res_src   <= '0;
-        res_mask  <= '0;
       end
     end
   end
@@ -345,14 +355,15 @@ module scheduler
       res_bound <= '0;
   end
 
-  // room of each destination for each size class, less the words that can
-  // still be on their way into it
-  vec_t room_for [FIT_CLASSES];
+  // Reserved destinations without room for each size class, less the words
+  // that can still be on their way into them. Read only with b_hit, which
+  // the reset clears, so no reset.
+  vec_t res_short [FIT_CLASSES];
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < FIT_CLASSES; c++)
       for (int d = 0; d < NP; d++)
-        room_for[c][d] <= dest_free[d] >= free_t'(class_words(c) + RES_LAG);
+        res_short[c][d] <= res_mask_next[d] && dest_free[d] < free_t'(class_words(c) + RES_LAG);
   end
 
   // A link is idle once it has been free for IDLE_QUIET cycles, which covers
@@ -461,7 +472,7 @@ module scheduler
   logic [PORT_LINK0-1:0] b_fresh;
   logic [FIT_CLASSES-1:0] b_within [NP];
   logic [FIT_CLASSES-1:0] b_tight  [NP];
-  logic [NL-1:0]          b_unicast [PORT_LINK0];
+  logic [PORT_LINK0-1:0]  b_one_link;
 
   for (genvar s = 0; s < NP; s++) begin : g_stage_a
     vec_t held;
@@ -485,11 +496,15 @@ module scheduler
       b_shorter[s] <= req_words[s] < res_bound;
       for (int c = 0; c < FIT_CLASSES; c++) begin
         b_within[s][c] <= req_words[s] <= words_t'(class_words(c));
-        b_tight[s][c]  <= |(a_mask[s] & res_mask & ~room_for[c]);
+        b_tight[s][c]  <= |(a_mask[s] & res_short[c]);
       end
     end
-    for (int s = 0; s < PORT_LINK0; s++)
-      for (int l = 0; l < NL; l++) b_unicast[s][l] <= a_mask[s] == one_hot(4'(PORT_LINK0 + l));
+    for (int s = 0; s < PORT_LINK0; s++) begin
+      logic single;
+      single = 1'b0;
+      for (int l = 0; l < NL; l++) single = single || a_mask[s] == one_hot(4'(PORT_LINK0 + l));
+      b_one_link[s] <= single;
+    end
     b_fresh <= req_fresh;
   end
 
@@ -506,7 +521,7 @@ module scheduler
 
     assign fits = |(b_within[s] & ~b_tight[s]);
     if (s < PORT_LINK0) begin : g_eth
-      assign fresh_idle = |(b_unicast[s] & link_open) && b_fresh[s];
+      assign fresh_idle = b_one_link[s] && |(b_mask[s][PORT_SC0-1:PORT_LINK0] & link_open) && b_fresh[s];
     end else begin : g_other
       assign fresh_idle = 1'b0;
     end
@@ -544,13 +559,15 @@ module scheduler
   // beside it, since the pointers now also feed the turns. A granted
   // destination is busy for more than the extra cycle, and every request
   // for it is dropped while it is busy, so no pick reads the old pointer.
+  // The pointers start with no source after them, which gives the same
+  // order as all after them and leaves bit 0 constant at zero.
   vec_t pointer_after;
   vec_t pointer_load;
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       pointer_load <= '0;
-      for (int d = 0; d < NP; d++) dest_after[d] <= '1;
+      for (int d = 0; d < NP; d++) dest_after[d] <= '0;
     end else begin
       pointer_load <= gm_now;
       for (int d = 0; d < NP; d++)
@@ -562,7 +579,11 @@ module scheduler
   always_ff @(posedge clk) pointer_after <= after(gq);
 
   //--------------------------------------------------------------------------
-  // stages B, P, C and D
+  // Stages B, P, C and D. The destinations busy in any of three cycles are
+  // those busy in the first and those granted since, so a request is
+  // checked against them once on its way into D, in place of a check in
+  // each of P, C and D. Stage C feeds only D and the winner bit, which is
+  // read only together with D.
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
@@ -573,9 +594,9 @@ module scheduler
     end else begin
       b_base <= a_base;
       for (int s = 0; s < NP; s++) begin
-        p_base[s] <= b_go[s] && !gq[s] && !(|(b_mask[s] & busy));
-        c_base[s] <= p_base[s] && !gq[s] && !(|(p_mask[s] & busy));
-        d_base[s] <= c_base[s] && !gq[s] && !(|(c_mask[s] & busy));
+        p_base[s] <= b_go[s] && !gq[s];
+        c_base[s] <= p_base[s] && !gq[s];
+        d_base[s] <= c_base[s] && !gq[s] && !(|(c_mask[s] & busy_three));
       end
     end
   end
@@ -632,6 +653,7 @@ module scheduler
   vec_t clash;
   vec_t ahead;
   vec_t ahead_in [NP];
+  vec_t ahead_of [NP];
   vec_t gq_after;
   logic fallback;
   logic any_eligible;
@@ -674,7 +696,7 @@ module scheduler
     assign eligible[s] = d_base[s] && !(|(d_mask[s] & busy)) && !settle_pass;
     assign clash[s]    = |(d_mask[s] & taken);
     assign joins[s]    = eligible[s] && (d_winpre[s] || fallback) && !clash[s] && !gsel[s] && !gq[s];
-    assign ahead[s]    = |(safe & ahead_in[s]) || settle[0];
+    assign ahead[s]    = |(safe & ahead_of[s]) || settle[0];
     assign gsel[s]     = safe[s] && !ahead[s];
   end
 
@@ -690,6 +712,14 @@ module scheduler
 
   assign gq_after = after(gq);
 
+  // Of two sources exactly one is ahead of the other, so only the sources
+  // below s are registered and the rest are read from their own rows.
+  always_comb begin
+    for (int s = 0; s < NP; s++)
+      for (int t = 0; t < NP; t++)
+        ahead_of[s][t] = t < s ? ahead_in[s][t] : t > s && !ahead_in[t][s];
+  end
+
   always_ff @(posedge clk or posedge rst) begin
     if (rst) begin
       safe         <= '0;
@@ -698,7 +728,7 @@ module scheduler
       stuck        <= '0;
       fallback     <= 1'b0;
       any_eligible <= 1'b0;
-      for (int s = 0; s < NP; s++) ahead_in[s] <= vec_t'((1 << s) - 1);
+      for (int s = 0; s < NP; s++) ahead_in[s] <= '1;
     end else begin
       safe         <= joins;
       gq           <= gsel;
@@ -710,9 +740,7 @@ module scheduler
       // grant; taken from the registered grant, so it lags by a cycle
       if (|gq) begin
         for (int s = 0; s < NP; s++)
-          for (int t = 0; t < NP; t++)
-            ahead_in[s][t] <= (t < s) ? (gq_after[t] || !gq_after[s])
-                                      : (t > s && gq_after[t] && !gq_after[s]);
+          for (int t = 0; t < s; t++) ahead_in[s][t] <= gq_after[t] || !gq_after[s];
       end
 
       // let every eligible request in once the picks have agreed on no
