@@ -26,12 +26,31 @@ export PNR_RELOCATE
 PNR_FLAGS    = $(PNR_BASE) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) \
                $(if $(filter 1,$(PNR_RELOCATE)),--pre-route flow/reset_relocate.py)
 
-.PHONY: pnr pnr-seeds pnr-place pnr-taps bitstream
+.PHONY: pnr pnr-seeds pnr-place pnr-taps bitstream legalise-order-check
+
+# The flip-flops of thinly anchored control sets are renamed so that strict
+# legalisation places them while some tiles still hold no flip-flop
+# (scripts/legalise_order.py). Without this, legalisation never ended on any
+# seed of the trees after d69f71d.
+PNR_JSON = $(TOP_BUILD)/$(TOP).pnr.json
+
+$(PNR_JSON): $(TOP_BUILD)/$(TOP).json scripts/legalise_order.py
+	python3 scripts/legalise_order.py $< $@ --top $(TOP)
+
+# the renaming on a written netlist, and a failure on one that was renamed already
+LEGALISE_CASES := tests/cases/legalise_order
+
+legalise-order-check:
+	mkdir -p $(BUILD)/legalise_order
+	python3 scripts/legalise_order.py $(LEGALISE_CASES)/sets.json $(BUILD)/legalise_order/sets.json --top sets
+	python3 -c "import json, sys; print('\n'.join(sorted(json.load(open(sys.argv[1]))['modules']['sets']['cells'])))" \
+	  $(BUILD)/legalise_order/sets.json | diff $(LEGALISE_CASES)/sets.expected -
+	! python3 scripts/legalise_order.py $(BUILD)/legalise_order/sets.json $(BUILD)/legalise_order/again.json --top sets
 
 # nextpnr ends with an error on a missed clock or a hold violation, and may stop
 # earlier when the design does not fit. Its log and report are kept either way,
 # every check below runs on what exists, and the target fails if any check does.
-pnr: $(TOP_BUILD)/$(TOP).json
+pnr: $(PNR_JSON)
 	rm -rf $(PNR_DIR)
 	mkdir -p $(PNR_DIR)
 	start=$$(date +%s); \
@@ -56,7 +75,7 @@ pnr: $(TOP_BUILD)/$(TOP).json
 	cat $(PNR_DIR)/summary.txt; exit $$status
 
 # seeds side by side, each nextpnr on PNR_THREADS threads
-pnr-seeds: $(TOP_BUILD)/$(TOP).json
+pnr-seeds: $(PNR_JSON)
 	$(MAKE) -k -j$(words $(SEEDS)) $(addprefix pnr-seed-,$(SEEDS)) > /dev/null 2>&1; status=$$?; \
 	for s in $(SEEDS); do echo "== seed $$s"; cat $(BUILD)/pnr/seed$$s/summary.txt 2>/dev/null || echo "no result"; done; \
 	exit $$status
@@ -68,7 +87,7 @@ pnr-seed-%:
 # netlist, because nextpnr prints no path before routing ends.
 PLACE_DIR = $(BUILD)/pnr/place$(SEED)
 
-pnr-place: $(TOP_BUILD)/$(TOP).json
+pnr-place: $(PNR_JSON)
 	rm -rf $(PLACE_DIR)
 	mkdir -p $(PLACE_DIR)
 	nextpnr-ecp5 $(PNR_BASE) --run flow/place_only.py --seed $(SEED) --json $< --write $(PLACE_DIR)/placed.json \

@@ -334,7 +334,7 @@ def analyse(d, args):
             print(f"   {a / 1000:6.2f}  X{x:3d} Y{y:3d}  {d.cells[cname]['type'][:12]:12s} {pin:6s} {cname[:150]}")
 
     def group(cname):
-        parts = re.split(r"[.]", cname)
+        parts = re.split(r"[.]", cname.lstrip("~"))
         return ".".join(parts[:args.depth])
 
     print(f"cells placed: {len(d.loc)}, unplaced: {d.unplaced}, timing nodes in loops: {loops}")

@@ -26,7 +26,7 @@ BACKGROUND = (24, 24, 24)
 
 
 def unit_of(name):
-    name = name.lstrip("\\")
+    name = name.lstrip("\\~")
     for pattern, label, _ in UNITS:
         if re.search(pattern, name):
             return label
