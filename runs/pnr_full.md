@@ -596,7 +596,7 @@ Yosys turns every `<`, `<=`, `>` and `>=` into a carry chain of one LUT cell per
 
 Mapping the comparisons of two variables up to 8 or 6 bits wide as well gave 70,246 and 70,229 LUT cells, too little to take. `make compare-luts-check` (in CI) maps a written module with four constant and two variable comparisons, proves the result equivalent to the RTL with Yosys's SAT solver and checks that both variable comparisons are left, and fails on two bad scripts, one that maps every comparison and one that changes a comparison before mapping.
 
-The trial netlist of 70,304 LUT cells (the same mapping applied after `share`) did not leave strict legalisation on seeds 1 to 4 in 45 to 85 minutes, although it has fewer LUT cells than d69f71d (71,120), which legalised. So we placed d69f71d with each mend of the head added alone, seeds 1 and 2 each, with the block RAM plan and two threads, beside a rerun of d69f71d on seed 1:
+The trial netlist of 70,304 LUT cells (the same mapping applied after `share`) did not leave strict legalisation on seeds 1 to 4 in 58 to 85 minutes, although it has fewer LUT cells than d69f71d (71,120), which legalised. So we placed d69f71d with each mend of the head added alone, seeds 1 and 2 each, with the block RAM plan and two threads, beside a rerun of d69f71d on seed 1:
 
 | Tree | LUT cells | Flip-flops | Cells to legalise | Strict legalisation |
 |---|---|---|---|---|
@@ -605,7 +605,31 @@ The trial netlist of 70,304 LUT cells (the same mapping applied after `share`) d
 | d69f71d with the Ethernet gap mend | 71,372 | 52,026 | 82,491 | not left after 15 minutes, seeds 1 and 2 |
 | d69f71d with the stamp mend | 71,380 | 52,173 | 82,567 | not left after 15 minutes, seeds 1 and 2 |
 
-Every mend alone, even the deskew one with 94 LUT cells and six flip-flops more, takes the tree over the edge, so no single unit or block RAM causes the stall. The number of cells to legalise counts here more than the LUT cells: the constant comparisons turn each two-LUT carry cell into about one LUT4, so the cell count rose while the LUT cells fell. The design must come down well below d69f71d in both, which the size cuts of the units below aim at.
+Every mend alone, even the deskew one with 94 LUT cells and six flip-flops more, takes the tree over the edge, so no single unit or block RAM causes the stall. The number of cells to legalise counts here more than the LUT cells: the constant comparisons turn each two-LUT carry cell into about one LUT4, so the cell count rose while the LUT cells fell. The size cuts of every unit followed (run 30), and run 30 found the real cause.
+
+## Run 30: why strict legalisation never ended, and the size cuts
+
+The size cuts of the units (`runs/size_engine.md`, `runs/size_sched.md`, `runs/size_xbar.md`, `runs/size_link.md`, `runs/size_eth.md`, `runs/size_ctrl.md`) brought a trial merge of all six branches with the constant comparisons to 66,275 LUT cells (79%) and 79,162 cells to legalise. Placed alone on seeds 1 to 4 it had still not left strict legalisation after 30 minutes, and the heap placer had not finished its first legalisation after 15. So density was not the cause.
+
+nextpnr links Python, so we called into each stalled process with gdb (`PyRun_SimpleStringFlags` on a script that walks `ctx.cells` and `ctx.getBels()`) and read its state without stopping it. On seed 1, 1,627 cells were unplaced, every one of them in the control unit, and the count did not move in a minute and a half. Every one of the 10,455 logic tiles already held a flip-flop:
+
+```
+tiles 10455 with no FF 0 with free comb 5233 free comb total 18297 free ff total 32491
+ 20 unplaced of set ('$glbnet$clk_ctrl', 'control.control.ingress.wr_flush'): compatible tiles with a free FF 0
+ 20 unplaced of set ('$glbnet$clk_core', 'control.control.egress.core_flush'): compatible tiles with a free FF 0
+ 10 unplaced of set ('$glbnet$clk_ctrl', 'control.control.ingress.write_next_LUT4_Z_C[1]'): compatible tiles with a free FF 0
+```
+
+The eight flip-flops of a tile share one clock and one LSR, so a flip-flop of a set that has no member placed yet fits only a tile without flip-flops, and there was none. The static placer legalises clusters first (carry chains, LUT RAMs and each LUT with the flip-flop it alone drives), spreading flip-flops over every tile, and then the single cells in descending order of their names, which nextpnr reads sorted, so the control unit comes last. A single cell that finds no legal site is searched for again without end, so the run never fails either. Reordering the cells in the netlist file changed nothing, because the order is that of the names.
+
+`scripts/legalise_order.py` now writes the netlist for place and route with the flip-flops of every thinly anchored set renamed with a leading `~`, which sorts after every other name, so they are legalised first among the single cells. A set counts as thinly anchored when its flip-flops that form a cluster with their LUT, one tile each at most, cannot hold all its members (fewer than one per eight flip-flops). On the trial netlist that renames 5,301 flip-flops of 234 of the 714 sets, and seeds 1 to 4 left strict legalisation about four minutes after entering it (wirelengths 741,049, 737,966, 743,065 and 745,094). `make legalise-order-check` (in CI) runs the script on a written netlist of five sets and fails when a set's verdict changes (shown with eight flip-flops per tile changed to nine) or when a netlist is renamed twice. The placement picture and the timing estimate strip the `~`.
+
+| Tree | LUT cells | Flip-flops | Cells to legalise | Legalised |
+|---|---|---|---|---|
+| trial merge, names as synthesized | 66,275 | 51,844 | 79,162 | none of 4 seeds in 30 minutes |
+| the same netlist, thinly anchored sets renamed | 66,275 | 51,844 | 79,162 | 4 of 4 seeds, about 4 minutes each |
+
+The trial merge still held the control unit's carry-chain counter snapshot, which that branch dropped afterwards (`runs/size_ctrl.md`). Main at 69bf1a3, the merge as kept, synthesizes into 52,452 LUT4, 3,422 CCU2C, 572 LUT RAMs and 51,071 flip-flops, 62,728 LUT cells by the count used above (71,659 at 8aaa4ef).
 
 ## Not met or not checked
 
