@@ -80,8 +80,8 @@ had not ended after 106 minutes without any region either
 Control sets
 ------------
 
-A slice's two flip-flops share their clock, enable and set/reset, and a pair
-of slices shares the clock and set/reset. When the area around a register of
+A slice's two flip-flops share their clock, enable and set/reset, and the
+eight flip-flops of a tile share the clock and set/reset. When the area around a register of
 a small control set is full, the static placer's strict legalisation moves it
 to the nearest slice that takes its set, which was 60 to 90 rows away in
 several runs. Synthesis therefore turns the enable and synchronous reset of
@@ -91,6 +91,20 @@ and left 19 single-flip-flop sets in the device, each kept apart by its
 asynchronous reset: five domain reset copies, the enable and PHY reset
 registers of each Ethernet port, and one register of each link port on the
 settings reset from the control domain.
+
+The tile rule also decides whether placement ends at all. The static placer
+legalises the clusters first (carry chains, LUT RAMs and every LUT with the
+flip-flop that it alone drives), and those flip-flops end up in every tile.
+It then legalises the single cells in descending order of their names. A
+flip-flop of a set that has no member in any tile yet fits only a tile
+without flip-flops, and once there is none, the placer searches for it
+without end. The control unit's names sort first, so its flush registers
+were the ones left over (run 30 in ``runs/pnr_full.md``). Place and route
+therefore reads a copy of the netlist in which every flip-flop of a set with
+fewer clustered members than one per eight flip-flops carries a leading
+``~`` in its name, which sorts after every other name, so these sets are
+legalised while free tiles remain (``scripts/legalise_order.py``). On the
+size-cut tree that renames about 5,300 flip-flops of 238 sets.
 
 Placement
 ---------

@@ -290,9 +290,9 @@ package link_pkg;
   // that tell those sub-blocks apart: c to i, or d to i with the count of
   // ones in abcd (two, or one). Any other sub-block reads whatever entry its
   // bits pick, and its valid flag, from SPLIT6, makes the code illegal.
-  function automatic logic [1:0] ones_abcd(input logic [5:0] c6);
+  function automatic logic [1:0] ones_abcd(input logic [3:0] abcd);
     int n;
-    n = int'(c6[5]) + int'(c6[4]) + int'(c6[3]) + int'(c6[2]);
+    n = int'(abcd[3]) + int'(abcd[2]) + int'(abcd[1]) + int'(abcd[0]);
     return {n == 2, n == 1};
   endfunction
 
@@ -305,7 +305,7 @@ package link_pkg;
     logic [63:0] table_bits;
     table_bits = '0;
     for (int c = 0; c < 64; c++)
-      if (valid6(c)) table_bits[2 * int'({3'(c), ones_abcd(6'(c))}) +: 2] = SPLIT6[11 * c + 4 +: 2];
+      if (valid6(c)) table_bits[2 * int'({3'(c), ones_abcd(4'(c >> 2))}) +: 2] = SPLIT6[11 * c + 4 +: 2];
     return table_bits;
   endfunction
 
@@ -323,7 +323,7 @@ package link_pkg;
     logic [7:0] table_bits;
     table_bits = '0;
     for (int c = 0; c < 64; c++)
-      if (valid6(c)) table_bits[int'({1'(c >> 1), ones_abcd(6'(c))})] = SPLIT6[11 * c + 1];
+      if (valid6(c)) table_bits[int'({1'(c >> 1), ones_abcd(4'(c >> 2))})] = SPLIT6[11 * c + 1];
     return table_bits;
   endfunction
 
@@ -336,20 +336,20 @@ package link_pkg;
   function automatic code_split_t decode_split(input logic [9:0] code);
     logic [5:0]  c6;
     logic [3:0]  c4;
-    logic [10:0] entry;
+    logic [6:0]  entry;
     logic [4:0]  side;
     code_split_t split;
     for (int i = 0; i < 6; i++) c6[5 - i] = code[i];
     for (int i = 0; i < 4; i++) c4[3 - i] = code[6 + i];
-    entry                     = SPLIT6[11 * c6 +: 11];
-    side                      = {c6[2:0], ones_abcd(c6)};
-    split.x                   = entry[10:6];
-    split.valid               = entry[5] || entry[4];
+    entry                     = SPLIT6[11 * c6 + 4 +: 7];
+    side                      = {c6[2:0], ones_abcd(c6[5:2])};
+    split.x                   = entry[6:2];
+    split.valid               = entry[1] || entry[0];
     {split.minus, split.plus} = SIDES[2 * side +: 2];
     split.alt_minus           = ALT_MINUS[c6[3:0]];
     split.alt_plus            = ALT_PLUS[c6[3:0]];
     split.k28                 = K28[c6[3:0]];
-    split.k7                  = K7[{c6[1], ones_abcd(c6)}];
+    split.k7                  = K7[{c6[1], ones_abcd(c6[5:2])}];
     split.fghj                = c4;
     return split;
   endfunction
