@@ -740,7 +740,8 @@ module scheduler
       // grant; taken from the registered grant, so it lags by a cycle
       if (|gq) begin
         for (int s = 0; s < NP; s++)
-          for (int t = 0; t < s; t++) ahead_in[s][t] <= gq_after[t] || !gq_after[s];
+          for (int t = 0; t < NP; t++)
+            if (t < s) ahead_in[s][t] <= gq_after[t] || !gq_after[s];
       end
 
       // let every eligible request in once the picks have agreed on no
