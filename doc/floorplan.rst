@@ -104,33 +104,25 @@ therefore reads a copy of the netlist in which every flip-flop of a set with
 fewer clustered members than one per eight flip-flops carries a leading
 ``~`` in its name, which sorts after every other name, so these sets are
 legalised while free tiles remain (``scripts/legalise_order.py``). On the
-size-cut tree that renames about 5,300 flip-flops of 238 sets.
+size-cut tree that renames about 5,300 flip-flops of 238 sets. Legalisation
+then ends within minutes, but it still comes after the clusters, so a renamed
+set whose neighbourhood has no free tile left goes to the nearest one, which
+put a reset synchronizer of a link and a policer register 30 to 80 tiles from
+their logic in run 31.
 
 Placement
 ---------
 
 ``runs/pnr_full_placement.png`` shows the placement of the committed seed, one
 pixel block per tile, coloured by unit. The figure in the repository is that of
-the committed seed 2 of the seventh release run (27b1d40, release 1.0), the
-same placement as seed 2 of run 20. The Ethernet ports and their engines fill the upper
-half under the PHYs, the links fill the lower corners beside their pins, the
-control unit takes the bottom middle above the UARTs, and the scheduler and
-crossbar sit between them in the centre. The Ethernet source engines spread
-into the upper middle, because each engine is about as large as its port and
-the band above the core is the only free area close to both.
+seed 2 of the eleventh release run (2eff51d, run 31 in ``runs/pnr_full.md``),
+the first release 2 tree that routed. The scheduler sits in the upper middle
+with the crossbar below it, the Ethernet source engines spread over the upper
+half around them, under the Ethernet ports along the top, the links fill the
+lower corners beside their pins, and the control unit takes the bottom middle
+above the UARTs. The policer block RAMs sit on row 70 below their ports' bands.
 
-That placement predates the policers, whose blocks sit on row 70 below their
-ports' bands, and the turn of a freed destination. Run 24 placed the policer
-tree on seeds 2 and 3, but its placement was not drawn or examined, so where
-the policers' logic lies, and whether the units still sit as above, is not
-known for this tree.
-
-Release 2 tree
-~~~~~~~~~~~~~~
-
-The release 2 tree packs to 73,370 LUT cells (87.7%) and 198 block RAMs,
-and the static placer has not yet placed it reliably. In its first two
-release runs strict legalisation did not end on most seeds after more than
-an hour and a half, so no placement of this tree has routed and the picture
-above is still that of release 1.0. The block RAM plan above holds for it,
-with the four policer block RAMs on row 70.
+That run routed on all four seeds and met clk_core on each, but every seed
+missed one clock, three of them on a flip-flop of a thinly anchored control
+set that legalisation put at the die's edge, far from its logic (see Control
+sets above). Release 1.0's placement (27b1d40) had the same layout of units.

@@ -79,30 +79,30 @@ Figures below name the commit or run that made them. Records of the runs are in 
 
 **Release 1.0 is 27b1d40.** `make release` on a clean clone of that commit passed (the seventh release run, `runs/release_run.md`): the committed seed 2 and seeds 3 and 4 met every clock with hold, and every test but two listed misses passed.
 
-**Release 2.0 is not made.** The main line is the release 2 tree: per-routing-ID policing on Ethernet ingress (32 token buckets per port, specification section Policing), four Ethernet causes for policed frames and the Ethernet egress drops, and the turn of a freed destination, which serves ports that wait for one link evenly. The version register reads 2.0 (0x00020000) since e010eaa. Synthesis now maps LUTs with ABC's flow3 script, which packs the same RTL into 3% fewer LUT cells (run 27). The tenth release run (d69f71d, the RTL of 30ceab6 with that script) passed the full test list with its four listed misses, coverage, the netlist smoke test, the four-state run and the models, and its placement left strict legalisation on seeds 1 to 3, but no seed had routed when this was written: router1 still had 36,904 and 36,728 arcs left on seeds 1 and 3 after 4.9 hours of routing, seed 2 was stopped in routing and seed 4 in legalisation (run 28).
+**Release 2.0 is not made.** The main line is the release 2 tree: per-routing-ID policing on Ethernet ingress (32 token buckets per port, specification section Policing), four Ethernet causes for policed frames and the Ethernet egress drops, and the turn of a freed destination, which serves ports that wait for one link evenly. The version register reads 2.0 (0x00020000) since e010eaa. It also carries six RTL mends, each with a test that failed before it: deskew on an alignment marker every fourth idle frame (Board link protocol, Deskew), frames sent on a link only after a credit word in state UP from the far end (Link states), the stamp taken at the first read of a header also for a packet that a rescan files, the next packet's MAC lookup run during the frame before it (12 idle bytes between waiting frames), port-up bits of the spacecraft-computer and control ports leaving from a clk_core flip-flop, and a reservation that passes from holder to holder with no cycle between them.
 
-Since d69f71d the head carries six RTL mends, each with a test that failed before it: deskew on an alignment marker every fourth idle frame (Board link protocol, Deskew), frames sent on a link only after a credit word in state UP from the far end (Link states), the stamp taken at the first read of a header also for a packet that a rescan files, the next packet's MAC lookup run during the frame before it (12 idle bytes between waiting frames), port-up bits of the spacecraft-computer and control ports leaving from a clk_core flip-flop, and a reservation that passes from holder to holder with no cycle between them. A listed miss now passes only on its named checks within their figures. The head has been checked by CI and the unit benches, not by a release run, and its placement has not yet legalised (known issue 1).
+The eleventh release run (2eff51d) is the first in which every seed of this tree placed and routed. Every unit was made smaller without a change that its benches see, comparisons with a constant now map into LUTs, and place and route renames the flip-flops of thinly anchored control sets so that nextpnr's strict legalisation ends (runs 29 to 31 in `runs/pnr_full.md`): the design packs into 64,926 TRELLIS_COMB cells (77.6%, 71,690 before). All four seeds routed in 78 to 85 minutes with no hold violation and clk_core met (91.81 to 94.55 MHz), but each misses one clock: seeds 1, 3 and 4 a link receive clock by 2.2% to 3.7%, the committed seed 2 clk_eth by 25% and clk_lw[0] by 4.5%, mostly on renamed flip-flops placed far from their logic (known issue 1). Every test step passed except the four-state run, which failed on an Icarus warning in the scheduler and passes at 5dea1c9. So the closure rule, the bitstream and release 2.0 are open.
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
 | CI (`.ci/run` in a clean clone, empty HOME) | passed in 22.2 minutes beside the model run and two routing seeds (`ci: 10 passed, 0 failed`; the top-level CI set 33 passed with tb_police_delays its one listed miss on its two checks), over the 20-minute aim; synthesis with flow3 takes about twice as long as before. On a machine loaded to about 35 by two release runs, a wall-clock time-out can fail a passing test (known issue 40) | `.ci/run` at be63018 |
-| Full test list and coverage | 76 tests: 72 pass and 4 fail as listed misses (tb_police_delays, tb_recovery_inorder_flush_conflict, tb_unit_multicast_then_idle, tb_unit_sc_slowest on its time-out) in 119 minutes; line coverage by the CI set 93.3% (3,760 of 4,030) against the 90% floor. The head adds six tests and pins each miss to its checks, and has not been run on the full list | the tenth release run (d69f71d), `runs/release_run.md`; the ninth (30ceab6) gave the same |
+| Full test list and coverage | 82 tests: 78 pass and 4 fail as listed misses on their named checks (tb_police_delays, tb_recovery_inorder_flush_conflict, tb_unit_multicast_then_idle, tb_unit_sc_slowest), 0 unexpected, in 94 minutes; line coverage by the CI set 93.6% (3,845 of 4,106) against the 90% floor | the eleventh release run (2eff51d), `runs/release_run.md` |
 | RTL mends after d69f71d | tb_link_deskew (lane skews of 15 to 30 bits either way from power-on), tb_link_deskew_rejoin (three power cycles at shifted phases), tb_link_join_board_first and tb_link_join_router_first (every frame delivered or counted), tb_unit_stamp_order, tb_eth_back_to_back (every waiting frame 12 idle bytes after the previous one), core bench res_handoff_bound, res_tenure_alone, res_tenure and stamp_order, and `make top-synchronizers` (705 first stages, none fed by logic) each failed on the tree before its mend and pass on the merged tree; the link model's join check fails on the old rule and passes on the new one | `make tb-one` at 7a56922, CI at be63018, `runs/link_deskew.md`, `runs/link_join.md`, `runs/link_deskew_join_tests.md`, `runs/stamp_first_read.md`, `runs/eth_egress_gap.md`, `runs/stamp_gap_port_up_checks.md`, `runs/reservation_handoff.md` |
 | Listed misses | a listed test or core bench case is a known miss only when exactly its named checks fail within their listed figures; any other failure, a crash or a time-out fails the run. Each listed test was seen to fail its run when another of its checks failed (planted rows 11 to 13: 3 caught), and a signal sent to a listed test gave ERROR | `runs/listed_misses.md` (bce34ed) |
 | Policing, top level | 15 tests compare every decision with the reference model with no tolerance (entry, bucket, enable, length, verdict, commit); 14 pass and tb_police_delays is a listed miss (known issue 4). tb_police_random: 10,403 decisions over four ports and eight buckets each; tb_police_babbler: the babbler passed 33,210 bytes against 35,036 allowed and the others' frames to an idle link started within 0.879 us; tb_police_rate_lowest: R = 67 within 0.0072% of the setting; tb_police_wrap_32 and _33: buckets idle past 2^32 and 2^33 cycles read full; tb_police_writes: control and depth writes to the bucket being decided held 9 to 55 us, others landing 2.0 us after they are sent | `runs/policing_tests.md`; the whole set again in the eighth release run (e010eaa) and after the policer's size cuts (72ccb60) |
 | Ethernet egress drops | tb_egress_disabled_waiting makes cause 19 at the pins (two waiting packets dropped, counter 219 up by exactly 2, the frame on the wire delivered intact); tb_egress_too_long and tb_egress_no_room_waits hold causes 18 and 17 at zero in the cases closest to them; four planted faults caught | `runs/egress_drops.md` (521de2e) |
-| Ethernet port out of context | with the transmit lookup moved into the frame before, the port meets clk_eth at 177.2, 176.6, 172.6 and 178.5 MHz against the 166.7 MHz aim, +37 LUT4 (ff33092, default mapping); with flow3 on the RTL of d69f71d it gives 164.74 to 186.64 MHz, seed 1 below the aim; clk_core 143.55 to 155.93 MHz; no DSP block | `runs/eth_egress_gap.md`, run 27 in `runs/pnr_full.md` |
+| Ethernet port out of context | after the size cuts the port packs into 3,114 LUT cells (2,346 LUT4, 240 CCU2C, 48 LUT RAMs, 3,167 flip-flops; 3,276 before) and meets clk_eth at 173.58, 176.06, 183.02 and 175.41 MHz against the 166.7 MHz aim, clk_core at 153 to 166 MHz against 120 (d98e84b, flow3 without the constant-comparison step); no DSP block | `runs/size_eth.md` |
 | Fair service of a freed link | tb_r1_rate at four alignments of the Ethernet streams lost nothing, each port taking 23.2 to 28.6% of every link in every phase, where the RTL before the turn lost a jumbo at two of them and gave the losing port 2.0% of a link; on the merged tree of 316f359 the same four runs passed again, shares 23.2 to 28.6%, jumbo phase 971 to 985 Mb/s per port, Ethernet ingress peak 10,545 of 11,776 words | `runs/fair_service.md` (5b96214, 4c369c2, 316f359) |
-| Scheduler and engines out of context | the scheduler with the hand-off mend 127.70, 133.07, 137.06 and 125.05 MHz (542d488), +49 cells; the Ethernet engine with its stamp block RAMs 126.74, 126.50, 131.72 and 124.56 MHz (f6acbeb); aim 120 MHz on four seeds, default mapping. With flow3 the engine of d69f71d gives 116.51 MHz on seed 2 | `runs/reservation_handoff.md`, `runs/stamp_first_read.md`, run 27 |
-| Control unit, crossbar and link port out of context | the control unit with registered port-up bits clk_core 128.22 to 136.07 MHz against 120 (6d27316), clk_ctrl from 106.29 MHz against 66.7 (`runs/ooc_ctrl.md`); the crossbar 212.95 to 230.68 MHz (6173084); the link port with the marker deskew clk_lw 176.4 to 191.6 MHz and its receive clock 350.5 to 371.9 MHz (3c04b1d), with the join rule clk_lw 183.0 to 192.2 MHz (316a7df), against 166.7 and 333.3 | `runs/stamp_first_read.md`, `runs/ooc_core.md`, `runs/link_deskew.md`, `runs/link_join.md` |
+| Scheduler and engines out of context | the scheduler 136.17, 133.48, 140.37 and 135.57 MHz, 6,166 LUT cells alone (e548e62, 6,582 before); the Ethernet engine 129.20, 131.96, 133.17 and 129.60 MHz, 3,155 LUT cells alone (af4bb0c, 3,545 before); the in-order engines 171.64 to 202.47 MHz (28b3d52); aim 120 MHz on four seeds, flow3 without the constant-comparison step | `runs/size_sched.md`, `runs/size_engine.md`, `runs/size_xbar.md` |
+| Control unit, crossbar and link port out of context | the control unit clk_ctrl 107.9 to 120.8 MHz against 66.7 and clk_core 132.9 to 152.4 MHz against 120 (06f42ab); the crossbar 221.39 to 231.11 MHz against 120 (28b3d52); the link port clk_lw 176.24 to 183.65 MHz against 166.7, its receive clock 364.96 to 378.79 MHz against 333.3 and clk_core 172.00 to 187.51 MHz (d9b0bf0); flow3 without the constant-comparison step | `runs/size_ctrl.md`, `runs/size_xbar.md`, `runs/size_link.md` |
 | Reference model | 80 unit tests and 10 model tests pass, 34 of them the policer's, written from the specification apart from the model | `make refmodel-test` at 6c56c26 |
-| Murphi models | `make model` passed every run: 10 runs pass and 25 must-fail variants fail, with the link model's join check and the join rule (`link_duplex` 23,700,581 states) | `make model` at be63018; the tenth release run (d69f71d) before the join rule |
+| Murphi models | `make model` passed every run: 10 runs pass and 25 must-fail variants fail, with the link model's join check and the join rule | the eleventh release run (2eff51d); `make model` at be63018 |
 | Unit benches | core bench 29 cases with no listed miss, in-order bench 21 cases, Ethernet bench with the transmit lookup case and seven mutants, link bench 21 cases with the marker sweep (1,220 skews and offsets) and its broken-deskew mutant, control benches with 224 counters, every mutant caught | CI at be63018 |
 | UARTs at both baud limits | a spacecraft-computer port carries 1,012-byte space packets both ways at divider 16 and 65,535 (763 baud, 14.09 s simulated in 458 s) and its planted bit-time fault fails | `make sc-port-unit` at fefe82e |
-| Netlist smoke test | tb_smoke, tb_link_bring_up and tb_police_rate_zero pass on the netlist mapped with flow3; with the planted wiring fault tb_smoke fails | the tenth release run (d69f71d); `runs/netlist_checks.md` |
-| Four-state run (Icarus) | all six links up, two telecommands, Ethernet frames in and out and traffic on every link for 320 us with 69 signal groups never unknown; fails on a planted unknown | the tenth release run (d69f71d); `runs/four_state_traffic.md` |
+| Netlist smoke test | tb_smoke, tb_link_bring_up and tb_police_rate_zero pass on the netlist with constant comparisons in LUTs and the crossbar's hand-placed multiplexers; with the planted wiring fault tb_smoke fails | the eleventh release run (2eff51d); `runs/netlist_checks.md` |
+| Four-state run (Icarus) | all six links up, two telecommands, Ethernet frames in and out and traffic on every link for 320 us with 69 signal groups never unknown; fails on a planted unknown. It failed in the eleventh release run on an Icarus warning about a scheduler loop, rewritten in 5dea1c9 | `make top-four-state` at 5dea1c9; `runs/four_state_traffic.md` |
 | Review case B2 and the open scheduler bounds | tb_unit_overlapping_aged reaches B2 as the review gives it and fails with its planted fault (27.5 us); tb_unit_two_link_conflict measures the multicast granted after 1,654.7 us, two tenures and the hand-off, its unicasts within 0.803 us; tb_recovery_inorder_flush drops 24 packets of a down link 330.4 us after it went down | `runs/gap_cases.md` (4b98f75) |
 | Planted faults for the long checks | rows 4, 5 and 7 have clean verdicts, rows 8 to 10 (policer) are caught, rows 8 and 10 again on the present policer | `runs/planted_top_checks.md`, `runs/policing_tests.md` (6c56c26) |
 | Pin plan | 152 pins in 116 ports pass the pin check; each of 15 bad plans fails it | `make pins-check` in CI |
@@ -112,9 +112,9 @@ Since d69f71d the head carries six RTL mends, each with a test that failed befor
 
 | Item | Figure | Source |
 |---|---|---|
-| Place and route of the release 2 tree | no seed has routed. With flow3 (71,120 LUT cells) seeds 1 to 3 of d69f71d legalised and seed 4 did not in three hours; router1 still had 36,904 and 36,728 arcs left on seeds 1 and 3 after 4.9 hours, and seeds 2 and 4 were stopped. The head (71,659 LUT cells, 206 block RAMs) did not legalise on seeds 1 to 3 placed alone in 40 to 65 minutes. No clock, hold, crossing or tap figure of this tree exists (known issue 1) | runs 27 and 28, `runs/pnr_full.md` |
-| Release 2.0 | not made: the tenth release run (d69f71d) passed every test step, but no seed routed in the session and no bitstream was packed; the eighth and ninth runs failed on place and route | `runs/release_run.md` |
-| Policer growth | the Ethernet port grows 14.7% in LUT4 (2,190 to 2,511) and 18.5% in packed cells (2,876 to 3,407), against under a tenth; block RAMs 3.6% (known issue 3) | `make ooc-eth` at 44f698c, `runs/ooc_eth_policer.md` |
+| Place and route of the release 2 tree | every seed routed in 78 to 85 minutes with no hold violation, 34 clock pairs within their bounds and 32 delay taps as expected; clk_core met on all four (91.81 to 94.55 MHz); each seed misses one clock: seed 1 link_rx_clk[4] 244.56 MHz, seed 2 (committed) clk_eth 93.71 and clk_lw[0] 119.33 MHz, seed 3 link_rx_clk[0] 244.14 MHz, seed 4 link_rx_clk[4] 240.79 MHz (known issue 1) | run 31, `runs/pnr_full.md` |
+| Release 2.0 | not made: the eleventh release run (2eff51d) passed synthesis, the full test list, coverage, the netlist smoke test and the models, and failed closure, the bitstream and the four-state run (fixed at 5dea1c9) | `runs/release_run.md` |
+| Policer growth | like for like, the Ethernet port grew 14.7% in LUT4 and 18.5% in packed cells when the policer came in (44f698c), against under a tenth; after the mapping changes and size cuts the port packs into 3,114 cells, 8.3% above release 1.0's port, which is not a like-for-like figure (known issue 3) | `runs/ooc_eth_policer.md`, `runs/size_eth.md` |
 | Refill instant at the pins | 68.0 to 76.0 ns after byte 47 against the specification's 48 ns (tb_police_delays, listed miss on refill_instant and pin_to_decision, known issue 4) | CI at be63018 |
 | Scheduler bounds | a multicast whose set holds two links waits without bound under traffic the specification gives (1,654.7 us measured); the flush of an in-order source's packets behind such a multicast (listed miss, 1,600.2 us, against 1 ms); review case 3 (listed miss) | known issues 27 to 29 |
 
@@ -122,15 +122,15 @@ Since d69f71d the head carries six RTL mends, each with a test that failed befor
 
 Each item gives its figure, cause and run. The review tables in `doc/design_review.rst` carry the same findings with their tests, and `runs/known_issues_history.md` says which items of release 1.0's list were closed and how.
 
-1. The release 2 tree does not yet place and route reliably. The static placer's strict legalisation stalls near 88% of the LUT cells: at 73,370 to 73,711 LUT cells it did not end on any seed of 30ceab6 or on three of e010eaa (runs 25 and 26). Mapping LUTs with ABC's flow3 script packs the same RTL into 71,120 LUT cells (run 27), and then seeds 1 to 3 legalised in 14 minutes while seed 4 did not in three hours. Router1 then spent hours on each seed beside the release's tests, seed 2 its first 2.4 hours without routing an arc (run 28), so routing takes longer than a session leaves after placement. The six RTL mends since then add about 520 LUT cells and eight block RAMs, and the head (71,659 LUT cells, 206 of 208 block RAMs) did not legalise on seeds 1 to 3 placed alone in 40 to 65 minutes. Mapped with flow3mfs the head packs into 71,278 LUT cells and still did not legalise on seeds 1 to 3 in 28 minutes, and without the block RAM plan seeds 1 and 2 of the head had not legalised after 75 minutes; what besides the cell count sets the stall has not been found. The HeAP placer gives up on a flip-flop of the Ethernet ingress, router2 does not converge on this design, and moving control sets of up to eight flip-flops into logic costs more LUT cells than it saves in sets. flow3mfs packed 475 fewer cells than flow3 but two of its placements had not legalised after 27 minutes. Release 1.0's misses were small control sets and LUT RAMs placed far from their readers; the LUT RAM regions (`FLOORPLAN_LUTRAM=1`) are off and their trial did not end (`runs/lutram_regions.md`).
-2. The design is far above the customer's 45,800-LUT estimate: 56,869 LUT4, 4,225 CCU2C, 575 LUT RAMs and 52,318 flip-flops in synthesis at be63018, packed into 71,659 LUT cells (85.7%), with 206 of 208 block RAMs and no multiplier, where release 1.0 packed 69,859 LUT cells (83.5%) and 194 block RAMs. The largest parts are the 13 source engines (the four Ethernet engines about 4,200 LUT cells each with the default mapping), the scheduler (7,700), the control unit (8,989) and the four Ethernet ports (3,407 each).
-3. The policer misses its growth limit: the Ethernet port grows 14.7% in LUT4 (2,190 to 2,511) and 18.5% in packed cells (2,876 to 3,407) against under a tenth (`make ooc-eth` at 44f698c). The drop count now goes through the refill's step adder and two smaller cuts took 71 cells per port (`runs/ooc_eth_policer.md`), and the registered CAM address put back 12 LUT4. The carry chains of the exact arithmetic (33-bit times, a 35-bit step adder over 22 steps, two 20-bit subtractions) and two LUT RAMs pack to about 190 of the 288 cells allowed. A multiplier-based refill was estimated at about 120 cells less and not tried, because Yosys does not infer the ALU54B adders it needs.
+1. The release 2 tree routes but misses a clock on every seed (run 31, eleventh release run at 2eff51d): seed 1 link_rx_clk[4] at 244.56 MHz, seed 2 clk_eth at 93.71 and clk_lw[0] at 119.33, seed 3 link_rx_clk[0] at 244.14, seed 4 link_rx_clk[4] at 240.79, against 250 and 125 MHz. Three of these paths end at a flip-flop of a thinly anchored control set that strict legalisation put 30 to 80 tiles from its logic (a link's receive-divider reset synchronizer, Ethernet 1's policer length register, link 1's settings reset), because the renaming that lets legalisation end (known issue 52) places those sets after the clusters, when no tile without a flip-flop is left near them. One clustered member per tile that a set needs (a LUT of its own in front of one flip-flop in eight, never a synchronizer stage) should keep them close at about 660 LUT cells at most, and was not tried. Seed 4's miss is lane logic spread over 2.28 ns of routing. Router1 needed 78 to 85 minutes per seed beside other jobs; router2 does not converge on this design (runs 6 to 9), and the HeAP placer stops on the same control-set rule.
+2. The design is above the customer's 45,800-LUT estimate: 52,452 LUT4, 3,422 CCU2C, 572 LUT RAMs and 51,071 flip-flops in synthesis, which nextpnr packs into 64,926 of 83,640 TRELLIS_COMB cells (77.6%), with 206 of 208 block RAMs and no multiplier (2eff51d; 71,690 at 8aaa4ef, release 1.0 69,859). Comparisons with a constant now map into LUTs instead of carry chains (run 29), and every unit was cut without a change at its ports that its benches see (`runs/size_*.md`). The largest parts are the 13 source engines (the four Ethernet engines about 3,100 LUT cells each), the scheduler (about 6,150), the crossbar (4,834 LUT4 and 520 PFUMX) and the control unit (about 8,500). nextpnr adds a carry cell in front of a chain whose carry-in is connected and behind one whose last carry feeds logic, which the LUT4 and CCU2C counts of synthesis leave out, so TRELLIS_COMB is the figure to compare with the device.
+3. The policer's growth limit is not shown to be met. Like for like, the Ethernet port grew 14.7% in LUT4 (2,190 to 2,511) and 18.5% in packed cells (2,876 to 3,407) when the policer was added (`make ooc-eth` at 44f698c, `runs/ooc_eth_policer.md`), against under a tenth. After flow3, the constant-comparison step and the size cuts of the transmitter and the buffers, the port packs into 3,114 cells (d98e84b), 8.3% above release 1.0's port, but those changes would also shrink a port without the policer, and no such port was synthesized again. The carry chains of the exact arithmetic (33-bit times, a 35-bit step adder over 22 steps, two 20-bit subtractions) and two LUT RAMs pack to about 190 cells. A multiplier-based refill was estimated at about 120 cells less and not tried, because Yosys does not infer the ALU54B adders it needs.
 4. The refill instant comes 68.0 to 76.0 ns after byte 47 reaches the RGMII pins, against the 48 ns that the specification derives from the first row of the latency budget, so the write-back comes up to 188.0 ns after the last byte against 176 ns, though at most 14 cycles after the receiver takes it, within its 16 (tb_police_delays, a listed miss on its checks refill_instant up to 76 ns and pin_to_decision up to 188.01 ns; any other failure of the test fails the run). The receive path before the frame handler (input registers, two capture stages, the LUT RAM FIFO and its pointer crossing) takes about 9 clk_eth cycles, where the budget row gives 6. Every decision still matches the model, which is given the instant, and the 3 us latency is not at risk (0.879 us at worst with policing on).
 5. Policer details. An access that the policer does not hold waits only for the block RAM port it needs, within 40 clk_eth cycles as worked out from the sequencer (38 seen in a scratch bench that was not kept); no committed test measures it, and the tests see landings 2.0 us after the telecommand. A settings read answers two cycles later than in release 1.0 and a CAM register read one more cycle later, and the settings word reaches the port's read data through an OR that relies on the read strobe being one cycle wide. No test sends a frame that never ends, resets the control domain with policing on, or aims at the scan against a write-back; the held-write bench case covers a depth write only. The testbench applies telecommand writes to the model's policer at their landing and needs bucket 0 of Ethernet 0 disabled for that. The long-run rate within 1% needs a depth of at least a packet plus one gap's tokens, which the specification states. Of the Ethernet egress drops only cause 19 (disabled while waiting) can be made at the pins; the route lookup and the room check keep causes 17 and 18 at zero, which two tests check without making them rise (`runs/egress_drops.md`), so their counting paths are not exercised at the top level. Whether a disable that ends before a waiting packet's turn drops it is not stated; the RTL drops it.
 6. The turn of a freed destination (`runs/fair_service.md`) counts only unicast queue heads as waiting, so a multicast candidate is still bounded only by ageing; an engine that holds three turns at once, or whose own aged candidate holds the reservation, can let a turn lapse. The 24-cycle hold is in the latency budget (2,060 ns in all), and the delay of a packet whose own engine is offering turns is not, since nothing bounds how many follow one another; neither is measured. The scheduler model runs the turn for one cycle, not 24, and leaves out the core's lag. turn_order passes on the RTL before the turn too and was seen failing only on a fault planted by hand. The pointer register stage was argued safe, not proven.
 7. The block RAM wrappers place DP16KD cells with the output register only under `SYNTHESIS`. The 36-bit output register is assumed to take CLKB and OCEB in pseudo dual-port mode, checked only against our own DP16KD model (`tb/netlist/DP16KD.sv`), which shares the assumption. `bram_1024x18` writes half of an x36 word with byte enables under the same check.
 8. Inside the core, inputs from across the core pass several LUTs before a register (the scheduler's request inputs 8 levels, the Ethernet engine's grant inputs 7 to 8), and the lookup's own logic is 9 LUTs deep with no out-of-context target of its own. The link ports' `port_up` and `eb_ready` and every `ib_core_ready` reach the core from LUTs; the Ethernet ports register theirs, so a falling ready reaches the core a cycle late, argued safe and not tested.
-9. Ports 4 to 12 use the in-order source engine: a packet waits for every older packet of its port, and an aged multicast holds back its port's later packets. It sends a 13-byte packet every 19.0 cycles at best.
+9. Ports 4 to 12 use the in-order source engine: a packet waits for every older packet of its port, and an aged multicast holds back its port's later packets. It sends a 13-byte packet every 20.0 cycles at best (`make core-lite-unit` at 8aaa4ef and at 84133b5).
 10. Both engines drop a packet whose length is out of range or reaches past the commit pointer together with every word committed up to that pointer, and count one bad length; a length too short, or too long but inside the committed words, is not detected.
 11. A rescan files each skipped packet with its first lookup's mask (core bench rescan_write), but no top-level test writes the route table while a rescan is pending, and the forward walk's guard 1,022 packets past the oldest skipped one was seen engaged only in a scratch copy.
 12. Packets flushed by a reset of their ingress buffer are not counted one by one, so cause 0 equals causes 8 + 9 + 15 plus the flushed packets. A link word reset clears its links' event crossings, so an event still crossing can be lost. A link egress drop that meets a link-side discard in one cycle is counted a cycle late and now survives a core reset (link bench case, failing before the change at be1c113).
@@ -152,7 +152,7 @@ Each item gives its figure, cause and run. The review tables in `doc/design_revi
 28. The 1 ms flush is not met for an in-order source whose packets for a down link wait behind its own multicast in that conflict: tb_recovery_inorder_flush_conflict (listed miss on flush_time up to 1,600.25 us) dropped them 1,600.24 us after the link went down, when its unicasts stopped. Without the conflict the flush took 330.4 us; the rate at which an Ethernet source drops packets for a down port is not measured, and an ageing limit planted 90,000 cycles long still passed that test.
 29. Review case 3 stands: a 64-byte frame for idle link 4 starts 49.34 to 49.52 us after its last byte behind its own port's multicast to links 4 and 5, which waits 35.6 to 35.8 us (tb_unit_multicast_then_idle, listed miss on idle_link_start up to 49.52 us); no rule keeps order, the all-free grant and the 3 us together.
 30. At 763 baud the three packets of tb_unit_sc_slowest need about 0.4 s of simulated time, hours of this testbench. The test stops 13.8 ms after the sends, once both dividers read back 65,535 and the first character of each computer's frame has left the router on whole bit times of 1,310.7 us, and fails its simulated_budget check with the three packets owed (listed miss). No whole frame at that rate is shown at the top level, nor the counters after it. It used 54% of its 3,600 s time-out at a load of about 30, and a time-out now fails the run. The port bench covers the slowest rate but leaves out the divider's register write, the APID lookup through the bridge, bad frames and byte gaps at that rate.
-31. The reservation passes from holder to holder, and from a lone holder to itself at the end of its tenure, with no cycle between them (core bench res_handoff_bound, res_tenure_alone and res_tenure pass, `runs/reservation_handoff.md`). Each hand-off to another source pauses every grant for five cycles, and a request checked in those cycles is offered again and can wait one more engine rotation (up to 533 ns), which the latency budget does not carry and no test measures. No bench case reaches review findings H2 or H3, which are fixed by reading the RTL. The scheduler alone now gives 125.05 to 137.06 MHz against the 120 MHz aim, its worst path on two seeds from the take-over decision into the bound register. tb_unit_two_link_conflict now counts whole tenures in each hold, and that form of its check has not been seen to fail.
+31. The reservation passes from holder to holder, and from a lone holder to itself at the end of its tenure, with no cycle between them (core bench res_handoff_bound, res_tenure_alone and res_tenure pass, `runs/reservation_handoff.md`). Each hand-off to another source pauses every grant for five cycles, and a request checked in those cycles is offered again and can wait one more engine rotation (up to 533 ns), which the latency budget does not carry and no test measures. No bench case reaches review findings H2 or H3, which are fixed by reading the RTL. The scheduler alone gives 133.48 to 140.37 MHz against the 120 MHz aim (e548e62), its worst path from the grant register through the granted word count into a words-left register, and on seed 1 from the take-over decision into the bound register; in the full device clk_core's worst path on seed 1 of run 31 runs from an in-order engine's aged flag into the scheduler's bound register. tb_unit_two_link_conflict now counts whole tenures in each hold, and that form of its check has not been seen to fail.
 32. Two packets that reach one idle link together cannot both start within 3 us, and grants are not ordered by arrival; the reading of an idle link in the specification has not been agreed with the customer. A unicast whose port's walker is behind can lose its freshness to another packet.
 33. The wait bounds assume that a board frees credit at link pace; a board freeing one unit every 39 us passes the 40 us stall rule while a jumbo waits about 1.4 ms, and no minimum credit rate is specified.
 34. The reference model does not model a spacecraft-computer egress discarding for lack of room, so tb_unit_table_writes sends only what the UART can carry, and it took 2,999 s against its 3,600 s limit beside other jobs.
@@ -168,3 +168,9 @@ Each item gives its figure, cause and run. The review tables in `doc/design_revi
 44. The Ethernet transmitter looks up a waiting packet's destination MAC as soon as its start word enters the egress read queue, up to a whole frame (74 us behind a jumbo) before it leaves, so a route-table write in that time is not seen by the frame. A packet whose start enters the queue while another still waits for its header is looked up after its header is read, as before, and the padding of the short frame before it covers that lookup by arithmetic, not by a test of the worst table-port contention. The margin rests on the read queue staying eight words deep. tb_eth_back_to_back covers links 0 and 1 into Ethernet 1 only and judges about two thirds of the short frames (`runs/eth_egress_gap.md`).
 45. `make top-synchronizers` finds synchronizers by their `async_reg` stages. It accepts any other clock as a first stage's source, not the one that `doc/clocks.rst` names, does not judge the 35 reset synchronizers, cannot see a crossing without an `async_reg` stage, and for 236 stage bits whose net name synthesis drops it relies on the source line kept on the cells. A port-up glitch itself cannot be shown in zero-delay simulation, so the mend of the spacecraft-computer and control ports is checked by this structural check alone.
 46. A listed miss names its failing checks with their figures in `tb/top/expected_misses.txt` and `tb/unit/core/core_misses.txt`. A line in the older form (name, then reason) reads the first word of the reason as a check name; it cannot pass unnoticed, because that check never fails, but the format gives no error for it. `Env::drain` polls every 200 ns while a board counts as idle only in the gap between idle frames, so tests that use it can idle up to 1 ms of simulated time; the newer tests settle on a 20 ns poll instead.
+47. The size cuts were checked with the benches named in their records, the CI set and the release run. The scheduler's cuts were also run in lockstep with the scheduler of 8047f8d on random inputs (0 mismatches in 400,000 to 900,000 cycles per cut, five planted faults caught), and the Ethernet engine's in the core bench beside the engine of 8047f8d (21.7 million engine cycles, no output differed); neither lockstep bench is in the repository, because each needs a copy of the old unit. The earlier commits of each branch were synthesized and timed but not simulated on their own.
+48. The Ethernet engine keeps a blocked destination's resume point as a 10-bit walk sequence number, which is exact only while that point lies between base and the forward walker, a rule that a simulation check tests and nothing proves. Its committed-word count is exact only while the walker is not past the commit pointer, which the design keeps and no check tests. A grant's slot block lands a cycle later, so the release pointer can wait one more cycle, never less. Its queues flip a head bit instead of shifting, which puts one more LUT (five) in front of the offered-header RAM's read address, the path that missed clk_core in runs 20, 21 and 23.
+49. The link port's transmit path takes one link word cycle more, because one 8b/10b encoder serves both lanes and the framer is asked a cycle earlier, and its transmit CRC now takes a byte at a time and is the worst clk_lw path out of context (176.24 to 183.65 MHz against 166.7). The link bench's bring-up and rejoin times (10.9 us to both ends up, 11.0 us after a power cycle, 2.49 us to join) are 0.2 to 0.3 us above the figures that doc/link.rst gives from 316a7df; the start tree was not run for comparison. The credit status register's units left trail the charged count by one cycle.
+50. The crossbar's destination takes no word for two cycles after a load, which relies on a transfer's set-up leading its first word by at least two cycles (about five are worked out); a simulation check in the crossbar stops the run if a word of the transfer leaves in the load cycle or the one before. Its Ethernet group is built from hand-placed LUT4 and PFUMX cells (`rtl/core/mux4_slice.sv`) whose models in `rtl/sim` are read as declarations by synthesis and left out of the netlist simulation, and its register is cleared by a synchronous reset through an inverter.
+51. The in-order engine rejects a packet longer than its buffer as a bad length at once, and its age count and packet end start unknown in four-state simulation, read only after they are written. The egress buffer's output word has no reset and is read only with its valid flag.
+52. Place and route reads a copy of the netlist in which the flip-flops of 238 thinly anchored control sets carry a leading `~` (`scripts/legalise_order.py`), because nextpnr 0.11 legalises single cells in descending order of their names and otherwise searches without end for a tile that takes a set with no member placed (run 30). This rests on nextpnr's order, not on an option it offers, so another version may need another rule; `make legalise-order-check` checks the script, not nextpnr. Reports of placed and routed netlists show those flip-flops with the `~`.

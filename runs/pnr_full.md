@@ -631,6 +631,23 @@ The eight flip-flops of a tile share one clock and one LSR, so a flip-flop of a 
 
 The trial merge still held the control unit's carry-chain counter snapshot, which that branch dropped afterwards (`runs/size_ctrl.md`). Main at 69bf1a3, the merge as kept, synthesizes into 52,452 LUT4, 3,422 CCU2C, 572 LUT RAMs and 51,071 flip-flops, 62,728 LUT cells by the count used above (71,659 at 8aaa4ef).
 
+## Run 31: the eleventh release run (2eff51d), every seed routed
+
+Run 31 is the pnr step of the eleventh release run (`runs/release_run.md`) on a clean clone of 2eff51d, the size-cut tree with the renaming of run 30 (238 of 718 control sets, 5,259 flip-flops). Packing gave 64,926 TRELLIS_COMB cells (77.6%), 51,071 flip-flops and 206 block RAMs. Every seed left strict legalisation within minutes (wirelengths 639,146, 630,318, 640,674 and 660,273) and router1 finished on all four, beside the release's test steps, a CI run and unit benches:
+
+| Seed | Run time | clk_core (90) | clk_eth (125) | clk_lw[0] / [3] (125) | Link receive clocks (250) | Worst path |
+|---|---|---|---|---|---|---|
+| 1 | 81 min 52 s | 93.06 | 137.99 | 145.86 / 132.82 | link_rx_clk[4] 244.56, others 295.42 to 356.38 | link 4's receive-divider reset synchronizer, stage to output 3.69 ns of routing, (120,18) to (115,90) |
+| 2 (committed) | 78 min 25 s | 94.55 | 93.71 | 119.33 / 145.39 | all above 264.41 | Ethernet 1's policer `asked_length` at (7,8), 3.54 ns from its logic at (39,47); link 1's settings reset at (6,8), 4.33 ns from (31,73) |
+| 3 | 85 min 2 s | 91.81 | 139.76 | 143.16 / 150.69 | link_rx_clk[0] 244.14, others 273.60 to 393.55 | link 0's receive-divider reset synchronizer, (3,51) to (56,74) |
+| 4 | 85 min 29 s | 92.00 | 133.76 | 125.82 / 133.39 | link_rx_clk[4] 240.79, others 267.45 to 328.95 | link 4's lane 1 window registers, 2.28 ns from (104,88) to (122,61) |
+
+Every seed has no hold violation, 34 clock pairs within their bounds (4 from input pins not bounded) and 32 delay cells with the expected taps. clk_core, which set every earlier miss of this tree's estimates, now passes on all four seeds with 2.0% to 5.1%. The placer's estimates after placement were 68.20 to 71.75 MHz for clk_core, so routing again came out about a third faster.
+
+Three of the four worst paths start or end at a renamed flip-flop (the `~` in their names) that legalisation put 30 to 80 tiles from its logic. These sets are legalised first among the single cells, but after the clusters, and by then no tile without a flip-flop is left near their logic, so each goes to the nearest free tile, at the die's edge or in a corner. The renaming ends the search that never finished, but it does not keep the sets close. A set would stay close if it had a clustered member for each tile it needs, which a LUT of its own in front of one flip-flop in eight would give, at about one LUT cell per eight flip-flops of the 238 sets; that was not tried in this session. Seed 4's miss is an ordinary spread of the lane logic, 0.15 ns short.
+
+`runs/pnr_full_placement.png` is the placement of seed 2 of this run.
+
 ## Not met or not checked
 
 - Timing: on the RTL of b1c2440 seeds 1, 2 and 3 meet every clock and seed 4 misses clk_eth by 14.8% on a displaced CAM register (run 15). clk_eth passes by 1.6% to 5.9% on the other seeds. The RTL change after b1c2440 (ed62128, freshness of an idle-link unicast decided in the engines) has not been placed or routed. Runs 13 and 14, of earlier trees, each had two seeds of four passing.

@@ -276,3 +276,30 @@ The longest tests were tb_unit_sc_fast (31 minutes) and tb_police_rate_lowest (2
 | model | pass | 46 min 54 s |
 
 The netlist smoke test is the one check of these that sees the new mapping, and it passed. No routed figure of this tree exists yet, so it is not a release.
+
+
+# Eleventh release run, of 2eff51d
+
+`make release RELEASE_JOBS=6 PNR_THREADS=2` was started at 10:38 on a clean clone of 2eff51d: the six RTL mends, the size cuts of every unit, the constant comparisons in LUTs (run 29) and the netlist for place and route with thinly anchored control sets renamed (run 30). It ran beside a CI run and unit benches at a load of 13 to 33.
+
+| Step | Outcome | Time |
+|---|---|---|
+| synth | pass: 52,452 LUT4, 3,422 CCU2C, 572 LUT RAMs, 51,071 flip-flops; 64,926 TRELLIS_COMB (77.6%) after packing, 206 block RAMs | 7 min 51 s |
+| pnr | fail: every seed routed in 78 to 85 minutes with no hold violation, 34 clock pairs within their bounds and 32 delay cells as expected, and clk_core met on all four, but every seed misses a clock (run 31 in `runs/pnr_full.md`) | 85 min 44 s |
+| bitstream | not packed, because the committed seed 2 failed | |
+| tb-all | pass: 82 tests, 78 passed and 4 failed as listed misses on their named checks (tb_police_delays, tb_recovery_inorder_flush_conflict, tb_unit_multicast_then_idle, tb_unit_sc_slowest), 0 unexpected | 93 min 58 s |
+| coverage | pass: 93.6% of lines (3,845 of 4,106) by the CI set, floor 90% | 25 min 13 s |
+| netlist-smoke | pass: tb_smoke, tb_link_bring_up and tb_police_rate_zero on the netlist with constant comparisons in LUTs and the crossbar's hand-placed multiplexers | 49 min 5 s |
+| four-state | fail: Icarus warned on a loop of the scheduler bounded by its outer index (`for (int t = 0; t < s; t++)`), which the check does not accept; rewritten in 5dea1c9, where the run passes with all six links up and 69 signal groups never unknown over 320 us | 2 s |
+| model | pass | 38 min 14 s |
+
+```
+  seed 1: FAIL, tightest link_rx_clk[4] 244.56 MHz against 250.00 (-2.2%), missed link_rx_clk[4] 244.56
+  seed 2: FAIL, tightest clk_eth 93.71 MHz against 125.00 (-25.0%), missed clk_eth 93.71, clk_lw[0] 119.33
+  seed 3: FAIL, tightest link_rx_clk[0] 244.14 MHz against 250.00 (-2.3%), missed link_rx_clk[0] 244.14
+  seed 4: FAIL, tightest link_rx_clk[4] 240.79 MHz against 250.00 (-3.7%), missed link_rx_clk[4] 240.79
+  closure: committed seed 2 fails, 0 other seed(s) pass, 0 without a result: NOT MET
+```
+
+This is the first run in which every seed of the release 2 tree placed and routed. It is not a release: the closure rule, the bitstream and the four-state step failed.
+
