@@ -48,7 +48,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It lints all RTL with Verilator, checks the pin plan against the Trellis database, checks the small-control-set picker of the
-synthesis flow and the synchronizer check on written cases, runs the unit benches, the reference model's unit tests and the CI set of the top-level
+synthesis flow, the constant-comparison mapping, the renaming for legalisation and the synchronizer check on written cases, runs the unit benches, the reference model's unit tests and the CI set of the top-level
 testbench (34 tests, eight of them policing), synthesizes the whole design and packs it for the device, checks that the first stage of every synchronizer takes its
 input from a flip-flop of another clock, a pin or the PLL lock, and builds each planted bug to check that the project's
 checks catch it.
@@ -87,7 +87,7 @@ The eleventh release run (2eff51d) is the first in which every seed of this tree
 
 | Item | Figure | Source |
 |---|---|---|
-| CI (`.ci/run` in a clean clone, empty HOME) | passed in 22.2 minutes beside the model run and two routing seeds (`ci: 10 passed, 0 failed`; the top-level CI set 33 passed with tb_police_delays its one listed miss on its two checks), over the 20-minute aim; synthesis with flow3 takes about twice as long as before. On a machine loaded to about 35 by two release runs, a wall-clock time-out can fail a passing test (known issue 40) | `.ci/run` at be63018 |
+| CI (`.ci/run` in a clean clone, empty HOME) | passed in 60.5 minutes beside the eleventh release run at a load of 13 to 33 (`ci: 12 passed, 0 failed`; the top-level CI set 33 passed with tb_police_delays its one listed miss on its two checks), far over the 20-minute aim; on a quiet machine CI took 22.2 minutes at be63018. A wall-clock time-out can fail a passing test on a loaded machine (known issue 40) | `.ci/run` at 892973e |
 | Full test list and coverage | 82 tests: 78 pass and 4 fail as listed misses on their named checks (tb_police_delays, tb_recovery_inorder_flush_conflict, tb_unit_multicast_then_idle, tb_unit_sc_slowest), 0 unexpected, in 94 minutes; line coverage by the CI set 93.6% (3,845 of 4,106) against the 90% floor | the eleventh release run (2eff51d), `runs/release_run.md` |
 | RTL mends after d69f71d | tb_link_deskew (lane skews of 15 to 30 bits either way from power-on), tb_link_deskew_rejoin (three power cycles at shifted phases), tb_link_join_board_first and tb_link_join_router_first (every frame delivered or counted), tb_unit_stamp_order, tb_eth_back_to_back (every waiting frame 12 idle bytes after the previous one), core bench res_handoff_bound, res_tenure_alone, res_tenure and stamp_order, and `make top-synchronizers` (705 first stages, none fed by logic) each failed on the tree before its mend and pass on the merged tree; the link model's join check fails on the old rule and passes on the new one | `make tb-one` at 7a56922, CI at be63018, `runs/link_deskew.md`, `runs/link_join.md`, `runs/link_deskew_join_tests.md`, `runs/stamp_first_read.md`, `runs/eth_egress_gap.md`, `runs/stamp_gap_port_up_checks.md`, `runs/reservation_handoff.md` |
 | Listed misses | a listed test or core bench case is a known miss only when exactly its named checks fail within their listed figures; any other failure, a crash or a time-out fails the run. Each listed test was seen to fail its run when another of its checks failed (planted rows 11 to 13: 3 caught), and a signal sent to a listed test gave ERROR | `runs/listed_misses.md` (bce34ed) |
@@ -99,7 +99,7 @@ The eleventh release run (2eff51d) is the first in which every seed of this tree
 | Control unit, crossbar and link port out of context | the control unit clk_ctrl 107.9 to 120.8 MHz against 66.7 and clk_core 132.9 to 152.4 MHz against 120 (06f42ab); the crossbar 221.39 to 231.11 MHz against 120 (28b3d52); the link port clk_lw 176.24 to 183.65 MHz against 166.7, its receive clock 364.96 to 378.79 MHz against 333.3 and clk_core 172.00 to 187.51 MHz (d9b0bf0); flow3 without the constant-comparison step | `runs/size_ctrl.md`, `runs/size_xbar.md`, `runs/size_link.md` |
 | Reference model | 80 unit tests and 10 model tests pass, 34 of them the policer's, written from the specification apart from the model | `make refmodel-test` at 6c56c26 |
 | Murphi models | `make model` passed every run: 10 runs pass and 25 must-fail variants fail, with the link model's join check and the join rule | the eleventh release run (2eff51d); `make model` at be63018 |
-| Unit benches | core bench 29 cases with no listed miss, in-order bench 21 cases, Ethernet bench with the transmit lookup case and seven mutants, link bench 21 cases with the marker sweep (1,220 skews and offsets) and its broken-deskew mutant, control benches with 224 counters, every mutant caught | CI at be63018 |
+| Unit benches | core bench 29 cases with no listed miss, in-order bench 21 cases, Ethernet bench with the transmit lookup case and seven mutants, link bench 21 cases with the marker sweep (1,220 skews and offsets) and its broken-deskew mutant, control benches with 224 counters, every mutant caught | CI at 892973e |
 | UARTs at both baud limits | a spacecraft-computer port carries 1,012-byte space packets both ways at divider 16 and 65,535 (763 baud, 14.09 s simulated in 458 s) and its planted bit-time fault fails | `make sc-port-unit` at fefe82e |
 | Netlist smoke test | tb_smoke, tb_link_bring_up and tb_police_rate_zero pass on the netlist with constant comparisons in LUTs and the crossbar's hand-placed multiplexers; with the planted wiring fault tb_smoke fails | the eleventh release run (2eff51d); `runs/netlist_checks.md` |
 | Four-state run (Icarus) | all six links up, two telecommands, Ethernet frames in and out and traffic on every link for 320 us with 69 signal groups never unknown; fails on a planted unknown. It failed in the eleventh release run on an Icarus warning about a scheduler loop, rewritten in 5dea1c9 | `make top-four-state` at 5dea1c9; `runs/four_state_traffic.md` |
