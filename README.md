@@ -122,7 +122,7 @@ The eleventh release run (2eff51d) is the first in which every seed of this tree
 
 Each item gives its figure, cause and run. The review tables in `doc/design_review.rst` carry the same findings with their tests, and `runs/known_issues_history.md` says which items of release 1.0's list were closed and how.
 
-1. The release 2 tree routes but misses a clock on every seed (run 31, eleventh release run at 2eff51d): seed 1 link_rx_clk[4] at 244.56 MHz, seed 2 clk_eth at 93.71 and clk_lw[0] at 119.33, seed 3 link_rx_clk[0] at 244.14, seed 4 link_rx_clk[4] at 240.79, against 250 and 125 MHz. Three of these paths end at a flip-flop of a thinly anchored control set that strict legalisation put 30 to 80 tiles from its logic (a link's receive-divider reset synchronizer, Ethernet 1's policer length register, link 1's settings reset), because the renaming that lets legalisation end (known issue 52) places those sets after the clusters, when no tile without a flip-flop is left near them. One clustered member per tile that a set needs (a LUT of its own in front of one flip-flop in eight, never a synchronizer stage) should keep them close at about 660 LUT cells at most, and was not tried. Seed 4's miss is lane logic spread over 2.28 ns of routing. Router1 needed 78 to 85 minutes per seed beside other jobs; router2 does not converge on this design (runs 6 to 9), and the HeAP placer stops on the same control-set rule.
+1. The release 2 tree routes but misses a clock on every seed (run 31, eleventh release run at 2eff51d): seed 1 link_rx_clk[4] at 244.56 MHz, seed 2 clk_eth at 93.71 and clk_lw[0] at 119.33, seed 3 link_rx_clk[0] at 244.14, seed 4 link_rx_clk[4] at 240.79, against 250 and 125 MHz. Three of these paths end at a flip-flop of a thinly anchored control set that strict legalisation put 30 to 80 tiles from its logic (a link's receive-divider reset synchronizer, Ethernet 1's policer length register, link 1's settings reset), because the renaming that lets legalisation end (known issue 52) places those sets after the clusters, when no tile without a flip-flop is left near them. On seed 1, 639 of the 5,259 renamed flip-flops ended more than 20 tiles from a cell that drives or reads them. A trial that gave each such set one LUT-driven member per tile it needs (666 LUTs) moved few of them closer and was dropped (run 31); regions for the sets of each port, or fewer such sets in the RTL, were not tried. Seed 4's miss is lane logic spread over 2.28 ns of routing. Router1 needed 78 to 85 minutes per seed beside other jobs; router2 does not converge on this design (runs 6 to 9), and the HeAP placer stops on the same control-set rule.
 2. The design is above the customer's 45,800-LUT estimate: 52,452 LUT4, 3,422 CCU2C, 572 LUT RAMs and 51,071 flip-flops in synthesis, which nextpnr packs into 64,926 of 83,640 TRELLIS_COMB cells (77.6%), with 206 of 208 block RAMs and no multiplier (2eff51d; 71,690 at 8aaa4ef, release 1.0 69,859). Comparisons with a constant now map into LUTs instead of carry chains (run 29), and every unit was cut without a change at its ports that its benches see (`runs/size_*.md`). The largest parts are the 13 source engines (the four Ethernet engines about 3,100 LUT cells each), the scheduler (about 6,150), the crossbar (4,834 LUT4 and 520 PFUMX) and the control unit (about 8,500). nextpnr adds a carry cell in front of a chain whose carry-in is connected and behind one whose last carry feeds logic, which the LUT4 and CCU2C counts of synthesis leave out, so TRELLIS_COMB is the figure to compare with the device.
 3. The policer's growth limit is not shown to be met. Like for like, the Ethernet port grew 14.7% in LUT4 (2,190 to 2,511) and 18.5% in packed cells (2,876 to 3,407) when the policer was added (`make ooc-eth` at 44f698c, `runs/ooc_eth_policer.md`), against under a tenth. After flow3, the constant-comparison step and the size cuts of the transmitter and the buffers, the port packs into 3,114 cells (d98e84b), 8.3% above release 1.0's port, but those changes would also shrink a port without the policer, and no such port was synthesized again. The carry chains of the exact arithmetic (33-bit times, a 35-bit step adder over 22 steps, two 20-bit subtractions) and two LUT RAMs pack to about 190 cells. A multiplier-based refill was estimated at about 120 cells less and not tried, because Yosys does not infer the ALU54B adders it needs.
 4. The refill instant comes 68.0 to 76.0 ns after byte 47 reaches the RGMII pins, against the 48 ns that the specification derives from the first row of the latency budget, so the write-back comes up to 188.0 ns after the last byte against 176 ns, though at most 14 cycles after the receiver takes it, within its 16 (tb_police_delays, a listed miss on its checks refill_instant up to 76 ns and pin_to_decision up to 188.01 ns; any other failure of the test fails the run). The receive path before the frame handler (input registers, two capture stages, the LUT RAM FIFO and its pointer crossing) takes about 9 clk_eth cycles, where the budget row gives 6. Every decision still matches the model, which is given the instant, and the 3 us latency is not at risk (0.879 us at worst with policing on).

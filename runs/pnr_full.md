@@ -644,7 +644,9 @@ Run 31 is the pnr step of the eleventh release run (`runs/release_run.md`) on a 
 
 Every seed has no hold violation, 34 clock pairs within their bounds (4 from input pins not bounded) and 32 delay cells with the expected taps. clk_core, which set every earlier miss of this tree's estimates, now passes on all four seeds with 2.0% to 5.1%. The placer's estimates after placement were 68.20 to 71.75 MHz for clk_core, so routing again came out about a third faster.
 
-Three of the four worst paths start or end at a renamed flip-flop (the `~` in their names) that legalisation put 30 to 80 tiles from its logic. These sets are legalised first among the single cells, but after the clusters, and by then no tile without a flip-flop is left near their logic, so each goes to the nearest free tile, at the die's edge or in a corner. The renaming ends the search that never finished, but it does not keep the sets close. A set would stay close if it had a clustered member for each tile it needs, which a LUT of its own in front of one flip-flop in eight would give, at about one LUT cell per eight flip-flops of the 238 sets; that was not tried in this session. Seed 4's miss is an ordinary spread of the lane logic, 0.15 ns short.
+Three of the four worst paths start or end at a renamed flip-flop (the `~` in their names) that legalisation put 30 to 80 tiles from its logic. These sets are legalised first among the single cells, but after the clusters, and by then no tile without a flip-flop is left near their logic, so each goes to the nearest free tile, at the die's edge or in a corner. The renaming ends the search that never finished, but it does not keep the sets close. Seed 4's miss is an ordinary spread of the lane logic, 0.15 ns short.
+
+We measured, for every renamed flip-flop, the farthest cell that drives its data input or reads its output. On seed 1 the median is 6 tiles, 639 of the 5,259 are more than 20 tiles from such a cell and 204 more than 40 (seed 2: 646 and 191). A trial, in a copy of the netlist only, gave each thinly anchored set one clustered member for each tile it needs, by a LUT of its own in front of one flip-flop in eight where that flip-flop is not a synchronizer stage (666 LUTs, 65,592 TRELLIS_COMB). Placed alone on seeds 1 and 2 it left 623 and 608 flip-flops more than 20 tiles away and 197 and 183 more than 40, and nextpnr's estimates after placement on seed 2 were no better (clk_core 65.89, clk_eth 79.85 MHz), so it was dropped without routing. Keeping these sets near their logic needs another means, for example regions for the sets of each port or fewer sets of this kind in the RTL.
 
 `runs/pnr_full_placement.png` is the placement of seed 2 of this run.
 
