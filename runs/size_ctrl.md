@@ -72,7 +72,7 @@ selected, 68,210 checks) and failed with 22,951 wrong checks on a planted INIT o
 | Tree | LUT cells (flattened) | TRELLIS_COMB | event_counters alone |
 |---|---|---|---|
 | 8047f8d | 8,612 | 8,910 | 2,306 |
-| with the chains (4775fff) | 8,169 | 8,503 | 1,786 |
+| with the chains (trial, not kept) | 8,169 | 8,503 | 1,786 |
 
 event_counters alone placed and routed out of context on seed 1 at 158.5 MHz against 120 MHz. In the whole unit,
 though, routing did not converge: after 46,000 router iterations (787 s) seed 1 still had 27,805 overused wires,
