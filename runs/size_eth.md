@@ -4,9 +4,9 @@ The whole router packed to 85.7% of its LUT cells at 8aaa4ef, where the placer n
 
 ## Where the cells were
 
-The port was synthesized with the script of `make ooc-eth`, with the hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -nowidelut -noflatten`), at 8047f14. The LUTs of each block were then traced to the registers they feed, with a script kept outside the repository.
+The port was synthesized with the script of `make ooc-eth`, with the hierarchy kept (`read_slang --keep-hierarchy`, `synth_ecp5 -nowidelut -noflatten`), at 8047f8d. The LUTs of each block were then traced to the registers they feed, with a script kept outside the repository.
 
-| Block | LUT cells at 8047f14 | Largest users |
+| Block | LUT cells at 8047f8d | Largest users |
 |---|---|---|
 | Ingress buffer (23 blocks) | 877 | block output masks and OR (216 LUT4 into the group registers, 36 into the read word), free count (97 CCU2C) |
 | Egress buffer (5 blocks) | 540 | output queue (9 LUT RAMs) and output word (36 LUT4), free count and pointers |
@@ -36,7 +36,7 @@ Every byte leaves the transmitter in the same cycle as before, and every buffer 
 
 | Tree | LUT4 | CCU2C | LUT RAM | Flip-flops | DP16KD | LUT cells (Total LUT4s) | TRELLIS_COMB |
 |---|---|---|---|---|---|---|---|
-| 8047f14, before | 2,508 | 240 | 48 | 3,080 | 29 | 3,276 | 3,404 |
+| 8047f8d, before | 2,508 | 240 | 48 | 3,080 | 29 | 3,276 | 3,404 |
 | 7568627 | 2,457 | 240 | 48 | 3,091 | 29 | 3,225 | 3,353 |
 | 0878b38 | 2,375 | 240 | 48 | 3,167 | 29 | 3,143 | 3,271 |
 | d98e84b, after | 2,346 | 240 | 48 | 3,167 | 29 | 3,114 | 3,242 |
@@ -49,7 +49,7 @@ With the hierarchy kept, the blocks changed as follows (LUT cells): transmitter 
 
 | Tree | clk_eth seeds 1 to 4 | clk_core | receive clock |
 |---|---|---|---|
-| 8047f14 | 167.20, 174.58, 169.43, 158.93 (fails) | 140.2 to 154.2 | 294 to 317 |
+| 8047f8d | 167.20, 174.58, 169.43, 158.93 (fails) | 140.2 to 154.2 | 294 to 317 |
 | 7568627 | 171.20, 179.15, 176.40, 178.76 | 147.0 to 158.2 | 283 to 325 |
 | 0878b38 | 173.01, 166.78, 181.88, 159.11 (fails) | 142.3 to 158.8 | 291 to 323 |
 | d98e84b | 173.58, 176.06, 183.02, 175.41 | 153.1 to 166.1 | 304 to 332 |
@@ -57,7 +57,7 @@ With the hierarchy kept, the blocks changed as follows (LUT cells): transmitter 
 ```
 d98e84b seed 4: Info: Max frequency for clock  'clk_eth': 175.41 MHz (PASS at 166.72 MHz)
 d98e84b seed 2: Info: Max frequency for clock 'clk_core': 153.14 MHz (PASS at 120.00 MHz)
-8047f14 seed 4: ERROR: Max frequency for clock  'clk_eth': 158.93 MHz (FAIL at 166.72 MHz)
+8047f8d seed 4: ERROR: Max frequency for clock  'clk_eth': 158.93 MHz (FAIL at 166.72 MHz)
 ```
 
 The tree before this work already missed clk_eth on seed 4, and 0878b38 misses it on the same seed. On both, and on seeds 1 and 4 of d98e84b, the worst clk_eth path runs from the policer's block RAM output through the operand select and the step adder, which no cut touched. Seeds 2 and 3 of d98e84b end in the transmitter's header stage, from the registered length flag (`too_long`), 1.65 ns of logic and 4.0 ns of routing. None of the worst paths runs through the new selects.
