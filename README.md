@@ -146,7 +146,7 @@ Each item gives its figure, cause and run. The review tables in `doc/design_revi
 22. The netlist smoke test runs three tests that need no internal signal, with zero-delay cell models and our DP16KD model; its policing case covers buckets at R = 0 with room only, so refill at a nonzero rate, the idle rule, the delays and writes during a decision are checked on the RTL alone, and that mode does not follow an Ethernet reset. The four-state run reads copies of the RTL rewritten for Icarus 13 (`tb/netlist/icarus_rtl.py`, which also names the package in five register bus selects where Icarus reads a wildcard-imported constant as unknown, and keeps the scheduler's turns in an unpacked array of rows); it sets the UART divider to 16 itself, and each link is looped back as its own far end.
 23. Yosys warns of an asynchronous load value missing for two temporaries in the scheduler's reset block and of shift counts that overflow in the one-block buffers (seen at 793c167); Verilator reports single-bit combinational loops in the netlist.
 24. Several bench checks were written with the RTL they check (the aligner bench, egress reset cases, the core benches' lookup assertions, the exhaustive 8b/10b check, the header-length cases, the policer's unit bench section), and the benches repeat code (the in-order bench the core bench's checks, the gap tests a feeder of `tests_units.cpp`, and the two in-order flush tests the same closing steps of draining, counter deltas, skipped counters and the 1 ms verdict, the planted-fault Makefile stanzas, `bram_1024x18` the DP16KD instance of `bram_512x36`).
-25. Out of context the Ethernet port with the registered CAM address and the policer's size cuts misses the 166.7 MHz aim on seed 3 (152.16 MHz), on the policer's block RAM output through the pick of the token bit that enters each step (five LUTs, one 2.52 ns net from the block RAM); the full-size plan puts that block RAM on row 70, away from the port's band (`make ooc-eth` at 44f698c). Registering the block RAM word before the pick was not tried. The control unit's clk_core has 3.2% on seed 1 on the egress free count. The crossing bounds out of context are not constrained and hold is not checked there.
+25. Out of context the Ethernet port meets clk_eth with 4.1% to 9.8% (d98e84b); on seeds 1 and 4 its worst path is the policer's block RAM output into the step adder, which missed the aim on seed 4 before the size cuts (158.93 MHz) and on seed 3 at 44f698c (152.16 MHz), and the full-size plan puts that block RAM on row 70, away from the port's band. Registering the block RAM word before the step was not tried. The control unit's tightest clock out of context is clk_core, 132.9 MHz on seed 1 against 120 (06f42ab). The crossing bounds out of context are not constrained and hold is not checked there.
 26. The Ethernet engine keeps `grant_orig` and `w_looked` only for the core bench. The 23-cycle bound from commit to candidate leaves out waiting for the shared lookup and any rescan.
 27. A multicast whose set holds two or more links has no wait bound under traffic that the specification gives, the 3 us being kept: tb_unit_two_link_conflict measured 1,654.7 us with two tenures of 728.2 us and a hand-off. Each source ages one candidate at a time, so a later candidate's wait adds the earlier one's, and behind such a multicast it never ages. Every other aged candidate waits at most one tenure per such holder ahead of it (9.5 ms behind twelve). The two-link tests pace their traffic from the core's busy and idle-link vectors and depend on the scheduler's timing.
 28. The 1 ms flush is not met for an in-order source whose packets for a down link wait behind its own multicast in that conflict: tb_recovery_inorder_flush_conflict (listed miss on flush_time up to 1,600.25 us) dropped them 1,600.24 us after the link went down, when its unicasts stopped. Without the conflict the flush took 330.4 us; the rate at which an Ethernet source drops packets for a down port is not measured, and an ageing limit planted 90,000 cycles long still passed that test.
