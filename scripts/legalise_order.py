@@ -16,17 +16,16 @@ import collections
 import json
 import sys
 
+from control_sets import NetlistError, control_set
+
 TILE_FLIP_FLOPS = 8
 FIRST = "~"
 
 
-def control_set(cell):
-    ports = cell["connections"]
-    params = cell["parameters"]
-    lsr = ports["LSR"][0]
-    if params.get("LSRMUX") == "0" or lsr == "0":
-        lsr = None
-    return (ports["CLK"][0], lsr, params.get("SRMODE", "LSR_OVER_CE"))
+def tile_set(cell, name):
+    """The part of a flip-flop's control set that the whole tile shares (the enable is per slice)."""
+    full = control_set(cell, name)
+    return (full.clock, full.clock_mux, full.lsr, full.lsr_mux, full.mode)
 
 
 def main():
@@ -62,7 +61,11 @@ def main():
     for name, cell in cells.items():
         if cell["type"] != "TRELLIS_FF":
             continue
-        key = control_set(cell)
+        try:
+            key = tile_set(cell, name)
+        except NetlistError as error:
+            print(f"legalise_order: {error}", file=sys.stderr)
+            return 2
         members[key].append(name)
         data = cell["connections"]["DI"][0]
         if not isinstance(data, str) and driver.get(data) == "LUT4" and readers[data] == 1:
