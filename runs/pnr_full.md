@@ -620,7 +620,7 @@ tiles 10455 with no FF 0 with free comb 5233 free comb total 18297 free ff total
  10 unplaced of set ('$glbnet$clk_ctrl', 'control.control.ingress.write_next_LUT4_Z_C[1]'): compatible tiles with a free FF 0
 ```
 
-The eight flip-flops of a tile share one clock and one LSR, so a flip-flop of a set that has no member placed yet fits only a tile without flip-flops, and there was none. The static placer legalises clusters first (carry chains, LUT RAMs and each LUT with the flip-flop it alone drives), spreading flip-flops over every tile, and then the single cells in descending order of their names, which nextpnr reads sorted, so the control unit comes last. A single cell that finds no legal site is searched for again without end, so the run never fails either. Reordering the cells in the netlist file changed nothing, because the order is that of the names.
+The eight flip-flops of a tile share one clock and one LSR, so a flip-flop of a set that has no member placed yet fits only a tile without flip-flops, and there was none. The static placer legalises clusters first (carry chains, LUT RAMs and each LUT with the flip-flop it alone drives), spreading flip-flops over every tile, and then the single cells in descending order of their names, which nextpnr reads sorted, so the control unit comes last. A single cell that finds no legal site is searched for again without end, so the run never fails either. Reordering the cells in the netlist file changed nothing, because the order is that of the names. Moving more small sets into logic before the flip-flops are mapped was tried on the trial merge as well, to leave fewer sets to place: sets under 16 flip-flops packed into 76,435 TRELLIS_COMB cells (66,275 with the usual limit of four), sets under 16 with only their synchronous resets moved into 69,855, and sets under 64 with only their synchronous resets into 72,221, so none was placed.
 
 `scripts/legalise_order.py` now writes the netlist for place and route with the flip-flops of every thinly anchored set renamed with a leading `~`, which sorts after every other name, so they are legalised first among the single cells. A set counts as thinly anchored when its flip-flops that form a cluster with their LUT, one tile each at most, cannot hold all its members (fewer than one per eight flip-flops). On the trial netlist that renames 5,301 flip-flops of 234 of the 714 sets, and seeds 1 to 4 left strict legalisation about four minutes after entering it (wirelengths 741,049, 737,966, 743,065 and 745,094). `make legalise-order-check` (in CI) runs the script on a written netlist of five sets and fails when a set's verdict changes (shown with eight flip-flops per tile changed to nine) or when a netlist is renamed twice. The placement picture and the timing estimate strip the `~`.
 
