@@ -87,7 +87,7 @@ The eleventh release run (2eff51d) is the first in which every seed of this tree
 
 | Item | Figure | Source |
 |---|---|---|
-| CI (`.ci/run` in a clean clone, empty HOME) | passed in 25.6 minutes beside two placement runs (`ci: 12 passed, 0 failed`; the top-level CI set 33 passed with tb_police_delays its one listed miss on its two checks), over the 20-minute aim, and in 60.5 minutes at 892973e beside the eleventh release run. A wall-clock time-out can fail a passing test on a loaded machine (known issue 40) | `.ci/run` at 967d0e3 |
+| CI (`.ci/run` in a clean clone, empty HOME) | passed in 21.6 minutes on a quiet machine (`ci: 12 passed, 0 failed`; the top-level CI set 33 passed with tb_police_delays its one listed miss on its two checks), just over the 20-minute aim; 60.5 minutes at 892973e beside the eleventh release run. A wall-clock time-out can fail a passing test on a loaded machine (known issue 40) | `.ci/run` at ce4f0a9 |
 | Full test list and coverage | 82 tests: 78 pass and 4 fail as listed misses on their named checks (tb_police_delays, tb_recovery_inorder_flush_conflict, tb_unit_multicast_then_idle, tb_unit_sc_slowest), 0 unexpected, in 94 minutes; line coverage by the CI set 93.6% (3,845 of 4,106) against the 90% floor | the eleventh release run (2eff51d), `runs/release_run.md` |
 | RTL mends after d69f71d | tb_link_deskew (lane skews of 15 to 30 bits either way from power-on), tb_link_deskew_rejoin (three power cycles at shifted phases), tb_link_join_board_first and tb_link_join_router_first (every frame delivered or counted), tb_unit_stamp_order, tb_eth_back_to_back (every waiting frame 12 idle bytes after the previous one), core bench res_handoff_bound, res_tenure_alone, res_tenure and stamp_order, and `make top-synchronizers` (705 first stages, none fed by logic) each failed on the tree before its mend and pass on the merged tree; the link model's join check fails on the old rule and passes on the new one | `make tb-one` at 7a56922, CI at be63018, `runs/link_deskew.md`, `runs/link_join.md`, `runs/link_deskew_join_tests.md`, `runs/stamp_first_read.md`, `runs/eth_egress_gap.md`, `runs/stamp_gap_port_up_checks.md`, `runs/reservation_handoff.md` |
 | Listed misses | a listed test or core bench case is a known miss only when exactly its named checks fail within their listed figures; any other failure, a crash or a time-out fails the run. Each listed test was seen to fail its run when another of its checks failed (planted rows 11 to 13: 3 caught), and a signal sent to a listed test gave ERROR | `runs/listed_misses.md` (bce34ed) |
