@@ -33,7 +33,7 @@ lint: tools
 # unit benches of every block
 unit-tests: top-unit core-unit core-lite-unit eth-unit link-unit ctrl-unit
 
-CI_CHECKS := lint pins-check small-sets-check compare-luts-check legalise-order-check synchronizers-check unit-tests refmodel-test tb-ci top-pack \
+CI_CHECKS := lint pins-check small-sets-check compare-luts-check legalise-order-check pull-flops-check synchronizers-check unit-tests refmodel-test tb-ci top-pack \
              top-synchronizers mutants
 
 ci: $(CI_CHECKS)

@@ -8,3 +8,5 @@ exec(open("flow/floorplan.py").read())
 ctx.place()
 if os.environ.get("PNR_RELOCATE", "0") == "1":
     exec(open("flow/reset_relocate.py").read())
+if os.environ.get("PNR_PULL", "1") == "1":
+    exec(open("flow/pull_flops.py").read())

@@ -23,10 +23,15 @@ PNR_BASE     = $(DEVICE) --lpf $(LPF) --placer static --threads $(PNR_THREADS)
 # off, because a moved copy's constant input cannot be routed (see runs/pnr_full.md)
 PNR_RELOCATE ?= 0
 export PNR_RELOCATE
+# PNR_PULL=1 moves the flip-flops that legalisation left far from their logic
+# back beside it after placement (flow/pull_flops.py)
+PNR_PULL ?= 1
+export PNR_PULL
 PNR_FLAGS    = $(PNR_BASE) $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) \
-               $(if $(filter 1,$(PNR_RELOCATE)),--pre-route flow/reset_relocate.py)
+               $(if $(filter 1,$(PNR_RELOCATE)),--pre-route flow/reset_relocate.py) \
+               $(if $(filter 1,$(PNR_PULL)),--pre-route flow/pull_flops.py)
 
-.PHONY: pnr pnr-seeds pnr-place pnr-taps bitstream legalise-order-check
+.PHONY: pnr pnr-seeds pnr-place pnr-taps bitstream legalise-order-check pull-flops-check
 
 # The flip-flops of thinly anchored control sets are renamed so that strict
 # legalisation places them while some tiles still hold no flip-flop
@@ -46,6 +51,20 @@ legalise-order-check:
 	python3 -c "import json, sys; print('\n'.join(sorted(json.load(open(sys.argv[1]))['modules']['sets']['cells'])))" \
 	  $(BUILD)/legalise_order/sets.json | diff $(LEGALISE_CASES)/sets.expected -
 	! python3 scripts/legalise_order.py $(BUILD)/legalise_order/sets.json $(BUILD)/legalise_order/again.json --top sets
+
+# the pull on a written case with two flip-flops moved to a far corner, and a
+# failure when the pull is set to ignore them
+PULL_CASES := tests/cases/pull_flops
+PULL_RUN    = nextpnr-ecp5 $(DEVICE) --out-of-context --json $(BUILD)/pull_flops/design.json --run $(PULL_CASES)/run.py
+
+pull-flops-check:
+	mkdir -p $(BUILD)/pull_flops
+	yosys -q -l $(BUILD)/pull_flops/yosys.log -p "read_slang $(PULL_CASES)/design.sv; synth_ecp5 -nowidelut -top pull_case -json $(BUILD)/pull_flops/design.json"
+	$(PULL_RUN) > $(BUILD)/pull_flops/good.txt 2>&1 || { tail -20 $(BUILD)/pull_flops/good.txt; exit 1; }
+	grep '^pull' $(BUILD)/pull_flops/good.txt
+	grep -q '^pull case: PASS' $(BUILD)/pull_flops/good.txt
+	! PULL_FAR=500 $(PULL_RUN) > $(BUILD)/pull_flops/bad.txt 2>&1
+	grep 'was not pulled back' $(BUILD)/pull_flops/bad.txt
 
 # nextpnr ends with an error on a missed clock or a hold violation, and may stop
 # earlier when the design does not fit. Its log and report are kept either way,
