@@ -14,9 +14,10 @@
 # distant units lies inside its box and stays. Moves shift the boxes of
 # other flip-flops, so the step runs up to three passes. The neighbours are the driver of its data and enable inputs and
 # the readers of its output, leaving out clock and LSR pins, constants and
-# nets of more than PULL_FANOUT readers. A flip-flop whose data input is a
-# constant stays, because the constant comes from the LUT beside it and the
-# router cannot reach it elsewhere.
+# nets of more than PULL_FANOUT readers. Only flip-flops that take their data
+# on M move. One that takes it on DI, a constant among them, stays, because
+# DI comes only from the LUT beside it in the slice and the router cannot
+# reach it elsewhere.
 import os
 
 PULL_FAR = int(os.environ.get("PULL_FAR", "8"))
@@ -52,6 +53,8 @@ def _neighbours(cell):
     for pair in _each(cell.ports):
         port, info = str(pair.first), pair.second
         net = info.net
+        if port == "DI" and net is not None:
+            return None
         if net is None or port in ("CLK", "LSR"):
             continue
         if port == "Q":
@@ -61,7 +64,7 @@ def _neighbours(cell):
             found += [u.cell for u in users if str(u.port) not in ("CLK", "LSR") and u.cell is not None]
         else:
             if _constant(net):
-                if port in ("DI", "M"):
+                if port == "M":
                     return None
                 continue
             found.append(net.driver.cell)
@@ -214,7 +217,7 @@ def pull_flops():
             evicted += count
             moved.append((name, str(old), str(new), far, _farthest(_loc(new), neighbours)))
         print("pull_flops: pass %d, %d flip-flops more than %d tiles outside their data neighbours, %d moved; "
-              "%d stay for a constant input" % (step + 1, len(candidates), PULL_FAR, len(moved) - before, fixed))
+              "%d stay for data on DI" % (step + 1, len(candidates), PULL_FAR, len(moved) - before, fixed))
         if len(moved) == before:
             break
 
