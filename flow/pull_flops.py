@@ -187,13 +187,20 @@ def pull_flops():
     evicted = 0
     for step in range(PULL_PASSES):
         candidates, fixed = _candidates()
+        waiting = set(name for _, name in candidates)
         before = len(moved)
         for _, name in candidates:
+            waiting.discard(name)
             cell = ctx.cells[name]
             neighbours = _neighbours(cell)
             old = cell.bel
             spot = _loc(old)
-            box = _box(neighbours)
+            # A neighbour that is itself still to move is no guide to where
+            # this one belongs; with only such neighbours it waits a pass.
+            settled = [c for c in neighbours if str(c.name) not in waiting]
+            if not settled:
+                continue
+            box = _box(settled)
             if _outside(spot, box) <= PULL_FAR:
                 continue
             far = _farthest(spot, neighbours)

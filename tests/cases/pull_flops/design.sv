@@ -1,5 +1,5 @@
-// Two short pipelines on one clock, the second with an asynchronous reset of
-// its own, so that its flip-flops form a control set of their own
+// A pipeline on one clock whose last two stages take their data straight
+// from a flip-flop, on M, the last with an asynchronous reset of its own
 module pull_case (
   input  logic       clk,
   input  logic       rst,
@@ -10,16 +10,18 @@ module pull_case (
 
   logic [3:0] first;
   logic [3:0] second;
+  logic [3:0] late;
   logic [3:0] held;
 
   always_ff @(posedge clk) begin
     first  <= a ^ {a[2:0], a[3]};
     second <= first + 4'd3;
+    late   <= second;
   end
 
   always_ff @(posedge clk or posedge rst) begin
     if (rst) held <= '0;
-    else     held <= second & {second[0], second[3:1]};
+    else     held <= late;
   end
 
   assign y = second;

@@ -19,9 +19,16 @@ def _loc(bel):
 
 
 flops = sorted(str(p.first) for p in _each(ctx.cells) if str(p.second.type) == "TRELLIS_FF")
-chosen = [n for n in flops if n.startswith("z_")][:1] + [n for n in flops if n.startswith("second_")][:1]
+# a flip-flop of the reset set, and a flip-flop of the other set that does not feed it
+held = [n for n in flops if n.startswith("z_")][:1]
+readers = set()
+if held:
+    for pair in _each(ctx.cells[held[0]].ports):
+        if str(pair.first) == "M" and pair.second.net is not None:
+            readers.add(str(pair.second.net.driver.cell.name))
+chosen = held + [n for n in flops if n.startswith("late_") and n not in readers][:1]
 if len(chosen) != 2:
-    raise RuntimeError("pull case: expected flip-flops of z and second, found %s" % flops)
+    raise RuntimeError("pull case: expected flip-flops of z and late, found %s" % flops)
 
 corners = ["X120/Y90/SLICEA.FF0", "X121/Y91/SLICEA.FF0"]
 home = {}
