@@ -915,6 +915,49 @@ module tb_eth_port;
       expect_counts(expected_counts, "core reset after a lookup ahead");
     end
 
+    // An Ethernet reset near the end of a frame either cuts it with TX_ER or
+    // lets it leave whole, and cause 1 must count it exactly when it left
+    // whole. The monitor sees the transmit register, one clk_eth cycle ahead
+    // of the ODDRX1F at the pins. The reset lands 1 to 31 ns after the
+    // monitor took the third last byte, so it sweeps the last FCS byte from
+    // before its load to after it has passed the pins.
+    $display("%t Ethernet reset at the end of a frame", $time);
+    begin
+      int line_length, cut_before, frames_before, sent_before, cut_total, miscounted;
+      cut_total  = 0;
+      miscounted = 0;
+      for (int delay = 1; delay < 32; delay += 2) begin
+        tx_expect_t e;
+        bit whole;
+        random_payload(payload, 60);
+        e.rid = 11'(11'h080 + delay); e.payload = payload;
+        tx_expected.push_back(e);
+        line_length   = 8 + 14 + 60 + 4;
+        cut_before    = tx_cut;
+        frames_before = tx_frames;
+        sent_before   = counts[1];
+        send_packet(e.rid, payload);
+        wait (tx_active && tx_bytes.size() == line_length - 2);
+        #(delay * 1ns);
+        rst_eth = 1;
+        repeat (16) @(posedge clk_eth);
+        rst_eth = 0;
+        wait (ib_core_ready && eb_ready);
+        repeat (100) @(posedge clk_core);
+        whole = tx_frames == frames_before + 1 && tx_cut == cut_before;
+        if (tx_cut != cut_before) cut_total++;
+        if (counts[1] - sent_before != int'(whole)) begin
+          miscounted++;
+          fail($sformatf("reset %0d ns after the third last byte: frame %s, cause 1 counted %0d",
+                         delay, whole ? "left whole" : "cut with TX_ER", counts[1] - sent_before));
+        end
+      end
+      $display("%t %0d of 16 frames cut, %0d counted wrongly", $time, cut_total, miscounted);
+      if (cut_total == 0 || cut_total == 16) fail("the resets did not sweep the end of the frame");
+      expected_counts[1] = counts[1];
+      expect_counts(expected_counts, "Ethernet reset at the end of a frame");
+    end
+
 
     // policer: arithmetic against the copy of the buckets, drop counters,
     // register words and the verdict's latency
