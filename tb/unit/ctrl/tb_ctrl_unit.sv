@@ -414,7 +414,7 @@ module tb_ctrl_unit;
     repeat (20) @(negedge clk_ctrl);
 
     // +tests=N runs the first N tests, +only=N the Nth alone
-    if (!$value$plusargs("tests=%d", tests)) tests = 12;
+    if (!$value$plusargs("tests=%d", tests)) tests = 13;
     if ($value$plusargs("only=%d", only)) tests = 0;
     if (tests > 0)  test_defaults();
     if (tests > 1)  test_status_codes();
@@ -428,6 +428,7 @@ module tb_ctrl_unit;
     if (tests > 9)  test_back_to_back();
     if (tests > 10) test_core_reset_telecommand();
     if (tests > 11 || only == 12) test_uart_cut();
+    if (tests > 12 || only == 13) test_egress_abort();
 
     $display("%0d checks", checks);
     if (errors == 0) $display("PASS tb_ctrl_unit");
@@ -1028,9 +1029,12 @@ module tb_ctrl_unit;
     logic [7:0] sent [$];
     word_t packet [$];
     logic [15:0] crc;
+    logic [31:0] sent_before, sent_after, discard_before, discard_after;
     int frame;
     int differ;
 
+    read_counter(10, SC_SENT, sent_before);
+    read_counter(10, SC_EGRESS_DISCARD, discard_before);
     reg_write(REG_SC0_SETTINGS + 16'h4, 32'd16);
     divider[0] = 16;
     space_packet(11'h321, 197, 12, space);
@@ -1057,6 +1061,12 @@ module tb_ctrl_unit;
       crc = crc16(sent);
       check({wire_bytes[frame - 2], wire_bytes[frame - 1]} != crc, "a cut frame fails its CRC");
     end
+    read_counter(10, SC_SENT, sent_after);
+    read_counter(10, SC_EGRESS_DISCARD, discard_after);
+    check(sent_after == sent_before, $sformatf("a cut frame is not counted as sent (%0d counted)",
+                                               sent_after - sent_before));
+    check(discard_after - discard_before == 1, $sformatf("a cut frame is counted once as an egress discard (%0d counted)",
+                                                         discard_after - discard_before));
 
     // the next packet goes out whole
     uart_out_0.delete();
@@ -1069,6 +1079,64 @@ module tb_ctrl_unit;
     crc = crc16(space);
     check(wire_bytes.size() == frame && {wire_bytes[frame - 2], wire_bytes[frame - 1]} == crc,
           $sformatf("the packet after a cut frame goes out whole (%0d bytes)", wire_bytes.size()));
+    read_counter(10, SC_SENT, sent_before);
+    check(sent_before - sent_after == 1, $sformatf("the packet after a cut frame is counted as sent (%0d counted)",
+                                                   sent_before - sent_after));
+  endtask
+
+  // A transfer that a reset cuts at its source reaches the egress buffers
+  // with an abort in place of its end. The source counts it as a transfer
+  // cut, so neither the UART egress nor the control port counts it again.
+  task automatic test_egress_abort();
+    logic [7:0] space [$];
+    logic [7:0] bytes [$];
+    word_t packet [$];
+    logic [31:0] sc_before, sc_after, sent_before, sent_after, control_before, control_after;
+    int frame;
+
+    reg_write(REG_SC0_SETTINGS + 16'h4, 32'd16);
+    divider[0] = 16;
+    read_counter(10, SC_SENT, sent_before);
+    read_counter(10, SC_EGRESS_DISCARD, sc_before);
+    read_counter(12, CP_EGRESS_DISCARD, control_before);
+    uart_out_0.delete();
+
+    // a space packet for the computer, cut after its fourth payload word
+    space_packet(11'h321, 41, 14, space);
+    make_packet(11'h321, 4'd4, space, packet);
+    packet = packet[0:6];
+    packet.push_back({4'b0011, 32'h0});
+    send_packet(0, packet);
+
+    // a telecommand that would write the scratch register, cut the same way
+    for (int i = 0; i < 8; i++) bytes.push_back(8'(i == 1 ? 8'hF0 : 0));
+    for (int b = 3; b >= 0; b--) bytes.push_back(8'(command(OP_WRITE, 1, REG_SCRATCH) >> (8 * b)));
+    for (int b = 3; b >= 0; b--) bytes.push_back(8'(32'h5A5A_0013 >> (8 * b)));
+    make_packet(11'h7F0, 4'd4, bytes, packet);
+    packet = packet[0:3];
+    packet.push_back({4'b0011, 32'h0});
+    send_packet(2, packet);
+
+    // whole packets after them still go through
+    space_packet(11'h321, 21, 15, space);
+    make_packet(11'h321, 4'd4, space, packet);
+    send_packet(0, packet);
+    frame = 4 + space.size() + 2;
+    #((frame + 4) * 10 * divider[0] * 20 + 20000);
+    check(uart_out_0.size() == frame, $sformatf("only the whole packet reaches the UART (%0d bytes for %0d)",
+                                               uart_out_0.size(), frame));
+    reg_read(REG_SCRATCH, data);
+    check(data != 32'h5A5A_0013, "a telecommand cut by an abort does not run");
+
+    read_counter(10, SC_SENT, sent_after);
+    read_counter(10, SC_EGRESS_DISCARD, sc_after);
+    read_counter(12, CP_EGRESS_DISCARD, control_after);
+    check(sent_after - sent_before == 1, $sformatf("the whole packet is counted as sent (%0d counted)",
+                                                  sent_after - sent_before));
+    check(sc_after == sc_before, $sformatf("a space packet cut at its source is not an egress discard of port 10 (%0d counted)",
+                                           sc_after - sc_before));
+    check(control_after == control_before, $sformatf("a telecommand cut at its source is not an egress discard of port 12 (%0d counted)",
+                                                     control_after - control_before));
   endtask
 
 endmodule
