@@ -19,18 +19,19 @@ module tb_sc_port (
   localparam int COMMITTED = 0;
   localparam int SENT      = 1;
 
-  // resets
+  // resets, and a later control reset of every domain on request
   logic rst_ctrl = 1, rst_core = 1;
   int   ctrl_resets = 10, core_resets = 30;
+  bit   reset_request = 0;
 
   always @(posedge clk_ctrl) begin
     if (ctrl_resets != 0) ctrl_resets <= ctrl_resets - 1;
-    rst_ctrl <= ctrl_resets != 0;
+    rst_ctrl <= ctrl_resets != 0 || reset_request;
   end
 
   always @(posedge clk_core) begin
     if (core_resets != 0) core_resets <= core_resets - 1;
-    rst_core <= core_resets != 0;
+    rst_core <= core_resets != 0 || reset_request;
   end
 
   // port
@@ -254,6 +255,7 @@ module tb_sc_port (
   bit         monitor_on = 0;
   int         stop_errors = 0;
   int         bit_time_errors = 0;
+  bit         edge_check = 1;
   int         spacing_errors = 0;
 
   logic       line_last = 1;
@@ -281,7 +283,7 @@ module tb_sc_port (
         line_count = 0;
         line_bit++;
       end
-      if (txd != line_last && line_count != 0) bit_time_errors++;
+      if (txd != line_last && line_count != 0 && edge_check) bit_time_errors++;
       if (line_count == line_bit_cycles / 2) begin
         if (line_bit == 0 && txd) stop_errors++;
         if (line_bit >= 1 && line_bit <= 8) line_shift = {txd, line_shift[7:1]};
@@ -478,6 +480,42 @@ module tb_sc_port (
     check(port_up, $sformatf("%s: port up at the end", phase_name));
   endfunction
 
+  // A control reset, as a loss of PLL A lock gives, forces the line idle.
+  // Here it lands just after the middle of the start bit of a frame's last
+  // byte, so the far end takes 0xFF for the last CRC byte and drops the
+  // frame, and the port must not count it as sent.
+  localparam int CUT_LINE_BYTES = 4 + 7 + 2;
+
+  logic [7:0] cut_bytes [$];
+  logic [7:0] cut_crc_low;
+  int         cut_sent_before;
+  bit         cut_fired;
+  longint     cut_release;
+
+  function automatic void start_cut();
+    logic [15:0] crc;
+    phase_name = "control reset in the last byte";
+    phase_divider = 16'd16;
+    bit_cycles = 16;
+    do begin
+      space_packet(11'd200, 7, cut_bytes);
+      crc = crc16(cut_bytes);
+    end while (crc[7:0] == 8'hFF);
+    cut_crc_low = crc[7:0];
+    line_bytes.delete();
+    cut_sent_before = events[SENT];
+    cut_fired = 0;
+    queue_router_packet(cut_bytes);
+  endfunction
+
+  function automatic void check_cut();
+    check(line_bytes.size() == CUT_LINE_BYTES && line_bytes[CUT_LINE_BYTES - 1] != cut_crc_low,
+          $sformatf("%s: the reset cut the last CRC byte on the line (%0d bytes)", phase_name, line_bytes.size()));
+    check(events[SENT] == cut_sent_before, $sformatf("%s: a frame cut in its last byte is counted as sent (%0d counted)",
+                                                     phase_name, events[SENT] - cut_sent_before));
+    check(port_up, $sformatf("%s: port up after the reset", phase_name));
+  endfunction
+
   function automatic void finish_run();
     check(lookups == 2 * 4 + 2 || only != 0 || short, $sformatf("%0d APID lookups", lookups));
     check(lookup_misplaced == 0, "APID lookups in the APID table");
@@ -491,10 +529,10 @@ module tb_sc_port (
   endfunction
 
   // Main sequence: +only=N runs phase N alone (1 fastest, 2 slowest, 3
-  // fastest below 16), +short sends one smallest packet each way in each
-  // phase, +fail_fast stops at the first error, and +clock_file=PATH adds
-  // the wall clock time of each phase.
-  typedef enum {SEQ_RESET, SEQ_START, SEQ_WAIT, SEQ_SETTLE} sequence_t;
+  // fastest below 16, 4 control reset in the last byte), +short sends one
+  // smallest packet each way in each phase, +fail_fast stops at the first
+  // error, and +clock_file=PATH adds the wall clock time of each phase.
+  typedef enum {SEQ_RESET, SEQ_START, SEQ_WAIT, SEQ_SETTLE, SEQ_CUT_WAIT, SEQ_CUT_SETTLE} sequence_t;
 
   sequence_t sequence_state = SEQ_RESET;
   int        phase = 0;
@@ -522,10 +560,16 @@ module tb_sc_port (
       end
 
       SEQ_START: begin
-        if (phase == 3) begin
+        if (phase == 4) begin
           finish_run();
         end else if (only != 0 && only != phase + 1) begin
           phase++;
+        end else if (phase == 3) begin
+          start_cut();
+          baud_divider   <= phase_divider;
+          phase_start    = ctrl_cycle;
+          phase_limit    = 40 * CUT_LINE_BYTES * bit_cycles + 1000;
+          sequence_state = SEQ_CUT_WAIT;
         end else begin
           start_phase(phase);
           baud_divider   <= phase_divider;
@@ -538,6 +582,34 @@ module tb_sc_port (
         if (phase_done() || ctrl_cycle - phase_start > phase_limit) begin
           settle_end     = ctrl_cycle + 150 * bit_cycles;
           sequence_state = SEQ_SETTLE;
+        end
+      end
+
+      // The monitor runs on the same edge, so the start bit's middle is
+      // matched with a few cycles to spare either way.
+      SEQ_CUT_WAIT: begin
+        if (line_bytes.size() == CUT_LINE_BYTES - 1 && line_busy && line_bit == 0 &&
+            line_count > line_bit_cycles / 2 + 1 && line_count < line_bit_cycles - 2) begin
+          edge_check     = 0;
+          cut_fired      = 1;
+          reset_request  = 1;
+          cut_release    = ctrl_cycle + 8;
+          settle_end     = ctrl_cycle + 40 * bit_cycles;
+          sequence_state = SEQ_CUT_SETTLE;
+        end else if (ctrl_cycle - phase_start > phase_limit) begin
+          check(0, $sformatf("%s: the frame's last byte never started (%0d bytes)", phase_name, line_bytes.size()));
+          settle_end     = ctrl_cycle;
+          sequence_state = SEQ_CUT_SETTLE;
+        end
+      end
+
+      SEQ_CUT_SETTLE: begin
+        if (ctrl_cycle >= cut_release) reset_request = 0;
+        if (ctrl_cycle >= settle_end && !rst_ctrl && !rst_core && !line_busy) begin
+          if (cut_fired) check_cut();
+          edge_check     = 1;
+          phase++;
+          sequence_state = SEQ_START;
         end
       end
 
