@@ -491,8 +491,8 @@ where the order is free.
        ends.
    * - Domain reset while counter events happen
      - The counter unit keeps counting through a core reset, and so do the
-       Ethernet ports' event crossings, whose core end has no reset. The
-       crossings of the spacecraft-computer and control ports drop an event
+       event crossings of the Ethernet and spacecraft-computer ports, whose
+       core end has no reset. The control port's crossings drop an event
        that reaches the core while it is in reset. A reset of a link word
        domain can lose an event of its links that is still in the port's
        crossing when the reset starts.

@@ -1520,7 +1520,9 @@ Core (rst_core)   Clears the scheduler, the crossbar, the header queues and the
 Ethernet          Clears the four MACs, frame handlers and receive FIFOs and
 (rst_eth)         their ingress and egress buffers. A transfer reading from an
                   Ethernet ingress buffer is cut with an abort at every
-                  destination, and a frame on the wire is cut with TX_ER. The
+                  destination, and a frame on the wire is cut with TX_ER
+                  unless its last FCS byte is already in the output register
+                  and counted as sent, in which case it ends normally. The
                   ports are down until their buffers are ready again.
 Link word, left   Clears links 0 to 2 (or 3 to 5) and their buffers. The links
 or right          go down, the boards see them go down, and they rejoin after

@@ -79,14 +79,13 @@ module ctrl_port (
   logic [35:0] rd_word;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        rd_ready;
-  logic        drop_abort;
   logic        drop_full;
 
   /* verilator lint_off PINCONNECTEMPTY */
   egress_buffer #(.DEPTH_BLOCKS(1), .MODE(buffer_pkg::ACCEPT_WHOLE)) egress (
     .clk_core, .rst_core,
     .xb_valid(eb_xb_valid), .xb_word(eb_xb_word), .room(eb_room), .free_words(eb_free_words),
-    .ready(eb_ready), .drop_abort, .drop_full,
+    .ready(eb_ready), .drop_abort(), .drop_full,
     .rd_clk(clk_ctrl), .rd_rst(rst_ctrl), .rd_valid, .rd_word, .rd_ready,
     .ahead_valid(), .ahead_word(), .ahead_clear()
   );
@@ -642,7 +641,7 @@ module ctrl_port (
 
   always_ff @(posedge clk_core or posedge rst_core) begin
     if (rst_core) crossed[7:6] <= '0;
-    else          crossed[7:6] <= {1'b0, drop_abort || drop_full};
+    else          crossed[7:6] <= {1'b0, drop_full};
   end
 
   assign cnt_event = crossed;

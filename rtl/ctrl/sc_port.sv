@@ -65,14 +65,13 @@ module sc_port #(
   logic        rd_valid;
   logic [35:0] rd_word;
   logic        rd_ready;
-  logic        drop_abort;
   logic        drop_full;
 
   /* verilator lint_off PINCONNECTEMPTY */
   egress_buffer #(.DEPTH_BLOCKS(1), .MODE(buffer_pkg::ACCEPT_WHOLE)) egress (
     .clk_core, .rst_core,
     .xb_valid(eb_xb_valid), .xb_word(eb_xb_word), .room(eb_room), .free_words(eb_free_words),
-    .ready(eb_ready), .drop_abort, .drop_full,
+    .ready(eb_ready), .drop_abort(), .drop_full,
     .rd_clk(clk_ctrl), .rd_rst(rst_ctrl), .rd_valid, .rd_word, .rd_ready,
     .ahead_valid(), .ahead_word(), .ahead_clear()
   );
@@ -341,6 +340,7 @@ module sc_port #(
   logic        tx_take;
   logic        tx_cut;
   logic        tx_sent;
+  logic        sent_pending;
   logic        tx_discard;
   logic        rd_abort;
 
@@ -387,11 +387,18 @@ module sc_port #(
       tx_cut        <= 1'b0;
       rd_ready      <= 1'b0;
       tx_sent       <= 1'b0;
+      sent_pending  <= 1'b0;
       tx_discard    <= 1'b0;
     end else begin
       rd_ready   <= 1'b0;
       tx_sent    <= 1'b0;
       tx_discard <= 1'b0;
+
+      // a frame counts as sent once the stop bit of its last byte has left
+      if (sent_pending && tx_ready) begin
+        tx_sent      <= 1'b1;
+        sent_pending <= 1'b0;
+      end
 
       case (tx_state)
         T_IDLE: begin
@@ -501,8 +508,8 @@ module sc_port #(
           if (tx_take) begin
             byte_index <= byte_index + 1'b1;
             if (byte_index[0]) begin
-              tx_sent  <= !tx_cut;
-              tx_state <= T_IDLE;
+              sent_pending <= !tx_cut;
+              tx_state     <= T_IDLE;
             end
           end
         end
@@ -546,15 +553,17 @@ module sc_port #(
   end
 
   // Each cause pulses at most once per byte time, far slower than the
-  // crossing needs.
+  // crossing needs. The core end has no reset, so the discard of a frame that
+  // a core reset cut still counts when it arrives inside that reset.
   for (genvar c = 0; c < 8; c++) begin : g_event
     cdc_pulse crossing (
       .src_clk(clk_ctrl), .src_rst(rst_ctrl), .src_pulse(ctrl_event[c]),
-      .dst_clk(clk_core), .dst_rst(rst_core), .dst_pulse(crossed[c])
+      .dst_clk(clk_core), .dst_rst(1'b0), .dst_pulse(crossed[c])
     );
   end
 
-  // Buffer drops and port discards share cause 6. When both come in one
+  // Buffer drops for lack of room and port discards share cause 6. A packet
+  // that ends in an abort is counted at its source as a transfer cut. When both come in one
   // cycle the second is counted in the next.
   assign discard_sum = discard_owed + 2'(crossed[SC_EGRESS_DISCARD]) + 2'(core_discard);
 
@@ -563,7 +572,7 @@ module sc_port #(
       core_discard <= 1'b0;
       discard_owed <= '0;
     end else begin
-      core_discard <= drop_abort || drop_full;
+      core_discard <= drop_full;
       discard_owed <= (discard_sum == 0) ? 2'd0 : discard_sum - 1'b1;
     end
   end

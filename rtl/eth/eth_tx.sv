@@ -446,19 +446,23 @@ module eth_tx (
 
   // The output stage has no reset of its own. When rst_eth arrives during a
   // frame it sends one byte with TX_ER, so the far end drops the cut frame.
+  // Once the last FCS byte is in the register the frame has been counted as
+  // sent, so a reset then ends it as usual.
   /* verilator lint_off PROCASSINIT */
   logic       out_en = 1'b0;
   logic       out_er = 1'b0;
+  logic       out_last = 1'b0;
   logic [7:0] out_data = 8'h00;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge clk) begin
     out_en   <= a_en;
     out_er   <= a_er;
+    out_last <= sent;
     out_data <= a_fcs ? ~crc[7:0] : a_data;
     if (rst) begin
-      out_en <= out_en && !out_er;
-      out_er <= out_en && !out_er;
+      out_en <= out_en && !out_er && !out_last;
+      out_er <= out_en && !out_er && !out_last;
     end
   end
 
