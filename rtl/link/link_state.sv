@@ -1,7 +1,8 @@
 // Link state machine and credit bookkeeping on the word clock. A link that
 // goes down stops its forwarded clock, which is how the far end learns of
-// it, and stays down until it has seen the far clock stop too and its own
-// hold time has run out. It then restarts its clock in ALIGN with zeroed
+// it, once the symbols already in the gearbox have left. It stays down
+// until it has seen the far clock stop too and its own hold time has run
+// out. It then restarts its clock in ALIGN with zeroed
 // counts, comes UP on the first good credit word from the far end, and
 // starts sending frames once a credit word shows the far end UP as well.
 module link_state
@@ -12,7 +13,8 @@ module link_state
   parameter int DOWN_HOLD     = 1000,
   parameter int ALIGN_LIMIT   = 4000,
   parameter int SILENCE_LIMIT = 2000,
-  parameter int STALL_LIMIT   = 5000
+  parameter int STALL_LIMIT   = 5000,
+  parameter int CLOCK_RUN_ON  = 12
 ) (
   input  logic        clk_lw,
   input  logic        rst_lw,
@@ -47,6 +49,10 @@ module link_state
 );
 
   localparam int RX_UNITS = BUFFER_WORDS / 64;
+
+  if (CLOCK_RUN_ON < 1 || CLOCK_RUN_ON > 15) begin : g_run_on_check
+    $error("link_state: CLOCK_RUN_ON must be 1 to 15 cycles");
+  end
 
   typedef enum logic [2:0] {
     CAUSE_NONE, CAUSE_CLOCK, CAUSE_FRAMING, CAUSE_STALL, CAUSE_DISABLED, CAUSE_BUFFER, CAUSE_ALIGN
@@ -121,6 +127,7 @@ module link_state
   logic                    heard;
   logic                    clock_seen;
   logic [2:0]              not_ready;
+  logic [3:0]              run_on;
   cause_t                  fault;
   cause_t                  fault_seen;
 
@@ -183,6 +190,7 @@ module link_state
     if (rst_lw) begin
       state       <= ST_DOWN;
       tx_clock_on <= 1'b0;
+      run_on      <= '0;
       timer       <= TIMER_CLEAR;
       hold_done   <= 1'b0;
       silence     <= SILENCE_CLEAR;
@@ -210,6 +218,15 @@ module link_state
       case (state)
         ST_DOWN: begin
           if (!clock_ok) heard <= 1'b1;
+
+          // The forwarded clock runs on until the last pair that the framer
+          // gave the gearbox has left, six cycles after the down at most, and
+          // a few more so that the far end's input pipeline takes it in. A
+          // frame whose end symbol was loaded before the down is then whole
+          // at the far end, as its sent count says.
+          if (run_on != '0)   run_on      <= run_on - 4'd1;
+          if (run_on == 4'd1) tx_clock_on <= 1'b0;
+
           if (state_next == ST_ALIGN) begin
             tx_clock_on <= 1'b1;
             timer       <= TIMER_CLEAR;
@@ -235,7 +252,7 @@ module link_state
           else                                                    stall <= STALL_BITS'(lfsr_next(16'(stall), STALL_TAPS));
 
           if (fault_seen != CAUSE_NONE) begin
-            tx_clock_on <= 1'b0;
+            run_on      <= 4'(CLOCK_RUN_ON);
             timer       <= TIMER_CLEAR;
             hold_done   <= 1'b0;
             heard       <= !clock_ok;

@@ -142,12 +142,17 @@ module link_tx_frame
       ev_sent    <= 1'b0;
       ev_discard <= drop_stray && discard && head_start;
 
+      // A frame whose first word is still at the head is counted when that
+      // word is dropped as a packet start, so it is not counted here too.
+      // The forwarded clock runs on after the clear, and commas follow the
+      // last pair, which cuts an open frame at the far end.
       if (clear) begin
         st       <= S_IDLE;
         charged  <= '0;
         ended    <= '0;
         in_frame <= 1'b0;
-        if (in_frame) ev_discard <= 1'b1;
+        if (in_frame && !first) ev_discard <= 1'b1;
+        if (request)            pair       <= control(SYM_COM);
       end else if (request) begin
         since <= 8'(increment(14'(since), since != 8'hFF));
 
