@@ -360,9 +360,10 @@ Link states
 ============  ================================================================
 State         Behaviour
 ============  ================================================================
-DOWN          The forwarded clock and data are stopped. Counts are zero, the
-              egress FIFO is emptied and counted, and received symbols are
-              ignored.
+DOWN          The forwarded clock stops once the symbols already in the
+              gearbox have left, and commas are sent until then. Counts are
+              zero, the egress FIFO is emptied and counted, and received
+              symbols are ignored.
 ALIGN         The clock runs and idle frames carry state ALIGN and charged 0.
               No frame is sent or taken. The egress FIFO is still emptied.
 UP            Frames are taken. Frames are sent, and the port's bit in the
@@ -371,7 +372,12 @@ UP            Frames are taken. Frames are sent, and the port's bit in the
 ============  ================================================================
 
 A link that goes down stops its forwarded clock, which is how the far end
-learns of it. The far end's clock monitor sees the stop within 0.3 us and
+learns of it. The clock runs on for 12 cycles, long enough for the last
+symbol pair that the framer gave the gearbox to leave (six cycles at most)
+and to pass the far end's input registers and aligner. A frame whose end
+symbol was loaded before the down therefore arrives whole and is counted as
+sent. A frame that was still open is cut by the commas that follow, and its
+packet is counted once as an egress discard. The far end's clock monitor sees the stop within 0.3 us and
 goes down too, and stops its own clock. Going down clears the charged,
 ended, seen and limit counts, cuts any open frame on both sides and empties
 the egress FIFO, counting each packet start it discards. Packets already
@@ -424,6 +430,10 @@ Timing                 Cycles      Time      Reason
 =====================  ==========  ========  =======================================
 Clock loss             32          256 ns    The sampled divider bit toggles every
                                              4 cycles (32 ns), with 8 times margin
+Clock run-on           12          96 ns     The last pair leaves the gearbox within
+                                             6 cycles, and 6 more give the far
+                                             end's input registers, aligner and
+                                             FIFO write 12 receive-clock edges
 Clock good             64 toggles  2.0 us    Qualifies a returning clock
 Down hold              1,000       8 us      Far more than the far end's 256 ns
                                              clock-loss detection
