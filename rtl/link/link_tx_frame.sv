@@ -122,10 +122,10 @@ module link_tx_frame
   // inside a frame only its own first word may carry a start of packet
   assign word_ok    = head_valid && (first ? head_start : !head_sop);
   assign cut        = head_valid && (head_abort || (!first && head_sop));
-  assign take_word  = request && st == S_DATA_HIGH && !gap_due && word_ok;
+  assign take_word  = request && !clear && st == S_DATA_HIGH && !gap_due && word_ok;
   assign drop_stray = !in_frame && head_valid && (discard || !head_sop || head_abort);
   assign consume    = take_word || drop_stray ||
-                      (request && st == S_DATA_HIGH && !gap_due && cut && head_abort);
+                      (request && !clear && st == S_DATA_HIGH && !gap_due && cut && head_abort);
 
   always_ff @(posedge clk_lw or posedge rst_lw) begin
     if (rst_lw) begin
