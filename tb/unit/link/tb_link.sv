@@ -135,6 +135,7 @@ module tb_link;
   expected_t to_b [$];
   expected_t to_a [$];
   bit        lossy = 0;
+  bit        quiet_losses = 0;
   int        packet_id = 0;
   int        errors = 0;
   int        delivered_ab = 0, delivered_ba = 0, lost_ab = 0, lost_ba = 0;
@@ -198,7 +199,7 @@ module tb_link;
       word_q got;
       got = cb.received.pop_front();
       while (to_b.size() != 0 && !same(to_b[0].words, got) && to_b[0].may_lose) begin
-        $display("%t A to B: frame %h lost", $realtime, to_b[0].words[0]);
+        if (!quiet_losses) $display("%t A to B: frame %h lost", $realtime, to_b[0].words[0]);
         void'(to_b.pop_front());
         lost_ab++;
       end
@@ -443,6 +444,195 @@ module tb_link;
         ev_b[EV_SENT] - sent_b != ev_a[EV_COMMITTED] - committed_a)
       fail("frames counted as sent were not committed");
     check_credit("join");
+  endtask
+
+  // A's framer seen through its pair register at each falling edge of its
+  // word clock: the cycles at which the last start and end symbols were
+  // loaded, and where the framer stood when A's state went DOWN
+  longint      cycle_a = 0;
+  longint      sof_at = -1000, eof_at = -1000;
+  int          sof_count = 0, pairs_after_sof = 0;
+  bit          loading = 0;
+  link_state_t state_was = ST_DOWN;
+  longint      down_since_eof = -1, down_since_sof = -1;
+  int          down_pairs_after_sof = 0;
+
+  // A down scheduled from the stream: after the given number of start
+  // symbols, wait the given cycles, then write enable 0 or cut B's clock
+  bit          trigger_armed = 0, trigger_by_clock = 0, trigger_fired = 0, write_pending = 0;
+  int          trigger_sofs = 0, trigger_delay = 0;
+
+  always @(negedge lw_a) begin
+    bit sof_now;
+    cycle_a++;
+    sof_now = 0;
+    if (loading) begin
+      if (a.tx_pair.k0 && a.tx_pair.d0 == SYM_SOF) begin
+        sof_at = cycle_a;
+        sof_count++;
+        sof_now = 1;
+        pairs_after_sof = 0;
+      end else begin
+        pairs_after_sof++;
+        if (a.tx_pair.k0 && a.tx_pair.d0 == SYM_EOF) eof_at = cycle_a;
+      end
+    end
+    loading = a.request && !a.tx_frame.clear;
+
+    if (a.state == ST_DOWN && state_was == ST_UP) begin
+      down_since_eof       = cycle_a - eof_at;
+      down_since_sof       = cycle_a - sof_at;
+      down_pairs_after_sof = pairs_after_sof;
+    end
+    state_was = a.state;
+
+    if (write_pending) begin
+      a_rb_write = 0;
+      write_pending = 0;
+    end
+    if (trigger_armed) begin
+      if (sof_now && trigger_sofs > 0) trigger_sofs--;
+      if (trigger_sofs == 0) begin
+        if (trigger_delay > 0) trigger_delay--;
+        else begin
+          trigger_armed = 0;
+          trigger_fired = 1;
+          if (trigger_by_clock) ba.cut = 1;
+          else begin
+            a_rb_addr     = 6'h00;
+            a_rb_wdata    = 32'h0;
+            a_rb_write    = 1;
+            write_pending = 1;
+          end
+        end
+      end
+    end
+  end
+
+  function automatic string framer_at_down();
+    if (down_since_eof < 0) return "not seen";
+    if (down_since_sof > down_since_eof) return $sformatf("%0d cycles after an end symbol, between frames", down_since_eof);
+    if (down_pairs_after_sof == 0)
+      return $sformatf("%0d cycles after an end symbol, %0d after a start symbol, first word not loaded",
+                       down_since_eof, down_since_sof);
+    return $sformatf("%0d cycles after an end symbol, %0d pairs into the next frame", down_since_eof,
+                     down_pairs_after_sof);
+  endfunction
+
+  // sweep totals, and the downs seen at each cycle after an end symbol
+  localparam int SWEEP_NEAR = 20;
+  int sweep_downs = 0, sweep_sent_lost = 0, sweep_twice = 0, sweep_uncounted = 0;
+  int sweep_since_eof [SWEEP_NEAR];
+  int sweep_before_first_word = 0, sweep_after_first_word = 0;
+
+  // A streams 13-byte frames to B and goes down the given number of cycles
+  // after the second start symbol of the burst, by its enable bit or by a
+  // stop of B's forwarded clock. After the rejoin, every packet given to A's
+  // egress has either arrived at B or been counted once as an egress
+  // discard at A, and A's sent count matches what B committed.
+  task automatic down_in_stream(input bit by_clock, input int delay);
+    int      base_a [8], base_b [8];
+    int      started0, delivered0, lost0;
+    int      given, arrived, lost, sent, committed, discards, unsent;
+    realtime t0, took;
+    string   name, where;
+
+    name = $sformatf("%s, %0d cycles", by_clock ? "clock stop" : "disable", delay);
+    base_a = ev_a;
+    base_b = ev_b;
+    started0 = ca.started;
+    delivered0 = delivered_ab;
+    lost0 = lost_ab;
+    down_since_eof = -1;
+
+    lossy = 1;
+    for (int i = 0; i < 16; i++) send_ab(13);
+    trigger_by_clock = by_clock;
+    trigger_sofs = 2;
+    trigger_delay = delay;
+    trigger_fired = 0;
+    trigger_armed = 1;
+    t0 = $realtime;
+    while (!trigger_fired && $realtime - t0 < 20us) #10;
+    if (!trigger_fired) begin
+      trigger_armed = 0;
+      fail($sformatf("%s: A sent no frames to take it down in", name));
+    end
+
+    // Both port-up bits must have fallen before waiting for the rejoin,
+    // because B's stays up until it sees A's clock stop.
+    wait_down_a(2us, took);
+    if (a.state != ST_DOWN) fail($sformatf("%s: A did not go down", name));
+    if (!by_clock) write_a(6'h00, 32'h1);
+    wait_down_b(2us, took);
+    t0 = $realtime;
+    while ((a_up || b_up) && $realtime - t0 < 2us) #10;
+    if (a_up || b_up) fail($sformatf("%s: port-up bits still set after the down", name));
+    if (by_clock) ba.cut = 0;
+    where = framer_at_down();
+    wait_up(300us, took);
+    if (!(a_up && b_up)) fail($sformatf("%s: no rejoin", name));
+
+    // two more packets push out the scoreboard's lost ones
+    lossy = 0;
+    send_ab(13);
+    send_ab(13);
+    wait_drained(1ms);
+    if (to_b.size() != 0 || ca.to_send.size() != 0) fail($sformatf("%s: burst did not drain", name));
+
+    given     = ca.started - started0;
+    arrived   = delivered_ab - delivered0;
+    lost      = lost_ab - lost0;
+    sent      = ev_a[EV_SENT] - base_a[EV_SENT];
+    committed = ev_b[EV_COMMITTED] - base_b[EV_COMMITTED];
+    discards  = ev_a[EV_DISCARD] - base_a[EV_DISCARD];
+    unsent    = sent > committed ? sent - committed : 0;
+    $display("%t down sweep, %s: down %s; given %0d, arrived %0d, A sent %0d, B committed %0d, A discards %0d",
+             $realtime, name, where, given, arrived, sent, committed, discards);
+
+    // the bench's own bookkeeping
+    if (given != arrived + lost) fail($sformatf("%s: %0d packets given, %0d arrived and %0d lost", name, given, arrived, lost));
+    if (committed != arrived) fail($sformatf("%s: B committed %0d, its core got %0d", name, committed, arrived));
+
+    // Cause 1 against what the far end committed and cause 6 against what
+    // was lost. A lost packet counted as sent as well as discarded, or
+    // discarded twice, is counted twice even where the totals match.
+    if (sent != committed)
+      fail($sformatf("%s: A counted %0d frames as sent, B committed %0d (down %s)", name, sent, committed, where));
+    if (discards != given - arrived)
+      fail($sformatf("%s: A counted %0d egress discards for %0d lost packets (down %s)", name, discards,
+                     given - arrived, where));
+    if (discards + unsent > given - arrived)
+      fail($sformatf("%s: %0d lost packets counted twice at A, %0d discards and %0d frames sent for %0d lost (down %s)",
+                     name, discards + unsent - (given - arrived), discards, unsent, given - arrived, where));
+
+    // the rest of the accounting
+    if (ev_a[EV_DOWN] - base_a[EV_DOWN] != 1 || ev_b[EV_DOWN] - base_b[EV_DOWN] != 1)
+      fail($sformatf("%s: down events A %0d B %0d, not one each", name, ev_a[EV_DOWN] - base_a[EV_DOWN],
+                     ev_b[EV_DOWN] - base_b[EV_DOWN]));
+    if (ev_b[EV_CRC] != base_b[EV_CRC] || ev_b[EV_LENGTH] != base_b[EV_LENGTH] || ev_b[EV_NO_ROOM] != base_b[EV_NO_ROOM])
+      fail($sformatf("%s: B counted CRC %0d, length %0d, no room %0d", name, ev_b[EV_CRC] - base_b[EV_CRC],
+                     ev_b[EV_LENGTH] - base_b[EV_LENGTH], ev_b[EV_NO_ROOM] - base_b[EV_NO_ROOM]));
+    if (ev_b[EV_FRAME] - base_b[EV_FRAME] > 1 || ev_b[EV_FRAME] - base_b[EV_FRAME] > given - arrived)
+      fail($sformatf("%s: B counted %0d frame errors for %0d lost packets", name, ev_b[EV_FRAME] - base_b[EV_FRAME],
+                     given - arrived));
+    if (ev_b[EV_SENT] != base_b[EV_SENT] || ev_b[EV_DISCARD] != base_b[EV_DISCARD] ||
+        ev_a[EV_COMMITTED] != base_a[EV_COMMITTED] || ev_a[EV_NO_ROOM] != base_a[EV_NO_ROOM])
+      fail($sformatf("%s: counts of the idle direction moved", name));
+
+    // keep one miss from spilling into the next down
+    to_b.delete();
+    ca.to_send.delete();
+
+    sweep_downs++;
+    sweep_sent_lost += unsent;
+    if (discards + unsent > given - arrived) sweep_twice += discards + unsent - (given - arrived);
+    if (discards + unsent < given - arrived) sweep_uncounted += given - arrived - discards - unsent;
+    if (down_since_eof >= 0 && down_since_eof < SWEEP_NEAR) sweep_since_eof[down_since_eof]++;
+    if (down_since_sof >= 0 && down_since_sof < down_since_eof) begin
+      if (down_pairs_after_sof == 0) sweep_before_first_word++;
+      else if (down_pairs_after_sof == 1) sweep_after_first_word++;
+    end
   endtask
 
   initial begin
@@ -856,6 +1046,33 @@ module tb_link;
       join_case(first == 1);
       close_case(first ? "join with packets waiting, A up first" : "join with packets waiting, B up first", e0);
     end
+
+    // A taken down at every cycle of its framer around the end and start
+    // symbols of a stream of short frames, first by its enable bit over a
+    // frame and a half, then by a stop of B's forwarded clock over a frame
+    e0 = errors;
+    for (int c = 0; c < SWEEP_NEAR; c++) sweep_since_eof[c] = 0;
+    wait_drained(1ms);
+    quiet_losses = 1;
+    lost0 = lost_ab;
+    for (int delay = 0; delay < 45; delay++) down_in_stream(0, delay);
+    for (int delay = 0; delay < 30; delay++) down_in_stream(1, delay);
+    quiet_losses = 0;
+    $display("%t down sweep: %0d downs, %0d packets lost; %0d frames counted as sent that B never committed, %0d lost packets counted twice, %0d not counted",
+             $realtime, sweep_downs, lost_ab - lost0, sweep_sent_lost, sweep_twice, sweep_uncounted);
+    begin
+      string spread;
+      spread = "";
+      for (int c = 0; c < SWEEP_NEAR; c++) spread = {spread, $sformatf(" %0d", sweep_since_eof[c])};
+      $display("down sweep: downs at 0 to %0d cycles after an end symbol:%s; between a start symbol and its first word %0d, one pair after it %0d",
+               SWEEP_NEAR - 1, spread, sweep_before_first_word, sweep_after_first_word);
+    end
+    for (int c = 0; c < SWEEP_NEAR; c++)
+      if (sweep_since_eof[c] == 0) fail($sformatf("down sweep: no down %0d cycles after an end symbol", c));
+    if (sweep_before_first_word == 0 || sweep_after_first_word == 0)
+      fail("down sweep: no down between a start symbol and its first word, or none just after it");
+    check_credit("down sweep");
+    close_case("down at each framer phase of a frame stream", e0);
 
     $display("delivered A to B %0d, B to A %0d, lost in fault cases %0d and %0d",
              delivered_ab, delivered_ba, lost_ab, lost_ba);
