@@ -587,8 +587,13 @@ module tb_link;
     committed = ev_b[EV_COMMITTED] - base_b[EV_COMMITTED];
     discards  = ev_a[EV_DISCARD] - base_a[EV_DISCARD];
     unsent    = sent > committed ? sent - committed : 0;
-    $display("%t down sweep, %s: down %s; given %0d, arrived %0d, A sent %0d, B committed %0d, A discards %0d",
-             $realtime, name, where, given, arrived, sent, committed, discards);
+    $display("%t down sweep, %s: down %s; given %0d, arrived %0d, A sent %0d, B committed %0d, A discards %0d%s%s",
+             $realtime, name, where, given, arrived, sent, committed, discards,
+             unsent != 0 ? $sformatf(", %0d sent but not committed", unsent) : "",
+             discards + unsent != given - arrived ?
+               $sformatf(", %0d lost packets counted %s", discards + unsent > given - arrived ?
+                         discards + unsent - (given - arrived) : given - arrived - discards - unsent,
+                         discards + unsent > given - arrived ? "twice" : "never") : "");
 
     // the bench's own bookkeeping
     if (given != arrived + lost) fail($sformatf("%s: %0d packets given, %0d arrived and %0d lost", name, given, arrived, lost));
