@@ -519,8 +519,13 @@ module tb_link;
                      down_pairs_after_sof);
   endfunction
 
-  // sweep totals, and the downs seen at each cycle after an end symbol
+  // Sweep totals, and the downs seen at each cycle after an end symbol. The
+  // sweep must hit every cycle up to SWEEP_COVER: the end pair's time in the
+  // gearbox, the far end's input pipeline, and the next start symbol and
+  // first word. Steps of the gearbox's 2 and 3 cycle requests skip or repeat
+  // a cycle here and there further out.
   localparam int SWEEP_NEAR = 20;
+  localparam int SWEEP_COVER = 12;
   int sweep_downs = 0, sweep_sent_lost = 0, sweep_twice = 0, sweep_uncounted = 0;
   int sweep_since_eof [SWEEP_NEAR];
   int sweep_before_first_word = 0, sweep_after_first_word = 0;
@@ -1072,7 +1077,7 @@ module tb_link;
       $display("down sweep: downs at 0 to %0d cycles after an end symbol:%s; between a start symbol and its first word %0d, one pair after it %0d",
                SWEEP_NEAR - 1, spread, sweep_before_first_word, sweep_after_first_word);
     end
-    for (int c = 0; c < SWEEP_NEAR; c++)
+    for (int c = 0; c <= SWEEP_COVER; c++)
       if (sweep_since_eof[c] == 0) fail($sformatf("down sweep: no down %0d cycles after an end symbol", c));
     if (sweep_before_first_word == 0 || sweep_after_first_word == 0)
       fail("down sweep: no down between a start symbol and its first word, or none just after it");
