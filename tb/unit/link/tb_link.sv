@@ -451,30 +451,31 @@ module tb_link;
   // loaded, and where the framer stood when A's state went DOWN
   longint      cycle_a = 0;
   longint      sof_at = -1000, eof_at = -1000;
-  int          sof_count = 0, pairs_after_sof = 0;
+  int          pairs_after_sof = 0;
   bit          loading = 0;
   link_state_t state_was = ST_DOWN;
   longint      down_since_eof = -1, down_since_sof = -1;
   int          down_pairs_after_sof = 0;
 
-  // A down scheduled from the stream: after the given number of start
+  // A down scheduled from the stream: after the given number of end
   // symbols, wait the given cycles, then write enable 0 or cut B's clock
   bit          trigger_armed = 0, trigger_by_clock = 0, trigger_fired = 0, write_pending = 0;
-  int          trigger_sofs = 0, trigger_delay = 0;
+  int          trigger_eofs = 0, trigger_delay = 0;
 
   always @(negedge lw_a) begin
-    bit sof_now;
+    bit eof_now;
     cycle_a++;
-    sof_now = 0;
+    eof_now = 0;
     if (loading) begin
       if (a.tx_pair.k0 && a.tx_pair.d0 == SYM_SOF) begin
         sof_at = cycle_a;
-        sof_count++;
-        sof_now = 1;
         pairs_after_sof = 0;
       end else begin
         pairs_after_sof++;
-        if (a.tx_pair.k0 && a.tx_pair.d0 == SYM_EOF) eof_at = cycle_a;
+        if (a.tx_pair.k0 && a.tx_pair.d0 == SYM_EOF) begin
+          eof_at = cycle_a;
+          eof_now = 1;
+        end
       end
     end
     loading = a.request && !a.tx_frame.clear;
@@ -491,8 +492,8 @@ module tb_link;
       write_pending = 0;
     end
     if (trigger_armed) begin
-      if (sof_now && trigger_sofs > 0) trigger_sofs--;
-      if (trigger_sofs == 0) begin
+      if (eof_now && trigger_eofs > 0) trigger_eofs--;
+      if (trigger_eofs == 0) begin
         if (trigger_delay > 0) trigger_delay--;
         else begin
           trigger_armed = 0;
@@ -531,7 +532,7 @@ module tb_link;
   int sweep_before_first_word = 0, sweep_after_first_word = 0;
 
   // A streams 13-byte frames to B and goes down the given number of cycles
-  // after the second start symbol of the burst, by its enable bit or by a
+  // after the first end symbol of the burst, by its enable bit or by a
   // stop of B's forwarded clock. After the rejoin, every packet given to A's
   // egress has either arrived at B or been counted once as an egress
   // discard at A, and A's sent count matches what B committed.
@@ -553,7 +554,7 @@ module tb_link;
     lossy = 1;
     for (int i = 0; i < 16; i++) send_ab(13);
     trigger_by_clock = by_clock;
-    trigger_sofs = 2;
+    trigger_eofs = 1;
     trigger_delay = delay;
     trigger_fired = 0;
     trigger_armed = 1;
