@@ -33,9 +33,13 @@ module link_wire
   longint pushed = 0;
   longint popped = 0;
 
-  // forwarded clock, gated between its edges
+  // Forwarded clock, gated between its edges. The queue below delays the
+  // bits behind the clock, but on a board the clock and data travel
+  // together, so a clock that stops at the sender still carries the bits
+  // launched before it stopped. The gate stays open until they are out. A
+  // cut stops both at once.
   logic gate = 1'b0;
-  always @(negedge tx_bit_clk) gate <= tx_clock_on && !cut;
+  always @(negedge tx_bit_clk) gate <= !cut && (tx_clock_on || lanes[0].size() >= 2 || lanes[1].size() >= 2);
   assign rx_clk = tx_bit_clk && gate;
 
   task automatic arm(input int kind);
@@ -66,13 +70,13 @@ module link_wire
   always @(posedge tx_word_clk) begin
     logic [8:0] kd;
     longint     start;
-    if (!(tx_clock_on && !cut)) begin
+    if (cut || (!tx_clock_on && lanes[0].size() < 2 && lanes[1].size() < 2)) begin
       lanes[0].delete();
       lanes[1].delete();
       pushed = 0;
       popped = 0;
       pending_at = -1;
-    end else begin
+    end else if (tx_clock_on) begin
       if (lanes[0].size() == 0 && pushed == 0) begin
         for (int i = 0; i < FILL_BITS + (skew_bits < 0 ? -skew_bits : 0); i++) lanes[0].push_back(0);
         for (int i = 0; i < FILL_BITS + (skew_bits > 0 ? skew_bits : 0); i++) lanes[1].push_back(0);
