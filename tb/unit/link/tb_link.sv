@@ -523,8 +523,7 @@ module tb_link;
   // Sweep totals, and the downs seen at each cycle after an end symbol. The
   // sweep must hit every cycle up to SWEEP_COVER: the end pair's time in the
   // gearbox, the far end's input pipeline, and the next start symbol and
-  // first word. Steps of the gearbox's 2 and 3 cycle requests skip or repeat
-  // a cycle here and there further out.
+  // first word.
   localparam int SWEEP_NEAR = 20;
   localparam int SWEEP_COVER = 12;
   int sweep_downs = 0, sweep_sent_lost = 0, sweep_twice = 0, sweep_uncounted = 0;
