@@ -110,6 +110,20 @@ set whose neighbourhood has no free tile left goes to the nearest one, which
 put a reset synchronizer of a link and a policer register 30 to 80 tiles from
 their logic in run 31.
 
+Once every cell is placed, tiles of those sets have usually filled in beside
+the logic, so a step after placement (``flow/pull_flops.py``, nextpnr's
+pre-route script) moves each flip-flop that lies more than eight tiles outside
+the box around its data neighbours to the nearest free legal site in that box.
+The neighbours are the driver of its data and enable inputs and the readers of
+its output, leaving out clock and set/reset pins. Where no site is free, a tile
+holding one or two flip-flops that can each move three tiles at most is
+cleared for it. Only flip-flops that take their data on M move, because DI
+comes only from the LUT beside the flip-flop in its slice and the router
+cannot reach it from elsewhere. On the placements of seeds 1 and 2 of the
+netlist of a059736 it moved 1,358 and 1,392 flip-flops in three passes, and
+left 8 and 7 flip-flops more than 20 tiles outside their box, where 249 and
+287 had been (run 32 in ``runs/pnr_full.md``).
+
 Placement
 ---------
 

@@ -650,6 +650,41 @@ We measured, for every renamed flip-flop, the farthest cell that drives its data
 
 `runs/pnr_full_placement.png` is the placement of seed 2 of this run.
 
+## Run 32: flip-flops pulled back beside their logic after placement (a059736)
+
+Run 31's misses came from flip-flops of small sets that legalisation put tens of tiles from their logic. Once every
+cell is placed, tiles of those sets have usually filled in beside the logic, so `flow/pull_flops.py` now runs as
+nextpnr's pre-route step: each flip-flop more than eight tiles outside the box of its data neighbours moves to the
+nearest free legal site in that box, clearing a tile of one or two flip-flops that can move at most three tiles where
+no site is free, in up to three passes. This run used the netlist of a059736 (the RTL of the eleventh release run with
+the four-state and lint fixes), placed on seeds 1 and 2 with `make pnr-place` and then pulled:
+
+| Seed | Flip-flops more than 20 tiles outside their box, before / after | clk_eth estimate before / after (125) | clk_lw[0] estimate before / after (125) |
+|---|---|---|---|
+| 1 | 249 / 8 | 79.51 / 106.15 | 74.63 / 97.44 |
+| 2 | 287 / 7 | 60.56 / 105.16 | 85.83 / 96.72 |
+
+The estimates are those of `scripts/placed_timing.py`; clk_core stayed at 59.97 and 63.44 MHz, which routing has
+always turned into about 92.
+
+The first full run moved flip-flops that take their data on DI as well, and router1 failed on all four seeds with
+"Failed to find a route for arc 0 of net g_eth[0].port.regs.write_phy_TRELLIS_FF_Q_DI" and the like: DI comes only
+from the LUT beside the flip-flop in its slice. The pull now moves only flip-flops that take their data on M (about
+1,360 per seed, 25,147 stay for data on DI). Seeds 3 and 4 of the second run were stopped to give the release run its
+cores:
+
+| Seed | Run time | clk_core (90) | clk_eth (125) | clk_lw[0] / [3] (125) | Link receive clocks (250) | Result |
+|---|---|---|---|---|---|---|
+| 1 | 74 min 35 s | 91.98 | 148.85 | 138.14 / 145.75 | 262.40 to 386.40 | every clock met, no hold violation |
+| 2 | 68 min 50 s | 92.35 | 145.31 | 136.93 / 142.15 | link_rx_clk[4] 227.53, others 315.86 to 392.77 | link_rx_clk[4] missed |
+
+Against run 31's seed 2, clk_eth rose from 93.71 to 145.31 MHz and clk_lw[0] from 119.33 to 136.93. Seed 2's miss is
+lane 1 of link 4: its receive pin is on row 38 and its FIFO and comma logic on rows 59 to 71, and its shift and window
+registers lie strung between them (x 107 to 124, rows 35 to 67), each inside the box of its neighbours, so the pull
+leaves them. A trial that instead moved every flip-flop whose farthest connection was more than eight tiles longer
+than from the middle of its box moved about 7,400 flip-flops per seed and gave mixed estimates (link_rx_clk[4] 212 to
+242 MHz on seed 1 but 198 to 185 on seed 2, clk_eth lower on both), so it was not kept.
+
 ## Not met or not checked
 
 - Timing: on the RTL of b1c2440 seeds 1, 2 and 3 meet every clock and seed 4 misses clk_eth by 14.8% on a displaced CAM register (run 15). clk_eth passes by 1.6% to 5.9% on the other seeds. The RTL change after b1c2440 (ed62128, freshness of an idle-link unicast decided in the engines) has not been placed or routed. Runs 13 and 14, of earlier trees, each had two seeds of four passing.
