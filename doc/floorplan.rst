@@ -129,14 +129,13 @@ Placement
 
 ``runs/pnr_full_placement.png`` shows the placement of the committed seed, one
 pixel block per tile, coloured by unit. The figure in the repository is that of
-seed 2 of the eleventh release run (2eff51d, run 31 in ``runs/pnr_full.md``),
-the first release 2 tree that routed. The scheduler sits in the upper middle
+seed 2 of the twelfth release run (24b9b1b, run 33 in ``runs/pnr_full.md``),
+release 2.0. The scheduler sits in the upper middle
 with the crossbar below it, the Ethernet source engines spread over the upper
 half around them, under the Ethernet ports along the top, the links fill the
 lower corners beside their pins, and the control unit takes the bottom middle
 above the UARTs. The policer block RAMs sit on row 70 below their ports' bands.
 
-That run routed on all four seeds and met clk_core on each, but every seed
-missed one clock, three of them on a flip-flop of a thinly anchored control
-set that legalisation put at the die's edge, far from its logic (see Control
-sets above). Release 1.0's placement (27b1d40) had the same layout of units.
+That run met every clock on seeds 2, 3 and 4. Seed 1 missed clk_lw[3] on a
+register of link 4's framer that takes its data on DI, which the pull after
+placement leaves where legalisation put it, 52 rows from its logic. Release 1.0's placement (27b1d40) had the same layout of units.

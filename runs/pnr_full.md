@@ -685,11 +685,34 @@ leaves them. A trial that instead moved every flip-flop whose farthest connectio
 than from the middle of its box moved about 7,400 flip-flops per seed and gave mixed estimates (link_rx_clk[4] 212 to
 242 MHz on seed 1 but 198 to 185 on seed 2, clk_eth lower on both), so it was not kept.
 
+## Run 33: the twelfth release run (24b9b1b), release 2.0
+
+Run 33 is the pnr step of the twelfth release run (`runs/release_run.md`) on a clean clone of 24b9b1b: the tree of
+run 31 with the mends of the counts at a down or reset and the pull of run 32. Packing gave 64,890 TRELLIS_COMB cells
+(77.6%), 51,098 flip-flops and 206 block RAMs. The pull moved 1,344 to 1,468 flip-flops per seed and cleared room for
+88 to 108 of them. Every seed routed in 58 to 65 minutes beside the release's test steps and a CI run:
+
+| Seed | Run time | clk_core (90) | clk_eth (125) | clk_lw[0] / [3] (125) | Link receive clocks (250) | Result |
+|---|---|---|---|---|---|---|
+| 1 | 64 min 37 s | 95.42 | 147.75 | 137.78 / 109.99 | 260.35 to 362.45 | clk_lw[3] missed |
+| 2 (committed) | 64 min 2 s | 92.17 | 146.35 | 143.14 / 139.33 | 307.22 to 357.02 | every clock met |
+| 3 | 58 min 2 s | 93.57 | 144.89 | 149.88 / 140.59 | 259.34 to 379.79 | every clock met |
+| 4 | 57 min 56 s | 94.35 | 140.45 | 139.02 / 138.75 | 271.81 to 315.06 | every clock met |
+
+Every seed has no hold violation, 34 clock pairs within their bounds (4 from input pins not bounded) and 32 delay
+cells with the expected taps, so the release rule is met on the committed seed and two others. Seed 1's miss runs
+from link 4's framer head register to its `units` register, which sat 52 rows from its logic on a 4.02 ns net,
+(124,75) to (96,23): that register takes its data on DI, from the LUT beside it, so the pull leaves it. The tightest
+link receive clocks, on seeds 3 and 4, are again lane registers strung between a lane's pin and its FIFO, with
+0.14 and 0.32 ns of slack.
+
+`runs/pnr_full_placement.png` is the placement of seed 2 of this run.
+
 ## Not met or not checked
 
-- Timing: on the RTL of b1c2440 seeds 1, 2 and 3 meet every clock and seed 4 misses clk_eth by 14.8% on a displaced CAM register (run 15). clk_eth passes by 1.6% to 5.9% on the other seeds. The RTL change after b1c2440 (ed62128, freshness of an idle-link unicast decided in the engines) has not been placed or routed. Runs 13 and 14, of earlier trees, each had two seeds of four passing.
+- Timing: on 24b9b1b (release 2.0) seeds 2, 3 and 4 meet every clock and seed 1 misses clk_lw[3] at 109.99 MHz on a register that takes its data on DI and sat 52 rows from its logic (run 33). Before the pull after placement, every seed of this tree missed a clock (run 31).
 - Router2 does not converge on this design (runs 6 to 9, trials a to g above); router1 does, in about 35 minutes on run 10.
-- The heap placer, tried on the netlist of run 7 with the RAM plan, stopped with "Unable to find legal placement for cell 'control.counters.visit_TRELLIS_FF_Q_6'" after its first iterations, so only the static placer places this design.
-- Single flip-flops with a control set of their own are put far from their logic by strict legalisation when the area around them is full (run 8: an MDIO frame bit 64 tiles across the die, a lane's reset synchronizer 88 tiles from its FIFO; run 10: an MDIO frame bit 72 rows from its block, which set clk_eth). Only the MDIO register was changed; the other such flip-flops stay.
+- The heap placer, tried on the netlist of run 7 with the RAM plan, stopped with "Unable to find legal placement for cell 'control.counters.visit_TRELLIS_FF_Q_6'" after its first iterations, so only the static placer places this design. On the netlist of a059736 it stopped the same way, on an Ethernet ingress register, although `--placer-heap-cell-placement-timeout 200000` was given (its message still gave 10,001 attempts).
+- Single flip-flops with a control set of their own are put far from their logic by strict legalisation when the area around them is full (run 8: an MDIO frame bit 64 tiles across the die, a lane's reset synchronizer 88 tiles from its FIFO; run 10: an MDIO frame bit 72 rows from its block, which set clk_eth). Only the MDIO register was changed; the other such flip-flops stay. Since run 32 the pull after placement moves such flip-flops back beside their logic when they take their data on M; one that takes it on DI stays where legalisation put it.
 - Hold: nextpnr 0.11 checks hold after routing, and run 10 reported no violation. It compares the shortest data arrival at each register input (clock to output, logic and routing, from the one delay model of the speed grade) with that register's hold time, with ideal clocks. It checks no fast corner and no I/O path (the LPF sets no input or output delays), and paths between our unrelated clocks are bounded by `make top-crossings` instead.
 - The Fmax figures of runs 1 to 9 are estimates after placement, by nextpnr or by `scripts/placed_timing.py`, and they were about a third lower than the routed figures of run 10.

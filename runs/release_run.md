@@ -303,3 +303,37 @@ The netlist smoke test is the one check of these that sees the new mapping, and 
 
 This is the first run in which every seed of the release 2 tree placed and routed. It is not a release: the closure rule, the bitstream and the four-state step failed.
 
+
+# Twelfth release run, of 24b9b1b: release 2.0
+
+`make release RELEASE_JOBS=6 PNR_THREADS=2` was started at 16:40 on a clean clone of 24b9b1b and ended at about
+18:10: the tree of the eleventh run with the four-state and lint fixes, the mends of the board link's counts at a down
+(`runs/link_down_counts.md`) and of the Ethernet and spacecraft-computer ports' counts at a reset
+(`runs/port_sent_counts.md`), and the pull of displaced flip-flops after placement (run 32 in `runs/pnr_full.md`). It
+ran beside a CI run of the same commit and two seeds of run 32.
+
+| Step | Outcome | Time |
+|---|---|---|
+| synth | pass: 52,416 LUT4, 3,422 CCU2C, 572 LUT RAMs, 51,098 flip-flops; 64,890 TRELLIS_COMB (77.6%) after packing, 206 block RAMs | 14 min 51 s |
+| pnr | seeds 2, 3 and 4 meet every clock with no hold violation, seed 1 misses clk_lw[3] (109.99 MHz); every seed keeps its 34 clock pairs within their bounds and reads back 32 delay cells as expected; `make pnr-seeds` exits with an error for seed 1, and the summary judges closure by the release rule (run 33) | 64 min 56 s |
+| bitstream | pass: packed by ecppack from seed 2 | 2 s |
+| tb-all | pass: 82 tests, 78 passed and 4 failed as listed misses on their named checks (tb_police_delays, tb_recovery_inorder_flush_conflict, tb_unit_multicast_then_idle, tb_unit_sc_slowest), 0 unexpected | 85 min 12 s |
+| coverage | pass: 93.7% of lines (3,856 of 4,117) by the CI set, floor 90% | 34 min 4 s |
+| netlist-smoke | pass: tb_smoke, tb_link_bring_up and tb_police_rate_zero | 41 min 29 s |
+| four-state | pass: 69 signal groups never unknown over 320 us after the release, with traffic on every port type | 9 min 6 s |
+| model | pass: every run and every must-fail variant | 28 min 47 s |
+
+```
+Seeds
+  seed 1: FAIL, tightest clk_lw[3] 109.99 MHz against 125.00 (-12.0%), missed clk_lw[3] 109.99
+  seed 2: PASS, tightest clk_core 92.17 MHz against 90.00 (+2.4%)
+  seed 3: PASS, tightest link_rx_clk[3] 259.34 MHz against 250.00 (+3.7%)
+  seed 4: PASS, tightest clk_core 94.35 MHz against 90.00 (+4.8%)
+  closure: committed seed 2 passes, 2 other seed(s) pass, 0 without a result: MET
+Result
+  PASS
+```
+
+The summary passed, so 24b9b1b is release 2.0. Not covered by this run: the out-of-context runs of the units, the
+spacecraft-computer port bench at the slowest rate (`make sc-port-unit`, run on the port's mends before the merge),
+the full-length rate runs of `make tb-rate`, and any hardware.
