@@ -48,7 +48,7 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It lints all RTL with Verilator, checks the pin plan against the Trellis database, checks the small-control-set picker of the
-synthesis flow, the constant-comparison mapping, the renaming for legalisation and the synchronizer check on written cases, runs the unit benches, the reference model's unit tests and the CI set of the top-level
+synthesis flow, the constant-comparison mapping, the renaming for legalisation, the pull of displaced flip-flops after placement and the synchronizer check on written cases, runs the unit benches, the reference model's unit tests and the CI set of the top-level
 testbench (34 tests, eight of them policing), synthesizes the whole design and packs it for the device, checks that the first stage of every synchronizer takes its
 input from a flip-flop of another clock, a pin or the PLL lock, and builds each planted bug to check that the project's
 checks catch it.
@@ -60,7 +60,7 @@ Outside CI:
 | `make model` | both Murphi models, four threads each, each run limited to 1,800 s of processor time and one hour of wall time |
 | `make sc-port-unit` | one spacecraft-computer port with its UARTs and buffers at divider 16 and 65,535, space packets both ways at once, and its planted fault (about nine minutes) |
 | `make tb-rate` | the full-length rate runs (R1 and R3, with small return packets) side by side, with buffer peaks and rates per phase |
-| `make pnr` | full-size place and route on the committed seed, with the utilization, clock and placement reports |
+| `make pnr` | full-size place and route on the committed seed, with the pull of displaced flip-flops after placement (`flow/pull_flops.py`) and the utilization, clock and placement reports |
 | `make pnr-seeds` | the same on seeds 1 to 4 side by side |
 | `make pnr-taps` | the input delay taps read back from the routed configuration and checked against the RTL's values (part of `make pnr`) |
 | `make control-sets`, `make control-sets-eth` | control sets and those of a single flip-flop in the packed design, or in one Ethernet port |
@@ -79,17 +79,21 @@ Figures below name the commit or run that made them. Records of the runs are in 
 
 **Release 1.0 is 27b1d40.** `make release` on a clean clone of that commit passed (the seventh release run, `runs/release_run.md`): the committed seed 2 and seeds 3 and 4 met every clock with hold, and every test but two listed misses passed.
 
-**Release 2.0 is not made.** The main line is the release 2 tree: per-routing-ID policing on Ethernet ingress (32 token buckets per port, specification section Policing), four Ethernet causes for policed frames and the Ethernet egress drops, and the turn of a freed destination, which serves ports that wait for one link evenly. The version register reads 2.0 (0x00020000) since e010eaa. It also carries six RTL mends, each with a test that failed before it: deskew on an alignment marker every fourth idle frame (Board link protocol, Deskew), frames sent on a link only after a credit word in state UP from the far end (Link states), the stamp taken at the first read of a header also for a packet that a rescan files, the next packet's MAC lookup run during the frame before it (12 idle bytes between waiting frames), port-up bits of the spacecraft-computer and control ports leaving from a clk_core flip-flop, and a reservation that passes from holder to holder with no cycle between them.
+**Release 2.0 is 24b9b1b.** `make release` on a clean clone of that commit passed (the twelfth release run, `runs/release_run.md`): the committed seed 2 and seeds 3 and 4 met every clock with no hold violation, seed 1 missed clk_lw[3], every test but four listed misses passed, and the bitstream packed. Release 2.0 adds per-routing-ID policing on Ethernet ingress (32 token buckets per port, specification section Policing), four Ethernet causes for policed frames and the Ethernet egress drops, and the turn of a freed destination, which serves ports that wait for one link evenly. The version register reads 2.0 (0x00020000). It also carries these RTL mends, each with a test that failed before it: deskew on an alignment marker every fourth idle frame (Board link protocol, Deskew), frames sent on a link only after a credit word in state UP from the far end (Link states), the stamp taken at the first read of a header also for a packet that a rescan files, the next packet's MAC lookup run during the frame before it (12 idle bytes between waiting frames), port-up bits of the spacecraft-computer and control ports leaving from a clk_core flip-flop, a reservation that passes from holder to holder with no cycle between them, and the counts of every port at a down or reset (below).
 
-The eleventh release run (2eff51d) is the first in which every seed of this tree placed and routed. Every unit was made smaller without a change that its benches see, comparisons with a constant now map into LUTs, and place and route renames the flip-flops of thinly anchored control sets so that nextpnr's strict legalisation ends (runs 29 to 31 in `runs/pnr_full.md`): the design packs into 64,926 TRELLIS_COMB cells (77.6%, 71,690 before). All four seeds routed in 78 to 85 minutes with no hold violation and clk_core met (91.81 to 94.55 MHz), but each misses one clock: seeds 1, 3 and 4 a link receive clock by 2.2% to 3.7%, the committed seed 2 clk_eth by 25% and clk_lw[0] by 4.5%, mostly on renamed flip-flops placed far from their logic (known issue 1). Every test step passed except the four-state run, which failed on an Icarus warning in the scheduler and passes at 5dea1c9. So the closure rule, the bitstream and release 2.0 are open.
+A board link that goes down now keeps its forwarded clock for 12 word-clock cycles, so a frame counted as sent has left whole, and counts a packet whose first word was still at its egress head once. An Ethernet port ends a counted frame normally when its domain is reset, a spacecraft-computer port counts a frame as sent only once its last stop bit has left and counts a frame cut by a core reset, and neither those ports nor the control port count a packet that ended in an abort at its source as an egress discard too (`runs/link_down_counts.md`, `runs/port_sent_counts.md`).
+
+The design packs into 64,890 TRELLIS_COMB cells (77.6%) after the size cuts of every unit and the constant comparisons in LUTs (runs 29 and 30 in `runs/pnr_full.md`). Place and route renames the flip-flops of thinly anchored control sets so that nextpnr's strict legalisation ends (known issue 52), and after placement moves the flip-flops that legalisation left far from their logic back beside it (`flow/pull_flops.py`, run 32). Without that step every seed of this tree missed a clock (run 31); with it the release met the closure rule (run 33).
 
 ### Met
 
 | Item | Figure | Source |
 |---|---|---|
-| CI (`.ci/run` in a clean clone, empty HOME) | passed in 21.6 minutes on a quiet machine (`ci: 12 passed, 0 failed`; the top-level CI set 33 passed with tb_police_delays its one listed miss on its two checks), just over the 20-minute aim; 60.5 minutes at 892973e beside the eleventh release run. A wall-clock time-out can fail a passing test on a loaded machine (known issue 40) | `.ci/run` at ce4f0a9 |
-| Full test list and coverage | 82 tests: 78 pass and 4 fail as listed misses on their named checks (tb_police_delays, tb_recovery_inorder_flush_conflict, tb_unit_multicast_then_idle, tb_unit_sc_slowest), 0 unexpected, in 94 minutes; line coverage by the CI set 93.6% (3,845 of 4,106) against the 90% floor | the eleventh release run (2eff51d), `runs/release_run.md` |
+| CI (`.ci/run` in a clean clone, empty HOME) | passed in 33.5 minutes beside the twelfth release run (`ci: 13 passed, 0 failed`; the top-level CI set 33 passed with tb_police_delays its one listed miss on its two checks), over the 20-minute aim under that load; 21.6 minutes on a quiet machine at ce4f0a9. A wall-clock time-out can fail a passing test on a loaded machine (known issue 40) | `.ci/run` at 24b9b1b |
+| Place and route of release 2.0 | seeds 2 (committed), 3 and 4 meet every clock with no hold violation; clk_core 92.17, 93.57 and 94.35 MHz against 90, clk_eth 140.45 to 146.35 against 125, clk_lw 138.75 to 149.88 against 125, link receive clocks 259.34 to 379.79 against 250; every seed keeps 34 clock pairs within their bounds and reads back 32 delay taps as expected; seed 1 misses clk_lw[3] (known issue 1); the bitstream packs from seed 2 | run 33, `runs/pnr_full.md` |
+| Full test list and coverage | 82 tests: 78 pass and 4 fail as listed misses on their named checks (tb_police_delays, tb_recovery_inorder_flush_conflict, tb_unit_multicast_then_idle, tb_unit_sc_slowest), 0 unexpected, in 85 minutes; line coverage by the CI set 93.7% (3,856 of 4,117) against the 90% floor | the twelfth release run (24b9b1b), `runs/release_run.md` |
 | RTL mends after d69f71d | tb_link_deskew (lane skews of 15 to 30 bits either way from power-on), tb_link_deskew_rejoin (three power cycles at shifted phases), tb_link_join_board_first and tb_link_join_router_first (every frame delivered or counted), tb_unit_stamp_order, tb_eth_back_to_back (every waiting frame 12 idle bytes after the previous one), core bench res_handoff_bound, res_tenure_alone, res_tenure and stamp_order, and `make top-synchronizers` (705 first stages, none fed by logic) each failed on the tree before its mend and pass on the merged tree; the link model's join check fails on the old rule and passes on the new one | `make tb-one` at 7a56922, CI at be63018, `runs/link_deskew.md`, `runs/link_join.md`, `runs/link_deskew_join_tests.md`, `runs/stamp_first_read.md`, `runs/eth_egress_gap.md`, `runs/stamp_gap_port_up_checks.md`, `runs/reservation_handoff.md` |
+| Counts at a down or reset | the link bench's down at each framer phase (75 downs by disable and by a stopped far clock) counted 26 frames as sent that the far end never committed and 2 lost packets twice on a059736, and none of either, with every lost packet counted once, after the mends; the Ethernet bench's reset swept over the last FCS byte counted 4 cut frames as sent before and 0 after; the spacecraft-computer port bench's control reset in a frame's last byte and the control unit bench's core-reset cut and source aborts of ports 10 and 12 failed before and pass after | `make link-unit`, `make eth-unit`, `make ctrl-unit`, `make sc-port-unit` on the branches before the merge into 24b9b1b; CI at 24b9b1b; `runs/link_down_counts.md`, `runs/port_sent_counts.md` |
 | Listed misses | a listed test or core bench case is a known miss only when exactly its named checks fail within their listed figures; any other failure, a crash or a time-out fails the run. Each listed test was seen to fail its run when another of its checks failed (planted rows 11 to 13: 3 caught), and a signal sent to a listed test gave ERROR | `runs/listed_misses.md` (bce34ed) |
 | Policing, top level | 15 tests compare every decision with the reference model with no tolerance (entry, bucket, enable, length, verdict, commit); 14 pass and tb_police_delays is a listed miss (known issue 4). tb_police_random: 10,403 decisions over four ports and eight buckets each; tb_police_babbler: the babbler passed 33,210 bytes against 35,036 allowed and the others' frames to an idle link started within 0.879 us; tb_police_rate_lowest: R = 67 within 0.0072% of the setting; tb_police_wrap_32 and _33: buckets idle past 2^32 and 2^33 cycles read full; tb_police_writes: control and depth writes to the bucket being decided held 9 to 55 us, others landing 2.0 us after they are sent | `runs/policing_tests.md`; the whole set again in the eighth release run (e010eaa) and after the policer's size cuts (72ccb60) |
 | Ethernet egress drops | tb_egress_disabled_waiting makes cause 19 at the pins (two waiting packets dropped, counter 219 up by exactly 2, the frame on the wire delivered intact); tb_egress_too_long and tb_egress_no_room_waits hold causes 18 and 17 at zero in the cases closest to them; four planted faults caught | `runs/egress_drops.md` (521de2e) |
@@ -98,22 +102,21 @@ The eleventh release run (2eff51d) is the first in which every seed of this tree
 | Scheduler and engines out of context | the scheduler 136.17, 133.48, 140.37 and 135.57 MHz, 6,166 LUT cells alone (e548e62, 6,582 before); the Ethernet engine 129.20, 131.96, 133.17 and 129.60 MHz, 3,155 LUT cells alone (af4bb0c, 3,545 before); the in-order engines 171.64 to 202.47 MHz (28b3d52); aim 120 MHz on four seeds, flow3 without the constant-comparison step | `runs/size_sched.md`, `runs/size_engine.md`, `runs/size_xbar.md` |
 | Control unit, crossbar and link port out of context | the control unit clk_ctrl 107.9 to 120.8 MHz against 66.7 and clk_core 132.9 to 152.4 MHz against 120 (06f42ab); the crossbar 221.39 to 231.11 MHz against 120 (28b3d52); the link port clk_lw 176.24 to 183.65 MHz against 166.7, its receive clock 364.96 to 378.79 MHz against 333.3 and clk_core 172.00 to 187.51 MHz (d9b0bf0); flow3 without the constant-comparison step | `runs/size_ctrl.md`, `runs/size_xbar.md`, `runs/size_link.md` |
 | Reference model | 80 unit tests and 10 model tests pass, 34 of them the policer's, written from the specification apart from the model | `make refmodel-test` at 6c56c26 |
-| Murphi models | `make model` passed every run: 10 runs pass and 25 must-fail variants fail, with the link model's join check and the join rule | the eleventh release run (2eff51d); `make model` at be63018 |
+| Murphi models | `make model` passed every run: 10 runs pass and 25 must-fail variants fail, with the link model's join check and the join rule | the twelfth release run (24b9b1b); `make model` at be63018 |
 | Unit benches | core bench 29 cases with no listed miss, in-order bench 21 cases, Ethernet bench with the transmit lookup case and seven mutants, link bench 21 cases with the marker sweep (1,220 skews and offsets) and its broken-deskew mutant, control benches with 224 counters, every mutant caught | CI at 892973e |
 | UARTs at both baud limits | a spacecraft-computer port carries 1,012-byte space packets both ways at divider 16 and 65,535 (763 baud, 14.09 s simulated in 458 s) and its planted bit-time fault fails | `make sc-port-unit` at fefe82e |
-| Netlist smoke test | tb_smoke, tb_link_bring_up and tb_police_rate_zero pass on the netlist with constant comparisons in LUTs and the crossbar's hand-placed multiplexers; with the planted wiring fault tb_smoke fails | the eleventh release run (2eff51d); `runs/netlist_checks.md` |
-| Four-state run (Icarus) | all six links up, two telecommands, Ethernet frames in and out and traffic on every link for 320 us with 69 signal groups never unknown; fails on a planted unknown. It failed in the eleventh release run on an Icarus warning about a scheduler loop, rewritten in 5dea1c9 | `make top-four-state` at 5dea1c9; `runs/four_state_traffic.md` |
+| Netlist smoke test | tb_smoke, tb_link_bring_up and tb_police_rate_zero pass on the netlist with constant comparisons in LUTs and the crossbar's hand-placed multiplexers; with the planted wiring fault tb_smoke fails | the twelfth release run (24b9b1b); `runs/netlist_checks.md` |
+| Four-state run (Icarus) | all six links up, two telecommands, Ethernet frames in and out and traffic on every link for 320 us with 69 signal groups never unknown; fails on a planted unknown | the twelfth release run (24b9b1b); `runs/four_state_traffic.md` |
 | Review case B2 and the open scheduler bounds | tb_unit_overlapping_aged reaches B2 as the review gives it and fails with its planted fault (27.5 us); tb_unit_two_link_conflict measures the multicast granted after 1,654.7 us, two tenures and the hand-off, its unicasts within 0.803 us; tb_recovery_inorder_flush drops 24 packets of a down link 330.4 us after it went down | `runs/gap_cases.md` (4b98f75) |
 | Planted faults for the long checks | rows 4, 5 and 7 have clean verdicts, rows 8 to 10 (policer) are caught, rows 8 and 10 again on the present policer | `runs/planted_top_checks.md`, `runs/policing_tests.md` (6c56c26) |
 | Pin plan | 152 pins in 116 ports pass the pin check; each of 15 bad plans fails it | `make pins-check` in CI |
+| Pull after placement | on a written case two flip-flops moved to a far corner return to within a tile of where the placer put them; with the pull turned off the check fails | `make pull-flops-check` in CI |
 | Release 1.0 figures | full place and route, coverage (92.5%), netlist smoke test and models as given in `runs/release_run.md` | the seventh release run (27b1d40) |
 
 ### Open
 
 | Item | Figure | Source |
 |---|---|---|
-| Place and route of the release 2 tree | every seed routed in 78 to 85 minutes with no hold violation, 34 clock pairs within their bounds and 32 delay taps as expected; clk_core met on all four (91.81 to 94.55 MHz); each seed misses one clock: seed 1 link_rx_clk[4] 244.56 MHz, seed 2 (committed) clk_eth 93.71 and clk_lw[0] 119.33 MHz, seed 3 link_rx_clk[0] 244.14 MHz, seed 4 link_rx_clk[4] 240.79 MHz (known issue 1) | run 31, `runs/pnr_full.md` |
-| Release 2.0 | not made: the eleventh release run (2eff51d) passed synthesis, the full test list, coverage, the netlist smoke test and the models, and failed closure, the bitstream and the four-state run (fixed at 5dea1c9) | `runs/release_run.md` |
 | Policer growth | like for like, the Ethernet port grew 14.7% in LUT4 and 18.5% in packed cells when the policer came in (44f698c), against under a tenth; after the mapping changes and size cuts the port packs into 3,114 cells, 8.3% above release 1.0's port, which is not a like-for-like figure (known issue 3) | `runs/ooc_eth_policer.md`, `runs/size_eth.md` |
 | Refill instant at the pins | 68.0 to 76.0 ns after byte 47 against the specification's 48 ns (tb_police_delays, listed miss on refill_instant and pin_to_decision, known issue 4) | CI at be63018 |
 | Scheduler bounds | a multicast whose set holds two links waits without bound under traffic the specification gives (1,654.7 us measured); the flush of an in-order source's packets behind such a multicast (listed miss, 1,600.2 us, against 1 ms); review case 3 (listed miss) | known issues 27 to 29 |
@@ -122,8 +125,8 @@ The eleventh release run (2eff51d) is the first in which every seed of this tree
 
 Each item gives its figure, cause and run. The review tables in `doc/design_review.rst` carry the same findings with their tests, and `runs/known_issues_history.md` says which items of release 1.0's list were closed and how.
 
-1. The release 2 tree routes but misses a clock on every seed (run 31, eleventh release run at 2eff51d): seed 1 link_rx_clk[4] at 244.56 MHz, seed 2 clk_eth at 93.71 and clk_lw[0] at 119.33, seed 3 link_rx_clk[0] at 244.14, seed 4 link_rx_clk[4] at 240.79, against 250 and 125 MHz. Three of these paths end at a flip-flop of a thinly anchored control set that strict legalisation put 30 to 80 tiles from its logic (a link's receive-divider reset synchronizer, Ethernet 1's policer length register, link 1's settings reset), because the renaming that lets legalisation end (known issue 52) places those sets after the clusters, when no tile without a flip-flop is left near them. On seed 1, 639 of the 5,259 renamed flip-flops ended more than 20 tiles from a cell that drives or reads them. A trial that gave each such set one LUT-driven member per tile it needs (666 LUTs) moved few of them closer and was dropped (run 31); regions for the sets of each port, or fewer such sets in the RTL, were not tried. Seed 4's miss is lane logic spread over 2.28 ns of routing. Router1 needed 78 to 85 minutes per seed beside other jobs; router2 does not converge on this design (runs 6 to 9), and the HeAP placer stops on the same control-set rule.
-2. The design is above the customer's 45,800-LUT estimate: 52,452 LUT4, 3,422 CCU2C, 572 LUT RAMs and 51,071 flip-flops in synthesis, which nextpnr packs into 64,926 of 83,640 TRELLIS_COMB cells (77.6%), with 206 of 208 block RAMs and no multiplier (2eff51d; 71,690 at 8aaa4ef, release 1.0 69,859). Comparisons with a constant now map into LUTs instead of carry chains (run 29), and every unit was cut without a change at its ports that its benches see (`runs/size_*.md`). The largest parts are the 13 source engines (the four Ethernet engines about 3,100 LUT cells each), the scheduler (about 6,150), the crossbar (4,834 LUT4 and 520 PFUMX) and the control unit (about 8,500). nextpnr adds a carry cell in front of a chain whose carry-in is connected and behind one whose last carry feeds logic, which the LUT4 and CCU2C counts of synthesis leave out, so TRELLIS_COMB is the figure to compare with the device.
+1. Release 2.0 meets every clock on seeds 2, 3 and 4 but not on seed 1, which misses clk_lw[3] at 109.99 MHz against 125 (run 33): the path ends at a register of link 4's framer that takes its data on DI, from the LUT beside it, and that legalisation put 52 rows from its logic, which the pull after placement cannot move (known issue 53). The tightest link receive clocks (seed 3 at 259.34 MHz, 0.14 ns of slack) and the miss of run 32's seed 2 (227.53 MHz) are lane registers strung between a lane's receive pin and its FIFO, each inside the box of its neighbours, which the pull leaves too. clk_core passes by 2.4% to 6.0%. Router1 needed 58 to 65 minutes per seed beside other jobs; router2 does not converge on this design (runs 6 to 9), and the HeAP placer stops on the control-set rule.
+2. The design is above the customer's 45,800-LUT estimate: 52,416 LUT4, 3,422 CCU2C, 572 LUT RAMs and 51,098 flip-flops in synthesis, which nextpnr packs into 64,890 of 83,640 TRELLIS_COMB cells (77.6%), with 206 of 208 block RAMs and no multiplier (24b9b1b; 71,690 at 8aaa4ef, release 1.0 69,859). Comparisons with a constant now map into LUTs instead of carry chains (run 29), and every unit was cut without a change at its ports that its benches see (`runs/size_*.md`). The largest parts are the 13 source engines (the four Ethernet engines about 3,100 LUT cells each), the scheduler (about 6,150), the crossbar (4,834 LUT4 and 520 PFUMX) and the control unit (about 8,500). nextpnr adds a carry cell in front of a chain whose carry-in is connected and behind one whose last carry feeds logic, which the LUT4 and CCU2C counts of synthesis leave out, so TRELLIS_COMB is the figure to compare with the device.
 3. The policer's growth limit is not shown to be met. Like for like, the Ethernet port grew 14.7% in LUT4 (2,190 to 2,511) and 18.5% in packed cells (2,876 to 3,407) when the policer was added (`make ooc-eth` at 44f698c, `runs/ooc_eth_policer.md`), against under a tenth. After flow3, the constant-comparison step and the size cuts of the transmitter and the buffers, the port packs into 3,114 cells (d98e84b), 8.3% above release 1.0's port, but those changes would also shrink a port without the policer, and no such port was synthesized again. The carry chains of the exact arithmetic (33-bit times, a 35-bit step adder over 22 steps, two 20-bit subtractions) and two LUT RAMs pack to about 190 cells. A multiplier-based refill was estimated at about 120 cells less and not tried, because Yosys does not infer the ALU54B adders it needs.
 4. The refill instant comes 68.0 to 76.0 ns after byte 47 reaches the RGMII pins, against the 48 ns that the specification derives from the first row of the latency budget, so the write-back comes up to 188.0 ns after the last byte against 176 ns, though at most 14 cycles after the receiver takes it, within its 16 (tb_police_delays, a listed miss on its checks refill_instant up to 76 ns and pin_to_decision up to 188.01 ns; any other failure of the test fails the run). The receive path before the frame handler (input registers, two capture stages, the LUT RAM FIFO and its pointer crossing) takes about 9 clk_eth cycles, where the budget row gives 6. Every decision still matches the model, which is given the instant, and the 3 us latency is not at risk (0.879 us at worst with policing on).
 5. Policer details. An access that the policer does not hold waits only for the block RAM port it needs, within 40 clk_eth cycles as worked out from the sequencer (38 seen in a scratch bench that was not kept); no committed test measures it, and the tests see landings 2.0 us after the telecommand. A settings read answers two cycles later than in release 1.0 and a CAM register read one more cycle later, and the settings word reaches the port's read data through an OR that relies on the read strobe being one cycle wide. No test sends a frame that never ends, resets the control domain with policing on, or aims at the scan against a write-back; the held-write bench case covers a depth write only. The testbench applies telecommand writes to the model's policer at their landing and needs bucket 0 of Ethernet 0 disabled for that. The long-run rate within 1% needs a depth of at least a packet plus one gap's tokens, which the specification states. Of the Ethernet egress drops only cause 19 (disabled while waiting) can be made at the pins; the route lookup and the room check keep causes 17 and 18 at zero, which two tests check without making them rise (`runs/egress_drops.md`), so their counting paths are not exercised at the top level. Whether a disable that ends before a waiting packet's turn drops it is not stated; the RTL drops it.
@@ -174,3 +177,6 @@ Each item gives its figure, cause and run. The review tables in `doc/design_revi
 50. The crossbar's destination takes no word for two cycles after a load, which relies on a transfer's set-up leading its first word by at least two cycles (about five are worked out); a simulation check in the crossbar stops the run if a word of the transfer leaves in the load cycle or the one before. Its Ethernet group is built from hand-placed LUT4 and PFUMX cells (`rtl/core/mux4_slice.sv`) whose models in `rtl/sim` are read as declarations by synthesis and left out of the netlist simulation, and its register is cleared by a synchronous reset through an inverter.
 51. The in-order engine rejects a packet longer than its buffer as a bad length at once, and its age count and packet end start unknown in four-state simulation, read only after they are written. The egress buffer's output word has no reset and is read only with its valid flag.
 52. Place and route reads a copy of the netlist in which the flip-flops of 238 thinly anchored control sets carry a leading `~` (`scripts/legalise_order.py`), because nextpnr 0.11 legalises single cells in descending order of their names and otherwise searches without end for a tile that takes a set with no member placed (run 30). This rests on nextpnr's order, not on an option it offers, so another version may need another rule; `make legalise-order-check` checks the script, not nextpnr. Reports of placed and routed netlists show those flip-flops with the `~`.
+53. The pull after placement (`flow/pull_flops.py`) moves only flip-flops that take their data on M, about 1,400 per seed; the 25,147 that take it on DI stay, because DI comes only from the LUT beside them and moving them left nets that router1 could not route (run 32). It trusts nextpnr's own legality check for each site and writes the new site into the cell's attributes itself. A flip-flop between distant neighbours is left inside their box however far from its best spot, and a trial that moved those as well gave no better estimates (run 32). `make pull-flops-check` runs it on a written case of four flip-flops, not on a design as full as the router.
+54. A board link keeps its forwarded clock for 12 word-clock cycles after it goes down, which covers our own receiver's input registers, aligner and FIFO write; how many edges a processing board needs after the last bit is not specified. The link bench's wiring model now lets a stopping clock carry out the bits launched before it stopped, as on a board; with it and the run-on the bench's down times grew by about 0.1 us, and the figures table of the Board link protocol still gives those of 316a7df (`runs/link_down_counts.md`).
+55. An Ethernet port's sent crossing and its transmitter take their resets from two reset copies, so a reset that lands within their skew of the sent event could lose the count of a whole frame (found by reading, not simulated). The spacecraft-computer ports' event crossings now count an event that reaches the core inside a core reset, which also keeps their ingress no-room events in that reset, and the control port's crossings still drop such events (interface document, Domain reset while counter events happen).
