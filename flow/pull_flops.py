@@ -11,13 +11,15 @@
 # legal site nearest the middle of that box, if that shortens its farthest
 # connection. Where no site is free, a tile with one or two flip-flops that
 # can each move three tiles at most is cleared for it. A register between two
-# distant units lies inside its box and stays. Moves shift the boxes of
-# other flip-flops, so the step runs up to three passes. The neighbours are the driver of its data and enable inputs and
-# the readers of its output, leaving out clock and LSR pins, constants and
-# nets of more than PULL_FANOUT readers. Only flip-flops that take their data
-# on M move. One that takes it on DI, a constant among them, stays, because
-# DI comes only from the LUT beside it in the slice and the router cannot
-# reach it elsewhere.
+# distant units lies inside its box and stays. Moves shift the boxes of other
+# flip-flops, so the step runs up to three passes.
+#
+# The neighbours are the driver of the data and enable inputs and the readers
+# of the output, leaving out clock and LSR pins, constants and nets of more
+# than PULL_FANOUT readers. Only flip-flops that take their data on M move.
+# One that takes it on DI, a constant among them, stays, because DI comes only
+# from the LUT beside it in the slice and the router cannot reach it from
+# elsewhere.
 import os
 
 PULL_FAR = int(os.environ.get("PULL_FAR", "8"))

@@ -562,9 +562,9 @@ module sc_port #(
     );
   end
 
-  // Buffer drops for lack of room and port discards share cause 6. A packet
-  // that ends in an abort is counted at its source as a transfer cut. When both come in one
-  // cycle the second is counted in the next.
+  // Buffer drops for lack of room and port discards share cause 6. When both
+  // come in one cycle the second is counted in the next. A packet that ends
+  // in an abort is counted at its source as a transfer cut.
   assign discard_sum = discard_owed + 2'(crossed[SC_EGRESS_DISCARD]) + 2'(core_discard);
 
   always_ff @(posedge clk_core or posedge rst_core) begin

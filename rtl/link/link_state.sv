@@ -2,9 +2,9 @@
 // goes down stops its forwarded clock, which is how the far end learns of
 // it, once the symbols already in the gearbox have left. It stays down
 // until it has seen the far clock stop too and its own hold time has run
-// out. It then restarts its clock in ALIGN with zeroed
-// counts, comes UP on the first good credit word from the far end, and
-// starts sending frames once a credit word shows the far end UP as well.
+// out. It then restarts its clock in ALIGN with zeroed counts, comes UP on
+// the first good credit word from the far end, and starts sending frames
+// once a credit word shows the far end UP as well.
 module link_state
   import link_pkg::*;
 #(
