@@ -81,7 +81,7 @@ Figures below name the commit or run that made them. Records of the runs are in 
 
 **Release 2.0 is 24b9b1b.** `make release` on a clean clone of that commit passed (the twelfth release run, `runs/release_run.md`): the committed seed 2 and seeds 3 and 4 met every clock with no hold violation, seed 1 missed clk_lw[3], every test but four listed misses passed, and the bitstream packed. Release 2.0 adds per-routing-ID policing on Ethernet ingress (32 token buckets per port, specification section Policing), four Ethernet causes for policed frames and the Ethernet egress drops, and the turn of a freed destination, which serves ports that wait for one link evenly. The version register reads 2.0 (0x00020000). It also carries these RTL mends, each with a test that failed before it: deskew on an alignment marker every fourth idle frame (Board link protocol, Deskew), frames sent on a link only after a credit word in state UP from the far end (Link states), the stamp taken at the first read of a header also for a packet that a rescan files, the next packet's MAC lookup run during the frame before it (12 idle bytes between waiting frames), port-up bits of the spacecraft-computer and control ports leaving from a clk_core flip-flop, a reservation that passes from holder to holder with no cycle between them, and the counts of every port at a down or reset (below).
 
-A board link that goes down now keeps its forwarded clock for 12 word-clock cycles, so a frame counted as sent has left whole, and counts a packet whose first word was still at its egress head once. An Ethernet port ends a counted frame normally when its domain is reset, a spacecraft-computer port counts a frame as sent only once its last stop bit has left and counts a frame cut by a core reset, and neither those ports nor the control port count a packet that ended in an abort at its source as an egress discard too (`runs/link_down_counts.md`, `runs/port_sent_counts.md`).
+A board link that goes down now keeps its forwarded clock for 12 word-clock cycles, so a frame counted as sent has left whole, and counts a packet whose first word was still at its egress head once. An Ethernet port ends a counted frame normally when its domain is reset, a spacecraft-computer port counts a frame as sent only once its last stop bit has left and counts a frame cut by a core reset, and the spacecraft-computer and control ports no longer count a packet that ended in an abort at its source as an egress discard too (`runs/link_down_counts.md`, `runs/port_sent_counts.md`).
 
 The design packs into 64,890 TRELLIS_COMB cells (77.6%) after the size cuts of every unit and the constant comparisons in LUTs (runs 29 and 30 in `runs/pnr_full.md`). Place and route renames the flip-flops of thinly anchored control sets so that nextpnr's strict legalisation ends (known issue 52), and after placement moves the flip-flops that legalisation left far from their logic back beside it (`flow/pull_flops.py`, run 32). Without that step every seed of this tree missed a clock (run 31); with it the release met the closure rule (run 33).
 
@@ -89,7 +89,7 @@ The design packs into 64,890 TRELLIS_COMB cells (77.6%) after the size cuts of e
 
 | Item | Figure | Source |
 |---|---|---|
-| CI (`.ci/run` in a clean clone, empty HOME) | passed in 33.5 minutes beside the twelfth release run (`ci: 13 passed, 0 failed`; the top-level CI set 33 passed with tb_police_delays its one listed miss on its two checks), over the 20-minute aim under that load; 21.6 minutes on a quiet machine at ce4f0a9. A wall-clock time-out can fail a passing test on a loaded machine (known issue 40) | `.ci/run` at 24b9b1b |
+| CI (`.ci/run` in a clean clone, empty HOME) | passed in 16.8 minutes on a quiet machine (`ci: 13 passed, 0 failed`; the top-level CI set 33 passed with tb_police_delays its one listed miss on its two checks); 33.5 minutes on 24b9b1b beside the twelfth release run. The commits after 67be065 change comments and documents only. A wall-clock time-out can fail a passing test on a loaded machine (known issue 40) | `.ci/run` at 67be065 |
 | Place and route of release 2.0 | seeds 2 (committed), 3 and 4 meet every clock with no hold violation; clk_core 92.17, 93.57 and 94.35 MHz against 90, clk_eth 140.45 to 146.35 against 125, clk_lw 138.75 to 149.88 against 125, link receive clocks 259.34 to 379.79 against 250; every seed keeps 34 clock pairs within their bounds and reads back 32 delay taps as expected; seed 1 misses clk_lw[3] (known issue 1); the bitstream packs from seed 2 | run 33, `runs/pnr_full.md` |
 | Full test list and coverage | 82 tests: 78 pass and 4 fail as listed misses on their named checks (tb_police_delays, tb_recovery_inorder_flush_conflict, tb_unit_multicast_then_idle, tb_unit_sc_slowest), 0 unexpected, in 85 minutes; line coverage by the CI set 93.7% (3,856 of 4,117) against the 90% floor | the twelfth release run (24b9b1b), `runs/release_run.md` |
 | RTL mends after d69f71d | tb_link_deskew (lane skews of 15 to 30 bits either way from power-on), tb_link_deskew_rejoin (three power cycles at shifted phases), tb_link_join_board_first and tb_link_join_router_first (every frame delivered or counted), tb_unit_stamp_order, tb_eth_back_to_back (every waiting frame 12 idle bytes after the previous one), core bench res_handoff_bound, res_tenure_alone, res_tenure and stamp_order, and `make top-synchronizers` (705 first stages, none fed by logic) each failed on the tree before its mend and pass on the merged tree; the link model's join check fails on the old rule and passes on the new one | `make tb-one` at 7a56922, CI at be63018, `runs/link_deskew.md`, `runs/link_join.md`, `runs/link_deskew_join_tests.md`, `runs/stamp_first_read.md`, `runs/eth_egress_gap.md`, `runs/stamp_gap_port_up_checks.md`, `runs/reservation_handoff.md` |
