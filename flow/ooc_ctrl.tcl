@@ -12,7 +12,7 @@ foreach f [lsort [glob $rtl/common/*.sv $rtl/ctrl/*.sv]] {
 set dp16kd [file normalize [file dirname [info script]]/../tb/netlist/DP16KD.sv]
 yosys read_slang -v $dp16kd --blackboxed-module DP16KD --top ctrl_unit -D SYNTHESIS {*}$files
 yosys hierarchy -check -top ctrl_unit
-yosys script $root/flow/compare_luts.ys
+yosys script $rtl/../flow/compare_luts.ys
 yosys scratchpad -copy abc9.script.flow3 abc9.script
 yosys synth_ecp5 -nowidelut -top ctrl_unit -json $out
 yosys tee -o [file rootname $out].stat.txt stat
