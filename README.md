@@ -97,10 +97,10 @@ The design packs into 64,890 TRELLIS_COMB cells (77.6%) after the size cuts of e
 | Listed misses | a listed test or core bench case is a known miss only when exactly its named checks fail within their listed figures; any other failure, a crash or a time-out fails the run. Each listed test was seen to fail its run when another of its checks failed (planted rows 11 to 13: 3 caught), and a signal sent to a listed test gave ERROR | `runs/listed_misses.md` (bce34ed) |
 | Policing, top level | 15 tests compare every decision with the reference model with no tolerance (entry, bucket, enable, length, verdict, commit); 14 pass and tb_police_delays is a listed miss (known issue 4). tb_police_random: 10,403 decisions over four ports and eight buckets each; tb_police_babbler: the babbler passed 33,210 bytes against 35,036 allowed and the others' frames to an idle link started within 0.879 us; tb_police_rate_lowest: R = 67 within 0.0072% of the setting; tb_police_wrap_32 and _33: buckets idle past 2^32 and 2^33 cycles read full; tb_police_writes: control and depth writes to the bucket being decided held 9 to 55 us, others landing 2.0 us after they are sent | `runs/policing_tests.md`; the whole set again in the eighth release run (e010eaa) and after the policer's size cuts (72ccb60) |
 | Ethernet egress drops | tb_egress_disabled_waiting makes cause 19 at the pins (two waiting packets dropped, counter 219 up by exactly 2, the frame on the wire delivered intact); tb_egress_too_long and tb_egress_no_room_waits hold causes 18 and 17 at zero in the cases closest to them; four planted faults caught | `runs/egress_drops.md` (521de2e) |
-| Ethernet port out of context | after the size cuts the port packs into 3,114 LUT cells (2,346 LUT4, 240 CCU2C, 48 LUT RAMs, 3,167 flip-flops; 3,276 before) and meets clk_eth at 173.58, 176.06, 183.02 and 175.41 MHz against the 166.7 MHz aim, clk_core at 153 to 166 MHz against 120 (d98e84b, flow3 without the constant-comparison step); no DSP block | `runs/size_eth.md` |
+| Ethernet port out of context | the port synthesizes to 2,343 LUT4, 232 CCU2C, 48 LUT RAMs and 3,168 flip-flops, and meets clk_eth at 178.57, 175.44, 171.64 and 179.53 MHz against the 166.7 MHz aim and clk_core at 143.97 to 156.94 MHz against 120; no DSP block | `make ooc-eth` at eeef030; the size cuts in `runs/size_eth.md` |
 | Fair service of a freed link | tb_r1_rate at four alignments of the Ethernet streams lost nothing, each port taking 23.2 to 28.6% of every link in every phase, where the RTL before the turn lost a jumbo at two of them and gave the losing port 2.0% of a link; on the merged tree of 316f359 the same four runs passed again, shares 23.2 to 28.6%, jumbo phase 971 to 985 Mb/s per port, Ethernet ingress peak 10,545 of 11,776 words | `runs/fair_service.md` (5b96214, 4c369c2, 316f359) |
-| Scheduler and engines out of context | the scheduler 136.17, 133.48, 140.37 and 135.57 MHz, 6,166 LUT cells alone (e548e62, 6,582 before); the Ethernet engine 129.20, 131.96, 133.17 and 129.60 MHz, 3,155 LUT cells alone (af4bb0c, 3,545 before); the in-order engines 171.64 to 202.47 MHz (28b3d52); aim 120 MHz on four seeds, flow3 without the constant-comparison step | `runs/size_sched.md`, `runs/size_engine.md`, `runs/size_xbar.md` |
-| Control unit, crossbar and link port out of context | the control unit clk_ctrl 107.9 to 120.8 MHz against 66.7 and clk_core 132.9 to 152.4 MHz against 120 (06f42ab); the crossbar 221.39 to 231.11 MHz against 120 (28b3d52); the link port clk_lw 176.24 to 183.65 MHz against 166.7, its receive clock 364.96 to 378.79 MHz against 333.3 and clk_core 172.00 to 187.51 MHz (d9b0bf0); flow3 without the constant-comparison step | `runs/size_ctrl.md`, `runs/size_xbar.md`, `runs/size_link.md` |
+| Scheduler and engines out of context | the scheduler 137.42, 125.36, 133.23 and 136.05 MHz (5,071 LUT4 and 279 CCU2C in synthesis) and the Ethernet engine 125.06, 123.23, 127.76 and 131.94 MHz (2,600 LUT4 and 89 CCU2C) against the 120 MHz aim on four seeds (`make ooc-core` and `make ooc-engine` at eeef030); before the constant-comparison step the branches of the size cuts gave 133.48 to 140.37 MHz for the scheduler (e548e62) and 129.20 to 133.17 MHz for the engine (af4bb0c); the in-order engines 171.64 to 202.47 MHz (28b3d52, flow3 without the constant-comparison step) | `runs/size_sched.md`, `runs/size_engine.md`, `runs/size_xbar.md` |
+| Control unit, crossbar and link port out of context | the control unit clk_ctrl 104.89 to 120.11 MHz against 66.7 and clk_core 136.17 to 147.28 MHz against 120, and the link port clk_lw 182.05 to 189.04 MHz against 166.7, its receive clock 356.13 to 380.23 MHz against 333.3 and clk_core 181.95 to 199.56 MHz (`make ooc-ctrl` and `make ooc-link` at eeef030, four seeds each); the crossbar 225.43 to 235.40 MHz against 120 (`make ooc-core` at eeef030) | `runs/size_ctrl.md`, `runs/size_xbar.md`, `runs/size_link.md` |
 | Reference model | 80 unit tests and 10 model tests pass, 34 of them the policer's, written from the specification apart from the model | `make refmodel-test` at 6c56c26 |
 | Murphi models | `make model` passed every run: 10 runs pass and 25 must-fail variants fail, with the link model's join check and the join rule | the twelfth release run (24b9b1b); `make model` at be63018 |
 | Unit benches | core bench 29 cases with no listed miss, in-order bench 21 cases, Ethernet bench with the transmit lookup case and seven mutants, link bench 21 cases with the marker sweep (1,220 skews and offsets) and its broken-deskew mutant, control benches with 224 counters, every mutant caught | CI at 892973e |
@@ -149,13 +149,13 @@ Each item gives its figure, cause and run. The review tables in `doc/design_revi
 22. The netlist smoke test runs three tests that need no internal signal, with zero-delay cell models and our DP16KD model; its policing case covers buckets at R = 0 with room only, so refill at a nonzero rate, the idle rule, the delays and writes during a decision are checked on the RTL alone, and that mode does not follow an Ethernet reset. The four-state run reads copies of the RTL rewritten for Icarus 13 (`tb/netlist/icarus_rtl.py`, which also names the package in five register bus selects where Icarus reads a wildcard-imported constant as unknown, and keeps the scheduler's turns in an unpacked array of rows); it sets the UART divider to 16 itself, and each link is looped back as its own far end.
 23. Yosys warns of an asynchronous load value missing for two temporaries in the scheduler's reset block and of shift counts that overflow in the one-block buffers (seen at 793c167); Verilator reports single-bit combinational loops in the netlist.
 24. Several bench checks were written with the RTL they check (the aligner bench, egress reset cases, the core benches' lookup assertions, the exhaustive 8b/10b check, the header-length cases, the policer's unit bench section), and the benches repeat code (the in-order bench the core bench's checks, the gap tests a feeder of `tests_units.cpp`, and the two in-order flush tests the same closing steps of draining, counter deltas, skipped counters and the 1 ms verdict, the planted-fault Makefile stanzas, `bram_1024x18` the DP16KD instance of `bram_512x36`).
-25. Out of context the Ethernet port meets clk_eth with 4.1% to 9.8% (d98e84b); on seeds 1 and 4 its worst path is the policer's block RAM output into the step adder, which missed the aim on seed 4 before the size cuts (158.93 MHz) and on seed 3 at 44f698c (152.16 MHz), and the full-size plan puts that block RAM on row 70, away from the port's band. Registering the block RAM word before the step was not tried. The control unit's tightest clock out of context is clk_core, 132.9 MHz on seed 1 against 120 (06f42ab). The crossing bounds out of context are not constrained and hold is not checked there.
+25. Out of context the Ethernet port meets clk_eth with 2.9% to 7.7% (eeef030); on seeds 3 and 4 its worst path is the policer's block RAM output into the step adder, and on seed 1 its length register into the bucket subtraction. The block RAM output path missed the aim on seed 4 before the size cuts (158.93 MHz) and on seed 3 at 44f698c (152.16 MHz), and the full-size plan puts that block RAM on row 70, away from the port's band. Registering the block RAM word before the step was not tried. The control unit's tightest clock out of context is clk_core, 136.17 MHz on seed 2 against 120 (eeef030). The crossing bounds out of context are not constrained and hold is not checked there.
 26. The Ethernet engine keeps `grant_orig` and `w_looked` only for the core bench. The 23-cycle bound from commit to candidate leaves out waiting for the shared lookup and any rescan.
 27. A multicast whose set holds two or more links has no wait bound under traffic that the specification gives, the 3 us being kept: tb_unit_two_link_conflict measured 1,654.7 us with two tenures of 728.2 us and a hand-off. Each source ages one candidate at a time, so a later candidate's wait adds the earlier one's, and behind such a multicast it never ages. Every other aged candidate waits at most one tenure per such holder ahead of it (9.5 ms behind twelve). The two-link tests pace their traffic from the core's busy and idle-link vectors and depend on the scheduler's timing.
 28. The 1 ms flush is not met for an in-order source whose packets for a down link wait behind its own multicast in that conflict: tb_recovery_inorder_flush_conflict (listed miss on flush_time up to 1,600.25 us) dropped them 1,600.24 us after the link went down, when its unicasts stopped. Without the conflict the flush took 330.4 us; the rate at which an Ethernet source drops packets for a down port is not measured, and an ageing limit planted 90,000 cycles long still passed that test.
 29. Review case 3 stands: a 64-byte frame for idle link 4 starts 49.34 to 49.52 us after its last byte behind its own port's multicast to links 4 and 5, which waits 35.6 to 35.8 us (tb_unit_multicast_then_idle, listed miss on idle_link_start up to 49.52 us); no rule keeps order, the all-free grant and the 3 us together.
 30. At 763 baud the three packets of tb_unit_sc_slowest need about 0.4 s of simulated time, hours of this testbench. The test stops 13.8 ms after the sends, once both dividers read back 65,535 and the first character of each computer's frame has left the router on whole bit times of 1,310.7 us, and fails its simulated_budget check with the three packets owed (listed miss). No whole frame at that rate is shown at the top level, nor the counters after it. It used 54% of its 3,600 s time-out at a load of about 30, and a time-out now fails the run. The port bench covers the slowest rate but leaves out the divider's register write, the APID lookup through the bridge, bad frames and byte gaps at that rate.
-31. The reservation passes from holder to holder, and from a lone holder to itself at the end of its tenure, with no cycle between them (core bench res_handoff_bound, res_tenure_alone and res_tenure pass, `runs/reservation_handoff.md`). Each hand-off to another source pauses every grant for five cycles, and a request checked in those cycles is offered again and can wait one more engine rotation (up to 533 ns), which the latency budget does not carry and no test measures. No bench case reaches review findings H2 or H3, which are fixed by reading the RTL. The scheduler alone gives 133.48 to 140.37 MHz against the 120 MHz aim (e548e62), its worst path from the grant register through the granted word count into a words-left register, and on seed 1 from the take-over decision into the bound register; in the full device clk_core's worst path on seed 1 of run 31 runs from an in-order engine's aged flag into the scheduler's bound register. tb_unit_two_link_conflict now counts whole tenures in each hold, and that form of its check has not been seen to fail.
+31. The reservation passes from holder to holder, and from a lone holder to itself at the end of its tenure, with no cycle between them (core bench res_handoff_bound, res_tenure_alone and res_tenure pass, `runs/reservation_handoff.md`). Each hand-off to another source pauses every grant for five cycles, and a request checked in those cycles is offered again and can wait one more engine rotation (up to 533 ns), which the latency budget does not carry and no test measures. No bench case reaches review findings H2 or H3, which are fixed by reading the RTL. The scheduler alone gives 125.36 to 137.42 MHz against the 120 MHz aim (eeef030), its worst path on seed 2 from an input register of its request path into the bound register; at e548e62 it ran from the grant register through the granted word count into a words-left register; in the full device clk_core's worst path on seed 1 of run 31 runs from an in-order engine's aged flag into the scheduler's bound register. tb_unit_two_link_conflict now counts whole tenures in each hold, and that form of its check has not been seen to fail.
 32. Two packets that reach one idle link together cannot both start within 3 us, and grants are not ordered by arrival; the reading of an idle link in the specification has not been agreed with the customer. A unicast whose port's walker is behind can lose its freshness to another packet.
 33. The wait bounds assume that a board frees credit at link pace; a board freeing one unit every 39 us passes the 40 us stall rule while a jumbo waits about 1.4 ms, and no minimum credit rate is specified.
 34. The reference model does not model a spacecraft-computer egress discarding for lack of room, so tb_unit_table_writes sends only what the UART can carry, and it took 2,999 s against its 3,600 s limit beside other jobs.
