@@ -307,7 +307,7 @@ This is the first run in which every seed of the release 2 tree placed and route
 # Twelfth release run, of 24b9b1b: release 2.0
 
 `make release RELEASE_JOBS=6 PNR_THREADS=2` was started at 16:40 on a clean clone of 24b9b1b and ended at about
-18:10: the tree of the eleventh run with the four-state and lint fixes, the mends of the board link's counts at a down
+18:05: the tree of the eleventh run with the four-state and lint fixes, the mends of the board link's counts at a down
 (`runs/link_down_counts.md`) and of the Ethernet and spacecraft-computer ports' counts at a reset
 (`runs/port_sent_counts.md`), and the pull of displaced flip-flops after placement (run 32 in `runs/pnr_full.md`). It
 ran beside a CI run of the same commit and two seeds of run 32.
