@@ -468,29 +468,33 @@ section on port recovery.
 Figures from the unit bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These come from make -C tb/unit/link link at 316a7df, which runs two link
-ports back to back through behavioural wiring. An end is counted up when
-its port-up bit is set in the core.
+These come from make -C tb/unit/link link at 1d3bda7, which runs two link
+ports back to back through behavioural wiring in which clock and data travel
+together. An end is counted up when its port-up bit is set in the core.
 
 ====================================================  =========================
 Case                                                  Result
 ====================================================  =========================
-Both ends up after reset                              10.7 us
+Both ends up after reset                              10.9 us
 Stopped forwarded clock seen by the receiver          0.28 us
-The sender down after the receiver stopped its clock  0.30 us later
+The sender down after the receiver stopped its clock  0.46 us later
 Port-up bit low in the core after going down          0.01 us
-Egress flushed, the packet in flight included         3.98 us
+Egress flushed, the packet in flight included         3.82 us
 Rejoin after the clock returned                       2.7 us
-Down after a far-end power loss                       0.28 us
-Rejoin after the far end's power returned             10.7 us
-Join, 12 packets queued each way, either end first    second end UP 2.3 us later, 24 of 24 arrive
+Down after a far-end power loss                       0.38 us
+Rejoin after the far end's power returned             10.9 us
+Join, 12 packets queued each way, either end first    second end UP 2.49 to 2.51
+                                                      us later, 24 of 24 arrive
 Framing loss (garbage on the lanes) seen              16.2 us
-Credit stall, from the last change of the limit       40.01 us, cause 3
+Credit stall, from the last change of the limit       40.02 us, cause 3
 Longest gap between credit symbols                    251 symbol times
 Core reset of one end in mid-traffic                  down with cause 5, rejoin
-Link word reset of one end in mid-traffic             far end down in 0.14 us
+Link word reset of one end in mid-traffic             far end down in 0.23 us
 Lane skew of up to 30 bits, either lane behind        five rejoins, no down, no
                                                       loss
+Down at each framer phase, 75 downs                   every frame counted as
+                                                      sent arrived, each of 977
+                                                      lost packets counted once
 Deepest receive FIFO fill                             7 of 16
 ====================================================  =========================
 

@@ -173,10 +173,10 @@ Each item gives its figure, cause and run. The review tables in `doc/design_revi
 46. A listed miss names its failing checks with their figures in `tb/top/expected_misses.txt` and `tb/unit/core/core_misses.txt`. A line in the older form (name, then reason) reads the first word of the reason as a check name; it cannot pass unnoticed, because that check never fails, but the format gives no error for it. `Env::drain` polls every 200 ns while a board counts as idle only in the gap between idle frames, so tests that use it can idle up to 1 ms of simulated time; the newer tests settle on a 20 ns poll instead.
 47. The size cuts were checked with the benches named in their records, the CI set and the release run. The scheduler's cuts were also run in lockstep with the scheduler of 8047f8d on random inputs (0 mismatches in 400,000 to 900,000 cycles per cut, five planted faults caught), and the Ethernet engine's in the core bench beside the engine of 8047f8d (21.7 million engine cycles, no output differed); neither lockstep bench is in the repository, because each needs a copy of the old unit. The earlier commits of each branch were synthesized and timed but not simulated on their own.
 48. The Ethernet engine keeps a blocked destination's resume point as a 10-bit walk sequence number, which is exact only while that point lies between base and the forward walker, a rule that a simulation check tests and nothing proves. Its committed-word count is exact only while the walker is not past the commit pointer, which the design keeps and no check tests. A grant's slot block lands a cycle later, so the release pointer can wait one more cycle, never less. Its queues flip a head bit instead of shifting, which puts one more LUT (five) in front of the offered-header RAM's read address, the path that missed clk_core in runs 20, 21 and 23.
-49. The link port's transmit path takes one link word cycle more, because one 8b/10b encoder serves both lanes and the framer is asked a cycle earlier, and its transmit CRC now takes a byte at a time and is the worst clk_lw path out of context (176.24 to 183.65 MHz against 166.7). The link bench's bring-up and rejoin times (10.9 us to both ends up, 11.0 us after a power cycle, 2.49 us to join) are 0.2 to 0.3 us above the figures that doc/link.rst gives from 316a7df; the start tree was not run for comparison. The credit status register's units left trail the charged count by one cycle.
+49. The link port's transmit path takes one link word cycle more, because one 8b/10b encoder serves both lanes and the framer is asked a cycle earlier, and its transmit CRC now takes a byte at a time and is the worst clk_lw path out of context (176.24 to 183.65 MHz against 166.7). The link bench's bring-up and rejoin times (10.9 us to both ends up and after a power cycle, 2.49 to 2.51 us to join, at 1d3bda7) are 0.2 us above those of 316a7df; the tree before this change was not run for comparison. The credit status register's units left trail the charged count by one cycle.
 50. The crossbar's destination takes no word for two cycles after a load, which relies on a transfer's set-up leading its first word by at least two cycles (about five are worked out); a simulation check in the crossbar stops the run if a word of the transfer leaves in the load cycle or the one before. Its Ethernet group is built from hand-placed LUT4 and PFUMX cells (`rtl/core/mux4_slice.sv`) whose models in `rtl/sim` are read as declarations by synthesis and left out of the netlist simulation, and its register is cleared by a synchronous reset through an inverter.
 51. The in-order engine rejects a packet longer than its buffer as a bad length at once, and its age count and packet end start unknown in four-state simulation, read only after they are written. The egress buffer's output word has no reset and is read only with its valid flag.
 52. Place and route reads a copy of the netlist in which the flip-flops of 238 thinly anchored control sets carry a leading `~` (`scripts/legalise_order.py`), because nextpnr 0.11 legalises single cells in descending order of their names and otherwise searches without end for a tile that takes a set with no member placed (run 30). This rests on nextpnr's order, not on an option it offers, so another version may need another rule; `make legalise-order-check` checks the script, not nextpnr. Reports of placed and routed netlists show those flip-flops with the `~`.
 53. The pull after placement (`flow/pull_flops.py`) moves only flip-flops that take their data on M, about 1,400 per seed; the 25,147 that take it on DI stay, because DI comes only from the LUT beside them and moving them left nets that router1 could not route (run 32). It trusts nextpnr's own legality check for each site and writes the new site into the cell's attributes itself. A flip-flop between distant neighbours is left inside their box however far from its best spot, and a trial that moved those as well gave no better estimates (run 32). `make pull-flops-check` runs it on a written case of four flip-flops, not on a design as full as the router.
-54. A board link keeps its forwarded clock for 12 word-clock cycles after it goes down, which covers our own receiver's input registers, aligner and FIFO write; how many edges a processing board needs after the last bit is not specified. The link bench's wiring model now lets a stopping clock carry out the bits launched before it stopped, as on a board; with it and the run-on the bench's down times grew by about 0.1 us, and the figures table of the Board link protocol still gives those of 316a7df (`runs/link_down_counts.md`).
+54. A board link keeps its forwarded clock for 12 word-clock cycles after it goes down, which covers our own receiver's input registers, aligner and FIFO write; how many edges a processing board needs after the last bit is not specified. The link bench's wiring model now lets a stopping clock carry out the bits launched before it stopped, as on a board; with it and the run-on the bench's down times grew by 0.09 to 0.16 us, and the figures table of the Board link protocol now gives those of 1d3bda7 (`runs/link_down_counts.md`).
 55. An Ethernet port's sent crossing and its transmitter take their resets from two reset copies, so a reset that lands within their skew of the sent event could lose the count of a whole frame (found by reading, not simulated). The spacecraft-computer ports' event crossings now count an event that reaches the core inside a core reset, which also keeps their ingress no-room events in that reset, and the control port's crossings still drop such events (interface document, Domain reset while counter events happen).

@@ -39,9 +39,11 @@ start symbol and its first word.
 The bench's wiring model queued the data 40 bits behind an undelayed forwarded clock and dropped those bits when the
 clock stopped, which no board does; with it even a 12-cycle run-on lost frames up to seven cycles after the end symbol.
 The model now lets the clock run until the bits launched before the stop are out (bdf93d7). With the run-on, this
-moves the bench's down times by about 0.1 us (the far end down after a clock stop 0.30 to 0.36 us, after a power loss 0.28 to 0.38 us,
-after a word domain reset 0.12 to 0.20 us); the figures table of the Board link protocol still gives those of
-316a7df. The case adds about 2.5 s to the link bench, whose six mutants are still caught.
+moves the bench's down times: the sender down after the receiver stopped its clock 0.30 us at 316a7df and 0.46 us at
+1d3bda7, down after a far-end power loss 0.28 and 0.38 us, the far end down after a word domain reset 0.14 and 0.23 us.
+The figures table of the Board link protocol gives the bench's figures at 1d3bda7.
+
+The case adds about 2.5 s to the link bench, whose six mutants are still caught.
 
 How long a board's receive path needs the clock after the last bit is not specified; 12 cycles covers our own
 receiver.
