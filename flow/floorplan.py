@@ -3,16 +3,7 @@ import collections
 import os
 import re
 
-
-def each(iterable):
-    # the bindings' iterators lack __iter__, so they are walked by hand
-    it = iterable.__iter__()
-    while True:
-        try:
-            yield it.__next__()
-        except StopIteration:
-            return
-
+exec(open("flow/pnr_walk.py").read())
 
 # The static placer does not stop on a design larger than the device but keeps
 # spreading it for a long time, so the fit is checked before placement.

@@ -29,19 +29,7 @@ EVICT_RADIUS = 3
 PULL_PASSES = 3
 SITES = ["SLICE%s.FF%d" % (s, f) for s in "ABCD" for f in (0, 1)]
 
-
-def _each(iterable):
-    it = iterable.__iter__()
-    while True:
-        try:
-            yield it.__next__()
-        except StopIteration:
-            return
-
-
-def _loc(bel):
-    loc = ctx.getBelLocation(bel)
-    return loc.x, loc.y
+exec(open("flow/pnr_walk.py").read())
 
 
 def _constant(net):
@@ -52,7 +40,7 @@ def _constant(net):
 def _neighbours(cell):
     """Data neighbours of a flip-flop, or None if it must stay."""
     found = []
-    for pair in _each(cell.ports):
+    for pair in each(cell.ports):
         port, info = str(pair.first), pair.second
         net = info.net
         if port == "DI" and net is not None:
@@ -60,7 +48,7 @@ def _neighbours(cell):
         if net is None or port in ("CLK", "LSR"):
             continue
         if port == "Q":
-            users = [u for u in _each(net.users)]
+            users = [u for u in each(net.users)]
             if len(users) > PULL_FANOUT:
                 continue
             found += [u.cell for u in users if str(u.port) not in ("CLK", "LSR") and u.cell is not None]
@@ -75,11 +63,11 @@ def _neighbours(cell):
 
 def _farthest(spot, neighbours):
     x, y = spot
-    return max(abs(nx - x) + abs(ny - y) for nx, ny in (_loc(c.bel) for c in neighbours))
+    return max(abs(nx - x) + abs(ny - y) for nx, ny in (bel_xy(c.bel) for c in neighbours))
 
 
 def _box(neighbours):
-    spots = [_loc(c.bel) for c in neighbours]
+    spots = [bel_xy(c.bel) for c in neighbours]
     xs = [x for x, _ in spots]
     ys = [y for _, y in spots]
     return min(xs), min(ys), max(xs), max(ys)
@@ -167,7 +155,7 @@ def _evict(cell, target, better):
 def _candidates():
     found = []
     fixed = 0
-    for pair in _each(ctx.cells):
+    for pair in each(ctx.cells):
         cell = pair.second
         if str(cell.type) != "TRELLIS_FF" or cell.bel is None:
             continue
@@ -177,7 +165,7 @@ def _candidates():
             continue
         if not neighbours:
             continue
-        out = _outside(_loc(cell.bel), _box(neighbours))
+        out = _outside(bel_xy(cell.bel), _box(neighbours))
         if out > PULL_FAR:
             found.append((out, str(pair.first)))
     found.sort(reverse=True)
@@ -196,7 +184,7 @@ def pull_flops():
             cell = ctx.cells[name]
             neighbours = _neighbours(cell)
             old = cell.bel
-            spot = _loc(old)
+            spot = bel_xy(old)
             # A neighbour that is itself still to move is no guide to where
             # this one belongs; with only such neighbours it waits a pass.
             settled = [c for c in neighbours if str(c.name) not in waiting]
@@ -224,7 +212,7 @@ def pull_flops():
             # keeps a netlist written before routing true to the placement
             cell.setAttr("NEXTPNR_BEL", str(new))
             evicted += count
-            moved.append((name, str(old), str(new), far, _farthest(_loc(new), neighbours)))
+            moved.append((name, str(old), str(new), far, _farthest(bel_xy(new), neighbours)))
         print("pull_flops: pass %d, %d flip-flops more than %d tiles outside their data neighbours, %d moved; "
               "%d stay for data on DI" % (step + 1, len(candidates), PULL_FAR, len(moved) - before, fixed))
         if len(moved) == before:

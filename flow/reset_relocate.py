@@ -12,14 +12,7 @@
 # copy moves to the free flip-flop site nearest the median of its loads.
 import collections
 
-
-def _each(iterable):
-    it = iterable.__iter__()
-    while True:
-        try:
-            yield it.__next__()
-        except StopIteration:
-            return
+exec(open("flow/pnr_walk.py").read())
 
 
 def _median(values):
@@ -27,30 +20,25 @@ def _median(values):
     return values[len(values) // 2]
 
 
-def _loc(bel):
-    loc = ctx.getBelLocation(bel)
-    return loc.x, loc.y
-
-
 def relocate_reset_copies():
     moved = []
-    for pair in _each(ctx.cells):
+    for pair in each(ctx.cells):
         cell = pair.second
-        if str(cell.type) != "TRELLIS_FF" or "reset_copy" not in [str(a.first) for a in _each(cell.attrs)]:
+        if str(cell.type) != "TRELLIS_FF" or "reset_copy" not in [str(a.first) for a in each(cell.attrs)]:
             continue
         name = str(pair.first).lstrip("\\")
         net = None
-        for port in _each(cell.ports):
+        for port in each(cell.ports):
             if str(port.first) == "Q":
                 net = port.second.net
         if net is None:
             raise RuntimeError("reset_relocate: %s drives nothing" % name)
-        spots = [_loc(user.cell.bel) for user in _each(net.users) if user.cell.bel is not None]
+        spots = [bel_xy(user.cell.bel) for user in each(net.users) if user.cell.bel is not None]
         if not spots:
             raise RuntimeError("reset_relocate: the loads of %s are not placed" % name)
         x, y = _median(s[0] for s in spots), _median(s[1] for s in spots)
         old = str(cell.bel)
-        ox, oy = _loc(cell.bel)
+        ox, oy = bel_xy(cell.bel)
         ctx.unbindBel(cell.bel)
         new = None
         for radius in range(0, 24):
@@ -79,7 +67,7 @@ def relocate_reset_copies():
             ctx.bindBel(old, cell, STRENGTH_STRONG)
             raise RuntimeError("reset_relocate: no free flip-flop near X%d Y%d for %s" % (x, y, name))
         far = max(abs(sx - ox) + abs(sy - oy) for sx, sy in spots)
-        near = max(abs(sx - _loc(cell.bel)[0]) + abs(sy - _loc(cell.bel)[1]) for sx, sy in spots)
+        near = max(abs(sx - bel_xy(cell.bel)[0]) + abs(sy - bel_xy(cell.bel)[1]) for sx, sy in spots)
         moved.append((name, old, new, len(spots), far, near))
     for name, old, new, loads, far, near in moved:
         print("reset_relocate: %-45s %-22s -> %-22s %5d loads, farthest %3d -> %3d tiles"
