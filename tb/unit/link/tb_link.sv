@@ -538,7 +538,7 @@ module tb_link;
   task automatic down_in_stream(input bit by_clock, input int delay);
     int      base_a [8], base_b [8];
     int      started0, delivered0, lost0;
-    int      given, arrived, lost, sent, committed, discards, unsent;
+    int      given, arrived, lost, sent, committed, discards, unsent, overcount;
     realtime t0, took;
     string   name, where;
 
@@ -592,13 +592,13 @@ module tb_link;
     committed = ev_b[EV_COMMITTED] - base_b[EV_COMMITTED];
     discards  = ev_a[EV_DISCARD] - base_a[EV_DISCARD];
     unsent    = sent > committed ? sent - committed : 0;
+    // lost packets counted twice when above zero, never when below
+    overcount = discards + unsent - (given - arrived);
     $display("%t down sweep, %s: down %s; given %0d, arrived %0d, A sent %0d, B committed %0d, A discards %0d%s%s",
              $realtime, name, where, given, arrived, sent, committed, discards,
              unsent != 0 ? $sformatf(", %0d sent but not committed", unsent) : "",
-             discards + unsent != given - arrived ?
-               $sformatf(", %0d lost packets counted %s", discards + unsent > given - arrived ?
-                         discards + unsent - (given - arrived) : given - arrived - discards - unsent,
-                         discards + unsent > given - arrived ? "twice" : "never") : "");
+             overcount != 0 ? $sformatf(", %0d lost packets counted %s", overcount > 0 ? overcount : -overcount,
+                                        overcount > 0 ? "twice" : "never") : "");
 
     // the bench's own bookkeeping
     if (given != arrived + lost) fail($sformatf("%s: %0d packets given, %0d arrived and %0d lost", name, given, arrived, lost));
@@ -612,9 +612,9 @@ module tb_link;
     if (discards != given - arrived)
       fail($sformatf("%s: A counted %0d egress discards for %0d lost packets (down %s)", name, discards,
                      given - arrived, where));
-    if (discards + unsent > given - arrived)
+    if (overcount > 0)
       fail($sformatf("%s: %0d lost packets counted twice at A, %0d discards and %0d frames sent for %0d lost (down %s)",
-                     name, discards + unsent - (given - arrived), discards, unsent, given - arrived, where));
+                     name, overcount, discards, unsent, given - arrived, where));
 
     // the rest of the accounting
     if (ev_a[EV_DOWN] - base_a[EV_DOWN] != 1 || ev_b[EV_DOWN] - base_b[EV_DOWN] != 1)
@@ -636,8 +636,8 @@ module tb_link;
 
     sweep_downs++;
     sweep_sent_lost += unsent;
-    if (discards + unsent > given - arrived) sweep_twice += discards + unsent - (given - arrived);
-    if (discards + unsent < given - arrived) sweep_uncounted += given - arrived - discards - unsent;
+    if (overcount > 0) sweep_twice += overcount;
+    if (overcount < 0) sweep_uncounted -= overcount;
     if (down_since_eof >= 0 && down_since_eof < SWEEP_NEAR) sweep_since_eof[down_since_eof]++;
     if (down_since_sof >= 0 && down_since_sof < down_since_eof) begin
       if (down_pairs_after_sof == 0) sweep_before_first_word++;
