@@ -177,6 +177,6 @@ Each item gives its figure, cause and run. The review tables in `doc/design_revi
 50. The crossbar's destination takes no word for two cycles after a load, which relies on a transfer's set-up leading its first word by at least two cycles (about five are worked out); a simulation check in the crossbar stops the run if a word of the transfer leaves in the load cycle or the one before. Its Ethernet group is built from hand-placed LUT4 and PFUMX cells (`rtl/core/mux4_slice.sv`) whose models in `rtl/sim` are read as declarations by synthesis and left out of the netlist simulation, and its register is cleared by a synchronous reset through an inverter.
 51. The in-order engine rejects a packet longer than its buffer as a bad length at once, and its age count and packet end start unknown in four-state simulation, read only after they are written. The egress buffer's output word has no reset and is read only with its valid flag.
 52. Place and route reads a copy of the netlist in which the flip-flops of 238 thinly anchored control sets carry a leading `~` (`scripts/legalise_order.py`), because nextpnr 0.11 legalises single cells in descending order of their names and otherwise searches without end for a tile that takes a set with no member placed (run 30). This rests on nextpnr's order, not on an option it offers, so another version may need another rule; `make legalise-order-check` checks the script, not nextpnr. Reports of placed and routed netlists show those flip-flops with the `~`.
-53. The pull after placement (`flow/pull_flops.py`) moves only flip-flops that take their data on M, about 1,400 per seed; the 25,147 that take it on DI stay, because DI comes only from the LUT beside them and moving them left nets that router1 could not route (run 32). It trusts nextpnr's own legality check for each site and writes the new site into the cell's attributes itself. A flip-flop between distant neighbours is left inside their box however far from its best spot, and a trial that moved those as well gave no better estimates (run 32). `make pull-flops-check` runs it on a written case of four flip-flops, not on a design as full as the router.
+53. The pull after placement (`flow/pull_flops.py`) moves only flip-flops that take their data on M, about 1,400 per seed; the 25,147 that take it on DI stay, because DI comes only from the LUT beside them and moving them left nets that router1 could not route (run 32). It trusts nextpnr's own legality check for each site and writes the new site into the cell's attributes itself. A flip-flop between distant neighbours is left inside their box however far from its best spot, and a trial that moved those as well gave no better estimates (run 32). `make pull-flops-check` runs it on a written case of four flip-flops, not on a design as full as the router. The older reset-copy move (`flow/reset_relocate.py`, `PNR_RELOCATE=1`, off) stops on the placement of seed 2 of a059736's netlist with "no free flip-flop near X69 Y91" for a left-side register reset copy.
 54. A board link keeps its forwarded clock for 12 word-clock cycles after it goes down, which covers our own receiver's input registers, aligner and FIFO write; how many edges a processing board needs after the last bit is not specified. The link bench's wiring model now lets a stopping clock carry out the bits launched before it stopped, as on a board; with it and the run-on the bench's down times grew by 0.09 to 0.16 us, and the figures table of the Board link protocol now gives those of 1d3bda7 (`runs/link_down_counts.md`).
 55. An Ethernet port's sent crossing and its transmitter take their resets from two reset copies, so a reset that lands within their skew of the sent event could lose the count of a whole frame (found by reading, not simulated). The spacecraft-computer ports' event crossings now count an event that reaches the core inside a core reset, which also keeps their ingress no-room events in that reset, and the control port's crossings still drop such events (interface document, Domain reset while counter events happen).
