@@ -97,10 +97,10 @@ The design packs into 64,890 TRELLIS_COMB cells (77.6%) after the size cuts of e
 | Listed misses | a listed test or core bench case is a known miss only when exactly its named checks fail within their listed figures; any other failure, a crash or a time-out fails the run. Each listed test was seen to fail its run when another of its checks failed (planted rows 11 to 13: 3 caught), and a signal sent to a listed test gave ERROR | `runs/listed_misses.md` (bce34ed) |
 | Policing, top level | 15 tests compare every decision with the reference model with no tolerance (entry, bucket, enable, length, verdict, commit); 14 pass and tb_police_delays is a listed miss (known issue 4). tb_police_random: 10,403 decisions over four ports and eight buckets each; tb_police_babbler: the babbler passed 33,210 bytes against 35,036 allowed and the others' frames to an idle link started within 0.879 us; tb_police_rate_lowest: R = 67 within 0.0072% of the setting; tb_police_wrap_32 and _33: buckets idle past 2^32 and 2^33 cycles read full; tb_police_writes: control and depth writes to the bucket being decided held 9 to 55 us, others landing 2.0 us after they are sent | `runs/policing_tests.md`; the whole set again in the eighth release run (e010eaa) and after the policer's size cuts (72ccb60) |
 | Ethernet egress drops | tb_egress_disabled_waiting makes cause 19 at the pins (two waiting packets dropped, counter 219 up by exactly 2, the frame on the wire delivered intact); tb_egress_too_long and tb_egress_no_room_waits hold causes 18 and 17 at zero in the cases closest to them; four planted faults caught | `runs/egress_drops.md` (521de2e) |
-| Ethernet port out of context | the port synthesizes to 2,343 LUT4, 232 CCU2C, 48 LUT RAMs and 3,168 flip-flops, and meets clk_eth at 178.57, 175.44, 171.64 and 179.53 MHz against the 166.7 MHz aim and clk_core at 143.97 to 156.94 MHz against 120; no DSP block | `make ooc-eth` at eeef030; the size cuts in `runs/size_eth.md` |
+| Ethernet port out of context | the port synthesizes to 2,343 LUT4, 232 CCU2C, 48 LUT RAMs and 3,168 flip-flops, and meets clk_eth at 178.57, 175.44, 171.64 and 179.53 MHz against the 166.7 MHz aim and clk_core at 143.97 to 156.94 MHz against 120; no DSP block | `runs/ooc_units_compare_luts.md` (eeef030); the size cuts in `runs/size_eth.md` |
 | Fair service of a freed link | tb_r1_rate at four alignments of the Ethernet streams lost nothing, each port taking 23.2 to 28.6% of every link in every phase, where the RTL before the turn lost a jumbo at two of them and gave the losing port 2.0% of a link; on the merged tree of 316f359 the same four runs passed again, shares 23.2 to 28.6%, jumbo phase 971 to 985 Mb/s per port, Ethernet ingress peak 10,545 of 11,776 words | `runs/fair_service.md` (5b96214, 4c369c2, 316f359) |
-| Scheduler and engines out of context | the scheduler 137.42, 125.36, 133.23 and 136.05 MHz (5,071 LUT4 and 279 CCU2C in synthesis) and the Ethernet engine 125.06, 123.23, 127.76 and 131.94 MHz (2,600 LUT4 and 89 CCU2C) against the 120 MHz aim on four seeds (`make ooc-core` and `make ooc-engine` at eeef030); before the constant-comparison step the branches of the size cuts gave 133.48 to 140.37 MHz for the scheduler (e548e62) and 129.20 to 133.17 MHz for the engine (af4bb0c); the in-order engines 171.64 to 202.47 MHz (28b3d52, flow3 without the constant-comparison step) | `runs/size_sched.md`, `runs/size_engine.md`, `runs/size_xbar.md` |
-| Control unit, crossbar and link port out of context | the control unit clk_ctrl 104.89 to 120.11 MHz against 66.7 and clk_core 136.17 to 147.28 MHz against 120, and the link port clk_lw 182.05 to 189.04 MHz against 166.7, its receive clock 356.13 to 380.23 MHz against 333.3 and clk_core 181.95 to 199.56 MHz (`make ooc-ctrl` and `make ooc-link` at eeef030, four seeds each); the crossbar 225.43 to 235.40 MHz against 120 (`make ooc-core` at eeef030) | `runs/size_ctrl.md`, `runs/size_xbar.md`, `runs/size_link.md` |
+| Scheduler and engines out of context | the scheduler 137.42, 125.36, 133.23 and 136.05 MHz (5,071 LUT4 and 279 CCU2C in synthesis) and the Ethernet engine 125.06, 123.23, 127.76 and 131.94 MHz (2,600 LUT4 and 89 CCU2C) against the 120 MHz aim on four seeds (`make ooc-core` and `make ooc-engine` at eeef030); before the constant-comparison step the branches of the size cuts gave 133.48 to 140.37 MHz for the scheduler (e548e62) and 129.20 to 133.17 MHz for the engine (af4bb0c); the in-order engines 171.64 to 202.47 MHz (28b3d52, flow3 without the constant-comparison step) | `runs/ooc_units_compare_luts.md`, `runs/size_sched.md`, `runs/size_engine.md`, `runs/size_xbar.md` |
+| Control unit, crossbar and link port out of context | the control unit clk_ctrl 104.89 to 120.11 MHz against 66.7 and clk_core 136.17 to 147.28 MHz against 120, and the link port clk_lw 182.05 to 189.04 MHz against 166.7, its receive clock 356.13 to 380.23 MHz against 333.3 and clk_core 181.95 to 199.56 MHz (`make ooc-ctrl` and `make ooc-link` at eeef030, four seeds each); the crossbar 225.43 to 235.40 MHz against 120 (`make ooc-core` at eeef030) | `runs/ooc_units_compare_luts.md`, `runs/size_ctrl.md`, `runs/size_xbar.md`, `runs/size_link.md` |
 | Reference model | 80 unit tests and 10 model tests pass, 34 of them the policer's, written from the specification apart from the model | `make refmodel-test` at 6c56c26 |
 | Murphi models | `make model` passed every run: 10 runs pass and 25 must-fail variants fail, with the link model's join check and the join rule | the twelfth release run (24b9b1b); `make model` at be63018 |
 | Unit benches | core bench 29 cases with no listed miss, in-order bench 21 cases, Ethernet bench with the transmit lookup case and seven mutants, link bench 21 cases with the marker sweep (1,220 skews and offsets) and its broken-deskew mutant, control benches with 224 counters, every mutant caught | CI at 892973e |
