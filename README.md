@@ -89,7 +89,7 @@ The design packs into 64,890 TRELLIS_COMB cells (77.6%) after the size cuts of e
 
 | Item | Figure | Source |
 |---|---|---|
-| CI (`.ci/run` in a clean clone, empty HOME) | passed in 16.8 minutes on a quiet machine (`ci: 13 passed, 0 failed`; the top-level CI set 33 passed with tb_police_delays its one listed miss on its two checks); 33.5 minutes on 24b9b1b beside the twelfth release run. At 4f4a676, beside out-of-context runs, it passed in 20.4 minutes; the commits after it change documents and the out-of-context flows, which CI does not run. A wall-clock time-out can fail a passing test on a loaded machine (known issue 40) | `.ci/run` at 67be065 |
+| CI (`.ci/run` in a clean clone, empty HOME) | passed in 16.3 minutes on a quiet machine (`ci: 13 passed, 0 failed`; the top-level CI set 33 passed with tb_police_delays its one listed miss on its two checks); 33.5 minutes on 24b9b1b beside the twelfth release run. A wall-clock time-out can fail a passing test on a loaded machine (known issue 40) | `.ci/run` at ea3c3fa |
 | Place and route of release 2.0 | seeds 2 (committed), 3 and 4 meet every clock with no hold violation; clk_core 92.17, 93.57 and 94.35 MHz against 90, clk_eth 140.45 to 146.35 against 125, clk_lw 138.75 to 149.88 against 125, link receive clocks 259.34 to 379.79 against 250; every seed keeps 34 clock pairs within their bounds and reads back 32 delay taps as expected; seed 1 misses clk_lw[3] (known issue 1); the bitstream packs from seed 2 | run 33, `runs/pnr_full.md` |
 | Full test list and coverage | 82 tests: 78 pass and 4 fail as listed misses on their named checks (tb_police_delays, tb_recovery_inorder_flush_conflict, tb_unit_multicast_then_idle, tb_unit_sc_slowest), 0 unexpected, in 85 minutes; line coverage by the CI set 93.7% (3,856 of 4,117) against the 90% floor | the twelfth release run (24b9b1b), `runs/release_run.md` |
 | RTL mends after d69f71d | tb_link_deskew (lane skews of 15 to 30 bits either way from power-on), tb_link_deskew_rejoin (three power cycles at shifted phases), tb_link_join_board_first and tb_link_join_router_first (every frame delivered or counted), tb_unit_stamp_order, tb_eth_back_to_back (every waiting frame 12 idle bytes after the previous one), core bench res_handoff_bound, res_tenure_alone, res_tenure and stamp_order, and `make top-synchronizers` (705 first stages, none fed by logic) each failed on the tree before its mend and pass on the merged tree; the link model's join check fails on the old rule and passes on the new one | `make tb-one` at 7a56922, CI at be63018, `runs/link_deskew.md`, `runs/link_join.md`, `runs/link_deskew_join_tests.md`, `runs/stamp_first_read.md`, `runs/eth_egress_gap.md`, `runs/stamp_gap_port_up_checks.md`, `runs/reservation_handoff.md` |
